@@ -118,6 +118,40 @@ Index   Name                    Type  Content
 0x008   ``EVENTS``              RO    event records decoded
 ======  ======================  ====  ===================================================
 
+Block 10, replay
+~~~~~~~~~~~~~~~~
+
+Replay reads ring A as the downstream source and ring B as the upstream
+source through the two decompressors, with the region, start block and block
+limit of blocks 8 and 9. While replay runs, the check run bits of ``CONTROL``
+are ignored and the ring checkers see the same streams, so their counters and
+stream CRCs stay valid. A replay start on a region that overlaps an active
+capture ring is refused like a check start.
+
+======  ======================  ====  ===================================================
+Index   Name                    Type  Content
+======  ======================  ====  ===================================================
+0x000   ``REPLAY_CONTROL``      RW    0 run. Clearing it stops replay, and the emulator link is reset.
+0x001   ``REPLAY_STATUS``       RO    0 running, 1 done, 2 stopped by a link reset, 3 log full, 4 link up, 5 span found, 6 region refused
+0x002   ``REPLAY_TIMEOUT``      RW    rule 7 and hold timeout in ``emu_clk`` cycles, reset value 20,000
+0x003   ``REPLAY_TAGS``         RW    usable host tags, 32 or 256 (any other value is taken as 32), reset value 32
+0x004   ``REPLAY_MPS``          RW    maximum payload on the link in bytes, 128, 256 or 512 (any other value is taken as 512), reset value 512
+0x005   ``REPLAY_COMPARE``      RW    1 leaves the requester ID out of the compare, bit 1 the completer ID
+0x008   ``UNPAIRED``            RO    completions retired at pairing
+0x009   ``GAP_DISCARDS``        RO    arrivals discarded after a ``GAP`` entry
+0x00A   ``ISSUED``              RO    host requests issued
+0x00B   ``MATCHED``             RO    upstream TLPs matched
+0x00C   ``COMPLETIONS_BUILT``   RO    completions sent for emulated reads
+0x00D   ``LOG_WRITTEN``         RO    entries written into the mismatch log
+0x00E   ``LOG_LEVEL``           RO    entries in the log now, 0 to 512
+0x010   ``LOG_WORD0``           RO    word 0 of the oldest entry, up to 0x016 for word 6. Reading word 6 removes the entry.
+======  ======================  ====  ===================================================
+
+The counters are cleared when the run bit rises. With the log empty,
+``LOG_WORD0`` to ``LOG_WORD6`` read as zero, which is no class, and a read of
+``LOG_WORD6`` removes nothing. An SPI burst read from 0x010 of seven words
+reads one entry. ``IRQ_STATUS`` bit 0 is set while the log is not empty.
+
 Block 11, emulator link
 ~~~~~~~~~~~~~~~~~~~~~~~
 

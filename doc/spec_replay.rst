@@ -551,3 +551,87 @@ The models leave out:
 
 Directed scenarios in ``tests/cases/replay/`` cover the case of each item that
 matters.
+
+Internal interfaces
+-------------------
+
+Replay is split into four modules in ``rtl/replay/``. ``replay_engine``
+holds the loaders, the scoreboard, issue, host tags, posted and completion
+matching and the timers, and contains ``replay_reads``, which holds the read
+list, the completion store, the emulated read table and the completion
+builder. ``emu_link`` holds the class queues, the credits, the framing and the
+link reset, and ``replay_log`` the mismatch log with register block 10. Every
+port below is in ``core_clk`` unless it is a pin or named as ``emu_clk``.
+
+Emulator link, core side
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ===  ============================================================
+Port                                        Dir  Meaning
+==========================================  ===  ============================================================
+``txp_*``, ``txn_*``, ``txc_*``             in   one write port per class (posted, non-posted, completion):
+                                                 ``valid``, ``data`` (one DW), ``last``, and for non-posted and
+                                                 completion ``posted_count``, taken with the first DW
+``txp_room``, ``txn_room``, ``txc_room``    out  the queue can take one more TLP of its class's largest size
+``rxp_*``, ``rxn_*``, ``rxc_*``             out  one read port per class, first-word fall-through:
+                                                 ``valid``, ``data``, ``last``, and ``ready`` from the engine
+``freeze``                                  in   the log is full: credit return to the emulator is held
+``link_up``                                 out  both link resets are high and the image's initial credits went out
+``link_reset_pulse``                        out  one cycle per link reset of either side
+``framing_error_pulse``                     out  a received TLP ended early or late and was dropped
+``credit_error_pulse``                      out  the emulator returned a credit above its initial grant
+``emu_ticks``                               out  ``emu_clk`` cycles seen since the last ``core_clk`` cycle, 0 to 2
+==========================================  ===  ============================================================
+
+A writer starts a TLP only while the class's ``room`` is high, and then every
+DW of that TLP is accepted, one a cycle, with ``valid`` free to drop between
+DWs. A TLP is written whole before the next one of the same class. The
+receive ports hand out TLPs as they arrived, DW by DW, and the credit of a
+TLP goes back to the emulator when its last DW is taken. A non-posted request
+that the engine holds is therefore left at the head of its queue, and its
+credit stays withheld. The initial grant of a class is the number of credits
+that the emulator returns after a link reset before the image sends the first
+TLP of that class.
+
+Engine and log
+~~~~~~~~~~~~~~
+
+A log entry is offered with ``log_valid`` and taken in the cycle that
+``log_ready`` is high. ``log_word0`` and ``log_word1`` are words 0 and 1 of the
+entry as read out, ``log_stamp`` the captured stamp, and ``log_expected`` and
+``log_actual`` words 5 and 6. The log adds the replay time from the time base
+in the cycle it takes the entry. ``log_full`` is high while the log holds 512
+entries, and replay then freezes as the mismatch log section states.
+
+The engine reports each counted event with a one-cycle pulse on
+``count_unpaired``, ``count_gap_discard``, ``count_issued`` (a host request
+entered a queue), ``count_matched`` (an upstream entry matched) and
+``count_built`` (a completion entered the completion queue). ``done`` rises
+once both record streams have ended and every entry is matched or retired.
+``link_reset_stop`` is set when a link reset stopped replay, and ``span_found``
+once both streams have given their first record. Each decompressor's ``done``
+reaches the engine as ``a_stream_done`` and ``b_stream_done``, for a stream
+that ends at its block limit without an end event.
+
+Scoreboard and read list
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The upstream loader gives every upstream TLP a scoreboard entry (0 to 127).
+An endpoint read is passed to ``replay_reads`` with its entry number on the
+``rl_*`` port, one header beat a read, and the downstream loader passes each
+captured host completion on the ``lc_*`` port, header and then payload DWs,
+once its pairing stamp has been passed, with the posted count of its capture
+position. ``replay_reads`` pairs it with its read list entry and pulses
+``unpaired`` when there is none.
+
+``replay_reads`` reports a read's first claim with ``read_matched_*`` and its
+retirement with ``read_retired_*``, both naming the entry. When the engine's
+rule 7 timer expires on a read entry that was never claimed, it logs
+``READ_TIMEOUT`` and pulses ``read_expire_*``, and the read's bytes retire.
+``down_done_stamp`` is the stamp below which every downstream TLP has been
+issued or retired or is eligible and waits only for a tag or queue room,
+which starts the timers of ``replay_reads``. ``posted_issued`` counts the
+host posted requests issued, modulo 2^16, and gates the completion queue under
+rule 3. ``segment_flush`` retires every entry without a log entry at a gap
+restart. ``replay_reads`` serves the non-posted receive port and writes the
+completion queue, and its log entries are merged by the engine.

@@ -1,0 +1,61 @@
+// Read list, completion store, emulated read table and completion builder.
+module replay_reads (
+    input              core_clk,
+    input              core_rst,
+    input              run,
+    input              segment_flush,
+    input      [31:0]  timeout,
+    input      [1:0]   mps,
+    input              freeze,
+    input      [1:0]   emu_ticks,
+
+    input              rl_valid,
+    output             rl_ready,
+    input      [6:0]   rl_entry,
+    input      [127:0] rl_header,
+    input      [47:0]  rl_stamp,
+    input      [11:0]  rl_seq,
+    input      [1:0]   rl_status,
+
+    input              lc_valid,
+    output             lc_ready,
+    input              lc_first,
+    input              lc_last,
+    input      [95:0]  lc_header,
+    input      [31:0]  lc_data,
+    input      [15:0]  lc_posted_count,
+    input      [47:0]  lc_stamp,
+    input      [11:0]  lc_seq,
+    input      [1:0]   lc_status,
+    output             unpaired,
+
+    input      [15:0]  posted_issued,
+    input      [47:0]  down_done_stamp,
+    input              read_expire_valid,
+    input      [6:0]   read_expire_entry,
+    output             read_matched_valid,
+    output     [6:0]   read_matched_entry,
+    output             read_retired_valid,
+    output     [6:0]   read_retired_entry,
+
+    input              rxn_valid,
+    input      [31:0]  rxn_data,
+    input              rxn_last,
+    output             rxn_ready,
+
+    output             txc_valid,
+    output     [31:0]  txc_data,
+    output             txc_last,
+    output     [15:0]  txc_posted_count,
+    input              txc_room,
+    output             count_built,
+
+    output             log_valid,
+    input              log_ready,
+    output     [31:0]  log_word0,
+    output     [31:0]  log_word1,
+    output     [47:0]  log_stamp,
+    output     [31:0]  log_expected,
+    output     [31:0]  log_actual
+);
+endmodule
