@@ -1,22 +1,29 @@
 #!/usr/bin/env python3
-"""Check the routed delays of the clock crossings in a nextpnr-ecp5 log against flow/crossings.tsv."""
+"""Bound every clock crossing of a routed design by its own routed delay.
+
+We find the crossings in the routed netlist (nextpnr --write): from every
+input of every register, RAM and output pin we walk back through
+combinational cells to the registers and pins that launch its data, and each
+one on another clock is a crossing. It must match a row of flow/crossings.tsv
+for its clock pair. Its arrival is the longest path from a register of the
+launch clock to the endpoint, summed from the routed delay of every net arc
+(written by flow/routed_delays.py after routing) and, for each cell on the
+way, the largest delay of its type among the critical paths of nextpnr's
+report. It must meet the row's limit.
+"""
 import argparse
+import json
 import re
 import sys
 
-SECTION = re.compile(r"^Info: Critical path report for (.+):$")
-CROSS = re.compile(r"^cross-domain path '([^']+)' -> '([^']+)'$")
-COLUMNS = re.compile(r"^Info:\s+type\s+curr\s+total\s+name$")
-STEP = re.compile(r"^Info:\s+([a-z-]+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(Source|Net)\s+(\S+)(\s.*)?$")
-SINK = re.compile(r"^Info:\s+Sink\s+(\S+)$")
-DEFINED = re.compile(r"^Info:\s+Defined in:$")
-LOCATION = re.compile(r"^Info:\s{20,}\S.*$")
-SUMMARY = re.compile(r"^Info: (\d+\.\d+) ns logic, (\d+\.\d+) ns routing$")
-MAX_DELAY = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: (-?\d+\.\d+) ns$")
-FMAX = re.compile(r"^(Info|Warning|ERROR): Max frequency for clock\s+'[^']+': ")
+sys.setrecursionlimit(100000)
+
+ASYNC = "<async>"
+CLOCK_PORTS = ("CLK", "WCK", "CLKA", "CLKB", "CLKI", "SCLK", "ECLK", "ECLKI", "PCLK")
+RAM_READ_PORTS = ("A", "B", "C", "D")
 
 
-class LogError(Exception):
+class CheckError(Exception):
     pass
 
 
@@ -29,159 +36,312 @@ def read_table(path):
                 continue
             fields = line.split("\t")
             if len(fields) != 5:
-                raise LogError(f"{path}:{number}: expected 5 tab-separated fields, found {len(fields)}")
+                raise CheckError(f"{path}:{number}: expected 5 tab-separated fields, found {len(fields)}")
             name, source, destination, pattern, limit = fields
             if any(row["name"] == name for row in rows):
-                raise LogError(f"{path}:{number}: row {name} is listed twice")
+                raise CheckError(f"{path}:{number}: row {name} is listed twice")
             try:
                 rows.append({"name": name, "from": source, "to": destination,
                              "pattern": re.compile(pattern), "limit": float(limit)})
             except (re.error, ValueError) as error:
-                raise LogError(f"{path}:{number}: {error}") from None
+                raise CheckError(f"{path}:{number}: {error}") from None
     if not rows:
-        raise LogError(f"{path}: no rows")
+        raise CheckError(f"{path}: no rows")
     return rows
 
 
-def parse_section(lines, start, path):
-    """Read one path report from the line after its heading; return the path and the next line index."""
-    steps = []
-    index = start
-    after_defined = False
-    while index < len(lines):
-        line = lines[index]
-        if not line.strip():
-            break
-        match = STEP.match(line)
-        if match:
-            steps.append({"type": match.group(1), "total": float(match.group(3)),
-                          "kind": match.group(4), "name": match.group(5)})
-            after_defined = False
-        elif SUMMARY.match(line):
-            index += 1
-            break
-        elif DEFINED.match(line):
-            after_defined = True
-        elif SINK.match(line) or COLUMNS.match(line):
-            after_defined = False
-        elif not (after_defined and LOCATION.match(line)):
-            raise LogError(f"{path}:{index + 1}: unparsed line in a path report: {line.strip()}")
-        index += 1
-    if not steps:
-        raise LogError(f"{path}:{start}: path report without steps")
-    source = steps[0]["name"].rsplit(".", 1)[0] if steps[0]["kind"] == "Source" else steps[0]["name"]
-    nets = [step["name"] for step in steps if step["kind"] == "Net"]
-    return {"total": steps[-1]["total"], "launch": [source] + nets[:1]}, index
+def clock_of(event):
+    """'posedge $glbnet$core_clk' -> '$glbnet$core_clk'; anything without an edge is a pin."""
+    parts = event.split(None, 1)
+    if len(parts) == 2 and parts[0] in ("posedge", "negedge"):
+        return parts[1]
+    return ASYNC
 
 
-def parse_log(path):
-    with open(path, errors="replace") as handle:
-        lines = handle.read().splitlines()
-
-    routed = [index for index, line in enumerate(lines) if line.startswith("Info: Routing complete")]
-    if not routed:
-        raise LogError(f"{path}: no 'Routing complete' line, so this is not the log of a routed design")
-    tail = lines[routed[-1]:]
-    offset = routed[-1]
-
-    if not any(FMAX.match(line) for line in tail):
-        raise LogError(f"{path}: no timing section after routing")
-
-    paths = {}
-    maxima = {}
-    index = 0
-    while index < len(tail):
-        line = tail[index]
-        match = MAX_DELAY.match(line)
-        if match:
-            maxima[(match.group(1).strip(), match.group(2).strip())] = float(match.group(3))
-        match = SECTION.match(line)
-        if match:
-            cross = CROSS.match(match.group(1))
-            path_report, next_index = parse_section(tail, index + 1, path)
-            if cross:
-                pair = (cross.group(1), cross.group(2))
-                if pair in paths:
-                    raise LogError(f"{path}:{offset + index + 1}: second report for {pair[0]} -> {pair[1]}")
-                path_report["line"] = offset + index + 1
-                paths[pair] = path_report
-            index = next_index
-            continue
-        index += 1
-
-    if not paths:
-        raise LogError(f"{path}: no cross-domain path report after routing")
-    for pair, delay in maxima.items():
-        if pair not in paths:
-            raise LogError(f"{path}: 'Max delay {pair[0]} -> {pair[1]}' has no path report")
-        if abs(paths[pair]["total"] - delay) > 0.011:
-            raise LogError(f"{path}: {pair[0]} -> {pair[1]}: path report {paths[pair]['total']:.2f} ns "
-                           f"differs from its 'Max delay' line {delay:.2f} ns")
-    return paths
+def event_name(clock):
+    return clock if clock == ASYNC else f"posedge {clock}"
 
 
-def check(paths, rows):
-    """Return the failures and one report line per row, in table order."""
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            design = json.load(handle)
+        modules = design.get("modules", {})
+        if len(modules) != 1:
+            raise CheckError(f"{path}: expected one module in the routed netlist, found {len(modules)}")
+        top = next(iter(modules.values()))
+        if "cells" not in top or "netnames" not in top:
+            raise CheckError(f"{path}: no cells or netnames, so this is not a routed netlist")
+        routed = any("ROUTING" in net.get("attributes", {}) for net in top["netnames"].values())
+        if not routed:
+            raise CheckError(f"{path}: no net carries a ROUTING attribute, so the design was not routed")
+        self.cells = top["cells"]
+        self.driver = {}
+        self.net_name = {}
+        for name, net in top["netnames"].items():
+            for bit in net["bits"]:
+                if isinstance(bit, int) and (bit not in self.net_name or not net.get("hide_name")):
+                    self.net_name[bit] = name
+        self.memo = {}
+        for cell_name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell["connections"].items():
+                if directions.get(port) == "output":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            self.driver[bit] = (cell_name, port)
+
+    def clock(self, cell_name):
+        """The clock net of a sequential cell, ASYNC for a pin, None for combinational logic."""
+        cell = self.cells[cell_name]
+        if cell["type"] in ("TRELLIS_IO", "$nextpnr_ibuf", "$nextpnr_iobuf"):
+            return ASYNC
+        for port in CLOCK_PORTS:
+            bits = cell["connections"].get(port, [])
+            if bits and isinstance(bits[0], int):
+                return self.net_name.get(bits[0], f"net{bits[0]}")
+        return None
+
+    def port_clock(self, cell_name, port):
+        """The clock of one port: a block RAM's A and B sides have their own."""
+        cell = self.cells[cell_name]
+        if cell["type"] == "DP16KD":
+            side = re.match(r"(AD|DI|DO|CS|OCE|CE|WE|RST)([AB])", port)
+            if side:
+                letter = side.group(2)
+                # At 36 bits the A port writes and the B port reads, each over both data buses.
+                width = cell.get("parameters", {}).get("DATA_WIDTH_A", "0")
+                if int(str(width), 2 if set(str(width)) <= {"0", "1"} else 10) == 36 and \
+                        side.group(1) in ("DI", "DO"):
+                    letter = "A" if side.group(1) == "DI" else "B"
+                bits = cell["connections"].get("CLK" + letter, [])
+                if bits and isinstance(bits[0], int):
+                    return self.net_name.get(bits[0], f"net{bits[0]}")
+        return self.clock(cell_name)
+
+    def ram_read(self, cell_name):
+        """A LUT RAM slice: written on its clock, read through A to D without one."""
+        cell = self.cells[cell_name]
+        bits = cell["connections"].get("WCK", [])
+        return cell["type"] == "TRELLIS_COMB" and bool(bits) and isinstance(bits[0], int)
+
+    def launch_clocks(self, bit):
+        """Clocks of the registers and pins whose data reaches net bit, memoized per combinational cell."""
+        if bit not in self.driver:
+            return frozenset()
+        cell_name, driver_port = self.driver[bit]
+        clock = self.port_clock(cell_name, driver_port)
+        if clock is not None and not self.ram_read(cell_name):
+            return frozenset([clock])
+        if cell_name in self.memo:
+            return self.memo[cell_name]
+        self.memo[cell_name] = frozenset()
+        found = set() if clock is None else {clock}
+        for port, bits in self.inputs(cell_name):
+            if clock is not None and port not in RAM_READ_PORTS:
+                continue
+            for input_bit in bits:
+                found |= self.launch_clocks(input_bit)
+        self.memo[cell_name] = frozenset(found)
+        return self.memo[cell_name]
+
+    def inputs(self, cell_name):
+        cell = self.cells[cell_name]
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            if directions.get(port) == "input" and port not in CLOCK_PORTS:
+                yield port, [bit for bit in bits if isinstance(bit, int)]
+
+    def sources(self, bit, launch):
+        """Registers and pins of the launch clock whose data reaches net bit."""
+        found = set()
+        stack = [bit]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or current not in self.driver:
+                continue
+            seen.add(current)
+            cell_name, driver_port = self.driver[current]
+            clock = self.port_clock(cell_name, driver_port)
+            if clock is not None:
+                if clock == launch:
+                    found.add(cell_name)
+                if not self.ram_read(cell_name):
+                    continue
+            if launch not in self.launch_clocks(current):
+                continue
+            for port, bits in self.inputs(cell_name):
+                if clock is None or port in RAM_READ_PORTS:
+                    stack.extend(bits)
+        return found
+
+    def crossings(self):
+        """(source, launch clock, sink, port, capture clock) for every crossing in the netlist."""
+        found = []
+        for cell_name in sorted(self.cells):
+            if self.clock(cell_name) is None:
+                continue
+            for port, bits in self.inputs(cell_name):
+                if self.ram_read(cell_name) and port in RAM_READ_PORTS:
+                    continue
+                capture = self.port_clock(cell_name, port)
+                for bit in bits:
+                    for launch in sorted(self.launch_clocks(bit) - {capture}):
+                        for source in sorted(self.sources(bit, launch)):
+                            found.append((source, launch, cell_name, port, capture, bit))
+        return found
+
+    def names(self, cell_name):
+        """The cell name and the names of the nets it drives, which a row's pattern may match."""
+        cell = self.cells[cell_name]
+        directions = cell.get("port_directions", {})
+        names = [cell_name]
+        for port, bits in cell["connections"].items():
+            if directions.get(port) == "output":
+                names += [self.net_name[bit] for bit in bits if isinstance(bit, int) and bit in self.net_name]
+        return names
+
+
+class Delays:
+    """Routed net arcs and a cell delay per cell type, for the longest path into an endpoint."""
+
+    def __init__(self, netlist, arcs_path, report_path):
+        with open(arcs_path) as handle:
+            arcs = json.load(handle).get("arcs")
+        if not arcs:
+            raise CheckError(f"{arcs_path}: no routed net arcs")
+        self.route = {}
+        for sink, port, _driver, _driver_port, delay in arcs:
+            self.route[(sink, port)] = float(delay)
+        with open(report_path) as handle:
+            paths = json.load(handle).get("critical_paths")
+        if not paths:
+            raise CheckError(f"{report_path}: no critical paths to take cell delays from")
+        self.logic = {}
+        self.clock_to_out = {}
+        for path in paths:
+            for step in path["path"]:
+                kind = step.get("type")
+                cell = step["from"]["cell"]
+                if cell not in netlist.cells:
+                    continue
+                cell_type = netlist.cells[cell]["type"]
+                table = {"logic": self.logic, "clk-to-q": self.clock_to_out}.get(kind)
+                if table is not None:
+                    table[cell_type] = max(table.get(cell_type, 0.0), float(step["delay"]))
+        if not self.logic or not self.clock_to_out:
+            raise CheckError(f"{report_path}: the critical paths give no logic or clock-to-output delay")
+        self.logic_default = max(self.logic.values())
+        self.clock_to_out_default = max(self.clock_to_out.values())
+        self.netlist = netlist
+        self.memo = {}
+
+    def arrival(self, bit, launch):
+        """Latest arrival at the driver output of net bit from registers or pins of the launch clock."""
+        netlist = self.netlist
+        if bit not in netlist.driver:
+            return None
+        cell_name, driver_port = netlist.driver[bit]
+        clock = netlist.port_clock(cell_name, driver_port)
+        key = (cell_name, driver_port if clock is not None else None, launch)
+        if key in self.memo:
+            return self.memo[key]
+        self.memo[key] = None
+        cell_type = netlist.cells[cell_name]["type"]
+        latest = None
+        if clock is not None:
+            if clock == launch:
+                latest = self.clock_to_out.get(cell_type, self.clock_to_out_default)
+        if clock is None or netlist.ram_read(cell_name):
+            for port, bits in netlist.inputs(cell_name):
+                if clock is not None and port not in RAM_READ_PORTS:
+                    continue
+                for input_bit in bits:
+                    before = self.arrival(input_bit, launch)
+                    if before is None:
+                        continue
+                    total = before + self.route.get((cell_name, port), 0.0) + \
+                        self.logic.get(cell_type, self.logic_default)
+                    latest = total if latest is None else max(latest, total)
+        self.memo[key] = latest
+        return latest
+
+    def endpoint(self, sink, port, bit, launch):
+        before = self.arrival(bit, launch)
+        if before is None:
+            return None
+        if (sink, port) not in self.route:
+            raise CheckError(f"no routed arc into {sink}.{port}")
+        return before + self.route[(sink, port)]
+
+
+def check(netlist, delays, rows):
     failures = []
-    lines = {}
-    matched = {}
-
-    for pair, path_report in sorted(paths.items()):
-        row = next((row for row in rows if (row["from"], row["to"]) == pair and
-                    any(row["pattern"].search(name) for name in path_report["launch"])), None)
-        launch = " ".join(path_report["launch"])
+    worst = {row["name"]: None for row in rows}
+    unlisted = {}
+    crossings = netlist.crossings()
+    for source, launch, sink, port, capture, bit in crossings:
+        names = netlist.names(source)
+        row = next((row for row in rows
+                    if (row["from"], row["to"]) == (event_name(launch), event_name(capture))
+                    and any(row["pattern"].search(name) for name in names)), None)
+        delay = delays.endpoint(sink, port, bit, launch)
+        if delay is None:
+            raise CheckError(f"no path found from {source} into {sink}.{port}")
         if row is None:
-            failures.append(f"line {path_report['line']}: {pair[0]} -> {pair[1]} ({launch}, "
-                            f"{path_report['total']:.2f} ns) matches no row")
+            key = (launch, capture, source)
+            if key not in unlisted or unlisted[key][2] < delay:
+                unlisted[key] = (sink, port, delay)
             continue
-        matched[pair] = row["name"]
-        verdict = "ok" if path_report["total"] <= row["limit"] else "EXCEEDED"
-        lines[row["name"]] = (f"{path_report['total']:7.2f} {row['limit']:7.2f}  {verdict:<9} "
-                              f"worst path of its pair, {launch}")
-        if verdict != "ok":
-            failures.append(f"{row['name']}: {path_report['total']:.2f} ns > {row['limit']:.2f} ns ({launch})")
+        current = worst[row["name"]]
+        if current is None or delay > current[0]:
+            worst[row["name"]] = (delay, source, f"{sink}.{port}")
 
+    report = []
     for row in rows:
-        pair = (row["from"], row["to"])
-        if matched.get(pair) == row["name"]:
+        found = worst[row["name"]]
+        if found is None:
+            report.append(f"{row['name']:<28} {'-':>7} {row['limit']:7.2f}  MISSING   no routed crossing matches it")
+            failures.append(f"{row['name']}: no routed crossing of {row['from']} -> {row['to']} "
+                            f"matches its pattern")
             continue
-        if pair not in paths:
-            lines[row["name"]] = f"{'-':>7} {row['limit']:7.2f}  MISSING   no path of its pair in the log"
-            failures.append(f"{row['name']}: the log reports no path {pair[0]} -> {pair[1]}")
-            continue
-        worst = paths[pair]["total"]
-        if worst <= row["limit"]:
-            lines[row["name"]] = f"{worst:7.2f} {row['limit']:7.2f}  ok        bounded by the worst path of its pair"
-        else:
-            lines[row["name"]] = (f"{worst:7.2f} {row['limit']:7.2f}  UNPROVEN  "
-                                  f"the worst path of its pair belongs to {matched.get(pair)}")
-            failures.append(f"{row['name']}: limit {row['limit']:.2f} ns cannot be shown, the worst "
-                            f"{pair[0]} -> {pair[1]} path is {worst:.2f} ns and belongs to {matched.get(pair)}")
-
-    report = [f"{row['name']:<24} {lines[row['name']]}" for row in rows]
-    return failures, report
+        delay, source, sink = found
+        verdict = "ok" if delay <= row["limit"] else "EXCEEDED"
+        report.append(f"{row['name']:<28} {delay:7.2f} {row['limit']:7.2f}  {verdict:<9} {source} -> {sink}")
+        if verdict != "ok":
+            failures.append(f"{row['name']}: {delay:.2f} ns > {row['limit']:.2f} ns ({source} -> {sink})")
+    for (launch, capture, source), (sink, port, delay) in sorted(unlisted.items()):
+        failures.append(f"unlisted crossing {event_name(launch)} -> {event_name(capture)}: {source} -> "
+                        f"{sink}.{port} ({delay:.2f} ns) matches no row")
+    return failures, report, len(crossings)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("log", help="nextpnr-ecp5 log (-l) of a routed design")
+    parser.add_argument("routed", help="routed netlist written by nextpnr-ecp5 --write")
+    parser.add_argument("delays", help="net arc delays written by flow/routed_delays.py after routing")
+    parser.add_argument("report", help="report written by nextpnr-ecp5 --report")
     parser.add_argument("--table", default="flow/crossings.tsv")
     args = parser.parse_args()
 
     try:
         rows = read_table(args.table)
-        paths = parse_log(args.log)
-    except (OSError, LogError) as error:
+        netlist = Netlist(args.routed)
+        delays = Delays(netlist, args.delays, args.report)
+        failures, report, count = check(netlist, delays, rows)
+        if not count:
+            raise CheckError(f"{args.routed}: no crossing between two clocks in the netlist")
+    except (OSError, ValueError, CheckError) as error:
         print(f"check_crossings: {error}", file=sys.stderr)
         return 2
 
-    failures, report = check(paths, rows)
-    print(f"{'crossing':<24} {'ns':>7} {'limit':>7}  verdict")
+    print(f"{'crossing':<28} {'ns':>7} {'limit':>7}  verdict   worst source -> sink")
     for line in report:
         print(line)
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"{len(paths)} cross-domain paths, {len(rows)} rows, {len(failures)} failures")
+    print(f"{count} crossing source-to-endpoint pairs, {len(rows)} rows, {len(failures)} failures")
     return 1 if failures else 0
 
 

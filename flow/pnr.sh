@@ -6,10 +6,11 @@ json=${2:-build/synth/trace_top.json}
 out=${3:-build/pnr/seed$seed}
 mkdir -p "$out"
 
-timeout 3000 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+ROUTED_DELAYS="$out/delays.json" timeout 3000 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$json" --lpf constraints/trace_top.lpf \
     --placer static --seed "$seed" \
     --write "$out/routed.json" --report "$out/report.json" \
+    --post-route flow/routed_delays.py \
     --textcfg "$out/trace_top.config" \
     -l "$out/nextpnr.log" > /dev/null 2>&1
 status=$?

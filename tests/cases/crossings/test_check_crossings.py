@@ -1,4 +1,5 @@
-"""Unit test of flow/check_crossings.py on a hand-written excerpt of a routed nextpnr log."""
+"""Unit test of flow/check_crossings.py on the routed two-clock design of make_fixture.sh."""
+import json
 import os
 import subprocess
 import sys
@@ -7,116 +8,93 @@ import unittest
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SCRIPT = os.path.join(HERE, "..", "..", "..", "flow", "check_crossings.py")
-LOG = os.path.join(HERE, "routed.log")
-TABLE = os.path.join(HERE, "crossings.tsv")
+FILES = {name: os.path.join(HERE, name) for name in ("routed.json", "delays.json", "report.json", "crossings.tsv")}
 
 
-def read(path):
-    with open(path) as handle:
+def read(name):
+    with open(FILES[name]) as handle:
         return handle.read()
 
 
 class CheckCrossings(unittest.TestCase):
 
-    def run_check(self, log_text=None, table_text=None):
+    def run_check(self, **replaced):
         with tempfile.TemporaryDirectory() as folder:
-            log = LOG
-            table = TABLE
-            if log_text is not None:
-                log = os.path.join(folder, "nextpnr.log")
-                with open(log, "w") as handle:
-                    handle.write(log_text)
-            if table_text is not None:
-                table = os.path.join(folder, "crossings.tsv")
-                with open(table, "w") as handle:
-                    handle.write(table_text)
-            result = subprocess.run([sys.executable, SCRIPT, log, "--table", table],
-                                    capture_output=True, text=True, timeout=60)
+            paths = dict(FILES)
+            for name, text in replaced.items():
+                name = name.replace("_", ".")
+                paths[name] = os.path.join(folder, name)
+                with open(paths[name], "w") as handle:
+                    handle.write(text)
+            result = subprocess.run(
+                [sys.executable, SCRIPT, paths["routed.json"], paths["delays.json"], paths["report.json"],
+                 "--table", paths["crossings.tsv"]],
+                capture_output=True, text=True, timeout=120)
         return result.returncode, result.stdout + result.stderr
 
-    def test_clean_log_passes(self):
+    def test_full_table_passes(self):
         status, output = self.run_check()
         self.assertEqual(status, 0, output)
-        self.assertIn("3 cross-domain paths, 5 rows, 0 failures", output)
-        self.assertRegex(output, r"host-request-toggle\s+4\.11\s+6\.67\s+ok\s+bounded")
+        self.assertIn("6 rows, 0 failures", output)
+        self.assertRegex(output, r"toggle\s+0\.76\s+3\.00\s+ok\s+toggle_TRELLIS_FF_Q -> sync_first")
 
-    def test_placement_figures_are_ignored(self):
-        # The 9.99 ns lines before routing would exceed host-request-toggle.
-        status, output = self.run_check()
-        self.assertNotIn("9.99", output)
-
-    def test_lowered_bound_fails(self):
-        table = read(TABLE).replace("^rings\\.host_op_\\w+_core\t13.33", "^rings\\.host_op_\\w+_core\t4.0")
-        status, output = self.run_check(table_text=table)
+    def test_removed_row_is_an_unlisted_crossing(self):
+        table = "".join(line for line in read("crossings.tsv").splitlines(True) if not line.startswith("bus\t"))
+        status, output = self.run_check(crossings_tsv=table)
         self.assertEqual(status, 1, output)
-        self.assertIn("FAIL host-request-bus: 4.11 ns > 4.00 ns", output)
+        self.assertIn("unlisted crossing posedge $glbnet$clk_a$TRELLIS_IO_IN -> posedge "
+                      "$glbnet$clk_b$TRELLIS_IO_IN: bus_a_TRELLIS_FF_Q", output)
 
-    def test_unmatched_path_fails(self):
-        table = "".join(line for line in read(TABLE).splitlines(True) if not line.startswith("spi-pins"))
-        status, output = self.run_check(table_text=table)
+    def test_crossing_that_is_not_the_worst_of_its_pair_is_found(self):
+        # The toggle is the fastest clk_a -> clk_b crossing; without its row it must still fail.
+        table = "".join(line for line in read("crossings.tsv").splitlines(True) if not line.startswith("toggle\t"))
+        status, output = self.run_check(crossings_tsv=table)
         self.assertEqual(status, 1, output)
-        self.assertIn("<async> -> posedge $glbnet$core_clk (spi_mosi_i$tr_io", output)
+        self.assertIn("toggle_TRELLIS_FF_Q -> sync_first_TRELLIS_FF_Q.M (0.76 ns) matches no row", output)
+
+    def test_lut_ram_content_is_a_crossing(self):
+        table = "".join(line for line in read("crossings.tsv").splitlines(True) if not line.startswith("memory\t"))
+        status, output = self.run_check(crossings_tsv=table)
+        self.assertEqual(status, 1, output)
+        self.assertIn("memory.0.0$DPRAM_COMB", output)
         self.assertIn("matches no row", output)
 
-    def test_unproven_row_fails(self):
-        table = read(TABLE).replace("^rings\\.host_toggle\t6.67", "^rings\\.host_toggle\t4.0")
-        status, output = self.run_check(table_text=table)
+    def test_tight_bound_fails(self):
+        table = read("crossings.tsv").replace("^bus_a\t3.0", "^bus_a\t1.0")
+        status, output = self.run_check(crossings_tsv=table)
         self.assertEqual(status, 1, output)
-        self.assertRegex(output, r"host-request-toggle\s+4\.11\s+4\.00\s+UNPROVEN")
+        self.assertIn("FAIL bus: 1.13 ns > 1.00 ns", output)
 
-    def test_row_without_reported_pair_fails(self):
-        table = read(TABLE) + "emu-snapshot\tposedge $glbnet$emu_clk_i$TRELLIS_IO_IN\tposedge $glbnet$core_clk\t^emulator_link\\.snapshot\t20.0\n"
-        status, output = self.run_check(table_text=table)
+    def test_row_without_crossing_fails(self):
+        table = read("crossings.tsv") + "stale\tposedge $glbnet$clk_b$TRELLIS_IO_IN\tposedge " \
+            "$glbnet$clk_a$TRELLIS_IO_IN\t^nothing_here\t5.0\n"
+        status, output = self.run_check(crossings_tsv=table)
         self.assertEqual(status, 1, output)
-        self.assertIn("emu-snapshot: the log reports no path", output)
+        self.assertIn("stale: no routed crossing", output)
 
-    def test_unrouted_log_fails(self):
-        status, output = self.run_check(log_text=read(LOG).replace("Info: Routing complete.\n", ""))
+    def test_unrouted_netlist_fails(self):
+        design = json.loads(read("routed.json"))
+        for module in design["modules"].values():
+            for net in module["netnames"].values():
+                net.pop("attributes", None)
+        status, output = self.run_check(routed_json=json.dumps(design))
         self.assertEqual(status, 2, output)
-        self.assertIn("not the log of a routed design", output)
+        self.assertIn("not routed", output)
 
-    def test_missing_timing_section_fails(self):
-        text = "".join(line for line in read(LOG).splitlines(True) if "Max frequency" not in line)
-        status, output = self.run_check(log_text=text)
+    def test_missing_arc_delays_fail(self):
+        status, output = self.run_check(delays_json=json.dumps({"arcs": []}))
         self.assertEqual(status, 2, output)
-        self.assertIn("no timing section", output)
+        self.assertIn("no routed net arcs", output)
 
-    def test_failing_clock_still_counts_as_timing(self):
-        text = read(LOG).replace("Info: Max frequency for clock                '$glbnet$sram_clk'",
-                                 "ERROR: Max frequency for clock                '$glbnet$sram_clk'")
-        text = text.replace("Info: Max frequency for clock                '$glbnet$core_clk'",
-                            "ERROR: Max frequency for clock                '$glbnet$core_clk'")
-        status, output = self.run_check(log_text=text)
-        self.assertEqual(status, 0, output)
-
-    def test_no_cross_domain_report_fails(self):
-        text = read(LOG)
-        text = text[:text.index("Info: Critical path report for cross-domain")] + \
-            text[text.index("Info: Max frequency"):]
-        text = "".join(line for line in text.splitlines(True) if "Max delay" not in line)
-        status, output = self.run_check(log_text=text)
+    def test_report_without_critical_paths_fails(self):
+        status, output = self.run_check(report_json=json.dumps({"fmax": {}}))
         self.assertEqual(status, 2, output)
-        self.assertIn("no cross-domain path report", output)
+        self.assertIn("no critical paths", output)
 
-    def test_max_delay_without_report_fails(self):
-        text = read(LOG).replace(
-            "Info: Max delay <async>  ",
-            "Info: Max delay posedge $glbnet$core_clk                -> <async>                                : 7.00 ns\n"
-            "Info: Max delay <async>  ")
-        status, output = self.run_check(log_text=text)
+    def test_bad_table_line_fails(self):
+        status, output = self.run_check(crossings_tsv=read("crossings.tsv") + "short\trow\n")
         self.assertEqual(status, 2, output)
-        self.assertIn("has no path report", output)
-
-    def test_unparsed_line_fails(self):
-        text = read(LOG).replace("Info:      setup  0.00  4.11", "Info:      mystery line\nInfo:      setup  0.00  4.11")
-        status, output = self.run_check(log_text=text)
-        self.assertEqual(status, 2, output)
-        self.assertIn("unparsed line", output)
-
-    def test_missing_log_fails(self):
-        result = subprocess.run([sys.executable, SCRIPT, os.path.join(HERE, "absent.log"), "--table", TABLE],
-                                capture_output=True, text=True, timeout=60)
-        self.assertEqual(result.returncode, 2, result.stderr)
+        self.assertIn("expected 5 tab-separated fields", output)
 
 
 if __name__ == "__main__":

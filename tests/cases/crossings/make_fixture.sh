@@ -1,0 +1,54 @@
+#!/bin/sh
+# Regenerate routed.json, delays.json and report.json, the routed fixture of the crossing
+# check's test, from two_clocks.v. The outputs are committed; rerun this after changing the design.
+set -eu
+here=$(cd "$(dirname "$0")" && pwd)
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+yosys -q -p "read_verilog $here/two_clocks.v; synth_ecp5 -top two_clocks -json $work/synth.json"
+cat > "$work/clocks.py" <<'PY'
+ctx.addClock("clk_a", 100)
+ctx.addClock("clk_b", 150)
+PY
+ROUTED_DELAYS="$work/delays.json" nextpnr-ecp5 --25k --package CABGA256 --speed 8 --json "$work/synth.json" \
+    --pre-pack "$work/clocks.py" --seed 1 \
+    --write "$work/routed.json" --report "$work/report.json" \
+    --post-route "$here/../../../flow/routed_delays.py" \
+    -q -l "$work/nextpnr.log"
+
+python3 - "$work" "$here" <<'PY'
+import json, sys
+work, here = sys.argv[1:]
+# Keep only what the check reads, so the fixture stays small.
+with open(f"{work}/routed.json") as handle:
+    design = json.load(handle)
+for module in design["modules"].values():
+    for key in list(module):
+        if key not in ("cells", "netnames"):
+            del module[key]
+    for cell in module["cells"].values():
+        for key in list(cell):
+            if key not in ("type", "connections", "port_directions"):
+                del cell[key]
+    for net in module["netnames"].values():
+        routing = "ROUTING" in net.get("attributes", {})
+        for key in list(net):
+            if key not in ("bits", "hide_name"):
+                del net[key]
+        if routing:
+            net["attributes"] = {"ROUTING": "kept"}
+for key in list(design):
+    if key != "modules":
+        del design[key]
+with open(f"{here}/routed.json", "w") as handle:
+    json.dump(design, handle, indent=0, sort_keys=True)
+with open(f"{work}/report.json") as handle:
+    report = json.load(handle)
+with open(f"{here}/report.json", "w") as handle:
+    json.dump({"critical_paths": report["critical_paths"]}, handle, indent=0, sort_keys=True)
+with open(f"{work}/delays.json") as handle:
+    delays = json.load(handle)
+with open(f"{here}/delays.json", "w") as handle:
+    json.dump(delays, handle, indent=0, sort_keys=True)
+PY
