@@ -67,7 +67,7 @@ SRAM clock to output low-Z tCLZ, high-Z tCHZ              1.3 min, 3.0    *(assu
 Flight, forwarded clock to its SRAM, tFc                  0.7 to 0.9      *(assumed)*
 Flight, address and control from bank 6 to both, tFa      1.0 to 1.6      *(assumed)*
 Flight, data, tFd                                         0.5 to 0.9      *(assumed)*
-FPGA output register or ODDRX1F to pad, tOUT             1.6 to 3.2      *(assumed)*
+FPGA output register or ODDRX1F to pad, tOUT              1.6 to 3.2      *(assumed)*
 FPGA pad to input register, tIN                           0.5 to 1.1      *(assumed)*
 FPGA input register setup, hold                           0.2, 0.3        *(assumed)*
 Skew between outputs on sram_clk and sram_fwd_clk         +/-0.4          *(assumed)*
@@ -118,15 +118,21 @@ The read latency is therefore 4 cycles to the input register, before the transpo
 stages and ECC.
 
 Bus turnaround. Between the last read data and the first write data the ring
-manager leaves one idle cycle. The SRAM releases the bus tCHZ after its edge
-*a* + 3, and the FPGA starts driving at ``sram_clk`` edge *a* + 4. At the SRAM pins
-the gap is T - phi - tCHZ - skew + tFd(min) - tFc(max) = 6.667 - 3.125 - 3.0 - 0.4
-- 0.4 = -0.26 ns in the worst case and +0.44 ns with nominal flight times and no
-skew. So under the assumed figures the drivers may overlap for up to 0.26 ns in the
-idle cycle. Nothing samples the bus then, but if the real figures keep the overlap,
-a second idle cycle on read-to-write changes (8 words in 10 cycles, 7.7 Gb/s, still
-above the 4.8 Gb/s capture peak) removes it. From write to read the gap is more than
-9 ns.
+manager leaves two idle cycles. The SRAM releases the bus tCHZ after its edge
+*a* + 3, where *a* is the edge of the last read, and the FPGA starts driving at
+``sram_clk`` edge *a* + 5. At the SRAM pins the gap is
+2T - phi - tCHZ - skew + tFd(min) - tFc(max) = 13.333 - 3.125 - 3.0 - 0.4 - 0.4
+= 6.41 ns in the worst case. With a single idle cycle it was T less, -0.26 ns,
+so under the assumed figures the drivers could overlap for up to 0.26 ns, and
+the board must not depend on that. From write to read one idle cycle stays, and
+the gap is more than 9 ns.
+
+The second idle cycle costs bandwidth only where a write follows a read. If
+every burst paid two idle cycles, 8 words would take 10 cycles, 7.68 Gb/s of
+the 9.6 Gb/s peak. That floor is above the 4.4 Gb/s of worst-case capture and
+1.6 Gb/s of replay that the owner's budget gives (6.0 Gb/s), and above the
+7.5 Gb/s of tap bursts and replay counted in ring bytes. The ring manager
+chapter shows the rates measured in its unit testbench.
 
 Emulator link
 -------------

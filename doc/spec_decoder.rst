@@ -93,19 +93,34 @@ record, which write nothing, so the samples can only understate the room by
 what the reader took meanwhile.
 
 A dropped record adds one to the overflow count (saturating at 65,535) and to
-the overflow counter register. The count travels in the entry of the next
-admitted record, and the reader sends it as an overflow event just before
-that record's header, with the record's stamp. The count then restarts from
-zero. Receiver events and filter events that come in between go out on their
-own and leave the count waiting. A receiver event, filter event or gap event
-of a dropped record that finds the entry FIFO full is lost and counted like a
-dropped record.
+the overflow counter register. A receiver event, filter event or gap event of
+a dropped record that finds the entry FIFO full is lost and counted like a
+dropped record. The count then leaves the writer in one of two ways, and
+restarts from zero:
+
+* in the next entry that the writer stores, whatever it is (an admitted
+  record, a receiver event, a filter event, or the gap event of a record that
+  the filter drops). The reader sends it as an overflow event just before
+  that entry, with the entry's stamp.
+* as an overflow event entry of its own, with ``time_now``, in the first
+  writer cycle in which the entry FIFO has 3 free entries and no other entry
+  is written. The cycle before a decision is skipped, because the decision's
+  room was sampled without that entry.
+
+Either way the event follows the last lost item and comes before every item
+stored after it, so a count never waits for a record that may not come, such
+as after a capture stop or ahead of records that the filter drops.
 
 As an example, with ``rec_ready`` held low, 20 records without payload arrive.
 The first header moves into the output register, records 2 to 15 fill 14
 entries and records 16 to 20 are dropped. Once the consumer takes records
-again, records 2 to 15 go out, and an overflow event with count 5 and the
-stamp of record 21 goes out right ahead of record 21.
+again, the first entry taken leaves 3 free, so the overflow event with count 5
+is stored behind record 15. It goes out after record 15
+whether or not record 21 ever arrives.
+
+A capture stop makes the compressor discard whatever the decoder still holds
+behind the record in progress, so a count stored behind queued records at the
+stop goes the same way as those records. The ring's end event marks the stop.
 
 Sequence check
 --------------
@@ -179,24 +194,24 @@ block 4 for link B), selected by ``reg_select``, with the offset in
 zero when the read was not addressed to the block. Offsets not listed read as
 zero and ignore writes.
 
-==============  ======  ========================================================
-Offset          Access  Content
-==============  ======  ========================================================
-``0x000``       R       ``[7:0]`` number of terms, ``[8]`` direction
-``0x001``       RW      write ``[0]`` = 1 requests a commit; reads ``[0]`` request pending, ``[15:8]`` generation
-``0x002``       RW      ``[1:0]`` default action (shadow)
-``0x004``       R       records admitted into the FIFO
-``0x005``       R       records dropped by the filter
-``0x006``       R       runts
-``0x007``       R       sequence-gap events
-``0x008``       R       records and events dropped for lack of room
-``0x009``       R       ``[7:0]`` generation
-``0x00A``       R       ``[0]`` commit request pending
-``0x00B``       R       ``[11:0]`` payload FIFO level in DWs, ``[20:16]`` entry FIFO level
-``0x100 + 16t`` RW      term ``t`` value, header DW0 (DW1 to DW3 at ``+1`` to ``+3``)
-``0x104 + 16t`` RW      term ``t`` mask, header DW0 (DW1 to DW3 at ``+5`` to ``+7``)
-``0x108 + 16t`` RW      term ``t`` control: ``[0]`` enable, ``[5:4]`` action
-==============  ======  ========================================================
+===============  ======  ========================================================
+Offset           Access  Content
+===============  ======  ========================================================
+``0x000``        R       ``[7:0]`` number of terms, ``[8]`` direction
+``0x001``        RW      write ``[0]`` = 1 requests a commit; reads ``[0]`` request pending, ``[15:8]`` generation
+``0x002``        RW      ``[1:0]`` default action (shadow)
+``0x004``        R       records admitted into the FIFO
+``0x005``        R       records dropped by the filter
+``0x006``        R       runts
+``0x007``        R       sequence-gap events
+``0x008``        R       records and events dropped for lack of room
+``0x009``        R       ``[7:0]`` generation
+``0x00A``        R       ``[0]`` commit request pending
+``0x00B``        R       ``[11:0]`` payload FIFO level in DWs, ``[20:16]`` entry FIFO level
+``0x100 + 16t``  RW      term ``t`` value, header DW0 (DW1 to DW3 at ``+1`` to ``+3``)
+``0x104 + 16t``  RW      term ``t`` mask, header DW0 (DW1 to DW3 at ``+5`` to ``+7``)
+``0x108 + 16t``  RW      term ``t`` control: ``[0]`` enable, ``[5:4]`` action
+===============  ======  ========================================================
 
 Counters are 32 bits, count from reset and wrap. Reads of term registers
 return the shadow values. Value and mask registers are not reset, because
@@ -259,8 +274,5 @@ more block RAM and queue space than the 4,096 flip-flops it saves.
 Known limitations
 -----------------
 
-An overflow count waits for the next admitted record. When capture stops, or
-the filter drops everything that follows, the count never reaches the ring,
-although the counter register still shows it. The decoder takes about 4,900
-LUT4 against the owner's estimate of 3,500 per decoder, and five DP16KD
-against two.
+The decoder takes about 4,900 LUT4 against the owner's estimate of 3,500 per
+decoder, and five DP16KD against two.

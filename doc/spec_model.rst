@@ -209,10 +209,14 @@ Decoder
    history rules cover the record and header-only actions.
 9. Ahead of a record the beats come in this order: filter event, overflow
    event, header. The sequence-gap event comes right after the record's end
-   beat. A waiting overflow count goes out only ahead of the next admitted
-   record, so receiver and filter events pass it.
+   beat. A waiting overflow count goes out just before the next item that
+   the decoder stores (record, receiver event, filter event or the gap event
+   of a record that the filter drops), or before the end event at a stop. The
+   RTL may send it earlier, on its own, once its entry FIFO has room. That is
+   the same place in the stream, but with ``time_now`` as its stamp, and a
+   loss after it then gives a second overflow event.
 10. A gap event carries the stamp of the record that shows the gap. An
-    overflow event carries the stamp of the first record that finds room. A
+    overflow event carries the stamp of the item that it precedes. A
     filter event carries the time of the commit, which the model takes from
     its caller (by default the stamp of the record before which it takes
     effect). The testbench compares these with the stamp tolerance.

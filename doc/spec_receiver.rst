@@ -61,7 +61,8 @@ three cycles behind the CRC.
 
 A record ends with a framing error when it has an odd word count, fewer than 5
 DWs, a word with an invalid frame code inside it, or a START before its IDLE.
-The START then opens the next record. A record that reaches a 1,032nd DW is
+The START then opens the next record. An invalid word ends the record in its
+own cycle, like an IDLE, and the BODY words after it fall outside any record. A record that reaches a 1,032nd DW is
 ended with a framing error at that point, and its remaining words are ignored
 up to the next START. BODY words outside a record are ignored. Because DWs go
 out one DW late, a record cut short has delivered every DW that it started
@@ -87,17 +88,35 @@ Tag    Entry     Payload
 
 The tag is in bits 50:49.
 
+The FIFO write side honours ``wr_ready``. If an entry ever finds the FIFO full,
+the sclk side drops that entry and every later one, and writes a lost entry as
+soon as there is room, so the core side takes the link down with reason 1 and
+the ring gets a loss event. The lock sequence then resets the ``sclk`` domain,
+which clears the condition. Status bit 7 records the overrun until the next
+core reset. By rate this never happens while the core side reads, and the
+receiver testbench forces it by holding the core side's read.
+
 Stamp
 -----
 
 The ``time_gray`` register of ``time_base`` is synchronized into ``sclk``
-with two flops. Only one bit changes per tick, so every sample is the old or
-the new value. The framing logic writes the synchronized value into the start
-entry of every record. The core side converts it to binary in two pipeline
-stages (XOR windows of 4, then 16, then 48 bits) and subtracts the forwarding
-delay of the prefix DW in the third stage, modulo 2^48. Doing the conversion in
-``core_clk`` gives the same stamp as converting in ``sclk`` and keeps the
-48-bit arithmetic off the 150 MHz clock.
+with two flops. It counts a free-running tick that a preload of the time base
+never touches, so only one bit changes per tick, even at a preload, and every
+sample is the old or the new value. The framing logic writes the synchronized
+value into the start entry of every record. The core side converts it to
+binary in two pipeline stages (XOR windows of 4, then 16, then 48 bits), adds
+the offset of ``time_now`` against the free-running tick and subtracts the
+forwarding delay of the prefix DW in the third stage, modulo 2^48. Doing the
+conversion in ``core_clk`` gives the same stamp as converting in ``sclk`` and
+keeps the 48-bit arithmetic off the 150 MHz clock.
+
+The offset comes from ``time_gray`` itself, converted to binary in ``core_clk``
+and paired with ``time_now`` of the same tick, three cycles after the tick. A
+preload moves the offset in one step, so a record converted before the step
+is stamped in the old time base and one converted after it in the new one,
+and no stamp mixes the two. A Gray copy of ``time_now`` itself would change
+many bits at a preload, and a START sampled while they settle could take a
+stamp from neither time base.
 
 The time base is sampled 3 to 5 ticks after the first bit of the START word
 reaches the pins (receiver unit testbench), and the top-level smoke run saw
@@ -167,12 +186,16 @@ assumes this. The core side reads everything that the FIFO's write pointer
 shows before the heartbeat timeout, so the loss does not depend on
 ``core_clk``.
 
-A directed Icarus testbench, not yet part of ``run.sh``, stopped the clock
-after each of 53 word positions around two 12-DW records, with words
-beginning on rising and on falling edges, and relocked after every stop.
-Every stop lost exactly 10 words at offsets 0, 1 and 2 (34, 32 and 19 stops)
-and 9 at offset 3 (21 stops). The latency of the device's own gearing has not
-been measured, so the count holds for the simulation models.
+The directed testbench ``link_rx_stop_tb.v`` checks this count. It stops the
+clock after each of 53 word positions of a window of two idle words, a 12-DW
+record, one idle word, a second 12-DW record and two idle words, checks every
+beat against the rule of the Clock stop section and relocks after every stop.
+``run.sh`` runs it with words beginning on rising edges (13 stops at offset 0
+and 40 at offset 2, each losing 10 words) and on falling edges (40 stops at
+offset 1 losing 10 words and 13 at offset 3 losing 9). With a count of 11
+words in its expectation it fails 19 of the 53 stops. The latency of the
+device's own gearing has not been measured, so the count holds for the
+simulation models.
 
 Lock sequencer
 --------------
@@ -277,7 +300,7 @@ Signal            Width  Dir   Meaning
 ``relock``        1      in    one-cycle request, link down with reason 3 and relock
 ``scan_start``    1      in    one-cycle request to start an eye scan
 ``test_rst``      1      in    receiver test reset, level
-``status``        8      out   0 link up, 1 aligned, 2 scan busy, 3 scan done, 5:4 word offset, 6 scan aborted
+``status``        8      out   0 link up, 1 aligned, 2 scan busy, 3 scan done, 5:4 word offset, 6 scan aborted, 7 record FIFO overrun
 ``counters``      224    out   seven 32-bit counters, counter ``n`` in bits ``32n+31:32n``
 ``scan_map``      640    out   pair ``p`` in bits ``128p+127:128p``, bit ``t`` for tap ``t``
 ================  =====  ====  ========================================================
@@ -294,7 +317,9 @@ n      Counter             Counts
 6      records             record end beats, truncated ones included
 =====  ==================  ===================================================
 
-Counters wrap and are cleared only by ``core_rst``.
+Counters wrap and are cleared only by ``core_rst``. Each one counts a cycle
+after its beat or event, from a registered flag, so that the counter adders
+stay off the link-state logic of the output stage.
 
 Clock crossings
 ---------------
@@ -366,13 +391,16 @@ in which an empty FIFO could show an old word, and no run hit it.
 
 The receiver testbench drives the pins bit by bit at 600 Mb/s with pair skews
 of 0 to 400 ps, a forwarded clock that reaches the gearing 1 ns late and drifts
-between -150 and +150 ppm, and a time base that wraps during the test. It sends
-about 300 records from 1 to 1,040 DWs and checks every beat against the sent
-record. It covers CRC errors one to three in a row, four in a row taking the
-link down, each framing error, a clock stop inside a record, lost frame codes
-inside a record, a relock request, a test reset followed by a relock request in
-its first cycle, an eye scan checked against the eye computed from the skews,
-and a core reset in mid-traffic. Planted faults in the residue, the stamp
+between -150 and +150 ppm, and the image's ``time_base``, which wraps during
+the test. Every bit of ``time_gray`` reaches the receiver with its own delay of
+up to 3 ns. It sends about 830 records from 1 to 1,040 DWs and checks every
+beat against the sent record. It covers CRC errors one to three in a row, four
+in a row taking the link down, each framing error, a single invalid frame code
+inside a record, eight of them in a row taking the link down, a clock stop
+inside a record, a forced overrun of the record FIFO, 411 preloads of the time
+base under traffic, a relock request, a test reset followed by a relock request
+in its first cycle, an eye scan checked against the eye computed from the
+skews, and a core reset in mid-traffic. Planted faults in the residue, the stamp
 subtraction, the truncated status, the DW limit, the count of bad records, the
 Gray conversion and the delay stepping each fail the testbench. A lock after 3
 valid words instead of 4 passes it, so a directed testbench of ``link_rx_align``

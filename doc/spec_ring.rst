@@ -166,10 +166,13 @@ order is fixed:
 3. the host port, for a single word.
 
 When both writers, or both readers, are ready they alternate. A burst is 8
-cycles, a host access one. Each change between reading and writing costs one
-idle cycle, taken by issuing nothing for a cycle and choosing again in the
-next one. A writer that becomes ready during that cycle therefore still goes
-first, so capture writes always win over reads. The host port only uses cycles
+cycles, a host access one. A change from writing to reading costs one idle
+cycle and a change from reading to writing two, taken by issuing nothing and
+choosing again. The second idle cycle is there because under the SRAM
+interface budget the SRAM may still drive the data pins for up to 0.26 ns
+after the FPGA starts driving the first write word, and the board must not
+depend on that overlap. A writer that becomes ready during the idle cycles
+still goes first, so capture writes always win over reads. The host port only uses cycles
 in which neither writer nor reader is ready, and a replay reader only cycles
 that no writer claims. Under a sustained load above the SRAM's rate the lower
 clients wait without limit. That cannot happen to capture, whose worst case is
@@ -179,8 +182,8 @@ queued 32 bursts each).
 
 As an example, with writer A ready, reader B ready and the SRAM writing, the
 arbiter issues 8 words of writer A, one idle cycle, 8 words of reader B. If
-writer B becomes ready during reader B's burst, the next cycles are one idle
-cycle and 8 words of writer B.
+writer B becomes ready during reader B's burst, the next cycles are two idle
+cycles and 8 words of writer B.
 
 The arbiter chooses one cycle ahead. In each cycle it works out from the
 registered readiness which client the next cycle may start and registers the
@@ -240,10 +243,13 @@ c7     35, 36, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51, 52, 5
 
 The table is printed by ``tb/unit/ring/hsiao_columns.py --rst`` from the rule,
 and the same script gives the testbench its reference columns. The stored word
-is the data in bits 63:0 and check bit *j* in bit 64 + *j*.
+is the data in bits 63:0 and check bit *j* in bit 64 + *j*, with check bits 0
+and 1 inverted. A stored word is therefore the XOR of the columns of its set
+data bits with 03 in bits 71:64, so the all-zero data word is stored as
+03 in its check bits.
 
-The decoder recomputes the check bits from the 64 data bits it reads and XORs
-them with the 8 it reads, which gives the syndrome *s*.
+The decoder recomputes the check bits from the 64 data bits it reads, XORs
+them with the 8 it reads and with 03, which gives the syndrome *s*.
 
 =========================================  =================================================
 Syndrome                                   Result
@@ -256,10 +262,11 @@ anything else                              uncorrectable, data passed on unchang
 
 Every single error is corrected and every double error gives an even, nonzero
 syndrome, which no column has. Triple errors are either flagged or, when their
-syndrome equals a column, miscorrected, as in any SECDED code. An all-zero
-word is a valid code word, so a bus that reads as zero everywhere (the data pins
-have pull-downs) is not detected. All ones on all 72 pins gives the syndrome FF
-and is flagged.
+syndrome equals a column, miscorrected, as in any SECDED code. The inverted
+check bits keep a dead bus from reading as good data. The data pins have
+pull-downs, so a bus that nothing drives reads as zero on all 72 pins, which
+gives the syndrome 03. All ones on all 72 pins gives FC. Both are even, so both
+words are flagged as uncorrectable.
 
 The decoder has three stages. The first registers the syndrome. The second
 flips the data bit whose column matches it, and for each value of the high
@@ -313,17 +320,19 @@ small reset link keeps the two sides in step:
   after ``core_rst``.
 * It comes up only after both have been released, at least 23 cycles have
   passed (``READ_LATENCY + 19``, enough for every issued word to leave the
-  pipeline and retire) and the core side has seen it down. Every reset of the SRAM side is
+  pipeline and retire) and the core side has seen it down and registered its
+  void decision, three ``core_clk`` cycles later. Every reset of the SRAM side is
   therefore seen in ``core_clk``, however short.
 * ``sram_domain_in_reset`` is the SRAM side's state as seen in ``core_clk``.
 
 A reset of the SRAM domain alone goes as follows, with the figures of the unit
 testbench:
 
-1. The arbiter stops issuing at once. Words already issued finish their data
-   phase, because the pipeline behind the arbiter has no reset, so the SRAM
-   never stores a write without its data. The rest of any burst in progress is
-   lost.
+1. The arbiter stops issuing at once. ``sram_phy`` deselects the SRAMs at
+   once, so commands still in the transport stages are dropped. Words whose
+   command has left the pins finish their data phase, because the data path
+   has no reset, so the SRAM never stores a write without its data. The rest
+   of any burst in progress is lost.
 2. Two or three ``core_clk`` cycles later ``sram_domain_in_reset`` rises, and
    from that cycle no core port takes or gives a word: ``wr_ready``,
    ``rd_req_ready`` and ``rd_valid`` are low. ``sram_gap`` pulses once, one
@@ -338,7 +347,8 @@ testbench:
 The clients must act on ``sram_gap``. A writer has lost every word that it
 handed over since its last burst that reached the SRAM, up to the 512 words of
 its FIFO and 16 of its staging buffer, and it must start again at a burst
-boundary. The staging buffer finds burst boundaries and burst addresses only
+boundary. The ring manager marks the blocks of those words itself, as section
+Lost bursts describes. The staging buffer finds burst boundaries and burst addresses only
 by counting words from the first one after the flush, so a writer that went on
 in the middle of a burst would shift every later burst of its ring, and each
 would be written at an address made of the wrong words. The ring writer
@@ -349,57 +359,102 @@ into one ``sram_gap``.
 
 A reset of the core domain alone takes the SRAM side down with it, because
 the staging buffers and read room counts belong to the core side's clients.
-It raises no ``sram_gap``. The ports take requests again once the SRAM side is
-back, 20 or 21 ``core_clk`` cycles after ``core_rst`` fell in the unit testbench,
-depending on the phase between the clocks. A reset of both (PLL lock loss)
-behaves as power-up.
+It raises no ``sram_gap`` and voids nothing. The ports take requests again
+once the SRAM side is back, 20 or 21 ``core_clk`` cycles after ``core_rst`` fell
+in the unit testbench, depending on the phase between the clocks. A reset of
+both (PLL lock loss) behaves as power-up.
+
+Lost bursts
+~~~~~~~~~~~
+
+A burst that the ring manager has taken whole from a writer but not yet
+issued to the SRAM is lost in a reset of the SRAM side. The ring writer voids
+only the block it is writing, so a lost burst in an earlier block would leave
+a hole behind a good header. The ring manager therefore sets the void bit
+(bit 62 of word 1) of every block that holds a lost burst.
+
+Each whole burst that a writer hands over gets a 7-bit number, counted in
+``core_clk`` and carried in the spare FIFO bits of its words 3 and 4, and the
+core side keeps the block of each number in a table of 128 entries. The SRAM
+side keeps the count of the bursts written. ``sram_phy`` presets CE and WE as
+soon as ``sram_rst`` rises, which drops every command still on its way to the
+pins, so a burst counts as written only when its last word left the command
+register four cycles ago and ``sram_rst`` stayed low since, by which time its CE
+is out of the I/O register. Only a core reset clears the counts. At ``sram_gap`` the core
+side takes that count, and the bursts numbered from it up to the last one
+taken are lost. They are at most 66 (the FIFO and the staging buffer), so they
+lie in at most two blocks, the block of the first and that of the last. Both
+are voided, once if they are the same. The numbering then goes on from the
+count of bursts written.
+
+The decision is registered two cycles after ``sram_gap``, and the SRAM side
+comes up only after it has seen that edge, so the decision has settled when it
+is read. When the SRAM side is back, a small engine reads word 1 of each
+block to void, sets bit 62 and writes the word back, through the host port's
+registers and its slot in the arbiter. A host request waits while it runs.
+In the unit testbench, a reset with both writer FIFOs full lost 65 bursts of
+each writer, over two blocks each, and all four blocks were voided within a few
+microseconds.
+
+As an example, writer A has its FIFO full and is at word 200 of block 19 when
+the SRAM side is reset. The bursts lost start at about word 700 of block 18.
+The ring manager sets the void bit of blocks 18 and 19, and the ring writer
+rewrites the first burst of block 19 as void and goes on at block 20.
+
+A block whose first burst was lost holds an old header, and the engine sets the
+void bit in it too. The read-modify-write and the ring writer's own rewrite of
+the same block can pass each other, but both set the void bit, so the result is
+void either way. A second reset of the SRAM side before the engine has finished
+drops the blocks that it had not yet written, and they keep their holes.
 
 Bandwidth
 ---------
 
 The budget is counted in ring bytes, as the architecture's SRAM budget asks.
 
-=================================================  ==============
-Item                                               Figure
-=================================================  ==============
-SRAM peak, 64 bits at 150 MHz                      9.6 Gb/s
-Usable with 8-word bursts and one idle cycle each  8/9 of peak, 8.53 Gb/s
-Capture, both directions at tap burst rate         2 x 2.4 = 4.8 Gb/s
-Left for replay and the host                       3.73 Gb/s
-Replay at the emulator link cap                    up to 2.7 Gb/s
-Margin                                             1.03 Gb/s
-=================================================  ==============
+==========================================================  ==============
+Item                                                        Figure
+==========================================================  ==============
+SRAM peak, 64 bits at 150 MHz                               9.6 Gb/s
+Usable if every burst paid two idle cycles                  8/10 of peak, 7.68 Gb/s
+Capture, both directions at wire rate (owner's figure)      4.4 Gb/s
+Replay at the emulator link cap (owner's figure)            1.6 Gb/s
+Margin on the owner's figures                               1.68 Gb/s
+Capture, both directions at tap burst rate                  2 x 2.4 = 4.8 Gb/s
+Replay at the emulator link cap, in ring bytes              up to 2.7 Gb/s
+Margin on ring bytes                                        0.18 Gb/s
+==========================================================  ==============
 
-Capture takes 56 % of the usable rate. A capture burst waits at most for one
-read burst, two idle cycles and the cycle in which the arbiter chooses ahead,
-11 cycles or 73 ns, during which a writer at 2.4 Gb/s gains 3 words against
-its 512-word FIFO.
+The usable figure is a floor. Two idle cycles follow only a read that a write
+follows, and a write that a read follows costs one, so alternating bursts give
+16 words in 19 cycles (8.08 Gb/s), and bursts of one direction follow each other
+without a gap. Capture takes 63 % of the floor at tap burst rate. A capture
+burst waits at most for one idle cycle, one read burst, two idle cycles and
+the cycle in which the arbiter chooses ahead, 12 cycles or 80 ns, during which
+a writer at 2.4 Gb/s gains 3 words against its 512-word FIFO.
 
 The unit testbench measured the rates at the pins (``sh tb/unit/ring/run.sh
 sim``, windows of 80 us and 30 us):
 
-==============================================  =======  =======  ==========
-Load                                            Writes   Reads    Idle cycles
-==============================================  =======  =======  ==========
-writers at 2 x 2.4 Gb/s, readers unthrottled    4.82     4.08     7.3 %
-writers at 2 x 2.4 Gb/s, readers at 2.7, host   4.79     2.80     20.9 %
-writers unthrottled, readers unthrottled        9.60     0.00     0 %
-==============================================  =======  =======  ==========
+==============================================  =======  =======  ===========  ==========
+Load                                            Writes   Reads    Idle cycles  Before
+==============================================  =======  =======  ===========  ==========
+writers at 2 x 2.4 Gb/s, readers unthrottled    4.81     3.81     10.2 %       4.82, 4.08
+writers at 2 x 2.4 Gb/s, readers at 2.7, host   4.79     2.85     20.4 %       4.79, 2.80
+writers unthrottled, readers unthrottled        9.60     0.00     0 %          9.60, 0.00
+==============================================  =======  =======  ===========  ==========
 
-Rates are in Gb/s. In the first row the SRAM carried 8.90 Gb/s, more than
-8/9 of peak, because the readers often follow each other without a turnaround.
-The read rates depend by a few hundredths on how the writers' bursts happen to
-fall against the reads, which shifts with any change of timing. With the
-start of ``sram_clk`` delayed by 0, 0.7, 1.9 and 3.1 ns in a copy of the
-testbench, the first row read 4.06 to 4.12 Gb/s (mean 4.10) with one transport
-stage and a two-stage decoder, 4.08 to 4.11 Gb/s (mean 4.10) with two stages
-and an arbiter that chose in the same cycle, and 4.08 to 4.13 Gb/s (mean 4.10)
-with the design described here. The second row read 2.81 to 2.82 Gb/s in the
-first two and 2.80 to 2.82 Gb/s in the last, with a mean of 2.81 in the last
-two.
-Writers never waited for ``wr_ready`` at the tap burst rate. With both writers
-offering more than the SRAM can take, the writes fill every cycle and the
-readers get nothing, as the priority intends.
+Rates are in Gb/s, and the last column gives writes and reads with one idle
+cycle at every turnaround. In the first row the SRAM carried 8.62 Gb/s, above
+the floor of 7.68 Gb/s, because the readers often follow each other without a
+turnaround. The testbench fails if the pins carry less than 7.68 Gb/s there,
+or capture writes less than 4.75 Gb/s. Over a whole run it counted 1,415
+changes from reading to writing after two idle cycles, 39 after three and none
+after fewer. The read
+rates depend by a few hundredths on how the writers' bursts happen to fall
+against the reads. Writers never waited for ``wr_ready`` at the tap burst rate.
+With both writers offering more than the SRAM can take, the writes fill every
+cycle and the readers get nothing, as the priority intends.
 
 Clock crossings
 ---------------
@@ -416,6 +471,8 @@ status copy                  SRAM to core     toggle through ``sync_bit``, 85 he
 status copy taken            core to SRAM     ``sync_bit``                                  single bit
 SRAM side down               SRAM to core     ``sync_bit``                                  single bit
 core hold, echo              core to SRAM     ``sync_bit``, twice                           single bits
+bursts written A and B       SRAM to core     14 held bits, read at ``sram_gap``            stop a ``sram_clk`` cycle after the SRAM side goes down
+void decision                core to SRAM     48 held bits, read as the SRAM side comes up  settle within 2 ``sram_clk`` periods of the echo
 ===========================  ===============  ============================================  ============================================
 
 The held bits of a toggle handshake change only when the toggle itself changes
@@ -434,16 +491,17 @@ Out of context (``python3 flow/ooc.py ring_manager``, yosys ``synth_ecp5
 nextpnr-ecp5 with the same options, ``--seed`` 2 or 3, on the netlist it wrote.
 The first three columns give ``sram_clk`` for the design with one transport
 stage and a two-stage decoder, for two stages with a three-stage decoder and
-an arbiter that chose in the same cycle, and for the design described here.
-Figures are in MHz.
+an arbiter that chose in the same cycle, and for the arbiter choosing a cycle
+ahead with the 512-word FIFOs on PDPW16KD (commit ``ab6cadf``). Figures are in
+MHz.
 
-=======  ============  ============  =====  ==================
-Seed     One stage     Same cycle    Now    ``core_clk``, now
-=======  ============  ============  =====  ==================
-1        206.0         209.2         220.4  209.7
-2        200.4         218.5         203.9  206.0
-3        186.9 (miss)  212.2         203.5  214.0
-=======  ============  ============  =====  ==================
+=======  ============  ============  ========  ====================
+Seed     One stage     Same cycle    ab6cadf   ``core_clk``, ab6cadf
+=======  ============  ============  ========  ====================
+1        206.0         209.2         220.4     209.7
+2        200.4         218.5         203.9     206.0
+3        186.9 (miss)  212.2         203.5     214.0
+=======  ============  ============  ========  ====================
 
 With one stage, the syndrome register to the flags was the worst ``sram_clk``
 path on seeds 1 and 2. With the arbiter choosing in the same cycle, the worst
@@ -457,15 +515,39 @@ response and to the space flag of a return FIFO, 4.5 to 4.9 ns with 3.1 to
 has no pins, so it cannot show the crossings that the transport stages are
 for. Only the full place and route times those.
 
+Since the 512-word FIFOs went back to inferred block RAM with an output
+register in the fabric, ``sram_clk`` misses 200 MHz out of context. The worst
+path runs from a DP16KD read port to that register, 4.26 ns of clock to output
+and 1.3 to 1.9 ns of routing, and no logic. The second idle cycle, the void
+engine and the burst tables do not lie on it.
+
+=======  ======================  ======================
+Seed     Before the void engine  Now
+=======  ======================  ======================
+1        180.6, 181.0            182.8, 180.5
+2        180.7, 174.5            166.1, 166.7
+3        167.9, 182.2            166.6, 166.7
+=======  ======================  ======================
+
+Each cell gives ``sram_clk`` and then ``core_clk`` in MHz, before and after
+the changes for the second idle cycle, the inverted check bits, the void of
+lost bursts and the two-step Gray conversion in the FIFOs. On ``core_clk`` the first version of the void decision, which read
+the burst table and compared in the cycle of the gap, reached 119.7 MHz, so the
+decision now takes three registered steps.
+
 =========================  =========  ==================
 Resource                   Used       Owner's estimate
 =========================  =========  ==================
-LUT4                       1,906      3,000
-of which carry             278
-of which LUT RAM           324
-flip-flops                 2,528
+LUT4                       2,587      3,000
+flip-flops                 3,059
+LUT RAM write cells        102
 DP16KD                     8          8
 =========================  =========  ==================
+
+The burst tables (two of 128 entries of 11 bits in LUT RAM), the void engine
+and the two-step Gray conversion of the FIFOs added 673 LUT4, 48 LUT RAM write
+cells and 261 flip-flops to the 1,914 LUT4, 54 write cells and 2,798
+flip-flops of the design before.
 
 The second transport stage, the third decoder stage and the longer read tags
 added 419 flip-flops and 30 LUT4 to the 2,100 and 1,876 of the design before.
@@ -484,34 +566,42 @@ its register in the fabric.
 Verification
 ------------
 
-``tb/unit/ring/run.sh`` lints both modules with Verilator and runs the unit
-testbench in Icarus with two ``sram_zbt`` models behind assumed board delays
-(4.0 ns out, 1.0 ns in). The testbench checks every word that a reader or the
-host reads against its own record of the writes, compares the SRAM contents with
-its own encoder, checks one idle cycle at every change of direction and bursts
-of exactly 8 at the pins, counts bus contention and writes without data in the
-SRAM models, and flags any unknown control output after the first reset. A run
-takes about 2.5 minutes. It covers the fill at full rate, single errors in data
-and check bits, double errors in one and across both SRAMs with the counters and
-the last address, a host write and read, the loads in the bandwidth table, an
+``tb/unit/ring/run.sh`` lints both modules with Verilator and runs two
+testbenches in Icarus. The first drives ``ecc_secded`` alone. It compares the
+encoder with the reference columns on 258 data words, then decodes the all-zero
+and the all-one word, and on four data words every single error on the 72 bits
+and every one of the 2,556 double errors, 10,518 words in all, checking the
+data, the corrected flag and the uncorrectable flag each on its own. It takes
+under a second.
+
+The second is the unit testbench of the ring manager with two ``sram_zbt``
+models behind assumed board delays (4.0 ns out, 1.0 ns in). It checks every
+word that a reader or the host reads against its own record of the writes,
+compares the SRAM contents with its own encoder, checks one idle cycle from a
+write to a read, two from a read to a write and bursts of exactly 8 at the
+pins, counts bus contention and writes without data in the SRAM models, and
+flags any unknown control output after the first reset. A run takes about 3.5
+minutes. It covers the fill at full rate, a single error on every one of the
+72 bits and double errors on 144 pairs, each read by the host with both flags
+checked, an all-zero and an all-one word, the counters and the last address, a
+host write and read, the loads in the bandwidth table with the rate floor, an
 SRAM reset of 30 cycles with a host read in flight when it comes, one posted
 during it and one in the first cycle after it, a one-cycle SRAM reset while the
 last word of a read burst is at the pins, a core reset with a host read in its
-first cycle, a check that every client moves data within 2,000 cycles after each
-reset, and a final read back of everything written. Six faults, each planted in
-a copy of the RTL, made it fail: no idle cycle before a write, another column
-rule, a read tag one stage short, a drain time of one cycle, no ``sram_gap``
-pulse, and a wrong error code in the SRAM side's answer to a request cut off by
-a reset. A read tag one stage short still makes it fail with the present
-pipeline.
+first cycle, an SRAM reset with both writer FIFOs full, a check that every
+client moves data within 2,000 cycles after each reset, and a final read back
+of everything written. After each SRAM reset it finds the whole bursts that
+were taken and never written and requires the void bit in exactly the blocks
+that hold one (133 bursts and 8 blocks in a run).
 
-The testbench does not put a single error on every bit, so it missed a planted
-fault that dropped the partial flag of high nibble F (data bits 59 and 60) from
-the uncorrectable flag. The three-stage decoder was therefore compared once with
-the two-stage decoder it replaced, one cycle apart, over all 256 syndromes and
-every single and double error, each for 40 random data words. The outputs
-matched, and the same comparison flagged the planted fault. It is not part of
-``run.sh``.
+Planted in a copy of the RTL, each of these faults made it fail: no idle cycle
+before a write, another column rule, a read tag one stage short, a drain time
+of one cycle, no ``sram_gap`` pulse, and a wrong error code in the SRAM side's
+answer to a request cut off by a reset. The partial flag of high nibble F
+(data bits 59 and 60) dropped from the flags, a fault that the testbench used
+to miss, now fails both testbenches. The design before the second idle cycle,
+the inverted check bits and the void engine fails the ring manager testbench
+on each of the three.
 
 The board delays, the forwarded clock phase and the SRAM timing of the
 model are assumptions, and the real figures belong to the SRAM interface budget.

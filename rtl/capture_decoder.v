@@ -431,7 +431,6 @@ module capture_decoder #(
     reg         overflow_pending;
     reg  [15:0] overflow_count;
 
-    wire admit         = w_decision && decision_admit;
     wire overflow_drop = w_decision && !decision_drop && !decision_admit;
     wire end_good      = w_end && open && !overflowed && w_status == 2'd0;
 
@@ -441,6 +440,13 @@ module capture_decoder #(
     reg  drop_gap_armed;
     wire gap_now   = end_good && open_jump;
     wire gap_alone = w_end && w_status == 2'd0 && drop_gap_armed;
+
+    // A waiting overflow count rides ahead of the next entry written, or goes
+    // in as an entry of its own once three entries are free, so it never
+    // waits for a record that may not come. The cycle before a decision is
+    // left alone, because the decision's room was sampled without it.
+    wire flush_alone = overflow_pending && entry_room && !w_decision && !w_event && !w_marker &&
+                       !gap_alone && !ahead_decision;
 
     reg                   entry_write;
     reg                   lose_one;
@@ -463,13 +469,15 @@ module capture_decoder #(
             entry_stamp = w_word;
         end else if (w_marker) begin
             entry_header[18:0] = {EVENT_FILTER, 8'd0, w_word[7:0]};
+        end else if (flush_alone) begin
+            entry_header[18:0] = {EVENT_OVERFLOW, overflow_count};
         end else begin
             entry_header[18:0] = {EVENT_GAP, 4'd0, open_lost};
             entry_stamp = open_stamp;
         end
 
         entry_data = {decision_count, decision_only, decision_seq, entry_stamp, entry_header,
-                      overflow_count, w_decision && overflow_pending, entry_is_event};
+                      overflow_count, overflow_pending && !flush_alone, entry_is_event};
     end
 
     // Decisions, receiver events, filter markers and the gap event of a
@@ -482,6 +490,8 @@ module capture_decoder #(
         end else if (w_event || w_marker || gap_alone) begin
             entry_write = !entry_full;
             lose_one    = entry_full;
+        end else if (flush_alone) begin
+            entry_write = 1'b1;
         end
     end
 
@@ -577,7 +587,7 @@ module capture_decoder #(
                 if (overflow_count != 16'hFFFF)
                     overflow_count <= overflow_count + 16'd1;
                 count_overflow <= count_overflow + 32'd1;
-            end else if (admit) begin
+            end else if (entry_write) begin
                 overflow_pending <= 1'b0;
                 overflow_count   <= 16'd0;
             end

@@ -96,10 +96,15 @@ module decompressor (
     wire [5:0] outstanding_next = outstanding + (request_taken ? 6'd8 : 6'd0) - (rd_valid ? 6'd1 : 6'd0);
     assign fetch_block_done = request_taken && fetch_burst == 7'd127;
 
+    // Without a block limit the decode ends after one pass over the region,
+    // so a ring that has lost its end event cannot keep it circling.
+    reg  [31:0] pass_limit;
+
     always @(posedge core_clk) begin
+        pass_limit <= (block_limit != 32'd0) ? block_limit : {20'd0, region_blocks};
         fetch_room <= {1'b0, fifo_used} + {1'b0, outstanding} <= 7'd16;
-        fetch_limit_hit <= !start && block_limit != 32'd0 &&
-                           (fetch_block_done ? fetch_blocks == block_limit - 32'd1 : fetch_blocks == block_limit);
+        fetch_limit_hit <= !start &&
+                           (fetch_block_done ? fetch_blocks == pass_limit - 32'd1 : fetch_blocks == pass_limit);
     end
 
     always @(posedge core_clk) begin
@@ -273,7 +278,7 @@ module decompressor (
             feed_exhausted <= 1'b0;
             seek_stamp <= 48'd0;
         end else begin
-            block_limit_next <= block_limit != 32'd0 && blocks_entered == block_limit;
+            block_limit_next <= blocks_entered == pass_limit;
             if (word_pop) begin
                 word_index <= word_index + 10'd1;
                 word_zero <= word_index == 10'd1023;

@@ -5,7 +5,8 @@
 // rotated left by i - 56, so every check bit covers exactly 26 data bits. The
 // encoder is combinational. The decoder registers the syndrome in its first
 // stage, the corrected word and one partial flag per high syndrome nibble in
-// the second, and the flags in the third.
+// the second, and the flags in the third. Check bits 0 and 1 are stored
+// inverted, so that neither an all-zero nor an all-one word is a code word.
 module ecc_secded (
     input             clk,
 
@@ -44,6 +45,11 @@ module ecc_secded (
 
     localparam [511:0] COLUMNS = make_columns(8'h1F);
 
+    // A dead bus reads as zero through the pull-downs, which would be a valid
+    // word with plain check bits. With these two inverted it gives syndrome 03
+    // and an all-one word gives FC, both even and therefore uncorrectable.
+    localparam [7:0] INVERT = 8'h03;
+
     // data bits covered by one check bit
     function [63:0] row_mask;
         input [511:0] columns;
@@ -70,14 +76,14 @@ module ecc_secded (
     generate
         for (row = 0; row < 8; row = row + 1) begin : check_row
             localparam [63:0] MASK = row_mask(COLUMNS, row);
-            assign encode_check[row] = ^(encode_data & MASK);
+            assign encode_check[row] = ^(encode_data & MASK) ^ INVERT[row];
             assign recomputed[row]   = ^(decode_word[63:0] & MASK);
         end
     endgenerate
 
     // stage 1: syndrome
     always @(posedge clk) begin
-        syndrome  <= recomputed ^ decode_word[71:64];
+        syndrome  <= recomputed ^ decode_word[71:64] ^ INVERT;
         held_data <= decode_word[63:0];
     end
 

@@ -1,9 +1,9 @@
 // Record framing, CRC check and stamp sampling in the sclk domain
 //
-// Aligned words are grouped into records from START to the next IDLE, and
-// every DW but the last is passed on one DW late, so the CRC DW is never
-// forwarded. The CRC runs over every word of the record, CRC included, so a
-// good record leaves the fixed residue. At most one entry is written per
+// Aligned words are grouped into records from START to the next IDLE or
+// invalid frame code, and every DW but the last is passed on one DW late, so
+// the CRC DW is never forwarded. The CRC runs over every word of the record,
+// CRC included, so a good record leaves the fixed residue. At most one entry is written per
 // cycle: a start entry with the sampled Gray time, a DW, an end entry with the
 // check result, or a lost entry once the aligner has lost the frame codes.
 module link_rx_frame (
@@ -100,18 +100,17 @@ module link_rx_frame (
     reg [10:0] dw_count;
     reg        enough_dws;
     reg        at_limit;
-    reg        bad_word;
     reg        lost_sent;
 
     wire running   = active && !lost_3;
     wire start_now = running && start_3;
     wire body_now  = running && body_3 && in_record;
-    wire end_now   = running && idle_3 && in_record;
+    wire end_now   = running && (idle_3 || invalid_3) && in_record;
     wire lost_now  = active && lost_3 && !lost_sent;
     wire dw_now    = body_now && !odd_word && held_valid && !at_limit;
     wire limit_now = body_now && !odd_word && at_limit;
 
-    wire [1:0] end_code = (odd_word || bad_word || !enough_dws) ? END_FRAMING :
+    wire [1:0] end_code = (invalid_3 || odd_word || !enough_dws) ? END_FRAMING :
                           crc_good                              ? END_GOOD : END_CRC;
 
     always @(posedge sclk) begin
@@ -143,7 +142,6 @@ module link_rx_frame (
             dw_count   <= 11'd0;
             enough_dws <= 1'b0;
             at_limit   <= 1'b0;
-            bad_word   <= 1'b0;
         end else if (body_3 && in_record) begin
             if (odd_word) begin
                 held       <= {upper_half, data_3};
@@ -160,11 +158,10 @@ module link_rx_frame (
                 if (at_limit)
                     in_record <= 1'b0;
             end
-        end else if (idle_3) begin
+        end else if (idle_3 || invalid_3) begin
+            // an invalid code ends the record at once, and the BODY words
+            // after it are ignored up to the next START
             in_record <= 1'b0;
-        end else if (invalid_3 && in_record) begin
-            // invalid word inside a record: skipped, record marked bad
-            bad_word <= 1'b1;
         end
     end
 

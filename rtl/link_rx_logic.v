@@ -48,8 +48,9 @@ module link_rx_logic #(
 
     // The sclk reset is synchronous. While the link clock is stopped the
     // domain keeps its state, and the reset takes effect within two cycles
-    // of the clock's return, long before the sequencer releases it.
-    sync_bit sclk_reset_sync (.clk(sclk), .rst(1'b0), .d(sclk_hold), .q(sclk_rst));
+    // of the clock's return, long before the sequencer releases it. It starts
+    // asserted, because the tap clock can run before core_clk does.
+    sync_bit #(.INIT(1'b1)) sclk_reset_sync (.clk(sclk), .rst(1'b0), .d(sclk_hold), .q(sclk_rst));
 
     // heartbeat, free running so that it shows a live clock during reset
     /* verilator lint_off PROCASSINIT */
@@ -127,15 +128,37 @@ module link_rx_logic #(
     //------------------------------------------------------------------
 
     // The core side reads one entry per cycle and the sclk side writes at
-    // most 6 entries per 11 cycles at line rate, so the FIFO never fills.
+    // most 6 entries per 11 cycles at line rate, so the FIFO should never
+    // fill. If it does, every later entry is dropped and a lost entry goes in
+    // as soon as there is room, which takes the link down with reason 1, so
+    // the ring gets a loss event. The flag holds until the next lock resets
+    // the sclk domain.
     wire        fifo_valid;
     wire [50:0] fifo_data;
     wire        fifo_ready;
+    wire        fifo_room;
+    reg         overrun;
+    reg         overrun_sent;
+
+    wire        fifo_write = overrun ? !overrun_sent : entry_valid;
+    wire [50:0] fifo_entry = overrun ? {2'd3, 49'd0} : entry;
+
+    always @(posedge sclk) begin
+        if (sclk_rst) begin
+            overrun      <= 1'b0;
+            overrun_sent <= 1'b0;
+        end else begin
+            if (entry_valid && !fifo_room)
+                overrun <= 1'b1;
+            if (overrun && fifo_room)
+                overrun_sent <= 1'b1;
+        end
+    end
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(51), .ADDR_WIDTH(9)) record_fifo (
-        .wr_clk(sclk), .wr_rst(sclk_rst), .wr_valid(entry_valid), .wr_data(entry),
-        .wr_ready(), .wr_free(),
+        .wr_clk(sclk), .wr_rst(sclk_rst), .wr_valid(fifo_write), .wr_data(fifo_entry),
+        .wr_ready(fifo_room), .wr_free(),
         .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(fifo_valid), .rd_data(fifo_data),
         .rd_ready(fifo_ready)
     );
@@ -148,10 +171,22 @@ module link_rx_logic #(
     wire heartbeat;
     wire aligned_core;
     wire lost_core;
+    wire overrun_core;
 
     sync_bit heartbeat_sync (.clk(core_clk), .rst(core_rst), .d(heartbeat_count[2]), .q(heartbeat));
     sync_bit aligned_sync   (.clk(core_clk), .rst(core_rst), .d(aligned), .q(aligned_core));
     sync_bit lost_sync      (.clk(core_clk), .rst(core_rst), .d(lost), .q(lost_core));
+    sync_bit overrun_sync   (.clk(core_clk), .rst(core_rst), .d(overrun), .q(overrun_core));
+
+    // sticky overrun status, cleared by the core reset only
+    reg overrun_seen;
+
+    always @(posedge core_clk) begin
+        if (core_rst)
+            overrun_seen <= 1'b0;
+        else if (overrun_core)
+            overrun_seen <= 1'b1;
+    end
 
     // word offset for status only, static while the link is up
     (* async_reg = "true" *) reg [1:0] offset_meta;
@@ -186,7 +221,7 @@ module link_rx_logic #(
     );
 
     link_rx_out out (
-        .core_clk(core_clk), .core_rst(core_rst), .time_now(time_now),
+        .core_clk(core_clk), .core_rst(core_rst), .time_now(time_now), .time_gray(time_gray),
         .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fifo_ready(fifo_ready),
         .up_pulse(up_pulse), .down_pulse(down_pulse), .down_reason(down_reason),
         .frame_down(frame_down), .crc_down(crc_down),
@@ -195,6 +230,6 @@ module link_rx_logic #(
         .counters(counters)
     );
 
-    assign status = {1'b0, scan_aborted, offset_core, scan_done, scan_busy, aligned_core, link_up};
+    assign status = {overrun_seen, scan_aborted, offset_core, scan_done, scan_busy, aligned_core, link_up};
 
 endmodule

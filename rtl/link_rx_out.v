@@ -1,14 +1,17 @@
 // Receiver output in core_clk: record beats, stamps, link events and counters
 //
 // Entries from the sclk domain pass a three-stage pipeline, which converts the
-// Gray time of a start entry to binary and subtracts the forwarding delay of
-// the prefix DW. Beats are forwarded only while the link is up. On a link-down
-// request an open record is ended as truncated before the link-down event, and
-// a link-up request sends the link-up event before forwarding resumes.
+// Gray time of a start entry to binary, adds the offset of the loaded time
+// base against the free-running Gray count and subtracts the forwarding delay
+// of the prefix DW. Beats are forwarded only while the link is up. On a
+// link-down request an open record is ended as truncated before the link-down
+// event, and a link-up request sends the link-up event before forwarding
+// resumes.
 module link_rx_out (
     input              core_clk,
     input              core_rst,
     input      [47:0]  time_now,
+    input      [47:0]  time_gray,
 
     input              fifo_valid,
     input      [50:0]  fifo_data,
@@ -81,6 +84,39 @@ module link_rx_out (
             window16[i] = ^(window4 >> i & 48'h1111);
     end
 
+    // Offset of time_now against the free-running count behind time_gray.
+    // time_gray holds the count of the cycle before, so it is paired with
+    // time_now of that cycle. A load moves the offset three cycles later,
+    // and every stamp is then exact in the old or in the new time base.
+    reg  [47:0] now_delayed;
+    reg  [47:0] now_paired;
+    reg  [47:0] gray_paired;
+    reg  [47:0] base_now;
+    reg  [47:0] base_partial;
+    reg  [47:0] base_offset;
+    reg  [47:0] base_window4;
+    reg  [47:0] base_window16;
+    reg  [47:0] base_binary;
+    integer m;
+
+    always @(*) begin
+        for (m = 0; m < 48; m = m + 1)
+            base_window4[m] = ^(gray_paired >> m & 48'hF);
+        for (m = 0; m < 48; m = m + 1)
+            base_window16[m] = ^(base_window4 >> m & 48'h1111);
+        for (m = 0; m < 48; m = m + 1)
+            base_binary[m] = ^(base_partial >> m & 48'h100010001);
+    end
+
+    always @(posedge core_clk) begin
+        now_delayed  <= time_now;
+        now_paired   <= now_delayed;
+        gray_paired  <= time_gray;
+        base_now     <= now_paired;
+        base_partial <= base_window16;
+        base_offset  <= base_now - base_binary;
+    end
+
     // stage 2: record time in binary
     reg        valid2;
     reg [1:0]  tag2;
@@ -126,7 +162,7 @@ module link_rx_out (
             end_prior3 <= end_prior2;
             data3      <= data2;
             if (valid2 && tag2 == TAG_START)
-                record_time <= gray_binary;
+                record_time <= gray_binary + base_offset;
         end
     end
 
@@ -164,6 +200,42 @@ module link_rx_out (
 
     assign counters = {records, down_crc, down_frame, down_clock, relocks, framing_errors, crc_errors};
 
+    // The counters add registered flags a cycle late, which keeps the
+    // adders off the link-state priority chain.
+    reg count_crc;
+    reg count_framing;
+    reg count_relock;
+    reg count_down_clock;
+    reg count_down_frame;
+    reg count_down_crc;
+
+    always @(posedge core_clk) begin
+        count_crc        <= !core_rst && record_ends && end_crc;
+        count_framing    <= !core_rst && end_framing;
+        count_relock     <= !core_rst && !down_pulse && !truncate_pending && !down_pending && up_pending;
+        count_down_clock <= !core_rst && down_pulse && down_reason == 2'd0;
+        count_down_frame <= !core_rst && down_pulse && down_reason == 2'd1;
+        count_down_crc   <= !core_rst && down_pulse && down_reason == 2'd2;
+
+        if (core_rst) begin
+            crc_errors     <= 32'd0;
+            framing_errors <= 32'd0;
+            relocks        <= 32'd0;
+            down_clock     <= 32'd0;
+            down_frame     <= 32'd0;
+            down_crc       <= 32'd0;
+            records        <= 32'd0;
+        end else begin
+            crc_errors     <= crc_errors + {31'd0, count_crc};
+            framing_errors <= framing_errors + {31'd0, count_framing};
+            relocks        <= relocks + {31'd0, count_relock};
+            down_clock     <= down_clock + {31'd0, count_down_clock};
+            down_frame     <= down_frame + {31'd0, count_down_frame};
+            down_crc       <= down_crc + {31'd0, count_down_crc};
+            records        <= records + {31'd0, rx_valid && rx_kind == KIND_END};
+        end
+    end
+
     always @(posedge core_clk) begin
         rx_valid   <= 1'b0;
         rx_first   <= 1'b0;
@@ -179,13 +251,6 @@ module link_rx_out (
             down_pending     <= 1'b0;
             up_pending       <= 1'b0;
             reason_held      <= 2'd0;
-            crc_errors       <= 32'd0;
-            framing_errors   <= 32'd0;
-            relocks          <= 32'd0;
-            down_clock       <= 32'd0;
-            down_frame       <= 32'd0;
-            down_crc         <= 32'd0;
-            records          <= 32'd0;
         end else begin
             // link down: truncate an open record, then the event
             if (down_pulse) begin
@@ -195,18 +260,11 @@ module link_rx_out (
                 reason_held      <= down_reason;
                 record_open      <= 1'b0;
                 expect_first     <= 1'b0;
-                case (down_reason)
-                    2'd0: down_clock <= down_clock + 32'd1;
-                    2'd1: down_frame <= down_frame + 32'd1;
-                    2'd2: down_crc   <= down_crc + 32'd1;
-                    default: ;
-                endcase
             end else if (truncate_pending) begin
                 truncate_pending <= 1'b0;
                 rx_valid  <= 1'b1;
                 rx_kind   <= KIND_END;
                 rx_status <= STATUS_TRUNCATED;
-                records   <= records + 32'd1;
             end else if (down_pending) begin
                 down_pending <= 1'b0;
                 rx_valid  <= 1'b1;
@@ -214,15 +272,12 @@ module link_rx_out (
                 rx_event  <= EVENT_DOWN;
                 rx_reason <= reason_held;
                 rx_stamp  <= time_now;
-            end else if (up_pulse) begin
-                up_pending <= 1'b1;
             end else if (up_pending) begin
                 up_pending   <= 1'b0;
                 forwarding   <= 1'b1;
                 record_open  <= 1'b0;
                 expect_first <= 1'b0;
                 bad_run      <= 3'd0;
-                relocks      <= relocks + 32'd1;
                 rx_valid  <= 1'b1;
                 rx_kind   <= KIND_EVENT;
                 rx_event  <= EVENT_UP;
@@ -249,7 +304,6 @@ module link_rx_out (
                             rx_valid  <= 1'b1;
                             rx_kind   <= KIND_END;
                             rx_status <= STATUS_ERROR;
-                            records   <= records + 32'd1;
                         end
                     end
 
@@ -260,7 +314,6 @@ module link_rx_out (
                             rx_valid  <= 1'b1;
                             rx_kind   <= KIND_END;
                             rx_status <= end_code3 == END_GOOD ? STATUS_GOOD : STATUS_ERROR;
-                            records   <= records + 32'd1;
                         end
                     end
 
@@ -272,10 +325,6 @@ module link_rx_out (
 
                 // error counts and the run of bad records
                 if (record_ends) begin
-                    if (end_crc)
-                        crc_errors <= crc_errors + 32'd1;
-                    if (end_framing)
-                        framing_errors <= framing_errors + 32'd1;
                     if (end_bad) begin
                         bad_run <= bad_run + 3'd1;
                         if (bad_run == 3'd3) begin
@@ -287,6 +336,12 @@ module link_rx_out (
                     end
                 end
             end
+
+            // The link-up pulse sets only this flag, so it has one load. It
+            // never meets a beat, because forwarding is off until the
+            // link-up event has gone out.
+            if (up_pulse)
+                up_pending <= 1'b1;
         end
     end
 

@@ -69,6 +69,9 @@ module link_rx_seq #(
     localparam MEASURE_TIMEOUT   = 8 * SCAN_WORDS + 256;
     localparam TIMER_BITS        = $clog2(MEASURE_TIMEOUT + 1) > 10 ? $clog2(MEASURE_TIMEOUT + 1) : 10;
 
+    // The sclk domain stays in reset from configuration until the first lock.
+    initial sclk_hold = 1'b1;
+
     reg [3:0]            state;
     reg [TIMER_BITS-1:0] timer;
     reg [6:0]            step;

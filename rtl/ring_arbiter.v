@@ -3,9 +3,10 @@
 // Between bursts the arbiter picks the next client: a capture writer with a
 // whole burst staged, else a replay reader with a request and return room,
 // else the host port for a single word. Both writers, and both readers,
-// alternate when both are ready. A change between reading and writing costs
-// one idle cycle, spent by issuing nothing and arbitrating again in the next
-// cycle, so a writer that becomes ready during the turnaround still wins.
+// alternate when both are ready. A change from writing to reading costs one
+// idle cycle and a change from reading to writing two, spent by issuing
+// nothing and arbitrating again, so a writer that becomes ready during the
+// turnaround still wins.
 // The choice for each cycle is made in the cycle before, from the readiness
 // seen then, and registered, so the command registers load from flops.
 module ring_arbiter (
@@ -44,15 +45,19 @@ module ring_arbiter (
     reg       host_take_write;
     reg       last_writer_b;
     reg       last_reader_b;
+    reg       command_read;
 
     assign host_take = host_take_read || host_take_write;
 
     // turnaround rule for the next cycle
-    // The next cycle may start a write unless it is busy or follows a read,
-    // and likewise for a read. closing_write and closing_read say that the
-    // next cycle carries the last word of a burst. Each turn is a single LUT
-    // of flops, because the choice behind it must fit in one cycle.
-    wire write_turn = closing_write || !(in_burst || burst_take || host_take_read);
+    // The next cycle may start a read unless it is busy or follows a write.
+    // A write also waits while this cycle holds a read, so a read is followed
+    // by two idle cycles, because under the SRAM interface budget the SRAM
+    // may still drive the bus when the first write word would. closing_write
+    // and closing_read say that the next cycle carries the last word of a
+    // burst. Each turn is built from flops only, because the choice behind it
+    // must fit in one cycle.
+    wire write_turn = closing_write || !(in_burst || burst_take || host_take_read || command_read);
     wire read_turn  = closing_read || !(in_burst || burst_take || host_take_write);
 
     // choice for the next cycle
@@ -103,12 +108,14 @@ module ring_arbiter (
             closing_write <= 1'b0;
             closing_read  <= 1'b0;
             cmd_valid     <= 1'b0;
+            command_read  <= 1'b0;
         end else begin
             words_left    <= in_burst ? words_left - 3'd1 : 3'd7;
             in_burst      <= in_burst ? !(closing_write || closing_read) : burst_take;
             closing_write <= in_burst && (words_left == 3'd2) && cmd_write;
             closing_read  <= in_burst && (words_left == 3'd2) && !cmd_write;
             cmd_valid     <= in_burst || burst_take || host_take;
+            command_read  <= in_burst ? !cmd_write : (|read_take) || host_take_read;
         end
     end
 

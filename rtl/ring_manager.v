@@ -6,7 +6,9 @@
 // toggle handshakes. In sram_clk the arbiter issues bursts of 8 words, the
 // write path encodes each word and the read path corrects it over three
 // stages, with two transport register stages between the ECC logic and the
-// I/O registers of sram_phy in each direction.
+// I/O registers of sram_phy in each direction. After a reset of the SRAM side
+// alone, every block that held a burst taken from a writer but never written
+// gets its void bit set by a read-modify-write of its header word 1.
 module ring_manager #(
     parameter READ_LATENCY = 4
 ) (
@@ -117,10 +119,16 @@ module ring_manager #(
         .q   (core_hold_seen)
     );
 
+    // The echo comes from the same edge as the void decision, two cycles
+    // after the gap, so the decision has settled by the time the SRAM side
+    // comes up and reads it.
+    reg [2:0] down_seen_delay = 3'b111;
+    wire      down_seen_last  = down_seen_delay[0];
+
     sync_bit down_echo_sync (
         .clk (sram_clk),
         .rst (1'b0),
-        .d   (sram_down_seen),
+        .d   (down_seen_delay[2]),
         .q   (down_echo)
     );
 
@@ -154,29 +162,122 @@ module ring_manager #(
     assign sram_domain_in_reset = sram_down_seen;
 
     // gap pulse
-    reg down_seen_last = 1'b1;
+    wire gap_start = core_ready && sram_down_seen && !down_seen_last;
 
     always @(posedge core_clk) begin
-        down_seen_last <= sram_down_seen;
-        sram_gap       <= core_ready && sram_down_seen && !down_seen_last;
+        down_seen_delay <= {down_seen_delay[1:0], sram_down_seen};
+        sram_gap        <= gap_start;
     end
 
     //------------------------------------------------------------------
     // capture writers
     //------------------------------------------------------------------
 
-    // Each word carries 6 bits of its burst address in the FIFO's spare bits.
+    // Each word carries 6 bits of its burst address or burst number in the
+    // FIFO's spare bits.
     function [7:0] address_slice;
         input [20:0] address;
+        input [6:0]  number;
         begin
             case (address[2:0])
                 3'd0:    address_slice = {2'b00, address[8:3]};
                 3'd1:    address_slice = {2'b00, address[14:9]};
                 3'd2:    address_slice = {2'b00, address[20:15]};
+                3'd3:    address_slice = {2'b00, number[5:0]};
+                3'd4:    address_slice = {7'd0, number[6]};
                 default: address_slice = 8'd0;
             endcase
         end
     endfunction
+
+    // burst numbers
+    // Every whole burst a writer hands over is numbered, and its block is
+    // kept by number. The SRAM side counts the bursts that reached the SRAM,
+    // and those counts stop when it goes down, so after an SRAM reset the
+    // bursts taken but never written are the numbers between the two. There
+    // are at most 66 of them (the FIFO and the staging buffer), so they touch
+    // at most two blocks, and both are voided. 7 bits cover that.
+    reg  [6:0]  accepted_a = 7'd0;
+    reg  [6:0]  accepted_b = 7'd0;
+    reg  [10:0] burst_block_a [0:127];
+    reg  [10:0] burst_block_b [0:127];
+    reg  [10:0] last_block_a = 11'd0;
+    reg  [10:0] last_block_b = 11'd0;
+    reg  [6:0]  written_a = 7'd0;
+    reg  [6:0]  written_b = 7'd0;
+
+    wire burst_end_a = wra_valid && wra_ready && (wra_addr[2:0] == 3'd7);
+    wire burst_end_b = wrb_valid && wrb_ready && (wrb_addr[2:0] == 3'd7);
+
+    always @(posedge core_clk) begin
+        if (burst_end_a) begin
+            burst_block_a[accepted_a] <= wra_addr[20:10];
+            last_block_a              <= wra_addr[20:10];
+        end
+        if (burst_end_b) begin
+            burst_block_b[accepted_b] <= wrb_addr[20:10];
+            last_block_b              <= wrb_addr[20:10];
+        end
+    end
+
+    // After a gap the numbering goes on from the last burst written.
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            accepted_a <= 7'd0;
+            accepted_b <= 7'd0;
+        end else if (gap_start) begin
+            accepted_a <= written_a;
+            accepted_b <= written_b;
+        end else begin
+            accepted_a <= accepted_a + {6'd0, burst_end_a};
+            accepted_b <= accepted_b + {6'd0, burst_end_b};
+        end
+    end
+
+    // void decision, over the three cycles from the gap
+    // written_a and written_b are taken as held bits at the gap: they stop one
+    // sram_clk cycle after the SRAM side goes down, well before the core side
+    // sees it down. The last lost burst is the last one taken.
+    reg  [6:0]  written_held_a = 7'd0;
+    reg  [6:0]  written_held_b = 7'd0;
+    reg  [10:0] first_lost_a = 11'd0;
+    reg  [10:0] first_lost_b = 11'd0;
+    reg  [1:0]  lost = 2'b00;
+    reg  [3:0]  void_valid = 4'd0;
+    reg  [10:0] void_block_0 = 11'd0;
+    reg  [10:0] void_block_1 = 11'd0;
+    reg  [10:0] void_block_2 = 11'd0;
+    reg  [10:0] void_block_3 = 11'd0;
+
+    reg gap_read   = 1'b0;
+    reg gap_decide = 1'b0;
+
+    always @(posedge core_clk) begin
+        gap_read   <= gap_start && !core_rst;
+        gap_decide <= gap_read && !core_rst;
+        if (gap_start) begin
+            written_held_a <= written_a;
+            written_held_b <= written_b;
+            lost          <= {accepted_b != written_b, accepted_a != written_a};
+        end
+        if (gap_read) begin
+            first_lost_a <= burst_block_a[written_held_a];
+            first_lost_b <= burst_block_b[written_held_b];
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            void_valid <= 4'd0;
+        end else if (gap_decide) begin
+            void_valid   <= {lost[1] && (last_block_b != first_lost_b), lost[1],
+                             lost[0] && (last_block_a != first_lost_a), lost[0]};
+            void_block_0 <= first_lost_a;
+            void_block_1 <= last_block_a;
+            void_block_2 <= first_lost_b;
+            void_block_3 <= last_block_b;
+        end
+    end
 
     wire        write_a_fifo_valid;
     wire [71:0] write_a_fifo_data;
@@ -194,7 +295,7 @@ module ring_manager #(
         .wr_clk   (core_clk),
         .wr_rst   (port_reset),
         .wr_valid (wra_valid),
-        .wr_data  ({address_slice(wra_addr), wra_data}),
+        .wr_data  ({address_slice(wra_addr, accepted_a), wra_data}),
         .wr_ready (wra_ready),
         .wr_free  (write_a_free),
         .rd_clk   (sram_clk),
@@ -211,7 +312,7 @@ module ring_manager #(
         .wr_clk   (core_clk),
         .wr_rst   (port_reset),
         .wr_valid (wrb_valid),
-        .wr_data  ({address_slice(wrb_addr), wrb_data}),
+        .wr_data  ({address_slice(wrb_addr, accepted_b), wrb_data}),
         .wr_ready (wrb_ready),
         .wr_free  (write_b_free),
         .rd_clk   (sram_clk),
@@ -433,6 +534,8 @@ module ring_manager #(
     wire [17:0] write_b_addr;
     wire        write_a_half;
     wire        write_b_half;
+    wire [6:0]  write_a_sequence;
+    wire [6:0]  write_b_sequence;
     wire [63:0] stage_a_data;
     wire [63:0] stage_b_data;
 
@@ -446,6 +549,7 @@ module ring_manager #(
         .fifo_ready  (write_a_fifo_ready),
         .burst_ready (write_ready[0]),
         .burst_addr  (write_a_addr),
+        .burst_sequence (write_a_sequence),
         .burst_half  (write_a_half),
         .burst_take  (write_take_held[0]),
         .read_index  ({cmd_half, cmd_addr[2:0]}),
@@ -461,6 +565,7 @@ module ring_manager #(
         .fifo_ready  (write_b_fifo_ready),
         .burst_ready (write_ready[1]),
         .burst_addr  (write_b_addr),
+        .burst_sequence (write_b_sequence),
         .burst_half  (write_b_half),
         .burst_take  (write_take_held[1]),
         .read_index  ({cmd_half, cmd_addr[2:0]}),
@@ -503,6 +608,63 @@ module ring_manager #(
         end
     end
 
+    // burst numbers written
+    // sram_phy presets CE and WE at once on sram_rst, which drops every
+    // command still on its way to the pins. A burst therefore counts as
+    // written only once its last word has left the command register and
+    // three more cycles have passed without sram_rst, when its CE is out of
+    // the I/O register. Bursts of one writer are 8 cycles apart, so one
+    // pending burst a writer is enough. Only a core reset clears the counts.
+    reg [6:0] take_sequence_a = 7'd0;
+    reg [6:0] take_sequence_b = 7'd0;
+    reg       pending_a = 1'b0;
+    reg       pending_b = 1'b0;
+    reg [1:0] pending_age_a = 2'd0;
+    reg [1:0] pending_age_b = 2'd0;
+    reg [6:0] pending_number_a = 7'd0;
+    reg [6:0] pending_number_b = 7'd0;
+
+    wire last_word = cmd_write_word && (cmd_addr[2:0] == 3'd7) && !sram_rst;
+
+    always @(posedge sram_clk) begin
+        if (write_take[0])
+            take_sequence_a <= write_a_sequence;
+        if (write_take[1])
+            take_sequence_b <= write_b_sequence;
+
+        if (sram_rst || core_hold_seen) begin
+            pending_a <= 1'b0;
+        end else if (last_word && (cmd_source == SOURCE_WRITE_A)) begin
+            pending_a        <= 1'b1;
+            pending_age_a    <= 2'd0;
+            pending_number_a <= take_sequence_a + 7'd1;
+        end else if (pending_a) begin
+            pending_a     <= (pending_age_a != 2'd2);
+            pending_age_a <= pending_age_a + 2'd1;
+        end
+
+        if (sram_rst || core_hold_seen) begin
+            pending_b <= 1'b0;
+        end else if (last_word && (cmd_source == SOURCE_WRITE_B)) begin
+            pending_b        <= 1'b1;
+            pending_age_b    <= 2'd0;
+            pending_number_b <= take_sequence_b + 7'd1;
+        end else if (pending_b) begin
+            pending_b     <= (pending_age_b != 2'd2);
+            pending_age_b <= pending_age_b + 2'd1;
+        end
+
+        if (core_hold_seen) begin
+            written_a <= 7'd0;
+            written_b <= 7'd0;
+        end else if (!sram_rst) begin
+            if (pending_a && (pending_age_a == 2'd2))
+                written_a <= pending_number_a;
+            if (pending_b && (pending_age_b == 2'd2))
+                written_b <= pending_number_b;
+        end
+    end
+
     // The arbiter sees registered readiness and its takes act a cycle late.
     // Both are safe because a client is looked at again only after the 8
     // cycles of its burst.
@@ -540,14 +702,6 @@ module ring_manager #(
     wire host_take;
     wire host_return;
 
-    always @(posedge sram_clk) begin
-        if (host_pending && !host_captured) begin
-            host_op_write <= host_op_write_core;
-            host_op_addr  <= host_op_addr_core;
-            host_op_data  <= host_op_data_core;
-        end
-    end
-
     wire        return_valid;
     wire        return_write;
     wire [2:0]  return_source;
@@ -555,6 +709,81 @@ module ring_manager #(
     wire [63:0] decode_data;
     wire        decode_corrected;
     wire        decode_uncorrectable;
+
+    // void engine
+    // When the SRAM side comes up it works through the blocks that the core
+    // side decided to void: read header word 1, set bit 62, write it back.
+    // It borrows the host port's registers and its arbiter slot, and a host
+    // request waits until it is done. A reset in the middle drops the rest.
+    localparam VOID_IDLE       = 3'd0;
+    localparam VOID_NEXT       = 3'd1;
+    localparam VOID_READ       = 3'd2;
+    localparam VOID_READ_WAIT  = 3'd3;
+    localparam VOID_WRITE      = 3'd4;
+    localparam VOID_WRITE_WAIT = 3'd5;
+
+    reg  [2:0]  void_state = VOID_IDLE;
+    reg  [3:0]  void_jobs  = 4'd0;
+    reg         sram_down_last = 1'b1;
+
+    wire        void_active = (void_state != VOID_IDLE);
+    wire [3:0]  void_current = void_jobs & ~(void_jobs - 4'd1);
+    wire [10:0] void_target = void_current[0] ? void_block_0 :
+                              void_current[1] ? void_block_1 :
+                              void_current[2] ? void_block_2 : void_block_3;
+    wire        void_load_read = (void_state == VOID_NEXT) && (void_jobs != 4'd0) && !host_captured;
+    wire        void_return;
+
+    always @(posedge sram_clk) begin
+        sram_down_last <= sram_down;
+        if (sram_down) begin
+            void_state <= VOID_IDLE;
+            void_jobs  <= 4'd0;
+        end else begin
+            case (void_state)
+                VOID_IDLE:
+                    if (sram_down_last && (void_valid != 4'd0)) begin
+                        void_jobs  <= void_valid;
+                        void_state <= VOID_NEXT;
+                    end
+                VOID_NEXT:
+                    if (void_jobs == 4'd0)
+                        void_state <= VOID_IDLE;
+                    else if (void_load_read)
+                        void_state <= VOID_READ;
+                VOID_READ:
+                    if (host_take)
+                        void_state <= VOID_READ_WAIT;
+                VOID_READ_WAIT:
+                    if (void_return)
+                        void_state <= VOID_WRITE;
+                VOID_WRITE:
+                    if (host_take)
+                        void_state <= VOID_WRITE_WAIT;
+                VOID_WRITE_WAIT:
+                    if (void_return) begin
+                        void_jobs  <= void_jobs & ~void_current;
+                        void_state <= VOID_NEXT;
+                    end
+                default:
+                    void_state <= VOID_IDLE;
+            endcase
+        end
+    end
+
+    always @(posedge sram_clk) begin
+        if (void_load_read) begin
+            host_op_write <= 1'b0;
+            host_op_addr  <= {void_target, 10'd1};
+        end else if ((void_state == VOID_READ_WAIT) && void_return) begin
+            host_op_write <= 1'b1;
+            host_op_data  <= decode_data | (64'd1 << 62);
+        end else if (host_pending && !host_captured && !void_active) begin
+            host_op_write <= host_op_write_core;
+            host_op_addr  <= host_op_addr_core;
+            host_op_data  <= host_op_data_core;
+        end
+    end
 
     // A request pending while the SRAM side is down is answered at once as
     // failed, and the answer is left alone otherwise.
@@ -568,9 +797,9 @@ module ring_manager #(
                 host_response_error <= 3'b100;
             end
         end else begin
-            if (host_pending && !host_captured)
+            if (host_pending && !host_captured && !void_active)
                 host_captured <= 1'b1;
-            if (host_take)
+            if (host_take && host_captured)
                 host_issued <= 1'b1;
             if (host_return) begin
                 host_captured       <= 1'b0;
@@ -598,7 +827,8 @@ module ring_manager #(
         .read_ready   (read_ready),
         .read_a_addr  (request_a_addr),
         .read_b_addr  (request_b_addr),
-        .host_ready   (host_captured && !host_issued),
+        .host_ready   ((host_captured && !host_issued) ||
+                       (void_state == VOID_READ) || (void_state == VOID_WRITE)),
         .host_write   (host_op_write),
         .host_addr    (host_op_addr),
         .write_take   (write_take),
@@ -757,6 +987,8 @@ module ring_manager #(
     assign return_b_last  = return_b_write && (return_addr[2:0] == 3'd7);
     assign host_return    = return_valid && (return_source == SOURCE_HOST) &&
                             host_captured && !sram_down;
+    assign void_return    = return_valid && (return_source == SOURCE_HOST) && !sram_down &&
+                            ((void_state == VOID_READ_WAIT) || (void_state == VOID_WRITE_WAIT));
 
     //------------------------------------------------------------------
     // error counters and status snapshot

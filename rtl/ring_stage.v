@@ -3,8 +3,9 @@
 // Words leave the writer's dual-clock FIFO into a 16-word buffer of two
 // halves, so the arbiter only starts a burst whose 8 words are all here.
 // The burst address rides in the spare FIFO bits of the first three words of
-// each burst, 6 bits a word. Each word is read back by index in the cycle
-// after the arbiter issues it, and the read pointer follows those reads.
+// each burst, 6 bits a word, and its burst number in those of words 3
+// and 4. Each word is read back by index in the cycle after the arbiter
+// issues it, and the read pointer follows those reads.
 module ring_stage (
     input             clk,
     input             rst,
@@ -15,6 +16,7 @@ module ring_stage (
 
     output reg        burst_ready,
     output     [17:0] burst_addr,
+    output     [6:0]  burst_sequence,
     output            burst_half,
     input             burst_take,
 
@@ -28,6 +30,7 @@ module ring_stage (
 
     reg [63:0] buffer [0:15];
     reg [17:0] half_addr [0:1];
+    reg [6:0]  half_sequence [0:1];
 
     reg [4:0] fill_pointer  = 5'd0;
     reg [4:0] read_pointer  = 5'd0;
@@ -52,6 +55,8 @@ module ring_stage (
                 3'd0: half_addr[fill_pointer[3]][5:0]   <= fifo_data[69:64];
                 3'd1: half_addr[fill_pointer[3]][11:6]  <= fifo_data[69:64];
                 3'd2: half_addr[fill_pointer[3]][17:12] <= fifo_data[69:64];
+                3'd3: half_sequence[fill_pointer[3]][5:0] <= fifo_data[69:64];
+                3'd4: half_sequence[fill_pointer[3]][6]   <= fifo_data[64];
                 default: ;
             endcase
         end
@@ -79,7 +84,8 @@ module ring_stage (
         end
     end
 
-    assign burst_addr = half_addr[issue_pointer[0]];
+    assign burst_addr     = half_addr[issue_pointer[0]];
+    assign burst_sequence = half_sequence[issue_pointer[0]];
     assign burst_half = issue_pointer[0];
 
     // read port

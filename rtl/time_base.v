@@ -1,4 +1,4 @@
-// 48-bit time base in 10 ns ticks with a registered Gray copy for the receivers
+// 48-bit time base in 10 ns ticks with a free-running Gray copy for the receivers
 module time_base (
     input             core_clk,
     input             core_rst,
@@ -17,13 +17,20 @@ module time_base (
             time_now <= time_now + 48'd1;
     end
 
-    // The Gray copy lags time_now by one tick. Only a load can change more
-    // than one of its bits at once, and loads are for test.
+    // The Gray copy counts a free-running tick that a load never touches, so
+    // exactly one of its bits changes per tick and an sclk sample is always the
+    // old or the new value. Each receiver adds the difference between
+    // time_now and this count in core_clk. The copy lags by one tick.
+    reg [47:0] free_count;
+
     always @(posedge core_clk) begin
-        if (core_rst)
-            time_gray <= 48'd0;
-        else
-            time_gray <= time_now ^ {1'b0, time_now[47:1]};
+        if (core_rst) begin
+            free_count <= 48'd0;
+            time_gray  <= 48'd0;
+        end else begin
+            free_count <= free_count + 48'd1;
+            time_gray  <= free_count ^ {1'b0, free_count[47:1]};
+        end
     end
 
 endmodule

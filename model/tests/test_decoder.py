@@ -60,17 +60,36 @@ class SequenceTest(unittest.TestCase):
         self.assertEqual(events, [EventRecord(stream.LOSS, 0, 200), EventRecord(stream.RELOCK, 0, 300),
                                   EventRecord(stream.OVERFLOW, 2, 400), EventRecord(stream.GAP, 1, 401)])
 
-    def test_overflow_event_waits_for_the_next_admitted_record(self):
+    def test_overflow_event_goes_out_before_the_next_stored_item(self):
         decoder = CaptureDecoder(room=lambda record: record.stamp > 0)
         decoder.record(rx(1, READ, stamp=0))
         decoder.commit(7)
         decoder.record(rx(2, READ, stamp=0))
+        decoder.record(rx(3, READ, stamp=0))
         decoder.event(RxEvent(False, stream.REASON_CRC, 9))
-        decoder.record(rx(3, READ, stamp=12))
+        decoder.record(rx(4, READ, stamp=12))
         self.assertEqual([item for item in decoder.out if isinstance(item, EventRecord)],
-                         [EventRecord(stream.FILTER, 1, 7), EventRecord(stream.LOSS, 2, 9),
-                          EventRecord(stream.OVERFLOW, 2, 12)])
-        self.assertEqual(decoder.out[-1].seq, 3)
+                         [EventRecord(stream.OVERFLOW, 1, 7), EventRecord(stream.FILTER, 1, 7),
+                          EventRecord(stream.OVERFLOW, 2, 9), EventRecord(stream.LOSS, 2, 9)])
+        self.assertEqual(decoder.out[-1].seq, 4)
+
+    def test_overflow_count_reaches_the_stream_at_a_stop(self):
+        decoder = CaptureDecoder(room=lambda record: record.stamp > 0)
+        decoder.record(rx(1, READ, stamp=5))
+        decoder.record(rx(2, READ, stamp=0))
+        decoder.stop(20)
+        self.assertEqual(decoder.out[1:], [EventRecord(stream.OVERFLOW, 1, 20), EventRecord(stream.END, 0, 20)])
+
+    def test_overflow_count_goes_out_before_a_dropped_record_gap(self):
+        terms = capture.CaptureFilter()
+        decoder = CaptureDecoder(capture_filter=terms, room=lambda record: record.stamp > 0)
+        decoder.record(rx(1, READ, stamp=5))
+        decoder.record(rx(2, READ, stamp=0))
+        # from here on the filter drops every record
+        terms.active_default = capture.DROP
+        decoder.record(rx(3, READ, stamp=40))
+        decoder.record(rx(9, READ, stamp=41))
+        self.assertEqual(decoder.out[1:], [EventRecord(stream.OVERFLOW, 1, 41), EventRecord(stream.GAP, 5, 41)])
 
     def test_overflow_count_saturates(self):
         decoder = CaptureDecoder(room=lambda record: record.stamp > 0)

@@ -113,6 +113,22 @@ class ReceiverTest(unittest.TestCase):
         self.assertEqual([(event.up, event.reason) for event in events], [(False, stream.REASON_FRAMING), (True, 0)])
         self.assertEqual(events[0].stamp, (307 * link.WORD_PERIOD_PS) // link.TICK_PS)
 
+    def test_invalid_code_ends_the_record_at_once(self):
+        write = tlp.memory_request(0x100, 0, 0x1000, 8, write=True, payload=range(8))
+        sent = tap.forward(traffic(5, 100, dws=write))
+        words = tap.link_words(sent)
+        # one invalid word at word 12 of the second record, and 8 at word 9 of the fourth
+        words.frames[sent[1].start_word + 12] = 0
+        words.frames[sent[3].start_word + 9:sent[3].start_word + 17] = bytes((0,)) * 8
+        received = Receiver(lock_words=20).receive([words])
+        records = [item for item in received if isinstance(item, RxRecord)]
+        events = [item for item in received if isinstance(item, RxEvent)]
+        self.assertEqual([record.status for record in records][:4], [0, 1, 0, 1])
+        self.assertEqual(len(records[1].data), 4 * 5)
+        self.assertEqual(len(records[3].data), 4 * 4)
+        self.assertEqual(records[1].data, sent[1].data[:20])
+        self.assertEqual([(event.up, event.reason) for event in events], [(False, stream.REASON_FRAMING), (True, 0)])
+
     def test_framing_errors(self):
         sent = tap.forward(traffic(5, 100))
         words = tap.link_words(sent)

@@ -27,7 +27,10 @@ class CaptureDecoder:
     ``room`` is an optional callable that gets each record that would go to
     the record FIFO and says whether the FIFO has room for it. The model has
     no FIFO occupancy of its own, so overflow happens only where a caller
-    says so.
+    says so. A waiting overflow count goes out just before the next item that
+    the decoder stores, whatever it is, or before the end event at a stop, so
+    every loss reaches the stream. The RTL can send it earlier, as soon as its
+    entry FIFO has room, at the same place in the stream.
     """
 
     def __init__(self, capture_filter=None, room=None):
@@ -47,6 +50,7 @@ class CaptureDecoder:
             self.overflow_count = 0
 
     def event(self, rx_event):
+        self._flush_overflow(rx_event.stamp)
         if rx_event.up:
             self.out.append(EventRecord(stream.RELOCK, 0, rx_event.stamp))
             self.expected_seq = None
@@ -54,10 +58,12 @@ class CaptureDecoder:
             self.out.append(EventRecord(stream.LOSS, rx_event.reason, rx_event.stamp))
 
     def commit(self, stamp):
+        self._flush_overflow(stamp)
         generation = self.filter.commit()
         self.out.append(EventRecord(stream.FILTER, generation, stamp))
 
     def stop(self, stamp):
+        self._flush_overflow(stamp)
         self.out.append(EventRecord(stream.END, 0, stamp))
 
     def feed(self, item):
@@ -116,6 +122,7 @@ class CaptureDecoder:
         if action == capture.DROP:
             gap = self._check_sequence(seq, status, rx.stamp)
             if gap:
+                self._flush_overflow(gap.stamp)
                 self.out.append(gap)
             self.dropped += 1
             return

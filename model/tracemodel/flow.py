@@ -142,9 +142,9 @@ def _parse_sent_log(path):
                 if kind == "S" and len(fields) >= 8:
                     dws = [int(value, 16) for value in fields[3:]]
                     entries.append((number, "S", int(fields[1]), int(fields[2], 16), None, dws))
-                elif kind == "K" and len(fields) >= 5:
+                elif kind in ("K", "B") and len(fields) >= 5:
                     dws = [int(value, 16) for value in fields[4:]]
-                    entries.append((number, "K", int(fields[1]), int(fields[2], 16), int(fields[3]), dws))
+                    entries.append((number, kind, int(fields[1]), int(fields[2], 16), int(fields[3]), dws))
                 elif kind in ("C", "R") and len(fields) >= 4 and fields[3] in ("stop", "start", "reset", "resume"):
                     entries.append((number, kind, int(fields[1]), int(fields[2], 16), fields[3], None))
                 elif kind in ("D", "L") and len(fields) == 4:
@@ -183,6 +183,9 @@ def _words_before_stops(entries, lost_words, period_ps):
                 max(0, round((stop_ps - end_ps) / period_ps) - 1)
             if words_after > lost_words:
                 break
+            if record_kind == "B":
+                raise SentLogError("record with an invalid frame code %d words before a clock stop"
+                                   % words_after)
             received[earlier] = max(0, words_sent - (lost_words - words_after))
     return received
 
@@ -199,7 +202,8 @@ def expect_from_sent_log(path, program=None, end_stamp=None, lock_ticks=300, ini
     lock_ticks later. The last stop_lost_words words before a clock stop are
     never received, so a record that ends among them is truncated and one
     that starts among them is lost. Records cut by a tap reset end early with
-    a CRC or framing error.
+    a CRC or framing error, and so does a record with an invalid frame code
+    (a B line), at that word.
     """
     entries = _parse_sent_log(path)
     received_words = _words_before_stops(entries, stop_lost_words, period_ps)
@@ -214,7 +218,7 @@ def expect_from_sent_log(path, program=None, end_stamp=None, lock_ticks=300, ini
             link_state["state"] = "up"
 
     for position, (number, kind, time_ps, stamp, extra, dws) in enumerate(entries):
-        if kind in ("S", "K"):
+        if kind in ("S", "K", "B"):
             data = tlp.dws_to_bytes(dws)
             start_ticks = (stamp + (dws[0] & 0xFFFFF)) & stream.STAMP_MASK
             settle(start_ticks)
@@ -232,6 +236,8 @@ def expect_from_sent_log(path, program=None, end_stamp=None, lock_ticks=300, ini
                 forwarded, status = link.forwarded_dws(data[:2 * received_words[position]]), stream.TRUNCATED
             elif kind == "S":
                 forwarded, status = link.receive_complete(data)
+            elif kind == "B":
+                forwarded, status = link.receive_complete(data[:2 * extra], framing_error=True)
             else:
                 forwarded, status = link.receive_complete(data[:2 * extra])
             if schedule:

@@ -77,28 +77,17 @@ module async_fifo #(
     end
 
     // flush handshake, write half
-    reg flush_request_next;
-    reg write_pending_next;
-    reg write_cleared_next;
+    // The next state is made of continuous assignments. An always block here
+    // sees no event while the flops hold their initial values and the resets
+    // are steady, so a four-state simulator never evaluates it and the first
+    // clock edge loads X into the handshake for good.
+    wire flush_start = (write_pending || wr_rst || want_seen) && !acknowledge_seen;
 
-    always @(*) begin
-        flush_request_next = flush_request;
-        write_pending_next = write_pending;
-        write_cleared_next = write_cleared;
-        if (!flush_request) begin
-            write_cleared_next = 1'b0;
-            if ((write_pending || wr_rst || want_seen) && !acknowledge_seen) begin
-                flush_request_next = 1'b1;
-                write_pending_next = 1'b0;
-            end else if (wr_rst || want_seen) begin
-                write_pending_next = 1'b1;
-            end
-        end else begin
-            write_cleared_next = acknowledge_seen;
-            if (acknowledge_seen && write_cleared && !wr_rst)
-                flush_request_next = 1'b0;
-        end
-    end
+    wire flush_request_next = flush_request ? !(acknowledge_seen && write_cleared && !wr_rst)
+                                            : flush_start;
+    wire write_pending_next = flush_request ? write_pending
+                                            : !flush_start && (write_pending || wr_rst || want_seen);
+    wire write_cleared_next = flush_request && acknowledge_seen;
 
     // write_open is registered from next cycle's handshake state, so that
     // wr_ready is one LUT deep. The synchronized bits join it as they are,
@@ -124,17 +113,45 @@ module async_fifo #(
         end
     end
 
-    // free space, registered, counting this cycle's write and lagging reads by a cycle
-    reg [ADDR_WIDTH:0] gray_to_binary;
+    // free space, registered, counting this cycle's write and lagging reads by two cycles
+    reg [ADDR_WIDTH:0] gray_partial;
     reg [ADDR_WIDTH:0] read_binary_seen;
     reg [ADDR_WIDTH:0] free_count;
     reg                has_space;
     integer i;
 
-    always @(*) begin
-        gray_to_binary[ADDR_WIDTH] = read_gray_sync[ADDR_WIDTH];
-        for (i = ADDR_WIDTH - 1; i >= 0; i = i - 1)
-            gray_to_binary[i] = gray_to_binary[i+1] ^ read_gray_sync[i];
+    // Gray bits from a bit up to the top of its group of four
+    function [ADDR_WIDTH:0] group_rest;
+        input integer bit_index;
+        integer j;
+        begin
+            group_rest = {(ADDR_WIDTH+1){1'b0}};
+            for (j = bit_index; j <= ADDR_WIDTH && j <= (bit_index | 3); j = j + 1)
+                group_rest[j] = 1'b1;
+        end
+    endfunction
+
+    // first bit of every group above that of a bit
+    function [ADDR_WIDTH:0] higher_groups;
+        input integer bit_index;
+        integer j;
+        begin
+            higher_groups = {(ADDR_WIDTH+1){1'b0}};
+            for (j = (bit_index | 3) + 1; j <= ADDR_WIDTH; j = j + 4)
+                higher_groups[j] = 1'b1;
+        end
+    endfunction
+
+    // Gray to binary in two registered steps: the XOR within each group of
+    // four bits, then each bit with the parities of the groups above it. One
+    // running XOR from the top bit mapped to a chain of eight LUTs in the full
+    // image, which missed 150 MHz. The extra cycle only delays what the write
+    // side learns of reads, so the free count can only under-report room.
+    always @(posedge wr_clk) begin
+        for (i = 0; i <= ADDR_WIDTH; i = i + 1) begin
+            gray_partial[i]     <= ^(read_gray_sync & group_rest(i));
+            read_binary_seen[i] <= gray_partial[i] ^ (^(gray_partial & higher_groups(i)));
+        end
     end
 
     // The write pointer may run up to the read pointer plus the depth, and
@@ -149,7 +166,6 @@ module async_fifo #(
     wire                space_after = |(write_binary_next ^ write_limit);
 
     always @(posedge wr_clk) begin
-        read_binary_seen <= gray_to_binary;
         free_count <= write_accept ? free_after : free_hold;
         has_space  <= write_accept ? space_after : space_hold;
     end
@@ -171,24 +187,10 @@ module async_fifo #(
         write_gray_sync <= write_gray_meta;
     end
 
-    // flush handshake, read half
-    reg flush_acknowledge_next;
-    reg read_wants_flush_next;
-
-    always @(*) begin
-        flush_acknowledge_next = flush_acknowledge;
-        read_wants_flush_next  = read_wants_flush;
-        if (!flush_acknowledge) begin
-            if (request_seen) begin
-                flush_acknowledge_next = 1'b1;
-                read_wants_flush_next  = 1'b0;
-            end else if (rd_rst) begin
-                read_wants_flush_next  = 1'b1;
-            end
-        end else if (!request_seen && !rd_rst) begin
-            flush_acknowledge_next = 1'b0;
-        end
-    end
+    // flush handshake, read half, assigned for the same reason
+    wire flush_acknowledge_next = flush_acknowledge ? (request_seen || rd_rst) : request_seen;
+    wire read_wants_flush_next  = flush_acknowledge ? read_wants_flush
+                                                    : !request_seen && (read_wants_flush || rd_rst);
 
     always @(posedge rd_clk) begin
         flush_acknowledge <= flush_acknowledge_next;

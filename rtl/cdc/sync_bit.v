@@ -1,6 +1,7 @@
 // Two-flop synchronizer for a single level signal
 module sync_bit #(
-    parameter STAGES = 2
+    parameter STAGES = 2,
+    parameter INIT   = 1'b0
 ) (
     input  clk,
     input  rst,
@@ -8,7 +9,10 @@ module sync_bit #(
     output q
 );
 
-    (* async_reg = "true" *) reg [STAGES-1:0] stage;
+    // The stages start from their configuration value, as the device's do.
+    /* verilator lint_off PROCASSINIT */
+    (* async_reg = "true" *) reg [STAGES-1:0] stage = {STAGES{INIT}};
+    /* verilator lint_on PROCASSINIT */
 
     always @(posedge clk) begin
         if (rst)

@@ -1,5 +1,5 @@
 `timescale 1ns / 1ps
-// sram_zbt #(ADDR_BITS, T_CO, T_DOH, T_CHZ, INIT_ZERO) (clk, ce_n, we_n, adv, addr[ADDR_BITS-1:0], dq[35:0]): pipelined ZBT SRAM, 2M x 36 by default, read and write data two clocks after the address, flip_bits(address, mask) task for error injection.
+// sram_zbt #(ADDR_BITS, T_CO, T_DOH, T_CHZ, INIT_ZERO, INIT_WORD) (clk, ce_n, we_n, adv, addr[ADDR_BITS-1:0], dq[35:0]): pipelined ZBT SRAM, 2M x 36 by default, read and write data two clocks after the address, flip_bits(address, mask) task for error injection.
 //
 // Behavioral model for simulation only. OE, byte writes and clock enable are
 // taken as tied active, ZZ inactive and MODE linear, as on the board. A load
@@ -11,7 +11,8 @@ module sram_zbt #(
     parameter real T_CO      = 3.2,
     parameter real T_DOH     = 1.0,
     parameter real T_CHZ     = 3.0,
-    parameter      INIT_ZERO = 1
+    parameter      INIT_ZERO = 1,
+    parameter      INIT_WORD = 36'd0
 ) (
     input                  clk,
     input                  ce_n,
@@ -23,6 +24,10 @@ module sram_zbt #(
 
     reg [35:0] memory [0:(1 << ADDR_BITS) - 1];
 
+    // A dead part takes no writes, and its read cycles give zeros, as the
+    // pull-downs on the data pins would.
+    reg     dead = 1'b0;
+
     integer contention_errors = 0;
     integer undriven_writes   = 0;
     integer reads             = 0;
@@ -33,7 +38,7 @@ module sram_zbt #(
     initial begin
         if (INIT_ZERO)
             for (index = 0; index < (1 << ADDR_BITS); index = index + 1)
-                memory[index] = 36'd0;
+                memory[index] = INIT_WORD;
     end
 
     // output driver
@@ -62,7 +67,8 @@ module sram_zbt #(
                 undriven_writes = undriven_writes + 1;
                 $display("%t %m: write to %h with undriven data %h", $realtime, phase2_addr, dq);
             end
-            memory[phase2_addr] = dq;
+            if (!dead)
+                memory[phase2_addr] = dq;
             writes = writes + 1;
         end
 
@@ -71,7 +77,7 @@ module sram_zbt #(
             reads = reads + 1;
             drive_enable <= #(T_DOH) 1'b1;
             drive_value  <= #(T_DOH) 36'bx;
-            drive_value  <= #(T_CO) read_value;
+            drive_value  <= #(T_CO) (dead ? 36'd0 : read_value);
         end else begin
             drive_value  <= #(T_DOH) 36'bx;
             drive_enable <= #(T_CHZ) 1'b0;

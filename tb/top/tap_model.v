@@ -30,6 +30,7 @@ module tap_model #(
     localparam [3:0] CODE_IDLE  = 4'b0011;
     localparam [3:0] CODE_START = 4'b0001;
     localparam [3:0] CODE_BODY  = 4'b0111;
+    localparam [3:0] CODE_INVALID = 4'b0000;
     localparam [15:0] IDLE_DATA = 16'h5A5A;
 
     localparam QUEUE_DWS     = 1 << 20;
@@ -332,6 +333,7 @@ module tap_model #(
     integer idle_words;
     integer cut_word;
     integer cut_kind;
+    integer invalid_word;
     reg [31:0] crc;
     reg [63:0] wire_time;
     reg [47:0] expected_stamp;
@@ -344,7 +346,9 @@ module tap_model #(
         input integer words_sent;
         integer n;
         begin
-            if (words_sent == record_words)
+            if (words_sent == record_words && invalid_word < record_words)
+                $fwrite(sent_file, "B %0d %012h %0d", last_word_ps, expected_stamp, invalid_word);
+            else if (words_sent == record_words)
                 $fwrite(sent_file, "S %0d %012h", last_word_ps, expected_stamp);
             else
                 $fwrite(sent_file, "K %0d %012h %0d", last_word_ps, expected_stamp, words_sent);
@@ -462,6 +466,10 @@ module tap_model #(
                 crc = crc ^ 32'h00010000;
             record[record_dws - 1] = crc;
             record_words = 2 * record_dws;
+            // flag bit 2: one word inside the record carries an invalid frame code
+            invalid_word = record_words;
+            if (queue_flags[queue_head][2])
+                invalid_word = record_words >= 14 ? 12 : record_words - 2;
             dw_used = dw_used - queue_length[queue_head];
             queue_head = (queue_head + 1) % QUEUE_RECORDS;
             queue_count = queue_count - 1;
@@ -485,7 +493,8 @@ module tap_model #(
             while (word_index < record_words && word_index < cut_word) begin
                 last_word_ps = $time;
                 word = word_index[0] ? record[word_index / 2][15:0] : record[word_index / 2][31:16];
-                send_word(word, word_index == 0 ? CODE_START : CODE_BODY);
+                send_word(word, word_index == 0 ? CODE_START :
+                                word_index == invalid_word ? CODE_INVALID : CODE_BODY);
                 word_index = word_index + 1;
             end
             if (word_index == 0) begin

@@ -19,7 +19,7 @@ module x_monitor (
 );
 
     // MISO is only driven while chip select is low, so it is checked then.
-    wire [31:0] controls = {sram_clk, sram_addr, sram_ce_n, sram_we_n, sram_adv,
+    wire [32:0] controls = {sram_clk, sram_addr, sram_ce_n, sram_we_n, sram_adv,
                             emu_link_rst_n, emu_rx_credit, emu_rx_credit_class,
                             emu_tx_valid, emu_tx_last, irq_n};
     wire miso_checked = spi_cs_n === 1'b0 ? spi_miso : 1'b0;

@@ -597,23 +597,24 @@ module capture_decoder_tb;
         end
     endtask
 
-    // Overflow events logged since log_start: their number and total, each
-    // one right ahead of a header with the same stamp, and no gap event
+    // Overflow events logged since log_start: their number and total, none
+    // inside a record, and no gap event
     task check_overflow(input integer events, input integer total);
-        integer n, m;
+        integer n, open_record;
         begin
             headers = 0; overflow_events = 0; overflow_total = 0; sent = 0;
+            open_record = 0;
             for (n = log_start; n < log_count; n = n + 1) begin
-                m = (n + 1) % QUEUE;
                 if (log_beat[n % QUEUE] == 2'd0) headers = headers + 1;
                 if (log_beat[n % QUEUE] == 2'd1) sent = sent + 1;
+                if (log_beat[n % QUEUE] == 2'd0) open_record = 1;
+                if (log_beat[n % QUEUE] == 2'd2) open_record = 0;
                 if (log_beat[n % QUEUE] == 2'd3 && log_event[n % QUEUE] == 3'd4) begin
                     overflow_events = overflow_events + 1;
                     overflow_total = overflow_total + log_arg[n % QUEUE];
                     checks = checks + 1;
-                    if (n + 1 >= log_count || log_beat[m] != 2'd0 ||
-                        log_stamp[m] != log_stamp[n % QUEUE])
-                        fail("overflow event not ahead of its record");
+                    if (open_record)
+                        fail("overflow event inside a record");
                 end
                 if (log_beat[n % QUEUE] == 2'd3 && log_event[n % QUEUE] == 3'd2)
                     fail("gap event after overflow");
@@ -983,22 +984,21 @@ module capture_decoder_tb;
         idle(10);
         rec_ready = 1'b1;
         idle(40);
-        // a filter event does not take the count along
+        // the count goes out once there is room, with no record behind it
+        check_overflow(1, 5);
+        check_log(30, 2'd3, 3'd4, 16'd5);
         reg_write_cycle(10'h001, 32'd1);
         idle(40);
-        check_overflow(0, 0);
         send_tlp(seq[11:0] + 12'd7, MRD3_1, 16'h0800, 1);
         seq = seq + 8;
         idle(40);
-        check_log(30, 2'd3, 3'd3, 16'd0 + dut.generation);
-        check_log(31, 2'd3, 3'd4, 16'd5);
+        check_log(31, 2'd3, 3'd3, 16'd0 + dut.generation);
         check_log(32, 2'd0, 3'd0, seq[11:0] - 12'd1);
         check_overflow(1, 5);
         checks = checks + 1;
-        if (headers != 16 || log_stamp[(log_start + 31) % QUEUE] != stamp_base) begin
+        if (headers != 16) begin
             fail("overflow of entries");
-            $display("  headers %0d overflow stamp %h expected %h", headers,
-                     log_stamp[(log_start + 31) % QUEUE], stamp_base);
+            $display("  headers %0d", headers);
         end
 
         // payload room: eight 256-DW records fit, the ninth does not
@@ -1009,8 +1009,8 @@ module capture_decoder_tb;
             seq = seq + 1;
         end
         idle(10);
-        // seven records wait, and the overflow count waits for the next one
-        reg_read_check(10'h00B, {11'd0, 5'd7, 4'd0, 12'd2048});
+        // seven records wait, and the overflow event behind them
+        reg_read_check(10'h00B, {11'd0, 5'd8, 4'd0, 12'd2048});
         rec_ready = 1'b1;
         idle(2200);
         // the largest record and one of 1,024 DWs fill the FIFO exactly, so
@@ -1034,6 +1034,30 @@ module capture_decoder_tb;
             $display("  headers %0d payload %0d", headers, sent);
         end
         reg_read_check(10'h008, 32'd7);
+
+        // an overflow count followed only by records that the filter drops
+        set_term(2, {32'd0, 16'h0802, 80'd0}, {32'd0, 16'hFFFF, 80'd0}, 1'b1, 2'd2);
+        reg_write_cycle(10'h001, 32'd1);
+        idle(40);
+        rec_ready = 1'b0;
+        log_start = log_count;
+        for (n = 0; n < 20; n = n + 1) begin
+            send_tlp(seq[11:0], MRD3_1, 16'h0800, 1);
+            seq = seq + 1;
+        end
+        idle(10);
+        rec_ready = 1'b1;
+        for (n = 0; n < 10; n = n + 1) begin
+            send_tlp(seq[11:0], MRD3_1, 16'h0802, 1);
+            seq = seq + 1;
+        end
+        idle(60);
+        check_overflow(1, 5);
+        reg_read_check(10'h008, 32'd12);
+        set_term(2, 128'd0, 128'd0, 1'b0, 2'd0);
+        reg_write_cycle(10'h001, 32'd1);
+        idle(40);
+
         // the decoder checks no sequence number after an overflow
         m_known = 1'b0;
         model_on = 1'b1;

@@ -1,4 +1,4 @@
-// Self-checking testbench of time_base: count, load near wrap, Gray copy
+// Self-checking testbench of time_base: count, load near wrap, Gray copy steady across a load
 `timescale 1ns/1ps
 
 module time_base_tb;
@@ -26,6 +26,7 @@ module time_base_tb;
     integer n;
     reg [47:0] previous_time;
     reg [47:0] previous_gray;
+    reg [47:0] free_ticks = 48'd0;
     reg [47:0] flips;
 
     function [47:0] gray(input [47:0] value);
@@ -42,10 +43,11 @@ module time_base_tb;
                 errors = errors + 1;
                 $display("ERROR time %h after %h", time_now, previous_time);
             end
-            if (time_gray !== gray(previous_time)) begin
+            if (time_gray !== gray(free_ticks)) begin
                 errors = errors + 1;
-                $display("ERROR gray %h for %h", time_gray, previous_time);
+                $display("ERROR gray %h for tick %h", time_gray, free_ticks);
             end
+            free_ticks = free_ticks + 48'd1;
             flips = time_gray ^ previous_gray;
             if (check_gray_step && (flips == 48'd0 || (flips & (flips - 48'd1)) != 48'd0)) begin
                 errors = errors + 1;
@@ -63,10 +65,12 @@ module time_base_tb;
             $display("ERROR after reset %h %h", time_now, time_gray);
         end
         @(negedge clk);
+        free_ticks = time_now;
         for (n = 0; n < 100; n = n + 1)
             step_and_check(1'b1);
 
         // preload near the wrap of 2^48
+        previous_gray = time_gray;
         load = 1'b1;
         load_value = 48'hFFFF_FFFF_FFF0;
         @(negedge clk);
@@ -76,7 +80,14 @@ module time_base_tb;
             errors = errors + 1;
             $display("ERROR load %h", time_now);
         end
-        step_and_check(1'b0);
+        // the Gray copy must take its single step across the load as well
+        flips = time_gray ^ previous_gray;
+        if (flips == 48'd0 || (flips & (flips - 48'd1)) != 48'd0) begin
+            errors = errors + 1;
+            $display("ERROR gray step %h to %h at the load", previous_gray, time_gray);
+        end
+        free_ticks = free_ticks + 48'd1;
+        step_and_check(1'b1);
         for (n = 0; n < 40; n = n + 1)
             step_and_check(1'b1);
         checks = checks + 1;

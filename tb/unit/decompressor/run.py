@@ -264,6 +264,8 @@ def check_run(summary, expected, actual_runs, case):
     for key, value in flags.items():
         if int(summary[key]) != value:
             problems.append("%s=%s, expected %d" % (key, summary[key], value))
+    if int(summary.get("assertion_checks", "0")) == 0:
+        problems.append("no assertion was checked")
     for line in summary.get("errors", []):
         problems.append(line)
     return problems
@@ -337,6 +339,8 @@ def prepare(case, folder, seed):
 
     # image changes seen by both the model and the RTL
     for block in case.get("corrupt_sync", ()):
+        if block == "last":
+            block = region_blocks - 1
         words[block * BLOCK_WORDS] ^= 1 << 40
     for block in case.get("corrupt_number", ()):
         words[block * BLOCK_WORDS] ^= 1 << 3
@@ -487,6 +491,10 @@ CASES = [
     dict(name="block_limit_after_break", mix="max_payload", count=200, direction="b", limit=3, corrupt_sync=(2,),
          features=("truncated",)),
     dict(name="end_stops", mix="dma", count=300, direction="a", decoys=2, features=("end",)),
+    # The block with the end event is unreadable, so with no block limit the
+    # decode must give up after one pass over the region.
+    dict(name="no_end_one_pass", mix="max_payload", count=200, direction="b", corrupt_sync=("last",),
+         min_blocks=4, features=("ring_error",)),
     dict(name="restart", mix="max_payload", count=120, direction="b", stop_after=900, stop_gap=300,
          features=("end",)),
     dict(name="restart_quick", mix="dma", count=300, direction="a", stop_after=200, stop_gap=1,
@@ -513,7 +521,8 @@ def run_case(binary, case, out, seed):
     summary = simulate(binary, folder, settings)
     actual_runs = read_beats(os.path.join(folder, "actual.rec"))
     problems = check_run(summary, expected, actual_runs, case)
-    detail = "%d beats, %s cycles" % (len(expected), summary.get("cycles"))
+    detail = "%d beats, %s cycles, %s assertion checks" % (len(expected), summary.get("cycles"),
+                                                           summary.get("assertion_checks"))
     if case.get("negative"):
         if not problems:
             return ["the corrupted image was not detected"], detail

@@ -191,6 +191,85 @@ module tb_decompressor;
         end
     end
 
+    // registered precomputations against the expressions they replace
+    // Each is checked in the cycles in which the decompressor uses it.
+    integer assertion_checks = 0;
+    integer assertion_failures = 0;
+
+    task assert_equal;
+        input [8*24:1] name;
+        input [127:0]  actual;
+        input [127:0]  expected;
+        begin
+            assertion_checks = assertion_checks + 1;
+            if (actual !== expected) begin
+                assertion_failures = assertion_failures + 1;
+                if (assertion_failures <= 10)
+                    $display("ERROR assertion %0s at cycle %0d: %0h, expected %0h", name, cycles, actual, expected);
+            end
+        end
+    endtask
+
+    function [2:0] pad_to_byte;
+        input [2:0] phase;
+        begin
+            pad_to_byte = 3'd0 - phase;
+        end
+    endfunction
+
+    function [4:0] argument_bits;
+        input [2:0] code;
+        begin
+            case (code)
+                3'd0: argument_bits = 5'd2;
+                3'd2: argument_bits = 5'd12;
+                3'd3: argument_bits = 5'd8;
+                3'd4: argument_bits = 5'd16;
+                default: argument_bits = 5'd0;
+            endcase
+        end
+    endfunction
+
+    wire [31:0] pass_blocks = (block_limit != 0) ? block_limit : region_blocks;
+    wire        header_state = dut.feed_state == 3'd1 || dut.feed_state == 3'd4;
+
+    always @(negedge core_clk) begin
+        if (!core_rst && busy) begin
+            // word index flags
+            assert_equal("word_zero", dut.word_zero, dut.word_index == 10'd0);
+            assert_equal("word_last", dut.word_last, dut.word_index == 10'd1023);
+            assert_equal("word_at_skip", dut.word_at_skip, dut.word_index == dut.skip_target);
+
+            // block limit and block number compares
+            if (header_state && dut.word_zero)
+                assert_equal("block_limit_next", dut.block_limit_next, dut.blocks_entered == pass_blocks);
+            if (dut.fetch_enable)
+                assert_equal("fetch_limit_hit", dut.fetch_limit_hit, dut.fetch_blocks == pass_blocks);
+            if (header_state && dut.word_index == 10'd1 && dut.word_available)
+                assert_equal("header_number_match", dut.header_number_match,
+                             dut.header_number == dut.expected_number);
+
+            // field widths
+            if (dut.parse_state == 4'd11)
+                assert_equal("status_width", dut.status_width,
+                             4'd2 + {1'b0, pad_to_byte(dut.record_phase + 3'd2)});
+            if (dut.parse_state == 4'd12)
+                assert_equal("argument_field_width", dut.argument_field_width,
+                             argument_bits(dut.event_code) +
+                             {2'd0, pad_to_byte(dut.record_phase + argument_bits(dut.event_code))});
+            if (dut.parse_step && dut.field_state && !dut.fast_state)
+                assert_equal("field_bytes", dut.field_bytes, dut.field_width[5:3]);
+
+            // window refill and fit
+            assert_equal("count_small", dut.count_small, dut.window_count <= 8'd64);
+            if (dut.refill_taken)
+                assert_equal("refill_aligned", dut.refill_aligned,
+                             {32'd0, dut.head_data} << dut.window_count[4:0]);
+            if (dut.tail_mode && dut.settled)
+                assert_equal("exact_fit_last", dut.exact_fit_last, dut.exact_fit);
+        end
+    end
+
     // run sequence
     integer cycles = 0;
     integer requests_at_done;
@@ -254,6 +333,7 @@ module tb_decompressor;
                  stream_crc, records, ring_errors, events, done, end_seen, busy, timed_out);
         $display("RESULT beats=%0d beats_after_done=%0d hold_errors=%0d memory_errors=%0d requests=%0d requests_after_done=%0d cycles=%0d runs=%0d",
                  beats, beats_after_done, hold_errors, memory_errors, requests, requests - requests_at_done, cycles, runs);
+        $display("RESULT assertion_checks=%0d assertion_failures=%0d", assertion_checks, assertion_failures);
         $finish;
     end
 

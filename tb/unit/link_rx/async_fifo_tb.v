@@ -190,6 +190,36 @@ module async_fifo_tb;
         end
     end
 
+    // The write side may drop its flush request only after it has cleared its
+    // pointer, in an earlier cycle, to zero. A request that falls with the
+    // clear, or before it, lets the read side run on the old write pointer.
+    reg                request_before;
+    reg                clear_edge;
+    reg                pointer_cleared = 1'b0;
+    reg [ADDR_WIDTH:0] pointer_at_drop;
+    reg [ADDR_WIDTH:0] gray_at_drop;
+    integer            request_drops = 0;
+
+    always @(posedge wr_clk) begin
+        request_before  = dut.flush_request;
+        clear_edge      = dut.flush_request && dut.acknowledge_seen;
+        pointer_at_drop = dut.write_binary;
+        gray_at_drop    = dut.write_gray;
+        #1;
+        if (request_before === 1'b1 && dut.flush_request === 1'b0) begin
+            request_drops = request_drops + 1;
+            if (!pointer_cleared || pointer_at_drop !== 0 || gray_at_drop !== 0) begin
+                $display("ERROR %0t: flush request dropped before the write pointer was cleared (pointer %0d)",
+                         $time, pointer_at_drop);
+                errors = errors + 1;
+            end
+        end
+        if (request_before !== 1'b1 && dut.flush_request === 1'b1)
+            pointer_cleared = 1'b0;
+        else if (clear_edge === 1'b1)
+            pointer_cleared = 1'b1;
+    end
+
     //------------------------------------------------------------------
     // synchronizer skew
     //------------------------------------------------------------------
@@ -443,6 +473,10 @@ module async_fifo_tb;
             $display("ERROR: writer still holding a word at the end");
         if (last_index != write_count - 1) begin
             $display("ERROR: last read %0d, last written %0d", last_index, write_count - 1);
+            errors = errors + 1;
+        end
+        if (request_drops == 0) begin
+            $display("ERROR: no flush request was seen to drop");
             errors = errors + 1;
         end
         if (read_count < 5000) begin

@@ -39,14 +39,42 @@ module link_rx_tb;
 
     reg         core_rst = 1'b1;
     reg         test_rst = 1'b0;
-    // the time base starts near its wrap, so every bit of the stamp moves
-    reg  [47:0] time_now = 48'hFFFF_FFFF_C000;
-    reg  [47:0] time_gray = 48'd0;
     reg  [47:0] event_age;
 
-    always @(posedge core_clk) begin
-        time_now  <= time_now + 48'd1;
-        time_gray <= time_now ^ (time_now >> 1);
+    // The time base is loaded near its wrap first, so every bit of the stamp
+    // moves, and later jumps by JUMP under traffic. Each bit of the Gray copy
+    // reaches the receiver with its own routing delay of up to 3 ns, so a
+    // sample taken while several bits change sees a mixture of them.
+    localparam [47:0] FIRST_TIME = 48'hFFFF_FFFF_C000;
+    localparam [47:0] JUMP       = 48'h5555_5555_5555;
+
+    reg         time_rst = 1'b1;
+    reg         time_load = 1'b0;
+    reg         time_first = 1'b1;
+    wire [47:0] time_now;
+    wire [47:0] time_gray;
+    wire [47:0] time_gray_routed;
+
+    time_base tb_time (
+        .core_clk(core_clk), .core_rst(time_rst), .load(time_load),
+        .load_value(time_first ? FIRST_TIME : time_now + 48'd1 + JUMP),
+        .time_now(time_now), .time_gray(time_gray)
+    );
+
+    genvar g;
+    generate
+        for (g = 0; g < 48; g = g + 1) begin : gray_route
+            assign #((g * 737) % 3001) time_gray_routed[g] = time_gray[g];
+        end
+    endgenerate
+
+    initial begin
+        repeat (3) @(posedge core_clk);
+        time_rst <= 1'b0;
+        time_load <= 1'b1;
+        @(posedge core_clk);
+        time_load <= 1'b0;
+        time_first <= 1'b0;
     end
 
     reg         pin_clk = 1'b0;
@@ -73,7 +101,7 @@ module link_rx_tb;
     link_rx #(.SCAN_WORDS(SCAN_WORDS)) dut (
         .core_clk(core_clk), .core_rst(core_rst), .test_rst(test_rst),
         .pin_clk(pin_clk), .pin_frame(pin_frame), .pin_data(pin_data),
-        .time_gray(time_gray), .time_now(time_now),
+        .time_gray(time_gray_routed), .time_now(time_now),
         .delays(delays), .relock(relock), .scan_start(scan_start),
         .status(status), .counters(counters), .scan_map(scan_map),
         .link_up(link_up),
@@ -262,7 +290,12 @@ module link_rx_tb;
                 push_word(IDLE_WORD, -1);
 
             // what the receiver must deliver
-            // DWs go out one DW late, each when the next DW starts
+            // DWs go out one DW late, each when the next DW starts, and an
+            // invalid frame code ends the record at once
+            if (options & INVALID_WORD)
+                words = 6;
+            if (options & FRAME_LOSS)
+                words = cut_words + 1;
             if (dws > 1031)
                 record_emitted[r] = 1030;
             else
@@ -270,10 +303,7 @@ module link_rx_tb;
             record_status[r] = (options == 0 && dws >= 5 && dws <= 1031) ? 0 : 1;
             record_may_drop[r] = 1'b0;
             record_may_cut[r] = 1'b0;
-            if (options & FRAME_LOSS) begin
-                record_may_cut[r] = 1'b1;
-                record_may_drop[r] = 1'b1;
-            end else if (options == BAD_CRC && dws >= 5 && dws <= 1031) begin
+            if (options == BAD_CRC && dws >= 5 && dws <= 1031) begin
                 expected_crc_errors = expected_crc_errors + 1;
             end else if (record_status[r] != 0) begin
                 expected_framing_errors = expected_framing_errors + 1;
@@ -336,6 +366,14 @@ module link_rx_tb;
     integer seen_truncated = 0;
     integer seen_events = 0;
     reg [47:0] offset;
+    reg [47:0] nearest;
+    reg        jumping = 1'b0;
+
+    function [47:0] magnitude(input [47:0] value);
+        magnitude = value[47] ? -value : value;
+    endfunction
+
+    integer    jumps = 0;
     integer stamp_offset;
     integer stamp_min = 1000000;
     integer stamp_max = -1000000;
@@ -374,6 +412,20 @@ module link_rx_tb;
                             dw_index = 1;
                             offset = rx_stamp - (start_tick[found] - record_delay[found]);
                             stamp_offset = $signed(offset);
+                            // across a jump of the time base either base is right
+                            if (jumping) begin
+                                nearest = offset;
+                                if (magnitude(offset - JUMP) < magnitude(nearest))
+                                    nearest = offset - JUMP;
+                                if (magnitude(offset + JUMP) < magnitude(nearest))
+                                    nearest = offset + JUMP;
+                                if (magnitude(nearest) > 48'd1000) begin
+                                    $display("ERROR %0t: record %0d stamp %h is in neither time base", $time, found, rx_stamp);
+                                    errors = errors + 1;
+                                    stamp_offset = 1000000;
+                                end else
+                                    stamp_offset = $signed(nearest);
+                            end
                             if (stamp_offset < stamp_min) stamp_min = stamp_offset;
                             if (stamp_offset > stamp_max) stamp_max = stamp_offset;
                             stamp_checks = stamp_checks + 1;
@@ -648,6 +700,23 @@ module link_rx_tb;
         settle_records;
         check_counters;
 
+        // time base jumps under traffic: no stamp may come out of a mixture of
+        // the old and the new Gray value
+        jumping = 1'b1;
+        send_good(400);
+        while (queue_head != queue_tail) begin
+            repeat (23 + $unsigned($random(seed)) % 16) @(posedge core_clk);
+            time_load <= 1'b1;
+            @(posedge core_clk);
+            time_load <= 1'b0;
+            jumps = jumps + 1;
+        end
+        wait_drain;
+        jumping = 1'b0;
+        settle_records;
+        check_counters;
+        $display("%0d time base jumps, stamp offset %0d..%0d ticks so far", jumps, stamp_min, stamp_max);
+
         // CRC errors that do not take the link down
         send_record(8, 0, 1, 0);
         send_record(8, BAD_CRC, 1, 0);
@@ -723,6 +792,39 @@ module link_rx_tb;
         expected_down_frame = expected_down_frame + 1;
         expected_relocks = expected_relocks + 1;
         wait_events;
+        send_good(10);
+        wait_drain;
+        settle_records;
+        check_counters;
+
+        // record FIFO overrun: the core side stops reading until the sclk side
+        // has had to drop entries, which must take the link down with reason 1
+        if (status[7]) begin
+            $display("ERROR %0t: overrun status before the overrun", $time);
+            errors = errors + 1;
+        end
+        force dut.datapath.fifo_ready = 1'b0;
+        n = record_count;
+        send_good(120);
+        for (r = n; r < record_count; r = r + 1) begin
+            record_may_cut[r] = 1'b1;
+            record_may_drop[r] = 1'b1;
+        end
+        expect_event(0, 1);
+        expect_event(1, 0);
+        expected_down_frame = expected_down_frame + 1;
+        expected_relocks = expected_relocks + 1;
+        while (queue_head != queue_tail)
+            @(posedge core_clk);
+        repeat (100) @(posedge core_clk);
+        release dut.datapath.fifo_ready;
+        wait_events;
+        if (!status[7]) begin
+            $display("ERROR %0t: no overrun status after a forced overrun", $time);
+            errors = errors + 1;
+        end else begin
+            $display("record FIFO overrun seen: link down with reason 1 and status bit 7");
+        end
         send_good(10);
         wait_drain;
         settle_records;

@@ -7,7 +7,7 @@ mkdir -p "$out"
 models="$root/sim/ecp5/ECLKSYNCB.v $root/sim/ecp5/CLKDIVF.v $root/sim/ecp5/DELAYF.v $root/sim/ecp5/IDDRX2F.v"
 rtl="$root/rtl/link_rx.v $root/rtl/link_rx_phy.v $root/rtl/link_rx_logic.v $root/rtl/link_rx_align.v
      $root/rtl/link_rx_frame.v $root/rtl/link_rx_crc.v $root/rtl/link_rx_scan.v $root/rtl/link_rx_seq.v
-     $root/rtl/link_rx_out.v $root/rtl/cdc/sync_bit.v $root/rtl/cdc/pulse_sync.v $root/rtl/cdc/async_fifo.v"
+     $root/rtl/link_rx_out.v $root/rtl/time_base.v $root/rtl/cdc/sync_bit.v $root/rtl/cdc/pulse_sync.v $root/rtl/cdc/async_fifo.v"
 status=0
 
 run() {
@@ -38,5 +38,9 @@ run link_rx_align "$root/tb/unit/link_rx/link_rx_align_tb.v" "$root/rtl/link_rx_
 run link_rx_1 -Plink_rx_tb.SEED=1 "$root/tb/unit/link_rx/link_rx_tb.v" $rtl $models
 run link_rx_2 -Plink_rx_tb.SEED=2 "$root/tb/unit/link_rx/link_rx_tb.v" $rtl $models
 run link_rx_lock127 -Plink_rx_tb.LOCK_TAPS=127 "$root/tb/unit/link_rx/link_rx_tb.v" $rtl $models
+
+# words lost at a clock stop, 53 stop positions, words on rising and on falling edges
+run link_rx_stop_rising -Plink_rx_stop_tb.FALLING=0 "$root/tb/unit/link_rx/link_rx_stop_tb.v" $rtl $models
+run link_rx_stop_falling -Plink_rx_stop_tb.FALLING=1 "$root/tb/unit/link_rx/link_rx_stop_tb.v" $rtl $models
 
 exit $status

@@ -8,6 +8,7 @@ module ring_manager_tb;
     localparam real T_IN  = 1.0;
 
     localparam [511:0] REFERENCE_COLUMNS = 512'h8fc7e3f1f87c3e1fe0d0c8c4c2c1b0a8a4a2a1989492918c8a898685837068646261585452514c4a49464543383432312c2a292625231c1a191615130e0d0b07;
+    localparam [7:0]   REFERENCE_INVERT  = 8'h03;
 
     // regions: filled and read back, written during traffic
     localparam [20:0] FILL_A  = 21'h040000;
@@ -202,11 +203,23 @@ module ring_manager_tb;
         end
     endfunction
 
+    // A writer's word: bit 62 of word 1 of each block is clear, as the void
+    // bit of a ring header is.
+    function [63:0] writer_word;
+        input [20:0] address;
+        input [7:0]  generation;
+        begin
+            writer_word = pattern(address, generation);
+            if (address[9:0] == 10'd1)
+                writer_word[62] = 1'b0;
+        end
+    endfunction
+
     function automatic [7:0] reference_check;
         input [63:0] data;
         integer i;
         begin
-            reference_check = 8'd0;
+            reference_check = REFERENCE_INVERT;
             for (i = 0; i < 64; i = i + 1)
                 if (data[i])
                     reference_check = reference_check ^ REFERENCE_COLUMNS[8*i +: 8];
@@ -235,6 +248,11 @@ module ring_manager_tb;
                     errors = errors + 1;
                     $display("%t ERROR word %h: uncorrectable error not flagged", $realtime, address);
                 end
+                if (corrected_known && corrected) begin
+                    errors = errors + 1;
+                    $display("%t ERROR word %h: uncorrectable error also flagged as corrected", $realtime,
+                             address);
+                end
             end else if (kind[address] === 2'd1 || kind[address] === 2'd2) begin
                 if (kind[address] === 2'd2) begin
                     expected_corrected = expected_corrected + 1;
@@ -261,6 +279,8 @@ module ring_manager_tb;
     reg  [1:0]  writer_throttle = 2'b00;
     reg  [20:0] writer_cursor [0:1];
     reg  [20:0] writer_limit  [0:1];
+    reg  [20:0] writer_base   [0:1];
+    reg  [20:0] gap_cursor    [0:1];
     reg  [7:0]  writer_generation [0:1];
     integer     writer_words  [0:1];
     integer     writer_stalls [0:1];
@@ -270,6 +290,8 @@ module ring_manager_tb;
     initial begin
         writer_cursor[0] = 21'd0; writer_cursor[1] = 21'd0;
         writer_limit[0]  = 21'd0; writer_limit[1]  = 21'd0;
+        writer_base[0]   = 21'd0; writer_base[1]   = 21'd0;
+        gap_cursor[0]    = 21'd0; gap_cursor[1]    = 21'd0;
         writer_generation[0] = 8'd0; writer_generation[1] = 8'd0;
         writer_words[0] = 0;  writer_words[1] = 0;
         writer_stalls[0] = 0; writer_stalls[1] = 0;
@@ -308,6 +330,7 @@ module ring_manager_tb;
                     writer_tokens[g] = writer_tokens[g] + 2 + {$random} % 3;
 
                 if (sram_gap || core_rst) begin
+                    gap_cursor[g] = {writer_cursor[g][20:3], 3'd0};
                     forget_recent(g);
                     if (writer_cursor[g][2:0] != 3'd0)
                         writer_cursor[g] = {writer_cursor[g][20:3] + 18'd1, 3'd0};
@@ -320,7 +343,7 @@ module ring_manager_tb;
                             writer_tokens[g] = writer_tokens[g] - 64;
                         wr_valid[g] <= 1'b1;
                         wr_addr[g]  <= writer_cursor[g];
-                        wr_data[g]  <= pattern(writer_cursor[g], writer_generation[g]);
+                        wr_data[g]  <= writer_word(writer_cursor[g], writer_generation[g]);
                     end else begin
                         wr_valid[g] <= 1'b0;
                     end
@@ -508,6 +531,13 @@ module ring_manager_tb;
     integer run_length = 0;
     reg     reset_window = 1'b1;
     reg     op_valid, op_write;
+    integer idle_run = 8;
+    integer turnaround_count [0:7];
+    integer turnaround_index;
+
+    initial
+        for (turnaround_index = 0; turnaround_index < 8; turnaround_index = turnaround_index + 1)
+            turnaround_count[turnaround_index] = 0;
 
     always @(posedge sram_clk) begin
         op_valid = !sram_ce_n_o;
@@ -519,11 +549,15 @@ module ring_manager_tb;
             pin_idle = pin_idle + 1;
         end
 
-        if (op_valid && last_valid && (op_write != last_write)) begin
+        // one idle cycle from a write to a read, two from a read to a write
+        if (op_valid && (op_write != last_write) && (idle_run < (op_write ? 2 : 1))) begin
             errors = errors + 1;
-            $display("%t ERROR no idle cycle between %s and %s", $realtime,
+            $display("%t ERROR %0d idle cycles between %s and %s", $realtime, idle_run,
                      last_write ? "write" : "read", op_write ? "write" : "read");
         end
+        if (op_valid && (op_write != last_write) && (idle_run > 0) && (idle_run < 4))
+            turnaround_count[{op_write, idle_run[1:0]}] = turnaround_count[{op_write, idle_run[1:0]}] + 1;
+        idle_run = op_valid ? 0 : idle_run + 1;
 
         // runs of consecutive words
         if (op_valid && last_valid && (op_write == last_write) &&
@@ -588,6 +622,7 @@ module ring_manager_tb;
     realtime window_start;
     integer  window_writes, window_reads, window_pin_writes, window_pin_reads, window_pin_idle;
     integer  window_changes, window_stalls;
+    real     window_write_rate, window_pin_rate;
 
     task window_open;
         begin
@@ -614,6 +649,8 @@ module ring_manager_tb;
             pin_read_rate  = (pin_reads - window_pin_reads) * 64.0 / span;
             cycles = (pin_writes - window_pin_writes) + (pin_reads - window_pin_reads) +
                      (pin_idle - window_pin_idle);
+            window_write_rate = write_rate;
+            window_pin_rate = pin_write_rate + pin_read_rate;
             $display("BANDWIDTH %0s over %.1f us: clients wrote %.2f Gb/s and read %.2f Gb/s, pins wrote %.2f Gb/s and read %.2f Gb/s; pins %0d write, %0d read, %0d idle of %0d cycles, %0d direction changes, %0d writer stall cycles",
                      name, span / 1000.0, write_rate, read_rate, pin_write_rate, pin_read_rate,
                      pin_writes - window_pin_writes, pin_reads - window_pin_reads,
@@ -641,6 +678,7 @@ module ring_manager_tb;
         input [7:0]   generation;
         begin
             writer_cursor[client]     = base;
+            writer_base[client]       = base;
             writer_limit[client]      = base + words;
             writer_throttle[client]   = throttle;
             writer_generation[client] = generation;
@@ -745,6 +783,65 @@ module ring_manager_tb;
         end
     endtask
 
+    // After an SRAM reset, every block that holds a whole burst taken before
+    // the reset and never written must have the void bit (bit 62 of word 1)
+    // set, and no other block. Bursts cut short at the reset are not counted,
+    // because a ring writer sends them again.
+    integer voided_blocks = 0;
+    integer lost_bursts = 0;
+
+    task automatic check_voids;
+        input integer client;
+        integer    burst, word, block, first, last, lost_here;
+        reg [63:0] stored, wanted;
+        reg        block_lost [0:2047];
+        begin
+            first = gap_cursor[client] - 640;
+            if (first < writer_base[client])
+                first = writer_base[client];
+            last = gap_cursor[client];
+            for (block = first >> 10; block <= (last - 1) >> 10; block = block + 1)
+                block_lost[block] = 1'b0;
+            lost_here = 0;
+            for (burst = first; burst < last; burst = burst + 8) begin
+                for (word = burst; word < burst + 8; word = word + 1) begin
+                    stored = {sram_high.peek_word(word), sram_low.peek_word(word)};
+                    wanted = writer_word(word, writer_generation[client]);
+                    if (word[9:0] == 10'd1)
+                        stored[62] = 1'b0;
+                    if (stored !== wanted && !block_lost[word >> 10]) begin
+                        block_lost[word >> 10] = 1'b1;
+                    end
+                    if (stored !== wanted && word == burst)
+                        lost_here = lost_here + 1;
+                end
+            end
+            for (block = first >> 10; block <= (last - 1) >> 10; block = block + 1) begin
+                stored = {sram_high.peek_word(block * 1024 + 1), sram_low.peek_word(block * 1024 + 1)};
+                if (stored[62] !== block_lost[block]) begin
+                    errors = errors + 1;
+                    $display("%t ERROR writer %0d block %h: void bit %b, %0s", $realtime, client, block,
+                             stored[62], block_lost[block] ? "lost bursts in it" : "nothing lost in it");
+                end
+                if (stored[62] === 1'b1) begin
+                    voided_blocks = voided_blocks + 1;
+                    if (kind[block * 1024 + 1] === 2'd1)
+                        expected[block * 1024 + 1] = stored;
+                end
+            end
+            lost_bursts = lost_bursts + lost_here;
+            $display("%t writer %0d: %0d bursts lost before %h, blocks %h to %h checked", $realtime, client,
+                     lost_here, gap_cursor[client], first >> 10, (last - 1) >> 10);
+        end
+    endtask
+
+    task wait_voids;
+        begin
+            wait_core(20);
+            while (dut.void_active) @(posedge core_clk);
+        end
+    endtask
+
     // error injection, bits of the 72-bit word
     task inject;
         input [20:0] address;
@@ -761,7 +858,7 @@ module ring_manager_tb;
     // test sequence
     //------------------------------------------------------------------
 
-    integer gaps_before, accept_delay, word_count;
+    integer gaps_before, accept_delay, word_count, error_bit;
     reg [20:0] error_base;
 
     // Zero only the regions in use, because zeroing both 2M-word models takes
@@ -826,6 +923,29 @@ module ring_manager_tb;
         host_read_check(error_base + 21'd26);
         host_read_check(error_base + 21'd5);
         host_read_check(error_base + 21'd19);
+
+        // a single error on every bit and double errors on 144 pairs, each read
+        // by the host, which sees both flags
+        for (error_bit = 0; error_bit < 72; error_bit = error_bit + 1) begin
+            inject(error_base + 21'd32 + error_bit, 72'd1 << error_bit, 2'd2);
+            host_read_check(error_base + 21'd32 + error_bit);
+            inject(error_base + 21'd104 + error_bit,
+                   (72'd1 << error_bit) | (72'd1 << ((error_bit + 1) % 72)), 2'd3);
+            host_read_check(error_base + 21'd104 + error_bit);
+            inject(error_base + 21'd176 + error_bit,
+                   (72'd1 << error_bit) | (72'd1 << ((error_bit + 37) % 72)), 2'd3);
+            host_read_check(error_base + 21'd176 + error_bit);
+        end
+
+        // a dead bus reads all zero through the pull-downs
+        sram_low.load_word(error_base + 21'd248, 36'd0);
+        sram_high.load_word(error_base + 21'd248, 36'd0);
+        kind[error_base + 21'd248] = 2'd3;
+        host_read_check(error_base + 21'd248);
+        sram_low.load_word(error_base + 21'd249, ~36'd0);
+        sram_high.load_word(error_base + 21'd249, ~36'd0);
+        kind[error_base + 21'd249] = 2'd3;
+        host_read_check(error_base + 21'd249);
         wait_core(50);
         if (ecc_corrected_count !== expected_corrected ||
             ecc_uncorrectable_count !== expected_uncorrectable ||
@@ -857,6 +977,12 @@ module ring_manager_tb;
         window_open;
         wait_core(8000);
         window_close("capture at 2 x 2.4 Gb/s, two readers unthrottled");
+        // Every burst paying two idle cycles would still leave 8/10 of the peak.
+        if (window_pin_rate < 7.68 || window_write_rate < 4.75) begin
+            errors = errors + 1;
+            $display("%t ERROR the pins carried %.2f Gb/s with capture writing %.2f Gb/s", $realtime,
+                     window_pin_rate, window_write_rate);
+        end
 
         // the same with replay at the emulator link cap and the host reading
         reader_throttle = 2'b11;
@@ -910,6 +1036,9 @@ module ring_manager_tb;
         $display("%t SRAM reset alone: %0d gap pulse, host read in the first cycle after it done in %0d cycles",
                  $realtime, gap_pulses - gaps_before, host_cycles);
         check_progress("SRAM reset");
+        wait_voids;
+        check_voids(0);
+        check_voids(1);
         wait_core(500);
         reset_window = 1'b0;
         host_background = 1'b1;
@@ -936,6 +1065,9 @@ module ring_manager_tb;
         end
         $display("%t one-cycle SRAM reset: %0d gap pulse", $realtime, gap_pulses - gaps_before);
         check_progress("one-cycle SRAM reset");
+        wait_voids;
+        check_voids(0);
+        check_voids(1);
         wait_core(500);
         reset_window = 1'b0;
         host_background = 1'b1;
@@ -973,6 +1105,29 @@ module ring_manager_tb;
         window_open;
         wait_core(3000);
         window_close("two writers unthrottled, two readers");
+
+        // SRAM reset with both writer FIFOs full, timed so that the bursts
+        // lost in them start in the block before the writers' current one
+        reset_window = 1'b1;
+        gaps_before = gap_pulses;
+        while (writer_cursor[0][9:0] < 10'd150 || writer_cursor[0][9:0] > 10'd400) @(posedge core_clk);
+        @(posedge sram_clk) sram_rst <= 1'b1;
+        repeat (30) @(posedge sram_clk);
+        @(posedge sram_clk) sram_rst <= 1'b0;
+        @(negedge sram_domain_in_reset);
+        writer_enable = 2'b00;
+        reader_enable = 2'b00;
+        wait_writers_done;
+        wait_readers_idle;
+        wait_voids;
+        check_voids(0);
+        check_voids(1);
+        if (gap_pulses != gaps_before + 1) begin
+            errors = errors + 1;
+            $display("%t ERROR %0d sram_gap pulses for the SRAM reset with full FIFOs", $realtime,
+                     gap_pulses - gaps_before);
+        end
+        reset_window = 1'b0;
         writer_enable = 2'b00;
         wait_writers_done;
         wait_core(2000);
@@ -995,10 +1150,17 @@ module ring_manager_tb;
         // summary
         $display("pins: %0d bursts of 8, %0d single words, %0d irregular runs", runs_of_8, runs_of_1,
                  runs_irregular);
+        $display("turnarounds: read to write after 2 idle cycles %0d, after 3 %0d; write to read after 1 %0d, after 2 %0d",
+                 turnaround_count[6], turnaround_count[7], turnaround_count[1], turnaround_count[2]);
         $display("host: longest access %0d core cycles, %0d background reads", host_latency_max,
                  host_background_reads);
         $display("SRAM models: %0d contention, %0d undriven writes", sram_low.contention_errors +
                  sram_high.contention_errors, sram_low.undriven_writes + sram_high.undriven_writes);
+        $display("voids: %0d bursts lost in SRAM resets, %0d blocks voided", lost_bursts, voided_blocks);
+        if (lost_bursts < 60) begin
+            errors = errors + 1;
+            $display("ERROR only %0d bursts lost, so the void check did not test much", lost_bursts);
+        end
         $display("unknown control outputs after reset: %0d cycles", unknown_outputs);
         errors = errors + unknown_outputs + sram_low.contention_errors + sram_high.contention_errors +
                  sram_low.undriven_writes + sram_high.undriven_writes;

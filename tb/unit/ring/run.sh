@@ -20,6 +20,9 @@ if [ "$step" = sim ] || [ "$step" = all ]; then
     iverilog -g2005 -o "$out/ring_manager_tb.vvp" -s ring_manager_tb \
         tb/unit/ring/ring_manager_tb.v tb/models/sram_zbt.v sim/ecp5/ODDRX1F.v sim/ecp5/BB.v \
         sim/ecp5/FD1S3DX.v sim/ecp5/FD1S3BX.v $rtl
+    iverilog -g2005 -o "$out/ecc_secded_tb.vvp" -s ecc_secded_tb tb/unit/ring/ecc_secded_tb.v rtl/ecc_secded.v
+    vvp -n "$out/ecc_secded_tb.vvp" | tee "$out/ecc_secded_tb.log"
     vvp -n "$out/ring_manager_tb.vvp" | tee "$out/ring_manager_tb.log"
+    grep -q "^RESULT: PASS" "$out/ecc_secded_tb.log"
     grep -q "^RESULT: PASS" "$out/ring_manager_tb.log"
 fi
