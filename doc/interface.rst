@@ -15,21 +15,21 @@ Reading an unlisted register returns zero.
 Block 0, global
 ~~~~~~~~~~~~~~~
 
-======  ================  ====  ============================================================
-Index   Name              Type  Content
-======  ================  ====  ============================================================
-0x000   ``ID``            RO    ``50435452``
-0x001   ``VERSION``       RO    format version in bits 7:0 (1)
-0x002   ``CONTROL``       RW    0 capture A run, 1 capture B run, 2 overwrite A, 3 overwrite B, 4 check A run, 5 check B run
-0x003   ``STATUS``        RO    0 PLL locked, 1 link A up, 2 link B up, 3 capture A running, 4 capture B running, 5 ring A full, 6 ring B full, 7 SRAM domain in reset, 8 region A refused, 9 region B refused, 10 check A busy, 11 check B busy
-0x004   ``TEST_RESET``    W1    0 core, 1 SRAM, 2 receiver A, 3 receiver B, 4 emulator link: writing 1 resets that domain alone for 16 cycles
-0x005   ``TIME_LOW``      RO    time base bits 31:0, and latches bits 47:32 for ``TIME_HIGH``
-0x006   ``TIME_HIGH``     RO    latched time base bits 47:32
-0x007   ``TIME_LOAD_LOW`` RW    preload value bits 31:0
-0x008   ``TIME_LOAD_HIGH`` W    preload bits 47:32, and loads the time base
-0x009   ``IRQ_STATUS``    RO    0 mismatch log not empty, 1 link A down, 2 link B down, 3 ECC uncorrectable, 4 ring A full, 5 ring B full
-0x00A   ``IRQ_ENABLE``    RW    mask for ``IRQ_STATUS``; ``irq_n_o`` is asserted while any enabled bit is set
-======  ================  ====  ============================================================
+======  ==================  ====  ============================================================
+Index   Name                Type  Content
+======  ==================  ====  ============================================================
+0x000   ``ID``              RO    ``50435452``
+0x001   ``VERSION``         RO    format version in bits 7:0 (1)
+0x002   ``CONTROL``         RW    0 capture A run, 1 capture B run, 2 overwrite A, 3 overwrite B, 4 check A run, 5 check B run
+0x003   ``STATUS``          RO    0 PLL locked, 1 link A up, 2 link B up, 3 capture A running, 4 capture B running, 5 ring A full, 6 ring B full, 7 SRAM domain in reset, 8 region A refused, 9 region B refused, 10 check A busy, 11 check B busy, 12 check region A refused, 13 check region B refused
+0x004   ``TEST_RESET``      W1    0 core, 1 SRAM, 2 receiver A, 3 receiver B, 4 emulator link: writing 1 resets that domain alone for 16 cycles
+0x005   ``TIME_LOW``        RO    time base bits 31:0, and latches bits 47:32 for ``TIME_HIGH``
+0x006   ``TIME_HIGH``       RO    latched time base bits 47:32
+0x007   ``TIME_LOAD_LOW``   RW    preload value bits 31:0
+0x008   ``TIME_LOAD_HIGH``  W     preload bits 47:32, and loads the time base
+0x009   ``IRQ_STATUS``      RO    0 mismatch log not empty, 1 link A down, 2 link B down, 3 ECC uncorrectable, 4 ring A full, 5 ring B full
+0x00A   ``IRQ_ENABLE``      RW    mask for ``IRQ_STATUS``; ``irq_n_o`` is asserted while any enabled bit is set
+======  ==================  ====  ============================================================
 
 Blocks 1 and 2, receivers A and B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -40,7 +40,7 @@ Index   Name                  Type  Content
 0x000   ``DELAY_FRAME``       RW    delay steps 6:0 of the frame pair, loaded at every lock
 0x001   ``DELAY_DATA0``       RW    the same for data pair 0, up to 0x004 for pair 3
 0x008   ``CONTROL``           W1    0 relock, 1 start eye scan
-0x009   ``STATUS``            RO    0 link up, 1 aligned, 2 scan busy, 3 scan done, 5:4 word offset
+0x009   ``STATUS``            RO    0 link up, 1 aligned, 2 scan busy, 3 scan done, 5:4 word offset, 6 scan aborted, 7 record FIFO overrun (held until a core reset)
 0x010   ``CRC_ERRORS``        RO    records ended with a CRC error
 0x011   ``FRAMING_ERRORS``    RO    records ended with a framing error
 0x012   ``RELOCKS``           RO    completed locks
@@ -62,8 +62,8 @@ Blocks 5 and 6, ring writers A and B
 ======  ======================  ====  ===================================================
 Index   Name                    Type  Content
 ======  ======================  ====  ===================================================
-0x000   ``REGION_BASE``         RW    first block of the ring, 10:0
-0x001   ``REGION_BLOCKS``       RW    ring size in blocks, 11:0 (1 to 2048)
+0x000   ``REGION_BASE``         RW    first block of the ring, 10:0, held while the ring is active
+0x001   ``REGION_BLOCKS``       RW    ring size in blocks, 11:0 (1 to 2048), held while the ring is active
 0x002   ``BLOCKS_WRITTEN``      RO    blocks started in this capture
 0x003   ``WRITE_POINTER``       RO    next word address, 20:0
 0x004   ``RECORDS_WRITTEN``     RO
@@ -107,10 +107,10 @@ out.
 ======  ======================  ====  ===================================================
 Index   Name                    Type  Content
 ======  ======================  ====  ===================================================
-0x000   ``REGION_BASE``         RW    first block of the region
-0x001   ``REGION_BLOCKS``       RW    region size in blocks
+0x000   ``REGION_BASE``         RW    first block of the region, held while the check is active
+0x001   ``REGION_BLOCKS``       RW    region size in blocks, held while the check is active
 0x002   ``START_BLOCK``         RW    position of the first block to decode within the region, 11:0
-0x003   ``BLOCK_LIMIT``         RW    number of blocks to decode, 0 until an end event
+0x003   ``BLOCK_LIMIT``         RW    number of blocks to decode, or 0 to decode until an end event, for at most one pass over the region
 0x004   ``STATUS``              RO    0 busy, 1 done, 2 end event seen, 3 aborted by a reset of the SRAM domain
 0x005   ``RECORDS``             RO    TLP records decoded
 0x006   ``STREAM_CRC``          RO    CRC-32 of the record stream
@@ -144,13 +144,17 @@ Index   Name                    Type  Content
 0x00C   ``COMPLETIONS_BUILT``   RO    completions sent for emulated reads
 0x00D   ``LOG_WRITTEN``         RO    entries written into the mismatch log
 0x00E   ``LOG_LEVEL``           RO    entries in the log now, 0 to 512
-0x010   ``LOG_WORD0``           RO    word 0 of the oldest entry, up to 0x016 for word 6. Reading word 6 removes the entry.
+0x010   ``LOG_WORD0``           RO    word 0 of the oldest entry, up to 0x016 for word 6 (see below)
 ======  ======================  ====  ===================================================
 
-The counters are cleared when the run bit rises. With the log empty,
-``LOG_WORD0`` to ``LOG_WORD6`` read as zero, which is no class, and a read of
-``LOG_WORD6`` removes nothing. An SPI burst read from 0x010 of seven words
-reads one entry. ``IRQ_STATUS`` bit 0 is set while the log is not empty.
+The counters are cleared when the run bit rises. A read of ``LOG_WORD0``
+opens the oldest entry, ``LOG_WORD1`` to ``LOG_WORD6`` read the open entry,
+and the read of ``LOG_WORD6`` removes it. With the log empty, ``LOG_WORD0``
+reads as zero, which is no class, no entry is opened, and the other words read
+as zero and remove nothing, even when an entry arrives during the burst. An
+SPI burst read from 0x010 of seven words therefore reads one entry or none.
+``REPLAY_TAGS`` and ``REPLAY_MPS`` read back the value in force.
+``IRQ_STATUS`` bit 0 is set while the log is not empty.
 
 Block 11, emulator link
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,8 +204,14 @@ register write in the cycle of a commit     The write lands in the shadow set on
                                             next commit.
 commit requested while one is pending       The request stays one request. The copy takes the shadow set as it
                                             is at the record boundary.
-capture start on a region that overlaps     The start is refused and the region-refused bit is set. The run
-an active ring or checker region            bit must be cleared and set again after the region is changed.
+capture or check start on a region that     The start is refused and the region-refused bit is set. The run
+overlaps an active ring or checker region,  bit must be cleared and set again after the region is changed.
+is empty or runs past block 2047            A ring stays active after its run bit is cleared until its
+                                            running bit falls, and a check until its busy bit falls.
+starts of two overlapping regions in one    They are taken in the order capture A, capture B, check A,
+``CONTROL`` write                           check B. The first is admitted and the later one is refused.
+write to ``REGION_BASE`` or                 The write is ignored while that ring or check is active, so the
+``REGION_BLOCKS`` of an active region       region that later starts are compared with is the one in use.
 checker run and SRAM reset                  The check stops with the aborted bit set and must be started
                                             again.
 host access posted during an SRAM reset     It completes at once with the failed bit set.

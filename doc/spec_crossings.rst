@@ -60,6 +60,18 @@ Synchronizers
      - ``reset_sync``: asynchronous assertion, release after three edges of the
        destination clock.
      - None for correctness. We allow one destination period.
+   * - ``async_packet_fifo``
+     - ``async_fifo`` with a commit on the write side
+       (``rtl/cdc/async_packet_fifo.v``). The pointer passed to the reader
+       follows the committed write pointer one step a write cycle, so an
+       aborted packet is never seen. Flush handshake as in ``async_fifo``.
+     - As for ``async_fifo``.
+   * - ``gray_count_sync``
+     - Event counter in Gray code, two flops in the destination and a
+       conversion back to binary there (``rtl/cdc/gray_count_sync.v``).
+       Neither side is reset. The destination takes the difference from its
+       own copy, so steps may come in every source cycle.
+     - Below the shorter period, so a sample is the old or the new count.
 
 Crossing table
 --------------
@@ -295,6 +307,81 @@ under its own instance. The IDs are the first field of the rows of
      - ``emulator_link.input_pin[*]``
      - the emulator link budget (10 ns of setup margin at the pins)
      - 11.5
+   * - C31
+     - ``core_clk`` to ``emu_clk`` and back
+     - transmit queue words (33 bits), ``write_gray``, ``read_gray``, flush
+       handshake
+     - ``async_fifo`` 512 x 33 (posted, completion), 32 x 33 in LUT RAM
+       (non-posted)
+     - ``emulator_link.datapath.transmit.*_queue.fifo``
+     - Gray pointers, one bit per cycle. A non-posted word in LUT RAM is
+       written two ``emu_clk`` cycles before it is read.
+     - 10, memory 20
+   * - C32
+     - ``emu_clk`` to ``core_clk`` and back
+     - receive queue words (33 bits), published ``write_gray``, ``read_gray``,
+       flush handshake
+     - ``async_packet_fifo`` 512 x 33 (posted, completion), 64 x 33 in LUT RAM
+       (non-posted)
+     - ``emulator_link.datapath.receive.*_fifo``
+     - the published pointer steps one bit per ``emu_clk`` cycle. A
+       non-posted word is written two ``core_clk`` cycles before it is read.
+     - 10, memory 10
+   * - C33
+     - ``core_clk`` to ``emu_clk``
+     - TLPs taken by the core per class (4 bits each), for credit return
+     - Gray-coded counter (``gray_count_sync``)
+     - ``emulator_link.datapath.receive.taken_sync[*]``
+     - one step per TLP, at least three ``core_clk`` cycles apart, at most 8
+       steps outstanding
+     - 10
+   * - C34
+     - ``core_clk`` to ``emu_clk``
+     - ``queues_open`` (transmit FIFOs out of their flush), ``freeze_held``
+     - ``sync_bit``
+     - ``emulator_link.datapath.tx_open_sync``, ``receive.freeze_sync``
+     - levels. The link reset waits 16 ``emu_clk`` cycles before it reads
+       ``queues_open``.
+     - 20
+   * - C35
+     - ``emu_clk`` to ``core_clk``
+     - ``emu_rst``, ``hold`` (link reset held), ``credits_out``
+     - ``sync_bit``, one each
+     - ``emulator_link.datapath.emu_reset_state_sync``, ``hold_sync``,
+       ``credits_out_sync``
+     - levels. ``emu_rst`` and ``hold`` assert without a clock.
+     - 10
+   * - C36
+     - ``emu_clk`` to ``core_clk``
+     - ``emu_clk`` cycle count, framing and credit error counts (4, 3 and 3
+       bits)
+     - Gray-coded counter (``gray_count_sync``)
+     - ``emulator_link.datapath.tick_sync``, ``receive.framing_error_sync``,
+       ``transmit.credit_error_sync``
+     - one step per ``emu_clk`` cycle, sampled at 100 MHz
+     - 10
+   * - C37
+     - ``core_clk`` to ``emu_clk``
+     - ``core_rst`` in ``link_reset_async`` (``test_reset[4]`` and the board
+       reset as in C14)
+     - reset synchronizer
+     - ``emulator_link.datapath.link_reset_sync``
+     - asserted at once, released on ``emu_clk``
+     - 20
+   * - C38
+     - ``emu_clk`` to the emulator
+     - ``hold``, ``link_reset_seen`` into ``emu_link_rst_n_o``
+     - none inside the image, the emulator takes it as an asynchronous reset
+     - ``emulator_link.datapath``
+     - held at least 16 ``emu_clk`` cycles
+     - 20
+   * - C39
+     - ``emu_clk`` to pins
+     - ``emu_tx_*``, ``emu_rx_credit*``
+     - interface outputs, output registers
+     - ``emulator_link.output_pin[*]``
+     - the emulator link budget (6.5 ns clock pin to output pin)
+     - 6.5
 
 C29 has no row of its own in ``flow/crossings.tsv``, because its path starts
 at the same PLL cell as C26 and nextpnr gives no way to tell them apart. C30
@@ -483,66 +570,86 @@ emulator-link test reset (``test_reset[4]``).
   yet, so the rule that initial credits return only once the receive FIFO
   accepts data cannot be checked.
 
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first cycle of a domain after a reset is the cycle that ends with the
+first clock edge at which its reset is low. A transfer lands in it when its
+pins change after the last edge in reset and are sampled on that first edge.
+For a port behind a dual-clock FIFO, the first cycle is the first one in which
+the port is ready after the flush handshake, and a client that holds its valid
+through the reset transfers in it.
+
+=============  =====================================  ==========================================================
+Domain         Transfer in the first cycle            Outcome
+=============  =====================================  ==========================================================
+core           an SPI frame whose chip select falls   The frame is carried out exactly. The slave sees chip
+               in it                                  select through two flops, so a frame whose chip select
+                                                      falls in the last cycle in reset is carried out too, and
+                                                      one that fell earlier is ignored up to the next chip
+                                                      select.
+SRAM           a capture writer's burst held at the   The ring manager takes it in the first cycle its write
+               ring manager's write port              port is ready, and the ring matches the traffic outside
+                                                      the loss that the reset itself causes.
+receiver       a START word at the aligner            The record is not captured, because the link is not yet
+                                                      aligned. The aligner locks on the frame codes of the
+                                                      records that follow without waiting for a record
+                                                      boundary, and the ring shows the loss and relock events.
+emulator link  a credit pulse and a beat at the pins  Both are taken by the input registers and counted by the
+                                                      link check. Once replay drives the link, the credit and
+                                                      framing rules of the replay chapter decide the outcome.
+=============  =====================================  ==========================================================
+
 Routed-delay check
 ------------------
 
-``flow/check_crossings.py`` reads the log of a full place and route
-(``nextpnr-ecp5 ... -l nextpnr.log``) and the rows of ``flow/crossings.tsv``,
-and fails when a cross-domain path in the log matches no row, when a limit is
-exceeded or cannot be shown, or when the log has no routing, no timing section
-or no cross-domain path report::
+``flow/check_crossings.py`` bounds every crossing of a routed image by its
+own routed delay. ``flow/pnr.sh`` has nextpnr write the routed netlist
+(``--write routed.json``), its report (``--report report.json``) and, through
+the post-route script ``flow/routed_delays.py``, the routed delay of every net
+arc from its driver to each sink port (``delays.json``)::
 
-    python3 flow/check_crossings.py build/pnr/seed1/nextpnr.log
+    python3 flow/check_crossings.py build/pnr/seed2/routed.json \
+        build/pnr/seed2/delays.json build/pnr/seed2/report.json
 
-A row gives the launch and capture clocks as nextpnr names them (for example
-``posedge $glbnet$core_clk``, or ``<async>`` for a pin), a regular expression
-that is searched in the launch cell and the first net of a path, and the limit.
-The figure compared is nextpnr's total for the path, with clock to output and
-setup included, so it is slightly pessimistic. Only the reports printed after
-``Routing complete`` count.
+The crossings are found in the netlist and not in nextpnr's timing report,
+which names only the worst path of each pair of clocks and gives one launch
+clock per net. From every data, enable and reset input of every flip-flop,
+block RAM, LUT RAM write port, I/O register and output pin we walk back
+through combinational cells to the registers and pins that launch it. A LUT
+RAM counts as a register of its write clock for the data it holds and as
+logic for its read address, so a FIFO's memory read in the other domain is a
+crossing too. Each launching register on another clock than the endpoint's
+(``<async>`` for a pin) gives one crossing, and it must match a row of
+``flow/crossings.tsv``: the pair of clocks as nextpnr names them (for example
+``posedge $glbnet$core_clk``) and a regular expression that is searched in the
+launching cell's name and the names of the nets it drives.
 
-Note that nextpnr-ecp5 reports only the single worst path of each pair of
-clocks, and its ``set_false_path`` does nothing, so paths cannot be listed one
-by one. The check is therefore built on the worst path. That path must match a
-row of its pair and meet the row's limit. Every other row of the pair holds
-when the worst path is below its limit, and it is reported as unproven, which
-fails, when the worst path is above it. A crossing with a tight limit that
-shares a pair with a slower one can thus fail without being slow itself.
-nextpnr's ``--detailed-timing-report`` option writes the routed delay of every
-net into the JSON report, and a later version of the check could read it to
-show each row on its own.
+The delay of a crossing is the longest path from a launching register of its
+clock to the endpoint: its clock to output, the routed delay of every net arc
+on the way and, for every cell passed, the largest delay that a cell of its
+type shows on the critical paths of the report. It is compared with the row's
+limit. The check fails on a crossing that matches no row, on a row that no
+crossing matches, on a limit exceeded, and when a file is missing, unrouted or
+has no net arcs or critical paths.
 
-The first full place and route (``nextpnr-ecp5 --85k --package CABGA381
---speed 8 --lpf constraints/trace_top.lpf --placer static --seed 1``, as in
-``flow/pnr.sh``) reported 13 pairs of clocks, and the check passed on its log
-with every one of the 51 rows shown. That run missed its targets for
-``core_clk`` (61.6 MHz) and ``sram_clk`` (146.6 MHz), and its netlist predates
-the last changes to the ring manager, so the figures below will move.
+The netlist walk found crossings that the reading of the RTL had left out of
+the table, and each now has its row. The gearing reset lands on the
+ECLKSYNCB stop input, clocked by the link clock pin, and on the CLKDIVF reset,
+clocked by the edge clock, as well as on sclk (rows C11). The PLL lock reaches
+the core and SRAM reset synchronizers from the oscillator's clock (C26). The
+capture enable crosses into each sclk domain as ``seq.link_up`` (C4). Every
+pin meets its I/O register (C40 and C41), which the interface budgets cover
+in full, so these rows only check that no logic sits between pin and
+register. yosys merges the most significant bit of a Gray pointer with the
+same bit of the binary pointer, so a pointer row also matches
+``write_binary`` and ``read_binary``, and it merges the SRAM-down echo with the
+register file's status flop (C24).
 
-====================================  ============  ========================================
-Pair (launch to capture)              Worst (ns)    Row of the worst path
-====================================  ============  ========================================
-``core_clk`` to ``rxa_sclk``          2.63          C10 (``delay_loadn``)
-``core_clk`` to ``rxb_sclk``          2.25          C3 (``time_gray[0]``)
-``rxa_sclk`` to ``core_clk``          1.55          C9 (``measure_fail[0]``)
-``rxb_sclk`` to ``core_clk``          1.27          C9 (``measure_fail[2]``)
-``core_clk`` to ``sram_clk``          1.96          C25 (``test_reset[1]``)
-``sram_clk`` to ``core_clk``          1.55          C20 (``host_response_data[35]``)
-``emu_clk`` to ``core_clk``           1.18          C13 (``snapshot[5]``)
-``core_clk`` to ``emu_clk``           1.68          C14 (``test_reset[4]``)
-pins to ``core_clk``                  4.90          C26 (``board_rst_n_i``)
-pins to ``sram_clk``                  4.96          C26 (``board_rst_n_i``)
-pins to ``emu_clk``                   3.97          C14 (``board_rst_n_i``)
-``core_clk`` to pins                  5.39          C15 (``core_rst``)
-pins to pins                          6.16          C15 (``board_rst_n_i``)
-====================================  ============  ========================================
-
-With the limit of C3 for link B lowered to 2.0 ns and that of C19 (host request
-bus) to 1.5 ns, the same log fails twice, once as exceeded and once as
-unproven, because the worst ``core_clk`` to ``sram_clk`` path is the SRAM test
-reset.
-
-``tests/cases/crossings/`` holds a hand-written log excerpt, a table for it and
-the unit test (``python3 -m unittest discover -s tests/cases/crossings``),
-which covers a passing log, a lowered limit, an unmatched path, an unproven and
-a missing row, an unrouted log, a log without timing and an unparsed line.
+``tests/cases/crossings/`` holds a routed two-clock design (``two_clocks.v``,
+routed by ``make_fixture.sh``, whose outputs are committed), a table for it and
+the unit test (``python3 -m unittest discover -s tests/cases/crossings``). It
+shows the check failing on a table with a row removed (also when that row is
+not the worst crossing of its pair, and for a LUT RAM read), on a limit made
+too tight, on a stale row, on an unrouted netlist, on missing arcs or critical
+paths and on a malformed table line.

@@ -589,9 +589,19 @@ DWs. A TLP is written whole before the next one of the same class. The
 receive ports hand out TLPs as they arrived, DW by DW, and the credit of a
 TLP goes back to the emulator when its last DW is taken. A non-posted request
 that the engine holds is therefore left at the head of its queue, and its
-credit stays withheld. The initial grant of a class is the number of credits
-that the emulator returns after a link reset before the image sends the first
-TLP of that class.
+credit stays withheld. The initial grant of a class is the number of its
+credits in the unbroken run of pulses, one a cycle, with which the emulator
+returns its initial credits after a link reset.
+
+``room`` is low for the cycle after a last DW, and whenever ``link_up`` is
+low, so no TLP enters a queue that the link reset is about to flush. A TLP
+whose queue is flushed while it is written is thrown away up to its last DW.
+``link_reset_async`` is the asynchronous OR of every reset of ``core_clk`` or
+``emu_clk`` that the image starts, and clearing the replay run bit must reach
+it too. ``emu_ticks`` saturates at 3. The receiver drops, as a framing error,
+a TLP whose header asks for more than a slot of its class (136 DWs, or 8 for
+non-posted) and a TLP that finds its queue full. The second can only happen
+when the emulator sends without credit, so its credit is not returned.
 
 Engine and log
 ~~~~~~~~~~~~~~
@@ -602,6 +612,14 @@ entry as read out, ``log_stamp`` the captured stamp, and ``log_expected`` and
 ``log_actual`` words 5 and 6. The log adds the replay time from the time base
 in the cycle it takes the entry. ``log_full`` is high while the log holds 512
 entries, and replay then freezes as the mismatch log section states.
+
+``replay_log`` drives the settings of block 10 as it holds them:
+``replay_mps`` is 0, 1 or 2 for 128, 256 or 512 bytes, and
+``replay_tags_256`` is high for 256 tags. ``REPLAY_TAGS`` and ``REPLAY_MPS``
+read back the value in force, so a write of an unsupported value reads back
+as 32 or 512. The counters are cleared in the cycle after the write that sets
+the run bit. An entry reaches ``LOG_WORD0`` three cycles after ``log_ready``
+took it at the earliest.
 
 The engine reports each counted event with a one-cycle pulse on
 ``count_unpaired``, ``count_gap_discard``, ``count_issued`` (a host request
@@ -635,3 +653,54 @@ host posted requests issued, modulo 2^16, and gates the completion queue under
 rule 3. ``segment_flush`` retires every entry without a log entry at a gap
 restart. ``replay_reads`` serves the non-posted receive port and writes the
 completion queue, and its log entries are merged by the engine.
+
+A read takes one read list slot and one store block of 128 DWs for each of
+its pieces, both in ring order, and ``rl_ready`` rises in the cycle that its
+last piece is loaded. It stays low while the next slot or block is in use. A
+slot is reused once its read has no unrequested DW and its captured
+completions are in, or once the read is retired. A block is reused once its
+slot has been reused and every completion built from it is queued, which is
+the store refill rule. On ``lc_*`` the header beat has ``lc_first`` set and
+carries ``lc_header``, ``lc_stamp`` and ``lc_posted_count``. Each payload DW
+follows as a beat of its own, and ``lc_last`` marks the final beat, which is
+the header beat for a completion without data. Beats past the completion's
+Length (an ECRC) are taken and dropped.
+
+``replay_reads`` serves its tables from one sequencer that finishes each
+operation before it starts the next, so it needs none of the interlocks of
+the table pipeline. Its own limits are these:
+
+* An emulated read takes the DWs of each 128-byte part from at most four
+  captured reads, and its claim is kept as at most eight runs of store
+  blocks. A read beyond either limit is held and gets Unsupported Request at
+  the hold timeout.
+* A read is matched by DW. Its byte enables set only the byte count and lower
+  address of its completions.
+* One ``READ_PARTIAL`` timer serves the oldest matched read that has
+  unrequested DWs. It restarts with every completion built.
+* A non-posted request other than a memory read gets Unsupported Request at
+  once. An emulated read whose tag still has a read in the table waits until
+  that read is answered.
+* An Unsupported Request carries the completer ID of the last captured
+  completion and the posted count ``posted_issued``.
+
+``replay_engine`` loads both rings through one loader that always takes the
+record with the earlier stamp next, ring A first on equal stamps. Everything
+captured before a record is therefore loaded before it, so a completion finds
+its request or read already loaded and pairing needs no wait of its own. The
+engine also serves its tables from one sequencer, one operation at a time.
+Its departures from the rules above are these:
+
+* A gap starts at the stamp of its event and ends at the stamp of the last
+  event of the same ring before its next record (the relock after a loss).
+  The other ring skips its records before the gap end.
+* Host requests leave with TD cleared and without their ECRC. A host write
+  captured header only leaves with a zero payload.
+* An endpoint completion pairs with the last host request loaded with its tag,
+  whatever its requester ID.
+* A completion arrival whose request has no captured completion loaded yet
+  waits in its staging buffer, and the completion port stalls, until the
+  loader adds an entry.
+* ``lc_status`` is valid with ``lc_last``. While no downstream TLP is pending,
+  ``down_done_stamp`` lies 2^24 ticks after the last upstream stamp.
+* A ``REPLAY_TIMEOUT`` of 2^31 cycles or more never expires.

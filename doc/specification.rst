@@ -27,10 +27,10 @@ TLP decoder, timestamp, capture filter    2      core        ``capture_decoder``
 Header compressor and bit packer          2      core        ``header_compressor``
 SRAM ring manager with ECC                1      sram, core  ``ring_manager``, ``sram_phy``
 Decompressor                              2      core        ``decompressor``, ``stream_check``
-Ordering scoreboard, 128 outstanding      1      core        replay engine (not yet built)
-Tag remap, completion store, compare      1      core        replay engine (not yet built)
-Emulator link with credits                1      emu, core   ``emu_link_io`` (pins and link check only)
-Register bus, counters, mismatch log      1      core        ``spi_regbus``, ``register_file``
+Ordering scoreboard, 128 outstanding      1      core        ``replay_engine``
+Tag remap, completion store, compare      1      core        ``replay_reads``, inside ``replay_engine``
+Emulator link with credits                1      emu, core   ``emu_link``
+Register bus, counters, mismatch log      1      core        ``spi_regbus``, ``register_file``, ``replay_log``
 ========================================  =====  ==========  ============================================
 
 
@@ -65,13 +65,13 @@ A link word is 4 bit times of every pair, so it carries 16 data bits
 cycle. Data pair ``k`` carries ``d[4k+3]``, ``d[4k+2]``, ``d[4k+1]``, ``d[4k]``
 in that order in time, and the frame pair carries ``f[3]`` first.
 
-=========  =========  ========================================
-Code       ``f[3:0]`` Meaning
-=========  =========  ========================================
-IDLE       ``0011``   no record
-START      ``0001``   first word of a record
-BODY       ``0111``   every later word of a record
-=========  =========  ========================================
+=========  ==========  ========================================
+Code       ``f[3:0]``  Meaning
+=========  ==========  ========================================
+IDLE       ``0011``    no record
+START      ``0001``    first word of a record
+BODY       ``0111``    every later word of a record
+=========  ==========  ========================================
 
 These are the three aperiodic 4-bit necklaces, so no rotation of one code
 equals another code and no code is ``0000`` or ``1111``. In a steady stream of
@@ -154,9 +154,17 @@ Signal             Width  Meaning
 
 A record is one ``rx_first`` DW, the other DWs up to the last TLP DW, and a
 record end. A framing error (odd word count, a record under 5 DWs or over 1031
-DWs, START inside a record) ends the record with status 1. When the link goes
-down inside a record, the receiver ends the record with status 2 before it
-sends the link-down event.
+DWs, START inside a record, a word with an invalid frame code) ends the record
+with status 1. When the link goes down inside a record, the receiver ends the
+record with status 2 before it sends the link-down event.
+
+A word with an invalid frame code ends its record at once. The record keeps
+the words before it, under the rule below, and the BODY words that follow it
+are ignored up to the next START. For example, a record whose thirteenth word
+carries frame code ``0000`` ends after 12 words with its first 5 DWs and
+status 1. Eight invalid words in a row therefore end the record with status 1
+at the first of them, and the link-down event follows at the eighth without
+a truncated record.
 
 A DW is forwarded once the first word of the next DW has arrived, whatever
 ends the record. With an even word count the last whole DW, normally the CRC,
@@ -198,6 +206,13 @@ samples it at the START word of every record and subtracts the forwarding
 delay. The stamp is therefore the time at which the TLP ended on the wire, in
 the common time base of both directions, independent of the tap's queue and of
 the FIFO latency behind the receiver.
+
+The host can preload the time base. The Gray copy counts a free-running tick
+that a preload never changes, so exactly one of its bits changes per tick, and
+each receiver adds the difference between the time base and that tick in
+``core_clk``. Every stamp is therefore exact in the time base before or after
+a preload. The records that a receiver converts before the new difference
+reaches it, about three cycles after the preload, keep the old time base.
 
 The stamp error is 2 ticks plus the tap's own uncertainty of the forwarding
 delay (1 tick for a tap that counts in 10 ns units), 3 ticks in all. Two stamps
@@ -274,8 +289,14 @@ Overflow
 The decoder decides at a record's header whether the record fits in its record
 FIFO and drops the whole record when it does not. The exact admission rule and
 the FIFO sizes are given in the decoder chapter. Dropped records are counted,
-and the count, saturated at 65,535, goes out as one overflow event just before
-the next record that is admitted, with that record's stamp.
+and the count, saturated at 65,535, goes out as one overflow event. The event
+never waits for a later record. It goes out as soon as the record FIFO has
+room for it, and at the latest just before the next item that the decoder
+stores, be it a record, a receiver event, a filter event or the gap event of a
+record that the filter drops. It carries the stamp of that item, or
+``time_now`` when it goes out on its own. A loss therefore reaches the ring
+also when no record follows it before capture stops, or when the filter drops
+every record after it.
 
 Record stream
 ~~~~~~~~~~~~~
@@ -303,18 +324,18 @@ A TLP record is a header beat, exactly its payload DWs (none when
 ``rec_header_only`` is set, else the declared length less the header), and a
 record end.
 
-=====  ===========  ================================  ==========================
-Code   Event        Argument                          Source
-=====  ===========  ================================  ==========================
-0      loss         ``[1:0]`` link-down reason        receiver link down
-1      relock       none                              receiver link up
-2      sequence gap TLPs lost, 12 bits                decoder
-3      filter       generation, 8 bits                decoder commit
-4      overflow     records dropped, 16 bits          decoder
-5      end          none                              capture stopped
-6      ring error   none                              decompressor only
+=====  ============  ================================  ==========================
+Code   Event         Argument                          Source
+=====  ============  ================================  ==========================
+0      loss          ``[1:0]`` link-down reason        receiver link down
+1      relock        none                              receiver link up
+2      sequence gap  TLPs lost, 12 bits                decoder
+3      filter        generation, 8 bits                decoder commit
+4      overflow      records dropped, 16 bits          decoder
+5      end           none                              capture stopped
+6      ring error    none                              decompressor only
 7      (reserved)
-=====  ===========  ================================  ==========================
+=====  ============  ================================  ==========================
 
 Ring format
 -----------
@@ -341,8 +362,12 @@ Word        Bits      Field
 ==========  ========  ==============================================================
 
 A block is void when writes to it were lost in a reset of the SRAM domain. The
-ring writer then rewrites the block's first burst with the void bit set and
-goes on at the next block with a loss event (reason 3) as its first record. A
+ring writer then rewrites the first burst of the block it is writing with the
+void bit set and goes on at the next block with a loss event (reason 3) as its
+first record. Bursts that the ring manager had taken but not yet written can
+lie in the block before, so the ring manager also sets the void bit in word 1
+of every block that holds such a burst, leaving the other fields of the word
+as they were. Every block with a lost burst is therefore void. A
 decoder that meets a void block, or a sync pattern or block number that is not
 the expected one, abandons the record in progress, sends a ring error event
 and resumes at the first record of the next good block.
@@ -468,8 +493,12 @@ A capture starts at the first block of its ring region with block number 0,
 the reference stamp equal to the time base at start, and an empty history.
 When capture is stopped, the compressor finishes the record in progress,
 writes an end event record, pads the last word with zero bytes and the last
-burst with zero words. A decoder stops at an end event. The ring holds blocks
-``n mod size`` of its region. In stop mode capture stops when the next block
+burst with zero words. A decoder stops at an end event. A decoder that is
+given no block limit stops after one pass over its region, the number of
+blocks in the region counted from its start block, if it has found no end
+event by then, and sends one ring error event. A ring that has lost its end
+event is therefore read once and reported, never circled. The ring holds
+blocks ``n mod size`` of its region. In stop mode capture stops when the next block
 would overwrite block 0 of the capture, and in overwrite mode it goes on.
 
 The default regions are the lower and upper 8 MB of the SRAM pair, 1,024
@@ -477,6 +506,17 @@ blocks each. At the worst-case capture rate of 2.2 Gb/s a direction (275 MB/s
 of ring bytes, since a ring record is never longer than its link record), an
 8 MB ring holds 30.5 ms. When capture and replay share the SRAM, each of the
 four regions is at most 4 MB, and a capture ring then holds about 15 ms.
+
+Regions are set in whole blocks, so every region is block-aligned. A capture
+or check start is refused, and its region-refused bit set, when the region has
+no blocks, runs past the last block of the SRAM pair (block 2047) or overlaps
+an active region. A ring is active from its start until its writer has
+stopped, which is after the record in flight and the end event once the run
+bit is cleared, and a check is active while it is busy. Starts in one register
+write are taken in the order capture A, capture B, check A, check B, so of two
+overlapping regions the first is admitted and the other refused. The region
+registers of an active ring or check ignore writes, so a start is always
+compared with the regions in use.
 
 Internal ring interfaces
 ------------------------

@@ -2,7 +2,7 @@
 """Time each unit alone, out of context, a third faster than its own clocks.
 
 The emulator link pins and the receivers' I/O primitives (DELAYG, DELAYF, IDDRX2F,
-ECLKSYNCB, CLKDIVF) cannot be placed without their pins, so emu_link_io is timed in
+ECLKSYNCB, CLKDIVF) cannot be placed without their pins, so the emulator link pins are timed in
 the full image only and the receivers by their logic behind the gearing.
 """
 import argparse
@@ -23,6 +23,10 @@ UNITS = {
     "stream_check": ("stream_check", {"core_clk": 133.3}),
     "register_file": ("register_file", {"core_clk": 133.3}),
     "spi_regbus": ("spi_regbus", {"core_clk": 133.3}),
+    "emu_link": ("emu_link_logic", {"core_clk": 133.3, "emu_clk": 66.7}),
+    "replay_log": ("replay_log", {"core_clk": 133.3}),
+    "replay_reads": ("replay_reads", {"core_clk": 133.3}),
+    "replay_engine": ("replay_engine", {"core_clk": 133.3}),
 }
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 UTIL = re.compile(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW|MULT18X18D):\s+(\d+)/")

@@ -18,6 +18,11 @@ module register_file (
     output             decoder_b_select,
     input      [31:0]  decoder_a_rdata,
     input      [31:0]  decoder_b_rdata,
+    output             replay_select,
+    input      [31:0]  replay_rdata,
+    input              replay_request,
+    output             replay_active,
+    output             replay_refused,
 
     input              pll_locked,
     input      [47:0]  time_now,
@@ -94,6 +99,7 @@ module register_file (
 
     assign decoder_a_select = block == 4'd3;
     assign decoder_b_select = block == 4'd4;
+    assign replay_select = block == 4'd10;
 
     // settings
     reg [5:0]  control;
@@ -130,12 +136,22 @@ module register_file (
     // bit is cleared, so later edits of another region cannot stop it.
     reg  [3:0] admitted;
     reg  [3:0] refused;
-    wire [3:0] requested = {control[5], control[4], control[1], control[0]};
+    // A replay run reads both checker regions, so it asks for both.
+    wire [3:0] requested = {control[5] | replay_request, control[4] | replay_request,
+                            control[1], control[0]};
     reg  [3:0] requested_last;
+    wire [3:0] starting = requested & ~requested_last;
+
+    // A region stays active until its unit has stopped, because a ring writer
+    // still finishes its record and end event after the run bit is cleared.
+    wire [3:0] active = admitted |
+                        {check_b_status[0], check_a_status[0], writer_b_running, writer_a_running};
 
     assign capture_a_run = admitted[0];
     assign capture_b_run = admitted[1];
     assign check_a_run = admitted[2];
+    assign replay_active = replay_request && admitted[2] && admitted[3];
+    assign replay_refused = replay_request && (refused[2] || refused[3]);
     assign check_b_run = admitted[3];
 
     function overlap;
@@ -157,15 +173,30 @@ module register_file (
         end
     endfunction
 
+    // The compares are registered. A region register changes only in an SPI
+    // write, which ends microseconds before the write that starts a region.
+    reg [3:0]  fits;
+    reg [15:0] overlaps;
+    integer region, other, admit_region, reset_region, pair_one, pair_two;
+
+    always @(posedge core_clk) begin
+        for (pair_one = 0; pair_one < 4; pair_one = pair_one + 1) begin
+            fits[pair_one] <= region_fits(region_base[pair_one], region_blocks[pair_one]);
+            for (pair_two = 0; pair_two < 4; pair_two = pair_two + 1)
+                overlaps[4*pair_one + pair_two] <= pair_two != pair_one &&
+                                                   overlap(region_base[pair_one], region_blocks[pair_one],
+                                                           region_base[pair_two], region_blocks[pair_two]);
+        end
+    end
+
+    // Starts in one write are taken in region order, so of two overlapping
+    // regions the lower-numbered one is admitted.
     reg [3:0] conflict;
-    integer region, other, admit_region, reset_region;
     always @(*) begin
         for (region = 0; region < 4; region = region + 1) begin
-            conflict[region] = !region_fits(region_base[region], region_blocks[region]);
+            conflict[region] = !fits[region];
             for (other = 0; other < 4; other = other + 1)
-                if (other != region && admitted[other] &&
-                    overlap(region_base[region], region_blocks[region],
-                            region_base[other], region_blocks[other]))
+                if ((active[other] || (other < region && starting[other])) && overlaps[4*region + other])
                     conflict[region] = 1'b1;
         end
     end
@@ -340,9 +371,10 @@ module register_file (
                         end
                     end
                     4'd5, 4'd6, 4'd8, 4'd9: begin
-                        if (index == 10'h000)
+                        // An active region keeps the extent it was admitted with.
+                        if (index == 10'h000 && !active[region_of(block)])
                             region_base[region_of(block)] <= reg_wdata[10:0];
-                        if (index == 10'h001)
+                        if (index == 10'h001 && !active[region_of(block)])
                             region_blocks[region_of(block)] <= reg_wdata[11:0];
                         if (index == 10'h002 && block[3])
                             check_start[block[0]] <= reg_wdata[11:0];
@@ -524,6 +556,7 @@ module register_file (
     reg [31:0] local_rdata_q;
     reg [31:0] decoder_a_q;
     reg [31:0] decoder_b_q;
+    reg [31:0] replay_q;
     reg        read_pending_q;
     reg [3:0]  read_block_q;
 
@@ -546,6 +579,7 @@ module register_file (
         local_rdata_q <= local_rdata;
         decoder_a_q <= decoder_a_rdata;
         decoder_b_q <= decoder_b_rdata;
+        replay_q <= replay_rdata;
         read_pending_q <= read_pending && !core_rst;
         read_block_q <= read_block;
     end
@@ -557,6 +591,8 @@ module register_file (
                 reg_rdata = decoder_a_q;
             else if (read_block_q == 4'd4)
                 reg_rdata = decoder_b_q;
+            else if (read_block_q == 4'd10)
+                reg_rdata = replay_q;
             else
                 reg_rdata = local_rdata_q;
         end

@@ -2,8 +2,9 @@
 //
 // Each trace link has its own receiver, decoder with capture filter and
 // compressor, which writes its ring through the ring manager into the SRAM
-// pair. A decompressor per direction reads a ring back for the ring checker
-// now and for replay later. The host reaches every unit over SPI.
+// pair. A decompressor per direction reads a ring back, for the ring checker
+// or for replay, which plays the host side against an emulated endpoint over
+// the emulator link. The host reaches every unit over SPI.
 module trace_top (
     input          osc_clk_i,
     input          board_rst_n_i,
@@ -85,8 +86,6 @@ module trace_top (
         .q(pll_locked_core)
     );
 
-    // The emulator sees every reset of its link that starts in the image.
-    assign emu_link_rst_n_o = ~(core_rst | board_rst | test_reset[4]);
 
     // time base
     wire        time_load;
@@ -144,6 +143,10 @@ module trace_top (
     reg        bus_b_read = 1'b0;
     reg [13:0] bus_b_addr;
     reg [31:0] bus_b_wdata;
+    reg        bus_r_write = 1'b0;
+    reg        bus_r_read = 1'b0;
+    reg [13:0] bus_r_addr;
+    reg [31:0] bus_r_wdata;
     /* verilator lint_on PROCASSINIT */
 
     (* keep *)
@@ -195,6 +198,23 @@ module trace_top (
     always @(posedge core_clk) begin
         bus_b_addr <= reg_addr;
         bus_b_wdata <= reg_wdata;
+    end
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            bus_r_write <= 1'b0;
+            bus_r_read <= 1'b0;
+        end else begin
+            bus_r_write <= reg_write;
+            bus_r_read <= reg_read;
+        end
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        bus_r_addr <= reg_addr;
+        bus_r_wdata <= reg_wdata;
     end
 
     // receivers
@@ -592,6 +612,17 @@ module trace_top (
     );
 
     // ring checkers
+    // During replay the engine and the checker both take each beat, so a beat
+    // leaves the decompressor only when both are ready.
+    wire replay_active;
+    wire replay_a_ready;
+    wire replay_b_ready;
+    wire checker_a_ready;
+    wire checker_b_ready;
+
+    assign outa_ready = checker_a_ready && (!replay_active || replay_a_ready);
+    assign outb_ready = checker_b_ready && (!replay_active || replay_b_ready);
+
     reg check_a_run_last;
     reg check_b_run_last;
 
@@ -614,8 +645,8 @@ module trace_top (
         .core_clk(core_clk),
         .core_rst(core_rst),
         .clear(check_a_run && !check_a_run_last),
-        .rec_valid(outa_valid),
-        .rec_ready(outa_ready),
+        .rec_valid(outa_valid && (!replay_active || replay_a_ready)),
+        .rec_ready(checker_a_ready),
         .rec_beat(outa_beat),
         .rec_header(outa_header),
         .rec_stamp(outa_stamp),
@@ -640,8 +671,8 @@ module trace_top (
         .core_clk(core_clk),
         .core_rst(core_rst),
         .clear(check_b_run && !check_b_run_last),
-        .rec_valid(outb_valid),
-        .rec_ready(outb_ready),
+        .rec_valid(outb_valid && (!replay_active || replay_b_ready)),
+        .rec_ready(checker_b_ready),
         .rec_beat(outb_beat),
         .rec_header(outb_header),
         .rec_stamp(outb_stamp),
@@ -746,10 +777,65 @@ module trace_top (
 
     // emulator link
     wire [127:0] emu_link_check;
+    wire        txp_valid;
+    wire [31:0] txp_data;
+    wire        txp_last;
+    wire        txp_room;
+    wire        txn_valid;
+    wire [31:0] txn_data;
+    wire        txn_last;
+    wire [15:0] txn_posted_count;
+    wire        txn_room;
+    wire        txc_valid;
+    wire [31:0] txc_data;
+    wire        txc_last;
+    wire [15:0] txc_posted_count;
+    wire        txc_room;
+    wire        rxp_valid;
+    wire [31:0] rxp_data;
+    wire        rxp_last;
+    wire        rxp_ready;
+    wire        rxn_valid;
+    wire [31:0] rxn_data;
+    wire        rxn_last;
+    wire        rxn_ready;
+    wire        rxc_valid;
+    wire [31:0] rxc_data;
+    wire        rxc_last;
+    wire        rxc_ready;
+    wire        log_full;
+    wire        link_up;
+    wire        link_reset_pulse;
+    wire        framing_error_pulse;
+    wire        credit_error_pulse;
+    wire [1:0]  emu_ticks;
 
-    emu_link_io emulator_link (
+    // A replay stop resets the link for 16 cycles, so the next run starts with
+    // empty queues and fresh credits on both ends.
+    reg       replay_active_last;
+    reg [4:0] replay_stop_timer;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            replay_active_last <= 1'b0;
+            replay_stop_timer <= 5'd0;
+        end else begin
+            replay_active_last <= replay_active;
+            if (replay_active_last && !replay_active)
+                replay_stop_timer <= 5'd16;
+            else if (replay_stop_timer != 5'd0)
+                replay_stop_timer <= replay_stop_timer - 5'd1;
+        end
+    end
+
+    emu_link emulator_link (
         .emu_clk(emu_clk),
         .emu_rst(emu_rst),
+        .core_clk(core_clk),
+        .core_rst(core_rst),
+        .link_reset_async(board_rst | core_rst | test_reset[4] | (replay_stop_timer != 5'd0)),
+        .emu_rst_n_i(emu_rst_n_i),
+        .emu_link_rst_n_o(emu_link_rst_n_o),
         .emu_rx_data_i(emu_rx_data_i),
         .emu_rx_valid_i(emu_rx_valid_i),
         .emu_rx_last_i(emu_rx_last_i),
@@ -760,9 +846,184 @@ module trace_top (
         .emu_tx_last_o(emu_tx_last_o),
         .emu_tx_credit_i(emu_tx_credit_i),
         .emu_tx_credit_class_i(emu_tx_credit_class_i),
+        .txp_valid(txp_valid),
+        .txp_data(txp_data),
+        .txp_last(txp_last),
+        .txp_room(txp_room),
+        .txn_valid(txn_valid),
+        .txn_data(txn_data),
+        .txn_last(txn_last),
+        .txn_posted_count(txn_posted_count),
+        .txn_room(txn_room),
+        .txc_valid(txc_valid),
+        .txc_data(txc_data),
+        .txc_last(txc_last),
+        .txc_posted_count(txc_posted_count),
+        .txc_room(txc_room),
+        .rxp_valid(rxp_valid),
+        .rxp_data(rxp_data),
+        .rxp_last(rxp_last),
+        .rxp_ready(rxp_ready),
+        .rxn_valid(rxn_valid),
+        .rxn_data(rxn_data),
+        .rxn_last(rxn_last),
+        .rxn_ready(rxn_ready),
+        .rxc_valid(rxc_valid),
+        .rxc_data(rxc_data),
+        .rxc_last(rxc_last),
+        .rxc_ready(rxc_ready),
+        .freeze(log_full),
+        .link_up(link_up),
+        .link_reset_pulse(link_reset_pulse),
+        .framing_error_pulse(framing_error_pulse),
+        .credit_error_pulse(credit_error_pulse),
+        .emu_ticks(emu_ticks),
+        .link_check(emu_link_check)
+    );
+
+    // replay
+    wire        replay_request;
+    wire [31:0] replay_timeout;
+    wire        replay_tags_256;
+    wire [1:0]  replay_mps;
+    wire [1:0]  replay_compare_mask;
+    wire        replay_refused;
+    wire        replay_running;
+    wire        replay_done;
+    wire        replay_link_reset_stop;
+    wire        replay_span_found;
+    wire        count_unpaired;
+    wire        count_gap_discard;
+    wire        count_issued;
+    wire        count_matched;
+    wire        count_built;
+    wire        log_valid;
+    wire        log_ready;
+    wire [31:0] log_word0;
+    wire [31:0] log_word1;
+    wire [47:0] log_stamp;
+    wire [31:0] log_expected;
+    wire [31:0] log_actual;
+    wire        log_not_empty;
+    wire [31:0] replay_rdata;
+
+    replay_engine replay (
         .core_clk(core_clk),
         .core_rst(core_rst),
-        .link_check(emu_link_check)
+        .run(replay_active),
+        .timeout(replay_timeout),
+        .tags_256(replay_tags_256),
+        .mps(replay_mps),
+        .compare_mask(replay_compare_mask),
+        .running(replay_running),
+        .done(replay_done),
+        .link_reset_stop(replay_link_reset_stop),
+        .span_found(replay_span_found),
+        .count_unpaired(count_unpaired),
+        .count_gap_discard(count_gap_discard),
+        .count_issued(count_issued),
+        .count_matched(count_matched),
+        .count_built(count_built),
+        .a_valid(outa_valid && checker_a_ready),
+        .a_ready(replay_a_ready),
+        .a_beat(outa_beat),
+        .a_header(outa_header),
+        .a_stamp(outa_stamp),
+        .a_seq(outa_seq),
+        .a_header_only(outa_header_only),
+        .a_data(outa_data),
+        .a_status(outa_status),
+        .a_event(outa_event),
+        .a_event_arg(outa_event_arg),
+        .a_stream_done(check_a_done),
+        .b_valid(outb_valid && checker_b_ready),
+        .b_ready(replay_b_ready),
+        .b_beat(outb_beat),
+        .b_header(outb_header),
+        .b_stamp(outb_stamp),
+        .b_seq(outb_seq),
+        .b_header_only(outb_header_only),
+        .b_data(outb_data),
+        .b_status(outb_status),
+        .b_event(outb_event),
+        .b_event_arg(outb_event_arg),
+        .b_stream_done(check_b_done),
+        .txp_valid(txp_valid),
+        .txp_data(txp_data),
+        .txp_last(txp_last),
+        .txp_room(txp_room),
+        .txn_valid(txn_valid),
+        .txn_data(txn_data),
+        .txn_last(txn_last),
+        .txn_posted_count(txn_posted_count),
+        .txn_room(txn_room),
+        .txc_valid(txc_valid),
+        .txc_data(txc_data),
+        .txc_last(txc_last),
+        .txc_posted_count(txc_posted_count),
+        .txc_room(txc_room),
+        .rxp_valid(rxp_valid),
+        .rxp_data(rxp_data),
+        .rxp_last(rxp_last),
+        .rxp_ready(rxp_ready),
+        .rxn_valid(rxn_valid),
+        .rxn_data(rxn_data),
+        .rxn_last(rxn_last),
+        .rxn_ready(rxn_ready),
+        .rxc_valid(rxc_valid),
+        .rxc_data(rxc_data),
+        .rxc_last(rxc_last),
+        .rxc_ready(rxc_ready),
+        .link_up(link_up),
+        .link_reset_pulse(link_reset_pulse),
+        .framing_error_pulse(framing_error_pulse),
+        .credit_error_pulse(credit_error_pulse),
+        .emu_ticks(emu_ticks),
+        .log_full(log_full),
+        .log_valid(log_valid),
+        .log_ready(log_ready),
+        .log_word0(log_word0),
+        .log_word1(log_word1),
+        .log_stamp(log_stamp),
+        .log_expected(log_expected),
+        .log_actual(log_actual)
+    );
+
+    replay_log mismatch_log (
+        .core_clk(core_clk),
+        .core_rst(core_rst),
+        .reg_select(bus_r_addr[13:10] == 4'd10),
+        .reg_write(bus_r_write),
+        .reg_read(bus_r_read),
+        .reg_addr(bus_r_addr[9:0]),
+        .reg_wdata(bus_r_wdata),
+        .reg_rdata(replay_rdata),
+        .replay_run(replay_request),
+        .replay_timeout(replay_timeout),
+        .replay_tags_256(replay_tags_256),
+        .replay_mps(replay_mps),
+        .replay_compare_mask(replay_compare_mask),
+        .status_running(replay_running),
+        .status_done(replay_done),
+        .status_link_reset(replay_link_reset_stop),
+        .status_span_found(replay_span_found),
+        .status_link_up(link_up),
+        .status_region_refused(replay_refused),
+        .count_unpaired(count_unpaired),
+        .count_gap_discard(count_gap_discard),
+        .count_issued(count_issued),
+        .count_matched(count_matched),
+        .count_built(count_built),
+        .time_now(time_now),
+        .log_valid(log_valid),
+        .log_ready(log_ready),
+        .log_word0(log_word0),
+        .log_word1(log_word1),
+        .log_stamp(log_stamp),
+        .log_expected(log_expected),
+        .log_actual(log_actual),
+        .log_full(log_full),
+        .log_not_empty(log_not_empty)
     );
 
     // registers
@@ -778,12 +1039,17 @@ module trace_top (
         .decoder_b_select(),
         .decoder_a_rdata(decoder_a_rdata),
         .decoder_b_rdata(decoder_b_rdata),
+        .replay_select(),
+        .replay_rdata(replay_rdata),
+        .replay_request(replay_request),
+        .replay_active(replay_active),
+        .replay_refused(replay_refused),
         .pll_locked(pll_locked_core),
         .time_now(time_now),
         .time_load(time_load),
         .time_load_value(time_load_value),
         .test_reset(test_reset),
-        .mismatch_log_not_empty(1'b0),
+        .mismatch_log_not_empty(log_not_empty),
         .irq_n(irq_n_o),
         .link_a_delays(link_a_delays),
         .link_a_relock(link_a_relock),

@@ -20,9 +20,11 @@ from check import host_script  # noqa: E402
 from check import traffic  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases", "top")
-BUILD = os.path.join(ROOT, "build", "tb")
+BUILD = os.path.abspath(os.environ.get("TB_BUILD") or os.path.join(ROOT, "build", "tb"))
 TB_FILES = ["tb_top.v", "tap_model.v", "tb_time.v", "spi_master.v", "host_sequencer.v",
-            "sram_pair.v", "x_monitor.v", "stream_monitors.v"]
+            "sram_pair.v", "x_monitor.v", "stream_monitors.v", "release_monitor.v", "endpoint_model.v"]
+REPLAY_SCENARIOS = os.path.join(ROOT, "tests", "cases", "replay")
+REPLAY_TOOLS = os.path.join(ROOT, "tb", "replay")
 
 
 class CaseError(Exception):
@@ -233,12 +235,191 @@ def tap_plusargs(case, link):
     return plusargs
 
 
+# Check bits 0 and 1 are stored inverted, so that an all-zero word is not a code word
+CHECK_BITS_INVERTED = 0x03
+
+
+def hsiao_check_bits(word):
+    """Stored check bits of the ring's (72,64) Hsiao code: data bit i has column h(i), check bit j XORs row j."""
+    columns = [value for value in range(256) if bin(value).count("1") == 3]
+    columns += [((0x1F << shift) | (0x1F >> (8 - shift))) & 0xFF for shift in range(8)]
+    check = CHECK_BITS_INVERTED
+    for bit in range(64):
+        if word >> bit & 1:
+            check ^= columns[bit]
+    return check
+
+
+def read_ring_image(path):
+    """Words of a ring image by address within its region ('@' lines set the address)."""
+    words = {}
+    address = 0
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            if text.startswith("@"):
+                address = int(text[1:], 16)
+                continue
+            if len(text) > 16:
+                raise CaseError("%s line %d: not a 64-bit word" % (path, number))
+            words[address] = int(text, 16)
+            address += 1
+    return words
+
+
+def compiled_settings(path):
+    """settings.txt of a compiled scenario: one 'key value' a line."""
+    settings = {}
+    if os.path.isfile(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) == 2 and not fields[0].startswith("#"):
+                    settings[fields[0]] = fields[1]
+    return settings
+
+
+def region_of(settings, link):
+    default = {"a": "0 1024", "b": "1024 1024"}[link]
+    base, blocks = (int(value, 0) for value in settings.get("region_" + link, default).split())
+    return base, blocks
+
+
+def prepare_replay(case, run_dir):
+    """Compile the scenario, place the rings (capture or images) and write the host script."""
+    settings = case["replay"]
+    if "files" in settings:
+        # hand-written compiled files in place of the scenario compiler
+        folder = os.path.join(ROOT, settings["files"])
+        for name in sorted(os.listdir(folder)):
+            shutil.copy(os.path.join(folder, name), run_dir)
+    else:
+        scenario = os.path.join(REPLAY_SCENARIOS, settings["scenario"] + ".txt")
+        compiler = os.path.join(REPLAY_TOOLS, "scenario.py")
+        for path in (scenario, compiler):
+            if not os.path.isfile(path):
+                raise CaseError("missing %s" % path)
+        result = subprocess.run([sys.executable, compiler, scenario, "--out", run_dir], capture_output=True, text=True)
+        with open(os.path.join(run_dir, "scenario.log"), "w") as handle:
+            handle.write(result.stdout + result.stderr)
+        if result.returncode != 0:
+            raise CaseError("scenario compiler failed (%d), see %s/scenario.log" % (result.returncode, run_dir))
+    for name in ("endpoint.script", "expect.txt", "trace.txt"):
+        if not os.path.isfile(os.path.join(run_dir, name)):
+            raise CaseError("the compiled scenario has no %s" % name)
+    scenario_options = compiled_settings(os.path.join(run_dir, "settings.txt"))
+
+    plusargs = ["+endpoint_script=endpoint.script", "+link_log=link.log"]
+    source = settings.get("source", "auto")
+    if source == "auto":
+        source = {"image": "images", "capture": "capture"}.get(scenario_options.get("source"), "")
+    if source == "auto" or not source:
+        raise CaseError("the compiled scenario names no ring source (settings.txt 'source capture|image')")
+    if source == "capture":
+        for link, name in (("a", "down.tap"), ("b", "up.tap")):
+            if not os.path.isfile(os.path.join(run_dir, name)):
+                raise CaseError("capture source without %s" % name)
+            shutil.copy(os.path.join(run_dir, name), os.path.join(run_dir, "traffic_%s.tap" % link))
+    elif source == "images":
+        loaded = 0
+        with open(os.path.join(run_dir, "sram_load.txt"), "w") as handle:
+            for link in "ab":
+                base, blocks = region_of(settings, link)
+                words = read_ring_image(os.path.join(run_dir, "ring_%s.img" % link))
+                for address in sorted(words):
+                    if address >= blocks * 1024:
+                        raise CaseError("ring_%s.img word %x lies outside its region" % (link, address))
+                    word = words[address]
+                    handle.write("%06x %018x\n" % (base * 1024 + address, hsiao_check_bits(word) << 64 | word))
+                    loaded += 1
+        with open(os.path.join(run_dir, "sram_load.count"), "w") as handle:
+            handle.write("%d\n" % loaded)
+        plusargs.append("+sram_load=sram_load.txt")
+    else:
+        raise CaseError("replay source must be capture, images or auto, not %s" % source)
+
+    if not case.has_section("host"):
+        lines = ["boot"]
+        for link in "ab":
+            if "region_" + link in settings:
+                lines.append("region %s %d %d" % ((link,) + region_of(settings, link)))
+        if source == "capture":
+            lines += ["capture start ab", "traffic start", "traffic wait %d" % int(float(settings.get("traffic_wait_us", "5000")) * 1000),
+                      "wait_us 20", "capture stop ab", "tapclock a 0", "tapclock b 0"]
+        options = ["wait_us=%s" % settings.get("replay_wait_us", "20000")]
+        if settings.get("endpoint_start", "run") == "span":
+            options.append("start=span")
+        for key in ("timeout", "tags", "mps"):
+            value = settings.get("replay_" + key, scenario_options.get("replay_" + key))
+            if value is not None:
+                options.append("%s=%s" % (key, value))
+        lines.append("replay " + " ".join(options))
+        case.add_section("host")
+        case["host"]["script"] = "\n".join(lines)
+    return plusargs
+
+
+def check_replay(case, run_dir, report):
+    """The endpoint model's own checks, then the log and order checkers on the run's files."""
+    summary_path = os.path.join(run_dir, "summary.txt")
+    summary = check_top.read_summary(summary_path) if os.path.isfile(summary_path) else {}
+    report.check("endpoint model errors", summary.get("endpoint_errors") == ["0"],
+                 "%s (framing %s, credits %s, completions %s)" % tuple(
+                     summary.get(key, ["?"])[0] for key in ("endpoint_errors", "endpoint_framing_errors",
+                                                            "endpoint_credit_errors", "endpoint_completion_errors")))
+    report.check("endpoint script finished", summary.get("endpoint_finished") == ["1"],
+                 "%s script lines, %s TLPs down, %s up" % tuple(
+                     summary.get(key, ["?"])[0] for key in ("endpoint_script_lines", "endpoint_down_tlps",
+                                                            "endpoint_up_tlps")))
+    count_path = os.path.join(run_dir, "sram_load.count")
+    if os.path.isfile(count_path):
+        expected = open(count_path).read().strip()
+        report.check("ring images loaded", summary.get("sram_loaded_words") == [expected],
+                     "%s of %s words" % (summary.get("sram_loaded_words", ["?"])[0], expected))
+    for name in ("log.txt", "link.log"):
+        report.check("%s written" % name, os.path.isfile(os.path.join(run_dir, name)))
+    # every entry the log took must have been read out
+    written = None
+    results_path = os.path.join(run_dir, "results.txt")
+    if os.path.isfile(results_path):
+        for line in open(results_path):
+            fields = line.split()
+            if len(fields) >= 4 and fields[0] == "R" and fields[1] == "REPLAY.LOG_WRITTEN":
+                written = int(fields[3], 16)
+    log_path = os.path.join(run_dir, "log.txt")
+    read = sum(1 for line in open(log_path) if line.strip()) if os.path.isfile(log_path) else None
+    report.check("mismatch log read whole", written is not None and read == written,
+                 "%s entries read, LOG_WRITTEN %s" % (read, written))
+    replay_check = ["log.txt", "expect.txt"]
+    if os.path.isfile(os.path.join(run_dir, "traffic_a.tap")):
+        replay_check += ["--sent-a", "sent_a.log", "--sent-b", "sent_b.log"]
+    order_check = ["trace.txt", "link.log", "log.txt", "--expect", "expect.txt"]
+    anchor = summary.get("time_anchor", [])
+    if len(anchor) == 2 and anchor != ["0", "0"]:
+        order_check += ["--time-anchor"] + anchor
+    for name, arguments in (("check_replay.py", replay_check), ("check_order.py", order_check)):
+        path = os.path.join(REPLAY_TOOLS, name)
+        if not os.path.isfile(path):
+            report.check(name, False, "missing")
+            continue
+        result = subprocess.run([sys.executable, path] + arguments, cwd=run_dir, capture_output=True, text=True)
+        output = (result.stdout + result.stderr).strip()
+        with open(os.path.join(run_dir, name.replace(".py", ".log")), "w") as handle:
+            handle.write(output + "\n")
+        report.check(name, result.returncode == 0,
+                     "exit %d: %s" % (result.returncode, output.splitlines()[0] if output else "no output"))
+
+
 def check_only(name, simulator, netlist, coverage):
     """Run the checks again on the files of an earlier run."""
     case_name, case = load_case(name)
     suffix = "-netlist" if netlist else "-icarus" if simulator == "icarus" else ""
     run_dir = os.path.join(BUILD, "runs", case_name + suffix + ("-coverage" if coverage else ""))
     report = check_top.check_run(case, run_dir, simulator, bool(netlist))
+    if case.has_section("replay"):
+        check_replay(case, run_dir, report)
     report.write(os.path.join(run_dir, "report.txt"))
     print(report.text())
     return report.passed
@@ -260,6 +441,7 @@ def run_case(name, simulator, netlist, coverage, anchor_from, design_files=None)
 
     # Traffic and host script
     traffic.prepare(case, run_dir)
+    replay_plusargs = prepare_replay(case, run_dir) if case.has_section("replay") else []
     host_script.expand(case, os.path.join(run_dir, "host.txt"))
 
     # Simulator
@@ -276,6 +458,7 @@ def run_case(name, simulator, netlist, coverage, anchor_from, design_files=None)
     command = build(simulator, netlist_file, "coverage" if coverage else "", defines, design_files)
 
     plusargs = ["+host=host.txt", "+results=results.txt", "+summary=summary.txt", "+time_log=time.log"]
+    plusargs += replay_plusargs
     for link in "ab":
         if os.path.isfile(os.path.join(run_dir, "traffic_%s.tap" % link)):
             plusargs.append("+tap_%s_traffic=traffic_%s.tap" % (link, link))
@@ -305,6 +488,8 @@ def run_case(name, simulator, netlist, coverage, anchor_from, design_files=None)
     log("simulation finished in %.0f s with exit code %d" % (sim_seconds, result.returncode))
 
     report = check_top.check_run(case, run_dir, simulator, netlist_file is not None)
+    if case.has_section("replay"):
+        check_replay(case, run_dir, report)
     report.add_figure("simulation wall time", "%.0f s" % sim_seconds)
     if result.returncode != 0:
         report.fail("simulator exit code %d" % result.returncode)

@@ -1,4 +1,13 @@
 // Replay engine: loaders, scoreboard, issue, host tags, matching and timers.
+//
+// One loader merges the two record streams by stamp, so every record is
+// loaded after everything captured before it in either direction. Host
+// requests wait in a 64-entry issue queue for rule 2 and leave in captured
+// order, with posted writes passing reads that wait only for a tag or room.
+// Upstream TLPs fill a 128-entry scoreboard whose payloads share the compare
+// buffer. A single table sequencer runs every operation on the tag and
+// scoreboard tables one at a time: pairing at load, tag allocation, posted
+// and completion arrivals, timer expiries and the flush at a gap.
 module replay_engine (
     input              core_clk,
     input              core_rst,
@@ -87,4 +96,2807 @@ module replay_engine (
     output     [31:0]  log_expected,
     output     [31:0]  log_actual
 );
+
+    // entry states, kinds and tag states
+    localparam [1:0] ST_FREE = 2'd0, ST_PEND = 2'd1, ST_HELD = 2'd2, ST_DONE = 2'd3;
+    localparam [1:0] K_POSTED = 2'd0, K_CPL = 2'd1, K_READ = 2'd2, K_OTHER = 2'd3;
+    localparam [1:0] T_BUSY = 2'd1, T_QUAR = 2'd2;
+
+    // deviation classes
+    localparam [5:0] C_POSTED_MISMATCH   = 6'h01;
+    localparam [5:0] C_POSTED_UNEXPECTED = 6'h02;
+    localparam [5:0] C_POSTED_MISSING    = 6'h03;
+    localparam [5:0] C_POSTED_TIMEOUT    = 6'h04;
+    localparam [5:0] C_CPL_MISMATCH      = 6'h05;
+    localparam [5:0] C_CPL_UNEXPECTED    = 6'h06;
+    localparam [5:0] C_CPL_TIMEOUT       = 6'h07;
+    localparam [5:0] C_CPL_LATE          = 6'h08;
+    localparam [5:0] C_READ_TIMEOUT      = 6'h0B;
+    localparam [5:0] C_TAG_REUSE         = 6'h0E;
+    localparam [5:0] C_GAP               = 6'h10;
+    localparam [5:0] C_RECORD_BAD        = 6'h11;
+    localparam [5:0] C_LINK_RESET        = 6'h12;
+    localparam [5:0] C_LINK_FRAMING      = 6'h13;
+    localparam [5:0] C_LINK_CREDIT       = 6'h14;
+
+    localparam [12:0] BUFFER_DWS = 13'd7168;
+
+    function later;
+        input [47:0] a;
+        input [47:0] b;
+        reg   [47:0] d;
+        begin
+            d = a - b;
+            later = d != 48'd0 && !d[47];
+        end
+    endfunction
+
+    function [31:0] word0;
+        input [5:0] class_code;
+        input       direction;
+        input [1:0] status;
+        input       multi;
+        input [7:0] fmt_type;
+        input [7:0] argument;
+        word0 = {class_code, direction, status, multi, fmt_type, argument, 6'd0};
+    endfunction
+
+    // payload DWs of a header, 1024 for Length 0
+    function [10:0] payload_dws;
+        input       data;
+        input [9:0] length;
+        payload_dws = !data ? 11'd0 : length == 10'd0 ? 11'd1024 : {1'b0, length};
+    endfunction
+
+    function [1:0] kind_of;
+        input       data;
+        input [4:0] type_code;
+        kind_of = type_code[4:1] == 4'b0101 ? K_CPL :
+                  (type_code[4:3] == 2'b10 || (type_code == 5'd0 && data)) ? K_POSTED :
+                  ((type_code == 5'd0 || type_code == 5'd1) && !data) ? K_READ : K_OTHER;
+    endfunction
+
+    // compared bits of header DW j
+    function [31:0] compare_bits;
+        input [1:0]  j;
+        input        completion;
+        input        message;
+        input [1:0]  leave_out;
+        reg   [15:0] requester;
+        reg   [15:0] completer;
+        begin
+            requester = leave_out[0] ? 16'h0000 : 16'hFFFF;
+            completer = leave_out[1] ? 16'h0000 : 16'hFFFF;
+            if (completion)
+                compare_bits = j == 2'd0 ? 32'h0074_7000 :
+                               j == 2'd1 ? {completer, 16'hE000} :
+                               j == 2'd2 ? {requester, 16'h0000} : 32'h0;
+            else if (message)
+                compare_bits = j == 2'd0 ? 32'hFF74_3000 :
+                               j == 2'd1 ? {requester, 16'h00FF} : 32'hFFFF_FFFF;
+            else
+                compare_bits = j == 2'd0 ? 32'hFFFF_7FFF :
+                               j == 2'd1 ? {requester, 16'h00FF} : 32'hFFFF_FFFF;
+        end
+    endfunction
+
+    // type, requester ID, address and length of a posted TLP
+    function [31:0] key_bits;
+        input [1:0] j;
+        input       leave_requester;
+        key_bits = j == 2'd0 ? 32'hFF00_03FF :
+                   j == 2'd1 ? {leave_requester ? 16'h0000 : 16'hFFFF, 16'h0000} : 32'hFFFF_FFFF;
+    endfunction
+
+    wire clear = core_rst | ~run;
+
+    // ------------------------------------------------------------------
+    // Shared state, declared ahead of its users
+
+    reg         span_found_r;
+    reg         stop_bad;
+    reg         stop_link;
+    reg         done_r;
+    wire        active = span_found_r & ~stop_bad & ~stop_link;
+    wire        freeze = log_full;
+
+    reg         seg_flush;
+
+    // entry state, two bits an entry
+    reg [127:0] state_low;
+    reg [127:0] state_high;
+    reg [127:0] kind_low;
+    reg [127:0] kind_high;
+    reg [127:0] entry_parity;
+
+    // scoreboard pointers
+    reg [6:0]   sb_head;
+    reg [6:0]   pending_tail;
+    reg [6:0]   free_tail;
+    reg [7:0]   sb_used;
+    reg [12:0]  buffer_write;
+    reg [13:0]  buffer_used;
+
+    // loader allocation
+    reg         alloc_valid;
+    reg [6:0]   alloc_entry;
+    reg [1:0]   alloc_kind;
+    reg [7:0]   alloc_dws;
+
+    // table sequencer state changes
+    reg         tb_set_valid;
+    reg [6:0]   tb_set_entry;
+    reg [1:0]   tb_set_state;
+
+    // read side
+    wire        read_matched_valid;
+    wire [6:0]  read_matched_entry;
+    wire        read_retired_valid;
+    wire [6:0]  read_retired_entry;
+    reg         read_expire_valid;
+    reg  [6:0]  read_expire_entry;
+
+    function [1:0] entry_state;
+        input [6:0] e;
+        entry_state = {state_high[e], state_low[e]};
+    endfunction
+
+    function [1:0] entry_kind;
+        input [6:0] e;
+        entry_kind = {kind_high[e], kind_low[e]};
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Scoreboard memories
+
+    // entry info: status, no payload, DWs remaining, buffer pointer, length
+    (* ram_style = "distributed" *)
+    reg  [34:0] entry_info [0:127];
+    reg  [7:0]  entry_length [0:127];
+    (* ram_style = "distributed" *)
+    reg  [47:0] stamp_tail [0:127];
+    (* ram_style = "distributed" *)
+    reg  [47:0] stamp_timer [0:127];
+    reg         info_write;
+    reg  [6:0]  info_entry;
+    reg  [34:0] info_data;
+    reg  [47:0] info_stamp;
+
+    always @(posedge core_clk) begin
+        if (info_write) begin
+            entry_info[info_entry] <= info_data;
+            entry_length[info_entry] <= info_data[7:0];
+            stamp_tail[info_entry] <= info_stamp;
+            stamp_timer[info_entry] <= info_stamp;
+        end
+    end
+
+    // headers: words 0 to 3 the header, 4 and 5 stamp and sequence
+    reg         header_write;
+    reg  [9:0]  header_write_address;
+    reg  [31:0] header_write_data;
+    reg  [9:0]  header_read_address;
+    wire [31:0] header_read_data;
+    reg  [31:0] header_q;
+
+    replay_engine_ram #(.WIDTH(32), .ADDR_BITS(10)) headers (
+        .clk(core_clk), .write(header_write), .write_address(header_write_address),
+        .write_data(header_write_data), .read_address(header_read_address),
+        .read_data(header_read_data));
+
+    // compare buffer, seven banks of 1,024 DWs
+    reg         buffer_wr;
+    reg  [12:0] buffer_wr_address;
+    reg  [31:0] buffer_wr_data;
+    reg  [12:0] buffer_rd_address;
+    reg  [2:0]  buffer_rd_bank;
+    wire [31:0] bank_data [0:6];
+    reg  [31:0] buffer_q;
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 7; bank = bank + 1) begin : compare_bank
+            replay_engine_ram #(.WIDTH(32), .ADDR_BITS(10)) ram (
+                .clk(core_clk),
+                .write(buffer_wr && buffer_wr_address[12:10] == bank),
+                .write_address(buffer_wr_address[9:0]), .write_data(buffer_wr_data),
+                .read_address(buffer_rd_address[9:0]), .read_data(bank_data[bank]));
+        end
+    endgenerate
+
+    // arrival staging: buffers 0 and 1 posted, 2 completion
+    reg         stage_write;
+    reg  [8:0]  stage_write_address;
+    reg  [31:0] stage_write_data;
+    reg  [8:0]  stage_read_address;
+    wire [31:0] stage_read_data;
+    reg  [31:0] stage_q;
+
+    replay_engine_ram #(.WIDTH(32), .ADDR_BITS(9)) staging (
+        .clk(core_clk), .write(stage_write), .write_address(stage_write_address),
+        .write_data(stage_write_data), .read_address(stage_read_address),
+        .read_data(stage_read_data));
+
+    // The RAM outputs go through a fabric register before any compare, so the
+    // data of an address set in cycle n is used in cycle n + 3.
+    always @(posedge core_clk) begin
+        buffer_rd_bank <= buffer_rd_address[12:10];
+        header_q <= header_read_data;
+        buffer_q <= bank_data[buffer_rd_bank];
+        stage_q <= stage_read_data;
+    end
+
+    // ------------------------------------------------------------------
+    // Log sources
+
+    reg         tb_log_valid;
+    reg  [31:0] tb_log_word0;
+    reg  [31:0] tb_log_word1;
+    reg  [47:0] tb_log_stamp;
+    reg  [31:0] tb_log_expected;
+    reg  [31:0] tb_log_actual;
+
+    reg         ld_log_valid;
+    reg  [31:0] ld_log_word0;
+    reg  [31:0] ld_log_word1;
+    reg  [47:0] ld_log_stamp;
+
+    reg         lk_log_valid;
+    reg  [31:0] lk_log_word0;
+
+    wire        rd_log_valid;
+    wire [31:0] rd_log_word0;
+    wire [31:0] rd_log_word1;
+    wire [47:0] rd_log_stamp;
+    wire [31:0] rd_log_expected;
+    wire [31:0] rd_log_actual;
+
+    reg         out_valid;
+    reg  [31:0] out_word0;
+    reg  [31:0] out_word1;
+    reg  [47:0] out_stamp;
+    reg  [31:0] out_expected;
+    reg  [31:0] out_actual;
+
+    wire        out_free = !out_valid || log_ready;
+    wire        take_rd = out_free && rd_log_valid;
+    wire        take_tb = out_free && !rd_log_valid && tb_log_valid;
+    wire        take_ld = out_free && !rd_log_valid && !tb_log_valid && ld_log_valid;
+    wire        take_lk = out_free && !rd_log_valid && !tb_log_valid && !ld_log_valid && lk_log_valid;
+    wire        rd_log_ready = take_rd;
+
+    always @(posedge core_clk) begin
+        if (clear) begin
+            out_valid <= 1'b0;
+        end else if (out_free) begin
+            out_valid <= rd_log_valid | tb_log_valid | ld_log_valid | lk_log_valid;
+            if (take_rd) begin
+                out_word0 <= rd_log_word0;
+                out_word1 <= rd_log_word1;
+                out_stamp <= rd_log_stamp;
+                out_expected <= rd_log_expected;
+                out_actual <= rd_log_actual;
+            end else if (take_tb) begin
+                out_word0 <= tb_log_word0;
+                out_word1 <= tb_log_word1;
+                out_stamp <= tb_log_stamp;
+                out_expected <= tb_log_expected;
+                out_actual <= tb_log_actual;
+            end else if (take_ld) begin
+                out_word0 <= ld_log_word0;
+                out_word1 <= ld_log_word1;
+                out_stamp <= ld_log_stamp;
+                out_expected <= 32'd0;
+                out_actual <= 32'd0;
+            end else begin
+                out_word0 <= lk_log_word0;
+                out_word1 <= {8'hFF, 24'd0};
+                out_stamp <= 48'd0;
+                out_expected <= 32'd0;
+                out_actual <= 32'd0;
+            end
+        end
+    end
+
+    assign log_valid = out_valid;
+    assign log_word0 = out_word0;
+    assign log_word1 = out_word1;
+    assign log_stamp = out_stamp;
+    assign log_expected = out_expected;
+    assign log_actual = out_actual;
+
+    // ------------------------------------------------------------------
+    // Link events
+
+    reg pending_reset;
+    reg pending_framing;
+    reg pending_credit;
+
+    always @(posedge core_clk) begin
+        if (clear) begin
+            stop_link <= 1'b0;
+            pending_reset <= 1'b0;
+            pending_framing <= 1'b0;
+            pending_credit <= 1'b0;
+            lk_log_valid <= 1'b0;
+            lk_log_word0 <= 32'd0;
+        end else begin
+            if (link_reset_pulse && span_found_r && !stop_link) begin
+                stop_link <= 1'b1;
+                pending_reset <= 1'b1;
+            end
+            if (framing_error_pulse && span_found_r)
+                pending_framing <= 1'b1;
+            if (credit_error_pulse && span_found_r)
+                pending_credit <= 1'b1;
+
+            if (take_lk)
+                lk_log_valid <= 1'b0;
+            else if (!lk_log_valid) begin
+                if (pending_reset) begin
+                    lk_log_valid <= 1'b1;
+                    lk_log_word0 <= word0(C_LINK_RESET, 1'b0, 2'd0, 1'b0, 8'd0, 8'd0);
+                    pending_reset <= 1'b0;
+                end else if (pending_framing) begin
+                    lk_log_valid <= 1'b1;
+                    lk_log_word0 <= word0(C_LINK_FRAMING, 1'b1, 2'd0, 1'b0, 8'd0, 8'd0);
+                    pending_framing <= 1'b0;
+                end else if (pending_credit) begin
+                    lk_log_valid <= 1'b1;
+                    lk_log_word0 <= word0(C_LINK_CREDIT, 1'b0, 2'd0, 1'b0, 8'd0, 8'd0);
+                    pending_credit <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Issue queue storage, written by the loader
+
+    reg  [6:0]  queue_write;
+    reg  [6:0]  queue_read;
+    reg  [6:0]  queue_frontier;
+    reg  [63:0] queue_issued;
+    reg         queue_alloc;
+    reg  [5:0]  queue_alloc_index;
+    reg  [47:0] queue_alloc_stamp;
+    reg  [53:0]  queue_alloc_meta;
+
+    // meta: 4 DW header, posted, captured tag, stored DWs, Length DWs,
+    // posted count, sequence
+    (* ram_style = "distributed" *)
+    reg  [47:0] queue_stamp_p [0:63];
+    (* ram_style = "distributed" *)
+    reg  [47:0] queue_stamp_n [0:63];
+    (* ram_style = "distributed" *)
+    reg  [47:0] queue_stamp_f [0:63];
+    (* ram_style = "distributed" *)
+    reg  [53:0] queue_meta [0:63];
+
+    always @(posedge core_clk) begin
+        if (queue_alloc) begin
+            queue_stamp_p[queue_alloc_index] <= queue_alloc_stamp;
+            queue_stamp_n[queue_alloc_index] <= queue_alloc_stamp;
+            queue_stamp_f[queue_alloc_index] <= queue_alloc_stamp;
+            queue_meta[queue_alloc_index] <= queue_alloc_meta;
+        end
+    end
+
+    // class order lists
+    reg  [5:0]  posted_order [0:63];
+    reg  [5:0]  nonposted_order [0:63];
+    reg  [6:0]  posted_order_write;
+    reg  [6:0]  posted_order_read;
+    reg  [6:0]  nonposted_order_write;
+    reg  [6:0]  nonposted_order_read;
+
+    always @(posedge core_clk) begin
+        if (queue_alloc && queue_alloc_meta[52])
+            posted_order[posted_order_write[5:0]] <= queue_alloc_index;
+        if (queue_alloc && !queue_alloc_meta[52])
+            nonposted_order[nonposted_order_write[5:0]] <= queue_alloc_index;
+    end
+
+    // posted payload FIFO and non-posted slots
+    reg         pfifo_write;
+    reg  [9:0]  pfifo_write_address;
+    reg  [31:0] pfifo_write_data;
+    reg  [9:0]  pfifo_read_address;
+    wire [31:0] pfifo_read_data;
+    reg  [10:0] pfifo_head;
+    reg  [10:0] pfifo_tail;
+
+    replay_engine_ram #(.WIDTH(32), .ADDR_BITS(10)) posted_payload (
+        .clk(core_clk), .write(pfifo_write), .write_address(pfifo_write_address),
+        .write_data(pfifo_write_data), .read_address(pfifo_read_address),
+        .read_data(pfifo_read_data));
+
+    reg         nram_write;
+    reg  [8:0]  nram_write_address;
+    reg  [31:0] nram_write_data;
+    reg  [8:0]  nram_read_address;
+    wire [31:0] nram_read_data;
+
+    replay_engine_ram #(.WIDTH(32), .ADDR_BITS(9)) nonposted_slots (
+        .clk(core_clk), .write(nram_write), .write_address(nram_write_address),
+        .write_data(nram_write_data), .read_address(nram_read_address),
+        .read_data(nram_read_data));
+
+    // posted list of the scoreboard, in load order
+    reg  [6:0]  posted_list [0:127];
+    reg  [7:0]  posted_list_write;
+    reg  [7:0]  posted_list_read;
+
+    // endpoint read by captured endpoint tag, for the captured completions
+    reg  [7:0]  read_by_tag [0:255];
+    reg  [255:0] read_by_tag_valid;
+
+    // captured completions not yet built: stamp, read entry, parity
+    (* ram_style = "distributed" *)
+    reg  [55:0] cc_fifo [0:63];
+    reg  [6:0]  cc_write;
+    reg  [6:0]  cc_read;
+
+    // ------------------------------------------------------------------
+    // Loader
+
+    localparam [4:0] L_BOUND = 5'd0, L_TAKE_A = 5'd1, L_TAKE_B = 5'd2, L_A_HEADER = 5'd3,
+                     L_A_BODY = 5'd4, L_A_END = 5'd5, L_B_HEADER = 5'd6, L_B_BODY = 5'd7,
+                     L_B_END = 5'd8, L_SKIP_A = 5'd9, L_SKIP_B = 5'd10, L_PAIR = 5'd11,
+                     L_COMMIT = 5'd12, L_STOP = 5'd13, L_DRAIN = 5'd14, L_GAP_LOG = 5'd15,
+                     L_FLUSH = 5'd16, L_LOG = 5'd17, L_EVENT_A = 5'd18, L_EVENT_B = 5'd19,
+                     L_ALLOC = 5'd20;
+
+    reg  [4:0]   ld_state;
+    reg  [4:0]   ld_after_log;
+    reg          a_ended;
+    reg          b_ended;
+    reg  [47:0]  a_last;
+    reg  [47:0]  b_last;
+    reg  [47:0]  span_start;
+    reg          resync;
+    reg          resync_ring;
+    reg  [47:0]  resync_end;
+    reg          gap_ring;
+    reg  [2:0]   gap_code;
+
+    reg  [127:0] ld_header;
+    reg  [47:0]  ld_stamp;
+    reg  [11:0]  ld_seq;
+    reg  [1:0]   ld_kind;
+    reg  [7:0]   ld_length;
+    reg          ld_header_only;
+    reg  [7:0]   ld_count;
+    reg  [2:0]   ld_word;
+    reg  [1:0]   ld_status;
+    reg          ld_direction;
+    reg  [15:0]  posted_loaded;
+    reg  [6:0]   ld_entry;
+    reg  [12:0]  ld_buffer_address;
+    reg          ld_cc_paired;
+    reg  [7:0]   ld_cc_read;
+    reg          ld_unpaired;
+    reg          ld_new_entry;
+
+    // loader requests to the table sequencer
+    reg          pair_request;
+    reg          commit_request;
+    reg          flush_request;
+    wire         pair_ack;
+    wire         pair_ok;
+    wire         commit_ack;
+    wire         flush_ack;
+
+    // captured completion port
+    reg          lc_valid_r;
+    reg          lc_first_r;
+    reg          lc_last_r;
+    reg  [31:0]  lc_data_r;
+    reg  [95:0]  lc_header_r;
+    reg  [15:0]  lc_posted_r;
+    reg  [47:0]  lc_stamp_r;
+    reg  [11:0]  lc_seq_r;
+    reg  [1:0]   lc_status_r;
+    reg          cc_hold;
+    reg          cc_hold_first;
+    reg  [31:0]  cc_hold_data;
+    wire         lc_ready;
+    wire         lc_free = !lc_valid_r || lc_ready;
+
+    // endpoint read port
+    reg          rl_valid_r;
+    reg  [6:0]   rl_entry_r;
+    reg  [127:0] rl_header_r;
+    reg  [47:0]  rl_stamp_r;
+    reg  [11:0]  rl_seq_r;
+    reg  [1:0]   rl_status_r;
+    wire         rl_ready;
+
+    wire [12:0] ld_remaining = {ld_header[75:64] == 12'd0, ld_header[75:64]} +
+                               {11'd0, ld_header[33:32]} + 13'd3;
+    wire a_gone = a_ended || (a_stream_done && !a_valid);
+    wire b_gone = b_ended || (b_stream_done && !b_valid);
+    wire [31:0] a_dw0 = a_header[127:96];
+    wire [31:0] b_dw0 = b_header[127:96];
+    wire [10:0] a_payload = payload_dws(a_dw0[30], a_dw0[9:0]);
+    wire [10:0] b_payload = payload_dws(b_dw0[30], b_dw0[9:0]);
+    wire [1:0]  a_kind = kind_of(a_dw0[30], a_dw0[28:24]);
+    wire [1:0]  b_kind = kind_of(b_dw0[30], b_dw0[28:24]);
+    wire        a_is_gap = a_event != 3'd3 && a_event != 3'd5 && a_event != 3'd7;
+    wire        b_is_gap = b_event != 3'd3 && b_event != 3'd5 && b_event != 3'd7;
+
+    // merge order: A goes first on equal stamps
+    wire a_first = a_valid && (b_gone || (b_valid && !later(a_stamp, b_stamp)));
+    wire b_first = b_valid && !a_first && (a_gone || a_valid);
+
+    wire [6:0]  queue_used = queue_write - queue_read;
+    wire [10:0] pfifo_used = pfifo_head - pfifo_tail;
+    wire [6:0]  cc_used = cc_write - cc_read;
+    wire        a_room = a_kind == K_CPL ? (lc_free && !cc_hold && cc_used != 7'd64) :
+                         (!queue_alloc && queue_used != 7'd64 && (a_kind != K_POSTED || pfifo_used <= 11'd892));
+    wire        b_room = !alloc_valid && sb_used != 8'd128 && buffer_used + {3'd0, b_payload} <= {1'b0, BUFFER_DWS} &&
+                         (b_kind != K_READ || !rl_valid_r);
+    wire        a_outside = later(span_start, a_stamp) || (b_gone && later(a_stamp, b_last));
+    wire        b_outside = later(span_start, b_stamp) || (a_gone && later(b_stamp, a_last));
+
+    wire        ld_in_a = ld_state == L_TAKE_A || ld_state == L_A_HEADER ||
+                          ld_state == L_A_BODY || ld_state == L_A_END || ld_state == L_COMMIT;
+
+    assign a_ready = ld_state == L_TAKE_A || ld_state == L_EVENT_A || ld_state == L_SKIP_A ||
+                     (ld_state == L_A_BODY && a_valid && (ld_kind != K_CPL || a_beat != 2'd1 || lc_free));
+    assign b_ready = ld_state == L_TAKE_B || ld_state == L_EVENT_B || ld_state == L_SKIP_B ||
+                     ld_state == L_B_BODY;
+
+    always @(posedge core_clk) begin
+        pfifo_write <= 1'b0;
+        nram_write <= 1'b0;
+        header_write <= 1'b0;
+        buffer_wr <= 1'b0;
+        info_write <= 1'b0;
+        queue_alloc <= 1'b0;
+        alloc_valid <= 1'b0;
+        ld_unpaired <= 1'b0;
+        ld_new_entry <= 1'b0;
+        seg_flush <= 1'b0;
+        if (lc_ready)
+            lc_valid_r <= 1'b0;
+        if (rl_ready)
+            rl_valid_r <= 1'b0;
+        if (take_ld)
+            ld_log_valid <= 1'b0;
+
+        // An entry counts only once its state is written, so no pointer can
+        // pass it while it still reads as free.
+        if (alloc_valid)
+            sb_head <= sb_head + 7'd1;
+        if (alloc_valid && alloc_kind == K_POSTED)
+            posted_list_write <= posted_list_write + 8'd1;
+
+        // the order lists advance once their entry is written
+        if (queue_alloc)
+            queue_write <= queue_write + 7'd1;
+        if (queue_alloc && queue_alloc_meta[52])
+            posted_order_write <= posted_order_write + 7'd1;
+        if (queue_alloc && !queue_alloc_meta[52])
+            nonposted_order_write <= nonposted_order_write + 7'd1;
+
+        if (clear) begin
+            ld_state <= L_BOUND;
+            a_ended <= 1'b0;
+            b_ended <= 1'b0;
+            a_last <= 48'd0;
+            b_last <= 48'd0;
+            span_start <= 48'd0;
+            span_found_r <= 1'b0;
+            stop_bad <= 1'b0;
+            resync <= 1'b0;
+            resync_ring <= 1'b0;
+            gap_ring <= 1'b0;
+            gap_code <= 3'd0;
+            posted_loaded <= 16'd0;
+            queue_write <= 7'd0;
+            posted_order_write <= 7'd0;
+            nonposted_order_write <= 7'd0;
+            pfifo_head <= 11'd0;
+            sb_head <= 7'd0;
+            buffer_write <= 13'd0;
+            posted_list_write <= 8'd0;
+            read_by_tag_valid <= 256'd0;
+            cc_write <= 7'd0;
+            pair_request <= 1'b0;
+            commit_request <= 1'b0;
+            flush_request <= 1'b0;
+            lc_valid_r <= 1'b0;
+            cc_hold <= 1'b0;
+            rl_valid_r <= 1'b0;
+            ld_log_valid <= 1'b0;
+            ld_after_log <= L_BOUND;
+        end else begin
+            case (ld_state)
+            L_BOUND: begin
+                if (stop_link) begin
+                    ld_state <= L_STOP;
+                end else if (!span_found_r) begin
+                    // the span starts at the later of the two first stamps
+                    if (a_valid && a_beat != 2'd0)
+                        ld_state <= L_EVENT_A;
+                    else if (b_valid && b_beat != 2'd0)
+                        ld_state <= L_EVENT_B;
+                    else if (a_valid && b_valid) begin
+                        span_found_r <= 1'b1;
+                        span_start <= later(a_stamp, b_stamp) ? a_stamp : b_stamp;
+                    end
+                end else if (resync) begin
+                    // After a gap, the events of its ring move the gap end on,
+                    // and the other ring skips every record before the gap end.
+                    if (!resync_ring && a_valid && a_beat != 2'd0)
+                        ld_state <= L_EVENT_A;
+                    else if (resync_ring && b_valid && b_beat != 2'd0)
+                        ld_state <= L_EVENT_B;
+                    else if (!resync_ring && !a_valid && !a_gone)
+                        resync <= 1'b1;
+                    else if (resync_ring && !b_valid && !b_gone)
+                        resync <= 1'b1;
+                    else if (!resync_ring && b_valid && b_beat != 2'd0)
+                        ld_state <= L_EVENT_B;
+                    else if (resync_ring && a_valid && a_beat != 2'd0)
+                        ld_state <= L_EVENT_A;
+                    else if (!resync_ring && b_valid && later(resync_end, b_stamp))
+                        ld_state <= L_SKIP_B;
+                    else if (resync_ring && a_valid && later(resync_end, a_stamp))
+                        ld_state <= L_SKIP_A;
+                    else if (resync_ring ? (a_valid || a_gone) : (b_valid || b_gone))
+                        resync <= 1'b0;
+                end else if (a_first) begin
+                    if (a_beat != 2'd0)
+                        ld_state <= L_EVENT_A;
+                    else if (a_outside)
+                        ld_state <= L_SKIP_A;
+                    else if (a_payload > 11'd128 || a_room)
+                        ld_state <= L_TAKE_A;
+                end else if (b_first) begin
+                    if (b_beat != 2'd0)
+                        ld_state <= L_EVENT_B;
+                    else if (b_outside)
+                        ld_state <= L_SKIP_B;
+                    else if (b_payload > 11'd128 || b_room)
+                        ld_state <= L_TAKE_B;
+                end
+            end
+
+            L_EVENT_A: begin
+                // stray payload or end beats between records are dropped
+                ld_state <= L_BOUND;
+                if (a_beat == 2'd3) begin
+                    a_last <= a_stamp;
+                    if (resync && !resync_ring)
+                        resync_end <= a_stamp;
+                    if (a_event == 3'd5)
+                        a_ended <= 1'b1;
+                    else if (a_is_gap && span_found_r && !resync) begin
+                        gap_ring <= 1'b0;
+                        gap_code <= a_event;
+                        ld_state <= L_DRAIN;
+                    end
+                end
+            end
+
+            L_EVENT_B: begin
+                ld_state <= L_BOUND;
+                if (b_beat == 2'd3) begin
+                    b_last <= b_stamp;
+                    if (resync && resync_ring)
+                        resync_end <= b_stamp;
+                    if (b_event == 3'd5)
+                        b_ended <= 1'b1;
+                    else if (b_is_gap && span_found_r && !resync) begin
+                        gap_ring <= 1'b1;
+                        gap_code <= b_event;
+                        ld_state <= L_DRAIN;
+                    end
+                end
+            end
+
+            L_SKIP_A: begin
+                if (a_valid && (a_beat == 2'd2 || a_beat == 2'd3))
+                    ld_state <= L_BOUND;
+                if (a_valid && a_beat == 2'd0)
+                    a_last <= a_stamp;
+            end
+
+            L_SKIP_B: begin
+                if (b_valid && (b_beat == 2'd2 || b_beat == 2'd3))
+                    ld_state <= L_BOUND;
+                if (b_valid && b_beat == 2'd0)
+                    b_last <= b_stamp;
+            end
+
+            // downstream record
+            L_TAKE_A: begin
+                ld_header <= a_header;
+                ld_stamp <= a_stamp;
+                ld_seq <= a_seq;
+                ld_kind <= a_kind;
+                ld_header_only <= a_header_only;
+                ld_length <= a_payload[7:0];
+                ld_count <= 8'd0;
+                ld_word <= 3'd0;
+                a_last <= a_stamp;
+                ld_cc_paired <= read_by_tag_valid[a_header[47:40]];
+                ld_cc_read <= read_by_tag[a_header[47:40]];
+                ld_direction <= 1'b0;
+                if (a_payload > 11'd128) begin
+                    // payloads over 512 bytes stop replay
+                    stop_bad <= 1'b1;
+                    ld_status <= 2'd3;
+                    ld_after_log <= L_STOP;
+                    ld_state <= L_LOG;
+                end else if (a_kind == K_CPL) begin
+                    lc_header_r <= a_header[127:32];
+                    lc_stamp_r <= a_stamp;
+                    lc_seq_r <= a_seq;
+                    lc_posted_r <= posted_loaded;
+                    cc_hold <= 1'b1;
+                    cc_hold_first <= 1'b1;
+                    ld_state <= L_A_BODY;
+                end else begin
+                    ld_state <= L_A_HEADER;
+                end
+            end
+
+            L_A_HEADER: begin
+                ld_word <= ld_word + 3'd1;
+                case (ld_word[1:0])
+                2'd0: pfifo_write_data <= ld_header[127:96];
+                2'd1: pfifo_write_data <= ld_header[95:64];
+                2'd2: pfifo_write_data <= ld_header[63:32];
+                default: pfifo_write_data <= ld_header[31:0];
+                endcase
+                case (ld_word[1:0])
+                2'd0: nram_write_data <= ld_header[127:96];
+                2'd1: nram_write_data <= ld_header[95:64];
+                2'd2: nram_write_data <= ld_header[63:32];
+                default: nram_write_data <= ld_header[31:0];
+                endcase
+                pfifo_write <= ld_kind == K_POSTED;
+                pfifo_write_address <= pfifo_head[9:0] + {7'd0, ld_word};
+                nram_write <= ld_kind != K_POSTED;
+                nram_write_address <= {queue_write[5:0], ld_word};
+                if (ld_word == 3'd3)
+                    ld_state <= L_A_BODY;
+            end
+
+            L_A_BODY: begin
+                if (a_valid && a_beat == 2'd1) begin
+                    if (ld_kind == K_CPL) begin
+                        if (lc_free) begin
+                            lc_valid_r <= 1'b1;
+                            lc_first_r <= cc_hold_first;
+                            lc_last_r <= 1'b0;
+                            lc_data_r <= cc_hold_data;
+                            cc_hold_first <= 1'b0;
+                            cc_hold_data <= a_data;
+                        end
+                    end else if (ld_kind == K_POSTED) begin
+                        if (ld_count < ld_length) begin
+                            pfifo_write <= 1'b1;
+                            pfifo_write_address <= pfifo_head[9:0] + 10'd4 + {2'd0, ld_count};
+                            pfifo_write_data <= a_data;
+                            ld_count <= ld_count + 8'd1;
+                        end
+                    end else if (ld_count < 8'd4) begin
+                        nram_write <= 1'b1;
+                        nram_write_address <= {queue_write[5:0], 1'b1, ld_count[1:0]};
+                        nram_write_data <= a_data;
+                        ld_count <= ld_count + 8'd1;
+                    end
+                end else if (a_valid) begin
+                    ld_status <= a_beat == 2'd2 ? a_status : 2'd2;
+                    ld_state <= L_A_END;
+                end
+            end
+
+            L_A_END: begin
+                if (ld_kind == K_CPL) begin
+                    if (lc_free) begin
+                        lc_valid_r <= 1'b1;
+                        lc_first_r <= cc_hold_first;
+                        lc_last_r <= 1'b1;
+                        lc_data_r <= cc_hold_data;
+                        lc_status_r <= ld_status;
+                        cc_hold <= 1'b0;
+                        if (ld_cc_paired) begin
+                            cc_fifo[cc_write[5:0]] <= {ld_cc_read[7], ld_cc_read[6:0], ld_stamp};
+                            cc_write <= cc_write + 7'd1;
+                        end
+                        ld_state <= ld_status != 2'd0 ? L_LOG : L_BOUND;
+                        ld_after_log <= L_BOUND;
+                    end
+                end else if (ld_status != 2'd0) begin
+                    ld_state <= L_LOG;
+                    ld_after_log <= L_BOUND;
+                end else begin
+                    queue_alloc <= 1'b1;
+                    queue_alloc_index <= queue_write[5:0];
+                    queue_alloc_stamp <= ld_stamp;
+                    queue_alloc_meta <= {ld_header[125], ld_kind == K_POSTED, ld_header[79:72],
+                                         ld_count, ld_length, posted_loaded, ld_seq};
+                    if (ld_kind == K_POSTED) begin
+                        pfifo_head <= pfifo_head + 11'd4 + {3'd0, ld_count};
+                        posted_loaded <= posted_loaded + 16'd1;
+                        ld_state <= L_BOUND;
+                    end else begin
+                        commit_request <= 1'b1;
+                        ld_state <= L_COMMIT;
+                    end
+                end
+            end
+
+            L_COMMIT: begin
+                if (commit_ack) begin
+                    commit_request <= 1'b0;
+                    ld_state <= L_BOUND;
+                end
+            end
+
+            // upstream record
+            L_TAKE_B: begin
+                ld_header <= b_header;
+                ld_stamp <= b_stamp;
+                ld_seq <= b_seq;
+                ld_kind <= b_kind;
+                ld_header_only <= b_header_only;
+                ld_length <= b_payload[7:0];
+                ld_count <= 8'd0;
+                ld_word <= 3'd0;
+                ld_entry <= sb_head;
+                ld_buffer_address <= buffer_write;
+                b_last <= b_stamp;
+                ld_direction <= 1'b1;
+                if (b_payload > 11'd128) begin
+                    stop_bad <= 1'b1;
+                    ld_status <= 2'd3;
+                    ld_after_log <= L_STOP;
+                    ld_state <= L_LOG;
+                end else begin
+                    ld_state <= L_B_HEADER;
+                end
+            end
+
+            L_B_HEADER: begin
+                ld_word <= ld_word + 3'd1;
+                header_write <= 1'b1;
+                header_write_address <= {ld_entry, ld_word};
+                case (ld_word)
+                3'd0: header_write_data <= ld_header[127:96];
+                3'd1: header_write_data <= ld_header[95:64];
+                3'd2: header_write_data <= ld_header[63:32];
+                3'd3: header_write_data <= ld_header[31:0];
+                3'd4: header_write_data <= ld_stamp[31:0];
+                default: header_write_data <= {ld_seq, 4'd0, ld_stamp[47:32]};
+                endcase
+                if (ld_word == 3'd5)
+                    ld_state <= L_B_BODY;
+            end
+
+            L_B_BODY: begin
+                if (b_valid && b_beat == 2'd1) begin
+                    if (ld_count < ld_length) begin
+                        buffer_wr <= 1'b1;
+                        buffer_wr_address <= ld_buffer_address;
+                        buffer_wr_data <= b_data;
+                        ld_buffer_address <= ld_buffer_address == BUFFER_DWS - 13'd1 ? 13'd0 :
+                                             ld_buffer_address + 13'd1;
+                        ld_count <= ld_count + 8'd1;
+                    end
+                end else if (b_valid) begin
+                    ld_status <= b_beat == 2'd2 ? b_status : 2'd2;
+                    ld_state <= L_B_END;
+                end
+            end
+
+            L_B_END: begin
+                if (ld_kind == K_CPL) begin
+                    pair_request <= 1'b1;
+                    ld_state <= L_PAIR;
+                end else begin
+                    ld_state <= L_ALLOC;
+                end
+            end
+
+            L_PAIR: begin
+                if (pair_ack) begin
+                    pair_request <= 1'b0;
+                    if (pair_ok) begin
+                        ld_state <= L_ALLOC;
+                    end else begin
+                        ld_unpaired <= 1'b1;
+                        ld_after_log <= L_BOUND;
+                        ld_state <= ld_status != 2'd0 ? L_LOG : L_BOUND;
+                    end
+                end
+            end
+
+            L_ALLOC: begin
+                alloc_valid <= 1'b1;
+                alloc_entry <= ld_entry;
+                alloc_kind <= ld_kind;
+                alloc_dws <= ld_count;
+                info_write <= 1'b1;
+                info_entry <= ld_entry;
+                // DWs from the completion's first DW to the end of its request
+                info_data <= {ld_status, ld_header_only && ld_length != 8'd0,
+                              ld_remaining[12:2], buffer_write, ld_count};
+                info_stamp <= ld_stamp;
+                buffer_write <= ld_buffer_address;
+                ld_new_entry <= 1'b1;
+                if (ld_kind == K_POSTED) begin
+                    posted_list[posted_list_write[6:0]] <= ld_entry;
+                end
+                if (ld_kind == K_READ) begin
+                    read_by_tag[ld_header[79:72]] <= {~entry_parity[ld_entry], ld_entry};
+                    read_by_tag_valid[ld_header[79:72]] <= 1'b1;
+                    rl_valid_r <= 1'b1;
+                    rl_entry_r <= ld_entry;
+                    rl_header_r <= ld_header;
+                    rl_stamp_r <= ld_stamp;
+                    rl_seq_r <= ld_seq;
+                    rl_status_r <= ld_status;
+                end
+                ld_after_log <= L_BOUND;
+                ld_state <= ld_status != 2'd0 ? L_LOG : L_BOUND;
+            end
+
+            L_LOG: begin
+                if (!ld_log_valid) begin
+                    ld_log_valid <= 1'b1;
+                    ld_log_word0 <= word0(C_RECORD_BAD, ld_direction, ld_status, 1'b0, ld_header[127:120],
+                                          {6'd0, ld_status});
+                    ld_log_word1 <= {8'hFF, ld_seq, 12'd0};
+                    ld_log_stamp <= ld_stamp;
+                    ld_state <= ld_after_log;
+                end
+            end
+
+            // gap: drain the segment, log it, flush and skip to the gap end
+            L_DRAIN: begin
+                if (queue_used == 7'd0 && pending_tail == sb_head && !cc_hold && !lc_valid_r &&
+                    !rl_valid_r && !ld_log_valid) begin
+                    ld_log_word0 <= word0(C_GAP, gap_ring, 2'd0, 1'b0, 8'd0, {gap_ring, 4'd0, gap_code});
+                    ld_log_word1 <= {8'hFF, 24'd0};
+                    ld_log_stamp <= gap_ring ? b_last : a_last;
+                    ld_state <= L_GAP_LOG;
+                end
+            end
+
+            L_GAP_LOG: begin
+                ld_log_valid <= 1'b1;
+                flush_request <= 1'b1;
+                ld_state <= L_FLUSH;
+            end
+
+            L_FLUSH: begin
+                if (flush_ack) begin
+                    flush_request <= 1'b0;
+                    seg_flush <= 1'b1;
+                    sb_head <= 7'd0;
+                    buffer_write <= 13'd0;
+                    posted_list_write <= 8'd0;
+                    read_by_tag_valid <= 256'd0;
+                    cc_write <= 7'd0;
+                    resync <= 1'b1;
+                    resync_ring <= gap_ring;
+                    resync_end <= gap_ring ? b_last : a_last;
+                    ld_state <= L_BOUND;
+                end
+            end
+
+            default: begin
+                ld_state <= L_STOP;
+            end
+            endcase
+        end
+    end
+
+    assign span_found = span_found_r;
+
+    // position of the loader in the downstream stream, for rule 7
+    wire        loader_position_valid = !(a_gone && !ld_in_a) && ld_state != L_DRAIN &&
+                                        ld_state != L_GAP_LOG && ld_state != L_FLUSH;
+    wire [47:0] loader_position = ld_in_a ? ld_stamp :
+                                  (a_valid && ld_state == L_BOUND) ? a_stamp : a_last;
+
+    // ------------------------------------------------------------------
+    // Entry state
+
+    reg [127:0] started;
+    reg [127:0] deferred;
+
+    always @(posedge core_clk) begin
+        if (clear || seg_flush) begin
+            state_low <= 128'd0;
+            state_high <= 128'd0;
+        end else begin
+            if (alloc_valid) begin
+                state_low[alloc_entry] <= 1'b1;
+                state_high[alloc_entry] <= 1'b0;
+                kind_low[alloc_entry] <= alloc_kind[0];
+                kind_high[alloc_entry] <= alloc_kind[1];
+                entry_parity[alloc_entry] <= ~entry_parity[alloc_entry];
+            end
+            if (tb_set_valid) begin
+                state_low[tb_set_entry] <= tb_set_state[0];
+                state_high[tb_set_entry] <= tb_set_state[1];
+            end
+            if (read_matched_valid && entry_state(read_matched_entry) == ST_PEND) begin
+                state_low[read_matched_entry] <= 1'b0;
+                state_high[read_matched_entry] <= 1'b1;
+            end
+            if (read_retired_valid && entry_state(read_retired_entry) != ST_FREE) begin
+                state_low[read_retired_entry] <= 1'b1;
+                state_high[read_retired_entry] <= 1'b1;
+            end
+            if (free_tail != pending_tail && entry_state(free_tail) == ST_DONE) begin
+                state_low[free_tail] <= 1'b0;
+                state_high[free_tail] <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Scoreboard tails and the rule 2 bound
+
+    reg         tail_valid_read;
+    reg  [47:0] tail_stamp;
+    reg         tail_valid;
+    reg  [47:0] tail_stamp_bound;
+
+    always @(posedge core_clk) begin
+        if (clear || seg_flush) begin
+            pending_tail <= 7'd0;
+            free_tail <= 7'd0;
+            sb_used <= 8'd0;
+            buffer_used <= 14'd0;
+            tail_valid_read <= 1'b0;
+            tail_valid <= 1'b0;
+            tail_stamp_bound <= 48'd0;
+        end else begin
+            if (pending_tail != sb_head && entry_state(pending_tail) != ST_PEND)
+                pending_tail <= pending_tail + 7'd1;
+            tail_valid_read <= pending_tail != sb_head;
+            tail_stamp <= stamp_tail[pending_tail];
+            tail_valid <= tail_valid_read;
+            tail_stamp_bound <= tail_stamp + 48'd3;
+
+            if (free_tail != pending_tail && entry_state(free_tail) == ST_DONE)
+                free_tail <= free_tail + 7'd1;
+            sb_used <= sb_used + {7'd0, alloc_valid} -
+                       {7'd0, free_tail != pending_tail && entry_state(free_tail) == ST_DONE};
+            buffer_used <= buffer_used + (alloc_valid ? {6'd0, alloc_dws} : 14'd0) -
+                           ((free_tail != pending_tail && entry_state(free_tail) == ST_DONE) ?
+                            {6'd0, entry_length[free_tail]} : 14'd0);
+        end
+    end
+
+    // a downstream TLP is eligible when no pending upstream entry lies more
+    // than the stamp error before it
+    function eligible;
+        input [47:0] stamp;
+        eligible = !tail_valid || !later(stamp, tail_stamp_bound);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Issue
+
+    localparam [2:0] I_IDLE = 3'd0, I_SETTLE = 3'd1, I_ALLOC = 3'd2, I_SEND = 3'd3, I_DRAIN = 3'd4;
+
+    reg  [2:0]   is_state;
+    reg  [1:0]   is_settle;
+    reg          is_posted;
+    reg  [5:0]   is_index;
+    reg  [53:0]  is_meta;
+    reg  [7:0]   is_tag;
+    reg  [7:0]   is_word;
+    reg  [2:0]   is_valid_pipe;
+    reg  [7:0]   is_word_d1;
+    reg          tx_zero;
+    reg          tx_first;
+    reg          tx_tag_word;
+    reg  [1:0]   is_last_pipe;
+    reg  [15:0]  posted_issued;
+    reg          issued_pulse;
+    reg          alloc_request;
+    wire         alloc_ack;
+    wire         alloc_ok;
+    wire [7:0]   alloc_tag;
+
+    reg          txp_valid_r;
+    reg          txn_valid_r;
+    reg  [31:0]  tx_data_r;
+    reg          tx_last_r;
+
+    wire        p_head_valid = posted_order_read != posted_order_write;
+    wire        n_head_valid = nonposted_order_read != nonposted_order_write;
+    wire [5:0]  p_head = posted_order[posted_order_read[5:0]];
+    wire [5:0]  n_head = nonposted_order[nonposted_order_read[5:0]];
+    reg         p_head_valid_q;
+    reg         n_head_valid_q;
+    reg  [5:0]  p_head_q;
+    reg  [5:0]  n_head_q;
+    reg         p_stamp_valid;
+    reg         n_stamp_valid;
+    reg  [47:0] p_stamp_q;
+    reg  [47:0] n_stamp_q;
+    reg         p_ready_q;
+    reg         n_ready_q;
+    reg         n_first_q;
+    wire [5:0]  p_rank = p_head_q - queue_read[5:0];
+    wire [5:0]  n_rank = n_head_q - queue_read[5:0];
+
+    // The heads are followed through three registers, so the issuer waits
+    // four cycles after every change before it looks again.
+    always @(posedge core_clk) begin
+        p_head_valid_q <= p_head_valid;
+        n_head_valid_q <= n_head_valid;
+        p_head_q <= p_head;
+        n_head_q <= n_head;
+        p_stamp_valid <= p_head_valid_q;
+        n_stamp_valid <= n_head_valid_q;
+        p_stamp_q <= queue_stamp_p[p_head_q];
+        n_stamp_q <= queue_stamp_n[n_head_q];
+        p_ready_q <= p_stamp_valid && eligible(p_stamp_q);
+        n_ready_q <= n_stamp_valid && eligible(n_stamp_q);
+        n_first_q <= !p_head_valid_q || n_rank < p_rank;
+    end
+
+    reg  [4:0]  is_backoff;
+    wire        n_try = n_ready_q && n_first_q && txn_room && is_backoff == 5'd0;
+    reg  [6:0]  frontier_index_q;
+    reg         frontier_read_valid;
+    reg  [47:0] frontier_stamp;
+
+    always @(posedge core_clk) begin
+        frontier_index_q <= queue_frontier;
+        frontier_read_valid <= queue_frontier != queue_write;
+        frontier_stamp <= queue_stamp_f[queue_frontier[5:0]];
+    end
+
+    wire        running_r_w;
+    wire        can_issue = active && !freeze && running_r_w;
+
+    // header words 0 to 2, 3 for a 4 DW header, then payload at 4 on
+    wire [7:0]  is_header_words = is_meta[53] ? 8'd4 : 8'd3;
+    wire [7:0]  is_address_word = is_word < is_header_words ? is_word : is_word + (is_meta[53] ? 8'd0 : 8'd1);
+
+    always @(posedge core_clk) begin
+        issued_pulse <= 1'b0;
+        txp_valid_r <= 1'b0;
+        txn_valid_r <= 1'b0;
+        // a gap flush finds the issue queue empty, so it keeps its pointers
+        if (clear) begin
+            is_state <= I_IDLE;
+            posted_order_read <= 7'd0;
+            nonposted_order_read <= 7'd0;
+            queue_read <= 7'd0;
+            queue_frontier <= 7'd0;
+            queue_issued <= 64'd0;
+            pfifo_tail <= 11'd0;
+            alloc_request <= 1'b0;
+            is_backoff <= 5'd0;
+            is_valid_pipe <= 3'd0;
+            is_last_pipe <= 2'd0;
+            posted_issued <= 16'd0;
+        end else begin
+            if (queue_alloc)
+                queue_issued[queue_alloc_index] <= 1'b0;
+
+            // oldest entries leave once issued
+            if (queue_read != queue_frontier && queue_issued[queue_read[5:0]])
+                queue_read <= queue_read + 7'd1;
+            if (queue_frontier != queue_write && frontier_index_q == queue_frontier &&
+                (queue_issued[queue_frontier[5:0]] || (frontier_read_valid && eligible(frontier_stamp))))
+                queue_frontier <= queue_frontier + 7'd1;
+
+            if (is_backoff != 5'd0)
+                is_backoff <= is_backoff - 5'd1;
+            is_valid_pipe <= {is_valid_pipe[1:0], 1'b0};
+            is_last_pipe <= {is_last_pipe[0], 1'b0};
+            is_word_d1 <= is_word;
+            tx_zero <= is_word_d1 >= is_header_words && is_word_d1 - is_header_words >= is_meta[43:36];
+            tx_first <= is_word_d1 == 8'd0;
+            tx_tag_word <= is_word_d1 == 8'd1 && !is_posted;
+
+            case (is_state)
+            I_IDLE: begin
+                if (can_issue) begin
+                    if (p_ready_q && txp_room && !n_try) begin
+                        is_posted <= 1'b1;
+                        is_index <= p_head_q;
+                        is_meta <= queue_meta[p_head_q];
+                        is_word <= 8'd0;
+                        is_state <= I_SEND;
+                    end else if (n_try) begin
+                        is_posted <= 1'b0;
+                        is_index <= n_head_q;
+                        is_meta <= queue_meta[n_head_q];
+                        alloc_request <= 1'b1;
+                        is_state <= I_ALLOC;
+                    end
+                end
+            end
+
+            I_ALLOC: begin
+                if (alloc_ack) begin
+                    alloc_request <= 1'b0;
+                    is_tag <= alloc_tag;
+                    is_word <= 8'd0;
+                    is_state <= alloc_ok ? I_SEND : I_SETTLE;
+                    is_settle <= 2'd3;
+                    // with no tag, posted requests may pass for a while
+                    if (!alloc_ok)
+                        is_backoff <= 5'd31;
+                end
+            end
+
+            I_SEND: begin
+                is_valid_pipe[0] <= 1'b1;
+                is_last_pipe[0] <= is_word == is_header_words + is_meta[35:28] - 8'd1;
+                is_word <= is_word + 8'd1;
+                if (is_word == is_header_words + is_meta[35:28] - 8'd1)
+                    is_state <= I_DRAIN;
+            end
+
+            I_DRAIN: begin
+                if (is_valid_pipe == 3'd0 && !is_valid_pipe[2]) begin
+                    queue_issued[is_index] <= 1'b1;
+                    issued_pulse <= 1'b1;
+                    if (is_posted) begin
+                        posted_order_read <= posted_order_read + 7'd1;
+                        pfifo_tail <= pfifo_tail + 11'd4 + {3'd0, is_meta[43:36]};
+                        posted_issued <= posted_issued + 16'd1;
+                    end else begin
+                        nonposted_order_read <= nonposted_order_read + 7'd1;
+                    end
+                    is_settle <= 2'd3;
+                    is_state <= I_SETTLE;
+                end
+            end
+
+            default: begin
+                // the head and its eligibility are registered, so wait for them
+                is_settle <= is_settle - 2'd1;
+                if (is_settle == 2'd0)
+                    is_state <= I_IDLE;
+            end
+            endcase
+
+            // the third pipeline stage puts the word out
+            if (is_valid_pipe[1]) begin
+                txp_valid_r <= is_posted;
+                txn_valid_r <= !is_posted;
+                tx_last_r <= is_last_pipe[1];
+                if (tx_zero)
+                    tx_data_r <= 32'd0;
+                else if (tx_first)
+                    tx_data_r <= (is_posted ? pfifo_read_data : nram_read_data) & 32'hFFFF_7FFF;
+                else if (tx_tag_word)
+                    tx_data_r <= {nram_read_data[31:16], is_tag, nram_read_data[7:0]};
+                else
+                    tx_data_r <= is_posted ? pfifo_read_data : nram_read_data;
+            end
+        end
+    end
+
+    always @(posedge core_clk) begin
+        pfifo_read_address <= pfifo_tail[9:0] + {2'd0, is_address_word};
+        nram_read_address <= {is_index, is_address_word[2:0]};
+    end
+
+    assign txp_valid = txp_valid_r;
+    assign txp_data = tx_data_r;
+    assign txp_last = tx_last_r;
+    assign txn_valid = txn_valid_r;
+    assign txn_data = tx_data_r;
+    assign txn_last = tx_last_r;
+    assign txn_posted_count = is_meta[27:12];
+    assign count_issued = issued_pulse;
+
+    // ------------------------------------------------------------------
+    // Captured completions not yet built, for rule 7
+
+    wire [55:0] cc_head = cc_fifo[cc_read[5:0]];
+    wire        cc_head_done = state_high[cc_head[54:48]] == state_low[cc_head[54:48]] ||
+                               entry_parity[cc_head[54:48]] != cc_head[55];
+
+    always @(posedge core_clk) begin
+        if (clear || seg_flush)
+            cc_read <= 7'd0;
+        else if (cc_read != cc_write && cc_head_done)
+            cc_read <= cc_read + 7'd1;
+    end
+
+    // oldest downstream TLP not yet issued, eligible or built
+    reg         done_first_valid;
+    reg  [47:0] done_first;
+    reg         loader_valid_q;
+    reg  [47:0] loader_q;
+    reg         down_done_valid;
+    reg  [47:0] down_done;
+
+    wire        frontier_valid = queue_frontier != queue_write;
+    wire        cc_valid = cc_read != cc_write;
+
+    always @(posedge core_clk) begin
+        done_first_valid <= frontier_valid || cc_valid;
+        done_first <= !cc_valid ? frontier_stamp :
+                      !frontier_valid ? cc_head[47:0] :
+                      later(frontier_stamp, cc_head[47:0]) ? cc_head[47:0] : frontier_stamp;
+        loader_valid_q <= loader_position_valid;
+        loader_q <= loader_position;
+        down_done_valid <= done_first_valid || loader_valid_q;
+        down_done <= !loader_valid_q ? done_first :
+                     !done_first_valid ? loader_q :
+                     later(done_first, loader_q) ? loader_q : done_first;
+    end
+
+
+    // ------------------------------------------------------------------
+    // Timers
+
+    reg  [31:0]  timer_now;
+    reg  [31:0]  timer_snapshot;
+    (* ram_style = "distributed" *)
+    reg  [31:0]  start_time [0:127];
+    reg  [6:0]   timer_pointer;
+    reg  [6:0]   expiry_pointer;
+    reg          expiry_request;
+    wire         expiry_ack;
+    reg          tb_start_valid;
+    reg  [6:0]   tb_start_entry;
+    wire         tb_busy;
+    reg          tb_busy_q;
+    reg  [127:0] entry_tag_valid;
+
+    // stamps and start times are read a cycle ahead of their use
+    reg  [6:0]  timer_index_read;
+    reg  [47:0] timer_stamp_q;
+    reg  [6:0]  timer_index_q;
+    reg  [47:0] timer_bound_q;
+    reg  [6:0]  timer_index_due;
+    reg         timer_due;
+    reg         start_request;
+    reg  [6:0]  start_entry;
+    reg  [31:0] start_value;
+    reg  [6:0]  expiry_index_q;
+    reg  [31:0] expiry_start_q;
+    reg         expiry_started_q;
+
+    always @(posedge core_clk) begin
+        timer_index_read <= timer_pointer;
+        timer_stamp_q <= stamp_timer[timer_pointer];
+        timer_index_q <= timer_index_read;
+        timer_bound_q <= timer_stamp_q + 48'd3;
+        timer_index_due <= timer_index_q;
+        timer_due <= !down_done_valid || !later(timer_bound_q, down_done);
+        expiry_index_q <= expiry_pointer;
+        expiry_start_q <= start_time[expiry_pointer];
+        expiry_started_q <= started[expiry_pointer];
+    end
+
+    wire        timer_look = !tb_busy && !tb_busy_q && timer_pointer != sb_head &&
+                             timer_index_due == timer_pointer && timer_index_q == timer_pointer &&
+                             timer_index_read == timer_pointer;
+    wire        timer_start = timer_look && !state_high[timer_pointer] && state_low[timer_pointer] &&
+                              timer_due;
+    wire [31:0] expiry_age = timer_snapshot - expiry_start_q;
+
+    // A start is written a cycle after it is decided, and the started bit is
+    // set with it, so the sweep never sees a started entry without its time.
+    always @(posedge core_clk) begin
+        if (start_request)
+            start_time[start_entry] <= start_value;
+    end
+
+    always @(posedge core_clk) begin
+        tb_busy_q <= tb_busy;
+        if (clear || seg_flush) begin
+            timer_pointer <= 7'd0;
+            expiry_pointer <= 7'd0;
+            expiry_request <= 1'b0;
+            started <= 128'd0;
+            deferred <= 128'd0;
+            start_request <= 1'b0;
+            if (clear)
+                timer_now <= 32'd0;
+            timer_snapshot <= 32'd0;
+        end else begin
+            if (!freeze && !stop_link && running_r_w)
+                timer_now <= timer_now + {30'd0, emu_ticks};
+
+            if (alloc_valid) begin
+                started[alloc_entry] <= 1'b0;
+                deferred[alloc_entry] <= 1'b0;
+            end
+
+            // start in load order; a completion whose request waits for its
+            // tag is started when the request takes one
+            start_request <= 1'b0;
+            if (start_request)
+                started[start_entry] <= 1'b1;
+            start_value <= timer_now;
+            if (tb_start_valid) begin
+                start_request <= 1'b1;
+                start_entry <= tb_start_entry;
+                deferred[tb_start_entry] <= 1'b0;
+            end else if (timer_look) begin
+                if (entry_state(timer_pointer) != ST_PEND) begin
+                    timer_pointer <= timer_pointer + 7'd1;
+                end else if (timer_start) begin
+                    if (entry_kind(timer_pointer) == K_CPL && !entry_tag_valid[timer_pointer]) begin
+                        deferred[timer_pointer] <= 1'b1;
+                    end else begin
+                        start_request <= 1'b1;
+                        start_entry <= timer_pointer;
+                    end
+                    timer_pointer <= timer_pointer + 7'd1;
+                end
+            end
+
+            // sweep from the oldest pending entry against one snapshot, so
+            // timers started together expire oldest first
+            if (expiry_request) begin
+                if (expiry_ack) begin
+                    expiry_request <= 1'b0;
+                    expiry_pointer <= expiry_pointer + 7'd1;
+                end
+            end else if (expiry_pointer == sb_head ||
+                         ((expiry_pointer - pending_tail) > (sb_head - pending_tail))) begin
+                expiry_pointer <= pending_tail;
+                timer_snapshot <= timer_now;
+            end else if (entry_state(expiry_pointer) != ST_PEND || !started[expiry_pointer]) begin
+                expiry_pointer <= expiry_pointer + 7'd1;
+            end else if (expiry_index_q == expiry_pointer) begin
+                if (expiry_started_q && expiry_age >= timeout && !expiry_age[31] && !freeze)
+                    expiry_request <= 1'b1;
+                else
+                    expiry_pointer <= expiry_pointer + 7'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Arrivals from the endpoint into the staging buffers
+
+    localparam [1:0] R_IDLE = 2'd0, R_POSTED = 2'd1, R_COMPLETION = 2'd2;
+
+    reg  [1:0]   rx_state;
+    reg          rx_buffer;
+    reg  [7:0]   rx_count;
+    reg  [7:0]   rx_length;
+    reg          rx_four;
+    reg  [127:0] arrival_header [0:2];
+    reg  [7:0]   arrival_length [0:2];
+    reg  [1:0]   posted_full;
+    reg          completion_full;
+    reg          held;
+    reg          held_buffer;
+    reg  [1:0]   posted_release;
+    reg          completion_release;
+
+    wire        buffer0_free = !posted_full[0] && !(held && !held_buffer) &&
+                               !(rx_state == R_POSTED && !rx_buffer);
+    wire        buffer1_free = !posted_full[1] && !(held && held_buffer) &&
+                               !(rx_state == R_POSTED && rx_buffer);
+    wire        posted_pending = posted_full[0] || posted_full[1];
+    wire        posted_current = posted_full[1];
+    wire [31:0] rx_word = rx_state == R_POSTED ? rxp_data : rxc_data;
+    wire        rx_take = (rx_state == R_POSTED && rxp_valid) || (rx_state == R_COMPLETION && rxc_valid);
+    wire [10:0] rx_payload = payload_dws(rx_word[30], rx_word[9:0]);
+    wire        rx_end = rx_state == R_POSTED ? rxp_last : rxc_last;
+    wire [1:0]  rx_slot = rx_state == R_POSTED ? {1'b0, rx_buffer} : 2'd2;
+
+    assign rxp_ready = rx_state == R_POSTED;
+    assign rxc_ready = rx_state == R_COMPLETION;
+
+    always @(posedge core_clk) begin
+        stage_write <= 1'b0;
+        if (clear) begin
+            rx_state <= R_IDLE;
+            posted_full <= 2'd0;
+            completion_full <= 1'b0;
+        end else begin
+            posted_full <= posted_full & ~posted_release;
+            if (completion_release)
+                completion_full <= 1'b0;
+
+            case (rx_state)
+            R_IDLE: begin
+                rx_count <= 8'd0;
+                if (!completion_full && !completion_release && rxc_valid) begin
+                    rx_state <= R_COMPLETION;
+                    arrival_header[2] <= 128'd0;
+                end else if (!posted_pending && (buffer0_free || buffer1_free) && rxp_valid) begin
+                    rx_state <= R_POSTED;
+                    rx_buffer <= !buffer0_free;
+                    arrival_header[{1'b0, !buffer0_free}] <= 128'd0;
+                end
+            end
+
+            default: begin
+                if (rx_take) begin
+                    rx_count <= rx_count + 8'd1;
+                    if (rx_count == 8'd0) begin
+                        rx_four <= rx_word[29];
+                        rx_length <= rx_payload > 11'd128 ? 8'd128 : rx_payload[7:0];
+                    end
+                    if (rx_count < (rx_count == 8'd0 ? 8'd3 : (rx_four ? 8'd4 : 8'd3))) begin
+                        case (rx_count[1:0])
+                        2'd0: arrival_header[rx_slot][127:96] <= rx_word;
+                        2'd1: arrival_header[rx_slot][95:64] <= rx_word;
+                        2'd2: arrival_header[rx_slot][63:32] <= rx_word;
+                        default: arrival_header[rx_slot][31:0] <= rx_word;
+                        endcase
+                    end else if (rx_count - (rx_four ? 8'd4 : 8'd3) < rx_length) begin
+                        stage_write <= 1'b1;
+                        stage_write_address <= {rx_slot, rx_count[6:0] - (rx_four ? 7'd4 : 7'd3)};
+                        stage_write_data <= rx_word;
+                    end
+                    if (rx_end) begin
+                        arrival_length[rx_slot] <= rx_count + 8'd1 <= (rx_four ? 8'd4 : 8'd3) ? 8'd0 :
+                            (rx_count + 8'd1 - (rx_four ? 8'd4 : 8'd3) > rx_length ? rx_length :
+                             rx_count + 8'd1 - (rx_four ? 8'd4 : 8'd3));
+                        if (rx_state == R_POSTED)
+                            posted_full[rx_buffer] <= 1'b1;
+                        else
+                            completion_full <= 1'b1;
+                        rx_state <= R_IDLE;
+                    end
+                end
+            end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Tag tables
+
+    reg  [255:0] tag_low;
+    reg  [255:0] tag_high;
+    reg  [255:0] tag_has_entry;
+    (* ram_style = "distributed" *)
+    reg  [6:0]   tag_entry [0:255];
+    reg  [3:0]   tag_generation [0:255];
+    reg  [11:0]  tag_owner_seq [0:255];
+    (* ram_style = "distributed" *)
+    reg  [7:0]   quarantine [0:255];
+    reg  [8:0]   quarantine_read;
+    reg  [8:0]   quarantine_write;
+
+    // captured tag of a host request: issued, host tag, queue index, last completion entry
+    (* ram_style = "distributed" *)
+    reg  [21:0]  captured [0:255];
+    reg  [255:0] captured_valid;
+    reg  [6:0]   side_entry [0:63];
+    reg  [63:0]  side_has;
+    reg  [6:0]   next_entry [0:127];
+    reg  [127:0] next_valid;
+    (* ram_style = "distributed" *)
+    reg  [11:0]  entry_tag [0:127];
+
+    // registered write ports of the LUT RAMs
+    reg          tag_entry_we;
+    reg  [7:0]   tag_entry_wa;
+    reg  [6:0]   tag_entry_wd;
+    reg          tag_generation_we;
+    reg  [7:0]   tag_generation_wa;
+    reg  [3:0]   tag_generation_wd;
+    reg          tag_owner_we;
+    reg  [7:0]   tag_owner_wa;
+    reg  [11:0]  tag_owner_wd;
+    reg          quarantine_we;
+    reg  [7:0]   quarantine_wa;
+    reg  [7:0]   quarantine_wd;
+    reg          captured_we;
+    reg  [7:0]   captured_wa;
+    reg  [21:0]  captured_wd;
+    reg          side_we;
+    reg  [5:0]   side_wa;
+    reg  [6:0]   side_wd;
+    reg          next_we;
+    reg  [6:0]   next_wa;
+    reg  [6:0]   next_wd;
+    reg          entry_tag_we;
+    reg  [6:0]   entry_tag_wa;
+    reg  [11:0]  entry_tag_wd;
+
+    always @(posedge core_clk) begin
+        if (tag_entry_we)
+            tag_entry[tag_entry_wa] <= tag_entry_wd;
+        if (tag_generation_we)
+            tag_generation[tag_generation_wa] <= tag_generation_wd;
+        if (tag_owner_we)
+            tag_owner_seq[tag_owner_wa] <= tag_owner_wd;
+        if (quarantine_we)
+            quarantine[quarantine_wa] <= quarantine_wd;
+        if (captured_we)
+            captured[captured_wa] <= captured_wd;
+        if (side_we)
+            side_entry[side_wa] <= side_wd;
+        if (next_we)
+            next_entry[next_wa] <= next_wd;
+        if (entry_tag_we)
+            entry_tag[entry_tag_wa] <= entry_tag_wd;
+    end
+
+    // The generation of a tag is only compared with itself, but it must not
+    // start unknown in simulation.
+    integer generation_index;
+    initial begin
+        for (generation_index = 0; generation_index < 256; generation_index = generation_index + 1)
+            tag_generation[generation_index] = 4'd0;
+    end
+
+    // Tag state writes land a cycle after the sequencer asks for them, at the
+    // tag it named, which keeps the wide write enables off the decision logic.
+    reg  [7:0]   tt;
+    reg          tag_write;
+    reg  [1:0]   tag_write_state;
+    reg          tag_has_write;
+    reg          tag_has_value;
+    reg  [7:0]   tag_write_index;
+
+    always @(posedge core_clk) begin
+        tag_write_index <= tt;
+        if (clear) begin
+            tag_low <= 256'd0;
+            tag_high <= 256'd0;
+            tag_has_entry <= 256'd0;
+        end else begin
+            if (tag_write) begin
+                tag_low[tag_write_index] <= tag_write_state[0];
+                tag_high[tag_write_index] <= tag_write_state[1];
+            end
+            if (tag_has_write)
+                tag_has_entry[tag_write_index] <= tag_has_value;
+        end
+    end
+
+    function [1:0] tag_state;
+        input [7:0] t;
+        tag_state = {tag_high[t], tag_low[t]};
+    endfunction
+
+    // lowest free tag in two registered steps
+    wire [255:0] tag_usable = tags_256 ? {256{1'b1}} : {224'd0, 32'hFFFF_FFFF};
+    wire [255:0] tag_free = ~tag_low & ~tag_high & tag_usable;
+    reg  [15:0]  group_free;
+    reg  [3:0]   group_low [0:15];
+    reg          lowest_valid;
+    reg  [7:0]   lowest_tag;
+    integer g, k;
+
+    always @(posedge core_clk) begin
+        for (g = 0; g < 16; g = g + 1) begin
+            group_free[g] <= |tag_free[g*16 +: 16];
+            group_low[g] <= 4'd0;
+            for (k = 15; k >= 0; k = k - 1)
+                if (tag_free[g*16 + k])
+                    group_low[g] <= k[3:0];
+        end
+        lowest_valid <= |group_free;
+        lowest_tag <= 8'd0;
+        for (g = 15; g >= 0; g = g - 1)
+            if (group_free[g])
+                lowest_tag <= {g[3:0], group_low[g]};
+    end
+
+    // ------------------------------------------------------------------
+    // Table sequencer
+
+    localparam [5:0] T_IDLE = 6'd0, T_PAIR = 6'd1, T_COMMIT = 6'd2, T_ALLOC_WAIT = 6'd3,
+                     T_ALLOC = 6'd4, T_ALLOC_SET = 6'd5, T_WALK = 6'd6, T_EXPIRE = 6'd7,
+                     T_EXPIRE_LOG = 6'd8, T_META = 6'd9, T_COMPARE = 6'd10, T_LOG = 6'd11,
+                     T_POSTED = 6'd12, T_HEAD = 6'd13, T_HEAD_DONE = 6'd14, T_AHEAD = 6'd15,
+                     T_AHEAD_DONE = 6'd16, T_NOT_FOUND = 6'd17, T_MISMATCH_LOG = 6'd18,
+                     T_HELD_NEXT = 6'd19, T_HELD_NEXT_DONE = 6'd20, T_SKIP = 6'd21,
+                     T_SKIP_LOG = 6'd22, T_HELD_HEAD = 6'd23, T_HELD_HEAD_DONE = 6'd24,
+                     T_UNEXPECTED = 6'd25, T_UNEXPECTED_LOG = 6'd26, T_CPL = 6'd27,
+                     T_CPL_SEGMENT = 6'd29, T_CPL_SEGMENT_DONE = 6'd30,
+                     T_CPL_END = 6'd31, T_CPL_LOG = 6'd32, T_FLUSH = 6'd33, T_END = 6'd34,
+                     T_HELD_MATCH = 6'd35, T_PAIR_SET = 6'd36, T_ALLOC_REUSE = 6'd37,
+                     T_CPL_WAIT = 6'd38, T_CPL_WAIT_INFO = 6'd39, T_HEAD_WAIT = 6'd40,
+                     T_CPL_WAIT_TAG = 6'd41, T_PAIR_WAIT = 6'd42, T_ALLOC_WAIT_TAG = 6'd43;
+
+    reg  [5:0]   tb_state;
+    reg  [5:0]   tb_compare_return;
+    reg  [5:0]   tb_meta_return;
+    reg  [5:0]   tb_log_return;
+    reg  [5:0]   tb_unexpected_return;
+    reg          pair_ack_r;
+    reg          pair_ok_r;
+    reg          commit_ack_r;
+    reg          flush_ack_r;
+    reg          alloc_ack_r;
+    reg          alloc_ok_r;
+    reg  [7:0]   alloc_tag_r;
+    reg          expiry_ack_r;
+    reg          matched_pulse;
+    reg          discard_pulse;
+    reg          gap_mode;
+    reg          reexamine;
+    reg          completion_parked;
+    reg  [2:0]   tb_wait;
+
+    // current entry, tag, buffer and list position
+    reg  [6:0]   te;
+    reg  [1:0]   tbuf;
+    reg  [7:0]   tpos;
+    reg  [6:0]   head_entry;
+    reg  [7:0]   head_position;
+    reg          head_found;
+    reg  [7:0]   ahead_count;
+    reg  [6:0]   held_entry;
+    reg  [7:0]   held_position;
+    reg  [6:0]   next_posted;
+    reg          walk_valid;
+    reg          alloc_reuse;
+    reg  [11:0]  alloc_old_seq;
+    reg  [3:0]   alloc_generation;
+    reg  [21:0]  pair_entry;
+    reg          flush_phase;
+    reg          pair_valid;
+
+    // meta of entry te
+    reg  [2:0]   meta_step;
+    reg  [7:0]   meta_type;
+    reg  [31:0]  meta_stamp_low;
+    reg  [31:0]  meta_word5;
+
+    // compare of entry te against buffer tbuf
+    reg  [12:0]  cmp_expected_address;
+    reg  [6:0]   cmp_actual_index;
+    reg  [7:0]   cmp_index_base;
+    reg  [7:0]   cmp_j;
+    reg  [7:0]   cmp_end;
+    reg  [2:0]   cmp_pipe;
+    reg  [7:0]   cmp_j1;
+    reg  [7:0]   cmp_j2;
+    reg  [7:0]   cmp_j3;
+    reg  [1:0]   cmp_diffs;
+    reg  [7:0]   cmp_first;
+    reg  [31:0]  cmp_expected;
+    reg  [31:0]  cmp_actual;
+    reg          cmp_key_diff;
+    reg          cmp_completion;
+
+    // head results kept over the look-ahead
+    reg  [1:0]   save_diffs;
+    reg  [7:0]   save_first;
+    reg  [31:0]  save_expected;
+    reg  [31:0]  save_actual;
+    reg          save_key_diff;
+
+    // completion walk
+    reg  [10:0]  cpl_remaining;
+    reg  [7:0]   cpl_index;
+    reg  [7:0]   cpl_length;
+    reg          cpl_no_data;
+    reg          cpl_entry_valid;
+    reg  [6:0]   cpl_first_entry;
+    reg  [7:0]   cpl_segment;
+    reg  [7:0]   cpl_offset;
+
+    // log entry being prepared
+    reg  [31:0]  pend_word0;
+    reg  [31:0]  pend_word1;
+    reg  [47:0]  pend_stamp;
+    reg  [31:0]  pend_expected;
+    reg  [31:0]  pend_actual;
+    reg  [5:0]   lg_class;
+    reg  [7:0]   lg_argument;
+    reg          lg_named;
+
+    reg  [34:0]  te_info;
+    wire [1:0]   te_status = te_info[34:33];
+    wire         te_no_payload = te_info[32];
+    wire [10:0]  te_remaining = te_info[31:21];
+    wire [12:0]  te_pointer = te_info[20:8];
+    wire [7:0]   te_length = te_info[7:0];
+    wire [6:0]   list_entry = posted_list[tpos[6:0]];
+    wire [127:0] tbuf_header = arrival_header[tbuf];
+    wire [7:0]   tbuf_length = arrival_length[tbuf];
+    wire [21:0]  captured_issue = captured[is_meta[51:44]];
+    wire [21:0]  captured_pair = captured[ld_header[47:40]];
+    wire [11:0]  te_tag = entry_tag[te];
+    wire         arrival_message = tbuf_header[124:123] == 2'b10;
+    wire         cmp_exact = cmp_diffs == 2'd0 || te_status != 2'd0;
+    wire [12:0]  arrival_remaining = {tbuf_header[75:64] == 12'd0, tbuf_header[75:64]} +
+                                     {11'd0, tbuf_header[33:32]} + 13'd3;
+    wire [10:0]  cpl_position = cpl_remaining - {3'd0, cpl_index};
+    wire [10:0]  cpl_j = te_remaining - cpl_position;
+
+    // Lookups on the current entry, tag and list position are registered, so
+    // every state that decides on them follows a cycle after they settle.
+    reg  [1:0]   tt_state;
+    reg          tt_has_entry;
+    reg  [6:0]   tt_entry;
+    reg  [3:0]   tt_generation;
+    reg  [11:0]  te_tag_q;
+    reg  [6:0]   list_read_entry;
+    reg          list_read_pending;
+    reg  [7:0]   list_read_index;
+    reg  [6:0]   list_entry_q;
+    reg          list_pending;
+    reg  [7:0]   list_index;
+    reg  [7:0]   list_write;
+
+    always @(posedge core_clk) begin
+        te_info <= entry_info[te];
+        tt_state <= tag_state(tt);
+        tt_has_entry <= tag_has_entry[tt];
+        tt_entry <= tag_entry[tt];
+        tt_generation <= tag_generation[tt];
+        te_tag_q <= entry_tag[te];
+        list_read_entry <= posted_list[posted_list_read[6:0]];
+        list_read_pending <= entry_state(posted_list[posted_list_read[6:0]]) == ST_PEND;
+        list_read_index <= posted_list_read;
+        list_entry_q <= list_entry;
+        list_pending <= entry_state(list_entry) == ST_PEND;
+        list_index <= tpos;
+        list_write <= posted_list_write;
+    end
+
+    // The segment of the completion walk is worked out a cycle ahead, while
+    // the walk waits in T_CPL_WAIT.
+    reg          segment_over;
+    reg          segment_past;
+    reg  [7:0]   segment_offset;
+    reg  [7:0]   segment_length;
+    reg  [12:0]  segment_address;
+    wire [7:0]   segment_arrival = cpl_length - cpl_index;
+    wire [7:0]   segment_entry = te_length - cpl_j[7:0];
+    wire [12:0]  segment_sum = te_pointer + {5'd0, cpl_j[7:0]};
+
+    always @(posedge core_clk) begin
+        segment_over <= cpl_position > te_remaining;
+        segment_past <= cpl_j >= {3'd0, te_length};
+        segment_offset <= cpl_j[7:0];
+        segment_length <= segment_arrival < segment_entry ? segment_arrival : segment_entry;
+        segment_address <= segment_sum >= BUFFER_DWS ? segment_sum - BUFFER_DWS : segment_sum;
+    end
+
+    // compare stage: expected and actual of word cmp_j3
+    wire [31:0]  cmp_expected_word = cmp_j3 < 8'd4 ? header_q : buffer_q;
+    reg  [31:0]  cmp_header_word;
+    reg  [31:0]  cmp_bits;
+    reg  [31:0]  cmp_key;
+
+    always @(posedge core_clk) begin
+        cmp_header_word <= cmp_j2[1:0] == 2'd0 ? tbuf_header[127:96] :
+                           cmp_j2[1:0] == 2'd1 ? tbuf_header[95:64] :
+                           cmp_j2[1:0] == 2'd2 ? tbuf_header[63:32] : tbuf_header[31:0];
+        cmp_bits <= cmp_j2 < 8'd4 ? compare_bits(cmp_j2[1:0], cmp_completion, arrival_message, compare_mask) :
+                    32'hFFFF_FFFF;
+        cmp_key <= cmp_j2 < 8'd4 ? key_bits(cmp_j2[1:0], compare_mask[0]) : 32'd0;
+    end
+
+    wire [31:0]  cmp_actual_word = cmp_j3 >= 8'd4 ? stage_q : cmp_header_word;
+    wire         cmp_differs = |((cmp_expected_word ^ cmp_actual_word) & cmp_bits);
+
+    assign tb_busy = tb_state != T_IDLE;
+    assign pair_ack = pair_ack_r;
+    assign pair_ok = pair_ok_r;
+    assign commit_ack = commit_ack_r;
+    assign flush_ack = flush_ack_r;
+    assign alloc_ack = alloc_ack_r;
+    assign alloc_ok = alloc_ok_r;
+    assign alloc_tag = alloc_tag_r;
+    assign expiry_ack = expiry_ack_r;
+
+    always @(posedge core_clk) begin
+        pair_ack_r <= 1'b0;
+        commit_ack_r <= 1'b0;
+        flush_ack_r <= 1'b0;
+        alloc_ack_r <= 1'b0;
+        expiry_ack_r <= 1'b0;
+        matched_pulse <= 1'b0;
+        discard_pulse <= 1'b0;
+        tb_set_valid <= 1'b0;
+        tb_start_valid <= 1'b0;
+        read_expire_valid <= 1'b0;
+        posted_release <= 2'd0;
+        completion_release <= 1'b0;
+        tag_entry_we <= 1'b0;
+        tag_generation_we <= 1'b0;
+        tag_owner_we <= 1'b0;
+        quarantine_we <= 1'b0;
+        captured_we <= 1'b0;
+        side_we <= 1'b0;
+        next_we <= 1'b0;
+        entry_tag_we <= 1'b0;
+        if (take_tb)
+            tb_log_valid <= 1'b0;
+        tag_write <= 1'b0;
+        tag_has_write <= 1'b0;
+        cmp_pipe <= {cmp_pipe[1:0], 1'b0};
+        cmp_j1 <= cmp_j;
+        cmp_j2 <= cmp_j1;
+        cmp_j3 <= cmp_j2;
+
+        if (clear || seg_flush) begin
+            tb_state <= T_IDLE;
+            posted_list_read <= 8'd0;
+            held <= 1'b0;
+            reexamine <= 1'b0;
+            completion_parked <= 1'b0;
+            captured_valid <= 256'd0;
+            side_has <= 64'd0;
+            next_valid <= 128'd0;
+            entry_tag_valid <= 128'd0;
+            if (clear) begin
+                tb_log_valid <= 1'b0;
+                gap_mode <= 1'b0;
+                quarantine_read <= 9'd0;
+                quarantine_write <= 9'd0;
+            end else begin
+                gap_mode <= 1'b1;
+            end
+        end else begin
+            if (ld_new_entry || b_gone)
+                completion_parked <= 1'b0;
+
+            case (tb_state)
+            T_IDLE: begin
+                if (flush_request) begin
+                    tt <= 8'd0;
+                    flush_phase <= 1'b0;
+                    tb_state <= T_FLUSH;
+                end else if (pair_request && !pair_ack_r) begin
+                    tb_state <= T_PAIR;
+                end else if (commit_request && !commit_ack_r) begin
+                    tb_state <= T_COMMIT;
+                end else if (alloc_request && !alloc_ack_r) begin
+                    tb_wait <= 3'd3;
+                    tb_state <= T_ALLOC_WAIT;
+                end else if (reexamine) begin
+                    // a posted timeout lets the held arrival start again,
+                    // ahead of any other expiry
+                    reexamine <= 1'b0;
+                    if (held) begin
+                        held <= 1'b0;
+                        tbuf <= {1'b0, held_buffer};
+                        tb_state <= T_POSTED;
+                    end
+                end else if (expiry_request && !expiry_ack_r) begin
+                    te <= expiry_pointer;
+                    tb_state <= T_EXPIRE;
+                end else if (completion_full && !completion_parked) begin
+                    tbuf <= 2'd2;
+                    tt <= arrival_header[2][47:40];
+                    tb_state <= T_CPL_WAIT_TAG;
+                end else if (posted_pending) begin
+                    tbuf <= {1'b0, posted_current};
+                    tb_state <= T_POSTED;
+                end
+            end
+
+            // pairing of an endpoint completion at load
+            T_PAIR: begin
+                tt <= captured_pair[20:13];
+                pair_entry <= captured_pair;
+                pair_valid <= captured_valid[ld_header[47:40]];
+                tb_state <= T_PAIR_WAIT;
+            end
+
+            T_PAIR_SET: begin
+                tb_state <= T_END;
+                pair_ack_r <= 1'b1;
+                pair_ok_r <= pair_valid;
+                if (pair_valid) begin
+                    captured_we <= 1'b1;
+                    captured_wa <= ld_header[47:40];
+                    captured_wd <= {pair_entry[21:7], ld_entry};
+                    next_valid[ld_entry] <= 1'b0;
+                    if (pair_entry[21]) begin
+                        entry_tag_we <= 1'b1;
+                        entry_tag_wa <= ld_entry;
+                        entry_tag_wd <= {tt, tag_generation[tt]};
+                        entry_tag_valid[ld_entry] <= 1'b1;
+                        if (!tt_has_entry || tt_state != T_BUSY) begin
+                            tag_has_write <= 1'b1;
+                    tag_has_value <= 1'b1;
+                            tag_entry_we <= 1'b1;
+                            tag_entry_wa <= tt;
+                            tag_entry_wd <= ld_entry;
+                        end else begin
+                            next_we <= 1'b1;
+                            next_wa <= pair_entry[6:0];
+                            next_wd <= ld_entry;
+                            next_valid[pair_entry[6:0]] <= 1'b1;
+                        end
+                    end else begin
+                        entry_tag_valid[ld_entry] <= 1'b0;
+                        if (!side_has[pair_entry[12:7]]) begin
+                            side_has[pair_entry[12:7]] <= 1'b1;
+                            side_we <= 1'b1;
+                            side_wa <= pair_entry[12:7];
+                            side_wd <= ld_entry;
+                        end else begin
+                            next_we <= 1'b1;
+                            next_wa <= pair_entry[6:0];
+                            next_wd <= ld_entry;
+                            next_valid[pair_entry[6:0]] <= 1'b1;
+                        end
+                    end
+                end
+            end
+
+            // a host non-posted request entered the issue queue
+            T_COMMIT: begin
+                commit_ack_r <= 1'b1;
+                captured_we <= 1'b1;
+                captured_wa <= ld_header[79:72];
+                captured_wd <= {1'b0, 8'd0, queue_alloc_index, 7'd0};
+                captured_valid[ld_header[79:72]] <= 1'b1;
+                side_has[queue_alloc_index] <= 1'b0;
+                tb_state <= T_END;
+            end
+
+            // tag allocation waits two cycles for the lowest free tag
+            T_ALLOC_WAIT: begin
+                tb_wait <= tb_wait - 3'd1;
+                if (tb_wait == 3'd0)
+                    tb_state <= T_ALLOC;
+            end
+
+            T_ALLOC: begin
+                alloc_reuse <= 1'b0;
+                if (lowest_valid) begin
+                    tt <= lowest_tag;
+                    tb_state <= T_ALLOC_SET;
+                end else if (quarantine_read != quarantine_write) begin
+                    tt <= quarantine[quarantine_read[7:0]];
+                    quarantine_read <= quarantine_read + 9'd1;
+                    tb_state <= T_ALLOC_WAIT_TAG;
+                end else begin
+                    alloc_ack_r <= 1'b1;
+                    alloc_ok_r <= 1'b0;
+                    tb_state <= T_END;
+                end
+            end
+
+            T_ALLOC_REUSE: begin
+                alloc_reuse <= tt_state == T_QUAR;
+                alloc_old_seq <= tag_owner_seq[tt];
+                tb_state <= T_ALLOC_SET;
+            end
+
+            T_ALLOC_SET: begin
+                alloc_ack_r <= 1'b1;
+                alloc_ok_r <= 1'b1;
+                alloc_tag_r <= tt;
+                tag_write <= 1'b1;
+                tag_write_state <= 2'b01;
+                tag_generation_we <= 1'b1;
+                tag_generation_wa <= tt;
+                tag_generation_wd <= tag_generation[tt] + 4'd1;
+                alloc_generation <= tag_generation[tt] + 4'd1;
+                tag_owner_we <= 1'b1;
+                tag_owner_wa <= tt;
+                tag_owner_wd <= is_meta[11:0];
+                tag_has_write <= 1'b1;
+                    tag_has_value <= side_has[is_index];
+                tag_entry_we <= 1'b1;
+                tag_entry_wa <= tt;
+                tag_entry_wd <= side_entry[is_index];
+                if (captured_valid[is_meta[51:44]] && !captured_issue[21] &&
+                    captured_issue[12:7] == is_index) begin
+                    captured_we <= 1'b1;
+                    captured_wa <= is_meta[51:44];
+                    captured_wd <= {1'b1, tt, captured_issue[12:0]};
+                end
+                walk_valid <= side_has[is_index];
+                te <= side_entry[is_index];
+                if (alloc_reuse) begin
+                    lg_class <= C_TAG_REUSE;
+                    pend_word0 <= word0(C_TAG_REUSE, 1'b0, 2'd0, 1'b0, 8'd0, tt);
+                    pend_word1 <= {8'hFF, alloc_old_seq, 12'd0};
+                    pend_stamp <= queue_stamp_n[is_index];
+                    pend_expected <= 32'd0;
+                    pend_actual <= 32'd0;
+                    tb_log_return <= T_WALK;
+                    tb_state <= T_LOG;
+                end else begin
+                    tb_state <= T_WALK;
+                end
+            end
+
+            // completions loaded before their request was issued learn its tag
+            T_WALK: begin
+                if (!walk_valid) begin
+                    tb_state <= T_END;
+                end else begin
+                    entry_tag_we <= 1'b1;
+                    entry_tag_wa <= te;
+                    entry_tag_wd <= {alloc_tag_r, alloc_generation};
+                    entry_tag_valid[te] <= 1'b1;
+                    if (deferred[te]) begin
+                        tb_start_valid <= 1'b1;
+                        tb_start_entry <= te;
+                    end
+                    walk_valid <= next_valid[te];
+                    te <= next_entry[te];
+                end
+            end
+
+            // timer expiry
+            T_EXPIRE: begin
+                if (entry_state(te) != ST_PEND) begin
+                    expiry_ack_r <= 1'b1;
+                    tb_state <= T_END;
+                end else begin
+                    tt <= te_tag[11:4];
+                    tb_meta_return <= T_EXPIRE_LOG;
+                    meta_step <= 3'd0;
+                    tb_state <= T_META;
+                end
+            end
+
+            T_EXPIRE_LOG: begin
+                expiry_ack_r <= 1'b1;
+                pend_word1 <= {8'hFF, meta_word5[31:20], 12'd0};
+                pend_stamp <= {meta_word5[15:0], meta_stamp_low};
+                pend_expected <= 32'd0;
+                pend_actual <= 32'd0;
+                tb_log_return <= T_END;
+                tb_state <= T_LOG;
+                tb_set_valid <= 1'b1;
+                tb_set_entry <= te;
+                tb_set_state <= ST_DONE;
+                case (entry_kind(te))
+                K_CPL: begin
+                    pend_word0 <= word0(C_CPL_TIMEOUT, 1'b1, te_status, 1'b0, meta_type, tt);
+                    if (entry_tag_valid[te] && tt_state == T_BUSY && tt_generation == te_tag_q[3:0]) begin
+                        tag_write <= 1'b1;
+                        tag_write_state <= 2'b10;
+                        tag_has_write <= 1'b1;
+                    tag_has_value <= 1'b0;
+                        quarantine_we <= 1'b1;
+                        quarantine_wa <= quarantine_write[7:0];
+                        quarantine_wd <= tt;
+                        quarantine_write <= quarantine_write + 9'd1;
+                    end
+                end
+                K_READ: begin
+                    pend_word0 <= word0(C_READ_TIMEOUT, 1'b1, te_status, 1'b0, meta_type, 8'd0);
+                    tb_set_state <= ST_HELD;
+                    read_expire_valid <= 1'b1;
+                    read_expire_entry <= te;
+                end
+                default: begin
+                    pend_word0 <= word0(C_POSTED_TIMEOUT, 1'b1, te_status, 1'b0, meta_type, 8'd0);
+                    if (held)
+                        reexamine <= 1'b1;
+                end
+                endcase
+            end
+
+            // meta of entry te: header DW0, stamp and sequence
+            T_META: begin
+                meta_step <= meta_step + 3'd1;
+                header_read_address <= {te, meta_step == 3'd0 ? 3'd0 : meta_step == 3'd1 ? 3'd4 : 3'd5};
+                if (meta_step == 3'd3)
+                    meta_type <= header_q[31:24];
+                if (meta_step == 3'd4)
+                    meta_stamp_low <= header_q;
+                if (meta_step == 3'd5) begin
+                    meta_word5 <= header_q;
+                    tb_state <= tb_meta_return;
+                end
+            end
+
+            // compare of entry te against buffer tbuf, one word a cycle
+            T_COMPARE: begin
+                if (cmp_j != cmp_end) begin
+                    cmp_pipe[0] <= 1'b1;
+                    cmp_j <= cmp_j + 8'd1;
+                    header_read_address <= {te, cmp_j[2:0]};
+                    buffer_rd_address <= cmp_expected_address;
+                    stage_read_address <= {tbuf, cmp_actual_index};
+                    if (cmp_j >= 8'd4) begin
+                        cmp_expected_address <= cmp_expected_address == BUFFER_DWS - 13'd1 ? 13'd0 :
+                                                cmp_expected_address + 13'd1;
+                        cmp_actual_index <= cmp_actual_index + 7'd1;
+                    end
+                end else if (cmp_pipe == 3'd0 && !cmp_pipe[2]) begin
+                    tb_state <= tb_compare_return;
+                end
+                if (cmp_pipe[2] && cmp_differs) begin
+                    if (cmp_first == 8'd255) begin
+                        cmp_first <= cmp_j3 < 8'd4 ? cmp_j3 : cmp_index_base + cmp_j3 - 8'd4;
+                        cmp_expected <= cmp_expected_word;
+                        cmp_actual <= cmp_actual_word;
+                    end
+                    cmp_diffs <= cmp_diffs == 2'd0 ? 2'd1 : 2'd2;
+                end
+                if (cmp_pipe[2] && |((cmp_expected_word ^ cmp_actual_word) & cmp_key & cmp_bits))
+                    cmp_key_diff <= 1'b1;
+            end
+
+            T_LOG: begin
+                if (!tb_log_valid) begin
+                    tb_log_valid <= 1'b1;
+                    tb_log_word0 <= pend_word0;
+                    tb_log_word1 <= pend_word1;
+                    tb_log_stamp <= pend_stamp;
+                    tb_log_expected <= pend_expected;
+                    tb_log_actual <= pend_actual;
+                    tb_state <= tb_log_return;
+                end
+            end
+
+            // posted arrival in buffer tbuf
+            T_POSTED: begin
+                if (list_read_index != posted_list_read || list_write != posted_list_write) begin
+                    tb_state <= T_POSTED;
+                end else if (posted_list_read != posted_list_write && !list_read_pending) begin
+                    posted_list_read <= posted_list_read + 8'd1;
+                end else begin
+                    head_found <= posted_list_read != posted_list_write;
+                    head_entry <= list_read_entry;
+                    head_position <= posted_list_read;
+                    te <= list_read_entry;
+                    if (held) begin
+                        tpos <= held_position + 8'd1;
+                        tb_state <= T_HELD_NEXT;
+                    end else if (posted_list_read == posted_list_write) begin
+                        tb_unexpected_return <= T_END;
+                        tb_state <= T_UNEXPECTED;
+                    end else begin
+                        tb_compare_return <= T_HEAD_DONE;
+                        tb_state <= T_HEAD_WAIT;
+                    end
+                end
+            end
+
+            T_HEAD: begin
+                // set up a posted compare of te against tbuf
+                cmp_completion <= 1'b0;
+                cmp_j <= 8'd0;
+                cmp_end <= 8'd4 + (te_no_payload ? 8'd0 : (te_length < tbuf_length ? te_length : tbuf_length));
+                cmp_expected_address <= te_pointer;
+                cmp_actual_index <= 7'd0;
+                cmp_index_base <= 8'd4;
+                cmp_diffs <= (!te_no_payload && te_length != tbuf_length) ? 2'd1 : 2'd0;
+                cmp_first <= 8'd255;
+                cmp_expected <= 32'd0;
+                cmp_actual <= 32'd0;
+                cmp_key_diff <= 1'b0;
+                tb_state <= T_COMPARE;
+            end
+
+            T_HEAD_DONE: begin
+                if (cmp_exact) begin
+                    tb_set_valid <= 1'b1;
+                    tb_set_entry <= te;
+                    tb_set_state <= ST_DONE;
+                    matched_pulse <= 1'b1;
+                    gap_mode <= 1'b0;
+                    posted_release[tbuf[0]] <= 1'b1;
+                    tb_state <= T_END;
+                end else begin
+                    save_diffs <= cmp_diffs;
+                    save_first <= cmp_first;
+                    save_expected <= cmp_expected;
+                    save_actual <= cmp_actual;
+                    save_key_diff <= cmp_key_diff;
+                    tpos <= head_position + 8'd1;
+                    ahead_count <= 8'd0;
+                    tb_state <= T_AHEAD;
+                end
+            end
+
+            // look-ahead over the next 16 pending posted entries
+            T_AHEAD: begin
+                te <= list_entry_q;
+                if (list_index != tpos || list_write != posted_list_write) begin
+                    tb_state <= T_AHEAD;
+                end else if (tpos == posted_list_write || ahead_count == 8'd16) begin
+                    te <= head_entry;
+                    tb_state <= T_NOT_FOUND;
+                end else if (!list_pending) begin
+                    tpos <= tpos + 8'd1;
+                end else begin
+                    tb_compare_return <= T_AHEAD_DONE;
+                    tb_state <= T_HEAD_WAIT;
+                end
+            end
+
+            T_AHEAD_DONE: begin
+                if (cmp_exact) begin
+                    held <= 1'b1;
+                    held_buffer <= tbuf[0];
+                    held_entry <= te;
+                    held_position <= tpos;
+                    posted_release[tbuf[0]] <= 1'b1;
+                    tb_state <= T_END;
+                end else begin
+                    ahead_count <= ahead_count + 8'd1;
+                    tpos <= tpos + 8'd1;
+                    tb_state <= T_AHEAD;
+                end
+            end
+
+            T_NOT_FOUND: begin
+                if (!save_key_diff) begin
+                    tb_set_valid <= 1'b1;
+                    tb_set_entry <= head_entry;
+                    tb_set_state <= ST_DONE;
+                    tb_meta_return <= T_MISMATCH_LOG;
+                    meta_step <= 3'd0;
+                    tb_state <= T_META;
+                end else begin
+                    tb_unexpected_return <= T_END;
+                    tb_state <= T_UNEXPECTED;
+                end
+            end
+
+            T_MISMATCH_LOG: begin
+                posted_release[tbuf[0]] <= 1'b1;
+                pend_word0 <= word0(C_POSTED_MISMATCH, 1'b1, te_status, save_diffs == 2'd2,
+                                      meta_type, 8'd0);
+                pend_word1 <= {save_first, meta_word5[31:20], 12'd0};
+                pend_stamp <= {meta_word5[15:0], meta_stamp_low};
+                pend_expected <= save_expected;
+                pend_actual <= save_actual;
+                tb_log_return <= T_END;
+                tb_state <= T_LOG;
+            end
+
+            // with an arrival held, look for the continuation after it
+            T_HELD_NEXT: begin
+                te <= list_entry_q;
+                if (list_index != tpos || list_write != posted_list_write) begin
+                    tb_state <= T_HELD_NEXT;
+                end else if (tpos == posted_list_write) begin
+                    tb_state <= T_HELD_HEAD;
+                end else if (!list_pending) begin
+                    tpos <= tpos + 8'd1;
+                end else begin
+                    next_posted <= list_entry_q;
+                    tb_compare_return <= T_HELD_NEXT_DONE;
+                    tb_state <= T_HEAD_WAIT;
+                end
+            end
+
+            T_HELD_NEXT_DONE: begin
+                if (cmp_exact) begin
+                    tpos <= head_position;
+                    tb_state <= T_SKIP;
+                end else begin
+                    tb_state <= T_HELD_HEAD;
+                end
+            end
+
+            // entries from the head up to the held match are missing
+            T_SKIP: begin
+                te <= list_entry_q;
+                if (list_index != tpos) begin
+                    tb_state <= T_SKIP;
+                end else if (tpos == held_position) begin
+                    tb_state <= T_HELD_MATCH;
+                end else if (!list_pending) begin
+                    tpos <= tpos + 8'd1;
+                end else begin
+                    tb_set_valid <= 1'b1;
+                    tb_set_entry <= list_entry_q;
+                    tb_set_state <= ST_DONE;
+                    tb_meta_return <= T_SKIP_LOG;
+                    meta_step <= 3'd0;
+                    tb_state <= T_META;
+                end
+            end
+
+            T_SKIP_LOG: begin
+                tpos <= tpos + 8'd1;
+                pend_word0 <= word0(C_POSTED_MISSING, 1'b1, te_status, 1'b0, meta_type, 8'd0);
+                pend_word1 <= {8'hFF, meta_word5[31:20], 12'd0};
+                pend_stamp <= {meta_word5[15:0], meta_stamp_low};
+                pend_expected <= 32'd0;
+                pend_actual <= 32'd0;
+                tb_log_return <= T_SKIP;
+                tb_state <= T_LOG;
+            end
+
+            T_HELD_MATCH: begin
+                tb_set_valid <= 1'b1;
+                tb_set_entry <= held_entry;
+                tb_set_state <= ST_DONE;
+                matched_pulse <= 1'b1;
+                held <= 1'b0;
+                te <= next_posted;
+                tb_state <= T_HEAD_DONE;
+                // the continuation matched exactly, so T_HEAD_DONE retires it
+                cmp_diffs <= 2'd0;
+            end
+
+            T_HELD_HEAD: begin
+                te <= head_entry;
+                if (!head_found) begin
+                    tb_unexpected_return <= T_END;
+                    tb_state <= T_UNEXPECTED;
+                end else begin
+                    tb_compare_return <= T_HELD_HEAD_DONE;
+                    tb_state <= T_HEAD_WAIT;
+                end
+            end
+
+            T_HELD_HEAD_DONE: begin
+                if (cmp_exact) begin
+                    // the held arrival was the extra one
+                    held <= 1'b0;
+                    tb_set_valid <= 1'b1;
+                    tb_set_entry <= te;
+                    tb_set_state <= ST_DONE;
+                    matched_pulse <= 1'b1;
+                    gap_mode <= 1'b0;
+                    posted_release[tbuf[0]] <= 1'b1;
+                    tbuf <= {1'b0, held_buffer};
+                    tb_unexpected_return <= T_END;
+                    tb_state <= T_UNEXPECTED;
+                end else begin
+                    tb_unexpected_return <= T_END;
+                    tb_state <= T_UNEXPECTED;
+                end
+            end
+
+            // arrival in tbuf matches nothing; named after the scoreboard head
+            T_UNEXPECTED: begin
+                if (tbuf != 2'd2)
+                    posted_release[tbuf[0]] <= 1'b1;
+                if (gap_mode) begin
+                    discard_pulse <= 1'b1;
+                    tb_state <= tb_unexpected_return;
+                end else begin
+                    lg_named <= tail_valid;
+                    te <= pending_tail;
+                    tb_meta_return <= T_UNEXPECTED_LOG;
+                    meta_step <= 3'd0;
+                    tb_state <= T_META;
+                end
+            end
+
+            T_UNEXPECTED_LOG: begin
+                pend_word0 <= word0(tbuf == 2'd2 ? lg_class : C_POSTED_UNEXPECTED, 1'b1, 2'd0, 1'b0,
+                                      tbuf_header[127:120], tbuf == 2'd2 ? lg_argument : 8'd0);
+                pend_word1 <= {8'hFF, lg_named ? meta_word5[31:20] : 12'd0, 12'd0};
+                pend_stamp <= lg_named ? {meta_word5[15:0], meta_stamp_low} : 48'd0;
+                pend_expected <= 32'd0;
+                pend_actual <= tbuf_header[127:96];
+                tb_log_return <= tb_unexpected_return;
+                tb_state <= T_LOG;
+            end
+
+            // completion arrival, matched through its tag
+            T_CPL: begin
+                cpl_length <= tbuf_length;
+                cpl_no_data <= !tbuf_header[126];
+                cpl_remaining <= arrival_remaining[12:2];
+                cpl_index <= 8'd0;
+                cpl_entry_valid <= tt_has_entry;
+                te <= tt_entry;
+                cpl_first_entry <= tt_entry;
+                lg_argument <= tt;
+                case (tt_state)
+                T_BUSY: begin
+                    if (tt_has_entry) begin
+                                cmp_completion <= 1'b1;
+                        cmp_j <= 8'd0;
+                        cmp_end <= 8'd4;
+                        cmp_index_base <= 8'd4;
+                        cmp_diffs <= 2'd0;
+                        cmp_first <= 8'd255;
+                        cmp_expected <= 32'd0;
+                        cmp_actual <= 32'd0;
+                        cmp_key_diff <= 1'b0;
+                        tb_compare_return <= T_CPL_WAIT;
+                        tb_state <= T_COMPARE;
+                    end else if (b_gone || gap_mode) begin
+                        // its captured completion lies outside the segment
+                        discard_pulse <= 1'b1;
+                        completion_release <= 1'b1;
+                        tag_write <= 1'b1;
+                        tag_write_state <= 2'b00;
+                        tb_state <= T_END;
+                    end else begin
+                        completion_parked <= 1'b1;
+                        tb_state <= T_END;
+                    end
+                end
+                T_QUAR: begin
+                    tag_write <= 1'b1;
+                    tag_write_state <= 2'b11;
+                    completion_release <= 1'b1;
+                    lg_class <= C_CPL_LATE;
+                    tb_unexpected_return <= T_END;
+                    lg_named <= tail_valid;
+                    te <= pending_tail;
+                    tb_meta_return <= T_UNEXPECTED_LOG;
+                    meta_step <= 3'd0;
+                    tb_state <= T_META;
+                end
+                default: begin
+                    completion_release <= 1'b1;
+                    lg_class <= C_CPL_UNEXPECTED;
+                    tb_unexpected_return <= T_END;
+                    tb_state <= T_UNEXPECTED;
+                end
+                endcase
+            end
+
+            // walk the captured completions of the request by DW position
+            T_CPL_SEGMENT: begin
+                if (cpl_no_data || cpl_index == cpl_length) begin
+                    tb_state <= T_CPL_END;
+                end else if (!cpl_entry_valid) begin
+                    if (cmp_first == 8'd255) begin
+                        cmp_first <= 8'd4 + cpl_index;
+                        cmp_expected <= 32'd0;
+                        cmp_actual <= 32'd0;
+                    end
+                    cmp_diffs <= cmp_diffs == 2'd0 ? 2'd1 : 2'd2;
+                    cpl_index <= cpl_length;
+                    tb_state <= T_CPL_WAIT;
+                end else if (te_status != 2'd0 || te_no_payload) begin
+                    cpl_index <= cpl_length;
+                    tb_state <= T_CPL_WAIT;
+                end else if (segment_over) begin
+                    if (cmp_first == 8'd255)
+                        cmp_first <= 8'd4 + cpl_index;
+                    cmp_diffs <= cmp_diffs == 2'd0 ? 2'd1 : 2'd2;
+                    cpl_index <= cpl_index + 8'd1;
+                    tb_state <= T_CPL_WAIT;
+                end else if (segment_past) begin
+                    tb_set_valid <= 1'b1;
+                    tb_set_entry <= te;
+                    tb_set_state <= ST_DONE;
+                    matched_pulse <= cmp_diffs == 2'd0;
+                    cpl_entry_valid <= next_valid[te];
+                    te <= next_entry[te];
+                    tb_state <= T_CPL_WAIT;
+                end else begin
+                    cpl_offset <= segment_offset;
+                    cpl_segment <= segment_length;
+                    cmp_j <= 8'd4;
+                    cmp_end <= 8'd4 + segment_length;
+                    cmp_expected_address <= segment_address;
+                    cmp_actual_index <= cpl_index[6:0];
+                    cmp_index_base <= 8'd4 + cpl_index;
+                    tb_compare_return <= T_CPL_SEGMENT_DONE;
+                    tb_state <= T_COMPARE;
+                end
+            end
+
+            T_CPL_WAIT: begin
+                tb_state <= T_CPL_WAIT_INFO;
+            end
+
+            T_CPL_WAIT_INFO: begin
+                tb_state <= T_CPL_SEGMENT;
+            end
+
+            T_HEAD_WAIT: begin
+                tb_state <= T_HEAD;
+            end
+
+            T_CPL_WAIT_TAG: begin
+                tb_state <= T_CPL;
+            end
+
+            T_PAIR_WAIT: begin
+                tb_state <= T_PAIR_SET;
+            end
+
+            T_ALLOC_WAIT_TAG: begin
+                tb_state <= T_ALLOC_REUSE;
+            end
+
+            T_CPL_SEGMENT_DONE: begin
+                cpl_index <= cpl_index + cpl_segment;
+                if (cpl_offset + cpl_segment == te_length) begin
+                    tb_set_valid <= 1'b1;
+                    tb_set_entry <= te;
+                    tb_set_state <= ST_DONE;
+                    matched_pulse <= cmp_diffs == 2'd0;
+                    cpl_entry_valid <= next_valid[te];
+                    te <= next_entry[te];
+                end
+                tb_state <= T_CPL_WAIT;
+            end
+
+            T_CPL_END: begin
+                completion_release <= 1'b1;
+                if (cpl_no_data || cpl_remaining <= {3'd0, cpl_length}) begin
+                    tag_write <= 1'b1;
+                    tag_write_state <= 2'b00;
+                    tag_has_write <= 1'b1;
+                    tag_has_value <= 1'b0;
+                    if (cpl_entry_valid && (cpl_no_data || te_status != 2'd0 || te_no_payload)) begin
+                        tb_set_valid <= 1'b1;
+                        tb_set_entry <= te;
+                        tb_set_state <= ST_DONE;
+                        matched_pulse <= cmp_diffs == 2'd0;
+                    end
+                end else begin
+                    tag_has_write <= 1'b1;
+                    tag_has_value <= cpl_entry_valid;
+                    tag_entry_we <= 1'b1;
+                    tag_entry_wa <= tt;
+                    tag_entry_wd <= te;
+                end
+                if (cmp_diffs == 2'd0) begin
+                    gap_mode <= 1'b0;
+                    tb_state <= T_END;
+                end else begin
+                    te <= cpl_first_entry;
+                    tb_meta_return <= T_CPL_LOG;
+                    meta_step <= 3'd0;
+                    tb_state <= T_META;
+                end
+            end
+
+            T_CPL_LOG: begin
+                pend_word0 <= word0(C_CPL_MISMATCH, 1'b1, te_status, cmp_diffs == 2'd2,
+                                      meta_type, 8'd0);
+                pend_word1 <= {cmp_first, meta_word5[31:20], 12'd0};
+                pend_stamp <= {meta_word5[15:0], meta_stamp_low};
+                pend_expected <= cmp_expected;
+                pend_actual <= cmp_actual;
+                tb_log_return <= T_END;
+                tb_state <= T_LOG;
+            end
+
+            // gap: every request still outstanding has lost its captured
+            // completion, so its tag waits in the quarantine FIFO as released
+            T_FLUSH: begin
+                // two cycles a tag, so the registered tag state keeps up
+                flush_phase <= !flush_phase;
+                if (flush_phase)
+                    tt <= tt + 8'd1;
+                if (flush_phase && tt_state == T_BUSY) begin
+                    tag_write <= 1'b1;
+                    tag_write_state <= 2'b11;
+                    tag_has_write <= 1'b1;
+                    tag_has_value <= 1'b0;
+                    quarantine_we <= 1'b1;
+                    quarantine_wa <= quarantine_write[7:0];
+                    quarantine_wd <= tt;
+                    quarantine_write <= quarantine_write + 9'd1;
+                end
+                if (flush_phase && tt == 8'd255) begin
+                    if (completion_full)
+                        discard_pulse <= 1'b1;
+                    completion_release <= completion_full;
+                    posted_release <= posted_full;
+                    flush_ack_r <= 1'b1;
+                    tb_state <= T_END;
+                end
+            end
+
+            default: begin
+                // one idle cycle between operations lets the registered
+                // LUT RAM writes land before the next operation reads
+                tb_state <= T_IDLE;
+            end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Counters and status
+
+    wire unused_inputs = &{1'b0, a_event_arg, b_event_arg, link_up, a_dw0, b_dw0, is_meta[52], ld_remaining[1:0],
+                           meta_word5[19:16], captured_issue[20:13], te_tag[3:0], te_tag_q[11:4], arrival_remaining[1:0]};
+
+    reg unpaired_pending;
+    reg unpaired_pulse;
+    wire reads_unpaired;
+
+    always @(posedge core_clk) begin
+        if (clear) begin
+            unpaired_pending <= 1'b0;
+            unpaired_pulse <= 1'b0;
+        end else begin
+            unpaired_pulse <= ld_unpaired | reads_unpaired | unpaired_pending;
+            unpaired_pending <= (ld_unpaired & reads_unpaired) |
+                                (unpaired_pending & (ld_unpaired | reads_unpaired));
+        end
+    end
+
+    assign count_unpaired = unpaired_pulse;
+    assign count_gap_discard = discard_pulse;
+    assign count_matched = matched_pulse | read_matched_valid;
+
+    always @(posedge core_clk) begin
+        if (clear)
+            done_r <= 1'b0;
+        else if (span_found_r && a_gone && b_gone && ld_state == L_BOUND && queue_used == 7'd0 &&
+                 free_tail == sb_head && !held && tb_state == T_IDLE && !completion_full &&
+                 !posted_pending && !lc_valid_r && !rl_valid_r)
+            done_r <= 1'b1;
+    end
+
+    reg running_r;
+    always @(posedge core_clk) begin
+        running_r <= run && !done_r && !stop_bad && !stop_link;
+    end
+    assign running_r_w = running_r;
+
+    assign running = running_r;
+    assign done = done_r;
+    assign link_reset_stop = stop_link;
+
+    // ------------------------------------------------------------------
+    // Read list, completion store and builder
+
+    replay_reads reads (
+        .core_clk(core_clk),
+        .core_rst(core_rst),
+        .run(run),
+        .segment_flush(seg_flush),
+        .timeout(timeout),
+        .mps(mps),
+        .freeze(freeze),
+        .emu_ticks(emu_ticks),
+
+        .rl_valid(rl_valid_r),
+        .rl_ready(rl_ready),
+        .rl_entry(rl_entry_r),
+        .rl_header(rl_header_r),
+        .rl_stamp(rl_stamp_r),
+        .rl_seq(rl_seq_r),
+        .rl_status(rl_status_r),
+
+        .lc_valid(lc_valid_r),
+        .lc_ready(lc_ready),
+        .lc_first(lc_first_r),
+        .lc_last(lc_last_r),
+        .lc_header(lc_header_r),
+        .lc_data(lc_data_r),
+        .lc_posted_count(lc_posted_r),
+        .lc_stamp(lc_stamp_r),
+        .lc_seq(lc_seq_r),
+        .lc_status(lc_status_r),
+        .unpaired(reads_unpaired),
+
+        .posted_issued(posted_issued),
+        .down_done_stamp(down_done_valid ? down_done : b_last + 48'h0000_0100_0000),
+        .read_expire_valid(read_expire_valid),
+        .read_expire_entry(read_expire_entry),
+        .read_matched_valid(read_matched_valid),
+        .read_matched_entry(read_matched_entry),
+        .read_retired_valid(read_retired_valid),
+        .read_retired_entry(read_retired_entry),
+
+        .rxn_valid(rxn_valid),
+        .rxn_data(rxn_data),
+        .rxn_last(rxn_last),
+        .rxn_ready(rxn_ready),
+
+        .txc_valid(txc_valid),
+        .txc_data(txc_data),
+        .txc_last(txc_last),
+        .txc_posted_count(txc_posted_count),
+        .txc_room(txc_room),
+        .count_built(count_built),
+
+        .log_valid(rd_log_valid),
+        .log_ready(rd_log_ready),
+        .log_word0(rd_log_word0),
+        .log_word1(rd_log_word1),
+        .log_stamp(rd_log_stamp),
+        .log_expected(rd_log_expected),
+        .log_actual(rd_log_actual)
+    );
+
 endmodule

@@ -1,4 +1,10 @@
 // Mismatch log, replay settings and counters (register block 10).
+//
+// The log is a FIFO of 512 entries in block RAM, 216 bits wide, read out
+// through a head register that holds the entry LOG_WORD0 to LOG_WORD6 show.
+// Reading LOG_WORD6 removes the head, and the entry behind it is already
+// waiting on the RAM output. A register read returns its data in the cycle
+// after the strobe, like the decoders.
 module replay_log (
     input              core_clk,
     input              core_rst,
@@ -31,12 +37,213 @@ module replay_log (
     input      [47:0]  time_now,
     input              log_valid,
     output             log_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
     input      [31:0]  log_word0,
     input      [31:0]  log_word1,
+    /* verilator lint_on UNUSEDSIGNAL */
     input      [47:0]  log_stamp,
     input      [31:0]  log_expected,
     input      [31:0]  log_actual,
     output             log_full,
     output             log_not_empty
 );
+
+    wire block_write = reg_write && reg_select && !core_rst;
+    wire block_read  = reg_read && reg_select && !core_rst;
+
+    // settings
+    reg        run;
+    reg [31:0] timeout;
+    reg        tags_256;
+    reg [1:0]  mps;
+    reg [1:0]  compare_mask;
+
+    wire run_rise = block_write && reg_addr == 10'h000 && reg_wdata[0] && !run;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            run <= 1'b0;
+            timeout <= 32'd20000;
+            tags_256 <= 1'b0;
+            mps <= 2'd2;
+            compare_mask <= 2'd0;
+        end else if (block_write) begin
+            case (reg_addr)
+                10'h000: run <= reg_wdata[0];
+                10'h002: timeout <= reg_wdata;
+                10'h003: tags_256 <= reg_wdata == 32'd256;
+                10'h004: mps <= reg_wdata == 32'd128 ? 2'd0 : reg_wdata == 32'd256 ? 2'd1 : 2'd2;
+                10'h005: compare_mask <= reg_wdata[1:0];
+                default: ;
+            endcase
+        end
+    end
+
+    assign replay_run = run;
+    assign replay_timeout = timeout;
+    assign replay_tags_256 = tags_256;
+    assign replay_mps = mps;
+    assign replay_compare_mask = compare_mask;
+
+    // log RAM
+    localparam ENTRY_WIDTH = 216;
+
+    // The top 10 bits fill out the sixth block RAM and are never read.
+    reg [ENTRY_WIDTH-1:0] log_ram [0:511];
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [ENTRY_WIDTH-1:0] ram_data;
+    reg [ENTRY_WIDTH-1:0] head;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [9:0]  write_pointer;
+    reg [9:0]  written;
+    reg [9:0]  fetch_pointer;
+    reg [9:0]  read_pointer;
+    reg        ram_valid;
+    reg        head_valid;
+
+    wire [9:0] level = write_pointer - read_pointer;
+
+    assign log_full = level[9];
+    assign log_not_empty = level != 10'd0;
+    assign log_ready = !level[9] && !core_rst;
+
+    wire take = log_valid && log_ready;
+
+    // Only the fields of the entry format are stored, so reserved bits read as zero.
+    wire [ENTRY_WIDTH-1:0] entry = {10'd0, log_actual, log_expected, time_now[31:0],
+                                    log_stamp[15:0], time_now[47:32], log_stamp[47:16],
+                                    log_word1[31:12], log_word0[31:6]};
+
+    // The next entry waits on the RAM output behind the head, so a read of
+    // LOG_WORD6 puts it in the head at once. An entry is fetched a cycle after
+    // its write at the earliest, so the RAM never returns a word written at
+    // the same edge.
+    // A read of word 0 opens the head entry, and words 1 to 6 read only an open
+    // entry. Without this, an entry that arrives during a burst on an empty log
+    // would be removed by the read of word 6 without having been read.
+    reg  entry_open;
+    wire pop = block_read && reg_addr == 10'h016 && entry_open;
+    wire head_move = ram_valid && (!head_valid || pop);
+    wire ram_enable = !ram_valid || head_move;
+    wire ram_load = ram_enable && fetch_pointer != written;
+
+    always @(posedge core_clk) begin
+        if (take)
+            log_ram[write_pointer[8:0]] <= entry;
+        if (ram_enable)
+            ram_data <= log_ram[fetch_pointer[8:0]];
+        if (head_move)
+            head <= ram_data;
+    end
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            write_pointer <= 10'd0;
+            written <= 10'd0;
+            fetch_pointer <= 10'd0;
+            read_pointer <= 10'd0;
+            ram_valid <= 1'b0;
+            head_valid <= 1'b0;
+            entry_open <= 1'b0;
+        end else begin
+            if (block_read && reg_addr == 10'h010)
+                entry_open <= head_valid;
+            else if (pop)
+                entry_open <= 1'b0;
+
+            if (take)
+                write_pointer <= write_pointer + 10'd1;
+            written <= write_pointer;
+            if (ram_load)
+                fetch_pointer <= fetch_pointer + 10'd1;
+            if (pop)
+                read_pointer <= read_pointer + 10'd1;
+
+            if (ram_load)
+                ram_valid <= 1'b1;
+            else if (head_move)
+                ram_valid <= 1'b0;
+
+            if (head_move)
+                head_valid <= 1'b1;
+            else if (pop)
+                head_valid <= 1'b0;
+        end
+    end
+
+    // counters
+    reg [31:0] unpaired;
+    reg [31:0] gap_discards;
+    reg [31:0] issued;
+    reg [31:0] matched;
+    reg [31:0] built;
+    reg [31:0] log_written;
+
+    always @(posedge core_clk) begin
+        if (core_rst || run_rise) begin
+            unpaired <= 32'd0;
+            gap_discards <= 32'd0;
+            issued <= 32'd0;
+            matched <= 32'd0;
+            built <= 32'd0;
+            log_written <= 32'd0;
+        end else begin
+            unpaired <= unpaired + {31'd0, count_unpaired};
+            gap_discards <= gap_discards + {31'd0, count_gap_discard};
+            issued <= issued + {31'd0, count_issued};
+            matched <= matched + {31'd0, count_matched};
+            built <= built + {31'd0, count_built};
+            log_written <= log_written + {31'd0, take};
+        end
+    end
+
+    // register reads
+    reg        read_pending;
+    reg [31:0] read_data;
+
+    wire [31:0] head_word [0:6];
+
+    assign head_word[0] = {head[25:0], 6'd0};
+    assign head_word[1] = {head[45:26], 12'd0};
+    assign head_word[2] = head[77:46];
+    assign head_word[3] = head[109:78];
+    assign head_word[4] = head[141:110];
+    assign head_word[5] = head[173:142];
+    assign head_word[6] = head[205:174];
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            read_pending <= 1'b0;
+            read_data <= 32'd0;
+        end else begin
+            read_pending <= block_read;
+            if (block_read) begin
+                case (reg_addr)
+                    10'h000: read_data <= {31'd0, run};
+                    10'h001: read_data <= {25'd0, status_region_refused, status_span_found,
+                                           status_link_up, log_full, status_link_reset,
+                                           status_done, status_running};
+                    10'h002: read_data <= timeout;
+                    10'h003: read_data <= tags_256 ? 32'd256 : 32'd32;
+                    10'h004: read_data <= 32'd128 << mps;
+                    10'h005: read_data <= {30'd0, compare_mask};
+                    10'h008: read_data <= unpaired;
+                    10'h009: read_data <= gap_discards;
+                    10'h00A: read_data <= issued;
+                    10'h00B: read_data <= matched;
+                    10'h00C: read_data <= built;
+                    10'h00D: read_data <= log_written;
+                    10'h00E: read_data <= {22'd0, level};
+                    10'h010:
+                        read_data <= head_valid ? head_word[0] : 32'd0;
+                    10'h011, 10'h012, 10'h013, 10'h014, 10'h015, 10'h016:
+                        read_data <= entry_open ? head_word[reg_addr[2:0]] : 32'd0;
+                    default: read_data <= 32'd0;
+                endcase
+            end
+        end
+    end
+
+    assign reg_rdata = read_pending ? read_data : 32'd0;
+
 endmodule

@@ -1,4 +1,11 @@
 // Read list, completion store, emulated read table and completion builder.
+//
+// Captured endpoint reads load as 512-byte pieces into a ring of 64 read list
+// slots, each with a 128-DW block of the completion store that the captured
+// host completions fill. An emulated read takes every DW from the oldest slot
+// that still holds it unrequested, and its claim is kept as runs of store
+// blocks per endpoint tag. The builder cuts the runs into completions, and one
+// sequencer serves every table operation to its end before the next starts.
 module replay_reads (
     input              core_clk,
     input              core_rst,
@@ -27,35 +34,2110 @@ module replay_reads (
     input      [47:0]  lc_stamp,
     input      [11:0]  lc_seq,
     input      [1:0]   lc_status,
-    output             unpaired,
+    output reg         unpaired,
 
     input      [15:0]  posted_issued,
     input      [47:0]  down_done_stamp,
     input              read_expire_valid,
     input      [6:0]   read_expire_entry,
-    output             read_matched_valid,
-    output     [6:0]   read_matched_entry,
-    output             read_retired_valid,
-    output     [6:0]   read_retired_entry,
+    output reg         read_matched_valid,
+    output reg [6:0]   read_matched_entry,
+    output reg         read_retired_valid,
+    output reg [6:0]   read_retired_entry,
 
     input              rxn_valid,
     input      [31:0]  rxn_data,
     input              rxn_last,
     output             rxn_ready,
 
-    output             txc_valid,
-    output     [31:0]  txc_data,
-    output             txc_last,
-    output     [15:0]  txc_posted_count,
+    output reg         txc_valid,
+    output reg [31:0]  txc_data,
+    output reg         txc_last,
+    output reg [15:0]  txc_posted_count,
     input              txc_room,
-    output             count_built,
+    output reg         count_built,
 
-    output             log_valid,
+    output reg         log_valid,
     input              log_ready,
-    output     [31:0]  log_word0,
-    output     [31:0]  log_word1,
-    output     [47:0]  log_stamp,
-    output     [31:0]  log_expected,
-    output     [31:0]  log_actual
+    output reg [31:0]  log_word0,
+    output reg [31:0]  log_word1,
+    output reg [47:0]  log_stamp,
+    output reg [31:0]  log_expected,
+    output reg [31:0]  log_actual
 );
+
+    // Sequencer states
+    localparam [6:0] IDLE           = 7'd0,
+                     FLUSH          = 7'd1,
+                     EXPIRE_SELECT  = 7'd2,
+                     RETIRE_START   = 7'd3,
+                     MATCH_MARK     = 7'd4,
+                     RETIRE_SLOT    = 7'd5,
+                     RETIRE_COUNT   = 7'd6,
+                     RETIRE_LOG     = 7'd7,
+                     UR_HEADER      = 7'd8,
+                     UR_LOG         = 7'd9,
+                     LOAD_DECODE    = 7'd10,
+                     LOAD_PIECE     = 7'd11,
+                     LOAD_CLEAR     = 7'd12,
+                     PAIR_MASK      = 7'd13,
+                     PAIR_PICK      = 7'd14,
+                     PAIR_READ      = 7'd15,
+                     PAIR_CHECK     = 7'd16,
+                     PAIR_BLOCK     = 7'd17,
+                     PAIR_DATA      = 7'd18,
+                     PAIR_BAD       = 7'd19,
+                     PAIR_DONE      = 7'd20,
+                     PAIR_DROP      = 7'd21,
+                     MATCH_START    = 7'd22,
+                     MATCH_CHUNK    = 7'd23,
+                     MATCH_MASK     = 7'd24,
+                     MATCH_PICK     = 7'd25,
+                     MATCH_READ     = 7'd26,
+                     MATCH_EVAL     = 7'd27,
+                     MATCH_TAKE     = 7'd28,
+                     MATCH_COUNT    = 7'd29,
+                     MATCH_SEGMENT  = 7'd30,
+                     MATCH_RUN      = 7'd31,
+                     MATCH_FINISH   = 7'd32,
+                     MATCH_COMPARE  = 7'd33,
+                     MATCH_LOG      = 7'd34,
+                     MATCH_LATE     = 7'd35,
+                     BUILD_PICK     = 7'd36,
+                     BUILD_TABLE    = 7'd37,
+                     BUILD_RUN      = 7'd38,
+                     BUILD_BLOCK    = 7'd39,
+                     BUILD_CHECK    = 7'd40,
+                     BUILD_GATE     = 7'd41,
+                     BUILD_ENDS     = 7'd42,
+                     BUILD_HEADER   = 7'd43,
+                     BUILD_DATA     = 7'd44,
+                     BUILD_UPDATE   = 7'd45,
+                     PAIR_NEXT      = 7'd46,
+                     BUILD_WAIT     = 7'd47,
+                     PARTIAL_SELECT = 7'd48,
+                     MATCH_STOP     = 7'd49,
+                     BUILD_MIN      = 7'd50,
+                     MATCH_JOIN     = 7'd51,
+                     PAIR_VERIFY    = 7'd52,
+                     MATCH_SETTLE   = 7'd53,
+                     PAIR_SETTLE    = 7'd54,
+                     MATCH_WHICH    = 7'd55,
+                     MATCH_USED     = 7'd56,
+                     BUILD_MIN2     = 7'd57,
+                     MATCH_ENTRY    = 7'd58,
+                     MATCH_GAPS     = 7'd59,
+                     RETIRE_CHECK   = 7'd60,
+                     BUILD_READY    = 7'd61,
+                     BUILD_FETCH    = 7'd62,
+                     PAIR_ORDER     = 7'd63,
+                     MATCH_DIFFER   = 7'd64,
+                     PAIR_PLACE     = 7'd65,
+                     PAIR_BAD_CHECK = 7'd66,
+                     MATCH_SUM      = 7'd67,
+                     LOAD_WAIT      = 7'd68,
+                     BUILD_MIN3     = 7'd69,
+                     PAIR_WAIT      = 7'd70,
+                     PAIR_NEXT_WAIT = 7'd71,
+                     MATCH_WAIT     = 7'd72,
+                     MATCH_COMPARE_WAIT = 7'd73,
+                     MATCH_LATE_WAIT = 7'd74,
+                     RETIRE_LOG_WAIT = 7'd75;
+
+    // Log classes
+    localparam [5:0] READ_MISMATCH    = 6'h09,
+                     READ_UNSUPPORTED = 6'h0A,
+                     READ_PARTIAL     = 6'h0C,
+                     READ_LATE        = 6'h0D;
+
+    localparam [6:0] BLOCK_LAST = 7'd119;
+
+    // Lowest set bit as a tree of four-bit groups, which stays shallower
+    // than a priority chain or a carry chain.
+    function [1:0] first_set4;
+        input [3:0] value;
+        begin
+            first_set4 = value[0] ? 2'd0 : value[1] ? 2'd1 : value[2] ? 2'd2 : {2{value[3]}};
+        end
+    endfunction
+
+    function [3:0] first_set16;
+        input [15:0] value;
+        reg   [3:0]  any;
+        reg   [1:0]  group;
+        integer i;
+        begin
+            for (i = 0; i < 4; i = i + 1)
+                any[i] = |value[4*i +: 4];
+            group = first_set4(any);
+            first_set16 = {group, first_set4(value[4*group +: 4])};
+        end
+    endfunction
+
+    // lowest set bit alone, as two carry chains of 32
+    function [63:0] lowest64;
+        input [63:0] value;
+        reg   [31:0] low;
+        reg   [31:0] high;
+        begin
+            low = value[31:0] & (~value[31:0] + 32'd1);
+            high = value[63:32] & (~value[63:32] + 32'd1);
+            lowest64 = {|value[31:0] ? 32'd0 : high, low};
+        end
+    endfunction
+
+    // index of a one-hot word
+    function [5:0] encode64;
+        input [63:0] value;
+        reg   [63:0] positions;
+        integer bit_index, i;
+        begin
+            for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin
+                for (i = 0; i < 64; i = i + 1)
+                    positions[i] = ((i >> bit_index) & 1) == 1;
+                encode64[bit_index] = |(value & positions);
+            end
+        end
+    endfunction
+
+    function [4:0] first_set32;
+        input [31:0] value;
+        begin
+            first_set32 = |value[15:0] ? {1'b0, first_set16(value[15:0])} : {1'b1, first_set16(value[31:16])};
+        end
+    endfunction
+
+    function [2:0] first_set8;
+        input [7:0] value;
+        begin
+            casez (value)
+                8'b???????1: first_set8 = 3'd0;
+                8'b??????10: first_set8 = 3'd1;
+                8'b?????100: first_set8 = 3'd2;
+                8'b????1000: first_set8 = 3'd3;
+                8'b???10000: first_set8 = 3'd4;
+                8'b??100000: first_set8 = 3'd5;
+                8'b?1000000: first_set8 = 3'd6;
+                default:     first_set8 = 3'd7;
+            endcase
+        end
+    endfunction
+
+    // population count as an adder tree
+    function [5:0] ones32;
+        input [31:0] value;
+        reg   [31:0] pairs;
+        reg   [23:0] nibbles;
+        reg   [15:0] bytes;
+        reg   [9:0]  halves;
+        integer i;
+        begin
+            for (i = 0; i < 16; i = i + 1)
+                pairs[2*i +: 2] = {1'b0, value[2*i]} + {1'b0, value[2*i+1]};
+            for (i = 0; i < 8; i = i + 1)
+                nibbles[3*i +: 3] = {1'b0, pairs[4*i +: 2]} + {1'b0, pairs[4*i+2 +: 2]};
+            for (i = 0; i < 4; i = i + 1)
+                bytes[4*i +: 4] = {1'b0, nibbles[6*i +: 3]} + {1'b0, nibbles[6*i+3 +: 3]};
+            for (i = 0; i < 2; i = i + 1)
+                halves[5*i +: 5] = {1'b0, bytes[8*i +: 4]} + {1'b0, bytes[8*i+4 +: 4]};
+            ones32 = {1'b0, halves[4:0]} + {1'b0, halves[9:5]};
+        end
+    endfunction
+
+    // Byte offsets of the first and past the last enabled byte
+    function [1:0] lead_bytes;
+        input [3:0] enables;
+        begin
+            casez (enables)
+                4'b???1: lead_bytes = 2'd0;
+                4'b??10: lead_bytes = 2'd1;
+                4'b?100: lead_bytes = 2'd2;
+                4'b1000: lead_bytes = 2'd3;
+                default: lead_bytes = 2'd0;
+            endcase
+        end
+    endfunction
+
+    function [1:0] trail_bytes;
+        input [3:0] enables;
+        begin
+            casez (enables)
+                4'b1???: trail_bytes = 2'd0;
+                4'b01??: trail_bytes = 2'd1;
+                4'b001?: trail_bytes = 2'd2;
+                default: trail_bytes = 2'd3;
+            endcase
+        end
+    endfunction
+
+    // DWs lo to hi of a 32-DW quarter
+    function [31:0] span32;
+        input [4:0] lo;
+        input [4:0] hi;
+        begin
+            span32 = (32'hFFFF_FFFF << lo) & (32'hFFFF_FFFF >> (5'd31 - hi));
+        end
+    endfunction
+
+    function [6:0] next_block;
+        input [6:0] block;
+        begin
+            next_block = block == BLOCK_LAST ? 7'd0 : block + 7'd1;
+        end
+    endfunction
+
+    wire clear = core_rst || !run;
+
+    (* fsm_encoding = "one-hot" *)
+    reg [6:0] state;
+
+    //------------------------------------------------------------------
+    // Read list slots
+    //------------------------------------------------------------------
+
+    reg [63:0]     slot_live;
+    reg [63:0]     slot_retired;
+    reg [63:0]     slot_cpl_done;
+    reg [63:0]     slot_first;
+    reg [63:0]     slot_matched;
+    reg [63:0]     slot_busy;
+    reg [5:0]      slot_pointer;
+
+    // Static fields, written at load
+    localparam STATIC_BITS = 196;
+    (* ram_style = "block" *)
+    reg [STATIC_BITS-1:0] slot_static [0:63];
+    (* ram_style = "distributed" *)
+    reg [7:0]             slot_unreq [0:63];
+    (* ram_style = "distributed" *)
+    reg [6:0]             slot_entry_table [0:63];
+    reg [47:0]            slot_stamp [0:63];
+    reg [5:0]             slot_index;
+
+    // The slot fields pass a register behind the block RAM, so they belong to
+    // the slot index of two cycles before.
+    reg  [STATIC_BITS-1:0] slot_fetch;
+    reg  [STATIC_BITS-1:0] slot_read;
+
+    always @(posedge core_clk) begin
+        slot_fetch <= slot_static[slot_index];
+        slot_read <= slot_fetch;
+    end
+
+    wire [42:0] read_high    = slot_read[42:0];
+    wire [6:0]  read_lo      = slot_read[49:43];
+    wire [6:0]  read_hi      = slot_read[56:50];
+    wire [6:0]  read_block   = slot_read[63:57];
+    wire [47:0] read_stamp   = slot_read[111:64];
+    wire [11:0] read_seq     = slot_read[123:112];
+    wire [1:0]  read_status  = slot_read[125:124];
+    wire [7:0]  read_type    = slot_read[133:126];
+    wire [2:0]  read_tc      = slot_read[136:134];
+    wire [2:0]  read_attr    = slot_read[139:137];
+    wire [15:0] read_req     = slot_read[155:140];
+    wire [12:0] read_total   = slot_read[168:156];
+    wire [1:0]  read_lead    = slot_read[170:169];
+    wire [6:0]  read_start   = slot_read[177:171];
+    wire [3:0]  read_pieces  = slot_read[181:178];
+    wire [5:0]  read_high_low = slot_read[187:182];
+    wire [7:0]  read_tag     = slot_read[195:188];
+    wire [7:0]  read_unreq   = slot_unreq[slot_index];
+    wire [6:0]  slot_entry_read = slot_entry_table[slot_index];
+
+    // Slots at or after the allocation pointer, kept as a thermometer. Ring
+    // order from the pointer is age order, oldest first.
+    reg  [63:0] ring_from;
+
+    reg  [63:0] pick_mask;
+    reg  [5:0]  pick_index;
+    wire [63:0] pick_upper = pick_mask & ring_from;
+    wire        pick_any = |pick_mask;
+
+    // The search runs every cycle over two register stages, the lowest bit
+    // isolated on the carry chain and then encoded, so a choice is good two
+    // cycles after the mask last changed (pick_age).
+    reg  [63:0] pick_lowest_upper;
+    reg  [63:0] pick_lowest_all;
+    reg         pick_upper_any;
+    reg         pick_any_1;
+    reg  [5:0]  pick_best;
+    reg         pick_found;
+    reg  [1:0]  pick_age;
+
+    always @(posedge core_clk) begin
+        pick_lowest_upper <= lowest64(pick_upper);
+        pick_lowest_all <= lowest64(pick_mask);
+        pick_upper_any <= |pick_upper;
+        pick_any_1 <= pick_any;
+        pick_best <= encode64(pick_upper_any ? pick_lowest_upper : pick_lowest_all);
+        pick_found <= pick_any_1;
+    end
+
+    //------------------------------------------------------------------
+    // Store blocks and scoreboard entries
+    //------------------------------------------------------------------
+
+    (* ram_style = "distributed" *)
+    reg         block_owned [0:127];
+    reg [6:0]   block_pointer;
+    reg [7:0]   block_pending [0:127];
+    (* ram_style = "distributed" *)
+    reg         block_waiting [0:127];
+    reg [7:0]   block_present [0:127];
+    reg [7:0]   block_split [0:127];
+    reg [2:0]   block_status [0:127];
+    (* ram_style = "distributed" *)
+    reg [15:0]  block_completer [0:127];
+    reg [6:0]   block_entry [0:127];
+    reg [6:0]   block_index;
+
+    wire [7:0]  block_pending_read   = block_pending[block_index];
+    wire [7:0]  block_present_read   = block_present[block_index];
+    wire [7:0]  block_split_read     = block_split[block_index];
+    wire [2:0]  block_status_read    = block_status[block_index];
+    wire [15:0] block_completer_read = block_completer[block_index];
+    wire [6:0]  block_entry_read     = block_entry[block_index];
+
+    // matched flag, first slot, pieces, and the count of DWs not yet built
+    // or retired
+    (* ram_style = "distributed" *)
+    reg [21:0]  entry_table [0:127];
+    reg [6:0]   entry_index;
+    reg  [21:0] entry_read;
+    reg  [6:0]  entry_index_1;
+    wire        entry_ready = entry_index_1 == entry_index;
+
+    // registered read, valid once the index has stood for a cycle
+    always @(posedge core_clk) begin
+        entry_read <= entry_table[entry_index];
+        entry_index_1 <= entry_index;
+    end
+    wire [10:0] entry_count_read = entry_read[10:0];
+    wire [3:0]  entry_pieces_read = entry_read[14:11];
+    wire [5:0]  entry_slot_read = entry_read[20:15];
+    wire        entry_matched_read = entry_read[21];
+    wire [10:0] entry_keep = entry_read[21:11];
+
+    // expiries from the engine wait here
+    (* ram_style = "distributed" *)
+    reg [6:0]   expire_queue [0:15];
+    reg [3:0]   expire_head;
+    reg [3:0]   expire_tail;
+    wire        expire_waiting = expire_head != expire_tail;
+    wire [6:0]  expire_front = expire_queue[expire_head];
+
+    always @(posedge core_clk) begin
+        if (read_expire_valid)
+            expire_queue[expire_tail] <= read_expire_entry;
+    end
+
+    //------------------------------------------------------------------
+    // Emulated read table
+    //------------------------------------------------------------------
+
+    (* ram_style = "distributed" *)
+    reg         ert_valid [0:255];
+    wire        emu_tag_busy;
+    reg [22:0]  ert_dynamic [0:255];
+    reg [7:0]   age [0:255];
+    reg [7:0]   age_head;
+    reg [7:0]   age_tail;
+    reg [8:0]   age_count;
+
+    //------------------------------------------------------------------
+    // Block RAMs
+    //------------------------------------------------------------------
+
+    // served words at {slot, quarter}, table words at 256 + tag
+    reg         served_write;
+    reg  [8:0]  served_write_address;
+    reg  [35:0] served_write_data;
+    reg  [8:0]  served_read_address;
+    wire [35:0] served_read_data;
+
+    replay_reads_ram #(.WIDTH(36), .ADDR_BITS(9)) served_ram (
+        .clk           (core_clk),
+        .write         (served_write),
+        .write_address (served_write_address),
+        .write_data    (served_write_data),
+        .read_address  (served_read_address),
+        .read_data     (served_read_data)
+    );
+
+    // runs at {tag, run}: late, first block, last offset
+    reg         run_write;
+    reg  [10:0] run_write_address;
+    reg  [17:0] run_write_data;
+    reg  [10:0] run_read_address;
+    wire [17:0] run_read_data;
+
+    replay_reads_ram #(.WIDTH(18), .ADDR_BITS(11)) run_ram (
+        .clk           (core_clk),
+        .write         (run_write),
+        .write_address (run_write_address),
+        .write_data    (run_write_data),
+        .read_address  (run_read_address),
+        .read_data     (run_read_data)
+    );
+
+    // split data at {block, 64-byte part}: bad status, posted count
+    reg         meta_write;
+    reg  [9:0]  meta_write_address;
+    reg  [17:0] meta_write_data;
+    reg  [9:0]  meta_read_address;
+    wire [17:0] meta_read_data;
+
+    replay_reads_ram #(.WIDTH(18), .ADDR_BITS(10)) meta_ram (
+        .clk           (core_clk),
+        .write         (meta_write),
+        .write_address (meta_write_address),
+        .write_data    (meta_write_data),
+        .read_address  (meta_read_address),
+        .read_data     (meta_read_data)
+    );
+
+    reg         store_write;
+    reg  [13:0] store_write_address;
+    reg  [13:0] store_read_address;
+    wire [31:0] store_read_data;
+
+    replay_reads_store store (
+        .clk           (core_clk),
+        .write         (store_write),
+        .write_address (store_write_address),
+        .write_data    (lc_data),
+        .read_address  (store_read_address),
+        .read_data     (store_read_data)
+    );
+
+    //------------------------------------------------------------------
+    // Emulated read header
+    //------------------------------------------------------------------
+
+    // The last DW stays at the head of the queue until the read is answered,
+    // because the link returns its credit only when that DW is taken.
+    reg  [2:0]  rx_phase;
+    reg         header_ready;
+    reg  [31:0] emu_dw0;
+    reg  [31:0] emu_dw1;
+    reg  [31:0] emu_dw2;
+    reg  [31:0] emu_dw3;
+    reg  [61:0] emu_start;
+    reg  [10:0] emu_end;
+    reg  [10:0] emu_length;
+    reg  [1:0]  emu_lead;
+    reg  [1:0]  emu_trail;
+    reg  [11:0] emu_total;
+    reg         emu_read;
+    wire [10:0] emu_length_less = emu_length - 11'd1;
+    // index of the last 128-byte part of the read
+    reg  [5:0]  emu_last_chunk;
+
+    always @(posedge core_clk) begin
+        emu_last_chunk <= emu_end[10:5] - emu_start[10:5];
+    end
+    wire [7:0]  emu_tag  = emu_dw1[15:8];
+    wire [15:0] emu_req  = emu_dw1[31:16];
+    wire [2:0]  emu_tc   = emu_dw0[22:20];
+    wire [2:0]  emu_attr = {emu_dw0[18], emu_dw0[13:12]};
+
+    reg         answer_pop;
+    wire        rx_take = run && !header_ready && rxn_valid && rx_phase != 3'd5 &&
+                          (rx_phase <= 3'd1 || rxn_last == 1'b0 ||
+                           (rx_phase == 3'd2 && emu_dw0[29]));
+    assign rxn_ready = rx_take || answer_pop;
+
+    wire [9:0]  rx_length_field = emu_dw0[9:0];
+    wire [10:0] rx_length = rx_length_field == 10'd0 ? 11'd1024 : {1'b0, rx_length_field};
+    wire [61:0] rx_start = emu_dw0[29] ? {emu_dw2, emu_dw3[31:2]} : {32'd0, emu_dw2[31:2]};
+    wire [1:0]  rx_lead = lead_bytes(emu_dw1[3:0]);
+    wire [12:0] rx_total;
+    wire [1:0]  rx_trail = rx_length == 11'd1 ? trail_bytes(emu_dw1[3:0]) : trail_bytes(emu_dw1[7:4]);
+
+    assign rx_total = {rx_length, 2'b00} - {11'd0, rx_lead} - {11'd0, rx_trail};
+
+    always @(posedge core_clk) begin
+        if (clear) begin
+            rx_phase <= 3'd0;
+            header_ready <= 1'b0;
+        end else if (answer_pop) begin
+            rx_phase <= 3'd0;
+            header_ready <= 1'b0;
+        end else if (rx_phase == 3'd5) begin
+            emu_start  <= rx_start;
+            emu_end    <= rx_start[10:0] + rx_length - 11'd1;
+            emu_length <= rx_length;
+            emu_lead   <= rx_lead;
+            emu_trail  <= rx_trail;
+            emu_total  <= rx_total[11:0];
+            emu_read   <= emu_dw0[30] == 1'b0 && emu_dw0[28:25] == 4'b0000;
+            header_ready <= 1'b1;
+        end else if (!header_ready && rxn_valid && run) begin
+            case (rx_phase)
+                3'd0: begin
+                    emu_dw0 <= rxn_data;
+                    rx_phase <= rxn_last ? 3'd0 : 3'd1;
+                end
+                3'd1: begin
+                    emu_dw1 <= rxn_data;
+                    rx_phase <= rxn_last ? 3'd0 : 3'd2;
+                end
+                3'd2: begin
+                    emu_dw2 <= rxn_data;
+                    emu_dw3 <= 32'd0;
+                    if (emu_dw0[29])
+                        rx_phase <= rxn_last ? 3'd0 : 3'd3;
+                    else
+                        rx_phase <= rxn_last ? 3'd5 : 3'd4;
+                end
+                3'd3: begin
+                    emu_dw3 <= rxn_data;
+                    rx_phase <= rxn_last ? 3'd5 : 3'd4;
+                end
+                default: begin
+                    if (rxn_last)
+                        rx_phase <= 3'd5;
+                end
+            endcase
+        end
+    end
+
+    //------------------------------------------------------------------
+    // Sequencer registers
+    //------------------------------------------------------------------
+
+    reg         flush_pending;
+    reg         slot_waited;
+    reg [7:0]   flush_index;
+    reg         held;
+    reg         retry;
+    reg [31:0]  hold_timer;
+    reg         loaded_pulse;
+    reg [1:0]   turn;
+    reg [15:0]  last_completer;
+    reg [15:0]  endpoint_req;
+
+    // load
+    reg         load_active;
+    reg [3:0]   load_piece;
+    reg [3:0]   load_pieces;
+    reg [61:0]  load_base;
+    reg [6:0]   load_start;
+    reg [6:0]   load_last;
+    reg [10:0]  load_length;
+    reg [1:0]   load_lead;
+    reg [12:0]  load_total;
+    reg [1:0]   load_step;
+    reg         load_done;
+    reg         load_first;
+    reg         load_final;
+
+    // pairing
+    reg [5:0]   pair_slot;
+    reg [3:0]   pair_piece;
+    reg [6:0]   pair_block;
+    reg [6:0]   pair_dw;
+    reg [10:0]  pair_offset;
+    reg [10:0]  pair_length;
+    reg [3:0]   pair_pieces;
+    reg [3:0]   pair_count;
+    reg         pair_final;
+    reg         pair_unpaired;
+    reg         pair_match;
+    reg         pair_before;
+    reg  [47:0] pair_difference;
+    reg [2:0]   pair_status;
+    reg         pair_data;
+    reg         pair_header_last;
+    reg [15:0]  pair_completer;
+    reg [15:0]  pair_posted;
+    reg [10:0]  pair_left;
+
+    // match
+    reg         match_commit;
+    reg         match_pass;
+    reg [61:0]  chunk_base;
+    reg [5:0]   chunk_index;
+    reg [31:0]  chunk_left;
+    reg [31:0]  chunk_runs;
+    reg [31:0]  take_mask [0:3];
+    reg [5:0]   take_slot [0:3];
+    reg [6:0]   take_block [0:3];
+    reg [3:0]   take_late;
+    reg [2:0]   take_count;
+    reg [31:0]  candidate_take;
+    reg [31:0]  candidate_served;
+    reg [5:0]   candidate_slot;
+    reg [6:0]   candidate_block;
+    reg         candidate_late;
+    reg [5:0]   candidate_ones;
+    reg [5:0]   candidate_ones_low;
+    reg [5:0]   candidate_ones_high;
+    reg [3:0]   run_count;
+    reg [6:0]   run_first_block;
+    reg [6:0]   run_last_block;
+    reg [10:0]  run_end;
+    reg         run_late;
+    reg [4:0]   segment_start;
+    reg [1:0]   segment_take;
+    reg [5:0]   first_slot;
+    reg         first_found;
+    reg         late_found;
+    reg [5:0]   late_slot;
+    reg [5:0]   mark_slot;
+    reg         entry_matched_seen;
+    reg         unreq_done;
+    reg  [7:0]  unreq_now;
+    reg [3:0]   mark_left;
+    reg [31:0]  mismatch_expected;
+    reg [31:0]  mismatch_actual;
+    reg [7:0]   mismatch_index;
+    reg         mismatch_multiple;
+    reg         differ_dw0;
+    reg [31:0]  claim_dw0;
+    reg [31:0]  claim_dw1;
+    wire [2:0]  claim_tc = claim_dw0[22:20];
+    wire [2:0]  claim_attr = {claim_dw0[18], claim_dw0[13:12]};
+    reg         differ_dw1;
+
+    // retirement
+    reg [6:0]   retire_entry;
+    reg [10:0]  retire_sum;
+    reg         retire_partial;
+    reg [5:0]   retire_slot;
+    reg [3:0]   retire_left;
+    reg         retire_owner;
+    reg         retire_open;
+    wire        retire_take = retire_owner && retire_open;
+
+    // build
+    reg [7:0]   build_tag;
+    reg [22:0]  build_dynamic;
+    reg [9:0]   build_start;
+    reg [10:0]  build_length;
+    reg [1:0]   build_lead;
+    reg [1:0]   build_trail;
+    reg [2:0]   build_tc;
+    reg [2:0]   build_attr;
+    reg         build_late;
+    reg  [7:0]  pending_now;
+    reg  [9:0]  build_length_less;
+    reg  [17:0] run_fetch;
+    reg [10:0]  build_run_end;
+    reg [6:0]   build_block;
+    reg [6:0]   build_address;
+    reg [7:0]   build_present;
+    reg [7:0]   build_split;
+    reg [2:0]   build_status;
+    reg [15:0]  build_completer;
+    reg [15:0]  build_posted;
+    reg         build_bad;
+    reg [10:0]  build_end;
+    reg         build_finishing;
+    reg [7:0]   build_count;
+    reg [11:0]  build_remaining;
+    reg [1:0]   build_word;
+    reg [7:0]   build_issued;
+    reg         data_valid_1;
+    reg         data_valid_2;
+    reg         data_last_1;
+    reg         data_last_2;
+    reg         data_valid_3;
+    reg         data_last_3;
+
+    wire        build_drain = build_dynamic[22];
+    wire        build_block_valid = build_dynamic[21];
+    wire [6:0]  build_dynamic_block = build_dynamic[20:14];
+    wire [2:0]  build_run = build_dynamic[13:11];
+    wire [10:0] build_next = build_dynamic[10:0];
+
+    //------------------------------------------------------------------
+    // Content matches over the slots
+    //------------------------------------------------------------------
+
+    // A short key picks the candidates, and the full address is checked from
+    // the slot fields afterwards. Pairing checks every waiting read in age
+    // order, which is short because completions mostly come in order.
+    wire [5:0]  chunk_key = chunk_base[12:7];
+    wire [7:0]  lc_tag = lc_header[15:8];
+    wire [63:0] key_hits;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 64; slot = slot + 1) begin : cam
+            localparam [5:0] INDEX = slot;
+            reg [5:0]  key;
+
+            always @(posedge core_clk) begin
+                if (state == LOAD_PIECE && slot_pointer == INDEX) begin
+                    key <= load_base[12:7];
+                end
+            end
+
+            assign key_hits[slot]   = key == chunk_key;
+        end
+    endgenerate
+
+    //------------------------------------------------------------------
+    // Request decode
+    //------------------------------------------------------------------
+
+    wire [9:0]  rl_length_field = rl_header[105:96];
+    wire [10:0] rl_length = rl_length_field == 10'd0 ? 11'd1024 : {1'b0, rl_length_field};
+    wire [61:0] rl_start = rl_header[125] ? {rl_header[63:32], rl_header[31:2]} :
+                                            {32'd0, rl_header[63:34]};
+    wire [10:0] rl_end = rl_start[10:0] + rl_length - 11'd1;
+    wire [1:0]  rl_lead = lead_bytes(rl_header[67:64]);
+    wire [1:0]  rl_trail = rl_length == 11'd1 ? trail_bytes(rl_header[67:64]) :
+                                                trail_bytes(rl_header[71:68]);
+
+    wire        slot_free = !slot_live[slot_pointer] || slot_retired[slot_pointer] ||
+                            (!slot_busy[slot_pointer] && slot_cpl_done[slot_pointer]);
+
+    wire [12:0] lc_byte_count = lc_header[43:32] == 12'd0 ? 13'd4096 : {1'b0, lc_header[43:32]};
+    wire [2:0]  lc_cpl_status = lc_header[47:45];
+    wire [15:0] lc_completer = lc_header[63:48];
+    wire [15:0] lc_req = lc_header[31:16];
+    wire [10:0] lc_length = lc_header[73:64] == 10'd0 ? 11'd1024 : {1'b0, lc_header[73:64]};
+
+    //------------------------------------------------------------------
+    // Match arithmetic
+    //------------------------------------------------------------------
+
+    wire [1:0]  chunk_quarter = chunk_base[6:5];
+    wire [4:0]  chunk_lo = chunk_index == 6'd0 ? emu_start[4:0] : 5'd0;
+    wire [4:0]  chunk_hi = chunk_index == emu_last_chunk ? emu_end[4:0] : 5'd31;
+
+    reg         candidate_high;
+    reg  [31:0] candidate_span;
+    wire        cover_none = read_lo[6:5] > chunk_quarter || read_hi[6:5] < chunk_quarter;
+    wire [4:0]  cover_lo = read_lo[6:5] == chunk_quarter ? read_lo[4:0] : 5'd0;
+    wire [4:0]  cover_hi = read_hi[6:5] == chunk_quarter ? read_hi[4:0] : 5'd31;
+    wire [31:0] cover_mask = cover_none ? 32'd0 : span32(cover_lo, cover_hi);
+
+    // segments in address order from the takes of one chunk
+    wire [4:0]  segment_first = first_set32(chunk_runs);
+    wire [31:0] segment_bits = take_mask[segment_take] & chunk_runs;
+    wire [31:0] segment_from = 32'hFFFF_FFFF << segment_start;
+    wire [31:0] segment_gaps = ~segment_bits & segment_from;
+    reg  [31:0] found_gaps;
+    wire [5:0]  segment_stop = |found_gaps ? {1'b0, first_set32(found_gaps)} : 6'd32;
+    reg  [5:0]  found_stop;
+    wire [31:0] segment_used = segment_from & ~(found_stop[5] ? 32'd0 : 32'hFFFF_FFFF << found_stop[4:0]);
+    wire [10:0] segment_offset_start = chunk_base[10:0] + {6'd0, segment_start} - emu_start[10:0];
+    wire [10:0] segment_offset_end = chunk_base[10:0] + {5'd0, found_stop} - emu_start[10:0];
+
+    // one segment, registered
+    reg  [31:0] found_used;
+    reg  [10:0] found_start;
+    reg  [10:0] found_end;
+    reg  [6:0]  found_block;
+    reg         found_late;
+    reg  [5:0]  found_slot;
+    reg         found_piece_start;
+    reg         found_more;
+    reg         join_end;
+    reg         join_late;
+    reg         join_block;
+    wire        segment_joins = run_count != 4'd0 && join_end && join_late && join_block;
+    reg  [6:0]  run_last_next;
+
+    //------------------------------------------------------------------
+    // Build arithmetic
+    //------------------------------------------------------------------
+
+    wire [9:0]  build_address_next = build_start + build_next[9:0];
+    wire [2:0]  build_part = build_address[6:4];
+    wire [7:0]  build_piece_left = 8'd128 - {1'b0, build_address[6:0]};
+    reg  [7:0]  build_split_from;
+    wire [2:0]  build_split_part = first_set8(build_split_from);
+    wire [7:0]  build_split_left = |build_split_from ?
+                                   {1'b0, build_split_part, 4'd0} + 8'd16 - {1'b0, build_address[6:0]} :
+                                   build_piece_left;
+    wire [7:0]  build_mps = mps == 2'd0 ? 8'd32 : mps == 2'd1 ? 8'd64 : 8'd128;
+    wire [7:0]  build_mps_left = build_mps - {4'd0, build_address[3:0]};
+    wire [15:0] gate_difference = posted_issued - build_posted;
+    reg         build_ready;
+    wire [12:0] build_total = {build_length, 2'b00} - {11'd0, build_lead} - {11'd0, build_trail};
+
+    reg  [7:0]  build_split_room;
+    reg  [10:0] end_early;
+    reg  [10:0] end_late;
+    reg  [10:0] end_read;
+    reg  [10:0] end_run;
+    reg  [10:0] end_piece;
+    reg  [10:0] end_split;
+    reg  [10:0] end_mps;
+    wire [10:0] end_a = end_read < end_run ? end_read : end_run;
+    wire [10:0] end_b = end_piece < end_split ? end_piece : end_split;
+    wire [10:0] end_c = end_early < end_late ? end_early : end_late;
+    reg  [10:0] end_inner;
+
+    wire [31:0] build_dw0 = build_bad ?
+        {3'b000, 5'b01010, 1'b0, build_tc, 1'b0, build_attr[2], 4'b0000, build_attr[1:0], 2'b00, 10'd0} :
+        {3'b010, 5'b01010, 1'b0, build_tc, 1'b0, build_attr[2], 4'b0000, build_attr[1:0], 2'b00,
+         2'b00, build_count};
+    wire [31:0] build_dw1 = {build_completer, build_bad ? build_status : 3'b000, 1'b0, build_remaining};
+    wire [6:0]  build_lower = build_next == 11'd0 ? {build_address[4:0], build_lead} : {build_address[4:0], 2'b00};
+    wire [31:0] build_dw2 = {endpoint_req, build_tag, 1'b0, build_lower};
+
+    wire [31:0] ur_dw0 = {3'b000, 5'b01010, 1'b0, emu_tc, 1'b0, emu_attr[2], 4'b0000, emu_attr[1:0], 2'b00, 10'd0};
+    wire [31:0] ur_dw1 = {last_completer, 3'b001, 1'b0, emu_total[11:0]};
+    wire [31:0] ur_dw2 = {emu_req, emu_tag, 1'b0, emu_start[4:0], emu_lead};
+
+    //------------------------------------------------------------------
+    // READ_PARTIAL timer
+    //------------------------------------------------------------------
+
+    // One timer serves the oldest matched read with unrequested DWs. It
+    // restarts with every completion built, so a reader that is still
+    // working on its data never sees the rest retired.
+    reg  [63:0] partial_candidates;
+    reg  [5:0]  partial_slot;
+    reg         partial_any;
+    reg  [47:0] partial_stamp;
+    reg  [47:0] partial_difference;
+    reg         partial_hit;
+    reg         partial_step;
+    reg         partial_started;
+    reg  [31:0] partial_timer;
+    reg         partial_restart;
+    reg         partial_fire;
+
+    always @(posedge core_clk) begin
+        partial_candidates <= slot_live & slot_matched & slot_busy & ~slot_retired;
+
+        // A cursor walks the ring from the oldest slot and stays on the
+        // first candidate. When that one stops being a candidate, the walk
+        // starts again at the oldest.
+        partial_hit <= partial_candidates[partial_slot] && !partial_step;
+        partial_step <= !partial_step && !clear;
+        if (clear || (partial_any && partial_step && !partial_hit)) begin
+            partial_any <= 1'b0;
+            partial_slot <= slot_pointer;
+        end else if (!partial_any && partial_step) begin
+            if (partial_hit)
+                partial_any <= 1'b1;
+            else
+                partial_slot <= partial_slot + 6'd1;
+        end
+        partial_stamp <= slot_stamp[partial_slot];
+        partial_started <= partial_any && !partial_difference[47] && partial_difference != 48'd0;
+        partial_difference <= down_done_stamp - partial_stamp;
+        partial_fire <= partial_any && partial_started && partial_timer >= timeout && !partial_restart;
+        if (clear || !partial_started || partial_restart || !partial_any)
+            partial_timer <= 32'd0;
+        else if (!freeze && !partial_fire)
+            partial_timer <= partial_timer + {30'd0, emu_ticks};
+    end
+
+    reg  hold_fire;
+    wire ur_request = header_ready && (!emu_read || hold_fire);
+    wire match_request = header_ready && emu_read && (!held || retry);
+    reg  idle_waited;
+    reg  slot_free_seen;
+    reg  block_free_seen;
+    reg  pointer_live;
+    reg  owned_at_pointer;
+    reg  pending_at_pointer;
+    reg  idle_waited_2;
+
+    reg  idle_settled;
+    reg  request_expire;
+    reg  request_ur;
+    reg  request_lc;
+    reg  request_load;
+    reg  request_match;
+    reg  request_tag_busy;
+    reg  request_build;
+
+    always @(posedge core_clk) begin
+        idle_waited <= state == IDLE && !clear;
+        idle_waited_2 <= state == IDLE && idle_waited && !clear;
+        idle_settled <= state == IDLE && idle_waited_2 && !clear;
+        slot_free_seen <= slot_free;
+        pointer_live <= slot_live[slot_pointer];
+        owned_at_pointer <= block_owned[block_pointer];
+        pending_at_pointer <= !block_waiting[block_pointer];
+        block_free_seen <= !owned_at_pointer && pending_at_pointer;
+        request_expire <= expire_waiting;
+        request_ur <= ur_request;
+        request_lc <= lc_valid && lc_first;
+        request_load <= rl_valid && slot_free_seen && block_free_seen;
+        request_match <= match_request;
+        request_tag_busy <= emu_tag_busy;
+        request_build <= age_count != 9'd0;
+    end
+
+    assign rl_ready = state == LOAD_CLEAR && load_step == 2'd3 && load_done;
+    assign lc_ready = (state == PAIR_CHECK && lc_valid) || state == PAIR_DROP ||
+                      (state == PAIR_DATA) || (state == IDLE && idle_settled && lc_valid && !lc_first && turn == 2'd0);
+
+    //------------------------------------------------------------------
+    // Table writes
+    //------------------------------------------------------------------
+
+    reg         slot_write;
+    reg         owned_write;
+    reg [6:0]   owned_write_address;
+    reg         owned_write_data;
+    reg         valid_write;
+    reg [7:0]   valid_write_address;
+    reg         valid_write_data;
+    reg         unreq_write;
+    reg [5:0]   unreq_write_address;
+    reg [7:0]   unreq_write_data;
+    reg         pending_write;
+    reg [6:0]   pending_write_address;
+    reg [7:0]   pending_write_data;
+    reg         present_write;
+    reg [6:0]   present_write_address;
+    reg [7:0]   present_write_data;
+    reg         split_write;
+    reg [7:0]   split_write_data;
+    reg         completer_write;
+    reg         status_write;
+    reg         entry_write;
+    reg [6:0]   entry_write_address;
+    reg [21:0]  entry_write_data;
+    reg         dynamic_write;
+    reg [7:0]   dynamic_write_address;
+    reg [22:0]  dynamic_write_data;
+    reg         age_write;
+    reg [7:0]   age_write_data;
+
+    wire [6:0]  load_lo = load_first ? load_start : 7'd0;
+    wire [6:0]  load_hi = load_final ? load_last : 7'd127;
+
+    wire [STATIC_BITS-1:0] load_static = {
+        rl_header[79:72], load_base[18:13],
+        load_pieces, load_start, load_lead, load_total, rl_header[95:80],
+        rl_header[114], rl_header[109:108], rl_header[118:116], rl_header[127:120],
+        rl_status, rl_seq, rl_stamp, block_pointer,
+        load_hi,
+        load_lo,
+        load_base[61:19]};
+
+    wire [7:0]  load_unreq = {1'b0, load_hi} - {1'b0, load_lo} + 8'd1;
+
+    wire [10:0] pair_position = {4'd0, read_start} + pair_offset;
+    wire [12:0] pair_skip = read_total - lc_byte_count + {11'd0, read_lead};
+    wire [12:0] pair_span = read_total + {11'd0, read_lead} + 13'd3;
+    // Beats past the completion's length (an ECRC) are taken and dropped.
+    wire        pair_in_read = pair_offset < pair_length && pair_left != 11'd0;
+    wire [7:0]  pair_part_bit = 8'd1 << pair_dw[6:4];
+    wire [3:0]  pair_part_left = 4'd15 - pair_dw[3:0];
+
+    wire [10:0] entry_after_retire = entry_count_read - retire_sum;
+    wire [10:0] entry_after_build = entry_count_read - {3'd0, build_count};
+
+    always @(*) begin
+        slot_write = state == LOAD_PIECE;
+
+        owned_write = 1'b0;
+        owned_write_address = block_pointer;
+        owned_write_data = 1'b0;
+        if (state == LOAD_PIECE && pointer_live) begin
+            owned_write = 1'b1;
+            owned_write_address = read_block;
+        end else if (state == LOAD_CLEAR && load_step == 2'd0) begin
+            owned_write = 1'b1;
+            owned_write_data = 1'b1;
+        end else if (state == FLUSH) begin
+            owned_write = 1'b1;
+            owned_write_address = flush_index[6:0];
+        end
+
+        valid_write = 1'b0;
+        valid_write_address = flush_index;
+        valid_write_data = 1'b0;
+        if (state == MATCH_FINISH) begin
+            valid_write = 1'b1;
+            valid_write_address = emu_tag;
+            valid_write_data = 1'b1;
+        end else if (state == BUILD_UPDATE && build_finishing) begin
+            valid_write = 1'b1;
+            valid_write_address = build_tag;
+        end else if (state == FLUSH) begin
+            valid_write = 1'b1;
+        end
+
+        unreq_write = 1'b0;
+        unreq_write_address = slot_index;
+        unreq_write_data = 8'd0;
+        if (state == LOAD_PIECE) begin
+            unreq_write = 1'b1;
+            unreq_write_address = slot_pointer;
+            unreq_write_data = load_unreq;
+        end else if (state == MATCH_COUNT && match_commit && !candidate_late) begin
+            unreq_write = 1'b1;
+            unreq_write_data = unreq_now - {2'd0, candidate_ones};
+        end else if (state == RETIRE_SLOT && retire_take) begin
+            unreq_write = 1'b1;
+        end
+
+        pending_write = 1'b0;
+        pending_write_address = block_index;
+        pending_write_data = 8'd0;
+        if (state == LOAD_PIECE) begin
+            pending_write = 1'b1;
+            pending_write_address = block_pointer;
+        end else if (state == MATCH_COUNT && match_commit) begin
+            pending_write = 1'b1;
+            pending_write_data = pending_now + {2'd0, candidate_ones};
+        end else if (state == BUILD_UPDATE) begin
+            pending_write = 1'b1;
+            pending_write_data = pending_now - build_count;
+        end else if (state == FLUSH) begin
+            pending_write = 1'b1;
+            pending_write_address = flush_index[6:0];
+        end
+
+        present_write = 1'b0;
+        present_write_address = block_index;
+        present_write_data = 8'd0;
+        split_write = 1'b0;
+        split_write_data = 8'd0;
+        completer_write = 1'b0;
+        status_write = 1'b0;
+        if (state == LOAD_PIECE) begin
+            present_write = 1'b1;
+            present_write_address = block_pointer;
+            split_write = 1'b1;
+        end else if (state == PAIR_DATA && lc_valid && pair_in_read) begin
+            present_write = 1'b1;
+            present_write_data = block_present_read | pair_part_bit;
+            completer_write = 1'b1;
+            split_write = pair_left == 11'd1;
+            split_write_data = block_split_read | pair_part_bit;
+        end else if (state == PAIR_BAD) begin
+            present_write = 1'b1;
+            present_write_data = block_present_read | pair_part_bit;
+            completer_write = 1'b1;
+            status_write = 1'b1;
+        end
+
+        entry_write = 1'b0;
+        entry_write_address = entry_index;
+        entry_write_data = {entry_keep, 11'd0};
+        if (state == LOAD_PIECE && load_piece == 4'd0) begin
+            entry_write = 1'b1;
+            entry_write_address = rl_entry;
+            entry_write_data = {1'b0, slot_pointer, load_pieces, load_length};
+        end else if (state == RETIRE_COUNT) begin
+            entry_write = 1'b1;
+            entry_write_data = {entry_keep, entry_after_retire};
+        end else if (state == BUILD_UPDATE && !build_late) begin
+            entry_write = 1'b1;
+            entry_write_data = {entry_keep, entry_after_build};
+        end else if (state == MATCH_COUNT && match_commit && !candidate_late) begin
+            entry_write = 1'b1;
+            entry_write_data = {1'b1, entry_read[20:0]};
+        end
+
+        dynamic_write = 1'b0;
+        dynamic_write_address = build_tag;
+        dynamic_write_data = 23'd0;
+        if (state == MATCH_FINISH) begin
+            dynamic_write = 1'b1;
+            dynamic_write_address = emu_tag;
+        end else if (state == BUILD_UPDATE) begin
+            dynamic_write = 1'b1;
+            if (build_end == build_run_end) begin
+                dynamic_write_data = {build_drain | build_bad, 1'b0, 7'd0, build_run + 3'd1, build_end};
+            end else if (build_address[6:0] + build_count[6:0] == 7'd0) begin
+                dynamic_write_data = {build_drain | build_bad, 1'b1, next_block(build_block), build_run, build_end};
+            end else begin
+                dynamic_write_data = {build_drain | build_bad, 1'b1, build_block, build_run, build_end};
+            end
+        end
+
+        age_write = 1'b0;
+        age_write_data = build_tag;
+        if (state == MATCH_FINISH) begin
+            age_write = 1'b1;
+            age_write_data = emu_tag;
+        end else if (state == BUILD_ENDS && !(build_drain || (build_ready && txc_room))) begin
+            age_write = 1'b1;
+        end
+
+        served_write = 1'b0;
+        served_write_address = {1'b0, slot_pointer, load_step};
+        served_write_data = 36'd0;
+        if (state == LOAD_CLEAR) begin
+            served_write = 1'b1;
+        end else if (state == MATCH_TAKE && match_commit && |candidate_take) begin
+            served_write = 1'b1;
+            served_write_address = {1'b0, candidate_slot, chunk_quarter};
+            served_write_data = {4'd0, candidate_served | candidate_take};
+        end else if (state == MATCH_FINISH) begin
+            served_write = 1'b1;
+            served_write_address = {1'b1, emu_tag};
+            served_write_data = {6'd0, emu_attr, emu_tc, emu_trail, emu_lead,
+                                 emu_length_less[9:0], emu_start[9:0]};
+        end
+
+        run_write = state == MATCH_RUN && match_commit && (segment_joins || run_count != 4'd8);
+        run_write_address = {emu_tag, segment_joins ? run_count[2:0] - 3'd1 : run_count[2:0]};
+        run_write_data = {found_late, segment_joins ? run_first_block : found_block,
+                          found_end[9:0] - 10'd1};
+
+        meta_write = 1'b0;
+        meta_write_address = {pair_block, pair_dw[6:4]};
+        meta_write_data = {1'b0, 1'b0, pair_posted};
+        if (state == PAIR_DATA && lc_valid && pair_in_read) begin
+            meta_write = 1'b1;
+        end else if (state == PAIR_BAD) begin
+            meta_write = 1'b1;
+            meta_write_data = {1'b1, 1'b0, pair_posted};
+        end
+
+        store_write = state == PAIR_DATA && lc_valid && pair_in_read;
+        store_write_address = {pair_block, pair_dw};
+    end
+
+    // distributed tables
+    always @(posedge core_clk) begin
+        if (slot_write) begin
+            slot_static[slot_pointer] <= load_static;
+            slot_stamp[slot_pointer] <= rl_stamp;
+            slot_entry_table[slot_pointer] <= rl_entry;
+        end
+        if (unreq_write)
+            slot_unreq[unreq_write_address] <= unreq_write_data;
+    end
+
+    always @(posedge core_clk) begin
+        if (pending_write) begin
+            block_pending[pending_write_address] <= pending_write_data;
+            block_waiting[pending_write_address] <= pending_write_data != 8'd0;
+        end
+        if (present_write)
+            block_present[present_write_address] <= present_write_data;
+        if (split_write)
+            block_split[present_write_address] <= split_write_data;
+        if (completer_write)
+            block_completer[block_index] <= pair_completer;
+        if (status_write)
+            block_status[block_index] <= pair_status;
+        if (slot_write)
+            block_entry[block_pointer] <= rl_entry;
+        if (owned_write)
+            block_owned[owned_write_address] <= owned_write_data;
+    end
+
+    always @(posedge core_clk) begin
+        if (valid_write)
+            ert_valid[valid_write_address] <= valid_write_data;
+    end
+
+    assign emu_tag_busy = ert_valid[emu_tag];
+
+    always @(posedge core_clk) begin
+        if (entry_write)
+            entry_table[entry_write_address] <= entry_write_data;
+    end
+
+    always @(posedge core_clk) begin
+        if (dynamic_write)
+            ert_dynamic[dynamic_write_address] <= dynamic_write_data;
+        if (age_write)
+            age[age_tail] <= age_write_data;
+    end
+
+    // fields that are carried but not needed here
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{rl_header[119], rl_header[115], rl_header[113:110], rl_header[107:106],
+                    rl_header[1:0], lc_header[95], lc_header[93:74], lc_header[44], lc_header[7:2],
+                    lc_seq, lc_status, served_read_data[35:32], meta_read_data[16], emu_dw3[1:0],
+                    gate_difference[14:0], pair_skip[1:0], pair_span[1:0], emu_length_less[10],
+                    rx_total[12], build_address_next[9:7], build_total[12]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    //------------------------------------------------------------------
+    // Sequencer
+    //------------------------------------------------------------------
+
+    reg  [7:0] age_front;
+
+    always @(posedge core_clk) begin
+        age_front <= age[age_head];
+    end
+
+    // table word of the tag being built, registered twice behind its RAM
+    reg  [22:0] dynamic_fetch;
+
+    always @(posedge core_clk) begin
+        dynamic_fetch <= ert_dynamic[build_tag];
+    end
+
+    always @(posedge core_clk) begin
+        unpaired <= 1'b0;
+        read_matched_valid <= 1'b0;
+        read_retired_valid <= 1'b0;
+        count_built <= 1'b0;
+        answer_pop <= 1'b0;
+        loaded_pulse <= 1'b0;
+        partial_restart <= 1'b0;
+        txc_valid <= 1'b0;
+        txc_last <= 1'b0;
+        data_valid_1 <= 1'b0;
+        data_last_1 <= 1'b0;
+        data_valid_2 <= data_valid_1;
+        data_last_2 <= data_last_1;
+        data_valid_3 <= data_valid_2;
+        data_last_3 <= data_last_2;
+        if (log_valid && log_ready)
+            log_valid <= 1'b0;
+        if (pick_age != 2'd2)
+            pick_age <= pick_age + 2'd1;
+        slot_waited <= (state == PAIR_WAIT || state == PAIR_NEXT_WAIT || state == MATCH_WAIT ||
+                        state == MATCH_COMPARE_WAIT || state == MATCH_LATE_WAIT ||
+                        state == RETIRE_LOG_WAIT) && !slot_waited;
+
+        if (data_valid_3) begin
+            txc_valid <= 1'b1;
+            txc_data <= store_read_data;
+            txc_last <= data_last_3;
+        end
+
+        if (read_expire_valid)
+            expire_tail <= expire_tail + 4'd1;
+        if (segment_flush)
+            flush_pending <= 1'b1;
+
+        hold_fire <= header_ready && held && !loaded_pulse && !answer_pop && hold_timer >= timeout;
+        if (!header_ready || !held || loaded_pulse)
+            hold_timer <= 32'd0;
+        else if (!freeze && !hold_fire)
+            hold_timer <= hold_timer + {30'd0, emu_ticks};
+        if (loaded_pulse)
+            retry <= 1'b1;
+
+        case (state)
+            // Requests pass up to three registers, so an operation starts on
+            // the fourth idle cycle, when they have seen the tables it left.
+            IDLE: if (idle_settled) begin
+                if (flush_pending) begin
+                    flush_index <= 8'd0;
+                    state <= FLUSH;
+                end else if (request_expire) begin
+                    state <= EXPIRE_SELECT;
+                end else if (partial_fire) begin
+                    slot_index <= partial_slot;
+                    retire_slot <= partial_slot;
+                    state <= PARTIAL_SELECT;
+                end else if (request_ur && txc_room) begin
+                    build_word <= 2'd0;
+                    txc_posted_count <= posted_issued;
+                    state <= UR_HEADER;
+                end else begin
+                    turn <= turn + 2'd1;
+                    case (turn)
+                        2'd0: if (request_lc) state <= PAIR_MASK;
+                        2'd1: if (request_load) begin
+                                  slot_index <= slot_pointer;
+                                  entry_index <= rl_entry;
+                                  state <= LOAD_DECODE;
+                              end
+                        2'd2: if (request_match) begin
+                                  retry <= 1'b0;
+                                  match_commit <= 1'b0;
+                                  state <= request_tag_busy ? IDLE : MATCH_START;
+                                  held <= held || request_tag_busy;
+                              end
+                        default: if (request_build && txc_room) state <= BUILD_PICK;
+                    endcase
+                end
+            end
+
+            FLUSH: begin
+                // one table word a cycle, 256 cycles
+                flush_pending <= 1'b0;
+                flush_index <= flush_index + 8'd1;
+                slot_live <= 64'd0;
+                slot_busy <= 64'd0;
+                slot_matched <= 64'd0;
+                expire_head <= expire_tail;
+                age_head <= 8'd0;
+                age_tail <= 8'd0;
+                age_count <= 9'd0;
+                load_active <= 1'b0;
+                retry <= 1'b1;
+                if (flush_index == 8'd255)
+                    state <= IDLE;
+            end
+
+            //----------------------------------------------------------
+            // Retire the unrequested DWs of one entry
+            //----------------------------------------------------------
+
+            EXPIRE_SELECT: begin
+                retire_entry <= expire_front;
+                entry_index <= expire_front;
+                expire_head <= expire_head + 4'd1;
+                retire_partial <= 1'b0;
+                retire_sum <= 11'd0;
+                state <= RETIRE_START;
+            end
+
+            PARTIAL_SELECT: begin
+                retire_entry <= slot_entry_read;
+                entry_index <= slot_entry_read;
+                retire_partial <= 1'b1;
+                retire_sum <= 11'd0;
+                state <= RETIRE_START;
+            end
+
+            RETIRE_START: if (entry_ready) begin
+                slot_index <= entry_slot_read;
+                retire_left <= entry_pieces_read;
+                state <= RETIRE_CHECK;
+            end
+
+            RETIRE_CHECK: begin
+                retire_owner <= slot_entry_read == retire_entry;
+                retire_open <= slot_live[slot_index] && !slot_retired[slot_index];
+                state <= RETIRE_SLOT;
+            end
+
+            RETIRE_SLOT: begin
+                // slots of the entry, skipping any that a later load took
+                if (retire_take) begin
+                    retire_sum <= retire_sum + {3'd0, read_unreq};
+                    slot_busy[slot_index] <= 1'b0;
+                    slot_retired[slot_index] <= 1'b1;
+                end
+                slot_index <= slot_index + 6'd1;
+                retire_left <= retire_left - 4'd1;
+                state <= retire_left == 4'd1 ? RETIRE_COUNT : RETIRE_CHECK;
+            end
+
+            RETIRE_COUNT: begin
+                if (entry_count_read != 11'd0 && entry_after_retire == 11'd0) begin
+                    read_retired_valid <= 1'b1;
+                    read_retired_entry <= retire_entry;
+                end
+                slot_index <= retire_slot;
+                state <= retire_partial ? RETIRE_LOG_WAIT : IDLE;
+            end
+
+            RETIRE_LOG: begin
+                if (!log_valid) begin
+                    log_valid <= 1'b1;
+                    log_word0 <= {READ_PARTIAL, 1'b1, read_status, 1'b0, read_type,
+                                  retire_sum > 11'd255 ? 8'd255 : retire_sum[7:0], 6'd0};
+                    log_word1 <= {8'd255, read_seq, 12'd0};
+                    log_stamp <= read_stamp;
+                    log_expected <= 32'd0;
+                    log_actual <= 32'd0;
+                    state <= IDLE;
+                end
+            end
+
+            //----------------------------------------------------------
+            // Unsupported Request for a held read
+            //----------------------------------------------------------
+
+            UR_HEADER: begin
+                txc_valid <= 1'b1;
+                build_word <= build_word + 2'd1;
+                case (build_word)
+                    2'd0: txc_data <= ur_dw0;
+                    2'd1: txc_data <= ur_dw1;
+                    default: begin
+                        txc_data <= ur_dw2;
+                        txc_last <= 1'b1;
+                        count_built <= 1'b1;
+                        answer_pop <= 1'b1;
+                        held <= 1'b0;
+                        state <= UR_LOG;
+                    end
+                endcase
+            end
+
+            UR_LOG: begin
+                if (!log_valid) begin
+                    log_valid <= 1'b1;
+                    log_word0 <= {READ_UNSUPPORTED, 1'b1, 2'd0, 1'b0, emu_dw0[31:24], emu_tag, 6'd0};
+                    log_word1 <= {8'd255, 24'd0};
+                    log_stamp <= 48'd0;
+                    log_expected <= 32'd0;
+                    log_actual <= emu_dw0;
+                    state <= IDLE;
+                end
+            end
+
+            //----------------------------------------------------------
+            // Load one piece of a captured read
+            //----------------------------------------------------------
+
+            LOAD_DECODE: begin
+                if (!load_active) begin
+                    load_active <= 1'b1;
+                    load_piece <= 4'd0;
+                    load_first <= 1'b1;
+                    load_final <= rl_end[10:7] == rl_start[10:7];
+                    load_pieces <= rl_end[10:7] - rl_start[10:7] + 4'd1;
+                    load_base <= {rl_start[61:7], 7'd0};
+                    load_start <= rl_start[6:0];
+                    load_last <= rl_end[6:0];
+                    load_length <= rl_length;
+                    load_lead <= rl_lead;
+                    load_total <= {rl_length, 2'b00} - {11'd0, rl_lead} - {11'd0, rl_trail};
+                end
+                state <= LOAD_WAIT;
+            end
+
+            LOAD_WAIT: begin
+                state <= LOAD_PIECE;
+            end
+
+            // A state that reads the slot fields follows one of these, which
+            // spend two cycles after the one that moved slot_index.
+            PAIR_WAIT:          if (slot_waited) state <= PAIR_READ;
+            PAIR_NEXT_WAIT:     if (slot_waited) state <= PAIR_NEXT;
+            MATCH_WAIT:         if (slot_waited) state <= MATCH_READ;
+            MATCH_COMPARE_WAIT: if (slot_waited) state <= MATCH_COMPARE;
+            MATCH_LATE_WAIT:    if (slot_waited) state <= MATCH_LATE;
+            RETIRE_LOG_WAIT:    if (slot_waited) state <= RETIRE_LOG;
+
+            // The slot fields of the pointer are ready here, three cycles
+            // after the index moved.
+            LOAD_PIECE: begin
+                slot_live[slot_pointer] <= 1'b1;
+                slot_retired[slot_pointer] <= 1'b0;
+                slot_cpl_done[slot_pointer] <= 1'b0;
+                slot_first[slot_pointer] <= load_piece == 4'd0;
+                slot_matched[slot_pointer] <= load_piece != 4'd0 && entry_matched_read;
+                slot_busy[slot_pointer] <= 1'b1;
+                load_step <= 2'd0;
+                load_done <= load_final;
+                state <= LOAD_CLEAR;
+            end
+
+            LOAD_CLEAR: begin
+                load_step <= load_step + 2'd1;
+                if (load_step == 2'd3) begin
+                    slot_pointer <= slot_pointer + 6'd1;
+                    ring_from <= slot_pointer == 6'd63 ? 64'hFFFF_FFFF_FFFF_FFFF : ring_from << 1;
+                    block_pointer <= next_block(block_pointer);
+                    load_piece <= load_piece + 4'd1;
+                    load_first <= 1'b0;
+                    load_final <= load_piece + 4'd2 == load_pieces;
+                    load_base <= load_base + 62'd128;
+                    loaded_pulse <= 1'b1;
+                    if (load_done)
+                        load_active <= 1'b0;
+                    state <= IDLE;
+                end
+            end
+
+            //----------------------------------------------------------
+            // Pair a captured completion and store its data
+            //----------------------------------------------------------
+
+            PAIR_MASK: begin
+                pick_mask <= slot_live & slot_first & ~slot_cpl_done;
+                pick_age <= 2'd0;
+                state <= PAIR_SETTLE;
+            end
+
+            PAIR_SETTLE: begin
+                state <= PAIR_PICK;
+            end
+
+            PAIR_PICK: if (pick_age == 2'd2) begin
+                pick_index <= pick_best;
+                slot_index <= pick_best;
+                pair_unpaired <= !pick_found;
+                if (pick_found) begin
+                    state <= PAIR_WAIT;
+                end else begin
+                    unpaired <= 1'b1;
+                    state <= PAIR_DROP;
+                end
+            end
+
+            PAIR_READ: begin
+                pick_mask[pick_index] <= 1'b0;
+                pick_age <= 2'd0;
+                pair_match <= read_req == lc_req && read_tag == lc_tag;
+                pair_difference <= lc_stamp - read_stamp;
+                state <= PAIR_ORDER;
+            end
+
+            PAIR_ORDER: begin
+                pair_before <= !pair_difference[47] && pair_difference != 48'd0;
+                state <= PAIR_VERIFY;
+            end
+
+            PAIR_VERIFY: begin
+                state <= pair_match && pair_before ? PAIR_CHECK : PAIR_PICK;
+            end
+
+            PAIR_CHECK: begin
+                // header beat taken here
+                pair_slot <= pick_index;
+                pair_offset <= pair_skip[12:2];
+                pair_length <= pair_span[12:2];
+                pair_pieces <= read_pieces;
+                pair_final <= lc_cpl_status != 3'd0 || !lc_header[94] ||
+                              {1'b0, lc_length, 2'b00} >= {1'b0, lc_byte_count} + {12'd0, lc_header[1:0]};
+                pair_status <= lc_cpl_status;
+                pair_data <= lc_header[94] && !lc_last;
+                pair_header_last <= lc_last;
+                pair_completer <= lc_completer;
+                pair_posted <= lc_posted_count;
+                pair_left <= lc_length;
+                last_completer <= lc_completer;
+                state <= PAIR_BLOCK;
+            end
+
+            PAIR_BLOCK: begin
+                pair_piece <= pair_position[10:7];
+                pair_dw <= pair_position[6:0];
+                state <= PAIR_PLACE;
+            end
+
+            PAIR_PLACE: begin
+                // block of the piece that holds the first DW
+                slot_index <= pair_slot + {2'd0, pair_piece};
+                state <= PAIR_NEXT_WAIT;
+            end
+
+            PAIR_NEXT: begin
+                pair_block <= read_block;
+                block_index <= read_block;
+                pair_count <= 4'd0;
+                if (pair_status != 3'd0)
+                    state <= PAIR_BAD;
+                else if (pair_data)
+                    state <= PAIR_DATA;
+                else
+                    state <= PAIR_DONE;
+            end
+
+            PAIR_DATA: begin
+                if (lc_valid) begin
+                    if (pair_left != 11'd0)
+                        pair_left <= pair_left - 11'd1;
+                    pair_offset <= pair_offset + 11'd1;
+                    pair_dw <= pair_dw + 7'd1;
+                    if (pair_dw == 7'd127) begin
+                        pair_block <= next_block(pair_block);
+                        block_index <= next_block(pair_block);
+                    end
+                    if (lc_last)
+                        state <= PAIR_DONE;
+                end
+            end
+
+            PAIR_BAD: begin
+                // every later 64-byte part of the read takes the status
+                pair_offset <= pair_offset + {7'd0, pair_part_left} + 11'd1;
+                pair_dw <= {pair_dw[6:4] + 3'd1, 4'd0};
+                if (pair_dw[6:4] == 3'd7) begin
+                    pair_block <= next_block(pair_block);
+                    block_index <= next_block(pair_block);
+                end
+                state <= PAIR_BAD_CHECK;
+            end
+
+            PAIR_BAD_CHECK: begin
+                if (pair_offset >= pair_length)
+                    state <= pair_header_last ? PAIR_DONE : PAIR_DROP;
+                else
+                    state <= PAIR_BAD;
+            end
+
+            PAIR_DROP: begin
+                if (lc_valid && lc_last)
+                    state <= pair_unpaired ? IDLE : PAIR_DONE;
+            end
+
+            PAIR_DONE: begin
+                if (pair_final && pair_count != pair_pieces) begin
+                    slot_cpl_done[pair_slot + {2'd0, pair_count}] <= 1'b1;
+                    pair_count <= pair_count + 4'd1;
+                end else begin
+                    state <= IDLE;
+                end
+            end
+
+            //----------------------------------------------------------
+            // Match an emulated read against the read list
+            //----------------------------------------------------------
+
+            MATCH_START: begin
+                chunk_base <= {emu_start[61:5], 5'd0};
+                chunk_index <= 6'd0;
+                run_count <= 4'd0;
+                first_found <= 1'b0;
+                late_found <= 1'b0;
+                state <= MATCH_CHUNK;
+            end
+
+            MATCH_CHUNK: begin
+                chunk_left <= span32(chunk_lo, chunk_hi);
+                chunk_runs <= span32(chunk_lo, chunk_hi);
+                match_pass <= 1'b0;
+                take_count <= 3'd0;
+                state <= MATCH_MASK;
+            end
+
+            MATCH_MASK: begin
+                pick_mask <= slot_live & key_hits & (match_pass ? slot_retired : ~slot_retired);
+                pick_age <= 2'd0;
+                state <= MATCH_SETTLE;
+            end
+
+            MATCH_SETTLE: begin
+                state <= MATCH_PICK;
+            end
+
+            MATCH_PICK: if (pick_age == 2'd2) begin
+                pick_index <= pick_best;
+                slot_index <= pick_best;
+                served_read_address <= {1'b0, pick_best, chunk_quarter};
+                if (pick_found) begin
+                    state <= MATCH_WAIT;
+                end else if (!match_pass) begin
+                    match_pass <= 1'b1;
+                    state <= MATCH_MASK;
+                end else begin
+                    // some DW has no captured read: hold the read
+                    held <= 1'b1;
+                    state <= IDLE;
+                end
+            end
+
+            MATCH_READ: begin
+                pick_mask[pick_index] <= 1'b0;
+                pick_age <= 2'd0;
+                candidate_span <= cover_mask;
+                candidate_high <= read_high == chunk_base[61:19] && read_high_low == chunk_base[18:13];
+                candidate_block <= read_block;
+                candidate_slot <= pick_index;
+                candidate_late <= match_pass;
+                state <= MATCH_EVAL;
+            end
+
+            MATCH_EVAL: begin
+                candidate_served <= served_read_data[31:0];
+                candidate_take <= chunk_left & candidate_span & {32{candidate_high}} & ~served_read_data[31:0];
+                state <= MATCH_TAKE;
+            end
+
+            MATCH_TAKE: begin
+                candidate_ones_low <= ones32({16'd0, candidate_take[15:0]});
+                candidate_ones_high <= ones32({16'd0, candidate_take[31:16]});
+                block_index <= candidate_block;
+                entry_index <= slot_entry_read;
+                if (candidate_take == 32'd0) begin
+                    state <= MATCH_PICK;
+                end else if (take_count == 3'd4) begin
+                    held <= 1'b1;
+                    state <= IDLE;
+                end else begin
+                    take_mask[take_count[1:0]] <= candidate_take;
+                    take_slot[take_count[1:0]] <= candidate_slot;
+                    take_block[take_count[1:0]] <= candidate_block;
+                    take_late[take_count[1:0]] <= candidate_late;
+                    take_count <= take_count + 3'd1;
+                    chunk_left <= chunk_left & ~candidate_take;
+                    state <= MATCH_SUM;
+                end
+            end
+
+            MATCH_SUM: begin
+                candidate_ones <= candidate_ones_low + candidate_ones_high;
+                unreq_now <= read_unreq;
+                state <= MATCH_ENTRY;
+            end
+
+            MATCH_ENTRY: if (entry_ready) begin
+                pending_now <= block_pending_read;
+                mark_slot <= entry_slot_read;
+                mark_left <= entry_pieces_read;
+                entry_matched_seen <= entry_matched_read;
+                unreq_done <= unreq_now == {2'd0, candidate_ones};
+                state <= MATCH_COUNT;
+            end
+
+            MATCH_COUNT: begin
+                if (match_commit) begin
+                    if (!candidate_late) begin
+                        if (unreq_done)
+                            slot_busy[candidate_slot] <= 1'b0;
+                        if (!entry_matched_seen) begin
+                            read_matched_valid <= 1'b1;
+                            read_matched_entry <= entry_index;
+                        end
+                    end else if (!late_found) begin
+                        late_found <= 1'b1;
+                        late_slot <= candidate_slot;
+                    end
+                end
+                if (match_commit && !candidate_late && !entry_matched_seen)
+                    state <= MATCH_MARK;
+                else if (chunk_left == 32'd0)
+                    state <= MATCH_SEGMENT;
+                else
+                    state <= MATCH_PICK;
+            end
+
+            MATCH_MARK: begin
+                // the first claim marks every slot of the entry as matched
+                slot_matched[mark_slot] <= 1'b1;
+                mark_slot <= mark_slot + 6'd1;
+                mark_left <= mark_left - 4'd1;
+                if (mark_left == 4'd1)
+                    state <= chunk_left == 32'd0 ? MATCH_SEGMENT : MATCH_PICK;
+            end
+
+            MATCH_SEGMENT: begin
+                segment_start <= segment_first;
+                state <= MATCH_WHICH;
+            end
+
+            MATCH_WHICH: begin
+                // which take holds the first DW left
+                if (take_mask[0][segment_start])
+                    segment_take <= 2'd0;
+                else if (take_mask[1][segment_start])
+                    segment_take <= 2'd1;
+                else if (take_mask[2][segment_start])
+                    segment_take <= 2'd2;
+                else
+                    segment_take <= 2'd3;
+                state <= MATCH_STOP;
+            end
+
+            MATCH_STOP: begin
+                found_gaps <= segment_gaps;
+                state <= MATCH_GAPS;
+            end
+
+            MATCH_GAPS: begin
+                found_stop <= segment_stop;
+                found_block <= take_block[segment_take];
+                found_late <= take_late[segment_take];
+                found_slot <= take_slot[segment_take];
+                found_piece_start <= chunk_base[6:5] == 2'd0 && segment_start == 5'd0;
+                state <= MATCH_USED;
+            end
+
+            MATCH_USED: begin
+                found_used <= segment_used;
+                found_start <= segment_offset_start;
+                found_end <= segment_offset_end;
+                state <= MATCH_JOIN;
+            end
+
+            MATCH_JOIN: begin
+                found_more <= (chunk_runs & ~found_used) != 32'd0;
+                join_end <= run_end == found_start;
+                join_late <= run_late == found_late;
+                join_block <= run_last_block == found_block || (run_last_next == found_block && found_piece_start);
+                state <= MATCH_RUN;
+            end
+
+            MATCH_RUN: begin
+                chunk_runs <= chunk_runs & ~found_used;
+                if (!first_found) begin
+                    first_found <= 1'b1;
+                    first_slot <= found_slot;
+                end
+                if (segment_joins) begin
+                    run_end <= found_end;
+                    run_last_block <= found_block;
+                    run_last_next <= next_block(found_block);
+                end else if (run_count == 4'd8) begin
+                    held <= 1'b1;
+                    state <= IDLE;
+                end else begin
+                    run_count <= run_count + 4'd1;
+                    run_first_block <= found_block;
+                    run_last_block <= found_block;
+                    run_last_next <= next_block(found_block);
+                    run_end <= found_end;
+                    run_late <= found_late;
+                end
+                if (!segment_joins && run_count == 4'd8) begin
+                    state <= IDLE;
+                end else if (found_more) begin
+                    state <= MATCH_SEGMENT;
+                end else if (chunk_index != emu_last_chunk) begin
+                    chunk_index <= chunk_index + 6'd1;
+                    chunk_base <= chunk_base + 62'd32;
+                    state <= MATCH_CHUNK;
+                end else if (!match_commit) begin
+                    match_commit <= 1'b1;
+                    state <= MATCH_START;
+                end else begin
+                    state <= MATCH_FINISH;
+                end
+            end
+
+            MATCH_FINISH: begin
+                match_commit <= 1'b0;
+                age_tail <= age_tail + 8'd1;
+                age_count <= age_count + 9'd1;
+                answer_pop <= 1'b1;
+                held <= 1'b0;
+                endpoint_req <= emu_req;
+                claim_dw0 <= emu_dw0;
+                claim_dw1 <= emu_dw1;
+                slot_index <= first_slot;
+                state <= MATCH_COMPARE_WAIT;
+            end
+
+            MATCH_COMPARE: begin
+                differ_dw0 <= read_status == 2'd0 &&
+                              (read_type != claim_dw0[31:24] || read_tc != claim_tc || read_attr != claim_attr);
+                differ_dw1 <= read_status == 2'd0 && read_req != claim_dw1[31:16];
+                state <= MATCH_DIFFER;
+            end
+
+            MATCH_DIFFER: begin
+                mismatch_expected <= claim_dw0;
+                mismatch_actual <= claim_dw0;
+                mismatch_index <= 8'd255;
+                mismatch_multiple <= 1'b0;
+                if (differ_dw0) begin
+                    mismatch_index <= 8'd0;
+                    mismatch_expected <= {read_type, claim_dw0[23], read_tc, claim_dw0[19], read_attr[2],
+                                          claim_dw0[17:14], read_attr[1:0], claim_dw0[11:0]};
+                    mismatch_multiple <= differ_dw1;
+                end else if (differ_dw1) begin
+                    mismatch_index <= 8'd1;
+                    mismatch_expected <= {read_req, claim_dw1[15:0]};
+                    mismatch_actual <= claim_dw1;
+                end
+                state <= MATCH_LOG;
+            end
+
+            MATCH_LOG: begin
+                if (mismatch_index == 8'd255) begin
+                    slot_index <= late_slot;
+                    state <= late_found ? MATCH_LATE_WAIT : IDLE;
+                end else if (!log_valid) begin
+                    log_valid <= 1'b1;
+                    log_word0 <= {READ_MISMATCH, 1'b1, read_status, mismatch_multiple, read_type, 8'd0, 6'd0};
+                    log_word1 <= {mismatch_index, read_seq, 12'd0};
+                    log_stamp <= read_stamp;
+                    log_expected <= mismatch_expected;
+                    log_actual <= mismatch_actual;
+                    mismatch_index <= 8'd255;
+                end
+            end
+
+            MATCH_LATE: begin
+                if (!log_valid) begin
+                    log_valid <= 1'b1;
+                    log_word0 <= {READ_LATE, 1'b1, read_status, 1'b0, read_type, 8'd0, 6'd0};
+                    log_word1 <= {8'd255, read_seq, 12'd0};
+                    log_stamp <= read_stamp;
+                    log_expected <= 32'd0;
+                    log_actual <= claim_dw0;
+                    state <= IDLE;
+                end
+            end
+
+            //----------------------------------------------------------
+            // Build one completion
+            //----------------------------------------------------------
+
+            BUILD_PICK: begin
+                build_tag <= age_front;
+                served_read_address <= {1'b1, age_front};
+                state <= BUILD_TABLE;
+            end
+
+            BUILD_TABLE: begin
+                state <= BUILD_RUN;
+            end
+
+            BUILD_RUN: begin
+                build_start <= served_read_data[9:0];
+                build_length_less <= served_read_data[19:10];
+                build_lead <= served_read_data[21:20];
+                build_trail <= served_read_data[23:22];
+                build_tc <= served_read_data[26:24];
+                build_attr <= served_read_data[29:27];
+                build_dynamic <= dynamic_fetch;
+                run_read_address <= {build_tag, dynamic_fetch[13:11]};
+                state <= BUILD_WAIT;
+            end
+
+            BUILD_WAIT: begin
+                build_length <= {1'b0, build_length_less} + 11'd1;
+                state <= BUILD_FETCH;
+            end
+
+            BUILD_FETCH: begin
+                run_fetch <= run_read_data;
+                state <= BUILD_BLOCK;
+            end
+
+            BUILD_BLOCK: begin
+                build_late <= run_fetch[17];
+                build_run_end <= {1'b0, run_fetch[9:0]} + 11'd1;
+                build_block <= build_block_valid ? build_dynamic_block : run_fetch[16:10];
+                block_index <= build_block_valid ? build_dynamic_block : run_fetch[16:10];
+                build_address <= build_address_next[6:0];
+                meta_read_address <= {build_block_valid ? build_dynamic_block : run_fetch[16:10],
+                                      build_address_next[6:4]};
+                state <= BUILD_CHECK;
+            end
+
+            BUILD_CHECK: begin
+                build_present <= block_present_read;
+                build_split <= block_split_read;
+                build_status <= block_status_read;
+                build_completer <= block_completer_read;
+                entry_index <= block_entry_read;
+                state <= BUILD_GATE;
+            end
+
+            BUILD_GATE: begin
+                build_split_from <= build_split & (8'hFF << build_part);
+                build_posted <= meta_read_data[15:0];
+                build_bad <= meta_read_data[17] && !build_drain;
+                state <= BUILD_READY;
+            end
+
+            BUILD_READY: begin
+                pending_now <= block_pending_read;
+                build_ready <= build_present[build_part] && !gate_difference[15];
+                build_split_room <= build_split_left;
+                state <= BUILD_ENDS;
+            end
+
+            BUILD_ENDS: begin
+                // the gate uses the posted count read in the cycle before
+                if (!(build_drain || (build_ready && txc_room))) begin
+                    age_head <= age_head + 8'd1;
+                    age_tail <= age_tail + 8'd1;
+                    state <= IDLE;
+                end else begin
+                    end_read <= build_length;
+                    end_run <= build_run_end;
+                    end_piece <= build_next + {3'd0, build_piece_left};
+                    end_split <= build_next + {3'd0, build_split_room};
+                    end_mps <= build_next + {3'd0, build_mps_left};
+                    build_remaining <= build_next == 11'd0 ? build_total[11:0] :
+                                       build_total[11:0] - {build_next[9:0], 2'b00} + {10'd0, build_lead};
+                    build_word <= 2'd0;
+                    state <= BUILD_MIN;
+                end
+            end
+
+            BUILD_MIN: begin
+                end_early <= end_a;
+                end_late <= end_b;
+                state <= BUILD_MIN2;
+            end
+
+            BUILD_MIN2: begin
+                end_inner <= end_c;
+                state <= BUILD_MIN3;
+            end
+
+            BUILD_MIN3: begin
+                build_end <= end_inner < end_mps ? end_inner : end_mps;
+                state <= BUILD_HEADER;
+            end
+
+            BUILD_HEADER: begin
+                build_finishing <= build_end == build_length;
+                if (build_word == 2'd0)
+                    build_count <= build_end[7:0] - build_next[7:0];
+                if (build_drain) begin
+                    state <= BUILD_UPDATE;
+                end else begin
+                    build_word <= build_word + 2'd1;
+                    if (build_word != 2'd0) begin
+                        txc_valid <= 1'b1;
+                        txc_data <= build_word == 2'd1 ? build_dw0 : build_dw1;
+                    end else begin
+                        txc_posted_count <= build_posted;
+                    end
+                    if (build_word == 2'd3) begin
+                        txc_data <= build_dw2;
+                        txc_last <= build_bad;
+                        build_issued <= 8'd0;
+                        state <= build_bad ? BUILD_UPDATE : BUILD_DATA;
+                    end
+                end
+            end
+
+            BUILD_DATA: begin
+                if (build_issued != build_count) begin
+                    build_issued <= build_issued + 8'd1;
+                    data_valid_1 <= 1'b1;
+                    data_last_1 <= build_issued + 8'd1 == build_count;
+                end
+                if (data_valid_3 && data_last_3)
+                    state <= BUILD_UPDATE;
+            end
+
+            BUILD_UPDATE: begin
+                if (!build_late && entry_count_read != 11'd0 && entry_after_build == 11'd0) begin
+                    read_retired_valid <= 1'b1;
+                    read_retired_entry <= entry_index;
+                end
+                if (!build_drain)
+                    count_built <= 1'b1;
+                partial_restart <= 1'b1;
+                if (build_finishing || build_bad) begin
+                    if (build_finishing) begin
+                        age_head <= age_head + 8'd1;
+                        age_count <= age_count - 9'd1;
+                        retry <= 1'b1;
+                    end
+                end
+                state <= IDLE;
+            end
+
+            default: state <= IDLE;
+        endcase
+
+        if (clear) begin
+            state <= IDLE;
+            flush_pending <= 1'b1;
+            slot_live <= 64'd0;
+            slot_busy <= 64'd0;
+            slot_matched <= 64'd0;
+            slot_retired <= 64'd0;
+            slot_cpl_done <= 64'd0;
+            slot_first <= 64'd0;
+            slot_pointer <= 6'd0;
+            ring_from <= 64'hFFFF_FFFF_FFFF_FFFF;
+            block_pointer <= 7'd0;
+            expire_head <= 4'd0;
+            expire_tail <= 4'd0;
+            age_head <= 8'd0;
+            age_tail <= 8'd0;
+            age_count <= 9'd0;
+            load_active <= 1'b0;
+            match_commit <= 1'b0;
+            held <= 1'b0;
+            retry <= 1'b0;
+            turn <= 2'd0;
+            log_valid <= 1'b0;
+            txc_valid <= 1'b0;
+            data_valid_1 <= 1'b0;
+            data_valid_2 <= 1'b0;
+            data_valid_3 <= 1'b0;
+            last_completer <= 16'd0;
+            endpoint_req <= 16'd0;
+        end
+    end
+
+    always @(*) begin
+        store_read_address = {build_block, build_address[6:0] + build_issued[6:0]};
+    end
+
 endmodule

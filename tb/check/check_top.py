@@ -94,6 +94,92 @@ def check_registers(report, case, registers):
         report.check("register " + name, passed, "%d %s %s" % (actual, operator, value))
 
 
+def landed_first(domain, fields):
+    """Whether a release.log line shows a transfer in the first cycle of its domain."""
+    if domain == "core":
+        return fields[2:4] == ["cs_low_cycle", "1"]
+    if domain == "sram":
+        return fields[2] in ("write_a", "write_b") and fields[5:7] == ["valid", "1"]
+    if domain in ("rx_a", "rx_b"):
+        return fields[2:4] == ["word", "START"]
+    return domain == "emu" and fields[2:4] == ["credit_cycle", "1"]
+
+
+def check_first_cycle(report, case, run_dir):
+    """Every domain named in first_cycle had a release with a transfer in its first cycle."""
+    domains = case.get("checks", "first_cycle", fallback="").split()
+    if not domains:
+        return
+    path = os.path.join(run_dir, "release.log")
+    if not report.check("release log", os.path.isfile(path), path):
+        return
+    lines = [line.split() for line in open(path) if line.strip()]
+    for domain in domains:
+        seen = [fields for fields in lines if fields[0] == domain]
+        landed = [fields for fields in seen if landed_first(domain, fields)]
+        report.check("first cycle after %s reset" % domain, bool(landed),
+                     "%d of %d releases with a transfer in the first cycle" % (len(landed), len(seen)))
+
+
+UNIT_INTERVAL_PS = 1667
+TAP_PS = 25
+SCAN_TAPS_CHECKED = 66
+
+
+def eye_scan_fit(maps, skews):
+    """(wrong taps, clock offset in ps) of the best fit of the scan maps to the eye of the skews.
+
+    A pair passes a tap while the sampling edge stays inside its own bit, and a
+    data pair, which toggles on every bit, also two bits late. The edge sits in
+    the middle of the eye at delay 0 but for a common offset, which is fitted.
+    Taps within 50 ps of an edge of the eye are not counted, and neither are
+    taps from one unit interval of delay on: there the DELAYF model under
+    Verilator lets every data pair pass again at tap 67, one bit early."""
+    clock, pairs = skews[0], skews[1:]
+    half = UNIT_INTERVAL_PS // 2
+    best = None
+    for centre in range(-1500, 1501, 5):
+        wrong = 0
+        for pair in range(5):
+            windows = [(-half, half)] + ([(3 * half, 5 * half)] if pair else [])
+            for tap in range(SCAN_TAPS_CHECKED):
+                arrival = pairs[pair] - clock + TAP_PS * tap - centre
+                if min(abs(arrival - edge) for window in windows for edge in window) <= 50:
+                    continue
+                inside = any(low < arrival < high for low, high in windows)
+                wrong += inside != bool(maps[pair][tap])
+        if best is None or wrong < best[0]:
+            best = (wrong, [centre])
+        elif wrong == best[0]:
+            best[1].append(centre)
+    # the middle of the offsets that fit best
+    return best[0], best[1][len(best[1]) // 2]
+
+
+def check_eye_scan(report, case, link, registers):
+    """The scan maps logged as RX_<link>.SCAN_MAP0 to 19 against the eye of the case's tap skews."""
+    prefix = "RX_%s." % link.upper()
+    status = registers.get(prefix + "STATUS")
+    report.check("eye scan %s done" % link, status is not None and status & 0x4C == 0x08,
+                 "status %s" % ("never logged" if status is None else "%02x" % status))
+    maps = []
+    for pair in range(5):
+        words = [registers.get("%sSCAN_MAP%d" % (prefix, 4 * pair + word)) for word in range(4)]
+        if None in words:
+            report.check("eye scan %s maps" % link, False, "pair %d never logged" % pair)
+            return
+        value = sum(word << (32 * index) for index, word in enumerate(words))
+        maps.append([value >> tap & 1 for tap in range(128)])
+    widths = [sum(taps) for taps in maps]
+    report.check("eye scan %s windows" % link, min(widths) >= 10,
+                 "passing taps per pair %s" % " ".join(map(str, widths)))
+    skews = [int(text) for text in case.get("tap." + link, "skew_ps").split()]
+    wrong, centre = eye_scan_fit(maps, skews)
+    report.check("eye scan %s maps" % link, wrong == 0 and abs(centre) <= 250,
+                 "taps 0 to %d: %d off the eye of skews %s, clock offset %d ps"
+                 % (SCAN_TAPS_CHECKED - 1, wrong, " ".join(map(str, skews)), centre))
+
+
 def stamp_offsets(expected_beats, actual_beats):
     """Stamp differences (image minus testbench) of TLP records matched by sequence and header."""
     expected = {}
@@ -278,12 +364,12 @@ def check_ring(report, case, run_dir, link, registers, marks, summary, netlist):
 
 
 def sent_records(sent):
-    """(seq, first header DW) of every S and K record of a sent log, in order."""
+    """(seq, first header DW) of every S, K and B record of a sent log, in order."""
     entries = []
     with open(sent) as handle:
         for line in handle:
             fields = line.split()
-            if fields and fields[0] in ("S", "K"):
+            if fields and fields[0] in ("S", "K", "B"):
                 dws = fields[3:] if fields[0] == "S" else fields[4:]
                 entries.append((int(dws[0], 16) >> 20, tuple(int(dw, 16) for dw in dws[1:4])))
     return entries
@@ -397,6 +483,9 @@ def check_run(case, run_dir, simulator, netlist):
             report.check("register " + name, str(registers.get(name)) == sent,
                          "%s, tap sent %s" % (registers.get(name), sent))
     check_registers(report, case, registers)
+    check_first_cycle(report, case, run_dir)
+    for link in case.get("checks", "eye_scan", fallback="").split():
+        check_eye_scan(report, case, link, registers)
     for link in case.get("checks", "rings", fallback="").split():
         try:
             check_ring(report, case, run_dir, link, registers, marks, summary, netlist)

@@ -28,10 +28,17 @@ CHECKER = {
     "REGION_BASE": 0x000, "REGION_BLOCKS": 0x001, "START_BLOCK": 0x002, "BLOCK_LIMIT": 0x003,
     "STATUS": 0x004, "RECORDS": 0x005, "STREAM_CRC": 0x006, "RING_ERRORS": 0x007, "EVENTS": 0x008,
 }
+REPLAY = {
+    "REPLAY_CONTROL": 0x000, "REPLAY_STATUS": 0x001, "REPLAY_TIMEOUT": 0x002, "REPLAY_TAGS": 0x003,
+    "REPLAY_MPS": 0x004, "REPLAY_COMPARE": 0x005, "UNPAIRED": 0x008, "GAP_DISCARDS": 0x009,
+    "ISSUED": 0x00A, "MATCHED": 0x00B, "COMPLETIONS_BUILT": 0x00C, "LOG_WRITTEN": 0x00D,
+    "LOG_LEVEL": 0x00E, "LOG_WORD0": 0x010,
+}
+EMU = {"RX_BEATS": 0x000, "RX_TLPS": 0x001, "RX_CHECKSUM": 0x002, "TX_CREDITS": 0x003}
 BLOCKS = {
     "RX_A": (1, RECEIVER), "RX_B": (2, RECEIVER), "DEC_A": (3, DECODER), "DEC_B": (4, DECODER),
     "RING_A": (5, WRITER), "RING_B": (6, WRITER), "HOST": (7, HOST), "CHECK_A": (8, CHECKER),
-    "CHECK_B": (9, CHECKER),
+    "CHECK_B": (9, CHECKER), "REPLAY": (10, REPLAY), "EMU": (11, EMU),
 }
 
 # CONTROL and STATUS bits
@@ -233,10 +240,49 @@ class Expander:
                 self.poll(fields[1], number(fields[2]), number(fields[3]), float(fields[4]))
             else:
                 self.emit("log %04x %s" % (index, fields[2] if len(fields) > 2 else fields[1]))
+        elif command == "replay":
+            # replay [key=value ...]: checkers on both regions, block 10 settings,
+            # the run and the log drained into log.txt, then the counters
+            options = dict(field.split("=", 1) for field in fields[1:])
+            for link in "ab":
+                base, blocks = self.regions[link]
+                prefix = "CHECK_%s." % link.upper()
+                self.write(prefix + "REGION_BASE", base)
+                self.write(prefix + "REGION_BLOCKS", blocks)
+                self.write(prefix + "START_BLOCK", number(options.get("start_" + link, "0")))
+                self.write(prefix + "BLOCK_LIMIT", number(options.get("limit_" + link, "0")))
+            for key, name in (("timeout", "REPLAY_TIMEOUT"), ("tags", "REPLAY_TAGS"), ("mps", "REPLAY_MPS"),
+                              ("compare", "REPLAY_COMPARE")):
+                if key in options:
+                    self.write("REPLAY." + name, number(options[key]))
+            self.emit("mark replay")
+            command = "replayspan" if options.get("start") == "span" else "replay"
+            self.emit("%s %d %s" % (command, int(float(options.get("wait_us", "20000")) * 1000),
+                                    options.get("log", "log.txt")))
+            self.emit("mark replay_end")
+            for name in ("REPLAY_STATUS", "UNPAIRED", "GAP_DISCARDS", "ISSUED", "MATCHED", "COMPLETIONS_BUILT",
+                         "LOG_WRITTEN", "LOG_LEVEL"):
+                self.emit("log %04x REPLAY.%s" % (register("REPLAY." + name), name))
+            for link in "ab":
+                for name in ("STATUS", "RECORDS", "STREAM_CRC", "RING_ERRORS", "EVENTS"):
+                    self.emit("log %04x CHECK_%s.%s" % (register("CHECK_%s.%s" % (link.upper(), name)),
+                                                         link.upper(), name))
+            for name in ("RX_BEATS", "RX_TLPS", "TX_CREDITS"):
+                self.emit("log %04x EMU.%s" % (register("EMU." + name), name))
+        elif command == "atrelease":
+            # atrelease core write <register> <value> | read <register> <value> [<mask>]
+            if fields[2] == "write":
+                self.emit("atrelease %s write %04x %08x" % (fields[1], register(fields[3]), number(fields[4])))
+            else:
+                mask = number(fields[5]) if len(fields) > 5 else 0xFFFFFFFF
+                self.emit("atrelease %s read %04x %08x %08x" % (fields[1], register(fields[3]),
+                                                                number(fields[4]), mask))
+        elif command == "armemu":
+            self.emit("armemu %04x" % number(fields[1]))
         elif command == "wait_us":
             self.emit("wait %d" % int(float(fields[1]) * 1000))
         elif command in ("wait", "reset", "traffic", "tapclock", "pll", "emureset", "sramreset", "flip", "mark",
-                         "dump"):
+                         "dump", "hold"):
             self.emit(line)
         else:
             raise ScriptError("unknown host command %r" % line)

@@ -8,6 +8,7 @@ module host_sequencer (
 
     output reg board_rst_n,
     output reg emu_rst_n,
+    output reg endpoint_start,
     output reg traffic_start,
     output reg tap_a_clock_enable,
     output reg tap_b_clock_enable,
@@ -36,6 +37,11 @@ module host_sequencer (
     localparam [13:0] HOST_CONTROL = 14'h1C03;
     localparam [13:0] HOST_STATUS  = 14'h1C04;
     localparam [13:0] HOST_STREAM  = 14'h1D00;
+    localparam [13:0] REPLAY_CONTROL = 14'h2800;
+    localparam [13:0] REPLAY_STATUS  = 14'h2801;
+    localparam [13:0] LOG_LEVEL      = 14'h280E;
+    localparam [13:0] LOG_WORD0      = 14'h2810;
+    localparam        LOG_ENTRIES_MAX = 4096;
 
     reg booted;
     reg [8*256-1:0] script_name;
@@ -56,10 +62,12 @@ module host_sequencer (
     reg [63:0] deadline_ps;
     reg        matched;
     integer    stream_words;
+    integer    release_gap;
 
     initial begin
         board_rst_n = 1'b0;
         emu_rst_n = 1'b0;
+        endpoint_start = 1'b0;
         traffic_start = 1'b0;
         tap_a_clock_enable = 1'b1;
         tap_b_clock_enable = 1'b1;
@@ -190,6 +198,79 @@ module host_sequencer (
         end
     endtask
 
+    // Replay run
+    // The run bit is set, the endpoint starts its script, and the mismatch log
+    // is drained while replay runs, because a full log stalls replay. An empty
+    // log reads as class 0. The run ends once the status shows replay stopped
+    // and the log has been read empty after that. A status that shows no run
+    // within 200 us ends it early.
+    //
+    // LOG_LEVEL is read before every burst. A burst started on an empty log
+    // would remove an entry that arrives before its word 6 is read, unseen.
+    localparam [63:0] REPLAY_SEEN_PS = 64'd200_000_000;
+    reg [63:0] replay_started_ps;
+    integer    replay_log;
+    integer    log_entries;
+    reg        replay_seen;
+    reg        replay_over;
+    reg        log_empty;
+    reg [31:0] replay_status;
+
+    task run_replay;
+        input [63:0] timeout_ps;
+        input [8*256-1:0] name;
+        input        wait_span;
+        begin
+            replay_log = $fopen(name, "w");
+            log_entries = 0;
+            replay_seen = 1'b0;
+            replay_over = 1'b0;
+            spi.write_register(REPLAY_CONTROL, 32'h1);
+            $fwrite(results, "K replay_start %0d\n", $time);
+            replay_started_ps = $time;
+            if (wait_span) begin
+                replay_status = 32'd0;
+                while (replay_status[5] == 1'b0 && replay_status[2:1] == 2'd0 &&
+                       $time < replay_started_ps + REPLAY_SEEN_PS)
+                    spi.read_register(REPLAY_STATUS, replay_status);
+                $fwrite(results, "K span_found %0d\n", $time);
+            end
+            endpoint_start = 1'b1;
+            deadline_ps = $time + timeout_ps;
+            while (!replay_over && $time < deadline_ps &&
+                   (replay_seen || $time < replay_started_ps + REPLAY_SEEN_PS)) begin
+                spi.read_register(REPLAY_STATUS, replay_status);
+                if (replay_status[0] || replay_status[1] || replay_status[2])
+                    replay_seen = 1'b1;
+                replay_over = replay_seen && !replay_status[0];
+                log_empty = 1'b0;
+                while (!log_empty && log_entries < LOG_ENTRIES_MAX) begin
+                    spi.read_register(LOG_LEVEL, value);
+                    if (value == 32'd0) begin
+                        log_empty = 1'b1;
+                    end else begin
+                        spi.read_burst(LOG_WORD0, 7);
+                        if (spi.burst[0][31:26] == 6'd0)
+                            fail("replay: a log entry of class 0 while LOG_LEVEL was not 0");
+                        $fwrite(replay_log, "%08h %08h %08h %08h %08h %08h %08h\n", spi.burst[0], spi.burst[1],
+                                spi.burst[2], spi.burst[3], spi.burst[4], spi.burst[5], spi.burst[6]);
+                        log_entries = log_entries + 1;
+                    end
+                end
+                if (log_entries >= LOG_ENTRIES_MAX) begin
+                    fail("replay: mismatch log never emptied");
+                    replay_over = 1'b1;
+                end
+            end
+            $fclose(replay_log);
+            $fwrite(results, "Y %08h %0d %0d\n", replay_status, log_entries, $time);
+            if (!replay_seen)
+                fail("replay: REPLAY_STATUS never showed a run");
+            else if (!replay_over)
+                fail("replay: did not finish in time");
+        end
+    endtask
+
     task run_script;
         begin
             line = 0;
@@ -265,6 +346,10 @@ module host_sequencer (
                     emu_rst_n = 1'b0;
                     #(number * 1000);
                     emu_rst_n = 1'b1;
+                end else if (command == "replay" || command == "replayspan") begin
+                    // replayspan starts the endpoint only once REPLAY_STATUS shows the span
+                    scan = $fscanf(script, "%d %s", number, file_name);
+                    run_replay(number * 1000, file_name, command == "replayspan");
                 end else if (command == "flip") begin
                     scan = $fscanf(script, "%h %d", index_arg, number);
                     flip_address = index_arg[20:0];
@@ -273,6 +358,42 @@ module host_sequencer (
                     wait (flip_done);
                     flip_request = 1'b0;
                     wait (!flip_done);
+`ifndef TB_NETLIST
+                end else if (command == "hold") begin
+                    // hold core <0|1>: the core test reset held by the testbench
+                    scan = $fscanf(script, "%s %d", tag, number);
+                    if (tag != "core")
+                        fail("hold: only the core domain");
+                    tb_top.releases.hold_core(number != 0);
+                    $fwrite(results, "K core_hold_%0d %0d\n", number != 0, $time);
+                end else if (command == "atrelease") begin
+                    // The frame's chip select falls in the first core cycle after the
+                    // core reset ends, so the frame gap is left out.
+                    scan = $fscanf(script, "%s %s %h %h", tag, word, index_arg, data_arg);
+                    if (word != "write")
+                        scan = $fscanf(script, "%h", mask_arg);
+                    if (tag != "core")
+                        fail("atrelease: only the core domain");
+                    tb_top.releases.await_core;
+                    $fwrite(results, "K core_release %0d\n", $time);
+                    release_gap = spi.gap_ps;
+                    spi.gap_ps = 0;
+                    if (word == "write") begin
+                        spi.write_register(index_arg[13:0], data_arg);
+                    end else begin
+                        spi.read_register(index_arg[13:0], value);
+                        if ((value & mask_arg) != (data_arg & mask_arg)) begin
+                            $fwrite(results, "M %0d %04h %08h %08h %08h\n", line, index_arg, value,
+                                    data_arg, mask_arg);
+                            fail("register read mismatch");
+                        end
+                    end
+                    spi.gap_ps = release_gap;
+                end else if (command == "armemu") begin
+                    // a credit pulse and a beat in the first emu_clk cycle after the next reset
+                    scan = $fscanf(script, "%h", data_arg);
+                    tb_top.releases.arm_emu(data_arg[15:0]);
+`endif
                 end else if (command == "mark") begin
                     scan = $fscanf(script, "%s", tag);
                     $fwrite(results, "K %0s %0d\n", tag, $time);

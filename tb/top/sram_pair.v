@@ -35,6 +35,9 @@ module sram_pair (
     assign #(ADDRESS_DELAY_PS) board_adv = adv;
 
     // SRAM 0 holds pins 35:0 and takes clock 0, SRAM 1 pins 71:36 and clock 1.
+    // Both start as the stored form of a zero word, whose check bits 0 and 1
+    // are set, so a read past the written part of a ring is clean and the
+    // cases can expect exact ECC counts.
     sram_zbt sram_low (
         .clk(board_clk[0]),
         .ce_n(board_ce_n),
@@ -44,7 +47,7 @@ module sram_pair (
         .dq(dq[35:0])
     );
 
-    sram_zbt sram_high (
+    sram_zbt #(.INIT_WORD(36'h030000000)) sram_high (
         .clk(board_clk[1]),
         .ce_n(board_ce_n),
         .we_n(board_we_n),
@@ -52,6 +55,14 @@ module sram_pair (
         .addr(board_addr),
         .dq(dq[71:36])
     );
+
+    // A dead bus, +sram_dead: neither part answers, and the data pins read zero
+    initial begin
+        if ($test$plusargs("sram_dead")) begin
+            sram_low.dead = 1'b1;
+            sram_high.dead = 1'b1;
+        end
+    end
 
     // Command trace for debugging, +sram_trace=<commands>
     integer trace_left;
@@ -70,6 +81,37 @@ module sram_pair (
             $display("TB sram %0t: ce_n %b we_n %b adv %b addr %06h dq %h", $time, board_ce_n, board_we_n,
                      board_adv, board_addr, dq);
         end
+
+    // Ring images through the back door: +sram_load=<file>, one word a line as
+    // "<word address> <72-bit word>" in hex, with the check bits in 71:64. The
+    // load waits 1 ps so that it follows the models' own clearing of memory.
+    integer    loaded_words;
+    integer    load_file;
+    integer    load_scan;
+    reg [20:0] load_address;
+    reg [71:0] load_value;
+    reg [8*256-1:0] load_name;
+
+    initial begin
+        loaded_words = 0;
+        if ($value$plusargs("sram_load=%s", load_name)) begin
+            #1;
+            load_file = $fopen(load_name, "r");
+            if (load_file == 0) begin
+                $display("TB ERROR sram: cannot open %0s", load_name);
+            end else begin
+                load_scan = $fscanf(load_file, "%h %h\n", load_address, load_value);
+                while (load_scan == 2) begin
+                    sram_low.load_word(load_address, load_value[35:0]);
+                    sram_high.load_word(load_address, load_value[71:36]);
+                    loaded_words = loaded_words + 1;
+                    load_scan = $fscanf(load_file, "%h %h\n", load_address, load_value);
+                end
+                $fclose(load_file);
+            end
+            $display("TB sram: %0d words loaded from %0s", loaded_words, load_name);
+        end
+    end
 
     // One pin bit of one stored word is inverted per request
     integer flips;

@@ -12,6 +12,9 @@
 `ifndef TB_PLL
 `define TB_PLL dut.clocks.system_pll
 `endif
+`ifndef TB_CORE_TEST_RESET
+`define TB_CORE_TEST_RESET dut.clocks.core_test_rst
+`endif
 `ifndef TB_SRAM_TEST_RESET
 `define TB_SRAM_TEST_RESET dut.clocks.sram_test_rst
 `endif

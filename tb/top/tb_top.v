@@ -24,16 +24,10 @@ module tb_top;
         end
     end
 
-    // Emulator clock, free running
-    reg emu_clk;
-    initial begin
-        emu_clk = 1'b0;
-        forever #(10000) emu_clk = ~emu_clk;
-    end
-
     // Host
     wire        board_rst_n;
-    wire        emu_rst_n;
+    wire        host_emu_rst_n;
+    wire        endpoint_start;
     wire        spi_sck;
     wire        spi_cs_n;
     wire        spi_mosi;
@@ -58,7 +52,8 @@ module tb_top;
         .spi_mosi(spi_mosi),
         .spi_miso(spi_miso),
         .board_rst_n(board_rst_n),
-        .emu_rst_n(emu_rst_n),
+        .emu_rst_n(host_emu_rst_n),
+        .endpoint_start(endpoint_start),
         .traffic_start(traffic_start),
         .tap_a_clock_enable(tap_a_clock_enable),
         .tap_b_clock_enable(tap_b_clock_enable),
@@ -164,14 +159,46 @@ module tb_top;
         .flip_done(flip_done)
     );
 
-    // Emulator link, idle
+    // Emulated endpoint on the emulator link. Without +endpoint_script it only
+    // runs the emulator clock at 50 MHz and leaves the other pins low.
+    wire        emu_clk;
+    wire        emu_rst_n;
     wire        emu_link_rst_n;
     wire        emu_rx_credit;
     wire [1:0]  emu_rx_credit_class;
+    wire [15:0] emu_rx_data;
+    wire        emu_rx_valid;
+    wire        emu_rx_last;
     wire [15:0] emu_tx_data;
     wire        emu_tx_valid;
     wire        emu_tx_last;
+    wire        emu_tx_credit;
+    wire [1:0]  emu_tx_credit_class;
+    wire        endpoint_core_reset;
+    wire        endpoint_finished;
+    wire [31:0] endpoint_errors;
     wire        irq_n;
+
+    endpoint_model endpoint (
+        .emu_clk(emu_clk),
+        .start(endpoint_start),
+        .host_rst_n(host_emu_rst_n),
+        .emu_rst_n(emu_rst_n),
+        .emu_link_rst_n(emu_link_rst_n),
+        .emu_tx_data(emu_tx_data),
+        .emu_tx_valid(emu_tx_valid),
+        .emu_tx_last(emu_tx_last),
+        .emu_tx_credit(emu_tx_credit),
+        .emu_tx_credit_class(emu_tx_credit_class),
+        .emu_rx_data(emu_rx_data),
+        .emu_rx_valid(emu_rx_valid),
+        .emu_rx_last(emu_rx_last),
+        .emu_rx_credit(emu_rx_credit),
+        .emu_rx_credit_class(emu_rx_credit_class),
+        .core_reset_request(endpoint_core_reset),
+        .finished(endpoint_finished),
+        .errors(endpoint_errors)
+    );
 
     trace_top dut (
         .osc_clk_i(osc_clk),
@@ -191,16 +218,16 @@ module tb_top;
         .emu_clk_i(emu_clk),
         .emu_rst_n_i(emu_rst_n),
         .emu_link_rst_n_o(emu_link_rst_n),
-        .emu_rx_data_i(16'd0),
-        .emu_rx_valid_i(1'b0),
-        .emu_rx_last_i(1'b0),
+        .emu_rx_data_i(emu_rx_data),
+        .emu_rx_valid_i(emu_rx_valid),
+        .emu_rx_last_i(emu_rx_last),
         .emu_rx_credit_o(emu_rx_credit),
         .emu_rx_credit_class_o(emu_rx_credit_class),
         .emu_tx_data_o(emu_tx_data),
         .emu_tx_valid_o(emu_tx_valid),
         .emu_tx_last_o(emu_tx_last),
-        .emu_tx_credit_i(1'b0),
-        .emu_tx_credit_class_i(2'd0),
+        .emu_tx_credit_i(emu_tx_credit),
+        .emu_tx_credit_class_i(emu_tx_credit_class),
         .spi_sck_i(spi_sck),
         .spi_cs_n_i(spi_cs_n),
         .spi_mosi_i(spi_mosi),
@@ -220,6 +247,13 @@ module tb_top;
             force `TB_SRAM_TEST_RESET = 1'b1;
         else
             release `TB_SRAM_TEST_RESET;
+
+    // The endpoint script resets the core domain alone through its test reset
+    always @(endpoint_core_reset)
+        if (endpoint_core_reset)
+            force `TB_CORE_TEST_RESET = 1'b1;
+        else
+            release `TB_CORE_TEST_RESET;
 `endif
 
     // Unknown control outputs
@@ -246,6 +280,9 @@ module tb_top;
     stream_monitors streams ();
 `endif
 
+    // First cycle after each domain reset
+    release_monitor releases (.spi_cs_n(spi_cs_n));
+
     // Link resets the image gives the emulator after boot
     integer emu_link_resets;
     initial emu_link_resets = 0;
@@ -266,7 +303,7 @@ module tb_top;
             summary_name = "summary.txt";
         wait (host_finished === 1'b1 || $time >= timeout_ps);
         #(1000);
-        total_errors = host_errors + tap_a_errors + tap_b_errors + unknown_outputs;
+        total_errors = host_errors + tap_a_errors + tap_b_errors + unknown_outputs + endpoint_errors;
         summary = $fopen(summary_name, "w");
         $fwrite(summary, "time_ps %0d\n", $time);
         $fwrite(summary, "host_finished %0d\n", host_finished);
@@ -286,6 +323,8 @@ module tb_top;
         $fwrite(summary, "tick_fs %0d\n", tick_fs);
         $fwrite(summary, "time_jumps %0d\n", time_jumps);
         $fwrite(summary, "time_checks %0d\n", time_checks);
+        endpoint.write_summary(summary);
+        $fwrite(summary, "sram_loaded_words %0d\n", srams.loaded_words);
         $fclose(summary);
         $display("TB summary: host_finished=%0d errors=%0d unknowns=%0d records a=%0d b=%0d",
                  host_finished, total_errors, unknown_outputs, tap_a_records, tap_b_records);

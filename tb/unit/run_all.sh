@@ -7,7 +7,11 @@ failed=0
 failures=""
 
 for runner in tb/unit/link_rx/run.sh tb/unit/decoder/run.sh tb/unit/spi/run.sh \
-              tb/unit/compressor/run_compressor_tests.py tb/unit/ring/run.sh tb/unit/decompressor/run.py; do
+              tb/unit/compressor/run_compressor_tests.py tb/unit/ring/run.sh tb/unit/decompressor/run.py \
+              tb/unit/cdc/run.sh \
+              tb/unit/emu_link/run.sh \
+              tb/replay/test_replay_tools.py \
+              tb/unit/replay_log/run.sh; do
     name=$(basename "$(dirname "$runner")")
     echo "--- $name"
     if [ ! -f "$runner" ]; then

@@ -1,0 +1,22 @@
+// Simple dual-port block RAM with a registered read
+module replay_engine_ram #(
+    parameter WIDTH = 32,
+    parameter ADDR_BITS = 9
+) (
+    input                      clk,
+    input                      write,
+    input      [ADDR_BITS-1:0] write_address,
+    input      [WIDTH-1:0]     write_data,
+    input      [ADDR_BITS-1:0] read_address,
+    output reg [WIDTH-1:0]     read_data
+);
+
+    reg [WIDTH-1:0] memory [0:(1 << ADDR_BITS) - 1];
+
+    always @(posedge clk) begin
+        if (write)
+            memory[write_address] <= write_data;
+        read_data <= memory[read_address];
+    end
+
+endmodule

@@ -29,7 +29,7 @@ crossings that the table did not list:
 
 The FIFO memories, the LUT RAM of the request FIFOs and every other row were
 found and within their limits. The table now has rows for each of the above.
-In the second pass the only failures are the ten rows of the emulator link's
+In the second pass the only failures are the twelve rows of the emulator link's
 queues and credits, whose logic is not in this netlist.
 
 ```

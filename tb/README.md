@@ -34,6 +34,7 @@ python3 tb/run_top.py smoke --coverage      # Verilator with --coverage-line
 python3 tb/coverage.py                      # line coverage of rtl/ over every coverage run
 python3 tb/run_top.py smoke --netlist       # the yosys synth_ecp5 netlist instead of the RTL
 sh tb/unit/ecp5_models/run.sh               # the block RAM models on their own
+TB_BUILD=build/mine python3 tb/run_top.py smoke   # builds and runs in another folder
 ```
 
 The smoke case takes about 4.6 minutes alone (`python3 tb/run_top.py smoke`:
@@ -98,6 +99,7 @@ the record's last word. Other lines say what happened on the link:
 | Line | Meaning |
 |---|---|
 | `K <ps> <stamp> <words> <dws>` | a record cut off after `<words>` link words (clock stop or tap reset) |
+| `B <ps> <stamp> <word> <dws>` | a record sent whole whose word `<word>` (counted from 0) carried frame code `0000` (flag bit 2): word 12, or the first word of the CRC in a record of fewer than 14 words |
 | `C <ps> <stamp> stop <duration_ps>` | the forwarded clock stops (duration 0 when the host stops it) |
 | `C <ps> <stamp> start` | the forwarded clock runs again |
 | `R <ps> <stamp> reset <duration_ps>` / `R <ps> <stamp> resume` | tap reset with the clock running |
@@ -158,6 +160,11 @@ sequencer runs a host script, one command a line:
 | `sramreset <0\|1>` | hold the SRAM domain in reset by forcing `clock_reset.sram_test_rst` (RTL only) |
 | `flip <address> <bit>` | invert one SRAM bit |
 | `mark <tag>` | note the time in `results.txt` |
+| `hold core <0\|1>` | hold the core domain in reset by forcing its test reset (RTL only) |
+| `atrelease core write <index> <data>` / `read <index> <value> <mask>` | wait until the core reset ends and start the frame at once, so its chip select is first sampled low on the first core edge out of reset (RTL only) |
+| `armemu <data>` | drive a credit pulse and a one-beat TLP of `<data>` on the emulator link pins for exactly the first `emu_clk` cycle after the next reset of that domain (RTL only) |
+| `replay <timeout_ns> <file>` | set `REPLAY_CONTROL` bit 0, start the endpoint script, and drain the mismatch log into the file, reading `LOG_LEVEL` before each seven-word burst from `LOG_WORD0`, until replay has stopped and the log is empty (an error if `REPLAY_STATUS` never shows a run) |
+| `replayspan <timeout_ns> <file>` | the same, but the endpoint script starts only once `REPLAY_STATUS` shows the span found |
 
 A ring is read from its writer's region registers, up to its write pointer
 (or the whole region once it has wrapped), through the host access port's
@@ -172,7 +179,9 @@ register map) and a few macros that `tb/check/host_script.py` expands:
 ring checker, then its registers are logged), `readback`, `counters` (every
 counter logged), `time`, `testreset <domain> [<us>|hold]`,
 `filter <link> term|off|default|commit`, `filterprogram <link> <group>`,
-`wait_us`.
+`wait_us`, and `replay [key=value ...]` (ring checkers of blocks 8 and 9 on
+both regions, the block 10 settings, the run with its log, then the replay,
+checker and link counters).
 
 A `TEST_RESET` bit resets its domain for 16 cycles (register map), too short
 for an SPI frame, so a host access with the SRAM domain in reset is tested
@@ -265,6 +274,13 @@ its own line:
 4. In a four-state (Icarus) run, no control output is unknown once reset has
    settled (20 us after the board reset is released). MISO is checked only
    while chip select is low.
+5. With `first_cycle`, every domain named had a reset release in which a
+   transfer landed in its first cycle. `top/release_monitor.v` writes one
+   line per release to `release.log`: the core cycle that first samples chip
+   select low, the first ready cycle of each core port of the ring manager
+   and whether a valid was waiting, the frame code that the receiver's
+   aligner saw in its first cycle (decoded at the offset it locks on), and
+   the emulator link pulse of `armemu`.
 
 The sent log given to `expect` is cut to the lines between the last capture
 start request and the stop request, because records outside never reach a
@@ -298,7 +314,8 @@ A case (`tests/cases/top/<name>.case`) has these sections:
 | `tap.<link>` | `ppm`, `drift_ppm`, `drift_period_us`, `skew_ps` (clock, frame, data 0 to 3, spanning at most 400 ps), `latency_ns`, `relock_idle_us` |
 | `host` | `script` |
 | `filter` | `<link>`: the filter program |
-| `checks` | `rings`, `source` (`readback` or `monitor`), `registers`, `stamp_tolerance`, `event_stamp_tolerance`, `expect` (options of the model's `expect`), `windows_<link>`, `window_events_<link>`, `bad_words_<link>`, `time_jumps`, `emu_link_resets`, `receiver_counts` |
+| `replay` | `scenario` (a file of `tests/cases/replay/`), `source` (`auto`, `capture` or `images`), `endpoint_start` (`run` or `span`), `region_a`, `region_b`, `traffic_wait_us`, `replay_wait_us`, `replay_timeout`, `replay_tags`, `replay_mps`; see the replay testbench README |
+| `checks` | `rings`, `source` (`readback` or `monitor`), `registers`, `stamp_tolerance`, `event_stamp_tolerance`, `expect` (options of the model's `expect`), `windows_<link>`, `window_events_<link>`, `bad_words_<link>`, `time_jumps`, `emu_link_resets`, `receiver_counts`, `eye_scan` (links whose logged scan maps, `RX_<link>.SCAN_MAP0` to `19`, must fit the eye of the tap skews over taps 0 to 65) |
 
 Segments follow one another on the wire, each `gap_ticks` after the last TLP
 of the one before, and the sequence numbers of each link are renumbered from
@@ -344,7 +361,17 @@ followed by a tap reset into a record with a bad CRC or framing.
 | `emu_reset` | the emulator link domain reset alone and by `emu_rst_n` |
 | `ecc` | single-bit and double-bit SRAM errors |
 | `xcheck` | short four-state run for Icarus |
+| `region_admission` | R18: starts refused on overlapping regions, on two overlapping starts in one write, on a rewritten active region, on regions that do not fit, and on a checker region while its ring finishes |
+| `first_cycle_core` | an SPI write and an SPI read starting in the first core cycle after a core reset |
+| `first_cycle_sram` | capture bursts waiting at the ring manager when the SRAM domain leaves a held reset |
+| `first_cycle_rx` | twelve resets of each receiver under back-to-back traffic, at least one with a START word in the first sclk cycle |
+| `first_cycle_emu` | a credit pulse and a beat in the first `emu_clk` cycle after `emu_rst_n` |
+| `invalid_code` | an invalid frame code inside records of both links, in a header, a payload and the CRC of a minimum TLP; four in a row take link B down |
+| `eye_scan` | the eye scan of both links at the image's 256 words a tap with pair skews up to 400 ps, each pair's map against the eye of the skews (`eye_scan` check), then a capture |
 | `release` | full length: about 80,000 TLPs at wire rate, checked through the decompressors' output |
+| `replay_capture` | replay of a directed scenario captured through both taps, against the endpoint model |
+| `replay_images` | replay of a directed scenario from ring images loaded into the SRAM models |
+| `replay_images_span` | the same with the endpoint starting once the span is found |
 
 ## Status against the image
 
@@ -391,6 +418,19 @@ Earlier runs of these cases found five faults, each fixed at its cause:
    specification now says every whole DW is forwarded; the model follows it.
 5. Stamps were 4 to 5 ticks after the wire end until the receiver took its
    own latency off; they are now 0 or 1 tick after it.
+
+### Four-state run
+
+`xcheck` passes under Icarus with no unknown control output (19 and 21
+records in the rings, 1,050.9 us simulated, 860 s on a loaded machine). It
+used to fail with `sram_ce_n_o` unknown from 21 us on. The flush handshake
+of `async_fifo` was computed in `always @(*)` blocks that no event ever
+started, because under `-g2012` a variable's initial value is not an event,
+so the first clock edge loaded X into every FIFO's handshake. Each
+receiver's `sclk` reset was also unknown until `core_clk` ran. The unit
+runner `tb/unit/cdc/run.sh` repeats the power-up of the FIFO under the same
+semantics. Note that `x_monitor.v` now checks `sram_clk_o[1]` too, which a
+32-bit vector had cut off.
 
 ### Netlist run
 
@@ -464,16 +504,14 @@ alone reached 87.2 % on an earlier build. The lowest files were
 
 ## What is not covered
 
-* No access lands in exactly the first cycle after a reset ends. An SPI
-  frame takes 5.6 us and a test reset 16 cycles, so the host reaches a
-  domain only microseconds later; the frame that straddles the core
-  reset's release is checked (ignored or exact, `core_reset`), and the
-  capture traffic keeps the receivers, decoders and ring writers busy
-  across every release.
+* The first-cycle cases time the releases through the hierarchy, so they
+  run on the RTL only. A host SRAM access is not timed into the first cycle
+  of the host port after an SRAM reset, only a capture burst is.
 * The SRAM data pins have no board or pad delay (see SRAM pair), and no
   timing corner is simulated.
-* Replay, the emulator link, overwrite mode, a full ring in stop mode, an
-  overlapping region and the eye scan are not exercised (`link_rx_scan.v`
+* Replay and the emulator link are exercised only by the replay cases, on
+  directed scenarios. Overwrite mode, a full ring in stop mode and
+  the eye scan are not exercised (`link_rx_scan.v`
   is 40 % covered).
 * Clock stops are checked against the model's own guess of the relock time
   (300 ticks) with 700 ticks either side, which holds any relock within

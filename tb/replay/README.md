@@ -17,6 +17,9 @@ captured trace and the replay chapter's rules.
 | `ring_a.img`, `ring_b.img` | compiler, with the bit-exact model's `ring-encode` | ring images loaded into the SRAM models, when the case says so |
 | `endpoint.script` | compiler | what the endpoint model does |
 | `expect.txt` | compiler | the expected log entries and order lines |
+| `trace.txt` | compiler | the captured trace, every TLP with its place in the replay, for the ordering checker |
+| `settings.txt` | compiler | the replay registers and endpoint settings of the case, the ring source and notes |
+| `ring_a.rec`, `ring_b.rec` | compiler | the record streams that were encoded into the ring images |
 | `link.log` | endpoint model | every TLP that crossed the emulator link |
 | `log.txt` | host sequence | the mismatch log entries read over SPI, seven words each in hex |
 
@@ -50,3 +53,286 @@ One line per TLP, in the order its last beat crossed the pins.
 
 `<dir>` is `D` for a TLP from the image to the endpoint and `U` for one from
 the endpoint to the image. Numbers after `<time_ps>` are hex.
+
+## Endpoint model
+
+`tb/top/endpoint_model.v` plays the emulator on the link pins of `trace_top`.
+It makes `emu_clk` itself, 50 MHz with the `F` offset and a triangle drift of
+`+endpoint_drift_period_ps` (100 us by default), and a `K` line stops the clock
+low. Without `+endpoint_script` only the clock runs and every other pin stays
+low, as in the capture cases. `C` and `F` lines at the top of the script take
+effect at once, and the first action line waits until the host sequence's
+`replay` command starts the endpoint. A negative `F` field is written with a
+minus sign (`F 64 -a`).
+
+The model's outputs change 2 ns after its rising clock edge, and it samples the
+image's outputs on the edge. While `emu_rst_n` or `emu_link_rst_n_o` is low it
+drops the TLP in flight in both directions and every credit. Once both are
+high it returns the `C` credits one a cycle, and after that one credit per TLP
+from the image as its last beat arrives. With `hold` 1 a non-posted credit
+waits until none of its own reads is outstanding. TLPs of `S` lines leave in
+script order, except that a non-posted request or a completion without credit
+is passed by the TLPs behind it. A posted TLP without credit holds everything
+behind it. A read (`kind` 2) takes the lowest free tag and is complete when
+completions have carried every byte it asked for, or on a completion with an
+error status. `R` holds `emu_rst_n` low for 32 cycles, and `X` forces the core
+test reset for 160 ns.
+
+The model checks the image's side of the link and counts every violation in
+`endpoint_errors`, which fails the run:
+
+| Check | Rule |
+|---|---|
+| framing | a TLP from the image has exactly two beats per DW its header declares and `last` on the final beat |
+| credits | the image starts a TLP of a class only while it holds a credit that the model returned |
+| grant | the image never gives the model more credits than its buffers hold (3, 8 and 3), and no credit of class 3 |
+| link reset | `emu_link_rst_n_o` stays low for at least 16 `emu_clk` cycles |
+| completions | a completion to the model carries the tag of an outstanding read and a byte count equal to the bytes still outstanding |
+| unknown pins | `emu_tx_valid_o` and `emu_rx_credit_o` are never unknown while the link is up |
+
+The model adds its figures to `summary.txt` (`endpoint_errors`,
+`endpoint_finished`, TLP counts each way, link resets seen, outstanding reads
+and more). It finishes once the `E` line is reached and its queue has gone
+out.
+
+| Plusarg | Default | Meaning |
+|---|---|---|
+| `endpoint_script` | none | the script, which also makes the model active |
+| `link_log` | `link.log` | the link log |
+| `endpoint_drift_period_ps` | 100,000,000 | period of the clock's triangle drift |
+| `endpoint_gap_percent` | 0 | share of cycles in which `valid` drops inside a TLP |
+| `endpoint_seed` | 1 | seed for those gaps |
+
+## Replay cases at the top level
+
+A case of `tests/cases/top/` with a `[replay]` section runs a scenario.
+`tb/run_top.py` compiles it into the run folder, and `settings.txt` gives the
+ring source and the replay registers. For a capture, `down.tap` and `up.tap`
+become the traffic of taps A and B, and the host script captures both rings
+first. For images, both ring images are written with their check bits into
+`sram_load.txt`, which `sram_pair.v` loads through the models' back door
+(`+sram_load`) at the regions' bases, block 0 for ring A and block 1024 for
+ring B unless `region_a` or `region_b` says otherwise. The default host script
+then boots, programs blocks 8 and 9 on both regions and the block 10 settings,
+and runs `replay`, which drains the log into `log.txt` until replay stops.
+The endpoint starts its script right after the run bit is written, as an
+emulator that runs on its own would. With `endpoint_start = span` it starts
+only once `REPLAY_STATUS` shows the span found, which keeps an early first
+upstream TLP from meeting an empty scoreboard. The host reads `LOG_LEVEL`
+before every seven-word burst. A burst on an empty
+log reads zeros, but an entry that arrives before its word 6 is read is then
+removed unseen, as the first replay runs showed (3 entries read against a
+`LOG_WRITTEN` of 4).
+
+Besides the usual host and time base checks, the run is checked as follows:
+
+| Check | Passes when |
+|---|---|
+| endpoint model errors | `endpoint_errors` is 0 |
+| endpoint script finished | the model reached `E` and sent its queue |
+| ring images loaded | every word of both images went into the SRAM models |
+| `log.txt`, `link.log` written | both files exist |
+| mismatch log read whole | `log.txt` holds as many entries as `LOG_WRITTEN` counted |
+| `check_replay.py` | exit code 0, with the sent logs for a capture |
+| `check_order.py` | exit code 0, with the time base anchor of the run |
+
+## Unit testbenches of the link and the log
+
+`sh tb/unit/emu_link/run.sh` first runs the endpoint model against a pin stub
+that plays the image (`endpoint_selftest_tb.v`), once on good traffic and once
+for each rule above broken on purpose, and every broken rule must be caught.
+`emu_link_tb.v` then puts the model on the pins of `emu_link` and drives the
+engine's ports. It is run on a behavioral stand-in for the link
+(`emu_link_reference.v`), where it must pass and where each of three faults
+planted on the pins (a flipped data bit, a swallowed credit, a lost beat) must
+make it fail, and then on the RTL with two seeds. The tests cover traffic of
+every class both ways with `valid` and `ready` dropping, the credit limit, a
+posted TLP and a completion passing non-posted requests without credit, the
+posted count holding a read and a completion, framing errors and an extra
+credit from the emulator, freeze, `emu_clk` stopped in mid-traffic, `emu_ticks`,
+and a link reset by `emu_rst_n_i`, by the core domain alone and by the
+`emu_clk` domain alone, each in mid-traffic and followed by traffic on the
+first credits.
+
+`sh tb/unit/replay_log/run.sh` checks `replay_log` against register block 10
+and the mismatch log entry table: reset values, settings and their outputs,
+status bits, counters cleared when run rises, the packing of all seven words
+with the time base of the cycle that takes the entry, 512 entries and full,
+readout order, removal by word 6 only, empty reads, entries taken while the
+log is read, and a core reset with a register write and an entry in the first
+cycle after it. Three faults planted at its ports must each make it fail.
+
+## Compiling a scenario
+
+```
+python3 tb/replay/scenario.py tests/cases/replay/case1_posted_before_read.txt --out build/replay_tools/case1
+python3 tb/replay/scenario.py tests/cases/replay/*.txt --out build/replay_tools/cases
+```
+
+With several scenarios, each goes into a subfolder named after its case. The
+compiler prints where the rings come from and any warning, and writes the
+same notes into `settings.txt`.
+
+A scenario with a `span` or `gap` line is compiled into ring images (the
+bit-exact model's `ring-encode`, one unwrapped region starting at block 0),
+and every other scenario into tap traffic for a capture. Of the directed
+scenarios, `case2_gap` and `case2_span_start` use images. Stamps become
+10 ns ticks rounded up, and the sequence numbers of each link run from
+`--first-seq` (0 by default) in captured order.
+
+Replay covers the stamps from the later of the two rings' first stamps, so the
+compiler places the first records on purpose:
+
+* Without a `span` line, each ring gets a single-DW write to `0xfffc`
+  (`opener_down`, `opener_up`) 500 ns before the first TLP, with equal stamps.
+  Without them a capture that starts with an upstream read would replay from
+  the first downstream TLP and lose the read.
+* With a `span` line, the ring of the earliest TLP at or after the span starts
+  with that TLP, as after a wrap, and the other ring keeps its records from
+  before the span. If it has none, an opener before the span is added to it.
+* A `gap` line leaves the TLPs between its stamps out of that ring and puts a
+  loss event (reason 0) at the first stamp and a relock event at the second.
+  Downstream TLPs in the window of either ring are not issued, and upstream
+  ones are not matched.
+
+In ring images, both rings end with an end event 1 us after the last TLP.
+
+The endpoint script follows the capture. An upstream TLP waits for every host
+request captured before it that replay issues (`after_req`) and for the
+endpoint read whose captured completion came last before it, when replay
+answers that read from captured data (`after_read`). The endpoint answers only
+the requests it receives, so a completion whose request lies before the span
+or in a gap is not sent, and it sends the upstream TLPs of a gap window, which
+the capture lost but the endpoint did not. A read whose captured completion
+has no partner gets Unsupported Request after the hold timeout, and nothing
+waits for it. The endpoint actions are translated as follows.
+
+| Action | Script |
+|---|---|
+| `drop` | no `S` line, and nothing waits for a dropped read |
+| `delay` | the `delay` field of its first line |
+| `extra` | a copy with a new id right after the line of `LABEL2`, with its conditions |
+| `swap` | the later TLP moves in front of the earlier one, both with the earlier one's conditions (a completion keeps the arrival of its request) |
+| `corrupt` | the DW changed in every line of the TLP |
+| `split_reads` | every read in aligned pieces, and contiguous reads with nothing between them read as one range; each piece waits for the read before it (`after_read`) |
+| `stop_read` | the pieces of the first `BYTES` only |
+| `silent` | no completion for a host request to that address |
+| `read_early` | its lines move right after those of `LABEL2`, with its conditions |
+| `clock_stop`, `rst_pulse`, `reset_core` | `K`, `R`, `X` before the first upstream TLP captured after the stamp, `after_req` counting the host requests captured before it |
+
+Ids below the number of upstream TLPs are the TLP's index among them, and
+later pieces and copies take ids from there on.
+
+### `expect.txt`
+
+One statement a line, numbers in hex unless noted:
+
+| Line | Meaning |
+|---|---|
+| `case NAME` | the scenario |
+| `source capture` or `source image` | where the rings come from, which decides how stamps are checked |
+| `label LABEL DIR ORDER INDEX SEQ STAMP FMT_TYPE` | every captured TLP: `D` or `U`, its capture order and index in its direction (both decimal), its sequence number, stamp in ticks and Fmt and Type |
+| `log empty`, `log ordered` or `log counted` | the log stays empty, the `entry` lines list the whole log in order, or the order is free |
+| `entry CLASS LABEL [ARG]` | one entry naming the labelled TLP (`-` for none) |
+| `count CLASS N` | exactly N entries of the class (N decimal) |
+| `order A B` | `A` crosses the emulator link before `B` |
+
+In a counted log, every `entry` line needs an entry of its own, a class with a
+`count` line has exactly that many, and a class without one has exactly its
+`entry` lines.
+
+### `trace.txt`
+
+Header lines `case NAME`, `mps BYTES`, `stamp_error TICKS`, `span STAMP` (the
+first replayed stamp) and `gap RING FROM TO`, then one line per captured TLP
+in captured order:
+
+```
+T <order> <dir> <label> <seq> <stamp> <state> <of> <ndw> <dw0> ... <dw(ndw-1)>
+```
+
+`<order>`, `<of>` (the capture order of the request a completion answers, or
+`-`) and `<ndw>` are decimal, the rest hex. `<state>` is `replay`, `before`
+(before the span), `lost` (in a gap of its own ring) or `skipped` (in the gap
+window of the other ring).
+
+## Checking a run
+
+```
+python3 tb/replay/check_replay.py log.txt expect.txt [--sent-a sent_a.log --sent-b sent_b.log]
+python3 tb/replay/check_order.py trace.txt link.log log.txt --expect expect.txt [--time-anchor PS TICKS]
+```
+
+`check_replay.py` decodes each entry by the mismatch log entry table and
+compares its class, its argument where the `entry` line gives one, and the TLP
+it names: direction, sequence number, Fmt and Type, good record status and
+stamp. Image stamps must be exact. Capture stamps are taken from the sent logs
+(the record at the label's index in its direction) within the stamp error of
+3 ticks, and without sent logs they must share one offset from the compiled
+stamps within 3 ticks. It lists every difference and exits with 0 only on a
+full match.
+
+`check_order.py` replays the link log against the captured trace and reports
+each rule on its own line:
+
+| Rule | Checked on the link |
+|---|---|
+| framing | each TLP has the DWs its header declares |
+| host requests in captured order | posted and non-posted requests each in captured order, equal to the captured ones except the tag, all of them unless the log holds `LINK_RESET` or `RECORD_BAD` with status 3, which stop replay |
+| rule 2 | a host request crosses only after every upstream TLP captured more than the stamp error before it has crossed or is logged as retired |
+| reads after earlier posted writes | a non-posted request crosses after every host posted request captured before it |
+| rule 3 | a completion crosses after every host posted request captured before the captured completion its bytes come from |
+| completion fields and data | tag and requester ID of an open emulated read, byte count, lower address, completer ID and every byte against the captured read that serves it |
+| completion splits | at most the maximum payload, and each completion ends at the builder's first boundary (read end, captured split point, 512-byte read list entry, or the last 64-byte boundary within the maximum payload) |
+| every emulated read answered | every byte, or an error status where no captured read holds the bytes or the log holds `READ_UNSUPPORTED` for its tag |
+| order lines | the `order` lines of `expect.txt` |
+
+An upstream posted TLP counts as crossed when a TLP with equal compared fields
+arrives, taking the oldest such captured TLP that the log does not retire. An
+endpoint completion counts once every byte of it has arrived under the tag of
+its request, and an endpoint read at the first emulated read that claims one
+of its DWs. The DWs of an emulated read are served by the oldest captured
+read that covers each DW and has not served it, or else by a captured read
+that the log retired (a late read). Retirements come from `POSTED_MISMATCH`,
+`POSTED_MISSING`, `POSTED_TIMEOUT`, `CPL_TIMEOUT`, `CPL_MISMATCH`,
+`READ_TIMEOUT` and `READ_PARTIAL` entries. Without `--time-anchor` they count
+at any time, and with it only from the replay time of the entry on. Upstream
+completions with no partner count as retired at loading, and entries before a
+gap as retired after it.
+
+## Random scenarios
+
+```
+python3 tb/replay/gen_random.py --seed 1 --out build/replay_tools/random1.txt [--tlps 20000] [--faithful]
+```
+
+The generator plays a driver and a DMA engine: a doorbell, a descriptor fetch
+with its split completion, buffer reads of 64 to 2,048 bytes with completions
+split at 64, 128 or 256 bytes, buffer writes in chunks of up to 512 bytes, a
+status write-back, an MSI, one to three status polls and sometimes an
+interrupt mask write, in batches until it has the TLPs asked for. Every few
+batches it injects one deviation, the least used kind first: a corrupted
+posted payload or poll completion, a dropped posted write, poll completion or
+read, an extra or swapped write, a delay below a third of the timeout, a read
+stopped halfway, a read sent early, and a clock stop. The endpoint also
+re-splits its reads at 256 bytes, never answers a second status register, and
+pulses its link reset near the end (`--reset core` resets the image's core
+domain instead). Each deviation is placed where its log
+entry is certain, so a dropped or swapped write is followed by two posted
+writes that no host request holds back. The log is counted, because timeouts
+land later than the entries around them, and arrivals that match nothing are
+expected with `-`, because their entry names the scoreboard head. Timeouts
+are kept below 24, since every timed-out tag stays in quarantine and past 31
+of them replay would start recycling tags.
+
+## Unit tests
+
+```
+python3 -m unittest discover -s tb/replay -p 'test_*.py'
+```
+
+The tests compile every directed scenario, decode the ring images back with
+the model, and run both checkers on good and bad inputs. The ordering checker
+gets a link log that follows the capture exactly, which passes, and reordered,
+dropped and edited copies of it, which fail on the rule they break. Files go
+to `build/replay_tools/unit/`.
