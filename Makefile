@@ -67,7 +67,9 @@ four-state:
 	$(PYTHON) tb/run_top.py xcheck --sim icarus
 
 COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss r6_sram_reset \
-                  r12_blocks r15_rx_reset r17_filter r18_time_wrap core_reset emu_reset ecc
+                  r12_blocks r15_rx_reset r17_filter r18_time_wrap core_reset emu_reset ecc \
+                  invalid_code sram_dead region_admission eye_scan \
+                  replay_capture replay_images replay_images_span
 
 coverage:
 	$(PYTHON) tb/run_top.py --coverage $(COVERAGE_CASES)
