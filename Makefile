@@ -29,7 +29,7 @@ unit-test:
 	sh tb/unit/run_all.sh
 
 top-smoke:
-	$(PYTHON) tb/run_top.py smoke
+	$(PYTHON) tb/run_top.py smoke replay_images_span
 
 synth: $(BUILD)/synth/trace_top.json
 

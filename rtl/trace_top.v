@@ -612,16 +612,50 @@ module trace_top (
     );
 
     // ring checkers
-    // During replay the engine and the checker both take each beat, so a beat
-    // leaves the decompressor only when both are ready.
+    // During replay the engine and the checker both take each beat, each at
+    // its own time. A flag per consumer remembers that it has taken the beat,
+    // and the beat leaves the decompressor once both have it, so neither sees
+    // its valid drop before it takes the beat.
     wire replay_active;
     wire replay_a_ready;
     wire replay_b_ready;
     wire checker_a_ready;
     wire checker_b_ready;
+    reg  engine_a_took;
+    reg  engine_b_took;
+    reg  checker_a_took;
+    reg  checker_b_took;
 
-    assign outa_ready = checker_a_ready && (!replay_active || replay_a_ready);
-    assign outb_ready = checker_b_ready && (!replay_active || replay_b_ready);
+    wire engine_a_valid = outa_valid && replay_active && !engine_a_took;
+    wire engine_b_valid = outb_valid && replay_active && !engine_b_took;
+    wire checker_a_valid = outa_valid && !checker_a_took;
+    wire checker_b_valid = outb_valid && !checker_b_took;
+    wire engine_a_take = engine_a_valid && replay_a_ready;
+    wire engine_b_take = engine_b_valid && replay_b_ready;
+    wire checker_a_take = checker_a_valid && checker_a_ready;
+    wire checker_b_take = checker_b_valid && checker_b_ready;
+
+    assign outa_ready = (!replay_active || engine_a_took || engine_a_take) &&
+                        (checker_a_took || checker_a_take);
+    assign outb_ready = (!replay_active || engine_b_took || engine_b_take) &&
+                        (checker_b_took || checker_b_take);
+
+    always @(posedge core_clk) begin
+        if (core_rst || (outa_valid && outa_ready)) begin
+            engine_a_took <= 1'b0;
+            checker_a_took <= 1'b0;
+        end else begin
+            engine_a_took <= engine_a_took || engine_a_take;
+            checker_a_took <= checker_a_took || checker_a_take;
+        end
+        if (core_rst || (outb_valid && outb_ready)) begin
+            engine_b_took <= 1'b0;
+            checker_b_took <= 1'b0;
+        end else begin
+            engine_b_took <= engine_b_took || engine_b_take;
+            checker_b_took <= checker_b_took || checker_b_take;
+        end
+    end
 
     reg check_a_run_last;
     reg check_b_run_last;
@@ -645,7 +679,7 @@ module trace_top (
         .core_clk(core_clk),
         .core_rst(core_rst),
         .clear(check_a_run && !check_a_run_last),
-        .rec_valid(outa_valid && (!replay_active || replay_a_ready)),
+        .rec_valid(checker_a_valid),
         .rec_ready(checker_a_ready),
         .rec_beat(outa_beat),
         .rec_header(outa_header),
@@ -671,7 +705,7 @@ module trace_top (
         .core_clk(core_clk),
         .core_rst(core_rst),
         .clear(check_b_run && !check_b_run_last),
-        .rec_valid(outb_valid && (!replay_active || replay_b_ready)),
+        .rec_valid(checker_b_valid),
         .rec_ready(checker_b_ready),
         .rec_beat(outb_beat),
         .rec_header(outb_header),
@@ -924,7 +958,7 @@ module trace_top (
         .count_issued(count_issued),
         .count_matched(count_matched),
         .count_built(count_built),
-        .a_valid(outa_valid && checker_a_ready),
+        .a_valid(engine_a_valid),
         .a_ready(replay_a_ready),
         .a_beat(outa_beat),
         .a_header(outa_header),
@@ -936,7 +970,7 @@ module trace_top (
         .a_event(outa_event),
         .a_event_arg(outa_event_arg),
         .a_stream_done(check_a_done),
-        .b_valid(outb_valid && checker_b_ready),
+        .b_valid(engine_b_valid),
         .b_ready(replay_b_ready),
         .b_beat(outb_beat),
         .b_header(outb_header),

@@ -1,0 +1,886 @@
+// Replay subsystem testbench: engine, link and log fed from record stream files
+`timescale 1ps/1ps
+
+module replay_subsystem_tb;
+
+    localparam CORE_PERIOD_PS = 10000;
+
+    localparam [13:0] REPLAY_CONTROL = 14'h2800;
+    localparam [13:0] REPLAY_STATUS  = 14'h2801;
+    localparam [13:0] REPLAY_TIMEOUT = 14'h2802;
+    localparam [13:0] REPLAY_TAGS    = 14'h2803;
+    localparam [13:0] REPLAY_MPS     = 14'h2804;
+    localparam [13:0] UNPAIRED       = 14'h2808;
+    localparam [13:0] LOG_WORD0      = 14'h2810;
+
+    // Clocks and resets
+    reg core_clk = 1'b0;
+    always #(CORE_PERIOD_PS / 2) core_clk = ~core_clk;
+
+    reg board_rst = 1'b1;
+    initial #(20 * CORE_PERIOD_PS) board_rst = 1'b0;
+
+    wire emu_clk;
+    wire emu_rst_n;
+    wire core_reset_request;
+    wire core_rst;
+    wire emu_rst;
+
+    reset_sync core_reset_sync (
+        .clock(core_clk),
+        .async_reset(board_rst | core_reset_request),
+        .reset(core_rst)
+    );
+
+    reset_sync emu_reset_sync (
+        .clock(emu_clk),
+        .async_reset(board_rst | ~emu_rst_n),
+        .reset(emu_rst)
+    );
+
+    // Time base, one tick per core_clk cycle
+    reg [47:0] time_now = 48'd0;
+    reg [63:0] anchor_ps = 64'd0;
+
+    always @(posedge core_clk) begin
+        time_now <= time_now + 48'd1;
+        if (time_now == 48'd0)
+            anchor_ps <= $time;
+    end
+
+    // Register bus, registered once on its way to block 10 as in the image
+    reg        reg_write = 1'b0;
+    reg        reg_read = 1'b0;
+    reg [13:0] reg_addr = 14'd0;
+    reg [31:0] reg_wdata = 32'd0;
+
+    reg        bus_r_write = 1'b0;
+    reg        bus_r_read = 1'b0;
+    reg [13:0] bus_r_addr;
+    reg [31:0] bus_r_wdata;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            bus_r_write <= 1'b0;
+            bus_r_read <= 1'b0;
+        end else begin
+            bus_r_write <= reg_write;
+            bus_r_read <= reg_read;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        bus_r_addr <= reg_addr;
+        bus_r_wdata <= reg_wdata;
+    end
+
+    // Run bit as the register file passes it on, no region is ever refused here
+    wire replay_request;
+    wire replay_refused = 1'b0;
+    reg  replay_active;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            replay_active <= 1'b0;
+        else
+            replay_active <= replay_request && !replay_refused;
+    end
+
+    // Record streams
+    wire         a_valid;
+    wire         a_ready;
+    wire [1:0]   a_beat;
+    wire [127:0] a_header;
+    wire [47:0]  a_stamp;
+    wire [11:0]  a_seq;
+    wire         a_header_only;
+    wire [31:0]  a_data;
+    wire [1:0]   a_status;
+    wire [2:0]   a_event;
+    wire [15:0]  a_event_arg;
+    wire         a_stream_done;
+    wire [31:0]  a_beats;
+    wire [31:0]  a_lines;
+    wire         a_file_error;
+
+    wire         b_valid;
+    wire         b_ready;
+    wire [1:0]   b_beat;
+    wire [127:0] b_header;
+    wire [47:0]  b_stamp;
+    wire [11:0]  b_seq;
+    wire         b_header_only;
+    wire [31:0]  b_data;
+    wire [1:0]   b_status;
+    wire [2:0]   b_event;
+    wire [15:0]  b_event_arg;
+    wire         b_stream_done;
+    wire [31:0]  b_beats;
+    wire [31:0]  b_lines;
+    wire         b_file_error;
+
+    record_source #(.PLUSARG("ring_a=%s"), .SEED_OFFSET(11)) source_a (
+        .clk(core_clk),
+        .rst(core_rst),
+        .run(replay_active),
+        .valid(a_valid),
+        .ready(a_ready),
+        .beat(a_beat),
+        .header(a_header),
+        .stamp(a_stamp),
+        .seq(a_seq),
+        .header_only(a_header_only),
+        .data(a_data),
+        .status(a_status),
+        .event_code(a_event),
+        .event_arg(a_event_arg),
+        .done(a_stream_done),
+        .beats_taken(a_beats),
+        .lines_read(a_lines),
+        .file_error(a_file_error)
+    );
+
+    record_source #(.PLUSARG("ring_b=%s"), .SEED_OFFSET(23)) source_b (
+        .clk(core_clk),
+        .rst(core_rst),
+        .run(replay_active),
+        .valid(b_valid),
+        .ready(b_ready),
+        .beat(b_beat),
+        .header(b_header),
+        .stamp(b_stamp),
+        .seq(b_seq),
+        .header_only(b_header_only),
+        .data(b_data),
+        .status(b_status),
+        .event_code(b_event),
+        .event_arg(b_event_arg),
+        .done(b_stream_done),
+        .beats_taken(b_beats),
+        .lines_read(b_lines),
+        .file_error(b_file_error)
+    );
+
+    // Emulator pins
+    wire        emu_link_rst_n;
+    wire [15:0] emu_tx_data;
+    wire        emu_tx_valid;
+    wire        emu_tx_last;
+    wire        emu_tx_credit;
+    wire [1:0]  emu_tx_credit_class;
+    wire [15:0] emu_rx_data;
+    wire        emu_rx_valid;
+    wire        emu_rx_last;
+    wire        emu_rx_credit;
+    wire [1:0]  emu_rx_credit_class;
+
+    reg         endpoint_start = 1'b0;
+    wire        endpoint_finished;
+    wire [31:0] endpoint_errors;
+
+    endpoint_model endpoint (
+        .emu_clk(emu_clk),
+        .start(endpoint_start),
+        .host_rst_n(1'b1),
+        .emu_rst_n(emu_rst_n),
+        .emu_link_rst_n(emu_link_rst_n),
+        .emu_tx_data(emu_tx_data),
+        .emu_tx_valid(emu_tx_valid),
+        .emu_tx_last(emu_tx_last),
+        .emu_tx_credit(emu_tx_credit),
+        .emu_tx_credit_class(emu_tx_credit_class),
+        .emu_rx_data(emu_rx_data),
+        .emu_rx_valid(emu_rx_valid),
+        .emu_rx_last(emu_rx_last),
+        .emu_rx_credit(emu_rx_credit),
+        .emu_rx_credit_class(emu_rx_credit_class),
+        .core_reset_request(core_reset_request),
+        .finished(endpoint_finished),
+        .errors(endpoint_errors)
+    );
+
+    // Emulator link
+    wire [127:0] emu_link_check;
+    wire        txp_valid;
+    wire [31:0] txp_data;
+    wire        txp_last;
+    wire        txp_room;
+    wire        txn_valid;
+    wire [31:0] txn_data;
+    wire        txn_last;
+    wire [15:0] txn_posted_count;
+    wire        txn_room;
+    wire        txc_valid;
+    wire [31:0] txc_data;
+    wire        txc_last;
+    wire [15:0] txc_posted_count;
+    wire        txc_room;
+    wire        rxp_valid;
+    wire [31:0] rxp_data;
+    wire        rxp_last;
+    wire        rxp_ready;
+    wire        rxn_valid;
+    wire [31:0] rxn_data;
+    wire        rxn_last;
+    wire        rxn_ready;
+    wire        rxc_valid;
+    wire [31:0] rxc_data;
+    wire        rxc_last;
+    wire        rxc_ready;
+    wire        log_full;
+    wire        link_up;
+    wire        link_reset_pulse;
+    wire        framing_error_pulse;
+    wire        credit_error_pulse;
+    wire [1:0]  emu_ticks;
+
+    // A run bit that falls resets the link for 16 cycles
+    reg       replay_active_last;
+    reg [4:0] replay_stop_timer;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            replay_active_last <= 1'b0;
+            replay_stop_timer <= 5'd0;
+        end else begin
+            replay_active_last <= replay_active;
+            if (replay_active_last && !replay_active)
+                replay_stop_timer <= 5'd16;
+            else if (replay_stop_timer != 5'd0)
+                replay_stop_timer <= replay_stop_timer - 5'd1;
+        end
+    end
+
+    emu_link emulator_link (
+        .emu_clk(emu_clk),
+        .emu_rst(emu_rst),
+        .core_clk(core_clk),
+        .core_rst(core_rst),
+        .link_reset_async(board_rst | core_rst | (replay_stop_timer != 5'd0)),
+        .emu_rst_n_i(emu_rst_n),
+        .emu_link_rst_n_o(emu_link_rst_n),
+        .emu_rx_data_i(emu_rx_data),
+        .emu_rx_valid_i(emu_rx_valid),
+        .emu_rx_last_i(emu_rx_last),
+        .emu_rx_credit_o(emu_rx_credit),
+        .emu_rx_credit_class_o(emu_rx_credit_class),
+        .emu_tx_data_o(emu_tx_data),
+        .emu_tx_valid_o(emu_tx_valid),
+        .emu_tx_last_o(emu_tx_last),
+        .emu_tx_credit_i(emu_tx_credit),
+        .emu_tx_credit_class_i(emu_tx_credit_class),
+        .txp_valid(txp_valid),
+        .txp_data(txp_data),
+        .txp_last(txp_last),
+        .txp_room(txp_room),
+        .txn_valid(txn_valid),
+        .txn_data(txn_data),
+        .txn_last(txn_last),
+        .txn_posted_count(txn_posted_count),
+        .txn_room(txn_room),
+        .txc_valid(txc_valid),
+        .txc_data(txc_data),
+        .txc_last(txc_last),
+        .txc_posted_count(txc_posted_count),
+        .txc_room(txc_room),
+        .rxp_valid(rxp_valid),
+        .rxp_data(rxp_data),
+        .rxp_last(rxp_last),
+        .rxp_ready(rxp_ready),
+        .rxn_valid(rxn_valid),
+        .rxn_data(rxn_data),
+        .rxn_last(rxn_last),
+        .rxn_ready(rxn_ready),
+        .rxc_valid(rxc_valid),
+        .rxc_data(rxc_data),
+        .rxc_last(rxc_last),
+        .rxc_ready(rxc_ready),
+        .freeze(log_full),
+        .link_up(link_up),
+        .link_reset_pulse(link_reset_pulse),
+        .framing_error_pulse(framing_error_pulse),
+        .credit_error_pulse(credit_error_pulse),
+        .emu_ticks(emu_ticks),
+        .link_check(emu_link_check)
+    );
+
+    // Replay engine and mismatch log
+    wire [31:0] replay_timeout;
+    wire        replay_tags_256;
+    wire [1:0]  replay_mps;
+    wire [1:0]  replay_compare_mask;
+    wire        replay_running;
+    wire        replay_done;
+    wire        replay_link_reset_stop;
+    wire        replay_span_found;
+    wire        count_unpaired;
+    wire        count_gap_discard;
+    wire        count_issued;
+    wire        count_matched;
+    wire        count_built;
+    wire        log_valid;
+    wire        log_ready;
+    wire [31:0] log_word0;
+    wire [31:0] log_word1;
+    wire [47:0] log_stamp;
+    wire [31:0] log_expected;
+    wire [31:0] log_actual;
+    wire        log_not_empty;
+    wire [31:0] replay_rdata;
+
+    replay_engine replay (
+        .core_clk(core_clk),
+        .core_rst(core_rst),
+        .run(replay_active),
+        .timeout(replay_timeout),
+        .tags_256(replay_tags_256),
+        .mps(replay_mps),
+        .compare_mask(replay_compare_mask),
+        .running(replay_running),
+        .done(replay_done),
+        .link_reset_stop(replay_link_reset_stop),
+        .span_found(replay_span_found),
+        .count_unpaired(count_unpaired),
+        .count_gap_discard(count_gap_discard),
+        .count_issued(count_issued),
+        .count_matched(count_matched),
+        .count_built(count_built),
+        .a_valid(a_valid),
+        .a_ready(a_ready),
+        .a_beat(a_beat),
+        .a_header(a_header),
+        .a_stamp(a_stamp),
+        .a_seq(a_seq),
+        .a_header_only(a_header_only),
+        .a_data(a_data),
+        .a_status(a_status),
+        .a_event(a_event),
+        .a_event_arg(a_event_arg),
+        .a_stream_done(a_stream_done),
+        .b_valid(b_valid),
+        .b_ready(b_ready),
+        .b_beat(b_beat),
+        .b_header(b_header),
+        .b_stamp(b_stamp),
+        .b_seq(b_seq),
+        .b_header_only(b_header_only),
+        .b_data(b_data),
+        .b_status(b_status),
+        .b_event(b_event),
+        .b_event_arg(b_event_arg),
+        .b_stream_done(b_stream_done),
+        .txp_valid(txp_valid),
+        .txp_data(txp_data),
+        .txp_last(txp_last),
+        .txp_room(txp_room),
+        .txn_valid(txn_valid),
+        .txn_data(txn_data),
+        .txn_last(txn_last),
+        .txn_posted_count(txn_posted_count),
+        .txn_room(txn_room),
+        .txc_valid(txc_valid),
+        .txc_data(txc_data),
+        .txc_last(txc_last),
+        .txc_posted_count(txc_posted_count),
+        .txc_room(txc_room),
+        .rxp_valid(rxp_valid),
+        .rxp_data(rxp_data),
+        .rxp_last(rxp_last),
+        .rxp_ready(rxp_ready),
+        .rxn_valid(rxn_valid),
+        .rxn_data(rxn_data),
+        .rxn_last(rxn_last),
+        .rxn_ready(rxn_ready),
+        .rxc_valid(rxc_valid),
+        .rxc_data(rxc_data),
+        .rxc_last(rxc_last),
+        .rxc_ready(rxc_ready),
+        .link_up(link_up),
+        .link_reset_pulse(link_reset_pulse),
+        .framing_error_pulse(framing_error_pulse),
+        .credit_error_pulse(credit_error_pulse),
+        .emu_ticks(emu_ticks),
+        .log_full(log_full),
+        .log_valid(log_valid),
+        .log_ready(log_ready),
+        .log_word0(log_word0),
+        .log_word1(log_word1),
+        .log_stamp(log_stamp),
+        .log_expected(log_expected),
+        .log_actual(log_actual)
+    );
+
+    replay_log mismatch_log (
+        .core_clk(core_clk),
+        .core_rst(core_rst),
+        .reg_select(bus_r_addr[13:10] == 4'd10),
+        .reg_write(bus_r_write),
+        .reg_read(bus_r_read),
+        .reg_addr(bus_r_addr[9:0]),
+        .reg_wdata(bus_r_wdata),
+        .reg_rdata(replay_rdata),
+        .replay_run(replay_request),
+        .replay_timeout(replay_timeout),
+        .replay_tags_256(replay_tags_256),
+        .replay_mps(replay_mps),
+        .replay_compare_mask(replay_compare_mask),
+        .status_running(replay_running),
+        .status_done(replay_done),
+        .status_link_reset(replay_link_reset_stop),
+        .status_span_found(replay_span_found),
+        .status_link_up(link_up),
+        .status_region_refused(replay_refused),
+        .count_unpaired(count_unpaired),
+        .count_gap_discard(count_gap_discard),
+        .count_issued(count_issued),
+        .count_matched(count_matched),
+        .count_built(count_built),
+        .time_now(time_now),
+        .log_valid(log_valid),
+        .log_ready(log_ready),
+        .log_word0(log_word0),
+        .log_word1(log_word1),
+        .log_stamp(log_stamp),
+        .log_expected(log_expected),
+        .log_actual(log_actual),
+        .log_full(log_full),
+        .log_not_empty(log_not_empty)
+    );
+
+`ifdef WAVES
+    initial begin
+        $dumpfile("waves.fst");
+        $dumpvars(0, replay_subsystem_tb);
+    end
+`endif
+
+    // Link and log activity for the summary
+    integer link_resets_seen = 0;
+    integer framing_errors_seen = 0;
+    integer credit_errors_seen = 0;
+    integer log_full_cycles = 0;
+    integer issued_seen = 0;
+    integer matched_seen = 0;
+    integer built_seen = 0;
+    integer core_resets_seen = 0;
+    reg     running_seen = 1'b0;
+    reg     core_rst_last = 1'b1;
+    reg [63:0] progress_ps = 64'd0;
+
+    always @(posedge core_clk) begin
+        if (link_reset_pulse)
+            link_resets_seen = link_resets_seen + 1;
+        if (framing_error_pulse)
+            framing_errors_seen = framing_errors_seen + 1;
+        if (credit_error_pulse)
+            credit_errors_seen = credit_errors_seen + 1;
+        if (log_full)
+            log_full_cycles = log_full_cycles + 1;
+        if (count_issued)
+            issued_seen = issued_seen + 1;
+        if (count_matched)
+            matched_seen = matched_seen + 1;
+        if (count_built)
+            built_seen = built_seen + 1;
+        if (replay_running)
+            running_seen = 1'b1;
+        if ((a_valid && a_ready) || (b_valid && b_ready) || (log_valid && log_ready) || emu_tx_valid ||
+                emu_rx_valid || count_issued || count_matched || count_built)
+            progress_ps = $time;
+        if (core_rst && !core_rst_last && !board_rst)
+            core_resets_seen = core_resets_seen + 1;
+        core_rst_last = core_rst;
+    end
+
+    // Register access at the pace of the host's SPI frames
+    integer access_gap;
+
+    task bus_write;
+        input [13:0] address;
+        input [31:0] value;
+        begin
+            @(posedge core_clk);
+            reg_write <= 1'b1;
+            reg_addr <= address;
+            reg_wdata <= value;
+            @(posedge core_clk);
+            reg_write <= 1'b0;
+            repeat (access_gap) @(posedge core_clk);
+        end
+    endtask
+
+    // Block 10 returns data in the cycle after the strobe reaches it, and the
+    // register file takes it at the next edge, as we do here.
+    reg        bus_r_read_last = 1'b0;
+    reg [31:0] read_value = 32'd0;
+    reg [31:0] reads_done = 32'd0;
+
+    always @(posedge core_clk) begin
+        bus_r_read_last <= bus_r_read;
+        if (bus_r_read_last) begin
+            read_value <= replay_rdata;
+            reads_done <= reads_done + 32'd1;
+        end
+    end
+
+    task bus_read;
+        input  [13:0] address;
+        output [31:0] value;
+        reg    [31:0] reads_before;
+        begin
+            @(posedge core_clk);
+            reads_before = reads_done;
+            reg_read <= 1'b1;
+            reg_addr <= address;
+            @(posedge core_clk);
+            reg_read <= 1'b0;
+            wait (reads_done != reads_before);
+            value = read_value;
+            repeat (access_gap) @(posedge core_clk);
+        end
+    endtask
+
+    // Host sequence
+    integer    setting_timeout;
+    integer    setting_tags;
+    integer    setting_mps;
+    integer    poll_gap;
+    integer    wait_us;
+    integer    idle_us;
+    reg        stuck;
+    integer    log_file;
+    integer    summary_file;
+    integer    log_entries;
+    integer    word_index;
+    reg [63:0] deadline_ps;
+    reg [63:0] start_ps;
+    reg [63:0] over_ps;
+    reg [31:0] status;
+    reg [31:0] entry [0:6];
+    reg [31:0] readback_tags;
+    reg [31:0] readback_mps;
+    reg [31:0] counters [0:6];
+    reg        seen_running;
+    reg        replay_over;
+    reg        log_empty;
+    reg [8*256-1:0] log_name;
+    reg [8*256-1:0] summary_name;
+
+    task drain_log;
+        begin
+            log_empty = 1'b0;
+            while (!log_empty) begin
+                bus_read(LOG_WORD0, entry[0]);
+                if (entry[0][31:26] == 6'd0) begin
+                    log_empty = 1'b1;
+                end else begin
+                    for (word_index = 1; word_index < 7; word_index = word_index + 1)
+                        bus_read(LOG_WORD0 + word_index[13:0], entry[word_index]);
+                    $fwrite(log_file, "%08h %08h %08h %08h %08h %08h %08h\n", entry[0], entry[1], entry[2],
+                            entry[3], entry[4], entry[5], entry[6]);
+                    log_entries = log_entries + 1;
+                    progress_ps = $time;
+                end
+            end
+        end
+    endtask
+
+    initial begin
+        if (!$value$plusargs("timeout=%d", setting_timeout)) setting_timeout = 20000;
+        if (!$value$plusargs("tags=%d", setting_tags)) setting_tags = 32;
+        if (!$value$plusargs("mps=%d", setting_mps)) setting_mps = 512;
+        if (!$value$plusargs("access_gap=%d", access_gap)) access_gap = 320;
+        if (!$value$plusargs("poll_gap=%d", poll_gap)) poll_gap = 640;
+        if (!$value$plusargs("wait_us=%d", wait_us)) wait_us = 20000;
+        if (!$value$plusargs("idle_us=%d", idle_us)) idle_us = 3000;
+        if (!$value$plusargs("log=%s", log_name)) log_name = "log.txt";
+        if (!$value$plusargs("summary=%s", summary_name)) summary_name = "summary.txt";
+        log_file = $fopen(log_name, "w");
+        log_entries = 0;
+        seen_running = 1'b0;
+        replay_over = 1'b0;
+        stuck = 1'b0;
+        status = 32'd0;
+
+        wait (!board_rst);
+        wait (!core_rst);
+        repeat (10) @(posedge core_clk);
+
+        bus_write(REPLAY_TIMEOUT, setting_timeout);
+        bus_write(REPLAY_TAGS, setting_tags);
+        bus_write(REPLAY_MPS, setting_mps);
+        bus_read(REPLAY_TAGS, readback_tags);
+        bus_read(REPLAY_MPS, readback_mps);
+
+        endpoint_start = 1'b1;
+        bus_write(REPLAY_CONTROL, 32'd1);
+        start_ps = $time;
+        deadline_ps = $time + 64'd1000000 * wait_us;
+        // A run that has moved nothing for idle_us is given up as stuck.
+        while (!replay_over && !stuck && $time < deadline_ps) begin
+            bus_read(REPLAY_STATUS, status);
+            if (status[0] || status[1] || status[2])
+                seen_running = 1'b1;
+            replay_over = seen_running && !status[0];
+            drain_log;
+            if (!replay_over)
+                repeat (poll_gap) @(posedge core_clk);
+            stuck = $time - progress_ps > 64'd1000000 * idle_us && $time - start_ps > 64'd1000000 * idle_us;
+        end
+        over_ps = $time;
+
+        // Let the last TLPs on the link reach the link log
+        repeat (2000) @(posedge core_clk);
+        drain_log;
+        for (word_index = 0; word_index < 7; word_index = word_index + 1)
+            bus_read(UNPAIRED + word_index[13:0], counters[word_index]);
+        $fclose(log_file);
+
+        summary_file = $fopen(summary_name, "w");
+        $fwrite(summary_file, "replay_seen %0d\n", seen_running);
+        $fwrite(summary_file, "replay_over %0d\n", replay_over);
+        $fwrite(summary_file, "running_seen %0d\n", running_seen);
+        $fwrite(summary_file, "stuck %0d %0d\n", stuck, idle_us);
+        $fwrite(summary_file, "last_progress_ps %0d\n", progress_ps);
+        $fwrite(summary_file, "core_resets %0d\n", core_resets_seen);
+        $fwrite(summary_file, "replay_status %08h\n", status);
+        $fwrite(summary_file, "replay_start_ps %0d\n", start_ps);
+        $fwrite(summary_file, "replay_end_ps %0d\n", over_ps);
+        $fwrite(summary_file, "time_anchor %0d %0d\n", anchor_ps, 0);
+        $fwrite(summary_file, "readback_tags %0d\n", readback_tags);
+        $fwrite(summary_file, "readback_mps %0d\n", readback_mps);
+        $fwrite(summary_file, "log_entries %0d\n", log_entries);
+        $fwrite(summary_file, "log_full_cycles %0d\n", log_full_cycles);
+        $fwrite(summary_file, "counter_unpaired %0d\n", counters[0]);
+        $fwrite(summary_file, "counter_gap_discards %0d\n", counters[1]);
+        $fwrite(summary_file, "counter_issued %0d\n", counters[2]);
+        $fwrite(summary_file, "counter_matched %0d\n", counters[3]);
+        $fwrite(summary_file, "counter_built %0d\n", counters[4]);
+        $fwrite(summary_file, "counter_log_written %0d\n", counters[5]);
+        $fwrite(summary_file, "counter_log_level %0d\n", counters[6]);
+        $fwrite(summary_file, "pulses_issued %0d\n", issued_seen);
+        $fwrite(summary_file, "pulses_matched %0d\n", matched_seen);
+        $fwrite(summary_file, "pulses_built %0d\n", built_seen);
+        $fwrite(summary_file, "link_resets %0d\n", link_resets_seen);
+        $fwrite(summary_file, "link_framing_errors %0d\n", framing_errors_seen);
+        $fwrite(summary_file, "link_credit_errors %0d\n", credit_errors_seen);
+        $fwrite(summary_file, "stream_a %0d %0d %0d %0d\n", a_lines, a_beats, a_stream_done, a_file_error);
+        $fwrite(summary_file, "stream_b %0d %0d %0d %0d\n", b_lines, b_beats, b_stream_done, b_file_error);
+        endpoint.write_summary(summary_file);
+        $fclose(summary_file);
+        $display("replay %0s: status %08h, %0d log entries, %0d us", replay_over ? "over" :
+                 stuck ? "stuck" : "did not finish",
+                 status, log_entries, (over_ps - start_ps) / 1000000);
+        $finish;
+    end
+
+endmodule
+
+
+// One decompressor output, replayed from a record stream file with random stalls
+module record_source #(
+    parameter PLUSARG = "ring_a=%s",
+    parameter SEED_OFFSET = 0
+) (
+    input              clk,
+    input              rst,
+    input              run,
+    output reg         valid,
+    input              ready,
+    output reg [1:0]   beat,
+    output reg [127:0] header,
+    output reg [47:0]  stamp,
+    output reg [11:0]  seq,
+    output reg         header_only,
+    output reg [31:0]  data,
+    output reg [1:0]   status,
+    output reg [2:0]   event_code,
+    output reg [15:0]  event_arg,
+    output reg         done,
+    output reg [31:0]  beats_taken,
+    output reg [31:0]  lines_read,
+    output reg         file_error
+);
+
+    integer         file;
+    integer         stall_percent;
+    integer         stall_hold;
+    integer         drop_beats;
+    integer         seed;
+    integer         scan;
+    reg [8*256-1:0] name;
+    reg [8*160-1:0] line;
+    reg [8*64-1:0]  token;
+    reg [7:0]       kind;
+    reg [63:0]      field [0:6];
+    reg             loaded;
+    reg             ended;
+    reg             started;
+    reg             run_last;
+    reg             stalled;
+
+    // beat read ahead, moved to the outputs on a clock edge
+    reg [1:0]   next_beat;
+    reg [127:0] next_header;
+    reg [47:0]  next_stamp;
+    reg [11:0]  next_seq;
+    reg         next_header_only;
+    reg [31:0]  next_data;
+    reg [1:0]   next_status;
+    reg [2:0]   next_event;
+    reg [15:0]  next_event_arg;
+
+    initial begin
+        file = 0;
+        file_error = 1'b0;
+        if (!$value$plusargs("stall_percent=%d", stall_percent)) stall_percent = 30;
+        if (!$value$plusargs("stall_hold=%d", stall_hold)) stall_hold = 0;
+        if (!$value$plusargs("drop_beats=%d", drop_beats)) drop_beats = 15;
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        seed = seed * 7919 + SEED_OFFSET;
+        if ($value$plusargs(PLUSARG, name)) begin
+            file = $fopen(name, "r");
+            if (file == 0) begin
+                $display("TB ERROR record source: cannot open %0s", name);
+                file_error = 1'b1;
+            end
+        end else begin
+            $display("TB ERROR record source: no +%0s", PLUSARG);
+            file_error = 1'b1;
+        end
+    end
+
+    // first character of a token read with %s, which sits in its top byte
+    function [7:0] first_char;
+        input [8*64-1:0] text;
+        integer k;
+        begin
+            first_char = 8'd0;
+            for (k = 0; k < 64; k = k + 1)
+                if (text[8 * k +: 8] != 8'd0)
+                    first_char = text[8 * k +: 8];
+        end
+    endfunction
+
+    // next beat of the file, skipping comment lines
+    task load_next;
+        reg found;
+        begin
+            found = 1'b0;
+            while (!found && !ended) begin
+                token = 0;
+                scan = file == 0 ? 0 : $fscanf(file, "%s", token);
+                kind = first_char(token);
+                if (scan != 1) begin
+                    ended = 1'b1;
+                end else if (kind == "#") begin
+                    scan = $fgets(line, file);
+                end else begin
+                    lines_read = lines_read + 1;
+                    if (kind == "H") begin
+                        scan = $fscanf(file, "%h %h %h %h %h %h %h", field[0], field[1], field[2], field[3],
+                                       field[4], field[5], field[6]);
+                        found = scan == 7;
+                        next_beat = 2'd0;
+                        next_stamp = field[0][47:0];
+                        next_seq = field[1][11:0];
+                        next_header_only = field[2][0];
+                        next_header = {field[3][31:0], field[4][31:0], field[5][31:0], field[6][31:0]};
+                    end else if (kind == "P") begin
+                        scan = $fscanf(file, "%h", field[0]);
+                        found = scan == 1;
+                        next_beat = 2'd1;
+                        next_data = field[0][31:0];
+                    end else if (kind == "E") begin
+                        scan = $fscanf(file, "%h", field[0]);
+                        found = scan == 1;
+                        next_beat = 2'd2;
+                        next_status = field[0][1:0];
+                    end else if (kind == "V") begin
+                        scan = $fscanf(file, "%h %h %h", field[0], field[1], field[2]);
+                        found = scan == 3;
+                        next_beat = 2'd3;
+                        next_event = field[0][2:0];
+                        next_event_arg = field[1][15:0];
+                        next_stamp = field[2][47:0];
+                    end
+                    if (!found) begin
+                        $display("TB ERROR record source: unparsed line %0d of %0s", lines_read, name);
+                        file_error = 1'b1;
+                        ended = 1'b1;
+                    end
+                end
+            end
+            loaded = found;
+        end
+    endtask
+
+    initial begin
+        valid = 1'b0;
+        done = 1'b0;
+        loaded = 1'b0;
+        ended = 1'b0;
+        started = 1'b0;
+        run_last = 1'b0;
+        beats_taken = 0;
+        lines_read = 0;
+        beat = 2'd0;
+        header = 128'd0;
+        stamp = 48'd0;
+        seq = 12'd0;
+        header_only = 1'b0;
+        data = 32'd0;
+        status = 2'd0;
+        event_code = 3'd0;
+        event_arg = 16'd0;
+        next_beat = 2'd0;
+        next_header = 128'd0;
+        next_stamp = 48'd0;
+        next_seq = 12'd0;
+        next_header_only = 1'b0;
+        next_data = 32'd0;
+        next_status = 2'd0;
+        next_event = 3'd0;
+        next_event_arg = 16'd0;
+    end
+
+    // The stream starts once, at the first rise of the run bit, as a
+    // decompressor started with replay does. A core reset ends it for good.
+    // Valid may drop while a beat waits, as it does when the ring checker
+    // beside the engine is not ready, unless stall_hold keeps it up. Bit k of
+    // drop_beats lets valid drop while a beat of type k waits.
+    always @(posedge clk) begin
+        if (rst) begin
+            valid <= 1'b0;
+            done <= 1'b0;
+            run_last <= 1'b0;
+            if (started)
+                ended = 1'b1;
+            loaded = 1'b0;
+        end else begin
+            run_last <= run;
+            if (run && !run_last && !started) begin
+                started = 1'b1;
+                load_next;
+            end else if (valid && ready) begin
+                beats_taken <= beats_taken + 1;
+                load_next;
+            end
+            stalled = ({$random(seed)} % 100) < stall_percent;
+            if (valid && !ready && (stall_hold != 0 || !drop_beats[beat]))
+                stalled = 1'b0;
+            valid <= loaded && !stalled;
+            done <= started && ended && !loaded;
+            beat <= next_beat;
+            header <= next_header;
+            stamp <= next_stamp;
+            seq <= next_seq;
+            header_only <= next_header_only;
+            data <= next_data;
+            status <= next_status;
+            event_code <= next_event;
+            event_arg <= next_event_arg;
+        end
+    end
+
+endmodule
