@@ -210,6 +210,12 @@ entry (the head), with one held arrival:
    retires the head.
 4. Any other arrival is logged as ``POSTED_UNEXPECTED``.
 
+An arrival is judged only once the loader has loaded the head and the 16
+posted entries after it, has reached the end of the upstream stream, or has
+stopped on a full scoreboard or queue. Until then the arrival waits in the
+posted receive queue with its credit withheld, so an endpoint write that comes
+before its entry is loaded is not logged.
+
 While an arrival is held, the next arrival decides:
 
 * If it equals the posted entry after P (the continuation), every entry from
@@ -248,7 +254,8 @@ held back for want of a tag has to count as started. Otherwise the timeout
 that would free its tag never starts (trace 6, plant 8).
 
 Timers count ``emu_clk`` cycles up to ``REPLAY_TIMEOUT``, and they freeze
-while the emulator clock is stopped or the mismatch log is full. Entries whose
+while the emulator clock is stopped, while the mismatch log is full and while
+a posted arrival waits for its look-ahead window (Matching above). Entries whose
 timers start in the same cycle expire oldest first. An expired entry is logged
 (``POSTED_TIMEOUT``, ``CPL_TIMEOUT`` or ``READ_TIMEOUT``) and retired. A
 retired read retires its remaining bytes, and its captured completions count
@@ -640,7 +647,9 @@ An endpoint read is passed to ``replay_reads`` with its entry number on the
 captured host completion on the ``lc_*`` port, header and then payload DWs,
 once its pairing stamp has been passed, with the posted count of its capture
 position. ``replay_reads`` pairs it with its read list entry and pulses
-``unpaired`` when there is none.
+``unpaired`` when there is none. A completion whose requester ID and tag equal
+those of the read still waiting on ``rl_*`` is paired only after that read is
+loaded.
 
 ``replay_reads`` reports a read's first claim with ``read_matched_*`` and its
 retirement with ``read_retired_*``, both naming the entry. When the engine's
@@ -696,8 +705,16 @@ Its departures from the rules above are these:
   The other ring skips its records before the gap end.
 * Host requests leave with TD cleared and without their ECRC. A host write
   captured header only leaves with a zero payload.
-* An endpoint completion pairs with the last host request loaded with its tag,
-  whatever its requester ID.
+* An endpoint completion pairs with the oldest host request loaded with its
+  tag that is still open, whatever its requester ID. A request closes with its
+  last captured completion (the one that reaches its byte count). A request
+  loaded while an earlier one with the same tag is open queues behind it, and
+  otherwise it replaces the closed one.
+* The scoreboard takes at most 127 entries, so its tails never meet its head
+  when it is full.
+* For the posted hold, the loader counts as stopped once it has waited 32
+  cycles on a full scoreboard, compare buffer, queue or read list, or while it
+  drains a gap.
 * A completion arrival whose request has no captured completion loaded yet
   waits in its staging buffer, and the completion port stalls, until the
   loader adds an entry.

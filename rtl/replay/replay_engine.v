@@ -634,10 +634,60 @@ module replay_engine (
     wire [6:0]  cc_used = cc_write - cc_read;
     wire        a_room = a_kind == K_CPL ? (lc_free && !cc_hold && cc_used != 7'd64) :
                          (!queue_alloc && queue_used != 7'd64 && (a_kind != K_POSTED || pfifo_used <= 11'd892));
-    wire        b_room = !alloc_valid && sb_used != 8'd128 && buffer_used + {3'd0, b_payload} <= {1'b0, BUFFER_DWS} &&
+    // One entry stays unused, so the tails never alias the head of a full
+    // scoreboard.
+    wire        b_room = !alloc_valid && sb_used < 8'd127 && buffer_used + {3'd0, b_payload} <= {1'b0, BUFFER_DWS} &&
                          (b_kind != K_READ || !rl_valid_r);
     wire        a_outside = later(span_start, a_stamp) || (b_gone && later(a_stamp, b_last));
     wire        b_outside = later(span_start, b_stamp) || (a_gone && later(b_stamp, a_last));
+
+    // The loader waits on a full target, not on a stream. A short wait is
+    // normal, so it counts as stopped only after 32 cycles.
+    wire        ld_waits_room = (ld_state == L_BOUND && span_found_r && !resync && !stop_link &&
+                                 ((a_first && a_beat == 2'd0 && !a_outside && a_payload <= 11'd128 && !a_room) ||
+                                  (b_first && b_beat == 2'd0 && !b_outside && b_payload <= 11'd128 && !b_room))) ||
+                                (ld_state == L_A_BODY && ld_kind == K_CPL && a_valid && a_beat == 2'd1 && !lc_free) ||
+                                (ld_state == L_A_END && ld_kind == K_CPL && !lc_free);
+    reg  [5:0]  ld_wait_count;
+    reg         ld_blocked;
+    reg  [4:0]  ld_state_last;
+    wire        ld_moved = (a_valid && a_ready) || (b_valid && b_ready) || ld_state != ld_state_last;
+
+    // A valid that drops while the loader waits does not end the wait. Only
+    // a beat taken or a new loader state does.
+    always @(posedge core_clk) begin
+        ld_state_last <= ld_state;
+        if (clear || ld_moved)
+            ld_blocked <= 1'b0;
+        else if (ld_waits_room)
+            ld_blocked <= 1'b1;
+        if (clear || ld_moved || (!ld_blocked && !ld_waits_room))
+            ld_wait_count <= 6'd0;
+        else if (!ld_wait_count[5])
+            ld_wait_count <= ld_wait_count + 6'd1;
+    end
+
+    wire        ld_stopped = ld_wait_count[5] || ld_state == L_STOP || ld_state == L_DRAIN ||
+                             ld_state == L_GAP_LOG || ld_state == L_FLUSH;
+
+    // pending posted entries, head included
+    reg [7:0]   posted_waiting;
+
+    always @(posedge core_clk) begin
+        if (clear || seg_flush)
+            posted_waiting <= 8'd0;
+        else
+            posted_waiting <= posted_waiting + {7'd0, alloc_valid && alloc_kind == K_POSTED} -
+                              {7'd0, tb_set_valid && tb_set_state != ST_PEND &&
+                                     entry_state(tb_set_entry) == ST_PEND && entry_kind(tb_set_entry) == K_POSTED};
+    end
+
+    // A posted arrival stays in the link queue, with its credit, until the
+    // look-ahead window behind the head is loaded. Judged any earlier, it
+    // would miss entries that the loader has not reached yet. The timers stop
+    // meanwhile, or the head would time out while its arrival waits.
+    wire        posted_window = posted_waiting >= 8'd17 || b_gone || ld_stopped;
+    wire        window_hold = rxp_valid && !posted_window;
 
     wire        ld_in_a = ld_state == L_TAKE_A || ld_state == L_A_HEADER ||
                           ld_state == L_A_BODY || ld_state == L_A_END || ld_state == L_COMMIT;
@@ -767,7 +817,7 @@ module replay_engine (
             L_EVENT_A: begin
                 // stray payload or end beats between records are dropped
                 ld_state <= L_BOUND;
-                if (a_beat == 2'd3) begin
+                if (a_valid && a_beat == 2'd3) begin
                     a_last <= a_stamp;
                     if (resync && !resync_ring)
                         resync_end <= a_stamp;
@@ -783,7 +833,7 @@ module replay_engine (
 
             L_EVENT_B: begin
                 ld_state <= L_BOUND;
-                if (b_beat == 2'd3) begin
+                if (b_valid && b_beat == 2'd3) begin
                     b_last <= b_stamp;
                     if (resync && resync_ring)
                         resync_end <= b_stamp;
@@ -812,7 +862,11 @@ module replay_engine (
             end
 
             // downstream record
-            L_TAKE_A: begin
+            // A header beat is taken only with valid high. When valid has
+            // dropped since L_BOUND, the merge is decided again.
+            L_TAKE_A: if (!a_valid) begin
+                ld_state <= L_BOUND;
+            end else begin
                 ld_header <= a_header;
                 ld_stamp <= a_stamp;
                 ld_seq <= a_seq;
@@ -940,7 +994,9 @@ module replay_engine (
             end
 
             // upstream record
-            L_TAKE_B: begin
+            L_TAKE_B: if (!b_valid) begin
+                ld_state <= L_BOUND;
+            end else begin
                 ld_header <= b_header;
                 ld_stamp <= b_stamp;
                 ld_seq <= b_seq;
@@ -1470,8 +1526,12 @@ module replay_engine (
     reg  [6:0]  expiry_index_q;
     reg  [31:0] expiry_start_q;
     reg         expiry_started_q;
+    reg  [2:0]  timer_fresh;
 
+    // A stamp read while the pointer sat on the head belongs to the entry's
+    // previous owner, so the scan waits until its reads follow the load.
     always @(posedge core_clk) begin
+        timer_fresh <= {timer_fresh[1:0], timer_pointer != sb_head};
         timer_index_read <= timer_pointer;
         timer_stamp_q <= stamp_timer[timer_pointer];
         timer_index_q <= timer_index_read;
@@ -1483,7 +1543,7 @@ module replay_engine (
         expiry_started_q <= started[expiry_pointer];
     end
 
-    wire        timer_look = !tb_busy && !tb_busy_q && timer_pointer != sb_head &&
+    wire        timer_look = !tb_busy && !tb_busy_q && timer_pointer != sb_head && timer_fresh[2] &&
                              timer_index_due == timer_pointer && timer_index_q == timer_pointer &&
                              timer_index_read == timer_pointer;
     wire        timer_start = timer_look && !state_high[timer_pointer] && state_low[timer_pointer] &&
@@ -1510,7 +1570,7 @@ module replay_engine (
                 timer_now <= 32'd0;
             timer_snapshot <= 32'd0;
         end else begin
-            if (!freeze && !stop_link && running_r_w)
+            if (!freeze && !window_hold && !stop_link && running_r_w)
                 timer_now <= timer_now + {30'd0, emu_ticks};
 
             if (alloc_valid) begin
@@ -1556,7 +1616,7 @@ module replay_engine (
             end else if (entry_state(expiry_pointer) != ST_PEND || !started[expiry_pointer]) begin
                 expiry_pointer <= expiry_pointer + 7'd1;
             end else if (expiry_index_q == expiry_pointer) begin
-                if (expiry_started_q && expiry_age >= timeout && !expiry_age[31] && !freeze)
+                if (expiry_started_q && expiry_age >= timeout && !expiry_age[31] && !freeze && !window_hold)
                     expiry_request <= 1'b1;
                 else
                     expiry_pointer <= expiry_pointer + 7'd1;
@@ -1615,7 +1675,7 @@ module replay_engine (
                 if (!completion_full && !completion_release && rxc_valid) begin
                     rx_state <= R_COMPLETION;
                     arrival_header[2] <= 128'd0;
-                end else if (!posted_pending && (buffer0_free || buffer1_free) && rxp_valid) begin
+                end else if (!posted_pending && (buffer0_free || buffer1_free) && rxp_valid && posted_window) begin
                     rx_state <= R_POSTED;
                     rx_buffer <= !buffer0_free;
                     arrival_header[{1'b0, !buffer0_free}] <= 128'd0;
@@ -1678,6 +1738,16 @@ module replay_engine (
     reg  [255:0] captured_valid;
     reg  [6:0]   side_entry [0:63];
     reg  [63:0]  side_has;
+
+    // Requests committed with a captured tag that an earlier open request
+    // still holds wait behind it in a chain by queue index, so completions
+    // pair with them in captured order.
+    reg  [255:0] captured_closed;
+    reg  [5:0]   captured_tail [0:255];
+    reg  [5:0]   follow_index [0:63];
+    reg  [63:0]  follow_valid;
+    reg  [7:0]   queue_host_tag [0:63];
+    reg  [63:0]  request_issued;
     reg  [6:0]   next_entry [0:127];
     reg  [127:0] next_valid;
     (* ram_style = "distributed" *)
@@ -1907,6 +1977,9 @@ module replay_engine (
     wire [7:0]   tbuf_length = arrival_length[tbuf];
     wire [21:0]  captured_issue = captured[is_meta[51:44]];
     wire [21:0]  captured_pair = captured[ld_header[47:40]];
+    wire [5:0]   pair_follow = follow_index[pair_entry[12:7]];
+    wire         pair_final = ld_header[79:77] != 3'd0 || !ld_header[126] ||
+                              {3'd0, ld_length} >= ld_remaining[12:2];
     wire [11:0]  te_tag = entry_tag[te];
     wire         arrival_message = tbuf_header[124:123] == 2'b10;
     wire         cmp_exact = cmp_diffs == 2'd0 || te_status != 2'd0;
@@ -2031,6 +2104,7 @@ module replay_engine (
             completion_parked <= 1'b0;
             captured_valid <= 256'd0;
             side_has <= 64'd0;
+            follow_valid <= 64'd0;
             next_valid <= 128'd0;
             entry_tag_valid <= 128'd0;
             if (clear) begin
@@ -2096,6 +2170,12 @@ module replay_engine (
                     captured_we <= 1'b1;
                     captured_wa <= ld_header[47:40];
                     captured_wd <= {pair_entry[21:7], ld_entry};
+                    captured_closed[ld_header[47:40]] <= pair_final;
+                    if (pair_final && follow_valid[pair_entry[12:7]]) begin
+                        captured_wd <= {request_issued[pair_follow], queue_host_tag[pair_follow], pair_follow, 7'd0};
+                        captured_closed[ld_header[47:40]] <= 1'b0;
+                        follow_valid[pair_entry[12:7]] <= 1'b0;
+                    end
                     next_valid[ld_entry] <= 1'b0;
                     if (pair_entry[21]) begin
                         entry_tag_we <= 1'b1;
@@ -2134,10 +2214,20 @@ module replay_engine (
             // a host non-posted request entered the issue queue
             T_COMMIT: begin
                 commit_ack_r <= 1'b1;
-                captured_we <= 1'b1;
-                captured_wa <= ld_header[79:72];
-                captured_wd <= {1'b0, 8'd0, queue_alloc_index, 7'd0};
-                captured_valid[ld_header[79:72]] <= 1'b1;
+                request_issued[queue_alloc_index] <= 1'b0;
+                follow_valid[queue_alloc_index] <= 1'b0;
+                captured_tail[ld_header[79:72]] <= queue_alloc_index;
+                if (captured_valid[ld_header[79:72]] && !captured_closed[ld_header[79:72]] &&
+                    captured_tail[ld_header[79:72]] != queue_alloc_index) begin
+                    follow_index[captured_tail[ld_header[79:72]]] <= queue_alloc_index;
+                    follow_valid[captured_tail[ld_header[79:72]]] <= 1'b1;
+                end else begin
+                    captured_we <= 1'b1;
+                    captured_wa <= ld_header[79:72];
+                    captured_wd <= {1'b0, 8'd0, queue_alloc_index, 7'd0};
+                    captured_valid[ld_header[79:72]] <= 1'b1;
+                    captured_closed[ld_header[79:72]] <= 1'b0;
+                end
                 side_has[queue_alloc_index] <= 1'b0;
                 tb_state <= T_END;
             end
@@ -2189,6 +2279,8 @@ module replay_engine (
                 tag_entry_we <= 1'b1;
                 tag_entry_wa <= tt;
                 tag_entry_wd <= side_entry[is_index];
+                request_issued[is_index] <= 1'b1;
+                queue_host_tag[is_index] <= tt;
                 if (captured_valid[is_meta[51:44]] && !captured_issue[21] &&
                     captured_issue[12:7] == is_index) begin
                     captured_we <= 1'b1;

@@ -931,6 +931,11 @@ module replay_reads (
             partial_timer <= partial_timer + {30'd0, emu_ticks};
     end
 
+    // A captured completion waits while the read it answers is still on the
+    // rl port. The read was captured first, but the sequencer may reach the
+    // completion before the load.
+    wire lc_behind_load = rl_valid && rl_header[95:80] == lc_req && rl_header[79:72] == lc_tag;
+
     reg  hold_fire;
     wire ur_request = header_ready && (!emu_read || hold_fire);
     wire match_request = header_ready && emu_read && (!held || retry);
@@ -962,7 +967,7 @@ module replay_reads (
         block_free_seen <= !owned_at_pointer && pending_at_pointer;
         request_expire <= expire_waiting;
         request_ur <= ur_request;
-        request_lc <= lc_valid && lc_first;
+        request_lc <= lc_valid && lc_first && !lc_behind_load;
         request_load <= rl_valid && slot_free_seen && block_free_seen;
         request_match <= match_request;
         request_tag_busy <= emu_tag_busy;

@@ -34,7 +34,7 @@ module endpoint_model (
     localparam QUEUE_DEPTH = 64;
     localparam POOL_WORDS = 131072;
     localparam MAX_DWS = 1100;
-    localparam MAX_READS = 4096;
+    localparam MAX_READS = 65536;
     localparam MAX_REQUESTS = 4096;
 
     // The image's credits per class, from the link chapter

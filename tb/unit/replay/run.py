@@ -235,7 +235,10 @@ def run_checks(out, anchored=False):
         problems.append("endpoint model: %s errors (framing %s, credits %s, completions %s), see sim.log" % tuple(
             summary.get(key, ["?"])[0] for key in ("endpoint_errors", "endpoint_framing_errors",
                                                    "endpoint_credit_errors", "endpoint_completion_errors")))
-    if summary.get("endpoint_finished") != ["1"]:
+    # After a link reset replay stops, so the script lines that wait for later
+    # host requests cannot finish.
+    stopped_by_reset = int(summary.get("replay_status", ["0"])[0], 16) & 0x4
+    if summary.get("endpoint_finished") != ["1"] and not stopped_by_reset:
         problems.append("endpoint script not finished (%s script lines, %s up TLPs sent)" % (
             summary.get("endpoint_script_lines", ["?"])[0], summary.get("endpoint_up_tlps", ["?"])[0]))
 
