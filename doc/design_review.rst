@@ -63,7 +63,7 @@ First review
        resets the image starts, signalled on ``emu_link_rst_n_o``), initial
        credits return only once the receive FIFO accepts, and replay timers
        count ``emu_clk`` cycles.
-     - scenario ``r5_emu_clock_stop.txt`` and ``case5_link_reset.txt`` (open: replay and the emulator link logic are not built); the ``emu_link_rst_n_o`` drive is in the top level
+     - scenario ``r5_emu_clock_stop.txt`` passes in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); ``case5_link_reset.txt`` fails there (open: the testbench's host sees no running status around the core reset); emulator link unit test (link reset from each side, credits after reset, emu_clk stopped); top-level cases ``emu_reset`` and ``first_cycle_emu``
    * - R6
      - PLL lock loss or a lone SRAM reset flushed the packer FIFOs mid-record
        and could return the ring pointers to the base, overwriting a
@@ -80,7 +80,7 @@ First review
      - Posted look-ahead: skipped entries are logged once as missing, and an
        arrival that matches nothing is logged as unexpected without using up an
        entry.
-     - ``replay_messages`` trace 4; scenarios ``case4_extra_msi.txt``, ``case4_dropped_msi_tie.txt`` (open: replay not built)
+     - ``replay_messages`` trace 4; scenarios ``case4_extra_msi.txt``, ``case4_dropped_msi_tie.txt``, both pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``)
    * - R8
      - Dropped DMA reads time out, but their captured completions never leave
        the store and block every later timer, so replay stops silently after
@@ -89,20 +89,20 @@ First review
      - A read retired by timeout or Unsupported Request retires its
        completions, which count as issued. A late read can still claim them and
        is logged as late.
-     - ``replay_messages`` traces 2, 3 and 6; scenario ``r8_dropped_reads.txt`` (open: replay not built)
+     - ``replay_messages`` traces 2, 3 and 6; scenario ``r8_dropped_reads.txt`` fails in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``) (open: the late read gets Unsupported Request instead of ``READ_LATE``)
    * - R9
      - A 512-byte captured read answered by four completions against an
        emulated endpoint that sends two 256-byte reads fails an exact match.
      - serious
      - The completion store is looked up by byte range, and completions are
        built for the emulated read with its own tag and split.
-     - ``replay_messages`` traces 2 and 3; scenarios ``case3_split_read_doorbell.txt``, ``r9_reverse_split.txt`` (open: replay not built)
+     - ``replay_messages`` traces 2 and 3; scenarios ``case3_split_read_doorbell.txt``, ``r9_reverse_split.txt``, both pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``)
    * - R10
      - Tag 5 captured and tag 9 emulated make DW1 differ on every DMA read.
      - serious
      - Compared fields are listed per TLP type, without remapped read tags or
        the undefined tag of posted requests.
-     - compared-field table of the replay chapter; scenario ``r10_retagged_reads.txt`` (open: replay not built)
+     - compared-field table of the replay chapter; scenario ``r10_retagged_reads.txt`` passes in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``)
    * - R11
      - After 300 captured writes, a descriptor read sent after write 100 is
        not yet in the 128-entry window and would get Unsupported Request.
@@ -110,7 +110,7 @@ First review
      - Captured reads load into a read list ahead of the window. A read with no
        loaded match is held, with its non-posted credit withheld, until the
        list passes its address or it times out.
-     - ``replay_messages`` traces 0 and 3; scenario ``r11_read_early.txt`` (open: replay not built). The read list is loaded by the scoreboard's own pass, not ahead of it, and an early read is held until the loader reaches it; the replay chapter states this departure
+     - ``replay_messages`` traces 0 and 3; scenario ``r11_read_early.txt`` passes in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``). The read list is loaded by the scoreboard's own pass, not ahead of it, and an early read is held until the loader reaches it; the replay chapter states this departure
    * - R19
      - With one queue to the emulator, a host read waiting for non-posted
        credit blocks the completion that the endpoint's own DMA read needs,
@@ -118,14 +118,14 @@ First review
      - serious
      - One queue per credit class, so posted TLPs and completions pass a
        waiting non-posted request.
-     - ``replay_messages`` traces 1 and 7; scenarios ``posted_passes_blocked_read.txt``, ``completion_gate.txt`` (open: replay not built)
+     - ``replay_messages`` traces 1 and 7; scenarios ``posted_passes_blocked_read.txt``, ``completion_gate.txt``, both pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); emulator link unit test (posted and completion pass a blocked non-posted request)
    * - R20
      - Corrupting every 64-byte completion of a few 4 KB reads makes more than
        the 537 entries that 6 block RAMs hold, faster than SPI drains them.
      - serious
      - Replay stalls with issue, credits and timers frozen while the log is
        full.
-     - scenario ``r20_log_full.txt`` (open: replay and the mismatch log are not built)
+     - scenario ``r20_log_full.txt`` passes in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); mismatch log unit test (512 entries, full, readout)
    * - R21
      - From bank 8 to bank 2 is about 8 ns of routing, and an input register,
        that route and three levels of syndrome logic need about 6.7 ns against
@@ -167,7 +167,7 @@ First review
      - minor
      - Replay covers only the stamp span both rings hold and suspends
        matching over gaps.
-     - scenarios ``case2_span_start.txt``, ``case2_gap.txt`` (open: replay not built)
+     - scenarios ``case2_span_start.txt``, ``case2_gap.txt``, both pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); top-level cases ``replay_images`` and ``replay_images_span`` (``case2_gap.txt`` from ring images)
    * - R17
      - Filter terms changed under traffic take effect half-written.
      - minor
@@ -179,7 +179,7 @@ First review
      - minor
      - Regions are checked at start, register reads never wait on another
        domain, and stamps compare modulo 2^48.
-     - top-level cases ``r18_time_wrap`` and ``sram_host_reset``; region admission in the register file (not yet covered by a test)
+     - top-level cases ``r18_time_wrap``, ``sram_host_reset`` and ``region_admission``
    * - R22
      - In SPI mode 0 about 40 ns lie between the last address bit and the
        first data bit, while a host SRAM read takes 80 to 110 ns.
@@ -195,7 +195,7 @@ First review
      - The specification states the supported payload size, the window is
        limited by entries or bytes, and each credit class buffers one
        maximum-size TLP.
-     - the replay chapter states the 512-byte payload limit and the buffer arithmetic (open: replay not built)
+     - the replay chapter states the 512-byte payload limit and the buffer arithmetic; the emulator link's class buffers hold one 512-byte TLP each (emulator link unit test)
    * - R24
      - 127 delay steps at 20 ns each take 2.5 us a pair, 12.7 us if the five
        pairs of a link step one after another.
@@ -213,10 +213,10 @@ Second review
 -------------
 
 These cases were found later by reading the plan and the requirements. All of
-them concern replay and the emulator link, which are specified and
-model-checked but not yet built, so each rule is in the replay chapter of the
-specification and each case is a directed scenario in ``tests/cases/replay/``
-for the top-level testbench of replay. None of them has run against RTL.
+them concern replay and the emulator link. Each rule is in the replay chapter
+of the specification and each case is a directed scenario in
+``tests/cases/replay/``, run against the replay modules by the replay
+subsystem testbench (``tb/unit/replay``) with the outcome given below.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ for the top-level testbench of replay. None of them has run against RTL.
        posted TLPs queued before it, and the ``emu_clk`` arbiter holds it until
        that many have been sent.
      - ``replay_messages`` trace 0, planted fault 1;
-       ``case1_posted_before_read.txt`` (not run, replay not built)
+       ``case1_posted_before_read.txt``, passes; top-level case ``replay_capture``, passes
    * - S2
      - A ring that wrapped starts its span after an endpoint read whose
        completion lies inside the span, and after a host read whose endpoint
@@ -247,7 +247,7 @@ for the top-level testbench of replay. None of them has run against RTL.
        request, and one whose request is not replayed is retired without an
        entry and counted.
      - ``replay_messages`` trace 5, planted fault 6;
-       ``case2_span_start.txt``, ``case2_gap.txt`` (not run)
+       ``case2_span_start.txt``, ``case2_gap.txt``, both pass
    * - S3
      - A 512-byte captured read with a doorbell between it and its
        completion, against an endpoint that reads 256 bytes at a time with one
@@ -258,7 +258,7 @@ for the top-level testbench of replay. None of them has run against RTL.
        have a timer restarted by each completion built from it and are logged
        once as partial on expiry.
      - ``replay_messages`` trace 2, planted faults 3 and 4;
-       ``case3_split_read_doorbell.txt``, ``case3_partial_read.txt`` (not run)
+       ``case3_split_read_doorbell.txt``, ``case3_partial_read.txt``, both pass
    * - S4
      - Identical MSI writes between data writes: one extra MSI makes the
        look-ahead skip a data write, release a status read early and log two
@@ -267,7 +267,7 @@ for the top-level testbench of replay. None of them has run against RTL.
      - A mismatched arrival is held. The next arrival skips ahead only if it
        continues the look-ahead match, a tie going to the continuation.
      - ``replay_messages`` trace 4, planted fault 5;
-       ``case4_extra_msi.txt``, ``case4_dropped_msi_tie.txt`` (not run)
+       ``case4_extra_msi.txt``, ``case4_dropped_msi_tie.txt``, both pass
    * - S5
      - A core reset flushes TLPs whose credits never return, and a reset of
        the emulator link domain by the image returns initial credits on top
@@ -276,7 +276,7 @@ for the top-level testbench of replay. None of them has run against RTL.
      - ``emu_link_rst_n_o`` (a top-side pin in the frozen plan) is asserted
        for every core or ``emu_clk`` reset that the image starts, so both ends
        restart framing and credits together.
-     - pin and its drive in the top level; ``case5_link_reset.txt`` (not run)
+     - pin and its drive in the top level; credit restart in the emulator link unit test, passes; ``case5_link_reset.txt`` fails (open: the testbench's host sees no running status around the core reset)
    * - S6
      - A status register polled 300 times that the endpoint never answers
        uses up all 256 host tags, after which replay stops without a log entry.
@@ -285,4 +285,125 @@ for the top-level testbench of replay. None of them has run against RTL.
        and the reuse is logged. Timers also run for requests that wait only
        for a tag.
      - ``replay_messages`` trace 6, planted faults 7 and 8;
-       ``case6_tag_recycle.txt``, ``timer_waits_for_tag.txt`` (not run)
+       ``case6_tag_recycle.txt`` passes; ``timer_waits_for_tag.txt`` fails (open: it asks for two host tags, which ``REPLAY_TAGS`` cannot set)
+
+Faults in the built image
+-------------------------
+
+These faults were found later by reading the built image. Each fix comes
+with a test that fails on the image before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - An SRAM reset with both writer FIFOs full loses about 66 bursts that
+       the ring manager had taken but not written. When the writer is at word
+       200 of block 19, they start in block 18, which keeps a good header over
+       a hole, and the decoder reads stale words there as records.
+     - serious
+     - Whole bursts are numbered on their way into the ring manager. After
+       the reset it works out the bursts taken and never written and sets the
+       void bit of their blocks by a read-modify-write of word 1.
+     - ring manager unit test (SRAM reset with full FIFOs, void bit required
+       in exactly the blocks with a lost burst, 133 bursts and 8 blocks)
+   * - B2
+     - Nothing drives the data pins and their pull-downs read all zeros. The
+       all-zero word is a valid code word, so every read returns good zero
+       data and no error is counted.
+     - serious
+     - Check bits 0 and 1 are stored inverted, so the all-zero word gives
+       syndrome 03 and the all-one word FC, both uncorrectable.
+     - ECC unit test (all-zero and all-one words); ring manager unit test;
+       top-level case ``sram_dead``
+   * - B3
+     - Under the SRAM interface budget the SRAM still drives the data pins
+       for up to 0.26 ns after the FPGA starts the first write word that
+       follows a read with one idle cycle.
+     - serious
+     - Two idle cycles at every change from reading to writing, which leaves
+       a gap of 6.41 ns and a floor of 7.68 Gb/s usable.
+     - ring manager unit test (idle cycles at every turnaround, rate floor)
+   * - B4
+     - A ring check with a block limit of 0 on a ring whose end event is lost
+       decodes the region again and again, logging ring errors until the host
+       stops it.
+     - serious
+     - With no block limit a decode stops after one pass over its region and
+       sends one ring error event.
+     - decompressor unit test ``no_end_one_pass``; top-level case
+       ``sram_dead``
+   * - C1
+     - A record whose thirteenth word carries frame code ``0000``: the
+       bit-exact model ends it there with its first 5 DWs, while the receiver
+       skipped the word and went on to the IDLE, so the words after it were
+       assembled into DWs half a DW out of step. The ring then differs from
+       the model.
+     - serious
+     - The invalid word ends the record at once with a framing error in the
+       receiver too, and the words after it are ignored up to the next START.
+       Eight invalid words in a row now give a record with status 1 and then
+       the link-down event, as the model has it.
+     - receiver unit test (one invalid word, eight in a row); model test of
+       the rule; top-level case ``invalid_code``
+   * - C2
+     - Five records dropped for lack of room, then capture stops, or every
+       later record is dropped by the filter. The overflow count waited for
+       the next admitted record, so the ring shows no loss and only the
+       counter register has it.
+     - serious
+     - The count goes out as an event of its own as soon as the record FIFO
+       has room, and at the latest ahead of the next item stored, so it never
+       waits for a record.
+     - decoder unit test (count with no record behind it, count followed by
+       records that the filter drops); model tests
+   * - C3
+     - The host preloads the time base under traffic. The Gray copy jumps in
+       many bits at once, and with 3 ns of spread between its bits, 2 of about
+       400 records stamped across 411 preloads got a stamp in neither time base.
+     - serious
+     - The Gray copy counts a free-running tick that a preload never changes,
+       and each receiver adds the offset of the time base in ``core_clk``.
+     - receiver unit test (411 preloads of ``time_base`` with per-bit delays
+       on ``time_gray``); time base unit test (one bit per tick across a load)
+   * - C4
+     - The core side of a receiver stops reading its record FIFO. The sclk
+       side ignored ``wr_ready``, so entries were dropped without a trace and
+       the ring showed records that just stopped.
+     - serious
+     - An entry that finds the FIFO full stops the writes, a lost entry
+       follows once there is room, and the link goes down with reason 1, so
+       the ring gets a loss event. Status bit 7 records the overrun.
+     - receiver unit test (forced overrun)
+   * - T1
+     - The four-state run of the image: ``sram_ce_n_o`` is unknown from
+       21 us after reset, no record reaches a ring and the capture stop is
+       never acknowledged. The flush handshake of every dual-clock FIFO was
+       computed in ``always @(*)`` blocks whose inputs all keep their initial
+       values after power-up, so a four-state simulator never evaluated them,
+       and the first clock edge loaded X into the handshake for good. Behind
+       that, each receiver's ``sclk`` domain ran with an unknown reset until
+       ``core_clk`` started.
+     - serious
+     - The handshake's next state is assigned continuously, which is the
+       same logic (proved equal by yosys ``equiv_induct`` at depths 16 and
+       512). The ``sclk`` reset starts asserted from configuration.
+     - top-level case ``xcheck`` under Icarus; FIFO power-up unit test
+       (``tb/unit/cdc``, Icarus with SystemVerilog semantics)
+   * - T2
+     - Ring A runs on blocks 0 to 1023. The host rewrites ring A's region to
+       block 1024 and starts ring B on blocks 0 to 1023, or starts A and B on
+       overlapping regions in one write, or starts a check on ring A's region
+       while A still writes its last record after its run bit was cleared.
+       Each start was admitted, and two units then wrote or read one region.
+     - serious
+     - A region stays active until its unit has stopped, the region registers
+       of an active ring or check ignore writes, and starts in one write are
+       taken in the order capture A, capture B, check A, check B.
+     - top-level case ``region_admission``

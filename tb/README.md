@@ -375,31 +375,42 @@ followed by a tap reset into a record with a bad CRC or framing.
 
 ## Status against the image
 
-Every case below was run on commit `ab6cadf` with `python3 tb/run_top.py
-<case>`, 16 runs side by side on a 15-core machine with a place and route
-running as well, so a case run alone takes roughly half the wall time given.
+The cases below were run from a clean checkout of commit `d01f977` with
+`python3 tb/run_top.py --coverage <case>`, five at a time on a 15-core
+machine that was also placing and routing, so a case run alone takes less
+wall time than given. The cases marked with commit `0e8377e` were run on that
+commit without coverage, after the replay engine fixes.
 
-| Case | Outcome | Simulated | Wall | Checks |
-|---|---|---|---|---|
-| `smoke` | passes | 19.9 ms | 397 s | 41 |
-| `r1_doorbells` | passes | 23.3 ms | 473 s | 33 |
-| `r2_clockstop` | passes | 63.4 ms | 1,082 s | 34 |
-| `r3_crc` | passes | 68.0 ms | 1,161 s | 33 |
-| `r4_tapreset` | passes | 26.7 ms | 518 s | 33 |
-| `r6_sram_reset` | passes | 55.1 ms | 958 s | 29 |
-| `r6_pll_loss` | passes | 52.4 ms | 930 s | 31 |
-| `r12_blocks` | passes | 72.2 ms | 1,191 s | 33 |
-| `r15_rx_reset` | passes | 48.1 ms | 879 s | 37 |
-| `r17_filter` | passes | 21.6 ms | 420 s | 19 |
-| `r18_time_wrap` | passes | 63.8 ms | 1,080 s | 29 |
-| `sram_host_reset` | passes | 0.12 ms | 5 s | 5 |
-| `core_reset` | passes | 60.6 ms | 1,025 s | 33 |
-| `emu_reset` | passes | 48.3 ms | 877 s | 30 |
-| `ecc` | passes | 41.6 ms | 798 s | 31 |
-
-`release` (82,000 TLPs, 46.5 ms simulated, 1,538 s) passed on an earlier
-tree, before the ring writer and register bus changes, and was not run again.
-The four-state Icarus run and the netlist run are reported below.
+| Case | Outcome | Simulated | Wall | Checks | Commit |
+|---|---|---|---|---|---|
+| `smoke` | passes | 19.9 ms | 431 s | 41 | `d01f977` |
+| `r1_doorbells` | passes | 23.3 ms | 502 s | 33 | `d01f977` |
+| `r2_clockstop` | passes | 63.4 ms | 1,385 s | 34 | `d01f977` |
+| `r3_crc` | passes | 68.0 ms | 1,484 s | 33 | `d01f977` |
+| `r4_tapreset` | passes | 26.7 ms | 548 s | 33 | `d01f977` |
+| `r6_sram_reset` | passes | 55.1 ms | 1,364 s | 29 | `d01f977` |
+| `r6_pll_loss` | passes | 52.4 ms | 1,126 s | 31 | `d01f977` |
+| `r12_blocks` | passes | 72.2 ms | 1,747 s | 33 | `d01f977` |
+| `r15_rx_reset` | passes | 48.1 ms | 1,138 s | 37 | `d01f977` |
+| `r17_filter` | passes | 21.6 ms | 689 s | 19 | `d01f977` |
+| `r18_time_wrap` | passes | 63.8 ms | 1,418 s | 29 | `d01f977` |
+| `core_reset` | passes | 60.6 ms | 1,178 s | 33 | `d01f977` |
+| `emu_reset` | passes | 48.3 ms | 886 s | 30 | `d01f977` |
+| `ecc` | passes | 41.6 ms | 759 s | 31 | `d01f977` |
+| `eye_scan` | passes | 1.9 ms | 101 s | 39 | `d01f977` |
+| `region_admission` | passes | 0.38 ms | 16 s | 5 | `d01f977` |
+| `sram_dead` | passes | 0.68 ms | 26 s | 15 | `d01f977` |
+| `invalid_code` | passes | 43.2 ms | 793 s | 35 | `d01f977` |
+| `release` | passes | 46.5 ms | 1,843 s | | `d01f977`, without coverage |
+| `xcheck` (Icarus) | passes | | 950 s | | `d01f977`, without coverage |
+| `replay_images_span` | passes | 0.34 ms | 15 s | 13 | `d01f977` and `0e8377e` |
+| `replay_capture` | fails on `d01f977` (endpoint DMA read never answered), passes on `0e8377e` | 0.31 ms | 7 s | 12 | `0e8377e` |
+| `replay_images` | fails on `d01f977` (early endpoint write), passes on `0e8377e` | 0.33 ms | 16 s | 13 | `0e8377e` |
+| `first_cycle_core` | passes | 0.06 ms | 2 s | 7 | `0e8377e` |
+| `first_cycle_rx` | passes | 2.4 ms | 51 s | 30 | `0e8377e` |
+| `first_cycle_sram` | passes | 48.0 ms | 747 s | 31 | `0e8377e` |
+| `first_cycle_emu` | passes | 0.06 ms | 2 s | 7 | `0e8377e` |
+| `sram_host_reset` | passes | 0.12 ms | 4 s | 5 | `0e8377e` |
 
 Earlier runs of these cases found five faults, each fixed at its cause:
 
@@ -421,8 +432,9 @@ Earlier runs of these cases found five faults, each fixed at its cause:
 
 ### Four-state run
 
-`xcheck` passes under Icarus with no unknown control output (19 and 21
-records in the rings, 1,050.9 us simulated, 860 s on a loaded machine). It
+`xcheck` passes under Icarus with no unknown control output on a clean
+checkout of commit `d01f977`, with replay in the image (the rings match the
+traffic, 1,050.9 us simulated, 950 s on a loaded machine). It
 used to fail with `sram_ce_n_o` unknown from 21 us on. The flush handshake
 of `async_fifo` was computed in `always @(*)` blocks that no event ever
 started, because under `-g2012` a variable's initial value is not an event,
@@ -433,6 +445,10 @@ semantics. Note that `x_monitor.v` now checks `sram_clk_o[1]` too, which a
 32-bit vector had cut off.
 
 ### Netlist run
+
+The netlist run has not been made with replay in the image: on a clean
+checkout of commit `d01f977` the Verilator build of the netlist had not
+finished after an hour. The last passing run, below, is of the capture image.
 
 `smoke` passes on the synthesized netlist. The run was `python3
 tb/run_top.py smoke --netlist build/tb/netlist/trace_top_netlist.v
@@ -488,19 +504,20 @@ A record cut short and padded inside a loss window was accepted, as it must
 be.
 
 The four-state check was also seen to pass on a real run (Icarus, `xcheck`,
-0 unknown samples) before `rtl/decompressor.v` stopped building in Icarus.
+0 unknown samples, commit `d01f977`).
 
 ## Coverage
 
 `python3 tb/coverage.py` merges the `coverage.dat` of every `--coverage` run
 and counts the lines of `rtl/` that Verilator's `--coverage-line` marks. Over
-13 cases (`smoke`, `r2_clockstop`, `r3_crc`, `r4_tapreset`, `r6_sram_reset`,
-`r6_pll_loss`, `r15_rx_reset`, `r17_filter`, `r18_time_wrap`, `core_reset`,
-`emu_reset`, `sram_host_reset`, `ecc`, all from one build) it reported 2,709
-of 2,913 lines, 93.0 %, against the release target of 90 %. The smoke case
-alone reached 87.2 % on an earlier build. The lowest files were
-`ecc_secded.v` (17.5 %: its function bodies count once per call site),
-`link_rx_scan.v` (40 %, no eye scan) and `link_rx_seq.v` (70 %).
+the 21 cases of `make coverage`, run from a clean checkout of commit
+`d01f977`, it reported 5,270 of 6,175 lines, 85.3 %, against the release
+target of 90 %. The replay engine (1,049 of 1,489 lines, 70.4 %) and its read
+side (708 of 1,012, 70.0 %) hold most of the uncovered lines, because only the
+three replay cases reach them at the top level, and two of those failed on
+that commit. The replay subsystem testbench runs every scenario against these
+modules but is not counted. The lowest file apart from replay is
+`ecc_secded.v` (25.0 %, its function bodies count once per call site).
 
 ## What is not covered
 
@@ -509,10 +526,10 @@ alone reached 87.2 % on an earlier build. The lowest files were
   of the host port after an SRAM reset, only a capture burst is.
 * The SRAM data pins have no board or pad delay (see SRAM pair), and no
   timing corner is simulated.
-* Replay and the emulator link are exercised only by the replay cases, on
-  directed scenarios. Overwrite mode, a full ring in stop mode and
-  the eye scan are not exercised (`link_rx_scan.v`
-  is 40 % covered).
+* Replay and the emulator link are exercised at the top level only by the
+  three replay cases, and every other replay scenario runs against the
+  replay modules alone (`tb/unit/replay`). Overwrite mode and a full ring in
+  stop mode are not exercised.
 * Clock stops are checked against the model's own guess of the relock time
   (300 ticks) with 700 ticks either side, which holds any relock within
   10 us but measures nothing finer.
