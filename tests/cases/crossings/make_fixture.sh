@@ -46,6 +46,10 @@ with open(f"{here}/routed.json", "w") as handle:
 with open(f"{work}/report.json") as handle:
     report = json.load(handle)
 with open(f"{here}/report.json", "w") as handle:
+    # Source locations name this machine's paths, and the check does not read them.
+    for path in report["critical_paths"]:
+        for step in path["path"]:
+            step.pop("sources", None)
     json.dump({"critical_paths": report["critical_paths"]}, handle, indent=0, sort_keys=True)
 with open(f"{work}/delays.json") as handle:
     delays = json.load(handle)
