@@ -12,13 +12,16 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 TOOLS = os.path.join(ROOT, "tb", "replay")
 SCENARIOS = os.path.join(ROOT, "tests", "cases", "replay")
-BUILD = os.path.join(ROOT, "build", "replay_sub")
+BUILD = os.path.abspath(os.environ.get("TB_BUILD") or os.path.join(ROOT, "build", "replay_sub"))
 sys.path.insert(0, TOOLS)
 
 import scenario as compiler  # noqa: E402
 
 TOP = "replay_subsystem_tb"
 LIBRARIES = ["rtl/replay", "rtl/cdc", "rtl", "sim/ecp5"]
+# a folder of module files searched ahead of rtl/, to hold one module at a known version
+if os.environ.get("REPLAY_RTL_OVERRIDE"):
+    LIBRARIES.insert(0, os.path.abspath(os.environ["REPLAY_RTL_OVERRIDE"]))
 TESTBENCH = ["tb/unit/replay/replay_subsystem_tb.v", "tb/top/endpoint_model.v"]
 SETTINGS = {"replay_timeout": "timeout", "replay_tags": "tags", "replay_mps": "mps"}
 
