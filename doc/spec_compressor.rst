@@ -185,10 +185,16 @@ the reference stamp ``time_now``, and the first record starts at offset 16.
 Beats that arrive before the capture has started, or after it stopped, are
 consumed and counted in ``records_discarded``.
 
-When ``run`` falls, the record in progress is finished. At the next record
-boundary the compressor injects an end event stamped with ``time_now``, pads
-the last word with zero bytes and the last burst with zero words, and
-``running`` falls when the last burst has been accepted.
+When ``run`` falls, the compressor drains the decoder before it ends the
+ring. It keeps taking records and events until 16 quiet cycles have passed
+since the last one it took, or until it has taken 64 since the stop. A quiet
+cycle is one at a record boundary in which the compressor could take a record
+and none is offered. Cycles in which the write port or the pipeline holds the
+compressor up are not quiet, so a stop that comes while the ring is held
+waits for the decoder's queue. The compressor then injects an end event
+stamped with ``time_now``, pads the last word with zero bytes and the last
+burst with zero words, and ``running`` falls when the last burst has been
+accepted.
 
 SRAM domain reset
 -----------------
@@ -280,6 +286,8 @@ Case                   Covers
 ``boundary_*``         a record ending exactly at a block end, a 4 KB record across a
                        boundary, an end event across a boundary, a gap at a boundary
 ``start_stop``         records before, between and after captures, an empty capture
+``stop_drain_*``       30 items, one an overflow event, sent right after ``run`` falls all reach
+                       the ring; of 100 the first 64 do and the rest are discarded
 ``full*``              stop mode reaching the end of a 2-block region, also exactly
 ``overwrite``          overwrite mode wrapping a 3-block region four times
 ``gaps*``              gaps mid-block, in a first burst, after a crossing, twice in a

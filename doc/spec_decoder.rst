@@ -63,7 +63,7 @@ wide and a payload beat 32 bits, so the FIFO is built from three parts:
 Part           Size                    Content
 =============  ======================  ===============================================
 payload FIFO   2,049 DWs, block RAM     payload and ECRC DWs with a first-DW flag (2,048 in RAM, one in the read register)
-entry FIFO     16 entries, LUT RAM      headers and events, 218 bits each
+entry FIFO     16 entries, LUT RAM      headers and events, 266 bits each
 status FIFO    16 entries, LUT RAM      end status, whether the record stored any DW, and its gap event
 =============  ======================  ===============================================
 
@@ -95,32 +95,49 @@ what the reader took meanwhile.
 A dropped record adds one to the overflow count (saturating at 65,535) and to
 the overflow counter register. A receiver event, filter event or gap event of
 a dropped record that finds the entry FIFO full is lost and counted like a
-dropped record. The count then leaves the writer in one of two ways, and
-restarts from zero:
+dropped record. The writer keeps the stamp of the last item lost with the
+count. The count then leaves the writer in one of two ways, and restarts from
+zero:
 
 * in the next entry that the writer stores, whatever it is (an admitted
   record, a receiver event, a filter event, or the gap event of a record that
-  the filter drops). The reader sends it as an overflow event just before
-  that entry, with the entry's stamp.
-* as an overflow event entry of its own, with ``time_now``, in the first
-  writer cycle in which the entry FIFO has 3 free entries and no other entry
-  is written. The cycle before a decision is skipped, because the decision's
-  room was sampled without that entry.
+  the filter drops). The entry carries the count and its stamp, and the reader
+  sends them as an overflow event just before the entry.
+* as an overflow event entry of its own, once the FIFO has room for any
+  record behind it: at most 12 entries used (so 4 free), a free status entry
+  and 1,025 free payload DWs, the most that one record stores. The entry is
+  written in a writer cycle in which no other entry is written and which is
+  not the decision cycle or the cycle before it, because the decision's room
+  was sampled without this entry.
 
-Either way the event follows the last lost item and comes before every item
-stored after it, so a count never waits for a record that may not come, such
-as after a capture stop or ahead of records that the filter drops.
+The second way never changes the stream. Between a loss and the next stored
+item nothing is written, so the FIFO only drains. Once it has room for any
+record, the next record that the filter keeps is admitted and no event can
+find the entry FIFO full, so no further loss can come before the next stored
+item, and the count is final. The event therefore lands where the
+specification puts it, with the same count and stamp as on the first way.
+This is what lets a count reach the ring at a capture stop, or ahead of
+records that the filter drops, without waiting for an item that may never
+come. Writing it as soon as three entries are free would not do. When a
+record of 1,025 DWs and one of 1,024 DWs wait and a third record is dropped,
+a short read frees entries but no payload room. A record of 512 DWs that
+arrives next is lost too, and the specification then has one event with
+count 2 where an early entry would have made two. The unit testbench has this
+case, and its model cross-check runs four traffic mixes with long stalls on
+``rec_ready``, gives the model the records that the RTL dropped and compares
+every overflow event, count and stamp included.
 
 As an example, with ``rec_ready`` held low, 20 records without payload arrive.
 The first header moves into the output register, records 2 to 15 fill 14
-entries and records 16 to 20 are dropped. Once the consumer takes records
-again, the first entry taken leaves 3 free, so the overflow event with count 5
-is stored behind record 15. It goes out after record 15
-whether or not record 21 ever arrives.
+entries and records 16 to 20 are dropped. Once the consumer has taken two
+entries, 12 remain, and the overflow event with count 5 and the stamp of
+record 20 is stored behind record 15. It goes out after record 15 whether or
+not record 21 ever arrives.
 
-A capture stop makes the compressor discard whatever the decoder still holds
-behind the record in progress, so a count stored behind queued records at the
-stop goes the same way as those records. The ring's end event marks the stop.
+A capture stop does not discard what the decoder holds. The compressor takes
+the stream until it stays empty, as the specification's section on capture
+start and stop says, so queued records and a waiting overflow count reach
+the ring before its end event.
 
 Sequence check
 --------------
@@ -229,7 +246,7 @@ Event              Stamp
 loss, relock       the receiver's ``rx_stamp`` of the event
 sequence gap       the stamp of the record it follows
 filter             ``time_now`` when the writer stores the event
-overflow           the stamp of the record it precedes
+overflow           the stamp of the last record or event lost
 =================  =====================================================
 
 Reset
@@ -251,10 +268,15 @@ rtl/record_fifo.v`` (``SEED=n`` selects the placer seed) against 133 MHz.
 ====  ===========  =====  ======  ======
 Seed  Fmax (MHz)   LUT4   FF      DP16KD
 ====  ===========  =====  ======  ======
-1     156.1        4,900  10,393  5
-2     155.4        4,900  10,393  5
-3     148.4        4,900  10,393  5
+1     146.3        5,044  10,442  5
+2     147.0        5,044  10,442  5
+3     134.9        5,044  10,442  5
 ====  ===========  =====  ======  ======
+
+The overflow stamp in every entry and the room flags for an overflow entry of
+its own added 139 LUT4 (24 of them LUT RAM) and 49 flip-flops. Before that
+change seed 1 reached 148.7 MHz with 4,905 LUT4 and 10,393 flip-flops. Seeds
+2 and 3 were not run on it.
 
 Before the admission stage was added, the path from the filter action through
 the room check to the entry write and the level counters limited the decoder
@@ -274,5 +296,5 @@ more block RAM and queue space than the 4,096 flip-flops it saves.
 Known limitations
 -----------------
 
-The decoder takes about 4,900 LUT4 against the owner's estimate of 3,500 per
+The decoder takes about 5,040 LUT4 against the owner's estimate of 3,500 per
 decoder, and five DP16KD against two.

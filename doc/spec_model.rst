@@ -61,8 +61,10 @@ Command              Function
 ``expect``           ``--sent-log FILE [--filter FILE] --out FILE [--end-stamp HEX]``: the
                      record stream that the ring must give for a testbench sent log, with
                      ``--lock-ticks N`` (300) for the relock time, ``--initial-relock`` when
-                     the capture runs before the link first comes up and
-                     ``--stop-lost-words N`` (10) for the words that a clock stop loses
+                     the capture runs before the link first comes up,
+                     ``--stop-lost-words N`` (10) for the words that a clock stop loses and
+                     ``--overflow-tail N`` when the last ``N`` records that reach the record
+                     FIFO find it full
 ``compare-records``  ``A B [--stamp-tolerance N] [--event-stamp-tolerance N]``: exits with 1 and
                      prints the first differing beat, 0 when the files agree
 ``roundtrip``        ``--mix NAME --seed N --count N``: the full round trip of both directions
@@ -209,14 +211,13 @@ Decoder
    history rules cover the record and header-only actions.
 9. Ahead of a record the beats come in this order: filter event, overflow
    event, header. The sequence-gap event comes right after the record's end
-   beat. A waiting overflow count goes out just before the next item that
-   the decoder stores (record, receiver event, filter event or the gap event
-   of a record that the filter drops), or before the end event at a stop. The
-   RTL may send it earlier, on its own, once its entry FIFO has room. That is
-   the same place in the stream, but with ``time_now`` as its stamp, and a
-   loss after it then gives a second overflow event.
+   beat. Records lost in a row make one count, which goes out just before the
+   next item that the decoder stores (record, receiver event, filter event or
+   the gap event of a record that the filter drops), or before the end event
+   at a stop. The RTL may store it earlier, on its own, but only once no
+   further loss can join it, so the stream is the same.
 10. A gap event carries the stamp of the record that shows the gap. An
-    overflow event carries the stamp of the item that it precedes. A
+    overflow event carries the stamp of the last record lost. A
     filter event carries the time of the commit, which the model takes from
     its caller (by default the stamp of the record before which it takes
     effect). The testbench compares these with the stamp tolerance.

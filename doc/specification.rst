@@ -288,15 +288,28 @@ Overflow
 
 The decoder decides at a record's header whether the record fits in its record
 FIFO and drops the whole record when it does not. The exact admission rule and
-the FIFO sizes are given in the decoder chapter. Dropped records are counted,
-and the count, saturated at 65,535, goes out as one overflow event. The event
-never waits for a later record. It goes out as soon as the record FIFO has
-room for it, and at the latest just before the next item that the decoder
-stores, be it a record, a receiver event, a filter event or the gap event of a
-record that the filter drops. It carries the stamp of that item, or
-``time_now`` when it goes out on its own. A loss therefore reaches the ring
-also when no record follows it before capture stops, or when the filter drops
-every record after it.
+the FIFO sizes are given in the decoder chapter. A receiver event, a filter
+event or the gap event of a record that the filter drops is lost in the same
+way when it finds no room.
+
+Lost items are counted from the first loss after the last stored item, and
+the count, saturated at 65,535, goes out as one overflow event with the stamp
+of the last item lost. The event is placed after every item that the decoder
+stored before the first of these losses and before every item stored after
+the last one. It therefore goes out just before the next item that the
+decoder stores (a record, a receiver event, a filter event or the gap event
+of a record that the filter drops), or just before the ring's end event when
+capture stops first. A loss that directly follows another loss joins its
+count, and a loss after a stored item starts a new one, so the overflow
+events of a ring depend only on which items were lost and never on when the
+FIFO found room again. A loss reaches the ring also when no record follows it
+before capture stops, or when the filter drops every record after it.
+
+As an example, records 10 to 14 are dropped for lack of room, the filter
+then drops records 15 to 30 without a sequence gap, and capture stops. The
+ring holds record 9, an overflow event with argument 5 and the stamp of
+record 14, and the end event. Had record 31 been stored, the overflow event
+would have come just before it, with the same argument and stamp.
 
 Record stream
 ~~~~~~~~~~~~~
@@ -491,15 +504,31 @@ Capture start and stop
 
 A capture starts at the first block of its ring region with block number 0,
 the reference stamp equal to the time base at start, and an empty history.
-When capture is stopped, the compressor finishes the record in progress,
-writes an end event record, pads the last word with zero bytes and the last
-burst with zero words. A decoder stops at an end event. A decoder that is
-given no block limit stops after one pass over its region, the number of
-blocks in the region counted from its start block, if it has found no end
-event by then, and sends one ring error event. A ring that has lost its end
-event is therefore read once and reported, never circled. The ring holds
-blocks ``n mod size`` of its region. In stop mode capture stops when the next block
-would overwrite block 0 of the capture, and in overwrite mode it goes on.
+
+When capture is stopped, the compressor keeps taking the decoder's record
+stream until, since the last record or event it took, it has seen 16 cycles
+at a record boundary in which it could have taken one and nothing was
+offered, or until it has taken 64 records and events since the stop,
+whichever comes first. It then
+finishes the record in progress, writes an end event record stamped with
+``time_now``, pads the last word with zero bytes and the last burst with zero
+words. Items that the decoder offers after the end event are discarded and
+counted. Every item that the decoder holds when capture stops, and an
+overflow count that waits in it, therefore reaches the ring ahead of the end
+event. The 16 cycles are more than the few cycles that the decoder needs to
+store an overflow event on its own once the items ahead of it have left. The
+64 items are more than the 48 that its record FIFO can hold (16 entries, each
+with an overflow event ahead and a gap event behind). Records that the link
+delivers while the compressor drains go into the ring as well, so a stop
+under traffic can keep a few records that ended on the wire after it.
+
+A decoder stops at an end event. A decoder that is given no block limit
+stops after one pass over its region, the number of blocks in the region
+counted from its start block, if it has found no end event by then, and
+sends one ring error event. A ring that has lost its end event is therefore
+read once and reported, never circled. The ring holds blocks ``n mod size``
+of its region. In stop mode capture stops when the next block would
+overwrite block 0 of the capture, and in overwrite mode it goes on.
 
 The default regions are the lower and upper 8 MB of the SRAM pair, 1,024
 blocks each. At the worst-case capture rate of 2.2 Gb/s a direction (275 MB/s
@@ -511,8 +540,8 @@ Regions are set in whole blocks, so every region is block-aligned. A capture
 or check start is refused, and its region-refused bit set, when the region has
 no blocks, runs past the last block of the SRAM pair (block 2047) or overlaps
 an active region. A ring is active from its start until its writer has
-stopped, which is after the record in flight and the end event once the run
-bit is cleared, and a check is active while it is busy. Starts in one register
+stopped, which is after the drain, the record in flight and the end event once
+the run bit is cleared, and a check is active while it is busy. Starts in one register
 write are taken in the order capture A, capture B, check A, check B, so of two
 overlapping regions the first is admitted and the other refused. The region
 registers of an active ring or check ignore writes, so a start is always

@@ -65,7 +65,8 @@ module capture_decoder #(
     localparam [2:0] EVENT_OVERFLOW = 3'd4;
 
     localparam [ENTRY_BITS:0] ENTRY_DEPTH = 1 << ENTRY_BITS;
-    localparam        ENTRY_WIDTH = 218;
+    localparam        ENTRY_WIDTH = 266;
+    localparam [PAYLOAD_ADDR_BITS:0] LARGEST_STORED = 1025;
 
     // ------------------------------------------------------------------
     // register block
@@ -379,12 +380,14 @@ module capture_decoder #(
     reg  [ENTRY_DEPTH:0] entry_level;
     wire entry_full  = entry_level[ENTRY_DEPTH];
     wire entry_room  = !entry_level[ENTRY_DEPTH-2];
+    wire entry_spare = !entry_level[ENTRY_DEPTH-3];
     wire status_full = (status_write_pointer ^ status_read_pointer) == ENTRY_DEPTH;
 
     reg [11:0] expected_seq;
     reg        seq_known;
 
     reg         payload_fits;
+    reg         payload_spare;
     reg         decision_admit;
     reg         decision_drop;
     reg         decision_only;
@@ -402,6 +405,7 @@ module capture_decoder #(
     // record's own fields are copied here.
     always @(posedge core_clk) begin
         payload_fits   <= {{(PAYLOAD_ADDR_BITS-10){1'b0}}, header_declared} <= dw_free;
+        payload_spare  <= dw_free >= LARGEST_STORED;
         decision_drop  <= action == 2'd2;
         decision_only  <= action == 2'd1;
         decision_admit <= action != 2'd2 && entry_room && !status_full &&
@@ -430,6 +434,7 @@ module capture_decoder #(
     reg  [10:0] written;
     reg         overflow_pending;
     reg  [15:0] overflow_count;
+    reg  [47:0] overflow_stamp;
 
     wire overflow_drop = w_decision && !decision_drop && !decision_admit;
     wire end_good      = w_end && open && !overflowed && w_status == 2'd0;
@@ -441,12 +446,15 @@ module capture_decoder #(
     wire gap_now   = end_good && open_jump;
     wire gap_alone = w_end && w_status == 2'd0 && drop_gap_armed;
 
-    // A waiting overflow count rides ahead of the next entry written, or goes
-    // in as an entry of its own once three entries are free, so it never
-    // waits for a record that may not come. The cycle before a decision is
-    // left alone, because the decision's room was sampled without it.
-    wire flush_alone = overflow_pending && entry_room && !w_decision && !w_event && !w_marker &&
-                       !gap_alone && !ahead_decision;
+    // A waiting overflow count rides ahead of the next entry written. It goes
+    // in as an entry of its own only once the FIFO has room for any record,
+    // because no loss can then come before the next stored item and the count
+    // is final. The room flags lag by a cycle or two, which only understates
+    // the room, as the FIFO only drains until something is stored. The cycle
+    // before a decision is left alone, because the decision's room was
+    // sampled without this entry.
+    wire flush_alone = overflow_pending && entry_spare && !status_full && payload_spare &&
+                       !w_decision && !w_event && !w_marker && !gap_alone && !ahead_decision;
 
     reg                   entry_write;
     reg                   lose_one;
@@ -471,13 +479,14 @@ module capture_decoder #(
             entry_header[18:0] = {EVENT_FILTER, 8'd0, w_word[7:0]};
         end else if (flush_alone) begin
             entry_header[18:0] = {EVENT_OVERFLOW, overflow_count};
+            entry_stamp = overflow_stamp;
         end else begin
             entry_header[18:0] = {EVENT_GAP, 4'd0, open_lost};
             entry_stamp = open_stamp;
         end
 
         entry_data = {decision_count, decision_only, decision_seq, entry_stamp, entry_header,
-                      overflow_count, overflow_pending && !flush_alone, entry_is_event};
+                      overflow_stamp, overflow_count, overflow_pending && !flush_alone, entry_is_event};
     end
 
     // Decisions, receiver events, filter markers and the gap event of a
@@ -521,6 +530,7 @@ module capture_decoder #(
             seq_known            <= 1'b0;
             overflow_pending     <= 1'b0;
             overflow_count       <= 16'd0;
+            overflow_stamp       <= 48'd0;
             entry_write_pointer  <= {(ENTRY_BITS+1){1'b0}};
             entry_level          <= {{ENTRY_DEPTH{1'b0}}, 1'b1};
             status_write_pointer <= {(ENTRY_BITS+1){1'b0}};
@@ -582,8 +592,10 @@ module capture_decoder #(
             if (w_event && w_relock)
                 seq_known <= 1'b0;
 
+            // the count keeps the stamp of its last loss
             if (overflow_drop || lose_one) begin
                 overflow_pending <= 1'b1;
+                overflow_stamp   <= overflow_drop ? decision_stamp : entry_stamp;
                 if (overflow_count != 16'hFFFF)
                     overflow_count <= overflow_count + 16'd1;
                 count_overflow <= count_overflow + 32'd1;
@@ -639,11 +651,12 @@ module capture_decoder #(
     wire         head_is_event  = head[0];
     wire         head_lead      = head[1];
     wire [15:0]  head_lead_arg  = head[17:2];
-    wire [127:0] head_header    = head[145:18];
-    wire [47:0]  head_stamp     = head[193:146];
-    wire [11:0]  head_seq       = head[205:194];
-    wire         head_only      = head[206];
-    wire [10:0]  head_count     = head[217:207];
+    wire [47:0]  head_lead_stamp = head[65:18];
+    wire [127:0] head_header    = head[193:66];
+    wire [47:0]  head_stamp     = head[241:194];
+    wire [11:0]  head_seq       = head[253:242];
+    wire         head_only      = head[254];
+    wire [10:0]  head_count     = head[265:255];
 
     wire [15:0] status_head = status_memory[status_read_pointer[ENTRY_BITS-1:0]];
 
@@ -725,7 +738,7 @@ module capture_decoder #(
             rec_header_only <= 1'b0;
             rec_data        <= 32'd0;
             rec_status      <= 2'd0;
-            rec_stamp       <= head_stamp;
+            rec_stamp       <= show_lead ? head_lead_stamp : head_stamp;
             if (show_lead) begin
                 rec_beat      <= BEAT_EVENT;
                 rec_event     <= EVENT_OVERFLOW;

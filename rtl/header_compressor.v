@@ -74,6 +74,9 @@ module header_compressor #(
     reg         run_last;
     reg         start_request;
     reg         stop_request;
+    reg         stop_drained;
+    reg  [3:0]  stop_quiet;
+    reg  [5:0]  stop_taken;
     reg         gap_pending;
     reg         loss_pending;
     reg         full;
@@ -98,8 +101,15 @@ module header_compressor #(
     wire        inject_gap  = (capture == C_RUN) && !full && at_boundary && slot_ready && gap_pending;
     wire        inject_loss = (capture == C_RUN) && !full && at_boundary && slot_ready && !gap_pending && loss_pending;
     wire        inject_end  = (capture == C_RUN) && !full && at_boundary && slot_ready && !gap_pending &&
-                              !loss_pending && stop_request;
-    wire        accepting   = (capture == C_RUN) && !full && !stop_request && !gap_pending && !loss_pending;
+                              !loss_pending && stop_drained;
+    wire        accepting   = (capture == C_RUN) && !full && !stop_drained && !gap_pending && !loss_pending;
+
+    // After a stop the stream is drained until it has offered nothing for 16
+    // cycles in which a record could have been taken, or 64 records and
+    // events have been taken, so whatever the decoder holds, its overflow
+    // count included, lands ahead of the end event.
+    wire        stop_quiet_cycle = (capture == C_RUN) && !full && at_boundary && slot_ready &&
+                                   !gap_pending && !loss_pending && !rec_valid;
 
     // stream acceptance
     wire        is_record_start = (rec_beat == BEAT_HEADER) || (rec_beat == BEAT_EVENT);
@@ -149,6 +159,9 @@ module header_compressor #(
             run_last          <= 1'b0;
             start_request     <= 1'b0;
             stop_request      <= 1'b0;
+            stop_drained      <= 1'b0;
+            stop_quiet        <= 4'd0;
+            stop_taken        <= 6'd0;
             gap_pending       <= 1'b0;
             loss_pending      <= 1'b0;
             start             <= 1'b0;
@@ -197,6 +210,22 @@ module header_compressor #(
                     if (!writer_busy && pipeline_empty && !in_record)
                         capture <= C_IDLE;
             endcase
+
+            // stop drain
+            if (capture != C_RUN || !stop_request) begin
+                stop_drained <= 1'b0;
+                stop_quiet   <= 4'd0;
+                stop_taken   <= 6'd0;
+            end else if (take_record) begin
+                stop_quiet   <= 4'd0;
+                stop_taken   <= stop_taken + 6'd1;
+                if (stop_taken == 6'd63)
+                    stop_drained <= 1'b1;
+            end else if (stop_quiet_cycle) begin
+                stop_quiet   <= stop_quiet + 4'd1;
+                if (stop_quiet == 4'd15)
+                    stop_drained <= 1'b1;
+            end
 
             // record framing on the input
             if (take_record && rec_beat == BEAT_HEADER)
@@ -282,7 +311,7 @@ module header_compressor #(
     // hold a record. Injected records take their fields by the pending
     // flags, which are registers, to keep the accept logic off these wide
     // loads.
-    wire        injection = gap_pending || loss_pending || stop_request;
+    wire        injection = gap_pending || loss_pending || stop_drained;
 
     always @(posedge core_clk) begin
         if (core_rst)

@@ -4,7 +4,9 @@ import os
 import tempfile
 import unittest
 
+from tracemodel import stream
 from tracemodel.cli import main
+from tracemodel.stream import EventRecord, TlpRecord
 
 
 class CliTest(unittest.TestCase):
@@ -51,6 +53,24 @@ class CliTest(unittest.TestCase):
         # the wrong direction gives ring errors only
         self.run_cli("ring-decode", "--ring", path("b.ring"), "--direction", "a", "--out", path("a.dec"))
         self.assertEqual(self.run_cli("compare-records", path("b.exp"), path("a.dec"))[0], 1)
+
+    def test_expect_with_an_overflow_tail(self):
+        path = self.path
+        self.run_cli("gen", "--mix", "min_b2b", "--seed", 2, "--count", 40, "--out-a", path("a.t"), "--out-b", path("b.t"))
+        self.run_cli("tap", "--traffic", path("a.t"), "--sent", path("a.sent"))
+        self.assertEqual(self.run_cli("expect", "--sent-log", path("a.sent"), "--out", path("whole.exp"),
+                                      "--end-stamp", "ffff0")[0], 0)
+        self.assertEqual(self.run_cli("expect", "--sent-log", path("a.sent"), "--out", path("tail.exp"),
+                                      "--end-stamp", "ffff0", "--overflow-tail", 3)[0], 0)
+        whole = stream.read_stream(path("whole.exp"))
+        tail = stream.read_stream(path("tail.exp"))
+        records = [item for item in whole if isinstance(item, TlpRecord)]
+        self.assertEqual(tail[:-2], whole[:len(records) - 3])
+        self.assertEqual(tail[-2:], [EventRecord(stream.OVERFLOW, 3, records[-1].stamp), whole[-1]])
+        code, text = self.run_cli("expect", "--sent-log", path("a.sent"), "--out", path("bad.exp"),
+                                  "--overflow-tail", len(records) + 1)
+        self.assertEqual(code, 2)
+        self.assertIn("reach the record FIFO", text)
 
     def test_roundtrip_and_ratios(self):
         code, text = self.run_cli("roundtrip", "--mix", "dma", "--seed", 1, "--count", 500, "--keep", self.path("rt"))

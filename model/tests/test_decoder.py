@@ -58,7 +58,7 @@ class SequenceTest(unittest.TestCase):
         decoder.record(rx(32, READ, stamp=401))
         events = [item for item in decoder.out if isinstance(item, EventRecord)]
         self.assertEqual(events, [EventRecord(stream.LOSS, 0, 200), EventRecord(stream.RELOCK, 0, 300),
-                                  EventRecord(stream.OVERFLOW, 2, 400), EventRecord(stream.GAP, 1, 401)])
+                                  EventRecord(stream.OVERFLOW, 2, 100), EventRecord(stream.GAP, 1, 401)])
 
     def test_overflow_event_goes_out_before_the_next_stored_item(self):
         decoder = CaptureDecoder(room=lambda record: record.stamp > 0)
@@ -69,8 +69,8 @@ class SequenceTest(unittest.TestCase):
         decoder.event(RxEvent(False, stream.REASON_CRC, 9))
         decoder.record(rx(4, READ, stamp=12))
         self.assertEqual([item for item in decoder.out if isinstance(item, EventRecord)],
-                         [EventRecord(stream.OVERFLOW, 1, 7), EventRecord(stream.FILTER, 1, 7),
-                          EventRecord(stream.OVERFLOW, 2, 9), EventRecord(stream.LOSS, 2, 9)])
+                         [EventRecord(stream.OVERFLOW, 1, 0), EventRecord(stream.FILTER, 1, 7),
+                          EventRecord(stream.OVERFLOW, 2, 0), EventRecord(stream.LOSS, 2, 9)])
         self.assertEqual(decoder.out[-1].seq, 4)
 
     def test_overflow_count_reaches_the_stream_at_a_stop(self):
@@ -78,7 +78,7 @@ class SequenceTest(unittest.TestCase):
         decoder.record(rx(1, READ, stamp=5))
         decoder.record(rx(2, READ, stamp=0))
         decoder.stop(20)
-        self.assertEqual(decoder.out[1:], [EventRecord(stream.OVERFLOW, 1, 20), EventRecord(stream.END, 0, 20)])
+        self.assertEqual(decoder.out[1:], [EventRecord(stream.OVERFLOW, 1, 0), EventRecord(stream.END, 0, 20)])
 
     def test_overflow_count_goes_out_before_a_dropped_record_gap(self):
         terms = capture.CaptureFilter()
@@ -89,13 +89,76 @@ class SequenceTest(unittest.TestCase):
         terms.active_default = capture.DROP
         decoder.record(rx(3, READ, stamp=40))
         decoder.record(rx(9, READ, stamp=41))
-        self.assertEqual(decoder.out[1:], [EventRecord(stream.OVERFLOW, 1, 41), EventRecord(stream.GAP, 5, 41)])
+        self.assertEqual(decoder.out[1:], [EventRecord(stream.OVERFLOW, 1, 0), EventRecord(stream.GAP, 5, 41)])
 
     def test_overflow_count_saturates(self):
         decoder = CaptureDecoder(room=lambda record: record.stamp > 0)
         decoder.overflow_count = 70000
+        decoder.overflow_stamp = 4
         decoder.record(rx(1, READ, stamp=5))
-        self.assertEqual(decoder.out[0], EventRecord(stream.OVERFLOW, 0xFFFF, 5))
+        self.assertEqual(decoder.out[0], EventRecord(stream.OVERFLOW, 0xFFFF, 4))
+
+
+class OverflowRuleTest(unittest.TestCase):
+    """Where an overflow event goes and which stamp it carries."""
+
+    @staticmethod
+    def decoder(lost, terms=None):
+        return CaptureDecoder(capture_filter=terms, room=lambda record: record.stamp not in lost)
+
+    @staticmethod
+    def events(decoder):
+        return [item for item in decoder.out if isinstance(item, EventRecord)]
+
+    def test_stamp_of_the_last_loss_ahead_of_the_next_record(self):
+        decoder = self.decoder({20, 21, 22})
+        for seq, stamp in ((1, 10), (2, 20), (3, 21), (4, 22), (5, 30)):
+            decoder.record(rx(seq, READ, stamp=stamp))
+        self.assertEqual([item.stamp for item in decoder.out], [10, 22, 30])
+        self.assertEqual(decoder.out[1], EventRecord(stream.OVERFLOW, 3, 22))
+
+    def test_pending_count_reaches_the_stream_at_stop(self):
+        decoder = self.decoder({20, 21})
+        for seq, stamp in ((1, 10), (2, 20), (3, 21)):
+            decoder.record(rx(seq, READ, stamp=stamp))
+        decoder.stop(90)
+        self.assertEqual(decoder.out[1:], [EventRecord(stream.OVERFLOW, 2, 21), EventRecord(stream.END, 0, 90)])
+
+    def test_filter_drops_every_record_after_the_loss(self):
+        terms = capture.CaptureFilter()
+        decoder = self.decoder({20}, terms)
+        decoder.record(rx(1, READ, stamp=10))
+        decoder.record(rx(2, READ, stamp=20))
+        terms.active_default = capture.DROP
+        for seq in range(3, 12):
+            decoder.record(rx(seq, READ, stamp=20 + seq))
+        decoder.stop(90)
+        self.assertEqual(decoder.out[1:], [EventRecord(stream.OVERFLOW, 1, 20), EventRecord(stream.END, 0, 90)])
+        self.assertEqual(decoder.dropped, 9)
+
+    def test_losses_with_nothing_stored_between_make_one_event(self):
+        terms = capture.CaptureFilter()
+        mask_type = 0xFF000000 << 96
+        terms.write_term(0, True, capture.DROP, 0x40000000 << 96, mask_type)
+        terms.commit()
+        decoder = self.decoder({20, 40}, terms)
+        decoder.record(rx(1, READ, stamp=10))
+        decoder.record(rx(2, READ, stamp=20))
+        decoder.record(rx(3, WRITE, stamp=30))
+        decoder.record(rx(4, READ, stamp=40))
+        decoder.record(rx(5, READ, stamp=50))
+        self.assertEqual(self.events(decoder), [EventRecord(stream.OVERFLOW, 2, 40)])
+        self.assertEqual(decoder.out[-1].stamp, 50)
+
+    def test_a_stored_item_between_losses_makes_two_events(self):
+        decoder = self.decoder({20, 40})
+        decoder.record(rx(1, READ, stamp=10))
+        decoder.record(rx(2, READ, stamp=20))
+        decoder.event(RxEvent(True, 0, 30))
+        decoder.record(rx(4, READ, stamp=40))
+        decoder.commit(45)
+        self.assertEqual(self.events(decoder), [EventRecord(stream.OVERFLOW, 1, 20), EventRecord(stream.RELOCK, 0, 30),
+                                                EventRecord(stream.OVERFLOW, 1, 40), EventRecord(stream.FILTER, 1, 45)])
 
 
 class LengthTest(unittest.TestCase):

@@ -72,8 +72,31 @@ def command_ring_decode(args):
 
 def command_expect(args):
     program = capture.parse_filter_file(args.filter) if args.filter else None
+    room = None
+    if args.overflow_tail:
+        # A first pass counts the records that reach the record FIFO, so the
+        # second can refuse the last ones.
+        offered = []
+
+        def count(record):
+            offered.append(record)
+            return True
+
+        flow.expect_from_sent_log(args.sent_log, program, args.end_stamp, args.lock_ticks, args.initial_relock,
+                                  stop_lost_words=args.stop_lost_words, room=count)
+        if args.overflow_tail > len(offered):
+            raise ValueError("--overflow-tail %d, but only %d records reach the record FIFO"
+                             % (args.overflow_tail, len(offered)))
+        kept = len(offered) - args.overflow_tail
+        seen = []
+
+        def tail(record):
+            seen.append(record)
+            return len(seen) <= kept
+
+        room = tail
     items = flow.expect_from_sent_log(args.sent_log, program, args.end_stamp, args.lock_ticks, args.initial_relock,
-                                      stop_lost_words=args.stop_lost_words)
+                                      stop_lost_words=args.stop_lost_words, room=room)
     stream.write_stream(args.out, items, "record stream expected from %s" % os.path.basename(args.sent_log))
     print("%d records" % len(items))
     return 0
@@ -183,6 +206,8 @@ def parser():
     command.add_argument("--lock-ticks", type=int, default=300)
     command.add_argument("--initial-relock", action="store_true")
     command.add_argument("--stop-lost-words", type=int, default=link.STOP_LOST_WORDS)
+    command.add_argument("--overflow-tail", type=int, default=0,
+                         help="the last N records that reach the record FIFO find it full")
     command.set_defaults(run=command_expect)
 
     command = commands.add_parser("compare-records", help="compare two record stream files")

@@ -27,10 +27,11 @@ class CaptureDecoder:
     ``room`` is an optional callable that gets each record that would go to
     the record FIFO and says whether the FIFO has room for it. The model has
     no FIFO occupancy of its own, so overflow happens only where a caller
-    says so. A waiting overflow count goes out just before the next item that
-    the decoder stores, whatever it is, or before the end event at a stop, so
-    every loss reaches the stream. The RTL can send it earlier, as soon as its
-    entry FIFO has room, at the same place in the stream.
+    says so. Records lost in a row make one count, which goes out with the
+    stamp of the last of them just before the next item that the decoder
+    stores, whatever it is, or before the end event at a stop. The RTL may
+    store the event earlier, but only once no further loss can join it, so
+    the stream is the same.
     """
 
     def __init__(self, capture_filter=None, room=None):
@@ -39,18 +40,19 @@ class CaptureDecoder:
         self.out = []
         self.expected_seq = None
         self.overflow_count = 0
+        self.overflow_stamp = 0
         self.runts = 0
         self.dropped = 0
         self.overflowed = 0
         self.gaps = 0
 
-    def _flush_overflow(self, stamp):
+    def _flush_overflow(self):
         if self.overflow_count:
-            self.out.append(EventRecord(stream.OVERFLOW, min(self.overflow_count, 0xFFFF), stamp))
+            self.out.append(EventRecord(stream.OVERFLOW, min(self.overflow_count, 0xFFFF), self.overflow_stamp))
             self.overflow_count = 0
 
     def event(self, rx_event):
-        self._flush_overflow(rx_event.stamp)
+        self._flush_overflow()
         if rx_event.up:
             self.out.append(EventRecord(stream.RELOCK, 0, rx_event.stamp))
             self.expected_seq = None
@@ -58,12 +60,12 @@ class CaptureDecoder:
             self.out.append(EventRecord(stream.LOSS, rx_event.reason, rx_event.stamp))
 
     def commit(self, stamp):
-        self._flush_overflow(stamp)
+        self._flush_overflow()
         generation = self.filter.commit()
         self.out.append(EventRecord(stream.FILTER, generation, stamp))
 
     def stop(self, stamp):
-        self._flush_overflow(stamp)
+        self._flush_overflow()
         self.out.append(EventRecord(stream.END, 0, stamp))
 
     def feed(self, item):
@@ -122,16 +124,17 @@ class CaptureDecoder:
         if action == capture.DROP:
             gap = self._check_sequence(seq, status, rx.stamp)
             if gap:
-                self._flush_overflow(gap.stamp)
+                self._flush_overflow()
                 self.out.append(gap)
             self.dropped += 1
             return
         if self.room is not None and not self.room(rx):
             self.overflow_count += 1
+            self.overflow_stamp = rx.stamp
             self.overflowed += 1
             self.expected_seq = None
             return
-        self._flush_overflow(rx.stamp)
+        self._flush_overflow()
         gap = self._check_sequence(seq, status, rx.stamp)
 
         header_only = action == capture.HEADER_ONLY

@@ -10,16 +10,16 @@ from .stream import EventRecord, TlpRecord
 DIRECTIONS = {"a": 0, "b": 1}
 
 
-def new_decoder(program):
+def new_decoder(program, room=None):
     capture_filter = capture.CaptureFilter()
-    decoder = CaptureDecoder(capture_filter)
+    decoder = CaptureDecoder(capture_filter, room)
     schedule = capture.FilterSchedule(program, capture_filter) if program else None
     return decoder, schedule
 
 
-def direct_stream(sent, end_stamp, program=None):
+def direct_stream(sent, end_stamp, program=None, room=None):
     """The record stream straight from the tap's records, stamps from the wire."""
-    decoder, schedule = new_decoder(program)
+    decoder, schedule = new_decoder(program, room)
     for index, record in enumerate(sent):
         if schedule:
             schedule.before_record(index, record.expected_stamp, decoder)
@@ -191,7 +191,7 @@ def _words_before_stops(entries, lost_words, period_ps):
 
 
 def expect_from_sent_log(path, program=None, end_stamp=None, lock_ticks=300, initial_relock=False,
-                         period_ps=link.WORD_PERIOD_PS, stop_lost_words=link.STOP_LOST_WORDS):
+                         period_ps=link.WORD_PERIOD_PS, stop_lost_words=link.STOP_LOST_WORDS, room=None):
     """The record stream that a ring must give for the records of a sent log.
 
     Times are ticks of the testbench's time base: a record starts on the link
@@ -203,11 +203,11 @@ def expect_from_sent_log(path, program=None, end_stamp=None, lock_ticks=300, ini
     never received, so a record that ends among them is truncated and one
     that starts among them is lost. Records cut by a tap reset end early with
     a CRC or framing error, and so does a record with an invalid frame code
-    (a B line), at that word.
+    (a B line), at that word. ``room`` goes to the decoder as its record FIFO.
     """
     entries = _parse_sent_log(path)
     received_words = _words_before_stops(entries, stop_lost_words, period_ps)
-    decoder, schedule = new_decoder(program)
+    decoder, schedule = new_decoder(program, room)
     link_state = {"state": "initial", "relock_at": None}
     bad_records = 0
     record_index = 0

@@ -145,14 +145,20 @@ def model_image(lines):
     writer = None
     beats = []
     capture = {}
+    # items taken since a stop that drains ("X run 0 drain"), None otherwise
+    drained = None
 
     def flush():
-        nonlocal beats
+        nonlocal beats, drained
         if beats and writer is not None:
             for item in stream.items_from_beats(stream.parse_beats(beats)):
                 # the compressor drops end, ring error and reserved events
                 if isinstance(item, EventRecord) and item.event >= stream.END:
                     continue
+                if drained is not None:
+                    if drained == STOP_DRAIN_ITEMS:
+                        stop()
+                    drained += 1
                 if not writer.ended:
                     writer.add(item)
                     capture["items"].append(item)
@@ -178,8 +184,13 @@ def model_image(lines):
         elif fields[1] == "run" and fields[2] == "1":
             writer = ring.RingWriter(DIRECTION, time_now)
             capture = {"start": time_now, "items": [], "gaps": [], "end": None}
+        elif fields[1] == "run" and fields[3:] == ["drain"]:
+            drained = 0
         elif fields[1] == "run":
             stop()
+        elif fields[1] == "waitstop" and drained is not None:
+            stop()
+            drained = None
         elif fields[1] == "gap" and writer is not None and not writer.ended:
             writer.void_block(time_now)
             capture["gaps"].append((len(capture["items"]) - 1, time_now))
@@ -198,6 +209,10 @@ def model_image(lines):
     capture["blocks"] = blocks
     capture["overwrite"] = overwrite
     return words, full, capture
+
+
+# records and events that the compressor takes at most after a stop
+STOP_DRAIN_ITEMS = 64
 
 
 def writer_last_loss(writer, stamp):
@@ -502,6 +517,22 @@ def case_full(exact=False):
     return case
 
 
+def case_stop_drain(count):
+    """Items that reach the compressor right after run falls, as a decoder's
+    queue would, go into the ring ahead of the end event, up to 64 of them."""
+    case = Case("stop_drain_%d" % count, blocks=2)
+    traffic = Traffic(41)
+    case.x("run 1")
+    case.items([traffic.tlp() for _ in range(40)])
+    case.x("time %012x" % ((traffic.stamp + 90) & MASK48))
+    case.x("run 0 drain")
+    items = [traffic.tlp() for _ in range(count - 1)]
+    items.insert(count // 2, traffic.event(4))
+    case.items(items)
+    case.x("waitstop")
+    return case
+
+
 def case_overwrite():
     case = Case("overwrite", base=5, blocks=3, overwrite=1)
     traffic = Traffic(51)
@@ -649,6 +680,8 @@ def all_cases(work):
         case_boundary(82, stop_inside=True),
         case_boundary(83, gap_at_boundary=True),
         case_start_stop(),
+        case_stop_drain(30),
+        case_stop_drain(100),
         case_full(),
         case_full(exact=True),
         case_overwrite(),

@@ -78,12 +78,35 @@ module capture_decoder_model_tb;
         end
     end
 
-    // light back-pressure on the record stream
-    always @(negedge clk)
-        rec_ready <= ($random & 15) != 0;
+    // Light back-pressure on the record stream, or with +drops=FILE long stalls
+    // that overflow the record FIFO. Each record dropped for lack of room is
+    // logged with its stamp, so the model can drop the same ones.
+    reg     long_stalls = 1'b0;
+    integer stall_left = 0;
+    integer drop_file = 0;
+    integer drops = 0;
+
+    always @(negedge clk) begin
+        if (!long_stalls) begin
+            rec_ready <= ($random & 15) != 0;
+        end else if (stall_left > 0) begin
+            stall_left = stall_left - 1;
+        end else begin
+            rec_ready <= !rec_ready;
+            stall_left = rec_ready ? ($random & 511) : ($random & 255);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!core_rst && dut.overflow_drop) begin
+            drops = drops + 1;
+            $fdisplay(drop_file, "D %012h", dut.decision_stamp);
+        end
+    end
 
     reg [8*256-1:0] rx_path;
     reg [8*256-1:0] out_path;
+    reg [8*256-1:0] drop_path;
     integer rx_file, status, count, n, idle, records, quiet;
     reg [47:0] stamp;
     reg [1:0]  record_status;
@@ -96,7 +119,11 @@ module capture_decoder_model_tb;
         end
         rx_file = $fopen(rx_path, "r");
         out_file = $fopen(out_path, "w");
-        if (rx_file == 0 || out_file == 0) begin
+        if ($value$plusargs("drops=%s", drop_path)) begin
+            long_stalls = 1'b1;
+            drop_file = $fopen(drop_path, "w");
+        end
+        if (rx_file == 0 || out_file == 0 || (long_stalls && drop_file == 0)) begin
             $display("FAIL capture_decoder_model_tb: cannot open files");
             $finish;
         end
@@ -134,13 +161,17 @@ module capture_decoder_model_tb;
             status = $fscanf(rx_file, " R %h %d %d", stamp, record_status, count);
         end
 
+        long_stalls = 1'b0;
         quiet = 0;
         while (quiet < 200) begin
             @(negedge clk);
             quiet = rec_valid ? 0 : quiet + 1;
         end
         $fclose(out_file);
-        $display("capture_decoder_model_tb: %0d records in, %0d beats out", records, beats);
+        if (drop_file != 0)
+            $fclose(drop_file);
+        $display("capture_decoder_model_tb: %0d records in, %0d beats out, %0d dropped for room", records,
+                 beats, drops);
         $finish;
     end
 

@@ -576,6 +576,7 @@ module capture_decoder_tb;
     endtask
 
     integer log_start, headers, overflow_events, overflow_total, sent;
+    reg [47:0] lost_stamp;
     reg [47:0] gap_stamp;
 
     // Logged beat at log_start + offset: its type, and the event code, end
@@ -625,6 +626,60 @@ module capture_decoder_tb;
                 $display("  overflow events %0d total %0d, expected %0d and %0d", overflow_events,
                          overflow_total, events, total);
             end
+        end
+    endtask
+
+    // Logged stamp at log_start + offset
+    task check_stamp(input integer offset, input [47:0] stamp);
+        begin
+            checks = checks + 1;
+            if (log_stamp[(log_start + offset) % QUEUE] != stamp) begin
+                fail("logged stamp");
+                $display("  beat %0d: stamp %h expected %h", offset, log_stamp[(log_start + offset) % QUEUE],
+                         stamp);
+            end
+        end
+    endtask
+
+    // longest run of idle cycles between two beats taken
+    integer idle_run = 0;
+    integer idle_longest = 0;
+    reg     measure_idle = 1'b0;
+    always @(posedge clk) begin
+        if (measure_idle && rec_valid && rec_ready) begin
+            if (idle_run > idle_longest)
+                idle_longest = idle_run;
+            idle_run = 0;
+        end else if (measure_idle && rec_ready) begin
+            idle_run = idle_run + 1;
+        end
+    end
+
+    // The consumer takes beats again as the compressor does after a capture
+    // stop, and writes its end event after 16 quiet cycles. Nothing may come
+    // after that, because the compressor would discard it.
+    integer end_mark;
+    task stop_drain;
+        integer quiet;
+        begin
+            rec_ready = 1'b1;
+            quiet = 0;
+            idle_run = 0;
+            idle_longest = 0;
+            measure_idle = 1'b1;
+            while (quiet < 16) begin
+                @(negedge clk);
+                quiet = rec_valid ? 0 : quiet + 1;
+            end
+            measure_idle = 1'b0;
+            end_mark = log_count;
+            idle(300);
+            checks = checks + 1;
+            if (log_count != end_mark) begin
+                fail("beats after the stream went quiet");
+                $display("  %0d beats after the end event", log_count - end_mark);
+            end
+            $display("  longest idle run before the last beat: %0d cycles", idle_longest);
         end
     endtask
 
@@ -1009,8 +1064,9 @@ module capture_decoder_tb;
             seq = seq + 1;
         end
         idle(10);
-        // seven records wait, and the overflow event behind them
-        reg_read_check(10'h00B, {11'd0, 5'd8, 4'd0, 12'd2048});
+        // seven records wait, and the overflow event is stored only once any
+        // record would fit behind it
+        reg_read_check(10'h00B, {11'd0, 5'd7, 4'd0, 12'd2048});
         rec_ready = 1'b1;
         idle(2200);
         // the largest record and one of 1,024 DWs fill the FIFO exactly, so
@@ -1021,7 +1077,7 @@ module capture_decoder_tb;
         send_tlp(seq[11:0] + 12'd2, MWR3_1, 16'h0801, 1);
         seq = seq + 3;
         idle(10);
-        reg_read_check(10'h00B, {11'd0, 5'd2, 4'd0, 12'd2049});
+        reg_read_check(10'h00B, {11'd0, 5'd1, 4'd0, 12'd2049});
         rec_ready = 1'b1;
         idle(2200);
         send_tlp(seq[11:0], MRD3_1, 16'h0801, 1);
@@ -1057,6 +1113,97 @@ module capture_decoder_tb;
         set_term(2, 128'd0, 128'd0, 1'b0, 2'd0);
         reg_write_cycle(10'h001, 32'd1);
         idle(40);
+
+        // an overflow count still waiting when capture stops
+        $display("overflow count pending at capture stop");
+        reg_read_value(10'h008);
+        word = read_value;
+        rec_ready = 1'b0;
+        log_start = log_count;
+        for (n = 0; n < 20; n = n + 1) begin
+            send_tlp(seq[11:0], MRD3_1, 16'h0810, 1);
+            seq = seq + 1;
+        end
+        lost_stamp = stamp_base;
+        idle(10);
+        reg_read_check(10'h008, word + 32'd5);
+        stop_drain;
+        for (n = 0; n < 15; n = n + 1) begin
+            check_log(2 * n, 2'd0, 3'd0, seq[11:0] - 12'd20 + n[11:0]);
+            check_log(2 * n + 1, 2'd2, 3'd0, 16'd0);
+        end
+        check_log(30, 2'd3, 3'd4, 16'd5);
+        check_stamp(30, lost_stamp);
+        checks = checks + 1;
+        if (log_count - log_start != 31) begin
+            fail("beats at capture stop");
+            $display("  %0d beats, expected 31", log_count - log_start);
+        end
+
+        // a loss after which the filter drops every record
+        $display("filter drops every record after the loss");
+        set_term(2, {32'd0, 16'h0802, 80'd0}, {32'd0, 16'hFFFF, 80'd0}, 1'b1, 2'd2);
+        reg_write_cycle(10'h001, 32'd1);
+        idle(40);
+        rec_ready = 1'b0;
+        log_start = log_count;
+        for (n = 0; n < 20; n = n + 1) begin
+            send_tlp(seq[11:0], MRD3_1, 16'h0800, 1);
+            seq = seq + 1;
+        end
+        lost_stamp = stamp_base;
+        for (n = 0; n < 10; n = n + 1) begin
+            send_tlp(seq[11:0], MRD3_1, 16'h0802, 1);
+            seq = seq + 1;
+        end
+        idle(10);
+        stop_drain;
+        check_log(28, 2'd0, 3'd0, seq[11:0] - 12'd16);
+        check_log(30, 2'd3, 3'd4, 16'd5);
+        check_stamp(30, lost_stamp);
+        checks = checks + 1;
+        if (log_count - log_start != 31) begin
+            fail("beats after the filter drops");
+            $display("  %0d beats, expected 31", log_count - log_start);
+        end
+        set_term(2, 128'd0, 128'd0, 1'b0, 2'd0);
+        reg_write_cycle(10'h001, 32'd1);
+        idle(40);
+
+        // A loss, a short read that frees entries but not payload room, and a
+        // second loss with nothing stored between them make one event.
+        $display("two losses with nothing stored between them");
+        rec_ready = 1'b0;
+        log_start = log_count;
+        send_tlp(seq[11:0], tlp_dw0(3'b011, 5'd0, 1'b1, 10'd0), 16'h0803, 1);
+        send_tlp(seq[11:0] + 12'd1, tlp_dw0(3'b010, 5'd0, 1'b0, 10'd0), 16'h0803, 1);
+        send_tlp(seq[11:0] + 12'd2, MWR3_1, 16'h0803, 1);
+        idle(10);
+        rec_ready = 1'b1;
+        idle(12);
+        rec_ready = 1'b0;
+        idle(10);
+        send_tlp(seq[11:0] + 12'd3, tlp_dw0(3'b010, 5'd0, 1'b0, 10'd512), 16'h0803, 1);
+        lost_stamp = stamp_base;
+        idle(10);
+        rec_ready = 1'b1;
+        idle(2300);
+        send_tlp(seq[11:0] + 12'd4, MRD3_1, 16'h0803, 1);
+        seq = seq + 5;
+        idle(40);
+        check_log(0, 2'd0, 3'd0, seq[11:0] - 12'd5);
+        check_log(1026, 2'd2, 3'd0, 16'd0);
+        check_log(1027, 2'd0, 3'd0, seq[11:0] - 12'd4);
+        check_log(2052, 2'd2, 3'd0, 16'd0);
+        check_log(2053, 2'd3, 3'd4, 16'd2);
+        check_stamp(2053, lost_stamp);
+        check_log(2054, 2'd0, 3'd0, seq[11:0] - 12'd1);
+        check_overflow(1, 2);
+        checks = checks + 1;
+        if (log_count - log_start != 2056) begin
+            fail("beats around two losses");
+            $display("  %0d beats, expected 2056", log_count - log_start);
+        end
 
         // the decoder checks no sequence number after an overflow
         m_known = 1'b0;
