@@ -134,7 +134,9 @@ module emu_link_tx (
     wire completion_go = completion_valid && credits[2] != 8'd0 && completion_reached;
     wire nonposted_go = nonposted_valid && credits[1] != 8'd0 && nonposted_reached;
 
-    wire       choose = !sending;
+    // The next TLP is chosen in the cycle of the last low beat, so TLPs
+    // leave back to back without an idle cycle between them.
+    wire       choose = !sending || (low_beat && low_last);
     wire [2:0] start = !choose ? 3'b000 :
                        posted_go ? 3'b001 :
                        completion_go ? 3'b100 :
@@ -224,7 +226,7 @@ module emu_link_tx (
                 tx_valid <= 1'b1;
                 tx_last <= low_last;
                 low_beat <= 1'b0;
-                if (low_last)
+                if (low_last && start == 3'b000)
                     sending <= 1'b0;
             end else if (high_beat) begin
                 tx_data <= head[31:16];
