@@ -382,6 +382,37 @@ under its own instance. The IDs are the first field of the rows of
      - ``emulator_link.output_pin[*]``
      - the emulator link budget (6.5 ns clock pin to output pin)
      - 6.5
+   * - C42
+     - ``sram_clk`` to ``core_clk``
+     - ``written_a``, ``written_b`` (bursts written, 7 bits each)
+     - bus qualified by ``sram_down`` (C23)
+     - ``rings.written_a``, ``rings.written_b`` to ``written_held_*``,
+       ``accepted_*`` and ``lost``
+     - the counts last change before the edge on which ``sram_down`` rises,
+       because ``sram_rst`` lasts at least three ``sram_clk`` cycles, and hold
+       while the SRAM side is down. They are read at the gap, two
+       ``core_clk`` cycles after ``sram_down`` reaches its synchronizer
+     - 20
+   * - C43
+     - ``core_clk`` to ``sram_clk``
+     - ``void_valid[3:0]``, ``void_block_0`` to ``void_block_3`` (11 bits
+       each)
+     - bus qualified by the echo of ``sram_down`` (C24)
+     - ``rings.void_*`` to ``rings.void_jobs`` and ``rings.host_op_addr``
+     - launched on the edge that raises the echo and held until the next
+       gap. The void engine reads them in the cycle after ``sram_down`` falls,
+       at least three ``sram_clk`` cycles after the echo arrives. A core reset
+       clears ``void_valid`` at any time, but it also takes the SRAM side
+       down, which drops the jobs
+     - 13.3
+   * - C44
+     - ``rxa_sclk`` to ``core_clk``
+     - ``overrun`` (an entry met a full record FIFO)
+     - ``sync_bit``
+     - ``link_a.datapath.overrun_sync``
+     - a level that holds until the next lock resets the ``sclk`` domain,
+       kept as a sticky status bit in ``core_clk``
+     - 10
 
 C29 has no row of its own in ``flow/crossings.tsv``, because its path starts
 at the same PLL cell as C26 and nextpnr gives no way to tell them apart. C30

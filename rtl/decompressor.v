@@ -154,13 +154,20 @@ module decompressor (
     wire        word_available = head_valid;
     wire [63:0] head_data = head[63:0];
     wire        head_error = head[64];
+    reg         words_held;
     wire        word_pop;
-    wire        head_load = word_count != 6'd0 && (!head_valid || word_pop);
+    wire        head_load = words_held && (!head_valid || word_pop);
+    wire        word_in = rd_valid && fetch_enable;
 
     assign fifo_used = word_count + {5'd0, head_valid};
 
+    // Both next counts are formed from registers, so the late head_load only
+    // picks one. With the adder behind it, head_load limited the clock.
+    wire [5:0] count_kept  = word_in ? word_count + 6'd1 : word_count;
+    wire [5:0] count_taken = word_in ? word_count : word_count - 6'd1;
+
     always @(posedge core_clk) begin
-        if (rd_valid && fetch_enable)
+        if (word_in)
             word_memory[word_write] <= {rd_error, rd_data};
     end
 
@@ -169,10 +176,11 @@ module decompressor (
             word_write <= 5'd0;
             word_read <= 5'd0;
             word_count <= 6'd0;
+            words_held <= 1'b0;
             head <= 65'd0;
             head_valid <= 1'b0;
         end else begin
-            if (rd_valid && fetch_enable)
+            if (word_in)
                 word_write <= word_write + 5'd1;
             if (head_load) begin
                 head <= word_memory[word_read];
@@ -181,8 +189,8 @@ module decompressor (
             end else if (word_pop) begin
                 head_valid <= 1'b0;
             end
-            word_count <= word_count + (rd_valid && fetch_enable ? 6'd1 : 6'd0)
-                                     - (head_load ? 6'd1 : 6'd0);
+            word_count <= head_load ? count_taken : count_kept;
+            words_held <= head_load ? count_taken != 6'd0 : count_kept != 6'd0;
         end
     end
 
@@ -541,7 +549,7 @@ module decompressor (
     reg  [127:0] window_bytes_shifted;
     reg  [3:0]   next_parse_state;
     reg  [6:0]   needed;
-    reg  [5:0]   field_width;
+    reg  [2:0]   field_bits;
     wire         output_busy = rec_valid && !rec_ready;
 
     // The status and argument widths with their padding are registered. This
@@ -571,31 +579,29 @@ module decompressor (
         endcase
     end
 
-    // Every field is at most 48 bits wide.
+    // bits of the width below its whole bytes
     always @(*) begin
         case (parse_state)
-            PARSE_FLAGS: field_width = flag_width;
-            PARSE_DW_BYTES: field_width = dw_bytes_width;
-            default: field_width = needed[5:0];
+            PARSE_FLAGS: field_bits = flag_width[2:0];
+            PARSE_DW_BYTES: field_bits = dw_bytes_width[2:0];
+            default: field_bits = needed[2:0];
         endcase
     end
 
     // The whole bytes of the width steer the first shift, so they are decoded
-    // straight from the window bits, without the adders of the full width.
-    wire       two_of_four = (window[0] && (window[1] || window[2] || window[3])) ||
-                             (window[1] && (window[2] || window[3])) || (window[2] && window[3]);
-    reg  [2:0] field_bytes;
-    always @(*) begin
-        case (parse_state)
-            PARSE_DELTA: field_bytes = {stamp_select == 2'd3, stamp_select != 2'd0, !stamp_select[0]};
-            PARSE_FLAGS: field_bytes = window[0] ? {1'b0, window[14], !window[14] || window[15]}
-                                                 : {2'b00, window[2] && window[3]};
-            PARSE_DW_BYTES: field_bytes = {&window[3:0], two_of_four && !(&window[3:0]), ^window[3:0]};
-            PARSE_STATUS: field_bytes = {2'b00, status_width[3]};
-            PARSE_ARGUMENT: field_bytes = {1'b0, argument_field_width[4:3]};
-            default: field_bytes = 3'd0;
-        endcase
-    end
+    // straight from the window bits in a module of their own. Flattened, abc
+    // merged the decode with the width adders and the fit compares, which
+    // share its inputs, and built it four LUTs deep.
+    wire [2:0] field_bytes;
+
+    decompressor_field_bytes field_byte_decode (
+        .parse_state    (parse_state),
+        .window_bits    ({window[15:14], window[3:0]}),
+        .stamp_select   (stamp_select),
+        .status_byte    (status_width[3]),
+        .argument_bytes (argument_field_width[4:3]),
+        .field_bytes    (field_bytes)
+    );
 
     // A field is taken only with all of its bits in the window. Every field
     // fits in 48 bits, so while the feeder runs a window of 48 bits is enough,
@@ -669,6 +675,11 @@ module decompressor (
 
     // window update
     wire [5:0]   seek_shift = {skip_bytes, 3'b000};
+
+    // The first word of a seek is shifted a cycle ahead. Its head word and
+    // skip_bytes hold for at least the cycle before the load, because the
+    // feeder does not pop the word at the skip target until the load.
+    reg  [63:0]  seek_aligned;
     wire         field_state = parse_state == PARSE_KIND || parse_state == PARSE_DELTA ||
                                parse_state == PARSE_FLAGS || parse_state == PARSE_LITERAL ||
                                parse_state == PARSE_DW_MASK || parse_state == PARSE_DW_BYTES ||
@@ -680,54 +691,89 @@ module decompressor (
     // count, which the step does not read, and a field shift in the next cycle
     // starts from the merged window. Outside a shift cycle the refill and the
     // steps need no check of the pending shift.
-    wire         refill_taken = feed_refill_ready && !head_error;
-    wire         fast_ready = step_ready && fast_state;
+    // refill_taken is one LUT from flops. FEED_DATA is the only feeder state
+    // with both low bits set, and the head word's error flag is folded into
+    // a copy of refill_aligned_valid, which is low whenever the head changes.
+    reg          refill_clean;
+    wire         refill_taken = feed_state[1] && feed_state[0] && count_small && refill_clean;
+
+    // In a fast state a window of 32 bits is enough, so the fast step is
+    // formed here from the count and the output handshake alone, without the
+    // compares and the state decode of step_ready.
+    wire         fast_ready = fast_state && !output_busy &&
+                              (window_count[7:5] != 3'd0 || (tail_mode && settled && exact_fit_last));
     wire [127:0] window_merged = refill_taken ? window | refill_bits : window;
     wire [7:0]   count_merged = refill_taken ? window_count + 8'd64 : window_count;
     wire [7:0]   count_shifted = window_count - {2'b00, shift_amount};
 
-    // A shift, a fast step, a load and an abandon never meet, so the late
-    // fast step is kept next to the flops. The refill bound on the count is
-    // registered from the next count of each case.
+    // A shift, a fast step, a load and an abandon never meet. Every case but
+    // the fast step is formed from registers first, and the late fast step
+    // only picks between its own window and that one, next to the flops. The
+    // refill bound on the count is registered from the next count of each
+    // case.
+    reg  [127:0] window_other;
+    reg  [7:0]   count_other;
+    reg          small_other;
+
+    always @(*) begin
+        if (shift_pending) begin
+            window_other = window_bytes_shifted >> shift_bits;
+            count_other = count_shifted;
+            small_other = count_shifted <= 8'd64;
+        end else if (parse_loading) begin
+            window_other = {64'd0, seek_aligned};
+            count_other = 8'd64 - {2'b00, seek_shift};
+            small_other = 1'b1;
+        end else if (parse_abandoning) begin
+            window_other = 128'd0;
+            count_other = 8'd0;
+            small_other = 1'b1;
+        end else begin
+            window_other = window_merged;
+            count_other = count_merged;
+            small_other = refill_taken ? window_count == 8'd0 : count_small;
+        end
+    end
+
+    wire fast_take = fast_ready && !shift_pending;
+
+    // The byte shift takes the even bytes first and the odd byte last,
+    // because the low bit of the byte count is the last to settle.
+    wire [127:0] window_pairs_shifted = window_merged >> {field_bytes[2:1], 4'b0000};
+
     always @(posedge core_clk) begin
         if (core_rst || start || stop_request) begin
             window <= 128'd0;
             window_count <= 8'd0;
             count_small <= 1'b1;
             shift_pending <= 1'b0;
-        end else if (shift_pending) begin
-            window <= window_bytes_shifted >> shift_bits;
-            window_count <= count_shifted;
-            count_small <= count_shifted <= 8'd64;
-            shift_pending <= 1'b0;
-        end else if (fast_ready) begin
+        end else if (fast_take) begin
             window <= window_merged >> 32;
             window_count <= count_merged - 8'd32;
             count_small <= refill_taken ? window_count <= 8'd32 : window_count <= 8'd96;
-        end else if (parse_loading) begin
-            window <= {64'd0, head_data >> seek_shift};
-            window_count <= 8'd64 - {2'b00, seek_shift};
-            count_small <= 1'b1;
-        end else if (parse_abandoning) begin
-            window <= 128'd0;
-            window_count <= 8'd0;
-            count_small <= 1'b1;
         end else begin
-            window <= window_merged;
-            window_count <= count_merged;
-            count_small <= refill_taken ? window_count == 8'd0 : count_small;
-            shift_pending <= step_ready && field_state;
+            window <= window_other;
+            window_count <= count_other;
+            count_small <= small_other;
+            shift_pending <= !shift_pending && !parse_loading && !parse_abandoning &&
+                             step_ready && field_state;
         end
 
-        window_bytes_shifted <= window_merged >> {field_bytes, 3'b000};
-        shift_bits <= field_width[2:0];
-        shift_amount <= field_width;
+        window_bytes_shifted <= field_bytes[0] ? window_pairs_shifted >> 8 : window_pairs_shifted;
+        // The shift amount takes its bytes from field_bytes and not from the
+        // full width. abc found the low byte bit equal to bit 3 of the width
+        // and steered the shift from the adders behind it.
+        shift_bits <= field_bits;
+        shift_amount <= {field_bytes, field_bits};
     end
 
     always @(posedge core_clk) begin
         refill_aligned <= {32'd0, head_data} << window_count[4:0];
+        seek_aligned <= head_data >> seek_shift;
         refill_aligned_valid <= !(core_rst || start || stop_request) && head_valid && !word_pop &&
                                 !shift_pending && !parse_loading && !parse_abandoning;
+        refill_clean <= !(core_rst || start || stop_request) && head_valid && !word_pop &&
+                        !shift_pending && !parse_loading && !parse_abandoning && !head_error;
     end
 
     always @(posedge core_clk) begin
@@ -834,7 +880,7 @@ module decompressor (
                 rec_valid <= 1'b0;
 
             if (field_step)
-                record_phase <= (parse_state == PARSE_KIND ? 3'd0 : record_phase) + field_width[2:0];
+                record_phase <= (parse_state == PARSE_KIND ? 3'd0 : record_phase) + field_bits;
 
             case (parse_state)
                 PARSE_LOAD:
@@ -942,6 +988,43 @@ module decompressor (
             else if (parse_state == PARSE_SEEK && next_parse_state == PARSE_ABANDON)
                 abandon_payload <= 1'b0;
         end
+    end
+
+endmodule
+
+// Whole bytes of a field's width, from the parser state and window bits 15, 14 and 3 to 0
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module decompressor_field_bytes (
+    input      [3:0]  parse_state,
+    input      [5:0]  window_bits,
+    input      [1:0]  stamp_select,
+    input             status_byte,
+    input      [1:0]  argument_bytes,
+    output reg [2:0]  field_bytes
+);
+/* verilator lint_on DECLFILENAME */
+
+    localparam [3:0] PARSE_DELTA = 4'd3;
+    localparam [3:0] PARSE_FLAGS = 4'd4;
+    localparam [3:0] PARSE_DW_BYTES = 4'd8;
+    localparam [3:0] PARSE_STATUS = 4'd11;
+    localparam [3:0] PARSE_ARGUMENT = 4'd12;
+
+    wire [3:0] mask = window_bits[3:0];
+    wire       two_of_four = (mask[0] && (mask[1] || mask[2] || mask[3])) ||
+                             (mask[1] && (mask[2] || mask[3])) || (mask[2] && mask[3]);
+
+    always @(*) begin
+        case (parse_state)
+            PARSE_DELTA: field_bytes = {stamp_select == 2'd3, stamp_select != 2'd0, !stamp_select[0]};
+            PARSE_FLAGS: field_bytes = mask[0] ? {1'b0, window_bits[4], !window_bits[4] || window_bits[5]}
+                                               : {2'b00, mask[2] && mask[3]};
+            PARSE_DW_BYTES: field_bytes = {&mask, two_of_four && !(&mask), ^mask};
+            PARSE_STATUS: field_bytes = {2'b00, status_byte};
+            PARSE_ARGUMENT: field_bytes = {1'b0, argument_bytes};
+            default: field_bytes = 3'd0;
+        endcase
     end
 
 endmodule

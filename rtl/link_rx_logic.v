@@ -158,7 +158,7 @@ module link_rx_logic #(
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(51), .ADDR_WIDTH(9)) record_fifo (
         .wr_clk(sclk), .wr_rst(sclk_rst), .wr_valid(fifo_write), .wr_data(fifo_entry),
-        .wr_ready(fifo_room), .wr_free(),
+        .wr_ready(fifo_room), .wr_free(), .wr_commit(1'b0), .wr_abort(1'b0),
         .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(fifo_valid), .rd_data(fifo_data),
         .rd_ready(fifo_ready)
     );

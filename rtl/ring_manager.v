@@ -289,13 +289,16 @@ module ring_manager #(
     wire [9:0]  write_b_free;
 
     async_fifo #(
-        .WIDTH      (72),
-        .ADDR_WIDTH (9)
+        .WIDTH           (72),
+        .ADDR_WIDTH      (9),
+        .OUTPUT_REGISTER (1)
     ) write_a_fifo (
         .wr_clk   (core_clk),
         .wr_rst   (port_reset),
         .wr_valid (wra_valid),
         .wr_data  ({address_slice(wra_addr, accepted_a), wra_data}),
+        .wr_commit (1'b0),
+        .wr_abort  (1'b0),
         .wr_ready (wra_ready),
         .wr_free  (write_a_free),
         .rd_clk   (sram_clk),
@@ -306,13 +309,16 @@ module ring_manager #(
     );
 
     async_fifo #(
-        .WIDTH      (72),
-        .ADDR_WIDTH (9)
+        .WIDTH           (72),
+        .ADDR_WIDTH      (9),
+        .OUTPUT_REGISTER (1)
     ) write_b_fifo (
         .wr_clk   (core_clk),
         .wr_rst   (port_reset),
         .wr_valid (wrb_valid),
         .wr_data  ({address_slice(wrb_addr, accepted_b), wrb_data}),
+        .wr_commit (1'b0),
+        .wr_abort  (1'b0),
         .wr_ready (wrb_ready),
         .wr_free  (write_b_free),
         .rd_clk   (sram_clk),
@@ -343,6 +349,8 @@ module ring_manager #(
         .wr_rst   (port_reset),
         .wr_valid (rda_req_valid),
         .wr_data  (rda_req_addr),
+        .wr_commit (1'b0),
+        .wr_abort  (1'b0),
         .wr_ready (rda_req_ready),
         .wr_free  (request_a_free),
         .rd_clk   (sram_clk),
@@ -360,6 +368,8 @@ module ring_manager #(
         .wr_rst   (port_reset),
         .wr_valid (rdb_req_valid),
         .wr_data  (rdb_req_addr),
+        .wr_commit (1'b0),
+        .wr_abort  (1'b0),
         .wr_ready (rdb_req_ready),
         .wr_free  (request_b_free),
         .rd_clk   (sram_clk),
@@ -390,6 +400,8 @@ module ring_manager #(
         .wr_rst   (sram_down),
         .wr_valid (return_a_write),
         .wr_data  (return_word),
+        .wr_commit (1'b0),
+        .wr_abort  (1'b0),
         .wr_ready (return_a_ready),
         .wr_free  (return_a_free),
         .rd_clk   (core_clk),
@@ -407,6 +419,8 @@ module ring_manager #(
         .wr_rst   (sram_down),
         .wr_valid (return_b_write),
         .wr_data  (return_word),
+        .wr_commit (1'b0),
+        .wr_abort  (1'b0),
         .wr_ready (return_b_ready),
         .wr_free  (return_b_free),
         .rd_clk   (core_clk),
@@ -731,8 +745,18 @@ module ring_manager #(
     wire [10:0] void_target = void_current[0] ? void_block_0 :
                               void_current[1] ? void_block_1 :
                               void_current[2] ? void_block_2 : void_block_3;
-    wire        void_load_read = (void_state == VOID_NEXT) && (void_jobs != 4'd0) && !host_captured;
+    reg         void_next_ready = 1'b0;
+    wire        void_load_read = (void_state == VOID_NEXT) && void_next_ready;
     wire        void_return;
+
+    // The next job starts from a registered check, a cycle after the engine
+    // enters VOID_NEXT, because the check in front of the host request
+    // registers missed 200 MHz. Nothing it reads can change meanwhile: the
+    // jobs change only on the way into VOID_NEXT, and a host request is not
+    // captured while the engine is busy.
+    always @(posedge sram_clk) begin
+        void_next_ready <= !sram_down && (void_state == VOID_NEXT) && (void_jobs != 4'd0) && !host_captured;
+    end
 
     always @(posedge sram_clk) begin
         sram_down_last <= sram_down;
@@ -980,14 +1004,22 @@ module ring_manager #(
 
     wire return_read = return_valid && !return_write;
 
+    // A return to the host port is decoded from the tag one stage ahead, so
+    // the host response registers load a LUT or two behind flops.
+    wire [TAG_WIDTH-1:0] tag_ahead = tag_pipe[TAG_WIDTH*(TAG_DEPTH-1)-1 -: TAG_WIDTH];
+    reg                  return_host = 1'b0;
+
+    always @(posedge sram_clk) begin
+        return_host <= tag_ahead[TAG_WIDTH-1] && (tag_ahead[TAG_WIDTH-3 -: 3] == SOURCE_HOST);
+    end
+
     assign return_word    = {decode_uncorrectable, decode_data};
     assign return_a_write = return_read && (return_source == SOURCE_READ_A);
     assign return_b_write = return_read && (return_source == SOURCE_READ_B);
     assign return_a_last  = return_a_write && (return_addr[2:0] == 3'd7);
     assign return_b_last  = return_b_write && (return_addr[2:0] == 3'd7);
-    assign host_return    = return_valid && (return_source == SOURCE_HOST) &&
-                            host_captured && !sram_down;
-    assign void_return    = return_valid && (return_source == SOURCE_HOST) && !sram_down &&
+    assign host_return    = return_host && host_captured && !sram_down;
+    assign void_return    = return_host && !sram_down &&
                             ((void_state == VOID_READ_WAIT) || (void_state == VOID_WRITE_WAIT));
 
     //------------------------------------------------------------------

@@ -49,14 +49,28 @@ module ring_stage (
             buffer[fill_pointer[3:0]] <= fifo_data[63:0];
     end
 
+    // The spare bits are written a cycle after their word, from registers,
+    // because the decode of the word index behind fill missed 200 MHz. The
+    // last of them, in word 4, still lands three cycles before the burst's
+    // word 7 can make it ready.
+    reg       spare_write = 1'b0;
+    reg [3:0] spare_index = 4'd0;
+    reg [5:0] spare_bits  = 6'd0;
+
     always @(posedge clk) begin
-        if (fill) begin
-            case (fill_pointer[2:0])
-                3'd0: half_addr[fill_pointer[3]][5:0]   <= fifo_data[69:64];
-                3'd1: half_addr[fill_pointer[3]][11:6]  <= fifo_data[69:64];
-                3'd2: half_addr[fill_pointer[3]][17:12] <= fifo_data[69:64];
-                3'd3: half_sequence[fill_pointer[3]][5:0] <= fifo_data[69:64];
-                3'd4: half_sequence[fill_pointer[3]][6]   <= fifo_data[64];
+        spare_write <= fill;
+        spare_index <= fill_pointer[3:0];
+        spare_bits  <= fifo_data[69:64];
+    end
+
+    always @(posedge clk) begin
+        if (spare_write) begin
+            case (spare_index[2:0])
+                3'd0: half_addr[spare_index[3]][5:0]   <= spare_bits;
+                3'd1: half_addr[spare_index[3]][11:6]  <= spare_bits;
+                3'd2: half_addr[spare_index[3]][17:12] <= spare_bits;
+                3'd3: half_sequence[spare_index[3]][5:0] <= spare_bits;
+                3'd4: half_sequence[spare_index[3]][6]   <= spare_bits[0];
                 default: ;
             endcase
         end

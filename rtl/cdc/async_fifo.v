@@ -1,20 +1,28 @@
-// Dual-clock FIFO with Gray pointers and a reset handshake
+// Dual-clock FIFO with Gray pointers, a reset handshake and an optional packet commit
 //
-// The read port is first-word fall-through, through a synchronous RAM read and
-// an output register, which at a depth of 512 is the DP16KD's own. A reset on
-// either side flushes both: the write side raises flush_request (a read reset
-// asks for it through read_wants_flush), the read side freezes, clears its
-// pointer and acknowledges, and the write side then clears its own pointer and
-// drops the request. Pointers change only inside this handshake, and neither
-// port moves data until it has completed.
+// A reset on either side flushes both: the write side raises flush_request (a
+// read reset asks for it through read_wants_flush), the read side freezes,
+// clears its pointer and acknowledges, and the write side then clears its own
+// pointer and drops the request. Pointers change only inside this handshake,
+// and neither port moves data until it has completed. With PACKET set, the
+// reader sees words only once wr_commit has closed their packet, and wr_abort
+// takes the write pointer back to the last commit.
 module async_fifo #(
-    parameter WIDTH      = 32,
-    parameter ADDR_WIDTH = 4
+    parameter WIDTH           = 32,
+    parameter ADDR_WIDTH      = 4,
+    parameter PACKET          = 0,
+    parameter LUT_RAM         = 0,
+    // read only in synthesis
+    /* verilator lint_off UNUSEDPARAM */
+    parameter OUTPUT_REGISTER = 0
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input                   wr_clk,
     input                   wr_rst,
     input                   wr_valid,
     input  [WIDTH-1:0]      wr_data,
+    input                   wr_commit,
+    input                   wr_abort,
     output                  wr_ready,
     output [ADDR_WIDTH:0]   wr_free,
 
@@ -27,7 +35,11 @@ module async_fifo #(
 
     localparam DEPTH = 1 << ADDR_WIDTH;
 
+    // The array here is the one yosys maps. LUT_RAM places it in a generate
+    // block of its own and leaves this one unused.
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [WIDTH-1:0] memory [0:DEPTH-1];
+    /* verilator lint_on UNUSEDSIGNAL */
     reg [WIDTH-1:0] ram_data;
     reg [WIDTH-1:0] out_data;
 
@@ -51,6 +63,8 @@ module async_fifo #(
     reg [ADDR_WIDTH:0] write_binary;
     reg [ADDR_WIDTH:0] write_binary_next;
     reg [ADDR_WIDTH:0] write_gray;
+    reg [ADDR_WIDTH:0] commit_binary;
+    reg [ADDR_WIDTH:0] publish_binary;
     reg [ADDR_WIDTH:0] read_binary;
     reg [ADDR_WIDTH:0] read_gray;
 
@@ -67,7 +81,8 @@ module async_fifo #(
     wire want_seen        = want_sync[1];
 
     wire write_running = write_open && !acknowledge_seen && !want_seen && !wr_rst;
-    wire write_accept  = wr_valid && wr_ready;
+    wire abort         = PACKET != 0 && wr_abort;
+    wire write_accept  = wr_valid && wr_ready && !abort;
 
     always @(posedge wr_clk) begin
         acknowledge_sync <= {acknowledge_sync[0], flush_acknowledge};
@@ -101,15 +116,45 @@ module async_fifo #(
     end
 
     // write pointer, with its successor kept ready
+    wire write_clear = flush_request && acknowledge_seen;
+
     always @(posedge wr_clk) begin
-        if (flush_request && acknowledge_seen) begin
+        if (write_clear) begin
             write_binary      <= {(ADDR_WIDTH+1){1'b0}};
             write_binary_next <= {{ADDR_WIDTH{1'b0}}, 1'b1};
-            write_gray        <= {(ADDR_WIDTH+1){1'b0}};
+        end else if (abort) begin
+            write_binary      <= commit_binary;
+            write_binary_next <= commit_binary + 1'b1;
         end else if (write_accept) begin
             write_binary      <= write_binary_next;
             write_binary_next <= write_binary_next + 1'b1;
-            write_gray        <= write_binary_next ^ (write_binary_next >> 1);
+        end
+    end
+
+    // pointer passed to the reader
+    // A plain FIFO passes every write at once. A packet FIFO passes its last
+    // commit, and steps its published pointer toward it by one a cycle, so
+    // the Gray code still changes one bit at a time after a commit of several
+    // words.
+    wire [ADDR_WIDTH:0] publish_next = publish_binary + 1'b1;
+
+    always @(posedge wr_clk) begin
+        if (write_clear)
+            commit_binary <= {(ADDR_WIDTH+1){1'b0}};
+        else if (wr_commit && !abort)
+            commit_binary <= write_accept ? write_binary_next : write_binary;
+    end
+
+    always @(posedge wr_clk) begin
+        if (write_clear) begin
+            publish_binary <= {(ADDR_WIDTH+1){1'b0}};
+            write_gray     <= {(ADDR_WIDTH+1){1'b0}};
+        end else if (PACKET == 0) begin
+            if (write_accept)
+                write_gray <= write_binary_next ^ (write_binary_next >> 1);
+        end else if (publish_binary != commit_binary) begin
+            publish_binary <= publish_next;
+            write_gray     <= publish_next ^ (publish_next >> 1);
         end
     end
 
@@ -199,6 +244,8 @@ module async_fifo #(
     end
 
     // read pipeline: RAM stage then output register
+    // The read port is first-word fall-through, through a synchronous RAM read
+    // and an output register.
     reg ram_valid;
     reg out_valid;
     reg stages_full;
@@ -282,23 +329,129 @@ module async_fifo #(
     // storage
     //------------------------------------------------------------------
 
-    // The 512-word FIFOs use the inferred block RAM and a fabric output
-    // register rather than a PDPW16KD with its own output register. Read from
-    // their sources, yosys's memory mapping and nextpnr's PDPW16KD packing take
-    // the low half of a 36-bit read from different ports, and without a board
-    // the inferred path, which every yosys design uses, is the safer one.
-    always @(posedge wr_clk) begin
-        if (write_accept)
-            memory[write_binary[ADDR_WIDTH-1:0]] <= wr_data;
-    end
+    // yosys maps every memory with the DP16KD output register off, so with
+    // OUTPUT_REGISTER the synthesized FIFO places DP16KD blocks itself, with
+    // the write on port A, the read on port B and out_data in port B's output
+    // register. Each block is used as 1,024 x 18 with its ports on their own
+    // clocks. The 36-bit mode would halve the count, but yosys and nextpnr
+    // take the low half of its read from different ports. Simulation uses the
+    // array and registers below, which behave the same cycle by cycle.
+`ifdef SYNTHESIS
+    localparam BLOCK_OUTPUT = OUTPUT_REGISTER != 0 && LUT_RAM == 0;
+`else
+    localparam BLOCK_OUTPUT = 0;
+`endif
 
-    always @(posedge rd_clk) begin
-        if (ram_enable)
-            ram_data <= memory[read_binary[ADDR_WIDTH-1:0]];
-        if (ram_move)
-            out_data <= ram_data;
-    end
+    generate
+        if (BLOCK_OUTPUT) begin : block
+`ifdef SYNTHESIS
+            localparam SLICES = (WIDTH + 17) / 18;
 
-    assign rd_data = out_data;
+            wire [SLICES*18-1:0] write_word;
+            wire [SLICES*18-1:0] read_word;
+            wire [9:0]           write_address = write_binary[ADDR_WIDTH-1:0];
+            wire [9:0]           read_address  = read_binary[ADDR_WIDTH-1:0];
+
+            assign write_word[WIDTH-1:0] = wr_data;
+            if (SLICES * 18 > WIDTH) begin : pad
+                assign write_word[SLICES*18-1:WIDTH] = {(SLICES*18-WIDTH){1'b0}};
+            end
+
+            // ADA[1:0] are the byte enables of an 18-bit port. CEB loads the
+            // RAM stage and OCEB the output register.
+            genvar s;
+            for (s = 0; s < SLICES; s = s + 1) begin : slice
+                wire [17:0] in = write_word[s*18 +: 18];
+                wire [17:0] out;
+
+                DP16KD #(
+                    .DATA_WIDTH_A (18),
+                    .DATA_WIDTH_B (18),
+                    .REGMODE_A    ("NOREG"),
+                    .REGMODE_B    ("OUTREG"),
+                    .WRITEMODE_A  ("NORMAL"),
+                    .WRITEMODE_B  ("NORMAL"),
+                    .RESETMODE    ("SYNC"),
+                    .CSDECODE_A   ("0b000"),
+                    .CSDECODE_B   ("0b000"),
+                    .GSR          ("DISABLED")
+                ) ram (
+                    .CLKA (wr_clk), .CEA (write_accept), .OCEA (1'b1), .WEA (1'b1), .RSTA (1'b0),
+                    .CSA0 (1'b0), .CSA1 (1'b0), .CSA2 (1'b0),
+                    .ADA0 (1'b1), .ADA1 (1'b1), .ADA2 (1'b0), .ADA3 (1'b0),
+                    .ADA4 (write_address[0]), .ADA5 (write_address[1]), .ADA6 (write_address[2]),
+                    .ADA7 (write_address[3]), .ADA8 (write_address[4]), .ADA9 (write_address[5]),
+                    .ADA10 (write_address[6]), .ADA11 (write_address[7]), .ADA12 (write_address[8]),
+                    .ADA13 (write_address[9]),
+                    .DIA0  (in[0]),  .DIA1  (in[1]),  .DIA2  (in[2]),  .DIA3  (in[3]),
+                    .DIA4  (in[4]),  .DIA5  (in[5]),  .DIA6  (in[6]),  .DIA7  (in[7]),
+                    .DIA8  (in[8]),  .DIA9  (in[9]),  .DIA10 (in[10]), .DIA11 (in[11]),
+                    .DIA12 (in[12]), .DIA13 (in[13]), .DIA14 (in[14]), .DIA15 (in[15]),
+                    .DIA16 (in[16]), .DIA17 (in[17]),
+
+                    .CLKB (rd_clk), .CEB (ram_enable), .OCEB (ram_move), .WEB (1'b0), .RSTB (1'b0),
+                    .CSB0 (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
+                    .ADB0 (1'b0), .ADB1 (1'b0), .ADB2 (1'b0), .ADB3 (1'b0),
+                    .ADB4 (read_address[0]), .ADB5 (read_address[1]), .ADB6 (read_address[2]),
+                    .ADB7 (read_address[3]), .ADB8 (read_address[4]), .ADB9 (read_address[5]),
+                    .ADB10 (read_address[6]), .ADB11 (read_address[7]), .ADB12 (read_address[8]),
+                    .ADB13 (read_address[9]),
+                    .DIB0  (1'b0), .DIB1  (1'b0), .DIB2  (1'b0), .DIB3  (1'b0), .DIB4  (1'b0),
+                    .DIB5  (1'b0), .DIB6  (1'b0), .DIB7  (1'b0), .DIB8  (1'b0), .DIB9  (1'b0),
+                    .DIB10 (1'b0), .DIB11 (1'b0), .DIB12 (1'b0), .DIB13 (1'b0), .DIB14 (1'b0),
+                    .DIB15 (1'b0), .DIB16 (1'b0), .DIB17 (1'b0),
+                    .DOB0  (out[0]),  .DOB1  (out[1]),  .DOB2  (out[2]),  .DOB3  (out[3]),
+                    .DOB4  (out[4]),  .DOB5  (out[5]),  .DOB6  (out[6]),  .DOB7  (out[7]),
+                    .DOB8  (out[8]),  .DOB9  (out[9]),  .DOB10 (out[10]), .DOB11 (out[11]),
+                    .DOB12 (out[12]), .DOB13 (out[13]), .DOB14 (out[14]), .DOB15 (out[15]),
+                    .DOB16 (out[16]), .DOB17 (out[17])
+                );
+
+                assign read_word[s*18 +: 18] = out;
+            end
+
+            assign rd_data = read_word[WIDTH-1:0];
+`endif
+        end
+
+        // Separate ifs keep lut.memory, which the crossing table names, one
+        // level down. An else-if chain nests it in an unnamed block.
+        if (!BLOCK_OUTPUT && LUT_RAM != 0) begin : lut
+            // yosys puts a 64-word FIFO into block RAM unless told otherwise
+            /* verilator lint_off VARHIDDEN */
+            (* ram_style = "distributed" *) reg [WIDTH-1:0] memory [0:DEPTH-1];
+            /* verilator lint_on VARHIDDEN */
+
+            always @(posedge wr_clk) begin
+                if (write_accept)
+                    memory[write_binary[ADDR_WIDTH-1:0]] <= wr_data;
+            end
+
+            always @(posedge rd_clk) begin
+                if (ram_enable)
+                    ram_data <= memory[read_binary[ADDR_WIDTH-1:0]];
+                if (ram_move)
+                    out_data <= ram_data;
+            end
+
+            assign rd_data = out_data;
+        end
+
+        if (!BLOCK_OUTPUT && LUT_RAM == 0) begin : inferred
+            always @(posedge wr_clk) begin
+                if (write_accept)
+                    memory[write_binary[ADDR_WIDTH-1:0]] <= wr_data;
+            end
+
+            always @(posedge rd_clk) begin
+                if (ram_enable)
+                    ram_data <= memory[read_binary[ADDR_WIDTH-1:0]];
+                if (ram_move)
+                    out_data <= ram_data;
+            end
+
+            assign rd_data = out_data;
+        end
+    endgenerate
 
 endmodule

@@ -102,6 +102,8 @@ module emu_link_queue #(
         .wr_data(write_data),
         .wr_ready(write_ready),
         .wr_free(write_free),
+        .wr_commit(1'b0),
+        .wr_abort(1'b0),
         .rd_clk(emu_clk),
         .rd_rst(emu_rst),
         .rd_valid(out_valid),

@@ -4,6 +4,7 @@
 module async_fifo_powerup_tb;
 
     parameter ADDR_WIDTH = 4;
+    parameter PACKET     = 0;
     parameter WR_PERIOD  = 6700;
     parameter RD_PERIOD  = 10100;
     parameter WORDS      = 40;
@@ -27,9 +28,10 @@ module async_fifo_powerup_tb;
     wire        rd_valid;
     wire [15:0] rd_data;
 
-    async_fifo #(.WIDTH(16), .ADDR_WIDTH(ADDR_WIDTH)) dut (
+    // A packet FIFO commits every word as it is written.
+    async_fifo #(.WIDTH(16), .ADDR_WIDTH(ADDR_WIDTH), .PACKET(PACKET)) dut (
         .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid), .wr_data(wr_data),
-        .wr_ready(wr_ready), .wr_free(wr_free),
+        .wr_commit(1'b1), .wr_abort(1'b0), .wr_ready(wr_ready), .wr_free(wr_free),
         .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid), .rd_data(rd_data),
         .rd_ready(1'b1)
     );
@@ -86,8 +88,8 @@ module async_fifo_powerup_tb;
             $display("ERROR: %0d of %0d words passed", received, WORDS);
             errors = errors + 1;
         end
-        $display("async_fifo_powerup_tb ADDR_WIDTH=%0d: %0d written, %0d read, %0d errors",
-                 ADDR_WIDTH, written, received, errors);
+        $display("async_fifo_powerup_tb ADDR_WIDTH=%0d PACKET=%0d: %0d written, %0d read, %0d errors",
+                 ADDR_WIDTH, PACKET, written, received, errors);
         if (errors == 0)
             $display("PASS");
         $finish;

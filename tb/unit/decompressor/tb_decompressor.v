@@ -258,7 +258,9 @@ module tb_decompressor;
                              argument_bits(dut.event_code) +
                              {2'd0, pad_to_byte(dut.record_phase + argument_bits(dut.event_code))});
             if (dut.parse_step && dut.field_state && !dut.fast_state)
-                assert_equal("field_bytes", dut.field_bytes, dut.field_width[5:3]);
+                assert_equal("field_width", {dut.field_bytes, dut.field_bits},
+                             dut.parse_state == 4'd4 ? dut.flag_width :
+                             dut.parse_state == 4'd8 ? dut.dw_bytes_width : dut.needed[5:0]);
 
             // window refill and fit
             assert_equal("count_small", dut.count_small, dut.window_count <= 8'd64);
@@ -267,6 +269,9 @@ module tb_decompressor;
                              {32'd0, dut.head_data} << dut.window_count[4:0]);
             if (dut.tail_mode && dut.settled)
                 assert_equal("exact_fit_last", dut.exact_fit_last, dut.exact_fit);
+            assert_equal("refill_taken", dut.refill_taken, dut.feed_refill_ready && !dut.head_error);
+            if (dut.parse_loading)
+                assert_equal("seek_aligned", dut.seek_aligned, dut.head_data >> {dut.skip_bytes, 3'b000});
         end
     end
 

@@ -26,7 +26,7 @@ module memory_styles (
     input  wire          copy_read,
     output reg  [31:0]   copy_read_data,
 
-    // dual-clock FIFOs at 512 words (PDPW16KD) and 256 words (inferred)
+    // dual-clock FIFOs at 512 words (DP16KD output register) and 256 words (inferred)
     input  wire          deep_write,
     input  wire [50:0]   deep_write_data,
     output wire          deep_ready,
@@ -79,13 +79,16 @@ module memory_styles (
     end
 
     async_fifo #(
-        .WIDTH      (51),
-        .ADDR_WIDTH (9)
+        .WIDTH           (51),
+        .ADDR_WIDTH      (9),
+        .OUTPUT_REGISTER (1)
     ) deep (
         .wr_clk   (slow_clk),
         .wr_rst   (rst),
         .wr_valid (deep_write),
         .wr_data  (deep_write_data),
+        .wr_commit (1'b0),
+        .wr_abort  (1'b0),
         .wr_ready (deep_ready),
         .wr_free  (),
         .rd_clk   (clk),
@@ -103,6 +106,8 @@ module memory_styles (
         .wr_rst   (rst),
         .wr_valid (shallow_write),
         .wr_data  (shallow_write_data),
+        .wr_commit (1'b0),
+        .wr_abort  (1'b0),
         .wr_ready (shallow_ready),
         .wr_free  (),
         .rd_clk   (slow_clk),

@@ -17,7 +17,9 @@ yosys -q -l "$build/yosys.log" -p "read_verilog -DSYNTHESIS $here/memory_styles.
 for width in 9 18 36; do
     grep -q "DATA_WIDTH_B(32'd$width)" "$build/memory_styles_netlist.v" || { echo "FAIL no DP16KD of width $width"; status=1; }
 done
-grep -A8 "PDPW16KD #" "$build/memory_styles_netlist.v" | grep -q 'REGMODE("OUTREG")' || { echo "FAIL no PDPW16KD with OUTREG"; status=1; }
+# The 512-word FIFO places three DP16KD of 18 bits with port B's output register.
+outreg=$(grep -c 'REGMODE_B("OUTREG")' "$build/memory_styles_netlist.v")
+[ "$outreg" -eq 3 ] || { echo "FAIL $outreg DP16KD with REGMODE_B OUTREG, 3 expected"; status=1; }
 
 # the yosys cell models without their empty DP16KD
 python3 -c "import re, sys; sys.stdout.write(re.sub(r'(\(\*[^)]*\*\)\s*)?\bmodule\s+DP16KD\b.*?\bendmodule\b', '', open(sys.argv[1]).read(), flags=re.S))" \
