@@ -142,7 +142,13 @@ module replay_reads (
                      MATCH_WAIT     = 7'd72,
                      MATCH_COMPARE_WAIT = 7'd73,
                      MATCH_LATE_WAIT = 7'd74,
-                     RETIRE_LOG_WAIT = 7'd75;
+                     RETIRE_LOG_WAIT = 7'd75,
+                     RETIRE_OPEN    = 7'd76,
+                     PARTIAL_CHECK  = 7'd77,
+                     BUILD_LOOKUP   = 7'd78,
+                     MATCH_BOUNDS   = 7'd79,
+                     RETIRE_SUM     = 7'd80,
+                     BUILD_COUNT    = 7'd81;
 
     // Log classes
     localparam [5:0] READ_MISMATCH    = 6'h09,
@@ -171,32 +177,6 @@ module replay_reads (
                 any[i] = |value[4*i +: 4];
             group = first_set4(any);
             first_set16 = {group, first_set4(value[4*group +: 4])};
-        end
-    endfunction
-
-    // lowest set bit alone, as two carry chains of 32
-    function [63:0] lowest64;
-        input [63:0] value;
-        reg   [31:0] low;
-        reg   [31:0] high;
-        begin
-            low = value[31:0] & (~value[31:0] + 32'd1);
-            high = value[63:32] & (~value[63:32] + 32'd1);
-            lowest64 = {|value[31:0] ? 32'd0 : high, low};
-        end
-    endfunction
-
-    // index of a one-hot word
-    function [5:0] encode64;
-        input [63:0] value;
-        reg   [63:0] positions;
-        integer bit_index, i;
-        begin
-            for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin
-                for (i = 0; i < 64; i = i + 1)
-                    positions[i] = ((i >> bit_index) & 1) == 1;
-                encode64[bit_index] = |(value & positions);
-            end
         end
     endfunction
 
@@ -303,24 +283,37 @@ module replay_reads (
     reg [63:0]     slot_busy;
     reg [5:0]      slot_pointer;
 
+    // Flag writes pass one registered port, one slot a cycle, and land in
+    // the cycle after the state that asked for them.
+    localparam FLAG_LIVE = 0, FLAG_RETIRED = 1, FLAG_CPL_DONE = 2, FLAG_FIRST = 3, FLAG_MATCHED = 4,
+               FLAG_BUSY = 5;
+    reg            flag_write;
+    reg [5:0]      flag_slot;
+    reg [5:0]      flag_mask;
+    reg [5:0]      flag_value;
+    reg [5:0]      flag_key;
+    reg [383:0]    slot_keys;
+
     // Static fields, written at load
     localparam STATIC_BITS = 196;
-    (* ram_style = "block" *)
+    // A read that collides with a load is never used, so it is left
+    // undefined (no_rw_check).
+    (* ram_style = "block", no_rw_check *)
     reg [STATIC_BITS-1:0] slot_static [0:63];
     (* ram_style = "distributed" *)
     reg [7:0]             slot_unreq [0:63];
     (* ram_style = "distributed" *)
     reg [6:0]             slot_entry_table [0:63];
-    reg [47:0]            slot_stamp [0:63];
     reg [5:0]             slot_index;
 
     // The slot fields pass a register behind the block RAM, so they belong to
     // the slot index of two cycles before.
     reg  [STATIC_BITS-1:0] slot_fetch;
+    wire [5:0]             static_address;
     reg  [STATIC_BITS-1:0] slot_read;
 
     always @(posedge core_clk) begin
-        slot_fetch <= slot_static[slot_index];
+        slot_fetch <= slot_static[static_address];
         slot_read <= slot_fetch;
     end
 
@@ -351,26 +344,42 @@ module replay_reads (
     reg  [63:0] pick_mask;
     reg  [5:0]  pick_index;
     wire [63:0] pick_upper = pick_mask & ring_from;
-    wire        pick_any = |pick_mask;
+    wire [63:0] pick_bit = 64'd1 << pick_index;
 
-    // The search runs every cycle over two register stages, the lowest bit
-    // isolated on the carry chain and then encoded, so a choice is good two
-    // cycles after the mask last changed (pick_age).
-    reg  [63:0] pick_lowest_upper;
-    reg  [63:0] pick_lowest_all;
-    reg         pick_upper_any;
-    reg         pick_any_1;
+    // The search runs every cycle over three register stages (groups of
+    // four, then the first group, then the index), so a choice is good three
+    // cycles after the mask last changed (pick_age). The slots from the
+    // pointer up are searched apart from all slots, and win when they hold
+    // a candidate.
+    reg  [15:0] upper_any;
+    reg  [31:0] upper_low;
+    reg  [15:0] all_any;
+    reg  [31:0] all_low;
+    reg  [3:0]  upper_group;
+    reg  [3:0]  all_group;
+    reg         upper_found;
+    reg         all_found;
     reg  [5:0]  pick_best;
     reg         pick_found;
     reg  [1:0]  pick_age;
+    integer     pick_group;
 
     always @(posedge core_clk) begin
-        pick_lowest_upper <= lowest64(pick_upper);
-        pick_lowest_all <= lowest64(pick_mask);
-        pick_upper_any <= |pick_upper;
-        pick_any_1 <= pick_any;
-        pick_best <= encode64(pick_upper_any ? pick_lowest_upper : pick_lowest_all);
-        pick_found <= pick_any_1;
+        for (pick_group = 0; pick_group < 16; pick_group = pick_group + 1) begin
+            upper_any[pick_group] <= |pick_upper[4*pick_group +: 4];
+            upper_low[2*pick_group +: 2] <= first_set4(pick_upper[4*pick_group +: 4]);
+            all_any[pick_group] <= |pick_mask[4*pick_group +: 4];
+            all_low[2*pick_group +: 2] <= first_set4(pick_mask[4*pick_group +: 4]);
+        end
+
+        upper_group <= first_set16(upper_any);
+        all_group <= first_set16(all_any);
+        upper_found <= |upper_any;
+        all_found <= |all_any;
+
+        pick_best <= upper_found ? {upper_group, upper_low[2*upper_group +: 2]} :
+                                   {all_group, all_low[2*all_group +: 2]};
+        pick_found <= all_found;
     end
 
     //------------------------------------------------------------------
@@ -386,31 +395,30 @@ module replay_reads (
     reg [7:0]   block_present [0:127];
     reg [7:0]   block_split [0:127];
     reg [2:0]   block_status [0:127];
-    (* ram_style = "distributed" *)
-    reg [15:0]  block_completer [0:127];
-    reg [6:0]   block_entry [0:127];
     reg [6:0]   block_index;
 
     wire [7:0]  block_pending_read   = block_pending[block_index];
     wire [7:0]  block_present_read   = block_present[block_index];
     wire [7:0]  block_split_read     = block_split[block_index];
     wire [2:0]  block_status_read    = block_status[block_index];
-    wire [15:0] block_completer_read = block_completer[block_index];
-    wire [6:0]  block_entry_read     = block_entry[block_index];
+    // entry and completer of a block, a block RAM read in the second cycle
+    // after block_index moves
+    wire [22:0] block_info_read;
 
-    // matched flag, first slot, pieces, and the count of DWs not yet built
-    // or retired
-    (* ram_style = "distributed" *)
-    reg [21:0]  entry_table [0:127];
+    // Matched flag, first slot, pieces, and the count of DWs not yet built
+    // or retired. The table is a block RAM with a register behind it, so a
+    // read is good once the index has stood for two cycles.
     reg [6:0]   entry_index;
+    wire [21:0] entry_fetch;
     reg  [21:0] entry_read;
     reg  [6:0]  entry_index_1;
-    wire        entry_ready = entry_index_1 == entry_index;
+    reg  [6:0]  entry_index_2;
+    wire        entry_ready = entry_index_2 == entry_index;
 
-    // registered read, valid once the index has stood for a cycle
     always @(posedge core_clk) begin
-        entry_read <= entry_table[entry_index];
+        entry_read <= entry_fetch;
         entry_index_1 <= entry_index;
+        entry_index_2 <= entry_index_1;
     end
     wire [10:0] entry_count_read = entry_read[10:0];
     wire [3:0]  entry_pieces_read = entry_read[14:11];
@@ -438,8 +446,6 @@ module replay_reads (
     (* ram_style = "distributed" *)
     reg         ert_valid [0:255];
     wire        emu_tag_busy;
-    reg [22:0]  ert_dynamic [0:255];
-    reg [7:0]   age [0:255];
     reg [7:0]   age_head;
     reg [7:0]   age_tail;
     reg [8:0]   age_count;
@@ -542,7 +548,7 @@ module replay_reads (
     wire [2:0]  emu_attr = {emu_dw0[18], emu_dw0[13:12]};
 
     reg         answer_pop;
-    wire        rx_take = run && !header_ready && rxn_valid && rx_phase != 3'd5 &&
+    wire        rx_take = run && !header_ready && rxn_valid && rx_phase <= 3'd4 &&
                           (rx_phase <= 3'd1 || rxn_last == 1'b0 ||
                            (rx_phase == 3'd2 && emu_dw0[29]));
     assign rxn_ready = rx_take || answer_pop;
@@ -551,10 +557,8 @@ module replay_reads (
     wire [10:0] rx_length = rx_length_field == 10'd0 ? 11'd1024 : {1'b0, rx_length_field};
     wire [61:0] rx_start = emu_dw0[29] ? {emu_dw2, emu_dw3[31:2]} : {32'd0, emu_dw2[31:2]};
     wire [1:0]  rx_lead = lead_bytes(emu_dw1[3:0]);
-    wire [12:0] rx_total;
     wire [1:0]  rx_trail = rx_length == 11'd1 ? trail_bytes(emu_dw1[3:0]) : trail_bytes(emu_dw1[7:4]);
-
-    assign rx_total = {rx_length, 2'b00} - {11'd0, rx_lead} - {11'd0, rx_trail};
+    wire [12:0] rx_total = {emu_length, 2'b00} - {11'd0, emu_lead} - {11'd0, emu_trail};
 
     always @(posedge core_clk) begin
         if (clear) begin
@@ -565,12 +569,14 @@ module replay_reads (
             header_ready <= 1'b0;
         end else if (rx_phase == 3'd5) begin
             emu_start  <= rx_start;
-            emu_end    <= rx_start[10:0] + rx_length - 11'd1;
             emu_length <= rx_length;
             emu_lead   <= rx_lead;
             emu_trail  <= rx_trail;
-            emu_total  <= rx_total[11:0];
             emu_read   <= emu_dw0[30] == 1'b0 && emu_dw0[28:25] == 4'b0000;
+            rx_phase   <= 3'd6;
+        end else if (rx_phase == 3'd6) begin
+            emu_end    <= emu_start[10:0] + emu_length - 11'd1;
+            emu_total  <= rx_total[11:0];
             header_ready <= 1'b1;
         end else if (!header_ready && rxn_valid && run) begin
             case (rx_phase)
@@ -624,6 +630,9 @@ module replay_reads (
     reg [61:0]  load_base;
     reg [6:0]   load_start;
     reg [6:0]   load_last;
+    reg [10:0]  load_end;
+    reg [1:0]   load_trail;
+    reg         load_new;
     reg [10:0]  load_length;
     reg [1:0]   load_lead;
     reg [12:0]  load_total;
@@ -650,8 +659,12 @@ module replay_reads (
     reg         pair_data;
     reg         pair_header_last;
     reg [15:0]  pair_completer;
+    reg [6:0]   pair_entry;
     reg [15:0]  pair_posted;
     reg [10:0]  pair_left;
+    reg [10:0]  pair_skip_dws;
+    reg [10:0]  pair_span_dws;
+    reg         pair_ends;
 
     // match
     reg         match_commit;
@@ -692,6 +705,7 @@ module replay_reads (
     reg [31:0]  mismatch_expected;
     reg [31:0]  mismatch_actual;
     reg [7:0]   mismatch_index;
+    reg         mismatch_none;
     reg         mismatch_multiple;
     reg         differ_dw0;
     reg [31:0]  claim_dw0;
@@ -708,6 +722,9 @@ module replay_reads (
     reg [3:0]   retire_left;
     reg         retire_owner;
     reg         retire_open;
+    reg [6:0]   retire_slot_entry;
+    reg  [7:0]  open_group;
+    integer     open_index;
     wire        retire_take = retire_owner && retire_open;
 
     // build
@@ -744,6 +761,8 @@ module replay_reads (
     reg         data_last_2;
     reg         data_valid_3;
     reg         data_last_3;
+    reg         data_valid_4;
+    reg         data_last_4;
 
     wire        build_drain = build_dynamic[22];
     wire        build_block_valid = build_dynamic[21];
@@ -765,18 +784,44 @@ module replay_reads (
     genvar slot;
     generate
         for (slot = 0; slot < 64; slot = slot + 1) begin : cam
-            localparam [5:0] INDEX = slot;
-            reg [5:0]  key;
-
-            always @(posedge core_clk) begin
-                if (state == LOAD_PIECE && slot_pointer == INDEX) begin
-                    key <= load_base[12:7];
-                end
-            end
-
-            assign key_hits[slot]   = key == chunk_key;
+            assign key_hits[slot] = slot_keys[6*slot +: 6] == chunk_key;
         end
     endgenerate
+
+    // slot flags and keys
+    wire [63:0] flag_hit = {63'd0, flag_write} << flag_slot;
+    integer flag_index;
+
+    always @(posedge core_clk) begin
+        for (flag_index = 0; flag_index < 64; flag_index = flag_index + 1) begin
+            if (flag_hit[flag_index]) begin
+                if (flag_mask[FLAG_LIVE]) begin
+                    slot_live[flag_index] <= flag_value[FLAG_LIVE];
+                    slot_keys[6*flag_index +: 6] <= flag_key;
+                end
+                if (flag_mask[FLAG_RETIRED])
+                    slot_retired[flag_index] <= flag_value[FLAG_RETIRED];
+                if (flag_mask[FLAG_CPL_DONE])
+                    slot_cpl_done[flag_index] <= flag_value[FLAG_CPL_DONE];
+                if (flag_mask[FLAG_FIRST])
+                    slot_first[flag_index] <= flag_value[FLAG_FIRST];
+                if (flag_mask[FLAG_MATCHED])
+                    slot_matched[flag_index] <= flag_value[FLAG_MATCHED];
+                if (flag_mask[FLAG_BUSY])
+                    slot_busy[flag_index] <= flag_value[FLAG_BUSY];
+            end
+        end
+        if (clear || state == FLUSH) begin
+            slot_live <= 64'd0;
+            slot_busy <= 64'd0;
+            slot_matched <= 64'd0;
+        end
+        if (clear) begin
+            slot_retired <= 64'd0;
+            slot_cpl_done <= 64'd0;
+            slot_first <= 64'd0;
+        end
+    end
 
     //------------------------------------------------------------------
     // Request decode
@@ -791,8 +836,8 @@ module replay_reads (
     wire [1:0]  rl_trail = rl_length == 11'd1 ? trail_bytes(rl_header[67:64]) :
                                                 trail_bytes(rl_header[71:68]);
 
-    wire        slot_free = !slot_live[slot_pointer] || slot_retired[slot_pointer] ||
-                            (!slot_busy[slot_pointer] && slot_cpl_done[slot_pointer]);
+    wire [63:0] slot_free_all = ~slot_live | slot_retired | (~slot_busy & slot_cpl_done);
+    wire [63:0] slot_open = slot_live & ~slot_retired;
 
     wire [12:0] lc_byte_count = lc_header[43:32] == 12'd0 ? 13'd4096 : {1'b0, lc_header[43:32]};
     wire [2:0]  lc_cpl_status = lc_header[47:45];
@@ -805,8 +850,10 @@ module replay_reads (
     //------------------------------------------------------------------
 
     wire [1:0]  chunk_quarter = chunk_base[6:5];
-    wire [4:0]  chunk_lo = chunk_index == 6'd0 ? emu_start[4:0] : 5'd0;
-    wire [4:0]  chunk_hi = chunk_index == emu_last_chunk ? emu_end[4:0] : 5'd31;
+    reg  [4:0]  chunk_lo;
+    reg  [4:0]  chunk_hi;
+    reg         chunk_last;
+    reg         run_full;
 
     reg         candidate_high;
     reg  [31:0] candidate_span;
@@ -856,9 +903,9 @@ module replay_reads (
                                    build_piece_left;
     wire [7:0]  build_mps = mps == 2'd0 ? 8'd32 : mps == 2'd1 ? 8'd64 : 8'd128;
     wire [7:0]  build_mps_left = build_mps - {4'd0, build_address[3:0]};
-    wire [15:0] gate_difference = posted_issued - build_posted;
+    wire [15:0] gate_difference = posted_issued - meta_hold[15:0];
     reg         build_ready;
-    wire [12:0] build_total = {build_length, 2'b00} - {11'd0, build_lead} - {11'd0, build_trail};
+    reg  [11:0] build_total;
 
     reg  [7:0]  build_split_room;
     reg  [10:0] end_early;
@@ -890,28 +937,44 @@ module replay_reads (
     //------------------------------------------------------------------
 
     // One timer serves the oldest matched read with unrequested DWs. It
-    // restarts with every completion built, so a reader that is still
-    // working on its data never sees the rest retired.
+    // restarts with every completion built from that read, so a reader that
+    // is still working on its data never sees the rest retired.
     reg  [63:0] partial_candidates;
     reg  [5:0]  partial_slot;
     reg         partial_any;
     reg  [47:0] partial_stamp;
+    reg         stamp_valid;
+    reg         stamp_valid_1;
+    reg  [1:0]  stamp_fetched;
+    reg  [5:0]  stamp_slot_1;
+    reg  [5:0]  stamp_slot_2;
     reg  [47:0] partial_difference;
+    reg  [7:0]  partial_group;
+    integer     partial_index;
     reg         partial_hit;
-    reg         partial_step;
+    reg  [1:0]  partial_phase;
+    wire        partial_step = partial_phase == 2'd2;
     reg         partial_started;
     reg  [31:0] partial_timer;
     reg         partial_restart;
     reg         partial_fire;
+    reg         partial_kept;
+    reg  [6:0]  partial_entry;
+
+    wire stamp_fetch = state == IDLE && partial_any && !stamp_valid;
+    assign static_address = stamp_fetch ? partial_slot : slot_index;
 
     always @(posedge core_clk) begin
         partial_candidates <= slot_live & slot_matched & slot_busy & ~slot_retired;
 
         // A cursor walks the ring from the oldest slot and stays on the
         // first candidate. When that one stops being a candidate, the walk
-        // starts again at the oldest.
-        partial_hit <= partial_candidates[partial_slot] && !partial_step;
-        partial_step <= !partial_step && !clear;
+        // starts again at the oldest. The lookup takes two cycles, so the
+        // cursor steps every third.
+        for (partial_index = 0; partial_index < 8; partial_index = partial_index + 1)
+            partial_group[partial_index] <= partial_candidates[{partial_index[2:0], partial_slot[2:0]}];
+        partial_hit <= partial_group[partial_slot[5:3]] && partial_phase == 2'd1;
+        partial_phase <= clear || partial_step ? 2'd0 : partial_phase + 2'd1;
         if (clear || (partial_any && partial_step && !partial_hit)) begin
             partial_any <= 1'b0;
             partial_slot <= slot_pointer;
@@ -921,8 +984,21 @@ module replay_reads (
             else
                 partial_slot <= partial_slot + 6'd1;
         end
-        partial_stamp <= slot_stamp[partial_slot];
-        partial_started <= partial_any && !partial_difference[47] && partial_difference != 48'd0;
+        // The stamp of the cursor's slot comes from the slot fields, read
+        // in an idle cycle of the sequencer, two cycles after the address.
+        stamp_fetched <= {stamp_fetched[0], stamp_fetch};
+        stamp_slot_1 <= partial_slot;
+        stamp_slot_2 <= stamp_slot_1;
+        if (clear || !partial_any) begin
+            stamp_valid <= 1'b0;
+        end else if (stamp_fetched[1] && stamp_slot_2 == partial_slot) begin
+            stamp_valid <= 1'b1;
+            partial_stamp <= read_stamp;
+        end
+        stamp_valid_1 <= stamp_valid;
+        partial_started <= partial_any && stamp_valid && stamp_valid_1 &&
+                           !partial_difference[47] && partial_difference != 48'd0;
+        partial_entry <= slot_entry_table[partial_slot];
         partial_difference <= down_done_stamp - partial_stamp;
         partial_fire <= partial_any && partial_started && partial_timer >= timeout && !partial_restart;
         if (clear || !partial_started || partial_restart || !partial_any)
@@ -940,6 +1016,10 @@ module replay_reads (
     wire ur_request = header_ready && (!emu_read || hold_fire);
     wire match_request = header_ready && emu_read && (!held || retry);
     reg  idle_waited;
+    reg  [7:0] free_group;
+    reg  [7:0] live_group;
+    reg  [2:0] pointer_high;
+    integer    group_index;
     reg  slot_free_seen;
     reg  block_free_seen;
     reg  pointer_live;
@@ -960,8 +1040,14 @@ module replay_reads (
         idle_waited <= state == IDLE && !clear;
         idle_waited_2 <= state == IDLE && idle_waited && !clear;
         idle_settled <= state == IDLE && idle_waited_2 && !clear;
-        slot_free_seen <= slot_free;
-        pointer_live <= slot_live[slot_pointer];
+        // pointer lookups in two stages of eight
+        pointer_high <= slot_pointer[5:3];
+        for (group_index = 0; group_index < 8; group_index = group_index + 1) begin
+            free_group[group_index] <= slot_free_all[{group_index[2:0], slot_pointer[2:0]}];
+            live_group[group_index] <= slot_live[{group_index[2:0], slot_pointer[2:0]}];
+        end
+        slot_free_seen <= free_group[pointer_high];
+        pointer_live <= live_group[pointer_high];
         owned_at_pointer <= block_owned[block_pointer];
         pending_at_pointer <= !block_waiting[block_pointer];
         block_free_seen <= !owned_at_pointer && pending_at_pointer;
@@ -995,6 +1081,9 @@ module replay_reads (
     reg         pending_write;
     reg [6:0]   pending_write_address;
     reg [7:0]   pending_write_data;
+    reg         pending_write_1;
+    reg [6:0]   pending_write_address_1;
+    reg [7:0]   pending_write_data_1;
     reg         present_write;
     reg [6:0]   present_write_address;
     reg [7:0]   present_write_data;
@@ -1029,12 +1118,14 @@ module replay_reads (
     wire [12:0] pair_skip = read_total - lc_byte_count + {11'd0, read_lead};
     wire [12:0] pair_span = read_total + {11'd0, read_lead} + 13'd3;
     // Beats past the completion's length (an ECRC) are taken and dropped.
-    wire        pair_in_read = pair_offset < pair_length && pair_left != 11'd0;
+    // pair_in_read says whether the next beat lands in the read, a beat
+    // ahead.
+    reg         pair_in_read;
     wire [7:0]  pair_part_bit = 8'd1 << pair_dw[6:4];
     wire [3:0]  pair_part_left = 4'd15 - pair_dw[3:0];
 
-    wire [10:0] entry_after_retire = entry_count_read - retire_sum;
-    wire [10:0] entry_after_build = entry_count_read - {3'd0, build_count};
+    // DWs of the entry left after a retirement or a build, a state ahead
+    reg  [10:0] entry_left;
 
     always @(*) begin
         slot_write = state == LOAD_PIECE;
@@ -1131,10 +1222,10 @@ module replay_reads (
             entry_write_data = {1'b0, slot_pointer, load_pieces, load_length};
         end else if (state == RETIRE_COUNT) begin
             entry_write = 1'b1;
-            entry_write_data = {entry_keep, entry_after_retire};
+            entry_write_data = {entry_keep, entry_left};
         end else if (state == BUILD_UPDATE && !build_late) begin
             entry_write = 1'b1;
-            entry_write_data = {entry_keep, entry_after_build};
+            entry_write_data = {entry_keep, entry_left};
         end else if (state == MATCH_COUNT && match_commit && !candidate_late) begin
             entry_write = 1'b1;
             entry_write_data = {1'b1, entry_read[20:0]};
@@ -1182,7 +1273,7 @@ module replay_reads (
                                  emu_length_less[9:0], emu_start[9:0]};
         end
 
-        run_write = state == MATCH_RUN && match_commit && (segment_joins || run_count != 4'd8);
+        run_write = state == MATCH_RUN && match_commit && (segment_joins || !run_full);
         run_write_address = {emu_tag, segment_joins ? run_count[2:0] - 3'd1 : run_count[2:0]};
         run_write_data = {found_late, segment_joins ? run_first_block : found_block,
                           found_end[9:0] - 10'd1};
@@ -1205,7 +1296,6 @@ module replay_reads (
     always @(posedge core_clk) begin
         if (slot_write) begin
             slot_static[slot_pointer] <= load_static;
-            slot_stamp[slot_pointer] <= rl_stamp;
             slot_entry_table[slot_pointer] <= rl_entry;
         end
         if (unreq_write)
@@ -1213,20 +1303,19 @@ module replay_reads (
     end
 
     always @(posedge core_clk) begin
-        if (pending_write) begin
-            block_pending[pending_write_address] <= pending_write_data;
-            block_waiting[pending_write_address] <= pending_write_data != 8'd0;
+        pending_write_1 <= pending_write;
+        pending_write_address_1 <= pending_write_address;
+        pending_write_data_1 <= pending_write_data;
+        if (pending_write_1) begin
+            block_pending[pending_write_address_1] <= pending_write_data_1;
+            block_waiting[pending_write_address_1] <= pending_write_data_1 != 8'd0;
         end
         if (present_write)
             block_present[present_write_address] <= present_write_data;
         if (split_write)
             block_split[present_write_address] <= split_write_data;
-        if (completer_write)
-            block_completer[block_index] <= pair_completer;
         if (status_write)
             block_status[block_index] <= pair_status;
-        if (slot_write)
-            block_entry[block_pointer] <= rl_entry;
         if (owned_write)
             block_owned[owned_write_address] <= owned_write_data;
     end
@@ -1238,46 +1327,78 @@ module replay_reads (
 
     assign emu_tag_busy = ert_valid[emu_tag];
 
-    always @(posedge core_clk) begin
-        if (entry_write)
-            entry_table[entry_write_address] <= entry_write_data;
-    end
+    replay_reads_ram #(.WIDTH(23), .ADDR_BITS(7)) block_info_ram (
+        .clk           (core_clk),
+        .write         (slot_write || completer_write),
+        .write_address (slot_write ? block_pointer : block_index),
+        .write_data    (slot_write ? {rl_entry, 16'd0} : {pair_entry, pair_completer}),
+        .read_address  (block_index),
+        .read_data     (block_info_read)
+    );
+
+    replay_reads_ram #(.WIDTH(22), .ADDR_BITS(7)) entry_ram (
+        .clk           (core_clk),
+        .write         (entry_write),
+        .write_address (entry_write_address),
+        .write_data    (entry_write_data),
+        .read_address  (entry_index),
+        .read_data     (entry_fetch)
+    );
+
+    // table word of the tag being built
+    wire [22:0] dynamic_fetch;
+
+    replay_reads_ram #(.WIDTH(23), .ADDR_BITS(8)) dynamic_ram (
+        .clk           (core_clk),
+        .write         (dynamic_write),
+        .write_address (dynamic_write_address),
+        .write_data    (dynamic_write_data),
+        .read_address  (build_tag),
+        .read_data     (dynamic_fetch)
+    );
+
+    // tags in the order of their claims
+    wire [7:0]  age_fetch;
+
+    replay_reads_ram #(.WIDTH(8), .ADDR_BITS(8)) age_ram (
+        .clk           (core_clk),
+        .write         (age_write),
+        .write_address (age_tail),
+        .write_data    (age_write_data),
+        .read_address  (age_head),
+        .read_data     (age_fetch)
+    );
+
+    // Block RAM outputs that feed logic pass a fabric register first,
+    // because the RAM's clock to output takes most of a cycle.
+    reg  [7:0]  age_front;
+    reg  [35:0] served_hold;
+    reg  [17:0] meta_hold;
+    reg  [22:0] block_info_hold;
 
     always @(posedge core_clk) begin
-        if (dynamic_write)
-            ert_dynamic[dynamic_write_address] <= dynamic_write_data;
-        if (age_write)
-            age[age_tail] <= age_write_data;
+        age_front <= age_fetch;
+        served_hold <= served_read_data;
+        meta_hold <= meta_read_data;
+        block_info_hold <= block_info_read;
     end
 
     // fields that are carried but not needed here
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{rl_header[119], rl_header[115], rl_header[113:110], rl_header[107:106],
                     rl_header[1:0], lc_header[95], lc_header[93:74], lc_header[44], lc_header[7:2],
-                    lc_seq, lc_status, served_read_data[35:32], meta_read_data[16], emu_dw3[1:0],
+                    lc_seq, lc_status, served_hold[35:32], meta_hold[16], emu_dw3[1:0],
                     gate_difference[14:0], pair_skip[1:0], pair_span[1:0], emu_length_less[10],
-                    rx_total[12], build_address_next[9:7], build_total[12]};
+                    rx_total[12], build_address_next[9:7]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     //------------------------------------------------------------------
     // Sequencer
     //------------------------------------------------------------------
 
-    reg  [7:0] age_front;
-
-    always @(posedge core_clk) begin
-        age_front <= age[age_head];
-    end
-
-    // table word of the tag being built, registered twice behind its RAM
-    reg  [22:0] dynamic_fetch;
-
-    always @(posedge core_clk) begin
-        dynamic_fetch <= ert_dynamic[build_tag];
-    end
-
     always @(posedge core_clk) begin
         unpaired <= 1'b0;
+        flag_write <= 1'b0;
         read_matched_valid <= 1'b0;
         read_retired_valid <= 1'b0;
         count_built <= 1'b0;
@@ -1292,18 +1413,20 @@ module replay_reads (
         data_last_2 <= data_last_1;
         data_valid_3 <= data_valid_2;
         data_last_3 <= data_last_2;
+        data_valid_4 <= data_valid_3;
+        data_last_4 <= data_last_3;
         if (log_valid && log_ready)
             log_valid <= 1'b0;
-        if (pick_age != 2'd2)
+        if (pick_age != 2'd3)
             pick_age <= pick_age + 2'd1;
         slot_waited <= (state == PAIR_WAIT || state == PAIR_NEXT_WAIT || state == MATCH_WAIT ||
                         state == MATCH_COMPARE_WAIT || state == MATCH_LATE_WAIT ||
                         state == RETIRE_LOG_WAIT) && !slot_waited;
 
-        if (data_valid_3) begin
+        if (data_valid_4) begin
             txc_valid <= 1'b1;
             txc_data <= store_read_data;
-            txc_last <= data_last_3;
+            txc_last <= data_last_4;
         end
 
         if (read_expire_valid)
@@ -1360,9 +1483,6 @@ module replay_reads (
                 // one table word a cycle, 256 cycles
                 flush_pending <= 1'b0;
                 flush_index <= flush_index + 8'd1;
-                slot_live <= 64'd0;
-                slot_busy <= 64'd0;
-                slot_matched <= 64'd0;
                 expire_head <= expire_tail;
                 age_head <= 8'd0;
                 age_tail <= 8'd0;
@@ -1386,12 +1506,22 @@ module replay_reads (
                 state <= RETIRE_START;
             end
 
+            // The timer lags the slot flags by several cycles, so the slot
+            // is checked again through the cursor's own lookup, and left
+            // alone once the cursor moved or the slot stopped being a
+            // candidate.
             PARTIAL_SELECT: begin
+                partial_kept <= partial_slot == slot_index;
+                state <= PARTIAL_CHECK;
+            end
+
+            PARTIAL_CHECK: begin
                 retire_entry <= slot_entry_read;
                 entry_index <= slot_entry_read;
                 retire_partial <= 1'b1;
                 retire_sum <= 11'd0;
-                state <= RETIRE_START;
+                state <= partial_kept && partial_slot == slot_index && partial_group[slot_index[5:3]] ?
+                         RETIRE_START : IDLE;
             end
 
             RETIRE_START: if (entry_ready) begin
@@ -1401,8 +1531,15 @@ module replay_reads (
             end
 
             RETIRE_CHECK: begin
-                retire_owner <= slot_entry_read == retire_entry;
-                retire_open <= slot_live[slot_index] && !slot_retired[slot_index];
+                for (open_index = 0; open_index < 8; open_index = open_index + 1)
+                    open_group[open_index] <= slot_open[{open_index[2:0], slot_index[2:0]}];
+                retire_slot_entry <= slot_entry_read;
+                state <= RETIRE_OPEN;
+            end
+
+            RETIRE_OPEN: begin
+                retire_owner <= retire_slot_entry == retire_entry;
+                retire_open <= open_group[slot_index[5:3]];
                 state <= RETIRE_SLOT;
             end
 
@@ -1410,16 +1547,23 @@ module replay_reads (
                 // slots of the entry, skipping any that a later load took
                 if (retire_take) begin
                     retire_sum <= retire_sum + {3'd0, read_unreq};
-                    slot_busy[slot_index] <= 1'b0;
-                    slot_retired[slot_index] <= 1'b1;
+                    flag_write <= 1'b1;
+                    flag_slot <= slot_index;
+                    flag_mask <= 6'd1 << FLAG_BUSY | 6'd1 << FLAG_RETIRED;
+                    flag_value <= 6'd1 << FLAG_RETIRED;
                 end
                 slot_index <= slot_index + 6'd1;
                 retire_left <= retire_left - 4'd1;
-                state <= retire_left == 4'd1 ? RETIRE_COUNT : RETIRE_CHECK;
+                state <= retire_left == 4'd1 ? RETIRE_SUM : RETIRE_CHECK;
+            end
+
+            RETIRE_SUM: begin
+                entry_left <= entry_count_read - retire_sum;
+                state <= RETIRE_COUNT;
             end
 
             RETIRE_COUNT: begin
-                if (entry_count_read != 11'd0 && entry_after_retire == 11'd0) begin
+                if (entry_count_read != 11'd0 && entry_left == 11'd0) begin
                     read_retired_valid <= 1'b1;
                     read_retired_entry <= retire_entry;
                 end
@@ -1482,19 +1626,24 @@ module replay_reads (
                     load_active <= 1'b1;
                     load_piece <= 4'd0;
                     load_first <= 1'b1;
-                    load_final <= rl_end[10:7] == rl_start[10:7];
-                    load_pieces <= rl_end[10:7] - rl_start[10:7] + 4'd1;
                     load_base <= {rl_start[61:7], 7'd0};
                     load_start <= rl_start[6:0];
-                    load_last <= rl_end[6:0];
+                    load_end <= rl_end;
                     load_length <= rl_length;
                     load_lead <= rl_lead;
-                    load_total <= {rl_length, 2'b00} - {11'd0, rl_lead} - {11'd0, rl_trail};
+                    load_trail <= rl_trail;
                 end
+                load_new <= !load_active;
                 state <= LOAD_WAIT;
             end
 
             LOAD_WAIT: begin
+                if (load_new) begin
+                    load_final <= load_end[10:7] == load_base[10:7];
+                    load_pieces <= load_end[10:7] - load_base[10:7] + 4'd1;
+                    load_last <= load_end[6:0];
+                    load_total <= {load_length, 2'b00} - {11'd0, load_lead} - {11'd0, load_trail};
+                end
                 state <= LOAD_PIECE;
             end
 
@@ -1510,12 +1659,11 @@ module replay_reads (
             // The slot fields of the pointer are ready here, three cycles
             // after the index moved.
             LOAD_PIECE: begin
-                slot_live[slot_pointer] <= 1'b1;
-                slot_retired[slot_pointer] <= 1'b0;
-                slot_cpl_done[slot_pointer] <= 1'b0;
-                slot_first[slot_pointer] <= load_piece == 4'd0;
-                slot_matched[slot_pointer] <= load_piece != 4'd0 && entry_matched_read;
-                slot_busy[slot_pointer] <= 1'b1;
+                flag_write <= 1'b1;
+                flag_slot <= slot_pointer;
+                flag_mask <= 6'b111111;
+                flag_value <= {1'b1, load_piece != 4'd0 && entry_matched_read, load_piece == 4'd0, 1'b0, 1'b0, 1'b1};
+                flag_key <= load_base[12:7];
                 load_step <= 2'd0;
                 load_done <= load_final;
                 state <= LOAD_CLEAR;
@@ -1552,7 +1700,7 @@ module replay_reads (
                 state <= PAIR_PICK;
             end
 
-            PAIR_PICK: if (pick_age == 2'd2) begin
+            PAIR_PICK: if (pick_age == 2'd3) begin
                 pick_index <= pick_best;
                 slot_index <= pick_best;
                 pair_unpaired <= !pick_found;
@@ -1565,7 +1713,7 @@ module replay_reads (
             end
 
             PAIR_READ: begin
-                pick_mask[pick_index] <= 1'b0;
+                pick_mask <= pick_mask & ~pick_bit;
                 pick_age <= 2'd0;
                 pair_match <= read_req == lc_req && read_tag == lc_tag;
                 pair_difference <= lc_stamp - read_stamp;
@@ -1578,17 +1726,20 @@ module replay_reads (
             end
 
             PAIR_VERIFY: begin
+                pair_skip_dws <= pair_skip[12:2];
+                pair_span_dws <= pair_span[12:2];
+                pair_ends <= lc_cpl_status != 3'd0 || !lc_header[94] ||
+                             {1'b0, lc_length, 2'b00} >= {1'b0, lc_byte_count} + {12'd0, lc_header[1:0]};
                 state <= pair_match && pair_before ? PAIR_CHECK : PAIR_PICK;
             end
 
             PAIR_CHECK: begin
                 // header beat taken here
                 pair_slot <= pick_index;
-                pair_offset <= pair_skip[12:2];
-                pair_length <= pair_span[12:2];
+                pair_offset <= pair_skip_dws;
+                pair_length <= pair_span_dws;
                 pair_pieces <= read_pieces;
-                pair_final <= lc_cpl_status != 3'd0 || !lc_header[94] ||
-                              {1'b0, lc_length, 2'b00} >= {1'b0, lc_byte_count} + {12'd0, lc_header[1:0]};
+                pair_final <= pair_ends;
                 pair_status <= lc_cpl_status;
                 pair_data <= lc_header[94] && !lc_last;
                 pair_header_last <= lc_last;
@@ -1612,6 +1763,8 @@ module replay_reads (
             end
 
             PAIR_NEXT: begin
+                pair_in_read <= pair_offset < pair_length && pair_left != 11'd0;
+                pair_entry <= slot_entry_read;
                 pair_block <= read_block;
                 block_index <= read_block;
                 pair_count <= 4'd0;
@@ -1628,6 +1781,7 @@ module replay_reads (
                     if (pair_left != 11'd0)
                         pair_left <= pair_left - 11'd1;
                     pair_offset <= pair_offset + 11'd1;
+                    pair_in_read <= {1'b0, pair_offset} + 12'd1 < {1'b0, pair_length} && pair_left > 11'd1;
                     pair_dw <= pair_dw + 7'd1;
                     if (pair_dw == 7'd127) begin
                         pair_block <= next_block(pair_block);
@@ -1663,7 +1817,10 @@ module replay_reads (
 
             PAIR_DONE: begin
                 if (pair_final && pair_count != pair_pieces) begin
-                    slot_cpl_done[pair_slot + {2'd0, pair_count}] <= 1'b1;
+                    flag_write <= 1'b1;
+                    flag_slot <= pair_slot + {2'd0, pair_count};
+                    flag_mask <= 6'd1 << FLAG_CPL_DONE;
+                    flag_value <= 6'd1 << FLAG_CPL_DONE;
                     pair_count <= pair_count + 4'd1;
                 end else begin
                     state <= IDLE;
@@ -1680,6 +1837,13 @@ module replay_reads (
                 run_count <= 4'd0;
                 first_found <= 1'b0;
                 late_found <= 1'b0;
+                state <= MATCH_BOUNDS;
+            end
+
+            MATCH_BOUNDS: begin
+                chunk_lo <= chunk_index == 6'd0 ? emu_start[4:0] : 5'd0;
+                chunk_hi <= chunk_index == emu_last_chunk ? emu_end[4:0] : 5'd31;
+                chunk_last <= chunk_index == emu_last_chunk;
                 state <= MATCH_CHUNK;
             end
 
@@ -1701,7 +1865,7 @@ module replay_reads (
                 state <= MATCH_PICK;
             end
 
-            MATCH_PICK: if (pick_age == 2'd2) begin
+            MATCH_PICK: if (pick_age == 2'd3) begin
                 pick_index <= pick_best;
                 slot_index <= pick_best;
                 served_read_address <= {1'b0, pick_best, chunk_quarter};
@@ -1718,7 +1882,7 @@ module replay_reads (
             end
 
             MATCH_READ: begin
-                pick_mask[pick_index] <= 1'b0;
+                pick_mask <= pick_mask & ~pick_bit;
                 pick_age <= 2'd0;
                 candidate_span <= cover_mask;
                 candidate_high <= read_high == chunk_base[61:19] && read_high_low == chunk_base[18:13];
@@ -1729,8 +1893,8 @@ module replay_reads (
             end
 
             MATCH_EVAL: begin
-                candidate_served <= served_read_data[31:0];
-                candidate_take <= chunk_left & candidate_span & {32{candidate_high}} & ~served_read_data[31:0];
+                candidate_served <= served_hold[31:0];
+                candidate_take <= chunk_left & candidate_span & {32{candidate_high}} & ~served_hold[31:0];
                 state <= MATCH_TAKE;
             end
 
@@ -1773,8 +1937,12 @@ module replay_reads (
             MATCH_COUNT: begin
                 if (match_commit) begin
                     if (!candidate_late) begin
-                        if (unreq_done)
-                            slot_busy[candidate_slot] <= 1'b0;
+                        if (unreq_done) begin
+                            flag_write <= 1'b1;
+                            flag_slot <= candidate_slot;
+                            flag_mask <= 6'd1 << FLAG_BUSY;
+                            flag_value <= 6'd0;
+                        end
                         if (!entry_matched_seen) begin
                             read_matched_valid <= 1'b1;
                             read_matched_entry <= entry_index;
@@ -1794,7 +1962,10 @@ module replay_reads (
 
             MATCH_MARK: begin
                 // the first claim marks every slot of the entry as matched
-                slot_matched[mark_slot] <= 1'b1;
+                flag_write <= 1'b1;
+                flag_slot <= mark_slot;
+                flag_mask <= 6'd1 << FLAG_MATCHED;
+                flag_value <= 6'd1 << FLAG_MATCHED;
                 mark_slot <= mark_slot + 6'd1;
                 mark_left <= mark_left - 4'd1;
                 if (mark_left == 4'd1)
@@ -1845,6 +2016,7 @@ module replay_reads (
                 join_end <= run_end == found_start;
                 join_late <= run_late == found_late;
                 join_block <= run_last_block == found_block || (run_last_next == found_block && found_piece_start);
+                run_full <= run_count == 4'd8;
                 state <= MATCH_RUN;
             end
 
@@ -1858,7 +2030,7 @@ module replay_reads (
                     run_end <= found_end;
                     run_last_block <= found_block;
                     run_last_next <= next_block(found_block);
-                end else if (run_count == 4'd8) begin
+                end else if (run_full) begin
                     held <= 1'b1;
                     state <= IDLE;
                 end else begin
@@ -1869,14 +2041,14 @@ module replay_reads (
                     run_end <= found_end;
                     run_late <= found_late;
                 end
-                if (!segment_joins && run_count == 4'd8) begin
+                if (!segment_joins && run_full) begin
                     state <= IDLE;
                 end else if (found_more) begin
                     state <= MATCH_SEGMENT;
-                end else if (chunk_index != emu_last_chunk) begin
+                end else if (!chunk_last) begin
                     chunk_index <= chunk_index + 6'd1;
                     chunk_base <= chunk_base + 62'd32;
-                    state <= MATCH_CHUNK;
+                    state <= MATCH_BOUNDS;
                 end else if (!match_commit) begin
                     match_commit <= 1'b1;
                     state <= MATCH_START;
@@ -1909,6 +2081,7 @@ module replay_reads (
                 mismatch_expected <= claim_dw0;
                 mismatch_actual <= claim_dw0;
                 mismatch_index <= 8'd255;
+                mismatch_none <= !differ_dw0 && !differ_dw1;
                 mismatch_multiple <= 1'b0;
                 if (differ_dw0) begin
                     mismatch_index <= 8'd0;
@@ -1924,7 +2097,7 @@ module replay_reads (
             end
 
             MATCH_LOG: begin
-                if (mismatch_index == 8'd255) begin
+                if (mismatch_none) begin
                     slot_index <= late_slot;
                     state <= late_found ? MATCH_LATE_WAIT : IDLE;
                 end else if (!log_valid) begin
@@ -1934,7 +2107,7 @@ module replay_reads (
                     log_stamp <= read_stamp;
                     log_expected <= mismatch_expected;
                     log_actual <= mismatch_actual;
-                    mismatch_index <= 8'd255;
+                    mismatch_none <= 1'b1;
                 end
             end
 
@@ -1960,17 +2133,16 @@ module replay_reads (
                 state <= BUILD_TABLE;
             end
 
-            BUILD_TABLE: begin
-                state <= BUILD_RUN;
-            end
+            BUILD_TABLE:  state <= BUILD_LOOKUP;
+            BUILD_LOOKUP: state <= BUILD_RUN;
 
             BUILD_RUN: begin
-                build_start <= served_read_data[9:0];
-                build_length_less <= served_read_data[19:10];
-                build_lead <= served_read_data[21:20];
-                build_trail <= served_read_data[23:22];
-                build_tc <= served_read_data[26:24];
-                build_attr <= served_read_data[29:27];
+                build_start <= served_hold[9:0];
+                build_length_less <= served_hold[19:10];
+                build_lead <= served_hold[21:20];
+                build_trail <= served_hold[23:22];
+                build_tc <= served_hold[26:24];
+                build_attr <= served_hold[29:27];
                 build_dynamic <= dynamic_fetch;
                 run_read_address <= {build_tag, dynamic_fetch[13:11]};
                 state <= BUILD_WAIT;
@@ -1983,6 +2155,7 @@ module replay_reads (
 
             BUILD_FETCH: begin
                 run_fetch <= run_read_data;
+                build_total <= {build_length[9:0], 2'b00} - {10'd0, build_lead} - {10'd0, build_trail};
                 state <= BUILD_BLOCK;
             end
 
@@ -2001,19 +2174,19 @@ module replay_reads (
                 build_present <= block_present_read;
                 build_split <= block_split_read;
                 build_status <= block_status_read;
-                build_completer <= block_completer_read;
-                entry_index <= block_entry_read;
                 state <= BUILD_GATE;
             end
 
             BUILD_GATE: begin
                 build_split_from <= build_split & (8'hFF << build_part);
-                build_posted <= meta_read_data[15:0];
-                build_bad <= meta_read_data[17] && !build_drain;
                 state <= BUILD_READY;
             end
 
             BUILD_READY: begin
+                build_completer <= block_info_hold[15:0];
+                entry_index <= block_info_hold[22:16];
+                build_posted <= meta_hold[15:0];
+                build_bad <= meta_hold[17] && !build_drain;
                 pending_now <= block_pending_read;
                 build_ready <= build_present[build_part] && !gate_difference[15];
                 build_split_room <= build_split_left;
@@ -2032,8 +2205,8 @@ module replay_reads (
                     end_piece <= build_next + {3'd0, build_piece_left};
                     end_split <= build_next + {3'd0, build_split_room};
                     end_mps <= build_next + {3'd0, build_mps_left};
-                    build_remaining <= build_next == 11'd0 ? build_total[11:0] :
-                                       build_total[11:0] - {build_next[9:0], 2'b00} + {10'd0, build_lead};
+                    build_remaining <= build_next == 11'd0 ? build_total :
+                                       build_total - {build_next[9:0], 2'b00} + {10'd0, build_lead};
                     build_word <= 2'd0;
                     state <= BUILD_MIN;
                 end
@@ -2060,7 +2233,7 @@ module replay_reads (
                 if (build_word == 2'd0)
                     build_count <= build_end[7:0] - build_next[7:0];
                 if (build_drain) begin
-                    state <= BUILD_UPDATE;
+                    state <= BUILD_COUNT;
                 end else begin
                     build_word <= build_word + 2'd1;
                     if (build_word != 2'd0) begin
@@ -2073,7 +2246,7 @@ module replay_reads (
                         txc_data <= build_dw2;
                         txc_last <= build_bad;
                         build_issued <= 8'd0;
-                        state <= build_bad ? BUILD_UPDATE : BUILD_DATA;
+                        state <= build_bad ? BUILD_COUNT : BUILD_DATA;
                     end
                 end
             end
@@ -2084,18 +2257,23 @@ module replay_reads (
                     data_valid_1 <= 1'b1;
                     data_last_1 <= build_issued + 8'd1 == build_count;
                 end
-                if (data_valid_3 && data_last_3)
-                    state <= BUILD_UPDATE;
+                if (data_valid_4 && data_last_4)
+                    state <= BUILD_COUNT;
+            end
+
+            BUILD_COUNT: begin
+                entry_left <= entry_count_read - {3'd0, build_count};
+                state <= BUILD_UPDATE;
             end
 
             BUILD_UPDATE: begin
-                if (!build_late && entry_count_read != 11'd0 && entry_after_build == 11'd0) begin
+                if (!build_late && entry_count_read != 11'd0 && entry_left == 11'd0) begin
                     read_retired_valid <= 1'b1;
                     read_retired_entry <= entry_index;
                 end
                 if (!build_drain)
                     count_built <= 1'b1;
-                partial_restart <= 1'b1;
+                partial_restart <= entry_index == partial_entry;
                 if (build_finishing || build_bad) begin
                     if (build_finishing) begin
                         age_head <= age_head + 8'd1;
@@ -2112,12 +2290,7 @@ module replay_reads (
         if (clear) begin
             state <= IDLE;
             flush_pending <= 1'b1;
-            slot_live <= 64'd0;
-            slot_busy <= 64'd0;
-            slot_matched <= 64'd0;
-            slot_retired <= 64'd0;
-            slot_cpl_done <= 64'd0;
-            slot_first <= 64'd0;
+            flag_write <= 1'b0;
             slot_pointer <= 6'd0;
             ring_from <= 64'hFFFF_FFFF_FFFF_FFFF;
             block_pointer <= 7'd0;
@@ -2136,6 +2309,7 @@ module replay_reads (
             data_valid_1 <= 1'b0;
             data_valid_2 <= 1'b0;
             data_valid_3 <= 1'b0;
+            data_valid_4 <= 1'b0;
             last_completer <= 16'd0;
             endpoint_req <= 16'd0;
         end

@@ -1,4 +1,4 @@
-// Completion store: 120 blocks of 128 DWs in 30 block RAMs, read three
+// Completion store: 120 blocks of 128 DWs in 30 block RAMs, read four
 // cycles after the address
 module replay_reads_store (
     input             clk,
@@ -9,41 +9,97 @@ module replay_reads_store (
     output reg [31:0] read_data
 );
 
-    // Eight blocks share a bank of two RAMs at 1,024 x 18, which keeps the
-    // output multiplexer at 15 inputs where 512 x 36 banks would need 30.
-    localparam BANKS = 15;
+    // The banks take the RAMs at four depths (8K x 2, 4K x 4, 2K x 9 and
+    // 1K x 18), so 30 RAMs hold the 15,360 DWs behind a four-input
+    // multiplexer. Bank 0 is the lower half of the address range, and each
+    // further bank halves the rest.
+    function [1:0] bank_of;
+        input [2:0] high;
+        begin
+            bank_of = !high[2] ? 2'd0 : !high[1] ? 2'd1 : !high[0] ? 2'd2 : 2'd3;
+        end
+    endfunction
 
-    wire [31:0] bank_data [0:15];
-    reg  [31:0] bank_hold [0:15];
-    reg  [3:0]  read_bank;
-    reg  [3:0]  hold_bank;
+    // A write lands a cycle after it is asked for, with the bank decoded.
+    reg  [3:0]  bank_write;
+    reg  [12:0] address_1;
+    reg  [31:0] data_1;
 
-    assign bank_data[15] = 32'd0;
+    always @(posedge clk) begin
+        bank_write <= write ? 4'd1 << bank_of(write_address[13:11]) : 4'd0;
+        address_1 <= write_address[12:0];
+        data_1 <= write_data;
+    end
 
-    genvar bank;
+    wire [31:0] bank_data [0:3];
+
+    genvar slice;
     generate
-        for (bank = 0; bank < BANKS; bank = bank + 1) begin : banks
-            localparam [3:0] INDEX = bank;
-            replay_reads_ram #(.WIDTH(32), .ADDR_BITS(10)) ram (
+        for (slice = 0; slice < 16; slice = slice + 1) begin : bank0
+            replay_reads_block #(.WIDTH(2)) ram (
                 .clk           (clk),
-                .write         (write && write_address[13:10] == INDEX),
-                .write_address (write_address[9:0]),
-                .write_data    (write_data),
-                .read_address  (read_address[9:0]),
-                .read_data     (bank_data[bank])
+                .write         (bank_write[0]),
+                .write_address ({address_1[12:0], 1'b0}),
+                .write_data    (data_1[2*slice +: 2]),
+                .read_address  ({read_address[12:0], 1'b0}),
+                .read_data     (bank_data[0][2*slice +: 2])
             );
+        end
+        for (slice = 0; slice < 8; slice = slice + 1) begin : bank1
+            replay_reads_block #(.WIDTH(4)) ram (
+                .clk           (clk),
+                .write         (bank_write[1]),
+                .write_address ({address_1[11:0], 2'b00}),
+                .write_data    (data_1[4*slice +: 4]),
+                .read_address  ({read_address[11:0], 2'b00}),
+                .read_data     (bank_data[1][4*slice +: 4])
+            );
+        end
+        for (slice = 0; slice < 4; slice = slice + 1) begin : bank2
+            // the ninth bit of each word is left unused
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [8:0] out;
+            /* verilator lint_on UNUSEDSIGNAL */
+            replay_reads_block #(.WIDTH(9)) ram (
+                .clk           (clk),
+                .write         (bank_write[2]),
+                .write_address ({address_1[10:0], 3'b000}),
+                .write_data    ({1'b0, data_1[8*slice +: 8]}),
+                .read_address  ({read_address[10:0], 3'b000}),
+                .read_data     (out)
+            );
+            assign bank_data[2][8*slice +: 8] = out[7:0];
+        end
+        for (slice = 0; slice < 2; slice = slice + 1) begin : bank3
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [17:0] out;
+            /* verilator lint_on UNUSEDSIGNAL */
+            replay_reads_block #(.WIDTH(18)) ram (
+                .clk           (clk),
+                .write         (bank_write[3]),
+                .write_address ({address_1[9:0], 4'b0000}),
+                .write_data    ({2'd0, data_1[16*slice +: 16]}),
+                .read_address  ({read_address[9:0], 4'b0000}),
+                .read_data     (out)
+            );
+            assign bank_data[3][16*slice +: 16] = out[15:0];
         end
     endgenerate
 
-    // The RAM outputs are slow, so every bank passes a fabric register
-    // before the multiplexer.
-    integer index;
+    // The RAMs' own output registers are the second stage. In the third,
+    // banks not read are held at zero by the register's reset, which leaves
+    // an OR in place of a multiplexer in the fourth.
+    reg  [1:0]  read_bank;
+    reg  [1:0]  hold_bank;
+    reg  [31:0] bank_hold [0:3];
+    integer     index;
+
     always @(posedge clk) begin
-        read_bank <= read_address[13:10];
+        read_bank <= bank_of(read_address[13:11]);
         hold_bank <= read_bank;
-        for (index = 0; index < 16; index = index + 1)
-            bank_hold[index] <= bank_data[index];
-        read_data <= bank_hold[hold_bank];
+        for (index = 0; index < 4; index = index + 1)
+            bank_hold[index] <= hold_bank == index[1:0] ? bank_data[index] : 32'd0;
+        read_data <= bank_hold[0] | bank_hold[1] | bank_hold[2] | bank_hold[3];
     end
 
 endmodule
