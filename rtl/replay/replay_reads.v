@@ -903,6 +903,7 @@ module replay_reads (
                                    build_piece_left;
     wire [7:0]  build_mps = mps == 2'd0 ? 8'd32 : mps == 2'd1 ? 8'd64 : 8'd128;
     wire [7:0]  build_mps_left = build_mps - {4'd0, build_address[3:0]};
+    reg  [17:0] meta_hold;
     wire [15:0] gate_difference = posted_issued - meta_hold[15:0];
     reg         build_ready;
     reg  [11:0] build_total;
@@ -1373,7 +1374,6 @@ module replay_reads (
     // because the RAM's clock to output takes most of a cycle.
     reg  [7:0]  age_front;
     reg  [35:0] served_hold;
-    reg  [17:0] meta_hold;
     reg  [22:0] block_info_hold;
 
     always @(posedge core_clk) begin
