@@ -477,6 +477,50 @@ non-posted  8         64 DWs                       1 slot of 8 DWs
 completion  3         408 DWs                      1 slot of 136 DWs
 ==========  ========  ===========================  =====================
 
+Rate
+~~~~
+
+Each direction carries 16 bits per ``emu_clk`` cycle, which is 800 Mb/s at
+50 MHz. The 1.6 Gb/s cap of the requirements is the two directions together.
+Because ``valid`` and ``last`` have pins of their own and the framing needs
+no idle beat between TLPs, every beat is TLP data, and TLPs sent back to back
+use the full 800 Mb/s. A TLP of H header DWs and P payload DWs takes 2(H + P)
+cycles, so its payload rate is 800 Mb/s x P / (H + P). Host requests leave
+without ECRC, so no digest DW is counted.
+
+For back-to-back host posted writes this gives:
+
+=======  ======  ===============  ============
+Payload  Header  Cycles per TLP   Payload Mb/s
+=======  ======  ===============  ============
+64 B     3 DW    38               673.7
+64 B     4 DW    40               640.0
+256 B    3 DW    134              764.2
+256 B    4 DW    136              752.9
+512 B    3 DW    262              781.7
+512 B    4 DW    264              775.8
+=======  ======  ===============  ============
+
+A replay of host writes uses only the direction from the image to the
+emulator, because posted writes get no completion and credits return on pins
+of their own. The figure to meet is therefore 800 Mb/s of TLP data in that
+direction, that is, the payload rates of the table, and not 1.6 Gb/s. Reads
+and completions would load the other direction as well, again at most
+800 Mb/s.
+
+The table holds only while the image always has a posted credit. A credit
+comes back a few cycles after the last beat of its TLP (the pin registers on
+both sides and the emulator's response), so with one posted credit the link
+would idle for that time after every TLP. Two credits keep it busy at every
+size above, and the endpoint model grants three. Replay then reads ring A at
+about the link rate plus the compressed headers, under 1 Gb/s, which fits in
+the 3.7 Gb/s of SRAM bandwidth that capture at tap bursts leaves.
+
+The rate is measured at the pins in ``emu_clk`` cycles, from the last beat
+of one TLP to the last beat of a later one, so an offset of the emulator
+clock does not change it. The transmitter chooses the next TLP in the cycle
+of the last beat of the one before, so no idle cycle falls between them.
+
 Reset
 ~~~~~
 
@@ -677,7 +721,43 @@ Length (an ECRC) are taken and dropped.
 
 ``replay_reads`` serves its tables from one sequencer that finishes each
 operation before it starts the next, so it needs none of the interlocks of
-the table pipeline. Its own limits are these:
+the table pipeline. Every table has one write port. Writes to the block RAMs,
+to the block pending counts and to the six slot flags (live, retired,
+completions in, first piece, matched, busy) are registered and land in the
+cycle after the state that asks for them, one slot a cycle for the flags.
+No operation reads back an entry in the cycle after it wrote it, and the
+next operation starts only on the fourth idle cycle. The searches over the
+64 slots stay in flip-flops. The oldest candidate is found over three
+register stages, so a pick is good three cycles after its mask changed, and
+a lookup of one slot's flags takes two stages of eight. Every block RAM
+output passes a register before it reaches logic. The ``READ_PARTIAL`` timer
+takes the stamp of its slot from the slot fields in an idle cycle of the
+sequencer. It lags the flags by several cycles, so the sequencer checks the
+timer's slot again before it retires it.
+
+The read side takes 44 DP16KD, 10 more than the arithmetic above gives it,
+because the slot fields are 196 bits wide and small tables each take a whole
+block.
+
+=====================================  ============  ======
+Table                                  Words x bits  DP16KD
+=====================================  ============  ======
+completion store                       15,360 x 32   30
+read list slot fields                  64 x 196      6
+served DWs and emulated read words     512 x 36      1
+claim runs                             2,048 x 18    2
+bad flag and posted count of a part    1,024 x 18    1
+position of each emulated read         256 x 23      1
+tags in claim order                    256 x 8       1
+scoreboard entries                     128 x 22      1
+entry and completer of a block         128 x 23      1
+=====================================  ============  ======
+
+The completion store takes RAMs at four depths (8K x 2, 4K x 4, 2K x 9 and
+1K x 18), so its read multiplexer has four inputs. It reads through each
+RAM's own output register, four cycles after the address.
+
+The read side's own limits are these:
 
 * An emulated read takes the DWs of each 128-byte part from at most four
   captured reads, and its claim is kept as at most eight runs of store
@@ -686,7 +766,7 @@ the table pipeline. Its own limits are these:
 * A read is matched by DW. Its byte enables set only the byte count and lower
   address of its completions.
 * One ``READ_PARTIAL`` timer serves the oldest matched read that has
-  unrequested DWs. It restarts with every completion built.
+  unrequested DWs. It restarts with every completion built from that read.
 * A non-posted request other than a memory read gets Unsupported Request at
   once. An emulated read whose tag still has a read in the table waits until
   that read is answered.
@@ -698,7 +778,16 @@ record with the earlier stamp next, ring A first on equal stamps. Everything
 captured before a record is therefore loaded before it, so a completion finds
 its request or read already loaded and pairing needs no wait of its own. The
 engine also serves its tables from one sequencer, one operation at a time.
-Its departures from the rules above are these:
+Every table has one write port, and every lookup that decides anything is
+registered first, so an operation waits a cycle or two for each dependent
+read. Pairing an endpoint completion takes 8 or 9 cycles, committing a host
+read 5 or 6, and a tag allocation 9 before its side-list walk. Each posted
+compare and each completion segment takes two cycles more than its words, and
+the expiry sweep looks at one entry every four cycles. A first claim or a
+retirement reported on ``read_matched_*`` or ``read_retired_*`` changes the
+entry state two or more cycles after its pulse, behind any state write of the
+sequencer or the loader. The departures of the engine from the rules above are
+these:
 
 * A gap starts at the stamp of its event and ends at the stamp of the last
   event of the same ring before its next record (the relock after a loss).
@@ -721,3 +810,9 @@ Its departures from the rules above are these:
 * ``lc_status`` is valid with ``lc_last``. While no downstream TLP is pending,
   ``down_done_stamp`` lies 2^24 ticks after the last upstream stamp.
 * A ``REPLAY_TIMEOUT`` of 2^31 cycles or more never expires.
+* The tables that keep a valid bit per entry are cleared one entry a cycle,
+  for 256 cycles from the start of a clear and after the flush at a gap, and
+  the loader and the sequencer wait meanwhile. A clear that lasts
+  256 cycles or more (the run bit low while the host sets up) hides this, so a
+  run starts without delay, and the first record after a gap is loaded 256
+  cycles later.

@@ -3,11 +3,11 @@
 // One loader merges the two record streams by stamp, so every record is
 // loaded after everything captured before it in either direction. Host
 // requests wait in a 64-entry issue queue for rule 2 and leave in captured
-// order, with posted writes passing reads that wait only for a tag or room.
-// Upstream TLPs fill a 128-entry scoreboard whose payloads share the compare
-// buffer. A single table sequencer runs every operation on the tag and
-// scoreboard tables one at a time: pairing at load, tag allocation, posted
-// and completion arrivals, timer expiries and the flush at a gap.
+// order, and upstream TLPs fill a 128-entry scoreboard whose payloads share
+// the compare buffer. A single table sequencer runs every table operation one
+// at a time, from pairing at load to the flush at a gap. Every table has one
+// write port and is read through a register, so each lookup costs the
+// sequencer a cycle or two.
 module replay_engine (
     input              core_clk,
     input              core_rst,
@@ -202,12 +202,12 @@ module replay_engine (
 
     reg         seg_flush;
 
-    // entry state, two bits an entry
-    reg [127:0] state_low;
-    reg [127:0] state_high;
-    reg [127:0] kind_low;
-    reg [127:0] kind_high;
-    reg [127:0] entry_parity;
+    // entry state, two bits an entry, with one write port
+    (* ram_style = "distributed" *)
+    reg [1:0]   state_ram [0:127];
+    // kind and allocation parity of each entry, written at allocation
+    (* ram_style = "distributed" *)
+    reg [2:0]   entry_kind_parity [0:127];
 
     // scoreboard pointers
     reg [6:0]   sb_head;
@@ -219,14 +219,19 @@ module replay_engine (
 
     // loader allocation
     reg         alloc_valid;
+    wire        alloc_fire;
+    wire        free_step;
+    wire        state_busy;
     reg [6:0]   alloc_entry;
     reg [1:0]   alloc_kind;
     reg [7:0]   alloc_dws;
+    reg         alloc_parity;
 
     // table sequencer state changes
     reg         tb_set_valid;
     reg [6:0]   tb_set_entry;
     reg [1:0]   tb_set_state;
+    reg         tb_set_posted;
 
     // read side
     wire        read_matched_valid;
@@ -238,38 +243,45 @@ module replay_engine (
 
     function [1:0] entry_state;
         input [6:0] e;
-        entry_state = {state_high[e], state_low[e]};
+        entry_state = state_ram[e];
+    endfunction
+
+    function entry_pending;
+        input [6:0] e;
+        entry_pending = state_ram[e] == ST_PEND;
     endfunction
 
     function [1:0] entry_kind;
         input [6:0] e;
-        entry_kind = {kind_high[e], kind_low[e]};
+        entry_kind = entry_kind_parity[e][1:0];
     endfunction
 
     // ------------------------------------------------------------------
     // Scoreboard memories
 
-    // entry info: status, no payload, DWs remaining, buffer pointer, length
-    (* ram_style = "distributed" *)
-    reg  [34:0] entry_info [0:127];
+    // entry info (status, no payload, DWs remaining, buffer pointer, length)
+    // is in block RAM, read at the current entry, and the length has a copy
+    // for the tail
     reg  [7:0]  entry_length [0:127];
-    (* ram_style = "distributed" *)
-    reg  [47:0] stamp_tail [0:127];
-    (* ram_style = "distributed" *)
-    reg  [47:0] stamp_timer [0:127];
     reg         info_write;
     reg  [6:0]  info_entry;
     reg  [34:0] info_data;
     reg  [47:0] info_stamp;
 
     always @(posedge core_clk) begin
-        if (info_write) begin
-            entry_info[info_entry] <= info_data;
+        if (info_write)
             entry_length[info_entry] <= info_data[7:0];
-            stamp_tail[info_entry] <= info_stamp;
-            stamp_timer[info_entry] <= info_stamp;
-        end
     end
+
+    // entry stamps in block RAM, one copy for the rule 2 tail and one for
+    // the timer scan
+    wire [47:0] stamp_tail_data;
+    wire [47:0] stamp_timer_data;
+
+    replay_engine_ram #(.WIDTH(48), .ADDR_BITS(7)) stamp_tail (
+        .clk(core_clk), .write(info_write), .write_address(info_entry),
+        .write_data(info_stamp), .read_address(pending_tail),
+        .read_data(stamp_tail_data));
 
     // headers: words 0 to 3 the header, 4 and 5 stamp and sequence
     reg         header_write;
@@ -290,8 +302,9 @@ module replay_engine (
     reg  [31:0] buffer_wr_data;
     reg  [12:0] buffer_rd_address;
     reg  [2:0]  buffer_rd_bank;
+    reg  [2:0]  buffer_bank_q;
     wire [31:0] bank_data [0:6];
-    reg  [31:0] buffer_q;
+    reg  [31:0] bank_q [0:6];
 
     genvar bank;
     generate
@@ -318,13 +331,21 @@ module replay_engine (
         .read_data(stage_read_data));
 
     // The RAM outputs go through a fabric register before any compare, so the
-    // data of an address set in cycle n is used in cycle n + 3.
+    // data of an address set in cycle n is used in cycle n + 3. Each compare
+    // bank is registered on its own and the bank is chosen after the
+    // register, which keeps the block RAM output delay off the multiplexer.
+    integer bank_index;
+
     always @(posedge core_clk) begin
         buffer_rd_bank <= buffer_rd_address[12:10];
         header_q <= header_read_data;
-        buffer_q <= bank_data[buffer_rd_bank];
+        buffer_bank_q <= buffer_rd_bank;
+        for (bank_index = 0; bank_index < 7; bank_index = bank_index + 1)
+            bank_q[bank_index] <= bank_data[bank_index];
         stage_q <= stage_read_data;
     end
+
+    wire [31:0] buffer_q = bank_q[buffer_bank_q];
 
     // ------------------------------------------------------------------
     // Log sources
@@ -453,10 +474,12 @@ module replay_engine (
     // ------------------------------------------------------------------
     // Issue queue storage, written by the loader
 
+    reg  [4:0]  ld_state_last;
     reg  [6:0]  queue_write;
     reg  [6:0]  queue_read;
     reg  [6:0]  queue_frontier;
     reg  [63:0] queue_issued;
+    wire        issue_done;
     reg         queue_alloc;
     reg  [5:0]  queue_alloc_index;
     reg  [47:0] queue_alloc_stamp;
@@ -465,21 +488,11 @@ module replay_engine (
     // meta: 4 DW header, posted, captured tag, stored DWs, Length DWs,
     // posted count, sequence
     (* ram_style = "distributed" *)
-    reg  [47:0] queue_stamp_p [0:63];
-    (* ram_style = "distributed" *)
-    reg  [47:0] queue_stamp_n [0:63];
-    (* ram_style = "distributed" *)
     reg  [47:0] queue_stamp_f [0:63];
-    (* ram_style = "distributed" *)
-    reg  [53:0] queue_meta [0:63];
 
     always @(posedge core_clk) begin
-        if (queue_alloc) begin
-            queue_stamp_p[queue_alloc_index] <= queue_alloc_stamp;
-            queue_stamp_n[queue_alloc_index] <= queue_alloc_stamp;
+        if (queue_alloc)
             queue_stamp_f[queue_alloc_index] <= queue_alloc_stamp;
-            queue_meta[queue_alloc_index] <= queue_alloc_meta;
-        end
     end
 
     // class order lists
@@ -527,9 +540,38 @@ module replay_engine (
     reg  [7:0]  posted_list_write;
     reg  [7:0]  posted_list_read;
 
-    // endpoint read by captured endpoint tag, for the captured completions
-    reg  [7:0]  read_by_tag [0:255];
-    reg  [255:0] read_by_tag_valid;
+    // endpoint read by captured endpoint tag, for the captured completions:
+    // valid, parity and entry
+    reg         read_by_tag_we;
+    reg  [7:0]  read_by_tag_wa;
+    reg  [8:0]  read_by_tag_wd;
+    wire [8:0]  read_by_tag_q;
+
+    // Tables that keep a valid bit per entry are swept from the start of a
+    // clear or after a gap flush, one entry a cycle, while the loader and the
+    // table sequencer wait. A clear normally lasts longer than the sweep, so
+    // replay starts without delay. Tag states survive a gap, so only a clear
+    // sweeps them.
+    reg         sweeping;
+    reg         sweep_tags;
+    reg  [7:0]  sweep_index;
+    reg         clear_q;
+
+    // An allocation waits while the sequencer writes an entry state.
+    assign      alloc_fire = alloc_valid && !tb_set_valid && !sweeping;
+
+    always @(posedge core_clk) begin
+        clear_q <= clear;
+        if (core_rst || (clear && !clear_q) || seg_flush) begin
+            sweeping <= 1'b1;
+            sweep_tags <= !seg_flush;
+            sweep_index <= 8'd0;
+        end else if (sweeping) begin
+            sweep_index <= sweep_index + 8'd1;
+            if (sweep_index == 8'd255)
+                sweeping <= 1'b0;
+        end
+    end
 
     // captured completions not yet built: stamp, read entry, parity
     (* ram_style = "distributed" *)
@@ -573,8 +615,6 @@ module replay_engine (
     reg  [15:0]  posted_loaded;
     reg  [6:0]   ld_entry;
     reg  [12:0]  ld_buffer_address;
-    reg          ld_cc_paired;
-    reg  [7:0]   ld_cc_read;
     reg          ld_unpaired;
     reg          ld_new_entry;
 
@@ -625,21 +665,53 @@ module replay_engine (
     wire        a_is_gap = a_event != 3'd3 && a_event != 3'd5 && a_event != 3'd7;
     wire        b_is_gap = b_event != 3'd3 && b_event != 3'd5 && b_event != 3'd7;
 
-    // merge order: A goes first on equal stamps
-    wire a_first = a_valid && (b_gone || (b_valid && !later(a_stamp, b_stamp)));
-    wire b_first = b_valid && !a_first && (a_gone || a_valid);
-
     wire [6:0]  queue_used = queue_write - queue_read;
     wire [10:0] pfifo_used = pfifo_head - pfifo_tail;
     wire [6:0]  cc_used = cc_write - cc_read;
-    wire        a_room = a_kind == K_CPL ? (lc_free && !cc_hold && cc_used != 7'd64) :
-                         (!queue_alloc && queue_used != 7'd64 && (a_kind != K_POSTED || pfifo_used <= 11'd892));
-    // One entry stays unused, so the tails never alias the head of a full
-    // scoreboard.
-    wire        b_room = !alloc_valid && sb_used < 8'd127 && buffer_used + {3'd0, b_payload} <= {1'b0, BUFFER_DWS} &&
-                         (b_kind != K_READ || !rl_valid_r);
-    wire        a_outside = later(span_start, a_stamp) || (b_gone && later(a_stamp, b_last));
-    wire        b_outside = later(span_start, b_stamp) || (a_gone && later(b_stamp, a_last));
+
+    // The stamp compares and room checks of L_BOUND are registered. L_BOUND
+    // therefore acts only from its second quiet cycle with both valids
+    // unchanged, when they describe the records on the ports and every
+    // update of the loader's own registers has landed. Room only grows
+    // behind the loader's back, so a room check a cycle old is safe.
+    reg         a_valid_q;
+    reg         b_valid_q;
+    reg         a_not_after_b;
+    reg         a_before_span;
+    reg         b_before_span;
+    reg         a_after_b_last;
+    reg         b_after_a_last;
+    reg         a_before_resync;
+    reg         b_before_resync;
+    reg         a_room;
+    reg         b_room;
+    reg         bound_wait;
+
+    always @(posedge core_clk) begin
+        a_valid_q <= a_valid;
+        b_valid_q <= b_valid;
+        a_not_after_b <= !later(a_stamp, b_stamp);
+        a_before_span <= later(span_start, a_stamp);
+        b_before_span <= later(span_start, b_stamp);
+        a_after_b_last <= later(a_stamp, b_last);
+        b_after_a_last <= later(b_stamp, a_last);
+        a_before_resync <= later(resync_end, a_stamp);
+        b_before_resync <= later(resync_end, b_stamp);
+        a_room <= a_kind == K_CPL ? (lc_free && !cc_hold && cc_used != 7'd64) :
+                  (!queue_alloc && queue_used != 7'd64 && (a_kind != K_POSTED || pfifo_used <= 11'd892));
+        // One entry stays unused, so the tails never alias the head of a
+        // full scoreboard.
+        b_room <= !alloc_valid && sb_used < 8'd127 && buffer_used + {3'd0, b_payload} <= {1'b0, BUFFER_DWS} &&
+                  (b_kind != K_READ || !rl_valid_r);
+    end
+
+    wire bound_ready = ld_state_last == L_BOUND && bound_wait && a_valid == a_valid_q && b_valid == b_valid_q;
+
+    // merge order: A goes first on equal stamps
+    wire a_first = a_valid && (b_gone || (b_valid && a_not_after_b));
+    wire b_first = b_valid && !a_first && (a_gone || a_valid);
+    wire a_outside = a_before_span || (b_gone && a_after_b_last);
+    wire b_outside = b_before_span || (a_gone && b_after_a_last);
 
     // The loader waits on a full target, not on a stream. A short wait is
     // normal, so it counts as stopped only after 32 cycles.
@@ -650,7 +722,6 @@ module replay_engine (
                                 (ld_state == L_A_END && ld_kind == K_CPL && !lc_free);
     reg  [5:0]  ld_wait_count;
     reg         ld_blocked;
-    reg  [4:0]  ld_state_last;
     wire        ld_moved = (a_valid && a_ready) || (b_valid && b_ready) || ld_state != ld_state_last;
 
     // A valid that drops while the loader waits does not end the wait. Only
@@ -667,6 +738,14 @@ module replay_engine (
             ld_wait_count <= ld_wait_count + 6'd1;
     end
 
+    // Nothing of the segment is left once the loader has drained it. The
+    // check is registered, and it only turns true while the loader drains.
+    reg         drain_done;
+
+    always @(posedge core_clk)
+        drain_done <= queue_used == 7'd0 && pending_tail == sb_head && !cc_hold && !lc_valid_r &&
+                      !rl_valid_r && !ld_log_valid;
+
     wire        ld_stopped = ld_wait_count[5] || ld_state == L_STOP || ld_state == L_DRAIN ||
                              ld_state == L_GAP_LOG || ld_state == L_FLUSH;
 
@@ -677,9 +756,8 @@ module replay_engine (
         if (clear || seg_flush)
             posted_waiting <= 8'd0;
         else
-            posted_waiting <= posted_waiting + {7'd0, alloc_valid && alloc_kind == K_POSTED} -
-                              {7'd0, tb_set_valid && tb_set_state != ST_PEND &&
-                                     entry_state(tb_set_entry) == ST_PEND && entry_kind(tb_set_entry) == K_POSTED};
+            posted_waiting <= posted_waiting + {7'd0, alloc_fire && alloc_kind == K_POSTED} -
+                              {7'd0, tb_set_valid && tb_set_posted};
     end
 
     // A posted arrival stays in the link queue, with its credit, until the
@@ -704,10 +782,18 @@ module replay_engine (
         buffer_wr <= 1'b0;
         info_write <= 1'b0;
         queue_alloc <= 1'b0;
-        alloc_valid <= 1'b0;
+        if (alloc_fire)
+            alloc_valid <= 1'b0;
         ld_unpaired <= 1'b0;
         ld_new_entry <= 1'b0;
         seg_flush <= 1'b0;
+        bound_wait <= 1'b0;
+        read_by_tag_we <= 1'b0;
+        if (sweeping) begin
+            read_by_tag_we <= 1'b1;
+            read_by_tag_wa <= sweep_index;
+            read_by_tag_wd <= 9'd0;
+        end
         if (lc_ready)
             lc_valid_r <= 1'b0;
         if (rl_ready)
@@ -717,9 +803,9 @@ module replay_engine (
 
         // An entry counts only once its state is written, so no pointer can
         // pass it while it still reads as free.
-        if (alloc_valid)
+        if (alloc_fire)
             sb_head <= sb_head + 7'd1;
-        if (alloc_valid && alloc_kind == K_POSTED)
+        if (alloc_fire && alloc_kind == K_POSTED)
             posted_list_write <= posted_list_write + 8'd1;
 
         // the order lists advance once their entry is written
@@ -732,6 +818,7 @@ module replay_engine (
 
         if (clear) begin
             ld_state <= L_BOUND;
+            alloc_valid <= 1'b0;
             a_ended <= 1'b0;
             b_ended <= 1'b0;
             a_last <= 48'd0;
@@ -751,7 +838,6 @@ module replay_engine (
             sb_head <= 7'd0;
             buffer_write <= 13'd0;
             posted_list_write <= 8'd0;
-            read_by_tag_valid <= 256'd0;
             cc_write <= 7'd0;
             pair_request <= 1'b0;
             commit_request <= 1'b0;
@@ -766,7 +852,10 @@ module replay_engine (
             L_BOUND: begin
                 if (stop_link) begin
                     ld_state <= L_STOP;
+                end else if (sweeping || seg_flush || !bound_ready) begin
+                    bound_wait <= 1'b1;
                 end else if (!span_found_r) begin
+                    bound_wait <= 1'b1;
                     // the span starts at the later of the two first stamps
                     if (a_valid && a_beat != 2'd0)
                         ld_state <= L_EVENT_A;
@@ -774,9 +863,11 @@ module replay_engine (
                         ld_state <= L_EVENT_B;
                     else if (a_valid && b_valid) begin
                         span_found_r <= 1'b1;
-                        span_start <= later(a_stamp, b_stamp) ? a_stamp : b_stamp;
+                        span_start <= a_not_after_b ? b_stamp : a_stamp;
+                        bound_wait <= 1'b0;
                     end
                 end else if (resync) begin
+                    bound_wait <= 1'b1;
                     // After a gap, the events of its ring move the gap end on,
                     // and the other ring skips every record before the gap end.
                     if (!resync_ring && a_valid && a_beat != 2'd0)
@@ -791,13 +882,16 @@ module replay_engine (
                         ld_state <= L_EVENT_B;
                     else if (resync_ring && a_valid && a_beat != 2'd0)
                         ld_state <= L_EVENT_A;
-                    else if (!resync_ring && b_valid && later(resync_end, b_stamp))
+                    else if (!resync_ring && b_valid && b_before_resync)
                         ld_state <= L_SKIP_B;
-                    else if (resync_ring && a_valid && later(resync_end, a_stamp))
+                    else if (resync_ring && a_valid && a_before_resync)
                         ld_state <= L_SKIP_A;
-                    else if (resync_ring ? (a_valid || a_gone) : (b_valid || b_gone))
+                    else if (resync_ring ? (a_valid || a_gone) : (b_valid || b_gone)) begin
                         resync <= 1'b0;
+                        bound_wait <= 1'b0;
+                    end
                 end else if (a_first) begin
+                    bound_wait <= 1'b1;
                     if (a_beat != 2'd0)
                         ld_state <= L_EVENT_A;
                     else if (a_outside)
@@ -805,12 +899,15 @@ module replay_engine (
                     else if (a_payload > 11'd128 || a_room)
                         ld_state <= L_TAKE_A;
                 end else if (b_first) begin
+                    bound_wait <= 1'b1;
                     if (b_beat != 2'd0)
                         ld_state <= L_EVENT_B;
                     else if (b_outside)
                         ld_state <= L_SKIP_B;
                     else if (b_payload > 11'd128 || b_room)
                         ld_state <= L_TAKE_B;
+                end else begin
+                    bound_wait <= 1'b1;
                 end
             end
 
@@ -876,8 +973,6 @@ module replay_engine (
                 ld_count <= 8'd0;
                 ld_word <= 3'd0;
                 a_last <= a_stamp;
-                ld_cc_paired <= read_by_tag_valid[a_header[47:40]];
-                ld_cc_read <= read_by_tag[a_header[47:40]];
                 ld_direction <= 1'b0;
                 if (a_payload > 11'd128) begin
                     // payloads over 512 bytes stop replay
@@ -959,8 +1054,8 @@ module replay_engine (
                         lc_data_r <= cc_hold_data;
                         lc_status_r <= ld_status;
                         cc_hold <= 1'b0;
-                        if (ld_cc_paired) begin
-                            cc_fifo[cc_write[5:0]] <= {ld_cc_read[7], ld_cc_read[6:0], ld_stamp};
+                        if (read_by_tag_q[8]) begin
+                            cc_fifo[cc_write[5:0]] <= {read_by_tag_q[7:0], ld_stamp};
                             cc_write <= cc_write + 7'd1;
                         end
                         ld_state <= ld_status != 2'd0 ? L_LOG : L_BOUND;
@@ -1078,6 +1173,7 @@ module replay_engine (
                 alloc_entry <= ld_entry;
                 alloc_kind <= ld_kind;
                 alloc_dws <= ld_count;
+                alloc_parity <= ~entry_kind_parity[ld_entry][2];
                 info_write <= 1'b1;
                 info_entry <= ld_entry;
                 // DWs from the completion's first DW to the end of its request
@@ -1090,8 +1186,9 @@ module replay_engine (
                     posted_list[posted_list_write[6:0]] <= ld_entry;
                 end
                 if (ld_kind == K_READ) begin
-                    read_by_tag[ld_header[79:72]] <= {~entry_parity[ld_entry], ld_entry};
-                    read_by_tag_valid[ld_header[79:72]] <= 1'b1;
+                    read_by_tag_we <= 1'b1;
+                    read_by_tag_wa <= ld_header[79:72];
+                    read_by_tag_wd <= {1'b1, ~entry_kind_parity[ld_entry][2], ld_entry};
                     rl_valid_r <= 1'b1;
                     rl_entry_r <= ld_entry;
                     rl_header_r <= ld_header;
@@ -1116,8 +1213,7 @@ module replay_engine (
 
             // gap: drain the segment, log it, flush and skip to the gap end
             L_DRAIN: begin
-                if (queue_used == 7'd0 && pending_tail == sb_head && !cc_hold && !lc_valid_r &&
-                    !rl_valid_r && !ld_log_valid) begin
+                if (drain_done) begin
                     ld_log_word0 <= word0(C_GAP, gap_ring, 2'd0, 1'b0, 8'd0, {gap_ring, 4'd0, gap_code});
                     ld_log_word1 <= {8'hFF, 24'd0};
                     ld_log_stamp <= gap_ring ? b_last : a_last;
@@ -1138,7 +1234,6 @@ module replay_engine (
                     sb_head <= 7'd0;
                     buffer_write <= 13'd0;
                     posted_list_write <= 8'd0;
-                    read_by_tag_valid <= 256'd0;
                     cc_write <= 7'd0;
                     resync <= 1'b1;
                     resync_ring <= gap_ring;
@@ -1156,6 +1251,12 @@ module replay_engine (
 
     assign span_found = span_found_r;
 
+    // a completion's read is looked up while its payload loads
+    replay_engine_ram #(.WIDTH(9), .ADDR_BITS(8)) read_by_tag (
+        .clk(core_clk), .write(read_by_tag_we), .write_address(read_by_tag_wa),
+        .write_data(read_by_tag_wd), .read_address(ld_header[47:40]),
+        .read_data(read_by_tag_q));
+
     // position of the loader in the downstream stream, for rule 7
     wire        loader_position_valid = !(a_gone && !ld_in_a) && ld_state != L_DRAIN &&
                                         ld_state != L_GAP_LOG && ld_state != L_FLUSH;
@@ -1165,44 +1266,133 @@ module replay_engine (
     // ------------------------------------------------------------------
     // Entry state
 
-    reg [127:0] started;
-    reg [127:0] deferred;
+    // timer started, and timer deferred until the request has a tag
+    (* ram_style = "distributed" *)
+    reg         started [0:127];
+    (* ram_style = "distributed" *)
+    reg         deferred [0:127];
+    reg         start_request;
+    reg         defer_request;
+    reg  [6:0]  start_entry;
+
+    // The tail entry is checked a cycle ahead of its free. A free waits while
+    // a timer flag is written, so the flags keep one write port.
+    reg         free_ready;
+    reg  [6:0]  free_index;
+    reg  [7:0]  free_length;
+    assign      free_step = free_ready && free_index == free_tail &&
+                            !start_request && !defer_request && !sweeping && !state_busy;
 
     always @(posedge core_clk) begin
-        if (clear || seg_flush) begin
-            state_low <= 128'd0;
-            state_high <= 128'd0;
+        free_ready <= !clear && !seg_flush && free_tail != pending_tail && entry_state(free_tail) == ST_DONE;
+        free_index <= free_tail;
+        free_length <= entry_length[free_tail];
+    end
+
+    always @(posedge core_clk) begin
+        if (alloc_fire)
+            entry_kind_parity[alloc_entry] <= {alloc_parity, alloc_kind};
+    end
+
+    // The parity is only compared with itself, but it must not start
+    // unknown in simulation.
+    integer kind_index;
+    initial begin
+        for (kind_index = 0; kind_index < 128; kind_index = kind_index + 1)
+            entry_kind_parity[kind_index] = 3'd0;
+    end
+
+    // State writes share one port. A sequencer write goes first, because the
+    // sequencer reads the state back at its next operation, and an
+    // allocation waits a cycle behind it. The read side's reports, which
+    // cannot wait, queue in a FIFO each and change the state only as its
+    // rules allow (a match only a pending entry, a retirement any entry that
+    // is not free). A free waits for every report, so no report can reach an
+    // entry that has been freed and allocated again. A clear or a gap flush
+    // empties the FIFOs, because every entry becomes free anyway.
+    (* ram_style = "distributed" *)
+    reg  [6:0]  matched_fifo [0:15];
+    (* ram_style = "distributed" *)
+    reg  [6:0]  retired_fifo [0:15];
+    reg  [4:0]  matched_write;
+    reg  [4:0]  matched_read;
+    reg  [4:0]  retired_write;
+    reg  [4:0]  retired_read;
+    wire        matched_waiting = matched_read != matched_write;
+    wire        retired_waiting = retired_read != retired_write;
+
+    // One report at a time is taken out of the FIFOs into a register. Its
+    // entry state is read into a register in a cycle in which nothing is
+    // written, and the report is applied in the next cycle if the port is
+    // still free, or read again.
+    reg         report_valid;
+    reg         report_retired;
+    reg  [6:0]  report_entry;
+    reg         report_read;
+    reg  [1:0]  report_old;
+    wire        port_others = sweeping || tb_set_valid || alloc_valid;
+    wire        report_go = report_valid && report_read && !port_others;
+    wire        report_load = !report_valid || report_go;
+    wire        retired_take = report_load && retired_waiting;
+    wire        matched_take = report_load && !retired_waiting && matched_waiting;
+
+    always @(posedge core_clk) begin
+        if (read_matched_valid)
+            matched_fifo[matched_write[3:0]] <= read_matched_entry;
+        if (read_retired_valid)
+            retired_fifo[retired_write[3:0]] <= read_retired_entry;
+        if (clear || seg_flush || sweeping) begin
+            matched_write <= 5'd0;
+            matched_read <= 5'd0;
+            retired_write <= 5'd0;
+            retired_read <= 5'd0;
         end else begin
-            if (alloc_valid) begin
-                state_low[alloc_entry] <= 1'b1;
-                state_high[alloc_entry] <= 1'b0;
-                kind_low[alloc_entry] <= alloc_kind[0];
-                kind_high[alloc_entry] <= alloc_kind[1];
-                entry_parity[alloc_entry] <= ~entry_parity[alloc_entry];
-            end
-            if (tb_set_valid) begin
-                state_low[tb_set_entry] <= tb_set_state[0];
-                state_high[tb_set_entry] <= tb_set_state[1];
-            end
-            if (read_matched_valid && entry_state(read_matched_entry) == ST_PEND) begin
-                state_low[read_matched_entry] <= 1'b0;
-                state_high[read_matched_entry] <= 1'b1;
-            end
-            if (read_retired_valid && entry_state(read_retired_entry) != ST_FREE) begin
-                state_low[read_retired_entry] <= 1'b1;
-                state_high[read_retired_entry] <= 1'b1;
-            end
-            if (free_tail != pending_tail && entry_state(free_tail) == ST_DONE) begin
-                state_low[free_tail] <= 1'b0;
-                state_high[free_tail] <= 1'b0;
-            end
+            if (read_matched_valid)
+                matched_write <= matched_write + 5'd1;
+            if (read_retired_valid)
+                retired_write <= retired_write + 5'd1;
+            if (matched_take)
+                matched_read <= matched_read + 5'd1;
+            if (retired_take)
+                retired_read <= retired_read + 5'd1;
         end
+    end
+
+    always @(posedge core_clk) begin
+        report_old <= entry_state(report_entry);
+        if (clear || seg_flush || sweeping) begin
+            report_valid <= 1'b0;
+            report_read <= 1'b0;
+        end else if (report_load) begin
+            report_valid <= retired_waiting || matched_waiting;
+            report_retired <= retired_waiting;
+            report_entry <= retired_waiting ? retired_fifo[retired_read[3:0]] : matched_fifo[matched_read[3:0]];
+            report_read <= 1'b0;
+        end else begin
+            report_read <= report_valid && !port_others;
+        end
+    end
+
+    assign      state_busy = matched_waiting || retired_waiting || report_valid || tb_set_valid || alloc_valid;
+
+    always @(posedge core_clk) begin
+        if (sweeping)
+            state_ram[sweep_index[6:0]] <= ST_FREE;
+        else if (tb_set_valid)
+            state_ram[tb_set_entry] <= tb_set_state;
+        else if (alloc_valid)
+            state_ram[alloc_entry] <= ST_PEND;
+        else if (report_go && (report_retired ? report_old != ST_FREE : report_old == ST_PEND))
+            state_ram[report_entry] <= report_retired ? ST_DONE : ST_HELD;
+        else if (free_step)
+            state_ram[free_tail] <= ST_FREE;
     end
 
     // ------------------------------------------------------------------
     // Scoreboard tails and the rule 2 bound
 
     reg         tail_valid_read;
+    reg         tail_valid_ram;
     reg  [47:0] tail_stamp;
     reg         tail_valid;
     reg  [47:0] tail_stamp_bound;
@@ -1214,23 +1404,23 @@ module replay_engine (
             sb_used <= 8'd0;
             buffer_used <= 14'd0;
             tail_valid_read <= 1'b0;
+            tail_valid_ram <= 1'b0;
             tail_valid <= 1'b0;
             tail_stamp_bound <= 48'd0;
         end else begin
-            if (pending_tail != sb_head && entry_state(pending_tail) != ST_PEND)
+            if (pending_tail != sb_head && !entry_pending(pending_tail))
                 pending_tail <= pending_tail + 7'd1;
             tail_valid_read <= pending_tail != sb_head;
-            tail_stamp <= stamp_tail[pending_tail];
-            tail_valid <= tail_valid_read;
+            tail_valid_ram <= tail_valid_read;
+            tail_stamp <= stamp_tail_data;
+            tail_valid <= tail_valid_ram;
             tail_stamp_bound <= tail_stamp + 48'd3;
 
-            if (free_tail != pending_tail && entry_state(free_tail) == ST_DONE)
+            if (free_step)
                 free_tail <= free_tail + 7'd1;
-            sb_used <= sb_used + {7'd0, alloc_valid} -
-                       {7'd0, free_tail != pending_tail && entry_state(free_tail) == ST_DONE};
-            buffer_used <= buffer_used + (alloc_valid ? {6'd0, alloc_dws} : 14'd0) -
-                           ((free_tail != pending_tail && entry_state(free_tail) == ST_DONE) ?
-                            {6'd0, entry_length[free_tail]} : 14'd0);
+            sb_used <= sb_used + {7'd0, alloc_fire} - {7'd0, free_step};
+            buffer_used <= buffer_used + (alloc_fire ? {6'd0, alloc_dws} : 14'd0) -
+                           (free_step ? {6'd0, free_length} : 14'd0);
         end
     end
 
@@ -1247,7 +1437,7 @@ module replay_engine (
     localparam [2:0] I_IDLE = 3'd0, I_SETTLE = 3'd1, I_ALLOC = 3'd2, I_SEND = 3'd3, I_DRAIN = 3'd4;
 
     reg  [2:0]   is_state;
-    reg  [1:0]   is_settle;
+    reg  [2:0]   is_settle;
     reg          is_posted;
     reg  [5:0]   is_index;
     reg  [53:0]  is_meta;
@@ -1279,8 +1469,14 @@ module replay_engine (
     reg         n_head_valid_q;
     reg  [5:0]  p_head_q;
     reg  [5:0]  n_head_q;
+    wire [53:0] p_meta_q;
+    wire [53:0] n_meta_q;
+    reg         p_stamp_valid_ram;
+    reg         n_stamp_valid_ram;
     reg         p_stamp_valid;
     reg         n_stamp_valid;
+    wire [47:0] p_stamp_data;
+    wire [47:0] n_stamp_data;
     reg  [47:0] p_stamp_q;
     reg  [47:0] n_stamp_q;
     reg         p_ready_q;
@@ -1289,17 +1485,40 @@ module replay_engine (
     wire [5:0]  p_rank = p_head_q - queue_read[5:0];
     wire [5:0]  n_rank = n_head_q - queue_read[5:0];
 
-    // The heads are followed through three registers, so the issuer waits
-    // four cycles after every change before it looks again.
+    // head meta and stamps in block RAM, one copy per class
+    replay_engine_bram #(.WIDTH(54), .ADDR_BITS(6)) queue_meta_p (
+        .clk(core_clk), .write(queue_alloc), .write_address(queue_alloc_index),
+        .write_data(queue_alloc_meta), .read_address(p_head_q),
+        .read_data(p_meta_q));
+
+    replay_engine_bram #(.WIDTH(54), .ADDR_BITS(6)) queue_meta_n (
+        .clk(core_clk), .write(queue_alloc), .write_address(queue_alloc_index),
+        .write_data(queue_alloc_meta), .read_address(n_head_q),
+        .read_data(n_meta_q));
+
+    replay_engine_bram #(.WIDTH(48), .ADDR_BITS(6)) queue_stamp_p (
+        .clk(core_clk), .write(queue_alloc), .write_address(queue_alloc_index),
+        .write_data(queue_alloc_stamp), .read_address(p_head_q),
+        .read_data(p_stamp_data));
+
+    replay_engine_bram #(.WIDTH(48), .ADDR_BITS(6)) queue_stamp_n (
+        .clk(core_clk), .write(queue_alloc), .write_address(queue_alloc_index),
+        .write_data(queue_alloc_stamp), .read_address(n_head_q),
+        .read_data(n_stamp_data));
+
+    // The heads are followed through four registers, so the issuer waits
+    // five cycles after every change before it looks again.
     always @(posedge core_clk) begin
         p_head_valid_q <= p_head_valid;
         n_head_valid_q <= n_head_valid;
         p_head_q <= p_head;
         n_head_q <= n_head;
-        p_stamp_valid <= p_head_valid_q;
-        n_stamp_valid <= n_head_valid_q;
-        p_stamp_q <= queue_stamp_p[p_head_q];
-        n_stamp_q <= queue_stamp_n[n_head_q];
+        p_stamp_valid_ram <= p_head_valid_q;
+        n_stamp_valid_ram <= n_head_valid_q;
+        p_stamp_valid <= p_stamp_valid_ram;
+        n_stamp_valid <= n_stamp_valid_ram;
+        p_stamp_q <= p_stamp_data;
+        n_stamp_q <= n_stamp_data;
         p_ready_q <= p_stamp_valid && eligible(p_stamp_q);
         n_ready_q <= n_stamp_valid && eligible(n_stamp_q);
         n_first_q <= !p_head_valid_q || n_rank < p_rank;
@@ -1309,16 +1528,21 @@ module replay_engine (
     wire        n_try = n_ready_q && n_first_q && txn_room && is_backoff == 5'd0;
     reg  [6:0]  frontier_index_q;
     reg         frontier_read_valid;
+    reg  [6:0]  frontier_index_due;
+    reg         frontier_eligible;
     reg  [47:0] frontier_stamp;
 
     always @(posedge core_clk) begin
         frontier_index_q <= queue_frontier;
         frontier_read_valid <= queue_frontier != queue_write;
         frontier_stamp <= queue_stamp_f[queue_frontier[5:0]];
+        frontier_index_due <= frontier_index_q;
+        frontier_eligible <= frontier_read_valid && eligible(frontier_stamp);
     end
 
     wire        running_r_w;
     wire        can_issue = active && !freeze && running_r_w;
+    assign      issue_done = is_state == I_DRAIN && is_valid_pipe == 3'd0;
 
     // header words 0 to 2, 3 for a 4 DW header, then payload at 4 on
     wire [7:0]  is_header_words = is_meta[53] ? 8'd4 : 8'd3;
@@ -1343,14 +1567,17 @@ module replay_engine (
             is_last_pipe <= 2'd0;
             posted_issued <= 16'd0;
         end else begin
-            if (queue_alloc)
-                queue_issued[queue_alloc_index] <= 1'b0;
-
-            // oldest entries leave once issued
-            if (queue_read != queue_frontier && queue_issued[queue_read[5:0]])
+            // Oldest entries leave once issued, and their issued bit is
+            // cleared as they leave. They wait while an issue sets its bit,
+            // so the bits keep one write port.
+            if (queue_read != queue_frontier && queue_issued[queue_read[5:0]] && !issue_done) begin
                 queue_read <= queue_read + 7'd1;
-            if (queue_frontier != queue_write && frontier_index_q == queue_frontier &&
-                (queue_issued[queue_frontier[5:0]] || (frontier_read_valid && eligible(frontier_stamp))))
+                queue_issued[queue_read[5:0]] <= 1'b0;
+            end
+            // Eligibility only grows for a loaded request, so a bound a cycle
+            // old is safe to use.
+            if (queue_frontier != queue_write && frontier_index_due == queue_frontier &&
+                frontier_index_q == queue_frontier && (queue_issued[queue_frontier[5:0]] || frontier_eligible))
                 queue_frontier <= queue_frontier + 7'd1;
 
             if (is_backoff != 5'd0)
@@ -1368,13 +1595,13 @@ module replay_engine (
                     if (p_ready_q && txp_room && !n_try) begin
                         is_posted <= 1'b1;
                         is_index <= p_head_q;
-                        is_meta <= queue_meta[p_head_q];
+                        is_meta <= p_meta_q;
                         is_word <= 8'd0;
                         is_state <= I_SEND;
                     end else if (n_try) begin
                         is_posted <= 1'b0;
                         is_index <= n_head_q;
-                        is_meta <= queue_meta[n_head_q];
+                        is_meta <= n_meta_q;
                         alloc_request <= 1'b1;
                         is_state <= I_ALLOC;
                     end
@@ -1387,7 +1614,7 @@ module replay_engine (
                     is_tag <= alloc_tag;
                     is_word <= 8'd0;
                     is_state <= alloc_ok ? I_SEND : I_SETTLE;
-                    is_settle <= 2'd3;
+                    is_settle <= 3'd4;
                     // with no tag, posted requests may pass for a while
                     if (!alloc_ok)
                         is_backoff <= 5'd31;
@@ -1403,7 +1630,7 @@ module replay_engine (
             end
 
             I_DRAIN: begin
-                if (is_valid_pipe == 3'd0 && !is_valid_pipe[2]) begin
+                if (issue_done) begin
                     queue_issued[is_index] <= 1'b1;
                     issued_pulse <= 1'b1;
                     if (is_posted) begin
@@ -1413,15 +1640,15 @@ module replay_engine (
                     end else begin
                         nonposted_order_read <= nonposted_order_read + 7'd1;
                     end
-                    is_settle <= 2'd3;
+                    is_settle <= 3'd4;
                     is_state <= I_SETTLE;
                 end
             end
 
             default: begin
                 // the head and its eligibility are registered, so wait for them
-                is_settle <= is_settle - 2'd1;
-                if (is_settle == 2'd0)
+                is_settle <= is_settle - 3'd1;
+                if (is_settle == 3'd0)
                     is_state <= I_IDLE;
             end
             endcase
@@ -1460,35 +1687,59 @@ module replay_engine (
     // ------------------------------------------------------------------
     // Captured completions not yet built, for rule 7
 
+    // The head's read entry is looked up over two registered steps, and the
+    // head leaves only when both steps saw the same head.
     wire [55:0] cc_head = cc_fifo[cc_read[5:0]];
-    wire        cc_head_done = state_high[cc_head[54:48]] == state_low[cc_head[54:48]] ||
-                               entry_parity[cc_head[54:48]] != cc_head[55];
+    reg         cc_check_valid;
+    reg  [6:0]  cc_check_index;
+    reg  [7:0]  cc_check_entry;
+    reg  [47:0] cc_check_stamp;
+    reg         cc_done;
+    reg  [6:0]  cc_done_index;
 
     always @(posedge core_clk) begin
-        if (clear || seg_flush)
+        cc_check_index <= cc_read;
+        cc_check_entry <= cc_head[55:48];
+        cc_check_stamp <= cc_head[47:0];
+        cc_done_index <= cc_check_index;
+        cc_done <= cc_check_valid &&
+                   (entry_state(cc_check_entry[6:0]) == ST_FREE || entry_state(cc_check_entry[6:0]) == ST_DONE ||
+                    entry_kind_parity[cc_check_entry[6:0]][2] != cc_check_entry[7]);
+        if (clear || seg_flush) begin
             cc_read <= 7'd0;
-        else if (cc_read != cc_write && cc_head_done)
-            cc_read <= cc_read + 7'd1;
+            cc_check_valid <= 1'b0;
+            cc_done <= 1'b0;
+        end else begin
+            cc_check_valid <= cc_read != cc_write;
+            if (cc_read != cc_write && cc_done && cc_done_index == cc_read)
+                cc_read <= cc_read + 7'd1;
+        end
     end
 
     // oldest downstream TLP not yet issued, eligible or built
     reg         done_first_valid;
     reg  [47:0] done_first;
+    reg         loader_valid_first;
+    reg  [47:0] loader_first;
     reg         loader_valid_q;
     reg  [47:0] loader_q;
     reg         down_done_valid;
     reg  [47:0] down_done;
 
     wire        frontier_valid = queue_frontier != queue_write;
-    wire        cc_valid = cc_read != cc_write;
 
+    // The head of the captured completions is seen a cycle late, so the
+    // loader position is taken a cycle late too. A completion just loaded
+    // then stays under the bound until the head shows it.
     always @(posedge core_clk) begin
-        done_first_valid <= frontier_valid || cc_valid;
-        done_first <= !cc_valid ? frontier_stamp :
-                      !frontier_valid ? cc_head[47:0] :
-                      later(frontier_stamp, cc_head[47:0]) ? cc_head[47:0] : frontier_stamp;
-        loader_valid_q <= loader_position_valid;
-        loader_q <= loader_position;
+        done_first_valid <= frontier_valid || cc_check_valid;
+        done_first <= !cc_check_valid ? frontier_stamp :
+                      !frontier_valid ? cc_check_stamp :
+                      later(frontier_stamp, cc_check_stamp) ? cc_check_stamp : frontier_stamp;
+        loader_valid_first <= loader_position_valid;
+        loader_first <= loader_position;
+        loader_valid_q <= loader_valid_first;
+        loader_q <= loader_first;
         down_done_valid <= done_first_valid || loader_valid_q;
         down_done <= !loader_valid_q ? done_first :
                      !done_first_valid ? loader_q :
@@ -1501,8 +1752,6 @@ module replay_engine (
 
     reg  [31:0]  timer_now;
     reg  [31:0]  timer_snapshot;
-    (* ram_style = "distributed" *)
-    reg  [31:0]  start_time [0:127];
     reg  [6:0]   timer_pointer;
     reg  [6:0]   expiry_pointer;
     reg          expiry_request;
@@ -1511,61 +1760,104 @@ module replay_engine (
     reg  [6:0]   tb_start_entry;
     wire         tb_busy;
     reg          tb_busy_q;
-    reg  [127:0] entry_tag_valid;
 
     // stamps and start times are read a cycle ahead of their use
-    reg  [6:0]  timer_index_read;
     reg  [47:0] timer_stamp_q;
-    reg  [6:0]  timer_index_q;
     reg  [47:0] timer_bound_q;
-    reg  [6:0]  timer_index_due;
     reg         timer_due;
-    reg         start_request;
-    reg  [6:0]  start_entry;
+    reg         timer_tag_valid_q;
+    reg         timer_pending_q;
+    reg         timer_completion_q;
     reg  [31:0] start_value;
-    reg  [6:0]  expiry_index_q;
+    wire [31:0] start_time_data;
+    reg         expiry_pending_ram;
+    reg         expiry_pending_q;
+    reg         expiry_live;
+    reg         expiry_over;
     reg  [31:0] expiry_start_q;
+    reg         expiry_started_ram;
     reg         expiry_started_q;
-    reg  [2:0]  timer_fresh;
+    reg  [3:0]  timer_fresh;
+
+    replay_engine_ram #(.WIDTH(48), .ADDR_BITS(7)) stamp_timer (
+        .clk(core_clk), .write(info_write), .write_address(info_entry),
+        .write_data(info_stamp), .read_address(timer_pointer),
+        .read_data(stamp_timer_data));
+
+    // timer start times in block RAM, read at the expiry sweep
+    replay_engine_ram #(.WIDTH(32), .ADDR_BITS(7)) start_time (
+        .clk(core_clk), .write(start_request), .write_address(start_entry),
+        .write_data(start_value), .read_address(expiry_pointer),
+        .read_data(start_time_data));
+
+    wire [31:0] expiry_age = timer_snapshot - expiry_start_q;
 
     // A stamp read while the pointer sat on the head belongs to the entry's
     // previous owner, so the scan waits until its reads follow the load.
     always @(posedge core_clk) begin
-        timer_fresh <= {timer_fresh[1:0], timer_pointer != sb_head};
-        timer_index_read <= timer_pointer;
-        timer_stamp_q <= stamp_timer[timer_pointer];
-        timer_index_q <= timer_index_read;
+        timer_fresh <= {timer_fresh[2:0], timer_pointer != sb_head};
+        timer_pending_q <= entry_pending(timer_pointer);
+        timer_completion_q <= entry_kind(timer_pointer) == K_CPL;
+        timer_stamp_q <= stamp_timer_data;
         timer_bound_q <= timer_stamp_q + 48'd3;
-        timer_index_due <= timer_index_q;
         timer_due <= !down_done_valid || !later(timer_bound_q, down_done);
-        expiry_index_q <= expiry_pointer;
-        expiry_start_q <= start_time[expiry_pointer];
-        expiry_started_q <= started[expiry_pointer];
+        expiry_started_ram <= started[expiry_pointer];
+        expiry_pending_ram <= entry_pending(expiry_pointer);
+        expiry_pending_q <= expiry_pending_ram;
+        expiry_start_q <= start_time_data;
+        expiry_started_q <= expiry_started_ram;
+        expiry_live <= expiry_pending_q && expiry_started_q;
+        expiry_over <= expiry_age >= timeout && !expiry_age[31];
     end
 
-    wire        timer_look = !tb_busy && !tb_busy_q && timer_pointer != sb_head && timer_fresh[2] &&
-                             timer_index_due == timer_pointer && timer_index_q == timer_pointer &&
-                             timer_index_read == timer_pointer;
-    wire        timer_start = timer_look && !state_high[timer_pointer] && state_low[timer_pointer] &&
-                              timer_due;
-    wire [31:0] expiry_age = timer_snapshot - expiry_start_q;
+    // The scan looks at an entry once every read stage has followed the
+    // pointer (four cycles after it moved) and the sequencer has been idle
+    // for two cycles. The expiry sweep decides after three cycles.
+    reg  [2:0]  timer_steady;
+    reg  [1:0]  expiry_steady;
+    reg         expiry_outside;
+    reg         tb_busy_q2;
+    wire        timer_look = !tb_busy_q && !tb_busy_q2 && timer_fresh[3] && timer_steady == 3'd4;
+    // The pending bit may be a few cycles old. Only allocation makes an entry
+    // pending, so a stale bit can at most start the timer of an entry that
+    // has just been matched, which is harmless.
+    wire        timer_start = timer_look && timer_pending_q && timer_due;
 
-    // A start is written a cycle after it is decided, and the started bit is
-    // set with it, so the sweep never sees a started entry without its time.
+    // A start time is written a cycle after it is decided and the started
+    // bit a cycle later, so the sweep never sees a started entry without its
+    // time. The flags are cleared when their entry is freed, and by the sweep.
+    reg         started_we;
+    reg         deferred_we;
+    reg  [6:0]  flag_wa;
+    reg         flag_wd;
+
     always @(posedge core_clk) begin
-        if (start_request)
-            start_time[start_entry] <= start_value;
+        started_we <= sweeping || start_request || free_step;
+        deferred_we <= sweeping || defer_request || free_step;
+        flag_wa <= sweeping ? sweep_index[6:0] : (start_request || defer_request) ? start_entry : free_tail;
+        flag_wd <= !sweeping && (start_request || defer_request);
+        if (started_we)
+            started[flag_wa] <= flag_wd;
+        if (deferred_we)
+            deferred[flag_wa] <= flag_wd;
     end
 
     always @(posedge core_clk) begin
         tb_busy_q <= tb_busy;
+        tb_busy_q2 <= tb_busy_q;
+        if (timer_steady != 3'd4)
+            timer_steady <= timer_steady + 3'd1;
+        if (expiry_steady != 2'd3)
+            expiry_steady <= expiry_steady + 2'd1;
+        expiry_outside <= expiry_pointer == sb_head || ((expiry_pointer - pending_tail) > (sb_head - pending_tail));
         if (clear || seg_flush) begin
             timer_pointer <= 7'd0;
+            timer_steady <= 3'd0;
             expiry_pointer <= 7'd0;
+            expiry_steady <= 2'd0;
             expiry_request <= 1'b0;
-            started <= 128'd0;
-            deferred <= 128'd0;
             start_request <= 1'b0;
+            defer_request <= 1'b0;
             if (clear)
                 timer_now <= 32'd0;
             timer_snapshot <= 32'd0;
@@ -1573,27 +1865,23 @@ module replay_engine (
             if (!freeze && !window_hold && !stop_link && running_r_w)
                 timer_now <= timer_now + {30'd0, emu_ticks};
 
-            if (alloc_valid) begin
-                started[alloc_entry] <= 1'b0;
-                deferred[alloc_entry] <= 1'b0;
-            end
-
             // start in load order; a completion whose request waits for its
             // tag is started when the request takes one
             start_request <= 1'b0;
-            if (start_request)
-                started[start_entry] <= 1'b1;
+            defer_request <= 1'b0;
             start_value <= timer_now;
             if (tb_start_valid) begin
                 start_request <= 1'b1;
                 start_entry <= tb_start_entry;
-                deferred[tb_start_entry] <= 1'b0;
             end else if (timer_look) begin
-                if (entry_state(timer_pointer) != ST_PEND) begin
+                if (!timer_pending_q) begin
                     timer_pointer <= timer_pointer + 7'd1;
+                    timer_steady <= 3'd0;
                 end else if (timer_start) begin
-                    if (entry_kind(timer_pointer) == K_CPL && !entry_tag_valid[timer_pointer]) begin
-                        deferred[timer_pointer] <= 1'b1;
+                    timer_steady <= 3'd0;
+                    if (timer_completion_q && !timer_tag_valid_q) begin
+                        defer_request <= 1'b1;
+                        start_entry <= timer_pointer;
                     end else begin
                         start_request <= 1'b1;
                         start_entry <= timer_pointer;
@@ -1608,18 +1896,20 @@ module replay_engine (
                 if (expiry_ack) begin
                     expiry_request <= 1'b0;
                     expiry_pointer <= expiry_pointer + 7'd1;
+                    expiry_steady <= 2'd0;
                 end
-            end else if (expiry_pointer == sb_head ||
-                         ((expiry_pointer - pending_tail) > (sb_head - pending_tail))) begin
+            end else if (expiry_outside) begin
                 expiry_pointer <= pending_tail;
+                expiry_steady <= 2'd0;
                 timer_snapshot <= timer_now;
-            end else if (entry_state(expiry_pointer) != ST_PEND || !started[expiry_pointer]) begin
-                expiry_pointer <= expiry_pointer + 7'd1;
-            end else if (expiry_index_q == expiry_pointer) begin
-                if (expiry_started_q && expiry_age >= timeout && !expiry_age[31] && !freeze && !window_hold)
+            end else if (expiry_steady == 2'd3) begin
+                expiry_steady <= 2'd0;
+                if (expiry_live && expiry_over && !freeze && !window_hold) begin
                     expiry_request <= 1'b1;
-                else
+                    expiry_steady <= 2'd3;
+                end else begin
                     expiry_pointer <= expiry_pointer + 7'd1;
+                end
             end
         end
     end
@@ -1720,42 +2010,48 @@ module replay_engine (
     // ------------------------------------------------------------------
     // Tag tables
 
-    reg  [255:0] tag_low;
-    reg  [255:0] tag_high;
-    reg  [255:0] tag_has_entry;
+    // Every table has one write port, set by the sequencer a cycle ahead, and
+    // every lookup that decides anything is registered first.
+    // tag state, read at tt
     (* ram_style = "distributed" *)
-    reg  [6:0]   tag_entry [0:255];
+    reg  [1:0]   tag_state [0:255];
+    // has an entry, first completion entry
+    (* ram_style = "distributed" *)
+    reg  [7:0]   tag_entry [0:255];
+    (* ram_style = "distributed" *)
     reg  [3:0]   tag_generation [0:255];
-    reg  [11:0]  tag_owner_seq [0:255];
-    (* ram_style = "distributed" *)
-    reg  [7:0]   quarantine [0:255];
+    wire [11:0]  tag_owner_data;
+    wire [7:0]   quarantine_data;
+    reg  [7:0]   quarantine_q;
     reg  [8:0]   quarantine_read;
     reg  [8:0]   quarantine_write;
 
-    // captured tag of a host request: issued, host tag, queue index, last completion entry
-    (* ram_style = "distributed" *)
-    reg  [21:0]  captured [0:255];
-    reg  [255:0] captured_valid;
-    reg  [6:0]   side_entry [0:63];
-    reg  [63:0]  side_has;
+    // By captured tag of a host request: valid, closed, chain tail, issued,
+    // host tag, queue index, last completion entry. Requests committed with a
+    // captured tag that an earlier open request still holds wait behind it in
+    // a chain by queue index, so completions pair with them in captured order.
+    reg  [7:0]   captured_ra;
+    wire [29:0]  captured_read_data;
+    reg  [29:0]  captured_q;
 
-    // Requests committed with a captured tag that an earlier open request
-    // still holds wait behind it in a chain by queue index, so completions
-    // pair with them in captured order.
-    reg  [255:0] captured_closed;
-    reg  [5:0]   captured_tail [0:255];
-    reg  [5:0]   follow_index [0:63];
-    reg  [63:0]  follow_valid;
-    reg  [7:0]   queue_host_tag [0:63];
-    reg  [63:0]  request_issued;
-    reg  [6:0]   next_entry [0:127];
-    reg  [127:0] next_valid;
+    // by queue index: completions loaded before issue (valid, first entry),
+    // the request that follows in the chain (valid, index), and the host tag
+    // once issued (issued, tag)
     (* ram_style = "distributed" *)
-    reg  [11:0]  entry_tag [0:127];
+    reg  [7:0]   side [0:63];
+    (* ram_style = "distributed" *)
+    reg  [6:0]   follow [0:63];
+    (* ram_style = "distributed" *)
+    reg  [8:0]   request [0:63];
 
-    // registered write ports of the LUT RAMs
-    reg          tag_entry_we;
-    reg  [7:0]   tag_entry_wa;
+    // by entry: next completion of the same request (valid, entry), and the
+    // host tag of a completion (valid, tag, generation)
+    (* ram_style = "distributed" *)
+    reg  [7:0]   next_entry [0:127];
+    (* ram_style = "distributed" *)
+    reg  [12:0]  entry_tag [0:127];
+
+    // write ports
     reg  [6:0]   tag_entry_wd;
     reg          tag_generation_we;
     reg  [7:0]   tag_generation_wa;
@@ -1768,43 +2064,22 @@ module replay_engine (
     reg  [7:0]   quarantine_wd;
     reg          captured_we;
     reg  [7:0]   captured_wa;
-    reg  [21:0]  captured_wd;
+    reg  [29:0]  captured_wd;
     reg          side_we;
     reg  [5:0]   side_wa;
-    reg  [6:0]   side_wd;
+    reg  [7:0]   side_wd;
+    reg          follow_we;
+    reg  [5:0]   follow_wa;
+    reg  [6:0]   follow_wd;
+    reg          request_we;
+    reg  [5:0]   request_wa;
+    reg  [8:0]   request_wd;
     reg          next_we;
     reg  [6:0]   next_wa;
-    reg  [6:0]   next_wd;
+    reg  [7:0]   next_wd;
     reg          entry_tag_we;
     reg  [6:0]   entry_tag_wa;
-    reg  [11:0]  entry_tag_wd;
-
-    always @(posedge core_clk) begin
-        if (tag_entry_we)
-            tag_entry[tag_entry_wa] <= tag_entry_wd;
-        if (tag_generation_we)
-            tag_generation[tag_generation_wa] <= tag_generation_wd;
-        if (tag_owner_we)
-            tag_owner_seq[tag_owner_wa] <= tag_owner_wd;
-        if (quarantine_we)
-            quarantine[quarantine_wa] <= quarantine_wd;
-        if (captured_we)
-            captured[captured_wa] <= captured_wd;
-        if (side_we)
-            side_entry[side_wa] <= side_wd;
-        if (next_we)
-            next_entry[next_wa] <= next_wd;
-        if (entry_tag_we)
-            entry_tag[entry_tag_wa] <= entry_tag_wd;
-    end
-
-    // The generation of a tag is only compared with itself, but it must not
-    // start unknown in simulation.
-    integer generation_index;
-    initial begin
-        for (generation_index = 0; generation_index < 256; generation_index = generation_index + 1)
-            tag_generation[generation_index] = 4'd0;
-    end
+    reg  [12:0]  entry_tag_wd;
 
     // Tag state writes land a cycle after the sequencer asks for them, at the
     // tag it named, which keeps the wide write enables off the decision logic.
@@ -1816,48 +2091,115 @@ module replay_engine (
     reg  [7:0]   tag_write_index;
 
     always @(posedge core_clk) begin
-        tag_write_index <= tt;
-        if (clear) begin
-            tag_low <= 256'd0;
-            tag_high <= 256'd0;
-            tag_has_entry <= 256'd0;
-        end else begin
-            if (tag_write) begin
-                tag_low[tag_write_index] <= tag_write_state[0];
-                tag_high[tag_write_index] <= tag_write_state[1];
-            end
-            if (tag_has_write)
-                tag_has_entry[tag_write_index] <= tag_has_value;
-        end
+        if (tag_has_write)
+            tag_entry[tag_write_index] <= {tag_has_value, tag_entry_wd};
+        if (tag_generation_we)
+            tag_generation[tag_generation_wa] <= tag_generation_wd;
+        if (side_we)
+            side[side_wa] <= side_wd;
+        if (follow_we)
+            follow[follow_wa] <= follow_wd;
+        if (request_we)
+            request[request_wa] <= request_wd;
+        if (next_we)
+            next_entry[next_wa] <= next_wd;
+        if (entry_tag_we)
+            entry_tag[entry_tag_wa] <= entry_tag_wd;
     end
 
-    function [1:0] tag_state;
-        input [7:0] t;
-        tag_state = {tag_high[t], tag_low[t]};
-    endfunction
+    // owner sequence of each tag, read at tt
+    replay_engine_ram #(.WIDTH(12), .ADDR_BITS(8)) tag_owner_seq (
+        .clk(core_clk), .write(tag_owner_we), .write_address(tag_owner_wa),
+        .write_data(tag_owner_wd), .read_address(tt), .read_data(tag_owner_data));
 
-    // lowest free tag in two registered steps
-    wire [255:0] tag_usable = tags_256 ? {256{1'b1}} : {224'd0, 32'hFFFF_FFFF};
-    wire [255:0] tag_free = ~tag_low & ~tag_high & tag_usable;
-    reg  [15:0]  group_free;
-    reg  [3:0]   group_low [0:15];
-    reg          lowest_valid;
-    reg  [7:0]   lowest_tag;
-    integer g, k;
+    // quarantine FIFO, read at its head
+    replay_engine_ram #(.WIDTH(8), .ADDR_BITS(8)) quarantine (
+        .clk(core_clk), .write(quarantine_we), .write_address(quarantine_wa),
+        .write_data(quarantine_wd), .read_address(quarantine_read[7:0]),
+        .read_data(quarantine_data));
+
+    // The block RAM output goes through a fabric register, so a read
+    // address set in cycle n gives captured_q in cycle n + 3.
+    replay_engine_ram #(.WIDTH(30), .ADDR_BITS(8)) captured (
+        .clk(core_clk), .write(captured_we), .write_address(captured_wa),
+        .write_data(captured_wd), .read_address(captured_ra),
+        .read_data(captured_read_data));
+
+    // whether the completion at the timer scan knows its host tag
+    always @(posedge core_clk)
+        timer_tag_valid_q <= entry_tag[timer_pointer][12];
+
+    // The generation of a tag is only compared with itself, but it must not
+    // start unknown in simulation.
+    integer generation_index;
+    initial begin
+        for (generation_index = 0; generation_index < 256; generation_index = generation_index + 1)
+            tag_generation[generation_index] = 4'd0;
+    end
+
+    always @(posedge core_clk)
+        tag_write_index <= tt;
 
     always @(posedge core_clk) begin
-        for (g = 0; g < 16; g = g + 1) begin
-            group_free[g] <= |tag_free[g*16 +: 16];
-            group_low[g] <= 4'd0;
-            for (k = 15; k >= 0; k = k - 1)
-                if (tag_free[g*16 + k])
-                    group_low[g] <= k[3:0];
-        end
-        lowest_valid <= |group_free;
-        lowest_tag <= 8'd0;
-        for (g = 15; g >= 0; g = g - 1)
-            if (group_free[g])
-                lowest_tag <= {g[3:0], group_low[g]};
+        if (sweeping && sweep_tags)
+            tag_state[sweep_index] <= 2'b00;
+        else if (tag_write)
+            tag_state[tag_write_index] <= tag_write_state;
+    end
+
+    // The free tags are kept as a map of 16 words of 16 tags in LUT RAM,
+    // with a flop per word that says whether it has a free tag. A state
+    // write updates its word in place, and the lowest free tag is found in
+    // three registered steps: the lowest word with a free tag, that word,
+    // and its lowest free tag.
+    (* ram_style = "distributed" *)
+    reg  [15:0]  free_map [0:15];
+    reg  [15:0]  word_has_free;
+    wire [15:0]  map_word = free_map[tag_write_index[7:4]];
+    wire [15:0]  map_bit = 16'd1 << tag_write_index[3:0];
+    wire [15:0]  map_new = tag_write_state == 2'b00 ? map_word | map_bit : map_word & ~map_bit;
+
+    always @(posedge core_clk) begin
+        if (sweeping && sweep_tags)
+            free_map[sweep_index[3:0]] <= 16'hFFFF;
+        else if (tag_write)
+            free_map[tag_write_index[7:4]] <= map_new;
+    end
+
+    always @(posedge core_clk) begin
+        if (clear)
+            word_has_free <= 16'hFFFF;
+        else if (tag_write)
+            word_has_free[tag_write_index[7:4]] <= |map_new;
+    end
+
+    wire [15:0]  usable_words = tags_256 ? 16'hFFFF : 16'h0003;
+    wire [15:0]  words_free = word_has_free & usable_words;
+    reg          low_word_valid;
+    reg  [3:0]   low_word;
+    reg          low_map_valid;
+    reg  [3:0]   low_map_word;
+    reg  [15:0]  low_map;
+    reg          lowest_valid;
+    reg  [7:0]   lowest_tag;
+    integer      k;
+
+    always @(posedge core_clk) begin
+        low_word_valid <= |words_free;
+        low_word <= 4'd0;
+        for (k = 15; k >= 0; k = k - 1)
+            if (words_free[k])
+                low_word <= k[3:0];
+
+        low_map_valid <= low_word_valid;
+        low_map_word <= low_word;
+        low_map <= free_map[low_word];
+
+        lowest_valid <= low_map_valid && |low_map;
+        lowest_tag <= {low_map_word, 4'd0};
+        for (k = 15; k >= 0; k = k - 1)
+            if (low_map[k])
+                lowest_tag <= {low_map_word, k[3:0]};
     end
 
     // ------------------------------------------------------------------
@@ -1875,9 +2217,18 @@ module replay_engine (
                      T_CPL_END = 6'd31, T_CPL_LOG = 6'd32, T_FLUSH = 6'd33, T_END = 6'd34,
                      T_HELD_MATCH = 6'd35, T_PAIR_SET = 6'd36, T_ALLOC_REUSE = 6'd37,
                      T_CPL_WAIT = 6'd38, T_CPL_WAIT_INFO = 6'd39, T_HEAD_WAIT = 6'd40,
-                     T_CPL_WAIT_TAG = 6'd41, T_PAIR_WAIT = 6'd42, T_ALLOC_WAIT_TAG = 6'd43;
+                     T_CPL_WAIT_TAG = 6'd41, T_PAIR_WAIT = 6'd42, T_ALLOC_WAIT_TAG = 6'd43,
+                     T_PAIR_READ = 6'd44, T_PAIR_FOLLOW = 6'd45, T_PAIR_LINK = 6'd46,
+                     T_COMMIT_READ = 6'd47, T_COMMIT_FOLLOW = 6'd48, T_PAIR_RAM = 6'd49,
+                     T_COMMIT_RAM = 6'd50, T_HEAD_RAM = 6'd51, T_CPL_WAIT_RAM = 6'd52,
+                     T_EXPIRE_WAIT = 6'd53;
 
     reg  [5:0]   tb_state;
+
+    // next operation of the sequencer, in order of precedence
+    localparam [3:0] N_NONE = 4'd0, N_FLUSH = 4'd1, N_PAIR = 4'd2, N_COMMIT = 4'd3, N_ALLOC = 4'd4,
+                     N_REEXAMINE = 4'd5, N_EXPIRE = 4'd6, N_COMPLETION = 4'd7, N_POSTED = 4'd8;
+    reg  [3:0]   tb_next;
     reg  [5:0]   tb_compare_return;
     reg  [5:0]   tb_meta_return;
     reg  [5:0]   tb_log_return;
@@ -1912,7 +2263,8 @@ module replay_engine (
     reg          alloc_reuse;
     reg  [11:0]  alloc_old_seq;
     reg  [3:0]   alloc_generation;
-    reg  [21:0]  pair_entry;
+    reg  [27:0]  pair_entry;
+    reg  [5:0]   commit_tail;
     reg          flush_phase;
     reg          pair_valid;
 
@@ -1928,10 +2280,11 @@ module replay_engine (
     reg  [7:0]   cmp_index_base;
     reg  [7:0]   cmp_j;
     reg  [7:0]   cmp_end;
-    reg  [2:0]   cmp_pipe;
+    reg  [3:0]   cmp_pipe;
     reg  [7:0]   cmp_j1;
     reg  [7:0]   cmp_j2;
     reg  [7:0]   cmp_j3;
+    reg  [7:0]   cmp_j4;
     reg  [1:0]   cmp_diffs;
     reg  [7:0]   cmp_first;
     reg  [31:0]  cmp_expected;
@@ -1966,6 +2319,7 @@ module replay_engine (
     reg  [7:0]   lg_argument;
     reg          lg_named;
 
+    wire [34:0]  entry_info_data;
     reg  [34:0]  te_info;
     wire [1:0]   te_status = te_info[34:33];
     wire         te_no_payload = te_info[32];
@@ -1975,12 +2329,9 @@ module replay_engine (
     wire [6:0]   list_entry = posted_list[tpos[6:0]];
     wire [127:0] tbuf_header = arrival_header[tbuf];
     wire [7:0]   tbuf_length = arrival_length[tbuf];
-    wire [21:0]  captured_issue = captured[is_meta[51:44]];
-    wire [21:0]  captured_pair = captured[ld_header[47:40]];
-    wire [5:0]   pair_follow = follow_index[pair_entry[12:7]];
-    wire         pair_final = ld_header[79:77] != 3'd0 || !ld_header[126] ||
+    wire         pair_final_now = ld_header[79:77] != 3'd0 || !ld_header[126] ||
                               {3'd0, ld_length} >= ld_remaining[12:2];
-    wire [11:0]  te_tag = entry_tag[te];
+    wire [12:0]  te_tag = entry_tag[te];
     wire         arrival_message = tbuf_header[124:123] == 2'b10;
     wire         cmp_exact = cmp_diffs == 2'd0 || te_status != 2'd0;
     wire [12:0]  arrival_remaining = {tbuf_header[75:64] == 12'd0, tbuf_header[75:64]} +
@@ -1988,35 +2339,73 @@ module replay_engine (
     wire [10:0]  cpl_position = cpl_remaining - {3'd0, cpl_index};
     wire [10:0]  cpl_j = te_remaining - cpl_position;
 
+    // The entry info output goes through a fabric register, so te_info
+    // follows te by two cycles.
+    replay_engine_ram #(.WIDTH(35), .ADDR_BITS(7)) entry_info (
+        .clk(core_clk), .write(info_write), .write_address(info_entry),
+        .write_data(info_data), .read_address(te), .read_data(entry_info_data));
+
     // Lookups on the current entry, tag and list position are registered, so
     // every state that decides on them follows a cycle after they settle.
     reg  [1:0]   tt_state;
     reg          tt_has_entry;
     reg  [6:0]   tt_entry;
     reg  [3:0]   tt_generation;
-    reg  [11:0]  te_tag_q;
+    reg  [12:0]  te_tag_q;
+    reg          te_pending_q;
+    reg          cpl_at_end;
+    reg          cpl_closes;
+    reg          segment_ends;
+    reg          pair_final;
+    reg  [1:0]   te_kind_q;
+    reg          side_pair_q;
+    reg  [7:0]   side_issue_q;
+    reg  [6:0]   follow_q;
+    reg  [8:0]   request_q;
+    reg  [6:0]   list_read_first;
+    reg  [7:0]   list_read_index_first;
     reg  [6:0]   list_read_entry;
     reg          list_read_pending;
     reg  [7:0]   list_read_index;
+    reg  [6:0]   list_entry_first;
+    reg  [7:0]   list_index_first;
     reg  [6:0]   list_entry_q;
     reg          list_pending;
     reg  [7:0]   list_index;
+    reg  [7:0]   list_write_first;
     reg  [7:0]   list_write;
 
     always @(posedge core_clk) begin
-        te_info <= entry_info[te];
-        tt_state <= tag_state(tt);
-        tt_has_entry <= tag_has_entry[tt];
-        tt_entry <= tag_entry[tt];
+        te_info <= entry_info_data;
+        tt_state <= tag_state[tt];
+        tt_has_entry <= tag_entry[tt][7];
+        tt_entry <= tag_entry[tt][6:0];
         tt_generation <= tag_generation[tt];
         te_tag_q <= entry_tag[te];
-        list_read_entry <= posted_list[posted_list_read[6:0]];
-        list_read_pending <= entry_state(posted_list[posted_list_read[6:0]]) == ST_PEND;
-        list_read_index <= posted_list_read;
-        list_entry_q <= list_entry;
-        list_pending <= entry_state(list_entry) == ST_PEND;
-        list_index <= tpos;
-        list_write <= posted_list_write;
+        te_pending_q <= entry_pending(te);
+        quarantine_q <= quarantine_data;
+        cpl_at_end <= cpl_index == cpl_length;
+        cpl_closes <= cpl_no_data || cpl_remaining <= {3'd0, cpl_length};
+        segment_ends <= cpl_offset + cpl_segment == te_length;
+        pair_final <= pair_final_now;
+        te_kind_q <= entry_kind(te);
+        captured_q <= captured_read_data;
+        side_pair_q <= side[pair_entry[12:7]][7];
+        side_issue_q <= side[is_index];
+        follow_q <= follow[pair_entry[12:7]];
+        request_q <= request[follow_q[5:0]];
+        list_read_first <= posted_list[posted_list_read[6:0]];
+        list_read_index_first <= posted_list_read;
+        list_read_entry <= list_read_first;
+        list_read_pending <= entry_pending(list_read_first);
+        list_read_index <= list_read_index_first;
+        list_entry_first <= list_entry;
+        list_index_first <= tpos;
+        list_entry_q <= list_entry_first;
+        list_pending <= entry_pending(list_entry_first);
+        list_index <= list_index_first;
+        list_write_first <= posted_list_write;
+        list_write <= list_write_first;
     end
 
     // The segment of the completion walk is worked out a cycle ahead, while
@@ -2038,25 +2427,59 @@ module replay_engine (
         segment_address <= segment_sum >= BUFFER_DWS ? segment_sum - BUFFER_DWS : segment_sum;
     end
 
-    // compare stage: expected and actual of word cmp_j3
-    wire [31:0]  cmp_expected_word = cmp_j3 < 8'd4 ? header_q : buffer_q;
+    // compare stages: expected and actual of word cmp_j3, then the bits in
+    // which word cmp_j4 differs
+    reg          cmp_header3;
     reg  [31:0]  cmp_header_word;
     reg  [31:0]  cmp_bits;
     reg  [31:0]  cmp_key;
+    wire [31:0]  cmp_expected_word = cmp_header3 ? header_q : buffer_q;
+    wire [31:0]  cmp_actual_word = cmp_header3 ? cmp_header_word : stage_q;
+    reg          cmp_header4;
+    reg  [31:0]  cmp_expected4;
+    reg  [31:0]  cmp_actual4;
+    reg  [31:0]  cmp_mismatch;
+    reg  [31:0]  cmp_key4;
 
     always @(posedge core_clk) begin
+        cmp_header3 <= cmp_j2 < 8'd4;
         cmp_header_word <= cmp_j2[1:0] == 2'd0 ? tbuf_header[127:96] :
                            cmp_j2[1:0] == 2'd1 ? tbuf_header[95:64] :
                            cmp_j2[1:0] == 2'd2 ? tbuf_header[63:32] : tbuf_header[31:0];
         cmp_bits <= cmp_j2 < 8'd4 ? compare_bits(cmp_j2[1:0], cmp_completion, arrival_message, compare_mask) :
                     32'hFFFF_FFFF;
         cmp_key <= cmp_j2 < 8'd4 ? key_bits(cmp_j2[1:0], compare_mask[0]) : 32'd0;
+        cmp_header4 <= cmp_header3;
+        cmp_expected4 <= cmp_expected_word;
+        cmp_actual4 <= cmp_actual_word;
+        cmp_mismatch <= (cmp_expected_word ^ cmp_actual_word) & cmp_bits;
+        cmp_key4 <= cmp_key;
     end
 
-    wire [31:0]  cmp_actual_word = cmp_j3 >= 8'd4 ? stage_q : cmp_header_word;
-    wire         cmp_differs = |((cmp_expected_word ^ cmp_actual_word) & cmp_bits);
+    wire         cmp_differs = |cmp_mismatch;
 
     assign tb_busy = tb_state != T_IDLE;
+
+    always @(posedge core_clk) begin
+        if (flush_request)
+            tb_next <= N_FLUSH;
+        else if (pair_request && !pair_ack_r)
+            tb_next <= N_PAIR;
+        else if (commit_request && !commit_ack_r)
+            tb_next <= N_COMMIT;
+        else if (alloc_request && !alloc_ack_r)
+            tb_next <= N_ALLOC;
+        else if (reexamine)
+            tb_next <= N_REEXAMINE;
+        else if (expiry_request && !expiry_ack_r)
+            tb_next <= N_EXPIRE;
+        else if (completion_full && !completion_parked)
+            tb_next <= N_COMPLETION;
+        else if (posted_pending)
+            tb_next <= N_POSTED;
+        else
+            tb_next <= N_NONE;
+    end
     assign pair_ack = pair_ack_r;
     assign pair_ok = pair_ok_r;
     assign commit_ack = commit_ack_r;
@@ -2079,22 +2502,29 @@ module replay_engine (
         read_expire_valid <= 1'b0;
         posted_release <= 2'd0;
         completion_release <= 1'b0;
-        tag_entry_we <= 1'b0;
         tag_generation_we <= 1'b0;
         tag_owner_we <= 1'b0;
         quarantine_we <= 1'b0;
         captured_we <= 1'b0;
         side_we <= 1'b0;
+        follow_we <= 1'b0;
+        request_we <= 1'b0;
         next_we <= 1'b0;
         entry_tag_we <= 1'b0;
         if (take_tb)
             tb_log_valid <= 1'b0;
         tag_write <= 1'b0;
         tag_has_write <= 1'b0;
-        cmp_pipe <= {cmp_pipe[1:0], 1'b0};
+        cmp_pipe <= {cmp_pipe[2:0], 1'b0};
+        if (sweeping) begin
+            captured_we <= 1'b1;
+            captured_wa <= sweep_index;
+            captured_wd <= 30'd0;
+        end
         cmp_j1 <= cmp_j;
         cmp_j2 <= cmp_j1;
         cmp_j3 <= cmp_j2;
+        cmp_j4 <= cmp_j3;
 
         if (clear || seg_flush) begin
             tb_state <= T_IDLE;
@@ -2102,11 +2532,6 @@ module replay_engine (
             held <= 1'b0;
             reexamine <= 1'b0;
             completion_parked <= 1'b0;
-            captured_valid <= 256'd0;
-            side_has <= 64'd0;
-            follow_valid <= 64'd0;
-            next_valid <= 128'd0;
-            entry_tag_valid <= 128'd0;
             if (clear) begin
                 tb_log_valid <= 1'b0;
                 gap_mode <= 1'b0;
@@ -2115,24 +2540,36 @@ module replay_engine (
             end else begin
                 gap_mode <= 1'b1;
             end
+        end else if (sweeping) begin
+            tb_state <= T_IDLE;
         end else begin
             if (ld_new_entry || b_gone)
                 completion_parked <= 1'b0;
 
             case (tb_state)
+            // The next operation was chosen a cycle ago and is started only
+            // if its request still stands.
             T_IDLE: begin
-                if (flush_request) begin
+                case (tb_next)
+                N_FLUSH: if (flush_request) begin
                     tt <= 8'd0;
                     flush_phase <= 1'b0;
                     tb_state <= T_FLUSH;
-                end else if (pair_request && !pair_ack_r) begin
+                end
+                N_PAIR: if (pair_request && !pair_ack_r) begin
+                    captured_ra <= ld_header[47:40];
                     tb_state <= T_PAIR;
-                end else if (commit_request && !commit_ack_r) begin
-                    tb_state <= T_COMMIT;
-                end else if (alloc_request && !alloc_ack_r) begin
+                end
+                N_COMMIT: if (commit_request && !commit_ack_r) begin
+                    captured_ra <= ld_header[79:72];
+                    tb_state <= T_COMMIT_READ;
+                end
+                N_ALLOC: if (alloc_request && !alloc_ack_r) begin
+                    captured_ra <= is_meta[51:44];
                     tb_wait <= 3'd3;
                     tb_state <= T_ALLOC_WAIT;
-                end else if (reexamine) begin
+                end
+                N_REEXAMINE: if (reexamine) begin
                     // a posted timeout lets the held arrival start again,
                     // ahead of any other expiry
                     reexamine <= 1'b0;
@@ -2141,25 +2578,48 @@ module replay_engine (
                         tbuf <= {1'b0, held_buffer};
                         tb_state <= T_POSTED;
                     end
-                end else if (expiry_request && !expiry_ack_r) begin
+                end
+                N_EXPIRE: if (expiry_request && !expiry_ack_r) begin
                     te <= expiry_pointer;
-                    tb_state <= T_EXPIRE;
-                end else if (completion_full && !completion_parked) begin
+                    tb_state <= T_EXPIRE_WAIT;
+                end
+                N_COMPLETION: if (completion_full && !completion_parked) begin
                     tbuf <= 2'd2;
                     tt <= arrival_header[2][47:40];
                     tb_state <= T_CPL_WAIT_TAG;
-                end else if (posted_pending) begin
+                end
+                N_POSTED: if (posted_pending) begin
                     tbuf <= {1'b0, posted_current};
                     tb_state <= T_POSTED;
                 end
+                default: begin
+                end
+                endcase
             end
 
-            // pairing of an endpoint completion at load
+            // pairing of an endpoint completion at load: the captured tag, then
+            // the side list and chain of its request, then the chained request
             T_PAIR: begin
-                tt <= captured_pair[20:13];
-                pair_entry <= captured_pair;
-                pair_valid <= captured_valid[ld_header[47:40]];
+                tb_state <= T_PAIR_RAM;
+            end
+
+            T_PAIR_RAM: begin
+                tb_state <= T_PAIR_READ;
+            end
+
+            T_PAIR_READ: begin
+                tt <= captured_q[20:13];
+                pair_entry <= captured_q[27:0];
+                pair_valid <= captured_q[29];
                 tb_state <= T_PAIR_WAIT;
+            end
+
+            T_PAIR_WAIT: begin
+                tb_state <= T_PAIR_FOLLOW;
+            end
+
+            T_PAIR_FOLLOW: begin
+                tb_state <= T_PAIR_SET;
             end
 
             T_PAIR_SET: begin
@@ -2169,70 +2629,88 @@ module replay_engine (
                 if (pair_valid) begin
                     captured_we <= 1'b1;
                     captured_wa <= ld_header[47:40];
-                    captured_wd <= {pair_entry[21:7], ld_entry};
-                    captured_closed[ld_header[47:40]] <= pair_final;
-                    if (pair_final && follow_valid[pair_entry[12:7]]) begin
-                        captured_wd <= {request_issued[pair_follow], queue_host_tag[pair_follow], pair_follow, 7'd0};
-                        captured_closed[ld_header[47:40]] <= 1'b0;
-                        follow_valid[pair_entry[12:7]] <= 1'b0;
+                    captured_wd <= {1'b1, pair_final, pair_entry[27:7], ld_entry};
+                    if (pair_final && follow_q[6]) begin
+                        captured_wd <= {1'b1, 1'b0, pair_entry[27:22], request_q, follow_q[5:0], 7'd0};
+                        follow_we <= 1'b1;
+                        follow_wa <= pair_entry[12:7];
+                        follow_wd <= 7'd0;
                     end
-                    next_valid[ld_entry] <= 1'b0;
+                    next_we <= 1'b1;
+                    next_wa <= ld_entry;
+                    next_wd <= 8'd0;
+                    entry_tag_we <= 1'b1;
+                    entry_tag_wa <= ld_entry;
                     if (pair_entry[21]) begin
-                        entry_tag_we <= 1'b1;
-                        entry_tag_wa <= ld_entry;
-                        entry_tag_wd <= {tt, tag_generation[tt]};
-                        entry_tag_valid[ld_entry] <= 1'b1;
+                        entry_tag_wd <= {1'b1, tt, tt_generation};
                         if (!tt_has_entry || tt_state != T_BUSY) begin
                             tag_has_write <= 1'b1;
-                    tag_has_value <= 1'b1;
-                            tag_entry_we <= 1'b1;
-                            tag_entry_wa <= tt;
+                            tag_has_value <= 1'b1;
                             tag_entry_wd <= ld_entry;
                         end else begin
-                            next_we <= 1'b1;
-                            next_wa <= pair_entry[6:0];
-                            next_wd <= ld_entry;
-                            next_valid[pair_entry[6:0]] <= 1'b1;
+                            tb_state <= T_PAIR_LINK;
                         end
                     end else begin
-                        entry_tag_valid[ld_entry] <= 1'b0;
-                        if (!side_has[pair_entry[12:7]]) begin
-                            side_has[pair_entry[12:7]] <= 1'b1;
+                        entry_tag_wd <= 13'd0;
+                        if (!side_pair_q) begin
                             side_we <= 1'b1;
                             side_wa <= pair_entry[12:7];
-                            side_wd <= ld_entry;
+                            side_wd <= {1'b1, ld_entry};
                         end else begin
-                            next_we <= 1'b1;
-                            next_wa <= pair_entry[6:0];
-                            next_wd <= ld_entry;
-                            next_valid[pair_entry[6:0]] <= 1'b1;
+                            tb_state <= T_PAIR_LINK;
                         end
                     end
                 end
             end
 
-            // a host non-posted request entered the issue queue
-            T_COMMIT: begin
-                commit_ack_r <= 1'b1;
-                request_issued[queue_alloc_index] <= 1'b0;
-                follow_valid[queue_alloc_index] <= 1'b0;
-                captured_tail[ld_header[79:72]] <= queue_alloc_index;
-                if (captured_valid[ld_header[79:72]] && !captured_closed[ld_header[79:72]] &&
-                    captured_tail[ld_header[79:72]] != queue_alloc_index) begin
-                    follow_index[captured_tail[ld_header[79:72]]] <= queue_alloc_index;
-                    follow_valid[captured_tail[ld_header[79:72]]] <= 1'b1;
-                end else begin
-                    captured_we <= 1'b1;
-                    captured_wa <= ld_header[79:72];
-                    captured_wd <= {1'b0, 8'd0, queue_alloc_index, 7'd0};
-                    captured_valid[ld_header[79:72]] <= 1'b1;
-                    captured_closed[ld_header[79:72]] <= 1'b0;
-                end
-                side_has[queue_alloc_index] <= 1'b0;
+            // the new completion goes behind the last one of its request
+            T_PAIR_LINK: begin
+                next_we <= 1'b1;
+                next_wa <= pair_entry[6:0];
+                next_wd <= {1'b1, ld_entry};
                 tb_state <= T_END;
             end
 
-            // tag allocation waits two cycles for the lowest free tag
+            // a host non-posted request entered the issue queue
+            T_COMMIT_READ: begin
+                tb_state <= T_COMMIT_RAM;
+            end
+
+            T_COMMIT_RAM: begin
+                tb_state <= T_COMMIT;
+            end
+
+            T_COMMIT: begin
+                commit_ack_r <= 1'b1;
+                request_we <= 1'b1;
+                request_wa <= queue_alloc_index;
+                request_wd <= 9'd0;
+                follow_we <= 1'b1;
+                follow_wa <= queue_alloc_index;
+                follow_wd <= 7'd0;
+                side_we <= 1'b1;
+                side_wa <= queue_alloc_index;
+                side_wd <= 8'd0;
+                captured_we <= 1'b1;
+                captured_wa <= ld_header[79:72];
+                commit_tail <= captured_q[27:22];
+                if (captured_q[29] && !captured_q[28] && captured_q[27:22] != queue_alloc_index) begin
+                    captured_wd <= {captured_q[29:28], queue_alloc_index, captured_q[21:0]};
+                    tb_state <= T_COMMIT_FOLLOW;
+                end else begin
+                    captured_wd <= {2'b10, queue_alloc_index, 1'b0, 8'd0, queue_alloc_index, 7'd0};
+                    tb_state <= T_END;
+                end
+            end
+
+            T_COMMIT_FOLLOW: begin
+                follow_we <= 1'b1;
+                follow_wa <= commit_tail;
+                follow_wd <= {1'b1, queue_alloc_index};
+                tb_state <= T_END;
+            end
+
+            // tag allocation waits four cycles for the lowest free tag
             T_ALLOC_WAIT: begin
                 tb_wait <= tb_wait - 3'd1;
                 if (tb_wait == 3'd0)
@@ -2243,9 +2721,9 @@ module replay_engine (
                 alloc_reuse <= 1'b0;
                 if (lowest_valid) begin
                     tt <= lowest_tag;
-                    tb_state <= T_ALLOC_SET;
+                    tb_state <= T_ALLOC_WAIT_TAG;
                 end else if (quarantine_read != quarantine_write) begin
-                    tt <= quarantine[quarantine_read[7:0]];
+                    tt <= quarantine_q;
                     quarantine_read <= quarantine_read + 9'd1;
                     tb_state <= T_ALLOC_WAIT_TAG;
                 end else begin
@@ -2257,7 +2735,7 @@ module replay_engine (
 
             T_ALLOC_REUSE: begin
                 alloc_reuse <= tt_state == T_QUAR;
-                alloc_old_seq <= tag_owner_seq[tt];
+                alloc_old_seq <= tag_owner_data;
                 tb_state <= T_ALLOC_SET;
             end
 
@@ -2269,31 +2747,29 @@ module replay_engine (
                 tag_write_state <= 2'b01;
                 tag_generation_we <= 1'b1;
                 tag_generation_wa <= tt;
-                tag_generation_wd <= tag_generation[tt] + 4'd1;
-                alloc_generation <= tag_generation[tt] + 4'd1;
+                tag_generation_wd <= tt_generation + 4'd1;
+                alloc_generation <= tt_generation + 4'd1;
                 tag_owner_we <= 1'b1;
                 tag_owner_wa <= tt;
                 tag_owner_wd <= is_meta[11:0];
                 tag_has_write <= 1'b1;
-                    tag_has_value <= side_has[is_index];
-                tag_entry_we <= 1'b1;
-                tag_entry_wa <= tt;
-                tag_entry_wd <= side_entry[is_index];
-                request_issued[is_index] <= 1'b1;
-                queue_host_tag[is_index] <= tt;
-                if (captured_valid[is_meta[51:44]] && !captured_issue[21] &&
-                    captured_issue[12:7] == is_index) begin
+                tag_has_value <= side_issue_q[7];
+                tag_entry_wd <= side_issue_q[6:0];
+                request_we <= 1'b1;
+                request_wa <= is_index;
+                request_wd <= {1'b1, tt};
+                if (captured_q[29] && !captured_q[21] && captured_q[12:7] == is_index) begin
                     captured_we <= 1'b1;
                     captured_wa <= is_meta[51:44];
-                    captured_wd <= {1'b1, tt, captured_issue[12:0]};
+                    captured_wd <= {captured_q[29:22], 1'b1, tt, captured_q[12:0]};
                 end
-                walk_valid <= side_has[is_index];
-                te <= side_entry[is_index];
+                walk_valid <= side_issue_q[7];
+                te <= side_issue_q[6:0];
                 if (alloc_reuse) begin
                     lg_class <= C_TAG_REUSE;
                     pend_word0 <= word0(C_TAG_REUSE, 1'b0, 2'd0, 1'b0, 8'd0, tt);
                     pend_word1 <= {8'hFF, alloc_old_seq, 12'd0};
-                    pend_stamp <= queue_stamp_n[is_index];
+                    pend_stamp <= n_stamp_q;
                     pend_expected <= 32'd0;
                     pend_actual <= 32'd0;
                     tb_log_return <= T_WALK;
@@ -2310,20 +2786,22 @@ module replay_engine (
                 end else begin
                     entry_tag_we <= 1'b1;
                     entry_tag_wa <= te;
-                    entry_tag_wd <= {alloc_tag_r, alloc_generation};
-                    entry_tag_valid[te] <= 1'b1;
+                    entry_tag_wd <= {1'b1, alloc_tag_r, alloc_generation};
                     if (deferred[te]) begin
                         tb_start_valid <= 1'b1;
                         tb_start_entry <= te;
                     end
-                    walk_valid <= next_valid[te];
-                    te <= next_entry[te];
+                    {walk_valid, te} <= next_entry[te];
                 end
             end
 
             // timer expiry
+            T_EXPIRE_WAIT: begin
+                tb_state <= T_EXPIRE;
+            end
+
             T_EXPIRE: begin
-                if (entry_state(te) != ST_PEND) begin
+                if (!te_pending_q) begin
                     expiry_ack_r <= 1'b1;
                     tb_state <= T_END;
                 end else begin
@@ -2343,12 +2821,13 @@ module replay_engine (
                 tb_log_return <= T_END;
                 tb_state <= T_LOG;
                 tb_set_valid <= 1'b1;
+                tb_set_posted <= te_kind_q == K_POSTED;
                 tb_set_entry <= te;
                 tb_set_state <= ST_DONE;
-                case (entry_kind(te))
+                case (te_kind_q)
                 K_CPL: begin
                     pend_word0 <= word0(C_CPL_TIMEOUT, 1'b1, te_status, 1'b0, meta_type, tt);
-                    if (entry_tag_valid[te] && tt_state == T_BUSY && tt_generation == te_tag_q[3:0]) begin
+                    if (te_tag_q[12] && tt_state == T_BUSY && tt_generation == te_tag_q[3:0]) begin
                         tag_write <= 1'b1;
                         tag_write_state <= 2'b10;
                         tag_has_write <= 1'b1;
@@ -2400,18 +2879,18 @@ module replay_engine (
                                                 cmp_expected_address + 13'd1;
                         cmp_actual_index <= cmp_actual_index + 7'd1;
                     end
-                end else if (cmp_pipe == 3'd0 && !cmp_pipe[2]) begin
+                end else if (cmp_pipe == 4'd0) begin
                     tb_state <= tb_compare_return;
                 end
-                if (cmp_pipe[2] && cmp_differs) begin
+                if (cmp_pipe[3] && cmp_differs) begin
                     if (cmp_first == 8'd255) begin
-                        cmp_first <= cmp_j3 < 8'd4 ? cmp_j3 : cmp_index_base + cmp_j3 - 8'd4;
-                        cmp_expected <= cmp_expected_word;
-                        cmp_actual <= cmp_actual_word;
+                        cmp_first <= cmp_header4 ? cmp_j4 : cmp_index_base + cmp_j4 - 8'd4;
+                        cmp_expected <= cmp_expected4;
+                        cmp_actual <= cmp_actual4;
                     end
                     cmp_diffs <= cmp_diffs == 2'd0 ? 2'd1 : 2'd2;
                 end
-                if (cmp_pipe[2] && |((cmp_expected_word ^ cmp_actual_word) & cmp_key & cmp_bits))
+                if (cmp_pipe[3] && |(cmp_mismatch & cmp_key4))
                     cmp_key_diff <= 1'b1;
             end
 
@@ -2470,6 +2949,7 @@ module replay_engine (
             T_HEAD_DONE: begin
                 if (cmp_exact) begin
                     tb_set_valid <= 1'b1;
+                    tb_set_posted <= 1'b1;
                     tb_set_entry <= te;
                     tb_set_state <= ST_DONE;
                     matched_pulse <= 1'b1;
@@ -2522,6 +3002,7 @@ module replay_engine (
             T_NOT_FOUND: begin
                 if (!save_key_diff) begin
                     tb_set_valid <= 1'b1;
+                    tb_set_posted <= 1'b1;
                     tb_set_entry <= head_entry;
                     tb_set_state <= ST_DONE;
                     tb_meta_return <= T_MISMATCH_LOG;
@@ -2581,6 +3062,7 @@ module replay_engine (
                     tpos <= tpos + 8'd1;
                 end else begin
                     tb_set_valid <= 1'b1;
+                    tb_set_posted <= 1'b1;
                     tb_set_entry <= list_entry_q;
                     tb_set_state <= ST_DONE;
                     tb_meta_return <= T_SKIP_LOG;
@@ -2602,6 +3084,7 @@ module replay_engine (
 
             T_HELD_MATCH: begin
                 tb_set_valid <= 1'b1;
+                tb_set_posted <= 1'b1;
                 tb_set_entry <= held_entry;
                 tb_set_state <= ST_DONE;
                 matched_pulse <= 1'b1;
@@ -2628,6 +3111,7 @@ module replay_engine (
                     // the held arrival was the extra one
                     held <= 1'b0;
                     tb_set_valid <= 1'b1;
+                    tb_set_posted <= 1'b1;
                     tb_set_entry <= te;
                     tb_set_state <= ST_DONE;
                     matched_pulse <= 1'b1;
@@ -2728,7 +3212,7 @@ module replay_engine (
 
             // walk the captured completions of the request by DW position
             T_CPL_SEGMENT: begin
-                if (cpl_no_data || cpl_index == cpl_length) begin
+                if (cpl_no_data || cpl_at_end) begin
                     tb_state <= T_CPL_END;
                 end else if (!cpl_entry_valid) begin
                     if (cmp_first == 8'd255) begin
@@ -2750,11 +3234,11 @@ module replay_engine (
                     tb_state <= T_CPL_WAIT;
                 end else if (segment_past) begin
                     tb_set_valid <= 1'b1;
+                    tb_set_posted <= 1'b0;
                     tb_set_entry <= te;
                     tb_set_state <= ST_DONE;
                     matched_pulse <= cmp_diffs == 2'd0;
-                    cpl_entry_valid <= next_valid[te];
-                    te <= next_entry[te];
+                    {cpl_entry_valid, te} <= next_entry[te];
                     tb_state <= T_CPL_WAIT;
                 end else begin
                     cpl_offset <= segment_offset;
@@ -2774,19 +3258,23 @@ module replay_engine (
             end
 
             T_CPL_WAIT_INFO: begin
+                tb_state <= T_CPL_WAIT_RAM;
+            end
+
+            T_CPL_WAIT_RAM: begin
                 tb_state <= T_CPL_SEGMENT;
             end
 
             T_HEAD_WAIT: begin
+                tb_state <= T_HEAD_RAM;
+            end
+
+            T_HEAD_RAM: begin
                 tb_state <= T_HEAD;
             end
 
             T_CPL_WAIT_TAG: begin
                 tb_state <= T_CPL;
-            end
-
-            T_PAIR_WAIT: begin
-                tb_state <= T_PAIR_SET;
             end
 
             T_ALLOC_WAIT_TAG: begin
@@ -2795,26 +3283,27 @@ module replay_engine (
 
             T_CPL_SEGMENT_DONE: begin
                 cpl_index <= cpl_index + cpl_segment;
-                if (cpl_offset + cpl_segment == te_length) begin
+                if (segment_ends) begin
                     tb_set_valid <= 1'b1;
+                    tb_set_posted <= 1'b0;
                     tb_set_entry <= te;
                     tb_set_state <= ST_DONE;
                     matched_pulse <= cmp_diffs == 2'd0;
-                    cpl_entry_valid <= next_valid[te];
-                    te <= next_entry[te];
+                    {cpl_entry_valid, te} <= next_entry[te];
                 end
                 tb_state <= T_CPL_WAIT;
             end
 
             T_CPL_END: begin
                 completion_release <= 1'b1;
-                if (cpl_no_data || cpl_remaining <= {3'd0, cpl_length}) begin
+                if (cpl_closes) begin
                     tag_write <= 1'b1;
                     tag_write_state <= 2'b00;
                     tag_has_write <= 1'b1;
                     tag_has_value <= 1'b0;
                     if (cpl_entry_valid && (cpl_no_data || te_status != 2'd0 || te_no_payload)) begin
                         tb_set_valid <= 1'b1;
+                        tb_set_posted <= 1'b0;
                         tb_set_entry <= te;
                         tb_set_state <= ST_DONE;
                         matched_pulse <= cmp_diffs == 2'd0;
@@ -2822,8 +3311,6 @@ module replay_engine (
                 end else begin
                     tag_has_write <= 1'b1;
                     tag_has_value <= cpl_entry_valid;
-                    tag_entry_we <= 1'b1;
-                    tag_entry_wa <= tt;
                     tag_entry_wd <= te;
                 end
                 if (cmp_diffs == 2'd0) begin
@@ -2888,7 +3375,7 @@ module replay_engine (
     // Counters and status
 
     wire unused_inputs = &{1'b0, a_event_arg, b_event_arg, link_up, a_dw0, b_dw0, is_meta[52], ld_remaining[1:0],
-                           meta_word5[19:16], captured_issue[20:13], te_tag[3:0], te_tag_q[11:4], arrival_remaining[1:0]};
+                           meta_word5[19:16], te_tag[12], te_tag[3:0], te_tag_q[11:4], arrival_remaining[1:0]};
 
     reg unpaired_pending;
     reg unpaired_pulse;

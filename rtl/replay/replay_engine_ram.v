@@ -11,6 +11,9 @@ module replay_engine_ram #(
     output reg [WIDTH-1:0]     read_data
 );
 
+    // No reader uses a word read in the cycle it is written, so synthesis is
+    // told to leave out the bypass that would return the old word.
+    (* no_rw_check *)
     reg [WIDTH-1:0] memory [0:(1 << ADDR_BITS) - 1];
 
     always @(posedge clk) begin
