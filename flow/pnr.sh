@@ -6,7 +6,7 @@ json=${2:-build/synth/trace_top.json}
 out=${3:-build/pnr/seed$seed}
 mkdir -p "$out"
 
-ROUTED_DELAYS="$out/delays.json" timeout 3000 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+ROUTED_DELAYS="$out/delays.json" timeout 10800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$json" --lpf constraints/trace_top.lpf \
     --placer static --seed "$seed" \
     --write "$out/routed.json" --report "$out/report.json" \
