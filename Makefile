@@ -9,6 +9,7 @@ export TMPDIR ?= /tmp
 RTL := $(sort $(shell find rtl -name '*.v'))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 SEEDS ?= 2 1 3 4
+JOBS ?= $(shell nproc 2>/dev/null || echo 2)
 
 .PHONY: test lint model-test flow-test unit-test top-smoke synth pack pins mutants \
         model ooc pnr release netlist-smoke four-state coverage clean
@@ -26,7 +27,7 @@ flow-test:
 	$(PYTHON) -m unittest discover -s tests/cases/crossings
 
 unit-test:
-	sh tb/unit/run_all.sh
+	sh tb/unit/run_all.sh $(JOBS)
 
 top-smoke:
 	$(PYTHON) tb/run_top.py smoke replay_images_span
@@ -44,7 +45,7 @@ pins:
 	$(PYTHON) flow/check_pins.py --top rtl/trace_top.v constraints/trace_top.lpf
 
 mutants:
-	$(PYTHON) flow/mutants.py run
+	$(PYTHON) flow/mutants.py run --jobs $(JOBS)
 
 model:
 	$(MAKE) -C murphi model
@@ -59,9 +60,12 @@ release: pnr
 	$(PYTHON) tb/run_top.py release
 	$(MAKE) netlist-smoke four-state coverage
 
+# The netlist case runs even when the block RAM model test fails, and either failure fails the target
 netlist-smoke: top-smoke
-	sh tb/unit/ecp5_models/run.sh
-	$(PYTHON) tb/run_top.py smoke --netlist --anchor-from $(BUILD)/tb/runs/smoke/summary.txt
+	status=0; \
+	sh tb/unit/ecp5_models/run.sh || status=1; \
+	$(PYTHON) tb/run_top.py smoke --netlist --anchor-from $${TB_BUILD:-$(BUILD)/tb}/runs/smoke/summary.txt || status=1; \
+	exit $$status
 
 four-state:
 	$(PYTHON) tb/run_top.py xcheck --sim icarus
@@ -69,7 +73,14 @@ four-state:
 COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss r6_sram_reset \
                   r12_blocks r15_rx_reset r17_filter r18_time_wrap core_reset emu_reset ecc \
                   invalid_code sram_dead region_admission eye_scan \
-                  replay_capture replay_images replay_images_span
+                  replay_capture replay_images replay_images_span replay_case2_span_start \
+                  replay_case3_partial_read replay_case3_split_read_doorbell replay_case4_dropped_msi_tie \
+                  replay_case4_extra_msi replay_case5_link_reset replay_case6_tag_recycle \
+                  replay_completion_gate replay_pipeline_back_to_back replay_pipeline_store_refill \
+                  replay_posted_passes_blocked_read replay_r10_retagged_reads replay_r11_read_early \
+                  replay_r20_log_full replay_r5_emu_clock_stop replay_r8_dropped_reads \
+                  replay_r9_reverse_split replay_reread_ownership replay_timer_waits_for_tag \
+                  replay_reset_core replay_reset_emu replay_reset_emu_rst_n
 
 coverage:
 	$(PYTHON) tb/run_top.py --coverage $(COVERAGE_CASES)

@@ -6,14 +6,17 @@ operator from the fixed list below and the check that must fail on the changed
 copy. A row follows its line by content, so a moved line keeps its fault.
 """
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
+import time
 
 TABLE_FIELDS = ["id", "file", "anchor", "operator", "check"]
 
@@ -178,6 +181,61 @@ def copy_tree(destination):
         shutil.copy2(name, target)
 
 
+RUNNING = set()
+
+
+def run_check(check, tree, log_path, timeout):
+    """Run one check in its own process group, so that a time-out stops all of it."""
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(check, shell=True, cwd=tree, stdout=log,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        RUNNING.add(process.pid)
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return None
+        finally:
+            RUNNING.discard(process.pid)
+
+
+def stop_checks(number, _frame):
+    # The checks sit in process groups of their own, which a stop of this
+    # process would not reach.
+    for group in list(RUNNING):
+        try:
+            os.killpg(group, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
+    sys.exit(128 + number)
+
+
+def run_baseline(check, index, args):
+    tree = tempfile.mkdtemp(prefix="baseline")
+    try:
+        copy_tree(tree)
+        started = time.time()
+        status = run_check(check, tree, os.path.join(args.logs, f"baseline{index}.log"), args.timeout)
+        return status, time.time() - started
+    finally:
+        shutil.rmtree(tree, ignore_errors=True)
+
+
+def run_mutant(row, args):
+    """Return the check's exit status (None on a time-out), the changed line and the seconds."""
+    tree = tempfile.mkdtemp(prefix="mutant")
+    try:
+        copy_tree(tree)
+        changed = apply_fault(tree, row)
+        started = time.time()
+        status = run_check(row["check"], tree, os.path.join(args.logs, f"mutant{row['id']}.log"),
+                           args.timeout)
+        return status, changed, time.time() - started
+    finally:
+        shutil.rmtree(tree, ignore_errors=True)
+
+
 def run(args):
     rows = read_table(args.table)
     if args.ids:
@@ -186,49 +244,50 @@ def run(args):
     if not rows:
         print("no planted faults to run", file=sys.stderr)
         return 1
-    # Each check must pass on the unchanged tree, or a broken check would
-    # seem to catch every fault.
-    for check in sorted({row["check"] for row in rows}):
-        workdir = tempfile.mkdtemp(prefix="baseline")
-        try:
-            copy_tree(workdir)
-            log_path = os.path.join(args.logs, "baseline.log")
-            os.makedirs(args.logs, exist_ok=True)
-            with open(log_path, "a") as log:
-                result = subprocess.run(check, shell=True, cwd=workdir, stdout=log,
-                                        stderr=subprocess.STDOUT, timeout=args.timeout)
-        finally:
-            shutil.rmtree(workdir, ignore_errors=True)
-        if result.returncode != 0:
-            print(f"check `{check}` fails on the unchanged tree, so it proves nothing")
+    os.makedirs(args.logs, exist_ok=True)
+    signal.signal(signal.SIGTERM, stop_checks)
+    signal.signal(signal.SIGINT, stop_checks)
+
+    # Each check must pass on the unchanged tree, or a broken check would seem to
+    # catch every fault. The baselines run beside the faults and are judged first.
+    checks = sorted({row["check"] for row in rows})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        baselines = [pool.submit(run_baseline, check, index, args)
+                     for index, check in enumerate(checks, 1)]
+        mutants = [pool.submit(run_mutant, row, args) for row in rows]
+
+        broken = 0
+        for index, (check, future) in enumerate(zip(checks, baselines), 1):
+            status, seconds = future.result()
+            if status == 0:
+                print(f"baseline: `{check}` passes on the unchanged tree ({seconds:.0f} s)")
+            else:
+                reason = "times out" if status is None else "fails"
+                print(f"check `{check}` {reason} on the unchanged tree, so it proves nothing"
+                      f" (see {args.logs}/baseline{index}.log)")
+                broken += 1
+        if broken:
+            for future in mutants:
+                future.cancel()
             print(f"0 passed, {len(rows)} failed")
             return 1
-        print(f"baseline: `{check}` passes on the unchanged tree")
 
-    missed = 0
-    for row in rows:
-        workdir = tempfile.mkdtemp(prefix="mutant")
-        try:
-            copy_tree(workdir)
-            changed = apply_fault(workdir, row)
-            log_path = os.path.join(args.logs, f"mutant{row['id']}.log")
-            os.makedirs(args.logs, exist_ok=True)
-            with open(log_path, "w") as log:
-                result = subprocess.run(row["check"], shell=True, cwd=workdir, stdout=log,
-                                        stderr=subprocess.STDOUT, timeout=args.timeout)
-            caught = result.returncode != 0
-        except subprocess.TimeoutExpired:
-            caught, changed = False, "(check timed out)"
-        except RuntimeError as error:
-            print(f"mutant {row['id']}: {error}")
-            missed += 1
-            continue
-        finally:
-            shutil.rmtree(workdir, ignore_errors=True)
-        verdict = "caught" if caught else "MISSED"
-        print(f"mutant {row['id']} {row['operator']} {row['file']}: {verdict} by `{row['check']}`")
-        print(f"    {changed}")
-        missed += 0 if caught else 1
+        missed = 0
+        for row, future in zip(rows, mutants):
+            try:
+                status, changed, seconds = future.result()
+            except RuntimeError as error:
+                print(f"mutant {row['id']}: {error}")
+                missed += 1
+                continue
+            if status is None:
+                changed = "(check timed out)"
+            caught = status not in (0, None)
+            verdict = "caught" if caught else "MISSED"
+            print(f"mutant {row['id']} {row['operator']} {row['file']}: {verdict} by `{row['check']}`"
+                  f" ({seconds:.0f} s)")
+            print(f"    {changed}")
+            missed += 0 if caught else 1
     print(f"{len(rows) - missed} passed, {missed} failed")
     return 1 if missed else 0
 
@@ -246,6 +305,8 @@ def main():
     run_parser.add_argument("--ids")
     run_parser.add_argument("--logs", default=os.path.join("build", "mutants"))
     run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--jobs", type=int, default=os.cpu_count() or 2,
+                            help="checks run side by side")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 

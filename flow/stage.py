@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run a flow stage only when the content of its inputs or its command changed."""
 import argparse
+import fcntl
 import hashlib
 import os
 import subprocess
@@ -36,6 +37,14 @@ def main():
         return 2
 
     os.makedirs(args.stamps, exist_ok=True)
+    # Runs of one stage started side by side take turns, so the second finds the
+    # first one's outputs and stamp instead of writing over them.
+    with open(os.path.join(args.stamps, args.name + ".lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return run_stage(args, command)
+
+
+def run_stage(args, command):
     stamp = os.path.join(args.stamps, args.name + ".sha256")
     current = digest(command, args.inputs)
     outputs_present = all(os.path.exists(path) for path in args.outputs)
