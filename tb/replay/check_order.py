@@ -134,7 +134,7 @@ class Rule:
 
 
 class OrderChecker:
-    def __init__(self, trace, link, entries, orders=(), anchor=None):
+    def __init__(self, trace, link, entries, orders=(), anchor=None, stopped=False):
         self.trace = trace
         self.link = link
         self.entries = entries
@@ -146,9 +146,9 @@ class OrderChecker:
                      "order lines"):
             self.rules[name] = Rule(name)
         self.crossings = {}
-        # A link reset and a record longer than 512 bytes both stop replay
-        self.link_reset = any(entry.cls == "LINK_RESET" or entry.cls == "RECORD_BAD" and entry.argument == 3
-                              for entry in entries)
+        # A link reset, a record longer than 512 bytes and a core reset all stop replay
+        self.link_reset = stopped or any(entry.cls == "LINK_RESET" or entry.cls == "RECORD_BAD" and
+                                         entry.argument == 3 for entry in entries)
 
     def rule(self, name):
         return self.rules[name]
@@ -230,14 +230,21 @@ class OrderChecker:
                 self.retired[item.label] = when
             if item.is_read and item.direction == "U":
                 item.retired = True
+                item.retired_at = min(when, getattr(item, "retired_at", when))
+                # A timed-out read was never claimed, so any claim of its DWs is a late one
+                item.never_claimed = entry.cls == "READ_TIMEOUT"
 
     def log_index(self, entry):
-        """Link position by which a logged retirement had happened: -1 when the log is not timed."""
+        """Last link position before a logged retirement, -1 when the log is not timed.
+
+        The retirement counts for the first TLP that crossed at or after its log time, so it is placed
+        just before that TLP. Placed on it, a request that crossed right after the retirement would fail.
+        """
         if self.anchor is None:
             return -1
         anchor_ps, anchor_ticks = self.anchor
         time_ps = anchor_ps + ((entry.replay_time - anchor_ticks) % (1 << 48)) * TICK_PS
-        return bisect.bisect_left(self.link_times, time_ps)
+        return bisect.bisect_left(self.link_times, time_ps) - 1
 
     # Link side
 
@@ -360,7 +367,8 @@ class OrderChecker:
         missing = False
         for dw in range(start >> 2, (end + 3) >> 2):
             covering = self.reads_by_dw.get(dw, [])
-            source = next((read for read in covering if dw not in read.served), None)
+            source = next((read for read in covering if dw not in read.served and
+                           not self.retired_before(read, tlp.index)), None)
             if source is None:
                 retired = [read for read in covering if getattr(read, "retired", False)]
                 source = next((read for read in retired if dw not in read.late), retired[0] if retired else None)
@@ -383,6 +391,14 @@ class OrderChecker:
                     tlp.line, key[1], self.emulated[key].tlp.line))
         self.emulated[key] = read
         self.emulated_reads.append(read)
+
+    def retired_before(self, read, index):
+        """Whether the log retired a captured read before link position index, so that it serves only late reads."""
+        if not getattr(read, "retired", False):
+            return False
+        if self.anchor is None:
+            return read.never_claimed
+        return read.retired_at < index
 
     def link_completion(self, tlp):
         fields_rule = self.rule("completion fields and data")
@@ -482,7 +498,8 @@ class OrderChecker:
     def check_complete(self):
         rule = self.rule("host requests in captured order")
         if self.link_reset:
-            rule.notes.append("the log holds LINK_RESET or RECORD_BAD 3, so requests after the stop may be missing")
+            rule.notes.append("the log holds LINK_RESET or RECORD_BAD 3, or a core reset stopped replay, so "
+                              "requests after the stop may be missing")
             return
         for name, items, crossed in (("posted", self.posted_requests, self.posted_crossed),
                                      ("non-posted", self.non_posted, self.non_posted_crossed)):
@@ -604,6 +621,8 @@ def main():
     parser.add_argument("--expect", help="expect.txt, for the order lines")
     parser.add_argument("--time-anchor", nargs=2, type=int, metavar=("PS", "TICKS"),
                         help="simulation time in ps at which the image's time base read TICKS")
+    parser.add_argument("--stopped", action="store_true",
+                        help="a core reset stopped replay, which clears the log, so no entry shows the stop")
     arguments = parser.parse_args()
     try:
         trace = read_trace(arguments.trace)
@@ -613,7 +632,7 @@ def main():
     except (OSError, FormatError, check_replay.FormatError) as error:
         print("check_order: FAIL: %s" % error)
         return 1
-    checker = OrderChecker(trace, link, entries, orders, arguments.time_anchor)
+    checker = OrderChecker(trace, link, entries, orders, arguments.time_anchor, arguments.stopped)
     passed = checker.run()
     print("check_order: %s case %s: %d TLPs on the link (%d down, %d up), %d captured" % (
         "PASS" if passed else "FAIL", trace.case, len(link), sum(1 for tlp in link if tlp.direction == "D"),

@@ -234,11 +234,13 @@ def inject(rng, producer, enabled, reset):
                 expect("CPL_TIMEOUT", next(other.label for other in batch if other.request is item))
                 used["silent_register"] += 1
 
-    # The link reset stops replay near the end
+    # A reset stops replay near the end. The emulator's reset is logged, while
+    # a core reset clears replay and its log and so leaves no entry.
     reset_batch = batches[len(batches) - QUIET_END // 2]
     action = "rst_pulse" if reset == "emulator" else "reset_core"
     actions.append("endpoint %s %d" % (action, reset_batch[0].stamp_ns - 100))
-    expect("LINK_RESET", "-")
+    if reset == "emulator":
+        expect("LINK_RESET", "-")
     used["link_reset"] = 1
     return actions, expects, counts, used
 

@@ -22,7 +22,10 @@ import scenario  # noqa: E402
 import tlp_fields as fields  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases", "replay")
-BUILD = os.path.join(ROOT, "build", "replay_tools", "unit")
+if os.environ.get("TB_BUILD"):
+    BUILD = os.path.join(os.path.abspath(os.environ["TB_BUILD"]), "replay_tools")
+else:
+    BUILD = os.path.join(ROOT, "build", "replay_tools", "unit")
 
 
 def compiled(name, text=None):
@@ -109,12 +112,13 @@ def write(path, lines):
     return path
 
 
-def run_order(out, link_lines, log_lines=(), orders=True):
+def run_order(out, link_lines, log_lines=(), orders=True, extra=()):
     link = write(os.path.join(out, "link.log"), link_lines)
     log = write(os.path.join(out, "log.txt"), list(log_lines))
     arguments = [os.path.join(out, "trace.txt"), link, log]
     if orders:
         arguments += ["--expect", os.path.join(out, "expect.txt")]
+    arguments += list(extra)
     sys.argv = ["check_order"] + arguments
     output = io.StringIO()
     with redirect_stdout(output):
@@ -400,6 +404,70 @@ class CheckOrderTests(unittest.TestCase):
         code, output = run_order(out, dropped, [entry_line(expectation, "POSTED_TIMEOUT", "EW")])
         self.assertEqual(code, 0, output)
 
+    def test_time_anchor_counts_a_retirement_from_its_log_time(self):
+        out, parsed = compiled("completion_gate")
+        lines = ideal_link(parsed)
+        write_back = find_line(lines, lambda words: words[0] == "U" and words[6] == "300000")
+        doorbell = find_line(lines, lambda words: words[0] == "D" and words[6] == "10020")
+        dropped = [line for index, line in enumerate(lines) if index != write_back]
+        doorbell_ps = int(lines[doorbell].split()[1])
+        expectation = check_replay.read_expect(os.path.join(out, "expect.txt"))
+        timeout = [entry_line(expectation, "POSTED_TIMEOUT", "EW", replay_time=1)]
+        # the write-back times out 500 ps before the doorbell crosses, so the doorbell waited for it
+        anchor = ["--time-anchor", str(doorbell_ps - 500 - check_order.TICK_PS), "0"]
+        code, output = run_order(out, dropped, timeout, extra=anchor)
+        self.assertEqual(code, 0, output)
+        anchor = ["--time-anchor", str(doorbell_ps + 500 - check_order.TICK_PS), "0"]
+        code, output = run_order(out, dropped, timeout, extra=anchor)
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"FAIL +rule 2")
+
+    def test_timed_out_read_serves_no_later_read(self):
+        text = ("case inline_reread\n"
+                "up 1000 X: MRd addr=0x200000 len=4 tag=1 req=0x0100\n"
+                "down 1500 CX: CplD of=X lo=0x00 bc=16 data=0x1,x3\n"
+                "up 2000 W1: MWr addr=0x300000 len=1 data=0x5\n"
+                "down 3000 D1: MWr addr=0x10020 len=1 data=0x6\n"
+                "up 4000 Y: MRd addr=0x200000 len=4 tag=2 req=0x0100\n"
+                "down 4500 CY: CplD of=Y lo=0x00 bc=16 data=0x2,x3\n"
+                "down 6000 D2: MWr addr=0x10024 len=1 data=0x7\n"
+                "expect none\n")
+        out, parsed = compiled("inline_reread", text)
+        lines = ideal_link(parsed)
+        self.assertEqual(run_order(out, lines)[0], 0)
+        # The endpoint drops X, which times out, and later reads the same address again as Y
+        read_x = find_line(lines, lambda words: words[0] == "U" and words[4] == "4")
+        data_x = find_line(lines, lambda words: words[0] == "D" and words[4].startswith("4a"))
+        dropped = [line for index, line in enumerate(lines) if index not in (read_x, data_x)]
+        expectation = check_replay.read_expect(os.path.join(out, "expect.txt"))
+        timeout = [entry_line(expectation, "READ_TIMEOUT", "X", replay_time=1)]
+        code, output = run_order(out, dropped, timeout)
+        self.assertEqual(code, 0, output)
+        # timed, X retires as the first TLP crosses, long before Y
+        first_ps = int(dropped[0].split()[1])
+        anchor = ["--time-anchor", str(first_ps - check_order.TICK_PS), "0"]
+        code, output = run_order(out, dropped, timeout, extra=anchor)
+        self.assertEqual(code, 0, output)
+        # the data of X handed to Y still fails
+        edited = list(dropped)
+        position = find_line(edited, lambda words: words[0] == "D" and words[4].startswith("4a"))
+        words = edited[position].split()
+        edited[position] = " ".join(words[:7] + ["1"] * (len(words) - 7))
+        code, output = run_order(out, edited, timeout)
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"FAIL +completion fields and data")
+
+    def test_core_reset_stop(self):
+        out, parsed = compiled("case1_posted_before_read")
+        lines = ideal_link(parsed)
+        last = [index for index, line in enumerate(lines) if line.startswith("D")][-1]
+        cut = lines[:last]
+        code, output = run_order(out, cut, orders=False)
+        self.assertEqual(code, 1, output)
+        self.assertIn("never crossed", output)
+        code, output = run_order(out, cut, orders=False, extra=["--stopped"])
+        self.assertEqual(code, 0, output)
+
     def test_completion_fields(self):
         out, parsed = compiled("reread_ownership")
         lines = ideal_link(parsed)
@@ -498,6 +566,18 @@ class GeneratorTests(unittest.TestCase):
         gen_random.generate(again, seed=7, tlps=20000)
         with open(path) as first, open(again) as second:
             self.assertEqual(first.read(), second.read())
+
+    def test_core_reset_is_not_logged(self):
+        out = os.path.join(BUILD, "random_reset")
+        os.makedirs(out, exist_ok=True)
+        for reset, action, logged in (("emulator", "rst_pulse", True), ("core", "reset_core", False)):
+            with self.subTest(reset=reset):
+                path = os.path.join(out, "random_%s.txt" % reset)
+                gen_random.generate(path, seed=5, tlps=3000, reset=reset)
+                with open(path) as handle:
+                    text = handle.read()
+                self.assertIn("endpoint %s " % action, text)
+                self.assertEqual("expect LINK_RESET -" in text, logged)
 
     def test_faithful_random_scenario_passes_the_order_check(self):
         out = os.path.join(BUILD, "random_faithful")

@@ -562,6 +562,7 @@ module replay_subsystem_tb;
     reg [31:0] counters [0:6];
     reg        seen_running;
     reg        replay_over;
+    integer    resets_at_start;
     reg        log_empty;
     reg [8*256-1:0] log_name;
     reg [8*256-1:0] summary_name;
@@ -612,6 +613,7 @@ module replay_subsystem_tb;
         bus_read(REPLAY_TAGS, readback_tags);
         bus_read(REPLAY_MPS, readback_mps);
 
+        resets_at_start = core_resets_seen;
         endpoint_start = 1'b1;
         bus_write(REPLAY_CONTROL, 32'd1);
         start_ps = $time;
@@ -621,7 +623,9 @@ module replay_subsystem_tb;
             bus_read(REPLAY_STATUS, status);
             if (status[0] || status[1] || status[2])
                 seen_running = 1'b1;
-            replay_over = seen_running && !status[0];
+            // A core reset clears the run bit and REPLAY_STATUS, so a run that
+            // it ends can be over before any poll saw it running.
+            replay_over = (seen_running || (core_resets_seen != resets_at_start && !core_rst)) && !status[0];
             drain_log;
             if (!replay_over)
                 repeat (poll_gap) @(posedge core_clk);

@@ -39,8 +39,13 @@ def log(text):
 def design_sources():
     """Every file the simulator may pick a module from, for the build key."""
     files = [os.path.join(ROOT, name) for name in TESTBENCH]
+    taken = set()
     for folder in LIBRARIES:
-        files += sorted(glob.glob(os.path.join(ROOT, folder, "*.v")))
+        for path in sorted(glob.glob(os.path.join(ROOT, folder, "*.v"))):
+            # a module file in an earlier folder hides one of the same name
+            if os.path.basename(path) not in taken:
+                taken.add(os.path.basename(path))
+                files.append(path)
     return files
 
 
@@ -109,6 +114,8 @@ def resolve(names):
             chosen.append((name, cases[name]))
         elif name in stems:
             chosen.append((stems[name], cases[stems[name]]))
+        elif name.endswith(".txt") and os.path.isfile(name):
+            chosen.append((compiler.parse(name).name, os.path.abspath(name)))
         else:
             raise CaseError("no scenario %s (see --list)" % name)
     return chosen
@@ -201,7 +208,7 @@ def first_lines(text, count=2):
     return "; ".join(lines[:count])
 
 
-def run_checks(out, anchored=False):
+def run_checks(out, anchored=True):
     """Problems found in a finished run, the first cause first."""
     problems = []
     summary = read_summary(out)
@@ -219,7 +226,7 @@ def run_checks(out, anchored=False):
             problems.append("stream %s: record file unreadable" % ring)
     if summary["replay_seen"] != ["1"] and summary["running_seen"] != ["1"]:
         problems.append("replay never ran (status %s)" % summary["replay_status"][0])
-    elif summary["replay_seen"] != ["1"]:
+    elif summary["replay_seen"] != ["1"] and summary["core_resets"] == ["0"]:
         problems.append("replay ran but REPLAY_STATUS never showed it (status %s, %s core resets)" % (
             summary["replay_status"][0], summary["core_resets"][0]))
     elif summary["replay_over"] != ["1"]:
@@ -238,9 +245,10 @@ def run_checks(out, anchored=False):
         problems.append("endpoint model: %s errors (framing %s, credits %s, completions %s), see sim.log" % tuple(
             summary.get(key, ["?"])[0] for key in ("endpoint_errors", "endpoint_framing_errors",
                                                    "endpoint_credit_errors", "endpoint_completion_errors")))
-    # After a link reset replay stops, so the script lines that wait for later
-    # host requests cannot finish.
-    stopped_by_reset = int(summary.get("replay_status", ["0"])[0], 16) & 0x4
+    # After a link reset or a core reset replay stops, so the script lines that
+    # wait for later host requests cannot finish.
+    core_reset = summary.get("core_resets", ["0"]) != ["0"]
+    stopped_by_reset = int(summary.get("replay_status", ["0"])[0], 16) & 0x4 or core_reset
     if summary.get("endpoint_finished") != ["1"] and not stopped_by_reset:
         problems.append("endpoint script not finished (%s script lines, %s up TLPs sent)" % (
             summary.get("endpoint_script_lines", ["?"])[0], summary.get("endpoint_up_tlps", ["?"])[0]))
@@ -251,7 +259,8 @@ def run_checks(out, anchored=False):
         anchored = False
     checks = [("check_replay", [os.path.join(TOOLS, "check_replay.py"), "log.txt", "expect.txt"]),
               ("check_order", [os.path.join(TOOLS, "check_order.py"), "trace.txt", "link.log", "log.txt",
-                               "--expect", "expect.txt"] + (["--time-anchor"] + anchor if anchored else []))]
+                               "--expect", "expect.txt"] + (["--time-anchor"] + anchor if anchored else []) +
+                              (["--stopped"] if core_reset else []))]
     for name, command in checks:
         result = subprocess.run([sys.executable] + command, cwd=out, capture_output=True, text=True)
         output = result.stdout + result.stderr
@@ -293,7 +302,7 @@ def run_case(command, name, path, arguments, waves=False):
         crashed = result.returncode != 0
     except subprocess.TimeoutExpired:
         return False, "hang: simulation passed the wall-clock limit of %d s" % arguments.wall, time.time() - started
-    problems, summary = run_checks(out, arguments.time_anchor)
+    problems, summary = run_checks(out, not arguments.untimed)
     if crashed:
         problems.insert(0, "simulator exit %d, see sim.log" % result.returncode)
     with open(os.path.join(out, "sim.log")) as handle:
@@ -326,7 +335,8 @@ def summarize(problems, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*",
-                        help="scenario names, file names without .txt, or all (the default without --random)")
+                        help="scenario names, file names without .txt, scenario files, "
+                             "or all (the default without --random)")
     parser.add_argument("--list", action="store_true", help="list the directed scenarios")
     parser.add_argument("--random", type=int, action="append", default=[], metavar="SEED",
                         help="also run gen_random.py with this seed")
@@ -344,8 +354,8 @@ def main():
     parser.add_argument("--access-gap", type=int, help="core cycles after each register access (default 320)")
     parser.add_argument("--wait-us", type=int, help="simulated time limit of the replay run")
     parser.add_argument("--wall", type=int, default=1800, help="wall-clock limit of one case in seconds")
-    parser.add_argument("--time-anchor", action="store_true",
-                        help="give check_order.py the time base anchor, so retirements count from their log time")
+    parser.add_argument("--untimed", action="store_true",
+                        help="run check_order.py without the time base anchor, so retirements count whenever logged")
     parser.add_argument("--recheck", action="store_true", help="run the checks again on the last run's files")
     arguments = parser.parse_args()
 
@@ -369,7 +379,7 @@ def main():
     for name, path in cases:
         if arguments.recheck:
             started = time.time()
-            problems, _ = run_checks(os.path.join(BUILD, name), arguments.time_anchor)
+            problems, _ = run_checks(os.path.join(BUILD, name), not arguments.untimed)
             write_result(os.path.join(BUILD, name), problems)
             passed, reason, seconds = not problems, summarize(problems, os.path.join(BUILD, name)), \
                 time.time() - started

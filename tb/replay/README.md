@@ -260,7 +260,7 @@ window of the other ring).
 
 ```
 python3 tb/replay/check_replay.py log.txt expect.txt [--sent-a sent_a.log --sent-b sent_b.log]
-python3 tb/replay/check_order.py trace.txt link.log log.txt --expect expect.txt [--time-anchor PS TICKS]
+python3 tb/replay/check_order.py trace.txt link.log log.txt --expect expect.txt [--time-anchor PS TICKS] [--stopped]
 ```
 
 `check_replay.py` decodes each entry by the mismatch log entry table and
@@ -278,7 +278,7 @@ each rule on its own line:
 | Rule | Checked on the link |
 |---|---|
 | framing | each TLP has the DWs its header declares |
-| host requests in captured order | posted and non-posted requests each in captured order, equal to the captured ones except the tag, all of them unless the log holds `LINK_RESET` or `RECORD_BAD` with status 3, which stop replay |
+| host requests in captured order | posted and non-posted requests each in captured order, equal to the captured ones except the tag, all of them unless the log holds `LINK_RESET` or `RECORD_BAD` with status 3, which stop replay, or `--stopped` says that a core reset stopped it |
 | rule 2 | a host request crosses only after every upstream TLP captured more than the stamp error before it has crossed or is logged as retired |
 | reads after earlier posted writes | a non-posted request crosses after every host posted request captured before it |
 | rule 3 | a completion crosses after every host posted request captured before the captured completion its bytes come from |
@@ -292,13 +292,25 @@ arrives, taking the oldest such captured TLP that the log does not retire. An
 endpoint completion counts once every byte of it has arrived under the tag of
 its request, and an endpoint read at the first emulated read that claims one
 of its DWs. The DWs of an emulated read are served by the oldest captured
-read that covers each DW and has not served it, or else by a captured read
-that the log retired (a late read). Retirements come from `POSTED_MISMATCH`,
-`POSTED_MISSING`, `POSTED_TIMEOUT`, `CPL_TIMEOUT`, `CPL_MISMATCH`,
-`READ_TIMEOUT` and `READ_PARTIAL` entries. Without `--time-anchor` they count
-at any time, and with it only from the replay time of the entry on. Upstream
-completions with no partner count as retired at loading, and entries before a
-gap as retired after it.
+read that covers each DW, has not served it and was not retired before the
+read crossed, or else by a captured read that the log retired (a late read).
+Retirements come from `POSTED_MISMATCH`, `POSTED_MISSING`, `POSTED_TIMEOUT`,
+`CPL_TIMEOUT`, `CPL_MISMATCH`, `READ_TIMEOUT` and `READ_PARTIAL` entries.
+Upstream completions with no partner count as retired at loading, and entries
+before a gap as retired after it.
+
+With `--time-anchor` a retirement counts from the first link TLP that crossed
+at or after the replay time of its entry, so a request that crossed later
+passes rule 2 and one that crossed earlier fails. This relies on the log
+taking an entry within a few cycles of the retirement, while a request issued
+after it needs well over a hundred nanoseconds to cross. Without the anchor,
+retirements count at any time, and only a read that `READ_TIMEOUT` retired is
+kept from serving a later read of the same addresses, because it was never
+claimed. A read that `READ_PARTIAL` retired then still serves its retired DWs
+to a later read of its addresses, which fails the data check, so the
+subsystem runner (`tb/unit/replay/run.py`) gives the anchor from
+`summary.txt` unless it is run with `--untimed`. The generated cases need
+the anchor, because their buffer addresses repeat every 256 buffers.
 
 ## Random scenarios
 
@@ -316,8 +328,10 @@ posted payload or poll completion, a dropped posted write, poll completion or
 read, an extra or swapped write, a delay below a third of the timeout, a read
 stopped halfway, a read sent early, and a clock stop. The endpoint also
 re-splits its reads at 256 bytes, never answers a second status register, and
-pulses its link reset near the end (`--reset core` resets the image's core
-domain instead). Each deviation is placed where its log
+pulses its link reset near the end, which is logged as `LINK_RESET`. With
+`--reset core` it resets the image's core domain instead, which clears replay
+and its log, so that reset leaves no entry and the subsystem runner gives
+`check_order.py` the `--stopped` option. Each deviation is placed where its log
 entry is certain, so a dropped or swapped write is followed by two posted
 writes that no host request holds back. The log is counted, because timeouts
 land later than the entries around them, and arrivals that match nothing are
@@ -335,4 +349,5 @@ The tests compile every directed scenario, decode the ring images back with
 the model, and run both checkers on good and bad inputs. The ordering checker
 gets a link log that follows the capture exactly, which passes, and reordered,
 dropped and edited copies of it, which fail on the rule they break. Files go
-to `build/replay_tools/unit/`.
+to `build/replay_tools/unit/`, or to `replay_tools/` in the folder that
+`TB_BUILD` names.
