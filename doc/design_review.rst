@@ -63,7 +63,7 @@ First review
        resets the image starts, signalled on ``emu_link_rst_n_o``), initial
        credits return only once the receive FIFO accepts, and replay timers
        count ``emu_clk`` cycles.
-     - scenario ``r5_emu_clock_stop.txt`` passes in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); ``case5_link_reset.txt`` fails there (open: the testbench's host sees no running status around the core reset); emulator link unit test (link reset from each side, credits after reset, emu_clk stopped); top-level cases ``emu_reset`` and ``first_cycle_emu``
+     - top-level cases ``replay_r5_emu_clock_stop`` (passes), ``replay_reset_core`` and ``replay_reset_emu`` (core or ``emu_clk`` domain reset in mid-replay, a credit in the first ``emu_clk`` cycle after the link reset and a second run, both pass), ``replay_reset_emu_rst_n`` (fails, open: after ``emu_rst_n`` the image's link check misses the emulator's first three credit pulses, see the testbench README) and ``replay_case5_link_reset`` (fails, open: the core reset lands within about 1 us of the run bit, before the host's first status read, so the host reports that replay never ran); in the replay subsystem testbench ``r5_emu_clock_stop.txt`` passes and ``case5_link_reset.txt`` fails the same way (commit ``0e8377e``); emulator link unit test (link reset from each side, credits after reset, emu_clk stopped); top-level cases ``emu_reset`` and ``first_cycle_emu``
    * - R6
      - PLL lock loss or a lone SRAM reset flushed the packer FIFOs mid-record
        and could return the ring pointers to the base, overwriting a
@@ -80,7 +80,7 @@ First review
      - Posted look-ahead: skipped entries are logged once as missing, and an
        arrival that matches nothing is logged as unexpected without using up an
        entry.
-     - ``replay_messages`` trace 4; scenarios ``case4_extra_msi.txt``, ``case4_dropped_msi_tie.txt``, both pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``)
+     - ``replay_messages`` trace 4; top-level cases ``replay_case4_extra_msi`` (passes) and ``replay_case4_dropped_msi_tie`` (fails, open: the log is right, but the ordering checker's time anchor places the ``POSTED_MISSING`` retirement at the host read that follows it and reports a false rule 2 failure); both scenarios pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``)
    * - R8
      - Dropped DMA reads time out, but their captured completions never leave
        the store and block every later timer, so replay stops silently after
@@ -89,20 +89,20 @@ First review
      - A read retired by timeout or Unsupported Request retires its
        completions, which count as issued. A late read can still claim them and
        is logged as late.
-     - ``replay_messages`` traces 2, 3 and 6; scenario ``r8_dropped_reads.txt`` fails in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``) (open: the late read gets Unsupported Request instead of ``READ_LATE``)
+     - ``replay_messages`` traces 2, 3 and 6; top-level case ``replay_case3_partial_read`` passes; top-level case ``replay_r8_dropped_reads`` fails as the scenario does in the replay subsystem testbench (commit ``0e8377e``) (open: the late read gets Unsupported Request instead of ``READ_LATE``, because its captured read is not loaded within the hold timeout, and the write behind it is logged as unexpected and then as timed out)
    * - R9
      - A 512-byte captured read answered by four completions against an
        emulated endpoint that sends two 256-byte reads fails an exact match.
      - serious
      - The completion store is looked up by byte range, and completions are
        built for the emulated read with its own tag and split.
-     - ``replay_messages`` traces 2 and 3; scenarios ``case3_split_read_doorbell.txt``, ``r9_reverse_split.txt``, both pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``)
+     - ``replay_messages`` traces 2 and 3; top-level cases ``replay_case3_split_read_doorbell``, ``replay_r9_reverse_split`` and ``replay_reread_ownership`` pass; the scenarios also pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``)
    * - R10
      - Tag 5 captured and tag 9 emulated make DW1 differ on every DMA read.
      - serious
      - Compared fields are listed per TLP type, without remapped read tags or
        the undefined tag of posted requests.
-     - compared-field table of the replay chapter; scenario ``r10_retagged_reads.txt`` passes in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``)
+     - compared-field table of the replay chapter; top-level case ``replay_r10_retagged_reads`` passes, as the scenario does in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``)
    * - R11
      - After 300 captured writes, a descriptor read sent after write 100 is
        not yet in the 128-entry window and would get Unsupported Request.
@@ -110,7 +110,7 @@ First review
      - Captured reads load into a read list ahead of the window. A read with no
        loaded match is held, with its non-posted credit withheld, until the
        list passes its address or it times out.
-     - ``replay_messages`` traces 0 and 3; scenario ``r11_read_early.txt`` passes in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``). The read list is loaded by the scoreboard's own pass, not ahead of it, and an early read is held until the loader reaches it; the replay chapter states this departure
+     - ``replay_messages`` traces 0 and 3; top-level cases ``replay_r11_read_early``, ``replay_capture`` and ``replay_reread_ownership`` pass, and ``r11_read_early.txt`` passes in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``). The read list is loaded by the scoreboard's own pass, not ahead of it, and an early read is held until the loader reaches it; the replay chapter states this departure
    * - R19
      - With one queue to the emulator, a host read waiting for non-posted
        credit blocks the completion that the endpoint's own DMA read needs,
@@ -118,14 +118,14 @@ First review
      - serious
      - One queue per credit class, so posted TLPs and completions pass a
        waiting non-posted request.
-     - ``replay_messages`` traces 1 and 7; scenarios ``posted_passes_blocked_read.txt``, ``completion_gate.txt``, both pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); emulator link unit test (posted and completion pass a blocked non-posted request)
+     - ``replay_messages`` traces 1 and 7; top-level cases ``replay_posted_passes_blocked_read``, ``replay_completion_gate`` and ``replay_capture`` pass, and both scenarios pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); emulator link unit test (posted and completion pass a blocked non-posted request)
    * - R20
      - Corrupting every 64-byte completion of a few 4 KB reads makes more than
        the 537 entries that 6 block RAMs hold, faster than SPI drains them.
      - serious
      - Replay stalls with issue, credits and timers frozen while the log is
        full.
-     - scenario ``r20_log_full.txt`` passes in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); mismatch log unit test (512 entries, full, readout)
+     - top-level case ``replay_r20_log_full`` passes (600 entries read out over SPI through the 512-entry log); scenario ``r20_log_full.txt`` passes in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); mismatch log unit test (512 entries, full, readout)
    * - R21
      - From bank 8 to bank 2 is about 8 ns of routing, and an input register,
        that route and three levels of syndrome logic need about 6.7 ns against
@@ -167,7 +167,7 @@ First review
      - minor
      - Replay covers only the stamp span both rings hold and suspends
        matching over gaps.
-     - scenarios ``case2_span_start.txt``, ``case2_gap.txt``, both pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); top-level cases ``replay_images`` and ``replay_images_span`` (``case2_gap.txt`` from ring images)
+     - top-level cases ``replay_case2_span_start`` (both rings wrapped), ``replay_images`` and ``replay_images_span`` (a gap), all from the model's ring images, pass; both scenarios pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``)
    * - R17
      - Filter terms changed under traffic take effect half-written.
      - minor
@@ -195,7 +195,7 @@ First review
      - The specification states the supported payload size, the window is
        limited by entries or bytes, and each credit class buffers one
        maximum-size TLP.
-     - the replay chapter states the 512-byte payload limit and the buffer arithmetic; the emulator link's class buffers hold one 512-byte TLP each (emulator link unit test)
+     - the replay chapter states the 512-byte payload limit and the buffer arithmetic; the emulator link's class buffers hold one 512-byte TLP each (emulator link unit test); at the top level ``replay_case5_link_reset`` fills the posted receive buffer with three 512-byte writes without a credit or framing error, but fails on the host's status check (R5), and ``replay_r8_dropped_reads`` (512-byte completions) fails as under R8
    * - R24
      - 127 delay steps at 20 ns each take 2.5 us a pair, 12.7 us if the five
        pairs of a link step one after another.
@@ -247,7 +247,9 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
        request, and one whose request is not replayed is retired without an
        entry and counted.
      - ``replay_messages`` trace 5, planted fault 6;
-       ``case2_span_start.txt``, ``case2_gap.txt``, both pass
+       ``case2_span_start.txt``, ``case2_gap.txt``, both pass; top-level cases
+       ``replay_case2_span_start``, ``replay_images`` and
+       ``replay_images_span``, all pass
    * - S3
      - A 512-byte captured read with a doorbell between it and its
        completion, against an endpoint that reads 256 bytes at a time with one
@@ -258,7 +260,9 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
        have a timer restarted by each completion built from it and are logged
        once as partial on expiry.
      - ``replay_messages`` trace 2, planted faults 3 and 4;
-       ``case3_split_read_doorbell.txt``, ``case3_partial_read.txt``, both pass
+       ``case3_split_read_doorbell.txt``, ``case3_partial_read.txt``, both pass;
+       top-level cases ``replay_case3_split_read_doorbell`` and
+       ``replay_case3_partial_read``, both pass
    * - S4
      - Identical MSI writes between data writes: one extra MSI makes the
        look-ahead skip a data write, release a status read early and log two
@@ -267,7 +271,10 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
      - A mismatched arrival is held. The next arrival skips ahead only if it
        continues the look-ahead match, a tie going to the continuation.
      - ``replay_messages`` trace 4, planted fault 5;
-       ``case4_extra_msi.txt``, ``case4_dropped_msi_tie.txt``, both pass
+       ``case4_extra_msi.txt``, ``case4_dropped_msi_tie.txt``, both pass;
+       top-level case ``replay_case4_extra_msi`` passes and
+       ``replay_case4_dropped_msi_tie`` fails (open: a false rule 2 failure of
+       the ordering checker, as under R7)
    * - S5
      - A core reset flushes TLPs whose credits never return, and a reset of
        the emulator link domain by the image returns initial credits on top
@@ -276,7 +283,7 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
      - ``emu_link_rst_n_o`` (a top-side pin in the frozen plan) is asserted
        for every core or ``emu_clk`` reset that the image starts, so both ends
        restart framing and credits together.
-     - pin and its drive in the top level; credit restart in the emulator link unit test, passes; ``case5_link_reset.txt`` fails (open: the testbench's host sees no running status around the core reset)
+     - pin and its drive in the top level; credit restart in the emulator link unit test, passes; ``case5_link_reset.txt`` fails (open: the testbench's host sees no running status around the core reset); top-level cases ``replay_reset_core`` and ``replay_reset_emu`` pass, ``replay_case5_link_reset`` and ``replay_reset_emu_rst_n`` fail (open, as under R5)
    * - S6
      - A status register polled 300 times that the endpoint never answers
        uses up all 256 host tags, after which replay stops without a log entry.
@@ -285,7 +292,12 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
        and the reuse is logged. Timers also run for requests that wait only
        for a tag.
      - ``replay_messages`` trace 6, planted faults 7 and 8;
-       ``case6_tag_recycle.txt`` passes; ``timer_waits_for_tag.txt`` fails (open: it asks for two host tags, which ``REPLAY_TAGS`` cannot set)
+       ``case6_tag_recycle.txt`` passes; ``timer_waits_for_tag.txt`` fails (open: it asks for two host tags, which ``REPLAY_TAGS`` cannot set);
+       top-level case ``replay_case6_tag_recycle`` fails (open: its log is
+       right, 300 ``CPL_TIMEOUT`` and 268 ``TAG_REUSE``, but the ordering
+       checker reports 299 false rule 2 failures, as under R7), and
+       ``replay_timer_waits_for_tag`` fails (open: no ``TAG_REUSE``, because
+       ``REPLAY_TAGS`` takes 32 in place of 2)
 
 Faults in the built image
 -------------------------

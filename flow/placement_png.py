@@ -75,9 +75,21 @@ def main():
                 row[offset:offset + 3] = [red, green, blue]
     write_png(args.png, width, height, pixels)
 
+    # middle 80 % of each instance's cells, as its extent on the die
+    spread = {}
+    for (x, y), groups in sites.items():
+        for group, count in groups.items():
+            spread.setdefault(group, []).extend([(x, y)] * count)
+
+    def span(values):
+        values = sorted(values)
+        return values[len(values) // 10], values[(len(values) * 9) // 10]
+
     for group in ranked:
         red, green, blue = colour[group]
-        print(f"#{red:02x}{green:02x}{blue:02x} {group} {totals[group]}")
+        x_low, x_high = span([x for x, _ in spread[group]])
+        y_low, y_high = span([y for _, y in spread[group]])
+        print(f"#{red:02x}{green:02x}{blue:02x} {group} {totals[group]} x {x_low}-{x_high} y {y_low}-{y_high}")
     return 0
 
 

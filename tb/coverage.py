@@ -7,7 +7,8 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RUNS = os.path.join(ROOT, "build", "tb", "runs")
+BUILD = os.path.abspath(os.environ.get("TB_BUILD") or os.path.join(ROOT, "build", "tb"))
+RUNS = os.path.join(BUILD, "runs")
 
 
 def read_info(path):
@@ -31,7 +32,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("data", nargs="*", help="coverage.dat files (default: every coverage run)")
     parser.add_argument("--target", type=float, default=90.0, help="required line coverage in percent")
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "tb", "coverage"))
+    parser.add_argument("--out", default=os.path.join(BUILD, "coverage"))
     arguments = parser.parse_args()
 
     data = arguments.data or sorted(glob.glob(os.path.join(RUNS, "*-coverage", "coverage.dat")))

@@ -17,12 +17,15 @@ sys.path.insert(0, os.path.join(ROOT, "tb"))
 
 from check import check_top  # noqa: E402
 from check import host_script  # noqa: E402
+from check import replay_resets  # noqa: E402
+from check import replay_rate  # noqa: E402
 from check import traffic  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases", "top")
 BUILD = os.path.abspath(os.environ.get("TB_BUILD") or os.path.join(ROOT, "build", "tb"))
 TB_FILES = ["tb_top.v", "tap_model.v", "tb_time.v", "spi_master.v", "host_sequencer.v",
-            "sram_pair.v", "x_monitor.v", "stream_monitors.v", "release_monitor.v", "endpoint_model.v"]
+            "sram_pair.v", "x_monitor.v", "stream_monitors.v", "release_monitor.v", "endpoint_model.v",
+            "replay_rate_monitor.v", "overflow_hold.v"]
 REPLAY_SCENARIOS = os.path.join(ROOT, "tests", "cases", "replay")
 REPLAY_TOOLS = os.path.join(ROOT, "tb", "replay")
 
@@ -160,6 +163,16 @@ def build_unlocked(simulator, netlist_file, coverage, defines, design_files, dry
         if not os.path.isfile(path):
             raise CaseError("missing source %s" % path)
     options = "%s %s %s" % (simulator, coverage, " ".join(sorted(defines)))
+    optimize = ["-MAKEFLAGS", "OPT_FAST=-O2"]
+    if netlist_file and not design_files:
+        # The netlist verilates into functions of 20,000 statements in one C++ file per build
+        # job, which took 25 minutes to compile, so we split them finely and compile at -Os
+        # (Verilator's default, smaller code for a large model). Threads do not help, because
+        # most evaluations are tap pin edges with little work, and four threads spent 58 % of
+        # their time waiting on each other.
+        optimize = ["--output-split-cfuncs", "2000", "--output-groups", "0",
+                    "-MAKEFLAGS", "OPT_FAST=-Os", "-MAKEFLAGS", "OPT_SLOW=-O0"]
+        options += " " + " ".join(optimize)
     key = digest(sources, options)
     out = os.path.join(BUILD, "%s-%s" % (simulator, key))
     define_flags = ["-D" + define for define in defines]
@@ -170,7 +183,7 @@ def build_unlocked(simulator, netlist_file, coverage, defines, design_files, dry
             return [binary] if os.path.isfile(binary) else None
         if not os.path.isfile(binary):
             log("building with Verilator in %s" % out)
-            command = ["verilator", "--binary", "--timing", "-O3", "--x-assign", "fast", "-MAKEFLAGS", "OPT_FAST=-O2", "--top-module", "tb_top",
+            command = ["verilator", "--binary", "--timing", "-O3", "--x-assign", "fast"] + optimize + ["--top-module", "tb_top",
                        "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Wno-TIMESCALEMOD",
                        "--timescale", "1ns/1ps", "-Mdir", out, "-j", str(os.cpu_count() or 4),
                        "-I" + os.path.join(ROOT, "rtl"), "-I" + os.path.join(ROOT, "tb", "top")]
@@ -295,6 +308,15 @@ def prepare_replay(case, run_dir):
         folder = os.path.join(ROOT, settings["files"])
         for name in sorted(os.listdir(folder)):
             shutil.copy(os.path.join(folder, name), run_dir)
+    elif "generate" in settings:
+        # a generator script of tb/ writes the compiled files itself
+        command = settings["generate"].split()
+        result = subprocess.run([sys.executable, os.path.join(ROOT, command[0])] + command[1:] + ["--out", run_dir],
+                                capture_output=True, text=True)
+        with open(os.path.join(run_dir, "scenario.log"), "w") as handle:
+            handle.write(result.stdout + result.stderr)
+        if result.returncode != 0:
+            raise CaseError("generator failed (%d), see %s/scenario.log" % (result.returncode, run_dir))
     else:
         scenario = os.path.join(REPLAY_SCENARIOS, settings["scenario"] + ".txt")
         compiler = os.path.join(REPLAY_TOOLS, "scenario.py")
@@ -312,6 +334,13 @@ def prepare_replay(case, run_dir):
     scenario_options = compiled_settings(os.path.join(run_dir, "settings.txt"))
 
     plusargs = ["+endpoint_script=endpoint.script", "+link_log=link.log"]
+    if "reset" in settings:
+        try:
+            plusargs += replay_resets.prepare(case, run_dir)
+        except (OSError, replay_resets.ResetError) as error:
+            raise CaseError("replay reset: %s" % error)
+    if case.getboolean("checks", "replay_rate", fallback=False):
+        plusargs.append("+rate_log=rate.log")
     source = settings.get("source", "auto")
     if source == "auto":
         source = {"image": "images", "capture": "capture"}.get(scenario_options.get("source"), "")
@@ -355,7 +384,10 @@ def prepare_replay(case, run_dir):
             value = settings.get("replay_" + key, scenario_options.get("replay_" + key))
             if value is not None:
                 options.append("%s=%s" % (key, value))
-        lines.append("replay " + " ".join(options))
+        if "reset" in settings:
+            lines += replay_resets.host_lines(case, options)
+        else:
+            lines.append("replay " + " ".join(options))
         case.add_section("host")
         case["host"]["script"] = "\n".join(lines)
     return plusargs
@@ -410,6 +442,10 @@ def check_replay(case, run_dir, report):
             handle.write(output + "\n")
         report.check(name, result.returncode == 0,
                      "exit %d: %s" % (result.returncode, output.splitlines()[0] if output else "no output"))
+    if case.has_option("replay", "reset"):
+        replay_resets.check(case, run_dir, report, summary, REPLAY_TOOLS)
+    if case.getboolean("checks", "replay_rate", fallback=False):
+        replay_rate.check(run_dir, report)
 
 
 def check_only(name, simulator, netlist, coverage):

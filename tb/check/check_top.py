@@ -218,7 +218,8 @@ def check_ring(report, case, run_dir, link, registers, marks, summary, netlist):
     words = {}
     if from_monitor:
         # Long cases check the decompressor's observed output instead of a read-back image
-        decoded = os.path.join(run_dir, "stream_%s.rec" % link)
+        # monitor_file names another observed stream, such as the checker beats after a replay
+        decoded = os.path.join(run_dir, case.get("checks", "monitor_file", fallback="stream_%s.rec") % link)
         if not report.check("ring %s decompressor stream observed" % link, os.path.isfile(decoded), decoded):
             return
     else:

@@ -246,6 +246,9 @@ class Expander:
             options = dict(field.split("=", 1) for field in fields[1:])
             for link in "ab":
                 base, blocks = self.regions[link]
+                # region_<link>=BASE:BLOCKS replays a region other than the capture ring's
+                if "region_" + link in options:
+                    base, blocks = (number(text) for text in options["region_" + link].split(":"))
                 prefix = "CHECK_%s." % link.upper()
                 self.write(prefix + "REGION_BASE", base)
                 self.write(prefix + "REGION_BLOCKS", blocks)

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from check import check_top  # noqa: E402
 from check import window  # noqa: E402
-from run_top import load_case  # noqa: E402
+from run_top import check_replay, load_case  # noqa: E402
 
 
 def edit_lines(path, change):
@@ -92,6 +92,48 @@ def faults(link):
     ]
 
 
+def first_register(lines, tag, change):
+    index = next(index for index, line in enumerate(lines) if line.startswith("R %s " % tag))
+    fields = lines[index].split()
+    fields[3] = "%08x" % change(int(fields[3], 16))
+    lines[index] = " ".join(fields) + "\n"
+    return lines
+
+
+def summary_step(lines, key, step):
+    return [("%s %d\n" % (key, int(line.split()[1]) + step)) if line.split()[:1] == [key] else line
+            for line in lines]
+
+
+# a POSTED_UNEXPECTED entry with no TLP named
+STRAY_ENTRY = "08000000 ff000000 00000000 00000000 00000000 00000000 00000000\n"
+
+
+def reset_faults(kind):
+    """(name, file, change, check that must fail) for a replay case with a reset in mid-run."""
+    rows = [
+        ("run 1 link log lost", "link_first.log", None, "link_first.log written"),
+        ("stray entry in the run 1 log", "log_first.txt", lambda lines: lines + [STRAY_ENTRY],
+         "run 1 log after the %s reset" % kind),
+        ("run 1 entry not read out", "results.txt",
+         lambda lines: first_register(lines, "REPLAY.LOG_WRITTEN", lambda value: value + 1), "run 1 log read whole"),
+        ("run 1 still running after the reset", "results.txt",
+         lambda lines: first_register(lines, "REPLAY.REPLAY_STATUS", lambda value: value | 1), "run 1 status"),
+        ("first-cycle credit missing after a link reset", "summary.txt",
+         lambda lines: summary_step(lines, "endpoint_first_cycle_credits", -1),
+         "credit in the first cycle of every link-up period"),
+        ("second run never started", "summary.txt", lambda lines: summary_value(lines, "endpoint_second_runs", "0"),
+         "endpoint second run started"),
+        ("one link reset fewer on emu_link_rst_n_o", "summary.txt",
+         lambda lines: summary_step(lines, "emu_link_resets", -1), "emulator link resets"),
+    ]
+    if kind != "core":
+        rows.append(("credit after the reset not counted by the link check", "results.txt",
+                     lambda lines: first_register(lines, "EMU.TX_CREDITS", lambda value: value - 1),
+                     "credits after the %s reset counted by the link check" % kind))
+    return rows
+
+
 def failed_checks(case, run_dir, name, file_name=None, change=None):
     scratch = tempfile.mkdtemp(prefix="tbselftest_")
     try:
@@ -101,8 +143,12 @@ def failed_checks(case, run_dir, name, file_name=None, change=None):
                 shutil.copy(source, scratch)
         if change:
             edit_lines(os.path.join(scratch, file_name), change)
+        elif file_name:
+            os.remove(os.path.join(scratch, file_name))
         simulator = "icarus" if "unknown" in name else "verilator"
         report = check_top.check_run(case, scratch, simulator, False)
+        if case.has_section("replay"):
+            check_replay(case, scratch, report)
         return [check for check, passed, _ in report.checks if not passed]
     finally:
         shutil.rmtree(scratch)
@@ -147,12 +193,16 @@ def main():
         section, _, option = key.partition(".")
         case[section][option] = value
     misses = 0
-    for name, file_name, change, must_fail in faults("a"):
+    if case.has_option("replay", "reset"):
+        rows = reset_faults(case["replay"]["reset"])
+    else:
+        rows = faults("a")
+    for name, file_name, change, must_fail in rows:
         outcome, failed = run_fault(case, run_dir, name, file_name, change, must_fail)
         misses += outcome != "caught"
         print("%-8s %-58s %s" % (outcome, name, "newly failing: " + ", ".join(failed) if failed
                                  else "no further check failed"))
-    for name, outcome, problems in window_faults():
+    for name, outcome, problems in window_faults() if not case.has_option("replay", "reset") else ():
         misses += not outcome
         print("%-8s %-58s %s" % ("caught" if outcome else "MISSED", name, "; ".join(problems)))
     return 1 if misses else 0

@@ -20,6 +20,7 @@ module endpoint_model (
     input      [1:0]   emu_rx_credit_class,
 
     output reg         core_reset_request,
+    output reg         emu_test_reset_request,
     output reg         finished,
     output reg [31:0]  errors
 );
@@ -52,6 +53,8 @@ module endpoint_model (
     integer    seed;
     reg        active;
     reg        configured;
+    reg        first_cycle_credit;
+    reg [8*256-1:0] first_log_name;
 
     reg own_rst_n;
     assign emu_rst_n = host_rst_n & own_rst_n;
@@ -95,6 +98,7 @@ module endpoint_model (
         emu_rx_valid = 1'b0;
         emu_rx_last = 1'b0;
         core_reset_request = 1'b0;
+        emu_test_reset_request = 1'b0;
         finished = 1'b0;
         errors = 0;
         cycle_count = 0;
@@ -115,6 +119,8 @@ module endpoint_model (
         if ($value$plusargs("endpoint_drift_period_ps=%f", drift_period_ps)) ;
         if ($value$plusargs("endpoint_gap_percent=%d", gap_percent)) ;
         if ($value$plusargs("endpoint_seed=%d", seed)) ;
+        first_cycle_credit = $test$plusargs("endpoint_first_cycle");
+        first_log_name = 0;
         if ($value$plusargs("link_log=%s", log_name) == 0)
             log_name = "link.log";
         if ($value$plusargs("endpoint_script=%s", script_name)) begin
@@ -127,7 +133,11 @@ module endpoint_model (
                 grant[0] = 3;
                 grant[1] = 8;
                 grant[2] = 3;
-                log_file = $fopen(log_name, "w");
+                // a second run writes its own link log from the Z line on
+                if ($value$plusargs("link_log_first=%s", first_log_name))
+                    log_file = $fopen(first_log_name, "w");
+                else
+                    log_file = $fopen(log_name, "w");
             end
         end
     end
@@ -303,6 +313,15 @@ module endpoint_model (
     reg        track_completions;
     integer    credit_turn;
 
+    // credit pulses of each period with the link up, and the pulse placed in
+    // the first cycle after a link reset
+    localparam MAX_PERIODS = 16;
+    integer    up_periods;
+    integer    period_credits [0:3*MAX_PERIODS-1];
+    integer    first_cycle_credits;
+    reg        first_pending;
+    reg [1:0]  first_class;
+
     // receive assembly, image to endpoint
     reg [31:0] down_dw [0:MAX_DWS-1];
     integer    down_beats;
@@ -338,6 +357,12 @@ module endpoint_model (
         for (k_init = 0; k_init < 3; k_init = k_init + 1)
             return_enable[k_init] = 1'b1;
         credit_turn = 0;
+        up_periods = 0;
+        for (k_init = 0; k_init < 3 * MAX_PERIODS; k_init = k_init + 1)
+            period_credits[k_init] = 0;
+        first_cycle_credits = 0;
+        first_pending = 1'b0;
+        first_class = 2'd0;
         track_completions = 1'b1;
         down_beats = 0;
         down_expected = 0;
@@ -565,8 +590,11 @@ module endpoint_model (
     task link_down;
         integer flow;
         begin
-            if (link_was_up)
+            if (link_was_up) begin
                 link_resets = link_resets + 1;
+                if (up_periods < MAX_PERIODS - 1)
+                    up_periods = up_periods + 1;
+            end
             link_was_up = 1'b0;
             for (flow = 0; flow < 3; flow = flow + 1) begin
                 image_credits[flow] = 0;
@@ -631,6 +659,12 @@ module endpoint_model (
                 grant_left[0] = grant[0];
                 grant_left[1] = grant[1];
                 grant_left[2] = grant[2];
+                if (first_pending) begin
+                    grant_left[first_class] = grant_left[first_class] - 1;
+                    image_credits[first_class] = image_credits[first_class] + 1;
+                    period_credits[3 * up_periods + first_class] = period_credits[3 * up_periods + first_class] + 1;
+                    first_cycle_credits = first_cycle_credits + 1;
+                end
             end
 
             if (sample_valid === 1'b1)
@@ -656,10 +690,25 @@ module endpoint_model (
             end
 
             pick_credit;
+            if (next_credit && next_class != 2'd3)
+                period_credits[3 * up_periods + next_class] = period_credits[3 * up_periods + next_class] + 1;
             pick_beat;
         end
+        first_pending = 1'b0;
 
         #(OUTPUT_DELAY_PS);
+        // With +endpoint_first_cycle the first credit of the initial grant is
+        // on the pins in the first cycle in which both link resets are high,
+        // one cycle before we sample them high ourselves.
+        if (first_cycle_credit && active && !link_was_up && emu_link_rst_n === 1'b1 && emu_rst_n === 1'b1 &&
+            grant[0] + grant[1] + grant[2] > 0) begin
+            first_pending = 1'b1;
+            first_class = grant[0] > 0 ? 2'd0 : grant[1] > 0 ? 2'd1 : 2'd2;
+            next_credit = 1'b1;
+            next_class = first_class;
+            $display("TB endpoint: credit of class %0d in the first cycle after a link reset at %0t ps",
+                     first_class, $time);
+        end
         emu_rx_data = next_data;
         emu_rx_valid = next_valid;
         emu_rx_last = next_last;
@@ -737,11 +786,46 @@ module endpoint_model (
         end
     endtask
 
+    // A second replay run after a reset. The link must still be down, so
+    // nothing of the first run is left in flight.
+    integer second_runs;
+    initial second_runs = 0;
+
     task wait_requests;
         input [63:0] count;
         begin
             while (host_requests < count)
                 @(posedge emu_clk);
+        end
+    endtask
+
+    task start_second_run;
+        integer k;
+        begin
+            if (link_was_up)
+                fail("Z line while the link is up");
+            for (k = 0; k < QUEUE_DEPTH; k = k + 1)
+                queue_pending[k] = 1'b0;
+            queue_head = queue_tail;
+            host_requests = 0;
+            np_requests = 0;
+            outstanding_reads = 0;
+            for (k = 0; k < 256; k = k + 1) begin
+                tag_busy[k] = 1'b0;
+                tag_left[k] = 0;
+            end
+            for (k = 0; k < MAX_READS; k = k + 1)
+                read_done[k] = 1'b0;
+            if (first_log_name != 0 && log_file != 0) begin
+                $fclose(log_file);
+                log_file = $fopen(log_name, "w");
+            end
+            second_runs = second_runs + 1;
+            $display("TB endpoint: second run starts at %0t ps", $time);
+
+            // Nothing goes out before the host starts the second run, because
+            // the image would judge it in the stopped first one.
+            wait_requests(1);
         end
     endtask
 
@@ -850,6 +934,9 @@ module endpoint_model (
                         wait_requests(field[0]);
                         own_rst_n = 1'b0;
                         repeat (RESET_PULSE_CYCLES) @(posedge emu_clk);
+                        // released after the edge, so the first-cycle credit can go with it
+                        if (first_cycle_credit)
+                            #(OUTPUT_DELAY_PS / 2);
                         own_rst_n = 1'b1;
                     end else if (command == "X") begin
                         next_number(field[0]);
@@ -857,6 +944,22 @@ module endpoint_model (
                         core_reset_request = 1'b1;
                         #(CORE_RESET_PS);
                         core_reset_request = 1'b0;
+                    end else if (command == "T") begin
+                        // TEST_RESET bit 4 as the register drives it, 16 core cycles
+                        next_number(field[0]);
+                        wait_requests(field[0]);
+                        emu_test_reset_request = 1'b1;
+                        #(CORE_RESET_PS);
+                        emu_test_reset_request = 1'b0;
+                    end else if (command == "W") begin
+                        // our queue sent, then a number of cycles
+                        next_number(field[0]);
+                        while (queue_head != queue_tail || up_busy)
+                            @(posedge emu_clk);
+                        for (n = 0; n < field[0]; n = n + 1)
+                            @(posedge emu_clk);
+                    end else if (command == "Z") begin
+                        start_second_run;
                     end else begin
                         fail("unknown script command");
                         bad_token = 1'b1;
@@ -903,6 +1006,11 @@ module endpoint_model (
             $fwrite(file, "endpoint_dropped_up %0d\n", dropped_up);
             $fwrite(file, "endpoint_outstanding_reads %0d\n", outstanding_reads);
             $fwrite(file, "endpoint_emu_cycles %0d\n", cycle_count);
+            $fwrite(file, "endpoint_first_cycle_credits %0d\n", first_cycle_credits);
+            $fwrite(file, "endpoint_second_runs %0d\n", second_runs);
+            for (k_init = 0; k_init <= up_periods; k_init = k_init + 1)
+                $fwrite(file, "endpoint_up_credits_%0d %0d %0d %0d\n", k_init, period_credits[3 * k_init],
+                        period_credits[3 * k_init + 1], period_credits[3 * k_init + 2]);
             if (log_file != 0)
                 $fflush(log_file);
         end

@@ -175,6 +175,7 @@ module tb_top;
     wire        emu_tx_credit;
     wire [1:0]  emu_tx_credit_class;
     wire        endpoint_core_reset;
+    wire        endpoint_emu_test_reset;
     wire        endpoint_finished;
     wire [31:0] endpoint_errors;
     wire        irq_n;
@@ -196,6 +197,7 @@ module tb_top;
         .emu_rx_credit(emu_rx_credit),
         .emu_rx_credit_class(emu_rx_credit_class),
         .core_reset_request(endpoint_core_reset),
+        .emu_test_reset_request(endpoint_emu_test_reset),
         .finished(endpoint_finished),
         .errors(endpoint_errors)
     );
@@ -248,12 +250,25 @@ module tb_top;
         else
             release `TB_SRAM_TEST_RESET;
 
-    // The endpoint script resets the core domain alone through its test reset
+    // The endpoint script resets the core domain alone through its test reset.
+    // A released net keeps its forced value under Verilator until its driver
+    // changes, so each force ends at the value the register drives.
     always @(endpoint_core_reset)
-        if (endpoint_core_reset)
+        if (endpoint_core_reset) begin
             force `TB_CORE_TEST_RESET = 1'b1;
-        else
+        end else begin
+            force `TB_CORE_TEST_RESET = 1'b0;
             release `TB_CORE_TEST_RESET;
+        end
+
+    // and the emu_clk domain alone through TEST_RESET bit 4, as the register drives it
+    always @(endpoint_emu_test_reset)
+        if (endpoint_emu_test_reset) begin
+            force dut.test_reset = 5'b10000;
+        end else begin
+            force dut.test_reset = 5'b00000;
+            release dut.test_reset;
+        end
 `endif
 
     // Unknown control outputs
@@ -278,6 +293,10 @@ module tb_top;
 
 `ifdef TB_STREAMS
     stream_monitors streams ();
+`endif
+
+`ifndef TB_NETLIST
+    replay_rate_monitor replay_rate (.emu_clk(emu_clk), .tx_valid(emu_tx_valid), .tx_last(emu_tx_last));
 `endif
 
     // First cycle after each domain reset

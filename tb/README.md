@@ -31,7 +31,7 @@ python3 tb/run_top.py r2_clockstop r3_crc   # several cases
 python3 tb/run_top.py xcheck --sim icarus   # four-state run
 python3 tb/run_top.py smoke --check-only    # the checks again on the last run's files
 python3 tb/run_top.py smoke --coverage      # Verilator with --coverage-line
-python3 tb/coverage.py                      # line coverage of rtl/ over every coverage run
+python3 tb/coverage.py                      # line coverage of rtl/ over every coverage run in TB_BUILD
 python3 tb/run_top.py smoke --netlist       # the yosys synth_ecp5 netlist instead of the RTL
 sh tb/unit/ecp5_models/run.sh               # the block RAM models on their own
 TB_BUILD=build/mine python3 tb/run_top.py smoke   # builds and runs in another folder
@@ -314,7 +314,7 @@ A case (`tests/cases/top/<name>.case`) has these sections:
 | `tap.<link>` | `ppm`, `drift_ppm`, `drift_period_us`, `skew_ps` (clock, frame, data 0 to 3, spanning at most 400 ps), `latency_ns`, `relock_idle_us` |
 | `host` | `script` |
 | `filter` | `<link>`: the filter program |
-| `replay` | `scenario` (a file of `tests/cases/replay/`), `source` (`auto`, `capture` or `images`), `endpoint_start` (`run` or `span`), `region_a`, `region_b`, `traffic_wait_us`, `replay_wait_us`, `replay_timeout`, `replay_tags`, `replay_mps`; see the replay testbench README |
+| `replay` | `scenario` (a file of `tests/cases/replay/`), `source` (`auto`, `capture` or `images`), `endpoint_start` (`run` or `span`), `region_a`, `region_b`, `traffic_wait_us`, `replay_wait_us`, `replay_timeout`, `replay_tags`, `replay_mps`, `reset`, `reset_after`, `reset_delay_cycles` (Resets in mid-replay below); see the replay testbench README |
 | `checks` | `rings`, `source` (`readback` or `monitor`), `registers`, `stamp_tolerance`, `event_stamp_tolerance`, `expect` (options of the model's `expect`), `windows_<link>`, `window_events_<link>`, `bad_words_<link>`, `time_jumps`, `emu_link_resets`, `receiver_counts`, `eye_scan` (links whose logged scan maps, `RX_<link>.SCAN_MAP0` to `19`, must fit the eye of the tap skews over taps 0 to 65) |
 
 Segments follow one another on the wire, each `gap_ticks` after the last TLP
@@ -340,6 +340,53 @@ acts on the tap:
 A cut record is logged as `K`, and the model's `expect` turns a cut followed by
 a clock stop into a truncated record with loss and relock events, and a cut
 followed by a tap reset into a record with a bad CRC or framing.
+
+## Resets in mid-replay
+
+A replay case with a `reset` key runs its scenario twice on the same rings
+and resets one domain alone during the first run. `check/replay_resets.py`
+rewrites the compiled endpoint script for this. The endpoint plays the
+scenario up to the upstream TLP named by `reset_after`. A `W` line then waits
+until its queue has gone out and `reset_delay_cycles` `emu_clk` cycles more
+(1,000 by default, so the host has seen replay running), and the reset
+follows:
+
+| `reset` | Reset | Endpoint line |
+|---|---|---|
+| `core` | the core domain alone: the output of `TEST_RESET` bit 0 forced for 16 core cycles, as the register drives it | `X` |
+| `emu` | the `emu_clk` domain alone: `TEST_RESET` bit 4 forced for 16 core cycles | `T` |
+| `emu_rst_n` | the emulator's own reset: `emu_rst_n` low for 32 `emu_clk` cycles | `R` |
+
+The test reset is forced because the host is busy draining the log while
+replay runs and cannot write `TEST_RESET` in mid-run. A `Z` line then empties
+the endpoint's queue, clears its request and read counts, moves its link log
+from `link_first.log` (`+link_log_first`) to `link.log` and waits for the first host request of
+the second run. The host drains the first run's log into `log_first.txt`.
+After a reset of `emu_clk` it clears the run bit, because replay has stopped on
+the link reset and a new run needs the bit to rise again. Clearing the bit
+resets the link once more. The second run is then checked like any replay
+case, and the first run and the link as follows:
+
+| Check | Passes when |
+|---|---|
+| run 1 log | `log_first.txt` is empty after a core reset, which clears replay and its log, and holds one `LINK_RESET` and nothing else after a reset of `emu_clk` |
+| run 1 status | `REPLAY_STATUS` after the first run shows replay stopped, with bit 2 (stopped by a link reset) set after a reset of `emu_clk` only |
+| run 1 log read whole | `log_first.txt` holds as many entries as `LOG_WRITTEN` counted |
+| credit in the first cycle | every period with the link up began with a credit pulse in its first cycle: two periods after a core reset (boot and the reset), three after a reset of `emu_clk` (boot, the reset and the cleared run bit) |
+| link check credits | after a reset of `emu_clk`, `TX_CREDITS` counts by class exactly the credit pulses that the endpoint returned from the end of the reset on |
+| emulator link resets | `emu_link_rst_n_o` pulsed as often as the case says: once for a core reset, twice for `TEST_RESET` bit 4 (the reset and the cleared run bit), and once for `emu_rst_n` (the cleared run bit only, because the image does not pass the emulator's own reset back) |
+
+The endpoint model's own checks still apply, among them that
+`emu_link_rst_n_o` stays low for at least 16 `emu_clk` cycles.
+
+With `+endpoint_first_cycle`, which these cases set, the endpoint puts the
+first credit of its initial grant on the pins in the first `emu_clk` cycle in
+which both link resets are high, one cycle before it samples them high
+itself. The link rules allow no TLP in that cycle, because the endpoint holds
+no credit yet, so the credit pulse is the transfer offered there. All three
+cases use `case1_posted_before_read`, where the endpoint grants one posted
+credit. After a core reset the second run can send its posted writes only if
+the image took the credit of that first cycle.
 
 ## Cases
 
@@ -372,6 +419,28 @@ followed by a tap reset into a record with a bad CRC or framing.
 | `replay_capture` | replay of a directed scenario captured through both taps, against the endpoint model |
 | `replay_images` | replay of a directed scenario from ring images loaded into the SRAM models |
 | `replay_images_span` | the same with the endpoint starting once the span is found |
+| `replay_case2_span_start` | S2, R16, trace 5: both rings wrapped, loaded as the model's ring images with the span at 5,000 ns, and the halves of transactions that straddle it retired at pairing |
+| `replay_case3_partial_read` | S3, R8, trace 2: a read requested only in part, logged once as `READ_PARTIAL` |
+| `replay_case3_split_read_doorbell` | S3, R9, trace 2: a 512-byte read taken 256 bytes at a time around a doorbell |
+| `replay_case4_dropped_msi_tie` | S4, R7, trace 4: a dropped MSI and a tie in the posted look-ahead |
+| `replay_case4_extra_msi` | S4, R7, trace 4: one extra MSI held and logged alone |
+| `replay_case5_link_reset` | S5, R5, R23: the core domain reset alone with three 512-byte posted TLPs in the receive buffer |
+| `replay_case6_tag_recycle` | S6, trace 6: 300 unanswered polls recycle the 32 host tags |
+| `replay_completion_gate` | R19, trace 7: a captured completion held back until the doorbell before it is issued |
+| `replay_pipeline_back_to_back` | the pipeline model's plants 1 and 2: back-to-back posted TLPs and a tag freed as another is taken (asks for two host tags) |
+| `replay_pipeline_store_refill` | the pipeline model's plant 3: store bytes kept until their completion is built |
+| `replay_posted_passes_blocked_read` | R19, trace 1: a doorbell passes host reads blocked on the endpoint's only non-posted credit |
+| `replay_r10_retagged_reads` | R10: endpoint reads with their own tags, and a changed write address logged |
+| `replay_r11_read_early` | R11, trace 0: a descriptor read sent 200 writes early, held and answered once loaded |
+| `replay_r20_log_full` | R20: 600 entries through a log of 512, replay stalled while it is full |
+| `replay_r5_emu_clock_stop` | R5: `emu_clk` stopped for 1 ms with a read outstanding, then `emu_rst_n` pulsed in mid-replay |
+| `replay_r8_dropped_reads` | R8, R23, trace 3: twenty dropped 4 KB reads answered in 512-byte completions, and a late read |
+| `replay_r9_reverse_split` | R9: two captured 256-byte reads taken as one |
+| `replay_reread_ownership` | R9, trace 3: one descriptor read twice, the first read getting the first captured data |
+| `replay_timer_waits_for_tag` | S6, trace 6: a host read waiting for a tag counts for the rule 7 timer (asks for two host tags) |
+| `replay_reset_core` | the core domain reset alone in mid-replay, a credit in the first `emu_clk` cycle after the link reset, and a second run |
+| `replay_reset_emu` | the `emu_clk` domain reset alone by `TEST_RESET` bit 4 in mid-replay, the same first-cycle credit, and a second run |
+| `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |
 
 ## Status against the image
 
@@ -411,6 +480,80 @@ commit without coverage, after the replay engine fixes.
 | `first_cycle_sram` | passes | 48.0 ms | 747 s | 31 | `0e8377e` |
 | `first_cycle_emu` | passes | 0.06 ms | 2 s | 7 | `0e8377e` |
 | `sram_host_reset` | passes | 0.12 ms | 4 s | 5 | `0e8377e` |
+| `replay_case2_span_start` | passes | 0.26 ms | 11 s | 13 | `d4dfb62` |
+| `replay_case3_partial_read` | passes | 0.39 ms | 9 s | 12 | `d4dfb62` |
+| `replay_case3_split_read_doorbell` | passes | 0.31 ms | 7 s | 12 | `d4dfb62` |
+| `replay_case4_dropped_msi_tie` | fails: rule 2 of `check_order.py` (below) | 0.34 ms | 7 s | 12 | `d4dfb62` |
+| `replay_case4_extra_msi` | passes | 0.34 ms | 9 s | 12 | `d4dfb62` |
+| `replay_case5_link_reset` | fails: the host never sees replay running (below) | 0.49 ms | 10 s | 13 | `d4dfb62` |
+| `replay_case6_tag_recycle` | fails: rule 2 of `check_order.py` (below) | 22.0 ms | 470 s | 12 | `d4dfb62` |
+| `replay_completion_gate` | passes | 0.31 ms | 9 s | 12 | `d4dfb62` |
+| `replay_pipeline_back_to_back` | passes, with 32 host tags | 0.31 ms | 10 s | 12 | `d4dfb62` |
+| `replay_pipeline_store_refill` | passes | 0.31 ms | 11 s | 12 | `d4dfb62` |
+| `replay_posted_passes_blocked_read` | passes | 0.31 ms | 10 s | 12 | `d4dfb62` |
+| `replay_r10_retagged_reads` | passes | 0.74 ms | 24 s | 12 | `d4dfb62` |
+| `replay_r11_read_early` | passes | 0.40 ms | 8 s | 12 | `d4dfb62` |
+| `replay_r20_log_full` | passes | 23.1 ms | 347 s | 12 | `d4dfb62` |
+| `replay_r5_emu_clock_stop` | passes | 1.34 ms | 21 s | 12 | `d4dfb62` |
+| `replay_r8_dropped_reads` | fails: `READ_UNSUPPORTED` in place of `READ_LATE` (below) | 1.50 ms | 24 s | 12 | `d4dfb62` |
+| `replay_r9_reverse_split` | passes | 0.31 ms | 7 s | 12 | `d4dfb62` |
+| `replay_reread_ownership` | passes | 0.31 ms | 5 s | 12 | `d4dfb62` |
+| `replay_timer_waits_for_tag` | fails: no `TAG_REUSE` with 32 host tags (below) | 0.38 ms | 9 s | 12 | `d4dfb62` |
+| `replay_reset_core` | passes | 0.56 ms | 11 s | 21 | `d4dfb62` |
+| `replay_reset_emu` | passes | 0.61 ms | 9 s | 22 | `d4dfb62` |
+| `replay_reset_emu_rst_n` | fails: credits lost after `emu_rst_n` (below) | 0.61 ms | 9 s | 22 | `d4dfb62` |
+
+The replay cases marked with commit `d4dfb62` were run on the RTL of that
+commit with the testbench of this change, one at a time and without coverage,
+on a machine shared with other simulations. `replay_capture`, `replay_images`
+and `replay_images_span` passed there as well. Six cases fail:
+
+* `replay_case4_dropped_msi_tie` and `replay_case6_tag_recycle` have the
+  right log (1 and 568 entries), but `check_order.py` reports 1 and 299 rule 2
+  failures. With the time anchor it places a retirement at the first link
+  TLP at or after the entry's replay time, and then demands that the
+  retirement come before that same TLP. In `replay_case4_dropped_msi_tie` the
+  `POSTED_MISSING` entry of M1 was taken at 142.13 us and the host read S
+  crossed at 142.57 us, so S did wait for it. The checker should count such a
+  retirement as made before the TLP it is placed at. This is known issue 9 of
+  the top-level README.
+* `replay_case5_link_reset` resets the core domain about 1 us after the run
+  bit is set, as soon as the endpoint has seen the first host request. The
+  host's first `REPLAY_STATUS` read ends later, because one SPI read takes
+  6.7 us, so the host never sees replay running and reports an error. Every
+  other check passes: the endpoint's credit and framing checks, one pulse of
+  `emu_link_rst_n_o` and one jump of the time base. `replay_reset_core`
+  places the same reset after replay has run for 20 us and passes.
+* `replay_r8_dropped_reads` fails as it does in the replay subsystem
+  testbench. The twenty dropped reads time out one after another, 14.2 us
+  apart, because the timer of each read starts only once the read before it
+  has retired its completions, and the rule 7 time is 500 cycles (10 us). The
+  late read RL arrives at 524.8 us, when seven reads have timed out and its
+  captured read is not yet in the read list, and it gets Unsupported Request
+  at 542.1 us. The write W, which the endpoint sends after the answer to RL,
+  arrives while the loader waits on the full read list. It is judged before
+  its entry is loaded, so it is logged as `POSTED_UNEXPECTED` and later as
+  `POSTED_TIMEOUT`. With reads retiring every 14.2 us against a hold of 10 us,
+  the replay chapter's hold rule gives Unsupported Request here too, so the
+  scenario delays RL too little to get `READ_LATE`. We did not check whether
+  the hold restarted when R8 timed out at 536.1 us and freed its slots.
+* `replay_timer_waits_for_tag` asks for two host tags. `REPLAY_TAGS` takes 2
+  as 32, so no host read waits for a tag and no `TAG_REUSE` is logged (known
+  issue 4). `replay_pipeline_back_to_back` asks for two tags too and passes
+  with 32, so its tag part is not exercised.
+* `replay_reset_emu_rst_n` shows a gap in the link reset rules. After the
+  emulator releases `emu_rst_n`, `emu_link_rst_n_o` is already high, because
+  the image does not signal the emulator's own reset back, so by the replay
+  chapter the emulator may return its initial credits at once. The image's
+  `emu_clk` domain leaves reset three `emu_clk` edges later through its reset
+  synchronizer, and its input registers stay clear until then. The endpoint
+  returned 1, 8 and 3 credits by class and the link check counted 0, 7 and 2.
+  Had the endpoint granted a single posted credit and returned it in those
+  cycles, the image could not send a posted TLP until the next link reset. In replay the stop on
+  `LINK_RESET` and the cleared run bit reset the link once more, so the second
+  run passes. The fix is either to hold `emu_link_rst_n_o` low while the
+  image's `emu_clk` domain is in reset, or to tell the emulator in the link
+  chapter to wait a few cycles after it releases `emu_rst_n`.
 
 Earlier runs of these cases found five faults, each fixed at its cause:
 
@@ -503,21 +646,58 @@ smoke files gave:
 A record cut short and padded inside a loss window was accepted, as it must
 be.
 
+For a replay case with a reset in mid-run, `python3 tb/check/selftest.py
+replay_reset_core --run-dir <run folder>` plants these faults instead and runs
+the replay checks as well. On the files of `replay_reset_core` and
+`replay_reset_emu` every fault was caught by the check named:
+
+| Fault planted | Caught by |
+|---|---|
+| `link_first.log` removed | `link_first.log` written |
+| A stray `POSTED_UNEXPECTED` entry in `log_first.txt` | run 1 log, run 1 log read whole |
+| The first `LOG_WRITTEN` one higher | run 1 log read whole |
+| The running bit set in the first `REPLAY_STATUS` | run 1 status |
+| One first-cycle credit fewer | credit in the first cycle |
+| No second run | endpoint second run started |
+| One `emu_link_rst_n_o` pulse fewer | emulator link resets |
+| The first `TX_CREDITS` one lower (`emu` only) | link check credits |
+
+To see that the first-cycle credit is needed, we ran `replay_reset_core` once
+with a copy of the endpoint model that sends that pulse as class 3, which the
+image ignores, and books it as posted. The image then never held the
+endpoint's only posted credit, sent no host request, and the case failed 9
+checks, the reset never coming.
+
 The four-state check was also seen to pass on a real run (Icarus, `xcheck`,
 0 unknown samples, commit `d01f977`).
 
 ## Coverage
 
 `python3 tb/coverage.py` merges the `coverage.dat` of every `--coverage` run
-and counts the lines of `rtl/` that Verilator's `--coverage-line` marks. Over
-the 21 cases of `make coverage`, run from a clean checkout of commit
-`d01f977`, it reported 5,270 of 6,175 lines, 85.3 %, against the release
-target of 90 %. The replay engine (1,049 of 1,489 lines, 70.4 %) and its read
-side (708 of 1,012, 70.0 %) hold most of the uncovered lines, because only the
-three replay cases reach them at the top level, and two of those failed on
-that commit. The replay subsystem testbench runs every scenario against these
-modules but is not counted. The lowest file apart from replay is
-`ecc_secded.v` (25.0 %, its function bodies count once per call site).
+in the build folder (`TB_BUILD`, `build/tb` by default) and counts the lines of
+`rtl/` that Verilator's `--coverage-line` marks. Over the 43 cases of `make
+coverage`, run on a copy of commit `d4dfb62` with the testbench of this change,
+two cases at a time, it reported 5,786 of 6,213 lines, 93.1 %, against the
+release target of 90 %. The 21 cases before the replay cases were added gave
+85.3 % on commit `d01f977`. Every capture case passed again in these runs
+(16 s to 1,570 s each), and six of the replay cases failed as in Status
+against the image, but they still run to their end and count. The replay
+files:
+
+| File | Lines hit | Lines | Share |
+|---|---|---|---|
+| `replay/replay_engine.v` | 1,342 | 1,527 | 87.9 % |
+| `replay/replay_reads.v` | 928 | 1,012 | 91.7 % |
+| `replay/replay_log.v` | 87 | 95 | 91.6 % |
+| `replay/emu_link.v` | 32 | 32 | 100.0 % |
+| `replay/emu_link_logic.v` | 27 | 27 | 100.0 % |
+| `replay/emu_link_queue.v` | 31 | 33 | 93.9 % |
+| `replay/emu_link_rx.v` | 84 | 90 | 93.3 % |
+| `replay/emu_link_tx.v` | 69 | 75 | 92.0 % |
+| `replay/replay_engine_ram.v`, `replay_reads_ram.v`, `replay_reads_store.v` | 14 | 14 | 100.0 % |
+
+The lowest file is `ecc_secded.v` (25.0 %, its function bodies count once per
+call site). The replay subsystem testbench is not counted.
 
 ## What is not covered
 
@@ -526,10 +706,17 @@ modules but is not counted. The lowest file apart from replay is
   of the host port after an SRAM reset, only a capture burst is.
 * The SRAM data pins have no board or pad delay (see SRAM pair), and no
   timing corner is simulated.
-* Replay and the emulator link are exercised at the top level only by the
-  three replay cases, and every other replay scenario runs against the
-  replay modules alone (`tb/unit/replay`). Overwrite mode and a full ring in
-  stop mode are not exercised.
+* Every directed replay scenario runs at the top level, but the generated
+  producer-consumer case of about 20,000 TLPs runs only against the replay
+  modules (`tb/unit/replay`). The two scenarios written for two host tags
+  run with 32, because `REPLAY_TAGS` takes no other value. Overwrite mode and
+  a full ring in stop mode are not exercised.
+* The test resets of the mid-replay cases are forced on the register's
+  output, not written over SPI, because the host is busy draining the log.
+  For `emu_rst_n` the first cycle offered is the emulator's, in which the
+  image's own `emu_clk` domain is still in reset for about three cycles. No
+  TLP is offered in a first cycle, because the link rules give the emulator
+  no credit there.
 * Clock stops are checked against the model's own guess of the relock time
   (300 ticks) with 700 ticks either side, which holds any relock within
   10 us but measures nothing finer.
