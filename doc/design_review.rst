@@ -63,7 +63,7 @@ First review
        resets the image starts, signalled on ``emu_link_rst_n_o``), initial
        credits return only once the receive FIFO accepts, and replay timers
        count ``emu_clk`` cycles.
-     - top-level cases ``replay_r5_emu_clock_stop`` (passes), ``replay_reset_core`` and ``replay_reset_emu`` (core or ``emu_clk`` domain reset in mid-replay, a credit in the first ``emu_clk`` cycle after the link reset and a second run, both pass), ``replay_reset_emu_rst_n`` (fails, open: after ``emu_rst_n`` the image's link check misses the emulator's first three credit pulses, see the testbench README) and ``replay_case5_link_reset`` (fails, open: the core reset lands within about 1 us of the run bit, before the host's first status read, so the host reports that replay never ran); in the replay subsystem testbench ``r5_emu_clock_stop.txt`` passes and ``case5_link_reset.txt`` fails the same way (commit ``0e8377e``); emulator link unit test (link reset from each side, credits after reset, emu_clk stopped); top-level cases ``emu_reset`` and ``first_cycle_emu``
+     - top-level cases ``replay_r5_emu_clock_stop`` (passes), ``replay_reset_core`` and ``replay_reset_emu`` (core or ``emu_clk`` domain reset in mid-replay, a credit in the first ``emu_clk`` cycle after the link reset and a second run, both pass), ``replay_reset_emu_rst_n`` (passes since the image holds ``emu_link_rst_n_o`` low while its ``emu_clk`` domain is in reset, which the emulator's first credits had missed) and ``replay_case5_link_reset`` (fails, open: the core reset lands within about 1 us of the run bit, before the host's first status read, so the host reports that replay never ran); in the replay subsystem testbench ``r5_emu_clock_stop.txt`` passes and ``case5_link_reset.txt`` fails the same way (commit ``0e8377e``); emulator link unit test (link reset from each side, credits after reset, emu_clk stopped); top-level cases ``emu_reset`` and ``first_cycle_emu``
    * - R6
      - PLL lock loss or a lone SRAM reset flushed the packer FIFOs mid-record
        and could return the ring pointers to the base, overwriting a
@@ -283,7 +283,7 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
      - ``emu_link_rst_n_o`` (a top-side pin in the frozen plan) is asserted
        for every core or ``emu_clk`` reset that the image starts, so both ends
        restart framing and credits together.
-     - pin and its drive in the top level; credit restart in the emulator link unit test, passes; ``case5_link_reset.txt`` fails (open: the testbench's host sees no running status around the core reset); top-level cases ``replay_reset_core`` and ``replay_reset_emu`` pass, ``replay_case5_link_reset`` and ``replay_reset_emu_rst_n`` fail (open, as under R5)
+     - pin and its drive in the top level; credit restart in the emulator link unit test, passes; ``case5_link_reset.txt`` fails (open: the testbench's host sees no running status around the core reset); top-level cases ``replay_reset_core`` and ``replay_reset_emu`` pass, ``replay_reset_emu_rst_n`` passes, ``replay_case5_link_reset`` fails (open, as under R5)
    * - S6
      - A status register polled 300 times that the endpoint never answers
        uses up all 256 host tags, after which replay stops without a log entry.

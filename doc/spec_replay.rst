@@ -527,7 +527,10 @@ Reset
 Both ends restart framing and credits together. The image asserts
 ``emu_link_rst_n_o`` for every reset it starts of ``core_clk`` or of
 ``emu_clk`` (board reset, system PLL lock loss, ``TEST_RESET`` bit 0 for core
-or bit 4 for the emulator link). It asserts the pin at once from the reset controller and
+or bit 4 for the emulator link), and also while its ``emu_clk`` domain is
+held in reset by ``emu_rst_n_i``. That domain leaves reset a few cycles after
+the pin rises, and credits that the emulator returned in those cycles would be
+lost. The image asserts ``emu_link_rst_n_o`` at once from the reset controller and
 releases it only after the ``emu_clk`` domain has seen it for 16 ``emu_clk``
 cycles and the link FIFOs' reset handshake has finished. While either
 ``emu_rst_n_i`` or ``emu_link_rst_n_o`` is low, both ends drop the TLP in flight

@@ -1,8 +1,8 @@
 // Emulator link behind its I/O registers: link reset, class queues and credits.
 //
-// A link reset that the image starts pulls emu_link_rst_n_o low at once and
-// holds it until emu_clk has counted 16 cycles past it and every link FIFO has
-// finished its flush. While either side holds its reset, the emu_clk logic
+// A link reset that the image starts, or a reset of the emu_clk domain, pulls
+// emu_link_rst_n_o low at once and holds it until emu_clk has counted 16
+// cycles past it and every link FIFO has finished its flush. While either side holds its reset, the emu_clk logic
 // drops the TLP in flight and every credit, and the image returns its initial
 // credits once both are released and the receive queues take data.
 module emu_link_logic (
@@ -90,6 +90,9 @@ module emu_link_logic (
         if (link_reset_seen) begin
             hold <= 1'b1;
             hold_count <= 5'd0;
+        end else if (emu_rst) begin
+            hold <= 1'b1;
+            hold_count <= 5'd0;
         end else if (hold) begin
             if (!hold_count[4])
                 hold_count <= hold_count + 5'd1;
@@ -98,7 +101,10 @@ module emu_link_logic (
         end
     end
 
-    assign link_rst_n = !(link_reset_async || hold);
+    // The pin also follows the emu_clk domain's own reset, because the
+    // emulator returns its initial credits as soon as both resets are high,
+    // and the domain leaves reset a few cycles after emu_rst_n.
+    assign link_rst_n = !(link_reset_async || hold || emu_rst);
 
     // The FIFO resets end after 16 cycles, so that their flush can finish while
     // the rest of the link is still held.

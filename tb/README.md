@@ -374,7 +374,7 @@ case, and the first run and the link as follows:
 | run 1 log read whole | `log_first.txt` holds as many entries as `LOG_WRITTEN` counted |
 | credit in the first cycle | every period with the link up began with a credit pulse in its first cycle: two periods after a core reset (boot and the reset), three after a reset of `emu_clk` (boot, the reset and the cleared run bit) |
 | link check credits | after a reset of `emu_clk`, `TX_CREDITS` counts by class exactly the credit pulses that the endpoint returned from the end of the reset on |
-| emulator link resets | `emu_link_rst_n_o` pulsed as often as the case says: once for a core reset, twice for `TEST_RESET` bit 4 (the reset and the cleared run bit), and once for `emu_rst_n` (the cleared run bit only, because the image does not pass the emulator's own reset back) |
+| emulator link resets | `emu_link_rst_n_o` pulsed as often as the case says: once for a core reset, twice for `TEST_RESET` bit 4 (the reset and the cleared run bit), and twice for `emu_rst_n` (the image holds the pin low while its `emu_clk` domain is in reset, and again for the cleared run bit) |
 
 The endpoint model's own checks still apply, among them that
 `emu_link_rst_n_o` stays low for at least 16 `emu_clk` cycles.
@@ -501,7 +501,7 @@ commit without coverage, after the replay engine fixes.
 | `replay_timer_waits_for_tag` | fails: no `TAG_REUSE` with 32 host tags (below) | 0.38 ms | 9 s | 12 | `d4dfb62` |
 | `replay_reset_core` | passes | 0.56 ms | 11 s | 21 | `d4dfb62` |
 | `replay_reset_emu` | passes | 0.61 ms | 9 s | 22 | `d4dfb62` |
-| `replay_reset_emu_rst_n` | fails: credits lost after `emu_rst_n` (below) | 0.61 ms | 9 s | 22 | `d4dfb62` |
+| `replay_reset_emu_rst_n` | passes (failed on `d4dfb62`: credits lost after `emu_rst_n`, below) | 0.61 ms | 10 s | 22 | this change |
 
 The replay cases marked with commit `d4dfb62` were run on the RTL of that
 commit with the testbench of this change, one at a time and without coverage,
@@ -541,19 +541,14 @@ and `replay_images_span` passed there as well. Six cases fail:
   as 32, so no host read waits for a tag and no `TAG_REUSE` is logged (known
   issue 4). `replay_pipeline_back_to_back` asks for two tags too and passes
   with 32, so its tag part is not exercised.
-* `replay_reset_emu_rst_n` shows a gap in the link reset rules. After the
-  emulator releases `emu_rst_n`, `emu_link_rst_n_o` is already high, because
-  the image does not signal the emulator's own reset back, so by the replay
-  chapter the emulator may return its initial credits at once. The image's
-  `emu_clk` domain leaves reset three `emu_clk` edges later through its reset
-  synchronizer, and its input registers stay clear until then. The endpoint
-  returned 1, 8 and 3 credits by class and the link check counted 0, 7 and 2.
-  Had the endpoint granted a single posted credit and returned it in those
-  cycles, the image could not send a posted TLP until the next link reset. In replay the stop on
-  `LINK_RESET` and the cleared run bit reset the link once more, so the second
-  run passes. The fix is either to hold `emu_link_rst_n_o` low while the
-  image's `emu_clk` domain is in reset, or to tell the emulator in the link
-  chapter to wait a few cycles after it releases `emu_rst_n`.
+* `replay_reset_emu_rst_n` showed a gap in the link reset rules on
+  `d4dfb62`. After the emulator released `emu_rst_n`, `emu_link_rst_n_o` was
+  already high, so the emulator returned its initial credits at once, while
+  the image's `emu_clk` domain left reset three `emu_clk` edges later through
+  its reset synchronizer. The endpoint returned 1, 8 and 3 credits by class
+  and the link check counted 0, 7 and 2. The image now holds
+  `emu_link_rst_n_o` low while its `emu_clk` domain is in reset, and the case
+  passes with all 1, 8 and 3 counted.
 
 Earlier runs of these cases found five faults, each fixed at its cause:
 
