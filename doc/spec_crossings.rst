@@ -593,13 +593,15 @@ emulator-link test reset (``test_reset[4]``).
   with them, which can give one toggle edge in ``core_clk``, but the snapshot is
   cleared in the same cycle, so the copy in ``core_clk`` becomes zero and is
   consistent.
-* Other domains: the test reset also asserts ``emu_link_rst_n_o``. A reset
-  through ``emu_rst_n_i`` does not, since it comes from the emulator.
+* Other domains: the reset asserts ``emu_link_rst_n_o``, a reset through
+  ``emu_rst_n_i`` as well, and the pin stays low until the domain has been out
+  of reset for 16 ``emu_clk`` cycles and the link FIFOs have flushed. The
+  emulator's initial credits therefore arrive only once the domain can take
+  them.
 * Ports: the input registers of the link are cleared asynchronously and held
   clear, so no beat or credit pulse is taken, and the output registers drive
-  zero. The credit logic and the logging of a reset during replay are not built
-  yet, so the rule that initial credits return only once the receive FIFO
-  accepts data cannot be checked.
+  zero. A reset during replay is logged once as ``LINK_RESET`` and replay
+  stops (top-level cases ``replay_reset_emu`` and ``replay_reset_emu_rst_n``).
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
