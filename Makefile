@@ -17,8 +17,12 @@ JOBS ?= $(shell nproc 2>/dev/null || echo 2)
 test:
 	sh flow/ci.sh
 
+# Icarus elaborates the image as well, because it rejects some code that
+# Verilator accepts (a name used before its declaration).
 lint:
 	verilator --lint-only -Wall --top-module trace_top flow/lint.vlt $(RTL) $(SIM_MODELS)
+	mkdir -p $(BUILD)/lint
+	iverilog -g2012 -s trace_top -o $(BUILD)/lint/trace_top.vvp $(RTL) $(SIM_MODELS)
 
 model-test:
 	$(PYTHON) -m unittest discover -s model/tests -t model
@@ -72,7 +76,8 @@ four-state:
 
 COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss r6_sram_reset \
                   r12_blocks r15_rx_reset r17_filter r18_time_wrap core_reset emu_reset ecc \
-                  invalid_code sram_dead region_admission eye_scan \
+                  invalid_code sram_dead region_admission eye_scan overflow_stop sram_host_reset \
+                  first_cycle_core first_cycle_emu first_cycle_rx first_cycle_sram replay_rate_short \
                   replay_capture replay_images replay_images_span replay_case2_span_start \
                   replay_case3_partial_read replay_case3_split_read_doorbell replay_case4_dropped_msi_tie \
                   replay_case4_extra_msi replay_case5_link_reset replay_case6_tag_recycle \
@@ -82,9 +87,11 @@ COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss
                   replay_r9_reverse_split replay_reread_ownership replay_timer_waits_for_tag \
                   replay_reset_core replay_reset_emu replay_reset_emu_rst_n
 
+# The cases run side by side and share one coverage build. The figure is
+# printed even when a case fails, and the target still fails then.
 coverage:
-	$(PYTHON) tb/run_top.py --coverage $(COVERAGE_CASES)
-	$(PYTHON) tb/coverage.py
+	printf '%s\n' $(COVERAGE_CASES) | xargs -P $(JOBS) -n 1 $(PYTHON) tb/run_top.py --coverage; \
+	status=$$?; $(PYTHON) tb/coverage.py && exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
