@@ -746,9 +746,6 @@ module replay_engine (
         drain_done <= queue_used == 7'd0 && pending_tail == sb_head && !cc_hold && !lc_valid_r &&
                       !rl_valid_r && !ld_log_valid;
 
-    wire        ld_stopped = ld_wait_count[5] || ld_state == L_STOP || ld_state == L_DRAIN ||
-                             ld_state == L_GAP_LOG || ld_state == L_FLUSH;
-
     // pending posted entries, head included
     reg [7:0]   posted_waiting;
 
@@ -764,7 +761,17 @@ module replay_engine (
     // look-ahead window behind the head is loaded. Judged any earlier, it
     // would miss entries that the loader has not reached yet. The timers stop
     // meanwhile, or the head would time out while its arrival waits.
-    wire        posted_window = posted_waiting >= 8'd17 || b_gone || ld_stopped;
+    // The window is registered and never opens early. One entry of margin
+    // covers the match that can retire an entry in the same cycle, the wait
+    // count is taken as it will be after this cycle, and a flush closes it.
+    reg         posted_window;
+
+    always @(posedge core_clk)
+        posted_window <= !clear && !seg_flush &&
+                         (posted_waiting >= 8'd18 || b_gone || (ld_wait_count[5] && !ld_moved) ||
+                          ld_state == L_STOP || ld_state == L_DRAIN || ld_state == L_GAP_LOG ||
+                          ld_state == L_FLUSH);
+
     wire        window_hold = rxp_valid && !posted_window;
 
     wire        ld_in_a = ld_state == L_TAKE_A || ld_state == L_A_HEADER ||
@@ -2545,6 +2552,14 @@ module replay_engine (
         end else begin
             if (ld_new_entry || b_gone)
                 completion_parked <= 1'b0;
+
+            // The list head steps over retired entries at once, not at the
+            // next posted arrival. A retired entry is freed and loaded again
+            // as a later TLP, and a slot behind the head would then name it
+            // as a pending posted entry.
+            if (list_read_index == posted_list_read && list_write == posted_list_write &&
+                posted_list_read != posted_list_write && !list_read_pending)
+                posted_list_read <= posted_list_read + 8'd1;
 
             case (tb_state)
             // The next operation was chosen a cycle ago and is started only
