@@ -134,7 +134,7 @@ Index   Name                    Type  Content
 0x000   ``REPLAY_CONTROL``      RW    0 run. Clearing it stops replay, and the emulator link is reset.
 0x001   ``REPLAY_STATUS``       RO    0 running, 1 done, 2 stopped by a link reset, 3 log full, 4 link up, 5 span found, 6 region refused
 0x002   ``REPLAY_TIMEOUT``      RW    rule 7 and hold timeout in ``emu_clk`` cycles, reset value 20,000
-0x003   ``REPLAY_TAGS``         RW    usable host tags, 32 or 256 (any other value is taken as 32), reset value 32
+0x003   ``REPLAY_TAGS``         RW    usable host tags, 1 to 256 (0 or a value above 256 is taken as 32), reset value 32
 0x004   ``REPLAY_MPS``          RW    maximum payload on the link in bytes, 128, 256 or 512 (any other value is taken as 512), reset value 512
 0x005   ``REPLAY_COMPARE``      RW    1 leaves the requester ID out of the compare, bit 1 the completer ID
 0x008   ``UNPAIRED``            RO    completions retired at pairing

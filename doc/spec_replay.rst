@@ -103,7 +103,7 @@ Host tags
 ~~~~~~~~~
 
 Replay gives each host non-posted request its own tag from a pool of
-``REPLAY_TAGS`` tags (32 or 256) and never reuses the captured tag. The tag
+``REPLAY_TAGS`` tags (1 to 256, tags 0 to ``REPLAY_TAGS`` - 1) and never reuses the captured tag. The tag
 table records each tag's owner and its state.
 
 ==========  ==========================================================
@@ -118,7 +118,7 @@ released    a late completion arrived, and the tag is still in the FIFO
 A request takes the lowest free tag. When no tag is free, it takes the tag at
 the head of the quarantine FIFO, which is the one that timed out longest ago.
 A released tag is taken silently. A tag still in quarantine is taken and
-logged as ``TAG_REUSE`` with the old owner's sequence number, so replay always
+logged as ``TAG_REUSE`` with the old owner's sequence number and stamp, so replay always
 goes on. After a reuse, a late completion of the old owner is matched against
 the new request and logged as ``CPL_MISMATCH``. The ``TAG_REUSE`` entry
 explains it. A completion with a quarantined tag is logged as ``CPL_LATE`` and
@@ -358,7 +358,7 @@ belongs to the interface document.
 Setting               Content
 ====================  ========================================================
 ``REPLAY_TIMEOUT``    rule 7 and hold timeout, ``emu_clk`` cycles, 32 bits
-``REPLAY_TAGS``       usable host tags, 32 or 256
+``REPLAY_TAGS``       usable host tags, 1 to 256
 ``REPLAY_MPS``        maximum payload on the link: 128, 256 or 512 bytes
 ``REPLAY_COMPARE``    mask bits to leave out the requester and completer ID compare
 ``UNPAIRED``          completions retired at pairing (read only)
@@ -669,7 +669,7 @@ entries, and replay then freezes as the mismatch log section states.
 
 ``replay_log`` drives the settings of block 10 as it holds them:
 ``replay_mps`` is 0, 1 or 2 for 128, 256 or 512 bytes, and
-``replay_tags_256`` is high for 256 tags. ``REPLAY_TAGS`` and ``REPLAY_MPS``
+``replay_tags`` is the number of usable host tags. ``REPLAY_TAGS`` and ``REPLAY_MPS``
 read back the value in force, so a write of an unsupported value reads back
 as 32 or 512. The counters are cleared in the cycle after the write that sets
 the run bit. An entry reaches ``LOG_WORD0`` three cycles after ``log_ready``

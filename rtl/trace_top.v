@@ -918,7 +918,7 @@ module trace_top (
     // replay
     wire        replay_request;
     wire [31:0] replay_timeout;
-    wire        replay_tags_256;
+    wire [8:0]  replay_tags;
     wire [1:0]  replay_mps;
     wire [1:0]  replay_compare_mask;
     wire        replay_refused;
@@ -946,7 +946,7 @@ module trace_top (
         .core_rst(core_rst),
         .run(replay_active),
         .timeout(replay_timeout),
-        .tags_256(replay_tags_256),
+        .tags(replay_tags),
         .mps(replay_mps),
         .compare_mask(replay_compare_mask),
         .running(replay_running),
@@ -1034,7 +1034,7 @@ module trace_top (
         .reg_rdata(replay_rdata),
         .replay_run(replay_request),
         .replay_timeout(replay_timeout),
-        .replay_tags_256(replay_tags_256),
+        .replay_tags(replay_tags),
         .replay_mps(replay_mps),
         .replay_compare_mask(replay_compare_mask),
         .status_running(replay_running),

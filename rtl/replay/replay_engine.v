@@ -14,7 +14,7 @@ module replay_engine (
 
     input              run,
     input      [31:0]  timeout,
-    input              tags_256,
+    input      [8:0]   tags,
     input      [1:0]   mps,
     input      [1:0]   compare_mask,
     output             running,
@@ -2027,7 +2027,7 @@ module replay_engine (
     reg  [7:0]   tag_entry [0:255];
     (* ram_style = "distributed" *)
     reg  [3:0]   tag_generation [0:255];
-    wire [11:0]  tag_owner_data;
+    wire [59:0]  tag_owner_data;
     wire [7:0]   quarantine_data;
     reg  [7:0]   quarantine_q;
     reg  [8:0]   quarantine_read;
@@ -2065,7 +2065,7 @@ module replay_engine (
     reg  [3:0]   tag_generation_wd;
     reg          tag_owner_we;
     reg  [7:0]   tag_owner_wa;
-    reg  [11:0]  tag_owner_wd;
+    reg  [59:0]  tag_owner_wd;
     reg          quarantine_we;
     reg  [7:0]   quarantine_wa;
     reg  [7:0]   quarantine_wd;
@@ -2115,7 +2115,8 @@ module replay_engine (
     end
 
     // owner sequence of each tag, read at tt
-    replay_engine_ram #(.WIDTH(12), .ADDR_BITS(8)) tag_owner_seq (
+    // owner's stamp and sequence number, for the TAG_REUSE entry
+    replay_engine_ram #(.WIDTH(60), .ADDR_BITS(8)) tag_owner_seq (
         .clk(core_clk), .write(tag_owner_we), .write_address(tag_owner_wa),
         .write_data(tag_owner_wd), .read_address(tt), .read_data(tag_owner_data));
 
@@ -2180,7 +2181,25 @@ module replay_engine (
             word_has_free[tag_write_index[7:4]] <= |map_new;
     end
 
-    wire [15:0]  usable_words = tags_256 ? 16'hFFFF : 16'h0003;
+    // tags 0 to tags - 1 are usable, a word of 16 at a time
+    reg  [15:0]  usable_words;
+    integer      w;
+
+    always @(posedge core_clk) begin
+        for (w = 0; w < 16; w = w + 1)
+            usable_words[w] <= {w[4:0], 4'd0} < tags;
+    end
+
+    function [15:0] usable_in_word;
+        input [3:0] word;
+        input [8:0] count;
+        reg   [8:0] above;
+        begin
+            above = count - {1'b0, word, 4'd0};
+            usable_in_word = above >= 9'd16 ? 16'hFFFF : (16'd1 << above[3:0]) - 16'd1;
+        end
+    endfunction
+
     wire [15:0]  words_free = word_has_free & usable_words;
     reg          low_word_valid;
     reg  [3:0]   low_word;
@@ -2200,7 +2219,7 @@ module replay_engine (
 
         low_map_valid <= low_word_valid;
         low_map_word <= low_word;
-        low_map <= free_map[low_word];
+        low_map <= free_map[low_word] & usable_in_word(low_word, tags);
 
         lowest_valid <= low_map_valid && |low_map;
         lowest_tag <= {low_map_word, 4'd0};
@@ -2269,6 +2288,7 @@ module replay_engine (
     reg          walk_valid;
     reg          alloc_reuse;
     reg  [11:0]  alloc_old_seq;
+    reg  [47:0]  alloc_old_stamp;
     reg  [3:0]   alloc_generation;
     reg  [27:0]  pair_entry;
     reg  [5:0]   commit_tail;
@@ -2750,7 +2770,8 @@ module replay_engine (
 
             T_ALLOC_REUSE: begin
                 alloc_reuse <= tt_state == T_QUAR;
-                alloc_old_seq <= tag_owner_data;
+                alloc_old_seq <= tag_owner_data[11:0];
+                alloc_old_stamp <= tag_owner_data[59:12];
                 tb_state <= T_ALLOC_SET;
             end
 
@@ -2766,7 +2787,7 @@ module replay_engine (
                 alloc_generation <= tt_generation + 4'd1;
                 tag_owner_we <= 1'b1;
                 tag_owner_wa <= tt;
-                tag_owner_wd <= is_meta[11:0];
+                tag_owner_wd <= {n_stamp_q, is_meta[11:0]};
                 tag_has_write <= 1'b1;
                 tag_has_value <= side_issue_q[7];
                 tag_entry_wd <= side_issue_q[6:0];
@@ -2784,7 +2805,7 @@ module replay_engine (
                     lg_class <= C_TAG_REUSE;
                     pend_word0 <= word0(C_TAG_REUSE, 1'b0, 2'd0, 1'b0, 8'd0, tt);
                     pend_word1 <= {8'hFF, alloc_old_seq, 12'd0};
-                    pend_stamp <= n_stamp_q;
+                    pend_stamp <= alloc_old_stamp;
                     pend_expected <= 32'd0;
                     pend_actual <= 32'd0;
                     tb_log_return <= T_WALK;

@@ -18,7 +18,7 @@ module replay_log (
 
     output             replay_run,
     output     [31:0]  replay_timeout,
-    output             replay_tags_256,
+    output     [8:0]   replay_tags,
     output     [1:0]   replay_mps,
     output     [1:0]   replay_compare_mask,
 
@@ -54,7 +54,7 @@ module replay_log (
     // settings
     reg        run;
     reg [31:0] timeout;
-    reg        tags_256;
+    reg [8:0]  tags;
     reg [1:0]  mps;
     reg [1:0]  compare_mask;
 
@@ -64,14 +64,14 @@ module replay_log (
         if (core_rst) begin
             run <= 1'b0;
             timeout <= 32'd20000;
-            tags_256 <= 1'b0;
+            tags <= 9'd32;
             mps <= 2'd2;
             compare_mask <= 2'd0;
         end else if (block_write) begin
             case (reg_addr)
                 10'h000: run <= reg_wdata[0];
                 10'h002: timeout <= reg_wdata;
-                10'h003: tags_256 <= reg_wdata == 32'd256;
+                10'h003: tags <= reg_wdata != 32'd0 && reg_wdata <= 32'd256 ? reg_wdata[8:0] : 9'd32;
                 10'h004: mps <= reg_wdata == 32'd128 ? 2'd0 : reg_wdata == 32'd256 ? 2'd1 : 2'd2;
                 10'h005: compare_mask <= reg_wdata[1:0];
                 default: ;
@@ -81,7 +81,7 @@ module replay_log (
 
     assign replay_run = run;
     assign replay_timeout = timeout;
-    assign replay_tags_256 = tags_256;
+    assign replay_tags = tags;
     assign replay_mps = mps;
     assign replay_compare_mask = compare_mask;
 
@@ -224,7 +224,7 @@ module replay_log (
                                            status_link_up, log_full, status_link_reset,
                                            status_done, status_running};
                     10'h002: read_data <= timeout;
-                    10'h003: read_data <= tags_256 ? 32'd256 : 32'd32;
+                    10'h003: read_data <= {23'd0, tags};
                     10'h004: read_data <= 32'd128 << mps;
                     10'h005: read_data <= {30'd0, compare_mask};
                     10'h008: read_data <= unpaired;

@@ -306,7 +306,7 @@ module replay_subsystem_tb;
 
     // Replay engine and mismatch log
     wire [31:0] replay_timeout;
-    wire        replay_tags_256;
+    wire [8:0]  replay_tags;
     wire [1:0]  replay_mps;
     wire [1:0]  replay_compare_mask;
     wire        replay_running;
@@ -333,7 +333,7 @@ module replay_subsystem_tb;
         .core_rst(core_rst),
         .run(replay_active),
         .timeout(replay_timeout),
-        .tags_256(replay_tags_256),
+        .tags(replay_tags),
         .mps(replay_mps),
         .compare_mask(replay_compare_mask),
         .running(replay_running),
@@ -421,7 +421,7 @@ module replay_subsystem_tb;
         .reg_rdata(replay_rdata),
         .replay_run(replay_request),
         .replay_timeout(replay_timeout),
-        .replay_tags_256(replay_tags_256),
+        .replay_tags(replay_tags),
         .replay_mps(replay_mps),
         .replay_compare_mask(replay_compare_mask),
         .status_running(replay_running),

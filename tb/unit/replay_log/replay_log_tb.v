@@ -22,7 +22,7 @@ module replay_log_tb;
     wire [31:0] reg_rdata;
     wire        replay_run;
     wire [31:0] replay_timeout;
-    wire        replay_tags_256;
+    wire [8:0]  replay_tags;
     wire [1:0]  replay_mps;
     wire [1:0]  replay_compare_mask;
     reg         status_running;
@@ -56,7 +56,7 @@ module replay_log_tb;
         .reg_rdata(reg_rdata),
         .replay_run(replay_run),
         .replay_timeout(replay_timeout),
-        .replay_tags_256(replay_tags_256),
+        .replay_tags(replay_tags),
         .replay_mps(replay_mps),
         .replay_compare_mask(replay_compare_mask),
         .status_running(status_running),
@@ -331,7 +331,7 @@ module replay_log_tb;
             expect_register(UNPAIRED + n, 32'd0, "a counter is not 0");
         for (n = 0; n < 7; n = n + 1)
             expect_register(LOG_WORD0 + n, 32'd0, "an empty log word is not 0");
-        check(replay_run === 1'b0 && replay_timeout === 32'd20000 && replay_tags_256 === 1'b0 &&
+        check(replay_run === 1'b0 && replay_timeout === 32'd20000 && replay_tags === 9'd32 &&
               replay_compare_mask === 2'd0, "setting outputs not at their reset values");
         check(log_full === 1'b0 && log_not_empty === 1'b0, "log flags set after reset");
         end_test;
@@ -342,11 +342,18 @@ module replay_log_tb;
         check(replay_timeout === 32'h1234_5678, "replay_timeout does not follow the register");
         write_register(REPLAY_TAGS, 32'd256);
         expect_register(REPLAY_TAGS, 32'd256, "REPLAY_TAGS does not read back 256");
-        check(replay_tags_256 === 1'b1, "256 tags not selected");
-        write_register(REPLAY_TAGS, 32'd100);
-        check(replay_tags_256 === 1'b0, "a value other than 256 not taken as 32");
+        check(replay_tags === 9'd256, "256 tags not selected");
+        write_register(REPLAY_TAGS, 32'd2);
+        expect_register(REPLAY_TAGS, 32'd2, "REPLAY_TAGS does not read back 2");
+        check(replay_tags === 9'd2, "2 tags not selected");
+        write_register(REPLAY_TAGS, 32'd257);
+        expect_register(REPLAY_TAGS, 32'd32, "a value above 256 not taken as 32");
+        write_register(REPLAY_TAGS, 32'd0);
+        check(replay_tags === 9'd32, "0 not taken as 32");
+        write_register(REPLAY_TAGS, 32'd1);
+        check(replay_tags === 9'd1, "1 tag not selected");
         write_register(REPLAY_TAGS, 32'd32);
-        check(replay_tags_256 === 1'b0, "32 tags not selected");
+        check(replay_tags === 9'd32, "32 tags not selected");
         write_register(REPLAY_MPS, 32'd128);
         expect_register(REPLAY_MPS, 32'd128, "REPLAY_MPS does not read back 128");
         mps_128 = replay_mps;

@@ -38,7 +38,7 @@ captured request it answers.
 |---|---|---|
 | `emu_credits_p`, `emu_credits_np`, `emu_credits_cpl` | 3, 8, 3 | credits the endpoint model gives the image |
 | `emu_np_hold` | `no` | `until_dma_done`: the endpoint returns a non-posted credit only after its outstanding DMA reads complete |
-| `replay_tags` | 32 | host tags replay may use (the image allows 32 or 256, the testbench any number) |
+| `replay_tags` | 32 | host tags replay may use, 1 to 256 |
 | `replay_timeout` | 20000 | rule 7 time in `emu_clk` cycles |
 | `replay_mps` | 512 | maximum payload on the link |
 
