@@ -454,6 +454,62 @@ module replay_subsystem_tb;
     end
 `endif
 
+    // Engine side tables against their write ports
+    // Every LUT RAM table of the engine that is written through a registered
+    // port must hold, after each clock edge, what that port last wrote. A
+    // write that lands late or not at all is caught even when no scenario
+    // reads the entry in time for it to matter.
+    reg  [7:0]  side_mirror [0:63];
+    reg  [6:0]  follow_mirror [0:63];
+    reg  [8:0]  request_mirror [0:63];
+    reg  [7:0]  next_mirror [0:127];
+    reg  [12:0] entry_tag_mirror [0:127];
+    reg  [63:0] side_written = 64'd0;
+    reg  [63:0] follow_written = 64'd0;
+    reg  [63:0] request_written = 64'd0;
+    reg  [127:0] next_written = 128'd0;
+    reg  [127:0] entry_tag_written = 128'd0;
+    integer     table_mismatches = 0;
+    integer     table_row;
+
+    always @(posedge core_clk) begin
+        if (replay.side_we) begin
+            side_mirror[replay.side_wa] <= replay.side_wd;
+            side_written[replay.side_wa] <= 1'b1;
+        end
+        if (replay.follow_we) begin
+            follow_mirror[replay.follow_wa] <= replay.follow_wd;
+            follow_written[replay.follow_wa] <= 1'b1;
+        end
+        if (replay.request_we) begin
+            request_mirror[replay.request_wa] <= replay.request_wd;
+            request_written[replay.request_wa] <= 1'b1;
+        end
+        if (replay.next_we) begin
+            next_mirror[replay.next_wa] <= replay.next_wd;
+            next_written[replay.next_wa] <= 1'b1;
+        end
+        if (replay.entry_tag_we) begin
+            entry_tag_mirror[replay.entry_tag_wa] <= replay.entry_tag_wd;
+            entry_tag_written[replay.entry_tag_wa] <= 1'b1;
+        end
+    end
+
+    always @(negedge core_clk) begin
+        for (table_row = 0; table_row < 128; table_row = table_row + 1) begin
+            if (table_row < 64 && side_written[table_row] && replay.side[table_row] !== side_mirror[table_row])
+                table_mismatches = table_mismatches + 1;
+            if (table_row < 64 && follow_written[table_row] && replay.follow[table_row] !== follow_mirror[table_row])
+                table_mismatches = table_mismatches + 1;
+            if (table_row < 64 && request_written[table_row] && replay.request[table_row] !== request_mirror[table_row])
+                table_mismatches = table_mismatches + 1;
+            if (next_written[table_row] && replay.next_entry[table_row] !== next_mirror[table_row])
+                table_mismatches = table_mismatches + 1;
+            if (entry_tag_written[table_row] && replay.entry_tag[table_row] !== entry_tag_mirror[table_row])
+                table_mismatches = table_mismatches + 1;
+        end
+    end
+
     // Link and log activity for the summary
     integer link_resets_seen = 0;
     integer framing_errors_seen = 0;
@@ -666,6 +722,7 @@ module replay_subsystem_tb;
         $fwrite(summary_file, "pulses_matched %0d\n", matched_seen);
         $fwrite(summary_file, "pulses_built %0d\n", built_seen);
         $fwrite(summary_file, "link_resets %0d\n", link_resets_seen);
+        $fwrite(summary_file, "table_mismatches %0d\n", table_mismatches);
         $fwrite(summary_file, "link_framing_errors %0d\n", framing_errors_seen);
         $fwrite(summary_file, "link_credit_errors %0d\n", credit_errors_seen);
         $fwrite(summary_file, "stream_a %0d %0d %0d %0d\n", a_lines, a_beats, a_stream_done, a_file_error);

@@ -241,6 +241,9 @@ def run_checks(out, anchored=True):
                             summary["pulses_matched"][0], summary["pulses_built"][0],
                             summary["log_full_cycles"][0], summary["endpoint_up_tlps"][0],
                             summary["endpoint_down_tlps"][0]))
+    if summary.get("table_mismatches") != ["0"]:
+        problems.append("engine tables: %s cycle-entries differ from what their write ports wrote" %
+                        summary.get("table_mismatches", ["no count"])[0])
     if summary.get("endpoint_errors") != ["0"]:
         problems.append("endpoint model: %s errors (framing %s, credits %s, completions %s), see sim.log" % tuple(
             summary.get(key, ["?"])[0] for key in ("endpoint_errors", "endpoint_framing_errors",
