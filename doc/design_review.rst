@@ -375,6 +375,20 @@ with a test that fails on the image before the fix.
        waits for a record.
      - decoder unit test (count with no record behind it, count followed by
        records that the filter drops); model tests
+   * - C5
+     - Records and an overflow count still queued in the decoder when capture
+       stops. The compressor wrote its end event at once and the decoder's
+       queue was discarded with the overflow count in it, and the model and
+       the RTL stamped an overflow event differently.
+     - serious
+     - The overflow event carries the stamp of the last item lost and goes
+       just before the next stored item or the end event, in the model and
+       the RTL. After a stop the compressor takes the decoder's stream until
+       16 idle boundary cycles or 64 items have passed.
+     - decoder unit test (count pending at stop, filter dropping every later
+       record, two losses in a row), stalled cross-check against the model,
+       compressor unit cases ``stop_drain_30`` and ``stop_drain_100``,
+       top-level case ``overflow_stop``
    * - C3
      - The host preloads the time base under traffic. The Gray copy jumps in
        many bits at once, and with 3 ns of spread between its bits, 2 of about
@@ -419,3 +433,49 @@ with a test that fails on the image before the fix.
        of an active ring or check ignore writes, and starts in one write are
        taken in the order capture A, capture B, check A, check B.
      - top-level case ``region_admission``
+   * - P1
+     - Replay of a scenario in which entries are matched and freed while no
+       posted TLP arrives. The head of the posted list moved only at the next
+       posted arrival, so a slot at the head named an entry that had been
+       freed and loaded again as a later TLP, and the engine judged the next
+       arrival against it: the generated case of seed 3 logged 70
+       ``POSTED_MISSING`` against 37.
+     - serious
+     - The head steps over entries that are no longer pending in every cycle.
+     - replay subsystem testbench, generated cases of seeds 1, 2 and 3
+   * - P2
+     - An emulated read requested only in part while DMA goes on. The one
+       ``READ_PARTIAL`` timer restarted on every completion built from any
+       read, so the partly read buffer held its slot, the scoreboard filled,
+       and posted arrivals were judged against a loader that could not load
+       their entries.
+     - serious
+     - The timer restarts only on completions built from the read it times.
+     - replay subsystem testbench, generated case of seed 1
+   * - P3
+     - The emulator pulses ``emu_rst_n`` and returns its initial credits as
+       soon as it releases it. ``emu_link_rst_n_o`` was already high, and the
+       image's ``emu_clk`` domain left reset three edges later, so credits 1,
+       8 and 3 were counted as 0, 7 and 2.
+     - serious
+     - ``emu_link_rst_n_o`` is held low while the ``emu_clk`` domain is in
+       reset and for 16 cycles and the FIFO flush after it.
+     - top-level case ``replay_reset_emu_rst_n``; emulator link unit test
+   * - P4
+     - Back-to-back host writes replayed at the link's rate. The transmitter
+       chose the next TLP only after its sending flag had dropped, so each TLP
+       took one ``emu_clk`` cycle more than its beats, 0.4 to 2.6 % below the
+       link's rate.
+     - minor
+     - The next TLP is chosen in the cycle of the last beat.
+     - top-level case ``replay_rate``
+   * - P5
+     - ``REPLAY_TAGS`` written with 2: the register took 32 or 256 only, so a
+       case with two host tags could not be set up, and a ``TAG_REUSE`` entry
+       carried the stamp of the new request with the old owner's sequence
+       number.
+     - minor
+     - Any count from 1 to 256 is taken, the free-tag search is masked to
+       it, and the tag owner table keeps the owner's stamp.
+     - mismatch log unit test; scenarios ``timer_waits_for_tag`` and
+       ``pipeline_back_to_back`` in the replay subsystem testbench

@@ -52,6 +52,10 @@ primitive models in `sim/ecp5/` use delays. One thread is fastest: four
 threads ran the same model 1.6 times slower. The time unit is 1 ps in the
 testbench and 1 ns elsewhere, with a 1 ps precision throughout. Builds are
 serialized through a lock file, so cases can be started side by side.
+A netlist build splits the generated functions at 2,000 statements and
+compiles each generated file on its own (`--output-groups 0`) at `-Os`, with
+the run-once code at `-O0`, because functions of 20,000 statements in one
+file took 25 minutes to compile. It also runs on one thread.
 
 For the netlist run, `--netlist` synthesizes `rtl/` with `yosys synth_ecp5
 -nowidelut`, turns the `TRELLIS_IO` cells back into `BB` (`chtype`) and writes
@@ -190,10 +194,12 @@ the script says.
 
 ### Block RAM models (`sim/ecp5/DP16KD.v`, `sim/ecp5/PDPW16KD.v`)
 
-The synthesized image holds 44 `DP16KD` blocks that yosys infers (34 at width
-18, 8 at width 9 and 2 at width 36, all `NOREG`) and 12 `PDPW16KD` blocks
-that `rtl/cdc/async_fifo.v` places for its 512-word FIFOs with `REGMODE`
-`OUTREG`. Yosys has no behaviour for either, so both are modelled here. The
+The synthesized image holds `DP16KD` blocks that yosys infers, all with
+`REGMODE` `NOREG`, and `DP16KD` blocks that `rtl/cdc/async_fifo.v` places
+itself, as 1,024 x 18 with the write on port A and the read through port B's
+output register (`REGMODE_B` `OUTREG`), because yosys's memory library never
+sets the output register. The `PDPW16KD` model is kept for the 36-bit mode,
+which the image no longer uses. Yosys has no behaviour for either primitive, so both are modelled here. The
 models follow the sysMEM chapter of the ECP5 family data sheet and the ECP5
 memory usage guide as far as we could read them through secondary sources,
 and the pin use of the yosys memory library (`brams_map_16kd.v`) and of the
@@ -232,14 +238,15 @@ does not build. One difference between the tools is not settled by these
 models: for a 36-bit `PDPW16KD` read, nextpnr's packer connects DO[17:0] to
 DOB, while the yosys memory library reads the low half from DOA. On the
 device one of the two must return the halves of the 512-word FIFOs' words
-swapped. The netlist simulation cannot show which, so the FIFOs went back to
-the inferred block RAM, which every yosys design uses.
+swapped. The netlist simulation cannot show which, so the FIFOs place
+1,024 x 18 blocks and never use the 36-bit mode.
 
 `sh tb/unit/ecp5_models/run.sh [build folder]` checks the models. It lints
 them, synthesizes `tb/unit/ecp5_models/memory_styles.v` (the header history,
 a 2,048-word `record_fifo`, a register copy and `async_fifo` at 512 and 256
 words, which give every configuration above) and stops unless the netlist
-contains `DP16KD` at widths 9, 18 and 36 and `PDPW16KD` with `OUTREG`.
+contains `DP16KD` at widths 9, 18 and 36 and exactly three `DP16KD` with
+`REGMODE_B` `OUTREG`.
 `primitive_tb.v` (Icarus) then runs 38 directed checks of the table above,
 among them the exact latency with and without `OUTREG`, and
 `memory_styles_tb.v` (Verilator) runs the netlist against the same RTL for
@@ -441,6 +448,9 @@ the image took the credit of that first cycle.
 | `replay_reset_core` | the core domain reset alone in mid-replay, a credit in the first `emu_clk` cycle after the link reset, and a second run |
 | `replay_reset_emu` | the `emu_clk` domain reset alone by `TEST_RESET` bit 4 in mid-replay, the same first-cycle credit, and a second run |
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |
+| `overflow_stop` | a record FIFO overflow forced just before capture stop: the overflow event reaches ring A before its end event |
+| `replay_rate` | full length: 4,200 back-to-back host writes of 64, 256 and 512 bytes replayed at the emulator link's rate while both taps capture at wire rate into two other regions; the link rate by segment at the pins, and both rings against the model |
+| `replay_rate_short` | the same with 300 writes in three segments |
 
 ## Status against the image
 
