@@ -13,10 +13,11 @@ the endpoint's DMA reads from the captured completions and logs every
 deviation for the host to read over SPI.
 
 The capture path is complete and met every clock on two seeds before replay
-was added. Replay is built at full size and wired in, and 17 of its 21
-directed scenarios pass, but the image with replay does not yet fit the
-device at its clock rates. The status below gives each figure with its
-commit.
+was added. Replay is built at full size, wired in and passes 21 of its 22
+directed scenarios and the generated producer-consumer cases, and the whole
+image with replay now fits the device (74 % of the LUT4 sites), but it does
+not yet meet core_clk and no seed with replay has finished routing. The status
+below gives each figure with its commit.
 
 | Document | Content |
 |---|---|
@@ -43,14 +44,20 @@ from Debian's packages and then runs the test command:
 make test
 ```
 
-`make test` runs, in order: a Verilator lint of the whole image, the model's
-unit tests, the crossing check's unit tests, every unit testbench (receiver,
-decoder, SPI, compressor, ring manager and ECC, decompressor, dual-clock FIFO,
-emulator link with the endpoint model, mismatch log, and the replay tools),
-the top-level smoke case and one replay case from ring images, synthesis and
-packing of the whole image, the pin check, and the planted faults of
-`tests/mutants.tsv`. It ends with a line `N passed, N failed` that counts
-these steps.
+`make test` runs a Verilator lint and an Icarus elaboration of the whole
+image, the model's unit tests, the crossing check's unit tests, every unit
+testbench (receiver, decoder, SPI, compressor, ring manager and ECC,
+decompressor, dual-clock FIFO, emulator link with the endpoint model, mismatch
+log, and the replay tools), the top-level smoke case and one replay case from
+ring images, synthesis and packing of the whole image, the pin check, and the
+planted faults of `tests/mutants.tsv`. The steps run side by side, as many at
+once as the machine has cores (`CI_JOBS=N` sets another number), and packing
+waits for synthesis. The unit testbenches and the planted faults also run
+their own checks side by side. Each step writes its log to
+`build/ci/<step>.log` and prints its verdict and time when it ends. A step
+that fails, cannot run or runs longer than `CI_STEP_LIMIT` seconds (3,600 by
+default) fails the run, which ends with a table of the steps and a line
+`N passed, N failed` that counts them.
 
 | Command | What it does |
 |---|---|
@@ -58,9 +65,13 @@ these steps.
 | `make ooc` | every unit alone, out of context, a third faster than its clock |
 | `make pnr` | the full image placed and routed on seeds 2 (committed), 1, 3 and 4 side by side, each checked for timing and crossings |
 | `make release` | `pnr`, the full-length testbench case and the netlist, four-state and coverage runs |
+| `make unit-test JOBS=4` | every unit testbench, four at a time |
+| `make mutants JOBS=4` | the planted faults, four checks at a time |
+| `python3 tb/run_top.py replay_rate` | replay at the emulator link's rate while both taps capture at wire rate (about 20 minutes) |
 | `python3 tb/run_top.py --list` | the top-level cases |
 | `python3 tb/unit/replay/run.py all --stall-hold` | every replay scenario against the replay modules alone |
 | `python3 tb/unit/replay/run.py --random 1 --stall-hold` | the generated producer-consumer case of about 20,000 TLPs |
+| `python3 flow/area_by_register.py NETLIST.json MODULE` | the LUT4s of a synthesized netlist shared among the registers they feed |
 | `PYTHONPATH=model python3 -m tracemodel ratios` | compression ratios from the bit-exact model |
 
 `build/` holds every output and is not committed. A flow stage is redone only
@@ -68,210 +79,221 @@ when the content of its inputs changes.
 
 ## Status
 
+The release figures come from a clean checkout of commit `696142e`
+(`runs/2026-12-22-release-696142e.md`). Later commits change the testbenches,
+the planted faults' checks, the flow's router and the documents, not `rtl/`.
+
 ### What is met
 
 | Target | Figure | From |
 |---|---|---|
-| Bit-exact round trip of every traffic mix in the model, errors included | 5 mixes, 104 model tests pass | `make model-test`, commit `d01f977` |
-| RTL compressor and decompressor against the model's ring images and streams | 25 and 29 cases, word for word and beat for beat, with 12 assertions on the decompressor's registered precomputations | unit testbenches, commit `d01f977` |
+| Bit-exact round trip of every traffic mix in the model, errors included | 5 mixes, 110 model tests pass | `make model-test`, commit `696142e` |
+| RTL compressor and decompressor against the model's ring images and streams | 27 and 29 cases, word for word and beat for beat, with 14 assertions on the decompressor's registered precomputations | unit testbenches, commit `696142e` |
 | Replay protocol model-checked | both Murphi models finish, 2,400 and 672,216 states, 84 s in all, 13 planted faults caught | `make model`, `runs/2026-12-21-murphi.md` |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions at tap bursts | `doc/spec_model.rst` |
 | Pin plan on the frozen package and banks | 162 port bits on 174 balls, every port with its standard | `make pins` |
 | Capture rate | back-to-back minimum TLPs on both links at once, one header every 5 core cycles | unit tests and the top-level smoke case |
+| Every loss reaches its ring | an overflow count pending at capture stop, or followed only by records the filter drops, is in the ring before its end event, with the same stamp in the model and the RTL | decoder and compressor unit tests, top-level case `overflow_stop`, commit `baafa7a` |
 | Lock after a clock returns | at most 2.99 us against 10 us (every delay at 127 steps) | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
-| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples | `make four-state`, clean checkout of `d01f977` |
-| Top-level testbench | 28 cases pass, covering review findings R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and three replay cases | `tb/README.md`, clean checkout of `d01f977`, and commit `0e8377e` for the replay and first-cycle cases |
-| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 46.5 ms simulated, both rings match the traffic and the checker CRCs match the model | `python3 tb/run_top.py release`, clean checkout of `d01f977` |
-| Planted faults caught | 6 of 6, one in the constraints, three in the emulator link and the mismatch log | `make mutants` in `make test`, clean clone of `0e8377e` |
-| Every clock crossing listed and within its routed bound | 1,061 crossings, every one on a row, on the capture image of `6b3ef3e`; the replay rows are not yet shown routed | `runs/2026-12-21-crossing-check.md` |
-| Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `d01f977` |
-| Replay scenarios against the replay modules | 17 of 21 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each of the eight Murphi counterexample traces and for R5, R7, R9 to R11, R16, R19 and R20 | `python3 tb/unit/replay/run.py all`, commit `0e8377e` |
+| Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md` |
+| Replay scenarios against the replay modules | 21 of 22 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, commit `696142e` (seed 3 on `f823277`) |
+| Top-level testbench | 50 cases of `make coverage` run, 47 pass: R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below; `emu_reset` failed on its old count of link reset pulses and passes with the count of commit `8a04a3f` (run on the RTL of `696142e`) | `make coverage`, clean checkout of `696142e`; `tb/README.md` |
+| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 24 of 26 replay cases pass (`replay_case5_link_reset` and `replay_r8_dropped_reads` fail, known issues 3 and 9); outcomes in `tb/README.md` | `make coverage`, clean checkout of `696142e` |
+| Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e` |
+| Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clone of `4881e8f` |
+| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean checkout of `696142e` |
+| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 46.5 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean checkout of `696142e` |
+| Smoke case on the synthesized netlist with replay | *pending* | `make netlist-smoke`, clean checkout of `696142e` |
+| Line coverage of `rtl/` by the top-level testbench, target 90 % | 93.8 % (6,041 of 6,441 lines over 50 cases), replay engine 89.5 %, read side 92.2 % | `make coverage`, clean checkout of `696142e` |
+| Every clock crossing listed and within its routed bound | 1,061 crossings, every one on a row, on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver; the image with replay has no routed netlist yet | `runs/2026-12-21-crossing-check.md` |
 
 ### Timing
 
 Each unit alone, out of context, seed 1, at a clock a third above its own
-(`python3 flow/ooc.py --all`, clean checkout of commit `d01f977`). The LUT4
-column counts nextpnr's TRELLIS_COMB cells, which include carry halves and
-LUT RAM.
+(`python3 flow/ooc.py --all`, clean checkout of commit `696142e`). The LUT4 column counts nextpnr's TRELLIS_COMB
+cells, which include carry halves and LUT RAM.
 
 | Unit | Clock | Target MHz | Achieved MHz | LUT4 | FF | DP16KD |
 |---|---|---|---|---|---|---|
-| receiver logic | sclk | 200.0 | 201.4 | 1,708 | 2,240 | 2 |
-| receiver logic | core_clk | 133.3 | 177.9 | | | |
-| capture decoder | core_clk | 133.3 | 142.7 | 4,906 | 10,393 | 5 |
-| header compressor | core_clk | 133.3 | 153.5 | 5,662 | 4,354 | 9 |
-| ring manager | sram_clk | 200.0 | 179.0 (miss) | 2,587 | 3,059 | 8 |
-| ring manager | core_clk | 133.3 | 169.7 | | | |
-| decompressor | core_clk | 133.3 | 132.8 (miss by 0.4 %) | 4,294 | 1,942 | 8 |
+| receiver logic | sclk | 200.0 | 214.2 | 1,708 | 2,240 | 2 |
+| receiver logic | core_clk | 133.3 | 180.0 | | | |
+| capture decoder | core_clk | 133.3 | 136.6 | 5,042 | 10,442 | 5 |
+| header compressor | core_clk | 133.3 | 145.1 | 5,671 | 4,365 | 9 |
+| ring manager | sram_clk | 200.0 | 203.9 | 2,589 | 2,943 | 12 |
+| ring manager | core_clk | 133.3 | 173.5 | | | |
+| decompressor | core_clk | 133.3 | 141.4 | 4,252 | 2,004 | 8 |
 | ring checker | core_clk | 133.3 | 154.2 | 610 | 388 | 0 |
 | register file | core_clk | 133.3 | 191.7 | 3,554 | 948 | 0 |
 | SPI slave | core_clk | 133.3 | 257.3 | 162 | 151 | 0 |
-| emulator link (without its pins) | core_clk | 133.3 | 187.7 | 2,292 | 1,418 | 4 |
-| emulator link (without its pins) | emu_clk | 66.7 | 93.4 | | | |
-| mismatch log and block 10 | core_clk | 133.3 | 176.3 | 1,035 | 935 | 6 |
-| replay read side | core_clk | 133.3 | 135.5 | 10,463 | 4,782 | 42 |
-| replay engine with its read side | core_clk | 133.3 | 79.3 (miss) | 36,463 | 11,796 | 64 |
+| emulator link (without its pins) | core_clk | 133.3 | 178.9 | 2,302 | 1,445 | 4 |
+| emulator link (without its pins) | emu_clk | 66.7 | 95.9 | | | |
+| mismatch log and block 10 | core_clk | 133.3 | 177.2 | 1,050 | 943 | 6 |
+| replay read side | core_clk | 133.3 | 146.5 | 7,103 | 4,187 | 44 |
+| replay engine with its read side | core_clk | 133.3 | 113.3 (miss) | 18,233 | 9,068 | 83 |
+
+On commit `d01f977` the engine with its read side took 36,463 LUT4 and
+reached 79.3 MHz, the read side alone 10,463 LUT4 and 135.5 MHz, the ring
+manager 179.0 MHz on sram_clk and the decompressor 132.8 MHz.
+
+The whole image with replay fits: on commit `696142e` nextpnr packs it into
+62,259 TRELLIS_COMB cells (74 % of 83,640), 54,793 flip-flops and 153 of the
+208 DP16KD, against 80,000 and 95 % on `d01f977`. It does not meet its
+clocks, and no seed finishes routing. After placement nextpnr estimates
+core_clk at 46.9 to 55.4 MHz, sram_clk at 101.2 to 111.2 MHz and the link
+clocks at 91.4 to 162.4 MHz on seeds 2, 1, 3 and 4, and router2 stays at 17,000
+to 22,000 overused wires (the default router, on `6c331e5`, at 90,000 to
+224,000 arcs), so the runs were stopped (`runs/2026-12-22-pnr-replay-router2.md`).
 
 The last full image that met every clock is the capture image without
 replay: commit `a9f9c8c`, seeds 2 and 4 met every clock and hold and packed
 (`runs/2026-12-21-pnr-fifth-four-seeds.md`; core_clk 109.5, sram_clk 171.6,
-link A sclk 182.2, link B sclk 180.6, emu_clk 172.1 MHz on seed 2). With
-replay the image does not fit. On commit `0e8377e` it is 0.8 % over the LUT4
-capacity after packing (known issue 1). On commit `d01f977`, seeds 2, 1, 3 and 4 all
-stopped at the 50-minute limit while still routing, with 95 % of the LUT4
-sites used and core_clk estimated at 40 to 43 MHz after placement
-(`runs/2026-12-21-pnr-replay-four-seeds.md`).
+link A sclk 182.2, link B sclk 180.6, emu_clk 172.1 MHz on seed 2).
 
 ## Known issues
 
 Each entry says what is missing or unmet and why. Entries marked *assumed*
 rest on figures that are not measured.
 
-**Replay**
+**Replay and the whole image**
 
-1. The image with replay does not fit the device at its clocks. The replay
-   engine and its read side take 36,463 LUT4 and reach 79.3 MHz out of
-   context, against the owner's estimate of 14,500 LUTs and a target of 133.3
-   MHz, and the whole image fills 96 % of the LUT4 sites. Most of the area is
-   in flip-flop arrays of 128 and 256 entries written at a random index from
-   up to six places in one cycle, and the critical path runs from a table
-   lookup straight into the tag allocation. The fix is a registered write
-   port per table and registered lookups ahead of every decision
-   (`runs/2026-12-21-pnr-replay-trial.md`). On commit `d01f977` no seed of
-   four finished routing (`runs/2026-12-21-pnr-replay-four-seeds.md`), so no
-   clock is met with replay and no bitstream with replay exists. The engine
-   fixes of `0e8377e` added LUT RAM, and on that commit `make pack` reports
-   84,320 TRELLIS_COMB cells against the device's 83,640 (82,028 LUT4 before
-   packing, 7,872 of them LUT RAM), so the landed image is 0.8 % over the
-   LUT4 capacity and cannot be placed at all. `make pack` does not check
-   capacity and passes; `make pnr` would fail.
-2. Four directed replay scenarios fail in the subsystem testbench (commit
-   `0e8377e`): `r8_dropped_reads` (the late read gets Unsupported Request
-   instead of `READ_LATE`, because its captured read is not loaded within the
-   hold timeout), `case5_link_reset` (the testbench's host never sees the
-   running status around the core reset), and `timer_waits_for_tag` and
-   `pipeline_back_to_back` (issue 4). The generated case (seed 1, 20,022 TLPs
-   with deviations of every class) runs to its end without a hang, but its
-   log holds 40 `POSTED_MISSING` and 40 `POSTED_UNEXPECTED` entries against 35
-   expected and one unexpected `POSTED_TIMEOUT`, and the ordering checker
-   reports 2,632 rule 2 failures, the first a host write issued before a
-   delayed endpoint read captured ahead of it. The cause is not found.
-3. At the top level the three replay cases pass on commit `0e8377e`:
-   `replay_capture` (rings from a capture through the tap models),
-   `replay_images` and `replay_images_span` (rings from the bit-exact model's
-   images). The other scenarios, the generated case and the review findings
-   run only against the replay modules, without the capture path and SPI.
-4. `REPLAY_TAGS` takes 32 or 256 only, so the scenarios written for two host
-   tags (`timer_waits_for_tag`, `pipeline_back_to_back`) cannot set up their
-   case through the registers and fail on the read-back.
+1. The image with replay does not meet its clocks, and no seed with replay
+   has finished routing, so no routed crossing check, no bitstream and no
+   sign-off with replay exist. Three attempts have been made: the first
+   engine (36,463 LUT4 with its read side, 79.3 MHz out of context, the
+   image at 95 % and unroutable); one registered write port per table,
+   registered lookups and the side tables in LUT RAM and block RAM (17,925
+   LUT4, 116.9 MHz, the image at 74 %); and nextpnr's router2 in place of the
+   default router. The engine is still 12 % slower than its out-of-context
+   target of 133.3 MHz, with paths of 8.6 to 8.8 ns that are 6.2 to 6.7 ns
+   routing, from the sequencer's state decode into the wide compare registers
+   and from the arrival path into the `arrival_header` LUT RAM write enable,
+   and at 74 % fill the capture clocks lose their margin as well. What limits
+   it is the engine's single sequencer over many tables, each decision
+   spread over several of them; the three-stage keyed pipeline of the
+   replay chapter would shorten those paths.
+2. Replay uses 92 block RAMs on commit `f823277` (engine 38, read side 44,
+   emulator link 4, mismatch log 6), and the wider tag owner table of
+   `696142e` adds one, against the owner's estimate of 62, because small
+   tables each take a whole DP16KD and the read side's slot fields are 196
+   bits wide. The image has 152 of 208 on `6c331e5`.
+3. `r8_dropped_reads` fails in the subsystem testbench and at the top level.
+   Its late read is sent before its captured read can load: the read list
+   holds eight of the twenty dropped 4 KB reads, which time out one after
+   another, and the hold rule then gives the read Unsupported Request. The
+   scenario `r8_late_read_after_timeout` sends the same read after its
+   captured read timed out and gets `READ_LATE`. The read list is loaded by
+   the loader's own pass over both rings, not ahead of the scoreboard window
+   as review finding R11 asked, which is the cause; the replay chapter states
+   this.
+4. An endpoint completion that arrives on the host tag of a request without
+   a loaded captured completion waits in its staging buffer until the loader
+   adds one, and is never logged if none comes (seen with `tag_chain`, whose
+   endpoint drops that completion for this reason). A completion pairs with
+   the oldest open host request with its captured tag, so a lost captured
+   completion makes the next request with that tag take the wrong one.
 5. The engine and the read side each run their tables from one sequencer
    instead of the three-stage keyed pipeline of the replay chapter, so an
-   operation waits for the one before it, about three cycles per compared
-   DW. The chapter's Internal interfaces section lists their other
-   departures: host requests go out without ECRC, a header-only write goes
-   out with a zero payload, endpoint completions pair by captured tag only,
-   rule 7 timers start later than the rule allows, reads are matched by DW
-   and not by byte, one shared `READ_PARTIAL` timer, `REPLAY_COMPARE` is not
-   applied to `READ_MISMATCH`, and a few stalls that only a gap restart clears.
-6. The read list is loaded by the loader's own pass over both rings, not
-   ahead of the scoreboard window as review finding R11 asked, so an early
-   read is held until the loader reaches it. The replay chapter states this.
-7. Not run: the full-length case of replay at the emulator link's rate while
-   both tap links capture at the worst-case rate, and the replay rate figure.
-   No planted fault is drawn in the engine or its read side yet, because no
-   engine check passed when the rows were drawn.
+   operation waits for the one before it. The chapter's Internal interfaces
+   section lists their other departures: host requests go out without ECRC,
+   a header-only write goes out with a zero payload, rule 7 timers start later
+   than the rule allows, reads are matched by DW and not by byte, one
+   `READ_PARTIAL` timer serves the oldest matched read, `REPLAY_COMPARE` is
+   not applied to `READ_MISMATCH`, loading waits 256 cycles after a gap
+   flush, and a few stalls that only a gap restart clears.
+6. The posted window opens when the loader has waited 32 cycles on a full
+   target, and an arrival is then judged against the entries loaded so far.
+   A faithful TLP whose entry cannot load yet is logged as
+   `POSTED_UNEXPECTED` and later as `POSTED_TIMEOUT`. A late claim of
+   retired completions works only on a read-list slot retired by timeout and
+   not yet reused.
+7. The engine's list head steps over retired entries two to three cycles a
+   slot, and an entry freed at the head is reloaded only after a loader
+   operation of several cycles. Nothing forbids the reload from coming first.
+   The read side's reports reach the engine through two 16-entry FIFOs with
+   no backpressure, and no overflow was seen. Both rest on timing that no
+   check proves.
 8. `LINK_FRAMING` and `LINK_CREDIT` entries and the log entry of an
    Unsupported Request carry a zero stamp and sequence number.
-9. The replay checker's `--time-anchor` option maps a retirement to the next
-   link TLP, so it reports false rule 2 failures; it is off by default.
-10. `rtl/cdc/async_packet_fifo.v` repeats the handshake of
-    `rtl/cdc/async_fifo.v` with a commit and abort added, so a fix to one
-    must be copied to the other.
-11. Replay uses 90 block RAMs against the estimate of 62, because small
-    tables each take a whole DP16KD. The image has 146 of 208.
+9. `replay_case5_link_reset` fails at the top level: the core reset lands
+   about 1 us after the run bit is set, before the host's first status read,
+   so the host sequence reports that replay never ran. Every other check of
+   the case passes; the subsystem testbench's host handles this case.
+10. The replay rate case replays host posted writes only, with three posted
+    credits; reads, completions and the direction from the emulator carry
+    no load, and it runs on the RTL, not on the netlist.
 
 **Timing**
 
-12. Out of context the ring manager reaches 179.0 MHz on sram_clk against
-    200, and the decompressor 132.8 MHz against 133.3. Both are limited by a
-    block RAM's clock-to-output delay (4.26 ns) into fabric logic: the read
-    path of the dual-clock FIFO no longer maps its output register into the
-    DP16KD (`REGMODE OUTREG`) since commit `e348c4b`, which the block RAM
-    model test (`tb/unit/ecp5_models/run.sh`, run by `make netlist-smoke`)
-    now reports as a failure.
-13. Seeds that do not route: seed 1 of the first four-seed run and seed 2 of
-    the second stopped with over 16,000 and 159,000 overused wires.
-    `flow/pnr.sh` stops nextpnr after 50 minutes.
-14. The crossing check's delays use the largest delay of each cell type on
+11. The crossing check's delays use the largest delay of each cell type on
     the report's critical paths, not each cell's own arc, so a figure is an
     estimate that is high for most paths but not a proven bound.
-15. No routed image with replay exists, so the crossing check has not run on
-    the current RTL. The emulator link's rows (C31 to C39) were shown only on
-    an out-of-context route of the link, and three crossings added in this
-    change have no row yet: the ring manager's written-burst count and void
-    decision, and each receiver's record FIFO overrun flag. The check will
-    report them as unlisted until they get rows.
-16. The interface budgets (`doc/io_budgets.rst`) were not compared with the
+12. The interface budgets (`doc/io_budgets.rst`) were not compared with the
     routed pin delays, and the placer was not shown to put the SRAM near-pin
-    transport stages by their pins.
+    transport stages by their pins. The image has no floorplan constraints;
+    the placer decides where each unit goes.
+13. Out of context the ring manager reaches 203.7 to 203.9 MHz on sram_clk
+    and the decompressor 134.5 to 141.5 MHz on seeds 1 to 3 (commit
+    `3a7b303`), so their margins are thin. The ring manager now takes 12 DP16KD, because its writer FIFOs
+    place their block RAMs themselves to get the output register, which
+    yosys's memory mapping never sets.
+14. The crossing row C42 (written-burst counts) relies on the SRAM domain
+    reset lasting at least three `sram_clk` cycles, which `reset_sync`
+    guarantees; the ring manager's unit testbench drives one-cycle resets,
+    where the counts can change after `sram_down` rises.
 
 **Interfaces and board** (*assumed* figures)
 
-17. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
+15. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
     default delays the trace-link margin is 108 ps each side, and a pair more
     than 275 ps late cannot be fully corrected by its delay line.
-18. Bank 7 has only eight true A/B pairs, so four LVDS inputs
+16. Bank 7 has only eight true A/B pairs, so four LVDS inputs
     (`rxb_clk_i`, `rxa_data_i[0]`, `rxa_data_i[2]`, `rxb_data_i[3]`) are on
     C/D pairs, which nextpnr accepts with 100-ohm termination. The boot flash
     on bank 8 must run at 2.5 V. Trellis cannot set the drive strength of
     2.5 V outputs, which keep the default.
-19. The number of words lost at a clock stop (10, or 9 when words start on
+17. The number of words lost at a clock stop (10, or 9 when words start on
     falling edges at offset 3) comes from the simulation models of the I/O
-    primitives, not from a device.
+    primitives, not from a device. The DP16KD output register used by the
+    FIFOs follows the project's model of the primitive, with no board.
 
 **Capture**
 
-20. An overflow count is sent by the RTL ahead of the next stored entry, and
-    by the model with the next stored record, so their stamps differ and a
-    later loss gives a second event. An overflow event still queued behind
-    records when capture stops is discarded with them, so that loss reaches
-    only the decoder's counter and not the ring.
-21. A second reset of the SRAM domain before the void writes of the first
+18. A second reset of the SRAM domain before the void writes of the first
     have finished drops the remaining void writes. A host access right after
     an SRAM reset waits about 240 cycles.
-22. Per record a ring is never longer than the tap link, but block headers
+19. Per record a ring is never longer than the tap link, but block headers
     add 16 bytes in 8,176, so a stream of worst-case 4 KB literal records
     takes 0.17 % more than the link.
-23. A host SRAM access waits while the ring checkers read (up to 1,468 core
+20. A host SRAM access waits while the ring checkers read (up to 1,468 core
     cycles in the ring manager's unit test).
-24. The filter's shadow term set stays in flip-flops (4,096 per decoder),
+21. The filter's shadow term set stays in flip-flops (4,096 per decoder),
     because a block-RAM copy would break the commit rule.
-25. The decoder's register port relies on the top level, which clears the
+22. The decoder's register port relies on the top level, which clears the
     bus strobes as soon as the core reset asserts.
+23. A capture stop that comes while the ring is stalled for good never
+    completes. The stamp of a lost receiver, filter or gap event is not in
+    the model, so no test checks it.
 
 **Verification**
 
-26. The eye scan case checks taps 0 to 65 only, because beyond one bit of
+24. The eye scan case checks taps 0 to 65 only, because beyond one bit of
     delay the DELAYF model under Verilator lets every data pair pass again;
     the Icarus unit test covers all 128 taps.
-27. No top-level case times a host SRAM access into the first cycle of the
+25. No top-level case times a host SRAM access into the first cycle of the
     host port after an SRAM reset. A frame whose chip select falls in the last
     core cycle in reset is carried out, as the crossings chapter states.
-28. The planted fault in the block RAM model test (`styles_broken`) passes,
-    because no memory of the image uses the output register (issue 12).
-29. Line coverage of `rtl/` by the top-level testbench is 85.3 % (5,270 of
-    6,175 lines) against the target of 90 % (`make coverage`, 21 cases, clean
-    checkout of `d01f977`). The replay engine and its read side are 70 %
-    covered, because only three replay cases reach them at the top level; the
-    replay subsystem testbench is not counted.
-30. The smoke case on the synthesized netlist has not run with replay in the
-    image. On a clean checkout of `d01f977` the Verilator build of the
-    netlist had not finished after an hour, when this change was committed. It passed (36 of 36 checks) on a netlist of the capture image with
-    the four-state fix, before replay was wired in. The block RAM model test
-    that `make netlist-smoke` runs first fails (issue 12).
-31. `make test` took 47 minutes on a clean clone of `0e8377e` (9 steps
-    passed) on a machine running other simulations, against the twenty
-    minutes that CI aims at. The planted faults took 755 s, the unit
-    testbenches 773 s, synthesis 560 s and the two top-level cases 514 s;
-    synthesis grew with the replay engine.
+26. The smoke case on the synthesized netlist takes about an hour with replay
+    in the image (yosys 653 s, Verilator 786 s, simulation 2,698 s on
+    `d4dfb62`). Four simulation threads ran it about half as fast as one.
+27. `make test` took 20.5 and 25.3 minutes (1,227 and 1,516 s) on clean
+    clones of `d4dfb62` with two jobs on a shared machine, against 57.5
+    minutes in sequence. On a clean clone of `4881e8f` with an empty HOME and
+    six jobs it took 21.5 minutes (1,291 s, 9 steps passed), bounded by the
+    planted faults (1,291 s), of which the four replay rows take about five
+    minutes each.
+28. The engine's side-table check in the replay subsystem testbench compares
+    each LUT RAM table with what its write port wrote, which is a check of
+    the implementation and not of the replay chapter. It was added because
+    no scenario otherwise showed a write enable fault on a table that only a
+    lost captured completion uses.

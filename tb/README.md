@@ -454,79 +454,72 @@ the image took the credit of that first cycle.
 
 ## Status against the image
 
-The cases below were run from a clean checkout of commit `d01f977` with
-`python3 tb/run_top.py --coverage <case>`, five at a time on a 15-core
-machine that was also placing and routing, so a case run alone takes less
-wall time than given. The cases marked with commit `0e8377e` were run on that
-commit without coverage, after the replay engine fixes.
+The cases below were run from a clean checkout of commit `696142e` by `make
+coverage JOBS=5` (`python3 tb/run_top.py --coverage <case>`, five at a time)
+on a 15-core machine that was also placing and routing and running the other
+release cases, so a case run alone takes less wall time than given. 47 of
+the 50 pass.
 
-| Case | Outcome | Simulated | Wall | Checks | Commit |
-|---|---|---|---|---|---|
-| `smoke` | passes | 19.9 ms | 431 s | 41 | `d01f977` |
-| `r1_doorbells` | passes | 23.3 ms | 502 s | 33 | `d01f977` |
-| `r2_clockstop` | passes | 63.4 ms | 1,385 s | 34 | `d01f977` |
-| `r3_crc` | passes | 68.0 ms | 1,484 s | 33 | `d01f977` |
-| `r4_tapreset` | passes | 26.7 ms | 548 s | 33 | `d01f977` |
-| `r6_sram_reset` | passes | 55.1 ms | 1,364 s | 29 | `d01f977` |
-| `r6_pll_loss` | passes | 52.4 ms | 1,126 s | 31 | `d01f977` |
-| `r12_blocks` | passes | 72.2 ms | 1,747 s | 33 | `d01f977` |
-| `r15_rx_reset` | passes | 48.1 ms | 1,138 s | 37 | `d01f977` |
-| `r17_filter` | passes | 21.6 ms | 689 s | 19 | `d01f977` |
-| `r18_time_wrap` | passes | 63.8 ms | 1,418 s | 29 | `d01f977` |
-| `core_reset` | passes | 60.6 ms | 1,178 s | 33 | `d01f977` |
-| `emu_reset` | passes | 48.3 ms | 886 s | 30 | `d01f977` |
-| `ecc` | passes | 41.6 ms | 759 s | 31 | `d01f977` |
-| `eye_scan` | passes | 1.9 ms | 101 s | 39 | `d01f977` |
-| `region_admission` | passes | 0.38 ms | 16 s | 5 | `d01f977` |
-| `sram_dead` | passes | 0.68 ms | 26 s | 15 | `d01f977` |
-| `invalid_code` | passes | 43.2 ms | 793 s | 35 | `d01f977` |
-| `release` | passes | 46.5 ms | 1,843 s | | `d01f977`, without coverage |
-| `xcheck` (Icarus) | passes | | 950 s | | `d01f977`, without coverage |
-| `replay_images_span` | passes | 0.34 ms | 15 s | 13 | `d01f977` and `0e8377e` |
-| `replay_capture` | fails on `d01f977` (endpoint DMA read never answered), passes on `0e8377e` | 0.31 ms | 7 s | 12 | `0e8377e` |
-| `replay_images` | fails on `d01f977` (early endpoint write), passes on `0e8377e` | 0.33 ms | 16 s | 13 | `0e8377e` |
-| `first_cycle_core` | passes | 0.06 ms | 2 s | 7 | `0e8377e` |
-| `first_cycle_rx` | passes | 2.4 ms | 51 s | 30 | `0e8377e` |
-| `first_cycle_sram` | passes | 48.0 ms | 747 s | 31 | `0e8377e` |
-| `first_cycle_emu` | passes | 0.06 ms | 2 s | 7 | `0e8377e` |
-| `sram_host_reset` | passes | 0.12 ms | 4 s | 5 | `0e8377e` |
-| `replay_case2_span_start` | passes | 0.26 ms | 11 s | 13 | `d4dfb62` |
-| `replay_case3_partial_read` | passes | 0.39 ms | 9 s | 12 | `d4dfb62` |
-| `replay_case3_split_read_doorbell` | passes | 0.31 ms | 7 s | 12 | `d4dfb62` |
-| `replay_case4_dropped_msi_tie` | fails: rule 2 of `check_order.py` (below) | 0.34 ms | 7 s | 12 | `d4dfb62` |
-| `replay_case4_extra_msi` | passes | 0.34 ms | 9 s | 12 | `d4dfb62` |
-| `replay_case5_link_reset` | fails: the host never sees replay running (below) | 0.49 ms | 10 s | 13 | `d4dfb62` |
-| `replay_case6_tag_recycle` | fails: rule 2 of `check_order.py` (below) | 22.0 ms | 470 s | 12 | `d4dfb62` |
-| `replay_completion_gate` | passes | 0.31 ms | 9 s | 12 | `d4dfb62` |
-| `replay_pipeline_back_to_back` | passes, with 32 host tags | 0.31 ms | 10 s | 12 | `d4dfb62` |
-| `replay_pipeline_store_refill` | passes | 0.31 ms | 11 s | 12 | `d4dfb62` |
-| `replay_posted_passes_blocked_read` | passes | 0.31 ms | 10 s | 12 | `d4dfb62` |
-| `replay_r10_retagged_reads` | passes | 0.74 ms | 24 s | 12 | `d4dfb62` |
-| `replay_r11_read_early` | passes | 0.40 ms | 8 s | 12 | `d4dfb62` |
-| `replay_r20_log_full` | passes | 23.1 ms | 347 s | 12 | `d4dfb62` |
-| `replay_r5_emu_clock_stop` | passes | 1.34 ms | 21 s | 12 | `d4dfb62` |
-| `replay_r8_dropped_reads` | fails: `READ_UNSUPPORTED` in place of `READ_LATE` (below) | 1.50 ms | 24 s | 12 | `d4dfb62` |
-| `replay_r9_reverse_split` | passes | 0.31 ms | 7 s | 12 | `d4dfb62` |
-| `replay_reread_ownership` | passes | 0.31 ms | 5 s | 12 | `d4dfb62` |
-| `replay_timer_waits_for_tag` | fails: no `TAG_REUSE` with 32 host tags (below) | 0.38 ms | 9 s | 12 | `d4dfb62` |
-| `replay_reset_core` | passes | 0.56 ms | 11 s | 21 | `d4dfb62` |
-| `replay_reset_emu` | passes | 0.61 ms | 9 s | 22 | `d4dfb62` |
-| `replay_reset_emu_rst_n` | passes (failed on `d4dfb62`: credits lost after `emu_rst_n`, below) | 0.61 ms | 10 s | 22 | this change |
+| Case | Outcome | Simulated | Wall | Checks |
+|---|---|---|---|---|
+| `smoke` | passes | 19.9 ms | 405 s | 41 |
+| `r1_doorbells` | passes | 23.3 ms | 472 s | 33 |
+| `r4_tapreset` | passes | 26.7 ms | 504 s | 33 |
+| `r2_clockstop` | passes | 63.4 ms | 1,324 s | 34 |
+| `r3_crc` | passes | 68.0 ms | 1,395 s | 33 |
+| `r6_pll_loss` | passes | 52.4 ms | 1,097 s | 31 |
+| `r6_sram_reset` | passes | 55.1 ms | 1,170 s | 29 |
+| `r17_filter` | passes | 21.6 ms | 580 s | 19 |
+| `r12_blocks` | passes | 72.2 ms | 1,592 s | 33 |
+| `r15_rx_reset` | passes | 48.1 ms | 1,085 s | 37 |
+| `r18_time_wrap` | passes | 63.8 ms | 1,283 s | 29 |
+| `sram_dead` | passes | 675.1 us | 27 s | 15 |
+| `ecc` | passes | 41.6 ms | 724 s | 31 |
+| `region_admission` | passes | 384.4 us | 13 s | 5 |
+| `core_reset` | passes | 60.6 ms | 1,188 s | 33 |
+| `sram_host_reset` | passes | 122.9 us | 5 s | 5 |
+| `first_cycle_core` | passes | 57.5 us | 3 s | 7 |
+| `first_cycle_emu` | passes | 60.9 us | 3 s | 7 |
+| `emu_reset` | fails: two pulses of `emu_link_rst_n_o` where the case expected one (expectation changed in `8a04a3f`, below) | 48.3 ms | 880 s | 30 |
+| `first_cycle_rx` | passes | 2.4 ms | 61 s | 30 |
+| `eye_scan` | passes | 1.9 ms | 94 s | 39 |
+| `replay_capture` | passes | 306.4 us | 9 s | 12 |
+| `replay_images` | passes | 334.2 us | 14 s | 13 |
+| `replay_images_span` | passes | 340.9 us | 15 s | 13 |
+| `overflow_stop` | passes | 1.2 ms | 40 s | 24 |
+| `replay_case2_span_start` | passes | 259.4 us | 11 s | 13 |
+| `replay_case3_partial_read` | passes | 385.6 us | 9 s | 12 |
+| `replay_case4_dropped_msi_tie` | passes | 343.9 us | 7 s | 12 |
+| `replay_case3_split_read_doorbell` | passes | 308.0 us | 9 s | 12 |
+| `replay_case4_extra_msi` | passes | 344.1 us | 8 s | 12 |
+| `replay_case5_link_reset` | fails: the host never sees replay running (below) | 485.2 us | 13 s | 13 |
+| `replay_completion_gate` | passes | 306.5 us | 12 s | 12 |
+| `replay_pipeline_back_to_back` | passes | 306.4 us | 7 s | 12 |
+| `replay_pipeline_store_refill` | passes | 306.4 us | 12 s | 12 |
+| `replay_posted_passes_blocked_read` | passes | 308.3 us | 8 s | 12 |
+| `replay_r10_retagged_reads` | passes | 742.9 us | 12 s | 12 |
+| `replay_r11_read_early` | passes | 403.2 us | 6 s | 12 |
+| `replay_rate_short` | passes | 3.7 ms | 151 s | 47 |
+| `replay_r5_emu_clock_stop` | passes | 1.3 ms | 19 s | 12 |
+| `replay_r8_dropped_reads` | fails: `READ_UNSUPPORTED` in place of `READ_LATE` (below) | 1.5 ms | 29 s | 12 |
+| `replay_r9_reverse_split` | passes | 307.7 us | 7 s | 12 |
+| `replay_reread_ownership` | passes | 306.8 us | 6 s | 12 |
+| `replay_timer_waits_for_tag` | passes | 418.6 us | 9 s | 12 |
+| `replay_reset_core` | passes | 558.1 us | 16 s | 21 |
+| `invalid_code` | passes | 43.2 ms | 746 s | 35 |
+| `replay_reset_emu` | passes | 606.4 us | 10 s | 22 |
+| `replay_reset_emu_rst_n` | passes | 606.4 us | 13 s | 22 |
+| `replay_case6_tag_recycle` | passes | 22.0 ms | 355 s | 12 |
+| `replay_r20_log_full` | passes | 23.1 ms | 349 s | 12 |
+| `first_cycle_sram` | passes | 48.0 ms | 777 s | 31 |
+| `release` | passes: 82,000 TLPs, both rings match the traffic (663,698 and 667,602 beats), checker CRCs and counts match the model | 46.5 ms | 2,619 s | 25 |
+| `xcheck` (Icarus) | passes, 0 unknown samples | 1.05 ms | 1,106 s | 30 |
+| `replay_rate` | passes, every segment at the derived cycles per TLP (RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`) | 20.1 ms | 959 s | 50 |
 
-The replay cases marked with commit `d4dfb62` were run on the RTL of that
-commit with the testbench of this change, one at a time and without coverage,
-on a machine shared with other simulations. `replay_capture`, `replay_images`
-and `replay_images_span` passed there as well. Six cases fail:
-
-* `replay_case4_dropped_msi_tie` and `replay_case6_tag_recycle` have the
-  right log (1 and 568 entries), but `check_order.py` reports 1 and 299 rule 2
-  failures. With the time anchor it places a retirement at the first link
-  TLP at or after the entry's replay time, and then demands that the
-  retirement come before that same TLP. In `replay_case4_dropped_msi_tie` the
-  `POSTED_MISSING` entry of M1 was taken at 142.13 us and the host read S
-  crossed at 142.57 us, so S did wait for it. The checker should count such a
-  retirement as made before the TLP it is placed at. This is known issue 9 of
-  the top-level README.
+* `replay_case4_dropped_msi_tie` and `replay_case6_tag_recycle` failed on
+  `d4dfb62` because `check_order.py` placed a retirement at the link TLP that
+  followed it and then demanded that it come before that TLP. The checker now
+  counts a retirement as made just before that TLP, and both pass.
 * `replay_case5_link_reset` resets the core domain about 1 us after the run
   bit is set, as soon as the endpoint has seen the first host request. The
   host's first `REPLAY_STATUS` read ends later, because one SPI read takes
@@ -535,22 +528,18 @@ and `replay_images_span` passed there as well. Six cases fail:
   `emu_link_rst_n_o` and one jump of the time base. `replay_reset_core`
   places the same reset after replay has run for 20 us and passes.
 * `replay_r8_dropped_reads` fails as it does in the replay subsystem
-  testbench. The twenty dropped reads time out one after another, 14.2 us
-  apart, because the timer of each read starts only once the read before it
-  has retired its completions, and the rule 7 time is 500 cycles (10 us). The
-  late read RL arrives at 524.8 us, when seven reads have timed out and its
-  captured read is not yet in the read list, and it gets Unsupported Request
-  at 542.1 us. The write W, which the endpoint sends after the answer to RL,
-  arrives while the loader waits on the full read list. It is judged before
-  its entry is loaded, so it is logged as `POSTED_UNEXPECTED` and later as
-  `POSTED_TIMEOUT`. With reads retiring every 14.2 us against a hold of 10 us,
-  the replay chapter's hold rule gives Unsupported Request here too, so the
-  scenario delays RL too little to get `READ_LATE`. We did not check whether
-  the hold restarted when R8 timed out at 536.1 us and freed its slots.
-* `replay_timer_waits_for_tag` asks for two host tags. `REPLAY_TAGS` takes 2
-  as 32, so no host read waits for a tag and no `TAG_REUSE` is logged (known
-  issue 4). `replay_pipeline_back_to_back` asks for two tags too and passes
-  with 32, so its tag part is not exercised.
+  testbench. The read list holds eight of the twenty dropped 4 KB reads, so
+  they time out one after another, and the late read RL arrives before its
+  captured read has loaded. The replay chapter's hold rule then gives it
+  Unsupported Request, and the write W behind it is judged before its entry
+  loads and logged as `POSTED_UNEXPECTED` and `POSTED_TIMEOUT`. The scenario
+  `r8_late_read_after_timeout`, which sends RL after its captured read timed
+  out, gets `READ_LATE` in the subsystem testbench.
+* `replay_timer_waits_for_tag` and `replay_pipeline_back_to_back` run with
+  two host tags since `REPLAY_TAGS` takes any count from 1 to 256, and pass.
+* `emu_reset` expected one pulse of `emu_link_rst_n_o`. Since the image holds
+  the pin low while its `emu_clk` domain is in reset, the emulator's own
+  `emu_rst_n` pulse gives a second one, so the case now expects two.
 * `replay_reset_emu_rst_n` showed a gap in the link reset rules on
   `d4dfb62`. After the emulator released `emu_rst_n`, `emu_link_rst_n_o` was
   already high, so the emulator returned its initial credits at once, while
@@ -581,8 +570,8 @@ Earlier runs of these cases found five faults, each fixed at its cause:
 ### Four-state run
 
 `xcheck` passes under Icarus with no unknown control output on a clean
-checkout of commit `d01f977`, with replay in the image (the rings match the
-traffic, 1,050.9 us simulated, 950 s on a loaded machine). It
+checkout of commit `696142e`, with replay in the image (the rings match the
+traffic, 1,050.9 us simulated, 1,106 s on a loaded machine). It
 used to fail with `sram_ce_n_o` unknown from 21 us on. The flush handshake
 of `async_fifo` was computed in `always @(*)` blocks that no event ever
 started, because under `-g2012` a variable's initial value is not an event,
@@ -680,29 +669,24 @@ The four-state check was also seen to pass on a real run (Icarus, `xcheck`,
 
 `python3 tb/coverage.py` merges the `coverage.dat` of every `--coverage` run
 in the build folder (`TB_BUILD`, `build/tb` by default) and counts the lines of
-`rtl/` that Verilator's `--coverage-line` marks. Over the 43 cases of `make
-coverage`, run on a copy of commit `d4dfb62` with the testbench of this change,
-two cases at a time, it reported 5,786 of 6,213 lines, 93.1 %, against the
-release target of 90 %. The 21 cases before the replay cases were added gave
-85.3 % on commit `d01f977`. Every capture case passed again in these runs
-(16 s to 1,570 s each), and six of the replay cases failed as in Status
-against the image, but they still run to their end and count. The replay
-files:
+`rtl/` that Verilator's `--coverage-line` marks. Over the 50 cases of `make
+coverage` on a clean checkout of commit `696142e` it reported 6,041 of 6,441
+lines, 93.8 %, against the release target of 90 %. Three cases failed (Status
+against the image) but ran to their end and count. The replay files:
 
 | File | Lines hit | Lines | Share |
 |---|---|---|---|
-| `replay/replay_engine.v` | 1,342 | 1,527 | 87.9 % |
-| `replay/replay_reads.v` | 928 | 1,012 | 91.7 % |
+| `replay/replay_engine.v` | 1,532 | 1,712 | 89.5 % |
+| `replay/replay_reads.v` | 988 | 1,072 | 92.2 % |
 | `replay/replay_log.v` | 87 | 95 | 91.6 % |
-| `replay/emu_link.v` | 32 | 32 | 100.0 % |
-| `replay/emu_link_logic.v` | 27 | 27 | 100.0 % |
+| `replay/emu_link.v`, `emu_link_logic.v` | 62 | 62 | 100.0 % |
 | `replay/emu_link_queue.v` | 31 | 33 | 93.9 % |
-| `replay/emu_link_rx.v` | 84 | 90 | 93.3 % |
+| `replay/emu_link_rx.v` | 86 | 90 | 95.6 % |
 | `replay/emu_link_tx.v` | 69 | 75 | 92.0 % |
-| `replay/replay_engine_ram.v`, `replay_reads_ram.v`, `replay_reads_store.v` | 14 | 14 | 100.0 % |
+| RAM and store wrappers | 33 | 33 | 100.0 % |
 
-The lowest file is `ecc_secded.v` (25.0 %, its function bodies count once per
-call site). The replay subsystem testbench is not counted.
+The lowest file is `ecc_secded.v` (25.0 %, its function bodies count once
+per call site). The replay subsystem testbench is not counted.
 
 ## What is not covered
 
@@ -713,8 +697,8 @@ call site). The replay subsystem testbench is not counted.
   timing corner is simulated.
 * Every directed replay scenario runs at the top level, but the generated
   producer-consumer case of about 20,000 TLPs runs only against the replay
-  modules (`tb/unit/replay`). The two scenarios written for two host tags
-  run with 32, because `REPLAY_TAGS` takes no other value. Overwrite mode and
+  modules (`tb/unit/replay`), and so do `tag_chain` and
+  `r8_late_read_after_timeout`. Overwrite mode and
   a full ring in stop mode are not exercised.
 * The test resets of the mid-replay cases are forced on the register's
   output, not written over SPI, because the host is busy draining the log.
