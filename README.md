@@ -104,7 +104,7 @@ the planted faults' checks, the flow's router and the documents, not `rtl/`.
 | Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clone of `4881e8f` |
 | No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean checkout of `696142e` |
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 46.5 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean checkout of `696142e` |
-| Smoke case on the synthesized netlist with replay | *pending* | `make netlist-smoke`, clean checkout of `696142e` |
+| Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean checkout of `696142e` |
 | Line coverage of `rtl/` by the top-level testbench, target 90 % | 93.8 % (6,041 of 6,441 lines over 50 cases), replay engine 89.5 %, read side 92.2 % | `make coverage`, clean checkout of `696142e` |
 | Every clock crossing listed and within its routed bound | 1,061 crossings, every one on a row, on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver; the image with replay has no routed netlist yet | `runs/2026-12-21-crossing-check.md` |
 
@@ -284,8 +284,9 @@ rest on figures that are not measured.
     host port after an SRAM reset. A frame whose chip select falls in the last
     core cycle in reset is carried out, as the crossings chapter states.
 26. The smoke case on the synthesized netlist takes about an hour with replay
-    in the image (yosys 653 s, Verilator 786 s, simulation 2,698 s on
-    `d4dfb62`). Four simulation threads ran it about half as fast as one.
+    in the image (Verilator build 1,173 s and simulation 1,991 s on a loaded
+    machine, commit `696142e`). Four simulation threads ran it about half as
+    fast as one.
 27. `make test` took 20.5 and 25.3 minutes (1,227 and 1,516 s) on clean
     clones of `d4dfb62` with two jobs on a shared machine, against 57.5
     minutes in sequence. On a clean clone of `4881e8f` with an empty HOME and

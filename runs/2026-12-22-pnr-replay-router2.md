@@ -20,7 +20,7 @@ report after routing, a crossing check or a bitstream, and the sign-off rule
 | link B sclk estimate, MHz (150) | 98.8 to 124.7 | 80.5 to 169.2 | 91.4 to 136.2 |
 | emu_clk estimate, MHz (50) | 57.3 to 66.7 | 57.7 to 77.6 | 63.5 to 77.3 |
 | router | default | default | router2, two threads |
-| overused when stopped | 274,320 to 338,534 arcs | 90,445 to 224,378 arcs | 17,596 to 21,174 wires |
+| overused when stopped | 274,320 to 338,534 arcs | 90,445 to 224,378 arcs | 19,278 to 22,113 wires |
 
 Estimates by seed on `696142e` (MHz):
 
@@ -34,7 +34,7 @@ Estimates by seed on `696142e` (MHz):
 ```
 Info: 	        TRELLIS_COMB:   62259/  83640    74%
 Info: Max frequency for clock                '$glbnet$core_clk': 55.42 MHz (FAIL at 100.00 MHz)
-Info:     iter=15 wires=1463649 overused=17596 overuse=17849 archfail=NA
+Info:     iter=17 wires=1477111 overused=20409 overuse=20754 archfail=NA
 ```
 
 The default router on `6c331e5` spent 30 to 35 minutes routing each seed
@@ -43,9 +43,10 @@ overused, falling a few percent every ten minutes, so the runs were stopped
 58 minutes after they started. A trial of router2 on the same netlist (seeds
 2 and 1, otherwise the same options) reached 11,526 overused wires at its
 twelfth iteration and then rose again to 16,317 by the eighteenth, and the
-run of `696142e` with router2 stayed between 17,000 and 22,000 from its
-tenth to fifteenth iterations. These runs were stopped when this record was
-written, about an hour after they started.
+run of `696142e` with router2 stayed between 17,000 and 22,000 overused
+wires from its tenth iteration on (seed 2 at 20,409 after 17 iterations,
+seed 1 at 20,988 after 14, seed 3 at 19,278 after 15 and seed 4 at 22,113
+after 13), and was stopped about an hour after it started.
 
 Cause. The replay engine is now a third of its first size, but out of
 context it still reaches only 113.3 MHz against 133.3, and the whole image

@@ -13,7 +13,8 @@ the documents, not `rtl/`.
 |---|---|---|
 | full-length case `release` | passes | 82,000 TLPs, 46.5 ms simulated, 2,619 s; both rings match the traffic (663,698 and 667,602 beats), checker CRCs and record counts match the model |
 | four-state `xcheck` (Icarus) | passes | 0 unknown samples after reset, 1,050.9 us simulated, 1,106 s |
-| netlist smoke | NETLIST_RESULT | NETLIST_FIGURES |
+| block RAM model test | passes | three DP16KD with `REGMODE_B` `OUTREG` in the netlist; the broken model fails both testbenches (5 and 100,030 errors) |
+| netlist smoke, replay in the image | passes | 36 checks, 19.9 ms simulated, both rings decode to the traffic (208 and 202 records); Verilator build 1,173 s, simulation 1,991 s |
 | line coverage | 93.8 %, target 90 % | 6,041 of 6,441 lines over 50 cases; replay engine 89.5 %, read side 92.2 % |
 | top-level cases in the coverage run | 47 of 50 pass | `emu_reset` (its expected pulse count, changed in `8a04a3f`), `replay_case5_link_reset` and `replay_r8_dropped_reads` fail |
 | out of context | every unit meets its target but the replay engine | engine with its read side 113.3 MHz against 133.3, 18,233 LUT4 |

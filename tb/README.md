@@ -583,20 +583,14 @@ semantics. Note that `x_monitor.v` now checks `sram_clk_o[1]` too, which a
 
 ### Netlist run
 
-The netlist run has not been made with replay in the image: on a clean
-checkout of commit `d01f977` the Verilator build of the netlist had not
-finished after an hour. The last passing run, below, is of the capture image.
-
-`smoke` passes on the synthesized netlist. The run was `python3
-tb/run_top.py smoke --netlist build/tb/netlist/trace_top_netlist.v
---anchor-from <file>`, where the file holds the smoke run's anchor line
-(`time_anchor 1037500 1`), on a netlist that `--netlist` had synthesized from
-the tree before the last changes to `trace_top.v`, `spi_regbus.v` and
-`ring_arbiter.v`. The run on the final RTL has not been made. All 36 checks
-passed, with 208 and 202 records in the rings, 0 of 1,200 and 0 of 1,176 words
-differing after re-encoding and stamps 0 to 1 tick after the wire end. The
-build took 1,796 s and the simulation of 19.9 ms 2,657 s, on 15 cores shared
-with other runs.
+`smoke` passes on the synthesized netlist with replay in the image. The run
+was `make netlist-smoke` on a clean checkout of commit `696142e`, which runs
+the RTL smoke case for the time base anchor, the block RAM model test and
+`python3 tb/run_top.py smoke --netlist --anchor-from <file>`. All 36 checks
+passed, with 208 and 202 records in the rings and stamps 0 to 1 tick after
+the wire end. The Verilator build took 1,173 s and the simulation of 19.9 ms
+1,991 s, on 15 cores shared with other runs. The capture image without replay
+had passed the same case before.
 
 Earlier netlist runs received no records (`RX_A.RECORDS` 0 with both links
 up) because the yosys `DP16KD` has ports but no behaviour. Every block RAM of
