@@ -221,7 +221,10 @@ rest on figures that are not measured.
    the case passes; the subsystem testbench's host handles this case.
 10. The replay rate case replays host posted writes only, with three posted
     credits; reads, completions and the direction from the emulator carry
-    no load, and it runs on the RTL, not on the netlist.
+    no load, and it runs on the RTL, not on the netlist. The generated
+    producer-consumer cases and the scenarios `tag_chain` and
+    `r8_late_read_after_timeout` run only against the replay modules, not at
+    the top level.
 
 **Timing**
 
