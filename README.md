@@ -162,11 +162,11 @@ rest on figures that are not measured.
    sign-off with replay exist. Three attempts have been made: the first
    engine (36,463 LUT4 with its read side, 79.3 MHz out of context, the
    image at 95 % and unroutable); one registered write port per table,
-   registered lookups and the side tables in LUT RAM and block RAM (17,925
-   LUT4, 116.9 MHz, the image at 74 %); and nextpnr's router2 in place of the
-   default router. The engine is still 12 % slower than its out-of-context
-   target of 133.3 MHz, with paths of 8.6 to 8.8 ns that are 6.2 to 6.7 ns
-   routing, from the sequencer's state decode into the wide compare registers
+   registered lookups and the side tables in LUT RAM and block RAM (18,233
+   LUT4 and 113.3 MHz on commit `696142e`, the image at 74 %); and nextpnr's
+   router2 in place of the default router. The engine is still 15 % slower
+   than its out-of-context target of 133.3 MHz, with paths of 8.6 to 8.8 ns
+   that are 6.2 to 6.7 ns routing, from the sequencer's state decode into the wide compare registers
    and from the arrival path into the `arrival_header` LUT RAM write enable,
    and at 74 % fill the capture clocks lose their margin as well. What limits
    it is the engine's single sequencer over many tables, each decision
