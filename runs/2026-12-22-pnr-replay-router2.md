@@ -57,7 +57,17 @@ over the left and centre of the die, and the receivers and decoders, whose
 pins are on the left edge, are pushed into a band 70 columns wide around it
 (receiver B's cells span columns 3 to 76). A placement-only trial with
 rectangular regions for the receivers and decoders on the left and the
-engine in the centre is listed below; it was not routed.
+engine in the centre was tried on seed 2 of `696142e` with `--no-route`
+(rectangular regions from a pre-place script: receivers in columns 1 to 20,
+decoder B in the upper left, decoder A in the lower left, the replay engine
+in columns 45 to 104 of the upper rows). Neither placer finished: the static
+placer sat in its strict legalisation for 20 minutes and the HeAP placer in
+its first analytical iteration for over 15, so both were stopped. The cause is
+the engine's region: it holds block RAM rows 22 and 46 with 25 DP16KD sites
+each in its columns, 50 in all, against the 83 block RAMs of the engine and
+its read side (counted from the sites of the free placement afterwards). A
+region for the engine must span three of the four block RAM rows. The
+regions are not part of the flow.
 
 ![placement](2026-12-22-pnr-replay-router2.png)
 
