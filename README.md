@@ -233,8 +233,11 @@ rest on figures that are not measured.
     estimate that is high for most paths but not a proven bound.
 12. The interface budgets (`doc/io_budgets.rst`) were not compared with the
     routed pin delays, and the placer was not shown to put the SRAM near-pin
-    transport stages by their pins. The image has no floorplan constraints;
-    the placer decides where each unit goes.
+    transport stages by their pins. The image has no floorplan and no region
+    constraints, so the placer decides where each unit goes, and the
+    hand-off lacks its floorplan. A placement trial with regions failed
+    because the engine's region held 50 block RAM sites for its 83 block
+    RAMs (`runs/2026-12-22-pnr-replay-router2.md`).
 13. Out of context the ring manager reaches 203.7 to 203.9 MHz on sram_clk
     and the decompressor 134.5 to 141.5 MHz on seeds 1 to 3 (commit
     `3a7b303`), so their margins are thin. The ring manager now takes 12 DP16KD, because its writer FIFOs
