@@ -380,6 +380,8 @@ def prepare_replay(case, run_dir):
         options = ["wait_us=%s" % settings.get("replay_wait_us", "20000")]
         if settings.get("endpoint_start", "run") == "span":
             options.append("start=span")
+        if "reset" not in settings and script_commands(os.path.join(run_dir, "endpoint.script"), "X"):
+            options.append("reset=core")
         for key in ("timeout", "tags", "mps"):
             value = settings.get("replay_" + key, scenario_options.get("replay_" + key))
             if value is not None:
@@ -393,6 +395,48 @@ def prepare_replay(case, run_dir):
     return plusargs
 
 
+# REPLAY_STATUS bits
+REPLAY_RUNNING = 1 << 0
+REPLAY_DONE = 1 << 1
+REPLAY_STOPPED_BY_LINK_RESET = 1 << 2
+
+
+def replay_statuses(path):
+    """REPLAY_STATUS at the end of each replay run of the host sequence (its Y lines)."""
+    statuses = []
+    if os.path.isfile(path):
+        for line in open(path):
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == "Y":
+                statuses.append(int(fields[1], 16))
+    return statuses
+
+
+def script_commands(path, command):
+    """The lines of the endpoint script that hold a command."""
+    lines = []
+    if os.path.isfile(path):
+        for line in open(path):
+            fields = line.split()
+            if fields and fields[0] == command:
+                lines.append(line)
+    return lines
+
+
+def script_reset_line(path):
+    """The command count of the endpoint script's first R line (C and F lines count too), or None."""
+    count = 0
+    if os.path.isfile(path):
+        for line in open(path):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            count += 1
+            if fields[0] == "R":
+                return count
+    return None
+
+
 def check_replay(case, run_dir, report):
     """The endpoint model's own checks, then the log and order checkers on the run's files."""
     summary_path = os.path.join(run_dir, "summary.txt")
@@ -401,10 +445,27 @@ def check_replay(case, run_dir, report):
                  "%s (framing %s, credits %s, completions %s)" % tuple(
                      summary.get(key, ["?"])[0] for key in ("endpoint_errors", "endpoint_framing_errors",
                                                             "endpoint_credit_errors", "endpoint_completion_errors")))
-    report.check("endpoint script finished", summary.get("endpoint_finished") == ["1"],
-                 "%s script lines, %s TLPs down, %s up" % tuple(
-                     summary.get(key, ["?"])[0] for key in ("endpoint_script_lines", "endpoint_down_tlps",
-                                                            "endpoint_up_tlps")))
+    figures = "%s script lines, %s TLPs down, %s up" % tuple(
+        summary.get(key, ["?"])[0] for key in ("endpoint_script_lines", "endpoint_down_tlps", "endpoint_up_tlps"))
+    statuses = replay_statuses(os.path.join(run_dir, "results.txt"))
+    if summary.get("endpoint_finished") == ["1"]:
+        report.check("endpoint script finished", True, figures)
+    else:
+        # A link reset stops replay, so the lines after the endpoint's own reset
+        # wait for host requests that never come. The script must have got past it.
+        reset_line = script_reset_line(os.path.join(run_dir, "endpoint.script"))
+        executed = int(summary.get("endpoint_script_lines", ["0"])[0])
+        stopped = bool(statuses) and statuses[-1] & REPLAY_STOPPED_BY_LINK_RESET
+        report.check("endpoint script finished", stopped and reset_line is not None and executed > reset_line,
+                     "not finished, %s; %s" % (figures, "replay stopped by a link reset, its reset is script "
+                                               "line %s" % reset_line if stopped else "replay not stopped by a link reset"))
+    if case.has_option("checks", "replay_end"):
+        end = case.get("checks", "replay_end")
+        bit = {"done": REPLAY_DONE, "link_reset": REPLAY_STOPPED_BY_LINK_RESET}.get(end)
+        if bit is None:
+            raise check_top.CheckError("replay_end must be done or link_reset, not %r" % end)
+        report.check("replay ended by %s" % end, bool(statuses) and statuses[-1] & (bit | REPLAY_RUNNING) == bit,
+                     "last REPLAY_STATUS %s" % ("%08x" % statuses[-1] if statuses else "never read"))
     count_path = os.path.join(run_dir, "sram_load.count")
     if os.path.isfile(count_path):
         expected = open(count_path).read().strip()

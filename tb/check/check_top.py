@@ -94,6 +94,18 @@ def check_registers(report, case, registers):
         report.check("register " + name, passed, "%d %s %s" % (actual, operator, value))
 
 
+def check_summary(report, case, summary):
+    """Expected figures of summary.txt: NAME=value, or NAME=v1,v2,... for a line of several values."""
+    for entry in case.get("checks", "summary", fallback="").split():
+        name, separator, value = entry.partition("=")
+        if not separator or not value:
+            raise CheckError("bad summary expectation %r" % entry)
+        expected = [text.strip() for text in value.split(",")]
+        actual = summary.get(name)
+        report.check("summary " + name, actual == expected,
+                     "%s, %s expected" % ("never written" if actual is None else " ".join(actual), " ".join(expected)))
+
+
 def landed_first(domain, fields):
     """Whether a release.log line shows a transfer in the first cycle of its domain."""
     if domain == "core":
@@ -484,6 +496,7 @@ def check_run(case, run_dir, simulator, netlist):
             report.check("register " + name, str(registers.get(name)) == sent,
                          "%s, tap sent %s" % (registers.get(name), sent))
     check_registers(report, case, registers)
+    check_summary(report, case, summary)
     check_first_cycle(report, case, run_dir)
     for link in case.get("checks", "eye_scan", fallback="").split():
         check_eye_scan(report, case, link, registers)

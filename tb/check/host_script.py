@@ -260,6 +260,9 @@ class Expander:
                     self.write("REPLAY." + name, number(options[key]))
             self.emit("mark replay")
             command = "replayspan" if options.get("start") == "span" else "replay"
+            if options.get("reset") == "core":
+                # the scenario resets the core domain, which clears the run bit and the status
+                command = "replaycore"
             self.emit("%s %d %s" % (command, int(float(options.get("wait_us", "20000")) * 1000),
                                     options.get("log", "log.txt")))
             self.emit("mark replay_end")

@@ -134,6 +134,75 @@ def reset_faults(kind):
     return rows
 
 
+def drop_first(lines, keep):
+    """Without the first line for which keep() is false."""
+    index = next(index for index, line in enumerate(lines) if not keep(line))
+    return lines[:index] + lines[index + 1:]
+
+
+def is_host_request(line):
+    fields = line.split()
+    # a D line whose first DW is not a completion (Type 01010)
+    return fields[:1] == ["D"] and (int(fields[4], 16) >> 24) & 0x1F != 0x0A
+
+
+def early_request(lines):
+    """The first host request that follows three upstream TLPs moved ahead of them, or None."""
+    for index in range(3, len(lines)):
+        if is_host_request(lines[index]) and all(lines[other].split()[:1] == ["U"] for other in range(index - 3, index)):
+            return lines[:index - 3] + [lines[index]] + lines[index - 3:index] + lines[index + 1:]
+    return None
+
+
+def other_class(lines):
+    """The first entry's class code changed to POSTED_UNEXPECTED, or POSTED_MISMATCH if it is one."""
+    word = int(lines[0].split()[0], 16)
+    code = 0x01 if word >> 26 == 0x02 else 0x02
+    lines[0] = "%08x%s" % ((word & 0x03FFFFFF) | code << 26, lines[0][8:])
+    return lines
+
+
+def status_bits(lines, clear, setting):
+    index = max(index for index, line in enumerate(lines) if line.startswith("Y "))
+    fields = lines[index].split()
+    fields[1] = "%08x" % ((int(fields[1], 16) & ~clear) | setting)
+    lines[index] = " ".join(fields) + "\n"
+    return lines
+
+
+def replay_faults(case, run_dir):
+    """(name, file, change, check that must fail) for a replay case, those that its files allow."""
+    log_entries = [line for line in open(os.path.join(run_dir, "log.txt")) if line.strip()]
+    link = [line for line in open(os.path.join(run_dir, "link.log")) if line.strip()]
+    rows = [("host script error", "summary.txt", lambda lines: summary_value(lines, "host_errors", "1"),
+             "host sequence errors"),
+            ("stray entry in the log", "log.txt", lambda lines: lines + [STRAY_ENTRY], "check_replay.py"),
+            ("link log lost", "link.log", None, "link.log written")]
+    if log_entries:
+        rows += [("one log entry removed", "log.txt", lambda lines: lines[1:], "check_replay.py"),
+                 ("class of the first log entry changed", "log.txt", other_class, "check_replay.py")]
+    if any(is_host_request(line) for line in link):
+        rows.append(("first host request missing from the link log", "link.log",
+                     lambda lines: drop_first(lines, lambda line: not is_host_request(line)), "check_order.py"))
+    if early_request(link):
+        rows.append(("host request moved ahead of three upstream TLPs", "link.log", early_request, "check_order.py"))
+    for entry in case.get("checks", "summary", fallback="").split():
+        key = entry.partition("=")[0]
+        rows.append(("summary figure %s changed" % key, "summary.txt",
+                     lambda lines, key=key: [("%s 99\n" % key) if line.split()[:1] == [key] else line
+                                             for line in lines], "summary " + key))
+    end = case.get("checks", "replay_end", fallback=None)
+    if end == "link_reset":
+        rows.append(("replay done instead of stopped by the link reset", "results.txt",
+                     lambda lines: status_bits(lines, 0x4, 0x2), "replay ended by link_reset"))
+        rows.append(("endpoint stuck before its reset line", "summary.txt",
+                     lambda lines: summary_value(lines, "endpoint_script_lines", "1"), "endpoint script finished"))
+    elif end == "done":
+        rows.append(("replay stopped by a link reset instead of done", "results.txt",
+                     lambda lines: status_bits(lines, 0x2, 0x4), "replay ended by done"))
+    return rows
+
+
 def failed_checks(case, run_dir, name, file_name=None, change=None):
     scratch = tempfile.mkdtemp(prefix="tbselftest_")
     try:
@@ -193,16 +262,20 @@ def main():
         section, _, option = key.partition(".")
         case[section][option] = value
     misses = 0
+    ring_case = False
     if case.has_option("replay", "reset"):
         rows = reset_faults(case["replay"]["reset"])
+    elif case.has_section("replay") and not case.has_option("checks", "rings"):
+        rows = replay_faults(case, run_dir)
     else:
         rows = faults("a")
+        ring_case = True
     for name, file_name, change, must_fail in rows:
         outcome, failed = run_fault(case, run_dir, name, file_name, change, must_fail)
         misses += outcome != "caught"
         print("%-8s %-58s %s" % (outcome, name, "newly failing: " + ", ".join(failed) if failed
                                  else "no further check failed"))
-    for name, outcome, problems in window_faults() if not case.has_option("replay", "reset") else ():
+    for name, outcome, problems in window_faults() if ring_case else ():
         misses += not outcome
         print("%-8s %-58s %s" % ("caught" if outcome else "MISSED", name, "; ".join(problems)))
     return 1 if misses else 0

@@ -99,6 +99,7 @@ class Scenario:
         self.orders = []
         self.warnings = []
         self.opened = None
+        self.images = False
 
 
 # Parsing
@@ -493,7 +494,7 @@ def served_reads(scenario):
 
 
 def source_of(scenario):
-    return "image" if scenario.span_ns is not None or scenario.gaps else "capture"
+    return "image" if scenario.images or scenario.span_ns is not None or scenario.gaps else "capture"
 
 
 # Endpoint script
@@ -889,8 +890,9 @@ def expect_lines(scenario):
     return lines
 
 
-def compile_scenario(scenario, out, first_seq=0):
+def compile_scenario(scenario, out, first_seq=0, images=False):
     os.makedirs(out, exist_ok=True)
+    scenario.images = images
     for name in ("down.tap", "up.tap", "ring_a.img", "ring_b.img", "ring_a.rec", "ring_b.rec"):
         path = os.path.join(out, name)
         if os.path.exists(path):
@@ -930,13 +932,14 @@ def main():
     parser.add_argument("scenario", nargs="+", help="scenario files")
     parser.add_argument("--out", required=True, help="output folder (one subfolder per case when several)")
     parser.add_argument("--first-seq", type=int, default=0, help="first data link sequence number of each link")
+    parser.add_argument("--images", action="store_true", help="ring images even without a span or gap line")
     arguments = parser.parse_args()
     failed = 0
     for path in arguments.scenario:
         try:
             scenario = parse(path)
             out = arguments.out if len(arguments.scenario) == 1 else os.path.join(arguments.out, scenario.name)
-            source, notes = compile_scenario(scenario, out, arguments.first_seq)
+            source, notes = compile_scenario(scenario, out, arguments.first_seq, arguments.images)
         except (ScenarioError, OSError) as error:
             print("scenario: %s" % error)
             failed += 1

@@ -322,6 +322,13 @@ module endpoint_model (
     reg        first_pending;
     reg [1:0]  first_class;
 
+    // the image's initial grant of each period, the unbroken run of pulses
+    // from its first credit on, and the TLPs we sent in each period
+    integer    initial_grant [0:3*MAX_PERIODS-1];
+    integer    period_up_tlps [0:MAX_PERIODS-1];
+    reg        grant_started;
+    reg        grant_open;
+
     // receive assembly, image to endpoint
     reg [31:0] down_dw [0:MAX_DWS-1];
     integer    down_beats;
@@ -363,6 +370,12 @@ module endpoint_model (
         first_cycle_credits = 0;
         first_pending = 1'b0;
         first_class = 2'd0;
+        for (k_init = 0; k_init < 3 * MAX_PERIODS; k_init = k_init + 1)
+            initial_grant[k_init] = 0;
+        for (k_init = 0; k_init < MAX_PERIODS; k_init = k_init + 1)
+            period_up_tlps[k_init] = 0;
+        grant_started = 1'b0;
+        grant_open = 1'b0;
         track_completions = 1'b1;
         down_beats = 0;
         down_expected = 0;
@@ -576,6 +589,7 @@ module endpoint_model (
                 up_beat = up_beat + 1;
                 if (next_last) begin
                     up_tlps = up_tlps + 1;
+                    period_up_tlps[up_periods] = period_up_tlps[up_periods] + 1;
                     write_log("U", queue_dws[up_slot], 1, queue_start[up_slot]);
                     queue_pending[up_slot] = 1'b0;
                     up_busy = 1'b0;
@@ -656,6 +670,8 @@ module endpoint_model (
         end else if (active) begin
             if (!link_was_up) begin
                 link_was_up = 1'b1;
+                grant_started = 1'b0;
+                grant_open = 1'b1;
                 grant_left[0] = grant[0];
                 grant_left[1] = grant[1];
                 grant_left[2] = grant[2];
@@ -671,6 +687,13 @@ module endpoint_model (
                 take_down_beat(sample_data, sample_last === 1'b1);
             else if (sample_valid !== 1'b0)
                 fail("emu_tx_valid_o unknown");
+
+            if (grant_open && sample_credit === 1'b1 && sample_class != 2'd3) begin
+                grant_started = 1'b1;
+                initial_grant[3 * up_periods + sample_class] = initial_grant[3 * up_periods + sample_class] + 1;
+            end else if (grant_started) begin
+                grant_open = 1'b0;
+            end
 
             if (sample_credit === 1'b1) begin
                 if (sample_class == 2'd3) begin
@@ -1008,9 +1031,13 @@ module endpoint_model (
             $fwrite(file, "endpoint_emu_cycles %0d\n", cycle_count);
             $fwrite(file, "endpoint_first_cycle_credits %0d\n", first_cycle_credits);
             $fwrite(file, "endpoint_second_runs %0d\n", second_runs);
-            for (k_init = 0; k_init <= up_periods; k_init = k_init + 1)
+            for (k_init = 0; k_init <= up_periods; k_init = k_init + 1) begin
                 $fwrite(file, "endpoint_up_credits_%0d %0d %0d %0d\n", k_init, period_credits[3 * k_init],
                         period_credits[3 * k_init + 1], period_credits[3 * k_init + 2]);
+                $fwrite(file, "endpoint_image_grant_%0d %0d %0d %0d\n", k_init, initial_grant[3 * k_init],
+                        initial_grant[3 * k_init + 1], initial_grant[3 * k_init + 2]);
+                $fwrite(file, "endpoint_up_tlps_%0d %0d\n", k_init, period_up_tlps[k_init]);
+            end
             if (log_file != 0)
                 $fflush(log_file);
         end

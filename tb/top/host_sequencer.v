@@ -14,6 +14,7 @@ module host_sequencer (
     output reg tap_b_clock_enable,
     input      tap_a_done,
     input      tap_b_done,
+    input      endpoint_done,
     output reg pll_unlock,
     output reg sram_hold,
 
@@ -207,24 +208,33 @@ module host_sequencer (
     //
     // LOG_LEVEL is read before every burst. A burst started on an empty log
     // would remove an entry that arrives before its word 6 is read, unseen.
+    //
+    // When the endpoint script resets the core domain, the reset may come
+    // before the first status read ends, and it clears the run bit and the
+    // status. The run then ends once REPLAY_CONTROL reads 0, which nothing
+    // else makes it do, and the endpoint has finished its script.
     localparam [63:0] REPLAY_SEEN_PS = 64'd200_000_000;
     reg [63:0] replay_started_ps;
     integer    replay_log;
     integer    log_entries;
     reg        replay_seen;
     reg        replay_over;
+    reg        reset_seen;
     reg        log_empty;
     reg [31:0] replay_status;
+    reg [31:0] replay_control;
 
     task run_replay;
         input [63:0] timeout_ps;
         input [8*256-1:0] name;
         input        wait_span;
+        input        core_reset;
         begin
             replay_log = $fopen(name, "w");
             log_entries = 0;
             replay_seen = 1'b0;
             replay_over = 1'b0;
+            reset_seen = 1'b0;
             spi.write_register(REPLAY_CONTROL, 32'h1);
             $fwrite(results, "K replay_start %0d\n", $time);
             replay_started_ps = $time;
@@ -238,11 +248,20 @@ module host_sequencer (
             endpoint_start = 1'b1;
             deadline_ps = $time + timeout_ps;
             while (!replay_over && $time < deadline_ps &&
-                   (replay_seen || $time < replay_started_ps + REPLAY_SEEN_PS)) begin
+                   (replay_seen || reset_seen || $time < replay_started_ps + REPLAY_SEEN_PS)) begin
                 spi.read_register(REPLAY_STATUS, replay_status);
                 if (replay_status[0] || replay_status[1] || replay_status[2])
                     replay_seen = 1'b1;
                 replay_over = replay_seen && !replay_status[0];
+                if (core_reset && !reset_seen) begin
+                    spi.read_register(REPLAY_CONTROL, replay_control);
+                    if (!replay_control[0]) begin
+                        reset_seen = 1'b1;
+                        $fwrite(results, "K replay_core_reset %0d\n", $time);
+                    end
+                end
+                if (core_reset)
+                    replay_over = reset_seen;
                 log_empty = 1'b0;
                 while (!log_empty && log_entries < LOG_ENTRIES_MAX) begin
                     spi.read_register(LOG_LEVEL, value);
@@ -262,9 +281,18 @@ module host_sequencer (
                     replay_over = 1'b1;
                 end
             end
+            if (reset_seen) begin
+                while (!endpoint_done && $time < deadline_ps)
+                    #(100000);
+                $fwrite(results, "K replay_endpoint_done %0d\n", $time);
+                if (!endpoint_done)
+                    fail("replay: the endpoint did not finish after the core reset");
+            end
             $fclose(replay_log);
             $fwrite(results, "Y %08h %0d %0d\n", replay_status, log_entries, $time);
-            if (!replay_seen)
+            if (core_reset && !reset_seen)
+                fail("replay: REPLAY_CONTROL never read 0 after the core reset");
+            else if (!replay_seen && !reset_seen)
                 fail("replay: REPLAY_STATUS never showed a run");
             else if (!replay_over)
                 fail("replay: did not finish in time");
@@ -346,10 +374,10 @@ module host_sequencer (
                     emu_rst_n = 1'b0;
                     #(number * 1000);
                     emu_rst_n = 1'b1;
-                end else if (command == "replay" || command == "replayspan") begin
+                end else if (command == "replay" || command == "replayspan" || command == "replaycore") begin
                     // replayspan starts the endpoint only once REPLAY_STATUS shows the span
                     scan = $fscanf(script, "%d %s", number, file_name);
-                    run_replay(number * 1000, file_name, command == "replayspan");
+                    run_replay(number * 1000, file_name, command == "replayspan", command == "replaycore");
                 end else if (command == "flip") begin
                     scan = $fscanf(script, "%h %d", index_arg, number);
                     flip_address = index_arg[20:0];

@@ -45,6 +45,7 @@ module tb_top;
     wire        flip_done;
     wire        host_finished;
     wire [31:0] host_errors;
+    wire        endpoint_finished;
 
     host_sequencer host (
         .spi_sck(spi_sck),
@@ -59,6 +60,7 @@ module tb_top;
         .tap_b_clock_enable(tap_b_clock_enable),
         .tap_a_done(tap_a_done),
         .tap_b_done(tap_b_done),
+        .endpoint_done(endpoint_finished),
         .pll_unlock(pll_unlock),
         .sram_hold(sram_hold),
         .flip_request(flip_request),
@@ -176,7 +178,6 @@ module tb_top;
     wire [1:0]  emu_tx_credit_class;
     wire        endpoint_core_reset;
     wire        endpoint_emu_test_reset;
-    wire        endpoint_finished;
     wire [31:0] endpoint_errors;
     wire        irq_n;
 

@@ -29,6 +29,7 @@ python3 tb/run_top.py smoke                 # one case, Verilator
 python3 tb/run_top.py --list                # the cases and what they cover
 python3 tb/run_top.py r2_clockstop r3_crc   # several cases
 python3 tb/run_top.py xcheck --sim icarus   # four-state run
+python3 tb/run_top.py replay_random1        # generated replay case, about 20 minutes
 python3 tb/run_top.py smoke --check-only    # the checks again on the last run's files
 python3 tb/run_top.py smoke --coverage      # Verilator with --coverage-line
 python3 tb/coverage.py                      # line coverage of rtl/ over every coverage run in TB_BUILD
@@ -169,6 +170,7 @@ sequencer runs a host script, one command a line:
 | `armemu <data>` | drive a credit pulse and a one-beat TLP of `<data>` on the emulator link pins for exactly the first `emu_clk` cycle after the next reset of that domain (RTL only) |
 | `replay <timeout_ns> <file>` | set `REPLAY_CONTROL` bit 0, start the endpoint script, and drain the mismatch log into the file, reading `LOG_LEVEL` before each seven-word burst from `LOG_WORD0`, until replay has stopped and the log is empty (an error if `REPLAY_STATUS` never shows a run) |
 | `replayspan <timeout_ns> <file>` | the same, but the endpoint script starts only once `REPLAY_STATUS` shows the span found |
+| `replaycore <timeout_ns> <file>` | the same for a scenario whose endpoint resets the core domain: the run ends once `REPLAY_CONTROL` reads 0 and the endpoint has finished its script (an error if `REPLAY_CONTROL` never reads 0) |
 
 A ring is read from its writer's region registers, up to its write pointer
 (or the whole region once it has wrapped), through the host access port's
@@ -321,8 +323,8 @@ A case (`tests/cases/top/<name>.case`) has these sections:
 | `tap.<link>` | `ppm`, `drift_ppm`, `drift_period_us`, `skew_ps` (clock, frame, data 0 to 3, spanning at most 400 ps), `latency_ns`, `relock_idle_us` |
 | `host` | `script` |
 | `filter` | `<link>`: the filter program |
-| `replay` | `scenario` (a file of `tests/cases/replay/`), `source` (`auto`, `capture` or `images`), `endpoint_start` (`run` or `span`), `region_a`, `region_b`, `traffic_wait_us`, `replay_wait_us`, `replay_timeout`, `replay_tags`, `replay_mps`, `reset`, `reset_after`, `reset_delay_cycles` (Resets in mid-replay below); see the replay testbench README |
-| `checks` | `rings`, `source` (`readback` or `monitor`), `registers`, `stamp_tolerance`, `event_stamp_tolerance`, `expect` (options of the model's `expect`), `windows_<link>`, `window_events_<link>`, `bad_words_<link>`, `time_jumps`, `emu_link_resets`, `receiver_counts`, `eye_scan` (links whose logged scan maps, `RX_<link>.SCAN_MAP0` to `19`, must fit the eye of the tap skews over taps 0 to 65) |
+| `replay` | `scenario` (a file of `tests/cases/replay/`), `source` (`auto`, `capture` or `images`), `endpoint_start` (`run` or `span`), `region_a`, `region_b`, `traffic_wait_us`, `replay_wait_us`, `replay_timeout`, `replay_tags`, `replay_mps`, `reset`, `reset_after`, `reset_delay_cycles` (Resets in mid-replay below), `generate` (a script of `tb/` that writes the compiled files in place of `scenario`); see the replay testbench README |
+| `checks` | `rings`, `source` (`readback` or `monitor`), `registers`, `stamp_tolerance`, `event_stamp_tolerance`, `expect` (options of the model's `expect`), `windows_<link>`, `window_events_<link>`, `bad_words_<link>`, `time_jumps`, `emu_link_resets`, `receiver_counts`, `eye_scan` (links whose logged scan maps, `RX_<link>.SCAN_MAP0` to `19`, must fit the eye of the tap skews over taps 0 to 65), `summary` (figures of `summary.txt`, `NAME=value` or `NAME=v1,v2,v3`), `replay_end` (`done` or `link_reset`, the stop that the last `REPLAY_STATUS` of the run must show) |
 
 Segments follow one another on the wire, each `gap_ticks` after the last TLP
 of the one before, and the sequence numbers of each link are renumbered from
@@ -431,7 +433,10 @@ the image took the credit of that first cycle.
 | `replay_case3_split_read_doorbell` | S3, R9, trace 2: a 512-byte read taken 256 bytes at a time around a doorbell |
 | `replay_case4_dropped_msi_tie` | S4, R7, trace 4: a dropped MSI and a tie in the posted look-ahead |
 | `replay_case4_extra_msi` | S4, R7, trace 4: one extra MSI held and logged alone |
-| `replay_case5_link_reset` | S5, R5, R23: the core domain reset alone with three 512-byte posted TLPs in the receive buffer |
+| `replay_case5_link_reset` | S5, R5, R23: the core domain reset alone while the first of three 512-byte posted TLPs crosses the link, the initial credits of both ends after it, and the two TLPs left sent on the new credits |
+| `replay_tag_chain` | two captured host reads with one tag, the first without its completion, and the completion of the second dropped (`CPL_TIMEOUT` on the first read's host tag) |
+| `replay_r8_late_read_after_timeout` | R8, trace 3: twenty dropped 4 KB reads, and a read sent after its captured read timed out (`READ_LATE`) |
+| `replay_random1` | release: the generated producer-consumer scenario of seed 1, 20,021 TLPs with deviations of every kind, from ring images, the emulator clock at +150 ppm with 50 ppm of drift; every deviation logged with its class, no other entry, the ordering rules, and replay running up to the endpoint's link reset near the end |
 | `replay_case6_tag_recycle` | S6, trace 6: 300 unanswered polls recycle the 32 host tags |
 | `replay_completion_gate` | R19, trace 7: a captured completion held back until the doorbell before it is issued |
 | `replay_pipeline_back_to_back` | the pipeline model's plants 1 and 2: back-to-back posted TLPs and a tag freed as another is taken (asks for two host tags) |
@@ -492,7 +497,7 @@ the 50 pass.
 | `replay_case4_dropped_msi_tie` | passes | 343.9 us | 7 s | 12 |
 | `replay_case3_split_read_doorbell` | passes | 308.0 us | 9 s | 12 |
 | `replay_case4_extra_msi` | passes | 344.1 us | 8 s | 12 |
-| `replay_case5_link_reset` | fails: the host never sees replay running (below) | 485.2 us | 13 s | 13 |
+| `replay_case5_link_reset` | failed: the host never saw replay running; passes with the host fix below (run on the RTL of `fa64bff`) | 485.2 us | 13 s | 13 |
 | `replay_completion_gate` | passes | 306.5 us | 12 s | 12 |
 | `replay_pipeline_back_to_back` | passes | 306.4 us | 7 s | 12 |
 | `replay_pipeline_store_refill` | passes | 306.4 us | 12 s | 12 |
@@ -523,10 +528,19 @@ the 50 pass.
 * `replay_case5_link_reset` resets the core domain about 1 us after the run
   bit is set, as soon as the endpoint has seen the first host request. The
   host's first `REPLAY_STATUS` read ends later, because one SPI read takes
-  6.7 us, so the host never sees replay running and reports an error. Every
-  other check passes: the endpoint's credit and framing checks, one pulse of
-  `emu_link_rst_n_o` and one jump of the time base. `replay_reset_core`
-  places the same reset after replay has run for 20 us and passes.
+  6.7 us, and the reset clears the run bit and the status with the rest of
+  the register file, as the crossings chapter states for a core reset. The
+  host therefore never saw replay running and reported an error. The fault
+  was in the host sequence, not in the image. A scenario with a core reset
+  now runs `replaycore`, which ends the run once `REPLAY_CONTROL` reads 0.
+  The case also checked too little of what the scenario is about, so it now
+  checks the endpoint's figures of both link-up periods: one link reset
+  seen, the TLP on the link dropped, the image's initial grant of 3, 8 and 3
+  credits before and after the reset, the endpoint's own 3, 8 and 3 after it,
+  and the two posted TLPs left sent in the second period on the new credits.
+  The first of the three TLPs is on the link at the reset, not in the
+  receive buffer as the scenario's comment says, because the engine takes
+  every posted TLP as it arrives.
 * `replay_r8_dropped_reads` fails as it does in the replay subsystem
   testbench. The read list holds eight of the twenty dropped 4 KB reads, so
   they time out one after another, and the late read RL arrives before its
@@ -548,6 +562,41 @@ the 50 pass.
   and the link check counted 0, 7 and 2. The image now holds
   `emu_link_rst_n_o` low while its `emu_clk` domain is in reset, and the case
   passes with all 1, 8 and 3 counted.
+
+The cases added or changed since that run were run on the RTL of commit
+`fa64bff` (`python3 tb/run_top.py <case> --design <rtl and sim/ecp5 files
+of fa64bff>`) with the testbench described here, on a machine shared with
+other runs, between 02:32 and 03:32 UTC on 22 December.
+
+| Case | Outcome | Simulated | Wall | Checks |
+|---|---|---|---|---|
+| `replay_case5_link_reset` | passes | 304.3 us | 7 s | 20 |
+| `replay_tag_chain` | passes | 351.2 us | 6 s | 12 |
+| `replay_r8_late_read_after_timeout` | passes, 21 `READ_TIMEOUT` and one `READ_LATE` | 1.4 ms | 22 s | 12 |
+| `replay_r8_dropped_reads` | fails as before, 24 entries against 1 expect line and 2 counts | 1.5 ms | 39 s | 12 |
+| `replay_random1` | passes: 166 entries, as many as expected in every class, 21,791 TLPs on the link, every ordering rule | 33.7 ms | 959 s (1,097 s with the build) | 16 |
+
+With the same testbench and RTL, `smoke` and every other replay case but
+`replay_rate` were run again and pass (`replay_rate_short` and `smoke` with
+`TB_STREAMS` defined, which `--design` leaves out).
+
+`replay_random1` is a release case and not part of `make test` or `make
+coverage`. The generator gives 20,021 TLPs in 995 batches (20,023 with the
+two span openers), and the deviations drawn are 18 corrupted posted
+payloads, 18 corrupted poll completions, 18 dropped posted writes, 16 dropped
+poll completions, 18 dropped reads, 18 extra and 17 swapped writes, 18
+delayed writes, 17 reads stopped halfway, 18 reads sent early, 17 clock
+stops, 8 polls of a register that is never answered, reads re-split at 256
+bytes and one link reset. The log then holds 18 `POSTED_MISMATCH`, 18
+`CPL_MISMATCH`, 35 `POSTED_MISSING`, 35 `POSTED_UNEXPECTED`, 24
+`CPL_TIMEOUT`, 18 `READ_TIMEOUT`, 17 `READ_PARTIAL` and one `LINK_RESET`.
+The endpoint pulses `emu_rst_n` once the 3,253 host requests captured before
+that point have reached it, and replay stops there, as the replay chapter
+asks of a link reset. The 27 host requests of the last batches are never
+issued, so replay does not reach the last stamp of the span, and the case
+checks instead that it stopped on that reset (`REPLAY_STATUS` 0x34) with the
+endpoint past its reset line and no read of the endpoint left without its
+bytes.
 
 Earlier runs of these cases found five faults, each fixed at its cause:
 
@@ -656,6 +705,33 @@ image ignores, and books it as posted. The image then never held the
 endpoint's only posted credit, sent no host request, and the case failed 9
 checks, the reset never coming.
 
+For any other replay case, `python3 tb/check/selftest.py <case> --run-dir
+<run folder>` plants the faults below that the case's files allow. On the
+runs of `replay_random1`, `replay_case5_link_reset`, `replay_tag_chain` and
+`replay_r8_late_read_after_timeout` every fault that applied was caught:
+
+| Fault planted | Caught by |
+|---|---|
+| A host script error | host sequence errors |
+| A stray `POSTED_UNEXPECTED` entry in `log.txt` | `check_replay.py`, mismatch log read whole |
+| `link.log` removed | `link.log` written, `check_order.py` |
+| The first entry of `log.txt` removed | `check_replay.py`, mismatch log read whole |
+| The class of the first entry changed | `check_replay.py` |
+| The first host request removed from `link.log` | `check_order.py` |
+| A host request moved ahead of the three upstream TLPs before it (`replay_random1`) | `check_order.py` (rule 2) |
+| Each figure of the case's `summary` line changed | that `summary` check |
+| `REPLAY_STATUS` showing done instead of stopped by a link reset (`replay_random1`) | replay ended by `link_reset`, endpoint script finished |
+| The endpoint stopped before its reset line (`replay_random1`) | endpoint script finished |
+
+The core reset and the credit restart of `replay_case5_link_reset` were also
+shown to fail on a bad image and a bad scenario, each run once:
+
+| Run | Failing checks |
+|---|---|
+| The image of `fa64bff` without `core_rst` in `link_reset_async`, so a core reset leaves `emu_link_rst_n_o` high | host sequence errors, emulator link resets, endpoint script finished and six `summary` figures |
+| The image of `fa64bff` with an initial posted grant of 2 | `endpoint_image_grant_0` and `endpoint_image_grant_1` (the endpoint's own grant check sees only too many credits) |
+| The scenario's `X` line waiting for five host requests, so no reset comes | host sequence errors (`REPLAY_CONTROL never read 0`), time base jumps, emulator link resets and the `summary` figures |
+
 The four-state check was also seen to pass on a real run (Icarus, `xcheck`,
 0 unknown samples, commit `d01f977`).
 
@@ -689,11 +765,13 @@ per call site). The replay subsystem testbench is not counted.
   of the host port after an SRAM reset, only a capture burst is.
 * The SRAM data pins have no board or pad delay (see SRAM pair), and no
   timing corner is simulated.
-* Every directed replay scenario runs at the top level, but the generated
-  producer-consumer case of about 20,000 TLPs runs only against the replay
-  modules (`tb/unit/replay`), and so do `tag_chain` and
-  `r8_late_read_after_timeout`. Overwrite mode and
-  a full ring in stop mode are not exercised.
+* Every directed replay scenario and the generated producer-consumer case
+  of seed 1 run at the top level. The generated case loads model-encoded
+  ring images, so its rings never pass the capture path, and it is replayed
+  only up to the link reset that the generator places before the last
+  batches. Seeds 2 and 3 and the variant with a core reset run only against
+  the replay modules. Overwrite mode and a full ring in stop mode are not
+  exercised.
 * The test resets of the mid-replay cases are forced on the register's
   output, not written over SPI, because the host is busy draining the log.
   For `emu_rst_n` the first cycle offered is the emulator's, in which the

@@ -129,12 +129,39 @@ Besides the usual host and time base checks, the run is checked as follows:
 | Check | Passes when |
 |---|---|
 | endpoint model errors | `endpoint_errors` is 0 |
-| endpoint script finished | the model reached `E` and sent its queue |
+| endpoint script finished | the model reached `E` and sent its queue, or replay stopped on a link reset (`REPLAY_STATUS` bit 2) after the model had got past its own `R` line, because the lines after it wait for host requests that replay no longer issues |
 | ring images loaded | every word of both images went into the SRAM models |
 | `log.txt`, `link.log` written | both files exist |
 | mismatch log read whole | `log.txt` holds as many entries as `LOG_WRITTEN` counted |
 | `check_replay.py` | exit code 0, with the sent logs for a capture |
 | `check_order.py` | exit code 0, with the time base anchor of the run |
+
+A scenario whose endpoint resets the core domain (an `X` line) gets the host
+command `replaycore` in place of `replay`. The reset clears the run bit and
+`REPLAY_STATUS` with the rest of the register file, and in `case5_link_reset`
+it comes about 1 us after the run bit is set, before the first status read
+has ended (one SPI read takes 6.7 us). The host therefore reads
+`REPLAY_CONTROL` after each status read and takes a 0 there, which only a
+reset gives, as the end of the run. It then waits for the endpoint to finish
+its script and reads the log once more. The `summary` check of the case then
+looks at the endpoint's figures of each link-up period, numbered from 0 at
+boot:
+
+| Figure | Content |
+|---|---|
+| `endpoint_link_resets` | link resets the model saw after the link had been up |
+| `endpoint_dropped_up` | TLPs of the model cut off by a link reset |
+| `endpoint_image_grant_N` | credits by class in the image's initial grant of period N, the unbroken run of pulses from its first credit on |
+| `endpoint_up_credits_N` | credit pulses by class that the model returned in period N |
+| `endpoint_up_tlps_N` | TLPs the model sent in period N |
+
+`replay_random1` runs the generated producer-consumer scenario at the top
+level. Its `generate` line calls `tb/replay/random_case.py`, which writes the
+scenario with `gen_random.py`, compiles it with `scenario.py --images` into
+the ring images that the model's `ring-encode` gives, and writes the
+emulator clock offset and drift into the `F` line. The images are loaded
+into the SRAM models like those of any other image case, and nothing is
+captured.
 
 ## Unit testbenches of the link and the log
 
@@ -175,10 +202,11 @@ same notes into `settings.txt`.
 
 A scenario with a `span` or `gap` line is compiled into ring images (the
 bit-exact model's `ring-encode`, one unwrapped region starting at block 0),
-and every other scenario into tap traffic for a capture. Of the directed
-scenarios, `case2_gap` and `case2_span_start` use images. Stamps become
-10 ns ticks rounded up, and the sequence numbers of each link run from
-`--first-seq` (0 by default) in captured order.
+and every other scenario into tap traffic for a capture, unless `--images`
+asks for images. Of the directed scenarios, `case2_gap` and
+`case2_span_start` use images. Stamps become 10 ns ticks rounded up, and the
+sequence numbers of each link run from `--first-seq` (0 by default) in
+captured order.
 
 Replay covers the stamps from the later of the two rings' first stamps, so the
 compiler places the first records on purpose:
