@@ -121,14 +121,12 @@ module replay_engine (
 
     localparam [12:0] BUFFER_DWS = 13'd7168;
 
+    // a - b modulo 2^48 lies in 1 to 2^47 - 1, as two compares of the low
+    // bits that need no zero test of the difference
     function later;
         input [47:0] a;
         input [47:0] b;
-        reg   [47:0] d;
-        begin
-            d = a - b;
-            later = d != 48'd0 && !d[47];
-        end
+        later = a[47] == b[47] ? a[46:0] > b[46:0] : a[46:0] < b[46:0];
     endfunction
 
     function [31:0] word0;
@@ -188,7 +186,100 @@ module replay_engine (
                    j == 2'd1 ? {leave_requester ? 16'h0000 : 16'hFFFF, 16'h0000} : 32'hFFFF_FFFF;
     endfunction
 
-    wire clear = core_rst | ~run;
+    // The run bit and both record streams pass a register at the boundary,
+    // so none of the engine's decisions starts at a port.
+    reg  run_q;
+    // a copy of its own for the read side, which is placed apart
+    (* keep *)
+    reg  run_reads_q;
+
+    always @(posedge core_clk) begin
+        run_q <= run;
+        run_reads_q <= run;
+    end
+
+    wire clear = core_rst | ~run_q;
+
+    // record stream skid buffers, two beats each
+    wire         a_rec_valid;
+    wire         a_rec_ready;
+    wire [1:0]   a_rec_beat;
+    wire [127:0] a_rec_header;
+    wire [47:0]  a_rec_stamp;
+    wire [11:0]  a_rec_seq;
+    wire         a_rec_header_only;
+    wire [31:0]  a_rec_data;
+    wire [1:0]   a_rec_status;
+    wire [2:0]   a_rec_event;
+    reg          a_rec_done;
+    reg          a_main_valid;
+    reg          a_spare_valid;
+    reg  [227:0] a_main;
+    reg  [227:0] a_spare;
+    wire [227:0] a_port = {a_beat, a_header, a_stamp, a_seq, a_header_only, a_data, a_status, a_event};
+    wire         a_pop = a_main_valid && a_rec_ready;
+
+    assign a_ready = !a_spare_valid && !clear;
+    assign a_rec_valid = a_main_valid;
+    assign {a_rec_beat, a_rec_header, a_rec_stamp, a_rec_seq, a_rec_header_only, a_rec_data,
+            a_rec_status, a_rec_event} = a_main;
+
+    always @(posedge core_clk) begin
+        a_rec_done <= a_stream_done;
+        if (clear) begin
+            a_main_valid <= 1'b0;
+            a_spare_valid <= 1'b0;
+        end else if (!a_main_valid || a_pop) begin
+            a_main_valid <= a_spare_valid || a_valid;
+            a_spare_valid <= 1'b0;
+        end else if (a_valid && !a_spare_valid) begin
+            a_spare_valid <= 1'b1;
+        end
+        if (!a_main_valid || a_pop)
+            a_main <= a_spare_valid ? a_spare : a_port;
+        if (!a_spare_valid)
+            a_spare <= a_port;
+    end
+
+    wire         b_rec_valid;
+    wire         b_rec_ready;
+    wire [1:0]   b_rec_beat;
+    wire [127:0] b_rec_header;
+    wire [47:0]  b_rec_stamp;
+    wire [11:0]  b_rec_seq;
+    wire         b_rec_header_only;
+    wire [31:0]  b_rec_data;
+    wire [1:0]   b_rec_status;
+    wire [2:0]   b_rec_event;
+    reg          b_rec_done;
+    reg          b_main_valid;
+    reg          b_spare_valid;
+    reg  [227:0] b_main;
+    reg  [227:0] b_spare;
+    wire [227:0] b_port = {b_beat, b_header, b_stamp, b_seq, b_header_only, b_data, b_status, b_event};
+    wire         b_pop = b_main_valid && b_rec_ready;
+
+    assign b_ready = !b_spare_valid && !clear;
+    assign b_rec_valid = b_main_valid;
+    assign {b_rec_beat, b_rec_header, b_rec_stamp, b_rec_seq, b_rec_header_only, b_rec_data,
+            b_rec_status, b_rec_event} = b_main;
+
+    always @(posedge core_clk) begin
+        b_rec_done <= b_stream_done;
+        if (clear) begin
+            b_main_valid <= 1'b0;
+            b_spare_valid <= 1'b0;
+        end else if (!b_main_valid || b_pop) begin
+            b_main_valid <= b_spare_valid || b_valid;
+            b_spare_valid <= 1'b0;
+        end else if (b_valid && !b_spare_valid) begin
+            b_spare_valid <= 1'b1;
+        end
+        if (!b_main_valid || b_pop)
+            b_main <= b_spare_valid ? b_spare : b_port;
+        if (!b_spare_valid)
+            b_spare <= b_port;
+    end
 
     // ------------------------------------------------------------------
     // Shared state, declared ahead of its users
@@ -241,14 +332,20 @@ module replay_engine (
     reg         read_expire_valid;
     reg  [6:0]  read_expire_entry;
 
+    // The state port writes a cycle after its decision, and every read
+    // takes the waiting write, so a read sees the state as if written at once.
+    reg         state_we;
+    reg  [6:0]  state_wa;
+    reg  [1:0]  state_wd;
+
     function [1:0] entry_state;
         input [6:0] e;
-        entry_state = state_ram[e];
+        entry_state = state_we && state_wa == e ? state_wd : state_ram[e];
     endfunction
 
     function entry_pending;
         input [6:0] e;
-        entry_pending = state_ram[e] == ST_PEND;
+        entry_pending = entry_state(e) == ST_PEND;
     endfunction
 
     function [1:0] entry_kind;
@@ -514,8 +611,9 @@ module replay_engine (
     reg         pfifo_write;
     reg  [9:0]  pfifo_write_address;
     reg  [31:0] pfifo_write_data;
-    reg  [9:0]  pfifo_read_address;
+    wire [9:0]  pfifo_read_address;
     wire [31:0] pfifo_read_data;
+    reg  [31:0] pfifo_q;
     reg  [10:0] pfifo_head;
     reg  [10:0] pfifo_tail;
 
@@ -527,8 +625,9 @@ module replay_engine (
     reg         nram_write;
     reg  [8:0]  nram_write_address;
     reg  [31:0] nram_write_data;
-    reg  [8:0]  nram_read_address;
+    wire [8:0]  nram_read_address;
     wire [31:0] nram_read_data;
+    reg  [31:0] nram_q;
 
     replay_engine_ram #(.WIDTH(32), .ADDR_BITS(9)) nonposted_slots (
         .clk(core_clk), .write(nram_write), .write_address(nram_write_address),
@@ -539,13 +638,17 @@ module replay_engine (
     reg  [6:0]  posted_list [0:127];
     reg  [7:0]  posted_list_write;
     reg  [7:0]  posted_list_read;
+    reg         list_write_step;
+    reg         read_step;
+    reg         tpos_step;
 
     // endpoint read by captured endpoint tag, for the captured completions:
     // valid, parity and entry
     reg         read_by_tag_we;
     reg  [7:0]  read_by_tag_wa;
     reg  [8:0]  read_by_tag_wd;
-    wire [8:0]  read_by_tag_q;
+    wire [8:0]  read_by_tag_data;
+    reg  [8:0]  read_by_tag_q;
 
     // Tables that keep a valid bit per entry are swept from the start of a
     // clear or after a gap flush, one entry a cycle, while the loader and the
@@ -553,6 +656,9 @@ module replay_engine (
     // replay starts without delay. Tag states survive a gap, so only a clear
     // sweeps them.
     reg         sweeping;
+    // a copy for the table sequencer, placed with it
+    (* keep *)
+    reg         sweeping_tb;
     reg         sweep_tags;
     reg  [7:0]  sweep_index;
     reg         clear_q;
@@ -564,12 +670,15 @@ module replay_engine (
         clear_q <= clear;
         if (core_rst || (clear && !clear_q) || seg_flush) begin
             sweeping <= 1'b1;
+            sweeping_tb <= 1'b1;
             sweep_tags <= !seg_flush;
             sweep_index <= 8'd0;
         end else if (sweeping) begin
             sweep_index <= sweep_index + 8'd1;
-            if (sweep_index == 8'd255)
+            if (sweep_index == 8'd255) begin
                 sweeping <= 1'b0;
+                sweeping_tb <= 1'b0;
+            end
         end
     end
 
@@ -590,6 +699,17 @@ module replay_engine (
                      L_ALLOC = 5'd20;
 
     reg  [4:0]   ld_state;
+    // one flop per loader state, beside the state code
+    localparam [20:0] LD_ONE = 21'd1;
+    reg  [20:0]  ld_at;
+
+    task ld_go;
+        input [4:0] next;
+        begin
+            ld_state <= next;
+            ld_at <= LD_ONE << next;
+        end
+    endtask
     reg  [4:0]   ld_after_log;
     reg          a_ended;
     reg          b_ended;
@@ -641,7 +761,10 @@ module replay_engine (
     reg          cc_hold_first;
     reg  [31:0]  cc_hold_data;
     wire         lc_ready;
-    wire         lc_free = !lc_valid_r || lc_ready;
+    // The port counts as free only once its register is empty, so the
+    // record streams never wait on the read side's decision in the same
+    // cycle. A completion's payload then loads every other cycle.
+    wire         lc_free = !lc_valid_r;
 
     // endpoint read port
     reg          rl_valid_r;
@@ -654,16 +777,16 @@ module replay_engine (
 
     wire [12:0] ld_remaining = {ld_header[75:64] == 12'd0, ld_header[75:64]} +
                                {11'd0, ld_header[33:32]} + 13'd3;
-    wire a_gone = a_ended || (a_stream_done && !a_valid);
-    wire b_gone = b_ended || (b_stream_done && !b_valid);
-    wire [31:0] a_dw0 = a_header[127:96];
-    wire [31:0] b_dw0 = b_header[127:96];
+    wire a_gone = a_ended || (a_rec_done && !a_rec_valid);
+    wire b_gone = b_ended || (b_rec_done && !b_rec_valid);
+    wire [31:0] a_dw0 = a_rec_header[127:96];
+    wire [31:0] b_dw0 = b_rec_header[127:96];
     wire [10:0] a_payload = payload_dws(a_dw0[30], a_dw0[9:0]);
     wire [10:0] b_payload = payload_dws(b_dw0[30], b_dw0[9:0]);
     wire [1:0]  a_kind = kind_of(a_dw0[30], a_dw0[28:24]);
     wire [1:0]  b_kind = kind_of(b_dw0[30], b_dw0[28:24]);
-    wire        a_is_gap = a_event != 3'd3 && a_event != 3'd5 && a_event != 3'd7;
-    wire        b_is_gap = b_event != 3'd3 && b_event != 3'd5 && b_event != 3'd7;
+    wire        a_is_gap = a_rec_event != 3'd3 && a_rec_event != 3'd5 && a_rec_event != 3'd7;
+    wire        b_is_gap = b_rec_event != 3'd3 && b_rec_event != 3'd5 && b_rec_event != 3'd7;
 
     wire [6:0]  queue_used = queue_write - queue_read;
     wire [10:0] pfifo_used = pfifo_head - pfifo_tail;
@@ -688,15 +811,15 @@ module replay_engine (
     reg         bound_wait;
 
     always @(posedge core_clk) begin
-        a_valid_q <= a_valid;
-        b_valid_q <= b_valid;
-        a_not_after_b <= !later(a_stamp, b_stamp);
-        a_before_span <= later(span_start, a_stamp);
-        b_before_span <= later(span_start, b_stamp);
-        a_after_b_last <= later(a_stamp, b_last);
-        b_after_a_last <= later(b_stamp, a_last);
-        a_before_resync <= later(resync_end, a_stamp);
-        b_before_resync <= later(resync_end, b_stamp);
+        a_valid_q <= a_rec_valid;
+        b_valid_q <= b_rec_valid;
+        a_not_after_b <= !later(a_rec_stamp, b_rec_stamp);
+        a_before_span <= later(span_start, a_rec_stamp);
+        b_before_span <= later(span_start, b_rec_stamp);
+        a_after_b_last <= later(a_rec_stamp, b_last);
+        b_after_a_last <= later(b_rec_stamp, a_last);
+        a_before_resync <= later(resync_end, a_rec_stamp);
+        b_before_resync <= later(resync_end, b_rec_stamp);
         a_room <= a_kind == K_CPL ? (lc_free && !cc_hold && cc_used != 7'd64) :
                   (!queue_alloc && queue_used != 7'd64 && (a_kind != K_POSTED || pfifo_used <= 11'd892));
         // One entry stays unused, so the tails never alias the head of a
@@ -705,24 +828,24 @@ module replay_engine (
                   (b_kind != K_READ || !rl_valid_r);
     end
 
-    wire bound_ready = ld_state_last == L_BOUND && bound_wait && a_valid == a_valid_q && b_valid == b_valid_q;
+    wire bound_ready = ld_state_last == L_BOUND && bound_wait && a_rec_valid == a_valid_q && b_rec_valid == b_valid_q;
 
     // merge order: A goes first on equal stamps
-    wire a_first = a_valid && (b_gone || (b_valid && a_not_after_b));
-    wire b_first = b_valid && !a_first && (a_gone || a_valid);
+    wire a_first = a_rec_valid && (b_gone || (b_rec_valid && a_not_after_b));
+    wire b_first = b_rec_valid && !a_first && (a_gone || a_rec_valid);
     wire a_outside = a_before_span || (b_gone && a_after_b_last);
     wire b_outside = b_before_span || (a_gone && b_after_a_last);
 
     // The loader waits on a full target, not on a stream. A short wait is
     // normal, so it counts as stopped only after 32 cycles.
-    wire        ld_waits_room = (ld_state == L_BOUND && span_found_r && !resync && !stop_link &&
-                                 ((a_first && a_beat == 2'd0 && !a_outside && a_payload <= 11'd128 && !a_room) ||
-                                  (b_first && b_beat == 2'd0 && !b_outside && b_payload <= 11'd128 && !b_room))) ||
-                                (ld_state == L_A_BODY && ld_kind == K_CPL && a_valid && a_beat == 2'd1 && !lc_free) ||
-                                (ld_state == L_A_END && ld_kind == K_CPL && !lc_free);
+    wire        ld_waits_room = (ld_at[L_BOUND] && span_found_r && !resync && !stop_link &&
+                                 ((a_first && a_rec_beat == 2'd0 && !a_outside && a_payload <= 11'd128 && !a_room) ||
+                                  (b_first && b_rec_beat == 2'd0 && !b_outside && b_payload <= 11'd128 && !b_room))) ||
+                                (ld_at[L_A_BODY] && ld_kind == K_CPL && a_rec_valid && a_rec_beat == 2'd1 && !lc_free) ||
+                                (ld_at[L_A_END] && ld_kind == K_CPL && !lc_free);
     reg  [5:0]  ld_wait_count;
     reg         ld_blocked;
-    wire        ld_moved = (a_valid && a_ready) || (b_valid && b_ready) || ld_state != ld_state_last;
+    wire        ld_moved = a_pop || b_pop || ld_state != ld_state_last;
 
     // A valid that drops while the loader waits does not end the wait. Only
     // a beat taken or a new loader state does.
@@ -769,18 +892,18 @@ module replay_engine (
     always @(posedge core_clk)
         posted_window <= !clear && !seg_flush &&
                          (posted_waiting >= 8'd18 || b_gone || (ld_wait_count[5] && !ld_moved) ||
-                          ld_state == L_STOP || ld_state == L_DRAIN || ld_state == L_GAP_LOG ||
-                          ld_state == L_FLUSH);
+                          ld_at[L_STOP] || ld_at[L_DRAIN] || ld_at[L_GAP_LOG] ||
+                          ld_at[L_FLUSH]);
 
     wire        window_hold = rxp_valid && !posted_window;
 
-    wire        ld_in_a = ld_state == L_TAKE_A || ld_state == L_A_HEADER ||
-                          ld_state == L_A_BODY || ld_state == L_A_END || ld_state == L_COMMIT;
+    wire        ld_in_a = ld_at[L_TAKE_A] || ld_at[L_A_HEADER] ||
+                          ld_at[L_A_BODY] || ld_at[L_A_END] || ld_at[L_COMMIT];
 
-    assign a_ready = ld_state == L_TAKE_A || ld_state == L_EVENT_A || ld_state == L_SKIP_A ||
-                     (ld_state == L_A_BODY && a_valid && (ld_kind != K_CPL || a_beat != 2'd1 || lc_free));
-    assign b_ready = ld_state == L_TAKE_B || ld_state == L_EVENT_B || ld_state == L_SKIP_B ||
-                     ld_state == L_B_BODY;
+    assign      a_rec_ready = ld_at[L_TAKE_A] || ld_at[L_EVENT_A] || ld_at[L_SKIP_A] ||
+                     (ld_at[L_A_BODY] && a_rec_valid && (ld_kind != K_CPL || a_rec_beat != 2'd1 || lc_free));
+    assign      b_rec_ready = ld_at[L_TAKE_B] || ld_at[L_EVENT_B] || ld_at[L_SKIP_B] ||
+                     ld_at[L_B_BODY];
 
     always @(posedge core_clk) begin
         pfifo_write <= 1'b0;
@@ -814,6 +937,7 @@ module replay_engine (
             sb_head <= sb_head + 7'd1;
         if (alloc_fire && alloc_kind == K_POSTED)
             posted_list_write <= posted_list_write + 8'd1;
+        list_write_step <= alloc_fire && alloc_kind == K_POSTED;
 
         // the order lists advance once their entry is written
         if (queue_alloc)
@@ -824,13 +948,12 @@ module replay_engine (
             nonposted_order_write <= nonposted_order_write + 7'd1;
 
         if (clear) begin
-            ld_state <= L_BOUND;
+            ld_go(L_BOUND);
             alloc_valid <= 1'b0;
             a_ended <= 1'b0;
             b_ended <= 1'b0;
             a_last <= 48'd0;
             b_last <= 48'd0;
-            span_start <= 48'd0;
             span_found_r <= 1'b0;
             stop_bad <= 1'b0;
             resync <= 1'b0;
@@ -845,6 +968,7 @@ module replay_engine (
             sb_head <= 7'd0;
             buffer_write <= 13'd0;
             posted_list_write <= 8'd0;
+            list_write_step <= 1'b1;
             cc_write <= 7'd0;
             pair_request <= 1'b0;
             commit_request <= 1'b0;
@@ -855,152 +979,141 @@ module replay_engine (
             ld_log_valid <= 1'b0;
             ld_after_log <= L_BOUND;
         end else begin
-            case (ld_state)
-            L_BOUND: begin
+            (* parallel_case *)
+            case (1'b1)
+            ld_at[L_BOUND]: begin
                 if (stop_link) begin
-                    ld_state <= L_STOP;
+                    ld_go(L_STOP);
                 end else if (sweeping || seg_flush || !bound_ready) begin
                     bound_wait <= 1'b1;
                 end else if (!span_found_r) begin
                     bound_wait <= 1'b1;
                     // the span starts at the later of the two first stamps
-                    if (a_valid && a_beat != 2'd0)
-                        ld_state <= L_EVENT_A;
-                    else if (b_valid && b_beat != 2'd0)
-                        ld_state <= L_EVENT_B;
-                    else if (a_valid && b_valid) begin
+                    if (a_rec_valid && a_rec_beat != 2'd0)
+                        ld_go(L_EVENT_A);
+                    else if (b_rec_valid && b_rec_beat != 2'd0)
+                        ld_go(L_EVENT_B);
+                    else if (a_rec_valid && b_rec_valid) begin
                         span_found_r <= 1'b1;
-                        span_start <= a_not_after_b ? b_stamp : a_stamp;
                         bound_wait <= 1'b0;
                     end
                 end else if (resync) begin
                     bound_wait <= 1'b1;
                     // After a gap, the events of its ring move the gap end on,
                     // and the other ring skips every record before the gap end.
-                    if (!resync_ring && a_valid && a_beat != 2'd0)
-                        ld_state <= L_EVENT_A;
-                    else if (resync_ring && b_valid && b_beat != 2'd0)
-                        ld_state <= L_EVENT_B;
-                    else if (!resync_ring && !a_valid && !a_gone)
+                    if (!resync_ring && a_rec_valid && a_rec_beat != 2'd0)
+                        ld_go(L_EVENT_A);
+                    else if (resync_ring && b_rec_valid && b_rec_beat != 2'd0)
+                        ld_go(L_EVENT_B);
+                    else if (!resync_ring && !a_rec_valid && !a_gone)
                         resync <= 1'b1;
-                    else if (resync_ring && !b_valid && !b_gone)
+                    else if (resync_ring && !b_rec_valid && !b_gone)
                         resync <= 1'b1;
-                    else if (!resync_ring && b_valid && b_beat != 2'd0)
-                        ld_state <= L_EVENT_B;
-                    else if (resync_ring && a_valid && a_beat != 2'd0)
-                        ld_state <= L_EVENT_A;
-                    else if (!resync_ring && b_valid && b_before_resync)
-                        ld_state <= L_SKIP_B;
-                    else if (resync_ring && a_valid && a_before_resync)
-                        ld_state <= L_SKIP_A;
-                    else if (resync_ring ? (a_valid || a_gone) : (b_valid || b_gone)) begin
+                    else if (!resync_ring && b_rec_valid && b_rec_beat != 2'd0)
+                        ld_go(L_EVENT_B);
+                    else if (resync_ring && a_rec_valid && a_rec_beat != 2'd0)
+                        ld_go(L_EVENT_A);
+                    else if (!resync_ring && b_rec_valid && b_before_resync)
+                        ld_go(L_SKIP_B);
+                    else if (resync_ring && a_rec_valid && a_before_resync)
+                        ld_go(L_SKIP_A);
+                    else if (resync_ring ? (a_rec_valid || a_gone) : (b_rec_valid || b_gone)) begin
                         resync <= 1'b0;
                         bound_wait <= 1'b0;
                     end
                 end else if (a_first) begin
                     bound_wait <= 1'b1;
-                    if (a_beat != 2'd0)
-                        ld_state <= L_EVENT_A;
+                    if (a_rec_beat != 2'd0)
+                        ld_go(L_EVENT_A);
                     else if (a_outside)
-                        ld_state <= L_SKIP_A;
+                        ld_go(L_SKIP_A);
                     else if (a_payload > 11'd128 || a_room)
-                        ld_state <= L_TAKE_A;
+                        ld_go(L_TAKE_A);
                 end else if (b_first) begin
                     bound_wait <= 1'b1;
-                    if (b_beat != 2'd0)
-                        ld_state <= L_EVENT_B;
+                    if (b_rec_beat != 2'd0)
+                        ld_go(L_EVENT_B);
                     else if (b_outside)
-                        ld_state <= L_SKIP_B;
+                        ld_go(L_SKIP_B);
                     else if (b_payload > 11'd128 || b_room)
-                        ld_state <= L_TAKE_B;
+                        ld_go(L_TAKE_B);
                 end else begin
                     bound_wait <= 1'b1;
                 end
             end
 
-            L_EVENT_A: begin
+            ld_at[L_EVENT_A]: begin
                 // stray payload or end beats between records are dropped
-                ld_state <= L_BOUND;
-                if (a_valid && a_beat == 2'd3) begin
-                    a_last <= a_stamp;
+                ld_go(L_BOUND);
+                if (a_rec_valid && a_rec_beat == 2'd3) begin
+                    a_last <= a_rec_stamp;
                     if (resync && !resync_ring)
-                        resync_end <= a_stamp;
-                    if (a_event == 3'd5)
+                        resync_end <= a_rec_stamp;
+                    if (a_rec_event == 3'd5)
                         a_ended <= 1'b1;
                     else if (a_is_gap && span_found_r && !resync) begin
                         gap_ring <= 1'b0;
-                        gap_code <= a_event;
-                        ld_state <= L_DRAIN;
+                        gap_code <= a_rec_event;
+                        ld_go(L_DRAIN);
                     end
                 end
             end
 
-            L_EVENT_B: begin
-                ld_state <= L_BOUND;
-                if (b_valid && b_beat == 2'd3) begin
-                    b_last <= b_stamp;
+            ld_at[L_EVENT_B]: begin
+                ld_go(L_BOUND);
+                if (b_rec_valid && b_rec_beat == 2'd3) begin
+                    b_last <= b_rec_stamp;
                     if (resync && resync_ring)
-                        resync_end <= b_stamp;
-                    if (b_event == 3'd5)
+                        resync_end <= b_rec_stamp;
+                    if (b_rec_event == 3'd5)
                         b_ended <= 1'b1;
                     else if (b_is_gap && span_found_r && !resync) begin
                         gap_ring <= 1'b1;
-                        gap_code <= b_event;
-                        ld_state <= L_DRAIN;
+                        gap_code <= b_rec_event;
+                        ld_go(L_DRAIN);
                     end
                 end
             end
 
-            L_SKIP_A: begin
-                if (a_valid && (a_beat == 2'd2 || a_beat == 2'd3))
-                    ld_state <= L_BOUND;
-                if (a_valid && a_beat == 2'd0)
-                    a_last <= a_stamp;
+            ld_at[L_SKIP_A]: begin
+                if (a_rec_valid && (a_rec_beat == 2'd2 || a_rec_beat == 2'd3))
+                    ld_go(L_BOUND);
+                if (a_rec_valid && a_rec_beat == 2'd0)
+                    a_last <= a_rec_stamp;
             end
 
-            L_SKIP_B: begin
-                if (b_valid && (b_beat == 2'd2 || b_beat == 2'd3))
-                    ld_state <= L_BOUND;
-                if (b_valid && b_beat == 2'd0)
-                    b_last <= b_stamp;
+            ld_at[L_SKIP_B]: begin
+                if (b_rec_valid && (b_rec_beat == 2'd2 || b_rec_beat == 2'd3))
+                    ld_go(L_BOUND);
+                if (b_rec_valid && b_rec_beat == 2'd0)
+                    b_last <= b_rec_stamp;
             end
 
             // downstream record
             // A header beat is taken only with valid high. When valid has
             // dropped since L_BOUND, the merge is decided again.
-            L_TAKE_A: if (!a_valid) begin
-                ld_state <= L_BOUND;
+            ld_at[L_TAKE_A]: if (!a_rec_valid) begin
+                ld_go(L_BOUND);
             end else begin
-                ld_header <= a_header;
-                ld_stamp <= a_stamp;
-                ld_seq <= a_seq;
-                ld_kind <= a_kind;
-                ld_header_only <= a_header_only;
-                ld_length <= a_payload[7:0];
                 ld_count <= 8'd0;
                 ld_word <= 3'd0;
-                a_last <= a_stamp;
-                ld_direction <= 1'b0;
+                a_last <= a_rec_stamp;
                 if (a_payload > 11'd128) begin
                     // payloads over 512 bytes stop replay
                     stop_bad <= 1'b1;
                     ld_status <= 2'd3;
                     ld_after_log <= L_STOP;
-                    ld_state <= L_LOG;
+                    ld_go(L_LOG);
                 end else if (a_kind == K_CPL) begin
-                    lc_header_r <= a_header[127:32];
-                    lc_stamp_r <= a_stamp;
-                    lc_seq_r <= a_seq;
-                    lc_posted_r <= posted_loaded;
                     cc_hold <= 1'b1;
                     cc_hold_first <= 1'b1;
-                    ld_state <= L_A_BODY;
+                    ld_go(L_A_BODY);
                 end else begin
-                    ld_state <= L_A_HEADER;
+                    ld_go(L_A_HEADER);
                 end
             end
 
-            L_A_HEADER: begin
+            ld_at[L_A_HEADER]: begin
                 ld_word <= ld_word + 3'd1;
                 case (ld_word[1:0])
                 2'd0: pfifo_write_data <= ld_header[127:96];
@@ -1019,11 +1132,11 @@ module replay_engine (
                 nram_write <= ld_kind != K_POSTED;
                 nram_write_address <= {queue_write[5:0], ld_word};
                 if (ld_word == 3'd3)
-                    ld_state <= L_A_BODY;
+                    ld_go(L_A_BODY);
             end
 
-            L_A_BODY: begin
-                if (a_valid && a_beat == 2'd1) begin
+            ld_at[L_A_BODY]: begin
+                if (a_rec_valid && a_rec_beat == 2'd1) begin
                     if (ld_kind == K_CPL) begin
                         if (lc_free) begin
                             lc_valid_r <= 1'b1;
@@ -1031,28 +1144,28 @@ module replay_engine (
                             lc_last_r <= 1'b0;
                             lc_data_r <= cc_hold_data;
                             cc_hold_first <= 1'b0;
-                            cc_hold_data <= a_data;
+                            cc_hold_data <= a_rec_data;
                         end
                     end else if (ld_kind == K_POSTED) begin
                         if (ld_count < ld_length) begin
                             pfifo_write <= 1'b1;
                             pfifo_write_address <= pfifo_head[9:0] + 10'd4 + {2'd0, ld_count};
-                            pfifo_write_data <= a_data;
+                            pfifo_write_data <= a_rec_data;
                             ld_count <= ld_count + 8'd1;
                         end
                     end else if (ld_count < 8'd4) begin
                         nram_write <= 1'b1;
                         nram_write_address <= {queue_write[5:0], 1'b1, ld_count[1:0]};
-                        nram_write_data <= a_data;
+                        nram_write_data <= a_rec_data;
                         ld_count <= ld_count + 8'd1;
                     end
-                end else if (a_valid) begin
-                    ld_status <= a_beat == 2'd2 ? a_status : 2'd2;
-                    ld_state <= L_A_END;
+                end else if (a_rec_valid) begin
+                    ld_status <= a_rec_beat == 2'd2 ? a_rec_status : 2'd2;
+                    ld_go(L_A_END);
                 end
             end
 
-            L_A_END: begin
+            ld_at[L_A_END]: begin
                 if (ld_kind == K_CPL) begin
                     if (lc_free) begin
                         lc_valid_r <= 1'b1;
@@ -1065,11 +1178,11 @@ module replay_engine (
                             cc_fifo[cc_write[5:0]] <= {read_by_tag_q[7:0], ld_stamp};
                             cc_write <= cc_write + 7'd1;
                         end
-                        ld_state <= ld_status != 2'd0 ? L_LOG : L_BOUND;
+                        ld_go(ld_status != 2'd0 ? L_LOG : L_BOUND);
                         ld_after_log <= L_BOUND;
                     end
                 end else if (ld_status != 2'd0) begin
-                    ld_state <= L_LOG;
+                    ld_go(L_LOG);
                     ld_after_log <= L_BOUND;
                 end else begin
                     queue_alloc <= 1'b1;
@@ -1080,48 +1193,41 @@ module replay_engine (
                     if (ld_kind == K_POSTED) begin
                         pfifo_head <= pfifo_head + 11'd4 + {3'd0, ld_count};
                         posted_loaded <= posted_loaded + 16'd1;
-                        ld_state <= L_BOUND;
+                        ld_go(L_BOUND);
                     end else begin
                         commit_request <= 1'b1;
-                        ld_state <= L_COMMIT;
+                        ld_go(L_COMMIT);
                     end
                 end
             end
 
-            L_COMMIT: begin
+            ld_at[L_COMMIT]: begin
                 if (commit_ack) begin
                     commit_request <= 1'b0;
-                    ld_state <= L_BOUND;
+                    ld_go(L_BOUND);
                 end
             end
 
             // upstream record
-            L_TAKE_B: if (!b_valid) begin
-                ld_state <= L_BOUND;
+            ld_at[L_TAKE_B]: if (!b_rec_valid) begin
+                ld_go(L_BOUND);
             end else begin
-                ld_header <= b_header;
-                ld_stamp <= b_stamp;
-                ld_seq <= b_seq;
-                ld_kind <= b_kind;
-                ld_header_only <= b_header_only;
-                ld_length <= b_payload[7:0];
                 ld_count <= 8'd0;
                 ld_word <= 3'd0;
                 ld_entry <= sb_head;
                 ld_buffer_address <= buffer_write;
-                b_last <= b_stamp;
-                ld_direction <= 1'b1;
+                b_last <= b_rec_stamp;
                 if (b_payload > 11'd128) begin
                     stop_bad <= 1'b1;
                     ld_status <= 2'd3;
                     ld_after_log <= L_STOP;
-                    ld_state <= L_LOG;
+                    ld_go(L_LOG);
                 end else begin
-                    ld_state <= L_B_HEADER;
+                    ld_go(L_B_HEADER);
                 end
             end
 
-            L_B_HEADER: begin
+            ld_at[L_B_HEADER]: begin
                 ld_word <= ld_word + 3'd1;
                 header_write <= 1'b1;
                 header_write_address <= {ld_entry, ld_word};
@@ -1134,48 +1240,48 @@ module replay_engine (
                 default: header_write_data <= {ld_seq, 4'd0, ld_stamp[47:32]};
                 endcase
                 if (ld_word == 3'd5)
-                    ld_state <= L_B_BODY;
+                    ld_go(L_B_BODY);
             end
 
-            L_B_BODY: begin
-                if (b_valid && b_beat == 2'd1) begin
+            ld_at[L_B_BODY]: begin
+                if (b_rec_valid && b_rec_beat == 2'd1) begin
                     if (ld_count < ld_length) begin
                         buffer_wr <= 1'b1;
                         buffer_wr_address <= ld_buffer_address;
-                        buffer_wr_data <= b_data;
+                        buffer_wr_data <= b_rec_data;
                         ld_buffer_address <= ld_buffer_address == BUFFER_DWS - 13'd1 ? 13'd0 :
                                              ld_buffer_address + 13'd1;
                         ld_count <= ld_count + 8'd1;
                     end
-                end else if (b_valid) begin
-                    ld_status <= b_beat == 2'd2 ? b_status : 2'd2;
-                    ld_state <= L_B_END;
+                end else if (b_rec_valid) begin
+                    ld_status <= b_rec_beat == 2'd2 ? b_rec_status : 2'd2;
+                    ld_go(L_B_END);
                 end
             end
 
-            L_B_END: begin
+            ld_at[L_B_END]: begin
                 if (ld_kind == K_CPL) begin
                     pair_request <= 1'b1;
-                    ld_state <= L_PAIR;
+                    ld_go(L_PAIR);
                 end else begin
-                    ld_state <= L_ALLOC;
+                    ld_go(L_ALLOC);
                 end
             end
 
-            L_PAIR: begin
+            ld_at[L_PAIR]: begin
                 if (pair_ack) begin
                     pair_request <= 1'b0;
                     if (pair_ok) begin
-                        ld_state <= L_ALLOC;
+                        ld_go(L_ALLOC);
                     end else begin
                         ld_unpaired <= 1'b1;
                         ld_after_log <= L_BOUND;
-                        ld_state <= ld_status != 2'd0 ? L_LOG : L_BOUND;
+                        ld_go(ld_status != 2'd0 ? L_LOG : L_BOUND);
                     end
                 end
             end
 
-            L_ALLOC: begin
+            ld_at[L_ALLOC]: begin
                 alloc_valid <= 1'b1;
                 alloc_entry <= ld_entry;
                 alloc_kind <= ld_kind;
@@ -1204,71 +1310,109 @@ module replay_engine (
                     rl_status_r <= ld_status;
                 end
                 ld_after_log <= L_BOUND;
-                ld_state <= ld_status != 2'd0 ? L_LOG : L_BOUND;
+                ld_go(ld_status != 2'd0 ? L_LOG : L_BOUND);
             end
 
-            L_LOG: begin
+            ld_at[L_LOG]: begin
                 if (!ld_log_valid) begin
                     ld_log_valid <= 1'b1;
-                    ld_log_word0 <= word0(C_RECORD_BAD, ld_direction, ld_status, 1'b0, ld_header[127:120],
-                                          {6'd0, ld_status});
-                    ld_log_word1 <= {8'hFF, ld_seq, 12'd0};
-                    ld_log_stamp <= ld_stamp;
-                    ld_state <= ld_after_log;
+                    ld_go(ld_after_log);
                 end
             end
 
             // gap: drain the segment, log it, flush and skip to the gap end
-            L_DRAIN: begin
+            ld_at[L_DRAIN]: begin
                 if (drain_done) begin
-                    ld_log_word0 <= word0(C_GAP, gap_ring, 2'd0, 1'b0, 8'd0, {gap_ring, 4'd0, gap_code});
-                    ld_log_word1 <= {8'hFF, 24'd0};
-                    ld_log_stamp <= gap_ring ? b_last : a_last;
-                    ld_state <= L_GAP_LOG;
+                    ld_go(L_GAP_LOG);
                 end
             end
 
-            L_GAP_LOG: begin
+            ld_at[L_GAP_LOG]: begin
                 ld_log_valid <= 1'b1;
                 flush_request <= 1'b1;
-                ld_state <= L_FLUSH;
+                ld_go(L_FLUSH);
             end
 
-            L_FLUSH: begin
+            ld_at[L_FLUSH]: begin
                 if (flush_ack) begin
                     flush_request <= 1'b0;
                     seg_flush <= 1'b1;
                     sb_head <= 7'd0;
                     buffer_write <= 13'd0;
                     posted_list_write <= 8'd0;
+                    list_write_step <= 1'b1;
                     cc_write <= 7'd0;
                     resync <= 1'b1;
                     resync_ring <= gap_ring;
                     resync_end <= gap_ring ? b_last : a_last;
-                    ld_state <= L_BOUND;
+                    ld_go(L_BOUND);
                 end
             end
 
             default: begin
-                ld_state <= L_STOP;
+                ld_go(L_STOP);
             end
             endcase
         end
     end
 
+    // Wide loader registers load under one flop of the state each, outside
+    // the loader's own decisions.
+    wire        ld_take_a = ld_at[L_TAKE_A] && a_rec_valid;
+    wire        ld_take_b = ld_at[L_TAKE_B] && b_rec_valid;
+
+    always @(posedge core_clk) begin
+        if (ld_take_a || ld_take_b) begin
+            ld_header <= ld_take_a ? a_rec_header : b_rec_header;
+            ld_stamp <= ld_take_a ? a_rec_stamp : b_rec_stamp;
+            ld_seq <= ld_take_a ? a_rec_seq : b_rec_seq;
+            ld_kind <= ld_take_a ? a_kind : b_kind;
+            ld_header_only <= ld_take_a ? a_rec_header_only : b_rec_header_only;
+            ld_length <= ld_take_a ? a_payload[7:0] : b_payload[7:0];
+            ld_direction <= !ld_take_a;
+        end
+        if (ld_take_a && a_kind == K_CPL && a_payload <= 11'd128) begin
+            lc_header_r <= a_rec_header[127:32];
+            lc_stamp_r <= a_rec_stamp;
+            lc_seq_r <= a_rec_seq;
+            lc_posted_r <= posted_loaded;
+        end
+
+        // the span start follows the merge until the span is found
+        if (!span_found_r)
+            span_start <= a_not_after_b ? b_rec_stamp : a_rec_stamp;
+
+        if (ld_at[L_LOG] && !ld_log_valid) begin
+            ld_log_word0 <= word0(C_RECORD_BAD, ld_direction, ld_status, 1'b0, ld_header[127:120],
+                                  {6'd0, ld_status});
+            ld_log_word1 <= {8'hFF, ld_seq, 12'd0};
+            ld_log_stamp <= ld_stamp;
+        end else if (ld_at[L_DRAIN] && drain_done) begin
+            ld_log_word0 <= word0(C_GAP, gap_ring, 2'd0, 1'b0, 8'd0, {gap_ring, 4'd0, gap_code});
+            ld_log_word1 <= {8'hFF, 24'd0};
+            ld_log_stamp <= gap_ring ? b_last : a_last;
+        end
+    end
+
     assign span_found = span_found_r;
 
-    // a completion's read is looked up while its payload loads
+    // A completion's read is looked up from the take of its header on, and
+    // the block RAM output passes a register, so the result stands from the
+    // second cycle after the take, before the earliest L_A_END.
     replay_engine_ram #(.WIDTH(9), .ADDR_BITS(8)) read_by_tag (
         .clk(core_clk), .write(read_by_tag_we), .write_address(read_by_tag_wa),
-        .write_data(read_by_tag_wd), .read_address(ld_header[47:40]),
-        .read_data(read_by_tag_q));
+        .write_data(read_by_tag_wd),
+        .read_address(ld_at[L_TAKE_A] ? a_rec_header[47:40] : ld_header[47:40]),
+        .read_data(read_by_tag_data));
+
+    always @(posedge core_clk)
+        read_by_tag_q <= read_by_tag_data;
 
     // position of the loader in the downstream stream, for rule 7
-    wire        loader_position_valid = !(a_gone && !ld_in_a) && ld_state != L_DRAIN &&
-                                        ld_state != L_GAP_LOG && ld_state != L_FLUSH;
+    wire        loader_position_valid = !(a_gone && !ld_in_a) && !ld_at[L_DRAIN] &&
+                                        !ld_at[L_GAP_LOG] && !ld_at[L_FLUSH];
     wire [47:0] loader_position = ld_in_a ? ld_stamp :
-                                  (a_valid && ld_state == L_BOUND) ? a_stamp : a_last;
+                                  (a_rec_valid && ld_at[L_BOUND]) ? a_rec_stamp : a_last;
 
     // ------------------------------------------------------------------
     // Entry state
@@ -1285,15 +1429,18 @@ module replay_engine (
     // The tail entry is checked a cycle ahead of its free. A free waits while
     // a timer flag is written, so the flags keep one write port.
     reg         free_ready;
-    reg  [6:0]  free_index;
     reg  [7:0]  free_length;
-    assign      free_step = free_ready && free_index == free_tail &&
-                            !start_request && !defer_request && !sweeping && !state_busy;
+    reg         free_done;
+    reg  [7:0]  free_done_length;
+    assign      free_step = free_ready && !start_request && !defer_request && !sweeping && !state_busy;
 
+    // A tail that moved in this cycle is checked again in the next.
     always @(posedge core_clk) begin
-        free_ready <= !clear && !seg_flush && free_tail != pending_tail && entry_state(free_tail) == ST_DONE;
-        free_index <= free_tail;
+        free_ready <= !clear && !seg_flush && !free_step && free_tail != pending_tail &&
+                      entry_state(free_tail) == ST_DONE;
         free_length <= entry_length[free_tail];
+        free_done <= free_step && !clear && !seg_flush;
+        free_done_length <= free_length;
     end
 
     always @(posedge core_clk) begin
@@ -1336,7 +1483,7 @@ module replay_engine (
     reg         report_retired;
     reg  [6:0]  report_entry;
     reg         report_read;
-    reg  [1:0]  report_old;
+    reg         report_ok;
     wire        port_others = sweeping || tb_set_valid || alloc_valid;
     wire        report_go = report_valid && report_read && !port_others;
     wire        report_load = !report_valid || report_go;
@@ -1366,7 +1513,9 @@ module replay_engine (
     end
 
     always @(posedge core_clk) begin
-        report_old <= entry_state(report_entry);
+        // The rule is applied to the state as it is read. A register on the
+        // state itself would be taken into the LUT RAM's read port.
+        report_ok <= report_retired ? entry_state(report_entry) != ST_FREE : entry_state(report_entry) == ST_PEND;
         if (clear || seg_flush || sweeping) begin
             report_valid <= 1'b0;
             report_read <= 1'b0;
@@ -1383,16 +1532,28 @@ module replay_engine (
     assign      state_busy = matched_waiting || retired_waiting || report_valid || tb_set_valid || alloc_valid;
 
     always @(posedge core_clk) begin
-        if (sweeping)
-            state_ram[sweep_index[6:0]] <= ST_FREE;
-        else if (tb_set_valid)
-            state_ram[tb_set_entry] <= tb_set_state;
-        else if (alloc_valid)
-            state_ram[alloc_entry] <= ST_PEND;
-        else if (report_go && (report_retired ? report_old != ST_FREE : report_old == ST_PEND))
-            state_ram[report_entry] <= report_retired ? ST_DONE : ST_HELD;
-        else if (free_step)
-            state_ram[free_tail] <= ST_FREE;
+        if (state_we)
+            state_ram[state_wa] <= state_wd;
+
+        state_we <= 1'b1;
+        if (sweeping) begin
+            state_wa <= sweep_index[6:0];
+            state_wd <= ST_FREE;
+        end else if (tb_set_valid) begin
+            state_wa <= tb_set_entry;
+            state_wd <= tb_set_state;
+        end else if (alloc_valid) begin
+            state_wa <= alloc_entry;
+            state_wd <= ST_PEND;
+        end else if (report_go && report_ok) begin
+            state_wa <= report_entry;
+            state_wd <= report_retired ? ST_DONE : ST_HELD;
+        end else if (free_step) begin
+            state_wa <= free_tail;
+            state_wd <= ST_FREE;
+        end else begin
+            state_we <= 1'b0;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -1425,9 +1586,9 @@ module replay_engine (
 
             if (free_step)
                 free_tail <= free_tail + 7'd1;
-            sb_used <= sb_used + {7'd0, alloc_fire} - {7'd0, free_step};
+            sb_used <= sb_used + {7'd0, alloc_fire} - {7'd0, free_done};
             buffer_used <= buffer_used + (alloc_fire ? {6'd0, alloc_dws} : 14'd0) -
-                           (free_step ? {6'd0, free_length} : 14'd0);
+                           (free_done ? {6'd0, free_done_length} : 14'd0);
         end
     end
 
@@ -1476,8 +1637,10 @@ module replay_engine (
     reg         n_head_valid_q;
     reg  [5:0]  p_head_q;
     reg  [5:0]  n_head_q;
-    wire [53:0] p_meta_q;
-    wire [53:0] n_meta_q;
+    wire [53:0] p_meta_data;
+    wire [53:0] n_meta_data;
+    reg  [53:0] p_meta_q;
+    reg  [53:0] n_meta_q;
     reg         p_stamp_valid_ram;
     reg         n_stamp_valid_ram;
     reg         p_stamp_valid;
@@ -1496,12 +1659,12 @@ module replay_engine (
     replay_engine_bram #(.WIDTH(54), .ADDR_BITS(6)) queue_meta_p (
         .clk(core_clk), .write(queue_alloc), .write_address(queue_alloc_index),
         .write_data(queue_alloc_meta), .read_address(p_head_q),
-        .read_data(p_meta_q));
+        .read_data(p_meta_data));
 
     replay_engine_bram #(.WIDTH(54), .ADDR_BITS(6)) queue_meta_n (
         .clk(core_clk), .write(queue_alloc), .write_address(queue_alloc_index),
         .write_data(queue_alloc_meta), .read_address(n_head_q),
-        .read_data(n_meta_q));
+        .read_data(n_meta_data));
 
     replay_engine_bram #(.WIDTH(48), .ADDR_BITS(6)) queue_stamp_p (
         .clk(core_clk), .write(queue_alloc), .write_address(queue_alloc_index),
@@ -1514,8 +1677,12 @@ module replay_engine (
         .read_data(n_stamp_data));
 
     // The heads are followed through four registers, so the issuer waits
-    // five cycles after every change before it looks again.
+    // five cycles after every change before it looks again. The head meta
+    // passes a register behind its block RAM and is good a cycle before
+    // the head's readiness.
     always @(posedge core_clk) begin
+        p_meta_q <= p_meta_data;
+        n_meta_q <= n_meta_data;
         p_head_valid_q <= p_head_valid;
         n_head_valid_q <= n_head_valid;
         p_head_q <= p_head;
@@ -1532,6 +1699,7 @@ module replay_engine (
     end
 
     reg  [4:0]  is_backoff;
+    reg         tag_freed;
     wire        n_try = n_ready_q && n_first_q && txn_room && is_backoff == 5'd0;
     reg  [6:0]  frontier_index_q;
     reg         frontier_read_valid;
@@ -1587,7 +1755,10 @@ module replay_engine (
                 frontier_index_q == queue_frontier && (queue_issued[queue_frontier[5:0]] || frontier_eligible))
                 queue_frontier <= queue_frontier + 7'd1;
 
-            if (is_backoff != 5'd0)
+            // a tag that comes free ends the wait at once
+            if (tag_freed)
+                is_backoff <= 5'd0;
+            else if (is_backoff != 5'd0)
                 is_backoff <= is_backoff - 5'd1;
             is_valid_pipe <= {is_valid_pipe[1:0], 1'b0};
             is_last_pipe <= {is_last_pipe[0], 1'b0};
@@ -1668,18 +1839,24 @@ module replay_engine (
                 if (tx_zero)
                     tx_data_r <= 32'd0;
                 else if (tx_first)
-                    tx_data_r <= (is_posted ? pfifo_read_data : nram_read_data) & 32'hFFFF_7FFF;
+                    tx_data_r <= (is_posted ? pfifo_q : nram_q) & 32'hFFFF_7FFF;
                 else if (tx_tag_word)
-                    tx_data_r <= {nram_read_data[31:16], is_tag, nram_read_data[7:0]};
+                    tx_data_r <= {nram_q[31:16], is_tag, nram_q[7:0]};
                 else
-                    tx_data_r <= is_posted ? pfifo_read_data : nram_read_data;
+                    tx_data_r <= is_posted ? pfifo_q : nram_q;
             end
         end
     end
 
+    // The payload and slot RAMs take their address straight from the word
+    // count, so their output can pass a register and still meet the third
+    // stage.
+    assign pfifo_read_address = pfifo_tail[9:0] + {2'd0, is_address_word};
+    assign nram_read_address = {is_index, is_address_word[2:0]};
+
     always @(posedge core_clk) begin
-        pfifo_read_address <= pfifo_tail[9:0] + {2'd0, is_address_word};
-        nram_read_address <= {is_index, is_address_word[2:0]};
+        pfifo_q <= pfifo_read_data;
+        nram_q <= nram_read_data;
     end
 
     assign txp_valid = txp_valid_r;
@@ -1725,7 +1902,11 @@ module replay_engine (
 
     // oldest downstream TLP not yet issued, eligible or built
     reg         done_first_valid;
-    reg  [47:0] done_first;
+    reg         done_first_cc;
+    reg  [47:0] first_frontier;
+    reg  [47:0] first_cc;
+    reg         frontier_after_loader;
+    reg         cc_after_loader;
     reg         loader_valid_first;
     reg  [47:0] loader_first;
     reg         loader_valid_q;
@@ -1738,11 +1919,17 @@ module replay_engine (
     // The head of the captured completions is seen a cycle late, so the
     // loader position is taken a cycle late too. A completion just loaded
     // then stays under the bound until the head shows it.
+    // Every pair of the three stamps is compared in the same stage, so
+    // the minimum of the second stage only selects.
+    wire [47:0] done_first = done_first_cc ? first_cc : first_frontier;
+
     always @(posedge core_clk) begin
         done_first_valid <= frontier_valid || cc_check_valid;
-        done_first <= !cc_check_valid ? frontier_stamp :
-                      !frontier_valid ? cc_check_stamp :
-                      later(frontier_stamp, cc_check_stamp) ? cc_check_stamp : frontier_stamp;
+        done_first_cc <= cc_check_valid && (!frontier_valid || later(frontier_stamp, cc_check_stamp));
+        first_frontier <= frontier_stamp;
+        first_cc <= cc_check_stamp;
+        frontier_after_loader <= later(frontier_stamp, loader_first);
+        cc_after_loader <= later(cc_check_stamp, loader_first);
         loader_valid_first <= loader_position_valid;
         loader_first <= loader_position;
         loader_valid_q <= loader_valid_first;
@@ -1750,7 +1937,7 @@ module replay_engine (
         down_done_valid <= done_first_valid || loader_valid_q;
         down_done <= !loader_valid_q ? done_first :
                      !done_first_valid ? loader_q :
-                     later(done_first, loader_q) ? loader_q : done_first;
+                     (done_first_cc ? cc_after_loader : frontier_after_loader) ? loader_q : done_first;
     end
 
 
@@ -1928,9 +2115,11 @@ module replay_engine (
 
     reg  [1:0]   rx_state;
     reg          rx_buffer;
-    reg  [7:0]   rx_count;
+    reg  [1:0]   rx_count;
+    reg          rx_first;
+    reg  [1:0]   rx_header_left;
+    reg  [7:0]   rx_data_count;
     reg  [7:0]   rx_length;
-    reg          rx_four;
     reg  [127:0] arrival_header [0:2];
     reg  [7:0]   arrival_length [0:2];
     reg  [1:0]   posted_full;
@@ -1968,7 +2157,9 @@ module replay_engine (
 
             case (rx_state)
             R_IDLE: begin
-                rx_count <= 8'd0;
+                rx_count <= 2'd0;
+                rx_first <= 1'b1;
+                rx_data_count <= 8'd0;
                 if (!completion_full && !completion_release && rxc_valid) begin
                     rx_state <= R_COMPLETION;
                     arrival_header[2] <= 128'd0;
@@ -1980,28 +2171,35 @@ module replay_engine (
             end
 
             default: begin
+                // Header words are counted down from the first DW and payload
+                // DWs up from zero, so no word needs a subtraction.
                 if (rx_take) begin
-                    rx_count <= rx_count + 8'd1;
-                    if (rx_count == 8'd0) begin
-                        rx_four <= rx_word[29];
+                    rx_count <= rx_count + 2'd1;
+                    rx_first <= 1'b0;
+                    if (rx_first) begin
                         rx_length <= rx_payload > 11'd128 ? 8'd128 : rx_payload[7:0];
+                        rx_header_left <= rx_word[29] ? 2'd3 : 2'd2;
+                    end else if (rx_header_left != 2'd0) begin
+                        rx_header_left <= rx_header_left - 2'd1;
                     end
-                    if (rx_count < (rx_count == 8'd0 ? 8'd3 : (rx_four ? 8'd4 : 8'd3))) begin
-                        case (rx_count[1:0])
+                    if (rx_first || rx_header_left != 2'd0) begin
+                        case (rx_count)
                         2'd0: arrival_header[rx_slot][127:96] <= rx_word;
                         2'd1: arrival_header[rx_slot][95:64] <= rx_word;
                         2'd2: arrival_header[rx_slot][63:32] <= rx_word;
                         default: arrival_header[rx_slot][31:0] <= rx_word;
                         endcase
-                    end else if (rx_count - (rx_four ? 8'd4 : 8'd3) < rx_length) begin
-                        stage_write <= 1'b1;
-                        stage_write_address <= {rx_slot, rx_count[6:0] - (rx_four ? 7'd4 : 7'd3)};
-                        stage_write_data <= rx_word;
+                    end else begin
+                        rx_data_count <= rx_data_count + 8'd1;
+                        if (rx_data_count < rx_length) begin
+                            stage_write <= 1'b1;
+                            stage_write_address <= {rx_slot, rx_data_count[6:0]};
+                            stage_write_data <= rx_word;
+                        end
                     end
                     if (rx_end) begin
-                        arrival_length[rx_slot] <= rx_count + 8'd1 <= (rx_four ? 8'd4 : 8'd3) ? 8'd0 :
-                            (rx_count + 8'd1 - (rx_four ? 8'd4 : 8'd3) > rx_length ? rx_length :
-                             rx_count + 8'd1 - (rx_four ? 8'd4 : 8'd3));
+                        arrival_length[rx_slot] <= rx_first || rx_header_left != 2'd0 ? 8'd0 :
+                            rx_data_count + 8'd1 > rx_length ? rx_length : rx_data_count + 8'd1;
                         if (rx_state == R_POSTED)
                             posted_full[rx_buffer] <= 1'b1;
                         else
@@ -2148,6 +2346,9 @@ module replay_engine (
     always @(posedge core_clk)
         tag_write_index <= tt;
 
+    always @(posedge core_clk)
+        tag_freed <= quarantine_we || (tag_write && tag_write_state == 2'b00);
+
     always @(posedge core_clk) begin
         if (sweeping && sweep_tags)
             tag_state[sweep_index] <= 2'b00;
@@ -2178,7 +2379,7 @@ module replay_engine (
         if (clear)
             word_has_free <= 16'hFFFF;
         else if (tag_write)
-            word_has_free[tag_write_index[7:4]] <= |map_new;
+            word_has_free[tag_write_index[7:4]] <= tag_write_state == 2'b00 || |(map_word & ~map_bit);
     end
 
     // tags 0 to tags - 1 are usable, a word of 16 at a time
@@ -2249,16 +2450,23 @@ module replay_engine (
                      T_COMMIT_RAM = 6'd50, T_HEAD_RAM = 6'd51, T_CPL_WAIT_RAM = 6'd52,
                      T_EXPIRE_WAIT = 6'd53;
 
-    reg  [5:0]   tb_state;
+    // one flop per state
+    localparam [53:0] TB_ONE = 54'd1;
+    reg  [53:0]  tb_state;
+
+    task tb_go;
+        input [5:0] next;
+        tb_state <= TB_ONE << next;
+    endtask
 
     // next operation of the sequencer, in order of precedence
     localparam [3:0] N_NONE = 4'd0, N_FLUSH = 4'd1, N_PAIR = 4'd2, N_COMMIT = 4'd3, N_ALLOC = 4'd4,
                      N_REEXAMINE = 4'd5, N_EXPIRE = 4'd6, N_COMPLETION = 4'd7, N_POSTED = 4'd8;
     reg  [3:0]   tb_next;
-    reg  [5:0]   tb_compare_return;
-    reg  [5:0]   tb_meta_return;
-    reg  [5:0]   tb_log_return;
-    reg  [5:0]   tb_unexpected_return;
+    reg  [53:0]  tb_compare_return;
+    reg  [53:0]  tb_meta_return;
+    reg  [53:0]  tb_log_return;
+    reg  [53:0]  tb_unexpected_return;
     reg          pair_ack_r;
     reg          pair_ok_r;
     reg          commit_ack_r;
@@ -2307,6 +2515,7 @@ module replay_engine (
     reg  [7:0]   cmp_index_base;
     reg  [7:0]   cmp_j;
     reg  [7:0]   cmp_end;
+    reg          cmp_more;
     reg  [3:0]   cmp_pipe;
     reg  [7:0]   cmp_j1;
     reg  [7:0]   cmp_j2;
@@ -2363,7 +2572,7 @@ module replay_engine (
     wire         cmp_exact = cmp_diffs == 2'd0 || te_status != 2'd0;
     wire [12:0]  arrival_remaining = {tbuf_header[75:64] == 12'd0, tbuf_header[75:64]} +
                                      {11'd0, tbuf_header[33:32]} + 13'd3;
-    wire [10:0]  cpl_position = cpl_remaining - {3'd0, cpl_index};
+    reg  [10:0]  cpl_position;
     wire [10:0]  cpl_j = te_remaining - cpl_position;
 
     // The entry info output goes through a fabric register, so te_info
@@ -2390,19 +2599,42 @@ module replay_engine (
     reg  [6:0]   follow_q;
     reg  [8:0]   request_q;
     reg  [6:0]   list_read_first;
-    reg  [7:0]   list_read_index_first;
     reg  [6:0]   list_read_entry;
     reg          list_read_pending;
-    reg  [7:0]   list_read_index;
     reg  [6:0]   list_entry_first;
-    reg  [7:0]   list_index_first;
     reg  [6:0]   list_entry_q;
     reg          list_pending;
-    reg  [7:0]   list_index;
-    reg  [7:0]   list_write_first;
-    reg  [7:0]   list_write;
+
+    // The list lookups follow tpos, posted_list_read and posted_list_write
+    // through two registers. Instead of comparing the pointers with their
+    // delayed copies, each pointer flags the cycles in which it was written,
+    // and a lookup is good once its pointer stood for two edges. A write of
+    // an unchanged value only costs a wait.
+    reg          tpos_step_q;
+    reg          read_step_q;
+    reg          list_write_step_q;
+    wire         tpos_steady = !tpos_step && !tpos_step_q;
+    wire         read_steady = !read_step && !read_step_q;
+    wire         list_write_steady = !list_write_step && !list_write_step_q;
 
     always @(posedge core_clk) begin
+        tpos_step_q <= tpos_step;
+        read_step_q <= read_step;
+        list_write_step_q <= list_write_step;
+    end
+
+    // Whether the request's captured tag names it and lacks a host tag. Its
+    // inputs stand from T_ALLOC on, so the flag is good at T_ALLOC_SET.
+    reg          alloc_captured;
+    // The chain tail of the committed captured tag is compared with the
+    // new request from the block RAM output in T_COMMIT_RAM, the cycle
+    // before captured_q shows the same word in T_COMMIT.
+    reg          commit_tail_same;
+    wire         commit_chain = captured_q[29] && !captured_q[28] && !commit_tail_same;
+
+    always @(posedge core_clk) begin
+        alloc_captured <= captured_q[29] && !captured_q[21] && captured_q[12:7] == is_index;
+        commit_tail_same <= captured_read_data[27:22] == queue_alloc_index;
         te_info <= entry_info_data;
         tt_state <= tag_state[tt];
         tt_has_entry <= tag_entry[tt][7];
@@ -2422,36 +2654,44 @@ module replay_engine (
         follow_q <= follow[pair_entry[12:7]];
         request_q <= request[follow_q[5:0]];
         list_read_first <= posted_list[posted_list_read[6:0]];
-        list_read_index_first <= posted_list_read;
         list_read_entry <= list_read_first;
         list_read_pending <= entry_pending(list_read_first);
-        list_read_index <= list_read_index_first;
         list_entry_first <= list_entry;
-        list_index_first <= tpos;
         list_entry_q <= list_entry_first;
         list_pending <= entry_pending(list_entry_first);
-        list_index <= list_index_first;
-        list_write_first <= posted_list_write;
-        list_write <= list_write_first;
     end
 
     // The segment of the completion walk is worked out a cycle ahead, while
-    // the walk waits in T_CPL_WAIT.
+    // the walk waits in T_CPL_WAIT. The walk's own position is registered a
+    // cycle before that, because cpl_index stands for the three wait states.
+    reg  [7:0]   segment_arrival;
     reg          segment_over;
     reg          segment_past;
     reg  [7:0]   segment_offset;
     reg  [7:0]   segment_length;
     reg  [12:0]  segment_address;
-    wire [7:0]   segment_arrival = cpl_length - cpl_index;
     wire [7:0]   segment_entry = te_length - cpl_j[7:0];
     wire [12:0]  segment_sum = te_pointer + {5'd0, cpl_j[7:0]};
 
     always @(posedge core_clk) begin
+        cpl_position <= cpl_remaining - {3'd0, cpl_index};
+        segment_arrival <= cpl_length - cpl_index;
         segment_over <= cpl_position > te_remaining;
         segment_past <= cpl_j >= {3'd0, te_length};
         segment_offset <= cpl_j[7:0];
         segment_length <= segment_arrival < segment_entry ? segment_arrival : segment_entry;
         segment_address <= segment_sum >= BUFFER_DWS ? segment_sum - BUFFER_DWS : segment_sum;
+    end
+
+    // The entry and state of a sequencer state write depend only on the
+    // sequencer state, so they are set every cycle and taken with
+    // tb_set_valid.
+    always @(posedge core_clk) begin
+        tb_set_entry <= tb_state[T_NOT_FOUND] ? head_entry : tb_state[T_SKIP] ? list_entry_q :
+                        tb_state[T_HELD_MATCH] ? held_entry : te;
+        tb_set_state <= tb_state[T_EXPIRE_LOG] && te_kind_q == K_READ ? ST_HELD : ST_DONE;
+        tb_set_posted <= tb_state[T_EXPIRE_LOG] ? te_kind_q == K_POSTED :
+                         !(tb_state[T_CPL_SEGMENT] || tb_state[T_CPL_SEGMENT_DONE] || tb_state[T_CPL_END]);
     end
 
     // compare stages: expected and actual of word cmp_j3, then the bits in
@@ -2485,7 +2725,7 @@ module replay_engine (
 
     wire         cmp_differs = |cmp_mismatch;
 
-    assign tb_busy = tb_state != T_IDLE;
+    assign tb_busy = !tb_state[T_IDLE];
 
     always @(posedge core_clk) begin
         if (flush_request)
@@ -2553,9 +2793,12 @@ module replay_engine (
         cmp_j3 <= cmp_j2;
         cmp_j4 <= cmp_j3;
 
+        tpos_step <= 1'b0;
+        read_step <= 1'b0;
         if (clear || seg_flush) begin
-            tb_state <= T_IDLE;
+            tb_go(T_IDLE);
             posted_list_read <= 8'd0;
+            read_step <= 1'b1;
             held <= 1'b0;
             reexamine <= 1'b0;
             completion_parked <= 1'b0;
@@ -2567,8 +2810,8 @@ module replay_engine (
             end else begin
                 gap_mode <= 1'b1;
             end
-        end else if (sweeping) begin
-            tb_state <= T_IDLE;
+        end else if (sweeping_tb) begin
+            tb_go(T_IDLE);
         end else begin
             if (ld_new_entry || b_gone)
                 completion_parked <= 1'b0;
@@ -2577,32 +2820,34 @@ module replay_engine (
             // next posted arrival. A retired entry is freed and loaded again
             // as a later TLP, and a slot behind the head would then name it
             // as a pending posted entry.
-            if (list_read_index == posted_list_read && list_write == posted_list_write &&
-                posted_list_read != posted_list_write && !list_read_pending)
+            if (read_steady && list_write_steady && posted_list_read != posted_list_write && !list_read_pending) begin
                 posted_list_read <= posted_list_read + 8'd1;
+                read_step <= 1'b1;
+            end
 
-            case (tb_state)
+            (* parallel_case *)
+            case (1'b1)
             // The next operation was chosen a cycle ago and is started only
             // if its request still stands.
-            T_IDLE: begin
+            tb_state[T_IDLE]: begin
                 case (tb_next)
                 N_FLUSH: if (flush_request) begin
                     tt <= 8'd0;
                     flush_phase <= 1'b0;
-                    tb_state <= T_FLUSH;
+                    tb_go(T_FLUSH);
                 end
                 N_PAIR: if (pair_request && !pair_ack_r) begin
                     captured_ra <= ld_header[47:40];
-                    tb_state <= T_PAIR;
+                    tb_go(T_PAIR);
                 end
                 N_COMMIT: if (commit_request && !commit_ack_r) begin
                     captured_ra <= ld_header[79:72];
-                    tb_state <= T_COMMIT_READ;
+                    tb_go(T_COMMIT_READ);
                 end
                 N_ALLOC: if (alloc_request && !alloc_ack_r) begin
                     captured_ra <= is_meta[51:44];
                     tb_wait <= 3'd3;
-                    tb_state <= T_ALLOC_WAIT;
+                    tb_go(T_ALLOC_WAIT);
                 end
                 N_REEXAMINE: if (reexamine) begin
                     // a posted timeout lets the held arrival start again,
@@ -2611,21 +2856,21 @@ module replay_engine (
                     if (held) begin
                         held <= 1'b0;
                         tbuf <= {1'b0, held_buffer};
-                        tb_state <= T_POSTED;
+                        tb_go(T_POSTED);
                     end
                 end
                 N_EXPIRE: if (expiry_request && !expiry_ack_r) begin
                     te <= expiry_pointer;
-                    tb_state <= T_EXPIRE_WAIT;
+                    tb_go(T_EXPIRE_WAIT);
                 end
                 N_COMPLETION: if (completion_full && !completion_parked) begin
                     tbuf <= 2'd2;
                     tt <= arrival_header[2][47:40];
-                    tb_state <= T_CPL_WAIT_TAG;
+                    tb_go(T_CPL_WAIT_TAG);
                 end
                 N_POSTED: if (posted_pending) begin
                     tbuf <= {1'b0, posted_current};
-                    tb_state <= T_POSTED;
+                    tb_go(T_POSTED);
                 end
                 default: begin
                 end
@@ -2634,31 +2879,31 @@ module replay_engine (
 
             // pairing of an endpoint completion at load: the captured tag, then
             // the side list and chain of its request, then the chained request
-            T_PAIR: begin
-                tb_state <= T_PAIR_RAM;
+            tb_state[T_PAIR]: begin
+                tb_go(T_PAIR_RAM);
             end
 
-            T_PAIR_RAM: begin
-                tb_state <= T_PAIR_READ;
+            tb_state[T_PAIR_RAM]: begin
+                tb_go(T_PAIR_READ);
             end
 
-            T_PAIR_READ: begin
+            tb_state[T_PAIR_READ]: begin
                 tt <= captured_q[20:13];
                 pair_entry <= captured_q[27:0];
                 pair_valid <= captured_q[29];
-                tb_state <= T_PAIR_WAIT;
+                tb_go(T_PAIR_WAIT);
             end
 
-            T_PAIR_WAIT: begin
-                tb_state <= T_PAIR_FOLLOW;
+            tb_state[T_PAIR_WAIT]: begin
+                tb_go(T_PAIR_FOLLOW);
             end
 
-            T_PAIR_FOLLOW: begin
-                tb_state <= T_PAIR_SET;
+            tb_state[T_PAIR_FOLLOW]: begin
+                tb_go(T_PAIR_SET);
             end
 
-            T_PAIR_SET: begin
-                tb_state <= T_END;
+            tb_state[T_PAIR_SET]: begin
+                tb_go(T_END);
                 pair_ack_r <= 1'b1;
                 pair_ok_r <= pair_valid;
                 if (pair_valid) begin
@@ -2683,7 +2928,7 @@ module replay_engine (
                             tag_has_value <= 1'b1;
                             tag_entry_wd <= ld_entry;
                         end else begin
-                            tb_state <= T_PAIR_LINK;
+                            tb_go(T_PAIR_LINK);
                         end
                     end else begin
                         entry_tag_wd <= 13'd0;
@@ -2692,30 +2937,30 @@ module replay_engine (
                             side_wa <= pair_entry[12:7];
                             side_wd <= {1'b1, ld_entry};
                         end else begin
-                            tb_state <= T_PAIR_LINK;
+                            tb_go(T_PAIR_LINK);
                         end
                     end
                 end
             end
 
             // the new completion goes behind the last one of its request
-            T_PAIR_LINK: begin
+            tb_state[T_PAIR_LINK]: begin
                 next_we <= 1'b1;
                 next_wa <= pair_entry[6:0];
                 next_wd <= {1'b1, ld_entry};
-                tb_state <= T_END;
+                tb_go(T_END);
             end
 
             // a host non-posted request entered the issue queue
-            T_COMMIT_READ: begin
-                tb_state <= T_COMMIT_RAM;
+            tb_state[T_COMMIT_READ]: begin
+                tb_go(T_COMMIT_RAM);
             end
 
-            T_COMMIT_RAM: begin
-                tb_state <= T_COMMIT;
+            tb_state[T_COMMIT_RAM]: begin
+                tb_go(T_COMMIT);
             end
 
-            T_COMMIT: begin
+            tb_state[T_COMMIT]: begin
                 commit_ack_r <= 1'b1;
                 request_we <= 1'b1;
                 request_wa <= queue_alloc_index;
@@ -2729,53 +2974,53 @@ module replay_engine (
                 captured_we <= 1'b1;
                 captured_wa <= ld_header[79:72];
                 commit_tail <= captured_q[27:22];
-                if (captured_q[29] && !captured_q[28] && captured_q[27:22] != queue_alloc_index) begin
+                if (commit_chain) begin
                     captured_wd <= {captured_q[29:28], queue_alloc_index, captured_q[21:0]};
-                    tb_state <= T_COMMIT_FOLLOW;
+                    tb_go(T_COMMIT_FOLLOW);
                 end else begin
                     captured_wd <= {2'b10, queue_alloc_index, 1'b0, 8'd0, queue_alloc_index, 7'd0};
-                    tb_state <= T_END;
+                    tb_go(T_END);
                 end
             end
 
-            T_COMMIT_FOLLOW: begin
+            tb_state[T_COMMIT_FOLLOW]: begin
                 follow_we <= 1'b1;
                 follow_wa <= commit_tail;
                 follow_wd <= {1'b1, queue_alloc_index};
-                tb_state <= T_END;
+                tb_go(T_END);
             end
 
             // tag allocation waits four cycles for the lowest free tag
-            T_ALLOC_WAIT: begin
+            tb_state[T_ALLOC_WAIT]: begin
                 tb_wait <= tb_wait - 3'd1;
                 if (tb_wait == 3'd0)
-                    tb_state <= T_ALLOC;
+                    tb_go(T_ALLOC);
             end
 
-            T_ALLOC: begin
+            tb_state[T_ALLOC]: begin
                 alloc_reuse <= 1'b0;
                 if (lowest_valid) begin
                     tt <= lowest_tag;
-                    tb_state <= T_ALLOC_WAIT_TAG;
+                    tb_go(T_ALLOC_WAIT_TAG);
                 end else if (quarantine_read != quarantine_write) begin
                     tt <= quarantine_q;
                     quarantine_read <= quarantine_read + 9'd1;
-                    tb_state <= T_ALLOC_WAIT_TAG;
+                    tb_go(T_ALLOC_WAIT_TAG);
                 end else begin
                     alloc_ack_r <= 1'b1;
                     alloc_ok_r <= 1'b0;
-                    tb_state <= T_END;
+                    tb_go(T_END);
                 end
             end
 
-            T_ALLOC_REUSE: begin
+            tb_state[T_ALLOC_REUSE]: begin
                 alloc_reuse <= tt_state == T_QUAR;
                 alloc_old_seq <= tag_owner_data[11:0];
                 alloc_old_stamp <= tag_owner_data[59:12];
-                tb_state <= T_ALLOC_SET;
+                tb_go(T_ALLOC_SET);
             end
 
-            T_ALLOC_SET: begin
+            tb_state[T_ALLOC_SET]: begin
                 alloc_ack_r <= 1'b1;
                 alloc_ok_r <= 1'b1;
                 alloc_tag_r <= tt;
@@ -2794,7 +3039,7 @@ module replay_engine (
                 request_we <= 1'b1;
                 request_wa <= is_index;
                 request_wd <= {1'b1, tt};
-                if (captured_q[29] && !captured_q[21] && captured_q[12:7] == is_index) begin
+                if (alloc_captured) begin
                     captured_we <= 1'b1;
                     captured_wa <= is_meta[51:44];
                     captured_wd <= {captured_q[29:22], 1'b1, tt, captured_q[12:0]};
@@ -2808,17 +3053,17 @@ module replay_engine (
                     pend_stamp <= alloc_old_stamp;
                     pend_expected <= 32'd0;
                     pend_actual <= 32'd0;
-                    tb_log_return <= T_WALK;
-                    tb_state <= T_LOG;
+                    tb_log_return <= TB_ONE << T_WALK;
+                    tb_go(T_LOG);
                 end else begin
-                    tb_state <= T_WALK;
+                    tb_go(T_WALK);
                 end
             end
 
             // completions loaded before their request was issued learn its tag
-            T_WALK: begin
+            tb_state[T_WALK]: begin
                 if (!walk_valid) begin
-                    tb_state <= T_END;
+                    tb_go(T_END);
                 end else begin
                     entry_tag_we <= 1'b1;
                     entry_tag_wa <= te;
@@ -2832,34 +3077,31 @@ module replay_engine (
             end
 
             // timer expiry
-            T_EXPIRE_WAIT: begin
-                tb_state <= T_EXPIRE;
+            tb_state[T_EXPIRE_WAIT]: begin
+                tb_go(T_EXPIRE);
             end
 
-            T_EXPIRE: begin
+            tb_state[T_EXPIRE]: begin
                 if (!te_pending_q) begin
                     expiry_ack_r <= 1'b1;
-                    tb_state <= T_END;
+                    tb_go(T_END);
                 end else begin
                     tt <= te_tag[11:4];
-                    tb_meta_return <= T_EXPIRE_LOG;
+                    tb_meta_return <= TB_ONE << T_EXPIRE_LOG;
                     meta_step <= 3'd0;
-                    tb_state <= T_META;
+                    tb_go(T_META);
                 end
             end
 
-            T_EXPIRE_LOG: begin
+            tb_state[T_EXPIRE_LOG]: begin
                 expiry_ack_r <= 1'b1;
                 pend_word1 <= {8'hFF, meta_word5[31:20], 12'd0};
                 pend_stamp <= {meta_word5[15:0], meta_stamp_low};
                 pend_expected <= 32'd0;
                 pend_actual <= 32'd0;
-                tb_log_return <= T_END;
-                tb_state <= T_LOG;
+                tb_log_return <= TB_ONE << T_END;
+                tb_go(T_LOG);
                 tb_set_valid <= 1'b1;
-                tb_set_posted <= te_kind_q == K_POSTED;
-                tb_set_entry <= te;
-                tb_set_state <= ST_DONE;
                 case (te_kind_q)
                 K_CPL: begin
                     pend_word0 <= word0(C_CPL_TIMEOUT, 1'b1, te_status, 1'b0, meta_type, tt);
@@ -2876,7 +3118,6 @@ module replay_engine (
                 end
                 K_READ: begin
                     pend_word0 <= word0(C_READ_TIMEOUT, 1'b1, te_status, 1'b0, meta_type, 8'd0);
-                    tb_set_state <= ST_HELD;
                     read_expire_valid <= 1'b1;
                     read_expire_entry <= te;
                 end
@@ -2889,7 +3130,7 @@ module replay_engine (
             end
 
             // meta of entry te: header DW0, stamp and sequence
-            T_META: begin
+            tb_state[T_META]: begin
                 meta_step <= meta_step + 3'd1;
                 header_read_address <= {te, meta_step == 3'd0 ? 3'd0 : meta_step == 3'd1 ? 3'd4 : 3'd5};
                 if (meta_step == 3'd3)
@@ -2903,10 +3144,11 @@ module replay_engine (
             end
 
             // compare of entry te against buffer tbuf, one word a cycle
-            T_COMPARE: begin
-                if (cmp_j != cmp_end) begin
+            tb_state[T_COMPARE]: begin
+                if (cmp_more) begin
                     cmp_pipe[0] <= 1'b1;
                     cmp_j <= cmp_j + 8'd1;
+                    cmp_more <= cmp_j + 8'd1 != cmp_end;
                     header_read_address <= {te, cmp_j[2:0]};
                     buffer_rd_address <= cmp_expected_address;
                     stage_read_address <= {tbuf, cmp_actual_index};
@@ -2930,7 +3172,7 @@ module replay_engine (
                     cmp_key_diff <= 1'b1;
             end
 
-            T_LOG: begin
+            tb_state[T_LOG]: begin
                 if (!tb_log_valid) begin
                     tb_log_valid <= 1'b1;
                     tb_log_word0 <= pend_word0;
@@ -2943,11 +3185,12 @@ module replay_engine (
             end
 
             // posted arrival in buffer tbuf
-            T_POSTED: begin
-                if (list_read_index != posted_list_read || list_write != posted_list_write) begin
-                    tb_state <= T_POSTED;
+            tb_state[T_POSTED]: begin
+                if (!read_steady || !list_write_steady) begin
+                    tb_go(T_POSTED);
                 end else if (posted_list_read != posted_list_write && !list_read_pending) begin
                     posted_list_read <= posted_list_read + 8'd1;
+                    read_step <= 1'b1;
                 end else begin
                     head_found <= posted_list_read != posted_list_write;
                     head_entry <= list_read_entry;
@@ -2955,22 +3198,24 @@ module replay_engine (
                     te <= list_read_entry;
                     if (held) begin
                         tpos <= held_position + 8'd1;
-                        tb_state <= T_HELD_NEXT;
+                        tpos_step <= 1'b1;
+                        tb_go(T_HELD_NEXT);
                     end else if (posted_list_read == posted_list_write) begin
-                        tb_unexpected_return <= T_END;
-                        tb_state <= T_UNEXPECTED;
+                        tb_unexpected_return <= TB_ONE << T_END;
+                        tb_go(T_UNEXPECTED);
                     end else begin
-                        tb_compare_return <= T_HEAD_DONE;
-                        tb_state <= T_HEAD_WAIT;
+                        tb_compare_return <= TB_ONE << T_HEAD_DONE;
+                        tb_go(T_HEAD_WAIT);
                     end
                 end
             end
 
-            T_HEAD: begin
+            tb_state[T_HEAD]: begin
                 // set up a posted compare of te against tbuf
                 cmp_completion <= 1'b0;
                 cmp_j <= 8'd0;
                 cmp_end <= 8'd4 + (te_no_payload ? 8'd0 : (te_length < tbuf_length ? te_length : tbuf_length));
+                cmp_more <= 1'b1;
                 cmp_expected_address <= te_pointer;
                 cmp_actual_index <= 7'd0;
                 cmp_index_base <= 8'd4;
@@ -2979,19 +3224,16 @@ module replay_engine (
                 cmp_expected <= 32'd0;
                 cmp_actual <= 32'd0;
                 cmp_key_diff <= 1'b0;
-                tb_state <= T_COMPARE;
+                tb_go(T_COMPARE);
             end
 
-            T_HEAD_DONE: begin
+            tb_state[T_HEAD_DONE]: begin
                 if (cmp_exact) begin
                     tb_set_valid <= 1'b1;
-                    tb_set_posted <= 1'b1;
-                    tb_set_entry <= te;
-                    tb_set_state <= ST_DONE;
                     matched_pulse <= 1'b1;
                     gap_mode <= 1'b0;
                     posted_release[tbuf[0]] <= 1'b1;
-                    tb_state <= T_END;
+                    tb_go(T_END);
                 end else begin
                     save_diffs <= cmp_diffs;
                     save_first <= cmp_first;
@@ -2999,58 +3241,58 @@ module replay_engine (
                     save_actual <= cmp_actual;
                     save_key_diff <= cmp_key_diff;
                     tpos <= head_position + 8'd1;
+                    tpos_step <= 1'b1;
                     ahead_count <= 8'd0;
-                    tb_state <= T_AHEAD;
+                    tb_go(T_AHEAD);
                 end
             end
 
             // look-ahead over the next 16 pending posted entries
-            T_AHEAD: begin
+            tb_state[T_AHEAD]: begin
                 te <= list_entry_q;
-                if (list_index != tpos || list_write != posted_list_write) begin
-                    tb_state <= T_AHEAD;
-                end else if (tpos == posted_list_write || ahead_count == 8'd16) begin
+                if (!tpos_steady || !list_write_steady) begin
+                    tb_go(T_AHEAD);
+                end else if (tpos == posted_list_write || ahead_count[4]) begin
                     te <= head_entry;
-                    tb_state <= T_NOT_FOUND;
+                    tb_go(T_NOT_FOUND);
                 end else if (!list_pending) begin
                     tpos <= tpos + 8'd1;
+                    tpos_step <= 1'b1;
                 end else begin
-                    tb_compare_return <= T_AHEAD_DONE;
-                    tb_state <= T_HEAD_WAIT;
+                    tb_compare_return <= TB_ONE << T_AHEAD_DONE;
+                    tb_go(T_HEAD_WAIT);
                 end
             end
 
-            T_AHEAD_DONE: begin
+            tb_state[T_AHEAD_DONE]: begin
                 if (cmp_exact) begin
                     held <= 1'b1;
                     held_buffer <= tbuf[0];
                     held_entry <= te;
                     held_position <= tpos;
                     posted_release[tbuf[0]] <= 1'b1;
-                    tb_state <= T_END;
+                    tb_go(T_END);
                 end else begin
                     ahead_count <= ahead_count + 8'd1;
                     tpos <= tpos + 8'd1;
-                    tb_state <= T_AHEAD;
+                    tpos_step <= 1'b1;
+                    tb_go(T_AHEAD);
                 end
             end
 
-            T_NOT_FOUND: begin
+            tb_state[T_NOT_FOUND]: begin
                 if (!save_key_diff) begin
                     tb_set_valid <= 1'b1;
-                    tb_set_posted <= 1'b1;
-                    tb_set_entry <= head_entry;
-                    tb_set_state <= ST_DONE;
-                    tb_meta_return <= T_MISMATCH_LOG;
+                    tb_meta_return <= TB_ONE << T_MISMATCH_LOG;
                     meta_step <= 3'd0;
-                    tb_state <= T_META;
+                    tb_go(T_META);
                 end else begin
-                    tb_unexpected_return <= T_END;
-                    tb_state <= T_UNEXPECTED;
+                    tb_unexpected_return <= TB_ONE << T_END;
+                    tb_go(T_UNEXPECTED);
                 end
             end
 
-            T_MISMATCH_LOG: begin
+            tb_state[T_MISMATCH_LOG]: begin
                 posted_release[tbuf[0]] <= 1'b1;
                 pend_word0 <= word0(C_POSTED_MISMATCH, 1'b1, te_status, save_diffs == 2'd2,
                                       meta_type, 8'd0);
@@ -3058,112 +3300,107 @@ module replay_engine (
                 pend_stamp <= {meta_word5[15:0], meta_stamp_low};
                 pend_expected <= save_expected;
                 pend_actual <= save_actual;
-                tb_log_return <= T_END;
-                tb_state <= T_LOG;
+                tb_log_return <= TB_ONE << T_END;
+                tb_go(T_LOG);
             end
 
             // with an arrival held, look for the continuation after it
-            T_HELD_NEXT: begin
+            tb_state[T_HELD_NEXT]: begin
                 te <= list_entry_q;
-                if (list_index != tpos || list_write != posted_list_write) begin
-                    tb_state <= T_HELD_NEXT;
+                if (!tpos_steady || !list_write_steady) begin
+                    tb_go(T_HELD_NEXT);
                 end else if (tpos == posted_list_write) begin
-                    tb_state <= T_HELD_HEAD;
+                    tb_go(T_HELD_HEAD);
                 end else if (!list_pending) begin
                     tpos <= tpos + 8'd1;
+                    tpos_step <= 1'b1;
                 end else begin
                     next_posted <= list_entry_q;
-                    tb_compare_return <= T_HELD_NEXT_DONE;
-                    tb_state <= T_HEAD_WAIT;
+                    tb_compare_return <= TB_ONE << T_HELD_NEXT_DONE;
+                    tb_go(T_HEAD_WAIT);
                 end
             end
 
-            T_HELD_NEXT_DONE: begin
+            tb_state[T_HELD_NEXT_DONE]: begin
                 if (cmp_exact) begin
                     tpos <= head_position;
-                    tb_state <= T_SKIP;
+                    tpos_step <= 1'b1;
+                    tb_go(T_SKIP);
                 end else begin
-                    tb_state <= T_HELD_HEAD;
+                    tb_go(T_HELD_HEAD);
                 end
             end
 
             // entries from the head up to the held match are missing
-            T_SKIP: begin
+            tb_state[T_SKIP]: begin
                 te <= list_entry_q;
-                if (list_index != tpos) begin
-                    tb_state <= T_SKIP;
+                if (!tpos_steady) begin
+                    tb_go(T_SKIP);
                 end else if (tpos == held_position) begin
-                    tb_state <= T_HELD_MATCH;
+                    tb_go(T_HELD_MATCH);
                 end else if (!list_pending) begin
                     tpos <= tpos + 8'd1;
+                    tpos_step <= 1'b1;
                 end else begin
                     tb_set_valid <= 1'b1;
-                    tb_set_posted <= 1'b1;
-                    tb_set_entry <= list_entry_q;
-                    tb_set_state <= ST_DONE;
-                    tb_meta_return <= T_SKIP_LOG;
+                    tb_meta_return <= TB_ONE << T_SKIP_LOG;
                     meta_step <= 3'd0;
-                    tb_state <= T_META;
+                    tb_go(T_META);
                 end
             end
 
-            T_SKIP_LOG: begin
+            tb_state[T_SKIP_LOG]: begin
                 tpos <= tpos + 8'd1;
+                tpos_step <= 1'b1;
                 pend_word0 <= word0(C_POSTED_MISSING, 1'b1, te_status, 1'b0, meta_type, 8'd0);
                 pend_word1 <= {8'hFF, meta_word5[31:20], 12'd0};
                 pend_stamp <= {meta_word5[15:0], meta_stamp_low};
                 pend_expected <= 32'd0;
                 pend_actual <= 32'd0;
-                tb_log_return <= T_SKIP;
-                tb_state <= T_LOG;
+                tb_log_return <= TB_ONE << T_SKIP;
+                tb_go(T_LOG);
             end
 
-            T_HELD_MATCH: begin
+            tb_state[T_HELD_MATCH]: begin
                 tb_set_valid <= 1'b1;
-                tb_set_posted <= 1'b1;
-                tb_set_entry <= held_entry;
-                tb_set_state <= ST_DONE;
                 matched_pulse <= 1'b1;
                 held <= 1'b0;
                 te <= next_posted;
-                tb_state <= T_HEAD_DONE;
+                tb_go(T_HEAD_DONE);
                 // the continuation matched exactly, so T_HEAD_DONE retires it
                 cmp_diffs <= 2'd0;
             end
 
-            T_HELD_HEAD: begin
+            tb_state[T_HELD_HEAD]: begin
                 te <= head_entry;
                 if (!head_found) begin
-                    tb_unexpected_return <= T_END;
-                    tb_state <= T_UNEXPECTED;
+                    tb_unexpected_return <= TB_ONE << T_END;
+                    tb_go(T_UNEXPECTED);
                 end else begin
-                    tb_compare_return <= T_HELD_HEAD_DONE;
-                    tb_state <= T_HEAD_WAIT;
+                    tb_compare_return <= TB_ONE << T_HELD_HEAD_DONE;
+                    tb_go(T_HEAD_WAIT);
                 end
             end
 
-            T_HELD_HEAD_DONE: begin
+            tb_state[T_HELD_HEAD_DONE]: begin
                 if (cmp_exact) begin
                     // the held arrival was the extra one
                     held <= 1'b0;
                     tb_set_valid <= 1'b1;
-                    tb_set_posted <= 1'b1;
-                    tb_set_entry <= te;
-                    tb_set_state <= ST_DONE;
                     matched_pulse <= 1'b1;
                     gap_mode <= 1'b0;
                     posted_release[tbuf[0]] <= 1'b1;
                     tbuf <= {1'b0, held_buffer};
-                    tb_unexpected_return <= T_END;
-                    tb_state <= T_UNEXPECTED;
+                    tb_unexpected_return <= TB_ONE << T_END;
+                    tb_go(T_UNEXPECTED);
                 end else begin
-                    tb_unexpected_return <= T_END;
-                    tb_state <= T_UNEXPECTED;
+                    tb_unexpected_return <= TB_ONE << T_END;
+                    tb_go(T_UNEXPECTED);
                 end
             end
 
             // arrival in tbuf matches nothing; named after the scoreboard head
-            T_UNEXPECTED: begin
+            tb_state[T_UNEXPECTED]: begin
                 if (tbuf != 2'd2)
                     posted_release[tbuf[0]] <= 1'b1;
                 if (gap_mode) begin
@@ -3172,13 +3409,13 @@ module replay_engine (
                 end else begin
                     lg_named <= tail_valid;
                     te <= pending_tail;
-                    tb_meta_return <= T_UNEXPECTED_LOG;
+                    tb_meta_return <= TB_ONE << T_UNEXPECTED_LOG;
                     meta_step <= 3'd0;
-                    tb_state <= T_META;
+                    tb_go(T_META);
                 end
             end
 
-            T_UNEXPECTED_LOG: begin
+            tb_state[T_UNEXPECTED_LOG]: begin
                 pend_word0 <= word0(tbuf == 2'd2 ? lg_class : C_POSTED_UNEXPECTED, 1'b1, 2'd0, 1'b0,
                                       tbuf_header[127:120], tbuf == 2'd2 ? lg_argument : 8'd0);
                 pend_word1 <= {8'hFF, lg_named ? meta_word5[31:20] : 12'd0, 12'd0};
@@ -3186,11 +3423,23 @@ module replay_engine (
                 pend_expected <= 32'd0;
                 pend_actual <= tbuf_header[127:96];
                 tb_log_return <= tb_unexpected_return;
-                tb_state <= T_LOG;
+                tb_go(T_LOG);
             end
 
             // completion arrival, matched through its tag
-            T_CPL: begin
+            tb_state[T_CPL]: begin
+                // the compare is set up whatever the tag state, because
+                // only the compare below reads it
+                cmp_completion <= 1'b1;
+                cmp_j <= 8'd0;
+                cmp_end <= 8'd4;
+                cmp_more <= 1'b1;
+                cmp_index_base <= 8'd4;
+                cmp_diffs <= 2'd0;
+                cmp_first <= 8'd255;
+                cmp_expected <= 32'd0;
+                cmp_actual <= 32'd0;
+                cmp_key_diff <= 1'b0;
                 cpl_length <= tbuf_length;
                 cpl_no_data <= !tbuf_header[126];
                 cpl_remaining <= arrival_remaining[12:2];
@@ -3202,27 +3451,18 @@ module replay_engine (
                 case (tt_state)
                 T_BUSY: begin
                     if (tt_has_entry) begin
-                                cmp_completion <= 1'b1;
-                        cmp_j <= 8'd0;
-                        cmp_end <= 8'd4;
-                        cmp_index_base <= 8'd4;
-                        cmp_diffs <= 2'd0;
-                        cmp_first <= 8'd255;
-                        cmp_expected <= 32'd0;
-                        cmp_actual <= 32'd0;
-                        cmp_key_diff <= 1'b0;
-                        tb_compare_return <= T_CPL_WAIT;
-                        tb_state <= T_COMPARE;
+                        tb_compare_return <= TB_ONE << T_CPL_WAIT;
+                        tb_go(T_COMPARE);
                     end else if (b_gone || gap_mode) begin
                         // its captured completion lies outside the segment
                         discard_pulse <= 1'b1;
                         completion_release <= 1'b1;
                         tag_write <= 1'b1;
                         tag_write_state <= 2'b00;
-                        tb_state <= T_END;
+                        tb_go(T_END);
                     end else begin
                         completion_parked <= 1'b1;
-                        tb_state <= T_END;
+                        tb_go(T_END);
                     end
                 end
                 T_QUAR: begin
@@ -3230,26 +3470,26 @@ module replay_engine (
                     tag_write_state <= 2'b11;
                     completion_release <= 1'b1;
                     lg_class <= C_CPL_LATE;
-                    tb_unexpected_return <= T_END;
+                    tb_unexpected_return <= TB_ONE << T_END;
                     lg_named <= tail_valid;
                     te <= pending_tail;
-                    tb_meta_return <= T_UNEXPECTED_LOG;
+                    tb_meta_return <= TB_ONE << T_UNEXPECTED_LOG;
                     meta_step <= 3'd0;
-                    tb_state <= T_META;
+                    tb_go(T_META);
                 end
                 default: begin
                     completion_release <= 1'b1;
                     lg_class <= C_CPL_UNEXPECTED;
-                    tb_unexpected_return <= T_END;
-                    tb_state <= T_UNEXPECTED;
+                    tb_unexpected_return <= TB_ONE << T_END;
+                    tb_go(T_UNEXPECTED);
                 end
                 endcase
             end
 
             // walk the captured completions of the request by DW position
-            T_CPL_SEGMENT: begin
+            tb_state[T_CPL_SEGMENT]: begin
                 if (cpl_no_data || cpl_at_end) begin
-                    tb_state <= T_CPL_END;
+                    tb_go(T_CPL_END);
                 end else if (!cpl_entry_valid) begin
                     if (cmp_first == 8'd255) begin
                         cmp_first <= 8'd4 + cpl_index;
@@ -3258,79 +3498,74 @@ module replay_engine (
                     end
                     cmp_diffs <= cmp_diffs == 2'd0 ? 2'd1 : 2'd2;
                     cpl_index <= cpl_length;
-                    tb_state <= T_CPL_WAIT;
+                    tb_go(T_CPL_WAIT);
                 end else if (te_status != 2'd0 || te_no_payload) begin
                     cpl_index <= cpl_length;
-                    tb_state <= T_CPL_WAIT;
+                    tb_go(T_CPL_WAIT);
                 end else if (segment_over) begin
                     if (cmp_first == 8'd255)
                         cmp_first <= 8'd4 + cpl_index;
                     cmp_diffs <= cmp_diffs == 2'd0 ? 2'd1 : 2'd2;
                     cpl_index <= cpl_index + 8'd1;
-                    tb_state <= T_CPL_WAIT;
+                    tb_go(T_CPL_WAIT);
                 end else if (segment_past) begin
                     tb_set_valid <= 1'b1;
-                    tb_set_posted <= 1'b0;
-                    tb_set_entry <= te;
-                    tb_set_state <= ST_DONE;
                     matched_pulse <= cmp_diffs == 2'd0;
                     {cpl_entry_valid, te} <= next_entry[te];
-                    tb_state <= T_CPL_WAIT;
+                    tb_go(T_CPL_WAIT);
                 end else begin
                     cpl_offset <= segment_offset;
                     cpl_segment <= segment_length;
                     cmp_j <= 8'd4;
                     cmp_end <= 8'd4 + segment_length;
+                    cmp_more <= segment_length != 8'd0;
                     cmp_expected_address <= segment_address;
                     cmp_actual_index <= cpl_index[6:0];
                     cmp_index_base <= 8'd4 + cpl_index;
-                    tb_compare_return <= T_CPL_SEGMENT_DONE;
-                    tb_state <= T_COMPARE;
+                    tb_compare_return <= TB_ONE << T_CPL_SEGMENT_DONE;
+                    tb_go(T_COMPARE);
                 end
             end
 
-            T_CPL_WAIT: begin
-                tb_state <= T_CPL_WAIT_INFO;
+            tb_state[T_CPL_WAIT]: begin
+                tb_go(T_CPL_WAIT_INFO);
             end
 
-            T_CPL_WAIT_INFO: begin
-                tb_state <= T_CPL_WAIT_RAM;
+            tb_state[T_CPL_WAIT_INFO]: begin
+                tb_go(T_CPL_WAIT_RAM);
             end
 
-            T_CPL_WAIT_RAM: begin
-                tb_state <= T_CPL_SEGMENT;
+            tb_state[T_CPL_WAIT_RAM]: begin
+                tb_go(T_CPL_SEGMENT);
             end
 
-            T_HEAD_WAIT: begin
-                tb_state <= T_HEAD_RAM;
+            tb_state[T_HEAD_WAIT]: begin
+                tb_go(T_HEAD_RAM);
             end
 
-            T_HEAD_RAM: begin
-                tb_state <= T_HEAD;
+            tb_state[T_HEAD_RAM]: begin
+                tb_go(T_HEAD);
             end
 
-            T_CPL_WAIT_TAG: begin
-                tb_state <= T_CPL;
+            tb_state[T_CPL_WAIT_TAG]: begin
+                tb_go(T_CPL);
             end
 
-            T_ALLOC_WAIT_TAG: begin
-                tb_state <= T_ALLOC_REUSE;
+            tb_state[T_ALLOC_WAIT_TAG]: begin
+                tb_go(T_ALLOC_REUSE);
             end
 
-            T_CPL_SEGMENT_DONE: begin
+            tb_state[T_CPL_SEGMENT_DONE]: begin
                 cpl_index <= cpl_index + cpl_segment;
                 if (segment_ends) begin
                     tb_set_valid <= 1'b1;
-                    tb_set_posted <= 1'b0;
-                    tb_set_entry <= te;
-                    tb_set_state <= ST_DONE;
                     matched_pulse <= cmp_diffs == 2'd0;
                     {cpl_entry_valid, te} <= next_entry[te];
                 end
-                tb_state <= T_CPL_WAIT;
+                tb_go(T_CPL_WAIT);
             end
 
-            T_CPL_END: begin
+            tb_state[T_CPL_END]: begin
                 completion_release <= 1'b1;
                 if (cpl_closes) begin
                     tag_write <= 1'b1;
@@ -3339,9 +3574,6 @@ module replay_engine (
                     tag_has_value <= 1'b0;
                     if (cpl_entry_valid && (cpl_no_data || te_status != 2'd0 || te_no_payload)) begin
                         tb_set_valid <= 1'b1;
-                        tb_set_posted <= 1'b0;
-                        tb_set_entry <= te;
-                        tb_set_state <= ST_DONE;
                         matched_pulse <= cmp_diffs == 2'd0;
                     end
                 end else begin
@@ -3351,29 +3583,29 @@ module replay_engine (
                 end
                 if (cmp_diffs == 2'd0) begin
                     gap_mode <= 1'b0;
-                    tb_state <= T_END;
+                    tb_go(T_END);
                 end else begin
                     te <= cpl_first_entry;
-                    tb_meta_return <= T_CPL_LOG;
+                    tb_meta_return <= TB_ONE << T_CPL_LOG;
                     meta_step <= 3'd0;
-                    tb_state <= T_META;
+                    tb_go(T_META);
                 end
             end
 
-            T_CPL_LOG: begin
+            tb_state[T_CPL_LOG]: begin
                 pend_word0 <= word0(C_CPL_MISMATCH, 1'b1, te_status, cmp_diffs == 2'd2,
                                       meta_type, 8'd0);
                 pend_word1 <= {cmp_first, meta_word5[31:20], 12'd0};
                 pend_stamp <= {meta_word5[15:0], meta_stamp_low};
                 pend_expected <= cmp_expected;
                 pend_actual <= cmp_actual;
-                tb_log_return <= T_END;
-                tb_state <= T_LOG;
+                tb_log_return <= TB_ONE << T_END;
+                tb_go(T_LOG);
             end
 
             // gap: every request still outstanding has lost its captured
             // completion, so its tag waits in the quarantine FIFO as released
-            T_FLUSH: begin
+            tb_state[T_FLUSH]: begin
                 // two cycles a tag, so the registered tag state keeps up
                 flush_phase <= !flush_phase;
                 if (flush_phase)
@@ -3394,14 +3626,14 @@ module replay_engine (
                     completion_release <= completion_full;
                     posted_release <= posted_full;
                     flush_ack_r <= 1'b1;
-                    tb_state <= T_END;
+                    tb_go(T_END);
                 end
             end
 
             default: begin
                 // one idle cycle between operations lets the registered
                 // LUT RAM writes land before the next operation reads
-                tb_state <= T_IDLE;
+                tb_go(T_IDLE);
             end
             endcase
         end
@@ -3435,15 +3667,15 @@ module replay_engine (
     always @(posedge core_clk) begin
         if (clear)
             done_r <= 1'b0;
-        else if (span_found_r && a_gone && b_gone && ld_state == L_BOUND && queue_used == 7'd0 &&
-                 free_tail == sb_head && !held && tb_state == T_IDLE && !completion_full &&
+        else if (span_found_r && a_gone && b_gone && ld_at[L_BOUND] && queue_used == 7'd0 &&
+                 free_tail == sb_head && !held && tb_state[T_IDLE] && !completion_full &&
                  !posted_pending && !lc_valid_r && !rl_valid_r)
             done_r <= 1'b1;
     end
 
     reg running_r;
     always @(posedge core_clk) begin
-        running_r <= run && !done_r && !stop_bad && !stop_link;
+        running_r <= run_q && !done_r && !stop_bad && !stop_link;
     end
     assign running_r_w = running_r;
 
@@ -3457,7 +3689,7 @@ module replay_engine (
     replay_reads reads (
         .core_clk(core_clk),
         .core_rst(core_rst),
-        .run(run),
+        .run(run_reads_q),
         .segment_flush(seg_flush),
         .timeout(timeout),
         .mps(mps),

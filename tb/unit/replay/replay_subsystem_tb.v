@@ -510,6 +510,58 @@ module replay_subsystem_tb;
         end
     end
 
+    // Engine timing assumptions
+    // The engine keeps its loader and sequencer states one-hot, and the tag
+    // allocation, the completion walk and the posted list walks decide on
+    // values registered a cycle or two before their use, from inputs that
+    // must stand still meanwhile. Each broken assumption counts once per
+    // cycle.
+    integer     engine_hazards = 0;
+    reg  [7:0]  tpos_last [0:1];
+    reg  [7:0]  list_read_last [0:1];
+    reg  [7:0]  list_write_last [0:1];
+
+    // a list lookup counts as good only with its pointer as it was two edges ago
+    always @(posedge core_clk) begin
+        tpos_last[0] <= replay.tpos;
+        tpos_last[1] <= tpos_last[0];
+        list_read_last[0] <= replay.posted_list_read;
+        list_read_last[1] <= list_read_last[0];
+        list_write_last[0] <= replay.posted_list_write;
+        list_write_last[1] <= list_write_last[0];
+    end
+
+    always @(negedge core_clk) begin
+        if (!core_rst) begin
+            if (replay.tb_state == 54'd0 || (replay.tb_state & (replay.tb_state - 54'd1)) != 54'd0)
+                engine_hazards = engine_hazards + 1;
+            if (replay.ld_at !== 21'd1 << replay.ld_state)
+                engine_hazards = engine_hazards + 1;
+            // state 5 is T_ALLOC_SET
+            if (replay.tb_state[5] && replay.alloc_captured !== (replay.captured_q[29] && !replay.captured_q[21] &&
+                                                                replay.captured_q[12:7] == replay.is_index))
+                engine_hazards = engine_hazards + 1;
+            if ((replay.tpos_steady && replay.tpos !== tpos_last[1]) ||
+                (replay.read_steady && replay.posted_list_read !== list_read_last[1]) ||
+                (replay.list_write_steady && replay.posted_list_write !== list_write_last[1]))
+                engine_hazards = engine_hazards + 1;
+            // the issuer takes a head's meta only once it stands behind its register
+            if (replay.is_state == 3'd0 && replay.can_issue &&
+                ((replay.p_ready_q && replay.txp_room && !replay.n_try && replay.p_meta_q !== replay.p_meta_data) ||
+                 (replay.n_try && replay.n_meta_q !== replay.n_meta_data)))
+                engine_hazards = engine_hazards + 1;
+            // state 2 is T_COMMIT
+            if (replay.tb_state[2] && replay.commit_chain !== (replay.captured_q[29] && !replay.captured_q[28] &&
+                                                               replay.captured_q[27:22] != replay.queue_alloc_index))
+                engine_hazards = engine_hazards + 1;
+            // state 29 is T_CPL_SEGMENT, which uses the walk position registered
+            // while it waited
+            if (replay.tb_state[29] && (replay.cpl_position !== replay.cpl_remaining - {3'd0, replay.cpl_index} ||
+                                        replay.segment_arrival !== replay.cpl_length - replay.cpl_index))
+                engine_hazards = engine_hazards + 1;
+        end
+    end
+
     // Link and log activity for the summary
     integer link_resets_seen = 0;
     integer framing_errors_seen = 0;
@@ -723,6 +775,7 @@ module replay_subsystem_tb;
         $fwrite(summary_file, "pulses_built %0d\n", built_seen);
         $fwrite(summary_file, "link_resets %0d\n", link_resets_seen);
         $fwrite(summary_file, "table_mismatches %0d\n", table_mismatches);
+        $fwrite(summary_file, "engine_hazards %0d\n", engine_hazards);
         $fwrite(summary_file, "link_framing_errors %0d\n", framing_errors_seen);
         $fwrite(summary_file, "link_credit_errors %0d\n", credit_errors_seen);
         $fwrite(summary_file, "stream_a %0d %0d %0d %0d\n", a_lines, a_beats, a_stream_done, a_file_error);
