@@ -1,11 +1,10 @@
 // Capture filter: shadow and active term sets and the masked header compare.
 //
 // The host writes terms into the shadow set. A commit copies the whole shadow
-// set into the active set in one cycle, and a shadow write in that same cycle
-// lands in the shadow set only. A header is compared against the active set in
-// three registered stages (16-bit chunk mismatches, term matches, lowest
-// enabled match), so the action for a header follows it by exactly three
-// cycles.
+// set into the active set, and a shadow write in the commit cycle lands in the
+// shadow set only. A header is compared against the active set in three
+// registered stages (16-bit chunk mismatches, term matches, lowest enabled
+// match), so the action for a header follows it by exactly three cycles.
 module capture_filter #(
     parameter TERMS = 16,
     parameter TERM_BITS = 4
@@ -44,27 +43,63 @@ module capture_filter #(
     assign shadow_enable = shadow_enable_r;
     assign shadow_action = shadow_action_r;
 
-    // shadow writes and commit
+    // shadow writes
+    // Value and mask writes are registered once as a one-hot term and word
+    // select, because the decode from the bus fanned out to the enables of
+    // 4,096 flip-flops. The copy into the active set is delayed by the same
+    // cycle below, so a commit takes exactly the writes made before its
+    // commit cycle, as it would without either register.
+    reg [TERMS-1:0] write_term;
+    reg [7:0]       write_word;
+    reg [31:0]      write_value;
+
+    always @(posedge clk) begin
+        write_word  <= 8'd1 << term_register[2:0];
+        write_value <= write_data;
+    end
+
+    // commit
+    // The copy runs one cycle after the commit cycle. The next header needs
+    // at least four more beats before it reaches stage 1, and the last header
+    // of the record before has left stage 1 by then. Each term has its own
+    // copy of the registered commit, so no single net enables the whole set.
+    // Enables, actions and the default are written at once and copied from a
+    // register of their value in the commit cycle.
+    reg [TERMS-1:0]   commit_copy;
+    reg [TERMS-1:0]   commit_enable;
+    reg [2*TERMS-1:0] commit_action;
+    reg [1:0]         commit_default;
+
+    always @(posedge clk) begin
+        commit_enable  <= shadow_enable_r;
+        commit_action  <= shadow_action_r;
+        commit_default <= shadow_default;
+    end
+
     genvar t;
     generate
         for (t = 0; t < TERMS; t = t + 1) begin : term
-            wire selected = term_write && term_index == t;
+            always @(posedge clk)
+                write_term[t] <= !rst && term_write && !term_register[3] && term_index == t;
+
+            // keep, so that yosys does not merge the copies
+            (* keep *)
+            always @(posedge clk)
+                commit_copy[t] <= !rst && commit;
 
             always @(posedge clk) begin
-                if (selected && !term_register[3]) begin
-                    case (term_register[2:0])
-                        3'd0: shadow_value[t][127:96] <= write_data;
-                        3'd1: shadow_value[t][95:64]  <= write_data;
-                        3'd2: shadow_value[t][63:32]  <= write_data;
-                        3'd3: shadow_value[t][31:0]   <= write_data;
-                        3'd4: shadow_mask[t][127:96]  <= write_data;
-                        3'd5: shadow_mask[t][95:64]   <= write_data;
-                        3'd6: shadow_mask[t][63:32]   <= write_data;
-                        default: shadow_mask[t][31:0] <= write_data;
-                    endcase
+                if (write_term[t]) begin
+                    if (write_word[0]) shadow_value[t][127:96] <= write_value;
+                    if (write_word[1]) shadow_value[t][95:64]  <= write_value;
+                    if (write_word[2]) shadow_value[t][63:32]  <= write_value;
+                    if (write_word[3]) shadow_value[t][31:0]   <= write_value;
+                    if (write_word[4]) shadow_mask[t][127:96]  <= write_value;
+                    if (write_word[5]) shadow_mask[t][95:64]   <= write_value;
+                    if (write_word[6]) shadow_mask[t][63:32]   <= write_value;
+                    if (write_word[7]) shadow_mask[t][31:0]    <= write_value;
                 end
 
-                if (commit) begin
+                if (commit_copy[t]) begin
                     active_value[t] <= shadow_value[t];
                     active_mask[t]  <= shadow_mask[t];
                 end
@@ -77,13 +112,13 @@ module capture_filter #(
                     active_enable[t]           <= 1'b0;
                     active_action[2*t +: 2]    <= 2'd0;
                 end else begin
-                    if (selected && term_register == 4'd8) begin
+                    if (term_write && term_index == t && term_register == 4'd8) begin
                         shadow_enable_r[t]        <= write_data[0];
                         shadow_action_r[2*t +: 2] <= write_data[5:4];
                     end
-                    if (commit) begin
-                        active_enable[t]        <= shadow_enable_r[t];
-                        active_action[2*t +: 2] <= shadow_action_r[2*t +: 2];
+                    if (commit_copy[t]) begin
+                        active_enable[t]        <= commit_enable[t];
+                        active_action[2*t +: 2] <= commit_action[2*t +: 2];
                     end
                 end
             end
@@ -97,8 +132,8 @@ module capture_filter #(
         end else begin
             if (default_write)
                 shadow_default <= write_data[1:0];
-            if (commit)
-                active_default <= shadow_default;
+            if (commit_copy[0])
+                active_default <= commit_default;
         end
     end
 

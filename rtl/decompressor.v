@@ -165,6 +165,10 @@ module decompressor (
     // picks one. With the adder behind it, head_load limited the clock.
     wire [5:0] count_kept  = word_in ? word_count + 6'd1 : word_count;
     wire [5:0] count_taken = word_in ? word_count : word_count - 6'd1;
+    // The flag of a held word comes from compares on the count itself, so
+    // that head_load only picks one and no adder sits behind it.
+    wire       taken_held = word_in ? word_count != 6'd0 : word_count != 6'd1;
+    wire       kept_held  = word_in || word_count != 6'd0;
 
     always @(posedge core_clk) begin
         if (word_in)
@@ -190,7 +194,7 @@ module decompressor (
                 head_valid <= 1'b0;
             end
             word_count <= head_load ? count_taken : count_kept;
-            words_held <= head_load ? count_taken != 6'd0 : count_kept != 6'd0;
+            words_held <= head_load ? taken_held : kept_held;
         end
     end
 
@@ -537,6 +541,79 @@ module decompressor (
                                                                         : {1'b0, header[105:96]})
                                                : 11'd0;
     wire [10:0] payload_dws = header_only ? 11'd0 : declared_payload + {10'd0, header[111]};
+    // A record with a payload field declares at least one DW, so a record
+    // has no payload beats only when it is header only or has neither a
+    // payload nor an ECRC. The state decode takes this and not the sum.
+    wire        payload_none = header_only || (!header[126] && !header[111]);
+
+    // output slice
+    // The parser writes its beats into the parsed registers, and a two-entry
+    // skid buffer passes them on. The parser's ready is then a flip-flop,
+    // because the consumers' ready reached the window and state logic through
+    // the two-consumer handshake of the top level. It costs one cycle of
+    // latency and keeps one beat a cycle.
+    reg          parsed_valid;
+    reg  [1:0]   parsed_beat;
+    reg  [127:0] parsed_header;
+    reg  [47:0]  parsed_stamp;
+    reg  [11:0]  parsed_seq;
+    reg          parsed_header_only;
+    reg  [31:0]  parsed_data;
+    reg  [1:0]   parsed_status;
+    reg  [2:0]   parsed_event;
+    reg  [15:0]  parsed_event_arg;
+
+    reg          skid_valid;
+    reg  [1:0]   skid_beat;
+    reg  [127:0] skid_header;
+    reg  [47:0]  skid_stamp;
+    reg  [11:0]  skid_seq;
+    reg          skid_header_only;
+    reg  [31:0]  skid_data;
+    reg  [1:0]   skid_status;
+    reg  [2:0]   skid_event;
+    reg  [15:0]  skid_event_arg;
+
+    wire         parsed_ready = !skid_valid;
+    wire         parsed_take = parsed_valid && parsed_ready;
+    wire         output_free = !rec_valid || rec_ready;
+
+    always @(posedge core_clk) begin
+        if (core_rst || start || stop_request) begin
+            rec_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (output_free) begin
+            rec_valid <= skid_valid || parsed_take;
+            skid_valid <= 1'b0;
+        end else if (parsed_take) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (output_free) begin
+            rec_beat        <= skid_valid ? skid_beat : parsed_beat;
+            rec_header      <= skid_valid ? skid_header : parsed_header;
+            rec_stamp       <= skid_valid ? skid_stamp : parsed_stamp;
+            rec_seq         <= skid_valid ? skid_seq : parsed_seq;
+            rec_header_only <= skid_valid ? skid_header_only : parsed_header_only;
+            rec_data        <= skid_valid ? skid_data : parsed_data;
+            rec_status      <= skid_valid ? skid_status : parsed_status;
+            rec_event       <= skid_valid ? skid_event : parsed_event;
+            rec_event_arg   <= skid_valid ? skid_event_arg : parsed_event_arg;
+        end
+        if (!skid_valid) begin
+            skid_beat        <= parsed_beat;
+            skid_header      <= parsed_header;
+            skid_stamp       <= parsed_stamp;
+            skid_seq         <= parsed_seq;
+            skid_header_only <= parsed_header_only;
+            skid_data        <= parsed_data;
+            skid_status      <= parsed_status;
+            skid_event       <= parsed_event;
+            skid_event_arg   <= parsed_event_arg;
+        end
+    end
 
     // one step
     // A field is decoded in one cycle and its bits leave the window in the
@@ -550,7 +627,7 @@ module decompressor (
     reg  [3:0]   next_parse_state;
     reg  [6:0]   needed;
     reg  [2:0]   field_bits;
-    wire         output_busy = rec_valid && !rec_ready;
+    wire         output_busy = parsed_valid && !parsed_ready;
 
     // The status and argument widths with their padding are registered. This
     // is safe because the record phase and the event code never change in the
@@ -655,7 +732,7 @@ module decompressor (
                     next_parse_state = PARSE_HEADER;
             end
             PARSE_HEADER: if (!output_busy)
-                next_parse_state = payload_dws == 11'd0 ? PARSE_STATUS : PARSE_PAYLOAD;
+                next_parse_state = payload_none ? PARSE_STATUS : PARSE_PAYLOAD;
             PARSE_PAYLOAD: if (parse_step) begin
                 if (payload_left == 11'd1)
                     next_parse_state = PARSE_STATUS;
@@ -831,7 +908,8 @@ module decompressor (
                 done <= 1'b0;
                 end_seen <= 1'b0;
                 aborted <= 1'b0;
-            end else if (stop_request || (active && parse_finished && !rec_valid)) begin
+            end else if (stop_request || (active && parse_finished && !parsed_valid && !skid_valid &&
+                                          !rec_valid)) begin
                 active <= 1'b0;
                 done <= 1'b1;
             end
@@ -864,20 +942,20 @@ module decompressor (
             payload_left <= 11'd0;
             record_phase <= 3'd0;
             abandon_payload <= 1'b0;
-            rec_valid <= 1'b0;
-            rec_beat <= 2'd0;
-            rec_header <= 128'd0;
-            rec_stamp <= 48'd0;
-            rec_seq <= 12'd0;
-            rec_header_only <= 1'b0;
-            rec_data <= 32'd0;
-            rec_status <= 2'd0;
-            rec_event <= 3'd0;
-            rec_event_arg <= 16'd0;
+            parsed_valid <= 1'b0;
+            parsed_beat <= 2'd0;
+            parsed_header <= 128'd0;
+            parsed_stamp <= 48'd0;
+            parsed_seq <= 12'd0;
+            parsed_header_only <= 1'b0;
+            parsed_data <= 32'd0;
+            parsed_status <= 2'd0;
+            parsed_event <= 3'd0;
+            parsed_event_arg <= 16'd0;
         end else begin
             parse_state <= next_parse_state;
-            if (rec_valid && rec_ready)
-                rec_valid <= 1'b0;
+            if (parsed_valid && parsed_ready)
+                parsed_valid <= 1'b0;
 
             if (field_step)
                 record_phase <= (parse_state == PARSE_KIND ? 3'd0 : record_phase) + field_bits;
@@ -926,12 +1004,12 @@ module decompressor (
                 end
 
                 PARSE_HEADER: if (!output_busy) begin
-                    rec_valid <= 1'b1;
-                    rec_beat <= BEAT_HEADER;
-                    rec_header <= header;
-                    rec_stamp <= stamp;
-                    rec_seq <= seq;
-                    rec_header_only <= header_only;
+                    parsed_valid <= 1'b1;
+                    parsed_beat <= BEAT_HEADER;
+                    parsed_header <= header;
+                    parsed_stamp <= stamp;
+                    parsed_seq <= seq;
+                    parsed_header_only <= header_only;
                     previous_seq <= seq;
                     previous_index <= record_index;
                     history_write <= 1'b1;
@@ -939,43 +1017,43 @@ module decompressor (
                 end
 
                 PARSE_PAYLOAD: if (parse_step) begin
-                    rec_valid <= 1'b1;
-                    rec_beat <= BEAT_PAYLOAD;
-                    rec_data <= window[31:0];
+                    parsed_valid <= 1'b1;
+                    parsed_beat <= BEAT_PAYLOAD;
+                    parsed_data <= window[31:0];
                     payload_left <= payload_left - 11'd1;
                 end
 
                 PARSE_STATUS: if (parse_step) begin
-                    rec_valid <= 1'b1;
-                    rec_beat <= BEAT_END;
-                    rec_status <= window[1:0];
+                    parsed_valid <= 1'b1;
+                    parsed_beat <= BEAT_END;
+                    parsed_status <= window[1:0];
                 end
 
                 PARSE_ARGUMENT: if (parse_step) begin
-                    rec_valid <= 1'b1;
-                    rec_beat <= BEAT_EVENT;
-                    rec_event <= event_code;
-                    rec_event_arg <= window[15:0] & ((16'd1 << event_argument_width) - 16'd1);
-                    rec_stamp <= stamp;
+                    parsed_valid <= 1'b1;
+                    parsed_beat <= BEAT_EVENT;
+                    parsed_event <= event_code;
+                    parsed_event_arg <= window[15:0] & ((16'd1 << event_argument_width) - 16'd1);
+                    parsed_stamp <= stamp;
                 end
 
                 PARSE_ABANDON: if (!output_busy) begin
                     if (abandon_payload && payload_left != 11'd0) begin
-                        rec_valid <= 1'b1;
-                        rec_beat <= BEAT_PAYLOAD;
-                        rec_data <= 32'd0;
+                        parsed_valid <= 1'b1;
+                        parsed_beat <= BEAT_PAYLOAD;
+                        parsed_data <= 32'd0;
                         payload_left <= payload_left - 11'd1;
                     end else if (abandon_payload) begin
-                        rec_valid <= 1'b1;
-                        rec_beat <= BEAT_END;
-                        rec_status <= 2'd2;
+                        parsed_valid <= 1'b1;
+                        parsed_beat <= BEAT_END;
+                        parsed_status <= 2'd2;
                         abandon_payload <= 1'b0;
                     end else begin
-                        rec_valid <= 1'b1;
-                        rec_beat <= BEAT_EVENT;
-                        rec_event <= EVENT_RING_ERROR;
-                        rec_event_arg <= 16'd0;
-                        rec_stamp <= previous_stamp;
+                        parsed_valid <= 1'b1;
+                        parsed_beat <= BEAT_EVENT;
+                        parsed_event <= EVENT_RING_ERROR;
+                        parsed_event_arg <= 16'd0;
+                        parsed_stamp <= previous_stamp;
                         payload_left <= 11'd0;
                     end
                 end

@@ -485,13 +485,22 @@ module header_compressor #(
     reg          previous_entry_valid;
     wire         s7_advance;
 
+    // copies for stage 3
+    // new_block and full are set from stage 7 and read at both ends of the
+    // pipeline, which the placer spreads over most of the die. Stage 3 has
+    // its own copies, one for the history clear and one for the hit and
+    // sequence logic, so the stage 7 flops stay with the ring position.
+    reg          new_block_clear;
+    reg          new_block_hit;
+    reg          full_stage3;
+
     // The previous record's ring position is final by now, so new_block
     // tells whether this record is the first that starts in its block.
     wire         s3_record = s3_valid && (s3_kind != KIND_GAP);
-    wire         s3_kill = full;
-    wire         s3_first = new_block;
+    wire         s3_kill = full_stage3;
+    wire         s3_first = new_block_hit;
     wire         s3_seq_literal = s3_first || seq_force || !s3_seq_next;
-    wire         history_clear = start || (s3_record && !s3_kill && (s3_first || s3_loss));
+    wire         history_clear = start || (s3_record && !s3_kill && (new_block_clear || s3_loss));
     wire         history_write = s3_valid && (s3_kind == KIND_TLP) && !s3_kill;
     wire         s3_hit = history_valid && !s3_first && (s3_entry[145:128] == s3_key);
     wire         s3_same_entry = previous_entry_valid && !s3_first && (previous_entry == s3_index);
@@ -507,23 +516,43 @@ module header_compressor #(
         .clear        (history_clear)
     );
 
+    // keep, so that yosys does not merge the copies
+    (* keep *)
+    always @(posedge core_clk) begin
+        if (core_rst || start || s7_advance) begin
+            new_block       <= 1'b1;
+            new_block_clear <= 1'b1;
+            new_block_hit   <= 1'b1;
+        end else if (s3_record && !s3_kill) begin
+            new_block       <= 1'b0;
+            new_block_clear <= 1'b0;
+            new_block_hit   <= 1'b0;
+        end
+    end
+
+    // Records enter the pipeline five cycles apart at the least, so the valid
+    // flag of the previous entry is updated a cycle late from registered
+    // conditions, and the hit and kill logic of stage 3 stays off its enable.
+    reg          entry_written;
+    reg          entry_cleared;
+
+    always @(posedge core_clk) begin
+        entry_written <= history_write && !core_rst;
+        entry_cleared <= history_clear;
+    end
+
     always @(posedge core_clk) begin
         if (core_rst || start) begin
-            new_block            <= 1'b1;
             seq_force            <= 1'b1;
             previous_entry_valid <= 1'b0;
         end else begin
-            if (s3_record && !s3_kill)
-                new_block <= 1'b0;
-            if (s7_advance)
-                new_block <= 1'b1;
             if (history_write)
                 seq_force <= 1'b0;
             else if (s3_valid && !s3_kill && s3_sequence_reset)
                 seq_force <= 1'b1;
-            if (history_write)
+            if (entry_written)
                 previous_entry_valid <= 1'b1;
-            else if (history_clear)
+            else if (entry_cleared)
                 previous_entry_valid <= 1'b0;
         end
         if (history_write)
@@ -864,7 +893,6 @@ module header_compressor #(
 
     always @(posedge core_clk) begin
         if (core_rst) begin
-            full                <= 1'b0;
             ring_full           <= 1'b0;
             records_written     <= 32'd0;
             bytes_written       <= 32'd0;
@@ -876,7 +904,6 @@ module header_compressor #(
         end else begin
             descriptor_valid <= 1'b0;
             if (start) begin
-                full                <= 1'b0;
                 ring_full           <= 1'b0;
                 records_written     <= 32'd0;
                 bytes_written       <= 32'd0;
@@ -903,11 +930,20 @@ module header_compressor #(
                     descriptor_offset <= s8_descriptor_offset;
                     descriptor_stamp  <= s8_stamp;
                 end
-                if (s7_full) begin
-                    full      <= 1'b1;
+                if (s7_full)
                     ring_full <= 1'b1;
-                end
             end
+        end
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        if (core_rst || start) begin
+            full        <= 1'b0;
+            full_stage3 <= 1'b0;
+        end else if (!start_descriptor && s7_full) begin
+            full        <= 1'b1;
+            full_stage3 <= 1'b1;
         end
     end
 

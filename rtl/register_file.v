@@ -2,9 +2,10 @@
 //
 // Settings for the receivers, ring writers, ring manager host port and ring
 // checkers live here as plain registers, and every status input is already in
-// core_clk, so a read always returns on the next cycle. Capture and check
-// starts are refused when the region does not fit the SRAM or overlaps a
-// region that is already active.
+// core_clk. An access is decoded into registered one-hot selects in its first
+// cycle and carried out in the next, where a read picks its word from the
+// selects alone. Capture and check starts are refused when the region does not
+// fit the SRAM or overlaps a region that is already active.
 module register_file (
     input              core_clk,
     input              core_rst,
@@ -95,7 +96,6 @@ module register_file (
     localparam [7:0]  FORMAT_VERSION = 8'd1;
 
     wire [3:0] block = reg_addr[13:10];
-    wire [9:0] index = reg_addr[9:0];
 
     assign decoder_a_select = block == 4'd3;
     assign decoder_b_select = block == 4'd4;
@@ -129,6 +129,142 @@ module register_file (
     assign check_b_block_limit = check_limit[1];
     assign capture_a_overwrite = control[2];
     assign capture_b_overwrite = control[3];
+
+    // bus decode
+    // The SPI slave samples the read data three cycles after its strobe, one
+    // of which is the bus register in the top level. The first cycle here only
+    // decodes the address into registered selects, and the second picks the
+    // word from them, so no address decode reaches a multiplexer or an
+    // enable. Writes and the side effects of reads take effect in the second
+    // cycle too. An SPI word takes 32 SCLK periods, so the next access is
+    // hundreds of cycles away.
+    localparam READ_WORDS = 121;
+    localparam WORD_LINK_A = 9;
+    localparam WORD_LINK_B = 42;
+    localparam WORD_WRITER_A = 75;
+    localparam WORD_WRITER_B = 82;
+    localparam WORD_HOST = 89;
+    localparam WORD_STREAM = 98;
+    localparam WORD_CHECK_A = 99;
+    localparam WORD_CHECK_B = 108;
+    localparam WORD_EMU = 117;
+
+    function [13:0] read_address;
+        input integer number;
+        integer offset;
+        /* verilator lint_off UNUSEDSIGNAL */
+        integer address;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            address = 32'h3FFF;
+            if (number < WORD_LINK_A) begin
+                case (number)
+                    0, 1, 2, 3: address = number;
+                    4, 5, 6: address = number + 1;
+                    7: address = 32'h009;
+                    default: address = 32'h00A;
+                endcase
+            end else if (number < WORD_WRITER_A) begin
+                offset = (number - WORD_LINK_A) % 33;
+                address = (number < WORD_LINK_B ? 32'h400 : 32'h800) +
+                          (offset < 5 ? offset : offset == 5 ? 32'h009
+                           : offset < 13 ? 32'h010 + offset - 6 : 32'h040 + offset - 13);
+            end else if (number < WORD_HOST) begin
+                offset = (number - WORD_WRITER_A) % 7;
+                address = (number < WORD_WRITER_B ? 32'h1400 : 32'h1800) + offset;
+            end else if (number < WORD_STREAM) begin
+                offset = number - WORD_HOST;
+                address = 32'h1C00 + (offset < 3 ? offset : offset < 6 ? offset + 1 : offset + 2);
+            end else if (number >= WORD_CHECK_A && number < WORD_EMU) begin
+                offset = (number - WORD_CHECK_A) % 9;
+                address = (number < WORD_CHECK_B ? 32'h2000 : 32'h2400) + offset;
+            end else if (number >= WORD_EMU) begin
+                address = 32'h2C00 + number - WORD_EMU;
+            end
+            read_address = address[13:0];
+        end
+    endfunction
+
+    reg [READ_WORDS-1:0] read_pick;
+    reg                  write_control;
+    reg                  write_test_reset;
+    reg                  write_time_low;
+    reg                  write_time_high;
+    reg                  write_irq_enable;
+    reg [4:0]            write_delay_a;
+    reg [4:0]            write_delay_b;
+    reg                  write_link_a_command;
+    reg                  write_link_b_command;
+    reg [3:0]            write_base;
+    reg [3:0]            write_blocks;
+    reg [1:0]            write_check_start;
+    reg [1:0]            write_check_limit;
+    reg                  write_host_addr;
+    reg                  write_host_data_low;
+    reg                  write_host_data_high;
+    reg                  write_host_control;
+    reg [31:0]           write_value;
+
+    genvar read_number;
+    generate
+        for (read_number = 0; read_number < READ_WORDS; read_number = read_number + 1) begin : pick
+            if (read_number == WORD_STREAM) begin : stream
+                always @(posedge core_clk)
+                    read_pick[read_number] <= !core_rst && reg_read && block == 4'd7 &&
+                                              reg_addr[9:8] == 2'b01;
+            end else begin : word
+                always @(posedge core_clk)
+                    read_pick[read_number] <= !core_rst && reg_read &&
+                                              reg_addr == read_address(read_number);
+            end
+        end
+    endgenerate
+
+    integer write_number;
+    always @(posedge core_clk) begin
+        write_value <= reg_wdata;
+        if (core_rst || !reg_write) begin
+            write_control <= 1'b0;
+            write_test_reset <= 1'b0;
+            write_time_low <= 1'b0;
+            write_time_high <= 1'b0;
+            write_irq_enable <= 1'b0;
+            write_delay_a <= 5'd0;
+            write_delay_b <= 5'd0;
+            write_link_a_command <= 1'b0;
+            write_link_b_command <= 1'b0;
+            write_base <= 4'd0;
+            write_blocks <= 4'd0;
+            write_check_start <= 2'd0;
+            write_check_limit <= 2'd0;
+            write_host_addr <= 1'b0;
+            write_host_data_low <= 1'b0;
+            write_host_data_high <= 1'b0;
+            write_host_control <= 1'b0;
+        end else begin
+            write_control <= reg_addr == 14'h0002;
+            write_test_reset <= reg_addr == 14'h0004;
+            write_time_low <= reg_addr == 14'h0007;
+            write_time_high <= reg_addr == 14'h0008;
+            write_irq_enable <= reg_addr == 14'h000A;
+            for (write_number = 0; write_number < 5; write_number = write_number + 1) begin
+                write_delay_a[write_number] <= reg_addr == 14'h0400 + write_number[13:0];
+                write_delay_b[write_number] <= reg_addr == 14'h0800 + write_number[13:0];
+            end
+            write_link_a_command <= reg_addr == 14'h0408;
+            write_link_b_command <= reg_addr == 14'h0808;
+            write_base <= {reg_addr == 14'h2400, reg_addr == 14'h2000,
+                           reg_addr == 14'h1800, reg_addr == 14'h1400};
+            write_blocks <= {reg_addr == 14'h2401, reg_addr == 14'h2001,
+                             reg_addr == 14'h1801, reg_addr == 14'h1401};
+            write_check_start <= {reg_addr == 14'h2402, reg_addr == 14'h2002};
+            write_check_limit <= {reg_addr == 14'h2403, reg_addr == 14'h2003};
+            write_host_addr <= reg_addr == 14'h1C00;
+            write_host_data_low <= reg_addr == 14'h1C01;
+            write_host_data_high <= reg_addr == 14'h1C02;
+            write_host_control <= reg_addr == 14'h1C03;
+        end
+    end
 
     // region admission
     // Region r is 0 and 1 for the ring writers, 2 and 3 for the checkers. A
@@ -228,12 +364,10 @@ module register_file (
     reg        stream_high;
     reg        stream_underrun;
 
-    wire host_block = block == 4'd7;
-    wire stream_read = reg_read && host_block && index[9:8] == 2'b01;
-    wire post_read = reg_write && host_block && index == 10'h003 && reg_wdata[0];
-    wire post_write = reg_write && host_block && index == 10'h003 && reg_wdata[1];
-    wire stream_next = (stream_read && stream_high) ||
-                       (reg_read && host_block && index == 10'h006);
+    wire post_read = write_host_control && write_value[0];
+    wire post_write = write_host_control && write_value[1];
+    wire stream_read = read_pick[WORD_STREAM];
+    wire stream_next = (stream_read && stream_high) || read_pick[WORD_HOST + 5];
 
     always @(posedge core_clk) begin
         if (core_rst) begin
@@ -267,18 +401,16 @@ module register_file (
                     stream_underrun <= 1'b1;
             end
 
-            if (reg_write && host_block) begin
-                case (index)
-                    10'h000: host_addr <= reg_wdata[20:0];
-                    10'h001: host_wdata[31:0] <= reg_wdata;
-                    10'h002: host_wdata[63:32] <= reg_wdata;
-                    10'h003: begin
-                        host_increment <= reg_wdata[2];
-                        stream_high <= 1'b0;
-                        stream_underrun <= 1'b0;
-                    end
-                    default: ;
-                endcase
+            if (write_host_addr)
+                host_addr <= write_value[20:0];
+            if (write_host_data_low)
+                host_wdata[31:0] <= write_value;
+            if (write_host_data_high)
+                host_wdata[63:32] <= write_value;
+            if (write_host_control) begin
+                host_increment <= write_value[2];
+                stream_high <= 1'b0;
+                stream_underrun <= 1'b0;
             end
 
             if ((post_read || post_write) && !host_busy) begin
@@ -338,66 +470,51 @@ module register_file (
             else
                 test_reset <= 5'd0;
 
-            if (reg_write) begin
-                case (block)
-                    4'd0: case (index)
-                        10'h002: control <= reg_wdata[5:0];
-                        10'h004: begin
-                            test_reset <= reg_wdata[4:0];
-                            test_reset_timer <= 4'd15;
-                        end
-                        10'h007: time_load_value[31:0] <= reg_wdata;
-                        10'h008: begin
-                            time_load_value[47:32] <= reg_wdata[15:0];
-                            time_load <= 1'b1;
-                        end
-                        10'h00A: irq_enable <= reg_wdata[5:0];
-                        default: ;
-                    endcase
-                    4'd1: begin
-                        if (index < 10'd5)
-                            delay_a[index[2:0]] <= reg_wdata[6:0];
-                        if (index == 10'h008) begin
-                            link_a_relock <= reg_wdata[0];
-                            link_a_scan_start <= reg_wdata[1];
-                        end
-                    end
-                    4'd2: begin
-                        if (index < 10'd5)
-                            delay_b[index[2:0]] <= reg_wdata[6:0];
-                        if (index == 10'h008) begin
-                            link_b_relock <= reg_wdata[0];
-                            link_b_scan_start <= reg_wdata[1];
-                        end
-                    end
-                    4'd5, 4'd6, 4'd8, 4'd9: begin
-                        // An active region keeps the extent it was admitted with.
-                        if (index == 10'h000 && !active[region_of(block)])
-                            region_base[region_of(block)] <= reg_wdata[10:0];
-                        if (index == 10'h001 && !active[region_of(block)])
-                            region_blocks[region_of(block)] <= reg_wdata[11:0];
-                        if (index == 10'h002 && block[3])
-                            check_start[block[0]] <= reg_wdata[11:0];
-                        if (index == 10'h003 && block[3])
-                            check_limit[block[0]] <= reg_wdata;
-                    end
-                    default: ;
-                endcase
+            if (write_control)
+                control <= write_value[5:0];
+            if (write_test_reset) begin
+                test_reset <= write_value[4:0];
+                test_reset_timer <= 4'd15;
+            end
+            if (write_time_low)
+                time_load_value[31:0] <= write_value;
+            if (write_time_high) begin
+                time_load_value[47:32] <= write_value[15:0];
+                time_load <= 1'b1;
+            end
+            if (write_irq_enable)
+                irq_enable <= write_value[5:0];
+
+            for (pair = 0; pair < 5; pair = pair + 1) begin
+                if (write_delay_a[pair])
+                    delay_a[pair] <= write_value[6:0];
+                if (write_delay_b[pair])
+                    delay_b[pair] <= write_value[6:0];
+            end
+            if (write_link_a_command) begin
+                link_a_relock <= write_value[0];
+                link_a_scan_start <= write_value[1];
+            end
+            if (write_link_b_command) begin
+                link_b_relock <= write_value[0];
+                link_b_scan_start <= write_value[1];
+            end
+
+            // An active region keeps the extent it was admitted with.
+            for (reset_region = 0; reset_region < 4; reset_region = reset_region + 1) begin
+                if (write_base[reset_region] && !active[reset_region])
+                    region_base[reset_region] <= write_value[10:0];
+                if (write_blocks[reset_region] && !active[reset_region])
+                    region_blocks[reset_region] <= write_value[11:0];
+            end
+            for (pair = 0; pair < 2; pair = pair + 1) begin
+                if (write_check_start[pair])
+                    check_start[pair] <= write_value[11:0];
+                if (write_check_limit[pair])
+                    check_limit[pair] <= write_value;
             end
         end
     end
-
-    function [1:0] region_of;
-        input [3:0] block_number;
-        begin
-            case (block_number)
-                4'd5: region_of = 2'd0;
-                4'd6: region_of = 2'd1;
-                4'd8: region_of = 2'd2;
-                default: region_of = 2'd3;
-            endcase
-        end
-    endfunction
 
     // interrupt
     wire [5:0] irq_status = {writer_b_full, writer_a_full, ecc_uncorrectable != 32'd0,
@@ -411,80 +528,92 @@ module register_file (
     end
 
     // reads
-    function [31:0] link_read;
-        input [9:0]   link_index;
-        input [7:0]   status;
-        input [223:0] counters;
-        input [639:0] scan_map;
-        input [34:0]  delays;
-        begin
-            link_read = 32'd0;
-            if (link_index < 10'd5)
-                link_read = {25'd0, delays[link_index[2:0] * 7 +: 7]};
-            else if (link_index == 10'h009)
-                link_read = {24'd0, status};
-            else if (link_index >= 10'h010 && link_index < 10'h017)
-                link_read = counters[(link_index - 10'h010) * 32 +: 32];
-            else if (link_index >= 10'h040 && link_index < 10'h054)
-                link_read = scan_map[(link_index - 10'h040) * 32 +: 32];
-        end
-    endfunction
+    wire [32*READ_WORDS-1:0] read_words;
+    genvar link_word;
 
-    function [31:0] writer_read;
-        input [9:0]   writer_index;
-        input [10:0]  base;
-        input [11:0]  blocks;
-        input [159:0] counters;
-        begin
-            writer_read = 32'd0;
-            if (writer_index == 10'h000)
-                writer_read = {21'd0, base};
-            else if (writer_index == 10'h001)
-                writer_read = {20'd0, blocks};
-            else if (writer_index >= 10'h002 && writer_index < 10'h007)
-                writer_read = counters[(writer_index - 10'h002) * 32 +: 32];
-        end
-    endfunction
+    assign read_words[32*0 +: 32] = IDENTIFIER;
+    assign read_words[32*1 +: 32] = {24'd0, FORMAT_VERSION};
+    assign read_words[32*2 +: 32] = {26'd0, control};
+    assign read_words[32*3 +: 32] = {18'd0, refused[3], refused[2],
+                                     check_b_status[0], check_a_status[0],
+                                     refused[1], refused[0], sram_in_reset,
+                                     writer_b_full, writer_a_full,
+                                     writer_b_running, writer_a_running,
+                                     link_b_status[0], link_a_status[0], pll_locked};
+    assign read_words[32*4 +: 32] = time_now[31:0];
+    assign read_words[32*5 +: 32] = {16'd0, time_high_latch};
+    assign read_words[32*6 +: 32] = time_load_value[31:0];
+    assign read_words[32*7 +: 32] = {26'd0, irq_status};
+    assign read_words[32*8 +: 32] = {26'd0, irq_enable};
 
-    function [31:0] check_read;
-        input [9:0]   check_index;
-        input [10:0]  base;
-        input [11:0]  blocks;
-        input [11:0]  start;
-        input [31:0]  limit;
-        input [3:0]   status;
-        input [127:0] counters;
-        begin
-            check_read = 32'd0;
-            case (check_index)
-                10'h000: check_read = {21'd0, base};
-                10'h001: check_read = {20'd0, blocks};
-                10'h002: check_read = {20'd0, start};
-                10'h003: check_read = limit;
-                10'h004: check_read = {28'd0, status};
-                10'h005: check_read = counters[31:0];
-                10'h006: check_read = counters[63:32];
-                10'h007: check_read = counters[95:64];
-                10'h008: check_read = counters[127:96];
-                default: check_read = 32'd0;
-            endcase
+    generate
+        for (link_word = 0; link_word < 5; link_word = link_word + 1) begin : delay_word
+            assign read_words[32*(WORD_LINK_A + link_word) +: 32] = {25'd0, delay_a[link_word]};
+            assign read_words[32*(WORD_LINK_B + link_word) +: 32] = {25'd0, delay_b[link_word]};
         end
-    endfunction
+        for (link_word = 0; link_word < 7; link_word = link_word + 1) begin : counter_word
+            assign read_words[32*(WORD_LINK_A + 6 + link_word) +: 32] = link_a_counters[32*link_word +: 32];
+            assign read_words[32*(WORD_LINK_B + 6 + link_word) +: 32] = link_b_counters[32*link_word +: 32];
+        end
+        for (link_word = 0; link_word < 20; link_word = link_word + 1) begin : scan_word
+            assign read_words[32*(WORD_LINK_A + 13 + link_word) +: 32] = link_a_scan_map[32*link_word +: 32];
+            assign read_words[32*(WORD_LINK_B + 13 + link_word) +: 32] = link_b_scan_map[32*link_word +: 32];
+        end
+        for (link_word = 0; link_word < 5; link_word = link_word + 1) begin : writer_word
+            assign read_words[32*(WORD_WRITER_A + 2 + link_word) +: 32] = writer_a_counters[32*link_word +: 32];
+            assign read_words[32*(WORD_WRITER_B + 2 + link_word) +: 32] = writer_b_counters[32*link_word +: 32];
+        end
+        for (link_word = 0; link_word < 4; link_word = link_word + 1) begin : check_word
+            assign read_words[32*(WORD_CHECK_A + 5 + link_word) +: 32] = check_a_counters[32*link_word +: 32];
+            assign read_words[32*(WORD_CHECK_B + 5 + link_word) +: 32] = check_b_counters[32*link_word +: 32];
+            assign read_words[32*(WORD_EMU + link_word) +: 32] = emu_link_check[32*link_word +: 32];
+        end
+    endgenerate
 
-    // The read takes its block's register in the cycle of reg_read and picks
-    // the block in the next cycle, where the SPI slave samples it. One
-    // multiplexer over every block in one cycle did not fit the clock.
+    assign read_words[32*(WORD_LINK_A + 5) +: 32] = {24'd0, link_a_status};
+    assign read_words[32*(WORD_LINK_B + 5) +: 32] = {24'd0, link_b_status};
+
+    assign read_words[32*WORD_WRITER_A +: 32] = {21'd0, region_base[0]};
+    assign read_words[32*(WORD_WRITER_A + 1) +: 32] = {20'd0, region_blocks[0]};
+    assign read_words[32*WORD_WRITER_B +: 32] = {21'd0, region_base[1]};
+    assign read_words[32*(WORD_WRITER_B + 1) +: 32] = {20'd0, region_blocks[1]};
+
+    assign read_words[32*WORD_HOST +: 32] = {11'd0, host_addr};
+    assign read_words[32*(WORD_HOST + 1) +: 32] = host_wdata[31:0];
+    assign read_words[32*(WORD_HOST + 2) +: 32] = host_wdata[63:32];
+    assign read_words[32*(WORD_HOST + 3) +: 32] = {26'd0, stream_underrun, host_status, host_valid,
+                                                   host_busy};
+    assign read_words[32*(WORD_HOST + 4) +: 32] = host_data[31:0];
+    assign read_words[32*(WORD_HOST + 5) +: 32] = host_data[63:32];
+    assign read_words[32*(WORD_HOST + 6) +: 32] = ecc_corrected;
+    assign read_words[32*(WORD_HOST + 7) +: 32] = ecc_uncorrectable;
+    assign read_words[32*(WORD_HOST + 8) +: 32] = {11'd0, ecc_last_addr};
+    assign read_words[32*WORD_STREAM +: 32] = stream_high ? host_data[63:32] : host_data[31:0];
+
+    assign read_words[32*WORD_CHECK_A +: 32] = {21'd0, region_base[2]};
+    assign read_words[32*(WORD_CHECK_A + 1) +: 32] = {20'd0, region_blocks[2]};
+    assign read_words[32*(WORD_CHECK_A + 2) +: 32] = {20'd0, check_start[0]};
+    assign read_words[32*(WORD_CHECK_A + 3) +: 32] = check_limit[0];
+    assign read_words[32*(WORD_CHECK_A + 4) +: 32] = {28'd0, check_a_status};
+    assign read_words[32*WORD_CHECK_B +: 32] = {21'd0, region_base[3]};
+    assign read_words[32*(WORD_CHECK_B + 1) +: 32] = {20'd0, region_blocks[3]};
+    assign read_words[32*(WORD_CHECK_B + 2) +: 32] = {20'd0, check_start[1]};
+    assign read_words[32*(WORD_CHECK_B + 3) +: 32] = check_limit[1];
+    assign read_words[32*(WORD_CHECK_B + 4) +: 32] = {28'd0, check_b_status};
+
+    // The word is picked by an AND-OR over the registered selects. The high
+    // half of the time is latched in the same cycle as the low half is read.
+    reg [31:0] local_rdata;
+    integer    read_word;
+
+    always @(*) begin
+        local_rdata = 32'd0;
+        for (read_word = 0; read_word < READ_WORDS; read_word = read_word + 1)
+            local_rdata = local_rdata | (read_words[32*read_word +: 32] & {32{read_pick[read_word]}});
+    end
+
     reg        read_pending;
     reg [3:0]  read_block;
-    reg [31:0] global_data;
-    reg [31:0] link_a_data;
-    reg [31:0] link_b_data;
-    reg [31:0] writer_a_data;
-    reg [31:0] writer_b_data;
-    reg [31:0] host_read_data;
-    reg [31:0] check_a_data;
-    reg [31:0] check_b_data;
-    reg [31:0] emu_data;
 
     always @(posedge core_clk) begin
         if (core_rst) begin
@@ -494,86 +623,20 @@ module register_file (
         end else begin
             read_pending <= reg_read;
             read_block <= block;
-            if (reg_read && block == 4'd0 && index == 10'h005)
+            if (read_pick[4])
                 time_high_latch <= time_now[47:32];
         end
     end
 
-    always @(posedge core_clk) begin
-        if (reg_read) begin
-            case (index)
-                10'h000: global_data <= IDENTIFIER;
-                10'h001: global_data <= {24'd0, FORMAT_VERSION};
-                10'h002: global_data <= {26'd0, control};
-                10'h003: global_data <= {18'd0, refused[3], refused[2],
-                                         check_b_status[0], check_a_status[0],
-                                         refused[1], refused[0], sram_in_reset,
-                                         writer_b_full, writer_a_full,
-                                         writer_b_running, writer_a_running,
-                                         link_b_status[0], link_a_status[0], pll_locked};
-                10'h005: global_data <= time_now[31:0];
-                10'h006: global_data <= {16'd0, time_high_latch};
-                10'h007: global_data <= time_load_value[31:0];
-                10'h009: global_data <= {26'd0, irq_status};
-                10'h00A: global_data <= {26'd0, irq_enable};
-                default: global_data <= 32'd0;
-            endcase
-
-            link_a_data <= link_read(index, link_a_status, link_a_counters, link_a_scan_map,
-                                     link_a_delays);
-            link_b_data <= link_read(index, link_b_status, link_b_counters, link_b_scan_map,
-                                     link_b_delays);
-            writer_a_data <= writer_read(index, region_base[0], region_blocks[0], writer_a_counters);
-            writer_b_data <= writer_read(index, region_base[1], region_blocks[1], writer_b_counters);
-            check_a_data <= check_read(index, region_base[2], region_blocks[2], check_start[0],
-                                       check_limit[0], check_a_status, check_a_counters);
-            check_b_data <= check_read(index, region_base[3], region_blocks[3], check_start[1],
-                                       check_limit[1], check_b_status, check_b_counters);
-            emu_data <= index < 10'd4 ? emu_link_check[index[1:0] * 32 +: 32] : 32'd0;
-
-            if (index[9:8] == 2'b01)
-                host_read_data <= stream_high ? host_data[63:32] : host_data[31:0];
-            else case (index)
-                10'h000: host_read_data <= {11'd0, host_addr};
-                10'h001: host_read_data <= host_wdata[31:0];
-                10'h002: host_read_data <= host_wdata[63:32];
-                10'h004: host_read_data <= {26'd0, stream_underrun, host_status, host_valid,
-                                            host_busy};
-                10'h005: host_read_data <= host_data[31:0];
-                10'h006: host_read_data <= host_data[63:32];
-                10'h008: host_read_data <= ecc_corrected;
-                10'h009: host_read_data <= ecc_uncorrectable;
-                10'h00A: host_read_data <= {11'd0, ecc_last_addr};
-                default: host_read_data <= 32'd0;
-            endcase
-        end
-    end
-
-    // The decoders' read data and the chosen local register are registered
-    // once more before the SPI slave takes them, because a read of the filter's
+    // The decoders' read data and the picked local word are registered once
+    // more before the SPI slave takes them, because a read of the filter's
     // term copy runs from a block RAM output across the die.
-    reg [31:0] local_rdata;
     reg [31:0] local_rdata_q;
     reg [31:0] decoder_a_q;
     reg [31:0] decoder_b_q;
     reg [31:0] replay_q;
     reg        read_pending_q;
     reg [3:0]  read_block_q;
-
-    always @(*) begin
-        case (read_block)
-            4'd0: local_rdata = global_data;
-            4'd1: local_rdata = link_a_data;
-            4'd2: local_rdata = link_b_data;
-            4'd5: local_rdata = writer_a_data;
-            4'd6: local_rdata = writer_b_data;
-            4'd7: local_rdata = host_read_data;
-            4'd8: local_rdata = check_a_data;
-            4'd9: local_rdata = check_b_data;
-            4'd11: local_rdata = emu_data;
-            default: local_rdata = 32'd0;
-        endcase
-    end
 
     always @(posedge core_clk) begin
         local_rdata_q <= local_rdata;

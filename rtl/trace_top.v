@@ -615,7 +615,10 @@ module trace_top (
     // During replay the engine and the checker both take each beat, each at
     // its own time. A flag per consumer remembers that it has taken the beat,
     // and the beat leaves the decompressor once both have it, so neither sees
-    // its valid drop before it takes the beat.
+    // its valid drop before it takes the beat. The decompressor's ready comes
+    // from its own output slice, so this handshake ends there. A stopped
+    // decode withdraws its beat, and the flags are then cleared, so the first
+    // beat of the next decode reaches both consumers.
     wire replay_active;
     wire replay_a_ready;
     wire replay_b_ready;
@@ -641,14 +644,14 @@ module trace_top (
                         (checker_b_took || checker_b_take);
 
     always @(posedge core_clk) begin
-        if (core_rst || (outa_valid && outa_ready)) begin
+        if (core_rst || !outa_valid || outa_ready) begin
             engine_a_took <= 1'b0;
             checker_a_took <= 1'b0;
         end else begin
             engine_a_took <= engine_a_took || engine_a_take;
             checker_a_took <= checker_a_took || checker_a_take;
         end
-        if (core_rst || (outb_valid && outb_ready)) begin
+        if (core_rst || !outb_valid || outb_ready) begin
             engine_b_took <= 1'b0;
             checker_b_took <= 1'b0;
         end else begin

@@ -703,6 +703,95 @@ module capture_decoder_tb;
             same_cycle_commit = same_cycle_commit + 1;
     end
 
+    // commit against the shadow writes before it
+    // The filter registers term writes and its commit copy once each, so the
+    // active set is checked two cycles after every commit against a shadow
+    // copy kept here from the bus. It must hold every write made before the
+    // commit cycle and none made in it.
+    reg [127:0] bus_value [0:15];
+    reg [127:0] bus_mask [0:15];
+    reg [15:0]  bus_enable;
+    reg [31:0]  bus_action;
+    reg [1:0]   bus_default;
+    reg [127:0] commit_value [0:1][0:15];
+    reg [127:0] commit_mask [0:1][0:15];
+    reg [15:0]  commit_enable [0:1];
+    reg [31:0]  commit_action [0:1];
+    reg [1:0]   commit_default [0:1];
+    reg [1:0]   commit_seen = 2'b00;
+    integer     commit_checks = 0;
+    integer     a;
+
+    initial begin
+        for (a = 0; a < 16; a = a + 1) begin
+            bus_value[a] = 128'bx;
+            bus_mask[a] = 128'bx;
+        end
+    end
+
+    always @(posedge clk) begin
+        commit_seen <= {commit_seen[0], dut.commit_now && !core_rst};
+        for (a = 0; a < 16; a = a + 1) begin
+            commit_value[1][a] <= commit_value[0][a];
+            commit_mask[1][a] <= commit_mask[0][a];
+            if (dut.commit_now) begin
+                commit_value[0][a] <= bus_value[a];
+                commit_mask[0][a] <= bus_mask[a];
+            end
+        end
+        commit_enable[1] <= commit_enable[0];
+        commit_action[1] <= commit_action[0];
+        commit_default[1] <= commit_default[0];
+        if (dut.commit_now) begin
+            commit_enable[0] <= bus_enable;
+            commit_action[0] <= bus_action;
+            commit_default[0] <= bus_default;
+        end
+
+        if (core_rst) begin
+            bus_enable <= 16'd0;
+            bus_action <= 32'd0;
+            bus_default <= 2'd0;
+            commit_seen <= 2'b00;
+        end else if (reg_write && reg_select) begin
+            if (reg_addr == 10'h002)
+                bus_default <= reg_wdata[1:0];
+            if (reg_addr[9:8] == 2'd1) begin
+                case (reg_addr[3:0])
+                    4'd0: bus_value[reg_addr[7:4]][127:96] <= reg_wdata;
+                    4'd1: bus_value[reg_addr[7:4]][95:64]  <= reg_wdata;
+                    4'd2: bus_value[reg_addr[7:4]][63:32]  <= reg_wdata;
+                    4'd3: bus_value[reg_addr[7:4]][31:0]   <= reg_wdata;
+                    4'd4: bus_mask[reg_addr[7:4]][127:96]  <= reg_wdata;
+                    4'd5: bus_mask[reg_addr[7:4]][95:64]   <= reg_wdata;
+                    4'd6: bus_mask[reg_addr[7:4]][63:32]   <= reg_wdata;
+                    4'd7: bus_mask[reg_addr[7:4]][31:0]    <= reg_wdata;
+                    4'd8: begin
+                        bus_enable[reg_addr[7:4]] <= reg_wdata[0];
+                        bus_action[2*reg_addr[7:4] +: 2] <= reg_wdata[5:4];
+                    end
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    always @(negedge clk) begin
+        if (commit_seen[1] && !core_rst) begin
+            commit_checks = commit_checks + 1;
+            for (a = 0; a < 16; a = a + 1)
+                if (dut.filter.active_value[a] !== commit_value[1][a] ||
+                    dut.filter.active_mask[a] !== commit_mask[1][a] ||
+                    dut.filter.active_enable[a] !== commit_enable[1][a] ||
+                    dut.filter.active_action[2*a +: 2] !== commit_action[1][2*a +: 2]) begin
+                    fail("active term after a commit");
+                    $display("  term %0d", a);
+                end
+            if (dut.filter.active_default !== commit_default[1])
+                fail("active default after a commit");
+        end
+    end
+
     // random stalls on rec_ready
     reg stall_mode = 1'b0;
     always @(negedge clk)
@@ -1241,6 +1330,10 @@ module capture_decoder_tb;
         reg_read_check(10'h002, 32'd0);
 
         idle(10);
+        checks = checks + 1;
+        if (commit_checks == 0)
+            fail("no commit reached the active set check");
+        $display("active set checked after %0d commits", commit_checks);
         if (errors == 0)
             $display("PASS capture_decoder: %0d checks, %0d beats", checks, log_count);
         else
