@@ -88,10 +88,20 @@ module clock_reset (
     // Domain resets
     wire system_rst = board_rst | ~pll_lock;
 
+    wire core_rst_local;
+
     reset_sync core_reset_sync (
         .clock(core_clk),
         .async_reset(system_rst | core_test_rst),
-        .reset(core_rst)
+        .reset(core_rst_local)
+    );
+
+    // The core reset reaches over 5,000 loads across the die, so it goes on a
+    // primary clock net. nextpnr only promotes clocks by itself.
+    DCCA core_reset_global (
+        .CLKI(core_rst_local),
+        .CE(1'b1),
+        .CLKO(core_rst)
     );
 
     reset_sync #(
