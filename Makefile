@@ -61,7 +61,7 @@ pnr: $(BUILD)/synth/trace_top.json
 	sh flow/pnr_seeds.sh $(SEEDS)
 
 release: pnr
-	$(PYTHON) tb/run_top.py release
+	$(PYTHON) tb/run_top.py release replay_rate replay_random1
 	$(MAKE) netlist-smoke four-state coverage
 
 # The netlist case runs even when the block RAM model test fails, and either failure fails the target

@@ -63,7 +63,7 @@ First review
        resets the image starts, signalled on ``emu_link_rst_n_o``), initial
        credits return only once the receive FIFO accepts, and replay timers
        count ``emu_clk`` cycles.
-     - top-level cases ``replay_r5_emu_clock_stop`` (passes), ``replay_reset_core`` and ``replay_reset_emu`` (core or ``emu_clk`` domain reset in mid-replay, a credit in the first ``emu_clk`` cycle after the link reset and a second run, both pass), ``replay_reset_emu_rst_n`` (passes since the image holds ``emu_link_rst_n_o`` low while its ``emu_clk`` domain is in reset, which the emulator's first credits had missed) and ``replay_case5_link_reset`` (fails, open: the core reset lands within about 1 us of the run bit, before the host's first status read, so the host reports that replay never ran); in the replay subsystem testbench ``r5_emu_clock_stop.txt`` passes and ``case5_link_reset.txt`` fails the same way (commit ``0e8377e``); emulator link unit test (link reset from each side, credits after reset, emu_clk stopped); top-level cases ``emu_reset`` and ``first_cycle_emu``
+     - top-level cases ``replay_r5_emu_clock_stop`` (passes), ``replay_reset_core`` and ``replay_reset_emu`` (core or ``emu_clk`` domain reset in mid-replay, a credit in the first ``emu_clk`` cycle after the link reset and a second run, both pass), ``replay_reset_emu_rst_n`` (passes since the image holds ``emu_link_rst_n_o`` low while its ``emu_clk`` domain is in reset, which the emulator's first credits had missed) and ``replay_case5_link_reset`` (passes since commit ``1f7a285``: the core reset clears the run bit as the crossings chapter states, the host ends the run when ``REPLAY_CONTROL`` reads 0, and the case checks one link reset pulse, the TLP cut off on the link and the credit grants on both sides of the reset); in the replay subsystem testbench ``r5_emu_clock_stop.txt`` and ``case5_link_reset.txt`` pass; emulator link unit test (link reset from each side, credits after reset, emu_clk stopped); top-level cases ``emu_reset`` and ``first_cycle_emu``
    * - R6
      - PLL lock loss or a lone SRAM reset flushed the packer FIFOs mid-record
        and could return the ring pointers to the base, overwriting a
@@ -195,7 +195,7 @@ First review
      - The specification states the supported payload size, the window is
        limited by entries or bytes, and each credit class buffers one
        maximum-size TLP.
-     - the replay chapter states the 512-byte payload limit and the buffer arithmetic; the emulator link's class buffers hold one 512-byte TLP each (emulator link unit test); at the top level ``replay_case5_link_reset`` fills the posted receive buffer with three 512-byte writes without a credit or framing error, but fails on the host's status check (R5), and ``replay_r8_dropped_reads`` (512-byte completions) fails as under R8
+     - the replay chapter states the 512-byte payload limit and the buffer arithmetic; the emulator link's class buffers hold one 512-byte TLP each (emulator link unit test); at the top level ``replay_case5_link_reset`` sends three 512-byte writes around a core reset without a credit or framing error and passes (R5), and ``replay_r8_dropped_reads`` (512-byte completions) fails as under R8
    * - R24
      - 127 delay steps at 20 ns each take 2.5 us a pair, 12.7 us if the five
        pairs of a link step one after another.
@@ -283,7 +283,7 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
      - ``emu_link_rst_n_o`` (a top-side pin in the frozen plan) is asserted
        for every core or ``emu_clk`` reset that the image starts, so both ends
        restart framing and credits together.
-     - pin and its drive in the top level; credit restart in the emulator link unit test, passes; ``case5_link_reset.txt`` fails (open: the testbench's host sees no running status around the core reset); top-level cases ``replay_reset_core`` and ``replay_reset_emu`` pass, ``replay_reset_emu_rst_n`` passes, ``replay_case5_link_reset`` fails (open, as under R5)
+     - pin and its drive in the top level; credit restart in the emulator link unit test, passes; ``case5_link_reset.txt`` passes in the replay subsystem testbench; top-level cases ``replay_reset_core``, ``replay_reset_emu``, ``replay_reset_emu_rst_n`` and ``replay_case5_link_reset`` pass (R5)
    * - S6
      - A status register polled 300 times that the endpoint never answers
        uses up all 256 host tags, after which replay stops without a log entry.

@@ -190,9 +190,11 @@ Commit
 ~~~~~~
 
 A write of 1 to bit 0 of the commit register sets the commit request. The
-commit copies every shadow register into the active set in one cycle when the
-request is set and the input stage shows either an empty cycle outside a
-record or the START DW of the next record. The generation number then
+commit takes every shadow register as it stands in the commit cycle, which is
+a cycle with the request set and the input stage showing either an empty cycle
+outside a record or the START DW of the next record. The copy lands in the
+active set in the cycle after, from one registered commit per term, before the
+next header reaches the filter. The generation number then
 increments and a filter event with the new generation follows the previous
 record in the stream. Its stamp is ``time_now`` when the writer stores it.
 

@@ -789,7 +789,15 @@ compare and each completion segment takes two cycles more than its words, and
 the expiry sweep looks at one entry every four cycles. A first claim or a
 retirement reported on ``read_matched_*`` or ``read_retired_*`` changes the
 entry state two or more cycles after its pulse, behind any state write of the
-sequencer or the loader. The departures of the engine from the rules above are
+sequencer or the loader. Both record streams and the run bit reach the engine through a
+register at its boundary. Each stream passes a two-beat skid buffer, so
+``a_ready`` and ``b_ready`` come from flip-flops and a record reaches the
+loader one cycle later. The entry-state table is written in the cycle after
+the decision, and a read of the same entry in that cycle takes the pending
+write. The port of captured completions counts as free only once its output
+register is empty, so the payload of a captured completion loads one DW every
+other cycle, twice the emulator link's rate of one DW every two ``emu_clk``
+cycles. The departures of the engine from the rules above are
 these:
 
 * A gap starts at the stamp of its event and ends at the stamp of the last
