@@ -528,6 +528,20 @@ module register_file (
     end
 
     // reads
+    // scan map words
+    // Each receiver's 640-bit scan map is narrowed to the addressed word in
+    // the cycle that the read selects are decoded, so the map's flip-flops
+    // stay by their receiver instead of being drawn to the read multiplexer.
+    wire [1023:0] link_a_scan_padded = {384'd0, link_a_scan_map};
+    wire [1023:0] link_b_scan_padded = {384'd0, link_b_scan_map};
+    reg  [31:0]   link_a_scan_word;
+    reg  [31:0]   link_b_scan_word;
+
+    always @(posedge core_clk) begin
+        link_a_scan_word <= link_a_scan_padded[32*reg_addr[4:0] +: 32];
+        link_b_scan_word <= link_b_scan_padded[32*reg_addr[4:0] +: 32];
+    end
+
     wire [32*READ_WORDS-1:0] read_words;
     genvar link_word;
 
@@ -556,8 +570,8 @@ module register_file (
             assign read_words[32*(WORD_LINK_B + 6 + link_word) +: 32] = link_b_counters[32*link_word +: 32];
         end
         for (link_word = 0; link_word < 20; link_word = link_word + 1) begin : scan_word
-            assign read_words[32*(WORD_LINK_A + 13 + link_word) +: 32] = link_a_scan_map[32*link_word +: 32];
-            assign read_words[32*(WORD_LINK_B + 13 + link_word) +: 32] = link_b_scan_map[32*link_word +: 32];
+            assign read_words[32*(WORD_LINK_A + 13 + link_word) +: 32] = link_a_scan_word;
+            assign read_words[32*(WORD_LINK_B + 13 + link_word) +: 32] = link_b_scan_word;
         end
         for (link_word = 0; link_word < 5; link_word = link_word + 1) begin : writer_word
             assign read_words[32*(WORD_WRITER_A + 2 + link_word) +: 32] = writer_a_counters[32*link_word +: 32];
