@@ -12,7 +12,7 @@ SEEDS ?= 2 1 3 4
 JOBS ?= $(shell nproc 2>/dev/null || echo 2)
 
 .PHONY: test lint model-test flow-test unit-test top-smoke synth pack pins mutants \
-        model ooc pnr release netlist-smoke four-state coverage clean
+        model ooc pnr place-estimate release netlist-smoke four-state coverage clean
 
 test:
 	sh flow/ci.sh
@@ -59,6 +59,9 @@ ooc:
 
 pnr: $(BUILD)/synth/trace_top.json
 	sh flow/pnr_seeds.sh $(SEEDS)
+
+place-estimate: $(BUILD)/synth/trace_top.json
+	sh flow/place_estimate.sh 2 $(BUILD)/synth/trace_top.json $(BUILD)/place/seed2
 
 release: pnr
 	$(PYTHON) tb/run_top.py release replay_rate replay_random1

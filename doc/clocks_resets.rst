@@ -123,6 +123,14 @@ still get its data on the bus two cycles later. Releasing the data pins at reset
 made the SRAM store an undriven bus. ``reset_sync`` builds its last stage as
 FD1S3BX instances because yosys merges identical inferred flip-flops back into one.
 
+The core reset reaches about 5,100 synchronous and asynchronous loads spread over
+the whole die, so it leaves its synchronizer through a DCCA onto a primary clock
+net, which nextpnr only chooses by itself for clocks. Its release path is one
+flip-flop, the DCCA and the clock tree, timed like any other core_clk path. In a
+placement of seed 2 the global reset took the core_clk endpoints that fail on
+nextpnr's estimates from 15,217 to 13,268 (the RTL of ``696142e`` with and
+without it, offline analysis of the arc delays).
+
 What a reset of one domain does to the clocks is given below. What it does to
 capture, rings and replay is for the specification.
 

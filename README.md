@@ -64,6 +64,7 @@ default) fails the run, which ends with a table of the steps and a line
 | `make model` | both Murphi models of replay with rumur (outside CI) |
 | `make ooc` | every unit alone, out of context, a third faster than its clock |
 | `make pnr` | the full image placed and routed on seeds 2 (committed), 1, 3 and 4 side by side, each checked for timing and crossings |
+| `make place-estimate` | the full image placed on seed 2 and stopped before routing; `flow/setup_paths.py` lists the failing core_clk endpoints by unit and the worst paths on nextpnr's placement estimates |
 | `make release` | `pnr`, the full-length testbench case and the netlist, four-state and coverage runs |
 | `make unit-test JOBS=4` | every unit testbench, four at a time |
 | `make mutants JOBS=4` | the planted faults, four checks at a time |
