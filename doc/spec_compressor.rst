@@ -50,6 +50,12 @@ Port                     Width  Dir   Meaning
 ``wr_data``              64     out
 =======================  =====  ====  ===========================================================
 
+``rec_ready`` comes from a one-entry skid buffer at the input, so the decoder
+never sees a ready that depends on the compressor's own state in the same
+cycle. The compressor still takes one header every five cycles, but the
+spacing of headers at the port can vary from two to six cycles while the skid
+buffer fills and drains.
+
 Coder pipeline
 --------------
 

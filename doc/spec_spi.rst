@@ -32,10 +32,12 @@ are not zero gives no strobe, and reads as zero.
 Every read word has its own turnaround byte, including the words of a burst.
 The slave issues ``reg_read`` on the first rising edge of the turnaround byte,
 so a register is read only when the host has started to clock out its word,
-and never ahead of it. The slave samples the register data two ``core_clk``
-cycles later, one for the bus register in the top level and one for the
-block's own read, and the first data bit is needed seven SCLK periods later,
-so the turnaround leaves 700 ns at 10 MHz where two cycles are used. A write is issued on the
+and never ahead of it. The strobes, address and write data leave the slave
+through an output register. The slave registers the register data three
+``core_clk`` cycles after ``reg_read`` and loads it into its shift register
+one cycle later. The first data bit is needed seven SCLK periods after
+``reg_read``, so the turnaround leaves 700 ns at 10 MHz where four cycles are
+used. A write is issued on the
 rising edge of the last bit of its word. A burst is 40 bits a word for reads
 and 32 bits for writes, about 250,000 and 312,000 registers a second at
 10 MHz.

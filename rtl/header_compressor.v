@@ -12,7 +12,7 @@ module header_compressor #(
 
     // record stream
     input  wire         rec_valid,
-    output reg          rec_ready,
+    output wire         rec_ready,
     input  wire [1:0]   rec_beat,
     input  wire [127:0] rec_header,
     input  wire [47:0]  rec_stamp,
@@ -67,6 +67,54 @@ module header_compressor #(
     localparam C_DRAIN = 2'd2;
 
     // ------------------------------------------------------------------
+    // input skid buffer
+    // ------------------------------------------------------------------
+
+    // The decoder sees a ready straight from a flop, because the acceptance
+    // logic below reaches its reader and payload FIFO from across the die.
+    // A beat offered while the stream stalls waits in the skid register and
+    // goes ahead of the input, and the input is held off until it has left.
+    // The ready is still cleared in the first cycle of reset.
+    localparam STREAM_WIDTH = 2 + 128 + 48 + 12 + 1 + 32 + 2 + 3 + 16;
+
+    reg                     skid_valid;
+    reg  [STREAM_WIDTH-1:0] skid_beat;
+    reg                     stream_ready;
+
+    wire [STREAM_WIDTH-1:0] input_beat = {rec_beat, rec_header, rec_stamp, rec_seq,
+                                          rec_header_only, rec_data, rec_status,
+                                          rec_event, rec_event_arg};
+    wire [STREAM_WIDTH-1:0] stream_beat_all = skid_valid ? skid_beat : input_beat;
+
+    wire         stream_valid = skid_valid || rec_valid;
+    wire [1:0]   stream_beat;
+    wire [127:0] stream_header;
+    wire [47:0]  stream_stamp;
+    wire [11:0]  stream_seq;
+    wire         stream_header_only;
+    wire [31:0]  stream_data;
+    wire [1:0]   stream_status;
+    wire [2:0]   stream_event;
+    wire [15:0]  stream_event_arg;
+
+    assign {stream_beat, stream_header, stream_stamp, stream_seq, stream_header_only,
+            stream_data, stream_status, stream_event, stream_event_arg} = stream_beat_all;
+
+    assign rec_ready = !skid_valid && !core_rst;
+
+    always @(posedge core_clk) begin
+        if (core_rst)
+            skid_valid <= 1'b0;
+        else if (skid_valid)
+            skid_valid <= !stream_ready;
+        else
+            skid_valid <= rec_valid && !stream_ready;
+
+        if (!skid_valid)
+            skid_beat <= input_beat;
+    end
+
+    // ------------------------------------------------------------------
     // capture control
     // ------------------------------------------------------------------
 
@@ -109,12 +157,12 @@ module header_compressor #(
     // events have been taken, so whatever the decoder holds, its overflow
     // count included, lands ahead of the end event.
     wire        stop_quiet_cycle = (capture == C_RUN) && !full && at_boundary && slot_ready &&
-                                   !gap_pending && !loss_pending && !rec_valid;
+                                   !gap_pending && !loss_pending && !stream_valid;
 
     // stream acceptance
-    wire        is_record_start = (rec_beat == BEAT_HEADER) || (rec_beat == BEAT_EVENT);
+    wire        is_record_start = (stream_beat == BEAT_HEADER) || (stream_beat == BEAT_EVENT);
     // end, ring error and reserved events never come from the decoder
-    wire        unwritable = (rec_beat == BEAT_EVENT) && (rec_event >= EVENT_END);
+    wire        unwritable = (stream_beat == BEAT_EVENT) && (stream_event >= EVENT_END);
     wire        payload_space;
     reg         take_record;
     reg         take_payload;
@@ -124,29 +172,29 @@ module header_compressor #(
         take_record  = 1'b0;
         take_payload = 1'b0;
         drop_beat    = 1'b0;
-        rec_ready    = 1'b0;
+        stream_ready = 1'b0;
         if (is_record_start) begin
             if (in_record || discarding) begin
                 // a record start inside a record breaks the stream rules and is dropped
-                rec_ready = 1'b1;
-                drop_beat = rec_valid;
+                stream_ready = 1'b1;
+                drop_beat = stream_valid;
             end else if (capture == C_RUN && !full && !unwritable) begin
-                rec_ready   = accepting && slot_ready;
-                take_record = rec_valid && accepting && slot_ready;
+                stream_ready = accepting && slot_ready;
+                take_record = stream_valid && accepting && slot_ready;
             end else begin
-                rec_ready = 1'b1;
-                drop_beat = rec_valid;
+                stream_ready = 1'b1;
+                drop_beat = stream_valid;
             end
         end else if (in_record) begin
-            rec_ready    = payload_space;
-            take_payload = rec_valid && payload_space;
+            stream_ready = payload_space;
+            take_payload = stream_valid && payload_space;
         end else begin
-            rec_ready = 1'b1;
-            drop_beat = rec_valid;
+            stream_ready = 1'b1;
+            drop_beat = stream_valid;
         end
         // nothing is taken while the unit is in reset
         if (core_rst) begin
-            rec_ready    = 1'b0;
+            stream_ready = 1'b0;
             take_record  = 1'b0;
             take_payload = 1'b0;
             drop_beat    = 1'b0;
@@ -228,14 +276,14 @@ module header_compressor #(
             end
 
             // record framing on the input
-            if (take_record && rec_beat == BEAT_HEADER)
+            if (take_record && stream_beat == BEAT_HEADER)
                 in_record <= 1'b1;
-            else if (take_payload && rec_beat == BEAT_END)
+            else if (take_payload && stream_beat == BEAT_END)
                 in_record <= 1'b0;
 
-            if (drop_beat && rec_beat == BEAT_HEADER && !in_record)
+            if (drop_beat && stream_beat == BEAT_HEADER && !in_record)
                 discarding <= 1'b1;
-            else if (drop_beat && rec_beat == BEAT_END)
+            else if (drop_beat && stream_beat == BEAT_END)
                 discarding <= 1'b0;
 
             // both counts pass a register first to keep the emitter off the adder
@@ -276,8 +324,8 @@ module header_compressor #(
 
     always @(posedge core_clk) begin
         if (take_payload)
-            payload_fifo[payload_write] <= {rec_beat == BEAT_END,
-                                            rec_beat == BEAT_END ? {30'd0, rec_status} : rec_data};
+            payload_fifo[payload_write] <= {stream_beat == BEAT_END,
+                                            stream_beat == BEAT_END ? {30'd0, stream_status} : stream_data};
     end
 
     always @(posedge core_clk) begin
@@ -318,17 +366,17 @@ module header_compressor #(
             s1_valid <= 1'b0;
         else
             s1_valid <= slot_taken;
-        s1_header      <= rec_header;
-        s1_seq         <= rec_seq;
-        s1_header_only <= rec_header_only;
-        s1_arg         <= injection ? 16'd3 : rec_event_arg;
-        s1_stamp       <= injection ? time_now : rec_stamp;
+        s1_header      <= stream_header;
+        s1_seq         <= stream_seq;
+        s1_header_only <= stream_header_only;
+        s1_arg         <= injection ? 16'd3 : stream_event_arg;
+        s1_stamp       <= injection ? time_now : stream_stamp;
         if (injection) begin
             s1_kind  <= gap_pending ? KIND_GAP : KIND_EVENT;
             s1_event <= loss_pending ? EVENT_LOSS : EVENT_END;
         end else begin
-            s1_kind  <= (rec_beat == BEAT_HEADER) ? KIND_TLP : KIND_EVENT;
-            s1_event <= rec_event;
+            s1_kind  <= (stream_beat == BEAT_HEADER) ? KIND_TLP : KIND_EVENT;
+            s1_event <= stream_event;
         end
     end
 

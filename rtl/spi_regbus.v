@@ -62,7 +62,14 @@ module spi_regbus (
     reg        read_started;
     reg        read_wait;
     reg        read_wait_more;
+    reg        read_wait_last;
     reg        read_capture;
+    reg        read_load;
+    reg [31:0] read_data;
+    reg        write_strobe;
+    reg        read_strobe;
+    reg [13:0] bus_address;
+    reg [31:0] bus_data;
 
     wire [31:0] word_in = {shift_in[30:0], mosi_sync};
     wire        address_valid = address[15:14] == 2'b00;
@@ -74,26 +81,31 @@ module spi_regbus (
             phase        <= PHASE_COMMAND;
             bit_count    <= 5'd0;
             spi_miso     <= 1'b0;
-            reg_write    <= 1'b0;
-            reg_read     <= 1'b0;
+            write_strobe <= 1'b0;
+            read_strobe  <= 1'b0;
             read_started <= 1'b0;
             read_wait    <= 1'b0;
             read_wait_more <= 1'b0;
+            read_wait_last <= 1'b0;
             read_capture <= 1'b0;
+            read_load    <= 1'b0;
             read_command <= 1'b0;
         end else begin
-            reg_write    <= 1'b0;
-            reg_read     <= 1'b0;
+            write_strobe <= 1'b0;
+            read_strobe  <= 1'b0;
             read_started <= 1'b0;
             // The bus is registered once on its way to each register block
             // and the read data once on its way back, so read data comes back
-            // three cycles after reg_read.
+            // three cycles after reg_read, which leaves the output stage
+            // below one cycle after read_strobe.
             read_wait      <= read_started;
             read_wait_more <= read_wait;
-            read_capture   <= read_wait_more;
+            read_wait_last <= read_wait_more;
+            read_capture   <= read_wait_last;
+            read_load      <= read_capture;
 
-            if (read_capture)
-                shift_out <= address_valid ? reg_rdata : 32'd0;
+            if (read_load)
+                shift_out <= address_valid ? read_data : 32'd0;
 
             // A frame that was running when reset ended is ignored until
             // CS goes high.
@@ -129,9 +141,9 @@ module spi_regbus (
 
                     PHASE_WRITE: begin
                         if (bit_count == 5'd31) begin
-                            reg_write <= address_valid;
-                            reg_addr  <= address[13:0];
-                            reg_wdata <= word_in;
+                            write_strobe <= address_valid;
+                            bus_address  <= address[13:0];
+                            bus_data     <= word_in;
                             address   <= address + 16'd1;
                         end
                     end
@@ -139,8 +151,8 @@ module spi_regbus (
                     PHASE_TURNAROUND: begin
                         if (bit_count == 5'd0) begin
                             read_started <= 1'b1;
-                            reg_read <= address_valid;
-                            reg_addr <= address[13:0];
+                            read_strobe  <= address_valid;
+                            bus_address  <= address[13:0];
                         end
                         if (bit_count == 5'd7) begin
                             bit_count <= 5'd0;
@@ -163,6 +175,27 @@ module spi_regbus (
                 endcase
             end
         end
+    end
+
+    // The read data is registered as it arrives, because the register file's
+    // read multiplexer is not placed next to this slave.
+    always @(posedge core_clk)
+        read_data <= reg_rdata;
+
+    // bus output stage
+    // The bus leaves through one more register with no enable, so these
+    // flops can be placed toward the bus copies of the top level while the
+    // frame logic, whose enables reach every register above, stays compact.
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            reg_write <= 1'b0;
+            reg_read  <= 1'b0;
+        end else begin
+            reg_write <= write_strobe;
+            reg_read  <= read_strobe;
+        end
+        reg_addr  <= bus_address;
+        reg_wdata <= bus_data;
     end
 
 endmodule
