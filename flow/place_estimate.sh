@@ -9,7 +9,6 @@ mkdir -p "$out"
 ARC_ESTIMATES="$out/estimates.json" timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$json" --lpf constraints/trace_top.lpf \
     --placer static --seed "$seed" \
-    --pre-place flow/floorplan.py \
     --pre-route flow/arc_estimates.py \
     -l "$out/nextpnr.log" > /dev/null 2>&1
 [ -f "$out/estimates.json" ] || { echo "no estimates from nextpnr, see $out/nextpnr.log"; exit 1; }

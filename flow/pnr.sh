@@ -9,7 +9,6 @@ mkdir -p "$out"
 ROUTED_DELAYS="$out/delays.json" timeout 10800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$json" --lpf constraints/trace_top.lpf \
     --placer static --router router2 --threads 2 --seed "$seed" \
-    --pre-place flow/floorplan.py \
     --write "$out/routed.json" --report "$out/report.json" \
     --post-route flow/routed_delays.py \
     --textcfg "$out/trace_top.config" \

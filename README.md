@@ -13,11 +13,14 @@ the endpoint's DMA reads from the captured completions and logs every
 deviation for the host to read over SPI.
 
 The capture path is complete and met every clock on two seeds before replay
-was added. Replay is built at full size, wired in and passes 21 of its 22
-directed scenarios and the generated producer-consumer cases, and the whole
-image with replay now fits the device (74 % of the LUT4 sites), but it does
-not yet meet core_clk and no seed with replay has finished routing. The status
-below gives each figure with its commit.
+was added. Replay is built at full size and wired in. It passes 22 of its 23
+directed scenarios against the replay modules, and at the top level every
+directed scenario but one, the generated producer-consumer case of seed 1 and
+a reset of each domain in mid-replay pass through the pins and SPI. Every unit
+meets its out-of-context target. The whole image with replay fits the device
+(75 % of the LUT4 sites), but it does not meet core_clk and no seed finishes
+routing, because the router stays congested around the replay engine. The
+status below gives each figure with its commit.
 
 | Document | Content |
 |---|---|
@@ -26,6 +29,7 @@ below gives each figure with its commit.
 | `doc/interface.rst` | ports, register map, SPI, and the outcome wherever two requests meet |
 | `doc/pin_plan.rst` | pin and bank plan, frozen |
 | `doc/clocks_resets.rst` | clock and reset plan, PLL settings |
+| `doc/floorplan.rst` | floorplan: sites, pins by side, where each unit is placed, and the region trials |
 | `doc/io_budgets.rst` | timing budgets of the external interfaces, assumed figures marked |
 | `doc/spec_crossings.rst` | every clock crossing with its bound, the routed-delay check, and the reset of each domain alone |
 | `doc/design_review.rst` | faults found in the plan and in the built image, their fixes and the tests that cover them |
@@ -80,9 +84,14 @@ when the content of its inputs changes.
 
 ## Status
 
-The release figures come from a clean checkout of commit `696142e`
-(`runs/2026-12-22-release-696142e.md`). Later commits change the testbenches,
-the planted faults' checks, the flow's router and the documents, not `rtl/`.
+The release figures (full-length case, netlist smoke, four-state run and
+coverage) come from a clean checkout of commit `696142e`
+(`runs/2026-12-22-release-696142e.md`). Commits `1da33c7` to `95b32e0`
+changed `rtl/` for timing: boundary registers in the replay engine, the
+decompressor, the compressor and the SPI slave, registered filter writes and
+commit, a pipelined register file, the core reset on a primary clock net and
+the receivers' floorplan. On that RTL `make test` passes on a clean clone and
+the rows below name the runs that were repeated on it.
 
 ### What is met
 
@@ -98,11 +107,11 @@ the planted faults' checks, the flow's router and the documents, not `rtl/`.
 | Lock after a clock returns | at most 2.99 us against 10 us (every delay at 127 steps) | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
 | Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md` |
-| Replay scenarios against the replay modules | 21 of 22 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, commit `696142e` (seed 3 on `f823277`) |
+| Replay scenarios against the replay modules | 22 of 23 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7` |
 | Top-level testbench | 50 cases of `make coverage` run, 47 pass: R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below; `emu_reset` failed on its old count of link reset pulses and passes with the count of commit `8a04a3f` (run on the RTL of `696142e`) | `make coverage`, clean checkout of `696142e`; `tb/README.md` |
-| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 24 of 26 replay cases pass (`replay_case5_link_reset` and `replay_r8_dropped_reads` fail, known issues 3 and 9); outcomes in `tb/README.md` | `make coverage`, clean checkout of `696142e` |
+| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285` |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e` |
-| Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clone of `4881e8f` |
+| Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clone of `95b32e0` |
 | No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean checkout of `696142e` |
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 46.5 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean checkout of `696142e` |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean checkout of `696142e` |
@@ -112,26 +121,31 @@ the planted faults' checks, the flow's router and the documents, not `rtl/`.
 ### Timing
 
 Each unit alone, out of context, seed 1, at a clock a third above its own
-(`python3 flow/ooc.py --all`, clean checkout of commit `696142e`). The LUT4 column counts nextpnr's TRELLIS_COMB
-cells, which include carry halves and LUT RAM.
+(`python3 flow/ooc.py --all` on a clean clone of commit `a5ad59a`; the
+register file, the compressor and the SPI slave again on `95b32e0` after
+their later changes). The LUT4 column counts nextpnr's TRELLIS_COMB cells,
+which include carry halves and LUT RAM.
 
 | Unit | Clock | Target MHz | Achieved MHz | LUT4 | FF | DP16KD |
 |---|---|---|---|---|---|---|
 | receiver logic | sclk | 200.0 | 214.2 | 1,708 | 2,240 | 2 |
 | receiver logic | core_clk | 133.3 | 180.0 | | | |
-| capture decoder | core_clk | 133.3 | 136.6 | 5,042 | 10,442 | 5 |
-| header compressor | core_clk | 133.3 | 145.1 | 5,671 | 4,365 | 9 |
+| capture decoder | core_clk | 133.3 | 148.9 | 5,052 | 10,532 | 5 |
+| header compressor | core_clk | 133.3 | 151.3 | 5,815 | 4,474 | 9 |
 | ring manager | sram_clk | 200.0 | 203.9 | 2,589 | 2,943 | 12 |
 | ring manager | core_clk | 133.3 | 173.5 | | | |
-| decompressor | core_clk | 133.3 | 141.4 | 4,252 | 2,004 | 8 |
+| decompressor | core_clk | 133.3 | 142.5 | 4,516 | 2,494 | 8 |
 | ring checker | core_clk | 133.3 | 154.2 | 610 | 388 | 0 |
-| register file | core_clk | 133.3 | 191.7 | 3,554 | 948 | 0 |
-| SPI slave | core_clk | 133.3 | 257.3 | 162 | 151 | 0 |
-| emulator link (without its pins) | core_clk | 133.3 | 178.9 | 2,302 | 1,445 | 4 |
-| emulator link (without its pins) | emu_clk | 66.7 | 95.9 | | | |
+| register file | core_clk | 133.3 | 165.2 | 3,136 | 910 | 0 |
+| SPI slave | core_clk | 133.3 | 245.8 | 161 | 233 | 0 |
+| emulator link (without its pins) | core_clk | 133.3 | 186.6 | 2,307 | 1,445 | 4 |
+| emulator link (without its pins) | emu_clk | 66.7 | 93.0 | | | |
 | mismatch log and block 10 | core_clk | 133.3 | 177.2 | 1,050 | 943 | 6 |
-| replay read side | core_clk | 133.3 | 146.5 | 7,103 | 4,187 | 44 |
-| replay engine with its read side | core_clk | 133.3 | 113.3 (miss) | 18,233 | 9,068 | 83 |
+| replay read side | core_clk | 133.3 | 150.6 | 7,078 | 4,187 | 44 |
+| replay engine with its read side | core_clk | 133.3 | 134.5 | 19,047 | 10,267 | 83 |
+
+Every unit meets its target, the engine by 0.9 %. On `696142e` the engine
+with its read side reached 113.3 MHz and the decoder 136.6 MHz.
 
 On commit `d01f977` the engine with its read side took 36,463 LUT4 and
 reached 79.3 MHz, the read side alone 10,463 LUT4 and 135.5 MHz, the ring
