@@ -88,7 +88,8 @@ COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss
                   replay_posted_passes_blocked_read replay_r10_retagged_reads replay_r11_read_early \
                   replay_r20_log_full replay_r5_emu_clock_stop replay_r8_dropped_reads \
                   replay_r9_reverse_split replay_reread_ownership replay_timer_waits_for_tag \
-                  replay_reset_core replay_reset_emu replay_reset_emu_rst_n
+                  replay_reset_core replay_reset_emu replay_reset_emu_rst_n replay_tag_chain \
+                  replay_r8_late_read_after_timeout
 
 # The cases run side by side and share one coverage build. The figure is
 # printed even when a case fails, and the target still fails then.

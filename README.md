@@ -151,14 +151,25 @@ On commit `d01f977` the engine with its read side took 36,463 LUT4 and
 reached 79.3 MHz, the read side alone 10,463 LUT4 and 135.5 MHz, the ring
 manager 179.0 MHz on sram_clk and the decompressor 132.8 MHz.
 
-The whole image with replay fits: on commit `696142e` nextpnr packs it into
-62,259 TRELLIS_COMB cells (74 % of 83,640), 54,793 flip-flops and 153 of the
-208 DP16KD, against 80,000 and 95 % on `d01f977`. It does not meet its
-clocks, and no seed finishes routing. After placement nextpnr estimates
-core_clk at 46.9 to 55.4 MHz, sram_clk at 101.2 to 111.2 MHz and the link
-clocks at 91.4 to 162.4 MHz on seeds 2, 1, 3 and 4, and router2 stays at 17,000
-to 22,000 overused wires (the default router, on `6c331e5`, at 90,000 to
-224,000 arcs), so the runs were stopped (`runs/2026-12-22-pnr-replay-router2.md`).
+The whole image with replay fits but does not meet its clocks, and no seed
+finishes routing. On the RTL of `95b32e0` nextpnr packs it into 63,527
+TRELLIS_COMB cells (75 % of 83,640), 57,412 flip-flops and 153 of the 208
+DP16KD. After placement it estimates, on seeds 2, 1, 3 and 4:
+
+| Clock | Target MHz | Estimate MHz |
+|---|---|---|
+| core_clk | 100 | 69.3, 59.9, 58.5, 50.7 |
+| sram_clk | 150 | 119.4, 95.8, 116.3, 79.3 |
+| link A sclk | 150 | 128.7, 113.3, 110.2, 121.9 |
+| link B sclk | 150 | 134.6, 128.2, 128.7, 128.2 |
+| emu_clk | 50 | 80.5, 66.7, 81.6, 72.5 |
+
+router2 falls to 26,000 to 30,000 overused wires within nine iterations and
+then rises again, so the runs were stopped
+(`runs/2026-12-22-pnr-final-four-seeds.md`). The congestion sits around the
+replay engine (`runs/2026-12-22-pnr-boundary-four-seeds.md`). On the same
+placement estimates 1,416 core_clk endpoints fail at 100 MHz, against 15,217
+on `696142e` (`make place-estimate`).
 
 The last full image that met every clock is the capture image without
 replay: commit `a9f9c8c`, seeds 2 and 4 met every clock and hold and packed
@@ -174,24 +185,31 @@ rest on figures that are not measured.
 
 1. The image with replay does not meet its clocks, and no seed with replay
    has finished routing, so no routed crossing check, no bitstream and no
-   sign-off with replay exist. Three attempts have been made: the first
-   engine (36,463 LUT4 with its read side, 79.3 MHz out of context, the
-   image at 95 % and unroutable); one registered write port per table,
-   registered lookups and the side tables in LUT RAM and block RAM (18,233
-   LUT4 and 113.3 MHz on commit `696142e`, the image at 74 %); and nextpnr's
-   router2 in place of the default router. The engine is still 15 % slower
-   than its out-of-context target of 133.3 MHz, with paths of 8.6 to 8.8 ns
-   that are 6.2 to 6.7 ns routing, from the sequencer's state decode into the wide compare registers
-   and from the arrival path into the `arrival_header` LUT RAM write enable,
-   and at 74 % fill the capture clocks lose their margin as well. What limits
-   it is the engine's single sequencer over many tables, each decision
-   spread over several of them; the three-stage keyed pipeline of the
-   replay chapter would shorten those paths.
+   sign-off with replay exist. Attempts so far: the first engine (36,463
+   LUT4 with its read side, 79.3 MHz out of context, the image at 95 % and
+   unroutable); one registered write port per table, registered lookups and
+   the side tables in LUT RAM and block RAM (18,233 LUT4, 113.3 MHz, the
+   image at 74 %); router2 in place of the default router; the core reset on
+   a primary clock net; registers at every unit boundary that the placement
+   estimates showed (engine, decompressor, compressor, filter writes and
+   commit, register file, SPI slave), which brought every unit to its
+   out-of-context target and cut the failing core_clk endpoints on estimates
+   from 15,217 to 2,772; and region constraints, none of which helped
+   (`doc/floorplan.rst`). On the RTL of `95b32e0` nextpnr estimates core_clk
+   at 50.7 to 69.3 MHz after placement on seeds 2, 1, 3 and 4, and router2
+   stops improving at 26,000 to 30,000 overused wires
+   (`runs/2026-12-22-pnr-final-four-seeds.md`). What limits it is routing congestion
+   in one area around the replay engine, where the engine's wide stamp and
+   header registers meet capture nets passing through
+   (`runs/2026-12-22-pnr-boundary-four-seeds.md`), and on estimates paths
+   from the emulator link's receive FIFOs into the engine (14.7 ns), inside
+   the engine's loader and allocation (12 to 14 ns) and from the
+   decompressors' run bit into their synchronous clears (12 to 13 ns).
 2. Replay uses 92 block RAMs on commit `f823277` (engine 38, read side 44,
    emulator link 4, mismatch log 6), and the wider tag owner table of
    `696142e` adds one, against the owner's estimate of 62, because small
    tables each take a whole DP16KD and the read side's slot fields are 196
-   bits wide. The image has 152 of 208 on `6c331e5`.
+   bits wide. The image has 153 of 208 on `95b32e0`.
 3. `r8_dropped_reads` fails in the subsystem testbench and at the top level.
    Its late read is sent before its captured read can load: the read list
    holds eight of the twenty dropped 4 KB reads, which time out one after
@@ -230,91 +248,118 @@ rest on figures that are not measured.
    check proves.
 8. `LINK_FRAMING` and `LINK_CREDIT` entries and the log entry of an
    Unsupported Request carry a zero stamp and sequence number.
-9. `replay_case5_link_reset` fails at the top level: the core reset lands
-   about 1 us after the run bit is set, before the host's first status read,
-   so the host sequence reports that replay never ran. Every other check of
-   the case passes; the subsystem testbench's host handles this case.
+9. The generated case `replay_random1` runs at the top level from ring
+   images that the bit-exact model encodes, so the taps and the capture path
+   do not carry its traffic, and it stops at the generator's own link reset
+   near the end, so the last 27 of its 3,280 host requests are never issued.
+   The ordering checker skips its completeness checks once the log holds a
+   `LINK_RESET`, and only the check that no endpoint read misses bytes covers
+   that part.
 10. The replay rate case replays host posted writes only, with three posted
     credits; reads, completions and the direction from the emulator carry
-    no load, and it runs on the RTL, not on the netlist. The generated
-    producer-consumer cases and the scenarios `tag_chain` and
-    `r8_late_read_after_timeout` run only against the replay modules, not at
-    the top level.
+    no load, and it runs on the RTL, not on the netlist. The generated cases
+    of seeds 2 and 3 run only against the replay modules.
+11. The engine's timing rests on assumptions that the replay subsystem
+    testbench checks in every cycle (`engine_hazards`: one-hot sequencer,
+    loader state copies, allocation and commit decisions taken a cycle
+    early, the completion walk, the posted-list steady flags and the head
+    of the issue queue), and each was broken once in a copy of the engine
+    and caught. This is a check of the implementation, not of the replay
+    chapter. A captured completion's payload loads one DW every other cycle.
+12. A register slice on the emulator link's posted and completion receive
+    ports, which removes the 14.7 ns path above, was built and taken out
+    again: an emulator reset's flush did not clear words already in the
+    slice, a malformed TLP of one or two words could return its credit while
+    still in the slice, and the engine fell to 129.9 MHz out of context. The
+    non-posted port cannot take a slice, because its last word must stay in
+    the link's queue to withhold the credit.
+13. The compressor's input skid buffer makes the header spacing at its port
+    vary from two to six cycles (five before). A decompressor copy whose
+    outstanding count fell one cycle early passed all 29 unit cases, because
+    no case starts a decode while a word is in flight in that cycle. A
+    registered return path into the decompressor's word RAM passed its unit
+    cases but reached 132.3 MHz on seed 1 (136.2 and 136.7 on seeds 2 and 3)
+    and was not taken.
 
 **Timing**
 
-11. The crossing check's delays use the largest delay of each cell type on
+14. The crossing check's delays use the largest delay of each cell type on
     the report's critical paths, not each cell's own arc, so a figure is an
     estimate that is high for most paths but not a proven bound.
-12. The interface budgets (`doc/io_budgets.rst`) were not compared with the
+15. The interface budgets (`doc/io_budgets.rst`) were not compared with the
     routed pin delays, and the placer was not shown to put the SRAM near-pin
-    transport stages by their pins. The image has no floorplan and no region
-    constraints, so the placer decides where each unit goes, and the
-    hand-off lacks its floorplan. A placement trial with regions failed
-    because the engine's region held 50 block RAM sites for its 83 block
-    RAMs (`runs/2026-12-22-pnr-replay-router2.md`).
-13. Out of context the ring manager reaches 203.7 to 203.9 MHz on sram_clk
-    and the decompressor 134.5 to 141.5 MHz on seeds 1 to 3 (commit
-    `3a7b303`), so their margins are thin. The ring manager now takes 12 DP16KD, because its writer FIFOs
+    transport stages by their pins. `doc/floorplan.rst` gives the floorplan
+    as planned and as placed, but the flow holds no unit to a region,
+    because every region trial cost the image more than it gained, so the
+    placer decides where each unit goes and spreads the decoders and the
+    receivers over most of the die.
+16. Out of context the ring manager reaches 203.7 to 203.9 MHz on sram_clk
+    (seeds 1 to 3, commit `3a7b303`), the decompressor 142.5 MHz on seed 1
+    and the replay engine 134.5 MHz (commit `a5ad59a`), so their margins are
+    thin. The ring manager now takes 12 DP16KD, because its writer FIFOs
     place their block RAMs themselves to get the output register, which
     yosys's memory mapping never sets.
-14. The crossing row C42 (written-burst counts) relies on the SRAM domain
+17. The crossing row C42 (written-burst counts) relies on the SRAM domain
     reset lasting at least three `sram_clk` cycles, which `reset_sync`
     guarantees; the ring manager's unit testbench drives one-cycle resets,
     where the counts can change after `sram_down` rises.
 
 **Interfaces and board** (*assumed* figures)
 
-15. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
+18. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
     default delays the trace-link margin is 108 ps each side, and a pair more
     than 275 ps late cannot be fully corrected by its delay line.
-16. Bank 7 has only eight true A/B pairs, so four LVDS inputs
+19. Bank 7 has only eight true A/B pairs, so four LVDS inputs
     (`rxb_clk_i`, `rxa_data_i[0]`, `rxa_data_i[2]`, `rxb_data_i[3]`) are on
     C/D pairs, which nextpnr accepts with 100-ohm termination. The boot flash
     on bank 8 must run at 2.5 V. Trellis cannot set the drive strength of
     2.5 V outputs, which keep the default.
-17. The number of words lost at a clock stop (10, or 9 when words start on
+20. The number of words lost at a clock stop (10, or 9 when words start on
     falling edges at offset 3) comes from the simulation models of the I/O
     primitives, not from a device. The DP16KD output register used by the
     FIFOs follows the project's model of the primitive, with no board.
 
 **Capture**
 
-18. A second reset of the SRAM domain before the void writes of the first
+21. A second reset of the SRAM domain before the void writes of the first
     have finished drops the remaining void writes. A host access right after
     an SRAM reset waits about 240 cycles.
-19. Per record a ring is never longer than the tap link, but block headers
+22. Per record a ring is never longer than the tap link, but block headers
     add 16 bytes in 8,176, so a stream of worst-case 4 KB literal records
     takes 0.17 % more than the link.
-20. A host SRAM access waits while the ring checkers read (up to 1,468 core
+23. A host SRAM access waits while the ring checkers read (up to 1,468 core
     cycles in the ring manager's unit test).
-21. The filter's shadow term set stays in flip-flops (4,096 per decoder),
-    because a block-RAM copy would break the commit rule.
-22. The decoder's register port relies on the top level, which clears the
+24. The filter's shadow term set stays in flip-flops (4,096 per decoder),
+    because a block-RAM copy would break the commit rule. With the active
+    set the decoders hold 10,533 flip-flops against 4,946 LUT4 each, so
+    their flip-flops fill tiles of other units.
+25. The decoder's register port relies on the top level, which clears the
     bus strobes as soon as the core reset asserts.
-23. A capture stop that comes while the ring is stalled for good never
+26. A capture stop that comes while the ring is stalled for good never
     completes. The stamp of a lost receiver, filter or gap event is not in
     the model, so no test checks it.
 
 **Verification**
 
-24. The eye scan case checks taps 0 to 65 only, because beyond one bit of
+27. The eye scan case checks taps 0 to 65 only, because beyond one bit of
     delay the DELAYF model under Verilator lets every data pair pass again;
     the Icarus unit test covers all 128 taps.
-25. No top-level case times a host SRAM access into the first cycle of the
+28. No top-level case times a host SRAM access into the first cycle of the
     host port after an SRAM reset. A frame whose chip select falls in the last
     core cycle in reset is carried out, as the crossings chapter states.
-26. The smoke case on the synthesized netlist takes about an hour with replay
+29. The smoke case on the synthesized netlist takes about an hour with replay
     in the image (Verilator build 1,173 s and simulation 1,991 s on a loaded
     machine, commit `696142e`). Four simulation threads ran it about half as
     fast as one.
-27. `make test` took 20.5 and 25.3 minutes (1,227 and 1,516 s) on clean
+30. `make test` took 20.5 and 25.3 minutes (1,227 and 1,516 s) on clean
     clones of `d4dfb62` with two jobs on a shared machine, against 57.5
     minutes in sequence. On a clean clone of `4881e8f` with an empty HOME and
-    six jobs it took 21.5 minutes (1,291 s, 9 steps passed), bounded by the
-    planted faults (1,291 s), of which the four replay rows take about five
-    minutes each.
-28. The engine's side-table check in the replay subsystem testbench compares
+    six jobs it took 21.5 minutes (1,291 s, 9 steps passed), and on a clean
+    clone of `95b32e0` 22.4 minutes (1,344 s, 9 steps passed, on a machine
+    also running four place-and-route jobs), bounded both times by the
+    planted faults, of which the four replay rows take about five minutes
+    each.
+31. The engine's side-table check in the replay subsystem testbench compares
     each LUT RAM table with what its write port wrote, which is a check of
     the implementation and not of the replay chapter. It was added because
     no scenario otherwise showed a write enable fault on a table that only a
