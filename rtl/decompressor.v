@@ -29,7 +29,7 @@ module decompressor (
     input      [63:0]  rd_data,
     input              rd_error,
 
-    output reg         rec_valid,
+    output             rec_valid,
     input              rec_ready,
     output reg [1:0]   rec_beat,
     output reg [127:0] rec_header,
@@ -69,6 +69,32 @@ module decompressor (
     // A reset of the SRAM domain alone loses every read in flight, so a decode
     // that meets one stops as aborted and forgets its outstanding words.
     wire stop_request = active && (!run || sram_gap);
+
+    // registered clears
+    // The wide registers are cleared from flip-flops a cycle after the start,
+    // stop or core reset, because the run bit reached their resets too late.
+    // They take one more step in that cycle, so the output valid, the history
+    // write and the parser's done and end flags are masked in it, and no beat
+    // leaves after a stop. The word FIFO can take its clear late because the
+    // first read of a decode is asked for in the cycle after the start and
+    // returns later.
+    reg  clear_fifo;
+    reg  clear_feed;
+    reg  clear_window;
+    reg  clear_parse;
+    reg  clear_output;
+    reg  start_registered;
+
+    // keep, so that yosys does not merge the copies
+    (* keep *)
+    always @(posedge core_clk) begin
+        clear_fifo <= core_rst || start;
+        clear_feed <= core_rst || start || stop_request;
+        clear_window <= core_rst || start || stop_request;
+        clear_parse <= core_rst || start || stop_request;
+        clear_output <= core_rst || start || stop_request;
+        start_registered <= start && !core_rst;
+    end
 
     wire parse_in_seek;
     wire parse_loading;
@@ -176,7 +202,7 @@ module decompressor (
     end
 
     always @(posedge core_clk) begin
-        if (core_rst || start) begin
+        if (clear_fifo) begin
             word_write <= 5'd0;
             word_read <= 5'd0;
             word_count <= 6'd0;
@@ -271,8 +297,8 @@ module decompressor (
         feed_state == FEED_DISCARD);
 
     always @(posedge core_clk) begin
-        if (core_rst || start || stop_request) begin
-            feed_state <= start ? FEED_SEEK_HEADER : FEED_IDLE;
+        if (clear_feed) begin
+            feed_state <= start_registered ? FEED_SEEK_HEADER : FEED_IDLE;
             word_index <= 10'd0;
             word_zero <= 1'b1;
             word_last <= 1'b0;
@@ -418,7 +444,7 @@ module decompressor (
     assign parse_in_seek = parse_state == PARSE_SEEK;
     assign parse_loading = parse_state == PARSE_LOAD;
     assign parse_abandoning = parse_state == PARSE_ABANDON;
-    assign parse_finished = parse_state == PARSE_DONE;
+    assign parse_finished = parse_state == PARSE_DONE && !clear_output;
     assign busy = active;
 
     // history
@@ -434,7 +460,7 @@ module decompressor (
     reg  [127:0]  history_write_data;
 
     always @(posedge core_clk) begin
-        if (history_write)
+        if (history_write && !clear_output)
             history[history_write_index] <= history_write_data;
         entry <= history[entry_index];
         entry_registered <= entry;
@@ -574,16 +600,19 @@ module decompressor (
     reg  [2:0]   skid_event;
     reg  [15:0]  skid_event_arg;
 
+    reg          output_valid;
     wire         parsed_ready = !skid_valid;
     wire         parsed_take = parsed_valid && parsed_ready;
-    wire         output_free = !rec_valid || rec_ready;
+    wire         output_free = !output_valid || rec_ready;
+
+    assign rec_valid = output_valid && !clear_output;
 
     always @(posedge core_clk) begin
-        if (core_rst || start || stop_request) begin
-            rec_valid <= 1'b0;
+        if (clear_output) begin
+            output_valid <= 1'b0;
             skid_valid <= 1'b0;
         end else if (output_free) begin
-            rec_valid <= skid_valid || parsed_take;
+            output_valid <= skid_valid || parsed_take;
             skid_valid <= 1'b0;
         end else if (parsed_take) begin
             skid_valid <= 1'b1;
@@ -819,7 +848,7 @@ module decompressor (
     wire [127:0] window_pairs_shifted = window_merged >> {field_bytes[2:1], 4'b0000};
 
     always @(posedge core_clk) begin
-        if (core_rst || start || stop_request) begin
+        if (clear_window) begin
             window <= 128'd0;
             window_count <= 8'd0;
             count_small <= 1'b1;
@@ -847,9 +876,9 @@ module decompressor (
     always @(posedge core_clk) begin
         refill_aligned <= {32'd0, head_data} << window_count[4:0];
         seek_aligned <= head_data >> seek_shift;
-        refill_aligned_valid <= !(core_rst || start || stop_request) && head_valid && !word_pop &&
+        refill_aligned_valid <= !clear_window && head_valid && !word_pop &&
                                 !shift_pending && !parse_loading && !parse_abandoning;
-        refill_clean <= !(core_rst || start || stop_request) && head_valid && !word_pop &&
+        refill_clean <= !clear_window && head_valid && !word_pop &&
                         !shift_pending && !parse_loading && !parse_abandoning && !head_error;
     end
 
@@ -909,11 +938,11 @@ module decompressor (
                 end_seen <= 1'b0;
                 aborted <= 1'b0;
             end else if (stop_request || (active && parse_finished && !parsed_valid && !skid_valid &&
-                                          !rec_valid)) begin
+                                          !output_valid)) begin
                 active <= 1'b0;
                 done <= 1'b1;
             end
-            if (parse_state == PARSE_ARGUMENT && parse_step && event_code == EVENT_END)
+            if (parse_state == PARSE_ARGUMENT && parse_step && event_code == EVENT_END && !clear_parse)
                 end_seen <= 1'b1;
             if (active && sram_gap)
                 aborted <= 1'b1;
@@ -922,8 +951,8 @@ module decompressor (
 
     always @(posedge core_clk) begin
         history_write <= 1'b0;
-        if (core_rst || start || stop_request) begin
-            parse_state <= start ? PARSE_SEEK : PARSE_IDLE;
+        if (clear_parse) begin
+            parse_state <= start_registered ? PARSE_SEEK : PARSE_IDLE;
             is_event <= 1'b0;
             event_code <= 3'd0;
             stamp_select <= 2'd0;

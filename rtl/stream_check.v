@@ -51,16 +51,44 @@ module stream_check (
 
     wire take = rec_valid && rec_ready;
 
+    // registered clears
+    // The clear and the core reset act a cycle late, from local flip-flops,
+    // because the run bit behind the clear comes from across the die. This is
+    // safe because the first beat of a new decode needs a round trip to the
+    // SRAM, so no beat can arrive in the cycle of the clear or the next.
+    reg clear_serializer;
+    reg clear_counters;
+
+    // keep, so that yosys does not merge the copies
+    (* keep *)
     always @(posedge core_clk) begin
-        if (core_rst || clear) begin
+        clear_serializer <= core_rst || clear;
+        clear_counters <= core_rst || clear;
+    end
+
+    always @(posedge core_clk) begin
+        if (clear_counters) begin
+            records <= 32'd0;
+            ring_errors <= 32'd0;
+            events <= 32'd0;
+        end else if (take) begin
+            if (rec_beat == 2'd0)
+                records <= records + 32'd1;
+            if (rec_beat == 2'd3) begin
+                events <= events + 32'd1;
+                if (rec_event == EVENT_RING_ERROR)
+                    ring_errors <= ring_errors + 32'd1;
+            end
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (clear_serializer) begin
             pending <= 224'd0;
             pending_count <= 3'd0;
             crc_input <= 32'd0;
             crc_input_valid <= 1'b0;
             crc <= 32'hFFFFFFFF;
-            records <= 32'd0;
-            ring_errors <= 32'd0;
-            events <= 32'd0;
         end else begin
             crc_input <= pending[223:192];
             crc_input_valid <= pending_count != 3'd0;
@@ -72,7 +100,6 @@ module stream_check (
                     2'd0: begin
                         pending <= {8'h48, 11'd0, rec_header_only, rec_seq, 16'd0, rec_stamp, rec_header};
                         pending_count <= 3'd7;
-                        records <= records + 32'd1;
                     end
                     2'd1: begin
                         pending <= {rec_data, 192'd0};
@@ -85,9 +112,6 @@ module stream_check (
                     default: begin
                         pending <= {8'h56, 5'd0, rec_event, rec_event_arg, 16'd0, rec_stamp, 128'd0};
                         pending_count <= 3'd3;
-                        events <= events + 32'd1;
-                        if (rec_event == EVENT_RING_ERROR)
-                            ring_errors <= ring_errors + 32'd1;
                     end
                 endcase
             end else if (pending_count != 3'd0) begin

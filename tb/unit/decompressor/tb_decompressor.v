@@ -275,6 +275,27 @@ module tb_decompressor;
         end
     end
 
+    // The decompressor's word FIFO and the ring checker are cleared a cycle
+    // late. No read may return while the FIFO clear is pending, and no beat
+    // may be offered in the cycle in which run rises or the core reset ends,
+    // nor in the next.
+    reg run_before = 1'b0;
+    reg reset_before = 1'b1;
+    reg run_fresh = 1'b0;
+
+    always @(posedge core_clk) begin
+        run_before <= run;
+        reset_before <= core_rst;
+        run_fresh <= (run && !run_before) || (reset_before && !core_rst);
+    end
+
+    always @(negedge core_clk) begin
+        if (!core_rst && dut.clear_fifo)
+            assert_equal("word_in_at_clear", dut.word_in, 1'b0);
+        if (!core_rst && ((run && !run_before) || (reset_before && !core_rst) || run_fresh))
+            assert_equal("quiet_after_run", rec_valid, 1'b0);
+    end
+
     // run sequence
     integer cycles = 0;
     integer requests_at_done;

@@ -122,8 +122,9 @@ the rows below name the runs that were repeated on it.
 
 Each unit alone, out of context, seed 1, at a clock a third above its own
 (`python3 flow/ooc.py --all` on a clean clone of commit `a5ad59a`; the
-register file, the compressor and the SPI slave again on `95b32e0` after
-their later changes). The LUT4 column counts nextpnr's TRELLIS_COMB cells,
+register file, the compressor and the SPI slave again on `95b32e0`, the
+decompressor and the ring checker on the working tree of their registered
+clears, after their later changes). The LUT4 column counts nextpnr's TRELLIS_COMB cells,
 which include carry halves and LUT RAM.
 
 | Unit | Clock | Target MHz | Achieved MHz | LUT4 | FF | DP16KD |
@@ -134,8 +135,8 @@ which include carry halves and LUT RAM.
 | header compressor | core_clk | 133.3 | 151.3 | 5,815 | 4,474 | 9 |
 | ring manager | sram_clk | 200.0 | 203.9 | 2,589 | 2,943 | 12 |
 | ring manager | core_clk | 133.3 | 173.5 | | | |
-| decompressor | core_clk | 133.3 | 142.5 | 4,516 | 2,494 | 8 |
-| ring checker | core_clk | 133.3 | 154.2 | 610 | 388 | 0 |
+| decompressor | core_clk | 133.3 | 137.6 | 4,483 | 2,500 | 8 |
+| ring checker | core_clk | 133.3 | 166.5 | 604 | 390 | 0 |
 | register file | core_clk | 133.3 | 165.2 | 3,136 | 910 | 0 |
 | SPI slave | core_clk | 133.3 | 245.8 | 161 | 233 | 0 |
 | emulator link (without its pins) | core_clk | 133.3 | 186.6 | 2,307 | 1,445 | 4 |
@@ -294,9 +295,9 @@ rest on figures that are not measured.
     placer decides where each unit goes and spreads the decoders and the
     receivers over most of the die.
 16. Out of context the ring manager reaches 203.7 to 203.9 MHz on sram_clk
-    (seeds 1 to 3, commit `3a7b303`), the decompressor 142.5 MHz on seed 1
-    and the replay engine 134.5 MHz (commit `a5ad59a`), so their margins are
-    thin. The ring manager now takes 12 DP16KD, because its writer FIFOs
+    (seeds 1 to 3, commit `3a7b303`), the decompressor 137.6, 143.7 and
+    137.9 MHz on seeds 1 to 3 with its registered clears, and the replay
+    engine 134.5 MHz (commit `a5ad59a`), so their margins are thin. The ring manager now takes 12 DP16KD, because its writer FIFOs
     place their block RAMs themselves to get the output register, which
     yosys's memory mapping never sets.
 17. The crossing row C42 (written-burst counts) relies on the SRAM domain
