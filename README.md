@@ -85,13 +85,13 @@ when the content of its inputs changes.
 ## Status
 
 The release figures (full-length case, netlist smoke, four-state run and
-coverage) come from a clean checkout of commit `696142e`
-(`runs/2026-12-22-release-696142e.md`). Commits `1da33c7` to `95b32e0`
-changed `rtl/` for timing: boundary registers in the replay engine, the
+coverage) come from a clean clone of commit `95b32e0`
+(`runs/2026-12-22-release-95b32e0.md`), which holds the RTL changes for
+timing of this round: boundary registers in the replay engine, the
 decompressor, the compressor and the SPI slave, registered filter writes and
-commit, a pipelined register file, the core reset on a primary clock net and
-the receivers' floorplan. On that RTL `make test` passes on a clean clone and
-the rows below name the runs that were repeated on it.
+commit, a pipelined register file and the core reset on a primary clock net.
+Only the decompressor's registered clears (`ff4f05f`) came after it; `make
+test` passes on a clean clone of `ff4f05f`.
 
 ### What is met
 
@@ -108,14 +108,14 @@ the rows below name the runs that were repeated on it.
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
 | Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md` |
 | Replay scenarios against the replay modules | 22 of 23 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7` |
-| Top-level testbench | 50 cases of `make coverage` run, 47 pass: R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below; `emu_reset` failed on its old count of link reset pulses and passes with the count of commit `8a04a3f` (run on the RTL of `696142e`) | `make coverage`, clean checkout of `696142e`; `tb/README.md` |
+| Top-level testbench | 50 cases of `make coverage` run, 48 pass: R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below; `first_cycle_rx` failed on release phases that the SPI slave's new output register had moved and passes with the phases of `bac4136` on the RTL of `ff4f05f` | `make coverage`, clean clone of `95b32e0`, `runs/2026-12-22-release-95b32e0.md`; `tb/README.md` |
 | Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285` |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e` |
 | Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clone of `95b32e0` |
-| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean checkout of `696142e` |
-| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 46.5 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean checkout of `696142e` |
-| Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean checkout of `696142e` |
-| Line coverage of `rtl/` by the top-level testbench, target 90 % | 93.8 % (6,041 of 6,441 lines over 50 cases), replay engine 89.5 %, read side 92.2 % | `make coverage`, clean checkout of `696142e` |
+| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clone of `95b32e0` |
+| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clone of `95b32e0` |
+| Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clone of `95b32e0` |
+| Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.0 % (6,166 of 6,563 lines over 50 cases), replay engine 89.9 %, read side 92.2 % | `make coverage`, clean clone of `95b32e0` |
 | Every clock crossing listed and within its routed bound | 1,061 crossings, every one on a row, on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver; the image with replay has no routed netlist yet | `runs/2026-12-21-crossing-check.md` |
 
 ### Timing
@@ -357,8 +357,9 @@ rest on figures that are not measured.
     minutes in sequence. On a clean clone of `4881e8f` with an empty HOME and
     six jobs it took 21.5 minutes (1,291 s, 9 steps passed), and on a clean
     clone of `95b32e0` 22.4 minutes (1,344 s, 9 steps passed, on a machine
-    also running four place-and-route jobs), bounded both times by the
-    planted faults, of which the four replay rows take about five minutes
+    also running four place-and-route jobs) and on a clean clone of
+    `ff4f05f` 21.0 minutes (1,260 s, 9 steps passed), bounded each time by
+    the planted faults, of which the four replay rows take about five minutes
     each.
 31. The engine's side-table check in the replay subsystem testbench compares
     each LUT RAM table with what its write port wrote, which is a check of

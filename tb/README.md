@@ -465,6 +465,14 @@ on a 15-core machine that was also placing and routing and running the other
 release cases, so a case run alone takes less wall time than given. 47 of
 the 50 pass.
 
+A second run of the same 50 cases on a clean clone of commit `95b32e0` (`make
+coverage JOBS=6`) passed 48. `replay_r8_dropped_reads` fails as before, and
+`first_cycle_rx` failed because the SPI slave's output register moved every
+release by one core_clk cycle off the START word it had been placed on; with
+the first wait of `bac4136` it passes again on the RTL of `ff4f05f` (4 and 3
+of 15 releases on a START). `emu_reset` and `replay_case5_link_reset` pass in
+that run. The figures in the table are those of `696142e`.
+
 | Case | Outcome | Simulated | Wall | Checks |
 |---|---|---|---|---|
 | `smoke` | passes | 19.9 ms | 405 s | 41 |
