@@ -97,8 +97,8 @@ test` passes on a clean clone of `ff4f05f`.
 
 | Target | Figure | From |
 |---|---|---|
-| Bit-exact round trip of every traffic mix in the model, errors included | 5 mixes, 110 model tests pass | `make model-test`, commit `696142e` |
-| RTL compressor and decompressor against the model's ring images and streams | 27 and 29 cases, word for word and beat for beat, with 14 assertions on the decompressor's registered precomputations | unit testbenches, commit `696142e` |
+| Bit-exact round trip of every traffic mix in the model, errors included | 5 mixes, 110 model tests pass | `make model-test` in `make test`, clean clone of `ff4f05f` |
+| RTL compressor and decompressor against the model's ring images and streams | 27 and 29 cases, word for word and beat for beat, with 14 assertions on the decompressor's registered precomputations | unit testbenches in `make test`, clean clone of `ff4f05f` |
 | Replay protocol model-checked | both Murphi models finish, 2,400 and 672,216 states, 84 s in all, 13 planted faults caught | `make model`, `runs/2026-12-21-murphi.md` |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions at tap bursts | `doc/spec_model.rst` |
 | Pin plan on the frozen package and banks | 162 port bits on 174 balls, every port with its standard | `make pins` |
@@ -110,8 +110,8 @@ test` passes on a clean clone of `ff4f05f`.
 | Replay scenarios against the replay modules | 22 of 23 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7` |
 | Top-level testbench | 50 cases of `make coverage` run, 48 pass: R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below; `first_cycle_rx` failed on release phases that the SPI slave's new output register had moved and passes with the phases of `bac4136` on the RTL of `ff4f05f` | `make coverage`, clean clone of `95b32e0`, `runs/2026-12-22-release-95b32e0.md`; `tb/README.md` |
 | Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285` |
-| Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e` |
-| Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clone of `95b32e0` |
+| Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on a clean clone of `ff4f05f` |
+| Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0` and `ff4f05f` |
 | No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clone of `95b32e0` |
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clone of `95b32e0` |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clone of `95b32e0` |
@@ -274,7 +274,13 @@ rest on figures that are not measured.
     still in the slice, and the engine fell to 129.9 MHz out of context. The
     non-posted port cannot take a slice, because its last word must stay in
     the link's queue to withhold the credit.
-13. The compressor's input skid buffer makes the header spacing at its port
+13. The top level's took flags, which let the ring checker and the engine
+    take each decompressor beat at their own times, now also clear when the
+    stream's valid drops (`9138efc`). Before, a decode stopped after only
+    one consumer had taken a beat left that consumer's flag set, and it
+    missed the first beat of the next decode. The fault was found by
+    reading the RTL; no test shows it failing before the fix.
+14. The compressor's input skid buffer makes the header spacing at its port
     vary from two to six cycles (five before). A decompressor copy whose
     outstanding count fell one cycle early passed all 29 unit cases, because
     no case starts a decode while a word is in flight in that cycle. A
@@ -284,75 +290,75 @@ rest on figures that are not measured.
 
 **Timing**
 
-14. The crossing check's delays use the largest delay of each cell type on
+15. The crossing check's delays use the largest delay of each cell type on
     the report's critical paths, not each cell's own arc, so a figure is an
     estimate that is high for most paths but not a proven bound.
-15. The interface budgets (`doc/io_budgets.rst`) were not compared with the
+16. The interface budgets (`doc/io_budgets.rst`) were not compared with the
     routed pin delays, and the placer was not shown to put the SRAM near-pin
     transport stages by their pins. `doc/floorplan.rst` gives the floorplan
     as planned and as placed, but the flow holds no unit to a region,
     because every region trial cost the image more than it gained, so the
     placer decides where each unit goes and spreads the decoders and the
     receivers over most of the die.
-16. Out of context the ring manager reaches 203.7 to 203.9 MHz on sram_clk
+17. Out of context the ring manager reaches 203.7 to 203.9 MHz on sram_clk
     (seeds 1 to 3, commit `3a7b303`), the decompressor 137.6, 143.7 and
     137.9 MHz on seeds 1 to 3 with its registered clears, and the replay
     engine 134.5 MHz (commit `a5ad59a`), so their margins are thin. The ring manager now takes 12 DP16KD, because its writer FIFOs
     place their block RAMs themselves to get the output register, which
     yosys's memory mapping never sets.
-17. The crossing row C42 (written-burst counts) relies on the SRAM domain
+18. The crossing row C42 (written-burst counts) relies on the SRAM domain
     reset lasting at least three `sram_clk` cycles, which `reset_sync`
     guarantees; the ring manager's unit testbench drives one-cycle resets,
     where the counts can change after `sram_down` rises.
 
 **Interfaces and board** (*assumed* figures)
 
-18. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
+19. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
     default delays the trace-link margin is 108 ps each side, and a pair more
     than 275 ps late cannot be fully corrected by its delay line.
-19. Bank 7 has only eight true A/B pairs, so four LVDS inputs
+20. Bank 7 has only eight true A/B pairs, so four LVDS inputs
     (`rxb_clk_i`, `rxa_data_i[0]`, `rxa_data_i[2]`, `rxb_data_i[3]`) are on
     C/D pairs, which nextpnr accepts with 100-ohm termination. The boot flash
     on bank 8 must run at 2.5 V. Trellis cannot set the drive strength of
     2.5 V outputs, which keep the default.
-20. The number of words lost at a clock stop (10, or 9 when words start on
+21. The number of words lost at a clock stop (10, or 9 when words start on
     falling edges at offset 3) comes from the simulation models of the I/O
     primitives, not from a device. The DP16KD output register used by the
     FIFOs follows the project's model of the primitive, with no board.
 
 **Capture**
 
-21. A second reset of the SRAM domain before the void writes of the first
+22. A second reset of the SRAM domain before the void writes of the first
     have finished drops the remaining void writes. A host access right after
     an SRAM reset waits about 240 cycles.
-22. Per record a ring is never longer than the tap link, but block headers
+23. Per record a ring is never longer than the tap link, but block headers
     add 16 bytes in 8,176, so a stream of worst-case 4 KB literal records
     takes 0.17 % more than the link.
-23. A host SRAM access waits while the ring checkers read (up to 1,468 core
+24. A host SRAM access waits while the ring checkers read (up to 1,468 core
     cycles in the ring manager's unit test).
-24. The filter's shadow term set stays in flip-flops (4,096 per decoder),
+25. The filter's shadow term set stays in flip-flops (4,096 per decoder),
     because a block-RAM copy would break the commit rule. With the active
     set the decoders hold 10,533 flip-flops against 4,946 LUT4 each, so
     their flip-flops fill tiles of other units.
-25. The decoder's register port relies on the top level, which clears the
+26. The decoder's register port relies on the top level, which clears the
     bus strobes as soon as the core reset asserts.
-26. A capture stop that comes while the ring is stalled for good never
+27. A capture stop that comes while the ring is stalled for good never
     completes. The stamp of a lost receiver, filter or gap event is not in
     the model, so no test checks it.
 
 **Verification**
 
-27. The eye scan case checks taps 0 to 65 only, because beyond one bit of
+28. The eye scan case checks taps 0 to 65 only, because beyond one bit of
     delay the DELAYF model under Verilator lets every data pair pass again;
     the Icarus unit test covers all 128 taps.
-28. No top-level case times a host SRAM access into the first cycle of the
+29. No top-level case times a host SRAM access into the first cycle of the
     host port after an SRAM reset. A frame whose chip select falls in the last
     core cycle in reset is carried out, as the crossings chapter states.
-29. The smoke case on the synthesized netlist takes about an hour with replay
+30. The smoke case on the synthesized netlist takes about an hour with replay
     in the image (Verilator build 1,173 s and simulation 1,991 s on a loaded
-    machine, commit `696142e`). Four simulation threads ran it about half as
+    machine, commit `696142e`; simulation 2,253 s on `95b32e0`). Four simulation threads ran it about half as
     fast as one.
-30. `make test` took 20.5 and 25.3 minutes (1,227 and 1,516 s) on clean
+31. `make test` took 20.5 and 25.3 minutes (1,227 and 1,516 s) on clean
     clones of `d4dfb62` with two jobs on a shared machine, against 57.5
     minutes in sequence. On a clean clone of `4881e8f` with an empty HOME and
     six jobs it took 21.5 minutes (1,291 s, 9 steps passed), and on a clean
@@ -361,7 +367,7 @@ rest on figures that are not measured.
     `ff4f05f` 21.0 minutes (1,260 s, 9 steps passed), bounded each time by
     the planted faults, of which the four replay rows take about five minutes
     each.
-31. The engine's side-table check in the replay subsystem testbench compares
+32. The engine's side-table check in the replay subsystem testbench compares
     each LUT RAM table with what its write port wrote, which is a check of
     the implementation and not of the replay chapter. It was added because
     no scenario otherwise showed a write enable fault on a table that only a
