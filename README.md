@@ -204,8 +204,9 @@ rest on figures that are not measured.
    header registers meet capture nets passing through
    (`runs/2026-12-22-pnr-boundary-four-seeds.md`), and on estimates paths
    from the emulator link's receive FIFOs into the engine (14.7 ns), inside
-   the engine's loader and allocation (12 to 14 ns) and from the
-   decompressors' run bit into their synchronous clears (12 to 13 ns).
+   the engine's loader and allocation (12 to 14 ns) and, before `ff4f05f`
+   registered them, from the decompressors' run bit into their synchronous
+   clears (12 to 13 ns). `ff4f05f` has not been placed.
 2. Replay uses 92 block RAMs on commit `f823277` (engine 38, read side 44,
    emulator link 4, mismatch log 6), and the wider tag owner table of
    `696142e` adds one, against the owner's estimate of 62, because small
