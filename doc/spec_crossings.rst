@@ -390,7 +390,7 @@ under its own instance. The IDs are the first field of the rows of
        ``accepted_*`` and ``lost``
      - the counts last change before the edge on which ``sram_down`` rises,
        because ``sram_rst`` lasts at least three ``sram_clk`` cycles, and hold
-       while the SRAM side is down. They are read at the gap, two
+       while the SRAM side is down. They are read at the gap, three
        ``core_clk`` cycles after ``sram_down`` reaches its synchronizer
      - 20
    * - C43

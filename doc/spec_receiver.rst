@@ -354,7 +354,9 @@ destination cycles apart.
 ``async_fifo`` writes a plain memory on ``wr_clk`` and reads it through a
 synchronous read and an output register, so its read port is first-word
 fall-through. Both ports use valid and ready, and ``wr_free`` gives the free
-entries, one cycle late for reads. Depths of 16 map to LUT RAM and depths of
+entries, one cycle late for reads. With the parameter ``COUNT_FREE`` at 0 the
+count is not built, and ``wr_free`` reads 1 while at least two more words fit
+(the ring manager's writer FIFOs). Depths of 16 map to LUT RAM and depths of
 512 to ``DP16KD``.
 
 A reset on either side flushes both sides through a four-phase handshake. The

@@ -673,7 +673,10 @@ entries, and replay then freezes as the mismatch log section states.
 read back the value in force, so a write of an unsupported value reads back
 as 32 or 512. The counters are cleared in the cycle after the write that sets
 the run bit. An entry reaches ``LOG_WORD0`` three cycles after ``log_ready``
-took it at the earliest.
+took it at the earliest. The read of ``LOG_WORD6`` frees its place at once, and
+the next entry reaches the head register a cycle later, so it can be read from
+the second cycle after that strobe. The SPI slave's reads are always further
+apart.
 
 The engine reports each counted event with a one-cycle pulse on
 ``count_unpaired``, ``count_gap_discard``, ``count_issued`` (a host request

@@ -33,6 +33,12 @@ prefixes ``wra_``, ``wrb_``, ``rda_`` and ``rdb_`` in place of ``wr_`` and
 ``rd_``. ``rd_valid`` has no ready, so a reader takes every word in the cycle it
 is offered. All other core-side ports are listed here.
 
+``wr_ready`` comes straight from a flip-flop, because the writers are placed
+far from their FIFOs. It is high when, in the cycle before, the FIFO had room
+for two words and the synchronizer of the SRAM side's state did not show it
+down. A word offered while it is high therefore always fits, and the FIFO
+gives up one of its 512 places for this.
+
 =============================  =====  ===  ================================================
 Port                           Width  Dir  Meaning
 =============================  =====  ===  ================================================
@@ -333,10 +339,14 @@ testbench:
    command has left the pins finish their data phase, because the data path
    has no reset, so the SRAM never stores a write without its data. The rest
    of any burst in progress is lost.
-2. Two or three ``core_clk`` cycles later ``sram_domain_in_reset`` rises, and
+2. Three or four ``core_clk`` cycles later ``sram_domain_in_reset`` rises, and
    from that cycle no core port takes or gives a word: ``wr_ready``,
    ``rd_req_ready`` and ``rd_valid`` are low. ``sram_gap`` pulses once, one
-   cycle later.
+   cycle later. The core side acts on its synchronizer's output a cycle late,
+   so that ``wr_ready`` can fall in the first cycle from a register. A writer
+   FIFO can begin its flush a cycle before that, when the SRAM side's own
+   flush request arrives first. A word taken in that cycle is dropped, and it
+   belongs to the words lost in any case (below).
 3. Every dual-clock FIFO is flushed on both sides through its reset handshake.
    The staging buffers, the read room counts and the ECC counters are cleared.
 4. A host request in flight, or one posted now, ends as failed.
@@ -360,7 +370,7 @@ into one ``sram_gap``.
 A reset of the core domain alone takes the SRAM side down with it, because
 the staging buffers and read room counts belong to the core side's clients.
 It raises no ``sram_gap`` and voids nothing. The ports take requests again
-once the SRAM side is back, 20 or 21 ``core_clk`` cycles after ``core_rst`` fell
+once the SRAM side is back, 22 or 23 ``core_clk`` cycles after ``core_rst`` fell
 in the unit testbench, depending on the phase between the clocks. A reset of
 both (PLL lock loss) behaves as power-up.
 

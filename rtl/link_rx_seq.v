@@ -130,10 +130,25 @@ module link_rx_seq #(
             map_shifted[128*q +: 128] = {!measure_fail[q], scan_map[128*q+1 +: 127]};
     end
 
+    // The map loads a cycle after the done pulse, from a flop of its own, so
+    // that its 640 enables hang off one register and not off the sequencer's
+    // decode. The result is held until the next start, 16 cycles later at the
+    // least, and the scan ends a cycle later to match.
+    reg map_load;
+    reg map_last;
+
+    always @(posedge core_clk) begin
+        map_load <= !core_rst && state == SCAN_MEASURE && measure_done;
+    end
+
+    always @(posedge core_clk) begin
+        map_last <= !core_rst && state == SCAN_MEASURE && measure_done && step == 7'd127;
+    end
+
     always @(posedge core_clk) begin
         if (core_rst)
             scan_map <= 640'd0;
-        else if (state == SCAN_MEASURE && measure_done)
+        else if (map_load)
             scan_map <= map_shifted;
     end
 
@@ -292,9 +307,7 @@ module link_rx_seq #(
                     if (measure_done) begin
                         timer    <= {TIMER_BITS{1'b0}};
                         if (step == 7'd127) begin
-                            scan_busy <= 1'b0;
-                            scan_done <= 1'b1;
-                            state     <= WAIT_CLOCK;
+                            state <= WAIT_CLOCK;
                         end else begin
                             state <= SCAN_STEP;
                         end
@@ -315,6 +328,12 @@ module link_rx_seq #(
                 default: state <= WAIT_CLOCK;
             endcase
 
+            // scan end, with the last column in the map
+            if (map_last) begin
+                scan_busy <= 1'b0;
+                scan_done <= 1'b1;
+            end
+
             // clock loss, test reset or relock request outside UP restarts the lock
             if (state != UP && state != WAIT_CLOCK && (clock_lost || restart)) begin
                 if (scan_busy) begin
@@ -325,7 +344,7 @@ module link_rx_seq #(
             end
 
             // a scan needs a locked link and is refused otherwise
-            if (state != UP && scan_start && !scan_busy) begin
+            if (state != UP && scan_start && (!scan_busy || map_last)) begin
                 scan_done    <= 1'b0;
                 scan_aborted <= 1'b1;
             end

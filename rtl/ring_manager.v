@@ -101,7 +101,7 @@ module ring_manager #(
     reg       core_hold  = 1'b1;
     reg       core_ready = 1'b0;
 
-    wire sram_down_seen;
+    wire sram_down_synced;
     wire core_hold_seen;
     wire down_echo;
 
@@ -109,8 +109,17 @@ module ring_manager #(
         .clk (core_clk),
         .rst (1'b0),
         .d   (sram_down),
-        .q   (sram_down_seen)
+        .q   (sram_down_synced)
     );
+
+    // The core side acts on the SRAM side's state one cycle after the
+    // synchronizer, so the writer ports can register their ready from the
+    // synchronizer output and still drop it in the first cycle of a reset.
+    reg sram_down_seen = 1'b0;
+
+    always @(posedge core_clk) begin
+        sram_down_seen <= sram_down_synced;
+    end
 
     sync_bit core_hold_sync (
         .clk (sram_clk),
@@ -173,6 +182,53 @@ module ring_manager #(
     // capture writers
     //------------------------------------------------------------------
 
+    wire        write_a_fifo_valid;
+    wire [71:0] write_a_fifo_data;
+    wire        write_a_fifo_ready;
+    wire        write_b_fifo_valid;
+    wire [71:0] write_b_fifo_data;
+    wire        write_b_fifo_ready;
+    wire [9:0]  write_a_free;
+    wire [9:0]  write_b_free;
+    wire        write_a_space;
+    wire        write_b_space;
+
+    // writer ready, registered
+    // The writers sit far from their FIFOs, so wr_ready is a flop set when
+    // the FIFO had room for two words in the cycle before (wr_free bit 0 with
+    // COUNT_FREE off), which leaves room for this cycle's word whatever was
+    // written in that one. It also falls in the first cycle of a reset,
+    // because it sees the synchronizer one stage ahead of port_reset, and
+    // core_rst clears it at once. Each port has two copies, one for the
+    // writer and one for the FIFO and the burst count, so that the placer
+    // can put each near its loads.
+    // The FIFO still refuses a word in the cycle a read-side flush request
+    // arrives, before the core side has seen the SRAM side go down. That
+    // word is counted as taken and lost with the FIFO's contents, as every
+    // word taken since the last burst written is.
+    wire write_a_room = !core_rst && !sram_down_synced && write_a_free[0];
+    wire write_b_room = !core_rst && !sram_down_synced && write_b_free[0];
+
+    reg  write_a_offer = 1'b0;
+    reg  write_b_offer = 1'b0;
+    reg  write_a_take  = 1'b0;
+    reg  write_b_take  = 1'b0;
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        write_a_offer <= write_a_room;
+        write_b_offer <= write_b_room;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        write_a_take <= write_a_room;
+        write_b_take <= write_b_room;
+    end
+
+    assign wra_ready = write_a_offer;
+    assign wrb_ready = write_b_offer;
+
     // Each word carries 6 bits of its burst address or burst number in the
     // FIFO's spare bits.
     function [7:0] address_slice;
@@ -206,8 +262,8 @@ module ring_manager #(
     reg  [6:0]  written_a = 7'd0;
     reg  [6:0]  written_b = 7'd0;
 
-    wire burst_end_a = wra_valid && wra_ready && (wra_addr[2:0] == 3'd7);
-    wire burst_end_b = wrb_valid && wrb_ready && (wrb_addr[2:0] == 3'd7);
+    wire burst_end_a = wra_valid && write_a_take && (wra_addr[2:0] == 3'd7);
+    wire burst_end_b = wrb_valid && write_b_take && (wrb_addr[2:0] == 3'd7);
 
     always @(posedge core_clk) begin
         if (burst_end_a) begin
@@ -279,27 +335,19 @@ module ring_manager #(
         end
     end
 
-    wire        write_a_fifo_valid;
-    wire [71:0] write_a_fifo_data;
-    wire        write_a_fifo_ready;
-    wire        write_b_fifo_valid;
-    wire [71:0] write_b_fifo_data;
-    wire        write_b_fifo_ready;
-    wire [9:0]  write_a_free;
-    wire [9:0]  write_b_free;
-
     async_fifo #(
         .WIDTH           (72),
         .ADDR_WIDTH      (9),
-        .OUTPUT_REGISTER (1)
+        .OUTPUT_REGISTER (1),
+        .COUNT_FREE      (0)
     ) write_a_fifo (
         .wr_clk   (core_clk),
         .wr_rst   (port_reset),
-        .wr_valid (wra_valid),
+        .wr_valid (wra_valid && write_a_take),
         .wr_data  ({address_slice(wra_addr, accepted_a), wra_data}),
         .wr_commit (1'b0),
         .wr_abort  (1'b0),
-        .wr_ready (wra_ready),
+        .wr_ready (write_a_space),
         .wr_free  (write_a_free),
         .rd_clk   (sram_clk),
         .rd_rst   (sram_down),
@@ -311,15 +359,16 @@ module ring_manager #(
     async_fifo #(
         .WIDTH           (72),
         .ADDR_WIDTH      (9),
-        .OUTPUT_REGISTER (1)
+        .OUTPUT_REGISTER (1),
+        .COUNT_FREE      (0)
     ) write_b_fifo (
         .wr_clk   (core_clk),
         .wr_rst   (port_reset),
-        .wr_valid (wrb_valid),
+        .wr_valid (wrb_valid && write_b_take),
         .wr_data  ({address_slice(wrb_addr, accepted_b), wrb_data}),
         .wr_commit (1'b0),
         .wr_abort  (1'b0),
-        .wr_ready (wrb_ready),
+        .wr_ready (write_b_space),
         .wr_free  (write_b_free),
         .rd_clk   (sram_clk),
         .rd_rst   (sram_down),
@@ -1061,9 +1110,10 @@ module ring_manager #(
         end
     end
 
-    // Free counts of the writer and request FIFOs are not used, because their
-    // ready already says whether a word fits.
-    wire unused = &{1'b0, write_a_free, write_b_free, request_a_free, request_b_free,
+    // Free counts of the request FIFOs are not used, because their ready
+    // already says whether a word fits.
+    wire unused = &{1'b0, write_a_free[9:1], write_b_free[9:1], write_a_space, write_b_space,
+                    request_a_free, request_b_free,
                     return_a_free[2:0], return_b_free[2:0], return_a_ready, return_b_ready,
                     write_a_fifo_data[71:70], write_b_fifo_data[71:70]};
 

@@ -12,6 +12,9 @@ module async_fifo #(
     parameter ADDR_WIDTH      = 4,
     parameter PACKET          = 0,
     parameter LUT_RAM         = 0,
+    // With COUNT_FREE at 0 the write side keeps no free count, and wr_free
+    // reads 1 while two more words fit.
+    parameter COUNT_FREE      = 1,
     // read only in synthesis
     /* verilator lint_off UNUSEDPARAM */
     parameter OUTPUT_REGISTER = 0
@@ -215,8 +218,11 @@ module async_fifo #(
         has_space  <= write_accept ? space_after : space_hold;
     end
 
+    wire [ADDR_WIDTH:0] free_report = COUNT_FREE != 0 ? free_count :
+                                      {{ADDR_WIDTH{1'b0}}, space_hold && space_after};
+
     assign wr_ready = write_running && has_space;
-    assign wr_free  = write_running ? free_count : {(ADDR_WIDTH+1){1'b0}};
+    assign wr_free  = write_running ? free_report : {(ADDR_WIDTH+1){1'b0}};
 
     //------------------------------------------------------------------
     // read side

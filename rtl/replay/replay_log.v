@@ -121,9 +121,14 @@ module replay_log (
     // A read of word 0 opens the head entry, and words 1 to 6 read only an open
     // entry. Without this, an entry that arrives during a burst on an empty log
     // would be removed by the read of word 6 without having been read.
+    // The head moves a cycle after the read that removes it, from a
+    // registered pop, because the bus decode in front of its 216 enables
+    // missed 100 MHz in the full image. The SPI slave's reads are far more
+    // than two cycles apart, and the pointers still count the pop at once.
     reg  entry_open;
+    reg  popped;
     wire pop = block_read && reg_addr == 10'h016 && entry_open;
-    wire head_move = ram_valid && (!head_valid || pop);
+    wire head_move = ram_valid && (!head_valid || popped);
     wire ram_enable = !ram_valid || head_move;
     wire ram_load = ram_enable && fetch_pointer != written;
 
@@ -145,7 +150,10 @@ module replay_log (
             ram_valid <= 1'b0;
             head_valid <= 1'b0;
             entry_open <= 1'b0;
+            popped <= 1'b0;
         end else begin
+            popped <= pop;
+
             if (block_read && reg_addr == 10'h010)
                 entry_open <= head_valid;
             else if (pop)
@@ -166,7 +174,7 @@ module replay_log (
 
             if (head_move)
                 head_valid <= 1'b1;
-            else if (pop)
+            else if (popped)
                 head_valid <= 1'b0;
         end
     end
