@@ -17,12 +17,17 @@ Stage        Work
 input        the ``rx_*`` signals are registered
 assembly     the START DW gives sequence number and stamp, the next 3 or 4 DWs the header
 header       the complete header, its stamp, sequence number and declared payload are registered
-filter 1     every term compares the header in 16-bit chunks, and enables and actions are sampled
-filter 2     one match bit per term
-filter 3     the lowest enabled match, or the default action, is registered
-admission    the admission decision, the sequence check and a copy of the record's fields are registered
-writer       the beat leaves a five-stage delay line and meets its registered decision
+filter 1     the header is copied once for each group of four terms
+filter 2     every term compares its group's copy in 16-bit chunks, and enables and actions are sampled
+filter 3     one match bit per term
+filter 4     the lowest enabled match of each group
+filter 5     the action of the lowest matching group, or the default action, is registered
+admission    the admission decision and the sequence check are registered
+writer       the beat leaves a seven-stage delay line and meets its registered decision
 ===========  =====================================================================
+
+The action for a header therefore follows the header register by exactly five
+cycles, and the delay line is two stages longer than that.
 
 The delay line is what lets the writer see a record's last header DW in the
 same cycle as its decision, so payload DWs that follow the header at one a
@@ -41,17 +46,19 @@ Header budget
 A minimum record is five beats (START, three header DWs, end), so a header
 every 5 cycles is the most the receiver can ever present, and the link itself
 delivers one every 7.3 cycles. Every stage above accepts a beat every cycle,
-and the filter holds one header for three cycles while the next one needs at
-least four beats to assemble (a START right after the last header DW of the
-record before), so the decoder sustains a header every 5 cycles with no stall
-at all. On the output side the reader needs two beats for a record without
-payload (three with a gap or overflow event), so it keeps ahead of that rate
-whenever ``rec_ready`` is high at least half the time.
+and the header register has to hold a header for three cycles while the next
+one needs at least four beats to assemble (a START right after the last header
+DW of the record before), so the decoder sustains a header every 5 cycles with
+no stall at all. On the output side the reader needs two beats for a record
+without payload (three with a gap or overflow event), so it keeps ahead of that
+rate whenever ``rec_ready`` is high at least half the time.
 
-The admission stage copies the header, stamp, sequence number and stored
-length of the record, because the header register can already hold the next
-record's header in the cycle in which the writer takes the decision. That
-happens when a START follows the last header DW at once.
+The header, stamp, sequence number and declared length of the record are
+copied from the header register when its last header DW is two stages into the
+delay line, three cycles after the header register was loaded. When a START
+follows the last header DW at once, the next record's header is loaded one
+cycle after the copy, before the filter's action for this record comes out,
+so the admission stage and the writer use the copy.
 
 Record FIFO
 -----------
@@ -92,6 +99,13 @@ cycle earlier. The two beats ahead of a decision are header DWs of the same
 record, which write nothing, so the samples can only understate the room by
 what the reader took meanwhile.
 
+The writer's entry write is formed in one LUT from four flip-flops: the
+registered admission, a flag for a slot whose event entry must be written
+(a receiver event, a filter marker, or the gap event of a record that the
+filter drops, decided a cycle ahead), the entry FIFO's full flag and the flush
+flag of the overflow entry below. The entry and status levels are thermometer
+codes, so every room flag is a flip-flop.
+
 A dropped record adds one to the overflow count (saturating at 65,535) and to
 the overflow counter register. A receiver event, filter event or gap event of
 a dropped record that finds the entry FIFO full is lost and counted like a
@@ -106,15 +120,19 @@ zero:
 * as an overflow event entry of its own, once the FIFO has room for any
   record behind it: at most 12 entries used (so 4 free), a free status entry
   and 1,025 free payload DWs, the most that one record stores. The entry is
-  written in a writer cycle in which no other entry is written and which is
-  not the decision cycle or the cycle before it, because the decision's room
-  was sampled without this entry.
+  written in a writer cycle that writes no other entry, ends no record and is
+  neither the decision cycle nor the cycle before it, because the decision's
+  room was sampled without this entry. The writer decides it one cycle
+  ahead, from the room flags of that cycle, and only when the count was
+  already waiting in that cycle and nothing was written in it.
 
 The second way never changes the stream. Between a loss and the next stored
 item nothing is written, so the FIFO only drains. Once it has room for any
 record, the next record that the filter keeps is admitted and no event can
 find the entry FIFO full, so no further loss can come before the next stored
-item, and the count is final. The event therefore lands where the
+item, and the count is final. For the same reason the room flags, which are
+registered and sampled a cycle ahead, can only understate the room while a
+count waits. The event therefore lands where the
 specification puts it, with the same count and stamp as on the first way.
 This is what lets a count reach the ring at a capture stop, or ahead of
 records that the filter drops, without waiting for an item that may never
@@ -192,17 +210,30 @@ Commit
 A write of 1 to bit 0 of the commit register sets the commit request. The
 commit takes every shadow register as it stands in the commit cycle, which is
 a cycle with the request set and the input stage showing either an empty cycle
-outside a record or the START DW of the next record. The copy lands in the
-active set in the cycle after, from one registered commit per term, before the
-next header reaches the filter. The generation number then
+outside a record or the START DW of the next record. The generation number then
 increments and a filter event with the new generation follows the previous
 record in the stream. Its stamp is ``time_now`` when the writer stores it.
+
+Value and mask writes reach the shadow set through two registers, a term and
+word decode and then a word select per term with a copy of the data per
+group, so that every shadow flip-flop takes its enable and data straight from a
+register placed near it. The commit is delayed by the same two registers,
+the second one kept once per term, so the copy runs two cycles after the
+commit cycle and takes exactly the writes made before it. Enables, actions
+and the default action are carried along with the commit as they stood in the
+commit cycle. The compare stage (filter 2) sees the new set from the third
+cycle after the commit cycle. The last header of the record before is
+compared by the cycle after the commit cycle, and the next header five cycles
+after it at the earliest (three header DWs after the START, the header
+register and the group copy), so no header is compared against a half-new
+set.
 
 A register write in the same cycle as the commit lands in the shadow set only,
 so it takes effect at the following commit. A write to the commit register in
 that cycle leaves a new request, so a second commit follows at the next record
 boundary. The testbench covers both cases with a term write and a commit write
-timed to the commit cycle.
+timed to the commit cycle, and checks the active set three cycles after every
+commit against the writes made on the bus before the commit cycle.
 
 Register block
 --------------
@@ -270,10 +301,27 @@ rtl/record_fifo.v`` (``SEED=n`` selects the placer seed) against 133 MHz.
 ====  ===========  =====  ======  ======
 Seed  Fmax (MHz)   LUT4   FF      DP16KD
 ====  ===========  =====  ======  ======
-1     146.3        5,044  10,442  5
-2     147.0        5,044  10,442  5
-3     134.9        5,044  10,442  5
+1     143.8        4,982  11,529  5
+2     147.6        4,982  11,529  5
+3     134.3        4,982  11,529  5
 ====  ===========  =====  ======  ======
+
+In the full image each decoder is spread over a large part of the die,
+because it holds more than twice as many flip-flops as LUT4s, and its long
+paths crossed 40 to 80 columns. The filter therefore copies the header once
+for each group of four terms, the shadow write data once for each group and
+the word select once for each term, so every copy can be placed with its
+terms, and it picks the lowest match within each group before it picks across
+the groups. The writer's entry write is one LUT from flip-flops, where the
+path from the delay line through the flush condition and the full flag into
+the entry level took four. These changes added about 1,000 flip-flops (512
+of them in the header copies) and saved about 70 LUT4. With ``flow/ooc.py``
+on seed 1 the decoder went from 148.9 MHz, 5,052 LUT4 and 10,532 flip-flops to
+156.5 MHz, 4,980 LUT4 and 11,529 flip-flops. On the full image's placement
+estimates (``make place-estimate``, seed 2) the failing core_clk endpoints of
+decoders A and B went from 50 and 339 to 41 and 0. Those left in decoder A
+start at the register bus and pass its address decode, or start at the
+compressor's ready and pass the reader.
 
 The overflow stamp in every entry and the room flags for an overflow entry of
 its own added 139 LUT4 (24 of them LUT RAM) and 49 flip-flops. Before that
@@ -289,8 +337,8 @@ count for the register block is taken from the pointers.
 The shadow and active term sets take 8,192 of the flip-flops. The shadow set
 stays in flip-flops. A copy out of block RAM takes 16 cycles at one term a
 cycle (eight DP16KD for a 256-bit read port) or 128 cycles through the 32-bit
-readback RAM, but the next record's header reaches the filter four cycles
-after the START at which the commit happens. Copying before the boundary
+readback RAM, but the next record's header reaches the compare stage five
+cycles after the START at which the commit happens. Copying before the boundary
 would filter earlier records against a half-new set. Copying after it would
 need the headers and the delay line held back by the copy time, which costs
 more block RAM and queue space than the 4,096 flip-flops it saves.
@@ -298,5 +346,5 @@ more block RAM and queue space than the 4,096 flip-flops it saves.
 Known limitations
 -----------------
 
-The decoder takes about 5,040 LUT4 against the owner's estimate of 3,500 per
+The decoder takes about 4,950 LUT4 against the owner's estimate of 3,500 per
 decoder, and five DP16KD against two.

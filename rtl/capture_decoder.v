@@ -2,7 +2,7 @@
 // record FIFO.
 //
 // A front stage assembles each record's header from the receiver's beats and
-// hands it to the filter, while the beats themselves wait in a five-stage
+// hands it to the filter, while the beats themselves wait in a seven-stage
 // delay line. The admission decision is registered one stage before the
 // writer, which then admits the record (or drops it for the filter or for
 // lack of room), stores payload DWs in a block RAM FIFO and headers and
@@ -316,10 +316,19 @@ module capture_decoder #(
 
     // The filter action for a header is ready when the header's beat is one
     // stage short of the writer, where the admission decision is registered.
-    localparam DELAY = 5;
-    localparam SLOT = 59;
+    localparam FILTER_LATENCY = 5;
+    localparam DELAY = FILTER_LATENCY + 2;
+    localparam CAPTURE = 2;
+    localparam SLOT = 62;
 
+    // Bits 59 to 61 are flags that the writer takes from registers: an
+    // entry written by an event beat or a filter marker, a record end with
+    // good status (set one stage in, once the status is final), and any
+    // slot that may write an entry or ends a record.
     wire [SLOT-1:0] slot_in = {
+        header_last || in_event_beat || commit_now || in_end, // 61 busy
+        1'b0,                                        // 60 good end
+        in_event_beat || commit_now,                 // 59 event entry
         header_last,                                 // 58 decision
         in_payload && live_received < live_declared, // 57 payload to keep
         in_end,                                      // 56
@@ -349,39 +358,41 @@ module capture_decoder #(
                 delay_line[0][54:53] <= 2'd1;
             for (k = 1; k < DELAY; k = k + 1)
                 delay_line[k] <= delay_line[k-1];
+            delay_line[1][60] <= delay_line[0][56] && delay_line[0][54:53] == 2'd0;
         end
     end
 
     wire        ahead_decision = delay_line[DELAY-2][58];
-    wire [SLOT-1:0] slot = delay_line[DELAY-1];
-    wire        w_decision = slot[58];
-    wire        w_payload  = slot[57];
-    wire        w_end      = slot[56];
-    wire        w_runt     = slot[55];
-    wire [1:0]  w_status   = slot[54:53];
-    wire        w_event    = slot[52];
-    wire        w_relock   = slot[51];
-    wire [1:0]  w_reason   = slot[50:49];
-    wire        w_marker   = slot[48];
-    wire [47:0] w_word     = slot[47:0];
+    wire        ahead_good_end = delay_line[DELAY-2][60];
+    wire        ahead_event    = delay_line[DELAY-2][59];
+    wire        w_decision = delay_line[DELAY-1][58];
+    wire        w_payload  = delay_line[DELAY-1][57];
+    wire        w_end      = delay_line[DELAY-1][56];
+    wire        w_runt     = delay_line[DELAY-1][55];
+    wire [1:0]  w_status   = delay_line[DELAY-1][54:53];
+    wire        w_event    = delay_line[DELAY-1][52];
+    wire        w_relock   = delay_line[DELAY-1][51];
+    wire [1:0]  w_reason   = delay_line[DELAY-1][50:49];
+    wire        w_marker   = delay_line[DELAY-1][48];
+    wire [47:0] w_word     = delay_line[DELAY-1][47:0];
 
     // ------------------------------------------------------------------
     // admission, one cycle ahead of the writer
 
     reg  [ENTRY_BITS:0] status_write_pointer;
     reg  [ENTRY_BITS:0] status_read_pointer;
-    wire [ENTRY_BITS:0] status_count = status_write_pointer - status_read_pointer;
     reg                 status_present;
 
     // Room for a record is three free entries (its own, and one each for a
     // receiver event and a filter event that may follow before the reader
-    // catches up), a free status slot and its payload DWs. The entry level
-    // is kept as a thermometer code, so the room flags are flip-flops.
+    // catches up), a free status slot and its payload DWs. Both levels are
+    // kept as thermometer codes, so the room flags are flip-flops.
     reg  [ENTRY_DEPTH:0] entry_level;
+    reg  [ENTRY_DEPTH:0] status_level;
     wire entry_full  = entry_level[ENTRY_DEPTH];
     wire entry_room  = !entry_level[ENTRY_DEPTH-2];
     wire entry_spare = !entry_level[ENTRY_DEPTH-3];
-    wire status_full = (status_write_pointer ^ status_read_pointer) == ENTRY_DEPTH;
+    wire status_full = status_level[ENTRY_DEPTH];
 
     reg [11:0] expected_seq;
     reg        seq_known;
@@ -392,32 +403,43 @@ module capture_decoder #(
     reg         decision_drop;
     reg         decision_only;
     reg         jump;
+    reg         drop_jump;
     reg  [11:0] lost;
     reg [127:0] decision_header;
     reg  [47:0] decision_stamp;
     reg  [11:0] decision_seq;
+    reg  [10:0] decision_declared;
     reg  [10:0] decision_count;
+
+    // The header register can take the next record's header while this
+    // record's action is still in the filter (a START right after the last
+    // header DW), so the record's own fields are copied while the header
+    // is still its own, two stages into the delay line.
+    always @(posedge core_clk) begin
+        if (delay_line[CAPTURE][58]) begin
+            decision_header   <= header;
+            decision_stamp    <= header_stamp;
+            decision_seq      <= header_seq;
+            decision_declared <= header_declared;
+        end
+    end
 
     // The two slots ahead of a decision are header DWs of the same record,
     // which write nothing, so levels sampled here can only understate the
-    // room. The header register can change one cycle before the writer
-    // takes the decision (a START right after the last header DW), so the
-    // record's own fields are copied here.
+    // room. The admit flag is set in the decision slot only, so the writer
+    // uses it as an entry write without looking at the slot.
     always @(posedge core_clk) begin
-        payload_fits   <= {{(PAYLOAD_ADDR_BITS-10){1'b0}}, header_declared} <= dw_free;
+        payload_fits   <= {{(PAYLOAD_ADDR_BITS-10){1'b0}}, decision_declared} <= dw_free;
         payload_spare  <= dw_free >= LARGEST_STORED;
         decision_drop  <= action == 2'd2;
         decision_only  <= action == 2'd1;
-        decision_admit <= action != 2'd2 && entry_room && !status_full &&
-                          (action == 2'd1 || payload_fits);
-        jump <= seq_known && header_seq != expected_seq;
-        lost <= header_seq - expected_seq;
-        if (ahead_decision) begin
-            decision_header <= header;
-            decision_stamp  <= header_stamp;
-            decision_seq    <= header_seq;
-            decision_count  <= action == 2'd1 ? 11'd0 : header_declared;
-        end
+        decision_admit <= !core_rst && ahead_decision && action != 2'd2 && entry_room &&
+                          !status_full && (action == 2'd1 || payload_fits);
+        jump      <= seq_known && decision_seq != expected_seq;
+        drop_jump <= action == 2'd2 && seq_known && decision_seq != expected_seq;
+        lost      <= decision_seq - expected_seq;
+        if (ahead_decision)
+            decision_count <= action == 2'd1 ? 11'd0 : decision_declared;
     end
 
     // ------------------------------------------------------------------
@@ -441,23 +463,44 @@ module capture_decoder #(
 
     // A good record whose number is not the expected one is followed by a
     // gap event. An admitted record carries it in its status entry, and a
-    // record dropped by the filter writes it as an entry of its own.
+    // record dropped by the filter writes it as an entry of its own. The
+    // writer's entry write takes its inputs from flip-flops, so the gap
+    // entry and the slots that write an entry ahead of the room check are
+    // decided a cycle early.
     reg  drop_gap_armed;
-    wire gap_now   = end_good && open_jump;
-    wire gap_alone = w_end && w_status == 2'd0 && drop_gap_armed;
+    reg  event_entry;
+    wire gap_now = end_good && open_jump;
+    wire armed_next = w_decision ? drop_jump : drop_gap_armed && !w_end;
+
+    always @(posedge core_clk)
+        event_entry <= !core_rst && (ahead_event || (ahead_good_end && armed_next));
 
     // A waiting overflow count rides ahead of the next entry written. It goes
     // in as an entry of its own only once the FIFO has room for any record,
     // because no loss can then come before the next stored item and the count
-    // is final. The room flags lag by a cycle or two, which only understates
-    // the room, as the FIFO only drains until something is stored. The cycle
-    // before a decision is left alone, because the decision's room was
-    // sampled without this entry.
-    wire flush_alone = overflow_pending && entry_spare && !status_full && payload_spare &&
-                       !w_decision && !w_event && !w_marker && !gap_alone && !ahead_decision;
+    // is final. The flush is decided a cycle ahead from the room flags of
+    // that cycle, and only when the count was already waiting and nothing was
+    // written, so nothing has been stored since the flags were sampled and
+    // they can only understate the room. The slot of the flush must not write
+    // an entry or end a record, and the slot after it must not be a decision,
+    // because the decision's room was sampled without this entry.
+    reg flush_quiet;
+    reg flush_now;
+    reg entry_write;
 
-    reg                   entry_write;
-    reg                   lose_one;
+    always @(posedge core_clk) begin
+        flush_quiet <= !core_rst && !delay_line[DELAY-3][61] && !delay_line[DELAY-4][58];
+        flush_now   <= !core_rst && overflow_pending && !entry_write && entry_spare &&
+                       !status_full && payload_spare && flush_quiet;
+    end
+
+    // Decisions, receiver events, filter markers, the gap event of a dropped
+    // record and the flush never share a slot, so one entry write is enough.
+    wire lose_one = event_entry && entry_full;
+
+    always @(*)
+        entry_write = decision_admit || (event_entry && !entry_full) || flush_now;
+
     reg [ENTRY_WIDTH-1:0] entry_data;
     reg                   entry_is_event;
     reg [127:0]           entry_header;
@@ -477,7 +520,7 @@ module capture_decoder #(
             entry_stamp = w_word;
         end else if (w_marker) begin
             entry_header[18:0] = {EVENT_FILTER, 8'd0, w_word[7:0]};
-        end else if (flush_alone) begin
+        end else if (flush_now) begin
             entry_header[18:0] = {EVENT_OVERFLOW, overflow_count};
             entry_stamp = overflow_stamp;
         end else begin
@@ -486,27 +529,13 @@ module capture_decoder #(
         end
 
         entry_data = {decision_count, decision_only, decision_seq, entry_stamp, entry_header,
-                      overflow_stamp, overflow_count, overflow_pending && !flush_alone, entry_is_event};
-    end
-
-    // Decisions, receiver events, filter markers and the gap event of a
-    // dropped record never share a slot, so one entry write is enough.
-    always @(*) begin
-        entry_write = 1'b0;
-        lose_one    = 1'b0;
-        if (w_decision) begin
-            entry_write = decision_admit;
-        end else if (w_event || w_marker || gap_alone) begin
-            entry_write = !entry_full;
-            lose_one    = entry_full;
-        end else if (flush_alone) begin
-            entry_write = 1'b1;
-        end
+                      overflow_stamp, overflow_count, overflow_pending && !flush_now, entry_is_event};
     end
 
     reg [ENTRY_WIDTH-1:0] entry_memory [0:(1 << ENTRY_BITS) - 1];
     reg [15:0]            status_memory [0:(1 << ENTRY_BITS) - 1];
     wire                  pop_entry;
+    wire                  emit_end;
 
     wire status_write = w_end && open && accepted;
     wire dw_write = w_payload && accepted && !header_only;
@@ -517,6 +546,15 @@ module capture_decoder #(
         if (status_write)
             status_memory[status_write_pointer[ENTRY_BITS-1:0]] <=
                 {gap_now, open_lost, w_status, written == 11'd0};
+    end
+
+    always @(posedge core_clk) begin
+        if (core_rst)
+            status_level <= {{ENTRY_DEPTH{1'b0}}, 1'b1};
+        else if (status_write && !emit_end)
+            status_level <= {status_level[ENTRY_DEPTH-1:0], 1'b1};
+        else if (emit_end && !status_write)
+            status_level <= {1'b0, status_level[ENTRY_DEPTH:1]};
     end
 
     always @(posedge core_clk) begin
@@ -556,7 +594,7 @@ module capture_decoder #(
                 open_stamp  <= decision_stamp;
                 open_jump   <= jump;
                 open_lost   <= lost;
-                drop_gap_armed <= decision_drop && jump;
+                drop_gap_armed <= drop_jump;
                 written     <= 11'd0;
                 if (decision_drop)
                     count_filter_drops <= count_filter_drops + 32'd1;
@@ -641,6 +679,7 @@ module capture_decoder #(
     localparam [1:0] READ_GAP     = 2'd3;
 
     reg [1:0]  read_state;
+    reg        read_entry;
     reg        lead_done;
     reg [10:0] payload_left;
     reg        taken;
@@ -668,9 +707,11 @@ module capture_decoder #(
     wire pad = status_present &&
                (status_head[0] || (taken && (dw_empty || (dw_valid && dw_data[32]))));
 
-    wire emit_entry   = load && read_state == READ_ENTRY && head_present;
+    // The entry state has a flag of its own, so the pop that moves the entry
+    // level takes one LUT less.
+    wire emit_entry   = load && read_entry && head_present;
     wire emit_payload = load && read_state == READ_PAYLOAD && (pad || dw_valid);
-    wire emit_end     = load && read_state == READ_END && status_present;
+    assign emit_end   = load && read_state == READ_END && status_present;
     wire emit_gap     = load && read_state == READ_GAP;
     assign pop_entry  = emit_entry && !show_lead;
 
@@ -679,6 +720,7 @@ module capture_decoder #(
     always @(posedge core_clk) begin
         if (core_rst) begin
             read_state          <= READ_ENTRY;
+            read_entry          <= 1'b1;
             lead_done           <= 1'b0;
             entry_read_pointer  <= {(ENTRY_BITS+1){1'b0}};
             status_read_pointer <= {(ENTRY_BITS+1){1'b0}};
@@ -686,7 +728,7 @@ module capture_decoder #(
             rec_valid           <= 1'b0;
         end else begin
             if (status_write != emit_end)
-                status_present <= status_write || status_count != 1;
+                status_present <= status_write || status_level[2];
 
             if (load)
                 rec_valid <= 1'b0;
@@ -703,6 +745,7 @@ module capture_decoder #(
                     payload_left <= head_count;
                     taken        <= 1'b0;
                     read_state   <= head_count == 11'd0 ? READ_END : READ_PAYLOAD;
+                    read_entry   <= 1'b0;
                 end
             end
 
@@ -720,11 +763,13 @@ module capture_decoder #(
                 status_read_pointer <= status_read_pointer + 1'b1;
                 gap_lost            <= status_head[14:3];
                 read_state          <= status_head[15] ? READ_GAP : READ_ENTRY;
+                read_entry          <= !status_head[15];
             end
 
             if (emit_gap) begin
                 rec_valid  <= 1'b1;
                 read_state <= READ_ENTRY;
+                read_entry <= 1'b1;
             end
         end
     end

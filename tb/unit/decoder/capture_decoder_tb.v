@@ -704,8 +704,8 @@ module capture_decoder_tb;
     end
 
     // commit against the shadow writes before it
-    // The filter registers term writes and its commit copy once each, so the
-    // active set is checked two cycles after every commit against a shadow
+    // The filter registers term writes and its commit copy twice each, so the
+    // active set is checked three cycles after every commit against a shadow
     // copy kept here from the bus. It must hold every write made before the
     // commit cycle and none made in it.
     reg [127:0] bus_value [0:15];
@@ -713,12 +713,12 @@ module capture_decoder_tb;
     reg [15:0]  bus_enable;
     reg [31:0]  bus_action;
     reg [1:0]   bus_default;
-    reg [127:0] commit_value [0:1][0:15];
-    reg [127:0] commit_mask [0:1][0:15];
-    reg [15:0]  commit_enable [0:1];
-    reg [31:0]  commit_action [0:1];
-    reg [1:0]   commit_default [0:1];
-    reg [1:0]   commit_seen = 2'b00;
+    reg [127:0] commit_value [0:2][0:15];
+    reg [127:0] commit_mask [0:2][0:15];
+    reg [15:0]  commit_enable [0:2];
+    reg [31:0]  commit_action [0:2];
+    reg [1:0]   commit_default [0:2];
+    reg [2:0]   commit_seen = 3'b000;
     integer     commit_checks = 0;
     integer     a;
 
@@ -730,8 +730,10 @@ module capture_decoder_tb;
     end
 
     always @(posedge clk) begin
-        commit_seen <= {commit_seen[0], dut.commit_now && !core_rst};
+        commit_seen <= {commit_seen[1:0], dut.commit_now && !core_rst};
         for (a = 0; a < 16; a = a + 1) begin
+            commit_value[2][a] <= commit_value[1][a];
+            commit_mask[2][a] <= commit_mask[1][a];
             commit_value[1][a] <= commit_value[0][a];
             commit_mask[1][a] <= commit_mask[0][a];
             if (dut.commit_now) begin
@@ -739,6 +741,9 @@ module capture_decoder_tb;
                 commit_mask[0][a] <= bus_mask[a];
             end
         end
+        commit_enable[2] <= commit_enable[1];
+        commit_action[2] <= commit_action[1];
+        commit_default[2] <= commit_default[1];
         commit_enable[1] <= commit_enable[0];
         commit_action[1] <= commit_action[0];
         commit_default[1] <= commit_default[0];
@@ -752,7 +757,7 @@ module capture_decoder_tb;
             bus_enable <= 16'd0;
             bus_action <= 32'd0;
             bus_default <= 2'd0;
-            commit_seen <= 2'b00;
+            commit_seen <= 3'b000;
         end else if (reg_write && reg_select) begin
             if (reg_addr == 10'h002)
                 bus_default <= reg_wdata[1:0];
@@ -777,17 +782,17 @@ module capture_decoder_tb;
     end
 
     always @(negedge clk) begin
-        if (commit_seen[1] && !core_rst) begin
+        if (commit_seen[2] && !core_rst) begin
             commit_checks = commit_checks + 1;
             for (a = 0; a < 16; a = a + 1)
-                if (dut.filter.active_value[a] !== commit_value[1][a] ||
-                    dut.filter.active_mask[a] !== commit_mask[1][a] ||
-                    dut.filter.active_enable[a] !== commit_enable[1][a] ||
-                    dut.filter.active_action[2*a +: 2] !== commit_action[1][2*a +: 2]) begin
+                if (dut.filter.active_value[a] !== commit_value[2][a] ||
+                    dut.filter.active_mask[a] !== commit_mask[2][a] ||
+                    dut.filter.active_enable[a] !== commit_enable[2][a] ||
+                    dut.filter.active_action[2*a +: 2] !== commit_action[2][2*a +: 2]) begin
                     fail("active term after a commit");
                     $display("  term %0d", a);
                 end
-            if (dut.filter.active_default !== commit_default[1])
+            if (dut.filter.active_default !== commit_default[2])
                 fail("active default after a commit");
         end
     end
