@@ -585,6 +585,45 @@ Signal              Width  Meaning
 ``rd_error``        1      the word had an uncorrectable error
 ==================  =====  ============================================
 
+Decompressor output and the fork
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each decompressor sends its record stream to its ring checker and, while
+replay runs, also to the replay engine. The top level forks the stream with
+one flag per consumer, which is set when that consumer takes the beat. A beat
+leaves the decompressor once both consumers have it, and each consumer sees
+every beat exactly once and in order. When replay is not running, the checker
+alone takes every beat. A decode that stops or is reset withdraws its beat,
+the flags clear with the valid, and the first beat of the next decode reaches
+both consumers.
+
+The fork decides from flip-flops only, because the engine sits 40 to 50
+columns from the decompressors:
+
+===================  ===============================================================
+Signal at the fork   Source
+===================  ===============================================================
+checker ready        flip-flop in ``stream_check``, set from its next DW count
+engine ready         flip-flop in the engine's skid buffer, set from its next state and
+                     the run bit, gated only by the core reset
+replay bit           registered at each fork, in the same cycle as the engine's own copy
+decompressor valid   valid flip-flop of the head slot, masked by the clear and run registers
+===================  ===============================================================
+
+Both readies keep their cycle-exact meaning. The checker is ready when at most
+one DW waits in its serializer, and the engine when its spare entry is empty
+and its run bit is set. The consumers' ready only moves the decompressor's
+slot flags and head pointer. The decompressor has two output slots that take
+beats in turn, and each slot loads from the parser whenever it is empty, so no
+ready reaches the slots' 244 data enables. The record fields leave through a
+multiplexer on the head. A beat leaves every cycle when both consumers are
+ready, so the engine can still take one beat a cycle.
+
+The run bit passes a register at the decompressor's port. A decode starts one
+cycle later than it would from the bit itself. After the bit falls, a beat can
+still be taken in that cycle and in no later one, because the output valid is
+masked with the registered bit.
+
 Register bus
 ~~~~~~~~~~~~
 

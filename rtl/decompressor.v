@@ -31,15 +31,15 @@ module decompressor (
 
     output             rec_valid,
     input              rec_ready,
-    output reg [1:0]   rec_beat,
-    output reg [127:0] rec_header,
-    output reg [47:0]  rec_stamp,
-    output reg [11:0]  rec_seq,
-    output reg         rec_header_only,
-    output reg [31:0]  rec_data,
-    output reg [1:0]   rec_status,
-    output reg [2:0]   rec_event,
-    output reg [15:0]  rec_event_arg
+    output     [1:0]   rec_beat,
+    output     [127:0] rec_header,
+    output     [47:0]  rec_stamp,
+    output     [11:0]  rec_seq,
+    output             rec_header_only,
+    output     [31:0]  rec_data,
+    output     [1:0]   rec_status,
+    output     [2:0]   rec_event,
+    output     [15:0]  rec_event_arg
 );
 
     localparam [31:0] SYNC = 32'h54524345;
@@ -57,6 +57,12 @@ module decompressor (
     localparam [2:0] EVENT_RING_ERROR = 3'd6;
 
     // run control
+    // The run bit comes from the register file across the die, so it is
+    // registered here before it reaches the start, stop and clear logic, and
+    // a decode starts a cycle later. The output valid is masked with the
+    // registered bit, so the last beat of a stopped decode can still leave
+    // only in the cycle in which the bit falls.
+    reg  run_registered;
     reg  run_last;
     reg  start_pending;
     reg  active;
@@ -65,10 +71,10 @@ module decompressor (
 
     // A run that rises while the reads of a stopped decode drain is held
     // until they are in, so that the restart is not lost.
-    wire start = run && (!run_last || start_pending) && !active && !draining;
+    wire start = run_registered && (!run_last || start_pending) && !active && !draining;
     // A reset of the SRAM domain alone loses every read in flight, so a decode
     // that meets one stops as aborted and forgets its outstanding words.
-    wire stop_request = active && (!run || sram_gap);
+    wire stop_request = active && (!run_registered || sram_gap);
 
     // registered clears
     // The wide registers are cleared from flip-flops a cycle after the start,
@@ -84,6 +90,9 @@ module decompressor (
     reg  clear_parse;
     reg  clear_output;
     reg  start_registered;
+
+    always @(posedge core_clk)
+        run_registered <= run;
 
     // keep, so that yosys does not merge the copies
     (* keep *)
@@ -113,7 +122,9 @@ module decompressor (
     reg         fetch_limit_hit;
     reg         fetch_room;
     wire        fetch_block_done;
-    wire [31:0] fetch_blocks_next = fetch_blocks + {31'd0, fetch_block_done};
+    // The increment is formed from the count alone, because the late burst
+    // handshake entered the adder's carry and crossed the whole chain.
+    wire [31:0] fetch_blocks_next = fetch_blocks + 32'd1;
     wire [10:0] fetch_block = region_base + fetch_position[10:0];
 
     assign rd_req_valid = fetch_enable && !fetch_limit_hit && fetch_room;
@@ -267,10 +278,13 @@ module decompressor (
     // registered compares
     // The word index flags follow the next index. The block limit and block
     // number compares are registered, because the block count only changes
-    // as word 0 leaves and the expected number is only read at word 1.
+    // as word 0 leaves and the expected number is only read at word 1. The
+    // block limit compare passes two registers, so that the second can sit
+    // by the feeder. The next word 0 is at least 1,024 cycles away.
     reg  word_zero;
     reg  word_last;
     reg  word_at_skip;
+    reg  block_limit_compare;
     reg  block_limit_next;
     reg  header_number_match;
     wire header_word_zero = word_zero;
@@ -308,6 +322,7 @@ module decompressor (
             header_bad <= 1'b0;
             header_number <= 32'd0;
             header_number_match <= 1'b0;
+            block_limit_compare <= 1'b0;
             block_limit_next <= 1'b0;
             expected_number <= 32'd0;
             expected_known <= 1'b0;
@@ -316,7 +331,8 @@ module decompressor (
             feed_exhausted <= 1'b0;
             seek_stamp <= 48'd0;
         end else begin
-            block_limit_next <= blocks_entered == pass_limit;
+            block_limit_compare <= blocks_entered == pass_limit;
+            block_limit_next <= block_limit_compare;
             if (word_pop) begin
                 word_index <= word_index + 10'd1;
                 word_zero <= word_index == 10'd1023;
@@ -572,12 +588,13 @@ module decompressor (
     // payload nor an ECRC. The state decode takes this and not the sum.
     wire        payload_none = header_only || (!header[126] && !header[111]);
 
-    // output slice
-    // The parser writes its beats into the parsed registers, and a two-entry
-    // skid buffer passes them on. The parser's ready is then a flip-flop,
-    // because the consumers' ready reached the window and state logic through
-    // the two-consumer handshake of the top level. It costs one cycle of
-    // latency and keeps one beat a cycle.
+    // output slots
+    // Two output slots take the parsed beats in turn. An empty slot loads the
+    // parsed registers in every cycle, so its 244 enables come from its own
+    // valid flip-flop. The consumers' ready arrives late from the fork and
+    // the replay engine, and it only moves the valid flags and the head. The
+    // fields leave through a multiplexer on the head, whose select has four
+    // copies for fanout. The parser's ready is the registered full flag.
     reg          parsed_valid;
     reg  [1:0]   parsed_beat;
     reg  [127:0] parsed_header;
@@ -589,60 +606,75 @@ module decompressor (
     reg  [2:0]   parsed_event;
     reg  [15:0]  parsed_event_arg;
 
-    reg          skid_valid;
-    reg  [1:0]   skid_beat;
-    reg  [127:0] skid_header;
-    reg  [47:0]  skid_stamp;
-    reg  [11:0]  skid_seq;
-    reg          skid_header_only;
-    reg  [31:0]  skid_data;
-    reg  [1:0]   skid_status;
-    reg  [2:0]   skid_event;
-    reg  [15:0]  skid_event_arg;
-
+    wire [243:0] parsed_fields = {parsed_beat, parsed_header, parsed_stamp, parsed_seq, parsed_header_only,
+                                  parsed_data, parsed_status, parsed_event, parsed_event_arg};
+    reg  [243:0] slot_zero;
+    reg  [243:0] slot_one;
+    reg  [1:0]   slot_valid;
+    reg          output_head;
+    reg          output_tail;
+    reg          output_full;
     reg          output_valid;
-    wire         parsed_ready = !skid_valid;
-    wire         parsed_take = parsed_valid && parsed_ready;
-    wire         output_free = !output_valid || rec_ready;
 
-    assign rec_valid = output_valid && !clear_output;
+    reg          head_select_0;
+    reg          head_select_1;
+    reg          head_select_2;
+    reg          head_select_3;
+    wire [3:0]   output_head_select = {head_select_3, head_select_2, head_select_1, head_select_0};
+
+    wire         output_pop = rec_valid && rec_ready;
+    wire         parsed_ready = !output_full;
+    wire         parsed_take = parsed_valid && parsed_ready;
+    wire [1:0]   slot_popped = {output_pop && output_head, output_pop && !output_head};
+    wire [1:0]   slot_filled = {parsed_take && output_tail, parsed_take && !output_tail};
+    wire [1:0]   slot_valid_next = (slot_valid & ~slot_popped) | slot_filled;
+
+    assign rec_valid = output_valid && !clear_output && run_registered;
 
     always @(posedge core_clk) begin
         if (clear_output) begin
+            slot_valid <= 2'b00;
             output_valid <= 1'b0;
-            skid_valid <= 1'b0;
-        end else if (output_free) begin
-            output_valid <= skid_valid || parsed_take;
-            skid_valid <= 1'b0;
-        end else if (parsed_take) begin
-            skid_valid <= 1'b1;
+            output_head <= 1'b0;
+            output_tail <= 1'b0;
+            output_full <= 1'b0;
+        end else begin
+            slot_valid <= slot_valid_next;
+            output_valid <= (output_head ^ output_pop) ? slot_valid_next[1] : slot_valid_next[0];
+            output_head <= output_head ^ output_pop;
+            output_tail <= output_tail ^ parsed_take;
+            output_full <= &slot_valid_next;
         end
     end
 
+    // keep, so that yosys does not merge the copies
+    (* keep *)
     always @(posedge core_clk) begin
-        if (output_free) begin
-            rec_beat        <= skid_valid ? skid_beat : parsed_beat;
-            rec_header      <= skid_valid ? skid_header : parsed_header;
-            rec_stamp       <= skid_valid ? skid_stamp : parsed_stamp;
-            rec_seq         <= skid_valid ? skid_seq : parsed_seq;
-            rec_header_only <= skid_valid ? skid_header_only : parsed_header_only;
-            rec_data        <= skid_valid ? skid_data : parsed_data;
-            rec_status      <= skid_valid ? skid_status : parsed_status;
-            rec_event       <= skid_valid ? skid_event : parsed_event;
-            rec_event_arg   <= skid_valid ? skid_event_arg : parsed_event_arg;
-        end
-        if (!skid_valid) begin
-            skid_beat        <= parsed_beat;
-            skid_header      <= parsed_header;
-            skid_stamp       <= parsed_stamp;
-            skid_seq         <= parsed_seq;
-            skid_header_only <= parsed_header_only;
-            skid_data        <= parsed_data;
-            skid_status      <= parsed_status;
-            skid_event       <= parsed_event;
-            skid_event_arg   <= parsed_event_arg;
-        end
+        head_select_0 <= !clear_output && (output_head ^ output_pop);
+        head_select_1 <= !clear_output && (output_head ^ output_pop);
+        head_select_2 <= !clear_output && (output_head ^ output_pop);
+        head_select_3 <= !clear_output && (output_head ^ output_pop);
     end
+
+    always @(posedge core_clk) begin
+        if (!slot_valid[0])
+            slot_zero <= parsed_fields;
+        if (!slot_valid[1])
+            slot_one <= parsed_fields;
+    end
+
+    wire [243:0] output_fields;
+
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : head_mux
+            assign output_fields[part * 61 +: 61] = output_head_select[part] ? slot_one[part * 61 +: 61]
+                                                                            : slot_zero[part * 61 +: 61];
+        end
+    endgenerate
+
+    assign {rec_beat, rec_header, rec_stamp, rec_seq, rec_header_only, rec_data, rec_status, rec_event,
+            rec_event_arg} = output_fields;
 
     // one step
     // A field is decoded in one cycle and its bits leave the window in the
@@ -930,15 +962,15 @@ module decompressor (
             end_seen <= 1'b0;
             aborted <= 1'b0;
         end else begin
-            run_last <= run;
-            start_pending <= run && (!run_last || start_pending) && !start;
+            run_last <= run_registered;
+            start_pending <= run_registered && (!run_last || start_pending) && !start;
             if (start) begin
                 active <= 1'b1;
                 done <= 1'b0;
                 end_seen <= 1'b0;
                 aborted <= 1'b0;
-            end else if (stop_request || (active && parse_finished && !parsed_valid && !skid_valid &&
-                                          !output_valid)) begin
+            end else if (stop_request || (active && parse_finished && !parsed_valid &&
+                                          slot_valid == 2'b00)) begin
                 active <= 1'b0;
                 done <= 1'b1;
             end

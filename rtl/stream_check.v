@@ -5,7 +5,7 @@ module stream_check (
     input              clear,
 
     input              rec_valid,
-    output             rec_ready,
+    output reg         rec_ready,
     input      [1:0]   rec_beat,
     input      [127:0] rec_header,
     input      [47:0]  rec_stamp,
@@ -39,14 +39,15 @@ module stream_check (
     // beat serializer
     // A header beat is seven DWs and an event three, so the checker holds
     // rec_ready low while they leave one a cycle. Each DW is registered before
-    // it enters the CRC to keep the 32-bit CRC step alone in its cycle.
+    // it enters the CRC to keep the 32-bit CRC step alone in its cycle. The
+    // ready is a flip-flop set from the next count, so that the fork at the
+    // top level decides from registers.
     reg [223:0] pending;
     reg [2:0]   pending_count;
     reg [31:0]  crc_input;
     reg         crc_input_valid;
     reg [31:0]  crc;
 
-    assign rec_ready = pending_count <= 3'd1;
     assign stream_crc = ~crc;
 
     wire take = rec_valid && rec_ready;
@@ -86,6 +87,7 @@ module stream_check (
         if (clear_serializer) begin
             pending <= 224'd0;
             pending_count <= 3'd0;
+            rec_ready <= 1'b1;
             crc_input <= 32'd0;
             crc_input_valid <= 1'b0;
             crc <= 32'hFFFFFFFF;
@@ -94,6 +96,8 @@ module stream_check (
             crc_input_valid <= pending_count != 3'd0;
             if (crc_input_valid)
                 crc <= crc_step(crc, crc_input);
+
+            rec_ready <= take ? rec_beat == 2'd1 || rec_beat == 2'd2 : pending_count <= 3'd2;
 
             if (take) begin
                 case (rec_beat)

@@ -615,10 +615,16 @@ module trace_top (
     // During replay the engine and the checker both take each beat, each at
     // its own time. A flag per consumer remembers that it has taken the beat,
     // and the beat leaves the decompressor once both have it, so neither sees
-    // its valid drop before it takes the beat. The decompressor's ready comes
-    // from its own output slice, so this handshake ends there. A stopped
-    // decode withdraws its beat, and the flags are then cleared, so the first
-    // beat of the next decode reaches both consumers.
+    // its valid drop before it takes the beat. A stopped decode withdraws its
+    // beat, and the flags are then cleared, so the first beat of the next
+    // decode reaches both consumers.
+    //
+    // The fork decides from flip-flops only. The checker's ready and the
+    // engine's ready are flip-flops in their units, the replay bit is
+    // registered here at the same time as the engine registers it, and the
+    // decompressor's ready only moves its slot pointers. The engine's ready
+    // crosses 40 to 50 columns, so it must meet no more than the few levels
+    // of logic in front of the took flags and the slot pointers.
     wire replay_active;
     wire replay_a_ready;
     wire replay_b_ready;
@@ -629,8 +635,18 @@ module trace_top (
     reg  checker_a_took;
     reg  checker_b_took;
 
-    wire engine_a_valid = outa_valid && replay_active && !engine_a_took;
-    wire engine_b_valid = outb_valid && replay_active && !engine_b_took;
+    reg  replay_fork_a;
+    reg  replay_fork_b;
+
+    // one copy a fork, so that yosys does not merge them
+    (* keep *)
+    always @(posedge core_clk) begin
+        replay_fork_a <= replay_active;
+        replay_fork_b <= replay_active;
+    end
+
+    wire engine_a_valid = outa_valid && replay_fork_a && !engine_a_took;
+    wire engine_b_valid = outb_valid && replay_fork_b && !engine_b_took;
     wire checker_a_valid = outa_valid && !checker_a_took;
     wire checker_b_valid = outb_valid && !checker_b_took;
     wire engine_a_take = engine_a_valid && replay_a_ready;
@@ -638,10 +654,10 @@ module trace_top (
     wire checker_a_take = checker_a_valid && checker_a_ready;
     wire checker_b_take = checker_b_valid && checker_b_ready;
 
-    assign outa_ready = (!replay_active || engine_a_took || engine_a_take) &&
-                        (checker_a_took || checker_a_take);
-    assign outb_ready = (!replay_active || engine_b_took || engine_b_take) &&
-                        (checker_b_took || checker_b_take);
+    assign outa_ready = (!replay_fork_a || engine_a_took || replay_a_ready) &&
+                        (checker_a_took || checker_a_ready);
+    assign outb_ready = (!replay_fork_b || engine_b_took || replay_b_ready) &&
+                        (checker_b_took || checker_b_ready);
 
     always @(posedge core_clk) begin
         if (core_rst || !outa_valid || outa_ready) begin

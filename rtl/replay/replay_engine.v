@@ -201,6 +201,10 @@ module replay_engine (
     wire clear = core_rst | ~run_q;
 
     // record stream skid buffers, two beats each
+    // The ready is registered from the next state of the buffer and the run
+    // bit, so it equals !spare_valid && !clear as before, but leaves from a
+    // flip-flop on its long way to the fork beside the decompressor. Only the
+    // core reset still gates it.
     wire         a_rec_valid;
     wire         a_rec_ready;
     wire [1:0]   a_rec_beat;
@@ -218,14 +222,16 @@ module replay_engine (
     reg  [227:0] a_spare;
     wire [227:0] a_port = {a_beat, a_header, a_stamp, a_seq, a_header_only, a_data, a_status, a_event};
     wire         a_pop = a_main_valid && a_rec_ready;
+    reg          a_ready_registered;
 
-    assign a_ready = !a_spare_valid && !clear;
+    assign a_ready = a_ready_registered && !core_rst;
     assign a_rec_valid = a_main_valid;
     assign {a_rec_beat, a_rec_header, a_rec_stamp, a_rec_seq, a_rec_header_only, a_rec_data,
             a_rec_status, a_rec_event} = a_main;
 
     always @(posedge core_clk) begin
         a_rec_done <= a_stream_done;
+        a_ready_registered <= run && !(!clear && a_main_valid && !a_pop && (a_spare_valid || a_valid));
         if (clear) begin
             a_main_valid <= 1'b0;
             a_spare_valid <= 1'b0;
@@ -258,14 +264,16 @@ module replay_engine (
     reg  [227:0] b_spare;
     wire [227:0] b_port = {b_beat, b_header, b_stamp, b_seq, b_header_only, b_data, b_status, b_event};
     wire         b_pop = b_main_valid && b_rec_ready;
+    reg          b_ready_registered;
 
-    assign b_ready = !b_spare_valid && !clear;
+    assign b_ready = b_ready_registered && !core_rst;
     assign b_rec_valid = b_main_valid;
     assign {b_rec_beat, b_rec_header, b_rec_stamp, b_rec_seq, b_rec_header_only, b_rec_data,
             b_rec_status, b_rec_event} = b_main;
 
     always @(posedge core_clk) begin
         b_rec_done <= b_stream_done;
+        b_ready_registered <= run && !(!clear && b_main_valid && !b_pop && (b_spare_valid || b_valid));
         if (clear) begin
             b_main_valid <= 1'b0;
             b_spare_valid <= 1'b0;
