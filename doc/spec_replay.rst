@@ -741,16 +741,17 @@ takes the stamp of its slot from the slot fields in an idle cycle of the
 sequencer. It lags the flags by several cycles, so the sequencer checks the
 timer's slot again before it retires it.
 
-The read side takes 44 DP16KD, 10 more than the arithmetic above gives it,
-because the slot fields are 196 bits wide and small tables each take a whole
-block.
+The read side takes 45 DP16KD, 11 more than the arithmetic above gives it,
+because the slot fields are 196 bits wide, small tables each take a whole
+block, and the served words take two blocks of 18 bits so that they can be
+read through the blocks' own output registers.
 
 =====================================  ============  ======
 Table                                  Words x bits  DP16KD
 =====================================  ============  ======
 completion store                       15,360 x 32   30
 read list slot fields                  64 x 196      6
-served DWs and emulated read words     512 x 36      1
+served DWs and emulated read words     512 x 36      2
 claim runs                             2,048 x 18    2
 bad flag and posted count of a part    1,024 x 18    1
 position of each emulated read         256 x 23      1

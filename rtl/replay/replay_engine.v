@@ -189,14 +189,9 @@ module replay_engine (
     // The run bit and both record streams pass a register at the boundary,
     // so none of the engine's decisions starts at a port.
     reg  run_q;
-    // a copy of its own for the read side, which is placed apart
-    (* keep *)
-    reg  run_reads_q;
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk)
         run_q <= run;
-        run_reads_q <= run;
-    end
 
     wire clear = core_rst | ~run_q;
 
@@ -299,7 +294,45 @@ module replay_engine (
     wire        active = span_found_r & ~stop_bad & ~stop_link;
     wire        freeze = log_full;
 
-    reg         seg_flush;
+    // The gap flush reaches each group through a copy of its own, as the
+    // clear does.
+    localparam FLUSH_LOADER = 0, FLUSH_SWEEP = 1, FLUSH_STATE = 2, FLUSH_TIMER = 3, FLUSH_SEQUENCER = 4,
+               FLUSH_READS = 5, FLUSH_COPIES = 6;
+    wire [FLUSH_COPIES-1:0] seg_flush_copy;
+    wire        seg_flush = seg_flush_copy[FLUSH_LOADER];
+
+    // Each group of registers takes its clear from a run flop of its own,
+    // placed with the group, so no single LUT drives every synchronous clear
+    // and enable of the engine. Every copy equals clear in every cycle. The
+    // flops are FD1S3DX instances because yosys merges identical inferred
+    // flops, keep attribute or not.
+    localparam RUN_LOG = 0, RUN_SWEEP = 1, RUN_LOADER = 2, RUN_STATE = 3, RUN_ISSUE = 4,
+               RUN_TIMER = 5, RUN_ARRIVAL = 6, RUN_TAGS = 7, RUN_SEQUENCER = 8, RUN_COUNT = 9,
+               RUN_COPIES = 10;
+    wire [RUN_COPIES-1:0] run_copy;
+
+    genvar run_index;
+    generate
+        for (run_index = 0; run_index < RUN_COPIES; run_index = run_index + 1) begin : run_stage
+            FD1S3DX #(.GSR("DISABLED")) copy (
+                .D(run),
+                .CK(core_clk),
+                .CD(1'b0),
+                .Q(run_copy[run_index])
+            );
+        end
+    endgenerate
+
+    wire        clear_log = core_rst | ~run_copy[RUN_LOG];
+    wire        clear_sweep = core_rst | ~run_copy[RUN_SWEEP];
+    wire        clear_loader = core_rst | ~run_copy[RUN_LOADER];
+    wire        clear_state = core_rst | ~run_copy[RUN_STATE];
+    wire        clear_issue = core_rst | ~run_copy[RUN_ISSUE];
+    wire        clear_timer = core_rst | ~run_copy[RUN_TIMER];
+    wire        clear_arrival = core_rst | ~run_copy[RUN_ARRIVAL];
+    wire        clear_tags = core_rst | ~run_copy[RUN_TAGS];
+    wire        clear_sequencer = core_rst | ~run_copy[RUN_SEQUENCER];
+    wire        clear_count = core_rst | ~run_copy[RUN_COUNT];
 
     // entry state, two bits an entry, with one write port
     (* ram_style = "distributed" *)
@@ -492,7 +525,7 @@ module replay_engine (
     wire        rd_log_ready = take_rd;
 
     always @(posedge core_clk) begin
-        if (clear) begin
+        if (clear_log) begin
             out_valid <= 1'b0;
         end else if (out_free) begin
             out_valid <= rd_log_valid | tb_log_valid | ld_log_valid | lk_log_valid;
@@ -539,7 +572,7 @@ module replay_engine (
     reg pending_credit;
 
     always @(posedge core_clk) begin
-        if (clear) begin
+        if (clear_log) begin
             stop_link <= 1'b0;
             pending_reset <= 1'b0;
             pending_framing <= 1'b0;
@@ -645,6 +678,9 @@ module replay_engine (
     // posted list of the scoreboard, in load order
     reg  [6:0]  posted_list [0:127];
     reg  [7:0]  posted_list_write;
+    reg         posted_list_we;
+    reg  [6:0]  posted_list_wa;
+    reg  [6:0]  posted_list_wd;
     reg  [7:0]  posted_list_read;
     reg         list_write_step;
     reg         read_step;
@@ -675,11 +711,11 @@ module replay_engine (
     assign      alloc_fire = alloc_valid && !tb_set_valid && !sweeping;
 
     always @(posedge core_clk) begin
-        clear_q <= clear;
-        if (core_rst || (clear && !clear_q) || seg_flush) begin
+        clear_q <= clear_sweep;
+        if (core_rst || (clear_sweep && !clear_q) || seg_flush_copy[FLUSH_SWEEP]) begin
             sweeping <= 1'b1;
             sweeping_tb <= 1'b1;
-            sweep_tags <= !seg_flush;
+            sweep_tags <= !seg_flush_copy[FLUSH_SWEEP];
             sweep_index <= 8'd0;
         end else if (sweeping) begin
             sweep_index <= sweep_index + 8'd1;
@@ -859,11 +895,11 @@ module replay_engine (
     // a beat taken or a new loader state does.
     always @(posedge core_clk) begin
         ld_state_last <= ld_state;
-        if (clear || ld_moved)
+        if (clear_loader || ld_moved)
             ld_blocked <= 1'b0;
         else if (ld_waits_room)
             ld_blocked <= 1'b1;
-        if (clear || ld_moved || (!ld_blocked && !ld_waits_room))
+        if (clear_loader || ld_moved || (!ld_blocked && !ld_waits_room))
             ld_wait_count <= 6'd0;
         else if (!ld_wait_count[5])
             ld_wait_count <= ld_wait_count + 6'd1;
@@ -881,7 +917,7 @@ module replay_engine (
     reg [7:0]   posted_waiting;
 
     always @(posedge core_clk) begin
-        if (clear || seg_flush)
+        if (clear_loader || seg_flush)
             posted_waiting <= 8'd0;
         else
             posted_waiting <= posted_waiting + {7'd0, alloc_fire && alloc_kind == K_POSTED} -
@@ -898,7 +934,7 @@ module replay_engine (
     reg         posted_window;
 
     always @(posedge core_clk)
-        posted_window <= !clear && !seg_flush &&
+        posted_window <= !clear_loader && !seg_flush &&
                          (posted_waiting >= 8'd18 || b_gone || (ld_wait_count[5] && !ld_moved) ||
                           ld_at[L_STOP] || ld_at[L_DRAIN] || ld_at[L_GAP_LOG] ||
                           ld_at[L_FLUSH]);
@@ -924,9 +960,11 @@ module replay_engine (
             alloc_valid <= 1'b0;
         ld_unpaired <= 1'b0;
         ld_new_entry <= 1'b0;
-        seg_flush <= 1'b0;
         bound_wait <= 1'b0;
         read_by_tag_we <= 1'b0;
+        posted_list_we <= !clear_loader && ld_at[L_ALLOC] && ld_kind == K_POSTED;
+        posted_list_wa <= posted_list_write[6:0];
+        posted_list_wd <= ld_entry;
         if (sweeping) begin
             read_by_tag_we <= 1'b1;
             read_by_tag_wa <= sweep_index;
@@ -955,7 +993,7 @@ module replay_engine (
         if (queue_alloc && !queue_alloc_meta[52])
             nonposted_order_write <= nonposted_order_write + 7'd1;
 
-        if (clear) begin
+        if (clear_loader) begin
             ld_go(L_BOUND);
             alloc_valid <= 1'b0;
             a_ended <= 1'b0;
@@ -1303,9 +1341,6 @@ module replay_engine (
                 info_stamp <= ld_stamp;
                 buffer_write <= ld_buffer_address;
                 ld_new_entry <= 1'b1;
-                if (ld_kind == K_POSTED) begin
-                    posted_list[posted_list_write[6:0]] <= ld_entry;
-                end
                 if (ld_kind == K_READ) begin
                     read_by_tag_we <= 1'b1;
                     read_by_tag_wa <= ld_header[79:72];
@@ -1344,7 +1379,6 @@ module replay_engine (
             ld_at[L_FLUSH]: begin
                 if (flush_ack) begin
                     flush_request <= 1'b0;
-                    seg_flush <= 1'b1;
                     sb_head <= 7'd0;
                     buffer_write <= 13'd0;
                     posted_list_write <= 8'd0;
@@ -1363,6 +1397,28 @@ module replay_engine (
             endcase
         end
     end
+
+    // A gap flush is the cycle after L_FLUSH saw flush_ack.
+    wire        seg_flush_next = !clear_loader && ld_at[L_FLUSH] && flush_ack;
+
+    genvar flush_index;
+    generate
+        for (flush_index = 0; flush_index < FLUSH_COPIES; flush_index = flush_index + 1) begin : flush_stage
+            FD1S3DX #(.GSR("DISABLED")) copy (
+                .D(seg_flush_next),
+                .CK(core_clk),
+                .CD(1'b0),
+                .Q(seg_flush_copy[flush_index])
+            );
+        end
+    endgenerate
+
+    // The posted list is written a cycle after L_ALLOC. The entry is read
+    // only once the write pointer has passed it and stood for two edges, and
+    // the pointer moves at alloc_fire, a cycle after L_ALLOC at the earliest.
+    always @(posedge core_clk)
+        if (posted_list_we)
+            posted_list[posted_list_wa] <= posted_list_wd;
 
     // Wide loader registers load under one flop of the state each, outside
     // the loader's own decisions.
@@ -1444,10 +1500,10 @@ module replay_engine (
 
     // A tail that moved in this cycle is checked again in the next.
     always @(posedge core_clk) begin
-        free_ready <= !clear && !seg_flush && !free_step && free_tail != pending_tail &&
+        free_ready <= !clear_state && !seg_flush_copy[FLUSH_STATE] && !free_step && free_tail != pending_tail &&
                       entry_state(free_tail) == ST_DONE;
         free_length <= entry_length[free_tail];
-        free_done <= free_step && !clear && !seg_flush;
+        free_done <= free_step && !clear_state && !seg_flush_copy[FLUSH_STATE];
         free_done_length <= free_length;
     end
 
@@ -1503,7 +1559,7 @@ module replay_engine (
             matched_fifo[matched_write[3:0]] <= read_matched_entry;
         if (read_retired_valid)
             retired_fifo[retired_write[3:0]] <= read_retired_entry;
-        if (clear || seg_flush || sweeping) begin
+        if (clear_state || seg_flush_copy[FLUSH_STATE] || sweeping) begin
             matched_write <= 5'd0;
             matched_read <= 5'd0;
             retired_write <= 5'd0;
@@ -1524,7 +1580,7 @@ module replay_engine (
         // The rule is applied to the state as it is read. A register on the
         // state itself would be taken into the LUT RAM's read port.
         report_ok <= report_retired ? entry_state(report_entry) != ST_FREE : entry_state(report_entry) == ST_PEND;
-        if (clear || seg_flush || sweeping) begin
+        if (clear_state || seg_flush_copy[FLUSH_STATE] || sweeping) begin
             report_valid <= 1'b0;
             report_read <= 1'b0;
         end else if (report_load) begin
@@ -1574,7 +1630,7 @@ module replay_engine (
     reg  [47:0] tail_stamp_bound;
 
     always @(posedge core_clk) begin
-        if (clear || seg_flush) begin
+        if (clear_state || seg_flush_copy[FLUSH_STATE]) begin
             pending_tail <= 7'd0;
             free_tail <= 7'd0;
             sb_used <= 8'd0;
@@ -1736,7 +1792,7 @@ module replay_engine (
         txp_valid_r <= 1'b0;
         txn_valid_r <= 1'b0;
         // a gap flush finds the issue queue empty, so it keeps its pointers
-        if (clear) begin
+        if (clear_issue) begin
             is_state <= I_IDLE;
             posted_order_read <= 7'd0;
             nonposted_order_read <= 7'd0;
@@ -1897,7 +1953,7 @@ module replay_engine (
         cc_done <= cc_check_valid &&
                    (entry_state(cc_check_entry[6:0]) == ST_FREE || entry_state(cc_check_entry[6:0]) == ST_DONE ||
                     entry_kind_parity[cc_check_entry[6:0]][2] != cc_check_entry[7]);
-        if (clear || seg_flush) begin
+        if (clear_timer || seg_flush_copy[FLUSH_TIMER]) begin
             cc_read <= 7'd0;
             cc_check_valid <= 1'b0;
             cc_done <= 1'b0;
@@ -2052,7 +2108,7 @@ module replay_engine (
         if (expiry_steady != 2'd3)
             expiry_steady <= expiry_steady + 2'd1;
         expiry_outside <= expiry_pointer == sb_head || ((expiry_pointer - pending_tail) > (sb_head - pending_tail));
-        if (clear || seg_flush) begin
+        if (clear_timer || seg_flush_copy[FLUSH_TIMER]) begin
             timer_pointer <= 7'd0;
             timer_steady <= 3'd0;
             expiry_pointer <= 7'd0;
@@ -2060,7 +2116,7 @@ module replay_engine (
             expiry_request <= 1'b0;
             start_request <= 1'b0;
             defer_request <= 1'b0;
-            if (clear)
+            if (clear_timer)
                 timer_now <= 32'd0;
             timer_snapshot <= 32'd0;
         end else begin
@@ -2154,7 +2210,7 @@ module replay_engine (
 
     always @(posedge core_clk) begin
         stage_write <= 1'b0;
-        if (clear) begin
+        if (clear_arrival) begin
             rx_state <= R_IDLE;
             posted_full <= 2'd0;
             completion_full <= 1'b0;
@@ -2267,7 +2323,6 @@ module replay_engine (
     // write ports
     reg  [6:0]   tag_entry_wd;
     reg          tag_generation_we;
-    reg  [7:0]   tag_generation_wa;
     reg  [3:0]   tag_generation_wd;
     reg          tag_owner_we;
     reg  [7:0]   tag_owner_wa;
@@ -2307,7 +2362,7 @@ module replay_engine (
         if (tag_has_write)
             tag_entry[tag_write_index] <= {tag_has_value, tag_entry_wd};
         if (tag_generation_we)
-            tag_generation[tag_generation_wa] <= tag_generation_wd;
+            tag_generation[tag_write_index] <= tag_generation_wd;
         if (side_we)
             side[side_wa] <= side_wd;
         if (follow_we)
@@ -2384,7 +2439,7 @@ module replay_engine (
     end
 
     always @(posedge core_clk) begin
-        if (clear)
+        if (clear_tags)
             word_has_free <= 16'hFFFF;
         else if (tag_write)
             word_has_free[tag_write_index[7:4]] <= tag_write_state == 2'b00 || |(map_word & ~map_bit);
@@ -2803,14 +2858,14 @@ module replay_engine (
 
         tpos_step <= 1'b0;
         read_step <= 1'b0;
-        if (clear || seg_flush) begin
+        if (clear_sequencer || seg_flush_copy[FLUSH_SEQUENCER]) begin
             tb_go(T_IDLE);
             posted_list_read <= 8'd0;
             read_step <= 1'b1;
             held <= 1'b0;
             reexamine <= 1'b0;
             completion_parked <= 1'b0;
-            if (clear) begin
+            if (clear_sequencer) begin
                 tb_log_valid <= 1'b0;
                 gap_mode <= 1'b0;
                 quarantine_read <= 9'd0;
@@ -3035,7 +3090,6 @@ module replay_engine (
                 tag_write <= 1'b1;
                 tag_write_state <= 2'b01;
                 tag_generation_we <= 1'b1;
-                tag_generation_wa <= tt;
                 tag_generation_wd <= tt_generation + 4'd1;
                 alloc_generation <= tt_generation + 4'd1;
                 tag_owner_we <= 1'b1;
@@ -3658,7 +3712,7 @@ module replay_engine (
     wire reads_unpaired;
 
     always @(posedge core_clk) begin
-        if (clear) begin
+        if (clear_count) begin
             unpaired_pending <= 1'b0;
             unpaired_pulse <= 1'b0;
         end else begin
@@ -3673,7 +3727,7 @@ module replay_engine (
     assign count_matched = matched_pulse | read_matched_valid;
 
     always @(posedge core_clk) begin
-        if (clear)
+        if (clear_count)
             done_r <= 1'b0;
         else if (span_found_r && a_gone && b_gone && ld_at[L_BOUND] && queue_used == 7'd0 &&
                  free_tail == sb_head && !held && tb_state[T_IDLE] && !completion_full &&
@@ -3697,8 +3751,9 @@ module replay_engine (
     replay_reads reads (
         .core_clk(core_clk),
         .core_rst(core_rst),
-        .run(run_reads_q),
-        .segment_flush(seg_flush),
+        // the read side registers the run bit itself
+        .run(run),
+        .segment_flush(seg_flush_copy[FLUSH_READS]),
         .timeout(timeout),
         .mps(mps),
         .freeze(freeze),

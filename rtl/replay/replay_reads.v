@@ -148,7 +148,8 @@ module replay_reads (
                      BUILD_LOOKUP   = 7'd78,
                      MATCH_BOUNDS   = 7'd79,
                      RETIRE_SUM     = 7'd80,
-                     BUILD_COUNT    = 7'd81;
+                     BUILD_COUNT    = 7'd81,
+                     PARTIAL_WAIT   = 7'd82;
 
     // Log classes
     localparam [5:0] READ_MISMATCH    = 6'h09,
@@ -266,7 +267,30 @@ module replay_reads (
         end
     endfunction
 
-    wire clear = core_rst || !run;
+    // The run bit is registered here, once for each group of registers, so
+    // every group has a clear of its own placed with it. The copies are
+    // FD1S3DX instances because yosys merges identical inferred flops.
+    localparam RUN_RX = 0, RUN_PARTIAL = 1, RUN_SEQUENCER = 2, RUN_FLAGS = 3, RUN_COPIES = 7;
+    wire [RUN_COPIES-1:0] run_copy;
+
+    genvar run_index;
+    generate
+        for (run_index = 0; run_index < RUN_COPIES; run_index = run_index + 1) begin : run_stage
+            FD1S3DX #(.GSR("DISABLED")) copy (
+                .D(run),
+                .CK(core_clk),
+                .CD(1'b0),
+                .Q(run_copy[run_index])
+            );
+        end
+    endgenerate
+
+    wire       run_rx = run_copy[RUN_RX];
+    wire       clear_rx = core_rst || !run_copy[RUN_RX];
+    wire       clear_partial = core_rst || !run_copy[RUN_PARTIAL];
+    wire       clear_sequencer = core_rst || !run_copy[RUN_SEQUENCER];
+    // slot flags in four groups of 96 flops
+    wire [3:0] clear_flags = {4{core_rst}} | ~run_copy[RUN_FLAGS +: 4];
 
     (* fsm_encoding = "one-hot" *)
     reg [6:0] state;
@@ -461,7 +485,7 @@ module replay_reads (
     reg  [8:0]  served_read_address;
     wire [35:0] served_read_data;
 
-    replay_reads_ram #(.WIDTH(36), .ADDR_BITS(9)) served_ram (
+    replay_reads_ram #(.WIDTH(36), .ADDR_BITS(9), .OUTPUT_REGISTER(1)) served_ram (
         .clk           (core_clk),
         .write         (served_write),
         .write_address (served_write_address),
@@ -548,7 +572,7 @@ module replay_reads (
     wire [2:0]  emu_attr = {emu_dw0[18], emu_dw0[13:12]};
 
     reg         answer_pop;
-    wire        rx_take = run && !header_ready && rxn_valid && rx_phase <= 3'd4 &&
+    wire        rx_take = run_rx && !header_ready && rxn_valid && rx_phase <= 3'd4 &&
                           (rx_phase <= 3'd1 || rxn_last == 1'b0 ||
                            (rx_phase == 3'd2 && emu_dw0[29]));
     assign rxn_ready = rx_take || answer_pop;
@@ -561,7 +585,7 @@ module replay_reads (
     wire [12:0] rx_total = {emu_length, 2'b00} - {11'd0, emu_lead} - {11'd0, emu_trail};
 
     always @(posedge core_clk) begin
-        if (clear) begin
+        if (clear_rx) begin
             rx_phase <= 3'd0;
             header_ready <= 1'b0;
         end else if (answer_pop) begin
@@ -578,7 +602,7 @@ module replay_reads (
             emu_end    <= emu_start[10:0] + emu_length - 11'd1;
             emu_total  <= rx_total[11:0];
             header_ready <= 1'b1;
-        end else if (!header_ready && rxn_valid && run) begin
+        end else if (!header_ready && rxn_valid && run_rx) begin
             case (rx_phase)
                 3'd0: begin
                     emu_dw0 <= rxn_data;
@@ -811,15 +835,25 @@ module replay_reads (
                     slot_busy[flag_index] <= flag_value[FLAG_BUSY];
             end
         end
-        if (clear || state == FLUSH) begin
-            slot_live <= 64'd0;
-            slot_busy <= 64'd0;
-            slot_matched <= 64'd0;
+        if (clear_flags[0] || state == FLUSH) begin
+            slot_live[31:0] <= 32'd0;
+            slot_busy[31:0] <= 32'd0;
+            slot_matched[31:0] <= 32'd0;
         end
-        if (clear) begin
-            slot_retired <= 64'd0;
-            slot_cpl_done <= 64'd0;
-            slot_first <= 64'd0;
+        if (clear_flags[1] || state == FLUSH) begin
+            slot_live[63:32] <= 32'd0;
+            slot_busy[63:32] <= 32'd0;
+            slot_matched[63:32] <= 32'd0;
+        end
+        if (clear_flags[2]) begin
+            slot_retired[31:0] <= 32'd0;
+            slot_cpl_done[31:0] <= 32'd0;
+            slot_first[31:0] <= 32'd0;
+        end
+        if (clear_flags[3]) begin
+            slot_retired[63:32] <= 32'd0;
+            slot_cpl_done[63:32] <= 32'd0;
+            slot_first[63:32] <= 32'd0;
         end
     end
 
@@ -960,7 +994,13 @@ module replay_reads (
     reg         partial_restart;
     reg         partial_fire;
     reg         partial_kept;
+    // The second check of the slot is taken from a register, a cycle after
+    // PARTIAL_SELECT, where the sequencer waits for it.
+    reg         partial_still;
     reg  [6:0]  partial_entry;
+
+    always @(posedge core_clk)
+        partial_still <= partial_slot == slot_index && partial_group[slot_index[5:3]];
 
     wire stamp_fetch = state == IDLE && partial_any && !stamp_valid;
     assign static_address = stamp_fetch ? partial_slot : slot_index;
@@ -975,8 +1015,8 @@ module replay_reads (
         for (partial_index = 0; partial_index < 8; partial_index = partial_index + 1)
             partial_group[partial_index] <= partial_candidates[{partial_index[2:0], partial_slot[2:0]}];
         partial_hit <= partial_group[partial_slot[5:3]] && partial_phase == 2'd1;
-        partial_phase <= clear || partial_step ? 2'd0 : partial_phase + 2'd1;
-        if (clear || (partial_any && partial_step && !partial_hit)) begin
+        partial_phase <= clear_partial || partial_step ? 2'd0 : partial_phase + 2'd1;
+        if (clear_partial || (partial_any && partial_step && !partial_hit)) begin
             partial_any <= 1'b0;
             partial_slot <= slot_pointer;
         end else if (!partial_any && partial_step) begin
@@ -990,7 +1030,7 @@ module replay_reads (
         stamp_fetched <= {stamp_fetched[0], stamp_fetch};
         stamp_slot_1 <= partial_slot;
         stamp_slot_2 <= stamp_slot_1;
-        if (clear || !partial_any) begin
+        if (clear_partial || !partial_any) begin
             stamp_valid <= 1'b0;
         end else if (stamp_fetched[1] && stamp_slot_2 == partial_slot) begin
             stamp_valid <= 1'b1;
@@ -1002,7 +1042,7 @@ module replay_reads (
         partial_entry <= slot_entry_table[partial_slot];
         partial_difference <= down_done_stamp - partial_stamp;
         partial_fire <= partial_any && partial_started && partial_timer >= timeout && !partial_restart;
-        if (clear || !partial_started || partial_restart || !partial_any)
+        if (clear_partial || !partial_started || partial_restart || !partial_any)
             partial_timer <= 32'd0;
         else if (!freeze && !partial_fire)
             partial_timer <= partial_timer + {30'd0, emu_ticks};
@@ -1038,9 +1078,9 @@ module replay_reads (
     reg  request_build;
 
     always @(posedge core_clk) begin
-        idle_waited <= state == IDLE && !clear;
-        idle_waited_2 <= state == IDLE && idle_waited && !clear;
-        idle_settled <= state == IDLE && idle_waited_2 && !clear;
+        idle_waited <= state == IDLE && !clear_sequencer;
+        idle_waited_2 <= state == IDLE && idle_waited && !clear_sequencer;
+        idle_settled <= state == IDLE && idle_waited_2 && !clear_sequencer;
         // pointer lookups in two stages of eight
         pointer_high <= slot_pointer[5:3];
         for (group_index = 0; group_index < 8; group_index = group_index + 1) begin
@@ -1371,14 +1411,14 @@ module replay_reads (
     );
 
     // Block RAM outputs that feed logic pass a fabric register first,
-    // because the RAM's clock to output takes most of a cycle.
+    // because the RAM's clock to output takes most of a cycle. The served
+    // words pass the output register of their own blocks instead.
     reg  [7:0]  age_front;
-    reg  [35:0] served_hold;
+    wire [35:0] served_hold = served_read_data;
     reg  [22:0] block_info_hold;
 
     always @(posedge core_clk) begin
         age_front <= age_fetch;
-        served_hold <= served_read_data;
         meta_hold <= meta_read_data;
         block_info_hold <= block_info_read;
     end
@@ -1512,16 +1552,17 @@ module replay_reads (
             // candidate.
             PARTIAL_SELECT: begin
                 partial_kept <= partial_slot == slot_index;
-                state <= PARTIAL_CHECK;
+                state <= PARTIAL_WAIT;
             end
+
+            PARTIAL_WAIT: state <= PARTIAL_CHECK;
 
             PARTIAL_CHECK: begin
                 retire_entry <= slot_entry_read;
                 entry_index <= slot_entry_read;
                 retire_partial <= 1'b1;
                 retire_sum <= 11'd0;
-                state <= partial_kept && partial_slot == slot_index && partial_group[slot_index[5:3]] ?
-                         RETIRE_START : IDLE;
+                state <= partial_kept && partial_still ? RETIRE_START : IDLE;
             end
 
             RETIRE_START: if (entry_ready) begin
@@ -2287,7 +2328,7 @@ module replay_reads (
             default: state <= IDLE;
         endcase
 
-        if (clear) begin
+        if (clear_sequencer) begin
             state <= IDLE;
             flush_pending <= 1'b1;
             flag_write <= 1'b0;
