@@ -303,25 +303,13 @@ module replay_engine (
 
     // Each group of registers takes its clear from a run flop of its own,
     // placed with the group, so no single LUT drives every synchronous clear
-    // and enable of the engine. Every copy equals clear in every cycle. The
-    // flops are FD1S3DX instances because yosys merges identical inferred
-    // flops, keep attribute or not.
+    // and enable of the engine. Every copy equals clear in every cycle.
     localparam RUN_LOG = 0, RUN_SWEEP = 1, RUN_LOADER = 2, RUN_STATE = 3, RUN_ISSUE = 4,
                RUN_TIMER = 5, RUN_ARRIVAL = 6, RUN_TAGS = 7, RUN_SEQUENCER = 8, RUN_COUNT = 9,
                RUN_COPIES = 10;
     wire [RUN_COPIES-1:0] run_copy;
 
-    genvar run_index;
-    generate
-        for (run_index = 0; run_index < RUN_COPIES; run_index = run_index + 1) begin : run_stage
-            FD1S3DX #(.GSR("DISABLED")) copy (
-                .D(run),
-                .CK(core_clk),
-                .CD(1'b0),
-                .Q(run_copy[run_index])
-            );
-        end
-    endgenerate
+    flop_copies #(.COPIES(RUN_COPIES)) run_stage (.clk(core_clk), .d(run), .q(run_copy));
 
     wire        clear_log = core_rst | ~run_copy[RUN_LOG];
     wire        clear_sweep = core_rst | ~run_copy[RUN_SWEEP];
@@ -1401,17 +1389,8 @@ module replay_engine (
     // A gap flush is the cycle after L_FLUSH saw flush_ack.
     wire        seg_flush_next = !clear_loader && ld_at[L_FLUSH] && flush_ack;
 
-    genvar flush_index;
-    generate
-        for (flush_index = 0; flush_index < FLUSH_COPIES; flush_index = flush_index + 1) begin : flush_stage
-            FD1S3DX #(.GSR("DISABLED")) copy (
-                .D(seg_flush_next),
-                .CK(core_clk),
-                .CD(1'b0),
-                .Q(seg_flush_copy[flush_index])
-            );
-        end
-    endgenerate
+    flop_copies #(.COPIES(FLUSH_COPIES)) flush_stage (.clk(core_clk), .d(seg_flush_next),
+                                                    .q(seg_flush_copy));
 
     // The posted list is written a cycle after L_ALLOC. The entry is read
     // only once the write pointer has passed it and stood for two edges, and

@@ -268,22 +268,11 @@ module replay_reads (
     endfunction
 
     // The run bit is registered here, once for each group of registers, so
-    // every group has a clear of its own placed with it. The copies are
-    // FD1S3DX instances because yosys merges identical inferred flops.
+    // every group has a clear of its own placed with it.
     localparam RUN_RX = 0, RUN_PARTIAL = 1, RUN_SEQUENCER = 2, RUN_FLAGS = 3, RUN_COPIES = 7;
     wire [RUN_COPIES-1:0] run_copy;
 
-    genvar run_index;
-    generate
-        for (run_index = 0; run_index < RUN_COPIES; run_index = run_index + 1) begin : run_stage
-            FD1S3DX #(.GSR("DISABLED")) copy (
-                .D(run),
-                .CK(core_clk),
-                .CD(1'b0),
-                .Q(run_copy[run_index])
-            );
-        end
-    endgenerate
+    flop_copies #(.COPIES(RUN_COPIES)) run_stage (.clk(core_clk), .d(run), .q(run_copy));
 
     wire       run_rx = run_copy[RUN_RX];
     wire       clear_rx = core_rst || !run_copy[RUN_RX];
