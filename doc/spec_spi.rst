@@ -33,14 +33,18 @@ Every read word has its own turnaround byte, including the words of a burst.
 The slave issues ``reg_read`` on the first rising edge of the turnaround byte,
 so a register is read only when the host has started to clock out its word,
 and never ahead of it. The strobes, address and write data leave the slave
-through an output register. The slave registers the register data three
+through an output register. The slave registers the register data five
 ``core_clk`` cycles after ``reg_read`` and loads it into its shift register
-one cycle later. The first data bit is needed seven SCLK periods after
-``reg_read``, so the turnaround leaves 700 ns at 10 MHz where four cycles are
-used. A write is issued on the
-rising edge of the last bit of its word. A burst is 40 bits a word for reads
-and 32 bits for writes, about 250,000 and 312,000 registers a second at
-10 MHz.
+one cycle later. Of the five cycles, one is the bus register of the top
+level and four are in the register file, which copies the address, decodes
+it, picks the word into a register per source unit and merges those in a
+last register. A decoder or replay read takes its own cycle and three
+registers of the register file on the way back, so every block gives the
+same count. The first data bit is needed seven SCLK periods after
+``reg_read``, so the turnaround leaves 700 ns at 10 MHz where six cycles are
+used. A write is issued on the rising edge of the last bit of its word. A
+burst is 40 bits a word for reads and 32 bits for writes, about 250,000 and
+312,000 registers a second at 10 MHz.
 
 For example, reading two registers of the link A decoder's counters, at
 ``0x0C04`` and ``0x0C05``, takes 104 SCLK periods:

@@ -631,12 +631,15 @@ The SPI slave drives one register bus in ``core_clk``. The bus is divided into
 blocks of 1,024 registers, selected by ``reg_addr[13:10]``. Each capture
 decoder decodes its own block, because it holds the filter's shadow registers.
 ``register_file`` decodes every other block and drives the other units'
-settings as plain signals. Each block returns read data on the cycle after its
-``reg_read``, and a read never waits on another clock domain. The top level
-registers the bus once on its way to each of the three places that decode it
-(the register file and the two decoders), because one copy across the die did
-not fit the clock, so the SPI slave samples read data two cycles after it
-raises ``reg_read``.
+settings as plain signals. A decoder returns read data on the cycle after its
+``reg_read`` and the register file four cycles after it, and a read never
+waits on another clock domain. The top level registers the bus once on its way
+to each of the three places that decode it (the register file and the two
+decoders), because one copy across the die did not fit the clock. The
+register file picks each word next to the unit that holds it and merges the
+groups in a later cycle, and it brings the decoders' and replay's read data to
+the same latency, so the SPI slave samples read data five cycles after it
+raises ``reg_read`` (``spec_spi.rst``).
 
 =====  ===========================================================
 Block  Content
@@ -659,7 +662,7 @@ Signal              Width  Meaning
 ``reg_read``        1      read strobe, one cycle
 ``reg_addr``        14     register address (32-bit registers)
 ``reg_wdata``       32
-``reg_rdata``       32     from the selected unit, one cycle after ``reg_read``
+``reg_rdata``       32     from the selected unit (latency above)
 ==================  =====  ============================================
 
 Chapters

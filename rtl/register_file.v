@@ -2,10 +2,13 @@
 //
 // Settings for the receivers, ring writers, ring manager host port and ring
 // checkers live here as plain registers, and every status input is already in
-// core_clk. An access is decoded into registered one-hot selects in its first
-// cycle and carried out in the next, where a read picks its word from the
-// selects alone. Capture and check starts are refused when the region does not
-// fit the SRAM or overlaps a region that is already active.
+// core_clk. A write is decoded into registered one-hot selects in its first
+// cycle and carried out in the next. A read is decoded the same way from a copy
+// of the address kept by each source unit's group of words, the group picks
+// its word from the selects alone into a register of its own, and the next
+// cycle merges the groups and the decoders' and replay's data. Capture and
+// check starts are refused when the region does not fit the SRAM or overlaps
+// a region that is already active.
 module register_file (
     input              core_clk,
     input              core_rst,
@@ -131,13 +134,14 @@ module register_file (
     assign capture_b_overwrite = control[3];
 
     // bus decode
-    // The SPI slave samples the read data three cycles after its strobe, one
-    // of which is the bus register in the top level. The first cycle here only
-    // decodes the address into registered selects, and the second picks the
-    // word from them, so no address decode reaches a multiplexer or an
-    // enable. Writes and the side effects of reads take effect in the second
-    // cycle too. An SPI word takes 32 SCLK periods, so the next access is
-    // hundreds of cycles away.
+    // The SPI slave samples the read data five cycles after its strobe, one
+    // of which is the bus register in the top level. A write is decoded into
+    // registered selects in its first cycle here and carried out in the
+    // second. A read copies the address in its first cycle, decodes it into
+    // registered selects in the second and picks the word from them in the
+    // third, so no address decode reaches a multiplexer or an enable. The
+    // side effects of reads take effect in the third cycle. An SPI word takes
+    // 32 SCLK periods, so the next access is hundreds of cycles away.
     localparam READ_WORDS = 121;
     localparam WORD_LINK_A = 9;
     localparam WORD_LINK_B = 42;
@@ -205,17 +209,60 @@ module register_file (
     reg                  write_host_control;
     reg [31:0]           write_value;
 
+    // read groups
+    // The read words are grouped by the unit they come from. Each group
+    // decodes its selects from its own copy of the bus address, and its
+    // AND-OR over them is registered on its own, so the placer can put the
+    // group by its unit and only 32 bits of each group cross the die.
+    localparam READ_GROUPS = 9;
+
+    function integer group_start;
+        input integer group;
+        begin
+            case (group)
+                0: group_start = 0;
+                1: group_start = WORD_LINK_A;
+                2: group_start = WORD_LINK_B;
+                3: group_start = WORD_WRITER_A;
+                4: group_start = WORD_WRITER_B;
+                5: group_start = WORD_HOST;
+                6: group_start = WORD_CHECK_A;
+                7: group_start = WORD_CHECK_B;
+                8: group_start = WORD_EMU;
+                default: group_start = READ_WORDS;
+            endcase
+        end
+    endfunction
+
+    reg [READ_GROUPS-1:0]    group_read;
+    reg [14*READ_GROUPS-1:0] group_address;
+    genvar group;
     genvar read_number;
+
     generate
-        for (read_number = 0; read_number < READ_WORDS; read_number = read_number + 1) begin : pick
-            if (read_number == WORD_STREAM) begin : stream
-                always @(posedge core_clk)
-                    read_pick[read_number] <= !core_rst && reg_read && block == 4'd7 &&
-                                              reg_addr[9:8] == 2'b01;
-            end else begin : word
-                always @(posedge core_clk)
-                    read_pick[read_number] <= !core_rst && reg_read &&
-                                              reg_addr == read_address(read_number);
+        for (group = 0; group < READ_GROUPS; group = group + 1) begin : select
+            localparam FIRST = group_start(group);
+            localparam LAST = group_start(group + 1);
+            wire [13:0] address = group_address[14*group +: 14];
+
+            // The copies are identical, so yosys must be kept from merging
+            // them.
+            (* keep *)
+            always @(posedge core_clk) begin
+                group_read[group] <= reg_read && !core_rst;
+                group_address[14*group +: 14] <= reg_addr;
+            end
+
+            for (read_number = FIRST; read_number < LAST; read_number = read_number + 1) begin : pick
+                if (read_number == WORD_STREAM) begin : stream
+                    always @(posedge core_clk)
+                        read_pick[read_number] <= !core_rst && group_read[group] &&
+                                                  address[13:10] == 4'd7 && address[9:8] == 2'b01;
+                end else begin : word
+                    always @(posedge core_clk)
+                        read_pick[read_number] <= !core_rst && group_read[group] &&
+                                                  address == read_address(read_number);
+                end
             end
         end
     endgenerate
@@ -517,7 +564,14 @@ module register_file (
     end
 
     // interrupt
-    wire [5:0] irq_status = {writer_b_full, writer_a_full, ecc_uncorrectable != 32'd0,
+    // The uncorrectable count comes from the ring manager across the die, so
+    // its compare with zero is registered before it meets the other bits.
+    reg ecc_failed;
+
+    always @(posedge core_clk)
+        ecc_failed <= ecc_uncorrectable != 32'd0;
+
+    wire [5:0] irq_status = {writer_b_full, writer_a_full, ecc_failed,
                              !link_b_status[0], !link_a_status[0], mismatch_log_not_empty};
 
     always @(posedge core_clk) begin
@@ -538,8 +592,8 @@ module register_file (
     reg  [31:0]   link_b_scan_word;
 
     always @(posedge core_clk) begin
-        link_a_scan_word <= link_a_scan_padded[32*reg_addr[4:0] +: 32];
-        link_b_scan_word <= link_b_scan_padded[32*reg_addr[4:0] +: 32];
+        link_a_scan_word <= link_a_scan_padded[32*group_address[14 +: 5] +: 32];
+        link_b_scan_word <= link_b_scan_padded[32*group_address[28 +: 5] +: 32];
     end
 
     wire [32*READ_WORDS-1:0] read_words;
@@ -615,64 +669,89 @@ module register_file (
     assign read_words[32*(WORD_CHECK_B + 3) +: 32] = check_limit[1];
     assign read_words[32*(WORD_CHECK_B + 4) +: 32] = {28'd0, check_b_status};
 
-    // The word is picked by an AND-OR over the registered selects. The high
-    // half of the time is latched in the same cycle as the low half is read.
-    reg [31:0] local_rdata;
-    integer    read_word;
+    // group registers
+    // The high half of the time is latched in the same cycle as the low half
+    // is read.
+    wire [32*READ_GROUPS-1:0] group_rdata;
 
-    always @(*) begin
-        local_rdata = 32'd0;
-        for (read_word = 0; read_word < READ_WORDS; read_word = read_word + 1)
-            local_rdata = local_rdata | (read_words[32*read_word +: 32] & {32{read_pick[read_word]}});
-    end
+    generate
+        for (group = 0; group < READ_GROUPS; group = group + 1) begin : read_group
+            localparam FIRST = group_start(group);
+            localparam LAST = group_start(group + 1);
+            reg [31:0] picked;
+            reg [31:0] picked_q;
+            integer    read_word;
 
-    reg        read_pending;
-    reg [3:0]  read_block;
+            always @(*) begin
+                picked = 32'd0;
+                for (read_word = FIRST; read_word < LAST; read_word = read_word + 1)
+                    picked = picked | (read_words[32*read_word +: 32] & {32{read_pick[read_word]}});
+            end
+
+            always @(posedge core_clk)
+                picked_q <= picked;
+
+            assign group_rdata[32*group +: 32] = picked_q;
+        end
+    endgenerate
 
     always @(posedge core_clk) begin
-        if (core_rst) begin
-            read_pending <= 1'b0;
-            read_block <= 4'd0;
+        if (core_rst)
             time_high_latch <= 16'd0;
-        end else begin
-            read_pending <= reg_read;
-            read_block <= block;
-            if (read_pick[4])
-                time_high_latch <= time_now[47:32];
-        end
+        else if (read_pick[4])
+            time_high_latch <= time_now[47:32];
     end
 
-    // The decoders' read data and the picked local word are registered once
-    // more before the SPI slave takes them, because a read of the filter's
-    // term copy runs from a block RAM output across the die.
-    reg [31:0] local_rdata_q;
+    // The selects of the decoders' and replay's blocks follow the reads down
+    // the same stages, and their data is registered as it arrives, because a
+    // read of the filter's term copy runs from a block RAM output across the
+    // die.
+    reg [2:0]  remote_pick;
+    reg [2:0]  remote_pick_q;
     reg [31:0] decoder_a_q;
     reg [31:0] decoder_b_q;
     reg [31:0] replay_q;
-    reg        read_pending_q;
-    reg [3:0]  read_block_q;
+    reg [31:0] remote_rdata;
 
     always @(posedge core_clk) begin
-        local_rdata_q <= local_rdata;
+        if (core_rst || !reg_read)
+            remote_pick <= 3'd0;
+        else
+            remote_pick <= {block == 4'd10, block == 4'd4, block == 4'd3};
+        remote_pick_q <= remote_pick;
         decoder_a_q <= decoder_a_rdata;
         decoder_b_q <= decoder_b_rdata;
         replay_q <= replay_rdata;
-        read_pending_q <= read_pending && !core_rst;
-        read_block_q <= read_block;
+        remote_rdata <= (decoder_a_q & {32{remote_pick_q[0]}}) |
+                        (decoder_b_q & {32{remote_pick_q[1]}}) |
+                        (replay_q & {32{remote_pick_q[2]}});
     end
 
+    // read data out
+    // Every group register is zero unless one of its words was read, so a
+    // plain OR merges them.
+    reg [31:0] local_rdata;
+    reg [31:0] local_rdata_q;
+    reg [31:0] remote_rdata_q;
+    integer    merge_group;
+
     always @(*) begin
-        reg_rdata = 32'd0;
-        if (read_pending_q) begin
-            if (read_block_q == 4'd3)
-                reg_rdata = decoder_a_q;
-            else if (read_block_q == 4'd4)
-                reg_rdata = decoder_b_q;
-            else if (read_block_q == 4'd10)
-                reg_rdata = replay_q;
-            else
-                reg_rdata = local_rdata_q;
+        local_rdata = 32'd0;
+        for (merge_group = 0; merge_group < READ_GROUPS; merge_group = merge_group + 1)
+            local_rdata = local_rdata | group_rdata[32*merge_group +: 32];
+    end
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            local_rdata_q <= 32'd0;
+            remote_rdata_q <= 32'd0;
+        end else begin
+            local_rdata_q <= local_rdata;
+            remote_rdata_q <= remote_rdata;
         end
     end
+
+    always @(*)
+        reg_rdata = local_rdata_q | remote_rdata_q;
 
 endmodule

@@ -55,21 +55,17 @@ module spi_regbus (
     reg        armed;
     reg [2:0]  phase;
     reg [4:0]  bit_count;
-    reg [30:0] shift_in;
+    reg [31:0] shift_in;
     reg [31:0] shift_out;
     reg        read_command;
     reg [15:0] address;
     reg        read_started;
-    reg        read_wait;
-    reg        read_wait_more;
-    reg        read_wait_last;
-    reg        read_capture;
-    reg        read_load;
+    reg [6:0]  read_delay;
     reg [31:0] read_data;
     reg        write_strobe;
     reg        read_strobe;
-    reg [13:0] bus_address;
-    reg [31:0] bus_data;
+    reg        load_address;
+    reg        load_data;
 
     wire [31:0] word_in = {shift_in[30:0], mosi_sync};
     wire        address_valid = address[15:14] == 2'b00;
@@ -84,28 +80,28 @@ module spi_regbus (
             write_strobe <= 1'b0;
             read_strobe  <= 1'b0;
             read_started <= 1'b0;
-            read_wait    <= 1'b0;
-            read_wait_more <= 1'b0;
-            read_wait_last <= 1'b0;
-            read_capture <= 1'b0;
-            read_load    <= 1'b0;
+            read_delay   <= 7'd0;
+            load_address <= 1'b0;
+            load_data    <= 1'b0;
             read_command <= 1'b0;
         end else begin
             write_strobe <= 1'b0;
             read_strobe  <= 1'b0;
             read_started <= 1'b0;
-            // The bus is registered once on its way to each register block
-            // and the read data once on its way back, so read data comes back
-            // three cycles after reg_read, which leaves the output stage
-            // below one cycle after read_strobe.
-            read_wait      <= read_started;
-            read_wait_more <= read_wait;
-            read_wait_last <= read_wait_more;
-            read_capture   <= read_wait_last;
-            read_load      <= read_capture;
+            load_address <= 1'b0;
+            load_data    <= 1'b0;
 
-            if (read_load)
-                shift_out <= address_valid ? read_data : 32'd0;
+            // The register file returns read data five cycles after reg_read
+            // and read_data registers it once more, so the word is loaded
+            // seven cycles after read_started. Its first bit is sent seven SCLK
+            // periods later, which is 700 ns at 10 MHz.
+            read_delay <= {read_delay[5:0], read_started};
+
+            // The write address steps one cycle late, after the output stage
+            // has taken it. A rising edge is never detected in two cycles in a
+            // row, so nothing else changes the address or shift_in meanwhile.
+            if (load_data)
+                address <= address + 16'd1;
 
             // A frame that was running when reset ended is ignored until
             // CS goes high.
@@ -117,7 +113,6 @@ module spi_regbus (
             end
 
             if (active && rise) begin
-                shift_in  <= word_in[30:0];
                 bit_count <= bit_count + 5'd1;
 
                 case (phase)
@@ -142,9 +137,8 @@ module spi_regbus (
                     PHASE_WRITE: begin
                         if (bit_count == 5'd31) begin
                             write_strobe <= address_valid;
-                            bus_address  <= address[13:0];
-                            bus_data     <= word_in;
-                            address   <= address + 16'd1;
+                            load_address <= 1'b1;
+                            load_data    <= 1'b1;
                         end
                     end
 
@@ -152,7 +146,7 @@ module spi_regbus (
                         if (bit_count == 5'd0) begin
                             read_started <= 1'b1;
                             read_strobe  <= address_valid;
-                            bus_address  <= address[13:0];
+                            load_address <= 1'b1;
                         end
                         if (bit_count == 5'd7) begin
                             bit_count <= 5'd0;
@@ -162,7 +156,6 @@ module spi_regbus (
                     end
 
                     PHASE_READ: begin
-                        shift_out <= {shift_out[30:0], 1'b0};
                         spi_miso  <= shift_out[30];
                         if (bit_count == 5'd31) begin
                             phase    <= PHASE_TURNAROUND;
@@ -182,10 +175,28 @@ module spi_regbus (
     always @(posedge core_clk)
         read_data <= reg_rdata;
 
+    // shift registers
+    // These are drawn toward the bus and the register file, so their enables
+    // leave out the frame state. MOSI is shifted in on every detected edge,
+    // and only the bits that the frame logic counts while the slave is active
+    // are ever used. The read word shifts out in the read phase, which ends
+    // in the cycle that CS is seen high.
+    always @(posedge core_clk) begin
+        if (rise)
+            shift_in <= word_in;
+
+        if (read_delay[6])
+            shift_out <= address_valid ? read_data : 32'd0;
+        if (rise && phase == PHASE_READ)
+            shift_out <= {shift_out[30:0], 1'b0};
+    end
+
     // bus output stage
-    // The bus leaves through one more register with no enable, so these
-    // flops can be placed toward the bus copies of the top level while the
-    // frame logic, whose enables reach every register above, stays compact.
+    // The address and write data are taken from the frame registers one
+    // cycle after the edge that completes them, with enables that come
+    // straight from flip-flops. These flops can then be placed toward the bus
+    // copies of the top level while the frame logic stays compact, and the
+    // outputs still change in the same cycle as the strobes.
     always @(posedge core_clk) begin
         if (core_rst) begin
             reg_write <= 1'b0;
@@ -194,8 +205,10 @@ module spi_regbus (
             reg_write <= write_strobe;
             reg_read  <= read_strobe;
         end
-        reg_addr  <= bus_address;
-        reg_wdata <= bus_data;
+        if (load_address)
+            reg_addr <= address[13:0];
+        if (load_data)
+            reg_wdata <= shift_in;
     end
 
 endmodule

@@ -45,9 +45,10 @@ module spi_regbus_tb;
     endtask
 
     // register bus check: 64 scratch registers that count their reads,
-    // read data three cycles after the strobe as in the image, where the bus
-    // is registered once on its way to each block and the data once on its
-    // way back, every other address reads back its own address
+    // read data five cycles after the strobe as in the image, where the bus
+    // is registered once on its way to each block, and the address copy and
+    // three registers on the way back add the rest, every other address reads
+    // back its own address
     reg [31:0] scratch [0:63];
     reg [31:0] read_stage;
     integer    read_count [0:63];
@@ -55,10 +56,14 @@ module spi_regbus_tb;
     integer    k;
 
     reg [31:0] read_stage_more;
+    reg [31:0] read_stage_group;
+    reg [31:0] read_stage_last;
 
     always @(posedge clk) begin
         read_stage_more <= read_stage;
-        reg_rdata <= read_stage_more;
+        read_stage_group <= read_stage_more;
+        read_stage_last <= read_stage_group;
+        reg_rdata <= read_stage_last;
     end
 
     always @(posedge clk) begin
