@@ -6,9 +6,13 @@ json=${2:-build/synth/trace_top.json}
 out=${3:-build/pnr/seed$seed}
 mkdir -p "$out"
 
+# router2 writes its congestion by wire type at every iteration when ROUTE_HEATMAP=1
+heatmap=""
+[ "${ROUTE_HEATMAP:-0}" = 1 ] && heatmap="--router2-heatmap $out/heat"
+
 ROUTED_DELAYS="$out/delays.json" timeout 10800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$json" --lpf constraints/trace_top.lpf \
-    --placer static --router router2 --threads 2 --seed "$seed" \
+    --placer static --router router2 --threads 2 --seed "$seed" $heatmap \
     --write "$out/routed.json" --report "$out/report.json" \
     --post-route flow/routed_delays.py \
     --textcfg "$out/trace_top.config" \
