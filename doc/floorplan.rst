@@ -42,25 +42,26 @@ Resources
 ---------
 
 Cells of each top-level unit in the placement of seed 2 (commit
-``a30ccee``, ``runs/2026-12-22-pnr-boundary-four-seeds.md``). The last column is
-where the placer put the middle 80 % of the unit's cells, as columns and rows.
+``827b89a``, ``runs/2026-12-22-pnr-path-registers-four-seeds.md``). The last
+column is where the placer put the middle 80 % of the unit's cells, as
+columns and rows.
 
 ==================  ======  ======  ======  ===================
 Unit                LUT4    FF      DP16KD  Placed (x, y)
 ==================  ======  ======  ======  ===================
-replay engine       17,796  10,266  83      7 to 89, 11 to 66
-decoder A           4,943   10,533  5       9 to 84, 50 to 90
-decoder B           4,946   10,533  5       13 to 85, 5 to 72
-compressor A        5,505   4,370   9       19 to 73, 73 to 92
-compressor B        5,545   4,370   9       82 to 115, 63 to 92
-decompressor A      4,928   2,494   8       104 to 123, 30 to 84
-decompressor B      4,888   2,494   8       91 to 121, 5 to 32
-register file       2,582   837     0       54 to 95, 42 to 57
-ring manager        2,487   2,942   12      79 to 123, 38 to 71
-emulator link       2,391   1,843   4       39 to 89, 2 to 40
-receiver B          1,692   2,240   2       5 to 84, 35 to 67
-receiver A          1,459   1,952   2       12 to 83, 40 to 66
-mismatch log        720     895     6       43 to 64, 43 to 56
+replay engine       17,844  10,273  84      33 to 101, 13 to 80
+decoder A           4,808   11,529  5       6 to 78, 51 to 87
+decoder B           4,812   11,529  5       23 to 106, 8 to 80
+compressor A        5,587   4,474   9       5 to 65, 35 to 69
+compressor B        5,609   4,474   9       13 to 100, 78 to 92
+decompressor A      4,129   2,510   8       103 to 123, 7 to 54
+decompressor B      4,138   2,510   8       94 to 120, 56 to 90
+register file       3,131   1,384   0       8 to 98, 4 to 69
+ring manager        2,528   2,948   12      78 to 123, 64 to 80
+emulator link       2,377   1,843   4       45 to 101, 2 to 20
+receiver B          1,629   2,242   2       11 to 80, 5 to 50
+receiver A          1,452   1,954   2       3 to 59, 5 to 51
+mismatch log        732     896     6       50 to 76, 27 to 47
 ==================  ======  ======  ======  ===================
 
 The decoders hold more flip-flops than LUTs (the filter's shadow and active
@@ -88,9 +89,18 @@ placed without regions.
   netlist sram_clk fell from 114.9 to 92.6 MHz and core_clk from 62.8 to
   61.0 MHz with 4,830 failing endpoints against 2,772. The receivers'
   rectangles were therefore taken out of the flow again.
+* The two decoders in generous rectangles on the left half (decoder B
+  columns 2 to 70 and rows 2 to 45, decoder A rows 48 to 93), placement only,
+  on ``827b89a``: the placement needed 791,508 units of wire against 704,959
+  without them, core_clk fell from 79.2 to 70.2 MHz with 977 failing
+  endpoints against 274 (the engine's rose from 84 to 722), while sram_clk
+  rose from 84.5 to 109.5 MHz and link B's sclk from 121.9 to 142.2 MHz.
 
-The routing congestion of the image with replay is one area around the
-replay engine, columns 63 to 85 and rows 20 to 43, where the engine's wide
-stamp and header registers meet nets of the capture path that pass through
-(``runs/2026-12-22-pnr-boundary-four-seeds.md``). No floorplan has yet removed
-it.
+The router runs short of wire over the whole die rather than in one area.
+On seed 2 it used 79 % of the span-2 wires at its twelfth iteration on
+``703c449`` and 81 % on ``827b89a``, and a placement of the image needs
+600,000 to 700,000 units of half-perimeter wire, of which the replay engine
+takes about 30 % and the decoders, whose term-set flip-flops the placer
+spreads into the area of every other unit, 22 to 29 %
+(``runs/2026-12-22-pnr-path-registers-four-seeds.md``). No floorplan has
+reduced that demand.

@@ -16,11 +16,12 @@ The capture path is complete and met every clock on two seeds before replay
 was added. Replay is built at full size and wired in. It passes 22 of its 23
 directed scenarios against the replay modules, and at the top level every
 directed scenario but one, the generated producer-consumer case of seed 1 and
-a reset of each domain in mid-replay pass through the pins and SPI. Every unit
-meets its out-of-context target. The whole image with replay fits the device
-(75 % of the LUT4 sites), but it does not meet core_clk and no seed finishes
-routing, because the router stays congested around the replay engine. The
-status below gives each figure with its commit.
+a reset of each domain in mid-replay pass through the pins and SPI. The whole
+image with replay fits the device (75 % of the LUT4 sites), but it does not
+meet core_clk and no seed finishes routing, because the image needs more wire
+than the device's general routing has. This target has been missed by four
+different attempts and is not met; the status below gives each figure with
+its commit.
 
 | Document | Content |
 |---|---|
@@ -84,14 +85,16 @@ when the content of its inputs changes.
 
 ## Status
 
-The release figures (full-length case, netlist smoke, four-state run and
-coverage) come from a clean clone of commit `95b32e0`
-(`runs/2026-12-22-release-95b32e0.md`), which holds the RTL changes for
-timing of this round: boundary registers in the replay engine, the
-decompressor, the compressor and the SPI slave, registered filter writes and
-commit, a pipelined register file and the core reset on a primary clock net.
-Only the decompressor's registered clears (`ff4f05f`) came after it; `make
-test` passes on a clean clone of `ff4f05f`.
+The release figures (full-length case, netlist smoke and coverage) come from
+a clean clone of commit `95b32e0` (`runs/2026-12-22-release-95b32e0.md`).
+Commits `12a3d30` to `827b89a` then put registers at every path that failed
+on the placement estimates (ring writer ready, receiver scan map, mismatch
+log head, the filter in five stages, the decompressor output slots and the
+fork, the engine's clear copies, the register file's reads by source unit
+and the SPI slave's bus outputs). `make test` passes on a clean clone of
+`827b89a`, the four-state run and the top-level cases of `make coverage` were
+run again on its tree (below), and the full-length case and the netlist
+smoke were not run again.
 
 ### What is met
 
@@ -112,7 +115,7 @@ test` passes on a clean clone of `ff4f05f`.
 | Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285` |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on a clean clone of `ff4f05f` |
 | Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0` and `ff4f05f` |
-| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clone of `95b32e0` |
+| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clone of `95b32e0`, and again on the tree of `827b89a` |
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clone of `95b32e0` |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clone of `95b32e0` |
 | Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.0 % (6,166 of 6,563 lines over 50 cases), replay engine 89.9 %, read side 92.2 % | `make coverage`, clean clone of `95b32e0` |
@@ -121,56 +124,58 @@ test` passes on a clean clone of `ff4f05f`.
 ### Timing
 
 Each unit alone, out of context, seed 1, at a clock a third above its own
-(`python3 flow/ooc.py --all` on a clean clone of commit `a5ad59a`; the
-register file, the compressor and the SPI slave again on `95b32e0`, the
-decompressor and the ring checker on the working tree of their registered
-clears, after their later changes). The LUT4 column counts nextpnr's TRELLIS_COMB cells,
-which include carry halves and LUT RAM.
+(`python3 flow/ooc.py --all` on the tree of commit `827b89a`). The LUT4
+column counts nextpnr's TRELLIS_COMB cells, which include carry halves and
+LUT RAM.
 
 | Unit | Clock | Target MHz | Achieved MHz | LUT4 | FF | DP16KD |
 |---|---|---|---|---|---|---|
-| receiver logic | sclk | 200.0 | 214.2 | 1,708 | 2,240 | 2 |
-| receiver logic | core_clk | 133.3 | 180.0 | | | |
-| capture decoder | core_clk | 133.3 | 148.9 | 5,052 | 10,532 | 5 |
+| receiver logic | sclk | 200.0 | 218.1 | 1,708 | 2,242 | 2 |
+| receiver logic | core_clk | 133.3 | 165.8 | | | |
+| capture decoder | core_clk | 133.3 | 156.5 | 4,980 | 11,529 | 5 |
 | header compressor | core_clk | 133.3 | 151.3 | 5,815 | 4,474 | 9 |
-| ring manager | sram_clk | 200.0 | 203.9 | 2,589 | 2,943 | 12 |
-| ring manager | core_clk | 133.3 | 173.5 | | | |
-| decompressor | core_clk | 133.3 | 137.6 | 4,483 | 2,500 | 8 |
-| ring checker | core_clk | 133.3 | 166.5 | 604 | 390 | 0 |
-| register file | core_clk | 133.3 | 165.2 | 3,136 | 910 | 0 |
-| SPI slave | core_clk | 133.3 | 245.8 | 161 | 233 | 0 |
-| emulator link (without its pins) | core_clk | 133.3 | 186.6 | 2,307 | 1,445 | 4 |
-| emulator link (without its pins) | emu_clk | 66.7 | 93.0 | | | |
-| mismatch log and block 10 | core_clk | 133.3 | 177.2 | 1,050 | 943 | 6 |
-| replay read side | core_clk | 133.3 | 150.6 | 7,078 | 4,187 | 44 |
-| replay engine with its read side | core_clk | 133.3 | 134.5 | 19,047 | 10,267 | 83 |
+| ring manager | sram_clk | 200.0 | 217.3 | 2,604 | 2,948 | 12 |
+| ring manager | core_clk | 133.3 | 163.5 | | | |
+| decompressor | core_clk | 133.3 | 143.9 | 4,516 | 2,510 | 8 |
+| ring checker | core_clk | 133.3 | 159.5 | 601 | 391 | 0 |
+| register file | core_clk | 133.3 | 198.4 | 3,263 | 1,394 | 0 |
+| SPI slave | core_clk | 133.3 | 221.5 | 194 | 192 | 0 |
+| emulator link (without its pins) | core_clk | 133.3 | 173.4 | 2,301 | 1,445 | 4 |
+| emulator link (without its pins) | emu_clk | 66.7 | 93.8 | | | |
+| mismatch log and block 10 | core_clk | 133.3 | 176.1 | 1,078 | 944 | 6 |
+| replay read side | core_clk | 133.3 | 155.3 | 7,103 | 4,164 | 45 |
+| replay engine with its read side | core_clk | 133.3 | 129.0 | 19,044 | 10,276 | 84 |
 
-Every unit meets its target, the engine by 0.9 %. On `696142e` the engine
-with its read side reached 113.3 MHz and the decoder 136.6 MHz.
+Every unit but the engine meets its target. The engine misses by 3.2 %
+(known issue 17). It reached 134.5 MHz on seed 1 of `a5ad59a`, and 130.7 and
+124.6 MHz on seeds 2 and 3 of `703c449`, so its margin was
+thin before the last changes. On `696142e` the engine with its read side
+reached 113.3 MHz and the decoder 136.6 MHz.
 
 On commit `d01f977` the engine with its read side took 36,463 LUT4 and
 reached 79.3 MHz, the read side alone 10,463 LUT4 and 135.5 MHz, the ring
 manager 179.0 MHz on sram_clk and the decompressor 132.8 MHz.
 
 The whole image with replay fits but does not meet its clocks, and no seed
-finishes routing. On the RTL of `95b32e0` nextpnr packs it into 63,527
-TRELLIS_COMB cells (75 % of 83,640), 57,412 flip-flops and 153 of the 208
-DP16KD. After placement it estimates, on seeds 2, 1, 3 and 4:
+finishes routing. On the RTL of `827b89a` nextpnr packs it into 63,442
+TRELLIS_COMB cells (75 % of 83,640), 59,909 flip-flops and 154 of the 208
+DP16KD. After placement it estimates, on seeds 2, 1, 3 and 4
+(`runs/2026-12-22-pnr-path-registers-four-seeds.md`):
 
 | Clock | Target MHz | Estimate MHz |
 |---|---|---|
-| core_clk | 100 | 69.3, 59.9, 58.5, 50.7 |
-| sram_clk | 150 | 119.4, 95.8, 116.3, 79.3 |
-| link A sclk | 150 | 128.7, 113.3, 110.2, 121.9 |
-| link B sclk | 150 | 134.6, 128.2, 128.7, 128.2 |
-| emu_clk | 50 | 80.5, 66.7, 81.6, 72.5 |
+| core_clk | 100 | 79.2, 61.0, 75.8, 70.8 |
+| sram_clk | 150 | 84.5, 108.3, 111.2, 100.3 |
+| link A sclk | 150 | 145.5, 72.6, 117.1, 80.6 |
+| link B sclk | 150 | 121.9, 90.4, 102.5, 103.2 |
+| emu_clk | 50 | 71.5, 71.3, 69.0, 67.0 |
 
-router2 falls to 26,000 to 30,000 overused wires within nine iterations and
-then rises again, so the runs were stopped
-(`runs/2026-12-22-pnr-final-four-seeds.md`). The congestion sits around the
-replay engine (`runs/2026-12-22-pnr-boundary-four-seeds.md`). On the same
-placement estimates 1,416 core_clk endpoints fail at 100 MHz, against 15,217
-on `696142e` (`make place-estimate`).
+On seed 2 the failing core_clk endpoints fell from 1,481 on the RTL of
+`ff4f05f` to 274, but router2 reaches only 37,000 to 47,000 overused wires at
+its best (26,000 to 30,000 on `95b32e0`) and then rises again, so the runs
+were stopped. The router uses 79 to 81 % of the device's span-2 wires by its
+twelfth iteration, so the shortage is the image's total wire demand, not one
+area. The best core_clk estimate so far is 79.2 MHz (seed 2 of `827b89a`).
 
 The last full image that met every clock is the capture image without
 replay: commit `a9f9c8c`, seeds 2 and 4 met every clock and hold and packed
@@ -184,34 +189,39 @@ rest on figures that are not measured.
 
 **Replay and the whole image**
 
-1. The image with replay does not meet its clocks, and no seed with replay
-   has finished routing, so no routed crossing check, no bitstream and no
-   sign-off with replay exist. Attempts so far: the first engine (36,463
-   LUT4 with its read side, 79.3 MHz out of context, the image at 95 % and
-   unroutable); one registered write port per table, registered lookups and
-   the side tables in LUT RAM and block RAM (18,233 LUT4, 113.3 MHz, the
-   image at 74 %); router2 in place of the default router; the core reset on
-   a primary clock net; registers at every unit boundary that the placement
-   estimates showed (engine, decompressor, compressor, filter writes and
-   commit, register file, SPI slave), which brought every unit to its
-   out-of-context target and cut the failing core_clk endpoints on estimates
-   from 15,217 to 2,772; and region constraints, none of which helped
-   (`doc/floorplan.rst`). On the RTL of `95b32e0` nextpnr estimates core_clk
-   at 50.7 to 69.3 MHz after placement on seeds 2, 1, 3 and 4, and router2
-   stops improving at 26,000 to 30,000 overused wires
-   (`runs/2026-12-22-pnr-final-four-seeds.md`). What limits it is routing congestion
-   in one area around the replay engine, where the engine's wide stamp and
-   header registers meet capture nets passing through
-   (`runs/2026-12-22-pnr-boundary-four-seeds.md`), and on estimates paths
-   from the emulator link's receive FIFOs into the engine (14.7 ns), inside
-   the engine's loader and allocation (12 to 14 ns) and, before `ff4f05f`
-   registered them, from the decompressors' run bit into their synchronous
-   clears (12 to 13 ns). `ff4f05f` has not been placed.
+1. Not met: the image with replay does not meet its clocks, and no seed with
+   replay has finished routing, so no routed crossing check, no bitstream
+   and no sign-off with replay exist. Four different attempts have missed
+   it: the engine's tables restructured (one registered write port per
+   table, registered lookups, side tables in LUT RAM and block RAM: 36,463
+   to 18,233 LUT4 with the read side, the image from 95 % to 74 %);
+   registers at every unit boundary, the core reset on a primary clock net
+   and router2 (failing core_clk endpoints on estimates from 15,217 to
+   1,416); region constraints for the receivers, the decoders, the
+   compressors and the engine (`doc/floorplan.rst`); and registers at every
+   path that still failed on the estimates (`12a3d30` to `827b89a`, failing
+   endpoints on seed 2 from 1,481 to 274). The best figure is a core_clk
+   estimate of 79.2 MHz after placement (seed 2 of `827b89a`; 61.0 to
+   75.8 MHz on seeds 1, 3 and 4), with sram_clk and both link clocks below
+   150 MHz on every seed of that commit
+   (`runs/2026-12-22-pnr-path-registers-four-seeds.md`). What limits it is
+   the image's total wire demand: router2 uses 79 to 81 % of the device's
+   span-2 wires by its twelfth iteration and its overuse bottoms out at 26,000
+   to 30,000 wires on `95b32e0` and at 37,000 to 47,000 on `827b89a`, whose
+   registers added wire. A placement needs 600,000 to 700,000 units of
+   half-perimeter wire (`flow/wirelength.py`), of which the replay engine
+   takes about 30 %, because its 84 block RAMs span two of the four block RAM
+   rows, and the decoders 22 to 29 %, because the placer spreads their
+   16,384 weakly connected term-set flip-flops over most of the die. Cutting
+   either is a change of the architecture (fewer, deeper engine tables; the
+   filter's shadow set in RAM, with the decoder's input held during the
+   copy) that has not been made.
 2. Replay uses 92 block RAMs on commit `f823277` (engine 38, read side 44,
    emulator link 4, mismatch log 6), and the wider tag owner table of
    `696142e` adds one, against the owner's estimate of 62, because small
    tables each take a whole DP16KD and the read side's slot fields are 196
-   bits wide. The image has 153 of 208 on `95b32e0`.
+   bits wide. The image has 154 of 208 on `827b89a`, where the read side's
+   served RAM takes one more for its output register.
 3. `r8_dropped_reads` fails in the subsystem testbench and at the top level.
    Its late read is sent before its captured read can load: the read list
    holds eight of the twenty dropped 4 KB reads, which time out one after
@@ -301,12 +311,17 @@ rest on figures that are not measured.
     because every region trial cost the image more than it gained, so the
     placer decides where each unit goes and spreads the decoders and the
     receivers over most of the die.
-17. Out of context the ring manager reaches 203.7 to 203.9 MHz on sram_clk
-    (seeds 1 to 3, commit `3a7b303`), the decompressor 137.6, 143.7 and
-    137.9 MHz on seeds 1 to 3 with its registered clears, and the replay
-    engine 134.5 MHz (commit `a5ad59a`), so their margins are thin. The ring manager now takes 12 DP16KD, because its writer FIFOs
-    place their block RAMs themselves to get the output register, which
-    yosys's memory mapping never sets.
+17. Not met: out of context the replay engine with its read side reaches
+    129.0 MHz on seed 1 of `827b89a` against 133.3 MHz. Its worst path is a
+    block RAM output without its output register (`reads.age_ram`) whose
+    reader was placed 61 rows away, and only two endpoints have less than
+    0.45 ns of slack; earlier runs of nearly the same engine were limited by
+    other single paths (the 48-bit tail stamp compare, an address adder, the
+    completion walk). Other margins are thin too: the ring manager reaches
+    203.7 to 217.3 MHz on sram_clk on various seeds and commits, and the
+    decompressor 143.9 MHz on seed 1 of `827b89a`. The ring manager takes 12
+    DP16KD, because its writer FIFOs place their block RAMs themselves to
+    get the output register, which yosys's memory mapping never sets.
 18. The crossing row C42 (written-burst counts) relies on the SRAM domain
     reset lasting at least three `sram_clk` cycles, which `reset_sync`
     guarantees; the ring manager's unit testbench drives one-cycle resets,
@@ -339,8 +354,9 @@ rest on figures that are not measured.
     cycles in the ring manager's unit test).
 25. The filter's shadow term set stays in flip-flops (4,096 per decoder),
     because a block-RAM copy would break the commit rule. With the active
-    set the decoders hold 10,533 flip-flops against 4,946 LUT4 each, so
-    their flip-flops fill tiles of other units.
+    set, the header copies and the write copies of `81b4e6d` the decoders
+    hold 11,529 flip-flops against 4,980 LUT4 each (out of context), so their
+    flip-flops fill tiles of other units (known issue 1).
 26. The decoder's register port relies on the top level, which clears the
     bus strobes as soon as the core reset asserts.
 27. A capture stop that comes while the ring is stalled for good never
@@ -367,7 +383,8 @@ rest on figures that are not measured.
     also running four place-and-route jobs) and on a clean clone of
     `ff4f05f` 21.0 minutes (1,260 s, 9 steps passed), bounded each time by
     the planted faults, of which the four replay rows take about five minutes
-    each.
+    each. On a quieter machine clean clones of `703c449` and `827b89a` took
+    741 s and 797 s (9 steps passed each).
 32. The engine's side-table check in the replay subsystem testbench compares
     each LUT RAM table with what its write port wrote, which is a check of
     the implementation and not of the replay chapter. It was added because
