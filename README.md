@@ -212,10 +212,12 @@ rest on figures that are not measured.
    half-perimeter wire (`flow/wirelength.py`), of which the replay engine
    takes about 30 %, because its 84 block RAMs span two of the four block RAM
    rows, and the decoders 22 to 29 %, because the placer spreads their
-   16,384 weakly connected term-set flip-flops over most of the die. Cutting
-   either is a change of the architecture (fewer, deeper engine tables; the
-   filter's shadow set in RAM, with the decoder's input held during the
-   copy) that has not been made.
+   16,384 weakly connected term-set flip-flops over most of the die. A
+   diagnostic netlist with four terms per filter instead of sixteen needed
+   33 % less wire, and router2 came down to 1,243 overused wires but still
+   did not converge. Cutting either is a change of the architecture (fewer,
+   deeper engine tables; the filter's shadow set in RAM, with the decoder's
+   input held during the copy) that has not been made.
 2. Replay uses 92 block RAMs on commit `f823277` (engine 38, read side 44,
    emulator link 4, mismatch log 6), and the wider tag owner table of
    `696142e` adds one, against the owner's estimate of 62, because small

@@ -91,6 +91,26 @@ spread over columns 21 to 112 against 32 to 101), while sram_clk rose to
 109.47 MHz and link B's sclk to 142.21 MHz. It was not taken further
 (`doc/floorplan.rst`).
 
+## Diagnostic: four filter terms
+
+To measure how much of the demand the term sets carry, the RTL of `827b89a`
+was synthesized once with `chparam -set FILTER_TERMS 4 capture_decoder`
+(four terms per filter instead of the sixteen that the specification
+requires; a diagnostic netlist only) and placed and routed on seed 2 with
+`--timing-allow-fail` and the heatmap. It packed into 59,319 TRELLIS_COMB and
+45,761 flip-flops, the placement needed 473,443 units of wire (33 % less),
+and the core_clk estimate was 79.26 MHz. router2 came down to 1,243 overused
+wires at iteration 23, with 61 % of the span-2 wires used, and then rose to
+2,715 by iteration 39, when it was stopped.
+
+```
+Info:     iter=23 wires=1271915 overused=1243 overuse=1250 archfail=NA
+Info:     iter=39 wires=1288532 overused=2715 overuse=2732 archfail=NA
+```
+
+So the term sets account for most of the shortage, but even without twelve
+of each decoder's sixteen terms the router does not converge.
+
 ## Cause and next step
 
 The image with replay asks for more wire than the device has in its
