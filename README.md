@@ -110,15 +110,15 @@ smoke were not run again.
 | Lock after a clock returns | at most 2.99 us against 10 us (every delay at 127 steps) | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
 | Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md` |
-| Replay scenarios against the replay modules | 22 of 23 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7` |
-| Top-level testbench | 50 cases of `make coverage` run, 48 pass: R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below; `first_cycle_rx` failed on release phases that the SPI slave's new output register had moved and passes with the phases of `bac4136` on the RTL of `ff4f05f` | `make coverage`, clean clone of `95b32e0`, `runs/2026-12-22-release-95b32e0.md`; `tb/README.md` |
+| Replay scenarios against the replay modules | 22 of 23 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on a clean clone of `827b89a` (22 of 23 and 1 of 1) |
+| Top-level testbench | 52 cases of `make coverage` run, 51 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=5` on the tree of `827b89a` (31.7 minutes); 48 of 50 on a clean clone of `95b32e0` (`runs/2026-12-22-release-95b32e0.md`); `tb/README.md` |
 | Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285` |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on a clean clone of `ff4f05f` |
 | Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0` and `ff4f05f` |
 | No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clone of `95b32e0`, and again on the tree of `827b89a` |
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clone of `95b32e0` |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clone of `95b32e0` |
-| Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.0 % (6,166 of 6,563 lines over 50 cases), replay engine 89.9 %, read side 92.2 % | `make coverage`, clean clone of `95b32e0` |
+| Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.1 % (6,281 of 6,677 lines over 52 cases), replay engine 89.9 %, read side 93.4 % | `make coverage` on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
 | Every clock crossing listed and within its routed bound | 1,061 crossings, every one on a row, on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver; the image with replay has no routed netlist yet | `runs/2026-12-21-crossing-check.md` |
 
 ### Timing

@@ -471,7 +471,11 @@ coverage JOBS=6`) passed 48. `replay_r8_dropped_reads` fails as before, and
 release by one core_clk cycle off the START word it had been placed on; with
 the first wait of `bac4136` it passes again on the RTL of `ff4f05f` (4 and 3
 of 15 releases on a START). `emu_reset` and `replay_case5_link_reset` pass in
-that run. The figures in the table are those of `696142e`.
+that run. A third run, of 52 cases on the tree of commit `827b89a` after its
+timing changes to the SPI slave, register file, decoders, decompressors,
+ring manager and replay engine (`make coverage JOBS=5`, 31.7 minutes),
+passed 51, with `replay_r8_dropped_reads` failing as before. The figures in
+the table are those of `696142e`.
 
 | Case | Outcome | Simulated | Wall | Checks |
 |---|---|---|---|---|
