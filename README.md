@@ -85,16 +85,16 @@ when the content of its inputs changes.
 
 ## Status
 
-The release figures (full-length case, netlist smoke and coverage) come from
-a clean clone of commit `95b32e0` (`runs/2026-12-22-release-95b32e0.md`).
+The release figures (full-length case, netlist smoke and coverage) first came
+from a clean clone of commit `95b32e0` (`runs/2026-12-22-release-95b32e0.md`).
 Commits `12a3d30` to `827b89a` then put registers at every path that failed
 on the placement estimates (ring writer ready, receiver scan map, mismatch
 log head, the filter in five stages, the decompressor output slots and the
 fork, the engine's clear copies, the register file's reads by source unit
 and the SPI slave's bus outputs). `make test` passes on a clean clone of
 `827b89a`, the four-state run and the top-level cases of `make coverage` were
-run again on its tree (below), and the full-length case and the netlist
-smoke were not run again.
+run again on its tree, and the full-length case on a clean clone of its RTL
+(below).
 
 ### What is met
 
@@ -116,7 +116,7 @@ smoke were not run again.
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on a clean clone of `ff4f05f` |
 | Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0` and `ff4f05f` |
 | No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clone of `95b32e0`, and again on the tree of `827b89a` |
-| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clone of `95b32e0` |
+| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0` and of `58cd458` (RTL of `827b89a`, 781 s of simulation) |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clone of `95b32e0` |
 | Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.1 % (6,281 of 6,677 lines over 52 cases), replay engine 89.9 %, read side 93.4 % | `make coverage` on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
 | Every clock crossing listed and within its routed bound | 1,061 crossings, every one on a row, on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver; the image with replay has no routed netlist yet | `runs/2026-12-21-crossing-check.md` |
