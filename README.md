@@ -93,8 +93,8 @@ log head, the filter in five stages, the decompressor output slots and the
 fork, the engine's clear copies, the register file's reads by source unit
 and the SPI slave's bus outputs). `make test` passes on a clean clone of
 `827b89a`, the four-state run and the top-level cases of `make coverage` were
-run again on its tree, and the full-length case on a clean clone of its RTL
-(below).
+run again on its tree, and the full-length case and the netlist smoke on a
+clean clone of its RTL (below).
 
 ### What is met
 
@@ -117,7 +117,7 @@ run again on its tree, and the full-length case on a clean clone of its RTL
 | Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0` and `ff4f05f` |
 | No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clone of `95b32e0`, and again on the tree of `827b89a` |
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0` and of `58cd458` (RTL of `827b89a`, 781 s of simulation) |
-| Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clone of `95b32e0` |
+| Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clones of `95b32e0` and of `58cd458` (RTL of `827b89a`) |
 | Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.1 % (6,281 of 6,677 lines over 52 cases), replay engine 89.9 %, read side 93.4 % | `make coverage` on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
 | Every clock crossing listed and within its routed bound | 1,061 crossings, every one on a row, on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver; the image with replay has no routed netlist yet | `runs/2026-12-21-crossing-check.md` |
 
@@ -375,8 +375,9 @@ rest on figures that are not measured.
     core cycle in reset is carried out, as the crossings chapter states.
 30. The smoke case on the synthesized netlist takes about an hour with replay
     in the image (Verilator build 1,173 s and simulation 1,991 s on a loaded
-    machine, commit `696142e`; simulation 2,253 s on `95b32e0`). Four simulation threads ran it about half as
-    fast as one.
+    machine, commit `696142e`; simulation 2,253 s on `95b32e0`, and 1,637 s
+    with 42 minutes for the whole target on the RTL of `827b89a`). Four
+    simulation threads ran it about half as fast as one.
 31. `make test` took 20.5 and 25.3 minutes (1,227 and 1,516 s) on clean
     clones of `d4dfb62` with two jobs on a shared machine, against 57.5
     minutes in sequence. On a clean clone of `4881e8f` with an empty HOME and
