@@ -319,7 +319,12 @@ rest on figures that are not measured.
     reader was placed 61 rows away, and only two endpoints have less than
     0.45 ns of slack; earlier runs of nearly the same engine were limited by
     other single paths (the 48-bit tail stamp compare, an address adder, the
-    completion walk). Other margins are thin too: the ring manager reaches
+    completion walk). A trial that fixed the next four limiting paths at
+    their cause (two read-side tables through the block RAMs' output
+    registers, the loader's payload size test without a carry chain, a
+    registered payload address step) reached 130.8, 129.3, 129.6 and
+    128.7 MHz, each time limited by another path of about 7.7 ns that is
+    three quarters routing, and took one more DP16KD, so it was not taken. Other margins are thin too: the ring manager reaches
     203.7 to 217.3 MHz on sram_clk on various seeds and commits, and the
     decompressor 143.9 MHz on seed 1 of `827b89a`. The ring manager takes 12
     DP16KD, because its writer FIFOs place their block RAMs themselves to
