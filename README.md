@@ -398,3 +398,9 @@ rest on figures that are not measured.
     the implementation and not of the replay chapter. It was added because
     no scenario otherwise showed a write enable fault on a table that only a
     lost captured completion uses.
+33. Since `12a3d30` a ring writer's ready is a flop set a cycle ahead, so a
+    word offered in the cycle in which the SRAM side's flush request reaches
+    the write FIFO, before the core side sees the SRAM reset, is counted as
+    taken and dropped with the FIFO's contents (`doc/spec_ring.rst`). It
+    falls under the lost-burst and void handling of every word taken since
+    the last burst written, but no test times a word into that cycle.
