@@ -302,8 +302,9 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
 Faults in the built image
 -------------------------
 
-These faults were found later by reading the built image. Each fix comes
-with a test that fails on the image before the fix.
+These faults were found later by reading the built image or its place and
+route runs. Each fix comes with a test that fails on the image before the
+fix, and a fault without a fix says why.
 
 .. list-table::
    :header-rows: 1
@@ -479,3 +480,17 @@ with a test that fails on the image before the fix.
        it, and the tag owner table keeps the owner's stamp.
      - mismatch log unit test; scenarios ``timer_waits_for_tag`` and
        ``pipeline_back_to_back`` in the replay subsystem testbench
+   * - W1
+     - The whole image with replay on seeds 2, 1, 3 and 4. A placement needs
+       600,000 to 700,000 units of half-perimeter wire, and router2 uses 79 to
+       81 % of the device's span-2 wires and stops improving at 26,000 to
+       47,000 overused wires, so no seed routes. The replay engine's 84 block
+       RAMs span two of the four block RAM rows, and the decoders' 16,384
+       term-set flip-flops are spread over most of the die.
+     - serious
+     - None yet. Registers at the failing paths cut the failing endpoints
+       but add wire. The fix is a change of the architecture: fewer, deeper
+       engine tables, and the filter's shadow set in RAM with the decoder's
+       input held during the copy.
+     - ``runs/2026-12-22-pnr-path-registers-four-seeds.md`` (four seeds, and
+       a diagnostic netlist with four filter terms that needs 33 % less wire)
