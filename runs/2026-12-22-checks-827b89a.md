@@ -19,6 +19,7 @@ documents only.
 | `python3 tb/unit/replay/run.py all --stall-hold` | clean clone of `827b89a` | 22 passed, 1 failed (`dropped_reads`) | 72 s |
 | `python3 tb/unit/replay/run.py --random 1 --stall-hold` | clean clone of `827b89a` | passes | 25 s |
 | `python3 tb/run_top.py replay_random1` | clean clone of `827b89a` | passes, 166 of 166 log entries, ordering checker passes | 11.0 min |
+| `python3 tb/run_top.py replay_rate` | clean clone of `58cd458` | passes, 50 checks, every segment at exactly its derived cycles per write (640.0 to 781.7 Mb/s of payload), no idle link cycle, both capture rings match | 7.4 min |
 | `python3 flow/ooc.py --all` | tree of `827b89a` | every unit meets but the engine, 129.0 MHz against 133.3 | 5.0 min |
 
 ```
@@ -34,6 +35,4 @@ README, which failed in the same way before these changes. The engine's
 out-of-context miss is known issue 17; its limiting path is a block RAM
 output whose reader the placer put 61 rows away.
 
-Not run on this RTL: `replay_rate` (the full-length replay rate case; the
-short one, `replay_rate_short`, passes in the coverage run) and the Murphi
-models, whose protocol did not change.
+Not run on this RTL: the Murphi models, whose protocol did not change.
