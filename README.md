@@ -147,10 +147,10 @@ LUT RAM.
 | replay engine with its read side | core_clk | 133.3 | 129.0 | 19,044 | 10,276 | 84 |
 
 Every unit but the engine meets its target. The engine misses by 3.2 %
-(known issue 17). It reached 134.5 MHz on seed 1 of `a5ad59a`, and 130.7 and
-124.6 MHz on seeds 2 and 3 of `703c449`, so its margin was
-thin before the last changes. On `696142e` the engine with its read side
-reached 113.3 MHz and the decoder 136.6 MHz.
+(known issue 17). It reached 134.5 MHz on seed 1 of `a5ad59a`, and 130.7
+and 124.6 MHz on seeds 2 and 3 of `703c449`, so its margin was thin before
+the last changes. On `696142e` the engine with its read side reached
+113.3 MHz and the decoder 136.6 MHz.
 
 On commit `d01f977` the engine with its read side took 36,463 LUT4 and
 reached 79.3 MHz, the read side alone 10,463 LUT4 and 135.5 MHz, the ring
@@ -391,8 +391,8 @@ rest on figures that are not measured.
     also running four place-and-route jobs) and on a clean clone of
     `ff4f05f` 21.0 minutes (1,260 s, 9 steps passed), bounded each time by
     the planted faults, of which the four replay rows take about five minutes
-    each. On a quieter machine clean clones of `703c449` and `827b89a` took
-    741 s and 797 s (9 steps passed each).
+    each. On a quieter machine clean clones of `703c449`, `827b89a` and
+    `736c6c0` took 741 s, 797 s and 768 s (9 steps passed each).
 32. The engine's side-table check in the replay subsystem testbench compares
     each LUT RAM table with what its write port wrote, which is a check of
     the implementation and not of the replay chapter. It was added because
