@@ -17,8 +17,8 @@ Stage        Work
 input        the ``rx_*`` signals are registered
 assembly     the START DW gives sequence number and stamp, the next 3 or 4 DWs the header
 header       the complete header, its stamp, sequence number and declared payload are registered
-filter 1     the header is copied once for each group of four terms
-filter 2     every term compares its group's copy in 16-bit chunks, and enables and actions are sampled
+filter 1     the header is registered as the lookup key
+filter 2     every 3-bit chunk looks up its term bits in LUT RAM, four chunks of a term are ANDed, enables and actions are sampled
 filter 3     one match bit per term
 filter 4     the lowest enabled match of each group
 filter 5     the action of the lowest matching group, or the default action, is registered
@@ -197,43 +197,73 @@ runt and leaves no trace but the runt counter.
 Capture filter
 --------------
 
-The filter has ``FILTER_TERMS`` terms (16) and a default action. Each term has
-a shadow copy written over the register bus and an active copy that the
-comparison uses. The lowest enabled term that matches decides. For example, with term 3 set to
-header only for memory writes and term 5 set to drop for memory writes, a
-memory write is recorded as header only, and once term 3 is disabled and
-committed it is dropped.
+The filter has ``FILTER_TERMS`` terms (16, a multiple of four) and a default
+action. Each term has a shadow copy written over the register bus and an
+active copy that the comparison uses. The lowest enabled term that matches
+decides. For example, with term 3 set to header only for memory writes and
+term 5 set to drop for memory writes, a memory write is recorded as header
+only, and once term 3 is disabled and committed it is dropped.
+
+Compiled term sets
+~~~~~~~~~~~~~~~~~~
+
+The shadow values and masks live in one block RAM, which also serves their
+register reads. The active set is not kept as values and masks. Instead each
+header DW is padded to 33 bits with a zero and cut into eleven 3-bit chunks,
+and for every chunk, group of four terms and chunk value a LUT RAM bit says
+whether the term accepts that value (``(value XOR chunk) AND mask`` is zero in
+those bits). A header looks up all 44 of its chunks at once, one 16x4 LUT RAM
+per chunk and group, addressed by the chunk and a bank bit, and a term matches
+when it is enabled and all 44 of its bits are set. For 16 terms that is 176
+LUT RAMs in place of the 8,192 flip-flops that a shadow and an active set of
+values and masks would take, and four more terms add one group of 44.
+
+The LUT RAMs hold two banks. The active bank serves the lookups, and the other
+one is compiled from the shadow set in the background, in 16 passes, one per
+group and header DW. A pass reads the value and mask DWs of the group's four
+terms from the block RAM in eight cycles and then writes the eight chunk values
+into the 11 LUT RAMs of that group and DW, so it takes 18 cycles and the copy
+288. The copy starts again in the cycle after any value or mask write and in
+the cycle after every commit, because a commit leaves the old set in the bank
+to be compiled. The set is ready for a commit from the 289th cycle after the
+last such write, commit or reset cycle. Enables, actions and the default
+action stay in flip-flops, with a shadow and an active copy each.
 
 Commit
 ~~~~~~
 
 A write of 1 to bit 0 of the commit register sets the commit request. The
 commit takes every shadow register as it stands in the commit cycle, which is
-a cycle with the request set and the input stage showing either an empty cycle
-outside a record or the START DW of the next record. The generation number then
-increments and a filter event with the new generation follows the previous
-record in the stream. Its stamp is ``time_now`` when the writer stores it.
+a cycle with the request set, the compiled set ready, and the input stage
+showing either an empty cycle outside a record or the START DW of the next
+record. The generation number then increments and a filter event with the new
+generation follows the previous record in the stream. Its stamp is
+``time_now`` when the writer stores it.
 
-Value and mask writes reach the shadow set through two registers, a term and
-word decode and then a word select per term with a copy of the data per
-group, so that every shadow flip-flop takes its enable and data straight from a
-register placed near it. The commit is delayed by the same two registers,
-the second one kept once per term, so the copy runs two cycles after the
-commit cycle and takes exactly the writes made before it. Enables, actions
-and the default action are carried along with the commit as they stood in the
-commit cycle. The compare stage (filter 2) sees the new set from the third
-cycle after the commit cycle. The last header of the record before is
+A commit therefore waits at most 289 cycles (2.9 us) after the last value or
+mask write, besides the wait for a record boundary. A register write over SPI
+takes longer than that, so a host that writes a term and then the commit
+register never sees this wait, and the wait for the record boundary is the
+same as before.
+
+The bank bit flips in the cycle after the commit cycle and reaches the
+lookups, together with the enables, actions and default action of the commit
+cycle, in the second cycle after it. The last header of the record before is
 compared by the cycle after the commit cycle, and the next header five cycles
 after it at the earliest (three header DWs after the START, the header
-register and the group copy), so no header is compared against a half-new
-set.
+register and the key register), so no header is compared against a mix of
+the two sets. The first LUT RAM write of the new copy comes ten cycles after
+the commit cycle, when no lookup uses the old bank any more.
 
-A register write in the same cycle as the commit lands in the shadow set only,
-so it takes effect at the following commit. A write to the commit register in
-that cycle leaves a new request, so a second commit follows at the next record
-boundary. The testbench covers both cases with a term write and a commit write
-timed to the commit cycle, and checks the active set three cycles after every
-commit against the writes made on the bus before the commit cycle.
+A value or mask write in the commit cycle lands in the shadow set only, so it
+takes effect at the following commit, which then waits for the copy it
+started. A write to the commit register in that cycle leaves a new request, so
+a second commit follows at the next record boundary after the copy. The
+testbench covers both cases with a term write and a commit write timed to the
+commit cycle. It checks the filter's decision on every record against its
+own model of the terms, and three cycles after every commit it checks the
+active bank's LUT RAM bits against the values and masks written on the bus
+before the commit cycle.
 
 Register block
 --------------
@@ -265,7 +295,7 @@ Offset           Access  Content
 
 Counters are 32 bits, count from reset and wrap. Reads of term registers
 return the shadow values. Value and mask registers are not reset, because
-their readback copy is kept in a block RAM, while enables, actions, the default
+they are kept in a block RAM, while enables, actions, the default
 action, the commit request and the generation are cleared by ``core_rst``.
 After a reset every term is therefore disabled in both sets and every record is
 recorded.
@@ -334,14 +364,13 @@ to 114 MHz (seed 1). The level of the status FIFO is now a flag, the payload
 FIFO forms both next levels ahead and keeps an empty flag, and the entry
 count for the register block is taken from the pointers.
 
-The shadow and active term sets take 8,192 of the flip-flops. The shadow set
-stays in flip-flops. A copy out of block RAM takes 16 cycles at one term a
-cycle (eight DP16KD for a 256-bit read port) or 128 cycles through the 32-bit
-readback RAM, but the next record's header reaches the compare stage five
-cycles after the START at which the commit happens. Copying before the boundary
-would filter earlier records against a half-new set. Copying after it would
-need the headers and the delay line held back by the copy time, which costs
-more block RAM and queue space than the 4,096 flip-flops it saves.
+Before the compiled sets, the shadow and active sets took 8,192 flip-flops per
+decoder, the header was copied once for each group of four terms so that the
+compare could be placed with its terms, and each decoder held 11,529
+flip-flops against 4,980 LUT4 (``flow/ooc.py``, seed 1 of ``827b89a``). The
+placer spread those flip-flops over most of the die, and in the full image the
+two decoders needed 22 to 29 % of the placement's wire. Those figures are kept
+here because the compiled sets were chosen to remove that wire.
 
 Known limitations
 -----------------

@@ -85,6 +85,7 @@ module capture_decoder #(
     wire [FILTER_TERMS-1:0]   shadow_enable;
     wire [2*FILTER_TERMS-1:0] shadow_action;
     wire [1:0]                shadow_default;
+    wire [31:0]               term_read_data;
 
     reg        commit_pending;
     reg  [7:0] generation;
@@ -99,18 +100,6 @@ module capture_decoder #(
             if (commit_now)
                 generation <= generation + 8'd1;
         end
-    end
-
-    // readback copy of term values and masks
-    reg [31:0] term_copy [0:(1 << (TERM_BITS + 3)) - 1];
-    reg [31:0] term_copy_data;
-    wire [TERM_BITS+2:0] term_copy_address = {term_slot[TERM_BITS-1:0], reg_addr[2:0]};
-
-    always @(posedge core_clk) begin
-        if (term_write && !reg_addr[3])
-            term_copy[term_copy_address] <= reg_wdata;
-        if (block_read)
-            term_copy_data <= term_copy[term_copy_address];
     end
 
     // counters
@@ -165,7 +154,7 @@ module capture_decoder #(
         end
     end
 
-    assign reg_rdata = !read_pending ? 32'd0 : read_copy ? term_copy_data : read_local;
+    assign reg_rdata = !read_pending ? 32'd0 : read_copy ? term_read_data : read_local;
 
     // ------------------------------------------------------------------
     // input register
@@ -285,9 +274,11 @@ module capture_decoder #(
     // ------------------------------------------------------------------
     // filter and commit
 
+    wire filter_ready;
+
     // Commit at a record boundary: on an empty cycle outside a record, or on
     // the START beat of the next record, before its header reaches the filter.
-    assign commit_now = commit_pending && !core_rst && !live_record &&
+    assign commit_now = commit_pending && filter_ready && !core_rst && !live_record &&
                         (!in_valid || in_prefix);
 
     wire [1:0] action;
@@ -299,10 +290,13 @@ module capture_decoder #(
         .clk(core_clk),
         .rst(core_rst),
         .term_write(term_write),
+        .term_read(block_read && term_area),
         .term_index(term_number),
         .term_register(reg_addr[3:0]),
         .write_data(reg_wdata),
+        .read_data(term_read_data),
         .default_write(default_write),
+        .ready(filter_ready),
         .commit(commit_now),
         .shadow_enable(shadow_enable),
         .shadow_action(shadow_action),

@@ -1,13 +1,13 @@
-// Capture filter: shadow and active term sets and the masked header compare.
+// Capture filter: shadow term set in block RAM, two compiled term sets in LUT
+// RAM, and the masked header compare.
 //
-// The host writes terms into the shadow set. A commit copies the whole shadow
-// set into the active set, and a shadow write in the commit cycle lands in the
-// shadow set only. A header is compared against the active set in five
-// registered stages (a copy of the header per group of terms, 16-bit chunk
-// mismatches, term matches, the lowest match of each group, the lowest
-// matching group), so the action for a header follows it by exactly five
-// cycles. The term sets are spread over a wide area, so every register that
-// feeds many terms is copied per group or per term and placed with them.
+// A term's masked compare is split into 3-bit chunks of the header. Each chunk
+// looks up, in a 16x4 LUT RAM per group of four terms, whether each term
+// accepts that chunk value, and a term matches when all 44 of its chunks do.
+// The LUT RAMs hold two banks. The one not in use is compiled from the shadow
+// set in the background after every value or mask write and after every
+// commit, and a commit, allowed only once that copy is complete, swaps the
+// banks. The action for a header follows it by exactly five cycles.
 module capture_filter #(
     parameter TERMS = 16,
     parameter TERM_BITS = 4
@@ -16,10 +16,13 @@ module capture_filter #(
     input                      rst,
 
     input                      term_write,
+    input                      term_read,
     input      [TERM_BITS-1:0] term_index,
     input      [3:0]           term_register,
     input      [31:0]          write_data,
+    output reg [31:0]          read_data,
     input                      default_write,
+    output reg                 ready,
     input                      commit,
     output     [TERMS-1:0]     shadow_enable,
     output     [2*TERMS-1:0]   shadow_action,
@@ -29,16 +32,36 @@ module capture_filter #(
     output reg [1:0]           action
 );
 
-    localparam CHUNKS = 8;
     localparam GROUP_TERMS = 4;
     localparam GROUPS = (TERMS + GROUP_TERMS - 1) / GROUP_TERMS;
+    localparam CHUNKS = 11;
+    localparam TERM_CHUNKS = 4 * CHUNKS;
+    localparam ANDS = TERM_CHUNKS / 4;
+    localparam PASSES = 4 * GROUPS;
+    localparam PASS_BITS = $clog2(PASSES);
+    localparam LAST_STEP = 17;
 
-    // Value and mask carry no reset. They are inert while their term is
-    // disabled, and the readback copy of them in block RAM cannot be reset.
-    reg [127:0] shadow_value  [0:TERMS-1];
-    reg [127:0] shadow_mask   [0:TERMS-1];
-    reg [127:0] active_value  [0:TERMS-1];
-    reg [127:0] active_mask   [0:TERMS-1];
+    // shadow values and masks
+    // The block RAM has no reset. Value and mask are inert while their term
+    // is disabled.
+    reg [31:0] shadow [0:(1 << (TERM_BITS + 3)) - 1];
+    wire [TERM_BITS+2:0] bus_address = {term_index, term_register[2:0]};
+    wire value_write = term_write && !term_register[3];
+
+    reg [TERM_BITS+2:0] copy_address;
+    reg [31:0]          copy_data;
+
+    always @(posedge clk) begin
+        if (value_write)
+            shadow[bus_address] <= write_data;
+        if (term_read)
+            read_data <= shadow[bus_address];
+    end
+
+    always @(posedge clk)
+        copy_data <= shadow[copy_address];
+
+    // enables, actions and the default
     reg [TERMS-1:0]   shadow_enable_r;
     reg [2*TERMS-1:0] shadow_action_r;
     reg [TERMS-1:0]   active_enable;
@@ -48,192 +71,233 @@ module capture_filter #(
     assign shadow_enable = shadow_enable_r;
     assign shadow_action = shadow_action_r;
 
-    // shadow writes
-    // Value and mask writes pass two registers. The first decodes the term
-    // and word from the bus. The second is a word select per term and a copy
-    // of the data per group, so the enables and data of every shadow flip-flop
-    // come straight from a register placed by its term. The commit copy is
-    // delayed by the same two cycles below, so a commit takes exactly the
-    // writes made before its commit cycle.
-    reg [TERMS-1:0]    write_term;
-    reg [7:0]          write_word;
-    reg [31:0]         write_value;
-    reg [8*TERMS-1:0]  write_select;
-    reg [32*GROUPS-1:0] group_value;
-
-    always @(posedge clk) begin
-        write_word  <= 8'd1 << term_register[2:0];
-        write_value <= write_data;
-    end
-
     // commit
-    // The copy runs two cycles after the commit cycle, into an active set
-    // that the compare stage sees from the third cycle on. The last header of
-    // the record before has been compared by then, and the next header is
-    // compared five cycles after the commit cycle at the earliest. Each term
-    // has its own copy of the registered commit, so no single net enables the
-    // whole set. Enables, actions and the default are written at once, so
-    // their values in the commit cycle are carried along with the commit.
+    // Enables, actions and the default are sampled in the commit cycle and
+    // switch with the bank in the second cycle after it, which is the first
+    // cycle in which the compare stage can see the next record's header.
     reg               commit_stage;
-    reg [TERMS-1:0]   commit_copy;
     reg [TERMS-1:0]   enable_stage;
     reg [2*TERMS-1:0] action_stage;
     reg [1:0]         default_stage;
-    reg [TERMS-1:0]   commit_enable;
-    reg [2*TERMS-1:0] commit_action;
-    reg [1:0]         commit_default;
+    reg               bank;
 
     always @(posedge clk) begin
-        commit_stage   <= !rst && commit;
-        enable_stage   <= shadow_enable_r;
-        action_stage   <= shadow_action_r;
-        default_stage  <= shadow_default;
-        commit_enable  <= enable_stage;
-        commit_action  <= action_stage;
-        commit_default <= default_stage;
+        commit_stage  <= !rst && commit;
+        enable_stage  <= shadow_enable_r;
+        action_stage  <= shadow_action_r;
+        default_stage <= shadow_default;
     end
-
-    // per-group copies
-    // keep, so that yosys does not merge the copies
-    reg [128*GROUPS-1:0] header_copy;
-
-    genvar g;
-    generate
-        for (g = 0; g < GROUPS; g = g + 1) begin : group
-            (* keep *)
-            always @(posedge clk)
-                header_copy[128*g +: 128] <= header;
-
-            (* keep *)
-            always @(posedge clk)
-                group_value[32*g +: 32] <= write_value;
-        end
-    endgenerate
-
-    genvar t;
-    generate
-        for (t = 0; t < TERMS; t = t + 1) begin : term
-            always @(posedge clk)
-                write_term[t] <= !rst && term_write && !term_register[3] && term_index == t;
-
-            always @(posedge clk)
-                write_select[8*t +: 8] <= write_term[t] ? write_word : 8'd0;
-
-            (* keep *)
-            always @(posedge clk)
-                commit_copy[t] <= !rst && commit_stage;
-
-            always @(posedge clk) begin
-                if (write_select[8*t + 0]) shadow_value[t][127:96] <= group_value[32*(t/GROUP_TERMS) +: 32];
-                if (write_select[8*t + 1]) shadow_value[t][95:64]  <= group_value[32*(t/GROUP_TERMS) +: 32];
-                if (write_select[8*t + 2]) shadow_value[t][63:32]  <= group_value[32*(t/GROUP_TERMS) +: 32];
-                if (write_select[8*t + 3]) shadow_value[t][31:0]   <= group_value[32*(t/GROUP_TERMS) +: 32];
-                if (write_select[8*t + 4]) shadow_mask[t][127:96]  <= group_value[32*(t/GROUP_TERMS) +: 32];
-                if (write_select[8*t + 5]) shadow_mask[t][95:64]   <= group_value[32*(t/GROUP_TERMS) +: 32];
-                if (write_select[8*t + 6]) shadow_mask[t][63:32]   <= group_value[32*(t/GROUP_TERMS) +: 32];
-                if (write_select[8*t + 7]) shadow_mask[t][31:0]    <= group_value[32*(t/GROUP_TERMS) +: 32];
-
-                if (commit_copy[t]) begin
-                    active_value[t] <= shadow_value[t];
-                    active_mask[t]  <= shadow_mask[t];
-                end
-            end
-
-            always @(posedge clk) begin
-                if (rst) begin
-                    shadow_enable_r[t]         <= 1'b0;
-                    shadow_action_r[2*t +: 2]  <= 2'd0;
-                    active_enable[t]           <= 1'b0;
-                    active_action[2*t +: 2]    <= 2'd0;
-                end else begin
-                    if (term_write && term_index == t && term_register == 4'd8) begin
-                        shadow_enable_r[t]        <= write_data[0];
-                        shadow_action_r[2*t +: 2] <= write_data[5:4];
-                    end
-                    if (commit_copy[t]) begin
-                        active_enable[t]        <= commit_enable[t];
-                        active_action[2*t +: 2] <= commit_action[2*t +: 2];
-                    end
-                end
-            end
-        end
-    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
-            shadow_default <= 2'd0;
-            active_default <= 2'd0;
+            shadow_enable_r <= {TERMS{1'b0}};
+            shadow_action_r <= {2*TERMS{1'b0}};
+            shadow_default  <= 2'd0;
+            active_enable   <= {TERMS{1'b0}};
+            active_action   <= {2*TERMS{1'b0}};
+            active_default  <= 2'd0;
+            bank            <= 1'b0;
         end else begin
+            if (term_write && term_register == 4'd8) begin
+                shadow_enable_r[term_index]        <= write_data[0];
+                shadow_action_r[2*term_index +: 2] <= write_data[5:4];
+            end
             if (default_write)
                 shadow_default <= write_data[1:0];
-            if (commit_copy[0])
-                active_default <= commit_default;
+            if (commit)
+                bank <= !bank;
+            if (commit_stage) begin
+                active_enable  <= enable_stage;
+                active_action  <= action_stage;
+                active_default <= default_stage;
+            end
         end
     end
 
-    // stage 1: chunk mismatches
-    reg [CHUNKS*TERMS-1:0] chunk_miss;
-    reg [TERMS-1:0]        stage1_enable;
-    reg [2*TERMS-1:0]      stage1_action;
-    reg [1:0]              stage1_default;
+    // background copy
+    // One pass per group of terms and header DW: eight block RAM reads
+    // (value and mask of four terms), then eight LUT RAM writes, one per
+    // chunk value. Any value or mask write starts the copy again, and so does
+    // a commit, which leaves the old set in the bank to be compiled next.
+    reg [PASS_BITS-1:0] copy_pass;
+    reg [4:0]   copy_step;
+    reg         copy_busy;
+    reg         capture;
+    reg [2:0]   capture_slot;
+    reg [31:0]  staged_value [0:3];
+    reg [31:0]  staged_mask  [0:3];
 
-    genvar c;
+    wire restart = rst || value_write || commit;
+
+    always @(posedge clk) begin
+        if (restart) begin
+            copy_busy <= 1'b1;
+            copy_pass <= {PASS_BITS{1'b0}};
+            copy_step <= 5'd0;
+            ready     <= 1'b0;
+        end else if (copy_busy) begin
+            if (copy_step == LAST_STEP) begin
+                copy_step <= 5'd0;
+                copy_pass <= copy_pass + 1'b1;
+                if ({{(32-PASS_BITS){1'b0}}, copy_pass} == PASSES - 1) begin
+                    copy_busy <= 1'b0;
+                    ready     <= 1'b1;
+                end
+            end else begin
+                copy_step <= copy_step + 5'd1;
+            end
+        end
+    end
+
+    // term {group, step[2:1]}, word {mask, DW}
+    always @(*)
+        copy_address = {copy_pass[PASS_BITS-1:2], copy_step[2:1], copy_step[0], copy_pass[1:0]};
+
+    always @(posedge clk) begin
+        capture      <= copy_busy && copy_step < 5'd8;
+        capture_slot <= copy_step[2:0];
+        if (capture) begin
+            if (capture_slot[0])
+                staged_mask[capture_slot[2:1]] <= copy_data;
+            else
+                staged_value[capture_slot[2:1]] <= copy_data;
+        end
+    end
+
+    // LUT RAM words for one chunk value: bit k of chunk c is set when term k
+    // of the group accepts value v in that chunk. The DW is padded to 33 bits
+    // with an unmasked zero, so its last chunk is two bits wide.
+    wire       write_phase = copy_busy && copy_step >= 5'd9 && copy_step <= 5'd16;
+    wire [2:0] write_value = copy_step[2:0] - 3'd1;
+    reg  [4*CHUNKS-1:0] expansion;
+
+    integer c, k;
+    reg [32:0] padded_value;
+    reg [32:0] padded_mask;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            padded_value = {1'b0, staged_value[k]};
+            padded_mask  = {1'b0, staged_mask[k]};
+            for (c = 0; c < CHUNKS; c = c + 1)
+                expansion[4*c + k] = !(|((padded_value[3*c +: 3] ^ write_value) &
+                                         padded_mask[3*c +: 3]));
+        end
+    end
+
+    // per-group copies of the write port, placed with their group's tables
+    reg [4*CHUNKS*GROUPS-1:0] group_write_data;
+    reg [4*GROUPS-1:0]        group_write_address;
+    reg [4*GROUPS-1:0]        table_write;
+    reg [GROUPS-1:0]          read_bank;
+
+    genvar g, d, p, j;
     generate
-        for (t = 0; t < TERMS; t = t + 1) begin : compare
-            for (c = 0; c < CHUNKS; c = c + 1) begin : chunk
+        for (g = 0; g < GROUPS; g = g + 1) begin : group
+            (* keep *)
+            always @(posedge clk) begin
+                group_write_data[4*CHUNKS*g +: 4*CHUNKS] <= expansion;
+                group_write_address[4*g +: 4]            <= {!bank, write_value};
+                read_bank[g]                             <= bank;
+            end
+
+            for (d = 0; d < 4; d = d + 1) begin : word
                 always @(posedge clk)
-                    chunk_miss[t*CHUNKS + c] <=
-                        |((header_copy[128*(t/GROUP_TERMS) + 16*c +: 16] ^
-                           active_value[t][16*c +: 16]) &
-                          active_mask[t][16*c +: 16]);
+                    table_write[4*g + d] <= !restart && write_phase && {{(32-PASS_BITS){1'b0}}, copy_pass} == 4*g + d;
+            end
+        end
+    endgenerate
+
+    // stage 1: header register
+    reg [127:0] header_stage;
+
+    always @(posedge clk)
+        header_stage <= header;
+
+    // stage 2: chunk lookups, four chunks of a term ANDed
+    wire [TERM_CHUNKS*GROUP_TERMS*GROUPS-1:0] chunk_hit;
+    reg  [ANDS*TERMS-1:0] chunks_hit;
+    reg  [TERMS-1:0]      stage2_enable;
+    reg  [2*TERMS-1:0]    stage2_action;
+    reg  [1:0]            stage2_default;
+
+    // chunk_hit bit (term t, DW d, chunk c) at TERM_CHUNKS*t + CHUNKS*d + c
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : lookup
+            for (d = 0; d < 4; d = d + 1) begin : word
+                wire [32:0] key = {1'b0, header_stage[127 - 32*d -: 32]};
+
+                for (p = 0; p < CHUNKS; p = p + 1) begin : chunk
+                    reg  [3:0] lut [0:15];
+                    wire [3:0] hit = lut[{read_bank[g], key[3*p +: 3]}];
+
+                    always @(posedge clk)
+                        if (table_write[4*g + d])
+                            lut[group_write_address[4*g +: 4]] <=
+                                group_write_data[4*CHUNKS*g + 4*p +: 4];
+
+                    for (j = 0; j < GROUP_TERMS; j = j + 1) begin : term
+                        assign chunk_hit[TERM_CHUNKS*(GROUP_TERMS*g + j) + CHUNKS*d + p] = hit[j];
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    genvar t, a;
+    generate
+        for (t = 0; t < TERMS; t = t + 1) begin : term_and
+            for (a = 0; a < ANDS; a = a + 1) begin : quad
+                always @(posedge clk)
+                    chunks_hit[ANDS*t + a] <= &chunk_hit[TERM_CHUNKS*t + 4*a +: 4];
             end
         end
     endgenerate
 
     always @(posedge clk) begin
-        stage1_enable  <= active_enable;
-        stage1_action  <= active_action;
-        stage1_default <= active_default;
+        stage2_enable  <= active_enable;
+        stage2_action  <= active_action;
+        stage2_default <= active_default;
     end
 
-    // stage 2: term matches
+    // stage 3: term matches
     reg [TERMS-1:0]   match;
-    reg [2*TERMS-1:0] stage2_action;
-    reg [1:0]         stage2_default;
+    reg [2*TERMS-1:0] stage3_action;
+    reg [1:0]         stage3_default;
 
     generate
         for (t = 0; t < TERMS; t = t + 1) begin : term_match
             always @(posedge clk)
-                match[t] <= stage1_enable[t] && !(|chunk_miss[t*CHUNKS +: CHUNKS]);
+                match[t] <= stage2_enable[t] && &chunks_hit[ANDS*t +: ANDS];
         end
     endgenerate
 
     always @(posedge clk) begin
-        stage2_action  <= stage1_action;
-        stage2_default <= stage1_default;
+        stage3_action  <= stage2_action;
+        stage3_default <= stage2_default;
     end
 
-    // stage 3: lowest match of each group
+    // stage 4: lowest match of each group
     localparam PADDED = GROUPS * GROUP_TERMS;
 
     // zero-extended when the last group is short
     wire [PADDED-1:0]   match_padded  = match;
-    wire [2*PADDED-1:0] action_padded = stage2_action;
+    wire [2*PADDED-1:0] action_padded = stage3_action;
 
     reg [GROUPS-1:0]   group_hit;
     reg [2*GROUPS-1:0] group_action;
-    reg [1:0]          stage3_default;
+    reg [1:0]          stage4_default;
 
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : group_match
             reg [1:0] lowest;
-            integer j;
+            integer m;
 
             always @(*) begin
                 lowest = 2'd0;
-                for (j = GROUP_TERMS - 1; j >= 0; j = j - 1)
-                    if (match_padded[g*GROUP_TERMS + j])
-                        lowest = action_padded[2*(g*GROUP_TERMS + j) +: 2];
+                for (m = GROUP_TERMS - 1; m >= 0; m = m - 1)
+                    if (match_padded[g*GROUP_TERMS + m])
+                        lowest = action_padded[2*(g*GROUP_TERMS + m) +: 2];
             end
 
             always @(posedge clk) begin
@@ -244,15 +308,15 @@ module capture_filter #(
     endgenerate
 
     always @(posedge clk) begin
-        stage3_default <= stage2_default;
+        stage4_default <= stage3_default;
     end
 
-    // stage 4: lowest matching group, or the default
+    // stage 5: lowest matching group, or the default
     reg [1:0] chosen;
     integer i;
 
     always @(*) begin
-        chosen = stage3_default;
+        chosen = stage4_default;
         for (i = GROUPS - 1; i >= 0; i = i - 1)
             if (group_hit[i])
                 chosen = group_action[2*i +: 2];

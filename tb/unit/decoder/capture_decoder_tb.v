@@ -137,6 +137,17 @@ module capture_decoder_tb;
     reg         m_pending;
     reg [7:0]   m_generation;
 
+    // compiled set age: cycles since the last value or mask write, commit or
+    // reset, counted for the cycle in which the input stage shows the beat
+    // that the model has just taken
+    localparam  READY_AGE = 289;
+    integer     set_age = 0;
+    reg         m_commit_cycle = 1'b0;
+    integer     check_wait = 0;
+    integer     same_cycle_term = 0;
+    integer     same_cycle_commit = 0;
+    integer     same_cycle_value = 0;
+
     reg         m_record;
     reg         m_done;
     integer     m_index;
@@ -180,6 +191,9 @@ module capture_decoder_tb;
             m_default = 2'd0;
             m_pending = 1'b0;
             m_generation = 8'd0;
+            set_age = 1;
+            m_commit_cycle = 1'b0;
+            check_wait = 0;
             m_record = 1'b0;
             m_known = 1'b0;
             m_records = 0; m_drops = 0; m_runts = 0; m_gaps = 0;
@@ -199,6 +213,8 @@ module capture_decoder_tb;
             m_default = m_shadow_default;
             m_pending = 1'b0;
             m_generation = m_generation + 8'd1;
+            m_commit_cycle = 1'b1;
+            check_wait = 4;
             expect_event(3'd3, {8'd0, m_generation}, 48'd0);
         end
     endtask
@@ -253,10 +269,30 @@ module capture_decoder_tb;
         end
     endtask
 
+    // The model also runs while its beats are not compared, so that its
+    // commits, and the LUT RAM check that follows each one, stay in step.
+    reg bus_value_write;
+
     always @(posedge clk) begin
         if (core_rst) begin
             model_reset;
-        end else if (model_on) begin
+        end else begin
+            // ready rule, with the model's commit one cycle ahead of the
+            // decoder's because the model takes beats from the rx side
+            bus_value_write = reg_write && reg_select && reg_addr[9:8] == 2'd1 && !reg_addr[3];
+            if (m_commit_cycle && reg_write && reg_select) begin
+                if (reg_addr == 10'h118)
+                    same_cycle_term = same_cycle_term + 1;
+                if (reg_addr == 10'h001)
+                    same_cycle_commit = same_cycle_commit + 1;
+                if (bus_value_write)
+                    same_cycle_value = same_cycle_value + 1;
+            end
+            set_age = (bus_value_write || m_commit_cycle) ? 1 : set_age + 1;
+            m_commit_cycle = 1'b0;
+            if (check_wait > 0)
+                check_wait = check_wait - 1;
+
             // register writes of this cycle
             if (reg_write && reg_select) begin
                 if (reg_addr == 10'h001 && reg_wdata[0])
@@ -282,8 +318,9 @@ module capture_decoder_tb;
                 end
             end
 
-            // commit at a record boundary
-            if (m_pending && !m_record && (!rx_valid || (rx_kind == 2'd0 && rx_first)))
+            // commit at a record boundary once the compiled set is ready
+            if (m_pending && set_age >= READY_AGE && !m_record &&
+                (!rx_valid || (rx_kind == 2'd0 && rx_first)))
                 model_commit;
 
             if (rx_valid) begin
@@ -575,6 +612,63 @@ module capture_decoder_tb;
         end
     endtask
 
+    // commit timing
+    // Strobes driven at a falling edge belong to cycle clock_count + 1.
+    integer clock_count = 0;
+    always @(posedge clk)
+        clock_count <= clock_count + 1;
+
+    task wait_commit;
+        begin
+            while (m_pending)
+                @(negedge clk);
+        end
+    endtask
+
+    // A START driven now meets the first ready cycle in the input stage.
+    task wait_start_at_ready;
+        begin
+            while (set_age < READY_AGE - 1)
+                @(negedge clk);
+            checks = checks + 1;
+            if (set_age != READY_AGE - 1 || !m_pending)
+                fail("START not timed to the first ready cycle");
+        end
+    endtask
+
+    // Reads the generation every cycle until it moves and returns the commit
+    // cycle, the one before the first read that sees the new value.
+    integer commit_cycle;
+    task find_commit(input integer limit);
+        reg [7:0] before;
+        integer n;
+        begin
+            reg_read = 1'b1;
+            reg_select = 1'b1;
+            reg_addr = 10'h009;
+            @(negedge clk);
+            before = reg_rdata[7:0];
+            commit_cycle = -1;
+            for (n = 0; n < limit && commit_cycle < 0; n = n + 1) begin
+                @(negedge clk);
+                if (reg_rdata[7:0] != before)
+                    commit_cycle = clock_count - 1;
+            end
+            reg_read = 1'b0;
+            reg_select = 1'b0;
+        end
+    endtask
+
+    task check_commit_cycle(input integer expected);
+        begin
+            checks = checks + 1;
+            if (commit_cycle != expected) begin
+                fail("commit cycle");
+                $display("  commit in cycle %0d, expected %0d", commit_cycle, expected);
+            end
+        end
+    endtask
+
     integer log_start, headers, overflow_events, overflow_total, sent;
     reg [47:0] lost_stamp;
     reg [47:0] gap_stamp;
@@ -693,106 +787,69 @@ module capture_decoder_tb;
         end
     endtask
 
-    // writes that meet a commit in the same cycle
-    integer same_cycle_term = 0;
-    integer same_cycle_commit = 0;
-    always @(posedge clk) begin
-        if (dut.commit_now && reg_write && reg_select && reg_addr == 10'h118)
-            same_cycle_term = same_cycle_term + 1;
-        if (dut.commit_now && reg_write && reg_select && reg_addr == 10'h001)
-            same_cycle_commit = same_cycle_commit + 1;
-    end
+    // active bank against the committed terms
+    // Three cycles after every commit of the model, the LUT RAM bank in use
+    // must hold, for every chunk value, the terms that accept it under the
+    // values and masks written before the commit cycle. Bits of a value or
+    // mask DW never written are unknown and are skipped.
+    integer commit_checks = 0;
+    integer bits_checked = 0;
+    integer bits_skipped = 0;
+    integer a;
 
-    // commit against the shadow writes before it
-    // The filter registers term writes and its commit copy twice each, so the
-    // active set is checked three cycles after every commit against a shadow
-    // copy kept here from the bus. It must hold every write made before the
-    // commit cycle and none made in it.
-    reg [127:0] bus_value [0:15];
-    reg [127:0] bus_mask [0:15];
-    reg [15:0]  bus_enable;
-    reg [31:0]  bus_action;
-    reg [1:0]   bus_default;
-    reg [127:0] commit_value [0:2][0:15];
-    reg [127:0] commit_mask [0:2][0:15];
-    reg [15:0]  commit_enable [0:2];
-    reg [31:0]  commit_action [0:2];
-    reg [1:0]   commit_default [0:2];
-    reg [2:0]   commit_seen = 3'b000;
-    integer     commit_checks = 0;
-    integer     a;
+    wire set_check = check_wait == 1 && !core_rst;
 
-    initial begin
-        for (a = 0; a < 16; a = a + 1) begin
-            bus_value[a] = 128'bx;
-            bus_mask[a] = 128'bx;
-        end
-    end
+    genvar check_group, check_word, check_chunk;
+    generate
+        for (check_group = 0; check_group < 4; check_group = check_group + 1) begin : bank_group
+            for (check_word = 0; check_word < 4; check_word = check_word + 1) begin : bank_word
+                for (check_chunk = 0; check_chunk < 11; check_chunk = check_chunk + 1) begin : bank_chunk
+                    integer chunk_value, k;
+                    reg [3:0]  lut_bits;
+                    reg [32:0] value;
+                    reg [32:0] mask;
+                    reg        accept;
 
-    always @(posedge clk) begin
-        commit_seen <= {commit_seen[1:0], dut.commit_now && !core_rst};
-        for (a = 0; a < 16; a = a + 1) begin
-            commit_value[2][a] <= commit_value[1][a];
-            commit_mask[2][a] <= commit_mask[1][a];
-            commit_value[1][a] <= commit_value[0][a];
-            commit_mask[1][a] <= commit_mask[0][a];
-            if (dut.commit_now) begin
-                commit_value[0][a] <= bus_value[a];
-                commit_mask[0][a] <= bus_mask[a];
-            end
-        end
-        commit_enable[2] <= commit_enable[1];
-        commit_action[2] <= commit_action[1];
-        commit_default[2] <= commit_default[1];
-        commit_enable[1] <= commit_enable[0];
-        commit_action[1] <= commit_action[0];
-        commit_default[1] <= commit_default[0];
-        if (dut.commit_now) begin
-            commit_enable[0] <= bus_enable;
-            commit_action[0] <= bus_action;
-            commit_default[0] <= bus_default;
-        end
-
-        if (core_rst) begin
-            bus_enable <= 16'd0;
-            bus_action <= 32'd0;
-            bus_default <= 2'd0;
-            commit_seen <= 3'b000;
-        end else if (reg_write && reg_select) begin
-            if (reg_addr == 10'h002)
-                bus_default <= reg_wdata[1:0];
-            if (reg_addr[9:8] == 2'd1) begin
-                case (reg_addr[3:0])
-                    4'd0: bus_value[reg_addr[7:4]][127:96] <= reg_wdata;
-                    4'd1: bus_value[reg_addr[7:4]][95:64]  <= reg_wdata;
-                    4'd2: bus_value[reg_addr[7:4]][63:32]  <= reg_wdata;
-                    4'd3: bus_value[reg_addr[7:4]][31:0]   <= reg_wdata;
-                    4'd4: bus_mask[reg_addr[7:4]][127:96]  <= reg_wdata;
-                    4'd5: bus_mask[reg_addr[7:4]][95:64]   <= reg_wdata;
-                    4'd6: bus_mask[reg_addr[7:4]][63:32]   <= reg_wdata;
-                    4'd7: bus_mask[reg_addr[7:4]][31:0]    <= reg_wdata;
-                    4'd8: begin
-                        bus_enable[reg_addr[7:4]] <= reg_wdata[0];
-                        bus_action[2*reg_addr[7:4] +: 2] <= reg_wdata[5:4];
+                    always @(negedge clk) begin
+                        if (set_check) begin
+                            for (chunk_value = 0; chunk_value < 8; chunk_value = chunk_value + 1) begin
+                                lut_bits = dut.filter.lookup[check_group].word[check_word].chunk[check_chunk]
+                                           .lut[{dut.filter.read_bank[check_group], chunk_value[2:0]}];
+                                for (k = 0; k < 4; k = k + 1) begin
+                                    value = {1'b0, m_value[4*check_group + k][127 - 32*check_word -: 32]};
+                                    mask  = {1'b0, m_mask[4*check_group + k][127 - 32*check_word -: 32]};
+                                    accept = ~|((value[3*check_chunk +: 3] ^ chunk_value[2:0]) &
+                                                mask[3*check_chunk +: 3]);
+                                    if (accept === 1'bx) begin
+                                        bits_skipped = bits_skipped + 1;
+                                    end else begin
+                                        bits_checked = bits_checked + 1;
+                                        if (lut_bits[k] !== accept) begin
+                                            fail("compiled term bit after a commit");
+                                            $display("  term %0d DW %0d chunk %0d value %0d: got %b expected %b",
+                                                     4*check_group + k, check_word, check_chunk,
+                                                     chunk_value, lut_bits[k], accept);
+                                        end
+                                    end
+                                end
+                            end
+                        end
                     end
-                    default: ;
-                endcase
+                end
             end
         end
-    end
+    endgenerate
 
     always @(negedge clk) begin
-        if (commit_seen[2] && !core_rst) begin
+        if (set_check) begin
             commit_checks = commit_checks + 1;
             for (a = 0; a < 16; a = a + 1)
-                if (dut.filter.active_value[a] !== commit_value[2][a] ||
-                    dut.filter.active_mask[a] !== commit_mask[2][a] ||
-                    dut.filter.active_enable[a] !== commit_enable[2][a] ||
-                    dut.filter.active_action[2*a +: 2] !== commit_action[2][2*a +: 2]) begin
-                    fail("active term after a commit");
+                if (dut.filter.active_enable[a] !== m_enable[a] ||
+                    dut.filter.active_action[2*a +: 2] !== m_action[a]) begin
+                    fail("active enable or action after a commit");
                     $display("  term %0d", a);
                 end
-            if (dut.filter.active_default !== commit_default[2])
+            if (dut.filter.active_default !== m_default)
                 fail("active default after a commit");
         end
     end
@@ -804,6 +861,9 @@ module capture_decoder_tb;
             rec_ready <= ($random & 7) != 0;
 
     integer n, s, seq, kind, length, gap;
+    reg     rewriting = 1'b0;
+    integer write_cycle, first_commit, bit_index;
+    reg [127:0] term_value, term_mask;
     reg [31:0] word;
     reg [11:0] next_seq;
 
@@ -813,8 +873,8 @@ module capture_decoder_tb;
 
     initial begin
         for (n = 0; n < 16; n = n + 1) begin
-            m_shadow_value[n] = 128'd0;
-            m_shadow_mask[n] = 128'd0;
+            m_shadow_value[n] = 128'bx;
+            m_shadow_mask[n] = 128'bx;
         end
 
         // first cycle after reset: a register write, a read and a START
@@ -992,6 +1052,7 @@ module capture_decoder_tb;
         set_term(5, {32'h4000_0000, 96'd0}, {32'hFF00_0000, 96'd0}, 1'b1, 2'd2);
         set_term(7, {32'h0, 16'h0600, 80'd0}, {32'h0, 16'hFFFF, 80'd0}, 1'b1, 2'd2);
         reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
         idle(3);
         reg_read_check(10'h001, {16'd0, 8'd1, 8'd0});
         seq = 1000;
@@ -1003,6 +1064,7 @@ module capture_decoder_tb;
         // term 3 off: term 5 decides for memory writes
         reg_write_cycle(10'h138, 32'd0);
         reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
         for (n = 0; n < 6; n = n + 1) begin
             send_tlp(seq[11:0], MWR3_1, 16'h0601, 1);
             seq = seq + 1;
@@ -1011,6 +1073,7 @@ module capture_decoder_tb;
         set_term(0, {32'h0A00_0000, 96'd0}, {32'h1E00_0000, 96'd0}, 1'b1, 2'd3);
         reg_write_cycle(10'h002, 32'd2);
         reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
         for (n = 0; n < 8; n = n + 1) begin
             send_tlp(seq[11:0], (n & 1) ? CPLD_4 : MRD3_1, 16'h0601, 1);
             seq = seq + 1;
@@ -1034,21 +1097,27 @@ module capture_decoder_tb;
         set_term(5, 128'd0, 128'd0, 1'b0, 2'd0);
         set_term(7, 128'd0, 128'd0, 1'b0, 2'd0);
         reg_write_cycle(10'h001, 32'd1);
+        rewriting = 1'b1;
         fork
             begin
-                for (n = 0; n < 400; n = n + 1) begin
+                for (n = 0; n < 400 || rewriting; n = n + 1) begin
                     send_tlp(seq[11:0], (n & 1) ? MWR3_1 : 32'h4000_0002, n[15:0], 1);
                     seq = seq + 1;
                 end
             end
             begin
+                // The traffic branch calls idle, whose variables are static,
+                // so this branch waits with repeat.
                 for (s = 0; s < 40; s = s + 1) begin
-                    idle(($random & 31) + 3);
+                    wait_commit;
+                    repeat (($random & 31) + 3) @(negedge clk);
                     set_term(2, {30'h1000_0000, s[0], !s[0], 14'd0, s[2:1], 80'd0},
                              {32'hFFFF_FFFF, 14'd0, 2'b11, 80'd0}, s % 5 != 0, s[4:3]);
-                    idle($random & 7);
+                    repeat ($random & 7) @(negedge clk);
                     reg_write_cycle(10'h001, 32'd1);
                 end
+                wait_commit;
+                rewriting = 1'b0;
             end
         join
         drain;
@@ -1058,6 +1127,7 @@ module capture_decoder_tb;
         $display("write in the commit cycle");
         set_term(1, {32'h4000_0001, 96'd0}, {32'hFFFF_FFFF, 96'd0}, 1'b1, 2'd2);
         reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
         idle(4);
         // record A in progress while a commit is requested
         beat_dw(1'b1, {seq[11:0], 20'd0}, 48'h7000);
@@ -1072,6 +1142,7 @@ module capture_decoder_tb;
         seq = seq + 1;
         // START of B: the commit happens in the next cycle, together with a
         // term write that must not reach the active set, and another commit
+        wait_start_at_ready;
         beat_dw(1'b1, {seq[11:0], 20'd0}, 48'h7010);
         reg_write = 1'b1; reg_select = 1'b1; reg_addr = 10'h108 + 16; reg_wdata = 32'h21;
         beat_dw(1'b0, MWR3_1, 0);
@@ -1084,6 +1155,7 @@ module capture_decoder_tb;
         seq = seq + 1;
         // record C with a commit request, then a commit write in the cycle
         // of the commit at the START of D
+        wait_start_at_ready;
         beat_dw(1'b1, {seq[11:0], 20'd0}, 48'h7020);
         reg_write = 1'b1; reg_select = 1'b1; reg_addr = 10'h001; reg_wdata = 32'd1;
         beat_dw(1'b0, MWR3_1, 0);
@@ -1093,6 +1165,7 @@ module capture_decoder_tb;
         beat_dw(1'b0, 32'h3333, 0);
         beat_end(2'd0);
         seq = seq + 1;
+        wait_start_at_ready;
         beat_dw(1'b1, {seq[11:0], 20'd0}, 48'h7030);
         reg_write = 1'b1; reg_select = 1'b1; reg_addr = 10'h001; reg_wdata = 32'd1;
         beat_dw(1'b0, MWR3_1, 0);
@@ -1104,7 +1177,7 @@ module capture_decoder_tb;
         seq = seq + 1;
         idle(1);
         checks = checks + 1;
-        if (same_cycle_term < 1 || same_cycle_commit < 1) begin
+        if (same_cycle_term != 1 || same_cycle_commit != 2) begin
             fail("write in the commit cycle not exercised");
             $display("  term %0d commit %0d", same_cycle_term, same_cycle_commit);
         end
@@ -1112,14 +1185,139 @@ module capture_decoder_tb;
             send_tlp(seq[11:0], MWR3_1, 16'h0700, 0);
             seq = seq + 1;
         end
+        wait_commit;
         drain;
         check_counters;
         reg_read_check(10'h00A, 32'd0);
+
+        // every term compiled from random values and masks
+        $display("random terms");
+        for (s = 0; s < 16; s = s + 1) begin
+            for (n = 0; n < 4; n = n + 1) begin
+                reg_write_cycle(10'h100 + s * 16 + n, $random);
+                reg_write_cycle(10'h104 + s * 16 + n, $random);
+            end
+            reg_write_cycle(10'h108 + s * 16, 32'd0);
+        end
+        reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
+        idle(8);
+
+        // Each term then compares three random bits of DW1 to DW3, so about
+        // one header in eight matches it and most headers match several.
+        for (s = 0; s < 16; s = s + 1) begin
+            term_value = {$random, $random, $random, $random};
+            term_mask = 128'd0;
+            for (n = 0; n < 3; n = n + 1) begin
+                bit_index = {$random} % 96;
+                term_mask[bit_index] = 1'b1;
+            end
+            set_term(s, term_value, term_mask, 1'b1, $random);
+        end
+        reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
+        for (n = 0; n < 300; n = n + 1) begin
+            send_record(seq[11:0], (n & 1) ? 32'h6000_0001 : MWR3_1, $random, $random, $random,
+                        1, 2'd0, $random & 1);
+            seq = seq + 1;
+        end
+        for (s = 0; s < 16; s = s + 1)
+            reg_write_cycle(10'h108 + s * 16, 32'd0);
+        reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
+        drain;
+        check_counters;
+
+        // a commit right after a value write, a mask write or another commit
+        $display("commit waits for the compiled set");
+        write_cycle = clock_count + 1;
+        reg_write_cycle(10'h101 + 4 * 16, $random);
+        reg_write_cycle(10'h001, 32'd1);
+        find_commit(400);
+        check_commit_cycle(write_cycle + READY_AGE);
+        first_commit = commit_cycle;
+        reg_write_cycle(10'h001, 32'd1);
+        find_commit(400);
+        check_commit_cycle(first_commit + READY_AGE);
+        write_cycle = clock_count + 1;
+        reg_write_cycle(10'h106 + 9 * 16, $random);
+        reg_write_cycle(10'h001, 32'd1);
+        find_commit(400);
+        check_commit_cycle(write_cycle + READY_AGE);
+        drain;
+        check_counters;
+
+        // Writes while a commit waits start the copy again, and the commit
+        // takes the last of them. Term 4 drops 0A01 before it and 0A02 and
+        // 0A03 after it.
+        $display("writes while a commit waits");
+        set_term(4, {32'd0, 16'h0A01, 80'd0}, {32'd0, 16'hFFFF, 80'd0}, 1'b1, 2'd2);
+        reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
+        idle(4);
+        write_cycle = clock_count + 1;
+        reg_write_cycle(10'h101 + 4 * 16, {16'h0A02, 16'h0000});
+        reg_write_cycle(10'h001, 32'd1);
+        idle(20);
+        for (n = 1; n <= 3; n = n + 1) begin
+            send_tlp(seq[11:0], MRD3_1, 16'h0A00 + n, 1);
+            seq = seq + 1;
+        end
+        while (clock_count + 1 < write_cycle + 150)
+            @(negedge clk);
+        write_cycle = clock_count + 1;
+        reg_write_cycle(10'h105 + 4 * 16, {16'hFFFE, 16'h0000});
+        find_commit(400);
+        check_commit_cycle(write_cycle + READY_AGE);
+        for (n = 1; n <= 3; n = n + 1) begin
+            send_tlp(seq[11:0], MRD3_1, 16'h0A00 + n, 1);
+            seq = seq + 1;
+        end
+        drain;
+        check_counters;
+
+        // A value write in the commit cycle goes to the shadow set only.
+        // Term 5 drops 0B01 after the first commit and 0B02 after the
+        // second, which waits for the copy that the write started.
+        $display("value write in the commit cycle");
+        set_term(5, {32'd0, 16'h0B01, 80'd0}, {32'd0, 16'hFFFF, 80'd0}, 1'b1, 2'd2);
+        reg_write_cycle(10'h001, 32'd1);
+        n = same_cycle_value;
+        while (!m_commit_cycle)
+            @(negedge clk);
+        first_commit = clock_count + 1;
+        checks = checks + 1;
+        if (set_age != READY_AGE)
+            fail("commit not in the first ready cycle");
+        reg_write_cycle(10'h101 + 5 * 16, {16'h0B02, 16'h0000});
+        checks = checks + 1;
+        if (same_cycle_value != n + 1)
+            fail("value write in the commit cycle not exercised");
+        idle(10);
+        for (n = 1; n <= 2; n = n + 1) begin
+            send_tlp(seq[11:0], MRD3_1, 16'h0B00 + n, 1);
+            seq = seq + 1;
+        end
+        reg_read_check(10'h101 + 5 * 16, {16'h0B02, 16'h0000});
+        reg_write_cycle(10'h001, 32'd1);
+        find_commit(400);
+        check_commit_cycle(first_commit + READY_AGE);
+        for (n = 1; n <= 2; n = n + 1) begin
+            send_tlp(seq[11:0], MRD3_1, 16'h0B00 + n, 1);
+            seq = seq + 1;
+        end
+        reg_write_cycle(10'h108 + 4 * 16, 32'd0);
+        reg_write_cycle(10'h108 + 5 * 16, 32'd0);
+        reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
+        drain;
+        check_counters;
 
         // overflow: the consumer stops, the entry FIFO admits 14 records
         $display("overflow");
         set_term(1, 128'd0, 128'd0, 1'b0, 2'd0);
         reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
         drain;
         model_on = 1'b0;
         rec_ready = 1'b0;
@@ -1137,6 +1335,7 @@ module capture_decoder_tb;
         check_overflow(1, 5);
         check_log(30, 2'd3, 3'd4, 16'd5);
         reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
         idle(40);
         send_tlp(seq[11:0] + 12'd7, MRD3_1, 16'h0800, 1);
         seq = seq + 8;
@@ -1188,6 +1387,7 @@ module capture_decoder_tb;
         // an overflow count followed only by records that the filter drops
         set_term(2, {32'd0, 16'h0802, 80'd0}, {32'd0, 16'hFFFF, 80'd0}, 1'b1, 2'd2);
         reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
         idle(40);
         rec_ready = 1'b0;
         log_start = log_count;
@@ -1206,6 +1406,7 @@ module capture_decoder_tb;
         reg_read_check(10'h008, 32'd12);
         set_term(2, 128'd0, 128'd0, 1'b0, 2'd0);
         reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
         idle(40);
 
         // an overflow count still waiting when capture stops
@@ -1238,6 +1439,7 @@ module capture_decoder_tb;
         $display("filter drops every record after the loss");
         set_term(2, {32'd0, 16'h0802, 80'd0}, {32'd0, 16'hFFFF, 80'd0}, 1'b1, 2'd2);
         reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
         idle(40);
         rec_ready = 1'b0;
         log_start = log_count;
@@ -1262,6 +1464,7 @@ module capture_decoder_tb;
         end
         set_term(2, 128'd0, 128'd0, 1'b0, 2'd0);
         reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
         idle(40);
 
         // A loss, a short read that frees entries but not payload room, and a
@@ -1334,11 +1537,24 @@ module capture_decoder_tb;
         check_counters;
         reg_read_check(10'h002, 32'd0);
 
+        // a commit request in the first cycle after a reset
+        $display("commit after reset");
+        core_rst = 1'b1;
+        idle(3);
+        write_cycle = clock_count;
+        core_rst = 1'b0;
+        reg_write_cycle(10'h001, 32'd1);
+        find_commit(400);
+        check_commit_cycle(write_cycle + READY_AGE);
+        drain;
+        check_counters;
+
         idle(10);
         checks = checks + 1;
         if (commit_checks == 0)
             fail("no commit reached the active set check");
-        $display("active set checked after %0d commits", commit_checks);
+        $display("active set checked after %0d commits, %0d compiled bits compared, %0d unknown",
+                 commit_checks, bits_checked, bits_skipped);
         if (errors == 0)
             $display("PASS capture_decoder: %0d checks, %0d beats", checks, log_count);
         else
