@@ -488,9 +488,66 @@ fix, and a fault without a fix says why.
        RAMs span two of the four block RAM rows, and the decoders' 16,384
        term-set flip-flops are spread over most of the die.
      - serious
-     - None yet. Registers at the failing paths cut the failing endpoints
-       but add wire. The fix is a change of the architecture: fewer, deeper
-       engine tables, and the filter's shadow set in RAM with the decoder's
-       input held during the copy.
-     - ``runs/2026-12-22-pnr-path-registers-four-seeds.md`` (four seeds, and
-       a diagnostic netlist with four filter terms that needs 33 % less wire)
+     - Partly fixed. The filter's term sets are compiled into LUT RAM with
+       the shadow set in block RAM (review below), which takes the image from
+       59,909 to 43,195 flip-flops and its placement from 705,000 to 464,000
+       units of wire, and router2 then comes down to 157 to 1,311 overused
+       wires. It still rises again afterwards, and almost all of the late
+       overuse is in the replay engine's region, which is open.
+     - ``runs/2026-12-22-pnr-path-registers-four-seeds.md`` and
+       ``runs/2026-12-22-pnr-compiled-filter-four-seeds.md``; open
+
+Review of the compiled filter
+-----------------------------
+
+The compiled term sets of the capture filter change the architecture's filter
+(shadow registers committed at a record boundary), so the plan in the
+decoder chapter was reviewed in the same way before its tests were final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A commit request arrives while a record of 548 payload DWs is in
+       progress and commits at its end. A second commit write follows 565
+       cycles after the first, the soonest SPI can deliver it, with no term
+       write between them. Because every commit restarted the copy, the second
+       commit waited 289 cycles and 53 back-to-back records were filtered by
+       the old set, and a read of the generation register over SPI showed it.
+     - medium
+     - The copy restarts only after a value or mask write and after reset.
+       A commit swaps the banks, and waits for the copy, only when a value or
+       mask was written since the last swap. Any other commit takes the
+       enables, actions and default action at once.
+     - decoder unit testbench, tests of a second commit after a long record
+       and of control writes alone, and a check that no LUT RAM bit changes
+       across commits without a value write (each seen to fail on a copy of
+       the filter with the old rule)
+   * - F2
+     - The shadow set has one write and two read ports (register reads and
+       the copy), so it maps to two block RAMs, and the decoder has six
+       DP16KD, not five.
+     - low
+     - Stated in the decoder chapter and its size table.
+     - ``flow/ooc.py capture_decoder``
+   * - F3
+     - The first LUT RAM write of a copy started in the commit cycle comes at
+       the end of the eleventh cycle after it, not the tenth.
+     - low
+     - Corrected in the decoder chapter. The old bank's last lookup is in the
+       cycle after the commit cycle, so the margin holds.
+     - decoder unit testbench, bank check three cycles after every commit
+   * - F4
+     - With 20 terms the copy takes 360 cycles, longer than the 320 cycles of
+       one burst word over SPI, and the testbench hard-coded 16 terms.
+     - low
+     - The chapter gives the copy as 18 x ``FILTER_TERMS`` cycles and bases
+       the argument on the frame spacing (560 cycles) and the address order,
+       and the testbench derives its constants from ``FILTER_TERMS``.
+     - decoder unit testbench, also run with 20 terms in ``run.sh``

@@ -207,8 +207,8 @@ only, and once term 3 is disabled and committed it is dropped.
 Compiled term sets
 ~~~~~~~~~~~~~~~~~~
 
-The shadow values and masks live in one block RAM, which also serves their
-register reads. The active set is not kept as values and masks. Instead each
+The shadow values and masks live in block RAM, in two copies, one for the
+register reads and one for the background copy below. The active set is not kept as values and masks. Instead each
 header DW is padded to 33 bits with a zero and cut into eleven 3-bit chunks,
 and for every chunk, group of four terms and chunk value a LUT RAM bit says
 whether the term accepts that value (``(value XOR chunk) AND mask`` is zero in
@@ -217,17 +217,19 @@ per chunk and group, addressed by the chunk and a bank bit, and a term matches
 when it is enabled and all 44 of its bits are set. For 16 terms that is 176
 LUT RAMs in place of the 8,192 flip-flops that a shadow and an active set of
 values and masks would take, and four more terms add one group of 44.
+``FILTER_TERMS`` must be a multiple of four.
 
 The LUT RAMs hold two banks. The active bank serves the lookups, and the other
-one is compiled from the shadow set in the background, in 16 passes, one per
-group and header DW. A pass reads the value and mask DWs of the group's four
-terms from the block RAM in eight cycles and then writes the eight chunk values
-into the 11 LUT RAMs of that group and DW, so it takes 18 cycles and the copy
-288. The copy starts again in the cycle after any value or mask write and in
-the cycle after every commit, because a commit leaves the old set in the bank
-to be compiled. The set is ready for a commit from the 289th cycle after the
-last such write, commit or reset cycle. Enables, actions and the default
-action stay in flip-flops, with a shadow and an active copy each.
+one is compiled from the shadow set in the background, in one pass per group
+and header DW (``FILTER_TERMS`` passes). A pass reads the value and mask DWs
+of the group's four terms from the block RAM in eight cycles and then writes
+the eight chunk values into the 11 LUT RAMs of that group and DW, so it takes
+18 cycles and the copy 18 x ``FILTER_TERMS`` (288 for 16 terms). The copy
+starts again in the cycle after any value or mask write and after the last
+reset cycle, and the compiled set is complete from the cycle 18 x
+``FILTER_TERMS`` + 1 after it (the 289th cycle for 16 terms). Enables,
+actions and the default action stay in flip-flops, with a shadow and an
+active copy each.
 
 Commit
 ~~~~~~
@@ -240,11 +242,19 @@ record. The generation number then increments and a filter event with the new
 generation follows the previous record in the stream. Its stamp is
 ``time_now`` when the writer stores it.
 
-A commit therefore waits at most 289 cycles (2.9 us) after the last value or
-mask write, besides the wait for a record boundary. A register write over SPI
-takes longer than that, so a host that writes a term and then the commit
-register never sees this wait, and the wait for the record boundary is the
-same as before.
+The compiled set counts as ready when its copy is complete or when no value
+or mask has been written since the last commit that swapped the banks. A
+reset selects bank 0 and counts as such a write, so the first commit after it
+always swaps. A commit that swaps needs a copy
+started by a write, and a commit with no such write keeps the bank and takes
+only the enables, actions and default action. A commit therefore waits for
+the copy only when it follows a value or mask write (or a reset) by less than
+18 x ``FILTER_TERMS`` + 1 cycles. A write frame over SPI at 10 MHz takes at
+least 5.6 us (560 cycles) from one write strobe to the next, and a decoder's
+commit register lies below its term registers, so it cannot follow a term
+write in the same burst. A host therefore never sees this wait, even with 20
+terms (361 cycles), and a commit still happens at the first record boundary
+after its request reaches the decoder.
 
 The bank bit flips in the cycle after the commit cycle and reaches the
 lookups, together with the enables, actions and default action of the commit
@@ -252,8 +262,10 @@ cycle, in the second cycle after it. The last header of the record before is
 compared by the cycle after the commit cycle, and the next header five cycles
 after it at the earliest (three header DWs after the START, the header
 register and the key register), so no header is compared against a mix of
-the two sets. The first LUT RAM write of the new copy comes ten cycles after
-the commit cycle, when no lookup uses the old bank any more.
+the two sets. A value or mask write in the commit cycle or later starts a new
+copy into the old bank, and its first LUT RAM write comes at the end of the
+eleventh cycle after the commit cycle at the earliest, when no lookup uses
+the old bank any more.
 
 A value or mask write in the commit cycle lands in the shadow set only, so it
 takes effect at the following commit, which then waits for the copy it
@@ -328,30 +340,21 @@ The decoder is timed alone with ``sh tb/unit/decoder/ooc_timing.sh
 capture_decoder OUT rtl/capture_decoder.v rtl/capture_filter.v
 rtl/record_fifo.v`` (``SEED=n`` selects the placer seed) against 133 MHz.
 
-====  ===========  =====  ======  ======
-Seed  Fmax (MHz)   LUT4   FF      DP16KD
-====  ===========  =====  ======  ======
-1     143.8        4,982  11,529  5
-2     147.6        4,982  11,529  5
-3     134.3        4,982  11,529  5
-====  ===========  =====  ======  ======
+====  ===========  =====  =====  ======
+Seed  Fmax (MHz)   LUT4   FF     DP16KD
+====  ===========  =====  =====  ======
+1     151.9        3,752  3,173  6
+2     143.2        3,752  3,173  6
+3     147.3        3,752  3,173  6
+====  ===========  =====  =====  ======
 
-In the full image each decoder is spread over a large part of the die,
-because it holds more than twice as many flip-flops as LUT4s, and its long
-paths crossed 40 to 80 columns. The filter therefore copies the header once
-for each group of four terms, the shadow write data once for each group and
-the word select once for each term, so every copy can be placed with its
-terms, and it picks the lowest match within each group before it picks across
-the groups. The writer's entry write is one LUT from flip-flops, where the
-path from the delay line through the flush condition and the full flag into
-the entry level took four. These changes added about 1,000 flip-flops (512
-of them in the header copies) and saved about 70 LUT4. With ``flow/ooc.py``
-on seed 1 the decoder went from 148.9 MHz, 5,052 LUT4 and 10,532 flip-flops to
-156.5 MHz, 4,980 LUT4 and 11,529 flip-flops. On the full image's placement
-estimates (``make place-estimate``, seed 2) the failing core_clk endpoints of
-decoders A and B went from 50 and 339 to 41 and 0. Those left in decoder A
-start at the register bus and pass its address decode, or start at the
-compressor's ready and pass the reader.
+The LUT4 column counts TRELLIS_COMB cells, which include the decoder's 247
+LUT RAMs (176 of them the compiled term sets). ``flow/ooc.py`` gives 148.9 MHz on seed 1.
+
+The writer's entry write is one LUT from flip-flops, where the path from the
+delay line through the flush condition and the full flag into the entry level
+took four. The filter picks the lowest match within each group before it
+picks across the groups.
 
 The overflow stamp in every entry and the room flags for an overflow entry of
 its own added 139 LUT4 (24 of them LUT RAM) and 49 flip-flops. Before that
@@ -369,11 +372,11 @@ decoder, the header was copied once for each group of four terms so that the
 compare could be placed with its terms, and each decoder held 11,529
 flip-flops against 4,980 LUT4 (``flow/ooc.py``, seed 1 of ``827b89a``). The
 placer spread those flip-flops over most of the die, and in the full image the
-two decoders needed 22 to 29 % of the placement's wire. Those figures are kept
-here because the compiled sets were chosen to remove that wire.
+two decoders needed 22 to 29 % of the placement's wire. With the compiled sets
+they need 9.7 % of it (45,012 of 463,827 units on seed 2 of ``71c06c5``).
 
 Known limitations
 -----------------
 
-The decoder takes about 4,950 LUT4 against the owner's estimate of 3,500 per
-decoder, and five DP16KD against two.
+The decoder takes about 3,750 LUT4 against the owner's estimate of 3,500 per
+decoder, and six DP16KD against two.

@@ -5,9 +5,9 @@
 // looks up, in a 16x4 LUT RAM per group of four terms, whether each term
 // accepts that chunk value, and a term matches when all 44 of its chunks do.
 // The LUT RAMs hold two banks. The one not in use is compiled from the shadow
-// set in the background after every value or mask write and after every
-// commit, and a commit, allowed only once that copy is complete, swaps the
-// banks. The action for a header follows it by exactly five cycles.
+// set in the background after every value or mask write, and the next commit
+// swaps the banks once that copy is complete. The action for a header follows
+// it by exactly five cycles.
 module capture_filter #(
     parameter TERMS = 16,
     parameter TERM_BITS = 4
@@ -22,7 +22,7 @@ module capture_filter #(
     input      [31:0]          write_data,
     output reg [31:0]          read_data,
     input                      default_write,
-    output reg                 ready,
+    output                     ready,
     input                      commit,
     output     [TERMS-1:0]     shadow_enable,
     output     [2*TERMS-1:0]   shadow_action,
@@ -74,8 +74,15 @@ module capture_filter #(
     // commit
     // Enables, actions and the default are sampled in the commit cycle and
     // switch with the bank in the second cycle after it, which is the first
-    // cycle in which the compare stage can see the next record's header.
+    // cycle in which the compare stage can see the next record's header. The
+    // banks swap only when a value or mask has been written since the last
+    // swap, so only such a commit waits for the copy.
     reg               commit_stage;
+    reg               changed;
+    reg               copy_done;
+
+    assign ready = copy_done || !changed;
+
     reg [TERMS-1:0]   enable_stage;
     reg [2*TERMS-1:0] action_stage;
     reg [1:0]         default_stage;
@@ -97,6 +104,7 @@ module capture_filter #(
             active_action   <= {2*TERMS{1'b0}};
             active_default  <= 2'd0;
             bank            <= 1'b0;
+            changed         <= 1'b1;
         end else begin
             if (term_write && term_register == 4'd8) begin
                 shadow_enable_r[term_index]        <= write_data[0];
@@ -104,8 +112,12 @@ module capture_filter #(
             end
             if (default_write)
                 shadow_default <= write_data[1:0];
-            if (commit)
+            if (commit && changed)
                 bank <= !bank;
+            if (value_write)
+                changed <= 1'b1;
+            else if (commit)
+                changed <= 1'b0;
             if (commit_stage) begin
                 active_enable  <= enable_stage;
                 active_action  <= action_stage;
@@ -117,8 +129,7 @@ module capture_filter #(
     // background copy
     // One pass per group of terms and header DW: eight block RAM reads
     // (value and mask of four terms), then eight LUT RAM writes, one per
-    // chunk value. Any value or mask write starts the copy again, and so does
-    // a commit, which leaves the old set in the bank to be compiled next.
+    // chunk value. Any value or mask write starts the copy again.
     reg [PASS_BITS-1:0] copy_pass;
     reg [4:0]   copy_step;
     reg         copy_busy;
@@ -127,21 +138,21 @@ module capture_filter #(
     reg [31:0]  staged_value [0:3];
     reg [31:0]  staged_mask  [0:3];
 
-    wire restart = rst || value_write || commit;
+    wire restart = rst || value_write;
 
     always @(posedge clk) begin
         if (restart) begin
             copy_busy <= 1'b1;
             copy_pass <= {PASS_BITS{1'b0}};
             copy_step <= 5'd0;
-            ready     <= 1'b0;
+            copy_done <= 1'b0;
         end else if (copy_busy) begin
             if (copy_step == LAST_STEP) begin
                 copy_step <= 5'd0;
                 copy_pass <= copy_pass + 1'b1;
                 if ({{(32-PASS_BITS){1'b0}}, copy_pass} == PASSES - 1) begin
                     copy_busy <= 1'b0;
-                    ready     <= 1'b1;
+                    copy_done <= 1'b1;
                 end
             end else begin
                 copy_step <= copy_step + 5'd1;

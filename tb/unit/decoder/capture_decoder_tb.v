@@ -3,6 +3,11 @@
 
 module capture_decoder_tb;
 
+    parameter FILTER_TERMS = 16;
+
+    localparam GROUPS = FILTER_TERMS / 4;
+    localparam READY_AGE = 18 * FILTER_TERMS + 1;
+
     reg clk = 1'b0;
     always #5 clk = ~clk;
 
@@ -42,7 +47,7 @@ module capture_decoder_tb;
     wire [31:0] reg_rdata;
 
     capture_decoder #(
-        .FILTER_TERMS(16),
+        .FILTER_TERMS(FILTER_TERMS),
         .DIRECTION(1)
     ) dut (
         .core_clk(clk),
@@ -124,25 +129,30 @@ module capture_decoder_tb;
         expect_beat(2'd3, 128'd0, stamp, 12'd0, 1'b0, 32'd0, 2'd0, code, arg);
     endtask
 
-    reg [127:0] m_shadow_value [0:15];
-    reg [127:0] m_shadow_mask  [0:15];
-    reg         m_shadow_enable [0:15];
-    reg [1:0]   m_shadow_action [0:15];
+    reg [127:0] m_shadow_value [0:FILTER_TERMS-1];
+    reg [127:0] m_shadow_mask  [0:FILTER_TERMS-1];
+    reg         m_shadow_enable [0:FILTER_TERMS-1];
+    reg [1:0]   m_shadow_action [0:FILTER_TERMS-1];
     reg [1:0]   m_shadow_default;
-    reg [127:0] m_value [0:15];
-    reg [127:0] m_mask  [0:15];
-    reg         m_enable [0:15];
-    reg [1:0]   m_action [0:15];
+    reg [127:0] m_value [0:FILTER_TERMS-1];
+    reg [127:0] m_mask  [0:FILTER_TERMS-1];
+    reg         m_enable [0:FILTER_TERMS-1];
+    reg [1:0]   m_action [0:FILTER_TERMS-1];
     reg [1:0]   m_default;
     reg         m_pending;
     reg [7:0]   m_generation;
 
-    // compiled set age: cycles since the last value or mask write, commit or
-    // reset, counted for the cycle in which the input stage shows the beat
-    // that the model has just taken
-    localparam  READY_AGE = 289;
-    integer     set_age = 0;
+    // Copy age: cycles since the last value or mask write or reset cycle,
+    // counted for the cycle in which the input stage shows the beat that the
+    // model has just taken. The set is ready once the copy is complete, or
+    // at once when no value or mask was written since the last swap.
+    integer     copy_age = 0;
+    reg         m_changed = 1'b1;
+    reg         m_bank = 1'b0;
     reg         m_commit_cycle = 1'b0;
+    reg         copy_since_commit = 1'b1;
+    reg         bank_compare = 1'b0;
+    integer     kept_banks = 0;
     integer     check_wait = 0;
     integer     same_cycle_term = 0;
     integer     same_cycle_commit = 0;
@@ -170,7 +180,7 @@ module capture_decoder_tb;
         begin
             model_filter = m_default;
             found = 1'b0;
-            for (t = 0; t < 16; t = t + 1)
+            for (t = 0; t < FILTER_TERMS; t = t + 1)
                 if (!found && m_enable[t] && ((h ^ m_value[t]) & m_mask[t]) == 128'd0) begin
                     model_filter = m_action[t];
                     found = 1'b1;
@@ -181,7 +191,7 @@ module capture_decoder_tb;
     task model_reset;
         integer t;
         begin
-            for (t = 0; t < 16; t = t + 1) begin
+            for (t = 0; t < FILTER_TERMS; t = t + 1) begin
                 m_shadow_enable[t] = 1'b0;
                 m_shadow_action[t] = 2'd0;
                 m_enable[t] = 1'b0;
@@ -191,7 +201,11 @@ module capture_decoder_tb;
             m_default = 2'd0;
             m_pending = 1'b0;
             m_generation = 8'd0;
-            set_age = 1;
+            copy_age = 1;
+            m_changed = 1'b1;
+            m_bank = 1'b0;
+            copy_since_commit = 1'b1;
+            bank_compare = 1'b0;
             m_commit_cycle = 1'b0;
             check_wait = 0;
             m_record = 1'b0;
@@ -201,15 +215,29 @@ module capture_decoder_tb;
         end
     endtask
 
+    // Only a commit after a value or mask write swaps the banks. The others
+    // keep the compiled set and take enables, actions and the default.
     task model_commit;
         integer t;
         begin
-            for (t = 0; t < 16; t = t + 1) begin
-                m_value[t]  = m_shadow_value[t];
-                m_mask[t]   = m_shadow_mask[t];
+            if (m_changed) begin
+                for (t = 0; t < FILTER_TERMS; t = t + 1) begin
+                    m_value[t] = m_shadow_value[t];
+                    m_mask[t]  = m_shadow_mask[t];
+                end
+                m_bank = !m_bank;
+            end else begin
+                kept_banks = kept_banks + 1;
+            end
+            for (t = 0; t < FILTER_TERMS; t = t + 1) begin
                 m_enable[t] = m_shadow_enable[t];
                 m_action[t] = m_shadow_action[t];
             end
+            m_changed = 1'b0;
+            // a commit before the last one's check leaves no snapshot to
+            // compare against
+            bank_compare = !copy_since_commit && check_wait == 0;
+            copy_since_commit = 1'b0;
             m_default = m_shadow_default;
             m_pending = 1'b0;
             m_generation = m_generation + 8'd1;
@@ -271,7 +299,9 @@ module capture_decoder_tb;
 
     // The model also runs while its beats are not compared, so that its
     // commits, and the LUT RAM check that follows each one, stay in step.
-    reg bus_value_write;
+    reg     bus_value_write;
+    reg     bus_term_area;
+    integer bus_term;
 
     always @(posedge clk) begin
         if (core_rst) begin
@@ -279,7 +309,10 @@ module capture_decoder_tb;
         end else begin
             // ready rule, with the model's commit one cycle ahead of the
             // decoder's because the model takes beats from the rx side
-            bus_value_write = reg_write && reg_select && reg_addr[9:8] == 2'd1 && !reg_addr[3];
+            bus_term = reg_addr[9:4];
+            bus_term = bus_term - 16;
+            bus_term_area = reg_write && reg_select && bus_term >= 0 && bus_term < FILTER_TERMS;
+            bus_value_write = bus_term_area && !reg_addr[3];
             if (m_commit_cycle && reg_write && reg_select) begin
                 if (reg_addr == 10'h118)
                     same_cycle_term = same_cycle_term + 1;
@@ -288,7 +321,11 @@ module capture_decoder_tb;
                 if (bus_value_write)
                     same_cycle_value = same_cycle_value + 1;
             end
-            set_age = (bus_value_write || m_commit_cycle) ? 1 : set_age + 1;
+            copy_age = bus_value_write ? 1 : copy_age + 1;
+            if (bus_value_write) begin
+                m_changed = 1'b1;
+                copy_since_commit = 1'b1;
+            end
             m_commit_cycle = 1'b0;
             if (check_wait > 0)
                 check_wait = check_wait - 1;
@@ -299,19 +336,19 @@ module capture_decoder_tb;
                     m_pending = 1'b1;
                 if (reg_addr == 10'h002)
                     m_shadow_default = reg_wdata[1:0];
-                if (reg_addr[9:8] == 2'd1) begin
+                if (bus_term_area) begin
                     case (reg_addr[3:0])
-                        4'd0: m_shadow_value[reg_addr[7:4]][127:96] = reg_wdata;
-                        4'd1: m_shadow_value[reg_addr[7:4]][95:64]  = reg_wdata;
-                        4'd2: m_shadow_value[reg_addr[7:4]][63:32]  = reg_wdata;
-                        4'd3: m_shadow_value[reg_addr[7:4]][31:0]   = reg_wdata;
-                        4'd4: m_shadow_mask[reg_addr[7:4]][127:96]  = reg_wdata;
-                        4'd5: m_shadow_mask[reg_addr[7:4]][95:64]   = reg_wdata;
-                        4'd6: m_shadow_mask[reg_addr[7:4]][63:32]   = reg_wdata;
-                        4'd7: m_shadow_mask[reg_addr[7:4]][31:0]    = reg_wdata;
+                        4'd0: m_shadow_value[bus_term][127:96] = reg_wdata;
+                        4'd1: m_shadow_value[bus_term][95:64]  = reg_wdata;
+                        4'd2: m_shadow_value[bus_term][63:32]  = reg_wdata;
+                        4'd3: m_shadow_value[bus_term][31:0]   = reg_wdata;
+                        4'd4: m_shadow_mask[bus_term][127:96]  = reg_wdata;
+                        4'd5: m_shadow_mask[bus_term][95:64]   = reg_wdata;
+                        4'd6: m_shadow_mask[bus_term][63:32]   = reg_wdata;
+                        4'd7: m_shadow_mask[bus_term][31:0]    = reg_wdata;
                         4'd8: begin
-                            m_shadow_enable[reg_addr[7:4]] = reg_wdata[0];
-                            m_shadow_action[reg_addr[7:4]] = reg_wdata[5:4];
+                            m_shadow_enable[bus_term] = reg_wdata[0];
+                            m_shadow_action[bus_term] = reg_wdata[5:4];
                         end
                         default: ;
                     endcase
@@ -319,7 +356,7 @@ module capture_decoder_tb;
             end
 
             // commit at a record boundary once the compiled set is ready
-            if (m_pending && set_age >= READY_AGE && !m_record &&
+            if (m_pending && (!m_changed || copy_age >= READY_AGE) && !m_record &&
                 (!rx_valid || (rx_kind == 2'd0 && rx_first)))
                 model_commit;
 
@@ -625,13 +662,15 @@ module capture_decoder_tb;
         end
     endtask
 
-    // A START driven now meets the first ready cycle in the input stage.
+    // A START driven now meets the first ready cycle in the input stage,
+    // which is the next cycle when no value or mask was written since the
+    // last swap.
     task wait_start_at_ready;
         begin
-            while (set_age < READY_AGE - 1)
+            while (m_changed && copy_age < READY_AGE - 1)
                 @(negedge clk);
             checks = checks + 1;
-            if (set_age != READY_AGE - 1 || !m_pending)
+            if ((m_changed && copy_age != READY_AGE - 1) || !m_pending)
                 fail("START not timed to the first ready cycle");
         end
     endtask
@@ -666,6 +705,28 @@ module capture_decoder_tb;
                 fail("commit cycle");
                 $display("  commit in cycle %0d, expected %0d", commit_cycle, expected);
             end
+        end
+    endtask
+
+    // first START taken in cycle start_from or later
+    integer start_from = -1;
+    integer start_found = -1;
+    always @(posedge clk)
+        if (start_from >= 0 && start_found < 0 && rx_valid && rx_kind == 2'd0 && rx_first &&
+            clock_count + 1 >= start_from)
+            start_found = clock_count + 1;
+
+    // With the set already ready, a commit happens while the input stage
+    // shows the first START taken from the request cycle on.
+    task check_commit_at_start;
+        begin
+            checks = checks + 1;
+            if (start_found < start_from || commit_cycle != start_found + 1) begin
+                fail("commit not at the first record boundary");
+                $display("  request in cycle %0d, first START in cycle %0d, commit in cycle %0d",
+                         start_from, start_found, commit_cycle);
+            end
+            start_from = -1;
         end
     endtask
 
@@ -790,28 +851,55 @@ module capture_decoder_tb;
     // active bank against the committed terms
     // Three cycles after every commit of the model, the LUT RAM bank in use
     // must hold, for every chunk value, the terms that accept it under the
-    // values and masks written before the commit cycle. Bits of a value or
-    // mask DW never written are unknown and are skipped.
+    // values and masks written before the last swapping commit. Bits of a
+    // value or mask DW never written are unknown and are skipped.
     integer commit_checks = 0;
     integer bits_checked = 0;
     integer bits_skipped = 0;
+    integer idle_checks = 0;
     integer a;
 
     wire set_check = check_wait == 1 && !core_rst;
 
+    // Only a value or mask write or a reset starts a copy, so with none of
+    // them since the last commit no LUT RAM bit of either bank may have moved
+    // since the check of that commit.
+    reg snapshot_valid = 1'b0;
+
     genvar check_group, check_word, check_chunk;
     generate
-        for (check_group = 0; check_group < 4; check_group = check_group + 1) begin : bank_group
+        for (check_group = 0; check_group < GROUPS; check_group = check_group + 1) begin : bank_group
             for (check_word = 0; check_word < 4; check_word = check_word + 1) begin : bank_word
                 for (check_chunk = 0; check_chunk < 11; check_chunk = check_chunk + 1) begin : bank_chunk
-                    integer chunk_value, k;
+                    integer chunk_value, k, entry;
                     reg [3:0]  lut_bits;
                     reg [32:0] value;
                     reg [32:0] mask;
                     reg        accept;
+                    reg [3:0]  snapshot [0:15];
+                    reg        taken = 1'b0;
+
+                    always @(posedge clk)
+                        if (core_rst)
+                            taken <= 1'b0;
 
                     always @(negedge clk) begin
                         if (set_check) begin
+                            for (entry = 0; entry < 16; entry = entry + 1) begin
+                                if (taken && bank_compare &&
+                                    dut.filter.lookup[check_group].word[check_word].chunk[check_chunk]
+                                    .lut[entry] !== snapshot[entry]) begin
+                                    fail("LUT RAM written without a value or mask write");
+                                    if (errors <= 20)
+                                        $display("  group %0d DW %0d chunk %0d entry %0d: %b, was %b",
+                                                 check_group, check_word, check_chunk, entry,
+                                                 dut.filter.lookup[check_group].word[check_word]
+                                                 .chunk[check_chunk].lut[entry], snapshot[entry]);
+                                end
+                                snapshot[entry] = dut.filter.lookup[check_group].word[check_word]
+                                                  .chunk[check_chunk].lut[entry];
+                            end
+                            taken = 1'b1;
                             for (chunk_value = 0; chunk_value < 8; chunk_value = chunk_value + 1) begin
                                 lut_bits = dut.filter.lookup[check_group].word[check_word].chunk[check_chunk]
                                            .lut[{dut.filter.read_bank[check_group], chunk_value[2:0]}];
@@ -840,10 +928,34 @@ module capture_decoder_tb;
         end
     endgenerate
 
+    // The model knows which commits swap but not the bank that reset
+    // selects, so the first check after a reset takes the bank as found.
+    reg bank_known = 1'b0;
+    reg bank_offset = 1'b0;
+
+    always @(posedge clk)
+        if (core_rst) begin
+            bank_known <= 1'b0;
+            snapshot_valid <= 1'b0;
+        end
+
     always @(negedge clk) begin
         if (set_check) begin
             commit_checks = commit_checks + 1;
-            for (a = 0; a < 16; a = a + 1)
+            if (snapshot_valid && bank_compare)
+                idle_checks = idle_checks + 1;
+            snapshot_valid = 1'b1;
+            if (!bank_known) begin
+                bank_offset = dut.filter.read_bank[0] ^ m_bank;
+                bank_known = 1'b1;
+            end
+            for (a = 0; a < GROUPS; a = a + 1)
+                if (dut.filter.read_bank[a] !== (m_bank ^ bank_offset)) begin
+                    fail("bank in use after a commit");
+                    $display("  group %0d bank %b, expected %b", a, dut.filter.read_bank[a],
+                             m_bank ^ bank_offset);
+                end
+            for (a = 0; a < FILTER_TERMS; a = a + 1)
                 if (dut.filter.active_enable[a] !== m_enable[a] ||
                     dut.filter.active_action[2*a +: 2] !== m_action[a]) begin
                     fail("active enable or action after a commit");
@@ -863,6 +975,7 @@ module capture_decoder_tb;
     integer n, s, seq, kind, length, gap;
     reg     rewriting = 1'b0;
     integer write_cycle, first_commit, bit_index;
+    integer filter_events, records_between, records_after;
     reg [127:0] term_value, term_mask;
     reg [31:0] word;
     reg [11:0] next_seq;
@@ -872,7 +985,7 @@ module capture_decoder_tb;
     localparam [31:0] CPLD_4  = 32'h4A00_0004;
 
     initial begin
-        for (n = 0; n < 16; n = n + 1) begin
+        for (n = 0; n < FILTER_TERMS; n = n + 1) begin
             m_shadow_value[n] = 128'bx;
             m_shadow_mask[n] = 128'bx;
         end
@@ -895,7 +1008,7 @@ module capture_decoder_tb;
         beat_dw(1'b0, 32'h0001_00FF, 0);
         beat_dw(1'b0, 32'h1000_0000, 0);
         beat_end(2'd0);
-        reg_read_check(10'h000, {23'd0, 1'b1, 8'd16});
+        reg_read_check(10'h000, {23'd0, 1'b1, FILTER_TERMS[7:0]});
         reg_write_cycle(10'h002, 32'd0);
         drain;
 
@@ -1192,7 +1305,7 @@ module capture_decoder_tb;
 
         // every term compiled from random values and masks
         $display("random terms");
-        for (s = 0; s < 16; s = s + 1) begin
+        for (s = 0; s < FILTER_TERMS; s = s + 1) begin
             for (n = 0; n < 4; n = n + 1) begin
                 reg_write_cycle(10'h100 + s * 16 + n, $random);
                 reg_write_cycle(10'h104 + s * 16 + n, $random);
@@ -1205,7 +1318,7 @@ module capture_decoder_tb;
 
         // Each term then compares three random bits of DW1 to DW3, so about
         // one header in eight matches it and most headers match several.
-        for (s = 0; s < 16; s = s + 1) begin
+        for (s = 0; s < FILTER_TERMS; s = s + 1) begin
             term_value = {$random, $random, $random, $random};
             term_mask = 128'd0;
             for (n = 0; n < 3; n = n + 1) begin
@@ -1221,28 +1334,29 @@ module capture_decoder_tb;
                         1, 2'd0, $random & 1);
             seq = seq + 1;
         end
-        for (s = 0; s < 16; s = s + 1)
+        for (s = 0; s < FILTER_TERMS; s = s + 1)
             reg_write_cycle(10'h108 + s * 16, 32'd0);
         reg_write_cycle(10'h001, 32'd1);
         wait_commit;
         drain;
         check_counters;
 
-        // a commit right after a value write, a mask write or another commit
+        // A commit right after a value or mask write waits for the copy, and
+        // one right after another commit takes the next cycle.
         $display("commit waits for the compiled set");
         write_cycle = clock_count + 1;
         reg_write_cycle(10'h101 + 4 * 16, $random);
         reg_write_cycle(10'h001, 32'd1);
-        find_commit(400);
+        find_commit(READY_AGE + 100);
         check_commit_cycle(write_cycle + READY_AGE);
-        first_commit = commit_cycle;
+        write_cycle = clock_count + 1;
         reg_write_cycle(10'h001, 32'd1);
-        find_commit(400);
-        check_commit_cycle(first_commit + READY_AGE);
+        find_commit(READY_AGE + 100);
+        check_commit_cycle(write_cycle + 1);
         write_cycle = clock_count + 1;
         reg_write_cycle(10'h106 + 9 * 16, $random);
         reg_write_cycle(10'h001, 32'd1);
-        find_commit(400);
+        find_commit(READY_AGE + 100);
         check_commit_cycle(write_cycle + READY_AGE);
         drain;
         check_counters;
@@ -1267,7 +1381,7 @@ module capture_decoder_tb;
             @(negedge clk);
         write_cycle = clock_count + 1;
         reg_write_cycle(10'h105 + 4 * 16, {16'hFFFE, 16'h0000});
-        find_commit(400);
+        find_commit(READY_AGE + 100);
         check_commit_cycle(write_cycle + READY_AGE);
         for (n = 1; n <= 3; n = n + 1) begin
             send_tlp(seq[11:0], MRD3_1, 16'h0A00 + n, 1);
@@ -1287,7 +1401,7 @@ module capture_decoder_tb;
             @(negedge clk);
         first_commit = clock_count + 1;
         checks = checks + 1;
-        if (set_age != READY_AGE)
+        if (copy_age != READY_AGE)
             fail("commit not in the first ready cycle");
         reg_write_cycle(10'h101 + 5 * 16, {16'h0B02, 16'h0000});
         checks = checks + 1;
@@ -1300,7 +1414,7 @@ module capture_decoder_tb;
         end
         reg_read_check(10'h101 + 5 * 16, {16'h0B02, 16'h0000});
         reg_write_cycle(10'h001, 32'd1);
-        find_commit(400);
+        find_commit(READY_AGE + 100);
         check_commit_cycle(first_commit + READY_AGE);
         for (n = 1; n <= 2; n = n + 1) begin
             send_tlp(seq[11:0], MRD3_1, 16'h0B00 + n, 1);
@@ -1310,6 +1424,101 @@ module capture_decoder_tb;
         reg_write_cycle(10'h108 + 5 * 16, 32'd0);
         reg_write_cycle(10'h001, 32'd1);
         wait_commit;
+        drain;
+        check_counters;
+
+        // A commit at the end of a long record, then a second request about
+        // 20 cycles later with only control writes before it. The second
+        // commit has no copy to wait for, so it lands at the first record
+        // boundary in the back-to-back records that follow. Term 6 drops
+        // 0C01 between the commits and records it header only after them,
+        // and term 7 drops 0C02 after them.
+        $display("second commit right after a commit at the end of a long record");
+        set_term(6, {32'd0, 16'h0C01, 80'd0}, {32'd0, 16'hFFFF, 80'd0}, 1'b1, 2'd2);
+        set_term(7, {32'd0, 16'h0C02, 80'd0}, {32'd0, 16'hFFFF, 80'd0}, 1'b0, 2'd0);
+        log_start = log_count;
+        fork
+            begin
+                send_tlp(seq[11:0], tlp_dw0(3'b010, 5'd0, 1'b0, 10'd550), 16'h0C00, 0);
+                seq = seq + 1;
+                for (n = 0; n < 60; n = n + 1) begin
+                    send_tlp(seq[11:0], MRD3_1, 16'h0C00 + n % 3, 0);
+                    seq = seq + 1;
+                end
+            end
+            begin
+                repeat (30) @(negedge clk);
+                start_from = clock_count + 1;
+                start_found = -1;
+                reg_write_cycle(10'h001, 32'd1);
+                find_commit(800);
+                check_commit_at_start;
+                repeat (20) @(negedge clk);
+                reg_write_cycle(10'h108 + 6 * 16, 32'h11);
+                reg_write_cycle(10'h108 + 7 * 16, 32'h21);
+                start_from = clock_count + 1;
+                start_found = -1;
+                reg_write_cycle(10'h001, 32'd1);
+                find_commit(READY_AGE + 100);
+                check_commit_at_start;
+            end
+        join
+        drain;
+        filter_events = 0;
+        records_between = 0;
+        records_after = 0;
+        for (n = log_start; n < log_count; n = n + 1) begin
+            g = n % QUEUE;
+            if (log_beat[g] == 2'd3 && log_event[g] == 3'd3)
+                filter_events = filter_events + 1;
+            if (log_beat[g] == 2'd0 && filter_events == 1) begin
+                records_between = records_between + 1;
+                if (log_header[g][95:80] == 16'h0C01 || log_only[g])
+                    fail("record between the two commits");
+            end
+            if (log_beat[g] == 2'd0 && filter_events == 2) begin
+                records_after = records_after + 1;
+                if (log_header[g][95:80] == 16'h0C02 ||
+                    log_only[g] != (log_header[g][95:80] == 16'h0C01))
+                    fail("record after the second commit");
+            end
+        end
+        checks = checks + 1;
+        if (filter_events != 2 || records_between == 0 || records_after < 35) begin
+            fail("records around two close commits");
+            $display("  %0d filter events, %0d records between them, %0d after", filter_events,
+                     records_between, records_after);
+        end
+        reg_write_cycle(10'h108 + 6 * 16, 32'd0);
+        reg_write_cycle(10'h108 + 7 * 16, 32'd0);
+        reg_write_cycle(10'h001, 32'd1);
+        wait_commit;
+        check_counters;
+
+        // Enables, actions and the default alone commit at once, here a few
+        // cycles after a commit that swapped the banks. Term 8 then drops
+        // 0D01 and the default records the rest header only.
+        $display("control writes alone");
+        set_term(8, {32'd0, 16'h0D01, 80'd0}, {32'd0, 16'hFFFF, 80'd0}, 1'b0, 2'd0);
+        reg_write_cycle(10'h001, 32'd1);
+        find_commit(READY_AGE + 100);
+        idle(4);
+        reg_write_cycle(10'h108 + 8 * 16, 32'h21);
+        reg_write_cycle(10'h002, 32'd1);
+        write_cycle = clock_count + 1;
+        reg_write_cycle(10'h001, 32'd1);
+        find_commit(READY_AGE + 100);
+        check_commit_cycle(write_cycle + 1);
+        for (n = 0; n < 4; n = n + 1) begin
+            send_tlp(seq[11:0], MWR3_1, 16'h0D00 + n % 2, 1);
+            seq = seq + 1;
+        end
+        reg_write_cycle(10'h108 + 8 * 16, 32'd0);
+        reg_write_cycle(10'h002, 32'd0);
+        write_cycle = clock_count + 1;
+        reg_write_cycle(10'h001, 32'd1);
+        find_commit(READY_AGE + 100);
+        check_commit_cycle(write_cycle + 1);
         drain;
         check_counters;
 
@@ -1544,7 +1753,7 @@ module capture_decoder_tb;
         write_cycle = clock_count;
         core_rst = 1'b0;
         reg_write_cycle(10'h001, 32'd1);
-        find_commit(400);
+        find_commit(READY_AGE + 100);
         check_commit_cycle(write_cycle + READY_AGE);
         drain;
         check_counters;
@@ -1555,6 +1764,8 @@ module capture_decoder_tb;
             fail("no commit reached the active set check");
         $display("active set checked after %0d commits, %0d compiled bits compared, %0d unknown",
                  commit_checks, bits_checked, bits_skipped);
+        $display("%0d commits kept the bank, both banks unchanged across %0d commits without a copy",
+                 kept_banks, idle_checks);
         if (errors == 0)
             $display("PASS capture_decoder: %0d checks, %0d beats", checks, log_count);
         else

@@ -17,6 +17,12 @@ iverilog -g2005 -o "$build/capture_decoder_tb" tb/unit/decoder/capture_decoder_t
 vvp -n "$build/capture_decoder_tb" | tee "$build/capture_decoder_tb.log"
 grep -q "^PASS capture_decoder" "$build/capture_decoder_tb.log" || status=1
 
+# four more filter terms
+iverilog -g2005 -Pcapture_decoder_tb.FILTER_TERMS=20 -o "$build/capture_decoder_tb20" \
+    tb/unit/decoder/capture_decoder_tb.v $sources || status=1
+vvp -n "$build/capture_decoder_tb20" | tee "$build/capture_decoder_tb20.log"
+grep -q "^PASS capture_decoder" "$build/capture_decoder_tb20.log" || status=1
+
 python3 tb/unit/decoder/model_crosscheck.py "$build/model" || status=1
 
 exit $status
