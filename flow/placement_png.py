@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw the placement of a routed nextpnr JSON as a small PNG, one colour per top-level instance."""
+"""Draw the placement of a routed nextpnr JSON, or of the cell sites that flow/arc_estimates.py
+wrote, as a small PNG, one colour per top-level instance."""
 import argparse
 import json
 import re
@@ -39,16 +40,24 @@ def main():
 
     with open(args.routed_json) as handle:
         design = json.load(handle)
-    module = next(iter(design["modules"].values()))
+    located = []
+    if "modules" in design:
+        module = next(iter(design["modules"].values()))
+        for name, cell in module["cells"].items():
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+            match = BEL.match(bel or "")
+            if match:
+                located.append((name, int(match.group(1)), int(match.group(2))))
+    else:
+        for name, cell in design["cells"].items():
+            if cell.get("loc"):
+                located.append((name, cell["loc"][0], cell["loc"][1]))
+
     sites = {}
-    for name, cell in module["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        match = BEL.match(bel or "")
-        if not match:
-            continue
+    for name, x, y in located:
         group = name.lstrip("\\").split(".")[0] if "." in name else "(top)"
-        sites.setdefault((int(match.group(1)), int(match.group(2))), {}).setdefault(group, 0)
-        sites[(int(match.group(1)), int(match.group(2)))][group] += 1
+        sites.setdefault((x, y), {}).setdefault(group, 0)
+        sites[(x, y)][group] += 1
     if not sites:
         print("no placed cells found", file=sys.stderr)
         return 1
