@@ -17,11 +17,12 @@ was added. Replay is built at full size and wired in. It passes 22 of its 23
 directed scenarios against the replay modules, and at the top level every
 directed scenario but one, the generated producer-consumer case of seed 1 and
 a reset of each domain in mid-replay pass through the pins and SPI. The whole
-image with replay fits the device (75 % of the LUT4 sites), but it does not
-meet core_clk and no seed finishes routing, because the image needs more wire
-than the device's general routing has. This target has been missed by four
-different attempts and is not met; the status below gives each figure with
-its commit.
+image with replay fits the device (73 % of the LUT4 sites), but it does not
+meet core_clk and no seed finishes routing. Since the capture filter's term
+sets moved from flip-flops into LUT RAM the router nearly converges, and what
+is left is short of wire in the replay engine's region. This target has been
+missed by four different attempts and is not met; the status below gives each
+figure with its commit.
 
 | Document | Content |
 |---|---|
@@ -94,7 +95,13 @@ fork, the engine's clear copies, the register file's reads by source unit
 and the SPI slave's bus outputs). `make test` passes on a clean clone of
 `827b89a`, the four-state run and the top-level cases of `make coverage` were
 run again on its tree, and the full-length case and the netlist smoke on a
-clean clone of its RTL (below).
+clean clone of its RTL (below). Commits `71c06c5` and `d34e16f` then compiled
+the capture filter's term sets into LUT RAM, with the shadow set in block RAM
+(`doc/spec_decoder.rst`, reviewed as F1 to F4 in `doc/design_review.rst`).
+`make test` passes on a clean clone of `d34e16f` with an empty HOME and four
+jobs (1,343 s, 9 steps), the four-state run passes on it (0 unknown
+samples), and the top-level cases `smoke` and `r17_filter` pass on the RTL
+of `71c06c5`. The other figures below come from the commits they name.
 
 ### What is met
 
@@ -132,7 +139,7 @@ LUT RAM.
 |---|---|---|---|---|---|---|
 | receiver logic | sclk | 200.0 | 218.1 | 1,708 | 2,242 | 2 |
 | receiver logic | core_clk | 133.3 | 165.8 | | | |
-| capture decoder | core_clk | 133.3 | 156.5 | 4,980 | 11,529 | 5 |
+| capture decoder (`d34e16f`) | core_clk | 133.3 | 148.9 | 3,749 | 3,173 | 6 |
 | header compressor | core_clk | 133.3 | 151.3 | 5,815 | 4,474 | 9 |
 | ring manager | sram_clk | 200.0 | 217.3 | 2,604 | 2,948 | 12 |
 | ring manager | core_clk | 133.3 | 163.5 | | | |
@@ -157,25 +164,31 @@ reached 79.3 MHz, the read side alone 10,463 LUT4 and 135.5 MHz, the ring
 manager 179.0 MHz on sram_clk and the decompressor 132.8 MHz.
 
 The whole image with replay fits but does not meet its clocks, and no seed
-finishes routing. On the RTL of `827b89a` nextpnr packs it into 63,442
-TRELLIS_COMB cells (75 % of 83,640), 59,909 flip-flops and 154 of the 208
-DP16KD. After placement it estimates, on seeds 2, 1, 3 and 4
-(`runs/2026-12-22-pnr-path-registers-four-seeds.md`):
+finishes routing. With the compiled filter term sets of `71c06c5` nextpnr
+packs it into 61,145 TRELLIS_COMB cells (73 % of 83,640), 43,195 flip-flops
+and 156 of the 208 DP16KD, and its placement needs 463,827 units of wire
+against 704,959 on `827b89a`. After placement it estimates, on seeds 2, 1, 3
+and 4 (`runs/2026-12-22-pnr-compiled-filter-four-seeds.md`):
 
 | Clock | Target MHz | Estimate MHz |
 |---|---|---|
-| core_clk | 100 | 79.2, 61.0, 75.8, 70.8 |
-| sram_clk | 150 | 84.5, 108.3, 111.2, 100.3 |
-| link A sclk | 150 | 145.5, 72.6, 117.1, 80.6 |
-| link B sclk | 150 | 121.9, 90.4, 102.5, 103.2 |
-| emu_clk | 50 | 71.5, 71.3, 69.0, 67.0 |
+| core_clk | 100 | 82.4, 91.7, 86.9, 71.1 |
+| sram_clk | 150 | 83.7, 107.4, 99.5, 117.0 |
+| link A sclk | 150 | 144.4, 197.2, 202.1, 192.5 |
+| link B sclk | 150 | 122.8, 150.9, 135.2, 107.2 |
+| emu_clk | 50 | 87.0, 79.6, 77.0, 73.1 |
 
-On seed 2 the failing core_clk endpoints fell from 1,481 on the RTL of
-`ff4f05f` to 274, but router2 reaches only 37,000 to 47,000 overused wires at
-its best (26,000 to 30,000 on `95b32e0`) and then rises again, so the runs
-were stopped. The router uses 79 to 81 % of the device's span-2 wires by its
-twelfth iteration, so the shortage is the image's total wire demand, not one
-area. The best core_clk estimate so far is 79.2 MHz (seed 2 of `827b89a`).
+router2 comes down to 157 to 1,311 overused wires (41,650 at best on
+`827b89a`) and then rises again, with almost every late overuse on nets of
+the replay engine, its read side and the emulator link, in the engine's
+region below the top edge. A route without timing-driven placement and
+routing, and one with the heap placer at a lower density, did no better.
+
+Before that change, on `827b89a`, core_clk was estimated at 79.2, 61.0, 75.8
+and 70.8 MHz on seeds 2, 1, 3 and 4, router2 reached only 37,000 to 47,000
+overused wires at its best, and it used 79 to 81 % of the device's span-2
+wires by its twelfth iteration (60 % at iteration 40 on `71c06c5`)
+(`runs/2026-12-22-pnr-path-registers-four-seeds.md`).
 
 The last full image that met every clock is the capture image without
 replay: commit `a9f9c8c`, seeds 2 and 4 met every clock and hold and packed
@@ -217,7 +230,14 @@ rest on figures that are not measured.
    33 % less wire, and router2 came down to 1,243 overused wires but still
    did not converge. Cutting either is a change of the architecture (fewer,
    deeper engine tables; the filter's shadow set in RAM, with the decoder's
-   input held during the copy) that has not been made.
+   input held during the copy). The filter's part is now made: the term sets
+   are compiled into LUT RAM with the shadow set in block RAM (`71c06c5`,
+   `d34e16f`), the placement needs 463,827 units of wire, and router2 comes
+   down to 157 to 1,311 overused wires on the four seeds before it rises
+   again in the replay engine's region
+   (`runs/2026-12-22-pnr-compiled-filter-four-seeds.md`). The engine's part
+   is open. The best core_clk estimate is now 91.7 MHz on seed 1 and 82.4 MHz
+   on the committed seed 2.
 2. Replay uses 92 block RAMs on commit `f823277` (engine 38, read side 44,
    emulator link 4, mismatch log 6), and the wider tag owner table of
    `696142e` adds one, against the owner's estimate of 62, because small
@@ -359,11 +379,12 @@ rest on figures that are not measured.
     takes 0.17 % more than the link.
 24. A host SRAM access waits while the ring checkers read (up to 1,468 core
     cycles in the ring manager's unit test).
-25. The filter's shadow term set stays in flip-flops (4,096 per decoder),
-    because a block-RAM copy would break the commit rule. With the active
-    set, the header copies and the write copies of `81b4e6d` the decoders
-    hold 11,529 flip-flops against 4,980 LUT4 each (out of context), so their
-    flip-flops fill tiles of other units (known issue 1).
+25. A commit that follows a value or mask write waits until the filter's
+    compiled set is rebuilt (289 core cycles for 16 terms,
+    `doc/spec_decoder.rst`). SPI cannot deliver a commit that soon after a
+    term write, so a host never sees the wait, but a commit on the register
+    bus right after a term write is later than the old filter's. The decoder
+    now takes six DP16KD, because the shadow set's two read ports need two.
 26. The decoder's register port relies on the top level, which clears the
     bus strobes as soon as the core reset asserts.
 27. A capture stop that comes while the ring is stalled for good never
