@@ -52,9 +52,11 @@ Port                     Width  Dir   Meaning
 
 ``rec_ready`` comes from a one-entry skid buffer at the input, so the decoder
 never sees a ready that depends on the compressor's own state in the same
-cycle. The compressor still takes one header every five cycles, but the
-spacing of headers at the port can vary from two to six cycles while the skid
-buffer fills and drains.
+cycle. The ready has a flip-flop of its own, an inverted copy of the skid
+buffer's valid flag, so the placer can put it by the decoder's reader. The
+compressor still takes one header every five cycles, but the spacing of headers
+at the port can vary from two to six cycles while the skid buffer fills and
+drains.
 
 Coder pipeline
 --------------

@@ -388,9 +388,12 @@ Each whole burst that a writer hands over gets a 7-bit number, counted in
 core side keeps the block of each number in a table of 128 entries. The SRAM
 side keeps the count of the bursts written. ``sram_phy`` presets CE and WE as
 soon as ``sram_rst`` rises, which drops every command still on its way to the
-pins, so a burst counts as written only when its last word left the command
-register four cycles ago and ``sram_rst`` stayed low since, by which time its CE
-is out of the I/O register. Only a core reset clears the counts. At ``sram_gap`` the core
+pins, so a burst counts as written only when ``sram_rst`` stayed low in the cycle
+in which its last word left the command register and in the three cycles after,
+by which time its CE is out of the I/O register. The count moves five cycles
+after that last word, because the counters work from their own registered copy
+of ``sram_rst`` to stay clear of the synchronizer's placement. Only a core reset
+clears the counts. At ``sram_gap`` the core
 side takes that count, and the bursts numbered from it up to the last one
 taken are lost. They are at most 66 (the FIFO and the staging buffer), so they
 lie in at most two blocks, the block of the first and that of the last. Both

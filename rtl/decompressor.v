@@ -811,6 +811,19 @@ module decompressor (
             next_parse_state = PARSE_ABANDON;
     end
 
+    // A field state only moves on a field step or a starved abandon, so the
+    // moves of the other states are enough for the settled flag. Comparing
+    // next_parse_state instead pulls the header and event decodes into it.
+    wire seek_abandon = parse_state == PARSE_SEEK && !seek_load && stream_break;
+    wire parse_moves_alone =
+        (parse_state == PARSE_SEEK &&
+         (seek_load || stream_break || feed_exhausted || feed_state == FEED_IDLE)) ||
+        parse_state == PARSE_LOAD ||
+        (parse_state == PARSE_ENTRY && entry_wait == 2'd3) ||
+        (parse_state == PARSE_HEADER && !output_busy) ||
+        (parse_state == PARSE_ABANDON && !output_busy && !abandon_payload &&
+         payload_left == 11'd0);
+
     // window update
     wire [5:0]   seek_shift = {skip_bytes, 3'b000};
 
@@ -917,8 +930,8 @@ module decompressor (
     always @(posedge core_clk) begin
         tail_mode <= stream_break || feed_exhausted || feed_state == FEED_IDLE;
         exact_fit_last <= exact_fit;
-        settled <= !(feed_refill || shift_pending || field_step ||
-                     next_parse_state != parse_state);
+        settled <= !(feed_refill || shift_pending || field_step || starved_field ||
+                     parse_moves_alone);
     end
 
     // parser registers
@@ -1124,7 +1137,7 @@ module decompressor (
 
             if (starved_field)
                 abandon_payload <= parse_state == PARSE_PAYLOAD || parse_state == PARSE_STATUS;
-            else if (parse_state == PARSE_SEEK && next_parse_state == PARSE_ABANDON)
+            else if (seek_abandon)
                 abandon_payload <= 1'b0;
         end
     end

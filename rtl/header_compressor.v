@@ -100,15 +100,20 @@ module header_compressor #(
     assign {stream_beat, stream_header, stream_stamp, stream_seq, stream_header_only,
             stream_data, stream_status, stream_event, stream_event_arg} = stream_beat_all;
 
-    assign rec_ready = !skid_valid && !core_rst;
+    wire skid_next = !core_rst && (skid_valid ? !stream_ready : rec_valid && !stream_ready);
+
+    // The ready has a flop of its own, so it can be placed by the decoder's
+    // reader while skid_valid stays by the stream select it drives. Its D is
+    // inverted to keep synthesis from merging it with skid_valid.
+    reg ready_flop;
+
+    always @(posedge core_clk)
+        ready_flop <= !skid_next;
+
+    assign rec_ready = ready_flop && !core_rst;
 
     always @(posedge core_clk) begin
-        if (core_rst)
-            skid_valid <= 1'b0;
-        else if (skid_valid)
-            skid_valid <= !stream_ready;
-        else
-            skid_valid <= rec_valid && !stream_ready;
+        skid_valid <= skid_next;
 
         if (!skid_valid)
             skid_beat <= input_beat;

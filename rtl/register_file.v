@@ -207,6 +207,8 @@ module register_file (
     reg                  write_host_data_low;
     reg                  write_host_data_high;
     reg                  write_host_control;
+    reg                  write_host_read;
+    reg                  write_host_write;
     reg [31:0]           write_value;
 
     // read groups
@@ -288,6 +290,8 @@ module register_file (
             write_host_data_low <= 1'b0;
             write_host_data_high <= 1'b0;
             write_host_control <= 1'b0;
+            write_host_read <= 1'b0;
+            write_host_write <= 1'b0;
         end else begin
             write_control <= reg_addr == 14'h0002;
             write_test_reset <= reg_addr == 14'h0004;
@@ -310,6 +314,8 @@ module register_file (
             write_host_data_low <= reg_addr == 14'h1C01;
             write_host_data_high <= reg_addr == 14'h1C02;
             write_host_control <= reg_addr == 14'h1C03;
+            write_host_read <= reg_addr == 14'h1C03 && reg_wdata[0];
+            write_host_write <= reg_addr == 14'h1C03 && reg_wdata[1];
         end
     end
 
@@ -411,8 +417,10 @@ module register_file (
     reg        stream_high;
     reg        stream_underrun;
 
-    wire post_read = write_host_control && write_value[0];
-    wire post_write = write_host_control && write_value[1];
+    // The read and write posts are decoded with the address, because the
+    // host access registers sit by the ring manager, far from write_value.
+    wire post_read = write_host_read;
+    wire post_write = write_host_write;
     wire stream_read = read_pick[WORD_STREAM];
     wire stream_next = (stream_read && stream_high) || read_pick[WORD_HOST + 5];
 

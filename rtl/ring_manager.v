@@ -678,6 +678,11 @@ module ring_manager #(
     // three more cycles have passed without sram_rst, when its CE is out of
     // the I/O register. Bursts of one writer are 8 cycles apart, so one
     // pending burst a writer is enough. Only a core reset clears the counts.
+    //
+    // The counters work a cycle behind the command register, from a local
+    // copy of sram_rst and of the last-word decode. The synchronizer stage
+    // that drives sram_rst is placed by its own inputs, often across the
+    // die, so a counter fed from it directly failed sram_clk.
     reg [6:0] take_sequence_a = 7'd0;
     reg [6:0] take_sequence_b = 7'd0;
     reg       pending_a = 1'b0;
@@ -687,7 +692,21 @@ module ring_manager #(
     reg [6:0] pending_number_a = 7'd0;
     reg [6:0] pending_number_b = 7'd0;
 
-    wire last_word = cmd_write_word && (cmd_addr[2:0] == 3'd7) && !sram_rst;
+    reg       count_reset  = 1'b1;
+    reg       last_word_a  = 1'b0;
+    reg       last_word_b  = 1'b0;
+    reg [6:0] last_taken_a = 7'd0;
+    reg [6:0] last_taken_b = 7'd0;
+
+    wire last_word = cmd_write_word && (cmd_addr[2:0] == 3'd7);
+
+    always @(posedge sram_clk) begin
+        count_reset  <= sram_rst;
+        last_word_a  <= last_word && (cmd_source == SOURCE_WRITE_A);
+        last_word_b  <= last_word && (cmd_source == SOURCE_WRITE_B);
+        last_taken_a <= take_sequence_a;
+        last_taken_b <= take_sequence_b;
+    end
 
     always @(posedge sram_clk) begin
         if (write_take[0])
@@ -695,23 +714,23 @@ module ring_manager #(
         if (write_take[1])
             take_sequence_b <= write_b_sequence;
 
-        if (sram_rst || core_hold_seen) begin
+        if (count_reset || core_hold_seen) begin
             pending_a <= 1'b0;
-        end else if (last_word && (cmd_source == SOURCE_WRITE_A)) begin
+        end else if (last_word_a) begin
             pending_a        <= 1'b1;
             pending_age_a    <= 2'd0;
-            pending_number_a <= take_sequence_a + 7'd1;
+            pending_number_a <= last_taken_a + 7'd1;
         end else if (pending_a) begin
             pending_a     <= (pending_age_a != 2'd2);
             pending_age_a <= pending_age_a + 2'd1;
         end
 
-        if (sram_rst || core_hold_seen) begin
+        if (count_reset || core_hold_seen) begin
             pending_b <= 1'b0;
-        end else if (last_word && (cmd_source == SOURCE_WRITE_B)) begin
+        end else if (last_word_b) begin
             pending_b        <= 1'b1;
             pending_age_b    <= 2'd0;
-            pending_number_b <= take_sequence_b + 7'd1;
+            pending_number_b <= last_taken_b + 7'd1;
         end else if (pending_b) begin
             pending_b     <= (pending_age_b != 2'd2);
             pending_age_b <= pending_age_b + 2'd1;
@@ -720,7 +739,7 @@ module ring_manager #(
         if (core_hold_seen) begin
             written_a <= 7'd0;
             written_b <= 7'd0;
-        end else if (!sram_rst) begin
+        end else if (!count_reset) begin
             if (pending_a && (pending_age_a == 2'd2))
                 written_a <= pending_number_a;
             if (pending_b && (pending_age_b == 2'd2))
