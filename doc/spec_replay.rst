@@ -727,16 +727,24 @@ Length (an ECRC) are taken and dropped.
 
 ``replay_reads`` serves its tables from one sequencer that finishes each
 operation before it starts the next, so it needs none of the interlocks of
-the table pipeline. Every table has one write port. Writes to the block RAMs,
-to the block pending counts and to the six slot flags (live, retired,
-completions in, first piece, matched, busy) are registered and land in the
-cycle after the state that asks for them, one slot a cycle for the flags.
-No operation reads back an entry in the cycle after it wrote it, and the
-next operation starts only on the fourth idle cycle. The searches over the
-64 slots stay in flip-flops. The oldest candidate is found over three
-register stages, so a pick is good three cycles after its mask changed, and
-a lookup of one slot's flags takes two stages of eight. Every block RAM
-output passes a register before it reaches logic. The ``READ_PARTIAL`` timer
+the table pipeline. Every table has one write port. Writes to the block RAMs
+and to the block pending counts are registered and land in the cycle after
+the state that asks for them. Writes to the six slot flags (live, retired,
+completions in, first piece, matched, busy) go one slot a cycle through a
+second register, which holds the slot decoded, and land in the second cycle
+after the state. No operation reads back an entry in the cycle after it
+wrote it, or a slot flag that it wrote, and the next operation starts only
+on the fourth idle cycle. The free-slot lookup may then still see a flag
+from before the last write. That only delays a load, because every flag
+write that can still be on its way by then frees a slot or leaves it as it
+is. The searches over the 64 slots stay
+in flip-flops. The oldest candidate is found over three register stages, so
+a pick is good three cycles after its mask changed, and a lookup of one
+slot's flags takes two stages of eight. Every block RAM output passes a
+register before it reaches logic. ``txc_room`` is taken through a register,
+so the sequencer sees it a cycle late. That is safe because only the read
+side's own writes lower it apart from a link reset, and a link reset cuts a
+TLP in flight at any time anyway. The ``READ_PARTIAL`` timer
 takes the stamp of its slot from the slot fields in an idle cycle of the
 sequencer. It lags the flags by several cycles, so the sequencer checks the
 timer's slot again before it retires it.
@@ -744,7 +752,8 @@ timer's slot again before it retires it.
 The read side takes 45 DP16KD, 11 more than the arithmetic above gives it,
 because the slot fields are 196 bits wide, small tables each take a whole
 block, and the served words take two blocks of 18 bits so that they can be
-read through the blocks' own output registers.
+read through the blocks' own output registers. The tags in claim order are
+read through the output register of their block too.
 
 =====================================  ============  ======
 Table                                  Words x bits  DP16KD

@@ -296,8 +296,10 @@ module replay_reads (
     reg [63:0]     slot_busy;
     reg [5:0]      slot_pointer;
 
-    // Flag writes pass one registered port, one slot a cycle, and land in
-    // the cycle after the state that asked for them.
+    // Flag writes pass one port, one slot a cycle, over two registers. The
+    // second holds the slot decoded, so every slot takes its enable from a
+    // flop of its own, and a write lands in the second cycle after the state
+    // that asked for it.
     localparam FLAG_LIVE = 0, FLAG_RETIRED = 1, FLAG_CPL_DONE = 2, FLAG_FIRST = 3, FLAG_MATCHED = 4,
                FLAG_BUSY = 5;
     reg            flag_write;
@@ -305,6 +307,10 @@ module replay_reads (
     reg [5:0]      flag_mask;
     reg [5:0]      flag_value;
     reg [5:0]      flag_key;
+    reg [63:0]     flag_hit;
+    reg [5:0]      flag_mask_1;
+    reg [5:0]      flag_value_1;
+    reg [5:0]      flag_key_1;
     reg [383:0]    slot_keys;
 
     // Static fields, written at load
@@ -358,6 +364,13 @@ module replay_reads (
     reg  [5:0]  pick_index;
     wire [63:0] pick_upper = pick_mask & ring_from;
     wire [63:0] pick_bit = 64'd1 << pick_index;
+
+    // mask updates, decided in the state before
+    reg         pick_load;
+    reg         pick_match;
+    reg         pick_pass;
+    reg         pick_drop;
+    reg         pick_fresh;
 
     // The search runs every cycle over three register stages (groups of
     // four, then the first group, then the index), so a choice is good three
@@ -650,6 +663,9 @@ module replay_reads (
     reg [1:0]   load_lead;
     reg [12:0]  load_total;
     reg [1:0]   load_step;
+    // the third and last steps of LOAD_CLEAR, a cycle ahead
+    reg         load_midway;
+    reg         load_closing;
     reg         load_done;
     reg         load_first;
     reg         load_final;
@@ -733,12 +749,10 @@ module replay_reads (
     reg         retire_partial;
     reg [5:0]   retire_slot;
     reg [3:0]   retire_left;
-    reg         retire_owner;
-    reg         retire_open;
+    reg         retire_take;
     reg [6:0]   retire_slot_entry;
     reg  [7:0]  open_group;
     integer     open_index;
-    wire        retire_take = retire_owner && retire_open;
 
     // build
     reg [7:0]   build_tag;
@@ -790,7 +804,13 @@ module replay_reads (
     // A short key picks the candidates, and the full address is checked from
     // the slot fields afterwards. Pairing checks every waiting read in age
     // order, which is short because completions mostly come in order.
-    wire [5:0]  chunk_key = chunk_base[12:7];
+    // The key is copied for the compares, which sit with the slot keys. The
+    // chunk stands for two cycles before its mask is taken.
+    reg  [5:0]  chunk_key;
+
+    always @(posedge core_clk)
+        chunk_key <= chunk_base[12:7];
+
     wire [7:0]  lc_tag = lc_header[15:8];
     wire [63:0] key_hits;
 
@@ -801,27 +821,53 @@ module replay_reads (
         end
     endgenerate
 
+    // The mask is loaded in PAIR_MASK and MATCH_MASK and loses its pick in
+    // PAIR_READ and MATCH_READ, on strobes set on the way in.
+    always @(posedge core_clk) begin
+        if (pick_load)
+            pick_mask <= pick_match ? slot_live & key_hits & (pick_pass ? slot_retired : ~slot_retired) :
+                                      slot_live & slot_first & ~slot_cpl_done;
+        else if (pick_drop)
+            pick_mask <= pick_mask & ~pick_bit;
+
+        if (pick_fresh)
+            pick_age <= 2'd0;
+        else if (pick_age != 2'd3)
+            pick_age <= pick_age + 2'd1;
+    end
+
     // slot flags and keys
-    wire [63:0] flag_hit = {63'd0, flag_write} << flag_slot;
     integer flag_index;
 
     always @(posedge core_clk) begin
+        for (flag_index = 0; flag_index < 64; flag_index = flag_index + 1)
+            flag_hit[flag_index] <= flag_write && flag_slot == flag_index[5:0];
+        // A write still in the first register when run drops is dropped
+        // here, so it never lands after the clear.
+        if (clear_flags[0])
+            flag_hit[31:0] <= 32'd0;
+        if (clear_flags[1])
+            flag_hit[63:32] <= 32'd0;
+        flag_mask_1 <= flag_mask;
+        flag_value_1 <= flag_value;
+        flag_key_1 <= flag_key;
+
         for (flag_index = 0; flag_index < 64; flag_index = flag_index + 1) begin
             if (flag_hit[flag_index]) begin
-                if (flag_mask[FLAG_LIVE]) begin
-                    slot_live[flag_index] <= flag_value[FLAG_LIVE];
-                    slot_keys[6*flag_index +: 6] <= flag_key;
+                if (flag_mask_1[FLAG_LIVE]) begin
+                    slot_live[flag_index] <= flag_value_1[FLAG_LIVE];
+                    slot_keys[6*flag_index +: 6] <= flag_key_1;
                 end
-                if (flag_mask[FLAG_RETIRED])
-                    slot_retired[flag_index] <= flag_value[FLAG_RETIRED];
-                if (flag_mask[FLAG_CPL_DONE])
-                    slot_cpl_done[flag_index] <= flag_value[FLAG_CPL_DONE];
-                if (flag_mask[FLAG_FIRST])
-                    slot_first[flag_index] <= flag_value[FLAG_FIRST];
-                if (flag_mask[FLAG_MATCHED])
-                    slot_matched[flag_index] <= flag_value[FLAG_MATCHED];
-                if (flag_mask[FLAG_BUSY])
-                    slot_busy[flag_index] <= flag_value[FLAG_BUSY];
+                if (flag_mask_1[FLAG_RETIRED])
+                    slot_retired[flag_index] <= flag_value_1[FLAG_RETIRED];
+                if (flag_mask_1[FLAG_CPL_DONE])
+                    slot_cpl_done[flag_index] <= flag_value_1[FLAG_CPL_DONE];
+                if (flag_mask_1[FLAG_FIRST])
+                    slot_first[flag_index] <= flag_value_1[FLAG_FIRST];
+                if (flag_mask_1[FLAG_MATCHED])
+                    slot_matched[flag_index] <= flag_value_1[FLAG_MATCHED];
+                if (flag_mask_1[FLAG_BUSY])
+                    slot_busy[flag_index] <= flag_value_1[FLAG_BUSY];
             end
         end
         if (clear_flags[0] || state == FLUSH) begin
@@ -906,10 +952,7 @@ module replay_reads (
     reg  [5:0]  found_slot;
     reg         found_piece_start;
     reg         found_more;
-    reg         join_end;
-    reg         join_late;
-    reg         join_block;
-    wire        segment_joins = run_count != 4'd0 && join_end && join_late && join_block;
+    reg         segment_joins;
     reg  [6:0]  run_last_next;
 
     //------------------------------------------------------------------
@@ -974,6 +1017,7 @@ module replay_reads (
     reg  [5:0]  stamp_slot_2;
     reg  [47:0] partial_difference;
     reg  [7:0]  partial_group;
+    reg  [2:0]  partial_high;
     integer     partial_index;
     reg         partial_hit;
     reg  [1:0]  partial_phase;
@@ -1003,7 +1047,8 @@ module replay_reads (
         // cursor steps every third.
         for (partial_index = 0; partial_index < 8; partial_index = partial_index + 1)
             partial_group[partial_index] <= partial_candidates[{partial_index[2:0], partial_slot[2:0]}];
-        partial_hit <= partial_group[partial_slot[5:3]] && partial_phase == 2'd1;
+        partial_high <= partial_slot[5:3];
+        partial_hit <= partial_group[partial_high] && partial_phase == 2'd1;
         partial_phase <= clear_partial || partial_step ? 2'd0 : partial_phase + 2'd1;
         if (clear_partial || (partial_any && partial_step && !partial_hit)) begin
             partial_any <= 1'b0;
@@ -1041,6 +1086,15 @@ module replay_reads (
     // rl port. The read was captured first, but the sequencer may reach the
     // completion before the load.
     wire lc_behind_load = rl_valid && rl_header[95:80] == lc_req && rl_header[79:72] == lc_tag;
+
+    // The completion queue's room is taken through a register, because it
+    // comes through the emulator link's reset and down status. Apart from a
+    // link reset, which can cut a TLP at any time anyway, only our own writes
+    // lower it, and the next TLP starts well after the last one ends.
+    reg  completion_room;
+
+    always @(posedge core_clk)
+        completion_room <= txc_room;
 
     reg  hold_fire;
     wire ur_request = header_ready && (!emu_read || hold_fire);
@@ -1090,7 +1144,7 @@ module replay_reads (
         request_build <= age_count != 9'd0;
     end
 
-    assign rl_ready = state == LOAD_CLEAR && load_step == 2'd3 && load_done;
+    assign rl_ready = load_closing && load_done;
     assign lc_ready = (state == PAIR_CHECK && lc_valid) || state == PAIR_DROP ||
                       (state == PAIR_DATA) || (state == IDLE && idle_settled && lc_valid && !lc_first && turn == 2'd0);
 
@@ -1283,7 +1337,7 @@ module replay_reads (
         if (state == MATCH_FINISH) begin
             age_write = 1'b1;
             age_write_data = emu_tag;
-        end else if (state == BUILD_ENDS && !(build_drain || (build_ready && txc_room))) begin
+        end else if (state == BUILD_ENDS && !(build_drain || (build_ready && completion_room))) begin
             age_write = 1'b1;
         end
 
@@ -1388,26 +1442,26 @@ module replay_reads (
     );
 
     // tags in the order of their claims
-    wire [7:0]  age_fetch;
+    wire [17:0] age_fetch;
 
-    replay_reads_ram #(.WIDTH(8), .ADDR_BITS(8)) age_ram (
+    replay_reads_ram #(.WIDTH(18), .ADDR_BITS(8), .OUTPUT_REGISTER(1)) age_ram (
         .clk           (core_clk),
         .write         (age_write),
         .write_address (age_tail),
-        .write_data    (age_write_data),
+        .write_data    ({10'd0, age_write_data}),
         .read_address  (age_head),
         .read_data     (age_fetch)
     );
 
     // Block RAM outputs that feed logic pass a fabric register first,
     // because the RAM's clock to output takes most of a cycle. The served
-    // words pass the output register of their own blocks instead.
-    reg  [7:0]  age_front;
+    // words and the claim order pass the output register of their own
+    // blocks instead.
+    wire [7:0]  age_front = age_fetch[7:0];
     wire [35:0] served_hold = served_read_data;
     reg  [22:0] block_info_hold;
 
     always @(posedge core_clk) begin
-        age_front <= age_fetch;
         meta_hold <= meta_read_data;
         block_info_hold <= block_info_read;
     end
@@ -1416,7 +1470,7 @@ module replay_reads (
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{rl_header[119], rl_header[115], rl_header[113:110], rl_header[107:106],
                     rl_header[1:0], lc_header[95], lc_header[93:74], lc_header[44], lc_header[7:2],
-                    lc_seq, lc_status, served_hold[35:32], meta_hold[16], emu_dw3[1:0],
+                    lc_seq, lc_status, served_hold[35:32], age_fetch[17:8], meta_hold[16], emu_dw3[1:0],
                     gate_difference[14:0], pair_skip[1:0], pair_span[1:0], emu_length_less[10],
                     rx_total[12], build_address_next[9:7]};
     /* verilator lint_on UNUSEDSIGNAL */
@@ -1433,6 +1487,11 @@ module replay_reads (
         count_built <= 1'b0;
         answer_pop <= 1'b0;
         loaded_pulse <= 1'b0;
+        load_midway <= state == LOAD_CLEAR && load_step == 2'd1 && !clear_sequencer;
+        load_closing <= state == LOAD_CLEAR && load_step == 2'd2 && !clear_sequencer;
+        pick_load <= 1'b0;
+        pick_drop <= 1'b0;
+        pick_fresh <= 1'b0;
         partial_restart <= 1'b0;
         txc_valid <= 1'b0;
         txc_last <= 1'b0;
@@ -1446,8 +1505,6 @@ module replay_reads (
         data_last_4 <= data_last_3;
         if (log_valid && log_ready)
             log_valid <= 1'b0;
-        if (pick_age != 2'd3)
-            pick_age <= pick_age + 2'd1;
         slot_waited <= (state == PAIR_WAIT || state == PAIR_NEXT_WAIT || state == MATCH_WAIT ||
                         state == MATCH_COMPARE_WAIT || state == MATCH_LATE_WAIT ||
                         state == RETIRE_LOG_WAIT) && !slot_waited;
@@ -1484,14 +1541,19 @@ module replay_reads (
                     slot_index <= partial_slot;
                     retire_slot <= partial_slot;
                     state <= PARTIAL_SELECT;
-                end else if (request_ur && txc_room) begin
+                end else if (request_ur && completion_room) begin
                     build_word <= 2'd0;
                     txc_posted_count <= posted_issued;
                     state <= UR_HEADER;
                 end else begin
                     turn <= turn + 2'd1;
                     case (turn)
-                        2'd0: if (request_lc) state <= PAIR_MASK;
+                        2'd0: if (request_lc) begin
+                                  pick_load <= 1'b1;
+                                  pick_fresh <= 1'b1;
+                                  pick_match <= 1'b0;
+                                  state <= PAIR_MASK;
+                              end
                         2'd1: if (request_load) begin
                                   slot_index <= slot_pointer;
                                   entry_index <= rl_entry;
@@ -1503,7 +1565,7 @@ module replay_reads (
                                   state <= request_tag_busy ? IDLE : MATCH_START;
                                   held <= held || request_tag_busy;
                               end
-                        default: if (request_build && txc_room) state <= BUILD_PICK;
+                        default: if (request_build && completion_room) state <= BUILD_PICK;
                     endcase
                 end
             end
@@ -1568,8 +1630,7 @@ module replay_reads (
             end
 
             RETIRE_OPEN: begin
-                retire_owner <= retire_slot_entry == retire_entry;
-                retire_open <= open_group[slot_index[5:3]];
+                retire_take <= retire_slot_entry == retire_entry && open_group[slot_index[5:3]];
                 state <= RETIRE_SLOT;
             end
 
@@ -1679,9 +1740,17 @@ module replay_reads (
 
             // A state that reads the slot fields follows one of these, which
             // spend two cycles after the one that moved slot_index.
-            PAIR_WAIT:          if (slot_waited) state <= PAIR_READ;
+            PAIR_WAIT: if (slot_waited) begin
+                pick_drop <= 1'b1;
+                pick_fresh <= 1'b1;
+                state <= PAIR_READ;
+            end
             PAIR_NEXT_WAIT:     if (slot_waited) state <= PAIR_NEXT;
-            MATCH_WAIT:         if (slot_waited) state <= MATCH_READ;
+            MATCH_WAIT: if (slot_waited) begin
+                pick_drop <= 1'b1;
+                pick_fresh <= 1'b1;
+                state <= MATCH_READ;
+            end
             MATCH_COMPARE_WAIT: if (slot_waited) state <= MATCH_COMPARE;
             MATCH_LATE_WAIT:    if (slot_waited) state <= MATCH_LATE;
             RETIRE_LOG_WAIT:    if (slot_waited) state <= RETIRE_LOG;
@@ -1701,10 +1770,13 @@ module replay_reads (
 
             LOAD_CLEAR: begin
                 load_step <= load_step + 2'd1;
-                if (load_step == 2'd3) begin
+                // The block pointer is done with after the first step, so
+                // it moves a step early, apart from the other pointers.
+                if (load_midway)
+                    block_pointer <= next_block(block_pointer);
+                if (load_closing) begin
                     slot_pointer <= slot_pointer + 6'd1;
                     ring_from <= slot_pointer == 6'd63 ? 64'hFFFF_FFFF_FFFF_FFFF : ring_from << 1;
-                    block_pointer <= next_block(block_pointer);
                     load_piece <= load_piece + 4'd1;
                     load_first <= 1'b0;
                     load_final <= load_piece + 4'd2 == load_pieces;
@@ -1721,8 +1793,6 @@ module replay_reads (
             //----------------------------------------------------------
 
             PAIR_MASK: begin
-                pick_mask <= slot_live & slot_first & ~slot_cpl_done;
-                pick_age <= 2'd0;
                 state <= PAIR_SETTLE;
             end
 
@@ -1743,8 +1813,6 @@ module replay_reads (
             end
 
             PAIR_READ: begin
-                pick_mask <= pick_mask & ~pick_bit;
-                pick_age <= 2'd0;
                 pair_match <= read_req == lc_req && read_tag == lc_tag;
                 pair_difference <= lc_stamp - read_stamp;
                 state <= PAIR_ORDER;
@@ -1882,12 +1950,14 @@ module replay_reads (
                 chunk_runs <= span32(chunk_lo, chunk_hi);
                 match_pass <= 1'b0;
                 take_count <= 3'd0;
+                pick_load <= 1'b1;
+                pick_fresh <= 1'b1;
+                pick_match <= 1'b1;
+                pick_pass <= 1'b0;
                 state <= MATCH_MASK;
             end
 
             MATCH_MASK: begin
-                pick_mask <= slot_live & key_hits & (match_pass ? slot_retired : ~slot_retired);
-                pick_age <= 2'd0;
                 state <= MATCH_SETTLE;
             end
 
@@ -1903,6 +1973,10 @@ module replay_reads (
                     state <= MATCH_WAIT;
                 end else if (!match_pass) begin
                     match_pass <= 1'b1;
+                    pick_load <= 1'b1;
+                    pick_fresh <= 1'b1;
+                    pick_match <= 1'b1;
+                    pick_pass <= 1'b1;
                     state <= MATCH_MASK;
                 end else begin
                     // some DW has no captured read: hold the read
@@ -1912,8 +1986,6 @@ module replay_reads (
             end
 
             MATCH_READ: begin
-                pick_mask <= pick_mask & ~pick_bit;
-                pick_age <= 2'd0;
                 candidate_span <= cover_mask;
                 candidate_high <= read_high == chunk_base[61:19] && read_high_low == chunk_base[18:13];
                 candidate_block <= read_block;
@@ -2043,9 +2115,8 @@ module replay_reads (
 
             MATCH_JOIN: begin
                 found_more <= (chunk_runs & ~found_used) != 32'd0;
-                join_end <= run_end == found_start;
-                join_late <= run_late == found_late;
-                join_block <= run_last_block == found_block || (run_last_next == found_block && found_piece_start);
+                segment_joins <= run_count != 4'd0 && run_end == found_start && run_late == found_late &&
+                                 (run_last_block == found_block || (run_last_next == found_block && found_piece_start));
                 run_full <= run_count == 4'd8;
                 state <= MATCH_RUN;
             end
@@ -2225,7 +2296,7 @@ module replay_reads (
 
             BUILD_ENDS: begin
                 // the gate uses the posted count read in the cycle before
-                if (!(build_drain || (build_ready && txc_room))) begin
+                if (!(build_drain || (build_ready && completion_room))) begin
                     age_head <= age_head + 8'd1;
                     age_tail <= age_tail + 8'd1;
                     state <= IDLE;
@@ -2321,6 +2392,9 @@ module replay_reads (
             state <= IDLE;
             flush_pending <= 1'b1;
             flag_write <= 1'b0;
+            pick_load <= 1'b0;
+            pick_drop <= 1'b0;
+            pick_fresh <= 1'b0;
             slot_pointer <= 6'd0;
             ring_from <= 64'hFFFF_FFFF_FFFF_FFFF;
             block_pointer <= 7'd0;
