@@ -666,6 +666,9 @@ entry as read out, ``log_stamp`` the captured stamp, and ``log_expected`` and
 ``log_actual`` words 5 and 6. The log adds the replay time from the time base
 in the cycle it takes the entry. ``log_full`` is high while the log holds 512
 entries, and replay then freezes as the mismatch log section states.
+The log counts its fill level in a register of its own, so ``log_full`` comes
+straight from a flip-flop and ``log_ready`` from that flip-flop and the core
+reset. The engine can therefore use both in its decisions of the same cycle.
 
 ``replay_log`` drives the settings of block 10 as it holds them:
 ``replay_mps`` is 0, 1 or 2 for 128, 256 or 512 bytes, and

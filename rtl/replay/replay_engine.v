@@ -512,24 +512,30 @@ module replay_engine (
     wire        take_lk = out_free && !rd_log_valid && !tb_log_valid && !ld_log_valid && lk_log_valid;
     wire        rd_log_ready = take_rd;
 
+    // The word selects leave out_free, which reaches the output register
+    // only as its enable.
+    wire        pick_rd = rd_log_valid;
+    wire        pick_tb = !rd_log_valid && tb_log_valid;
+    wire        pick_ld = !rd_log_valid && !tb_log_valid && ld_log_valid;
+
     always @(posedge core_clk) begin
         if (clear_log) begin
             out_valid <= 1'b0;
         end else if (out_free) begin
             out_valid <= rd_log_valid | tb_log_valid | ld_log_valid | lk_log_valid;
-            if (take_rd) begin
+            if (pick_rd) begin
                 out_word0 <= rd_log_word0;
                 out_word1 <= rd_log_word1;
                 out_stamp <= rd_log_stamp;
                 out_expected <= rd_log_expected;
                 out_actual <= rd_log_actual;
-            end else if (take_tb) begin
+            end else if (pick_tb) begin
                 out_word0 <= tb_log_word0;
                 out_word1 <= tb_log_word1;
                 out_stamp <= tb_log_stamp;
                 out_expected <= tb_log_expected;
                 out_actual <= tb_log_actual;
-            end else if (take_ld) begin
+            end else if (pick_ld) begin
                 out_word0 <= ld_log_word0;
                 out_word1 <= ld_log_word1;
                 out_stamp <= ld_log_stamp;
@@ -820,9 +826,13 @@ module replay_engine (
     wire        a_is_gap = a_rec_event != 3'd3 && a_rec_event != 3'd5 && a_rec_event != 3'd7;
     wire        b_is_gap = b_rec_event != 3'd3 && b_rec_event != 3'd5 && b_rec_event != 3'd7;
 
-    wire [6:0]  queue_used = queue_write - queue_read;
     wire [10:0] pfifo_used = pfifo_head - pfifo_tail;
-    wire [6:0]  cc_used = cc_write - cc_read;
+
+    // empty and full of the seven-bit queues as pointer compares, with no
+    // subtraction in front of the zero test
+    wire        queue_empty = queue_write == queue_read;
+    wire        queue_full = queue_write == {~queue_read[6], queue_read[5:0]};
+    wire        cc_full = cc_write == {~cc_read[6], cc_read[5:0]};
 
     // The stamp compares and room checks of L_BOUND are registered. L_BOUND
     // therefore acts only from its second quiet cycle with both valids
@@ -852,8 +862,8 @@ module replay_engine (
         b_after_a_last <= later(b_rec_stamp, a_last);
         a_before_resync <= later(resync_end, a_rec_stamp);
         b_before_resync <= later(resync_end, b_rec_stamp);
-        a_room <= a_kind == K_CPL ? (lc_free && !cc_hold && cc_used != 7'd64) :
-                  (!queue_alloc && queue_used != 7'd64 && (a_kind != K_POSTED || pfifo_used <= 11'd892));
+        a_room <= a_kind == K_CPL ? (lc_free && !cc_hold && !cc_full) :
+                  (!queue_alloc && !queue_full && (a_kind != K_POSTED || pfifo_used <= 11'd892));
         // One entry stays unused, so the tails never alias the head of a
         // full scoreboard.
         b_room <= !alloc_valid && sb_used < 8'd127 && buffer_used + {3'd0, b_payload} <= {1'b0, BUFFER_DWS} &&
@@ -898,7 +908,7 @@ module replay_engine (
     reg         drain_done;
 
     always @(posedge core_clk)
-        drain_done <= queue_used == 7'd0 && pending_tail == sb_head && !cc_hold && !lc_valid_r &&
+        drain_done <= queue_empty && pending_tail == sb_head && !cc_hold && !lc_valid_r &&
                       !rl_valid_r && !ld_log_valid;
 
     // pending posted entries, head included
@@ -2715,6 +2725,19 @@ module replay_engine (
     wire [7:0]   segment_entry = te_length - cpl_j[7:0];
     wire [12:0]  segment_sum = te_pointer + {5'd0, cpl_j[7:0]};
 
+    // The walk's first choices in T_CPL_SEGMENT are registered in
+    // T_CPL_WAIT_RAM. Their inputs settle by T_CPL_WAIT_INFO and stand
+    // until T_CPL_SEGMENT, so the flags equal the tests they replace.
+    reg          walk_end;
+    reg          walk_missing;
+    reg          walk_whole;
+
+    always @(posedge core_clk) begin
+        walk_end <= cpl_no_data || cpl_at_end;
+        walk_missing <= !cpl_entry_valid;
+        walk_whole <= te_status != 2'd0 || te_no_payload;
+    end
+
     always @(posedge core_clk) begin
         cpl_position <= cpl_remaining - {3'd0, cpl_index};
         segment_arrival <= cpl_length - cpl_index;
@@ -3529,9 +3552,9 @@ module replay_engine (
 
             // walk the captured completions of the request by DW position
             tb_state[T_CPL_SEGMENT]: begin
-                if (cpl_no_data || cpl_at_end) begin
+                if (walk_end) begin
                     tb_go(T_CPL_END);
-                end else if (!cpl_entry_valid) begin
+                end else if (walk_missing) begin
                     if (cmp_first == 8'd255) begin
                         cmp_first <= 8'd4 + cpl_index;
                         cmp_expected <= 32'd0;
@@ -3540,7 +3563,7 @@ module replay_engine (
                     cmp_diffs <= cmp_diffs == 2'd0 ? 2'd1 : 2'd2;
                     cpl_index <= cpl_length;
                     tb_go(T_CPL_WAIT);
-                end else if (te_status != 2'd0 || te_no_payload) begin
+                end else if (walk_whole) begin
                     cpl_index <= cpl_length;
                     tb_go(T_CPL_WAIT);
                 end else if (segment_over) begin
@@ -3708,7 +3731,7 @@ module replay_engine (
     always @(posedge core_clk) begin
         if (clear_count)
             done_r <= 1'b0;
-        else if (span_found_r && a_gone && b_gone && ld_at[L_BOUND] && queue_used == 7'd0 &&
+        else if (span_found_r && a_gone && b_gone && ld_at[L_BOUND] && queue_empty &&
                  free_tail == sb_head && !held && tb_state[T_IDLE] && !completion_full &&
                  !posted_pending && !lc_valid_r && !rl_valid_r)
             done_r <= 1'b1;

@@ -97,11 +97,13 @@ module replay_log (
     reg [9:0]  write_pointer;
     reg [9:0]  written;
     reg [9:0]  fetch_pointer;
-    reg [9:0]  read_pointer;
     reg        ram_valid;
     reg        head_valid;
 
-    wire [9:0] level = write_pointer - read_pointer;
+    // The fill level is counted in a register of its own, up at a take and
+    // down at a pop, so the full flag and the ready leave from flip-flops and
+    // no pointer subtraction reaches the engine's log arbitration.
+    reg  [9:0] level;
 
     assign log_full = level[9];
     assign log_not_empty = level != 10'd0;
@@ -124,7 +126,7 @@ module replay_log (
     // The head moves a cycle after the read that removes it, from a
     // registered pop, because the bus decode in front of its 216 enables
     // missed 100 MHz in the full image. The SPI slave's reads are far more
-    // than two cycles apart, and the pointers still count the pop at once.
+    // than two cycles apart, and the level still counts the pop at once.
     reg  entry_open;
     reg  popped;
     wire pop = block_read && reg_addr == 10'h016 && entry_open;
@@ -144,9 +146,9 @@ module replay_log (
     always @(posedge core_clk) begin
         if (core_rst) begin
             write_pointer <= 10'd0;
+            level <= 10'd0;
             written <= 10'd0;
             fetch_pointer <= 10'd0;
-            read_pointer <= 10'd0;
             ram_valid <= 1'b0;
             head_valid <= 1'b0;
             entry_open <= 1'b0;
@@ -161,11 +163,11 @@ module replay_log (
 
             if (take)
                 write_pointer <= write_pointer + 10'd1;
+            if (take != pop)
+                level <= take ? level + 10'd1 : level - 10'd1;
             written <= write_pointer;
             if (ram_load)
                 fetch_pointer <= fetch_pointer + 10'd1;
-            if (pop)
-                read_pointer <= read_pointer + 10'd1;
 
             if (ram_load)
                 ram_valid <= 1'b1;
