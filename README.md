@@ -17,12 +17,13 @@ was added. Replay is built at full size and wired in. It passes 22 of its 23
 directed scenarios against the replay modules, and at the top level every
 directed scenario but one, the generated producer-consumer case of seed 1 and
 a reset of each domain in mid-replay pass through the pins and SPI. The whole
-image with replay fits the device (73 % of the LUT4 sites), but it does not
-meet core_clk and no seed finishes routing. Since the capture filter's term
-sets moved from flip-flops into LUT RAM the router nearly converges, and what
-is left is short of wire in the replay engine's region. This target has been
-missed by four different attempts and is not met; the status below gives each
-figure with its commit.
+image with replay fits the device (73 % of the LUT4 sites), and since the
+capture filter's term sets moved from flip-flops into LUT RAM one seed of it
+routes, with hold, sram_clk, link A sclk and emu_clk met. core_clk (71.3 MHz
+routed) and link B sclk (140.0 MHz) are not met, because the router runs
+short of wire in the replay engine's region. This target has been missed by
+four different attempts and is not met; the status below gives each figure
+with its commit.
 
 | Document | Content |
 |---|---|
@@ -101,7 +102,12 @@ the capture filter's term sets into LUT RAM, with the shadow set in block RAM
 `make test` passes on a clean clone of `d34e16f` with an empty HOME and four
 jobs (1,343 s, 9 steps), the four-state run passes on it (0 unknown
 samples), and the top-level cases `smoke` and `r17_filter` pass on the RTL
-of `71c06c5`. The other figures below come from the commits they name.
+of `71c06c5`. Commits `890f782` to `477085e` cut the paths of the new
+placement at their cause (compressor ready, decompressor flags, register file
+host posts, ring manager written-burst counters, the replay read side's
+load, pick and slot flag paths, the mismatch log's room and the completion
+walk), and on a clean clone of `477085e` the replay scenarios give 22 of 23,
+as before, and the generated case of seed 1 passes. The other figures below come from the commits they name.
 
 ### What is met
 
@@ -126,12 +132,12 @@ of `71c06c5`. The other figures below come from the commits they name.
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0` and of `58cd458` (RTL of `827b89a`, 781 s of simulation) |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clones of `95b32e0` and of `58cd458` (RTL of `827b89a`) |
 | Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.1 % (6,281 of 6,677 lines over 52 cases), replay engine 89.9 %, read side 93.4 % | `make coverage` on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
-| Every clock crossing listed and within its routed bound | 1,061 crossings, every one on a row, on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver; the image with replay has no routed netlist yet | `runs/2026-12-21-crossing-check.md` |
+| Every clock crossing listed and within its routed bound | 1,061 crossings, every one on a row, on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver; the first routed image with replay (seed 3 of `477085e`) fails the check with 16 failures (known issue 34) | `runs/2026-12-21-crossing-check.md`, `runs/2026-12-22-pnr-first-route-four-seeds.md` |
 
 ### Timing
 
 Each unit alone, out of context, seed 1, at a clock a third above its own
-(`python3 flow/ooc.py --all` on the tree of commit `827b89a`). The LUT4
+(`python3 flow/ooc.py --all` on the tree of commit `477085e`). The LUT4
 column counts nextpnr's TRELLIS_COMB cells, which include carry halves and
 LUT RAM.
 
@@ -139,22 +145,26 @@ LUT RAM.
 |---|---|---|---|---|---|---|
 | receiver logic | sclk | 200.0 | 218.1 | 1,708 | 2,242 | 2 |
 | receiver logic | core_clk | 133.3 | 165.8 | | | |
-| capture decoder (`d34e16f`) | core_clk | 133.3 | 148.9 | 3,749 | 3,173 | 6 |
-| header compressor | core_clk | 133.3 | 151.3 | 5,815 | 4,474 | 9 |
-| ring manager | sram_clk | 200.0 | 217.3 | 2,604 | 2,948 | 12 |
-| ring manager | core_clk | 133.3 | 163.5 | | | |
-| decompressor | core_clk | 133.3 | 143.9 | 4,516 | 2,510 | 8 |
+| capture decoder | core_clk | 133.3 | 148.9 | 3,749 | 3,173 | 6 |
+| header compressor | core_clk | 133.3 | 148.2 | 5,792 | 4,475 | 9 |
+| ring manager | sram_clk | 200.0 | 184.8 | 2,589 | 2,965 | 12 |
+| ring manager | core_clk | 133.3 | 171.5 | | | |
+| decompressor | core_clk | 133.3 | 144.1 | 4,517 | 2,510 | 8 |
 | ring checker | core_clk | 133.3 | 159.5 | 601 | 391 | 0 |
-| register file | core_clk | 133.3 | 198.4 | 3,263 | 1,394 | 0 |
+| register file | core_clk | 133.3 | 194.1 | 3,281 | 1,396 | 0 |
 | SPI slave | core_clk | 133.3 | 221.5 | 194 | 192 | 0 |
 | emulator link (without its pins) | core_clk | 133.3 | 173.4 | 2,301 | 1,445 | 4 |
 | emulator link (without its pins) | emu_clk | 66.7 | 93.8 | | | |
-| mismatch log and block 10 | core_clk | 133.3 | 176.1 | 1,078 | 944 | 6 |
-| replay read side | core_clk | 133.3 | 155.3 | 7,103 | 4,164 | 45 |
-| replay engine with its read side | core_clk | 133.3 | 129.0 | 19,044 | 10,276 | 84 |
+| mismatch log and block 10 | core_clk | 133.3 | 171.8 | 1,075 | 944 | 6 |
+| replay read side | core_clk | 133.3 | 165.4 | 7,105 | 4,246 | 45 |
+| replay engine with its read side | core_clk | 133.3 | 126.3 | 19,092 | 10,361 | 84 |
 
-Every unit but the engine meets its target. The engine misses by 3.2 %
-(known issue 17). It reached 134.5 MHz on seed 1 of `a5ad59a`, and 130.7
+The ring manager misses its sram_clk target on seed 1 and meets it on seeds 2
+and 3 (210.4 and 200.5 MHz, the same netlist), and the engine misses by 5.3 %
+(known issue 17). On `827b89a` the ring manager reached 217.3 MHz on seed 1
+and the engine 129.0 MHz.
+
+The engine reached 134.5 MHz on seed 1 of `a5ad59a`, and 130.7
 and 124.6 MHz on seeds 2 and 3 of `703c449`, so its margin was thin before
 the last changes. On `696142e` the engine with its read side reached
 113.3 MHz and the decoder 136.6 MHz.
@@ -163,26 +173,33 @@ On commit `d01f977` the engine with its read side took 36,463 LUT4 and
 reached 79.3 MHz, the read side alone 10,463 LUT4 and 135.5 MHz, the ring
 manager 179.0 MHz on sram_clk and the decompressor 132.8 MHz.
 
-The whole image with replay fits but does not meet its clocks, and no seed
-finishes routing. With the compiled filter term sets of `71c06c5` nextpnr
-packs it into 61,145 TRELLIS_COMB cells (73 % of 83,640), 43,195 flip-flops
-and 156 of the 208 DP16KD, and its placement needs 463,827 units of wire
-against 704,959 on `827b89a`. After placement it estimates, on seeds 2, 1, 3
-and 4 (`runs/2026-12-22-pnr-compiled-filter-four-seeds.md`):
+The whole image with replay fits but does not meet its clocks. Seed 3 of
+`477085e` is the first image with replay that routes
+(`runs/2026-12-22-pnr-first-route-four-seeds.md`). nextpnr packs it into
+61,124 TRELLIS_COMB cells (73 % of 83,640), 43,303 flip-flops and 156 of the
+208 DP16KD. Routed figures for seed 3, and estimates after placement for the
+seeds that did not finish routing (2, 1 and 4):
 
-| Clock | Target MHz | Estimate MHz |
-|---|---|---|
-| core_clk | 100 | 82.4, 91.7, 86.9, 71.1 |
-| sram_clk | 150 | 83.7, 107.4, 99.5, 117.0 |
-| link A sclk | 150 | 144.4, 197.2, 202.1, 192.5 |
-| link B sclk | 150 | 122.8, 150.9, 135.2, 107.2 |
-| emu_clk | 50 | 87.0, 79.6, 77.0, 73.1 |
+| Clock | Target MHz | Seed 3, routed | Seeds 2, 1, 4, estimates |
+|---|---|---|---|
+| core_clk | 100 | 71.3 | 81.6, 88.3, 89.3 |
+| sram_clk | 150 | 156.2 | 113.3, 132.9, 119.2 |
+| link A sclk | 150 | 163.1 | 128.7, 166.8, 166.8 |
+| link B sclk | 150 | 140.0 | 204.7, 150.3, 141.1 |
+| emu_clk | 50 | 76.8 | 80.9, 76.3, 79.6 |
 
-router2 comes down to 157 to 1,311 overused wires (41,650 at best on
-`827b89a`) and then rises again, with almost every late overuse on nets of
-the replay engine, its read side and the emulator link, in the engine's
-region below the top edge. A route without timing-driven placement and
-routing, and one with the heap placer at a lower density, did no better.
+Hold is met on seed 3. Its core_clk path has 0.94 ns of logic and 13.09 ns of
+routing, because the router detours around the replay engine's region, where
+every seed is short of wire. Seeds 2 and 1 reached 1,363 and 885 overused
+wires at best and seed 4 came down to 2, and each rose again, so they were
+stopped.
+
+The compiled filter term sets of `71c06c5` took the placement from 704,959
+to 463,827 units of wire, and router2 from 41,650 overused wires at best to
+157 to 1,311 (`runs/2026-12-22-pnr-compiled-filter-four-seeds.md`, core_clk
+estimates 82.4, 91.7, 86.9 and 71.1 MHz on seeds 2, 1, 3 and 4). A route
+without timing-driven placement and routing, and one with the heap placer at
+a lower density, did no better.
 
 Before that change, on `827b89a`, core_clk was estimated at 79.2, 61.0, 75.8
 and 70.8 MHz on seeds 2, 1, 3 and 4, router2 reached only 37,000 to 47,000
@@ -202,42 +219,35 @@ rest on figures that are not measured.
 
 **Replay and the whole image**
 
-1. Not met: the image with replay does not meet its clocks, and no seed with
-   replay has finished routing, so no routed crossing check, no bitstream
-   and no sign-off with replay exist. Four different attempts have missed
-   it: the engine's tables restructured (one registered write port per
-   table, registered lookups, side tables in LUT RAM and block RAM: 36,463
-   to 18,233 LUT4 with the read side, the image from 95 % to 74 %);
+1. Not met: the image with replay does not meet its clocks, so no bitstream
+   and no sign-off with replay exist. Four different attempts before this
+   round missed it: the engine's tables restructured (one registered write
+   port per table, registered lookups, side tables in LUT RAM and block RAM:
+   36,463 to 18,233 LUT4 with the read side, the image from 95 % to 74 %);
    registers at every unit boundary, the core reset on a primary clock net
    and router2 (failing core_clk endpoints on estimates from 15,217 to
    1,416); region constraints for the receivers, the decoders, the
    compressors and the engine (`doc/floorplan.rst`); and registers at every
    path that still failed on the estimates (`12a3d30` to `827b89a`, failing
-   endpoints on seed 2 from 1,481 to 274). The best figure is a core_clk
-   estimate of 79.2 MHz after placement (seed 2 of `827b89a`; 61.0 to
-   75.8 MHz on seeds 1, 3 and 4), with sram_clk and both link clocks below
-   150 MHz on every seed of that commit
-   (`runs/2026-12-22-pnr-path-registers-four-seeds.md`). What limits it is
-   the image's total wire demand: router2 uses 79 to 81 % of the device's
-   span-2 wires by its twelfth iteration and its overuse bottoms out at 26,000
-   to 30,000 wires on `95b32e0` and at 37,000 to 47,000 on `827b89a`, whose
-   registers added wire. A placement needs 600,000 to 700,000 units of
-   half-perimeter wire (`flow/wirelength.py`), of which the replay engine
-   takes about 30 %, because its 84 block RAMs span two of the four block RAM
-   rows, and the decoders 22 to 29 %, because the placer spreads their
-   16,384 weakly connected term-set flip-flops over most of the die. A
-   diagnostic netlist with four terms per filter instead of sixteen needed
-   33 % less wire, and router2 came down to 1,243 overused wires but still
-   did not converge. Cutting either is a change of the architecture (fewer,
-   deeper engine tables; the filter's shadow set in RAM, with the decoder's
-   input held during the copy). The filter's part is now made: the term sets
-   are compiled into LUT RAM with the shadow set in block RAM (`71c06c5`,
-   `d34e16f`), the placement needs 463,827 units of wire, and router2 comes
-   down to 157 to 1,311 overused wires on the four seeds before it rises
-   again in the replay engine's region
-   (`runs/2026-12-22-pnr-compiled-filter-four-seeds.md`). The engine's part
-   is open. The best core_clk estimate is now 91.7 MHz on seed 1 and 82.4 MHz
-   on the committed seed 2.
+   endpoints on seed 2 from 1,481 to 274). Those runs showed a shortage of
+   wire over the whole die (router2 used 79 to 81 % of the span-2 wires and
+   bottomed out at 26,000 to 47,000 overused wires), with the decoders' term
+   sets taking 22 to 29 % of the wire. The filter's term sets are now
+   compiled into LUT RAM with the shadow set in block RAM (`71c06c5`,
+   `d34e16f`), which cut the placement's wire by a third, and the paths of
+   the new placement were cut at their cause (`890f782` to `477085e`). Seed 3
+   of `477085e` routes: hold, sram_clk, link A sclk and emu_clk are met,
+   core_clk reaches 71.3 MHz and link B sclk 140.0 MHz
+   (`runs/2026-12-22-pnr-first-route-four-seeds.md`). The other three seeds
+   did not finish routing. What limits core_clk now is the replay engine's
+   region, where every seed's router runs short of wire: seed 3's worst path
+   is 93 % routing, one net of 9.89 ns over 33 columns into a replicated
+   read port of the engine's entry kind table. The engine holds 488 of the
+   image's 1,644 LUT RAMs, and some of its tables are copied once per read
+   port (the entry state table takes 72 LUT RAMs for 128 entries of two
+   bits). Fewer read ports on those tables, or the tables in block RAM, is
+   the change that remains. link B sclk is limited by the receiver's reset
+   reaching the record FIFO's write side across 44 columns.
 2. Replay uses 92 block RAMs on commit `f823277` (engine 38, read side 44,
    emulator link 4, mismatch log 6), and the wider tag owner table of
    `696142e` adds one, against the owner's estimate of 62, because small
@@ -334,21 +344,22 @@ rest on figures that are not measured.
     placer decides where each unit goes and spreads the decoders and the
     receivers over most of the die.
 17. Not met: out of context the replay engine with its read side reaches
-    129.0 MHz on seed 1 of `827b89a` against 133.3 MHz. Its worst path is a
-    block RAM output without its output register (`reads.age_ram`) whose
-    reader was placed 61 rows away, and only two endpoints have less than
-    0.45 ns of slack; earlier runs of nearly the same engine were limited by
-    other single paths (the 48-bit tail stamp compare, an address adder, the
-    completion walk). A trial that fixed the next four limiting paths at
-    their cause (two read-side tables through the block RAMs' output
-    registers, the loader's payload size test without a carry chain, a
-    registered payload address step) reached 130.8, 129.3, 129.6 and
-    128.7 MHz, each time limited by another path of about 7.7 ns that is
-    three quarters routing, and took one more DP16KD, so it was not taken. Other margins are thin too: the ring manager reaches
-    203.7 to 217.3 MHz on sram_clk on various seeds and commits, and the
-    decompressor 143.9 MHz on seed 1 of `827b89a`. The ring manager takes 12
-    DP16KD, because its writer FIFOs place their block RAMs themselves to
-    get the output register, which yosys's memory mapping never sets.
+    126.3 MHz on seed 1 of `477085e` against 133.3 MHz (129.0 on `827b89a`).
+    Its worst path is a block RAM output without its output register
+    (`reads.entry_ram`) whose reader was placed 59 rows away. Reading that
+    table through the block RAM's output register, as `477085e` does for
+    `reads.age_ram`, reached 126.5 MHz, limited by the same kind of path on
+    `reads.run_ram`, and took one more DP16KD, so it was not taken. The
+    engine alone reached 131.5 MHz and the read side alone 165.4 MHz, and
+    earlier runs of nearly the same engine were limited by other single paths
+    (the 48-bit tail stamp compare, an address adder, the completion walk),
+    each about 7.7 ns and three quarters routing. Other margins are thin too:
+    the ring manager reaches 184.8 MHz on sram_clk on seed 1 of `477085e`
+    (210.4 and 200.5 on seeds 2 and 3), limited by a host access path
+    whose cells were placed 30 columns apart, and the decompressor 144.1 MHz.
+    The ring manager takes 12 DP16KD, because its writer FIFOs place their
+    block RAMs themselves to get the output register, which yosys's memory
+    mapping never sets.
 18. The crossing row C42 (written-burst counts) relies on the SRAM domain
     reset lasting at least three `sram_clk` cycles, which `reset_sync`
     guarantees; the ring manager's unit testbench drives one-cycle resets,
@@ -413,7 +424,9 @@ rest on figures that are not measured.
     `ff4f05f` 21.0 minutes (1,260 s, 9 steps passed), bounded each time by
     the planted faults, of which the four replay rows take about five minutes
     each. On a quieter machine clean clones of `703c449`, `827b89a` and
-    `736c6c0` took 741 s, 797 s and 768 s (9 steps passed each).
+    `736c6c0` took 741 s, 797 s and 768 s (9 steps passed each), and a clean
+    clone of `d34e16f` with four jobs 1,343 s on a machine also running
+    three other builds and a place and route.
 32. The engine's side-table check in the replay subsystem testbench compares
     each LUT RAM table with what its write port wrote, which is a check of
     the implementation and not of the replay chapter. It was added because
@@ -425,3 +438,12 @@ rest on figures that are not measured.
     taken and dropped with the FIFO's contents (`doc/spec_ring.rst`). It
     falls under the lost-burst and void handling of every word taken since
     the last burst written, but no test times a word into that cycle.
+34. The crossing check on the first routed image with replay (seed 3 of
+    `477085e`) fails with 16 failures of 17,179 crossing pairs. Row C37's
+    pattern names the old core reset synchronizer, so the core reset's routes
+    from its global net into the emulator link's reset synchronizer and the
+    `emu_link_rst_n_o` pin match no row, nor do the replay stop timer's routes
+    to the same two places or the `emu_clk` reset synchronizer's route to that
+    pin. The global reset net reaches `mismatch_log.log_written` as data in
+    14.74 ns, and row C26-pll-lock-sram takes 7.29 ns against its 6.67 ns
+    bound. None of these has been given its row or its fix yet.
