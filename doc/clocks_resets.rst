@@ -126,7 +126,11 @@ FD1S3BX instances because yosys merges identical inferred flip-flops back into o
 The core reset reaches about 5,100 synchronous and asynchronous loads spread over
 the whole die, so it leaves its synchronizer through a DCCA onto a primary clock
 net, which nextpnr only chooses by itself for clocks. Its release path is one
-flip-flop, the DCCA and the clock tree, timed like any other core_clk path. In a
+flip-flop, the DCCA and the clock tree. nextpnr treats the DCCA's output as a
+clock of its own, so a load that takes the reset as data, through general
+routing, is not timed as a core_clk path. The crossing check finds such
+paths on the routed netlist: on seed 3 of ``477085e`` the reset reached
+``mismatch_log.log_written`` in 14.74 ns, longer than the core_clk period. In a
 placement of seed 2 the global reset took the core_clk endpoints that fail on
 nextpnr's estimates from 15,217 to 13,268 (the RTL of ``696142e`` with and
 without it, offline analysis of the arc delays).

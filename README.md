@@ -445,5 +445,8 @@ rest on figures that are not measured.
     `emu_link_rst_n_o` pin match no row, nor do the replay stop timer's routes
     to the same two places or the `emu_clk` reset synchronizer's route to that
     pin. The global reset net reaches `mismatch_log.log_written` as data in
-    14.74 ns, and row C26-pll-lock-sram takes 7.29 ns against its 6.67 ns
-    bound. None of these has been given its row or its fix yet.
+    14.74 ns, more than a core_clk period, on a path that nextpnr does not
+    time because it takes the DCCA's output for a clock of its own
+    (`doc/clocks_resets.rst`), and row C26-pll-lock-sram takes 7.29 ns
+    against its 6.67 ns bound. None of these has been given its row or its
+    fix yet.
