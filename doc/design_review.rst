@@ -492,10 +492,14 @@ fix, and a fault without a fix says why.
        the shadow set in block RAM (review below), which takes the image from
        59,909 to 43,195 flip-flops and its placement from 705,000 to 464,000
        units of wire, and router2 then comes down to 157 to 1,311 overused
-       wires. It still rises again afterwards, and almost all of the late
-       overuse is in the replay engine's region, which is open.
-     - ``runs/2026-12-22-pnr-path-registers-four-seeds.md`` and
-       ``runs/2026-12-22-pnr-compiled-filter-four-seeds.md``; open
+       wires. After the paths of that placement were cut, seed 3 of
+       ``477085e`` routes, but core_clk reaches only 71.3 MHz because the
+       router detours around the replay engine's region, where every seed
+       runs short of wire. Fewer replicated LUT RAM read ports in the engine
+       is the part that is open.
+     - ``runs/2026-12-22-pnr-path-registers-four-seeds.md``,
+       ``runs/2026-12-22-pnr-compiled-filter-four-seeds.md`` and
+       ``runs/2026-12-22-pnr-first-route-four-seeds.md``; open
 
 Review of the compiled filter
 -----------------------------
