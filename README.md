@@ -107,14 +107,19 @@ placement at their cause (compressor ready, decompressor flags, register file
 host posts, ring manager written-burst counters, the replay read side's
 load, pick and slot flag paths, the mismatch log's room and the completion
 walk), and on a clean clone of `477085e` the replay scenarios give 22 of 23,
-as before, and the generated case of seed 1 passes. The other figures below come from the commits they name.
+as before, and the generated case of seed 1 passes. On clean clones of
+`2f64bd7` (RTL of `477085e`) `make coverage`, the full-length case, the
+replay rate case and `replay_random1` were run again
+(`runs/2026-12-22-checks-477085e.md`), and `.ci/run` passes on a clean clone
+of `abf6385` with an empty HOME and six jobs (784 s). The other figures below
+come from the commits they name.
 
 ### What is met
 
 | Target | Figure | From |
 |---|---|---|
-| Bit-exact round trip of every traffic mix in the model, errors included | 5 mixes, 110 model tests pass | `make model-test` in `make test`, clean clones of `ff4f05f` and `827b89a` |
-| RTL compressor and decompressor against the model's ring images and streams | 27 and 29 cases, word for word and beat for beat, with 14 assertions on the decompressor's registered precomputations | unit testbenches in `make test`, clean clones of `ff4f05f` and `827b89a` |
+| Bit-exact round trip of every traffic mix in the model, errors included | 5 mixes, 110 model tests pass | `make model-test` in `make test`, clean clones of `ff4f05f`, `827b89a` and `abf6385` |
+| RTL compressor and decompressor against the model's ring images and streams | 27 and 29 cases, word for word and beat for beat, with 14 assertions on the decompressor's registered precomputations | unit testbenches in `make test`, clean clones of `ff4f05f`, `827b89a` and `abf6385` |
 | Replay protocol model-checked | both Murphi models finish, 2,400 and 672,216 states, 84 s in all, 13 planted faults caught | `make model`, `runs/2026-12-21-murphi.md` |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions at tap bursts | `doc/spec_model.rst` |
 | Pin plan on the frozen package and banks | 162 port bits on 174 balls, every port with its standard | `make pins` |
@@ -122,16 +127,16 @@ as before, and the generated case of seed 1 passes. The other figures below come
 | Every loss reaches its ring | an overflow count pending at capture stop, or followed only by records the filter drops, is in the ring before its end event, with the same stamp in the model and the RTL | decoder and compressor unit tests, top-level case `overflow_stop`, commit `baafa7a` |
 | Lock after a clock returns | at most 2.99 us against 10 us (every delay at 127 steps) | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
-| Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on a clean clone of `58cd458` (RTL of `827b89a`), `runs/2026-12-22-checks-827b89a.md` |
-| Replay scenarios against the replay modules | 22 of 23 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on a clean clone of `827b89a` (22 of 23 and 1 of 1) |
-| Top-level testbench | 52 cases of `make coverage` run, 51 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=5` on the tree of `827b89a` (31.7 minutes); 48 of 50 on a clean clone of `95b32e0` (`runs/2026-12-22-release-95b32e0.md`); `tb/README.md` |
-| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285`; the replay cases again in `make coverage` on the tree of `827b89a`, and `replay_random1` again on a clean clone of `827b89a` (166 of 166 entries, ordering checker passes, 586 s of simulation) |
-| Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f` and `827b89a` |
-| Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0`, `ff4f05f` and `827b89a` |
-| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clone of `95b32e0`, and again on the tree of `827b89a` |
-| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0` and of `58cd458` (RTL of `827b89a`, 781 s of simulation) |
+| Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on clean clones of `58cd458` (RTL of `827b89a`, `runs/2026-12-22-checks-827b89a.md`) and `2f64bd7` (RTL of `477085e`, `runs/2026-12-22-checks-477085e.md`) |
+| Replay scenarios against the replay modules | 22 of 23 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on clean clones of `827b89a` and `477085e` (22 of 23 and 1 of 1 each) |
+| Top-level testbench | 52 cases of `make coverage` run, 51 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=5` on a clean clone of `2f64bd7`, RTL of `477085e` (27.8 minutes, `runs/2026-12-22-checks-477085e.md`), and on the tree of `827b89a`; 48 of 50 on a clean clone of `95b32e0` (`runs/2026-12-22-release-95b32e0.md`); `tb/README.md` |
+| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285`; the replay cases again in `make coverage` on the tree of `827b89a`, and `replay_random1` again on clean clones of `827b89a` (166 of 166 entries, ordering checker passes, 586 s of simulation) and `2f64bd7` (RTL of `477085e`, the same, 573 s) |
+| Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f`, `827b89a` and `abf6385` |
+| Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0`, `ff4f05f`, `827b89a` and `abf6385` |
+| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clones of `95b32e0` and `d34e16f`, and on the tree of `827b89a` |
+| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation) and of `2f64bd7` (RTL of `477085e`, 714 s) |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clones of `95b32e0` and of `58cd458` (RTL of `827b89a`) |
-| Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.1 % (6,281 of 6,677 lines over 52 cases), replay engine 89.9 %, read side 93.4 % | `make coverage` on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
+| Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.1 % (6,354 of 6,751 lines over 52 cases), replay engine 89.9 %, read side 93.6 % | `make coverage` on a clean clone of `2f64bd7` (RTL of `477085e`); 94.1 % on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
 | Every clock crossing listed and within its routed bound | 1,061 crossings, every one on a row, on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver; the first routed image with replay (seed 3 of `477085e`) fails the check with 16 failures (known issue 34) | `runs/2026-12-21-crossing-check.md`, `runs/2026-12-22-pnr-first-route-four-seeds.md` |
 
 ### Timing
