@@ -208,8 +208,8 @@ Compiled term sets
 ~~~~~~~~~~~~~~~~~~
 
 The shadow values and masks live in block RAM, in two copies, one for the
-register reads and one for the background copy below. The active set is not kept as values and masks. Instead each
-header DW is padded to 33 bits with a zero and cut into eleven 3-bit chunks,
+register reads and one for the background copy below. The active set is not
+kept as values and masks. Instead each header DW is padded to 33 bits with a zero and cut into eleven 3-bit chunks,
 and for every chunk, group of four terms and chunk value a LUT RAM bit says
 whether the term accepts that value (``(value XOR chunk) AND mask`` is zero in
 those bits). A header looks up all 44 of its chunks at once, one 16x4 LUT RAM
@@ -245,9 +245,9 @@ generation follows the previous record in the stream. Its stamp is
 The compiled set counts as ready when its copy is complete or when no value
 or mask has been written since the last commit that swapped the banks. A
 reset selects bank 0 and counts as such a write, so the first commit after it
-always swaps. A commit that swaps needs a copy
-started by a write, and a commit with no such write keeps the bank and takes
-only the enables, actions and default action. A commit therefore waits for
+always swaps. A commit that swaps needs a copy started by a write, and a
+commit with no such write keeps the bank and takes only the enables, actions
+and default action. A commit therefore waits for
 the copy only when it follows a value or mask write (or a reset) by less than
 18 x ``FILTER_TERMS`` + 1 cycles. A write frame over SPI at 10 MHz takes at
 least 5.6 us (560 cycles) from one write strobe to the next, and a decoder's
@@ -270,7 +270,8 @@ the old bank any more.
 A value or mask write in the commit cycle lands in the shadow set only, so it
 takes effect at the following commit, which then waits for the copy it
 started. A write to the commit register in that cycle leaves a new request, so
-a second commit follows at the next record boundary after the copy. The
+a second commit follows at the next record boundary, after the copy when a
+value or mask write started one. The
 testbench covers both cases with a term write and a commit write timed to the
 commit cycle. It checks the filter's decision on every record against its
 own model of the terms, and three cycles after every commit it checks the
