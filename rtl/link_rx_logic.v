@@ -45,12 +45,27 @@ module link_rx_logic #(
 
     wire sclk_hold;
     wire sclk_rst;
+    wire fifo_rst;
 
     // The sclk reset is synchronous. While the link clock is stopped the
     // domain keeps its state, and the reset takes effect within two cycles
     // of the clock's return, long before the sequencer releases it. It starts
-    // asserted, because the tap clock can run before core_clk does.
-    sync_bit #(.INIT(1'b1)) sclk_reset_sync (.clk(sclk), .rst(1'b0), .d(sclk_hold), .q(sclk_rst));
+    // asserted, because the tap clock can run before core_clk does. The second
+    // stage has a copy for the record FIFO's write side, which is placed
+    // far from the receiver, and both copies are equal in every cycle.
+    /* verilator lint_off PROCASSINIT */
+    (* async_reg = "true" *) reg sclk_hold_meta = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+    wire [1:0] sclk_reset_copy;
+
+    always @(posedge sclk)
+        sclk_hold_meta <= sclk_hold;
+
+    flop_copies #(.COPIES(2), .INIT(1'b1)) sclk_reset_sync (
+        .clk(sclk), .d(sclk_hold_meta), .q(sclk_reset_copy)
+    );
+    assign sclk_rst = sclk_reset_copy[0];
+    assign fifo_rst = sclk_reset_copy[1];
 
     // heartbeat, free running so that it shows a live clock during reset
     /* verilator lint_off PROCASSINIT */
@@ -144,7 +159,7 @@ module link_rx_logic #(
     wire [50:0] fifo_entry = overrun ? {2'd3, 49'd0} : entry;
 
     always @(posedge sclk) begin
-        if (sclk_rst) begin
+        if (fifo_rst) begin
             overrun      <= 1'b0;
             overrun_sent <= 1'b0;
         end else begin
@@ -157,7 +172,7 @@ module link_rx_logic #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(51), .ADDR_WIDTH(9)) record_fifo (
-        .wr_clk(sclk), .wr_rst(sclk_rst), .wr_valid(fifo_write), .wr_data(fifo_entry),
+        .wr_clk(sclk), .wr_rst(fifo_rst), .wr_valid(fifo_write), .wr_data(fifo_entry),
         .wr_ready(fifo_room), .wr_free(), .wr_commit(1'b0), .wr_abort(1'b0),
         .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(fifo_valid), .rd_data(fifo_data),
         .rd_ready(fifo_ready)

@@ -10,7 +10,7 @@ cd "$root"
 
 rtl="rtl/link_rx_logic.v rtl/link_rx_align.v rtl/link_rx_frame.v rtl/link_rx_crc.v"
 rtl="$rtl rtl/link_rx_scan.v rtl/link_rx_seq.v rtl/link_rx_out.v"
-rtl="$rtl rtl/cdc/sync_bit.v rtl/cdc/pulse_sync.v rtl/cdc/async_fifo.v"
+rtl="$rtl rtl/cdc/sync_bit.v rtl/cdc/pulse_sync.v rtl/cdc/async_fifo.v rtl/flop_copies.v"
 
 # out of context: the I/O primitives need real pins, so the gearing outputs are ports
 yosys -q -l "$out/yosys.log" -p "

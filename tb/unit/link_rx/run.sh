@@ -7,7 +7,7 @@ mkdir -p "$out"
 models="$root/sim/ecp5/ECLKSYNCB.v $root/sim/ecp5/CLKDIVF.v $root/sim/ecp5/DELAYF.v $root/sim/ecp5/IDDRX2F.v"
 rtl="$root/rtl/link_rx.v $root/rtl/link_rx_phy.v $root/rtl/link_rx_logic.v $root/rtl/link_rx_align.v
      $root/rtl/link_rx_frame.v $root/rtl/link_rx_crc.v $root/rtl/link_rx_scan.v $root/rtl/link_rx_seq.v
-     $root/rtl/link_rx_out.v $root/rtl/time_base.v $root/rtl/cdc/sync_bit.v $root/rtl/cdc/pulse_sync.v $root/rtl/cdc/async_fifo.v"
+     $root/rtl/link_rx_out.v $root/rtl/time_base.v $root/rtl/cdc/sync_bit.v $root/rtl/cdc/pulse_sync.v $root/rtl/cdc/async_fifo.v $root/rtl/flop_copies.v $root/sim/ecp5/FD1S3BX.v $root/sim/ecp5/FD1S3DX.v"
 status=0
 
 run() {
