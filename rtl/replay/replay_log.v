@@ -48,8 +48,12 @@ module replay_log (
     output             log_not_empty
 );
 
-    wire block_write = reg_write && reg_select && !core_rst;
-    wire block_read  = reg_read && reg_select && !core_rst;
+    // The core reset is left out of the bus strobes and the take, so the
+    // global reset net does not leave the clock tree for general routing here.
+    // Every register they feed clears in reset, and the log RAM's content is
+    // unused until the level rises again.
+    wire block_write = reg_write && reg_select;
+    wire block_read  = reg_read && reg_select;
 
     // settings
     reg        run;
@@ -109,7 +113,7 @@ module replay_log (
     assign log_not_empty = level != 10'd0;
     assign log_ready = !level[9] && !core_rst;
 
-    wire take = log_valid && log_ready;
+    wire take = log_valid && !level[9];
 
     // Only the fields of the entry format are stored, so reserved bits read as zero.
     wire [ENTRY_WIDTH-1:0] entry = {10'd0, log_actual, log_expected, time_now[31:0],
