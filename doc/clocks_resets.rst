@@ -126,11 +126,14 @@ FD1S3BX instances because yosys merges identical inferred flip-flops back into o
 The core reset reaches about 5,100 synchronous and asynchronous loads spread over
 the whole die, so it leaves its synchronizer through a DCCA onto a primary clock
 net, which nextpnr only chooses by itself for clocks. Its release path is one
-flip-flop, the DCCA and the clock tree. nextpnr treats the DCCA's output as a
-clock of its own, so a load that takes the reset as data, through general
-routing, is not timed as a core_clk path. The crossing check finds such
-paths on the routed netlist: on seed 3 of ``477085e`` the reset reached
-``mismatch_log.log_written`` in 14.74 ns, longer than the core_clk period. In a
+flip-flop, the DCCA and the clock tree. nextpnr times the paths through the
+DCCA as core_clk paths and counts the global network as no delay, as it does
+the clock network, which holds while the reset and the clock reach a load
+over the global network in about the same time. The crossing check walks through the DCCA too, so
+the reset's loads in other domains and at pins are crossings of core_clk. A
+load that takes the reset as data leaves the global network through general
+routing, so the mismatch log keeps the reset out of its take and its bus
+strobes, whose registers all clear in reset anyway. In a
 placement of seed 2 the global reset took the core_clk endpoints that fail on
 nextpnr's estimates from 15,217 to 13,268 (the RTL of ``696142e`` with and
 without it, offline analysis of the arc delays).

@@ -111,7 +111,7 @@ under its own instance. The IDs are the first field of the rows of
      - ``core_clk`` to ``rxa_sclk``
      - ``sclk_hold`` (the ``sclk`` reset), ``capture_enable``
      - ``sync_bit``
-     - ``link_a.datapath.sclk_reset_sync``, ``enable_sync``
+     - ``link_a.datapath.sclk_hold_meta``, ``enable_sync``
      - reset applied within 2 ``sclk`` cycles of the clock's return
      - 6.67
    * - C5
@@ -190,8 +190,8 @@ under its own instance. The IDs are the first field of the rows of
      - 20
    * - C15
      - ``core_clk`` and pins to the emulator
-     - ``core_rst``, ``test_reset[4]``, ``board_rst_n_i`` into
-       ``emu_link_rst_n_o``
+     - ``core_rst``, ``test_reset[4]``, ``board_rst_n_i`` and the replay
+       stop timer into ``emu_link_rst_n_o``
      - none inside the image, the emulator takes it as an asynchronous reset
      - ``trace_top``
      - a level held for at least three ``core_clk`` cycles
@@ -362,15 +362,15 @@ under its own instance. The IDs are the first field of the rows of
      - 10
    * - C37
      - ``core_clk`` to ``emu_clk``
-     - ``core_rst`` in ``link_reset_async`` (``test_reset[4]`` and the board
-       reset as in C14)
+     - ``core_rst`` and the replay stop timer in ``link_reset_async``
+       (``test_reset[4]`` and the board reset as in C14)
      - reset synchronizer
      - ``emulator_link.datapath.link_reset_sync``
      - asserted at once, released on ``emu_clk``
      - 20
    * - C38
      - ``emu_clk`` to the emulator
-     - ``hold``, ``link_reset_seen`` into ``emu_link_rst_n_o``
+     - ``hold``, ``link_reset_seen`` and ``emu_rst`` into ``emu_link_rst_n_o``
      - none inside the image, the emulator takes it as an asynchronous reset
      - ``emulator_link.datapath``
      - held at least 16 ``emu_clk`` cycles
@@ -666,6 +666,13 @@ limit. The check fails on a crossing that matches no row, on a row that no
 crossing matches, on a limit exceeded, and when a file is missing, unrouted or
 has no net arcs or critical paths.
 
+A DCCA is walked through as a buffer, so the core reset, which leaves its
+synchronizer through a DCCA onto a primary clock net, is launched by
+``core_clk`` and its loads in other domains and at pins fall under C15 and
+C37. Its loads in ``core_clk`` are not crossings. nextpnr times them through
+the DCCA as ``core_clk`` paths, and it counts the global network as no delay,
+as it does the clock network that clocks those loads.
+
 The netlist walk found crossings that the reading of the RTL had left out of
 the table, and each now has its row. The gearing reset lands on the
 ECLKSYNCB stop input, clocked by the link clock pin, and on the CLKDIVF reset,
@@ -679,10 +686,15 @@ same bit of the binary pointer, so a pointer row also matches
 ``write_binary`` and ``read_binary``, and it merges the SRAM-down echo with the
 register file's status flop (C24).
 
-``tests/cases/crossings/`` holds a routed two-clock design (``two_clocks.v``,
-routed by ``make_fixture.sh``, whose outputs are committed), a table for it and
-the unit test (``python3 -m unittest discover -s tests/cases/crossings``). It
-shows the check failing on a table with a row removed (also when that row is
-not the worst crossing of its pair, and for a LUT RAM read), on a limit made
-too tight, on a stale row, on an unrouted netlist, on missing arcs or critical
-paths and on a malformed table line.
+``tests/cases/crossings/`` holds a routed two-clock design (``two_clocks.v``),
+a reset synchronizer on a DCCA with loads in both domains and at a pin
+(``global_reset/global_reset.v``), both routed by ``make_fixture.sh``, whose
+outputs are committed, a table for each and the unit test
+(``python3 -m unittest discover -s tests/cases/crossings``). It shows the
+check failing on a table with a row removed (also when that row is not the
+worst crossing of its pair, and for a LUT RAM read), on a limit made too
+tight, on a stale row, on an unrouted netlist, on missing arcs or critical
+paths and on a malformed table line. On the DCCA design it shows the reset's
+crossings into the other domain and to the pin launched by the
+synchronizer's flip-flop on its clock, each failing without its row, and no
+crossing for the loads on the synchronizer's own clock.

@@ -96,6 +96,8 @@ class Netlist:
         cell = self.cells[cell_name]
         if cell["type"] in ("TRELLIS_IO", "$nextpnr_ibuf", "$nextpnr_iobuf"):
             return ASYNC
+        if cell["type"] == "DCCA":
+            return None
         for port in CLOCK_PORTS:
             bits = cell["connections"].get(port, [])
             if bits and isinstance(bits[0], int):
@@ -137,19 +139,25 @@ class Netlist:
             return self.memo[cell_name]
         self.memo[cell_name] = frozenset()
         found = set() if clock is None else {clock}
-        for port, bits in self.inputs(cell_name):
-            if clock is not None and port not in RAM_READ_PORTS:
-                continue
-            for input_bit in bits:
-                found |= self.launch_clocks(input_bit)
+        for input_bit in self.walked_inputs(cell_name, clock):
+            found |= self.launch_clocks(input_bit)
         self.memo[cell_name] = frozenset(found)
         return self.memo[cell_name]
+
+    def walked_inputs(self, cell_name, clock):
+        """Input bits that a walk back passes: all of a logic cell, the read address of a LUT RAM."""
+        for port, bits in self.inputs(cell_name):
+            if clock is None or port in RAM_READ_PORTS:
+                yield from bits
 
     def inputs(self, cell_name):
         cell = self.cells[cell_name]
         directions = cell.get("port_directions", {})
+        # A DCCA is a buffer here: a reset on a global net is data from its
+        # synchronizer's clock, and a clock net reaches data only through one.
+        buffer = cell["type"] == "DCCA"
         for port, bits in cell["connections"].items():
-            if directions.get(port) == "input" and port not in CLOCK_PORTS:
+            if directions.get(port) == "input" and (port not in CLOCK_PORTS or buffer):
                 yield port, [bit for bit in bits if isinstance(bit, int)]
 
     def sources(self, bit, launch):
@@ -171,9 +179,7 @@ class Netlist:
                     continue
             if launch not in self.launch_clocks(current):
                 continue
-            for port, bits in self.inputs(cell_name):
-                if clock is None or port in RAM_READ_PORTS:
-                    stack.extend(bits)
+            stack.extend(self.walked_inputs(cell_name, clock))
         return found
 
     def crossings(self):

@@ -1,12 +1,17 @@
 #!/bin/sh
-# Regenerate routed.json, delays.json and report.json, the routed fixture of the crossing
-# check's test, from two_clocks.v. The outputs are committed; rerun this after changing the design.
+# Regenerate the routed fixtures of the crossing check's test: routed.json, delays.json and
+# report.json from two_clocks.v here, and the same three from global_reset/global_reset.v in
+# global_reset/. The outputs are committed; rerun this after changing a design.
 set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-yosys -q -p "read_verilog $here/two_clocks.v; synth_ecp5 -top two_clocks -json $work/synth.json"
+fixture() {
+design=$1
+top=$2
+dest=$3
+yosys -q -p "read_verilog $design; synth_ecp5 -top $top -json $work/synth.json"
 cat > "$work/clocks.py" <<'PY'
 ctx.addClock("clk_a", 100)
 ctx.addClock("clk_b", 150)
@@ -17,7 +22,7 @@ ROUTED_DELAYS="$work/delays.json" nextpnr-ecp5 --25k --package CABGA256 --speed 
     --post-route "$here/../../../flow/routed_delays.py" \
     -q -l "$work/nextpnr.log"
 
-python3 - "$work" "$here" <<'PY'
+python3 - "$work" "$dest" <<'PY'
 import json, sys
 work, here = sys.argv[1:]
 # Keep only what the check reads, so the fixture stays small.
@@ -56,3 +61,7 @@ with open(f"{work}/delays.json") as handle:
 with open(f"{here}/delays.json", "w") as handle:
     json.dump(delays, handle, indent=0, sort_keys=True)
 PY
+}
+
+fixture "$here/two_clocks.v" two_clocks "$here"
+fixture "$here/global_reset/global_reset.v" global_reset "$here/global_reset"

@@ -1,6 +1,7 @@
-"""Unit test of flow/check_crossings.py on the routed two-clock design of make_fixture.sh."""
+"""Unit test of flow/check_crossings.py on the routed designs of make_fixture.sh."""
 import json
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -8,19 +9,26 @@ import unittest
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SCRIPT = os.path.join(HERE, "..", "..", "..", "flow", "check_crossings.py")
-FILES = {name: os.path.join(HERE, name) for name in ("routed.json", "delays.json", "report.json", "crossings.tsv")}
 
 
-def read(name):
-    with open(FILES[name]) as handle:
-        return handle.read()
+def fixture(folder):
+    return {name: os.path.join(folder, name) for name in ("routed.json", "delays.json", "report.json", "crossings.tsv")}
 
 
-class CheckCrossings(unittest.TestCase):
+def without(table, row):
+    return "".join(line for line in table.splitlines(True) if not line.startswith(row + "\t"))
+
+
+class RoutedFixture:
+    files = fixture(HERE)
+
+    def read(self, name):
+        with open(self.files[name]) as handle:
+            return handle.read()
 
     def run_check(self, **replaced):
         with tempfile.TemporaryDirectory() as folder:
-            paths = dict(FILES)
+            paths = dict(self.files)
             for name, text in replaced.items():
                 name = name.replace("_", ".")
                 paths[name] = os.path.join(folder, name)
@@ -32,6 +40,9 @@ class CheckCrossings(unittest.TestCase):
                 capture_output=True, text=True, timeout=120)
         return result.returncode, result.stdout + result.stderr
 
+
+class CheckCrossings(RoutedFixture, unittest.TestCase):
+
     def test_full_table_passes(self):
         status, output = self.run_check()
         self.assertEqual(status, 0, output)
@@ -39,7 +50,7 @@ class CheckCrossings(unittest.TestCase):
         self.assertRegex(output, r"toggle\s+0\.76\s+3\.00\s+ok\s+toggle_TRELLIS_FF_Q -> sync_first")
 
     def test_removed_row_is_an_unlisted_crossing(self):
-        table = "".join(line for line in read("crossings.tsv").splitlines(True) if not line.startswith("bus\t"))
+        table = without(self.read("crossings.tsv"), "bus")
         status, output = self.run_check(crossings_tsv=table)
         self.assertEqual(status, 1, output)
         self.assertIn("unlisted crossing posedge $glbnet$clk_a$TRELLIS_IO_IN -> posedge "
@@ -47,33 +58,33 @@ class CheckCrossings(unittest.TestCase):
 
     def test_crossing_that_is_not_the_worst_of_its_pair_is_found(self):
         # The toggle is the fastest clk_a -> clk_b crossing; without its row it must still fail.
-        table = "".join(line for line in read("crossings.tsv").splitlines(True) if not line.startswith("toggle\t"))
+        table = without(self.read("crossings.tsv"), "toggle")
         status, output = self.run_check(crossings_tsv=table)
         self.assertEqual(status, 1, output)
         self.assertIn("toggle_TRELLIS_FF_Q -> sync_first_TRELLIS_FF_Q.M (0.76 ns) matches no row", output)
 
     def test_lut_ram_content_is_a_crossing(self):
-        table = "".join(line for line in read("crossings.tsv").splitlines(True) if not line.startswith("memory\t"))
+        table = without(self.read("crossings.tsv"), "memory")
         status, output = self.run_check(crossings_tsv=table)
         self.assertEqual(status, 1, output)
         self.assertIn("memory.0.0$DPRAM_COMB", output)
         self.assertIn("matches no row", output)
 
     def test_tight_bound_fails(self):
-        table = read("crossings.tsv").replace("^bus_a\t3.0", "^bus_a\t1.0")
+        table = self.read("crossings.tsv").replace("^bus_a\t3.0", "^bus_a\t1.0")
         status, output = self.run_check(crossings_tsv=table)
         self.assertEqual(status, 1, output)
         self.assertIn("FAIL bus: 1.13 ns > 1.00 ns", output)
 
     def test_row_without_crossing_fails(self):
-        table = read("crossings.tsv") + "stale\tposedge $glbnet$clk_b$TRELLIS_IO_IN\tposedge " \
+        table = self.read("crossings.tsv") + "stale\tposedge $glbnet$clk_b$TRELLIS_IO_IN\tposedge " \
             "$glbnet$clk_a$TRELLIS_IO_IN\t^nothing_here\t5.0\n"
         status, output = self.run_check(crossings_tsv=table)
         self.assertEqual(status, 1, output)
         self.assertIn("stale: no routed crossing", output)
 
     def test_unrouted_netlist_fails(self):
-        design = json.loads(read("routed.json"))
+        design = json.loads(self.read("routed.json"))
         for module in design["modules"].values():
             for net in module["netnames"].values():
                 net.pop("attributes", None)
@@ -92,9 +103,59 @@ class CheckCrossings(unittest.TestCase):
         self.assertIn("no critical paths", output)
 
     def test_bad_table_line_fails(self):
-        status, output = self.run_check(crossings_tsv=read("crossings.tsv") + "short\trow\n")
+        status, output = self.run_check(crossings_tsv=self.read("crossings.tsv") + "short\trow\n")
         self.assertEqual(status, 2, output)
         self.assertIn("expected 5 tab-separated fields", output)
+
+
+class GlobalResetCrossings(RoutedFixture, unittest.TestCase):
+    # reset_sync leaves clk_a through the DCCA reset_buffer, with loads in clk_a, in clk_b and at a pin
+    files = fixture(os.path.join(HERE, "global_reset"))
+    source = "reset_sync_TRELLIS_FF_Q_1"
+
+    def assert_only_failure(self, output, failure):
+        self.assertIn(f"FAIL {failure}", output)
+        self.assertIn(" rows, 1 failures\n", output)
+        self.assertNotIn("reset_buffer", output)
+        self.assertNotIn("posedge reset_sync", output)
+
+    def test_full_table_passes(self):
+        status, output = self.run_check()
+        self.assertEqual(status, 0, output)
+        self.assertIn("13 crossing source-to-endpoint pairs, 6 rows, 0 failures", output)
+        self.assertRegex(output, r"reset-other\s+1\.45\s+5\.00\s+ok\s+reset_sync_TRELLIS_FF_Q_1 -> "
+                                 r"reset_seen_TRELLIS_FF_Q\.M")
+        self.assertRegex(output, r"reset-pin\s+2\.26\s+5\.00\s+ok\s+reset_sync_TRELLIS_FF_Q_1 -> "
+                                 r"reset_out_n\$tr_io\.I")
+
+    def test_same_clock_loads_are_not_crossings(self):
+        # The DCCA's loads in clk_a, reset and data inputs, are timed by nextpnr on clk_a.
+        status, output = self.run_check()
+        self.assertEqual(status, 0, output)
+        self.assertNotIn("reset_buffer", output)
+        self.assertNotIn("reset_sync_TRELLIS_FF_Q_1 -> count", output)
+
+    def test_other_domain_row_removed(self):
+        status, output = self.run_check(crossings_tsv=without(self.read("crossings.tsv"), "reset-other"))
+        self.assertEqual(status, 1, output)
+        self.assert_only_failure(
+            output, "unlisted crossing posedge $glbnet$clk_a$TRELLIS_IO_IN -> posedge clk_b$TRELLIS_IO_IN: "
+            f"{self.source} -> reset_seen_TRELLIS_FF_Q.M (1.45 ns) matches no row")
+
+    def test_pin_row_removed(self):
+        status, output = self.run_check(crossings_tsv=without(self.read("crossings.tsv"), "reset-pin"))
+        self.assertEqual(status, 1, output)
+        self.assert_only_failure(
+            output, "unlisted crossing posedge $glbnet$clk_a$TRELLIS_IO_IN -> <async>: "
+            f"{self.source} -> reset_out_n$tr_io.I (2.26 ns) matches no row")
+
+    def test_tight_bound_fails(self):
+        table = re.sub(r"^(reset-other\t.*\t)5\.0$", r"\g<1>1.0", self.read("crossings.tsv"), flags=re.M)
+        self.assertNotEqual(table, self.read("crossings.tsv"))
+        status, output = self.run_check(crossings_tsv=table)
+        self.assertEqual(status, 1, output)
+        self.assert_only_failure(
+            output, f"reset-other: 1.45 ns > 1.00 ns ({self.source} -> reset_seen_TRELLIS_FF_Q.M)")
 
 
 if __name__ == "__main__":
