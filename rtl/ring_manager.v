@@ -863,18 +863,29 @@ module ring_manager #(
         end
     end
 
+    // The three loads come from disjoint void states (next, read wait, idle),
+    // so each register takes only its own, and the void engine's start check
+    // stays off the data register's enable.
+    wire host_load  = host_pending && !host_captured && !void_active;
+    wire void_write = (void_state == VOID_READ_WAIT) && void_return;
+
     always @(posedge sram_clk) begin
-        if (void_load_read) begin
+        if (void_load_read)
             host_op_write <= 1'b0;
-            host_op_addr  <= {void_target, 10'd1};
-        end else if ((void_state == VOID_READ_WAIT) && void_return) begin
+        else if (void_write)
             host_op_write <= 1'b1;
-            host_op_data  <= decode_data | (64'd1 << 62);
-        end else if (host_pending && !host_captured && !void_active) begin
+        else if (host_load)
             host_op_write <= host_op_write_core;
-            host_op_addr  <= host_op_addr_core;
-            host_op_data  <= host_op_data_core;
-        end
+
+        if (void_load_read)
+            host_op_addr <= {void_target, 10'd1};
+        else if (host_load)
+            host_op_addr <= host_op_addr_core;
+
+        if (void_write)
+            host_op_data <= decode_data | (64'd1 << 62);
+        else if (host_load)
+            host_op_data <= host_op_data_core;
     end
 
     // A request pending while the SRAM side is down is answered at once as
@@ -889,7 +900,7 @@ module ring_manager #(
                 host_response_error <= 3'b100;
             end
         end else begin
-            if (host_pending && !host_captured && !void_active)
+            if (host_load)
                 host_captured <= 1'b1;
             if (host_take && host_captured)
                 host_issued <= 1'b1;
