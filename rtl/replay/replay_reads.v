@@ -708,6 +708,8 @@ module replay_reads (
     reg [3:0]   take_late;
     reg [2:0]   take_count;
     reg [31:0]  candidate_take;
+    reg         candidate_none;
+    wire [31:0] candidate_next;
     reg [31:0]  candidate_served;
     reg [5:0]   candidate_slot;
     reg [6:0]   candidate_block;
@@ -1346,7 +1348,7 @@ module replay_reads (
         served_write_data = 36'd0;
         if (state == LOAD_CLEAR) begin
             served_write = 1'b1;
-        end else if (state == MATCH_TAKE && match_commit && |candidate_take) begin
+        end else if (state == MATCH_TAKE && match_commit && !candidate_none) begin
             served_write = 1'b1;
             served_write_address = {1'b0, candidate_slot, chunk_quarter};
             served_write_data = {4'd0, candidate_served | candidate_take};
@@ -1459,6 +1461,9 @@ module replay_reads (
     // blocks instead.
     wire [7:0]  age_front = age_fetch[7:0];
     wire [35:0] served_hold = served_read_data;
+
+    assign candidate_next = chunk_left & candidate_span & {32{candidate_high}} & ~served_hold[31:0];
+
     reg  [22:0] block_info_hold;
 
     always @(posedge core_clk) begin
@@ -1994,9 +1999,12 @@ module replay_reads (
                 state <= MATCH_EVAL;
             end
 
+            // The empty test is taken with the mask, so the take's enables
+            // start from a flip-flop.
             MATCH_EVAL: begin
                 candidate_served <= served_hold[31:0];
-                candidate_take <= chunk_left & candidate_span & {32{candidate_high}} & ~served_hold[31:0];
+                candidate_take <= candidate_next;
+                candidate_none <= candidate_next == 32'd0;
                 state <= MATCH_TAKE;
             end
 
@@ -2005,7 +2013,7 @@ module replay_reads (
                 candidate_ones_high <= ones32({16'd0, candidate_take[31:16]});
                 block_index <= candidate_block;
                 entry_index <= slot_entry_read;
-                if (candidate_take == 32'd0) begin
+                if (candidate_none) begin
                     state <= MATCH_PICK;
                 end else if (take_count == 3'd4) begin
                     held <= 1'b1;
