@@ -225,36 +225,61 @@ module replay_log (
     assign head_word[5] = head[173:142];
     assign head_word[6] = head[205:174];
 
+    // The word is picked by a tree on the low five address bits, settings,
+    // counters and entry words a group each, and the rest of the address
+    // only clears it. A full decode of every address was eight levels deep.
+    reg [31:0] settings_word;
+    reg [31:0] counter_word;
+    reg [31:0] entry_word;
+    reg [31:0] group_word;
+
+    always @(*) begin
+        case (reg_addr[2:0])
+            3'd0: settings_word = {31'd0, run};
+            3'd1: settings_word = {25'd0, status_region_refused, status_span_found,
+                                   status_link_up, log_full, status_link_reset,
+                                   status_done, status_running};
+            3'd2: settings_word = timeout;
+            3'd3: settings_word = {23'd0, tags};
+            3'd4: settings_word = 32'd128 << mps;
+            3'd5: settings_word = {30'd0, compare_mask};
+            default: settings_word = 32'd0;
+        endcase
+
+        case (reg_addr[2:0])
+            3'd0: counter_word = unpaired;
+            3'd1: counter_word = gap_discards;
+            3'd2: counter_word = issued;
+            3'd3: counter_word = matched;
+            3'd4: counter_word = built;
+            3'd5: counter_word = log_written;
+            3'd6: counter_word = {22'd0, level};
+            default: counter_word = 32'd0;
+        endcase
+
+        if (reg_addr[2:0] == 3'd0)
+            entry_word = head_valid ? head_word[0] : 32'd0;
+        else if (reg_addr[2:0] == 3'd7)
+            entry_word = 32'd0;
+        else
+            entry_word = entry_open ? head_word[reg_addr[2:0]] : 32'd0;
+
+        case (reg_addr[4:3])
+            2'd0: group_word = settings_word;
+            2'd1: group_word = counter_word;
+            2'd2: group_word = entry_word;
+            default: group_word = 32'd0;
+        endcase
+    end
+
     always @(posedge core_clk) begin
         if (core_rst) begin
             read_pending <= 1'b0;
             read_data <= 32'd0;
         end else begin
             read_pending <= block_read;
-            if (block_read) begin
-                case (reg_addr)
-                    10'h000: read_data <= {31'd0, run};
-                    10'h001: read_data <= {25'd0, status_region_refused, status_span_found,
-                                           status_link_up, log_full, status_link_reset,
-                                           status_done, status_running};
-                    10'h002: read_data <= timeout;
-                    10'h003: read_data <= {23'd0, tags};
-                    10'h004: read_data <= 32'd128 << mps;
-                    10'h005: read_data <= {30'd0, compare_mask};
-                    10'h008: read_data <= unpaired;
-                    10'h009: read_data <= gap_discards;
-                    10'h00A: read_data <= issued;
-                    10'h00B: read_data <= matched;
-                    10'h00C: read_data <= built;
-                    10'h00D: read_data <= log_written;
-                    10'h00E: read_data <= {22'd0, level};
-                    10'h010:
-                        read_data <= head_valid ? head_word[0] : 32'd0;
-                    10'h011, 10'h012, 10'h013, 10'h014, 10'h015, 10'h016:
-                        read_data <= entry_open ? head_word[reg_addr[2:0]] : 32'd0;
-                    default: read_data <= 32'd0;
-                endcase
-            end
+            if (block_read)
+                read_data <= reg_addr[9:5] == 5'd0 ? group_word : 32'd0;
         end
     end
 
