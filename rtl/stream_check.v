@@ -38,13 +38,13 @@ module stream_check (
 
     // beat serializer
     // A header beat is seven DWs and an event three, so the checker holds
-    // rec_ready low while they leave one a cycle. Each DW is registered before
-    // it enters the CRC to keep the 32-bit CRC step alone in its cycle. The
-    // ready is a flip-flop set from the next count, so that the fork at the
-    // top level decides from registers.
+    // rec_ready low while they leave one a cycle. Each DW's share of the CRC
+    // is registered before it enters the CRC, so the loop holds only the CRC's
+    // own share. The ready is a flip-flop set from the next count, so that the
+    // fork at the top level decides from registers.
     reg [223:0] pending;
     reg [2:0]   pending_count;
-    reg [31:0]  crc_input;
+    reg [31:0]  crc_input_term;
     reg         crc_input_valid;
     reg [31:0]  crc;
 
@@ -88,14 +88,16 @@ module stream_check (
             pending <= 224'd0;
             pending_count <= 3'd0;
             rec_ready <= 1'b1;
-            crc_input <= 32'd0;
+            crc_input_term <= 32'd0;
             crc_input_valid <= 1'b0;
             crc <= 32'hFFFFFFFF;
         end else begin
-            crc_input <= pending[223:192];
+            // The CRC step is linear, so the DW's share is taken a cycle
+            // ahead and only the CRC's own share is left in the loop.
+            crc_input_term <= crc_step(32'd0, pending[223:192]);
             crc_input_valid <= pending_count != 3'd0;
             if (crc_input_valid)
-                crc <= crc_step(crc, crc_input);
+                crc <= crc_step(crc, 32'd0) ^ crc_input_term;
 
             rec_ready <= take ? rec_beat == 2'd1 || rec_beat == 2'd2 : pending_count <= 3'd2;
 
