@@ -39,7 +39,7 @@ module capture_filter #(
     localparam ANDS = TERM_CHUNKS / 4;
     localparam PASSES = 4 * GROUPS;
     localparam PASS_BITS = $clog2(PASSES);
-    localparam LAST_STEP = 17;
+    localparam LAST_STEP = 18;
 
     // shadow values and masks
     // The block RAM has no reset. Value and mask are inert while their term
@@ -50,6 +50,7 @@ module capture_filter #(
 
     reg [TERM_BITS+2:0] copy_address;
     reg [31:0]          copy_data;
+    reg [31:0]          copy_data_q;
 
     always @(posedge clk) begin
         if (value_write)
@@ -58,8 +59,12 @@ module capture_filter #(
             read_data <= shadow[bus_address];
     end
 
-    always @(posedge clk)
+    // The copy's read has a register of its own after the block RAM, because
+    // the staged words are placed with the LUT RAM tables and not with it.
+    always @(posedge clk) begin
         copy_data <= shadow[copy_address];
+        copy_data_q <= copy_data;
+    end
 
     // enables, actions and the default
     reg [TERMS-1:0]   shadow_enable_r;
@@ -165,21 +170,21 @@ module capture_filter #(
         copy_address = {copy_pass[PASS_BITS-1:2], copy_step[2:1], copy_step[0], copy_pass[1:0]};
 
     always @(posedge clk) begin
-        capture      <= copy_busy && copy_step < 5'd8;
-        capture_slot <= copy_step[2:0];
+        capture      <= copy_busy && copy_step >= 5'd1 && copy_step <= 5'd8;
+        capture_slot <= copy_step[2:0] - 3'd1;
         if (capture) begin
             if (capture_slot[0])
-                staged_mask[capture_slot[2:1]] <= copy_data;
+                staged_mask[capture_slot[2:1]] <= copy_data_q;
             else
-                staged_value[capture_slot[2:1]] <= copy_data;
+                staged_value[capture_slot[2:1]] <= copy_data_q;
         end
     end
 
     // LUT RAM words for one chunk value: bit k of chunk c is set when term k
     // of the group accepts value v in that chunk. The DW is padded to 33 bits
     // with an unmasked zero, so its last chunk is two bits wide.
-    wire       write_phase = copy_busy && copy_step >= 5'd9 && copy_step <= 5'd16;
-    wire [2:0] write_value = copy_step[2:0] - 3'd1;
+    wire       write_phase = copy_busy && copy_step >= 5'd10 && copy_step <= 5'd17;
+    wire [2:0] write_value = copy_step[2:0] - 3'd2;
     reg  [4*CHUNKS-1:0] expansion;
 
     integer c, k;
