@@ -141,16 +141,24 @@ module ring_manager #(
         .q   (down_echo)
     );
 
+    wire sram_down_next = (sram_rst || core_hold_seen) ? 1'b1 :
+                          (drain == 5'd0 && down_echo) ? 1'b0 : sram_down;
+
     always @(posedge sram_clk) begin
-        if (sram_rst || core_hold_seen) begin
-            sram_down <= 1'b1;
-            drain     <= DRAIN_CYCLES[4:0];
-        end else if (drain != 5'd0) begin
+        sram_down <= sram_down_next;
+        if (sram_rst || core_hold_seen)
+            drain <= DRAIN_CYCLES[4:0];
+        else if (drain != 5'd0)
             drain <= drain - 5'd1;
-        end else if (down_echo) begin
-            sram_down <= 1'b0;
-        end
     end
+
+    // Each write path's FIFO read side and stage take a copy of sram_down of
+    // their own, placed with them. Every copy equals sram_down in every cycle.
+    wire [1:0] write_down;
+
+    flop_copies #(.COPIES(2), .INIT(1'b1)) write_down_stage (
+        .clk(sram_clk), .d(sram_down_next), .q(write_down)
+    );
 
     // A core reset holds the SRAM side down until it is seen down, and the
     // core ports wait until it is up again.
@@ -350,7 +358,7 @@ module ring_manager #(
         .wr_ready (write_a_space),
         .wr_free  (write_a_free),
         .rd_clk   (sram_clk),
-        .rd_rst   (sram_down),
+        .rd_rst   (write_down[0]),
         .rd_valid (write_a_fifo_valid),
         .rd_data  (write_a_fifo_data),
         .rd_ready (write_a_fifo_ready)
@@ -371,7 +379,7 @@ module ring_manager #(
         .wr_ready (write_b_space),
         .wr_free  (write_b_free),
         .rd_clk   (sram_clk),
-        .rd_rst   (sram_down),
+        .rd_rst   (write_down[1]),
         .rd_valid (write_b_fifo_valid),
         .rd_data  (write_b_fifo_data),
         .rd_ready (write_b_fifo_ready)
@@ -606,7 +614,7 @@ module ring_manager #(
 
     ring_stage stage_a (
         .clk         (sram_clk),
-        .rst         (sram_down),
+        .rst         (write_down[0]),
         .fifo_valid  (write_a_fifo_valid),
         .fifo_data   (write_a_fifo_data[69:0]),
         .fifo_ready  (write_a_fifo_ready),
@@ -622,7 +630,7 @@ module ring_manager #(
 
     ring_stage stage_b (
         .clk         (sram_clk),
-        .rst         (sram_down),
+        .rst         (write_down[1]),
         .fifo_valid  (write_b_fifo_valid),
         .fifo_data   (write_b_fifo_data[69:0]),
         .fifo_ready  (write_b_fifo_ready),

@@ -6,12 +6,12 @@ out=${2:-build/ring}
 mkdir -p "$out"
 
 rtl="rtl/ring_manager.v rtl/ring_arbiter.v rtl/ring_stage.v rtl/ecc_secded.v rtl/sram_phy.v
-     rtl/cdc/async_fifo.v rtl/cdc/sync_bit.v"
+     rtl/cdc/async_fifo.v rtl/cdc/sync_bit.v rtl/flop_copies.v"
 
 if [ "$step" = lint ] || [ "$step" = all ]; then
     verilator --lint-only -Wall --top-module ring_manager flow/lint.vlt \
         rtl/ring_manager.v rtl/ring_arbiter.v rtl/ring_stage.v rtl/ecc_secded.v \
-        rtl/cdc/async_fifo.v rtl/cdc/sync_bit.v
+        rtl/cdc/async_fifo.v rtl/cdc/sync_bit.v rtl/flop_copies.v sim/ecp5/FD1S3DX.v sim/ecp5/FD1S3BX.v
     verilator --lint-only -Wall --top-module sram_phy flow/lint.vlt rtl/sram_phy.v sim/ecp5/ODDRX1F.v sim/ecp5/BB.v sim/ecp5/FD1S3DX.v sim/ecp5/FD1S3BX.v
     echo "lint passed"
 fi
