@@ -224,11 +224,11 @@ one is compiled from the shadow set in the background, in one pass per group
 and header DW (``FILTER_TERMS`` passes). A pass reads the value and mask DWs
 of the group's four terms from the block RAM in eight cycles, through a
 register after the block RAM, and then writes the eight chunk values into the
-11 LUT RAMs of that group and DW, so it takes 19 cycles and the copy
-19 x ``FILTER_TERMS`` (304 for 16 terms). The copy starts again in the cycle
-after any value or mask write and after the last reset cycle, and the
-compiled set is complete from the cycle 19 x ``FILTER_TERMS`` + 1 after it
-(the 305th cycle for 16 terms). Enables,
+11 LUT RAMs of that group and DW, through a central and a per-group register,
+so it takes 20 cycles and the copy 20 x ``FILTER_TERMS`` (320 for 16 terms).
+The copy starts again in the cycle after any value or mask write and after
+the last reset cycle, and the compiled set is complete from the cycle
+20 x ``FILTER_TERMS`` + 1 after it (the 321st cycle for 16 terms). Enables,
 actions and the default action stay in flip-flops, with a shadow and an
 active copy each.
 

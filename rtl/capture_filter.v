@@ -39,7 +39,7 @@ module capture_filter #(
     localparam ANDS = TERM_CHUNKS / 4;
     localparam PASSES = 4 * GROUPS;
     localparam PASS_BITS = $clog2(PASSES);
-    localparam LAST_STEP = 18;
+    localparam LAST_STEP = 19;
 
     // shadow values and masks
     // The block RAM has no reset. Value and mask are inert while their term
@@ -202,24 +202,37 @@ module capture_filter #(
     end
 
     // per-group copies of the write port, placed with their group's tables
+    // The words, the address and the enables are registered once here and
+    // once in each group, because the groups' tables spread over the die.
+    reg [4*CHUNKS-1:0]        expansion_q;
+    reg [3:0]                 write_address_q;
+    reg [4*GROUPS-1:0]        table_write_q;
     reg [4*CHUNKS*GROUPS-1:0] group_write_data;
     reg [4*GROUPS-1:0]        group_write_address;
     reg [4*GROUPS-1:0]        table_write;
     reg [GROUPS-1:0]          read_bank;
+
+    always @(posedge clk) begin
+        expansion_q     <= expansion;
+        write_address_q <= {!bank, write_value};
+    end
 
     genvar g, d, p, j;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : group
             (* keep *)
             always @(posedge clk) begin
-                group_write_data[4*CHUNKS*g +: 4*CHUNKS] <= expansion;
-                group_write_address[4*g +: 4]            <= {!bank, write_value};
+                group_write_data[4*CHUNKS*g +: 4*CHUNKS] <= expansion_q;
+                group_write_address[4*g +: 4]            <= write_address_q;
                 read_bank[g]                             <= bank;
             end
 
             for (d = 0; d < 4; d = d + 1) begin : word
-                always @(posedge clk)
-                    table_write[4*g + d] <= !restart && write_phase && {{(32-PASS_BITS){1'b0}}, copy_pass} == 4*g + d;
+                always @(posedge clk) begin
+                    table_write_q[4*g + d] <= !restart && write_phase &&
+                                              {{(32-PASS_BITS){1'b0}}, copy_pass} == 4*g + d;
+                    table_write[4*g + d]   <= table_write_q[4*g + d];
+                end
             end
         end
     endgenerate

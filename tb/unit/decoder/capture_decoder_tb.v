@@ -6,7 +6,7 @@ module capture_decoder_tb;
     parameter FILTER_TERMS = 16;
 
     localparam GROUPS = FILTER_TERMS / 4;
-    localparam READY_AGE = 19 * FILTER_TERMS + 1;
+    localparam READY_AGE = 20 * FILTER_TERMS + 1;
 
     reg clk = 1'b0;
     always #5 clk = ~clk;
