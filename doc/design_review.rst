@@ -495,11 +495,14 @@ fix, and a fault without a fix says why.
        wires. After the paths of that placement were cut, seed 3 of
        ``477085e`` routes, but core_clk reaches only 71.3 MHz because the
        router detours around the replay engine's region, where every seed
-       runs short of wire. Fewer replicated LUT RAM read ports in the engine
-       is the part that is open.
+       runs short of wire. The engine's replicated LUT RAM read ports were
+       then cut (606 to 538 LUT RAM cells out of context), but the whole
+       image has not been placed and routed since, so the finding stays
+       open.
      - ``runs/2026-12-22-pnr-path-registers-four-seeds.md``,
-       ``runs/2026-12-22-pnr-compiled-filter-four-seeds.md`` and
-       ``runs/2026-12-22-pnr-first-route-four-seeds.md``; open
+       ``runs/2026-12-22-pnr-compiled-filter-four-seeds.md``,
+       ``runs/2026-12-22-pnr-first-route-four-seeds.md`` and
+       ``runs/2026-12-22-engine-read-ports.md``; open
 
 Review of the compiled filter
 -----------------------------

@@ -813,7 +813,36 @@ the decision, and a read of the same entry in that cycle takes the pending
 write. The port of captured completions counts as free only once its output
 register is empty, so the payload of a captured completion loads one DW every
 other cycle, twice the emulator link's rate of one DW every two ``emu_clk``
-cycles. The departures of the engine from the rules above are
+cycles.
+
+Synthesis builds every read port of a LUT RAM table as a full copy of the
+table, and each copy also takes the write port's nets, so the engine keeps
+few of them. The pointer scans only ask whether an entry is pending, so they
+read a table of pending flags, four entries a word, which every state write
+updates in place from a read port of its own. The timer scan and the expiry
+sweep find the entry kind in spare bits of their block RAMs. The timer's stamp
+copy gets it at L_ALLOC, before the entry can read as pending, and the start
+times get it when the timer starts. During an expiry ``te`` equals the expiry
+pointer, so the expiry takes the pending flag from the sweep's own lookup. The
+allocation parities are packed four entries a word too. The loader's entry
+is fixed from L_TAKE_B until its allocation fires, so one port at that entry
+gives L_ALLOC the old parity through a register and updates the word at the
+allocation. One registered lookup of the side list serves both pairing and
+tag allocation. The LUT RAM tables with more than one read port are these:
+
+==================  ============  =====  ==================================================
+Table               Words x bits  Ports  Read at
+==================  ============  =====  ==================================================
+entry state         128 x 2       3      free tail, read side report, captured completion head
+pending flags       32 x 4        6      state write, pending tail, timer scan, expiry sweep,
+                                         posted list head, look-ahead position
+allocation parity   32 x 4        2      loader entry, captured completion head
+host tag of entry   128 x 13      2      ``te`` (expiry), timer scan (valid bit only)
+posted list         128 x 7       2      posted list head, look-ahead position
+free tag map        16 x 16       2      tag state write, lowest free word
+==================  ============  =====  ==================================================
+
+The departures of the engine from the rules above are
 these:
 
 * A gap starts at the stamp of its event and ends at the stamp of the last

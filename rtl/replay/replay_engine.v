@@ -325,9 +325,15 @@ module replay_engine (
     // entry state, two bits an entry, with one write port
     (* ram_style = "distributed" *)
     reg [1:0]   state_ram [0:127];
-    // kind and allocation parity of each entry, written at allocation
+    // Pending flags of four entries a word, updated in place by every state
+    // write. The pointer scans only ask whether an entry is pending, and a
+    // read port of this table takes a quarter of the LUT RAM cells of a
+    // port of state_ram.
     (* ram_style = "distributed" *)
-    reg [2:0]   entry_kind_parity [0:127];
+    reg [3:0]   pending_ram [0:31];
+    // allocation parity of each entry, four entries a word
+    (* ram_style = "distributed" *)
+    reg [3:0]   parity_ram [0:31];
 
     // scoreboard pointers
     reg [6:0]   sb_head;
@@ -374,12 +380,11 @@ module replay_engine (
 
     function entry_pending;
         input [6:0] e;
-        entry_pending = entry_state(e) == ST_PEND;
-    endfunction
-
-    function [1:0] entry_kind;
-        input [6:0] e;
-        entry_kind = entry_kind_parity[e][1:0];
+        reg   [3:0] word;
+        begin
+            word = pending_ram[e[6:2]];
+            entry_pending = state_we && state_wa == e ? state_wd == ST_PEND : word[e[1:0]];
+        end
     endfunction
 
     // ------------------------------------------------------------------
@@ -764,6 +769,8 @@ module replay_engine (
     reg  [47:0]  ld_stamp;
     reg  [11:0]  ld_seq;
     reg  [1:0]   ld_kind;
+    // ld_kind == K_CPL, for the ready of stream A
+    reg          ld_completion;
     reg  [7:0]   ld_length;
     reg          ld_header_only;
     reg  [7:0]   ld_count;
@@ -772,6 +779,7 @@ module replay_engine (
     reg          ld_direction;
     reg  [15:0]  posted_loaded;
     reg  [6:0]   ld_entry;
+    reg          ld_parity;
     reg  [12:0]  ld_buffer_address;
     reg          ld_unpaired;
     reg          ld_new_entry;
@@ -850,6 +858,8 @@ module replay_engine (
     reg         b_before_resync;
     reg         a_room;
     reg         b_room;
+    reg         a_large;
+    reg         b_large;
     reg         bound_wait;
 
     always @(posedge core_clk) begin
@@ -862,6 +872,10 @@ module replay_engine (
         b_after_a_last <= later(b_rec_stamp, a_last);
         a_before_resync <= later(resync_end, a_rec_stamp);
         b_before_resync <= later(resync_end, b_rec_stamp);
+        // payloads over 512 bytes, also used in L_TAKE_A and L_TAKE_B,
+        // which follow L_BOUND with the record unchanged
+        a_large <= a_payload > 11'd128;
+        b_large <= b_payload > 11'd128;
         a_room <= a_kind == K_CPL ? (lc_free && !cc_hold && !cc_full) :
                   (!queue_alloc && !queue_full && (a_kind != K_POSTED || pfifo_used <= 11'd892));
         // One entry stays unused, so the tails never alias the head of a
@@ -881,10 +895,10 @@ module replay_engine (
     // The loader waits on a full target, not on a stream. A short wait is
     // normal, so it counts as stopped only after 32 cycles.
     wire        ld_waits_room = (ld_at[L_BOUND] && span_found_r && !resync && !stop_link &&
-                                 ((a_first && a_rec_beat == 2'd0 && !a_outside && a_payload <= 11'd128 && !a_room) ||
-                                  (b_first && b_rec_beat == 2'd0 && !b_outside && b_payload <= 11'd128 && !b_room))) ||
-                                (ld_at[L_A_BODY] && ld_kind == K_CPL && a_rec_valid && a_rec_beat == 2'd1 && !lc_free) ||
-                                (ld_at[L_A_END] && ld_kind == K_CPL && !lc_free);
+                                 ((a_first && a_rec_beat == 2'd0 && !a_outside && !a_large && !a_room) ||
+                                  (b_first && b_rec_beat == 2'd0 && !b_outside && !b_large && !b_room))) ||
+                                (ld_at[L_A_BODY] && ld_completion && a_rec_valid && a_rec_beat == 2'd1 && !lc_free) ||
+                                (ld_at[L_A_END] && ld_completion && !lc_free);
     reg  [5:0]  ld_wait_count;
     reg         ld_blocked;
     wire        ld_moved = a_pop || b_pop || ld_state != ld_state_last;
@@ -943,7 +957,7 @@ module replay_engine (
                           ld_at[L_A_BODY] || ld_at[L_A_END] || ld_at[L_COMMIT];
 
     assign      a_rec_ready = ld_at[L_TAKE_A] || ld_at[L_EVENT_A] || ld_at[L_SKIP_A] ||
-                     (ld_at[L_A_BODY] && a_rec_valid && (ld_kind != K_CPL || a_rec_beat != 2'd1 || lc_free));
+                     (ld_at[L_A_BODY] && a_rec_valid && (!ld_completion || a_rec_beat != 2'd1 || lc_free));
     assign      b_rec_ready = ld_at[L_TAKE_B] || ld_at[L_EVENT_B] || ld_at[L_SKIP_B] ||
                      ld_at[L_B_BODY];
 
@@ -1071,7 +1085,7 @@ module replay_engine (
                         ld_go(L_EVENT_A);
                     else if (a_outside)
                         ld_go(L_SKIP_A);
-                    else if (a_payload > 11'd128 || a_room)
+                    else if (a_large || a_room)
                         ld_go(L_TAKE_A);
                 end else if (b_first) begin
                     bound_wait <= 1'b1;
@@ -1079,7 +1093,7 @@ module replay_engine (
                         ld_go(L_EVENT_B);
                     else if (b_outside)
                         ld_go(L_SKIP_B);
-                    else if (b_payload > 11'd128 || b_room)
+                    else if (b_large || b_room)
                         ld_go(L_TAKE_B);
                 end else begin
                     bound_wait <= 1'b1;
@@ -1142,7 +1156,7 @@ module replay_engine (
                 ld_count <= 8'd0;
                 ld_word <= 3'd0;
                 a_last <= a_rec_stamp;
-                if (a_payload > 11'd128) begin
+                if (a_large) begin
                     // payloads over 512 bytes stop replay
                     stop_bad <= 1'b1;
                     ld_status <= 2'd3;
@@ -1261,7 +1275,7 @@ module replay_engine (
                 ld_entry <= sb_head;
                 ld_buffer_address <= buffer_write;
                 b_last <= b_rec_stamp;
-                if (b_payload > 11'd128) begin
+                if (b_large) begin
                     stop_bad <= 1'b1;
                     ld_status <= 2'd3;
                     ld_after_log <= L_STOP;
@@ -1330,7 +1344,7 @@ module replay_engine (
                 alloc_entry <= ld_entry;
                 alloc_kind <= ld_kind;
                 alloc_dws <= ld_count;
-                alloc_parity <= ~entry_kind_parity[ld_entry][2];
+                alloc_parity <= ~ld_parity;
                 info_write <= 1'b1;
                 info_entry <= ld_entry;
                 // DWs from the completion's first DW to the end of its request
@@ -1342,7 +1356,7 @@ module replay_engine (
                 if (ld_kind == K_READ) begin
                     read_by_tag_we <= 1'b1;
                     read_by_tag_wa <= ld_header[79:72];
-                    read_by_tag_wd <= {1'b1, ~entry_kind_parity[ld_entry][2], ld_entry};
+                    read_by_tag_wd <= {1'b1, ~ld_parity, ld_entry};
                     rl_valid_r <= 1'b1;
                     rl_entry_r <= ld_entry;
                     rl_header_r <= ld_header;
@@ -1420,11 +1434,12 @@ module replay_engine (
             ld_stamp <= ld_take_a ? a_rec_stamp : b_rec_stamp;
             ld_seq <= ld_take_a ? a_rec_seq : b_rec_seq;
             ld_kind <= ld_take_a ? a_kind : b_kind;
+            ld_completion <= (ld_take_a ? a_kind : b_kind) == K_CPL;
             ld_header_only <= ld_take_a ? a_rec_header_only : b_rec_header_only;
             ld_length <= ld_take_a ? a_payload[7:0] : b_payload[7:0];
             ld_direction <= !ld_take_a;
         end
-        if (ld_take_a && a_kind == K_CPL && a_payload <= 11'd128) begin
+        if (ld_take_a && a_kind == K_CPL && !a_large) begin
             lc_header_r <= a_rec_header[127:32];
             lc_stamp_r <= a_rec_stamp;
             lc_seq_r <= a_rec_seq;
@@ -1496,17 +1511,25 @@ module replay_engine (
         free_done_length <= free_length;
     end
 
+    // The loader's entry is set at L_TAKE_B and changes again only after
+    // its allocation has fired, so one read port at ld_entry serves both
+    // the registered old parity for L_ALLOC and the in-place update of the
+    // word at the allocation.
+    wire [3:0]  parity_word = parity_ram[ld_entry[6:2]];
+    wire [3:0]  parity_bit = 4'd1 << ld_entry[1:0];
+
     always @(posedge core_clk) begin
+        ld_parity <= |(parity_word & parity_bit);
         if (alloc_fire)
-            entry_kind_parity[alloc_entry] <= {alloc_parity, alloc_kind};
+            parity_ram[ld_entry[6:2]] <= alloc_parity ? parity_word | parity_bit : parity_word & ~parity_bit;
     end
 
     // The parity is only compared with itself, but it must not start
     // unknown in simulation.
-    integer kind_index;
+    integer parity_index;
     initial begin
-        for (kind_index = 0; kind_index < 128; kind_index = kind_index + 1)
-            entry_kind_parity[kind_index] = 3'd0;
+        for (parity_index = 0; parity_index < 32; parity_index = parity_index + 1)
+            parity_ram[parity_index] = 4'd0;
     end
 
     // State writes share one port. A sequencer write goes first, because the
@@ -1539,6 +1562,7 @@ module replay_engine (
     reg         report_ok;
     wire        port_others = sweeping || tb_set_valid || alloc_valid;
     wire        report_go = report_valid && report_read && !port_others;
+    wire [1:0]  report_state = entry_state(report_entry);
     wire        report_load = !report_valid || report_go;
     wire        retired_take = report_load && retired_waiting;
     wire        matched_take = report_load && !retired_waiting && matched_waiting;
@@ -1568,7 +1592,7 @@ module replay_engine (
     always @(posedge core_clk) begin
         // The rule is applied to the state as it is read. A register on the
         // state itself would be taken into the LUT RAM's read port.
-        report_ok <= report_retired ? entry_state(report_entry) != ST_FREE : entry_state(report_entry) == ST_PEND;
+        report_ok <= report_retired ? report_state != ST_FREE : report_state == ST_PEND;
         if (clear_state || seg_flush_copy[FLUSH_STATE] || sweeping) begin
             report_valid <= 1'b0;
             report_read <= 1'b0;
@@ -1584,9 +1608,14 @@ module replay_engine (
 
     assign      state_busy = matched_waiting || retired_waiting || report_valid || tb_set_valid || alloc_valid;
 
+    wire [3:0]  pending_word = pending_ram[state_wa[6:2]];
+    wire [3:0]  pending_bit = 4'd1 << state_wa[1:0];
+
     always @(posedge core_clk) begin
-        if (state_we)
+        if (state_we) begin
             state_ram[state_wa] <= state_wd;
+            pending_ram[state_wa[6:2]] <= state_wd == ST_PEND ? pending_word | pending_bit : pending_word & ~pending_bit;
+        end
 
         state_we <= 1'b1;
         if (sweeping) begin
@@ -1774,7 +1803,6 @@ module replay_engine (
 
     // header words 0 to 2, 3 for a 4 DW header, then payload at 4 on
     wire [7:0]  is_header_words = is_meta[53] ? 8'd4 : 8'd3;
-    wire [7:0]  is_address_word = is_word < is_header_words ? is_word : is_word + (is_meta[53] ? 8'd0 : 8'd1);
 
     always @(posedge core_clk) begin
         issued_pulse <= 1'b0;
@@ -1901,11 +1929,25 @@ module replay_engine (
         end
     end
 
-    // The payload and slot RAMs take their address straight from the word
-    // count, so their output can pass a register and still meet the third
-    // stage.
-    assign pfifo_read_address = pfifo_tail[9:0] + {2'd0, is_address_word};
-    assign nram_read_address = {is_index, is_address_word[2:0]};
+    // The payload and slot RAMs take their address from registers set a
+    // cycle ahead from the next word count, so their output can pass a
+    // register and still meet the third stage, and the payload adder stays
+    // off the path into block RAMs placed far away. The addresses only have
+    // to be right in I_SEND, where every send starts at word 0 and the word
+    // count steps by one while the tail, index and meta stand.
+    wire [7:0]  next_word = is_word + 8'd1;
+    wire [7:0]  next_address_word = is_state != I_SEND ? 8'd0 :
+                                    next_word < is_header_words ? next_word : next_word + (is_meta[53] ? 8'd0 : 8'd1);
+    reg  [9:0]  pfifo_address;
+    reg  [8:0]  nram_address;
+
+    always @(posedge core_clk) begin
+        pfifo_address <= pfifo_tail[9:0] + {2'd0, next_address_word};
+        nram_address <= {is_index, next_address_word[2:0]};
+    end
+
+    assign pfifo_read_address = pfifo_address;
+    assign nram_read_address = nram_address;
 
     always @(posedge core_clk) begin
         pfifo_q <= pfifo_read_data;
@@ -1933,15 +1975,16 @@ module replay_engine (
     reg  [47:0] cc_check_stamp;
     reg         cc_done;
     reg  [6:0]  cc_done_index;
+    wire [1:0]  cc_check_state = entry_state(cc_check_entry[6:0]);
+    wire [3:0]  cc_check_parity = parity_ram[cc_check_entry[6:2]];
 
     always @(posedge core_clk) begin
         cc_check_index <= cc_read;
         cc_check_entry <= cc_head[55:48];
         cc_check_stamp <= cc_head[47:0];
         cc_done_index <= cc_check_index;
-        cc_done <= cc_check_valid &&
-                   (entry_state(cc_check_entry[6:0]) == ST_FREE || entry_state(cc_check_entry[6:0]) == ST_DONE ||
-                    entry_kind_parity[cc_check_entry[6:0]][2] != cc_check_entry[7]);
+        cc_done <= cc_check_valid && (cc_check_state == ST_FREE || cc_check_state == ST_DONE ||
+                                      cc_check_parity[cc_check_entry[1:0]] != cc_check_entry[7]);
         if (clear_timer || seg_flush_copy[FLUSH_TIMER]) begin
             cc_read <= 7'd0;
             cc_check_valid <= 1'b0;
@@ -2014,7 +2057,9 @@ module replay_engine (
     reg         timer_due;
     reg         timer_tag_valid_q;
     reg         timer_pending_q;
-    reg         timer_completion_q;
+    reg  [1:0]  timer_kind_q;
+    reg  [1:0]  start_kind;
+    reg  [1:0]  expiry_kind_q;
     reg  [31:0] start_value;
     wire [31:0] start_time_data;
     reg         expiry_pending_ram;
@@ -2026,16 +2071,23 @@ module replay_engine (
     reg         expiry_started_q;
     reg  [3:0]  timer_fresh;
 
-    replay_engine_ram #(.WIDTH(48), .ADDR_BITS(7)) stamp_timer (
+    // The entry kind rides in spare bits of the timer's stamp copy and of
+    // the start times, so neither scan needs a LUT RAM port for it. The
+    // stamp copy gets it at L_ALLOC, before the entry can read as pending,
+    // and the start times when the timer starts.
+    wire [1:0]  timer_kind_data;
+    wire [1:0]  start_kind_data;
+
+    replay_engine_ram #(.WIDTH(50), .ADDR_BITS(7)) stamp_timer (
         .clk(core_clk), .write(info_write), .write_address(info_entry),
-        .write_data(info_stamp), .read_address(timer_pointer),
-        .read_data(stamp_timer_data));
+        .write_data({alloc_kind, info_stamp}), .read_address(timer_pointer),
+        .read_data({timer_kind_data, stamp_timer_data}));
 
     // timer start times in block RAM, read at the expiry sweep
-    replay_engine_ram #(.WIDTH(32), .ADDR_BITS(7)) start_time (
+    replay_engine_ram #(.WIDTH(34), .ADDR_BITS(7)) start_time (
         .clk(core_clk), .write(start_request), .write_address(start_entry),
-        .write_data(start_value), .read_address(expiry_pointer),
-        .read_data(start_time_data));
+        .write_data({start_kind, start_value}), .read_address(expiry_pointer),
+        .read_data({start_kind_data, start_time_data}));
 
     wire [31:0] expiry_age = timer_snapshot - expiry_start_q;
 
@@ -2044,7 +2096,7 @@ module replay_engine (
     always @(posedge core_clk) begin
         timer_fresh <= {timer_fresh[2:0], timer_pointer != sb_head};
         timer_pending_q <= entry_pending(timer_pointer);
-        timer_completion_q <= entry_kind(timer_pointer) == K_CPL;
+        timer_kind_q <= timer_kind_data;
         timer_stamp_q <= stamp_timer_data;
         timer_bound_q <= timer_stamp_q + 48'd3;
         timer_due <= !down_done_valid || !later(timer_bound_q, down_done);
@@ -2052,6 +2104,7 @@ module replay_engine (
         expiry_pending_ram <= entry_pending(expiry_pointer);
         expiry_pending_q <= expiry_pending_ram;
         expiry_start_q <= start_time_data;
+        expiry_kind_q <= start_kind_data;
         expiry_started_q <= expiry_started_ram;
         expiry_live <= expiry_pending_q && expiry_started_q;
         expiry_over <= expiry_age >= timeout && !expiry_age[31];
@@ -2120,13 +2173,15 @@ module replay_engine (
             if (tb_start_valid) begin
                 start_request <= 1'b1;
                 start_entry <= tb_start_entry;
+                start_kind <= K_CPL;
             end else if (timer_look) begin
                 if (!timer_pending_q) begin
                     timer_pointer <= timer_pointer + 7'd1;
                     timer_steady <= 3'd0;
                 end else if (timer_start) begin
                     timer_steady <= 3'd0;
-                    if (timer_completion_q && !timer_tag_valid_q) begin
+                    start_kind <= timer_kind_q;
+                    if (timer_kind_q == K_CPL && !timer_tag_valid_q) begin
                         defer_request <= 1'b1;
                         start_entry <= timer_pointer;
                     end else begin
@@ -2401,11 +2456,12 @@ module replay_engine (
     always @(posedge core_clk)
         tag_freed <= quarantine_we || (tag_write && tag_write_state == 2'b00);
 
+    // The sweep and the sequencer share one write port of each tag table.
+    wire         tag_sweep = sweeping && sweep_tags;
+
     always @(posedge core_clk) begin
-        if (sweeping && sweep_tags)
-            tag_state[sweep_index] <= 2'b00;
-        else if (tag_write)
-            tag_state[tag_write_index] <= tag_write_state;
+        if (tag_sweep || tag_write)
+            tag_state[tag_sweep ? sweep_index : tag_write_index] <= tag_sweep ? 2'b00 : tag_write_state;
     end
 
     // The free tags are kept as a map of 16 words of 16 tags in LUT RAM,
@@ -2421,10 +2477,8 @@ module replay_engine (
     wire [15:0]  map_new = tag_write_state == 2'b00 ? map_word | map_bit : map_word & ~map_bit;
 
     always @(posedge core_clk) begin
-        if (sweeping && sweep_tags)
-            free_map[sweep_index[3:0]] <= 16'hFFFF;
-        else if (tag_write)
-            free_map[tag_write_index[7:4]] <= map_new;
+        if (tag_sweep || tag_write)
+            free_map[tag_sweep ? sweep_index[3:0] : tag_write_index[7:4]] <= tag_sweep ? 16'hFFFF : map_new;
     end
 
     always @(posedge core_clk) begin
@@ -2619,7 +2673,7 @@ module replay_engine (
     wire [7:0]   tbuf_length = arrival_length[tbuf];
     wire         pair_final_now = ld_header[79:77] != 3'd0 || !ld_header[126] ||
                               {3'd0, ld_length} >= ld_remaining[12:2];
-    wire [12:0]  te_tag = entry_tag[te];
+    wire [7:0]   te_next = next_entry[te];
     wire         arrival_message = tbuf_header[124:123] == 2'b10;
     wire         cmp_exact = cmp_diffs == 2'd0 || te_status != 2'd0;
     wire [12:0]  arrival_remaining = {tbuf_header[75:64] == 12'd0, tbuf_header[75:64]} +
@@ -2640,14 +2694,12 @@ module replay_engine (
     reg  [6:0]   tt_entry;
     reg  [3:0]   tt_generation;
     reg  [12:0]  te_tag_q;
-    reg          te_pending_q;
     reg          cpl_at_end;
     reg          cpl_closes;
     reg          segment_ends;
     reg          pair_final;
-    reg  [1:0]   te_kind_q;
-    reg          side_pair_q;
-    reg  [7:0]   side_issue_q;
+    reg  [5:0]   side_address;
+    reg  [7:0]   side_q;
     reg  [6:0]   follow_q;
     reg  [8:0]   request_q;
     reg  [6:0]   list_read_first;
@@ -2680,29 +2732,31 @@ module replay_engine (
     reg          alloc_captured;
     // The chain tail of the committed captured tag is compared with the
     // new request from the block RAM output in T_COMMIT_RAM, the cycle
-    // before captured_q shows the same word in T_COMMIT.
-    reg          commit_tail_same;
-    wire         commit_chain = captured_q[29] && !captured_q[28] && !commit_tail_same;
+    // before captured_q shows the same word in T_COMMIT. Only the XOR is
+    // taken there, one LUT behind the block RAM's slow output, and T_COMMIT
+    // ORs the bits.
+    reg  [5:0]   commit_tail_bits;
+    wire         commit_chain = captured_q[29] && !captured_q[28] && |commit_tail_bits;
 
     always @(posedge core_clk) begin
         alloc_captured <= captured_q[29] && !captured_q[21] && captured_q[12:7] == is_index;
-        commit_tail_same <= captured_read_data[27:22] == queue_alloc_index;
+        commit_tail_bits <= captured_read_data[27:22] ^ queue_alloc_index;
         te_info <= entry_info_data;
         tt_state <= tag_state[tt];
-        tt_has_entry <= tag_entry[tt][7];
-        tt_entry <= tag_entry[tt][6:0];
+        {tt_has_entry, tt_entry} <= tag_entry[tt];
         tt_generation <= tag_generation[tt];
         te_tag_q <= entry_tag[te];
-        te_pending_q <= entry_pending(te);
         quarantine_q <= quarantine_data;
         cpl_at_end <= cpl_index == cpl_length;
         cpl_closes <= cpl_no_data || cpl_remaining <= {3'd0, cpl_length};
         segment_ends <= cpl_offset + cpl_segment == te_length;
         pair_final <= pair_final_now;
-        te_kind_q <= entry_kind(te);
         captured_q <= captured_read_data;
-        side_pair_q <= side[pair_entry[12:7]][7];
-        side_issue_q <= side[is_index];
+        // one registered lookup of the side list serves pairing, from
+        // T_PAIR_WAIT, and tag allocation, at the issuer's request
+        side_address <= tb_state[T_PAIR_WAIT] || tb_state[T_PAIR_FOLLOW] || tb_state[T_PAIR_SET] ?
+                        pair_entry[12:7] : is_index;
+        side_q <= side[side_address];
         follow_q <= follow[pair_entry[12:7]];
         request_q <= request[follow_q[5:0]];
         list_read_first <= posted_list[posted_list_read[6:0]];
@@ -2754,8 +2808,8 @@ module replay_engine (
     always @(posedge core_clk) begin
         tb_set_entry <= tb_state[T_NOT_FOUND] ? head_entry : tb_state[T_SKIP] ? list_entry_q :
                         tb_state[T_HELD_MATCH] ? held_entry : te;
-        tb_set_state <= tb_state[T_EXPIRE_LOG] && te_kind_q == K_READ ? ST_HELD : ST_DONE;
-        tb_set_posted <= tb_state[T_EXPIRE_LOG] ? te_kind_q == K_POSTED :
+        tb_set_state <= tb_state[T_EXPIRE_LOG] && expiry_kind_q == K_READ ? ST_HELD : ST_DONE;
+        tb_set_posted <= tb_state[T_EXPIRE_LOG] ? expiry_kind_q == K_POSTED :
                          !(tb_state[T_CPL_SEGMENT] || tb_state[T_CPL_SEGMENT_DONE] || tb_state[T_CPL_END]);
     end
 
@@ -2997,7 +3051,7 @@ module replay_engine (
                         end
                     end else begin
                         entry_tag_wd <= 13'd0;
-                        if (!side_pair_q) begin
+                        if (!side_q[7]) begin
                             side_we <= 1'b1;
                             side_wa <= pair_entry[12:7];
                             side_wd <= {1'b1, ld_entry};
@@ -3098,8 +3152,8 @@ module replay_engine (
                 tag_owner_wa <= tt;
                 tag_owner_wd <= {n_stamp_q, is_meta[11:0]};
                 tag_has_write <= 1'b1;
-                tag_has_value <= side_issue_q[7];
-                tag_entry_wd <= side_issue_q[6:0];
+                tag_has_value <= side_q[7];
+                tag_entry_wd <= side_q[6:0];
                 request_we <= 1'b1;
                 request_wa <= is_index;
                 request_wd <= {1'b1, tt};
@@ -3108,8 +3162,8 @@ module replay_engine (
                     captured_wa <= is_meta[51:44];
                     captured_wd <= {captured_q[29:22], 1'b1, tt, captured_q[12:0]};
                 end
-                walk_valid <= side_issue_q[7];
-                te <= side_issue_q[6:0];
+                walk_valid <= side_q[7];
+                te <= side_q[6:0];
                 if (alloc_reuse) begin
                     lg_class <= C_TAG_REUSE;
                     pend_word0 <= word0(C_TAG_REUSE, 1'b0, 2'd0, 1'b0, 8'd0, tt);
@@ -3136,7 +3190,7 @@ module replay_engine (
                         tb_start_valid <= 1'b1;
                         tb_start_entry <= te;
                     end
-                    {walk_valid, te} <= next_entry[te];
+                    {walk_valid, te} <= te_next;
                 end
             end
 
@@ -3145,12 +3199,14 @@ module replay_engine (
                 tb_go(T_EXPIRE);
             end
 
+            // te is the expiry pointer from T_EXPIRE_WAIT to the ack, so the
+            // sweep's own lookups at that pointer stand for te
             tb_state[T_EXPIRE]: begin
-                if (!te_pending_q) begin
+                if (!expiry_pending_ram) begin
                     expiry_ack_r <= 1'b1;
                     tb_go(T_END);
                 end else begin
-                    tt <= te_tag[11:4];
+                    tt <= te_tag_q[11:4];
                     tb_meta_return <= TB_ONE << T_EXPIRE_LOG;
                     meta_step <= 3'd0;
                     tb_go(T_META);
@@ -3166,7 +3222,7 @@ module replay_engine (
                 tb_log_return <= TB_ONE << T_END;
                 tb_go(T_LOG);
                 tb_set_valid <= 1'b1;
-                case (te_kind_q)
+                case (expiry_kind_q)
                 K_CPL: begin
                     pend_word0 <= word0(C_CPL_TIMEOUT, 1'b1, te_status, 1'b0, meta_type, tt);
                     if (te_tag_q[12] && tt_state == T_BUSY && tt_generation == te_tag_q[3:0]) begin
@@ -3575,7 +3631,7 @@ module replay_engine (
                 end else if (segment_past) begin
                     tb_set_valid <= 1'b1;
                     matched_pulse <= cmp_diffs == 2'd0;
-                    {cpl_entry_valid, te} <= next_entry[te];
+                    {cpl_entry_valid, te} <= te_next;
                     tb_go(T_CPL_WAIT);
                 end else begin
                     cpl_offset <= segment_offset;
@@ -3624,7 +3680,7 @@ module replay_engine (
                 if (segment_ends) begin
                     tb_set_valid <= 1'b1;
                     matched_pulse <= cmp_diffs == 2'd0;
-                    {cpl_entry_valid, te} <= next_entry[te];
+                    {cpl_entry_valid, te} <= te_next;
                 end
                 tb_go(T_CPL_WAIT);
             end
@@ -3707,7 +3763,7 @@ module replay_engine (
     // Counters and status
 
     wire unused_inputs = &{1'b0, a_event_arg, b_event_arg, link_up, a_dw0, b_dw0, is_meta[52], ld_remaining[1:0],
-                           meta_word5[19:16], te_tag[12], te_tag[3:0], te_tag_q[11:4], arrival_remaining[1:0]};
+                           meta_word5[19:16], arrival_remaining[1:0]};
 
     reg unpaired_pending;
     reg unpaired_pulse;

@@ -514,15 +514,34 @@ module replay_subsystem_tb;
     // The engine keeps its loader and sequencer states one-hot, and the tag
     // allocation, the completion walk and the posted list walks decide on
     // values registered a cycle or two before their use, from inputs that
-    // must stand still meanwhile. Each broken assumption counts once per
+    // must stand still meanwhile. The expiry, the timer scan, the loader's
+    // parity and the side list take lookups made at another address or time
+    // than the value they stand for, the issue addresses and large-payload
+    // flags are set a cycle ahead, and the packed pending flags and parities
+    // must follow what was written. Each broken assumption counts once per
     // cycle.
     integer     engine_hazards = 0;
     reg  [7:0]  tpos_last [0:1];
     reg  [7:0]  list_read_last [0:1];
     reg  [7:0]  list_write_last [0:1];
 
+    reg         pending_differs;
+    integer     pending_row;
+    reg         te_pending_last;
+    reg  [7:0]  send_word;
+    reg  [1:0]  kind_mirror [0:127];
+    reg         parity_mirror [0:127];
+    reg  [127:0] parity_written = 128'd0;
+
     // a list lookup counts as good only with its pointer as it was two edges ago
     always @(posedge core_clk) begin
+        te_pending_last <= replay.state_we && replay.state_wa == replay.te ? replay.state_wd == 2'd1 :
+                           replay.state_ram[replay.te] == 2'd1;
+        if (replay.alloc_fire) begin
+            kind_mirror[replay.alloc_entry] <= replay.alloc_kind;
+            parity_mirror[replay.alloc_entry] <= replay.alloc_parity;
+            parity_written[replay.alloc_entry] <= 1'b1;
+        end
         tpos_last[0] <= replay.tpos;
         tpos_last[1] <= tpos_last[0];
         list_read_last[0] <= replay.posted_list_read;
@@ -558,6 +577,62 @@ module replay_subsystem_tb;
             // while it waited
             if (replay.tb_state[29] && (replay.cpl_position !== replay.cpl_remaining - {3'd0, replay.cpl_index} ||
                                         replay.segment_arrival !== replay.cpl_length - replay.cpl_index))
+                engine_hazards = engine_hazards + 1;
+            // the packed pending flags equal the state table in every entry,
+            // and the packed parities what each allocation wrote
+            pending_differs = 1'b0;
+            for (pending_row = 0; pending_row < 128; pending_row = pending_row + 1) begin
+                if (^replay.state_ram[pending_row] !== 1'bx &&
+                    replay.pending_ram[pending_row / 4][pending_row % 4] !== (replay.state_ram[pending_row] == 2'd1))
+                    pending_differs = 1'b1;
+                if (parity_written[pending_row] &&
+                    replay.parity_ram[pending_row / 4][pending_row % 4] !== parity_mirror[pending_row])
+                    pending_differs = 1'b1;
+            end
+            if (pending_differs)
+                engine_hazards = engine_hazards + 1;
+            // states 7 and 8 are T_EXPIRE and T_EXPIRE_LOG, which take the
+            // sweep's lookups at the expiry pointer for te's
+            if (replay.tb_state[7] && (replay.te !== replay.expiry_pointer ||
+                                       replay.expiry_pending_ram !== te_pending_last ||
+                                       replay.te_tag_q !== replay.entry_tag[replay.te]))
+                engine_hazards = engine_hazards + 1;
+            if (replay.tb_state[8] && (replay.te !== replay.expiry_pointer ||
+                                       replay.expiry_kind_q !== kind_mirror[replay.te]))
+                engine_hazards = engine_hazards + 1;
+            // the timer scan takes the kind from its stamp copy, and the
+            // expiry from the start times
+            if (replay.timer_start && replay.timer_kind_q !== kind_mirror[replay.timer_pointer])
+                engine_hazards = engine_hazards + 1;
+            // loader state 20 is L_ALLOC, which takes the old parity
+            // registered, and the parity port follows ld_entry, which must
+            // name the entry of every allocation
+            if (replay.ld_at[20] && replay.ld_parity !== replay.parity_ram[replay.ld_entry / 4][replay.ld_entry % 4])
+                engine_hazards = engine_hazards + 1;
+            if (replay.alloc_fire && replay.ld_entry !== replay.alloc_entry)
+                engine_hazards = engine_hazards + 1;
+            // one side list lookup serves pairing (state 36, T_PAIR_SET) and
+            // tag allocation (state 5, T_ALLOC_SET)
+            if (replay.tb_state[36] && replay.pair_valid && !replay.pair_entry[21] &&
+                replay.side_q[7] !== replay.side[replay.pair_entry[12:7]][7])
+                engine_hazards = engine_hazards + 1;
+            if (replay.tb_state[5] && replay.side_q !== replay.side[replay.is_index])
+                engine_hazards = engine_hazards + 1;
+            // the payload address of a posted send and the slot address of a
+            // non-posted one are set a cycle ahead for I_SEND (3)
+            send_word = replay.is_word < replay.is_header_words ? replay.is_word :
+                        replay.is_word + (replay.is_meta[53] ? 8'd0 : 8'd1);
+            if (replay.is_state == 3'd3 &&
+                (replay.is_posted ? replay.pfifo_read_address !== replay.pfifo_tail[9:0] + {2'd0, send_word} :
+                                    replay.nram_read_address !== {replay.is_index, send_word[2:0]}))
+                engine_hazards = engine_hazards + 1;
+            // the large-payload flags are registered, and L_BOUND (state 0)
+            // and L_TAKE_A and L_TAKE_B (1 and 2) act on them
+            if (replay.a_rec_valid && ((replay.ld_at[0] && replay.bound_ready) || replay.ld_at[1]) &&
+                replay.a_large !== (replay.a_payload > 11'd128))
+                engine_hazards = engine_hazards + 1;
+            if (replay.b_rec_valid && ((replay.ld_at[0] && replay.bound_ready) || replay.ld_at[2]) &&
+                replay.b_large !== (replay.b_payload > 11'd128))
                 engine_hazards = engine_hazards + 1;
         end
     end

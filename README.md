@@ -311,9 +311,12 @@ rest on figures that are not measured.
 11. The engine's timing rests on assumptions that the replay subsystem
     testbench checks in every cycle (`engine_hazards`: one-hot sequencer,
     loader state copies, allocation and commit decisions taken a cycle
-    early, the completion walk, the posted-list steady flags and the head
-    of the issue queue), and each was broken once in a copy of the engine
-    and caught. This is a check of the implementation, not of the replay
+    early, the completion walk, the posted-list steady flags, the head
+    of the issue queue, the packed pending flags against the state table,
+    the expiry's and the timer scan's lookups at their pointers, the
+    loader's registered parity, the shared side list lookup, the
+    registered large-payload flags and the issue addresses set a cycle
+    ahead), and each was broken once in a copy of the engine and caught. This is a check of the implementation, not of the replay
     chapter. A captured completion's payload loads one DW every other cycle.
 12. A register slice on the emulator link's posted and completion receive
     ports, which removes the 14.7 ns path above, was built and taken out
@@ -364,7 +367,12 @@ rest on figures that are not measured.
     whose cells were placed 30 columns apart, and the decompressor 144.1 MHz.
     The ring manager takes 12 DP16KD, because its writer FIFOs place their
     block RAMs themselves to get the output register, which yosys's memory
-    mapping never sets.
+    mapping never sets. With fewer LUT RAM read ports in the engine and
+    the issuer's addresses registered (`runs/2026-12-22-engine-read-ports.md`,
+    538 LUT RAM cells against 606) the engine with its read side reaches
+    133.8, 125.9 and 125.3 MHz on seeds 1, 2 and 3 (126.3, 126.2 and 129.4
+    before), limited on seeds 2 and 3 by the same kinds of path, and the
+    whole image has not been routed with it yet.
 18. The crossing row C42 (written-burst counts) relies on the SRAM domain
     reset lasting at least three `sram_clk` cycles, which `reset_sync`
     guarantees; the ring manager's unit testbench drives one-cycle resets,
