@@ -250,11 +250,11 @@ always swaps. A commit that swaps needs a copy started by a write, and a
 commit with no such write keeps the bank and takes only the enables, actions
 and default action. A commit therefore waits for
 the copy only when it follows a value or mask write (or a reset) by less than
-18 x ``FILTER_TERMS`` + 1 cycles. A write frame over SPI at 10 MHz takes at
+20 x ``FILTER_TERMS`` + 1 cycles. A write frame over SPI at 10 MHz takes at
 least 5.6 us (560 cycles) from one write strobe to the next, and a decoder's
 commit register lies below its term registers, so it cannot follow a term
 write in the same burst. A host therefore never sees this wait, even with 20
-terms (361 cycles), and a commit still happens at the first record boundary
+terms (401 cycles), and a commit still happens at the first record boundary
 after its request reaches the decoder.
 
 The bank bit flips in the cycle after the commit cycle and reaches the

@@ -362,9 +362,10 @@ rest on figures that are not measured.
     earlier runs of nearly the same engine were limited by other single paths
     (the 48-bit tail stamp compare, an address adder, the completion walk),
     each about 7.7 ns and three quarters routing. Other margins are thin too:
-    the ring manager reaches 184.8 MHz on sram_clk on seed 1 of `477085e`
-    (210.4 and 200.5 on seeds 2 and 3), limited by a host access path
-    whose cells were placed 30 columns apart, and the decompressor 144.1 MHz.
+    the ring manager reached 184.8 MHz on sram_clk on seed 1 of `477085e`,
+    limited by the host port's data enable, which `ffcb18f` takes from its
+    own load only (199.8 MHz on seed 1, against 200.0), and the decompressor
+    144.1 MHz.
     The ring manager takes 12 DP16KD, because its writer FIFOs place their
     block RAMs themselves to get the output register, which yosys's memory
     mapping never sets. With fewer LUT RAM read ports in the engine and
@@ -404,7 +405,7 @@ rest on figures that are not measured.
 24. A host SRAM access waits while the ring checkers read (up to 1,468 core
     cycles in the ring manager's unit test).
 25. A commit that follows a value or mask write waits until the filter's
-    compiled set is rebuilt (289 core cycles for 16 terms,
+    compiled set is rebuilt (321 core cycles for 16 terms since `d3c3c6a`,
     `doc/spec_decoder.rst`). SPI cannot deliver a commit that soon after a
     term write, so a host never sees the wait, but a commit on the register
     bus right after a term write is later than the old filter's. The decoder
@@ -451,15 +452,20 @@ rest on figures that are not measured.
     taken and dropped with the FIFO's contents (`doc/spec_ring.rst`). It
     falls under the lost-burst and void handling of every word taken since
     the last burst written, but no test times a word into that cycle.
-34. The crossing check on the first routed image with replay (seed 3 of
-    `477085e`) fails with 16 failures of 17,179 crossing pairs. Row C37's
-    pattern names the old core reset synchronizer, so the core reset's routes
-    from its global net into the emulator link's reset synchronizer and the
-    `emu_link_rst_n_o` pin match no row, nor do the replay stop timer's routes
-    to the same two places or the `emu_clk` reset synchronizer's route to that
-    pin. The global reset net reaches `mismatch_log.log_written` as data in
-    14.74 ns, more than a core_clk period, on a path that nextpnr does not
-    time because it takes the DCCA's output for a clock of its own
-    (`doc/clocks_resets.rst`), and row C26-pll-lock-sram takes 7.29 ns
-    against its 6.67 ns bound. None of these has been given its row or its
-    fix yet.
+34. The crossing check failed on the first routed image with replay (seed 3
+    of `477085e`) with 16 failures, most of them because it took the core
+    reset's DCCA for a clock of its own and because the replay stop timer's
+    and the `emu_clk` reset's routes to the emulator link reset had no row.
+    The check now walks through a DCCA as a buffer and those routes are on
+    rows C15, C37 and C38 (`cc2c85c`). On seeds 1 and 4 of `9757844` it gives
+    0 and 2 failures of 1,561 crossing pairs: on seed 4 rows C26-sram-reset-pins
+    and C26-pll-lock-sram, the asynchronous assertion of the SRAM reset
+    synchronizer, take 6.76 and 6.71 ns against the 6.67 ns that the crossings
+    chapter allows, with no correctness need behind that limit
+    (`runs/2026-12-22-pnr-reset-copies-four-seeds.md`). The earlier statement
+    that nextpnr does not time the core reset's loads was wrong: it times the
+    paths through the DCCA but counts the global network as no delay, as it
+    does the clock network, and the crossing check's routed arcs out of the
+    DCCA are zero for the same reason. A load that takes the reset as data is
+    therefore timed only as well as the global network's delays to the reset
+    and to the clock are alike.
