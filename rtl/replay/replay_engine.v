@@ -2622,11 +2622,12 @@ module replay_engine (
     reg  [7:0]   cmp_j;
     reg  [7:0]   cmp_end;
     reg          cmp_more;
-    reg  [3:0]   cmp_pipe;
+    reg  [4:0]   cmp_pipe;
     reg  [7:0]   cmp_j1;
     reg  [7:0]   cmp_j2;
     reg  [7:0]   cmp_j3;
     reg  [7:0]   cmp_j4;
+    reg  [7:0]   cmp_j5;
     reg  [1:0]   cmp_diffs;
     reg  [7:0]   cmp_first;
     reg  [31:0]  cmp_expected;
@@ -2814,7 +2815,7 @@ module replay_engine (
     end
 
     // compare stages: expected and actual of word cmp_j3, then the bits in
-    // which word cmp_j4 differs
+    // which word cmp_j4 differs, then whether word cmp_j5 differs
     reg          cmp_header3;
     reg  [31:0]  cmp_header_word;
     reg  [31:0]  cmp_bits;
@@ -2826,6 +2827,11 @@ module replay_engine (
     reg  [31:0]  cmp_actual4;
     reg  [31:0]  cmp_mismatch;
     reg  [31:0]  cmp_key4;
+    reg          cmp_header5;
+    reg  [31:0]  cmp_expected5;
+    reg  [31:0]  cmp_actual5;
+    reg          cmp_differs;
+    reg          cmp_key_differs;
 
     always @(posedge core_clk) begin
         cmp_header3 <= cmp_j2 < 8'd4;
@@ -2840,9 +2846,15 @@ module replay_engine (
         cmp_actual4 <= cmp_actual_word;
         cmp_mismatch <= (cmp_expected_word ^ cmp_actual_word) & cmp_bits;
         cmp_key4 <= cmp_key;
-    end
 
-    wire         cmp_differs = |cmp_mismatch;
+        // The word's verdict gets a stage of its own, so the 32-bit OR is
+        // not in front of the enables of the first mismatch's words.
+        cmp_header5 <= cmp_header4;
+        cmp_expected5 <= cmp_expected4;
+        cmp_actual5 <= cmp_actual4;
+        cmp_differs <= |cmp_mismatch;
+        cmp_key_differs <= |(cmp_mismatch & cmp_key4);
+    end
 
     assign tb_busy = !tb_state[T_IDLE];
 
@@ -2901,7 +2913,7 @@ module replay_engine (
             tb_log_valid <= 1'b0;
         tag_write <= 1'b0;
         tag_has_write <= 1'b0;
-        cmp_pipe <= {cmp_pipe[2:0], 1'b0};
+        cmp_pipe <= {cmp_pipe[3:0], 1'b0};
         if (sweeping) begin
             captured_we <= 1'b1;
             captured_wa <= sweep_index;
@@ -2911,6 +2923,7 @@ module replay_engine (
         cmp_j2 <= cmp_j1;
         cmp_j3 <= cmp_j2;
         cmp_j4 <= cmp_j3;
+        cmp_j5 <= cmp_j4;
 
         tpos_step <= 1'b0;
         read_step <= 1'b0;
@@ -3277,18 +3290,18 @@ module replay_engine (
                                                 cmp_expected_address + 13'd1;
                         cmp_actual_index <= cmp_actual_index + 7'd1;
                     end
-                end else if (cmp_pipe == 4'd0) begin
+                end else if (cmp_pipe == 5'd0) begin
                     tb_state <= tb_compare_return;
                 end
-                if (cmp_pipe[3] && cmp_differs) begin
+                if (cmp_pipe[4] && cmp_differs) begin
                     if (cmp_first == 8'd255) begin
-                        cmp_first <= cmp_header4 ? cmp_j4 : cmp_index_base + cmp_j4 - 8'd4;
-                        cmp_expected <= cmp_expected4;
-                        cmp_actual <= cmp_actual4;
+                        cmp_first <= cmp_header5 ? cmp_j5 : cmp_index_base + cmp_j5 - 8'd4;
+                        cmp_expected <= cmp_expected5;
+                        cmp_actual <= cmp_actual5;
                     end
                     cmp_diffs <= cmp_diffs == 2'd0 ? 2'd1 : 2'd2;
                 end
-                if (cmp_pipe[3] && |(cmp_mismatch & cmp_key4))
+                if (cmp_pipe[4] && cmp_key_differs)
                     cmp_key_diff <= 1'b1;
             end
 
