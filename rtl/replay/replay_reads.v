@@ -708,7 +708,6 @@ module replay_reads (
     reg [3:0]   take_late;
     reg [2:0]   take_count;
     reg [31:0]  candidate_take;
-    reg         candidate_none;
     wire [31:0] candidate_next;
     reg [31:0]  candidate_served;
     reg [5:0]   candidate_slot;
@@ -1348,7 +1347,7 @@ module replay_reads (
         served_write_data = 36'd0;
         if (state == LOAD_CLEAR) begin
             served_write = 1'b1;
-        end else if (state == MATCH_TAKE && match_commit && !candidate_none) begin
+        end else if (state == MATCH_TAKE && match_commit) begin
             served_write = 1'b1;
             served_write_address = {1'b0, candidate_slot, chunk_quarter};
             served_write_data = {4'd0, candidate_served | candidate_take};
@@ -1999,32 +1998,35 @@ module replay_reads (
                 state <= MATCH_EVAL;
             end
 
-            // The empty test is taken with the mask, so the take's enables
-            // start from a flip-flop.
             MATCH_EVAL: begin
                 candidate_served <= served_hold[31:0];
                 candidate_take <= candidate_next;
-                candidate_none <= candidate_next == 32'd0;
                 state <= MATCH_TAKE;
             end
 
+            // The take is written whether or not it is empty, so its enables
+            // leave out the 32-bit empty test. An empty take changes no DW of
+            // chunk_left, and it lands at take_count, above every take in use,
+            // where MATCH_WHICH never prefers it.
             MATCH_TAKE: begin
                 candidate_ones_low <= ones32({16'd0, candidate_take[15:0]});
                 candidate_ones_high <= ones32({16'd0, candidate_take[31:16]});
                 block_index <= candidate_block;
                 entry_index <= slot_entry_read;
-                if (candidate_none) begin
+                if (take_count != 3'd4) begin
+                    take_mask[take_count[1:0]] <= candidate_take;
+                    take_slot[take_count[1:0]] <= candidate_slot;
+                    take_block[take_count[1:0]] <= candidate_block;
+                    take_late[take_count[1:0]] <= candidate_late;
+                    chunk_left <= chunk_left & ~candidate_take;
+                end
+                if (candidate_take == 32'd0) begin
                     state <= MATCH_PICK;
                 end else if (take_count == 3'd4) begin
                     held <= 1'b1;
                     state <= IDLE;
                 end else begin
-                    take_mask[take_count[1:0]] <= candidate_take;
-                    take_slot[take_count[1:0]] <= candidate_slot;
-                    take_block[take_count[1:0]] <= candidate_block;
-                    take_late[take_count[1:0]] <= candidate_late;
                     take_count <= take_count + 3'd1;
-                    chunk_left <= chunk_left & ~candidate_take;
                     state <= MATCH_SUM;
                 end
             end
