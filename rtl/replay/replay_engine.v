@@ -961,6 +961,20 @@ module replay_engine (
     assign      b_rec_ready = ld_at[L_TAKE_B] || ld_at[L_EVENT_B] || ld_at[L_SKIP_B] ||
                      ld_at[L_B_BODY];
 
+    // The slot data register loads in every header step and body beat,
+    // whatever the kind, and without the loader's clear, because only
+    // nram_write decides what is written.
+    wire [31:0] ld_header_word = ld_word[1:0] == 2'd0 ? ld_header[127:96] :
+                                 ld_word[1:0] == 2'd1 ? ld_header[95:64] :
+                                 ld_word[1:0] == 2'd2 ? ld_header[63:32] : ld_header[31:0];
+
+    always @(posedge core_clk) begin
+        if (ld_at[L_A_HEADER])
+            nram_write_data <= ld_header_word;
+        else if (ld_at[L_A_BODY] && a_rec_beat == 2'd1)
+            nram_write_data <= a_rec_data;
+    end
+
     always @(posedge core_clk) begin
         pfifo_write <= 1'b0;
         nram_write <= 1'b0;
@@ -1173,18 +1187,7 @@ module replay_engine (
 
             ld_at[L_A_HEADER]: begin
                 ld_word <= ld_word + 3'd1;
-                case (ld_word[1:0])
-                2'd0: pfifo_write_data <= ld_header[127:96];
-                2'd1: pfifo_write_data <= ld_header[95:64];
-                2'd2: pfifo_write_data <= ld_header[63:32];
-                default: pfifo_write_data <= ld_header[31:0];
-                endcase
-                case (ld_word[1:0])
-                2'd0: nram_write_data <= ld_header[127:96];
-                2'd1: nram_write_data <= ld_header[95:64];
-                2'd2: nram_write_data <= ld_header[63:32];
-                default: nram_write_data <= ld_header[31:0];
-                endcase
+                pfifo_write_data <= ld_header_word;
                 pfifo_write <= ld_kind == K_POSTED;
                 pfifo_write_address <= pfifo_head[9:0] + {7'd0, ld_word};
                 nram_write <= ld_kind != K_POSTED;
@@ -1214,7 +1217,6 @@ module replay_engine (
                     end else if (ld_count < 8'd4) begin
                         nram_write <= 1'b1;
                         nram_write_address <= {queue_write[5:0], 1'b1, ld_count[1:0]};
-                        nram_write_data <= a_rec_data;
                         ld_count <= ld_count + 8'd1;
                     end
                 end else if (a_rec_valid) begin
