@@ -2816,8 +2816,8 @@ module replay_engine (
                          !(tb_state[T_CPL_SEGMENT] || tb_state[T_CPL_SEGMENT_DONE] || tb_state[T_CPL_END]);
     end
 
-    // compare stages: expected and actual of word cmp_j3, then the bits in
-    // which word cmp_j4 differs, then whether word cmp_j5 differs
+    // compare stages: expected and actual of word cmp_j3, registered as
+    // word cmp_j4, then whether word cmp_j5 differs
     reg          cmp_header3;
     reg  [31:0]  cmp_header_word;
     reg  [31:0]  cmp_bits;
@@ -2827,7 +2827,7 @@ module replay_engine (
     reg          cmp_header4;
     reg  [31:0]  cmp_expected4;
     reg  [31:0]  cmp_actual4;
-    reg  [31:0]  cmp_mismatch;
+    reg  [31:0]  cmp_bits4;
     reg  [31:0]  cmp_key4;
     reg          cmp_header5;
     reg  [31:0]  cmp_expected5;
@@ -2846,16 +2846,17 @@ module replay_engine (
         cmp_header4 <= cmp_header3;
         cmp_expected4 <= cmp_expected_word;
         cmp_actual4 <= cmp_actual_word;
-        cmp_mismatch <= (cmp_expected_word ^ cmp_actual_word) & cmp_bits;
+        cmp_bits4 <= cmp_bits;
         cmp_key4 <= cmp_key;
 
-        // The word's verdict gets a stage of its own, so the 32-bit OR is
-        // not in front of the enables of the first mismatch's words.
+        // The word's verdict gets a stage of its own, taken from the
+        // registered words, so neither the compare buffer's bank multiplexer
+        // nor the 32-bit OR is in front of another.
         cmp_header5 <= cmp_header4;
         cmp_expected5 <= cmp_expected4;
         cmp_actual5 <= cmp_actual4;
-        cmp_differs <= |cmp_mismatch;
-        cmp_key_differs <= |(cmp_mismatch & cmp_key4);
+        cmp_differs <= |((cmp_expected4 ^ cmp_actual4) & cmp_bits4);
+        cmp_key_differs <= |((cmp_expected4 ^ cmp_actual4) & cmp_bits4 & cmp_key4);
     end
 
     assign tb_busy = !tb_state[T_IDLE];
