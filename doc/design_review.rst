@@ -496,13 +496,18 @@ fix, and a fault without a fix says why.
        ``477085e`` routes, but core_clk reaches only 71.3 MHz because the
        router detours around the replay engine's region, where every seed
        runs short of wire. The engine's replicated LUT RAM read ports were
-       then cut (606 to 538 LUT RAM cells out of context), but the whole
-       image has not been placed and routed since, so the finding stays
-       open.
+       then cut (606 to 538 LUT RAM cells out of context), and the paths that
+       failed on each routed seed were cut at their cause. One or two seeds
+       of four now route, seed 4 of ``ac27c20`` at 99.0 MHz with every other
+       clock met, but the committed seed 2 has not finished routing, so the
+       finding stays open.
      - ``runs/2026-12-22-pnr-path-registers-four-seeds.md``,
        ``runs/2026-12-22-pnr-compiled-filter-four-seeds.md``,
-       ``runs/2026-12-22-pnr-first-route-four-seeds.md`` and
-       ``runs/2026-12-22-engine-read-ports.md``; open
+       ``runs/2026-12-22-pnr-first-route-four-seeds.md``,
+       ``runs/2026-12-22-engine-read-ports.md``,
+       ``runs/2026-12-22-pnr-reset-copies-four-seeds.md``,
+       ``runs/2026-12-23-pnr-read-ports-four-seeds.md`` and
+       ``runs/2026-12-23-pnr-compare-stage-four-seeds.md``; open
 
 Review of the compiled filter
 -----------------------------

@@ -17,13 +17,13 @@ was added. Replay is built at full size and wired in. It passes 22 of its 23
 directed scenarios against the replay modules, and at the top level every
 directed scenario but one, the generated producer-consumer case of seed 1 and
 a reset of each domain in mid-replay pass through the pins and SPI. The whole
-image with replay fits the device (73 % of the LUT4 sites), and since the
-capture filter's term sets moved from flip-flops into LUT RAM one seed of it
-routes, with hold, sram_clk, link A sclk and emu_clk met. core_clk (71.3 MHz
-routed) and link B sclk (140.0 MHz) are not met, because the router runs
-short of wire in the replay engine's region. This target has been missed by
-four different attempts and is not met; the status below gives each figure
-with its commit.
+image with replay fits the device (72 % of the LUT4 sites) and routes on one
+or two of four seeds, and on seed 4 of `ac27c20` and of `af3b5f6` hold and
+every clock but core_clk are met. core_clk is not met. The best routed seed
+reaches 99.0 MHz against 100 (seed 4 of `ac27c20`), the committed seed 2 has
+not finished routing on any commit, and the routed figure of a seed moves by
+10 MHz or more between commits. This target has been missed by five different
+attempts and is not met. The status below gives each figure with its commit.
 
 | Document | Content |
 |---|---|
@@ -71,6 +71,7 @@ default) fails the run, which ends with a table of the steps and a line
 | `make model` | both Murphi models of replay with rumur (outside CI) |
 | `make ooc` | every unit alone, out of context, a third faster than its clock |
 | `make pnr` | the full image placed and routed on seeds 2 (committed), 1, 3 and 4 side by side, each checked for timing and crossings |
+| `python3 flow/routed_arcs.py ROUTED DELAYS OUT`, then `python3 flow/setup_paths.py OUT` | every failing core_clk endpoint of a routed seed, by unit, from `build/pnr/seedN/routed.json` and `delays.json` |
 | `make place-estimate` | the full image placed on seed 2 and stopped before routing; `flow/setup_paths.py` lists the failing core_clk endpoints by unit and the worst paths on nextpnr's placement estimates |
 | `make release` | `pnr`, the full-length testbench case and the netlist, four-state and coverage runs |
 | `make unit-test JOBS=4` | every unit testbench, four at a time |
@@ -137,80 +138,66 @@ come from the commits they name.
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation) and of `2f64bd7` (RTL of `477085e`, 714 s) |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clones of `95b32e0` and of `58cd458` (RTL of `827b89a`) |
 | Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.1 % (6,354 of 6,751 lines over 52 cases), replay engine 89.9 %, read side 93.6 % | `make coverage` on a clean clone of `2f64bd7` (RTL of `477085e`); 94.1 % on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
-| Every clock crossing listed and within its routed bound | 1,061 crossings, every one on a row, on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver; the first routed image with replay (seed 3 of `477085e`) fails the check with 16 failures (known issue 34) | `runs/2026-12-21-crossing-check.md`, `runs/2026-12-22-pnr-first-route-four-seeds.md` |
+| Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on seed 1 of `9757844`, seed 1 of `ac27c20` and seed 4 of `af3b5f6`; seed 4 of `9757844` and of `ac27c20` fail on the SRAM reset synchronizer's assertion (known issue 34); 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-22-pnr-reset-copies-four-seeds.md`, `runs/2026-12-23-pnr-read-ports-four-seeds.md`, `runs/2026-12-23-pnr-compare-stage-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
 
 ### Timing
 
 Each unit alone, out of context, seed 1, at a clock a third above its own
-(`python3 flow/ooc.py --all` on the tree of commit `477085e`). The LUT4
+(`python3 flow/ooc.py --all` on a clean clone of commit `26fcc3a`). The LUT4
 column counts nextpnr's TRELLIS_COMB cells, which include carry halves and
 LUT RAM.
 
 | Unit | Clock | Target MHz | Achieved MHz | LUT4 | FF | DP16KD |
 |---|---|---|---|---|---|---|
-| receiver logic | sclk | 200.0 | 218.1 | 1,708 | 2,242 | 2 |
-| receiver logic | core_clk | 133.3 | 165.8 | | | |
-| capture decoder | core_clk | 133.3 | 148.9 | 3,749 | 3,173 | 6 |
+| receiver logic | sclk | 200.0 | 197.0 | 1,707 | 2,243 | 2 |
+| receiver logic | core_clk | 133.3 | 174.2 | | | |
+| capture decoder | core_clk | 133.3 | 164.0 | 3,795 | 3,269 | 6 |
 | header compressor | core_clk | 133.3 | 148.2 | 5,792 | 4,475 | 9 |
-| ring manager | sram_clk | 200.0 | 184.8 | 2,589 | 2,965 | 12 |
-| ring manager | core_clk | 133.3 | 171.5 | | | |
+| ring manager | sram_clk | 200.0 | 205.0 | 2,596 | 2,967 | 12 |
+| ring manager | core_clk | 133.3 | 168.6 | | | |
 | decompressor | core_clk | 133.3 | 144.1 | 4,517 | 2,510 | 8 |
-| ring checker | core_clk | 133.3 | 159.5 | 601 | 391 | 0 |
+| ring checker | core_clk | 133.3 | 162.2 | 752 | 391 | 0 |
 | register file | core_clk | 133.3 | 194.1 | 3,281 | 1,396 | 0 |
 | SPI slave | core_clk | 133.3 | 221.5 | 194 | 192 | 0 |
 | emulator link (without its pins) | core_clk | 133.3 | 173.4 | 2,301 | 1,445 | 4 |
 | emulator link (without its pins) | emu_clk | 66.7 | 93.8 | | | |
-| mismatch log and block 10 | core_clk | 133.3 | 171.8 | 1,075 | 944 | 6 |
-| replay read side | core_clk | 133.3 | 165.4 | 7,105 | 4,246 | 45 |
-| replay engine with its read side | core_clk | 133.3 | 126.3 | 19,092 | 10,361 | 84 |
+| mismatch log and block 10 | core_clk | 133.3 | 165.4 | 1,023 | 944 | 6 |
+| replay read side | core_clk | 133.3 | 167.5 | 7,136 | 4,247 | 45 |
+| replay engine with its read side | core_clk | 133.3 | 127.8 | 18,700 | 10,478 | 84 |
 
-The ring manager misses its sram_clk target on seed 1 and meets it on seeds 2
-and 3 (210.4 and 200.5 MHz, the same netlist), and the engine misses by 5.3 %
-(known issue 17). On `827b89a` the ring manager reached 217.3 MHz on seed 1
-and the engine 129.0 MHz.
+The receiver misses its sclk target by 1.5 % and the engine by 4.1 % (known
+issue 17). The receiver reached 218.1 MHz on `477085e`, and its worst path is
+now in the framer, four levels with three routes of about 1 ns. The engine
+reached 133.8, 125.9 and 125.3 MHz on seeds 1, 2 and 3 of its read-port
+change (`runs/2026-12-22-engine-read-ports.md`).
 
-The engine reached 134.5 MHz on seed 1 of `a5ad59a`, and 130.7
-and 124.6 MHz on seeds 2 and 3 of `703c449`, so its margin was thin before
-the last changes. On `696142e` the engine with its read side reached
-113.3 MHz and the decoder 136.6 MHz.
+The whole image with replay fits and routes on some seeds but does not meet
+core_clk. Routed figures, and the best overuse of the seeds that did not
+finish routing (stopped after router2 diverged):
 
-On commit `d01f977` the engine with its read side took 36,463 LUT4 and
-reached 79.3 MHz, the read side alone 10,463 LUT4 and 135.5 MHz, the ring
-manager 179.0 MHz on sram_clk and the decompressor 132.8 MHz.
+| Commit | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 | Run record |
+|---|---|---|---|---|---|
+| `477085e` | 1,363 overused | 885 overused | core 71.3, link B 140.0 | 2 overused | `runs/2026-12-22-pnr-first-route-four-seeds.md` |
+| `9757844` | 1,184 overused | core 85.2, sram 149.7 | 59 overused | core 75.0, others met | `runs/2026-12-22-pnr-reset-copies-four-seeds.md` |
+| `ac27c20` | 992 overused | core 78.4, sram 134.5 | 951 overused | core 99.0, others met | `runs/2026-12-23-pnr-read-ports-four-seeds.md` |
+| `af3b5f6` | 472 overused | 13 overused | 143 overused | core 86.4, others met | `runs/2026-12-23-pnr-compare-stage-four-seeds.md` |
 
-The whole image with replay fits but does not meet its clocks. Seed 3 of
-`477085e` is the first image with replay that routes
-(`runs/2026-12-22-pnr-first-route-four-seeds.md`). nextpnr packs it into
-61,124 TRELLIS_COMB cells (73 % of 83,640), 43,303 flip-flops and 156 of the
-208 DP16KD. Routed figures for seed 3, and estimates after placement for the
-seeds that did not finish routing (2, 1 and 4):
-
-| Clock | Target MHz | Seed 3, routed | Seeds 2, 1, 4, estimates |
-|---|---|---|---|
-| core_clk | 100 | 71.3 | 81.6, 88.3, 89.3 |
-| sram_clk | 150 | 156.2 | 113.3, 132.9, 119.2 |
-| link A sclk | 150 | 163.1 | 128.7, 166.8, 166.8 |
-| link B sclk | 150 | 140.0 | 204.7, 150.3, 141.1 |
-| emu_clk | 50 | 76.8 | 80.9, 76.3, 79.6 |
-
-Hold is met on seed 3. Its core_clk path has 0.94 ns of logic and 13.09 ns of
-routing, because the router detours around the replay engine's region, where
-every seed is short of wire. Seeds 2 and 1 reached 1,363 and 885 overused
-wires at best and seed 4 came down to 2, and each rose again, so they were
-stopped.
+MHz, targets core_clk 100, sram_clk and both link clocks 150, emu_clk 50.
+Hold is met on every routed seed. Between runs the paths that failed on the
+routed seeds were cut at their cause (`flow/routed_arcs.py` lists every
+failing endpoint of a routed seed). Each cut removed its path, but each new
+placement brings up others, mostly single nets of 4 to 8 ns across the
+replay region in the upper part of the die, and seed 4 moved from 99.0 to
+86.4 MHz after three local changes. `9d9dec5`, which registers the compare
+words ahead of the verdict (the worst path of seed 4 of `af3b5f6`), has not
+been placed and routed.
 
 The compiled filter term sets of `71c06c5` took the placement from 704,959
 to 463,827 units of wire, and router2 from 41,650 overused wires at best to
-157 to 1,311 (`runs/2026-12-22-pnr-compiled-filter-four-seeds.md`, core_clk
-estimates 82.4, 91.7, 86.9 and 71.1 MHz on seeds 2, 1, 3 and 4). A route
-without timing-driven placement and routing, and one with the heap placer at
-a lower density, did no better.
-
-Before that change, on `827b89a`, core_clk was estimated at 79.2, 61.0, 75.8
-and 70.8 MHz on seeds 2, 1, 3 and 4, router2 reached only 37,000 to 47,000
-overused wires at its best, and it used 79 to 81 % of the device's span-2
-wires by its twelfth iteration (60 % at iteration 40 on `71c06c5`)
-(`runs/2026-12-22-pnr-path-registers-four-seeds.md`).
+157 to 1,311 (`runs/2026-12-22-pnr-compiled-filter-four-seeds.md`). Before
+that change, on `827b89a`, router2 reached only 37,000 to 47,000 overused
+wires at its best, and it used 79 to 81 % of the device's span-2 wires by
+its twelfth iteration (`runs/2026-12-22-pnr-path-registers-four-seeds.md`).
 
 The last full image that met every clock is the capture image without
 replay: commit `a9f9c8c`, seeds 2 and 4 met every clock and hold and packed
@@ -224,35 +211,32 @@ rest on figures that are not measured.
 
 **Replay and the whole image**
 
-1. Not met: the image with replay does not meet its clocks, so no bitstream
+1. Not met: the image with replay does not meet core_clk, so no bitstream
    and no sign-off with replay exist. Four different attempts before this
-   round missed it: the engine's tables restructured (one registered write
-   port per table, registered lookups, side tables in LUT RAM and block RAM:
-   36,463 to 18,233 LUT4 with the read side, the image from 95 % to 74 %);
-   registers at every unit boundary, the core reset on a primary clock net
-   and router2 (failing core_clk endpoints on estimates from 15,217 to
-   1,416); region constraints for the receivers, the decoders, the
-   compressors and the engine (`doc/floorplan.rst`); and registers at every
-   path that still failed on the estimates (`12a3d30` to `827b89a`, failing
-   endpoints on seed 2 from 1,481 to 274). Those runs showed a shortage of
-   wire over the whole die (router2 used 79 to 81 % of the span-2 wires and
-   bottomed out at 26,000 to 47,000 overused wires), with the decoders' term
-   sets taking 22 to 29 % of the wire. The filter's term sets are now
-   compiled into LUT RAM with the shadow set in block RAM (`71c06c5`,
-   `d34e16f`), which cut the placement's wire by a third, and the paths of
-   the new placement were cut at their cause (`890f782` to `477085e`). Seed 3
-   of `477085e` routes: hold, sram_clk, link A sclk and emu_clk are met,
-   core_clk reaches 71.3 MHz and link B sclk 140.0 MHz
-   (`runs/2026-12-22-pnr-first-route-four-seeds.md`). The other three seeds
-   did not finish routing. What limits core_clk now is the replay engine's
-   region, where every seed's router runs short of wire: seed 3's worst path
-   is 93 % routing, one net of 9.89 ns over 33 columns into a replicated
-   read port of the engine's entry kind table. The engine holds 488 of the
-   image's 1,644 LUT RAMs, and some of its tables are copied once per read
-   port (the entry state table takes 72 LUT RAMs for 128 entries of two
-   bits). Fewer read ports on those tables, or the tables in block RAM, is
-   the change that remains. link B sclk is limited by the receiver's reset
-   reaching the record FIFO's write side across 44 columns.
+   round missed it: the engine's tables restructured (36,463 to 18,233 LUT4
+   with the read side, the image from 95 % to 74 %); registers at every unit
+   boundary, the core reset on a primary clock net and router2; region
+   constraints for the receivers, the decoders, the compressors and the
+   engine (`doc/floorplan.rst`); and registers at every path that failed on
+   the placement estimates (`12a3d30` to `827b89a`). Those runs were short of
+   wire over the whole die, and the filter's term sets, compiled into LUT RAM
+   since `71c06c5`, cut the placement's wire by a third, after which seed 3
+   of `477085e` routed at 71.3 MHz. The fifth attempt, on routed seeds, cut
+   every path that failed there at its cause (receiver and ring manager
+   reset copies, the mismatch log's register read, the ring checker's CRC,
+   the filter copy, the read side's take, the engine's compare verdict and
+   slot data) and cut the engine's replicated LUT RAM read ports (606 to 538
+   LUT RAM cells). Seed 4 of `ac27c20` then reached 99.0 MHz with every other
+   clock and hold met, 5 endpoints failing by up to 0.7 ns, and seed 4 of
+   `af3b5f6`, three local cuts later, 86.4 MHz with 73 endpoints failing
+   (`runs/2026-12-23-pnr-read-ports-four-seeds.md`,
+   `runs/2026-12-23-pnr-compare-stage-four-seeds.md`). The committed seed 2
+   has not finished routing on any commit (best 472 overused wires on
+   `af3b5f6`), so the sign-off rule, the committed seed and one other, is
+   far from met. What limits core_clk is the spread of the replay logic over
+   the upper part of the die: most failing paths are single nets of 4 to
+   8 ns between the engine, its read side and their block RAMs, and which
+   ones fail changes with every placement.
 2. Replay uses 92 block RAMs on commit `f823277` (engine 38, read side 44,
    emulator link 4, mismatch log 6), and the wider tag owner table of
    `696142e` adds one, against the owner's estimate of 62, because small
@@ -351,29 +335,24 @@ rest on figures that are not measured.
     because every region trial cost the image more than it gained, so the
     placer decides where each unit goes and spreads the decoders and the
     receivers over most of the die.
-17. Not met: out of context the replay engine with its read side reaches
-    126.3 MHz on seed 1 of `477085e` against 133.3 MHz (129.0 on `827b89a`).
-    Its worst path is a block RAM output without its output register
-    (`reads.entry_ram`) whose reader was placed 59 rows away. Reading that
-    table through the block RAM's output register, as `477085e` does for
-    `reads.age_ram`, reached 126.5 MHz, limited by the same kind of path on
-    `reads.run_ram`, and took one more DP16KD, so it was not taken. The
-    engine alone reached 131.5 MHz and the read side alone 165.4 MHz, and
-    earlier runs of nearly the same engine were limited by other single paths
-    (the 48-bit tail stamp compare, an address adder, the completion walk),
-    each about 7.7 ns and three quarters routing. Other margins are thin too:
-    the ring manager reached 184.8 MHz on sram_clk on seed 1 of `477085e`,
-    limited by the host port's data enable, which `ffcb18f` takes from its
-    own load only (199.8 MHz on seed 1, against 200.0), and the decompressor
-    144.1 MHz.
-    The ring manager takes 12 DP16KD, because its writer FIFOs place their
-    block RAMs themselves to get the output register, which yosys's memory
-    mapping never sets. With fewer LUT RAM read ports in the engine and
-    the issuer's addresses registered (`runs/2026-12-22-engine-read-ports.md`,
-    538 LUT RAM cells against 606) the engine with its read side reaches
-    133.8, 125.9 and 125.3 MHz on seeds 1, 2 and 3 (126.3, 126.2 and 129.4
-    before), limited on seeds 2 and 3 by the same kinds of path, and the
-    whole image has not been routed with it yet.
+17. Not met: out of context on seed 1 of `26fcc3a` the replay engine with
+    its read side reaches 127.8 MHz against 133.3 MHz, and the receiver logic
+    197.0 MHz on sclk against 200.0. The engine reached 133.8, 125.9 and
+    125.3 MHz on seeds 1, 2 and 3 of its read-port change
+    (`runs/2026-12-22-engine-read-ports.md`), and 126.3 on `477085e`. Its
+    limits are single paths of about 7.7 ns, three quarters routing: block
+    RAM outputs without their output register whose readers are placed far
+    away (`reads.entry_ram`, `reads.run_ram`) and sequencer decisions.
+    Reading `reads.entry_ram` through the output register reached 126.5 MHz
+    and took one more DP16KD, so it was not taken. The receiver reached
+    218.1 MHz on `477085e`, and its path is now in the framer, four levels
+    with routes of about 1 ns each. Other margins are thin too: the ring
+    manager reached 184.8 MHz on sram_clk on `477085e`, limited by the host
+    port's data enable, which `ffcb18f` takes from its own load only (205.0
+    MHz on `26fcc3a`), and the decompressor reaches 144.1 MHz. The ring
+    manager takes 12 DP16KD, because its writer FIFOs place their block RAMs
+    themselves to get the output register, which yosys's memory mapping
+    never sets.
 18. The crossing row C42 (written-burst counts) relies on the SRAM domain
     reset lasting at least three `sram_clk` cycles, which `reset_sync`
     guarantees; the ring manager's unit testbench drives one-cycle resets,
