@@ -112,15 +112,29 @@ as before, and the generated case of seed 1 passes. On clean clones of
 `2f64bd7` (RTL of `477085e`) `make coverage`, the full-length case, the
 replay rate case and `replay_random1` were run again
 (`runs/2026-12-22-checks-477085e.md`), and `.ci/run` passes on a clean clone
-of `abf6385` with an empty HOME and six jobs (784 s). The other figures below
-come from the commits they name.
+of `abf6385` with an empty HOME and six jobs (784 s).
+
+Commits `4d6b5db` to `9d9dec5` cut the paths that failed on the routed seeds
+of this round (receiver and ring manager reset copies, the mismatch log's
+register read, the ring checker's CRC, the filter copy, the read side's take,
+the engine's compare verdict and slot data) and the engine's replicated LUT
+RAM read ports, and `cc2c85c` corrected the crossing check's handling of a
+DCCA. On the tree of `9d9dec5` the replay scenarios give 22 of 23 as before,
+the generated cases of seeds 1, 2 and 3 pass, and the unit testbenches pass.
+On a clean clone of `50a765f` (RTL of `af3b5f6`) `make coverage` gives 51 of
+52 cases (`replay_r8_dropped_reads` fails, known issue 3) and 94.2 % of the
+lines, and the four-state run shows 0 unknown samples. `.ci/run` passes on a
+clean clone of `0be7519` with an empty HOME and six jobs (802 s, 9 steps).
+The full-length case, the replay rate case, `replay_random1` and the netlist
+smoke were not run on this round's RTL. The other figures below come from
+the commits they name.
 
 ### What is met
 
 | Target | Figure | From |
 |---|---|---|
-| Bit-exact round trip of every traffic mix in the model, errors included | 5 mixes, 110 model tests pass | `make model-test` in `make test`, clean clones of `ff4f05f`, `827b89a` and `abf6385` |
-| RTL compressor and decompressor against the model's ring images and streams | 27 and 29 cases, word for word and beat for beat, with 14 assertions on the decompressor's registered precomputations | unit testbenches in `make test`, clean clones of `ff4f05f`, `827b89a` and `abf6385` |
+| Bit-exact round trip of every traffic mix in the model, errors included | 5 mixes, 110 model tests pass | `make model-test` in `make test`, clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
+| RTL compressor and decompressor against the model's ring images and streams | 27 and 29 cases, word for word and beat for beat, with 14 assertions on the decompressor's registered precomputations | unit testbenches in `make test`, clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | Replay protocol model-checked | both Murphi models finish, 2,400 and 672,216 states, 84 s in all, 13 planted faults caught | `make model`, `runs/2026-12-21-murphi.md` |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions at tap bursts | `doc/spec_model.rst` |
 | Pin plan on the frozen package and banks | 162 port bits on 174 balls, every port with its standard | `make pins` |
@@ -129,15 +143,15 @@ come from the commits they name.
 | Lock after a clock returns | at most 2.99 us against 10 us (every delay at 127 steps) | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
 | Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on clean clones of `58cd458` (RTL of `827b89a`, `runs/2026-12-22-checks-827b89a.md`) and `2f64bd7` (RTL of `477085e`, `runs/2026-12-22-checks-477085e.md`) |
-| Replay scenarios against the replay modules | 22 of 23 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on clean clones of `827b89a` and `477085e` (22 of 23 and 1 of 1 each) |
-| Top-level testbench | 52 cases of `make coverage` run, 51 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=5` on a clean clone of `2f64bd7`, RTL of `477085e` (27.8 minutes, `runs/2026-12-22-checks-477085e.md`), and on the tree of `827b89a`; 48 of 50 on a clean clone of `95b32e0` (`runs/2026-12-22-release-95b32e0.md`); `tb/README.md` |
+| Replay scenarios against the replay modules | 22 of 23 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on clean clones of `827b89a` and `477085e` (22 of 23 and 1 of 1 each); `all` and `--random 1`, `2` and `3` on the tree of `9d9dec5` (22 of 23, 3 of 3, `engine_hazards` 0) |
+| Top-level testbench | 52 cases of `make coverage` run, 51 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=4` on a clean clone of `50a765f` (RTL of `af3b5f6`); `make coverage JOBS=5` on a clean clone of `2f64bd7`, RTL of `477085e` (27.8 minutes, `runs/2026-12-22-checks-477085e.md`), and on the tree of `827b89a`; 48 of 50 on a clean clone of `95b32e0` (`runs/2026-12-22-release-95b32e0.md`); `tb/README.md` |
 | Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285`; the replay cases again in `make coverage` on the tree of `827b89a`, and `replay_random1` again on clean clones of `827b89a` (166 of 166 entries, ordering checker passes, 586 s of simulation) and `2f64bd7` (RTL of `477085e`, the same, 573 s) |
-| Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f`, `827b89a` and `abf6385` |
-| Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0`, `ff4f05f`, `827b89a` and `abf6385` |
-| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clones of `95b32e0` and `d34e16f`, and on the tree of `827b89a` |
+| Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
+| Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0`, `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
+| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clones of `95b32e0`, `d34e16f` and `50a765f` (RTL of `af3b5f6`), and on the tree of `827b89a` |
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation) and of `2f64bd7` (RTL of `477085e`, 714 s) |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clones of `95b32e0` and of `58cd458` (RTL of `827b89a`) |
-| Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.1 % (6,354 of 6,751 lines over 52 cases), replay engine 89.9 %, read side 93.6 % | `make coverage` on a clean clone of `2f64bd7` (RTL of `477085e`); 94.1 % on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
+| Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.2 % (6,394 of 6,785 lines over 52 cases), replay engine 90.1 %, read side 93.7 % | `make coverage` on a clean clone of `50a765f` (RTL of `af3b5f6`); 94.1 % on a clean clone of `2f64bd7` (RTL of `477085e`) and on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
 | Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on seed 1 of `9757844`, seed 1 of `ac27c20` and seed 4 of `af3b5f6`; seed 4 of `9757844` and of `ac27c20` fail on the SRAM reset synchronizer's assertion (known issue 34); 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-22-pnr-reset-copies-four-seeds.md`, `runs/2026-12-23-pnr-read-ports-four-seeds.md`, `runs/2026-12-23-pnr-compare-stage-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
 
 ### Timing
@@ -419,7 +433,8 @@ rest on figures that are not measured.
     each. On a quieter machine clean clones of `703c449`, `827b89a` and
     `736c6c0` took 741 s, 797 s and 768 s (9 steps passed each), and a clean
     clone of `d34e16f` with four jobs 1,343 s on a machine also running
-    three other builds and a place and route.
+    three other builds and a place and route. A clean clone of `0be7519`
+    with six jobs took 802 s alongside a coverage run.
 32. The engine's side-table check in the replay subsystem testbench compares
     each LUT RAM table with what its write port wrote, which is a check of
     the implementation and not of the replay chapter. It was added because
