@@ -463,3 +463,14 @@ rest on figures that are not measured.
     DCCA are zero for the same reason. A load that takes the reset as data is
     therefore timed only as well as the global network's delays to the reset
     and to the clock are alike.
+35. Since `ac27c20` the engine's expiry takes an entry's kind from the copy
+    stored with its timer start, not from a kind table at the time of the
+    log. An entry freed and reallocated between the expiry's request and its
+    log would be logged with its old kind. No scenario reaches this, and
+    `engine_hazards` checks the expiry's pointer and lookups in every cycle,
+    but nothing proves it unreachable.
+36. The read side writes a candidate take into its take list even when the
+    take is empty (`08f0f0d`), at the next free position. The claim that
+    `MATCH_WHICH` never prefers such an entry rests on the takes in use
+    sitting below it and covering every DW that is looked up. The scenarios
+    and generated cases pass, and no check asserts it.
