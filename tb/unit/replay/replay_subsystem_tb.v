@@ -637,6 +637,23 @@ module replay_subsystem_tb;
         end
     end
 
+    // Read side take choice
+    // MATCH_TAKE also writes an empty take at take_count, and the masks of an
+    // earlier chunk stay in the entries above it. MATCH_WHICH must still choose
+    // a take below take_count whose mask holds segment_start. Its choice is
+    // checked in every cycle in which segment_take is in use (MATCH_STOP 49,
+    // MATCH_GAPS 59, MATCH_USED 56).
+    integer     take_hazards = 0;
+
+    always @(negedge core_clk) begin
+        if (!core_rst && (replay.reads.state == 7'd49 || replay.reads.state == 7'd59 ||
+                          replay.reads.state == 7'd56)) begin
+            if ({1'b0, replay.reads.segment_take} >= replay.reads.take_count ||
+                replay.reads.take_mask[replay.reads.segment_take][replay.reads.segment_start] !== 1'b1)
+                take_hazards = take_hazards + 1;
+        end
+    end
+
     // Link and log activity for the summary
     integer link_resets_seen = 0;
     integer framing_errors_seen = 0;
@@ -851,6 +868,7 @@ module replay_subsystem_tb;
         $fwrite(summary_file, "link_resets %0d\n", link_resets_seen);
         $fwrite(summary_file, "table_mismatches %0d\n", table_mismatches);
         $fwrite(summary_file, "engine_hazards %0d\n", engine_hazards);
+        $fwrite(summary_file, "take_hazards %0d\n", take_hazards);
         $fwrite(summary_file, "link_framing_errors %0d\n", framing_errors_seen);
         $fwrite(summary_file, "link_credit_errors %0d\n", credit_errors_seen);
         $fwrite(summary_file, "stream_a %0d %0d %0d %0d\n", a_lines, a_beats, a_stream_done, a_file_error);

@@ -247,6 +247,9 @@ def run_checks(out, anchored=True):
     if summary.get("engine_hazards") != ["0"]:
         problems.append("engine: %s cycles broke a timing assumption of the engine" %
                         summary.get("engine_hazards", ["no count"])[0])
+    if summary.get("take_hazards") != ["0"]:
+        problems.append("read side: %s cycles used a take at or above take_count or without segment_start" %
+                        summary.get("take_hazards", ["no count"])[0])
     if summary.get("endpoint_errors") != ["0"]:
         problems.append("endpoint model: %s errors (framing %s, credits %s, completions %s), see sim.log" % tuple(
             summary.get(key, ["?"])[0] for key in ("endpoint_errors", "endpoint_framing_errors",

@@ -470,7 +470,8 @@ rest on figures that are not measured.
     `engine_hazards` checks the expiry's pointer and lookups in every cycle,
     but nothing proves it unreachable.
 36. The read side writes a candidate take into its take list even when the
-    take is empty (`08f0f0d`), at the next free position. The claim that
-    `MATCH_WHICH` never prefers such an entry rests on the takes in use
-    sitting below it and covering every DW that is looked up. The scenarios
-    and generated cases pass, and no check asserts it.
+    take is empty (`08f0f0d`), at the next free position. That `MATCH_WHICH`
+    never chooses such an entry, or a stale one, is checked in every cycle by
+    the replay subsystem testbench (`take_hazards`, seen failing on a planted
+    stale mask), but no scenario or generated case puts more than one take
+    into a chunk, so the check has only run with one take in use.
