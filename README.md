@@ -195,16 +195,15 @@ finish routing (stopped after router2 diverged):
 | `9757844` | 1,184 overused | core 85.2, sram 149.7 | 59 overused | core 75.0, others met | `runs/2026-12-22-pnr-reset-copies-four-seeds.md` |
 | `ac27c20` | 992 overused | core 78.4, sram 134.5 | 951 overused | core 99.0, others met | `runs/2026-12-23-pnr-read-ports-four-seeds.md` |
 | `af3b5f6` | 472 overused | 13 overused | 143 overused | core 86.4, others met | `runs/2026-12-23-pnr-compare-stage-four-seeds.md` |
+| `9d9dec5` | 270 overused | 135 overused | 1,204 overused | core 82.4, others met | `runs/2026-12-23-pnr-compare-words-four-seeds.md` |
 
 MHz, targets core_clk 100, sram_clk and both link clocks 150, emu_clk 50.
 Hold is met on every routed seed. Between runs the paths that failed on the
 routed seeds were cut at their cause (`flow/routed_arcs.py` lists every
 failing endpoint of a routed seed). Each cut removed its path, but each new
 placement brings up others, mostly single nets of 4 to 8 ns across the
-replay region in the upper part of the die, and seed 4 moved from 99.0 to
-86.4 MHz after three local changes. `9d9dec5`, which registers the compare
-words ahead of the verdict (the worst path of seed 4 of `af3b5f6`), has not
-been placed and routed.
+replay region in the upper part of the die, and seed 4 went from 99.0 to
+86.4 and 82.4 MHz after three and then one local change.
 
 The compiled filter term sets of `71c06c5` took the placement from 704,959
 to 463,827 units of wire, and router2 from 41,650 overused wires at best to
@@ -242,11 +241,12 @@ rest on figures that are not measured.
    slot data) and cut the engine's replicated LUT RAM read ports (606 to 538
    LUT RAM cells). Seed 4 of `ac27c20` then reached 99.0 MHz with every other
    clock and hold met, 5 endpoints failing by up to 0.7 ns, and seed 4 of
-   `af3b5f6`, three local cuts later, 86.4 MHz with 73 endpoints failing
-   (`runs/2026-12-23-pnr-read-ports-four-seeds.md`,
-   `runs/2026-12-23-pnr-compare-stage-four-seeds.md`). The committed seed 2
-   has not finished routing on any commit (best 472 overused wires on
-   `af3b5f6`), so the sign-off rule, the committed seed and one other, is
+   `af3b5f6`, three local cuts later, 86.4 MHz with 73 endpoints failing,
+   and of `9d9dec5` 82.4 MHz (`runs/2026-12-23-pnr-read-ports-four-seeds.md`,
+   `runs/2026-12-23-pnr-compare-stage-four-seeds.md`,
+   `runs/2026-12-23-pnr-compare-words-four-seeds.md`). The committed seed 2
+   has not finished routing on any commit (best 270 overused wires on
+   `9d9dec5`), so the sign-off rule, the committed seed and one other, is
    far from met. What limits core_clk is the spread of the replay logic over
    the upper part of the die: most failing paths are single nets of 4 to
    8 ns between the engine, its read side and their block RAMs, and which
