@@ -45,5 +45,6 @@ routed figure of a seed follows the placement more than the last cuts.
 
 ## Not run
 
-No bitstream. Seeds 2, 1 and 3 were stopped after router2 had diverged, and
-`9d9dec5` was not placed and routed.
+No bitstream. Seeds 2, 1 and 3 were stopped after router2 had diverged.
+`9d9dec5` was placed and routed in the next run
+(`runs/2026-12-23-pnr-compare-words-four-seeds.md`).
