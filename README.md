@@ -152,7 +152,7 @@ the commits they name.
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation) and of `2f64bd7` (RTL of `477085e`, 714 s) |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clones of `95b32e0` and of `58cd458` (RTL of `827b89a`) |
 | Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.2 % (6,394 of 6,785 lines over 52 cases), replay engine 90.1 %, read side 93.7 % | `make coverage` on a clean clone of `50a765f` (RTL of `af3b5f6`); 94.1 % on a clean clone of `2f64bd7` (RTL of `477085e`) and on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
-| Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on seed 1 of `9757844`, seed 1 of `ac27c20` and seed 4 of `af3b5f6`; seed 4 of `9757844` and of `ac27c20` fail on the SRAM reset synchronizer's assertion (known issue 34); 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-22-pnr-reset-copies-four-seeds.md`, `runs/2026-12-23-pnr-read-ports-four-seeds.md`, `runs/2026-12-23-pnr-compare-stage-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
+| Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on seed 1 of `9757844`, seed 1 of `ac27c20` and seed 4 of `af3b5f6` and `9d9dec5`; seed 4 of `9757844` and of `ac27c20` fail on the SRAM reset synchronizer's assertion (known issue 34); 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-22-pnr-reset-copies-four-seeds.md`, `runs/2026-12-23-pnr-read-ports-four-seeds.md`, `runs/2026-12-23-pnr-compare-stage-four-seeds.md`, `runs/2026-12-23-pnr-compare-words-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
 
 ### Timing
 
