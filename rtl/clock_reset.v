@@ -4,9 +4,8 @@
 // The PLL turns the board oscillator into core_clk, sram_clk and the forwarded SRAM
 // clock.  Board reset and loss of lock reset both domains together, and each domain
 // also has its own test reset from the register bus.  Every reset asserts at once
-// and is released on its own clock.  The SRAM reset comes in one copy per group of
-// loads (fabric, then the I/O registers of the left, right and bottom sides),
-// because one flip-flop cannot reach all three sides within a 150 MHz cycle.
+// and is released on its own clock.  The SRAM reset comes in two copies, one for the
+// fabric on a primary clock net and one for the SRAM control I/O registers.
 module clock_reset (
     input  wire osc_clk,
     input  wire board_rst_n,
@@ -104,12 +103,26 @@ module clock_reset (
         .CLKO(core_rst)
     );
 
+    wire [1:0] sram_rst_local;
+
     reset_sync #(
         .COPIES(2)
     ) sram_reset_sync (
         .clock(sram_clk),
         .async_reset(system_rst | sram_test_rst),
-        .reset(sram_rst)
+        .reset(sram_rst_local)
     );
+
+    // The fabric copy goes on a primary clock net as the core reset does.
+    // Placed by its loads, its stage sat across the die from the reset pin
+    // and the PLL, and the asynchronous assertion took longer than an
+    // sram_clk cycle. The I/O copy stays on fabric routing.
+    DCCA sram_reset_global (
+        .CLKI(sram_rst_local[0]),
+        .CE(1'b1),
+        .CLKO(sram_rst[0])
+    );
+
+    assign sram_rst[1] = sram_rst_local[1];
 
 endmodule

@@ -91,6 +91,22 @@ module link_rx_frame (
         active    <= !rst && enable;
     end
 
+    // running, start_now and lost_now are taken from flops set a cycle
+    // ahead, so the entry mux starts two levels later
+    reg running;
+    reg start_now;
+    reg lost_now;
+    reg lost_sent;
+
+    wire lost_sent_next = !active ? 1'b0 : lost_3 ? 1'b1 : lost_sent;
+
+    always @(posedge sclk) begin
+        running   <= !rst && enable && !lost_2;
+        start_now <= !rst && enable && !lost_2 && start_2;
+        lost_now  <= !rst && enable && lost_2 && !lost_sent_next;
+        lost_sent <= lost_sent_next;
+    end
+
     // framing state
     reg        in_record;
     reg        odd_word;
@@ -100,13 +116,9 @@ module link_rx_frame (
     reg [10:0] dw_count;
     reg        enough_dws;
     reg        at_limit;
-    reg        lost_sent;
 
-    wire running   = active && !lost_3;
-    wire start_now = running && start_3;
     wire body_now  = running && body_3 && in_record;
     wire end_now   = running && (idle_3 || invalid_3) && in_record;
-    wire lost_now  = active && lost_3 && !lost_sent;
     wire dw_now    = body_now && !odd_word && held_valid && !at_limit;
     wire limit_now = body_now && !odd_word && at_limit;
 
@@ -127,12 +139,8 @@ module link_rx_frame (
     end
 
     always @(posedge sclk) begin
-        if (!active) begin
+        if (!active || lost_3) begin
             in_record <= 1'b0;
-            lost_sent <= 1'b0;
-        end else if (lost_3) begin
-            in_record <= 1'b0;
-            lost_sent <= 1'b1;
         end else if (start_3) begin
             // a START inside a record ends that record with a framing error
             in_record  <= 1'b1;
