@@ -122,6 +122,11 @@ the release path from one flip-flop to the far side took 7.0 ns of routing again
 still get its data on the bus two cycles later. Releasing the data pins at reset
 made the SRAM store an undriven bus. ``reset_sync`` builds its last stage as
 FD1S3BX instances because yosys merges identical inferred flip-flops back into one.
+The fabric copy leaves through a DCCA onto a primary clock net, like the core
+reset below. Placed by its fabric loads, the synchronizer sat in the middle of
+the die, about a hundred tiles from the reset pin and the PLL, and its
+asynchronous assertion took up to 6.94 ns against the 6.67 ns of row C26 of the
+crossing table. With the DCCA it sits nearer the pin and takes 4.0 to 5.4 ns.
 
 The core reset reaches about 5,100 synchronous and asynchronous loads spread over
 the whole die, so it leaves its synchronizer through a DCCA onto a primary clock

@@ -34,7 +34,8 @@ the table below shows.
 
 The flow constrains no unit to a region: nextpnr's static placer decides,
 with the pins and the primary clock nets as the only fixed points. The core
-reset leaves its synchronizer on a primary clock net
+reset and the SRAM reset's fabric copy leave their synchronizers on primary
+clock nets
 (``doc/clocks_resets.rst``). Region constraints were tried and are described
 below, because none of them improved the image as a whole.
 

@@ -669,7 +669,8 @@ has no net arcs or critical paths.
 A DCCA is walked through as a buffer, so the core reset, which leaves its
 synchronizer through a DCCA onto a primary clock net, is launched by
 ``core_clk`` and its loads in other domains and at pins fall under C15 and
-C37. Its loads in ``core_clk`` are not crossings. nextpnr times them through
+C37. Its loads in ``core_clk`` are not crossings. The fabric copy of the SRAM
+reset takes a DCCA too and is launched by ``sram_clk`` in the same way. nextpnr times them through
 the DCCA as ``core_clk`` paths, and it counts the global network as no delay,
 as it does the clock network that clocks those loads.
 

@@ -12,18 +12,16 @@ host side against an emulated endpoint over the 16-bit emulator link, answers
 the endpoint's DMA reads from the captured completions and logs every
 deviation for the host to read over SPI.
 
-The capture path is complete and met every clock on two seeds before replay
-was added. Replay is built at full size and wired in. It passes 22 of its 23
-directed scenarios against the replay modules, and at the top level every
-directed scenario but one, the generated producer-consumer case of seed 1 and
-a reset of each domain in mid-replay pass through the pins and SPI. The whole
-image with replay fits the device (72 % of the LUT4 sites) and routes on one
-or two of four seeds, and on seed 4 of `ac27c20` and of `af3b5f6` hold and
-every clock but core_clk are met. core_clk is not met. The best routed seed
-reaches 99.0 MHz against 100 (seed 4 of `ac27c20`), the committed seed 2 has
-not finished routing on any commit, and the routed figure of a seed moves by
-10 MHz or more between commits. This target has been missed by five different
-attempts and is not met. The status below gives each figure with its commit.
+The capture path is complete. Replay is built at full size and wired in. It
+passes 22 of its 23 directed scenarios against the replay modules, and at the
+top level every directed scenario but one, the generated producer-consumer
+case of seed 1 and a reset of each domain in mid-replay pass through the pins
+and SPI. The whole image with replay (72 % of the LUT4 sites) meets every
+clock, hold and the crossing check on the committed seed 2 and on seed 4 of
+`8c69050`, and both seeds pack a bitstream
+(`runs/2026-12-23-pnr-sign-off-four-seeds.md`). Seeds 1 and 3 miss core_clk
+on one endpoint each (99.1 and 95.9 MHz), so the core_clk margin is thin.
+The status below gives each figure with its commit.
 
 | Document | Content |
 |---|---|
@@ -70,7 +68,7 @@ default) fails the run, which ends with a table of the steps and a line
 |---|---|
 | `make model` | both Murphi models of replay with rumur (outside CI) |
 | `make ooc` | every unit alone, out of context, a third faster than its clock |
-| `make pnr` | the full image placed and routed on seeds 2 (committed), 1, 3 and 4 side by side, each checked for timing and crossings |
+| `make pnr` | the full image placed (static placer) and routed (router1) on seeds 2 (committed), 1, 3 and 4 side by side, each checked for timing and crossings, and the sign-off rule applied |
 | `python3 flow/routed_arcs.py ROUTED DELAYS OUT`, then `python3 flow/setup_paths.py OUT` | every failing core_clk endpoint of a routed seed, by unit, from `build/pnr/seedN/routed.json` and `delays.json` |
 | `make place-estimate` | the full image placed on seed 2 and stopped before routing; `flow/setup_paths.py` lists the failing core_clk endpoints by unit and the worst paths on nextpnr's placement estimates |
 | `make release` | `pnr`, the full-length testbench case and the netlist, four-state and coverage runs |
@@ -125,9 +123,16 @@ On a clean clone of `50a765f` (RTL of `af3b5f6`) `make coverage` gives 51 of
 52 cases (`replay_r8_dropped_reads` fails, known issue 3) and 94.2 % of the
 lines, and the four-state run shows 0 unknown samples. `.ci/run` passes on a
 clean clone of `0be7519` with an empty HOME and six jobs (802 s, 9 steps).
-The full-length case, the replay rate case, `replay_random1` and the netlist
-smoke were not run on this round's RTL. The other figures below come from
-the commits they name.
+On a clean clone of `6caf695` (RTL of `9d9dec5`) the full-length case, the
+replay rate case, `replay_random1` and the netlist smoke pass
+(`runs/2026-12-23-release-6caf695.md`).
+
+Since `bf6524b` the image is routed with router1, which finishes every seed
+in 8 to 13 minutes where router2 diverged on seeds 2 and 3 of every commit
+(`runs/2026-12-23-pnr-router1-four-seeds.md`). `8c69050` then removed the two
+misses of that run at their cause (the receiver framer's entry decisions and
+the SRAM reset synchronizer's placement), and seeds 2 and 4 meet sign-off.
+The other figures below come from the commits they name.
 
 ### What is met
 
@@ -142,17 +147,18 @@ the commits they name.
 | Every loss reaches its ring | an overflow count pending at capture stop, or followed only by records the filter drops, is in the ring before its end event, with the same stamp in the model and the RTL | decoder and compressor unit tests, top-level case `overflow_stop`, commit `baafa7a` |
 | Lock after a clock returns | at most 2.99 us against 10 us (every delay at 127 steps) | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
-| Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on clean clones of `58cd458` (RTL of `827b89a`, `runs/2026-12-22-checks-827b89a.md`) and `2f64bd7` (RTL of `477085e`, `runs/2026-12-22-checks-477085e.md`) |
+| Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on clean clones of `58cd458` (RTL of `827b89a`, `runs/2026-12-22-checks-827b89a.md`) `2f64bd7` (RTL of `477085e`, `runs/2026-12-22-checks-477085e.md`) and `6caf695` (RTL of `9d9dec5`, `runs/2026-12-23-release-6caf695.md`) |
 | Replay scenarios against the replay modules | 22 of 23 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on clean clones of `827b89a` and `477085e` (22 of 23 and 1 of 1 each); `all` and `--random 1`, `2` and `3` on the tree of `9d9dec5` (22 of 23, 3 of 3, `engine_hazards` 0) |
 | Top-level testbench | 52 cases of `make coverage` run, 51 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=4` on a clean clone of `50a765f` (RTL of `af3b5f6`); `make coverage JOBS=5` on a clean clone of `2f64bd7`, RTL of `477085e` (27.8 minutes, `runs/2026-12-22-checks-477085e.md`), and on the tree of `827b89a`; 48 of 50 on a clean clone of `95b32e0` (`runs/2026-12-22-release-95b32e0.md`); `tb/README.md` |
-| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285`; the replay cases again in `make coverage` on the tree of `827b89a`, and `replay_random1` again on clean clones of `827b89a` (166 of 166 entries, ordering checker passes, 586 s of simulation) and `2f64bd7` (RTL of `477085e`, the same, 573 s) |
+| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285`; the replay cases again in `make coverage` on the tree of `827b89a`, and `replay_random1` again on clean clones of `827b89a` (166 of 166 entries, ordering checker passes, 586 s of simulation), `2f64bd7` (RTL of `477085e`, the same, 573 s) and `6caf695` (RTL of `9d9dec5`, the same, 537 s) |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0`, `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clones of `95b32e0`, `d34e16f` and `50a765f` (RTL of `af3b5f6`), and on the tree of `827b89a` |
-| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation) and of `2f64bd7` (RTL of `477085e`, 714 s) |
-| Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clones of `95b32e0` and of `58cd458` (RTL of `827b89a`) |
+| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation), of `2f64bd7` (RTL of `477085e`, 714 s) and of `6caf695` (RTL of `9d9dec5`, 717 s) |
+| Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`) and of `6caf695` (RTL of `9d9dec5`) |
 | Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.2 % (6,394 of 6,785 lines over 52 cases), replay engine 90.1 %, read side 93.7 % | `make coverage` on a clean clone of `50a765f` (RTL of `af3b5f6`); 94.1 % on a clean clone of `2f64bd7` (RTL of `477085e`) and on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
-| Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on seed 1 of `9757844`, seed 1 of `ac27c20` and seed 4 of `af3b5f6` and `9d9dec5`; seed 4 of `9757844` and of `ac27c20` fail on the SRAM reset synchronizer's assertion (known issue 34); 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-22-pnr-reset-copies-four-seeds.md`, `runs/2026-12-23-pnr-read-ports-four-seeds.md`, `runs/2026-12-23-pnr-compare-stage-four-seeds.md`, `runs/2026-12-23-pnr-compare-words-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
+| Every clock and hold met with replay, on the committed seed and one other | seeds 2 and 4 of `8c69050`: core_clk 109.8 and 102.3 MHz (100), sram_clk 181.1 and 162.9 (150), link A sclk 201.5 and 198.1 (150), link B sclk 162.8 and 207.3 (150), emu_clk 85.5 and 85.2 (50), hold met, bitstreams packed | `make pnr` flow, `runs/2026-12-23-pnr-sign-off-four-seeds.md` |
+| Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on all four seeds of `8c69050`; the SRAM reset synchronizer's assertion takes 4.0 to 5.4 ns against 6.67; 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-23-pnr-sign-off-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
 
 ### Timing
 
@@ -163,8 +169,8 @@ LUT RAM.
 
 | Unit | Clock | Target MHz | Achieved MHz | LUT4 | FF | DP16KD |
 |---|---|---|---|---|---|---|
-| receiver logic | sclk | 200.0 | 197.0 | 1,707 | 2,243 | 2 |
-| receiver logic | core_clk | 133.3 | 174.2 | | | |
+| receiver logic | sclk | 200.0 | 210.7 (`8c69050`) | 1,712 | 2,246 | 2 |
+| receiver logic | core_clk | 133.3 | 197.0 (`8c69050`) | | | |
 | capture decoder | core_clk | 133.3 | 164.0 | 3,795 | 3,269 | 6 |
 | header compressor | core_clk | 133.3 | 148.2 | 5,792 | 4,475 | 9 |
 | ring manager | sram_clk | 200.0 | 205.0 | 2,596 | 2,967 | 12 |
@@ -179,15 +185,14 @@ LUT RAM.
 | replay read side | core_clk | 133.3 | 167.5 | 7,136 | 4,247 | 45 |
 | replay engine with its read side | core_clk | 133.3 | 127.8 | 18,700 | 10,478 | 84 |
 
-The receiver misses its sclk target by 1.5 % and the engine by 4.1 % (known
-issue 17). The receiver reached 218.1 MHz on `477085e`, and its worst path is
-now in the framer, four levels with three routes of about 1 ns. The engine
-reached 133.8, 125.9 and 125.3 MHz on seeds 1, 2 and 3 of its read-port
-change (`runs/2026-12-22-engine-read-ports.md`).
+The receiver rows come from `python3 flow/ooc.py link_rx_logic` on the tree
+of `8c69050`, which registers the framer's decisions. The engine misses its
+target on the RTL of `9d9dec5` too, at 132.5, 131.9 and 130.9 MHz on seeds 1,
+2 and 3 (known issue 17).
 
-The whole image with replay fits and routes on some seeds but does not meet
-core_clk. Routed figures, and the best overuse of the seeds that did not
-finish routing (stopped after router2 diverged):
+The whole image with replay, routed figures of each run, and for the runs
+with router2 the best overuse of the seeds that did not finish routing
+(stopped after router2 diverged):
 
 | Commit | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 | Run record |
 |---|---|---|---|---|---|
@@ -196,14 +201,20 @@ finish routing (stopped after router2 diverged):
 | `ac27c20` | 992 overused | core 78.4, sram 134.5 | 951 overused | core 99.0, others met | `runs/2026-12-23-pnr-read-ports-four-seeds.md` |
 | `af3b5f6` | 472 overused | 13 overused | 143 overused | core 86.4, others met | `runs/2026-12-23-pnr-compare-stage-four-seeds.md` |
 | `9d9dec5` | 270 overused | 135 overused | 1,204 overused | core 82.4, others met | `runs/2026-12-23-pnr-compare-words-four-seeds.md` |
+| `9d9dec5`, router1 | core 111.0, link A 147.6 | core 113.2, C26 fails | core 110.1, C26 fails | core 106.5, all met | `runs/2026-12-23-pnr-router1-four-seeds.md` |
+| `8c69050`, router1 | **core 109.8, all met** | core 99.1 | core 95.9 | **core 102.3, all met** | `runs/2026-12-23-pnr-sign-off-four-seeds.md` |
 
 MHz, targets core_clk 100, sram_clk and both link clocks 150, emu_clk 50.
-Hold is met on every routed seed. Between runs the paths that failed on the
-routed seeds were cut at their cause (`flow/routed_arcs.py` lists every
-failing endpoint of a routed seed). Each cut removed its path, but each new
-placement brings up others, mostly single nets of 4 to 8 ns across the
-replay region in the upper part of the die, and seed 4 went from 99.0 to
-86.4 and 82.4 MHz after three and then one local change.
+"All met" is every clock, hold and the crossing check. Hold is met on every
+routed seed. Up to `9d9dec5` the paths that failed on the routed seeds were
+cut at their cause (`flow/routed_arcs.py` lists every failing endpoint of a
+routed seed), but each new placement brought up others, single nets of 4 to
+8 ns around congestion in the replay region. The cause was the router:
+router2 scales congestion cost by criticality down to a twentieth, so with
+core_clk failing at placement its detours fed on themselves. On `9d9dec5`
+router1 finished all four seeds at 106.5 to 113.2 MHz core_clk, where router2
+finished only seed 4, at 82.4 MHz. With router1 the routed core_clk of the
+eight seeds above is 12 to 27 MHz above nextpnr's placement estimate.
 
 The compiled filter term sets of `71c06c5` took the placement from 704,959
 to 463,827 units of wire, and router2 from 41,650 overused wires at best to
@@ -212,10 +223,9 @@ that change, on `827b89a`, router2 reached only 37,000 to 47,000 overused
 wires at its best, and it used 79 to 81 % of the device's span-2 wires by
 its twelfth iteration (`runs/2026-12-22-pnr-path-registers-four-seeds.md`).
 
-The last full image that met every clock is the capture image without
-replay: commit `a9f9c8c`, seeds 2 and 4 met every clock and hold and packed
-(`runs/2026-12-21-pnr-fifth-four-seeds.md`; core_clk 109.5, sram_clk 171.6,
-link A sclk 182.2, link B sclk 180.6, emu_clk 172.1 MHz on seed 2).
+Before replay, the capture image of `a9f9c8c` met every clock and hold on
+seeds 2 and 4 (`runs/2026-12-21-pnr-fifth-four-seeds.md`; core_clk 109.5 MHz
+on seed 2).
 
 ## Known issues
 
@@ -224,33 +234,20 @@ rest on figures that are not measured.
 
 **Replay and the whole image**
 
-1. Not met: the image with replay does not meet core_clk, so no bitstream
-   and no sign-off with replay exist. Four different attempts before this
-   round missed it: the engine's tables restructured (36,463 to 18,233 LUT4
-   with the read side, the image from 95 % to 74 %); registers at every unit
-   boundary, the core reset on a primary clock net and router2; region
-   constraints for the receivers, the decoders, the compressors and the
-   engine (`doc/floorplan.rst`); and registers at every path that failed on
-   the placement estimates (`12a3d30` to `827b89a`). Those runs were short of
-   wire over the whole die, and the filter's term sets, compiled into LUT RAM
-   since `71c06c5`, cut the placement's wire by a third, after which seed 3
-   of `477085e` routed at 71.3 MHz. The fifth attempt, on routed seeds, cut
-   every path that failed there at its cause (receiver and ring manager
-   reset copies, the mismatch log's register read, the ring checker's CRC,
-   the filter copy, the read side's take, the engine's compare verdict and
-   slot data) and cut the engine's replicated LUT RAM read ports (606 to 538
-   LUT RAM cells). Seed 4 of `ac27c20` then reached 99.0 MHz with every other
-   clock and hold met, 5 endpoints failing by up to 0.7 ns, and seed 4 of
-   `af3b5f6`, three local cuts later, 86.4 MHz with 73 endpoints failing,
-   and of `9d9dec5` 82.4 MHz (`runs/2026-12-23-pnr-read-ports-four-seeds.md`,
-   `runs/2026-12-23-pnr-compare-stage-four-seeds.md`,
-   `runs/2026-12-23-pnr-compare-words-four-seeds.md`). The committed seed 2
-   has not finished routing on any commit (best 270 overused wires on
-   `9d9dec5`), so the sign-off rule, the committed seed and one other, is
-   far from met. What limits core_clk is the spread of the replay logic over
-   the upper part of the die: most failing paths are single nets of 4 to
-   8 ns between the engine, its read side and their block RAMs, and which
-   ones fail changes with every placement.
+1. The core_clk margin of the image with replay is thin. Sign-off is met on
+   seeds 2 and 4 of `8c69050` (109.8 and 102.3 MHz), but seeds 1 and 3 miss
+   at 99.1 and 95.9 MHz on one endpoint each: the engine's free-slot search
+   (`word_has_free` into `low_word`, fourteen LUTs in a chain) and the read
+   side's completion pairing behind two 3 ns routes from `lc_header_r`
+   (`runs/2026-12-23-pnr-sign-off-four-seeds.md`). Before router1, five
+   attempts missed core_clk: the engine's tables restructured (36,463 to
+   18,233 LUT4 with the read side); registers at every unit boundary, the
+   core reset on a primary clock net and router2; region constraints
+   (`doc/floorplan.rst`); registers at every path that failed on the
+   placement estimates (`12a3d30` to `827b89a`); and cuts of every path that
+   failed on routed seeds (`4d6b5db` to `9d9dec5`, best 99.0 MHz on seed 4 of
+   `ac27c20`). Those cuts are kept. What they could not remove was router2's
+   divergence in the replay region (see Timing above).
 2. Replay uses 92 block RAMs on commit `f823277` (engine 38, read side 44,
    emulator link 4, mismatch log 6), and the wider tag owner table of
    `696142e` adds one, against the owner's estimate of 62, because small
@@ -349,18 +346,19 @@ rest on figures that are not measured.
     because every region trial cost the image more than it gained, so the
     placer decides where each unit goes and spreads the decoders and the
     receivers over most of the die.
-17. Not met: out of context on seed 1 of `26fcc3a` the replay engine with
-    its read side reaches 127.8 MHz against 133.3 MHz, and the receiver logic
-    197.0 MHz on sclk against 200.0. The engine reached 133.8, 125.9 and
-    125.3 MHz on seeds 1, 2 and 3 of its read-port change
+17. Not met: out of context the replay engine with its read side reaches
+    132.5, 131.9 and 130.9 MHz on seeds 1, 2 and 3 of the RTL of `9d9dec5`
+    against 133.3 MHz (127.8 on seed 1 of `26fcc3a`). It reached 133.8, 125.9
+    and 125.3 MHz on seeds 1, 2 and 3 of its read-port change
     (`runs/2026-12-22-engine-read-ports.md`), and 126.3 on `477085e`. Its
     limits are single paths of about 7.7 ns, three quarters routing: block
     RAM outputs without their output register whose readers are placed far
     away (`reads.entry_ram`, `reads.run_ram`) and sequencer decisions.
     Reading `reads.entry_ram` through the output register reached 126.5 MHz
-    and took one more DP16KD, so it was not taken. The receiver reached
-    218.1 MHz on `477085e`, and its path is now in the framer, four levels
-    with routes of about 1 ns each. Other margins are thin too: the ring
+    and took one more DP16KD, so it was not taken. The receiver missed sclk
+    at 197.0 MHz on `26fcc3a` in its framer and meets it at 210.7 MHz on
+    `8c69050`, whose framer registers its decisions a cycle ahead. Other
+    margins are thin too: the ring
     manager reached 184.8 MHz on sram_clk on `477085e`, limited by the host
     port's data enable, which `ffcb18f` takes from its own load only (205.0
     MHz on `26fcc3a`), and the decompressor reaches 144.1 MHz. The ring
@@ -451,18 +449,17 @@ rest on figures that are not measured.
     reset's DCCA for a clock of its own and because the replay stop timer's
     and the `emu_clk` reset's routes to the emulator link reset had no row.
     The check now walks through a DCCA as a buffer and those routes are on
-    rows C15, C37 and C38 (`cc2c85c`). On seeds 1 and 4 of `9757844` it gives
-    0 and 2 failures of 1,561 crossing pairs: on seed 4 rows C26-sram-reset-pins
-    and C26-pll-lock-sram, the asynchronous assertion of the SRAM reset
-    synchronizer, take 6.76 and 6.71 ns against the 6.67 ns that the crossings
-    chapter allows, with no correctness need behind that limit
-    (`runs/2026-12-22-pnr-reset-copies-four-seeds.md`). The earlier statement
-    that nextpnr does not time the core reset's loads was wrong: it times the
-    paths through the DCCA but counts the global network as no delay, as it
+    rows C15, C37 and C38 (`cc2c85c`). Until `8c69050` the asynchronous
+    assertion of the SRAM reset synchronizer (rows C26-sram-reset-pins and
+    C26-pll-lock-sram) failed on some seeds by up to 0.27 ns against 6.67 ns,
+    because the placer put the synchronizer by its loads in the middle of the
+    die. Its fabric copy now drives a DCCA like the core reset, and on all
+    four seeds of `8c69050` the assertion takes 4.0 to 5.4 ns. nextpnr times
+    the paths through a DCCA but counts the global network as no delay, as it
     does the clock network, and the crossing check's routed arcs out of the
-    DCCA are zero for the same reason. A load that takes the reset as data is
-    therefore timed only as well as the global network's delays to the reset
-    and to the clock are alike.
+    DCCA are zero for the same reason. A load that takes the core or SRAM
+    reset as data is therefore timed only as well as the global network's
+    delays to the reset and to the clock are alike.
 35. Since `ac27c20` the engine's expiry takes an entry's kind from the copy
     stored with its timer start, not from a kind table at the time of the
     log. An entry freed and reallocated between the expiry's request and its
