@@ -2509,6 +2509,25 @@ module replay_engine (
         end
     endfunction
 
+    // lowest set bit of 16 as a two-level tree, since a loop maps to a
+    // chain of fourteen LUTs
+    function [3:0] lowest_of_16;
+        input [15:0] bits;
+        reg   [3:0]  any;
+        reg   [1:0]  low [0:3];
+        reg   [1:0]  group;
+        integer      g;
+        begin
+            for (g = 0; g < 4; g = g + 1) begin
+                any[g] = |bits[4*g +: 4];
+                low[g] = bits[4*g] ? 2'd0 : bits[4*g + 1] ? 2'd1 : bits[4*g + 2] ? 2'd2 :
+                         bits[4*g + 3] ? 2'd3 : 2'd0;
+            end
+            group = any[0] ? 2'd0 : any[1] ? 2'd1 : any[2] ? 2'd2 : any[3] ? 2'd3 : 2'd0;
+            lowest_of_16 = {group, low[group]};
+        end
+    endfunction
+
     wire [15:0]  words_free = word_has_free & usable_words;
     reg          low_word_valid;
     reg  [3:0]   low_word;
@@ -2517,24 +2536,17 @@ module replay_engine (
     reg  [15:0]  low_map;
     reg          lowest_valid;
     reg  [7:0]   lowest_tag;
-    integer      k;
 
     always @(posedge core_clk) begin
         low_word_valid <= |words_free;
-        low_word <= 4'd0;
-        for (k = 15; k >= 0; k = k - 1)
-            if (words_free[k])
-                low_word <= k[3:0];
+        low_word <= lowest_of_16(words_free);
 
         low_map_valid <= low_word_valid;
         low_map_word <= low_word;
         low_map <= free_map[low_word] & usable_in_word(low_word, tags);
 
         lowest_valid <= low_map_valid && |low_map;
-        lowest_tag <= {low_map_word, 4'd0};
-        for (k = 15; k >= 0; k = k - 1)
-            if (low_map[k])
-                lowest_tag <= {low_map_word, k[3:0]};
+        lowest_tag <= {low_map_word, lowest_of_16(low_map)};
     end
 
     // ------------------------------------------------------------------
