@@ -488,7 +488,7 @@ fix, and a fault without a fix says why.
        RAMs span two of the four block RAM rows, and the decoders' 16,384
        term-set flip-flops are spread over most of the die.
      - serious
-     - Partly fixed. The filter's term sets are compiled into LUT RAM with
+     - Fixed. The filter's term sets are compiled into LUT RAM with
        the shadow set in block RAM (review below), which takes the image from
        59,909 to 43,195 flip-flops and its placement from 705,000 to 464,000
        units of wire, and router2 then comes down to 157 to 1,311 overused
@@ -498,16 +498,22 @@ fix, and a fault without a fix says why.
        runs short of wire. The engine's replicated LUT RAM read ports were
        then cut (606 to 538 LUT RAM cells out of context), and the paths that
        failed on each routed seed were cut at their cause. One or two seeds
-       of four now route, seed 4 of ``ac27c20`` at 99.0 MHz with every other
-       clock met, but the committed seed 2 has not finished routing, so the
-       finding stays open.
+       of four then routed, seed 4 of ``ac27c20`` at 99.0 MHz with every
+       other clock met, but the committed seed 2 never finished. router2
+       scales congestion cost by criticality, so with core_clk failing its
+       detours fed on themselves. router1 routes every seed, and with the
+       receiver framer's decisions and the SRAM reset synchronizer fixed,
+       seeds 2 and 4 of ``8c69050`` meet every clock, hold and the crossing
+       check.
      - ``runs/2026-12-22-pnr-path-registers-four-seeds.md``,
        ``runs/2026-12-22-pnr-compiled-filter-four-seeds.md``,
        ``runs/2026-12-22-pnr-first-route-four-seeds.md``,
        ``runs/2026-12-22-engine-read-ports.md``,
        ``runs/2026-12-22-pnr-reset-copies-four-seeds.md``,
        ``runs/2026-12-23-pnr-read-ports-four-seeds.md`` and
-       ``runs/2026-12-23-pnr-compare-stage-four-seeds.md``; open
+       ``runs/2026-12-23-pnr-compare-stage-four-seeds.md``,
+       ``runs/2026-12-23-pnr-router1-four-seeds.md`` and
+       ``runs/2026-12-23-pnr-sign-off-four-seeds.md``
 
 Review of the compiled filter
 -----------------------------
