@@ -96,7 +96,7 @@ First review
      - serious
      - The completion store is looked up by byte range, and completions are
        built for the emulated read with its own tag and split.
-     - ``replay_messages`` traces 2 and 3; top-level cases ``replay_case3_split_read_doorbell``, ``replay_r9_reverse_split`` and ``replay_reread_ownership`` pass; the scenarios also pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``)
+     - ``replay_messages`` traces 2 and 3; top-level cases ``replay_case3_split_read_doorbell``, ``replay_r9_reverse_split`` and ``replay_reread_ownership`` pass; the scenarios also pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); the seven ``takes_*`` scenarios (two to five captured reads in one 128-byte part of an emulated read) pass there and as top-level cases; ``split_below_rcb`` (a captured split between read completion boundaries) fails, README known issue 37
    * - R10
      - Tag 5 captured and tag 9 emulated make DW1 differ on every DMA read.
      - serious

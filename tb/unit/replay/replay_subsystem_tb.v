@@ -654,6 +654,20 @@ module replay_subsystem_tb;
         end
     end
 
+    // Largest take count and take chosen
+    integer     take_count_max = 0;
+    integer     take_used_max = 0;
+
+    always @(negedge core_clk) begin
+        if (!core_rst) begin
+            if (replay.reads.take_count > take_count_max)
+                take_count_max = replay.reads.take_count;
+            if ((replay.reads.state == 7'd49 || replay.reads.state == 7'd59 || replay.reads.state == 7'd56) &&
+                replay.reads.segment_take + 1 > take_used_max)
+                take_used_max = replay.reads.segment_take + 1;
+        end
+    end
+
     // Link and log activity for the summary
     integer link_resets_seen = 0;
     integer framing_errors_seen = 0;
@@ -869,6 +883,8 @@ module replay_subsystem_tb;
         $fwrite(summary_file, "table_mismatches %0d\n", table_mismatches);
         $fwrite(summary_file, "engine_hazards %0d\n", engine_hazards);
         $fwrite(summary_file, "take_hazards %0d\n", take_hazards);
+        $fwrite(summary_file, "take_count_max %0d\n", take_count_max);
+        $fwrite(summary_file, "take_used_max %0d\n", take_used_max);
         $fwrite(summary_file, "link_framing_errors %0d\n", framing_errors_seen);
         $fwrite(summary_file, "link_credit_errors %0d\n", credit_errors_seen);
         $fwrite(summary_file, "stream_a %0d %0d %0d %0d\n", a_lines, a_beats, a_stream_done, a_file_error);

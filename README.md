@@ -13,14 +13,13 @@ the endpoint's DMA reads from the captured completions and logs every
 deviation for the host to read over SPI.
 
 The capture path is complete. Replay is built at full size and wired in. It
-passes 22 of its 23 directed scenarios against the replay modules, and at the
-top level every directed scenario but one, the generated producer-consumer
+passes 29 of its 31 directed scenarios against the replay modules, and at the
+top level every one of them but those two, the generated producer-consumer
 case of seed 1 and a reset of each domain in mid-replay pass through the pins
 and SPI. The whole image with replay (72 % of the LUT4 sites) meets every
-clock, hold and the crossing check on the committed seed 2 and on seed 4 of
-`8c69050`, and both seeds pack a bitstream
-(`runs/2026-12-23-pnr-sign-off-four-seeds.md`). Seeds 1 and 3 miss core_clk
-on one endpoint each (99.1 and 95.9 MHz), so the core_clk margin is thin.
+clock, hold and the crossing check on all four seeds of `6f163f4`, and each
+seed packs a bitstream (`runs/2026-12-23-pnr-free-tag-four-seeds.md`). The
+committed seed 2 has the least core_clk margin, 102.8 MHz against 100.
 The status below gives each figure with its commit.
 
 | Document | Content |
@@ -131,7 +130,10 @@ Since `bf6524b` the image is routed with router1, which finishes every seed
 in 8 to 13 minutes where router2 diverged on seeds 2 and 3 of every commit
 (`runs/2026-12-23-pnr-router1-four-seeds.md`). `8c69050` then removed the two
 misses of that run at their cause (the receiver framer's entry decisions and
-the SRAM reset synchronizer's placement), and seeds 2 and 4 meet sign-off.
+the SRAM reset synchronizer's placement), and seeds 2 and 4 met sign-off
+(`runs/2026-12-23-pnr-sign-off-four-seeds.md`). `6f163f4` removed the one
+endpoint that failed on seed 1 (the engine's free-tag search), and all four
+seeds meet sign-off.
 The other figures below come from the commits they name.
 
 ### What is met
@@ -148,17 +150,17 @@ The other figures below come from the commits they name.
 | Lock after a clock returns | at most 2.99 us against 10 us (every delay at 127 steps) | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
 | Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on clean clones of `58cd458` (RTL of `827b89a`, `runs/2026-12-22-checks-827b89a.md`) `2f64bd7` (RTL of `477085e`, `runs/2026-12-22-checks-477085e.md`) and `6caf695` (RTL of `9d9dec5`, `runs/2026-12-23-release-6caf695.md`) |
-| Replay scenarios against the replay modules | 22 of 23 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on clean clones of `827b89a` and `477085e` (22 of 23 and 1 of 1 each); `all` and `--random 1`, `2` and `3` on the tree of `9d9dec5` (22 of 23, 3 of 3, `engine_hazards` 0) |
+| Replay scenarios against the replay modules | 29 of 31 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20, and six that put two, three or four captured reads into one 128-byte part of an emulated read and one that needs five; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) or the read side's take choice (`take_hazards` is 0 with up to four takes in use) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on clean clones of `827b89a` and `477085e` (22 of 23 and 1 of 1 each); `all` and `--random 1`, `2` and `3` on the tree of `9d9dec5` (22 of 23, 3 of 3, `engine_hazards` 0); `all` with and without `--stall-hold` on the tree that adds the take scenarios (29 of 31, `split_below_rcb` fails, known issue 37, `runs/2026-12-23-read-side-takes.md`) |
 | Top-level testbench | 52 cases of `make coverage` run, 51 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=4` on a clean clone of `50a765f` (RTL of `af3b5f6`); `make coverage JOBS=5` on a clean clone of `2f64bd7`, RTL of `477085e` (27.8 minutes, `runs/2026-12-22-checks-477085e.md`), and on the tree of `827b89a`; 48 of 50 on a clean clone of `95b32e0` (`runs/2026-12-22-release-95b32e0.md`); `tb/README.md` |
-| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285`; the replay cases again in `make coverage` on the tree of `827b89a`, and `replay_random1` again on clean clones of `827b89a` (166 of 166 entries, ordering checker passes, 586 s of simulation), `2f64bd7` (RTL of `477085e`, the same, 573 s) and `6caf695` (RTL of `9d9dec5`, the same, 537 s) |
+| Replay at the top level | every directed scenario but `split_below_rcb` as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the seven `replay_takes_*` cases pass; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285`; the replay cases again in `make coverage` on the tree of `827b89a`, and `replay_random1` again on clean clones of `827b89a` (166 of 166 entries, ordering checker passes, 586 s of simulation), `2f64bd7` (RTL of `477085e`, the same, 573 s) and `6caf695` (RTL of `9d9dec5`, the same, 537 s); the `replay_takes_*` cases on the tree that adds them |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0`, `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clones of `95b32e0`, `d34e16f` and `50a765f` (RTL of `af3b5f6`), and on the tree of `827b89a` |
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation), of `2f64bd7` (RTL of `477085e`, 714 s) and of `6caf695` (RTL of `9d9dec5`, 717 s) |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`) and of `6caf695` (RTL of `9d9dec5`) |
 | Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.2 % (6,394 of 6,785 lines over 52 cases), replay engine 90.1 %, read side 93.7 % | `make coverage` on a clean clone of `50a765f` (RTL of `af3b5f6`); 94.1 % on a clean clone of `2f64bd7` (RTL of `477085e`) and on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
-| Every clock and hold met with replay, on the committed seed and one other | seeds 2 and 4 of `8c69050`: core_clk 109.8 and 102.3 MHz (100), sram_clk 181.1 and 162.9 (150), link A sclk 201.5 and 198.1 (150), link B sclk 162.8 and 207.3 (150), emu_clk 85.5 and 85.2 (50), hold met, bitstreams packed | `make pnr` flow, `runs/2026-12-23-pnr-sign-off-four-seeds.md` |
-| Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on all four seeds of `8c69050`; the SRAM reset synchronizer's assertion takes 4.0 to 5.4 ns against 6.67; 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-23-pnr-sign-off-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
+| Every clock and hold met with replay, on the committed seed and one other | all four seeds of `6f163f4`: core_clk 102.8, 113.8, 117.1 and 112.3 MHz on seeds 2, 1, 3 and 4 (100), sram_clk 169.3 to 186.3 (150), link A sclk 176.5 to 206.9 (150), link B sclk 189.9 to 200.8 (150), emu_clk 83.7 to 88.8 (50), hold met, bitstreams packed; seeds 2 and 4 of `8c69050` | `make pnr` flow, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md` |
+| Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on all four seeds of `8c69050` and of `6f163f4`; the SRAM reset synchronizer's assertion takes 3.65 to 5.4 ns against 6.67; 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
 
 ### Timing
 
@@ -203,6 +205,7 @@ with router2 the best overuse of the seeds that did not finish routing
 | `9d9dec5` | 270 overused | 135 overused | 1,204 overused | core 82.4, others met | `runs/2026-12-23-pnr-compare-words-four-seeds.md` |
 | `9d9dec5`, router1 | core 111.0, link A 147.6 | core 113.2, C26 fails | core 110.1, C26 fails | core 106.5, all met | `runs/2026-12-23-pnr-router1-four-seeds.md` |
 | `8c69050`, router1 | **core 109.8, all met** | core 99.1 | core 95.9 | **core 102.3, all met** | `runs/2026-12-23-pnr-sign-off-four-seeds.md` |
+| `6f163f4`, router1 | **core 102.8, all met** | **core 113.8, all met** | **core 117.1, all met** | **core 112.3, all met** | `runs/2026-12-23-pnr-free-tag-four-seeds.md` |
 
 MHz, targets core_clk 100, sram_clk and both link clocks 150, emu_clk 50.
 "All met" is every clock, hold and the crossing check. Hold is met on every
@@ -214,7 +217,7 @@ router2 scales congestion cost by criticality down to a twentieth, so with
 core_clk failing at placement its detours fed on themselves. On `9d9dec5`
 router1 finished all four seeds at 106.5 to 113.2 MHz core_clk, where router2
 finished only seed 4, at 82.4 MHz. With router1 the routed core_clk of the
-eight seeds above is 12 to 27 MHz above nextpnr's placement estimate.
+twelve seeds above is 12 to 27 MHz above nextpnr's placement estimate.
 
 The compiled filter term sets of `71c06c5` took the placement from 704,959
 to 463,827 units of wire, and router2 from 41,650 overused wires at best to
@@ -234,12 +237,13 @@ rest on figures that are not measured.
 
 **Replay and the whole image**
 
-1. The core_clk margin of the image with replay is thin. Sign-off is met on
-   seeds 2 and 4 of `8c69050` (109.8 and 102.3 MHz), but seeds 1 and 3 miss
-   at 99.1 and 95.9 MHz on one endpoint each: the engine's free-slot search
-   (`word_has_free` into `low_word`, fourteen LUTs in a chain) and the read
-   side's completion pairing behind two 3 ns routes from `lc_header_r`
-   (`runs/2026-12-23-pnr-sign-off-four-seeds.md`). Before router1, five
+1. The core_clk margin of the image with replay is thin. All four seeds of
+   `6f163f4` meet sign-off, but the committed seed 2 reaches only 102.8 MHz,
+   on a path from decompressor B's `literal_dw` with 7.0 ns of its 9.7 ns in
+   routing, and on `8c69050` seeds 1 and 3 missed at 99.1 and 95.9 MHz on one
+   endpoint each (`runs/2026-12-23-pnr-free-tag-four-seeds.md`,
+   `runs/2026-12-23-pnr-sign-off-four-seeds.md`). A change anywhere in the
+   image moves every seed's figure by several MHz. Before router1, five
    attempts missed core_clk: the engine's tables restructured (36,463 to
    18,233 LUT4 with the read side); registers at every unit boundary, the
    core reset on a primary clock net and router2; region constraints
@@ -470,5 +474,20 @@ rest on figures that are not measured.
     take is empty (`08f0f0d`), at the next free position. That `MATCH_WHICH`
     never chooses such an entry, or a stale one, is checked in every cycle by
     the replay subsystem testbench (`take_hazards`, seen failing on a planted
-    stale mask), but no scenario or generated case puts more than one take
-    into a chunk, so the check has only run with one take in use.
+    stale mask). The seven `takes_*` scenarios put two, three and four takes
+    into a part, and `take_hazards` stays 0 in each. The testbench's summary
+    gives the largest take count (`take_count_max`) and take chosen
+    (`take_used_max`), 4 and 4 in `takes_stale_parts` and at most 1 in every
+    older scenario and in the generated cases of seeds 1 to 3. Of the
+    scenarios, only `takes_stale_parts` fails when `MATCH_WHICH` prefers a
+    stale take, so the stale-take check rests on it and on `take_hazards`
+    (`runs/2026-12-23-read-side-takes.md`).
+37. A captured read whose completions split other than at a 64-byte boundary
+    is answered wrongly, and nothing is logged (`split_below_rcb` fails). For
+    a read of 0x10 to 0x80 captured as completions of 0x10 to 0x30 and 0x30
+    to 0x80, the endpoint gets 0x10 to 0x40 with the first completion's 32
+    bytes and 16 zero bytes, then 0x40 to 0x80, and the second completion's
+    first 16 bytes are never sent. Splits at 64-byte boundaries pass. A host
+    that keeps the PCIe rule splits a read's completions only at its read
+    completion boundary (64 or 128 bytes), but the replay chapter states no
+    such limit, and the cause in the read side was not looked for.

@@ -450,6 +450,13 @@ the image took the credit of that first cycle.
 | `replay_r9_reverse_split` | R9: two captured 256-byte reads taken as one |
 | `replay_reread_ownership` | R9, trace 3: one descriptor read twice, the first read getting the first captured data |
 | `replay_timer_waits_for_tag` | S6, trace 6: a host read waiting for a tag counts for the rule 7 timer (asks for two host tags) |
+| `replay_takes_two_halves` | R9: one 128-byte part of an emulated read from two captured reads, with a captured split inside a take |
+| `replay_takes_three_pieces` | R9: parts from three captured reads, one read starting inside its part |
+| `replay_takes_four_pieces` | R9: parts from four captured reads, the read side's limit, twice in one 256-byte read |
+| `replay_takes_reverse_load` | R9, trace 3: a part whose upper half comes from the read loaded first |
+| `replay_takes_around_served` | R9, trace 3: a part whose older read is taken around bytes it already served |
+| `replay_takes_five_pieces` | R9: a part that five captured reads cover, held and answered with Unsupported Request |
+| `replay_takes_stale_parts` | R9: parts with one and two takes after a part with four, in the same and the next reads |
 | `replay_reset_core` | the core domain reset alone in mid-replay, a credit in the first `emu_clk` cycle after the link reset, and a second run |
 | `replay_reset_emu` | the `emu_clk` domain reset alone by `TEST_RESET` bit 4 in mid-replay, the same first-cycle credit, and a second run |
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |
@@ -591,6 +598,20 @@ other runs, between 02:32 and 03:32 UTC on 22 December.
 With the same testbench and RTL, `smoke` and every other replay case but
 `replay_rate` were run again and pass (`replay_rate_short` and `smoke` with
 `TB_STREAMS` defined, which `--design` leaves out).
+
+The seven `replay_takes_*` cases were added later and run on the tree that
+adds them (`python3 tb/run_top.py <case>`), and all pass
+(`runs/2026-12-23-read-side-takes.md`).
+
+| Case | Outcome | Simulated | Wall | Checks |
+|---|---|---|---|---|
+| `replay_takes_two_halves` | passes | 307.1 us | 4 s | 12 |
+| `replay_takes_three_pieces` | passes | 307.1 us | 3 s | 12 |
+| `replay_takes_four_pieces` | passes | 321.4 us | 3 s | 12 |
+| `replay_takes_reverse_load` | passes | 306.7 us | 3 s | 12 |
+| `replay_takes_around_served` | passes | 306.6 us | 3 s | 12 |
+| `replay_takes_five_pieces` | passes, 5 `READ_TIMEOUT` and one `READ_UNSUPPORTED` | 571.8 us | 5 s | 12 |
+| `replay_takes_stale_parts` | passes | 321.6 us | 3 s | 12 |
 
 `replay_random1` is a release case and not part of `make test` or `make
 coverage`. The generator gives 20,021 TLPs in 995 batches (20,023 with the
