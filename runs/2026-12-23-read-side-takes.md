@@ -6,7 +6,10 @@ as takes, at most four. The replay subsystem testbench checks the take that
 `MATCH_WHICH` chooses in every cycle (`take_hazards`), but until this run no
 scenario put more than one take into a part (known issue 36). We wrote seven
 scenarios from the replay chapter that do, and added each as a top-level
-case.
+case (`b9d4721`). The runs below were made on the RTL of `8c69050`; on
+`b9d4721` itself `all --stall-hold` gives the same 29 of 31 and
+`replay_takes_stale_parts` and `replay_takes_five_pieces` pass at the top
+level.
 
 | Scenario | Takes in a part | What it shows |
 |---|---|---|

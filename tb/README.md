@@ -599,8 +599,8 @@ With the same testbench and RTL, `smoke` and every other replay case but
 `replay_rate` were run again and pass (`replay_rate_short` and `smoke` with
 `TB_STREAMS` defined, which `--design` leaves out).
 
-The seven `replay_takes_*` cases were added later and run on the tree that
-adds them (`python3 tb/run_top.py <case>`), and all pass
+The seven `replay_takes_*` cases were added in `b9d4721` and run on the RTL
+of `8c69050` (`python3 tb/run_top.py <case>`), and all pass
 (`runs/2026-12-23-read-side-takes.md`).
 
 | Case | Outcome | Simulated | Wall | Checks |
