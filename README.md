@@ -490,4 +490,7 @@ rest on figures that are not measured.
     first 16 bytes are never sent. Splits at 64-byte boundaries pass. A host
     that keeps the PCIe rule splits a read's completions only at its read
     completion boundary (64 or 128 bytes), but the replay chapter states no
-    such limit, and the cause in the read side was not looked for.
+    such limit. The read side keeps the captured split points of a store
+    block as one bit per 64-byte part (`block_split` in
+    `rtl/replay/replay_reads.v`), so a split inside a part cannot be kept;
+    how that turns into the zero bytes was not traced.
