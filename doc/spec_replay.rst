@@ -755,8 +755,17 @@ timer's slot again before it retires it.
 The read side takes 45 DP16KD, 11 more than the arithmetic above gives it,
 because the slot fields are 196 bits wide, small tables each take a whole
 block, and the served words take two blocks of 18 bits so that they can be
-read through the blocks' own output registers. The tags in claim order are
-read through the output register of their block too.
+read through the blocks' own output registers. The tags in claim order, the
+entry and completer of a block, the part data, the claim runs, the position
+of each emulated read and the slot fields other than the address and block
+fields are read through the output registers of their blocks too, which
+stand in for the fabric register behind each RAM. A DP16KD's clock to output
+without its register takes about 4.3 ns of the 7.5 ns that the read side has
+out of context, and the RAMs are often placed 50 rows from their readers. The
+tables of 23 bits and the slot fields use the pseudo dual-port mode of 36
+bits, so this costs no block. The scoreboard entries and the address and block
+fields of a slot keep a fabric register, because several levels of logic read
+them and the register is placed beside that logic.
 
 =====================================  ============  ======
 Table                                  Words x bits  DP16KD
@@ -814,6 +823,23 @@ write. The port of captured completions counts as free only once its output
 register is empty, so the payload of a captured completion loads one DW every
 other cycle, twice the emulator link's rate of one DW every two ``emu_clk``
 cycles.
+
+A few decisions are taken from flags that were registered a cycle before
+their use, and each flag equals the test it replaces in every cycle that reads
+it. The issue frontier steps on the issued bit and valid flag of its entry and
+on two flags that say it stood still for two edges. A free of the scoreboard
+tail waits on a registered flag that a read side report is queued. The posted
+list walks read their pointer compares registered, because they only act on
+pointers that stood for two edges. The quarantine test of a completion
+timeout, the verdict of a posted compare, the issuer's backoff test and the
+loader's wait of 32 cycles are registered as well. The data registers of
+the sequencer (first difference, look-ahead results, log entry and the write
+data of its tables) and of the loader (word count, write data and addresses,
+gap end, record status, allocation and port data) load on their state alone,
+without the clear or the gap flush. Every operation and every record writes
+them before it reads them, and write data only counts with its enable. The
+captured table is read through its block's output register, and T_COMMIT
+compares its chain tail there.
 
 Synthesis builds every read port of a LUT RAM table as a full copy of the
 table, and each copy also takes the write port's nets, so the engine keeps

@@ -794,7 +794,7 @@ module replay_engine (
     wire         flush_ack;
 
     // captured completion port
-    reg          lc_valid_r;
+    wire         lc_valid_r;
     reg          lc_first_r;
     reg          lc_last_r;
     reg  [31:0]  lc_data_r;
@@ -810,7 +810,7 @@ module replay_engine (
     // The port counts as free only once its register is empty, so the
     // record streams never wait on the read side's decision in the same
     // cycle. A completion's payload then loads every other cycle.
-    wire         lc_free = !lc_valid_r;
+    wire         lc_free;
 
     // endpoint read port
     reg          rl_valid_r;
@@ -899,19 +899,27 @@ module replay_engine (
                                   (b_first && b_rec_beat == 2'd0 && !b_outside && !b_large && !b_room))) ||
                                 (ld_at[L_A_BODY] && ld_completion && a_rec_valid && a_rec_beat == 2'd1 && !lc_free) ||
                                 (ld_at[L_A_END] && ld_completion && !lc_free);
+    reg         ld_waiting;
     reg  [5:0]  ld_wait_count;
     reg         ld_blocked;
     wire        ld_moved = a_pop || b_pop || ld_state != ld_state_last;
 
     // A valid that drops while the loader waits does not end the wait. Only
     // a beat taken or a new loader state does.
+    // ld_waiting registers whether the last cycle was a waiting one, and the
+    // count runs a cycle behind it, so the room tests reach only a flop.
+    // ld_waited is the 32nd waiting cycle in a row, as a count in front of
+    // the flag would give it.
+    wire        ld_waited = ld_waiting && (ld_wait_count[5] || ld_wait_count[4:0] == 5'd31);
+
     always @(posedge core_clk) begin
         ld_state_last <= ld_state;
         if (clear_loader || ld_moved)
             ld_blocked <= 1'b0;
         else if (ld_waits_room)
             ld_blocked <= 1'b1;
-        if (clear_loader || ld_moved || (!ld_blocked && !ld_waits_room))
+        ld_waiting <= !clear_loader && !ld_moved && (ld_blocked || ld_waits_room);
+        if (!ld_waiting)
             ld_wait_count <= 6'd0;
         else if (!ld_wait_count[5])
             ld_wait_count <= ld_wait_count + 6'd1;
@@ -947,7 +955,7 @@ module replay_engine (
 
     always @(posedge core_clk)
         posted_window <= !clear_loader && !seg_flush &&
-                         (posted_waiting >= 8'd18 || b_gone || (ld_wait_count[5] && !ld_moved) ||
+                         (posted_waiting >= 8'd18 || b_gone || (ld_waited && !ld_moved) ||
                           ld_at[L_STOP] || ld_at[L_DRAIN] || ld_at[L_GAP_LOG] ||
                           ld_at[L_FLUSH]);
 
@@ -991,13 +999,8 @@ module replay_engine (
         posted_list_we <= !clear_loader && ld_at[L_ALLOC] && ld_kind == K_POSTED;
         posted_list_wa <= posted_list_write[6:0];
         posted_list_wd <= ld_entry;
-        if (sweeping) begin
+        if (sweeping)
             read_by_tag_we <= 1'b1;
-            read_by_tag_wa <= sweep_index;
-            read_by_tag_wd <= 9'd0;
-        end
-        if (lc_ready)
-            lc_valid_r <= 1'b0;
         if (rl_ready)
             rl_valid_r <= 1'b0;
         if (take_ld)
@@ -1045,7 +1048,6 @@ module replay_engine (
             pair_request <= 1'b0;
             commit_request <= 1'b0;
             flush_request <= 1'b0;
-            lc_valid_r <= 1'b0;
             cc_hold <= 1'b0;
             rl_valid_r <= 1'b0;
             ld_log_valid <= 1'b0;
@@ -1119,8 +1121,6 @@ module replay_engine (
                 ld_go(L_BOUND);
                 if (a_rec_valid && a_rec_beat == 2'd3) begin
                     a_last <= a_rec_stamp;
-                    if (resync && !resync_ring)
-                        resync_end <= a_rec_stamp;
                     if (a_rec_event == 3'd5)
                         a_ended <= 1'b1;
                     else if (a_is_gap && span_found_r && !resync) begin
@@ -1135,8 +1135,6 @@ module replay_engine (
                 ld_go(L_BOUND);
                 if (b_rec_valid && b_rec_beat == 2'd3) begin
                     b_last <= b_rec_stamp;
-                    if (resync && resync_ring)
-                        resync_end <= b_rec_stamp;
                     if (b_rec_event == 3'd5)
                         b_ended <= 1'b1;
                     else if (b_is_gap && span_found_r && !resync) begin
@@ -1167,18 +1165,14 @@ module replay_engine (
             ld_at[L_TAKE_A]: if (!a_rec_valid) begin
                 ld_go(L_BOUND);
             end else begin
-                ld_count <= 8'd0;
-                ld_word <= 3'd0;
                 a_last <= a_rec_stamp;
                 if (a_large) begin
                     // payloads over 512 bytes stop replay
                     stop_bad <= 1'b1;
-                    ld_status <= 2'd3;
                     ld_after_log <= L_STOP;
                     ld_go(L_LOG);
                 end else if (a_kind == K_CPL) begin
                     cc_hold <= 1'b1;
-                    cc_hold_first <= 1'b1;
                     ld_go(L_A_BODY);
                 end else begin
                     ld_go(L_A_HEADER);
@@ -1186,12 +1180,8 @@ module replay_engine (
             end
 
             ld_at[L_A_HEADER]: begin
-                ld_word <= ld_word + 3'd1;
-                pfifo_write_data <= ld_header_word;
                 pfifo_write <= ld_kind == K_POSTED;
-                pfifo_write_address <= pfifo_head[9:0] + {7'd0, ld_word};
                 nram_write <= ld_kind != K_POSTED;
-                nram_write_address <= {queue_write[5:0], ld_word};
                 if (ld_word == 3'd3)
                     ld_go(L_A_BODY);
             end
@@ -1199,28 +1189,15 @@ module replay_engine (
             ld_at[L_A_BODY]: begin
                 if (a_rec_valid && a_rec_beat == 2'd1) begin
                     if (ld_kind == K_CPL) begin
-                        if (lc_free) begin
-                            lc_valid_r <= 1'b1;
-                            lc_first_r <= cc_hold_first;
-                            lc_last_r <= 1'b0;
-                            lc_data_r <= cc_hold_data;
-                            cc_hold_first <= 1'b0;
-                            cc_hold_data <= a_rec_data;
-                        end
+                        // the payload leaves on the lc port, from the data block
                     end else if (ld_kind == K_POSTED) begin
                         if (ld_count < ld_length) begin
                             pfifo_write <= 1'b1;
-                            pfifo_write_address <= pfifo_head[9:0] + 10'd4 + {2'd0, ld_count};
-                            pfifo_write_data <= a_rec_data;
-                            ld_count <= ld_count + 8'd1;
                         end
                     end else if (ld_count < 8'd4) begin
                         nram_write <= 1'b1;
-                        nram_write_address <= {queue_write[5:0], 1'b1, ld_count[1:0]};
-                        ld_count <= ld_count + 8'd1;
                     end
                 end else if (a_rec_valid) begin
-                    ld_status <= a_rec_beat == 2'd2 ? a_rec_status : 2'd2;
                     ld_go(L_A_END);
                 end
             end
@@ -1228,11 +1205,6 @@ module replay_engine (
             ld_at[L_A_END]: begin
                 if (ld_kind == K_CPL) begin
                     if (lc_free) begin
-                        lc_valid_r <= 1'b1;
-                        lc_first_r <= cc_hold_first;
-                        lc_last_r <= 1'b1;
-                        lc_data_r <= cc_hold_data;
-                        lc_status_r <= ld_status;
                         cc_hold <= 1'b0;
                         if (read_by_tag_q[8]) begin
                             cc_fifo[cc_write[5:0]] <= {read_by_tag_q[7:0], ld_stamp};
@@ -1246,10 +1218,6 @@ module replay_engine (
                     ld_after_log <= L_BOUND;
                 end else begin
                     queue_alloc <= 1'b1;
-                    queue_alloc_index <= queue_write[5:0];
-                    queue_alloc_stamp <= ld_stamp;
-                    queue_alloc_meta <= {ld_header[125], ld_kind == K_POSTED, ld_header[79:72],
-                                         ld_count, ld_length, posted_loaded, ld_seq};
                     if (ld_kind == K_POSTED) begin
                         pfifo_head <= pfifo_head + 11'd4 + {3'd0, ld_count};
                         posted_loaded <= posted_loaded + 16'd1;
@@ -1272,14 +1240,9 @@ module replay_engine (
             ld_at[L_TAKE_B]: if (!b_rec_valid) begin
                 ld_go(L_BOUND);
             end else begin
-                ld_count <= 8'd0;
-                ld_word <= 3'd0;
-                ld_entry <= sb_head;
-                ld_buffer_address <= buffer_write;
                 b_last <= b_rec_stamp;
                 if (b_large) begin
                     stop_bad <= 1'b1;
-                    ld_status <= 2'd3;
                     ld_after_log <= L_STOP;
                     ld_go(L_LOG);
                 end else begin
@@ -1288,17 +1251,7 @@ module replay_engine (
             end
 
             ld_at[L_B_HEADER]: begin
-                ld_word <= ld_word + 3'd1;
                 header_write <= 1'b1;
-                header_write_address <= {ld_entry, ld_word};
-                case (ld_word)
-                3'd0: header_write_data <= ld_header[127:96];
-                3'd1: header_write_data <= ld_header[95:64];
-                3'd2: header_write_data <= ld_header[63:32];
-                3'd3: header_write_data <= ld_header[31:0];
-                3'd4: header_write_data <= ld_stamp[31:0];
-                default: header_write_data <= {ld_seq, 4'd0, ld_stamp[47:32]};
-                endcase
                 if (ld_word == 3'd5)
                     ld_go(L_B_BODY);
             end
@@ -1307,14 +1260,8 @@ module replay_engine (
                 if (b_rec_valid && b_rec_beat == 2'd1) begin
                     if (ld_count < ld_length) begin
                         buffer_wr <= 1'b1;
-                        buffer_wr_address <= ld_buffer_address;
-                        buffer_wr_data <= b_rec_data;
-                        ld_buffer_address <= ld_buffer_address == BUFFER_DWS - 13'd1 ? 13'd0 :
-                                             ld_buffer_address + 13'd1;
-                        ld_count <= ld_count + 8'd1;
                     end
                 end else if (b_rec_valid) begin
-                    ld_status <= b_rec_beat == 2'd2 ? b_rec_status : 2'd2;
                     ld_go(L_B_END);
                 end
             end
@@ -1343,28 +1290,12 @@ module replay_engine (
 
             ld_at[L_ALLOC]: begin
                 alloc_valid <= 1'b1;
-                alloc_entry <= ld_entry;
-                alloc_kind <= ld_kind;
-                alloc_dws <= ld_count;
-                alloc_parity <= ~ld_parity;
                 info_write <= 1'b1;
-                info_entry <= ld_entry;
-                // DWs from the completion's first DW to the end of its request
-                info_data <= {ld_status, ld_header_only && ld_length != 8'd0,
-                              ld_remaining[12:2], buffer_write, ld_count};
-                info_stamp <= ld_stamp;
                 buffer_write <= ld_buffer_address;
                 ld_new_entry <= 1'b1;
                 if (ld_kind == K_READ) begin
                     read_by_tag_we <= 1'b1;
-                    read_by_tag_wa <= ld_header[79:72];
-                    read_by_tag_wd <= {1'b1, ~ld_parity, ld_entry};
                     rl_valid_r <= 1'b1;
-                    rl_entry_r <= ld_entry;
-                    rl_header_r <= ld_header;
-                    rl_stamp_r <= ld_stamp;
-                    rl_seq_r <= ld_seq;
-                    rl_status_r <= ld_status;
                 end
                 ld_after_log <= L_BOUND;
                 ld_go(ld_status != 2'd0 ? L_LOG : L_BOUND);
@@ -1400,7 +1331,6 @@ module replay_engine (
                     cc_write <= 7'd0;
                     resync <= 1'b1;
                     resync_ring <= gap_ring;
-                    resync_end <= gap_ring ? b_last : a_last;
                     ld_go(L_BOUND);
                 end
             end
@@ -1410,6 +1340,153 @@ module replay_engine (
             end
             endcase
         end
+    end
+
+    // The valid of the captured completion port is kept in two flops, one
+    // beside the read side's port and one beside the loader's tests, which
+    // are placed far apart.
+    wire         lc_load = lc_free && ld_completion &&
+                           ((ld_at[L_A_BODY] && a_rec_valid && a_rec_beat == 2'd1) || ld_at[L_A_END]);
+    wire         lc_valid_next = !clear_loader && (lc_load || (lc_valid_r && !lc_ready));
+    wire [1:0]   lc_valid_copy;
+
+    flop_copies #(.COPIES(2)) lc_stage (.clk(core_clk), .d(lc_valid_next), .q(lc_valid_copy));
+
+    assign lc_valid_r = lc_valid_copy[0];
+    assign lc_free = !lc_valid_copy[1];
+
+    // Loader data and port data registers
+    // Every record writes these before they are read, and a port's data
+    // only counts with its valid, so they follow the loader state without
+    // the clear. The loader's state, pointers, flags and strobes keep it in
+    // the block above.
+    always @(posedge core_clk) begin
+        if (sweeping) begin
+            read_by_tag_wa <= sweep_index;
+            read_by_tag_wd <= 9'd0;
+        end
+
+        (* parallel_case *)
+        case (1'b1)
+        ld_at[L_EVENT_A]: begin
+            if (a_rec_valid && a_rec_beat == 2'd3 && resync && !resync_ring)
+                resync_end <= a_rec_stamp;
+        end
+
+        ld_at[L_EVENT_B]: begin
+            if (b_rec_valid && b_rec_beat == 2'd3 && resync && resync_ring)
+                resync_end <= b_rec_stamp;
+        end
+
+        ld_at[L_FLUSH]: begin
+            if (flush_ack)
+                resync_end <= gap_ring ? b_last : a_last;
+        end
+
+        ld_at[L_TAKE_A]: begin
+            if (a_rec_valid) begin
+                ld_word <= 3'd0;
+                if (a_large)
+                    ld_status <= 2'd3;
+                else if (a_kind == K_CPL)
+                    cc_hold_first <= 1'b1;
+            end
+        end
+
+        ld_at[L_A_HEADER]: begin
+            ld_word <= ld_word + 3'd1;
+        end
+
+        ld_at[L_A_BODY]: begin
+            if (a_rec_valid && a_rec_beat == 2'd1) begin
+                if (ld_kind == K_CPL && lc_free) begin
+                    lc_first_r <= cc_hold_first;
+                    lc_last_r <= 1'b0;
+                    lc_data_r <= cc_hold_data;
+                    cc_hold_first <= 1'b0;
+                    cc_hold_data <= a_rec_data;
+                end
+            end else if (a_rec_valid) begin
+                ld_status <= a_rec_beat == 2'd2 ? a_rec_status : 2'd2;
+            end
+        end
+
+        ld_at[L_A_END]: begin
+            if (ld_kind == K_CPL) begin
+                if (lc_free) begin
+                    lc_first_r <= cc_hold_first;
+                    lc_last_r <= 1'b1;
+                    lc_data_r <= cc_hold_data;
+                    lc_status_r <= ld_status;
+                end
+            end else if (ld_status == 2'd0) begin
+                queue_alloc_index <= queue_write[5:0];
+                queue_alloc_stamp <= ld_stamp;
+                queue_alloc_meta <= {ld_header[125], ld_kind == K_POSTED, ld_header[79:72],
+                                     ld_count, ld_length, posted_loaded, ld_seq};
+            end
+        end
+
+        ld_at[L_TAKE_B]: begin
+            if (b_rec_valid) begin
+                ld_word <= 3'd0;
+                ld_entry <= sb_head;
+                ld_buffer_address <= buffer_write;
+                if (b_large)
+                    ld_status <= 2'd3;
+            end
+        end
+
+        ld_at[L_B_HEADER]: begin
+            ld_word <= ld_word + 3'd1;
+            header_write_address <= {ld_entry, ld_word};
+            case (ld_word)
+            3'd0: header_write_data <= ld_header[127:96];
+            3'd1: header_write_data <= ld_header[95:64];
+            3'd2: header_write_data <= ld_header[63:32];
+            3'd3: header_write_data <= ld_header[31:0];
+            3'd4: header_write_data <= ld_stamp[31:0];
+            default: header_write_data <= {ld_seq, 4'd0, ld_stamp[47:32]};
+            endcase
+        end
+
+        ld_at[L_B_BODY]: begin
+            if (b_rec_valid && b_rec_beat == 2'd1) begin
+                if (ld_count < ld_length) begin
+                    buffer_wr_address <= ld_buffer_address;
+                    buffer_wr_data <= b_rec_data;
+                    ld_buffer_address <= ld_buffer_address == BUFFER_DWS - 13'd1 ? 13'd0 :
+                                         ld_buffer_address + 13'd1;
+                end
+            end else if (b_rec_valid) begin
+                ld_status <= b_rec_beat == 2'd2 ? b_rec_status : 2'd2;
+            end
+        end
+
+        ld_at[L_ALLOC]: begin
+            alloc_entry <= ld_entry;
+            alloc_kind <= ld_kind;
+            alloc_dws <= ld_count;
+            alloc_parity <= ~ld_parity;
+            info_entry <= ld_entry;
+            // DWs from the completion's first DW to the end of its request
+            info_data <= {ld_status, ld_header_only && ld_length != 8'd0,
+                          ld_remaining[12:2], buffer_write, ld_count};
+            info_stamp <= ld_stamp;
+            if (ld_kind == K_READ) begin
+                read_by_tag_wa <= ld_header[79:72];
+                read_by_tag_wd <= {1'b1, ~ld_parity, ld_entry};
+                rl_entry_r <= ld_entry;
+                rl_header_r <= ld_header;
+                rl_stamp_r <= ld_stamp;
+                rl_seq_r <= ld_seq;
+                rl_status_r <= ld_status;
+            end
+        end
+
+        default: begin
+        end
+        endcase
     end
 
     // A gap flush is the cycle after L_FLUSH saw flush_ack.
@@ -1465,6 +1542,30 @@ module replay_engine (
     end
 
     assign span_found = span_found_r;
+
+    // Loader data registers
+    // The word count and the payload write data and addresses are written
+    // before they are read in every record, so they load on the loader
+    // state alone, without the clear. The write strobes keep it.
+    always @(posedge core_clk) begin
+        if (ld_take_a || ld_take_b)
+            ld_count <= 8'd0;
+        else if (ld_at[L_A_BODY] && a_rec_valid && a_rec_beat == 2'd1 && ld_kind != K_CPL &&
+                 ld_count < (ld_kind == K_POSTED ? ld_length : 8'd4))
+            ld_count <= ld_count + 8'd1;
+        else if (ld_at[L_B_BODY] && b_rec_valid && b_rec_beat == 2'd1 && ld_count < ld_length)
+            ld_count <= ld_count + 8'd1;
+
+        if (ld_at[L_A_HEADER]) begin
+            pfifo_write_data <= ld_header_word;
+            pfifo_write_address <= pfifo_head[9:0] + {7'd0, ld_word};
+            nram_write_address <= {queue_write[5:0], ld_word};
+        end else if (ld_at[L_A_BODY]) begin
+            pfifo_write_data <= a_rec_data;
+            pfifo_write_address <= pfifo_head[9:0] + 10'd4 + {2'd0, ld_count};
+            nram_write_address <= {queue_write[5:0], 1'b1, ld_count[1:0]};
+        end
+    end
 
     // A completion's read is looked up from the take of its header on, and
     // the block RAM output passes a register, so the result stands from the
@@ -1608,7 +1709,17 @@ module replay_engine (
         end
     end
 
-    assign      state_busy = matched_waiting || retired_waiting || report_valid || tb_set_valid || alloc_valid;
+    // Whether a report waits in either FIFO, registered from the pointers
+    // and the pulses a cycle earlier. A report taken in that cycle shows as
+    // report_valid instead, so together with report_valid the flag equals
+    // the pointer compares.
+    reg         reports_waiting;
+
+    always @(posedge core_clk)
+        reports_waiting <= !(clear_state || seg_flush_copy[FLUSH_STATE] || sweeping) &&
+                           (matched_waiting || retired_waiting || read_matched_valid || read_retired_valid);
+
+    assign      state_busy = reports_waiting || report_valid || tb_set_valid || alloc_valid;
 
     wire [3:0]  pending_word = pending_ram[state_wa[6:2]];
     wire [3:0]  pending_bit = 4'd1 << state_wa[1:0];
@@ -1783,20 +1894,32 @@ module replay_engine (
     end
 
     reg  [4:0]  is_backoff;
+    // is_backoff == 0, kept beside the count
+    reg         backoff_zero;
     reg         tag_freed;
-    wire        n_try = n_ready_q && n_first_q && txn_room && is_backoff == 5'd0;
-    reg  [6:0]  frontier_index_q;
+    wire        n_try = n_ready_q && n_first_q && txn_room && backoff_zero;
     reg         frontier_read_valid;
-    reg  [6:0]  frontier_index_due;
     reg         frontier_eligible;
     reg  [47:0] frontier_stamp;
+    reg         frontier_issued;
+    reg         frontier_held;
+    reg         frontier_held_q;
+
+    // The frontier steps only on flags registered at the frontier it holds.
+    // frontier_held says that it did not move at the last edge, so two of
+    // them in a row stand for compares with its delayed copies. The issued
+    // bit and the valid flag are a cycle old. That only matters for an entry
+    // issued in that cycle, which was eligible already, or loaded in it,
+    // which is neither issued nor eligible yet.
+    wire        frontier_step = frontier_held && frontier_held_q && frontier_read_valid &&
+                                (frontier_issued || frontier_eligible);
 
     always @(posedge core_clk) begin
-        frontier_index_q <= queue_frontier;
         frontier_read_valid <= queue_frontier != queue_write;
         frontier_stamp <= queue_stamp_f[queue_frontier[5:0]];
-        frontier_index_due <= frontier_index_q;
         frontier_eligible <= frontier_read_valid && eligible(frontier_stamp);
+        frontier_issued <= queue_issued[queue_frontier[5:0]];
+        frontier_held_q <= frontier_held;
     end
 
     wire        running_r_w;
@@ -1817,10 +1940,12 @@ module replay_engine (
             nonposted_order_read <= 7'd0;
             queue_read <= 7'd0;
             queue_frontier <= 7'd0;
+            frontier_held <= queue_frontier == 7'd0;
             queue_issued <= 64'd0;
             pfifo_tail <= 11'd0;
             alloc_request <= 1'b0;
             is_backoff <= 5'd0;
+            backoff_zero <= 1'b1;
             is_valid_pipe <= 3'd0;
             is_last_pipe <= 2'd0;
             posted_issued <= 16'd0;
@@ -1834,8 +1959,8 @@ module replay_engine (
             end
             // Eligibility only grows for a loaded request, so a bound a cycle
             // old is safe to use.
-            if (queue_frontier != queue_write && frontier_index_due == queue_frontier &&
-                frontier_index_q == queue_frontier && (queue_issued[queue_frontier[5:0]] || frontier_eligible))
+            frontier_held <= !frontier_step;
+            if (frontier_step)
                 queue_frontier <= queue_frontier + 7'd1;
 
             // a tag that comes free ends the wait at once
@@ -1843,6 +1968,7 @@ module replay_engine (
                 is_backoff <= 5'd0;
             else if (is_backoff != 5'd0)
                 is_backoff <= is_backoff - 5'd1;
+            backoff_zero <= tag_freed || is_backoff <= 5'd1;
             is_valid_pipe <= {is_valid_pipe[1:0], 1'b0};
             is_last_pipe <= {is_last_pipe[0], 1'b0};
             is_word_d1 <= is_word;
@@ -1877,8 +2003,10 @@ module replay_engine (
                     is_state <= alloc_ok ? I_SEND : I_SETTLE;
                     is_settle <= 3'd4;
                     // with no tag, posted requests may pass for a while
-                    if (!alloc_ok)
+                    if (!alloc_ok) begin
                         is_backoff <= 5'd31;
+                        backoff_zero <= 1'b0;
+                    end
                 end
             end
 
@@ -2346,8 +2474,8 @@ module replay_engine (
     // captured tag that an earlier open request still holds wait behind it in
     // a chain by queue index, so completions pair with them in captured order.
     reg  [7:0]   captured_ra;
-    wire [29:0]  captured_read_data;
-    reg  [29:0]  captured_q;
+    wire [35:0]  captured_read_data;
+    wire [29:0]  captured_q = captured_read_data[29:0];
 
     // by queue index: completions loaded before issue (valid, first entry),
     // the request that follows in the chain (valid, index), and the host tag
@@ -2433,11 +2561,13 @@ module replay_engine (
         .write_data(quarantine_wd), .read_address(quarantine_read[7:0]),
         .read_data(quarantine_data));
 
-    // The block RAM output goes through a fabric register, so a read
-    // address set in cycle n gives captured_q in cycle n + 3.
-    replay_engine_ram #(.WIDTH(30), .ADDR_BITS(8)) captured (
-        .clk(core_clk), .write(captured_we), .write_address(captured_wa),
-        .write_data(captured_wd), .read_address(captured_ra),
+    // The block RAM is read through its own output register, so a read
+    // address set in cycle n gives captured_q in cycle n + 3. The RAM is
+    // often placed far from the sequencer, and its clock to output without
+    // the register left too little of the cycle for that route.
+    replay_reads_block #(.WIDTH(36)) captured (
+        .clk(core_clk), .write(captured_we), .write_address({1'b0, captured_wa, 5'd0}),
+        .write_data({6'd0, captured_wd}), .read_address({1'b0, captured_ra, 5'd0}),
         .read_data(captured_read_data));
 
     // whether the completion at the timer scan knows its host tag
@@ -2691,6 +2821,13 @@ module replay_engine (
     wire [7:0]   te_next = next_entry[te];
     wire         arrival_message = tbuf_header[124:123] == 2'b10;
     wire         cmp_exact = cmp_diffs == 2'd0 || te_status != 2'd0;
+    // cmp_exact as the verdict states after a compare see it. A compare
+    // leaves a cycle after its last word, with cmp_diffs and te_info
+    // standing, and T_HELD_MATCH clears the count for T_HEAD_DONE.
+    reg          cmp_exact_q;
+
+    always @(posedge core_clk)
+        cmp_exact_q <= cmp_exact || tb_state[T_HELD_MATCH];
     wire [12:0]  arrival_remaining = {tbuf_header[75:64] == 12'd0, tbuf_header[75:64]} +
                                      {11'd0, tbuf_header[33:32]} + 13'd3;
     reg  [10:0]  cpl_position;
@@ -2705,6 +2842,7 @@ module replay_engine (
     // Lookups on the current entry, tag and list position are registered, so
     // every state that decides on them follows a cycle after they settle.
     reg  [1:0]   tt_state;
+    reg          tt_busy;
     reg          tt_has_entry;
     reg  [6:0]   tt_entry;
     reg  [3:0]   tt_generation;
@@ -2736,28 +2874,34 @@ module replay_engine (
     wire         read_steady = !read_step && !read_step_q;
     wire         list_write_steady = !list_write_step && !list_write_step_q;
 
+    // The pointer compares are registered too. Every state that reads them
+    // first waits for its pointers to stand, so a compare a cycle old equals
+    // the compare of the pointers as they are.
+    reg          list_differs;
+    reg          tpos_at_write;
+    reg          tpos_at_held;
+
     always @(posedge core_clk) begin
         tpos_step_q <= tpos_step;
         read_step_q <= read_step;
         list_write_step_q <= list_write_step;
+        list_differs <= posted_list_read != posted_list_write;
+        tpos_at_write <= tpos == posted_list_write;
+        tpos_at_held <= tpos == held_position;
     end
 
     // Whether the request's captured tag names it and lacks a host tag. Its
     // inputs stand from T_ALLOC on, so the flag is good at T_ALLOC_SET.
     reg          alloc_captured;
-    // The chain tail of the committed captured tag is compared with the
-    // new request from the block RAM output in T_COMMIT_RAM, the cycle
-    // before captured_q shows the same word in T_COMMIT. Only the XOR is
-    // taken there, one LUT behind the block RAM's slow output, and T_COMMIT
-    // ORs the bits.
-    reg  [5:0]   commit_tail_bits;
-    wire         commit_chain = captured_q[29] && !captured_q[28] && |commit_tail_bits;
+    // whether the committed captured tag already has an open request with
+    // another queue index, which the new one then follows
+    wire         commit_chain = captured_q[29] && !captured_q[28] && captured_q[27:22] != queue_alloc_index;
 
     always @(posedge core_clk) begin
         alloc_captured <= captured_q[29] && !captured_q[21] && captured_q[12:7] == is_index;
-        commit_tail_bits <= captured_read_data[27:22] ^ queue_alloc_index;
         te_info <= entry_info_data;
         tt_state <= tag_state[tt];
+        tt_busy <= tag_state[tt] == T_BUSY;
         {tt_has_entry, tt_entry} <= tag_entry[tt];
         tt_generation <= tag_generation[tt];
         te_tag_q <= entry_tag[te];
@@ -2766,7 +2910,6 @@ module replay_engine (
         cpl_closes <= cpl_no_data || cpl_remaining <= {3'd0, cpl_length};
         segment_ends <= cpl_offset + cpl_segment == te_length;
         pair_final <= pair_final_now;
-        captured_q <= captured_read_data;
         // one registered lookup of the side list serves pairing, from
         // T_PAIR_WAIT, and tag allocation, at the issuer's request
         side_address <= tb_state[T_PAIR_WAIT] || tb_state[T_PAIR_FOLLOW] || tb_state[T_PAIR_SET] ?
@@ -2780,6 +2923,20 @@ module replay_engine (
         list_entry_first <= list_entry;
         list_entry_q <= list_entry_first;
         list_pending <= entry_pending(list_entry_first);
+    end
+
+    // An expiry's quarantine test is registered. Its lookups stand through
+    // the six cycles of T_META before T_EXPIRE_LOG reads it.
+    reg          expire_quarantine;
+
+    always @(posedge core_clk)
+        expire_quarantine <= expiry_kind_q == K_CPL && te_tag_q[12] && tt_state == T_BUSY &&
+                             tt_generation == te_tag_q[3:0];
+
+    // quarantine write data, taken with quarantine_we
+    always @(posedge core_clk) begin
+        quarantine_wa <= quarantine_write[7:0];
+        quarantine_wd <= tt;
     end
 
     // The segment of the completion walk is worked out a cycle ahead, while
@@ -2931,8 +3088,6 @@ module replay_engine (
         cmp_pipe <= {cmp_pipe[3:0], 1'b0};
         if (sweeping) begin
             captured_we <= 1'b1;
-            captured_wa <= sweep_index;
-            captured_wd <= 30'd0;
         end
         cmp_j1 <= cmp_j;
         cmp_j2 <= cmp_j1;
@@ -2967,7 +3122,7 @@ module replay_engine (
             // next posted arrival. A retired entry is freed and loaded again
             // as a later TLP, and a slot behind the head would then name it
             // as a pending posted entry.
-            if (read_steady && list_write_steady && posted_list_read != posted_list_write && !list_read_pending) begin
+            if (read_steady && list_write_steady && list_differs && !list_read_pending) begin
                 posted_list_read <= posted_list_read + 8'd1;
                 read_step <= 1'b1;
             end
@@ -3055,34 +3210,20 @@ module replay_engine (
                 pair_ok_r <= pair_valid;
                 if (pair_valid) begin
                     captured_we <= 1'b1;
-                    captured_wa <= ld_header[47:40];
-                    captured_wd <= {1'b1, pair_final, pair_entry[27:7], ld_entry};
                     if (pair_final && follow_q[6]) begin
-                        captured_wd <= {1'b1, 1'b0, pair_entry[27:22], request_q, follow_q[5:0], 7'd0};
                         follow_we <= 1'b1;
-                        follow_wa <= pair_entry[12:7];
-                        follow_wd <= 7'd0;
                     end
                     next_we <= 1'b1;
-                    next_wa <= ld_entry;
-                    next_wd <= 8'd0;
                     entry_tag_we <= 1'b1;
-                    entry_tag_wa <= ld_entry;
                     if (pair_entry[21]) begin
-                        entry_tag_wd <= {1'b1, tt, tt_generation};
                         if (!tt_has_entry || tt_state != T_BUSY) begin
                             tag_has_write <= 1'b1;
-                            tag_has_value <= 1'b1;
-                            tag_entry_wd <= ld_entry;
                         end else begin
                             tb_go(T_PAIR_LINK);
                         end
                     end else begin
-                        entry_tag_wd <= 13'd0;
                         if (!side_q[7]) begin
                             side_we <= 1'b1;
-                            side_wa <= pair_entry[12:7];
-                            side_wd <= {1'b1, ld_entry};
                         end else begin
                             tb_go(T_PAIR_LINK);
                         end
@@ -3093,8 +3234,6 @@ module replay_engine (
             // the new completion goes behind the last one of its request
             tb_state[T_PAIR_LINK]: begin
                 next_we <= 1'b1;
-                next_wa <= pair_entry[6:0];
-                next_wd <= {1'b1, ld_entry};
                 tb_go(T_END);
             end
 
@@ -3110,30 +3249,19 @@ module replay_engine (
             tb_state[T_COMMIT]: begin
                 commit_ack_r <= 1'b1;
                 request_we <= 1'b1;
-                request_wa <= queue_alloc_index;
-                request_wd <= 9'd0;
                 follow_we <= 1'b1;
-                follow_wa <= queue_alloc_index;
-                follow_wd <= 7'd0;
                 side_we <= 1'b1;
-                side_wa <= queue_alloc_index;
-                side_wd <= 8'd0;
                 captured_we <= 1'b1;
-                captured_wa <= ld_header[79:72];
                 commit_tail <= captured_q[27:22];
                 if (commit_chain) begin
-                    captured_wd <= {captured_q[29:28], queue_alloc_index, captured_q[21:0]};
                     tb_go(T_COMMIT_FOLLOW);
                 end else begin
-                    captured_wd <= {2'b10, queue_alloc_index, 1'b0, 8'd0, queue_alloc_index, 7'd0};
                     tb_go(T_END);
                 end
             end
 
             tb_state[T_COMMIT_FOLLOW]: begin
                 follow_we <= 1'b1;
-                follow_wa <= commit_tail;
-                follow_wd <= {1'b1, queue_alloc_index};
                 tb_go(T_END);
             end
 
@@ -3162,8 +3290,6 @@ module replay_engine (
 
             tb_state[T_ALLOC_REUSE]: begin
                 alloc_reuse <= tt_state == T_QUAR;
-                alloc_old_seq <= tag_owner_data[11:0];
-                alloc_old_stamp <= tag_owner_data[59:12];
                 tb_go(T_ALLOC_SET);
             end
 
@@ -3172,33 +3298,18 @@ module replay_engine (
                 alloc_ok_r <= 1'b1;
                 alloc_tag_r <= tt;
                 tag_write <= 1'b1;
-                tag_write_state <= 2'b01;
                 tag_generation_we <= 1'b1;
-                tag_generation_wd <= tt_generation + 4'd1;
                 alloc_generation <= tt_generation + 4'd1;
                 tag_owner_we <= 1'b1;
-                tag_owner_wa <= tt;
-                tag_owner_wd <= {n_stamp_q, is_meta[11:0]};
                 tag_has_write <= 1'b1;
-                tag_has_value <= side_q[7];
-                tag_entry_wd <= side_q[6:0];
                 request_we <= 1'b1;
-                request_wa <= is_index;
-                request_wd <= {1'b1, tt};
                 if (alloc_captured) begin
                     captured_we <= 1'b1;
-                    captured_wa <= is_meta[51:44];
-                    captured_wd <= {captured_q[29:22], 1'b1, tt, captured_q[12:0]};
                 end
                 walk_valid <= side_q[7];
                 te <= side_q[6:0];
                 if (alloc_reuse) begin
                     lg_class <= C_TAG_REUSE;
-                    pend_word0 <= word0(C_TAG_REUSE, 1'b0, 2'd0, 1'b0, 8'd0, tt);
-                    pend_word1 <= {8'hFF, alloc_old_seq, 12'd0};
-                    pend_stamp <= alloc_old_stamp;
-                    pend_expected <= 32'd0;
-                    pend_actual <= 32'd0;
                     tb_log_return <= TB_ONE << T_WALK;
                     tb_go(T_LOG);
                 end else begin
@@ -3212,8 +3323,6 @@ module replay_engine (
                     tb_go(T_END);
                 end else begin
                     entry_tag_we <= 1'b1;
-                    entry_tag_wa <= te;
-                    entry_tag_wd <= {1'b1, alloc_tag_r, alloc_generation};
                     if (deferred[te]) begin
                         tb_start_valid <= 1'b1;
                         tb_start_entry <= te;
@@ -3243,34 +3352,23 @@ module replay_engine (
 
             tb_state[T_EXPIRE_LOG]: begin
                 expiry_ack_r <= 1'b1;
-                pend_word1 <= {8'hFF, meta_word5[31:20], 12'd0};
-                pend_stamp <= {meta_word5[15:0], meta_stamp_low};
-                pend_expected <= 32'd0;
-                pend_actual <= 32'd0;
                 tb_log_return <= TB_ONE << T_END;
                 tb_go(T_LOG);
                 tb_set_valid <= 1'b1;
                 case (expiry_kind_q)
                 K_CPL: begin
-                    pend_word0 <= word0(C_CPL_TIMEOUT, 1'b1, te_status, 1'b0, meta_type, tt);
-                    if (te_tag_q[12] && tt_state == T_BUSY && tt_generation == te_tag_q[3:0]) begin
+                    if (expire_quarantine) begin
                         tag_write <= 1'b1;
-                        tag_write_state <= 2'b10;
                         tag_has_write <= 1'b1;
-                    tag_has_value <= 1'b0;
                         quarantine_we <= 1'b1;
-                        quarantine_wa <= quarantine_write[7:0];
-                        quarantine_wd <= tt;
                         quarantine_write <= quarantine_write + 9'd1;
                     end
                 end
                 K_READ: begin
-                    pend_word0 <= word0(C_READ_TIMEOUT, 1'b1, te_status, 1'b0, meta_type, 8'd0);
                     read_expire_valid <= 1'b1;
                     read_expire_entry <= te;
                 end
                 default: begin
-                    pend_word0 <= word0(C_POSTED_TIMEOUT, 1'b1, te_status, 1'b0, meta_type, 8'd0);
                     if (held)
                         reexamine <= 1'b1;
                 end
@@ -3311,8 +3409,6 @@ module replay_engine (
                 if (cmp_pipe[4] && cmp_differs) begin
                     if (cmp_first == 8'd255) begin
                         cmp_first <= cmp_header5 ? cmp_j5 : cmp_index_base + cmp_j5 - 8'd4;
-                        cmp_expected <= cmp_expected5;
-                        cmp_actual <= cmp_actual5;
                     end
                     cmp_diffs <= cmp_diffs == 2'd0 ? 2'd1 : 2'd2;
                 end
@@ -3336,11 +3432,11 @@ module replay_engine (
             tb_state[T_POSTED]: begin
                 if (!read_steady || !list_write_steady) begin
                     tb_go(T_POSTED);
-                end else if (posted_list_read != posted_list_write && !list_read_pending) begin
+                end else if (list_differs && !list_read_pending) begin
                     posted_list_read <= posted_list_read + 8'd1;
                     read_step <= 1'b1;
                 end else begin
-                    head_found <= posted_list_read != posted_list_write;
+                    head_found <= list_differs;
                     head_entry <= list_read_entry;
                     head_position <= posted_list_read;
                     te <= list_read_entry;
@@ -3348,7 +3444,7 @@ module replay_engine (
                         tpos <= held_position + 8'd1;
                         tpos_step <= 1'b1;
                         tb_go(T_HELD_NEXT);
-                    end else if (posted_list_read == posted_list_write) begin
+                    end else if (!list_differs) begin
                         tb_unexpected_return <= TB_ONE << T_END;
                         tb_go(T_UNEXPECTED);
                     end else begin
@@ -3369,28 +3465,20 @@ module replay_engine (
                 cmp_index_base <= 8'd4;
                 cmp_diffs <= (!te_no_payload && te_length != tbuf_length) ? 2'd1 : 2'd0;
                 cmp_first <= 8'd255;
-                cmp_expected <= 32'd0;
-                cmp_actual <= 32'd0;
                 cmp_key_diff <= 1'b0;
                 tb_go(T_COMPARE);
             end
 
             tb_state[T_HEAD_DONE]: begin
-                if (cmp_exact) begin
+                if (cmp_exact_q) begin
                     tb_set_valid <= 1'b1;
                     matched_pulse <= 1'b1;
                     gap_mode <= 1'b0;
                     posted_release[tbuf[0]] <= 1'b1;
                     tb_go(T_END);
                 end else begin
-                    save_diffs <= cmp_diffs;
-                    save_first <= cmp_first;
-                    save_expected <= cmp_expected;
-                    save_actual <= cmp_actual;
-                    save_key_diff <= cmp_key_diff;
                     tpos <= head_position + 8'd1;
                     tpos_step <= 1'b1;
-                    ahead_count <= 8'd0;
                     tb_go(T_AHEAD);
                 end
             end
@@ -3400,7 +3488,7 @@ module replay_engine (
                 te <= list_entry_q;
                 if (!tpos_steady || !list_write_steady) begin
                     tb_go(T_AHEAD);
-                end else if (tpos == posted_list_write || ahead_count[4]) begin
+                end else if (tpos_at_write || ahead_count[4]) begin
                     te <= head_entry;
                     tb_go(T_NOT_FOUND);
                 end else if (!list_pending) begin
@@ -3413,7 +3501,7 @@ module replay_engine (
             end
 
             tb_state[T_AHEAD_DONE]: begin
-                if (cmp_exact) begin
+                if (cmp_exact_q) begin
                     held <= 1'b1;
                     held_buffer <= tbuf[0];
                     held_entry <= te;
@@ -3421,7 +3509,6 @@ module replay_engine (
                     posted_release[tbuf[0]] <= 1'b1;
                     tb_go(T_END);
                 end else begin
-                    ahead_count <= ahead_count + 8'd1;
                     tpos <= tpos + 8'd1;
                     tpos_step <= 1'b1;
                     tb_go(T_AHEAD);
@@ -3442,12 +3529,6 @@ module replay_engine (
 
             tb_state[T_MISMATCH_LOG]: begin
                 posted_release[tbuf[0]] <= 1'b1;
-                pend_word0 <= word0(C_POSTED_MISMATCH, 1'b1, te_status, save_diffs == 2'd2,
-                                      meta_type, 8'd0);
-                pend_word1 <= {save_first, meta_word5[31:20], 12'd0};
-                pend_stamp <= {meta_word5[15:0], meta_stamp_low};
-                pend_expected <= save_expected;
-                pend_actual <= save_actual;
                 tb_log_return <= TB_ONE << T_END;
                 tb_go(T_LOG);
             end
@@ -3457,7 +3538,7 @@ module replay_engine (
                 te <= list_entry_q;
                 if (!tpos_steady || !list_write_steady) begin
                     tb_go(T_HELD_NEXT);
-                end else if (tpos == posted_list_write) begin
+                end else if (tpos_at_write) begin
                     tb_go(T_HELD_HEAD);
                 end else if (!list_pending) begin
                     tpos <= tpos + 8'd1;
@@ -3470,7 +3551,7 @@ module replay_engine (
             end
 
             tb_state[T_HELD_NEXT_DONE]: begin
-                if (cmp_exact) begin
+                if (cmp_exact_q) begin
                     tpos <= head_position;
                     tpos_step <= 1'b1;
                     tb_go(T_SKIP);
@@ -3484,7 +3565,7 @@ module replay_engine (
                 te <= list_entry_q;
                 if (!tpos_steady) begin
                     tb_go(T_SKIP);
-                end else if (tpos == held_position) begin
+                end else if (tpos_at_held) begin
                     tb_go(T_HELD_MATCH);
                 end else if (!list_pending) begin
                     tpos <= tpos + 8'd1;
@@ -3500,11 +3581,6 @@ module replay_engine (
             tb_state[T_SKIP_LOG]: begin
                 tpos <= tpos + 8'd1;
                 tpos_step <= 1'b1;
-                pend_word0 <= word0(C_POSTED_MISSING, 1'b1, te_status, 1'b0, meta_type, 8'd0);
-                pend_word1 <= {8'hFF, meta_word5[31:20], 12'd0};
-                pend_stamp <= {meta_word5[15:0], meta_stamp_low};
-                pend_expected <= 32'd0;
-                pend_actual <= 32'd0;
                 tb_log_return <= TB_ONE << T_SKIP;
                 tb_go(T_LOG);
             end
@@ -3531,7 +3607,7 @@ module replay_engine (
             end
 
             tb_state[T_HELD_HEAD_DONE]: begin
-                if (cmp_exact) begin
+                if (cmp_exact_q) begin
                     // the held arrival was the extra one
                     held <= 1'b0;
                     tb_set_valid <= 1'b1;
@@ -3564,12 +3640,6 @@ module replay_engine (
             end
 
             tb_state[T_UNEXPECTED_LOG]: begin
-                pend_word0 <= word0(tbuf == 2'd2 ? lg_class : C_POSTED_UNEXPECTED, 1'b1, 2'd0, 1'b0,
-                                      tbuf_header[127:120], tbuf == 2'd2 ? lg_argument : 8'd0);
-                pend_word1 <= {8'hFF, lg_named ? meta_word5[31:20] : 12'd0, 12'd0};
-                pend_stamp <= lg_named ? {meta_word5[15:0], meta_stamp_low} : 48'd0;
-                pend_expected <= 32'd0;
-                pend_actual <= tbuf_header[127:96];
                 tb_log_return <= tb_unexpected_return;
                 tb_go(T_LOG);
             end
@@ -3585,8 +3655,6 @@ module replay_engine (
                 cmp_index_base <= 8'd4;
                 cmp_diffs <= 2'd0;
                 cmp_first <= 8'd255;
-                cmp_expected <= 32'd0;
-                cmp_actual <= 32'd0;
                 cmp_key_diff <= 1'b0;
                 cpl_length <= tbuf_length;
                 cpl_no_data <= !tbuf_header[126];
@@ -3606,7 +3674,6 @@ module replay_engine (
                         discard_pulse <= 1'b1;
                         completion_release <= 1'b1;
                         tag_write <= 1'b1;
-                        tag_write_state <= 2'b00;
                         tb_go(T_END);
                     end else begin
                         completion_parked <= 1'b1;
@@ -3615,7 +3682,6 @@ module replay_engine (
                 end
                 T_QUAR: begin
                     tag_write <= 1'b1;
-                    tag_write_state <= 2'b11;
                     completion_release <= 1'b1;
                     lg_class <= C_CPL_LATE;
                     tb_unexpected_return <= TB_ONE << T_END;
@@ -3641,8 +3707,6 @@ module replay_engine (
                 end else if (walk_missing) begin
                     if (cmp_first == 8'd255) begin
                         cmp_first <= 8'd4 + cpl_index;
-                        cmp_expected <= 32'd0;
-                        cmp_actual <= 32'd0;
                     end
                     cmp_diffs <= cmp_diffs == 2'd0 ? 2'd1 : 2'd2;
                     cpl_index <= cpl_length;
@@ -3717,17 +3781,13 @@ module replay_engine (
                 completion_release <= 1'b1;
                 if (cpl_closes) begin
                     tag_write <= 1'b1;
-                    tag_write_state <= 2'b00;
                     tag_has_write <= 1'b1;
-                    tag_has_value <= 1'b0;
                     if (cpl_entry_valid && (cpl_no_data || te_status != 2'd0 || te_no_payload)) begin
                         tb_set_valid <= 1'b1;
                         matched_pulse <= cmp_diffs == 2'd0;
                     end
                 end else begin
                     tag_has_write <= 1'b1;
-                    tag_has_value <= cpl_entry_valid;
-                    tag_entry_wd <= te;
                 end
                 if (cmp_diffs == 2'd0) begin
                     gap_mode <= 1'b0;
@@ -3741,12 +3801,6 @@ module replay_engine (
             end
 
             tb_state[T_CPL_LOG]: begin
-                pend_word0 <= word0(C_CPL_MISMATCH, 1'b1, te_status, cmp_diffs == 2'd2,
-                                      meta_type, 8'd0);
-                pend_word1 <= {cmp_first, meta_word5[31:20], 12'd0};
-                pend_stamp <= {meta_word5[15:0], meta_stamp_low};
-                pend_expected <= cmp_expected;
-                pend_actual <= cmp_actual;
                 tb_log_return <= TB_ONE << T_END;
                 tb_go(T_LOG);
             end
@@ -3758,14 +3812,10 @@ module replay_engine (
                 flush_phase <= !flush_phase;
                 if (flush_phase)
                     tt <= tt + 8'd1;
-                if (flush_phase && tt_state == T_BUSY) begin
+                if (flush_phase && tt_busy) begin
                     tag_write <= 1'b1;
-                    tag_write_state <= 2'b11;
                     tag_has_write <= 1'b1;
-                    tag_has_value <= 1'b0;
                     quarantine_we <= 1'b1;
-                    quarantine_wa <= quarantine_write[7:0];
-                    quarantine_wd <= tt;
                     quarantine_write <= quarantine_write + 9'd1;
                 end
                 if (flush_phase && tt == 8'd255) begin
@@ -3787,11 +3837,191 @@ module replay_engine (
         end
     end
 
+    // Sequencer data registers
+    // Every operation writes these before it reads them, and the write data
+    // of a table only counts with its enable, so they load on the sequencer
+    // state alone. The clear, the gap flush and the sweep then stay
+    // off their enables and resets, which are the deep end of the clear's
+    // fanout. A clear in mid-operation may load one of them once more, which
+    // nothing reads.
+
+    // captured table write data, taken with captured_we
+    always @(posedge core_clk) begin
+        if (sweeping) begin
+            captured_wa <= sweep_index;
+            captured_wd <= 30'd0;
+        end else if (tb_state[T_PAIR_SET]) begin
+            captured_wa <= ld_header[47:40];
+            captured_wd <= pair_final && follow_q[6] ?
+                           {1'b1, 1'b0, pair_entry[27:22], request_q, follow_q[5:0], 7'd0} :
+                           {1'b1, pair_final, pair_entry[27:7], ld_entry};
+        end else if (tb_state[T_COMMIT]) begin
+            captured_wa <= ld_header[79:72];
+            captured_wd <= commit_chain ? {captured_q[29:28], queue_alloc_index, captured_q[21:0]} :
+                           {2'b10, queue_alloc_index, 1'b0, 8'd0, queue_alloc_index, 7'd0};
+        end else if (tb_state[T_ALLOC_SET]) begin
+            captured_wa <= is_meta[51:44];
+            captured_wd <= {captured_q[29:22], 1'b1, tt, captured_q[12:0]};
+        end
+    end
+
+    // table write data, taken with the write enables of the sequencer
+    always @(posedge core_clk) begin
+        (* parallel_case *)
+        case (1'b1)
+        tb_state[T_PAIR_SET]: begin
+            follow_wa <= pair_entry[12:7];
+            follow_wd <= 7'd0;
+            next_wa <= ld_entry;
+            next_wd <= 8'd0;
+            entry_tag_wa <= ld_entry;
+            entry_tag_wd <= pair_entry[21] ? {1'b1, tt, tt_generation} : 13'd0;
+            tag_has_value <= 1'b1;
+            tag_entry_wd <= ld_entry;
+            side_wa <= pair_entry[12:7];
+            side_wd <= {1'b1, ld_entry};
+        end
+        tb_state[T_PAIR_LINK]: begin
+            next_wa <= pair_entry[6:0];
+            next_wd <= {1'b1, ld_entry};
+        end
+        tb_state[T_COMMIT]: begin
+            request_wa <= queue_alloc_index;
+            request_wd <= 9'd0;
+            follow_wa <= queue_alloc_index;
+            follow_wd <= 7'd0;
+            side_wa <= queue_alloc_index;
+            side_wd <= 8'd0;
+        end
+        tb_state[T_COMMIT_FOLLOW]: begin
+            follow_wa <= commit_tail;
+            follow_wd <= {1'b1, queue_alloc_index};
+        end
+        tb_state[T_ALLOC_SET]: begin
+            tag_write_state <= 2'b01;
+            tag_generation_wd <= tt_generation + 4'd1;
+            tag_owner_wa <= tt;
+            tag_owner_wd <= {n_stamp_q, is_meta[11:0]};
+            tag_has_value <= side_q[7];
+            tag_entry_wd <= side_q[6:0];
+            request_wa <= is_index;
+            request_wd <= {1'b1, tt};
+        end
+        tb_state[T_WALK]: begin
+            entry_tag_wa <= te;
+            entry_tag_wd <= {1'b1, alloc_tag_r, alloc_generation};
+        end
+        tb_state[T_EXPIRE_LOG]: begin
+            tag_write_state <= 2'b10;
+            tag_has_value <= 1'b0;
+        end
+        tb_state[T_CPL]: begin
+            tag_write_state <= tt_state == T_QUAR ? 2'b11 : 2'b00;
+        end
+        tb_state[T_CPL_END]: begin
+            tag_write_state <= 2'b00;
+            tag_has_value <= !cpl_closes && cpl_entry_valid;
+            if (!cpl_closes)
+                tag_entry_wd <= te;
+        end
+        tb_state[T_FLUSH]: begin
+            tag_write_state <= 2'b11;
+            tag_has_value <= 1'b0;
+        end
+        default: begin
+        end
+        endcase
+    end
+
+    // first difference of a compare
+    always @(posedge core_clk) begin
+        if (tb_state[T_HEAD] || tb_state[T_CPL] ||
+            (tb_state[T_CPL_SEGMENT] && !walk_end && walk_missing && cmp_first == 8'd255)) begin
+            cmp_expected <= 32'd0;
+            cmp_actual <= 32'd0;
+        end else if (tb_state[T_COMPARE] && cmp_pipe[4] && cmp_differs && cmp_first == 8'd255) begin
+            cmp_expected <= cmp_expected5;
+            cmp_actual <= cmp_actual5;
+        end
+    end
+
+    // head results over the look-ahead, which only T_HEAD_DONE enters
+    always @(posedge core_clk) begin
+        if (tb_state[T_HEAD_DONE]) begin
+            save_diffs <= cmp_diffs;
+            save_first <= cmp_first;
+            save_expected <= cmp_expected;
+            save_actual <= cmp_actual;
+            save_key_diff <= cmp_key_diff;
+            ahead_count <= 8'd0;
+        end else if (tb_state[T_AHEAD_DONE] && !cmp_exact_q) begin
+            ahead_count <= ahead_count + 8'd1;
+        end
+        if (tb_state[T_ALLOC_REUSE]) begin
+            alloc_old_seq <= tag_owner_data[11:0];
+            alloc_old_stamp <= tag_owner_data[59:12];
+        end
+    end
+
+    // log entry for T_LOG, set in the state before it
+    always @(posedge core_clk) begin
+        (* parallel_case *)
+        case (1'b1)
+        tb_state[T_ALLOC_SET]: begin
+            pend_word0 <= word0(C_TAG_REUSE, 1'b0, 2'd0, 1'b0, 8'd0, tt);
+            pend_word1 <= {8'hFF, alloc_old_seq, 12'd0};
+            pend_stamp <= alloc_old_stamp;
+            pend_expected <= 32'd0;
+            pend_actual <= 32'd0;
+        end
+        tb_state[T_EXPIRE_LOG]: begin
+            pend_word0 <= word0(expiry_kind_q == K_CPL ? C_CPL_TIMEOUT :
+                                expiry_kind_q == K_READ ? C_READ_TIMEOUT : C_POSTED_TIMEOUT,
+                                1'b1, te_status, 1'b0, meta_type, expiry_kind_q == K_CPL ? tt : 8'd0);
+            pend_word1 <= {8'hFF, meta_word5[31:20], 12'd0};
+            pend_stamp <= {meta_word5[15:0], meta_stamp_low};
+            pend_expected <= 32'd0;
+            pend_actual <= 32'd0;
+        end
+        tb_state[T_MISMATCH_LOG]: begin
+            pend_word0 <= word0(C_POSTED_MISMATCH, 1'b1, te_status, save_diffs == 2'd2, meta_type, 8'd0);
+            pend_word1 <= {save_first, meta_word5[31:20], 12'd0};
+            pend_stamp <= {meta_word5[15:0], meta_stamp_low};
+            pend_expected <= save_expected;
+            pend_actual <= save_actual;
+        end
+        tb_state[T_SKIP_LOG]: begin
+            pend_word0 <= word0(C_POSTED_MISSING, 1'b1, te_status, 1'b0, meta_type, 8'd0);
+            pend_word1 <= {8'hFF, meta_word5[31:20], 12'd0};
+            pend_stamp <= {meta_word5[15:0], meta_stamp_low};
+            pend_expected <= 32'd0;
+            pend_actual <= 32'd0;
+        end
+        tb_state[T_UNEXPECTED_LOG]: begin
+            pend_word0 <= word0(tbuf == 2'd2 ? lg_class : C_POSTED_UNEXPECTED, 1'b1, 2'd0, 1'b0,
+                                tbuf_header[127:120], tbuf == 2'd2 ? lg_argument : 8'd0);
+            pend_word1 <= {8'hFF, lg_named ? meta_word5[31:20] : 12'd0, 12'd0};
+            pend_stamp <= lg_named ? {meta_word5[15:0], meta_stamp_low} : 48'd0;
+            pend_expected <= 32'd0;
+            pend_actual <= tbuf_header[127:96];
+        end
+        tb_state[T_CPL_LOG]: begin
+            pend_word0 <= word0(C_CPL_MISMATCH, 1'b1, te_status, cmp_diffs == 2'd2, meta_type, 8'd0);
+            pend_word1 <= {cmp_first, meta_word5[31:20], 12'd0};
+            pend_stamp <= {meta_word5[15:0], meta_stamp_low};
+            pend_expected <= cmp_expected;
+            pend_actual <= cmp_actual;
+        end
+        default: begin
+        end
+        endcase
+    end
+
     // ------------------------------------------------------------------
     // Counters and status
 
     wire unused_inputs = &{1'b0, a_event_arg, b_event_arg, link_up, a_dw0, b_dw0, is_meta[52], ld_remaining[1:0],
-                           meta_word5[19:16], arrival_remaining[1:0]};
+                           meta_word5[19:16], arrival_remaining[1:0], captured_read_data[35:30]};
 
     reg unpaired_pending;
     reg unpaired_pulse;

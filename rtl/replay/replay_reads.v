@@ -315,25 +315,32 @@ module replay_reads (
 
     // Static fields, written at load
     localparam STATIC_BITS = 196;
+    // The address and block fields (read_high to read_block, and
+    // read_high_low) feed the cover and pick logic, so they pass a fabric
+    // register that is placed beside it. The other fields have shallow
+    // readers and pass the output registers of their own blocks, which
+    // keeps the RAM's clock to output off routes to readers placed far away.
     // A read that collides with a load is never used, so it is left
     // undefined (no_rw_check).
     (* ram_style = "block", no_rw_check *)
-    reg [STATIC_BITS-1:0] slot_static [0:63];
+    reg [69:0]            slot_near [0:63];
     (* ram_style = "distributed" *)
     reg [7:0]             slot_unreq [0:63];
     (* ram_style = "distributed" *)
     reg [6:0]             slot_entry_table [0:63];
     reg [5:0]             slot_index;
 
-    // The slot fields pass a register behind the block RAM, so they belong to
-    // the slot index of two cycles before.
-    reg  [STATIC_BITS-1:0] slot_fetch;
+    // Either way the slot fields belong to the slot index of two cycles
+    // before.
     wire [5:0]             static_address;
-    reg  [STATIC_BITS-1:0] slot_read;
+    reg  [69:0]            near_fetch;
+    reg  [69:0]            near_read;
+    wire [125:0]           far_read;
+    wire [STATIC_BITS-1:0] slot_read = {far_read[125:118], near_read[69:64], far_read[117:0], near_read[63:0]};
 
     always @(posedge core_clk) begin
-        slot_fetch <= slot_static[static_address];
-        slot_read <= slot_fetch;
+        near_fetch <= slot_near[static_address];
+        near_read <= near_fetch;
     end
 
     wire [42:0] read_high    = slot_read[42:0];
@@ -429,11 +436,12 @@ module replay_reads (
     wire [2:0]  block_status_read    = block_status[block_index];
     // entry and completer of a block, a block RAM read in the second cycle
     // after block_index moves
-    wire [22:0] block_info_read;
+    wire [22:0] block_info_hold;
 
     // Matched flag, first slot, pieces, and the count of DWs not yet built
     // or retired. The table is a block RAM with a register behind it, so a
-    // read is good once the index has stood for two cycles.
+    // read is good once the index has stood for two cycles. The register
+    // stays in the fabric, beside the retirement tests that read it.
     reg [6:0]   entry_index;
     wire [21:0] entry_fetch;
     reg  [21:0] entry_read;
@@ -501,15 +509,17 @@ module replay_reads (
     reg  [10:0] run_write_address;
     reg  [17:0] run_write_data;
     reg  [10:0] run_read_address;
-    wire [17:0] run_read_data;
+    wire [17:0] run_fetch;
 
-    replay_reads_ram #(.WIDTH(18), .ADDR_BITS(11)) run_ram (
+    // The run of BUILD_BLOCK is read through the blocks' output registers.
+    // BUILD_RUN sets the address, which stands until the next build.
+    replay_reads_ram #(.WIDTH(18), .ADDR_BITS(11), .OUTPUT_REGISTER(1)) run_ram (
         .clk           (core_clk),
         .write         (run_write),
         .write_address (run_write_address),
         .write_data    (run_write_data),
         .read_address  (run_read_address),
-        .read_data     (run_read_data)
+        .read_data     (run_fetch)
     );
 
     // split data at {block, 64-byte part}: bad status, posted count
@@ -517,15 +527,15 @@ module replay_reads (
     reg  [9:0]  meta_write_address;
     reg  [17:0] meta_write_data;
     reg  [9:0]  meta_read_address;
-    wire [17:0] meta_read_data;
+    wire [17:0] meta_hold;
 
-    replay_reads_ram #(.WIDTH(18), .ADDR_BITS(10)) meta_ram (
+    replay_reads_ram #(.WIDTH(18), .ADDR_BITS(10), .OUTPUT_REGISTER(1)) meta_ram (
         .clk           (core_clk),
         .write         (meta_write),
         .write_address (meta_write_address),
         .write_data    (meta_write_data),
         .read_address  (meta_read_address),
-        .read_data     (meta_read_data)
+        .read_data     (meta_hold)
     );
 
     reg         store_write;
@@ -767,7 +777,6 @@ module replay_reads (
     reg         build_late;
     reg  [7:0]  pending_now;
     reg  [9:0]  build_length_less;
-    reg  [17:0] run_fetch;
     reg [10:0]  build_run_end;
     reg [6:0]   build_block;
     reg [6:0]   build_address;
@@ -970,7 +979,6 @@ module replay_reads (
                                    build_piece_left;
     wire [7:0]  build_mps = mps == 2'd0 ? 8'd32 : mps == 2'd1 ? 8'd64 : 8'd128;
     wire [7:0]  build_mps_left = build_mps - {4'd0, build_address[3:0]};
-    reg  [17:0] meta_hold;
     wire [15:0] gate_difference = posted_issued - meta_hold[15:0];
     reg         build_ready;
     reg  [11:0] build_total;
@@ -1377,10 +1385,33 @@ module replay_reads (
         store_write_address = {pair_block, pair_dw};
     end
 
+    // slot fields behind their output registers, four blocks of 36 bits
+    wire [143:0] far_in = {18'd0, load_static[195:188], load_static[181:64]};
+    // the pad bits are left unused
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [143:0] far_out;
+    /* verilator lint_on UNUSEDSIGNAL */
+    genvar far_part;
+
+    generate
+        for (far_part = 0; far_part < 4; far_part = far_part + 1) begin : slot_far
+            replay_reads_block #(.WIDTH(36)) ram (
+                .clk           (core_clk),
+                .write         (slot_write),
+                .write_address ({3'd0, slot_pointer, 5'd0}),
+                .write_data    (far_in[36*far_part +: 36]),
+                .read_address  ({3'd0, static_address, 5'd0}),
+                .read_data     (far_out[36*far_part +: 36])
+            );
+        end
+    endgenerate
+
+    assign far_read = far_out[125:0];
+
     // distributed tables
     always @(posedge core_clk) begin
         if (slot_write) begin
-            slot_static[slot_pointer] <= load_static;
+            slot_near[slot_pointer] <= {load_static[187:182], load_static[63:0]};
             slot_entry_table[slot_pointer] <= rl_entry;
         end
         if (unreq_write)
@@ -1412,13 +1443,13 @@ module replay_reads (
 
     assign emu_tag_busy = ert_valid[emu_tag];
 
-    replay_reads_ram #(.WIDTH(23), .ADDR_BITS(7)) block_info_ram (
+    replay_reads_ram #(.WIDTH(23), .ADDR_BITS(7), .OUTPUT_REGISTER(2)) block_info_ram (
         .clk           (core_clk),
         .write         (slot_write || completer_write),
         .write_address (slot_write ? block_pointer : block_index),
         .write_data    (slot_write ? {rl_entry, 16'd0} : {pair_entry, pair_completer}),
         .read_address  (block_index),
-        .read_data     (block_info_read)
+        .read_data     (block_info_hold)
     );
 
     replay_reads_ram #(.WIDTH(22), .ADDR_BITS(7)) entry_ram (
@@ -1430,10 +1461,11 @@ module replay_reads (
         .read_data     (entry_fetch)
     );
 
-    // table word of the tag being built
+    // Table word of the tag being built, read through the block's output
+    // register. BUILD_PICK sets the tag, and BUILD_RUN takes the word.
     wire [22:0] dynamic_fetch;
 
-    replay_reads_ram #(.WIDTH(23), .ADDR_BITS(8)) dynamic_ram (
+    replay_reads_ram #(.WIDTH(23), .ADDR_BITS(8), .OUTPUT_REGISTER(2)) dynamic_ram (
         .clk           (core_clk),
         .write         (dynamic_write),
         .write_address (dynamic_write_address),
@@ -1463,12 +1495,6 @@ module replay_reads (
 
     assign candidate_next = chunk_left & candidate_span & {32{candidate_high}} & ~served_hold[31:0];
 
-    reg  [22:0] block_info_hold;
-
-    always @(posedge core_clk) begin
-        meta_hold <= meta_read_data;
-        block_info_hold <= block_info_read;
-    end
 
     // fields that are carried but not needed here
     /* verilator lint_off UNUSEDSIGNAL */
@@ -2265,7 +2291,6 @@ module replay_reads (
             end
 
             BUILD_FETCH: begin
-                run_fetch <= run_read_data;
                 build_total <= {build_length[9:0], 2'b00} - {10'd0, build_lead} - {10'd0, build_trail};
                 state <= BUILD_BLOCK;
             end

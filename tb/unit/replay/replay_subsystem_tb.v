@@ -518,12 +518,17 @@ module replay_subsystem_tb;
     // parity and the side list take lookups made at another address or time
     // than the value they stand for, the issue addresses and large-payload
     // flags are set a cycle ahead, and the packed pending flags and parities
-    // must follow what was written. Each broken assumption counts once per
-    // cycle.
+    // must follow what was written. The issue frontier, the free's report
+    // flag, the posted list compares, the expiry's quarantine test, the
+    // compare verdict, the backoff test and the loader's wait count are
+    // registered, each in place of a test of this cycle. Each broken
+    // assumption counts once per cycle.
     integer     engine_hazards = 0;
     reg  [7:0]  tpos_last [0:1];
     reg  [7:0]  list_read_last [0:1];
     reg  [7:0]  list_write_last [0:1];
+    reg  [6:0]  frontier_last [0:1];
+    reg  [5:0]  wait_count_mirror;
 
     reg         pending_differs;
     integer     pending_row;
@@ -548,6 +553,12 @@ module replay_subsystem_tb;
         list_read_last[1] <= list_read_last[0];
         list_write_last[0] <= replay.posted_list_write;
         list_write_last[1] <= list_write_last[0];
+        frontier_last[0] <= replay.queue_frontier;
+        frontier_last[1] <= frontier_last[0];
+        if (replay.clear_loader || replay.ld_moved || (!replay.ld_blocked && !replay.ld_waits_room))
+            wait_count_mirror <= 6'd0;
+        else if (!wait_count_mirror[5])
+            wait_count_mirror <= wait_count_mirror + 6'd1;
     end
 
     always @(negedge core_clk) begin
@@ -633,6 +644,45 @@ module replay_subsystem_tb;
                 engine_hazards = engine_hazards + 1;
             if (replay.b_rec_valid && ((replay.ld_at[0] && replay.bound_ready) || replay.ld_at[2]) &&
                 replay.b_large !== (replay.b_payload > 11'd128))
+                engine_hazards = engine_hazards + 1;
+            // the issue frontier steps on flags a cycle old, as it would on
+            // the pointers and the issued bit of this cycle
+            if (!replay.clear_issue &&
+                replay.frontier_step !== (replay.queue_frontier != replay.queue_write &&
+                                          frontier_last[0] == replay.queue_frontier &&
+                                          frontier_last[1] == replay.queue_frontier &&
+                                          (replay.queue_issued[replay.queue_frontier[5:0]] ||
+                                           replay.frontier_eligible)))
+                engine_hazards = engine_hazards + 1;
+            // the registered report flag with report_valid stands for the
+            // FIFO pointer compares
+            if ((replay.reports_waiting || replay.report_valid) !==
+                (replay.matched_waiting || replay.retired_waiting || replay.report_valid))
+                engine_hazards = engine_hazards + 1;
+            // the posted list's pointer compares are registered and read
+            // only with their pointers standing (T_SKIP is state 21)
+            if ((replay.read_steady && replay.list_write_steady &&
+                 replay.list_differs !== (replay.posted_list_read != replay.posted_list_write)) ||
+                (replay.tpos_steady && replay.list_write_steady &&
+                 replay.tpos_at_write !== (replay.tpos == replay.posted_list_write)) ||
+                (replay.tpos_steady && replay.tb_state[21] &&
+                 replay.tpos_at_held !== (replay.tpos == replay.held_position)))
+                engine_hazards = engine_hazards + 1;
+            // T_EXPIRE_LOG (8) takes its quarantine test registered
+            if (replay.tb_state[8] &&
+                replay.expire_quarantine !== (replay.expiry_kind_q == 2'd1 && replay.te_tag_q[12] &&
+                                              replay.tt_state == 2'd1 &&
+                                              replay.tt_generation == replay.te_tag_q[3:0]))
+                engine_hazards = engine_hazards + 1;
+            if (!replay.clear_issue && replay.backoff_zero !== (replay.is_backoff == 5'd0))
+                engine_hazards = engine_hazards + 1;
+            // the loader's wait count runs a cycle behind its flag
+            if (!replay.clear_loader && replay.ld_waited !== wait_count_mirror[5])
+                engine_hazards = engine_hazards + 1;
+            // the compare verdict is registered for T_HEAD_DONE (14),
+            // T_AHEAD_DONE (16), T_HELD_NEXT_DONE (20) and T_HELD_HEAD_DONE (24)
+            if ((replay.tb_state[14] || replay.tb_state[16] || replay.tb_state[20] || replay.tb_state[24]) &&
+                replay.cmp_exact_q !== replay.cmp_exact)
                 engine_hazards = engine_hazards + 1;
         end
     end

@@ -136,6 +136,19 @@ endpoint that failed on seed 1 (the engine's free-tag search), and all four
 seeds meet sign-off.
 The other figures below come from the commits they name.
 
+The engine's deep paths were then cut at their cause
+(`runs/2026-12-23-engine-ooc-depth.md`): decisions of the issue frontier,
+the scoreboard free, the posted list walks, the completion timeout, the
+posted compare, the issue backoff and the loader's wait now take flags
+registered a cycle ahead, the sequencer's and the loader's data registers
+no longer take the clear, and five tables of the read side and the engine's
+captured table are read through their block RAMs' output registers. Out of
+context the engine with its read side now meets 133.3 MHz on seeds 1, 2 and
+3 (133.33, 136.87 and 137.32 MHz). On that tree the replay scenarios give 22
+of 23 as before, the generated cases of seeds 1, 2 and 3 pass, the unit
+testbenches pass and the top-level case `replay_images_span` passes. The
+full image was not placed and routed with this change.
+
 ### What is met
 
 | Target | Figure | From |
@@ -150,7 +163,7 @@ The other figures below come from the commits they name.
 | Lock after a clock returns | at most 2.99 us against 10 us (every delay at 127 steps) | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
 | Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on clean clones of `58cd458` (RTL of `827b89a`, `runs/2026-12-22-checks-827b89a.md`) `2f64bd7` (RTL of `477085e`, `runs/2026-12-22-checks-477085e.md`) and `6caf695` (RTL of `9d9dec5`, `runs/2026-12-23-release-6caf695.md`) |
-| Replay scenarios against the replay modules | 29 of 31 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20, and six that put two, three or four captured reads into one 128-byte part of an emulated read and one that needs five; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) or the read side's take choice (`take_hazards` is 0 with up to four takes in use) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on clean clones of `827b89a` and `477085e` (22 of 23 and 1 of 1 each); `all` and `--random 1`, `2` and `3` on the tree of `9d9dec5` (22 of 23, 3 of 3, `engine_hazards` 0); `all` with and without `--stall-hold` with the take scenarios of `b9d4721` on the RTL of `8c69050`, and `all --stall-hold` on `b9d4721` (29 of 31 each, `split_below_rcb` fails, known issue 37, `runs/2026-12-23-read-side-takes.md`) |
+| Replay scenarios against the replay modules | 29 of 31 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20, and six that put two, three or four captured reads into one 128-byte part of an emulated read and one that needs five; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) or the read side's take choice (`take_hazards` is 0 with up to four takes in use) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on clean clones of `827b89a` and `477085e` (22 of 23 and 1 of 1 each); `all` and `--random 1`, `2` and `3` on the tree of `9d9dec5` (22 of 23, 3 of 3, `engine_hazards` 0); `all` with and without `--stall-hold` with the take scenarios of `b9d4721` on the RTL of `8c69050`, and `all --stall-hold` on `b9d4721` (29 of 31 each, `split_below_rcb` fails, known issue 37, `runs/2026-12-23-read-side-takes.md`); `all` and `--random 1`, `2` and `3` with the engine's path cuts (22 of 23 before the take scenarios, 3 of 3, `engine_hazards` 0, `runs/2026-12-23-engine-ooc-depth.md`) |
 | Top-level testbench | 52 cases of `make coverage` run, 51 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=4` on a clean clone of `50a765f` (RTL of `af3b5f6`); `make coverage JOBS=5` on a clean clone of `2f64bd7`, RTL of `477085e` (27.8 minutes, `runs/2026-12-22-checks-477085e.md`), and on the tree of `827b89a`; 48 of 50 on a clean clone of `95b32e0` (`runs/2026-12-22-release-95b32e0.md`); `tb/README.md` |
 | Replay at the top level | every directed scenario but `split_below_rcb` as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the seven `replay_takes_*` cases pass; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285`; the replay cases again in `make coverage` on the tree of `827b89a`, and `replay_random1` again on clean clones of `827b89a` (166 of 166 entries, ordering checker passes, 586 s of simulation), `2f64bd7` (RTL of `477085e`, the same, 573 s) and `6caf695` (RTL of `9d9dec5`, the same, 537 s); the seven `replay_takes_*` cases of `b9d4721` on the RTL of `8c69050`, and `replay_takes_stale_parts` and `replay_takes_five_pieces` on `b9d4721` |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
@@ -185,12 +198,13 @@ LUT RAM.
 | emulator link (without its pins) | emu_clk | 66.7 | 93.8 | | | |
 | mismatch log and block 10 | core_clk | 133.3 | 165.4 | 1,023 | 944 | 6 |
 | replay read side | core_clk | 133.3 | 167.5 | 7,136 | 4,247 | 45 |
-| replay engine with its read side | core_clk | 133.3 | 127.8 | 18,700 | 10,478 | 84 |
+| replay engine with its read side | core_clk | 133.3 | 133.3 | 18,580 | 10,245 | 84 |
 
 The receiver rows come from `python3 flow/ooc.py link_rx_logic` on the tree
-of `8c69050`, which registers the framer's decisions. The engine misses its
-target on the RTL of `9d9dec5` too, at 132.5, 131.9 and 130.9 MHz on seeds 1,
-2 and 3 (known issue 17).
+of `8c69050`, which registers the framer's decisions. The engine's row comes
+from its path cuts (`runs/2026-12-23-engine-ooc-depth.md`), which reached
+133.33, 136.87 and 137.32 MHz on seeds 1, 2 and 3. Before them it reached
+132.49, 131.93 and 130.91 MHz, and 127.8 MHz on seed 1 of `26fcc3a`.
 
 The whole image with replay, routed figures of each run, and for the runs
 with router2 the best overuse of the seeds that did not finish routing
@@ -314,9 +328,14 @@ rest on figures that are not measured.
     of the issue queue, the packed pending flags against the state table,
     the expiry's and the timer scan's lookups at their pointers, the
     loader's registered parity, the shared side list lookup, the
-    registered large-payload flags and the issue addresses set a cycle
-    ahead), and each was broken once in a copy of the engine and caught. This is a check of the implementation, not of the replay
-    chapter. A captured completion's payload loads one DW every other cycle.
+    registered large-payload flags, the issue addresses set a cycle
+    ahead, the issue frontier's step, the free's registered report flag,
+    the posted list's registered pointer compares, the expiry's
+    quarantine test, the registered compare verdict, the backoff test and
+    the loader's wait count), and each was broken once in a copy of the
+    engine and caught. This is a check of the implementation, not of the
+    replay chapter. A captured completion's payload loads one DW every
+    other cycle.
 12. A register slice on the emulator link's posted and completion receive
     ports, which removes the 14.7 ns path above, was built and taken out
     again: an emulator reset's flush did not clear words already in the
@@ -350,19 +369,18 @@ rest on figures that are not measured.
     because every region trial cost the image more than it gained, so the
     placer decides where each unit goes and spreads the decoders and the
     receivers over most of the die.
-17. Not met: out of context the replay engine with its read side reaches
-    132.5, 131.9 and 130.9 MHz on seeds 1, 2 and 3 of the RTL of `9d9dec5`
-    against 133.3 MHz (127.8 on seed 1 of `26fcc3a`). It reached 133.8, 125.9
-    and 125.3 MHz on seeds 1, 2 and 3 of its read-port change
-    (`runs/2026-12-22-engine-read-ports.md`), and 126.3 on `477085e`. Its
-    limits are single paths of about 7.7 ns, three quarters routing: block
-    RAM outputs without their output register whose readers are placed far
-    away (`reads.entry_ram`, `reads.run_ram`) and sequencer decisions.
-    Reading `reads.entry_ram` through the output register reached 126.5 MHz
-    and took one more DP16KD, so it was not taken. The receiver missed sclk
-    at 197.0 MHz on `26fcc3a` in its framer and meets it at 210.7 MHz on
-    `8c69050`, whose framer registers its decisions a cycle ahead. Other
-    margins are thin too: the ring
+17. The replay engine with its read side meets 133.3 MHz out of context on
+    seeds 1, 2 and 3 since its path cuts, but with no margin on seed 1
+    (133.33 MHz), and the intermediate trees of that change reached anywhere
+    from 111.7 to 143.3 MHz on one seed (`runs/2026-12-23-engine-ooc-depth.md`).
+    Its limits are single paths of about 7.5 ns, three quarters routing,
+    through three to six LUTs across the die (the loader's word count test on
+    seeds 1 and 2) or from a block RAM output without its register to a
+    reader 50 rows away. The scoreboard entries and the address fields of a
+    slot still read their block RAMs that way, because several levels of
+    logic follow them. The receiver missed sclk at 197.0 MHz on `26fcc3a` in
+    its framer and meets it at 210.7 MHz on `8c69050`, whose framer registers
+    its decisions a cycle ahead. Other margins are thin too: the ring
     manager reached 184.8 MHz on sram_clk on `477085e`, limited by the host
     port's data enable, which `ffcb18f` takes from its own load only (205.0
     MHz on `26fcc3a`), and the decompressor reaches 144.1 MHz. The ring
