@@ -144,10 +144,11 @@ registered a cycle ahead, the sequencer's and the loader's data registers
 no longer take the clear, and five tables of the read side and the engine's
 captured table are read through their block RAMs' output registers. Out of
 context the engine with its read side now meets 133.3 MHz on seeds 1, 2 and
-3 (133.33, 136.87 and 137.32 MHz). On that tree the replay scenarios give 22
-of 23 as before, the generated cases of seeds 1, 2 and 3 pass, the unit
-testbenches pass and the top-level case `replay_images_span` passes. The
-full image was not placed and routed with this change.
+3: 137.10, 139.96 and 138.08 MHz on `a621a80`, which also holds the free-tag
+search of `6f163f4` (133.33, 136.87 and 137.32 MHz without it). On
+`a621a80` the replay scenarios give 29 of 31 as before, the generated cases
+of seeds 1, 2 and 3 pass, the unit testbenches pass and six top-level replay
+cases and `smoke` pass.
 
 ### What is met
 
@@ -198,12 +199,12 @@ LUT RAM.
 | emulator link (without its pins) | emu_clk | 66.7 | 93.8 | | | |
 | mismatch log and block 10 | core_clk | 133.3 | 165.4 | 1,023 | 944 | 6 |
 | replay read side | core_clk | 133.3 | 167.5 | 7,136 | 4,247 | 45 |
-| replay engine with its read side | core_clk | 133.3 | 133.3 | 18,580 | 10,245 | 84 |
+| replay engine with its read side | core_clk | 133.3 | 137.1 (`a621a80`) | 18,642 | 10,245 | 84 |
 
 The receiver rows come from `python3 flow/ooc.py link_rx_logic` on the tree
 of `8c69050`, which registers the framer's decisions. The engine's row comes
-from its path cuts (`runs/2026-12-23-engine-ooc-depth.md`), which reached
-133.33, 136.87 and 137.32 MHz on seeds 1, 2 and 3. Before them it reached
+from its path cuts (`runs/2026-12-23-engine-ooc-depth.md`) on `a621a80`,
+137.10, 139.96 and 138.08 MHz on seeds 1, 2 and 3. Before them it reached
 132.49, 131.93 and 130.91 MHz, and 127.8 MHz on seed 1 of `26fcc3a`.
 
 The whole image with replay, routed figures of each run, and for the runs
@@ -370,8 +371,10 @@ rest on figures that are not measured.
     placer decides where each unit goes and spreads the decoders and the
     receivers over most of the die.
 17. The replay engine with its read side meets 133.3 MHz out of context on
-    seeds 1, 2 and 3 since its path cuts, but with no margin on seed 1
-    (133.33 MHz), and the intermediate trees of that change reached anywhere
+    seeds 1, 2 and 3 since its path cuts, with 3 to 5 % of margin on
+    `a621a80` (137.10, 139.96 and 138.08 MHz) and none on the same cuts
+    without the free-tag search (133.33 on seed 1). The intermediate trees of
+    that change reached anywhere
     from 111.7 to 143.3 MHz on one seed (`runs/2026-12-23-engine-ooc-depth.md`).
     Its limits are single paths of about 7.5 ns, three quarters routing,
     through three to six LUTs across the die (the loader's word count test on

@@ -57,6 +57,7 @@ register beside that logic is placed better than the block RAM.
 |---|---|---|---|---|---|---|
 | before | 132.49 | 131.93 | 130.91 | 18,688 | 10,454 | 84 |
 | after | 133.33 | 136.87 | 137.32 | 18,580 | 10,245 | 84 |
+| after, with the free-tag search of `6f163f4` (`a621a80`) | 137.10 | 139.96 | 138.08 | 18,642 | 10,245 | 84 |
 
 MHz. LUT4 counts nextpnr's TRELLIS_COMB cells (carry halves and LUT RAM
 included). The figures of one seed move by several MHz between trees that
