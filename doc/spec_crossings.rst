@@ -466,7 +466,7 @@ These come from reading the RTL. None of them was reproduced in simulation.
        and needs the link clock. The architecture asks for asynchronous
        assertion in every domain. While the clock is stopped nothing depends on
        the stale state, because the record FIFO stays frozen until its
-       handshake has run, and the reset takes effect two cycles after the
+       handshake has run, and the reset takes effect three cycles after the
        clock returns.
      - state the exception in the clock and reset plan
    * - F5

@@ -201,9 +201,10 @@ Lock sequencer
 --------------
 
 ``link_rx_seq`` runs in ``core_clk``. The ``sclk`` domain is held in reset in
-every state before ``ALIGN``, through a two-flop synchronizer in ``sclk``. While
-the link clock is stopped the domain keeps its state, and the reset takes effect
-within two cycles of the clock's return.
+every state before ``ALIGN``, through a two-flop synchronizer in ``sclk`` and one
+more stage, built twice so that the record FIFO's write side has a copy placed
+by its own loads. While the link clock is stopped the domain keeps its state,
+and the reset takes effect within three cycles of the clock's return.
 
 =====================  ==============================  ============================================
 State                  Outputs                         Leaves when

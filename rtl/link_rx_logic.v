@@ -48,11 +48,13 @@ module link_rx_logic #(
     wire fifo_rst;
 
     // The sclk reset is synchronous. While the link clock is stopped the
-    // domain keeps its state, and the reset takes effect within two cycles
+    // domain keeps its state, and the reset takes effect within three cycles
     // of the clock's return, long before the sequencer releases it. It starts
-    // asserted, because the tap clock can run before core_clk does. The second
-    // stage has a copy for the record FIFO's write side, which is placed
-    // far from the receiver, and both copies are equal in every cycle.
+    // asserted, because the tap clock can run before core_clk does. After
+    // the synchronizer the reset passes one more stage, in two copies: one
+    // for the receiver and one for the record FIFO's write side, which is
+    // often placed far away. The extra stage lets the FIFO's copy sit by its
+    // loads, and both copies are equal in every cycle.
     /* verilator lint_off PROCASSINIT */
     (* async_reg = "true" *) reg sclk_hold_meta = 1'b1;
     /* verilator lint_on PROCASSINIT */
@@ -64,8 +66,14 @@ module link_rx_logic #(
     flop_copies #(.COPIES(2), .INIT(1'b1)) sclk_reset_sync (
         .clk(sclk), .d(sclk_hold_meta), .q(sclk_reset_copy)
     );
-    assign sclk_rst = sclk_reset_copy[0];
-    assign fifo_rst = sclk_reset_copy[1];
+
+    flop_copies #(.COPIES(1), .INIT(1'b1)) sclk_reset_stage (
+        .clk(sclk), .d(sclk_reset_copy[0]), .q(sclk_rst)
+    );
+
+    flop_copies #(.COPIES(1), .INIT(1'b1)) fifo_reset_stage (
+        .clk(sclk), .d(sclk_reset_copy[1]), .q(fifo_rst)
+    );
 
     // heartbeat, free running so that it shows a live clock during reset
     /* verilator lint_off PROCASSINIT */
