@@ -17,9 +17,10 @@ passes 29 of its 31 directed scenarios against the replay modules, and at the
 top level every one of them but those two, the generated producer-consumer
 case of seed 1 and a reset of each domain in mid-replay pass through the pins
 and SPI. The whole image with replay (72 % of the LUT4 sites) meets every
-clock, hold and the crossing check on all four seeds of `6f163f4`, and each
-seed packs a bitstream (`runs/2026-12-23-pnr-free-tag-four-seeds.md`). The
-committed seed 2 has the least core_clk margin, 102.8 MHz against 100.
+clock, hold and the crossing check on all four seeds of `03c3027`, and each
+seed packs a bitstream (`runs/2026-12-23-pnr-engine-cuts-four-seeds.md`).
+core_clk reaches 110.5 to 116.9 MHz against 100, 114.6 on the committed
+seed 2.
 The status below gives each figure with its commit.
 
 | Document | Content |
@@ -133,7 +134,7 @@ misses of that run at their cause (the receiver framer's entry decisions and
 the SRAM reset synchronizer's placement), and seeds 2 and 4 met sign-off
 (`runs/2026-12-23-pnr-sign-off-four-seeds.md`). `6f163f4` removed the one
 endpoint that failed on seed 1 (the engine's free-tag search), and all four
-seeds meet sign-off.
+seeds met sign-off (`runs/2026-12-23-pnr-free-tag-four-seeds.md`).
 The other figures below come from the commits they name.
 
 The engine's deep paths were then cut at their cause
@@ -148,7 +149,10 @@ context the engine with its read side now meets 133.3 MHz on seeds 1, 2 and
 search of `6f163f4` (133.33, 136.87 and 137.32 MHz without it). On
 `a621a80` the replay scenarios give 29 of 31 as before, the generated cases
 of seeds 1, 2 and 3 pass, the unit testbenches pass and six top-level replay
-cases and `smoke` pass.
+cases and `smoke` pass. In the full image seed 2 of `a621a80` then missed
+link B sclk by 27 ps behind the record FIFO's reset copy, which `03c3027`
+gives a stage of its own, and all four seeds of `03c3027` meet sign-off
+(`runs/2026-12-23-pnr-engine-cuts-four-seeds.md`).
 
 ### What is met
 
@@ -173,8 +177,8 @@ cases and `smoke` pass.
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation), of `2f64bd7` (RTL of `477085e`, 714 s) and of `6caf695` (RTL of `9d9dec5`, 717 s) |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`) and of `6caf695` (RTL of `9d9dec5`) |
 | Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.2 % (6,394 of 6,785 lines over 52 cases), replay engine 90.1 %, read side 93.7 % | `make coverage` on a clean clone of `50a765f` (RTL of `af3b5f6`); 94.1 % on a clean clone of `2f64bd7` (RTL of `477085e`) and on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
-| Every clock and hold met with replay, on the committed seed and one other | all four seeds of `6f163f4`: core_clk 102.8, 113.8, 117.1 and 112.3 MHz on seeds 2, 1, 3 and 4 (100), sram_clk 169.3 to 186.3 (150), link A sclk 176.5 to 206.9 (150), link B sclk 189.9 to 200.8 (150), emu_clk 83.7 to 88.8 (50), hold met, bitstreams packed; seeds 2 and 4 of `8c69050` | `make pnr` flow, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md` |
-| Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on all four seeds of `8c69050` and of `6f163f4`; the SRAM reset synchronizer's assertion takes 3.65 to 5.4 ns against 6.67; 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
+| Every clock and hold met with replay, on the committed seed and one other | all four seeds of `03c3027`: core_clk 114.6, 110.6, 116.9 and 110.5 MHz on seeds 2, 1, 3 and 4 (100), sram_clk 165.8 to 185.3 (150), link A sclk 194.8 to 210.3 (150), link B sclk 164.4 to 211.3 (150), emu_clk 80.7 to 89.3 (50), hold met, bitstreams packed; all four seeds of `6f163f4` and seeds 2 and 4 of `8c69050` | `make pnr` flow, `runs/2026-12-23-pnr-engine-cuts-four-seeds.md`, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md` |
+| Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on all four seeds of `8c69050`, `6f163f4` and `03c3027`; the SRAM reset synchronizer's assertion takes 3.65 to 5.4 ns against 6.67; 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-23-pnr-engine-cuts-four-seeds.md`, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
 
 ### Timing
 
@@ -221,6 +225,8 @@ with router2 the best overuse of the seeds that did not finish routing
 | `9d9dec5`, router1 | core 111.0, link A 147.6 | core 113.2, C26 fails | core 110.1, C26 fails | core 106.5, all met | `runs/2026-12-23-pnr-router1-four-seeds.md` |
 | `8c69050`, router1 | **core 109.8, all met** | core 99.1 | core 95.9 | **core 102.3, all met** | `runs/2026-12-23-pnr-sign-off-four-seeds.md` |
 | `6f163f4`, router1 | **core 102.8, all met** | **core 113.8, all met** | **core 117.1, all met** | **core 112.3, all met** | `runs/2026-12-23-pnr-free-tag-four-seeds.md` |
+| `a621a80`, router1 | core 103.4, link B 149.4 | **core 107.0, all met** | **core 108.7, all met** | **core 113.1, all met** | `runs/2026-12-23-pnr-engine-cuts-four-seeds.md` |
+| `03c3027`, router1 | **core 114.6, all met** | **core 110.6, all met** | **core 116.9, all met** | **core 110.5, all met** | `runs/2026-12-23-pnr-engine-cuts-four-seeds.md` |
 
 MHz, targets core_clk 100, sram_clk and both link clocks 150, emu_clk 50.
 "All met" is every clock, hold and the crossing check. Hold is met on every
@@ -232,7 +238,7 @@ router2 scales congestion cost by criticality down to a twentieth, so with
 core_clk failing at placement its detours fed on themselves. On `9d9dec5`
 router1 finished all four seeds at 106.5 to 113.2 MHz core_clk, where router2
 finished only seed 4, at 82.4 MHz. With router1 the routed core_clk of the
-twelve seeds above is 12 to 27 MHz above nextpnr's placement estimate.
+twenty seeds above is 12 to 32 MHz above nextpnr's placement estimate.
 
 The compiled filter term sets of `71c06c5` took the placement from 704,959
 to 463,827 units of wire, and router2 from 41,650 overused wires at best to
@@ -252,13 +258,13 @@ rest on figures that are not measured.
 
 **Replay and the whole image**
 
-1. The core_clk margin of the image with replay is thin. All four seeds of
-   `6f163f4` meet sign-off, but the committed seed 2 reaches only 102.8 MHz,
-   on a path from decompressor B's `literal_dw` with 7.0 ns of its 9.7 ns in
-   routing, and on `8c69050` seeds 1 and 3 missed at 99.1 and 95.9 MHz on one
-   endpoint each (`runs/2026-12-23-pnr-free-tag-four-seeds.md`,
-   `runs/2026-12-23-pnr-sign-off-four-seeds.md`). A change anywhere in the
-   image moves every seed's figure by several MHz. Before router1, five
+1. The routed figures of one seed move by several MHz from commit to
+   commit. On `03c3027` every seed meets sign-off with core_clk at 110.5 to
+   116.9 MHz, but seed 2 of `a621a80` missed link B sclk by 27 ps and seeds 1
+   and 3 of `8c69050` missed core_clk at 99.1 and 95.9 MHz, each on one
+   endpoint, before those were cut (`runs/2026-12-23-pnr-engine-cuts-four-seeds.md`,
+   `runs/2026-12-23-pnr-sign-off-four-seeds.md`). A later change can bring up
+   a new miss on any seed, so every RTL change needs its four-seed run. Before router1, five
    attempts missed core_clk: the engine's tables restructured (36,463 to
    18,233 LUT4 with the read side); registers at every unit boundary, the
    core reset on a primary clock net and router2; region constraints
