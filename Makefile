@@ -91,7 +91,7 @@ COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss
                   replay_reset_core replay_reset_emu replay_reset_emu_rst_n replay_tag_chain \
                   replay_r8_late_read_after_timeout replay_takes_two_halves replay_takes_three_pieces \
                   replay_takes_four_pieces replay_takes_reverse_load replay_takes_around_served \
-                  replay_takes_five_pieces replay_takes_stale_parts
+                  replay_takes_five_pieces replay_takes_stale_parts replay_split_below_rcb
 
 # The cases run side by side and share one coverage build. The figure is
 # printed even when a case fails, and the target still fails then.

@@ -457,6 +457,7 @@ the image took the credit of that first cycle.
 | `replay_takes_around_served` | R9, trace 3: a part whose older read is taken around bytes it already served |
 | `replay_takes_five_pieces` | R9: a part that five captured reads cover, held and answered with Unsupported Request |
 | `replay_takes_stale_parts` | R9: parts with one and two takes after a part with four, in the same and the next reads |
+| `replay_split_below_rcb` | R9: a captured read split between read completion boundaries (fails, README known issue 37) |
 | `replay_reset_core` | the core domain reset alone in mid-replay, a credit in the first `emu_clk` cycle after the link reset, and a second run |
 | `replay_reset_emu` | the `emu_clk` domain reset alone by `TEST_RESET` bit 4 in mid-replay, the same first-cycle credit, and a second run |
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |
@@ -612,6 +613,11 @@ of `8c69050` (`python3 tb/run_top.py <case>`), and all pass
 | `replay_takes_around_served` | passes | 306.6 us | 3 s | 12 |
 | `replay_takes_five_pieces` | passes, 5 `READ_TIMEOUT` and one `READ_UNSUPPORTED` | 571.8 us | 5 s | 12 |
 | `replay_takes_stale_parts` | passes | 321.6 us | 3 s | 12 |
+
+`replay_split_below_rcb` fails on the RTL of `03c3027`, as in the subsystem
+testbench: the ordering checker finds the completion data wrong (`byte 200032
+is 00, C2 holds 02 and 7 more`) and the completion splits wrong (README known
+issue 37).
 
 `replay_random1` is a release case and not part of `make test` or `make
 coverage`. The generator gives 20,021 TLPs in 995 batches (20,023 with the
