@@ -482,7 +482,11 @@ of 15 releases on a START). `emu_reset` and `replay_case5_link_reset` pass in
 that run. A third run, of 52 cases on the tree of commit `827b89a` after its
 timing changes to the SPI slave, register file, decoders, decompressors,
 ring manager and replay engine (`make coverage JOBS=5`, 31.7 minutes),
-passed 51, with `replay_r8_dropped_reads` failing as before. The figures in
+passed 51, with `replay_r8_dropped_reads` failing as before. On a clean
+clone of `03c3027` (59 cases, `make coverage JOBS=4`) `first_cycle_rx` failed
+again, with 0 of 15 releases on a START on each link, because that commit's
+last sclk reset stage moves every release one sclk cycle later. Its first
+wait is now 7 ns shorter, and it passes with 2 and 2 of 15. The figures in
 the table are those of `696142e`.
 
 | Case | Outcome | Simulated | Wall | Checks |
