@@ -393,7 +393,7 @@ rest on figures that are not measured.
     slot still read their block RAMs that way, because several levels of
     logic follow them. The receiver missed sclk at 197.0 MHz on `26fcc3a` in
     its framer and meets it at 210.7 MHz on `8c69050`, whose framer registers
-    its decisions a cycle ahead. Other margins are thin too: the ring
+    its decisions a cycle ahead, and at 205.0 MHz on `8fe99d2`. Other margins are thin too: the ring
     manager reached 184.8 MHz on sram_clk on `477085e`, limited by the host
     port's data enable, which `ffcb18f` takes from its own load only (205.0
     MHz on `26fcc3a`), and the decompressor reaches 144.1 MHz. The ring
