@@ -164,7 +164,7 @@ passes with an empty HOME and six jobs on clean clones of `e91c81d` (831 s),
 |---|---|---|
 | Bit-exact round trip of every traffic mix in the model, errors included | 5 mixes, 110 model tests pass | `make model-test` in `make test`, clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | RTL compressor and decompressor against the model's ring images and streams | 27 and 29 cases, word for word and beat for beat, with 14 assertions on the decompressor's registered precomputations | unit testbenches in `make test`, clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
-| Replay protocol model-checked | both Murphi models finish, 2,400 and 672,216 states, 84 s in all, 13 planted faults caught | `make model`, `runs/2026-12-21-murphi.md` |
+| Replay protocol model-checked | both Murphi models finish, 2,400 and 672,216 states, 84 s in all, 13 planted faults caught | `make model`, `runs/2026-12-21-murphi.md`; `make model` (48 s) and `make -C murphi planted` (13 of 13 caught) again on a clean clone of `8fe99d2` |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions at tap bursts | `doc/spec_model.rst` |
 | Pin plan on the frozen package and banks | 162 port bits on 174 balls, every port with its standard | `make pins` |
 | Capture rate | back-to-back minimum TLPs on both links at once, one header every 5 core cycles | unit tests and the top-level smoke case |
