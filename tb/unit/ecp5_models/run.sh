@@ -1,6 +1,6 @@
 #!/bin/sh
 # Block RAM models: lint, directed tests, a synthesized netlist against its RTL, and a
-# broken model that both testbenches must reject: run.sh [BUILD]
+# broken model that every testbench must reject: run.sh [BUILD]
 set -u
 build=${1:-build/ecp5_models}
 here=tb/unit/ecp5_models
@@ -35,12 +35,15 @@ run() {
     name=$1 models=$2 expect=$3
     iverilog -g2012 -o "$build/primitive_$name.vvp" -s primitive_tb $here/primitive_tb.v "$models" sim/ecp5/PDPW16KD.v || status=1
     vvp -n "$build/primitive_$name.vvp" > "$build/primitive_$name.log"
+    iverilog -g2012 -DSYNTHESIS -o "$build/reads_block_$name.vvp" -s reads_block_tb $here/reads_block_tb.v \
+        rtl/replay/replay_reads_block.v "$models" || status=1
+    vvp -n "$build/reads_block_$name.vvp" > "$build/reads_block_$name.log"
     verilator --binary --timing -O1 --top-module memory_styles_tb -Wno-fatal -Wno-lint -Wno-style -DNO_INCLUDES \
         -I"$cells" -Mdir "$build/styles_$name" $here/memory_styles_tb.v $here/memory_styles.v rtl/header_history.v \
         rtl/record_fifo.v rtl/cdc/async_fifo.v "$build/memory_styles_netlist.v" "$build/cells_sim_without_dp16kd.v" \
         "$models" sim/ecp5/PDPW16KD.v > "$build/styles_$name.build.log" 2>&1 || status=1
     "$build/styles_$name/Vmemory_styles_tb" > "$build/styles_$name.log"
-    for log in "$build/primitive_$name.log" "$build/styles_$name.log"; do
+    for log in "$build/primitive_$name.log" "$build/styles_$name.log" "$build/reads_block_$name.log"; do
         grep "^PASS\|^FAIL" "$log" | tail -n 1
         if [ "$expect" = pass ]; then
             grep -q "^PASS" "$log" || status=1

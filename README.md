@@ -171,15 +171,15 @@ passes with an empty HOME and six jobs on clean clones of `e91c81d` (831 s),
 | Every loss reaches its ring | an overflow count pending at capture stop, or followed only by records the filter drops, is in the ring before its end event, with the same stamp in the model and the RTL | decoder and compressor unit tests, top-level case `overflow_stop`, commit `baafa7a` |
 | Lock after a clock returns | at most 2.99 us against 10 us (every delay at 127 steps) | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
-| Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on clean clones of `58cd458` (RTL of `827b89a`, `runs/2026-12-22-checks-827b89a.md`) `2f64bd7` (RTL of `477085e`, `runs/2026-12-22-checks-477085e.md`) and `6caf695` (RTL of `9d9dec5`, `runs/2026-12-23-release-6caf695.md`) |
+| Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on clean clones of `58cd458` (RTL of `827b89a`, `runs/2026-12-22-checks-827b89a.md`) `2f64bd7` (RTL of `477085e`, `runs/2026-12-22-checks-477085e.md`) `6caf695` (RTL of `9d9dec5`, `runs/2026-12-23-release-6caf695.md`) and `0c42b26` (RTL of `03c3027`, `runs/2026-12-23-release-0c42b26.md`) |
 | Replay scenarios against the replay modules | 29 of 31 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20, and six that put two, three or four captured reads into one 128-byte part of an emulated read and one that needs five; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) or the read side's take choice (`take_hazards` is 0 with up to four takes in use) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on clean clones of `827b89a` and `477085e` (22 of 23 and 1 of 1 each); `all` and `--random 1`, `2` and `3` on the tree of `9d9dec5` (22 of 23, 3 of 3, `engine_hazards` 0); `all` with and without `--stall-hold` with the take scenarios of `b9d4721` on the RTL of `8c69050`, and `all --stall-hold` on `b9d4721` (29 of 31 each, `split_below_rcb` fails, known issue 37, `runs/2026-12-23-read-side-takes.md`); `all` and `--random 1`, `2` and `3` with the engine's path cuts (22 of 23 before the take scenarios, 3 of 3, `engine_hazards` 0, `runs/2026-12-23-engine-ooc-depth.md`) |
 | Top-level testbench | 59 cases of `make coverage` run on `03c3027`, 57 pass (`replay_r8_dropped_reads` fails, known issue 3, and `first_cycle_rx` failed until `ef9f97f` moved its release phases for that commit's reset stage, after which it passes): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=4` on a clean clone of `03c3027`, `first_cycle_rx` again on `ef9f97f`; 51 of 52 on a clean clone of `50a765f` (RTL of `af3b5f6`); `make coverage JOBS=5` on a clean clone of `2f64bd7`, RTL of `477085e` (27.8 minutes, `runs/2026-12-22-checks-477085e.md`), and on the tree of `827b89a`; 48 of 50 on a clean clone of `95b32e0` (`runs/2026-12-22-release-95b32e0.md`); `tb/README.md` |
-| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the seven `replay_takes_*` cases pass and `replay_split_below_rcb` fails (known issue 37); the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285`; the replay cases again in `make coverage` on the tree of `827b89a`, and `replay_random1` again on clean clones of `827b89a` (166 of 166 entries, ordering checker passes, 586 s of simulation), `2f64bd7` (RTL of `477085e`, the same, 573 s) and `6caf695` (RTL of `9d9dec5`, the same, 537 s); the seven `replay_takes_*` cases of `b9d4721` on the RTL of `8c69050`, and `replay_takes_stale_parts` and `replay_takes_five_pieces` on `b9d4721`; `replay_split_below_rcb` on the RTL of `03c3027` |
+| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the seven `replay_takes_*` cases pass and `replay_split_below_rcb` fails (known issue 37); the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285`; the replay cases again in `make coverage` on the tree of `827b89a`, and `replay_random1` again on clean clones of `827b89a` (166 of 166 entries, ordering checker passes, 586 s of simulation), `2f64bd7` (RTL of `477085e`, the same, 573 s), `6caf695` (RTL of `9d9dec5`, the same, 537 s) and `0c42b26` (RTL of `03c3027`, the same, 625 s); the seven `replay_takes_*` cases of `b9d4721` on the RTL of `8c69050`, and `replay_takes_stale_parts` and `replay_takes_five_pieces` on `b9d4721`; `replay_split_below_rcb` on the RTL of `03c3027` |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0`, `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clones of `95b32e0`, `d34e16f`, `50a765f` (RTL of `af3b5f6`), `6b706e5` (RTL of `6f163f4`) and `03c3027`, and on the tree of `827b89a` |
-| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation), of `2f64bd7` (RTL of `477085e`, 714 s) and of `6caf695` (RTL of `9d9dec5`, 717 s) |
-| Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails | `make netlist-smoke`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`) and of `6caf695` (RTL of `9d9dec5`) |
+| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation), of `2f64bd7` (RTL of `477085e`, 714 s), of `6caf695` (RTL of `9d9dec5`, 717 s) and of `0c42b26` (RTL of `03c3027`, 849 s) |
+| Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails; since `a621a80`'s read-side blocks the test also runs `replay_reads_block` as synthesis builds it, at widths 36 to 2, against a plain memory (passes on the RTL of `03c3027`, fails on the broken model) | `make netlist-smoke`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`), of `6caf695` (RTL of `9d9dec5`) and of `0c42b26` (RTL of `03c3027`, `runs/2026-12-23-release-0c42b26.md`); `tb/unit/ecp5_models/run.sh` with the read-side block on the RTL of `03c3027` |
 | Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.6 % (6,488 of 6,858 lines over 59 cases), replay engine 90.7 %, read side 94.8 % | `make coverage` on a clean clone of `03c3027`; 94.5 % on a clean clone of `6b706e5` (RTL of `6f163f4`, 58 of 59 cases pass); 94.2 % on a clean clone of `50a765f` (RTL of `af3b5f6`); 94.1 % on a clean clone of `2f64bd7` (RTL of `477085e`) and on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
 | Every clock and hold met with replay, on the committed seed and one other | all four seeds of `03c3027`: core_clk 114.6, 110.6, 116.9 and 110.5 MHz on seeds 2, 1, 3 and 4 (100), sram_clk 165.8 to 185.3 (150), link A sclk 194.8 to 210.3 (150), link B sclk 164.4 to 211.3 (150), emu_clk 80.7 to 89.3 (50), hold met, bitstreams packed; all four seeds of `6f163f4` and seeds 2 and 4 of `8c69050` | `make pnr` flow, `runs/2026-12-23-pnr-engine-cuts-four-seeds.md`, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md` |
 | Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on all four seeds of `8c69050`, `6f163f4` and `03c3027`; the SRAM reset synchronizer's assertion takes 3.65 to 5.4 ns against 6.67; 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-23-pnr-engine-cuts-four-seeds.md`, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
