@@ -125,7 +125,8 @@ lines, and the four-state run shows 0 unknown samples. `.ci/run` passes on a
 clean clone of `0be7519` with an empty HOME and six jobs (802 s, 9 steps).
 On a clean clone of `6caf695` (RTL of `9d9dec5`) the full-length case, the
 replay rate case, `replay_random1` and the netlist smoke pass
-(`runs/2026-12-23-release-6caf695.md`).
+(`runs/2026-12-23-release-6caf695.md`), and again on a clean clone of
+`0c42b26`, the RTL of `03c3027` (`runs/2026-12-23-release-0c42b26.md`).
 
 Since `bf6524b` the image is routed with router1, which finishes every seed
 in 8 to 13 minutes where router2 diverged on seeds 2 and 3 of every commit
