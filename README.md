@@ -346,8 +346,11 @@ rest on figures that are not measured.
     quarantine test, the registered compare verdict, the backoff test and
     the loader's wait count), and each was broken once in a copy of the
     engine and caught. This is a check of the implementation, not of the
-    replay chapter. A captured completion's payload loads one DW every
-    other cycle.
+    replay chapter. A first plant of the registered compare verdict, which
+    only dropped its T_HELD_MATCH term, was not caught, because no scenario
+    reaches the verdict after T_HELD_MATCH with a verdict that differs
+    (`runs/2026-12-23-engine-ooc-depth.md`). A captured completion's payload
+    loads one DW every other cycle.
 12. A register slice on the emulator link's posted and completion receive
     ports, which removes the 14.7 ns path above, was built and taken out
     again: an emulator reset's flush did not clear words already in the

@@ -104,9 +104,11 @@ counted to 32 behind its flag (15). A first plant of the verdict, which only
 dropped the T_HELD_MATCH term, was not caught, because no scenario reaches
 T_HEAD_DONE from T_HELD_MATCH with a verdict that differs.
 
-Not run: the full image was not placed and routed with this change, and the
-netlist smoke case, the four-state run, `make coverage` and `make mutants`
-were not run on it. No check proves that the read side's readers of the
+Not run with this record: the full image, the netlist smoke case, the
+four-state run and `make coverage`. They were run later on `03c3027`, which
+holds this change (`runs/2026-12-23-pnr-engine-cuts-four-seeds.md`,
+`runs/2026-12-23-release-0c42b26.md`), and `make mutants` runs in `make
+test`. No check proves that the read side's readers of the
 block RAM outputs take them only at the documented cycles beyond the
 scenarios and generated cases, and no scenario reaches the posted compare
 verdict after T_HELD_MATCH with a verdict that differs.
