@@ -157,7 +157,7 @@ gives a stage of its own, and all four seeds of `03c3027` meet sign-off
 meets its target on a clean clone of `8fe99d2`. `make coverage` and the
 four-state run were run on a clean clone of `03c3027` (below), and `.ci/run`
 passes with an empty HOME and six jobs on clean clones of `e91c81d` (831 s),
-`6b706e5` (757 s) and `8fe99d2` (881 s, 9 steps).
+`6b706e5` (757 s), `8fe99d2` (881 s, 9 steps) and `69e9067` (855 s, 9 steps, planted faults 10 of 10).
 
 ### What is met
 
