@@ -752,7 +752,7 @@ takes the stamp of its slot from the slot fields in an idle cycle of the
 sequencer. It lags the flags by several cycles, so the sequencer checks the
 timer's slot again before it retires it.
 
-The read side takes 45 DP16KD, 11 more than the arithmetic above gives it,
+The read side takes 47 DP16KD, 13 more than the arithmetic above gives it,
 because the slot fields are 196 bits wide, small tables each take a whole
 block, and the served words take two blocks of 18 bits so that they can be
 read through the blocks' own output registers. The tags in claim order, the
@@ -775,11 +775,23 @@ read list slot fields                  64 x 196      6
 served DWs and emulated read words     512 x 36      2
 claim runs                             2,048 x 18    2
 bad flag and posted count of a part    1,024 x 18    1
+stored DWs and completion ends         1,024 x 32    2
 position of each emulated read         256 x 23      1
 tags in claim order                    256 x 8       1
 scoreboard entries                     128 x 22      1
 entry and completer of a block         128 x 23      1
 =====================================  ============  ======
+
+The stored DWs and completion ends keep one bit per DW each, in a word per
+64-byte part. Storing a captured completion writes its data first and then
+marks its DWs and its last DW, one part at a time, in the same operation. A
+build starts only on a stored DW and ends at the first completion end at or
+after it, which is the end of the captured completion that holds that DW. A
+split inside a part is therefore kept exactly. For example, a read of 0x10 to
+0x80 captured as completions of 0x10 to 0x30 and 0x30 to 0x80 is answered in
+the same two pieces, and the first may leave before the second is stored. The
+word of a part counts only once the part's present bit is set, so loading a
+block clears its present bits and writes no RAM word.
 
 The completion store takes RAMs at four depths (8K x 2, 4K x 4, 2K x 9 and
 1K x 18), so its read multiplexer has four inputs. It reads through each
@@ -793,6 +805,11 @@ The read side's own limits are these:
   the hold timeout.
 * A read is matched by DW. Its byte enables set only the byte count and lower
   address of its completions.
+* The posted count and the failed status are kept per 64-byte part. A part
+  that holds DWs of two captured completions gates every completion built
+  from it on the posted count of the one stored last, and a failed completion
+  answers its whole part with its status, DWs of an earlier completion in that
+  part included.
 * One ``READ_PARTIAL`` timer serves the oldest matched read that has
   unrequested DWs. It restarts with every completion built from that read.
 * A non-posted request other than a memory read gets Unsupported Request at

@@ -149,7 +149,18 @@ module replay_reads (
                      MATCH_BOUNDS   = 7'd79,
                      RETIRE_SUM     = 7'd80,
                      BUILD_COUNT    = 7'd81,
-                     PARTIAL_WAIT   = 7'd82;
+                     PARTIAL_WAIT   = 7'd82,
+                     PAIR_FILL_START = 7'd83,
+                     PAIR_FILL      = 7'd84,
+                     PAIR_FILL_WAIT = 7'd85,
+                     PAIR_FILL_HOLD = 7'd86,
+                     PAIR_FILL_WRITE = 7'd87,
+                     BUILD_SPLIT    = 7'd88,
+                     BUILD_SPLIT_WAIT = 7'd89,
+                     BUILD_SPLIT_HOLD = 7'd90,
+                     BUILD_SPLIT_NEXT = 7'd91,
+                     BUILD_SPLIT_ROOM = 7'd92,
+                     BUILD_SPLIT_TAKE = 7'd93;
 
     // Log classes
     localparam [5:0] READ_MISMATCH    = 6'h09,
@@ -538,6 +549,27 @@ module replay_reads (
         .read_data     (meta_hold)
     );
 
+    // Stored DWs and completion ends at {block, 64-byte part}, one bit a DW.
+    // A word counts only once its part's bit in block_present is set, so a
+    // load clears a block without writing this RAM.
+    reg         fill_write;
+    reg  [9:0]  fill_write_address;
+    reg  [35:0] fill_write_data;
+    reg  [9:0]  fill_read_address;
+    wire [35:0] fill_hold;
+
+    replay_reads_ram #(.WIDTH(36), .ADDR_BITS(10), .OUTPUT_REGISTER(1)) fill_ram (
+        .clk           (core_clk),
+        .write         (fill_write),
+        .write_address (fill_write_address),
+        .write_data    (fill_write_data),
+        .read_address  (fill_read_address),
+        .read_data     (fill_hold)
+    );
+
+    wire [15:0] fill_hold_stored = fill_hold[15:0];
+    wire [15:0] fill_hold_end = fill_hold[33:18];
+
     reg         store_write;
     reg  [13:0] store_write_address;
     reg  [13:0] store_read_address;
@@ -704,6 +736,19 @@ module replay_reads (
     reg [10:0]  pair_skip_dws;
     reg [10:0]  pair_span_dws;
     reg         pair_ends;
+    reg [6:0]   pair_first_block;
+    reg [6:0]   pair_first_dw;
+    reg [10:0]  pair_written;
+
+    // marking the DWs of a stored completion, one 64-byte part at a time
+    reg [6:0]   fill_block;
+    reg [6:0]   fill_dw;
+    reg [10:0]  fill_left;
+    reg [4:0]   fill_count;
+    reg         fill_last;
+    reg [15:0]  fill_mask;
+    reg [15:0]  fill_end_bit;
+    reg         fill_valid;
 
     // match
     reg         match_commit;
@@ -782,6 +827,11 @@ module replay_reads (
     reg [6:0]   build_address;
     reg [7:0]   build_present;
     reg [7:0]   build_split;
+    reg [7:0]   build_split_after;
+    reg [15:0]  build_fill_end;
+    reg         build_fill_here;
+    reg [2:0]   build_end_part;
+    reg [3:0]   build_end_dw;
     reg [2:0]   build_status;
     reg [15:0]  build_completer;
     reg [15:0]  build_posted;
@@ -1215,6 +1265,9 @@ module replay_reads (
     // ahead.
     reg         pair_in_read;
     wire [7:0]  pair_part_bit = 8'd1 << pair_dw[6:4];
+    wire [7:0]  fill_part_bit = 8'd1 << fill_dw[6:4];
+    wire [4:0]  fill_room = 5'd16 - {1'b0, fill_dw[3:0]};
+    wire [16:0] fill_above = 17'h1FFFF << ({1'b0, fill_dw[3:0]} + fill_count);
     wire [3:0]  pair_part_left = 4'd15 - pair_dw[3:0];
 
     // DWs of the entry left after a retirement or a build, a state ahead
@@ -1294,11 +1347,12 @@ module replay_reads (
             present_write_address = block_pointer;
             split_write = 1'b1;
         end else if (state == PAIR_DATA && lc_valid && pair_in_read) begin
-            present_write = 1'b1;
-            present_write_data = block_present_read | pair_part_bit;
             completer_write = 1'b1;
-            split_write = pair_left == 11'd1;
-            split_write_data = block_split_read | pair_part_bit;
+        end else if (state == PAIR_FILL_WRITE) begin
+            present_write = 1'b1;
+            present_write_data = block_present_read | fill_part_bit;
+            split_write = fill_last;
+            split_write_data = block_split_read | fill_part_bit;
         end else if (state == PAIR_BAD) begin
             present_write = 1'b1;
             present_write_data = block_present_read | pair_part_bit;
@@ -1383,6 +1437,19 @@ module replay_reads (
 
         store_write = state == PAIR_DATA && lc_valid && pair_in_read;
         store_write_address = {pair_block, pair_dw};
+
+        // a part of a failed completion keeps no stored DW
+        fill_write = 1'b0;
+        fill_write_address = {fill_block, fill_dw[6:4]};
+        fill_write_data = {2'b00, (fill_valid ? fill_hold_end : 16'd0) | fill_end_bit,
+                           2'b00, (fill_valid ? fill_hold_stored : 16'd0) | fill_mask};
+        if (state == PAIR_FILL_WRITE) begin
+            fill_write = 1'b1;
+        end else if (state == PAIR_BAD) begin
+            fill_write = 1'b1;
+            fill_write_address = {pair_block, pair_dw[6:4]};
+            fill_write_data = 36'd0;
+        end
     end
 
     // slot fields behind their output registers, four blocks of 36 bits
@@ -1502,7 +1569,8 @@ module replay_reads (
                     rl_header[1:0], lc_header[95], lc_header[93:74], lc_header[44], lc_header[7:2],
                     lc_seq, lc_status, served_hold[35:32], age_fetch[17:8], meta_hold[16], emu_dw3[1:0],
                     gate_difference[14:0], pair_skip[1:0], pair_span[1:0], emu_length_less[10],
-                    rx_total[12], build_address_next[9:7]};
+                    rx_total[12], build_address_next[9:7],
+                    fill_hold[17:16], fill_hold[35:34], fill_above[16]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     //------------------------------------------------------------------
@@ -1895,6 +1963,9 @@ module replay_reads (
                 pair_entry <= slot_entry_read;
                 pair_block <= read_block;
                 block_index <= read_block;
+                pair_first_block <= read_block;
+                pair_first_dw <= pair_dw;
+                pair_written <= 11'd0;
                 pair_count <= 4'd0;
                 if (pair_status != 3'd0)
                     state <= PAIR_BAD;
@@ -1906,6 +1977,8 @@ module replay_reads (
 
             PAIR_DATA: begin
                 if (lc_valid) begin
+                    if (pair_in_read)
+                        pair_written <= pair_written + 11'd1;
                     if (pair_left != 11'd0)
                         pair_left <= pair_left - 11'd1;
                     pair_offset <= pair_offset + 11'd1;
@@ -1916,8 +1989,47 @@ module replay_reads (
                         block_index <= next_block(pair_block);
                     end
                     if (lc_last)
-                        state <= PAIR_DONE;
+                        state <= PAIR_FILL_START;
                 end
+            end
+
+            // Mark the stored DWs and the completion's last DW, part by part.
+            // A completion is stored whole before any build, so a build that
+            // starts on a stored DW finds the end of its own completion as
+            // the first end at or after it.
+            PAIR_FILL_START: begin
+                fill_block <= pair_first_block;
+                fill_dw <= pair_first_dw;
+                fill_left <= pair_written;
+                state <= pair_written == 11'd0 ? PAIR_DONE : PAIR_FILL;
+            end
+
+            PAIR_FILL: begin
+                fill_read_address <= {fill_block, fill_dw[6:4]};
+                block_index <= fill_block;
+                fill_count <= {1'b0, fill_left[3:0]} < fill_room && fill_left[10:4] == 7'd0 ?
+                              {1'b0, fill_left[3:0]} : fill_room;
+                state <= PAIR_FILL_WAIT;
+            end
+
+            PAIR_FILL_WAIT: begin
+                fill_last <= fill_left == {6'd0, fill_count};
+                fill_mask <= (16'hFFFF << fill_dw[3:0]) & ~fill_above[15:0];
+                state <= PAIR_FILL_HOLD;
+            end
+
+            PAIR_FILL_HOLD: begin
+                fill_valid <= block_present_read[fill_dw[6:4]];
+                fill_end_bit <= fill_last ? 16'd1 << (fill_dw[3:0] + fill_count[3:0] - 4'd1) : 16'd0;
+                state <= PAIR_FILL_WRITE;
+            end
+
+            PAIR_FILL_WRITE: begin
+                fill_left <= fill_left - {6'd0, fill_count};
+                fill_dw <= {fill_dw[6:4] + 3'd1, 4'd0};
+                if (fill_dw[6:4] == 3'd7)
+                    fill_block <= next_block(fill_block);
+                state <= fill_last ? PAIR_DONE : PAIR_FILL;
             end
 
             PAIR_BAD: begin
@@ -2303,6 +2415,8 @@ module replay_reads (
                 build_address <= build_address_next[6:0];
                 meta_read_address <= {build_block_valid ? build_dynamic_block : run_fetch[16:10],
                                       build_address_next[6:4]};
+                fill_read_address <= {build_block_valid ? build_dynamic_block : run_fetch[16:10],
+                                      build_address_next[6:4]};
                 state <= BUILD_CHECK;
             end
 
@@ -2315,6 +2429,7 @@ module replay_reads (
 
             BUILD_GATE: begin
                 build_split_from <= build_split & (8'hFF << build_part);
+                build_split_after <= build_split & (8'hFE << build_part);
                 state <= BUILD_READY;
             end
 
@@ -2326,6 +2441,49 @@ module replay_reads (
                 pending_now <= block_pending_read;
                 build_ready <= build_present[build_part] && !gate_difference[15];
                 build_split_room <= build_split_left;
+                build_fill_end <= build_present[build_part] ? fill_hold_end & (16'hFFFF << build_address[3:0]) : 16'd0;
+                build_fill_here <= fill_hold_stored[build_address[3:0]];
+                state <= BUILD_SPLIT;
+            end
+
+            // A good part ends the completion at the captured completion's
+            // own last DW, which may lie inside a part, and a failed one at
+            // the end of the part that holds the next end.
+            BUILD_SPLIT: begin
+                build_end_part <= build_part;
+                build_end_dw <= first_set16(build_fill_end);
+                if (build_bad) begin
+                    state <= BUILD_ENDS;
+                end else begin
+                    build_ready <= build_ready && build_fill_here;
+                    if (|build_fill_end) begin
+                        state <= BUILD_SPLIT_ROOM;
+                    end else if (|build_split_after && build_ready && build_fill_here) begin
+                        fill_read_address <= {build_block, first_set8(build_split_after)};
+                        build_end_part <= first_set8(build_split_after);
+                        state <= BUILD_SPLIT_WAIT;
+                    end else begin
+                        build_split_room <= build_piece_left;
+                        state <= BUILD_ENDS;
+                    end
+                end
+            end
+
+            BUILD_SPLIT_WAIT: state <= BUILD_SPLIT_HOLD;
+            BUILD_SPLIT_HOLD: state <= BUILD_SPLIT_NEXT;
+
+            BUILD_SPLIT_NEXT: begin
+                build_fill_end <= fill_hold_end;
+                state <= BUILD_SPLIT_TAKE;
+            end
+
+            BUILD_SPLIT_TAKE: begin
+                build_end_dw <= first_set16(build_fill_end);
+                state <= BUILD_SPLIT_ROOM;
+            end
+
+            BUILD_SPLIT_ROOM: begin
+                build_split_room <= {1'b0, build_end_part, build_end_dw} + 8'd1 - {1'b0, build_address};
                 state <= BUILD_ENDS;
             end
 
