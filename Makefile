@@ -91,7 +91,11 @@ COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss
                   replay_reset_core replay_reset_emu replay_reset_emu_rst_n replay_tag_chain \
                   replay_r8_late_read_after_timeout replay_takes_two_halves replay_takes_three_pieces \
                   replay_takes_four_pieces replay_takes_reverse_load replay_takes_around_served \
-                  replay_takes_five_pieces replay_takes_stale_parts replay_split_below_rcb
+                  replay_takes_five_pieces replay_takes_stale_parts replay_split_below_rcb \
+                  replay_split_three_in_part replay_split_partial_reads replay_split_small_pieces \
+                  replay_split_two_reads_joined replay_split_entry_boundary replay_split_mps_cut \
+                  replay_split_one_dw replay_split_read_early replay_split_gate_last_stored \
+                  replay_split_reread replay_split_partial_stop
 
 # The cases run side by side and share one coverage build. The figure is
 # printed even when a case fails, and the target still fails then.

@@ -89,14 +89,14 @@ First review
      - A read retired by timeout or Unsupported Request retires its
        completions, which count as issued. A late read can still claim them and
        is logged as late.
-     - ``replay_messages`` traces 2, 3 and 6; top-level case ``replay_case3_partial_read`` passes; top-level case ``replay_r8_dropped_reads`` fails as the scenario does in the replay subsystem testbench (commit ``0e8377e``) (open: the late read gets Unsupported Request instead of ``READ_LATE``, because its captured read is not loaded within the hold timeout, and the write behind it is logged as unexpected and then as timed out)
+     - ``replay_messages`` traces 2, 3 and 6; top-level case ``replay_case3_partial_read`` passes; top-level case ``replay_r8_dropped_reads`` fails as the scenario does in the replay subsystem testbench (commit ``0e8377e``) (open: the late read gets Unsupported Request instead of ``READ_LATE`` and the write behind it is logged as unexpected and then as timed out; the scenario expects the late read's captured read to time out before the read arrives, which the 20 chained timeouts of rule 7 never allow, README known issue 3); top-level case ``replay_r8_late_read_after_timeout`` passes
    * - R9
      - A 512-byte captured read answered by four completions against an
        emulated endpoint that sends two 256-byte reads fails an exact match.
      - serious
      - The completion store is looked up by byte range, and completions are
        built for the emulated read with its own tag and split.
-     - ``replay_messages`` traces 2 and 3; top-level cases ``replay_case3_split_read_doorbell``, ``replay_r9_reverse_split`` and ``replay_reread_ownership`` pass; the scenarios also pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); the seven ``takes_*`` scenarios (two to five captured reads in one 128-byte part of an emulated read) pass there and as top-level cases; ``split_below_rcb`` (a captured split between read completion boundaries) fails, README known issue 37
+     - ``replay_messages`` traces 2 and 3; top-level cases ``replay_case3_split_read_doorbell``, ``replay_r9_reverse_split`` and ``replay_reread_ownership`` pass; the scenarios also pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); the seven ``takes_*`` scenarios (two to five captured reads in one 128-byte part of an emulated read) pass there and as top-level cases; ``split_below_rcb`` (a captured split between read completion boundaries) and the eleven ``split_*`` scenarios (captured splits inside 64-byte parts) pass there and as top-level cases since ``268716c`` (P6), except ``split_mps_cut``, which fails on the order of completions for different reads (README known issue 38)
    * - R10
      - Tag 5 captured and tag 9 emulated make DW1 differ on every DMA read.
      - serious
@@ -480,6 +480,21 @@ fix, and a fault without a fix says why.
        it, and the tag owner table keeps the owner's stamp.
      - mismatch log unit test; scenarios ``timer_waits_for_tag`` and
        ``pipeline_back_to_back`` in the replay subsystem testbench
+   * - P6
+     - A captured read of 0x10 to 0x80 answered in completions of 0x10 to
+       0x30 and 0x30 to 0x80, a split between two read completion
+       boundaries. A part's present bit was set by its first stored DW and its
+       split bit named only the part, so the endpoint got 0x10 to 0x40 with 16
+       bytes that were not stored yet, the first 16 bytes of the second
+       completion were never sent, and nothing was logged.
+     - serious
+     - Each stored completion marks its DWs and its last DW, one bit a DW,
+       and a build starts on a stored DW and ends at the first completion end
+       at or after it.
+     - scenario ``split_below_rcb`` in the replay subsystem testbench and
+       top-level case ``replay_split_below_rcb`` (both fail before
+       ``268716c``); the eleven ``split_*`` scenarios, each seen failing on
+       the read side before ``268716c``
    * - W1
      - The whole image with replay on seeds 2, 1, 3 and 4. A placement needs
        600,000 to 700,000 units of half-perimeter wire, and router2 uses 79 to

@@ -284,15 +284,26 @@ rest on figures that are not measured.
    tables each take a whole DP16KD and the read side's slot fields are 196
    bits wide. The image has 154 of 208 on `827b89a`, where the read side's
    served RAM takes one more for its output register.
-3. `r8_dropped_reads` fails in the subsystem testbench and at the top level.
-   Its late read is sent before its captured read can load: the read list
-   holds eight of the twenty dropped 4 KB reads, which time out one after
-   another, and the hold rule then gives the read Unsupported Request. The
-   scenario `r8_late_read_after_timeout` sends the same read after its
-   captured read timed out and gets `READ_LATE`. The read list is loaded by
-   the loader's own pass over both rings, not ahead of the scoreboard window
-   as review finding R11 asked, which is the cause; the replay chapter states
-   this.
+3. `r8_dropped_reads` fails in the subsystem testbench and at the top level,
+   and its expected lines cannot hold under rule 7. The scenario expects its
+   read RL to reach the image after RL's captured read has timed out, so that
+   RL claims the retired bytes and is logged as `READ_LATE`. Every downstream
+   TLP that RL follows is a completion of a dropped read, so the endpoint
+   sends RL 5,000 `emu_clk` cycles after the opener. The timer of RL's
+   captured read starts only once the completions of all 20 dropped reads
+   count as issued, and each dropped read times out only after the one before
+   it, because its timer waits for that read's completions. The 20 timeouts
+   of 500 cycles take at least 10,000 cycles (1,307 cycles each in the run on
+   `268716c`), so RL always arrives first. RL is then held, because the read
+   list holds only eight of the dropped 4 KB reads, and it gets Unsupported
+   Request after 500 cycles in which no read list entry loads. The write W
+   behind it arrives while the loader waits on the full read list and is
+   logged as `POSTED_UNEXPECTED` and later as `POSTED_TIMEOUT` (item 6). A
+   read list loaded ahead of the scoreboard window, as review finding R11
+   describes, would give the same result, because its 64 slots hold eight
+   4 KB reads however they are loaded. The scenario `r8_late_read_after_timeout`
+   sends its read after the captured read timed out and gets `READ_LATE`.
+   `r8_dropped_reads` is kept as it was written, as a failing case.
 4. An endpoint completion that arrives on the host tag of a request without
    a loaded captured completion waits in its staging buffer until the loader
    adds one, and is never logged if none comes (seen with `tag_chain`, whose
@@ -517,15 +528,26 @@ rest on figures that are not measured.
     scenarios, only `takes_stale_parts` fails when `MATCH_WHICH` prefers a
     stale take, so the stale-take check rests on it and on `take_hazards`
     (`runs/2026-12-23-read-side-takes.md`).
-37. A captured read whose completions split other than at a 64-byte boundary
-    is answered wrongly, and nothing is logged (`split_below_rcb` fails). For
-    a read of 0x10 to 0x80 captured as completions of 0x10 to 0x30 and 0x30
-    to 0x80, the endpoint gets 0x10 to 0x40 with the first completion's 32
-    bytes and 16 zero bytes, then 0x40 to 0x80, and the second completion's
-    first 16 bytes are never sent. Splits at 64-byte boundaries pass. A host
-    that keeps the PCIe rule splits a read's completions only at its read
-    completion boundary (64 or 128 bytes), but the replay chapter states no
-    such limit. The read side keeps the captured split points of a store
-    block as one bit per 64-byte part (`block_split` in
-    `rtl/replay/replay_reads.v`), so a split inside a part cannot be kept;
-    how that turns into the zero bytes was not traced.
+37. The read side keeps the posted count and the failed status of a captured
+    completion per 64-byte part. A part that holds DWs of two captured
+    completions gates every completion built from it on the posted count of
+    the one stored last (`split_gate_last_stored` checks this), and a failed
+    completion answers its whole part with its status. Until `268716c` the
+    split points were kept per part too, and a read captured as completions of
+    0x10 to 0x30 and 0x30 to 0x80 was answered with 16 bytes that were not
+    stored yet and no log entry (`split_below_rcb`, design review P6). The
+    split points are now kept per DW.
+38. The completion builder does not always serve the oldest emulated read
+    first, which the replay chapter asks (`split_mps_cut` fails on an order
+    line, in the subsystem testbench and at the top level). Of three reads
+    that the endpoint sends before their captured reads are loaded, the first
+    is answered, then the third and then the second (tags 00, 02 and 01 on the
+    link). Reads sent after loading are answered in order. Three early
+    512-byte reads with one completion each come back in the same wrong order,
+    so the split points play no part. The completions themselves, their split
+    points and rule 3 are right, and PCIe leaves the order of completions for
+    different reads free. The builder moves a read whose next completion
+    cannot leave to the tail of its age ring (`BUILD_ENDS` in
+    `rtl/replay/replay_reads.v`), where newly claimed reads are written as
+    well, so the ring no longer holds claim order. This was read from the RTL
+    and not traced in waves.

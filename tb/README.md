@@ -457,7 +457,18 @@ the image took the credit of that first cycle.
 | `replay_takes_around_served` | R9, trace 3: a part whose older read is taken around bytes it already served |
 | `replay_takes_five_pieces` | R9: a part that five captured reads cover, held and answered with Unsupported Request |
 | `replay_takes_stale_parts` | R9: parts with one and two takes after a part with four, in the same and the next reads |
-| `replay_split_below_rcb` | R9: a captured read split between read completion boundaries (fails, README known issue 37) |
+| `replay_split_below_rcb` | R9: a captured read split between read completion boundaries |
+| `replay_split_three_in_part` | R9: three captured completions inside one part, twice, the second read starting inside its part |
+| `replay_split_partial_reads` | R9: a read split at 0x18 and 0x48, read 32 bytes at a time |
+| `replay_split_small_pieces` | R9: a read split inside parts, read 12 bytes at a time, with reads on, next to and across the split points |
+| `replay_split_two_reads_joined` | R9: two split captured reads that meet inside a part, taken as one read |
+| `replay_split_entry_boundary` | R9: splits three DWs before and after a 512-byte read list piece boundary |
+| `replay_split_mps_cut` | R9: splits inside parts with a maximum payload of 128 bytes (fails, README known issue 38) |
+| `replay_split_one_dw` | R9: one-DW captured completions in the middle of a part |
+| `replay_split_read_early` | R9, trace 7: the first completion of a part leaves while the second cannot be stored yet |
+| `replay_split_gate_last_stored` | R9, trace 7: both completions of a part stored before the read, so the first waits on the posted count of the second |
+| `replay_split_reread` | R9, trace 3: one descriptor read twice with different split points |
+| `replay_split_partial_stop` | R8, R9, trace 2: a split completion served in part and the rest logged as `READ_PARTIAL` |
 | `replay_reset_core` | the core domain reset alone in mid-replay, a credit in the first `emu_clk` cycle after the link reset, and a second run |
 | `replay_reset_emu` | the `emu_clk` domain reset alone by `TEST_RESET` bit 4 in mid-replay, the same first-cycle credit, and a second run |
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |
