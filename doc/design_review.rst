@@ -96,7 +96,7 @@ First review
      - serious
      - The completion store is looked up by byte range, and completions are
        built for the emulated read with its own tag and split.
-     - ``replay_messages`` traces 2 and 3; top-level cases ``replay_case3_split_read_doorbell``, ``replay_r9_reverse_split`` and ``replay_reread_ownership`` pass; the scenarios also pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); the seven ``takes_*`` scenarios (two to five captured reads in one 128-byte part of an emulated read) pass there and as top-level cases; ``split_below_rcb`` (a captured split between read completion boundaries) and the eleven ``split_*`` scenarios (captured splits inside 64-byte parts) pass there and as top-level cases since ``268716c`` (P6), except ``split_mps_cut``, which fails on the order of completions for different reads (README known issue 38)
+     - ``replay_messages`` traces 2 and 3; top-level cases ``replay_case3_split_read_doorbell``, ``replay_r9_reverse_split`` and ``replay_reread_ownership`` pass; the scenarios also pass in the replay subsystem testbench (``tb/unit/replay``, commit ``0e8377e``); the seven ``takes_*`` scenarios (two to five captured reads in one 128-byte part of an emulated read) pass there and as top-level cases; ``split_below_rcb`` (a captured split between read completion boundaries) and the eleven ``split_*`` scenarios (captured splits inside 64-byte parts) pass there and as top-level cases since ``268716c`` (P6); ``split_mps_cut`` failed on the order of completions for different reads until the claim ring kept claim order (P7)
    * - R10
      - Tag 5 captured and tag 9 emulated make DW1 differ on every DMA read.
      - serious
@@ -495,6 +495,17 @@ fix, and a fault without a fix says why.
        top-level case ``replay_split_below_rcb`` (both fail before
        ``268716c``); the eleven ``split_*`` scenarios, each seen failing on
        the read side before ``268716c``
+   * - P7
+     - The endpoint sends reads R1, R2 and R3 before their captured reads are
+       loaded, with a maximum payload of 128 bytes. R1 waits for its data
+       and is moved behind R2, R2 behind R1, and R3 is claimed behind them, so
+       R3 is answered before R2 although R2's data is stored first.
+     - minor
+     - The claim ring stays in claim order. A scan pointer starts at the
+       oldest claim after every answered read and steps past reads that
+       cannot send yet, and answered reads are marked done in place.
+     - scenario ``split_mps_cut`` in the replay subsystem testbench and
+       top-level case ``replay_split_mps_cut`` (both fail on ``f95e646``)
    * - W1
      - The whole image with replay on seeds 2, 1, 3 and 4. A placement needs
        600,000 to 700,000 units of half-perimeter wire, and router2 uses 79 to

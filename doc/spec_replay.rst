@@ -714,7 +714,10 @@ which starts the timers of ``replay_reads``. ``posted_issued`` counts the
 host posted requests issued, modulo 2^16, and gates the completion queue under
 rule 3. ``segment_flush`` retires every entry without a log entry at a gap
 restart. ``replay_reads`` serves the non-posted receive port and writes the
-completion queue, and its log entries are merged by the engine.
+completion queue, and its log entries are merged by the engine. It takes a
+header DW from the non-posted port at most every other cycle, so its
+``rxn_ready`` comes from two flags set in the cycle before and the port's
+last bit. That is four DWs in eight cycles, well above the link's rate.
 
 A read takes one read list slot and one store block of 128 DWs for each of
 its pieces, both in ring order, and ``rl_ready`` rises in the cycle that its
@@ -777,7 +780,7 @@ claim runs                             2,048 x 18    2
 bad flag and posted count of a part    1,024 x 18    1
 stored DWs and completion ends         1,024 x 32    2
 position of each emulated read         256 x 23      1
-tags in claim order                    256 x 8       1
+tags in claim order, with done bits    1,024 x 9     1
 scoreboard entries                     128 x 22      1
 entry and completer of a block         128 x 23      1
 =====================================  ============  ======
@@ -792,6 +795,17 @@ split inside a part is therefore kept exactly. For example, a read of 0x10 to
 the same two pieces, and the first may leave before the second is stored. The
 word of a part counts only once the part's present bit is set, so loading a
 block clears its present bits and writes no RAM word.
+
+The builder keeps the tags of accepted reads in claim order in a ring. A
+scan pointer starts at the oldest claim, stays on a read while its
+completions can leave, and steps to the next younger claim past a read that
+cannot send yet, wrapping at the youngest. An answered read is marked done in
+place, and the scan starts again at the oldest claim. The oldest claim steps
+over done marks, so a read answered while an older one waits leaves a hole
+until the older one is answered. The ring has 1,024 places, and an
+emulated read waits in its queue while 1,023 of them are taken. Because at
+most 256 reads are live, that takes at least 767 holes behind one waiting
+read.
 
 The completion store takes RAMs at four depths (8K x 2, 4K x 4, 2K x 9 and
 1K x 18), so its read multiplexer has four inputs. It reads through each
@@ -826,7 +840,7 @@ engine also serves its tables from one sequencer, one operation at a time.
 Every table has one write port, and every lookup that decides anything is
 registered first, so an operation waits a cycle or two for each dependent
 read. Pairing an endpoint completion takes 8 or 9 cycles, committing a host
-read 5 or 6, and a tag allocation 9 before its side-list walk. Each posted
+read 6 or 7, and a tag allocation 9 before its side-list walk. Each posted
 compare and each completion segment takes two cycles more than its words, and
 the expiry sweep looks at one entry every four cycles. A first claim or a
 retirement reported on ``read_matched_*`` or ``read_retired_*`` changes the
@@ -855,8 +869,8 @@ data of its tables) and of the loader (word count, write data and addresses,
 gap end, record status, allocation and port data) load on their state alone,
 without the clear or the gap flush. Every operation and every record writes
 them before it reads them, and write data only counts with its enable. The
-captured table is read through its block's output register, and T_COMMIT
-compares its chain tail there.
+captured table is read through its block's output register, and T_COMMIT_TEST
+registers the test of its chain tail there for T_COMMIT.
 
 Synthesis builds every read port of a LUT RAM table as a full copy of the
 table, and each copy also takes the write port's nets, so the engine keeps

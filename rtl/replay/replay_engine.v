@@ -2689,7 +2689,7 @@ module replay_engine (
                      T_AHEAD_DONE = 6'd16, T_NOT_FOUND = 6'd17, T_MISMATCH_LOG = 6'd18,
                      T_HELD_NEXT = 6'd19, T_HELD_NEXT_DONE = 6'd20, T_SKIP = 6'd21,
                      T_SKIP_LOG = 6'd22, T_HELD_HEAD = 6'd23, T_HELD_HEAD_DONE = 6'd24,
-                     T_UNEXPECTED = 6'd25, T_UNEXPECTED_LOG = 6'd26, T_CPL = 6'd27,
+                     T_UNEXPECTED = 6'd25, T_UNEXPECTED_LOG = 6'd26, T_CPL = 6'd27, T_COMMIT_TEST = 6'd28,
                      T_CPL_SEGMENT = 6'd29, T_CPL_SEGMENT_DONE = 6'd30,
                      T_CPL_END = 6'd31, T_CPL_LOG = 6'd32, T_FLUSH = 6'd33, T_END = 6'd34,
                      T_HELD_MATCH = 6'd35, T_PAIR_SET = 6'd36, T_ALLOC_REUSE = 6'd37,
@@ -2893,11 +2893,14 @@ module replay_engine (
     // Whether the request's captured tag names it and lacks a host tag. Its
     // inputs stand from T_ALLOC on, so the flag is good at T_ALLOC_SET.
     reg          alloc_captured;
-    // whether the committed captured tag already has an open request with
-    // another queue index, which the new one then follows
-    wire         commit_chain = captured_q[29] && !captured_q[28] && captured_q[27:22] != queue_alloc_index;
+    // Whether the committed captured tag already has an open request with
+    // another queue index, which the new one then follows. It is registered
+    // in T_COMMIT_TEST, because the captured RAM is often placed far from
+    // the sequencer.
+    reg          commit_chain;
 
     always @(posedge core_clk) begin
+        commit_chain <= captured_q[29] && !captured_q[28] && captured_q[27:22] != queue_alloc_index;
         alloc_captured <= captured_q[29] && !captured_q[21] && captured_q[12:7] == is_index;
         te_info <= entry_info_data;
         tt_state <= tag_state[tt];
@@ -3243,6 +3246,10 @@ module replay_engine (
             end
 
             tb_state[T_COMMIT_RAM]: begin
+                tb_go(T_COMMIT_TEST);
+            end
+
+            tb_state[T_COMMIT_TEST]: begin
                 tb_go(T_COMMIT);
             end
 

@@ -491,8 +491,9 @@ module replay_reads (
     (* ram_style = "distributed" *)
     reg         ert_valid [0:255];
     wire        emu_tag_busy;
-    reg [7:0]   age_head;
-    reg [7:0]   age_tail;
+    reg [9:0]   age_head;
+    reg [9:0]   age_tail;
+    reg [9:0]   age_scan;
     reg [8:0]   age_count;
 
     //------------------------------------------------------------------
@@ -615,11 +616,20 @@ module replay_reads (
     wire [2:0]  emu_tc   = emu_dw0[22:20];
     wire [2:0]  emu_attr = {emu_dw0[18], emu_dw0[13:12]};
 
+    // The header is taken at most every other cycle, from two flags set in
+    // the cycle before, so the ready that the link's queue waits on is one
+    // LUT away from its last bit. A cycle that takes a word, pops one or
+    // clears the flags, so they are never used stale.
     reg         answer_pop;
-    wire        rx_take = run_rx && !header_ready && rxn_valid && rx_phase <= 3'd4 &&
-                          (rx_phase <= 3'd1 || rxn_last == 1'b0 ||
-                           (rx_phase == 3'd2 && emu_dw0[29]));
-    assign rxn_ready = rx_take || answer_pop;
+    reg         rx_gate;
+    reg         rx_last_ok;
+    wire        rx_act = run_rx && rx_gate && rxn_valid;
+    assign rxn_ready = answer_pop || (run_rx && rx_gate && (!rxn_last || rx_last_ok));
+
+    always @(posedge core_clk) begin
+        rx_gate <= !clear_rx && !rx_act && !answer_pop && !header_ready && rx_phase <= 3'd4;
+        rx_last_ok <= rx_phase <= 3'd1 || (rx_phase == 3'd2 && emu_dw0[29]);
+    end
 
     wire [9:0]  rx_length_field = emu_dw0[9:0];
     wire [10:0] rx_length = rx_length_field == 10'd0 ? 11'd1024 : {1'b0, rx_length_field};
@@ -646,7 +656,7 @@ module replay_reads (
             emu_end    <= emu_start[10:0] + emu_length - 11'd1;
             emu_total  <= rx_total[11:0];
             header_ready <= 1'b1;
-        end else if (!header_ready && rxn_valid && run_rx) begin
+        end else if (rx_act) begin
             case (rx_phase)
                 3'd0: begin
                     emu_dw0 <= rxn_data;
@@ -1157,7 +1167,9 @@ module replay_reads (
 
     reg  hold_fire;
     wire ur_request = header_ready && (!emu_read || hold_fire);
-    wire match_request = header_ready && emu_read && (!held || retry);
+    // a full claim ring, holes included, keeps the read waiting in its queue
+    wire age_full = age_tail - age_head == 10'd1023;
+    wire match_request = header_ready && emu_read && (!held || retry) && !age_full;
     reg  idle_waited;
     reg  [7:0] free_group;
     reg  [7:0] live_group;
@@ -1241,7 +1253,8 @@ module replay_reads (
     reg [7:0]   dynamic_write_address;
     reg [22:0]  dynamic_write_data;
     reg         age_write;
-    reg [7:0]   age_write_data;
+    reg [9:0]   age_write_address;
+    reg [8:0]   age_write_data;
 
     wire [6:0]  load_lo = load_first ? load_start : 7'd0;
     wire [6:0]  load_hi = load_final ? load_last : 7'd127;
@@ -1396,11 +1409,13 @@ module replay_reads (
         end
 
         age_write = 1'b0;
-        age_write_data = build_tag;
+        age_write_address = age_scan;
+        age_write_data = {1'b1, build_tag};
         if (state == MATCH_FINISH) begin
             age_write = 1'b1;
-            age_write_data = emu_tag;
-        end else if (state == BUILD_ENDS && !(build_drain || (build_ready && completion_room))) begin
+            age_write_address = age_tail;
+            age_write_data = {1'b0, emu_tag};
+        end else if (state == BUILD_UPDATE && build_finishing) begin
             age_write = 1'b1;
         end
 
@@ -1541,15 +1556,17 @@ module replay_reads (
         .read_data     (dynamic_fetch)
     );
 
-    // tags in the order of their claims
+    // Tags in the order of their claims, with a done bit. A read answered
+    // while an older one still waits leaves a hole, which the head steps
+    // over once it gets there.
     wire [17:0] age_fetch;
 
-    replay_reads_ram #(.WIDTH(18), .ADDR_BITS(8), .OUTPUT_REGISTER(1)) age_ram (
+    replay_reads_ram #(.WIDTH(18), .ADDR_BITS(10), .OUTPUT_REGISTER(1)) age_ram (
         .clk           (core_clk),
         .write         (age_write),
-        .write_address (age_tail),
-        .write_data    ({10'd0, age_write_data}),
-        .read_address  (age_head),
+        .write_address (age_write_address),
+        .write_data    ({9'd0, age_write_data}),
+        .read_address  (age_scan),
         .read_data     (age_fetch)
     );
 
@@ -1558,6 +1575,7 @@ module replay_reads (
     // words and the claim order pass the output register of their own
     // blocks instead.
     wire [7:0]  age_front = age_fetch[7:0];
+    wire        age_front_done = age_fetch[8];
     wire [35:0] served_hold = served_read_data;
 
     assign candidate_next = chunk_left & candidate_span & {32{candidate_high}} & ~served_hold[31:0];
@@ -1567,7 +1585,7 @@ module replay_reads (
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{rl_header[119], rl_header[115], rl_header[113:110], rl_header[107:106],
                     rl_header[1:0], lc_header[95], lc_header[93:74], lc_header[44], lc_header[7:2],
-                    lc_seq, lc_status, served_hold[35:32], age_fetch[17:8], meta_hold[16], emu_dw3[1:0],
+                    lc_seq, lc_status, served_hold[35:32], age_fetch[17:9], meta_hold[16], emu_dw3[1:0],
                     gate_difference[14:0], pair_skip[1:0], pair_span[1:0], emu_length_less[10],
                     rx_total[12], build_address_next[9:7],
                     fill_hold[17:16], fill_hold[35:34], fill_above[16]};
@@ -1673,8 +1691,9 @@ module replay_reads (
                 flush_pending <= 1'b0;
                 flush_index <= flush_index + 8'd1;
                 expire_head <= expire_tail;
-                age_head <= 8'd0;
-                age_tail <= 8'd0;
+                age_head <= 10'd0;
+                age_tail <= 10'd0;
+                age_scan <= 10'd0;
                 age_count <= 9'd0;
                 load_active <= 1'b0;
                 retry <= 1'b1;
@@ -2308,7 +2327,7 @@ module replay_reads (
 
             MATCH_FINISH: begin
                 match_commit <= 1'b0;
-                age_tail <= age_tail + 8'd1;
+                age_tail <= age_tail + 10'd1;
                 age_count <= age_count + 9'd1;
                 answer_pop <= 1'b1;
                 held <= 1'b0;
@@ -2376,10 +2395,22 @@ module replay_reads (
             // Build one completion
             //----------------------------------------------------------
 
+            // The scan starts at the oldest claim after every answered read
+            // and steps to the next younger one past a read that cannot send
+            // yet, so the oldest read whose next completion may leave goes
+            // first.
             BUILD_PICK: begin
-                build_tag <= age_front;
-                served_read_address <= {1'b1, age_front};
-                state <= BUILD_TABLE;
+                if (age_front_done) begin
+                    if (age_scan == age_head)
+                        age_head <= age_head + 10'd1;
+                    age_scan <= age_scan + 10'd1 != age_tail ? age_scan + 10'd1 :
+                                age_scan == age_head ? age_tail : age_head;
+                    state <= IDLE;
+                end else begin
+                    build_tag <= age_front;
+                    served_read_address <= {1'b1, age_front};
+                    state <= BUILD_TABLE;
+                end
             end
 
             BUILD_TABLE:  state <= BUILD_LOOKUP;
@@ -2490,8 +2521,7 @@ module replay_reads (
             BUILD_ENDS: begin
                 // the gate uses the posted count read in the cycle before
                 if (!(build_drain || (build_ready && completion_room))) begin
-                    age_head <= age_head + 8'd1;
-                    age_tail <= age_tail + 8'd1;
+                    age_scan <= age_scan + 10'd1 == age_tail ? age_head : age_scan + 10'd1;
                     state <= IDLE;
                 end else begin
                     end_read <= build_length;
@@ -2570,9 +2600,17 @@ module replay_reads (
                 partial_restart <= entry_index == partial_entry;
                 if (build_finishing || build_bad) begin
                     if (build_finishing) begin
-                        age_head <= age_head + 8'd1;
                         age_count <= age_count - 9'd1;
                         retry <= 1'b1;
+                        if (age_count == 9'd1) begin
+                            age_head <= age_tail;
+                            age_scan <= age_tail;
+                        end else if (age_scan == age_head) begin
+                            age_head <= age_head + 10'd1;
+                            age_scan <= age_head + 10'd1;
+                        end else begin
+                            age_scan <= age_head;
+                        end
                     end
                 end
                 state <= IDLE;
@@ -2593,8 +2631,9 @@ module replay_reads (
             block_pointer <= 7'd0;
             expire_head <= 4'd0;
             expire_tail <= 4'd0;
-            age_head <= 8'd0;
-            age_tail <= 8'd0;
+            age_head <= 10'd0;
+            age_tail <= 10'd0;
+            age_scan <= 10'd0;
             age_count <= 9'd0;
             load_active <= 1'b0;
             match_commit <= 1'b0;

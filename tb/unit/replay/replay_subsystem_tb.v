@@ -704,9 +704,11 @@ module replay_subsystem_tb;
         end
     end
 
-    // Largest take count and take chosen
+    // Largest take count and take chosen, and most holes in the claim ring
     integer     take_count_max = 0;
     integer     take_used_max = 0;
+    integer     claim_holes_max = 0;
+    wire [9:0]  claim_span = replay.reads.age_tail - replay.reads.age_head;
 
     always @(negedge core_clk) begin
         if (!core_rst) begin
@@ -715,6 +717,8 @@ module replay_subsystem_tb;
             if ((replay.reads.state == 7'd49 || replay.reads.state == 7'd59 || replay.reads.state == 7'd56) &&
                 replay.reads.segment_take + 1 > take_used_max)
                 take_used_max = replay.reads.segment_take + 1;
+            if (claim_span - replay.reads.age_count > claim_holes_max)
+                claim_holes_max = claim_span - replay.reads.age_count;
         end
     end
 
@@ -935,6 +939,7 @@ module replay_subsystem_tb;
         $fwrite(summary_file, "take_hazards %0d\n", take_hazards);
         $fwrite(summary_file, "take_count_max %0d\n", take_count_max);
         $fwrite(summary_file, "take_used_max %0d\n", take_used_max);
+        $fwrite(summary_file, "claim_holes_max %0d\n", claim_holes_max);
         $fwrite(summary_file, "link_framing_errors %0d\n", framing_errors_seen);
         $fwrite(summary_file, "link_credit_errors %0d\n", credit_errors_seen);
         $fwrite(summary_file, "stream_a %0d %0d %0d %0d\n", a_lines, a_beats, a_stream_done, a_file_error);

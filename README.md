@@ -537,17 +537,14 @@ rest on figures that are not measured.
     0x10 to 0x30 and 0x30 to 0x80 was answered with 16 bytes that were not
     stored yet and no log entry (`split_below_rcb`, design review P6). The
     split points are now kept per DW.
-38. The completion builder does not always serve the oldest emulated read
-    first, which the replay chapter asks (`split_mps_cut` fails on an order
-    line, in the subsystem testbench and at the top level). Of three reads
-    that the endpoint sends before their captured reads are loaded, the first
-    is answered, then the third and then the second (tags 00, 02 and 01 on the
-    link). Reads sent after loading are answered in order. Three early
-    512-byte reads with one completion each come back in the same wrong order,
-    so the split points play no part. The completions themselves, their split
-    points and rule 3 are right, and PCIe leaves the order of completions for
-    different reads free. The builder moves a read whose next completion
-    cannot leave to the tail of its age ring (`BUILD_ENDS` in
-    `rtl/replay/replay_reads.v`), where newly claimed reads are written as
-    well, so the ring no longer holds claim order. This was read from the RTL
-    and not traced in waves.
+38. Until the commit after `f95e646` the completion builder did not always
+    serve the oldest emulated read first, which the replay chapter asks
+    (`split_mps_cut` failed on an order line). Of three reads that the
+    endpoint sent before their captured reads were loaded, the first was
+    answered, then the third and then the second. The builder moved a read
+    whose next completion could not leave to the tail of its claim ring, where
+    newly claimed reads are written as well, so the ring lost claim order.
+    The ring now stays in claim order, with a scan pointer and done marks
+    (design review P7). A read answered while an older one waits leaves a
+    hole in the ring, and 767 holes behind one waiting read make the next
+    emulated read wait in its queue, which no scenario reaches.

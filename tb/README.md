@@ -463,7 +463,7 @@ the image took the credit of that first cycle.
 | `replay_split_small_pieces` | R9: a read split inside parts, read 12 bytes at a time, with reads on, next to and across the split points |
 | `replay_split_two_reads_joined` | R9: two split captured reads that meet inside a part, taken as one read |
 | `replay_split_entry_boundary` | R9: splits three DWs before and after a 512-byte read list piece boundary |
-| `replay_split_mps_cut` | R9: splits inside parts with a maximum payload of 128 bytes (fails, README known issue 38) |
+| `replay_split_mps_cut` | R9: splits inside parts with a maximum payload of 128 bytes, and three reads sent early answered in claim order |
 | `replay_split_one_dw` | R9: one-DW captured completions in the middle of a part |
 | `replay_split_read_early` | R9, trace 7: the first completion of a part leaves while the second cannot be stored yet |
 | `replay_split_gate_last_stored` | R9, trace 7: both completions of a part stored before the read, so the first waits on the posted count of the second |
