@@ -537,7 +537,7 @@ rest on figures that are not measured.
     0x10 to 0x30 and 0x30 to 0x80 was answered with 16 bytes that were not
     stored yet and no log entry (`split_below_rcb`, design review P6). The
     split points are now kept per DW.
-38. Until the commit after `f95e646` the completion builder did not always
+38. Until `89b73dd` the completion builder did not always
     serve the oldest emulated read first, which the replay chapter asks
     (`split_mps_cut` failed on an order line). Of three reads that the
     endpoint sent before their captured reads were loaded, the first was
