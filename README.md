@@ -13,14 +13,14 @@ the endpoint's DMA reads from the captured completions and logs every
 deviation for the host to read over SPI.
 
 The capture path is complete. Replay is built at full size and wired in. It
-passes 29 of its 31 directed scenarios against the replay modules, and at the
-top level every one of them but those two, the generated producer-consumer
-case of seed 1 and a reset of each domain in mid-replay pass through the pins
-and SPI. The whole image with replay (72 % of the LUT4 sites) meets every
-clock, hold and the crossing check on all four seeds of `03c3027`, and each
-seed packs a bitstream (`runs/2026-12-23-pnr-engine-cuts-four-seeds.md`).
-core_clk reaches 110.5 to 116.9 MHz against 100, 114.6 on the committed
-seed 2.
+passes 41 of its 42 directed scenarios against the replay modules, and at the
+top level every one of them but `r8_dropped_reads` (known issue 3), the
+generated producer-consumer case of seed 1 and a reset of each domain in
+mid-replay pass through the pins and SPI. The whole image with replay (73 %
+of the LUT4 sites) meets every clock, hold and the crossing check on all four
+seeds of `89b73dd`, and each seed packs a bitstream
+(`runs/2026-12-23-pnr-claim-order-four-seeds.md`). core_clk reaches 109.8 to
+118.8 MHz against 100, 109.8 on the committed seed 2.
 The status below gives each figure with its commit.
 
 | Document | Content |
@@ -136,6 +136,18 @@ the SRAM reset synchronizer's placement), and seeds 2 and 4 met sign-off
 (`runs/2026-12-23-pnr-sign-off-four-seeds.md`). `6f163f4` removed the one
 endpoint that failed on seed 1 (the engine's free-tag search), and all four
 seeds met sign-off (`runs/2026-12-23-pnr-free-tag-four-seeds.md`).
+
+`268716c` keeps the read side's split points per DW, which fixes a captured
+split inside a 64-byte part (design review P6), and eleven scenarios with
+such splits followed (`f95e646`). `89b73dd` keeps the builder's claim ring in
+claim order (P7) and cuts the two paths on which seed 2 of `268716c` missed
+core_clk (the non-posted queue's ready and the engine's commit chain test).
+All four seeds of `89b73dd` meet sign-off
+(`runs/2026-12-23-pnr-claim-order-four-seeds.md`). On clean clones of
+`89b73dd` the full-length case, the replay rate case, `replay_random1`, the
+netlist smoke, the four-state run and `make coverage` pass, apart from
+`replay_r8_dropped_reads`, and every unit meets its target out of context
+(`runs/2026-12-23-release-89b73dd.md`).
 The other figures below come from the commits they name.
 
 The engine's deep paths were then cut at their cause
@@ -172,24 +184,23 @@ passes with an empty HOME and six jobs on clean clones of `e91c81d` (831 s),
 | Every loss reaches its ring | an overflow count pending at capture stop, or followed only by records the filter drops, is in the ring before its end event, with the same stamp in the model and the RTL | decoder and compressor unit tests, top-level case `overflow_stop`, commit `baafa7a` |
 | Lock after a clock returns | at most 2.99 us against 10 us (every delay at 127 steps) | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
-| Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on clean clones of `58cd458` (RTL of `827b89a`, `runs/2026-12-22-checks-827b89a.md`) `2f64bd7` (RTL of `477085e`, `runs/2026-12-22-checks-477085e.md`) `6caf695` (RTL of `9d9dec5`, `runs/2026-12-23-release-6caf695.md`) and `0c42b26` (RTL of `03c3027`, `runs/2026-12-23-release-0c42b26.md`) |
-| Replay scenarios against the replay modules | 29 of 31 directed scenarios pass, with and without stalls on the record streams, among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20, and six that put two, three or four captured reads into one 128-byte part of an emulated read and one that needs five; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) or the read side's take choice (`take_hazards` is 0 with up to four takes in use) | `python3 tb/unit/replay/run.py all --stall-hold` and `--random N`, RTL of `1da33c7`; `all` and `--random 1` again on clean clones of `827b89a` and `477085e` (22 of 23 and 1 of 1 each); `all` and `--random 1`, `2` and `3` on the tree of `9d9dec5` (22 of 23, 3 of 3, `engine_hazards` 0); `all` with and without `--stall-hold` with the take scenarios of `b9d4721` on the RTL of `8c69050`, and `all --stall-hold` on `b9d4721` (29 of 31 each, `split_below_rcb` fails, known issue 37, `runs/2026-12-23-read-side-takes.md`); `all` and `--random 1`, `2` and `3` with the engine's path cuts (22 of 23 before the take scenarios, 3 of 3, `engine_hazards` 0, `runs/2026-12-23-engine-ooc-depth.md`) |
-| Top-level testbench | 59 cases of `make coverage` run on `03c3027`, 57 pass (`replay_r8_dropped_reads` fails, known issue 3, and `first_cycle_rx` failed until `ef9f97f` moved its release phases for that commit's reset stage, after which it passes): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=4` on a clean clone of `03c3027`, `first_cycle_rx` again on `ef9f97f`; 51 of 52 on a clean clone of `50a765f` (RTL of `af3b5f6`); `make coverage JOBS=5` on a clean clone of `2f64bd7`, RTL of `477085e` (27.8 minutes, `runs/2026-12-22-checks-477085e.md`), and on the tree of `827b89a`; 48 of 50 on a clean clone of `95b32e0` (`runs/2026-12-22-release-95b32e0.md`); `tb/README.md` |
-| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 28 of 29 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3); `replay_case5_link_reset` passes since its host follows the specified core reset; the seven `replay_takes_*` cases pass and `replay_split_below_rcb` fails (known issue 37); the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule (959 s of simulation); outcomes in `tb/README.md` | `python3 tb/run_top.py`, RTL of `fa64bff`, testbench of `1f7a285`; the replay cases again in `make coverage` on the tree of `827b89a`, and `replay_random1` again on clean clones of `827b89a` (166 of 166 entries, ordering checker passes, 586 s of simulation), `2f64bd7` (RTL of `477085e`, the same, 573 s), `6caf695` (RTL of `9d9dec5`, the same, 537 s) and `0c42b26` (RTL of `03c3027`, the same, 625 s); the seven `replay_takes_*` cases of `b9d4721` on the RTL of `8c69050`, and `replay_takes_stale_parts` and `replay_takes_five_pieces` on `b9d4721`; `replay_split_below_rcb` on the RTL of `03c3027` |
+| Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on clean clones of `58cd458` (RTL of `827b89a`, `runs/2026-12-22-checks-827b89a.md`) `2f64bd7` (RTL of `477085e`, `runs/2026-12-22-checks-477085e.md`) `6caf695` (RTL of `9d9dec5`, `runs/2026-12-23-release-6caf695.md`) `0c42b26` (RTL of `03c3027`, `runs/2026-12-23-release-0c42b26.md`) and `89b73dd` (`runs/2026-12-23-release-89b73dd.md`) |
+| Replay scenarios against the replay modules | 41 of 42 directed scenarios pass, with and without stalls on the record streams (`r8_dropped_reads` fails, known issue 3), among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20, six that put two, three or four captured reads into one 128-byte part of an emulated read and one that needs five, and twelve with captured completions split inside 64-byte parts; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) or the read side's take choice (`take_hazards` is 0 with up to four takes in use) | `python3 tb/unit/replay/run.py`, `all --stall-hold` and `--random 1`, `2` and `3` on the tree of `89b73dd` (41 of 42, 41 of 42, 3 of 3); the split scenarios of `f95e646` on the RTL of `268716c` (40 of 42, `split_mps_cut` failed until `89b73dd`); earlier `all` and `--random N` on the RTL of `1da33c7`, on clean clones of `827b89a` and `477085e`, on the tree of `9d9dec5` and with the take scenarios of `b9d4721` (`runs/2026-12-23-read-side-takes.md`, `runs/2026-12-23-engine-ooc-depth.md`) |
+| Top-level testbench | 70 cases of `make coverage` run on a clean clone of `89b73dd`, 69 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=4` on a clean clone of `89b73dd`; 57 of 59 on a clean clone of `03c3027` (`first_cycle_rx` failed until `ef9f97f`); 51 of 52 on a clean clone of `50a765f`; earlier runs in `runs/2026-12-22-checks-477085e.md` and `runs/2026-12-22-release-95b32e0.md`; `tb/README.md` |
+| Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 46 of 47 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3), among them the seven `replay_takes_*` and the twelve `replay_split_*` cases; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule; outcomes in `tb/README.md` | `python3 tb/run_top.py` with every `replay_*` case but `replay_rate` and `replay_random1` on the tree of `89b73dd`, and again in `make coverage` on its clean clone; `replay_random1` on clean clones of `89b73dd` (166 of 166 entries, ordering checker passes, 578 s of simulation), `0c42b26`, `6caf695`, `2f64bd7` and `827b89a` |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | Planted faults caught | 10 of 10, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and two in its read side | `make mutants` in `make test`, clean clones of `95b32e0`, `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
-| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clones of `95b32e0`, `d34e16f`, `50a765f` (RTL of `af3b5f6`), `6b706e5` (RTL of `6f163f4`) and `03c3027`, and on the tree of `827b89a` |
-| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation), of `2f64bd7` (RTL of `477085e`, 714 s), of `6caf695` (RTL of `9d9dec5`, 717 s) and of `0c42b26` (RTL of `03c3027`, 849 s) |
-| Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails; since `a621a80`'s read-side blocks the test also runs `replay_reads_block` as synthesis builds it, at widths 36 to 2, against a plain memory (passes on the RTL of `03c3027`, fails on the broken model) | `make netlist-smoke`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`), of `6caf695` (RTL of `9d9dec5`) and of `0c42b26` (RTL of `03c3027`, `runs/2026-12-23-release-0c42b26.md`); `tb/unit/ecp5_models/run.sh` with the read-side block on the RTL of `03c3027` |
-| Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.6 % (6,488 of 6,858 lines over 59 cases), replay engine 90.7 %, read side 94.8 % | `make coverage` on a clean clone of `03c3027`; 94.5 % on a clean clone of `6b706e5` (RTL of `6f163f4`, 58 of 59 cases pass); 94.2 % on a clean clone of `50a765f` (RTL of `af3b5f6`); 94.1 % on a clean clone of `2f64bd7` (RTL of `477085e`) and on the tree of `827b89a`; 94.0 % on a clean clone of `95b32e0` |
-| Every clock and hold met with replay, on the committed seed and one other | all four seeds of `03c3027`: core_clk 114.6, 110.6, 116.9 and 110.5 MHz on seeds 2, 1, 3 and 4 (100), sram_clk 165.8 to 185.3 (150), link A sclk 194.8 to 210.3 (150), link B sclk 164.4 to 211.3 (150), emu_clk 80.7 to 89.3 (50), hold met, bitstreams packed; all four seeds of `6f163f4` and seeds 2 and 4 of `8c69050` | `make pnr` flow, `runs/2026-12-23-pnr-engine-cuts-four-seeds.md`, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md` |
-| Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on all four seeds of `8c69050`, `6f163f4` and `03c3027`; the SRAM reset synchronizer's assertion takes 3.65 to 5.4 ns against 6.67; 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-23-pnr-engine-cuts-four-seeds.md`, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
+| No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clones of `95b32e0`, `d34e16f`, `50a765f` (RTL of `af3b5f6`), `6b706e5` (RTL of `6f163f4`), `03c3027` and `89b73dd`, and on the tree of `827b89a` |
+| Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation), of `2f64bd7` (RTL of `477085e`, 714 s), of `6caf695` (RTL of `9d9dec5`, 717 s) of `0c42b26` (RTL of `03c3027`, 849 s) and of `89b73dd` (729 s) |
+| Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails; since `a621a80`'s read-side blocks the test also runs `replay_reads_block` as synthesis builds it, at widths 36 to 2, against a plain memory (passes on the RTL of `03c3027`, fails on the broken model) | `make netlist-smoke`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`), of `6caf695` (RTL of `9d9dec5`) of `0c42b26` (RTL of `03c3027`, `runs/2026-12-23-release-0c42b26.md`) and of `89b73dd` (1,329 s, `runs/2026-12-23-release-89b73dd.md`); `tb/unit/ecp5_models/run.sh` with the read-side block on the RTL of `03c3027` |
+| Line coverage of `rtl/` by the top-level testbench, target 90 % | 94.6 % (6,580 of 6,954 lines over 70 cases), replay engine 90.7 %, read side 94.9 % | `make coverage` on a clean clone of `89b73dd`; 94.6 % on a clean clone of `03c3027` (59 cases); 94.5 % on `6b706e5`, 94.2 % on `50a765f`, 94.1 % on `2f64bd7` and `827b89a`, 94.0 % on `95b32e0` |
+| Every clock and hold met with replay, on the committed seed and one other | all four seeds of `89b73dd`: core_clk 109.8, 118.8, 115.9 and 116.9 MHz on seeds 2, 1, 3 and 4 (100), sram_clk 152.0 to 191.9 (150), link A sclk 184.9 to 207.5 (150), link B sclk 192.4 to 203.3 (150), emu_clk 80.8 to 89.7 (50), hold met, bitstreams packed; also all four seeds of `03c3027` and `6f163f4` and seeds 2 and 4 of `8c69050`; seed 2 of `268716c` missed core_clk (96.5 MHz) | `make pnr` flow, `runs/2026-12-23-pnr-claim-order-four-seeds.md`, `runs/2026-12-23-pnr-engine-cuts-four-seeds.md`, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md` |
+| Every clock crossing listed and within its routed bound | with replay, 1,561 crossing pairs on 78 rows and 0 failures on every seed of `8c69050`, `6f163f4`, `03c3027`, `268716c` and `89b73dd`; the SRAM reset synchronizer's assertion takes 3.65 to 5.4 ns against 6.67; 1,061 crossings on the capture image of `6b3ef3e`; rows C42 to C44 shown on out-of-context routes of the ring manager and the receiver | `make pnr` with the check of `cc2c85c`, `runs/2026-12-23-pnr-claim-order-four-seeds.md`, `runs/2026-12-23-pnr-engine-cuts-four-seeds.md`, `runs/2026-12-23-pnr-free-tag-four-seeds.md`, `runs/2026-12-23-pnr-sign-off-four-seeds.md`, `runs/2026-12-21-crossing-check.md` |
 
 ### Timing
 
 Each unit alone, out of context, seed 1, at a clock a third above its own
-(`python3 flow/ooc.py --all` on a clean clone of commit `8fe99d2`, RTL of
-`03c3027`). The LUT4 column counts nextpnr's TRELLIS_COMB cells, which
+(`python3 flow/ooc.py --all` on a clean clone of commit `89b73dd`). The LUT4 column counts nextpnr's TRELLIS_COMB cells, which
 include carry halves and LUT RAM. Every unit meets its target.
 
 | Unit | Clock | Target MHz | Achieved MHz | LUT4 | FF | DP16KD |
@@ -207,11 +218,15 @@ include carry halves and LUT RAM. Every unit meets its target.
 | emulator link (without its pins) | core_clk | 133.3 | 173.4 | 2,301 | 1,445 | 4 |
 | emulator link (without its pins) | emu_clk | 66.7 | 93.8 | | | |
 | mismatch log and block 10 | core_clk | 133.3 | 165.4 | 1,023 | 944 | 6 |
-| replay read side | core_clk | 133.3 | 147.1 | 7,134 | 4,062 | 45 |
-| replay engine with its read side | core_clk | 133.3 | 137.1 | 18,642 | 10,245 | 84 |
+| replay read side | core_clk | 133.3 | 154.2 | 7,668 | 4,266 | 47 |
+| replay engine with its read side | core_clk | 133.3 | 133.4 | 19,119 | 10,451 | 86 |
 
-The engine with its read side reaches 137.10, 139.96 and 138.08 MHz on seeds
-1, 2 and 3 (`runs/2026-12-23-engine-ooc-depth.md`). Before its path cuts it
+The engine with its read side reaches 133.4 MHz on seed 1 of `89b73dd`, 0.1 %
+above its target, limited by a read-side path from the claim runs' block RAM
+56 rows away (2.9 ns of route) into the block index. With the commit chain
+test registered but before the non-posted ready change it reached 135.5,
+138.3, 136.0 and 134.3 MHz on seeds 1 to 4, and 137.10, 139.96 and 138.08 MHz
+on seeds 1, 2 and 3 of `a621a80` (`runs/2026-12-23-engine-ooc-depth.md`). Before its path cuts it
 reached 132.49, 131.93 and 130.91 MHz, and 127.8 MHz on seed 1 of
 `26fcc3a`. The receiver missed sclk at 197.0 MHz on `26fcc3a`, in its
 framer.
@@ -232,6 +247,8 @@ with router2 the best overuse of the seeds that did not finish routing
 | `6f163f4`, router1 | **core 102.8, all met** | **core 113.8, all met** | **core 117.1, all met** | **core 112.3, all met** | `runs/2026-12-23-pnr-free-tag-four-seeds.md` |
 | `a621a80`, router1 | core 103.4, link B 149.4 | **core 107.0, all met** | **core 108.7, all met** | **core 113.1, all met** | `runs/2026-12-23-pnr-engine-cuts-four-seeds.md` |
 | `03c3027`, router1 | **core 114.6, all met** | **core 110.6, all met** | **core 116.9, all met** | **core 110.5, all met** | `runs/2026-12-23-pnr-engine-cuts-four-seeds.md` |
+| `268716c`, router1 | core 96.5 | **core 119.5, all met** | **core 110.2, all met** | **core 110.1, all met** | `runs/2026-12-23-pnr-claim-order-four-seeds.md` |
+| `89b73dd`, router1 | **core 109.8, all met** | **core 118.8, all met** | **core 115.9, all met** | **core 116.9, all met** | `runs/2026-12-23-pnr-claim-order-four-seeds.md` |
 
 MHz, targets core_clk 100, sram_clk and both link clocks 150, emu_clk 50.
 "All met" is every clock, hold and the crossing check. Hold is met on every
@@ -243,7 +260,7 @@ router2 scales congestion cost by criticality down to a twentieth, so with
 core_clk failing at placement its detours fed on themselves. On `9d9dec5`
 router1 finished all four seeds at 106.5 to 113.2 MHz core_clk, where router2
 finished only seed 4, at 82.4 MHz. With router1 the routed core_clk of the
-twenty seeds above is 12 to 32 MHz above nextpnr's placement estimate.
+twenty seeds up to `03c3027` and the four of `89b73dd` is 12 to 32 MHz above nextpnr's placement estimate.
 
 The compiled filter term sets of `71c06c5` took the placement from 704,959
 to 463,827 units of wire, and router2 from 41,650 overused wires at best to
@@ -264,8 +281,11 @@ rest on figures that are not measured.
 **Replay and the whole image**
 
 1. The routed figures of one seed move by several MHz from commit to
-   commit. On `03c3027` every seed meets sign-off with core_clk at 110.5 to
-   116.9 MHz, but seed 2 of `a621a80` missed link B sclk by 27 ps and seeds 1
+   commit. On `89b73dd` every seed meets sign-off with core_clk at 109.8 to
+   118.8 MHz, but seed 2 of `268716c` missed core_clk at 96.5 MHz on two
+   paths that `89b73dd` cut (`runs/2026-12-23-pnr-claim-order-four-seeds.md`),
+   and sram_clk keeps 1.3 % of margin on seed 3 of `89b73dd`, behind a far
+   transport register of the SRAM read data. Seed 2 of `a621a80` missed link B sclk by 27 ps and seeds 1
    and 3 of `8c69050` missed core_clk at 99.1 and 95.9 MHz, each on one
    endpoint, before those were cut (`runs/2026-12-23-pnr-engine-cuts-four-seeds.md`,
    `runs/2026-12-23-pnr-sign-off-four-seeds.md`). A later change can bring up
@@ -283,7 +303,9 @@ rest on figures that are not measured.
    `696142e` adds one, against the owner's estimate of 62, because small
    tables each take a whole DP16KD and the read side's slot fields are 196
    bits wide. The image has 154 of 208 on `827b89a`, where the read side's
-   served RAM takes one more for its output register.
+   served RAM takes one more for its output register, and 158 on `89b73dd`,
+   whose read side keeps its stored DWs and completion ends in two more
+   (47 for the read side, 86 for the engine with it).
 3. `r8_dropped_reads` fails in the subsystem testbench and at the top level,
    and its expected lines cannot hold under rule 7. The scenario expects its
    read RL to reach the image after RL's captured read has timed out, so that
@@ -397,7 +419,8 @@ rest on figures that are not measured.
     receivers over most of the die.
 17. The replay engine with its read side meets 133.3 MHz out of context on
     seeds 1, 2 and 3 since its path cuts, with 3 to 5 % of margin on
-    `a621a80` (137.10, 139.96 and 138.08 MHz) and none on the same cuts
+    `a621a80` (137.10, 139.96 and 138.08 MHz), 0.1 % on seed 1 of `89b73dd`
+    (133.4 MHz, and 134.3 to 138.3 on seeds 1 to 4 one change before) and none on the same cuts
     without the free-tag search (133.33 on seed 1). The intermediate trees of
     that change reached anywhere
     from 111.7 to 143.3 MHz on one seed (`runs/2026-12-23-engine-ooc-depth.md`).
