@@ -89,7 +89,8 @@ COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss
                   replay_r20_log_full replay_r5_emu_clock_stop replay_r8_dropped_reads \
                   replay_r9_reverse_split replay_reread_ownership replay_timer_waits_for_tag \
                   replay_reset_core replay_reset_emu replay_reset_emu_rst_n replay_tag_chain \
-                  replay_r8_late_read_after_timeout replay_takes_two_halves replay_takes_three_pieces \
+                  replay_r8_late_read_after_timeout replay_r8_dropped_reads_chained \
+                  replay_r8_dropped_reads_chained_long_timeout replay_takes_two_halves replay_takes_three_pieces \
                   replay_takes_four_pieces replay_takes_reverse_load replay_takes_around_served \
                   replay_takes_five_pieces replay_takes_stale_parts replay_split_below_rcb \
                   replay_split_three_in_part replay_split_partial_reads replay_split_small_pieces \

@@ -253,6 +253,11 @@ module host_sequencer (
                 if (replay_status[0] || replay_status[1] || replay_status[2])
                     replay_seen = 1'b1;
                 replay_over = replay_seen && !replay_status[0];
+                // Replay is done once every entry is matched or retired, but the
+                // endpoint may still send a late read or write, so keep draining
+                // until it has finished unless a link reset stopped replay.
+                if (replay_status[1] && !replay_status[2] && !endpoint_done)
+                    replay_over = 1'b0;
                 if (core_reset && !reset_seen) begin
                     spi.read_register(REPLAY_CONTROL, replay_control);
                     if (!replay_control[0]) begin

@@ -894,6 +894,11 @@ module replay_subsystem_tb;
             // A core reset clears the run bit and REPLAY_STATUS, so a run that
             // it ends can be over before any poll saw it running.
             replay_over = (seen_running || (core_resets_seen != resets_at_start && !core_rst)) && !status[0];
+            // Replay is done once every entry is matched or retired, but the
+            // endpoint may still send a late read or write, so keep draining
+            // until it has finished unless a link reset stopped replay.
+            if (status[1] && !status[2] && !endpoint_finished)
+                replay_over = 1'b0;
             drain_log;
             if (!replay_over)
                 repeat (poll_gap) @(posedge core_clk);

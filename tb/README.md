@@ -447,6 +447,8 @@ the image took the credit of that first cycle.
 | `replay_r20_log_full` | R20: 600 entries through a log of 512, replay stalled while it is full |
 | `replay_r5_emu_clock_stop` | R5: `emu_clk` stopped for 1 ms with a read outstanding, then `emu_rst_n` pulsed in mid-replay |
 | `replay_r8_dropped_reads` | R8, R23, trace 3: twenty dropped 4 KB reads answered in 512-byte completions, and a late read |
+| `replay_r8_dropped_reads_chained` | R8, trace 3: the traffic of `replay_r8_dropped_reads` with the late read sent 100,000 `emu_clk` cycles after the opener, well after its captured read timed out behind the 20 chained timeouts (`READ_LATE`), and the write after it timed out and then unexpected |
+| `replay_r8_dropped_reads_chained_long_timeout` | R8, trace 3: the same with a timeout of 2,000 cycles and the read sent 130,000 cycles after the opener |
 | `replay_r9_reverse_split` | R9: two captured 256-byte reads taken as one |
 | `replay_reread_ownership` | R9, trace 3: one descriptor read twice, the first read getting the first captured data |
 | `replay_timer_waits_for_tag` | S6, trace 6: a host read waiting for a tag counts for the rule 7 timer (asks for two host tags) |
@@ -628,6 +630,19 @@ of `8c69050` (`python3 tb/run_top.py <case>`), and all pass
 | `replay_takes_around_served` | passes | 306.6 us | 3 s | 12 |
 | `replay_takes_five_pieces` | passes, 5 `READ_TIMEOUT` and one `READ_UNSUPPORTED` | 571.8 us | 5 s | 12 |
 | `replay_takes_stale_parts` | passes | 321.6 us | 3 s | 12 |
+
+The cases `replay_r8_dropped_reads_chained` and
+`replay_r8_dropped_reads_chained_long_timeout` were added with a change to
+the host sequence, which now keeps draining the log after `REPLAY_STATUS`
+shows done until the endpoint has finished its script, unless a link reset
+stopped replay. Both pass, and with that host sequence the 47 other replay
+cases of `make coverage` give the same results as before
+(`replay_r8_dropped_reads` fails, `runs/2026-12-23-r8-chained-timeouts.md`).
+
+| Case | Outcome | Simulated | Wall | Checks |
+|---|---|---|---|---|
+| `replay_r8_dropped_reads_chained` | passes, 21 `READ_TIMEOUT`, `POSTED_TIMEOUT`, `READ_LATE` and `POSTED_UNEXPECTED` in order | 2.7 ms | 20 s | 12 |
+| `replay_r8_dropped_reads_chained_long_timeout` | passes, the same entries | 3.3 ms | 25 s | 12 |
 
 `replay_split_below_rcb` fails on the RTL of `03c3027`, as in the subsystem
 testbench: the ordering checker finds the completion data wrong (`byte 200032

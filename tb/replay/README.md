@@ -115,6 +115,11 @@ first. For images, both ring images are written with their check bits into
 ring B unless `region_a` or `region_b` says otherwise. The default host script
 then boots, programs blocks 8 and 9 on both regions and the block 10 settings,
 and runs `replay`, which drains the log into `log.txt` until replay stops.
+When `REPLAY_STATUS` shows done without a link reset, the host keeps
+draining until the endpoint has finished its script, because the endpoint can
+still send a late read or write once every entry is matched or retired (as in
+`r8_dropped_reads_chained`). The replay subsystem testbench ends its runs in
+the same way.
 The endpoint starts its script right after the run bit is written, as an
 emulator that runs on its own would. With `endpoint_start = span` it starts
 only once `REPLAY_STATUS` shows the span found, which keeps an early first
