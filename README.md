@@ -315,8 +315,11 @@ rest on figures that are not measured.
    captured read starts only once the completions of all 20 dropped reads
    count as issued, and each dropped read times out only after the one before
    it, because its timer waits for that read's completions. The 20 timeouts
-   of 500 cycles take at least 10,000 cycles (1,342 to 1,551 cycles apart in
-   the run on `268716c`), so RL always arrives first. RL is then held, because the read
+   of 500 cycles take at least 10,000 cycles, so RL always arrives first. In
+   the run on `268716c` they were 1,342 to 1,551 cycles apart, because the
+   loader takes records in stamp order and each read's 4 KB of captured
+   completions load in about 2,600 core cycles before the next read's timer
+   can start (`runs/2026-12-23-r8-chained-timeouts.md`). RL is then held, because the read
    list holds only eight of the dropped 4 KB reads, and it gets Unsupported
    Request after 500 cycles in which no read list entry loads. The write W
    behind it arrives while the loader waits on the full read list and is

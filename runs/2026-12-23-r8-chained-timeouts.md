@@ -44,7 +44,16 @@ the replay times in `log.txt` and the cycle counts in `link.log`.
 The chapter's bound is 21 x 500 = 10,500 and 21 x 2,000 = 42,000 cycles. At
 a timeout of 500 the image spaces its chained read timeouts about 1,330
 cycles apart, not 500, so RL's read times out about 2.6 times later than the
-bound. At 2,000 the spacing is 40 to 210 cycles above the timeout. W times
+bound. The loader sets that spacing. It takes each record in stamp order,
+so R2 is loaded only after the eight completions of R1, and a captured
+completion's payload loads at about one DW every 2.5 core cycles, so 4 KB
+take about 2,600 core cycles (1,300 `emu_clk` cycles). The timer of R2 waits
+for the loader to pass the completions of R1 as well, because a downstream
+TLP not yet loaded is not issued. A probe of `down_done` in a copy of the
+subsystem testbench showed it stepping over the stamps of R1's completions
+about 3.2 us apart as they loaded, and R2's timer starting 45.7 us into the
+run, after the last of them. At 2,000 the spacing is 40 to 210 cycles above
+the timeout, because the load then ends before the timeout. W times
 out 519 and 2,020 cycles after RL's read, close to the timeout itself as the
 chapter gives. RL is sent 100,000 and 130,000 cycles after the opener, at
 least 2.94 times the measured time, more than a margin of two. The second delay is kept below 150,000 because the subsystem
@@ -81,8 +90,8 @@ The replay chapter does not say whether replay still answers a read and
 logs an arrival once done is reported. The new cases rest on the image doing
 so. The scenario format has no check of replay times, so the cases do not
 catch a chained spacing that grows, as long as the order holds. The
-spacing of about 1,330 cycles at a timeout of 500 is later than rule 7
-allows, which README known issue 5 already lists. `make coverage` and the
+spacing of about 1,330 cycles at a timeout of 500 comes from the loader's
+rate for captured completion payload, which the chapter's bound leaves out. `make coverage` and the
 Icarus four-state run were not run with the testbench change, and of the
 planted faults only the five replay rows were run again. A fault that raises
 done early while the endpoint still has TLPs to send no longer ends a run
