@@ -169,7 +169,7 @@ gives a stage of its own, and all four seeds of `03c3027` meet sign-off
 meets its target on a clean clone of `8fe99d2`. `make coverage` and the
 four-state run were run on a clean clone of `03c3027` (below), and `.ci/run`
 passes with an empty HOME and six jobs on clean clones of `e91c81d` (831 s),
-`6b706e5` (757 s), `8fe99d2` (881 s, 9 steps), `69e9067` (855 s, 9 steps, planted faults 10 of 10) and `d630be0` (792 s, 9 steps, planted faults 11 of 11).
+`6b706e5` (757 s), `8fe99d2` (881 s, 9 steps), `69e9067` (855 s, 9 steps, planted faults 10 of 10) `d630be0` (792 s, 9 steps, planted faults 11 of 11) and `74ea545` (801 s, 9 steps, with the testbenches' drain past done).
 
 ### What is met
 
@@ -189,7 +189,7 @@ passes with an empty HOME and six jobs on clean clones of `e91c81d` (831 s),
 | Top-level testbench | 70 cases of `make coverage` run on a clean clone of `89b73dd`, 69 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=4` on a clean clone of `89b73dd`; 57 of 59 on a clean clone of `03c3027` (`first_cycle_rx` failed until `ef9f97f`); 51 of 52 on a clean clone of `50a765f`; earlier runs in `runs/2026-12-22-checks-477085e.md` and `runs/2026-12-22-release-95b32e0.md`; `tb/README.md` |
 | Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 46 of 47 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3), among them the seven `replay_takes_*` and the twelve `replay_split_*` cases; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule; outcomes in `tb/README.md` | `python3 tb/run_top.py` with every `replay_*` case but `replay_rate` and `replay_random1` on the tree of `89b73dd`, and again in `make coverage` on its clean clone; `replay_random1` on clean clones of `89b73dd` (166 of 166 entries, ordering checker passes, 578 s of simulation), `0c42b26`, `6caf695`, `2f64bd7` and `827b89a` |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
-| Planted faults caught | 11 of 11, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and three in its read side (row 11, drawn on `5a2784d`, plants a fault in the marking of stored DWs) | `make mutants` in `make test`, clean clone of `d630be0` (792 s); 10 of 10 on clean clones of `95b32e0`, `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
+| Planted faults caught | 11 of 11, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and three in its read side (row 11, drawn on `5a2784d`, plants a fault in the marking of stored DWs) | `make mutants` in `make test`, clean clones of `d630be0` (792 s) and `74ea545` (801 s); 10 of 10 on clean clones of `95b32e0`, `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clones of `95b32e0`, `d34e16f`, `50a765f` (RTL of `af3b5f6`), `6b706e5` (RTL of `6f163f4`), `03c3027` and `89b73dd`, and on the tree of `827b89a` |
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation), of `2f64bd7` (RTL of `477085e`, 714 s), of `6caf695` (RTL of `9d9dec5`, 717 s) of `0c42b26` (RTL of `03c3027`, 849 s) and of `89b73dd` (729 s) |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails; since `a621a80`'s read-side blocks the test also runs `replay_reads_block` as synthesis builds it, at widths 36 to 2, against a plain memory (passes on the RTL of `03c3027`, fails on the broken model) | `make netlist-smoke`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`), of `6caf695` (RTL of `9d9dec5`) of `0c42b26` (RTL of `03c3027`, `runs/2026-12-23-release-0c42b26.md`) and of `89b73dd` (1,329 s, `runs/2026-12-23-release-89b73dd.md`); `tb/unit/ecp5_models/run.sh` with the read-side block on the RTL of `03c3027` |
