@@ -38,8 +38,12 @@ top-smoke:
 
 synth: $(BUILD)/synth/trace_top.json
 
-$(BUILD)/synth/trace_top.json: $(RTL) flow/synth.sh
-	$(PYTHON) flow/stage.py synth --in $(RTL) flow/synth.sh --out $@ -- sh flow/synth.sh $(BUILD)/synth
+$(BUILD)/synth/trace_top.json: $(RTL) flow/synth.sh $(BUILD)/build_id.txt
+	$(PYTHON) flow/stage.py synth --in $(RTL) flow/synth.sh $(BUILD)/build_id.txt --out $@ -- sh flow/synth.sh $(BUILD)/synth $(BUILD)/build_id.txt
+
+# rewritten only when the commit or the modified bit changes
+$(BUILD)/build_id.txt: FORCE
+	$(PYTHON) flow/build_id.py --update $@
 
 pack: $(BUILD)/synth/trace_top.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< \
@@ -106,3 +110,5 @@ coverage:
 
 clean:
 	rm -rf $(BUILD)/*
+
+FORCE:

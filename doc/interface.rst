@@ -29,7 +29,13 @@ Index   Name                Type  Content
 0x008   ``TIME_LOAD_HIGH``  W     preload bits 47:32, and loads the time base
 0x009   ``IRQ_STATUS``      RO    0 mismatch log not empty, 1 link A down, 2 link B down, 3 ECC uncorrectable, 4 ring A full, 5 ring B full
 0x00A   ``IRQ_ENABLE``      RW    mask for ``IRQ_STATUS``; ``irq_n_o`` is asserted while any enabled bit is set
+0x00B   ``BUILD_ID``        RO    first 32 bits of the commit that the image was built from
+0x00C   ``BUILD_FLAGS``     RO    0 the image sources (``rtl/``, ``constraints/``) differed from that commit
 ======  ==================  ====  ============================================================
+
+Synthesis writes ``BUILD_ID`` and ``BUILD_FLAGS`` into the image from
+``flow/build_id.py``, so a board team can tell which image is loaded. An image
+built outside a git checkout reads commit 0 with bit 0 of ``BUILD_FLAGS`` set.
 
 Blocks 1 and 2, receivers A and B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

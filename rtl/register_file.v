@@ -9,7 +9,10 @@
 // cycle merges the groups and the decoders' and replay's data. Capture and
 // check starts are refused when the region does not fit the SRAM or overlaps
 // a region that is already active.
-module register_file (
+module register_file #(
+    parameter [31:0] BUILD_COMMIT = 32'd0,
+    parameter        BUILD_MODIFIED = 0
+) (
     input              core_clk,
     input              core_rst,
 
@@ -142,16 +145,16 @@ module register_file (
     // third, so no address decode reaches a multiplexer or an enable. The
     // side effects of reads take effect in the third cycle. An SPI word takes
     // 32 SCLK periods, so the next access is hundreds of cycles away.
-    localparam READ_WORDS = 121;
-    localparam WORD_LINK_A = 9;
-    localparam WORD_LINK_B = 42;
-    localparam WORD_WRITER_A = 75;
-    localparam WORD_WRITER_B = 82;
-    localparam WORD_HOST = 89;
-    localparam WORD_STREAM = 98;
-    localparam WORD_CHECK_A = 99;
-    localparam WORD_CHECK_B = 108;
-    localparam WORD_EMU = 117;
+    localparam READ_WORDS = 123;
+    localparam WORD_LINK_A = 11;
+    localparam WORD_LINK_B = 44;
+    localparam WORD_WRITER_A = 77;
+    localparam WORD_WRITER_B = 84;
+    localparam WORD_HOST = 91;
+    localparam WORD_STREAM = 100;
+    localparam WORD_CHECK_A = 101;
+    localparam WORD_CHECK_B = 110;
+    localparam WORD_EMU = 119;
 
     function [13:0] read_address;
         input integer number;
@@ -166,7 +169,9 @@ module register_file (
                     0, 1, 2, 3: address = number;
                     4, 5, 6: address = number + 1;
                     7: address = 32'h009;
-                    default: address = 32'h00A;
+                    8: address = 32'h00A;
+                    9: address = 32'h00B;
+                    default: address = 32'h00C;
                 endcase
             end else if (number < WORD_WRITER_A) begin
                 offset = (number - WORD_LINK_A) % 33;
@@ -621,6 +626,8 @@ module register_file (
     assign read_words[32*6 +: 32] = time_load_value[31:0];
     assign read_words[32*7 +: 32] = {26'd0, irq_status};
     assign read_words[32*8 +: 32] = {26'd0, irq_enable};
+    assign read_words[32*9 +: 32] = BUILD_COMMIT;
+    assign read_words[32*10 +: 32] = {31'd0, BUILD_MODIFIED != 0};
 
     generate
         for (link_word = 0; link_word < 5; link_word = link_word + 1) begin : delay_word

@@ -5,7 +5,10 @@
 // pair. A decompressor per direction reads a ring back, for the ring checker
 // or for replay, which plays the host side against an emulated endpoint over
 // the emulator link. The host reaches every unit over SPI.
-module trace_top (
+module trace_top #(
+    parameter [31:0] BUILD_COMMIT = 32'd0,
+    parameter        BUILD_MODIFIED = 1
+) (
     input          osc_clk_i,
     input          board_rst_n_i,
 
@@ -1080,7 +1083,10 @@ module trace_top (
     );
 
     // registers
-    register_file registers (
+    register_file #(
+        .BUILD_COMMIT(BUILD_COMMIT),
+        .BUILD_MODIFIED(BUILD_MODIFIED)
+    ) registers (
         .core_clk(core_clk),
         .core_rst(core_rst),
         .reg_write(bus_file_write),

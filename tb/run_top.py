@@ -21,6 +21,9 @@ from check import replay_resets  # noqa: E402
 from check import replay_rate  # noqa: E402
 from check import traffic  # noqa: E402
 
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+import build_id  # noqa: E402
+
 CASES = os.path.join(ROOT, "tests", "cases", "top")
 BUILD = os.path.abspath(os.environ.get("TB_BUILD") or os.path.join(ROOT, "build", "tb"))
 TB_FILES = ["tb_top.v", "tap_model.v", "tb_time.v", "spi_master.v", "host_sequencer.v",
@@ -28,6 +31,8 @@ TB_FILES = ["tb_top.v", "tap_model.v", "tb_time.v", "spi_master.v", "host_sequen
             "replay_rate_monitor.v", "overflow_hold.v"]
 REPLAY_SCENARIOS = os.path.join(ROOT, "tests", "cases", "replay")
 REPLAY_TOOLS = os.path.join(ROOT, "tb", "replay")
+# BUILD_COMMIT that tb_top gives the RTL image
+TB_BUILD_COMMIT = 0x7B1D0C0D
 
 
 class CaseError(Exception):
@@ -84,16 +89,19 @@ def synthesize_netlist(out):
     """Synthesize the image with yosys and write the netlist for simulation."""
     netlist = os.path.join(out, "trace_top_netlist.v")
     sources = rtl_sources()
-    key = digest(sources, "netlist with BB")
+    commit, modified = build_id.source_id()
+    key = digest(sources, "netlist with BB, build %08x %d" % (commit, modified))
     stamp = os.path.join(out, "netlist.key")
     if os.path.isfile(netlist) and os.path.isfile(stamp) and open(stamp).read() == key:
         return netlist
     os.makedirs(out, exist_ok=True)
     # The SRAM data pins go back from TRELLIS_IO to BB, because Verilator cannot take the
     # yosys TRELLIS_IO model's tri-state through the top level.
-    script = ("read_verilog -DSYNTHESIS %s; synth_ecp5 -nowidelut -top trace_top; "
+    script = ("read_verilog -DSYNTHESIS %s; "
+              "hierarchy -top trace_top -chparam BUILD_COMMIT 32'h%08x -chparam BUILD_MODIFIED %d; "
+              "synth_ecp5 -nowidelut -top trace_top; "
               "chtype -set BB t:TRELLIS_IO r:DIR=BIDIR %%i; setparam -unset DIR t:BB; select -assert-none t:TRELLIS_IO; "
-              "write_verilog -noattr %s" % (" ".join(sources), netlist))
+              "write_verilog -noattr %s" % (" ".join(sources), commit, modified, netlist))
     log("synthesizing the netlist (yosys synth_ecp5)")
     subprocess.run(["yosys", "-q", "-l", os.path.join(out, "yosys.log"), "-p", script], check=True)
     with open(stamp, "w") as handle:
@@ -539,7 +547,13 @@ def run_case(name, simulator, netlist, coverage, anchor_from, design_files=None)
     # Traffic and host script
     traffic.prepare(case, run_dir)
     replay_plusargs = prepare_replay(case, run_dir) if case.has_section("replay") else []
-    host_script.expand(case, os.path.join(run_dir, "host.txt"))
+    # The RTL runs carry the testbench's own build identification, a
+    # netlist the one of the sources it was synthesized from.
+    if netlist:
+        expected_build = build_id.source_id()
+    else:
+        expected_build = (TB_BUILD_COMMIT, 0)
+    host_script.expand(case, os.path.join(run_dir, "host.txt"), expected_build)
 
     # Simulator
     netlist_file = None

@@ -3,7 +3,7 @@
 GLOBAL = {
     "ID": 0x000, "VERSION": 0x001, "CONTROL": 0x002, "STATUS": 0x003, "TEST_RESET": 0x004,
     "TIME_LOW": 0x005, "TIME_HIGH": 0x006, "TIME_LOAD_LOW": 0x007, "TIME_LOAD_HIGH": 0x008,
-    "IRQ_STATUS": 0x009, "IRQ_ENABLE": 0x00A,
+    "IRQ_STATUS": 0x009, "IRQ_ENABLE": 0x00A, "BUILD_ID": 0x00B, "BUILD_FLAGS": 0x00C,
 }
 RECEIVER = {
     "DELAY_FRAME": 0x000, "DELAY_DATA0": 0x001, "DELAY_DATA1": 0x002, "DELAY_DATA2": 0x003,
@@ -135,6 +135,9 @@ class Expander:
             self.poll("STATUS", 0x7, 0x7, 100)
             self.emit("read %04x 50435452 ffffffff" % register("ID"))
             self.emit("read %04x 00000001 000000ff" % register("VERSION"))
+            commit, modified = self.build
+            self.emit("read %04x %08x ffffffff" % (register("BUILD_ID"), commit))
+            self.emit("read %04x %08x ffffffff" % (register("BUILD_FLAGS"), modified))
             self.emit("mark booted")
         elif command == "region":
             link, base, blocks = fields[1], number(fields[2]), number(fields[3])
@@ -294,8 +297,9 @@ class Expander:
             raise ScriptError("unknown host command %r" % line)
 
 
-def expand(case, path):
+def expand(case, path, build=(0, 1)):
     expander = Expander(case)
+    expander.build = build
     for line in case["host"]["script"].splitlines():
         line = line.strip()
         if line and not line.startswith("#"):

@@ -203,7 +203,15 @@ module tb_top;
         .errors(endpoint_errors)
     );
 
+    // A netlist carries the build identification it was synthesized with.
+`ifdef TB_NETLIST
     trace_top dut (
+`else
+    trace_top #(
+        .BUILD_COMMIT(32'h7B1D0C0D),
+        .BUILD_MODIFIED(0)
+    ) dut (
+`endif
         .osc_clk_i(osc_clk),
         .board_rst_n_i(board_rst_n),
         .rxa_clk_i(rxa_clk),
