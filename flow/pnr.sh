@@ -16,6 +16,7 @@ heatmap=""
 
 ROUTED_DELAYS="$out/delays.json" timeout 10800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$json" --lpf constraints/trace_top.lpf \
+    --pre-place constraints/sram_floorplan.py \
     --placer static --router "$router" --threads 2 --seed "$seed" $heatmap \
     --write "$out/routed.json" --report "$out/report.json" \
     --post-route flow/routed_delays.py \
