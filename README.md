@@ -28,6 +28,7 @@ The status below gives each figure with its commit.
 | `doc/specification.rst` | formats and rules: tap link, records, stamps, filter, rings and record coding, internal interfaces, and the list of unit chapters (`doc/spec_*.rst`) |
 | `doc/spec_replay.rst` | replay and the emulator link, with the internal interfaces of the replay modules |
 | `doc/interface.rst` | ports, register map, SPI, and the outcome wherever two requests meet |
+| `doc/bring_up.rst` | bring-up as SPI register sequences: lock, eye scan, capture, ring check, replay, log readout, and what the host sees when something is wrong |
 | `doc/pin_plan.rst` | pin and bank plan, frozen |
 | `doc/clocks_resets.rst` | clock and reset plan, PLL settings |
 | `doc/floorplan.rst` | floorplan: sites, pins by side, where each unit is placed, and the region trials |
