@@ -29,6 +29,7 @@ model-test:
 
 flow-test:
 	$(PYTHON) -m unittest discover -s tests/cases/crossings
+	$(PYTHON) -m unittest discover -s tests/cases/io_pins
 
 unit-test:
 	sh tb/unit/run_all.sh $(JOBS)

@@ -4,9 +4,78 @@ External interface timing budgets
 nextpnr times the paths inside the FPGA but knows nothing of the board, the SRAMs,
 the tap or the emulator, so each external interface is budgeted here by hand. Every
 figure marked *(assumed)* is a placeholder until the board, the part or the data
-sheet gives the real one, and each budget must be redone then. The FPGA I/O figures
-of the ECP5-8 are assumed as well, because the data sheet values were not at hand.
-All times are in ns unless stated.
+sheet gives the real one, and each budget must be redone then. The largest FPGA I/O
+delays come from the routed image and the Trellis timing database of speed grade 8,
+as described below. The smallest FPGA I/O delays and the clock network are still
+assumed. All times are in ns unless stated.
+
+Routed I/O registers
+--------------------
+
+Every budget below counts on the capture or launch register of each pin sitting in
+the I/O cell of that pin, so that nothing but the pad buffer and a dedicated wire
+lies between them. ``flow/check_io.py`` shows this on each routed seed, and
+``make pnr`` runs it on every seed::
+
+    python3 flow/check_io.py build/pnr/seed2/routed.json build/pnr/seed2/delays.json
+
+It finds each SRAM, emulator link and trace link pin of the LPF in the routed
+netlist by its ball and checks that the IOLOGIC (SIOLOGIC on the bottom and top
+edges) at the pin's own site holds the register the plan gives it, in that mode,
+clocked on the rising edge of the planned clock, with the pad's data, release and
+input wired to that cell only. The forwarded SRAM clocks must leave through an
+ODDRX1F with D0 = 1 and D1 = 0, so the pad rises on the rising edge of
+``sram_fwd_clk``, and that clock and ``sram_clk`` of the SRAM outputs must come
+from one PLL. The two pins that the plan leaves in the fabric (``emu_rst_n_i`` and
+``emu_link_rst_n_o``) get their routed path instead. Each figure is the routed net
+delay plus the largest database arc of every cell passed, the setup of the register
+for an input and the pad buffer for an output. A copy of a test design with one
+address register planted in the fabric fails the check, as do doctored netlists
+with a register at another site, a register mode turned off, a forwarded clock on
+the falling edge or with D0 and D1 swapped, and a register on the wrong clock
+(``tests/cases/io_pins/``).
+
+On all four seeds of the current RTL the check passes: 150 pins have their
+registers in their own I/O cells, 2 are in the fabric by plan and 3 are clock
+inputs. The figures are the same on every seed, because the pad wires are
+dedicated.
+
+==============================  =====  ==================  =============  ============  =============
+Pins                            Count  I/O cell            Pad to reg     Reg to pad    Fabric hop
+==============================  =====  ==================  =============  ============  =============
+trace link data and frame       10     IDDRX2F, DELAYF     0.77           \-            0.68 to 1.82
+SRAM data                       72     IREG, OREG, TSREG   1.24           2.88 (2.70)   0.71 to 5.11
+SRAM address and control        24     OREG                \-             2.88          0.54 to 3.66
+SRAM clocks                     2      ODDRX1F             \-             2.61          \-
+emulator link inputs            21     IREG, DELAYG        1.34           \-            1.02 to 4.32
+emulator link outputs           21     OREG                \-             3.31          0.88 to 2.63
+``emu_rst_n_i``                 1      fabric              3.08 to 4.04   \-            \-
+``emu_link_rst_n_o``            1      fabric              \-             6.29 to 7.33  \-
+==============================  =====  ==================  =============  ============  =============
+
+Pad to register includes the register's setup, register to pad the output buffer
+(the figure in parentheses is the release through TSREG). The fabric hop is the
+routed net between the I/O register and its first or last fabric register, which
+nextpnr times within the pin's clock. ADV/LD is a constant and has none.
+
+The table below says, per interface, what each tool covers and what is left to
+assumed figures.
+
+===============  =====================================  =====================================  ==================================
+Interface        nextpnr times                          The routed check shows                 Rests on assumed figures
+===============  =====================================  =====================================  ==================================
+Trace links      IDDRX2F outputs into the sclk          IDDRX2F in the pin's own cell, pad     tap jitter, cable skew, ISI, the
+                 fabric, with 0.5 ns clock to output    to register 0.77 ns (LVDS buffer       DELAYF step, the edge clock's
+                 and 0.1 ns setup for every I/O cell    0.437, setup 0.284)                    skew across bank 7 *(assumed)*
+SRAM             I/O registers to and from the          every register in its own cell, one    SRAM, flight and board figures,
+                 transport stages in ``sram_clk``.      PLL, rising edges, the largest tOUT    the smallest tOUT and tIN, the
+                 Pad paths appear only as unbounded     and tIN (C41 checks them against       skew between the two global
+                 ``<async>`` paths without buffers      the budget's figures)                  clocks *(assumed)*
+Emulator link    I/O registers to and from the link     every register in its own cell, pad    emulator and cable figures, the
+                 logic in ``emu_clk``                   to register 1.34 ns without the        DELAYG delay, the global clock
+                                                        DELAYG's own delay, register to pad    insertion from the clock pin
+                                                        3.31 ns                                *(assumed)*
+===============  =====================================  =====================================  ==================================
 
 Trace links
 -----------
@@ -30,17 +99,22 @@ Unit interval                                      1666.7     600 Mb/s
 Tap output jitter and duty-cycle error             150        *(assumed)*
 Pair-to-pair cable skew, +/-400 ps                 800        owner *(assumed)*
 Intersymbol interference and receiver jitter       200        *(assumed)*
-IDDRX2F sampling window, bank 7 clock skew          300        *(assumed)*
-Margin at the default delay                        216.7      +/-108 ps
+IDDRX2F setup and hold, 284 + 98                   382        timing database
+Edge clock skew between the pairs of bank 7        0          *(assumed)*
+Margin at the default delay                        134.7      +/-67 ps
 =================================================  =========  ==================
 
 The link therefore works at its default delays under these figures, with little
-to spare. The eye scan then takes out each pair's skew. A pair that arrives early
-is delayed further (up to 2.9 ns beyond the default), and a late pair can lose only
-the 275 ps of the default, so a pair 400 ps late keeps 125 ps of offset. After the
-scan, with 25 ps of tap quantization on each side and 100 ps of drift *(assumed)*,
-the margin is 1666.7 - 150 - 200 - 300 - 50 - 100 = 866.7 ps, +/-433 ps for a
-pair centred exactly and +/-308 ps for the worst late pair.
+to spare. The sampling window was assumed to be 300 ps with the bank's clock skew
+in it, and the timing database gives 382 ps for the IDDRX2F alone, so the margin
+at the default delays fell from +/-108 to +/-67 ps. No figure we have covers the
+skew of the edge clock between the pairs, which is taken as zero. The eye scan
+then takes out each pair's skew. A pair that arrives early is delayed further (up
+to 2.9 ns beyond the default), and a late pair can lose only the 275 ps of the
+default, so a pair 400 ps late keeps 125 ps of offset. After the scan, with 25 ps
+of tap quantization on each side and 100 ps of drift *(assumed)*, the margin is
+1666.7 - 150 - 200 - 382 - 50 - 100 = 784.7 ps, +/-392 ps for a pair centred
+exactly and +/-267 ps for the worst late pair.
 
 Relock (design review R24) loads the default with one LOADN pulse and then steps
 every pair in parallel to its register value, at most 116 steps. With one MOVE
@@ -67,14 +141,28 @@ SRAM clock to output low-Z tCLZ, high-Z tCHZ              1.3 min, 3.0    *(assu
 Flight, forwarded clock to its SRAM, tFc                  0.7 to 0.9      *(assumed)*
 Flight, address and control from bank 6 to both, tFa      1.0 to 1.6      *(assumed)*
 Flight, data, tFd                                         0.5 to 0.9      *(assumed)*
-FPGA output register or ODDRX1F to pad, tOUT              1.6 to 3.2      *(assumed)*
-FPGA pad to input register, tIN                           0.5 to 1.1      *(assumed)*
-FPGA input register setup, hold                           0.2, 0.3        *(assumed)*
+FPGA output register to pad, tOUT, largest                2.88            routed, database
+FPGA ODDRX1F to pad, tOUT of the clocks, largest          2.61            routed, database
+FPGA release register (TSREG) to pad, largest             2.70            routed, database
+FPGA output register or ODDRX1F to pad, smallest          1.6             *(assumed)*
+FPGA pad to input register, tIN, largest                  0.92            routed, database
+FPGA pad to input register, smallest                      0.5             *(assumed)*
+FPGA input register setup, hold                           0.317, 0.258    timing database
 Skew between outputs on sram_clk and sram_fwd_clk         +/-0.4          *(assumed)*
 PLL output jitter                                         +/-0.1          *(assumed)*
 ========================================================  ==============  ==============
 
 The SRAM figures are those of a typical 200 MHz speed grade part run at 150 MHz.
+The largest FPGA figures are those of the I/O check (routed pad wire plus the
+database's OREG, TSREG or ODDRX1F clock to output and the LVCMOS25 buffer). They
+replace the assumed 3.2 ns of tOUT and 1.1 ns of tIN, and the crossing rows C41
+keep them within those old figures on every seed. The checks take only the largest
+figure of each database arc, so the smallest delays stay assumed. Of the 0.4 ns of output skew,
+0.27 ns is now the database difference between an address pin (2.88 ns) and a
+clock pin (2.61 ns), which always costs address setup. The other 0.13 ns has to
+hold the difference between the insertion delays of the two global clocks to the
+left and right edges, which nextpnr counts as zero and the database does not give
+*(assumed)*.
 
 Address, control and write data. The register launches at 0 and the SRAM samples
 on its clock edge, which arrives phi + tOUT + tFc later. tOUT appears on both paths
@@ -88,21 +176,25 @@ and cancels, except for the output skew.
 * Write data hold: phi <= 6.667 - 0.4 + 0.5 - 0.9 - 0.5 = 5.37.
 
 Read data. Data from SRAM edge *n* is valid at the input registers from
-phi + nT + tOUT(max) + tFc(max) + tCO + tFd(max) + tIN(max) + 0.5 = phi + nT + 9.60
+phi + nT + tOUT(max) + tFc(max) + tCO + tFd(max) + tIN(max) + 0.5, where tOUT is
+the clock pin's 2.61 ns, so from phi + nT + 8.83,
 until phi + (n+1)T + tOUT(min) + tFc(min) + tDOH + tFd(min) + tIN(min) - 0.5
-= phi + nT + 10.77, a window of 1.17 ns. It is taken on the ``sram_clk`` edge
+= phi + nT + 10.77, a window of 1.94 ns. It is taken on the ``sram_clk`` edge
 2T after the launching edge (13.333), which requires
-13.333 - 0.2 >= phi + 9.60 and 13.333 + 0.3 <= phi + 10.77, so
-2.87 <= phi <= 3.53. The round trip through tOUT and tIN (2.2 ns of corner
-spread) is what makes the window narrow. No input delay is used on the data pins.
+13.333 - 0.317 >= phi + 8.83 and 13.333 + 0.258 <= phi + 10.77, so
+2.82 <= phi <= 4.19. With the assumed 3.2 ns of tOUT and 1.1 ns of tIN the window
+was 1.17 ns and the limits 2.87 <= phi <= 3.53, so the choice below holds under
+both. The round trip through tOUT and tIN is what makes the window narrow, and its
+short end rests on the assumed smallest figures. No input delay is used on the data
+pins.
 
 We choose phi = 3.125 ns, 15 fine steps of the PLL (168.75 degrees).
 
 ==============================  ===============  =========
 Check                           Margin (ns)      Limit
 ==============================  ===============  =========
-Read, setup side                0.41             phi <= 3.53
-Read, hold side                 0.26             phi >= 2.87
+Read, setup side                1.06             phi <= 4.19
+Read, hold side                 0.30             phi >= 2.82
 Address and control setup       0.33             phi >= 2.80
 Address and control hold        2.74             phi <= 5.87
 Write data setup                1.03             phi >= 2.10
@@ -143,9 +235,9 @@ behind a DELAYG in mode ``SCLK_ZEROHOLD`` (59 taps), and outputs leave from outp
 registers, all on ``emu_clk``. The cable is assumed to carry clock and data with
 matched lengths.
 
-======================================================  ============  ============
+======================================================  ============  ================
 Figure                                                  Value         Source
-======================================================  ============  ============
+======================================================  ============  ================
 Emulator clock to output, tCO(emu)                      2.0 to 8.0    *(assumed)*
 Cable skew between clock and data                       +/-0.5        *(assumed)*
 Cable flight, each direction                            1.0 to 2.0    *(assumed)*
@@ -153,12 +245,21 @@ Emulator input setup, hold                              3.0, 1.0      *(assumed)
 FPGA input setup, hold at the pins, with SCLK_ZEROHOLD  1.5, 0.0      *(assumed)*
 FPGA input setup, hold at the pins, without delay       0.0, 2.0      *(assumed)*
 FPGA clock pin to output pin, output register           3.0 to 6.5    *(assumed)*
-======================================================  ============  ============
+FPGA output register to pad, largest                    3.31          routed, database
+FPGA clock pin buffer, largest                          0.97          timing database
+======================================================  ============  ================
 
 Input setup: 20 - 8.0 - 0.5 - 1.5 = 10.0 ns of margin. Input hold:
 2.0 - 0.5 - 0.0 = 1.5 ns. Without the delay, hold would fail by 0.5 ns, which is
-why the delay is there. Output setup at the emulator: 20 - (2.0 + 6.5 + 2.0) - 3.0
-= 6.5 ns. Output hold: 1.0 + 3.0 + 1.0 - 1.0 = 4.0 ns.
+why the delay is there. The I/O check shows each input register in its own
+SIOLOGIC behind a delay of 59 taps, which is what nextpnr sets for
+``SCLK_ZEROHOLD``, and 1.34 ns from pad to register without the delay itself. The
+database has no arc for the delay line or the global clock, so the input setup and
+hold at the pins stay assumed. Output setup at the emulator:
+20 - (2.0 + 6.5 + 2.0) - 3.0 = 6.5 ns. Output hold: 1.0 + 3.0 + 1.0 - 1.0 = 4.0 ns. Of the assumed
+6.5 ns from clock pin to output pin, the database and the routed pad wires account
+for 0.97 + 3.31 = 4.28 ns, which leaves 2.2 ns for the global clock network from
+the clock pin to the output registers *(assumed)*.
 
 SPI
 ---
@@ -173,7 +274,9 @@ change. A half period of 45 ns *(assumed, 10 MHz with 45/55 duty)* spans four
 
 MISO changes as soon as the image has seen a rising SCK edge, not at the falling
 edge. It is valid at most 4 cycles (synchronizer, edge detect, output register) plus
-7 ns pad and 2 ns board *(assumed)*, 49 ns after the rising edge. The host samples at
+7 ns pad and 2 ns board *(assumed)*, 49 ns after the rising edge. The crossing row
+C28 holds the routed path from the MISO register to the pin, output buffer
+included, to those 7 ns (5.92 ns on the worst seed). The host samples at
 the next rising edge, 100 ns later, with 5 ns setup *(assumed)*, so the setup
 margin is 46 ns. MISO does not change earlier than 20 ns after the rising edge,
 against 5 ns of host hold *(assumed)*, a hold margin of 15 ns. Updating MISO on the

@@ -638,12 +638,12 @@ Routed-delay check
 
 ``flow/check_crossings.py`` bounds every crossing of a routed image by its
 own routed delay. ``flow/pnr.sh`` has nextpnr write the routed netlist
-(``--write routed.json``), its report (``--report report.json``) and, through
-the post-route script ``flow/routed_delays.py``, the routed delay of every net
-arc from its driver to each sink port (``delays.json``)::
+(``--write routed.json``) and, through the post-route script
+``flow/routed_delays.py``, the routed delay of every net arc from its driver
+to each sink port (``delays.json``)::
 
     python3 flow/check_crossings.py build/pnr/seed2/routed.json \
-        build/pnr/seed2/delays.json build/pnr/seed2/report.json
+        build/pnr/seed2/delays.json
 
 The crossings are found in the netlist and not in nextpnr's timing report,
 which names only the worst path of each pair of clocks and gives one launch
@@ -658,13 +658,48 @@ crossing too. Each launching register on another clock than the endpoint's
 ``posedge $glbnet$core_clk``) and a regular expression that is searched in the
 launching cell's name and the names of the nets it drives.
 
-The delay of a crossing is the longest path from a launching register of its
-clock to the endpoint: its clock to output, the routed delay of every net arc
-on the way and, for every cell passed, the largest delay that a cell of its
-type shows on the critical paths of the report. It is compared with the row's
-limit. The check fails on a crossing that matches no row, on a row that no
-crossing matches, on a limit exceeded, and when a file is missing, unrouted or
-has no net arcs or critical paths.
+The figure of a crossing is the longest path from a launching register of
+its clock to the endpoint. It adds the routed delay of every net arc on the
+way to cell delays from the Trellis timing database of speed grade 8
+(``ECP5/timing/speed_8/cells.json``, found like the pin database). Each cell
+counts with the largest arc of its configured type and mode into the output
+that the path leaves by, so the figure is a bound on these two sources and
+not an estimate.
+
+=====================================  ==========================================================
+Cell on the path                       Database figure taken
+=====================================  ==========================================================
+flip-flop that launches                ``SLOGICB`` clock to Q (0.395 ns)
+LUT, carry or LUT RAM read address     largest data arc of ``SLOGICB``, ``SCCU2C`` or
+                                       ``SDPRAME`` into the output used (0.180 ns into F of a
+                                       LUT, 0.306 into OFX, 0.500 through a carry)
+LUT RAM that launches its contents     ``SDPRAME`` WCK to F (0.717 ns)
+block RAM that launches                clock to DO of its ``REGMODE`` pair (4.263 ns without
+                                       the output register)
+I/O register that launches             ``IOLOGIC`` mode of the port (OREG 1.018, TSREG 0.763,
+                                       ODDRX1F 0.743 ns)
+pin that launches                      ``PIO`` PAD to PADDI of its I/O standard (LVCMOS33
+                                       0.970, LVCMOS25 0.876, LVDS 0.437 ns)
+register at the endpoint               largest setup of its mode for the port (0.287 ns on
+                                       LSR, 0 on M and DI of a slice, 0.317 at an IREG)
+output pin at the endpoint             ``PIO`` PADDO or PADDT to PAD (LVCMOS33 2.542,
+                                       LVCMOS25 1.940 ns at most)
+=====================================  ==========================================================
+
+The database has no entry for DCCA, EHXPLLL, ECLKSYNCB and CLKDIVF. They
+count as no delay, as nextpnr counts them, and every row whose worst path
+passes one says so in the check's output (``no database arc: DCCA``). That
+covers C14-emu-test-reset, C15 and C37 through the core reset's DCCA,
+C26-pll-lock from the PLL's lock output, and C11 at the stop and reset inputs
+of the edge clock primitives. Those rows are bounded only as far as the routed arcs
+and the other cells go. The clock network is not in any figure either,
+because nextpnr's routed arcs count global nets as no delay.
+
+The check fails on a crossing that matches no row, on a row that no crossing
+matches, on a limit exceeded, and when a file is missing or unrouted, lacks
+the routed arc of a net on a path, holds a cell without its mode parameters,
+or meets a cell type or mode that the database lacks. A missing database
+fails it too.
 
 A DCCA is walked through as a buffer, so the core reset, which leaves its
 synchronizer through a DCCA onto a primary clock net, is launched by
@@ -680,10 +715,14 @@ ECLKSYNCB stop input, clocked by the link clock pin, and on the CLKDIVF reset,
 clocked by the edge clock, as well as on sclk (rows C11). The PLL lock reaches
 the core and SRAM reset synchronizers from the oscillator's clock (C26). The
 capture enable crosses into each sclk domain as ``seq.link_up`` (C4). Every
-pin meets its I/O register (C40 and C41), which the interface budgets cover
-in full, so these rows only check that no logic sits between pin and
-register. yosys merges the most significant bit of a Gray pointer with the
-same bit of the binary pointer, so a pointer row also matches
+interface pin meets its I/O register (C40 and C41). Since these rows count
+the pad buffers, the C41 limits are the SRAM interface budget's own FPGA
+figures: 1.3 ns from pad to input register (tIN and setup at their
+largest) and 3.2 ns from output register to pad (tOUT at its largest). That
+the registers sit in the I/O cells of their pins is shown by
+``flow/check_io.py`` (see the interface budgets). yosys merges the most
+significant bit of a Gray pointer with the same bit of the binary pointer, so
+a pointer row also matches
 ``write_binary`` and ``read_binary``, and it merges the SRAM-down echo with the
 register file's status flop (C24).
 
@@ -694,8 +733,11 @@ outputs are committed, a table for each and the unit test
 (``python3 -m unittest discover -s tests/cases/crossings``). It shows the
 check failing on a table with a row removed (also when that row is not the
 worst crossing of its pair, and for a LUT RAM read), on a limit made too
-tight, on a stale row, on an unrouted netlist, on missing arcs or critical
-paths and on a malformed table line. On the DCCA design it shows the reset's
-crossings into the other domain and to the pin launched by the
-synchronizer's flip-flop on its clock, each failing without its row, and no
-crossing for the loads on the synchronizer's own clock.
+tight, on a stale row, on an unrouted netlist, on missing arcs, on a
+netlist without mode parameters, on a missing database or one without the
+slice entry, and on a malformed table line. It also pins two database
+figures, the LUT RAM's write clock to output and the pad buffers of pins. On
+the DCCA design it shows the reset's crossings into the other domain and to
+the pin launched by the synchronizer's flip-flop on its clock, each failing
+without its row, and no crossing for the loads on the synchronizer's own
+clock.

@@ -5,16 +5,19 @@ We find the crossings in the routed netlist (nextpnr --write): from every
 input of every register, RAM and output pin we walk back through
 combinational cells to the registers and pins that launch its data, and each
 one on another clock is a crossing. It must match a row of flow/crossings.tsv
-for its clock pair. Its arrival is the longest path from a register of the
+for its clock pair. Its figure is the longest path from a register of the
 launch clock to the endpoint, summed from the routed delay of every net arc
-(written by flow/routed_delays.py after routing) and, for each cell on the
-way, the largest delay of its type among the critical paths of nextpnr's
-report. It must meet the row's limit.
+(written by flow/routed_delays.py after routing) and, for every cell on the
+way, the largest arc of its configured type and mode in the Trellis timing
+database, with the setup of the endpoint or the buffer of an output pin. It
+must meet the row's limit.
 """
 import argparse
 import json
 import re
 import sys
+
+from cell_timing import NO_ENTRY, CellTiming, TimingError, find_database
 
 sys.setrecursionlimit(100000)
 
@@ -210,9 +213,9 @@ class Netlist:
 
 
 class Delays:
-    """Routed net arcs and a cell delay per cell type, for the longest path into an endpoint."""
+    """Routed net arcs and database cell delays, for the longest path into an endpoint."""
 
-    def __init__(self, netlist, arcs_path, report_path):
+    def __init__(self, netlist, arcs_path, timing):
         with open(arcs_path) as handle:
             arcs = json.load(handle).get("arcs")
         if not arcs:
@@ -220,46 +223,35 @@ class Delays:
         self.route = {}
         for sink, port, _driver, _driver_port, delay in arcs:
             self.route[(sink, port)] = float(delay)
-        with open(report_path) as handle:
-            paths = json.load(handle).get("critical_paths")
-        if not paths:
-            raise CheckError(f"{report_path}: no critical paths to take cell delays from")
-        self.logic = {}
-        self.clock_to_out = {}
-        for path in paths:
-            for step in path["path"]:
-                kind = step.get("type")
-                cell = step["from"]["cell"]
-                if cell not in netlist.cells:
-                    continue
-                cell_type = netlist.cells[cell]["type"]
-                table = {"logic": self.logic, "clk-to-q": self.clock_to_out}.get(kind)
-                if table is not None:
-                    table[cell_type] = max(table.get(cell_type, 0.0), float(step["delay"]))
-        if not self.logic or not self.clock_to_out:
-            raise CheckError(f"{report_path}: the critical paths give no logic or clock-to-output delay")
-        self.logic_default = max(self.logic.values())
-        self.clock_to_out_default = max(self.clock_to_out.values())
+        self.timing = timing
         self.netlist = netlist
         self.memo = {}
 
+    def unlisted(self, cell_name):
+        """The cell type when the database has no entry for it, so the figure counts it as zero."""
+        kind = self.netlist.cells[cell_name]["type"]
+        return frozenset([kind]) if kind in NO_ENTRY else frozenset()
+
     def arrival(self, bit, launch):
-        """Latest arrival at the driver output of net bit from registers or pins of the launch clock."""
+        """Latest arrival at the driver output of net bit from registers or pins of the launch clock,
+        with the cell types on those paths that have no database entry."""
         netlist = self.netlist
         if bit not in netlist.driver:
             return None
         cell_name, driver_port = netlist.driver[bit]
         clock = netlist.port_clock(cell_name, driver_port)
-        key = (cell_name, driver_port if clock is not None else None, launch)
+        key = (cell_name, driver_port, launch)
         if key in self.memo:
             return self.memo[key]
         self.memo[key] = None
-        cell_type = netlist.cells[cell_name]["type"]
+        cell = netlist.cells[cell_name]
         latest = None
-        if clock is not None:
-            if clock == launch:
-                latest = self.clock_to_out.get(cell_type, self.clock_to_out_default)
+        passed = frozenset()
+        if clock is not None and clock == launch:
+            latest = self.timing.clock_to_out(cell, driver_port)
+            passed = self.unlisted(cell_name)
         if clock is None or netlist.ram_read(cell_name):
+            logic = None
             for port, bits in netlist.inputs(cell_name):
                 if clock is not None and port not in RAM_READ_PORTS:
                     continue
@@ -267,11 +259,15 @@ class Delays:
                     before = self.arrival(input_bit, launch)
                     if before is None:
                         continue
-                    total = before + self.route.get((cell_name, port), 0.0) + \
-                        self.logic.get(cell_type, self.logic_default)
+                    if logic is None:
+                        logic = self.timing.logic(cell, driver_port)
+                    if (cell_name, port) not in self.route:
+                        raise CheckError(f"no routed arc into {cell_name}.{port}")
+                    total = before[0] + self.route[(cell_name, port)] + logic
+                    passed |= before[1] | self.unlisted(cell_name)
                     latest = total if latest is None else max(latest, total)
-        self.memo[key] = latest
-        return latest
+        self.memo[key] = None if latest is None else (latest, passed)
+        return self.memo[key]
 
     def endpoint(self, sink, port, bit, launch):
         before = self.arrival(bit, launch)
@@ -279,7 +275,9 @@ class Delays:
             return None
         if (sink, port) not in self.route:
             raise CheckError(f"no routed arc into {sink}.{port}")
-        return before + self.route[(sink, port)]
+        cell = self.netlist.cells[sink]
+        total = before[0] + self.route[(sink, port)] + self.timing.capture(cell, port)
+        return total, before[1] | self.unlisted(sink)
 
 
 def check(netlist, delays, rows):
@@ -292,9 +290,10 @@ def check(netlist, delays, rows):
         row = next((row for row in rows
                     if (row["from"], row["to"]) == (event_name(launch), event_name(capture))
                     and any(row["pattern"].search(name) for name in names)), None)
-        delay = delays.endpoint(sink, port, bit, launch)
-        if delay is None:
+        found = delays.endpoint(sink, port, bit, launch)
+        if found is None:
             raise CheckError(f"no path found from {source} into {sink}.{port}")
+        delay, passed = found
         if row is None:
             key = (launch, capture, source)
             if key not in unlisted or unlisted[key][2] < delay:
@@ -302,7 +301,9 @@ def check(netlist, delays, rows):
             continue
         current = worst[row["name"]]
         if current is None or delay > current[0]:
-            worst[row["name"]] = (delay, source, f"{sink}.{port}")
+            worst[row["name"]] = (delay, source, f"{sink}.{port}", passed)
+        elif passed:
+            worst[row["name"]] = current[:3] + (current[3] | passed,)
 
     report = []
     for row in rows:
@@ -312,9 +313,11 @@ def check(netlist, delays, rows):
             failures.append(f"{row['name']}: no routed crossing of {row['from']} -> {row['to']} "
                             f"matches its pattern")
             continue
-        delay, source, sink = found
+        delay, source, sink, passed = found
         verdict = "ok" if delay <= row["limit"] else "EXCEEDED"
-        report.append(f"{row['name']:<28} {delay:7.2f} {row['limit']:7.2f}  {verdict:<9} {source} -> {sink}")
+        # A cell without a database entry counts as zero, so the figure is named as such.
+        note = f"  (no database arc: {', '.join(sorted(passed))})" if passed else ""
+        report.append(f"{row['name']:<28} {delay:7.2f} {row['limit']:7.2f}  {verdict:<9} {source} -> {sink}{note}")
         if verdict != "ok":
             failures.append(f"{row['name']}: {delay:.2f} ns > {row['limit']:.2f} ns ({source} -> {sink})")
     for (launch, capture, source), (sink, port, delay) in sorted(unlisted.items()):
@@ -327,21 +330,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed", help="routed netlist written by nextpnr-ecp5 --write")
     parser.add_argument("delays", help="net arc delays written by flow/routed_delays.py after routing")
-    parser.add_argument("report", help="report written by nextpnr-ecp5 --report")
     parser.add_argument("--table", default="flow/crossings.tsv")
+    parser.add_argument("--database", help="Trellis database folder, or the cells.json of one speed grade")
+    parser.add_argument("--speed", default="8")
     args = parser.parse_args()
 
     try:
         rows = read_table(args.table)
+        timing = CellTiming(find_database(args.database, args.speed))
         netlist = Netlist(args.routed)
-        delays = Delays(netlist, args.delays, args.report)
+        delays = Delays(netlist, args.delays, timing)
         failures, report, count = check(netlist, delays, rows)
         if not count:
             raise CheckError(f"{args.routed}: no crossing between two clocks in the netlist")
-    except (OSError, ValueError, CheckError) as error:
+    except (OSError, ValueError, CheckError, TimingError) as error:
         print(f"check_crossings: {error}", file=sys.stderr)
         return 2
 
+    print(f"cell delays from {timing.path}")
     print(f"{'crossing':<28} {'ns':>7} {'limit':>7}  verdict   worst source -> sink")
     for line in report:
         print(line)

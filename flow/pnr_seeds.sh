@@ -17,15 +17,18 @@ first=1
 for seed in "$@"; do
     out=build/pnr/seed$seed
     echo "## seed $seed (nextpnr exit status $(cat "$out/exit_status"))"
-    # A seed counts only when its clocks and hold are met and every crossing is
-    # listed and within its bound.
+    # A seed counts only when its clocks and hold are met, every crossing is
+    # listed and within its bound, and every interface pin has its register in
+    # its own I/O cell.
     python3 flow/timing_report.py "$out/nextpnr.log" --json "$out/summary.json" --require-met
     timing=$?
-    python3 flow/check_crossings.py "$out/routed.json" "$out/delays.json" "$out/report.json" \
-        > "$out/crossings.txt"
+    python3 flow/check_crossings.py "$out/routed.json" "$out/delays.json" > "$out/crossings.txt"
     crossings=$?
     tail -n 1 "$out/crossings.txt"
-    if [ "$timing" -eq 0 ] && [ "$crossings" -eq 0 ]; then
+    python3 flow/check_io.py "$out/routed.json" "$out/delays.json" > "$out/io_pins.txt"
+    pins=$?
+    tail -n 1 "$out/io_pins.txt"
+    if [ "$timing" -eq 0 ] && [ "$crossings" -eq 0 ] && [ "$pins" -eq 0 ]; then
         [ "$first" -eq 1 ] && committed_met=1 || others_met=$((others_met + 1))
     fi
     first=0

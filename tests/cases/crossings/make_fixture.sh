@@ -1,7 +1,7 @@
 #!/bin/sh
-# Regenerate the routed fixtures of the crossing check's test: routed.json, delays.json and
-# report.json from two_clocks.v here, and the same three from global_reset/global_reset.v in
-# global_reset/. The outputs are committed; rerun this after changing a design.
+# Regenerate the routed fixtures of the crossing check's test: routed.json and delays.json from
+# two_clocks.v here, and the same two from global_reset/global_reset.v in global_reset/. The
+# outputs are committed; rerun this after changing a design.
 set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 work=$(mktemp -d)
@@ -18,7 +18,7 @@ ctx.addClock("clk_b", 150)
 PY
 ROUTED_DELAYS="$work/delays.json" nextpnr-ecp5 --25k --package CABGA256 --speed 8 --json "$work/synth.json" \
     --pre-pack "$work/clocks.py" --seed 1 \
-    --write "$work/routed.json" --report "$work/report.json" \
+    --write "$work/routed.json" \
     --post-route "$here/../../../flow/routed_delays.py" \
     -q -l "$work/nextpnr.log"
 
@@ -34,8 +34,13 @@ for module in design["modules"].values():
             del module[key]
     for cell in module["cells"].values():
         for key in list(cell):
-            if key not in ("type", "connections", "port_directions"):
+            if key not in ("type", "connections", "port_directions", "parameters", "attributes"):
                 del cell[key]
+        # The mode parameters and the I/O standard give each cell its database arcs.
+        cell["parameters"] = {name: value for name, value in cell.get("parameters", {}).items()
+                              if not name.startswith("INITVAL")}
+        cell["attributes"] = {name: value for name, value in cell.get("attributes", {}).items()
+                              if name == "IO_TYPE"}
     for net in module["netnames"].values():
         routing = "ROUTING" in net.get("attributes", {})
         for key in list(net):
@@ -48,14 +53,6 @@ for key in list(design):
         del design[key]
 with open(f"{here}/routed.json", "w") as handle:
     json.dump(design, handle, indent=0, sort_keys=True)
-with open(f"{work}/report.json") as handle:
-    report = json.load(handle)
-with open(f"{here}/report.json", "w") as handle:
-    # Source locations name this machine's paths, and the check does not read them.
-    for path in report["critical_paths"]:
-        for step in path["path"]:
-            step.pop("sources", None)
-    json.dump({"critical_paths": report["critical_paths"]}, handle, indent=0, sort_keys=True)
 with open(f"{work}/delays.json") as handle:
     delays = json.load(handle)
 with open(f"{here}/delays.json", "w") as handle:

@@ -8,11 +8,17 @@ import tempfile
 import unittest
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-SCRIPT = os.path.join(HERE, "..", "..", "..", "flow", "check_crossings.py")
+FLOW = os.path.join(HERE, "..", "..", "..", "flow")
+SCRIPT = os.path.join(FLOW, "check_crossings.py")
+sys.path.insert(0, FLOW)
+from cell_timing import find_database  # noqa: E402
+
+# The installed database of speed grade 8; a missing one fails every test here.
+DATABASE = str(find_database(None, 8))
 
 
 def fixture(folder):
-    return {name: os.path.join(folder, name) for name in ("routed.json", "delays.json", "report.json", "crossings.tsv")}
+    return {name: os.path.join(folder, name) for name in ("routed.json", "delays.json", "crossings.tsv")}
 
 
 def without(table, row):
@@ -26,7 +32,7 @@ class RoutedFixture:
         with open(self.files[name]) as handle:
             return handle.read()
 
-    def run_check(self, **replaced):
+    def run_check(self, database=DATABASE, **replaced):
         with tempfile.TemporaryDirectory() as folder:
             paths = dict(self.files)
             for name, text in replaced.items():
@@ -35,8 +41,8 @@ class RoutedFixture:
                 with open(paths[name], "w") as handle:
                     handle.write(text)
             result = subprocess.run(
-                [sys.executable, SCRIPT, paths["routed.json"], paths["delays.json"], paths["report.json"],
-                 "--table", paths["crossings.tsv"]],
+                [sys.executable, SCRIPT, paths["routed.json"], paths["delays.json"],
+                 "--table", paths["crossings.tsv"], "--database", database],
                 capture_output=True, text=True, timeout=120)
         return result.returncode, result.stdout + result.stderr
 
@@ -97,10 +103,45 @@ class CheckCrossings(RoutedFixture, unittest.TestCase):
         self.assertEqual(status, 2, output)
         self.assertIn("no routed net arcs", output)
 
-    def test_report_without_critical_paths_fails(self):
-        status, output = self.run_check(report_json=json.dumps({"fmax": {}}))
+    def test_missing_database_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            status, output = self.run_check(database=folder)
         self.assertEqual(status, 2, output)
-        self.assertIn("no critical paths", output)
+        self.assertIn("no Trellis timing database", output)
+
+    def test_database_without_the_slice_fails(self):
+        with open(DATABASE) as handle:
+            cells = json.load(handle)
+        del cells["SLOGICB"]
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "cells.json")
+            with open(path, "w") as handle:
+                json.dump(cells, handle)
+            status, output = self.run_check(database=path)
+        self.assertEqual(status, 2, output)
+        self.assertIn("no entry SLOGICB", output)
+
+    def test_netlist_without_modes_fails(self):
+        design = json.loads(self.read("routed.json"))
+        for module in design["modules"].values():
+            for cell in module["cells"].values():
+                cell.pop("parameters", None)
+        status, output = self.run_check(routed_json=json.dumps(design))
+        self.assertEqual(status, 2, output)
+        self.assertIn("has no parameters, so its mode is unknown", output)
+
+    def test_lut_ram_is_timed_from_its_write_clock(self):
+        # WCK to F of SDPRAME (0.717 ns), not a slice flip-flop's clock to Q, starts the memory row.
+        status, output = self.run_check()
+        self.assertEqual(status, 0, output)
+        self.assertRegex(output, r"memory\s+0\.84\s+3\.00\s+ok\s+memory\.0\.0\$DPRAM_COMB1 -> read_data")
+
+    def test_pin_paths_include_the_pad_buffers(self):
+        # LVCMOS33 PAD to PADDI (0.970 ns) at a pin input, PADDO to PAD (2.193 ns) at a pin output.
+        status, output = self.run_check()
+        self.assertEqual(status, 0, output)
+        self.assertRegex(output, r"pin-input\s+3\.16\s+5\.00\s+ok\s+async_in\$tr_io -> pin_first")
+        self.assertRegex(output, r"outputs\s+6\.07\s+8\.00\s+ok\s+bus_b_TRELLIS_FF_Q_1 -> data_out\[3\]")
 
     def test_bad_table_line_fails(self):
         status, output = self.run_check(crossings_tsv=self.read("crossings.tsv") + "short\trow\n")
@@ -124,9 +165,9 @@ class GlobalResetCrossings(RoutedFixture, unittest.TestCase):
         self.assertEqual(status, 0, output)
         self.assertIn("13 crossing source-to-endpoint pairs, 6 rows, 0 failures", output)
         self.assertRegex(output, r"reset-other\s+1\.45\s+5\.00\s+ok\s+reset_sync_TRELLIS_FF_Q_1 -> "
-                                 r"reset_seen_TRELLIS_FF_Q\.M")
-        self.assertRegex(output, r"reset-pin\s+2\.26\s+5\.00\s+ok\s+reset_sync_TRELLIS_FF_Q_1 -> "
-                                 r"reset_out_n\$tr_io\.I")
+                                 r"reset_seen_TRELLIS_FF_Q\.M  \(no database arc: DCCA\)")
+        self.assertRegex(output, r"reset-pin\s+4\.28\s+5\.00\s+ok\s+reset_sync_TRELLIS_FF_Q_1 -> "
+                                 r"reset_out_n\$tr_io\.I  \(no database arc: DCCA\)")
 
     def test_same_clock_loads_are_not_crossings(self):
         # The DCCA's loads in clk_a, reset and data inputs, are timed by nextpnr on clk_a.
@@ -147,7 +188,7 @@ class GlobalResetCrossings(RoutedFixture, unittest.TestCase):
         self.assertEqual(status, 1, output)
         self.assert_only_failure(
             output, "unlisted crossing posedge $glbnet$clk_a$TRELLIS_IO_IN -> <async>: "
-            f"{self.source} -> reset_out_n$tr_io.I (2.26 ns) matches no row")
+            f"{self.source} -> reset_out_n$tr_io.I (4.28 ns) matches no row")
 
     def test_tight_bound_fails(self):
         table = re.sub(r"^(reset-other\t.*\t)5\.0$", r"\g<1>1.0", self.read("crossings.tsv"), flags=re.M)

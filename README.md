@@ -51,7 +51,7 @@ make test
 ```
 
 `make test` runs a Verilator lint and an Icarus elaboration of the whole
-image, the model's unit tests, the crossing check's unit tests, every unit
+image, the model's unit tests, the crossing and I/O checks' unit tests, every unit
 testbench (receiver, decoder, SPI, compressor, ring manager and ECC,
 decompressor, dual-clock FIFO, emulator link with the endpoint model, mismatch
 log, and the replay tools), the top-level smoke case and one replay case from
@@ -69,7 +69,8 @@ default) fails the run, which ends with a table of the steps and a line
 |---|---|
 | `make model` | both Murphi models of replay with rumur (outside CI) |
 | `make ooc` | every unit alone, out of context, a third faster than its clock |
-| `make pnr` | the full image placed (static placer) and routed (router1) on seeds 2 (committed), 1, 3 and 4 side by side, each checked for timing and crossings, and the sign-off rule applied |
+| `make pnr` | the full image placed (static placer) and routed (router1) on seeds 2 (committed), 1, 3 and 4 side by side, each checked for timing, crossings and the I/O registers of its pins, and the sign-off rule applied |
+| `python3 flow/check_io.py ROUTED DELAYS` | where the register of every SRAM, emulator link and trace link pin sits in a routed seed, with its pad delays |
 | `python3 flow/routed_arcs.py ROUTED DELAYS OUT`, then `python3 flow/setup_paths.py OUT` | every failing core_clk endpoint of a routed seed, by unit, from `build/pnr/seedN/routed.json` and `delays.json` |
 | `make place-estimate` | the full image placed on seed 2 and stopped before routing; `flow/setup_paths.py` lists the failing core_clk endpoints by unit and the worst paths on nextpnr's placement estimates |
 | `make release` | `pnr`, the full-length testbench case and the netlist, four-state and coverage runs |
@@ -252,7 +253,11 @@ with router2 the best overuse of the seeds that did not finish routing
 | `89b73dd`, router1 | **core 109.8, all met** | **core 118.8, all met** | **core 115.9, all met** | **core 116.9, all met** | `runs/2026-12-23-pnr-claim-order-four-seeds.md` |
 
 MHz, targets core_clk 100, sram_clk and both link clocks 150, emu_clk 50.
-"All met" is every clock, hold and the crossing check. Hold is met on every
+"All met" is every clock, hold and the crossing check, and since the I/O
+check joined `make pnr`, that check too. On the four seeds of the `89b73dd` row the crossing check
+with database cell delays gives 0 failures and the I/O check finds every one
+of the 150 registered interface pins with its register in its own I/O cell
+(`runs/2026-12-23-crossing-database-arcs.md`). Hold is met on every
 routed seed. Up to `9d9dec5` the paths that failed on the routed seeds were
 cut at their cause (`flow/routed_arcs.py` lists every failing endpoint of a
 routed seed), but each new placement brought up others, single nets of 4 to
@@ -417,12 +422,24 @@ rest on figures that are not measured.
 
 **Timing**
 
-15. The crossing check's delays use the largest delay of each cell type on
-    the report's critical paths, not each cell's own arc, so a figure is an
-    estimate that is high for most paths but not a proven bound.
-16. The interface budgets (`doc/io_budgets.rst`) were not compared with the
-    routed pin delays, and the placer was not shown to put the SRAM near-pin
-    transport stages by their pins. `doc/floorplan.rst` gives the floorplan
+15. The crossing check takes each cell's delay from the Trellis timing
+    database of speed grade 8, as the largest arc of the cell's configured
+    type and mode, with the endpoint's setup and the pad buffers of pins, so
+    each row is bounded by routed net delays and database cell delays. The
+    DCCA, PLL and edge clock primitives have no database entry and count as
+    zero (rows C11, C14-emu-test-reset, C15, C26-pll-lock and C37 say so),
+    and the clock network is in no figure
+    (`runs/2026-12-23-crossing-database-arcs.md`).
+16. `flow/check_io.py` shows on every routed seed that each SRAM, emulator
+    link and trace link pin has its register in its own I/O cell, and
+    `doc/io_budgets.rst` now sets each budget against that and the database
+    figures. The budgets still rest on assumed board, SRAM, tap and emulator
+    figures, on assumed minimum FPGA delays (the checks take only the
+    largest figure of each arc) and on an assumed skew between the global
+    clocks, which
+    nextpnr counts as no delay. The SRAM near-pin transport stages are
+    placed 0.5 to 5.1 ns of routing from their I/O registers, which
+    nextpnr times within sram_clk. `doc/floorplan.rst` gives the floorplan
     as planned and as placed, but the flow holds no unit to a region,
     because every region trial cost the image more than it gained, so the
     placer decides where each unit goes and spreads the decoders and the
@@ -456,7 +473,8 @@ rest on figures that are not measured.
 **Interfaces and board** (*assumed* figures)
 
 19. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
-    default delays the trace-link margin is 108 ps each side, and a pair more
+    default delays the trace-link margin is 67 ps each side (108 ps before the
+    IDDRX2F window came from the timing database), and a pair more
     than 275 ps late cannot be fully corrected by its delay line.
 20. Bank 7 has only eight true A/B pairs, so four LVDS inputs
     (`rxb_clk_i`, `rxa_data_i[0]`, `rxa_data_i[2]`, `rxb_data_i[3]`) are on
