@@ -69,7 +69,7 @@ place-estimate: $(BUILD)/synth/trace_top.json
 	sh flow/place_estimate.sh 2 $(BUILD)/synth/trace_top.json $(BUILD)/place/seed2
 
 release: pnr
-	$(PYTHON) tb/run_top.py release replay_rate replay_random1
+	$(PYTHON) tb/run_top.py release replay_rate replay_random1 replay_window_full_long
 	$(MAKE) netlist-smoke four-state coverage
 
 # The netlist case runs even when the block RAM model test fails, and either failure fails the target
@@ -101,7 +101,9 @@ COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss
                   replay_split_three_in_part replay_split_partial_reads replay_split_small_pieces \
                   replay_split_two_reads_joined replay_split_entry_boundary replay_split_mps_cut \
                   replay_split_one_dw replay_split_read_early replay_split_gate_last_stored \
-                  replay_split_reread replay_split_partial_stop
+                  replay_split_reread replay_split_partial_stop replay_window_full_queue \
+                  replay_window_full_extra replay_window_full_scoreboard replay_window_full_buffer \
+                  replay_window_full_read_list
 
 # The cases run side by side and share one coverage build. The figure is
 # printed even when a case fails, and the target still fails then.

@@ -331,7 +331,10 @@ def prepare_replay(case, run_dir):
         for path in (scenario, compiler):
             if not os.path.isfile(path):
                 raise CaseError("missing %s" % path)
-        result = subprocess.run([sys.executable, compiler, scenario, "--out", run_dir], capture_output=True, text=True)
+        # a long scenario can ask for ring images, which skip the capture
+        images = ["--images"] if settings.get("source") == "images" else []
+        result = subprocess.run([sys.executable, compiler, scenario, "--out", run_dir] + images,
+                                capture_output=True, text=True)
         with open(os.path.join(run_dir, "scenario.log"), "w") as handle:
             handle.write(result.stdout + result.stderr)
         if result.returncode != 0:

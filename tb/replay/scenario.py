@@ -33,7 +33,8 @@ CLASSES = {
 CLASS_NAMES = {code: name for name, code in CLASSES.items()}
 
 SETTINGS = {"emu_credits_p": 3, "emu_credits_np": 8, "emu_credits_cpl": 3, "emu_np_hold": "no",
-            "replay_tags": 32, "replay_timeout": 20000, "replay_mps": 512}
+            "replay_tags": 32, "replay_timeout": 20000, "replay_mps": 512,
+            "emu_ppm": 0, "emu_drift_ppm": 0, "emu_credit_delay_p": 0}
 
 
 class ScenarioError(ValueError):
@@ -278,6 +279,7 @@ ACTIONS = {
     "stop_read": ["label", "after", "number"],
     "silent": ["number"],
     "read_early": ["label", "after", "label"],
+    "early": ["label", "after", "label"],
     "clock_stop": ["stamp", "number"],
     "rst_pulse": ["stamp"],
     "reset_core": ["stamp"],
@@ -553,6 +555,10 @@ def read_pieces(dws, start, end, piece_bytes, stop_bytes):
     return pieces
 
 
+def signed_hex(value):
+    return "%s%x" % ("-" if value < 0 else "", abs(value))
+
+
 def endpoint_script(scenario):
     settings = scenario.settings
     requests = issued_requests(scenario)
@@ -567,6 +573,7 @@ def endpoint_script(scenario):
     drops, delays, corrupts, stops, silent, extras, swaps, early = set(), {}, {}, {}, set(), [], [], []
     split_bytes = None
     timed = []
+    ahead = []
     for action, arguments, where in scenario.actions:
         if action == "drop":
             drops.add(arguments[0])
@@ -588,6 +595,8 @@ def endpoint_script(scenario):
             swaps.append((arguments[0], arguments[1]))
         elif action == "read_early":
             early.append((arguments[0], arguments[1]))
+        elif action == "early":
+            ahead.append((arguments[0], arguments[1], where))
         elif action in ("clock_stop", "rst_pulse", "reset_core"):
             timed.append((action, arguments))
 
@@ -702,6 +711,46 @@ def endpoint_script(scenario):
         position = lines.index(anchor) + 1
         lines[position:position] = moving
 
+    def host_anchor(label, action):
+        """Requests the endpoint must have seen before a line anchored on host request LABEL."""
+        if label not in request_position:
+            raise ScenarioError("endpoint %s: %s is no host request that replay issues" % (action, label))
+        return request_position[label] + 1
+
+    moved_ahead = []
+
+    def insert_at_request(moving, anchor_label, after_req):
+        """Put lines in front of the first upstream TLP captured after host request anchor_label.
+
+        Lines moved there before keep their place ahead of them."""
+        anchor_stamp = scenario.labels[anchor_label].stamp_ns
+        after_read = None
+        for stamp, _, label in finish_order:
+            if stamp < anchor_stamp and read_done.get(label) is not None:
+                after_read = read_done[label]
+        for line in moving:
+            line.after_req = max(after_req, line.hard_req)
+            line.after_read = after_read
+        position = len(lines)
+        for index, other in enumerate(lines):
+            if other.source is not None and other.source.stamp_ns > anchor_stamp and other not in moved_ahead:
+                position = index
+                break
+        lines[position:position] = moving
+        moved_ahead.extend(moving)
+
+    # Upstream TLPs that the endpoint sends as soon as an earlier host request has arrived
+    for label, anchor_label, where in ahead:
+        moving = sent_lines(label, "early")
+        after_req = host_anchor(anchor_label, "early")
+        if scenario.labels[label].direction != "up":
+            raise ScenarioError("%s: endpoint early moves an upstream TLP, %s is not one" % (where, label))
+        if after_req > moving[0].after_req:
+            raise ScenarioError("%s: endpoint early: %s would leave later than captured" % (where, label))
+        for line in moving:
+            lines.remove(line)
+        insert_at_request(moving, anchor_label, after_req)
+
     for label, anchor_label in early:
         moving = sent_lines(label, "read_early")
         anchor = sent_lines(anchor_label, "read_early")[-1]
@@ -712,7 +761,10 @@ def endpoint_script(scenario):
         original = sent_lines(label, "extra")[0]
         copy = Line(new_ident(), original.kind, original.dws, original.source, original.ref)
         copy.hard_req = original.hard_req
-        insert_after([copy], sent_lines(anchor_label, "extra")[-1])
+        if scenario.labels[anchor_label].direction == "down":
+            insert_at_request([copy], anchor_label, host_anchor(anchor_label, "extra"))
+        else:
+            insert_after([copy], sent_lines(anchor_label, "extra")[-1])
     for first, second in swaps:
         earlier, later = sorted((sent_lines(first, "swap"), sent_lines(second, "swap")),
                                 key=lambda made: lines.index(made[0]))
@@ -742,7 +794,12 @@ def endpoint_script(scenario):
 
     credits = "C %x %x %x %x" % (settings["emu_credits_p"], settings["emu_credits_np"], settings["emu_credits_cpl"],
                                  1 if settings["emu_np_hold"] == "until_dma_done" else 0)
-    text = ["# endpoint script of case %s" % scenario.name, credits, "F 0 0"]
+    text = ["# endpoint script of case %s" % scenario.name, credits,
+            "F %s %s" % (signed_hex(settings["emu_ppm"]), signed_hex(settings["emu_drift_ppm"]))]
+    if settings["emu_credit_delay_p"]:
+        if settings["emu_credit_delay_p"] < 0:
+            raise ScenarioError("%s: emu_credit_delay_p must not be negative" % scenario.path)
+        text.append("L 0 %x" % settings["emu_credit_delay_p"])
     for line in lines:
         if line.source is not None:
             text.append("# %s %s" % (line.source.label, fields.name(line.dws)))

@@ -246,6 +246,49 @@ class ScenarioTests(unittest.TestCase):
             labels = [line.split()[1] for line in handle if line.startswith("# ")][1:]
         self.assertEqual(labels[labels.index("M1") + 1], "M1")
 
+    def test_early_upstream_and_late_credits(self):
+        out, _ = compiled("window_full_queue")
+        with open(os.path.join(out, "endpoint.script")) as handle:
+            lines = [line.split() for line in handle if not line.startswith("#")]
+        self.assertEqual(lines[1:3], [["F", "0", "0"], ["L", "0", "320"]])
+        sends = [line for line in lines if line[0] == "S"]
+        # opener, then S and M once the opener and two writes have arrived, in captured order
+        self.assertEqual([line[2] for line in sends[1:3]], ["3", "3"])
+        self.assertEqual([line[-1] for line in sends[1:3]], ["12c", "4021"])
+        out, _ = compiled("window_full_scoreboard")
+        with open(os.path.join(out, "endpoint.script")) as handle:
+            labels = [line.split()[1] for line in handle if line.startswith("# ")][1:]
+        self.assertEqual(labels[:3], ["opener_up", "W", "E1"])
+        out, _ = compiled("window_full_extra")
+        with open(os.path.join(out, "endpoint.script")) as handle:
+            sends = [line.split() for line in handle if line.startswith("S ")]
+        copies = [line for line in sends if line[-2:] == ["300200", "1"]]
+        self.assertEqual([line[2] for line in copies], ["1", "65"])
+        out, _ = compiled("window_full_long")
+        with open(os.path.join(out, "endpoint.script")) as handle:
+            lines = [line.split() for line in handle if not line.startswith("#")]
+        self.assertEqual(lines[1], ["F", "-12c", "0"])
+
+    def test_bad_early_actions_are_refused(self):
+        base = ("case x\ndown 10 H1: MWr addr=0 len=1 data=1\nup 20 U1: MWr addr=4 len=1 data=2\n"
+                "down 30 H2: MWr addr=0 len=1 data=3\nup 40 U2: MWr addr=8 len=1 data=4\n")
+        bad = {
+            "upstream anchor": "endpoint early U2 after U1\n",
+            "later than captured": "endpoint early U1 after H2\n",
+            "downstream moved": "endpoint early H2 after H1\n",
+            "negative credit delay": "set emu_credit_delay_p -5\n",
+        }
+        for name, text in bad.items():
+            with self.subTest(name=name):
+                with self.assertRaises(scenario.ScenarioError):
+                    parsed = scenario.parse("inline.txt", base + text)
+                    scenario.endpoint_script(parsed)
+        parsed = scenario.parse("inline.txt", base + "endpoint early U2 after H1\n")
+        script, _ = scenario.endpoint_script(parsed)
+        sends = [line.split() for line in script if line.startswith("S ")]
+        # U2 leaves once H1 has arrived, ahead of U1, which the capture shows after H1
+        self.assertEqual([(line[2], line[-1]) for line in sends], [("1", "4"), ("1", "2")])
+
     def test_repeat_blocks(self):
         _, parsed = compiled("case6_tag_recycle")
         polls = [item for item in parsed.tlps if item.label.startswith("P") and item.direction == "down"]

@@ -37,6 +37,7 @@ module endpoint_model (
     localparam MAX_DWS = 1100;
     localparam MAX_READS = 65536;
     localparam MAX_REQUESTS = 4096;
+    localparam RETURN_DEPTH = 256;
 
     // The image's credits per class, from the link chapter
     localparam [31:0] IMAGE_GRANT_P = 3;
@@ -308,6 +309,10 @@ module endpoint_model (
     integer    our_credits [0:2];
     integer    grant_left [0:2];
     integer    return_left [0:2];
+    integer    return_delay [0:2];
+    integer    return_due [0:3*RETURN_DEPTH-1];
+    integer    due_head [0:2];
+    integer    due_tail [0:2];
     integer    extra_credits [0:3];
     reg        return_enable [0:2];
     reg        track_completions;
@@ -358,6 +363,9 @@ module endpoint_model (
             our_credits[k_init] = 0;
             grant_left[k_init] = 0;
             return_left[k_init] = 0;
+            return_delay[k_init] = 0;
+            due_head[k_init] = 0;
+            due_tail[k_init] = 0;
         end
         for (k_init = 0; k_init < 4; k_init = k_init + 1)
             extra_credits[k_init] = 0;
@@ -459,7 +467,34 @@ module endpoint_model (
             end else if (track_completions) begin
                 take_completion;
             end
-            return_left[down_class] = return_left[down_class] + 1;
+            give_back(down_class);
+        end
+    endtask
+
+    // A class with an L line returns each credit that many cycles after its TLP arrived
+    task give_back;
+        input [1:0] flow;
+        begin
+            if (return_delay[flow] == 0) begin
+                return_left[flow] = return_left[flow] + 1;
+            end else if (due_tail[flow] - due_head[flow] >= RETURN_DEPTH) begin
+                fail("more delayed credits than the return queue holds");
+            end else begin
+                return_due[RETURN_DEPTH * flow + due_tail[flow] % RETURN_DEPTH] = cycle_count + return_delay[flow];
+                due_tail[flow] = due_tail[flow] + 1;
+            end
+        end
+    endtask
+
+    task release_due;
+        integer flow;
+        begin
+            for (flow = 0; flow < 3; flow = flow + 1)
+                while (due_head[flow] != due_tail[flow] &&
+                       return_due[RETURN_DEPTH * flow + due_head[flow] % RETURN_DEPTH] <= cycle_count) begin
+                    return_left[flow] = return_left[flow] + 1;
+                    due_head[flow] = due_head[flow] + 1;
+                end
         end
     endtask
 
@@ -615,6 +650,7 @@ module endpoint_model (
                 our_credits[flow] = 0;
                 grant_left[flow] = 0;
                 return_left[flow] = 0;
+                due_head[flow] = due_tail[flow];
             end
             down_beats = 0;
             down_discard = 1'b0;
@@ -712,6 +748,7 @@ module endpoint_model (
                 fail("emu_rx_credit_o unknown");
             end
 
+            release_due;
             pick_credit;
             if (next_credit && next_class != 2'd3)
                 period_credits[3 * up_periods + next_class] = period_credits[3 * up_periods + next_class] + 1;
@@ -939,6 +976,13 @@ module endpoint_model (
                     next_number(field[1]);
                     ppm = field[0];
                     drift_ppm = field[1];
+                end else if (command == "L") begin
+                    next_number(field[0]);
+                    next_number(field[1]);
+                    if (field[0] > 2 || field[1] < 0)
+                        bad_token = 1'b1;
+                    else
+                        return_delay[field[0]] = field[1];
                 end else begin
                     // Settings apply from the first link reset, actions wait for the start
                     configured = 1'b1;

@@ -722,6 +722,37 @@ module replay_subsystem_tb;
         end
     end
 
+    // Cycles of the run in which each window is full: the issue queue, the
+    // payload FIFO of host writes (no room for another write), the scoreboard
+    // (127 entries), the compare buffer (no room for a 512-byte payload) and
+    // the read list (no slot free)
+    integer     run_cycles = 0;
+    integer     queue_full_cycles = 0;
+    integer     payload_full_cycles = 0;
+    integer     scoreboard_full_cycles = 0;
+    integer     buffer_full_cycles = 0;
+    integer     read_list_full_cycles = 0;
+    integer     any_full_cycles = 0;
+
+    always @(negedge core_clk) begin
+        if (!core_rst && replay_running) begin
+            run_cycles = run_cycles + 1;
+            if (replay.queue_full)
+                queue_full_cycles = queue_full_cycles + 1;
+            if (replay.pfifo_used > 11'd892)
+                payload_full_cycles = payload_full_cycles + 1;
+            if (replay.sb_used >= 8'd127)
+                scoreboard_full_cycles = scoreboard_full_cycles + 1;
+            if (replay.buffer_used + 14'd128 > 14'd7168)
+                buffer_full_cycles = buffer_full_cycles + 1;
+            if (!(|replay.reads.slot_free_all))
+                read_list_full_cycles = read_list_full_cycles + 1;
+            if (replay.queue_full || replay.pfifo_used > 11'd892 || replay.sb_used >= 8'd127 ||
+                replay.buffer_used + 14'd128 > 14'd7168 || !(|replay.reads.slot_free_all))
+                any_full_cycles = any_full_cycles + 1;
+        end
+    end
+
     // Link and log activity for the summary
     integer link_resets_seen = 0;
     integer framing_errors_seen = 0;
@@ -943,6 +974,8 @@ module replay_subsystem_tb;
         $fwrite(summary_file, "engine_hazards %0d\n", engine_hazards);
         $fwrite(summary_file, "take_hazards %0d\n", take_hazards);
         $fwrite(summary_file, "take_count_max %0d\n", take_count_max);
+        $fwrite(summary_file, "window_full_cycles %0d %0d %0d %0d %0d %0d %0d\n", run_cycles, queue_full_cycles,
+                payload_full_cycles, scoreboard_full_cycles, buffer_full_cycles, read_list_full_cycles, any_full_cycles);
         $fwrite(summary_file, "take_used_max %0d\n", take_used_max);
         $fwrite(summary_file, "claim_holes_max %0d\n", claim_holes_max);
         $fwrite(summary_file, "link_framing_errors %0d\n", framing_errors_seen);

@@ -13,8 +13,9 @@ the endpoint's DMA reads from the captured completions and logs every
 deviation for the host to read over SPI.
 
 The capture path is complete. Replay is built at full size and wired in. It
-passes 43 of its 44 directed scenarios against the replay modules, and at the
-top level every one of them but `r8_dropped_reads` (known issue 3), the
+passes 43 of its 50 directed scenarios against the replay modules. The six
+`window_full_*` scenarios fail (known issue 6), and of the other 44 at the
+top level every one but `r8_dropped_reads` (known issue 3), the
 generated producer-consumer case of seed 1 and a reset of each domain in
 mid-replay pass through the pins and SPI. The whole image with replay (73 %
 of the LUT4 sites) meets every clock, hold and the crossing check on all four
@@ -359,7 +360,16 @@ rest on figures that are not measured.
 6. The posted window opens when the loader has waited 32 cycles on a full
    target, and an arrival is then judged against the entries loaded so far.
    A faithful TLP whose entry cannot load yet is logged as
-   `POSTED_UNEXPECTED` and later as `POSTED_TIMEOUT`. A late claim of
+   `POSTED_UNEXPECTED` and later as `POSTED_TIMEOUT`. The six `window_full_*`
+   scenarios show it and fail, against the replay modules with and without
+   `--stall-hold` and at the top level. Each status write or MSI that the
+   endpoint sends before its entry can load gives one `POSTED_UNEXPECTED`
+   and one `POSTED_TIMEOUT` (20 of each in `window_full_long`). In
+   `window_full_read_list` the ninth and tenth 4 KB reads get
+   `READ_UNSUPPORTED`, the ninth captured read `READ_TIMEOUT`, and replay
+   hangs with the first eight reads unanswered, because their captured
+   completions lie behind the ninth read in stamp order. With their `early`
+   lines removed the posted scenarios pass, so nothing else in them fails. A late claim of
    retired completions works only on a read-list slot retired by timeout and
    not yet reused.
 7. The engine's list head steps over retired entries two to three cycles a

@@ -471,6 +471,12 @@ the image took the credit of that first cycle.
 | `replay_split_gate_last_stored` | R9, trace 7: both completions of a part stored before the read, so the first waits on the posted count of the second |
 | `replay_split_reread` | R9, trace 3: one descriptor read twice with different split points |
 | `replay_split_partial_stop` | R8, R9, trace 2: a split completion served in part and the rest logged as `READ_PARTIAL` |
+| `replay_window_full_queue` | fails on the current RTL (known issue 6): 300 host writes of 32 bytes taken late keep the issue queue full, and the status write and MSI sent early must match |
+| `replay_window_full_extra` | fails on the current RTL (known issue 6): 200 host writes of 512 bytes taken late keep the payload FIFO of host writes full, the status write sent early must match, and one real extra write is logged as `POSTED_UNEXPECTED` |
+| `replay_window_full_scoreboard` | fails on the current RTL (known issue 6): 127 held-back completions fill the scoreboard, and a status write sent ahead of them must match |
+| `replay_window_full_buffer` | fails on the current RTL (known issue 6): 56 held-back completions of 512 bytes fill the compare buffer, and a status write sent ahead of them must match |
+| `replay_window_full_read_list` | fails on the current RTL (known issue 6): ten 4 KB endpoint reads outstanding, two more than the read list holds, all answered from captured data |
+| `replay_window_full_long` | release, fails on the current RTL (known issue 6): 6,140 TLPs from ring images in ten rounds that fill every window in turn, emulator clock at -300 ppm, posted credits 800 cycles late, log empty |
 | `replay_reset_core` | the core domain reset alone in mid-replay, a credit in the first `emu_clk` cycle after the link reset, and a second run |
 | `replay_reset_emu` | the `emu_clk` domain reset alone by `TEST_RESET` bit 4 in mid-replay, the same first-cycle credit, and a second run |
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |

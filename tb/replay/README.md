@@ -33,6 +33,7 @@ skipped.
 |---|---|---|
 | `C` | `p np cpl hold` | credits the endpoint grants after every link reset; `hold` 1 returns a non-posted credit only once the endpoint's own DMA reads are complete |
 | `F` | `ppm drift_ppm` | emulator clock offset from 50 MHz and the amplitude of its triangle drift |
+| `L` | `class cycles` | the endpoint returns each credit of the class (0 posted, 1 non-posted, 2 completion) that many cycles after its TLP arrived |
 | `S` | `id after_req after_read delay kind ref ndw dw0 ... dw(ndw-1)` | send upstream TLP `id` once `after_req` host requests have arrived and endpoint read `after_read` (`ffff` for none) is complete, then after `delay` more emulator cycles. `kind` 0 sends the DWs as they are, 1 is a completion for the `ref`-th non-posted host request to arrive (0 first), whose requester ID and tag replace those in DW2, 2 is an endpoint read whose tag the model chooses and which becomes read `id` for `after_read` |
 | `K` | `after_req cycles` | stop the emulator clock for `cycles` cycles once `after_req` host requests have arrived |
 | `R` | `after_req` | pulse `emu_rst_n` once `after_req` host requests have arrived |
@@ -60,7 +61,7 @@ the endpoint to the image. Numbers after `<time_ps>` are hex.
 It makes `emu_clk` itself, 50 MHz with the `F` offset and a triangle drift of
 `+endpoint_drift_period_ps` (100 us by default), and a `K` line stops the clock
 low. Without `+endpoint_script` only the clock runs and every other pin stays
-low, as in the capture cases. `C` and `F` lines at the top of the script take
+low, as in the capture cases. `C`, `F` and `L` lines at the top of the script take
 effect at once, and the first action line waits until the host sequence's
 `replay` command starts the endpoint. A negative `F` field is written with a
 minus sign (`F 64 -a`).
@@ -69,7 +70,8 @@ The model's outputs change 2 ns after its rising clock edge, and it samples the
 image's outputs on the edge. While `emu_rst_n` or `emu_link_rst_n_o` is low it
 drops the TLP in flight in both directions and every credit. Once both are
 high it returns the `C` credits one a cycle, and after that one credit per TLP
-from the image as its last beat arrives. With `hold` 1 a non-posted credit
+from the image as its last beat arrives, or that many cycles later for a
+class with an `L` line. A link reset drops the credits still waiting. With `hold` 1 a non-posted credit
 waits until none of its own reads is outstanding. TLPs of `S` lines leave in
 script order, except that a non-posted request or a completion without credit
 is passed by the TLPs behind it. A posted TLP without credit holds everything
@@ -107,7 +109,9 @@ out.
 
 A case of `tests/cases/top/` with a `[replay]` section runs a scenario.
 `tb/run_top.py` compiles it into the run folder, and `settings.txt` gives the
-ring source and the replay registers. For a capture, `down.tap` and `up.tap`
+ring source and the replay registers. With `source = images` in the case the
+scenario is compiled with `--images`, which skips the capture
+(`replay_window_full_long`). For a capture, `down.tap` and `up.tap`
 become the traffic of taps A and B, and the host script captures both rings
 first. For images, both ring images are written with their check bits into
 `sram_load.txt`, which `sram_pair.v` loads through the models' back door
@@ -230,7 +234,9 @@ compiler places the first records on purpose:
 
 In ring images, both rings end with an end event 1 us after the last TLP.
 
-The endpoint script follows the capture. An upstream TLP waits for every host
+The `C` line takes the `emu_credits_*` settings, the `F` line `emu_ppm` and
+`emu_drift_ppm`, and an `L 0` line is written when `emu_credit_delay_p` is
+not 0. The endpoint script follows the capture. An upstream TLP waits for every host
 request captured before it that replay issues (`after_req`) and for the
 endpoint read whose captured completion came last before it, when replay
 answers that read from captured data (`after_read`). The endpoint answers only
@@ -244,13 +250,14 @@ waits for it. The endpoint actions are translated as follows.
 |---|---|
 | `drop` | no `S` line, and nothing waits for a dropped read |
 | `delay` | the `delay` field of its first line |
-| `extra` | a copy with a new id right after the line of `LABEL2`, with its conditions |
+| `extra` | a copy with a new id right after the line of `LABEL2`, with its conditions; for a host request `LABEL2`, placed and conditioned as for `early` |
 | `swap` | the later TLP moves in front of the earlier one, both with the earlier one's conditions (a completion keeps the arrival of its request) |
 | `corrupt` | the DW changed in every line of the TLP |
 | `split_reads` | every read in aligned pieces, and contiguous reads with nothing between them read as one range; each piece waits for the read before it (`after_read`) |
 | `stop_read` | the pieces of the first `BYTES` only |
 | `silent` | no completion for a host request to that address |
 | `read_early` | its lines move right after those of `LABEL2`, with its conditions |
+| `early` | its lines move in front of the first upstream TLP captured after host request `LABEL2`, behind lines moved there before, and wait for `LABEL2` and for the reads that the capture completed before it |
 | `clock_stop`, `rst_pulse`, `reset_core` | `K`, `R`, `X` before the first upstream TLP captured after the stamp, `after_req` counting the host requests captured before it |
 
 Ids below the number of upstream TLPs are the TLP's index among them, and
@@ -344,6 +351,33 @@ to a later read of its addresses, which fails the data check, so the
 subsystem runner (`tb/unit/replay/run.py`) gives the anchor from
 `summary.txt` unless it is run with `--untimed`. The generated cases need
 the anchor, because their buffer addresses repeat every 256 buffers.
+
+## Full windows
+
+```
+python3 tb/replay/gen_window_full.py --rounds 10 --out tests/cases/replay/window_full_long.txt
+```
+
+The generator writes `window_full_long`, ten rounds of a driver in which
+each window of the engine fills in turn. A round has 60 host reads of 512
+bytes and 100 register reads, eight 4 KB endpoint reads that take all 64
+read list slots, a burst of 200 host writes (512 bytes in odd rounds, which
+fills the payload FIFO of host writes, and 32 bytes in even rounds, which
+fills the 64-entry issue queue), the host's answers to the endpoint reads,
+two more 4 KB reads, the endpoint's completions and a status write, an MSI
+and a poll. The completions come buffers first in odd rounds (the compare
+buffer fills) and registers first in even rounds (the scoreboard fills),
+and the first is held back 10,000 cycles. The status write and the MSI go
+out once the second write of the burst has arrived. The endpoint returns
+posted credits 800 cycles late and its clock runs 300 ppm slow.
+
+The replay subsystem testbench counts the `core_clk` cycles of the run in
+which each window is full and writes them to `summary.txt` as
+`window_full_cycles`: cycles of the run, then the issue queue, the payload
+FIFO of host writes (over 892 DWs), the scoreboard (127 entries), the
+compare buffer (no room for 128 DWs), the read list (no free slot) and any
+of them. The counts read the engine's own signals, so they describe the
+implementation and are not a check.
 
 ## Random scenarios
 
