@@ -69,7 +69,7 @@ place-estimate: $(BUILD)/synth/trace_top.json
 	sh flow/place_estimate.sh 2 $(BUILD)/synth/trace_top.json $(BUILD)/place/seed2
 
 release: pnr
-	$(PYTHON) tb/run_top.py release replay_rate replay_random1 replay_window_full_long
+	$(PYTHON) tb/run_top.py release replay_rate replay_random1 replay_window_full_long replay_mixed_rate replay_capture_random1
 	$(MAKE) netlist-smoke four-state coverage
 
 # The netlist case runs even when the block RAM model test fails, and either failure fails the target

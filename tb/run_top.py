@@ -19,6 +19,7 @@ from check import check_top  # noqa: E402
 from check import host_script  # noqa: E402
 from check import replay_resets  # noqa: E402
 from check import replay_rate  # noqa: E402
+from check import replay_mixed_rate  # noqa: E402
 from check import traffic  # noqa: E402
 
 sys.path.insert(0, os.path.join(ROOT, "flow"))
@@ -28,7 +29,7 @@ CASES = os.path.join(ROOT, "tests", "cases", "top")
 BUILD = os.path.abspath(os.environ.get("TB_BUILD") or os.path.join(ROOT, "build", "tb"))
 TB_FILES = ["tb_top.v", "tap_model.v", "tb_time.v", "spi_master.v", "host_sequencer.v",
             "sram_pair.v", "x_monitor.v", "stream_monitors.v", "release_monitor.v", "endpoint_model.v",
-            "replay_rate_monitor.v", "overflow_hold.v"]
+            "replay_rate_monitor.v", "replay_mixed_monitor.v", "overflow_hold.v"]
 REPLAY_SCENARIOS = os.path.join(ROOT, "tests", "cases", "replay")
 REPLAY_TOOLS = os.path.join(ROOT, "tb", "replay")
 # BUILD_COMMIT that tb_top gives the RTL image
@@ -352,6 +353,8 @@ def prepare_replay(case, run_dir):
             raise CaseError("replay reset: %s" % error)
     if case.getboolean("checks", "replay_rate", fallback=False):
         plusargs.append("+rate_log=rate.log")
+    if case.getboolean("checks", "replay_mixed_rate", fallback=False):
+        plusargs.append("+mixed_log=mixed.log")
     source = settings.get("source", "auto")
     if source == "auto":
         source = {"image": "images", "capture": "capture"}.get(scenario_options.get("source"), "")
@@ -518,6 +521,8 @@ def check_replay(case, run_dir, report):
         replay_resets.check(case, run_dir, report, summary, REPLAY_TOOLS)
     if case.getboolean("checks", "replay_rate", fallback=False):
         replay_rate.check(run_dir, report)
+    if case.getboolean("checks", "replay_mixed_rate", fallback=False):
+        replay_mixed_rate.check(run_dir, report)
 
 
 def check_only(name, simulator, netlist, coverage):

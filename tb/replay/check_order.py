@@ -194,6 +194,8 @@ class OrderChecker:
                 else:
                     item.last_byte = end
                 read.completions.append(item)
+        self.host_answered = {item.of.label for item in tlps if item.direction == "D"
+                              and item.cls == fields.COMPLETION and item.of is not None}
         self.reads_by_dw = {}
         for read in self.captured_reads:
             start, end = read.range
@@ -510,6 +512,9 @@ class OrderChecker:
         answered = self.rule("every emulated read answered")
         for read in self.emulated_reads:
             answered.checked += 1
+            # The host never answered the captured reads that serve it, so the faithful answer is none
+            if read.sources and not any(source.label in self.host_answered for source in read.source_reads()):
+                continue
             if not read.finished:
                 answered.fail("link log line %d: read of %x to %x got %d of %d bytes" % (
                     read.tlp.line, read.start, read.end, read.next - read.start, read.end - read.start))

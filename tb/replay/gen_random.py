@@ -235,7 +235,10 @@ def inject(rng, producer, enabled, reset):
                 used["silent_register"] += 1
 
     # A reset stops replay near the end. The emulator's reset is logged, while
-    # a core reset clears replay and its log and so leaves no entry.
+    # a core reset clears replay and its log and so leaves no entry. Without one,
+    # replay runs to the end of the span and every host request is issued.
+    if reset == "none":
+        return actions, expects, counts, used
     reset_batch = batches[len(batches) - QUIET_END // 2]
     action = "rst_pulse" if reset == "emulator" else "reset_core"
     actions.append("endpoint %s %d" % (action, reset_batch[0].stamp_ns - 100))
@@ -354,8 +357,8 @@ def main():
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--tlps", type=int, default=20000, help="captured TLPs at least")
     parser.add_argument("--faithful", action="store_true", help="no deviations, an empty log")
-    parser.add_argument("--reset", choices=("emulator", "core"), default="emulator",
-                        help="the link reset near the end: emu_rst_n pulse or a core reset of the image")
+    parser.add_argument("--reset", choices=("emulator", "core", "none"), default="emulator",
+                        help="the link reset near the end: emu_rst_n pulse, a core reset of the image, or none")
     arguments = parser.parse_args()
     summary = generate(arguments.out, arguments.seed, arguments.tlps, not arguments.faithful, arguments.reset)
     print("%s: %d TLPs in %d batches, %d log entries expected" % (arguments.out, summary["tlps"], summary["batches"],

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A generated producer-consumer scenario compiled into ring images, with the emulator clock offset."""
+"""A generated producer-consumer scenario compiled into ring images or tap traffic, with the emulator clock offset."""
 import argparse
 import os
 import sys
@@ -32,12 +32,16 @@ def main():
     parser.add_argument("--tlps", type=int, default=20000)
     parser.add_argument("--ppm", type=int, default=0, help="emulator clock offset from 50 MHz")
     parser.add_argument("--drift-ppm", type=int, default=0, help="amplitude of its triangle drift")
+    parser.add_argument("--reset", choices=("emulator", "core", "none"), default="emulator",
+                        help="the generator's link reset near the end, or none")
+    parser.add_argument("--capture", action="store_true",
+                        help="tap traffic for a capture through both taps instead of ring images")
     parser.add_argument("--out", required=True, help="folder of the compiled case")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
     path = os.path.join(arguments.out, "random%d.txt" % arguments.seed)
-    summary = gen_random.generate(path, arguments.seed, arguments.tlps)
+    summary = gen_random.generate(path, arguments.seed, arguments.tlps, reset=arguments.reset)
     print("%s: %d TLPs in %d batches, %d log entries expected" % (
         os.path.basename(path), summary["tlps"], summary["batches"], summary["entries"]))
     for kind, count in sorted(summary["deviations"].items()):
@@ -45,7 +49,7 @@ def main():
 
     try:
         scenario = compiler.parse(path)
-        source, notes = compiler.compile_scenario(scenario, arguments.out, images=True)
+        source, notes = compiler.compile_scenario(scenario, arguments.out, images=not arguments.capture)
         set_clock(os.path.join(arguments.out, "endpoint.script"), arguments.ppm, arguments.drift_ppm)
     except (compiler.ScenarioError, OSError) as error:
         print("random_case: %s" % error)

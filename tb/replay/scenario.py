@@ -98,6 +98,7 @@ class Scenario:
         self.counts = []
         self.expect_none = False
         self.orders = []
+        self.filtered = []
         self.warnings = []
         self.opened = None
         self.images = False
@@ -240,6 +241,10 @@ def parse(path, text=None):
             item = Tlp(label, keyword, number(words[1], where) + shift, kind, values, where)
             scenario.tlps.append(item)
             scenario.labels[label] = item
+        elif keyword == "filtered":
+            if len(words) < 2:
+                raise ScenarioError("%s: filtered LABEL ..." % where)
+            scenario.filtered += [(label, where) for label in words[1:]]
         elif keyword == "endpoint":
             scenario.actions.append(parse_action(words[1:], where, shift))
         elif keyword == "expect":
@@ -283,6 +288,7 @@ ACTIONS = {
     "clock_stop": ["stamp", "number"],
     "rst_pulse": ["stamp"],
     "reset_core": ["stamp"],
+    "add": ["label"],
 }
 
 
@@ -423,14 +429,33 @@ def resolve(scenario):
                                                                              if len(labels) > 3 else ""),
                                                  "ies" if len(labels) == 1 else "y"))
     for cls, label, _, where in scenario.expects:
-        check_label(scenario, label, where, allow_none=True)
+        check_label(scenario, label, where, allow_none=True, captured=True)
     for first, second, where in scenario.orders:
-        check_label(scenario, first, where)
-        check_label(scenario, second, where)
+        check_label(scenario, first, where, captured=True)
+        check_label(scenario, second, where, captured=True)
     for action, arguments, where in scenario.actions:
         for argument, kind in zip(arguments, [kind for kind in ACTIONS[action] if kind != "after"]):
             if kind == "label":
                 check_label(scenario, argument, where)
+    for label, where in uncaptured_labels(scenario):
+        check_label(scenario, label, where)
+        item = scenario.labels[label]
+        if item.direction != "up":
+            raise ScenarioError("%s: %s is not an upstream TLP" % (where, label))
+        if item.state not in UNCAPTURED:
+            raise ScenarioError("%s: %s lies %s and cannot be left out of the capture" % (where, label, item.state))
+    for item in scenario.tlps:
+        if item.of is not None and item.of.state == "added":
+            raise ScenarioError("%s: of=%s names a TLP that the capture does not hold" % (item.line, item.of.label))
+
+
+UNCAPTURED = ("filtered", "added")
+
+
+def uncaptured_labels(scenario):
+    """Labels that the filter dropped, then labels that the endpoint adds, with where they were named."""
+    added = [(arguments[0], where) for action, arguments, where in scenario.actions if action == "add"]
+    return scenario.filtered + added
 
 
 def place(scenario):
@@ -451,6 +476,11 @@ def place(scenario):
         for ring, start, stop in scenario.gaps:
             if start <= item.stamp_ns <= stop:
                 item.state = "lost" if ring == item.direction else "skipped"
+    # The filter dropped a TLP after the tap numbered it, and an added TLP was never on the captured link
+    for index, (label, _) in enumerate(uncaptured_labels(scenario)):
+        item = scenario.labels.get(label)
+        if item is not None and item.state == "replay":
+            item.state = UNCAPTURED[0] if index < len(scenario.filtered) else UNCAPTURED[1]
 
 
 def add_opener(scenario, direction, stamp_ns, state):
@@ -469,12 +499,14 @@ def add_opener(scenario, direction, stamp_ns, state):
     return item
 
 
-def check_label(scenario, label, where, allow_none=False):
+def check_label(scenario, label, where, allow_none=False, captured=False):
     if allow_none and label == "-":
         return
     item = scenario.labels.get(label)
     if item is None:
         raise ScenarioError("%s: label %r names no TLP" % (where, label))
+    if captured and item.state in UNCAPTURED:
+        raise ScenarioError("%s: %s is %s, so no log entry or order line can name it" % (where, label, item.state))
     if item.state == "before":
         scenario.warnings.append("%s: %s lies before the span and is never replayed" % (where, label))
 
@@ -496,7 +528,9 @@ def served_reads(scenario):
 
 
 def source_of(scenario):
-    return "image" if scenario.images or scenario.span_ns is not None or scenario.gaps else "capture"
+    # A tap capture would number a filtered TLP's successors as a sequence gap, so images stand in for it
+    uncaptured = any(item.state in UNCAPTURED for item in scenario.tlps)
+    return "image" if scenario.images or scenario.span_ns is not None or scenario.gaps or uncaptured else "capture"
 
 
 # Endpoint script
@@ -827,7 +861,7 @@ def record_stream(scenario, direction, keep_before, end_tick):
             events.append((ticks(stop), "V 1 0000 %012x" % ticks(stop)))
     events.sort()
     for item in scenario.tlps:
-        if item.direction != direction or item.state == "lost":
+        if item.direction != direction or item.state == "lost" or item.state in UNCAPTURED:
             continue
         if item.state == "before" and not keep_before:
             continue
@@ -863,7 +897,7 @@ def open_span(scenario):
     if any(label.startswith("opener_") for label in scenario.labels):
         raise ScenarioError("%s: labels starting with opener_ are kept for the span openers" % scenario.path)
     scenario.opened = []
-    replayed = [item for item in scenario.tlps if item.state != "before"]
+    replayed = [item for item in scenario.tlps if item.state != "before" and item.state not in UNCAPTURED]
     if not replayed:
         raise ScenarioError("%s: nothing lies in the span" % scenario.path)
     earliest = replayed[0]
@@ -897,7 +931,7 @@ def write_rings(scenario, out):
     end_tick = max(item.tick for item in scenario.tlps) + END_MARGIN_TICKS
     for _, start, stop in scenario.gaps:
         end_tick = max(end_tick, ticks(stop) + END_MARGIN_TICKS)
-    earliest = next(item for item in scenario.tlps if item.state != "before")
+    earliest = next(item for item in scenario.tlps if item.state != "before" and item.state not in UNCAPTURED)
     for direction in ("down", "up"):
         keep_before = scenario.span_ns is None or direction != earliest.direction
         records = record_stream(scenario, direction, keep_before, end_tick)
@@ -921,6 +955,8 @@ def trace_lines(scenario, span_tick):
     for ring, start, stop in scenario.gaps:
         lines.append("gap %s %012x %012x" % (ring, ticks(start), ticks(stop)))
     for item in scenario.tlps:
+        if item.state == "added":
+            continue
         lines.append("T %d %s %s %03x %012x %s %s %d %s" % (
             item.order, "D" if item.direction == "down" else "U", item.label, item.seq, item.tick, item.state,
             item.of.order if item.of is not None else "-", len(item.dws), " ".join("%08x" % dw for dw in item.dws)))
@@ -931,6 +967,8 @@ def expect_lines(scenario):
     lines = ["# expected mismatch log and link order of case %s" % scenario.name, "case %s" % scenario.name,
              "source %s" % source_of(scenario)]
     for item in scenario.tlps:
+        if item.state == "added":
+            continue
         lines.append("label %s %s %d %d %03x %012x %02x" % (item.label, "D" if item.direction == "down" else "U",
                                                               item.order, item.index, item.seq, item.tick,
                                                               fields.fmt_type(item.dws[0])))
@@ -955,8 +993,14 @@ def compile_scenario(scenario, out, first_seq=0, images=False):
         if os.path.exists(path):
             os.remove(path)
     notes = list(scenario.warnings) + open_span(scenario)
+    numbered = {"down": 0, "up": 0}
     for item in scenario.tlps:
-        item.seq = (first_seq + item.index) % 4096
+        item.seq = (first_seq + numbered[item.direction]) % 4096
+        if item.state != "added":
+            numbered[item.direction] += 1
+        if item.state in UNCAPTURED:
+            notes.append("%s is %s: ring %s holds no record of it, and the endpoint sends it"
+                         % (item.label, item.state, RING[item.direction]))
     source = source_of(scenario)
     if source == "capture":
         for direction in ("down", "up"):

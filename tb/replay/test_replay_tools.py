@@ -162,7 +162,8 @@ class ScenarioTests(unittest.TestCase):
                 out, parsed = compiled(name)
                 for file in ("endpoint.script", "expect.txt", "trace.txt", "settings.txt"):
                     self.assertTrue(os.path.isfile(os.path.join(out, file)), file)
-                image = parsed.span_ns is not None or bool(parsed.gaps)
+                image = parsed.span_ns is not None or bool(parsed.gaps) or \
+                    any(item.state in scenario.UNCAPTURED for item in parsed.tlps)
                 for file in ("ring_a.img", "ring_b.img"):
                     self.assertEqual(os.path.isfile(os.path.join(out, file)), image, file)
                 for file in ("down.tap", "up.tap"):
@@ -295,6 +296,41 @@ class ScenarioTests(unittest.TestCase):
         self.assertEqual(len(polls), 300)
         self.assertEqual(parsed.labels["P300"].stamp_ns, 10000 + 299 * 1000)
         self.assertIs(parsed.labels["E7"].of, parsed.labels["P7"])
+
+    def test_filtered_and_added_tlps(self):
+        text = ("case inline_uncaptured\n"
+                "down 1000 H: MRd addr=0x10000 len=1 tag=3 req=0x0000\n"
+                "up 1400 E: CplD of=H lo=0x00 bc=4 data=0x33\n"
+                "up 1500 X: MRd addr=0x900000 len=1 tag=9 req=0x0100\n"
+                "up 2000 W: MWr addr=0x300000 len=1 data=0x1\n"
+                "filtered E\n"
+                "endpoint add X\n")
+        out, parsed = compiled("inline_uncaptured", text + "expect none\n")
+        states = {item.label: item.state for item in parsed.tlps}
+        self.assertEqual((states["E"], states["X"], states["W"]), ("filtered", "added", "replay"))
+        self.assertTrue(os.path.isfile(os.path.join(out, "ring_b.img")))
+        with open(os.path.join(out, "ring_b.rec")) as handle:
+            numbers = [line.split()[2] for line in handle if line.startswith("H ")]
+        # the opener and W, which comes after the number of E and takes none for X
+        self.assertEqual(numbers, ["000", "002"])
+        with open(os.path.join(out, "trace.txt")) as handle:
+            trace = [line.split() for line in handle if line.startswith("T ")]
+        self.assertEqual([(words[3], words[6]) for words in trace if words[2] == "U"],
+                         [("opener_up", "replay"), ("E", "filtered"), ("W", "replay")])
+        with open(os.path.join(out, "endpoint.script")) as handle:
+            sent = [line.split()[1] for line in handle if line.startswith("# ")][1:]
+        self.assertEqual(sent, ["opener_up", "E", "X", "W"])
+        bad = {
+            "entry names a filtered TLP": "expect CPL_UNEXPECTED E\n",
+            "order line names an added TLP": "order X before W\n",
+            "downstream TLP filtered": "filtered H\n",
+            "filtered label unknown": "filtered Q\n",
+            "completion of an added read": "down 2500 C: CplD of=X lo=0x00 bc=4 data=0x1\n",
+        }
+        for name, line in bad.items():
+            with self.subTest(name=name):
+                with self.assertRaises(scenario.ScenarioError):
+                    scenario.parse("inline.txt", text + line)
 
     def test_bad_scenarios_are_refused(self):
         bad = {
@@ -500,6 +536,26 @@ class CheckOrderTests(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertRegex(output, r"FAIL +completion fields and data")
 
+    def test_read_the_host_never_answered(self):
+        text = ("case inline_unanswered\n"
+                "up 1000 R1: MRd addr=0x200000 len=4 tag=5 req=0x0100\n"
+                "up 2000 R2: MRd addr=0x200000 len=4 tag=6 req=0x0100\n"
+                "down 2500 C2: CplD of=R2 lo=0x00 bc=16 data=0x2,x3\n"
+                "up 3000 W: MWr addr=0x300000 len=1 data=0x1\n"
+                "expect none\n")
+        out, parsed = compiled("inline_unanswered", text)
+        lines = ideal_link(parsed)
+        code, output = run_order(out, lines)
+        self.assertEqual(code, 0, output)
+        # C2's data handed to R1, which the host never answered, and none to R2
+        data = find_line(lines, lambda words: words[0] == "D" and words[4].startswith("4a"))
+        words = lines[data].split()
+        words[6] = "%x" % ((int(words[6], 16) & ~0xFF00) | 5 << 8)
+        code, output = run_order(out, lines[:data] + [" ".join(words)] + lines[data + 1:])
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"FAIL +completion fields and data")
+        self.assertRegex(output, r"FAIL +every emulated read answered")
+
     def test_core_reset_stop(self):
         out, parsed = compiled("case1_posted_before_read")
         lines = ideal_link(parsed)
@@ -621,6 +677,28 @@ class GeneratorTests(unittest.TestCase):
                     text = handle.read()
                 self.assertIn("endpoint %s " % action, text)
                 self.assertEqual("expect LINK_RESET -" in text, logged)
+
+    def test_random_scenario_without_reset_for_a_capture(self):
+        out = os.path.join(BUILD, "random_no_reset")
+        os.makedirs(out, exist_ok=True)
+        path = os.path.join(out, "random.txt")
+        summary = gen_random.generate(path, seed=5, tlps=3000, reset="none")
+        with open(path) as handle:
+            text = handle.read()
+        self.assertNotIn("endpoint rst_pulse", text)
+        self.assertNotIn("endpoint reset_core", text)
+        self.assertNotIn("LINK_RESET", text)
+        self.assertNotIn("link_reset", summary["deviations"])
+        parsed = scenario.parse(path)
+        source, _ = scenario.compile_scenario(parsed, os.path.join(out, "compiled"))
+        self.assertEqual(source, "capture")
+        script = os.path.join(out, "compiled", "endpoint.script")
+        with open(script) as handle:
+            commands = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+        self.assertNotIn("R", commands)
+        self.assertNotIn("X", commands)
+        for name in ("down.tap", "up.tap"):
+            self.assertTrue(os.path.isfile(os.path.join(out, "compiled", name)), name)
 
     def test_faithful_random_scenario_passes_the_order_check(self):
         out = os.path.join(BUILD, "random_faithful")

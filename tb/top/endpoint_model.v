@@ -897,6 +897,11 @@ module endpoint_model (
     integer    free_tag;
     integer    f;
 
+    // What the script waits on, for the rate monitors: 0 nothing, 1 host
+    // requests, 2 one of our reads, 3 a delay, 4 a free tag, 5 queue room
+    reg [2:0]  wait_cause;
+    initial wait_cause = 3'd0;
+
     task run_send;
         begin
             // id after_req after_read delay kind ref ndw
@@ -911,7 +916,9 @@ module endpoint_model (
             for (n = 0; n < dws; n = n + 1)
                 next_number(stage[n]);
             if (!bad_token) begin
+                wait_cause = 3'd1;
                 wait_requests(field[1]);
+                wait_cause = 3'd2;
                 if (field[2] != 64'hffff) begin
                     if (field[2] >= MAX_READS)
                         fail("S line waits for a read id out of range");
@@ -919,11 +926,13 @@ module endpoint_model (
                         while (!read_done[field[2]])
                             @(posedge emu_clk);
                 end
+                wait_cause = 3'd3;
                 for (n = 0; n < field[3]; n = n + 1)
                     @(posedge emu_clk);
 
                 if (field[4] == 1) begin
                     // completion for the ref-th non-posted host request
+                    wait_cause = 3'd1;
                     while (np_requests <= field[5])
                         @(posedge emu_clk);
                     if (field[5] >= MAX_REQUESTS)
@@ -934,6 +943,7 @@ module endpoint_model (
                     if (field[0] >= MAX_READS)
                         fail("read id out of range");
                     free_tag = 256;
+                    wait_cause = 3'd4;
                     while (free_tag == 256) begin
                         for (n = 255; n >= 0; n = n - 1)
                             if (!tag_busy[n])
@@ -950,7 +960,9 @@ module endpoint_model (
                 end else if (field[4] != 0) begin
                     fail("S line of an unknown kind");
                 end
+                wait_cause = 3'd5;
                 enqueue(field[0], dws);
+                wait_cause = 3'd0;
             end
         end
     endtask

@@ -27,6 +27,8 @@ module replay_rate_monitor (
             $fwrite(handle, "core cycles, posted DWs, no room, stream A takes, engine waits, stream A empty, ");
             $fwrite(handle, "ring A read waits\n");
         end
+        if ($test$plusargs("check_streams"))
+            enabled = 1'b1;
     end
 
     // emu_clk side

@@ -306,6 +306,8 @@ module tb_top;
 
 `ifndef TB_NETLIST
     replay_rate_monitor replay_rate (.emu_clk(emu_clk), .tx_valid(emu_tx_valid), .tx_last(emu_tx_last));
+    replay_mixed_monitor replay_mixed (.emu_clk(emu_clk), .down_valid(emu_tx_valid), .down_last(emu_tx_last),
+                                       .up_valid(emu_rx_valid), .up_last(emu_rx_last));
 `endif
 
     // First cycle after each domain reset

@@ -74,10 +74,12 @@ default) fails the run, which ends with a table of the steps and a line
 | `python3 flow/check_io.py ROUTED DELAYS` | where the register of every SRAM, emulator link and trace link pin sits in a routed seed, with its pad delays |
 | `python3 flow/routed_arcs.py ROUTED DELAYS OUT`, then `python3 flow/setup_paths.py OUT` | every failing core_clk endpoint of a routed seed, by unit, from `build/pnr/seedN/routed.json` and `delays.json` |
 | `make place-estimate` | the full image placed on seed 2 and stopped before routing; `flow/setup_paths.py` lists the failing core_clk endpoints by unit and the worst paths on nextpnr's placement estimates |
-| `make release` | `pnr`, the full-length testbench case and the netlist, four-state and coverage runs |
+| `make release` | `pnr`, the full-length testbench case, the four full-length replay cases and the netlist, four-state and coverage runs |
 | `make unit-test JOBS=4` | every unit testbench, four at a time |
 | `make mutants JOBS=4` | the planted faults, four checks at a time |
 | `python3 tb/run_top.py replay_rate` | replay at the emulator link's rate while both taps capture at wire rate (about 20 minutes) |
+| `python3 tb/run_top.py replay_mixed_rate` | replay of DMA reads, writes, doorbells and polls in both link directions while both taps capture at wire rate, with the rate of each direction and where it waits (about 11 minutes) |
+| `python3 tb/run_top.py replay_capture_random1` | the generated producer-consumer case captured through both taps and replayed from those rings (about 10 minutes) |
 | `python3 tb/run_top.py --list` | the top-level cases |
 | `python3 tb/unit/replay/run.py all --stall-hold` | every replay scenario against the replay modules alone |
 | `python3 tb/unit/replay/run.py --random 1 --stall-hold` | the generated producer-consumer case of about 20,000 TLPs |
@@ -380,17 +382,32 @@ rest on figures that are not measured.
    check proves.
 8. `LINK_FRAMING` and `LINK_CREDIT` entries and the log entry of an
    Unsupported Request carry a zero stamp and sequence number.
-9. The generated case `replay_random1` runs at the top level from ring
-   images that the bit-exact model encodes, so the taps and the capture path
-   do not carry its traffic, and it stops at the generator's own link reset
-   near the end, so the last 27 of its 3,280 host requests are never issued.
-   The ordering checker skips its completeness checks once the log holds a
-   `LINK_RESET`, and only the check that no endpoint read misses bytes covers
-   that part.
-10. The replay rate case replays host posted writes only, with three posted
-    credits; reads, completions and the direction from the emulator carry
-    no load, and it runs on the RTL, not on the netlist. The generated cases
-    of seeds 2 and 3 run only against the replay modules.
+9. The generated case `replay_random1` runs from ring images and stops at
+   the generator's own link reset near the end, so the last 27 of its 3,280
+   host requests are never issued there, and the ordering checker skips its
+   completeness checks once the log holds a `LINK_RESET`.
+   `replay_capture_random1` captures the same traffic through both taps,
+   replays it from those rings without the link reset and issues and checks
+   all 3,280 (`runs/2026-12-23-mixed-rate-and-capture-replay.md`). The link
+   reset near the end is covered only from ring images.
+10. Replay does not reach the emulator link's rate on mixed traffic.
+    `replay_mixed_rate` (DMA reads of 64 B to 4 KB answered in 64- and
+    128-byte completions, DMA writes, MSIs, doorbells and polls, with both
+    taps capturing at wire rate) fails on the RTL of `8dd7193`. It carries
+    293.4 Mb/s of TLP data to the emulator and 315.3 Mb/s from it against
+    800, and a faithful endpoint gets 80 false `POSTED_UNEXPECTED`,
+    `POSTED_TIMEOUT` and `POSTED_MISSING` entries. The engine's one loader
+    takes both rings in stamp order and stops at the first full target. Its
+    64-entry FIFO of captured completions not yet built, which a read leaves
+    only once all its bytes are served, is full in 43.6 % of the core cycles,
+    so at 64-byte splits the loader runs at most 4 KB of read data ahead, and
+    host requests and upstream entries behind it wait. Posted writes then
+    arrive before their entries (item 6). With 512-byte completions the FIFO
+    stays free and no false entry is logged, but the rate stays at 365 and
+    448 Mb/s, the loader then waiting on the compare buffer. The replay rate
+    case with host posted writes only runs on the RTL, not on the netlist,
+    and the generated cases of seeds 2 and 3 run only against the replay
+    modules.
 11. The engine's timing rests on assumptions that the replay subsystem
     testbench checks in every cycle (`engine_hazards`: one-hot sequencer,
     loader state copies, allocation and commit decisions taken a cycle
@@ -609,3 +626,23 @@ rest on figures that are not measured.
     (design review P7). A read answered while an older one waits leaves a
     hole in the ring, and 767 holes behind one waiting read make the next
     emulated read wait in its queue, which no scenario reaches.
+39. Ten of the thirteen `review_*` scenarios fail against the replay
+    modules on this RTL, with and without `--stall-hold`. Each states the
+    outcome that the replay chapter aims at (no entry for a faithful
+    endpoint, one entry of its class for each deviation, no stall), and each
+    failure comes from a rule or a limit of the read side, not from the
+    scenario. `review_filtered_completion`, `review_staged_completion_drop`
+    and `review_tag_reuse_behind_writes` pass.
+
+    | Scenario | Outcome on this RTL |
+    |---|---|
+    | `review_loader_read_room` | the completions of R1 load only after R2 to R7 time out, the emulated R9 gets Unsupported Request, R9 times out, W is logged as unexpected and replay stops |
+    | `review_read_retry_same_tag` | C2 pairs with R1, the read the host never answered, so the first read gets R2's data and replay stops with an empty log |
+    | `review_tag_owed_answer` | the answer to H1, which the filter dropped, is compared with H2's completion (`CPL_MISMATCH`) |
+    | `review_staged_completion_swap` | CX waits in the completion port ahead of CA, so CA is logged as `CPL_TIMEOUT` and then `CPL_LATE` |
+    | `review_answer_not_captured` | the answer to a read the silicon never answered is counted in `GAP_DISCARDS` and not logged |
+    | `review_posted_judged_early` | one dropped write gives three `POSTED_UNEXPECTED` and four `POSTED_TIMEOUT` entries, because P1 is judged while the loader waits for read list room |
+    | `review_part_gate_first_completion` | C1 waits for W, because its part takes the posted count of C2 |
+    | `review_part_abort_after_data` | the Completer Abort of C2 answers the whole part, so C1's 20 bytes never leave |
+    | `review_unanswered_read_tag` | the read the silicon never answered keeps the only host tag, H2 is never issued, W times out and replay stops |
+    | `review_held_read_restart` | every read list load restarts the hold of X, which gets Unsupported Request 170 us after it arrived instead of 80 us, so S1 to S8 time out |

@@ -397,6 +397,41 @@ cases use `case1_posted_before_read`, where the endpoint grants one posted
 credit. After a core reset the second run can send its posted writes only if
 the image took the credit of that first cycle.
 
+## Replay rate of both directions
+
+`replay_mixed_rate` loads both directions of the emulator link at once. Its
+generator (`check/replay_mixed_rate.py generate`) plays a DMA engine and a
+driver on a Gen1 x1 wire of 4 ns a byte in each direction. Each unit is a DMA
+read of 64 bytes to 4 KB, answered by host completions split at 64 or 128
+bytes, a DMA write of the same range of sizes in TLPs of up to 512 bytes, an
+MSI after every fourth write, a doorbell every other unit and a status poll
+with the endpoint's completion every third. At most eight reads are
+outstanding on the wire. The scenario is compiled into ring images, and the
+endpoint model replays it faithfully while both taps capture the traffic of
+`replay_rate` and two more segments of its large writes into two other
+regions.
+
+`top/replay_mixed_monitor.v` (`+mixed_log`) writes a row of counters at the
+last beat of every TLP in either direction, and every 20 us a snapshot of the
+states of the engine's loader and table sequencer and of the read side's
+sequencer, with the cause of every loader wait in `L_BOUND`. The check
+measures each direction at the pins over the middle of the replay, leaving
+out a tenth at each end, in `emu_clk` cycles of 20 ns, and passes a direction
+that carries at least 99 % of 800 Mb/s of TLP data. From the link log and
+the trace it also gives the time from the last endpoint TLP that rule 2 makes
+each host request wait for to that request on the link, and from each
+endpoint read to its first completion. It reports the idle cycles of each
+direction by cause:
+
+| Direction | Causes |
+|---|---|
+| image to emulator | the transmitter choosing, a queue dry inside a TLP, no credit, a completion or read held for the posted count, nothing queued |
+| emulator to image | the endpoint with a TLP but no credit, its script waiting for host requests, for one of its reads, for a delay or for something else, the script done |
+
+The endpoint model keeps the cause of its script's wait in `wait_cause` for
+this count. The causes are taken two cycles ahead of the pins, so counts and
+idle cycles can differ by a few at the ends of the window.
+
 ## Cases
 
 | Case | Covers |
@@ -483,6 +518,8 @@ the image took the credit of that first cycle.
 | `overflow_stop` | a record FIFO overflow forced just before capture stop: the overflow event reaches ring A before its end event |
 | `replay_rate` | full length: 4,200 back-to-back host writes of 64, 256 and 512 bytes replayed at the emulator link's rate while both taps capture at wire rate into two other regions; the link rate by segment at the pins, and both rings against the model |
 | `replay_rate_short` | the same with 300 writes in three segments |
+| `replay_mixed_rate` | full length: 300 DMA reads of 64 B to 4 KB answered from captured completions split at 64 and 128 bytes, 300 DMA writes, MSIs, doorbells and status polls replayed from ring images while both taps capture at wire rate into two other regions; the rate of each link direction at the pins against 800 Mb/s, the waits behind every idle cycle, and both rings against the model |
+| `replay_capture_random1` | release: the generated producer-consumer case of seed 1 (20,021 TLPs) captured through both taps at its wire timing, then replayed from those rings to the end of its span, without the generator's link reset; every deviation with its class, the ordering checker with its completeness checks, the rings against the model and no capture loss |
 
 ## Status against the image
 
@@ -563,6 +600,8 @@ the table are those of `696142e`.
 | `release` | passes: 82,000 TLPs, both rings match the traffic (663,698 and 667,602 beats), checker CRCs and counts match the model | 46.5 ms | 2,619 s | 25 |
 | `xcheck` (Icarus) | passes, 0 unknown samples | 1.05 ms | 1,106 s | 30 |
 | `replay_rate` | passes, every segment at the derived cycles per TLP (RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`) | 20.1 ms | 959 s | 50 |
+| `replay_mixed_rate` | fails: 293.4 and 315.3 Mb/s of TLP data to and from the emulator, 80 false entries (RTL of `8dd7193`, `runs/2026-12-23-mixed-rate-and-capture-replay.md`) | 27.8 ms | 586 s | 47 |
+| `replay_capture_random1` | passes, 165 of 165 entries, all 3,280 host requests issued (RTL of `8dd7193`) | 54.9 ms | 515 s | 47 |
 
 * `replay_case4_dropped_msi_tie` and `replay_case6_tag_recycle` failed on
   `d4dfb62` because `check_order.py` placed a retirement at the link TLP that

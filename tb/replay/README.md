@@ -172,6 +172,17 @@ emulator clock offset and drift into the `F` line. The images are loaded
 into the SRAM models like those of any other image case, and nothing is
 captured.
 
+`replay_capture_random1` runs the same scenario through the whole product
+path. `random_case.py --capture` compiles it into `down.tap` and `up.tap`
+instead of images, so both tap models send it at its wire timing, the image
+captures it into the rings and replay then runs from those rings. With
+`--reset none` the generator leaves out its link reset near the end. A
+`LINK_RESET` entry stops replay and turns off the ordering checker's
+completeness checks, so without it every host request of the span must be
+issued and checked, and the case expects replay to end done. The other
+deviations are placed as before, so seed 1 expects 165 entries in place of
+166.
+
 ## Unit testbenches of the link and the log
 
 `sh tb/unit/emu_link/run.sh` first runs the endpoint model against a pin stub
@@ -212,8 +223,9 @@ same notes into `settings.txt`.
 A scenario with a `span` or `gap` line is compiled into ring images (the
 bit-exact model's `ring-encode`, one unwrapped region starting at block 0),
 and every other scenario into tap traffic for a capture, unless `--images`
-asks for images. Of the directed scenarios, `case2_gap` and
-`case2_span_start` use images. Stamps become 10 ns ticks rounded up, and the
+asks for images. Of the directed scenarios, `case2_gap`,
+`case2_span_start`, `review_loader_read_room` and the four with `filtered`
+or `add` lines use images. Stamps become 10 ns ticks rounded up, and the
 sequence numbers of each link run from `--first-seq` (0 by default) in
 captured order.
 
@@ -231,6 +243,10 @@ compiler places the first records on purpose:
   loss event (reason 0) at the first stamp and a relock event at the second.
   Downstream TLPs in the window of either ring are not issued, and upstream
   ones are not matched.
+* A `filtered` upstream TLP is left out of its ring, and the records after
+  it keep their sequence numbers, so the ring shows a jump of one for each.
+  An added TLP (`endpoint add`) is left out too, and the TLPs after it are
+  numbered as if it did not exist. Either makes the case use images.
 
 In ring images, both rings end with an end event 1 us after the last TLP.
 
@@ -256,6 +272,7 @@ waits for it. The endpoint actions are translated as follows.
 | `split_reads` | every read in aligned pieces, and contiguous reads with nothing between them read as one range; each piece waits for the read before it (`after_read`) |
 | `stop_read` | the pieces of the first `BYTES` only |
 | `silent` | no completion for a host request to that address |
+| `add` | the TLP's own line, with its conditions, although the rings do not hold it |
 | `read_early` | its lines move right after those of `LABEL2`, with its conditions |
 | `early` | its lines move in front of the first upstream TLP captured after host request `LABEL2`, behind lines moved there before, and wait for `LABEL2` and for the reads that the capture completed before it |
 | `clock_stop`, `rst_pulse`, `reset_core` | `K`, `R`, `X` before the first upstream TLP captured after the stamp, `after_req` counting the host requests captured before it |
@@ -293,8 +310,9 @@ T <order> <dir> <label> <seq> <stamp> <state> <of> <ndw> <dw0> ... <dw(ndw-1)>
 
 `<order>`, `<of>` (the capture order of the request a completion answers, or
 `-`) and `<ndw>` are decimal, the rest hex. `<state>` is `replay`, `before`
-(before the span), `lost` (in a gap of its own ring) or `skipped` (in the gap
-window of the other ring).
+(before the span), `lost` (in a gap of its own ring), `skipped` (in the gap
+window of the other ring) or `filtered` (dropped by the capture filter). An
+added TLP has no line in `trace.txt` and no `label` line in `expect.txt`.
 
 ## Checking a run
 
@@ -324,7 +342,7 @@ each rule on its own line:
 | rule 3 | a completion crosses after every host posted request captured before the captured completion its bytes come from |
 | completion fields and data | tag and requester ID of an open emulated read, byte count, lower address, completer ID and every byte against the captured read that serves it |
 | completion splits | at most the maximum payload, and each completion ends at the builder's first boundary (read end, captured split point, 512-byte read list entry, or the last 64-byte boundary within the maximum payload) |
-| every emulated read answered | every byte, or an error status where no captured read holds the bytes or the log holds `READ_UNSUPPORTED` for its tag |
+| every emulated read answered | every byte, or an error status where no captured read holds the bytes or the log holds `READ_UNSUPPORTED` for its tag. A read served only by captured reads that no completion in the trace answers may stay unanswered, as it did on the captured link. |
 | order lines | the `order` lines of `expect.txt` |
 
 An upstream posted TLP counts as crossed when a TLP with equal compared fields
@@ -398,7 +416,8 @@ re-splits its reads at 256 bytes, never answers a second status register, and
 pulses its link reset near the end, which is logged as `LINK_RESET`. With
 `--reset core` it resets the image's core domain instead, which clears replay
 and its log, so that reset leaves no entry and the subsystem runner gives
-`check_order.py` the `--stopped` option. Each deviation is placed where its log
+`check_order.py` the `--stopped` option. With `--reset none` there is no
+reset, and replay runs to the end of the span. Each deviation is placed where its log
 entry is certain, so a dropped or swapped write is followed by two posted
 writes that no host request holds back. The log is counted, because timeouts
 land later than the entries around them, and arrivals that match nothing are

@@ -15,10 +15,11 @@ direction. Labels name TLPs for later lines.
 | Statement | Meaning |
 |---|---|
 | `case NAME` | scenario name, first statement |
-| `covers ID ...` | review findings and model traces or plants it shows |
+| `covers ID ...` | review findings, model traces or plants, or replay chapter sections it shows |
 | `set KEY VALUE` | a replay or endpoint setting (table below) |
 | `span STAMP` | the replayed span starts here. Captured lines above it lie before the span. |
 | `gap RING FROM TO` | ring `down` or `up` lost its records between the two stamps |
+| `filtered LABEL ...` | the capture filter dropped these upstream TLPs. Their ring holds no record of them but skips their sequence numbers, and the endpoint still sends them. |
 | `down STAMP LABEL: TLP` | captured host-to-endpoint TLP |
 | `up STAMP LABEL: TLP` | captured endpoint-to-host TLP |
 | `endpoint ACTION ...` | endpoint behaviour (table below). The default is `faithful`. |
@@ -60,6 +61,12 @@ captured request it answers.
 | `clock_stop AT CYCLES` | stops `emu_clk` at a stamp for so many cycles |
 | `rst_pulse AT` | pulses `emu_rst_n` at a stamp |
 | `reset_core AT` | the image resets `core_clk` alone at a stamp (`TEST_RESET` bit 0) |
+| `add LABEL` | sends the upstream TLP `LABEL`, which the silicon never sent, so the capture does not hold it and no sequence number is spent on it |
+
+A `filtered` or added TLP is sent at its stamp like any other, but no
+`expect` or `order` line may name it, and no completion may answer an added
+read. A scenario with either is compiled into ring images, because a tap
+capture would take the skipped sequence number for a gap.
 
 The `covers` line names the message model's trace (`trace N`) and planted
 fault (`plant N`) or the pipeline model's plant, as listed in the run record
