@@ -187,8 +187,19 @@ been issued (rule 3). The link arbiter then holds it until those requests have
 been sent. The gate at issue matters, because the completion queue is a FIFO.
 Without the gate, a completion that waits for a posted write can block the
 completion that the write depends on (trace 7, plant 10). A captured
-completion with a status other than Successful answers the whole range of its
-read with that status and no data.
+completion with a status other than Successful answers the rest of its read,
+from its own first byte, with that status and no data.
+
+The gate belongs to each captured completion, also where two of them share a
+64-byte part. A completer that splits only at its read completion boundary
+never does that, but a capture can. Take a read R of one part, captured as C1
+with its first 20 bytes and C2 with the other 44, and between them the
+endpoint's write U and then a host doorbell W. An endpoint that acts on data
+as it arrives sends U once it holds C1's bytes, and W waits for U under rule
+2. If C1 were gated on C2's posted count, it would wait for W, so C1, U and W
+would wait for each other. No timer breaks the loop, because U's rule 7 timer
+waits for C1 to be built. This is trace 8 of the message model, and plant 11
+(every completion of a read gated on the count of its last) deadlocks on it.
 
 Matching
 ~~~~~~~~
@@ -262,11 +273,17 @@ retired read retires its remaining bytes, and its captured completions count
 as issued. A completion whose request times out puts the request's tag into
 quarantine.
 
-A read that was matched but still has unrequested bytes has a second timer.
-It starts under the same condition and restarts with every completion built
-from the read. When it expires, the unrequested bytes are logged once as
-``READ_PARTIAL`` and retired, so later timers can start (trace 2 with a
-partial reader, plant 4).
+Every read that was matched but still has unrequested bytes has a second
+timer of its own. It starts once the read is matched and the condition above
+holds, and restarts with every completion built from the read. When it
+expires, the unrequested bytes are logged once as ``READ_PARTIAL`` and
+retired, so later timers can start (trace 2 with a partial reader, plant 4).
+One timer shared by the matched reads would not give the same log. For
+example, with reads A and B both partly requested and both timers started in
+the same cycle, an endpoint that asks for the rest of B one and a half
+timeouts later must get ``READ_PARTIAL`` and ``READ_LATE`` for B. A timer
+that started on B only after A expired would serve that request in time and
+log nothing for B.
 
 Compared fields
 ~~~~~~~~~~~~~~~
@@ -284,9 +301,11 @@ Completion             status, completer ID, requester ID, TC, Attr, EP,     Tag
                        payload by byte offset within the request              BCM, split points, TD and ECRC
 =====================  ====================================================  ===========================================
 
-The first differing DW is logged, with DW 0 to 3 for the header and 4 onward
-for the payload. A difference in a read's compared fields after it has been
-matched is logged as ``READ_MISMATCH``. The read is still served.
+``REPLAY_COMPARE`` bit 0 leaves the requester ID out of every row of the
+table, a read's included, and bit 1 leaves out the completer ID. The first
+differing DW is logged, with DW 0 to 3 for the header and 4 onward for the
+payload. A difference in a read's compared fields after it has been matched
+is logged as ``READ_MISMATCH``. The read is still served.
 
 Deviation classes
 ~~~~~~~~~~~~~~~~~
@@ -571,7 +590,7 @@ is 512 bytes. A record with a longer payload stops replay with
 Model results and limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The message model plays eight small captured traces, each with a faithful
+The message model plays nine small captured traces, each with a faithful
 endpoint and with an endpoint that may drop, delay past every timeout,
 duplicate, reorder, corrupt, retag, split or abandon a read, or read an
 address that was never read, once a run. It checks four things. Every
@@ -705,7 +724,18 @@ those of the read still waiting on ``rl_*`` is paired only after that read is
 loaded.
 
 ``replay_reads`` reports a read's first claim with ``read_matched_*`` and its
-retirement with ``read_retired_*``, both naming the entry. When the engine's
+retirement with ``read_retired_*``, both naming the entry. The engine queues
+each kind in a FIFO of 16 entries and applies one report at a time, at best
+one every two cycles, when no write of its own sequencer or loader takes the
+entry-state port. A busy port could therefore fill a FIFO, so the engine
+raises ``report_room`` while both FIFOs have two free places, from a
+register. The read side waits for it one state before each step that can
+report (MATCH_ENTRY before a first claim, RETIRE_START before a retirement by
+expiry or ``READ_PARTIAL``, BUILD_COUNT before a build's retirement). Its
+reports come at least six cycles apart, so the flag, a cycle old, can miss at
+most the report just written. The replay subsystem testbench counts every
+report written into a full FIFO (``report_overflows``, which must stay 0)
+and gives the fullest level of each. When the engine's
 rule 7 timer expires on a read entry that was never claimed, it logs
 ``READ_TIMEOUT`` and pulses ``read_expire_*``, and the read's bytes retire.
 ``down_done_stamp`` is the stamp below which every downstream TLP has been
@@ -750,12 +780,26 @@ slot's flags takes two stages of eight. Every block RAM output passes a
 register before it reaches logic. ``txc_room`` is taken through a register,
 so the sequencer sees it a cycle late. That is safe because only the read
 side's own writes lower it apart from a link reset, and a link reset cuts a
-TLP in flight at any time anyway. The ``READ_PARTIAL`` timer
-takes the stamp of its slot from the slot fields in an idle cycle of the
-sequencer. It lags the flags by several cycles, so the sequencer checks the
-timer's slot again before it retires it.
+TLP in flight at any time anyway.
 
-The read side takes 47 DP16KD, 13 more than the arithmetic above gives it,
+Each ``READ_PARTIAL`` timer is kept as the time of its start or last restart,
+in a LUT RAM by scoreboard entry, against a time base that counts ``emu_clk``
+cycles while the log is not full. A start flag per entry is cleared when the
+entry loads. A cursor walks the 64 slots from the oldest, one every three
+cycles, and stops at each matched slot with unrequested DWs. If the entry's
+timer has not started, the cursor takes the slot's stamp from the slot fields
+in an idle cycle of the sequencer and starts the timer once
+``down_done_stamp`` has passed it. Otherwise it compares the time since the
+start with ``REPLAY_TIMEOUT``, using the time base as it stood when the
+cursor last passed the oldest slot. A round takes 192 cycles and about six
+more for each candidate, so a timer expires up to one round late, and of the
+timers that expire within one round the oldest read goes first. A completion
+built from the read restarts its timer in the cycle after BUILD_UPDATE, and a
+restart that reaches an expiry before the sequencer takes it cancels the
+expiry. The sequencer checks the slot again before it retires it, because
+the cursor's flags lag the slot flags by several cycles.
+
+The read side takes 48 DP16KD, 14 more than the arithmetic above gives it,
 because the slot fields are 196 bits wide, small tables each take a whole
 block, and the served words take two blocks of 18 bits so that they can be
 read through the blocks' own output registers. The tags in claim order, the
@@ -777,7 +821,7 @@ completion store                       15,360 x 32   30
 read list slot fields                  64 x 196      6
 served DWs and emulated read words     512 x 36      2
 claim runs                             2,048 x 18    2
-bad flag and posted count of a part    1,024 x 18    1
+posted counts and failed flag of part  1,024 x 36    2
 stored DWs and completion ends         1,024 x 32    2
 position of each emulated read         256 x 23      1
 tags in claim order, with done bits    1,024 x 9     1
@@ -819,13 +863,21 @@ The read side's own limits are these:
   the hold timeout.
 * A read is matched by DW. Its byte enables set only the byte count and lower
   address of its completions.
-* The posted count and the failed status are kept per 64-byte part. A part
-  that holds DWs of two captured completions gates every completion built
-  from it on the posted count of the one stored last, and a failed completion
-  answers its whole part with its status, DWs of an earlier completion in that
-  part included.
-* One ``READ_PARTIAL`` timer serves the oldest matched read that has
-  unrequested DWs. It restarts with every completion built from that read.
+* A 64-byte part keeps two posted counts, one for its DWs up to the first
+  completion end in the part and one for the DWs after it. A completion built
+  from a part takes the second when an end of an earlier completion lies in
+  the part below its first DW. Two captured completions that share a part,
+  captured in address order as PCIe requires, are gated exactly. Otherwise a
+  completion takes the newer count, which never lets it pass a posted
+  request but can delay it. With a third completion in a part the middle one
+  waits for the count of the last, and an endpoint write between them that
+  depends on the middle one's data would hold both, as in the case of
+  Completion building. A completer that splits only at its read completion
+  boundary puts at most one completion into a part.
+* A failed completion marks the rest of its read from its own first DW, and
+  the DWs of an earlier completion in its first part keep their data.
+* The completer ID is kept per store block, so every completion built from a
+  block carries the completer of the last captured completion stored in it.
 * A non-posted request other than a memory read gets Unsupported Request at
   once. An emulated read whose tag still has a read in the table waits until
   that read is answered.

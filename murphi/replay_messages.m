@@ -4,7 +4,7 @@ const
   NEV: 9;
   NU: 2;
   NTAG: 2;
-  NTRACE: 8;
+  NTRACE: 9;
   MAXLOG: 6;
   -- corrupted data never equals a captured value
   BADVAL: 4;
@@ -16,6 +16,7 @@ const
   --  3 reads match only once fully requested       8 timers wait for issue, not eligibility
   --  4 no timer for unrequested bytes              9 reads take the newest captured read
   --  5 posted look-ahead skips at once            10 completions built before earlier posted issue
+  -- 11 every completion of a read gated on the posted count of its last
   PLANT: 0;
 
   -- Deviations a misbehaving endpoint may inject per run. Exact log contents
@@ -231,6 +232,18 @@ begin
   endfor;
   error "no captured completion covers the byte";
   return 0;
+end;
+
+function LastCcOf(s: EvIdx): EvIdx;
+var last: EvIdx;
+begin
+  last := 0;
+  for j: EvIdx do
+    if ev[j].kind = CC & ev[j].ref = s then
+      last := j;
+    endif;
+  endfor;
+  return last;
 end;
 
 function EcOf(h: EvIdx): EvIdx;
@@ -580,6 +593,9 @@ begin
   endif;
   u := ert[t].next;
   s := ert[t].src[u];
+  if PLANT = 11 then
+    return postedIssued >= PostedBefore(LastCcOf(s));
+  endif;
   return PLANT = 10 | postedIssued >= PostedBefore(CcOf(s, u));
 end;
 
@@ -899,6 +915,15 @@ begin
     SetEv(4, HW, 0, 0, 0, 3, true);
     SetEv(5, CC, 0, 0, 0, 0, true);
     par.rlcap := 2;
+    par.fdrop := true;
+  case 8:
+    -- read answered in two completions, with the endpoint's write after the
+    -- first and a doorbell that waits for that write before the second
+    SetEv(0, ER, 0, 0, 1, 0, true);
+    SetEv(1, CC, 0, 0, 0, 1, true);
+    SetEv(2, EW, 0, 0, 0, 2, true);
+    SetEv(3, HW, 0, 0, 0, 3, true);
+    SetEv(4, CC, 0, 1, 1, 0, true);
     par.fdrop := true;
   endswitch;
 end;
@@ -1536,6 +1561,7 @@ cover "trace 4 finishes with a faithful endpoint" trace = 4 & par.budget = 0 & D
 cover "trace 5 finishes with a faithful endpoint" trace = 5 & par.budget = 0 & Done();
 cover "trace 6 finishes with a faithful endpoint" trace = 6 & par.budget = 0 & Done();
 cover "trace 7 finishes with a faithful endpoint" trace = 7 & par.budget = 0 & Done();
+cover "trace 8 finishes with a faithful endpoint" trace = 8 & par.budget = 0 & Done();
 cover "trace 0 finishes with a misbehaving endpoint" trace = 0 & faults > 0 & Done();
 cover "trace 2 finishes with a misbehaving endpoint" trace = 2 & faults > 0 & Done();
 cover "trace 3 finishes with a misbehaving endpoint" trace = 3 & faults > 0 & Done();
@@ -1543,6 +1569,7 @@ cover "trace 4 finishes with a misbehaving endpoint" trace = 4 & faults > 0 & Do
 cover "trace 5 finishes with a misbehaving endpoint" trace = 5 & faults > 0 & Done();
 cover "trace 6 finishes with a misbehaving endpoint" trace = 6 & faults > 0 & Done();
 cover "trace 7 finishes with a misbehaving endpoint" trace = 7 & faults > 0 & Done();
+cover "trace 8 finishes with a misbehaving endpoint" trace = 8 & faults > 0 & Done();
 cover "a read is held for want of a loaded captured read" rxN.full & !Covered(rxN.m);
 cover "a held read gets Unsupported Request" nlog > 0 & logClass[nlog - 1] = R_UNSUPPORTED;
 cover "a posted arrival is held" held.full;

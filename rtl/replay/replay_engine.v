@@ -1637,22 +1637,36 @@ module replay_engine (
 
     // State writes share one port. A sequencer write goes first, because the
     // sequencer reads the state back at its next operation, and an
-    // allocation waits a cycle behind it. The read side's reports, which
-    // cannot wait, queue in a FIFO each and change the state only as its
-    // rules allow (a match only a pending entry, a retirement any entry that
-    // is not free). A free waits for every report, so no report can reach an
-    // entry that has been freed and allocated again. A clear or a gap flush
-    // empties the FIFOs, because every entry becomes free anyway.
+    // allocation waits a cycle behind it. The read side's reports queue in a
+    // FIFO each and change the state only as its rules allow (a match only a
+    // pending entry, a retirement any entry that is not free). A free waits
+    // for every report, so no report can reach an entry that has been freed
+    // and allocated again. A clear or a gap flush empties the FIFOs, because
+    // every entry becomes free anyway.
+    localparam  REPORT_BITS = 4;
+    localparam  REPORT_DEPTH = 1 << REPORT_BITS;
+
     (* ram_style = "distributed" *)
-    reg  [6:0]  matched_fifo [0:15];
+    reg  [6:0]  matched_fifo [0:REPORT_DEPTH-1];
     (* ram_style = "distributed" *)
-    reg  [6:0]  retired_fifo [0:15];
-    reg  [4:0]  matched_write;
-    reg  [4:0]  matched_read;
-    reg  [4:0]  retired_write;
-    reg  [4:0]  retired_read;
+    reg  [6:0]  retired_fifo [0:REPORT_DEPTH-1];
+    reg  [REPORT_BITS:0] matched_write;
+    reg  [REPORT_BITS:0] matched_read;
+    reg  [REPORT_BITS:0] retired_write;
+    reg  [REPORT_BITS:0] retired_read;
     wire        matched_waiting = matched_read != matched_write;
     wire        retired_waiting = retired_read != retired_write;
+    wire [REPORT_BITS:0] matched_used = matched_write - matched_read;
+    wire [REPORT_BITS:0] retired_used = retired_write - retired_read;
+
+    // Backpressure on the read side, which starts a step that reports only
+    // while both FIFOs have two free places. The flag is registered and may
+    // lag the pointers by a cycle, so the second place covers a report still
+    // on its way.
+    reg         reports_room;
+
+    always @(posedge core_clk)
+        reports_room <= matched_used <= REPORT_DEPTH - 2 && retired_used <= REPORT_DEPTH - 2;
 
     // One report at a time is taken out of the FIFOs into a register. Its
     // entry state is read into a register in a cycle in which nothing is
@@ -1672,23 +1686,23 @@ module replay_engine (
 
     always @(posedge core_clk) begin
         if (read_matched_valid)
-            matched_fifo[matched_write[3:0]] <= read_matched_entry;
+            matched_fifo[matched_write[REPORT_BITS-1:0]] <= read_matched_entry;
         if (read_retired_valid)
-            retired_fifo[retired_write[3:0]] <= read_retired_entry;
+            retired_fifo[retired_write[REPORT_BITS-1:0]] <= read_retired_entry;
         if (clear_state || seg_flush_copy[FLUSH_STATE] || sweeping) begin
-            matched_write <= 5'd0;
-            matched_read <= 5'd0;
-            retired_write <= 5'd0;
-            retired_read <= 5'd0;
+            matched_write <= 0;
+            matched_read <= 0;
+            retired_write <= 0;
+            retired_read <= 0;
         end else begin
             if (read_matched_valid)
-                matched_write <= matched_write + 5'd1;
+                matched_write <= matched_write + 1'b1;
             if (read_retired_valid)
-                retired_write <= retired_write + 5'd1;
+                retired_write <= retired_write + 1'b1;
             if (matched_take)
-                matched_read <= matched_read + 5'd1;
+                matched_read <= matched_read + 1'b1;
             if (retired_take)
-                retired_read <= retired_read + 5'd1;
+                retired_read <= retired_read + 1'b1;
         end
     end
 
@@ -1702,7 +1716,8 @@ module replay_engine (
         end else if (report_load) begin
             report_valid <= retired_waiting || matched_waiting;
             report_retired <= retired_waiting;
-            report_entry <= retired_waiting ? retired_fifo[retired_read[3:0]] : matched_fifo[matched_read[3:0]];
+            report_entry <= retired_waiting ? retired_fifo[retired_read[REPORT_BITS-1:0]] :
+                                              matched_fifo[matched_read[REPORT_BITS-1:0]];
             report_read <= 1'b0;
         end else begin
             report_read <= report_valid && !port_others;
@@ -4110,6 +4125,8 @@ module replay_engine (
         .read_matched_entry(read_matched_entry),
         .read_retired_valid(read_retired_valid),
         .read_retired_entry(read_retired_entry),
+        .report_room(reports_room),
+        .compare_mask(compare_mask),
 
         .rxn_valid(rxn_valid),
         .rxn_data(rxn_data),

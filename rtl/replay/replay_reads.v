@@ -44,6 +44,8 @@ module replay_reads (
     output reg [6:0]   read_matched_entry,
     output reg         read_retired_valid,
     output reg [6:0]   read_retired_entry,
+    input              report_room,
+    input      [1:0]   compare_mask,
 
     input              rxn_valid,
     input      [31:0]  rxn_data,
@@ -86,7 +88,6 @@ module replay_reads (
                      PAIR_CHECK     = 7'd16,
                      PAIR_BLOCK     = 7'd17,
                      PAIR_DATA      = 7'd18,
-                     PAIR_BAD       = 7'd19,
                      PAIR_DONE      = 7'd20,
                      PAIR_DROP      = 7'd21,
                      MATCH_START    = 7'd22,
@@ -133,7 +134,6 @@ module replay_reads (
                      PAIR_ORDER     = 7'd63,
                      MATCH_DIFFER   = 7'd64,
                      PAIR_PLACE     = 7'd65,
-                     PAIR_BAD_CHECK = 7'd66,
                      MATCH_SUM      = 7'd67,
                      LOAD_WAIT      = 7'd68,
                      BUILD_MIN3     = 7'd69,
@@ -534,14 +534,21 @@ module replay_reads (
         .read_data     (run_fetch)
     );
 
-    // split data at {block, 64-byte part}: bad status, posted count
+    // Posted counts at {block, 64-byte part}: the count of the DWs up to the
+    // part's first completion end, the count of the DWs after it, and the
+    // failed flag. Two captured completions that share a part each keep
+    // their own count. A third in the same part takes the count of the one
+    // stored last, which can only delay it.
     reg         meta_write;
     reg  [9:0]  meta_write_address;
-    reg  [17:0] meta_write_data;
+    reg  [35:0] meta_write_data;
     reg  [9:0]  meta_read_address;
-    wire [17:0] meta_hold;
+    wire [35:0] meta_hold;
+    wire [15:0] meta_hold_low = meta_hold[15:0];
+    wire [15:0] meta_hold_high = meta_hold[31:16];
+    wire        meta_hold_bad = meta_hold[32];
 
-    replay_reads_ram #(.WIDTH(18), .ADDR_BITS(10), .OUTPUT_REGISTER(1)) meta_ram (
+    replay_reads_ram #(.WIDTH(36), .ADDR_BITS(10), .OUTPUT_REGISTER(1)) meta_ram (
         .clk           (core_clk),
         .write         (meta_write),
         .write_address (meta_write_address),
@@ -759,6 +766,11 @@ module replay_reads (
     reg [15:0]  fill_mask;
     reg [15:0]  fill_end_bit;
     reg         fill_valid;
+    reg         fill_bad;
+    reg  [15:0] fill_below;
+    reg         meta_pending;
+    reg  [9:0]  meta_pending_address;
+    reg         meta_keep_low;
 
     // match
     reg         match_commit;
@@ -845,6 +857,11 @@ module replay_reads (
     reg [2:0]   build_status;
     reg [15:0]  build_completer;
     reg [15:0]  build_posted;
+    reg [15:0]  build_posted_low;
+    reg [15:0]  build_posted_high;
+    reg         build_low_ok;
+    reg         build_high_ok;
+    reg         build_ends_below;
     reg         build_bad;
     reg [10:0]  build_end;
     reg         build_finishing;
@@ -1039,7 +1056,9 @@ module replay_reads (
                                    build_piece_left;
     wire [7:0]  build_mps = mps == 2'd0 ? 8'd32 : mps == 2'd1 ? 8'd64 : 8'd128;
     wire [7:0]  build_mps_left = build_mps - {4'd0, build_address[3:0]};
-    wire [15:0] gate_difference = posted_issued - meta_hold[15:0];
+    wire [15:0] gate_low = posted_issued - meta_hold_low;
+    wire [15:0] gate_high = posted_issued - meta_hold_high;
+    wire        build_gate = build_ends_below ? build_high_ok : build_low_ok;
     reg         build_ready;
     reg  [11:0] build_total;
 
@@ -1069,15 +1088,54 @@ module replay_reads (
     wire [31:0] ur_dw2 = {emu_req, emu_tag, 1'b0, emu_start[4:0], emu_lead};
 
     //------------------------------------------------------------------
-    // READ_PARTIAL timer
+    // READ_PARTIAL timers
     //------------------------------------------------------------------
 
-    // One timer serves the oldest matched read with unrequested DWs. It
-    // restarts with every completion built from that read, so a reader that
-    // is still working on its data never sees the rest retired.
+    // Every matched read with unrequested DWs has a timer of its own, kept
+    // as the time of its start or last restart in a table by entry. A time
+    // base counts emu_clk cycles while the log is not full, and a cursor
+    // walks the ring from the oldest slot. At each candidate it starts the
+    // entry's timer once the rule 7 stamp has passed, or tests it against
+    // the time base as it stood when the round began, so of two timers that
+    // expire in one round the older read goes first. A build restarts the
+    // timer of its entry. An expiry holds the cursor until the sequencer
+    // takes it, and the next round starts at the oldest slot.
+    localparam [2:0] CURSOR_SCAN = 3'd0, CURSOR_ENTRY = 3'd1, CURSOR_LOOK = 3'd2, CURSOR_AGE = 3'd3,
+                     CURSOR_DECIDE = 3'd4, CURSOR_STAMP = 3'd5, CURSOR_FIRE = 3'd6;
+
     reg  [63:0] partial_candidates;
     reg  [5:0]  partial_slot;
-    reg         partial_any;
+    reg  [7:0]  partial_group;
+    reg  [2:0]  partial_high;
+    integer     partial_index;
+    reg         partial_hit;
+    reg  [1:0]  partial_phase;
+    wire        partial_step = partial_phase == 2'd2;
+    reg  [2:0]  cursor;
+    reg  [31:0] partial_clock;
+    reg  [31:0] round_clock;
+    reg  [6:0]  partial_entry;
+    reg  [31:0] since_read;
+    reg         started_read;
+    reg  [31:0] partial_elapsed;
+    reg         partial_expired;
+    reg         partial_fire;
+    reg         restart_seen;
+    reg         partial_kept;
+    reg         partial_still;
+
+    (* ram_style = "distributed" *)
+    reg  [31:0] since_table [0:127];
+    (* ram_style = "distributed" *)
+    reg         started_table [0:127];
+
+    // restarts from the sequencer, a cycle after BUILD_UPDATE
+    reg         restart_valid;
+    reg  [6:0]  restart_entry;
+    reg         start_write;
+    reg  [6:0]  start_entry;
+
+    // the stamp of the cursor's slot, from the slot fields in an idle cycle
     reg  [47:0] partial_stamp;
     reg         stamp_valid;
     reg         stamp_valid_1;
@@ -1085,70 +1143,130 @@ module replay_reads (
     reg  [5:0]  stamp_slot_1;
     reg  [5:0]  stamp_slot_2;
     reg  [47:0] partial_difference;
-    reg  [7:0]  partial_group;
-    reg  [2:0]  partial_high;
-    integer     partial_index;
-    reg         partial_hit;
-    reg  [1:0]  partial_phase;
-    wire        partial_step = partial_phase == 2'd2;
-    reg         partial_started;
-    reg  [31:0] partial_timer;
-    reg         partial_restart;
-    reg         partial_fire;
-    reg         partial_kept;
-    // The second check of the slot is taken from a register, a cycle after
-    // PARTIAL_SELECT, where the sequencer waits for it.
-    reg         partial_still;
-    reg  [6:0]  partial_entry;
+
+    wire stamp_fetch = state == IDLE && cursor == CURSOR_STAMP && !stamp_valid;
+    assign static_address = stamp_fetch ? partial_slot : slot_index;
+
+    wire [5:0]  partial_next = partial_slot + 6'd1;
 
     always @(posedge core_clk)
         partial_still <= partial_slot == slot_index && partial_group[slot_index[5:3]];
 
-    wire stamp_fetch = state == IDLE && partial_any && !stamp_valid;
-    assign static_address = stamp_fetch ? partial_slot : slot_index;
-
     always @(posedge core_clk) begin
         partial_candidates <= slot_live & slot_matched & slot_busy & ~slot_retired;
-
-        // A cursor walks the ring from the oldest slot and stays on the
-        // first candidate. When that one stops being a candidate, the walk
-        // starts again at the oldest. The lookup takes two cycles, so the
-        // cursor steps every third.
         for (partial_index = 0; partial_index < 8; partial_index = partial_index + 1)
             partial_group[partial_index] <= partial_candidates[{partial_index[2:0], partial_slot[2:0]}];
         partial_high <= partial_slot[5:3];
         partial_hit <= partial_group[partial_high] && partial_phase == 2'd1;
-        partial_phase <= clear_partial || partial_step ? 2'd0 : partial_phase + 2'd1;
-        if (clear_partial || (partial_any && partial_step && !partial_hit)) begin
-            partial_any <= 1'b0;
-            partial_slot <= slot_pointer;
-        end else if (!partial_any && partial_step) begin
-            if (partial_hit)
-                partial_any <= 1'b1;
-            else
-                partial_slot <= partial_slot + 6'd1;
-        end
-        // The stamp of the cursor's slot comes from the slot fields, read
-        // in an idle cycle of the sequencer, two cycles after the address.
+
+        if (clear_partial)
+            partial_clock <= 32'd0;
+        else if (!freeze)
+            partial_clock <= partial_clock + {30'd0, emu_ticks};
+
+        partial_entry <= slot_entry_table[partial_slot];
+        since_read <= since_table[partial_entry];
+        started_read <= started_table[partial_entry];
+        partial_elapsed <= round_clock - since_read;
+        // registered, so CURSOR_DECIDE sees no carry chain
+        partial_expired <= !timeout[31] && !partial_elapsed[31] && partial_elapsed >= timeout;
+
         stamp_fetched <= {stamp_fetched[0], stamp_fetch};
         stamp_slot_1 <= partial_slot;
         stamp_slot_2 <= stamp_slot_1;
-        if (clear_partial || !partial_any) begin
+        if (clear_partial || cursor != CURSOR_STAMP) begin
             stamp_valid <= 1'b0;
         end else if (stamp_fetched[1] && stamp_slot_2 == partial_slot) begin
             stamp_valid <= 1'b1;
             partial_stamp <= read_stamp;
         end
         stamp_valid_1 <= stamp_valid;
-        partial_started <= partial_any && stamp_valid && stamp_valid_1 &&
-                           !partial_difference[47] && partial_difference != 48'd0;
-        partial_entry <= slot_entry_table[partial_slot];
         partial_difference <= down_done_stamp - partial_stamp;
-        partial_fire <= partial_any && partial_started && partial_timer >= timeout && !partial_restart;
-        if (clear_partial || !partial_started || partial_restart || !partial_any)
-            partial_timer <= 32'd0;
-        else if (!freeze && !partial_fire)
-            partial_timer <= partial_timer + {30'd0, emu_ticks};
+
+        restart_valid <= state == BUILD_UPDATE && !build_late && !clear_partial;
+        restart_entry <= entry_index;
+        // a start waits while a restart takes the table's write port
+        if (!restart_valid || clear_partial)
+            start_write <= 1'b0;
+        if (cursor == CURSOR_SCAN)
+            restart_seen <= 1'b0;
+        else if (restart_valid && restart_entry == partial_entry)
+            restart_seen <= 1'b1;
+
+        // The lookup of a slot's candidate flag takes two cycles, so the
+        // scan steps every third. A step onto the oldest slot begins a round.
+        partial_phase <= clear_partial || partial_step || cursor != CURSOR_SCAN ? 2'd0 : partial_phase + 2'd1;
+        case (cursor)
+            CURSOR_SCAN: if (partial_step) begin
+                if (partial_hit) begin
+                    cursor <= CURSOR_ENTRY;
+                end else begin
+                    partial_slot <= partial_next;
+                    if (partial_next == slot_pointer)
+                        round_clock <= partial_clock;
+                end
+            end
+            CURSOR_ENTRY: cursor <= CURSOR_LOOK;
+            CURSOR_LOOK:  cursor <= CURSOR_AGE;
+            CURSOR_AGE:   cursor <= CURSOR_DECIDE;
+            CURSOR_DECIDE: begin
+                if (!started_read) begin
+                    cursor <= CURSOR_STAMP;
+                end else if (partial_expired && !restart_seen) begin
+                    partial_fire <= 1'b1;
+                    cursor <= CURSOR_FIRE;
+                end else begin
+                    partial_slot <= partial_next;
+                    if (partial_next == slot_pointer)
+                        round_clock <= partial_clock;
+                    cursor <= CURSOR_SCAN;
+                end
+            end
+            CURSOR_STAMP: if (stamp_valid && stamp_valid_1) begin
+                start_write <= !partial_difference[47] && partial_difference != 48'd0;
+                start_entry <= partial_entry;
+                partial_slot <= partial_next;
+                if (partial_next == slot_pointer)
+                    round_clock <= partial_clock;
+                cursor <= CURSOR_SCAN;
+            end
+            // The slot stands until the sequencer is back in IDLE, because
+            // PARTIAL_CHECK tests it again. A restart of the entry before
+            // the sequencer takes the expiry cancels it.
+            default: begin
+                if (state == PARTIAL_SELECT)
+                    partial_fire <= 1'b0;
+                if (restart_seen || (!partial_fire && state == IDLE)) begin
+                    partial_fire <= 1'b0;
+                    partial_slot <= slot_pointer;
+                    round_clock <= partial_clock;
+                    cursor <= CURSOR_SCAN;
+                end
+            end
+        endcase
+
+        if (clear_partial) begin
+            cursor <= CURSOR_SCAN;
+            partial_fire <= 1'b0;
+            partial_slot <= slot_pointer;
+            round_clock <= 32'd0;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (restart_valid)
+            since_table[restart_entry] <= partial_clock;
+        else if (start_write)
+            since_table[start_entry] <= partial_clock;
+    end
+
+    // A load clears the start flag of its entry. A start that meets a load
+    // is dropped and made again in the next round.
+    always @(posedge core_clk) begin
+        if (state == LOAD_PIECE && load_piece == 4'd0)
+            started_table[rl_entry] <= 1'b0;
+        else if (start_write && !restart_valid)
+            started_table[start_entry] <= 1'b1;
     end
 
     // A captured completion waits while the read it answers is still on the
@@ -1277,11 +1395,9 @@ module replay_reads (
     // pair_in_read says whether the next beat lands in the read, a beat
     // ahead.
     reg         pair_in_read;
-    wire [7:0]  pair_part_bit = 8'd1 << pair_dw[6:4];
     wire [7:0]  fill_part_bit = 8'd1 << fill_dw[6:4];
     wire [4:0]  fill_room = 5'd16 - {1'b0, fill_dw[3:0]};
     wire [16:0] fill_above = 17'h1FFFF << ({1'b0, fill_dw[3:0]} + fill_count);
-    wire [3:0]  pair_part_left = 4'd15 - pair_dw[3:0];
 
     // DWs of the entry left after a retirement or a build, a state ahead
     reg  [10:0] entry_left;
@@ -1364,13 +1480,10 @@ module replay_reads (
         end else if (state == PAIR_FILL_WRITE) begin
             present_write = 1'b1;
             present_write_data = block_present_read | fill_part_bit;
-            split_write = fill_last;
+            split_write = fill_last && !fill_bad;
             split_write_data = block_split_read | fill_part_bit;
-        end else if (state == PAIR_BAD) begin
-            present_write = 1'b1;
-            present_write_data = block_present_read | pair_part_bit;
-            completer_write = 1'b1;
-            status_write = 1'b1;
+            completer_write = fill_bad;
+            status_write = fill_bad;
         end
 
         entry_write = 1'b0;
@@ -1440,30 +1553,27 @@ module replay_reads (
         run_write_data = {found_late, segment_joins ? run_first_block : found_block,
                           found_end[9:0] - 10'd1};
 
-        meta_write = 1'b0;
-        meta_write_address = {pair_block, pair_dw[6:4]};
-        meta_write_data = {1'b0, 1'b0, pair_posted};
-        if (state == PAIR_DATA && lc_valid && pair_in_read) begin
-            meta_write = 1'b1;
-        end else if (state == PAIR_BAD) begin
-            meta_write = 1'b1;
-            meta_write_data = {1'b1, 1'b0, pair_posted};
-        end
+        // A completion that starts above an end already in the part keeps
+        // the part's low count. Counts never fall in store order, so taking
+        // the newest count for every other DW can only delay a completion.
+        // The write follows PAIR_FILL_WRITE by a cycle, while the part's old
+        // word still stands on the RAM's output.
+        meta_write = meta_pending;
+        meta_write_address = meta_pending_address;
+        meta_write_data = {3'd0, fill_bad || (fill_valid && meta_hold_bad), pair_posted,
+                           meta_keep_low ? meta_hold_low : pair_posted};
 
         store_write = state == PAIR_DATA && lc_valid && pair_in_read;
         store_write_address = {pair_block, pair_dw};
 
-        // a part of a failed completion keeps no stored DW
+        // a failed completion marks no stored DW, so DWs of an earlier
+        // completion in its first part stay as they were
         fill_write = 1'b0;
         fill_write_address = {fill_block, fill_dw[6:4]};
         fill_write_data = {2'b00, (fill_valid ? fill_hold_end : 16'd0) | fill_end_bit,
                            2'b00, (fill_valid ? fill_hold_stored : 16'd0) | fill_mask};
         if (state == PAIR_FILL_WRITE) begin
             fill_write = 1'b1;
-        end else if (state == PAIR_BAD) begin
-            fill_write = 1'b1;
-            fill_write_address = {pair_block, pair_dw[6:4]};
-            fill_write_data = 36'd0;
         end
     end
 
@@ -1585,8 +1695,8 @@ module replay_reads (
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{rl_header[119], rl_header[115], rl_header[113:110], rl_header[107:106],
                     rl_header[1:0], lc_header[95], lc_header[93:74], lc_header[44], lc_header[7:2],
-                    lc_seq, lc_status, served_hold[35:32], age_fetch[17:9], meta_hold[16], emu_dw3[1:0],
-                    gate_difference[14:0], pair_skip[1:0], pair_span[1:0], emu_length_less[10],
+                    lc_seq, lc_status, served_hold[35:32], age_fetch[17:9], meta_hold[35:33], compare_mask[1], emu_dw3[1:0],
+                    gate_low[14:0], gate_high[14:0], pair_skip[1:0], pair_span[1:0], emu_length_less[10],
                     rx_total[12], build_address_next[9:7],
                     fill_hold[17:16], fill_hold[35:34], fill_above[16]};
     /* verilator lint_on UNUSEDSIGNAL */
@@ -1598,6 +1708,7 @@ module replay_reads (
     always @(posedge core_clk) begin
         unpaired <= 1'b0;
         flag_write <= 1'b0;
+        meta_pending <= 1'b0;
         read_matched_valid <= 1'b0;
         read_retired_valid <= 1'b0;
         count_built <= 1'b0;
@@ -1608,7 +1719,6 @@ module replay_reads (
         pick_load <= 1'b0;
         pick_drop <= 1'b0;
         pick_fresh <= 1'b0;
-        partial_restart <= 1'b0;
         txc_valid <= 1'b0;
         txc_last <= 1'b0;
         data_valid_1 <= 1'b0;
@@ -1733,7 +1843,7 @@ module replay_reads (
                 state <= partial_kept && partial_still ? RETIRE_START : IDLE;
             end
 
-            RETIRE_START: if (entry_ready) begin
+            RETIRE_START: if (entry_ready && report_room) begin
                 slot_index <= entry_slot_read;
                 retire_left <= entry_pieces_read;
                 state <= RETIRE_CHECK;
@@ -1986,8 +2096,14 @@ module replay_reads (
                 pair_first_dw <= pair_dw;
                 pair_written <= 11'd0;
                 pair_count <= 4'd0;
+                // a failed completion marks the rest of the read through the
+                // fill steps, with no stored DW
+                fill_block <= read_block;
+                fill_dw <= pair_dw;
+                fill_left <= pair_offset < pair_length ? pair_length - pair_offset : 11'd0;
+                fill_bad <= 1'b1;
                 if (pair_status != 3'd0)
-                    state <= PAIR_BAD;
+                    state <= PAIR_FILL;
                 else if (pair_data)
                     state <= PAIR_DATA;
                 else
@@ -2020,11 +2136,13 @@ module replay_reads (
                 fill_block <= pair_first_block;
                 fill_dw <= pair_first_dw;
                 fill_left <= pair_written;
+                fill_bad <= 1'b0;
                 state <= pair_written == 11'd0 ? PAIR_DONE : PAIR_FILL;
             end
 
             PAIR_FILL: begin
                 fill_read_address <= {fill_block, fill_dw[6:4]};
+                meta_read_address <= {fill_block, fill_dw[6:4]};
                 block_index <= fill_block;
                 fill_count <= {1'b0, fill_left[3:0]} < fill_room && fill_left[10:4] == 7'd0 ?
                               {1'b0, fill_left[3:0]} : fill_room;
@@ -2033,40 +2151,31 @@ module replay_reads (
 
             PAIR_FILL_WAIT: begin
                 fill_last <= fill_left == {6'd0, fill_count};
-                fill_mask <= (16'hFFFF << fill_dw[3:0]) & ~fill_above[15:0];
+                fill_mask <= fill_bad ? 16'd0 : (16'hFFFF << fill_dw[3:0]) & ~fill_above[15:0];
                 state <= PAIR_FILL_HOLD;
             end
 
             PAIR_FILL_HOLD: begin
                 fill_valid <= block_present_read[fill_dw[6:4]];
-                fill_end_bit <= fill_last ? 16'd1 << (fill_dw[3:0] + fill_count[3:0] - 4'd1) : 16'd0;
+                fill_below <= ~(16'hFFFF << fill_dw[3:0]);
+                fill_end_bit <= fill_last && !fill_bad ? 16'd1 << (fill_dw[3:0] + fill_count[3:0] - 4'd1) : 16'd0;
                 state <= PAIR_FILL_WRITE;
             end
 
             PAIR_FILL_WRITE: begin
+                meta_pending <= 1'b1;
+                meta_pending_address <= {fill_block, fill_dw[6:4]};
+                meta_keep_low <= fill_valid && |(fill_hold_end & fill_below);
                 fill_left <= fill_left - {6'd0, fill_count};
                 fill_dw <= {fill_dw[6:4] + 3'd1, 4'd0};
                 if (fill_dw[6:4] == 3'd7)
                     fill_block <= next_block(fill_block);
-                state <= fill_last ? PAIR_DONE : PAIR_FILL;
-            end
-
-            PAIR_BAD: begin
-                // every later 64-byte part of the read takes the status
-                pair_offset <= pair_offset + {7'd0, pair_part_left} + 11'd1;
-                pair_dw <= {pair_dw[6:4] + 3'd1, 4'd0};
-                if (pair_dw[6:4] == 3'd7) begin
-                    pair_block <= next_block(pair_block);
-                    block_index <= next_block(pair_block);
-                end
-                state <= PAIR_BAD_CHECK;
-            end
-
-            PAIR_BAD_CHECK: begin
-                if (pair_offset >= pair_length)
-                    state <= pair_header_last ? PAIR_DONE : PAIR_DROP;
+                if (!fill_last)
+                    state <= PAIR_FILL;
+                else if (fill_bad && !pair_header_last)
+                    state <= PAIR_DROP;
                 else
-                    state <= PAIR_BAD;
+                    state <= PAIR_DONE;
             end
 
             PAIR_DROP: begin
@@ -2194,7 +2303,10 @@ module replay_reads (
                 state <= MATCH_ENTRY;
             end
 
-            MATCH_ENTRY: if (entry_ready) begin
+            // MATCH_COUNT may report a first claim, RETIRE_COUNT and
+            // BUILD_UPDATE a retirement, so each waits one state ahead for
+            // room in the engine's report FIFOs.
+            MATCH_ENTRY: if (entry_ready && report_room) begin
                 pending_now <= block_pending_read;
                 mark_slot <= entry_slot_read;
                 mark_left <= entry_pieces_read;
@@ -2341,7 +2453,7 @@ module replay_reads (
             MATCH_COMPARE: begin
                 differ_dw0 <= read_status == 2'd0 &&
                               (read_type != claim_dw0[31:24] || read_tc != claim_tc || read_attr != claim_attr);
-                differ_dw1 <= read_status == 2'd0 && read_req != claim_dw1[31:16];
+                differ_dw1 <= read_status == 2'd0 && !compare_mask[0] && read_req != claim_dw1[31:16];
                 state <= MATCH_DIFFER;
             end
 
@@ -2467,10 +2579,15 @@ module replay_reads (
             BUILD_READY: begin
                 build_completer <= block_info_hold[15:0];
                 entry_index <= block_info_hold[22:16];
-                build_posted <= meta_hold[15:0];
-                build_bad <= meta_hold[17] && !build_drain;
+                build_posted_low <= meta_hold_low;
+                build_posted_high <= meta_hold_high;
+                build_low_ok <= !gate_low[15];
+                build_high_ok <= !gate_high[15];
+                build_ends_below <= |(fill_hold_end & ~(16'hFFFF << build_address[3:0]));
+                // a DW of a failed completion is never stored
+                build_bad <= meta_hold_bad && !build_drain && !fill_hold_stored[build_address[3:0]];
                 pending_now <= block_pending_read;
-                build_ready <= build_present[build_part] && !gate_difference[15];
+                build_ready <= build_present[build_part];
                 build_split_room <= build_split_left;
                 build_fill_end <= build_present[build_part] ? fill_hold_end & (16'hFFFF << build_address[3:0]) : 16'd0;
                 build_fill_here <= fill_hold_stored[build_address[3:0]];
@@ -2480,16 +2597,20 @@ module replay_reads (
             // A good part ends the completion at the captured completion's
             // own last DW, which may lie inside a part, and a failed one at
             // the end of the part that holds the next end.
+            // The gate takes the low count unless an end of an earlier
+            // completion lies in the part below the build's first DW.
             BUILD_SPLIT: begin
                 build_end_part <= build_part;
                 build_end_dw <= first_set16(build_fill_end);
+                build_posted <= build_ends_below ? build_posted_high : build_posted_low;
                 if (build_bad) begin
+                    build_ready <= build_ready && build_gate;
                     state <= BUILD_ENDS;
                 end else begin
-                    build_ready <= build_ready && build_fill_here;
+                    build_ready <= build_ready && build_gate && build_fill_here;
                     if (|build_fill_end) begin
                         state <= BUILD_SPLIT_ROOM;
-                    end else if (|build_split_after && build_ready && build_fill_here) begin
+                    end else if (|build_split_after && build_ready && build_gate && build_fill_here) begin
                         fill_read_address <= {build_block, first_set8(build_split_after)};
                         build_end_part <= first_set8(build_split_after);
                         state <= BUILD_SPLIT_WAIT;
@@ -2585,7 +2706,7 @@ module replay_reads (
                     state <= BUILD_COUNT;
             end
 
-            BUILD_COUNT: begin
+            BUILD_COUNT: if (report_room) begin
                 entry_left <= entry_count_read - {3'd0, build_count};
                 state <= BUILD_UPDATE;
             end
@@ -2597,7 +2718,6 @@ module replay_reads (
                 end
                 if (!build_drain)
                     count_built <= 1'b1;
-                partial_restart <= entry_index == partial_entry;
                 if (build_finishing || build_bad) begin
                     if (build_finishing) begin
                         age_count <= age_count - 9'd1;

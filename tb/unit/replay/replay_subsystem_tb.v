@@ -704,6 +704,45 @@ module replay_subsystem_tb;
         end
     end
 
+    // READ_PARTIAL cursor
+    // The cursor decides on its entry's start flag, start time and expiry
+    // test as read and registered up to three cycles before. A restart in
+    // between is caught by restart_seen, so in CURSOR_DECIDE (4) all three
+    // must equal what the tables give now.
+    integer     partial_hazards = 0;
+    reg  [31:0] partial_age;
+
+    always @(negedge core_clk) begin
+        partial_age = replay.reads.round_clock - replay.reads.since_table[replay.reads.partial_entry];
+        if (!core_rst && replay.reads.cursor == 3'd4 &&
+            (replay.reads.started_read !== replay.reads.started_table[replay.reads.partial_entry] ||
+             (replay.reads.started_read && !replay.reads.restart_seen &&
+              (replay.reads.since_read !== replay.reads.since_table[replay.reads.partial_entry] ||
+               replay.reads.partial_expired !== (!replay.reads.timeout[31] && !partial_age[31] &&
+                                                 partial_age >= replay.reads.timeout)))))
+            partial_hazards = partial_hazards + 1;
+    end
+
+    // Read side report FIFOs
+    // A report written while its FIFO already holds REPORT_DEPTH entries
+    // overwrites one not yet taken. Each such write counts once, and the
+    // fullest level of each FIFO goes into the summary.
+    integer     report_overflows = 0;
+    integer     matched_level_max = 0;
+    integer     retired_level_max = 0;
+
+    always @(negedge core_clk) begin
+        if (!core_rst && !(replay.clear_state || replay.seg_flush_copy[replay.FLUSH_STATE] || replay.sweeping)) begin
+            if ((replay.read_matched_valid && replay.matched_used >= replay.REPORT_DEPTH) ||
+                (replay.read_retired_valid && replay.retired_used >= replay.REPORT_DEPTH))
+                report_overflows = report_overflows + 1;
+            if (replay.matched_used + replay.read_matched_valid > matched_level_max)
+                matched_level_max = replay.matched_used + replay.read_matched_valid;
+            if (replay.retired_used + replay.read_retired_valid > retired_level_max)
+                retired_level_max = replay.retired_used + replay.read_retired_valid;
+        end
+    end
+
     // Largest take count and take chosen, and most holes in the claim ring
     integer     take_count_max = 0;
     integer     take_used_max = 0;
@@ -973,6 +1012,10 @@ module replay_subsystem_tb;
         $fwrite(summary_file, "table_mismatches %0d\n", table_mismatches);
         $fwrite(summary_file, "engine_hazards %0d\n", engine_hazards);
         $fwrite(summary_file, "take_hazards %0d\n", take_hazards);
+        $fwrite(summary_file, "partial_hazards %0d\n", partial_hazards);
+        $fwrite(summary_file, "report_overflows %0d\n", report_overflows);
+        $fwrite(summary_file, "report_level_max %0d %0d %0d\n", matched_level_max, retired_level_max,
+                replay.REPORT_DEPTH);
         $fwrite(summary_file, "take_count_max %0d\n", take_count_max);
         $fwrite(summary_file, "window_full_cycles %0d %0d %0d %0d %0d %0d %0d\n", run_cycles, queue_full_cycles,
                 payload_full_cycles, scoreboard_full_cycles, buffer_full_cycles, read_list_full_cycles, any_full_cycles);

@@ -250,6 +250,12 @@ def run_checks(out, anchored=True):
     if summary.get("take_hazards") != ["0"]:
         problems.append("read side: %s cycles used a take at or above take_count or without segment_start" %
                         summary.get("take_hazards", ["no count"])[0])
+    if summary.get("partial_hazards") != ["0"]:
+        problems.append("read side: %s cycles decided a READ_PARTIAL timer on a stale lookup" %
+                        summary.get("partial_hazards", ["no count"])[0])
+    if summary.get("report_overflows") != ["0"]:
+        problems.append("read side reports: %s written into a full FIFO (fullest levels %s)" % (
+            summary.get("report_overflows", ["no count"])[0], " ".join(summary.get("report_level_max", ["?"]))))
     if summary.get("endpoint_errors") != ["0"]:
         problems.append("endpoint model: %s errors (framing %s, credits %s, completions %s), see sim.log" % tuple(
             summary.get(key, ["?"])[0] for key in ("endpoint_errors", "endpoint_framing_errors",
