@@ -33,10 +33,15 @@ Completions are paired with their requests while loading. The downstream
 loader holds a captured completion until the upstream loader has passed the
 completion's stamp. It then pairs the completion with the read list entry that
 has the same requester ID and tag and was captured before it. The upstream
-loader does the same for an endpoint completion, which it pairs with the host
-request in the issue queue or already issued. A completion with no partner is
-retired without a log entry and counted in ``UNPAIRED``. Its request lies
-before the span start or in a gap, or the filter dropped it. Neither loader
+loader does the same for an endpoint completion, which it pairs with the last
+host request captured before it with the same requester ID and tag, in the
+issue queue or already issued. A requester reuses a tag only once its earlier
+request has completed or timed out, so a captured host request closes every
+earlier open request with its requester ID and tag. A request also closes with
+its last captured completion (the one that reaches its byte count). A
+completion with no partner is retired without a log entry and counted in
+``UNPAIRED``. Its request lies before the span start or in a gap, or the
+filter dropped it. Neither loader
 can wait on the other for long, because each waits only for a stamp that the
 other is already past or will reach without help.
 
@@ -112,7 +117,7 @@ State       Meaning
 free        usable
 busy        a request is outstanding
 quarantine  its completion timed out, and the tag is in the quarantine FIFO
-released    a late completion arrived, and the tag is still in the FIFO
+released    the tag is in the FIFO, and no completion is expected on it
 ==========  ==========================================================
 
 A request takes the lowest free tag. When no tag is free, it takes the tag at
@@ -122,7 +127,8 @@ logged as ``TAG_REUSE`` with the old owner's sequence number and stamp, so repla
 goes on. After a reuse, a late completion of the old owner is matched against
 the new request and logged as ``CPL_MISMATCH``. The ``TAG_REUSE`` entry
 explains it. A completion with a quarantined tag is logged as ``CPL_LATE`` and
-releases the tag (trace 6, plant 7).
+releases the tag (trace 6, plant 7). A tag is also released when its request
+turns out to have no captured completion (Matching below), and at a gap.
 
 Read list and completion store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,6 +260,36 @@ An endpoint completion is matched through its tag to the replay request that
 owns it. The compare runs by byte offset within the request, so the endpoint
 may split its completion differently from the capture.
 
+An endpoint completion whose request has no captured completion to compare
+with is logged as ``CPL_UNEXPECTED`` with the host tag as argument, and it
+leaves the completion port. This happens when the captured request timed out
+on the silicon, when its captured completion was dropped by the filter, and
+when a later captured request with the same requester ID and tag closed it.
+The arrival is judged at once when its request is closed. Otherwise it waits
+in the completion staging buffer for its captured completion to load, and it
+is judged once it has waited ``REPLAY_TIMEOUT`` cycles, counted like a rule 7
+timer. While it waits, the rule 7 timers freeze, so the completions queued
+behind it cannot time out. When the upstream stream has ended, the capture
+holds nothing more for it. It is then taken for the late half of a
+transaction that straddles the span end, retired without an entry and counted
+in ``GAP_DISCARDS``. A
+waiting arrival that the flush at a gap finds is counted in ``GAP_DISCARDS``
+too, because the ``GAP`` entry explains it.
+
+If the arrival completes its request (its byte count covers its payload), the
+host tag goes free. Otherwise the tag is released, so the rest of that
+request's completions are logged as ``CPL_UNEXPECTED`` without a wait. A
+request that is closed without a captured completion releases its tag as soon
+as it is both closed and issued, so an endpoint that never answers it does not
+hold the tag either.
+
+For example, host reads H1 and H2 both carry captured tag 5 from the same
+requester, and the completion of H1 was lost on the silicon. H2 closes H1 when
+it loads, the captured completion with tag 5 pairs with H2, and the endpoint's
+answer to H1 is logged as ``CPL_UNEXPECTED`` at once and does not take H2's
+data. Without the closing rule H1 would take that completion, and the answer
+to H2 would wait for good.
+
 Timeouts
 ~~~~~~~~
 
@@ -265,8 +301,9 @@ held back for want of a tag has to count as started. Otherwise the timeout
 that would free its tag never starts (trace 6, plant 8).
 
 Timers count ``emu_clk`` cycles up to ``REPLAY_TIMEOUT``, and they freeze
-while the emulator clock is stopped, while the mismatch log is full and while
-a posted arrival waits for its look-ahead window (Matching above). Entries whose
+while the emulator clock is stopped, while the mismatch log is full, while
+a posted arrival waits for its look-ahead window and while an endpoint
+completion waits for its captured completion (Matching above). Entries whose
 timers start in the same cycle expire oldest first. An expired entry is logged
 (``POSTED_TIMEOUT``, ``CPL_TIMEOUT`` or ``READ_TIMEOUT``) and retired. A
 retired read retires its remaining bytes, and its captured completions count
@@ -318,7 +355,7 @@ Code   Class                  Logged when
 0x03   ``POSTED_MISSING``     look-ahead skipped the entry
 0x04   ``POSTED_TIMEOUT``     an expected posted TLP timed out
 0x05   ``CPL_MISMATCH``       a completion differs in compared fields
-0x06   ``CPL_UNEXPECTED``     a completion's tag has no request (argument: tag)
+0x06   ``CPL_UNEXPECTED``     a completion's tag has no request, or its request no captured completion (argument: tag)
 0x07   ``CPL_TIMEOUT``        an expected completion timed out (argument: tag)
 0x08   ``CPL_LATE``           a completion arrived for a quarantined tag (argument: tag)
 0x09   ``READ_MISMATCH``      a matched read differs in compared fields
@@ -361,8 +398,12 @@ Word  Bits     Field
 6     31:0     actual DW
 ====  =======  ===========================================================
 
-The replay time is the time base at logging. For an arrival that matches no
-entry, the sequence number and stamp are those of the scoreboard head. The log
+The replay time is the time base at logging. An entry that names no captured
+TLP takes the sequence number and stamp of the scoreboard head, the oldest
+pending upstream entry. These are an arrival that matches no entry
+(``POSTED_UNEXPECTED``, ``CPL_UNEXPECTED``), ``READ_UNSUPPORTED`` and the link
+entries (``LINK_RESET``, ``LINK_FRAMING`` and ``LINK_CREDIT``). When no upstream
+entry is pending, both are zero. The log
 RAM holds 512 entries (six block RAMs side by side, 216 bits wide). While it
 is full, replay stalls: issue, credit return and timers freeze until the host
 reads an entry.
@@ -590,14 +631,19 @@ is 512 bytes. A record with a longer payload stops replay with
 Model results and limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The message model plays nine small captured traces, each with a faithful
+The message model plays ten small captured traces, each with a faithful
 endpoint and with an endpoint that may drop, delay past every timeout,
 duplicate, reorder, corrupt, retag, split or abandon a read, or read an
 address that was never read, once a run. It checks four things. Every
 completion reaches the read it belongs to, with the captured data for each
 byte. No read or completion passes a posted write on the link. A faithful
 endpoint gives no log entry. Every injected deviation gives an entry that
-names it, and replay always finishes. Timeouts fire only when nothing else can
+names it, and replay always finishes. Trace 9 is a capture that lacks the
+completion of a host read whose captured tag the next read reuses. There an
+endpoint that answers both is faithful, and the answer that the capture lacks
+must give exactly one ``CPL_UNEXPECTED``, while the other answer pairs with its
+own captured completion. Plant 12 pairs by the oldest open request and is
+caught. Timeouts fire only when nothing else can
 move, which stands for a timeout far longer than the endpoint's response
 time. The pipeline model runs up to six operations on two posted entries,
 three host reads, two tags, one read list entry of two DWs and two endpoint
@@ -619,7 +665,11 @@ The models leave out:
 * byte enables, lower address, byte count and the read completion boundary
   (bytes are modeled as two DW units),
 * the look-ahead limit of 16,
-* real time (timers fire at quiescence),
+* real time (timers fire at quiescence), so the wait of a completion for its
+  captured completion is not modeled, and an arrival is judged with the whole
+  capture loaded,
+* requester IDs, and an endpoint that never answers a request that the
+  capture lacks the completion of (the tag release at a close),
 * the loader and timer scan inside the pipeline model.
 
 Directed scenarios in ``tests/cases/replay/`` cover the case of each item that
@@ -738,6 +788,8 @@ report written into a full FIFO (``report_overflows``, which must stay 0)
 and gives the fullest level of each. When the engine's
 rule 7 timer expires on a read entry that was never claimed, it logs
 ``READ_TIMEOUT`` and pulses ``read_expire_*``, and the read's bytes retire.
+``head_seq`` and ``head_stamp`` carry the sequence number and stamp of the
+scoreboard head, or zero, for the ``READ_UNSUPPORTED`` entry.
 ``down_done_stamp`` is the stamp below which every downstream TLP has been
 issued or retired or is eligible and waits only for a tag or queue room,
 which starts the timers of ``replay_reads``. ``posted_issued`` counts the
@@ -922,7 +974,23 @@ gap end, record status, allocation and port data) load on their state alone,
 without the clear or the gap flush. Every operation and every record writes
 them before it reads them, and write data only counts with its enable. The
 captured table is read through its block's output register, and T_COMMIT_TEST
-registers the test of its chain tail there for T_COMMIT.
+registers there for T_COMMIT whether the new request closes an issued one, and
+that request's host tag and its allocation count. T_CLOSE then looks the tag
+up, registers whether it is still busy with that count and no loaded
+completion, and releases it in its fourth cycle if so. T_ALLOC_SET takes its
+release test (the captured table no longer names the request, and no
+completion of it is loaded) registered, T_PAIR_SET the allocation count test
+and T_CPL whether the arrival ends its request. The quarantine FIFO's write
+pointer steps a cycle after its write enable, which no allocation can see
+that soon.
+
+A completion that has looked at its tag and found no loaded completion sets
+``park_waiting``. The wait counter runs from then in ``emu_clk`` ticks and
+stops while the log is full, and ``park_over`` is registered from it. Each
+scoreboard entry that the loader adds, the end of the upstream stream and
+``park_over`` let the completion look at its tag again. A completion that is
+logged leaves its staging buffer only once its entry is formed, because the
+next arrival overwrites the buffer's header.
 
 Synthesis builds every read port of a LUT RAM table as a full copy of the
 table, and each copy also takes the write port's nets, so the engine keeps
@@ -959,19 +1027,19 @@ these:
   The other ring skips its records before the gap end.
 * Host requests leave with TD cleared and without their ECRC. A host write
   captured header only leaves with a zero payload.
-* An endpoint completion pairs with the oldest host request loaded with its
-  tag that is still open, whatever its requester ID. A request closes with its
-  last captured completion (the one that reaches its byte count). A request
-  loaded while an earlier one with the same tag is open queues behind it, and
-  otherwise it replaces the closed one.
+* A host request closes every earlier one with the same captured tag,
+  whatever its requester ID, so requests of two requesters that share a tag
+  at the same time are not told apart, and the earlier one is treated as
+  having no captured completion.
+* A captured completion that loads after its request's host tag has gone to
+  another request is retired as unpaired. The engine tells this from an
+  allocation count of 4 bits per tag, so it misses the case after exactly a
+  multiple of 16 allocations of that tag.
 * The scoreboard takes at most 127 entries, so its tails never meet its head
   when it is full.
 * For the posted hold, the loader counts as stopped once it has waited 32
   cycles on a full scoreboard, compare buffer, queue or read list, or while it
   drains a gap.
-* A completion arrival whose request has no captured completion loaded yet
-  waits in its staging buffer, and the completion port stalls, until the
-  loader adds an entry.
 * ``lc_status`` is valid with ``lc_last``. While no downstream TLP is pending,
   ``down_done_stamp`` lies 2^24 ticks after the last upstream stamp.
 * A ``REPLAY_TIMEOUT`` of 2^31 cycles or more never expires.
@@ -981,3 +1049,32 @@ these:
   256 cycles or more (the run bit low while the host sets up) hides this, so a
   run starts without delay, and the first record after a gap is loaded 256
   cycles later.
+
+Stalls
+~~~~~~
+
+Most waits of the engine end through the endpoint's own TLPs. The waits
+below do not. Each has the outcome given here, and a gap restart ends every
+one of them as well.
+
+==========================  ==================================================  ==============================================
+Wait                        Trigger                                             Outcome
+==========================  ==================================================  ==============================================
+completion staging          an endpoint completion on the host tag of an open   ``CPL_UNEXPECTED`` after ``REPLAY_TIMEOUT``
+                            request with no captured completion loaded          cycles, or at once when the request closes
+host tag of a closed        an issued request closed by a later captured        tag released at once, no entry of its own
+request                     request with its tag, never answered
+host tag of an open         an issued request whose captured completion never   none: the tag stays busy until a gap or the
+request                     comes, whose captured tag no later request uses,    end of replay
+                            never answered
+posted arrival              a posted arrival whose look-ahead window is not     judged once the loader has waited 32 cycles
+                            loaded                                              on a full target (Matching)
+held read                   an emulated read that no loaded captured read       ``READ_UNSUPPORTED`` after ``REPLAY_TIMEOUT``
+                            covers                                              cycles without a load
+==========================  ==================================================  ==============================================
+
+The third wait has no bound. Once ``REPLAY_TAGS`` tags are held that way, no
+host non-posted request can be issued, and replay waits without a log entry.
+It needs as many captured requests without a completion, each on a captured
+tag that is never used again, and an endpoint that answers none of them.
+

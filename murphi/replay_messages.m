@@ -4,7 +4,7 @@ const
   NEV: 9;
   NU: 2;
   NTAG: 2;
-  NTRACE: 9;
+  NTRACE: 10;
   MAXLOG: 6;
   -- corrupted data never equals a captured value
   BADVAL: 4;
@@ -17,6 +17,7 @@ const
   --  4 no timer for unrequested bytes              9 reads take the newest captured read
   --  5 posted look-ahead skips at once            10 completions built before earlier posted issue
   -- 11 every completion of a read gated on the posted count of its last
+  -- 12 a completion pairs with the oldest open request with its captured tag
   PLANT: 0;
 
   -- Deviations a misbehaving endpoint may inject per run. Exact log contents
@@ -37,7 +38,7 @@ type
   LogCount: 0..MAXLOG;
   Budget: 0..2;
 
-  Kind: enum { NOEV, HW, HR, CC, ER, EC, EW };
+  Kind: enum { NOEV, HW, HR, CC, ER, EC, EW, EX };
   UState: enum { UPEND, UMATCH, URET };
   ByteState: enum { UNREQ, CLAIMED, BUILT, RETIRED };
   TagState: enum { TFREE, TBUSY, TQUAR, TQREL };
@@ -48,11 +49,15 @@ type
 
   -- HW host posted write, HR host non-posted request, CC captured host
   -- completion (ref: its endpoint read), ER endpoint read, EC endpoint
-  -- completion (ref: its host request), EW endpoint posted write.
+  -- completion (ref: its host request), EW endpoint posted write. EX is the
+  -- emulated endpoint's answer to a host request whose completion the
+  -- capture lacks (ref: the request); it has no place in the captured order.
+  -- ct is the captured tag of a host request and of its completion.
   -- Index order is captured stamp order.
   Event: record
     kind: Kind;
     ref: EvIdx;
+    ct: EvIdx;
     lo: Unit;
     hi: Unit;
     val: Val;
@@ -162,6 +167,7 @@ var
   mustLog: boolean;
   allowed: array[EvIdx] of boolean;
   hwSent: array[EvIdx] of boolean;
+  capDev: Count;
 
 -- Queues
 
@@ -198,7 +204,12 @@ end;
 
 function IsU(k: EvIdx): boolean;
 begin
-  return ev[k].kind = EW | ev[k].kind = EC | ev[k].kind = ER;
+  return ev[k].kind = EW | ev[k].kind = EC | ev[k].kind = ER | ev[k].kind = EX;
+end;
+
+function IsCpl(k: EvIdx): boolean;
+begin
+  return ev[k].kind = EC | ev[k].kind = EX;
 end;
 
 function IsReq(i: EvIdx): boolean;
@@ -255,6 +266,37 @@ begin
   endfor;
   error "host request without captured completion";
   return 0;
+end;
+
+-- Pairing at load: a captured completion pairs with the last host request
+-- captured before it with its captured tag, because that request closed
+-- every earlier one. Plant 11 pairs it with the oldest request with the tag
+-- that no completion has closed yet.
+function PairedEc(i: EvIdx): Count;
+var closed: array[EvIdx] of boolean;
+    p: Count;
+begin
+  for j: EvIdx do
+    closed[j] := false;
+  endfor;
+  for k: EvIdx do
+    if ev[k].kind = EC & ev[k].span then
+      p := NEV;
+      for j: EvIdx do
+        if j < k & ev[j].kind = HR & ev[j].span & ev[j].ct = ev[k].ct
+           & (PLANT = 12 -> (p = NEV & !closed[j])) then
+          p := j;
+        endif;
+      endfor;
+      if p != NEV then
+        closed[p] := true;
+        if p = i then
+          return k;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return NEV;
 end;
 
 -- Rules 2, 3 and 7
@@ -636,7 +678,7 @@ begin
   if !IsU(k) | !ev[k].span | emitted[k] then
     return false;
   endif;
-  if ev[k].kind = EC then
+  if IsCpl(k) then
     if !got[ev[k].ref] then
       return false;
     endif;
@@ -659,7 +701,7 @@ begin
   switch ev[k].kind
   case EW:
     return !rxP.full;
-  case EC:
+  case EC, EX:
     return !rxC.full;
   else
     return !rxN.full & FreeEpTag();
@@ -730,7 +772,7 @@ begin
     m.kind := MPOST;
     m.lo := ev[k].lo;
     m.val := val;
-  case EC:
+  case EC, EX:
     m.kind := MCPL;
     m.tag := tag;
     m.val := val;
@@ -802,6 +844,7 @@ begin
   ev[i].hi := hi;
   ev[i].val := v;
   ev[i].span := s;
+  ev[i].ct := 0;
 end;
 
 procedure SetTrace(tr: TraceId);
@@ -925,7 +968,30 @@ begin
     SetEv(3, HW, 0, 0, 0, 3, true);
     SetEv(4, CC, 0, 1, 1, 0, true);
     par.fdrop := true;
+  case 9:
+    -- the completion of H1 was lost on the silicon and H2 reuses its
+    -- captured tag; the endpoint answers both
+    SetEv(0, HR, 0, 1, 1, 0, true);
+    SetEv(1, HR, 0, 1, 1, 0, true);
+    SetEv(2, EC, 1, 0, 0, 1, true);
+    SetEv(3, EX, 0, 0, 0, 2, true);
+    par.budget := 0;
   endswitch;
+
+  -- outstanding requests carry distinct captured tags unless a trace says so
+  for i: EvIdx do
+    if ev[i].kind = HR then
+      ev[i].ct := i;
+    endif;
+  endfor;
+  if tr = 9 then
+    ev[1].ct := 0;
+  endif;
+  for k: EvIdx do
+    if IsCpl(k) then
+      ev[k].ct := ev[ev[k].ref].ct;
+    endif;
+  endfor;
 end;
 
 procedure Init(tr: TraceId; faulty: boolean);
@@ -947,7 +1013,7 @@ begin
     undefine epHrTag[i];
     allowed[i] := false;
     hwSent[i] := false;
-    if IsU(i) & ev[i].span then
+    if IsU(i) & ev[i].span & ev[i].kind != EX then
       ust[i] := UPEND;
     else
       ust[i] := URET;
@@ -1016,6 +1082,14 @@ begin
   undefine logRef;
   faults := 0;
   mustLog := false;
+  -- the capture's own deviations: every answer that it lacks is logged
+  capDev := 0;
+  for k: EvIdx do
+    if ev[k].kind = EX & ev[k].span then
+      allowed[k] := true;
+      capDev := capDev + 1;
+    endif;
+  endfor;
 end;
 
 ruleset tr: TraceId; faulty: boolean do
@@ -1187,7 +1261,7 @@ ruleset k: EvIdx do
   ==>
   begin
     emitted[k] := true;
-    if ev[k].kind = EC then
+    if IsCpl(k) then
       EmitTo(k, ev[k].val, epHrTag[ev[k].ref], false);
     else
       EmitTo(k, ev[k].val, 0, false);
@@ -1245,7 +1319,7 @@ ruleset k: EvIdx do
       endif;
     endfor;
     emitted[k] := true;
-    if ev[k].kind = EC then
+    if IsCpl(k) then
       EmitTo(k, ev[k].val, epHrTag[ev[k].ref], true);
     else
       EmitTo(k, ev[k].val, 0, true);
@@ -1378,19 +1452,26 @@ rule "completion arrival"
 var m: Msg;
     t: Tag;
     e: EvIdx;
+    p: Count;
 begin
   m := rxC.m;
   Empty(rxC);
   t := m.tag;
   switch tst[t]
   case TBUSY:
-    e := EcOf(towner[t]);
-    assert ust[e] = UPEND "busy tag whose completion is resolved";
-    if m.val = ev[e].val then
-      Match(e, m);
+    p := PairedEc(towner[t]);
+    if p = NEV then
+      -- no captured completion pairs with the request
+      Log(C_UNEXPECTED, m.origin);
     else
-      Log(C_MISMATCH, e);
-      ust[e] := URET;
+      e := p;
+      assert ust[e] = UPEND "busy tag whose completion is resolved";
+      if m.val = ev[e].val then
+        Match(e, m);
+      else
+        Log(C_MISMATCH, e);
+        ust[e] := URET;
+      endif;
     endif;
     tst[t] := TFREE;
     undefine towner[t];
@@ -1545,8 +1626,12 @@ rule "replay finished"
 begin
 end;
 
-invariant "a faithful endpoint gives no log entry"
-  faults = 0 -> nlog = 0;
+invariant "a faithful endpoint gives no log entry beyond the capture's own deviations"
+  faults = 0 -> (nlog <= capDev
+                 & forall i: LogIdx do i < nlog -> logClass[i] = C_UNEXPECTED endforall);
+
+invariant "every answer that the capture lacks is logged once"
+  (faults = 0 & Done()) -> nlog = capDev;
 
 invariant "every injected deviation is logged"
   (FAULTS = 1 & Done() & mustLog) -> nlog > 0;
@@ -1562,6 +1647,8 @@ cover "trace 5 finishes with a faithful endpoint" trace = 5 & par.budget = 0 & D
 cover "trace 6 finishes with a faithful endpoint" trace = 6 & par.budget = 0 & Done();
 cover "trace 7 finishes with a faithful endpoint" trace = 7 & par.budget = 0 & Done();
 cover "trace 8 finishes with a faithful endpoint" trace = 8 & par.budget = 0 & Done();
+cover "trace 9 finishes with a faithful endpoint" trace = 9 & par.budget = 0 & Done();
+cover "an answer that the capture lacks is logged unexpected" nlog > 0 & logClass[nlog - 1] = C_UNEXPECTED & trace = 9;
 cover "trace 0 finishes with a misbehaving endpoint" trace = 0 & faults > 0 & Done();
 cover "trace 2 finishes with a misbehaving endpoint" trace = 2 & faults > 0 & Done();
 cover "trace 3 finishes with a misbehaving endpoint" trace = 3 & faults > 0 & Done();

@@ -291,6 +291,7 @@ module replay_engine (
     reg         stop_bad;
     reg         stop_link;
     reg         done_r;
+    reg         park_waiting;
     wire        active = span_found_r & ~stop_bad & ~stop_link;
     wire        freeze = log_full;
 
@@ -398,6 +399,7 @@ module replay_engine (
     reg  [6:0]  info_entry;
     reg  [34:0] info_data;
     reg  [47:0] info_stamp;
+    reg  [11:0] info_seq;
 
     always @(posedge core_clk) begin
         if (info_write)
@@ -407,12 +409,13 @@ module replay_engine (
     // entry stamps in block RAM, one copy for the rule 2 tail and one for
     // the timer scan
     wire [47:0] stamp_tail_data;
+    wire [11:0] seq_tail_data;
     wire [47:0] stamp_timer_data;
 
-    replay_engine_ram #(.WIDTH(48), .ADDR_BITS(7)) stamp_tail (
+    replay_engine_ram #(.WIDTH(60), .ADDR_BITS(7)) stamp_tail (
         .clk(core_clk), .write(info_write), .write_address(info_entry),
-        .write_data(info_stamp), .read_address(pending_tail),
-        .read_data(stamp_tail_data));
+        .write_data({info_seq, info_stamp}), .read_address(pending_tail),
+        .read_data({seq_tail_data, stamp_tail_data}));
 
     // headers: words 0 to 3 the header, 4 and 5 stamp and sequence
     reg         header_write;
@@ -495,6 +498,13 @@ module replay_engine (
 
     reg         lk_log_valid;
     reg  [31:0] lk_log_word0;
+    reg  [31:0] lk_log_word1;
+    reg  [47:0] lk_log_stamp;
+
+    // sequence number and stamp of the scoreboard head, zero while no entry
+    // is pending, for the entries that name no captured TLP
+    reg  [11:0] head_seq;
+    reg  [47:0] head_stamp;
 
     wire        rd_log_valid;
     wire [31:0] rd_log_word0;
@@ -548,8 +558,8 @@ module replay_engine (
                 out_actual <= 32'd0;
             end else begin
                 out_word0 <= lk_log_word0;
-                out_word1 <= {8'hFF, 24'd0};
-                out_stamp <= 48'd0;
+                out_word1 <= lk_log_word1;
+                out_stamp <= lk_log_stamp;
                 out_expected <= 32'd0;
                 out_actual <= 32'd0;
             end
@@ -605,6 +615,15 @@ module replay_engine (
                     pending_credit <= 1'b0;
                 end
             end
+        end
+    end
+
+    // The head fields load while no link entry waits, which keeps the log
+    // output's take off their enable.
+    always @(posedge core_clk) begin
+        if (!lk_log_valid) begin
+            lk_log_word1 <= {8'hFF, head_seq, 12'd0};
+            lk_log_stamp <= head_stamp;
         end
     end
 
@@ -1473,6 +1492,7 @@ module replay_engine (
             info_data <= {ld_status, ld_header_only && ld_length != 8'd0,
                           ld_remaining[12:2], buffer_write, ld_count};
             info_stamp <= ld_stamp;
+            info_seq <= ld_seq;
             if (ld_kind == K_READ) begin
                 read_by_tag_wa <= ld_header[79:72];
                 read_by_tag_wd <= {1'b1, ~ld_parity, ld_entry};
@@ -1772,6 +1792,7 @@ module replay_engine (
     reg         tail_valid_read;
     reg         tail_valid_ram;
     reg  [47:0] tail_stamp;
+    reg  [11:0] tail_seq;
     reg         tail_valid;
     reg  [47:0] tail_stamp_bound;
 
@@ -1791,6 +1812,7 @@ module replay_engine (
             tail_valid_read <= pending_tail != sb_head;
             tail_valid_ram <= tail_valid_read;
             tail_stamp <= stamp_tail_data;
+            tail_seq <= seq_tail_data;
             tail_valid <= tail_valid_ram;
             tail_stamp_bound <= tail_stamp + 48'd3;
 
@@ -1800,6 +1822,11 @@ module replay_engine (
             buffer_used <= buffer_used + (alloc_fire ? {6'd0, alloc_dws} : 14'd0) -
                            (free_done ? {6'd0, free_done_length} : 14'd0);
         end
+    end
+
+    always @(posedge core_clk) begin
+        head_seq <= tail_valid ? tail_seq : 12'd0;
+        head_stamp <= tail_valid ? tail_stamp : 48'd0;
     end
 
     // a downstream TLP is eligible when no pending upstream entry lies more
@@ -2307,7 +2334,7 @@ module replay_engine (
                 timer_now <= 32'd0;
             timer_snapshot <= 32'd0;
         end else begin
-            if (!freeze && !window_hold && !stop_link && running_r_w)
+            if (!freeze && !window_hold && !park_waiting && !stop_link && running_r_w)
                 timer_now <= timer_now + {30'd0, emu_ticks};
 
             // start in load order; a completion whose request waits for its
@@ -2351,7 +2378,7 @@ module replay_engine (
                 timer_snapshot <= timer_now;
             end else if (expiry_steady == 2'd3) begin
                 expiry_steady <= 2'd0;
-                if (expiry_live && expiry_over && !freeze && !window_hold) begin
+                if (expiry_live && expiry_over && !freeze && !window_hold && !park_waiting) begin
                     expiry_request <= 1'b1;
                     expiry_steady <= 2'd3;
                 end else begin
@@ -2484,23 +2511,17 @@ module replay_engine (
     reg  [8:0]   quarantine_read;
     reg  [8:0]   quarantine_write;
 
-    // By captured tag of a host request: valid, closed, chain tail, issued,
-    // host tag, queue index, last completion entry. Requests committed with a
-    // captured tag that an earlier open request still holds wait behind it in
-    // a chain by queue index, so completions pair with them in captured order.
+    // By captured tag of a host request: generation of its host tag, valid,
+    // closed, queue index again, issued, host tag, queue index, last
+    // completion entry. A request committed with a captured tag replaces the
+    // one before it, which is closed from then on.
     reg  [7:0]   captured_ra;
     wire [35:0]  captured_read_data;
-    wire [29:0]  captured_q = captured_read_data[29:0];
+    wire [33:0]  captured_q = captured_read_data[33:0];
 
-    // by queue index: completions loaded before issue (valid, first entry),
-    // the request that follows in the chain (valid, index), and the host tag
-    // once issued (issued, tag)
+    // by queue index: completions loaded before issue (valid, first entry)
     (* ram_style = "distributed" *)
     reg  [7:0]   side [0:63];
-    (* ram_style = "distributed" *)
-    reg  [6:0]   follow [0:63];
-    (* ram_style = "distributed" *)
-    reg  [8:0]   request [0:63];
 
     // by entry: next completion of the same request (valid, entry), and the
     // host tag of a completion (valid, tag, generation)
@@ -2521,16 +2542,10 @@ module replay_engine (
     reg  [7:0]   quarantine_wd;
     reg          captured_we;
     reg  [7:0]   captured_wa;
-    reg  [29:0]  captured_wd;
+    reg  [33:0]  captured_wd;
     reg          side_we;
     reg  [5:0]   side_wa;
     reg  [7:0]   side_wd;
-    reg          follow_we;
-    reg  [5:0]   follow_wa;
-    reg  [6:0]   follow_wd;
-    reg          request_we;
-    reg  [5:0]   request_wa;
-    reg  [8:0]   request_wd;
     reg          next_we;
     reg  [6:0]   next_wa;
     reg  [7:0]   next_wd;
@@ -2554,10 +2569,6 @@ module replay_engine (
             tag_generation[tag_write_index] <= tag_generation_wd;
         if (side_we)
             side[side_wa] <= side_wd;
-        if (follow_we)
-            follow[follow_wa] <= follow_wd;
-        if (request_we)
-            request[request_wa] <= request_wd;
         if (next_we)
             next_entry[next_wa] <= next_wd;
         if (entry_tag_we)
@@ -2582,7 +2593,7 @@ module replay_engine (
     // the register left too little of the cycle for that route.
     replay_reads_block #(.WIDTH(36)) captured (
         .clk(core_clk), .write(captured_we), .write_address({1'b0, captured_wa, 5'd0}),
-        .write_data({6'd0, captured_wd}), .read_address({1'b0, captured_ra, 5'd0}),
+        .write_data({2'd0, captured_wd}), .read_address({1'b0, captured_ra, 5'd0}),
         .read_data(captured_read_data));
 
     // whether the completion at the timer scan knows its host tag
@@ -2711,7 +2722,7 @@ module replay_engine (
                      T_CPL_WAIT = 6'd38, T_CPL_WAIT_INFO = 6'd39, T_HEAD_WAIT = 6'd40,
                      T_CPL_WAIT_TAG = 6'd41, T_PAIR_WAIT = 6'd42, T_ALLOC_WAIT_TAG = 6'd43,
                      T_PAIR_READ = 6'd44, T_PAIR_FOLLOW = 6'd45, T_PAIR_LINK = 6'd46,
-                     T_COMMIT_READ = 6'd47, T_COMMIT_FOLLOW = 6'd48, T_PAIR_RAM = 6'd49,
+                     T_COMMIT_READ = 6'd47, T_CLOSE = 6'd48, T_PAIR_RAM = 6'd49,
                      T_COMMIT_RAM = 6'd50, T_HEAD_RAM = 6'd51, T_CPL_WAIT_RAM = 6'd52,
                      T_EXPIRE_WAIT = 6'd53;
 
@@ -2764,7 +2775,15 @@ module replay_engine (
     reg  [47:0]  alloc_old_stamp;
     reg  [3:0]   alloc_generation;
     reg  [27:0]  pair_entry;
-    reg  [5:0]   commit_tail;
+    reg  [3:0]   pair_generation;
+    reg          pair_tag_ok;
+    reg  [1:0]   close_step;
+    reg  [7:0]   close_tag;
+    reg  [3:0]   close_generation;
+    reg          close_release;
+    reg  [31:0]  park_count;
+    reg          park_over;
+    reg          arrival_closes;
     reg          flush_phase;
     reg          pair_valid;
 
@@ -2830,7 +2849,12 @@ module replay_engine (
     wire [7:0]   te_length = te_info[7:0];
     wire [6:0]   list_entry = posted_list[tpos[6:0]];
     wire [127:0] tbuf_header = arrival_header[tbuf];
-    wire [7:0]   tbuf_length = arrival_length[tbuf];
+    // The length of buffer tbuf is registered. tbuf stands for a cycle before
+    // T_CPL and for three before T_HEAD, the states that read the length.
+    reg  [7:0]   tbuf_length;
+
+    always @(posedge core_clk)
+        tbuf_length <= arrival_length[tbuf];
     wire         pair_final_now = ld_header[79:77] != 3'd0 || !ld_header[126] ||
                               {3'd0, ld_length} >= ld_remaining[12:2];
     wire [7:0]   te_next = next_entry[te];
@@ -2868,8 +2892,6 @@ module replay_engine (
     reg          pair_final;
     reg  [5:0]   side_address;
     reg  [7:0]   side_q;
-    reg  [6:0]   follow_q;
-    reg  [8:0]   request_q;
     reg  [6:0]   list_read_first;
     reg  [6:0]   list_read_entry;
     reg          list_read_pending;
@@ -2909,14 +2931,26 @@ module replay_engine (
     // inputs stand from T_ALLOC on, so the flag is good at T_ALLOC_SET.
     reg          alloc_captured;
     // Whether the committed captured tag already has an open request with
-    // another queue index, which the new one then follows. It is registered
-    // in T_COMMIT_TEST, because the captured RAM is often placed far from
-    // the sequencer.
-    reg          commit_chain;
+    // another queue index, which the new one then closes, and whether that
+    // request holds a host tag. They are registered in T_COMMIT_TEST,
+    // because the captured RAM is often placed far from the sequencer.
+    reg          commit_close;
+    // Whether the captured tag of the request being allocated no longer
+    // names it, so a later request has closed it, and no completion of it
+    // was loaded before its issue. Its inputs stand from T_ALLOC on, so the
+    // flag is good at T_ALLOC_SET.
+    reg          alloc_release;
 
     always @(posedge core_clk) begin
-        commit_chain <= captured_q[29] && !captured_q[28] && captured_q[27:22] != queue_alloc_index;
+        commit_close <= captured_q[29] && !captured_q[28] && captured_q[27:22] != queue_alloc_index &&
+                        captured_q[21];
         alloc_captured <= captured_q[29] && !captured_q[21] && captured_q[12:7] == is_index;
+        alloc_release <= !(captured_q[29] && captured_q[12:7] == is_index) && !side_q[7];
+        if (tb_state[T_COMMIT_TEST]) begin
+            close_tag <= captured_q[20:13];
+            close_generation <= captured_q[33:30];
+        end
+        close_release <= tt_busy && !tt_has_entry && tt_generation == close_generation;
         te_info <= entry_info_data;
         tt_state <= tag_state[tt];
         tt_busy <= tag_state[tt] == T_BUSY;
@@ -2933,8 +2967,6 @@ module replay_engine (
         side_address <= tb_state[T_PAIR_WAIT] || tb_state[T_PAIR_FOLLOW] || tb_state[T_PAIR_SET] ?
                         pair_entry[12:7] : is_index;
         side_q <= side[side_address];
-        follow_q <= follow[pair_entry[12:7]];
-        request_q <= request[follow_q[5:0]];
         list_read_first <= posted_list[posted_list_read[6:0]];
         list_read_entry <= list_read_first;
         list_read_pending <= entry_pending(list_read_first);
@@ -3095,14 +3127,16 @@ module replay_engine (
         quarantine_we <= 1'b0;
         captured_we <= 1'b0;
         side_we <= 1'b0;
-        follow_we <= 1'b0;
-        request_we <= 1'b0;
         next_we <= 1'b0;
         entry_tag_we <= 1'b0;
         if (take_tb)
             tb_log_valid <= 1'b0;
         tag_write <= 1'b0;
         tag_has_write <= 1'b0;
+        // The FIFO's write pointer steps with the registered write, so no
+        // state's decision reaches its adder.
+        if (quarantine_we)
+            quarantine_write <= quarantine_write + 9'd1;
         cmp_pipe <= {cmp_pipe[3:0], 1'b0};
         if (sweeping) begin
             captured_we <= 1'b1;
@@ -3122,6 +3156,7 @@ module replay_engine (
             held <= 1'b0;
             reexamine <= 1'b0;
             completion_parked <= 1'b0;
+            park_waiting <= 1'b0;
             if (clear_sequencer) begin
                 tb_log_valid <= 1'b0;
                 gap_mode <= 1'b0;
@@ -3133,8 +3168,10 @@ module replay_engine (
         end else if (sweeping_tb) begin
             tb_go(T_IDLE);
         end else begin
-            if (ld_new_entry || b_gone)
+            if (ld_new_entry || b_gone || park_over)
                 completion_parked <= 1'b0;
+            if (completion_release)
+                park_waiting <= 1'b0;
 
             // The list head steps over retired entries at once, not at the
             // next posted arrival. A retired entry is freed and loaded again
@@ -3210,6 +3247,7 @@ module replay_engine (
             tb_state[T_PAIR_READ]: begin
                 tt <= captured_q[20:13];
                 pair_entry <= captured_q[27:0];
+                pair_generation <= captured_q[33:30];
                 pair_valid <= captured_q[29];
                 tb_go(T_PAIR_WAIT);
             end
@@ -3218,19 +3256,19 @@ module replay_engine (
                 tb_go(T_PAIR_FOLLOW);
             end
 
+            // A request whose host tag has since gone to another request
+            // takes no more completions, or they would meet the new owner.
             tb_state[T_PAIR_FOLLOW]: begin
+                pair_tag_ok <= !pair_entry[21] || tt_generation == pair_generation;
                 tb_go(T_PAIR_SET);
             end
 
             tb_state[T_PAIR_SET]: begin
                 tb_go(T_END);
                 pair_ack_r <= 1'b1;
-                pair_ok_r <= pair_valid;
-                if (pair_valid) begin
+                pair_ok_r <= pair_valid && pair_tag_ok;
+                if (pair_valid && pair_tag_ok) begin
                     captured_we <= 1'b1;
-                    if (pair_final && follow_q[6]) begin
-                        follow_we <= 1'b1;
-                    end
                     next_we <= 1'b1;
                     entry_tag_we <= 1'b1;
                     if (pair_entry[21]) begin
@@ -3270,21 +3308,34 @@ module replay_engine (
 
             tb_state[T_COMMIT]: begin
                 commit_ack_r <= 1'b1;
-                request_we <= 1'b1;
-                follow_we <= 1'b1;
                 side_we <= 1'b1;
                 captured_we <= 1'b1;
-                commit_tail <= captured_q[27:22];
-                if (commit_chain) begin
-                    tb_go(T_COMMIT_FOLLOW);
+                close_step <= 2'd0;
+                if (commit_close) begin
+                    tb_go(T_CLOSE);
                 end else begin
                     tb_go(T_END);
                 end
             end
 
-            tb_state[T_COMMIT_FOLLOW]: begin
-                follow_we <= 1'b1;
-                tb_go(T_END);
+            // The closed request will get no captured completion. If it still
+            // holds its host tag with none loaded, the tag is released, so an
+            // answer is logged at once and a missing one holds no tag. The
+            // tag's lookups stand from the third step, and their test is
+            // registered for the fourth.
+            tb_state[T_CLOSE]: begin
+                close_step <= close_step + 2'd1;
+                if (close_step == 2'd0)
+                    tt <= close_tag;
+                if (close_step == 2'd3) begin
+                    if (close_release) begin
+                        tag_write <= 1'b1;
+                        tag_has_write <= 1'b1;
+                        quarantine_we <= 1'b1;
+                        completion_parked <= 1'b0;
+                    end
+                    tb_go(T_END);
+                end
             end
 
             // tag allocation waits four cycles for the lowest free tag
@@ -3324,7 +3375,9 @@ module replay_engine (
                 alloc_generation <= tt_generation + 4'd1;
                 tag_owner_we <= 1'b1;
                 tag_has_write <= 1'b1;
-                request_we <= 1'b1;
+                // a request closed before its issue takes its tag released
+                if (alloc_release)
+                    quarantine_we <= 1'b1;
                 if (alloc_captured) begin
                     captured_we <= 1'b1;
                 end
@@ -3383,7 +3436,6 @@ module replay_engine (
                         tag_write <= 1'b1;
                         tag_has_write <= 1'b1;
                         quarantine_we <= 1'b1;
-                        quarantine_write <= quarantine_write + 9'd1;
                     end
                 end
                 K_READ: begin
@@ -3646,10 +3698,14 @@ module replay_engine (
             end
 
             // arrival in tbuf matches nothing; named after the scoreboard head
+            // A completion stays in its buffer until its entry has been
+            // formed, because the next arrival overwrites the header.
             tb_state[T_UNEXPECTED]: begin
                 if (tbuf != 2'd2)
                     posted_release[tbuf[0]] <= 1'b1;
                 if (gap_mode) begin
+                    if (tbuf == 2'd2)
+                        completion_release <= 1'b1;
                     discard_pulse <= 1'b1;
                     tb_state <= tb_unexpected_return;
                 end else begin
@@ -3662,6 +3718,8 @@ module replay_engine (
             end
 
             tb_state[T_UNEXPECTED_LOG]: begin
+                if (tbuf == 2'd2)
+                    completion_release <= 1'b1;
                 tb_log_return <= tb_unexpected_return;
                 tb_go(T_LOG);
             end
@@ -3697,14 +3755,24 @@ module replay_engine (
                         completion_release <= 1'b1;
                         tag_write <= 1'b1;
                         tb_go(T_END);
+                    end else if (park_over) begin
+                        // no captured completion came in time, and the rest
+                        // of the request finds its tag released
+                        tag_write <= 1'b1;
+                        if (!arrival_closes) begin
+                            quarantine_we <= 1'b1;
+                        end
+                        lg_class <= C_CPL_UNEXPECTED;
+                        tb_unexpected_return <= TB_ONE << T_END;
+                        tb_go(T_UNEXPECTED);
                     end else begin
                         completion_parked <= 1'b1;
+                        park_waiting <= 1'b1;
                         tb_go(T_END);
                     end
                 end
                 T_QUAR: begin
                     tag_write <= 1'b1;
-                    completion_release <= 1'b1;
                     lg_class <= C_CPL_LATE;
                     tb_unexpected_return <= TB_ONE << T_END;
                     lg_named <= tail_valid;
@@ -3714,7 +3782,6 @@ module replay_engine (
                     tb_go(T_META);
                 end
                 default: begin
-                    completion_release <= 1'b1;
                     lg_class <= C_CPL_UNEXPECTED;
                     tb_unexpected_return <= TB_ONE << T_END;
                     tb_go(T_UNEXPECTED);
@@ -3838,7 +3905,6 @@ module replay_engine (
                     tag_write <= 1'b1;
                     tag_has_write <= 1'b1;
                     quarantine_we <= 1'b1;
-                    quarantine_write <= quarantine_write + 9'd1;
                 end
                 if (flush_phase && tt == 8'd255) begin
                     if (completion_full)
@@ -3871,19 +3937,16 @@ module replay_engine (
     always @(posedge core_clk) begin
         if (sweeping) begin
             captured_wa <= sweep_index;
-            captured_wd <= 30'd0;
+            captured_wd <= 34'd0;
         end else if (tb_state[T_PAIR_SET]) begin
             captured_wa <= ld_header[47:40];
-            captured_wd <= pair_final && follow_q[6] ?
-                           {1'b1, 1'b0, pair_entry[27:22], request_q, follow_q[5:0], 7'd0} :
-                           {1'b1, pair_final, pair_entry[27:7], ld_entry};
+            captured_wd <= {pair_generation, 1'b1, pair_final, pair_entry[27:7], ld_entry};
         end else if (tb_state[T_COMMIT]) begin
             captured_wa <= ld_header[79:72];
-            captured_wd <= commit_chain ? {captured_q[29:28], queue_alloc_index, captured_q[21:0]} :
-                           {2'b10, queue_alloc_index, 1'b0, 8'd0, queue_alloc_index, 7'd0};
+            captured_wd <= {4'd0, 2'b10, queue_alloc_index, 1'b0, 8'd0, queue_alloc_index, 7'd0};
         end else if (tb_state[T_ALLOC_SET]) begin
             captured_wa <= is_meta[51:44];
-            captured_wd <= {captured_q[29:22], 1'b1, tt, captured_q[12:0]};
+            captured_wd <= {tt_generation + 4'd1, captured_q[29:22], 1'b1, tt, captured_q[12:0]};
         end
     end
 
@@ -3892,8 +3955,6 @@ module replay_engine (
         (* parallel_case *)
         case (1'b1)
         tb_state[T_PAIR_SET]: begin
-            follow_wa <= pair_entry[12:7];
-            follow_wd <= 7'd0;
             next_wa <= ld_entry;
             next_wd <= 8'd0;
             entry_tag_wa <= ld_entry;
@@ -3908,26 +3969,20 @@ module replay_engine (
             next_wd <= {1'b1, ld_entry};
         end
         tb_state[T_COMMIT]: begin
-            request_wa <= queue_alloc_index;
-            request_wd <= 9'd0;
-            follow_wa <= queue_alloc_index;
-            follow_wd <= 7'd0;
             side_wa <= queue_alloc_index;
             side_wd <= 8'd0;
         end
-        tb_state[T_COMMIT_FOLLOW]: begin
-            follow_wa <= commit_tail;
-            follow_wd <= {1'b1, queue_alloc_index};
+        tb_state[T_CLOSE]: begin
+            tag_write_state <= 2'b11;
+            tag_has_value <= 1'b0;
         end
         tb_state[T_ALLOC_SET]: begin
-            tag_write_state <= 2'b01;
+            tag_write_state <= {alloc_release, 1'b1};
             tag_generation_wd <= tt_generation + 4'd1;
             tag_owner_wa <= tt;
             tag_owner_wd <= {n_stamp_q, is_meta[11:0]};
             tag_has_value <= side_q[7];
             tag_entry_wd <= side_q[6:0];
-            request_wa <= is_index;
-            request_wd <= {1'b1, tt};
         end
         tb_state[T_WALK]: begin
             entry_tag_wa <= te;
@@ -3938,7 +3993,9 @@ module replay_engine (
             tag_has_value <= 1'b0;
         end
         tb_state[T_CPL]: begin
-            tag_write_state <= tt_state == T_QUAR ? 2'b11 : 2'b00;
+            tag_write_state <= tt_state == T_QUAR ||
+                               (tt_state == T_BUSY && !tt_has_entry && !b_gone && !gap_mode && !arrival_closes) ?
+                               2'b11 : 2'b00;
         end
         tb_state[T_CPL_END]: begin
             tag_write_state <= 2'b00;
@@ -3953,6 +4010,35 @@ module replay_engine (
         default: begin
         end
         endcase
+    end
+
+    // completion wait for its captured completion
+    // The wait counts like a rule 7 timer, from the arrival's first look at
+    // its tag, and a REPLAY_TIMEOUT of 2^31 or more never ends it.
+    always @(posedge core_clk) begin
+        if (!park_waiting)
+            park_count <= 32'd0;
+        else if (!freeze && !stop_link && running_r_w && !park_count[31])
+            park_count <= park_count + {30'd0, emu_ticks};
+        park_over <= park_waiting && !completion_release && park_count >= timeout && !park_count[31];
+    end
+
+    // Whether the completion in buffer 2 ends its request, over two
+    // registers. The buffer stands from the cycle after its last DW, and
+    // T_CPL comes three cycles later at the earliest.
+    wire [11:0]  completion_byte_count = arrival_header[2][75:64];
+    wire [1:0]   completion_lower = arrival_header[2][33:32];
+    wire         completion_data = arrival_header[2][126];
+    reg  [12:0]  completion_remaining;
+    reg          completion_no_data;
+    reg  [7:0]   completion_length;
+
+    always @(posedge core_clk) begin
+        completion_remaining <= {completion_byte_count == 12'd0, completion_byte_count} +
+                                {11'd0, completion_lower} + 13'd3;
+        completion_no_data <= !completion_data;
+        completion_length <= arrival_length[2];
+        arrival_closes <= completion_no_data || completion_remaining[12:2] <= {3'd0, completion_length};
     end
 
     // first difference of a compare
@@ -4043,7 +4129,8 @@ module replay_engine (
     // Counters and status
 
     wire unused_inputs = &{1'b0, a_event_arg, b_event_arg, link_up, a_dw0, b_dw0, is_meta[52], ld_remaining[1:0],
-                           meta_word5[19:16], arrival_remaining[1:0], captured_read_data[35:30]};
+                           meta_word5[19:16], arrival_remaining[1:0], captured_read_data[35:34],
+                           completion_remaining[1:0]};
 
     reg unpaired_pending;
     reg unpaired_pulse;
@@ -4119,6 +4206,8 @@ module replay_engine (
 
         .posted_issued(posted_issued),
         .down_done_stamp(down_done_valid ? down_done : b_last + 48'h0000_0100_0000),
+        .head_seq(head_seq),
+        .head_stamp(head_stamp),
         .read_expire_valid(read_expire_valid),
         .read_expire_entry(read_expire_entry),
         .read_matched_valid(read_matched_valid),

@@ -38,6 +38,8 @@ module replay_reads (
 
     input      [15:0]  posted_issued,
     input      [47:0]  down_done_stamp,
+    input      [11:0]  head_seq,
+    input      [47:0]  head_stamp,
     input              read_expire_valid,
     input      [6:0]   read_expire_entry,
     output reg         read_matched_valid,
@@ -1927,8 +1929,8 @@ module replay_reads (
                 if (!log_valid) begin
                     log_valid <= 1'b1;
                     log_word0 <= {READ_UNSUPPORTED, 1'b1, 2'd0, 1'b0, emu_dw0[31:24], emu_tag, 6'd0};
-                    log_word1 <= {8'd255, 24'd0};
-                    log_stamp <= 48'd0;
+                    log_word1 <= {8'd255, head_seq, 12'd0};
+                    log_stamp <= head_stamp;
                     log_expected <= 32'd0;
                     log_actual <= emu_dw0;
                     state <= IDLE;

@@ -460,13 +460,9 @@ module replay_subsystem_tb;
     // write that lands late or not at all is caught even when no scenario
     // reads the entry in time for it to matter.
     reg  [7:0]  side_mirror [0:63];
-    reg  [6:0]  follow_mirror [0:63];
-    reg  [8:0]  request_mirror [0:63];
     reg  [7:0]  next_mirror [0:127];
     reg  [12:0] entry_tag_mirror [0:127];
     reg  [63:0] side_written = 64'd0;
-    reg  [63:0] follow_written = 64'd0;
-    reg  [63:0] request_written = 64'd0;
     reg  [127:0] next_written = 128'd0;
     reg  [127:0] entry_tag_written = 128'd0;
     integer     table_mismatches = 0;
@@ -476,14 +472,6 @@ module replay_subsystem_tb;
         if (replay.side_we) begin
             side_mirror[replay.side_wa] <= replay.side_wd;
             side_written[replay.side_wa] <= 1'b1;
-        end
-        if (replay.follow_we) begin
-            follow_mirror[replay.follow_wa] <= replay.follow_wd;
-            follow_written[replay.follow_wa] <= 1'b1;
-        end
-        if (replay.request_we) begin
-            request_mirror[replay.request_wa] <= replay.request_wd;
-            request_written[replay.request_wa] <= 1'b1;
         end
         if (replay.next_we) begin
             next_mirror[replay.next_wa] <= replay.next_wd;
@@ -498,10 +486,6 @@ module replay_subsystem_tb;
     always @(negedge core_clk) begin
         for (table_row = 0; table_row < 128; table_row = table_row + 1) begin
             if (table_row < 64 && side_written[table_row] && replay.side[table_row] !== side_mirror[table_row])
-                table_mismatches = table_mismatches + 1;
-            if (table_row < 64 && follow_written[table_row] && replay.follow[table_row] !== follow_mirror[table_row])
-                table_mismatches = table_mismatches + 1;
-            if (table_row < 64 && request_written[table_row] && replay.request[table_row] !== request_mirror[table_row])
                 table_mismatches = table_mismatches + 1;
             if (next_written[table_row] && replay.next_entry[table_row] !== next_mirror[table_row])
                 table_mismatches = table_mismatches + 1;
@@ -529,6 +513,8 @@ module replay_subsystem_tb;
     reg  [7:0]  list_write_last [0:1];
     reg  [6:0]  frontier_last [0:1];
     reg  [5:0]  wait_count_mirror;
+    reg         close_last = 1'b0;
+    reg         close_good_last = 1'b1;
 
     reg         pending_differs;
     integer     pending_row;
@@ -580,9 +566,41 @@ module replay_subsystem_tb;
                 ((replay.p_ready_q && replay.txp_room && !replay.n_try && replay.p_meta_q !== replay.p_meta_data) ||
                  (replay.n_try && replay.n_meta_q !== replay.n_meta_data)))
                 engine_hazards = engine_hazards + 1;
-            // state 2 is T_COMMIT
-            if (replay.tb_state[2] && replay.commit_chain !== (replay.captured_q[29] && !replay.captured_q[28] &&
-                                                               replay.captured_q[27:22] != replay.queue_alloc_index))
+            // state 2 is T_COMMIT, which takes the close test and the closed
+            // request's tag registered
+            if (replay.tb_state[2] && (replay.commit_close !== (replay.captured_q[29] && !replay.captured_q[28] &&
+                                                                replay.captured_q[27:22] != replay.queue_alloc_index &&
+                                                                replay.captured_q[21]) ||
+                                       replay.close_tag !== replay.captured_q[20:13] ||
+                                       replay.close_generation !== replay.captured_q[33:30]))
+                engine_hazards = engine_hazards + 1;
+            // T_CLOSE (48) decides in its last cycle on the registered
+            // release test of its tag
+            if (close_last && !replay.tb_state[48] && !close_good_last)
+                engine_hazards = engine_hazards + 1;
+            close_last = replay.tb_state[48];
+            close_good_last = replay.tt === replay.close_tag &&
+                              replay.close_release === (replay.tag_state[replay.tt] == 2'd1 &&
+                                                        !replay.tag_entry[replay.tt][7] &&
+                                                        replay.tag_generation[replay.tt] ==
+                                                        replay.close_generation);
+            // T_ALLOC_SET (5) takes the release test registered
+            if (replay.tb_state[5] && replay.alloc_release !== (!(replay.captured_q[29] &&
+                                                                  replay.captured_q[12:7] == replay.is_index) &&
+                                                                !replay.side[replay.is_index][7]))
+                engine_hazards = engine_hazards + 1;
+            // T_PAIR_SET (36) takes the generation test registered
+            if (replay.tb_state[36] && replay.pair_tag_ok !== (!replay.pair_entry[21] ||
+                                                               replay.tag_generation[replay.tt] == replay.pair_generation))
+                engine_hazards = engine_hazards + 1;
+            // T_HEAD (13) and T_CPL (27) take the arrival's length registered
+            if ((replay.tb_state[13] || replay.tb_state[27]) &&
+                replay.tbuf_length !== replay.arrival_length[replay.tbuf])
+                engine_hazards = engine_hazards + 1;
+            // T_CPL (27) takes whether the arrival ends its request registered
+            if (replay.tb_state[27] &&
+                replay.arrival_closes !== (!replay.tbuf_header[126] ||
+                                           replay.arrival_remaining[12:2] <= {3'd0, replay.tbuf_length}))
                 engine_hazards = engine_hazards + 1;
             // state 29 is T_CPL_SEGMENT, which uses the walk position registered
             // while it waited

@@ -155,6 +155,16 @@ netlist smoke, the four-state run and `make coverage` pass, apart from
 (`runs/2026-12-23-release-89b73dd.md`).
 The other figures below come from the commits they name.
 
+An endpoint completion whose request has no captured completion is now logged
+as `CPL_UNEXPECTED` within `REPLAY_TIMEOUT`, a captured host request closes
+an earlier one with its tag, and the link entries and `READ_UNSUPPORTED`
+carry the stamp and sequence number of the scoreboard head
+(`runs/2026-12-23-completion-staging.md`). On that tree the replay scenarios
+give 43 of 44 with and without `--stall-hold`, the generated case of seed 1
+passes, and the engine with its read side meets 133.3 MHz out of context at
+137.29, 134.66 and 138.60 MHz on seeds 1, 2 and 3 (133.44, 127.50 and
+140.11 MHz on the same tree before it). The whole image was not routed on it.
+
 The engine's deep paths were then cut at their cause
 (`runs/2026-12-23-engine-ooc-depth.md`): decisions of the issue frontier,
 the scoreboard free, the posted list walks, the completion timeout, the
@@ -182,7 +192,7 @@ passes with an empty HOME and six jobs on clean clones of `e91c81d` (831 s),
 |---|---|---|
 | Bit-exact round trip of every traffic mix in the model, errors included | 5 mixes, 110 model tests pass | `make model-test` in `make test`, clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | RTL compressor and decompressor against the model's ring images and streams | 27 and 29 cases, word for word and beat for beat, with 14 assertions on the decompressor's registered precomputations | unit testbenches in `make test`, clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
-| Replay protocol model-checked | both Murphi models finish, 2,400 and 672,216 states, 84 s in all, 13 planted faults caught | `make model`, `runs/2026-12-21-murphi.md`; `make model` (48 s) and `make -C murphi planted` (13 of 13 caught) again on a clean clone of `8fe99d2` |
+| Replay protocol model-checked | both Murphi models finish, 2,412 (4,237 with two faults) and 672,216 states, 14 planted faults caught | `make model`, `runs/2026-12-21-murphi.md`; `make model` (48 s) and `make -C murphi planted` (13 of 13 caught) again on a clean clone of `8fe99d2`; with trace 8 and plant 11 of the tag closing rule `make model` (64 s) and `make -C murphi planted` (14 of 14 caught) |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions at tap bursts | `doc/spec_model.rst` |
 | Pin plan on the frozen package and banks | 162 port bits on 174 balls, every port with its standard | `make pins` |
 | Capture rate | back-to-back minimum TLPs on both links at once, one header every 5 core cycles | unit tests and the top-level smoke case |
@@ -194,7 +204,7 @@ passes with an empty HOME and six jobs on clean clones of `e91c81d` (831 s),
 | Top-level testbench | 70 cases of `make coverage` run on a clean clone of `89b73dd`, 69 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=4` on a clean clone of `89b73dd`; 57 of 59 on a clean clone of `03c3027` (`first_cycle_rx` failed until `ef9f97f`); 51 of 52 on a clean clone of `50a765f`; earlier runs in `runs/2026-12-22-checks-477085e.md` and `runs/2026-12-22-release-95b32e0.md`; `tb/README.md` |
 | Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 46 of 47 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3), among them the seven `replay_takes_*` and the twelve `replay_split_*` cases; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule; outcomes in `tb/README.md` | `python3 tb/run_top.py` with every `replay_*` case but `replay_rate` and `replay_random1` on the tree of `89b73dd`, and again in `make coverage` on its clean clone; `replay_random1` on clean clones of `89b73dd` (166 of 166 entries, ordering checker passes, 578 s of simulation), `0c42b26`, `6caf695`, `2f64bd7` and `827b89a` |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
-| Planted faults caught | 11 of 11, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and three in its read side (row 11, drawn on `5a2784d`, plants a fault in the marking of stored DWs) | `make mutants` in `make test`, clean clones of `d630be0` (792 s) and `74ea545` (801 s); 10 of 10 on clean clones of `95b32e0`, `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
+| Planted faults caught | 11 of 11, one in the constraints, three in the emulator link and the mismatch log, two in the replay engine and three in its read side (row 11, drawn on `5a2784d`, plants a fault in the marking of stored DWs; row 12 replaces row 7, whose chain table the tag closing rule removed) | `make mutants` in `make test`, clean clones of `d630be0` (792 s) and `74ea545` (801 s); rows 8 and 12 with `python3 flow/mutants.py run --ids 8,12` on the tree of the tag closing rule; 10 of 10 on clean clones of `95b32e0`, `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | No unknown control output after reset (four-state, Icarus) | `xcheck` passes, 0 unknown samples over 1,050.9 us | `make four-state`, clean clones of `95b32e0`, `d34e16f`, `50a765f` (RTL of `af3b5f6`), `6b706e5` (RTL of `6f163f4`), `03c3027` and `89b73dd`, and on the tree of `827b89a` |
 | Full-length case | passes: 82,000 TLPs at wire rate, back-to-back minimum TLPs and 4 KB bursts on both links, 44.1 ms simulated, both rings match the traffic and the checker CRCs and counts match the model | `python3 tb/run_top.py release`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`, 781 s of simulation), of `2f64bd7` (RTL of `477085e`, 714 s), of `6caf695` (RTL of `9d9dec5`, 717 s) of `0c42b26` (RTL of `03c3027`, 849 s) and of `89b73dd` (729 s) |
 | Smoke case on the synthesized netlist with replay | passes, 36 checks, both rings decode to the traffic; the block RAM model test before it passes and its broken model fails; since `a621a80`'s read-side blocks the test also runs `replay_reads_block` as synthesis builds it, at widths 36 to 2, against a plain memory (passes on the RTL of `03c3027`, fails on the broken model) | `make netlist-smoke`, clean clones of `95b32e0`, of `58cd458` (RTL of `827b89a`), of `6caf695` (RTL of `9d9dec5`) of `0c42b26` (RTL of `03c3027`, `runs/2026-12-23-release-0c42b26.md`) and of `89b73dd` (1,329 s, `runs/2026-12-23-release-89b73dd.md`); `tb/unit/ecp5_models/run.sh` with the read-side block on the RTL of `03c3027` |
@@ -344,12 +354,22 @@ rest on figures that are not measured.
    timed out in their runs, and pass in the subsystem testbench and at
    the top level with `READ_LATE`
    (`runs/2026-12-23-r8-chained-timeouts.md`).
-4. An endpoint completion that arrives on the host tag of a request without
-   a loaded captured completion waits in its staging buffer until the loader
-   adds one, and is never logged if none comes (seen with `tag_chain`, whose
-   endpoint drops that completion for this reason). A completion pairs with
-   the oldest open host request with its captured tag, so a lost captured
-   completion makes the next request with that tag take the wrong one.
+4. An endpoint completion whose request has no captured completion waits in
+   the completion staging buffer for up to `REPLAY_TIMEOUT` cycles before it
+   is logged as `CPL_UNEXPECTED`, unless a later captured request has closed
+   its request. Meanwhile the completion port and the rule 7 timers stand, so
+   each such answer slows replay by up to that time. Once the upstream ring has
+   ended, such an answer is taken for the late half of a transaction that
+   straddles the span end and only counted, so a read that timed out on the
+   silicon shortly before the end of the capture is not logged. A captured
+   request closes an earlier one with its tag whatever its requester ID. A
+   host request whose captured completion never comes, whose captured tag is
+   never used again and which the endpoint never answers holds its host tag
+   until a gap or the end, and `REPLAY_TAGS` of them stop issue without a log
+   entry (the replay chapter's Stalls section). A captured completion that
+   loads after its request's tag went to another request is retired as
+   unpaired, which a 4-bit allocation count per tag tells, so a multiple of 16
+   allocations of that tag in between hides it.
 5. The engine and the read side each run their tables from one sequencer
    instead of the three-stage keyed pipeline of the replay chapter, so an
    operation waits for the one before it. The chapter's Internal interfaces
@@ -357,8 +377,9 @@ rest on figures that are not measured.
    a header-only write goes out with a zero payload, rule 7 timers start later
    than the rule allows, reads are matched by DW and not by byte, one
    `READ_PARTIAL` timer serves the oldest matched read, `REPLAY_COMPARE` is
-   not applied to `READ_MISMATCH`, loading waits 256 cycles after a gap
-   flush, and a few stalls that only a gap restart clears.
+   not applied to `READ_MISMATCH`, and loading waits 256 cycles after a gap
+   flush. Its Stalls section lists the waits that no endpoint TLP ends, with
+   their bounds.
 6. The posted window opens when the loader has waited 32 cycles on a full
    target, and an arrival is then judged against the entries loaded so far.
    A faithful TLP whose entry cannot load yet is logged as
@@ -380,8 +401,11 @@ rest on figures that are not measured.
    The read side's reports reach the engine through two 16-entry FIFOs with
    no backpressure, and no overflow was seen. Both rest on timing that no
    check proves.
-8. `LINK_FRAMING` and `LINK_CREDIT` entries and the log entry of an
-   Unsupported Request carry a zero stamp and sequence number.
+8. The link entries, `READ_UNSUPPORTED` and an unexpected arrival carry the
+   stamp and sequence number of the scoreboard head at the time of logging,
+   which only says how far replay had come. The head is followed through
+   registers, so it can name an entry matched a few cycles before, and
+   both fields are zero while no entry is pending.
 9. The generated case `replay_random1` runs from ring images and stops at
    the generator's own link reset near the end, so the last 27 of its 3,280
    host requests are never issued there, and the ordering checker skips its
@@ -418,9 +442,12 @@ rest on figures that are not measured.
     registered large-payload flags, the issue addresses set a cycle
     ahead, the issue frontier's step, the free's registered report flag,
     the posted list's registered pointer compares, the expiry's
-    quarantine test, the registered compare verdict, the backoff test and
-    the loader's wait count), and each was broken once in a copy of the
-    engine and caught. This is a check of the implementation, not of the
+    quarantine test, the registered compare verdict, the backoff test, the
+    loader's wait count, the tag closing test and the release test at
+    allocation, the allocation count test at pairing and the test that a
+    completion ends its request), and each was broken once in a copy of the
+    engine and caught, apart from the release test at allocation and the
+    allocation count test at pairing, which were not planted. This is a check of the implementation, not of the
     replay chapter. A first plant of the registered compare verdict, which
     only dropped its T_HELD_MATCH term, was not caught, because no scenario
     reaches the verdict after T_HELD_MATCH with a verdict that differs

@@ -469,7 +469,7 @@ idle cycles can differ by a few at the ends of the window.
 | `replay_case4_dropped_msi_tie` | S4, R7, trace 4: a dropped MSI and a tie in the posted look-ahead |
 | `replay_case4_extra_msi` | S4, R7, trace 4: one extra MSI held and logged alone |
 | `replay_case5_link_reset` | S5, R5, R23: the core domain reset alone while the first of three 512-byte posted TLPs crosses the link, the initial credits of both ends after it, and the two TLPs left sent on the new credits |
-| `replay_tag_chain` | two captured host reads with one tag, the first without its completion, and the completion of the second dropped (`CPL_TIMEOUT` on the first read's host tag) |
+| `replay_tag_chain` | two captured host reads with one tag, the first without its completion, and the completion of the second dropped (`CPL_TIMEOUT` on the second read's host tag, because the second read closes the first) |
 | `replay_r8_late_read_after_timeout` | R8, trace 3: twenty dropped 4 KB reads, and a read sent after its captured read timed out (`READ_LATE`) |
 | `replay_random1` | release: the generated producer-consumer scenario of seed 1, 20,021 TLPs with deviations of every kind, from ring images, the emulator clock at +150 ppm with 50 ppm of drift; every deviation logged with its class, no other entry, the ordering rules, and replay running up to the endpoint's link reset near the end |
 | `replay_case6_tag_recycle` | S6, trace 6: 300 unanswered polls recycle the 32 host tags |
