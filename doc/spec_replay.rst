@@ -29,6 +29,26 @@ buffer of 7,168 DWs. The window is full when either runs out, so it holds 128
 entries of up to 224 bytes on average, or 56 entries at the 512-byte maximum
 payload.
 
+While the upstream loader waits for room in the read list or the scoreboard,
+the downstream loader goes on with captured completions whose endpoint read
+is loaded and still open, that is, not yet answered to its byte count. The
+slots that the waiting read needs are freed only by such completions. For
+example, with nine 4 KB endpoint reads outstanding, the ninth waits for the
+eight slots of the first, and these are freed by the first read's captured
+completions, which the capture shows after the ninth read. Such a completion
+cannot belong to a read that is not loaded yet, because its tag stays in use
+until the open read's last completion. The downstream loader still never
+passes a host request, so rule 2 sees every upstream entry that a request
+waits for (trace 10, plant 14).
+
+A completion of a read that is not loaded yet still waits. The read list
+then has to hold the reads that the host answers first. When it is full and
+the host answers a read that waits for a slot ahead of the reads in the
+slots, replay stalls, because the reads in the slots are matched and run no
+timer. This takes more than 32 KB of endpoint reads outstanding (64 slots of
+512 bytes), for example nine 4 KB reads and a tenth that the host answers
+first.
+
 Completions are paired with their requests while loading. The downstream
 loader holds a captured completion until the upstream loader has passed the
 completion's stamp. It then pairs the completion with the read list entry that
@@ -228,10 +248,33 @@ entry (the head), with one held arrival:
 4. Any other arrival is logged as ``POSTED_UNEXPECTED``.
 
 An arrival is judged only once the loader has loaded the head and the 16
-posted entries after it, has reached the end of the upstream stream, or has
-stopped on a full scoreboard or queue. Until then the arrival waits in the
+posted entries after it, has reached the end of the upstream stream or drains
+a gap. While a loader waits for room in a full structure (scoreboard, compare
+buffer, issue queue, read list or captured completion port), an arrival is
+also judged once the head is loaded. Until then the arrival waits in the
 posted receive queue with its credit withheld, so an endpoint write that comes
-before its entry is loaded is not logged.
+before its entry is loaded is not logged. Before the end of the upstream
+stream, an arrival that comes while no posted entry is pending always waits
+(trace 10, plant 13).
+
+An endpoint that behaves as the capture did sends its posted TLPs in captured
+order, so whenever the head is loaded its arrival equals the head and matches
+it in step 1, and no look-ahead is needed. An extra TLP that comes while the
+window is full is judged against the loaded entries and logged as
+``POSTED_UNEXPECTED``. Other deviations in that state are judged against the
+loaded entries only, so a dropped or reordered TLP can cost one more entry or
+name a neighbouring TLP, but never gives fewer entries than deviations.
+
+The wait adds no deadlock. Everything the loaders wait for is freed by TLPs
+captured before the waiting arrival: host requests leave under rules 1 and 2,
+which look only at upstream entries captured before them, loaded upstream
+entries are matched by TLPs that the endpoint sent ahead of the waiting one,
+and read list slots are freed by captured completions, which do not wait for
+the upstream loader (Loading above). Host posted requests to the endpoint
+never wait for the endpoint's own posted TLPs, and endpoint completions and
+reads use queues of their own. When the endpoint deviates, the timers keep
+running while a loader waits for room (Timeouts below), so an entry that
+holds the room times out and frees it.
 
 While an arrival is held, the next arrival decides:
 
@@ -295,15 +338,35 @@ Timeouts
 
 Rule 7 starts the timer of an upstream entry E once every downstream TLP
 stamped earlier than E's stamp plus the stamp error has been issued or
-retired, or is eligible and waits only for a tag or queue room. The timer of
-an endpoint completion also waits for its own request to be issued. A request
-held back for want of a tag has to count as started. Otherwise the timeout
-that would free its tag never starts (trace 6, plant 8).
+retired, or is eligible and waits only for a tag or queue room. The captured
+completions of a retired read count as retired from the moment the read
+retires, whether or not they are loaded yet. The timer of an endpoint
+completion also waits for its own request to be issued. A request held back
+for want of a tag has to count as started. Otherwise the timeout that would
+free its tag never starts (trace 6, plant 8).
+
+The engine learns what a record is only by loading it, so a timer can start
+no earlier than the loading of E and of every downstream record stamped
+before E's stamp plus the stamp error. A timer therefore starts late by the
+time the loader still needs for those records once the condition above
+holds. A captured completion loads one payload DW a core cycle, and the
+read side then marks its stored DWs, four cycles for each 64 bytes, before
+the next one starts. A 512-byte completion takes about 250 core cycles, so
+the 4 KB of captured completions of a read that timed out delay the next
+timer by about 2,000 core cycles, which is 750 ``emu_clk`` cycles at
+133.3 MHz and 50 MHz. The delay is zero when the loader is ahead of the
+timers. While a loader waits for room it is not bounded, because the
+records behind the wait are not loaded until room is given back.
 
 Timers count ``emu_clk`` cycles up to ``REPLAY_TIMEOUT``, and they freeze
 while the emulator clock is stopped, while the mismatch log is full, while
-a posted arrival waits for its look-ahead window and while an endpoint
-completion waits for its captured completion (Matching above). Entries whose
+an endpoint completion waits for its captured completion, and while a
+posted arrival waits for its look-ahead window, a posted entry is pending
+and the loaders are still loading (Matching above). The freeze keeps the head
+from timing out while its own arrival waits. With no posted entry pending,
+the arrival is no loaded entry's match, so the timers run on. Once a loader
+waits for room, the timers run on as well, because only a timeout can free
+room that a deviation holds (trace 10 with a dropped read, plant 15). Entries whose
 timers start in the same cycle expire oldest first. An expired entry is logged
 (``POSTED_TIMEOUT``, ``CPL_TIMEOUT`` or ``READ_TIMEOUT``) and retired. A
 retired read retires its remaining bytes, and its captured completions count
@@ -631,7 +694,7 @@ is 512 bytes. A record with a longer payload stops replay with
 Model results and limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The message model plays ten small captured traces, each with a faithful
+The message model plays eleven small captured traces, each with a faithful
 endpoint and with an endpoint that may drop, delay past every timeout,
 duplicate, reorder, corrupt, retag, split or abandon a read, or read an
 address that was never read, once a run. It checks four things. Every
@@ -645,10 +708,16 @@ must give exactly one ``CPL_UNEXPECTED``, while the other answer pairs with its
 own captured completion. Plant 12 pairs by the oldest open request and is
 caught. Timeouts fire only when nothing else can
 move, which stands for a timeout far longer than the endpoint's response
-time. The pipeline model runs up to six operations on two posted entries,
-three host reads, two tags, one read list entry of two DWs and two endpoint
-tags. Each cycle it compares its decisions with the same operations applied one
-at a time.
+time. One loader takes the records in captured order into a scoreboard of
+two or three upstream entries and a read list of one or two slots, with the
+pass of captured completions (Loading), and the posted window of Matching.
+Trace 10 fills both, so the endpoint's status write arrives before its entry
+can load. When a deviating endpoint's arrival is judged against part of the
+posted entries, later entries may name neighbouring TLPs, and the model then
+checks only that every deviation is logged. The pipeline model runs up to six
+operations on two posted entries, three host reads, two tags, one read list
+entry of two DWs and two endpoint tags. Each cycle it compares its decisions
+with the same operations applied one at a time.
 
 These had to be decided to write the models, and are stated above: the issue
 point of a request, the passing rule, the posted count, the emulated read
@@ -659,7 +728,8 @@ posted look-ahead, and that the endpoint's requester ID is single.
 The models leave out:
 
 * the stamp error (every stamp is ordered),
-* the scoreboard window, compare buffer and store capacities,
+* the compare buffer, issue queue and completion store capacities (the
+  scoreboard holds two or three entries and the read list one or two),
 * gaps after the span start, bad records and the link reset,
 * the full log stall,
 * byte enables, lower address, byte count and the read completion boundary
@@ -936,11 +1006,29 @@ The read side's own limits are these:
 * An Unsupported Request carries the completer ID of the last captured
   completion and the posted count ``posted_issued``.
 
-``replay_engine`` loads both rings through one loader that always takes the
-record with the earlier stamp next, ring A first on equal stamps. Everything
-captured before a record is therefore loaded before it, so a completion finds
-its request or read already loaded and pairing needs no wait of its own. The
-engine also serves its tables from one sequencer, one operation at a time.
+``replay_engine`` loads both rings through one loader that takes the record
+with the earlier stamp next, ring A first on equal stamps. Everything captured
+before a record is therefore loaded before it, so a completion finds its
+request or read already loaded and pairing needs no wait of its own. The one
+exception is the pass of Loading. When the upstream record in turn waits for
+room, the loader takes a captured completion from ring A whose tag names a
+loaded endpoint read that is still open. The read-by-tag table holds, for each
+captured tag, the entry of the last endpoint read loaded with it, an open bit
+that the read's last captured completion clears (the one that reaches its
+byte count, or one without data or with a failed status), and a bit that
+says the read has its place in the list of captured completions below. The
+lookup of the completion on ring A is made in L_BOUND and counts from the
+third cycle in which the record and the table stood still.
+
+For rule 7 the engine keeps a list of 64 places, in stamp order, that holds
+the stamp of the first loaded captured completion of each read whose
+completions are not all built. The oldest place whose read has not retired
+bounds ``down_done_stamp``, together with the issue frontier and the loader's
+position in ring A. A read takes one place however many completions it has,
+so the list fills only with 64 reads that have loaded completions, of which
+the oldest is still open, and a completion that needs a place then waits.
+
+The engine also serves its tables from one sequencer, one operation at a time.
 Every table has one write port, and every lookup that decides anything is
 registered first, so an operation waits a cycle or two for each dependent
 read. Pairing an endpoint completion takes 8 or 9 cycles, committing a host
@@ -954,10 +1042,11 @@ register at its boundary. Each stream passes a two-beat skid buffer, so
 ``a_ready`` and ``b_ready`` come from flip-flops and a record reaches the
 loader one cycle later. The entry-state table is written in the cycle after
 the decision, and a read of the same entry in that cycle takes the pending
-write. The port of captured completions counts as free only once its output
-register is empty, so the payload of a captured completion loads one DW every
-other cycle, twice the emulator link's rate of one DW every two ``emu_clk``
-cycles.
+write. The port of captured completions has an output register and a spare
+register and counts as free while the spare is empty, so the payload of a
+captured completion loads one DW a cycle and no loader decision waits on
+``lc_ready``. A completion starts only with both registers empty, because its
+header registers are shared by the port.
 
 A few decisions are taken from flags that were registered a cycle before
 their use, and each flag equals the test it replaces in every cycle that reads
@@ -966,12 +1055,13 @@ on two flags that say it stood still for two edges. A free of the scoreboard
 tail waits on a registered flag that a read side report is queued. The posted
 list walks read their pointer compares registered, because they only act on
 pointers that stood for two edges. The quarantine test of a completion
-timeout, the verdict of a posted compare, the issuer's backoff test and the
-loader's wait of 32 cycles are registered as well. The data registers of
-the sequencer (first difference, look-ahead results, log entry and the write
-data of its tables) and of the loader (word count, write data and addresses,
-gap end, record status, allocation and port data) load on their state alone,
-without the clear or the gap flush. Every operation and every record writes
+timeout, the verdict of a posted compare, the issuer's backoff test, the
+loader's wait of 32 cycles, the pass of a captured completion, the test that
+it needs no place in the list and the loader's payload compare are registered
+as well. The data registers of the sequencer (first difference, look-ahead
+results, log entry and the write data of its tables) and of the loader (word
+count, write data and addresses, gap end, record status, allocation and port
+data) load on their state alone, without the clear or the gap flush. Every operation and every record writes
 them before it reads them, and write data only counts with its enable. The
 captured table is read through its block's output register, and T_COMMIT_TEST
 registers there for T_COMMIT whether the new request closes an issued one, and
@@ -1037,9 +1127,16 @@ these:
   multiple of 16 allocations of that tag.
 * The scoreboard takes at most 127 entries, so its tails never meet its head
   when it is full.
-* For the posted hold, the loader counts as stopped once it has waited 32
-  cycles on a full scoreboard, compare buffer, queue or read list, or while it
-  drains a gap.
+* The loader counts as waiting for room (Matching and Timeouts) once it has
+  waited 32 cycles on a full scoreboard, compare buffer, issue queue, posted
+  payload FIFO, read list, completion port or list of captured completions.
+  While it drains a gap the posted window is open as well.
+* A captured completion loads past a waiting upstream record only while its
+  read is loaded and open, as Loading allows, and the loader takes no other
+  record out of stamp order.
+* The rule 7 timer of an entry starts only once the entry and every
+  downstream record before its stamp plus the stamp error are loaded
+  (Timeouts).
 * ``lc_status`` is valid with ``lc_last``. While no downstream TLP is pending,
   ``down_done_stamp`` lies 2^24 ticks after the last upstream stamp.
 * A ``REPLAY_TIMEOUT`` of 2^31 cycles or more never expires.

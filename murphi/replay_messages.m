@@ -4,8 +4,8 @@ const
   NEV: 9;
   NU: 2;
   NTAG: 2;
-  NTRACE: 10;
-  MAXLOG: 6;
+  NTRACE: 11;
+  MAXLOG: 8;
   -- corrupted data never equals a captured value
   BADVAL: 4;
   EPCCAP: 2;
@@ -18,6 +18,9 @@ const
   --  5 posted look-ahead skips at once            10 completions built before earlier posted issue
   -- 11 every completion of a read gated on the posted count of its last
   -- 12 a completion pairs with the oldest open request with its captured tag
+  -- 13 a waiting loader opens the posted window with no head loaded
+  -- 14 no captured completion loads past a waiting endpoint read
+  -- 15 timers freeze while a posted arrival waits, whatever the loader does
   PLANT: 0;
 
   -- Deviations a misbehaving endpoint may inject per run. Exact log contents
@@ -66,6 +69,8 @@ type
 
   Params: record
     rlcap: 1..2;
+    -- upstream entries the scoreboard holds until they are matched or retired
+    sbcap: 2..3;
     holdnp: boolean;
     split: boolean;
     ahead: boolean;
@@ -168,6 +173,9 @@ var
   allowed: array[EvIdx] of boolean;
   hwSent: array[EvIdx] of boolean;
   capDev: Count;
+  -- a deviating endpoint's arrival was judged against part of the posted
+  -- entries, so later entries may name neighbours
+  shortWindow: boolean;
 
 -- Queues
 
@@ -337,6 +345,9 @@ end;
 
 function TimerStarted(k: EvIdx): boolean;
 begin
+  if !loaded[k] then
+    return false;
+  endif;
   if ev[k].kind = EC & !issued[ev[k].ref] then
     return false;
   endif;
@@ -355,34 +366,85 @@ begin
   return exists u: Unit do InRange(i, u) & bst[i][u] = CLAIMED endexists;
 end;
 
+-- A slot is reused once its read has no unrequested unit and its captured
+-- completions are in.
 function RlBusy(i: EvIdx): boolean;
 begin
-  return ev[i].kind = ER & ev[i].span & loaded[i] & HasUnreq(i);
+  return ev[i].kind = ER & ev[i].span & loaded[i]
+    & (HasUnreq(i) | exists j: EvIdx do ev[j].kind = CC & ev[j].ref = i & !loaded[j] endexists);
 end;
 
-function NextLoad(): Count;
+-- Loader: one merged loader in captured order. An upstream entry takes a
+-- scoreboard place until it is matched or retired, a read until all its
+-- bytes are built or retired, and a read also takes a read list slot.
+
+function SbBusy(i: EvIdx): boolean;
+begin
+  if !loaded[i] | !IsU(i) | !ev[i].span then
+    return false;
+  endif;
+  if ust[i] = UPEND then
+    return true;
+  endif;
+  return ev[i].kind = ER & (HasUnreq(i) | HasClaimed(i));
+end;
+
+function Room(i: EvIdx): boolean;
+var n: 0..NEV;
+    r: 0..NEV;
+begin
+  if !ev[i].span | !IsU(i) then
+    return true;
+  endif;
+  n := 0;
+  r := 0;
+  for j: EvIdx do
+    if SbBusy(j) then
+      n := n + 1;
+    endif;
+    if RlBusy(j) then
+      r := r + 1;
+    endif;
+  endfor;
+  return n < par.sbcap & (ev[i].kind != ER | r < par.rlcap);
+end;
+
+function FirstUnloaded(): Count;
 begin
   for i: EvIdx do
-    if ev[i].kind = ER & ev[i].span & !loaded[i] then
+    if !loaded[i] then
       return i;
     endif;
   endfor;
   return NEV;
 end;
 
-function CanLoad(): boolean;
-var n: 0..NEV;
+-- While the upstream record in turn waits for room, a captured completion
+-- whose read is loaded goes ahead of it, as long as no downstream record
+-- before the completion is left behind.
+function Passes(j: EvIdx): boolean;
+var f: Count;
 begin
-  if NextLoad() = NEV then
+  f := FirstUnloaded();
+  if PLANT = 14 | f = NEV | f >= j | ev[j].kind != CC | !loaded[ev[j].ref] | Room(f) then
     return false;
   endif;
-  n := 0;
-  for i: EvIdx do
-    if RlBusy(i) then
-      n := n + 1;
-    endif;
-  endfor;
-  return n < par.rlcap;
+  return forall i: EvIdx do (i < j & !loaded[i]) -> IsU(i) endforall;
+end;
+
+function Loadable(i: EvIdx): boolean;
+begin
+  return !loaded[i] & Room(i) & (i = FirstUnloaded() | Passes(i));
+end;
+
+function CanLoad(): boolean;
+begin
+  return exists i: EvIdx do Loadable(i) endexists;
+end;
+
+function LoaderWaits(): boolean;
+begin
+  return FirstUnloaded() != NEV & !CanLoad();
 end;
 
 function SrcOf(u: Unit): Count;
@@ -417,7 +479,7 @@ end;
 
 procedure Log(c: LogClass; r: EvIdx);
 begin
-  assert FAULTS > 1 | allowed[r] "deviation entry with no deviation behind it";
+  assert FAULTS > 1 | allowed[r] | shortWindow "deviation entry with no deviation behind it";
   assert nlog < MAXLOG "more log entries than the model allows";
   logClass[nlog] := c;
   logRef[nlog] := r;
@@ -429,17 +491,29 @@ end;
 function PostHead(): Count;
 begin
   for k: EvIdx do
-    if ev[k].kind = EW & ev[k].span & ust[k] = UPEND then
+    if ev[k].kind = EW & ev[k].span & ust[k] = UPEND & loaded[k] then
       return k;
     endif;
   endfor;
   return NEV;
 end;
 
+-- An arrival is judged once every pending posted entry is loaded, or once
+-- the head is loaded and the loader waits for room.
+function AllPostedLoaded(): boolean;
+begin
+  return forall k: EvIdx do (ev[k].kind = EW & ev[k].span & ust[k] = UPEND) -> loaded[k] endforall;
+end;
+
+function WindowOpen(): boolean;
+begin
+  return AllPostedLoaded() | (LoaderWaits() & (PLANT = 13 | PostHead() != NEV));
+end;
+
 function NextPosted(p: EvIdx): Count;
 begin
   for k: EvIdx do
-    if k > p & ev[k].kind = EW & ev[k].span & ust[k] = UPEND then
+    if k > p & ev[k].kind = EW & ev[k].span & ust[k] = UPEND & loaded[k] then
       return k;
     endif;
   endfor;
@@ -454,7 +528,7 @@ end;
 function LookAhead(m: Msg; h: EvIdx): Count;
 begin
   for k: EvIdx do
-    if k > h & ev[k].kind = EW & ev[k].span & ust[k] = UPEND & Exact(m, k) then
+    if k > h & ev[k].kind = EW & ev[k].span & ust[k] = UPEND & loaded[k] & Exact(m, k) then
       return k;
     endif;
   endfor;
@@ -586,7 +660,7 @@ end;
 
 function CanIssue(i: EvIdx): boolean;
 begin
-  if !IsReq(i) | !ev[i].span | issued[i] | !R2Ok(i) then
+  if !IsReq(i) | !ev[i].span | !loaded[i] | issued[i] | !R2Ok(i) then
     return false;
   endif;
   if ev[i].kind = HW then
@@ -635,6 +709,9 @@ begin
   endif;
   u := ert[t].next;
   s := ert[t].src[u];
+  if ev[s].span & !loaded[CcOf(s, u)] then
+    return false;
+  endif;
   if PLANT = 11 then
     return postedIssued >= PostedBefore(LastCcOf(s));
   endif;
@@ -729,7 +806,10 @@ begin
   if CanLoad() | CanSendP() | CanSendN() | CanSendC() then
     return false;
   endif;
-  if epP.n > 0 | epN.n > 0 | epC.n > 0 | rxP.full | rxC.full | CanClaim() then
+  -- A posted arrival that waits for its window stops the timers only while
+  -- the loader can still load.
+  if epP.n > 0 | epN.n > 0 | epC.n > 0 | (rxP.full & (PLANT = 15 | WindowOpen())) | rxC.full
+     | CanClaim() then
     return false;
   endif;
   if epNheld > 0 & EpReadsDone() then
@@ -853,6 +933,7 @@ begin
     SetEv(i, NOEV, 0, 0, 0, 0, false);
   endfor;
   par.rlcap := 1;
+  par.sbcap := 3;
   par.holdnp := false;
   par.split := false;
   par.ahead := false;
@@ -976,6 +1057,20 @@ begin
     SetEv(2, EC, 1, 0, 0, 1, true);
     SetEv(3, EX, 0, 0, 0, 2, true);
     par.budget := 0;
+  case 10:
+    -- the first read fills the read list until its completion is in, and
+    -- the second read and a status write wait behind it for room; the
+    -- completion must load past them
+    SetEv(0, ER, 0, 0, 0, 0, true);
+    SetEv(1, ER, 0, 1, 1, 0, true);
+    SetEv(2, EW, 0, 0, 0, 2, true);
+    SetEv(3, CC, 0, 0, 0, 1, true);
+    SetEv(4, CC, 1, 1, 1, 3, true);
+    SetEv(5, EW, 0, 1, 1, 1, true);
+    par.sbcap := 2;
+    par.fdrop := true;
+    par.fdelay := true;
+    par.fextra := true;
   endswitch;
 
   -- outstanding requests carry distinct captured tags unless a trace says so
@@ -1005,7 +1100,7 @@ begin
   for i: EvIdx do
     issued[i] := false;
     undefine htag[i];
-    loaded[i] := false;
+    loaded[i] := !ev[i].span;
     got[i] := false;
     emitted[i] := false;
     reqUnits[i] := 0;
@@ -1090,6 +1185,7 @@ begin
       capDev := capDev + 1;
     endif;
   endfor;
+  shortWindow := false;
 end;
 
 ruleset tr: TraceId; faulty: boolean do
@@ -1099,13 +1195,15 @@ ruleset tr: TraceId; faulty: boolean do
   end;
 end;
 
--- Read list loader
+-- Loader
 
-rule "load the next captured read into the read list"
-  CanLoad()
-==>
-begin
-  loaded[NextLoad()] := true;
+ruleset i: EvIdx do
+  rule "load the next captured record"
+    Loadable(i)
+  ==>
+  begin
+    loaded[i] := true;
+  end;
 end;
 
 -- Issue (rules 1 and 2)
@@ -1433,12 +1531,15 @@ end;
 -- Replay engine: arrivals from the endpoint
 
 rule "posted arrival"
-  rxP.full
+  rxP.full & WindowOpen()
 ==>
 var m: Msg;
 begin
   m := rxP.m;
   Empty(rxP);
+  if faults > 0 & !AllPostedLoaded() then
+    shortWindow := true;
+  endif;
   if held.full then
     PostWithHeld(m);
   else
@@ -1605,8 +1706,11 @@ ruleset k: EvIdx do
   end;
 end;
 
+-- The hold starts when the read arrives and restarts with every load, so a
+-- rule 7 timer that runs already expires first.
 rule "held read times out and gets Unsupported Request"
   Quiet() & rxN.full & !Covered(rxN.m) & txC.n = 0
+  & !(exists k: EvIdx do IsU(k) & ev[k].span & ust[k] = UPEND & TimerStarted(k) endexists)
 ==>
 var m: Msg;
 begin
@@ -1647,6 +1751,7 @@ cover "trace 5 finishes with a faithful endpoint" trace = 5 & par.budget = 0 & D
 cover "trace 6 finishes with a faithful endpoint" trace = 6 & par.budget = 0 & Done();
 cover "trace 7 finishes with a faithful endpoint" trace = 7 & par.budget = 0 & Done();
 cover "trace 8 finishes with a faithful endpoint" trace = 8 & par.budget = 0 & Done();
+cover "trace 10 finishes with a faithful endpoint" trace = 10 & par.budget = 0 & Done();
 cover "trace 9 finishes with a faithful endpoint" trace = 9 & par.budget = 0 & Done();
 cover "an answer that the capture lacks is logged unexpected" nlog > 0 & logClass[nlog - 1] = C_UNEXPECTED & trace = 9;
 cover "trace 0 finishes with a misbehaving endpoint" trace = 0 & faults > 0 & Done();
@@ -1657,6 +1762,12 @@ cover "trace 5 finishes with a misbehaving endpoint" trace = 5 & faults > 0 & Do
 cover "trace 6 finishes with a misbehaving endpoint" trace = 6 & faults > 0 & Done();
 cover "trace 7 finishes with a misbehaving endpoint" trace = 7 & faults > 0 & Done();
 cover "trace 8 finishes with a misbehaving endpoint" trace = 8 & faults > 0 & Done();
+cover "trace 10 finishes with a misbehaving endpoint" trace = 10 & faults > 0 & Done();
+cover "a posted arrival waits while the loader waits for room" rxP.full & !WindowOpen() & LoaderWaits();
+cover "a captured completion loads past a waiting read" exists j: EvIdx do
+  ev[j].kind = CC & loaded[j] & exists i: EvIdx do i < j & !loaded[i] endexists endexists;
+cover "a faithful arrival matches while the loader waits for room"
+  rxP.full & par.budget = 0 & LoaderWaits() & PostHead() != NEV;
 cover "a read is held for want of a loaded captured read" rxN.full & !Covered(rxN.m);
 cover "a held read gets Unsupported Request" nlog > 0 & logClass[nlog - 1] = R_UNSUPPORTED;
 cover "a posted arrival is held" held.full;

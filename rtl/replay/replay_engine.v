@@ -1,13 +1,14 @@
 // Replay engine: loaders, scoreboard, issue, host tags, matching and timers.
 //
 // One loader merges the two record streams by stamp, so every record is
-// loaded after everything captured before it in either direction. Host
-// requests wait in a 64-entry issue queue for rule 2 and leave in captured
-// order, and upstream TLPs fill a 128-entry scoreboard whose payloads share
-// the compare buffer. A single table sequencer runs every table operation one
-// at a time, from pairing at load to the flush at a gap. Every table has one
-// write port and is read through a register, so each lookup costs the
-// sequencer a cycle or two.
+// loaded after everything captured before it in either direction, except a
+// captured completion of an open read, which may pass an upstream record
+// that waits for room. Host requests wait in a 64-entry issue queue for
+// rule 2 and leave in captured order, and upstream TLPs fill a 128-entry
+// scoreboard whose payloads share the compare buffer. A single table
+// sequencer runs every table operation one at a time, from pairing at load
+// to the flush at a gap. Every table has one write port and is read through
+// a register, so each lookup costs the sequencer a cycle or two.
 module replay_engine (
     input              core_clk,
     input              core_rst,
@@ -705,12 +706,12 @@ module replay_engine (
     reg         tpos_step;
 
     // endpoint read by captured endpoint tag, for the captured completions:
-    // valid, parity and entry
+    // a captured completion of it is in cc_fifo, open, parity and entry
     reg         read_by_tag_we;
     reg  [7:0]  read_by_tag_wa;
-    reg  [8:0]  read_by_tag_wd;
-    wire [8:0]  read_by_tag_data;
-    reg  [8:0]  read_by_tag_q;
+    reg  [9:0]  read_by_tag_wd;
+    wire [9:0]  read_by_tag_data;
+    reg  [9:0]  read_by_tag_q;
 
     // Tables that keep a valid bit per entry are swept from the start of a
     // clear or after a gap flush, one entry a cycle, while the loader and the
@@ -744,7 +745,10 @@ module replay_engine (
         end
     end
 
-    // captured completions not yet built: stamp, read entry, parity
+    // First captured completion of each read whose completions are not yet
+    // all built: stamp, read entry, parity. A read takes one place, at its
+    // first completion, so the list stays in stamp order and holds one
+    // place for each read that has loaded completions.
     (* ram_style = "distributed" *)
     reg  [55:0] cc_fifo [0:63];
     reg  [6:0]  cc_write;
@@ -793,6 +797,9 @@ module replay_engine (
     reg  [7:0]   ld_length;
     reg          ld_header_only;
     reg  [7:0]   ld_count;
+    reg  [7:0]   ld_last_dw;
+    reg          ld_below;
+    reg          ld_counts_beat;
     reg  [2:0]   ld_word;
     reg  [1:0]   ld_status;
     reg          ld_direction;
@@ -826,10 +833,11 @@ module replay_engine (
     reg          cc_hold_first;
     reg  [31:0]  cc_hold_data;
     wire         lc_ready;
-    // The port counts as free only once its register is empty, so the
-    // record streams never wait on the read side's decision in the same
-    // cycle. A completion's payload then loads every other cycle.
+    // The port has an output register and a spare, and counts as free while
+    // the spare is empty, so the record streams never wait on the read
+    // side's decision in the same cycle and a payload loads a DW a cycle.
     wire         lc_free;
+    wire         lc_empty;
 
     // endpoint read port
     reg          rl_valid_r;
@@ -881,6 +889,7 @@ module replay_engine (
     reg         b_large;
     reg         bound_wait;
 
+    reg         a_no_place;
     always @(posedge core_clk) begin
         a_valid_q <= a_rec_valid;
         b_valid_q <= b_rec_valid;
@@ -895,7 +904,8 @@ module replay_engine (
         // which follow L_BOUND with the record unchanged
         a_large <= a_payload > 11'd128;
         b_large <= b_payload > 11'd128;
-        a_room <= a_kind == K_CPL ? (lc_free && !cc_hold && !cc_full) :
+        // A completion whose read already has its place needs none.
+        a_room <= a_kind == K_CPL ? (lc_empty && !cc_hold && (!cc_full || a_no_place)) :
                   (!queue_alloc && !queue_full && (a_kind != K_POSTED || pfifo_used <= 11'd892));
         // One entry stays unused, so the tails never alias the head of a
         // full scoreboard.
@@ -904,6 +914,23 @@ module replay_engine (
     end
 
     wire bound_ready = ld_state_last == L_BOUND && bound_wait && a_rec_valid == a_valid_q && b_rec_valid == b_valid_q;
+
+    // The read of the completion on stream A is looked up at its tag while
+    // the loader stands in L_BOUND. The lookup counts from the third quiet
+    // cycle, when the register holds the word of a record that has not
+    // changed and of an address that no write touched since.
+    reg  [1:0]  bound_quiet;
+    reg         a_open;
+
+    always @(posedge core_clk) begin
+        if (!ld_at[L_BOUND] || read_by_tag_we || a_rec_valid != a_valid_q)
+            bound_quiet <= 2'd0;
+        else if (bound_quiet != 2'd3)
+            bound_quiet <= bound_quiet + 2'd1;
+        a_open <= bound_quiet == 2'd3 && a_rec_valid && a_rec_beat == 2'd0 && a_kind == K_CPL &&
+                  read_by_tag_q[8];
+        a_no_place <= bound_quiet == 2'd3 && !(read_by_tag_q[8] && !read_by_tag_q[9]);
+    end
 
     // merge order: A goes first on equal stamps
     wire a_first = a_rec_valid && (b_gone || (b_rec_valid && a_not_after_b));
@@ -949,7 +976,7 @@ module replay_engine (
     reg         drain_done;
 
     always @(posedge core_clk)
-        drain_done <= queue_empty && pending_tail == sb_head && !cc_hold && !lc_valid_r &&
+        drain_done <= queue_empty && pending_tail == sb_head && !cc_hold && lc_empty &&
                       !rl_valid_r && !ld_log_valid;
 
     // pending posted entries, head included
@@ -970,15 +997,28 @@ module replay_engine (
     // The window is registered and never opens early. One entry of margin
     // covers the match that can retire an entry in the same cycle, the wait
     // count is taken as it will be after this cycle, and a flush closes it.
+    // A loader that waits for room opens the window only with the head
+    // loaded. An arrival that comes before any pending posted entry is
+    // loaded is never judged early, so a faithful arrival always finds its
+    // own entry. A head retired in this cycle does not count.
     reg         posted_window;
+    reg         timers_free;
+    wire        head_loaded = posted_waiting >= 8'd2 ||
+                              (posted_waiting == 8'd1 && !(tb_set_valid && tb_set_posted));
 
-    always @(posedge core_clk)
+    always @(posedge core_clk) begin
         posted_window <= !clear_loader && !seg_flush &&
-                         (posted_waiting >= 8'd18 || b_gone || (ld_waited && !ld_moved) ||
+                         (posted_waiting >= 8'd18 || b_gone || (ld_waited && !ld_moved && head_loaded) ||
                           ld_at[L_STOP] || ld_at[L_DRAIN] || ld_at[L_GAP_LOG] ||
                           ld_at[L_FLUSH]);
+        timers_free <= !clear_loader && ((ld_waited && !ld_moved) || posted_waiting == 8'd0);
+    end
 
-    wire        window_hold = rxp_valid && !posted_window;
+    // Timers freeze for a waiting arrival only while a posted entry is
+    // pending and the loader still loads. With no posted entry loaded the
+    // arrival cannot be any entry's match, and room that a deviation holds
+    // is freed only by a timeout.
+    wire        window_hold = rxp_valid && !posted_window && !timers_free;
 
     wire        ld_in_a = ld_at[L_TAKE_A] || ld_at[L_A_HEADER] ||
                           ld_at[L_A_BODY] || ld_at[L_A_END] || ld_at[L_COMMIT];
@@ -1130,6 +1170,10 @@ module replay_engine (
                         ld_go(L_SKIP_B);
                     else if (b_large || b_room)
                         ld_go(L_TAKE_B);
+                    else if (a_open && !a_outside && !a_large && a_room)
+                        // A captured completion of an open loaded read goes
+                        // ahead of an upstream record that waits for room.
+                        ld_go(L_TAKE_A);
                 end else begin
                     bound_wait <= 1'b1;
                 end
@@ -1210,7 +1254,7 @@ module replay_engine (
                     if (ld_kind == K_CPL) begin
                         // the payload leaves on the lc port, from the data block
                     end else if (ld_kind == K_POSTED) begin
-                        if (ld_count < ld_length) begin
+                        if (ld_below) begin
                             pfifo_write <= 1'b1;
                         end
                     end else if (ld_count < 8'd4) begin
@@ -1225,10 +1269,11 @@ module replay_engine (
                 if (ld_kind == K_CPL) begin
                     if (lc_free) begin
                         cc_hold <= 1'b0;
-                        if (read_by_tag_q[8]) begin
+                        if (read_by_tag_q[8] && !read_by_tag_q[9]) begin
                             cc_fifo[cc_write[5:0]] <= {read_by_tag_q[7:0], ld_stamp};
                             cc_write <= cc_write + 7'd1;
                         end
+                        read_by_tag_we <= read_by_tag_q[8];
                         ld_go(ld_status != 2'd0 ? L_LOG : L_BOUND);
                         ld_after_log <= L_BOUND;
                     end
@@ -1277,7 +1322,7 @@ module replay_engine (
 
             ld_at[L_B_BODY]: begin
                 if (b_rec_valid && b_rec_beat == 2'd1) begin
-                    if (ld_count < ld_length) begin
+                    if (ld_below) begin
                         buffer_wr <= 1'b1;
                     end
                 end else if (b_rec_valid) begin
@@ -1366,13 +1411,45 @@ module replay_engine (
     // are placed far apart.
     wire         lc_load = lc_free && ld_completion &&
                            ((ld_at[L_A_BODY] && a_rec_valid && a_rec_beat == 2'd1) || ld_at[L_A_END]);
-    wire         lc_valid_next = !clear_loader && (lc_load || (lc_valid_r && !lc_ready));
+    // The output register takes the spare first, and a new beat goes to the
+    // spare only while the output is held.
+    wire         lc_move = !lc_valid_r || lc_ready;
+    reg          lc_spare_valid;
+    reg          lc_spare_first;
+    reg          lc_spare_last;
+    reg  [31:0]  lc_spare_data;
+    wire         lc_valid_next = !clear_loader && (lc_move ? (lc_spare_valid || lc_load) : lc_valid_r);
+    wire         lc_spare_next = !clear_loader && (lc_move ? 1'b0 : (lc_spare_valid || lc_load));
     wire [1:0]   lc_valid_copy;
+    wire [1:0]   lc_spare_copy;
 
     flop_copies #(.COPIES(2)) lc_stage (.clk(core_clk), .d(lc_valid_next), .q(lc_valid_copy));
+    flop_copies #(.COPIES(2)) lc_spare_stage (.clk(core_clk), .d(lc_spare_next), .q(lc_spare_copy));
+
+    always @(posedge core_clk) begin
+        lc_spare_valid <= lc_spare_next;
+        if (lc_move) begin
+            lc_first_r <= lc_spare_valid ? lc_spare_first : cc_hold_first;
+            lc_last_r <= lc_spare_valid ? lc_spare_last : ld_at[L_A_END];
+            lc_data_r <= lc_spare_valid ? lc_spare_data : cc_hold_data;
+        end
+        if (!lc_spare_valid) begin
+            lc_spare_first <= cc_hold_first;
+            lc_spare_last <= ld_at[L_A_END];
+            lc_spare_data <= cc_hold_data;
+        end
+    end
 
     assign lc_valid_r = lc_valid_copy[0];
-    assign lc_free = !lc_valid_copy[1];
+    assign lc_free = !lc_spare_copy[0];
+    assign lc_empty = !lc_valid_copy[1] && !lc_spare_copy[1];
+
+    // a completion closes its read once it reaches the byte count
+    reg          ld_closes;
+
+    always @(posedge core_clk)
+        ld_closes <= !ld_header[126] || ld_header[79:77] != 3'd0 ||
+                     ld_remaining[12:2] <= {3'd0, ld_length};
 
     // Loader data and port data registers
     // Every record writes these before they are read, and a port's data
@@ -1382,7 +1459,7 @@ module replay_engine (
     always @(posedge core_clk) begin
         if (sweeping) begin
             read_by_tag_wa <= sweep_index;
-            read_by_tag_wd <= 9'd0;
+            read_by_tag_wd <= 10'd0;
         end
 
         (* parallel_case *)
@@ -1419,9 +1496,6 @@ module replay_engine (
         ld_at[L_A_BODY]: begin
             if (a_rec_valid && a_rec_beat == 2'd1) begin
                 if (ld_kind == K_CPL && lc_free) begin
-                    lc_first_r <= cc_hold_first;
-                    lc_last_r <= 1'b0;
-                    lc_data_r <= cc_hold_data;
                     cc_hold_first <= 1'b0;
                     cc_hold_data <= a_rec_data;
                 end
@@ -1432,12 +1506,11 @@ module replay_engine (
 
         ld_at[L_A_END]: begin
             if (ld_kind == K_CPL) begin
-                if (lc_free) begin
-                    lc_first_r <= cc_hold_first;
-                    lc_last_r <= 1'b1;
-                    lc_data_r <= cc_hold_data;
+                // the read keeps its place and closes with its last completion
+                read_by_tag_wa <= ld_header[47:40];
+                read_by_tag_wd <= {1'b1, !ld_closes, read_by_tag_q[7:0]};
+                if (lc_free)
                     lc_status_r <= ld_status;
-                end
             end else if (ld_status == 2'd0) begin
                 queue_alloc_index <= queue_write[5:0];
                 queue_alloc_stamp <= ld_stamp;
@@ -1471,7 +1544,7 @@ module replay_engine (
 
         ld_at[L_B_BODY]: begin
             if (b_rec_valid && b_rec_beat == 2'd1) begin
-                if (ld_count < ld_length) begin
+                if (ld_below) begin
                     buffer_wr_address <= ld_buffer_address;
                     buffer_wr_data <= b_rec_data;
                     ld_buffer_address <= ld_buffer_address == BUFFER_DWS - 13'd1 ? 13'd0 :
@@ -1495,7 +1568,7 @@ module replay_engine (
             info_seq <= ld_seq;
             if (ld_kind == K_READ) begin
                 read_by_tag_wa <= ld_header[79:72];
-                read_by_tag_wd <= {1'b1, ~ld_parity, ld_entry};
+                read_by_tag_wd <= {2'b01, ~ld_parity, ld_entry};
                 rl_entry_r <= ld_entry;
                 rl_header_r <= ld_header;
                 rl_stamp_r <= ld_stamp;
@@ -1567,14 +1640,28 @@ module replay_engine (
     // The word count and the payload write data and addresses are written
     // before they are read in every record, so they load on the loader
     // state alone, without the clear. The write strobes keep it.
+    // ld_below stands for ld_count < ld_length, and ld_counts_beat for the
+    // test that the next payload beat is counted. Both are kept a step ahead
+    // so that no compare feeds the count's enable: they are set at the take
+    // and follow each counted beat.
+    wire [7:0]  take_payload = ld_take_a ? a_payload[7:0] : b_payload[7:0];
+    wire        below_next = ld_below && ld_count != ld_last_dw;
+    wire        payload_beat = (ld_at[L_A_BODY] && a_rec_valid && a_rec_beat == 2'd1) ||
+                               (ld_at[L_B_BODY] && b_rec_valid && b_rec_beat == 2'd1);
+
     always @(posedge core_clk) begin
-        if (ld_take_a || ld_take_b)
+        if (ld_take_a || ld_take_b) begin
             ld_count <= 8'd0;
-        else if (ld_at[L_A_BODY] && a_rec_valid && a_rec_beat == 2'd1 && ld_kind != K_CPL &&
-                 ld_count < (ld_kind == K_POSTED ? ld_length : 8'd4))
+            ld_below <= take_payload != 8'd0;
+            ld_last_dw <= take_payload - 8'd1;
+            ld_counts_beat <= ld_take_b ? b_payload[7:0] != 8'd0 :
+                              a_kind != K_CPL && (a_kind != K_POSTED || a_payload[7:0] != 8'd0);
+        end else if (payload_beat && ld_counts_beat) begin
             ld_count <= ld_count + 8'd1;
-        else if (ld_at[L_B_BODY] && b_rec_valid && b_rec_beat == 2'd1 && ld_count < ld_length)
-            ld_count <= ld_count + 8'd1;
+            ld_below <= below_next;
+            ld_counts_beat <= ld_direction || ld_kind == K_POSTED ? below_next :
+                              ld_count[7:2] == 6'd0 && ld_count[1:0] != 2'd3;
+        end
 
         if (ld_at[L_A_HEADER]) begin
             pfifo_write_data <= ld_header_word;
@@ -1590,10 +1677,10 @@ module replay_engine (
     // A completion's read is looked up from the take of its header on, and
     // the block RAM output passes a register, so the result stands from the
     // second cycle after the take, before the earliest L_A_END.
-    replay_engine_ram #(.WIDTH(9), .ADDR_BITS(8)) read_by_tag (
+    replay_engine_ram #(.WIDTH(10), .ADDR_BITS(8)) read_by_tag (
         .clk(core_clk), .write(read_by_tag_we), .write_address(read_by_tag_wa),
         .write_data(read_by_tag_wd),
-        .read_address(ld_at[L_TAKE_A] ? a_rec_header[47:40] : ld_header[47:40]),
+        .read_address((ld_at[L_TAKE_A] || ld_at[L_BOUND]) ? a_rec_header[47:40] : ld_header[47:40]),
         .read_data(read_by_tag_data));
 
     always @(posedge core_clk)
@@ -2188,18 +2275,33 @@ module replay_engine (
     // loader position is taken a cycle late too. A completion just loaded
     // then stays under the bound until the head shows it.
     // Every pair of the three stamps is compared in the same stage, so
-    // the minimum of the second stage only selects.
+    // the minimum of the second stage only selects. All three pass one more
+    // register first, placed by the compares, because the frontier and the
+    // list head sit far from them. The bound only grows, so a cycle more of
+    // delay keeps it safe.
     wire [47:0] done_first = done_first_cc ? first_cc : first_frontier;
+    reg         frontier_valid_q;
+    reg  [47:0] frontier_stamp_q;
+    reg         cc_check_valid_q;
+    reg  [47:0] cc_check_stamp_q;
+    reg         loader_valid_early;
+    reg  [47:0] loader_early;
 
     always @(posedge core_clk) begin
-        done_first_valid <= frontier_valid || cc_check_valid;
-        done_first_cc <= cc_check_valid && (!frontier_valid || later(frontier_stamp, cc_check_stamp));
-        first_frontier <= frontier_stamp;
-        first_cc <= cc_check_stamp;
-        frontier_after_loader <= later(frontier_stamp, loader_first);
-        cc_after_loader <= later(cc_check_stamp, loader_first);
-        loader_valid_first <= loader_position_valid;
-        loader_first <= loader_position;
+        frontier_valid_q <= frontier_valid;
+        frontier_stamp_q <= frontier_stamp;
+        cc_check_valid_q <= cc_check_valid;
+        cc_check_stamp_q <= cc_check_stamp;
+        loader_valid_early <= loader_position_valid;
+        loader_early <= loader_position;
+        done_first_valid <= frontier_valid_q || cc_check_valid_q;
+        done_first_cc <= cc_check_valid_q && (!frontier_valid_q || later(frontier_stamp_q, cc_check_stamp_q));
+        first_frontier <= frontier_stamp_q;
+        first_cc <= cc_check_stamp_q;
+        frontier_after_loader <= later(frontier_stamp_q, loader_first);
+        cc_after_loader <= later(cc_check_stamp_q, loader_first);
+        loader_valid_first <= loader_valid_early;
+        loader_first <= loader_early;
         loader_valid_q <= loader_valid_first;
         loader_q <= loader_first;
         down_done_valid <= done_first_valid || loader_valid_q;
@@ -4156,7 +4258,7 @@ module replay_engine (
             done_r <= 1'b0;
         else if (span_found_r && a_gone && b_gone && ld_at[L_BOUND] && queue_empty &&
                  free_tail == sb_head && !held && tb_state[T_IDLE] && !completion_full &&
-                 !posted_pending && !lc_valid_r && !rl_valid_r)
+                 !posted_pending && lc_empty && !rl_valid_r)
             done_r <= 1'b1;
     end
 

@@ -505,8 +505,11 @@ module replay_subsystem_tb;
     // must follow what was written. The issue frontier, the free's report
     // flag, the posted list compares, the expiry's quarantine test, the
     // compare verdict, the backoff test and the loader's wait count are
-    // registered, each in place of a test of this cycle. Each broken
-    // assumption counts once per cycle.
+    // registered, each in place of a test of this cycle. The lookup of a
+    // completion's read in L_BOUND, the completion taken ahead of a waiting
+    // upstream record, the captured completion list and the completion
+    // port's spare are checked too. Each broken assumption counts once per
+    // cycle.
     integer     engine_hazards = 0;
     reg  [7:0]  tpos_last [0:1];
     reg  [7:0]  list_read_last [0:1];
@@ -515,6 +518,7 @@ module replay_subsystem_tb;
     reg  [5:0]  wait_count_mirror;
     reg         close_last = 1'b0;
     reg         close_good_last = 1'b1;
+    reg         loader_took = 1'b0;
 
     reg         pending_differs;
     integer     pending_row;
@@ -539,6 +543,8 @@ module replay_subsystem_tb;
         list_read_last[1] <= list_read_last[0];
         list_write_last[0] <= replay.posted_list_write;
         list_write_last[1] <= list_write_last[0];
+        if (replay.ld_take_a || replay.ld_take_b)
+            loader_took <= 1'b1;
         frontier_last[0] <= replay.queue_frontier;
         frontier_last[1] <= frontier_last[0];
         if (replay.clear_loader || replay.ld_moved || (!replay.ld_blocked && !replay.ld_waits_room))
@@ -696,6 +702,35 @@ module replay_subsystem_tb;
                 engine_hazards = engine_hazards + 1;
             // the loader's wait count runs a cycle behind its flag
             if (!replay.clear_loader && replay.ld_waited !== wait_count_mirror[5])
+                engine_hazards = engine_hazards + 1;
+            // L_BOUND (0) looks up the read of the completion on stream A at
+            // its tag, and the lookup counts from the third quiet cycle
+            if (replay.ld_at[0] && replay.bound_quiet == 2'd3 && replay.a_rec_valid &&
+                replay.read_by_tag_q !== replay.read_by_tag.memory[replay.a_rec_header[47:40]])
+                engine_hazards = engine_hazards + 1;
+            // a completion taken ahead of a waiting upstream record (L_TAKE_A,
+            // 1) belongs to an open loaded read
+            if (replay.ld_at[1] && replay.a_rec_valid && !replay.a_first &&
+                !(replay.a_kind == 2'd1 && replay.read_by_tag.memory[replay.a_rec_header[47:40]][8]))
+                engine_hazards = engine_hazards + 1;
+            // L_A_END (5) adds a place to the captured completion list only
+            // when there is one, and reads its lookup at the completion's tag
+            if (replay.ld_at[5] && replay.ld_kind == 2'd1 &&
+                (replay.read_by_tag_q !== replay.read_by_tag.memory[replay.ld_header[47:40]] ||
+                 (replay.lc_free && replay.read_by_tag_q[8] && !replay.read_by_tag_q[9] && replay.cc_full)))
+                engine_hazards = engine_hazards + 1;
+            // the loader's payload flags stand for their count compares
+            if (loader_took && (replay.ld_below !== (replay.ld_count < replay.ld_length) ||
+                                replay.ld_counts_beat !== (replay.ld_direction ? replay.ld_below :
+                                                           replay.ld_kind != 2'd1 &&
+                                                           (replay.ld_kind == 2'd0 ? replay.ld_below :
+                                                                                     replay.ld_count < 8'd4))))
+                engine_hazards = engine_hazards + 1;
+            // the completion port is empty when a completion's header
+            // registers load, and its free flag stands for the spare
+            if ((replay.ld_take_a && replay.a_kind == 2'd1 && (replay.lc_valid_r || replay.lc_spare_valid)) ||
+                replay.lc_free !== !replay.lc_spare_valid ||
+                replay.lc_empty !== (!replay.lc_valid_r && !replay.lc_spare_valid))
                 engine_hazards = engine_hazards + 1;
             // the compare verdict is registered for T_HEAD_DONE (14),
             // T_AHEAD_DONE (16), T_HELD_NEXT_DONE (20) and T_HELD_HEAD_DONE (24)

@@ -192,7 +192,7 @@ passes with an empty HOME and six jobs on clean clones of `e91c81d` (831 s),
 |---|---|---|
 | Bit-exact round trip of every traffic mix in the model, errors included | 5 mixes, 110 model tests pass | `make model-test` in `make test`, clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
 | RTL compressor and decompressor against the model's ring images and streams | 27 and 29 cases, word for word and beat for beat, with 14 assertions on the decompressor's registered precomputations | unit testbenches in `make test`, clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
-| Replay protocol model-checked | both Murphi models finish, 2,412 (4,237 with two faults) and 672,216 states, 14 planted faults caught | `make model`, `runs/2026-12-21-murphi.md`; `make model` (48 s) and `make -C murphi planted` (13 of 13 caught) again on a clean clone of `8fe99d2`; with trace 8 and plant 11 of the tag closing rule `make model` (64 s) and `make -C murphi planted` (14 of 14 caught) |
+| Replay protocol model-checked | both Murphi models finish, 8,125 and 672,216 states, 16 planted faults caught | `make model` and `make -C murphi planted` (16 of 16 caught), `runs/2026-12-23-murphi-loader-window.md`, earlier runs in `runs/2026-12-21-murphi.md` |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions at tap bursts | `doc/spec_model.rst` |
 | Pin plan on the frozen package and banks | 162 port bits on 174 balls, every port with its standard | `make pins` |
 | Capture rate | back-to-back minimum TLPs on both links at once, one header every 5 core cycles | unit tests and the top-level smoke case |
@@ -236,15 +236,20 @@ include carry halves and LUT RAM. Every unit meets its target.
 | replay read side | core_clk | 133.3 | 154.2 | 7,668 | 4,266 | 47 |
 | replay engine with its read side | core_clk | 133.3 | 133.4 | 19,119 | 10,451 | 86 |
 
-The engine with its read side reaches 133.4 MHz on seed 1 of `89b73dd`, 0.1 %
-above its target, limited by a read-side path from the claim runs' block RAM
-56 rows away (2.9 ns of route) into the block index. With the commit chain
-test registered but before the non-posted ready change it reached 135.5,
-138.3, 136.0 and 134.3 MHz on seeds 1 to 4, and 137.10, 139.96 and 138.08 MHz
-on seeds 1, 2 and 3 of `a621a80` (`runs/2026-12-23-engine-ooc-depth.md`). Before its path cuts it
-reached 132.49, 131.93 and 130.91 MHz, and 127.8 MHz on seed 1 of
-`26fcc3a`. The receiver missed sclk at 197.0 MHz on `26fcc3a`, in its
-framer.
+With the posted window and rule 7 timer changes of
+`runs/2026-12-23-replay-window-timer-start.md` the engine with its read side
+reaches 134.61, 144.28 and 129.27 MHz on seeds 1, 2 and 3 (19,228 LUT4, 10,651
+FF, 86 DP16KD), so seed 3 misses by 3 %, on a loader path with 6.6 ns of
+route. The same run on the RTL before those changes gave 133.44, 127.50 and
+140.11 MHz. The engine with its read side reaches 133.4 MHz on seed 1 of
+`89b73dd`, 0.1 % above its target, limited by a read-side path from the claim
+runs' block RAM 56 rows away (2.9 ns of route) into the block index. With the
+commit chain test registered but before the non-posted ready change it reached
+135.5, 138.3, 136.0 and 134.3 MHz on seeds 1 to 4, and 137.10, 139.96 and
+138.08 MHz on seeds 1, 2 and 3 of `a621a80`
+(`runs/2026-12-23-engine-ooc-depth.md`). Before its path cuts it reached
+132.49, 131.93 and 130.91 MHz, and 127.8 MHz on seed 1 of `26fcc3a`. The
+receiver missed sclk at 197.0 MHz on `26fcc3a`, in its framer.
 
 The whole image with replay, routed figures of each run, and for the runs
 with router2 the best overuse of the seeds that did not finish routing
@@ -316,7 +321,10 @@ rest on figures that are not measured.
    placement estimates (`12a3d30` to `827b89a`); and cuts of every path that
    failed on routed seeds (`4d6b5db` to `9d9dec5`, best 99.0 MHz on seed 4 of
    `ac27c20`). Those cuts are kept. What they could not remove was router2's
-   divergence in the replay region (see Timing above).
+   divergence in the replay region (see Timing above). Out of context, the
+   engine with its read side misses 133.3 MHz on seed 3 (129.27 MHz) after
+   the posted window and timer start changes, and met it on seeds 1 and 3
+   but not 2 (127.50 MHz) in the same run before them (Timing below).
 2. Replay uses 92 block RAMs on commit `f823277` (engine 38, read side 44,
    emulator link 4, mismatch log 6), and the wider tag owner table of
    `696142e` adds one, against the owner's estimate of 62, because small
@@ -325,35 +333,28 @@ rest on figures that are not measured.
    served RAM takes one more for its output register, and 158 on `89b73dd`,
    whose read side keeps its stored DWs and completion ends in two more
    (47 for the read side, 86 for the engine with it).
-3. `r8_dropped_reads` fails in the subsystem testbench and at the top level,
-   and its expected lines cannot hold under rule 7. The scenario expects its
-   read RL to reach the image after RL's captured read has timed out, so that
-   RL claims the retired bytes and is logged as `READ_LATE`. Every downstream
-   TLP that RL follows is a completion of a dropped read, so the endpoint
-   sends RL 5,000 `emu_clk` cycles after the opener. The timer of RL's
-   captured read starts only once the completions of all 20 dropped reads
-   count as issued, and each dropped read times out only after the one before
-   it, because its timer waits for that read's completions. The 20 timeouts
-   of 500 cycles take at least 10,000 cycles, so RL always arrives first. In
-   the run on `268716c` they were 1,342 to 1,551 cycles apart, because the
-   loader takes records in stamp order and each read's 4 KB of captured
-   completions load in about 2,600 core cycles before the next read's timer
-   can start (`runs/2026-12-23-r8-chained-timeouts.md`). RL is then held, because the read
-   list holds only eight of the dropped 4 KB reads, and it gets Unsupported
-   Request after 500 cycles in which no read list entry loads. The write W
-   behind it arrives while the loader waits on the full read list and is
-   logged as `POSTED_UNEXPECTED` and later as `POSTED_TIMEOUT` (item 6). A
-   read list loaded ahead of the scoreboard window, as review finding R11
-   describes, would give the same result, because its 64 slots hold eight
-   4 KB reads however they are loaded. The scenario `r8_late_read_after_timeout`
-   sends its read after the captured read timed out and gets `READ_LATE`.
-   `r8_dropped_reads` is kept as it was written, as a failing case. The
-   scenarios `r8_dropped_reads_chained` and
-   `r8_dropped_reads_chained_long_timeout` send RL 100,000 and 130,000
-   cycles after the opener, 2.9 to 3.7 times as late as its captured read
-   timed out in their runs, and pass in the subsystem testbench and at
-   the top level with `READ_LATE`
-   (`runs/2026-12-23-r8-chained-timeouts.md`).
+3. `r8_dropped_reads` fails in the subsystem testbench (the top-level case
+   was not run on this RTL), and its expected lines cannot hold under rule 7.
+   The scenario expects its read RL to reach the image after RL's captured
+   read has timed out, so that RL claims the retired bytes and is logged as
+   `READ_LATE`. The endpoint sends RL 5,000 `emu_clk` cycles after the
+   opener, but RL's captured read times out only after the 20 dropped reads
+   before it, at least 21 x 500 = 10,500 cycles after the opener, and it
+   loads only once 13 of them have retired, because the read list holds eight
+   4 KB reads. RL is therefore held and gets Unsupported Request after 500
+   cycles in which no read list entry loads. The scenario is kept as written,
+   as a failing case. Rule 7 timers count the captured completions of a
+   retired read as issued once the loader has passed them, and the loader
+   takes their payload one DW a cycle. The chained timeouts are then 1,018 to
+   1,252 cycles apart (17 of 20 within 1,018 to 1,045), against 1,342 to
+   1,551 (17 of 20 within 1,342 to 1,354) before, because the loader still
+   needs about 2,050 core cycles of the testbench's 100 MHz for each read's
+   4 KB of captured completions (the replay chapter's Timeouts gives the
+   bound). W waits for its entry and is matched, not logged. The scenarios
+   `r8_late_read_after_timeout`, `r8_dropped_reads_chained` and
+   `r8_dropped_reads_chained_long_timeout` send their reads late enough and
+   pass with `READ_LATE` (`runs/2026-12-23-r8-chained-timeouts.md`,
+   `runs/2026-12-23-replay-window-timer-start.md`).
 4. An endpoint completion whose request has no captured completion waits in
    the completion staging buffer for up to `REPLAY_TIMEOUT` cycles before it
    is logged as `CPL_UNEXPECTED`, unless a later captured request has closed
@@ -374,27 +375,21 @@ rest on figures that are not measured.
    instead of the three-stage keyed pipeline of the replay chapter, so an
    operation waits for the one before it. The chapter's Internal interfaces
    section lists their other departures: host requests go out without ECRC,
-   a header-only write goes out with a zero payload, rule 7 timers start later
-   than the rule allows, reads are matched by DW and not by byte, one
-   `READ_PARTIAL` timer serves the oldest matched read, `REPLAY_COMPARE` is
-   not applied to `READ_MISMATCH`, and loading waits 256 cycles after a gap
-   flush. Its Stalls section lists the waits that no endpoint TLP ends, with
-   their bounds.
-6. The posted window opens when the loader has waited 32 cycles on a full
-   target, and an arrival is then judged against the entries loaded so far.
-   A faithful TLP whose entry cannot load yet is logged as
-   `POSTED_UNEXPECTED` and later as `POSTED_TIMEOUT`. The six `window_full_*`
-   scenarios show it and fail, against the replay modules with and without
-   `--stall-hold` and at the top level. Each status write or MSI that the
-   endpoint sends before its entry can load gives one `POSTED_UNEXPECTED`
-   and one `POSTED_TIMEOUT` (20 of each in `window_full_long`). In
-   `window_full_read_list` the ninth and tenth 4 KB reads get
-   `READ_UNSUPPORTED`, the ninth captured read `READ_TIMEOUT`, and replay
-   hangs with the first eight reads unanswered, because their captured
-   completions lie behind the ninth read in stamp order. With their `early`
-   lines removed the posted scenarios pass, so nothing else in them fails. A late claim of
-   retired completions works only on a read-list slot retired by timeout and
-   not yet reused.
+   a header-only write goes out with a zero payload, rule 7 timers start only
+   once the loader has passed the records before them, reads are matched by
+   DW and not by byte, one `READ_PARTIAL` timer serves the oldest matched
+   read, `REPLAY_COMPARE` is not applied to `READ_MISMATCH`, loading waits
+   256 cycles after a gap flush, and a few stalls that only a gap restart
+   clears.
+6. A posted arrival that comes while the loader waits for room is judged as
+   soon as the head is loaded, against the loaded entries only. A faithful
+   endpoint's arrival then equals the head, but a deviation in that state can
+   log an extra entry that names a neighbouring TLP. A late claim of retired
+   completions works only on a read-list slot retired by timeout and not yet
+   reused. When the read list is full and the host answers a later read
+   first (nine 4 KB reads and a tenth that is answered before them), the
+   captured completion at the head of ring A cannot load, the slots are never
+   freed and replay stalls (replay chapter, Loading).
 7. The engine's list head steps over retired entries two to three cycles a
    slot, and an entry freed at the head is reloaded only after a loader
    operation of several cycles. Nothing forbids the reload from coming first.
@@ -444,10 +439,16 @@ rest on figures that are not measured.
     the posted list's registered pointer compares, the expiry's
     quarantine test, the registered compare verdict, the backoff test, the
     loader's wait count, the tag closing test and the release test at
-    allocation, the allocation count test at pairing and the test that a
-    completion ends its request), and each was broken once in a copy of the
-    engine and caught, apart from the release test at allocation and the
-    allocation count test at pairing, which were not planted. This is a check of the implementation, not of the
+    allocation, the allocation count test at pairing, the test that a
+    completion ends its request, the lookup of a completion's read in L_BOUND, the
+    completion taken ahead of a waiting upstream record, the list of
+    captured completions, the completion port's spare and the loader's
+    payload flag), and each was broken once in a copy of the engine and
+    caught. Two further plants, the completion port's empty flag without its
+    spare and the lookup's quiet count without its reset on a write, change
+    nothing, because the spare is only full while the output register is, and
+    a write lands in the first cycle of L_BOUND, which the three quiet cycles
+    already leave behind. This is a check of the implementation, not of the
     replay chapter. A first plant of the registered compare verdict, which
     only dropped its T_HELD_MATCH term, was not caught, because no scenario
     reaches the verdict after T_HELD_MATCH with a verdict that differs
