@@ -400,6 +400,9 @@ def prepare_replay(case, run_dir):
             value = settings.get("replay_" + key, scenario_options.get("replay_" + key))
             if value is not None:
                 options.append("%s=%s" % (key, value))
+        compare = settings.get("replay_compare", scenario_options.get("replay_compare", "0"))
+        if compare != "0":
+            options.append("compare=%s" % compare)
         if "reset" in settings:
             lines += replay_resets.host_lines(case, options)
         else:

@@ -101,7 +101,9 @@ class LinkTlp:
         self.line = line
 
 
-def read_link_log(path):
+def read_link_log(path, bad_frames=None):
+    """The TLPs that crossed the link. A B line, a TLP that the endpoint sent short on purpose and the
+    image dropped, goes into bad_frames by its line number and not into the list."""
     tlps = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -110,6 +112,16 @@ def read_link_log(path):
                 continue
             words = text.split()
             try:
+                if words[0] == "B":
+                    count = int(words[3], 16)
+                    dws = [int(word, 16) for word in words[4:]]
+                    if len(dws) != count or count < 1 or any(dw >> 32 for dw in dws):
+                        raise ValueError
+                    int(words[1])
+                    int(words[2], 16)
+                    if bad_frames is not None:
+                        bad_frames.append(number)
+                    continue
                 if words[0] not in ("D", "U"):
                     raise ValueError
                 count = int(words[3], 16)
@@ -631,13 +643,18 @@ def main():
     arguments = parser.parse_args()
     try:
         trace = read_trace(arguments.trace)
-        link = read_link_log(arguments.link_log)
+        bad_frames = []
+        link = read_link_log(arguments.link_log, bad_frames)
         entries = check_replay.read_log(arguments.log)
         orders = check_replay.read_expect(arguments.expect).orders if arguments.expect else []
     except (OSError, FormatError, check_replay.FormatError) as error:
         print("check_order: FAIL: %s" % error)
         return 1
     checker = OrderChecker(trace, link, entries, orders, arguments.time_anchor, arguments.stopped)
+    if bad_frames:
+        checker.rule("framing").notes.append("%d TLPs sent short of their header on purpose and dropped "
+                                             "(B lines %s) are left out" % (len(bad_frames),
+                                                                           ", ".join(map(str, bad_frames[:5]))))
     passed = checker.run()
     print("check_order: %s case %s: %d TLPs on the link (%d down, %d up), %d captured" % (
         "PASS" if passed else "FAIL", trace.case, len(link), sum(1 for tlp in link if tlp.direction == "D"),

@@ -3,7 +3,7 @@
 import argparse
 import sys
 
-from scenario import CLASSES, CLASS_NAMES, STAMP_ERROR_TICKS
+from scenario import CLASSES, CLASS_NAMES, HEAD_PREFIX, STAMP_ERROR_TICKS
 
 DIRECTION_BITS = {"D": 0, "U": 1}
 
@@ -122,7 +122,8 @@ def read_expect(path):
     if expectation.mode is None or expectation.source is None:
         raise FormatError("%s: no log or source line" % path)
     for _, label, _ in expectation.entries:
-        if label != "-" and label not in expectation.labels:
+        name = label[len(HEAD_PREFIX):] if label.startswith(HEAD_PREFIX) else label
+        if name != "-" and name not in expectation.labels:
             raise FormatError("%s: entry names unknown label %s" % (path, label))
     return expectation
 
@@ -153,13 +154,23 @@ class Checker:
             self.offset = self.common_offset()
 
     def common_offset(self):
-        """Stamp offset of a capture run, from the entries that name a label."""
+        """Stamp offset of a capture run, from the entries that an expect line of their class can name.
+
+        Only those labels are candidates, so that an entry with a wrong sequence number or direction cannot
+        pull the offset towards some other TLP of that number.
+        """
         offsets = []
         for entry in self.entries:
-            candidates = [label for label in self.expectation.labels.values()
-                          if label.seq == entry.seq and DIRECTION_BITS[label.direction] == entry.direction]
+            candidates = set()
+            for cls, name, _ in self.expectation.entries:
+                if cls != entry.cls or name == "-":
+                    continue
+                head = name.startswith(HEAD_PREFIX)
+                label = self.expectation.labels[name[len(HEAD_PREFIX):] if head else name]
+                if label.seq == entry.seq and (head or DIRECTION_BITS[label.direction] == entry.direction):
+                    candidates.add(label)
             if len(candidates) == 1:
-                offsets.append((entry.stamp - candidates[0].stamp) % (1 << 48))
+                offsets.append((entry.stamp - candidates.pop().stamp) % (1 << 48))
         if not offsets:
             return None
         offsets = sorted(offset - (1 << 48) if offset >= 1 << 47 else offset for offset in offsets)
@@ -181,9 +192,13 @@ class Checker:
         """Why an entry does not name the captured TLP, or an empty list."""
         if label_name == "-":
             return []
+        # An entry that names the scoreboard head carries only its sequence number and stamp.
+        head = label_name.startswith(HEAD_PREFIX)
+        if head:
+            label_name = label_name[len(HEAD_PREFIX):]
         label = self.expectation.labels[label_name]
         problems = []
-        if entry.direction != DIRECTION_BITS[label.direction]:
+        if not head and entry.direction != DIRECTION_BITS[label.direction]:
             problems.append("direction %s, not %s" % ("DU"[entry.direction], label.direction))
         if entry.seq != label.seq:
             problems.append("seq %03x, not %03x" % (entry.seq, label.seq))
@@ -196,6 +211,8 @@ class Checker:
                 difference -= 1 << 48
             if abs(difference) > tolerance:
                 problems.append("stamp %012x, %d ticks from %012x" % (entry.stamp, difference, stamp))
+        if head:
+            return problems
         if entry.fmt_type != label.fmt_type:
             problems.append("fmt/type %02x, not %02x" % (entry.fmt_type, label.fmt_type))
         if entry.status != 0:
@@ -224,7 +241,7 @@ class Checker:
         cls, label, argument = expected
         text = "%s %s" % (cls, label)
         if label != "-":
-            item = self.expectation.labels[label]
+            item = self.expectation.labels[label[len(HEAD_PREFIX):] if label.startswith(HEAD_PREFIX) else label]
             text += " (%s seq %03x, capture order %d)" % (item.direction, item.seq, item.order)
         if argument is not None:
             text += " argument %02x" % argument

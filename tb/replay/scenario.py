@@ -34,7 +34,9 @@ CLASS_NAMES = {code: name for name, code in CLASSES.items()}
 
 SETTINGS = {"emu_credits_p": 3, "emu_credits_np": 8, "emu_credits_cpl": 3, "emu_np_hold": "no",
             "replay_tags": 32, "replay_timeout": 20000, "replay_mps": 512,
-            "emu_ppm": 0, "emu_drift_ppm": 0, "emu_credit_delay_p": 0}
+            "emu_ppm": 0, "emu_drift_ppm": 0, "emu_credit_delay_p": 0, "replay_compare": 0}
+CREDIT_CLASSES = {"posted": 0, "non_posted": 1, "completion": 2}
+HEAD_PREFIX = "head:"
 
 
 class ScenarioError(ValueError):
@@ -289,6 +291,9 @@ ACTIONS = {
     "rst_pulse": ["stamp"],
     "reset_core": ["stamp"],
     "add": ["label"],
+    "framing_error": ["label", "after", "label", "number"],
+    "extra_credit": ["class", "after", "label", "number"],
+    "after_data": ["label", "label"],
 }
 
 
@@ -307,6 +312,10 @@ def parse_action(words, where, shift):
             arguments.append(word)
         elif kind == "stamp":
             arguments.append(number(word, where) + shift)
+        elif kind == "class":
+            if word not in CREDIT_CLASSES:
+                raise ScenarioError("%s: credit class is %s, not %r" % (where, ", ".join(CREDIT_CLASSES), word))
+            arguments.append(word)
         else:
             arguments.append(number(word, where))
     return (words[0], arguments, where)
@@ -429,6 +438,8 @@ def resolve(scenario):
                                                                              if len(labels) > 3 else ""),
                                                  "ies" if len(labels) == 1 else "y"))
     for cls, label, _, where in scenario.expects:
+        if label.startswith(HEAD_PREFIX):
+            label = label[len(HEAD_PREFIX):]
         check_label(scenario, label, where, allow_none=True, captured=True)
     for first, second, where in scenario.orders:
         check_label(scenario, first, where, captured=True)
@@ -548,6 +559,7 @@ class Line:
         self.delay = 0
         self.command = "S"
         self.cycles = 0
+        self.credit_class = 0
 
     def text(self):
         if self.command == "S":
@@ -556,6 +568,8 @@ class Line:
                                                   len(self.dws), " ".join("%x" % dw for dw in self.dws))
         if self.command == "K":
             return "K %x %x" % (self.after_req, self.cycles)
+        if self.command == "G":
+            return "G %x %x %x" % (self.after_req, self.credit_class, self.delay)
         return "%s %x" % (self.command, self.after_req)
 
 
@@ -605,6 +619,7 @@ def endpoint_script(scenario):
     finish_stamps = [stamp for stamp, _, _ in finish_order]
 
     drops, delays, corrupts, stops, silent, extras, swaps, early = set(), {}, {}, {}, set(), [], [], []
+    framings, credits_above, data_waits = [], [], []
     split_bytes = None
     timed = []
     ahead = []
@@ -631,6 +646,12 @@ def endpoint_script(scenario):
             early.append((arguments[0], arguments[1]))
         elif action == "early":
             ahead.append((arguments[0], arguments[1], where))
+        elif action == "after_data":
+            data_waits.append((arguments[0], arguments[1]))
+        elif action == "framing_error":
+            framings.append((arguments[0], arguments[1], arguments[2]))
+        elif action == "extra_credit":
+            credits_above.append((CREDIT_CLASSES[arguments[0]], arguments[1], arguments[2]))
         elif action in ("clock_stop", "rst_pulse", "reset_core"):
             timed.append((action, arguments))
 
@@ -642,7 +663,8 @@ def endpoint_script(scenario):
     for item in scenario.tlps:
         if item.direction != "up" or item.state == "before" or item.label in drops:
             continue
-        if item.cls == fields.COMPLETION:
+        # a completion written with its own requester ID and tag goes out as it is
+        if item.cls == fields.COMPLETION and item.of is not None:
             request = item.of
             if request is None or request.label not in ref_of:
                 continue
@@ -706,7 +728,7 @@ def endpoint_script(scenario):
                 made.append(Line(item.index if count == 0 else new_ident(), 2, piece, item))
             for member in group:
                 read_done[member.label] = made[-1].ident if made else None
-        elif item.cls == fields.COMPLETION:
+        elif item.cls == fields.COMPLETION and item.of is not None:
             made.append(Line(item.index, 1, item.dws, item, ref_of[item.of.label]))
             made[0].hard_req = request_position[item.of.label] + 1
         else:
@@ -737,6 +759,30 @@ def endpoint_script(scenario):
         if not lines_of.get(label):
             raise ScenarioError("endpoint %s: %s is never sent by the endpoint" % (action, label))
         return lines_of[label]
+
+    # A TLP that waits for the bytes of one captured completion goes right behind the read piece that
+    # ends with them, so that the later pieces, which may wait for it, do not hold it up.
+    for label, completion_label in data_waits:
+        completion = scenario.labels[completion_label]
+        if completion.direction != "down" or completion.cls != fields.COMPLETION or completion.of is None \
+                or not fields.is_memory_read(completion.of.dws[0]):
+            raise ScenarioError("endpoint after_data: %s is no captured completion of an endpoint read"
+                                % completion_label)
+        start, end = fields.read_range(completion.of.dws)
+        _, _, byte_count, _, _, _ = fields.completion_fields(completion.dws)
+        first = start + max(0, end - start - byte_count)
+        last = first + min(byte_count, 4 * fields.length_dws(completion.dws[0]) - (first & 3))
+        pieces = [line for line in lines if line.kind == 2 and fields.read_range(line.dws)[1] == last]
+        if len(pieces) != 1:
+            raise ScenarioError("endpoint after_data: no single read piece ends at %x with the bytes of %s"
+                                % (last, completion_label))
+        moving = sent_lines(label, "after_data")
+        for line in moving:
+            lines.remove(line)
+        position = lines.index(pieces[0]) + 1
+        lines[position:position] = moving
+        for line in moving:
+            line.after_read = pieces[0].ident
 
     def insert_after(moving, anchor):
         for line in moving:
@@ -799,6 +845,20 @@ def endpoint_script(scenario):
             insert_at_request([copy], anchor_label, host_anchor(anchor_label, "extra"))
         else:
             insert_after([copy], sent_lines(anchor_label, "extra")[-1])
+    for label, anchor_label, cycles in framings:
+        original = sent_lines(label, "framing_error")[0]
+        if original.kind != 0 or fields.tlp_class(original.dws[0]) != fields.POSTED or len(original.dws) < 4:
+            raise ScenarioError("endpoint framing_error: %s is not a posted TLP with data" % label)
+        # one DW short of its header, so the link ends it early
+        copy = Line(new_ident(), 3, original.dws[:-1], original.source)
+        insert_after([copy], sent_lines(anchor_label, "framing_error")[-1])
+        copy.delay = cycles
+    for credit_class, anchor_label, cycles in credits_above:
+        line = Line(0, 0, [], None)
+        line.command = "G"
+        line.credit_class = credit_class
+        insert_after([line], sent_lines(anchor_label, "extra_credit")[-1])
+        line.delay = cycles
     for first, second in swaps:
         earlier, later = sorted((sent_lines(first, "swap"), sent_lines(second, "swap")),
                                 key=lambda made: lines.index(made[0]))
@@ -1016,6 +1076,9 @@ def compile_scenario(scenario, out, first_seq=0, images=False):
                "trace.txt": trace_lines(scenario, span_tick)}
     settings = ["# replay settings of case %s" % scenario.name, "source %s" % source]
     for key in sorted(scenario.settings):
+        # listed only when set, like the REPLAY_COMPARE write that it stands for
+        if key == "replay_compare" and not scenario.settings[key]:
+            continue
         settings.append("%s %s" % (key, scenario.settings[key]))
     settings.append("tlps_down %d" % sum(1 for item in scenario.tlps if item.direction == "down"))
     settings.append("tlps_up %d" % sum(1 for item in scenario.tlps if item.direction == "up"))

@@ -290,6 +290,46 @@ class ScenarioTests(unittest.TestCase):
         # U2 leaves once H1 has arrived, ahead of U1, which the capture shows after H1
         self.assertEqual([(line[2], line[-1]) for line in sends], [("1", "4"), ("1", "2")])
 
+    def test_link_and_capture_actions(self):
+        out, parsed = compiled("link_entry_stamps")
+        with open(os.path.join(out, "endpoint.script")) as handle:
+            lines = [line.split() for line in handle if not line.startswith("#")]
+        short = next(line for line in lines if line[0] == "S" and line[5] == "3")
+        w1 = next(index for index, line in enumerate(lines) if line[0] == "S" and line[1] == "1")
+        # the copy of W2 follows W1, one DW short, 500 cycles later
+        self.assertEqual(lines.index(short), w1 + 1)
+        self.assertEqual(short[7:], ["3", "40000001", "100000f", "300004"])
+        self.assertEqual(int(short[4], 16), 500)
+        credit = next(line for line in lines if line[0] == "G")
+        self.assertEqual(credit[2:], ["0", "12c"])
+        with open(os.path.join(out, "expect.txt")) as handle:
+            self.assertIn("entry LINK_FRAMING head:W2\n", handle.read())
+        out, parsed = compiled("cpl_unknown_tag")
+        self.assertEqual((parsed.labels["X"].state, parsed.labels["Y"].state), ("added", "added"))
+        with open(os.path.join(out, "trace.txt")) as handle:
+            traced = [line.split()[3] for line in handle if line.startswith("T ")]
+        self.assertNotIn("X", traced)
+        with open(os.path.join(out, "ring_b.rec")) as handle:
+            numbers = [line.split()[2] for line in handle if line.startswith("H ")]
+        # the opener, E1, E2 and W, numbered on as if X and Y were never there
+        self.assertEqual(numbers, ["000", "001", "002", "003"])
+        with open(os.path.join(out, "endpoint.script")) as handle:
+            sends = [line.split() for line in handle if line.startswith("S ")]
+        # a completion without of= goes out with its own requester ID and tag
+        self.assertIn(["S", "1", "2", "ffff", "0", "0", "0", "4", "4a000001", "1000004", "900", "9"], sends)
+        out, parsed = compiled("gate_two_completions_deadlock")
+        with open(os.path.join(out, "endpoint.script")) as handle:
+            sends = [line.split() for line in handle if line.startswith("S ")]
+        # U goes right behind the first 16-byte piece and waits for it alone
+        self.assertEqual(sends[2][1], "2")
+        self.assertEqual(sends[2][3], sends[1][1])
+        self.assertEqual([line[5] for line in sends[3:]], ["2", "2", "2"])
+        with open(os.path.join(out, "settings.txt")) as handle:
+            self.assertNotIn("replay_compare", handle.read())
+        out, parsed = compiled("read_mismatch_requester")
+        with open(os.path.join(out, "settings.txt")) as handle:
+            self.assertIn("replay_compare 2\n", handle.read())
+
     def test_repeat_blocks(self):
         _, parsed = compiled("case6_tag_recycle")
         polls = [item for item in parsed.tlps if item.label.startswith("P") and item.direction == "down"]
@@ -343,6 +383,10 @@ class ScenarioTests(unittest.TestCase):
             "open repeat": "case x\nrepeat 2 10\ndown 10 A#: MWr addr=0 len=1 data=1\n",
             "bad action": "case x\nendpoint wobble A\n",
             "bad setting": "case x\nset replay_speed 3\n",
+            "head of an added TLP": "case x\ndown 10 A: MWr addr=0 len=1 data=1\nup 20 B: MWr addr=0 len=1 data=1\n"
+                                    "endpoint add B\nexpect LINK_CREDIT head:B\n",
+            "bad credit class": "case x\nup 10 A: MWr addr=0 len=1 data=1\nendpoint extra_credit tag after A 5\n",
+            "unknown head": "case x\nup 10 A: MWr addr=0 len=1 data=1\nexpect LINK_CREDIT head:B\n",
         }
         for name, text in bad.items():
             with self.subTest(name=name):
@@ -400,6 +444,29 @@ class CheckReplayTests(unittest.TestCase):
         write(os.path.join(out, "expect.txt"), text.splitlines())
         late = [entry_line(expectation, "POSTED_UNEXPECTED", "X", 1), entry_line(expectation, "POSTED_TIMEOUT", "X", 1)]
         self.assertEqual(run_replay(out, late)[0], 1)
+
+    def test_head_entries_compare_sequence_and_stamp(self):
+        out, _ = compiled("link_entry_stamps")
+        expectation = check_replay.read_expect(os.path.join(out, "expect.txt"))
+
+        def head(cls, label, offset=0, **values):
+            item = expectation.labels[label]
+            words = check_replay.encode_entry(cls, seq=item.seq, stamp=item.stamp + offset, **values)
+            return " ".join("%08x" % word for word in words)
+
+        # the entry of a link fault names no TLP, so direction and Fmt and Type are free
+        # with direction 0 their sequence numbers are also those of C and DB, which must not set the offset
+        good = [head("LINK_FRAMING", "W2"), head("LINK_CREDIT", "W3"),
+                head("READ_UNSUPPORTED", "E", direction=1, fmt_type=0x40, argument=1)]
+        self.assertEqual(run_replay(out, good)[0], 0)
+        wrong_stamp = [good[0], head("LINK_CREDIT", "W3", 7), good[2]]
+        zero = [check_replay.encode_entry("LINK_FRAMING")]
+        for name, lines in (("stamp", wrong_stamp), ("seq", [good[0], head("LINK_CREDIT", "W2"), good[2]]),
+                            ("zero", [" ".join("%08x" % word for word in zero[0])] + good[1:])):
+            with self.subTest(name=name):
+                code, output = run_replay(out, lines)
+                self.assertEqual(code, 1, output)
+        self.assertIn("stamp", run_replay(out, wrong_stamp)[1])
 
     def test_sent_logs_give_the_stamps(self):
         out, parsed = compiled("r10_retagged_reads")
@@ -555,6 +622,16 @@ class CheckOrderTests(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertRegex(output, r"FAIL +completion fields and data")
         self.assertRegex(output, r"FAIL +every emulated read answered")
+
+    def test_short_frames_are_left_out(self):
+        out, parsed = compiled("case4_extra_msi")
+        link = ideal_link(parsed)
+        bad = "B 1 1 3 40000001 0100000f 00300000"
+        code, output = run_order(out, link[:2] + [bad] + link[2:])
+        self.assertEqual(code, 0, output)
+        self.assertIn("B lines 3", output)
+        code, output = run_order(out, link[:2] + ["B 1 1 3 40000001 0100000f"] + link[2:])
+        self.assertEqual(code, 1, output)
 
     def test_core_reset_stop(self):
         out, parsed = compiled("case1_posted_before_read")

@@ -71,6 +71,8 @@ module endpoint_model (
     integer credit_errors;
     integer completion_errors;
     integer dropped_up;
+    integer bad_frames_sent;
+    integer credits_above_grant;
     integer outstanding_reads;
     integer script_line;
     reg     script_done;
@@ -112,6 +114,8 @@ module endpoint_model (
         credit_errors = 0;
         completion_errors = 0;
         dropped_up = 0;
+        bad_frames_sent = 0;
+        credits_above_grant = 0;
         outstanding_reads = 0;
         script_line = 0;
         script_done = 1'b0;
@@ -251,12 +255,15 @@ module endpoint_model (
     reg [1:0]  queue_class [0:QUEUE_DEPTH-1];
     reg [15:0] queue_id [0:QUEUE_DEPTH-1];
     reg        queue_pending [0:QUEUE_DEPTH-1];
+    reg        queue_bad_frame [0:QUEUE_DEPTH-1];
     integer    queue_head;
     integer    queue_tail;
 
     reg [31:0] stage [0:MAX_DWS-1];
+    reg        stage_bad_frame;
 
     initial begin
+        stage_bad_frame = 1'b0;
         pool_next = 0;
         queue_head = 0;
         queue_tail = 0;
@@ -275,6 +282,8 @@ module endpoint_model (
             queue_dws[slot] = dws;
             queue_class[slot] = tlp_class(stage[0]);
             queue_id[slot] = id;
+            queue_bad_frame[slot] = stage_bad_frame;
+            stage_bad_frame = 1'b0;
             for (k = 0; k < dws; k = k + 1)
                 pool[(pool_next + k) % POOL_WORDS] = stage[k];
             pool_next = (pool_next + dws) % POOL_WORDS;
@@ -625,7 +634,13 @@ module endpoint_model (
                 if (next_last) begin
                     up_tlps = up_tlps + 1;
                     period_up_tlps[up_periods] = period_up_tlps[up_periods] + 1;
-                    write_log("U", queue_dws[up_slot], 1, queue_start[up_slot]);
+                    // a TLP sent short of its header on purpose goes into the log as B
+                    if (queue_bad_frame[up_slot]) begin
+                        bad_frames_sent = bad_frames_sent + 1;
+                        write_log("B", queue_dws[up_slot], 1, queue_start[up_slot]);
+                    end else begin
+                        write_log("U", queue_dws[up_slot], 1, queue_start[up_slot]);
+                    end
                     queue_pending[up_slot] = 1'b0;
                     up_busy = 1'b0;
                     while (queue_head < queue_tail && !queue_pending[queue_head % QUEUE_DEPTH])
@@ -957,6 +972,8 @@ module endpoint_model (
                     tag_left[free_tag] = read_bytes(stage[0], stage[1]);
                     read_done[field[0] % MAX_READS] = 1'b0;
                     outstanding_reads = outstanding_reads + 1;
+                end else if (field[4] == 3) begin
+                    stage_bad_frame = 1'b1;
                 end else if (field[4] != 0) begin
                     fail("S line of an unknown kind");
                 end
@@ -1008,6 +1025,26 @@ module endpoint_model (
                         stop_cycles = field[1];
                         wait (clock_stopped);
                         wait (!clock_stopped);
+                    end else if (command == "G") begin
+                        // after_req class delay: one credit above the grant, sent only while the image
+                        // holds its whole grant of the class, so that it cannot pass for a return
+                        next_number(field[0]);
+                        next_number(field[1]);
+                        next_number(field[2]);
+                        if (field[1] > 2) begin
+                            fail("G line with a bad credit class");
+                            bad_token = 1'b1;
+                        end else begin
+                            wait_requests(field[0]);
+                            for (n = 0; n < field[2]; n = n + 1)
+                                @(posedge emu_clk);
+                            while (!(link_was_up && grant_left[field[1]] == 0 && return_left[field[1]] == 0 &&
+                                     image_credits[field[1]] == grant[field[1]] &&
+                                     !(down_beats != 0 && down_class == field[1])))
+                                @(posedge emu_clk);
+                            extra_credits[field[1]] = extra_credits[field[1]] + 1;
+                            credits_above_grant = credits_above_grant + 1;
+                        end
                     end else if (command == "R") begin
                         next_number(field[0]);
                         wait_requests(field[0]);
@@ -1083,6 +1120,8 @@ module endpoint_model (
             $fwrite(file, "endpoint_credit_errors %0d\n", credit_errors);
             $fwrite(file, "endpoint_completion_errors %0d\n", completion_errors);
             $fwrite(file, "endpoint_dropped_up %0d\n", dropped_up);
+            $fwrite(file, "endpoint_bad_frames_sent %0d\n", bad_frames_sent);
+            $fwrite(file, "endpoint_credits_above_grant %0d\n", credits_above_grant);
             $fwrite(file, "endpoint_outstanding_reads %0d\n", outstanding_reads);
             $fwrite(file, "endpoint_emu_cycles %0d\n", cycle_count);
             $fwrite(file, "endpoint_first_cycle_credits %0d\n", first_cycle_credits);

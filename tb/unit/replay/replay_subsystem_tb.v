@@ -10,6 +10,7 @@ module replay_subsystem_tb;
     localparam [13:0] REPLAY_TIMEOUT = 14'h2802;
     localparam [13:0] REPLAY_TAGS    = 14'h2803;
     localparam [13:0] REPLAY_MPS     = 14'h2804;
+    localparam [13:0] REPLAY_COMPARE = 14'h2805;
     localparam [13:0] UNPAIRED       = 14'h2808;
     localparam [13:0] LOG_WORD0      = 14'h2810;
 
@@ -935,6 +936,7 @@ module replay_subsystem_tb;
     integer    setting_timeout;
     integer    setting_tags;
     integer    setting_mps;
+    integer    setting_compare;
     integer    poll_gap;
     integer    wait_us;
     integer    idle_us;
@@ -1001,6 +1003,9 @@ module replay_subsystem_tb;
         bus_write(REPLAY_TIMEOUT, setting_timeout);
         bus_write(REPLAY_TAGS, setting_tags);
         bus_write(REPLAY_MPS, setting_mps);
+        // only when the case asks for it, so other cases start on the same cycle as before
+        if ($value$plusargs("compare=%d", setting_compare))
+            bus_write(REPLAY_COMPARE, setting_compare);
         bus_read(REPLAY_TAGS, readback_tags);
         bus_read(REPLAY_MPS, readback_mps);
 

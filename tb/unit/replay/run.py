@@ -308,6 +308,9 @@ def run_case(command, name, path, arguments, waves=False):
     for key, plusarg in SETTINGS.items():
         if key in settings:
             plusargs.append("+%s=%s" % (plusarg, settings[key]))
+    # REPLAY_COMPARE is written only when set, which keeps the other cases' timing
+    if settings.get("replay_compare", "0") != "0":
+        plusargs.append("+compare=%s" % settings["replay_compare"])
     if arguments.access_gap is not None:
         plusargs.append("+access_gap=%d" % arguments.access_gap)
     try:

@@ -17,7 +17,8 @@ passes 43 of its 50 directed scenarios against the replay modules. The six
 `window_full_*` scenarios fail (known issue 6), and of the other 44 at the
 top level every one but `r8_dropped_reads` (known issue 3), the
 generated producer-consumer case of seed 1 and a reset of each domain in
-mid-replay pass through the pins and SPI. The whole image with replay (73 %
+mid-replay pass through the pins and SPI. Seven of the nine newer scenarios,
+written for known issues 4, 5, 8 and 37, fail. The whole image with replay (73 %
 of the LUT4 sites) meets every clock, hold and the crossing check on all four
 seeds of `89b73dd`, and each seed packs a bitstream
 (`runs/2026-12-23-pnr-claim-order-four-seeds.md`). core_clk reaches 109.8 to
@@ -200,7 +201,7 @@ passes with an empty HOME and six jobs on clean clones of `e91c81d` (831 s),
 | Lock after a clock returns | at most 2.99 us against 10 us (every delay at 127 steps) | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth with two idle cycles at every read-to-write change | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay; 8.62 Gb/s on the pins in the unit test | ring manager unit test, `doc/spec_ring.rst` |
 | Replay rate at the emulator link | 2(H + P) `emu_clk` cycles per TLP exactly, 640.0 to 781.7 Mb/s of payload for 64- to 512-byte host writes (800 Mb/s of TLP data) while both taps capture at 1.956 Gb/s each and lose nothing | `python3 tb/run_top.py replay_rate`, RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`; the same figures on clean clones of `58cd458` (RTL of `827b89a`, `runs/2026-12-22-checks-827b89a.md`) `2f64bd7` (RTL of `477085e`, `runs/2026-12-22-checks-477085e.md`) `6caf695` (RTL of `9d9dec5`, `runs/2026-12-23-release-6caf695.md`) `0c42b26` (RTL of `03c3027`, `runs/2026-12-23-release-0c42b26.md`) and `89b73dd` (`runs/2026-12-23-release-89b73dd.md`) |
-| Replay scenarios against the replay modules | 43 of 44 directed scenarios pass, with and without stalls on the record streams (`r8_dropped_reads` fails, known issue 3), among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20, six that put two, three or four captured reads into one 128-byte part of an emulated read and one that needs five, and twelve with captured completions split inside 64-byte parts; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) or the read side's take choice (`take_hazards` is 0 with up to four takes in use) | `python3 tb/unit/replay/run.py`, `all --stall-hold` and `--random 1`, `2` and `3` on the tree of `89b73dd` (41 of 42, 41 of 42, 3 of 3), and with the two `r8_dropped_reads_chained` scenarios and the testbench's drain past done of `runs/2026-12-23-r8-chained-timeouts.md` 43 of 44 with and without `--stall-hold`; the split scenarios of `f95e646` on the RTL of `268716c` (40 of 42, `split_mps_cut` failed until `89b73dd`); earlier `all` and `--random N` on the RTL of `1da33c7`, on clean clones of `827b89a` and `477085e`, on the tree of `9d9dec5` and with the take scenarios of `b9d4721` (`runs/2026-12-23-read-side-takes.md`, `runs/2026-12-23-engine-ooc-depth.md`) |
+| Replay scenarios against the replay modules | 43 of 44 directed scenarios pass, with and without stalls on the record streams (`r8_dropped_reads` fails, known issue 3), and the nine scenarios of known issues 4, 5, 8 and 37 give 2 of 9 (`runs/2026-12-23-replay-issue-scenarios.md`), among them a passing case for each Murphi counterexample trace and for R5, R7, R9 to R11, R16, R19 and R20, six that put two, three or four captured reads into one 128-byte part of an emulated read and one that needs five, and twelve with captured completions split inside 64-byte parts; the generated producer-consumer cases of seeds 1, 2 and 3 (about 20,000 TLPs each, deviations of every class) pass their log and ordering checks; no cycle breaks the engine's timing assumptions (`engine_hazards` is 0) or the read side's take choice (`take_hazards` is 0 with up to four takes in use) | `python3 tb/unit/replay/run.py`, `all --stall-hold` and `--random 1`, `2` and `3` on the tree of `89b73dd` (41 of 42, 41 of 42, 3 of 3), and with the two `r8_dropped_reads_chained` scenarios and the testbench's drain past done of `runs/2026-12-23-r8-chained-timeouts.md` 43 of 44 with and without `--stall-hold`; the split scenarios of `f95e646` on the RTL of `268716c` (40 of 42, `split_mps_cut` failed until `89b73dd`); earlier `all` and `--random N` on the RTL of `1da33c7`, on clean clones of `827b89a` and `477085e`, on the tree of `9d9dec5` and with the take scenarios of `b9d4721` (`runs/2026-12-23-read-side-takes.md`, `runs/2026-12-23-engine-ooc-depth.md`) |
 | Top-level testbench | 70 cases of `make coverage` run on a clean clone of `89b73dd`, 69 pass (`replay_r8_dropped_reads` fails, known issue 3): R1 to R4, R6, R12, R13, R15, R17 and R18, a reset of each domain alone, a transfer in the first cycle after each reset, the faults found in the built image and the replay cases below | `make coverage JOBS=4` on a clean clone of `89b73dd`; 57 of 59 on a clean clone of `03c3027` (`first_cycle_rx` failed until `ef9f97f`); 51 of 52 on a clean clone of `50a765f`; earlier runs in `runs/2026-12-22-checks-477085e.md` and `runs/2026-12-22-release-95b32e0.md`; `tb/README.md` |
 | Replay at the top level | every directed scenario as a top-level case through the pins and SPI, and a reset of the core, the `emu_clk` domain and the emulator in mid-replay: 46 of 47 replay cases pass (`replay_r8_dropped_reads` fails, known issue 3), among them the seven `replay_takes_*` and the twelve `replay_split_*` cases; the generated case `replay_random1` (20,021 TLPs from the model's ring images, +150 ppm emulator clock with drift) flags all 166 injected deviations with their class, logs nothing else and keeps every ordering rule; outcomes in `tb/README.md` | `python3 tb/run_top.py` with every `replay_*` case but `replay_rate` and `replay_random1` on the tree of `89b73dd`, and again in `make coverage` on its clean clone; `replay_random1` on clean clones of `89b73dd` (166 of 166 entries, ordering checker passes, 578 s of simulation), `0c42b26`, `6caf695`, `2f64bd7` and `827b89a` |
 | Emulator link and mismatch log against the replay chapter | 14 and 10 tests pass, first transfer after each reset included | `tb/unit/emu_link`, `tb/unit/replay_log`, commit `696142e`; both pass again in `make test` on clean clones of `ff4f05f`, `827b89a`, `abf6385` and `0be7519` |
@@ -638,7 +639,10 @@ rest on figures that are not measured.
     completion per 64-byte part. A part that holds DWs of two captured
     completions gates every completion built from it on the posted count of
     the one stored last (`split_gate_last_stored` checks this), and a failed
-    completion answers its whole part with its status. Until `268716c` the
+    completion answers its whole part with its status. In
+   `gate_two_completions_deadlock` this deadlocks a faithful endpoint that
+   writes its status after the first completion of a part, and the run hangs.
+   Until `268716c` the
     split points were kept per part too, and a read captured as completions of
     0x10 to 0x30 and 0x30 to 0x80 was answered with 16 bytes that were not
     stored yet and no log entry (`split_below_rcb`, design review P6). The

@@ -323,7 +323,7 @@ A case (`tests/cases/top/<name>.case`) has these sections:
 | `tap.<link>` | `ppm`, `drift_ppm`, `drift_period_us`, `skew_ps` (clock, frame, data 0 to 3, spanning at most 400 ps), `latency_ns`, `relock_idle_us` |
 | `host` | `script` |
 | `filter` | `<link>`: the filter program |
-| `replay` | `scenario` (a file of `tests/cases/replay/`), `source` (`auto`, `capture` or `images`), `endpoint_start` (`run` or `span`), `region_a`, `region_b`, `traffic_wait_us`, `replay_wait_us`, `replay_timeout`, `replay_tags`, `replay_mps`, `reset`, `reset_after`, `reset_delay_cycles` (Resets in mid-replay below), `generate` (a script of `tb/` that writes the compiled files in place of `scenario`); see the replay testbench README |
+| `replay` | `scenario` (a file of `tests/cases/replay/`), `source` (`auto`, `capture` or `images`), `endpoint_start` (`run` or `span`), `region_a`, `region_b`, `traffic_wait_us`, `replay_wait_us`, `replay_timeout`, `replay_tags`, `replay_mps`, `replay_compare`, `reset`, `reset_after`, `reset_delay_cycles` (Resets in mid-replay below), `generate` (a script of `tb/` that writes the compiled files in place of `scenario`); see the replay testbench README |
 | `checks` | `rings`, `source` (`readback` or `monitor`), `registers`, `stamp_tolerance`, `event_stamp_tolerance`, `expect` (options of the model's `expect`), `windows_<link>`, `window_events_<link>`, `bad_words_<link>`, `time_jumps`, `emu_link_resets`, `receiver_counts`, `eye_scan` (links whose logged scan maps, `RX_<link>.SCAN_MAP0` to `19`, must fit the eye of the tap skews over taps 0 to 65), `summary` (figures of `summary.txt`, `NAME=value` or `NAME=v1,v2,v3`), `replay_end` (`done` or `link_reset`, the stop that the last `REPLAY_STATUS` of the run must show) |
 
 Segments follow one another on the wire, each `gap_ticks` after the last TLP
@@ -512,6 +512,15 @@ idle cycles can differ by a few at the ends of the window.
 | `replay_window_full_buffer` | fails on the current RTL (known issue 6): 56 held-back completions of 512 bytes fill the compare buffer, and a status write sent ahead of them must match |
 | `replay_window_full_read_list` | fails on the current RTL (known issue 6): ten 4 KB endpoint reads outstanding, two more than the read list holds, all answered from captured data |
 | `replay_window_full_long` | release, fails on the current RTL (known issue 6): 6,140 TLPs from ring images in ten rounds that fill every window in turn, emulator clock at -300 ppm, posted credits 800 cycles late, log empty |
+| `replay_cpl_no_capture_timeout` | fails today (known issue 4): an endpoint completion for a host read whose completion timed out on the silicon, logged as `CPL_UNEXPECTED` on its host tag, and the next read with the same captured tag paired with its own answer |
+| `replay_cpl_no_capture_gap` | fails today (known issue 4): an endpoint completion whose captured completion ring B lost in a gap, arriving before the gap is drained and logged as `CPL_UNEXPECTED` |
+| `replay_cpl_unknown_tag` | completions on host tags 9 and 255, which no request used, logged as `CPL_UNEXPECTED` while a read is outstanding |
+| `replay_cpl_tag_reuse_after_loss` | fails today (known issue 4): a captured tag reused after its completion was lost, so the later read closes the earlier one and takes its own completion |
+| `replay_gate_two_completions_deadlock` | fails today (known issue 37): two completions of one read in one part with a status write and a doorbell between them, read 16 bytes at a time, where the per-part posted count deadlocks |
+| `replay_read_mismatch_compare_mask` | fails today (known issue 5): `REPLAY_COMPARE` bit 0 leaves the requester ID out of the read compare |
+| `replay_read_mismatch_requester` | an endpoint read with another requester ID and only `REPLAY_COMPARE` bit 1 set, logged as `READ_MISMATCH` |
+| `replay_read_partial_two_readers` | fails today (known issue 5): three reads requested in part, each with its own `READ_PARTIAL` timer |
+| `replay_link_entry_stamps` | fails today (known issue 8): `LINK_FRAMING`, `LINK_CREDIT` and `READ_UNSUPPORTED` entries with the scoreboard head's sequence number and stamp |
 | `replay_reset_core` | the core domain reset alone in mid-replay, a credit in the first `emu_clk` cycle after the link reset, and a second run |
 | `replay_reset_emu` | the `emu_clk` domain reset alone by `TEST_RESET` bit 4 in mid-replay, the same first-cycle credit, and a second run |
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |

@@ -34,9 +34,10 @@ skipped.
 | `C` | `p np cpl hold` | credits the endpoint grants after every link reset; `hold` 1 returns a non-posted credit only once the endpoint's own DMA reads are complete |
 | `F` | `ppm drift_ppm` | emulator clock offset from 50 MHz and the amplitude of its triangle drift |
 | `L` | `class cycles` | the endpoint returns each credit of the class (0 posted, 1 non-posted, 2 completion) that many cycles after its TLP arrived |
-| `S` | `id after_req after_read delay kind ref ndw dw0 ... dw(ndw-1)` | send upstream TLP `id` once `after_req` host requests have arrived and endpoint read `after_read` (`ffff` for none) is complete, then after `delay` more emulator cycles. `kind` 0 sends the DWs as they are, 1 is a completion for the `ref`-th non-posted host request to arrive (0 first), whose requester ID and tag replace those in DW2, 2 is an endpoint read whose tag the model chooses and which becomes read `id` for `after_read` |
+| `S` | `id after_req after_read delay kind ref ndw dw0 ... dw(ndw-1)` | send upstream TLP `id` once `after_req` host requests have arrived and endpoint read `after_read` (`ffff` for none) is complete, then after `delay` more emulator cycles. `kind` 0 sends the DWs as they are, 1 is a completion for the `ref`-th non-posted host request to arrive (0 first), whose requester ID and tag replace those in DW2, 2 is an endpoint read whose tag the model chooses and which becomes read `id` for `after_read`, 3 sends the DWs as they are although they fall short of the header, and logs the TLP as `B` |
 | `K` | `after_req cycles` | stop the emulator clock for `cycles` cycles once `after_req` host requests have arrived |
 | `R` | `after_req` | pulse `emu_rst_n` once `after_req` host requests have arrived |
+| `G` | `after_req class delay` | once `after_req` host requests have arrived and `delay` more cycles have passed, return one credit of `class` (0 posted, 1 non-posted, 2 completion) above the grant. The model waits until the image holds its whole grant of the class, so that the pulse cannot pass for a return. |
 | `X` | `after_req` | reset the image's core domain alone at that point (the testbench forces the test reset) |
 | `E` | | end of script |
 
@@ -53,7 +54,9 @@ One line per TLP, in the order its last beat crossed the pins.
 ```
 
 `<dir>` is `D` for a TLP from the image to the endpoint and `U` for one from
-the endpoint to the image. Numbers after `<time_ps>` are hex.
+the endpoint to the image. `B` is a TLP from the endpoint sent short of its
+header on purpose (`kind` 3), which the image must drop. Numbers after
+`<time_ps>` are hex.
 
 ## Endpoint model
 
@@ -93,8 +96,8 @@ The model checks the image's side of the link and counts every violation in
 | unknown pins | `emu_tx_valid_o` and `emu_rx_credit_o` are never unknown while the link is up |
 
 The model adds its figures to `summary.txt` (`endpoint_errors`,
-`endpoint_finished`, TLP counts each way, link resets seen, outstanding reads
-and more). It finishes once the `E` line is reached and its queue has gone
+`endpoint_finished`, TLP counts each way, link resets seen, outstanding reads,
+short TLPs sent, credits above the grant and more). It finishes once the `E` line is reached and its queue has gone
 out.
 
 | Plusarg | Default | Meaning |
@@ -224,8 +227,8 @@ A scenario with a `span` or `gap` line is compiled into ring images (the
 bit-exact model's `ring-encode`, one unwrapped region starting at block 0),
 and every other scenario into tap traffic for a capture, unless `--images`
 asks for images. Of the directed scenarios, `case2_gap`,
-`case2_span_start`, `review_loader_read_room` and the four with `filtered`
-or `add` lines use images. Stamps become 10 ns ticks rounded up, and the
+`case2_span_start`, `review_loader_read_room`, `cpl_no_capture_gap` and the six
+with `filtered` or `add` lines use images. Stamps become 10 ns ticks rounded up, and the
 sequence numbers of each link run from `--first-seq` (0 by default) in
 captured order.
 
@@ -272,10 +275,13 @@ waits for it. The endpoint actions are translated as follows.
 | `split_reads` | every read in aligned pieces, and contiguous reads with nothing between them read as one range; each piece waits for the read before it (`after_read`) |
 | `stop_read` | the pieces of the first `BYTES` only |
 | `silent` | no completion for a host request to that address |
-| `add` | the TLP's own line, with its conditions, although the rings do not hold it |
+| `add` | the TLP's own line, with its conditions, although the rings do not hold it. An added completion without `of=` goes out with its own requester ID and tag (`kind` 0). |
 | `read_early` | its lines move right after those of `LABEL2`, with its conditions |
 | `early` | its lines move in front of the first upstream TLP captured after host request `LABEL2`, behind lines moved there before, and wait for `LABEL2` and for the reads that the capture completed before it |
 | `clock_stop`, `rst_pulse`, `reset_core` | `K`, `R`, `X` before the first upstream TLP captured after the stamp, `after_req` counting the host requests captured before it |
+| `framing_error` | a `kind` 3 copy of the TLP without its last DW, with a new id, right after the line of `LABEL2` with its conditions and the given delay |
+| `extra_credit` | a `G` line right after the line of `LABEL2`, with its `after_req` and the given delay |
+| `after_data` | the lines of `LABEL` move right behind the read piece whose range ends where the completion's bytes end, and wait for that piece (`after_read`). The compiler refuses the action when no single piece ends there. |
 
 Ids below the number of upstream TLPs are the TLP's index among them, and
 later pieces and copies take ids from there on.
@@ -290,7 +296,7 @@ One statement a line, numbers in hex unless noted:
 | `source capture` or `source image` | where the rings come from, which decides how stamps are checked |
 | `label LABEL DIR ORDER INDEX SEQ STAMP FMT_TYPE` | every captured TLP: `D` or `U`, its capture order and index in its direction (both decimal), its sequence number, stamp in ticks and Fmt and Type |
 | `log empty`, `log ordered` or `log counted` | the log stays empty, the `entry` lines list the whole log in order, or the order is free |
-| `entry CLASS LABEL [ARG]` | one entry naming the labelled TLP (`-` for none) |
+| `entry CLASS LABEL [ARG]` | one entry naming the labelled TLP (`-` for none, `head:LABEL` for the scoreboard head) |
 | `count CLASS N` | exactly N entries of the class (N decimal) |
 | `order A B` | `A` crosses the emulator link before `B` |
 
@@ -324,10 +330,13 @@ python3 tb/replay/check_order.py trace.txt link.log log.txt --expect expect.txt 
 `check_replay.py` decodes each entry by the mismatch log entry table and
 compares its class, its argument where the `entry` line gives one, and the TLP
 it names: direction, sequence number, Fmt and Type, good record status and
-stamp. Image stamps must be exact. Capture stamps are taken from the sent logs
+stamp. For a `head:LABEL` line it compares only the sequence number and the
+stamp, because such an entry names no TLP of its own. Image stamps must be exact. Capture stamps are taken from the sent logs
 (the record at the label's index in its direction) within the stamp error of
 3 ticks, and without sent logs they must share one offset from the compiled
-stamps within 3 ticks. It lists every difference and exits with 0 only on a
+stamps within 3 ticks. That offset is the median over the entries whose
+sequence number and direction fit exactly one label that an `entry` line of
+their class names, so an entry with a wrong sequence number cannot move it. It lists every difference and exits with 0 only on a
 full match.
 
 `check_order.py` replays the link log against the captured trace and reports
@@ -335,7 +344,7 @@ each rule on its own line:
 
 | Rule | Checked on the link |
 |---|---|
-| framing | each TLP has the DWs its header declares |
+| framing | each TLP has the DWs its header declares; `B` lines are left out and noted |
 | host requests in captured order | posted and non-posted requests each in captured order, equal to the captured ones except the tag, all of them unless the log holds `LINK_RESET` or `RECORD_BAD` with status 3, which stop replay, or `--stopped` says that a core reset stopped it |
 | rule 2 | a host request crosses only after every upstream TLP captured more than the stamp error before it has crossed or is logged as retired |
 | reads after earlier posted writes | a non-posted request crosses after every host posted request captured before it |

@@ -23,11 +23,16 @@ direction. Labels name TLPs for later lines.
 | `down STAMP LABEL: TLP` | captured host-to-endpoint TLP |
 | `up STAMP LABEL: TLP` | captured endpoint-to-host TLP |
 | `endpoint ACTION ...` | endpoint behaviour (table below). The default is `faithful`. |
-| `expect CLASS LABEL [ARG]` | one log entry naming the captured TLP `LABEL` (`-` for none). Without `expect_count` lines, the `expect` lines list the whole log in order. |
+| `expect CLASS LABEL [ARG]` | one log entry naming the captured TLP `LABEL` (`-` for none, `head:LABEL` for an entry that carries only the sequence number and stamp of `LABEL` as the scoreboard head). Without `expect_count` lines, the `expect` lines list the whole log in order. |
 | `expect_count CLASS N` | the log holds exactly N entries of the class, in any order among themselves |
 | `expect none` | the log stays empty |
 | `order A before B` | TLP `A` crosses the emulator link before `B`, in either direction |
 | `repeat COUNT STEP` ... `end` | the lines between are repeated COUNT times, stamps shifted by STEP ns each time and `#` in labels replaced by 1, 2, ... |
+
+An entry of a link fault or an Unsupported Request names no captured TLP,
+and like an arrival that matches nothing it carries the sequence number and
+stamp of the scoreboard head, so its `expect` line gives that head as
+`head:LABEL`.
 
 A TLP is its type and fields as `key=value`: `MWr addr len data`,
 `MRd addr len tag req`, `CfgRd reg tag`, `CplD req tag lo bc data` and
@@ -44,6 +49,7 @@ captured request it answers.
 | `replay_mps` | 512 | maximum payload on the link |
 | `emu_ppm`, `emu_drift_ppm` | 0, 0 | emulator clock offset from 50 MHz and the amplitude of its triangle drift, in ppm |
 | `emu_credit_delay_p` | 0 | `emu_clk` cycles by which the endpoint returns each posted credit after its TLP has arrived |
+| `replay_compare` | 0 | `REPLAY_COMPARE`, written only when not 0 |
 
 | Endpoint action | Meaning |
 |---|---|
@@ -62,10 +68,14 @@ captured request it answers.
 | `rst_pulse AT` | pulses `emu_rst_n` at a stamp |
 | `reset_core AT` | the image resets `core_clk` alone at a stamp (`TEST_RESET` bit 0) |
 | `add LABEL` | sends the upstream TLP `LABEL`, which the silicon never sent, so the capture does not hold it and no sequence number is spent on it |
+| `framing_error LABEL after LABEL2 CYCLES` | sends a copy of the posted TLP `LABEL` one DW short of its header, that many cycles after `LABEL2` |
+| `extra_credit CLASS after LABEL2 CYCLES` | returns one credit of `posted`, `non_posted` or `completion` above the grant, that many cycles after `LABEL2` and while the image holds its whole grant of the class |
+| `after_data LABEL COMPLETION` | sends `LABEL` as soon as the read piece that ends with the bytes of the captured completion `COMPLETION` is answered, ahead of the later pieces (with `split_reads`) |
 
 A `filtered` or added TLP is sent at its stamp like any other, but no
 `expect` or `order` line may name it, and no completion may answer an added
-read. A scenario with either is compiled into ring images, because a tap
+read. An added completion without `of=` goes out with its own requester ID
+and tag. A scenario with either is compiled into ring images, because a tap
 capture would take the skipped sequence number for a gap.
 
 The `covers` line names the message model's trace (`trace N`) and planted
