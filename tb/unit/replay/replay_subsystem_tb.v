@@ -518,6 +518,9 @@ module replay_subsystem_tb;
     reg  [6:0]  frontier_last [0:1];
     reg  [5:0]  wait_count_mirror;
     reg         close_last = 1'b0;
+    reg         flush_last = 1'b0;
+    reg         flush_ack_last = 1'b0;
+    reg         flush_clear_last = 1'b0;
     reg         close_good_last = 1'b1;
     reg         loader_took = 1'b0;
 
@@ -586,6 +589,13 @@ module replay_subsystem_tb;
             if (close_last && !replay.tb_state[48] && !close_good_last)
                 engine_hazards = engine_hazards + 1;
             close_last = replay.tb_state[48];
+            // the loader leaves L_FLUSH (16) only on the read side's flush
+            // acknowledge, or on a clear
+            if (flush_last && !replay.ld_at[16] && !flush_ack_last && !flush_clear_last)
+                engine_hazards = engine_hazards + 1;
+            flush_last = replay.ld_at[16];
+            flush_ack_last = replay.flush_ack;
+            flush_clear_last = replay.clear_loader;
             close_good_last = replay.tt === replay.close_tag &&
                               replay.close_release === (replay.tag_state[replay.tt] == 2'd1 &&
                                                         !replay.tag_entry[replay.tt][7] &&
