@@ -272,9 +272,8 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
        continues the look-ahead match, a tie going to the continuation.
      - ``replay_messages`` trace 4, planted fault 5;
        ``case4_extra_msi.txt``, ``case4_dropped_msi_tie.txt``, both pass;
-       top-level case ``replay_case4_extra_msi`` passes and
-       ``replay_case4_dropped_msi_tie`` fails (open: a false rule 2 failure of
-       the ordering checker, as under R7)
+       top-level cases ``replay_case4_extra_msi`` and
+       ``replay_case4_dropped_msi_tie`` both pass on ``4474d6e``
    * - S5
      - A core reset flushes TLPs whose credits never return, and a reset of
        the emulator link domain by the image returns initial credits on top
@@ -292,12 +291,9 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
        and the reuse is logged. Timers also run for requests that wait only
        for a tag.
      - ``replay_messages`` trace 6, planted faults 7 and 8;
-       ``case6_tag_recycle.txt`` passes; ``timer_waits_for_tag.txt`` fails (open: it asks for two host tags, which ``REPLAY_TAGS`` cannot set);
-       top-level case ``replay_case6_tag_recycle`` fails (open: its log is
-       right, 300 ``CPL_TIMEOUT`` and 268 ``TAG_REUSE``, but the ordering
-       checker reports 299 false rule 2 failures, as under R7), and
-       ``replay_timer_waits_for_tag`` fails (open: no ``TAG_REUSE``, because
-       ``REPLAY_TAGS`` takes 32 in place of 2)
+       ``case6_tag_recycle.txt`` and ``timer_waits_for_tag.txt`` pass, and
+       top-level cases ``replay_case6_tag_recycle`` and
+       ``replay_timer_waits_for_tag`` pass on ``4474d6e``
 
 Faults in the built image
 -------------------------
@@ -506,6 +502,111 @@ fix, and a fault without a fix says why.
        cannot send yet, and answered reads are marked done in place.
      - scenario ``split_mps_cut`` in the replay subsystem testbench and
        top-level case ``replay_split_mps_cut`` (both fail on ``f95e646``)
+   * - P8
+     - The host posts a few hundred 512-byte writes that the slow endpoint
+       takes late, and the endpoint sends a status write that the capture
+       shows after the burst. The loader waits 32 cycles on the full issue
+       queue, the posted window opens, and the faithful write is logged as
+       ``POSTED_UNEXPECTED`` and later ``POSTED_TIMEOUT``. Nine outstanding
+       4 KB endpoint reads fill the read list, the first eight reads'
+       captured completions lie behind the ninth, and replay logs
+       ``READ_UNSUPPORTED`` and hangs.
+     - serious
+     - The window opens at a waiting loader only once the head is loaded,
+       captured completions of loaded open reads load past a waiting upstream
+       record, and the timers run on while a loader waits for room
+       (``576b024``, message model trace 10, plants 13 to 15).
+     - scenarios ``window_full_queue``, ``window_full_extra``,
+       ``window_full_scoreboard``, ``window_full_buffer`` and
+       ``window_full_read_list`` pass in the replay subsystem testbench and
+       at the top level on ``4474d6e`` (all fail on ``4155422``);
+       ``window_full_long`` at the top level (run record of the release
+       checks)
+   * - P9
+     - The host read H1 got no completion on the silicon and H2 reuses its
+       captured tag. The endpoint's answer to H1 waits in the staging buffer
+       and stalls the completion port for good, or pairs with H2's captured
+       completion.
+     - serious
+     - A later captured request with the same tag closes the earlier one, and
+       an answer without a captured completion is logged as
+       ``CPL_UNEXPECTED`` at once when its request is closed or after
+       ``REPLAY_TIMEOUT`` (``a4fc095``, trace 9, plant 12).
+     - ``cpl_no_capture_timeout``, ``cpl_tag_reuse_after_loss`` and
+       ``cpl_unknown_tag`` pass in both testbenches on ``4474d6e``;
+       ``cpl_no_capture_gap`` fails (open: the chapter counts an answer that
+       the gap flush finds in ``GAP_DISCARDS``, and the scenario expects
+       ``CPL_UNEXPECTED``)
+   * - P10
+     - Stalls that only a gap restart clears.
+     - serious
+     - Listed with their outcomes in the chapter's Stalls table. A host tag
+       whose request has no captured completion, no later request on its
+       captured tag and no answer stays busy, and ``REPLAY_TAGS`` of them stop
+       issue without an entry.
+     - open: ``review_unanswered_read_tag`` fails on ``4474d6e``
+   * - P11
+     - The read side's reports reach the engine through two 16-entry FIFOs
+       with no backpressure.
+     - minor
+     - The read side waits for ``report_room`` before each step that can
+       report (``9bd6dc3``).
+     - ``report_overflows`` in the replay subsystem testbench, 0 in every
+       scenario, seen to fire on a planted FIFO of two entries without
+       backpressure
+   * - P12
+     - A read of one 64-byte part is captured as C1 of 20 bytes and C2 of 44,
+       with the endpoint's write U and a host doorbell W between them. C1 is
+       gated on C2's posted count, so it waits for W, W waits for U under rule
+       2 and U waits for C1.
+     - serious
+     - Each captured completion keeps its own posted count, two per part, and
+       a failed completion answers from its own first byte (``9bd6dc3``,
+       trace 8, plant 11). A part with three or more captured completions
+       still gates the middle ones on the last.
+     - ``gate_two_completions_deadlock``, ``review_part_gate_first_completion``
+       and ``review_part_abort_after_data`` pass on ``4474d6e``
+   * - P13
+     - Rule 7 timers start only once the loader has loaded a retired read's
+       captured completions, so the chained timeouts of ``r8_dropped_reads``
+       come 1,342 to 1,551 cycles apart at a timeout of 500.
+     - minor
+     - A retired read's captured completions count as issued once passed, and
+       their payload loads one DW a cycle (``576b024``). The chapter's
+       Timeouts section gives the remaining lag.
+     - ``r8_dropped_reads``: 1,018 to 1,252 cycles apart, still fails (open:
+       its captured read times out only after the 20 dropped reads, at least
+       10,500 cycles, and RL arrives at 5,000)
+   * - P14
+     - ``REPLAY_COMPARE`` does not apply to ``READ_MISMATCH``, and one
+       ``READ_PARTIAL`` timer serves only the oldest matched read.
+     - minor
+     - Both fixed in the read side (``9bd6dc3``).
+     - ``read_mismatch_compare_mask``, ``read_mismatch_requester`` and
+       ``read_partial_two_readers`` pass on ``4474d6e``
+   * - P15
+     - ``LINK_FRAMING``, ``LINK_CREDIT`` and ``READ_UNSUPPORTED`` entries
+       carry a zero stamp and sequence number.
+     - minor
+     - They carry those of the scoreboard head (``a4fc095``).
+     - ``link_entry_stamps`` passes on ``4474d6e``
+   * - P16
+     - Mixed traffic (DMA reads of 64 bytes to 4 KB in 64- and 128-byte
+       completions, DMA writes, MSIs, doorbells and polls) replays at 293 and
+       315 Mb/s of TLP data against 800, paced by the single loader.
+     - serious
+     - Open. The chapter's keyed pipeline and two loaders are not built.
+     - top-level case ``replay_mixed_rate`` (run record of the release
+       checks)
+   * - P17
+     - The generated case stops at its own link reset, so 27 host requests
+       are never issued and the ordering checker skips its completeness
+       checks.
+     - minor
+     - ``replay_capture_random1`` captures the traffic through both taps,
+       without the link reset, and replays it from the rings.
+     - ``replay_capture_random1`` passes on ``4155422`` (run record
+       ``runs/2026-12-23-mixed-rate-and-capture-replay.md``)
    * - W1
      - The whole image with replay on seeds 2, 1, 3 and 4. A placement needs
        600,000 to 700,000 units of half-perimeter wire, and router2 uses 79 to
@@ -595,3 +696,120 @@ decoder chapter was reviewed in the same way before its tests were final.
        the argument on the frame spacing (560 cycles) and the address order,
        and the testbench derives its constants from ``FILTER_TERMS``.
      - decoder unit testbench, also run with 20 terms in ``run.sh``
+
+Review of the replay rule changes
+---------------------------------
+
+The rules of the posted window, the loader, completion pairing and staging,
+the part gate and the ``READ_PARTIAL`` timers changed the replay chapter, so
+the changed rules were reviewed in the same way, against the requirements and
+the chapter only. Each failing case became a ``review_*`` scenario of the
+replay subsystem testbench, and the last column gives its outcome on
+``4474d6e``. Rows marked open are listed in the README's known issues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Endpoint read R0 lies before the span start and R1 to R9 (4 KB each)
+       follow. R1 to R8 fill the read list and R9 waits for room. The next
+       captured completion is R0's, whose read is not loaded, so it cannot
+       pass, and R1's completions behind it never load. R9 gets a false
+       ``READ_UNSUPPORTED`` and replay hangs.
+     - serious
+     - Open. It needs a side buffer for completions that cannot be paired
+       yet, or the headers after the waiting read decoded ahead.
+     - ``review_loader_read_room`` fails
+   * - V2
+     - Endpoint read R1 (tag 5) never got its completion on the silicon, and
+       the endpoint retried as R2 (tag 5) with completion C2. While the
+       loader waits for room before R2, C2 loads past it and pairs with R1.
+     - serious
+     - Open. A loaded read should close earlier open reads with its ID and
+       tag, and a completion pass the waiting record only within the
+       completion timeout of its read.
+     - ``review_read_retry_same_tag`` fails
+   * - V3
+     - A host request closes the earlier one on its tag when it loads, before
+       the earlier one's captured completion, behind 127 posted entries, has
+       loaded.
+     - serious
+     - None needed in this engine: its one loader takes the host request only
+       after every upstream record stamped before it.
+     - ``review_tag_reuse_behind_writes`` passes
+   * - V4
+     - A closed and issued request's host tag is released, and the next
+       request takes it while the endpoint still owes an answer on it. That
+       answer is compared with the new request's captured completion.
+     - serious
+     - Open. The tag should wait in a timed state, and taking it should log
+       ``TAG_REUSE``.
+     - ``review_tag_owed_answer`` fails
+   * - V5
+     - The staging wait freezes the rule 7 timers and holds the completion
+       port. A dropped completion C_a behind a full scoreboard gives three
+       entries where one is due, and a faithful endpoint that answers C_x
+       before C_a gets ``CPL_TIMEOUT`` and ``CPL_LATE``.
+     - serious
+     - Open. A staged completion should be held aside, with the timers
+       running.
+     - ``review_staged_completion_drop`` and ``review_staged_completion_swap``
+       fail (the first passed before ``a4fc095``)
+   * - V6
+     - The silicon never answered host read H. The emulated endpoint does,
+       after the upstream ring has ended, and the answer is only counted in
+       ``GAP_DISCARDS``.
+     - serious
+     - Open. After the end of the ring only answers within the host's
+       completion timeout of the span end should be discarded.
+     - ``review_answer_not_captured`` fails
+   * - V7
+     - The filter dropped the captured completion of host read H, and the
+       faithful answer would be logged as ``CPL_UNEXPECTED``.
+     - serious
+     - None needed: the answer is counted in ``GAP_DISCARDS``, not logged.
+     - ``review_filtered_completion`` passes
+   * - V8
+     - While the loader waits for read list room only posted entry P0 is
+       loaded. The endpoint drops P0 and sends P1, which is judged at once
+       and logged, and P0 and P1 are later logged missing: three entries for
+       one drop.
+     - serious
+     - Open. While a loader waits for room only step 1 should be taken.
+     - ``review_posted_judged_early`` fails
+   * - V9
+     - The read side's limits kept one posted count, one failed status and
+       one ``READ_PARTIAL`` timer per part or read list, against the changed
+       rules.
+     - serious
+     - Fixed in ``9bd6dc3`` (P12, P14).
+     - ``review_part_gate_first_completion`` and
+       ``review_part_abort_after_data`` pass; the timers are checked by
+       ``read_partial_two_readers``
+   * - V10
+     - With ``REPLAY_TAGS`` at 1, one host read that the silicon never
+       answered, on a captured tag never used again, holds the only tag, and
+       dependent entries time out falsely.
+     - serious
+     - Open (P10).
+     - ``review_unanswered_read_tag`` fails
+   * - V11
+     - An endpoint read of an address never read in the capture is held,
+       and every captured read that loads restarts its count, so it never
+       gets its Unsupported Request while reads keep loading.
+     - serious
+     - Open. The hold should restart only on a load that covers one of its
+       DWs.
+     - ``review_held_read_restart`` fails
+   * - V12
+     - The timer lag was given at 133.3 MHz, and the Stalls section said every
+       wait has a bound while listing one without.
+     - minor
+     - Corrected in the chapter.
+     - not testable

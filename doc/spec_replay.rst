@@ -353,8 +353,8 @@ holds. A captured completion loads one payload DW a core cycle, and the
 read side then marks its stored DWs, four cycles for each 64 bytes, before
 the next one starts. A 512-byte completion takes about 250 core cycles, so
 the 4 KB of captured completions of a read that timed out delay the next
-timer by about 2,000 core cycles, which is 750 ``emu_clk`` cycles at
-133.3 MHz and 50 MHz. The delay is zero when the loader is ahead of the
+timer by about 2,000 core cycles, which is 20 us or 1,000 ``emu_clk``
+cycles at 100 MHz and 50 MHz. The delay is zero when the loader is ahead of the
 timers. While a loader waits for room it is not bounded, because the
 records behind the wait are not loaded until room is given back.
 
@@ -1152,7 +1152,8 @@ Stalls
 
 Most waits of the engine end through the endpoint's own TLPs. The waits
 below do not. Each has the outcome given here, and a gap restart ends every
-one of them as well.
+one of them as well. Only the third is unbounded, and the loader's waits for
+room that Loading lists as limits are not in the table.
 
 ==========================  ==================================================  ==============================================
 Wait                        Trigger                                             Outcome
@@ -1164,8 +1165,9 @@ request                     request with its tag, never answered
 host tag of an open         an issued request whose captured completion never   none: the tag stays busy until a gap or the
 request                     comes, whose captured tag no later request uses,    end of replay
                             never answered
-posted arrival              a posted arrival whose look-ahead window is not     judged once the loader has waited 32 cycles
-                            loaded                                              on a full target (Matching)
+posted arrival              a posted arrival whose look-ahead window is not     judged once the head is loaded while a loader
+                            loaded                                              waits for room, or at the end of the upstream
+                                                                                stream (Matching)
 held read                   an emulated read that no loaded captured read       ``READ_UNSUPPORTED`` after ``REPLAY_TIMEOUT``
                             covers                                              cycles without a load
 ==========================  ==================================================  ==============================================
