@@ -273,7 +273,7 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
      - ``replay_messages`` trace 4, planted fault 5;
        ``case4_extra_msi.txt``, ``case4_dropped_msi_tie.txt``, both pass;
        top-level cases ``replay_case4_extra_msi`` and
-       ``replay_case4_dropped_msi_tie`` both pass on ``4474d6e``
+       ``replay_case4_dropped_msi_tie`` both pass on ``75ab651``
    * - S5
      - A core reset flushes TLPs whose credits never return, and a reset of
        the emulator link domain by the image returns initial credits on top
@@ -293,7 +293,7 @@ subsystem testbench (``tb/unit/replay``) with the outcome given below.
      - ``replay_messages`` trace 6, planted faults 7 and 8;
        ``case6_tag_recycle.txt`` and ``timer_waits_for_tag.txt`` pass, and
        top-level cases ``replay_case6_tag_recycle`` and
-       ``replay_timer_waits_for_tag`` pass on ``4474d6e``
+       ``replay_timer_waits_for_tag`` pass on ``75ab651``
 
 Faults in the built image
 -------------------------
@@ -519,7 +519,7 @@ fix, and a fault without a fix says why.
      - scenarios ``window_full_queue``, ``window_full_extra``,
        ``window_full_scoreboard``, ``window_full_buffer`` and
        ``window_full_read_list`` pass in the replay subsystem testbench and
-       at the top level on ``4474d6e`` (all fail on ``4155422``);
+       at the top level on ``75ab651`` (all fail on ``4155422``);
        ``window_full_long`` at the top level (run record of the release
        checks)
    * - P9
@@ -533,7 +533,7 @@ fix, and a fault without a fix says why.
        ``CPL_UNEXPECTED`` at once when its request is closed or after
        ``REPLAY_TIMEOUT`` (``a4fc095``, trace 9, plant 12).
      - ``cpl_no_capture_timeout``, ``cpl_tag_reuse_after_loss`` and
-       ``cpl_unknown_tag`` pass in both testbenches on ``4474d6e``;
+       ``cpl_unknown_tag`` pass in both testbenches on ``75ab651``;
        ``cpl_no_capture_gap`` fails (open: the chapter counts an answer that
        the gap flush finds in ``GAP_DISCARDS``, and the scenario expects
        ``CPL_UNEXPECTED``)
@@ -544,7 +544,7 @@ fix, and a fault without a fix says why.
        whose request has no captured completion, no later request on its
        captured tag and no answer stays busy, and ``REPLAY_TAGS`` of them stop
        issue without an entry.
-     - open: ``review_unanswered_read_tag`` fails on ``4474d6e``
+     - open: ``review_unanswered_read_tag`` fails on ``75ab651``
    * - P11
      - The read side's reports reach the engine through two 16-entry FIFOs
        with no backpressure.
@@ -565,7 +565,7 @@ fix, and a fault without a fix says why.
        trace 8, plant 11). A part with three or more captured completions
        still gates the middle ones on the last.
      - ``gate_two_completions_deadlock``, ``review_part_gate_first_completion``
-       and ``review_part_abort_after_data`` pass on ``4474d6e``
+       and ``review_part_abort_after_data`` pass on ``75ab651``
    * - P13
      - Rule 7 timers start only once the loader has loaded a retired read's
        captured completions, so the chained timeouts of ``r8_dropped_reads``
@@ -583,13 +583,13 @@ fix, and a fault without a fix says why.
      - minor
      - Both fixed in the read side (``9bd6dc3``).
      - ``read_mismatch_compare_mask``, ``read_mismatch_requester`` and
-       ``read_partial_two_readers`` pass on ``4474d6e``
+       ``read_partial_two_readers`` pass on ``75ab651``
    * - P15
      - ``LINK_FRAMING``, ``LINK_CREDIT`` and ``READ_UNSUPPORTED`` entries
        carry a zero stamp and sequence number.
      - minor
      - They carry those of the scoreboard head (``a4fc095``).
-     - ``link_entry_stamps`` passes on ``4474d6e``
+     - ``link_entry_stamps`` passes on ``75ab651``
    * - P16
      - Mixed traffic (DMA reads of 64 bytes to 4 KB in 64- and 128-byte
        completions, DMA writes, MSIs, doorbells and polls) replays at 293 and
@@ -705,7 +705,7 @@ the part gate and the ``READ_PARTIAL`` timers changed the replay chapter, so
 the changed rules were reviewed in the same way, against the requirements and
 the chapter only. Each failing case became a ``review_*`` scenario of the
 replay subsystem testbench, and the last column gives its outcome on
-``4474d6e``. Rows marked open are listed in the README's known issues.
+``75ab651``. Rows marked open are listed in the README's known issues.
 
 .. list-table::
    :header-rows: 1

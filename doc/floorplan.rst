@@ -32,12 +32,31 @@ takes the middle of the die where three block RAM rows are within reach, with
 the emulator link above it by its pins. The placer follows this plan only loosely, as
 the table below shows.
 
-The flow constrains no unit to a region: nextpnr's static placer decides,
-with the pins and the primary clock nets as the only fixed points. The core
-reset and the SRAM reset's fabric copy leave their synchronizers on primary
-clock nets
-(``doc/clocks_resets.rst``). Region constraints were tried and are described
-below, because none of them improved the image as a whole.
+The flow holds one group of cells to a region, and nextpnr's static placer
+decides the rest, with the pins and the primary clock nets as the other fixed
+points. The core reset and the SRAM reset's fabric copy leave their
+synchronizers on primary clock nets (``doc/clocks_resets.rst``). Region
+constraints for whole units were tried and are described below, because none
+of them improved the image as a whole.
+
+SRAM region
+-----------
+
+Each SRAM data bit passes its I/O register, a near transport stage and a far
+transport stage before the ECC, and the write data the same stages the other
+way. The near stage belongs by its pin and the far stage by the ECC, so that
+the long route lies between two registers with no logic. Without a constraint
+the placer put a far read stage of a bottom-edge bit by its pin on seed 3 of
+``89b73dd``, 4.84 ns of route from the syndrome logic, and sram_clk kept 1.3 %
+of margin. The pre-place script ``constraints/sram_floorplan.py`` holds the
+far read and write stages and the ECC (584 cells) in columns 88 to 124 and
+rows 36 to 92, beside the right-edge data pins, and leaves the near stages
+free. On the four seeds of ``d9953ce`` every held cell was placed in the
+region, the near stages by their pins, and sram_clk reached 175.1, 193.1,
+185.5 and 188.4 MHz on seeds 2, 1, 3 and 4, at least 16.7 % above 150
+(``runs/2026-12-23-pnr-sram-floorplan-four-seeds.md``). Bits 65 to 71 sit on
+the bottom edge in columns 4 to 15, so their near-to-far route crosses the die,
+with no logic on it.
 
 Resources
 ---------

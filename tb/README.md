@@ -506,21 +506,21 @@ idle cycles can differ by a few at the ends of the window.
 | `replay_split_gate_last_stored` | R9, trace 7: both completions of a part stored before the read, so the first waits on the posted count of the second |
 | `replay_split_reread` | R9, trace 3: one descriptor read twice with different split points |
 | `replay_split_partial_stop` | R8, R9, trace 2: a split completion served in part and the rest logged as `READ_PARTIAL` |
-| `replay_window_full_queue` | fails on the current RTL (known issue 6): 300 host writes of 32 bytes taken late keep the issue queue full, and the status write and MSI sent early must match |
-| `replay_window_full_extra` | fails on the current RTL (known issue 6): 200 host writes of 512 bytes taken late keep the payload FIFO of host writes full, the status write sent early must match, and one real extra write is logged as `POSTED_UNEXPECTED` |
-| `replay_window_full_scoreboard` | fails on the current RTL (known issue 6): 127 held-back completions fill the scoreboard, and a status write sent ahead of them must match |
-| `replay_window_full_buffer` | fails on the current RTL (known issue 6): 56 held-back completions of 512 bytes fill the compare buffer, and a status write sent ahead of them must match |
-| `replay_window_full_read_list` | fails on the current RTL (known issue 6): ten 4 KB endpoint reads outstanding, two more than the read list holds, all answered from captured data |
-| `replay_window_full_long` | release, fails on the current RTL (known issue 6): 6,140 TLPs from ring images in ten rounds that fill every window in turn, emulator clock at -300 ppm, posted credits 800 cycles late, log empty |
-| `replay_cpl_no_capture_timeout` | fails today (known issue 4): an endpoint completion for a host read whose completion timed out on the silicon, logged as `CPL_UNEXPECTED` on its host tag, and the next read with the same captured tag paired with its own answer |
-| `replay_cpl_no_capture_gap` | fails today (known issue 4): an endpoint completion whose captured completion ring B lost in a gap, arriving before the gap is drained and logged as `CPL_UNEXPECTED` |
+| `replay_window_full_queue` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): 300 host writes of 32 bytes taken late keep the issue queue full, and the status write and MSI sent early must match |
+| `replay_window_full_extra` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): 200 host writes of 512 bytes taken late keep the payload FIFO of host writes full, the status write sent early must match, and one real extra write is logged as `POSTED_UNEXPECTED` |
+| `replay_window_full_scoreboard` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): 127 held-back completions fill the scoreboard, and a status write sent ahead of them must match |
+| `replay_window_full_buffer` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): 56 held-back completions of 512 bytes fill the compare buffer, and a status write sent ahead of them must match |
+| `replay_window_full_read_list` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): ten 4 KB endpoint reads outstanding, two more than the read list holds, all answered from captured data |
+| `replay_window_full_long` | release, passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): 6,140 TLPs from ring images in ten rounds that fill every window in turn, emulator clock at -300 ppm, posted credits 800 cycles late, log empty |
+| `replay_cpl_no_capture_timeout` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): an endpoint completion for a host read whose completion timed out on the silicon, logged as `CPL_UNEXPECTED` on its host tag, and the next read with the same captured tag paired with its own answer |
+| `replay_cpl_no_capture_gap` | fails on `75ab651`: the answer is counted in `GAP_DISCARDS` as the replay chapter asks, and the case expects `CPL_UNEXPECTED` (README known issue 4); an endpoint completion whose captured completion ring B lost in a gap, arriving before the gap is drained and logged as `CPL_UNEXPECTED` |
 | `replay_cpl_unknown_tag` | completions on host tags 9 and 255, which no request used, logged as `CPL_UNEXPECTED` while a read is outstanding |
-| `replay_cpl_tag_reuse_after_loss` | fails today (known issue 4): a captured tag reused after its completion was lost, so the later read closes the earlier one and takes its own completion |
-| `replay_gate_two_completions_deadlock` | fails today (known issue 37): two completions of one read in one part with a status write and a doorbell between them, read 16 bytes at a time, where the per-part posted count deadlocks |
-| `replay_read_mismatch_compare_mask` | fails today (known issue 5): `REPLAY_COMPARE` bit 0 leaves the requester ID out of the read compare |
+| `replay_cpl_tag_reuse_after_loss` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): a captured tag reused after its completion was lost, so the later read closes the earlier one and takes its own completion |
+| `replay_gate_two_completions_deadlock` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): two completions of one read in one part with a status write and a doorbell between them, read 16 bytes at a time, where the per-part posted count deadlocks |
+| `replay_read_mismatch_compare_mask` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): `REPLAY_COMPARE` bit 0 leaves the requester ID out of the read compare |
 | `replay_read_mismatch_requester` | an endpoint read with another requester ID and only `REPLAY_COMPARE` bit 1 set, logged as `READ_MISMATCH` |
-| `replay_read_partial_two_readers` | fails today (known issue 5): three reads requested in part, each with its own `READ_PARTIAL` timer |
-| `replay_link_entry_stamps` | fails today (known issue 8): `LINK_FRAMING`, `LINK_CREDIT` and `READ_UNSUPPORTED` entries with the scoreboard head's sequence number and stamp |
+| `replay_read_partial_two_readers` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): three reads requested in part, each with its own `READ_PARTIAL` timer |
+| `replay_link_entry_stamps` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): `LINK_FRAMING`, `LINK_CREDIT` and `READ_UNSUPPORTED` entries with the scoreboard head's sequence number and stamp |
 | `replay_reset_core` | the core domain reset alone in mid-replay, a credit in the first `emu_clk` cycle after the link reset, and a second run |
 | `replay_reset_emu` | the `emu_clk` domain reset alone by `TEST_RESET` bit 4 in mid-replay, the same first-cycle credit, and a second run |
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |
@@ -609,7 +609,7 @@ the table are those of `696142e`.
 | `release` | passes: 82,000 TLPs, both rings match the traffic (663,698 and 667,602 beats), checker CRCs and counts match the model | 46.5 ms | 2,619 s | 25 |
 | `xcheck` (Icarus) | passes, 0 unknown samples | 1.05 ms | 1,106 s | 30 |
 | `replay_rate` | passes, every segment at the derived cycles per TLP (RTL of `6c331e5`, `runs/2026-12-22-replay-rate.md`) | 20.1 ms | 959 s | 50 |
-| `replay_mixed_rate` | fails: 293.4 and 315.3 Mb/s of TLP data to and from the emulator, 80 false entries (RTL of `8dd7193`, `runs/2026-12-23-mixed-rate-and-capture-replay.md`) | 27.8 ms | 586 s | 47 |
+| `replay_mixed_rate` | fails: 398.8 and 433.3 Mb/s of TLP data to and from the emulator against 800, no log entry (tree of `a32b71f`); 293.4 and 315.3 Mb/s with 80 false entries on the RTL of `8dd7193` (`runs/2026-12-23-mixed-rate-and-capture-replay.md`) | 27.8 ms | 586 s | 47 |
 | `replay_capture_random1` | passes, 165 of 165 entries, all 3,280 host requests issued (RTL of `8dd7193`) | 54.9 ms | 515 s | 47 |
 
 * `replay_case4_dropped_msi_tie` and `replay_case6_tag_recycle` failed on
