@@ -168,11 +168,10 @@ are not measured.
    expiry takes an entry's kind from its timer copy, so an entry freed and
    reused between expiry and log would be logged with its old kind, which
    no scenario reaches.
-7. Replay uses more block RAM than the owner's estimate: the engine with its
-   read side takes 87 DP16KD against 62 estimated (38 and 44 on
-   `f823277` before later additions), because small tables each take a
-   whole block and the read side's slot fields are 196 bits wide. The image
-   has 159 of 208.
+7. Replay uses more block RAM than the owner's estimate of 62: 97 DP16KD
+   (the engine with its read side 87, the emulator link 4 and the mismatch
+   log 6), because small tables each take a whole block and the read side's
+   slot fields are 196 bits wide. The image has 159 of 208.
 
 **Timing**
 
