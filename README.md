@@ -103,7 +103,7 @@ Figures are from the commit and run named in each row. The RTL is that of `576b0
 | Every port with its pin and I/O standard | 162 port bits on 174 balls | yes | `make pins` in `make test` |
 | Each unit out of context, a third above its clock | every unit but the replay engine with its read side, which reaches 130.1, 128.1 and 133.1 MHz on seeds 1 to 3 against 133.3 | no | the out-of-context run of the engine on `576b024` (known issue 8); the other units on a clean clone of `89b73dd` (`runs/2026-12-23-release-89b73dd.md`) |
 | Line coverage of `rtl/` by the top-level testbench, 90 % | 95.2 % (6,737 of 7,073 lines over 87 cases), replay engine 90.7 %, read side 97.8 %; 85 of the 87 cases pass | yes | `make coverage JOBS=3` on a clean clone of `a32b71f` (`runs/2026-12-23-checks-a32b71f.md`) |
-| Smoke case on the synthesized netlist | passes, 36 checks | yes | `make netlist-smoke` on a clean clone of `89b73dd` (`runs/2026-12-23-release-89b73dd.md`); not run on the replay changes of this round |
+| Smoke case on the synthesized netlist | passes, 36 checks, and the netlist reads back its commit over SPI (`BUILD_ID` a32b71fd, `BUILD_FLAGS` 0) | yes | `make netlist-smoke` on a clean clone of `a32b71f` (`runs/2026-12-23-checks-a32b71f.md`) |
 | No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `a32b71f` |
 | Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `23a3d7d` |
 | `make test` near twenty minutes | 943 s with six jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `23a3d7d` |
@@ -236,8 +236,9 @@ are not measured.
 
 **Verification**
 
-20. The routed netlists are not simulated. The netlist smoke case takes
-    about an hour and was not run on the replay changes of this round.
+20. The routed netlists are not simulated. The smoke case on the
+    synthesized netlist takes about 40 minutes (1,362 s of simulation on a
+    clean clone of `a32b71f`).
 21. The eye scan case checks taps 0 to 65 only, because beyond one bit of
     delay the DELAYF model under Verilator lets every pair pass again; the
     Icarus unit test covers all 128 taps.

@@ -18,6 +18,7 @@ testbench checks and documents.
 | Full-length case | `python3 tb/run_top.py release`, clean clone of `a32b71f` | passes, 880 s |
 | Four-state | `make four-state`, clean clone of `a32b71f` | passes, 0 unknown samples |
 | Coverage | `make coverage JOBS=3`, clean clone of `a32b71f` | 95.2 % (6,737 of 7,073 lines), 85 of 87 cases pass |
+| Netlist smoke | `make netlist-smoke`, clean clone of `a32b71f` | passes: block RAM model tests, 36 checks of the smoke case on the synthesized netlist (1,362 s of simulation), which reads `BUILD_ID` a32b71fd and `BUILD_FLAGS` 0 over SPI |
 | Message and pipeline models | `make model` and `make -C murphi planted` (tree of `576b024`) | 8,298, 14,876 and 672,216 states; 18 of 18 planted faults caught |
 
 The two scenarios that fail besides the ten `review_*` ones are
