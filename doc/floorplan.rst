@@ -58,6 +58,13 @@ region, the near stages by their pins, and sram_clk reached 175.1, 193.1,
 the bottom edge in columns 4 to 15, so their near-to-far route crosses the die,
 with no logic on it.
 
+On the four seeds of ``576b024``, with the changed replay rules, sram_clk
+reached 206.3, 200.0, 191.8 and 190.6 MHz on seeds 2, 1, 3 and 4
+(``runs/2026-12-23-pnr-replay-rules-four-seeds.md``). The placement of its
+seed 2 is below, one colour a unit.
+
+.. image:: ../runs/2026-12-23-pnr-replay-rules-four-seeds.png
+
 Resources
 ---------
 

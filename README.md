@@ -237,7 +237,7 @@ are not measured.
 **Verification**
 
 20. The routed netlists are not simulated. The smoke case on the
-    synthesized netlist takes about 40 minutes (1,362 s of simulation on a
+    synthesized netlist takes about half an hour (1,362 s of simulation on a
     clean clone of `a32b71f`).
 21. The eye scan case checks taps 0 to 65 only, because beyond one bit of
     delay the DELAYF model under Verilator lets every pair pass again; the
