@@ -106,7 +106,7 @@ Figures are from the commit and run named in each row. The RTL is that of `576b0
 | Smoke case on the synthesized netlist | passes, 36 checks, and the netlist reads back its commit over SPI (`BUILD_ID` a32b71fd, `BUILD_FLAGS` 0) | yes | `make netlist-smoke` on a clean clone of `a32b71f` (`runs/2026-12-23-checks-a32b71f.md`) |
 | No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `a32b71f` |
 | Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `23a3d7d` |
-| `make test` near twenty minutes | 943 s with six jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `23a3d7d` |
+| `make test` near twenty minutes | 869 s with six jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on clean clones of `775dbd9` (869 s) and `23a3d7d` (943 s) |
 
 Per unit, out of context on seed 1 of `89b73dd`: receiver 205.0 MHz on sclk
 (target 200), decoder 164.0, compressor 148.2, ring manager 205.0 on
