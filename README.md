@@ -100,7 +100,8 @@ Figures are from the commit and run named in each row. The RTL is that of `576b0
 | sram_clk margin at least 10 % on all four seeds | 190.6 to 206.3 MHz, at least 27 % above 150 | yes | `make synth pnr` on a clean clone of `576b024`, `runs/2026-12-23-pnr-replay-rules-four-seeds.md` |
 | Every clock crossing listed and within its routed bound | 1,561 crossing pairs on 78 rows, 0 failures on each seed, with database cell delays | yes | `make synth pnr` on a clean clone of `576b024`, `runs/2026-12-23-pnr-replay-rules-four-seeds.md` |
 | Interface registers in their I/O cells | 150 registered interface pins with their registers in their I/O cells, 2 in the fabric by plan, 0 failures on each seed | yes | `make synth pnr` on a clean clone of `576b024`, `runs/2026-12-23-pnr-replay-rules-four-seeds.md` |
-| Every port with its pin and I/O standard | 162 port bits on 174 balls | yes | `make pins` in `make test` |
+| Every port with its pin and I/O standard | 162 port bits on 174 balls, every one with its I/O standard | yes | `make pins` in `make test` |
+| SRAM pins on the board's SRAM sides (right and bottom) | 74 of the 98 SRAM pins (the 72 data pins and both clocks); the 21 address pins, CE, WE and ADV/LD are in bank 6 on the left side (known issue 12) | no | `doc/pin_plan.rst`, `constraints/trace_top.lpf` |
 | Each unit out of context, a third above its clock | every unit but the replay engine with its read side, which reaches 130.1, 128.1 and 133.1 MHz on seeds 1 to 3 against 133.3 | no | the out-of-context run of the engine on `576b024` (known issue 8); the other units on a clean clone of `89b73dd` (`runs/2026-12-23-release-89b73dd.md`) |
 | Line coverage of `rtl/` by the top-level testbench, 90 % | 95.2 % (6,737 of 7,073 lines over 87 cases), replay engine 90.7 %, read side 97.8 %; 85 of the 87 cases pass | yes | `make coverage JOBS=3` on a clean clone of `a32b71f` (`runs/2026-12-23-checks-a32b71f.md`) |
 | Smoke case on the synthesized netlist | passes, 36 checks, and the netlist reads back its commit over SPI (`BUILD_ID` a32b71fd, `BUILD_FLAGS` 0) | yes | `make netlist-smoke` on a clean clone of `a32b71f` (`runs/2026-12-23-checks-a32b71f.md`) |
@@ -199,50 +200,62 @@ are not measured.
 
 **Interfaces and board** (*assumed* figures)
 
-12. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
+12. The 24 SRAM address and control pins leave the board's SRAM sides. The
+    requirements put both SRAMs on the right and bottom sides, but the pair
+    needs 98 pins (72 data, 21 address, two clocks, CE, WE and ADV/LD), and
+    those sides have 80 user pins, of which bank 8's five configuration
+    flash pins leave 75. The data pins and both clocks take 74 of them, and
+    the 21 address pins, CE, WE and ADV/LD are in bank 6, the lower half of
+    the left side (`doc/pin_plan.rst`). The SRAM budget then assumes 1.0 to
+    1.6 ns of board flight from bank 6 to both SRAMs and 0.13 ns for the
+    difference between the global clock's insertion delays to the left and
+    right edges, which nextpnr counts as zero, and address and control
+    setup keeps 0.33 ns of margin (`doc/io_budgets.rst`, SRAM). All three
+    figures are *assumed*.
+13. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
     default delays the trace-link margin is 67 ps each side, and a pair more
     than 275 ps late cannot be fully corrected by its delay line.
-13. Bank 7 has only eight true A/B pairs, so four LVDS inputs
+14. Bank 7 has only eight true A/B pairs, so four LVDS inputs
     (`rxb_clk_i`, `rxa_data_i[0]`, `rxa_data_i[2]`, `rxb_data_i[3]`) are on
     C/D pairs, which nextpnr accepts with 100-ohm termination. The boot flash
     on bank 8 must run at 2.5 V. Trellis cannot set the drive strength of
     2.5 V outputs, which keep the default.
-14. The number of words lost at a clock stop (10, or 9 when words start on
+15. The number of words lost at a clock stop (10, or 9 when words start on
     falling edges at offset 3) and the DP16KD output register come from the
     simulation models of the primitives, not from a device.
 
 **Capture**
 
-15. A second reset of the SRAM domain before the void writes of the first
+16. A second reset of the SRAM domain before the void writes of the first
     have finished drops the remaining void writes, which leaves holes with
     no void bit. A host access right after an SRAM reset waits about 240
     cycles, and one during a ring check up to 1,468.
-16. A capture stop that comes while the ring is stalled for good never
+17. A capture stop that comes while the ring is stalled for good never
     completes. The stamp of a lost receiver, filter or gap event is not in
     the model, so no test checks it.
-17. A word offered in the cycle in which the SRAM side's flush request
+18. A word offered in the cycle in which the SRAM side's flush request
     reaches a writer FIFO, before the core side sees the SRAM reset, is
     counted as taken and dropped with the FIFO's contents. It falls under
     the lost-burst handling, but no test times a word into that cycle, nor a
     host SRAM access into the first cycle after an SRAM reset.
-18. The took flags of the top level also clear when a stream's valid drops
+19. The took flags of the top level also clear when a stream's valid drops
     (`9138efc`), and a decompressor copy whose outstanding count fell one
     cycle early passed its unit cases. Both were found by reading the RTL,
     and no test shows either failing.
-19. Block headers add 16 bytes in 8,176, so a stream of worst-case 4 KB
+20. Block headers add 16 bytes in 8,176, so a stream of worst-case 4 KB
     literal records takes 0.17 % more ring than link. A filter commit right
     after a term write waits for the compiled set (321 core cycles for 16
     terms), which SPI cannot reach.
 
 **Verification**
 
-20. The routed netlists are not simulated. The smoke case on the
+21. The routed netlists are not simulated. The smoke case on the
     synthesized netlist takes about half an hour (1,362 s of simulation on a
     clean clone of `a32b71f`).
-21. The eye scan case checks taps 0 to 65 only, because beyond one bit of
+22. The eye scan case checks taps 0 to 65 only, because beyond one bit of
     delay the DELAYF model under Verilator lets every pair pass again; the
     Icarus unit test covers all 128 taps.
-22. The replay subsystem testbench checks the engine's and the read side's
+23. The replay subsystem testbench checks the engine's and the read side's
     timing assumptions in every cycle (`engine_hazards`, `take_hazards`,
     `partial_hazards`, `report_overflows`) and each LUT RAM side table
     against its writes. These are checks of the implementation, not of the
