@@ -176,7 +176,7 @@ SPI. Checker A is block 8 (0x2000), checker B block 9 (0x2400).
    * - 5
      - read ``RECORDS``, ``STREAM_CRC``, ``RING_ERRORS``, ``EVENTS``
      - 0x2005 to 0x2008
-     - ``RECORDS`` equals the ring's ``RECORDS_WRITTEN``, ``RING_ERRORS`` 0
+     - ``RECORDS`` plus ``EVENTS`` equals the ring's ``RECORDS_WRITTEN``, ``RING_ERRORS`` 0
    * - 6
      - clear ``CONTROL`` bit 4
      - 0x002

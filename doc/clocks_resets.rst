@@ -107,7 +107,9 @@ Domain reset    Asserted by                                                  Syn
 ==============  ===========================================================  ===================
 
 Loss of PLL lock resets the core and SRAM domains together, because both run from
-the PLL. The ring pointers live in the core domain, so the SRAM domain alone can be
+the PLL. A write burst in flight when the oscillator stops can leave a word that is
+not a codeword at its address.
+The ring pointers live in the core domain, so the SRAM domain alone can be
 reset without losing them. A board reset also asserts ``emu_link_rst_n_o``, which
 the emulator link drives for every core or ``emu_clk`` reset the image starts. The
 test resets come from a register in ``core_clk``. A test reset of the core domain

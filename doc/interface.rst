@@ -33,6 +33,9 @@ Index   Name                Type  Content
 0x00C   ``BUILD_FLAGS``     RO    0 the image sources (``rtl/``, ``constraints/``) differed from that commit
 ======  ==================  ====  ============================================================
 
+``STATUS`` bits 5, 6, 8, 9, 12 and 13 and ``IRQ_STATUS`` bits 4 and 5 hold until
+that ring or check is started again.
+
 Synthesis writes ``BUILD_ID`` and ``BUILD_FLAGS`` into the image from
 ``flow/build_id.py``, so a board team can tell which image is loaded. An image
 built outside a git checkout reads commit 0 with bit 0 of ``BUILD_FLAGS`` set.
@@ -72,8 +75,8 @@ Index   Name                    Type  Content
 0x001   ``REGION_BLOCKS``       RW    ring size in blocks, 11:0 (1 to 2048), held while the ring is active
 0x002   ``BLOCKS_WRITTEN``      RO    blocks started in this capture
 0x003   ``WRITE_POINTER``       RO    next word address, 20:0
-0x004   ``RECORDS_WRITTEN``     RO
-0x005   ``BYTES_WRITTEN``       RO
+0x004   ``RECORDS_WRITTEN``     RO    TLP and event records written in this capture, injected events and the end event included
+0x005   ``BYTES_WRITTEN``       RO    ring bytes of those records, without block headers and the final padding
 0x006   ``RECORDS_DISCARDED``   RO    records that arrived while the writer was not running
 ======  ======================  ====  ===================================================
 
@@ -115,13 +118,13 @@ Index   Name                    Type  Content
 ======  ======================  ====  ===================================================
 0x000   ``REGION_BASE``         RW    first block of the region, held while the check is active
 0x001   ``REGION_BLOCKS``       RW    region size in blocks, held while the check is active
-0x002   ``START_BLOCK``         RW    position of the first block to decode within the region, 11:0
+0x002   ``START_BLOCK``         RW    position of the first block to decode within the region, 11:0. The decoder takes the block number that it finds there and expects the following numbers in order
 0x003   ``BLOCK_LIMIT``         RW    number of blocks to decode, or 0 to decode until an end event, for at most one pass over the region
 0x004   ``STATUS``              RO    0 busy, 1 done, 2 end event seen, 3 aborted by a reset of the SRAM domain
 0x005   ``RECORDS``             RO    TLP records decoded
 0x006   ``STREAM_CRC``          RO    CRC-32 of the record stream
 0x007   ``RING_ERRORS``         RO    ring error events
-0x008   ``EVENTS``              RO    event records decoded
+0x008   ``EVENTS``              RO    event records decoded, the decoder's own ring error events included
 ======  ======================  ====  ===================================================
 
 Block 10, replay
@@ -165,9 +168,12 @@ SPI burst read from 0x010 of seven words therefore reads one entry or none.
 Block 11, emulator link
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Until replay drives the emulator link, its transmit side is idle and returns
-no credits, and the receive side only counts, so the wiring can be checked from
-the host. The counts are a snapshot taken every 256 ``emu_clk`` cycles and are
+Until replay runs, the image sends no TLP on the emulator link. It returns its
+initial credits (3 posted, 8 non-posted, 3 completion) whenever the link leaves
+reset, also before the first run and after every stop, and TLPs that arrive
+before the run bit is set wait in the receive queues for replay, on a run after
+a stop too. The receive side counts every beat, so the wiring can be checked
+from the host. The counts are a snapshot taken every 256 ``emu_clk`` cycles and are
 cleared by ``emu_rst_n``.
 
 ======  ======================  ====  ===================================================
@@ -175,7 +181,7 @@ Index   Name                    Type  Content
 ======  ======================  ====  ===================================================
 0x000   ``RX_BEATS``            RO    beats received with ``emu_rx_valid_i``
 0x001   ``RX_TLPS``             RO    beats received with ``emu_rx_last_i``
-0x002   ``RX_CHECKSUM``         RO    per beat, the checksum is rotated left by one bit and XORed with the 16 data bits
+0x002   ``RX_CHECKSUM``         RO    per beat, the 32-bit checksum is rotated left by one bit and XORed with the 16 data bits in bits 15:0
 0x003   ``TX_CREDITS``          RO    credit pulses received, 8 bits per class, class 0 in bits 7:0
 ======  ======================  ====  ===================================================
 

@@ -131,6 +131,15 @@ D1 = 0) on ``sram_fwd_clk``, which lags ``sram_clk`` by phi. Read data is taken 
 the input registers of the data pins on ``sram_clk``. Times below are measured
 from a ``sram_clk`` edge at the I/O registers.
 
+The board puts both SRAMs on the right and bottom, but their address and
+control pins (21 address pins, CE, WE and ADV/LD) leave from bank 6 on the
+left side. Those two sides do not have enough user pins for all 98 SRAM pins,
+so the 72 data pins and both clocks take them (Pin and bank plan, Banks and
+sides). The budget therefore assumes the flight tFa from bank 6 to both SRAMs
+and the share of the output skew that the two global clocks add between the
+left and right edges, and the address and control setup and hold margins rest
+on both.
+
 ========================================================  ==============  ==============
 Figure                                                    Value           Source
 ========================================================  ==============  ==============

@@ -30,6 +30,11 @@ two clocks (74) fit there with one pin to spare, so the 24 address and control
 pins go to bank 6, the lower half of the left side, which is next to the bottom
 edge. Bank 6 runs at 2.5 V like the SRAMs.
 
+The 21 address pins, CE, WE and ADV/LD are therefore the one group that leaves
+its board side, because the board puts both SRAMs on the right and bottom. The
+SRAM interface budget gives the flight and clock skew that this placement
+assumes (External interface timing budgets, SRAM interface).
+
 Trace links
 -----------
 

@@ -6,9 +6,9 @@ link), ``core_clk`` (100 MHz), ``sram_clk`` (150 MHz) and ``emu_clk`` (50 MHz).
 Every pair of them is asynchronous. The edge clocks clock only the IDDRX2F
 cells of their link, and ``sram_fwd_clk`` clocks only the two ODDRX1F cells with
 constant inputs, so neither carries a crossing. Every signal that leaves one
-domain for another passes one of the synchronizers below, except the PLL lock
-status bit (F1). This chapter lists each crossing with the timing it relies on
-and the routed-delay limit that follows.
+domain for another passes one of the synchronizers below. This chapter lists
+each crossing with the timing it relies on and the routed-delay limit that
+follows.
 We found the crossings by reading every ``always`` block of the RTL and
 following each signal it reads back to the clock that drives it.
 
@@ -296,10 +296,10 @@ under its own instance. The IDs are the first field of the rows of
    * - C29
      - PLL to ``core_clk``
      - ``pll_locked``
-     - **none (fault F1)**
-     - ``clocks.system_pll`` to ``registers`` (register 0x003, bit 0)
-     - none
-     - none
+     - ``sync_bit``
+     - ``pll_locked_sync`` to ``registers`` (register 0x003, bit 0)
+     - a level
+     - 10
    * - C30
      - emulator pins to ``emu_clk``
      - ``emu_rx_*``, ``emu_tx_credit*``
@@ -432,34 +432,6 @@ These come from reading the RTL. None of them was reproduced in simulation.
    * - ID
      - Finding
      - Fix proposed
-   * - F1
-     - ``pll_locked``, the asynchronous PLL LOCK output, is read straight into
-       the read data of register 0x003 in ``core_clk`` without a synchronizer.
-       The bit can go metastable on the cycle in which lock is lost. It is low
-       only while the core domain is being reset anyway, so the harm is a
-       wrong status bit, but the crossing is unsynchronized and cannot be
-       bounded.
-     - a ``sync_bit`` in ``register_file``
-   * - F2
-     - A reset of the SRAM domain alone flushes the request and return FIFOs,
-       but the decompressors do not take ``sram_gap``. Each counts 8
-       outstanding words per request taken and subtracts one per word
-       returned, so the flushed words are never returned and the count never
-       drains. A running ring check then loses words from the middle of its
-       stream, and a new start waits for the drain until the next core reset.
-       The ring chapter expects every reader to request again after
-       ``sram_gap``.
-     - clear ``outstanding`` and restart the fetch at the current block on
-       ``sram_gap``, with a record of the gap
-   * - F3
-     - ``sram_rst[3:1]``, the reset copies for the SRAM I/O registers on the
-       left, right and bottom, are built but not connected, and ``sram_phy``
-       has no reset. CE goes high two to three ``sram_clk`` cycles after the
-       SRAM side goes down, because the arbiter stops issuing, and not through
-       a preset of the I/O register as the clock and reset plan states.
-       Nothing is written in the meantime, because the pipeline behind the
-       arbiter finishes the words already issued.
-     - correct the clock and reset plan, or connect the copies
    * - F4
      - The ``sclk`` domain of each receiver is reset through a ``sync_bit``
        from the lock sequencer, so its reset is synchronous in both directions
@@ -477,26 +449,6 @@ These come from reading the RTL. None of them was reproduced in simulation.
        also says that ``emu_clk`` is reset only by ``emu_rst_n``, while the RTL
        resets it on board reset and on the emulator-link test reset too.
      - settle which resets reach ``emu_clk`` before the credit logic is built
-   * - F6
-     - ``time_gray`` is Gray-coded only while it counts. A write of the time
-       base load register, and a core reset, change many of its bits at once.
-       A START word sampled within two ``sclk`` cycles of a load takes a stamp
-       that is neither the old nor the new time. After a core reset the entry
-       is flushed with the FIFO, but after a load it reaches the ring. The
-       wrap test of design review R18 loads the time base.
-     - load the time base only while both links are down, and say so in the
-       register map
-   * - F7
-     - The ``wr_ready`` of each record FIFO is left open, so an entry offered
-       while the FIFO is flushing or full is dropped without a trace. It
-       happens only during a core reset, when the receiver restarts anyway, and
-       the rate argument of the receiver chapter keeps the FIFO from filling.
-     - none needed, noted as a weakness
-   * - F8
-     - Test resets are held for 16 ``core_clk`` cycles by ``register_file``,
-       while the clock and reset plan says that they stay asserted until the
-       host clears them.
-     - correct the clock and reset plan
 
 Reset of one domain alone
 -------------------------
@@ -569,7 +521,8 @@ The ring chapter gives the sequence in detail.
 * Rings: the arbiter stops at once, the words already issued finish, and the
   rest of a burst in progress is not written. The ECC counters and their copies
   in ``core_clk`` return to zero.
-* Ring checkers: not told of the reset (F2).
+* Ring checkers: a running decode stops on ``sram_gap`` with the aborted bit
+  set, forgets its outstanding words and must be started again.
 * Registers: ``sram_domain_in_reset`` reads 1 while the SRAM side is down. A
   host SRAM access in flight, or one posted meanwhile, ends at once as failed
   (``host_error`` bit 2), so a register read never waits for the SRAM side
@@ -579,8 +532,9 @@ The ring chapter gives the sequence in detail.
 * Ports: ``wr_ready``, ``rd_req_ready`` and ``rd_valid`` of the ring manager are
   low from the cycle in which the SRAM side is seen down until its FIFOs have
   flushed. The host port takes a request in that time but fails it without an
-  SRAM access. At the SRAM pins nothing is issued, and CE rises two to three
-  cycles after the reset (F3).
+  SRAM access. At the SRAM pins nothing is issued. CE and WE go high as soon as
+  the reset asserts, through the preset of their I/O registers
+  (``sram_rst[1]``).
 
 Emulator link (``emu_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

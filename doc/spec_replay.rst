@@ -88,7 +88,12 @@ event) ends a segment. Replay then does the following:
 5. It pairs completions again as at the span start.
 
 From the ``GAP`` entry until the first match after the gap, endpoint TLPs that
-match nothing are counted in ``GAP_DISCARDS`` and not logged. A record whose
+match nothing are counted in ``GAP_DISCARDS`` and not logged. A posted
+arrival that waits when the drain of a gap begins is judged once the drain
+opens the window, against the entries before the gap, so one that belonged
+after the gap is logged as ``POSTED_UNEXPECTED``. One that arrives during the
+drain is discarded without a count. In both cases its reloaded entry is
+logged as ``POSTED_TIMEOUT``. A record whose
 status is not good is logged once as ``RECORD_BAD``. Such a downstream record
 is not issued. Such an upstream record is kept as an entry that matches the
 next arrival of its class without a compare.
@@ -169,8 +174,9 @@ tried again. Once the hold has lasted ``REPLAY_TIMEOUT`` cycles with no entry
 loaded, the read gets an Unsupported Request completion and is logged as
 ``READ_UNSUPPORTED``. A read that the emulated endpoint sends early therefore
 waits for its captured read to load. There is no separate look-ahead pass over
-the ring. Served DWs whose read list entry has retired can still be claimed by
-a late read, which is logged as ``READ_LATE``.
+the ring. DWs that a timeout retired unrequested can still be claimed by a
+late read, which is logged as ``READ_LATE``. A read of DWs that were already
+served is held like any other read that finds no entry.
 
 The two-read case shows why the order matters. Two captured reads of the same
 descriptor return different data, because the host rewrote it in between.
@@ -431,7 +437,7 @@ Code   Class                  Logged when
 0x11   ``RECORD_BAD``         a captured record is not good (argument: status)
 0x12   ``LINK_RESET``         a link reset during replay, logged once, replay stops
 0x13   ``LINK_FRAMING``       a TLP on the link ended early or late and was dropped
-0x14   ``LINK_CREDIT``        the emulator returned more credits than it was given
+0x14   ``LINK_CREDIT``        one entry for each credit pulse beyond the emulator's initial credits and the TLPs that the image has sent
 =====  =====================  ==========================================================================
 
 Mismatch log entry

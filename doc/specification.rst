@@ -526,7 +526,9 @@ A decoder stops at an end event. A decoder that is given no block limit
 stops after one pass over its region, the number of blocks in the region
 counted from its start block, if it has found no end event by then, and
 sends one ring error event. A ring that has lost its end event is therefore
-read once and reported, never circled. The ring holds blocks ``n mod size``
+read once and reported, never circled. A decoder that reaches its block limit
+before an end event ends the record in progress as truncated and sends one ring
+error event, as at the end of a pass. The ring holds blocks ``n mod size``
 of its region. In stop mode capture stops when the next block would
 overwrite block 0 of the capture, and in overwrite mode it goes on.
 
