@@ -75,7 +75,8 @@ def direction_of(link):
 
 
 def check_registers(report, case, registers):
-    """Expected register values: NAME=value, NAME>=value or NAME<=value, on the last logged value."""
+    """Expected register values: NAME=value, NAME>=value or NAME<=value, on the last logged value,
+    or on some of its bits with NAME&MASK."""
     text = case.get("checks", "registers", fallback="")
     for entry in text.split():
         for operator in (">=", "<=", "="):
@@ -85,10 +86,11 @@ def check_registers(report, case, registers):
         else:
             raise CheckError("bad register expectation %r" % entry)
         choices = [int(text, 0) for text in value.split("|")]
-        if name not in registers:
+        tag, _, mask = name.partition("&")
+        if tag not in registers:
             report.check("register " + name, False, "never logged")
             continue
-        actual = registers[name]
+        actual = registers[tag] & int(mask, 0) if mask else registers[tag]
         passed = any({"=": actual == expected, ">=": actual >= expected, "<=": actual <= expected}[operator]
                      for expected in choices)
         report.check("register " + name, passed, "%d %s %s" % (actual, operator, value))
@@ -250,6 +252,10 @@ def check_ring(report, case, run_dir, link, registers, marks, summary, netlist):
     decoded_beats = records.read_stream(decoded)
     tlps, events, ring_errors = records.counts(decoded_beats)
     report.add_figure("ring %s records decoded" % link, "%d TLP, %d events" % (tlps, events))
+    later_checks = []
+    if case.has_option("checks", "check_from_" + link):
+        later_checks = check_from_block(report, case, run_dir, link, registers, image if words else None,
+                                        decoded_beats)
 
     # The end event lies between the stop request and its acknowledge
     end_stamp, last = end_event(decoded_beats)
@@ -363,17 +369,74 @@ def check_ring(report, case, run_dir, link, registers, marks, summary, netlist):
     if not netlist and not from_monitor:
         observed = os.path.join(run_dir, "stream_%s.rec" % link)
         if report.check("ring %s decompressor stream observed" % link, os.path.isfile(observed), observed):
+            # the checks from later blocks follow the check from block 0
             observed_beats = records.read_stream(observed)
-            same = observed_beats == decoded_beats
+            expected_beats = decoded_beats + [beat for beats in later_checks for beat in beats]
+            same = observed_beats == expected_beats
             detail = "%d beats" % len(observed_beats)
             if not same:
-                for index, (left, right) in enumerate(zip(observed_beats, decoded_beats)):
+                for index, (left, right) in enumerate(zip(observed_beats, expected_beats)):
                     if left != right:
                         detail = "beat %d: image %r, model %r" % (index, left, right)
                         break
                 else:
-                    detail = "image %d beats, model %d" % (len(observed_beats), len(decoded_beats))
+                    detail = "image %d beats, model %d" % (len(observed_beats), len(expected_beats))
             report.check("ring %s decompressor stream = model decode" % link, same, detail)
+
+
+def check_from_block(report, case, run_dir, link, registers, image, decoded_beats):
+    """The image's checker started at a later block against the model's decode of the read-back
+    image from that block, which must be the tail of the whole stream. Returns the model's
+    decodes, in the order of the checks.
+
+    check_from_<link> lists BLOCK or BLOCK:EVENT, EVENT being the event code that must open
+    the block, and the host logs the checker as CHECK_<link>.START<BLOCK>.*."""
+    streams = []
+    for entry in case.get("checks", "check_from_" + link).split():
+        block_text, _, event_text = entry.partition(":")
+        block = int(block_text)
+        name = "ring %s from block %d" % (link, block)
+        if image is None:
+            report.check(name, False, "needs a read-back image")
+            continue
+        decoded = os.path.join(run_dir, "decoded_%s_from%d.rec" % (link, block))
+        code, output = model.run(["ring-decode", "--ring", image, "--direction", link, "--out", decoded,
+                                  "--start-block", block], allow_failure=True)
+        if not report.check(name + " decodes", code == 0, last_line(output)):
+            continue
+        beats = records.read_stream(decoded)
+        streams.append(beats)
+        ends = [index for index, beat in enumerate(decoded_beats) if beat[0] == "V" and beat[1] == 5]
+        whole = decoded_beats[:ends[0] + 1] if ends else decoded_beats
+        if event_text:
+            first = beats[0] if beats else None
+            report.check(name + " opens with event " + event_text,
+                         first is not None and first[0] == "V" and first[1] == int(event_text),
+                         "first beat %r" % (first,))
+        tail = whole[max(len(whole) - len(beats), 0):]
+        detail = "%d beats" % len(beats)
+        if beats != tail:
+            for index, (left, right) in enumerate(zip(beats, tail)):
+                if left != right:
+                    detail = "beat %d from the block: %r, whole stream %r" % (index, left, right)
+                    break
+            else:
+                detail = "%d beats from the block, %d in the whole stream" % (len(beats), len(whole))
+        report.check(name + " = tail of the whole stream", beats == tail, detail)
+        tlps, events, ring_errors = records.counts(beats)
+        report.check(name + " without ring errors", ring_errors == 0, "%d ring errors" % ring_errors)
+
+        prefix = "CHECK_%s.START%d." % (link.upper(), block)
+        if prefix + "STREAM_CRC" not in registers:
+            report.check(name + " checker stream CRC", False, "never logged")
+            continue
+        crc = records.stream_crc(beats)
+        report.check(name + " checker stream CRC", registers[prefix + "STREAM_CRC"] == crc,
+                     "register %08x, model %08x" % (registers[prefix + "STREAM_CRC"], crc))
+        actual = tuple(registers.get(prefix + field) for field in ("RECORDS", "EVENTS", "RING_ERRORS"))
+        report.check(name + " checker counts", actual == (tlps, events, ring_errors),
+                     "records %s events %s ring errors %s, model %d %d %d" % (actual + (tlps, events, ring_errors)))
+    return streams
 
 
 def sent_records(sent):

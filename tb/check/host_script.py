@@ -161,18 +161,23 @@ class Expander:
                 self.poll("STATUS", running, 0, 200)
                 self.emit("mark capture_stop")
         elif command == "check":
-            # The image's own ring checker over the captured region
+            # The image's own ring checker over the captured region. With start=N it
+            # decodes from block N, and its registers are logged as CHECK_<link>.START<N>.*
             link = fields[1]
+            options = dict(field.split("=", 1) for field in fields[2:] if "=" in field)
+            timeouts = [field for field in fields[2:] if "=" not in field]
+            start = number(options.get("start", "0"))
             base, blocks = self.regions[link]
             prefix = "CHECK_%s." % link.upper()
+            tag = prefix + ("START%d." % start if "start" in options else "")
             self.write(prefix + "REGION_BASE", base)
             self.write(prefix + "REGION_BLOCKS", blocks)
-            self.write(prefix + "START_BLOCK", 0)
+            self.write(prefix + "START_BLOCK", start)
             self.write(prefix + "BLOCK_LIMIT", 0)
             self.write("CONTROL", self.control | CHECK_RUN[link])
-            self.poll(prefix + "STATUS", 0x2, 0x2, number(fields[2]) if len(fields) > 2 else 20000)
+            self.poll(prefix + "STATUS", 0x2, 0x2, number(timeouts[0]) if timeouts else 20000)
             for name in ("STATUS", "RECORDS", "STREAM_CRC", "RING_ERRORS", "EVENTS"):
-                self.emit("log %04x %s" % (register(prefix + name), prefix + name))
+                self.emit("log %04x %s" % (register(prefix + name), tag + name))
             self.write("CONTROL", self.control & ~CHECK_RUN[link])
         elif command == "readback":
             for link in (fields[1] if len(fields) > 1 else "ab"):
@@ -291,7 +296,7 @@ class Expander:
         elif command == "wait_us":
             self.emit("wait %d" % int(float(fields[1]) * 1000))
         elif command in ("wait", "reset", "traffic", "tapclock", "pll", "emureset", "sramreset", "flip", "mark",
-                         "dump", "hold"):
+                         "dump", "hold", "irq"):
             self.emit(line)
         else:
             raise ScriptError("unknown host command %r" % line)

@@ -1,6 +1,7 @@
 """Directed traffic of the top-level cases, in the traffic file format of the model's generator.
 
-Each scenario gives both directions as lists of (wire_end_ns, dws). Times are
+Each scenario gives both directions as lists of (wire_end_ns, dws, skip), where
+skip is the number of sequence numbers left out just before the TLP. Times are
 on the PCIe wire of a Gen1 x1 link, 4 ns a byte with 8 bytes of framing.
 """
 import random
@@ -37,11 +38,11 @@ class Wire:
         self.free_ns = 0
         self.tlps = []
 
-    def send(self, ready_ns, dws):
+    def send(self, ready_ns, dws, skip=0):
         start = max(ready_ns, self.free_ns)
         end = start + wire_ns(len(dws))
         self.free_ns = end
-        self.tlps.append((end, dws))
+        self.tlps.append((end, dws, skip))
         return end
 
 
@@ -98,7 +99,37 @@ def long_writes(rng, count):
     return wires
 
 
-SCENARIOS = {"max_payload_burst": max_payload_burst, "doorbells": doorbells, "long_writes": long_writes}
+def large_writes(rng, count, skip_every=0):
+    """Back-to-back sequential writes of 56 to 71 DWs from 01:00.0 on link A."""
+    wires = {"a": Wire(), "b": Wire()}
+    address = HOST_MEMORY
+    for index in range(count):
+        size = rng.randint(56, 71)
+        skip = 1 if skip_every and index % skip_every == skip_every - 1 else 0
+        wires["a"].send(0, memory_write(ENDPOINT, address, payload(rng, size)), skip=skip)
+        address += 4 * size
+    return wires
+
+
+def gap_writes(rng, count):
+    """The large writes with every second one a sequence number too far ahead, so the decoder
+    follows it with a sequence-gap event."""
+    return large_writes(rng, count, skip_every=2)
+
+
+def config_reads(rng, count):
+    """Configuration reads of 01:00.0 from the host on link A, a few microseconds apart."""
+    wires = {"a": Wire(), "b": Wire()}
+    now = 0
+    for index in range(count):
+        read = [0x04000001, HOST << 16 | (index & 0x1F) << 8 | 0x0F, ENDPOINT << 16 | (4 * index & 0xFFC)]
+        wires["a"].send(now, read)
+        now = wires["a"].free_ns + rng.randint(2000, 5000)
+    return wires
+
+
+SCENARIOS = {"max_payload_burst": max_payload_burst, "doorbells": doorbells, "long_writes": long_writes,
+             "large_writes": large_writes, "gap_writes": gap_writes, "config_reads": config_reads}
 
 
 def generate(name, seed, count):
@@ -106,4 +137,5 @@ def generate(name, seed, count):
         raise ValueError("unknown scenario %r (known: %s)" % (name, ", ".join(sorted(SCENARIOS))))
     rng = random.Random(seed)
     wires = SCENARIOS[name](rng, count)
-    return {link: [((end_ns + 9) // 10, dws) for end_ns, dws in wire.tlps] for link, wire in wires.items()}
+    return {link: [((end_ns + 9) // 10, dws, skip) for end_ns, dws, skip in wire.tlps]
+            for link, wire in wires.items()}

@@ -80,16 +80,19 @@ def write_tap_input(items, path):
 
 
 def segment_traffic(line, run_dir, number):
-    """TLP lists per link of one traffic segment: the model's generator or a directed scenario."""
+    """TLP lists per link of one traffic segment: the model's generator or a directed scenario.
+
+    Each TLP is ('T', tick, seq, flags, dws, skip), skip being the sequence numbers
+    left out just before it."""
     fields = shlex.split(line)
     if fields[0] == "gen":
         paths = {link: os.path.join(run_dir, "segment%d_%s.txt" % (number, link)) for link in "ab"}
         model.run(["gen"] + fields[1:] + ["--out-a", paths["a"], "--out-b", paths["b"]])
-        return {link: [item for item in read_traffic(paths[link]) if item[0] == "T"] for link in "ab"}
+        return {link: [item + (0,) for item in read_traffic(paths[link]) if item[0] == "T"] for link in "ab"}
     if fields[0] == "scenario":
         options = dict(zip(fields[2::2], fields[3::2]))
         generated = scenarios.generate(fields[1], int(options.get("--seed", "1")), int(options.get("--count", "1")))
-        return {link: [("T", tick, 0, 0, dws) for tick, dws in generated[link]] for link in "ab"}
+        return {link: [("T", tick, 0, 0, dws, skip) for tick, dws, skip in generated[link]] for link in "ab"}
     raise TrafficError("bad traffic segment %r" % line)
 
 
@@ -105,7 +108,8 @@ def prepare(case, run_dir):
 
     Segments follow one another on the wire with gap_ticks of idle between
     them, and the sequence numbers of each link are renumbered from
-    first_seq so that they run through the wrap at 4095."""
+    first_seq so that they run through the wrap at 4095, leaving out the
+    numbers that a scenario skips."""
     if not case.has_section("traffic"):
         return []
     settings = case["traffic"]
@@ -118,15 +122,20 @@ def prepare(case, run_dir):
         segment = segment_traffic(line, run_dir, number)
         first = min([item[1] for link in "ab" for item in segment[link]] or [0])
         for link in "ab":
-            merged[link] += [(kind, tick - first + start_tick, number, flags, dws)
-                             for kind, tick, seq, flags, dws in segment[link]]
+            merged[link] += [(kind, tick - first + start_tick, number, flags, dws, skip)
+                             for kind, tick, seq, flags, dws, skip in segment[link]]
         start_tick = max([item[1] for link in "ab" for item in merged[link]] or [start_tick]) + gap
     links = []
     for link in "ab":
         items = sorted(merged[link], key=lambda item: item[1])
         segments = [item[2] for item in items]
-        items = [(kind, tick, (first_seq + index) % 4096, flags, dws)
-                 for index, (kind, tick, _, flags, dws) in enumerate(items)]
+        renumbered = []
+        seq = first_seq
+        for kind, tick, _, flags, dws, skip in items:
+            seq += skip
+            renumbered.append((kind, tick, seq % 4096, flags, dws))
+            seq += 1
+        items = renumbered
         for entry in settings.get("flags_" + link, "").split():
             # segment:index:flags sets the flags of one TLP
             name, _, flags = entry.rpartition(":")

@@ -15,6 +15,7 @@ module host_sequencer (
     input      tap_a_done,
     input      tap_b_done,
     input      endpoint_done,
+    input      irq_n,
     output reg pll_unlock,
     output reg sram_hold,
 
@@ -331,6 +332,10 @@ module host_sequencer (
                                 data_arg, mask_arg);
                         fail("register read mismatch");
                     end
+                end else if (command == "irq") begin
+                    // the level of irq_n_o, logged like a register
+                    scan = $fscanf(script, "%s", tag);
+                    $fwrite(results, "R %0s pin %08h %0d\n", tag, {31'd0, irq_n}, $time);
                 end else if (command == "log") begin
                     scan = $fscanf(script, "%h %s", index_arg, tag);
                     spi.read_register(index_arg[13:0], value);

@@ -82,9 +82,26 @@ module sram_pair (
                      board_adv, board_addr, dq);
         end
 
+    // Power-up contents, +sram_fill=<seed>: every word of both parts random, so
+    // almost no word is a code word (1 in 256 by chance). The fill waits 1 ps so
+    // that it follows the models' own clearing of memory.
+    integer    fill_seed;
+    integer    fill_address;
+
+    initial begin
+        if ($value$plusargs("sram_fill=%d", fill_seed)) begin
+            #1;
+            for (fill_address = 0; fill_address < (1 << 21); fill_address = fill_address + 1) begin
+                sram_low.load_word(fill_address[20:0], {$random(fill_seed), $random(fill_seed)});
+                sram_high.load_word(fill_address[20:0], {$random(fill_seed), $random(fill_seed)});
+            end
+            $display("TB sram: filled with random words, seed %0d", fill_seed);
+        end
+    end
+
     // Ring images through the back door: +sram_load=<file>, one word a line as
     // "<word address> <72-bit word>" in hex, with the check bits in 71:64. The
-    // load waits 1 ps so that it follows the models' own clearing of memory.
+    // load waits 2 ps so that it follows the clearing and a fill.
     integer    loaded_words;
     integer    load_file;
     integer    load_scan;
@@ -95,7 +112,7 @@ module sram_pair (
     initial begin
         loaded_words = 0;
         if ($value$plusargs("sram_load=%s", load_name)) begin
-            #1;
+            #2;
             load_file = $fopen(load_name, "r");
             if (load_file == 0) begin
                 $display("TB ERROR sram: cannot open %0s", load_name);

@@ -46,6 +46,7 @@ module tb_top;
     wire        host_finished;
     wire [31:0] host_errors;
     wire        endpoint_finished;
+    wire        irq_n;
 
     host_sequencer host (
         .spi_sck(spi_sck),
@@ -61,6 +62,7 @@ module tb_top;
         .tap_a_done(tap_a_done),
         .tap_b_done(tap_b_done),
         .endpoint_done(endpoint_finished),
+        .irq_n(irq_n),
         .pll_unlock(pll_unlock),
         .sram_hold(sram_hold),
         .flip_request(flip_request),
@@ -179,7 +181,6 @@ module tb_top;
     wire        endpoint_core_reset;
     wire        endpoint_emu_test_reset;
     wire [31:0] endpoint_errors;
-    wire        irq_n;
 
     endpoint_model endpoint (
         .emu_clk(emu_clk),

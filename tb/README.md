@@ -141,6 +141,13 @@ at the sampling edge). Without the clock flight the image reads every word
 one cycle early. The host command `flip <word address> <pin bit>` inverts
 one stored bit, through the model's `flip_bits` task.
 
+Both models start as the stored form of a zero word, a clean code word, so
+reads past the written part of a ring count no ECC error. With
+`+sram_fill=<seed>` every word of both parts is instead a random 72-bit word
+from `$random` with that seed, like SRAM contents after power-up. About one
+word in 256 is then a code word by chance, and most of the rest read as
+uncorrectable.
+
 ### Host sequence (`top/host_sequencer.v`, `top/spi_master.v`)
 
 The SPI master runs mode 0 at 10 MHz (`+spi_half_period_ps`, 50,000 by
@@ -165,6 +172,7 @@ sequencer runs a host script, one command a line:
 | `sramreset <0\|1>` | hold the SRAM domain in reset by forcing `clock_reset.sram_test_rst` (RTL only) |
 | `flip <address> <bit>` | invert one SRAM bit |
 | `mark <tag>` | note the time in `results.txt` |
+| `irq <tag>` | the level of `irq_n_o`, written to `results.txt` like a logged register |
 | `hold core <0\|1>` | hold the core domain in reset by forcing its test reset (RTL only) |
 | `atrelease core write <index> <data>` / `read <index> <value> <mask>` | wait until the core reset ends and start the frame at once, so its chip select is first sampled low on the first core edge out of reset (RTL only) |
 | `armemu <data>` | drive a credit pulse and a one-beat TLP of `<data>` on the emulator link pins for exactly the first `emu_clk` cycle after the next reset of that domain (RTL only) |
@@ -181,8 +189,10 @@ auto-increment), then SPI burst reads of 256 indices from block 7 index
 The case files write their host scripts with register names (`STATUS`,
 `RX_A.CRC_ERRORS`, `DEC_B.TERM3.MASK0`, `HOST.STATUS` and so on, from the
 register map) and a few macros that `tb/check/host_script.py` expands:
-`boot`, `region`, `capture start|stop|overwrite`, `check <link>` (the image's
-ring checker, then its registers are logged), `readback`, `counters` (every
+`boot`, `region`, `capture start|stop|overwrite`, `check <link> [<timeout_us>]
+[start=<block>]` (the image's ring checker from block 0, or from the block
+given, then its registers are logged as `CHECK_<link>.*`, or
+`CHECK_<link>.START<block>.*` with a start block), `readback`, `counters` (every
 counter logged), `time`, `testreset <domain> [<us>|hold]`,
 `filter <link> term|off|default|commit`, `filterprogram <link> <group>`,
 `wait_us`, and `replay [key=value ...]` (ring checkers of blocks 8 and 9 on
@@ -271,7 +281,8 @@ its own line:
 1. The host script finished without an error, the taps saw no error, and the
    time base jumped exactly as often as the case says.
 2. Every register expectation of the case holds (`registers`, on the last
-   logged value, `=`, `>=`, `<=`, alternatives with `|`).
+   logged value, `=`, `>=`, `<=`, alternatives with `|`, and `NAME&MASK` for
+   some bits of a value, such as `IRQ_STATUS&8=0`).
 3. Per ring: the read-back image decodes with the model (`ring-decode`); it
    ends with an end event whose stamp lies between the stop request and its
    acknowledge; the model's stream for the sent log (`expect`) matches it
@@ -318,13 +329,13 @@ A case (`tests/cases/top/<name>.case`) has these sections:
 
 | Section | Keys |
 |---|---|
-| `case` | `description`, `timeout_us`, `osc_ppm`, `plusargs` |
+| `case` | `description`, `covers` (the document sections that the case checks), `timeout_us`, `osc_ppm`, `plusargs` |
 | `traffic` | `segments` (one a line: `gen <model gen options>` or `scenario <name> --seed N --count N`), `gap_ticks`, `first_seq`, `flags_<link>` (`segment:index:flags`), `directives_<link>` |
 | `tap.<link>` | `ppm`, `drift_ppm`, `drift_period_us`, `skew_ps` (clock, frame, data 0 to 3, spanning at most 400 ps), `latency_ns`, `relock_idle_us` |
 | `host` | `script` |
 | `filter` | `<link>`: the filter program |
 | `replay` | `scenario` (a file of `tests/cases/replay/`), `source` (`auto`, `capture` or `images`), `endpoint_start` (`run` or `span`), `region_a`, `region_b`, `traffic_wait_us`, `replay_wait_us`, `replay_timeout`, `replay_tags`, `replay_mps`, `replay_compare`, `reset`, `reset_after`, `reset_delay_cycles` (Resets in mid-replay below), `generate` (a script of `tb/` that writes the compiled files in place of `scenario`); see the replay testbench README |
-| `checks` | `rings`, `source` (`readback` or `monitor`), `registers`, `stamp_tolerance`, `event_stamp_tolerance`, `expect` (options of the model's `expect`), `windows_<link>`, `window_events_<link>`, `bad_words_<link>`, `time_jumps`, `emu_link_resets`, `receiver_counts`, `eye_scan` (links whose logged scan maps, `RX_<link>.SCAN_MAP0` to `19`, must fit the eye of the tap skews over taps 0 to 65), `summary` (figures of `summary.txt`, `NAME=value` or `NAME=v1,v2,v3`), `replay_end` (`done` or `link_reset`, the stop that the last `REPLAY_STATUS` of the run must show) |
+| `checks` | `rings`, `source` (`readback` or `monitor`), `registers`, `stamp_tolerance`, `event_stamp_tolerance`, `expect` (options of the model's `expect`), `windows_<link>`, `window_events_<link>`, `bad_words_<link>`, `check_from_<link>` (below), `time_jumps`, `emu_link_resets`, `receiver_counts`, `eye_scan` (links whose logged scan maps, `RX_<link>.SCAN_MAP0` to `19`, must fit the eye of the tap skews over taps 0 to 65), `summary` (figures of `summary.txt`, `NAME=value` or `NAME=v1,v2,v3`), `replay_end` (`done` or `link_reset`, the stop that the last `REPLAY_STATUS` of the run must show) |
 
 Segments follow one another on the wire, each `gap_ticks` after the last TLP
 of the one before, and the sequence numbers of each link are renumbered from
@@ -332,7 +343,19 @@ of the one before, and the sequence numbers of each link are renumbered from
 scenarios are in `check/scenarios.py`: `max_payload_burst` (4 KB writes each
 followed by 24 minimum writes, which queue in the tap), `doorbells` (the
 design review's doorbell behind a large write and the DMA read it causes) and
-`long_writes` (sequential writes of mixed sizes from a few requesters).
+`long_writes` (sequential writes of mixed sizes from a few requesters),
+`large_writes` (back-to-back sequential writes of 56 to 71 DWs from 01:00.0 on
+link A), `gap_writes` (the same with every second write a sequence number
+ahead, so each of them is followed by a gap event) and
+`config_reads` (configuration reads on link A, a few microseconds apart). A
+scenario can leave sequence numbers out before a TLP, and the renumbering
+skips them.
+
+`check_from_<link>` lists blocks as `BLOCK` or `BLOCK:EVENT`, for a ring
+checker run with `check <link> start=BLOCK`. The model decodes the read-back
+image from that block, and the decode must open with event code `EVENT` when
+one is given, must be the tail of the whole stream, and must give the logged
+`STREAM_CRC`, `RECORDS`, `EVENTS` and `RING_ERRORS`.
 
 ### Directives
 
@@ -525,6 +548,11 @@ idle cycles can differ by a few at the ends of the window.
 | `replay_reset_emu` | the `emu_clk` domain reset alone by `TEST_RESET` bit 4 in mid-replay, the same first-cycle credit, and a second run |
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |
 | `overflow_stop` | a record FIFO overflow forced just before capture stop: the overflow event reaches ring A before its end event |
+| `seq_form_after_event` | Record coding: 260 back-to-back writes of 56 to 71 DWs on link A over 9 blocks, every second one a sequence number ahead, so that gap events open blocks 1, 3, 5 and 7 of the model's ring; the ring against the model bit for bit and checker A from block 1 (fails on the RTL of `576b024`, which writes the 1-bit sequence form behind those events) |
+| `seq_form_after_filter_event` | Record coding: a filter commit timed so that its filter event opens block 1 of ring A, the 13-bit sequence form behind it and checker A from block 1 (fails on the RTL of `576b024` like `seq_form_after_event`) |
+| `delay_reset_taps` | I/O budgets, Trace links: `DELAY_FRAME` and `DELAY_DATA0` to `3` of both receivers read 11 taps once both links have locked after the board reset (fails on the RTL of `576b024`, every register reads 0) |
+| `ecc_past_ring_end` | Bring-up, When something is wrong: five configuration reads in ring A at block 0 over random SRAM contents (`+sram_fill`), checked to the end event with no ECC error counted, `ECC_LAST_ADDRESS` 0 and neither `IRQ_STATUS` bit 3 nor `irq_n_o` asserted (fails on the RTL of `576b024`, whose decompressor reads three bursts past the end and counts their errors) |
+| `replay_capture_sram_fill` | the same ECC expectations for `replay_capture`'s scenario captured and replayed over random SRAM contents (fails on the RTL of `576b024`) |
 | `replay_rate` | full length: 4,200 back-to-back host writes of 64, 256 and 512 bytes replayed at the emulator link's rate while both taps capture at wire rate into two other regions; the link rate by segment at the pins, and both rings against the model |
 | `replay_rate_short` | the same with 300 writes in three segments |
 | `replay_mixed_rate` | full length: 300 DMA reads of 64 B to 4 KB answered from captured completions split at 64 and 128 bytes, 300 DMA writes, MSIs, doorbells and status polls replayed from ring images while both taps capture at wire rate into two other regions; the rate of each link direction at the pins against 800 Mb/s, the waits behind every idle cycle, and both rings against the model |
