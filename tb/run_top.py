@@ -18,6 +18,7 @@ sys.path.insert(0, os.path.join(ROOT, "tb"))
 from check import check_top  # noqa: E402
 from check import host_script  # noqa: E402
 from check import replay_resets  # noqa: E402
+from check import replay_restart  # noqa: E402
 from check import replay_rate  # noqa: E402
 from check import replay_mixed_rate  # noqa: E402
 from check import traffic  # noqa: E402
@@ -382,6 +383,13 @@ def prepare_replay(case, run_dir):
         plusargs.append("+sram_load=sram_load.txt")
     else:
         raise CaseError("replay source must be capture, images or auto, not %s" % source)
+    if "restart_wait_us" in settings:
+        if "reset" in settings:
+            raise CaseError("a case takes reset or restart_wait_us, not both")
+        try:
+            plusargs += replay_restart.prepare(case, run_dir, source)
+        except (OSError, replay_resets.ResetError, replay_restart.RestartError) as error:
+            raise CaseError("replay restart: %s" % error)
 
     if not case.has_section("host"):
         lines = ["boot"]
@@ -405,6 +413,8 @@ def prepare_replay(case, run_dir):
             options.append("compare=%s" % compare)
         if "reset" in settings:
             lines += replay_resets.host_lines(case, options)
+        elif "restart_wait_us" in settings:
+            lines += replay_restart.host_lines(case, options)
         else:
             lines.append("replay " + " ".join(options))
         case.add_section("host")
@@ -452,6 +462,18 @@ def script_reset_line(path):
             if fields[0] == "R":
                 return count
     return None
+
+
+def last_run_readings(path, names):
+    """The values logged under each of names after the last replay run ended (its Y line), in order."""
+    values = {}
+    for line in open(path) if os.path.isfile(path) else ():
+        fields = line.split()
+        if fields[:1] == ["Y"]:
+            values = {}
+        elif len(fields) >= 4 and fields[0] == "R" and fields[1] in names:
+            values[fields[1]] = int(fields[3], 16)
+    return [values[name] for name in names if name in values]
 
 
 def check_replay(case, run_dir, report):
@@ -509,6 +531,14 @@ def check_replay(case, run_dir, report):
     anchor = summary.get("time_anchor", [])
     if len(anchor) == 2 and anchor != ["0", "0"]:
         order_check += ["--time-anchor"] + anchor
+    else:
+        anchor = []
+    # MATCHED of the last run, when it ended done, at its end and 50 us later
+    if statuses and statuses[-1] & (REPLAY_RUNNING | REPLAY_DONE | REPLAY_STOPPED_BY_LINK_RESET) == REPLAY_DONE:
+        matched = last_run_readings(results_path, ("REPLAY.MATCHED", "REPLAY.MATCHED_LATE"))
+        if report.check("MATCHED read after replay ended done", len(matched) == 2,
+                        "%d of 2 readings after the last run" % len(matched)):
+            order_check += ["--matched"] + [str(value) for value in matched]
     for name, arguments in (("check_replay.py", replay_check), ("check_order.py", order_check)):
         path = os.path.join(REPLAY_TOOLS, name)
         if not os.path.isfile(path):
@@ -522,6 +552,8 @@ def check_replay(case, run_dir, report):
                      "exit %d: %s" % (result.returncode, output.splitlines()[0] if output else "no output"))
     if case.has_option("replay", "reset"):
         replay_resets.check(case, run_dir, report, summary, REPLAY_TOOLS)
+    if case.has_option("replay", "restart_wait_us"):
+        replay_restart.check(case, run_dir, report, summary, REPLAY_TOOLS, anchor)
     if case.getboolean("checks", "replay_rate", fallback=False):
         replay_rate.check(run_dir, report)
     if case.getboolean("checks", "replay_mixed_rate", fallback=False):

@@ -252,7 +252,8 @@ class Expander:
             # replay [key=value ...]: checkers on both regions, block 10 settings,
             # the run and the log drained into log.txt, then the counters
             options = dict(field.split("=", 1) for field in fields[1:])
-            for link in "ab":
+            # setup=0 keeps the regions and settings of the run before
+            for link in "ab" if options.get("setup", "1") != "0" else "":
                 base, blocks = self.regions[link]
                 # region_<link>=BASE:BLOCKS replays a region other than the capture ring's
                 if "region_" + link in options:
@@ -264,7 +265,7 @@ class Expander:
                 self.write(prefix + "BLOCK_LIMIT", number(options.get("limit_" + link, "0")))
             for key, name in (("timeout", "REPLAY_TIMEOUT"), ("tags", "REPLAY_TAGS"), ("mps", "REPLAY_MPS"),
                               ("compare", "REPLAY_COMPARE")):
-                if key in options:
+                if key in options and options.get("setup", "1") != "0":
                     self.write("REPLAY." + name, number(options[key]))
             self.emit("mark replay")
             command = "replayspan" if options.get("start") == "span" else "replay"
@@ -277,6 +278,9 @@ class Expander:
             for name in ("REPLAY_STATUS", "UNPAIRED", "GAP_DISCARDS", "ISSUED", "MATCHED", "COMPLETIONS_BUILT",
                          "LOG_WRITTEN", "LOG_LEVEL"):
                 self.emit("log %04x REPLAY.%s" % (register("REPLAY." + name), name))
+            # MATCHED once more, when nothing can still be on its way to the count
+            self.emit("wait %d" % 50000)
+            self.emit("log %04x REPLAY.MATCHED_LATE" % register("REPLAY.MATCHED"))
             for link in "ab":
                 for name in ("STATUS", "RECORDS", "STREAM_CRC", "RING_ERRORS", "EVENTS"):
                     self.emit("log %04x CHECK_%s.%s" % (register("CHECK_%s.%s" % (link.upper(), name)),
@@ -295,8 +299,8 @@ class Expander:
             self.emit("armemu %04x" % number(fields[1]))
         elif command == "wait_us":
             self.emit("wait %d" % int(float(fields[1]) * 1000))
-        elif command in ("wait", "reset", "traffic", "tapclock", "pll", "emureset", "sramreset", "flip", "mark",
-                         "dump", "hold", "irq"):
+        elif command in ("wait", "reset", "traffic", "tapclock", "pll", "emureset", "sramreset", "sramload", "flip",
+                         "mark", "dump", "hold", "irq"):
             self.emit(line)
         else:
             raise ScriptError("unknown host command %r" % line)

@@ -170,6 +170,31 @@ def status_bits(lines, clear, setting):
     return lines
 
 
+def change_reading(lines, tag, change, last=True):
+    """The last (or first) logged reading of TAG in results.txt changed, or dropped when change is None."""
+    indices = [index for index, line in enumerate(lines) if line.split()[:2] == ["R", tag]]
+    index = indices[-1] if last else indices[0]
+    if change is None:
+        return lines[:index] + lines[index + 1:]
+    fields = lines[index].split()
+    fields[3] = "%08x" % change(int(fields[3], 16))
+    lines[index] = " ".join(fields) + "\n"
+    return lines
+
+
+def one_off(value):
+    return value - 1 if value else 1
+
+
+def first_upstream_late(lines, delay_ps):
+    """The first endpoint TLP of a link log moved later by delay_ps."""
+    index = next(index for index, line in enumerate(lines) if line.split()[:1] == ["U"])
+    fields = lines[index].split()
+    fields[1] = str(int(fields[1]) + delay_ps)
+    lines[index] = " ".join(fields) + "\n"
+    return lines
+
+
 def replay_faults(case, run_dir):
     """(name, file, change, check that must fail) for a replay case, those that its files allow."""
     log_entries = [line for line in open(os.path.join(run_dir, "log.txt")) if line.strip()]
@@ -200,6 +225,23 @@ def replay_faults(case, run_dir):
     elif end == "done":
         rows.append(("replay stopped by a link reset instead of done", "results.txt",
                      lambda lines: status_bits(lines, 0x2, 0x4), "replay ended by done"))
+    # MATCHED is compared only after a run that ended done
+    ends = [int(line.split()[1], 16) for line in open(os.path.join(run_dir, "results.txt")) if line.startswith("Y ")]
+    if ends and ends[-1] & 0x7 == 0x2:
+        rows += [("MATCHED one off at the end of the run", "results.txt",
+                  lambda lines: change_reading(lines, "REPLAY.MATCHED", one_off), "check_order.py"),
+                 ("MATCHED 50 us after the end not read", "results.txt",
+                  lambda lines: change_reading(lines, "REPLAY.MATCHED_LATE", None),
+                  "MATCHED read after replay ended done")]
+    if case.has_option("replay", "restart_wait_us"):
+        rows += [("run 2 endpoint TLP sent 200 us later", "link.log",
+                  lambda lines: first_upstream_late(lines, 200000000), "run 2 endpoint TLP before the run bit"),
+                 ("ring images loaded once", "summary.txt",
+                  lambda lines: summary_value(lines, "sram_image_loads", "1"), "ring images loaded twice"),
+                 ("run 1 link log lost", "link_first.log", None, "link_first.log written"),
+                 ("MATCHED of run 1 one off", "results.txt",
+                  lambda lines: change_reading(lines, "REPLAY.MATCHED", one_off, last=False),
+                  "run 1 order and MATCHED")]
     return rows
 
 

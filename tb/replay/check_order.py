@@ -9,6 +9,10 @@ import tlp_fields as fields
 
 RETIRING = {"POSTED_MISMATCH", "POSTED_MISSING", "POSTED_TIMEOUT", "CPL_TIMEOUT", "CPL_MISMATCH",
             "READ_TIMEOUT", "READ_PARTIAL"}
+# Entries that retire an upstream TLP which was never matched
+UNMATCHED = {"POSTED_MISSING", "POSTED_TIMEOUT", "CPL_TIMEOUT", "READ_TIMEOUT"}
+# Entries after which the matched count is not defined by the captured trace alone
+MATCH_UNDEFINED = {"POSTED_MISMATCH", "CPL_MISMATCH", "GAP", "RECORD_BAD", "LINK_RESET"}
 LIST_LIMIT = 10
 TICK_PS = 10000
 ENTRY_BYTES = 512
@@ -146,8 +150,9 @@ class Rule:
 
 
 class OrderChecker:
-    def __init__(self, trace, link, entries, orders=(), anchor=None, stopped=False):
+    def __init__(self, trace, link, entries, orders=(), anchor=None, stopped=False, matched=None):
         self.trace = trace
+        self.matched = matched
         self.link = link
         self.entries = entries
         self.orders = orders
@@ -157,6 +162,8 @@ class OrderChecker:
                      "rule 3", "completion fields and data", "completion splits", "every emulated read answered",
                      "order lines"):
             self.rules[name] = Rule(name)
+        if matched is not None:
+            self.rules["MATCHED"] = Rule("MATCHED")
         self.crossings = {}
         # A link reset, a record longer than 512 bytes and a core reset all stop replay
         self.link_reset = stopped or any(entry.cls == "LINK_RESET" or entry.cls == "RECORD_BAD" and
@@ -228,6 +235,7 @@ class OrderChecker:
         offsets = sorted(offset - (1 << 48) if offset >= 1 << 47 else offset for offset in offsets)
         offset = offsets[len(offsets) // 2] if offsets else 0
         self.retired = {}
+        self.unmatched = set()
         self.unsupported_tags = set()
         for entry in self.entries:
             if entry.cls == "READ_UNSUPPORTED":
@@ -239,6 +247,8 @@ class OrderChecker:
                 continue
             target = (entry.stamp - offset) % (1 << 48)
             item = min(candidates, key=lambda tlp: abs(tlp.stamp - target))
+            if entry.cls in UNMATCHED:
+                self.unmatched.add(item.label)
             when = self.log_index(entry)
             if item.label not in self.retired or when < self.retired[item.label]:
                 self.retired[item.label] = when
@@ -303,6 +313,7 @@ class OrderChecker:
         self.check_complete()
         self.check_rule_2()
         self.check_orders()
+        self.check_matched()
         return all(not rule.failures for rule in self.rules.values())
 
     def link_request(self, tlp, cls):
@@ -586,6 +597,27 @@ class OrderChecker:
                     first, second, first, self.link[self.crossings[first][1]].line, second,
                     self.link[self.crossings[second][0]].line))
 
+    def check_matched(self):
+        """MATCHED against the upstream TLPs of the span that pair at loading and that no entry retires unmatched."""
+        if self.matched is None:
+            return
+        rule = self.rule("MATCHED")
+        undefined = sorted({entry.cls for entry in self.entries if entry.cls in MATCH_UNDEFINED})
+        if self.link_reset or undefined:
+            rule.notes.append("not compared, the log holds %s" % (" and ".join(undefined) or "a stop of replay"))
+            return
+        expected = 0
+        for item in self.upstream:
+            if item.cls == fields.COMPLETION and (item.of is None or item.of.state != "replay"):
+                continue
+            if item.label not in self.unmatched:
+                expected += 1
+        for position, value in enumerate(self.matched):
+            rule.checked += 1
+            if value != expected:
+                rule.fail("reading %d of MATCHED is %d, %d upstream TLPs were matched" % (position + 1, value,
+                                                                                          expected))
+
     def report(self):
         lines = []
         for rule in self.rules.values():
@@ -638,6 +670,8 @@ def main():
     parser.add_argument("--expect", help="expect.txt, for the order lines")
     parser.add_argument("--time-anchor", nargs=2, type=int, metavar=("PS", "TICKS"),
                         help="simulation time in ps at which the image's time base read TICKS")
+    parser.add_argument("--matched", nargs="+", type=int, metavar="COUNT",
+                        help="MATCHED as read after replay ended done, once or more")
     parser.add_argument("--stopped", action="store_true",
                         help="a core reset stopped replay, which clears the log, so no entry shows the stop")
     arguments = parser.parse_args()
@@ -650,7 +684,7 @@ def main():
     except (OSError, FormatError, check_replay.FormatError) as error:
         print("check_order: FAIL: %s" % error)
         return 1
-    checker = OrderChecker(trace, link, entries, orders, arguments.time_anchor, arguments.stopped)
+    checker = OrderChecker(trace, link, entries, orders, arguments.time_anchor, arguments.stopped, arguments.matched)
     if bad_frames:
         checker.rule("framing").notes.append("%d TLPs sent short of their header on purpose and dropped "
                                              "(B lines %s) are left out" % (len(bad_frames),

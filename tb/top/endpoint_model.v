@@ -874,11 +874,9 @@ module endpoint_model (
         end
     endtask
 
-    task start_second_run;
+    task clear_run;
         integer k;
         begin
-            if (link_was_up)
-                fail("Z line while the link is up");
             for (k = 0; k < QUEUE_DEPTH; k = k + 1)
                 queue_pending[k] = 1'b0;
             queue_head = queue_tail;
@@ -897,10 +895,34 @@ module endpoint_model (
             end
             second_runs = second_runs + 1;
             $display("TB endpoint: second run starts at %0t ps", $time);
+        end
+    endtask
+
+    task start_second_run;
+        begin
+            if (link_was_up)
+                fail("Z line while the link is up");
+            clear_run;
 
             // Nothing goes out before the host starts the second run, because
             // the image would judge it in the stopped first one.
             wait_requests(1);
+        end
+    endtask
+
+    // A second run after a first that ended done. Clearing the run bit resets
+    // the link, and the script goes on as soon as the link is up again, so its
+    // first TLPs reach the image before the run bit is set.
+    reg restart_waiting;
+    initial restart_waiting = 1'b0;
+
+    task restart_after_stop;
+        begin
+            restart_waiting = 1'b1;
+            wait (!link_was_up);
+            wait (link_was_up);
+            clear_run;
+            restart_waiting = 1'b0;
         end
     endtask
 
@@ -1076,6 +1098,8 @@ module endpoint_model (
                             @(posedge emu_clk);
                     end else if (command == "Z") begin
                         start_second_run;
+                    end else if (command == "Y") begin
+                        restart_after_stop;
                     end else begin
                         fail("unknown script command");
                         bad_token = 1'b1;
@@ -1100,9 +1124,10 @@ module endpoint_model (
         end
     end
 
-    // Finished once the script has ended and our queue has gone out
+    // Finished once the script has ended, or waits for the restart of a Y
+    // line, and our queue has gone out
     always @(posedge emu_clk)
-        finished <= script_done && queue_head == queue_tail && !up_busy;
+        finished <= (script_done || restart_waiting) && queue_head == queue_tail && !up_busy;
 
     // Figures for the testbench summary
     task write_summary;

@@ -388,6 +388,9 @@ module host_sequencer (
                     // replayspan starts the endpoint only once REPLAY_STATUS shows the span
                     scan = $fscanf(script, "%d %s", number, file_name);
                     run_replay(number * 1000, file_name, command == "replayspan", command == "replaycore");
+                end else if (command == "sramload") begin
+                    tb_top.srams.load_images;
+                    $fwrite(results, "K sram_load %0d\n", $time);
                 end else if (command == "flip") begin
                     scan = $fscanf(script, "%h %d", index_arg, number);
                     flip_address = index_arg[20:0];

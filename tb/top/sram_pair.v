@@ -102,17 +102,19 @@ module sram_pair (
     // Ring images through the back door: +sram_load=<file>, one word a line as
     // "<word address> <72-bit word>" in hex, with the check bits in 71:64. The
     // load waits 2 ps so that it follows the clearing and a fill.
+    // The host sequence can load the file again (load_images), and
+    // loaded_words then counts the words of the last load.
     integer    loaded_words;
+    integer    image_loads;
     integer    load_file;
     integer    load_scan;
     reg [20:0] load_address;
     reg [71:0] load_value;
     reg [8*256-1:0] load_name;
 
-    initial begin
-        loaded_words = 0;
-        if ($value$plusargs("sram_load=%s", load_name)) begin
-            #2;
+    task load_images;
+        begin
+            loaded_words = 0;
             load_file = $fopen(load_name, "r");
             if (load_file == 0) begin
                 $display("TB ERROR sram: cannot open %0s", load_name);
@@ -125,8 +127,18 @@ module sram_pair (
                     load_scan = $fscanf(load_file, "%h %h\n", load_address, load_value);
                 end
                 $fclose(load_file);
+                image_loads = image_loads + 1;
             end
-            $display("TB sram: %0d words loaded from %0s", loaded_words, load_name);
+            $display("TB sram: %0d words loaded from %0s at %0t ps", loaded_words, load_name, $time);
+        end
+    endtask
+
+    initial begin
+        loaded_words = 0;
+        image_loads = 0;
+        if ($value$plusargs("sram_load=%s", load_name)) begin
+            #2;
+            load_images;
         end
     end
 

@@ -356,6 +356,7 @@ module tb_top;
         $fwrite(summary, "time_checks %0d\n", time_checks);
         endpoint.write_summary(summary);
         $fwrite(summary, "sram_loaded_words %0d\n", srams.loaded_words);
+        $fwrite(summary, "sram_image_loads %0d\n", srams.image_loads);
         $fclose(summary);
         $display("TB summary: host_finished=%0d errors=%0d unknowns=%0d records a=%0d b=%0d",
                  host_finished, total_errors, unknown_outputs, tap_a_records, tap_b_records);

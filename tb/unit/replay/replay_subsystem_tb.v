@@ -963,6 +963,7 @@ module replay_subsystem_tb;
     reg [31:0] readback_tags;
     reg [31:0] readback_mps;
     reg [31:0] counters [0:6];
+    reg [31:0] matched_late;
     reg        seen_running;
     reg        replay_over;
     integer    resets_at_start;
@@ -1049,6 +1050,11 @@ module replay_subsystem_tb;
         drain_log;
         for (word_index = 0; word_index < 7; word_index = word_index + 1)
             bus_read(UNPAIRED + word_index[13:0], counters[word_index]);
+
+        // MATCHED again once nothing can be in flight any more
+        while ($time < over_ps + 64'd50000000)
+            @(posedge core_clk);
+        bus_read(UNPAIRED + 14'd3, matched_late);
         $fclose(log_file);
 
         summary_file = $fopen(summary_name, "w");
@@ -1070,6 +1076,7 @@ module replay_subsystem_tb;
         $fwrite(summary_file, "counter_gap_discards %0d\n", counters[1]);
         $fwrite(summary_file, "counter_issued %0d\n", counters[2]);
         $fwrite(summary_file, "counter_matched %0d\n", counters[3]);
+        $fwrite(summary_file, "counter_matched_late %0d\n", matched_late);
         $fwrite(summary_file, "counter_built %0d\n", counters[4]);
         $fwrite(summary_file, "counter_log_written %0d\n", counters[5]);
         $fwrite(summary_file, "counter_log_level %0d\n", counters[6]);

@@ -272,10 +272,18 @@ def run_checks(out, anchored=True):
     if anchored and len(anchor) != 2:
         problems.append("summary.txt has no time anchor")
         anchored = False
+
+    # MATCHED is compared once replay has ended done, at the end and 50 us later
+    matched = []
+    if int(summary.get("replay_status", ["0"])[0], 16) & 0x6 == 0x2 and not core_reset:
+        matched = summary.get("counter_matched", []) + summary.get("counter_matched_late", [])
+        if len(matched) != 2:
+            problems.append("summary.txt has %d of the two MATCHED readings" % len(matched))
+            matched = []
     checks = [("check_replay", [os.path.join(TOOLS, "check_replay.py"), "log.txt", "expect.txt"]),
               ("check_order", [os.path.join(TOOLS, "check_order.py"), "trace.txt", "link.log", "log.txt",
                                "--expect", "expect.txt"] + (["--time-anchor"] + anchor if anchored else []) +
-                              (["--stopped"] if core_reset else []))]
+                              (["--stopped"] if core_reset else []) + (["--matched"] + matched if matched else []))]
     for name, command in checks:
         result = subprocess.run([sys.executable] + command, cwd=out, capture_output=True, text=True)
         output = result.stdout + result.stderr

@@ -171,6 +171,7 @@ sequencer runs a host script, one command a line:
 | `emureset <ns>` | `emu_rst_n` low for a time |
 | `sramreset <0\|1>` | hold the SRAM domain in reset by forcing `clock_reset.sram_test_rst` (RTL only) |
 | `flip <address> <bit>` | invert one SRAM bit |
+| `sramload` | load the ring images of `+sram_load` again through the SRAM models' back door |
 | `mark <tag>` | note the time in `results.txt` |
 | `irq <tag>` | the level of `irq_n_o`, written to `results.txt` like a logged register |
 | `hold core <0\|1>` | hold the core domain in reset by forcing its test reset (RTL only) |
@@ -197,7 +198,9 @@ counter logged), `time`, `testreset <domain> [<us>|hold]`,
 `filter <link> term|off|default|commit`, `filterprogram <link> <group>`,
 `wait_us`, and `replay [key=value ...]` (ring checkers of blocks 8 and 9 on
 both regions, the block 10 settings, the run with its log, then the replay,
-checker and link counters).
+checker and link counters, and `MATCHED` once more 50 us later). With
+`setup=0` the macro leaves the checker regions and settings as the run before
+left them.
 
 A `TEST_RESET` bit resets its domain for 16 cycles (register map), too short
 for an SPI frame, so a host access with the SRAM domain in reset is tested
@@ -334,7 +337,7 @@ A case (`tests/cases/top/<name>.case`) has these sections:
 | `tap.<link>` | `ppm`, `drift_ppm`, `drift_period_us`, `skew_ps` (clock, frame, data 0 to 3, spanning at most 400 ps), `latency_ns`, `relock_idle_us` |
 | `host` | `script` |
 | `filter` | `<link>`: the filter program |
-| `replay` | `scenario` (a file of `tests/cases/replay/`), `source` (`auto`, `capture` or `images`), `endpoint_start` (`run` or `span`), `region_a`, `region_b`, `traffic_wait_us`, `replay_wait_us`, `replay_timeout`, `replay_tags`, `replay_mps`, `replay_compare`, `reset`, `reset_after`, `reset_delay_cycles` (Resets in mid-replay below), `generate` (a script of `tb/` that writes the compiled files in place of `scenario`); see the replay testbench README |
+| `replay` | `scenario` (a file of `tests/cases/replay/`), `source` (`auto`, `capture` or `images`), `endpoint_start` (`run` or `span`), `region_a`, `region_b`, `traffic_wait_us`, `replay_wait_us`, `replay_timeout`, `replay_tags`, `replay_mps`, `replay_compare`, `reset`, `reset_after`, `reset_delay_cycles` (Resets in mid-replay below), `restart_wait_us` (Second run after a stop below), `generate` (a script of `tb/` that writes the compiled files in place of `scenario`); see the replay testbench README |
 | `checks` | `rings`, `source` (`readback` or `monitor`), `registers`, `stamp_tolerance`, `event_stamp_tolerance`, `expect` (options of the model's `expect`), `windows_<link>`, `window_events_<link>`, `bad_words_<link>`, `check_from_<link>` (below), `time_jumps`, `emu_link_resets`, `receiver_counts`, `eye_scan` (links whose logged scan maps, `RX_<link>.SCAN_MAP0` to `19`, must fit the eye of the tap skews over taps 0 to 65), `summary` (figures of `summary.txt`, `NAME=value` or `NAME=v1,v2,v3`), `replay_end` (`done` or `link_reset`, the stop that the last `REPLAY_STATUS` of the run must show) |
 
 Segments follow one another on the wire, each `gap_ticks` after the last TLP
@@ -419,6 +422,34 @@ no credit yet, so the credit pulse is the transfer offered there. All three
 cases use `case1_posted_before_read`, where the endpoint grants one posted
 credit. After a core reset the second run can send its posted writes only if
 the image took the credit of that first cycle.
+
+## Second run after a stop
+
+A replay case with `restart_wait_us` runs its scenario from ring images to
+done, clears the run bit, loads the images again into the same regions
+(`sramload`), waits that long and runs it again (`replay setup=0`).
+`check/replay_restart.py` puts a `Y` line between two copies of the
+endpoint script. Clearing the run bit resets the link, and the endpoint
+starts its second copy as soon as the link is up again on the initial
+credits of both ends, so the TLPs that its scenario sends before any host
+request reach the image before the run bit. The host drains the first run's
+log into `log_first.txt`, and the endpoint writes its first link log to
+`link_first.log`. The second run is checked like any replay case, and the
+first run and the restart as follows:
+
+| Check | Passes when |
+|---|---|
+| run 1 ended done | the first `REPLAY_STATUS` shows done, neither running nor stopped by a link reset |
+| run 1 log read whole | `log_first.txt` holds as many entries as the first `LOG_WRITTEN` |
+| run 1 log, run 1 order and `MATCHED` | `check_replay.py` and `check_order.py` pass on the first run's files against the scenario, with its two `MATCHED` readings |
+| ring images loaded twice | the SRAM models took the images at boot and at `sramload` |
+| run bit set twice, images loaded between | the host's marks come in that order |
+| run 2 endpoint TLP before the run bit | the first endpoint TLP of `link.log` crossed before the write of the second run bit ended |
+
+`replay_restart_posted_before_run` uses it with a wait of 20 us. Its first
+endpoint write then reaches the image about 25 us before the run bit, and
+the case also checks the image's initial grant of 3, 8 and 3 credits before
+and after the stop and the one link reset that the stop gives.
 
 ## Replay rate of both directions
 
@@ -547,6 +578,8 @@ idle cycles can differ by a few at the ends of the window.
 | `replay_reset_core` | the core domain reset alone in mid-replay, a credit in the first `emu_clk` cycle after the link reset, and a second run |
 | `replay_reset_emu` | the `emu_clk` domain reset alone by `TEST_RESET` bit 4 in mid-replay, the same first-cycle credit, and a second run |
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |
+| `replay_read_room_out_of_order` | fails on the RTL of `576b024`: replay stalls (`REPLAY_STATUS` 0x31 at the 5 ms limit) with 2 of 12 host writes issued and 2 of 10 reads answered, and logs `READ_TIMEOUT` for the ninth read and `READ_UNSUPPORTED` for endpoint tags 8 and 9; loading, read list: nine 4 KB endpoint reads and a 64-byte read back to back, the 64-byte read answered first in the capture, so its completion stands ahead of the completions that free read list slots for the ninth read; every read answered from the capture, every host request issued, done, log empty |
+| `replay_restart_posted_before_run` | fails on the RTL of `576b024`: run 1 passes, and in run 2 the early write is logged as `POSTED_UNEXPECTED` with sequence number and stamp 0 and its entry later as `POSTED_TIMEOUT`; matching, reset: a run to done, the stop, the images loaded again, and a second run whose first endpoint write comes 20 us before the run bit on the credits of the stop's link reset; it must wait for its entry and match it, both logs empty, `MATCHED` counts every upstream TLP of each run |
 | `overflow_stop` | a record FIFO overflow forced just before capture stop: the overflow event reaches ring A before its end event |
 | `seq_form_after_event` | Record coding: 260 back-to-back writes of 56 to 71 DWs on link A over 9 blocks, every second one a sequence number ahead, so that gap events open blocks 1, 3, 5 and 7 of the model's ring; the ring against the model bit for bit and checker A from block 1 (fails on the RTL of `576b024`, which writes the 1-bit sequence form behind those events) |
 | `seq_form_after_filter_event` | Record coding: a filter commit timed so that its filter event opens block 1 of ring A, the 13-bit sequence form behind it and checker A from block 1 (fails on the RTL of `576b024` like `seq_form_after_event`) |
@@ -873,6 +906,17 @@ runs of `replay_random1`, `replay_case5_link_reset`, `replay_tag_chain` and
 | Each figure of the case's `summary` line changed | that `summary` check |
 | `REPLAY_STATUS` showing done instead of stopped by a link reset (`replay_random1`) | replay ended by `link_reset`, endpoint script finished |
 | The endpoint stopped before its reset line (`replay_random1`) | endpoint script finished |
+| The last `MATCHED` reading one off (`replay_tag_chain`) | `check_order.py` |
+| The last `MATCHED_LATE` reading removed (`replay_tag_chain`) | `MATCHED` read after replay ended done |
+| The first endpoint TLP of run 2 200 us later (`replay_restart_posted_before_run`) | run 2 endpoint TLP before the run bit |
+| One image load in `summary.txt` (`replay_restart_posted_before_run`) | ring images loaded twice |
+| `link_first.log` removed (`replay_restart_posted_before_run`) | `link_first.log` written, run 1 order and `MATCHED` |
+| The `MATCHED` reading of run 1 one low (`replay_restart_posted_before_run`) | run 1 order and `MATCHED` |
+
+On the RTL of `576b024` the run of `replay_restart_posted_before_run` fails
+`check_replay.py` already, so the stray entry, the removed entry and the
+changed class show there as failing in the baseline, and every other row of
+that case was caught.
 
 The core reset and the credit restart of `replay_case5_link_reset` were also
 shown to fail on a bad image and a bad scenario, each run once:

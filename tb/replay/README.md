@@ -39,6 +39,7 @@ skipped.
 | `R` | `after_req` | pulse `emu_rst_n` once `after_req` host requests have arrived |
 | `G` | `after_req class delay` | once `after_req` host requests have arrived and `delay` more cycles have passed, return one credit of `class` (0 posted, 1 non-posted, 2 completion) above the grant. The model waits until the image holds its whole grant of the class, so that the pulse cannot pass for a return. |
 | `X` | `after_req` | reset the image's core domain alone at that point (the testbench forces the test reset) |
+| `Y` | | the model counts as finished while it waits here with its queue sent, then waits for a link reset and for the link to come up again, clears its request and read counts, moves its link log from `link_first.log` to `link.log` and goes on at once |
 | `E` | | end of script |
 
 The commands run in file order, one at a time, so a `S` line waits for its
@@ -146,7 +147,8 @@ Besides the usual host and time base checks, the run is checked as follows:
 | `log.txt`, `link.log` written | both files exist |
 | mismatch log read whole | `log.txt` holds as many entries as `LOG_WRITTEN` counted |
 | `check_replay.py` | exit code 0, with the sent logs for a capture |
-| `check_order.py` | exit code 0, with the time base anchor of the run |
+| `check_order.py` | exit code 0, with the time base anchor of the run, and with the last run's `MATCHED` readings when `REPLAY_STATUS` shows done |
+| `MATCHED` read after replay ended done | `results.txt` holds `REPLAY.MATCHED` and `REPLAY.MATCHED_LATE` of that run |
 
 A scenario whose endpoint resets the core domain (an `X` line) gets the host
 command `replaycore` in place of `replay`. The reset clears the run bit and
@@ -324,7 +326,7 @@ added TLP has no line in `trace.txt` and no `label` line in `expect.txt`.
 
 ```
 python3 tb/replay/check_replay.py log.txt expect.txt [--sent-a sent_a.log --sent-b sent_b.log]
-python3 tb/replay/check_order.py trace.txt link.log log.txt --expect expect.txt [--time-anchor PS TICKS] [--stopped]
+python3 tb/replay/check_order.py trace.txt link.log log.txt --expect expect.txt [--time-anchor PS TICKS] [--stopped] [--matched COUNT ...]
 ```
 
 `check_replay.py` decodes each entry by the mismatch log entry table and
@@ -353,6 +355,17 @@ each rule on its own line:
 | completion splits | at most the maximum payload, and each completion ends at the builder's first boundary (read end, captured split point, 512-byte read list entry, or the last 64-byte boundary within the maximum payload) |
 | every emulated read answered | every byte, or an error status where no captured read holds the bytes or the log holds `READ_UNSUPPORTED` for its tag. A read served only by captured reads that no completion in the trace answers may stay unanswered, as it did on the captured link. |
 | order lines | the `order` lines of `expect.txt` |
+| `MATCHED` | with `--matched`, every reading equals the upstream TLPs of the span less the completions retired at pairing and the TLPs that `POSTED_MISSING`, `POSTED_TIMEOUT`, `CPL_TIMEOUT` or `READ_TIMEOUT` retired |
+
+The runners give `--matched` the readings of `MATCHED` taken when replay
+has ended done and 50 us later (`counter_matched` and `counter_matched_late`
+in the subsystem testbench's `summary.txt`, `REPLAY.MATCHED` and
+`REPLAY.MATCHED_LATE` in `results.txt` at the top level). A missing reading
+fails the run. The count is not compared when the log holds
+`POSTED_MISMATCH`, `CPL_MISMATCH`, `GAP`, `RECORD_BAD` or `LINK_RESET`,
+because whether those entries leave an entry matched is not fixed by the
+trace, and the rule then says so in a note. After a faithful replay every
+upstream TLP of the span that pairs at loading is matched exactly once.
 
 An upstream posted TLP counts as crossed when a TLP with equal compared fields
 arrives, taking the oldest such captured TLP that the log does not retire. An
@@ -406,10 +419,25 @@ compare buffer (no room for 128 DWs), the read list (no free slot) and any
 of them. The counts read the engine's own signals, so they describe the
 implementation and are not a check.
 
+## Read list room
+
+```
+python3 tb/replay/gen_read_room.py --out tests/cases/replay/read_room_out_of_order.txt
+```
+
+The generator writes `read_room_out_of_order`: a host write and an MSI,
+nine 4 KB endpoint reads 130 ns apart and a 64-byte read right behind them.
+The host answers the 64-byte read 200 ns after it, and the 4 KB reads from
+4 us after the first one on, in order, split at 256 bytes (odd reads) or at
+every 64-byte boundary (even reads). Ten pairs of a host write and an
+endpoint status write follow. The ninth 4 KB read needs read list slots that
+only the completions of the first can free, and the completion of the
+64-byte read stands ahead of those in ring A.
+
 ## Random scenarios
 
 ```
-python3 tb/replay/gen_random.py --seed 1 --out build/replay_tools/random1.txt [--tlps 20000] [--faithful]
+python3 tb/replay/gen_random.py --seed 1 --out build/replay_tools/random1.txt [--tlps 20000] [--faithful] [--name NAME]
 ```
 
 The generator plays a driver and a DMA engine: a doorbell, a descriptor fetch
@@ -432,7 +460,9 @@ writes that no host request holds back. The log is counted, because timeouts
 land later than the entries around them, and arrivals that match nothing are
 expected with `-`, because their entry names the scoreboard head. Timeouts
 are kept below 24, since every timed-out tag stays in quarantine and past 31
-of them replay would start recycling tags.
+of them replay would start recycling tags. `--name` gives the case its own
+name and writes the command line as the file's first line, for a scenario
+that is committed (`matched_same_cycle`).
 
 ## Unit tests
 
