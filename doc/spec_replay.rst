@@ -828,13 +828,18 @@ apart.
 
 The engine reports each counted event with a one-cycle pulse on
 ``count_unpaired``, ``count_gap_discard``, ``count_issued`` (a host request
-entered a queue), ``count_matched`` (an upstream entry matched) and
-``count_built`` (a completion entered the completion queue). ``done`` rises
+entered a queue) and ``count_built`` (a completion entered the completion
+queue). ``count_matched`` is two bits wide and gives the number of upstream
+entries matched in the cycle, because a posted or completion match and the
+first claim of an endpoint read can come in the same cycle. ``done`` rises
 once both record streams have ended and every entry is matched or retired.
 ``link_reset_stop`` is set when a link reset stopped replay, and ``span_found``
 once both streams have given their first record. Each decompressor's ``done``
 reaches the engine as ``a_stream_done`` and ``b_stream_done``, for a stream
-that ends at its block limit without an end event.
+that ends at its block limit without an end event. A decompressor's ``done``
+stays high from the decode of the previous run until it restarts, a few
+cycles after the run bit rises, so the engine takes it only once it has been
+low in the current run.
 
 Scoreboard and read list
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -951,7 +951,7 @@ module trace_top #(
     wire        count_unpaired;
     wire        count_gap_discard;
     wire        count_issued;
-    wire        count_matched;
+    wire [1:0]  count_matched;
     wire        count_built;
     wire        log_valid;
     wire        log_ready;

@@ -25,7 +25,7 @@ module replay_engine (
     output             count_unpaired,
     output             count_gap_discard,
     output             count_issued,
-    output             count_matched,
+    output     [1:0]   count_matched,
     output             count_built,
 
     input              a_valid,
@@ -212,6 +212,7 @@ module replay_engine (
     wire [1:0]   a_rec_status;
     wire [2:0]   a_rec_event;
     reg          a_rec_done;
+    reg          a_done_current;
     reg          a_main_valid;
     reg          a_spare_valid;
     reg  [227:0] a_main;
@@ -225,8 +226,12 @@ module replay_engine (
     assign {a_rec_beat, a_rec_header, a_rec_stamp, a_rec_seq, a_rec_header_only, a_rec_data,
             a_rec_status, a_rec_event} = a_main;
 
+    // A decompressor's done stays high from the decode of the last run until
+    // its restart, a few cycles into the next one. It counts only once it
+    // has been low since the clear, or the new run would start as ended.
     always @(posedge core_clk) begin
-        a_rec_done <= a_stream_done;
+        a_done_current <= !a_stream_done || (a_done_current && !clear);
+        a_rec_done <= a_stream_done && a_done_current && !clear;
         a_ready_registered <= run && !(!clear && a_main_valid && !a_pop && (a_spare_valid || a_valid));
         if (clear) begin
             a_main_valid <= 1'b0;
@@ -254,6 +259,7 @@ module replay_engine (
     wire [1:0]   b_rec_status;
     wire [2:0]   b_rec_event;
     reg          b_rec_done;
+    reg          b_done_current;
     reg          b_main_valid;
     reg          b_spare_valid;
     reg  [227:0] b_main;
@@ -268,7 +274,8 @@ module replay_engine (
             b_rec_status, b_rec_event} = b_main;
 
     always @(posedge core_clk) begin
-        b_rec_done <= b_stream_done;
+        b_done_current <= !b_stream_done || (b_done_current && !clear);
+        b_rec_done <= b_stream_done && b_done_current && !clear;
         b_ready_registered <= run && !(!clear && b_main_valid && !b_pop && (b_spare_valid || b_valid));
         if (clear) begin
             b_main_valid <= 1'b0;
@@ -4251,7 +4258,8 @@ module replay_engine (
 
     assign count_unpaired = unpaired_pulse;
     assign count_gap_discard = discard_pulse;
-    assign count_matched = matched_pulse | read_matched_valid;
+    // A posted or completion match and a read's first claim can fall in one cycle.
+    assign count_matched = {1'b0, matched_pulse} + {1'b0, read_matched_valid};
 
     always @(posedge core_clk) begin
         if (clear_count)

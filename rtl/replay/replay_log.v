@@ -31,7 +31,7 @@ module replay_log (
     input              count_unpaired,
     input              count_gap_discard,
     input              count_issued,
-    input              count_matched,
+    input      [1:0]   count_matched,
     input              count_built,
 
     input      [47:0]  time_now,
@@ -205,7 +205,7 @@ module replay_log (
             unpaired <= unpaired + {31'd0, count_unpaired};
             gap_discards <= gap_discards + {31'd0, count_gap_discard};
             issued <= issued + {31'd0, count_issued};
-            matched <= matched + {31'd0, count_matched};
+            matched <= matched + {30'd0, count_matched};
             built <= built + {31'd0, count_built};
             log_written <= log_written + {31'd0, take};
         end

@@ -317,7 +317,7 @@ module replay_subsystem_tb;
     wire        count_unpaired;
     wire        count_gap_discard;
     wire        count_issued;
-    wire        count_matched;
+    wire [1:0]  count_matched;
     wire        count_built;
     wire        log_valid;
     wire        log_ready;
@@ -881,7 +881,7 @@ module replay_subsystem_tb;
         if (count_issued)
             issued_seen = issued_seen + 1;
         if (count_matched)
-            matched_seen = matched_seen + 1;
+            matched_seen = matched_seen + count_matched;
         if (count_built)
             built_seen = built_seen + 1;
         if (replay_running)

@@ -32,6 +32,7 @@ module replay_log_tb;
     reg         status_link_up;
     reg         status_region_refused;
     reg  [4:0]  count_pulse;
+    reg         read_claim_pulse;
     reg  [47:0] time_now;
     reg         log_valid;
     wire        log_ready;
@@ -68,7 +69,7 @@ module replay_log_tb;
         .count_unpaired(count_pulse[0]),
         .count_gap_discard(count_pulse[1]),
         .count_issued(count_pulse[2]),
-        .count_matched(count_pulse[3]),
+        .count_matched({1'b0, count_pulse[3]} + {1'b0, read_claim_pulse}),
         .count_built(count_pulse[4]),
         .time_now(FAULT == 2 ? time_late : time_now),
         .log_valid(log_valid && !(FAULT == 3 && entry_number % 100 == 57)),
@@ -89,6 +90,7 @@ module replay_log_tb;
     localparam [9:0] REPLAY_MPS = 10'h004;
     localparam [9:0] REPLAY_COMPARE = 10'h005;
     localparam [9:0] UNPAIRED = 10'h008;
+    localparam [9:0] MATCHED = 10'h00B;
     localparam [9:0] LOG_WRITTEN = 10'h00D;
     localparam [9:0] LOG_LEVEL = 10'h00E;
     localparam [9:0] LOG_WORD0 = 10'h010;
@@ -309,6 +311,7 @@ module replay_log_tb;
         {status_running, status_done, status_link_reset, status_span_found, status_link_up,
          status_region_refused} = 6'd0;
         count_pulse = 5'd0;
+        read_claim_pulse = 1'b0;
         time_now = 48'h8765_4321_0000;
         log_valid = 1'b0;
         model_head = 0;
@@ -421,6 +424,24 @@ module replay_log_tb;
         pulses(2, 2);
         write_register(REPLAY_CONTROL, 32'd1);
         expect_register(UNPAIRED + 2, 32'd2, "a write of run that does not raise it cleared a counter");
+        end_test;
+
+        begin_test("two matches in one cycle");
+        read_register(MATCHED, value);
+        b = value;
+        for (n = 0; n < 4; n = n + 1) begin
+            @(posedge core_clk);
+            #1 count_pulse[3] = 1'b1;
+            read_claim_pulse = 1'b1;
+            @(posedge core_clk);
+            #1 count_pulse[3] = 1'b0;
+            read_claim_pulse = 1'b0;
+        end
+        @(posedge core_clk);
+        #1 read_claim_pulse = 1'b1;
+        @(posedge core_clk);
+        #1 read_claim_pulse = 1'b0;
+        expect_register(MATCHED, b + 9, "a match and a read claim in one cycle did not count two");
         end_test;
 
         begin_test("entry packing");

@@ -208,11 +208,12 @@ first credits.
 
 `sh tb/unit/replay_log/run.sh` checks `replay_log` against register block 10
 and the mismatch log entry table: reset values, settings and their outputs,
-status bits, counters cleared when run rises, the packing of all seven words
-with the time base of the cycle that takes the entry, 512 entries and full,
-readout order, removal by word 6 only, empty reads, entries taken while the
-log is read, and a core reset with a register write and an entry in the first
-cycle after it. Three faults planted at its ports must each make it fail.
+status bits, counters cleared when run rises, two matches in one cycle
+counted as two, the packing of all seven words with the time base of the
+cycle that takes the entry, 512 entries and full, readout order, removal by
+word 6 only, empty reads, entries taken while the log is read, and a core
+reset with a register write and an entry in the first cycle after it. Three
+faults planted at its ports must each make it fail.
 
 ## Compiling a scenario
 
