@@ -53,7 +53,7 @@ Eye scan
 --------
 
 The receivers lock at the delays held in ``DELAY_FRAME`` and ``DELAY_DATA0``
-to ``DELAY_DATA3`` (reset value 0). An eye scan measures, for every pair,
+to ``DELAY_DATA3`` (reset value 11). An eye scan measures, for every pair,
 which of the 128 delay steps receive the link cleanly, and leaves the link
 locked again afterwards. Receiver A is block 1 (0x400), receiver B block 2
 (0x800).
@@ -182,7 +182,10 @@ SPI. Checker A is block 8 (0x2000), checker B block 9 (0x2400).
      - 0x002
      - check stops
 
-``STATUS`` bit 2 of the checker says that the end event was seen. The host
+``STATUS`` bit 2 of the checker says that the end event was seen. A check
+adds the ECC errors of the words that it decodes to ``ECC_CORRECTED`` and
+``ECC_UNCORRECTABLE`` of block 7, so on a good ring both stay as they were,
+whatever the SRAM holds behind the ring's end. The host
 can read any word of a ring through block 7 as well: write ``HOST_ADDRESS``
 (0x1C00), set ``HOST_CONTROL`` bit 0 (0x1C03), poll ``HOST_STATUS`` bit 1
 (0x1C04) and read ``HOST_RDATA_LOW`` and ``HOST_RDATA_HIGH`` (0x1C05, 0x1C06),

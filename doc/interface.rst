@@ -46,7 +46,7 @@ Blocks 1 and 2, receivers A and B
 ======  ====================  ====  =====================================================
 Index   Name                  Type  Content
 ======  ====================  ====  =====================================================
-0x000   ``DELAY_FRAME``       RW    delay steps 6:0 of the frame pair, loaded at every lock
+0x000   ``DELAY_FRAME``       RW    delay steps 6:0 of the frame pair, loaded at every lock, reset value 11
 0x001   ``DELAY_DATA0``       RW    the same for data pair 0, up to 0x004 for pair 3
 0x008   ``CONTROL``           W1    0 relock, 1 start eye scan
 0x009   ``STATUS``            RO    0 link up, 1 aligned, 2 scan busy, 3 scan done, 5:4 word offset, 6 scan aborted, 7 record FIFO overrun (held until a core reset)
@@ -93,9 +93,9 @@ Index   Name                    Type  Content
 0x004   ``HOST_STATUS``         RO    0 busy, 1 read data valid, 2 corrected, 3 uncorrectable, 4 failed (SRAM domain in reset), 5 stream underrun
 0x005   ``HOST_RDATA_LOW``      RO    read data bits 31:0
 0x006   ``HOST_RDATA_HIGH``     RO    read data bits 63:32
-0x008   ``ECC_CORRECTED``       RO    corrected words
-0x009   ``ECC_UNCORRECTABLE``   RO    uncorrectable words
-0x00A   ``ECC_LAST_ADDRESS``    RO    address of the last word with an error
+0x008   ``ECC_CORRECTED``       RO    corrected words read by the host or used by a ring check or replay
+0x009   ``ECC_UNCORRECTABLE``   RO    uncorrectable words, the same way
+0x00A   ``ECC_LAST_ADDRESS``    RO    address of the last word counted
 ======  ======================  ====  ===================================================
 
 With auto-increment set, reading ``HOST_RDATA_HIGH`` posts a read of the next

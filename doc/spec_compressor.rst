@@ -290,6 +290,9 @@ Case                   Covers
 ``carry``              4 DW addresses carrying into DW2, 62-bit and 32-bit wraps, Length 0
 ``stamps``             every stamp select, negative deltas, 48-bit wrap
 ``sequence``           sequence wrap, jumps, sequence after every event kind
+``*_opens_block``      writes of 56 to 71 DWs, every second one followed by a sequence gap
+                       (or filter) event, so that blocks open with the event and the TLP
+                       record behind it must take the 13-bit sequence form
 ``header_only``        header-only records with and without ECRC
 ``boundary_*``         a record ending exactly at a block end, a 4 KB record across a
                        boundary, an end event across a boundary, a gap at a boundary

@@ -213,8 +213,8 @@ under its own instance. The IDs are the first field of the rows of
      - 6.67, memory 13.3
    * - C18
      - ``sram_clk`` to ``core_clk`` and back
-     - read returns A and B (65 bits), pointers, flush handshake
-     - ``async_fifo`` 512 x 65
+     - read returns A and B (64 data bits and both ECC flags), pointers, flush handshake
+     - ``async_fifo`` 512 x 66
      - ``rings.return_a_fifo``, ``rings.return_b_fifo``
      - Gray pointers, one bit per cycle
      - 6.67

@@ -52,9 +52,9 @@ Port                           Width  Dir  Meaning
 ``host_done``                  1      out  one-cycle pulse when the request has ended
 ``host_rdata``                 64     out  read data, corrected, held until the next ``host_done``
 ``host_error``                 3      out  with ``host_done``: bit 0 corrected, bit 1 uncorrectable, bit 2 failed
-``ecc_corrected_count``        32     out  words read with a corrected error, saturating
-``ecc_uncorrectable_count``    32     out  words read with an uncorrectable error, saturating
-``ecc_last_error_addr``        21     out  word address of the last word read with either error
+``ecc_corrected_count``        32     out  words with a corrected error read by the host or used by a reader, saturating
+``ecc_uncorrectable_count``    32     out  words with an uncorrectable error read by the host or used by a reader, saturating
+``ecc_last_error_addr``        21     out  word address of the last of those words
 ``sram_domain_in_reset``       1      out  the SRAM side is in reset
 ``sram_gap``                   1      out  one-cycle pulse for each reset of the SRAM side
 =============================  =====  ===  ================================================
@@ -287,15 +287,23 @@ LUTs in the full image.
 Error counters
 ~~~~~~~~~~~~~~
 
-Every word read, by a replay reader or the host, that has a corrected or
-uncorrectable error increments the matching 32-bit counter, which saturates at
-FFFFFFFF, and records its word address as the last error address. A reader
-sees the uncorrectable case as ``rd_error`` with the uncorrected data, and the
-decompressor then drops to the next block header. The counters live in
-``sram_clk``. A handshake loop copies all three into registers in
-``core_clk`` about every 10 ``sram_clk`` cycles, so a register read never waits
-on the SRAM side. The counters and their copies are cleared by a reset of
-either side.
+A word with a corrected or uncorrectable error increments the matching
+32-bit counter, which saturates at FFFFFFFF, and records its word address as
+the last error address. For the host port (and the void read-modify-write)
+that happens for every word it reads. The counters of the host port live in
+``sram_clk``, and a handshake loop copies them and their last address into
+``core_clk`` about every 10 ``sram_clk`` cycles, so a register read never
+waits on the SRAM side.
+
+A reader sees the uncorrectable case as ``rd_error`` with the uncorrected
+data, and the corrected case as ``rd_corrected``. Both flags travel with the
+word through its return FIFO. The decompressor reads ahead of its decode, also
+past the end of a ring, so its words are counted in ``core_clk`` from its
+``rd_ecc_report`` pulses when the decode uses them (specification, section
+Ring reads). The registers are the saturating sums of the host and reader
+counts. The last error address is that of the newest report or of the
+newest host error that a copy brings. When both readers report in one cycle,
+reader B's address is kept. All counts are cleared by a reset of either side.
 
 Host access
 -----------
@@ -477,7 +485,7 @@ Crossing                     Direction        Mechanism                         
 ===========================  ===============  ============================================  ============================================
 writer A and B words         core to SRAM     ``async_fifo`` 512 x 72                       Gray pointers, two flops
 read requests A and B        core to SRAM     ``async_fifo`` 16 x 18                        Gray pointers, two flops
-read returns A and B         SRAM to core     ``async_fifo`` 512 x 65                       Gray pointers, two flops
+read returns A and B         SRAM to core     ``async_fifo`` 512 x 66                       Gray pointers, two flops
 host request                 core to SRAM     toggle through ``sync_bit``, 86 held bits     held bits settle within 2 ``sram_clk`` periods
 host response                SRAM to core     toggle through ``sync_bit``, 67 held bits     held bits settle within 2 ``core_clk`` periods
 status copy                  SRAM to core     toggle through ``sync_bit``, 85 held bits     held bits settle within 2 ``core_clk`` periods
@@ -567,7 +575,7 @@ added 419 flip-flops and 30 LUT4 to the 2,100 and 1,876 of the design before.
 Choosing a cycle ahead added 9 flip-flops and no LUT4.
 
 The 8 DP16KD are the two writer FIFOs (512 x 72) and the two return FIFOs
-(512 x 65), two each. The staging buffers and request FIFOs are LUT RAM.
+(512 x 66), two each. The staging buffers and request FIFOs are LUT RAM.
 
 ``sram_phy`` is not timed out of context, because nextpnr places
 ``syn_useioff`` registers only next to constrained pins and an out-of-context
@@ -594,7 +602,10 @@ compares the SRAM contents with its own encoder, checks one idle cycle from a
 write to a read, two from a read to a write and bursts of exactly 8 at the
 pins, counts bus contention and writes without data in the SRAM models, and
 flags any unknown control output after the first reset. A run takes about 3.5
-minutes. It covers the fill at full rate, a single error on every one of the
+minutes. Its readers report the ECC result of every word they take, as a
+decompressor does for the words it uses, except in one pass over the error
+words in which reader A sends no reports and the counters must not move. It
+covers the fill at full rate, a single error on every one of the
 72 bits and double errors on 144 pairs, each read by the host with both flags
 checked, an all-zero and an all-one word, the counters and the last address, a
 host write and read, the loads in the bandwidth table with the rate floor, an
@@ -610,7 +621,8 @@ that hold one (133 bursts and 8 blocks in a run).
 Planted in a copy of the RTL, each of these faults made it fail: no idle cycle
 before a write, another column rule, a read tag one stage short, a drain time
 of one cycle, no ``sram_gap`` pulse, and a wrong error code in the SRAM side's
-answer to a request cut off by a reset. The partial flag of high nibble F
+answer to a request cut off by a reset, and the count of every word returned
+to a reader in ``sram_clk``. The partial flag of high nibble F
 (data bits 59 and 60) dropped from the flags, a fault that the testbench used
 to miss, now fails both testbenches. The design before the second idle cycle,
 the inverted check bits and the void engine fails the ring manager testbench

@@ -576,16 +576,35 @@ Each decompressor reads through a read client in ``core_clk``. A request names
 one burst. The ring manager issues a burst only while the client's return FIFO
 has room for it, and read data returns in request order.
 
-==================  =====  ============================================
-Signal              Width  Meaning
-==================  =====  ============================================
-``rd_req_valid``    1
-``rd_req_ready``    1      from the ring manager
-``rd_req_addr``     18     burst address, word address bits 20:3
-``rd_valid``        1      a word returns
-``rd_data``         64     corrected data
-``rd_error``        1      the word had an uncorrectable error
-==================  =====  ============================================
+========================  =====  ============================================
+Signal                    Width  Meaning
+========================  =====  ============================================
+``rd_req_valid``          1
+``rd_req_ready``          1      from the ring manager
+``rd_req_addr``           18     burst address, word address bits 20:3
+``rd_valid``              1      a word returns
+``rd_data``               64     corrected data
+``rd_error``              1      the word had an uncorrectable error
+``rd_corrected``          1      the word had a corrected error
+``rd_ecc_report``         1      from the decompressor: a word that the decode used had an error
+``rd_ecc_uncorrectable``  1      with ``rd_ecc_report``: 1 uncorrectable, 0 corrected
+``rd_ecc_address``        21     with ``rd_ecc_report``: the word's address
+========================  =====  ============================================
+
+A decompressor keeps up to three bursts in flight and fetches past the end
+of a ring, where the SRAM can hold anything, for example its power-up
+contents. The ring manager therefore counts a reader's ECC errors only from
+``rd_ecc_report``, which the decompressor sends once the decode has used the
+word, in the order in which it took the words and at most one a cycle. A word
+taken while the decode looks for a block header or for the first record of a
+block is used at once, and so is every word of a broken block that it skips.
+A record word and the header words of the block that the records run into
+are used when the parser takes a bit of that word or of a later one, or runs
+out of bits because the feeder stopped at that word. A word behind the end
+event is therefore never counted. An uncorrectable record word breaks the
+stream when the feeder takes it, and it is counted once the parser runs out
+of bits in front of it. A bad word behind the end event changes neither the
+stream nor the counters.
 
 Decompressor output and the fork
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

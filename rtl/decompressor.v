@@ -28,6 +28,11 @@ module decompressor (
     input              rd_valid,
     input      [63:0]  rd_data,
     input              rd_error,
+    input              rd_corrected,
+
+    output reg         rd_ecc_report,
+    output reg         rd_ecc_uncorrectable,
+    output reg [20:0]  rd_ecc_address,
 
     output             rec_valid,
     input              rec_ready,
@@ -182,15 +187,16 @@ module decompressor (
     // drains, and are dropped here so that a new start begins clean. The
     // head word sits in a register, because the distributed RAM read was too
     // slow in front of the window shifter.
-    reg  [64:0] word_memory [0:31];
+    reg  [65:0] word_memory [0:31];
     reg  [4:0]  word_write;
     reg  [4:0]  word_read;
     reg  [5:0]  word_count;
-    reg  [64:0] head;
+    reg  [65:0] head;
     reg         head_valid;
     wire        word_available = head_valid;
     wire [63:0] head_data = head[63:0];
     wire        head_error = head[64];
+    wire        head_corrected = head[65];
     reg         words_held;
     wire        word_pop;
     wire        head_load = words_held && (!head_valid || word_pop);
@@ -209,7 +215,7 @@ module decompressor (
 
     always @(posedge core_clk) begin
         if (word_in)
-            word_memory[word_write] <= {rd_error, rd_data};
+            word_memory[word_write] <= {rd_corrected, rd_error, rd_data};
     end
 
     always @(posedge core_clk) begin
@@ -218,7 +224,7 @@ module decompressor (
             word_read <= 5'd0;
             word_count <= 6'd0;
             words_held <= 1'b0;
-            head <= 65'd0;
+            head <= 66'd0;
             head_valid <= 1'b0;
         end else begin
             if (word_in)
@@ -1140,6 +1146,113 @@ module decompressor (
             else if (seek_abandon)
                 abandon_payload <= 1'b0;
         end
+    end
+
+    // ECC reports
+    // The feeder runs up to three bursts ahead of the parser, also past the
+    // end of a ring, so a word's ECC result is passed on only once the decode
+    // has used the word. Words taken while seeking count at once. A record
+    // word or the next block's header counts when the parser takes a bit of
+    // it or of a later word, or starves at it, and never behind the end event.
+    // Each popped word gets a use number, and results wait in a small queue
+    // until the number that the decode has reached passes theirs.
+    reg  [11:0] use_position;
+    reg  [10:0] use_block;
+    reg  [7:0]  use_number;
+    reg  [7:0]  reached_number;
+    reg  [7:0]  newest_number;
+    reg  [7:0]  older_number;
+    reg         newest_valid;
+    reg         older_valid;
+
+    wire        seeking_pop = word_pop && (feed_state == FEED_SEEK_HEADER || feed_state == FEED_SEEK_SKIP ||
+                                           feed_state == FEED_DISCARD);
+    wire        window_pop = feed_refill && !head_error;
+    wire        newest_used = newest_valid && window_count < 8'd64;
+    wire        older_used = older_valid && !window_count[7];
+    wire [7:0]  used_number = newest_used ? newest_number : older_number;
+    wire        used_later = used_number - reached_number < 8'd128;
+    wire [11:0] use_position_next = use_position + 12'd1;
+
+    always @(posedge core_clk) begin
+        if (clear_feed) begin
+            use_position <= fetch_position;
+            use_block <= fetch_block;
+        end else if (word_pop && word_last) begin
+            use_position <= use_position_next == region_blocks ? 12'd0 : use_position_next;
+            use_block <= use_position_next == region_blocks ? region_base : use_block + 11'd1;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (clear_feed) begin
+            use_number <= 8'd0;
+            reached_number <= 8'd255;
+        end else begin
+            if (word_pop)
+                use_number <= use_number + 8'd1;
+            if (seeking_pop)
+                reached_number <= use_number;
+            else if (starved_field)
+                reached_number <= word_pop ? use_number : use_number - 8'd1;
+            else if ((newest_used || older_used) && used_later)
+                reached_number <= used_number;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (clear_window || parse_abandoning || starved_field) begin
+            newest_valid <= 1'b0;
+            older_valid <= 1'b0;
+        end else if (parse_loading) begin
+            newest_valid <= 1'b1;
+            newest_number <= use_number;
+            older_valid <= 1'b0;
+        end else if (window_pop) begin
+            newest_valid <= 1'b1;
+            newest_number <= use_number;
+            older_valid <= newest_valid;
+            older_number <= newest_number;
+        end
+    end
+
+    // waiting results, {use number, uncorrectable, address}
+    // At most five can wait for the parser (two window words, two block
+    // header words and the word that stopped the feeder), and one leaves a
+    // cycle once due, so eight places are enough.
+    reg         report_push;
+    reg  [29:0] report_entry;
+    reg  [29:0] report_memory [0:7];
+    reg  [2:0]  report_write;
+    reg  [2:0]  report_read;
+    reg  [3:0]  report_count;
+    wire [29:0] report_head = report_memory[report_read];
+    wire        report_due = report_count != 4'd0 && reached_number - report_head[29:22] < 8'd128;
+    wire        report_store = report_push && report_count != 4'd8;
+
+    always @(posedge core_clk) begin
+        report_push <= word_pop && (head_error || head_corrected) && !clear_feed;
+        report_entry <= {use_number, head_error, use_block, word_index};
+        if (report_store)
+            report_memory[report_write] <= report_entry;
+    end
+
+    always @(posedge core_clk) begin
+        if (clear_feed) begin
+            report_write <= 3'd0;
+            report_read <= 3'd0;
+            report_count <= 4'd0;
+            rd_ecc_report <= 1'b0;
+        end else begin
+            if (report_store)
+                report_write <= report_write + 3'd1;
+            if (report_due)
+                report_read <= report_read + 3'd1;
+            report_count <= report_count + {3'd0, report_store} - {3'd0, report_due};
+            rd_ecc_report <= report_due;
+        end
+        rd_ecc_uncorrectable <= report_head[21];
+        rd_ecc_address <= report_head[20:0];
     end
 
 endmodule

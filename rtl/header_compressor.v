@@ -599,9 +599,11 @@ module header_compressor #(
             seq_force            <= 1'b1;
             previous_entry_valid <= 1'b0;
         end else begin
+            // An event that opens a block has taken the block start, so the
+            // first TLP record behind it still needs the 13-bit sequence form.
             if (history_write)
                 seq_force <= 1'b0;
-            else if (s3_valid && !s3_kill && s3_sequence_reset)
+            else if (s3_record && !s3_kill && (s3_sequence_reset || s3_first))
                 seq_force <= 1'b1;
             if (entry_written)
                 previous_entry_valid <= 1'b1;

@@ -101,6 +101,10 @@ module register_file #(
     localparam [31:0] IDENTIFIER = 32'h50435452;
     localparam [7:0]  FORMAT_VERSION = 8'd1;
 
+    // The edge clock reaches the IDDRX2F 275 ps after data through a DELAYF
+    // at tap 0, so every pair locks at 11 taps until the host writes others.
+    localparam [6:0]  DEFAULT_DELAY = 7'd11;
+
     wire [3:0] block = reg_addr[13:10];
 
     assign decoder_a_select = block == 4'd3;
@@ -496,8 +500,8 @@ module register_file #(
         if (core_rst) begin
             control <= 6'd0;
             for (pair = 0; pair < 5; pair = pair + 1) begin
-                delay_a[pair] <= 7'd0;
-                delay_b[pair] <= 7'd0;
+                delay_a[pair] <= DEFAULT_DELAY;
+                delay_b[pair] <= DEFAULT_DELAY;
             end
             for (reset_region = 0; reset_region < 4; reset_region = reset_region + 1) begin
                 region_base[reset_region] <= reset_region[0] ? 11'd1024 : 11'd0;

@@ -34,12 +34,22 @@ module ring_manager #(
     output            rda_valid,
     output     [63:0] rda_data,
     output            rda_error,
+    output            rda_corrected,
     input             rdb_req_valid,
     output            rdb_req_ready,
     input      [17:0] rdb_req_addr,
     output            rdb_valid,
     output     [63:0] rdb_data,
     output            rdb_error,
+    output            rdb_corrected,
+
+    // ECC results of the words that each reader used
+    input             rda_ecc_report,
+    input             rda_ecc_uncorrectable,
+    input      [20:0] rda_ecc_address,
+    input             rdb_ecc_report,
+    input             rdb_ecc_uncorrectable,
+    input      [20:0] rdb_ecc_address,
 
     // host access
     input             host_req_valid,
@@ -438,19 +448,21 @@ module ring_manager #(
 
     wire        return_a_write;
     wire        return_b_write;
-    wire [64:0] return_word;
+    wire [65:0] return_word;
     wire [9:0]  return_a_free;
     wire [9:0]  return_b_free;
     wire        return_a_ready;
     wire        return_b_ready;
 
     // The core side reads every word at once, because rd_valid has no ready.
-    // The error flag is gated with rd_valid, so it is never unknown.
+    // The error flags are gated with rd_valid, so they are never unknown.
     wire return_a_error;
     wire return_b_error;
+    wire return_a_corrected;
+    wire return_b_corrected;
 
     async_fifo #(
-        .WIDTH      (65),
+        .WIDTH      (66),
         .ADDR_WIDTH (9)
     ) return_a_fifo (
         .wr_clk   (sram_clk),
@@ -464,12 +476,12 @@ module ring_manager #(
         .rd_clk   (core_clk),
         .rd_rst   (port_reset),
         .rd_valid (rda_valid),
-        .rd_data  ({return_a_error, rda_data}),
+        .rd_data  ({return_a_corrected, return_a_error, rda_data}),
         .rd_ready (1'b1)
     );
 
     async_fifo #(
-        .WIDTH      (65),
+        .WIDTH      (66),
         .ADDR_WIDTH (9)
     ) return_b_fifo (
         .wr_clk   (sram_clk),
@@ -483,12 +495,14 @@ module ring_manager #(
         .rd_clk   (core_clk),
         .rd_rst   (port_reset),
         .rd_valid (rdb_valid),
-        .rd_data  ({return_b_error, rdb_data}),
+        .rd_data  ({return_b_corrected, return_b_error, rdb_data}),
         .rd_ready (1'b1)
     );
 
     assign rda_error = rda_valid && return_a_error;
     assign rdb_error = rdb_valid && return_b_error;
+    assign rda_corrected = rda_valid && return_a_corrected;
+    assign rdb_corrected = rdb_valid && return_b_corrected;
 
     //------------------------------------------------------------------
     // host access, core side
@@ -578,13 +592,63 @@ module ring_manager #(
             status_taken <= status_toggle_seen;
     end
 
+    // host port counts from the SRAM side
+    wire        snapshot_new = status_toggle_seen != status_taken;
+    reg  [31:0] host_corrected = 32'd0;
+    reg  [31:0] host_uncorrectable = 32'd0;
+    wire        host_counts_moved = status_snapshot[84:53] != host_corrected ||
+                                    status_snapshot[52:21] != host_uncorrectable;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            host_corrected     <= 32'd0;
+            host_uncorrectable <= 32'd0;
+        end else if (snapshot_new) begin
+            host_corrected     <= status_snapshot[84:53];
+            host_uncorrectable <= status_snapshot[52:21];
+        end
+    end
+
+    // reader counts
+    // An SRAM-side reset clears them with the host counts. Of two errors in
+    // one cycle, reader B's address is kept.
+    reg  [31:0] reader_corrected = 32'd0;
+    reg  [31:0] reader_uncorrectable = 32'd0;
+    wire [1:0]  reader_corrected_step = {1'b0, rda_ecc_report && !rda_ecc_uncorrectable} +
+                                        {1'b0, rdb_ecc_report && !rdb_ecc_uncorrectable};
+    wire [1:0]  reader_uncorrectable_step = {1'b0, rda_ecc_report && rda_ecc_uncorrectable} +
+                                            {1'b0, rdb_ecc_report && rdb_ecc_uncorrectable};
+    wire [32:0] reader_corrected_sum = {1'b0, reader_corrected} + {31'd0, reader_corrected_step};
+    wire [32:0] reader_uncorrectable_sum = {1'b0, reader_uncorrectable} + {31'd0, reader_uncorrectable_step};
+
+    always @(posedge core_clk) begin
+        if (core_rst || sram_down_seen) begin
+            reader_corrected     <= 32'd0;
+            reader_uncorrectable <= 32'd0;
+            ecc_last_error_addr  <= 21'd0;
+        end else begin
+            reader_corrected     <= reader_corrected_sum[32] ? 32'hFFFFFFFF : reader_corrected_sum[31:0];
+            reader_uncorrectable <= reader_uncorrectable_sum[32] ? 32'hFFFFFFFF
+                                                                 : reader_uncorrectable_sum[31:0];
+            if (rdb_ecc_report)
+                ecc_last_error_addr <= rdb_ecc_address;
+            else if (rda_ecc_report)
+                ecc_last_error_addr <= rda_ecc_address;
+            else if (snapshot_new && host_counts_moved)
+                ecc_last_error_addr <= status_snapshot[20:0];
+        end
+    end
+
+    wire [32:0] corrected_total = {1'b0, host_corrected} + {1'b0, reader_corrected};
+    wire [32:0] uncorrectable_total = {1'b0, host_uncorrectable} + {1'b0, reader_uncorrectable};
+
     always @(posedge core_clk) begin
         if (core_rst) begin
             ecc_corrected_count     <= 32'd0;
             ecc_uncorrectable_count <= 32'd0;
-            ecc_last_error_addr     <= 21'd0;
-        end else if (status_toggle_seen != status_taken) begin
-            {ecc_corrected_count, ecc_uncorrectable_count, ecc_last_error_addr} <= status_snapshot;
+        end else begin
+            ecc_corrected_count     <= corrected_total[32] ? 32'hFFFFFFFF : corrected_total[31:0];
+            ecc_uncorrectable_count <= uncorrectable_total[32] ? 32'hFFFFFFFF : uncorrectable_total[31:0];
         end
     end
 
@@ -1100,7 +1164,7 @@ module ring_manager #(
         return_host <= tag_ahead[TAG_WIDTH-1] && (tag_ahead[TAG_WIDTH-3 -: 3] == SOURCE_HOST);
     end
 
-    assign return_word    = {decode_uncorrectable, decode_data};
+    assign return_word    = {decode_corrected, decode_uncorrectable, decode_data};
     assign return_a_write = return_read && (return_source == SOURCE_READ_A);
     assign return_b_write = return_read && (return_source == SOURCE_READ_B);
     assign return_a_last  = return_a_write && (return_addr[2:0] == 3'd7);
@@ -1117,12 +1181,14 @@ module ring_manager #(
     reg [31:0] uncorrectable_count = 32'd0;
     reg [20:0] last_error_addr     = 21'd0;
 
+    // Only the host port's words are counted here. A reader fetches ahead of
+    // what it decodes, so its words are counted in core_clk as it uses them.
     always @(posedge sram_clk) begin
         if (sram_down) begin
             corrected_count     <= 32'd0;
             uncorrectable_count <= 32'd0;
             last_error_addr     <= 21'd0;
-        end else if (return_read) begin
+        end else if (return_read && (return_source == SOURCE_HOST)) begin
             if (decode_corrected && (corrected_count != 32'hFFFFFFFF))
                 corrected_count <= corrected_count + 32'd1;
             if (decode_uncorrectable && (uncorrectable_count != 32'hFFFFFFFF))

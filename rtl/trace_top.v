@@ -509,6 +509,10 @@ module trace_top #(
     wire        rda_valid;
     wire [63:0] rda_data;
     wire        rda_error;
+    wire        rda_corrected;
+    wire        rda_ecc_report;
+    wire        rda_ecc_uncorrectable;
+    wire [20:0] rda_ecc_address;
 
     wire         outa_valid;
     wire         outa_ready;
@@ -541,6 +545,10 @@ module trace_top #(
         .rd_valid(rda_valid),
         .rd_data(rda_data),
         .rd_error(rda_error),
+        .rd_corrected(rda_corrected),
+        .rd_ecc_report(rda_ecc_report),
+        .rd_ecc_uncorrectable(rda_ecc_uncorrectable),
+        .rd_ecc_address(rda_ecc_address),
         .rec_valid(outa_valid),
         .rec_ready(outa_ready),
         .rec_beat(outa_beat),
@@ -569,6 +577,10 @@ module trace_top #(
     wire        rdb_valid;
     wire [63:0] rdb_data;
     wire        rdb_error;
+    wire        rdb_corrected;
+    wire        rdb_ecc_report;
+    wire        rdb_ecc_uncorrectable;
+    wire [20:0] rdb_ecc_address;
 
     wire         outb_valid;
     wire         outb_ready;
@@ -601,6 +613,10 @@ module trace_top #(
         .rd_valid(rdb_valid),
         .rd_data(rdb_data),
         .rd_error(rdb_error),
+        .rd_corrected(rdb_corrected),
+        .rd_ecc_report(rdb_ecc_report),
+        .rd_ecc_uncorrectable(rdb_ecc_uncorrectable),
+        .rd_ecc_address(rdb_ecc_address),
         .rec_valid(outb_valid),
         .rec_ready(outb_ready),
         .rec_beat(outb_beat),
@@ -784,12 +800,20 @@ module trace_top #(
         .rda_valid(rda_valid),
         .rda_data(rda_data),
         .rda_error(rda_error),
+        .rda_corrected(rda_corrected),
+        .rda_ecc_report(rda_ecc_report),
+        .rda_ecc_uncorrectable(rda_ecc_uncorrectable),
+        .rda_ecc_address(rda_ecc_address),
         .rdb_req_valid(rdb_req_valid),
         .rdb_req_ready(rdb_req_ready),
         .rdb_req_addr(rdb_req_addr),
         .rdb_valid(rdb_valid),
         .rdb_data(rdb_data),
         .rdb_error(rdb_error),
+        .rdb_corrected(rdb_corrected),
+        .rdb_ecc_report(rdb_ecc_report),
+        .rdb_ecc_uncorrectable(rdb_ecc_uncorrectable),
+        .rdb_ecc_address(rdb_ecc_address),
         .host_req_valid(host_req_valid),
         .host_req_ready(host_req_ready),
         .host_write(host_write),

@@ -467,6 +467,37 @@ def case_boundary(seed, stop_inside=False, gap_at_boundary=False):
     return case
 
 
+def case_event_opens_block(code, name):
+    """Writes of 56 to 71 DWs, every second one followed by an event, so that
+    several blocks open with the event and the next TLP record is the first
+    of its block with the short sequence form applying."""
+    case = Case(name, blocks=12)
+    writer = ring.RingWriter(DIRECTION, 0x1000)
+    stamp, seq = 0x2000, 100
+    items = []
+    opened = 0
+    for n in range(260):
+        length = 56 + (n * 7) % 16
+        seq += 2 if n % 2 else 1
+        stamp += 20 + length
+        dws = tlp.memory_request(0x0100, n, 0x1000_0000 + 0x400 * n, length, write=True,
+                                 payload=[(n << 16) | k for k in range(length)])
+        items.append(record(dws, stamp, seq))
+        writer.add(items[-1])
+        if n % 2:
+            items.append(EventRecord(code, 1 if code == stream.GAP else n & 0xFF, stamp))
+            before = writer.last_start_block
+            writer.add(items[-1])
+            opened += writer.last_start_block != before
+    assert opened >= 3, "only %d blocks open with an event" % opened
+    case.x("run 1")
+    case.items(items)
+    case.x("time %012x" % (stamp + 100))
+    case.x("run 0")
+    case.x("waitstop")
+    return case
+
+
 def case_start_stop():
     case = Case("start_stop", base=3, blocks=3, time_now=0x5000)
     traffic = Traffic(31)
@@ -675,6 +706,8 @@ def all_cases(work):
         case_carry(),
         case_stamps(),
         case_sequence(),
+        case_event_opens_block(stream.GAP, "gap_opens_block"),
+        case_event_opens_block(stream.FILTER, "filter_opens_block"),
         case_header_only(),
         case_boundary(81),
         case_boundary(82, stop_inside=True),

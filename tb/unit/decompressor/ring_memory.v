@@ -1,4 +1,4 @@
-// Ring read client model: 8-word bursts, in-order returns, stalls and uncorrectable words
+// Ring read client model: 8-word bursts, in-order returns, stalls, corrected and uncorrectable words
 `timescale 1ns/1ps
 
 module ring_memory #(
@@ -20,6 +20,7 @@ module ring_memory #(
     output reg        rd_valid,
     output reg [63:0] rd_data,
     output reg        rd_error,
+    output reg        rd_corrected,
 
     output reg [31:0] requests,
     output reg [31:0] protocol_errors
@@ -28,7 +29,8 @@ module ring_memory #(
     localparam WORDS = 1 << ADDRESS_BITS;
 
     reg [63:0] data_memory [0:WORDS-1];
-    reg        error_memory [0:WORDS-1];
+    // 1 uncorrectable, 2 corrected
+    reg [1:0]  error_memory [0:WORDS-1];
 
     // random source
     reg [31:0] state;
@@ -89,6 +91,7 @@ module ring_memory #(
             rd_valid <= 1'b0;
             rd_data <= 64'd0;
             rd_error <= 1'b0;
+            rd_corrected <= 1'b0;
             queue_write <= 5'd0;
             queue_read <= 5'd0;
             queue_count <= 6'd0;
@@ -126,10 +129,12 @@ module ring_memory #(
 
             rd_valid <= 1'b0;
             rd_error <= 1'b0;
+            rd_corrected <= 1'b0;
             if (return_now) begin
                 rd_valid <= 1'b1;
-                rd_error <= error_memory[word_address] === 1'b1;
-                rd_data <= error_memory[word_address] === 1'b1 ? data_memory[word_address] ^ {random_a, random_b}
+                rd_error <= error_memory[word_address] === 2'd1;
+                rd_corrected <= error_memory[word_address] === 2'd2;
+                rd_data <= error_memory[word_address] === 2'd1 ? data_memory[word_address] ^ {random_a, random_b}
                                                                  : data_memory[word_address];
                 burst_word <= burst_word + 3'd1;
                 if (burst_word == 3'd7)

@@ -134,10 +134,15 @@ def memory_file(path, words, base_block, region_blocks, seed):
             handle.write("%016x\n" % word)
 
 
-def error_file(path, addresses):
+UNCORRECTABLE = 1
+CORRECTED = 2
+
+
+def error_file(path, flags):
+    """$readmemh file of the ECC flags, {word address: UNCORRECTABLE or CORRECTED}."""
     with open(path, "w") as handle:
-        for address in addresses:
-            handle.write("@%x\n1\n" % address)
+        for address in sorted(flags):
+            handle.write("@%x\n%d\n" % (address, flags[address]))
 
 
 # crafted streams
@@ -170,6 +175,40 @@ def block_end_stream(folder, source, direction, start_stamp, blocks=3):
     path = os.path.join(folder, "block_end.rec")
     stream.write_stream(path, out, "record stream with records ending at block ends")
     return path, filled
+
+
+def end_at_block_end_stream(folder, source, direction, start_stamp):
+    """A record stream whose end event lies in the last burst of a block after the first.
+
+    The stream is cut where a block has 60 to 270 bytes left, a memory write
+    fills it to 12 bytes short of its end, and the end event follows.
+    """
+    items = stream.read_stream(source)
+    end = items.pop()
+    writer = ring.RingWriter(0 if direction == "a" else 1, start_stamp)
+    out = []
+    for item in items:
+        left = ring.DATA_BYTES - len(writer.data) % ring.DATA_BYTES
+        if len(writer.data) > ring.DATA_BYTES and 60 < left < 270 and isinstance(item, stream.TlpRecord):
+            # the filler is the last record, so only its sequence number follows the stream
+            after = stream.TlpRecord(writer.last_started_stamp + (1 << 31), (item.seq + 1) & 0xFFF,
+                                     item.header, b"", 0)
+            filler = fitting_record(writer, after, left - 12)
+            if filler is not None:
+                writer.add(filler)
+                out.append(filler)
+                final = stream.EventRecord(end.event, end.arg, filler.stamp)
+                trial = copy.deepcopy(writer)
+                trial.add(final)
+                if (len(trial.data) - 1) % ring.DATA_BYTES < ring.DATA_BYTES - 48:
+                    raise CaseError("end event does not lie in the last burst of its block")
+                out.append(final)
+                path = os.path.join(folder, "end_at_block_end.rec")
+                stream.write_stream(path, out, "record stream whose end event lies in the last burst of a block")
+                return path
+        writer.add(item)
+        out.append(item)
+    raise CaseError("no place found for an end event at a block end")
 
 
 def fitting_record(writer, before, left):
@@ -222,6 +261,10 @@ def simulate(binary, folder, settings):
                 summary[key] = value
         elif line.startswith("ERROR"):
             summary.setdefault("errors", []).append(line)
+        elif line.startswith("ECC "):
+            fields = dict(field.split("=") for field in line.split()[1:])
+            summary.setdefault("ecc", []).append((int(fields["run"]), int(fields["address"], 16),
+                                                 int(fields["uncorrectable"])))
     if result.returncode != 0 or "crc" not in summary or "beats" not in summary:
         raise CaseError("simulation did not finish (rc %d): %s" % (result.returncode, result.stdout[-500:]))
     return summary
@@ -266,8 +309,32 @@ def check_run(summary, expected, actual_runs, case):
             problems.append("%s=%s, expected %d" % (key, summary[key], value))
     if int(summary.get("assertion_checks", "0")) == 0:
         problems.append("no assertion was checked")
+    problems += check_ecc(summary, case)
     for line in summary.get("errors", []):
         problems.append(line)
+    return problems
+
+
+def check_ecc(summary, case):
+    """ECC reports: only flagged words, each once a run and with its own kind, every
+    word that the decode must use, and none outside the ring."""
+    problems = []
+    flags, required, outside = case["ecc_flags"], case["ecc_required"], case["ecc_outside"]
+    reports = summary.get("ecc", [])
+    last_run = max([run for run, _, _ in reports] + [0])
+    seen = set()
+    for run, address, uncorrectable in reports:
+        kind = UNCORRECTABLE if uncorrectable else CORRECTED
+        if address in outside:
+            problems.append("ECC result reported for word %06x outside the ring" % address)
+        elif flags.get(address) != kind:
+            problems.append("ECC report for word %06x as %s, flagged %s" % (address, kind, flags.get(address)))
+        if (run, address) in seen:
+            problems.append("ECC result of word %06x reported twice in run %d" % (address, run))
+        seen.add((run, address))
+    missing = sorted(address for address in required if (last_run, address) not in seen)
+    if missing:
+        problems.append("no ECC report for %d used words, first %06x" % (len(missing), missing[0]))
     return problems
 
 
@@ -322,6 +389,8 @@ def prepare(case, folder, seed):
         records, filled = block_end_stream(folder, records, direction, start_stamp, case["block_ends"])
         if filled < case["block_ends"]:
             raise CaseError("only %d records could be fitted to block ends" % filled)
+    if case.get("end_at_block_end"):
+        records = end_at_block_end_stream(folder, records, direction, start_stamp)
     image = encode(folder, records, direction, start_stamp, case.get("ring_blocks"), case.get("void_after"))
     words = read_image(image)
     region_blocks = -(-len(words) // BLOCK_WORDS)
@@ -376,8 +445,26 @@ def prepare(case, folder, seed):
         rtl_words[address] ^= 1 << 17
 
     base = case.get("region_base", 0)
+    region_blocks += case.get("spare_blocks", 0)
     memory_file(os.path.join(folder, "ring.memh"), rtl_words, base, region_blocks, seed)
-    error_file(os.path.join(folder, "errors.memh"), [base * BLOCK_WORDS + address for address in bad_words])
+
+    # ECC flags: the planted uncorrectable words, corrected words that the
+    # decode must use, and power-up noise with both kinds outside the ring
+    flags = {base * BLOCK_WORDS + address: UNCORRECTABLE for address in bad_words}
+    required = set(flags)
+    outside = set()
+    if case.get("ecc"):
+        used = [address for address, word in enumerate(words) if word]
+        last_used = used[-1]
+        picks = [0, 1, last_used] + list(range(2, last_used, case.get("corrected_step", 1 << 30)))
+        for address in picks:
+            flags[base * BLOCK_WORDS + address] = CORRECTED
+            required.add(base * BLOCK_WORDS + address)
+        for address in range(len(words), region_blocks * BLOCK_WORDS):
+            flags[base * BLOCK_WORDS + address] = UNCORRECTABLE if address % 3 else CORRECTED
+            outside.add(base * BLOCK_WORDS + address)
+    error_file(os.path.join(folder, "errors.memh"), flags)
+    case.update(ecc_flags=flags, ecc_required=required, ecc_outside=outside)
     expected_beats = read_beats(expected)[0]
 
     # is the case what it claims to be
@@ -505,6 +592,12 @@ CASES = [
          return_gap=40, latency_min=2, latency_max=40, features=("end",)),
     dict(name="no_stalls", mix="mixed", count=300, direction="b", rec_stall=0, request_stall=0, return_gap=0,
          latency_min=1, latency_max=1, features=("end",)),
+    # ECC results of words that the decode does not use, behind the end event
+    dict(name="ecc_beyond_end", mix="config", count=5, direction="a", ecc=True, features=("end",)),
+    dict(name="ecc_end_at_block_end", mix="dma", count=1200, traffic_seed=1, direction="b", ecc=True,
+         end_at_block_end=True, spare_blocks=1, region_base=40, features=("end",)),
+    dict(name="ecc_inside_ring", mix="mixed", count=400, direction="a", ecc=True, corrected_step=97,
+         spare_blocks=1, features=("end",)),
     # the comparison must catch a ring that the RTL reads differently
     dict(name="negative_corrupted_image", mix="max_payload", count=120, direction="a", negative=True,
          features=("end",)),

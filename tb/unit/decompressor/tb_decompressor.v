@@ -55,6 +55,10 @@ module tb_decompressor;
     wire         rd_valid;
     wire [63:0]  rd_data;
     wire         rd_error;
+    wire         rd_corrected;
+    wire         rd_ecc_report;
+    wire         rd_ecc_uncorrectable;
+    wire [20:0]  rd_ecc_address;
 
     wire         rec_valid;
     wire         rec_ready;
@@ -85,7 +89,9 @@ module tb_decompressor;
         .start_position(start_position[11:0]), .block_limit(block_limit),
         .sram_gap(1'b0), .busy(busy), .done(done), .end_seen(end_seen), .aborted(),
         .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
-        .rd_valid(rd_valid), .rd_data(rd_data), .rd_error(rd_error),
+        .rd_valid(rd_valid), .rd_data(rd_data), .rd_error(rd_error), .rd_corrected(rd_corrected),
+        .rd_ecc_report(rd_ecc_report), .rd_ecc_uncorrectable(rd_ecc_uncorrectable),
+        .rd_ecc_address(rd_ecc_address),
         .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_beat(rec_beat),
         .rec_header(rec_header), .rec_stamp(rec_stamp), .rec_seq(rec_seq),
         .rec_header_only(rec_header_only), .rec_data(rec_data), .rec_status(rec_status),
@@ -106,7 +112,7 @@ module tb_decompressor;
         .request_stall(request_stall[7:0]), .return_gap(return_gap[7:0]),
         .latency_min(latency_min[7:0]), .latency_max(latency_max[7:0]), .seed(seed),
         .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
-        .rd_valid(rd_valid), .rd_data(rd_data), .rd_error(rd_error),
+        .rd_valid(rd_valid), .rd_data(rd_data), .rd_error(rd_error), .rd_corrected(rd_corrected),
         .requests(requests), .protocol_errors(memory_errors)
     );
 
@@ -189,6 +195,13 @@ module tb_decompressor;
             if (finished)
                 beats_after_done = beats_after_done + 1;
         end
+    end
+
+    // ECC reports, one line each with the run they belong to
+    always @(posedge core_clk) begin
+        if (!core_rst && rd_ecc_report)
+            $display("ECC run=%0d address=%06h uncorrectable=%0d", runs, rd_ecc_address,
+                     rd_ecc_uncorrectable);
     end
 
     // registered precomputations against the expressions they replace

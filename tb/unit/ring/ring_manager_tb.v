@@ -44,6 +44,10 @@ module ring_manager_tb;
     wire [1:0]  rd_valid;
     wire [63:0] rd_data [0:1];
     wire [1:0]  rd_error;
+    wire [1:0]  rd_corrected;
+    reg  [1:0]  ecc_report = 2'b00;
+    reg  [1:0]  ecc_report_uncorrectable = 2'b00;
+    reg  [20:0] ecc_report_address [0:1];
 
     reg         host_req_valid = 1'b0;
     wire        host_req_ready;
@@ -73,6 +77,7 @@ module ring_manager_tb;
         wr_addr[0] = 21'd0; wr_addr[1] = 21'd0;
         wr_data[0] = 64'd0; wr_data[1] = 64'd0;
         rd_req_addr[0] = 18'd0; rd_req_addr[1] = 18'd0;
+        ecc_report_address[0] = 21'd0; ecc_report_address[1] = 21'd0;
     end
 
     ring_manager dut (
@@ -94,12 +99,20 @@ module ring_manager_tb;
         .rda_valid               (rd_valid[0]),
         .rda_data                (rd_data[0]),
         .rda_error               (rd_error[0]),
+        .rda_corrected           (rd_corrected[0]),
+        .rda_ecc_report          (ecc_report[0]),
+        .rda_ecc_uncorrectable   (ecc_report_uncorrectable[0]),
+        .rda_ecc_address         (ecc_report_address[0]),
         .rdb_req_valid           (rd_req_valid[1]),
         .rdb_req_ready           (rd_req_ready[1]),
         .rdb_req_addr            (rd_req_addr[1]),
         .rdb_valid               (rd_valid[1]),
         .rdb_data                (rd_data[1]),
         .rdb_error               (rd_error[1]),
+        .rdb_corrected           (rd_corrected[1]),
+        .rdb_ecc_report          (ecc_report[1]),
+        .rdb_ecc_uncorrectable   (ecc_report_uncorrectable[1]),
+        .rdb_ecc_address         (ecc_report_address[1]),
         .host_req_valid          (host_req_valid),
         .host_req_ready          (host_req_ready),
         .host_write              (host_write),
@@ -233,17 +246,21 @@ module ring_manager_tb;
     // One word read through a reader or the host. Both readers and the host
     // call this in the same time step. It has no loop, so Icarus runs each
     // call to its end, and it stays static because automatic tasks make the
-    // whole run twice as slow. Tasks with loops must be automatic.
+    // whole run twice as slow. Tasks with loops must be automatic. A reader's
+    // word is counted only when the reader reports its ECC result.
     task check_word;
         input [20:0] address;
         input [63:0] data;
         input        uncorrectable;
         input        corrected_known;
         input        corrected;
+        input        counted;
         begin
             if (kind[address] === 2'd3) begin
-                expected_uncorrectable = expected_uncorrectable + 1;
-                expected_last_error = address;
+                if (counted) begin
+                    expected_uncorrectable = expected_uncorrectable + 1;
+                    expected_last_error = address;
+                end
                 if (!uncorrectable) begin
                     errors = errors + 1;
                     $display("%t ERROR word %h: uncorrectable error not flagged", $realtime, address);
@@ -254,7 +271,7 @@ module ring_manager_tb;
                              address);
                 end
             end else if (kind[address] === 2'd1 || kind[address] === 2'd2) begin
-                if (kind[address] === 2'd2) begin
+                if (kind[address] === 2'd2 && counted) begin
                     expected_corrected = expected_corrected + 1;
                     expected_last_error = address;
                 end
@@ -357,6 +374,7 @@ module ring_manager_tb;
     //------------------------------------------------------------------
 
     reg  [1:0]  reader_enable = 2'b00;
+    reg  [1:0]  reader_reports = 2'b11;
     reg  [1:0]  reader_random = 2'b00;
     reg  [1:0]  reader_throttle = 2'b00;
     integer     reader_tokens [0:1];
@@ -385,13 +403,17 @@ module ring_manager_tb;
         for (g = 0; g < 2; g = g + 1) begin : reader
             reg [20:0] address;
             always @(posedge core_clk) begin
+                ecc_report[g] <= 1'b0;
                 if (rd_valid[g]) begin
                     if (reader_count[g] == 0) begin
                         errors = errors + 1;
                         $display("%t ERROR reader %0d: word without a request", $realtime, g);
                     end else begin
                         address = {reader_queue[64*g + reader_head[g]], reader_word[g][2:0]};
-                        check_word(address, rd_data[g], rd_error[g], 1'b0, 1'b0);
+                        check_word(address, rd_data[g], rd_error[g], 1'b1, rd_corrected[g], reader_reports[g]);
+                        ecc_report[g] <= reader_reports[g] && (rd_error[g] || rd_corrected[g]);
+                        ecc_report_uncorrectable[g] <= rd_error[g];
+                        ecc_report_address[g] <= address;
                         reader_words[g] = reader_words[g] + 1;
                         reader_word[g] = reader_word[g] + 1;
                         if (reader_word[g] == 8) begin
@@ -491,7 +513,7 @@ module ring_manager_tb;
                 errors = errors + 1;
                 $display("%t ERROR host read of %h failed", $realtime, address);
             end else begin
-                check_word(address, host_result, host_status[1], 1'b1, host_status[0]);
+                check_word(address, host_result, host_status[1], 1'b1, host_status[0], 1'b1);
             end
         end
     endtask
@@ -920,6 +942,30 @@ module ring_manager_tb;
         wait_core(40);
         reader_enable = 2'b00;
         wait_readers_idle;
+
+        // words that a reader takes without reporting them are not counted,
+        // and reader B's reports are
+        reader_reports = 2'b10;
+        start_reader(0, error_base, 21'd32, 1'b0);
+        wait_core(40);
+        reader_enable = 2'b00;
+        wait_readers_idle;
+        start_reader(1, error_base, 21'd32, 1'b0);
+        wait_core(40);
+        reader_enable = 2'b00;
+        wait_readers_idle;
+        reader_reports = 2'b11;
+        wait_core(50);
+        if (ecc_corrected_count !== expected_corrected ||
+            ecc_uncorrectable_count !== expected_uncorrectable ||
+            ecc_last_error_addr !== expected_last_error) begin
+            errors = errors + 1;
+            $display("%t ERROR ECC status after reader reports %0d corrected, %0d uncorrectable, last %h; expected %0d, %0d, %h",
+                     $realtime, ecc_corrected_count, ecc_uncorrectable_count, ecc_last_error_addr,
+                     expected_corrected, expected_uncorrectable, expected_last_error);
+        end
+        $display("%t ECC status after reader reports %0d corrected, %0d uncorrectable, last error at %h",
+                 $realtime, ecc_corrected_count, ecc_uncorrectable_count, ecc_last_error_addr);
         host_read_check(error_base + 21'd26);
         host_read_check(error_base + 21'd5);
         host_read_check(error_base + 21'd19);

@@ -49,7 +49,7 @@ make test
 
 `make test` runs a Verilator lint and an Icarus elaboration of the whole
 image, the model's unit tests, the crossing and I/O checks' unit tests, every
-unit testbench (receiver, decoder, SPI, compressor, ring manager and ECC,
+unit testbench (receiver, decoder, SPI and register file, compressor, ring manager and ECC,
 decompressor, dual-clock FIFO, emulator link with the endpoint model, mismatch
 log, and the replay tools), the top-level smoke case and one replay case from
 ring images, synthesis and packing of the whole image, the pin check, and the
