@@ -213,8 +213,9 @@ class OrderChecker:
                 else:
                     item.last_byte = end
                 read.completions.append(item)
+        # A completion that a gap took from the replay is never sent, so its read may stay unanswered too
         self.host_answered = {item.of.label for item in tlps if item.direction == "D"
-                              and item.cls == fields.COMPLETION and item.of is not None}
+                              and item.cls == fields.COMPLETION and item.of is not None and item.state == "replay"}
         self.reads_by_dw = {}
         for read in self.captured_reads:
             start, end = read.range
@@ -535,7 +536,8 @@ class OrderChecker:
         answered = self.rule("every emulated read answered")
         for read in self.emulated_reads:
             answered.checked += 1
-            # The host never answered the captured reads that serve it, so the faithful answer is none
+            # The host never answered the captured reads that serve it, or the capture lost the answers in a
+            # gap, so the faithful answer is none
             if read.sources and not any(source.label in self.host_answered for source in read.source_reads()):
                 continue
             if not read.finished:

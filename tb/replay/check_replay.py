@@ -3,7 +3,7 @@
 import argparse
 import sys
 
-from scenario import CLASSES, CLASS_NAMES, HEAD_PREFIX, STAMP_ERROR_TICKS
+from scenario import CLASSES, CLASS_NAMES, COUNTERS, HEAD_PREFIX, STAMP_ERROR_TICKS
 
 DIRECTION_BITS = {"D": 0, "U": 1}
 
@@ -86,6 +86,7 @@ class Expectation:
         self.mode = None
         self.entries = []
         self.counts = {}
+        self.counters = {}
         self.orders = []
 
 
@@ -115,6 +116,8 @@ def read_expect(path):
                     expectation.counts[words[1]] = int(words[2])
                 elif words[0] == "order" and len(words) == 3:
                     expectation.orders.append((words[1], words[2]))
+                elif words[0] == "counter" and len(words) == 3 and words[1] in COUNTERS:
+                    expectation.counters[words[1]] = int(words[2])
                 else:
                     raise ValueError
             except (ValueError, IndexError):
@@ -126,6 +129,20 @@ def read_expect(path):
         if name != "-" and name not in expectation.labels:
             raise FormatError("%s: entry names unknown label %s" % (path, label))
     return expectation
+
+
+def read_counters(path):
+    """The replay counters of a run, from the lines counter_unpaired N and counter_gap_discards N."""
+    counters = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) >= 1 and words[0].startswith("counter_") and words[0][8:].upper() in COUNTERS:
+                try:
+                    counters[words[0][8:].upper()] = int(words[1])
+                except (ValueError, IndexError):
+                    raise FormatError("%s:%d: unparsed counter line" % (path, number)) from None
+    return counters
 
 
 def read_sent_stamps(path):
@@ -143,10 +160,11 @@ def read_sent_stamps(path):
 
 
 class Checker:
-    def __init__(self, expectation, entries, sent=None):
+    def __init__(self, expectation, entries, sent=None, counters=None):
         self.expectation = expectation
         self.entries = entries
         self.sent = sent
+        self.counters = counters
         self.differences = []
         self.notes = []
         self.offset = None
@@ -267,7 +285,17 @@ class Checker:
             self.check_ordered()
         else:
             self.check_counted()
+        self.check_counters()
         return not self.differences
+
+    def check_counters(self):
+        for name, value in sorted(self.expectation.counters.items()):
+            if self.counters is None:
+                self.differences.append("%s: expected %d, but no counters were given (--counters)" % (name, value))
+            elif name not in self.counters:
+                self.differences.append("%s: expected %d, the counters file has no value" % (name, value))
+            elif self.counters[name] != value:
+                self.differences.append("%s: %d, expected %d" % (name, self.counters[name], value))
 
     def check_ordered(self):
         expected = self.expectation.entries
@@ -328,6 +356,8 @@ def main():
     parser.add_argument("expect", help="expect.txt of the compiled scenario")
     parser.add_argument("--sent-a", help="sent log of tap A, for the stamps of a capture case")
     parser.add_argument("--sent-b", help="sent log of tap B")
+    parser.add_argument("--counters", help="file with the lines counter_unpaired N and counter_gap_discards N, "
+                                           "such as summary.txt of the replay subsystem testbench")
     parser.add_argument("--limit", type=int, default=50, help="differences listed at most")
     arguments = parser.parse_args()
     try:
@@ -338,12 +368,14 @@ def main():
             if not (arguments.sent_a and arguments.sent_b):
                 raise FormatError("give both sent logs or neither")
             sent = {"a": read_sent_stamps(arguments.sent_a), "b": read_sent_stamps(arguments.sent_b)}
+        counters = read_counters(arguments.counters) if arguments.counters else None
     except (OSError, FormatError) as error:
         print("check_replay: FAIL: %s" % error)
         return 1
-    checker = Checker(expectation, entries, sent)
+    checker = Checker(expectation, entries, sent, counters)
     passed = checker.check()
-    counts = ", ".join("%s %d" % item for item in sorted(expectation.counts.items()))
+    counts = ", ".join("%s %d" % item for item in sorted(expectation.counts.items()) +
+                       sorted(expectation.counters.items()))
     print("check_replay: %s case %s: %d entries in the log against %d expect lines (log %s%s)" % (
         "PASS" if passed else "FAIL", expectation.case, len(entries), len(expectation.entries), expectation.mode,
         ", counts " + counts if counts else ""))

@@ -36,6 +36,7 @@ SETTINGS = {"emu_credits_p": 3, "emu_credits_np": 8, "emu_credits_cpl": 3, "emu_
             "replay_tags": 32, "replay_timeout": 20000, "replay_mps": 512,
             "emu_ppm": 0, "emu_drift_ppm": 0, "emu_credit_delay_p": 0, "replay_compare": 0}
 CREDIT_CLASSES = {"posted": 0, "non_posted": 1, "completion": 2}
+COUNTERS = ("UNPAIRED", "GAP_DISCARDS")
 HEAD_PREFIX = "head:"
 
 
@@ -98,6 +99,7 @@ class Scenario:
         self.actions = []
         self.expects = []
         self.counts = []
+        self.counters = []
         self.expect_none = False
         self.orders = []
         self.filtered = []
@@ -261,6 +263,12 @@ def parse(path, text=None):
             if len(words) != 3 or words[1] not in CLASSES:
                 raise ScenarioError("%s: bad expect_count line %r" % (where, line))
             scenario.counts.append((words[1], number(words[2], where), where))
+        elif keyword == "expect_counter":
+            if len(words) != 3 or words[1] not in COUNTERS:
+                raise ScenarioError("%s: expect_counter takes %s and a number" % (where, " or ".join(COUNTERS)))
+            if any(name == words[1] for name, _, _ in scenario.counters):
+                raise ScenarioError("%s: expect_counter %s given twice" % (where, words[1]))
+            scenario.counters.append((words[1], number(words[2], where), where))
         elif keyword == "order":
             if len(words) != 4 or words[2] != "before":
                 raise ScenarioError("%s: order A before B" % where)
@@ -1040,6 +1048,8 @@ def expect_lines(scenario):
         lines.append("entry %s %s%s" % (cls, label, "" if argument is None else " %x" % argument))
     for cls, count, _ in scenario.counts:
         lines.append("count %s %d" % (cls, count))
+    for name, value, _ in scenario.counters:
+        lines.append("counter %s %d" % (name, value))
     for first, second, _ in scenario.orders:
         lines.append("order %s %s" % (first, second))
     return lines

@@ -387,6 +387,9 @@ class ScenarioTests(unittest.TestCase):
                                     "endpoint add B\nexpect LINK_CREDIT head:B\n",
             "bad credit class": "case x\nup 10 A: MWr addr=0 len=1 data=1\nendpoint extra_credit tag after A 5\n",
             "unknown head": "case x\nup 10 A: MWr addr=0 len=1 data=1\nexpect LINK_CREDIT head:B\n",
+            "unknown counter": "case x\nup 10 A: MWr addr=0 len=1 data=1\nexpect_counter ISSUED 1\n",
+            "counter twice": "case x\nup 10 A: MWr addr=0 len=1 data=1\nexpect_counter UNPAIRED 1\n"
+                             "expect_counter UNPAIRED 2\n",
         }
         for name, text in bad.items():
             with self.subTest(name=name):
@@ -497,6 +500,21 @@ class CheckReplayTests(unittest.TestCase):
         self.assertEqual(run_replay(out, mixed + [entry_line(expectation, "GAP", "-")])[0], 1)
         without_first = [line for line in mixed if line != timeouts[0]] + [timeouts[1]]
         self.assertEqual(run_replay(out, without_first)[0], 1)
+
+    def test_counters(self):
+        out, _ = compiled("review_set_aside_span_start")
+        counters = os.path.join(out, "counters.txt")
+        for name, lines, code in (("equal", ["counter_unpaired 20", "counter_gap_discards 3"], 0),
+                                  ("one more", ["counter_unpaired 21"], 1),
+                                  ("none read", ["counter_gap_discards 0"], 1)):
+            with self.subTest(name=name):
+                write(counters, lines)
+                result, output = run_replay(out, [], ["--counters", counters])
+                self.assertEqual(result, code, output)
+        # a counter line that no counters file can answer fails
+        result, output = run_replay(out, [])
+        self.assertEqual(result, 1, output)
+        self.assertIn("no counters were given", output)
 
 
 class CheckOrderTests(unittest.TestCase):
@@ -622,6 +640,51 @@ class CheckOrderTests(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertRegex(output, r"FAIL +completion fields and data")
         self.assertRegex(output, r"FAIL +every emulated read answered")
+
+    def test_answers_lost_in_a_gap(self):
+        out, parsed = compiled("review_room_gap")
+        lines = ideal_link(parsed)
+        code, output = run_order(out, lines)
+        self.assertEqual(code, 0, output)
+        # R1 to R9 lost their answers in the gap, but C10 was captured before it and must reach R10
+        c10 = find_line(lines, lambda words: words[0] == "D" and words[4].startswith("4a"))
+        code, output = run_order(out, lines[:c10] + lines[c10 + 1:])
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"FAIL +every emulated read answered")
+
+    def test_review_scenarios_catch_a_wrong_pairing(self):
+        def with_data(lines, index, value):
+            words = lines[index].split()
+            return lines[:index] + [" ".join(words[:7] + ["%x" % value] * (len(words) - 7))] + lines[index + 1:]
+
+        def completion_of(lines, tag):
+            return find_line(lines, lambda words: words[0] == "D" and words[4].startswith("4a") and
+                             int(words[6], 16) >> 8 & 0xFF == tag)
+
+        # RB takes the bytes of CO, the completion of a read from before the span
+        out, parsed = compiled("review_set_aside_orphan_tag")
+        lines = ideal_link(parsed)
+        rb = completion_of(lines, 7)
+        code, output = run_order(out, with_data(lines, rb, 0xDEAD))
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"FAIL +completion fields and data")
+        # R11 takes the bytes of C10, the earlier completion on its tag
+        out, parsed = compiled("review_set_aside_tag_reuse")
+        lines = ideal_link(parsed)
+        c11 = [index for index, line in enumerate(lines) if line.split()[-1] == "511"][0]
+        code, output = run_order(out, with_data(lines, c11, 0x510))
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"FAIL +completion fields and data")
+        # the second half of R10 crosses ahead of the first
+        out, parsed = compiled("review_set_aside_overtake")
+        lines = ideal_link(parsed)
+        first = [index for index, line in enumerate(lines) if line.split()[-1] == "5a0"][0]
+        second = [index for index, line in enumerate(lines) if line.split()[-1] == "5b0"][0]
+        swapped = list(lines)
+        swapped[first], swapped[second] = lines[second], lines[first]
+        code, output = run_order(out, swapped)
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"FAIL +completion fields and data")
 
     def test_short_frames_are_left_out(self):
         out, parsed = compiled("case4_extra_msi")

@@ -280,7 +280,8 @@ def run_checks(out, anchored=True):
         if len(matched) != 2:
             problems.append("summary.txt has %d of the two MATCHED readings" % len(matched))
             matched = []
-    checks = [("check_replay", [os.path.join(TOOLS, "check_replay.py"), "log.txt", "expect.txt"]),
+    checks = [("check_replay", [os.path.join(TOOLS, "check_replay.py"), "log.txt", "expect.txt",
+                                "--counters", "summary.txt"]),
               ("check_order", [os.path.join(TOOLS, "check_order.py"), "trace.txt", "link.log", "log.txt",
                                "--expect", "expect.txt"] + (["--time-anchor"] + anchor if anchored else []) +
                               (["--stopped"] if core_reset else []) + (["--matched"] + matched if matched else []))]

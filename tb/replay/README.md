@@ -230,10 +230,11 @@ A scenario with a `span` or `gap` line is compiled into ring images (the
 bit-exact model's `ring-encode`, one unwrapped region starting at block 0),
 and every other scenario into tap traffic for a capture, unless `--images`
 asks for images. Of the directed scenarios, `case2_gap`,
-`case2_span_start`, `review_loader_read_room`, `cpl_no_capture_gap` and the six
-with `filtered` or `add` lines use images. Stamps become 10 ns ticks rounded up, and the
-sequence numbers of each link run from `--first-seq` (0 by default) in
-captured order.
+`case2_span_start`, `review_loader_read_room`, `cpl_no_capture_gap`,
+`review_set_aside_span_start`, `review_set_aside_orphan_tag`,
+`review_room_gap` and the six with `filtered` or `add` lines use images.
+Stamps become 10 ns ticks rounded up, and the sequence numbers of each link
+run from `--first-seq` (0 by default) in captured order.
 
 Replay covers the stamps from the later of the two rings' first stamps, so the
 compiler places the first records on purpose:
@@ -301,6 +302,7 @@ One statement a line, numbers in hex unless noted:
 | `log empty`, `log ordered` or `log counted` | the log stays empty, the `entry` lines list the whole log in order, or the order is free |
 | `entry CLASS LABEL [ARG]` | one entry naming the labelled TLP (`-` for none, `head:LABEL` for the scoreboard head) |
 | `count CLASS N` | exactly N entries of the class (N decimal) |
+| `counter NAME N` | the replay counter `UNPAIRED` or `GAP_DISCARDS` ends at N (decimal) |
 | `order A B` | `A` crosses the emulator link before `B` |
 
 In a counted log, every `entry` line needs an entry of its own, a class with a
@@ -326,7 +328,7 @@ added TLP has no line in `trace.txt` and no `label` line in `expect.txt`.
 ## Checking a run
 
 ```
-python3 tb/replay/check_replay.py log.txt expect.txt [--sent-a sent_a.log --sent-b sent_b.log]
+python3 tb/replay/check_replay.py log.txt expect.txt [--sent-a sent_a.log --sent-b sent_b.log] [--counters summary.txt]
 python3 tb/replay/check_order.py trace.txt link.log log.txt --expect expect.txt [--time-anchor PS TICKS] [--stopped] [--matched COUNT ...]
 ```
 
@@ -339,8 +341,11 @@ stamp, because such an entry names no TLP of its own. Image stamps must be exact
 3 ticks, and without sent logs they must share one offset from the compiled
 stamps within 3 ticks. That offset is the median over the entries whose
 sequence number and direction fit exactly one label that an `entry` line of
-their class names, so an entry with a wrong sequence number cannot move it. It lists every difference and exits with 0 only on a
-full match.
+their class names, so an entry with a wrong sequence number cannot move it.
+A `counter` line is compared with the `counter_unpaired` or
+`counter_gap_discards` line of the `--counters` file, which the subsystem
+runner gives as `summary.txt`, and it fails when no such file is given. The
+checker lists every difference and exits with 0 only on a full match.
 
 `check_order.py` replays the link log against the captured trace and reports
 each rule on its own line:
@@ -354,7 +359,7 @@ each rule on its own line:
 | rule 3 | a completion crosses after every host posted request captured before the captured completion its bytes come from |
 | completion fields and data | tag and requester ID of an open emulated read, byte count, lower address, completer ID and every byte against the captured read that serves it |
 | completion splits | at most the maximum payload, and each completion ends at the builder's first boundary (read end, captured split point, 512-byte read list entry, or the last 64-byte boundary within the maximum payload) |
-| every emulated read answered | every byte, or an error status where no captured read holds the bytes or the log holds `READ_UNSUPPORTED` for its tag. A read served only by captured reads that no completion in the trace answers may stay unanswered, as it did on the captured link. |
+| every emulated read answered | every byte, or an error status where no captured read holds the bytes or the log holds `READ_UNSUPPORTED` for its tag. A read served only by captured reads that no replayed completion in the trace answers may stay unanswered, as it did on the captured link or because a gap took the answers. |
 | order lines | the `order` lines of `expect.txt` |
 | `MATCHED` | with `--matched`, every reading equals the upstream TLPs of the span less the completions retired at pairing and the TLPs that `POSTED_MISSING`, `POSTED_TIMEOUT`, `CPL_TIMEOUT` or `READ_TIMEOUT` retired |
 
