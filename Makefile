@@ -107,7 +107,9 @@ COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss
                   replay_cpl_no_capture_gap replay_cpl_unknown_tag replay_cpl_tag_reuse_after_loss \
                   replay_gate_two_completions_deadlock replay_read_mismatch_compare_mask \
                   replay_read_mismatch_requester replay_read_partial_two_readers replay_link_entry_stamps \
-                  replay_read_room_out_of_order replay_restart_posted_before_run
+                  replay_read_room_out_of_order replay_restart_posted_before_run \
+                  seq_form_after_event seq_form_after_filter_event delay_reset_taps ecc_past_ring_end \
+                  replay_capture_sram_fill
 
 # The cases run side by side and share one coverage build. The figure is
 # printed even when a case fails, and the target still fails then.
