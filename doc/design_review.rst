@@ -642,6 +642,54 @@ fix, and a fault without a fix says why.
        ``runs/2026-12-23-pnr-router1-four-seeds.md`` and
        ``runs/2026-12-23-pnr-sign-off-four-seeds.md``
 
+   * - P18
+     - Link A sends 260 writes, every second one a sequence number ahead, so
+       gap events open several blocks. The first TLP record behind such an
+       event (or behind a filter event that opens a block) takes the 1-bit
+       sequence form, and a checker that starts at that block decodes wrong
+       sequence numbers with ``RING_ERRORS`` 0.
+     - serious
+     - An event that is the first record of its block sets the compressor's
+       ``seq_force``, as the model does (``e68a915``).
+     - ``seq_form_after_event`` and ``seq_form_after_filter_event``, and the
+       compressor cases ``gap_opens_block`` and ``filter_opens_block``; they
+       fail on ``eb1e569``
+   * - P19
+     - A run after a stop takes the last decode's done flags for its own for
+       a few cycles, so an endpoint write sent before the run bit is judged
+       against an empty window (``POSTED_UNEXPECTED`` with sequence 0, then
+       ``POSTED_TIMEOUT`` for its own entry).
+     - serious
+     - A decompressor's done counts only once it has been low since the
+       clear (``128cba9``).
+     - ``replay_restart_posted_before_run`` fails on ``eb1e569``
+   * - P20
+     - The receivers' delay registers reset to 0, so every pair locks at tap
+       0 against the trace-link budget's 11.
+     - serious
+     - They reset to 11 (``e68a915``).
+     - ``delay_reset_taps`` and the register file unit test fail on
+       ``eb1e569``
+   * - P21
+     - A posted or completion match and a read's first claim in one cycle
+       add one to ``MATCHED`` (155 of 156 on a faithful session).
+     - minor
+     - ``count_matched`` is a 2-bit count (``128cba9``).
+     - ``matched_same_cycle`` and the mismatch log unit test fail on
+       ``eb1e569``; every scenario and top-level replay run that ends done
+       now checks ``MATCHED``
+   * - P22
+     - A ring check over unwritten SRAM reads up to three bursts past the end
+       event, and their ECC results count (``ECC_UNCORRECTABLE`` 17,
+       ``IRQ_STATUS`` bit 3), which the bring-up chapter reads as a dead bus.
+     - serious
+     - A decompressor reports a word's ECC result only once its decode uses
+       the word, and the ring manager counts reader reports in ``core_clk``
+       (``e68a915``).
+     - ``ecc_past_ring_end``, ``replay_capture_sram_fill`` and the
+       decompressor cases ``ecc_beyond_end``, ``ecc_end_at_block_end`` and
+       ``ecc_inside_ring`` fail on ``eb1e569``
+
 Review of the compiled filter
 -----------------------------
 

@@ -239,7 +239,7 @@ under its own instance. The IDs are the first field of the rows of
      - ``sram_clk`` to ``core_clk``
      - ``status_toggle``, ``status_snapshot[84:0]`` (ECC counts, last address)
      - ``sync_bit`` and toggle-qualified bus
-     - ``rings.status_toggle_sync``, ``rings.ecc_*_count``
+     - ``rings.status_toggle_sync``, ``rings.host_corrected``, ``rings.host_uncorrectable``, ``rings.ecc_last_error_addr``
      - bus held until ``status_taken`` comes back
      - 10, bus 20
    * - C22
