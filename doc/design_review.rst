@@ -771,9 +771,16 @@ replay subsystem testbench, and the last column gives its outcome on
        pass, and R1's completions behind it never load. R9 gets a false
        ``READ_UNSUPPORTED`` and replay hangs.
      - serious
-     - Open. It needs a side buffer for completions that cannot be paired
-       yet, or the headers after the waiting read decoded ahead.
-     - ``review_loader_read_room`` fails
+     - Fixed. While a read waits for read list room, a completion whose read
+       is not in the list is set aside, with its header, in a buffer of 16
+       completions, and it is paired once its read has loaded or the
+       upstream loader has passed its stamp. R0's completions are retired as
+       unpaired and R1's load past them (message model trace 11, plant 16).
+       A read that waits for room while the loader stands still times out
+       and leaves unloaded, so a full buffer ends in ``READ_TIMEOUT`` and
+       ``READ_UNSUPPORTED`` entries and not in a stall.
+     - ``review_loader_read_room`` passes with the set-aside buffer, with and
+       without stalls on the record streams (fails on ``75ab651``)
    * - V2
      - Endpoint read R1 (tag 5) never got its completion on the silicon, and
        the endpoint retried as R2 (tag 5) with completion C2. While the
@@ -860,4 +867,90 @@ replay subsystem testbench, and the last column gives its outcome on
        wait has a bound while listing one without.
      - minor
      - Corrected in the chapter.
+     - not testable
+
+Review of the set-aside rule
+----------------------------
+
+The set-aside buffer of the Loading section changes the loader, so its rule
+was reviewed against the requirements and the chapter before it was built.
+Each case became a ``review_set_aside_*``, ``review_room_*``,
+``review_store_*`` or ``review_scoreboard_*`` scenario with a faithful
+endpoint, and the last column gives its outcome with the set-aside buffer
+built. All ten failed before it except L4 and the span-start
+case of L1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - More than 16 completions of reads that are not in the read list come
+       ahead of those that free the room, for example a 2 KB read answered
+       first in 64-byte completions, or twelve 4 KB reads answered in
+       interleaved rounds. The waiting read then times out, and its
+       emulated read and the ones behind it get false entries.
+     - serious
+     - Open. No buffer of fixed size covers every order in which the host
+       may answer. A read list entry of header only for each scoreboard
+       entry, with slots and store blocks taken when data or a claim needs
+       them, would remove the wait for room.
+     - ``review_set_aside_full_split`` and ``review_set_aside_interleaved``
+       fail with ``READ_TIMEOUT`` and ``READ_UNSUPPORTED`` entries and no
+       stall; ``review_set_aside_span_start`` passes
+   * - L2
+     - A set-aside completion pairs with a read captured after it, because
+       its read came before the span start or its tag is used again while it
+       waits.
+     - serious
+     - The oldest set-aside completion pairs only once the upstream loader
+       has passed its stamp. A tag used twice while completions wait is
+       open.
+     - ``review_set_aside_orphan_tag`` passes; ``review_set_aside_tag_reuse``
+       stalls
+   * - L3
+     - A later completion of a read loads directly while an earlier one of
+       the same read is still set aside, closes the read, and the earlier
+       one is retired as unpaired.
+     - serious
+     - Completions of one read leave in captured order.
+     - ``review_set_aside_overtake`` passes
+   * - L4
+     - A host request lies between the waiting read and the completions that
+       free its room, and the loader never passes a host request.
+     - serious
+     - The waiting read's timer runs once the loader has stood still.
+     - ``review_room_host_request`` passes
+   * - L5
+     - Sixteen 4 KB reads (64 KB against the 60 KB store) and a host
+       doorbell before the first completion: the store blocks wait for the
+       doorbell under rule 3, the doorbell waits for the sixteenth read
+       under rule 2, and that read waits for a block.
+     - serious
+     - Open.
+     - ``review_store_doorbell_deadlock`` stalls
+   * - L6
+     - A gap on ring A lies between the waiting read and the completions
+       that free its room, so the gap is never seen and the drain waits for
+       the read.
+     - serious
+     - Open. The gap flush empties the set-aside buffer.
+     - ``review_room_gap`` stalls
+   * - L7
+     - The 128th outstanding upstream TLP waits for scoreboard room while a
+       completion of its read holds ring A.
+     - serious
+     - None needed in the RTL, which passes.
+     - ``review_scoreboard_room`` passes
+   * - L8
+     - The buffer's block RAMs were not counted, and its capacity counts
+       completions, so 64-byte completions use an eighth of it.
+     - minor
+     - The block RAM table counts its 4 DP16KD. The capacity stays in
+       completions.
      - not testable

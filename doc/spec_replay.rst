@@ -31,23 +31,45 @@ payload.
 
 While the upstream loader waits for room in the read list or the scoreboard,
 the downstream loader goes on with captured completions whose endpoint read
-is loaded and still open, that is, not yet answered to its byte count. The
-slots that the waiting read needs are freed only by such completions. For
-example, with nine 4 KB endpoint reads outstanding, the ninth waits for the
-eight slots of the first, and these are freed by the first read's captured
-completions, which the capture shows after the ninth read. Such a completion
-cannot belong to a read that is not loaded yet, because its tag stays in use
-until the open read's last completion. The downstream loader still never
-passes a host request, so rule 2 sees every upstream entry that a request
-waits for (trace 10, plant 14).
+is in the read list and still open, that is, not yet answered to its byte
+count. The slots that the waiting read needs are freed only by such
+completions. For example, with nine 4 KB endpoint reads outstanding, the
+ninth waits for the eight slots of the first, and these are freed by the
+first read's captured completions, which the capture shows after the ninth
+read. The downstream loader still never passes a host request, so rule 2
+sees every upstream entry that a request waits for (trace 10, plant 14).
 
-A completion of a read that is not loaded yet still waits. The read list
-then has to hold the reads that the host answers first. When it is full and
-the host answers a read that waits for a slot ahead of the reads in the
-slots, replay stalls, because the reads in the slots are matched and run no
-timer. This takes more than 32 KB of endpoint reads outstanding (64 slots of
-512 bytes), for example nine 4 KB reads and a tenth that the host answers
-first.
+The host may answer the reads in any order, so the completion that comes
+next can belong to a read that is not in the read list yet. While an endpoint
+read waits for read list room, such a completion is set aside, and the
+downstream loader goes on. The read that waits counts as not in the list
+until all of it is loaded. A set-aside completion keeps its header, stamp,
+sequence number, record status and posted count, and is paired once its read
+has been loaded into the read list. The oldest set-aside completion is also
+paired once the upstream loader has passed its stamp, because every read
+captured before it is then loaded. Completions of one read are paired in
+captured order. One that finds no read (its read lies before the span start
+or in a gap, or the filter dropped it) is retired and counted in
+``UNPAIRED``, as at any pairing. Until a set-aside completion is paired, its
+stamp holds back the rule 7 timers of the upstream entries captured after it.
+
+For example, take nine 4 KB endpoint reads and a tenth of 64 bytes that the
+host answers first. The first eight reads fill the 64 slots, and the ninth
+waits. The tenth read's completion is set aside, the first read's completions
+load past it, their slots go to the ninth read, and the tenth read's
+completion is paired as soon as the tenth read has loaded (trace 11, plant
+16). Without the set-aside buffer the downstream loader would stop at that
+completion, and no slot would ever be freed.
+
+The set-aside buffer holds 16 completions of up to 512 bytes each. When it is
+full, the loader waits for room and the timers run on (Timeouts). The read
+that waits for room then times out, is logged as ``READ_TIMEOUT`` and leaves
+without being loaded, so loading goes on, and the emulated read of it gets
+``READ_UNSUPPORTED`` at the end of its hold. A faithful endpoint meets this
+only when more than 16 completions of reads that are not in the read list come
+ahead of those that free its room. The same timeout ends a wait in which a
+host request, which the downstream loader never passes, lies ahead of those
+completions.
 
 Completions are paired with their requests while loading. The downstream
 loader holds a captured completion until the upstream loader has passed the
@@ -276,7 +298,8 @@ captured before the waiting arrival: host requests leave under rules 1 and 2,
 which look only at upstream entries captured before them, loaded upstream
 entries are matched by TLPs that the endpoint sent ahead of the waiting one,
 and read list slots are freed by captured completions, which do not wait for
-the upstream loader (Loading above). Host posted requests to the endpoint
+the upstream loader, because a completion of a read that is not in the list
+is set aside (Loading above). Host posted requests to the endpoint
 never wait for the endpoint's own posted TLPs, and endpoint completions and
 reads use queues of their own. When the endpoint deviates, the timers keep
 running while a loader waits for room (Timeouts below), so an entry that
@@ -351,18 +374,22 @@ completion also waits for its own request to be issued. A request held back
 for want of a tag has to count as started. Otherwise the timeout that would
 free its tag never starts (trace 6, plant 8).
 
-The engine learns what a record is only by loading it, so a timer can start
-no earlier than the loading of E and of every downstream record stamped
-before E's stamp plus the stamp error. A timer therefore starts late by the
-time the loader still needs for those records once the condition above
-holds. A captured completion loads one payload DW a core cycle, and the
-read side then marks its stored DWs, four cycles for each 64 bytes, before
-the next one starts. A 512-byte completion takes about 250 core cycles, so
-the 4 KB of captured completions of a read that timed out delay the next
-timer by about 2,000 core cycles, which is 20 us or 1,000 ``emu_clk``
-cycles at 100 MHz and 50 MHz. The delay is zero when the loader is ahead of the
-timers. While a loader waits for room it is not bounded, because the
-records behind the wait are not loaded until room is given back.
+The engine learns what a record is only by loading it, so a timer can start no
+earlier than the loading of E and of every downstream record stamped before
+E's stamp plus the stamp error. An endpoint read counts as loaded once all of
+it is in the read list, because the emulated endpoint cannot claim it before.
+While it waits for read list room, its timer starts only once the loader has
+stood still for 32 cycles with the read still waiting, since only a timeout
+can then free the room (Loading). A timer therefore starts late by the time
+the loader still needs for those records once the condition above holds. A
+captured completion loads one payload DW a core cycle, and the read side then
+marks its stored DWs, four cycles for each 64 bytes, before the next one
+starts. A 512-byte completion takes about 250 core cycles, so the 4 KB of
+captured completions of a read that timed out delay the next timer by about
+2,000 core cycles, which is 20 us or 1,000 ``emu_clk`` cycles at 100 MHz and
+50 MHz. The delay is zero when the loader is ahead of the timers. While a
+loader waits for room it is not bounded, because the records behind the wait
+are not loaded until room is given back.
 
 Timers count ``emu_clk`` cycles up to ``REPLAY_TIMEOUT``, and they freeze
 while the emulator clock is stopped, while the mismatch log is full, while
@@ -687,6 +714,7 @@ completion store                           30     15,360 DWs (60 KB)
 read list, 64 entries                      3      range, IDs, stamp, posted count, pointer, served map
 host tag owners and emulated read table    2      256 entries each
 compare staging                            1      expected payload DWs of the TLP being compared
+set-aside buffer                           4      2,048 DWs, 16 completions of up to 512 bytes
 link, each direction                       2      1,024 DWs: three class buffers (table above)
 =========================================  =====  ==============================================
 
@@ -700,7 +728,7 @@ is 512 bytes. A record with a longer payload stops replay with
 Model results and limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The message model plays eleven small captured traces, each with a faithful
+The message model plays twelve small captured traces, each with a faithful
 endpoint and with an endpoint that may drop, delay past every timeout,
 duplicate, reorder, corrupt, retag, split or abandon a read, or read an
 address that was never read, once a run. It checks four things. Every
@@ -710,32 +738,37 @@ endpoint gives no log entry. Every injected deviation gives an entry that
 names it, and replay always finishes. Trace 9 is a capture that lacks the
 completion of a host read whose captured tag the next read reuses. There an
 endpoint that answers both is faithful, and the answer that the capture lacks
-must give exactly one ``CPL_UNEXPECTED``, while the other answer pairs with its
-own captured completion. Plant 12 pairs by the oldest open request and is
-caught. Timeouts fire only when nothing else can
-move, which stands for a timeout far longer than the endpoint's response
-time. One loader takes the records in captured order into a scoreboard of
-two or three upstream entries and a read list of one or two slots, with the
-pass of captured completions (Loading), and the posted window of Matching.
-Trace 10 fills both, so the endpoint's status write arrives before its entry
-can load. When a deviating endpoint's arrival is judged against part of the
-posted entries, later entries may name neighbouring TLPs, and the model then
-checks only that every deviation is logged. The pipeline model runs up to six
-operations on two posted entries, three host reads, two tags, one read list
-entry of two DWs and two endpoint tags. Each cycle it compares its decisions
-with the same operations applied one at a time.
+must give exactly one ``CPL_UNEXPECTED``, while the other answer pairs with
+its own captured completion. Plant 12 pairs by the oldest open request and is
+caught. Timeouts fire only when nothing else can move, which stands for a
+timeout far longer than the endpoint's response time. One loader takes the
+records in captured order into a scoreboard of two or three upstream entries
+and a read list of one or two slots, with the pass of captured completions and
+the set-aside buffer (Loading), and the posted window of Matching. Trace 10
+fills both, so the endpoint's status write arrives before its entry can load.
+In trace 11 the one slot is taken by a read whose completion the host sends
+after those of the waiting read and of a read from before the span start.
+Plant 16 sets nothing aside, and there the waiting read's emulated read gets a
+false Unsupported Request. When a deviating endpoint's arrival is judged
+against part of the posted entries, later entries may name neighbouring TLPs,
+and the model then checks only that every deviation is logged. The pipeline
+model runs up to six operations on two posted entries, three host reads, two
+tags, one read list entry of two DWs and two endpoint tags. Each cycle it
+compares its decisions with the same operations applied one at a time.
 
 These had to be decided to write the models, and are stated above: the issue
 point of a request, the passing rule, the posted count, the emulated read
-table size, when a read list entry and its store bytes are freed, the
-eligibility condition of rule 7, the expiry order of timers, the tie in
-posted look-ahead, and that the endpoint's requester ID is single.
+table size, when a read list entry and its store bytes are freed, when a
+set-aside completion is paired, the eligibility condition of rule 7, the
+expiry order of timers, the tie in posted look-ahead, and that the
+endpoint's requester ID is single.
 
 The models leave out:
 
 * the stamp error (every stamp is ordered),
-* the compare buffer, issue queue and completion store capacities (the
-  scoreboard holds two or three entries and the read list one or two),
+* the compare buffer, issue queue, completion store and set-aside buffer
+  capacities (the scoreboard holds two or three entries and the read list
+  one or two),
 * gaps after the span start, bad records and the link reset,
 * the full log stall,
 * byte enables, lower address, byte count and the read completion boundary
@@ -746,6 +779,9 @@ The models leave out:
   capture loaded,
 * requester IDs, and an endpoint that never answers a request that the
   capture lacks the completion of (the tag release at a close),
+* the timeout of a read that waits for room while the loader stands still,
+  because without the set-aside capacity and with no host request between
+  a waiting read and the completions that free its room no trace needs it,
 * the loader and timer scan inside the pipeline model.
 
 Directed scenarios in ``tests/cases/replay/`` cover the case of each item that
@@ -850,9 +886,13 @@ An endpoint read is passed to ``replay_reads`` with its entry number on the
 captured host completion on the ``lc_*`` port, header and then payload DWs,
 once its pairing stamp has been passed, with the posted count of its capture
 position. ``replay_reads`` pairs it with its read list entry and pulses
-``unpaired`` when there is none. A completion whose requester ID and tag equal
-those of the read still waiting on ``rl_*`` is paired only after that read is
-loaded.
+``unpaired`` when there is none. The engine never offers a completion with
+the tag of the read that waits on ``rl_*``, because it sets such a completion
+aside, and ``replay_reads`` still holds one back until that read is loaded.
+``rl_waiting`` is high while the read on ``rl_*`` waits for a slot or a block
+that is still in use. When the engine expires the read on ``rl_*``,
+``replay_reads`` retires the pieces already loaded, reports the retirement on
+``read_retired_*`` and raises ``rl_ready`` without loading the rest.
 
 ``replay_reads`` reports a read's first claim with ``read_matched_*`` and its
 retirement with ``read_retired_*``, both naming the entry. The engine queues
@@ -1020,16 +1060,43 @@ The read side's own limits are these:
 ``replay_engine`` loads both rings through one loader that takes the record
 with the earlier stamp next, ring A first on equal stamps. Everything captured
 before a record is therefore loaded before it, so a completion finds its
-request or read already loaded and pairing needs no wait of its own. The one
-exception is the pass of Loading. When the upstream record in turn waits for
-room, the loader takes a captured completion from ring A whose tag names a
-loaded endpoint read that is still open. The read-by-tag table holds, for each
-captured tag, the entry of the last endpoint read loaded with it, an open bit
-that the read's last captured completion clears (the one that reaches its
-byte count, or one without data or with a failed status), and a bit that
-says the read has its place in the list of captured completions below. The
-lookup of the completion on ring A is made in L_BOUND and counts from the
-third cycle in which the record and the table stood still.
+request or read already loaded and pairing needs no wait of its own. The
+exceptions are the pass and the set-aside buffer of Loading. When the upstream
+record in turn waits for room, the loader takes a captured completion from
+ring A whose tag names a loaded endpoint read that is still open and is not
+the read on ``rl_*``. While a read waits on ``rl_*``, a completion whose read
+is not open, or whose tag is that of the waiting read or of a set-aside
+completion, goes into the set-aside buffer instead. The read-by-tag table
+holds, for each captured tag, the entry of the last endpoint read loaded with
+it, an open bit that the read's last captured completion clears (the one that
+reaches its byte count, or one without data or with a failed status), and a
+bit that says the read has its place in the list of captured completions
+below. The lookup of the completion on ring A is made in L_BOUND and counts
+from the third cycle in which the record and the table stood still, and only
+in a cycle in which they still stand, because a record that arrives in that
+cycle would meet the lookup of the one before it.
+
+The set-aside buffer has 16 slots, taken in ring order. A slot holds the
+payload of one completion, 128 DWs, in a block RAM of 2,048 x 32, and its
+header, sequence number, posted count, record status and beat count in LUT
+RAM, with its stamp and tag beside them. L_AS_TAKE, L_AS_BODY, L_AS_LOOK and
+L_AS_END store a completion. L_AS_END marks the slot ready when the
+read-by-tag table shows its read open and that read is not on ``rl_*``, and
+``rl_ready`` marks every slot with the tag of the read that leaves the port.
+A slot is due when it is ready, or when it is the oldest and the next
+upstream record lies after its stamp, and never while a read with its tag
+waits on ``rl_*``. The first due slot from the oldest goes back through
+L_RS_START, L_RS_WAIT and L_RS_BODY, which feed the ``lc_*`` port from the
+block RAM one beat ahead, and then L_A_END, which keeps the list of captured
+completions and the read-by-tag table as for any completion. The pick is
+three registers behind the slot flags, so L_BOUND takes it only after the
+flags and the due slots have stood for seven cycles. While a slot is due, no
+completion of ring A is taken or set aside. While any slot is taken, a
+completion of ring A also waits for its read-by-tag lookup, by which time the
+tag test has seen a slot written just before. An endpoint read waits while
+a ready slot holds its tag, so the read-by-tag table still names the read of
+that slot when it goes back. A slot's stamp bounds ``down_done_stamp`` in
+place of the loader's position in ring A.
 
 For rule 7 the engine keeps a list of 64 places, in stamp order, that holds
 the stamp of the first loaded captured completion of each read whose
@@ -1116,6 +1183,7 @@ pending flags       32 x 4        6      state write, pending tail, timer scan, 
                                          posted list head, look-ahead position
 allocation parity   32 x 4        2      loader entry, captured completion head
 host tag of entry   128 x 13      2      ``te`` (expiry), timer scan (valid bit only)
+set-aside stamps    16 x 48       2      oldest slot, picked slot
 posted list         128 x 7       2      posted list head, look-ahead position
 free tag map        16 x 16       2      tag state write, lowest free word
 ==================  ============  =====  ==================================================
@@ -1143,8 +1211,13 @@ these:
   payload FIFO, read list, completion port or list of captured completions.
   While it drains a gap the posted window is open as well.
 * A captured completion loads past a waiting upstream record only while its
-  read is loaded and open, as Loading allows, and the loader takes no other
-  record out of stamp order.
+  read is in the read list and open, or goes into the set-aside buffer, as
+  Loading allows, and the loader takes no other record out of stamp order.
+* Set-aside completions are tied to their reads by the captured tag alone,
+  whatever their requester ID. The slots are taken in ring order, so a slot
+  that stays behind a younger one that has gone back can fill the buffer
+  with fewer than 16 completions. A gap flush drops every set-aside
+  completion.
 * The rule 7 timer of an entry starts only once the entry and every
   downstream record before its stamp plus the stamp error are loaded
   (Timeouts).
@@ -1163,8 +1236,7 @@ Stalls
 
 Most waits of the engine end through the endpoint's own TLPs. The waits
 below do not. Each has the outcome given here, and a gap restart ends every
-one of them as well. Only the third is unbounded, and the loader's waits for
-room that Loading lists as limits are not in the table.
+one of them as well. Only the third is unbounded.
 
 ==========================  ==================================================  ==============================================
 Wait                        Trigger                                             Outcome
@@ -1181,6 +1253,10 @@ posted arrival              a posted arrival whose look-ahead window is not     
                                                                                 stream (Matching)
 held read                   an emulated read that no loaded captured read       ``READ_UNSUPPORTED`` after ``REPLAY_TIMEOUT``
                             covers                                              cycles without a load
+read list room              an endpoint read waits for room while the loader    ``READ_TIMEOUT`` after ``REPLAY_TIMEOUT``
+                            stands still (set-aside buffer full, or a host      cycles, the read leaves unloaded, and its
+                            request ahead of the completions that free the      emulated read gets ``READ_UNSUPPORTED``
+                            room)
 ==========================  ==================================================  ==============================================
 
 The third wait has no bound. Once ``REPLAY_TAGS`` tags are held that way, no

@@ -4,7 +4,7 @@ const
   NEV: 9;
   NU: 2;
   NTAG: 2;
-  NTRACE: 11;
+  NTRACE: 12;
   MAXLOG: 8;
   -- corrupted data never equals a captured value
   BADVAL: 4;
@@ -21,6 +21,7 @@ const
   -- 13 a waiting loader opens the posted window with no head loaded
   -- 14 no captured completion loads past a waiting endpoint read
   -- 15 timers freeze while a posted arrival waits, whatever the loader does
+  -- 16 no captured completion is set aside while a read waits for room
   PLANT: 0;
 
   -- Deviations a misbehaving endpoint may inject per run. Exact log contents
@@ -134,6 +135,8 @@ var
   bst: array[EvIdx] of array[Unit] of ByteState;
   lateTaken: array[EvIdx] of array[Unit] of boolean;
   loaded: array[EvIdx] of boolean;
+  -- captured completions set aside while a read waits for room
+  aside: array[EvIdx] of boolean;
   ert: array[Tag] of Ert;
   tst: array[Tag] of TagState;
   towner: array[Tag] of EvIdx;
@@ -412,34 +415,81 @@ end;
 function FirstUnloaded(): Count;
 begin
   for i: EvIdx do
-    if !loaded[i] then
+    if !loaded[i] & !aside[i] then
       return i;
     endif;
   endfor;
   return NEV;
 end;
 
+-- No downstream record before j is left behind, apart from set-aside
+-- completions.
+function OnlyUpBefore(j: EvIdx): boolean;
+begin
+  return forall i: EvIdx do (i < j & !loaded[i] & !aside[i]) -> IsU(i) endforall;
+end;
+
 -- While the upstream record in turn waits for room, a captured completion
--- whose read is loaded goes ahead of it, as long as no downstream record
--- before the completion is left behind.
+-- whose read is in the read list goes ahead of it, as long as no downstream
+-- record before the completion is left behind.
 function Passes(j: EvIdx): boolean;
 var f: Count;
 begin
   f := FirstUnloaded();
-  if PLANT = 14 | f = NEV | f >= j | ev[j].kind != CC | !loaded[ev[j].ref] | Room(f) then
+  if PLANT = 14 | f = NEV | f >= j | ev[j].kind != CC | aside[j]
+     | !ev[ev[j].ref].span | !loaded[ev[j].ref] | Room(f) then
     return false;
   endif;
-  return forall i: EvIdx do (i < j & !loaded[i]) -> IsU(i) endforall;
+  return OnlyUpBefore(j);
+end;
+
+function RlFull(): boolean;
+var r: 0..NEV;
+begin
+  r := 0;
+  for j: EvIdx do
+    if RlBusy(j) then
+      r := r + 1;
+    endif;
+  endfor;
+  return r >= par.rlcap;
+end;
+
+-- While an endpoint read waits for read list room, a captured completion
+-- whose read is not in the read list is set aside, and loading goes on.
+function CanSetAside(j: EvIdx): boolean;
+var f: Count;
+begin
+  f := FirstUnloaded();
+  if PLANT = 16 | f = NEV | f >= j | ev[j].kind != CC | !ev[j].span | loaded[j] | aside[j]
+     | ev[f].kind != ER | !RlFull() then
+    return false;
+  endif;
+  return !(ev[ev[j].ref].span & loaded[ev[j].ref]) & OnlyUpBefore(j);
+end;
+
+-- A set-aside completion is paired once its read is in the read list, or,
+-- as the oldest one, once the loader has passed it, so that no read captured
+-- before it is still to come. Completions of one read leave in captured
+-- order.
+function Unparks(j: EvIdx): boolean;
+begin
+  if !aside[j] | exists i: EvIdx do i < j & aside[i] & ev[i].ref = ev[j].ref endexists then
+    return false;
+  endif;
+  return (ev[ev[j].ref].span & loaded[ev[j].ref])
+       | ((forall i: EvIdx do i < j -> !aside[i] endforall)
+          & (forall i: EvIdx do (i < j & IsU(i)) -> loaded[i] endforall));
 end;
 
 function Loadable(i: EvIdx): boolean;
 begin
-  return !loaded[i] & Room(i) & (i = FirstUnloaded() | Passes(i));
+  return !loaded[i] & Room(i) & ((!aside[i] & (i = FirstUnloaded() | Passes(i))) | Unparks(i));
 end;
 
 function CanLoad(): boolean;
 begin
-  return exists i: EvIdx do Loadable(i) endexists;
+  return exists i: EvIdx do Loadable(i) | CanSetAside(i) endexists;
 end;
 
 function LoaderWaits(): boolean;
@@ -833,6 +883,7 @@ function Done(): boolean;
 begin
   return txP.n = 0 & txN.n = 0 & txC.n = 0 & epP.n = 0 & epN.n = 0 & epC.n = 0
     & !rxP.full & !rxN.full & !rxC.full & !dly.full & !held.full
+    & (forall i: EvIdx do !aside[i] endforall)
     & (forall i: EvIdx do (IsReq(i) & ev[i].span) -> issued[i] endforall)
     & (forall k: EvIdx do (IsU(k) & ev[k].span) -> (ust[k] != UPEND & emitted[k]) endforall)
     & (forall k: EvIdx do (ev[k].kind = ER & ev[k].span) -> (readDone[k] & !HasUnreq(k) & !HasClaimed(k)) endforall)
@@ -1071,6 +1122,19 @@ begin
     par.fdrop := true;
     par.fdelay := true;
     par.fextra := true;
+  case 11:
+    -- R1 fills the read list and R2 waits for room. The host answers R2 and
+    -- R0, a read from before the span start, ahead of R1, so both
+    -- completions must be set aside for R1's to load
+    SetEv(0, ER, 0, 1, 1, 0, false);
+    SetEv(1, ER, 0, 0, 0, 0, true);
+    SetEv(2, ER, 0, 1, 1, 0, true);
+    SetEv(3, CC, 2, 1, 1, 2, true);
+    SetEv(4, CC, 0, 1, 1, 1, true);
+    SetEv(5, CC, 1, 0, 0, 3, true);
+    SetEv(6, EW, 0, 0, 0, 1, true);
+    par.fdrop := true;
+    par.fdelay := true;
   endswitch;
 
   -- outstanding requests carry distinct captured tags unless a trace says so
@@ -1101,6 +1165,7 @@ begin
     issued[i] := false;
     undefine htag[i];
     loaded[i] := !ev[i].span;
+    aside[i] := false;
     got[i] := false;
     emitted[i] := false;
     reqUnits[i] := 0;
@@ -1203,6 +1268,14 @@ ruleset i: EvIdx do
   ==>
   begin
     loaded[i] := true;
+    aside[i] := false;
+  end;
+
+  rule "set a captured completion aside"
+    CanSetAside(i)
+  ==>
+  begin
+    aside[i] := true;
   end;
 end;
 
@@ -1753,6 +1826,7 @@ cover "trace 7 finishes with a faithful endpoint" trace = 7 & par.budget = 0 & D
 cover "trace 8 finishes with a faithful endpoint" trace = 8 & par.budget = 0 & Done();
 cover "trace 10 finishes with a faithful endpoint" trace = 10 & par.budget = 0 & Done();
 cover "trace 9 finishes with a faithful endpoint" trace = 9 & par.budget = 0 & Done();
+cover "trace 11 finishes with a faithful endpoint" trace = 11 & par.budget = 0 & Done();
 cover "an answer that the capture lacks is logged unexpected" nlog > 0 & logClass[nlog - 1] = C_UNEXPECTED & trace = 9;
 cover "trace 0 finishes with a misbehaving endpoint" trace = 0 & faults > 0 & Done();
 cover "trace 2 finishes with a misbehaving endpoint" trace = 2 & faults > 0 & Done();
@@ -1763,6 +1837,9 @@ cover "trace 6 finishes with a misbehaving endpoint" trace = 6 & faults > 0 & Do
 cover "trace 7 finishes with a misbehaving endpoint" trace = 7 & faults > 0 & Done();
 cover "trace 8 finishes with a misbehaving endpoint" trace = 8 & faults > 0 & Done();
 cover "trace 10 finishes with a misbehaving endpoint" trace = 10 & faults > 0 & Done();
+cover "trace 11 finishes with a misbehaving endpoint" trace = 11 & faults > 0 & Done();
+cover "a completion is set aside behind a read that waits for room" exists j: EvIdx do aside[j] endexists;
+cover "a set-aside completion of a read before the span is retired" trace = 11 & loaded[4];
 cover "a posted arrival waits while the loader waits for room" rxP.full & !WindowOpen() & LoaderWaits();
 cover "a captured completion loads past a waiting read" exists j: EvIdx do
   ev[j].kind = CC & loaded[j] & exists i: EvIdx do i < j & !loaded[i] endexists endexists;

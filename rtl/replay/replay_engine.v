@@ -2,13 +2,14 @@
 //
 // One loader merges the two record streams by stamp, so every record is
 // loaded after everything captured before it in either direction, except a
-// captured completion of an open read, which may pass an upstream record
-// that waits for room. Host requests wait in a 64-entry issue queue for
-// rule 2 and leave in captured order, and upstream TLPs fill a 128-entry
-// scoreboard whose payloads share the compare buffer. A single table
-// sequencer runs every table operation one at a time, from pairing at load
-// to the flush at a gap. Every table has one write port and is read through
-// a register, so each lookup costs the sequencer a cycle or two.
+// captured completion, which may pass an upstream record that waits for
+// room when its read is open, or is set aside until its read has loaded.
+// Host requests wait in a 64-entry issue queue for rule 2 and leave in
+// captured order, and upstream TLPs fill a 128-entry scoreboard whose
+// payloads share the compare buffer. A single table sequencer runs every
+// table operation one at a time, from pairing at load to the flush at a gap.
+// Every table has one write port and is read through a register, so each
+// lookup costs the sequencer a cycle or two.
 module replay_engine (
     input              core_clk,
     input              core_rst,
@@ -176,6 +177,18 @@ module replay_engine (
             else
                 compare_bits = j == 2'd0 ? 32'hFFFF_7FFF :
                                j == 2'd1 ? {requester, 16'h00FF} : 32'hFFFF_FFFF;
+        end
+    endfunction
+
+    // lowest set bit of 16
+    function [3:0] first_set16;
+        input [15:0] value;
+        integer i;
+        begin
+            first_set16 = 4'd0;
+            for (i = 15; i >= 0; i = i - 1)
+                if (value[i])
+                    first_set16 = i[3:0];
         end
     endfunction
 
@@ -769,12 +782,14 @@ module replay_engine (
                      L_B_END = 5'd8, L_SKIP_A = 5'd9, L_SKIP_B = 5'd10, L_PAIR = 5'd11,
                      L_COMMIT = 5'd12, L_STOP = 5'd13, L_DRAIN = 5'd14, L_GAP_LOG = 5'd15,
                      L_FLUSH = 5'd16, L_LOG = 5'd17, L_EVENT_A = 5'd18, L_EVENT_B = 5'd19,
-                     L_ALLOC = 5'd20;
+                     L_ALLOC = 5'd20, L_AS_TAKE = 5'd21, L_AS_BODY = 5'd22, L_AS_END = 5'd23,
+                     L_RS_START = 5'd24, L_RS_WAIT = 5'd25, L_RS_BODY = 5'd26,
+                     L_AS_LOOK = 5'd27;
 
     reg  [4:0]   ld_state;
     // one flop per loader state, beside the state code
-    localparam [20:0] LD_ONE = 21'd1;
-    reg  [20:0]  ld_at;
+    localparam [27:0] LD_ONE = 28'd1;
+    reg  [27:0]  ld_at;
 
     task ld_go;
         input [4:0] next;
@@ -854,6 +869,31 @@ module replay_engine (
     reg  [11:0]  rl_seq_r;
     reg  [1:0]   rl_status_r;
     wire         rl_ready;
+    wire         rl_waiting;
+    reg          rl_ready_q;
+    reg  [7:0]   rl_tag_q;
+
+    // Captured completions set aside while a read waits for read list room,
+    // kept in ring order of their loading, one 128-DW slot each
+    localparam   ASIDE_SLOTS = 16;
+    reg  [ASIDE_SLOTS-1:0] aside_valid;
+    reg  [ASIDE_SLOTS-1:0] aside_ready;
+    reg  [7:0]   aside_tag [0:ASIDE_SLOTS-1];
+    reg  [3:0]   aside_head;
+    reg  [3:0]   aside_tail;
+    reg  [7:0]   aside_beats;
+    reg  [15:0]  aside_posted;
+    reg  [3:0]   aside_slot;
+    reg  [7:0]   aside_left;
+    reg  [6:0]   aside_index;
+    reg  [6:0]   aside_index_next;
+    reg          aside_more;
+    reg          ld_resend;
+    wire         aside_any = |aside_valid;
+    reg          aside_write;
+    reg  [10:0]  aside_write_address;
+    reg  [31:0]  aside_write_data;
+    wire [31:0]  aside_read_data;
 
     wire [12:0] ld_remaining = {ld_header[75:64] == 12'd0, ld_header[75:64]} +
                                {11'd0, ld_header[33:32]} + 13'd3;
@@ -895,6 +935,14 @@ module replay_engine (
     reg         a_large;
     reg         b_large;
     reg         bound_wait;
+    reg  [ASIDE_SLOTS-1:0] b_tag_hits;
+    integer     b_scan;
+
+    always @(*)
+        for (b_scan = 0; b_scan < ASIDE_SLOTS; b_scan = b_scan + 1)
+            b_tag_hits[b_scan] = aside_tag[b_scan] == b_rec_header[79:72];
+
+    wire        b_tag_aside = |(b_tag_hits & aside_valid & aside_ready);
 
     reg         a_no_place;
     always @(posedge core_clk) begin
@@ -915,9 +963,38 @@ module replay_engine (
         a_room <= a_kind == K_CPL ? (lc_empty && !cc_hold && (!cc_full || a_no_place)) :
                   (!queue_alloc && !queue_full && (a_kind != K_POSTED || pfifo_used <= 11'd892));
         // One entry stays unused, so the tails never alias the head of a
-        // full scoreboard.
+        // full scoreboard. A read also waits while a set-aside completion of
+        // an earlier read with its tag is due to go back, so that the
+        // read-by-tag table still names that earlier read when it goes.
         b_room <= !alloc_valid && sb_used < 8'd127 && buffer_used + {3'd0, b_payload} <= {1'b0, BUFFER_DWS} &&
-                  (b_kind != K_READ || !rl_valid_r);
+                  (b_kind != K_READ || (!rl_valid_r && !b_tag_aside));
+    end
+
+    // A completion of the read on the rl port, or of a tag with a completion
+    // set aside, is set aside too. Offered on lc, it would hold the port
+    // until the read is loaded, which may wait for the completions behind it.
+    reg         a_rl;
+    reg         a_tag_aside;
+    reg         aside_any_q;
+    reg         a_aside_room;
+    reg         a_looked;
+    reg  [ASIDE_SLOTS-1:0] a_tag_hits;
+    integer     aside_scan;
+    integer     aside_mark;
+
+    always @(posedge core_clk) begin
+        for (aside_scan = 0; aside_scan < ASIDE_SLOTS; aside_scan = aside_scan + 1)
+            a_tag_hits[aside_scan] <= aside_tag[aside_scan] == a_rec_header[47:40];
+        a_rl <= rl_valid_r && rl_header_r[79:72] == a_rec_header[47:40];
+        a_aside_room <= !aside_valid[aside_tail];
+    end
+
+    // The tag test is a register behind the hits, so a completion of ring A
+    // waits for its read lookup (a_looked) while anything is set aside, by
+    // which time a slot written just before has reached the test.
+    always @(posedge core_clk) begin
+        a_tag_aside <= |(a_tag_hits & aside_valid);
+        aside_any_q <= aside_any;
     end
 
     wire bound_ready = ld_state_last == L_BOUND && bound_wait && a_rec_valid == a_valid_q && b_rec_valid == b_valid_q;
@@ -928,15 +1005,104 @@ module replay_engine (
     // changed and of an address that no write touched since.
     reg  [1:0]  bound_quiet;
     reg         a_open;
+    // A record that arrives while the count stands at three meets the
+    // lookup of the record before it, so the results also need this cycle
+    // quiet.
+    wire        bound_still = ld_at[L_BOUND] && !read_by_tag_we && a_rec_valid == a_valid_q;
+    wire        bound_looked = bound_quiet == 2'd3 && bound_still;
 
     always @(posedge core_clk) begin
-        if (!ld_at[L_BOUND] || read_by_tag_we || a_rec_valid != a_valid_q)
+        if (!bound_still)
             bound_quiet <= 2'd0;
         else if (bound_quiet != 2'd3)
             bound_quiet <= bound_quiet + 2'd1;
-        a_open <= bound_quiet == 2'd3 && a_rec_valid && a_rec_beat == 2'd0 && a_kind == K_CPL &&
+        a_open <= bound_looked && a_rec_valid && a_rec_beat == 2'd0 && a_kind == K_CPL &&
                   read_by_tag_q[8];
-        a_no_place <= bound_quiet == 2'd3 && !(read_by_tag_q[8] && !read_by_tag_q[9]);
+        a_no_place <= bound_looked && !(read_by_tag_q[8] && !read_by_tag_q[9]);
+        a_looked <= bound_looked && a_rec_valid && a_rec_beat == 2'd0 && a_kind == K_CPL;
+    end
+
+    // Set-aside completions go back to lc in ring order from the head. One
+    // leaves once its read has left the rl port into the read list, and the
+    // head also once the upstream stream has passed its stamp, so that no
+    // read captured before it is still to load. The head's test is
+    // registered with its slot and only counts while the head stands there.
+    (* ram_style = "distributed" *)
+    reg  [47:0] aside_stamp [0:ASIDE_SLOTS-1];
+    (* ram_style = "distributed" *)
+    reg  [133:0] aside_info [0:ASIDE_SLOTS-1];
+    reg  [47:0] head_stamp_q;
+    reg         head_valid_q;
+    reg  [3:0]  head_slot_q;
+    reg         head_after_b;
+    reg         head_free_q;
+    reg  [3:0]  head_slot_q2;
+    reg  [47:0] aside_bound;
+    reg         head_passed;
+    reg  [3:0]  head_passed_slot;
+    reg  [ASIDE_SLOTS-1:0] aside_from;
+    reg  [ASIDE_SLOTS-1:0] aside_rl_hits;
+    reg  [ASIDE_SLOTS-1:0] aside_due;
+    reg         resend_found;
+    reg  [3:0]  resend_pick;
+    integer     aside_bit;
+    // The pick is three registers behind the slot flags and the head's test,
+    // so the loader takes it only once all of them have stood for seven
+    // cycles in L_BOUND.
+    reg  [ASIDE_SLOTS-1:0] aside_valid_q;
+    reg  [ASIDE_SLOTS-1:0] aside_ready_q;
+    reg  [ASIDE_SLOTS-1:0] aside_due_q;
+    reg  [3:0]  aside_head_q;
+    reg  [2:0]  aside_age;
+    reg         resend_now;
+    wire        aside_still = ld_at[L_BOUND] && aside_valid == aside_valid_q && aside_ready == aside_ready_q &&
+                              aside_due == aside_due_q && aside_head == aside_head_q;
+
+    // set-aside completion: header, sequence, posted count, status, beats
+    wire [133:0] resend_info = aside_info[resend_pick];
+    wire [31:0]  resend_dw0 = resend_info[133:102];
+    wire [10:0]  resend_payload = payload_dws(resend_dw0[30], resend_dw0[9:0]);
+
+    // The head's stamp is registered with its slot and valid bit before the
+    // compare, and the compare before it meets the slot tests, because the
+    // LUT RAM read, the 48-bit compare and the slot multiplexers do not fit
+    // in one cycle. The bound on the loader's position keeps the oldest stamp
+    // seen until the head reaches the next valid slot, which only delays
+    // timers.
+    always @(posedge core_clk) begin
+        head_stamp_q <= aside_stamp[aside_head];
+        head_valid_q <= aside_valid[aside_head];
+        head_slot_q <= aside_head;
+        if (ld_at[L_AS_END] && !aside_any)
+            aside_bound <= ld_stamp;
+        else if (head_valid_q)
+            aside_bound <= head_stamp_q;
+        head_after_b <= b_gone || (b_rec_valid && later(b_rec_stamp, head_stamp_q));
+        head_free_q <= head_valid_q && aside_valid[head_slot_q] &&
+                       !(rl_valid_r && rl_header_r[79:72] == aside_tag[head_slot_q]);
+        head_slot_q2 <= head_slot_q;
+        head_passed <= head_after_b && head_free_q;
+        head_passed_slot <= head_slot_q2;
+        for (aside_bit = 0; aside_bit < ASIDE_SLOTS; aside_bit = aside_bit + 1) begin
+            aside_from[aside_bit] <= aside_bit >= aside_head;
+            aside_rl_hits[aside_bit] <= rl_valid_r && aside_tag[aside_bit] == rl_header_r[79:72];
+        end
+        // A later read with the same tag may wait on the rl port, and the
+        // read side holds a completion of that tag back until it is loaded.
+        aside_due <= aside_valid & ~aside_rl_hits & (aside_ready |
+                     ((head_passed && head_passed_slot == aside_head) ? (16'd1 << aside_head) : 16'd0));
+        resend_found <= |aside_due;
+        resend_pick <= |(aside_due & aside_from) ? first_set16(aside_due & aside_from) : first_set16(aside_due);
+        aside_valid_q <= aside_valid;
+        aside_ready_q <= aside_ready;
+        aside_due_q <= aside_due;
+        aside_head_q <= aside_head;
+        if (!aside_still)
+            aside_age <= 3'd0;
+        else if (aside_age != 3'd7)
+            aside_age <= aside_age + 3'd1;
+        // a due slot may go back once the flags have stood for seven cycles
+        resend_now <= aside_still && aside_age >= 3'd6 && resend_found && lc_empty && !cc_hold && !cc_full;
     end
 
     // merge order: A goes first on equal stamps
@@ -1031,6 +1197,7 @@ module replay_engine (
                           ld_at[L_A_BODY] || ld_at[L_A_END] || ld_at[L_COMMIT];
 
     assign      a_rec_ready = ld_at[L_TAKE_A] || ld_at[L_EVENT_A] || ld_at[L_SKIP_A] ||
+                     ld_at[L_AS_TAKE] || ld_at[L_AS_BODY] ||
                      (ld_at[L_A_BODY] && a_rec_valid && (!ld_completion || a_rec_beat != 2'd1 || lc_free));
     assign      b_rec_ready = ld_at[L_TAKE_B] || ld_at[L_EVENT_B] || ld_at[L_SKIP_B] ||
                      ld_at[L_B_BODY];
@@ -1069,6 +1236,17 @@ module replay_engine (
             read_by_tag_we <= 1'b1;
         if (rl_ready)
             rl_valid_r <= 1'b0;
+        // The read side's ready is registered first, because it comes from
+        // far away. A slot written in the cycle of the ready is marked too.
+        rl_ready_q <= rl_ready;
+        rl_tag_q <= rl_header_r[79:72];
+        for (aside_mark = 0; aside_mark < ASIDE_SLOTS; aside_mark = aside_mark + 1)
+            if (rl_ready_q && aside_tag[aside_mark] == rl_tag_q)
+                aside_ready[aside_mark] <= 1'b1;
+        if (clear_loader || (ld_at[L_FLUSH] && flush_ack))
+            aside_head <= 4'd0;
+        else if (!aside_valid[aside_head] && aside_any)
+            aside_head <= aside_head + 4'd1;
         if (take_ld)
             ld_log_valid <= 1'b0;
 
@@ -1118,6 +1296,9 @@ module replay_engine (
             rl_valid_r <= 1'b0;
             ld_log_valid <= 1'b0;
             ld_after_log <= L_BOUND;
+            aside_valid <= {ASIDE_SLOTS{1'b0}};
+            aside_ready <= {ASIDE_SLOTS{1'b0}};
+            aside_tail <= 4'd0;
         end else begin
             (* parallel_case *)
             case (1'b1)
@@ -1161,13 +1342,23 @@ module replay_engine (
                         resync <= 1'b0;
                         bound_wait <= 1'b0;
                     end
+                end else if (resend_now) begin
+                    bound_wait <= 1'b1;
+                    ld_go(L_RS_START);
                 end else if (a_first) begin
                     bound_wait <= 1'b1;
                     if (a_rec_beat != 2'd0)
                         ld_go(L_EVENT_A);
                     else if (a_outside)
                         ld_go(L_SKIP_A);
-                    else if (a_large || a_room)
+                    else if (!a_large && a_kind == K_CPL &&
+                             (a_rl || a_tag_aside || resend_found || (aside_any_q && !a_looked))) begin
+                        // Set-aside completions that may go back go first, and
+                        // while anything is set aside a completion waits for
+                        // its lookup.
+                        if (a_aside_room && !resend_found && (a_rl || a_tag_aside) && (a_looked || !aside_any_q))
+                            ld_go(L_AS_TAKE);
+                    end else if (a_large || a_room)
                         ld_go(L_TAKE_A);
                 end else if (b_first) begin
                     bound_wait <= 1'b1;
@@ -1177,7 +1368,13 @@ module replay_engine (
                         ld_go(L_SKIP_B);
                     else if (b_large || b_room)
                         ld_go(L_TAKE_B);
-                    else if (a_open && !a_outside && !a_large && a_room)
+                    else if (a_looked && !a_outside && !a_large &&
+                             (a_rl || a_tag_aside || resend_found || (rl_valid_r && !a_open))) begin
+                        // A completion of a read that is not in the read list
+                        // is set aside while a read waits for room.
+                        if (a_aside_room && !resend_found)
+                            ld_go(L_AS_TAKE);
+                    end else if (a_open && !a_outside && !a_large && a_room)
                         // A captured completion of an open loaded read goes
                         // ahead of an upstream record that waits for room.
                         ld_go(L_TAKE_A);
@@ -1281,7 +1478,10 @@ module replay_engine (
                             cc_write <= cc_write + 7'd1;
                         end
                         read_by_tag_we <= read_by_tag_q[8];
-                        ld_go(ld_status != 2'd0 ? L_LOG : L_BOUND);
+                        // a set-aside completion was logged when it was set aside
+                        if (ld_resend)
+                            aside_valid[aside_slot] <= 1'b0;
+                        ld_go(ld_status != 2'd0 && !ld_resend ? L_LOG : L_BOUND);
                         ld_after_log <= L_BOUND;
                     end
                 end else if (ld_status != 2'd0) begin
@@ -1305,6 +1505,52 @@ module replay_engine (
                     commit_request <= 1'b0;
                     ld_go(L_BOUND);
                 end
+            end
+
+            // set a completion aside
+            ld_at[L_AS_TAKE]: if (!a_rec_valid) begin
+                ld_go(L_BOUND);
+            end else begin
+                a_last <= a_rec_stamp;
+                ld_go(L_AS_BODY);
+            end
+
+            ld_at[L_AS_BODY]: begin
+                if (a_rec_valid && a_rec_beat != 2'd1)
+                    ld_go(L_AS_LOOK);
+            end
+
+            // the read-by-tag word of the completion is registered here
+            ld_at[L_AS_LOOK]: begin
+                ld_go(L_AS_END);
+            end
+
+            // The slot is ready at once when its read is open and off the rl
+            // port, which it is when that read finished loading while the
+            // completion was stored, or behind a set-aside completion of its
+            // tag.
+            ld_at[L_AS_END]: begin
+                aside_valid[aside_tail] <= 1'b1;
+                aside_ready[aside_tail] <= read_by_tag_q[8] &&
+                                           !(rl_valid_r && rl_header_r[79:72] == ld_header[47:40]);
+                aside_tail <= aside_tail + 4'd1;
+                ld_after_log <= L_BOUND;
+                ld_go(ld_status != 2'd0 ? L_LOG : L_BOUND);
+            end
+
+            // offer a set-aside completion on lc
+            ld_at[L_RS_START]: begin
+                cc_hold <= 1'b1;
+                ld_go(L_RS_WAIT);
+            end
+
+            ld_at[L_RS_WAIT]: begin
+                ld_go(L_RS_BODY);
+            end
+
+            ld_at[L_RS_BODY]: begin
+                if (!aside_more)
+                    ld_go(L_A_END);
             end
 
             // upstream record
@@ -1400,6 +1646,8 @@ module replay_engine (
                     posted_list_write <= 8'd0;
                     list_write_step <= 1'b1;
                     cc_write <= 7'd0;
+                    aside_valid <= {ASIDE_SLOTS{1'b0}};
+                    aside_tail <= 4'd0;
                     resync <= 1'b1;
                     resync_ring <= gap_ring;
                     ld_go(L_BOUND);
@@ -1417,7 +1665,8 @@ module replay_engine (
     // beside the read side's port and one beside the loader's tests, which
     // are placed far apart.
     wire         lc_load = lc_free && ld_completion &&
-                           ((ld_at[L_A_BODY] && a_rec_valid && a_rec_beat == 2'd1) || ld_at[L_A_END]);
+                           ((ld_at[L_A_BODY] && a_rec_valid && a_rec_beat == 2'd1) || ld_at[L_A_END] ||
+                            (ld_at[L_RS_BODY] && aside_more));
     // The output register takes the spare first, and a new beat goes to the
     // spare only while the output is held.
     wire         lc_move = !lc_valid_r || lc_ready;
@@ -1498,6 +1747,23 @@ module replay_engine (
 
         ld_at[L_A_HEADER]: begin
             ld_word <= ld_word + 3'd1;
+        end
+
+        ld_at[L_AS_BODY]: begin
+            if (a_rec_valid && a_rec_beat != 2'd1)
+                ld_status <= a_rec_beat == 2'd2 ? a_rec_status : 2'd2;
+        end
+
+        ld_at[L_RS_START]: begin
+            cc_hold_first <= 1'b1;
+            ld_status <= resend_info[9:8];
+        end
+
+        ld_at[L_RS_BODY]: begin
+            if (lc_free && aside_more) begin
+                cc_hold_first <= 1'b0;
+                cc_hold_data <= aside_read_data;
+            end
         end
 
         ld_at[L_A_BODY]: begin
@@ -1606,17 +1872,65 @@ module replay_engine (
     // the loader's own decisions.
     wire        ld_take_a = ld_at[L_TAKE_A] && a_rec_valid;
     wire        ld_take_b = ld_at[L_TAKE_B] && b_rec_valid;
+    wire        ld_take_aside = ld_at[L_AS_TAKE] && a_rec_valid;
+    wire        ld_take_first = ld_take_a || ld_take_aside;
 
     always @(posedge core_clk) begin
-        if (ld_take_a || ld_take_b) begin
-            ld_header <= ld_take_a ? a_rec_header : b_rec_header;
-            ld_stamp <= ld_take_a ? a_rec_stamp : b_rec_stamp;
-            ld_seq <= ld_take_a ? a_rec_seq : b_rec_seq;
-            ld_kind <= ld_take_a ? a_kind : b_kind;
-            ld_completion <= (ld_take_a ? a_kind : b_kind) == K_CPL;
-            ld_header_only <= ld_take_a ? a_rec_header_only : b_rec_header_only;
-            ld_length <= ld_take_a ? a_payload[7:0] : b_payload[7:0];
-            ld_direction <= !ld_take_a;
+        if (ld_take_first || ld_take_b) begin
+            ld_header <= ld_take_first ? a_rec_header : b_rec_header;
+            ld_stamp <= ld_take_first ? a_rec_stamp : b_rec_stamp;
+            ld_seq <= ld_take_first ? a_rec_seq : b_rec_seq;
+            ld_kind <= ld_take_first ? a_kind : b_kind;
+            ld_completion <= (ld_take_first ? a_kind : b_kind) == K_CPL;
+            ld_header_only <= ld_take_first ? a_rec_header_only : b_rec_header_only;
+            ld_length <= ld_take_first ? a_payload[7:0] : b_payload[7:0];
+            ld_direction <= !ld_take_first;
+        end else if (ld_at[L_RS_START]) begin
+            ld_header <= {resend_info[133:38], 32'd0};
+            ld_stamp <= aside_stamp[resend_pick];
+            ld_seq <= resend_info[37:26];
+            ld_kind <= K_CPL;
+            ld_completion <= 1'b1;
+            ld_header_only <= 1'b0;
+            ld_length <= resend_payload[7:0];
+            ld_direction <= 1'b0;
+        end
+        if (ld_at[L_RS_START]) begin
+            lc_header_r <= resend_info[133:38];
+            lc_stamp_r <= aside_stamp[resend_pick];
+            lc_seq_r <= resend_info[37:26];
+            lc_posted_r <= resend_info[25:10];
+        end
+
+        // aside slots
+        if (ld_take_a)
+            ld_resend <= 1'b0;
+        if (ld_take_aside) begin
+            aside_beats <= 8'd0;
+            aside_posted <= posted_loaded;
+        end
+        aside_write <= ld_at[L_AS_BODY] && a_rec_valid && a_rec_beat == 2'd1 && !aside_beats[7];
+        aside_write_address <= {aside_tail, aside_beats[6:0]};
+        aside_write_data <= a_rec_data;
+        if (ld_at[L_AS_BODY] && a_rec_valid && a_rec_beat == 2'd1 && !aside_beats[7])
+            aside_beats <= aside_beats + 8'd1;
+        if (ld_at[L_AS_END]) begin
+            aside_stamp[aside_tail] <= ld_stamp;
+            aside_tag[aside_tail] <= ld_header[47:40];
+            aside_info[aside_tail] <= {ld_header[127:32], ld_seq, aside_posted, ld_status, aside_beats};
+        end
+        if (ld_at[L_RS_START]) begin
+            ld_resend <= 1'b1;
+            aside_slot <= resend_pick;
+            aside_left <= resend_info[7:0];
+            aside_more <= resend_info[7:0] != 8'd0;
+            aside_index <= 7'd0;
+            aside_index_next <= 7'd1;
+        end else if (ld_at[L_RS_BODY] && lc_free && aside_more) begin
+            aside_left <= aside_left - 8'd1;
+            aside_more <= aside_left != 8'd1;
+            aside_index <= aside_index_next;
+            aside_index_next <= aside_index_next + 7'd1;
         end
         if (ld_take_a && a_kind == K_CPL && !a_large) begin
             lc_header_r <= a_rec_header[127:32];
@@ -1651,18 +1965,23 @@ module replay_engine (
     // test that the next payload beat is counted. Both are kept a step ahead
     // so that no compare feeds the count's enable: they are set at the take
     // and follow each counted beat.
-    wire [7:0]  take_payload = ld_take_a ? a_payload[7:0] : b_payload[7:0];
+    wire [7:0]  take_payload = ld_take_first ? a_payload[7:0] : b_payload[7:0];
     wire        below_next = ld_below && ld_count != ld_last_dw;
     wire        payload_beat = (ld_at[L_A_BODY] && a_rec_valid && a_rec_beat == 2'd1) ||
                                (ld_at[L_B_BODY] && b_rec_valid && b_rec_beat == 2'd1);
 
     always @(posedge core_clk) begin
-        if (ld_take_a || ld_take_b) begin
+        if (ld_take_first || ld_take_b) begin
             ld_count <= 8'd0;
             ld_below <= take_payload != 8'd0;
             ld_last_dw <= take_payload - 8'd1;
             ld_counts_beat <= ld_take_b ? b_payload[7:0] != 8'd0 :
                               a_kind != K_CPL && (a_kind != K_POSTED || a_payload[7:0] != 8'd0);
+        end else if (ld_at[L_RS_START]) begin
+            ld_count <= 8'd0;
+            ld_below <= resend_payload[7:0] != 8'd0;
+            ld_last_dw <= resend_payload[7:0] - 8'd1;
+            ld_counts_beat <= 1'b0;
         end else if (payload_beat && ld_counts_beat) begin
             ld_count <= ld_count + 8'd1;
             ld_below <= below_next;
@@ -1693,10 +2012,22 @@ module replay_engine (
     always @(posedge core_clk)
         read_by_tag_q <= read_by_tag_data;
 
+    // payloads of the set-aside completions, read one beat ahead
+    wire [10:0]  aside_read_address = ld_at[L_RS_START] ? {resend_pick, 7'd0} :
+                                      {aside_slot, ld_at[L_RS_BODY] && lc_free && aside_more ? aside_index_next :
+                                                                                              aside_index};
+
+    replay_engine_bram #(.WIDTH(32), .ADDR_BITS(11)) aside_data (
+        .clk(core_clk), .write(aside_write), .write_address(aside_write_address),
+        .write_data(aside_write_data), .read_address(aside_read_address),
+        .read_data(aside_read_data));
+
     // position of the loader in the downstream stream, for rule 7
-    wire        loader_position_valid = !(a_gone && !ld_in_a) && !ld_at[L_DRAIN] &&
+    // A set-aside completion is older than anything the loader takes from
+    // ring A after it, so the head of the set-aside slots bounds the position.
+    wire        loader_position_valid = (aside_any || !(a_gone && !ld_in_a)) && !ld_at[L_DRAIN] &&
                                         !ld_at[L_GAP_LOG] && !ld_at[L_FLUSH];
-    wire [47:0] loader_position = ld_in_a ? ld_stamp :
+    wire [47:0] loader_position = aside_any ? aside_bound : ld_in_a ? ld_stamp :
                                   (a_rec_valid && ld_at[L_BOUND]) ? a_rec_stamp : a_last;
 
     // ------------------------------------------------------------------
@@ -2396,13 +2727,27 @@ module replay_engine (
     // for two cycles. The expiry sweep decides after three cycles.
     reg  [2:0]  timer_steady;
     reg  [1:0]  expiry_steady;
+    // The read on the rl port is not in the read list yet, so its timer
+    // waits, unless the read waits for room and the loader has stood still
+    // for 32 cycles, when only a timeout can free the room.
+    reg  [5:0]  rl_stuck_count;
+    wire        rl_stuck = rl_stuck_count[5];
+    wire        rl_timer_hold = rl_valid_r && timer_pointer == rl_entry_r && !rl_stuck;
+
+    always @(posedge core_clk) begin
+        if (clear_timer || !rl_valid_r || !rl_waiting || !ld_at[L_BOUND] || ld_moved)
+            rl_stuck_count <= 6'd0;
+        else if (!rl_stuck)
+            rl_stuck_count <= rl_stuck_count + 6'd1;
+    end
+
     reg         expiry_outside;
     reg         tb_busy_q2;
     wire        timer_look = !tb_busy_q && !tb_busy_q2 && timer_fresh[3] && timer_steady == 3'd4;
     // The pending bit may be a few cycles old. Only allocation makes an entry
     // pending, so a stale bit can at most start the timer of an entry that
     // has just been matched, which is harmless.
-    wire        timer_start = timer_look && timer_pending_q && timer_due;
+    wire        timer_start = timer_look && timer_pending_q && timer_due && !rl_timer_hold;
 
     // A start time is written a cycle after it is decided and the started
     // bit a cycle later, so the sweep never sees a started entry without its
@@ -4237,7 +4582,8 @@ module replay_engine (
     // ------------------------------------------------------------------
     // Counters and status
 
-    wire unused_inputs = &{1'b0, a_event_arg, b_event_arg, link_up, a_dw0, b_dw0, is_meta[52], ld_remaining[1:0],
+    wire unused_inputs = &{1'b0, a_event_arg, b_event_arg, link_up, a_dw0, b_dw0, resend_dw0, resend_payload[10:8],
+                           is_meta[52], ld_remaining[1:0],
                            meta_word5[19:16], arrival_remaining[1:0], captured_read_data[35:34],
                            completion_remaining[1:0]};
 
@@ -4266,7 +4612,7 @@ module replay_engine (
             done_r <= 1'b0;
         else if (span_found_r && a_gone && b_gone && ld_at[L_BOUND] && queue_empty &&
                  free_tail == sb_head && !held && tb_state[T_IDLE] && !completion_full &&
-                 !posted_pending && lc_empty && !rl_valid_r)
+                 !posted_pending && lc_empty && !rl_valid_r && !aside_any)
             done_r <= 1'b1;
     end
 
@@ -4301,6 +4647,7 @@ module replay_engine (
         .rl_stamp(rl_stamp_r),
         .rl_seq(rl_seq_r),
         .rl_status(rl_status_r),
+        .rl_waiting(rl_waiting),
 
         .lc_valid(lc_valid_r),
         .lc_ready(lc_ready),

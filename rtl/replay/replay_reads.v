@@ -23,6 +23,7 @@ module replay_reads (
     input      [47:0]  rl_stamp,
     input      [11:0]  rl_seq,
     input      [1:0]   rl_status,
+    output reg         rl_waiting,
 
     input              lc_valid,
     output             lc_ready,
@@ -730,6 +731,11 @@ module replay_reads (
     reg         load_done;
     reg         load_first;
     reg         load_final;
+    // A read that expires on the rl port leaves it without the rest of its
+    // pieces, so the loader behind it goes on.
+    reg         load_cancel;
+    reg         cancel_sent;
+    reg         cancel_pulse;
 
     // pairing
     reg [5:0]   pair_slot;
@@ -1329,13 +1335,14 @@ module replay_reads (
         request_expire <= expire_waiting;
         request_ur <= ur_request;
         request_lc <= lc_valid && lc_first && !lc_behind_load;
-        request_load <= rl_valid && slot_free_seen && block_free_seen;
+        request_load <= rl_valid && slot_free_seen && block_free_seen && !load_cancel;
+        rl_waiting <= rl_valid && !load_cancel && !(slot_free_seen && block_free_seen);
         request_match <= match_request;
         request_tag_busy <= emu_tag_busy;
         request_build <= age_count != 9'd0;
     end
 
-    assign rl_ready = load_closing && load_done;
+    assign rl_ready = (load_closing && load_done) || cancel_pulse;
     assign lc_ready = (state == PAIR_CHECK && lc_valid) || state == PAIR_DROP ||
                       (state == PAIR_DATA) || (state == IDLE && idle_settled && lc_valid && !lc_first && turn == 2'd0);
 
@@ -1709,6 +1716,7 @@ module replay_reads (
 
     always @(posedge core_clk) begin
         unpaired <= 1'b0;
+        cancel_pulse <= 1'b0;
         flag_write <= 1'b0;
         meta_pending <= 1'b0;
         read_matched_valid <= 1'b0;
@@ -1747,6 +1755,12 @@ module replay_reads (
             expire_tail <= expire_tail + 4'd1;
         if (segment_flush)
             flush_pending <= 1'b1;
+        if (clear_sequencer || !rl_valid) begin
+            load_cancel <= 1'b0;
+            cancel_sent <= 1'b0;
+        end else if (read_expire_valid && read_expire_entry == rl_entry) begin
+            load_cancel <= 1'b1;
+        end
 
         hold_fire <= header_ready && held && !loaded_pulse && !answer_pop && hold_timer >= timeout;
         if (!header_ready || !held || loaded_pulse)
@@ -1765,6 +1779,15 @@ module replay_reads (
                     state <= FLUSH;
                 end else if (request_expire) begin
                     state <= EXPIRE_SELECT;
+                end else if (load_cancel && !cancel_sent && !expire_waiting && report_room) begin
+                    // The expiry has retired the pieces already loaded. The
+                    // pieces never loaded keep the entry's count above zero,
+                    // so the retirement is reported here.
+                    load_active <= 1'b0;
+                    cancel_sent <= 1'b1;
+                    cancel_pulse <= 1'b1;
+                    read_retired_valid <= 1'b1;
+                    read_retired_entry <= rl_entry;
                 end else if (partial_fire) begin
                     slot_index <= partial_slot;
                     retire_slot <= partial_slot;

@@ -133,9 +133,8 @@ are not measured.
    cycles per TLP, 640.0 to 781.7 Mb/s of payload).
 2. A review of the changed replay rules found cases in which a deviating or
    slow endpoint gets extra, wrong or no entries, or replay stalls (design
-   review V1, V2, V4, V5, V6, V8, V10 and V11). Each is a failing
-   `review_*` scenario: a read list full behind the completion of a read
-   from before the span start, a read retried on the same tag, a host tag
+   review V2, V4, V5, V6, V8, V10 and V11). Each is a failing
+   `review_*` scenario: a read retried on the same tag, a host tag
    released while the endpoint still owes an answer on it, a staged
    completion that holds the completion port and freezes the timers, an
    answer after the end of the upstream ring that is only counted, a posted
@@ -169,10 +168,12 @@ are not measured.
    expiry takes an entry's kind from its timer copy, so an entry freed and
    reused between expiry and log would be logged with its old kind, which
    no scenario reaches.
-7. Replay uses more block RAM than the owner's estimate of 62: 97 DP16KD
-   (the engine with its read side 87, the emulator link 4 and the mismatch
-   log 6), because small tables each take a whole block and the read side's
-   slot fields are 196 bits wide. The image has 159 of 208.
+7. Replay uses more block RAM than the owner's estimate of 62: 101 DP16KD
+   (the engine with its read side 91, of which 4 hold the set-aside
+   completions, the emulator link 4 and the mismatch log 6), because small
+   tables each take a whole block and the read side's slot fields are 196
+   bits wide. The image had 159 of 208 before the set-aside buffer, and it
+   has not been synthesized whole since.
 
 **Timing**
 
@@ -185,7 +186,11 @@ are not measured.
    completion staging (134.7 to 138.6), while the loader change alone reached
    134.6 and 144.3 on seeds 1 and 2 and missed seed 3 at 129.3. The routed figure of
    each seed moves by several MHz from commit to commit, so every RTL
-   change needs its four-seed run.
+   change needs its four-seed run. With the set-aside buffer the engine
+   reaches 128.5 MHz on seed 1, against 132.7 for the tree before it in the
+   same run, on a 7.8 ns path from the loader's clear to the write enable of
+   the list of captured completions, 6.4 ns of it routing
+   (`runs/2026-12-24-read-list-set-aside.md`). Seeds 2 and 3 were not run.
 9. core_clk keeps only 1.1 % of margin on seed 4 of `576b024` (101.1 MHz, a 9.9 ns path from the core reset through the engine's timer freeze decision, 8.4 ns of it routing) and 4.3 to 8.9 % on the others, against 9.8 to 18.8 % on `89b73dd`. A later RTL change can bring up a miss on any seed `runs/2026-12-23-pnr-replay-rules-four-seeds.md`.
 10. The crossing check bounds every row by routed net delays and database
     cell delays, but the DCCA, PLL and edge clock primitives have no
