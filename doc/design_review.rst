@@ -89,7 +89,7 @@ First review
      - A read retired by timeout or Unsupported Request retires its
        completions, which count as issued. A late read can still claim them and
        is logged as late.
-     - ``replay_messages`` traces 2, 3 and 6; top-level case ``replay_case3_partial_read`` passes; top-level case ``replay_r8_dropped_reads`` fails as the scenario does in the replay subsystem testbench on ``75ab651`` (open: the late read gets Unsupported Request instead of ``READ_LATE``, and the write behind it is now matched; the scenario expects the late read's captured read to time out before the read arrives, which the 20 chained timeouts of rule 7 never allow, README known issue 4); top-level case ``replay_r8_late_read_after_timeout`` passes; top-level cases ``replay_r8_dropped_reads_chained`` and ``replay_r8_dropped_reads_chained_long_timeout`` pass, as their scenarios do in the replay subsystem testbench with and without ``--stall-hold`` (the late read sent at least 2.9 times as late as its captured read times out behind the 20 chained timeouts, logged as ``READ_LATE``, and the write after it logged as timed out and then as unexpected)
+     - ``replay_messages`` traces 2, 3 and 6; top-level case ``replay_case3_partial_read`` passes; top-level case ``replay_r8_dropped_reads`` fails as the scenario does in the replay subsystem testbench on ``75ab651`` (open: the late read gets Unsupported Request instead of ``READ_LATE``, and the write behind it is now matched; the scenario expects the late read's captured read to time out before the read arrives, which the 20 chained timeouts of rule 7 never allow, README known issue 5); top-level case ``replay_r8_late_read_after_timeout`` passes; top-level cases ``replay_r8_dropped_reads_chained`` and ``replay_r8_dropped_reads_chained_long_timeout`` pass, as their scenarios do in the replay subsystem testbench with and without ``--stall-hold`` (the late read sent at least 2.9 times as late as its captured read times out behind the 20 chained timeouts, logged as ``READ_LATE``, and the write after it logged as timed out and then as unexpected)
    * - R9
      - A 512-byte captured read answered by four completions against an
        emulated endpoint that sends two 256-byte reads fails an exact match.

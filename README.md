@@ -16,8 +16,10 @@ Capture is complete and meets its targets. Replay is built at full size and
 runs through the pins, but it does not yet meet every rule of the replay
 chapter: some deviations of the emulated endpoint are logged with extra or
 wrong entries, a few stalls are unbounded, and on mixed traffic it reaches
-about half of the emulator link's rate (known issues 1 to 6). The status table
-gives each target with its figure and the run behind it.
+about half of the emulator link's rate (known issues 1 to 9). The SRAM
+address and control pins sit on the left side, off the board's SRAM sides
+(known issue 15). The status table gives each target with its figure and the
+run behind it.
 
 | Document | Content |
 |---|---|
@@ -83,38 +85,41 @@ when the content of its inputs changes.
 
 ## Status
 
-Figures are from the commit and run named in each row. The RTL is that of `576b024`; later commits change testbenches and documents only. The release runs on a clean clone of one commit, with `make release`, are not all done (see Verification in the known issues).
+Figures are from the commit and run named in each row. The RTL is that of `204a717`; later commits change testbenches and documents only.
 
 | Target | Figure | Met | From |
 |---|---|---|---|
-| Capture without loss, both links at wire rate | back-to-back minimum TLPs on both links at once (one header every 5 core cycles); the full-length case of 82,000 TLPs with 4 KB bursts matches the model in both rings | yes | `python3 tb/run_top.py release` on a clean clone of `a32b71f` (`runs/2026-12-23-checks-a32b71f.md`) |
-| Bit-exact round trip, compressor and decompressor | 110 model tests, 27 and 29 RTL cases against the model's ring images and streams | yes | `make test` on clean clones of `0be7519` and later |
+| Capture without loss, both links at wire rate | back-to-back minimum TLPs on both links at once (one header every 5 core cycles); the full-length case of 82,000 TLPs with 4 KB bursts matches the model in both rings | yes | `python3 tb/run_top.py release` on a clean clone of `204a717` |
+| Bit-exact round trip, compressor and decompressor | 110 model tests, 29 and 32 RTL cases against the model's ring images and streams; the first TLP record behind an event that opens a block takes the 13-bit sequence form (`seq_form_after_event`, `seq_form_after_filter_event`) | yes | `make test`; the two cases on the tree of `e68a915` |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions | yes | `doc/spec_model.rst` |
 | Resynchronize within 10 us of a clock's return | at most 2.99 us | yes | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay | yes | ring manager unit test, `doc/spec_ring.rst` |
-| Replay protocol model-checked | both models finish (8,298 and 14,876 states with one and two faults, 672,216 for the pipeline), 18 planted faults caught | yes | `make model` and `make -C murphi planted` on the tree of `576b024` |
-| Replay scenarios against the replay modules | 61 of 72 pass, with and without stalls on the record streams; the generated case of seed 1 passes | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on the tree of `4474d6e`; known issues 1 to 4 |
-| Replay at the top level, through the pins and SPI | 61 of 63 replay cases pass; `replay_window_full_long` (6,140 TLPs, every window full most of the time) passes; `replay_rate`, `replay_random1` (166 of 166 injected deviations) and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings, all 3,280 host requests issued, 165 of 165 deviations) pass; `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 4) | no | `python3 tb/run_top.py` on the tree of `75ab651` (`runs/2026-12-23-checks-a32b71f.md`) |
-| Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 398.8 Mb/s of TLP data to the emulator and 433.3 Mb/s from it, 49.8 and 54.2 % of 800, no log entry | no | `replay_mixed_rate` on the tree of `75ab651` (`runs/2026-12-23-checks-a32b71f.md`); with host posted writes only `replay_rate` reaches the link rate |
-| Every clock and hold met, committed seed and one other | all four seeds of `576b024`: core_clk 105.0, 104.3, 108.9 and 101.1 MHz on seeds 2, 1, 3 and 4 (100), hold met, bitstreams packed | yes | `make synth pnr` on a clean clone of `576b024`, `runs/2026-12-23-pnr-replay-rules-four-seeds.md` |
-| sram_clk margin at least 10 % on all four seeds | 190.6 to 206.3 MHz, at least 27 % above 150 | yes | `make synth pnr` on a clean clone of `576b024`, `runs/2026-12-23-pnr-replay-rules-four-seeds.md` |
-| Every clock crossing listed and within its routed bound | 1,561 crossing pairs on 78 rows, 0 failures on each seed, with database cell delays | yes | `make synth pnr` on a clean clone of `576b024`, `runs/2026-12-23-pnr-replay-rules-four-seeds.md` |
-| Interface registers in their I/O cells | 150 registered interface pins with their registers in their I/O cells, 2 in the fabric by plan, 0 failures on each seed | yes | `make synth pnr` on a clean clone of `576b024`, `runs/2026-12-23-pnr-replay-rules-four-seeds.md` |
+| Replay protocol model-checked | both models finish (9,654 and 17,258 states with one and two faults, 672,216 for the pipeline), 19 planted faults caught | yes | `make model` and `make -C murphi planted` on the tree of `204a717` |
+| Replay scenarios against the replay modules | 70 of 85 pass, with and without stalls on the record streams, the same 15 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), and 5 of the 10 set-aside review cases (known issue 2); `read_room_out_of_order`, `restart_posted_before_run` and `matched_same_cycle` pass | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on a clean clone of `204a717`; known issues 1 to 5 |
+| Replay at the top level, through the pins and SPI | 64 of 66 replay cases pass, among them `replay_read_room_out_of_order` and `replay_restart_posted_before_run`; `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 5); `replay_window_full_long` (6,140 TLPs, every window full most of the time), `replay_rate`, `replay_random1` (166 of 166 injected deviations) and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings, 165 of 165 deviations) pass | no | `make release` steps on a clean clone of `204a717` |
+| Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 398.1 Mb/s of TLP data to the emulator and 432.0 Mb/s from it, 49.8 and 54.0 % of 800, no log entry | no | `replay_mixed_rate` on a clean clone of `204a717`; with host posted writes only `replay_rate` reaches the link rate |
+| Every clock and hold met, committed seed and one other | all four seeds of `204a717`: core_clk 106.8, 102.6, 106.0 and 114.9 MHz on seeds 2, 1, 3 and 4 (100), hold met, bitstreams packed | yes | `make synth pnr` on a clean clone of `204a717`, `runs/2026-12-24-pnr-set-aside-four-seeds.md` |
+| sram_clk margin at least 10 % on all four seeds | 169.4 to 193.7 MHz, at least 12.9 % above 150 | yes | the same run |
+| Every clock crossing listed and within its routed bound | 2,905 crossing pairs on 78 rows, 0 failures on each seed, with database cell delays | yes | the same run |
+| Interface registers in their I/O cells | 150 registered interface pins with their registers in their I/O cells, 2 in the fabric by plan, 0 failures on each seed | yes | the same run |
 | Every port with its pin and I/O standard | 162 port bits on 174 balls, every one with its I/O standard | yes | `make pins` in `make test` |
-| SRAM pins on the board's SRAM sides (right and bottom) | 74 of the 98 SRAM pins (the 72 data pins and both clocks); the 21 address pins, CE, WE and ADV/LD are in bank 6 on the left side (known issue 12) | no | `doc/pin_plan.rst`, `constraints/trace_top.lpf` |
-| Each unit out of context, a third above its clock | every unit but the replay engine with its read side, which reaches 130.1, 128.1 and 133.1 MHz on seeds 1 to 3 against 133.3 | no | the out-of-context run of the engine on `576b024` (known issue 8); the other units on a clean clone of `89b73dd` (`runs/2026-12-23-release-89b73dd.md`) |
-| Line coverage of `rtl/` by the top-level testbench, 90 % | 95.2 % (6,737 of 7,073 lines over 87 cases), replay engine 90.7 %, read side 97.8 %; 85 of the 87 cases pass | yes | `make coverage JOBS=3` on a clean clone of `a32b71f` (`runs/2026-12-23-checks-a32b71f.md`) |
-| Smoke case on the synthesized netlist | passes, 36 checks, and the netlist reads back its commit over SPI (`BUILD_ID` a32b71fd, `BUILD_FLAGS` 0) | yes | `make netlist-smoke` on a clean clone of `a32b71f` (`runs/2026-12-23-checks-a32b71f.md`) |
-| No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `a32b71f` |
-| Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `23a3d7d` |
-| `make test` near twenty minutes | 869 s with six jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on clean clones of `775dbd9` (869 s) and `23a3d7d` (943 s) |
+| SRAM pins on the board's SRAM sides (right and bottom) | 74 of the 98 SRAM pins (the 72 data pins and both clocks); the 21 address pins, CE, WE and ADV/LD are in bank 6 on the left side (known issue 15) | no | `doc/pin_plan.rst`, `constraints/trace_top.lpf` |
+| Each unit out of context, a third above its clock | every unit but two: the replay engine with its read side reaches 122.0, 125.4 and 121.1 MHz on seeds 1 to 3 against 133.3, and the ring manager 199.2, 195.2 and 204.9 on sram_clk against 200 | no | `flow/ooc.py` on clean clones of `204a717` (engine) and `89d768f` (RTL of `e68a915`, ring manager seed 1, with seeds 2 and 3 of the same sources); known issues 10 and 11 |
+| Line coverage of `rtl/` by the top-level testbench, 90 % | 95.4 % (6,989 of 7,328 lines over 94 cases), replay engine 91.4 %, read side 97.3 %; 92 of the 94 cases pass | yes | `make coverage JOBS=3` on a clean clone of `204a717` |
+| Smoke case on the synthesized netlist | passes, 36 checks, and the netlist reads back its commit over SPI (`BUILD_ID` 204a7179, `BUILD_FLAGS` 0); the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `204a717` |
+| No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `204a717` |
+| Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `09fb0d3` |
+| `make test` near twenty minutes | 1,118 s with six jobs and an empty HOME on a loaded machine, 9 of 9 steps | yes | `.ci/run` on a clean clone of `09fb0d3` |
 
-Per unit, out of context on seed 1 of `89b73dd`: receiver 205.0 MHz on sclk
-(target 200), decoder 164.0, compressor 148.2, ring manager 205.0 on
-sram_clk (200) and 168.6 on core_clk, decompressor 144.1, ring checker 162.2,
-register file 194.1, SPI slave 221.5, emulator link 173.4 and 93.8 on emu_clk
-(66.7), mismatch log 165.4, replay read side 154.2, all against 133.3 MHz on
-core_clk unless given. The whole image takes 62,467 TRELLIS_COMB (75 % of the LUT4 sites), 44,184 flip-flops and 159 of 208 DP16KD on `576b024`.
+Per unit, out of context on seed 1 (`flow/ooc.py`): receiver 205.0 MHz on
+sclk (target 200), decoder 164.0, ring checker 162.2, SPI slave 221.5 and
+emulator link 173.4 and 93.8 on emu_clk (66.7) on `89b73dd`, whose RTL these
+units keep; compressor 147.4, ring manager 175.5 on core_clk and 199.2 on
+sram_clk (200), decompressor 136.9, register file 198.0 and mismatch log 165.5
+on `89d768f` (RTL of `e68a915`); replay read side 161.3 on `204a717`; all
+against 133.3 MHz on core_clk unless given. The whole image takes 65,435
+TRELLIS_COMB (78 % of the LUT4 sites), 45,093 flip-flops and 163 of 208 DP16KD
+on `204a717`.
 
 ## Known issues
 
@@ -125,13 +130,26 @@ are not measured.
 **Replay**
 
 1. Replay runs at about half of the emulator link's rate on mixed traffic
-   (`replay_mixed_rate`, 398.8 Mb/s of TLP data to the emulator and 433.3 Mb/s from it, 49.8 and 54.2 % of 800, no log entry). The engine's one loader takes both rings in
+   (`replay_mixed_rate`, 398.1 Mb/s of TLP data to the emulator and 432.0 Mb/s from it, 49.8 and 54.0 % of 800, no log entry). The engine's one loader takes both rings in
    stamp order and stops at the first full target, and the engine and the
    read side each serve their tables from one sequencer instead of the
    replay chapter's keyed pipeline with two loaders. With host posted writes
    only, replay reaches the link's rate (`replay_rate`, 2(H + P) `emu_clk`
    cycles per TLP, 640.0 to 781.7 Mb/s of payload).
-2. A review of the changed replay rules found cases in which a deviating or
+2. While an endpoint read waits for read list room, at most 16 captured
+   completions of reads that are not in the list yet are set aside. A
+   faithful endpoint still gets false entries or a stall in four cases of
+   the set-aside review (design review L1, L2, L5 and L6): more than 16
+   such completions ahead of those that free the room end in `READ_TIMEOUT`
+   and `READ_UNSUPPORTED` entries (`review_set_aside_full_split`,
+   `review_set_aside_interleaved`), and replay stalls when a tag is used
+   again while completions wait (`review_set_aside_tag_reuse`), when 64 KB
+   of reads and a doorbell that every completion must follow meet the
+   60 KB store (`review_store_doorbell_deadlock`), or when a gap on ring A
+   lies between the waiting read and the completions that free its room
+   (`review_room_gap`). A read list entry of header only for each
+   scoreboard entry would remove the wait for room; it is not built.
+3. A review of the changed replay rules found cases in which a deviating or
    slow endpoint gets extra, wrong or no entries, or replay stalls (design
    review V2, V4, V5, V6, V8, V10 and V11). Each is a failing
    `review_*` scenario: a read retried on the same tag, a host tag
@@ -140,11 +158,11 @@ are not measured.
    answer after the end of the upstream ring that is only counted, a posted
    arrival judged against part of the window while the loader waits for
    room, and a held read whose hold restarts at every load.
-3. A host request whose captured completion never comes, whose captured tag
+4. A host request whose captured completion never comes, whose captured tag
    no later request uses and which the endpoint never answers holds its host
    tag until a gap or the end, and `REPLAY_TAGS` of them stop issue without
    a log entry (the chapter's Stalls section, design review P10).
-4. `r8_dropped_reads` fails, because its expected lines cannot hold under
+5. `r8_dropped_reads` fails, because its expected lines cannot hold under
    rule 7: its late read RL comes 5,000 `emu_clk` cycles after the opener,
    and its captured read times out only after the 20 dropped reads before
    it, at least 10,500 cycles. The chained timeouts are now 1,018 to 1,252
@@ -153,13 +171,21 @@ are not measured.
    `cpl_no_capture_gap` fails too: it expects `CPL_UNEXPECTED` for an answer
    whose captured completion was lost in a gap, and the chapter counts an
    answer that the gap flush finds in `GAP_DISCARDS`.
-5. An answer without a captured completion waits up to `REPLAY_TIMEOUT` with
+6. An answer without a captured completion waits up to `REPLAY_TIMEOUT` with
    the completion port and the timers held. After the upstream ring has
    ended it is only counted, and a captured request closes an earlier one
    on its tag whatever the requester ID. A captured completion that loads
    after its request's host tag went to another request is told by a 4-bit
    allocation count, so a multiple of 16 allocations in between hides it.
-6. Smaller departures of the engine and the read side from the replay
+   A set-aside completion finds its read by captured tag alone.
+7. An endpoint write that waits when the drain of a gap begins is judged
+   against the entries before the gap, so one that belonged after the gap
+   gets two entries (`POSTED_UNEXPECTED`, then `POSTED_TIMEOUT` for its
+   reloaded entry), and one that arrives during a short drain is discarded
+   without a count in `GAP_DISCARDS`. Both were seen in replay scenarios
+   that are not in the repository; the replay chapter's Replayed span
+   section gives this behaviour.
+8. Smaller departures of the engine and the read side from the replay
    chapter are listed at the end of its Internal interfaces part: host
    requests leave without ECRC and a header-only write with a zero payload,
    reads are matched by DW and not by byte, a part with three or more
@@ -167,45 +193,54 @@ are not measured.
    count, and loading waits 256 cycles after a gap flush. The engine's
    expiry takes an entry's kind from its timer copy, so an entry freed and
    reused between expiry and log would be logged with its old kind, which
-   no scenario reaches.
-7. Replay uses more block RAM than the owner's estimate of 62: 101 DP16KD
+   no scenario reaches. `LINK_CREDIT` and `LINK_FRAMING` each wait in a
+   one-bit flag, so pulses that come while a link entry waits for the log
+   merge into one entry (found by reading the RTL). A replay started while
+   a ring check holds a checker region does not restart that decompressor,
+   so its end is never seen; such a run finds no span and makes no progress
+   anyway. A cancelled read load with no piece loaded can report its
+   retirement twice, which the engine takes, and no test covers it.
+9. Replay uses more block RAM than the owner's estimate of 62: 101 DP16KD
    (the engine with its read side 91, of which 4 hold the set-aside
    completions, the emulator link 4 and the mismatch log 6), because small
    tables each take a whole block and the read side's slot fields are 196
-   bits wide. The image had 159 of 208 before the set-aside buffer, and it
-   has not been synthesized whole since.
+   bits wide. The image has 163 of 208.
 
 **Timing**
 
-8. The replay engine with its read side misses its out-of-context target
-   on `576b024`: 130.1, 128.1 and 133.1 MHz on seeds 1 to 3 against 133.3,
-   on three unrelated paths of 7.5 to 7.8 ns, mostly routing (a read-side
-   LUT RAM lookup into the fill test, a block RAM output read without its
-   register 53 rows away, and the allocation acknowledge). The read side's
-   change met it alone (135.9 to 136.8 MHz on seeds 1 to 3), and so did the
-   completion staging (134.7 to 138.6), while the loader change alone reached
-   134.6 and 144.3 on seeds 1 and 2 and missed seed 3 at 129.3. The routed figure of
-   each seed moves by several MHz from commit to commit, so every RTL
-   change needs its four-seed run. With the set-aside buffer the engine
-   reaches 128.5 MHz on seed 1, against 132.7 for the tree before it in the
-   same run, on a 7.8 ns path from the loader's clear to the write enable of
-   the list of captured completions, 6.4 ns of it routing
-   (`runs/2026-12-24-read-list-set-aside.md`). Seeds 2 and 3 were not run.
-9. core_clk keeps only 1.1 % of margin on seed 4 of `576b024` (101.1 MHz, a 9.9 ns path from the core reset through the engine's timer freeze decision, 8.4 ns of it routing) and 4.3 to 8.9 % on the others, against 9.8 to 18.8 % on `89b73dd`. A later RTL change can bring up a miss on any seed `runs/2026-12-23-pnr-replay-rules-four-seeds.md`.
-10. The crossing check bounds every row by routed net delays and database
+10. The replay engine with its read side misses its out-of-context target
+    of 133.3 MHz: 122.0, 125.4 and 121.1 MHz on seeds 1 to 3 of `204a717`
+    (`flow/ooc.py replay_engine`), and 117.8, 131.1 and 134.0 on the RTL of
+    `e68a915` before the set-aside buffer. Its worst paths are mostly routing,
+    for example 7.8 ns from the loader's clear to the write enable of the
+    list of captured completions, 6.4 ns of it routing
+    (`runs/2026-12-24-read-list-set-aside.md`). The routed figure of each seed moves by
+    several MHz from commit to commit, and the yosys netlist of the engine
+    changes with the other sources it reads, so every RTL change needs its
+    four-seed run.
+11. The ring manager misses its out-of-context target on sram_clk on two of
+    three seeds: 199.2, 195.2 and 204.9 MHz on seeds 1 to 3 against 200
+    (205.0, 193.7 and 205.3 before the ECC flag joined its return FIFOs), on
+    FIFO control paths that are mostly routing. In the whole image sram_clk
+    keeps 12.9 to 29.1 % on the four seeds of `204a717` of margin.
+12. core_clk keeps only 2.6 % of margin on seed 1 of `204a717` (102.6 MHz, a
+    path from the set-aside buffer's due flags into its resend choice, 6.8
+    ns of it routing) and 6.0 to 14.9 % on the others
+    (`runs/2026-12-24-pnr-set-aside-four-seeds.md`). A later RTL change can bring up a miss on any seed.
+13. The crossing check bounds every row by routed net delays and database
     cell delays, but the DCCA, PLL and edge clock primitives have no
     database entry and count as zero, and the clock network is in no figure
     (`runs/2026-12-23-crossing-database-arcs.md`). Row C42 (written-burst
     counts) relies on the SRAM domain reset lasting at least three
     `sram_clk` cycles, which `reset_sync` guarantees and the ring manager's
     unit testbench does not.
-11. The interface budgets rest on assumed board, SRAM, tap and emulator
+14. The interface budgets rest on assumed board, SRAM, tap and emulator
     figures, on assumed minimum FPGA delays and on an assumed skew between
     the global clocks, which nextpnr counts as no delay (`doc/io_budgets.rst`).
 
 **Interfaces and board** (*assumed* figures)
 
-12. The 24 SRAM address and control pins leave the board's SRAM sides. The
+15. The 24 SRAM address and control pins leave the board's SRAM sides. The
     requirements put both SRAMs on the right and bottom sides, but the pair
     needs 98 pins (72 data, 21 address, two clocks, CE, WE and ADV/LD), and
     those sides have 80 user pins, of which bank 8's five configuration
@@ -217,51 +252,76 @@ are not measured.
     right edges, which nextpnr counts as zero, and address and control
     setup keeps 0.33 ns of margin (`doc/io_budgets.rst`, SRAM). All three
     figures are *assumed*.
-13. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
-    default delays the trace-link margin is 67 ps each side, and a pair more
-    than 275 ps late cannot be fully corrected by its delay line.
-14. Bank 7 has only eight true A/B pairs, so four LVDS inputs
+16. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
+    default delays of 11 taps the trace-link margin is 67 ps each side, and
+    a pair more than 275 ps late cannot be fully corrected by its delay
+    line.
+17. Bank 7 has only eight true A/B pairs, so four LVDS inputs
     (`rxb_clk_i`, `rxa_data_i[0]`, `rxa_data_i[2]`, `rxb_data_i[3]`) are on
     C/D pairs, which nextpnr accepts with 100-ohm termination. The boot flash
     on bank 8 must run at 2.5 V. Trellis cannot set the drive strength of
     2.5 V outputs, which keep the default.
-15. The number of words lost at a clock stop (10, or 9 when words start on
+18. The number of words lost at a clock stop (10, or 9 when words start on
     falling edges at offset 3) and the DP16KD output register come from the
     simulation models of the primitives, not from a device.
 
 **Capture**
 
-16. A second reset of the SRAM domain before the void writes of the first
+19. A second reset of the SRAM domain before the void writes of the first
     have finished drops the remaining void writes, which leaves holes with
     no void bit. A host access right after an SRAM reset waits about 240
     cycles, and one during a ring check up to 1,468.
-17. A capture stop that comes while the ring is stalled for good never
+20. A capture stop that comes while the ring is stalled for good never
     completes. The stamp of a lost receiver, filter or gap event is not in
     the model, so no test checks it.
-18. A word offered in the cycle in which the SRAM side's flush request
+21. A word offered in the cycle in which the SRAM side's flush request
     reaches a writer FIFO, before the core side sees the SRAM reset, is
     counted as taken and dropped with the FIFO's contents. It falls under
     the lost-burst handling, but no test times a word into that cycle, nor a
     host SRAM access into the first cycle after an SRAM reset.
-19. The took flags of the top level also clear when a stream's valid drops
+22. The took flags of the top level also clear when a stream's valid drops
     (`9138efc`), and a decompressor copy whose outstanding count fell one
     cycle early passed its unit cases. Both were found by reading the RTL,
     and no test shows either failing.
-20. Block headers add 16 bytes in 8,176, so a stream of worst-case 4 KB
+23. A decode counts the ECC result of every word that it uses, also words
+    that it skips inside the ring, so the unwritten rest of a void block
+    after an SRAM reset can still raise `ECC_UNCORRECTABLE`. The word at a
+    seek's target is used without a look at its uncorrectable flag, and
+    reports that are due when a decode is stopped are lost. The report queue
+    of each decompressor has 8 places, and at most 5 can wait by the RTL's
+    own timing; a report that finds it full would be dropped.
+24. Block headers add 16 bytes in 8,176, so a stream of worst-case 4 KB
     literal records takes 0.17 % more ring than link. A filter commit right
     after a term write waits for the compiled set (321 core cycles for 16
     terms), which SPI cannot reach.
 
 **Verification**
 
-21. The routed netlists are not simulated. The smoke case on the
-    synthesized netlist takes about half an hour (1,362 s of simulation on a
-    clean clone of `a32b71f`).
-22. The eye scan case checks taps 0 to 65 only, because beyond one bit of
+25. The routed netlists are not simulated. The smoke case on the
+    synthesized netlist takes about half an hour (1,697 s of simulation on a clean clone of `204a717`).
+26. The eye scan case checks taps 0 to 65 only, because beyond one bit of
     delay the DELAYF model under Verilator lets every pair pass again; the
     Icarus unit test covers all 128 taps.
-23. The replay subsystem testbench checks the engine's and the read side's
+27. The replay subsystem testbench checks the engine's and the read side's
     timing assumptions in every cycle (`engine_hazards`, `take_hazards`,
     `partial_hazards`, `report_overflows`) and each LUT RAM side table
     against its writes. These are checks of the implementation, not of the
-    replay chapter.
+    replay chapter. The check of the loader's lookup of a completion's read
+    still assumes the lookup timing from before the set-aside buffer.
+28. `matched_same_cycle` shows two matches in one cycle only under some
+    record stream stalls (on the parent of `128cba9` it was one short with
+    the runner's stall seeds 1 and 4, right with seeds 2, 3 and 5 and with
+    `--stall-hold`), so a change that only moves the timing can pass it.
+    Every run that ends done checks `MATCHED`. `first_cycle_rx` rests its
+    release phases on the SPI write latency and the receiver's lock
+    sequence, and a change to either moves them. The top-level replay cases
+    do not read the `UNPAIRED` and `GAP_DISCARDS` counts, so a scenario with
+    `expect_counter` fails there rather than passing unchecked.
+29. Documents that disagree with the RTL or each other, found by reading:
+    the crossing chapter's fault F5 and the Core bullet that cites it
+    describe the emulator link's resets only in part, its first-cycle row
+    for the emulator link still says "Once replay drives the link", and its
+    Core section gives the core test reset as about four cycles where the
+    clock and reset plan gives three. The model's ring reader expects the
+    start block number that it is given, where the RTL takes the number
+    that it finds.

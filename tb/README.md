@@ -567,7 +567,7 @@ idle cycles can differ by a few at the ends of the window.
 | `replay_window_full_read_list` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): ten 4 KB endpoint reads outstanding, two more than the read list holds, all answered from captured data |
 | `replay_window_full_long` | release, passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): 6,140 TLPs from ring images in ten rounds that fill every window in turn, emulator clock at -300 ppm, posted credits 800 cycles late, log empty |
 | `replay_cpl_no_capture_timeout` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): an endpoint completion for a host read whose completion timed out on the silicon, logged as `CPL_UNEXPECTED` on its host tag, and the next read with the same captured tag paired with its own answer |
-| `replay_cpl_no_capture_gap` | fails on `75ab651`: the answer is counted in `GAP_DISCARDS` as the replay chapter asks, and the case expects `CPL_UNEXPECTED` (README known issue 4); an endpoint completion whose captured completion ring B lost in a gap, arriving before the gap is drained and logged as `CPL_UNEXPECTED` |
+| `replay_cpl_no_capture_gap` | fails on `75ab651`: the answer is counted in `GAP_DISCARDS` as the replay chapter asks, and the case expects `CPL_UNEXPECTED` (README known issue 5); an endpoint completion whose captured completion ring B lost in a gap, arriving before the gap is drained and logged as `CPL_UNEXPECTED` |
 | `replay_cpl_unknown_tag` | completions on host tags 9 and 255, which no request used, logged as `CPL_UNEXPECTED` while a read is outstanding |
 | `replay_cpl_tag_reuse_after_loss` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): a captured tag reused after its completion was lost, so the later read closes the earlier one and takes its own completion |
 | `replay_gate_two_completions_deadlock` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): two completions of one read in one part with a status write and a doorbell between them, read 16 bytes at a time, where the per-part posted count deadlocks |
