@@ -104,7 +104,7 @@ Figures are from the commit and run named in each row. The RTL is that of `204a7
 | Interface registers in their I/O cells | 150 registered interface pins with their registers in their I/O cells, 2 in the fabric by plan, 0 failures on each seed | yes | the same run |
 | Every port with its pin and I/O standard | 162 port bits on 174 balls, every one with its I/O standard | yes | `make pins` in `make test` |
 | SRAM pins on the board's SRAM sides (right and bottom) | 74 of the 98 SRAM pins (the 72 data pins and both clocks); the 21 address pins, CE, WE and ADV/LD are in bank 6 on the left side (known issue 15) | no | `doc/pin_plan.rst`, `constraints/trace_top.lpf` |
-| Each unit out of context, a third above its clock | every unit but two: the replay engine with its read side reaches 122.0, 125.4 and 121.1 MHz on seeds 1 to 3 against 133.3, and the ring manager 199.2, 195.2 and 204.9 on sram_clk against 200 | no | `flow/ooc.py` on clean clones of `204a717` (engine) and `89d768f` (RTL of `e68a915`, ring manager seed 1, with seeds 2 and 3 of the same sources); known issues 10 and 11 |
+| Each unit out of context, a third above its clock | every unit but two: the replay engine with its read side reaches 122.0, 125.4 and 121.1 MHz on seeds 1 to 3 against 133.3, and the ring manager 199.2, 195.2 and 204.9 on sram_clk against 200 | no | `flow/ooc.py` on clean clones of `204a717` (engine) and `89d768f` (RTL of `e68a915`, ring manager seed 1); the ring manager's seeds 2 and 3 on the working tree of its ECC change, before the replay mends joined it; known issues 10 and 11 |
 | Line coverage of `rtl/` by the top-level testbench, 90 % | 95.4 % (6,989 of 7,328 lines over 94 cases), replay engine 91.4 %, read side 97.3 %; 92 of the 94 cases pass | yes | `make coverage JOBS=3` on a clean clone of `204a717` |
 | Smoke case on the synthesized netlist | passes, 36 checks, and the netlist reads back its commit over SPI (`BUILD_ID` 204a7179, `BUILD_FLAGS` 0); the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `204a717` |
 | No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `204a717` |
