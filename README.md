@@ -108,8 +108,8 @@ Figures are from the commit and run named in each row. The RTL is that of `204a7
 | Line coverage of `rtl/` by the top-level testbench, 90 % | 95.4 % (6,989 of 7,328 lines over 94 cases), replay engine 91.4 %, read side 97.3 %; 92 of the 94 cases pass | yes | `make coverage JOBS=3` on a clean clone of `204a717` |
 | Smoke case on the synthesized netlist | passes, 36 checks, and the netlist reads back its commit over SPI (`BUILD_ID` 204a7179, `BUILD_FLAGS` 0); the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `204a717` |
 | No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `204a717` |
-| Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `09fb0d3` |
-| `make test` near twenty minutes | 1,118 s with six jobs and an empty HOME on a loaded machine, 9 of 9 steps | yes | `.ci/run` on a clean clone of `09fb0d3` |
+| Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on clean clones of `6f2e900` and `09fb0d3` |
+| `make test` near twenty minutes | 797 s with six jobs and an empty HOME, 9 of 9 steps (1,118 s beside the coverage run) | yes | `.ci/run` on clean clones of `6f2e900` (797 s) and `09fb0d3` (1,118 s) |
 
 Per unit, out of context on seed 1 (`flow/ooc.py`): receiver 205.0 MHz on
 sclk (target 200), decoder 164.0, ring checker 162.2, SPI slave 221.5 and
