@@ -45,7 +45,11 @@ read waits for read list room, such a completion is set aside, and the
 downstream loader goes on. The read that waits counts as not in the list
 until all of it is loaded. A set-aside completion keeps its header, stamp,
 sequence number, record status and posted count, and is paired once its read
-has been loaded into the read list. The oldest set-aside completion is also
+has been loaded into the read list. A requester uses a tag again only once
+its earlier read has closed, so when a read loads, only the set-aside
+completions of its tag up to the first one that closes it (Completions are
+paired below) are its own. Those after it wait for the next read with that
+tag. The oldest set-aside completion is also
 paired once the upstream loader has passed its stamp, because every read
 captured before it is then loaded. Completions of one read are paired in
 captured order. One that finds no read (its read lies before the span start
@@ -115,7 +119,24 @@ arrival that waits when the drain of a gap begins is judged once the drain
 opens the window, against the entries before the gap, so one that belonged
 after the gap is logged as ``POSTED_UNEXPECTED``. One that arrives during the
 drain is discarded without a count. In both cases its reloaded entry is
-logged as ``POSTED_TIMEOUT``. A record whose
+logged as ``POSTED_TIMEOUT``.
+
+No captured completion after a gap is paired with a read before it, so a gap
+also ends the reads in the read list. Once the next record of ring A is a gap
+event, or the next record in stamp order is a gap event of ring B, every read
+in the read list counts as having all its completions loaded, and its slots
+are freed as soon as no DW is left unrequested. The loader takes a gap event
+only once no read waits for read list room and no set-aside completion is
+due, so a read that waits for room when a gap comes is still loaded and its
+set-aside completions are still paired. For example, take nine 4 KB endpoint
+reads, a tenth of 64 bytes answered first, and a gap on ring A that swallows
+every other completion. The ninth read waits for the slots of the first
+eight. At the gap event they are freed once the endpoint has asked for every
+byte, the ninth and tenth reads load, and the tenth gets its completion before
+the ``GAP`` entry. An endpoint that never asks for all of a read keeps its
+slots, and the waiting read's timer then ends the wait (Timeouts).
+
+A record whose
 status is not good is logged once as ``RECORD_BAD``. Such a downstream record
 is not issued. Such an upstream record is kept as an entry that matches the
 next arrival of its class without a compare.
@@ -1082,8 +1103,10 @@ header, sequence number, posted count, record status and beat count in LUT
 RAM, with its stamp and tag beside them. L_AS_TAKE, L_AS_BODY, L_AS_LOOK and
 L_AS_END store a completion. L_AS_END marks the slot ready when the
 read-by-tag table shows its read open and that read is not on ``rl_*``, and
-``rl_ready`` marks every slot with the tag of the read that leaves the port.
-A slot is due when it is ready, or when it is the oldest and the next
+``rl_ready`` marks the slots with the tag of the read that leaves the port,
+from the oldest up to the first one whose completion closes its read. Each
+slot keeps that closing bit, and L_AS_END leaves a slot unready when an older
+slot of its tag closes the read. A slot is due when it is ready, or when it is the oldest and the next
 upstream record lies after its stamp, and never while a read with its tag
 waits on ``rl_*``. The first due slot from the oldest goes back through
 L_RS_START, L_RS_WAIT and L_RS_BODY, which feed the ``lc_*`` port from the
@@ -1095,7 +1118,20 @@ completion of ring A is taken or set aside. While any slot is taken, a
 completion of ring A also waits for its read-by-tag lookup, by which time the
 tag test has seen a slot written just before. An endpoint read waits while
 a ready slot holds its tag, so the read-by-tag table still names the read of
-that slot when it goes back. A slot's stamp bounds ``down_done_stamp`` in
+that slot when it goes back, and no endpoint read is taken in the three
+cycles after ``rl_ready``, while the marks are still on their way.
+
+``reads_close`` asks ``replay_reads`` to close the reads in the read list at a
+gap (Replayed span). The engine raises it in L_BOUND while a read waits on
+``rl_*``, the next record of ring A is a gap event or the next record in
+stamp order is a gap event of ring B, no set-aside slot is ready or due, and
+``rl_ready`` has not pulsed for 16 cycles. ``replay_reads`` then sets the
+completions-in flag of every live slot in one operation, which it starts only
+while ``rl_valid`` is high, so the read on the port and the set-aside
+completions that go back to it are never closed. L_BOUND takes a gap event
+only with ``rl_*`` empty and the set-aside flags and due slots standing for
+seven cycles with none due. Until then it waits, and a read that waits on
+``rl_*`` meanwhile counts as waiting for room. A slot's stamp bounds ``down_done_stamp`` in
 place of the loader's position in ring A.
 
 For rule 7 the engine keeps a list of 64 places, in stamp order, that holds
