@@ -871,6 +871,7 @@ module replay_engine (
     wire         rl_ready;
     wire         rl_waiting;
     reg          rl_ready_q;
+    reg          rl_ready_q2;
     reg  [7:0]   rl_tag_q;
 
     // Captured completions set aside while a read waits for read list room,
@@ -878,6 +879,9 @@ module replay_engine (
     localparam   ASIDE_SLOTS = 16;
     reg  [ASIDE_SLOTS-1:0] aside_valid;
     reg  [ASIDE_SLOTS-1:0] aside_ready;
+    // the slot's completion closes its read
+    reg  [ASIDE_SLOTS-1:0] aside_closes;
+    reg                    aside_closed_before;
     reg  [7:0]   aside_tag [0:ASIDE_SLOTS-1];
     reg  [3:0]   aside_head;
     reg  [3:0]   aside_tail;
@@ -967,7 +971,7 @@ module replay_engine (
         // an earlier read with its tag is due to go back, so that the
         // read-by-tag table still names that earlier read when it goes.
         b_room <= !alloc_valid && sb_used < 8'd127 && buffer_used + {3'd0, b_payload} <= {1'b0, BUFFER_DWS} &&
-                  (b_kind != K_READ || (!rl_valid_r && !b_tag_aside));
+                  (b_kind != K_READ || (!rl_valid_r && !rl_ready_q && !rl_ready_q2 && !b_tag_aside));
     end
 
     // A completion of the read on the rl port, or of a tag with a completion
@@ -1105,17 +1109,87 @@ module replay_engine (
         resend_now <= aside_still && aside_age >= 3'd6 && resend_found && lc_empty && !cc_hold && !cc_full;
     end
 
+    // Marks of a read that leaves the rl port: the set-aside slots of its
+    // tag from the oldest up to the first one that closes the read, because
+    // a later one of the tag belongs to a later read. The marks land three
+    // cycles after rl_ready, and no read is taken meanwhile.
+    reg                      mark_now;
+    reg                      mark_landed;
+    reg  [ASIDE_SLOTS-1:0]   mark_hits;
+    reg  [ASIDE_SLOTS-1:0]   mark_closers;
+    reg  [3:0]               mark_head;
+    reg  [ASIDE_SLOTS-1:0]   mark_in_order;
+    reg                      mark_blocked;
+    integer                  mark_bit;
+    wire [2*ASIDE_SLOTS-1:0] mark_hits_turned = {mark_hits, mark_hits} >> mark_head;
+    wire [2*ASIDE_SLOTS-1:0] mark_closers_turned = {mark_closers, mark_closers} >> mark_head;
+    wire [2*ASIDE_SLOTS-1:0] mark_back = {mark_in_order, mark_in_order} << mark_head;
+    wire [ASIDE_SLOTS-1:0]   mark_slots = mark_back[2*ASIDE_SLOTS-1:ASIDE_SLOTS];
+
+    always @(*) begin
+        mark_blocked = 1'b0;
+        for (mark_bit = 0; mark_bit < ASIDE_SLOTS; mark_bit = mark_bit + 1) begin
+            mark_in_order[mark_bit] = mark_hits_turned[mark_bit] && !mark_blocked;
+            mark_blocked = mark_blocked || mark_closers_turned[mark_bit];
+        end
+    end
+
+    always @(posedge core_clk) begin
+        mark_now <= rl_ready_q;
+        mark_landed <= mark_now;
+        mark_head <= aside_head;
+        for (mark_bit = 0; mark_bit < ASIDE_SLOTS; mark_bit = mark_bit + 1) begin
+            mark_hits[mark_bit] <= aside_valid[mark_bit] && aside_tag[mark_bit] == rl_tag_q;
+            mark_closers[mark_bit] <= aside_valid[mark_bit] && aside_closes[mark_bit] &&
+                                      aside_tag[mark_bit] == rl_tag_q;
+        end
+        // an older slot of the tag already closes the read of a new one
+        if (ld_at[L_AS_LOOK]) begin
+            aside_closed_before <= 1'b0;
+            for (mark_bit = 0; mark_bit < ASIDE_SLOTS; mark_bit = mark_bit + 1)
+                if (aside_valid[mark_bit] && aside_closes[mark_bit] && aside_tag[mark_bit] == ld_header[47:40])
+                    aside_closed_before <= 1'b1;
+        end
+    end
+
     // merge order: A goes first on equal stamps
     wire a_first = a_rec_valid && (b_gone || (b_rec_valid && a_not_after_b));
     wire b_first = b_rec_valid && !a_first && (a_gone || a_rec_valid);
     wire a_outside = a_before_span || (b_gone && a_after_b_last);
     wire b_outside = b_before_span || (a_gone && b_after_a_last);
 
+    // A gap event is taken only with the rl port empty and no set-aside
+    // completion due, once the set-aside flags have stood long enough for
+    // the pick to be seen. The gap flush would drop both.
+    wire a_gap_event = a_rec_valid && a_rec_beat == 2'd3 && a_is_gap;
+    wire b_gap_event = b_rec_valid && b_rec_beat == 2'd3 && b_is_gap;
+    wire gap_event_waits = rl_valid_r || rl_ready_q || rl_ready_q2 || mark_now || mark_landed ||
+                           resend_found || aside_age < 3'd6;
+
+    // No completion reaches the reads in the read list once a gap event is
+    // next, so they are closed and free their slots for the read on the rl
+    // port. Not while a set-aside completion may still go back to one of
+    // them, or within 16 cycles of a read leaving the port.
+    reg  [3:0]  rl_quiet;
+    reg         reads_close;
+
+    always @(posedge core_clk) begin
+        if (rl_ready)
+            rl_quiet <= 4'd0;
+        else if (rl_quiet != 4'd15)
+            rl_quiet <= rl_quiet + 4'd1;
+        reads_close <= !clear_loader && ld_at[L_BOUND] && span_found_r && !resync && rl_valid_r &&
+                       rl_quiet == 4'd15 && !(|(aside_valid & aside_ready)) && !resend_found &&
+                       (a_gap_event || (b_first && b_gap_event));
+    end
+
     // The loader waits on a full target, not on a stream. A short wait is
     // normal, so it counts as stopped only after 32 cycles.
     wire        ld_waits_room = (ld_at[L_BOUND] && span_found_r && !resync && !stop_link &&
                                  ((a_first && a_rec_beat == 2'd0 && !a_outside && !a_large && !a_room) ||
                                   (b_first && b_rec_beat == 2'd0 && !b_outside && !b_large && !b_room))) ||
+                                (ld_at[L_BOUND] && span_found_r && !resync && !stop_link && rl_valid_r &&
+                                 ((a_first && a_gap_event) || (b_first && b_gap_event))) ||
                                 (ld_at[L_A_BODY] && ld_completion && a_rec_valid && a_rec_beat == 2'd1 && !lc_free) ||
                                 (ld_at[L_A_END] && ld_completion && !lc_free);
     reg         ld_waiting;
@@ -1239,10 +1313,10 @@ module replay_engine (
         // The read side's ready is registered first, because it comes from
         // far away. A slot written in the cycle of the ready is marked too.
         rl_ready_q <= rl_ready;
+        rl_ready_q2 <= rl_ready_q;
         rl_tag_q <= rl_header_r[79:72];
-        for (aside_mark = 0; aside_mark < ASIDE_SLOTS; aside_mark = aside_mark + 1)
-            if (rl_ready_q && aside_tag[aside_mark] == rl_tag_q)
-                aside_ready[aside_mark] <= 1'b1;
+        if (mark_now)
+            aside_ready <= aside_ready | mark_slots;
         if (clear_loader || (ld_at[L_FLUSH] && flush_ack))
             aside_head <= 4'd0;
         else if (!aside_valid[aside_head] && aside_any)
@@ -1347,8 +1421,10 @@ module replay_engine (
                     ld_go(L_RS_START);
                 end else if (a_first) begin
                     bound_wait <= 1'b1;
-                    if (a_rec_beat != 2'd0)
-                        ld_go(L_EVENT_A);
+                    if (a_rec_beat != 2'd0) begin
+                        if (!(a_gap_event && gap_event_waits))
+                            ld_go(L_EVENT_A);
+                    end
                     else if (a_outside)
                         ld_go(L_SKIP_A);
                     else if (!a_large && a_kind == K_CPL &&
@@ -1362,8 +1438,10 @@ module replay_engine (
                         ld_go(L_TAKE_A);
                 end else if (b_first) begin
                     bound_wait <= 1'b1;
-                    if (b_rec_beat != 2'd0)
-                        ld_go(L_EVENT_B);
+                    if (b_rec_beat != 2'd0) begin
+                        if (!(b_gap_event && gap_event_waits))
+                            ld_go(L_EVENT_B);
+                    end
                     else if (b_outside)
                         ld_go(L_SKIP_B);
                     else if (b_large || b_room)
@@ -1531,8 +1609,9 @@ module replay_engine (
             // tag.
             ld_at[L_AS_END]: begin
                 aside_valid[aside_tail] <= 1'b1;
-                aside_ready[aside_tail] <= read_by_tag_q[8] &&
+                aside_ready[aside_tail] <= read_by_tag_q[8] && !aside_closed_before &&
                                            !(rl_valid_r && rl_header_r[79:72] == ld_header[47:40]);
+                aside_closes[aside_tail] <= ld_closes;
                 aside_tail <= aside_tail + 4'd1;
                 ld_after_log <= L_BOUND;
                 ld_go(ld_status != 2'd0 ? L_LOG : L_BOUND);
@@ -4648,6 +4727,7 @@ module replay_engine (
         .rl_seq(rl_seq_r),
         .rl_status(rl_status_r),
         .rl_waiting(rl_waiting),
+        .reads_close(reads_close),
 
         .lc_valid(lc_valid_r),
         .lc_ready(lc_ready),

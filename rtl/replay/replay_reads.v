@@ -24,6 +24,7 @@ module replay_reads (
     input      [11:0]  rl_seq,
     input      [1:0]   rl_status,
     output reg         rl_waiting,
+    input              reads_close,
 
     input              lc_valid,
     output             lc_ready,
@@ -163,7 +164,8 @@ module replay_reads (
                      BUILD_SPLIT_HOLD = 7'd90,
                      BUILD_SPLIT_NEXT = 7'd91,
                      BUILD_SPLIT_ROOM = 7'd92,
-                     BUILD_SPLIT_TAKE = 7'd93;
+                     BUILD_SPLIT_TAKE = 7'd93,
+                     CLOSE          = 7'd94;
 
     // Log classes
     localparam [5:0] READ_MISMATCH    = 6'h09,
@@ -308,6 +310,8 @@ module replay_reads (
     reg [63:0]     slot_first;
     reg [63:0]     slot_matched;
     reg [63:0]     slot_busy;
+    // slots of the read that loads now
+    reg [63:0]     slot_loading;
     reg [5:0]      slot_pointer;
 
     // Flag writes pass one port, one slot a cycle, over two registers. The
@@ -965,6 +969,17 @@ module replay_reads (
                     slot_busy[flag_index] <= flag_value_1[FLAG_BUSY];
             end
         end
+        // At a gap every live slot counts as having its completions in. No
+        // flag write is in flight, because an operation starts four idle
+        // cycles after the last one.
+        if (state == CLOSE)
+            slot_cpl_done <= slot_cpl_done | (slot_live & ~(load_active ? slot_loading : 64'd0));
+        if (state == LOAD_DECODE && !load_active)
+            slot_loading <= 64'd0;
+        else
+            for (flag_index = 0; flag_index < 64; flag_index = flag_index + 1)
+                if (flag_hit[flag_index] && flag_mask_1[FLAG_LIVE] && flag_value_1[FLAG_LIVE])
+                    slot_loading[flag_index] <= 1'b1;
         if (clear_flags[0] || state == FLUSH) begin
             slot_live[31:0] <= 32'd0;
             slot_busy[31:0] <= 32'd0;
@@ -1316,6 +1331,7 @@ module replay_reads (
     reg  request_match;
     reg  request_tag_busy;
     reg  request_build;
+    reg  request_close;
 
     always @(posedge core_clk) begin
         idle_waited <= state == IDLE && !clear_sequencer;
@@ -1340,6 +1356,8 @@ module replay_reads (
         request_match <= match_request;
         request_tag_busy <= emu_tag_busy;
         request_build <= age_count != 9'd0;
+        request_close <= reads_close && |(slot_live & ~slot_cpl_done & ~slot_retired &
+                                          ~(load_active ? slot_loading : 64'd0));
     end
 
     assign rl_ready = (load_closing && load_done) || cancel_pulse;
@@ -1788,6 +1806,8 @@ module replay_reads (
                     cancel_pulse <= 1'b1;
                     read_retired_valid <= 1'b1;
                     read_retired_entry <= rl_entry;
+                end else if (request_close && rl_valid) begin
+                    state <= CLOSE;
                 end else if (partial_fire) begin
                     slot_index <= partial_slot;
                     retire_slot <= partial_slot;
@@ -1820,6 +1840,8 @@ module replay_reads (
                     endcase
                 end
             end
+
+            CLOSE: state <= IDLE;
 
             FLUSH: begin
                 // one table word a cycle, 256 cycles
