@@ -876,9 +876,8 @@ The set-aside buffer of the Loading section changes the loader, so its rule
 was reviewed against the requirements and the chapter before it was built.
 Each case became a ``review_set_aside_*``, ``review_room_*``,
 ``review_store_*`` or ``review_scoreboard_*`` scenario with a faithful
-endpoint, and the last column gives its outcome with the set-aside buffer
-built. All ten failed before it except L4 and the span-start
-case of L1.
+endpoint, and the last column gives its outcome on the current RTL. All ten
+failed before the set-aside buffer except L4 and the span-start case of L1.
 
 .. list-table::
    :header-rows: 1
@@ -909,10 +908,10 @@ case of L1.
        waits.
      - serious
      - The oldest set-aside completion pairs only once the upstream loader
-       has passed its stamp. A tag used twice while completions wait is
-       open.
-     - ``review_set_aside_orphan_tag`` passes; ``review_set_aside_tag_reuse``
-       stalls
+       has passed its stamp. A loading read takes the set-aside completions
+       of its tag only up to the first one that closes it.
+     - ``review_set_aside_orphan_tag`` and ``review_set_aside_tag_reuse``
+       pass
    * - L3
      - A later completion of a read loads directly while an earlier one of
        the same read is still set aside, closes the read, and the earlier
@@ -927,20 +926,30 @@ case of L1.
      - The waiting read's timer runs once the loader has stood still.
      - ``review_room_host_request`` passes
    * - L5
-     - Sixteen 4 KB reads (64 KB against the 60 KB store) and a host
-       doorbell before the first completion: the store blocks wait for the
-       doorbell under rule 3, the doorbell waits for the sixteenth read
-       under rule 2, and that read waits for a block.
+     - Sixteen 4 KB reads and a host doorbell before the first completion.
+       The ninth read waits for read list room with the tenth to sixteenth
+       behind it, so the doorbell, which lies after them in stamp order, is
+       not loaded, and the completions that would free the room wait behind
+       it on ring A. Rule 2 keeps the doorbell behind all sixteen reads, and
+       rule 3 keeps their completions behind the doorbell, so the 60 KB
+       store could not hold the data of fifteen reads either.
      - serious
-     - Open.
-     - ``review_store_doorbell_deadlock`` stalls
+     - Open. The reads from the ninth on time out one after the other, so
+       replay finishes with false entries. A read list entry of header only
+       for each scoreboard entry would let all sixteen reads load and be
+       matched before any completion.
+     - ``review_store_doorbell_deadlock`` ends with eight ``READ_TIMEOUT``,
+       seven ``READ_UNSUPPORTED`` and one ``READ_LATE`` entry
    * - L6
      - A gap on ring A lies between the waiting read and the completions
        that free its room, so the gap is never seen and the drain waits for
        the read.
      - serious
-     - Open. The gap flush empties the set-aside buffer.
-     - ``review_room_gap`` stalls
+     - A gap event that comes next closes the reads in the read list, so
+       their slots free once fully requested, and the loader takes the
+       gap event only once no read waits for room and no set-aside
+       completion is due.
+     - ``review_room_gap`` passes
    * - L7
      - The 128th outstanding upstream TLP waits for scoreboard room while a
        completion of its read holds ring A.

@@ -46,13 +46,15 @@ downstream loader goes on. The read that waits counts as not in the list
 until all of it is loaded. A set-aside completion keeps its header, stamp,
 sequence number, record status and posted count, and is paired once its read
 has been loaded into the read list. A requester uses a tag again only once
-its earlier read has closed, so when a read loads, only the set-aside
-completions of its tag up to the first one that closes it (Completions are
-paired below) are its own. Those after it wait for the next read with that
-tag. The oldest set-aside completion is also
-paired once the upstream loader has passed its stamp, because every read
-captured before it is then loaded. Completions of one read are paired in
-captured order. One that finds no read (its read lies before the span start
+its earlier read has completed or timed out, so when a read loads, the
+set-aside completions of its tag up to the first one that closes it
+(Completions are paired below) are taken for its own. Those after it wait for
+the next read with that tag. A set-aside completion is also paired once the
+upstream loader has passed its stamp, because every read captured before it
+is then loaded, and the pairing rule finds its read as for any completion.
+An endpoint read waits to be loaded while a set-aside completion of its tag
+stamped before it is still waiting, because that completion belongs to an
+earlier read. Completions of one read are paired in captured order. One that finds no read (its read lies before the span start
 or in a gap, or the filter dropped it) is retired and counted in
 ``UNPAIRED``, as at any pairing. Until a set-aside completion is paired, its
 stamp holds back the rule 7 timers of the upstream entries captured after it.
@@ -749,7 +751,7 @@ is 512 bytes. A record with a longer payload stops replay with
 Model results and limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The message model plays twelve small captured traces, each with a faithful
+The message model plays thirteen small captured traces, each with a faithful
 endpoint and with an endpoint that may drop, delay past every timeout,
 duplicate, reorder, corrupt, retag, split or abandon a read, or read an
 address that was never read, once a run. It checks four things. Every
@@ -770,9 +772,15 @@ fills both, so the endpoint's status write arrives before its entry can load.
 In trace 11 the one slot is taken by a read whose completion the host sends
 after those of the waiting read and of a read from before the span start.
 Plant 16 sets nothing aside, and there the waiting read's emulated read gets a
-false Unsupported Request. When a deviating endpoint's arrival is judged
-against part of the posted entries, later entries may name neighbouring TLPs,
-and the model then checks only that every deviation is logged. The pipeline
+false Unsupported Request. Trace 12 has the same slot and waiting read, with
+two reads behind them on one captured tag. The host answers the first, the
+second then reuses the tag and is answered, and both completions are set aside
+ahead of the one that frees the room. Plant 17 lets a loading read take every
+set-aside completion of its tag. The first read then gets the second one's
+data, or the second read never gets its bytes and replay stalls. When a
+deviating endpoint's arrival is judged against part of the posted entries,
+later entries may name neighbouring TLPs, and the model then checks only that
+every deviation is logged. The pipeline
 model runs up to six operations on two posted entries, three host reads, two
 tags, one read list entry of two DWs and two endpoint tags. Each cycle it
 compares its decisions with the same operations applied one at a time.
@@ -780,9 +788,9 @@ compares its decisions with the same operations applied one at a time.
 These had to be decided to write the models, and are stated above: the issue
 point of a request, the passing rule, the posted count, the emulated read
 table size, when a read list entry and its store bytes are freed, when a
-set-aside completion is paired, the eligibility condition of rule 7, the
-expiry order of timers, the tie in posted look-ahead, and that the
-endpoint's requester ID is single.
+set-aside completion is paired and which read takes it, the eligibility
+condition of rule 7, the expiry order of timers, the tie in posted
+look-ahead, and that the endpoint's requester ID is single.
 
 The models leave out:
 
@@ -800,6 +808,10 @@ The models leave out:
   capture loaded,
 * requester IDs, and an endpoint that never answers a request that the
   capture lacks the completion of (the tag release at a close),
+* tag pairing of a captured completion that loads in turn, which the model
+  gives its own read (only set-aside completions are paired by tag),
+* a set-aside read answered in more than one completion, because every
+  set-aside completion in trace 12 closes its read,
 * the timeout of a read that waits for room while the loader stands still,
   because without the set-aside capacity and with no host request between
   a waiting read and the completions that free its room no trace needs it,
@@ -1106,9 +1118,11 @@ read-by-tag table shows its read open and that read is not on ``rl_*``, and
 ``rl_ready`` marks the slots with the tag of the read that leaves the port,
 from the oldest up to the first one whose completion closes its read. Each
 slot keeps that closing bit, and L_AS_END leaves a slot unready when an older
-slot of its tag closes the read. A slot is due when it is ready, or when it is the oldest and the next
-upstream record lies after its stamp, and never while a read with its tag
-waits on ``rl_*``. The first due slot from the oldest goes back through
+slot of its tag closes the read. The search runs over four registers, so the
+marks land six cycles after ``rl_ready``. A slot is passed when the next
+upstream record lies after its stamp, from a registered compare per slot
+against a copy of the stamps in flip-flops. A slot is due when it is ready
+or passed, and never while a read with its tag waits on ``rl_*``. The first due slot from the oldest goes back through
 L_RS_START, L_RS_WAIT and L_RS_BODY, which feed the ``lc_*`` port from the
 block RAM one beat ahead, and then L_A_END, which keeps the list of captured
 completions and the read-by-tag table as for any completion. The pick is
@@ -1117,22 +1131,28 @@ flags and the due slots have stood for seven cycles. While a slot is due, no
 completion of ring A is taken or set aside. While any slot is taken, a
 completion of ring A also waits for its read-by-tag lookup, by which time the
 tag test has seen a slot written just before. An endpoint read waits while
-a ready slot holds its tag, so the read-by-tag table still names the read of
-that slot when it goes back, and no endpoint read is taken in the three
-cycles after ``rl_ready``, while the marks are still on their way.
+a slot of its tag is ready or passed, so the read-by-tag table still names
+the read of that slot when it goes back. Its tag test is registered, so it
+also waits in the cycle after a slot is written, and no endpoint read is
+taken in the eight cycles after ``rl_ready``, while the marks are on their
+way. A slot's stamp bounds ``down_done_stamp`` in place of the loader's
+position in ring A.
 
 ``reads_close`` asks ``replay_reads`` to close the reads in the read list at a
 gap (Replayed span). The engine raises it in L_BOUND while a read waits on
 ``rl_*``, the next record of ring A is a gap event or the next record in
-stamp order is a gap event of ring B, no set-aside slot is ready or due, and
-``rl_ready`` has not pulsed for 16 cycles. ``replay_reads`` then sets the
-completions-in flag of every live slot in one operation, which it starts only
-while ``rl_valid`` is high, so the read on the port and the set-aside
+stamp order is a gap event of ring B, no set-aside slot is ready, passed or
+due, and
+``rl_ready`` has not pulsed for 16 cycles, with the ``lc_*`` port empty.
+``replay_reads`` then sets the completions-in flag of every live slot in one
+operation, which it starts only while ``rl_valid`` is high and ``lc_valid``
+low. The slots that the read on the port has already loaded are kept in
+``slot_loading`` and are left open, so the read on the port and the set-aside
 completions that go back to it are never closed. L_BOUND takes a gap event
-only with ``rl_*`` empty and the set-aside flags and due slots standing for
-seven cycles with none due. Until then it waits, and a read that waits on
-``rl_*`` meanwhile counts as waiting for room. A slot's stamp bounds ``down_done_stamp`` in
-place of the loader's position in ring A.
+only with ``rl_*`` empty, eight cycles after the last ``rl_ready``, and the
+set-aside flags and due slots standing for seven cycles with none due.
+Until then it waits, and a read that waits on ``rl_*`` meanwhile counts as
+waiting for room.
 
 For rule 7 the engine keeps a list of 64 places, in stamp order, that holds
 the stamp of the first loaded captured completion of each read whose
@@ -1250,7 +1270,10 @@ these:
   read is in the read list and open, or goes into the set-aside buffer, as
   Loading allows, and the loader takes no other record out of stamp order.
 * Set-aside completions are tied to their reads by the captured tag alone,
-  whatever their requester ID. The slots are taken in ring order, so a slot
+  whatever their requester ID. A read that the host never answered, whose
+  tag the requester used again after its completion timeout, takes the
+  first completion of the later read if that completion is set aside and not
+  yet passed when the earlier read loads. The slots are taken in ring order, so a slot
   that stays behind a younger one that has gone back can fill the buffer
   with fewer than 16 completions. A gap flush drops every set-aside
   completion.

@@ -7,7 +7,7 @@ CFLAGS  := -O2 -mcx16
 TIMEOUT := 300
 
 MODELS  := replay_messages replay_messages_two_faults scoreboard_pipeline
-MESSAGE_PLANTS  := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+MESSAGE_PLANTS  := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
 PIPELINE_PLANTS := 1 2 3
 
 .PHONY: model planted tools clean

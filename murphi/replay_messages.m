@@ -4,7 +4,7 @@ const
   NEV: 9;
   NU: 2;
   NTAG: 2;
-  NTRACE: 12;
+  NTRACE: 13;
   MAXLOG: 8;
   -- corrupted data never equals a captured value
   BADVAL: 4;
@@ -22,6 +22,7 @@ const
   -- 14 no captured completion loads past a waiting endpoint read
   -- 15 timers freeze while a posted arrival waits, whatever the loader does
   -- 16 no captured completion is set aside while a read waits for room
+  -- 17 a loading read takes every set-aside completion of its tag
   PLANT: 0;
 
   -- Deviations a misbehaving endpoint may inject per run. Exact log contents
@@ -56,7 +57,7 @@ type
   -- completion (ref: its host request), EW endpoint posted write. EX is the
   -- emulated endpoint's answer to a host request whose completion the
   -- capture lacks (ref: the request); it has no place in the captured order.
-  -- ct is the captured tag of a host request and of its completion.
+  -- ct is the captured tag of a read or host request and of its completions.
   -- Index order is captured stamp order.
   Event: record
     kind: Kind;
@@ -135,8 +136,10 @@ var
   bst: array[EvIdx] of array[Unit] of ByteState;
   lateTaken: array[EvIdx] of array[Unit] of boolean;
   loaded: array[EvIdx] of boolean;
-  -- captured completions set aside while a read waits for room
+  -- captured completions set aside while a read waits for room, and the
+  -- read that a set-aside completion goes back to (NEV until one is named)
   aside: array[EvIdx] of boolean;
+  backTo: array[EvIdx] of Count;
   ert: array[Tag] of Ert;
   tst: array[Tag] of TagState;
   towner: array[Tag] of EvIdx;
@@ -245,15 +248,44 @@ begin
   return n;
 end;
 
-function CcOf(s: EvIdx; u: Unit): EvIdx;
+-- Pairing at load by captured tag gives a completion its own read in every
+-- trace. Only a set-aside completion can go back to another one.
+function ReadOf(j: EvIdx): EvIdx;
 begin
+  if backTo[j] != NEV then
+    return backTo[j];
+  endif;
+  return ev[j].ref;
+end;
+
+-- its byte count reaches the end of its read
+function Closes(j: EvIdx): boolean;
+begin
+  return ev[j].hi = ev[ev[j].ref].hi;
+end;
+
+-- A second completion paired with the same bytes overwrites them in the
+-- store. Before any is loaded, the first one still to come is waited for.
+function CcOf(s: EvIdx; u: Unit): Count;
+var first: Count;
+    last: Count;
+begin
+  first := NEV;
+  last := NEV;
   for j: EvIdx do
-    if ev[j].kind = CC & ev[j].ref = s & InRange(j, u) then
-      return j;
+    if ev[j].kind = CC & ReadOf(j) = s & InRange(j, u) then
+      if first = NEV then
+        first := j;
+      endif;
+      if loaded[j] then
+        last := j;
+      endif;
     endif;
   endfor;
-  error "no captured completion covers the byte";
-  return 0;
+  if last != NEV then
+    return last;
+  endif;
+  return first;
 end;
 
 function LastCcOf(s: EvIdx): EvIdx;
@@ -261,7 +293,7 @@ var last: EvIdx;
 begin
   last := 0;
   for j: EvIdx do
-    if ev[j].kind = CC & ev[j].ref = s then
+    if ev[j].kind = CC & ReadOf(j) = s then
       last := j;
     endif;
   endfor;
@@ -322,7 +354,7 @@ end;
 function CcDone(j: EvIdx): boolean;
 var s: EvIdx;
 begin
-  s := ev[j].ref;
+  s := ReadOf(j);
   if !ev[s].span then
     return PLANT != 6;
   endif;
@@ -374,7 +406,7 @@ end;
 function RlBusy(i: EvIdx): boolean;
 begin
   return ev[i].kind = ER & ev[i].span & loaded[i]
-    & (HasUnreq(i) | exists j: EvIdx do ev[j].kind = CC & ev[j].ref = i & !loaded[j] endexists);
+    & (HasUnreq(i) | exists j: EvIdx do ev[j].kind = CC & ReadOf(j) = i & !loaded[j] endexists);
 end;
 
 -- Loader: one merged loader in captured order. An upstream entry takes a
@@ -468,18 +500,33 @@ begin
   return !(ev[ev[j].ref].span & loaded[ev[j].ref]) & OnlyUpBefore(j);
 end;
 
--- A set-aside completion is paired once its read is in the read list, or,
+-- A set-aside completion is paired once a loading read has named it, or,
 -- as the oldest one, once the loader has passed it, so that no read captured
--- before it is still to come. Completions of one read leave in captured
+-- before it is still to come. Completions with one tag leave in captured
 -- order.
 function Unparks(j: EvIdx): boolean;
 begin
-  if !aside[j] | exists i: EvIdx do i < j & aside[i] & ev[i].ref = ev[j].ref endexists then
+  if !aside[j] | exists i: EvIdx do i < j & aside[i] & ev[i].ct = ev[j].ct endexists then
     return false;
   endif;
-  return (ev[ev[j].ref].span & loaded[ev[j].ref])
+  return backTo[j] != NEV
        | ((forall i: EvIdx do i < j -> !aside[i] endforall)
           & (forall i: EvIdx do (i < j & IsU(i)) -> loaded[i] endforall));
+end;
+
+-- A loading read takes the set-aside completions of its tag from the oldest
+-- up to the first one that closes it. The requester reuses the tag only
+-- after that, so later ones belong to the next read with the tag.
+procedure NameAside(r: EvIdx);
+var closed: boolean;
+begin
+  closed := false;
+  for j: EvIdx do
+    if !closed & aside[j] & backTo[j] = NEV & ev[j].ct = ev[r].ct then
+      backTo[j] := r;
+      closed := PLANT != 17 & Closes(j);
+    endif;
+  endfor;
 end;
 
 function Loadable(i: EvIdx): boolean;
@@ -753,19 +800,21 @@ end;
 function CanBuild(t: Tag): boolean;
 var s: EvIdx;
     u: Unit;
+    j: Count;
 begin
   if !ert[t].valid | txC.n >= 1 then
     return false;
   endif;
   u := ert[t].next;
   s := ert[t].src[u];
-  if ev[s].span & !loaded[CcOf(s, u)] then
+  j := CcOf(s, u);
+  if j = NEV | (ev[s].span & !loaded[j]) then
     return false;
   endif;
   if PLANT = 11 then
     return postedIssued >= PostedBefore(LastCcOf(s));
   endif;
-  return PLANT = 10 | postedIssued >= PostedBefore(CcOf(s, u));
+  return PLANT = 10 | postedIssued >= PostedBefore(j);
 end;
 
 function CanClaim(): boolean;
@@ -1135,19 +1184,36 @@ begin
     SetEv(6, EW, 0, 0, 0, 1, true);
     par.fdrop := true;
     par.fdelay := true;
+  case 12:
+    -- R1 fills the read list and R2 waits for room. R3 is answered by C3,
+    -- and R4 then reuses R3's captured tag and is answered by C4, both set
+    -- aside with C2 until C1 comes last. R3 must take only C3.
+    SetEv(0, ER, 0, 0, 0, 0, true);
+    SetEv(1, ER, 0, 1, 1, 0, true);
+    SetEv(2, ER, 0, 0, 0, 0, true);
+    SetEv(3, CC, 2, 0, 0, 1, true);
+    SetEv(4, ER, 0, 0, 0, 0, true);
+    SetEv(5, CC, 4, 0, 0, 2, true);
+    SetEv(6, CC, 1, 1, 1, 3, true);
+    SetEv(7, CC, 0, 0, 0, 0, true);
+    par.fdrop := true;
+    par.fdelay := true;
   endswitch;
 
   -- outstanding requests carry distinct captured tags unless a trace says so
   for i: EvIdx do
-    if ev[i].kind = HR then
+    if ev[i].kind = HR | ev[i].kind = ER then
       ev[i].ct := i;
     endif;
   endfor;
   if tr = 9 then
     ev[1].ct := 0;
   endif;
+  if tr = 12 then
+    ev[4].ct := 2;
+  endif;
   for k: EvIdx do
-    if IsCpl(k) then
+    if IsCpl(k) | ev[k].kind = CC then
       ev[k].ct := ev[ev[k].ref].ct;
     endif;
   endfor;
@@ -1166,6 +1232,7 @@ begin
     undefine htag[i];
     loaded[i] := !ev[i].span;
     aside[i] := false;
+    backTo[i] := NEV;
     got[i] := false;
     emitted[i] := false;
     reqUnits[i] := 0;
@@ -1269,6 +1336,14 @@ ruleset i: EvIdx do
   begin
     loaded[i] := true;
     aside[i] := false;
+    -- Drop the name once it equals the pairing at load, so that a completion
+    -- loaded in turn and one that went back end in the same state.
+    if backTo[i] = ev[i].ref then
+      backTo[i] := NEV;
+    endif;
+    if ev[i].kind = ER then
+      NameAside(i);
+    endif;
   end;
 
   rule "set a captured completion aside"
@@ -1827,6 +1902,7 @@ cover "trace 8 finishes with a faithful endpoint" trace = 8 & par.budget = 0 & D
 cover "trace 10 finishes with a faithful endpoint" trace = 10 & par.budget = 0 & Done();
 cover "trace 9 finishes with a faithful endpoint" trace = 9 & par.budget = 0 & Done();
 cover "trace 11 finishes with a faithful endpoint" trace = 11 & par.budget = 0 & Done();
+cover "trace 12 finishes with a faithful endpoint" trace = 12 & par.budget = 0 & Done();
 cover "an answer that the capture lacks is logged unexpected" nlog > 0 & logClass[nlog - 1] = C_UNEXPECTED & trace = 9;
 cover "trace 0 finishes with a misbehaving endpoint" trace = 0 & faults > 0 & Done();
 cover "trace 2 finishes with a misbehaving endpoint" trace = 2 & faults > 0 & Done();
@@ -1838,8 +1914,10 @@ cover "trace 7 finishes with a misbehaving endpoint" trace = 7 & faults > 0 & Do
 cover "trace 8 finishes with a misbehaving endpoint" trace = 8 & faults > 0 & Done();
 cover "trace 10 finishes with a misbehaving endpoint" trace = 10 & faults > 0 & Done();
 cover "trace 11 finishes with a misbehaving endpoint" trace = 11 & faults > 0 & Done();
+cover "trace 12 finishes with a misbehaving endpoint" trace = 12 & faults > 0 & Done();
 cover "a completion is set aside behind a read that waits for room" exists j: EvIdx do aside[j] endexists;
 cover "a set-aside completion of a read before the span is retired" trace = 11 & loaded[4];
+cover "a set-aside completion waits for the next read with its tag" trace = 12 & loaded[3] & aside[5];
 cover "a posted arrival waits while the loader waits for room" rxP.full & !WindowOpen() & LoaderWaits();
 cover "a captured completion loads past a waiting read" exists j: EvIdx do
   ev[j].kind = CC & loaded[j] & exists i: EvIdx do i < j & !loaded[i] endexists endexists;

@@ -871,7 +871,8 @@ module replay_engine (
     wire         rl_ready;
     wire         rl_waiting;
     reg          rl_ready_q;
-    reg          rl_ready_q2;
+    // cycles since rl_ready, up to 15
+    reg  [3:0]   rl_quiet;
     reg  [7:0]   rl_tag_q;
 
     // Captured completions set aside while a read waits for read list room,
@@ -879,6 +880,8 @@ module replay_engine (
     localparam   ASIDE_SLOTS = 16;
     reg  [ASIDE_SLOTS-1:0] aside_valid;
     reg  [ASIDE_SLOTS-1:0] aside_ready;
+    // the upstream loader has passed the slot's stamp
+    reg  [ASIDE_SLOTS-1:0] aside_passed;
     // the slot's completion closes its read
     reg  [ASIDE_SLOTS-1:0] aside_closes;
     reg                    aside_closed_before;
@@ -942,11 +945,17 @@ module replay_engine (
     reg  [ASIDE_SLOTS-1:0] b_tag_hits;
     integer     b_scan;
 
-    always @(*)
-        for (b_scan = 0; b_scan < ASIDE_SLOTS; b_scan = b_scan + 1)
-            b_tag_hits[b_scan] = aside_tag[b_scan] == b_rec_header[79:72];
+    // The tag hits are registered, so b_room waits a cycle after a slot is
+    // written, while its hit is still on its way.
+    reg         aside_fresh;
 
-    wire        b_tag_aside = |(b_tag_hits & aside_valid & aside_ready);
+    always @(posedge core_clk) begin
+        for (b_scan = 0; b_scan < ASIDE_SLOTS; b_scan = b_scan + 1)
+            b_tag_hits[b_scan] <= aside_tag[b_scan] == b_rec_header[79:72];
+        aside_fresh <= ld_at[L_AS_END];
+    end
+
+    wire        b_tag_aside = |(b_tag_hits & aside_valid & (aside_ready | aside_passed));
 
     reg         a_no_place;
     always @(posedge core_clk) begin
@@ -971,7 +980,7 @@ module replay_engine (
         // an earlier read with its tag is due to go back, so that the
         // read-by-tag table still names that earlier read when it goes.
         b_room <= !alloc_valid && sb_used < 8'd127 && buffer_used + {3'd0, b_payload} <= {1'b0, BUFFER_DWS} &&
-                  (b_kind != K_READ || (!rl_valid_r && !rl_ready_q && !rl_ready_q2 && !b_tag_aside));
+                  (b_kind != K_READ || (!rl_valid_r && rl_quiet[3] && !aside_fresh && !b_tag_aside));
     end
 
     // A completion of the read on the rl port, or of a tag with a completion
@@ -1093,7 +1102,7 @@ module replay_engine (
         end
         // A later read with the same tag may wait on the rl port, and the
         // read side holds a completion of that tag back until it is loaded.
-        aside_due <= aside_valid & ~aside_rl_hits & (aside_ready |
+        aside_due <= aside_valid & ~aside_rl_hits & (aside_ready | aside_passed |
                      ((head_passed && head_passed_slot == aside_head) ? (16'd1 << aside_head) : 16'd0));
         resend_found <= |aside_due;
         resend_pick <= |(aside_due & aside_from) ? first_set16(aside_due & aside_from) : first_set16(aside_due);
@@ -1109,40 +1118,67 @@ module replay_engine (
         resend_now <= aside_still && aside_age >= 3'd6 && resend_found && lc_empty && !cc_hold && !cc_full;
     end
 
+    // A set-aside completion belongs to the last read of its tag captured
+    // before it. Once the upstream loader has passed its stamp, every read
+    // before it is loaded, so it may go back whatever its tag. The stamps
+    // are kept in flops as well for the sixteen compares.
+    reg  [47:0] aside_stamp_copy [0:ASIDE_SLOTS-1];
+    integer     passed_bit;
+
+    always @(posedge core_clk)
+        for (passed_bit = 0; passed_bit < ASIDE_SLOTS; passed_bit = passed_bit + 1)
+            aside_passed[passed_bit] <= !clear_loader && aside_valid[passed_bit] &&
+                                        (b_gone || (b_rec_valid && later(b_rec_stamp, aside_stamp_copy[passed_bit])));
+
     // Marks of a read that leaves the rl port: the set-aside slots of its
-    // tag from the oldest up to the first one that closes the read, because
-    // a later one of the tag belongs to a later read. The marks land three
-    // cycles after rl_ready, and no read is taken meanwhile.
+    // tag from the oldest up to the first one that closes the read, since a
+    // later one of the tag belongs to a later read. The search runs over
+    // four registers and the marks land six cycles after rl_ready. No read
+    // and no gap event is taken until eight cycles after it.
     reg                      mark_now;
-    reg                      mark_landed;
+    reg                      mark_turned_now;
+    reg                      mark_order_now;
+    reg                      mark_back_now;
     reg  [ASIDE_SLOTS-1:0]   mark_hits;
     reg  [ASIDE_SLOTS-1:0]   mark_closers;
     reg  [3:0]               mark_head;
+    reg  [3:0]               mark_head_turned;
+    reg  [3:0]               mark_head_order;
+    reg  [ASIDE_SLOTS-1:0]   mark_hits_turned;
+    reg  [ASIDE_SLOTS-1:0]   mark_closers_turned;
     reg  [ASIDE_SLOTS-1:0]   mark_in_order;
-    reg                      mark_blocked;
+    reg  [ASIDE_SLOTS-1:0]   mark_slots;
+    wire [2*ASIDE_SLOTS-1:0] mark_hits_rotated = {mark_hits, mark_hits} >> mark_head;
+    wire [2*ASIDE_SLOTS-1:0] mark_closers_rotated = {mark_closers, mark_closers} >> mark_head;
+    wire [2*ASIDE_SLOTS-1:0] mark_back = {mark_in_order, mark_in_order} << mark_head_order;
     integer                  mark_bit;
-    wire [2*ASIDE_SLOTS-1:0] mark_hits_turned = {mark_hits, mark_hits} >> mark_head;
-    wire [2*ASIDE_SLOTS-1:0] mark_closers_turned = {mark_closers, mark_closers} >> mark_head;
-    wire [2*ASIDE_SLOTS-1:0] mark_back = {mark_in_order, mark_in_order} << mark_head;
-    wire [ASIDE_SLOTS-1:0]   mark_slots = mark_back[2*ASIDE_SLOTS-1:ASIDE_SLOTS];
-
-    always @(*) begin
-        mark_blocked = 1'b0;
-        for (mark_bit = 0; mark_bit < ASIDE_SLOTS; mark_bit = mark_bit + 1) begin
-            mark_in_order[mark_bit] = mark_hits_turned[mark_bit] && !mark_blocked;
-            mark_blocked = mark_blocked || mark_closers_turned[mark_bit];
-        end
-    end
 
     always @(posedge core_clk) begin
-        mark_now <= rl_ready_q;
-        mark_landed <= mark_now;
+        mark_now <= rl_ready_q && !clear_loader;
         mark_head <= aside_head;
         for (mark_bit = 0; mark_bit < ASIDE_SLOTS; mark_bit = mark_bit + 1) begin
             mark_hits[mark_bit] <= aside_valid[mark_bit] && aside_tag[mark_bit] == rl_tag_q;
             mark_closers[mark_bit] <= aside_valid[mark_bit] && aside_closes[mark_bit] &&
                                       aside_tag[mark_bit] == rl_tag_q;
         end
+
+        // in order from the oldest slot
+        mark_turned_now <= mark_now && !clear_loader;
+        mark_head_turned <= mark_head;
+        mark_hits_turned <= mark_hits_rotated[ASIDE_SLOTS-1:0];
+        mark_closers_turned <= mark_closers_rotated[ASIDE_SLOTS-1:0];
+
+        // no closing slot before
+        mark_order_now <= mark_turned_now && !clear_loader;
+        mark_head_order <= mark_head_turned;
+        for (mark_bit = 0; mark_bit < ASIDE_SLOTS; mark_bit = mark_bit + 1)
+            mark_in_order[mark_bit] <= mark_hits_turned[mark_bit] &&
+                                       !(|(mark_closers_turned & ((16'd1 << mark_bit) - 16'd1)));
+
+        // back to slot order
+        mark_back_now <= mark_order_now && !clear_loader;
+        mark_slots <= mark_back[2*ASIDE_SLOTS-1:ASIDE_SLOTS];
+
         // an older slot of the tag already closes the read of a new one
         if (ld_at[L_AS_LOOK]) begin
             aside_closed_before <= 1'b0;
@@ -1163,23 +1199,24 @@ module replay_engine (
     // the pick to be seen. The gap flush would drop both.
     wire a_gap_event = a_rec_valid && a_rec_beat == 2'd3 && a_is_gap;
     wire b_gap_event = b_rec_valid && b_rec_beat == 2'd3 && b_is_gap;
-    wire gap_event_waits = rl_valid_r || rl_ready_q || rl_ready_q2 || mark_now || mark_landed ||
-                           resend_found || aside_age < 3'd6;
+    wire gap_event_waits = rl_valid_r || rl_quiet < 4'd8 || resend_found || aside_age < 3'd6;
 
     // No completion reaches the reads in the read list once a gap event is
     // next, so they are closed and free their slots for the read on the rl
     // port. Not while a set-aside completion may still go back to one of
     // them, or within 16 cycles of a read leaving the port.
-    reg  [3:0]  rl_quiet;
     reg         reads_close;
 
     always @(posedge core_clk) begin
-        if (rl_ready)
+        if (clear_loader)
+            rl_quiet <= 4'd15;
+        else if (rl_ready)
             rl_quiet <= 4'd0;
         else if (rl_quiet != 4'd15)
             rl_quiet <= rl_quiet + 4'd1;
         reads_close <= !clear_loader && ld_at[L_BOUND] && span_found_r && !resync && rl_valid_r &&
-                       rl_quiet == 4'd15 && !(|(aside_valid & aside_ready)) && !resend_found &&
+                       rl_quiet == 4'd15 && !(|(aside_valid & (aside_ready | aside_passed))) && !resend_found &&
+                       lc_empty && !cc_hold &&
                        (a_gap_event || (b_first && b_gap_event));
     end
 
@@ -1313,9 +1350,8 @@ module replay_engine (
         // The read side's ready is registered first, because it comes from
         // far away. A slot written in the cycle of the ready is marked too.
         rl_ready_q <= rl_ready;
-        rl_ready_q2 <= rl_ready_q;
         rl_tag_q <= rl_header_r[79:72];
-        if (mark_now)
+        if (mark_back_now)
             aside_ready <= aside_ready | mark_slots;
         if (clear_loader || (ld_at[L_FLUSH] && flush_ack))
             aside_head <= 4'd0;
@@ -1995,6 +2031,7 @@ module replay_engine (
             aside_beats <= aside_beats + 8'd1;
         if (ld_at[L_AS_END]) begin
             aside_stamp[aside_tail] <= ld_stamp;
+            aside_stamp_copy[aside_tail] <= ld_stamp;
             aside_tag[aside_tail] <= ld_header[47:40];
             aside_info[aside_tail] <= {ld_header[127:32], ld_seq, aside_posted, ld_status, aside_beats};
         end

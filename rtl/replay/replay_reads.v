@@ -1806,7 +1806,7 @@ module replay_reads (
                     cancel_pulse <= 1'b1;
                     read_retired_valid <= 1'b1;
                     read_retired_entry <= rl_entry;
-                end else if (request_close && rl_valid) begin
+                end else if (request_close && rl_valid && !lc_valid) begin
                     state <= CLOSE;
                 end else if (partial_fire) begin
                     slot_index <= partial_slot;
