@@ -963,3 +963,110 @@ failed before the set-aside buffer except L4 and the span-start case of L1.
      - The block RAM table counts its 4 DP16KD. The capacity stays in
        completions.
      - not testable
+
+Review of the tag marks and the gap close
+-----------------------------------------
+
+The marks that pair a set-aside completion with a loading read (L2) and the
+close of the read list at a gap (L6) were reviewed against the requirements
+and the chapter before they were built. G8 and G9 were faults of the first
+text. The rest are the cases below, of which G2 to G7 hold with the rules as
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A completion of a tag whose read lies before the span start is set
+       aside, and a later read of the tag takes it at its load. Or a read
+       that the host never answered loads while the completion of the next
+       read with its tag, after the requester's completion timeout, is set
+       aside, and takes it.
+     - serious
+     - A read now waits while a set-aside completion of its tag stamped
+       before it waits, and a completion also goes back once the upstream
+       loader has passed its stamp, so the orphan case is exact. The
+       unanswered read is open (chapter departures).
+     - ``review_set_aside_orphan_tag`` passes; the unanswered read has no
+       scenario
+   * - G2
+     - A host request lies on ring A between the waiting read and the gap
+       event, so the gap is not next and no close comes. The waiting read and
+       the one behind it time out.
+     - serious
+     - Open. Host requests loaded past a waiting upstream read, eligible only
+       once the upstream loader has passed their stamp, would reach the gap.
+     - no scenario
+   * - G3
+     - Sixteen 4 KB reads whose completions a gap swallows. The close frees
+       the slots of the first eight, but their claimed blocks stay in use
+       until the gap flush, so the sixteenth read waits for block 0 and times
+       out.
+     - serious
+     - Open. The claims of DWs that no completion will store would have to
+       end at the gap. The gap flush clears the blocks and the emulated read
+       table.
+     - no scenario
+   * - G4
+     - A read whose first completion loaded before a gap and whose rest the
+       gap swallowed never retires, so its place in the list of captured
+       completions holds ``down_done_stamp``. An endpoint posted write before
+       the gap that the endpoint drops then never times out, and the drain
+       never ends.
+     - serious
+     - Open. Counting the unstored DWs of the reads in the list as retired at
+       a gap event would end the wait.
+     - no scenario
+   * - G5
+     - While a read waits, a completion of a read after a ring B gap is set
+       aside, and the gap flush drops it although its read loads after the
+       gap.
+     - serious
+     - Open. The flush should keep the set-aside completions stamped after
+       the gap end.
+     - no scenario
+   * - G6
+     - An endpoint that reads a captured read in pieces with one outstanding
+       cannot ask for the rest once the gap has lost the data, so
+       ``READ_PARTIAL`` and ``READ_TIMEOUT`` entries come beside the
+       ``GAP`` entry.
+     - minor
+     - Open. Such timeouts could count in ``GAP_DISCARDS``.
+     - ``loading_gap_partial_reader`` passes with the entries that the
+       chapter gives
+   * - G7
+     - An emulated read of a captured read without a captured completion is
+       never answered, and a later read with the same endpoint tag waits at
+       the head of the non-posted queue.
+     - serious
+     - Open. The read could close when the next read with its tag loads.
+     - no scenario
+   * - G8
+     - The close could set the completions-in flag of pieces that the read on
+       the port has already loaded.
+     - serious
+     - The read side keeps those slots in ``slot_loading`` and leaves them
+       open.
+     - ``review_room_gap`` passes
+   * - G9
+     - The close could run while a passed completion still waits on
+       ``lc_*``, and its read would lose it.
+     - serious
+     - The engine raises ``reads_close`` only with the port empty, and the
+       read side starts the close only with ``lc_valid`` low.
+     - not testable in the scenarios
+   * - G10
+     - While a read waits for room, ring A completions stamped after the
+       start of a ring B gap that lies further on ring B load past the
+       waiting read or are set aside, and are paired with reads before the
+       gap, where stamp order would skip them as records inside the gap.
+     - minor
+     - Open. The pass cannot see a ring B gap behind upstream records that it
+       has not reached. The endpoint gets the captured data of those reads.
+     - ``loading_gap_ring_b`` fails

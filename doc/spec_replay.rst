@@ -1269,6 +1269,9 @@ these:
 * A captured completion loads past a waiting upstream record only while its
   read is in the read list and open, or goes into the set-aside buffer, as
   Loading allows, and the loader takes no other record out of stamp order.
+  Such a completion can lie after the start of a ring B gap that the loader
+  has not reached on ring B, and is then paired with its read before the gap
+  instead of being skipped.
 * Set-aside completions are tied to their reads by the captured tag alone,
   whatever their requester ID. A read that the host never answered, whose
   tag the requester used again after its completion timeout, takes the

@@ -216,6 +216,9 @@ class OrderChecker:
         # A completion that a gap took from the replay is never sent, so its read may stay unanswered too
         self.host_answered = {item.of.label for item in tlps if item.direction == "D"
                               and item.cls == fields.COMPLETION and item.of is not None and item.state == "replay"}
+        self.gap_answered = {item.of.label for item in tlps if item.direction == "D"
+                             and item.cls == fields.COMPLETION and item.of is not None
+                             and item.state in ("lost", "skipped")}
         self.reads_by_dw = {}
         for read in self.captured_reads:
             start, end = read.range
@@ -540,6 +543,14 @@ class OrderChecker:
             # gap, so the faithful answer is none
             if read.sources and not any(source.label in self.host_answered for source in read.source_reads()):
                 continue
+            # Part of the answer was lost in a gap, so the read ends where the replayed completions stop
+            if not read.finished and any(source.label in self.gap_answered for source in read.source_reads()):
+                reach = read.replayed_reach()
+                if read.next < reach:
+                    answered.fail("link log line %d: read of %x to %x got %d bytes, the captured completions "
+                                  "before the gap hold %d" % (read.tlp.line, read.start, read.end,
+                                                              read.next - read.start, reach - read.start))
+                continue
             if not read.finished:
                 answered.fail("link log line %d: read of %x to %x got %d of %d bytes" % (
                     read.tlp.line, read.start, read.end, read.next - read.start, read.end - read.start))
@@ -647,6 +658,16 @@ class Emulated:
 
     def source_reads(self):
         return set(self.sources.values()) if self.sources else set()
+
+    def replayed_reach(self):
+        """First byte from the read's start on that no replayed captured completion holds."""
+        position = self.start
+        while position < self.end:
+            _, holder = self.source(position)
+            if holder is None:
+                break
+            position = min(self.end, holder.last_byte)
+        return position
 
     def source(self, address):
         read = self.sources.get(address >> 2)

@@ -652,6 +652,18 @@ class CheckOrderTests(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertRegex(output, r"FAIL +every emulated read answered")
 
+    def test_answer_cut_short_by_a_gap(self):
+        out, parsed = compiled("loading_gap_after_pass")
+        lines = ideal_link(parsed)
+        code, output = run_order(out, lines)
+        self.assertEqual(code, 0, output)
+        # R1 keeps only the 1 KB of C1a and C1b, which must still reach it
+        c1b = find_line(lines, lambda words: words[0] == "D" and words[4].startswith("4a") and words[-1] == "11")
+        code, output = run_order(out, lines[:c1b] + lines[c1b + 1:])
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"FAIL +every emulated read answered")
+        self.assertIn("got 512 bytes, the captured completions before the gap hold 1024", output)
+
     def test_review_scenarios_catch_a_wrong_pairing(self):
         def with_data(lines, index, value):
             words = lines[index].split()

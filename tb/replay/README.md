@@ -232,7 +232,8 @@ and every other scenario into tap traffic for a capture, unless `--images`
 asks for images. Of the directed scenarios, `case2_gap`,
 `case2_span_start`, `review_loader_read_room`, `cpl_no_capture_gap`,
 `review_set_aside_span_start`, `review_set_aside_orphan_tag`,
-`review_room_gap` and the six with `filtered` or `add` lines use images.
+`review_room_gap`, the four `loading_gap_*` scenarios and the six with
+`filtered` or `add` lines use images.
 Stamps become 10 ns ticks rounded up, and the sequence numbers of each link
 run from `--first-seq` (0 by default) in captured order.
 
@@ -359,7 +360,7 @@ each rule on its own line:
 | rule 3 | a completion crosses after every host posted request captured before the captured completion its bytes come from |
 | completion fields and data | tag and requester ID of an open emulated read, byte count, lower address, completer ID and every byte against the captured read that serves it |
 | completion splits | at most the maximum payload, and each completion ends at the builder's first boundary (read end, captured split point, 512-byte read list entry, or the last 64-byte boundary within the maximum payload) |
-| every emulated read answered | every byte, or an error status where no captured read holds the bytes or the log holds `READ_UNSUPPORTED` for its tag. A read served only by captured reads that no replayed completion in the trace answers may stay unanswered, as it did on the captured link or because a gap took the answers. |
+| every emulated read answered | every byte, or an error status where no captured read holds the bytes or the log holds `READ_UNSUPPORTED` for its tag. A read served only by captured reads that no replayed completion in the trace answers may stay unanswered, as it did on the captured link or because a gap took the answers. A read whose answer a gap cut short must get every byte up to the first one that no replayed completion holds. |
 | order lines | the `order` lines of `expect.txt` |
 | `MATCHED` | with `--matched`, every reading equals the upstream TLPs of the span less the completions retired at pairing and the TLPs that `POSTED_MISSING`, `POSTED_TIMEOUT`, `CPL_TIMEOUT` or `READ_TIMEOUT` retired |
 

@@ -145,3 +145,23 @@ false entry or wrong data can fail them.
 | `review_store_doorbell_deadlock` | sixteen 4 KB reads, 64 KB against the 60 KB completion store, then a doorbell that every completion must follow |
 | `review_room_gap` | ring A loses the completions of R1 to R9 in a gap, and R10's completion came before it |
 | `review_scoreboard_room` | R1, 126 endpoint writes and R2 fill the 128 scoreboard entries, and the host answers R2 first |
+
+## Scenarios of the loading rules
+
+These follow the two loading rules of the replay chapter that bound the
+set-aside completions of a read and close the read list at a gap. R1 to R8
+fill the read list and R9 waits for room, as in the scenarios above, and they
+set `REPLAY_TIMEOUT` to 250,000 cycles for the same reason. The endpoint is
+faithful except in `loading_gap_partial_reader`, whose entries come from the
+timers.
+
+| Scenario | Capture |
+|---|---|
+| `loading_tag_reuse_three` | one descriptor read three times on one tag, each read answered while R9 waits |
+| `loading_tag_reuse_split` | a reused tag whose first read is answered in two completions, only the second closing it |
+| `loading_tag_reuse_failed_status` | a reused tag whose first read ends with Unsupported Request while R9 waits |
+| `loading_tag_reuse_waiting_read` | R9 answered while it waits, and a later read on R9's tag answered too |
+| `loading_gap_ring_b` | ring B loses a window right after R9, so its gap event comes ahead of the completions that ring A holds for R1 to R9 (`GAP` of ring B) |
+| `loading_gap_after_pass` | 1 KB of R1 loads past R9 before a gap on ring A takes the rest, and the endpoint reads late |
+| `loading_gap_partial_reader` | `review_room_gap` without R10, with an endpoint that never asks for the last 512 bytes of R1 (`READ_TIMEOUT`, `GAP`, `READ_UNSUPPORTED`) |
+| `loading_gap_set_aside_orphan` | the completion of a read from before the span start is set aside just ahead of a gap on ring A (`UNPAIRED` 1) |
