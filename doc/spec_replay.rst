@@ -1126,7 +1126,7 @@ or passed, and never while a read with its tag waits on ``rl_*``. The first due 
 L_RS_START, L_RS_WAIT and L_RS_BODY, which feed the ``lc_*`` port from the
 block RAM one beat ahead, and then L_A_END, which keeps the list of captured
 completions and the read-by-tag table as for any completion. The pick is
-three registers behind the slot flags, so L_BOUND takes it only after the
+four registers behind the slot flags, so L_BOUND takes it only after the
 flags and the due slots have stood for seven cycles. While a slot is due, no
 completion of ring A is taken or set aside. While any slot is taken, a
 completion of ring A also waits for its read-by-tag lookup, by which time the

@@ -885,6 +885,7 @@ module replay_engine (
     // the slot's completion closes its read
     reg  [ASIDE_SLOTS-1:0] aside_closes;
     reg                    aside_closed_before;
+    reg                    aside_tag_on_rl;
     reg  [7:0]   aside_tag [0:ASIDE_SLOTS-1];
     reg  [3:0]   aside_head;
     reg  [3:0]   aside_tail;
@@ -1058,8 +1059,11 @@ module replay_engine (
     reg  [ASIDE_SLOTS-1:0] aside_due;
     reg         resend_found;
     reg  [3:0]  resend_pick;
+    reg  [ASIDE_SLOTS-1:0] due_from_head;
+    reg  [ASIDE_SLOTS-1:0] due_all;
+    reg         due_from_any;
     integer     aside_bit;
-    // The pick is three registers behind the slot flags and the head's test,
+    // The pick is four registers behind the slot flags and the head's test,
     // so the loader takes it only once all of them have stood for seven
     // cycles in L_BOUND.
     reg  [ASIDE_SLOTS-1:0] aside_valid_q;
@@ -1105,7 +1109,11 @@ module replay_engine (
         aside_due <= aside_valid & ~aside_rl_hits & (aside_ready | aside_passed |
                      ((head_passed && head_passed_slot == aside_head) ? (16'd1 << aside_head) : 16'd0));
         resend_found <= |aside_due;
-        resend_pick <= |(aside_due & aside_from) ? first_set16(aside_due & aside_from) : first_set16(aside_due);
+        // the pick in two steps, first from the head, else from slot 0
+        due_from_head <= aside_due & aside_from;
+        due_all <= aside_due;
+        due_from_any <= |(aside_due & aside_from);
+        resend_pick <= due_from_any ? first_set16(due_from_head) : first_set16(due_all);
         aside_valid_q <= aside_valid;
         aside_ready_q <= aside_ready;
         aside_due_q <= aside_due;
@@ -1180,7 +1188,9 @@ module replay_engine (
         mark_slots <= mark_back[2*ASIDE_SLOTS-1:ASIDE_SLOTS];
 
         // an older slot of the tag already closes the read of a new one
+        // rl_header_r holds still while a completion is set aside
         if (ld_at[L_AS_LOOK]) begin
+            aside_tag_on_rl <= rl_header_r[79:72] == ld_header[47:40];
             aside_closed_before <= 1'b0;
             for (mark_bit = 0; mark_bit < ASIDE_SLOTS; mark_bit = mark_bit + 1)
                 if (aside_valid[mark_bit] && aside_closes[mark_bit] && aside_tag[mark_bit] == ld_header[47:40])
@@ -1646,7 +1656,7 @@ module replay_engine (
             ld_at[L_AS_END]: begin
                 aside_valid[aside_tail] <= 1'b1;
                 aside_ready[aside_tail] <= read_by_tag_q[8] && !aside_closed_before &&
-                                           !(rl_valid_r && rl_header_r[79:72] == ld_header[47:40]);
+                                           !(rl_valid_r && aside_tag_on_rl);
                 aside_closes[aside_tail] <= ld_closes;
                 aside_tail <= aside_tail + 4'd1;
                 ld_after_log <= L_BOUND;
