@@ -884,6 +884,7 @@ module replay_engine (
     reg  [ASIDE_SLOTS-1:0] aside_passed;
     // the slot's completion closes its read
     reg  [ASIDE_SLOTS-1:0] aside_closes;
+    reg                    ld_closes;
     reg                    aside_closed_before;
     reg                    aside_tag_on_rl;
     reg  [7:0]   aside_tag [0:ASIDE_SLOTS-1];
@@ -994,7 +995,6 @@ module replay_engine (
     reg         a_looked;
     reg  [ASIDE_SLOTS-1:0] a_tag_hits;
     integer     aside_scan;
-    integer     aside_mark;
 
     always @(posedge core_clk) begin
         for (aside_scan = 0; aside_scan < ASIDE_SLOTS; aside_scan = aside_scan + 1)
@@ -1156,9 +1156,6 @@ module replay_engine (
     reg  [ASIDE_SLOTS-1:0]   mark_closers_turned;
     reg  [ASIDE_SLOTS-1:0]   mark_in_order;
     reg  [ASIDE_SLOTS-1:0]   mark_slots;
-    wire [2*ASIDE_SLOTS-1:0] mark_hits_rotated = {mark_hits, mark_hits} >> mark_head;
-    wire [2*ASIDE_SLOTS-1:0] mark_closers_rotated = {mark_closers, mark_closers} >> mark_head;
-    wire [2*ASIDE_SLOTS-1:0] mark_back = {mark_in_order, mark_in_order} << mark_head_order;
     integer                  mark_bit;
 
     always @(posedge core_clk) begin
@@ -1173,8 +1170,10 @@ module replay_engine (
         // in order from the oldest slot
         mark_turned_now <= mark_now && !clear_loader;
         mark_head_turned <= mark_head;
-        mark_hits_turned <= mark_hits_rotated[ASIDE_SLOTS-1:0];
-        mark_closers_turned <= mark_closers_rotated[ASIDE_SLOTS-1:0];
+        for (mark_bit = 0; mark_bit < ASIDE_SLOTS; mark_bit = mark_bit + 1) begin
+            mark_hits_turned[mark_bit] <= mark_hits[mark_bit[3:0] + mark_head];
+            mark_closers_turned[mark_bit] <= mark_closers[mark_bit[3:0] + mark_head];
+        end
 
         // no closing slot before
         mark_order_now <= mark_turned_now && !clear_loader;
@@ -1185,7 +1184,8 @@ module replay_engine (
 
         // back to slot order
         mark_back_now <= mark_order_now && !clear_loader;
-        mark_slots <= mark_back[2*ASIDE_SLOTS-1:ASIDE_SLOTS];
+        for (mark_bit = 0; mark_bit < ASIDE_SLOTS; mark_bit = mark_bit + 1)
+            mark_slots[mark_bit] <= mark_in_order[mark_bit[3:0] - mark_head_order];
 
         // an older slot of the tag already closes the read of a new one
         // rl_header_r holds still while a completion is set aside
@@ -1826,7 +1826,6 @@ module replay_engine (
     assign lc_empty = !lc_valid_copy[1] && !lc_spare_copy[1];
 
     // a completion closes its read once it reaches the byte count
-    reg          ld_closes;
 
     always @(posedge core_clk)
         ld_closes <= !ld_header[126] || ld_header[79:77] != 3'd0 ||

@@ -232,7 +232,8 @@ and every other scenario into tap traffic for a capture, unless `--images`
 asks for images. Of the directed scenarios, `case2_gap`,
 `case2_span_start`, `review_loader_read_room`, `cpl_no_capture_gap`,
 `review_set_aside_span_start`, `review_set_aside_orphan_tag`,
-`review_room_gap`, the four `loading_gap_*` scenarios and the six with
+`review_room_gap`, the four `loading_gap_*` scenarios, the four
+`review_gap_*` scenarios with a `gap` line and the six with
 `filtered` or `add` lines use images.
 Stamps become 10 ns ticks rounded up, and the sequence numbers of each link
 run from `--first-seq` (0 by default) in captured order.

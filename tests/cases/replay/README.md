@@ -165,3 +165,19 @@ timers.
 | `loading_gap_after_pass` | 1 KB of R1 loads past R9 before a gap on ring A takes the rest, and the endpoint reads late |
 | `loading_gap_partial_reader` | `review_room_gap` without R10, with an endpoint that never asks for the last 512 bytes of R1 (`READ_TIMEOUT`, `GAP`, `READ_UNSUPPORTED`) |
 | `loading_gap_set_aside_orphan` | the completion of a read from before the span start is set aside just ahead of a gap on ring A (`UNPAIRED` 1) |
+
+## Scenarios of the tag marks and the gap close
+
+These follow the set-aside marks of a loading read and the close of the read
+list at a gap. The endpoint is faithful except in `review_gap_partial_timer`,
+which drops one write, so every read must get the captured bytes that the
+rings hold and the log must show no entry but the ones given.
+
+| Scenario | Capture |
+|---|---|
+| `review_gap_unanswered_tag` | R9's place is taken by RU, which the host never answered, and RN reads RU's bytes on its tag after the completion timeout, with CN set aside while RU waits |
+| `review_gap_host_request` | a host doorbell between R9 and a gap on ring A that takes the answers to R1 to R9 (`GAP`) |
+| `review_gap_claimed_blocks` | sixteen 4 KB reads, all answers lost in a gap on ring A, so R9 to R16 need the slots and store blocks of R1 to R8 (`GAP`) |
+| `review_gap_partial_timer` | the first completion of R1 before a gap on ring A and the rest in it, and an endpoint write between them that the endpoint drops (`POSTED_TIMEOUT`, `GAP`) |
+| `review_gap_ring_b_after` | R9 waits for a late endpoint read of R1, and the completion of a read after a gap on ring B comes in between (`GAP` of ring B) |
+| `review_gap_tag_no_completion` | a read that the host never answered, a read on its tag after the completion timeout, and eight 4 KB reads that wrap the read list round to its slot |
