@@ -993,8 +993,8 @@ built.
        before it waits, and a completion also goes back once the upstream
        loader has passed its stamp, so the orphan case is exact. The
        unanswered read is open (chapter departures).
-     - ``review_set_aside_orphan_tag`` passes; the unanswered read has no
-       scenario
+     - ``review_set_aside_orphan_tag`` passes; ``review_gap_unanswered_tag``
+       fails
    * - G2
      - A host request lies on ring A between the waiting read and the gap
        event, so the gap is not next and no close comes. The waiting read and
@@ -1002,7 +1002,7 @@ built.
      - serious
      - Open. Host requests loaded past a waiting upstream read, eligible only
        once the upstream loader has passed their stamp, would reach the gap.
-     - no scenario
+     - ``review_gap_host_request`` fails
    * - G3
      - Sixteen 4 KB reads whose completions a gap swallows. The close frees
        the slots of the first eight, but their claimed blocks stay in use
@@ -1012,7 +1012,7 @@ built.
      - Open. The claims of DWs that no completion will store would have to
        end at the gap. The gap flush clears the blocks and the emulated read
        table.
-     - no scenario
+     - ``review_gap_claimed_blocks`` fails
    * - G4
      - A read whose first completion loaded before a gap and whose rest the
        gap swallowed never retires, so its place in the list of captured
@@ -1022,7 +1022,7 @@ built.
      - serious
      - Open. Counting the unstored DWs of the reads in the list as retired at
        a gap event would end the wait.
-     - no scenario
+     - ``review_gap_partial_timer`` stalls
    * - G5
      - While a read waits, a completion of a read after a ring B gap is set
        aside, and the gap flush drops it although its read loads after the
@@ -1030,7 +1030,7 @@ built.
      - serious
      - Open. The flush should keep the set-aside completions stamped after
        the gap end.
-     - no scenario
+     - ``review_gap_ring_b_after`` passes but does not reach the case
    * - G6
      - An endpoint that reads a captured read in pieces with one outstanding
        cannot ask for the rest once the gap has lost the data, so
@@ -1046,7 +1046,8 @@ built.
        the head of the non-posted queue.
      - serious
      - Open. The read could close when the next read with its tag loads.
-     - no scenario
+     - ``review_gap_tag_no_completion`` fails (the endpoint model does not
+       reuse its tags, so it shows the read list slot that the read keeps)
    * - G8
      - The close could set the completions-in flag of pieces that the read on
        the port has already loaded.

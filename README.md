@@ -18,8 +18,10 @@ chapter: some deviations of the emulated endpoint are logged with extra or
 wrong entries, a few stalls are unbounded, and on mixed traffic it reaches
 about half of the emulator link's rate (known issues 1 to 9). The SRAM
 address and control pins sit on the left side, off the board's SRAM sides
-(known issue 15). The status table gives each target with its figure and the
-run behind it.
+(known issue 15). The current RTL has not been placed and routed since its
+last replay changes, and the two layouts before it miss core_clk, so the last
+image that meets sign-off is that of `204a717` (known issue 12). The status
+table gives each target with its figure and the run behind it.
 
 | Document | Content |
 |---|---|
@@ -85,41 +87,42 @@ when the content of its inputs changes.
 
 ## Status
 
-Figures are from the commit and run named in each row. The RTL is that of `204a717`; later commits change testbenches and documents only.
+Figures are from the commit and run named in each row. The RTL is that of `e281eeb`, which has not been placed and routed: the last layouts, of `904d110` and `5d3623b`, miss core_clk (known issue 12), and the last image that meets sign-off is that of `204a717`.
 
 | Target | Figure | Met | From |
 |---|---|---|---|
-| Capture without loss, both links at wire rate | back-to-back minimum TLPs on both links at once (one header every 5 core cycles); the full-length case of 82,000 TLPs with 4 KB bursts matches the model in both rings | yes | `python3 tb/run_top.py release` on a clean clone of `204a717` |
+| Capture without loss, both links at wire rate | back-to-back minimum TLPs on both links at once (one header every 5 core cycles); the full-length case of 82,000 TLPs with 4 KB bursts matches the model in both rings | yes | `python3 tb/run_top.py release` on a clean clone of `fe89685` |
 | Bit-exact round trip, compressor and decompressor | 110 model tests, 29 and 32 RTL cases against the model's ring images and streams; the first TLP record behind an event that opens a block takes the 13-bit sequence form (`seq_form_after_event`, `seq_form_after_filter_event`) | yes | `make test`; the two cases on the tree of `e68a915` |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions | yes | `doc/spec_model.rst` |
 | Resynchronize within 10 us of a clock's return | at most 2.99 us | yes | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay | yes | ring manager unit test, `doc/spec_ring.rst` |
-| Replay protocol model-checked | both models finish (9,654 and 17,258 states with one and two faults, 672,216 for the pipeline), 19 planted faults caught | yes | `make model` and `make -C murphi planted` on the tree of `204a717` |
-| Replay scenarios against the replay modules | 70 of 85 pass, with and without stalls on the record streams, the same 15 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), and 5 of the 10 set-aside review cases (known issue 2); `read_room_out_of_order`, `restart_posted_before_run` and `matched_same_cycle` pass | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on a clean clone of `204a717`; known issues 1 to 5 |
-| Replay at the top level, through the pins and SPI | 64 of 66 replay cases pass, among them `replay_read_room_out_of_order` and `replay_restart_posted_before_run`; `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 5); `replay_window_full_long` (6,140 TLPs, every window full most of the time), `replay_rate`, `replay_random1` (166 of 166 injected deviations) and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings, 165 of 165 deviations) pass | no | `make release` steps on a clean clone of `204a717` |
-| Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 398.1 Mb/s of TLP data to the emulator and 432.0 Mb/s from it, 49.8 and 54.0 % of 800, no log entry | no | `replay_mixed_rate` on a clean clone of `204a717`; with host posted writes only `replay_rate` reaches the link rate |
-| Every clock and hold met, committed seed and one other | all four seeds of `204a717`: core_clk 106.8, 102.6, 106.0 and 114.9 MHz on seeds 2, 1, 3 and 4 (100), hold met, bitstreams packed | yes | `make synth pnr` on a clean clone of `204a717`, `runs/2026-12-24-pnr-set-aside-four-seeds.md` |
-| sram_clk margin at least 10 % on all four seeds | 169.4 to 193.7 MHz, at least 12.9 % above 150 | yes | the same run |
+| Replay protocol model-checked | both models finish (13,209 and 25,697 states with one and two faults, 672,216 for the pipeline), 20 planted faults caught, among them plant 17 on trace 12 (a tag used again while completions are set aside) | yes | `make model` and `make -C murphi planted` on the model of `5d3623b` |
+| Replay scenarios against the replay modules | 79 of 93 pass on `fe89685`, with and without stalls on the record streams, the same 14 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), 3 of the 10 set-aside review cases and `loading_gap_ring_b` (known issue 2); `review_set_aside_tag_reuse`, `review_room_gap` and 7 of the 8 `loading_*` cases pass. The 6 `review_gap_*` cases added in `e281eeb` give 5 more failures (known issue 2) | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on a clean clone of `fe89685` (RTL of `5d3623b`); the `review_gap_*` cases and the set-aside and `loading_*` cases on the tree of `e281eeb`; known issues 1 to 5 |
+| Replay at the top level, through the pins and SPI | 64 of 66 replay cases pass, among them `replay_read_room_out_of_order` and `replay_restart_posted_before_run`; `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 5); `replay_window_full_long` (6,140 TLPs, every window full most of the time), `replay_rate`, `replay_random1` and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings) pass | no | the coverage run and the `make release` steps on a clean clone of `fe89685` (RTL of `5d3623b`) |
+| Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 398.2 Mb/s of TLP data to the emulator and 432.0 Mb/s from it, 49.8 and 54.0 % of 800 | no | `replay_mixed_rate` on a clean clone of `fe89685`; with host posted writes only `replay_rate` reaches the link rate (640.0 to 781.7 Mb/s of payload) |
+| Every clock and hold met, committed seed and one other | not on the current RTL: `5d3623b` reaches core_clk 98.4, 104.0, 88.4 and 99.8 MHz on seeds 2, 1, 3 and 4 (100), hold met; `ebedcec` and `e281eeb` are not routed. `204a717` met on all four seeds (106.8, 102.6, 106.0 and 114.9) | no | `make synth pnr` on clean clones of `5d3623b` and `904d110`, `runs/2026-12-24-pnr-gap-close.md`; `runs/2026-12-24-pnr-set-aside-four-seeds.md`; known issue 12 |
+| sram_clk margin at least 10 % on all four seeds | 181.3 to 194.8 MHz on `5d3623b`, at least 20.9 % above 150 | yes | `make synth pnr` on a clean clone of `5d3623b` |
 | Every clock crossing listed and within its routed bound | 2,905 crossing pairs on 78 rows, 0 failures on each seed, with database cell delays | yes | the same run |
 | Interface registers in their I/O cells | 150 registered interface pins with their registers in their I/O cells, 2 in the fabric by plan, 0 failures on each seed | yes | the same run |
 | Every port with its pin and I/O standard | 162 port bits on 174 balls, every one with its I/O standard | yes | `make pins` in `make test` |
 | SRAM pins on the board's SRAM sides (right and bottom) | 74 of the 98 SRAM pins (the 72 data pins and both clocks); the 21 address pins, CE, WE and ADV/LD are in bank 6 on the left side (known issue 15) | no | `doc/pin_plan.rst`, `constraints/trace_top.lpf` |
-| Each unit out of context, a third above its clock | every unit but two: the replay engine with its read side reaches 122.0, 125.4 and 121.1 MHz on seeds 1 to 3 against 133.3, and the ring manager 199.2, 195.2 and 204.9 on sram_clk against 200 | no | `flow/ooc.py` on clean clones of `204a717` (engine) and `89d768f` (RTL of `e68a915`, ring manager seed 1); the ring manager's seeds 2 and 3 on the working tree of its ECC change, before the replay mends joined it; known issues 10 and 11 |
-| Line coverage of `rtl/` by the top-level testbench, 90 % | 95.4 % (6,989 of 7,328 lines over 94 cases), replay engine 91.4 %, read side 97.3 %; 92 of the 94 cases pass | yes | `make coverage JOBS=3` on a clean clone of `204a717` |
-| Smoke case on the synthesized netlist | passes, 36 checks, and the netlist reads back its commit over SPI (`BUILD_ID` 204a7179, `BUILD_FLAGS` 0); the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `204a717` |
-| No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `204a717` |
-| Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on clean clones of `6f2e900` and `09fb0d3` |
-| `make test` near twenty minutes | 797 s with six jobs and an empty HOME, 9 of 9 steps (1,118 s beside the coverage run) | yes | `.ci/run` on clean clones of `6f2e900` (797 s) and `09fb0d3` (1,118 s) |
+| Each unit out of context, a third above its clock | every unit but two: the replay engine with its read side reaches 129.1, 115.9 and 125.5 MHz on seeds 1 to 3 against 133.3, and the ring manager 199.2, 195.2 and 204.9 on sram_clk against 200 | no | `flow/ooc.py` and nextpnr seeds 2 and 3 on its netlist on a clean clone of `5d3623b` (engine), `89d768f` (RTL of `e68a915`, ring manager seed 1); the ring manager's seeds 2 and 3 on the working tree of its ECC change, before the replay mends joined it; known issues 10 and 11 |
+| Line coverage of `rtl/` by the top-level testbench, 90 % | 95.3 % (7,033 of 7,376 lines over 94 cases), replay engine 91.5 %, read side 97.0 %; 92 of the 94 cases pass | yes | `make coverage JOBS=3` on a clean clone of `fe89685` (RTL of `5d3623b`) |
+| Smoke case on the synthesized netlist | passes, and the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `fe89685` (RTL of `5d3623b`) |
+| No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `e281eeb`; on `fe89685` Icarus rejected a name used before its declaration, mended in `e281eeb` |
+| Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `e281eeb` |
+| `make test` near twenty minutes | 660 s with eight jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `e281eeb` |
 
 Per unit, out of context on seed 1 (`flow/ooc.py`): receiver 205.0 MHz on
 sclk (target 200), decoder 164.0, ring checker 162.2, SPI slave 221.5 and
 emulator link 173.4 and 93.8 on emu_clk (66.7) on `89b73dd`, whose RTL these
 units keep; compressor 147.4, ring manager 175.5 on core_clk and 199.2 on
 sram_clk (200), decompressor 136.9, register file 198.0 and mismatch log 165.5
-on `89d768f` (RTL of `e68a915`); replay read side 161.3 on `204a717`; all
+on `89d768f` (RTL of `e68a915`); replay read side 156.5 on `5d3623b`; all
 against 133.3 MHz on core_clk unless given. The whole image takes 65,435
 TRELLIS_COMB (78 % of the LUT4 sites), 45,093 flip-flops and 163 of 208 DP16KD
-on `204a717`.
+on `204a717`, and 67,546 TRELLIS_COMB (81 %), 46,081 flip-flops and 163 DP16KD
+on `5d3623b`.
 
 ## Known issues
 
@@ -130,7 +133,7 @@ are not measured.
 **Replay**
 
 1. Replay runs at about half of the emulator link's rate on mixed traffic
-   (`replay_mixed_rate`, 398.1 Mb/s of TLP data to the emulator and 432.0 Mb/s from it, 49.8 and 54.0 % of 800, no log entry). The engine's one loader takes both rings in
+   (`replay_mixed_rate`, 398.2 Mb/s of TLP data to the emulator and 432.0 Mb/s from it, 49.8 and 54.0 % of 800, on `fe89685`). The engine's one loader takes both rings in
    stamp order and stops at the first full target, and the engine and the
    read side each serve their tables from one sequencer instead of the
    replay chapter's keyed pipeline with two loaders. With host posted writes
@@ -138,17 +141,30 @@ are not measured.
    cycles per TLP, 640.0 to 781.7 Mb/s of payload).
 2. While an endpoint read waits for read list room, at most 16 captured
    completions of reads that are not in the list yet are set aside. A
-   faithful endpoint still gets false entries or a stall in four cases of
-   the set-aside review (design review L1, L2, L5 and L6): more than 16
-   such completions ahead of those that free the room end in `READ_TIMEOUT`
-   and `READ_UNSUPPORTED` entries (`review_set_aside_full_split`,
-   `review_set_aside_interleaved`), and replay stalls when a tag is used
-   again while completions wait (`review_set_aside_tag_reuse`), when 64 KB
-   of reads and a doorbell that every completion must follow meet the
-   60 KB store (`review_store_doorbell_deadlock`), or when a gap on ring A
-   lies between the waiting read and the completions that free its room
-   (`review_room_gap`). A read list entry of header only for each
-   scoreboard entry would remove the wait for room; it is not built.
+   faithful endpoint still gets false entries in two cases of the set-aside
+   review (design review L1 and L5): more than 16 such completions ahead of
+   those that free the room (`review_set_aside_full_split`,
+   `review_set_aside_interleaved`), and sixteen 4 KB reads with a doorbell
+   behind them that every completion must follow
+   (`review_store_doorbell_deadlock`, which ends after the reads from the
+   ninth on have timed out, with 16 entries). A read list entry of header
+   only for each scoreboard entry would remove the wait for room; it is not
+   built. The review of the tag marks and the gap close (design review G1 to
+   G10) left these open, each with a failing scenario: a read that the host
+   never answered takes the set-aside completion of the next read with its
+   tag (`review_gap_unanswered_tag`); a host request before a gap event
+   hides the gap from the close (`review_gap_host_request`); the claimed
+   blocks of closed reads stay in use until the gap flush
+   (`review_gap_claimed_blocks`); a partly answered read before a gap holds
+   back the rule 7 timers, so an endpoint write dropped before the gap
+   stalls the drain (`review_gap_partial_timer`); an endpoint read of a
+   captured read without a captured completion keeps its slot
+   (`review_gap_tag_no_completion`); and completions stamped inside a ring B
+   gap load past a waiting read and are paired (`loading_gap_ring_b`, a
+   listed departure of the chapter). `review_gap_ring_b_after` passes but
+   does not reach the case of G5, which has no working scenario. A
+   piecewise reader logs `READ_PARTIAL` and `READ_TIMEOUT` beside `GAP`
+   (G6).
 3. A review of the changed replay rules found cases in which a deviating or
    slow endpoint gets extra, wrong or no entries, or replay stalls (design
    review V2, V4, V5, V6, V8, V10 and V11). Each is a failing
@@ -209,12 +225,13 @@ are not measured.
 **Timing**
 
 10. The replay engine with its read side misses its out-of-context target
-    of 133.3 MHz: 122.0, 125.4 and 121.1 MHz on seeds 1 to 3 of `204a717`
-    (`flow/ooc.py replay_engine`), and 117.8, 131.1 and 134.0 on the RTL of
-    `e68a915` before the set-aside buffer. Its worst paths are mostly routing,
-    for example 7.8 ns from the loader's clear to the write enable of the
-    list of captured completions, 6.4 ns of it routing
-    (`runs/2026-12-24-read-list-set-aside.md`). The routed figure of each seed moves by
+    of 133.3 MHz: 129.1, 115.9 and 125.5 MHz on seeds 1 to 3 of `5d3623b`
+    (`flow/ooc.py replay_engine`, then nextpnr on its netlist with seeds 2
+    and 3), 122.0, 125.4 and 121.1 on `204a717`, and 117.8, 131.1 and 134.0
+    on the RTL of `e68a915` before the set-aside buffer. Its worst paths are
+    mostly routing, on `5d3623b` from the completion port's valid into the
+    write enable of the read side's block status table
+    (`runs/2026-12-24-pnr-gap-close.md`). The routed figure of each seed moves by
     several MHz from commit to commit, and the yosys netlist of the engine
     changes with the other sources it reads, so every RTL change needs its
     four-seed run.
@@ -222,11 +239,16 @@ are not measured.
     three seeds: 199.2, 195.2 and 204.9 MHz on seeds 1 to 3 against 200
     (205.0, 193.7 and 205.3 before the ECC flag joined its return FIFOs), on
     FIFO control paths that are mostly routing. In the whole image sram_clk
-    keeps 12.9 to 29.1 % on the four seeds of `204a717` of margin.
-12. core_clk keeps only 2.6 % of margin on seed 1 of `204a717` (102.6 MHz, a
-    path from the set-aside buffer's due flags into its resend choice, 6.8
-    ns of it routing) and 6.0 to 14.9 % on the others
-    (`runs/2026-12-24-pnr-set-aside-four-seeds.md`). A later RTL change can bring up a miss on any seed.
+    keeps 20.9 to 29.9 % of margin on the four seeds of `5d3623b`.
+12. The current RTL is not signed off. The layouts of `904d110` and
+    `5d3623b` miss core_clk on three and four seeds (98.4, 104.0, 88.4 and
+    99.8 MHz on seeds 2, 1, 3 and 4 of `5d3623b`), the worst path running
+    from the set-aside buffer's due flags into its resend choice, 11.4 ns on
+    seed 3. `ebedcec` splits that choice over two registers, and `e281eeb`
+    has the same logic, but neither has been placed and routed
+    (`runs/2026-12-24-pnr-gap-close.md`). The last image that meets every
+    clock on all four seeds is that of `204a717`, with 2.6 % of core_clk
+    margin on seed 1 (`runs/2026-12-24-pnr-set-aside-four-seeds.md`).
 13. The crossing check bounds every row by routed net delays and database
     cell delays, but the DCCA, PLL and edge clock primitives have no
     database entry and count as zero, and the clock network is in no figure
@@ -325,3 +347,13 @@ are not measured.
     clock and reset plan gives three. The model's ring reader expects the
     start block number that it is given, where the RTL takes the number
     that it finds.
+30. Checks of the new loading rules that are weaker than they look: the
+    message model's trace 12 answers every read in one completion, so the
+    marks' stop at the closing completion is never exercised there (a model
+    that takes only the oldest set-aside completion of the tag also passes),
+    and the model does not include the passed test of a set-aside slot. The
+    replay subsystem testbench ends once replay is done and the endpoint has
+    finished, so a `READ_UNSUPPORTED` due after that is never checked, and
+    the order checker does not count completions with a failed status as
+    crossing, so `loading_tag_reuse_failed_status` has no order line for
+    them.
