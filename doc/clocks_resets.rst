@@ -96,25 +96,38 @@ Every domain has its own reset synchronizer (``rtl/reset_sync.v``): the reset
 asserts asynchronously and is released on the domain's own clock after three
 edges. The board reset ``board_rst_n_i`` resets every domain.
 
-==============  ===========================================================  ===================
-Domain reset    Asserted by                                                  Synchronizer
-==============  ===========================================================  ===================
-``core_rst``    board reset, PLL lock lost, core test reset                  ``clock_reset``
-``sram_rst``    board reset, PLL lock lost, SRAM test reset                  ``clock_reset``
-``rxa_rst``     board reset, link A monitor, receiver test reset             receiver A
-``rxb_rst``     board reset, link B monitor, receiver test reset             receiver B
-``emu_rst``     board reset, ``emu_rst_n_i`` low, emulator-link test reset    emulator link
-==============  ===========================================================  ===================
+===================  =============================================================  ======================
+Reset                Asserted by                                                    Synchronizer
+===================  =============================================================  ======================
+``core_rst``         board reset, PLL lock lost, core test reset                    ``clock_reset``
+``sram_rst``         board reset, PLL lock lost, SRAM test reset                    ``clock_reset``
+``rxa_rst``          board reset, link A monitor, receiver test reset               receiver A
+``rxb_rst``          board reset, link B monitor, receiver test reset               receiver B
+``emu_rst``          board reset, ``emu_rst_n_i`` low, emulator-link test reset     ``emu_reset_sync``
+``link_reset_seen``  board reset, PLL lock lost, core test reset, emulator-link     ``link_reset_sync``
+                     test reset, replay run bit cleared (16 ``core_clk`` cycles)
+===================  =============================================================  ======================
 
 Loss of PLL lock resets the core and SRAM domains together, because both run from
 the PLL. A write burst in flight when the oscillator stops can leave a word that is
 not a codeword at its address.
 The ring pointers live in the core domain, so the SRAM domain alone can be
-reset without losing them. A board reset also asserts ``emu_link_rst_n_o``, which
-the emulator link drives for every core or ``emu_clk`` reset the image starts. The
-test resets come from a register in ``core_clk``. A test reset of the core domain
-clears its own register bit and so gives a pulse of about three cycles, while the
-other test resets are held for 16 ``core_clk`` cycles and then released.
+reset without losing them.
+
+The emulator link has two resets in ``emu_clk``. ``emu_rst`` clears the
+link's pin registers and the link check, and it holds the queues, framing and
+credits of the link in reset. The link reset (``link_reset_seen``) reaches
+only the queues, framing and credits. The emulator link drives
+``emu_link_rst_n_o`` low while either is asserted, then for 16 more ``emu_clk``
+cycles and until the link FIFOs have flushed, so the emulator restarts its
+side of the link with ours (replay chapter, Reset).
+
+The test resets come from a register in ``core_clk`` (``TEST_RESET``). The
+core test reset clears its own register bit, so it is short. ``core_rst`` is
+asserted as soon as the bit is written and clears the bit at the next edge,
+and ``reset_sync`` releases it on the third edge after that. ``core_rst`` is
+therefore high for four ``core_clk`` cycles and is seen at four rising edges.
+The other test resets are held for 16 ``core_clk`` cycles and then released.
 
 The SRAM reset comes in two copies, one for the fabric logic (``sram_rst[0]``) and
 one for the CE and WE I/O registers on the left side (``sram_rst[1]``). A single
@@ -182,8 +195,9 @@ Port                Dir     Width  Meaning
 ``sram_rst``        out     2      SRAM resets: fabric, CE and WE I/O registers
 ==================  ======  =====  ============================================
 
-The receivers and the emulator link build their own synchronizers from
-``board_rst``, their own reset sources and ``reset_sync``.
+The receivers build their own synchronizers. ``emu_rst`` is synchronized in
+``trace_top`` (``emu_reset_sync``) and the link reset in the emulator link
+(``link_reset_sync``), both with ``reset_sync``.
 
 Placement check
 ---------------

@@ -22,7 +22,7 @@ Index   Name                Type  Content
 0x001   ``VERSION``         RO    format version in bits 7:0 (1)
 0x002   ``CONTROL``         RW    0 capture A run, 1 capture B run, 2 overwrite A, 3 overwrite B, 4 check A run, 5 check B run
 0x003   ``STATUS``          RO    0 PLL locked, 1 link A up, 2 link B up, 3 capture A running, 4 capture B running, 5 ring A full, 6 ring B full, 7 SRAM domain in reset, 8 region A refused, 9 region B refused, 10 check A busy, 11 check B busy, 12 check region A refused, 13 check region B refused
-0x004   ``TEST_RESET``      W1    0 core, 1 SRAM, 2 receiver A, 3 receiver B, 4 emulator link: writing 1 resets that domain alone for 16 cycles
+0x004   ``TEST_RESET``      W1    0 core, 1 SRAM, 2 receiver A, 3 receiver B, 4 emulator link: writing 1 resets that domain alone, bits 1 to 4 for 16 cycles and bit 0 for the shorter core reset of the clock and reset plan
 0x005   ``TIME_LOW``        RO    time base bits 31:0, and latches bits 47:32 for ``TIME_HIGH``
 0x006   ``TIME_HIGH``       RO    latched time base bits 47:32
 0x007   ``TIME_LOAD_LOW``   RW    preload value bits 31:0
@@ -174,7 +174,9 @@ reset, also before the first run and after every stop, and TLPs that arrive
 before the run bit is set wait in the receive queues for replay, on a run after
 a stop too. The receive side counts every beat, so the wiring can be checked
 from the host. The counts are a snapshot taken every 256 ``emu_clk`` cycles and are
-cleared by ``emu_rst_n``.
+cleared by a reset of the ``emu_clk`` domain (board reset, ``emu_rst_n`` or
+``TEST_RESET`` bit 4). A core reset clears only the copy that the host reads,
+and the next snapshot fills it again.
 
 ======  ======================  ====  ===================================================
 Index   Name                    Type  Content

@@ -441,14 +441,6 @@ These come from reading the RTL. None of them was reproduced in simulation.
        handshake has run, and the reset takes effect three cycles after the
        clock returns.
      - state the exception in the clock and reset plan
-   * - F5
-     - A core reset asserts ``emu_link_rst_n_o``, so the emulator resets its
-       side of the link, but the image's own ``emu_clk`` domain is not reset.
-       Today that domain holds only the link check. Once credits live there,
-       the two sides will start from different credit counts. The architecture
-       also says that ``emu_clk`` is reset only by ``emu_rst_n``, while the RTL
-       resets it on board reset and on the emulator-link test reset too.
-     - settle which resets reach ``emu_clk`` before the credit logic is built
 
 Reset of one domain alone
 -------------------------
@@ -483,8 +475,9 @@ link B) and on a core reset. The sequencer holds ``sclk_hold`` from
 Core (``core_clk``)
 ~~~~~~~~~~~~~~~~~~~
 
-The core domain is reset alone by its test reset (``test_reset[0]``), which
-clears its own register bit and so lasts about four cycles.
+The core domain is reset alone by its test reset (``test_reset[0]``). The
+core reset clears that register bit, so the reset is short, and the clock and
+reset plan gives its length (Resets).
 
 * Capture: everything in ``core_clk`` restarts. The time base returns to zero.
   Both lock sequencers restart without a link-down event and reset their
@@ -500,9 +493,14 @@ clears its own register bit and so lasts about four cycles.
   while the reset is asserted, and a frame that is already running when it ends
   is ignored up to the next CS.
 * Other domains: both ``sclk`` domains and the SRAM side are reset as above.
-  ``emulator_link`` in ``emu_clk`` is not reset (F5), but ``emu_link_rst_n_o``
-  is asserted. The link check copy in ``core_clk`` is cleared and refilled at
-  the next snapshot, within 256 ``emu_clk`` cycles.
+  In ``emu_clk`` the core reset asserts the link reset (C37) but not
+  ``emu_rst``, as the reset table of the clock and reset plan gives. The
+  queues, framing and credits of ``emulator_link`` are reset, and
+  ``emu_link_rst_n_o`` is low until the link reset has been released for 16
+  ``emu_clk`` cycles and the link FIFOs have flushed, so both ends start again
+  from their initial credits. The link check and the pin registers are not
+  reset. The link check copy in ``core_clk`` is cleared and refilled at the
+  next snapshot, within 256 ``emu_clk`` cycles.
 * Ports: the core ports of ``ring_manager`` take nothing until the SRAM side is
   back, which took 18 ``core_clk`` cycles after ``core_rst`` fell in the ring
   unit testbench.
@@ -583,8 +581,15 @@ receiver       a START word at the aligner            The record is not captured
                                                       records that follow without waiting for a record
                                                       boundary, and the ring shows the loss and relock events.
 emulator link  a credit pulse and a beat at the pins  Both are taken by the input registers and counted by the
-                                                      link check. Once replay drives the link, the credit and
-                                                      framing rules of the replay chapter decide the outcome.
+                                                      link check. The queues, framing and credits behind them
+                                                      stay in reset for at least 16 more cycles, with
+                                                      ``emu_link_rst_n_o`` low, so the beat enters no queue
+                                                      and gives no framing error, and the credit pulse adds
+                                                      no credit. When the link leaves reset, the image
+                                                      returns its initial credits, and the emulator's initial
+                                                      credits count from the first cycle in which
+                                                      ``emu_rst_n_i`` and ``emu_link_rst_n_o`` are both high.
+                                                      A credit pulse in that cycle is taken.
 =============  =====================================  ==========================================================
 
 Routed-delay check

@@ -243,10 +243,9 @@ Ring
 16. A good block whose first-record offset is 0 is skipped without an event
     while the reader looks for a record start.
 17. The reader is given the number of its start block, counted from the
-    capture start, and expects that number in it, so a wrong number in the
-    first block is found too. It visits the blocks of an image in region order
-    from there, each at most once, and wraps from the last block to block 0
-    only when the image holds whole blocks. Words missing from the image count as
+    capture start. It visits the blocks of an image in region order from
+    there, each at most once, and wraps from the last block to block 0 only
+    when the image holds whole blocks. Words missing from the image count as
     uncorrectable. Running out of blocks before an end event gives one ring
     error event.
 18. To void a block, the model's writer rewrites the first burst of the block
@@ -258,7 +257,10 @@ Ring
 
 The ring reader checks more than the specification asks of the
 decompressor, so that a corrupted image never decodes silently into another
-stream. It also treats a block as bad when its direction bit is wrong, bit 63
+stream. It expects the start block number that it is given, where the image's
+decoder takes the number that it finds there, so a wrong number in the first
+block is found too.
+It also treats a block as bad when its direction bit is wrong, bit 63
 is set, its offset is 1 to 15, or its reference stamp or first-record offset
 disagrees with the records that reach it, and when a record holds a form that
 the encoder never writes: a stamp select that is not the smallest, a sequence
