@@ -76,7 +76,8 @@ def direction_of(link):
 
 def check_registers(report, case, registers):
     """Expected register values: NAME=value, NAME>=value or NAME<=value, on the last logged value,
-    or on some of its bits with NAME&MASK."""
+    or on some of its bits with NAME&MASK. A value that is not a number names another logged
+    register, such as RING_A.RECORDS_DISCARDED=STARTED.RECORDS_DISCARDED."""
     text = case.get("checks", "registers", fallback="")
     for entry in text.split():
         for operator in (">=", "<=", "="):
@@ -85,15 +86,21 @@ def check_registers(report, case, registers):
                 break
         else:
             raise CheckError("bad register expectation %r" % entry)
-        choices = [int(text, 0) for text in value.split("|")]
         tag, _, mask = name.partition("&")
-        if tag not in registers:
-            report.check("register " + name, False, "never logged")
+        missing = [text for text in [tag] + value.split("|") if not text[:1].isdigit() and text not in registers]
+        if missing:
+            report.check("register " + name, False, "%s never logged" % " ".join(missing))
             continue
+        choices = [int(text, 0) if text[:1].isdigit() else registers[text] for text in value.split("|")]
+        if mask:
+            choices = [expected & int(mask, 0) if not text[:1].isdigit() else expected
+                       for text, expected in zip(value.split("|"), choices)]
         actual = registers[tag] & int(mask, 0) if mask else registers[tag]
         passed = any({"=": actual == expected, ">=": actual >= expected, "<=": actual <= expected}[operator]
                      for expected in choices)
-        report.check("register " + name, passed, "%d %s %s" % (actual, operator, value))
+        shown = value if all(text[:1].isdigit() for text in value.split("|")) else \
+            "%s (%s)" % (value, "|".join(str(expected) for expected in choices))
+        report.check("register " + name, passed, "%d %s %s" % (actual, operator, shown))
 
 
 def check_summary(report, case, summary):
@@ -252,6 +259,10 @@ def check_ring(report, case, run_dir, link, registers, marks, summary, netlist):
     decoded_beats = records.read_stream(decoded)
     tlps, events, ring_errors = records.counts(decoded_beats)
     report.add_figure("ring %s records decoded" % link, "%d TLP, %d events" % (tlps, events))
+    if link in case.get("checks", "start_stamp", fallback="").split():
+        check_start_stamp(report, case, link, words, marks, summary)
+    if link in case.get("checks", "void_blocks", fallback="").split():
+        check_void_blocks(report, link, words, registers, ring_errors)
     later_checks = []
     if case.has_option("checks", "check_from_" + link):
         later_checks = check_from_block(report, case, run_dir, link, registers, image if words else None,
@@ -382,6 +393,41 @@ def check_ring(report, case, run_dir, link, registers, marks, summary, netlist):
                 else:
                     detail = "image %d beats, model %d" % (len(observed_beats), len(expected_beats))
             report.check("ring %s decompressor stream = model decode" % link, same, detail)
+
+
+def check_start_stamp(report, case, link, words, marks, summary):
+    """The reference stamp of block 0 is the time base at the capture start, which lies between
+    the last start request and its acknowledge."""
+    window = (marks.get("capture_start_request"), marks.get("capture_start"))
+    if 1 not in words or None in window:
+        report.check("ring %s block 0 reference stamp" % link, False,
+                     "block 0 not read back" if 1 not in words else "capture start not marked")
+        return
+    stamp = words[1] & ((1 << 48) - 1)
+    tolerance = case.getint("checks", "stamp_tolerance", fallback=SPEC_STAMP_TOLERANCE)
+    low, high = (ticks_at(summary, time_ps) for time_ps in window)
+    earliest = (low - tolerance) % (1 << 48)
+    report.check("ring %s block 0 reference stamp" % link,
+                 (stamp - earliest) % (1 << 48) <= (high - low + 2 * tolerance) % (1 << 48),
+                 "stamp %x, start requested %x, acknowledged %x" % (stamp, low, high))
+
+
+BLOCK_WORDS = 1024
+SYNC_PATTERN = 0x54524345
+VOID_BIT = 1 << 62
+
+
+def check_void_blocks(report, link, words, registers, ring_errors):
+    """At most one ring error for each void block of the read-back image, in the model's
+    decode and in the image's checker."""
+    headers = [address for address in sorted(words) if address % BLOCK_WORDS == 0
+               and words[address] >> 32 == SYNC_PATTERN and address + 1 in words]
+    void = sum(1 for address in headers if words[address + 1] & VOID_BIT)
+    checker = registers.get("CHECK_%s.RING_ERRORS" % link.upper())
+    report.add_figure("ring %s void blocks" % link, "%d of %d block headers" % (void, len(headers)))
+    report.check("ring %s ring errors by void blocks" % link,
+                 checker is not None and ring_errors <= void and checker <= void,
+                 "%d void blocks, model decode %d ring errors, checker %s" % (void, ring_errors, checker))
 
 
 def check_from_block(report, case, run_dir, link, registers, image, decoded_beats):

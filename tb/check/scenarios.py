@@ -111,6 +111,17 @@ def large_writes(rng, count, skip_every=0):
     return wires
 
 
+def fill_writes(rng, count):
+    """Back-to-back writes of 64 to 191 DWs from the host on link A, about 510 bytes each."""
+    wires = {"a": Wire(), "b": Wire()}
+    address = HOST_MEMORY
+    for index in range(count):
+        size = rng.randint(64, 191)
+        wires["a"].send(0, memory_write(HOST, address, payload(rng, size)))
+        address += 4 * size
+    return wires
+
+
 def gap_writes(rng, count):
     """The large writes with every second one a sequence number too far ahead, so the decoder
     follows it with a sequence-gap event."""
@@ -129,7 +140,8 @@ def config_reads(rng, count):
 
 
 SCENARIOS = {"max_payload_burst": max_payload_burst, "doorbells": doorbells, "long_writes": long_writes,
-             "large_writes": large_writes, "gap_writes": gap_writes, "config_reads": config_reads}
+             "large_writes": large_writes, "gap_writes": gap_writes, "fill_writes": fill_writes,
+             "config_reads": config_reads}
 
 
 def generate(name, seed, count):

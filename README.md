@@ -97,8 +97,8 @@ Figures are from the commit and run named in each row. The RTL is that of `e281e
 | Resynchronize within 10 us of a clock's return | at most 2.99 us | yes | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay | yes | ring manager unit test, `doc/spec_ring.rst` |
 | Replay protocol model-checked | both models finish (13,209 and 25,697 states with one and two faults, 672,216 for the pipeline), 20 planted faults caught, among them plant 17 on trace 12 (a tag used again while completions are set aside) | yes | `make model` and `make -C murphi planted` on the model of `5d3623b` |
-| Replay scenarios against the replay modules | 79 of 93 pass on `fe89685`, with and without stalls on the record streams, the same 14 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), 3 of the 10 set-aside review cases and `loading_gap_ring_b` (known issue 2); `review_set_aside_tag_reuse`, `review_room_gap` and 7 of the 8 `loading_*` cases pass. The 6 `review_gap_*` cases added in `e281eeb` give 5 more failures (known issue 2) | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on a clean clone of `fe89685` (RTL of `5d3623b`); the `review_gap_*` cases and the set-aside and `loading_*` cases on the tree of `e281eeb`; known issues 1 to 5 |
-| Replay at the top level, through the pins and SPI | 64 of 66 replay cases pass, among them `replay_read_room_out_of_order` and `replay_restart_posted_before_run`; `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 5); `replay_window_full_long` (6,140 TLPs, every window full most of the time), `replay_rate`, `replay_random1` and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings) pass | no | the coverage run and the `make release` steps on a clean clone of `fe89685` (RTL of `5d3623b`) |
+| Replay scenarios against the replay modules | 79 of 93 pass on `fe89685`, with and without stalls on the record streams, the same 14 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), 3 of the 10 set-aside review cases and `loading_gap_ring_b` (known issue 2); `review_set_aside_tag_reuse`, `review_room_gap` and 7 of the 8 `loading_*` cases pass. The 6 `review_gap_*` cases added in `e281eeb` give 5 more failures (known issue 2), and `read_rcb_out_of_order`, added on the RTL of `e281eeb`, fails with and without stalls (known issue 2) | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on a clean clone of `fe89685` (RTL of `5d3623b`); the `review_gap_*` cases and the set-aside and `loading_*` cases on the tree of `e281eeb`; known issues 1 to 5 |
+| Replay at the top level, through the pins and SPI | 64 of 66 replay cases pass, among them `replay_read_room_out_of_order` and `replay_restart_posted_before_run`; `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 5), and `replay_read_rcb_out_of_order`, added on the RTL of `e281eeb`, fails (known issue 2); `replay_window_full_long` (6,140 TLPs, every window full most of the time), `replay_rate`, `replay_random1` and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings) pass | no | the coverage run and the `make release` steps on a clean clone of `fe89685` (RTL of `5d3623b`) |
 | Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 398.2 Mb/s of TLP data to the emulator and 432.0 Mb/s from it, 49.8 and 54.0 % of 800 | no | `replay_mixed_rate` on a clean clone of `fe89685`; with host posted writes only `replay_rate` reaches the link rate (640.0 to 781.7 Mb/s of payload) |
 | Every clock and hold met, committed seed and one other | not on the current RTL: `5d3623b` reaches core_clk 98.4, 104.0, 88.4 and 99.8 MHz on seeds 2, 1, 3 and 4 (100), hold met; `ebedcec` and `e281eeb` are not routed. `204a717` met on all four seeds (106.8, 102.6, 106.0 and 114.9) | no | `make synth pnr` on clean clones of `5d3623b` and `904d110`, `runs/2026-12-24-pnr-gap-close.md`; `runs/2026-12-24-pnr-set-aside-four-seeds.md`; known issue 12 |
 | sram_clk margin at least 10 % on all four seeds | 181.3 to 194.8 MHz on `5d3623b`, at least 20.9 % above 150 | yes | `make synth pnr` on a clean clone of `5d3623b` |
@@ -144,8 +144,10 @@ are not measured.
    faithful endpoint still gets false entries in two cases of the set-aside
    review (design review L1 and L5): more than 16 such completions ahead of
    those that free the room (`review_set_aside_full_split`,
-   `review_set_aside_interleaved`), and sixteen 4 KB reads with a doorbell
-   behind them that every completion must follow
+   `review_set_aside_interleaved`, and `read_rcb_out_of_order` at the reset
+   settings, where the 32 completions of a 2 KB read answered first at the
+   64-byte read completion boundary stand ahead of them), and sixteen 4 KB
+   reads with a doorbell behind them that every completion must follow
    (`review_store_doorbell_deadlock`, which ends after the reads from the
    ninth on have timed out, with 16 entries). A read list entry of header
    only for each scoreboard entry would remove the wait for room; it is not
@@ -294,8 +296,11 @@ are not measured.
     no void bit. A host access right after an SRAM reset waits about 240
     cycles, and one during a ring check up to 1,468.
 20. A capture stop that comes while the ring is stalled for good never
-    completes. The stamp of a lost receiver, filter or gap event is not in
-    the model, so no test checks it.
+    completes. A ring that has filled in stop mode and is started again
+    shows running but writes nothing, discards every record and never
+    stops (`restart_after_full_stop`, `restart_after_full_idle`). The
+    stamp of a lost receiver, filter or gap event is not in the model, so
+    no test checks it.
 21. A word offered in the cycle in which the SRAM side's flush request
     reaches a writer FIFO, before the core side sees the SRAM reset, is
     counted as taken and dropped with the FIFO's contents. It falls under
@@ -307,11 +312,13 @@ are not measured.
     and no test shows either failing.
 23. A decode counts the ECC result of every word that it uses, also words
     that it skips inside the ring, so the unwritten rest of a void block
-    after an SRAM reset can still raise `ECC_UNCORRECTABLE`. The word at a
-    seek's target is used without a look at its uncorrectable flag, and
-    reports that are due when a decode is stopped are lost. The report queue
-    of each decompressor has 8 places, and at most 5 can wait by the RTL's
-    own timing; a report that finds it full would be dropped.
+    after an SRAM reset can still raise `ECC_UNCORRECTABLE`
+    (`ecc_void_blocks`, 2,157 uncorrectable and 841 corrected words over
+    six void blocks in the two rings over random power-up contents). The
+    word at a seek's target is used without a look at its uncorrectable
+    flag, and reports that are due when a decode is stopped are lost. The
+    report queue of each decompressor has 8 places, and at most 5 can wait
+    by the RTL's own timing; a report that finds it full would be dropped.
 24. Block headers add 16 bytes in 8,176, so a stream of worst-case 4 KB
     literal records takes 0.17 % more ring than link. A filter commit right
     after a term write waits for the compiled set (321 core cycles for 16
@@ -339,15 +346,7 @@ are not measured.
     sequence, and a change to either moves them. The top-level replay cases
     do not read the `UNPAIRED` and `GAP_DISCARDS` counts, so a scenario with
     `expect_counter` fails there rather than passing unchecked.
-29. Documents that disagree with the RTL or each other, found by reading:
-    the crossing chapter's fault F5 and the Core bullet that cites it
-    describe the emulator link's resets only in part, its first-cycle row
-    for the emulator link still says "Once replay drives the link", and its
-    Core section gives the core test reset as about four cycles where the
-    clock and reset plan gives three. The model's ring reader expects the
-    start block number that it is given, where the RTL takes the number
-    that it finds.
-30. Checks of the new loading rules that are weaker than they look: the
+29. Checks of the new loading rules that are weaker than they look: the
     message model's trace 12 answers every read in one completion, so the
     marks' stop at the closing completion is never exercised there (a model
     that takes only the oldest set-aside completion of the tag also passes),
