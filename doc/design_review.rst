@@ -689,6 +689,25 @@ fix, and a fault without a fix says why.
      - ``ecc_past_ring_end``, ``replay_capture_sram_fill`` and the
        decompressor cases ``ecc_beyond_end``, ``ecc_end_at_block_end`` and
        ``ecc_inside_ring`` fail on ``eb1e569``
+   * - P23
+     - A capture started again on a ring that filled in stop mode goes to
+       its drain in its first cycle, because the full flag of the last
+       capture is cleared only by the start pulse a cycle later. The ring
+       writer has been started, nothing is written, every record is
+       discarded and the stop never completes.
+     - serious
+     - The full flag clears as the capture state leaves idle.
+     - ``restart_after_full_stop`` and ``restart_after_full_idle`` fail on
+       ``e708912``
+   * - P24
+     - A ring check over void blocks counts the ECC results of the words
+       behind each void block's first burst, which the ring writer never
+       wrote (``ECC_UNCORRECTABLE`` 2,157 and ``IRQ_STATUS`` bit 3 after
+       three SRAM domain resets).
+     - serious
+     - The words of a broken block that the decode skips after the break
+       report no ECC result.
+     - ``ecc_void_blocks`` fails on ``e708912``
 
 Review of the compiled filter
 -----------------------------
@@ -954,7 +973,11 @@ failed before the set-aside buffer except L4 and the span-start case of L1.
      - The 128th outstanding upstream TLP waits for scoreboard room while a
        completion of its read holds ring A.
      - serious
-     - None needed in the RTL, which passes.
+     - Open. The case passes only because the 4 KB read before it is still
+       on the ``rl_*`` port when the completion comes, so the completion is
+       set aside as behind a read that waits for read list room. A read that
+       waits for scoreboard room alone sets nothing aside, and the scenario
+       hung when the first set-aside of that case was delayed.
      - ``review_scoreboard_room`` passes
    * - L8
      - The buffer's block RAMs were not counted, and its capacity counts

@@ -42,7 +42,11 @@ sees every upstream entry that a request waits for (trace 10, plant 14).
 The host may answer the reads in any order, so the completion that comes
 next can belong to a read that is not in the read list yet. While an endpoint
 read waits for read list room, such a completion is set aside, and the
-downstream loader goes on. The read that waits counts as not in the list
+downstream loader goes on. A completion of the waiting read itself, with
+nothing set aside yet, is set aside only once the read has waited 8,192
+cycles. Room usually comes sooner, because the completions that free it come
+first in a capture answered in order, and a completion that goes through the
+buffer takes the loader its length twice. The read that waits counts as not in the list
 until all of it is loaded. A set-aside completion keeps its header, stamp,
 sequence number, record status and posted count, and is paired once its read
 has been loaded into the read list. A requester uses a tag again only once
@@ -706,8 +710,9 @@ Reset
 Both ends restart framing and credits together. The image asserts
 ``emu_link_rst_n_o`` for every reset it starts of ``core_clk`` or of
 ``emu_clk`` (board reset, system PLL lock loss, ``TEST_RESET`` bit 0 for core
-or bit 4 for the emulator link), and also while its ``emu_clk`` domain is
-held in reset by ``emu_rst_n_i``. That domain leaves reset a few cycles after
+or bit 4 for the emulator link), when the run bit of an admitted replay is
+cleared (a link reset of 16 ``core_clk`` cycles), and also while its
+``emu_clk`` domain is held in reset by ``emu_rst_n_i``. That domain leaves reset a few cycles after
 the pin rises, and credits that the emulator returned in those cycles would be
 lost. The image asserts ``emu_link_rst_n_o`` at once from the reset controller and
 releases it only after the ``emu_clk`` domain has seen it for 16 ``emu_clk``
@@ -1109,7 +1114,9 @@ from the third cycle in which the record and the table stood still, and only
 in a cycle in which they still stand, because a record that arrives in that
 cycle would meet the lookup of the one before it.
 
-The set-aside buffer has 16 slots, taken in ring order. A slot holds the
+A counter of the cycles that the read on ``rl_*`` has waited enables the
+first set-aside of a completion of that read. While a slot is taken, such
+completions are set aside at once. The set-aside buffer has 16 slots, taken in ring order. A slot holds the
 payload of one completion, 128 DWs, in a block RAM of 2,048 x 32, and its
 header, sequence number, posted count, record status and beat count in LUT
 RAM, with its stamp and tag beside them. L_AS_TAKE, L_AS_BODY, L_AS_LOOK and
@@ -1120,14 +1127,21 @@ from the oldest up to the first one whose completion closes its read. Each
 slot keeps that closing bit, and L_AS_END leaves a slot unready when an older
 slot of its tag closes the read. The search runs over four registers, so the
 marks land six cycles after ``rl_ready``. A slot is passed when the next
-upstream record lies after its stamp, from a registered compare per slot
-against a copy of the stamps in flip-flops. A slot is due when it is ready
+upstream record lies after its stamp, from a compare per slot over two
+registers, between a registered copy of the record's stamp and a copy of the
+slot stamps in flip-flops. A slot counts as passed only once it has been
+taken for two cycles, so a compare against the stamp that it held before
+never reaches its flag. The picked slot's fields are read through two
+registers before L_RS_START takes them. A slot is due when it is ready
 or passed, and never while a read with its tag waits on ``rl_*``. The first due slot from the oldest goes back through
 L_RS_START, L_RS_WAIT and L_RS_BODY, which feed the ``lc_*`` port from the
 block RAM one beat ahead, and then L_A_END, which keeps the list of captured
 completions and the read-by-tag table as for any completion. The pick is
 four registers behind the slot flags, so L_BOUND takes it only after the
-flags and the due slots have stood for seven cycles. While a slot is due, no
+flags and the due slots have stood for seven cycles. The passed flags are
+two registers behind a copy of the upstream record's stamp, so while a slot
+is taken L_BOUND also acts only once the upstream record has stood for seven
+cycles. While a slot is due, no
 completion of ring A is taken or set aside. While any slot is taken, a
 completion of ring A also waits for its read-by-tag lookup, by which time the
 tag test has seen a slot written just before. An endpoint read waits while
@@ -1135,7 +1149,8 @@ a slot of its tag is ready or passed, so the read-by-tag table still names
 the read of that slot when it goes back. Its tag test is registered, so it
 also waits in the cycle after a slot is written, and no endpoint read is
 taken in the eight cycles after ``rl_ready``, while the marks are on their
-way. A slot's stamp bounds ``down_done_stamp`` in place of the loader's
+way, if any set-aside slot has been taken since that ``rl_ready``. With
+none taken the marks hit nothing, so the next read does not wait for them. A slot's stamp bounds ``down_done_stamp`` in place of the loader's
 position in ring A.
 
 ``reads_close`` asks ``replay_reads`` to close the reads in the read list at a

@@ -597,7 +597,8 @@ contents. The ring manager therefore counts a reader's ECC errors only from
 ``rd_ecc_report``, which the decompressor sends once the decode has used the
 word, in the order in which it took the words and at most one a cycle. A word
 taken while the decode looks for a block header or for the first record of a
-block is used at once, and so is every word of a broken block that it skips.
+block is used at once. The words of a broken block that it skips after the
+break are never used, because the rest of a void block is never written.
 A record word and the header words of the block that the records run into
 are used when the parser takes a bit of that word or of a later one, or runs
 out of bits because the feeder stopped at that word. A word behind the end

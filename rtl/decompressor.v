@@ -262,6 +262,7 @@ module decompressor (
     reg          stream_break;
     reg          feed_exhausted;
     reg  [47:0]  seek_stamp;
+    reg          discard_broken;
 
     reg  [127:0] window;
     reg  [7:0]   window_count;
@@ -336,6 +337,7 @@ module decompressor (
             stream_break <= 1'b0;
             feed_exhausted <= 1'b0;
             seek_stamp <= 48'd0;
+            discard_broken <= 1'b0;
         end else begin
             block_limit_compare <= blocks_entered == pass_limit;
             block_limit_next <= block_limit_compare;
@@ -372,6 +374,7 @@ module decompressor (
                             skip_bytes <= head_data[50:48];
                             feed_state <= FEED_SEEK_SKIP;
                         end else if (header_empty) begin
+                            discard_broken <= 1'b0;
                             feed_state <= FEED_DISCARD;
                         end else begin
                             stream_break <= 1'b1;
@@ -414,6 +417,7 @@ module decompressor (
                 end
 
                 FEED_BROKEN: if (parse_in_seek && !stream_break) begin
+                    discard_broken <= 1'b1;
                     feed_state <= word_zero ? FEED_SEEK_HEADER : FEED_DISCARD;
                 end
 
@@ -1165,6 +1169,9 @@ module decompressor (
     reg         newest_valid;
     reg         older_valid;
 
+    // The rest of a broken block may never have been written (a void block
+    // holds only its first burst), so its words report nothing.
+    wire        skipped_broken = feed_state == FEED_DISCARD && discard_broken;
     wire        seeking_pop = word_pop && (feed_state == FEED_SEEK_HEADER || feed_state == FEED_SEEK_SKIP ||
                                            feed_state == FEED_DISCARD);
     wire        window_pop = feed_refill && !head_error;
@@ -1231,7 +1238,7 @@ module decompressor (
     wire        report_store = report_push && report_count != 4'd8;
 
     always @(posedge core_clk) begin
-        report_push <= word_pop && (head_error || head_corrected) && !clear_feed;
+        report_push <= word_pop && (head_error || head_corrected) && !clear_feed && !skipped_broken;
         report_entry <= {use_number, head_error, use_block, word_index};
         if (report_store)
             report_memory[report_write] <= report_entry;

@@ -150,6 +150,11 @@ module header_compressor #(
 
     assign running = (capture != C_IDLE);
 
+    // The full flag of the last capture clears as the state leaves C_IDLE,
+    // not with start a cycle later, so the first C_RUN cycle of a capture
+    // after a full ring does not drain at once.
+    wire        capture_start = (capture == C_IDLE) && start_request && !writer_busy && pipeline_empty;
+
     // injected records
     wire        inject_gap  = (capture == C_RUN) && !full && at_boundary && slot_ready && gap_pending;
     wire        inject_loss = (capture == C_RUN) && !full && at_boundary && slot_ready && !gap_pending && loss_pending;
@@ -237,7 +242,7 @@ module header_compressor #(
 
             case (capture)
                 C_IDLE:
-                    if (start_request && !writer_busy && pipeline_empty) begin
+                    if (capture_start) begin
                         capture       <= C_RUN;
                         start         <= 1'b1;
                         start_request <= 1'b0;
@@ -993,7 +998,7 @@ module header_compressor #(
 
     (* keep *)
     always @(posedge core_clk) begin
-        if (core_rst || start) begin
+        if (core_rst || capture_start || start) begin
             full        <= 1'b0;
             full_stage3 <= 1'b0;
         end else if (!start_descriptor && s7_full) begin

@@ -462,8 +462,9 @@ module ring_manager #(
     wire return_b_corrected;
 
     async_fifo #(
-        .WIDTH      (66),
-        .ADDR_WIDTH (9)
+        .WIDTH       (66),
+        .ADDR_WIDTH  (9),
+        .CHECK_SPACE (0)
     ) return_a_fifo (
         .wr_clk   (sram_clk),
         .wr_rst   (sram_down),
@@ -481,8 +482,9 @@ module ring_manager #(
     );
 
     async_fifo #(
-        .WIDTH      (66),
-        .ADDR_WIDTH (9)
+        .WIDTH       (66),
+        .ADDR_WIDTH  (9),
+        .CHECK_SPACE (0)
     ) return_b_fifo (
         .wr_clk   (sram_clk),
         .wr_rst   (sram_down),

@@ -15,6 +15,10 @@ module async_fifo #(
     // With COUNT_FREE at 0 the write side keeps no free count, and wr_free
     // reads 1 while two more words fit.
     parameter COUNT_FREE      = 1,
+    // With CHECK_SPACE at 0 the write side takes every write, for a writer
+    // that admits no more than wr_free allows. The space flag then only
+    // feeds a simulation check.
+    parameter CHECK_SPACE     = 1,
     // read only in synthesis
     /* verilator lint_off UNUSEDPARAM */
     parameter OUTPUT_REGISTER = 0
@@ -205,13 +209,14 @@ module async_fifo #(
     // The write pointer may run up to the read pointer plus the depth, and
     // adding the depth only inverts the top bit. Both outcomes of this
     // cycle's write are worked out from registers and the write picks one.
-    // The space flags compare bits, because yosys would otherwise derive
-    // them from the subtractors and put a carry chain in front of them.
+    // The space flags compare bits and are kept, because yosys would
+    // otherwise derive them from the subtractors and put a carry chain in
+    // front of them, and abc would merge them into the write's select.
     wire [ADDR_WIDTH:0] write_limit = {~read_binary_seen[ADDR_WIDTH], read_binary_seen[ADDR_WIDTH-1:0]};
     wire [ADDR_WIDTH:0] free_hold   = write_limit - write_binary;
     wire [ADDR_WIDTH:0] free_after  = write_limit - write_binary_next;
-    wire                space_hold  = |(write_binary ^ write_limit);
-    wire                space_after = |(write_binary_next ^ write_limit);
+    (* keep *) wire     space_hold  = |(write_binary ^ write_limit);
+    (* keep *) wire     space_after = |(write_binary_next ^ write_limit);
 
     always @(posedge wr_clk) begin
         free_count <= write_accept ? free_after : free_hold;
@@ -221,7 +226,15 @@ module async_fifo #(
     wire [ADDR_WIDTH:0] free_report = COUNT_FREE != 0 ? free_count :
                                       {{ADDR_WIDTH{1'b0}}, space_hold && space_after};
 
-    assign wr_ready = write_running && has_space;
+    assign wr_ready = write_running && (has_space || CHECK_SPACE == 0);
+
+`ifndef SYNTHESIS
+    // A writer that keeps its own count of the room must never write into a
+    // full FIFO without the check.
+    always @(posedge wr_clk)
+        if (CHECK_SPACE == 0 && write_accept && !has_space)
+            $error("%m: write into a full FIFO");
+`endif
     assign wr_free  = write_running ? free_report : {(ADDR_WIDTH+1){1'b0}};
 
     //------------------------------------------------------------------
@@ -285,7 +298,9 @@ module async_fifo #(
     wire empty     = &pair_match;
     wire read_take = rd_valid && rd_ready;
     wire ram_move  = ram_valid && (!out_valid || read_take);
-    wire ram_load  = load_ready && !empty;
+    // Kept, so that the stage flags below take it as one late input and
+    // are not merged with the pointer compare.
+    (* keep *) wire ram_load = load_ready && !empty;
 
     wire [ADDR_WIDTH:0] read_binary_next = read_binary + 1'b1;
 

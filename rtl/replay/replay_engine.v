@@ -873,6 +873,9 @@ module replay_engine (
     reg          rl_ready_q;
     // cycles since rl_ready, up to 15
     reg  [3:0]   rl_quiet;
+    // a read has waited on the rl port for 8,192 cycles
+    reg  [12:0]  rl_wait_count;
+    reg          rl_wait_long;
     reg  [7:0]   rl_tag_q;
 
     // Captured completions set aside while a read waits for read list room,
@@ -951,10 +954,17 @@ module replay_engine (
     // written, while its hit is still on its way.
     reg         aside_fresh;
 
+    // With no set-aside slot taken since rl_ready, the marks of that read
+    // hit nothing, so the next read need not wait for them.
+    reg         aside_since;
+    reg         aside_any_q;
+    wire        aside_since_ready = aside_since || aside_any_q;
+
     always @(posedge core_clk) begin
         for (b_scan = 0; b_scan < ASIDE_SLOTS; b_scan = b_scan + 1)
             b_tag_hits[b_scan] <= aside_tag[b_scan] == b_rec_header[79:72];
         aside_fresh <= ld_at[L_AS_END];
+        aside_since <= rl_ready ? aside_any : aside_since_ready;
     end
 
     wire        b_tag_aside = |(b_tag_hits & aside_valid & (aside_ready | aside_passed));
@@ -982,7 +992,8 @@ module replay_engine (
         // an earlier read with its tag is due to go back, so that the
         // read-by-tag table still names that earlier read when it goes.
         b_room <= !alloc_valid && sb_used < 8'd127 && buffer_used + {3'd0, b_payload} <= {1'b0, BUFFER_DWS} &&
-                  (b_kind != K_READ || (!rl_valid_r && rl_quiet[3] && !aside_fresh && !b_tag_aside));
+                  (b_kind != K_READ || (!rl_valid_r && (rl_quiet[3] || !aside_since_ready) && !aside_fresh &&
+                                        !b_tag_aside));
     end
 
     // A completion of the read on the rl port, or of a tag with a completion
@@ -990,7 +1001,6 @@ module replay_engine (
     // until the read is loaded, which may wait for the completions behind it.
     reg         a_rl;
     reg         a_tag_aside;
-    reg         aside_any_q;
     reg         a_aside_room;
     reg         a_looked;
     reg  [ASIDE_SLOTS-1:0] a_tag_hits;
@@ -1011,7 +1021,21 @@ module replay_engine (
         aside_any_q <= aside_any;
     end
 
-    wire bound_ready = ld_state_last == L_BOUND && bound_wait && a_rec_valid == a_valid_q && b_rec_valid == b_valid_q;
+    // The passed flags of the set-aside slots reach b_room, the gap close
+    // and the due slots through up to six registers behind the upstream
+    // record, so while anything is set aside L_BOUND acts only once that
+    // record has stood for seven cycles.
+    reg  [2:0]  b_stood;
+
+    always @(posedge core_clk) begin
+        if (b_pop || !b_rec_valid)
+            b_stood <= 3'd0;
+        else if (b_stood != 3'd7)
+            b_stood <= b_stood + 3'd1;
+    end
+
+    wire bound_ready = ld_state_last == L_BOUND && bound_wait && a_rec_valid == a_valid_q && b_rec_valid == b_valid_q &&
+                       (!aside_any_q || !b_rec_valid || b_stood == 3'd7);
 
     // The read of the completion on stream A is looked up at its tag while
     // the loader stands in L_BOUND. The lookup counts from the third quiet
@@ -1041,6 +1065,19 @@ module replay_engine (
     // head also once the upstream stream has passed its stamp, so that no
     // read captured before it is still to load. The head's test is
     // registered with its slot and only counts while the head stands there.
+    // The upstream record's stamp is copied for the compares against the
+    // set-aside stamps, off the loader's own compares. A cycle old, it can
+    // only see a slot passed a cycle late, because the stamps rise.
+    reg  [47:0] b_stamp_aside;
+    reg         b_valid_aside;
+    reg         b_gone_aside;
+
+    always @(posedge core_clk) begin
+        b_stamp_aside <= b_rec_stamp;
+        b_valid_aside <= b_rec_valid && !clear_loader;
+        b_gone_aside <= b_gone && !clear_loader;
+    end
+
     (* ram_style = "distributed" *)
     reg  [47:0] aside_stamp [0:ASIDE_SLOTS-1];
     (* ram_style = "distributed" *)
@@ -1050,6 +1087,7 @@ module replay_engine (
     reg  [3:0]  head_slot_q;
     reg         head_after_b;
     reg         head_free_q;
+    reg  [7:0]  head_tag_q;
     reg  [3:0]  head_slot_q2;
     reg  [47:0] aside_bound;
     reg         head_passed;
@@ -1076,9 +1114,29 @@ module replay_engine (
                               aside_due == aside_due_q && aside_head == aside_head_q;
 
     // set-aside completion: header, sequence, posted count, status, beats
-    wire [133:0] resend_info = aside_info[resend_pick];
+    // The slot's fields are read through two registers. The pick stands for
+    // at least four cycles before L_RS_START takes them, because the flags
+    // behind it have stood for seven.
+    reg  [133:0] resend_info;
+    reg  [47:0]  resend_stamp;
+    reg  [10:0]  resend_payload;
+    reg  [3:0]   resend_pick_q;
+    reg  [3:0]   resend_pick_q2;
     wire [31:0]  resend_dw0 = resend_info[133:102];
-    wire [10:0]  resend_payload = payload_dws(resend_dw0[30], resend_dw0[9:0]);
+
+    always @(posedge core_clk) begin
+        resend_info <= aside_info[resend_pick];
+        resend_stamp <= aside_stamp[resend_pick];
+        resend_payload <= payload_dws(resend_dw0[30], resend_dw0[9:0]);
+        resend_pick_q <= resend_pick;
+        resend_pick_q2 <= resend_pick_q;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge core_clk)
+        if (ld_at[L_RS_START] && (resend_pick != resend_pick_q || resend_pick != resend_pick_q2))
+            $error("%m: set-aside pick moved within two cycles of L_RS_START");
+`endif
 
     // The head's stamp is registered with its slot and valid bit before the
     // compare, and the compare before it meets the slot tests, because the
@@ -1088,15 +1146,16 @@ module replay_engine (
     // timers.
     always @(posedge core_clk) begin
         head_stamp_q <= aside_stamp[aside_head];
+        head_tag_q <= aside_tag[aside_head];
         head_valid_q <= aside_valid[aside_head];
         head_slot_q <= aside_head;
         if (ld_at[L_AS_END] && !aside_any)
             aside_bound <= ld_stamp;
         else if (head_valid_q)
             aside_bound <= head_stamp_q;
-        head_after_b <= b_gone || (b_rec_valid && later(b_rec_stamp, head_stamp_q));
-        head_free_q <= head_valid_q && aside_valid[head_slot_q] &&
-                       !(rl_valid_r && rl_header_r[79:72] == aside_tag[head_slot_q]);
+        head_after_b <= b_gone_aside || (b_valid_aside && later(b_stamp_aside, head_stamp_q));
+        head_free_q <= head_valid_q && aside_valid[head_slot_q] && aside_valid_q[head_slot_q] &&
+                       !(rl_valid_r && rl_header_r[79:72] == head_tag_q);
         head_slot_q2 <= head_slot_q;
         head_passed <= head_after_b && head_free_q;
         head_passed_slot <= head_slot_q2;
@@ -1133,16 +1192,37 @@ module replay_engine (
     reg  [47:0] aside_stamp_copy [0:ASIDE_SLOTS-1];
     integer     passed_bit;
 
-    always @(posedge core_clk)
+    // The compare takes two registers: both magnitude tests and the top bit
+    // test, then their choice. A slot counts only once it was valid in the
+    // cycle before too, so a test of the stamp that it held before it was
+    // written again never reaches its flag.
+    reg  [ASIDE_SLOTS-1:0] passed_above;
+    reg  [ASIDE_SLOTS-1:0] passed_below;
+    reg  [ASIDE_SLOTS-1:0] passed_same_top;
+    reg                    passed_valid;
+    reg                    passed_gone;
+
+    always @(posedge core_clk) begin
+        for (passed_bit = 0; passed_bit < ASIDE_SLOTS; passed_bit = passed_bit + 1) begin
+            passed_above[passed_bit] <= b_stamp_aside[46:0] > aside_stamp_copy[passed_bit][46:0];
+            passed_below[passed_bit] <= b_stamp_aside[46:0] < aside_stamp_copy[passed_bit][46:0];
+            passed_same_top[passed_bit] <= b_stamp_aside[47] == aside_stamp_copy[passed_bit][47];
+        end
+        passed_valid <= b_valid_aside && !clear_loader;
+        passed_gone <= b_gone_aside && !clear_loader;
         for (passed_bit = 0; passed_bit < ASIDE_SLOTS; passed_bit = passed_bit + 1)
-            aside_passed[passed_bit] <= !clear_loader && aside_valid[passed_bit] &&
-                                        (b_gone || (b_rec_valid && later(b_rec_stamp, aside_stamp_copy[passed_bit])));
+            aside_passed[passed_bit] <= !clear_loader && aside_valid[passed_bit] && aside_valid_q[passed_bit] &&
+                                        (passed_gone || (passed_valid && (passed_same_top[passed_bit] ?
+                                                                          passed_above[passed_bit] :
+                                                                          passed_below[passed_bit])));
+    end
 
     // Marks of a read that leaves the rl port: the set-aside slots of its
     // tag from the oldest up to the first one that closes the read, since a
     // later one of the tag belongs to a later read. The search runs over
-    // four registers and the marks land six cycles after rl_ready. No read
-    // and no gap event is taken until eight cycles after it.
+    // four registers and the marks land six cycles after rl_ready. No gap
+    // event is taken until eight cycles after it, and no read either if a
+    // slot has been taken since.
     reg                      mark_now;
     reg                      mark_turned_now;
     reg                      mark_order_now;
@@ -1156,6 +1236,10 @@ module replay_engine (
     reg  [ASIDE_SLOTS-1:0]   mark_closers_turned;
     reg  [ASIDE_SLOTS-1:0]   mark_in_order;
     reg  [ASIDE_SLOTS-1:0]   mark_slots;
+    reg  [ASIDE_SLOTS-1:0]   closer_hits;
+`ifndef SYNTHESIS
+    reg  [7:0]               closer_tag_q;
+`endif
     integer                  mark_bit;
 
     always @(posedge core_clk) begin
@@ -1189,13 +1273,20 @@ module replay_engine (
 
         // an older slot of the tag already closes the read of a new one
         // rl_header_r holds still while a completion is set aside
+        // The slot tests are registered every cycle. ld_header is loaded in
+        // L_AS_TAKE, at least two cycles before L_AS_LOOK.
+        for (mark_bit = 0; mark_bit < ASIDE_SLOTS; mark_bit = mark_bit + 1)
+            closer_hits[mark_bit] <= aside_valid[mark_bit] && aside_closes[mark_bit] &&
+                                     aside_tag[mark_bit] == ld_header[47:40];
         if (ld_at[L_AS_LOOK]) begin
             aside_tag_on_rl <= rl_header_r[79:72] == ld_header[47:40];
-            aside_closed_before <= 1'b0;
-            for (mark_bit = 0; mark_bit < ASIDE_SLOTS; mark_bit = mark_bit + 1)
-                if (aside_valid[mark_bit] && aside_closes[mark_bit] && aside_tag[mark_bit] == ld_header[47:40])
-                    aside_closed_before <= 1'b1;
+            aside_closed_before <= |closer_hits;
         end
+`ifndef SYNTHESIS
+        closer_tag_q <= ld_header[47:40];
+        if (ld_at[L_AS_LOOK] && closer_tag_q != ld_header[47:40])
+            $error("%m: completion tag moved in the cycle before L_AS_LOOK");
+`endif
     end
 
     // merge order: A goes first on equal stamps
@@ -1216,6 +1307,20 @@ module replay_engine (
     // port. Not while a set-aside completion may still go back to one of
     // them, or within 16 cycles of a read leaving the port.
     reg         reads_close;
+
+    // A completion of the read on the rl port is set aside first only once
+    // that read has waited this long. Room usually comes sooner, and a
+    // completion that goes through the buffer costs the loader its length
+    // twice.
+    always @(posedge core_clk) begin
+        if (clear_loader || !rl_valid_r) begin
+            rl_wait_count <= 13'd0;
+            rl_wait_long <= 1'b0;
+        end else if (!rl_wait_long) begin
+            rl_wait_count <= rl_wait_count + 13'd1;
+            rl_wait_long <= &rl_wait_count;
+        end
+    end
 
     always @(posedge core_clk) begin
         if (clear_loader)
@@ -1478,7 +1583,8 @@ module replay_engine (
                         // Set-aside completions that may go back go first, and
                         // while anything is set aside a completion waits for
                         // its lookup.
-                        if (a_aside_room && !resend_found && (a_rl || a_tag_aside) && (a_looked || !aside_any_q))
+                        if (a_aside_room && !resend_found && (a_rl || a_tag_aside) && (a_looked || !aside_any_q) &&
+                            (rl_wait_long || aside_any_q))
                             ld_go(L_AS_TAKE);
                     end else if (a_large || a_room)
                         ld_go(L_TAKE_A);
@@ -2011,7 +2117,7 @@ module replay_engine (
             ld_direction <= !ld_take_first;
         end else if (ld_at[L_RS_START]) begin
             ld_header <= {resend_info[133:38], 32'd0};
-            ld_stamp <= aside_stamp[resend_pick];
+            ld_stamp <= resend_stamp;
             ld_seq <= resend_info[37:26];
             ld_kind <= K_CPL;
             ld_completion <= 1'b1;
@@ -2021,7 +2127,7 @@ module replay_engine (
         end
         if (ld_at[L_RS_START]) begin
             lc_header_r <= resend_info[133:38];
-            lc_stamp_r <= aside_stamp[resend_pick];
+            lc_stamp_r <= resend_stamp;
             lc_seq_r <= resend_info[37:26];
             lc_posted_r <= resend_info[25:10];
         end
