@@ -708,6 +708,18 @@ fix, and a fault without a fix says why.
      - The words of a broken block that the decode skips after the break
        report no ECC result.
      - ``ecc_void_blocks`` fails on ``e708912``
+   * - P25
+     - A read answered first in 32 completions of 64 bytes, ahead of those
+       that free read list room, fills the 16 set-aside slots with 2 KB of
+       data, so the waiting read times out and three reads get
+       ``READ_UNSUPPORTED``.
+     - serious
+     - A completion that continues the read of the slot set aside just
+       before it, with the same posted count, joins that slot. Its
+       completions go back one by one with their own headers, so the
+       captured split points stay.
+     - ``read_rcb_out_of_order`` and ``replay_read_rcb_out_of_order`` fail
+       on ``e708912``
 
 Review of the compiled filter
 -----------------------------
@@ -914,13 +926,16 @@ failed before the set-aside buffer except L4 and the span-start case of L1.
        interleaved rounds. The waiting read then times out, and its
        emulated read and the ones behind it get false entries.
      - serious
-     - Open. No buffer of fixed size covers every order in which the host
+     - Open for interleaved answers and for more than 8 KB ahead. A read
+       answered in small completions now takes one slot per 512 bytes
+       (P25). No buffer of fixed size covers every order in which the host
        may answer. A read list entry of header only for each scoreboard
        entry, with slots and store blocks taken when data or a claim needs
        them, would remove the wait for room.
-     - ``review_set_aside_full_split`` and ``review_set_aside_interleaved``
-       fail with ``READ_TIMEOUT`` and ``READ_UNSUPPORTED`` entries and no
-       stall; ``review_set_aside_span_start`` passes
+     - ``review_set_aside_full_split`` passes with P25;
+       ``review_set_aside_interleaved`` fails with ``READ_TIMEOUT`` and
+       ``READ_UNSUPPORTED`` entries and no stall;
+       ``review_set_aside_span_start`` passes
    * - L2
      - A set-aside completion pairs with a read captured after it, because
        its read came before the span start or its tag is used again while it
@@ -983,8 +998,9 @@ failed before the set-aside buffer except L4 and the span-start case of L1.
      - The buffer's block RAMs were not counted, and its capacity counts
        completions, so 64-byte completions use an eighth of it.
      - minor
-     - The block RAM table counts its 4 DP16KD. The capacity stays in
-       completions.
+     - The block RAM table counts its DP16KD. Completions that continue one
+       read share a slot (P25), so the capacity is 8 KB for a read answered
+       in any split.
      - not testable
 
 Review of the tag marks and the gap close

@@ -71,15 +71,23 @@ completion is paired as soon as the tenth read has loaded (trace 11, plant
 16). Without the set-aside buffer the downstream loader would stop at that
 completion, and no slot would ever be freed.
 
-The set-aside buffer holds 16 completions of up to 512 bytes each. When it is
-full, the loader waits for room and the timers run on (Timeouts). The read
-that waits for room then times out, is logged as ``READ_TIMEOUT`` and leaves
-without being loaded, so loading goes on, and the emulated read of it gets
-``READ_UNSUPPORTED`` at the end of its hold. A faithful endpoint meets this
-only when more than 16 completions of reads that are not in the read list come
-ahead of those that free its room. The same timeout ends a wait in which a
-host request, which the downstream loader never passes, lies ahead of those
-completions.
+The set-aside buffer has 16 slots of 512 bytes. A completion joins the slot of
+the completion set aside just before it when it continues that one's read at
+the next byte, with the same posted count, both successful, and the slot has
+room. A read answered in small completions, at the 64-byte read completion
+boundary for example, therefore takes one slot per 512 bytes. A joined
+completion keeps its own header, length and split point, and the slot's
+completions go back one by one in captured order. When the buffer is full, the
+loader waits for room and the timers run on (Timeouts). The read that waits
+for room then times out, is logged as ``READ_TIMEOUT`` and leaves without
+being loaded, so loading goes on, and the emulated read of it gets
+``READ_UNSUPPORTED`` at the end of its hold. Apart from the host request
+below, a faithful endpoint meets this only when the completions of reads that
+are not in the read list, which come ahead of those that free its room, need
+more than 16 slots: more than 8 KB of them, or completions of several such
+reads interleaved, each of which then starts a slot of its own. The same
+timeout ends a wait in which a host request, which the downstream loader never
+passes, lies ahead of those completions.
 
 Completions are paired with their requests while loading. The downstream
 loader holds a captured completion until the upstream loader has passed the
@@ -742,7 +750,7 @@ completion store                           30     15,360 DWs (60 KB)
 read list, 64 entries                      3      range, IDs, stamp, posted count, pointer, served map
 host tag owners and emulated read table    2      256 entries each
 compare staging                            1      expected payload DWs of the TLP being compared
-set-aside buffer                           4      2,048 DWs, 16 completions of up to 512 bytes
+set-aside buffer                           5      2,048 DWs and their completion lengths, 16 slots of 512 bytes
 link, each direction                       2      1,024 DWs: three class buffers (table above)
 =========================================  =====  ==============================================
 
@@ -1116,10 +1124,23 @@ cycle would meet the lookup of the one before it.
 
 A counter of the cycles that the read on ``rl_*`` has waited enables the
 first set-aside of a completion of that read. While a slot is taken, such
-completions are set aside at once. The set-aside buffer has 16 slots, taken in ring order. A slot holds the
-payload of one completion, 128 DWs, in a block RAM of 2,048 x 32, and its
-header, sequence number, posted count, record status and beat count in LUT
-RAM, with its stamp and tag beside them. L_AS_TAKE, L_AS_BODY, L_AS_LOOK and
+completions are set aside at once. The set-aside buffer has 16 slots, taken in ring order. A slot holds 128 DWs
+of payload in a block RAM of 2,048 x 40, each DW with the length of the
+completion that it belongs to, and in LUT RAM the header of its first
+completion not yet gone back, that completion's sequence number, posted count
+and record status, the slot's beat count and the offset of its first beat,
+with its stamp and tag beside them. A completion joins the last slot taken
+when that slot is still taken and its last completion was good, successful
+and did not close its read, and the new completion has the slot's tag,
+successful status, lower address bits 1:0 at zero, the byte count that
+follows the slot's run (the first byte count less the run's bytes), the
+posted count of the slot and room in it. That test is two registers behind
+the last slot's fields, and L_AS_TAKE follows at least four quiet cycles in
+L_BOUND while a slot is taken, so it has settled (a simulation assertion
+checks it). A joined completion writes its DWs after the slot's beats and
+the slot's beat count; the slot keeps the stamp, sequence number and posted
+count of its first completion, and its closing bit becomes the joined
+completion's. L_AS_TAKE, L_AS_BODY, L_AS_LOOK and
 L_AS_END store a completion. L_AS_END marks the slot ready when the
 read-by-tag table shows its read open and that read is not on ``rl_*``, and
 ``rl_ready`` marks the slots with the tag of the read that leaves the port,
@@ -1136,12 +1157,19 @@ registers before L_RS_START takes them. A slot is due when it is ready
 or passed, and never while a read with its tag waits on ``rl_*``. The first due slot from the oldest goes back through
 L_RS_START, L_RS_WAIT and L_RS_BODY, which feed the ``lc_*`` port from the
 block RAM one beat ahead, and then L_A_END, which keeps the list of captured
-completions and the read-by-tag table as for any completion. The pick is
+completions and the read-by-tag table as for any completion. One completion
+goes back at a time, with the slot's header and the lesser of its length and
+the slot's beats. When beats are left, L_A_END writes the slot's fields again
+for the next completion: the byte count less the bytes sent, the lower
+address after them, the length kept with the next DW, the beats left and the
+offset after them, and the slot stays taken. The pick is
 four registers behind the slot flags, so L_BOUND takes it only after the
-flags and the due slots have stood for seven cycles. The passed flags are
+flags and the due slots have stood for eight cycles, of which the last is
+seen through the registered compare of the flags. The passed flags are
 two registers behind a copy of the upstream record's stamp, so while a slot
-is taken L_BOUND also acts only once the upstream record has stood for seven
-cycles. While a slot is due, no
+is taken L_BOUND also acts only once the upstream record has stood for eight
+cycles, one more than the passed flags need to reach ``b_room`` through its
+registered tag test. While a slot is due, no
 completion of ring A is taken or set aside. While any slot is taken, a
 completion of ring A also waits for its read-by-tag lookup, by which time the
 tag test has seen a slot written just before. An endpoint read waits while
@@ -1291,7 +1319,9 @@ these:
   whatever their requester ID. A read that the host never answered, whose
   tag the requester used again after its completion timeout, takes the
   first completion of the later read if that completion is set aside and not
-  yet passed when the earlier read loads. The slots are taken in ring order, so a slot
+  yet passed when the earlier read loads. In the same way, a completion of
+  the later read set aside right behind one of the earlier read joins its
+  slot when its byte count happens to continue the earlier run. The slots are taken in ring order, so a slot
   that stays behind a younger one that has gone back can fill the buffer
   with fewer than 16 completions. A gap flush drops every set-aside
   completion.

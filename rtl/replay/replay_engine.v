@@ -897,15 +897,34 @@ module replay_engine (
     reg  [15:0]  aside_posted;
     reg  [3:0]   aside_slot;
     reg  [7:0]   aside_left;
-    reg  [6:0]   aside_index;
     reg  [6:0]   aside_index_next;
     reg          aside_more;
+    // The read address is a register, so a beat goes back every second
+    // cycle: the RAM is far from the loader.
+    reg  [10:0]  aside_read_address;
+    reg          aside_read_settle;
+    wire         aside_take = ld_at[L_RS_BODY] && lc_free && aside_more && !aside_read_settle;
     reg          ld_resend;
     wire         aside_any = |aside_valid;
     reg          aside_write;
     reg  [10:0]  aside_write_address;
-    reg  [31:0]  aside_write_data;
-    wire [31:0]  aside_read_data;
+    // each DW is kept with the length of the completion that it belongs to
+    reg  [39:0]  aside_write_data;
+    wire [39:0]  aside_read_data;
+
+    // The slot written last. A completion that continues its run (same
+    // read, next byte, same posted count) joins it, so that a read answered
+    // in many small completions takes one slot per 128 DWs.
+    reg          last_ok;
+    reg  [3:0]   last_slot;
+    reg  [7:0]   last_tag;
+    reg  [95:0]  last_header;
+    reg  [11:0]  last_seq;
+    reg  [15:0]  last_posted;
+    reg  [7:0]   last_beats;
+    reg  [11:0]  last_bc_next;
+    reg          a_joins;
+    reg          ld_joins;
 
     wire [12:0] ld_remaining = {ld_header[75:64] == 12'd0, ld_header[75:64]} +
                                {11'd0, ld_header[33:32]} + 13'd3;
@@ -946,6 +965,7 @@ module replay_engine (
     reg         b_room;
     reg         a_large;
     reg         b_large;
+    reg         a_is_cpl;
     reg         bound_wait;
     reg  [ASIDE_SLOTS-1:0] b_tag_hits;
     integer     b_scan;
@@ -953,21 +973,33 @@ module replay_engine (
     // The tag hits are registered, so b_room waits a cycle after a slot is
     // written, while its hit is still on its way.
     reg         aside_fresh;
+    reg         aside_fresh_q;
+    reg         b_tag_aside;
 
     // With no set-aside slot taken since rl_ready, the marks of that read
     // hit nothing, so the next read need not wait for them.
     reg         aside_since;
-    reg         aside_any_q;
-    wire        aside_since_ready = aside_since || aside_any_q;
+    // one copy for the set-aside flags, one for the loader's decisions
+    wire [1:0]  aside_any_copy;
+    wire        aside_any_q = aside_any_copy[0];
+    wire        aside_since_ready = aside_since || aside_any_copy[1];
+
+    flop_copies #(.COPIES(2)) aside_any_stage (.clk(core_clk), .d(aside_any), .q(aside_any_copy));
 
     always @(posedge core_clk) begin
         for (b_scan = 0; b_scan < ASIDE_SLOTS; b_scan = b_scan + 1)
             b_tag_hits[b_scan] <= aside_tag[b_scan] == b_rec_header[79:72];
-        aside_fresh <= ld_at[L_AS_END];
+        aside_fresh_q <= ld_at[L_AS_END];
+        aside_fresh <= ld_at[L_AS_END] || aside_fresh_q;
         aside_since <= rl_ready ? aside_any : aside_since_ready;
     end
 
-    wire        b_tag_aside = |(b_tag_hits & aside_valid & (aside_ready | aside_passed));
+    // Registered, because b_room sits by the loader, far from the slot
+    // flags. It lags the marks of rl_ready by three cycles, well inside the
+    // eight quiet cycles that b_room waits for, and aside_fresh covers the
+    // two cycles after a slot is written.
+    always @(posedge core_clk)
+        b_tag_aside <= |(b_tag_hits & aside_valid & (aside_ready | aside_passed));
 
     reg         a_no_place;
     always @(posedge core_clk) begin
@@ -983,6 +1015,7 @@ module replay_engine (
         // payloads over 512 bytes, also used in L_TAKE_A and L_TAKE_B,
         // which follow L_BOUND with the record unchanged
         a_large <= a_payload > 11'd128;
+        a_is_cpl <= a_kind == K_CPL;
         b_large <= b_payload > 11'd128;
         // A completion whose read already has its place needs none.
         a_room <= a_kind == K_CPL ? (lc_empty && !cc_hold && (!cc_full || a_no_place)) :
@@ -1010,7 +1043,6 @@ module replay_engine (
         for (aside_scan = 0; aside_scan < ASIDE_SLOTS; aside_scan = aside_scan + 1)
             a_tag_hits[aside_scan] <= aside_tag[aside_scan] == a_rec_header[47:40];
         a_rl <= rl_valid_r && rl_header_r[79:72] == a_rec_header[47:40];
-        a_aside_room <= !aside_valid[aside_tail];
     end
 
     // The tag test is a register behind the hits, so a completion of ring A
@@ -1018,24 +1050,57 @@ module replay_engine (
     // which time a slot written just before has reached the test.
     always @(posedge core_clk) begin
         a_tag_aside <= |(a_tag_hits & aside_valid);
-        aside_any_q <= aside_any;
     end
 
+    // A successful completion joins the last slot when it carries the byte
+    // count that follows the slot's run, starts on a DW and fits in the
+    // slot. The test is two registers behind the last slot's fields and one
+    // behind the record, and L_AS_TAKE comes only after four quiet cycles
+    // in L_BOUND while anything is set aside (a_looked), so it is settled.
+    wire         a_joins_now = last_ok && aside_valid[last_slot] && a_rec_header[47:40] == last_tag &&
+                               a_rec_header[126] && a_rec_header[79:77] == 3'd0 &&
+                               a_rec_header[33:32] == 2'd0 && a_rec_header[75:64] == last_bc_next &&
+                               posted_loaded == last_posted && !(a_payload > 11'd128) &&
+                               {1'b0, last_beats} + {1'b0, a_payload[7:0]} <= 9'd128;
+
+    always @(posedge core_clk) begin
+        // bytes of the run: its DWs less the unused bytes before its first
+        last_bc_next <= last_header[43:32] - {2'b00, last_beats, 2'b00} + {10'd0, last_header[1:0]};
+        a_joins <= a_joins_now;
+        // a completion that joins the last slot needs no free one
+        a_aside_room <= !aside_valid[aside_tail] || a_joins_now;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge core_clk)
+        if (ld_at[L_AS_TAKE] && a_rec_valid && a_joins != a_joins_now)
+            $error("%m: join test of the set-aside slot not settled at L_AS_TAKE");
+`endif
+
     // The passed flags of the set-aside slots reach b_room, the gap close
-    // and the due slots through up to six registers behind the upstream
+    // and the due slots through up to seven registers behind the upstream
     // record, so while anything is set aside L_BOUND acts only once that
-    // record has stood for seven cycles.
-    reg  [2:0]  b_stood;
+    // record has stood for eight cycles.
+    reg  [3:0]  b_stood;
 
     always @(posedge core_clk) begin
         if (b_pop || !b_rec_valid)
-            b_stood <= 3'd0;
-        else if (b_stood != 3'd7)
-            b_stood <= b_stood + 3'd1;
+            b_stood <= 4'd0;
+        else if (b_stood != 4'd8)
+            b_stood <= b_stood + 4'd1;
     end
 
+`ifndef SYNTHESIS
+    // a_is_cpl is a cycle behind the record, which stands still from the
+    // first L_BOUND cycle to L_TAKE_A
+    always @(posedge core_clk)
+        if (((ld_at[L_BOUND] && ld_state_last == L_BOUND) || ld_at[L_TAKE_A]) && a_rec_valid &&
+            a_rec_valid == a_valid_q && a_rec_beat == 2'd0 && a_is_cpl != (a_kind == K_CPL))
+            $error("%m: completion test of the ring A record not settled");
+`endif
+
     wire bound_ready = ld_state_last == L_BOUND && bound_wait && a_rec_valid == a_valid_q && b_rec_valid == b_valid_q &&
-                       (!aside_any_q || !b_rec_valid || b_stood == 3'd7);
+                       (!aside_any_q || !b_rec_valid || b_stood == 4'd8);
 
     // The read of the completion on stream A is looked up at its tag while
     // the loader stands in L_BOUND. The lookup counts from the third quiet
@@ -1081,7 +1146,7 @@ module replay_engine (
     (* ram_style = "distributed" *)
     reg  [47:0] aside_stamp [0:ASIDE_SLOTS-1];
     (* ram_style = "distributed" *)
-    reg  [133:0] aside_info [0:ASIDE_SLOTS-1];
+    reg  [140:0] aside_info [0:ASIDE_SLOTS-1];
     reg  [47:0] head_stamp_q;
     reg         head_valid_q;
     reg  [3:0]  head_slot_q;
@@ -1095,14 +1160,18 @@ module replay_engine (
     reg  [ASIDE_SLOTS-1:0] aside_from;
     reg  [ASIDE_SLOTS-1:0] aside_rl_hits;
     reg  [ASIDE_SLOTS-1:0] aside_due;
-    reg         resend_found;
+    wire [1:0]  resend_found_copy;
+    wire        resend_found = resend_found_copy[0];
     reg  [3:0]  resend_pick;
+    // one copy for the resend choice, one for the loader's decisions
+    flop_copies #(.COPIES(2)) resend_found_stage (.clk(core_clk), .d(|aside_due), .q(resend_found_copy));
+
     reg  [ASIDE_SLOTS-1:0] due_from_head;
     reg  [ASIDE_SLOTS-1:0] due_all;
     reg         due_from_any;
     integer     aside_bit;
     // The pick is four registers behind the slot flags and the head's test,
-    // so the loader takes it only once all of them have stood for seven
+    // so the loader takes it only once all of them have stood for eight
     // cycles in L_BOUND.
     reg  [ASIDE_SLOTS-1:0] aside_valid_q;
     reg  [ASIDE_SLOTS-1:0] aside_ready_q;
@@ -1110,19 +1179,50 @@ module replay_engine (
     reg  [3:0]  aside_head_q;
     reg  [2:0]  aside_age;
     reg         resend_now;
-    wire        aside_still = ld_at[L_BOUND] && aside_valid == aside_valid_q && aside_ready == aside_ready_q &&
-                              aside_due == aside_due_q && aside_head == aside_head_q;
+    // The flag compares are registered beside the flags, away from the
+    // loader's state, so the age counts a cycle late and a slot goes back
+    // only once it has reached seven.
+    reg         aside_same;
+    wire        aside_still = ld_at[L_BOUND] && aside_same;
 
     // set-aside completion: header, sequence, posted count, status, beats
     // The slot's fields are read through two registers. The pick stands for
     // at least four cycles before L_RS_START takes them, because the flags
-    // behind it have stood for seven.
-    reg  [133:0] resend_info;
+    // behind it have stood for eight.
+    reg  [140:0] resend_info;
     reg  [47:0]  resend_stamp;
     reg  [10:0]  resend_payload;
     reg  [3:0]   resend_pick_q;
     reg  [3:0]   resend_pick_q2;
     wire [31:0]  resend_dw0 = resend_info[133:102];
+
+    // A slot goes back one captured completion at a time: the first one's
+    // header and length stand in the slot's fields, and once it has left,
+    // the rest of the slot takes the next one's byte count, lower address
+    // and length (kept with its DWs) and stays set aside.
+    wire [7:0]   resend_now_beats = resend_info[7:0] < resend_payload[7:0] ? resend_info[7:0] :
+                                    resend_payload[7:0];
+    reg          resend_last;
+    reg  [7:0]   resend_sent;
+    reg  [7:0]   resend_beats_after;
+    reg  [6:0]   resend_offset_after;
+    reg  [11:0]  resend_bc_after;
+    reg  [4:0]   resend_la_after;
+    wire         resend_rest = ld_at[L_A_END] && ld_resend && lc_free && !resend_last;
+    wire         aside_info_we = ld_at[L_AS_END] || resend_rest;
+    wire [3:0]   aside_info_wa = resend_rest ? aside_slot : ld_joins ? last_slot : aside_tail;
+    wire [140:0] aside_info_wd =
+        resend_rest ? {resend_offset_after, ld_header[127:106], 2'b00, aside_read_data[39:32], ld_header[95:76],
+                       resend_bc_after, ld_header[63:39], resend_la_after, 2'b00, ld_seq, lc_posted_r, ld_status,
+                       resend_beats_after} :
+        ld_joins ? {7'd0, last_header, last_seq, last_posted, ld_status, aside_beats} :
+                   {7'd0, ld_header[127:32], ld_seq, aside_posted, ld_status, aside_beats};
+
+    // byte count and lower address of the next completion in the slot
+    always @(posedge core_clk) begin
+        resend_bc_after <= ld_header[75:64] - {2'b00, resend_sent, 2'b00} + {10'd0, ld_header[33:32]};
+        resend_la_after <= ld_header[38:34] + resend_sent[4:0];
+    end
 
     always @(posedge core_clk) begin
         resend_info <= aside_info[resend_pick];
@@ -1167,12 +1267,13 @@ module replay_engine (
         // read side holds a completion of that tag back until it is loaded.
         aside_due <= aside_valid & ~aside_rl_hits & (aside_ready | aside_passed |
                      ((head_passed && head_passed_slot == aside_head) ? (16'd1 << aside_head) : 16'd0));
-        resend_found <= |aside_due;
         // the pick in two steps, first from the head, else from slot 0
         due_from_head <= aside_due & aside_from;
         due_all <= aside_due;
         due_from_any <= |(aside_due & aside_from);
         resend_pick <= due_from_any ? first_set16(due_from_head) : first_set16(due_all);
+        aside_same <= aside_valid == aside_valid_q && aside_ready == aside_ready_q &&
+                      aside_due == aside_due_q && aside_head == aside_head_q;
         aside_valid_q <= aside_valid;
         aside_ready_q <= aside_ready;
         aside_due_q <= aside_due;
@@ -1181,8 +1282,8 @@ module replay_engine (
             aside_age <= 3'd0;
         else if (aside_age != 3'd7)
             aside_age <= aside_age + 3'd1;
-        // a due slot may go back once the flags have stood for seven cycles
-        resend_now <= aside_still && aside_age >= 3'd6 && resend_found && lc_empty && !cc_hold && !cc_full;
+        // a due slot may go back once the flags have stood for eight cycles
+        resend_now <= aside_still && aside_age == 3'd7 && resend_found_copy[1] && lc_empty && !cc_hold && !cc_full;
     end
 
     // A set-aside completion belongs to the last read of its tag captured
@@ -1300,7 +1401,7 @@ module replay_engine (
     // the pick to be seen. The gap flush would drop both.
     wire a_gap_event = a_rec_valid && a_rec_beat == 2'd3 && a_is_gap;
     wire b_gap_event = b_rec_valid && b_rec_beat == 2'd3 && b_is_gap;
-    wire gap_event_waits = rl_valid_r || rl_quiet < 4'd8 || resend_found || aside_age < 3'd6;
+    wire gap_event_waits = rl_valid_r || rl_quiet < 4'd8 || resend_found || aside_age != 3'd7;
 
     // No completion reaches the reads in the read list once a gap event is
     // next, so they are closed and free their slots for the read on the rl
@@ -1578,7 +1679,7 @@ module replay_engine (
                     end
                     else if (a_outside)
                         ld_go(L_SKIP_A);
-                    else if (!a_large && a_kind == K_CPL &&
+                    else if (!a_large && a_is_cpl &&
                              (a_rl || a_tag_aside || resend_found || (aside_any_q && !a_looked))) begin
                         // Set-aside completions that may go back go first, and
                         // while anything is set aside a completion waits for
@@ -1668,7 +1769,7 @@ module replay_engine (
                     stop_bad <= 1'b1;
                     ld_after_log <= L_STOP;
                     ld_go(L_LOG);
-                end else if (a_kind == K_CPL) begin
+                end else if (a_is_cpl) begin
                     cc_hold <= 1'b1;
                     ld_go(L_A_BODY);
                 end else begin
@@ -1709,7 +1810,7 @@ module replay_engine (
                         end
                         read_by_tag_we <= read_by_tag_q[8];
                         // a set-aside completion was logged when it was set aside
-                        if (ld_resend)
+                        if (ld_resend && resend_last)
                             aside_valid[aside_slot] <= 1'b0;
                         ld_go(ld_status != 2'd0 && !ld_resend ? L_LOG : L_BOUND);
                         ld_after_log <= L_BOUND;
@@ -1759,12 +1860,16 @@ module replay_engine (
             // port, which it is when that read finished loading while the
             // completion was stored, or behind a set-aside completion of its
             // tag.
+            // A joining completion leaves the last slot's flags as they
+            // are: it belongs to the same read.
             ld_at[L_AS_END]: begin
-                aside_valid[aside_tail] <= 1'b1;
-                aside_ready[aside_tail] <= read_by_tag_q[8] && !aside_closed_before &&
-                                           !(rl_valid_r && aside_tag_on_rl);
-                aside_closes[aside_tail] <= ld_closes;
-                aside_tail <= aside_tail + 4'd1;
+                if (!ld_joins) begin
+                    aside_valid[aside_tail] <= 1'b1;
+                    aside_ready[aside_tail] <= read_by_tag_q[8] && !aside_closed_before &&
+                                               !(rl_valid_r && aside_tag_on_rl);
+                    aside_tail <= aside_tail + 4'd1;
+                end
+                aside_closes[ld_joins ? last_slot : aside_tail] <= ld_closes;
                 ld_after_log <= L_BOUND;
                 ld_go(ld_status != 2'd0 ? L_LOG : L_BOUND);
             end
@@ -1892,25 +1997,26 @@ module replay_engine (
         end
     end
 
-    // The valid of the captured completion port is kept in two flops, one
-    // beside the read side's port and one beside the loader's tests, which
-    // are placed far apart.
+    // The valid of the captured completion port is kept in three flops: one
+    // for the read side, one for the loader's tests and one for the port's
+    // own output registers, which are placed far apart.
     wire         lc_load = lc_free && ld_completion &&
                            ((ld_at[L_A_BODY] && a_rec_valid && a_rec_beat == 2'd1) || ld_at[L_A_END] ||
-                            (ld_at[L_RS_BODY] && aside_more));
+                            (ld_at[L_RS_BODY] && aside_more && !aside_read_settle));
     // The output register takes the spare first, and a new beat goes to the
     // spare only while the output is held.
-    wire         lc_move = !lc_valid_r || lc_ready;
+    wire         lc_valid_here;
+    wire         lc_move = !lc_valid_here || lc_ready;
     reg          lc_spare_valid;
     reg          lc_spare_first;
     reg          lc_spare_last;
     reg  [31:0]  lc_spare_data;
-    wire         lc_valid_next = !clear_loader && (lc_move ? (lc_spare_valid || lc_load) : lc_valid_r);
+    wire         lc_valid_next = !clear_loader && (lc_move ? (lc_spare_valid || lc_load) : lc_valid_here);
     wire         lc_spare_next = !clear_loader && (lc_move ? 1'b0 : (lc_spare_valid || lc_load));
-    wire [1:0]   lc_valid_copy;
+    wire [2:0]   lc_valid_copy;
     wire [1:0]   lc_spare_copy;
 
-    flop_copies #(.COPIES(2)) lc_stage (.clk(core_clk), .d(lc_valid_next), .q(lc_valid_copy));
+    flop_copies #(.COPIES(3)) lc_stage (.clk(core_clk), .d(lc_valid_next), .q(lc_valid_copy));
     flop_copies #(.COPIES(2)) lc_spare_stage (.clk(core_clk), .d(lc_spare_next), .q(lc_spare_copy));
 
     always @(posedge core_clk) begin
@@ -1928,6 +2034,7 @@ module replay_engine (
     end
 
     assign lc_valid_r = lc_valid_copy[0];
+    assign lc_valid_here = lc_valid_copy[2];
     assign lc_free = !lc_spare_copy[0];
     assign lc_empty = !lc_valid_copy[1] && !lc_spare_copy[1];
 
@@ -1990,9 +2097,9 @@ module replay_engine (
         end
 
         ld_at[L_RS_BODY]: begin
-            if (lc_free && aside_more) begin
+            if (aside_take) begin
                 cc_hold_first <= 1'b0;
-                cc_hold_data <= aside_read_data;
+                cc_hold_data <= aside_read_data[31:0];
             end
         end
 
@@ -2136,31 +2243,51 @@ module replay_engine (
         if (ld_take_a)
             ld_resend <= 1'b0;
         if (ld_take_aside) begin
-            aside_beats <= 8'd0;
+            ld_joins <= a_joins;
+            aside_beats <= a_joins ? last_beats : 8'd0;
             aside_posted <= posted_loaded;
         end
         aside_write <= ld_at[L_AS_BODY] && a_rec_valid && a_rec_beat == 2'd1 && !aside_beats[7];
-        aside_write_address <= {aside_tail, aside_beats[6:0]};
-        aside_write_data <= a_rec_data;
+        aside_write_address <= {ld_joins ? last_slot : aside_tail, aside_beats[6:0]};
+        aside_write_data <= {ld_length, a_rec_data};
         if (ld_at[L_AS_BODY] && a_rec_valid && a_rec_beat == 2'd1 && !aside_beats[7])
             aside_beats <= aside_beats + 8'd1;
-        if (ld_at[L_AS_END]) begin
+        // A joined slot keeps the first completion's header, stamp, sequence
+        // number and posted count, with the length of the whole run.
+        if (ld_at[L_AS_END] && !ld_joins) begin
             aside_stamp[aside_tail] <= ld_stamp;
             aside_stamp_copy[aside_tail] <= ld_stamp;
             aside_tag[aside_tail] <= ld_header[47:40];
-            aside_info[aside_tail] <= {ld_header[127:32], ld_seq, aside_posted, ld_status, aside_beats};
+            last_slot <= aside_tail;
+            last_tag <= ld_header[47:40];
+            last_header <= ld_header[127:32];
+            last_seq <= ld_seq;
+            last_posted <= aside_posted;
         end
+        if (aside_info_we)
+            aside_info[aside_info_wa] <= aside_info_wd;
+        if (ld_at[L_AS_END])
+            last_beats <= aside_beats;
+        // A run takes no more once a completion of it closes its read, is
+        // broken or fills the slot.
+        if (clear_loader || ld_at[L_FLUSH])
+            last_ok <= 1'b0;
+        else if (ld_at[L_AS_END])
+            last_ok <= ld_status == 2'd0 && !ld_closes && ld_header[126] && ld_header[79:77] == 3'd0 &&
+                       !aside_beats[7];
         if (ld_at[L_RS_START]) begin
             ld_resend <= 1'b1;
             aside_slot <= resend_pick;
-            aside_left <= resend_info[7:0];
-            aside_more <= resend_info[7:0] != 8'd0;
-            aside_index <= 7'd0;
-            aside_index_next <= 7'd1;
-        end else if (ld_at[L_RS_BODY] && lc_free && aside_more) begin
+            aside_left <= resend_now_beats;
+            aside_more <= resend_now_beats != 8'd0;
+            aside_index_next <= resend_info[140:134] + 7'd1;
+            resend_last <= resend_info[7:0] <= resend_payload[7:0];
+            resend_sent <= resend_now_beats;
+            resend_beats_after <= resend_info[7:0] - resend_now_beats;
+            resend_offset_after <= resend_info[140:134] + resend_now_beats[6:0];
+        end else if (aside_take) begin
             aside_left <= aside_left - 8'd1;
             aside_more <= aside_left != 8'd1;
-            aside_index <= aside_index_next;
             aside_index_next <= aside_index_next + 7'd1;
         end
         if (ld_take_a && a_kind == K_CPL && !a_large) begin
@@ -2243,12 +2370,16 @@ module replay_engine (
     always @(posedge core_clk)
         read_by_tag_q <= read_by_tag_data;
 
-    // payloads of the set-aside completions, read one beat ahead
-    wire [10:0]  aside_read_address = ld_at[L_RS_START] ? {resend_pick, 7'd0} :
-                                      {aside_slot, ld_at[L_RS_BODY] && lc_free && aside_more ? aside_index_next :
-                                                                                              aside_index};
+    // payloads of the set-aside completions
+    always @(posedge core_clk) begin
+        if (ld_at[L_RS_START])
+            aside_read_address <= {resend_pick, resend_info[140:134]};
+        else if (aside_take)
+            aside_read_address <= {aside_slot, aside_index_next};
+        aside_read_settle <= ld_at[L_RS_START] || aside_take;
+    end
 
-    replay_engine_bram #(.WIDTH(32), .ADDR_BITS(11)) aside_data (
+    replay_engine_bram #(.WIDTH(40), .ADDR_BITS(11)) aside_data (
         .clk(core_clk), .write(aside_write), .write_address(aside_write_address),
         .write_data(aside_write_data), .read_address(aside_read_address),
         .read_data(aside_read_data));
