@@ -1054,26 +1054,42 @@ module replay_engine (
 
     // A successful completion joins the last slot when it carries the byte
     // count that follows the slot's run, starts on a DW and fits in the
-    // slot. The test is two registers behind the last slot's fields and one
-    // behind the record, and L_AS_TAKE comes only after four quiet cycles
-    // in L_BOUND while anything is set aside (a_looked), so it is settled.
+    // slot. The test takes three registers behind the last slot's fields
+    // and two behind the record, and L_AS_TAKE comes only after four quiet
+    // cycles in L_BOUND while anything is set aside (a_looked), so it has
+    // settled (asserted below). a_aside_room follows a cycle later and is
+    // read at the same point.
+    reg          join_tag;
+    reg          join_header;
+    reg          join_count;
+    reg          join_posted;
+    reg          join_fits;
+
+    always @(posedge core_clk) begin
+        // bytes of the run: its DWs less the unused bytes before its first
+        last_bc_next <= last_header[43:32] - {2'b00, last_beats, 2'b00} + {10'd0, last_header[1:0]};
+        join_tag <= a_rec_header[47:40] == last_tag;
+        join_header <= a_rec_header[126] && a_rec_header[79:77] == 3'd0 && a_rec_header[33:32] == 2'd0 &&
+                       !(a_payload > 11'd128);
+        join_count <= a_rec_header[75:64] == last_bc_next;
+        join_posted <= posted_loaded == last_posted;
+        join_fits <= {1'b0, last_beats} + {1'b0, a_payload[7:0]} <= 9'd128;
+        a_joins <= last_ok && aside_valid[last_slot] && join_tag && join_header && join_count && join_posted &&
+                   join_fits;
+        // a completion that joins the last slot needs no free one
+        a_aside_room <= !aside_valid[aside_tail] || a_joins;
+    end
+
+`ifndef SYNTHESIS
     wire         a_joins_now = last_ok && aside_valid[last_slot] && a_rec_header[47:40] == last_tag &&
                                a_rec_header[126] && a_rec_header[79:77] == 3'd0 &&
                                a_rec_header[33:32] == 2'd0 && a_rec_header[75:64] == last_bc_next &&
                                posted_loaded == last_posted && !(a_payload > 11'd128) &&
                                {1'b0, last_beats} + {1'b0, a_payload[7:0]} <= 9'd128;
 
-    always @(posedge core_clk) begin
-        // bytes of the run: its DWs less the unused bytes before its first
-        last_bc_next <= last_header[43:32] - {2'b00, last_beats, 2'b00} + {10'd0, last_header[1:0]};
-        a_joins <= a_joins_now;
-        // a completion that joins the last slot needs no free one
-        a_aside_room <= !aside_valid[aside_tail] || a_joins_now;
-    end
-
-`ifndef SYNTHESIS
     always @(posedge core_clk)
-        if (ld_at[L_AS_TAKE] && a_rec_valid && a_joins != a_joins_now)
+        if (ld_at[L_AS_TAKE] && a_rec_valid && (a_joins != a_joins_now ||
+                                                a_aside_room != (!aside_valid[aside_tail] || a_joins_now)))
             $error("%m: join test of the set-aside slot not settled at L_AS_TAKE");
 `endif
 

@@ -1814,7 +1814,6 @@ module replay_reads (
                     state <= PARTIAL_SELECT;
                 end else if (request_ur && completion_room) begin
                     build_word <= 2'd0;
-                    txc_posted_count <= posted_issued;
                     state <= UR_HEADER;
                 end else begin
                     turn <= turn + 2'd1;
@@ -1953,9 +1952,13 @@ module replay_reads (
             // Unsupported Request for a held read
             //----------------------------------------------------------
 
+            // The count goes with the first beat, and loading it here keeps
+            // the IDLE choice out of its enable.
             UR_HEADER: begin
                 txc_valid <= 1'b1;
                 build_word <= build_word + 2'd1;
+                if (build_word == 2'd0)
+                    txc_posted_count <= posted_issued;
                 case (build_word)
                     2'd0: txc_data <= ur_dw0;
                     2'd1: txc_data <= ur_dw1;
