@@ -3,15 +3,18 @@
 // Data bit i has an 8-bit column in the parity-check matrix. Bits 0 to 55 take
 // the 56 weight-3 bytes in ascending order, and bits 56 to 63 take 8'h1F
 // rotated left by i - 56, so every check bit covers exactly 26 data bits. The
-// encoder is combinational. The decoder registers the syndrome in its first
-// stage, the corrected word and one partial flag per high syndrome nibble in
-// the second, and the flags in the third. Check bits 0 and 1 are stored
-// inverted, so that neither an all-zero nor an all-one word is a code word.
+// encoder is combinational, and also gives each check bit as two halves of 13
+// data bits, for a user that registers them before the last XOR. The decoder
+// registers the syndrome in its first stage, the corrected word and one
+// partial flag per high syndrome nibble in the second, and the flags in the
+// third. Check bits 0 and 1 are stored inverted, so that neither an all-zero
+// nor an all-one word is a code word.
 module ecc_secded (
     input             clk,
 
     input      [63:0] encode_data,
     output     [7:0]  encode_check,
+    output     [15:0] encode_halves,
 
     input      [71:0] decode_word,
     output reg [63:0] decode_data,
@@ -61,7 +64,7 @@ module ecc_secded (
         end
     endfunction
 
-    wire [7:0]  recomputed;
+    wire [7:0]  syndrome_sum;
     reg  [7:0]  syndrome;
     reg  [63:0] held_data;
     wire [63:0] flip;
@@ -70,20 +73,72 @@ module ecc_secded (
     reg  [15:0] correctable_part;
     reg         syndrome_nonzero;
 
-    genvar row, column, nibble;
+    genvar row, slice, column, nibble;
+
+    // first half of the data bits that one check bit covers
+    function [63:0] low_half;
+        input [63:0] mask;
+        integer index, total, taken;
+        begin
+            total = 0;
+            for (index = 0; index < 64; index = index + 1)
+                total = total + mask[index];
+            low_half = 64'd0;
+            taken = 0;
+            for (index = 0; index < 64; index = index + 1)
+                if (mask[index] && taken < total / 2) begin
+                    low_half[index] = 1'b1;
+                    taken = taken + 1;
+                end
+        end
+    endfunction
+
+    // data bits of one check bit from the rank first to first + 3
+    function [63:0] group_of_four;
+        input [63:0]  mask;
+        input integer first;
+        integer index, rank;
+        begin
+            group_of_four = 64'd0;
+            rank = 0;
+            for (index = 0; index < 64; index = index + 1)
+                if (mask[index]) begin
+                    if (rank >= first && rank < first + 4)
+                        group_of_four[index] = 1'b1;
+                    rank = rank + 1;
+                end
+        end
+    endfunction
 
     // encoder and syndrome
+    // encode_check is the XOR of the two halves. Each syndrome bit is an XOR
+    // of seven kept groups of up to four bits, the last one with the stored
+    // check bit, because abc otherwise chained it six LUTs deep.
     generate
         for (row = 0; row < 8; row = row + 1) begin : check_row
             localparam [63:0] MASK = row_mask(COLUMNS, row);
-            assign encode_check[row] = ^(encode_data & MASK) ^ INVERT[row];
-            assign recomputed[row]   = ^(decode_word[63:0] & MASK);
+            localparam [63:0] LOW  = low_half(MASK);
+            localparam [63:0] LAST = group_of_four(MASK, 24);
+
+            assign encode_halves[row]     = ^(encode_data & LOW) ^ INVERT[row];
+            assign encode_halves[row + 8] = ^(encode_data & (MASK & ~LOW));
+            assign encode_check[row]      = encode_halves[row] ^ encode_halves[row + 8];
+
+            (* keep *) wire [6:0] group;
+
+            for (slice = 0; slice < 6; slice = slice + 1) begin : data_group
+                localparam [63:0] GROUP = group_of_four(MASK, 4 * slice);
+                assign group[slice] = ^(decode_word[63:0] & GROUP);
+            end
+            assign group[6] = ^(decode_word[63:0] & LAST) ^ decode_word[64 + row];
+
+            assign syndrome_sum[row] = ^group;
         end
     endgenerate
 
     // stage 1: syndrome
     always @(posedge clk) begin
-        syndrome  <= recomputed ^ decode_word[71:64] ^ INVERT;
+        syndrome  <= syndrome_sum ^ INVERT;
         held_data <= decode_word[63:0];
     end
 

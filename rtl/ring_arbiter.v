@@ -32,8 +32,11 @@ module ring_arbiter (
     output reg        cmd_valid,
     output reg        cmd_write,
     output reg [2:0]  cmd_source,
-    output reg        cmd_half,
-    output reg [20:0] cmd_addr
+    output reg [20:0] cmd_addr,
+    output reg [1:0]  cmd_writer,
+    output reg [1:0]  cmd_stage_word,
+    output     [3:0]  cmd_index_a,
+    output     [3:0]  cmd_index_b
 );
 
     reg [2:0] words_left;
@@ -46,6 +49,7 @@ module ring_arbiter (
     reg       last_writer_b;
     reg       last_reader_b;
     reg       command_read;
+    reg       cmd_half;
 
     assign host_take = host_take_read || host_take_write;
 
@@ -134,6 +138,7 @@ module ring_arbiter (
             last_reader_b <= 1'b0;
             cmd_write     <= 1'b0;
             cmd_source    <= 3'd0;
+            cmd_writer    <= 2'b01;
             cmd_half      <= 1'b0;
             cmd_addr      <= 21'd0;
         end else if (in_burst) begin
@@ -141,6 +146,7 @@ module ring_arbiter (
         end else if (burst_take || host_take) begin
             cmd_write  <= (|write_take) || host_take_write;
             cmd_source <= {host_take, |read_take, write_take[1] || read_take[1]};
+            cmd_writer <= write_take;
             cmd_addr   <= take_addr;
             if (|write_take) begin
                 last_writer_b <= write_take[1];
@@ -150,5 +156,53 @@ module ring_arbiter (
                 last_reader_b <= read_take[1];
         end
     end
+
+    // staging buffer read, one flop a writer
+    // cmd_writer holds cmd_source decoded as writer A or B, and each bit of
+    // cmd_stage_word is set exactly while the command is a write word of that
+    // writer. They drive the write data select and the stages' read pointers
+    // without the decode of cmd_source, whose route to the stages missed
+    // 200 MHz.
+    always @(posedge clk) begin
+        if (rst)
+            cmd_stage_word <= 2'b00;
+        else if (!in_burst)
+            cmd_stage_word <= write_take;
+    end
+
+    // staging buffer index, one copy a writer
+    // The copies hold {cmd_half, cmd_addr[2:0]} and are placed with their
+    // stage's buffer, because the one index fanned out to both buffers
+    // missed 200 MHz.
+    wire [3:0] index_next = rst      ? 4'd0 :
+                            in_burst ? {cmd_half, cmd_addr[2:0] + 3'd1} :
+                            !(burst_take || host_take) ? {cmd_half, cmd_addr[2:0]} :
+                            {(|write_take) ? (write_take[1] ? write_b_half : write_a_half) : cmd_half,
+                             host_take ? host_addr[2:0] : 3'd0};
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : index_copy
+            wire [1:0] copies;
+
+            flop_copies #(.COPIES(2)) stage_index (
+                .clk(clk), .d(index_next[bit_index]), .q(copies)
+            );
+
+            assign cmd_index_a[bit_index] = copies[0];
+            assign cmd_index_b[bit_index] = copies[1];
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && (cmd_writer != {cmd_source == 3'd1, cmd_source == 3'd0} ||
+                     cmd_stage_word != (cmd_writer & {2{cmd_valid && cmd_write}})))
+            $error("%m: writer flags disagree with the command");
+
+    always @(posedge clk)
+        if (!rst && (cmd_index_a != {cmd_half, cmd_addr[2:0]} || cmd_index_b != {cmd_half, cmd_addr[2:0]}))
+            $error("%m: staging buffer index copies disagree with the command");
+`endif
 
 endmodule

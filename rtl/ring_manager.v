@@ -162,12 +162,27 @@ module ring_manager #(
             drain <= drain - 5'd1;
     end
 
-    // Each write path's FIFO read side and stage take a copy of sram_down of
-    // their own, placed with them. Every copy equals sram_down in every cycle.
+    // Each FIFO side in sram_clk and each stage takes a copy of sram_down of
+    // its own, placed with it. Every copy equals sram_down in every cycle.
     wire [1:0] write_down;
+    wire [1:0] stage_down;
+    wire [1:0] request_down;
+    wire [1:0] return_down;
 
     flop_copies #(.COPIES(2), .INIT(1'b1)) write_down_stage (
         .clk(sram_clk), .d(sram_down_next), .q(write_down)
+    );
+
+    flop_copies #(.COPIES(2), .INIT(1'b1)) stage_down_stage (
+        .clk(sram_clk), .d(sram_down_next), .q(stage_down)
+    );
+
+    flop_copies #(.COPIES(2), .INIT(1'b1)) request_down_stage (
+        .clk(sram_clk), .d(sram_down_next), .q(request_down)
+    );
+
+    flop_copies #(.COPIES(2), .INIT(1'b1)) return_down_stage (
+        .clk(sram_clk), .d(sram_down_next), .q(return_down)
     );
 
     // A core reset holds the SRAM side down until it is seen down, and the
@@ -421,7 +436,7 @@ module ring_manager #(
         .wr_ready (rda_req_ready),
         .wr_free  (request_a_free),
         .rd_clk   (sram_clk),
-        .rd_rst   (sram_down),
+        .rd_rst   (request_down[0]),
         .rd_valid (request_a_valid),
         .rd_data  (request_a_addr),
         .rd_ready (read_take_held[0])
@@ -440,14 +455,14 @@ module ring_manager #(
         .wr_ready (rdb_req_ready),
         .wr_free  (request_b_free),
         .rd_clk   (sram_clk),
-        .rd_rst   (sram_down),
+        .rd_rst   (request_down[1]),
         .rd_valid (request_b_valid),
         .rd_data  (request_b_addr),
         .rd_ready (read_take_held[1])
     );
 
-    wire        return_a_write;
-    wire        return_b_write;
+    reg         return_a_write = 1'b0;
+    reg         return_b_write = 1'b0;
     wire [65:0] return_word;
     wire [9:0]  return_a_free;
     wire [9:0]  return_b_free;
@@ -467,7 +482,7 @@ module ring_manager #(
         .CHECK_SPACE (0)
     ) return_a_fifo (
         .wr_clk   (sram_clk),
-        .wr_rst   (sram_down),
+        .wr_rst   (return_down[0]),
         .wr_valid (return_a_write),
         .wr_data  (return_word),
         .wr_commit (1'b0),
@@ -487,7 +502,7 @@ module ring_manager #(
         .CHECK_SPACE (0)
     ) return_b_fifo (
         .wr_clk   (sram_clk),
-        .wr_rst   (sram_down),
+        .wr_rst   (return_down[1]),
         .wr_valid (return_b_write),
         .wr_data  (return_word),
         .wr_commit (1'b0),
@@ -661,8 +676,11 @@ module ring_manager #(
     wire        cmd_valid;
     wire        cmd_write;
     wire [2:0]  cmd_source;
-    wire        cmd_half;
     wire [20:0] cmd_addr;
+    wire [1:0]  cmd_writer;
+    wire [1:0]  cmd_stage_word;
+    wire [3:0]  cmd_index_a;
+    wire [3:0]  cmd_index_b;
 
     wire [1:0]  write_ready;
     wire [1:0]  write_take;
@@ -680,7 +698,7 @@ module ring_manager #(
 
     ring_stage stage_a (
         .clk         (sram_clk),
-        .rst         (write_down[0]),
+        .rst         (stage_down[0]),
         .fifo_valid  (write_a_fifo_valid),
         .fifo_data   (write_a_fifo_data[69:0]),
         .fifo_ready  (write_a_fifo_ready),
@@ -689,14 +707,14 @@ module ring_manager #(
         .burst_sequence (write_a_sequence),
         .burst_half  (write_a_half),
         .burst_take  (write_take_held[0]),
-        .read_index  ({cmd_half, cmd_addr[2:0]}),
-        .read_word   (cmd_write_word && (cmd_source == SOURCE_WRITE_A)),
+        .read_index  (cmd_index_a),
+        .read_word   (cmd_stage_word[0]),
         .read_data   (stage_a_data)
     );
 
     ring_stage stage_b (
         .clk         (sram_clk),
-        .rst         (write_down[1]),
+        .rst         (stage_down[1]),
         .fifo_valid  (write_b_fifo_valid),
         .fifo_data   (write_b_fifo_data[69:0]),
         .fifo_ready  (write_b_fifo_ready),
@@ -705,8 +723,8 @@ module ring_manager #(
         .burst_sequence (write_b_sequence),
         .burst_half  (write_b_half),
         .burst_take  (write_take_held[1]),
-        .read_index  ({cmd_half, cmd_addr[2:0]}),
-        .read_word   (cmd_write_word && (cmd_source == SOURCE_WRITE_B)),
+        .read_index  (cmd_index_b),
+        .read_word   (cmd_stage_word[1]),
         .read_data   (stage_b_data)
     );
 
@@ -850,17 +868,17 @@ module ring_manager #(
 
     reg        host_captured = 1'b0;
     reg        host_issued   = 1'b0;
-    reg        host_op_write = 1'b0;
+    reg        host_write_held = 1'b0;
+    reg        void_write_held = 1'b0;
     reg [20:0] host_op_addr  = 21'd0;
     reg [63:0] host_op_data  = 64'd0;
 
     wire host_pending = (host_toggle_seen != host_ack);
     wire host_take;
-    wire host_return;
+    reg  host_return = 1'b0;
 
-    wire        return_valid;
-    wire        return_write;
-    wire [2:0]  return_source;
+    reg         return_host      = 1'b0;
+    reg         return_host_read = 1'b0;
     wire [20:0] return_addr;
     wire [63:0] decode_data;
     wire        decode_corrected;
@@ -882,7 +900,10 @@ module ring_manager #(
     reg  [3:0]  void_jobs  = 4'd0;
     reg         sram_down_last = 1'b1;
 
-    wire        void_active = (void_state != VOID_IDLE);
+    // void_active and void_read_wait equal their state decodes, kept as flops
+    // so that the host register loads are a LUT deep
+    reg         void_active    = 1'b0;
+    reg         void_read_wait = 1'b0;
     wire [3:0]  void_current = void_jobs & ~(void_jobs - 4'd1);
     wire [10:0] void_target = void_current[0] ? void_block_0 :
                               void_current[1] ? void_block_1 :
@@ -937,29 +958,51 @@ module ring_manager #(
         end
     end
 
+    // The flags take the next state in a block of their own, because inside
+    // the state machine they shared its enables, five LUTs deep.
+    always @(posedge sram_clk) begin
+        void_active    <= !sram_down &&
+                          ((void_state == VOID_IDLE) ? sram_down_last && (void_valid != 4'd0) :
+                           (void_state == VOID_NEXT) ? (void_jobs != 4'd0) :
+                                                       (void_state <= VOID_WRITE_WAIT));
+        void_read_wait <= !sram_down &&
+                          (((void_state == VOID_READ) && host_take) ||
+                           ((void_state == VOID_READ_WAIT) && !return_host));
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge sram_clk)
+        if (void_active != (void_state != VOID_IDLE) ||
+            void_read_wait != (void_state == VOID_READ_WAIT))
+            $error("%m: void state flags disagree with void_state");
+`endif
+
     // The three loads come from disjoint void states (next, read wait, idle),
     // so each register takes only its own, and the void engine's start check
-    // stays off the data register's enable.
+    // stays off the data register's enable. A host load comes only while the
+    // engine is idle and a void load only while it is busy, so void_active
+    // alone picks the value.
     wire host_load  = host_pending && !host_captured && !void_active;
-    wire void_write = (void_state == VOID_READ_WAIT) && void_return;
+    wire void_write = void_read_wait && return_host && !sram_down;
+
+    // The write flag is held apart for the host and the void engine and
+    // picked by host_captured, so that its enables do not share the data
+    // register's. While host_ready is high this equals one register loaded
+    // by all three, because a captured request was the last load, and a void
+    // READ or WRITE state follows a void load with nothing captured.
+    wire host_op_write = host_captured ? host_write_held : void_write_held;
 
     always @(posedge sram_clk) begin
-        if (void_load_read)
-            host_op_write <= 1'b0;
-        else if (void_write)
-            host_op_write <= 1'b1;
-        else if (host_load)
-            host_op_write <= host_op_write_core;
+        if (host_load)
+            host_write_held <= host_op_write_core;
+        if (void_load_read || void_write)
+            void_write_held <= void_write;
 
-        if (void_load_read)
-            host_op_addr <= {void_target, 10'd1};
-        else if (host_load)
-            host_op_addr <= host_op_addr_core;
+        if (void_load_read || host_load)
+            host_op_addr <= void_active ? {void_target, 10'd1} : host_op_addr_core;
 
-        if (void_write)
-            host_op_data <= decode_data | (64'd1 << 62);
-        else if (host_load)
-            host_op_data <= host_op_data_core;
+        if (void_write || host_load)
+            host_op_data <= void_active ? decode_data | (64'd1 << 62) : host_op_data_core;
     end
 
     // A request pending while the SRAM side is down is answered at once as
@@ -982,8 +1025,8 @@ module ring_manager #(
                 host_captured       <= 1'b0;
                 host_issued         <= 1'b0;
                 host_ack            <= ~host_ack;
-                host_response_data  <= return_write ? 64'd0 : decode_data;
-                host_response_error <= return_write ? 3'b000 :
+                host_response_data  <= !return_host_read ? 64'd0 : decode_data;
+                host_response_error <= !return_host_read ? 3'b000 :
                                        {1'b0, decode_uncorrectable, decode_corrected};
             end
         end
@@ -992,6 +1035,26 @@ module ring_manager #(
     //------------------------------------------------------------------
     // arbiter
     //------------------------------------------------------------------
+
+    wire host_ready = (host_captured && !host_issued) ||
+                      (void_state == VOID_READ) || (void_state == VOID_WRITE);
+
+`ifndef SYNTHESIS
+    // the write flag as one register loaded by all three
+    reg host_op_write_single = 1'b0;
+
+    always @(posedge sram_clk) begin
+        if (void_load_read)
+            host_op_write_single <= 1'b0;
+        else if (void_write)
+            host_op_write_single <= 1'b1;
+        else if (host_load)
+            host_op_write_single <= host_op_write_core;
+
+        if (host_ready && (host_op_write != host_op_write_single))
+            $error("%m: held write flags disagree with a single register");
+    end
+`endif
 
     ring_arbiter arbiter (
         .clk          (sram_clk),
@@ -1004,8 +1067,7 @@ module ring_manager #(
         .read_ready   (read_ready),
         .read_a_addr  (request_a_addr),
         .read_b_addr  (request_b_addr),
-        .host_ready   ((host_captured && !host_issued) ||
-                       (void_state == VOID_READ) || (void_state == VOID_WRITE)),
+        .host_ready   (host_ready),
         .host_write   (host_op_write),
         .host_addr    (host_op_addr),
         .write_take   (write_take),
@@ -1014,8 +1076,11 @@ module ring_manager #(
         .cmd_valid    (cmd_valid),
         .cmd_write    (cmd_write),
         .cmd_source   (cmd_source),
-        .cmd_half     (cmd_half),
-        .cmd_addr     (cmd_addr)
+        .cmd_addr     (cmd_addr),
+        .cmd_writer   (cmd_writer),
+        .cmd_stage_word (cmd_stage_word),
+        .cmd_index_a  (cmd_index_a),
+        .cmd_index_b  (cmd_index_b)
     );
 
     //------------------------------------------------------------------
@@ -1025,21 +1090,23 @@ module ring_manager #(
     reg        write_valid_2 = 1'b0;
     reg [63:0] write_data_2  = 64'd0;
     reg        write_valid_3 = 1'b0;
-    reg [71:0] write_word_3  = 72'd0;
-    wire [7:0] encode_check;
+    reg [63:0] write_data_3  = 64'd0;
+    reg [15:0] check_halves_3 = 16'd0;
+    wire [15:0] encode_halves;
 
     always @(posedge sram_clk) begin
         write_valid_2 <= cmd_write_word;
-        case (cmd_source)
-            SOURCE_WRITE_A: write_data_2 <= stage_a_data;
-            SOURCE_WRITE_B: write_data_2 <= stage_b_data;
-            default:        write_data_2 <= host_op_data;
+        case (cmd_writer)
+            2'b01:   write_data_2 <= stage_a_data;
+            2'b10:   write_data_2 <= stage_b_data;
+            default: write_data_2 <= host_op_data;
         endcase
     end
 
     always @(posedge sram_clk) begin
         write_valid_3 <= write_valid_2;
-        write_word_3  <= {encode_check, write_data_2};
+        write_data_3   <= write_data_2;
+        check_halves_3 <= encode_halves;
     end
 
     // Every path to the pins passes two transport stages, one meant to sit
@@ -1055,8 +1122,10 @@ module ring_manager #(
     reg [71:0] transport_dq_far  = 72'd0;
     reg [71:0] transport_dq_near = 72'd0;
 
+    // The last XOR of each check bit sits in front of the far stage, because
+    // the whole encoder between two registers missed 200 MHz.
     always @(posedge sram_clk) begin
-        transport_dq_far <= write_word_3;
+        transport_dq_far <= {check_halves_3[15:8] ^ check_halves_3[7:0], write_data_3};
     end
 
     (* keep *)
@@ -1134,7 +1203,8 @@ module ring_manager #(
     ecc_secded ecc (
         .clk                  (sram_clk),
         .encode_data          (write_data_2),
-        .encode_check         (encode_check),
+        .encode_check         (),
+        .encode_halves        (encode_halves),
         .decode_word          (transport_read_far),
         .decode_data          (decode_data),
         .decode_corrected     (decode_corrected),
@@ -1152,28 +1222,42 @@ module ring_manager #(
                      cmd_valid, cmd_write, cmd_source, cmd_addr};
     end
 
-    assign {return_valid, return_write, return_source, return_addr} =
-        tag_pipe[TAG_WIDTH*TAG_DEPTH-1 -: TAG_WIDTH];
+    assign return_addr = tag_pipe[TAG_WIDTH*(TAG_DEPTH-1) +: 21];
 
-    wire return_read = return_valid && !return_write;
+    // Every return is decoded from the tag one stage ahead, so the host
+    // response registers, the error counters and the return FIFO writes load
+    // a LUT or two behind flops.
+    wire [TAG_WIDTH-1:0] tag_ahead   = tag_pipe[TAG_WIDTH*(TAG_DEPTH-1)-1 -: TAG_WIDTH];
+    wire [2:0]           source_ahead = tag_ahead[TAG_WIDTH-3 -: 3];
+    wire                 read_ahead  = tag_ahead[TAG_WIDTH-1] && !tag_ahead[TAG_WIDTH-2];
 
-    // A return to the host port is decoded from the tag one stage ahead, so
-    // the host response registers load a LUT or two behind flops.
-    wire [TAG_WIDTH-1:0] tag_ahead = tag_pipe[TAG_WIDTH*(TAG_DEPTH-1)-1 -: TAG_WIDTH];
-    reg                  return_host = 1'b0;
+    wire host_ahead = tag_ahead[TAG_WIDTH-1] && (source_ahead == SOURCE_HOST);
+
+    // host_return is registered from the next state of its terms, so the
+    // response registers load from flops.
+    always @(posedge sram_clk) begin
+        host_return <= host_ahead && !sram_down_next && !sram_down && !host_return &&
+                       (host_load || host_captured);
+    end
 
     always @(posedge sram_clk) begin
-        return_host <= tag_ahead[TAG_WIDTH-1] && (tag_ahead[TAG_WIDTH-3 -: 3] == SOURCE_HOST);
+        return_host      <= host_ahead;
+        return_host_read <= read_ahead && (source_ahead == SOURCE_HOST);
+        return_a_write   <= read_ahead && (source_ahead == SOURCE_READ_A);
+        return_b_write   <= read_ahead && (source_ahead == SOURCE_READ_B);
     end
 
     assign return_word    = {decode_corrected, decode_uncorrectable, decode_data};
-    assign return_a_write = return_read && (return_source == SOURCE_READ_A);
-    assign return_b_write = return_read && (return_source == SOURCE_READ_B);
     assign return_a_last  = return_a_write && (return_addr[2:0] == 3'd7);
     assign return_b_last  = return_b_write && (return_addr[2:0] == 3'd7);
-    assign host_return    = return_host && host_captured && !sram_down;
     assign void_return    = return_host && !sram_down &&
                             ((void_state == VOID_READ_WAIT) || (void_state == VOID_WRITE_WAIT));
+
+`ifndef SYNTHESIS
+    always @(posedge sram_clk)
+        if (host_return != (return_host && host_captured && !sram_down))
+            $error("%m: host_return disagrees with its terms");
+`endif
 
     //------------------------------------------------------------------
     // error counters and status snapshot
@@ -1183,6 +1267,14 @@ module ring_manager #(
     reg [31:0] uncorrectable_count = 32'd0;
     reg [20:0] last_error_addr     = 21'd0;
 
+    // A full flag stands for each count at 32'hFFFFFFFF, set by the step
+    // that reaches it, so the count enables skip the 32-bit compare.
+    reg corrected_full     = 1'b0;
+    reg uncorrectable_full = 1'b0;
+
+    wire count_corrected     = return_host_read && decode_corrected && !corrected_full;
+    wire count_uncorrectable = return_host_read && decode_uncorrectable && !uncorrectable_full;
+
     // Only the host port's words are counted here. A reader fetches ahead of
     // what it decodes, so its words are counted in core_clk as it uses them.
     always @(posedge sram_clk) begin
@@ -1190,15 +1282,28 @@ module ring_manager #(
             corrected_count     <= 32'd0;
             uncorrectable_count <= 32'd0;
             last_error_addr     <= 21'd0;
-        end else if (return_read && (return_source == SOURCE_HOST)) begin
-            if (decode_corrected && (corrected_count != 32'hFFFFFFFF))
+            corrected_full      <= 1'b0;
+            uncorrectable_full  <= 1'b0;
+        end else begin
+            if (count_corrected) begin
                 corrected_count <= corrected_count + 32'd1;
-            if (decode_uncorrectable && (uncorrectable_count != 32'hFFFFFFFF))
+                corrected_full  <= (corrected_count == 32'hFFFFFFFE);
+            end
+            if (count_uncorrectable) begin
                 uncorrectable_count <= uncorrectable_count + 32'd1;
-            if (decode_corrected || decode_uncorrectable)
+                uncorrectable_full  <= (uncorrectable_count == 32'hFFFFFFFE);
+            end
+            if (return_host_read && (decode_corrected || decode_uncorrectable))
                 last_error_addr <= return_addr;
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge sram_clk)
+        if (corrected_full != (corrected_count == 32'hFFFFFFFF) ||
+            uncorrectable_full != (uncorrectable_count == 32'hFFFFFFFF))
+            $error("%m: ECC count full flags disagree with the counts");
+`endif
 
     wire status_taken_seen;
 
@@ -1217,11 +1322,13 @@ module ring_manager #(
     end
 
     // Free counts of the request FIFOs are not used, because their ready
-    // already says whether a word fits.
+    // already says whether a word fits. The command bits of the last tag
+    // were decoded a stage earlier.
     wire unused = &{1'b0, write_a_free[9:1], write_b_free[9:1], write_a_space, write_b_space,
                     request_a_free, request_b_free,
                     return_a_free[2:0], return_b_free[2:0], return_a_ready, return_b_ready,
-                    write_a_fifo_data[71:70], write_b_fifo_data[71:70]};
+                    write_a_fifo_data[71:70], write_b_fifo_data[71:70],
+                    tag_pipe[TAG_WIDTH*TAG_DEPTH-1 -: 5]};
 
     /* verilator lint_on PROCASSINIT */
 

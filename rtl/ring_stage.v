@@ -82,6 +82,7 @@ module ring_stage (
     wire [4:0] stored = fill_pointer - read_pointer;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The steps are enables, so fill and read_word skip the carry chains.
     always @(posedge clk) begin
         if (rst) begin
             fill_pointer  <= 5'd0;
@@ -90,11 +91,14 @@ module ring_stage (
             burst_ready   <= 1'b0;
             room          <= 1'b0;
         end else begin
-            fill_pointer  <= fill_pointer + {4'd0, fill};
-            read_pointer  <= read_pointer + {4'd0, read_word};
-            issue_pointer <= issue_pointer + {1'b0, burst_take};
-            burst_ready   <= (fill_pointer[4:3] != issue_pointer);
-            room          <= !stored[4] && (stored[3:1] != 3'b111);
+            if (fill)
+                fill_pointer <= fill_pointer + 5'd1;
+            if (read_word)
+                read_pointer <= read_pointer + 5'd1;
+            if (burst_take)
+                issue_pointer <= issue_pointer + 2'd1;
+            burst_ready <= (fill_pointer[4:3] != issue_pointer);
+            room        <= !stored[4] && (stored[3:1] != 3'b111);
         end
     end
 

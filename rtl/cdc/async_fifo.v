@@ -19,10 +19,7 @@ module async_fifo #(
     // that admits no more than wr_free allows. The space flag then only
     // feeds a simulation check.
     parameter CHECK_SPACE     = 1,
-    // read only in synthesis
-    /* verilator lint_off UNUSEDPARAM */
     parameter OUTPUT_REGISTER = 0
-    /* verilator lint_on UNUSEDPARAM */
 ) (
     input                   wr_clk,
     input                   wr_rst,
@@ -228,6 +225,13 @@ module async_fifo #(
 
     assign wr_ready = write_running && (has_space || CHECK_SPACE == 0);
 
+    // The RAM takes every word that is offered and fits, also while the side
+    // is frozen, so its write enable skips the handshake state, whose route to
+    // a far DP16KD missed 200 MHz. A word that was not accepted lands at
+    // write_binary, which the reader never reaches before a later write there,
+    // because the pointer does not move and every freeze ends in a flush.
+    wire ram_write = wr_valid && (has_space || CHECK_SPACE == 0);
+
 `ifndef SYNTHESIS
     // A writer that keeps its own count of the room must never write into a
     // full FIFO without the check.
@@ -267,7 +271,7 @@ module async_fifo #(
     // and an output register.
     reg ram_valid;
     reg out_valid;
-    reg stages_full;
+    wire stages_full = ram_valid && out_valid;
 
     // The RAM stage takes a word when it is empty or its word moves on, which
     // with both stages full is exactly when rd_ready is high, and the RAM
@@ -316,35 +320,32 @@ module async_fifo #(
         end
     end
 
-    reg ram_valid_next;
-    reg out_valid_next;
-
-    always @(*) begin
-        ram_valid_next = ram_valid;
-        out_valid_next = out_valid;
-        if (read_clear) begin
-            ram_valid_next = 1'b0;
-            out_valid_next = 1'b0;
-        end else begin
-            if (ram_load)
-                ram_valid_next = 1'b1;
-            else if (ram_move)
-                ram_valid_next = 1'b0;
-
-            if (ram_move)
-                out_valid_next = 1'b1;
-            else if (read_take)
-                out_valid_next = 1'b0;
-        end
-    end
+    // stage flags
+    // They are written out from read_take rather than from ram_move, so that
+    // read_take, which arrives last from the reader, meets them without
+    // ram_move in between.
+    wire ram_valid_next = !read_clear && (ram_load || (ram_valid && out_valid && !read_take));
+    wire out_valid_next = !read_clear && (ram_valid || (out_valid && !read_take));
 
     always @(posedge rd_clk) begin
-        ram_valid   <= ram_valid_next;
-        out_valid   <= out_valid_next;
-        stages_full <= ram_valid_next && out_valid_next;
+        ram_valid <= ram_valid_next;
+        out_valid <= out_valid_next;
     end
 
     assign rd_valid = out_valid && read_running;
+
+    // With OUTPUT_REGISTER the output register loads whenever it is empty or
+    // rd_ready is high, from two flops rather than on ram_move, because the
+    // route from the reader's logic to OCEB of a far DP16KD missed 200 MHz. A
+    // load without ram_move either leaves out_valid low or comes while the
+    // side is frozen, and every freeze ends in a flush.
+    wire output_load = OUTPUT_REGISTER != 0 ? !out_valid || rd_ready : ram_move;
+
+`ifndef SYNTHESIS
+    always @(posedge rd_clk)
+        if (output_load && !ram_move && out_valid_next && read_running && !read_clear)
+            $error("%m: output register replaced a word that is still presented");
+`endif
 
     //------------------------------------------------------------------
     // storage
@@ -397,7 +398,7 @@ module async_fifo #(
                     .CSDECODE_B   ("0b000"),
                     .GSR          ("DISABLED")
                 ) ram (
-                    .CLKA (wr_clk), .CEA (write_accept), .OCEA (1'b1), .WEA (1'b1), .RSTA (1'b0),
+                    .CLKA (wr_clk), .CEA (ram_write), .OCEA (1'b1), .WEA (1'b1), .RSTA (1'b0),
                     .CSA0 (1'b0), .CSA1 (1'b0), .CSA2 (1'b0),
                     .ADA0 (1'b1), .ADA1 (1'b1), .ADA2 (1'b0), .ADA3 (1'b0),
                     .ADA4 (write_address[0]), .ADA5 (write_address[1]), .ADA6 (write_address[2]),
@@ -410,7 +411,7 @@ module async_fifo #(
                     .DIA12 (in[12]), .DIA13 (in[13]), .DIA14 (in[14]), .DIA15 (in[15]),
                     .DIA16 (in[16]), .DIA17 (in[17]),
 
-                    .CLKB (rd_clk), .CEB (ram_enable), .OCEB (ram_move), .WEB (1'b0), .RSTB (1'b0),
+                    .CLKB (rd_clk), .CEB (ram_enable), .OCEB (output_load), .WEB (1'b0), .RSTB (1'b0),
                     .CSB0 (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
                     .ADB0 (1'b0), .ADB1 (1'b0), .ADB2 (1'b0), .ADB3 (1'b0),
                     .ADB4 (read_address[0]), .ADB5 (read_address[1]), .ADB6 (read_address[2]),
@@ -444,14 +445,14 @@ module async_fifo #(
             /* verilator lint_on VARHIDDEN */
 
             always @(posedge wr_clk) begin
-                if (write_accept)
+                if (ram_write)
                     memory[write_binary[ADDR_WIDTH-1:0]] <= wr_data;
             end
 
             always @(posedge rd_clk) begin
                 if (ram_enable)
                     ram_data <= memory[read_binary[ADDR_WIDTH-1:0]];
-                if (ram_move)
+                if (output_load)
                     out_data <= ram_data;
             end
 
@@ -460,14 +461,14 @@ module async_fifo #(
 
         if (!BLOCK_OUTPUT && LUT_RAM == 0) begin : inferred
             always @(posedge wr_clk) begin
-                if (write_accept)
+                if (ram_write)
                     memory[write_binary[ADDR_WIDTH-1:0]] <= wr_data;
             end
 
             always @(posedge rd_clk) begin
                 if (ram_enable)
                     ram_data <= memory[read_binary[ADDR_WIDTH-1:0]];
-                if (ram_move)
+                if (output_load)
                     out_data <= ram_data;
             end
 
