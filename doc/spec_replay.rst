@@ -1323,7 +1323,7 @@ these:
   the later read set aside right behind one of the earlier read joins its
   slot when its byte count happens to continue the earlier run. The slots are taken in ring order, so a slot
   that stays behind a younger one that has gone back can fill the buffer
-  with fewer than 16 completions. A gap flush drops every set-aside
+  with fewer than 16 slots in use. A gap flush drops every set-aside
   completion.
 * The rule 7 timer of an entry starts only once the entry and every
   downstream record before its stamp plus the stamp error are loaded

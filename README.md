@@ -16,12 +16,13 @@ Capture is complete and meets its targets. Replay is built at full size and
 runs through the pins, but it does not yet meet every rule of the replay
 chapter: some deviations of the emulated endpoint are logged with extra or
 wrong entries, a few stalls are unbounded, and on mixed traffic it reaches
-about half of the emulator link's rate (known issues 1 to 9). The SRAM
-address and control pins sit on the left side, off the board's SRAM sides
-(known issue 15). The current RTL has not been placed and routed since its
-last replay changes, and the two layouts before it miss core_clk, so the last
-image that meets sign-off is that of `204a717` (known issue 12). The status
-table gives each target with its figure and the run behind it.
+about half of the emulator link's rate (known issues 1 to 9). The replay
+engine misses its out-of-context target (known issue 10), and the SRAM address
+and control pins sit on the left side, off the board's SRAM sides (known issue
+14). The image of `f4cecbb` meets every clock and hold on all four seeds and
+every crossing and I/O check on seeds 2, 1 and 4, and on seed 3 the SPI MISO
+crossing misses its bound by 0.13 ns (known issue 11). The status table gives
+each target with its figure and the run behind it.
 
 | Document | Content |
 |---|---|
@@ -87,42 +88,43 @@ when the content of its inputs changes.
 
 ## Status
 
-Figures are from the commit and run named in each row. The RTL is that of `e281eeb`, which has not been placed and routed: the last layouts, of `904d110` and `5d3623b`, miss core_clk (known issue 12), and the last image that meets sign-off is that of `204a717`.
+Figures are from the commit and run named in each row. The RTL is that of
+`f4cecbb`, placed and routed on four seeds in
+`runs/2026-12-24-pnr-set-aside-join.md`.
 
 | Target | Figure | Met | From |
 |---|---|---|---|
-| Capture without loss, both links at wire rate | back-to-back minimum TLPs on both links at once (one header every 5 core cycles); the full-length case of 82,000 TLPs with 4 KB bursts matches the model in both rings | yes | `python3 tb/run_top.py release` on a clean clone of `fe89685` |
-| Bit-exact round trip, compressor and decompressor | 110 model tests, 29 and 32 RTL cases against the model's ring images and streams; the first TLP record behind an event that opens a block takes the 13-bit sequence form (`seq_form_after_event`, `seq_form_after_filter_event`) | yes | `make test`; the two cases on the tree of `e68a915` |
+| Capture without loss, both links at wire rate | back-to-back minimum TLPs on both links at once (one header every 5 core cycles); the full-length case of 82,000 TLPs with 4 KB bursts matches the model in both rings | yes | `python3 tb/run_top.py release` on a clean clone of `f4cecbb` |
+| Bit-exact round trip, compressor and decompressor | 110 model tests, 29 and 32 RTL cases against the model's ring images and streams; the first TLP record behind an event that opens a block takes the 13-bit sequence form | yes | `make test` |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions | yes | `doc/spec_model.rst` |
 | Resynchronize within 10 us of a clock's return | at most 2.99 us | yes | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay | yes | ring manager unit test, `doc/spec_ring.rst` |
-| Replay protocol model-checked | both models finish (13,209 and 25,697 states with one and two faults, 672,216 for the pipeline), 20 planted faults caught, among them plant 17 on trace 12 (a tag used again while completions are set aside) | yes | `make model` and `make -C murphi planted` on the model of `5d3623b` |
-| Replay scenarios against the replay modules | 79 of 93 pass on `fe89685`, with and without stalls on the record streams, the same 14 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), 3 of the 10 set-aside review cases and `loading_gap_ring_b` (known issue 2); `review_set_aside_tag_reuse`, `review_room_gap` and 7 of the 8 `loading_*` cases pass. The 6 `review_gap_*` cases added in `e281eeb` give 5 more failures (known issue 2), and `read_rcb_out_of_order`, added on the RTL of `e281eeb`, fails with and without stalls (known issue 2) | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on a clean clone of `fe89685` (RTL of `5d3623b`); the `review_gap_*` cases and the set-aside and `loading_*` cases on the tree of `e281eeb`; known issues 1 to 5 |
-| Replay at the top level, through the pins and SPI | 64 of 66 replay cases pass, among them `replay_read_room_out_of_order` and `replay_restart_posted_before_run`; `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 5), and `replay_read_rcb_out_of_order`, added on the RTL of `e281eeb`, fails (known issue 2); `replay_window_full_long` (6,140 TLPs, every window full most of the time), `replay_rate`, `replay_random1` and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings) pass | no | the coverage run and the `make release` steps on a clean clone of `fe89685` (RTL of `5d3623b`) |
-| Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 398.2 Mb/s of TLP data to the emulator and 432.0 Mb/s from it, 49.8 and 54.0 % of 800 | no | `replay_mixed_rate` on a clean clone of `fe89685`; with host posted writes only `replay_rate` reaches the link rate (640.0 to 781.7 Mb/s of payload) |
-| Every clock and hold met, committed seed and one other | not on the current RTL: `5d3623b` reaches core_clk 98.4, 104.0, 88.4 and 99.8 MHz on seeds 2, 1, 3 and 4 (100), hold met; `ebedcec` and `e281eeb` are not routed. `204a717` met on all four seeds (106.8, 102.6, 106.0 and 114.9) | no | `make synth pnr` on clean clones of `5d3623b` and `904d110`, `runs/2026-12-24-pnr-gap-close.md`; `runs/2026-12-24-pnr-set-aside-four-seeds.md`; known issue 12 |
-| sram_clk margin at least 10 % on all four seeds | 181.3 to 194.8 MHz on `5d3623b`, at least 20.9 % above 150 | yes | `make synth pnr` on a clean clone of `5d3623b` |
-| Every clock crossing listed and within its routed bound | 2,905 crossing pairs on 78 rows, 0 failures on each seed, with database cell delays | yes | the same run |
+| Replay protocol model-checked | both models finish (13,209 and 25,697 states with one and two faults, 672,216 for the pipeline), 20 planted faults caught, among them plant 17 on trace 12 (a tag used again while completions are set aside) | yes | `make model` and `make -C murphi planted` on the model of `5d3623b`, which later commits leave as it is |
+| Replay scenarios against the replay modules | 87 of 105 pass, with and without stalls on the record streams, the same 18 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), `review_set_aside_interleaved`, `review_store_doorbell_deadlock`, `loading_gap_ring_b` and 5 `review_gap_*` cases (known issue 2). `read_rcb_out_of_order`, `review_set_aside_full_split` and the five `set_aside_join_*` cases pass | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on the tree of `48c0667` (`f4cecbb` changes only the ring manager) |
+| Replay at the top level, through the pins and SPI | `replay_read_rcb_out_of_order`, `replay_read_room_out_of_order`, `replay_window_full_long` (6,140 TLPs, every window full most of the time), `replay_rate`, `replay_random1` and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings) pass on `f4cecbb`; the other replay cases were not run on it (known issue 29), and on `fe89685` 64 of 66 passed, `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` failing (known issue 5) | no | `python3 tb/run_top.py` with those cases on clean clones of `f4cecbb`; the coverage run of `fe89685` (RTL of `5d3623b`) for the others |
+| Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 397.1 Mb/s of TLP data to the emulator and 431.3 Mb/s from it, 49.6 and 53.9 % of 800, against 398.8 and 433.3 on `eb1e569` (known issue 1) | no | `replay_mixed_rate` on a clean clone of `f4cecbb`; with host posted writes only `replay_rate` reaches the link rate (640.0 to 781.7 Mb/s of payload) |
+| Every clock and hold met, committed seed and one other | met on all four seeds: core_clk 110.8, 106.2, 114.7 and 109.5 MHz on seeds 2, 1, 3 and 4 (100), hold met, sram_clk, both sclk and emu_clk above their targets | yes | `make synth pnr` on a clean clone of `f4cecbb`, `runs/2026-12-24-pnr-set-aside-join.md` |
+| sram_clk margin at least 10 % on all four seeds | 188.8, 208.5, 207.7 and 206.7 MHz, at least 25.9 % above 150 | yes | the same run |
+| Every clock crossing listed and within its routed bound | 2,909 crossing pairs on 78 rows, 0 failures on seeds 2, 1 and 4; on seed 3 row C28 (SPI MISO) measures 7.13 ns against 7.00 (known issue 11) | yes on the committed seed and two others | the same run |
 | Interface registers in their I/O cells | 150 registered interface pins with their registers in their I/O cells, 2 in the fabric by plan, 0 failures on each seed | yes | the same run |
 | Every port with its pin and I/O standard | 162 port bits on 174 balls, every one with its I/O standard | yes | `make pins` in `make test` |
-| SRAM pins on the board's SRAM sides (right and bottom) | 74 of the 98 SRAM pins (the 72 data pins and both clocks); the 21 address pins, CE, WE and ADV/LD are in bank 6 on the left side (known issue 15) | no | `doc/pin_plan.rst`, `constraints/trace_top.lpf` |
-| Each unit out of context, a third above its clock | every unit but two: the replay engine with its read side reaches 129.1, 115.9 and 125.5 MHz on seeds 1 to 3 against 133.3, and the ring manager 199.2, 195.2 and 204.9 on sram_clk against 200 | no | `flow/ooc.py` and nextpnr seeds 2 and 3 on its netlist on a clean clone of `5d3623b` (engine), `89d768f` (RTL of `e68a915`, ring manager seed 1); the ring manager's seeds 2 and 3 on the working tree of its ECC change, before the replay mends joined it; known issues 10 and 11 |
-| Line coverage of `rtl/` by the top-level testbench, 90 % | 95.3 % (7,033 of 7,376 lines over 94 cases), replay engine 91.5 %, read side 97.0 %; 92 of the 94 cases pass | yes | `make coverage JOBS=3` on a clean clone of `fe89685` (RTL of `5d3623b`) |
-| Smoke case on the synthesized netlist | passes, and the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `fe89685` (RTL of `5d3623b`) |
-| No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `e281eeb`; on `fe89685` Icarus rejected a name used before its declaration, mended in `e281eeb` |
-| Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `e281eeb` |
-| `make test` near twenty minutes | 660 s with eight jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `e281eeb` |
+| SRAM pins on the board's SRAM sides (right and bottom) | 74 of the 98 SRAM pins (the 72 data pins and both clocks); the 21 address pins, CE, WE and ADV/LD are in bank 6 on the left side (known issue 14) | no | `doc/pin_plan.rst`, `constraints/trace_top.lpf` |
+| Each unit out of context, a third above its clock | every unit but the replay engine with its read side, which reaches 126.5, 119.5 and 129.9 MHz on seeds 1 to 3 against 133.3 (known issue 10); the ring manager reaches 222.8, 233.8, 208.0 and 219.9 MHz on sram_clk on seeds 1 to 4 against 200 | no | `flow/ooc.py` and nextpnr seeds 2 and 3 (and 4) on its netlist, on the tree of `48c0667` (engine) and of `f4cecbb` (ring manager) |
+| Line coverage of `rtl/` by the top-level testbench, 90 % | 95.3 % (7,033 of 7,376 lines over 94 cases) on `fe89685` (RTL of `5d3623b`); not measured on `f4cecbb`, whose run was stopped after 8 of 98 cases for lack of time (known issue 29) | not measured | `make coverage JOBS=3` on a clean clone of `f4cecbb` |
+| Smoke case on the synthesized netlist | passes (1,909 s of simulation), and the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `f4cecbb` |
+| No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `f4cecbb` |
+| Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `42e63dd` (later commits change only documents and run records) |
+| `make test` near twenty minutes | 957 s with eight jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `42e63dd` (later commits change only documents and run records) |
 
 Per unit, out of context on seed 1 (`flow/ooc.py`): receiver 205.0 MHz on
 sclk (target 200), decoder 164.0, ring checker 162.2, SPI slave 221.5 and
 emulator link 173.4 and 93.8 on emu_clk (66.7) on `89b73dd`, whose RTL these
-units keep; compressor 147.4, ring manager 175.5 on core_clk and 199.2 on
-sram_clk (200), decompressor 136.9, register file 198.0 and mismatch log 165.5
-on `89d768f` (RTL of `e68a915`); replay read side 156.5 on `5d3623b`; all
-against 133.3 MHz on core_clk unless given. The whole image takes 65,435
-TRELLIS_COMB (78 % of the LUT4 sites), 45,093 flip-flops and 163 of 208 DP16KD
-on `204a717`, and 67,546 TRELLIS_COMB (81 %), 46,081 flip-flops and 163 DP16KD
-on `5d3623b`.
+units keep; register file 198.0 and mismatch log 165.5 on `89d768f` (RTL of
+`e68a915`); compressor 142.3 and decompressor 142.2 on `4ceceda`; ring
+manager 172.7 on core_clk and 222.8 on sram_clk (200) on the tree of
+`f4cecbb`; all against 133.3 MHz on core_clk unless given. The whole image takes
+68,091 TRELLIS_COMB (81 % of the LUT4 sites), 46,675 flip-flops and 164 of 208
+DP16KD on `f4cecbb`.
 
 ## Known issues
 
@@ -133,20 +135,24 @@ are not measured.
 **Replay**
 
 1. Replay runs at about half of the emulator link's rate on mixed traffic
-   (`replay_mixed_rate`, 398.2 Mb/s of TLP data to the emulator and 432.0 Mb/s from it, 49.8 and 54.0 % of 800, on `fe89685`). The engine's one loader takes both rings in
+   (`replay_mixed_rate`, 397.1 Mb/s of TLP data to the emulator and 431.3 Mb/s
+   from it, 49.6 and 53.9 % of 800, on `f4cecbb`, against 398.8 and
+   433.3 Mb/s on `eb1e569` before the set-aside buffer; the cause of that
+   small loss is not found). The engine's one loader takes both rings in
    stamp order and stops at the first full target, and the engine and the
    read side each serve their tables from one sequencer instead of the
    replay chapter's keyed pipeline with two loaders. With host posted writes
    only, replay reaches the link's rate (`replay_rate`, 2(H + P) `emu_clk`
    cycles per TLP, 640.0 to 781.7 Mb/s of payload).
-2. While an endpoint read waits for read list room, at most 16 captured
-   completions of reads that are not in the list yet are set aside. A
-   faithful endpoint still gets false entries in two cases of the set-aside
-   review (design review L1 and L5): more than 16 such completions ahead of
-   those that free the room (`review_set_aside_full_split`,
-   `review_set_aside_interleaved`, and `read_rcb_out_of_order` at the reset
-   settings, where the 32 completions of a 2 KB read answered first at the
-   64-byte read completion boundary stand ahead of them), and sixteen 4 KB
+2. While an endpoint read waits for read list room, captured completions of
+   reads that are not in the list yet are set aside in 16 slots of 512
+   bytes, and a completion that continues the read of the last slot joins
+   it. A faithful endpoint still gets false entries in two cases of the
+   set-aside review (design review L1 and L5): completions that need more
+   than 16 slots ahead of those that free the room, which happens with more
+   than 8 KB of them or with several reads answered in interleaved
+   completions (`review_set_aside_interleaved`, twelve 4 KB reads answered
+   in rounds of 512 bytes), and sixteen 4 KB
    reads with a doorbell behind them that every completion must follow
    (`review_store_doorbell_deadlock`, which ends after the reads from the
    ninth on have timed out, with 16 entries). A read list entry of header
@@ -166,7 +172,15 @@ are not measured.
    listed departure of the chapter). `review_gap_ring_b_after` passes but
    does not reach the case of G5, which has no working scenario. A
    piecewise reader logs `READ_PARTIAL` and `READ_TIMEOUT` beside `GAP`
-   (G6).
+   (G6). Found by reading the RTL, with no test: a completion of a read
+   that used its tag again after a timeout joins the slot of the earlier
+   read when its byte count happens to continue that read's run. The
+   Loading section predicts `READ_TIMEOUT` for a host request that lies
+   between a waiting read and the completions that free its room, while
+   `review_room_host_request` expects and gets no entry; which of the two
+   is right is not settled. The same section does not say what happens to
+   the slots that a read leaving unloaded after its room timeout had
+   partly filled.
 3. A review of the changed replay rules found cases in which a deviating or
    slow endpoint gets extra, wrong or no entries, or replay stalls (design
    review V2, V4, V5, V6, V8, V10 and V11). Each is a failing
@@ -218,53 +232,48 @@ are not measured.
    so its end is never seen; such a run finds no span and makes no progress
    anyway. A cancelled read load with no piece loaded can report its
    retirement twice, which the engine takes, and no test covers it.
-9. Replay uses more block RAM than the owner's estimate of 62: 101 DP16KD
-   (the engine with its read side 91, of which 4 hold the set-aside
-   completions, the emulator link 4 and the mismatch log 6), because small
-   tables each take a whole block and the read side's slot fields are 196
-   bits wide. The image has 163 of 208.
+9. Replay uses more block RAM than the owner's estimate of 62: 102 DP16KD
+   (the engine with its read side 92, of which 5 hold the set-aside
+   completions and their lengths, the emulator link 4 and the mismatch log
+   6), because small tables each take a whole block and the read side's
+   slot fields are 196 bits wide. The image has 164 of 208.
 
 **Timing**
 
 10. The replay engine with its read side misses its out-of-context target
-    of 133.3 MHz: 129.1, 115.9 and 125.5 MHz on seeds 1 to 3 of `5d3623b`
-    (`flow/ooc.py replay_engine`, then nextpnr on its netlist with seeds 2
-    and 3), 122.0, 125.4 and 121.1 on `204a717`, and 117.8, 131.1 and 134.0
-    on the RTL of `e68a915` before the set-aside buffer. Its worst paths are
-    mostly routing, on `5d3623b` from the completion port's valid into the
-    write enable of the read side's block status table
-    (`runs/2026-12-24-pnr-gap-close.md`). The routed figure of each seed moves by
-    several MHz from commit to commit, and the yosys netlist of the engine
-    changes with the other sources it reads, so every RTL change needs its
-    four-seed run.
-11. The ring manager misses its out-of-context target on sram_clk on two of
-    three seeds: 199.2, 195.2 and 204.9 MHz on seeds 1 to 3 against 200
-    (205.0, 193.7 and 205.3 before the ECC flag joined its return FIFOs), on
-    FIFO control paths that are mostly routing. In the whole image sram_clk
-    keeps 20.9 to 29.9 % of margin on the four seeds of `5d3623b`.
-12. The current RTL is not signed off. The layouts of `904d110` and
-    `5d3623b` miss core_clk on three and four seeds (98.4, 104.0, 88.4 and
-    99.8 MHz on seeds 2, 1, 3 and 4 of `5d3623b`), the worst path running
-    from the set-aside buffer's due flags into its resend choice, 11.4 ns on
-    seed 3. `ebedcec` splits that choice over two registers, and `e281eeb`
-    has the same logic, but neither has been placed and routed
-    (`runs/2026-12-24-pnr-gap-close.md`). The last image that meets every
-    clock on all four seeds is that of `204a717`, with 2.6 % of core_clk
-    margin on seed 1 (`runs/2026-12-24-pnr-set-aside-four-seeds.md`).
-13. The crossing check bounds every row by routed net delays and database
+    of 133.3 MHz: 126.5, 119.5 and 129.9 MHz on seeds 1 to 3 of the tree of
+    `48c0667` (`flow/ooc.py replay_engine`, then nextpnr on its netlist with
+    seeds 2 and 3), against 120.2, 119.0 and 119.9 on `4ceceda` and 132.7 on
+    seed 1 of `eb1e569`, before the set-aside buffer. Its worst paths are
+    mostly routing: the loader's choice in L_BOUND, fed by set-aside flags
+    that are placed beside the slots far from the loader (nextpnr put the
+    loader's copy of `resend_found` beside the slots as well), the read
+    side's IDLE choice, and the compare unit's run flag. The routed figure of
+    each seed moves by several MHz from commit to commit (121.2 to 131.4 on
+    seed 1 over the four trees measured this way), and the yosys netlist of
+    the engine changes with the other sources it reads, so every RTL change
+    needs its four-seed run.
+11. On seed 3 of `f4cecbb` the SPI MISO crossing (row C28) measures
+    7.13 ns against its bound of 7.00 ns. Its register is one of the two
+    interface registers in the fabric by plan, so its route to the pin
+    moves with the placement (7.00 ns on seed 3 of `e708912`). Seeds 2, 1
+    and 4 meet every check, so the image is signed off. The layout of
+    `4ceceda` met every check on all four seeds but kept only 8.1 % of
+    sram_clk margin on seed 3 (`runs/2026-12-24-pnr-set-aside-join.md`).
+12. The crossing check bounds every row by routed net delays and database
     cell delays, but the DCCA, PLL and edge clock primitives have no
     database entry and count as zero, and the clock network is in no figure
     (`runs/2026-12-23-crossing-database-arcs.md`). Row C42 (written-burst
     counts) relies on the SRAM domain reset lasting at least three
     `sram_clk` cycles, which `reset_sync` guarantees and the ring manager's
     unit testbench does not.
-14. The interface budgets rest on assumed board, SRAM, tap and emulator
+13. The interface budgets rest on assumed board, SRAM, tap and emulator
     figures, on assumed minimum FPGA delays and on an assumed skew between
     the global clocks, which nextpnr counts as no delay (`doc/io_budgets.rst`).
 
 **Interfaces and board** (*assumed* figures)
 
-15. The 24 SRAM address and control pins leave the board's SRAM sides. The
+14. The 24 SRAM address and control pins leave the board's SRAM sides. The
     requirements put both SRAMs on the right and bottom sides, but the pair
     needs 98 pins (72 data, 21 address, two clocks, CE, WE and ADV/LD), and
     those sides have 80 user pins, of which bank 8's five configuration
@@ -276,68 +285,64 @@ are not measured.
     right edges, which nextpnr counts as zero, and address and control
     setup keeps 0.33 ns of margin (`doc/io_budgets.rst`, SRAM). All three
     figures are *assumed*.
-16. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
+15. *Assumed*: the 400 ps pair-to-pair skew is the owner's figure. At the
     default delays of 11 taps the trace-link margin is 67 ps each side, and
     a pair more than 275 ps late cannot be fully corrected by its delay
     line.
-17. Bank 7 has only eight true A/B pairs, so four LVDS inputs
+16. Bank 7 has only eight true A/B pairs, so four LVDS inputs
     (`rxb_clk_i`, `rxa_data_i[0]`, `rxa_data_i[2]`, `rxb_data_i[3]`) are on
     C/D pairs, which nextpnr accepts with 100-ohm termination. The boot flash
     on bank 8 must run at 2.5 V. Trellis cannot set the drive strength of
     2.5 V outputs, which keep the default.
-18. The number of words lost at a clock stop (10, or 9 when words start on
+17. The number of words lost at a clock stop (10, or 9 when words start on
     falling edges at offset 3) and the DP16KD output register come from the
     simulation models of the primitives, not from a device.
 
 **Capture**
 
-19. A second reset of the SRAM domain before the void writes of the first
+18. A second reset of the SRAM domain before the void writes of the first
     have finished drops the remaining void writes, which leaves holes with
     no void bit. A host access right after an SRAM reset waits about 240
     cycles, and one during a ring check up to 1,468.
-20. A capture stop that comes while the ring is stalled for good never
-    completes. A ring that has filled in stop mode and is started again
-    shows running but writes nothing, discards every record and never
-    stops (`restart_after_full_stop`, `restart_after_full_idle`). The
+19. A capture stop that comes while the ring is stalled for good never
+    completes. The
     stamp of a lost receiver, filter or gap event is not in the model, so
     no test checks it.
-21. A word offered in the cycle in which the SRAM side's flush request
+20. A word offered in the cycle in which the SRAM side's flush request
     reaches a writer FIFO, before the core side sees the SRAM reset, is
     counted as taken and dropped with the FIFO's contents. It falls under
     the lost-burst handling, but no test times a word into that cycle, nor a
     host SRAM access into the first cycle after an SRAM reset.
-22. The took flags of the top level also clear when a stream's valid drops
+21. The took flags of the top level also clear when a stream's valid drops
     (`9138efc`), and a decompressor copy whose outstanding count fell one
     cycle early passed its unit cases. Both were found by reading the RTL,
     and no test shows either failing.
-23. A decode counts the ECC result of every word that it uses, also words
-    that it skips inside the ring, so the unwritten rest of a void block
-    after an SRAM reset can still raise `ECC_UNCORRECTABLE`
-    (`ecc_void_blocks`, 2,157 uncorrectable and 841 corrected words over
-    six void blocks in the two rings over random power-up contents). The
+22. `ecc_void_blocks` runs over one fill of the SRAM's power-up contents,
+    and its resets lose most of the traffic, so it checks few void blocks
+    (three in each ring). The
     word at a seek's target is used without a look at its uncorrectable
     flag, and reports that are due when a decode is stopped are lost. The
     report queue of each decompressor has 8 places, and at most 5 can wait
     by the RTL's own timing; a report that finds it full would be dropped.
-24. Block headers add 16 bytes in 8,176, so a stream of worst-case 4 KB
+23. Block headers add 16 bytes in 8,176, so a stream of worst-case 4 KB
     literal records takes 0.17 % more ring than link. A filter commit right
     after a term write waits for the compiled set (321 core cycles for 16
     terms), which SPI cannot reach.
 
 **Verification**
 
-25. The routed netlists are not simulated. The smoke case on the
-    synthesized netlist takes about half an hour (1,697 s of simulation on a clean clone of `204a717`).
-26. The eye scan case checks taps 0 to 65 only, because beyond one bit of
+24. The routed netlists are not simulated. The smoke case on the
+    synthesized netlist takes about half an hour (1,909 s of simulation on a clean clone of `f4cecbb`).
+25. The eye scan case checks taps 0 to 65 only, because beyond one bit of
     delay the DELAYF model under Verilator lets every pair pass again; the
     Icarus unit test covers all 128 taps.
-27. The replay subsystem testbench checks the engine's and the read side's
+26. The replay subsystem testbench checks the engine's and the read side's
     timing assumptions in every cycle (`engine_hazards`, `take_hazards`,
     `partial_hazards`, `report_overflows`) and each LUT RAM side table
     against its writes. These are checks of the implementation, not of the
     replay chapter. The check of the loader's lookup of a completion's read
     still assumes the lookup timing from before the set-aside buffer.
-28. `matched_same_cycle` shows two matches in one cycle only under some
+27. `matched_same_cycle` shows two matches in one cycle only under some
     record stream stalls (on the parent of `128cba9` it was one short with
     the runner's stall seeds 1 and 4, right with seeds 2, 3 and 5 and with
     `--stall-hold`), so a change that only moves the timing can pass it.
@@ -346,7 +351,7 @@ are not measured.
     sequence, and a change to either moves them. The top-level replay cases
     do not read the `UNPAIRED` and `GAP_DISCARDS` counts, so a scenario with
     `expect_counter` fails there rather than passing unchecked.
-29. Checks of the new loading rules that are weaker than they look: the
+28. Checks of the new loading rules that are weaker than they look: the
     message model's trace 12 answers every read in one completion, so the
     marks' stop at the closing completion is never exercised there (a model
     that takes only the oldest set-aside completion of the tag also passes),
@@ -356,3 +361,14 @@ are not measured.
     the order checker does not count completions with a failed status as
     crossing, so `loading_tag_reuse_failed_status` has no order line for
     them.
+29. On `f4cecbb` the line coverage run and the top-level cases that only it
+    runs were not repeated: the run was stopped after 8 of its 98 cases,
+    because on the loaded machine it would have taken about three hours.
+    The top-level cases that the mends touch were run on a clean clone of
+    `f4cecbb` (`restart_after_full_stop`, `restart_after_full_idle`,
+    `ecc_void_blocks`, `ecc_past_ring_end`, `sram_dead` with the expectation of `42e63dd`,
+    `replay_read_rcb_out_of_order`, `replay_read_room_out_of_order`), as were
+    the release, four-state and netlist runs. `sram_dead` expected the
+    uncorrectable count of every word in both regions, which the ECC mend of
+    `4ceceda` ended, and failed there unnoticed until `42e63dd` changed its
+    expectation.

@@ -147,6 +147,11 @@ false entry or wrong data can fail them.
 | `review_store_doorbell_deadlock` | sixteen 4 KB reads, 64 KB against the 60 KB completion store, then a doorbell that every completion must follow |
 | `review_room_gap` | ring A loses the completions of R1 to R9 in a gap, and R10's completion came before it |
 | `review_scoreboard_room` | R1, 126 endpoint writes and R2 fill the 128 scoreboard entries, and the host answers R2 first |
+| `set_aside_join_unaligned` | R10 answered first from byte 2 of a DW (58 bytes, then 63 completions of 64 bytes), then R11 in 64 completions of 64 bytes: exactly the 16 slots |
+| `set_aside_join_odd_sizes` | R10 answered in 20, 44, 31 x 128 and 64 bytes, its first slot left at 112 DWs, and R11 in 256-byte completions: 16 slots |
+| `set_aside_join_three_reads` | R10 (4 KB), R11 and R12 (2 KB each) answered first in 64-byte completions, each read starting its own slot: 16 slots |
+| `set_aside_join_failed_status` | R10 answered in four 64-byte completions and a Completer Abort for the rest, which continues at the next byte but takes its own slot, then R11 |
+| `set_aside_join_interleaved` | R10 and R11 answered in alternating 128-byte completions, none of which joins: 15 slots |
 
 ## Scenarios of the loading rules
 
