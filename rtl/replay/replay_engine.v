@@ -1041,15 +1041,23 @@ module replay_engine (
 
     always @(posedge core_clk) begin
         for (aside_scan = 0; aside_scan < ASIDE_SLOTS; aside_scan = aside_scan + 1)
-            a_tag_hits[aside_scan] <= aside_tag[aside_scan] == a_rec_header[47:40];
+            a_tag_hits[aside_scan] <= aside_valid[aside_scan] && aside_tag[aside_scan] == a_rec_header[47:40];
         a_rl <= rl_valid_r && rl_header_r[79:72] == a_rec_header[47:40];
     end
 
     // The tag test is a register behind the hits, so a completion of ring A
     // waits for its read lookup (a_looked) while anything is set aside, by
-    // which time a slot written just before has reached the test.
+    // which time a slot written just before has reached the test. The hits
+    // take the slot flags too, so a slot that goes back clears the test a
+    // cycle later than the flags do. L_BOUND therefore does not act in the
+    // cycle after a slot has gone back (aside_gone), and no slot goes back
+    // while the loader stands in L_BOUND (asserted below).
+    reg         aside_gone;
+    reg  [ASIDE_SLOTS-1:0] aside_valid_last;
     always @(posedge core_clk) begin
-        a_tag_aside <= |(a_tag_hits & aside_valid);
+        a_tag_aside <= |a_tag_hits;
+        aside_valid_last <= aside_valid;
+        aside_gone <= |(aside_valid_last & ~aside_valid);
     end
 
     // A successful completion joins the last slot when it carries the byte
@@ -1116,7 +1124,27 @@ module replay_engine (
 `endif
 
     wire bound_ready = ld_state_last == L_BOUND && bound_wait && a_rec_valid == a_valid_q && b_rec_valid == b_valid_q &&
-                       (!aside_any_q || !b_rec_valid || b_stood == 4'd8);
+                       !aside_gone && (!aside_any_q || !b_rec_valid || b_stood == 4'd8);
+
+`ifndef SYNTHESIS
+    // The tag test as the flags give it, against the one the loader uses
+    // where it decides. Just after a slot is written the two differ, but
+    // the loader then waits for the lookup.
+    reg  [ASIDE_SLOTS-1:0] tag_match_check;
+    reg         tag_aside_check;
+    integer     aside_check;
+    always @(posedge core_clk) begin
+        for (aside_check = 0; aside_check < ASIDE_SLOTS; aside_check = aside_check + 1)
+            tag_match_check[aside_check] <= aside_tag[aside_check] == a_rec_header[47:40];
+        tag_aside_check <= |(tag_match_check & aside_valid);
+        if (ld_at[L_BOUND] && bound_ready && a_rec_valid && a_rec_beat == 2'd0 && a_is_cpl &&
+            (a_looked || !aside_any_q) && a_tag_aside != tag_aside_check)
+            $error("%m: set-aside tag test not settled when the loader acts");
+        if (ld_at[L_BOUND] && ld_state_last == L_BOUND && !clear_loader &&
+            (aside_valid_last & ~aside_valid) != {ASIDE_SLOTS{1'b0}})
+            $error("%m: set-aside slot went back while the loader stood in L_BOUND");
+    end
+`endif
 
     // The read of the completion on stream A is looked up at its tag while
     // the loader stands in L_BOUND. The lookup counts from the third quiet
