@@ -285,7 +285,7 @@ MISO changes as soon as the image has seen a rising SCK edge, not at the falling
 edge. It is valid at most 4 cycles (synchronizer, edge detect, output register) plus
 7 ns pad and 2 ns board *(assumed)*, 49 ns after the rising edge. The crossing row
 C28 holds the routed path from the MISO register to the pin, output buffer
-included, to those 7 ns (5.92 ns on the worst seed). The host samples at
+included, to those 7 ns (6.86 ns on the worst seed of `984e208`). The host samples at
 the next rising edge, 100 ns later, with 5 ns setup *(assumed)*, so the setup
 margin is 46 ns. MISO does not change earlier than 20 ns after the rising edge,
 against 5 ns of host hold *(assumed)*, a hold margin of 15 ns. Updating MISO on the
