@@ -1172,7 +1172,10 @@ cycles, one more than the passed flags need to reach ``b_room`` through its
 registered tag test. While a slot is due, no
 completion of ring A is taken or set aside. While any slot is taken, a
 completion of ring A also waits for its read-by-tag lookup, by which time the
-tag test has seen a slot written just before. An endpoint read waits while
+tag test has seen a slot written just before. That test takes the slot
+flags in the register before its OR, so in the cycle after a slot goes back
+L_BOUND does not act, while the test catches up (a simulation assertion
+checks the test wherever L_BOUND decides on it). An endpoint read waits while
 a slot of its tag is ready or passed, so the read-by-tag table still names
 the read of that slot when it goes back. Its tag test is registered, so it
 also waits in the cycle after a slot is written, and no endpoint read is

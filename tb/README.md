@@ -588,16 +588,16 @@ idle cycles can differ by a few at the ends of the window.
 | `replay_reset_emu` | the `emu_clk` domain reset alone by `TEST_RESET` bit 4 in mid-replay, the same first-cycle credit, and a second run |
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |
 | `replay_read_room_out_of_order` | fails on the RTL of `576b024`: replay stalls (`REPLAY_STATUS` 0x31 at the 5 ms limit) with 2 of 12 host writes issued and 2 of 10 reads answered, and logs `READ_TIMEOUT` for the ninth read and `READ_UNSUPPORTED` for endpoint tags 8 and 9; loading, read list: nine 4 KB endpoint reads and a 64-byte read back to back, the 64-byte read answered first in the capture, so its completion stands ahead of the completions that free read list slots for the ninth read; every read answered from the capture, every host request issued, done, log empty |
-| `replay_read_rcb_out_of_order` | passes on `f4cecbb`; failed on the RTL of `e281eeb`, as in the replay subsystem testbench: replay ends done (`REPLAY_STATUS` 0x32) with all 12 host requests issued, 8 of the 10 reads answered from the capture and 96 completions retired unpaired, and logs `READ_TIMEOUT` for the ninth and tenth reads and `READ_UNSUPPORTED` for endpoint tags 8 and 9; loading, read list: the reads of `replay_read_room_out_of_order` with a 2 KB tenth read, all answered in 64-byte completions at the reset settings, and the 32 completions of the tenth ahead of the first read's; every read answered from the capture, every host request issued, done, log empty |
+| `replay_read_rcb_out_of_order` | passes on `984e208`; failed on the RTL of `e281eeb`, as in the replay subsystem testbench: replay ends done (`REPLAY_STATUS` 0x32) with all 12 host requests issued, 8 of the 10 reads answered from the capture and 96 completions retired unpaired, and logs `READ_TIMEOUT` for the ninth and tenth reads and `READ_UNSUPPORTED` for endpoint tags 8 and 9; loading, read list: the reads of `replay_read_room_out_of_order` with a 2 KB tenth read, all answered in 64-byte completions at the reset settings, and the 32 completions of the tenth ahead of the first read's; every read answered from the capture, every host request issued, done, log empty |
 | `replay_restart_posted_before_run` | fails on the RTL of `576b024`: run 1 passes, and in run 2 the early write is logged as `POSTED_UNEXPECTED` with sequence number and stamp 0 and its entry later as `POSTED_TIMEOUT`; matching, reset: a run to done, the stop, the images loaded again, and a second run whose first endpoint write comes 20 us before the run bit on the credits of the stop's link reset; it must wait for its entry and match it, both logs empty, `MATCHED` counts every upstream TLP of each run |
 | `overflow_stop` | a record FIFO overflow forced just before capture stop: the overflow event reaches ring A before its end event |
 | `seq_form_after_event` | Record coding: 260 back-to-back writes of 56 to 71 DWs on link A over 9 blocks, every second one a sequence number ahead, so that gap events open blocks 1, 3, 5 and 7 of the model's ring; the ring against the model bit for bit and checker A from block 1 (fails on the RTL of `576b024`, which writes the 1-bit sequence form behind those events) |
 | `seq_form_after_filter_event` | Record coding: a filter commit timed so that its filter event opens block 1 of ring A, the 13-bit sequence form behind it and checker A from block 1 (fails on the RTL of `576b024` like `seq_form_after_event`) |
 | `delay_reset_taps` | I/O budgets, Trace links: `DELAY_FRAME` and `DELAY_DATA0` to `3` of both receivers read 11 taps once both links have locked after the board reset (fails on the RTL of `576b024`, every register reads 0) |
 | `ecc_past_ring_end` | Bring-up, When something is wrong: five configuration reads in ring A at block 0 over random SRAM contents (`+sram_fill`), checked to the end event with no ECC error counted, `ECC_LAST_ADDRESS` 0 and neither `IRQ_STATUS` bit 3 nor `irq_n_o` asserted (fails on the RTL of `576b024`, whose decompressor reads three bursts past the end and counts their errors) |
-| `restart_after_full_stop` | passes on `f4cecbb`; failed on the RTL of `e281eeb`: the new capture shows running but never writes or stops (`STATUS` 0x0F 200 us after the stop, `BLOCKS_WRITTEN` and `RECORDS_WRITTEN` 0, `RECORDS_DISCARDED` up from 9 to 29, checker A still idle after 20 ms); Capture start and stop: a one-block ring A fills in stop mode under about 12 KB of writes of 64 to 191 DWs (`STATUS` bit 5 and `IRQ_STATUS` bit 4 set, bit 3 clear), the host clears the run bit, sets `REGION_BLOCKS` to 4 and starts again, and 20 writes follow; the new capture opens at block 0 with the start time as its reference stamp, runs into block 1, holds the 20 records and the end event, discards none, and stops within 200 us |
-| `restart_after_full_idle` | passes on `f4cecbb`; failed on the RTL of `e281eeb` like `restart_after_full_stop`: `STATUS` 0x0F 200 us after the stop, `BLOCKS_WRITTEN` and `RECORDS_WRITTEN` 0; the same restart with no traffic behind it, so block 0 must hold the end event alone |
-| `ecc_void_blocks` | passes on `f4cecbb`; failed on the RTL of `e281eeb`: after both checks `ECC_CORRECTED` reads 841, `ECC_UNCORRECTABLE` 2,157 and `ECC_LAST_ADDRESS` 0x10BFF (the last word of a void block of ring B), with `IRQ_STATUS` bit 3 set and `irq_n_o` low; everything else passes, with 3 void blocks and 3 ring errors in each ring. Bring-up, When something is wrong, and Ring reads: both links capture mixed traffic over random SRAM contents, the SRAM domain is reset once and later twice in a row by `TEST_RESET`, and the ECC counters read 0 after each reset; checkers A and B decode their whole regions to the end event with at most one ring error for each void block, and no ECC error is counted |
+| `restart_after_full_stop` | passes on `984e208`; failed on the RTL of `e281eeb`: the new capture shows running but never writes or stops (`STATUS` 0x0F 200 us after the stop, `BLOCKS_WRITTEN` and `RECORDS_WRITTEN` 0, `RECORDS_DISCARDED` up from 9 to 29, checker A still idle after 20 ms); Capture start and stop: a one-block ring A fills in stop mode under about 12 KB of writes of 64 to 191 DWs (`STATUS` bit 5 and `IRQ_STATUS` bit 4 set, bit 3 clear), the host clears the run bit, sets `REGION_BLOCKS` to 4 and starts again, and 20 writes follow; the new capture opens at block 0 with the start time as its reference stamp, runs into block 1, holds the 20 records and the end event, discards none, and stops within 200 us |
+| `restart_after_full_idle` | passes on `984e208`; failed on the RTL of `e281eeb` like `restart_after_full_stop`: `STATUS` 0x0F 200 us after the stop, `BLOCKS_WRITTEN` and `RECORDS_WRITTEN` 0; the same restart with no traffic behind it, so block 0 must hold the end event alone |
+| `ecc_void_blocks` | passes on `984e208`; failed on the RTL of `e281eeb`: after both checks `ECC_CORRECTED` reads 841, `ECC_UNCORRECTABLE` 2,157 and `ECC_LAST_ADDRESS` 0x10BFF (the last word of a void block of ring B), with `IRQ_STATUS` bit 3 set and `irq_n_o` low; everything else passes, with 3 void blocks and 3 ring errors in each ring. Bring-up, When something is wrong, and Ring reads: both links capture mixed traffic over random SRAM contents, the SRAM domain is reset once and later twice in a row by `TEST_RESET`, and the ECC counters read 0 after each reset; checkers A and B decode their whole regions to the end event with at most one ring error for each void block, and no ECC error is counted |
 | `replay_capture_sram_fill` | the same ECC expectations for `replay_capture`'s scenario captured and replayed over random SRAM contents (fails on the RTL of `576b024`) |
 | `replay_rate` | full length: 4,200 back-to-back host writes of 64, 256 and 512 bytes replayed at the emulator link's rate while both taps capture at wire rate into two other regions; the link rate by segment at the pins, and both rings against the model |
 | `replay_rate_short` | the same with 300 writes in three segments |
