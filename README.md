@@ -146,8 +146,16 @@ are not measured.
    figure was 398.8 and 433.3 Mb/s on `eb1e569`, before the set-aside
    buffer. The loss comes from the buffer's resend, which sends one beat
    every second cycle because the buffer RAM's read address is a register.
-   A resend of one beat a cycle gave 398.7 and 432.7 Mb/s, was not taken
-   into `984e208`, and is described in `runs/2026-12-25-pnr-tag-test.md`.
+   Two changes send one beat a cycle, one by stepping the read address back
+   when a beat is not taken and one through a queue of four beats behind
+   the RAM's output registers. Both are faster than `eb1e569` in the replay
+   subsystem testbench, but the case gives 398.7 and 432.7 Mb/s, and 398.4
+   and 432.6 Mb/s, one TLP short of `eb1e569` in each direction, because its
+   figure moves by a TLP with a few cycles at the edges of its window. Each
+   also lowers the engine's out-of-context figure on the flow's seed (known
+   issue 10), so neither is in the image. Both patches apply to `eba9cbc`
+   and are described in `runs/2026-12-25-pnr-tag-test.md` and
+   `runs/2026-12-25-resend-queue.md`.
 2. While an endpoint read waits for read list room, captured completions of
    reads that are not in the list yet are set aside in 16 slots of 512
    bytes, and a completion that continues the read of the last slot joins
@@ -252,7 +260,11 @@ are not measured.
     and the loader's choice in L_BOUND. The routed figure of each seed
     moves by several MHz from commit to commit, and the yosys netlist of
     the engine changes with the other sources it reads, so every RTL change
-    needs its run on several seeds (`runs/2026-12-25-pnr-tag-test.md`).
+    needs its run on several seeds (`runs/2026-12-25-pnr-tag-test.md`). The
+    queue resend of known issue 1 keeps the six-seed mean (131.9 MHz) but
+    gives 128.4 MHz on seed 1, and loader copies of the rl port that remove
+    its worst path lower the mean to 123.7 MHz
+    (`runs/2026-12-25-resend-queue.md`).
 11. On seed 4 of `984e208` crossing row C26 measures 6.78 ns against its
     bound of 6.67 ns, on the path from the board reset pin to the reset of
     the SRAM domain's reset synchronizer. The row bounds the assertion of
