@@ -110,7 +110,7 @@ Figures are from the commit and run named in each row. The RTL is that of
 | Every port with its pin and I/O standard | 162 port bits on 174 balls, every one with its I/O standard | yes | `make pins` in `make test` |
 | SRAM pins on the board's SRAM sides (right and bottom) | 74 of the 98 SRAM pins (the 72 data pins and both clocks); the 21 address pins, CE, WE and ADV/LD are in bank 6 on the left side (known issue 14) | no | `doc/pin_plan.rst`, `constraints/trace_top.lpf` |
 | Each unit out of context, a third above its clock | every unit on `flow/ooc.py`'s seed 1; the replay engine with its read side reaches 134.0 MHz against 133.3, and 130.9, 137.2, 135.0, 127.4 and 130.7 MHz on seeds 2 to 6 of the same netlist (known issue 10); the ring manager reaches 222.8, 233.8, 208.0 and 219.9 MHz on sram_clk on seeds 1 to 4 against 200 | yes | `flow/ooc.py` on a clean clone of `984e208` (engine) and on the tree of `f4cecbb` (ring manager, which `984e208` keeps), and nextpnr seeds 2 to 6 (and 4) on their netlists |
-| Line coverage of `rtl/` by the top-level testbench, 90 % | 95.3 % (7,033 of 7,376 lines over 94 cases) on `fe89685` (RTL of `5d3623b`); not measured on `984e208`, whose run was stopped after 3 of 98 cases for lack of time (known issue 29) | not measured | `make coverage JOBS=6` on a clean clone of `984e208` |
+| Line coverage of `rtl/` by the top-level testbench, 90 % | 95.3 % (7,183 of 7,537 lines over 98 cases); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail there as without coverage (known issue 5) | yes | `make coverage JOBS=12` on a clean clone of `eba9cbc` (RTL of `984e208`), 48 minutes |
 | Smoke case on the synthesized netlist | passes (2,258 s of simulation), and the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `984e208` |
 | No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `984e208` |
 | Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `64c8fd0` (RTL of `984e208`; later commits change only documents) |
@@ -375,9 +375,3 @@ are not measured.
     the order checker does not count completions with a failed status as
     crossing, so `loading_tag_reuse_failed_status` has no order line for
     them.
-29. The line coverage run was not repeated on `984e208`: beside the
-    release runs it finished 3 of its 98 cases in 19 minutes with six jobs
-    and was stopped. The last coverage figure is that of `fe89685`. Every
-    top-level case ran on clean clones of `984e208` without coverage, and
-    102 of the 105 pass (the three failures are those of known issues 1
-    and 5).
