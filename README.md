@@ -167,7 +167,11 @@ are not measured.
    in rounds of 512 bytes), and sixteen 4 KB
    reads with a doorbell behind them that every completion must follow
    (`review_store_doorbell_deadlock`, which ends after the reads from the
-   ninth on have timed out, with 16 entries). A read list entry of header
+   ninth on have timed out, with 16 entries). The room comes late because the
+   slots of a read free together, once its last completion has paired, and
+   are taken again in ring order, so in the interleaved case the four
+   waiting reads need 28 slots of set-aside completions before the first
+   read's eight slots free. A read list entry of header
    only for each scoreboard entry would remove the wait for room; it is not
    built. The review of the tag marks and the gap close (design review G1 to
    G10) left these open, each with a failing scenario: a read that the host
