@@ -110,7 +110,7 @@ COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss
                   replay_read_room_out_of_order replay_restart_posted_before_run \
                   seq_form_after_event seq_form_after_filter_event delay_reset_taps ecc_past_ring_end \
                   replay_capture_sram_fill restart_after_full_stop restart_after_full_idle ecc_void_blocks \
-                  replay_read_rcb_out_of_order
+                  replay_read_rcb_out_of_order replay_interleaved_small_reads_first
 
 # The cases run side by side and share one coverage build. The figure is
 # printed even when a case fails, and the target still fails then.

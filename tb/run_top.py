@@ -527,6 +527,12 @@ def check_replay(case, run_dir, report):
     replay_check = ["log.txt", "expect.txt"]
     if os.path.isfile(os.path.join(run_dir, "traffic_a.tap")):
         replay_check += ["--sent-a", "sent_a.log", "--sent-b", "sent_b.log"]
+    # the counters the host read after the last run, for the scenario's expect_counter lines
+    counters = last_run_readings(results_path, ("REPLAY.UNPAIRED", "REPLAY.GAP_DISCARDS"))
+    if len(counters) == 2:
+        with open(os.path.join(run_dir, "counters.txt"), "w") as handle:
+            handle.write("counter_unpaired %d\ncounter_gap_discards %d\n" % tuple(counters))
+        replay_check += ["--counters", "counters.txt"]
     order_check = ["trace.txt", "link.log", "log.txt", "--expect", "expect.txt"]
     anchor = summary.get("time_anchor", [])
     if len(anchor) == 2 and anchor != ["0", "0"]:

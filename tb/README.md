@@ -589,6 +589,7 @@ idle cycles can differ by a few at the ends of the window.
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |
 | `replay_read_room_out_of_order` | fails on the RTL of `576b024`: replay stalls (`REPLAY_STATUS` 0x31 at the 5 ms limit) with 2 of 12 host writes issued and 2 of 10 reads answered, and logs `READ_TIMEOUT` for the ninth read and `READ_UNSUPPORTED` for endpoint tags 8 and 9; loading, read list: nine 4 KB endpoint reads and a 64-byte read back to back, the 64-byte read answered first in the capture, so its completion stands ahead of the completions that free read list slots for the ninth read; every read answered from the capture, every host request issued, done, log empty |
 | `replay_read_rcb_out_of_order` | passes on `984e208`; failed on the RTL of `e281eeb`, as in the replay subsystem testbench: replay ends done (`REPLAY_STATUS` 0x32) with all 12 host requests issued, 8 of the 10 reads answered from the capture and 96 completions retired unpaired, and logs `READ_TIMEOUT` for the ninth and tenth reads and `READ_UNSUPPORTED` for endpoint tags 8 and 9; loading, read list: the reads of `replay_read_room_out_of_order` with a 2 KB tenth read, all answered in 64-byte completions at the reset settings, and the 32 completions of the tenth ahead of the first read's; every read answered from the capture, every host request issued, done, log empty |
+| `replay_interleaved_small_reads_first` | fails on the RTL of `984e208`, as in the replay subsystem testbench: replay ends done (`REPLAY_STATUS` 0x32) with all 12 host requests issued, each after the endpoint writes captured before it, the ninth and tenth reads answered with Unsupported Request and their 32 captured completions retired unpaired (`UNPAIRED` 32), and logs `READ_TIMEOUT` for the ninth and tenth reads and `READ_UNSUPPORTED` for endpoint tags 8 and 9; loading, read list: nine 4 KB endpoint reads and two 1 KB reads back to back, the two 1 KB reads answered first in 32 completions of 64 bytes that alternate between them, then the 4 KB reads in 256-byte completions, at the reset settings, with ten endpoint writes captured during those and ten host writes after them; every read answered from the capture, every host write after the endpoint writes captured before it, done, log empty, `UNPAIRED` 0 |
 | `replay_restart_posted_before_run` | fails on the RTL of `576b024`: run 1 passes, and in run 2 the early write is logged as `POSTED_UNEXPECTED` with sequence number and stamp 0 and its entry later as `POSTED_TIMEOUT`; matching, reset: a run to done, the stop, the images loaded again, and a second run whose first endpoint write comes 20 us before the run bit on the credits of the stop's link reset; it must wait for its entry and match it, both logs empty, `MATCHED` counts every upstream TLP of each run |
 | `overflow_stop` | a record FIFO overflow forced just before capture stop: the overflow event reaches ring A before its end event |
 | `seq_form_after_event` | Record coding: 260 back-to-back writes of 56 to 71 DWs on link A over 9 blocks, every second one a sequence number ahead, so that gap events open blocks 1, 3, 5 and 7 of the model's ring; the ring against the model bit for bit and checker A from block 1 (fails on the RTL of `576b024`, which writes the 1-bit sequence form behind those events) |
