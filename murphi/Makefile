@@ -6,8 +6,9 @@ CC      := gcc
 CFLAGS  := -O2 -mcx16
 TIMEOUT := 300
 
-MODELS  := replay_messages replay_messages_two_faults scoreboard_pipeline
+MODELS  := replay_messages replay_messages_two_faults replay_messages_header_list scoreboard_pipeline
 MESSAGE_PLANTS  := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+HEADER_LIST_PLANTS := 18
 PIPELINE_PLANTS := 1 2 3
 
 .PHONY: model planted tools clean
@@ -16,6 +17,7 @@ model: tools $(addprefix $(OUT)/,$(addsuffix .result,$(MODELS)))
 	@cat $(addprefix $(OUT)/,$(addsuffix .result,$(MODELS)))
 
 planted: tools $(foreach p,$(MESSAGE_PLANTS),$(OUT)/replay_messages_plant$(p).result) \
+                $(foreach p,$(HEADER_LIST_PLANTS),$(OUT)/replay_messages_header_list_plant$(p).result) \
                 $(foreach p,$(PIPELINE_PLANTS),$(OUT)/scoreboard_pipeline_plant$(p).result)
 	@cat $(OUT)/*_plant*.result
 
@@ -35,6 +37,17 @@ $(OUT)/scoreboard_pipeline.m: scoreboard_pipeline.m | tools
 $(OUT)/replay_messages_two_faults.m: replay_messages.m | tools
 	sed 's/^  FAULTS: 1;/  FAULTS: 2;/' $< > $@
 	grep -q '^  FAULTS: 2;' $@
+
+# The header list variant is the rule as built, and it also takes traces 13
+# and 14, which the earlier read list of slots fails.
+$(OUT)/replay_messages_header_list.m: replay_messages.m | tools
+	sed -e 's/^  READ_LIST: 0;/  READ_LIST: 1;/' -e 's/^  NTRACE: 13;/  NTRACE: 15;/' $< > $@
+	grep -q '^  READ_LIST: 1;' $@
+	grep -q '^  NTRACE: 15;' $@
+
+$(OUT)/replay_messages_header_list_plant%.m: $(OUT)/replay_messages_header_list.m | tools
+	sed 's/^  PLANT: 0;/  PLANT: $*;/' $< > $@
+	grep -q '^  PLANT: $*;' $@
 
 $(OUT)/replay_messages_plant%.m: replay_messages.m | tools
 	sed 's/^  PLANT: 0;/  PLANT: $*;/' $< > $@

@@ -23,7 +23,17 @@ const
   -- 15 timers freeze while a posted arrival waits, whatever the loader does
   -- 16 no captured completion is set aside while a read waits for room
   -- 17 a loading read takes every set-aside completion of its tag
+  -- 18 a read takes its store block when it loads, not when its data loads
+  --    (header list only)
   PLANT: 0;
+
+  -- Read list rule. 1 is the header list as built: every read loads with its
+  -- scoreboard entry, and a read takes a store block when its first captured
+  -- data loads. 0 is the earlier read list of slots, where a read takes a
+  -- slot at load and waits for one, which plants 1 to 17 were written
+  -- against. Traces 13 and 14 fail under rule 0, so only the header list
+  -- variant raises NTRACE to take them.
+  READ_LIST: 0;
 
   -- Deviations a misbehaving endpoint may inject per run. Exact log contents
   -- are checked for one deviation; with two, entries may name neighbours and
@@ -71,6 +81,10 @@ type
 
   Params: record
     rlcap: 1..2;
+    -- completion store blocks of the header list, one per read
+    blocks: 1..2;
+    -- set-aside slots, NEV for as many as the trace needs
+    asideSlots: 1..NEV;
     -- upstream entries the scoreboard holds until they are matched or retired
     sbcap: 2..3;
     holdnp: boolean;
@@ -409,9 +423,48 @@ begin
     & (HasUnreq(i) | exists j: EvIdx do ev[j].kind = CC & ReadOf(j) = i & !loaded[j] endexists);
 end;
 
+-- Header list: a read holds a store block from the load of its first
+-- captured data until every unit is built or retired. A read covers at most
+-- one 512-byte piece, so one block a read.
+function HoldsBlock(s: EvIdx): boolean;
+begin
+  if ev[s].kind != ER | !ev[s].span | !loaded[s] | !(HasUnreq(s) | HasClaimed(s)) then
+    return false;
+  endif;
+  return PLANT = 18 | exists j: EvIdx do ev[j].kind = CC & loaded[j] & ReadOf(j) = s endexists;
+end;
+
+function BlocksInUse(): Count;
+var n: Count;
+begin
+  n := 0;
+  for s: EvIdx do
+    if HoldsBlock(s) then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- A completion needs a block only as the first data of a read that still
+-- has units to build. A read whose units are all built or retired takes
+-- none, and a late read still finds the data.
+function StoreRoom(j: EvIdx): boolean;
+var s: EvIdx;
+begin
+  if READ_LIST = 0 | PLANT = 18 | ev[j].kind != CC then
+    return true;
+  endif;
+  s := ReadOf(j);
+  if !ev[s].span | HoldsBlock(s) | !(HasUnreq(s) | HasClaimed(s)) then
+    return true;
+  endif;
+  return BlocksInUse() < par.blocks;
+end;
+
 -- Loader: one merged loader in captured order. An upstream entry takes a
 -- scoreboard place until it is matched or retired, a read until all its
--- bytes are built or retired, and a read also takes a read list slot.
+-- bytes are built or retired. As built, a read also takes a read list slot.
 
 function SbBusy(i: EvIdx): boolean;
 begin
@@ -428,8 +481,11 @@ function Room(i: EvIdx): boolean;
 var n: 0..NEV;
     r: 0..NEV;
 begin
-  if !ev[i].span | !IsU(i) then
+  if !ev[i].span then
     return true;
+  endif;
+  if !IsU(i) then
+    return StoreRoom(i);
   endif;
   n := 0;
   r := 0;
@@ -437,11 +493,17 @@ begin
     if SbBusy(j) then
       n := n + 1;
     endif;
-    if RlBusy(j) then
+    if READ_LIST = 0 & RlBusy(j) then
       r := r + 1;
     endif;
   endfor;
-  return n < par.sbcap & (ev[i].kind != ER | r < par.rlcap);
+  if n >= par.sbcap | ev[i].kind != ER then
+    return n < par.sbcap;
+  endif;
+  if READ_LIST = 0 then
+    return r < par.rlcap;
+  endif;
+  return PLANT != 18 | BlocksInUse() < par.blocks;
 end;
 
 function FirstUnloaded(): Count;
@@ -487,17 +549,60 @@ begin
   return r >= par.rlcap;
 end;
 
--- While an endpoint read waits for read list room, a captured completion
--- whose read is not in the read list is set aside, and loading goes on.
+-- Set-aside slots: a completion shares the slot of the one set aside just
+-- before it when it goes on with that one's read at the next unit under the
+-- same posted count.
+function Joins(p: EvIdx; j: EvIdx): boolean;
+begin
+  return ev[p].ref = ev[j].ref & ev[p].hi + 1 = ev[j].lo & PostedBefore(p) = PostedBefore(j);
+end;
+
+function AsideSlots(): Count;
+var n: Count;
+    p: Count;
+begin
+  n := 0;
+  p := NEV;
+  for j: EvIdx do
+    if aside[j] then
+      if p = NEV | !Joins(p, j) then
+        n := n + 1;
+      endif;
+      p := j;
+    endif;
+  endfor;
+  return n;
+end;
+
+function AsideRoom(j: EvIdx): boolean;
+var p: Count;
+begin
+  p := NEV;
+  for i: EvIdx do
+    if i < j & aside[i] then
+      p := i;
+    endif;
+  endfor;
+  return (p != NEV & Joins(p, j)) | AsideSlots() < par.asideSlots;
+end;
+
+-- As built, a captured completion whose read is not in the read list is set
+-- aside while an endpoint read waits for read list room, and loading goes
+-- on. With the header list only a wait for scoreboard room sets aside.
 function CanSetAside(j: EvIdx): boolean;
 var f: Count;
 begin
   f := FirstUnloaded();
-  if PLANT = 16 | f = NEV | f >= j | ev[j].kind != CC | !ev[j].span | loaded[j] | aside[j]
-     | ev[f].kind != ER | !RlFull() then
+  if PLANT = 16 | f = NEV | f >= j | ev[j].kind != CC | !ev[j].span | loaded[j] | aside[j] then
     return false;
   endif;
-  return !(ev[ev[j].ref].span & loaded[ev[j].ref]) & OnlyUpBefore(j);
+  if READ_LIST = 0 & (ev[f].kind != ER | !RlFull()) then
+    return false;
+  endif;
+  if READ_LIST = 1 & (!IsU(f) | Room(f)) then
+    return false;
+  endif;
+  return !(ev[ev[j].ref].span & loaded[ev[j].ref]) & OnlyUpBefore(j) & AsideRoom(j);
 end;
 
 -- A set-aside completion is paired once a loading read has named it, or,
@@ -1033,6 +1138,12 @@ begin
     SetEv(i, NOEV, 0, 0, 0, 0, false);
   endfor;
   par.rlcap := 1;
+  if READ_LIST = 1 then
+    par.blocks := 1;
+  else
+    undefine par.blocks;
+  endif;
+  par.asideSlots := NEV;
   par.sbcap := 3;
   par.holdnp := false;
   par.split := false;
@@ -1092,6 +1203,12 @@ begin
     SetEv(4, CC, 1, 0, 0, 3, true);
     SetEv(5, EW, 0, 0, 0, 0, true);
     par.rlcap := 2;
+    -- With one block a delayed R0 deadlocks the header list: R1's read takes
+    -- R0's unit 0, the late R0 read takes R1's unit 0 and R0's unit 1, and
+    -- C4 then waits for the block that R0's unbuilt unit 1 holds.
+    if READ_LIST = 1 then
+      par.blocks := 2;
+    endif;
     par.ahead := true;
     par.fdrop := true;
     par.fdelay := true;
@@ -1196,6 +1313,44 @@ begin
     SetEv(5, CC, 4, 0, 0, 2, true);
     SetEv(6, CC, 1, 1, 1, 3, true);
     SetEv(7, CC, 0, 0, 0, 0, true);
+    -- The endpoint's two tags wait for R0 and R1, so C3 must not keep C6
+    -- out of a header list store of one block.
+    if READ_LIST = 1 then
+      par.blocks := 2;
+    endif;
+    par.fdrop := true;
+    par.fdelay := true;
+  case 13:
+    -- As built, R0 fills the read list and R1 waits for room. The host
+    -- answers R2 and R3 first in interleaved completions, so C2b cannot join
+    -- the slot of C2a, and the two slots are full before C0 frees the room.
+    -- The same completions with C2b before C3 fit.
+    SetEv(0, ER, 0, 0, 0, 0, true);
+    SetEv(1, ER, 0, 1, 1, 0, true);
+    SetEv(2, ER, 0, 0, 1, 0, true);
+    SetEv(3, ER, 0, 1, 1, 0, true);
+    SetEv(4, CC, 2, 0, 0, 1, true);
+    SetEv(5, CC, 3, 1, 1, 2, true);
+    SetEv(6, CC, 2, 1, 1, 3, true);
+    SetEv(7, CC, 0, 0, 0, 1, true);
+    SetEv(8, CC, 1, 1, 1, 2, true);
+    par.asideSlots := 2;
+    -- The endpoint's two tags wait for R0 and R1, so R2's data must not
+    -- keep theirs out of a header list store of one block.
+    if READ_LIST = 1 then
+      par.blocks := 2;
+    endif;
+    par.fdrop := true;
+    par.fdelay := true;
+  case 14:
+    -- As built, R1 waits for read list room, and the doorbell behind it
+    -- comes before every completion, so C0, which frees the room, waits
+    -- behind the doorbell.
+    SetEv(0, ER, 0, 0, 0, 0, true);
+    SetEv(1, ER, 0, 1, 1, 0, true);
+    SetEv(2, HW, 0, 0, 0, 1, true);
+    SetEv(3, CC, 0, 0, 0, 2, true);
+    SetEv(4, CC, 1, 1, 1, 3, true);
     par.fdrop := true;
     par.fdelay := true;
   endswitch;
@@ -1903,6 +2058,9 @@ cover "trace 10 finishes with a faithful endpoint" trace = 10 & par.budget = 0 &
 cover "trace 9 finishes with a faithful endpoint" trace = 9 & par.budget = 0 & Done();
 cover "trace 11 finishes with a faithful endpoint" trace = 11 & par.budget = 0 & Done();
 cover "trace 12 finishes with a faithful endpoint" trace = 12 & par.budget = 0 & Done();
+-- Traces 13 and 14 run only in the header list variant.
+cover "trace 13 finishes with a faithful endpoint" NTRACE <= 13 | (trace = 13 & par.budget = 0 & Done());
+cover "trace 14 finishes with a faithful endpoint" NTRACE <= 14 | (trace = 14 & par.budget = 0 & Done());
 cover "an answer that the capture lacks is logged unexpected" nlog > 0 & logClass[nlog - 1] = C_UNEXPECTED & trace = 9;
 cover "trace 0 finishes with a misbehaving endpoint" trace = 0 & faults > 0 & Done();
 cover "trace 2 finishes with a misbehaving endpoint" trace = 2 & faults > 0 & Done();
@@ -1915,6 +2073,8 @@ cover "trace 8 finishes with a misbehaving endpoint" trace = 8 & faults > 0 & Do
 cover "trace 10 finishes with a misbehaving endpoint" trace = 10 & faults > 0 & Done();
 cover "trace 11 finishes with a misbehaving endpoint" trace = 11 & faults > 0 & Done();
 cover "trace 12 finishes with a misbehaving endpoint" trace = 12 & faults > 0 & Done();
+cover "trace 13 finishes with a misbehaving endpoint" NTRACE <= 13 | (trace = 13 & faults > 0 & Done());
+cover "trace 14 finishes with a misbehaving endpoint" NTRACE <= 14 | (trace = 14 & faults > 0 & Done());
 cover "a completion is set aside behind a read that waits for room" exists j: EvIdx do aside[j] endexists;
 cover "a set-aside completion of a read before the span is retired" trace = 11 & loaded[4];
 cover "a set-aside completion waits for the next read with its tag" trace = 12 & loaded[3] & aside[5];
@@ -1937,3 +2097,7 @@ cover "a host read waits at the link for a posted write" txN.n > 0 & postedSent 
 cover "a posted write passes a waiting host read" exists i: EvIdx do exists j: EvIdx do
   j < i & ev[j].kind = HR & ev[i].kind = HW & issued[i] & !issued[j] endexists endexists;
 cover "the endpoint holds its non-posted credit" epNheld > 0 & txN.n > 0;
+cover "a captured completion waits for a store block" READ_LIST = 0 | exists j: EvIdx do
+  j = FirstUnloaded() & ev[j].kind = CC & !StoreRoom(j) endexists;
+cover "a set-aside completion waits for a store block" READ_LIST = 0 | exists j: EvIdx do
+  aside[j] & Unparks(j) & !StoreRoom(j) endexists;

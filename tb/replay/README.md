@@ -146,7 +146,7 @@ Besides the usual host and time base checks, the run is checked as follows:
 | ring images loaded | every word of both images went into the SRAM models |
 | `log.txt`, `link.log` written | both files exist |
 | mismatch log read whole | `log.txt` holds as many entries as `LOG_WRITTEN` counted |
-| `check_replay.py` | exit code 0, with the sent logs for a capture |
+| `check_replay.py` | exit code 0, with the sent logs for a capture and, for the scenario's `expect_counter` lines, the `UNPAIRED` and `GAP_DISCARDS` readings after the last run (`counters.txt`) |
 | `check_order.py` | exit code 0, with the time base anchor of the run, and with the last run's `MATCHED` readings when `REPLAY_STATUS` shows done |
 | `MATCHED` read after replay ended done | `results.txt` holds `REPLAY.MATCHED` and `REPLAY.MATCHED_LATE` of that run |
 
@@ -346,7 +346,9 @@ sequence number and direction fit exactly one label that an `entry` line of
 their class names, so an entry with a wrong sequence number cannot move it.
 A `counter` line is compared with the `counter_unpaired` or
 `counter_gap_discards` line of the `--counters` file, which the subsystem
-runner gives as `summary.txt`, and it fails when no such file is given. The
+runner gives as `summary.txt` and `tb/run_top.py` as `counters.txt`, written
+from the registers that the host read after the last run, and it fails when
+no such file is given. The
 checker lists every difference and exits with 0 only on a full match.
 
 `check_order.py` replays the link log against the captured trace and reports
@@ -408,8 +410,8 @@ python3 tb/replay/gen_window_full.py --rounds 10 --out tests/cases/replay/window
 
 The generator writes `window_full_long`, ten rounds of a driver in which
 each window of the engine fills in turn. A round has 60 host reads of 512
-bytes and 100 register reads, eight 4 KB endpoint reads that take all 64
-read list slots, a burst of 200 host writes (512 bytes in odd rounds, which
+bytes and 100 register reads, eight 4 KB endpoint reads (which took all 64
+slots of the earlier read list), a burst of 200 host writes (512 bytes in odd rounds, which
 fills the payload FIFO of host writes, and 32 bytes in even rounds, which
 fills the 64-entry issue queue), the host's answers to the endpoint reads,
 two more 4 KB reads, the endpoint's completions and a status write, an MSI
@@ -423,8 +425,8 @@ The replay subsystem testbench counts the `core_clk` cycles of the run in
 which each window is full and writes them to `summary.txt` as
 `window_full_cycles`: cycles of the run, then the issue queue, the payload
 FIFO of host writes (over 892 DWs), the scoreboard (127 entries), the
-compare buffer (no room for 128 DWs), the read list (no free slot) and any
-of them. The counts read the engine's own signals, so they describe the
+compare buffer (no room for 128 DWs), the completion store (a captured
+completion waits for blocks) and any of them. The counts read the engine's own signals, so they describe the
 implementation and are not a check.
 
 ## Read list room
@@ -438,9 +440,10 @@ nine 4 KB endpoint reads 130 ns apart and a 64-byte read right behind them.
 The host answers the 64-byte read 200 ns after it, and the 4 KB reads from
 4 us after the first one on, in order, split at 256 bytes (odd reads) or at
 every 64-byte boundary (even reads). Ten pairs of a host write and an
-endpoint status write follow. The ninth 4 KB read needs read list slots that
-only the completions of the first can free, and the completion of the
-64-byte read stands ahead of those in ring A.
+endpoint status write follow. With the earlier read list of 64 slots, the
+ninth 4 KB read needed slots that only the completions of the first could
+free, while the completion of the 64-byte read stood ahead of those in ring
+A. With the read list of headers every read loads at once.
 
 ## Random scenarios
 

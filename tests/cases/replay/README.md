@@ -105,10 +105,17 @@ its first line says.
 
 ## Scenarios of single rules
 
+The loading cases below that speak of read list slots were written against
+the earlier read list of 64 slots of 512 bytes, in which a read waited for
+slots that only the completions of older reads could free. With the read
+list of headers every read loads at once, and the cases check that every
+read still gets its captured data.
+
 | Scenario | Rule |
 |---|---|
 | `read_room_out_of_order` | nine 4 KB endpoint reads and a 64-byte read outstanding, the 64-byte read answered first, so its completion stands in ring A ahead of the completions that free read list slots for the ninth read; every read must get its captured data and the log stay empty |
 | `read_rcb_out_of_order` | nine 4 KB endpoint reads and a 2 KB read outstanding, every read answered in 64-byte completions and the 2 KB read first, so its 32 completions stand in ring A ahead of those that free read list slots for the ninth read. At the reset settings every read must get its captured data and the log stay empty |
+| `interleaved_small_reads_first` | nine 4 KB endpoint reads and two 1 KB reads outstanding, the two 1 KB reads answered first in 32 completions of 64 bytes that alternate between them, so that all of them stand in ring A ahead of the completions that free read list slots for the ninth read; ten endpoint writes are captured while the 4 KB reads are answered in 256-byte completions, and ten host writes after them. At the reset settings every read must get its captured data, each host write must cross after the endpoint writes captured before it, and the log stay empty with `UNPAIRED` 0 |
 | `restart_posted_before_run` | a short capture whose first upstream TLP is a posted write; the top-level case `replay_restart_posted_before_run` replays it twice, and in the second run that write reaches the image before the run bit and must wait for its entry |
 | `matched_same_cycle` | a faithful generated producer-consumer scenario of 317 TLPs (56 endpoint writes with the MSIs, 40 endpoint reads, 37 endpoint completions and 58 host requests, and the two openers); `MATCHED` must count all 134 upstream TLPs, also where a posted or completion match and an endpoint read match fall in one cycle (the replay subsystem testbench reads 133 on the RTL of `576b024`, at the end and 50 us later) |
 
@@ -188,3 +195,27 @@ rings hold and the log must show no entry but the ones given.
 | `review_gap_partial_timer` | the first completion of R1 before a gap on ring A and the rest in it, and an endpoint write between them that the endpoint drops (`POSTED_TIMEOUT`, `GAP`) |
 | `review_gap_ring_b_after` | R9 waits for a late endpoint read of R1, and the completion of a read after a gap on ring B comes in between (`GAP` of ring B) |
 | `review_gap_tag_no_completion` | a read that the host never answered, a read on its tag after the completion timeout, and eight 4 KB reads that wrap the read list round to its slot |
+
+## Scenarios of the read list of headers
+
+These follow the review of the read list of headers (design review H1 to H8
+and K1 to K6). The endpoint is faithful unless the row says otherwise.
+
+| Scenario | Capture |
+|---|---|
+| `review_header_round_robin` | sixteen 4 KB reads answered round-robin in 64-byte completions, so every read has a partly filled piece at once (H1) |
+| `review_header_partial_pieces` | 121 reads of 512 bytes answered round-robin in 64-byte completions (H2) |
+| `review_header_scoreboard_tail` | a 4 KB read answered after 126 later reads that are each answered at once, then a read and a doorbell before its completion (H3) |
+| `review_header_reverse_halves` | 19 pages each read as 512 bytes and 3.5 KB, the second reads answered first, and an endpoint that reads each page in one 4 KB read (H4) |
+| `review_header_abort_after_data` | a 1 KB read answered with 512 bytes and then a Completer Abort (H5) |
+| `review_header_unsupported_only` | a 64-byte read answered only by an Unsupported Request (H5) |
+| `review_header_late_claim` | a read that times out behind other reads and is then read late, with its completion after 64 KB of other answers (H6, `READ_TIMEOUT`, `READ_LATE`) |
+| `review_header_entry_reuse` | reads that take the scoreboard entries of earlier reads while those reads' blocks are free (H7) |
+| `review_header_gap_unstored` | a read fully claimed, its first completion built, the rest lost in a gap, and an endpoint write between them that the endpoint drops (H8, `POSTED_TIMEOUT`, `GAP`) |
+| `review_header_retained_late_read` | a read whose stored completion outlives its timeout while the store fills, and a late read of it at the end (K1, `READ_TIMEOUT`, `READ_LATE`) |
+| `review_header_late_claim_unloaded` | a late read that claims a timed-out read before its completion loads (K2, `READ_TIMEOUT`, `READ_LATE`) |
+| `review_header_reused_entry_late_read` | a late read that claims a timed-out read whose entry a later read takes before the completion loads (K3, `READ_TIMEOUT`, `READ_LATE`) |
+| `review_header_hole_faithful_read` | a 1 KB read whose middle completion is missing from the ring (K4, `READ_UNSUPPORTED`) |
+| `review_header_hole_stale_block` | the same hole, with the endpoint reading the missing bytes after the block has gone to another read (K4, `READ_UNSUPPORTED`) |
+| `review_header_scoreboard_doorbell` | a 512-byte read answered after 200 endpoint writes and a host doorbell (K5) |
+| `review_header_block_wait_fallback` | a read that spans two captured reads answered in reverse order, with 16 reads that the endpoint never sends in between (K6, `READ_TIMEOUT`) |
