@@ -926,12 +926,16 @@ failed before the set-aside buffer except L4 and the span-start case of L1.
        interleaved rounds. The waiting read then times out, and its
        emulated read and the ones behind it get false entries.
      - serious
-     - A read list entry for each scoreboard entry, with its header only,
-       and store blocks taken as data loads (Review of the read list of
-       headers), so no read waits for read list room.
-     - ``review_set_aside_full_split``, ``review_set_aside_interleaved``,
-       ``interleaved_small_reads_first`` and
-       ``review_set_aside_span_start`` pass
+     - Open for interleaved answers and for more than 8 KB ahead. A read
+       answered in small completions now takes one slot per 512 bytes
+       (P25). No buffer of fixed size covers every order in which the host
+       may answer. A read list entry of header only for each scoreboard
+       entry, with slots and store blocks taken when data or a claim needs
+       them, would remove the wait for room.
+     - ``review_set_aside_full_split`` passes with P25;
+       ``review_set_aside_interleaved`` fails with ``READ_TIMEOUT`` and
+       ``READ_UNSUPPORTED`` entries and no stall;
+       ``review_set_aside_span_start`` passes
    * - L2
      - A set-aside completion pairs with a read captured after it, because
        its read came before the span start or its tag is used again while it
@@ -964,10 +968,12 @@ failed before the set-aside buffer except L4 and the span-start case of L1.
        rule 3 keeps their completions behind the doorbell, so the 60 KB
        store could not hold the data of fifteen reads either.
      - serious
-     - All sixteen reads load into the read list of headers and are matched
-       before any completion, so the doorbell is issued and the store blocks
-       are taken only as the completions load.
-     - ``review_store_doorbell_deadlock`` passes
+     - Open. The reads from the ninth on time out one after the other, so
+       replay finishes with false entries. A read list entry of header only
+       for each scoreboard entry would let all sixteen reads load and be
+       matched before any completion.
+     - ``review_store_doorbell_deadlock`` ends with eight ``READ_TIMEOUT``,
+       seven ``READ_UNSUPPORTED`` and one ``READ_LATE`` entry
    * - L6
      - A gap on ring A lies between the waiting read and the completions
        that free its room, so the gap is never seen and the drain waits for
@@ -982,9 +988,11 @@ failed before the set-aside buffer except L4 and the span-start case of L1.
      - The 128th outstanding upstream TLP waits for scoreboard room while a
        completion of its read holds ring A.
      - serious
-     - A completion of a read that is not in the read list is set aside
-       whenever the upstream record waits for room, scoreboard room
-       included. More than 16 such slots still end in a wait (K5).
+     - Open. The case passes only because the 4 KB read before it is still
+       on the ``rl_*`` port when the completion comes, so the completion is
+       set aside as behind a read that waits for read list room. A read that
+       waits for scoreboard room alone sets nothing aside, and the scenario
+       hung when the first set-aside of that case was delayed.
      - ``review_scoreboard_room`` passes
    * - L8
      - The buffer's block RAMs were not counted, and its capacity counts
@@ -992,8 +1000,7 @@ failed before the set-aside buffer except L4 and the span-start case of L1.
      - minor
      - The block RAM table counts its DP16KD. Completions that continue one
        read share a slot (P25), so the capacity is 8 KB for a read answered
-       in any split. The read list of headers changes the read side's count
-       to 59 (K7).
+       in any split.
      - not testable
 
 Review of the tag marks and the gap close
@@ -1032,19 +1039,19 @@ built.
        event, so the gap is not next and no close comes. The waiting read and
        the one behind it time out.
      - serious
-     - No read waits for read list room since the read list of headers, so
-       the loader reaches the gap event.
-     - ``review_gap_host_request`` passes
+     - Open. Host requests loaded past a waiting upstream read, eligible only
+       once the upstream loader has passed their stamp, would reach the gap.
+     - ``review_gap_host_request`` fails
    * - G3
      - Sixteen 4 KB reads whose completions a gap swallows. The close frees
        the slots of the first eight, but their claimed blocks stay in use
        until the gap flush, so the sixteenth read waits for block 0 and times
        out.
      - serious
-     - The read list of headers takes no block for a read whose data never
-       loads, so the later reads load. The gap flush clears the blocks and
-       the emulated read table.
-     - ``review_gap_claimed_blocks`` passes
+     - Open. The claims of DWs that no completion will store would have to
+       end at the gap. The gap flush clears the blocks and the emulated read
+       table.
+     - ``review_gap_claimed_blocks`` fails
    * - G4
      - A read whose first completion loaded before a gap and whose rest the
        gap swallowed never retires, so its place in the list of captured
@@ -1107,15 +1114,17 @@ built.
 Review of the read list of headers
 ----------------------------------
 
-The set-aside buffer left rows L1, L5 and L7 open, and a capture that answers
-two small reads first in interleaved 64-byte completions got false entries
-(``interleaved_small_reads_first``). A buffer of any fixed size has an answer
-order that overflows it, so the read list itself was changed. The new rule
-was reviewed twice against the requirements and the chapter before its RTL
-was written, and model-checked (Model results and limits in the replay
-chapter).
+The set-aside buffer leaves rows L1, L5 and L7 open, and a capture that
+answers two small reads first in interleaved 64-byte completions still gets
+false entries (``interleaved_small_reads_first``). A buffer of any fixed size
+has an answer order that overflows it, so a change of the read list itself
+was reviewed twice against the requirements and the chapter before any RTL
+was written. It was then built and laid out, but it is not in the image,
+because it lowers the mixed replay rate and changes the outcome of a
+generated replay case (README known issue 2), so the chapter still
+describes the read list of 64 slots.
 
-In the new rule every endpoint read gets a read list entry at its
+In the proposed rule every endpoint read gets a read list entry at its
 scoreboard index, with its header and one served bit per DW, so loading a
 read never waits for read list room. An emulated read claims DWs whether or
 not their data has loaded, and the claim is kept as runs of entry and DW
@@ -1129,9 +1138,10 @@ stays only for waits on scoreboard and compare buffer room.
 
 H1 to H10 were found in the first version, which released a block only once
 all of its read's completions had loaded. The second version took their
-fixes, and K1 to K7 were found in it. Each serious row became a
-``review_header_*`` scenario with the outcome that the requirements ask for,
-and the last column gives its result on the RTL that builds the rule.
+fixes, and K1 to K7 were found in it. The scenarios in the last column were
+written for the rows and run on the RTL of ``984e208``, which the image
+keeps. On the built change, H1, H2, H5 to H7, K2 and K6 pass, and H3, H4 (at
+19 pages), H8, K1, K3, K4 and K5 stay open.
 
 .. list-table::
    :header-rows: 1
@@ -1151,14 +1161,14 @@ and the last column gives its result on the RTL that builds the rule.
      - A piece's block is released once the piece is filled (every DW of
        the read in it stored, or a later completion of the read starts past
        it) and every stored DW is built or retired.
-     - ``review_header_round_robin`` passes
+     - ``review_header_round_robin`` stalls
    * - H2
      - 121 claimed reads of 512 bytes answered round-robin in 64-byte
        completions take all 120 blocks with partly filled pieces, and only a
        later completion could fill one.
      - serious
      - 128 blocks, so 127 partly filled pieces leave one block.
-     - ``review_header_partial_pieces`` passes
+     - ``review_header_partial_pieces`` stalls
    * - H3
      - The window is released at its tail. R1 (4 KB) is answered late,
        after 126 reads that are each answered at once, then R128 and a host
@@ -1174,34 +1184,34 @@ and the last column gives its result on the RTL that builds the rule.
        reads' data takes every block, while each emulated read must first
        send a DW of the first read, which lies behind the wait.
      - serious
-     - Open. A timeout of the wait for a block could end the oldest
-       emulated read that holds stored DWs but waits for an unstored one
-       ahead of them, counted as K6 asks. It is not built, and the chapter
-       lists the wait under Stalls.
-     - ``review_header_reverse_halves`` (19 pages) stalls
+     - A completion that has waited ``REPLAY_TIMEOUT`` for a block ends the
+       oldest emulated read that holds stored DWs but waits for an
+       unstored one ahead of them (K6 narrows this).
+     - ``review_header_reverse_halves`` stalls
    * - H5
      - A failed completion carries no data, so it never takes a block, and
        the DWs that it answers are never stored or built.
      - serious
-     - A failed completion takes a block for each piece that it marks, and
-       marks the rest of its read there as the builder expects.
+     - The entry keeps the first DW that a failed completion answers, with
+       its status, completer and posted count, and the builder answers from
+       it without a block.
      - ``review_header_abort_after_data`` and ``review_header_unsupported_only`` pass
    * - H6
      - A late claim does not hold the block of a retired read, so the next
        completion can take and overwrite it before the late read is built.
        A read can also retire before its completions load.
      - serious
-     - Claimed DWs not yet built are counted per piece, late claims too, and
-       a piece with any is never freed. Completions of a retired read are
-       still stored.
-     - ``review_header_late_claim`` passes
+     - A late claim counts in its blocks like any claim, and completions of
+       a retired read are still stored.
+     - ``review_header_late_claim`` fails: ``READ_UNSUPPORTED`` in place of ``READ_LATE``
    * - H7
      - An entry index is reused while the old read's block is still named
        by its piece map, so the new read stores into a block that another
        piece then takes.
      - serious
-     - The piece words of an entry are written when a read loads into it, and
-       a block whose owner's piece word no longer names it is free.
+     - The piece map of an entry is cleared when a read loads into it, and
+       taking a block clears its old owner's map entry only if that still
+       names the block.
      - ``review_header_entry_reuse`` passes
    * - H8
      - A gap swallows the rest of a claimed read, whose DWs then never
@@ -1209,17 +1219,16 @@ and the last column gives its result on the RTL that builds the rule.
        the rule 7 timers and a dropped endpoint write never times out. This
        is row G4.
      - serious
-     - Open. Retiring every claimed DW without stored data at a gap, and
-       answering the rest of its emulated read with Unsupported Request
-       counted in ``GAP_DISCARDS``, would end it. It is not built.
+     - At a gap, every claimed DW without stored data retires, and the rest
+       of its emulated read is answered with Unsupported Request and counted
+       in ``GAP_DISCARDS``.
      - ``review_header_gap_unstored`` stalls
    * - H9
      - The wait for a block was not a wait for room, so a posted arrival
        could freeze the timers that would free blocks.
      - minor
-     - The completion port waits for the blocks, so the loader counts it as
-       waiting for room.
-     - not testable alone
+     - The wait for a block counts as waiting for room.
+     - not testable on the current RTL
    * - H10
      - The block RAM count left out the emulated read words and a third
        block of claim runs.
@@ -1231,12 +1240,10 @@ and the last column gives its result on the RTL that builds the rule.
        the next completion takes. A late read of R1 is then accepted and
        never answered, and its endpoint tag stops the non-posted queue.
      - serious
-     - Taking the block of a retired piece marks the piece lost, so a late
-       read of its DWs is held and gets ``READ_UNSUPPORTED``. The
-       architecture lets a late read claim retired data without a limit,
-       which a bounded store cannot give, so the case stays failing.
-     - ``review_header_retained_late_read`` fails: ``READ_UNSUPPORTED``
-       in place of ``READ_LATE``
+     - Taking a retained block whose owner still holds the read marks the
+       piece's unserved DWs as lost, so a late read of them is held and
+       gets ``READ_UNSUPPORTED``.
+     - ``review_header_retained_late_read`` stalls
    * - K2
      - A late claim made before the read's data loads has no block to be
        counted in, so the block that the data then takes is retained with
@@ -1244,29 +1251,25 @@ and the last column gives its result on the RTL that builds the rule.
      - serious
      - Claimed DWs not yet built are counted per piece in the entry, and a
        piece with such DWs is never released.
-     - ``review_header_late_claim_unloaded`` passes
+     - ``review_header_late_claim_unloaded`` stalls
    * - K3
      - In a full window an entry index is reused two loads after its read
        retired, while a late claim still names it, so the late read and the
        new read's emulated read share the new read's data.
      - serious
-     - Open. A read waits for its entry while a late claim of the entry's
-       last read is still to be built. In the case that claim waits for a
-       completion behind the waiting read, so the read times out and its
-       emulated read gets ``READ_UNSUPPORTED``.
-     - ``review_header_reused_entry_late_read`` fails
+     - An index is not reused while a claim names it, and retired DWs are
+       claimable only until the index is reused.
+     - ``review_header_reused_entry_late_read`` passes
    * - K4
      - A read answered in eight 64-byte completions loses the fourth (a bad
        record or a filter term). The closing completion fills the piece with
        16 DWs unstored, so a faithful read waits forever, or a later read of
        those DWs gets the data of the block's next owner.
      - serious
-     - Open. A piece whose missing DWs are claimed is never freed, so no
-       later owner's data reaches the read, but the read waits without an
-       end. Answering claims on such DWs with Unsupported Request, logged
-       once, is not built.
-     - ``review_header_hole_faithful_read`` and
-       ``review_header_hole_stale_block`` stall
+     - The map entry is cleared at every release and the owner is checked
+       on every build and store, and a piece filled with unstored DWs
+       answers claims on them with Completer Abort, logged once.
+     - ``review_header_hole_faithful_read`` and ``review_header_hole_stale_block`` stall
    * - K5
      - A read R0 answered after 200 endpoint writes and a host doorbell. The
        window holds R0 and 126 matched writes, R0 holds the tail, the 127th
@@ -1276,8 +1279,7 @@ and the last column gives its result on the RTL that builds the rule.
      - serious
      - Open. A read would have to leave the window at its last claim, with
        read list entries that are not tied to scoreboard indices, for
-       example a pool sized for the endpoint's outstanding reads. The
-       chapter lists the wait under Stalls.
+       example a pool sized for the endpoint's outstanding reads.
      - ``review_header_scoreboard_doorbell`` stalls
    * - K6
      - The block wait's timeout can fire before the rule 7 timers of the
@@ -1285,13 +1287,14 @@ and the last column gives its result on the RTL that builds the rule.
        behind a host write that waits for a slow endpoint write. A faithful
        split read then gets a false Unsupported Request.
      - serious
-     - The block wait has no timeout (H4), so it cannot fire early.
-     - ``review_header_block_wait_fallback`` passes
+     - The block wait counts only while no entry that holds a block has a
+       timer running or still to start, in ``emu_clk`` with the rule 7
+       freezes, and logs a class of its own.
+     - ``review_header_block_wait_fallback`` fails: the spanning read gets another read's bytes
    * - K7
      - The block RAM count does not add up. The header with the failed
        completion fields needs 7 blocks, the read side 58 or 59, and the
        128 places of the list of captured completions were not counted.
      - minor
-     - The read side takes 59 DP16KD, the engine with it 103 (replay
-       chapter, Scoreboard and read list).
+     - Recount before the RTL is written.
      - not testable

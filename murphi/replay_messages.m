@@ -27,11 +27,10 @@ const
   --    (header list only)
   PLANT: 0;
 
-  -- Read list rule. 1 is the header list as built: every read loads with its
+  -- Read list rule. 0 is the rule as built: a read takes a slot at load and
+  -- waits for one. 1 is the header list: every read loads with its
   -- scoreboard entry, and a read takes a store block when its first captured
-  -- data loads. 0 is the earlier read list of slots, where a read takes a
-  -- slot at load and waits for one, which plants 1 to 17 were written
-  -- against. Traces 13 and 14 fail under rule 0, so only the header list
+  -- data loads. Traces 13 and 14 fail under rule 0, so only the header list
   -- variant raises NTRACE to take them.
   READ_LIST: 0;
 

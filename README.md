@@ -18,9 +18,10 @@ chapter: some deviations of the emulated endpoint are logged with extra or
 wrong entries, a few stalls are unbounded, and on mixed traffic it reaches
 about half of the emulator link's rate (known issues 1 to 9). The SRAM
 address and control pins sit on the left side, off the board's SRAM sides
-(known issue 14). The image of `8bc94c4` meets every clock, hold, crossing
-and I/O check on seeds 2 and 1. On seeds 3 and 4 the SPI MISO crossing
-misses its bound, and seed 4 also misses core_clk (known issue 11). The status table gives each target with its figure and
+(known issue 14). The image of `984e208` meets every clock and hold on all
+four seeds and every crossing and I/O check on seeds 2, 1 and 3, and on seed
+4 the SRAM domain's reset assertion misses its crossing bound by 0.11 ns
+(known issue 11). The status table gives each target with its figure and
 the run behind it.
 
 | Document | Content |
@@ -88,30 +89,30 @@ when the content of its inputs changes.
 ## Status
 
 Figures are from the commit and run named in each row. The RTL is that of
-`8bc94c4`, placed and routed on four seeds in
-`runs/2026-12-25-header-read-list.md`.
+`984e208`, placed and routed on four seeds in
+`runs/2026-12-25-pnr-tag-test.md`.
 
 | Target | Figure | Met | From |
 |---|---|---|---|
-| Capture without loss, both links at wire rate | back-to-back minimum TLPs on both links at once (one header every 5 core cycles); the full-length case of 82,000 TLPs with 4 KB bursts matches the model in both rings | yes | `python3 tb/run_top.py release` on a clean clone of `8bc94c4` |
+| Capture without loss, both links at wire rate | back-to-back minimum TLPs on both links at once (one header every 5 core cycles); the full-length case of 82,000 TLPs with 4 KB bursts matches the model in both rings | yes | `python3 tb/run_top.py release` on a clean clone of `984e208` |
 | Bit-exact round trip, compressor and decompressor | 110 model tests, 29 and 32 RTL cases against the model's ring images and streams; the first TLP record behind an event that opens a block takes the 13-bit sequence form | yes | `make test` |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions | yes | `doc/spec_model.rst` |
 | Resynchronize within 10 us of a clock's return | at most 2.99 us | yes | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay | yes | ring manager unit test, `doc/spec_ring.rst` |
-| Replay protocol model-checked | every model finishes: the read list as built 15,713 states on traces 0 to 14, the earlier read list 13,209 and 25,697 states with one and two faults, the pipeline 672,216; 21 planted faults caught, among them plant 18 on trace 14 (a read that takes its store block at load) | yes | `make model` and `make -C murphi planted` on the tree of `8bc94c4` |
-| Replay scenarios against the replay modules | 101 of 122 pass, with and without stalls on the record streams, the same 21 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), 3 `review_gap_*` cases and 8 `review_header_*` cases of rows that stay open (known issue 2). `interleaved_small_reads_first`, `review_set_aside_interleaved`, `review_store_doorbell_deadlock`, `review_scoreboard_room` and `loading_gap_ring_b` pass | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on the tree of `8bc94c4` |
-| Replay at the top level, through the pins and SPI | 71 of the 73 replay cases pass their behaviour checks on `8bc94c4`, among them `replay_interleaved_small_reads_first`, `replay_read_rcb_out_of_order`, `replay_read_room_out_of_order`, `replay_window_full_long`, `replay_rate`, `replay_random1` and `replay_capture_random1`; `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 5), and `replay_mixed_rate` fails only its two rate checks (known issue 1) | no | the coverage runs of `make coverage JOBS=8` and `python3 tb/run_top.py` with the five release cases, on clean clones of `8bc94c4` |
-| Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 388.0 Mb/s of TLP data to the emulator and 413.6 Mb/s from it, 48.5 and 51.7 % of 800, against 397.1 and 431.3 on `984e208` and 398.8 and 433.3 on `eb1e569` (known issue 1) | no | `replay_mixed_rate` on a clean clone of `8bc94c4`; with host posted writes only `replay_rate` reaches the link rate (640.0 to 781.7 Mb/s of payload) |
-| Every clock and hold met, committed seed and one other | met on seeds 2 and 1: core_clk 110.5 and 102.4 MHz (100), and 103.6 on seed 3; seed 4 misses core_clk at 96.1 MHz; hold met on all four, sram_clk, both sclk and emu_clk above their targets on all four | yes on the committed seed and one other | `make synth pnr` on a clean clone of `8bc94c4`, `runs/2026-12-25-header-read-list.md` |
-| sram_clk margin at least 10 % on all four seeds | 188.2, 181.3, 192.6 and 178.7 MHz, at least 19.1 % above 150 | yes | the same run |
-| Every clock crossing listed and within its routed bound | 2,909 crossing pairs on 78 rows, 0 failures on seeds 2 and 1; on seeds 3 and 4 row C28 (SPI MISO) measures 7.88 and 7.39 ns against 7.00 (known issue 11) | yes on the committed seed and one other | the same run |
+| Replay protocol model-checked | every model finishes: the read list as built 13,209 and 25,697 states with one and two faults, the proposed read list of headers (`READ_LIST` 1, traces 0 to 14) 15,713, the pipeline 672,216; 21 planted faults caught, among them plant 18 on trace 14 (a read that takes its store block at load); traces 13 and 14 fail on the read list as built (known issue 2) | yes | `make model` and `make -C murphi planted` on the tree of `8bc94c4`, whose model differs from this one only in comments |
+| Replay scenarios against the replay modules | 87 of 105 pass, with and without stalls on the record streams, the same 18 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), `review_set_aside_interleaved`, `review_store_doorbell_deadlock`, `loading_gap_ring_b` and 5 `review_gap_*` cases (known issue 2). `read_rcb_out_of_order`, `review_set_aside_full_split` and the five `set_aside_join_*` cases pass. Of the 17 scenarios added since, 4 pass (`review_header_abort_after_data`, `review_header_unsupported_only`, `review_header_entry_reuse`, `review_header_reused_entry_late_read`) and 13 fail or stall (known issue 2) | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on a clean clone of `984e208`; the added scenarios one by one on the tree of `5f4c486` |
+| Replay at the top level, through the pins and SPI | 69 of the 73 replay cases pass on `984e208`, among them `replay_read_rcb_out_of_order`, `replay_read_room_out_of_order`, `replay_window_full_long` (6,140 TLPs, every window full most of the time), `replay_rate`, `replay_random1` and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 5), `replay_interleaved_small_reads_first` fails (known issue 2), and `replay_mixed_rate` fails only its two rate checks (known issue 1) | no | `python3 tb/run_top.py` with every case on clean clones of `984e208`, and the new case on the tree of `0b6216b` |
+| Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 397.1 Mb/s of TLP data to the emulator and 431.3 Mb/s from it, 49.6 and 53.9 % of 800, against 398.8 and 433.3 on `eb1e569` (known issue 1) | no | `replay_mixed_rate` on a clean clone of `984e208`; with host posted writes only `replay_rate` reaches the link rate (640.0 to 781.7 Mb/s of payload) |
+| Every clock and hold met, committed seed and one other | met on all four seeds: core_clk 114.7, 111.6, 114.4 and 117.1 MHz on seeds 2, 1, 3 and 4 (100), hold met, sram_clk, both sclk and emu_clk above their targets | yes | `make synth pnr` on a clean clone of `984e208`, `runs/2026-12-25-pnr-tag-test.md` |
+| sram_clk margin at least 10 % on all four seeds | 210.8, 197.4, 201.3 and 211.8 MHz, at least 31.6 % above 150 | yes | the same run |
+| Every clock crossing listed and within its routed bound | 2,909 crossing pairs on 78 rows, 0 failures on seeds 2, 1 and 3; on seed 4 row C26 (board reset pin to the SRAM domain's reset synchronizer) measures 6.78 ns against 6.67 (known issue 11) | yes on the committed seed and two others | the same run |
 | Interface registers in their I/O cells | 150 registered interface pins with their registers in their I/O cells, 2 in the fabric by plan, 0 failures on each seed | yes | the same run |
 | Every port with its pin and I/O standard | 162 port bits on 174 balls, every one with its I/O standard | yes | `make pins` in `make test` |
 | SRAM pins on the board's SRAM sides (right and bottom) | 74 of the 98 SRAM pins (the 72 data pins and both clocks); the 21 address pins, CE, WE and ADV/LD are in bank 6 on the left side (known issue 14) | no | `doc/pin_plan.rst`, `constraints/trace_top.lpf` |
-| Each unit out of context, a third above its clock | every unit but the replay engine on `flow/ooc.py`'s seed 1; the replay engine with its read side reaches 124.8 MHz against 133.3, and 119.2 and 122.1 MHz on seeds 2 and 3 of the same netlist (known issue 10); the ring manager reaches 222.8, 233.8, 208.0 and 219.9 MHz on sram_clk on seeds 1 to 4 against 200 | no | the commands of `flow/ooc.py` on a clean clone of `8bc94c4` (engine, seeds 1 to 3) and on the tree of `f4cecbb` (ring manager, which `8bc94c4` keeps) |
-| Line coverage of `rtl/` by the top-level testbench, 90 % | 93.9 % (7,226 of 7,693 lines over 99 cases); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail there as without coverage (known issue 5) | yes | `make coverage JOBS=8` on a clean clone of `8bc94c4` |
+| Each unit out of context, a third above its clock | every unit on `flow/ooc.py`'s seed 1; the replay engine with its read side reaches 134.0 MHz against 133.3, and 130.9, 137.2, 135.0, 127.4 and 130.7 MHz on seeds 2 to 6 of the same netlist (known issue 10); the ring manager reaches 222.8, 233.8, 208.0 and 219.9 MHz on sram_clk on seeds 1 to 4 against 200 | yes | `flow/ooc.py` on a clean clone of `984e208` (engine) and on the tree of `f4cecbb` (ring manager, which `984e208` keeps), and nextpnr seeds 2 to 6 (and 4) on their netlists |
+| Line coverage of `rtl/` by the top-level testbench, 90 % | 95.3 % (7,183 of 7,537 lines over 98 cases); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail there as without coverage (known issue 5); the case added to the coverage list since, `replay_interleaved_small_reads_first`, was not in that run | yes | `make coverage JOBS=12` on a clean clone of `eba9cbc` (RTL of `984e208`), 48 minutes |
 | Smoke case on the synthesized netlist | passes (2,258 s of simulation), and the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `984e208` |
-| No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `8bc94c4` |
+| No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `984e208` |
 | Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `7f05afa` (RTL of `984e208`; later commits change only documents) |
 | `make test` near twenty minutes | 841 s with 15 jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `7f05afa` (later commits change only documents) |
 
@@ -121,10 +122,10 @@ emulator link 173.4 and 93.8 on emu_clk (66.7) on `89b73dd`, whose RTL these
 units keep; register file 198.0 and mismatch log 165.5 on `89d768f` (RTL of
 `e68a915`); compressor 142.3 and decompressor 142.2 on `4ceceda`; ring
 manager 172.7 on core_clk and 222.8 on sram_clk (200) on the tree of
-`f4cecbb`; replay engine with read side 124.8 on `8bc94c4` (134.0 on
-`984e208`); all against 133.3 MHz on core_clk unless given. The whole image
-takes 71,260 TRELLIS_COMB (85 % of the LUT4 sites), 48,138 flip-flops and
-175 of 208 DP16KD on `8bc94c4`.
+`f4cecbb`; replay engine with read side 134.0 on `984e208`; all against
+133.3 MHz on core_clk unless given. The whole image takes 68,217
+TRELLIS_COMB (82 % of the LUT4 sites), 46,676 flip-flops and 164 of 208
+DP16KD on `984e208`.
 
 ## Known issues
 
@@ -135,62 +136,86 @@ are not measured.
 **Replay**
 
 1. Replay runs at about half of the emulator link's rate on mixed traffic
-   (`replay_mixed_rate`, 388.0 Mb/s of TLP data to the emulator and 413.6
-   Mb/s from it, 48.5 and 51.7 % of 800, on `8bc94c4`). The engine's one
-   loader takes both rings in stamp order and stops at the first full
-   target, and the engine and the read side each serve their tables from one
-   sequencer instead of the replay chapter's keyed pipeline with two
-   loaders. With host posted writes only, replay reaches the link's rate
-   (`replay_rate`, 2(H + P) `emu_clk` cycles per TLP, 640.0 to 781.7 Mb/s of
-   payload). The figure was 398.8 and 433.3 Mb/s on `eb1e569` and 397.1 and
-   431.3 Mb/s on `984e208`, so the read list of headers (known issue 2) has
-   made it worse by 2.3 and 4.1 %. Each captured completion now looks up and
-   maps its piece's block (three more cycles), each build looks up its
-   piece word (three more), a load writes eight piece words, and the reclaim
-   scan takes sequencer time of its own. Taking set-aside completions only
-   after the loader has waited 32 cycles, or never on a full compare buffer,
-   gave 388.0 and 413.6, and 388.3 and 413.9 Mb/s, so the set-aside buffer's
-   resend at one beat every second cycle is not what limits it now. The two
-   resends of one beat a cycle are kept as patches
-   (`runs/2026-12-25-resend-queue.md`); both still apply to `8bc94c4` and
-   were not run on it.
-2. Every endpoint read loads, header only, into the read list entry of its
-   scoreboard entry, and its captured data takes store blocks only as it
-   loads (replay chapter, Loading and Read list and completion store). Reads
-   answered in any order within the window now get their captured data,
-   among them `interleaved_small_reads_first` (top level and replay
-   scenario) and design review rows L1, L5, L7, G2 and G3. These waits stay
-   open, each with a failing `review_header_*` scenario (design review,
-   Review of the read list of headers): the scoreboard is released at its
-   tail, so a read answered after 126 later upstream TLPs fills the window,
-   and with a doorbell between them replay waits without a log entry (H3,
-   K5, `review_header_scoreboard_tail`, `review_header_scoreboard_doorbell`);
-   an emulated read that spans two captured reads answered in reverse order
-   waits for a block that its own later data holds, once more than 64 KB of
-   such data is ahead (H4, `review_header_reverse_halves`); a read whose
-   completions a gap swallowed after some were built holds back the rule 7
-   timers (H8 and G4, `review_header_gap_unstored`,
-   `review_gap_partial_timer`); a captured completion that is missing outside
-   a gap leaves its read waiting for good (K4, `review_header_hole_*`); a
-   late read finds retired data only until the store needs its block, where
-   the architecture asks for no limit (K1,
-   `review_header_retained_late_read`); and a read waits for its entry while
-   a late claim of the entry's last read waits for a completion behind it
-   (K3, `review_header_reused_entry_late_read`). The review of the tag marks
-   and the gap close left these open as well: a read that the host never
-   answered takes the set-aside completion of the next read with its tag
-   (`review_gap_unanswered_tag`); an endpoint read of a captured read without
-   a captured completion keeps its entry (`review_gap_tag_no_completion`);
-   and completions stamped inside a ring B gap load past a waiting record and
-   are paired (`loading_gap_ring_b`, a listed departure of the chapter).
-   `review_gap_ring_b_after` passes but does not reach the case of G5. A
-   piecewise reader logs `READ_PARTIAL` and `READ_TIMEOUT` beside `GAP` (G6).
-   Found by reading the RTL, with no test: pairing takes the oldest open read
-   list entry with the completion's requester ID and tag, while the engine's
-   read-by-tag table names the newest, so a read that the host never answered
-   can take the completion of a later read with its tag; and a completion of
-   a read that used its tag again after a timeout joins the set-aside slot of
-   the earlier read when its byte count happens to continue that read's run.
+   (`replay_mixed_rate`, 397.1 Mb/s of TLP data to the emulator and 431.3 Mb/s
+   from it, 49.6 and 53.9 % of 800, on `984e208`). The engine's one loader
+   takes both rings in stamp order and stops at the first full target, and
+   the engine and the read side each serve their tables from one sequencer
+   instead of the replay chapter's keyed pipeline with two loaders. With
+   host posted writes only, replay reaches the link's rate (`replay_rate`,
+   2(H + P) `emu_clk` cycles per TLP, 640.0 to 781.7 Mb/s of payload). The
+   figure was 398.8 and 433.3 Mb/s on `eb1e569`, before the set-aside
+   buffer. The loss comes from the buffer's resend, which sends one beat
+   every second cycle because the buffer RAM's read address is a register.
+   Two changes send one beat a cycle, one by stepping the read address back
+   when a beat is not taken and one through a queue of four beats behind
+   the RAM's output registers. Both are faster than `eb1e569` in the replay
+   subsystem testbench, but the case gives 398.7 and 432.7 Mb/s, and 398.4
+   and 432.6 Mb/s, one TLP short of `eb1e569` in each direction, because its
+   figure moves by a TLP with a few cycles at the edges of its window. Each
+   also lowers the engine's out-of-context figure on the flow's seed (known
+   issue 10), so neither is in the image. Both patches apply to `eba9cbc`
+   and are described in `runs/2026-12-25-pnr-tag-test.md` and
+   `runs/2026-12-25-resend-queue.md`.
+2. While an endpoint read waits for read list room, captured completions of
+   reads that are not in the list yet are set aside in 16 slots of 512
+   bytes, and a completion that continues the read of the last slot joins
+   it. A faithful endpoint still gets false entries in two cases of the
+   set-aside review (design review L1 and L5): completions that need more
+   than 16 slots ahead of those that free the room, which happens with more
+   than 8 KB of them or with several reads answered in interleaved
+   completions (`review_set_aside_interleaved`, twelve 4 KB reads answered
+   in rounds of 512 bytes), and sixteen 4 KB
+   reads with a doorbell behind them that every completion must follow
+   (`review_store_doorbell_deadlock`, which ends after the reads from the
+   ninth on have timed out, with 16 entries). The room comes late because the
+   slots of a read free together, once its last completion has paired, and
+   are taken again in ring order, so in the interleaved case the four
+   waiting reads need 28 slots of set-aside completions before the first
+   read's eight slots free. The same limit fails
+   `interleaved_small_reads_first` and its top-level case
+   `replay_interleaved_small_reads_first` (nine 4 KB reads and two of 1 KB,
+   the two small ones answered first in 32 interleaved 64-byte completions):
+   the ninth and tenth reads get `READ_TIMEOUT` and `READ_UNSUPPORTED` and
+   their completions are retired unpaired. A read list of headers, one slot
+   per scoreboard entry with store blocks taken as captured data loads, was
+   reviewed (design review H1 to H10 and K1 to K7), model-checked
+   (`READ_LIST` 1 of the message model) and built, and it passes these cases
+   and rows L1, L5, L7, G2 and G3, and signs off on seeds 2 and 1. It is not
+   in the image, because it lowers `replay_mixed_rate` to 388.0 and 413.6
+   Mb/s, turns the `POSTED_MISSING` of one dropped write of the generated
+   replay scenario `random_seed1` into `POSTED_TIMEOUT` in the replay
+   subsystem testbench, and reaches only 124.8 MHz out of context
+   (`runs/2026-12-25-header-read-list.md`, patch
+   `runs/2026-12-25-header-read-list.patch`, which applies to the commit
+   that adds it). The `review_header_*` scenarios of the review fail on the
+   image except those of H5, H7 and K3. Among them,
+   `review_header_block_wait_fallback` shows a fault of the image: an
+   emulated read that spans two captured reads answered in reverse order,
+   with completions of never-requested reads between them, gets another
+   read's bytes with no log entry. The review of the tag marks and the gap close (design review G1 to
+   G10) left these open, each with a failing scenario: a read that the host
+   never answered takes the set-aside completion of the next read with its
+   tag (`review_gap_unanswered_tag`); a host request before a gap event
+   hides the gap from the close (`review_gap_host_request`); the claimed
+   blocks of closed reads stay in use until the gap flush
+   (`review_gap_claimed_blocks`); a partly answered read before a gap holds
+   back the rule 7 timers, so an endpoint write dropped before the gap
+   stalls the drain (`review_gap_partial_timer`); an endpoint read of a
+   captured read without a captured completion keeps its slot
+   (`review_gap_tag_no_completion`); and completions stamped inside a ring B
+   gap load past a waiting read and are paired (`loading_gap_ring_b`, a
+   listed departure of the chapter). `review_gap_ring_b_after` passes but
+   does not reach the case of G5, which has no working scenario. A
+   piecewise reader logs `READ_PARTIAL` and `READ_TIMEOUT` beside `GAP`
+   (G6). Found by reading the RTL, with no test: a completion of a read
+   that used its tag again after a timeout joins the slot of the earlier
+   read when its byte count happens to continue that read's run. The
+   Loading section predicts `READ_TIMEOUT` for a host request that lies
+   between a waiting read and the completions that free its room, while
+   `review_room_host_request` expects and gets no entry; which of the two
+   is right is not settled. The same section does not say what happens to
+   the slots that a read leaving unloaded after its room timeout had
+   partly filled.
 3. A review of the changed replay rules found cases in which a deviating or
    slow endpoint gets extra, wrong or no entries, or replay stalls (design
    review V2, V4, V5, V6, V8, V10 and V11). Each is a failing
@@ -242,36 +267,35 @@ are not measured.
    so its end is never seen; such a run finds no span and makes no progress
    anyway. A cancelled read load with no piece loaded can report its
    retirement twice, which the engine takes, and no test covers it.
-9. Replay uses more block RAM than the owner's estimate of 62: 113 DP16KD
-   (the engine with its read side 103, of which 5 hold the set-aside
-   completions and their lengths and 59 the read side, the emulator link 4
-   and the mismatch log 6), because small tables each take a whole block,
-   the read list keeps a served bit for each DW of a 4 KB page in 128 slots,
-   and the completion store has 128 blocks. The image has 175 of 208.
+9. Replay uses more block RAM than the owner's estimate of 62: 102 DP16KD
+   (the engine with its read side 92, of which 5 hold the set-aside
+   completions and their lengths, the emulator link 4 and the mismatch log
+   6), because small tables each take a whole block and the read side's
+   slot fields are 196 bits wide. The image has 164 of 208.
 
 **Timing**
 
-10. The replay engine with its read side misses its out-of-context target
-    of 133.3 MHz: 124.8, 119.2 and 122.1 MHz on seeds 1 to 3 of `8bc94c4`,
-    against 134.0, 130.9 and 137.2 on `984e208`. The read list of headers
-    made the read side larger (128 slots of flags and keys, the piece
-    words, the reclaim scan and the pool), and each round of seeds showed
-    one new path, each of which a register removed
-    (`runs/2026-12-25-header-read-list.md`). The worst paths left are the read
-    side's cover mask of a 32-DW chunk, from the chunk address into
-    `candidate_span` (seeds 1 and 2, 8.0 and 8.4 ns), and the age
-    thermometer of a load, from `load_entry` into `ring_next` (seed 3, 8.2
-    ns). In the image, core_clk keeps 2.4 to 10.5 % above its 100 MHz
-    target on seeds 2, 1 and 3, and seed 4 misses at 96.1 MHz. The routed
-    figure of each seed moves by several MHz from commit to commit, so
-    every RTL change needs its run on several seeds.
-11. On seeds 3 and 4 of `8bc94c4` crossing row C28 (the SPI MISO output)
-    measures 7.88 and 7.39 ns against its bound of 7.00 ns, and it passes
-    on seeds 2 and 1, so the image is signed off on those two. The row
-    moves with the placement of the SPI slave against its pin; it failed on
-    seed 3 of `f4cecbb` as well. Row C26 (the SRAM domain's reset from the
-    board reset pin), which missed on seed 4 of `984e208`, passes on all
-    four seeds.
+10. The replay engine with its read side meets its out-of-context target
+    of 133.3 MHz on `flow/ooc.py`'s seed 1 (134.0 MHz on `984e208`), but
+    not on every seed of the same netlist: 130.9, 137.2, 135.0, 127.4 and
+    130.7 MHz on seeds 2 to 6. Its worst paths are mostly routing: the read
+    side's IDLE choice, `reads_close`, whose cone takes the loader's clear,
+    and the loader's choice in L_BOUND. The routed figure of each seed
+    moves by several MHz from commit to commit, and the yosys netlist of
+    the engine changes with the other sources it reads, so every RTL change
+    needs its run on several seeds (`runs/2026-12-25-pnr-tag-test.md`). The
+    queue resend of known issue 1 keeps the six-seed mean (131.9 MHz) but
+    gives 128.4 MHz on seed 1, and loader copies of the rl port that remove
+    its worst path lower the mean to 123.7 MHz
+    (`runs/2026-12-25-resend-queue.md`).
+11. On seed 4 of `984e208` crossing row C26 measures 6.78 ns against its
+    bound of 6.67 ns, on the path from the board reset pin to the reset of
+    the SRAM domain's reset synchronizer. The row bounds the assertion of
+    that reset by one `sram_clk` period, and its path runs from a pin on
+    the left side to the synchronizer, so it moves with the placement
+    (6.30, 5.47 and 5.88 ns on seeds 2, 1 and 3). Seeds 2, 1 and 3 meet
+    every check, so the image is signed off. The SPI MISO row C28, which
+    failed on seed 3 of `f4cecbb`, passes on all four seeds.
 12. The crossing check bounds every row by routed net delays and database
     cell delays, but the DCCA, PLL and edge clock primitives have no
     database entry and count as zero, and the clock network is in no figure
@@ -361,7 +385,9 @@ are not measured.
     `--stall-hold`), so a change that only moves the timing can pass it.
     Every run that ends done checks `MATCHED`. `first_cycle_rx` rests its
     release phases on the SPI write latency and the receiver's lock
-    sequence, and a change to either moves them.
+    sequence, and a change to either moves them. The top-level replay cases
+    do not read the `UNPAIRED` and `GAP_DISCARDS` counts, so a scenario with
+    `expect_counter` fails there rather than passing unchecked.
 28. Checks of the new loading rules that are weaker than they look: the
     message model's trace 12 answers every read in one completion, so the
     marks' stop at the closing completion is never exercised there (a model

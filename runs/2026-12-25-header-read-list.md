@@ -1,6 +1,8 @@
-# Read list of headers, on four seeds
+# Read list of headers, on four seeds, kept as a patch
 
-`8bc94c4` replaces the read list of 64 slots of 512 bytes, each taken with a
+`8bc94c4` (kept as `runs/2026-12-25-header-read-list.patch`, with the
+planted-fault rows 9 and 10 moved to its rewritten lines) replaces the read
+list of 64 slots of 512 bytes, each taken with a
 store block at load and in ring order, by one slot per scoreboard entry that
 holds the read's header and a served bit per DW of its page. Store blocks
 are taken from a pool only as captured data loads, and a reclaim scan gives
@@ -89,3 +91,16 @@ neither is in the tree. The read side is idle 29.6 % of the run, and the
 loader waits on a full compare buffer 27.9 % and on the read side's
 completion body 29.6 % of the time. Not tried: keeping the last piece word
 of a build, so that a build within the same piece skips its lookup.
+
+## Not taken
+
+`.ci/run` on a clean clone of the commit after `8bc94c4` failed its
+planted-fault step: the check of rows 7 to 12 runs the generated scenario
+`random_seed1` in the replay subsystem testbench, and on the change it logs
+`POSTED_TIMEOUT` for the dropped write `B562W1_0` where the scenario expects
+`POSTED_MISSING`, because the endpoint's next write comes after the write's
+timeout. The same scenario passes at the top level (`replay_random1`). With
+that, the lower mixed rate and the engine's out-of-context figure, the
+change is not in the image, and the tree keeps the RTL of `984e208`. The
+patch applies to the commit that adds it. Not run on the patch after that
+point: the layout again, the netlist smoke case.

@@ -410,8 +410,8 @@ python3 tb/replay/gen_window_full.py --rounds 10 --out tests/cases/replay/window
 
 The generator writes `window_full_long`, ten rounds of a driver in which
 each window of the engine fills in turn. A round has 60 host reads of 512
-bytes and 100 register reads, eight 4 KB endpoint reads (which took all 64
-slots of the earlier read list), a burst of 200 host writes (512 bytes in odd rounds, which
+bytes and 100 register reads, eight 4 KB endpoint reads that take all 64
+read list slots, a burst of 200 host writes (512 bytes in odd rounds, which
 fills the payload FIFO of host writes, and 32 bytes in even rounds, which
 fills the 64-entry issue queue), the host's answers to the endpoint reads,
 two more 4 KB reads, the endpoint's completions and a status write, an MSI
@@ -425,8 +425,8 @@ The replay subsystem testbench counts the `core_clk` cycles of the run in
 which each window is full and writes them to `summary.txt` as
 `window_full_cycles`: cycles of the run, then the issue queue, the payload
 FIFO of host writes (over 892 DWs), the scoreboard (127 entries), the
-compare buffer (no room for 128 DWs), the completion store (a captured
-completion waits for blocks) and any of them. The counts read the engine's own signals, so they describe the
+compare buffer (no room for 128 DWs), the read list (no free slot) and any
+of them. The counts read the engine's own signals, so they describe the
 implementation and are not a check.
 
 ## Read list room
@@ -440,10 +440,9 @@ nine 4 KB endpoint reads 130 ns apart and a 64-byte read right behind them.
 The host answers the 64-byte read 200 ns after it, and the 4 KB reads from
 4 us after the first one on, in order, split at 256 bytes (odd reads) or at
 every 64-byte boundary (even reads). Ten pairs of a host write and an
-endpoint status write follow. With the earlier read list of 64 slots, the
-ninth 4 KB read needed slots that only the completions of the first could
-free, while the completion of the 64-byte read stood ahead of those in ring
-A. With the read list of headers every read loads at once.
+endpoint status write follow. The ninth 4 KB read needs read list slots that
+only the completions of the first can free, and the completion of the
+64-byte read stands ahead of those in ring A.
 
 ## Random scenarios
 

@@ -105,12 +105,6 @@ its first line says.
 
 ## Scenarios of single rules
 
-The loading cases below that speak of read list slots were written against
-the earlier read list of 64 slots of 512 bytes, in which a read waited for
-slots that only the completions of older reads could free. With the read
-list of headers every read loads at once, and the cases check that every
-read still gets its captured data.
-
 | Scenario | Rule |
 |---|---|
 | `read_room_out_of_order` | nine 4 KB endpoint reads and a 64-byte read outstanding, the 64-byte read answered first, so its completion stands in ring A ahead of the completions that free read list slots for the ninth read; every read must get its captured data and the log stay empty |
@@ -198,7 +192,7 @@ rings hold and the log must show no entry but the ones given.
 
 ## Scenarios of the read list of headers
 
-These follow the review of the read list of headers (design review H1 to H8
+These follow the review of the proposed read list of headers (design review H1 to H8
 and K1 to K6). The endpoint is faithful unless the row says otherwise.
 
 | Scenario | Capture |
@@ -206,7 +200,7 @@ and K1 to K6). The endpoint is faithful unless the row says otherwise.
 | `review_header_round_robin` | sixteen 4 KB reads answered round-robin in 64-byte completions, so every read has a partly filled piece at once (H1) |
 | `review_header_partial_pieces` | 121 reads of 512 bytes answered round-robin in 64-byte completions (H2) |
 | `review_header_scoreboard_tail` | a 4 KB read answered after 126 later reads that are each answered at once, then a read and a doorbell before its completion (H3) |
-| `review_header_reverse_halves` | 19 pages each read as 512 bytes and 3.5 KB, the second reads answered first, and an endpoint that reads each page in one 4 KB read (H4) |
+| `review_header_reverse_halves` | 18 pages each read as 512 bytes and 3.5 KB, the second reads answered first, and an endpoint that reads each page in one 4 KB read (H4) |
 | `review_header_abort_after_data` | a 1 KB read answered with 512 bytes and then a Completer Abort (H5) |
 | `review_header_unsupported_only` | a 64-byte read answered only by an Unsupported Request (H5) |
 | `review_header_late_claim` | a read that times out behind other reads and is then read late, with its completion after 64 KB of other answers (H6, `READ_TIMEOUT`, `READ_LATE`) |
