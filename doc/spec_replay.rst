@@ -798,6 +798,17 @@ model runs up to six operations on two posted entries, three host reads, two
 tags, one read list entry of two DWs and two endpoint tags. Each cycle it
 compares its decisions with the same operations applied one at a time.
 
+The message model also holds a proposed read list of headers, which the
+image does not build (design review, Review of the read list of headers).
+With ``READ_LIST`` at 1 (``replay_messages_header_list``) every read loads
+with its scoreboard entry and takes a store block only when its first
+captured data loads. It passes traces 0 to 14, with a store of one block or
+two for traces 3, 12 and 13, and plant 18 (a block taken at load) is caught.
+Traces 13 and 14, two reads answered in interleaved completions ahead of the
+one that frees the room, and a doorbell between a waiting read and its
+completions, fail under the rule as built, so the default variants run
+traces 0 to 12.
+
 These had to be decided to write the models, and are stated above: the issue
 point of a request, the passing rule, the posted count, the emulated read
 table size, when a read list entry and its store bytes are freed, when a

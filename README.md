@@ -385,9 +385,7 @@ are not measured.
     `--stall-hold`), so a change that only moves the timing can pass it.
     Every run that ends done checks `MATCHED`. `first_cycle_rx` rests its
     release phases on the SPI write latency and the receiver's lock
-    sequence, and a change to either moves them. The top-level replay cases
-    do not read the `UNPAIRED` and `GAP_DISCARDS` counts, so a scenario with
-    `expect_counter` fails there rather than passing unchecked.
+    sequence, and a change to either moves them.
 28. Checks of the new loading rules that are weaker than they look: the
     message model's trace 12 answers every read in one completion, so the
     marks' stop at the closing completion is never exercised there (a model
