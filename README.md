@@ -100,7 +100,7 @@ Figures are from the commit and run named in each row. The RTL is that of
 | Resynchronize within 10 us of a clock's return | at most 2.99 us | yes | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay | yes | ring manager unit test, `doc/spec_ring.rst` |
 | Replay protocol model-checked | every model finishes: the read list as built 13,209 and 25,697 states with one and two faults, the proposed read list of headers (`READ_LIST` 1, traces 0 to 14) 15,713, the pipeline 672,216; 21 planted faults caught, among them plant 18 on trace 14 (a read that takes its store block at load); traces 13 and 14 fail on the read list as built (known issue 2) | yes | `make model` and `make -C murphi planted` on the tree of `8bc94c4`, whose model differs from this one only in comments |
-| Replay scenarios against the replay modules | 87 of 105 pass, with and without stalls on the record streams, the same 18 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), `review_set_aside_interleaved`, `review_store_doorbell_deadlock`, `loading_gap_ring_b` and 5 `review_gap_*` cases (known issue 2). `read_rcb_out_of_order`, `review_set_aside_full_split` and the five `set_aside_join_*` cases pass. Of the 17 scenarios added since, 4 pass (`review_header_abort_after_data`, `review_header_unsupported_only`, `review_header_entry_reuse`, `review_header_reused_entry_late_read`) and 13 fail or stall (known issue 2) | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on a clean clone of `984e208`; the added scenarios one by one on the tree of `5f4c486` |
+| Replay scenarios against the replay modules | 87 of 105 pass, with and without stalls on the record streams, the same 18 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), `review_set_aside_interleaved`, `review_store_doorbell_deadlock`, `loading_gap_ring_b` and 5 `review_gap_*` cases (known issue 2). `read_rcb_out_of_order`, `review_set_aside_full_split` and the five `set_aside_join_*` cases pass. Of the 17 scenarios added since, 4 pass (`review_header_abort_after_data`, `review_header_unsupported_only`, `review_header_entry_reuse`, `review_header_reused_entry_late_read`) and 13 fail or stall (known issue 2); all 122 together give 91 with the default stalls | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on a clean clone of `984e208`; the added scenarios one by one on the tree of `5f4c486`, and `all` on the tree of `7d77c34` |
 | Replay at the top level, through the pins and SPI | 69 of the 73 replay cases pass on `984e208`, among them `replay_read_rcb_out_of_order`, `replay_read_room_out_of_order`, `replay_window_full_long` (6,140 TLPs, every window full most of the time), `replay_rate`, `replay_random1` and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 5), `replay_interleaved_small_reads_first` fails (known issue 2), and `replay_mixed_rate` fails only its two rate checks (known issue 1) | no | `python3 tb/run_top.py` with every case on clean clones of `984e208`, and the new case on the tree of `0b6216b` |
 | Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 397.1 Mb/s of TLP data to the emulator and 431.3 Mb/s from it, 49.6 and 53.9 % of 800, against 398.8 and 433.3 on `eb1e569` (known issue 1) | no | `replay_mixed_rate` on a clean clone of `984e208`; with host posted writes only `replay_rate` reaches the link rate (640.0 to 781.7 Mb/s of payload) |
 | Every clock and hold met, committed seed and one other | met on all four seeds: core_clk 114.7, 111.6, 114.4 and 117.1 MHz on seeds 2, 1, 3 and 4 (100), hold met, sram_clk, both sclk and emu_clk above their targets | yes | `make synth pnr` on a clean clone of `984e208`, `runs/2026-12-25-pnr-tag-test.md` |
@@ -113,8 +113,8 @@ Figures are from the commit and run named in each row. The RTL is that of
 | Line coverage of `rtl/` by the top-level testbench, 90 % | 95.3 % (7,183 of 7,537 lines over 98 cases); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail there as without coverage (known issue 5); the case added to the coverage list since, `replay_interleaved_small_reads_first`, was not in that run | yes | `make coverage JOBS=12` on a clean clone of `eba9cbc` (RTL of `984e208`), 48 minutes |
 | Smoke case on the synthesized netlist | passes (2,258 s of simulation), and the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `984e208` |
 | No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `984e208` |
-| Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `7f05afa` (RTL of `984e208`; later commits change only documents) |
-| `make test` near twenty minutes | 841 s with 15 jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `7f05afa` (later commits change only documents) |
+| Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `55b21b6` (RTL of `984e208`; the next commit changes only the README) |
+| `make test` near twenty minutes | 854 s with 15 jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `55b21b6` (the next commit changes only the README) |
 
 Per unit, out of context on seed 1 (`flow/ooc.py`): receiver 205.0 MHz on
 sclk (target 200), decoder 164.0, ring checker 162.2, SPI slave 221.5 and
