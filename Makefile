@@ -35,7 +35,7 @@ unit-test:
 	sh tb/unit/run_all.sh $(JOBS)
 
 top-smoke:
-	$(PYTHON) tb/run_top.py smoke replay_images_span
+	$(PYTHON) tb/run_top.py smoke replay_images_span replay_read_mismatch_requester replay_read_mismatch_compare_mask
 
 synth: $(BUILD)/synth/trace_top.json
 

@@ -59,6 +59,14 @@ def op_flip_assigned_bit(line):
     return line[:match.start(1)] + flipped + line[match.end(1):]
 
 
+def op_delete_statement(line):
+    """One whole statement on its own line, `name <= value;` or `name = value;`, becomes an empty one."""
+    match = re.fullmatch(r"(\s*)[\w\[\]:.']+\s*<?=[^;]*;\s*", line)
+    if not match:
+        return None
+    return match.group(1) + ";"
+
+
 def op_lpf_io_type(line):
     match = re.search(r"IO_TYPE=(\w+)", line)
     if not match:
@@ -88,10 +96,12 @@ OPERATORS = {
     "constant-plus-one": op_constant_plus_one,
     "and-to-or": op_and_to_or,
     "flip-assigned-bit": op_flip_assigned_bit,
+    "delete-statement": op_delete_statement,
     "lpf-io-type": op_lpf_io_type,
     "lpf-frequency": op_lpf_frequency,
     "lpf-site": op_lpf_site,
 }
+# Draws take only these; delete-statement is for rows written by hand.
 RTL_OPERATORS = ["invert-condition", "swap-equality", "constant-plus-one", "and-to-or",
                  "flip-assigned-bit"]
 LPF_OPERATORS = ["lpf-io-type", "lpf-frequency", "lpf-site"]

@@ -205,7 +205,9 @@ module host_sequencer (
     // is drained while replay runs, because a full log stalls replay. An empty
     // log reads as class 0. The run ends once the status shows replay stopped
     // and the log has been read empty after that. A status that shows no run
-    // within 200 us ends it early.
+    // within 200 us ends it early. The log is read up to the run's time limit
+    // and LOG_ENTRIES_MAX entries, so a log that refills as fast as it is read
+    // ends the run as a failure.
     //
     // LOG_LEVEL is read before every burst. A burst started on an empty log
     // would remove an entry that arrives before its word 6 is read, unseen.
@@ -222,6 +224,7 @@ module host_sequencer (
     reg        replay_over;
     reg        reset_seen;
     reg        log_empty;
+    reg        log_late;
     reg [31:0] replay_status;
     reg [31:0] replay_control;
 
@@ -269,10 +272,13 @@ module host_sequencer (
                 if (core_reset)
                     replay_over = reset_seen;
                 log_empty = 1'b0;
-                while (!log_empty && log_entries < LOG_ENTRIES_MAX) begin
+                log_late = 1'b0;
+                while (!log_empty && !log_late && log_entries < LOG_ENTRIES_MAX) begin
                     spi.read_register(LOG_LEVEL, value);
                     if (value == 32'd0) begin
                         log_empty = 1'b1;
+                    end else if ($time >= deadline_ps) begin
+                        log_late = 1'b1;
                     end else begin
                         spi.read_burst(LOG_WORD0, 7);
                         if (spi.burst[0][31:26] == 6'd0)
@@ -285,6 +291,8 @@ module host_sequencer (
                 if (log_entries >= LOG_ENTRIES_MAX) begin
                     fail("replay: mismatch log never emptied");
                     replay_over = 1'b1;
+                end else if (log_late) begin
+                    fail("replay: mismatch log still not empty at the time limit");
                 end
             end
             if (reset_seen) begin

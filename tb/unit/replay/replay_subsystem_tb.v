@@ -971,10 +971,16 @@ module replay_subsystem_tb;
     reg [8*256-1:0] log_name;
     reg [8*256-1:0] summary_name;
 
+    // A log that refills as fast as it is read would keep drain_log reading
+    // for ever. Past LOG_ENTRIES_MAX entries in one run the log is taken as
+    // never emptied and the run ends, as in the top-level host sequence.
+    localparam integer LOG_ENTRIES_MAX = 4096;
+    reg        log_never_emptied = 1'b0;
+
     task drain_log;
         begin
             log_empty = 1'b0;
-            while (!log_empty) begin
+            while (!log_empty && !log_never_emptied) begin
                 bus_read(LOG_WORD0, entry[0]);
                 if (entry[0][31:26] == 6'd0) begin
                     log_empty = 1'b1;
@@ -985,6 +991,8 @@ module replay_subsystem_tb;
                             entry[3], entry[4], entry[5], entry[6]);
                     log_entries = log_entries + 1;
                     progress_ps = $time;
+                    if (log_entries >= LOG_ENTRIES_MAX)
+                        log_never_emptied = 1'b1;
                 end
             end
         end
@@ -1026,7 +1034,7 @@ module replay_subsystem_tb;
         start_ps = $time;
         deadline_ps = $time + 64'd1000000 * wait_us;
         // A run that has moved nothing for idle_us is given up as stuck.
-        while (!replay_over && !stuck && $time < deadline_ps) begin
+        while (!replay_over && !stuck && !log_never_emptied && $time < deadline_ps) begin
             bus_read(REPLAY_STATUS, status);
             if (status[0] || status[1] || status[2])
                 seen_running = 1'b1;
@@ -1072,6 +1080,7 @@ module replay_subsystem_tb;
         $fwrite(summary_file, "readback_mps %0d\n", readback_mps);
         $fwrite(summary_file, "log_entries %0d\n", log_entries);
         $fwrite(summary_file, "log_full_cycles %0d\n", log_full_cycles);
+        $fwrite(summary_file, "log_never_emptied %0d %0d\n", log_never_emptied, LOG_ENTRIES_MAX);
         $fwrite(summary_file, "counter_unpaired %0d\n", counters[0]);
         $fwrite(summary_file, "counter_gap_discards %0d\n", counters[1]);
         $fwrite(summary_file, "counter_issued %0d\n", counters[2]);

@@ -224,6 +224,12 @@ def run_checks(out, anchored=True):
         lines, beats, done, error = (int(value) for value in summary["stream_" + ring])
         if error:
             problems.append("stream %s: record file unreadable" % ring)
+    never_emptied = summary.get("log_never_emptied")
+    if not never_emptied or never_emptied[0] not in ("0", "1"):
+        problems.append("summary.txt has no readable log_never_emptied line")
+    elif never_emptied[0] == "1":
+        problems.append("mismatch log never emptied: %s entries read (the limit) and more still waiting" %
+                        summary["log_entries"][0])
     if summary["replay_seen"] != ["1"] and summary["running_seen"] != ["1"]:
         problems.append("replay never ran (status %s)" % summary["replay_status"][0])
     elif summary["replay_seen"] != ["1"] and summary["core_resets"] == ["0"]:

@@ -56,8 +56,8 @@ make test
 image, the model's unit tests, the crossing and I/O checks' unit tests, every
 unit testbench (receiver, decoder, SPI and register file, compressor, ring manager and ECC,
 decompressor, dual-clock FIFO, emulator link with the endpoint model, mismatch
-log, and the replay tools), the top-level smoke case and one replay case from
-ring images, synthesis and packing of the whole image, the pin check, and the
+log, and the replay tools), the top-level smoke case, one replay case from
+ring images and the two read-mismatch replay cases, synthesis and packing of the whole image, the pin check, and the
 planted faults of `tests/mutants.tsv`. The steps run side by side, as many at
 once as the machine has cores (`CI_JOBS=N` sets another number). Each step
 writes its log to `build/ci/<step>.log`. A step that fails, cannot run or
@@ -396,3 +396,10 @@ are not measured.
     the order checker does not count completions with a failed status as
     crossing, so `loading_tag_reuse_failed_status` has no order line for
     them.
+29. `make test` runs only part of the replay tests: 42 of the 122 replay
+    scenarios and the generated case of seed 1, as the checks of the
+    planted faults in `tests/mutants.tsv` (each also run on the unchanged
+    tree), and 3 of the 73 top-level replay cases (`replay_images_span` and
+    the two read-mismatch cases). The rest run by hand, and the top-level
+    cases in `make coverage` and `make release`, so a replay fault that only
+    they show passes `make test`.

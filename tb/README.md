@@ -177,7 +177,7 @@ sequencer runs a host script, one command a line:
 | `hold core <0\|1>` | hold the core domain in reset by forcing its test reset (RTL only) |
 | `atrelease core write <index> <data>` / `read <index> <value> <mask>` | wait until the core reset ends and start the frame at once, so its chip select is first sampled low on the first core edge out of reset (RTL only) |
 | `armemu <data>` | drive a credit pulse and a one-beat TLP of `<data>` on the emulator link pins for exactly the first `emu_clk` cycle after the next reset of that domain (RTL only) |
-| `replay <timeout_ns> <file>` | set `REPLAY_CONTROL` bit 0, start the endpoint script, and drain the mismatch log into the file, reading `LOG_LEVEL` before each seven-word burst from `LOG_WORD0`, until replay has stopped and the log is empty (an error if `REPLAY_STATUS` never shows a run) |
+| `replay <timeout_ns> <file>` | set `REPLAY_CONTROL` bit 0, start the endpoint script, and drain the mismatch log into the file, reading `LOG_LEVEL` before each seven-word burst from `LOG_WORD0`, until replay has stopped and the log is empty (an error if `REPLAY_STATUS` never shows a run, if `LOG_LEVEL` is still not 0 at `<timeout_ns>`, or if 4,096 entries were read, so a log that refills as fast as it is read ends the run) |
 | `replayspan <timeout_ns> <file>` | the same, but the endpoint script starts only once `REPLAY_STATUS` shows the span found |
 | `replaycore <timeout_ns> <file>` | the same for a scenario whose endpoint resets the core domain: the run ends once `REPLAY_CONTROL` reads 0 and the endpoint has finished its script (an error if `REPLAY_CONTROL` never reads 0) |
 
@@ -580,8 +580,8 @@ idle cycles can differ by a few at the ends of the window.
 | `replay_cpl_unknown_tag` | completions on host tags 9 and 255, which no request used, logged as `CPL_UNEXPECTED` while a read is outstanding |
 | `replay_cpl_tag_reuse_after_loss` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): a captured tag reused after its completion was lost, so the later read closes the earlier one and takes its own completion |
 | `replay_gate_two_completions_deadlock` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): two completions of one read in one part with a status write and a doorbell between them, read 16 bytes at a time, where the per-part posted count deadlocks |
-| `replay_read_mismatch_compare_mask` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): `REPLAY_COMPARE` bit 0 leaves the requester ID out of the read compare |
-| `replay_read_mismatch_requester` | an endpoint read with another requester ID and only `REPLAY_COMPARE` bit 1 set, logged as `READ_MISMATCH` |
+| `replay_read_mismatch_compare_mask` | CI (`make top-smoke`); passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): `REPLAY_COMPARE` bit 0 leaves the requester ID out of the read compare |
+| `replay_read_mismatch_requester` | CI (`make top-smoke`): an endpoint read with another requester ID and only `REPLAY_COMPARE` bit 1 set, logged as `READ_MISMATCH` |
 | `replay_read_partial_two_readers` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): three reads requested in part, each with its own `READ_PARTIAL` timer |
 | `replay_link_entry_stamps` | passes on `75ab651` (failed before `576b024`, `a4fc095` or `9bd6dc3`): `LINK_FRAMING`, `LINK_CREDIT` and `READ_UNSUPPORTED` entries with the scoreboard head's sequence number and stamp |
 | `replay_reset_core` | the core domain reset alone in mid-replay, a credit in the first `emu_clk` cycle after the link reset, and a second run |

@@ -127,7 +127,10 @@ When `REPLAY_STATUS` shows done without a link reset, the host keeps
 draining until the endpoint has finished its script, because the endpoint can
 still send a late read or write once every entry is matched or retired (as in
 `r8_dropped_reads_chained`). The replay subsystem testbench ends its runs in
-the same way.
+the same way. Both stop reading a log that refills as fast as it is read:
+the host sequence at the run's time limit or after 4,096 entries, the
+subsystem testbench after 4,096 entries (`log_never_emptied` in its
+`summary.txt`); either is a failure.
 The endpoint starts its script right after the run bit is written, as an
 emulator that runs on its own would. With `endpoint_start = span` it starts
 only once `REPLAY_STATUS` shows the span found, which keeps an early first
