@@ -113,8 +113,8 @@ Figures are from the commit and run named in each row. The RTL is that of
 | Line coverage of `rtl/` by the top-level testbench, 90 % | 95.3 % (7,183 of 7,537 lines over 98 cases); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail there as without coverage (known issue 5); the case added to the coverage list since, `replay_interleaved_small_reads_first`, was not in that run | yes | `make coverage JOBS=12` on a clean clone of `eba9cbc` (RTL of `984e208`), 48 minutes |
 | Smoke case on the synthesized netlist | passes (2,258 s of simulation), and the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `984e208` |
 | No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `984e208` |
-| Planted faults caught | 12 of 12 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `55b21b6` (RTL of `984e208`; the next commit changes only the README) |
-| `make test` near twenty minutes | 854 s with 15 jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `55b21b6` (the next commit changes only the README) |
+| Planted faults caught | 13 of 13 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `f778dfe` (RTL of `984e208`; the next commit changes only the README) |
+| `make test` near twenty minutes | 596 s with 15 jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `f778dfe` (the next commit changes only the README) |
 
 Per unit, out of context on seed 1 (`flow/ooc.py`): receiver 205.0 MHz on
 sclk (target 200), decoder 164.0, ring checker 162.2, SPI slave 221.5 and
