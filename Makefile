@@ -35,7 +35,8 @@ unit-test:
 	sh tb/unit/run_all.sh $(JOBS)
 
 top-smoke:
-	$(PYTHON) tb/run_top.py smoke replay_images_span replay_read_mismatch_requester replay_read_mismatch_compare_mask
+	$(PYTHON) tb/run_top.py smoke replay_images_span replay_read_mismatch_requester replay_read_mismatch_compare_mask \
+	    replay_read_retired_piece_faithful replay_interleaved_small_reads_first replay_review_store_doorbell_deadlock
 
 synth: $(BUILD)/synth/trace_top.json
 
@@ -110,7 +111,11 @@ COVERAGE_CASES := smoke r1_doorbells r2_clockstop r3_crc r4_tapreset r6_pll_loss
                   replay_read_room_out_of_order replay_restart_posted_before_run \
                   seq_form_after_event seq_form_after_filter_event delay_reset_taps ecc_past_ring_end \
                   replay_capture_sram_fill restart_after_full_stop restart_after_full_idle ecc_void_blocks \
-                  replay_read_rcb_out_of_order replay_interleaved_small_reads_first
+                  replay_read_rcb_out_of_order replay_interleaved_small_reads_first \
+                  replay_read_retired_piece_faithful replay_read_retired_piece_merged \
+                  replay_read_room_behind_writes replay_review_set_aside_interleaved \
+                  replay_review_store_doorbell_deadlock replay_read_room_small_first_in_order \
+                  replay_read_room_behind_writes_in_order
 
 # The cases run side by side and share one coverage build. The figure is
 # printed even when a case fails, and the target still fails then.

@@ -29,47 +29,49 @@ buffer of 7,168 DWs. The window is full when either runs out, so it holds 128
 entries of up to 224 bytes on average, or 56 entries at the 512-byte maximum
 payload.
 
-While the upstream loader waits for room in the read list or the scoreboard,
-the downstream loader goes on with captured completions whose endpoint read
-is in the read list and still open, that is, not yet answered to its byte
-count. The slots that the waiting read needs are freed only by such
-completions. For example, with nine 4 KB endpoint reads outstanding, the
-ninth waits for the eight slots of the first, and these are freed by the
-first read's captured completions, which the capture shows after the ninth
-read. The downstream loader still never passes a host request, so rule 2
+Every endpoint read takes the read list slot of its own scoreboard entry, with
+its header only, so a read never waits for the data of other reads to load.
+Its data goes into the completion store as its captured completions load
+(Read list and completion store). The upstream loader therefore waits only for
+scoreboard or compare buffer room, and the downstream loader only for issue
+queue room or for a store block. For example, nine 4 KB endpoint reads and two
+of 1 KB that the host answers first, in interleaved 64-byte completions, all
+load at once, and each completion is stored as it comes.
+
+While the upstream loader waits for room, the downstream loader goes on with
+captured completions whose endpoint read is in the read list and still open,
+that is, not yet answered to its byte count. Scoreboard room is freed when the
+entries at its tail retire, and a read retires only once its data has been
+built. The downstream loader still never passes a host request, so rule 2
 sees every upstream entry that a request waits for (trace 10, plant 14).
 
-The host may answer the reads in any order, so the completion that comes
-next can belong to a read that is not in the read list yet. While an endpoint
-read waits for read list room, such a completion is set aside, and the
-downstream loader goes on. A completion of the waiting read itself, with
-nothing set aside yet, is set aside only once the read has waited 8,192
-cycles. Room usually comes sooner, because the completions that free it come
-first in a capture answered in order, and a completion that goes through the
-buffer takes the loader its length twice. The read that waits counts as not in the list
-until all of it is loaded. A set-aside completion keeps its header, stamp,
-sequence number, record status and posted count, and is paired once its read
-has been loaded into the read list. A requester uses a tag again only once
-its earlier read has completed or timed out, so when a read loads, the
-set-aside completions of its tag up to the first one that closes it
-(Completions are paired below) are taken for its own. Those after it wait for
-the next read with that tag. A set-aside completion is also paired once the
-upstream loader has passed its stamp, because every read captured before it
-is then loaded, and the pairing rule finds its read as for any completion.
-An endpoint read waits to be loaded while a set-aside completion of its tag
-stamped before it is still waiting, because that completion belongs to an
-earlier read. Completions of one read are paired in captured order. One that finds no read (its read lies before the span start
-or in a gap, or the filter dropped it) is retired and counted in
+The host may answer the reads in any order, so while the upstream loader
+waits for scoreboard or compare buffer room, or a read waits for its read
+list entry (Timeouts), the completion that comes next can belong to a read
+that is not in the read list yet. Such a completion is set aside, and the
+downstream loader goes on. While a read only loads, which takes a few cycles,
+such a completion waits for it. A set-aside completion keeps its header, stamp, sequence number, record
+status and posted count, and is paired once its read has been loaded into the
+read list. A requester uses a tag again only once its earlier read has
+completed or timed out, so when a read loads, the set-aside completions of its
+tag up to the first one that closes it (Completions are paired below) are
+taken for its own. Those after it wait for the next read with that tag. A
+set-aside completion is also paired once the upstream loader has passed its
+stamp, because every read captured before it is then loaded, and the pairing
+rule finds its read as for any completion. An endpoint read waits to be loaded
+while a set-aside completion of its tag stamped before it is still waiting,
+because that completion belongs to an earlier read. Completions of one read
+are paired in captured order. One that finds no read (its read lies before the
+span start or in a gap, or the filter dropped it) is retired and counted in
 ``UNPAIRED``, as at any pairing. Until a set-aside completion is paired, its
 stamp holds back the rule 7 timers of the upstream entries captured after it.
 
-For example, take nine 4 KB endpoint reads and a tenth of 64 bytes that the
-host answers first. The first eight reads fill the 64 slots, and the ninth
-waits. The tenth read's completion is set aside, the first read's completions
-load past it, their slots go to the ninth read, and the tenth read's
-completion is paired as soon as the tenth read has loaded (trace 11, plant
-16). Without the set-aside buffer the downstream loader would stop at that
-completion, and no slot would ever be freed.
+For example, the window holds 127 upstream TLPs, the oldest a 4 KB read R1,
+and the next upstream TLP is a read R2 that waits for room. The host answers
+R2 first. Its completion is set aside, R1's completions load past it and
+retire R1, R2 loads into the freed entry, and its completion is paired
+(``review_scoreboard_room``). Without the set-aside buffer the downstream loader
+would stop at R2's completion, and R1 would never retire.
 
 The set-aside buffer has 16 slots of 512 bytes. A completion joins the slot of
 the completion set aside just before it when it continues that one's read at
@@ -78,16 +80,11 @@ room. A read answered in small completions, at the 64-byte read completion
 boundary for example, therefore takes one slot per 512 bytes. A joined
 completion keeps its own header, length and split point, and the slot's
 completions go back one by one in captured order. When the buffer is full, the
-loader waits for room and the timers run on (Timeouts). The read that waits
-for room then times out, is logged as ``READ_TIMEOUT`` and leaves without
-being loaded, so loading goes on, and the emulated read of it gets
-``READ_UNSUPPORTED`` at the end of its hold. Apart from the host request
-below, a faithful endpoint meets this only when the completions of reads that
-are not in the read list, which come ahead of those that free its room, need
-more than 16 slots: more than 8 KB of them, or completions of several such
-reads interleaved, each of which then starts a slot of its own. The same
-timeout ends a wait in which a host request, which the downstream loader never
-passes, lies ahead of those completions.
+downstream loader waits as well, and the wait ends only through the rule 7
+timers of the entries in the window (Stalls). A faithful endpoint meets the
+buffer only with a full window, which needs 127 upstream TLPs captured since
+the oldest entry that has not retired, for example a read that the host
+answers late behind many endpoint writes.
 
 Completions are paired with their requests while loading. The downstream
 loader holds a captured completion until the upstream loader has passed the
@@ -135,20 +132,18 @@ after the gap is logged as ``POSTED_UNEXPECTED``. One that arrives during the
 drain is discarded without a count. In both cases its reloaded entry is
 logged as ``POSTED_TIMEOUT``.
 
-No captured completion after a gap is paired with a read before it, so a gap
-also ends the reads in the read list. Once the next record of ring A is a gap
-event, or the next record in stamp order is a gap event of ring B, every read
-in the read list counts as having all its completions loaded, and its slots
-are freed as soon as no DW is left unrequested. The loader takes a gap event
-only once no read waits for read list room and no set-aside completion is
-due, so a read that waits for room when a gap comes is still loaded and its
-set-aside completions are still paired. For example, take nine 4 KB endpoint
-reads, a tenth of 64 bytes answered first, and a gap on ring A that swallows
-every other completion. The ninth read waits for the slots of the first
-eight. At the gap event they are freed once the endpoint has asked for every
-byte, the ninth and tenth reads load, and the tenth gets its completion before
-the ``GAP`` entry. An endpoint that never asks for all of a read keeps its
-slots, and the waiting read's timer then ends the wait (Timeouts).
+No captured completion after a gap is paired with a read before it, and the
+gap flush clears the read list, the store blocks and the emulated read table.
+For example, take nine 4 KB endpoint reads and a gap on ring A that swallows
+every completion. All nine reads load, the endpoint's reads of them are
+accepted, and the ``GAP`` entry explains the reads that are never answered. A
+read whose completions the gap swallowed after some of them were built keeps
+its place in the list of captured completions, which holds back the rule 7
+timers of the entries after it, so an endpoint write dropped before the gap
+never times out and the drain does not end (design review G4 and H8). When
+a read waits for its read list entry as a gap comes (Timeouts), every read in
+the read list counts as having all its completions loaded, so that its
+pieces can be freed.
 
 A record whose
 status is not good is logged once as ``RECORD_BAD``. Such a downstream record
@@ -215,12 +210,14 @@ turns out to have no captured completion (Matching below), and at a gap.
 Read list and completion store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read list holds up to 64 captured endpoint reads. Each entry covers at
-most 512 bytes, so a longer captured read takes one entry per 512-byte aligned
-piece, and all its pieces share one scoreboard entry. Each entry keeps the
-address range, the captured tag and requester ID, a served bit per DW, and the
-store address of its bytes. The completion store holds 15,360 DWs of captured
-completion data, placed at the offset of each completion within its read.
+The read list has one entry for each scoreboard entry, and an endpoint read
+loads into the entry of its own scoreboard entry. A memory read never crosses
+a 4 KB boundary, so an entry keeps the read's page, its first and last DW in
+the page, the captured tag and requester ID, and a served bit for each DW of
+the page. The completion store holds 128 blocks of 128 DWs (16,384 DWs), and
+each block belongs to one 512-byte aligned piece of one entry while it is in
+use. A piece takes a block when the first captured completion that stores
+data in it loads, so a read that is never answered takes no store room.
 
 An emulated read is matched byte by byte. For each DW it takes the oldest
 loaded entry that covers the DW and has not served it. The read is accepted
@@ -240,10 +237,26 @@ descriptor return different data, because the host rewrote it in between.
 The emulated endpoint's first read must get the first captured data. Taking
 the newest entry instead gives it the second (trace 3, plant 9).
 
-A read list entry frees its slot when no DW is left unrequested. Its store
-bytes stay until every completion built from them has been queued. Refilling
-the store as soon as the bytes are claimed hands a waiting completion the next
-read's data (pipeline plant 3).
+A piece can take no more data once a later completion of its read has stored
+past it, because the completions of one request come in address order, or once
+its read has all its completions loaded or has retired. Its block is freed
+when, in addition, every DW of the read in the piece has been requested or
+retired, and every claimed DW has been built into a queued completion.
+Refilling the store as soon as the bytes are claimed hands a waiting completion
+the next read's data (pipeline plant 3). A piece of a retired read keeps its
+block, and so its DWs stay claimable by a late read, until the store needs the
+block for new data. The piece is then marked lost, and a late read of its DWs
+is held like any read that finds no entry. A read list entry is loaded with a
+new read only once no claim of its last read waits to be built.
+
+Why 128 blocks: the completions of one read come in address order, so a read
+has at most one piece that has data and can still take more. Every other
+block in use holds a piece that can take no more data, and its DWs leave once
+they are claimed and their rule 3 gate opens. The scoreboard takes at most 127
+entries, so at least one block always holds such a piece. With 120 blocks,
+121 claimed reads of 512 bytes answered round-robin in 64-byte completions
+would fill the store with pieces that only later completions can finish
+(``review_header_partial_pieces``).
 
 Accepted reads go into the emulated read table, indexed by the endpoint's
 8-bit tag, so the table holds as many reads as the endpoint can have
@@ -313,7 +326,7 @@ entry (the head), with one held arrival:
 An arrival is judged only once the loader has loaded the head and the 16
 posted entries after it, has reached the end of the upstream stream or drains
 a gap. While a loader waits for room in a full structure (scoreboard, compare
-buffer, issue queue, read list or captured completion port), an arrival is
+buffer, issue queue, completion store or captured completion port), an arrival is
 also judged once the head is loaded. Until then the arrival waits in the
 posted receive queue with its credit withheld, so an endpoint write that comes
 before its entry is loaded is not logged. Before the end of the upstream
@@ -332,9 +345,10 @@ The wait adds no deadlock. Everything the loaders wait for is freed by TLPs
 captured before the waiting arrival: host requests leave under rules 1 and 2,
 which look only at upstream entries captured before them, loaded upstream
 entries are matched by TLPs that the endpoint sent ahead of the waiting one,
-and read list slots are freed by captured completions, which do not wait for
-the upstream loader, because a completion of a read that is not in the list
-is set aside (Loading above). Host posted requests to the endpoint
+and store blocks are freed by building data that was stored before the
+waiting record, whose reads the endpoint sent ahead of it. A captured
+completion does not wait for the upstream loader, because a completion of a
+read that is not in the list is set aside (Loading above). Host posted requests to the endpoint
 never wait for the endpoint's own posted TLPs, and endpoint completions and
 reads use queues of their own. When the endpoint deviates, the timers keep
 running while a loader waits for room (Timeouts below), so an entry that
@@ -411,11 +425,11 @@ free its tag never starts (trace 6, plant 8).
 
 The engine learns what a record is only by loading it, so a timer can start no
 earlier than the loading of E and of every downstream record stamped before
-E's stamp plus the stamp error. An endpoint read counts as loaded once all of
-it is in the read list, because the emulated endpoint cannot claim it before.
-While it waits for read list room, its timer starts only once the loader has
-stood still for 32 cycles with the read still waiting, since only a timeout
-can then free the room (Loading). A timer therefore starts late by the time
+E's stamp plus the stamp error. An endpoint read counts as loaded once it is
+in the read list, because the emulated endpoint cannot claim it before. A read
+that waits for its read list entry, while a late claim of the entry's last
+read waits to be built, starts its timer only once the loader has stood still
+for 32 cycles with the read still waiting. A timer therefore starts late by the time
 the loader still needs for those records once the condition above holds. A
 captured completion loads one payload DW a core cycle, and the read side then
 marks its stored DWs, four cycles for each 64 bytes, before the next one
@@ -746,8 +760,8 @@ Item                                       RAMs   Content
 =========================================  =====  ==============================================
 scoreboard headers, 128 x 7 words          2      header, stamp, sequence, class, payload pointer
 compare buffer                             14     7,168 DWs (28 KB), 56 entries of 512 bytes
-completion store                           30     15,360 DWs (60 KB)
-read list, 64 entries                      3      range, IDs, stamp, posted count, pointer, served map
+completion store                           32     16,384 DWs (64 KB)
+read list, 128 entries                     10     page, DW range, IDs, stamp, served map, piece words
 host tag owners and emulated read table    2      256 entries each
 compare staging                            1      expected payload DWs of the TLP being compared
 set-aside buffer                           5      2,048 DWs and their completion lengths, 16 slots of 512 bytes
@@ -764,7 +778,7 @@ is 512 bytes. A record with a longer payload stops replay with
 Model results and limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The message model plays thirteen small captured traces, each with a faithful
+The message model plays fifteen small captured traces, each with a faithful
 endpoint and with an endpoint that may drop, delay past every timeout,
 duplicate, reorder, corrupt, retag, split or abandon a read, or read an
 address that was never read, once a run. It checks four things. Every
@@ -778,9 +792,25 @@ must give exactly one ``CPL_UNEXPECTED``, while the other answer pairs with
 its own captured completion. Plant 12 pairs by the oldest open request and is
 caught. Timeouts fire only when nothing else can move, which stands for a
 timeout far longer than the endpoint's response time. One loader takes the
-records in captured order into a scoreboard of two or three upstream entries
-and a read list of one or two slots, with the pass of captured completions and
-the set-aside buffer (Loading), and the posted window of Matching. Trace 10
+records in captured order into a scoreboard of two or three upstream entries,
+with the pass of captured completions and the set-aside buffer (Loading), and
+the posted window of Matching. The model keeps two read list rules, chosen by
+``READ_LIST``. The rule as built (1, ``replay_messages_header_list``) loads
+every read with its scoreboard entry and gives a read a store block when its
+first captured data loads, until every unit of it is built or retired. It
+runs all fifteen traces with a store of one block, or two for traces 3, 12 and
+13. The earlier read list of one or two slots (0, ``replay_messages`` and the
+two-fault run) runs traces 0 to 12, and planted faults 1 to 17 were written
+against it. Traces 13 and 14 fail under it and pass as built: in trace 13 two
+reads are answered in interleaved completions ahead of the one that frees the
+room, and in trace 14 a doorbell lies between a read that waits for room and
+its completions. Plant 18 takes a read's block when the read loads, and fails
+on trace 14 as the earlier rule does. With one block, a faithful endpoint
+whose two tags wait for R0 and R1 cannot read R2, whose data came first and
+holds the block, so R2 gets a false ``READ_TIMEOUT`` (traces 12 and 13). With
+one block and an endpoint that delays R0's read in trace 3, the late read's
+first completion waits for the block held by its own later unit, and replay
+stops without a log entry, which is the store wait of Stalls. Trace 10
 fills both, so the endpoint's status write arrives before its entry can load.
 In trace 11 the one slot is taken by a read whose completion the host sends
 after those of the waiting read and of a read from before the span start.
@@ -812,6 +842,9 @@ traces 0 to 12.
 These had to be decided to write the models, and are stated above: the issue
 point of a request, the passing rule, the posted count, the emulated read
 table size, when a read list entry and its store bytes are freed, when a
+store block is taken and freed, that the upstream loader does not load past a
+completion that waits for a block, what starts a set-aside and when
+set-aside completions share a slot, when a
 set-aside completion is paired and which read takes it, the eligibility
 condition of rule 7, the expiry order of timers, the tie in posted
 look-ahead, and that the endpoint's requester ID is single.
@@ -819,9 +852,11 @@ look-ahead, and that the endpoint's requester ID is single.
 The models leave out:
 
 * the stamp error (every stamp is ordered),
-* the compare buffer, issue queue, completion store and set-aside buffer
-  capacities (the scoreboard holds two or three entries and the read list
-  one or two),
+* the compare buffer, issue queue and set-aside buffer capacities (the
+  scoreboard holds two or three entries, the earlier read list one or two
+  slots, and the store of the rule as built one or two blocks),
+* blocks per piece, because a model read is one 512-byte piece, and a late
+  read that finds the block of its data taken again (the lost mark),
 * gaps after the span start, bad records and the link reset,
 * the full log stall,
 * byte enables, lower address, byte count and the read completion boundary
@@ -946,10 +981,13 @@ position. ``replay_reads`` pairs it with its read list entry and pulses
 ``unpaired`` when there is none. The engine never offers a completion with
 the tag of the read that waits on ``rl_*``, because it sets such a completion
 aside, and ``replay_reads`` still holds one back until that read is loaded.
-``rl_waiting`` is high while the read on ``rl_*`` waits for a slot or a block
-that is still in use. When the engine expires the read on ``rl_*``,
-``replay_reads`` retires the pieces already loaded, reports the retirement on
-``read_retired_*`` and raises ``rl_ready`` without loading the rest.
+``rl_waiting`` is high while the read on ``rl_*`` waits because a late claim
+of its entry's last read is still to be built. When the engine expires the
+read on ``rl_*``, ``replay_reads`` reports the retirement on
+``read_retired_*`` and raises ``rl_ready`` without loading it. ``lc_ready``
+stays low on the header beat of a completion while the pool of free blocks
+holds fewer than the pieces that it marks and that have no block yet, which
+the loader counts as waiting for room.
 
 ``replay_reads`` reports a read's first claim with ``read_matched_*`` and its
 retirement with ``read_retired_*``, both naming the entry. The engine queues
@@ -979,49 +1017,72 @@ header DW from the non-posted port at most every other cycle, so its
 ``rxn_ready`` comes from two flags set in the cycle before and the port's
 last bit. That is four DWs in eight cycles, well above the link's rate.
 
-A read takes one read list slot and one store block of 128 DWs for each of
-its pieces, both in ring order, and ``rl_ready`` rises in the cycle that its
-last piece is loaded. It stays low while the next slot or block is in use. A
-slot is reused once its read has no unrequested DW and its captured
-completions are in, or once the read is retired. A block is reused once its
-slot has been reused and every completion built from it is queued, which is
-the store refill rule. On ``lc_*`` the header beat has ``lc_first`` set and
-carries ``lc_header``, ``lc_stamp`` and ``lc_posted_count``. Each payload DW
-follows as a beat of its own, and ``lc_last`` marks the final beat, which is
-the header beat for a completion without data. Beats past the completion's
-Length (an ECRC) are taken and dropped.
+A read loads into the slot of its entry in one operation. It writes the slot
+fields and, for each of the eight pieces of the page, a piece word (no block,
+the read's DWs in the piece as unrequested, no claimed DWs), and clears the
+four served words of each piece that the read covers. ``rl_ready`` rises in
+the cycle after the last write. On ``lc_*`` the header beat has ``lc_first``
+set and carries ``lc_header``, ``lc_stamp`` and ``lc_posted_count``. Each
+payload DW follows as a beat of its own, and ``lc_last`` marks the final beat,
+which is the header beat for a completion without data. Beats past the
+completion's Length (an ECRC) are taken and dropped.
+
+Free blocks wait in a pool of 16, which a reclaim scan fills. The scan looks
+at one block an operation, in ring order, and puts it into the pool when
+nothing owns it, when its owner's piece word no longer names it, or when the
+owner piece can take no more data, no DW of it is unrequested and no claimed
+DW of it is still to be built (for a retired read, only the last). Taking the
+block of a piece that still names it writes the piece word as lost. The scan
+rests after 128 blocks in a row that it could not take, until a build, a
+retirement, a load, a stored completion or a gap close may have freed one. It
+takes its turn among the operations only while the pool holds fewer than four
+blocks, and otherwise only an idle cycle in which no other operation waits. A
+captured completion is paired first and takes its header beat only when the
+pool holds a block for each piece that it marks and that has none, so no
+operation ever waits for a block inside the sequencer. A successful
+completion of at most 128 DWs marks at most two pieces, so it goes on at
+once with two blocks in the pool, and any completion with eight. A completion takes the
+pool's blocks as its data crosses into each piece, and a failed completion,
+which marks the rest of its read without data, takes one for each piece that
+it marks.
 
 ``replay_reads`` serves its tables from one sequencer that finishes each
 operation before it starts the next, so it needs none of the interlocks of
 the table pipeline. Every table has one write port. Writes to the block RAMs
-and to the block pending counts are registered and land in the cycle after
-the state that asks for them. Writes to the six slot flags (live, retired,
-completions in, first piece, matched, busy) go one slot a cycle through a
-second register, which holds the slot decoded, and land in the second cycle
-after the state. No operation reads back an entry in the cycle after it
-wrote it, or a slot flag that it wrote, and the next operation starts only
-on the fourth idle cycle. The free-slot lookup may then still see a flag
-from before the last write. That only delays a load, because every flag
-write that can still be on its way by then frees a slot or leaves it as it
-is. The searches over the 64 slots stay
-in flip-flops. The oldest candidate is found over three register stages, so
-a pick is good three cycles after its mask changed, and a lookup of one
-slot's flags takes two stages of eight. Every block RAM output passes a
-register before it reaches logic. ``txc_room`` is taken through a register,
-so the sequencer sees it a cycle late. That is safe because only the read
-side's own writes lower it apart from a link reset, and a link reset cuts a
-TLP in flight at any time anyway.
+are registered and land in the cycle after the state that asks for them.
+Writes to the five slot flags (live, retired, completions in, matched, busy)
+go one slot a cycle through a second register, which holds the slot decoded,
+and land in the second cycle after the state. No operation reads back an
+entry in the cycle after it wrote it, or a slot flag that it wrote, and the
+next operation starts only on the fourth idle cycle. Then the first waiting
+operation in the order captured completion, load, emulated read, build and
+reclaim, counted from the one after the last that started, goes next. The
+searches over the 128 slots stay in flip-flops. The oldest candidate is found over three register
+stages, so a pick is good three cycles after its mask changed. Age order runs
+from the slot after the last one loaded, because the engine takes scoreboard
+entries in ring order. A captured completion with the requester ID and tag of
+the last one paired, whose read that one did not close, goes to the same slot
+without the search. No other slot can be older and match, because a slot
+stays a candidate until its read closes and only loads add candidates, and
+they are younger. A load, a retirement, a read list close and a flush end
+this shortcut. The first pass of a match leaves out slots whose every DW has
+been requested, so a page that is read again does not walk the slots of its
+earlier reads. Every block RAM output passes a register before it reaches
+logic. ``txc_room`` is taken through a register, so the sequencer sees
+it a cycle late. That is safe because only the read side's own writes lower
+it apart from a link reset, and a link reset cuts a TLP in flight at any time
+anyway.
 
 Each ``READ_PARTIAL`` timer is kept as the time of its start or last restart,
 in a LUT RAM by scoreboard entry, against a time base that counts ``emu_clk``
 cycles while the log is not full. A start flag per entry is cleared when the
-entry loads. A cursor walks the 64 slots from the oldest, one every three
+entry loads. A cursor walks the 128 slots from the oldest, one every three
 cycles, and stops at each matched slot with unrequested DWs. If the entry's
 timer has not started, the cursor takes the slot's stamp from the slot fields
 in an idle cycle of the sequencer and starts the timer once
 ``down_done_stamp`` has passed it. Otherwise it compares the time since the
 start with ``REPLAY_TIMEOUT``, using the time base as it stood when the
-cursor last passed the oldest slot. A round takes 192 cycles and about six
+cursor last passed the oldest slot. A round takes 384 cycles and about six
 more for each candidate, so a timer expires up to one round late, and of the
 timers that expire within one round the oldest read goes first. A completion
 built from the read restarts its timer in the cycle after BUILD_UPDATE, and a
@@ -1029,34 +1090,34 @@ restart that reaches an expiry before the sequencer takes it cancels the
 expiry. The sequencer checks the slot again before it retires it, because
 the cursor's flags lag the slot flags by several cycles.
 
-The read side takes 48 DP16KD, 14 more than the arithmetic above gives it,
-because the slot fields are 196 bits wide, small tables each take a whole
-block, and the served words take two blocks of 18 bits so that they can be
-read through the blocks' own output registers. The tags in claim order, the
-entry and completer of a block, the part data, the claim runs, the position
-of each emulated read and the slot fields other than the address and block
-fields are read through the output registers of their blocks too, which
-stand in for the fabric register behind each RAM. A DP16KD's clock to output
+The read side takes 59 DP16KD, because the slot fields are 187 bits wide,
+small tables each take a whole block, and the served words are read through
+the blocks' own output registers. The tags in claim order, the owner and
+completer of a block, the piece words, the part data, the claim runs, the
+position of each emulated read and the slot fields other than the page and DW
+range are read through the output registers of their blocks too, which stand
+in for the fabric register behind each RAM. A DP16KD's clock to output
 without its register takes about 4.3 ns of the 7.5 ns that the read side has
 out of context, and the RAMs are often placed 50 rows from their readers. The
-tables of 23 bits and the slot fields use the pseudo dual-port mode of 36
-bits, so this costs no block. The scoreboard entries and the address and block
-fields of a slot keep a fabric register, because several levels of logic read
-them and the register is placed beside that logic.
+scoreboard entries and the page and DW range of a slot keep a fabric
+register, because several levels of logic read them and the register is
+placed beside that logic.
 
 =====================================  ============  ======
 Table                                  Words x bits  DP16KD
 =====================================  ============  ======
-completion store                       15,360 x 32   30
-read list slot fields                  64 x 196      6
-served DWs and emulated read words     512 x 36      2
+completion store                       16,384 x 32   32
+read list slot fields                  128 x 187     6
+served DWs                             4,096 x 32    8
+piece words                            1,024 x 25    2
 claim runs                             2,048 x 18    2
 posted counts and failed flag of part  1,024 x 36    2
 stored DWs and completion ends         1,024 x 32    2
 position of each emulated read         256 x 23      1
+emulated read words                    256 x 30      1
 tags in claim order, with done bits    1,024 x 9     1
 scoreboard entries                     128 x 22      1
-entry and completer of a block         128 x 23      1
+owner and completer of a block         128 x 26      1
 =====================================  ============  ======
 
 The stored DWs and completion ends keep one bit per DW each, in a word per
@@ -1121,9 +1182,10 @@ request or read already loaded and pairing needs no wait of its own. The
 exceptions are the pass and the set-aside buffer of Loading. When the upstream
 record in turn waits for room, the loader takes a captured completion from
 ring A whose tag names a loaded endpoint read that is still open and is not
-the read on ``rl_*``. While a read waits on ``rl_*``, a completion whose read
-is not open, or whose tag is that of the waiting read or of a set-aside
-completion, goes into the set-aside buffer instead. The read-by-tag table
+the read on ``rl_*``. A completion whose tag is that of a set-aside
+completion goes into the set-aside buffer instead, and so does one whose read
+is not open or is on ``rl_*`` while the scoreboard or the compare buffer is
+full or the read on ``rl_*`` waits for its entry (``rl_waiting``). The read-by-tag table
 holds, for each captured tag, the entry of the last endpoint read loaded with
 it, an open bit that the read's last captured completion clears (the one that
 reaches its byte count, or one without data or with a failed status), and a
@@ -1321,7 +1383,8 @@ these:
   when it is full.
 * The loader counts as waiting for room (Matching and Timeouts) once it has
   waited 32 cycles on a full scoreboard, compare buffer, issue queue, posted
-  payload FIFO, read list, completion port or list of captured completions.
+  payload FIFO, read list entry, completion port (which also waits for store
+  blocks) or list of captured completions.
   While it drains a gap the posted window is open as well.
 * A captured completion loads past a waiting upstream record only while its
   read is in the read list and open, or goes into the set-aside buffer, as
@@ -1357,7 +1420,7 @@ Stalls
 
 Most waits of the engine end through the endpoint's own TLPs. The waits
 below do not. Each has the outcome given here, and a gap restart ends every
-one of them as well. Only the third is unbounded.
+one of them as well. The third, the sixth and the seventh can be unbounded.
 
 ==========================  ==================================================  ==============================================
 Wait                        Trigger                                             Outcome
@@ -1374,14 +1437,33 @@ posted arrival              a posted arrival whose look-ahead window is not     
                                                                                 stream (Matching)
 held read                   an emulated read that no loaded captured read       ``READ_UNSUPPORTED`` after ``REPLAY_TIMEOUT``
                             covers                                              cycles without a load
-read list room              an endpoint read waits for room while the loader    ``READ_TIMEOUT`` after ``REPLAY_TIMEOUT``
-                            stands still (set-aside buffer full, or a host      cycles, the read leaves unloaded, and its
-                            request ahead of the completions that free the      emulated read gets ``READ_UNSUPPORTED``
-                            room)
+scoreboard room             the window is full, every entry in it is matched,   none while every entry is matched: replay
+                            and the completion that would retire its tail lies  waits without a log entry; otherwise the
+                            behind a host request that waits for later          entries' rule 7 timers end it
+                            upstream TLPs, or behind 16 full set-aside slots
+store block                 a completion needs a block while every block holds  none when the endpoint never asks for the
+                            data that an emulated read cannot take before       earlier data (its read waits in the non-posted
+                            earlier data behind the waiting completion          queue); otherwise rule 7 and ``READ_PARTIAL``
+                                                                                timers free blocks
 ==========================  ==================================================  ==============================================
 
 The third wait has no bound. Once ``REPLAY_TAGS`` tags are held that way, no
 host non-posted request can be issued, and replay waits without a log entry.
 It needs as many captured requests without a completion, each on a captured
 tag that is never used again, and an endpoint that answers none of them.
+
+The scoreboard wait needs 127 upstream TLPs captured since the oldest entry
+that has not retired. For example, a 512-byte read R0 is answered only after
+200 endpoint writes and a host doorbell. The window holds R0 and 126 matched
+writes, the 127th write waits for room, the doorbell waits for it under rule
+2, and R0's completion waits for the doorbell under rule 3
+(``review_header_scoreboard_doorbell``). Ending it would need reads to leave
+the window at their last claim.
+
+The store wait needs an emulated read that spans captured reads answered in
+reverse order, or an endpoint with fewer reads outstanding than the capture,
+and more than 64 KB of data ahead of what it waits for. For example, the host
+answers the last 3.5 KB of each of 19 pages before the first 512 bytes, and
+the endpoint reads each page in one 4 KB read, one at a time
+(``review_header_reverse_halves``).
 

@@ -770,9 +770,9 @@ module replay_engine (
     // first completion, so the list stays in stamp order and holds one
     // place for each read that has loaded completions.
     (* ram_style = "distributed" *)
-    reg  [55:0] cc_fifo [0:63];
-    reg  [6:0]  cc_write;
-    reg  [6:0]  cc_read;
+    reg  [55:0] cc_fifo [0:127];
+    reg  [7:0]  cc_write;
+    reg  [7:0]  cc_read;
 
     // ------------------------------------------------------------------
     // Loader
@@ -945,7 +945,7 @@ module replay_engine (
     // subtraction in front of the zero test
     wire        queue_empty = queue_write == queue_read;
     wire        queue_full = queue_write == {~queue_read[6], queue_read[5:0]};
-    wire        cc_full = cc_write == {~cc_read[6], cc_read[5:0]};
+    wire        cc_full = cc_write == {~cc_read[7], cc_read[6:0]};
 
     // The stamp compares and room checks of L_BOUND are registered. L_BOUND
     // therefore acts only from its second quiet cycle with both valids
@@ -963,6 +963,9 @@ module replay_engine (
     reg         b_before_resync;
     reg         a_room;
     reg         b_room;
+    // the upstream record waits for scoreboard or compare buffer room, or
+    // the read on the rl port waits for its read list entry
+    reg         b_full;
     reg         a_large;
     reg         b_large;
     reg         a_is_cpl;
@@ -1024,6 +1027,8 @@ module replay_engine (
         // full scoreboard. A read also waits while a set-aside completion of
         // an earlier read with its tag is due to go back, so that the
         // read-by-tag table still names that earlier read when it goes.
+        b_full <= sb_used >= 8'd127 || buffer_used + {3'd0, b_payload} > {1'b0, BUFFER_DWS} ||
+                  (rl_valid_r && rl_waiting);
         b_room <= !alloc_valid && sb_used < 8'd127 && buffer_used + {3'd0, b_payload} <= {1'b0, BUFFER_DWS} &&
                   (b_kind != K_READ || (!rl_valid_r && (rl_quiet[3] || !aside_since_ready) && !aside_fresh &&
                                         !b_tag_aside));
@@ -1658,7 +1663,7 @@ module replay_engine (
             buffer_write <= 13'd0;
             posted_list_write <= 8'd0;
             list_write_step <= 1'b1;
-            cc_write <= 7'd0;
+            cc_write <= 8'd0;
             pair_request <= 1'b0;
             commit_request <= 1'b0;
             flush_request <= 1'b0;
@@ -1744,9 +1749,12 @@ module replay_engine (
                     else if (b_large || b_room)
                         ld_go(L_TAKE_B);
                     else if (a_looked && !a_outside && !a_large &&
-                             (a_rl || a_tag_aside || resend_found || (rl_valid_r && !a_open))) begin
+                             (a_tag_aside || resend_found || ((a_rl || !a_open) && b_full))) begin
                         // A completion of a read that is not in the read list
-                        // is set aside while a read waits for room.
+                        // is set aside while the upstream record waits for
+                        // room. A read on the rl port loads within a few
+                        // cycles unless it waits for its entry, so otherwise
+                        // its completion waits for it.
                         if (a_aside_room && !resend_found)
                             ld_go(L_AS_TAKE);
                     end else if (a_open && !a_outside && !a_large && a_room)
@@ -1849,8 +1857,8 @@ module replay_engine (
                     if (lc_free) begin
                         cc_hold <= 1'b0;
                         if (read_by_tag_q[8] && !read_by_tag_q[9]) begin
-                            cc_fifo[cc_write[5:0]] <= {read_by_tag_q[7:0], ld_stamp};
-                            cc_write <= cc_write + 7'd1;
+                            cc_fifo[cc_write[6:0]] <= {read_by_tag_q[7:0], ld_stamp};
+                            cc_write <= cc_write + 8'd1;
                         end
                         read_by_tag_we <= read_by_tag_q[8];
                         // a set-aside completion was logged when it was set aside
@@ -2025,7 +2033,7 @@ module replay_engine (
                     buffer_write <= 13'd0;
                     posted_list_write <= 8'd0;
                     list_write_step <= 1'b1;
-                    cc_write <= 7'd0;
+                    cc_write <= 8'd0;
                     aside_valid <= {ASIDE_SLOTS{1'b0}};
                     aside_tail <= 4'd0;
                     resync <= 1'b1;
@@ -2971,13 +2979,13 @@ module replay_engine (
 
     // The head's read entry is looked up over two registered steps, and the
     // head leaves only when both steps saw the same head.
-    wire [55:0] cc_head = cc_fifo[cc_read[5:0]];
+    wire [55:0] cc_head = cc_fifo[cc_read[6:0]];
     reg         cc_check_valid;
-    reg  [6:0]  cc_check_index;
+    reg  [7:0]  cc_check_index;
     reg  [7:0]  cc_check_entry;
     reg  [47:0] cc_check_stamp;
     reg         cc_done;
-    reg  [6:0]  cc_done_index;
+    reg  [7:0]  cc_done_index;
     wire [1:0]  cc_check_state = entry_state(cc_check_entry[6:0]);
     wire [3:0]  cc_check_parity = parity_ram[cc_check_entry[6:2]];
 
@@ -2989,13 +2997,13 @@ module replay_engine (
         cc_done <= cc_check_valid && (cc_check_state == ST_FREE || cc_check_state == ST_DONE ||
                                       cc_check_parity[cc_check_entry[1:0]] != cc_check_entry[7]);
         if (clear_timer || seg_flush_copy[FLUSH_TIMER]) begin
-            cc_read <= 7'd0;
+            cc_read <= 8'd0;
             cc_check_valid <= 1'b0;
             cc_done <= 1'b0;
         end else begin
             cc_check_valid <= cc_read != cc_write;
             if (cc_read != cc_write && cc_done && cc_done_index == cc_read)
-                cc_read <= cc_read + 7'd1;
+                cc_read <= cc_read + 8'd1;
         end
     end
 

@@ -1,11 +1,14 @@
 // Read list, completion store, emulated read table and completion builder.
 //
-// Captured endpoint reads load as 512-byte pieces into a ring of 64 read list
-// slots, each with a 128-DW block of the completion store that the captured
-// host completions fill. An emulated read takes every DW from the oldest slot
-// that still holds it unrequested, and its claim is kept as runs of store
-// blocks per endpoint tag. The builder cuts the runs into completions, and one
-// sequencer serves every table operation to its end before the next starts.
+// Every captured endpoint read loads into the read list slot of its scoreboard
+// entry, header only, so a load never waits for the data of another read. An
+// emulated read takes every DW from the oldest slot that still holds it
+// unrequested, whether or not its data has loaded, and its claim is kept as
+// runs of slot DWs per endpoint tag. A 512-byte piece of a read takes a block
+// of the completion store when its first captured data loads and gives it
+// back once no data can come into it and every DW is built or retired. The
+// builder cuts the runs into completions, and one sequencer serves every table
+// operation to its end before the next starts.
 module replay_reads (
     input              core_clk,
     input              core_rst,
@@ -142,7 +145,6 @@ module replay_reads (
                      LOAD_WAIT      = 7'd68,
                      BUILD_MIN3     = 7'd69,
                      PAIR_WAIT      = 7'd70,
-                     PAIR_NEXT_WAIT = 7'd71,
                      MATCH_WAIT     = 7'd72,
                      MATCH_COMPARE_WAIT = 7'd73,
                      MATCH_LATE_WAIT = 7'd74,
@@ -165,7 +167,32 @@ module replay_reads (
                      BUILD_SPLIT_NEXT = 7'd91,
                      BUILD_SPLIT_ROOM = 7'd92,
                      BUILD_SPLIT_TAKE = 7'd93,
-                     CLOSE          = 7'd94;
+                     CLOSE          = 7'd94,
+                     PAIR_NEED      = 7'd95,
+                     PAIR_NEED_WAIT = 7'd96,
+                     PAIR_NEED_SETTLE = 7'd97,
+                     PAIR_NEED_HOLD = 7'd98,
+                     PAIR_MAP_WAIT  = 7'd99,
+                     PAIR_MAP_HOLD  = 7'd100,
+                     PAIR_MAP       = 7'd101,
+                     PAIR_DATA_START = 7'd102,
+                     RECLAIM_START  = 7'd103,
+                     RECLAIM_WAIT   = 7'd104,
+                     RECLAIM_INFO   = 7'd105,
+                     RECLAIM_LOOK   = 7'd106,
+                     RECLAIM_SETTLE = 7'd107,
+                     RECLAIM_HOLD   = 7'd108,
+                     RECLAIM_DECIDE = 7'd109,
+                     BUILD_MAP_WAIT = 7'd110,
+                     BUILD_MAP_HOLD = 7'd111,
+                     BUILD_MAP      = 7'd112,
+                     LOAD_END       = 7'd113,
+                     PAIR_NEED_CHECK = 7'd114,
+                     PAIR_NEED_DECIDE = 7'd115,
+                     PAIR_MAP_TAKE  = 7'd116,
+                     RECLAIM_FREE   = 7'd117,
+                     MATCH_COVER    = 7'd118,
+                     RECLAIM_SETUP  = 7'd119;
 
     // Log classes
     localparam [5:0] READ_MISMATCH    = 6'h09,
@@ -173,7 +200,6 @@ module replay_reads (
                      READ_PARTIAL     = 6'h0C,
                      READ_LATE        = 6'h0D;
 
-    localparam [6:0] BLOCK_LAST = 7'd119;
 
     // Lowest set bit as a tree of four-bit groups, which stays shallower
     // than a priority chain or a carry chain.
@@ -276,12 +302,6 @@ module replay_reads (
         end
     endfunction
 
-    function [6:0] next_block;
-        input [6:0] block;
-        begin
-            next_block = block == BLOCK_LAST ? 7'd0 : block + 7'd1;
-        end
-    endfunction
 
     // The run bit is registered here, once for each group of registers, so
     // every group has a clear of its own placed with it.
@@ -301,94 +321,99 @@ module replay_reads (
     reg [6:0] state;
 
     //------------------------------------------------------------------
-    // Read list slots
+    // Read list slots, one for each scoreboard entry
     //------------------------------------------------------------------
 
-    reg [63:0]     slot_live;
-    reg [63:0]     slot_retired;
-    reg [63:0]     slot_cpl_done;
-    reg [63:0]     slot_first;
-    reg [63:0]     slot_matched;
-    reg [63:0]     slot_busy;
-    // slots of the read that loads now
-    reg [63:0]     slot_loading;
-    reg [5:0]      slot_pointer;
+    reg [127:0]    slot_live;
+    reg [127:0]    slot_retired;
+    reg [127:0]    slot_cpl_done;
+    reg [127:0]    slot_matched;
+    reg [127:0]    slot_busy;
+    // the slot of the read that loads now
+    reg [127:0]    slot_loading;
+    // the slot after the last one loaded, which is the oldest in ring order
+    reg [6:0]      slot_pointer;
 
     // Flag writes pass one port, one slot a cycle, over two registers. The
     // second holds the slot decoded, so every slot takes its enable from a
     // flop of its own, and a write lands in the second cycle after the state
     // that asked for it.
-    localparam FLAG_LIVE = 0, FLAG_RETIRED = 1, FLAG_CPL_DONE = 2, FLAG_FIRST = 3, FLAG_MATCHED = 4,
-               FLAG_BUSY = 5;
+    localparam FLAG_LIVE = 0, FLAG_RETIRED = 1, FLAG_CPL_DONE = 2, FLAG_MATCHED = 3, FLAG_BUSY = 4;
     reg            flag_write;
-    reg [5:0]      flag_slot;
-    reg [5:0]      flag_mask;
-    reg [5:0]      flag_value;
+    reg [6:0]      flag_slot;
+    reg [4:0]      flag_mask;
+    reg [4:0]      flag_value;
     reg [5:0]      flag_key;
-    reg [63:0]     flag_hit;
-    reg [5:0]      flag_mask_1;
-    reg [5:0]      flag_value_1;
+    reg [127:0]    flag_hit;
+    reg [4:0]      flag_mask_1;
+    reg [4:0]      flag_value_1;
     reg [5:0]      flag_key_1;
-    reg [383:0]    slot_keys;
+    reg [767:0]    slot_keys;
 
     // Static fields, written at load
-    localparam STATIC_BITS = 196;
-    // The address and block fields (read_high to read_block, and
-    // read_high_low) feed the cover and pick logic, so they pass a fabric
-    // register that is placed beside it. The other fields have shallow
-    // readers and pass the output registers of their own blocks, which
-    // keeps the RAM's clock to output off routes to readers placed far away.
-    // A read that collides with a load is never used, so it is left
-    // undefined (no_rw_check).
+    localparam STATIC_BITS = 187;
+    // The page and DW range (read_high to read_high_low) feed the cover and
+    // pick logic, so they pass a fabric register that is placed beside it.
+    // The other fields have shallow readers and pass the output registers of
+    // their own blocks, which keeps the RAM's clock to output off routes to
+    // readers placed far away. A read that collides with a load is never
+    // used, so it is left undefined (no_rw_check).
     (* ram_style = "block", no_rw_check *)
-    reg [69:0]            slot_near [0:63];
+    reg [71:0]            slot_near [0:127];
     (* ram_style = "distributed" *)
-    reg [7:0]             slot_unreq [0:63];
+    reg [10:0]            slot_unreq [0:127];
+    // claimed DWs not yet built, and the pieces below which no more data
+    // can come
     (* ram_style = "distributed" *)
-    reg [6:0]             slot_entry_table [0:63];
-    reg [5:0]             slot_index;
+    reg [10:0]            slot_claims [0:127];
+    (* ram_style = "distributed" *)
+    reg [3:0]             slot_filled [0:127];
+    reg [6:0]             slot_index;
 
     // Either way the slot fields belong to the slot index of two cycles
     // before.
-    wire [5:0]             static_address;
-    reg  [69:0]            near_fetch;
-    reg  [69:0]            near_read;
-    wire [125:0]           far_read;
-    wire [STATIC_BITS-1:0] slot_read = {far_read[125:118], near_read[69:64], far_read[117:0], near_read[63:0]};
+    wire [6:0]             static_address;
+    reg  [71:0]            near_fetch;
+    reg  [61:0]            chunk_base;
+    reg  [71:0]            near_read;
+    wire [114:0]           far_read;
+    wire [STATIC_BITS-1:72] slot_read = far_read;
 
     always @(posedge core_clk) begin
         near_fetch <= slot_near[static_address];
         near_read <= near_fetch;
     end
 
-    wire [42:0] read_high    = slot_read[42:0];
-    wire [6:0]  read_lo      = slot_read[49:43];
-    wire [6:0]  read_hi      = slot_read[56:50];
-    wire [6:0]  read_block   = slot_read[63:57];
-    wire [47:0] read_stamp   = slot_read[111:64];
-    wire [11:0] read_seq     = slot_read[123:112];
-    wire [1:0]  read_status  = slot_read[125:124];
-    wire [7:0]  read_type    = slot_read[133:126];
-    wire [2:0]  read_tc      = slot_read[136:134];
-    wire [2:0]  read_attr    = slot_read[139:137];
-    wire [15:0] read_req     = slot_read[155:140];
-    wire [12:0] read_total   = slot_read[168:156];
-    wire [1:0]  read_lead    = slot_read[170:169];
-    wire [6:0]  read_start   = slot_read[177:171];
-    wire [3:0]  read_pieces  = slot_read[181:178];
-    wire [5:0]  read_high_low = slot_read[187:182];
-    wire [7:0]  read_tag     = slot_read[195:188];
-    wire [7:0]  read_unreq   = slot_unreq[slot_index];
-    wire [6:0]  slot_entry_read = slot_entry_table[slot_index];
+    // the cover of the current chunk, a state ahead of its mask
+    reg         cover_none;
+    reg  [4:0]  cover_lo;
+    reg  [4:0]  cover_hi;
+    reg         cover_high;
 
-    // Slots at or after the allocation pointer, kept as a thermometer. Ring
-    // order from the pointer is age order, oldest first.
-    reg  [63:0] ring_from;
+    wire [45:0] read_high    = near_read[45:0];
+    wire [9:0]  read_lo      = near_read[55:46];
+    wire [9:0]  read_hi      = near_read[65:56];
+    wire [5:0]  read_high_low = near_read[71:66];
+    wire [47:0] read_stamp   = slot_read[119:72];
+    wire [11:0] read_seq     = slot_read[131:120];
+    wire [1:0]  read_status  = slot_read[133:132];
+    wire [7:0]  read_type    = slot_read[141:134];
+    wire [2:0]  read_tc      = slot_read[144:142];
+    wire [2:0]  read_attr    = slot_read[147:145];
+    wire [15:0] read_req     = slot_read[163:148];
+    wire [12:0] read_total   = slot_read[176:164];
+    wire [1:0]  read_lead    = slot_read[178:177];
+    wire [7:0]  read_tag     = slot_read[186:179];
+    wire [10:0] read_unreq   = slot_unreq[slot_index];
 
-    reg  [63:0] pick_mask;
-    reg  [5:0]  pick_index;
-    wire [63:0] pick_upper = pick_mask & ring_from;
-    wire [63:0] pick_bit = 64'd1 << pick_index;
+    // Slots at or after the pointer, kept as a thermometer. Ring order from
+    // the pointer is age order, oldest first.
+    reg  [127:0] ring_from;
+
+    reg  [127:0] pick_mask;
+    reg  [6:0]   pick_index;
+    wire [127:0] pick_upper = pick_mask & ring_from;
+    wire [127:0] pick_bit = 128'd1 << pick_index;
 
     // mask updates, decided in the state before
     reg         pick_load;
@@ -402,29 +427,29 @@ module replay_reads (
     // cycles after the mask last changed (pick_age). The slots from the
     // pointer up are searched apart from all slots, and win when they hold
     // a candidate.
-    reg  [15:0] upper_any;
-    reg  [31:0] upper_low;
-    reg  [15:0] all_any;
-    reg  [31:0] all_low;
-    reg  [3:0]  upper_group;
-    reg  [3:0]  all_group;
+    reg  [31:0] upper_any;
+    reg  [63:0] upper_low;
+    reg  [31:0] all_any;
+    reg  [63:0] all_low;
+    reg  [4:0]  upper_group;
+    reg  [4:0]  all_group;
     reg         upper_found;
     reg         all_found;
-    reg  [5:0]  pick_best;
+    reg  [6:0]  pick_best;
     reg         pick_found;
     reg  [1:0]  pick_age;
     integer     pick_group;
 
     always @(posedge core_clk) begin
-        for (pick_group = 0; pick_group < 16; pick_group = pick_group + 1) begin
+        for (pick_group = 0; pick_group < 32; pick_group = pick_group + 1) begin
             upper_any[pick_group] <= |pick_upper[4*pick_group +: 4];
             upper_low[2*pick_group +: 2] <= first_set4(pick_upper[4*pick_group +: 4]);
             all_any[pick_group] <= |pick_mask[4*pick_group +: 4];
             all_low[2*pick_group +: 2] <= first_set4(pick_mask[4*pick_group +: 4]);
         end
 
-        upper_group <= first_set16(upper_any);
-        all_group <= first_set16(all_any);
+        upper_group <= first_set32(upper_any);
+        all_group <= first_set32(all_any);
         upper_found <= |upper_any;
         all_found <= |all_any;
 
@@ -439,22 +464,56 @@ module replay_reads (
 
     (* ram_style = "distributed" *)
     reg         block_owned [0:127];
-    reg [6:0]   block_pointer;
-    reg [7:0]   block_pending [0:127];
     (* ram_style = "distributed" *)
-    reg         block_waiting [0:127];
+    reg         block_pooled [0:127];
+    // next block for the reclaim scan
+    reg [6:0]   block_pointer;
     reg [7:0]   block_present [0:127];
     reg [7:0]   block_split [0:127];
     reg [2:0]   block_status [0:127];
     reg [6:0]   block_index;
 
-    wire [7:0]  block_pending_read   = block_pending[block_index];
     wire [7:0]  block_present_read   = block_present[block_index];
     wire [7:0]  block_split_read     = block_split[block_index];
     wire [2:0]  block_status_read    = block_status[block_index];
-    // entry and completer of a block, a block RAM read in the second cycle
-    // after block_index moves
-    wire [22:0] block_info_hold;
+    // owner piece, owner slot and completer of a block, a block RAM read in
+    // the second cycle after block_index moves
+    wire [25:0] block_info_hold;
+    wire [2:0]  info_piece = block_info_hold[25:23];
+    wire [6:0]  info_slot = block_info_hold[22:16];
+
+    // Free blocks, taken off the scan ahead of the completions that need
+    // them, so a completion starts only when its blocks are at hand and
+    // never waits inside the sequencer.
+    (* ram_style = "distributed" *)
+    reg [6:0]   pool [0:15];
+    reg [3:0]   pool_head;
+    reg [3:0]   pool_tail;
+    reg [4:0]   pool_count;
+    wire [6:0]  pool_front = pool[pool_head];
+
+    // Piece words at {slot, piece}: lost and valid flags, block, unrequested
+    // DWs and claimed DWs not yet built. A read is good two cycles after the
+    // address.
+    reg         piece_write;
+    reg  [9:0]  piece_write_address;
+    reg  [35:0] piece_write_data;
+    reg  [9:0]  piece_read_address;
+    wire [35:0] piece_hold;
+    wire [7:0]  piece_pending = piece_hold[7:0];
+    wire [7:0]  piece_unreq = piece_hold[15:8];
+    wire [6:0]  piece_block = piece_hold[22:16];
+    wire        piece_valid = piece_hold[23];
+    wire        piece_lost = piece_hold[24];
+
+    replay_reads_ram #(.WIDTH(36), .ADDR_BITS(10), .OUTPUT_REGISTER(1)) piece_ram (
+        .clk           (core_clk),
+        .write         (piece_write),
+        .write_address (piece_write_address),
+        .write_data    (piece_write_data),
+        .read_address  (piece_read_address),
+        .read_data     (piece_hold)
+    );
 
     // Matched flag, first slot, pieces, and the count of DWs not yet built
     // or retired. The table is a block RAM with a register behind it, so a
@@ -473,8 +532,6 @@ module replay_reads (
         entry_index_2 <= entry_index_1;
     end
     wire [10:0] entry_count_read = entry_read[10:0];
-    wire [3:0]  entry_pieces_read = entry_read[14:11];
-    wire [5:0]  entry_slot_read = entry_read[20:15];
     wire        entry_matched_read = entry_read[21];
     wire [10:0] entry_keep = entry_read[21:11];
 
@@ -507,20 +564,50 @@ module replay_reads (
     // Block RAMs
     //------------------------------------------------------------------
 
-    // served words at {slot, quarter}, table words at 256 + tag
+    // served words at {slot, 32-DW chunk}, in eight blocks of 4K x 4
     reg         served_write;
-    reg  [8:0]  served_write_address;
-    reg  [35:0] served_write_data;
-    reg  [8:0]  served_read_address;
-    wire [35:0] served_read_data;
+    reg  [11:0] served_write_address;
+    reg  [31:0] served_write_data;
+    reg  [11:0] served_read_address;
+    wire [31:0] served_read_data;
+    reg         served_write_1;
+    reg  [11:0] served_write_address_1;
+    reg  [31:0] served_write_data_1;
 
-    replay_reads_ram #(.WIDTH(36), .ADDR_BITS(9), .OUTPUT_REGISTER(1)) served_ram (
+    always @(posedge core_clk) begin
+        served_write_1 <= served_write;
+        served_write_address_1 <= served_write_address;
+        served_write_data_1 <= served_write_data;
+    end
+
+    genvar served_part;
+    generate
+        for (served_part = 0; served_part < 8; served_part = served_part + 1) begin : served_ram
+            replay_reads_block #(.WIDTH(4)) ram (
+                .clk           (core_clk),
+                .write         (served_write_1),
+                .write_address ({served_write_address_1, 2'b00}),
+                .write_data    (served_write_data_1[4*served_part +: 4]),
+                .read_address  ({served_read_address, 2'b00}),
+                .read_data     (served_read_data[4*served_part +: 4])
+            );
+        end
+    endgenerate
+
+    // emulated read words by endpoint tag
+    reg         ert_write;
+    reg  [7:0]  ert_write_address;
+    reg  [29:0] ert_write_data;
+    reg  [7:0]  ert_read_address;
+    wire [29:0] ert_hold;
+
+    replay_reads_ram #(.WIDTH(30), .ADDR_BITS(8), .OUTPUT_REGISTER(2)) ert_ram (
         .clk           (core_clk),
-        .write         (served_write),
-        .write_address (served_write_address),
-        .write_data    (served_write_data),
-        .read_address  (served_read_address),
-        .read_data     (served_read_data)
+        .write         (ert_write),
+        .write_address (ert_write_address),
+        .write_data    (ert_write_data),
+        .read_address  (ert_read_address),
+        .read_data     (ert_hold)
     );
 
     // runs at {tag, run}: late, first block, last offset
@@ -711,30 +798,49 @@ module replay_reads (
     reg         retry;
     reg [31:0]  hold_timer;
     reg         loaded_pulse;
-    reg [1:0]   turn;
+    reg [2:0]   turn;
+    // the first request in turn order from the current turn
+    wire [4:0]  turn_requests;
+    reg  [2:0]  turn_chosen;
+    reg         turn_found;
+    reg  [3:0]  turn_sum;
+    integer     turn_step;
+
+    always @* begin
+        turn_chosen = 3'd0;
+        turn_found = 1'b0;
+        for (turn_step = 4; turn_step >= 0; turn_step = turn_step - 1) begin
+            turn_sum = {1'b0, turn} + turn_step[3:0];
+            if (turn_sum >= 4'd5)
+                turn_sum = turn_sum - 4'd5;
+            if (turn_requests[turn_sum[2:0]]) begin
+                turn_chosen = turn_sum[2:0];
+                turn_found = 1'b1;
+            end
+        end
+    end
     reg [15:0]  last_completer;
     reg [15:0]  endpoint_req;
 
-    // load
+    // load, one piece word and four served words for each piece of the slot
     reg         load_active;
-    reg [3:0]   load_piece;
-    reg [3:0]   load_pieces;
+    reg [2:0]   load_piece;
+    reg [6:0]   load_entry;
+    reg [127:0] ring_next;
+    integer     ring_bit;
     reg [61:0]  load_base;
-    reg [6:0]   load_start;
-    reg [6:0]   load_last;
-    reg [10:0]  load_end;
+    reg [9:0]   load_start;
+    reg [9:0]   load_end;
     reg [1:0]   load_trail;
-    reg         load_new;
     reg [10:0]  load_length;
     reg [1:0]   load_lead;
     reg [12:0]  load_total;
     reg [1:0]   load_step;
-    // the third and last steps of LOAD_CLEAR, a cycle ahead
-    reg         load_midway;
-    reg         load_closing;
+    reg [7:0]   load_first_dws;
+    reg [7:0]   load_last_dws;
+    reg [7:0]   load_single_dws;
     reg         load_done;
     reg         load_first;
-    reg         load_final;
     // A read that expires on the rl port leaves it without the rest of its
     // pieces, so the loader behind it goes on.
     reg         load_cancel;
@@ -742,16 +848,34 @@ module replay_reads (
     reg         cancel_pulse;
 
     // pairing
-    reg [5:0]   pair_slot;
-    reg [3:0]   pair_piece;
+    reg [6:0]   pair_slot;
+    reg [2:0]   pair_piece;
     reg [6:0]   pair_block;
     reg [6:0]   pair_dw;
     reg [10:0]  pair_offset;
     reg [10:0]  pair_length;
-    reg [3:0]   pair_pieces;
-    reg [3:0]   pair_count;
     reg         pair_final;
+    // blocks a completion may take: its pieces not yet mapped
+    reg [2:0]   need_first;
+    reg [3:0]   need_count;
+    reg         need_none;
+    // after a piece word lookup, where the sequencer goes on
+    reg         map_to_data;
+    reg         map_to_fill;
+    reg         map_valid;
+    reg  [6:0]  map_block;
+    reg  [15:0] map_word;
+    reg         map_lost;
     reg         pair_unpaired;
+    // The read of the last completion that did not close it, which the
+    // next completion with the same requester and tag pairs with again
+    // unless a retirement, a load or a flush came in between.
+    reg         pair_cache_valid;
+    reg  [6:0]  pair_cache_slot;
+    reg  [23:0] pair_cache_key;
+    reg  [23:0] pair_key;
+    reg         pair_cached;
+    reg         pair_cache_hit;
     reg         pair_match;
     reg         pair_before;
     reg  [47:0] pair_difference;
@@ -759,18 +883,22 @@ module replay_reads (
     reg         pair_data;
     reg         pair_header_last;
     reg [15:0]  pair_completer;
-    reg [6:0]   pair_entry;
     reg [15:0]  pair_posted;
     reg [10:0]  pair_left;
     reg [10:0]  pair_skip_dws;
     reg [10:0]  pair_span_dws;
     reg         pair_ends;
     reg [6:0]   pair_first_block;
+    reg [2:0]   pair_first_piece;
     reg [6:0]   pair_first_dw;
+    reg [10:0]  pair_start_position;
+    reg [3:0]   pair_filled;
+    reg [3:0]   filled_base;
     reg [10:0]  pair_written;
 
     // marking the DWs of a stored completion, one 64-byte part at a time
     reg [6:0]   fill_block;
+    reg [2:0]   fill_piece;
     reg [6:0]   fill_dw;
     reg [10:0]  fill_left;
     reg [4:0]   fill_count;
@@ -787,40 +915,36 @@ module replay_reads (
     // match
     reg         match_commit;
     reg         match_pass;
-    reg [61:0]  chunk_base;
     reg [5:0]   chunk_index;
     reg [31:0]  chunk_left;
     reg [31:0]  chunk_runs;
     reg [31:0]  take_mask [0:3];
-    reg [5:0]   take_slot [0:3];
-    reg [6:0]   take_block [0:3];
+    reg [6:0]   take_slot [0:3];
     reg [3:0]   take_late;
     reg [2:0]   take_count;
     reg [31:0]  candidate_take;
     wire [31:0] candidate_next;
     reg [31:0]  candidate_served;
-    reg [5:0]   candidate_slot;
-    reg [6:0]   candidate_block;
+    reg [6:0]   candidate_slot;
     reg         candidate_late;
     reg [5:0]   candidate_ones;
     reg [5:0]   candidate_ones_low;
     reg [5:0]   candidate_ones_high;
     reg [3:0]   run_count;
-    reg [6:0]   run_first_block;
-    reg [6:0]   run_last_block;
+    reg [6:0]   run_slot;
     reg [10:0]  run_end;
     reg         run_late;
     reg [4:0]   segment_start;
     reg [1:0]   segment_take;
-    reg [5:0]   first_slot;
+    reg [6:0]   first_slot;
     reg         first_found;
     reg         late_found;
-    reg [5:0]   late_slot;
-    reg [5:0]   mark_slot;
+    reg [6:0]   late_slot;
     reg         entry_matched_seen;
     reg         unreq_done;
-    reg  [7:0]  unreq_now;
-    reg [3:0]   mark_left;
+    reg [10:0]  unreq_now;
+    reg [10:0]  claims_now;
+    reg [24:0]  piece_now;
     reg [31:0]  mismatch_expected;
     reg [31:0]  mismatch_actual;
     reg [7:0]   mismatch_index;
@@ -837,11 +961,9 @@ module replay_reads (
     reg [6:0]   retire_entry;
     reg [10:0]  retire_sum;
     reg         retire_partial;
-    reg [5:0]   retire_slot;
-    reg [3:0]   retire_left;
+    reg [6:0]   retire_slot;
     reg         retire_take;
-    reg [6:0]   retire_slot_entry;
-    reg  [7:0]  open_group;
+    reg  [15:0] open_group;
     integer     open_index;
 
     // build
@@ -854,10 +976,12 @@ module replay_reads (
     reg [2:0]   build_tc;
     reg [2:0]   build_attr;
     reg         build_late;
-    reg  [7:0]  pending_now;
     reg  [9:0]  build_length_less;
     reg [10:0]  build_run_end;
+    reg [6:0]   build_slot;
+    reg [2:0]   build_piece;
     reg [6:0]   build_block;
+    reg         build_mapped;
     reg [6:0]   build_address;
     reg [7:0]   build_present;
     reg [7:0]   build_split;
@@ -891,8 +1015,6 @@ module replay_reads (
     reg         data_last_4;
 
     wire        build_drain = build_dynamic[22];
-    wire        build_block_valid = build_dynamic[21];
-    wire [6:0]  build_dynamic_block = build_dynamic[20:14];
     wire [2:0]  build_run = build_dynamic[13:11];
     wire [10:0] build_next = build_dynamic[10:0];
 
@@ -908,14 +1030,14 @@ module replay_reads (
     reg  [5:0]  chunk_key;
 
     always @(posedge core_clk)
-        chunk_key <= chunk_base[12:7];
+        chunk_key <= chunk_base[15:10];
 
     wire [7:0]  lc_tag = lc_header[15:8];
-    wire [63:0] key_hits;
+    wire [127:0] key_hits;
 
     genvar slot;
     generate
-        for (slot = 0; slot < 64; slot = slot + 1) begin : cam
+        for (slot = 0; slot < 128; slot = slot + 1) begin : cam
             assign key_hits[slot] = slot_keys[6*slot +: 6] == chunk_key;
         end
     endgenerate
@@ -924,8 +1046,8 @@ module replay_reads (
     // PAIR_READ and MATCH_READ, on strobes set on the way in.
     always @(posedge core_clk) begin
         if (pick_load)
-            pick_mask <= pick_match ? slot_live & key_hits & (pick_pass ? slot_retired : ~slot_retired) :
-                                      slot_live & slot_first & ~slot_cpl_done;
+            pick_mask <= pick_match ? slot_live & key_hits & (pick_pass ? slot_retired : ~slot_retired & slot_busy) :
+                                      slot_live & ~slot_cpl_done;
         else if (pick_drop)
             pick_mask <= pick_mask & ~pick_bit;
 
@@ -939,19 +1061,19 @@ module replay_reads (
     integer flag_index;
 
     always @(posedge core_clk) begin
-        for (flag_index = 0; flag_index < 64; flag_index = flag_index + 1)
-            flag_hit[flag_index] <= flag_write && flag_slot == flag_index[5:0];
+        for (flag_index = 0; flag_index < 128; flag_index = flag_index + 1)
+            flag_hit[flag_index] <= flag_write && flag_slot == flag_index[6:0];
         // A write still in the first register when run drops is dropped
         // here, so it never lands after the clear.
         if (clear_flags[0])
-            flag_hit[31:0] <= 32'd0;
+            flag_hit[63:0] <= 64'd0;
         if (clear_flags[1])
-            flag_hit[63:32] <= 32'd0;
+            flag_hit[127:64] <= 64'd0;
         flag_mask_1 <= flag_mask;
         flag_value_1 <= flag_value;
         flag_key_1 <= flag_key;
 
-        for (flag_index = 0; flag_index < 64; flag_index = flag_index + 1) begin
+        for (flag_index = 0; flag_index < 128; flag_index = flag_index + 1) begin
             if (flag_hit[flag_index]) begin
                 if (flag_mask_1[FLAG_LIVE]) begin
                     slot_live[flag_index] <= flag_value_1[FLAG_LIVE];
@@ -961,8 +1083,6 @@ module replay_reads (
                     slot_retired[flag_index] <= flag_value_1[FLAG_RETIRED];
                 if (flag_mask_1[FLAG_CPL_DONE])
                     slot_cpl_done[flag_index] <= flag_value_1[FLAG_CPL_DONE];
-                if (flag_mask_1[FLAG_FIRST])
-                    slot_first[flag_index] <= flag_value_1[FLAG_FIRST];
                 if (flag_mask_1[FLAG_MATCHED])
                     slot_matched[flag_index] <= flag_value_1[FLAG_MATCHED];
                 if (flag_mask_1[FLAG_BUSY])
@@ -973,32 +1093,30 @@ module replay_reads (
         // flag write is in flight, because an operation starts four idle
         // cycles after the last one.
         if (state == CLOSE)
-            slot_cpl_done <= slot_cpl_done | (slot_live & ~(load_active ? slot_loading : 64'd0));
+            slot_cpl_done <= slot_cpl_done | (slot_live & ~(load_active ? slot_loading : 128'd0));
         if (state == LOAD_DECODE && !load_active)
-            slot_loading <= 64'd0;
+            slot_loading <= 128'd0;
         else
-            for (flag_index = 0; flag_index < 64; flag_index = flag_index + 1)
+            for (flag_index = 0; flag_index < 128; flag_index = flag_index + 1)
                 if (flag_hit[flag_index] && flag_mask_1[FLAG_LIVE] && flag_value_1[FLAG_LIVE])
                     slot_loading[flag_index] <= 1'b1;
         if (clear_flags[0] || state == FLUSH) begin
-            slot_live[31:0] <= 32'd0;
-            slot_busy[31:0] <= 32'd0;
-            slot_matched[31:0] <= 32'd0;
+            slot_live[63:0] <= 64'd0;
+            slot_busy[63:0] <= 64'd0;
+            slot_matched[63:0] <= 64'd0;
         end
         if (clear_flags[1] || state == FLUSH) begin
-            slot_live[63:32] <= 32'd0;
-            slot_busy[63:32] <= 32'd0;
-            slot_matched[63:32] <= 32'd0;
+            slot_live[127:64] <= 64'd0;
+            slot_busy[127:64] <= 64'd0;
+            slot_matched[127:64] <= 64'd0;
         end
         if (clear_flags[2]) begin
-            slot_retired[31:0] <= 32'd0;
-            slot_cpl_done[31:0] <= 32'd0;
-            slot_first[31:0] <= 32'd0;
+            slot_retired[63:0] <= 64'd0;
+            slot_cpl_done[63:0] <= 64'd0;
         end
         if (clear_flags[3]) begin
-            slot_retired[63:32] <= 32'd0;
-            slot_cpl_done[63:32] <= 32'd0;
-            slot_first[63:32] <= 32'd0;
+            slot_retired[127:64] <= 64'd0;
+            slot_cpl_done[127:64] <= 64'd0;
         end
     end
 
@@ -1015,8 +1133,7 @@ module replay_reads (
     wire [1:0]  rl_trail = rl_length == 11'd1 ? trail_bytes(rl_header[67:64]) :
                                                 trail_bytes(rl_header[71:68]);
 
-    wire [63:0] slot_free_all = ~slot_live | slot_retired | (~slot_busy & slot_cpl_done);
-    wire [63:0] slot_open = slot_live & ~slot_retired;
+    wire [127:0] slot_open = slot_live & ~slot_retired;
 
     wire [12:0] lc_byte_count = lc_header[43:32] == 12'd0 ? 13'd4096 : {1'b0, lc_header[43:32]};
     wire [2:0]  lc_cpl_status = lc_header[47:45];
@@ -1028,7 +1145,8 @@ module replay_reads (
     // Match arithmetic
     //------------------------------------------------------------------
 
-    wire [1:0]  chunk_quarter = chunk_base[6:5];
+    // 32-DW chunk of the 4 KB page
+    wire [4:0]  chunk_quarter = chunk_base[9:5];
     reg  [4:0]  chunk_lo;
     reg  [4:0]  chunk_hi;
     reg         chunk_last;
@@ -1036,9 +1154,6 @@ module replay_reads (
 
     reg         candidate_high;
     reg  [31:0] candidate_span;
-    wire        cover_none = read_lo[6:5] > chunk_quarter || read_hi[6:5] < chunk_quarter;
-    wire [4:0]  cover_lo = read_lo[6:5] == chunk_quarter ? read_lo[4:0] : 5'd0;
-    wire [4:0]  cover_hi = read_hi[6:5] == chunk_quarter ? read_hi[4:0] : 5'd31;
     wire [31:0] cover_mask = cover_none ? 32'd0 : span32(cover_lo, cover_hi);
 
     // segments in address order from the takes of one chunk
@@ -1057,13 +1172,10 @@ module replay_reads (
     reg  [31:0] found_used;
     reg  [10:0] found_start;
     reg  [10:0] found_end;
-    reg  [6:0]  found_block;
     reg         found_late;
-    reg  [5:0]  found_slot;
-    reg         found_piece_start;
+    reg  [6:0]  found_slot;
     reg         found_more;
     reg         segment_joins;
-    reg  [6:0]  run_last_next;
 
     //------------------------------------------------------------------
     // Build arithmetic
@@ -1126,10 +1238,10 @@ module replay_reads (
     localparam [2:0] CURSOR_SCAN = 3'd0, CURSOR_ENTRY = 3'd1, CURSOR_LOOK = 3'd2, CURSOR_AGE = 3'd3,
                      CURSOR_DECIDE = 3'd4, CURSOR_STAMP = 3'd5, CURSOR_FIRE = 3'd6;
 
-    reg  [63:0] partial_candidates;
-    reg  [5:0]  partial_slot;
-    reg  [7:0]  partial_group;
-    reg  [2:0]  partial_high;
+    reg  [127:0] partial_candidates;
+    reg  [6:0]  partial_slot;
+    reg  [15:0] partial_group;
+    reg  [3:0]  partial_high;
     integer     partial_index;
     reg         partial_hit;
     reg  [1:0]  partial_phase;
@@ -1163,23 +1275,23 @@ module replay_reads (
     reg         stamp_valid;
     reg         stamp_valid_1;
     reg  [1:0]  stamp_fetched;
-    reg  [5:0]  stamp_slot_1;
-    reg  [5:0]  stamp_slot_2;
+    reg  [6:0]  stamp_slot_1;
+    reg  [6:0]  stamp_slot_2;
     reg  [47:0] partial_difference;
 
     wire stamp_fetch = state == IDLE && cursor == CURSOR_STAMP && !stamp_valid;
     assign static_address = stamp_fetch ? partial_slot : slot_index;
 
-    wire [5:0]  partial_next = partial_slot + 6'd1;
+    wire [6:0]  partial_next = partial_slot + 7'd1;
 
     always @(posedge core_clk)
-        partial_still <= partial_slot == slot_index && partial_group[slot_index[5:3]];
+        partial_still <= partial_slot == slot_index && partial_group[slot_index[6:3]];
 
     always @(posedge core_clk) begin
         partial_candidates <= slot_live & slot_matched & slot_busy & ~slot_retired;
-        for (partial_index = 0; partial_index < 8; partial_index = partial_index + 1)
-            partial_group[partial_index] <= partial_candidates[{partial_index[2:0], partial_slot[2:0]}];
-        partial_high <= partial_slot[5:3];
+        for (partial_index = 0; partial_index < 16; partial_index = partial_index + 1)
+            partial_group[partial_index] <= partial_candidates[{partial_index[3:0], partial_slot[2:0]}];
+        partial_high <= partial_slot[6:3];
         partial_hit <= partial_group[partial_high] && partial_phase == 2'd1;
 
         if (clear_partial)
@@ -1187,7 +1299,7 @@ module replay_reads (
         else if (!freeze)
             partial_clock <= partial_clock + {30'd0, emu_ticks};
 
-        partial_entry <= slot_entry_table[partial_slot];
+        partial_entry <= partial_slot;
         since_read <= since_table[partial_entry];
         started_read <= started_table[partial_entry];
         partial_elapsed <= round_clock - since_read;
@@ -1286,8 +1398,8 @@ module replay_reads (
     // A load clears the start flag of its entry. A start that meets a load
     // is dropped and made again in the next round.
     always @(posedge core_clk) begin
-        if (state == LOAD_PIECE && load_piece == 4'd0)
-            started_table[rl_entry] <= 1'b0;
+        if (state == LOAD_PIECE && load_first)
+            started_table[load_entry] <= 1'b0;
         else if (start_write && !restart_valid)
             started_table[start_entry] <= 1'b1;
     end
@@ -1312,16 +1424,14 @@ module replay_reads (
     wire age_full = age_tail - age_head == 10'd1023;
     wire match_request = header_ready && emu_read && (!held || retry) && !age_full;
     reg  idle_waited;
-    reg  [7:0] free_group;
-    reg  [7:0] live_group;
-    reg  [2:0] pointer_high;
-    integer    group_index;
-    reg  slot_free_seen;
-    reg  block_free_seen;
-    reg  pointer_live;
-    reg  owned_at_pointer;
-    reg  pending_at_pointer;
+    reg  load_room;
     reg  idle_waited_2;
+    // A completion that found too few free blocks waits until the pool
+    // grows, and the reclaim scan rests after a round without a free block
+    // until something that can free one happens.
+    reg  lc_blocked;
+    reg  reclaim_armed;
+    reg  [6:0] reclaim_misses;
 
     reg  idle_settled;
     reg  request_expire;
@@ -1331,38 +1441,53 @@ module replay_reads (
     reg  request_match;
     reg  request_tag_busy;
     reg  request_build;
+    reg  request_reclaim;
+    reg  pool_low;
     reg  request_close;
 
     always @(posedge core_clk) begin
         idle_waited <= state == IDLE && !clear_sequencer;
         idle_waited_2 <= state == IDLE && idle_waited && !clear_sequencer;
         idle_settled <= state == IDLE && idle_waited_2 && !clear_sequencer;
-        // pointer lookups in two stages of eight
-        pointer_high <= slot_pointer[5:3];
-        for (group_index = 0; group_index < 8; group_index = group_index + 1) begin
-            free_group[group_index] <= slot_free_all[{group_index[2:0], slot_pointer[2:0]}];
-            live_group[group_index] <= slot_live[{group_index[2:0], slot_pointer[2:0]}];
-        end
-        slot_free_seen <= free_group[pointer_high];
-        pointer_live <= live_group[pointer_high];
-        owned_at_pointer <= block_owned[block_pointer];
-        pending_at_pointer <= !block_waiting[block_pointer];
-        block_free_seen <= !owned_at_pointer && pending_at_pointer;
+        // A slot is loaded again only once no claim of its last read waits
+        // to be built, because claims name slots.
+        load_room <= slot_claims[rl_entry] == 11'd0;
         request_expire <= expire_waiting;
         request_ur <= ur_request;
-        request_lc <= lc_valid && lc_first && !lc_behind_load;
-        request_load <= rl_valid && slot_free_seen && block_free_seen && !load_cancel;
-        rl_waiting <= rl_valid && !load_cancel && !(slot_free_seen && block_free_seen);
+        request_lc <= lc_valid && lc_first && !lc_behind_load && !lc_blocked;
+        pair_cache_hit <= pair_cache_valid && pair_cache_key == {lc_req, lc_tag};
+        request_load <= rl_valid && load_room && !load_cancel;
+        rl_waiting <= rl_valid && !load_cancel && !load_room;
         request_match <= match_request;
         request_tag_busy <= emu_tag_busy;
         request_build <= age_count != 9'd0;
+        request_reclaim <= pool_count != 5'd16 && reclaim_armed;
+        pool_low <= pool_count < 5'd4;
         request_close <= reads_close && |(slot_live & ~slot_cpl_done & ~slot_retired &
-                                          ~(load_active ? slot_loading : 64'd0));
+                                          ~(load_active ? slot_loading : 128'd0));
     end
 
-    assign rl_ready = (load_closing && load_done) || cancel_pulse;
+    assign turn_requests = {request_reclaim && pool_low, request_build && completion_room, request_match,
+                            request_load, request_lc};
+
+    // The choice is registered. It stands for several idle cycles before an
+    // operation starts, and each branch checks its own request again.
+    reg  [2:0]  turn_pick;
+    reg  [2:0]  turn_next;
+    reg         turn_taken;
+    reg         reclaim_spare;
+
+    always @(posedge core_clk) begin
+        turn_pick <= turn_found ? turn_chosen : 3'd7;
+        turn_next <= turn_chosen == 3'd4 ? 3'd0 : turn_chosen + 3'd1;
+        turn_taken <= turn_found;
+        reclaim_spare <= request_reclaim && !turn_requests[3] && !turn_requests[2] && !turn_requests[1] &&
+                        !turn_requests[0];
+    end
+
+    assign rl_ready = state == LOAD_END || cancel_pulse;
     assign lc_ready = (state == PAIR_CHECK && lc_valid) || state == PAIR_DROP ||
-                      (state == PAIR_DATA) || (state == IDLE && idle_settled && lc_valid && !lc_first && turn == 2'd0);
+                      (state == PAIR_DATA) || (state == IDLE && idle_settled && lc_valid && !lc_first);
 
     //------------------------------------------------------------------
     // Table writes
@@ -1372,25 +1497,31 @@ module replay_reads (
     reg         owned_write;
     reg [6:0]   owned_write_address;
     reg         owned_write_data;
+    reg         pooled_write;
+    reg [6:0]   pooled_write_address;
+    reg         pooled_write_data;
     reg         valid_write;
     reg [7:0]   valid_write_address;
     reg         valid_write_data;
     reg         unreq_write;
-    reg [5:0]   unreq_write_address;
-    reg [7:0]   unreq_write_data;
-    reg         pending_write;
-    reg [6:0]   pending_write_address;
-    reg [7:0]   pending_write_data;
-    reg         pending_write_1;
-    reg [6:0]   pending_write_address_1;
-    reg [7:0]   pending_write_data_1;
+    reg [6:0]   unreq_write_address;
+    reg [10:0]  unreq_write_data;
+    reg         claims_write;
+    reg [6:0]   claims_write_address;
+    reg [10:0]  claims_write_data;
+    reg         filled_write;
+    reg [6:0]   filled_write_address;
+    reg [3:0]   filled_write_data;
+    wire [3:0]  filled_now = slot_filled[pair_slot];
     reg         present_write;
     reg [6:0]   present_write_address;
     reg [7:0]   present_write_data;
     reg         split_write;
     reg [7:0]   split_write_data;
-    reg         completer_write;
+    reg         info_write;
+    reg [25:0]  info_write_data;
     reg         status_write;
+    reg [2:0]   status_write_data;
     reg         entry_write;
     reg [6:0]   entry_write_address;
     reg [21:0]  entry_write_data;
@@ -1401,49 +1532,93 @@ module replay_reads (
     reg [9:0]   age_write_address;
     reg [8:0]   age_write_data;
 
-    wire [6:0]  load_lo = load_first ? load_start : 7'd0;
-    wire [6:0]  load_hi = load_final ? load_last : 7'd127;
+    // the read's DWs in the piece being loaded
+    wire        load_in_range = load_piece >= load_start[9:7] && load_piece <= load_end[9:7];
+    wire [7:0]  load_piece_dws = load_start[9:7] == load_end[9:7] ? load_single_dws :
+                                 load_piece == load_start[9:7] ? load_first_dws :
+                                 load_piece == load_end[9:7] ? load_last_dws : 8'd128;
 
     wire [STATIC_BITS-1:0] load_static = {
-        rl_header[79:72], load_base[18:13],
-        load_pieces, load_start, load_lead, load_total, rl_header[95:80],
+        rl_header[79:72], load_lead, load_total, rl_header[95:80],
         rl_header[114], rl_header[109:108], rl_header[118:116], rl_header[127:120],
-        rl_status, rl_seq, rl_stamp, block_pointer,
-        load_hi,
-        load_lo,
-        load_base[61:19]};
+        rl_status, rl_seq, rl_stamp,
+        load_base[15:10], load_end, load_start, load_base[61:16]};
 
-    wire [7:0]  load_unreq = {1'b0, load_hi} - {1'b0, load_lo} + 8'd1;
-
-    wire [10:0] pair_position = {4'd0, read_start} + pair_offset;
+    wire [10:0] pair_position = {1'b0, read_lo} + pair_offset;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] check_position = {1'b0, read_lo} + pair_skip_dws;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [12:0] pair_skip = read_total - lc_byte_count + {11'd0, read_lead};
     wire [12:0] pair_span = read_total + {11'd0, read_lead} + 13'd3;
     // Beats past the completion's length (an ECRC) are taken and dropped.
     // pair_in_read says whether the next beat lands in the read, a beat
     // ahead.
     reg         pair_in_read;
+    // whether the beat after the next lands in the read
+    reg         pair_more;
     wire [7:0]  fill_part_bit = 8'd1 << fill_dw[6:4];
     wire [4:0]  fill_room = 5'd16 - {1'b0, fill_dw[3:0]};
     wire [16:0] fill_above = 17'h1FFFF << ({1'b0, fill_dw[3:0]} + fill_count);
 
+    // the first and last DW that a completion marks, as page offsets
+    reg  [10:0] need_from;
+    reg  [10:0] need_span_end;
+    reg  [10:0] need_data_end;
+    reg  [10:0] need_to;
+    reg         need_failed;
+    reg         need_no_data;
+    reg  [3:0]  need_blocks;
+
+    // a piece word with new counts, keeping its flags and block
+    wire [24:0] piece_keep = piece_now;
+    wire [10:0] pair_end_position = pair_start_position + pair_written;
+
     // DWs of the entry left after a retirement or a build, a state ahead
     reg  [10:0] entry_left;
 
+    // the owner of the block under the reclaim scan
+    reg         reclaim_owned;
+    reg         reclaim_pooled;
+    reg         reclaim_live;
+    reg         reclaim_retired;
+    reg         reclaim_filled;
+    reg         reclaim_free;
+    reg         reclaim_names;
+    reg  [6:0]  reclaim_slot;
+    reg         reclaim_idle;
+    reg         reclaim_requested;
+    reg  [2:0]  reclaim_piece;
+    reg  [15:0] owner_live;
+    reg  [15:0] owner_retired;
+    reg  [15:0] owner_done;
+    reg  [3:0]  owner_filled;
+    integer     owner_index;
+
     always @(*) begin
-        slot_write = state == LOAD_PIECE;
+        slot_write = state == LOAD_PIECE && load_first;
 
         owned_write = 1'b0;
-        owned_write_address = block_pointer;
-        owned_write_data = 1'b0;
-        if (state == LOAD_PIECE && pointer_live) begin
+        owned_write_address = map_block;
+        owned_write_data = 1'b1;
+        pooled_write = 1'b0;
+        pooled_write_address = map_block;
+        pooled_write_data = 1'b0;
+        if (state == PAIR_MAP_TAKE && !map_valid) begin
             owned_write = 1'b1;
-            owned_write_address = read_block;
-        end else if (state == LOAD_CLEAR && load_step == 2'd0) begin
+            pooled_write = 1'b1;
+        end else if (state == RECLAIM_DECIDE && reclaim_free) begin
             owned_write = 1'b1;
-            owned_write_data = 1'b1;
+            owned_write_address = block_index;
+            owned_write_data = 1'b0;
+            pooled_write = 1'b1;
+            pooled_write_address = block_index;
+            pooled_write_data = 1'b1;
         end else if (state == FLUSH) begin
             owned_write = 1'b1;
             owned_write_address = flush_index[6:0];
+            owned_write_data = 1'b0;
+            pooled_write = 1'b1;
+            pooled_write_address = flush_index[6:0];
         end
 
         valid_write = 1'b0;
@@ -1462,33 +1637,70 @@ module replay_reads (
 
         unreq_write = 1'b0;
         unreq_write_address = slot_index;
-        unreq_write_data = 8'd0;
-        if (state == LOAD_PIECE) begin
+        unreq_write_data = 11'd0;
+        if (state == LOAD_PIECE && load_first) begin
             unreq_write = 1'b1;
-            unreq_write_address = slot_pointer;
-            unreq_write_data = load_unreq;
+            unreq_write_address = load_entry;
+            unreq_write_data = load_length;
         end else if (state == MATCH_COUNT && match_commit && !candidate_late) begin
             unreq_write = 1'b1;
-            unreq_write_data = unreq_now - {2'd0, candidate_ones};
+            unreq_write_data = unreq_now - {5'd0, candidate_ones};
         end else if (state == RETIRE_SLOT && retire_take) begin
             unreq_write = 1'b1;
         end
 
-        pending_write = 1'b0;
-        pending_write_address = block_index;
-        pending_write_data = 8'd0;
-        if (state == LOAD_PIECE) begin
-            pending_write = 1'b1;
-            pending_write_address = block_pointer;
-        end else if (state == MATCH_COUNT && match_commit) begin
-            pending_write = 1'b1;
-            pending_write_data = pending_now + {2'd0, candidate_ones};
+        claims_write = 1'b0;
+        claims_write_address = candidate_slot;
+        claims_write_data = claims_now + {5'd0, candidate_ones};
+        if (state == MATCH_COUNT && match_commit) begin
+            claims_write = 1'b1;
         end else if (state == BUILD_UPDATE) begin
-            pending_write = 1'b1;
-            pending_write_data = pending_now - build_count;
+            claims_write = 1'b1;
+            claims_write_address = build_slot;
+            claims_write_data = claims_now - {3'd0, build_count};
         end else if (state == FLUSH) begin
-            pending_write = 1'b1;
-            pending_write_address = flush_index[6:0];
+            claims_write = 1'b1;
+            claims_write_address = flush_index[6:0];
+            claims_write_data = 11'd0;
+        end
+
+        // pieces below the end of a stored completion can take no more data
+        filled_write = 1'b0;
+        filled_write_address = pair_slot;
+        filled_write_data = pair_filled > filled_base ? pair_filled : filled_base;
+        if (state == LOAD_PIECE && load_first) begin
+            filled_write = 1'b1;
+            filled_write_address = load_entry;
+            filled_write_data = 4'd0;
+        end else if (state == PAIR_DONE && pair_written != 11'd0) begin
+            filled_write = 1'b1;
+        end
+
+        piece_write = 1'b0;
+        piece_write_address = {pair_slot, pair_piece};
+        piece_write_data = {11'd0, piece_now};
+        if (state == LOAD_PIECE) begin
+            piece_write = 1'b1;
+            piece_write_address = {load_entry, load_piece};
+            piece_write_data = {11'd0, 2'b00, 7'd0, load_in_range ? load_piece_dws : 8'd0, 8'd0};
+        end else if (state == PAIR_MAP_TAKE && !map_valid) begin
+            piece_write = 1'b1;
+            piece_write_data = {11'd0, map_lost, 1'b1, map_block, map_word};
+        end else if (state == MATCH_COUNT && match_commit) begin
+            piece_write = 1'b1;
+            piece_write_address = {candidate_slot, chunk_quarter[4:2]};
+            piece_write_data = {11'd0, piece_keep[24:16],
+                                candidate_late ? piece_keep[15:8] : piece_keep[15:8] - {2'd0, candidate_ones},
+                                piece_keep[7:0] + {2'd0, candidate_ones}};
+        end else if (state == BUILD_UPDATE) begin
+            piece_write = 1'b1;
+            piece_write_address = {build_slot, build_piece};
+            piece_write_data = {11'd0, piece_keep[24:8], piece_keep[7:0] - build_count};
+        end else if (state == RECLAIM_DECIDE && reclaim_free && reclaim_owned && reclaim_names) begin
+            // the data is gone, so no late read may claim the piece's DWs
+            piece_write = 1'b1;
+            piece_write_address = {info_slot, info_piece};
+            piece_write_data = {11'd0, 1'b1, 1'b0, piece_keep[22:0]};
         end
 
         present_write = 1'b0;
@@ -1496,30 +1708,37 @@ module replay_reads (
         present_write_data = 8'd0;
         split_write = 1'b0;
         split_write_data = 8'd0;
-        completer_write = 1'b0;
+        info_write = 1'b0;
+        info_write_data = {pair_piece, pair_slot, pair_completer};
         status_write = 1'b0;
-        if (state == LOAD_PIECE) begin
+        status_write_data = 3'd0;
+        if (state == PAIR_MAP_TAKE && !map_valid) begin
             present_write = 1'b1;
-            present_write_address = block_pointer;
+            present_write_address = map_block;
             split_write = 1'b1;
+            info_write = 1'b1;
+            info_write_data = {pair_piece, pair_slot, 16'd0};
+            status_write = 1'b1;
         end else if (state == PAIR_DATA && lc_valid && pair_in_read) begin
-            completer_write = 1'b1;
+            info_write = 1'b1;
         end else if (state == PAIR_FILL_WRITE) begin
             present_write = 1'b1;
             present_write_data = block_present_read | fill_part_bit;
             split_write = fill_last && !fill_bad;
             split_write_data = block_split_read | fill_part_bit;
-            completer_write = fill_bad;
+            info_write = fill_bad;
+            info_write_data = {fill_piece, pair_slot, pair_completer};
             status_write = fill_bad;
+            status_write_data = pair_status;
         end
 
         entry_write = 1'b0;
         entry_write_address = entry_index;
         entry_write_data = {entry_keep, 11'd0};
-        if (state == LOAD_PIECE && load_piece == 4'd0) begin
+        if (state == LOAD_PIECE && load_first) begin
             entry_write = 1'b1;
-            entry_write_address = rl_entry;
-            entry_write_data = {1'b0, slot_pointer, load_pieces, load_length};
+            entry_write_address = load_entry;
+            entry_write_data = {11'd0, load_length};
         end else if (state == RETIRE_COUNT) begin
             entry_write = 1'b1;
             entry_write_data = {entry_keep, entry_left};
@@ -1539,13 +1758,10 @@ module replay_reads (
             dynamic_write_address = emu_tag;
         end else if (state == BUILD_UPDATE) begin
             dynamic_write = 1'b1;
-            if (build_end == build_run_end) begin
-                dynamic_write_data = {build_drain | build_bad, 1'b0, 7'd0, build_run + 3'd1, build_end};
-            end else if (build_address[6:0] + build_count[6:0] == 7'd0) begin
-                dynamic_write_data = {build_drain | build_bad, 1'b1, next_block(build_block), build_run, build_end};
-            end else begin
-                dynamic_write_data = {build_drain | build_bad, 1'b1, build_block, build_run, build_end};
-            end
+            if (build_end == build_run_end)
+                dynamic_write_data = {build_drain | build_bad, 8'd0, build_run + 3'd1, build_end};
+            else
+                dynamic_write_data = {build_drain | build_bad, 8'd0, build_run, build_end};
         end
 
         age_write = 1'b0;
@@ -1560,25 +1776,23 @@ module replay_reads (
         end
 
         served_write = 1'b0;
-        served_write_address = {1'b0, slot_pointer, load_step};
-        served_write_data = 36'd0;
+        served_write_address = {load_entry, load_piece, load_step};
+        served_write_data = 32'd0;
         if (state == LOAD_CLEAR) begin
             served_write = 1'b1;
         end else if (state == MATCH_TAKE && match_commit) begin
             served_write = 1'b1;
-            served_write_address = {1'b0, candidate_slot, chunk_quarter};
-            served_write_data = {4'd0, candidate_served | candidate_take};
-        end else if (state == MATCH_FINISH) begin
-            served_write = 1'b1;
-            served_write_address = {1'b1, emu_tag};
-            served_write_data = {6'd0, emu_attr, emu_tc, emu_trail, emu_lead,
-                                 emu_length_less[9:0], emu_start[9:0]};
+            served_write_address = {candidate_slot, chunk_quarter};
+            served_write_data = candidate_served | candidate_take;
         end
+
+        ert_write = state == MATCH_FINISH;
+        ert_write_address = emu_tag;
+        ert_write_data = {emu_attr, emu_tc, emu_trail, emu_lead, emu_length_less[9:0], emu_start[9:0]};
 
         run_write = state == MATCH_RUN && match_commit && (segment_joins || !run_full);
         run_write_address = {emu_tag, segment_joins ? run_count[2:0] - 3'd1 : run_count[2:0]};
-        run_write_data = {found_late, segment_joins ? run_first_block : found_block,
-                          found_end[9:0] - 10'd1};
+        run_write_data = {found_late, found_slot, found_end[9:0] - 10'd1};
 
         // A completion that starts above an end already in the part keeps
         // the part's low count. Counts never fall in store order, so taking
@@ -1605,7 +1819,7 @@ module replay_reads (
     end
 
     // slot fields behind their output registers, four blocks of 36 bits
-    wire [143:0] far_in = {18'd0, load_static[195:188], load_static[181:64]};
+    wire [143:0] far_in = {29'd0, load_static[186:72]};
     // the pad bits are left unused
     /* verilator lint_off UNUSEDSIGNAL */
     wire [143:0] far_out;
@@ -1617,42 +1831,39 @@ module replay_reads (
             replay_reads_block #(.WIDTH(36)) ram (
                 .clk           (core_clk),
                 .write         (slot_write),
-                .write_address ({3'd0, slot_pointer, 5'd0}),
+                .write_address ({2'd0, load_entry, 5'd0}),
                 .write_data    (far_in[36*far_part +: 36]),
-                .read_address  ({3'd0, static_address, 5'd0}),
+                .read_address  ({2'd0, static_address, 5'd0}),
                 .read_data     (far_out[36*far_part +: 36])
             );
         end
     endgenerate
 
-    assign far_read = far_out[125:0];
+    assign far_read = far_out[114:0];
 
     // distributed tables
     always @(posedge core_clk) begin
-        if (slot_write) begin
-            slot_near[slot_pointer] <= {load_static[187:182], load_static[63:0]};
-            slot_entry_table[slot_pointer] <= rl_entry;
-        end
+        if (slot_write)
+            slot_near[load_entry] <= load_static[71:0];
         if (unreq_write)
             slot_unreq[unreq_write_address] <= unreq_write_data;
+        if (claims_write)
+            slot_claims[claims_write_address] <= claims_write_data;
+        if (filled_write)
+            slot_filled[filled_write_address] <= filled_write_data;
     end
 
     always @(posedge core_clk) begin
-        pending_write_1 <= pending_write;
-        pending_write_address_1 <= pending_write_address;
-        pending_write_data_1 <= pending_write_data;
-        if (pending_write_1) begin
-            block_pending[pending_write_address_1] <= pending_write_data_1;
-            block_waiting[pending_write_address_1] <= pending_write_data_1 != 8'd0;
-        end
         if (present_write)
             block_present[present_write_address] <= present_write_data;
         if (split_write)
             block_split[present_write_address] <= split_write_data;
         if (status_write)
-            block_status[block_index] <= pair_status;
+            block_status[present_write_address] <= status_write_data;
         if (owned_write)
             block_owned[owned_write_address] <= owned_write_data;
+        if (pooled_write)
+            block_pooled[pooled_write_address] <= pooled_write_data;
     end
 
     always @(posedge core_clk) begin
@@ -1662,11 +1873,11 @@ module replay_reads (
 
     assign emu_tag_busy = ert_valid[emu_tag];
 
-    replay_reads_ram #(.WIDTH(23), .ADDR_BITS(7), .OUTPUT_REGISTER(2)) block_info_ram (
+    replay_reads_ram #(.WIDTH(26), .ADDR_BITS(7), .OUTPUT_REGISTER(2)) block_info_ram (
         .clk           (core_clk),
-        .write         (slot_write || completer_write),
-        .write_address (slot_write ? block_pointer : block_index),
-        .write_data    (slot_write ? {rl_entry, 16'd0} : {pair_entry, pair_completer}),
+        .write         (info_write),
+        .write_address (present_write_address),
+        .write_data    (info_write_data),
         .read_address  (block_index),
         .read_data     (block_info_hold)
     );
@@ -1709,22 +1920,22 @@ module replay_reads (
 
     // Block RAM outputs that feed logic pass a fabric register first,
     // because the RAM's clock to output takes most of a cycle. The served
-    // words and the claim order pass the output register of their own
-    // blocks instead.
+    // words, the piece words and the claim order pass the output register
+    // of their own blocks instead.
     wire [7:0]  age_front = age_fetch[7:0];
     wire        age_front_done = age_fetch[8];
-    wire [35:0] served_hold = served_read_data;
+    wire [31:0] served_hold = served_read_data;
 
-    assign candidate_next = chunk_left & candidate_span & {32{candidate_high}} & ~served_hold[31:0];
-
+    assign candidate_next = chunk_left & candidate_span & {32{candidate_high}} & ~served_hold;
 
     // fields that are carried but not needed here
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{rl_header[119], rl_header[115], rl_header[113:110], rl_header[107:106],
                     rl_header[1:0], lc_header[95], lc_header[93:74], lc_header[44], lc_header[7:2],
-                    lc_seq, lc_status, served_hold[35:32], age_fetch[17:9], meta_hold[35:33], compare_mask[1], emu_dw3[1:0],
+                    lc_seq, lc_status, age_fetch[17:9], meta_hold[35:33], compare_mask[1], emu_dw3[1:0],
                     gate_low[14:0], gate_high[14:0], pair_skip[1:0], pair_span[1:0], emu_length_less[10],
-                    rx_total[12], build_address_next[9:7],
+                    rx_total[12], piece_hold[35:25], rl_end[10], build_dynamic[21:14], load_base[9:0],
+                    need_to[6:0], pair_end_position[6:0],
                     fill_hold[17:16], fill_hold[35:34], fill_above[16]};
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -1742,8 +1953,6 @@ module replay_reads (
         count_built <= 1'b0;
         answer_pop <= 1'b0;
         loaded_pulse <= 1'b0;
-        load_midway <= state == LOAD_CLEAR && load_step == 2'd1 && !clear_sequencer;
-        load_closing <= state == LOAD_CLEAR && load_step == 2'd2 && !clear_sequencer;
         pick_load <= 1'b0;
         pick_drop <= 1'b0;
         pick_fresh <= 1'b0;
@@ -1759,7 +1968,7 @@ module replay_reads (
         data_last_4 <= data_last_3;
         if (log_valid && log_ready)
             log_valid <= 1'b0;
-        slot_waited <= (state == PAIR_WAIT || state == PAIR_NEXT_WAIT || state == MATCH_WAIT ||
+        slot_waited <= (state == PAIR_WAIT || state == MATCH_WAIT ||
                         state == MATCH_COMPARE_WAIT || state == MATCH_LATE_WAIT ||
                         state == RETIRE_LOG_WAIT) && !slot_waited;
 
@@ -1798,12 +2007,12 @@ module replay_reads (
                 end else if (request_expire) begin
                     state <= EXPIRE_SELECT;
                 end else if (load_cancel && !cancel_sent && !expire_waiting && report_room) begin
-                    // The expiry has retired the pieces already loaded. The
-                    // pieces never loaded keep the entry's count above zero,
-                    // so the retirement is reported here.
+                    // A read that expires before it loads leaves the port
+                    // unloaded, and its retirement is reported here.
                     load_active <= 1'b0;
                     cancel_sent <= 1'b1;
                     cancel_pulse <= 1'b1;
+                    pair_cache_valid <= 1'b0;
                     read_retired_valid <= 1'b1;
                     read_retired_entry <= rl_entry;
                 end else if (request_close && rl_valid && !lc_valid) begin
@@ -1816,33 +2025,51 @@ module replay_reads (
                     build_word <= 2'd0;
                     state <= UR_HEADER;
                 end else begin
-                    turn <= turn + 2'd1;
-                    case (turn)
-                        2'd0: if (request_lc) begin
+                    if (turn_taken)
+                        turn <= turn_next;
+                    case (turn_pick)
+                        3'd0: if (request_lc && pair_cache_hit) begin
+                                  slot_index <= pair_cache_slot;
+                                  pick_index <= pair_cache_slot;
+                                  pair_unpaired <= 1'b0;
+                                  pair_cached <= 1'b1;
+                                  state <= PAIR_WAIT;
+                              end else if (request_lc) begin
                                   pick_load <= 1'b1;
                                   pick_fresh <= 1'b1;
                                   pick_match <= 1'b0;
+                                  pair_cached <= 1'b0;
                                   state <= PAIR_MASK;
                               end
-                        2'd1: if (request_load) begin
-                                  slot_index <= slot_pointer;
+                        3'd1: if (request_load) begin
+                                  slot_index <= rl_entry;
                                   entry_index <= rl_entry;
                                   state <= LOAD_DECODE;
                               end
-                        2'd2: if (request_match) begin
+                        3'd2: if (request_match) begin
                                   retry <= 1'b0;
                                   match_commit <= 1'b0;
                                   state <= request_tag_busy ? IDLE : MATCH_START;
                                   held <= held || request_tag_busy;
                               end
-                        default: if (request_build && completion_room) state <= BUILD_PICK;
+                        3'd3: if (request_build && completion_room) state <= BUILD_PICK;
+                        3'd4: if (request_reclaim) state <= RECLAIM_START;
+                        default: ;
                     endcase
+                    // the scan takes idle turns while the pool is not low
+                    if (reclaim_spare)
+                        state <= RECLAIM_START;
                 end
             end
 
-            CLOSE: state <= IDLE;
+            CLOSE: begin
+                pair_cache_valid <= 1'b0;
+                reclaim_armed <= 1'b1;
+                state <= IDLE;
+            end
 
             FLUSH: begin
+                pair_cache_valid <= 1'b0;
                 // one table word a cycle, 256 cycles
                 flush_pending <= 1'b0;
                 flush_index <= flush_index + 8'd1;
@@ -1853,8 +2080,89 @@ module replay_reads (
                 age_count <= 9'd0;
                 load_active <= 1'b0;
                 retry <= 1'b1;
+                pool_head <= 4'd0;
+                pool_tail <= 4'd0;
+                pool_count <= 5'd0;
+                block_pointer <= 7'd0;
+                reclaim_armed <= 1'b1;
+                reclaim_misses <= 7'd0;
+                lc_blocked <= 1'b0;
                 if (flush_index == 8'd255)
                     state <= IDLE;
+            end
+
+            //----------------------------------------------------------
+            // Find a free block for the pool
+            //----------------------------------------------------------
+
+            // A block is free when nothing owns it, when its owner piece
+            // no longer names it, or when that piece can take no more data
+            // and every DW of it is built or retired. A block with retired
+            // DWs stays where it is until the scan comes round, so a late
+            // read can still claim them meanwhile.
+            RECLAIM_START: begin
+                block_index <= block_pointer;
+                state <= RECLAIM_SETUP;
+            end
+            RECLAIM_SETUP: state <= RECLAIM_WAIT;
+            RECLAIM_WAIT:  state <= RECLAIM_INFO;
+
+            RECLAIM_INFO: begin
+                reclaim_owned <= block_owned[block_index];
+                reclaim_pooled <= block_pooled[block_index];
+                reclaim_slot <= info_slot;
+                reclaim_piece <= info_piece;
+                piece_read_address <= {info_slot, info_piece};
+                state <= RECLAIM_LOOK;
+            end
+
+            // the owner slot's flags in two stages of sixteen and eight
+            RECLAIM_LOOK: begin
+                for (owner_index = 0; owner_index < 16; owner_index = owner_index + 1) begin
+                    owner_live[owner_index] <= slot_live[{owner_index[3:0], reclaim_slot[2:0]}];
+                    owner_retired[owner_index] <= slot_retired[{owner_index[3:0], reclaim_slot[2:0]}];
+                    owner_done[owner_index] <= slot_cpl_done[{owner_index[3:0], reclaim_slot[2:0]}];
+                end
+                owner_filled <= slot_filled[reclaim_slot];
+                state <= RECLAIM_SETTLE;
+            end
+
+            RECLAIM_SETTLE: begin
+                reclaim_live <= owner_live[reclaim_slot[6:3]];
+                reclaim_retired <= owner_retired[reclaim_slot[6:3]];
+                reclaim_filled <= {1'b0, reclaim_piece} < owner_filled || owner_done[reclaim_slot[6:3]];
+                state <= RECLAIM_HOLD;
+            end
+
+            RECLAIM_HOLD: begin
+                piece_now <= piece_hold[24:0];
+                reclaim_names <= piece_valid && piece_block == block_index;
+                reclaim_idle <= piece_pending == 8'd0;
+                reclaim_requested <= piece_unreq == 8'd0;
+                state <= RECLAIM_FREE;
+            end
+
+            RECLAIM_FREE: begin
+                reclaim_free <= !reclaim_pooled &&
+                                (!reclaim_owned || !reclaim_names || !reclaim_live ||
+                                 (reclaim_idle && reclaim_filled && (reclaim_retired || reclaim_requested)));
+                state <= RECLAIM_DECIDE;
+            end
+
+            RECLAIM_DECIDE: begin
+                block_pointer <= block_pointer + 7'd1;
+                if (reclaim_free) begin
+                    pool[pool_tail] <= block_index;
+                    pool_tail <= pool_tail + 4'd1;
+                    pool_count <= pool_count + 5'd1;
+                    lc_blocked <= 1'b0;
+                    reclaim_misses <= 7'd0;
+                end else begin
+                    reclaim_misses <= reclaim_misses + 7'd1;
+                    if (reclaim_misses == 7'd127)
+                        reclaim_armed <= 1'b0;
+                end
+                state <= IDLE;
             end
 
             //----------------------------------------------------------
@@ -1862,6 +2170,7 @@ module replay_reads (
             //----------------------------------------------------------
 
             EXPIRE_SELECT: begin
+                pair_cache_valid <= 1'b0;
                 retire_entry <= expire_front;
                 entry_index <= expire_front;
                 expire_head <= expire_head + 4'd1;
@@ -1875,6 +2184,7 @@ module replay_reads (
             // alone once the cursor moved or the slot stopped being a
             // candidate.
             PARTIAL_SELECT: begin
+                pair_cache_valid <= 1'b0;
                 partial_kept <= partial_slot == slot_index;
                 state <= PARTIAL_WAIT;
             end
@@ -1882,43 +2192,38 @@ module replay_reads (
             PARTIAL_WAIT: state <= PARTIAL_CHECK;
 
             PARTIAL_CHECK: begin
-                retire_entry <= slot_entry_read;
-                entry_index <= slot_entry_read;
+                retire_entry <= slot_index;
+                entry_index <= slot_index;
                 retire_partial <= 1'b1;
                 retire_sum <= 11'd0;
                 state <= partial_kept && partial_still ? RETIRE_START : IDLE;
             end
 
             RETIRE_START: if (entry_ready && report_room) begin
-                slot_index <= entry_slot_read;
-                retire_left <= entry_pieces_read;
+                slot_index <= retire_entry;
                 state <= RETIRE_CHECK;
             end
 
             RETIRE_CHECK: begin
-                for (open_index = 0; open_index < 8; open_index = open_index + 1)
-                    open_group[open_index] <= slot_open[{open_index[2:0], slot_index[2:0]}];
-                retire_slot_entry <= slot_entry_read;
+                for (open_index = 0; open_index < 16; open_index = open_index + 1)
+                    open_group[open_index] <= slot_open[{open_index[3:0], slot_index[2:0]}];
                 state <= RETIRE_OPEN;
             end
 
             RETIRE_OPEN: begin
-                retire_take <= retire_slot_entry == retire_entry && open_group[slot_index[5:3]];
+                retire_take <= open_group[slot_index[6:3]];
                 state <= RETIRE_SLOT;
             end
 
             RETIRE_SLOT: begin
-                // slots of the entry, skipping any that a later load took
                 if (retire_take) begin
-                    retire_sum <= retire_sum + {3'd0, read_unreq};
+                    retire_sum <= retire_sum + read_unreq;
                     flag_write <= 1'b1;
                     flag_slot <= slot_index;
-                    flag_mask <= 6'd1 << FLAG_BUSY | 6'd1 << FLAG_RETIRED;
-                    flag_value <= 6'd1 << FLAG_RETIRED;
+                    flag_mask <= 5'd1 << FLAG_BUSY | 5'd1 << FLAG_RETIRED;
+                    flag_value <= 5'd1 << FLAG_RETIRED;
                 end
-                slot_index <= slot_index + 6'd1;
-                retire_left <= retire_left - 4'd1;
-                state <= retire_left == 4'd1 ? RETIRE_SUM : RETIRE_CHECK;
+                state <= RETIRE_SUM;
             end
 
             RETIRE_SUM: begin
@@ -1931,6 +2236,7 @@ module replay_reads (
                     read_retired_valid <= 1'b1;
                     read_retired_entry <= retire_entry;
                 end
+                reclaim_armed <= 1'b1;
                 slot_index <= retire_slot;
                 state <= retire_partial ? RETIRE_LOG_WAIT : IDLE;
             end
@@ -1986,33 +2292,77 @@ module replay_reads (
             end
 
             //----------------------------------------------------------
-            // Load one piece of a captured read
+            // Load a captured read into the slot of its entry
             //----------------------------------------------------------
 
             LOAD_DECODE: begin
-                if (!load_active) begin
-                    load_active <= 1'b1;
-                    load_piece <= 4'd0;
-                    load_first <= 1'b1;
-                    load_base <= {rl_start[61:7], 7'd0};
-                    load_start <= rl_start[6:0];
-                    load_end <= rl_end;
-                    load_length <= rl_length;
-                    load_lead <= rl_lead;
-                    load_trail <= rl_trail;
-                end
-                load_new <= !load_active;
+                load_entry <= rl_entry;
+                load_active <= 1'b1;
+                load_piece <= 3'd0;
+                load_first <= 1'b1;
+                load_base <= {rl_start[61:10], 10'd0};
+                load_start <= rl_start[9:0];
+                // a read past the end of its 4 KB page is cut there
+                load_end <= rl_start[9:0] > rl_end[9:0] ? 10'd1023 : rl_end[9:0];
+                load_length <= rl_length;
+                load_lead <= rl_lead;
+                load_trail <= rl_trail;
                 state <= LOAD_WAIT;
             end
 
             LOAD_WAIT: begin
-                if (load_new) begin
-                    load_final <= load_end[10:7] == load_base[10:7];
-                    load_pieces <= load_end[10:7] - load_base[10:7] + 4'd1;
-                    load_last <= load_end[6:0];
-                    load_total <= {load_length, 2'b00} - {11'd0, load_lead} - {11'd0, load_trail};
-                end
+                for (ring_bit = 0; ring_bit < 128; ring_bit = ring_bit + 1)
+                    ring_next[ring_bit] <= ring_bit > load_entry;
+                load_total <= {load_length, 2'b00} - {11'd0, load_lead} - {11'd0, load_trail};
+                load_first_dws <= 8'd128 - {1'b0, load_start[6:0]};
+                load_last_dws <= {1'b0, load_end[6:0]} + 8'd1;
+                load_single_dws <= {1'b0, load_end[6:0]} - {1'b0, load_start[6:0]} + 8'd1;
                 state <= LOAD_PIECE;
+            end
+
+            // The slot fields of the entry are written with the first piece,
+            // and the served words of each piece that the read covers are
+            // cleared behind it.
+            LOAD_PIECE: begin
+                if (load_first) begin
+                    flag_write <= 1'b1;
+                    flag_slot <= load_entry;
+                    flag_mask <= 5'b11111;
+                    flag_value <= {1'b1, 1'b0, 1'b0, 1'b0, 1'b1};
+                    flag_key <= load_base[15:10];
+                end
+                load_first <= 1'b0;
+                load_step <= 2'd0;
+                load_done <= load_piece == 3'd7;
+                if (load_in_range) begin
+                    state <= LOAD_CLEAR;
+                end else if (load_piece == 3'd7) begin
+                    state <= LOAD_END;
+                end else begin
+                    load_piece <= load_piece + 3'd1;
+                end
+            end
+
+            LOAD_CLEAR: begin
+                load_step <= load_step + 2'd1;
+                if (load_step == 2'd3) begin
+                    if (load_done) begin
+                        state <= LOAD_END;
+                    end else begin
+                        load_piece <= load_piece + 3'd1;
+                        state <= LOAD_PIECE;
+                    end
+                end
+            end
+
+            LOAD_END: begin
+                pair_cache_valid <= 1'b0;
+                slot_pointer <= load_entry + 7'd1;
+                ring_from <= ring_next;
+                loaded_pulse <= 1'b1;
+                load_active <= 1'b0;
+                reclaim_armed <= 1'b1;
+                state <= IDLE;
             end
 
             // A state that reads the slot fields follows one of these, which
@@ -2022,7 +2372,6 @@ module replay_reads (
                 pick_fresh <= 1'b1;
                 state <= PAIR_READ;
             end
-            PAIR_NEXT_WAIT:     if (slot_waited) state <= PAIR_NEXT;
             MATCH_WAIT: if (slot_waited) begin
                 pick_drop <= 1'b1;
                 pick_fresh <= 1'b1;
@@ -2031,39 +2380,6 @@ module replay_reads (
             MATCH_COMPARE_WAIT: if (slot_waited) state <= MATCH_COMPARE;
             MATCH_LATE_WAIT:    if (slot_waited) state <= MATCH_LATE;
             RETIRE_LOG_WAIT:    if (slot_waited) state <= RETIRE_LOG;
-
-            // The slot fields of the pointer are ready here, three cycles
-            // after the index moved.
-            LOAD_PIECE: begin
-                flag_write <= 1'b1;
-                flag_slot <= slot_pointer;
-                flag_mask <= 6'b111111;
-                flag_value <= {1'b1, load_piece != 4'd0 && entry_matched_read, load_piece == 4'd0, 1'b0, 1'b0, 1'b1};
-                flag_key <= load_base[12:7];
-                load_step <= 2'd0;
-                load_done <= load_final;
-                state <= LOAD_CLEAR;
-            end
-
-            LOAD_CLEAR: begin
-                load_step <= load_step + 2'd1;
-                // The block pointer is done with after the first step, so
-                // it moves a step early, apart from the other pointers.
-                if (load_midway)
-                    block_pointer <= next_block(block_pointer);
-                if (load_closing) begin
-                    slot_pointer <= slot_pointer + 6'd1;
-                    ring_from <= slot_pointer == 6'd63 ? 64'hFFFF_FFFF_FFFF_FFFF : ring_from << 1;
-                    load_piece <= load_piece + 4'd1;
-                    load_first <= 1'b0;
-                    load_final <= load_piece + 4'd2 == load_pieces;
-                    load_base <= load_base + 62'd128;
-                    loaded_pulse <= 1'b1;
-                    if (load_done)
-                        load_active <= 1'b0;
-                    state <= IDLE;
-                end
-            end
 
             //----------------------------------------------------------
             // Pair a captured completion and store its data
@@ -2105,15 +2421,70 @@ module replay_reads (
                 pair_span_dws <= pair_span[12:2];
                 pair_ends <= lc_cpl_status != 3'd0 || !lc_header[94] ||
                              {1'b0, lc_length, 2'b00} >= {1'b0, lc_byte_count} + {12'd0, lc_header[1:0]};
-                state <= pair_match && pair_before ? PAIR_CHECK : PAIR_PICK;
+                // with eight blocks in the pool no completion can want more
+                pair_key <= {lc_req, lc_tag};
+                if (pair_match && pair_before) begin
+                    state <= pool_count >= 5'd8 || (pool_count >= 5'd2 && lc_cpl_status == 3'd0 && lc_length <= 11'd128) ?
+                             PAIR_CHECK : PAIR_NEED;
+                end else if (pair_cached) begin
+                    pick_load <= 1'b1;
+                    pick_fresh <= 1'b1;
+                    pick_match <= 1'b0;
+                    pair_cached <= 1'b0;
+                    state <= PAIR_MASK;
+                end else begin
+                    state <= PAIR_PICK;
+                end
+            end
+
+            // The completion goes on only when the pool holds a block for
+            // each piece that it marks and that has none yet. Otherwise its
+            // header stays on the port and the completion is tried again
+            // once the pool has grown.
+            PAIR_NEED: begin
+                need_from <= {1'b0, read_lo} + pair_skip_dws;
+                need_span_end <= {1'b0, read_lo} + pair_span_dws;
+                need_data_end <= pair_skip_dws + lc_length < pair_span_dws ? pair_skip_dws + lc_length : pair_span_dws;
+                need_failed <= lc_cpl_status != 3'd0;
+                need_no_data <= lc_cpl_status == 3'd0 && (!lc_header[94] || lc_last);
+                state <= PAIR_NEED_WAIT;
+            end
+
+            PAIR_NEED_WAIT: begin
+                piece_read_address <= {pick_index, need_from[9:7]};
+                need_first <= need_from[9:7];
+                need_to <= need_failed ? {1'b0, read_hi} : {1'b0, read_lo} + need_data_end - 11'd1;
+                need_none <= need_from >= need_span_end || need_no_data;
+                state <= PAIR_NEED_SETTLE;
+            end
+
+            PAIR_NEED_SETTLE: begin
+                need_count <= need_to[10:7] - {1'b0, need_first} + 4'd1;
+                state <= PAIR_NEED_HOLD;
+            end
+
+            PAIR_NEED_HOLD: state <= PAIR_NEED_CHECK;
+
+            PAIR_NEED_CHECK: begin
+                need_blocks <= need_count - {3'd0, piece_valid};
+                state <= PAIR_NEED_DECIDE;
+            end
+
+            PAIR_NEED_DECIDE: begin
+                if (!need_none && {1'b0, need_blocks} > pool_count) begin
+                    lc_blocked <= 1'b1;
+                    state <= IDLE;
+                end else begin
+                    state <= PAIR_CHECK;
+                end
             end
 
             PAIR_CHECK: begin
-                // header beat taken here
+                // header beat taken here, and the first piece looked up
+                piece_read_address <= {pick_index, check_position[9:7]};
                 pair_slot <= pick_index;
                 pair_offset <= pair_skip_dws;
                 pair_length <= pair_span_dws;
-                pair_pieces <= read_pieces;
                 pair_final <= pair_ends;
                 pair_status <= lc_cpl_status;
                 pair_data <= lc_header[94] && !lc_last;
@@ -2121,34 +2492,72 @@ module replay_reads (
                 pair_completer <= lc_completer;
                 pair_posted <= lc_posted_count;
                 pair_left <= lc_length;
+                pair_written <= 11'd0;
                 last_completer <= lc_completer;
                 state <= PAIR_BLOCK;
             end
 
             PAIR_BLOCK: begin
-                pair_piece <= pair_position[10:7];
+                pair_piece <= pair_position[9:7];
                 pair_dw <= pair_position[6:0];
+                pair_start_position <= pair_position;
+                pair_in_read <= pair_offset < pair_length && pair_left != 11'd0;
+                pair_more <= {1'b0, pair_offset} + 12'd1 < {1'b0, pair_length} && pair_left > 11'd1;
                 state <= PAIR_PLACE;
             end
 
+            // A completion that marks no DW of the read needs no block. A
+            // failed one marks the rest of the read from its first DW, and a
+            // byte count beyond the read puts that DW past the read's end.
             PAIR_PLACE: begin
-                // block of the piece that holds the first DW
-                slot_index <= pair_slot + {2'd0, pair_piece};
-                state <= PAIR_NEXT_WAIT;
+                piece_read_address <= {pair_slot, pair_piece};
+                map_to_data <= 1'b0;
+                map_to_fill <= 1'b0;
+                if (pair_status != 3'd0 && pair_offset < pair_length)
+                    state <= PAIR_MAP;
+                else if (pair_status == 3'd0 && pair_data && pair_in_read)
+                    state <= PAIR_MAP;
+                else if (pair_status != 3'd0)
+                    state <= pair_header_last ? PAIR_DONE : PAIR_DROP;
+                else
+                    state <= pair_data ? PAIR_DATA_START : PAIR_DONE;
+            end
+
+            PAIR_MAP_WAIT: state <= PAIR_MAP_HOLD;
+            PAIR_MAP_HOLD: state <= PAIR_MAP;
+
+            // the piece's block, or a block from the pool
+            PAIR_MAP: begin
+                map_valid <= piece_valid;
+                map_block <= piece_valid ? piece_block : pool_front;
+                map_word <= piece_hold[15:0];
+                map_lost <= piece_lost;
+                state <= PAIR_MAP_TAKE;
+            end
+
+            PAIR_MAP_TAKE: begin
+                pair_block <= map_block;
+                block_index <= map_block;
+                fill_block <= map_block;
+                if (!map_valid) begin
+                    pool_head <= pool_head + 4'd1;
+                    pool_count <= pool_count - 5'd1;
+                end
+                if (map_to_fill)
+                    state <= PAIR_FILL;
+                else if (map_to_data)
+                    state <= PAIR_DATA;
+                else
+                    state <= PAIR_NEXT;
             end
 
             PAIR_NEXT: begin
-                pair_in_read <= pair_offset < pair_length && pair_left != 11'd0;
-                pair_entry <= slot_entry_read;
-                pair_block <= read_block;
-                block_index <= read_block;
-                pair_first_block <= read_block;
+                pair_first_block <= pair_block;
+                pair_first_piece <= pair_piece;
                 pair_first_dw <= pair_dw;
-                pair_written <= 11'd0;
-                pair_count <= 4'd0;
                 // a failed completion marks the rest of the read through the
                 // fill steps, with no stored DW
-                fill_block <= read_block;
+                fill_piece <= pair_piece;
                 fill_dw <= pair_dw;
                 fill_left <= pair_offset < pair_length ? pair_length - pair_offset : 11'd0;
                 fill_bad <= 1'b1;
@@ -2160,6 +2569,9 @@ module replay_reads (
                     state <= PAIR_DONE;
             end
 
+            // a completion whose data lies past the read only drops its beats
+            PAIR_DATA_START: state <= PAIR_DATA;
+
             PAIR_DATA: begin
                 if (lc_valid) begin
                     if (pair_in_read)
@@ -2167,14 +2579,18 @@ module replay_reads (
                     if (pair_left != 11'd0)
                         pair_left <= pair_left - 11'd1;
                     pair_offset <= pair_offset + 11'd1;
-                    pair_in_read <= {1'b0, pair_offset} + 12'd1 < {1'b0, pair_length} && pair_left > 11'd1;
+                    pair_in_read <= pair_more;
+                    pair_more <= {1'b0, pair_offset} + 12'd2 < {1'b0, pair_length} && pair_left > 11'd2;
                     pair_dw <= pair_dw + 7'd1;
-                    if (pair_dw == 7'd127) begin
-                        pair_block <= next_block(pair_block);
-                        block_index <= next_block(pair_block);
-                    end
-                    if (lc_last)
+                    if (lc_last) begin
                         state <= PAIR_FILL_START;
+                    end else if (pair_dw == 7'd127 && pair_in_read && pair_more) begin
+                        // the next beat starts the next piece
+                        pair_piece <= pair_piece + 3'd1;
+                        piece_read_address <= {pair_slot, pair_piece + 3'd1};
+                        map_to_data <= 1'b1;
+                        state <= PAIR_MAP_WAIT;
+                    end
                 end
             end
 
@@ -2184,9 +2600,12 @@ module replay_reads (
             // the first end at or after it.
             PAIR_FILL_START: begin
                 fill_block <= pair_first_block;
+                fill_piece <= pair_first_piece;
                 fill_dw <= pair_first_dw;
                 fill_left <= pair_written;
                 fill_bad <= 1'b0;
+                pair_filled <= pair_end_position[10:7];
+                filled_base <= filled_now;
                 state <= pair_written == 11'd0 ? PAIR_DONE : PAIR_FILL;
             end
 
@@ -2218,14 +2637,22 @@ module replay_reads (
                 meta_keep_low <= fill_valid && |(fill_hold_end & fill_below);
                 fill_left <= fill_left - {6'd0, fill_count};
                 fill_dw <= {fill_dw[6:4] + 3'd1, 4'd0};
-                if (fill_dw[6:4] == 3'd7)
-                    fill_block <= next_block(fill_block);
-                if (!fill_last)
-                    state <= PAIR_FILL;
-                else if (fill_bad && !pair_header_last)
+                if (!fill_last) begin
+                    if (fill_dw[6:4] == 3'd7) begin
+                        // the next part lies in the next piece
+                        fill_piece <= fill_piece + 3'd1;
+                        pair_piece <= fill_piece + 3'd1;
+                        piece_read_address <= {pair_slot, fill_piece + 3'd1};
+                        map_to_fill <= 1'b1;
+                        state <= PAIR_MAP_WAIT;
+                    end else begin
+                        state <= PAIR_FILL;
+                    end
+                end else if (fill_bad && !pair_header_last) begin
                     state <= PAIR_DROP;
-                else
+                end else begin
                     state <= PAIR_DONE;
+                end
             end
 
             PAIR_DROP: begin
@@ -2233,18 +2660,21 @@ module replay_reads (
                     state <= pair_unpaired ? IDLE : PAIR_DONE;
             end
 
+            // A completion that closes its read marks the slot, and the end
+            // of the stored data fills the pieces below it.
             PAIR_DONE: begin
-                if (pair_final && pair_count != pair_pieces) begin
+                pair_cache_valid <= !pair_final;
+                pair_cache_slot <= pair_slot;
+                pair_cache_key <= pair_key;
+                if (pair_final) begin
                     flag_write <= 1'b1;
-                    flag_slot <= pair_slot + {2'd0, pair_count};
-                    flag_mask <= 6'd1 << FLAG_CPL_DONE;
-                    flag_value <= 6'd1 << FLAG_CPL_DONE;
-                    pair_count <= pair_count + 4'd1;
-                end else begin
-                    state <= IDLE;
+                    flag_slot <= pair_slot;
+                    flag_mask <= 5'd1 << FLAG_CPL_DONE;
+                    flag_value <= 5'd1 << FLAG_CPL_DONE;
                 end
+                reclaim_armed <= 1'b1;
+                state <= IDLE;
             end
-
             //----------------------------------------------------------
             // Match an emulated read against the read list
             //----------------------------------------------------------
@@ -2288,7 +2718,8 @@ module replay_reads (
             MATCH_PICK: if (pick_age == 2'd3) begin
                 pick_index <= pick_best;
                 slot_index <= pick_best;
-                served_read_address <= {1'b0, pick_best, chunk_quarter};
+                served_read_address <= {pick_best, chunk_quarter};
+                piece_read_address <= {pick_best, chunk_quarter[4:2]};
                 if (pick_found) begin
                     state <= MATCH_WAIT;
                 end else if (!match_pass) begin
@@ -2306,17 +2737,26 @@ module replay_reads (
             end
 
             MATCH_READ: begin
-                candidate_span <= cover_mask;
-                candidate_high <= read_high == chunk_base[61:19] && read_high_low == chunk_base[18:13];
-                candidate_block <= read_block;
+                cover_none <= read_lo[9:5] > chunk_quarter || read_hi[9:5] < chunk_quarter;
+                cover_lo <= read_lo[9:5] == chunk_quarter ? read_lo[4:0] : 5'd0;
+                cover_hi <= read_hi[9:5] == chunk_quarter ? read_hi[4:0] : 5'd31;
+                cover_high <= read_high == chunk_base[61:16] && read_high_low == chunk_base[15:10];
                 candidate_slot <= pick_index;
                 candidate_late <= match_pass;
+                state <= MATCH_COVER;
+            end
+
+            MATCH_COVER: begin
+                candidate_span <= cover_mask;
+                candidate_high <= cover_high;
                 state <= MATCH_EVAL;
             end
 
+            // A late read may not take DWs whose block went to another piece.
             MATCH_EVAL: begin
-                candidate_served <= served_hold[31:0];
-                candidate_take <= candidate_next;
+                candidate_served <= served_hold;
+                candidate_take <= candidate_late && piece_lost ? 32'd0 : candidate_next;
+                piece_now <= piece_hold[24:0];
                 state <= MATCH_TAKE;
             end
 
@@ -2327,12 +2767,10 @@ module replay_reads (
             MATCH_TAKE: begin
                 candidate_ones_low <= ones32({16'd0, candidate_take[15:0]});
                 candidate_ones_high <= ones32({16'd0, candidate_take[31:16]});
-                block_index <= candidate_block;
-                entry_index <= slot_entry_read;
+                entry_index <= candidate_slot;
                 if (take_count != 3'd4) begin
                     take_mask[take_count[1:0]] <= candidate_take;
                     take_slot[take_count[1:0]] <= candidate_slot;
-                    take_block[take_count[1:0]] <= candidate_block;
                     take_late[take_count[1:0]] <= candidate_late;
                     chunk_left <= chunk_left & ~candidate_take;
                 end
@@ -2357,11 +2795,9 @@ module replay_reads (
             // BUILD_UPDATE a retirement, so each waits one state ahead for
             // room in the engine's report FIFOs.
             MATCH_ENTRY: if (entry_ready && report_room) begin
-                pending_now <= block_pending_read;
-                mark_slot <= entry_slot_read;
-                mark_left <= entry_pieces_read;
+                claims_now <= slot_claims[candidate_slot];
                 entry_matched_seen <= entry_matched_read;
-                unreq_done <= unreq_now == {2'd0, candidate_ones};
+                unreq_done <= unreq_now == {5'd0, candidate_ones};
                 state <= MATCH_COUNT;
             end
 
@@ -2371,8 +2807,8 @@ module replay_reads (
                         if (unreq_done) begin
                             flag_write <= 1'b1;
                             flag_slot <= candidate_slot;
-                            flag_mask <= 6'd1 << FLAG_BUSY;
-                            flag_value <= 6'd0;
+                            flag_mask <= 5'd1 << FLAG_BUSY;
+                            flag_value <= 5'd0;
                         end
                         if (!entry_matched_seen) begin
                             read_matched_valid <= 1'b1;
@@ -2392,15 +2828,11 @@ module replay_reads (
             end
 
             MATCH_MARK: begin
-                // the first claim marks every slot of the entry as matched
                 flag_write <= 1'b1;
-                flag_slot <= mark_slot;
-                flag_mask <= 6'd1 << FLAG_MATCHED;
-                flag_value <= 6'd1 << FLAG_MATCHED;
-                mark_slot <= mark_slot + 6'd1;
-                mark_left <= mark_left - 4'd1;
-                if (mark_left == 4'd1)
-                    state <= chunk_left == 32'd0 ? MATCH_SEGMENT : MATCH_PICK;
+                flag_slot <= candidate_slot;
+                flag_mask <= 5'd1 << FLAG_MATCHED;
+                flag_value <= 5'd1 << FLAG_MATCHED;
+                state <= chunk_left == 32'd0 ? MATCH_SEGMENT : MATCH_PICK;
             end
 
             MATCH_SEGMENT: begin
@@ -2428,10 +2860,8 @@ module replay_reads (
 
             MATCH_GAPS: begin
                 found_stop <= segment_stop;
-                found_block <= take_block[segment_take];
                 found_late <= take_late[segment_take];
                 found_slot <= take_slot[segment_take];
-                found_piece_start <= chunk_base[6:5] == 2'd0 && segment_start == 5'd0;
                 state <= MATCH_USED;
             end
 
@@ -2445,7 +2875,7 @@ module replay_reads (
             MATCH_JOIN: begin
                 found_more <= (chunk_runs & ~found_used) != 32'd0;
                 segment_joins <= run_count != 4'd0 && run_end == found_start && run_late == found_late &&
-                                 (run_last_block == found_block || (run_last_next == found_block && found_piece_start));
+                                 run_slot == found_slot;
                 run_full <= run_count == 4'd8;
                 state <= MATCH_RUN;
             end
@@ -2458,16 +2888,12 @@ module replay_reads (
                 end
                 if (segment_joins) begin
                     run_end <= found_end;
-                    run_last_block <= found_block;
-                    run_last_next <= next_block(found_block);
                 end else if (run_full) begin
                     held <= 1'b1;
                     state <= IDLE;
                 end else begin
                     run_count <= run_count + 4'd1;
-                    run_first_block <= found_block;
-                    run_last_block <= found_block;
-                    run_last_next <= next_block(found_block);
+                    run_slot <= found_slot;
                     run_end <= found_end;
                     run_late <= found_late;
                 end
@@ -2570,7 +2996,7 @@ module replay_reads (
                     state <= IDLE;
                 end else begin
                     build_tag <= age_front;
-                    served_read_address <= {1'b1, age_front};
+                    ert_read_address <= age_front;
                     state <= BUILD_TABLE;
                 end
             end
@@ -2579,12 +3005,12 @@ module replay_reads (
             BUILD_LOOKUP: state <= BUILD_RUN;
 
             BUILD_RUN: begin
-                build_start <= served_hold[9:0];
-                build_length_less <= served_hold[19:10];
-                build_lead <= served_hold[21:20];
-                build_trail <= served_hold[23:22];
-                build_tc <= served_hold[26:24];
-                build_attr <= served_hold[29:27];
+                build_start <= ert_hold[9:0];
+                build_length_less <= ert_hold[19:10];
+                build_lead <= ert_hold[21:20];
+                build_trail <= ert_hold[23:22];
+                build_tc <= ert_hold[26:24];
+                build_attr <= ert_hold[29:27];
                 build_dynamic <= dynamic_fetch;
                 run_read_address <= {build_tag, dynamic_fetch[13:11]};
                 state <= BUILD_WAIT;
@@ -2600,22 +3026,35 @@ module replay_reads (
                 state <= BUILD_BLOCK;
             end
 
+            // The run names the slot, and the piece word names the block
+            // that holds the next DW, if its data has loaded.
             BUILD_BLOCK: begin
                 build_late <= run_fetch[17];
                 build_run_end <= {1'b0, run_fetch[9:0]} + 11'd1;
-                build_block <= build_block_valid ? build_dynamic_block : run_fetch[16:10];
-                block_index <= build_block_valid ? build_dynamic_block : run_fetch[16:10];
+                build_slot <= run_fetch[16:10];
+                entry_index <= run_fetch[16:10];
                 build_address <= build_address_next[6:0];
-                meta_read_address <= {build_block_valid ? build_dynamic_block : run_fetch[16:10],
-                                      build_address_next[6:4]};
-                fill_read_address <= {build_block_valid ? build_dynamic_block : run_fetch[16:10],
-                                      build_address_next[6:4]};
+                build_piece <= build_address_next[9:7];
+                piece_read_address <= {run_fetch[16:10], build_address_next[9:7]};
+                state <= BUILD_MAP_WAIT;
+            end
+
+            BUILD_MAP_WAIT: state <= BUILD_MAP_HOLD;
+            BUILD_MAP_HOLD: state <= BUILD_MAP;
+
+            BUILD_MAP: begin
+                piece_now <= piece_hold[24:0];
+                build_mapped <= piece_valid;
+                build_block <= piece_block;
+                block_index <= piece_block;
+                meta_read_address <= {piece_block, build_address[6:4]};
+                fill_read_address <= {piece_block, build_address[6:4]};
                 state <= BUILD_CHECK;
             end
 
             BUILD_CHECK: begin
-                build_present <= block_present_read;
-                build_split <= block_split_read;
+                build_present <= build_mapped ? block_present_read : 8'd0;
+                build_split <= build_mapped ? block_split_read : 8'd0;
                 build_status <= block_status_read;
                 state <= BUILD_GATE;
             end
@@ -2628,15 +3067,13 @@ module replay_reads (
 
             BUILD_READY: begin
                 build_completer <= block_info_hold[15:0];
-                entry_index <= block_info_hold[22:16];
                 build_posted_low <= meta_hold_low;
                 build_posted_high <= meta_hold_high;
                 build_low_ok <= !gate_low[15];
                 build_high_ok <= !gate_high[15];
                 build_ends_below <= |(fill_hold_end & ~(16'hFFFF << build_address[3:0]));
                 // a DW of a failed completion is never stored
-                build_bad <= meta_hold_bad && !build_drain && !fill_hold_stored[build_address[3:0]];
-                pending_now <= block_pending_read;
+                build_bad <= build_mapped && meta_hold_bad && !build_drain && !fill_hold_stored[build_address[3:0]];
                 build_ready <= build_present[build_part];
                 build_split_room <= build_split_left;
                 build_fill_end <= build_present[build_part] ? fill_hold_end & (16'hFFFF << build_address[3:0]) : 16'd0;
@@ -2746,18 +3183,23 @@ module replay_reads (
                 end
             end
 
+            // The last DWs are still in the store's read pipeline when the
+            // tables are updated. Nothing writes the completion queue before
+            // they are out, because the next operation starts four idle
+            // cycles after BUILD_UPDATE.
             BUILD_DATA: begin
                 if (build_issued != build_count) begin
                     build_issued <= build_issued + 8'd1;
                     data_valid_1 <= 1'b1;
                     data_last_1 <= build_issued + 8'd1 == build_count;
                 end
-                if (data_valid_4 && data_last_4)
+                if (build_issued + 8'd1 == build_count || build_issued == build_count)
                     state <= BUILD_COUNT;
             end
 
             BUILD_COUNT: if (report_room) begin
                 entry_left <= entry_count_read - {3'd0, build_count};
+                claims_now <= slot_claims[build_slot];
                 state <= BUILD_UPDATE;
             end
 
@@ -2768,6 +3210,7 @@ module replay_reads (
                 end
                 if (!build_drain)
                     count_built <= 1'b1;
+                reclaim_armed <= 1'b1;
                 if (build_finishing || build_bad) begin
                     if (build_finishing) begin
                         age_count <= age_count - 9'd1;
@@ -2791,14 +3234,21 @@ module replay_reads (
 
         if (clear_sequencer) begin
             state <= IDLE;
+            pair_cache_valid <= 1'b0;
             flush_pending <= 1'b1;
             flag_write <= 1'b0;
             pick_load <= 1'b0;
             pick_drop <= 1'b0;
             pick_fresh <= 1'b0;
-            slot_pointer <= 6'd0;
-            ring_from <= 64'hFFFF_FFFF_FFFF_FFFF;
+            slot_pointer <= 7'd0;
+            ring_from <= {128{1'b1}};
             block_pointer <= 7'd0;
+            pool_head <= 4'd0;
+            pool_tail <= 4'd0;
+            pool_count <= 5'd0;
+            lc_blocked <= 1'b0;
+            reclaim_armed <= 1'b1;
+            reclaim_misses <= 7'd0;
             expire_head <= 4'd0;
             expire_tail <= 4'd0;
             age_head <= 10'd0;
@@ -2809,7 +3259,7 @@ module replay_reads (
             match_commit <= 1'b0;
             held <= 1'b0;
             retry <= 1'b0;
-            turn <= 2'd0;
+            turn <= 3'd0;
             log_valid <= 1'b0;
             txc_valid <= 1'b0;
             data_valid_1 <= 1'b0;

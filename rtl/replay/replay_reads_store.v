@@ -1,4 +1,4 @@
-// Completion store: 120 blocks of 128 DWs in 30 block RAMs, read four
+// Completion store: 128 blocks of 128 DWs in 32 block RAMs, read four
 // cycles after the address
 module replay_reads_store (
     input             clk,
@@ -9,10 +9,10 @@ module replay_reads_store (
     output reg [31:0] read_data
 );
 
-    // The banks take the RAMs at four depths (8K x 2, 4K x 4, 2K x 9 and
-    // 1K x 18), so 30 RAMs hold the 15,360 DWs behind a four-input
-    // multiplexer. Bank 0 is the lower half of the address range, and each
-    // further bank halves the rest.
+    // The banks take the RAMs at three depths (8K x 2, 4K x 4 and twice
+    // 2K x 9), so 32 RAMs hold the 16,384 DWs behind a four-input
+    // multiplexer. Bank 0 is the lower half of the address range, bank 1
+    // the next quarter and banks 2 and 3 an eighth each.
     function [1:0] bank_of;
         input [2:0] high;
         begin
@@ -70,19 +70,19 @@ module replay_reads_store (
             );
             assign bank_data[2][8*slice +: 8] = out[7:0];
         end
-        for (slice = 0; slice < 2; slice = slice + 1) begin : bank3
+        for (slice = 0; slice < 4; slice = slice + 1) begin : bank3
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [17:0] out;
+            wire [8:0] out;
             /* verilator lint_on UNUSEDSIGNAL */
-            replay_reads_block #(.WIDTH(18)) ram (
+            replay_reads_block #(.WIDTH(9)) ram (
                 .clk           (clk),
                 .write         (bank_write[3]),
-                .write_address ({address_1[9:0], 4'b0000}),
-                .write_data    ({2'd0, data_1[16*slice +: 16]}),
-                .read_address  ({read_address[9:0], 4'b0000}),
+                .write_address ({address_1[10:0], 3'b000}),
+                .write_data    ({1'b0, data_1[8*slice +: 8]}),
+                .read_address  ({read_address[10:0], 3'b000}),
                 .read_data     (out)
             );
-            assign bank_data[3][16*slice +: 16] = out[15:0];
+            assign bank_data[3][8*slice +: 8] = out[7:0];
         end
     endgenerate
 

@@ -195,7 +195,7 @@ module replay_mixed_monitor (
                 loader_waits[13] <= loader_waits[13] + 1;
             if (`TB_REPLAY_ENGINE.cc_full)
                 loader_waits[14] <= loader_waits[14] + 1;
-            loader_waits[15] <= loader_waits[15] + {57'd0, `TB_REPLAY_ENGINE.cc_write - `TB_REPLAY_ENGINE.cc_read};
+            loader_waits[15] <= loader_waits[15] + {56'd0, `TB_REPLAY_ENGINE.cc_write - `TB_REPLAY_ENGINE.cc_read};
         end
     end
 

@@ -828,13 +828,13 @@ module replay_subsystem_tb;
     // Cycles of the run in which each window is full: the issue queue, the
     // payload FIFO of host writes (no room for another write), the scoreboard
     // (127 entries), the compare buffer (no room for a 512-byte payload) and
-    // the read list (no slot free)
+    // the completion store (a completion waits for blocks)
     integer     run_cycles = 0;
     integer     queue_full_cycles = 0;
     integer     payload_full_cycles = 0;
     integer     scoreboard_full_cycles = 0;
     integer     buffer_full_cycles = 0;
-    integer     read_list_full_cycles = 0;
+    integer     store_full_cycles = 0;
     integer     any_full_cycles = 0;
 
     always @(negedge core_clk) begin
@@ -848,10 +848,10 @@ module replay_subsystem_tb;
                 scoreboard_full_cycles = scoreboard_full_cycles + 1;
             if (replay.buffer_used + 14'd128 > 14'd7168)
                 buffer_full_cycles = buffer_full_cycles + 1;
-            if (!(|replay.reads.slot_free_all))
-                read_list_full_cycles = read_list_full_cycles + 1;
+            if (replay.reads.lc_blocked)
+                store_full_cycles = store_full_cycles + 1;
             if (replay.queue_full || replay.pfifo_used > 11'd892 || replay.sb_used >= 8'd127 ||
-                replay.buffer_used + 14'd128 > 14'd7168 || !(|replay.reads.slot_free_all))
+                replay.buffer_used + 14'd128 > 14'd7168 || replay.reads.lc_blocked)
                 any_full_cycles = any_full_cycles + 1;
         end
     end
@@ -1102,7 +1102,7 @@ module replay_subsystem_tb;
                 replay.REPORT_DEPTH);
         $fwrite(summary_file, "take_count_max %0d\n", take_count_max);
         $fwrite(summary_file, "window_full_cycles %0d %0d %0d %0d %0d %0d %0d\n", run_cycles, queue_full_cycles,
-                payload_full_cycles, scoreboard_full_cycles, buffer_full_cycles, read_list_full_cycles, any_full_cycles);
+                payload_full_cycles, scoreboard_full_cycles, buffer_full_cycles, store_full_cycles, any_full_cycles);
         $fwrite(summary_file, "take_used_max %0d\n", take_used_max);
         $fwrite(summary_file, "claim_holes_max %0d\n", claim_holes_max);
         $fwrite(summary_file, "link_framing_errors %0d\n", framing_errors_seen);

@@ -110,6 +110,9 @@ its first line says.
 | `read_room_out_of_order` | nine 4 KB endpoint reads and a 64-byte read outstanding, the 64-byte read answered first, so its completion stands in ring A ahead of the completions that free read list slots for the ninth read; every read must get its captured data and the log stay empty |
 | `read_rcb_out_of_order` | nine 4 KB endpoint reads and a 2 KB read outstanding, every read answered in 64-byte completions and the 2 KB read first, so its 32 completions stand in ring A ahead of those that free read list slots for the ninth read. At the reset settings every read must get its captured data and the log stay empty |
 | `interleaved_small_reads_first` | nine 4 KB endpoint reads and two 1 KB reads outstanding, the two 1 KB reads answered first in 32 completions of 64 bytes that alternate between them, so that all of them stand in ring A ahead of the completions that free read list slots for the ninth read; ten endpoint writes are captured while the 4 KB reads are answered in 256-byte completions, and ten host writes after them. At the reset settings every read must get its captured data, each host write must cross after the endpoint writes captured before it, and the log stay empty with `UNPAIRED` 0 |
+| `read_room_small_first_in_order` | nine 4 KB endpoint reads and a 64-byte read outstanding, the 64-byte read answered first and then the 4 KB reads in order, each in eight completions of 512 bytes, so that every completion fills one 512-byte piece of its read; every read must get its captured data and the log stay empty |
+| `read_room_behind_writes_in_order` | nine 4 KB endpoint reads outstanding while the endpoint writes 32 KB in 256 writes of 128 bytes, twice the scoreboard, and only then the answers to the reads in order in 256-byte completions, so that the room that R9 or the writes wait for is freed only by answers that ring A holds after every write; every read must get its captured data and the log stay empty |
+| `read_room_behind_writes` | 64 endpoint writes of 512 bytes (32 KB, more than the 28 KB compare buffer holds) and then nine 4 KB endpoint reads, answered in order in 256-byte and 512-byte completions, so the ninth read waits for read list room behind the writes. At the reset settings every read must get its captured data and the log stay empty with `UNPAIRED` 0 |
 | `restart_posted_before_run` | a short capture whose first upstream TLP is a posted write; the top-level case `replay_restart_posted_before_run` replays it twice, and in the second run that write reaches the image before the run bit and must wait for its entry |
 | `matched_same_cycle` | a faithful generated producer-consumer scenario of 317 TLPs (56 endpoint writes with the MSIs, 40 endpoint reads, 37 endpoint completions and 58 host requests, and the two openers); `MATCHED` must count all 134 upstream TLPs, also where a posted or completion match and an endpoint read match fall in one cycle (the replay subsystem testbench reads 133 on the RTL of `576b024`, at the end and 50 us later) |
 
@@ -173,6 +176,20 @@ timers.
 | `loading_gap_after_pass` | 1 KB of R1 loads past R9 before a gap on ring A takes the rest, and the endpoint reads late |
 | `loading_gap_partial_reader` | `review_room_gap` without R10, with an endpoint that never asks for the last 512 bytes of R1 (`READ_TIMEOUT`, `GAP`, `READ_UNSUPPORTED`) |
 | `loading_gap_set_aside_orphan` | the completion of a read from before the span start is set aside just ahead of a gap on ring A (`UNPAIRED` 1) |
+
+## Scenarios of a read answered behind a partly loaded read
+
+Ra and Rb (512 bytes each) and sixteen 4 KB reads Q1 to Q16 are outstanding
+at once, so Q8 waits for read list room while Ra, which the host answers
+last, still holds its slot. Every completion carries data that names its
+read and its place in the read, so bytes that reach the wrong emulated read
+fail the data check of the ordering checker. Both scenarios set
+`REPLAY_TIMEOUT` to 250,000 cycles.
+
+| Scenario | Capture and endpoint |
+|---|---|
+| `read_retired_piece_faithful` | the host answers Rb, then Q1 to Q16 in order and Ra last, in 256-byte completions, and the endpoint is faithful. Every read must get its own captured bytes and the log stay empty with `UNPAIRED` 0 |
+| `read_retired_piece_merged` | the same capture in 512-byte completions, with an endpoint that reads Ra and Rb as one 1 KB read, never sends Q1 to Q16 and sends the write U 150,000 cycles late. The log must hold `READ_TIMEOUT` for Q1 to Q16 and nothing else, and the 1 KB read must get the bytes of Ra and Rb |
 
 ## Scenarios of the tag marks and the gap close
 
