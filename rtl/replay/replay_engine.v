@@ -769,10 +769,25 @@ module replay_engine (
     // all built: stamp, read entry, parity. A read takes one place, at its
     // first completion, so the list stays in stamp order and holds one
     // place for each read that has loaded completions.
-    (* ram_style = "distributed" *)
-    reg  [55:0] cc_fifo [0:127];
+    // The list is a block RAM written a cycle after the loader's state, and
+    // the reader compares with the write pointer as it stands once the word
+    // is in.
+    reg         cc_fifo_write;
+    reg  [6:0]  cc_fifo_address;
+    reg  [55:0] cc_fifo_data;
+    wire [55:0] cc_head;
     reg  [7:0]  cc_write;
+    reg  [7:0]  cc_write_seen;
     reg  [7:0]  cc_read;
+
+    replay_engine_bram #(.WIDTH(56), .ADDR_BITS(7)) cc_fifo (
+        .clk           (core_clk),
+        .write         (cc_fifo_write),
+        .write_address (cc_fifo_address),
+        .write_data    (cc_fifo_data),
+        .read_address  (cc_read[6:0]),
+        .read_data     (cc_head)
+    );
 
     // ------------------------------------------------------------------
     // Loader
@@ -1594,6 +1609,8 @@ module replay_engine (
 
     always @(posedge core_clk) begin
         pfifo_write <= 1'b0;
+        cc_fifo_write <= 1'b0;
+        cc_write_seen <= cc_write;
         nram_write <= 1'b0;
         header_write <= 1'b0;
         buffer_wr <= 1'b0;
@@ -1664,6 +1681,7 @@ module replay_engine (
             posted_list_write <= 8'd0;
             list_write_step <= 1'b1;
             cc_write <= 8'd0;
+            cc_write_seen <= 8'd0;
             pair_request <= 1'b0;
             commit_request <= 1'b0;
             flush_request <= 1'b0;
@@ -1857,7 +1875,9 @@ module replay_engine (
                     if (lc_free) begin
                         cc_hold <= 1'b0;
                         if (read_by_tag_q[8] && !read_by_tag_q[9]) begin
-                            cc_fifo[cc_write[6:0]] <= {read_by_tag_q[7:0], ld_stamp};
+                            cc_fifo_write <= 1'b1;
+                            cc_fifo_address <= cc_write[6:0];
+                            cc_fifo_data <= {read_by_tag_q[7:0], ld_stamp};
                             cc_write <= cc_write + 8'd1;
                         end
                         read_by_tag_we <= read_by_tag_q[8];
@@ -2034,6 +2054,7 @@ module replay_engine (
                     posted_list_write <= 8'd0;
                     list_write_step <= 1'b1;
                     cc_write <= 8'd0;
+                    cc_write_seen <= 8'd0;
                     aside_valid <= {ASIDE_SLOTS{1'b0}};
                     aside_tail <= 4'd0;
                     resync <= 1'b1;
@@ -2979,7 +3000,8 @@ module replay_engine (
 
     // The head's read entry is looked up over two registered steps, and the
     // head leaves only when both steps saw the same head.
-    wire [55:0] cc_head = cc_fifo[cc_read[6:0]];
+    reg         cc_fetch_valid;
+    reg  [7:0]  cc_fetch_index;
     reg         cc_check_valid;
     reg  [7:0]  cc_check_index;
     reg  [7:0]  cc_check_entry;
@@ -2990,7 +3012,8 @@ module replay_engine (
     wire [3:0]  cc_check_parity = parity_ram[cc_check_entry[6:2]];
 
     always @(posedge core_clk) begin
-        cc_check_index <= cc_read;
+        cc_fetch_index <= cc_read;
+        cc_check_index <= cc_fetch_index;
         cc_check_entry <= cc_head[55:48];
         cc_check_stamp <= cc_head[47:0];
         cc_done_index <= cc_check_index;
@@ -2998,11 +3021,13 @@ module replay_engine (
                                       cc_check_parity[cc_check_entry[1:0]] != cc_check_entry[7]);
         if (clear_timer || seg_flush_copy[FLUSH_TIMER]) begin
             cc_read <= 8'd0;
+            cc_fetch_valid <= 1'b0;
             cc_check_valid <= 1'b0;
             cc_done <= 1'b0;
         end else begin
-            cc_check_valid <= cc_read != cc_write;
-            if (cc_read != cc_write && cc_done && cc_done_index == cc_read)
+            cc_fetch_valid <= cc_read != cc_write_seen;
+            cc_check_valid <= cc_fetch_valid && cc_fetch_index == cc_read;
+            if (cc_read != cc_write_seen && cc_done && cc_done_index == cc_read)
                 cc_read <= cc_read + 8'd1;
         end
     end

@@ -1842,6 +1842,16 @@ module replay_reads (
     assign far_read = far_out[114:0];
 
     // distributed tables
+    // The claims of the slot under a match or a build are read from a
+    // register of their own, so that no state decode reaches the LUT RAM's
+    // address. The slot stands for several states before the read is used,
+    // and the last write to it lies further back.
+    reg  [6:0]  claims_slot;
+    reg  [10:0] claims_fetch;
+
+    always @(posedge core_clk)
+        claims_fetch <= slot_claims[claims_slot];
+
     always @(posedge core_clk) begin
         if (slot_write)
             slot_near[load_entry] <= load_static[71:0];
@@ -2742,6 +2752,7 @@ module replay_reads (
                 cover_hi <= read_hi[9:5] == chunk_quarter ? read_hi[4:0] : 5'd31;
                 cover_high <= read_high == chunk_base[61:16] && read_high_low == chunk_base[15:10];
                 candidate_slot <= pick_index;
+                claims_slot <= pick_index;
                 candidate_late <= match_pass;
                 state <= MATCH_COVER;
             end
@@ -2795,7 +2806,7 @@ module replay_reads (
             // BUILD_UPDATE a retirement, so each waits one state ahead for
             // room in the engine's report FIFOs.
             MATCH_ENTRY: if (entry_ready && report_room) begin
-                claims_now <= slot_claims[candidate_slot];
+                claims_now <= claims_fetch;
                 entry_matched_seen <= entry_matched_read;
                 unreq_done <= unreq_now == {5'd0, candidate_ones};
                 state <= MATCH_COUNT;
@@ -3032,6 +3043,7 @@ module replay_reads (
                 build_late <= run_fetch[17];
                 build_run_end <= {1'b0, run_fetch[9:0]} + 11'd1;
                 build_slot <= run_fetch[16:10];
+                claims_slot <= run_fetch[16:10];
                 entry_index <= run_fetch[16:10];
                 build_address <= build_address_next[6:0];
                 build_piece <= build_address_next[9:7];
@@ -3199,7 +3211,7 @@ module replay_reads (
 
             BUILD_COUNT: if (report_room) begin
                 entry_left <= entry_count_read - {3'd0, build_count};
-                claims_now <= slot_claims[build_slot];
+                claims_now <= claims_fetch;
                 state <= BUILD_UPDATE;
             end
 
