@@ -65,6 +65,17 @@ seed 2 is below, one colour a unit.
 
 .. image:: ../runs/2026-12-23-pnr-replay-rules-four-seeds.png
 
+SPI MISO register
+-----------------
+
+The MISO register drives its pad in the top-left corner directly, and the
+SPI budget gives that path 7 ns (crossing row C28). The placer draws the SPI
+slave towards the register file in the middle of the die, and on seeds 2 and
+3 of ``71b67af`` it put the register 37 columns and 49 rows from the pad,
+7.28 and 7.84 ns away. The pre-place script holds the register and the LUT
+in front of it in columns 4 to 22 and rows 1 to 12, so the long route moves
+to the register's input, which has a whole ``core_clk`` period.
+
 Resources
 ---------
 
