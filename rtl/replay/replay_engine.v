@@ -3026,7 +3026,7 @@ module replay_engine (
             cc_done <= 1'b0;
         end else begin
             cc_fetch_valid <= cc_read != cc_write_seen;
-            cc_check_valid <= cc_fetch_valid && cc_fetch_index == cc_read;
+            cc_check_valid <= cc_fetch_valid;
             if (cc_read != cc_write_seen && cc_done && cc_done_index == cc_read)
                 cc_read <= cc_read + 8'd1;
         end
@@ -3048,9 +3048,10 @@ module replay_engine (
 
     wire        frontier_valid = queue_frontier != queue_write;
 
-    // The head of the captured completions is seen a cycle late, so the
-    // loader position is taken a cycle late too. A completion just loaded
-    // then stays under the bound until the head shows it.
+    // The head of the captured completions is seen three cycles late (the
+    // list's write and read registers and the check), so the loader
+    // position is taken as late. A completion just loaded then stays under
+    // the bound until the head shows it.
     // Every pair of the three stamps is compared in the same stage, so
     // the minimum of the second stage only selects. All three pass one more
     // register first, placed by the compares, because the frontier and the
@@ -3063,6 +3064,8 @@ module replay_engine (
     reg  [47:0] cc_check_stamp_q;
     reg         loader_valid_early;
     reg  [47:0] loader_early;
+    reg  [1:0]  loader_valid_late;
+    reg  [95:0] loader_late;
 
     always @(posedge core_clk) begin
         frontier_valid_q <= frontier_valid;
@@ -3077,8 +3080,10 @@ module replay_engine (
         first_cc <= cc_check_stamp_q;
         frontier_after_loader <= later(frontier_stamp_q, loader_first);
         cc_after_loader <= later(cc_check_stamp_q, loader_first);
-        loader_valid_first <= loader_valid_early;
-        loader_first <= loader_early;
+        loader_valid_late <= {loader_valid_late[0], loader_valid_early};
+        loader_late <= {loader_late[47:0], loader_early};
+        loader_valid_first <= loader_valid_late[1];
+        loader_first <= loader_late[95:48];
         loader_valid_q <= loader_valid_first;
         loader_q <= loader_first;
         down_done_valid <= done_first_valid || loader_valid_q;
