@@ -909,6 +909,7 @@ Each case became a ``review_set_aside_*``, ``review_room_*``,
 ``review_store_*`` or ``review_scoreboard_*`` scenario with a faithful
 endpoint, and the last column gives its outcome on the current RTL. All ten
 failed before the set-aside buffer except L4 and the span-start case of L1.
+Rows L1, L5 and L7 were closed by the read list of headers (next section).
 
 .. list-table::
    :header-rows: 1
@@ -926,16 +927,15 @@ failed before the set-aside buffer except L4 and the span-start case of L1.
        interleaved rounds. The waiting read then times out, and its
        emulated read and the ones behind it get false entries.
      - serious
-     - Open for interleaved answers and for more than 8 KB ahead. A read
-       answered in small completions now takes one slot per 512 bytes
-       (P25). No buffer of fixed size covers every order in which the host
-       may answer. A read list entry of header only for each scoreboard
-       entry, with slots and store blocks taken when data or a claim needs
-       them, would remove the wait for room.
-     - ``review_set_aside_full_split`` passes with P25;
-       ``review_set_aside_interleaved`` fails with ``READ_TIMEOUT`` and
-       ``READ_UNSUPPORTED`` entries and no stall;
-       ``review_set_aside_span_start`` passes
+     - Fixed by the read list of headers. Every read loads into the entry
+       of its scoreboard index, so no read waits for room that completions
+       free, and a completion is set aside only while the scoreboard or the
+       compare buffer is full or a read waits for its entry.
+     - ``review_set_aside_full_split``, ``review_set_aside_interleaved``,
+       ``review_set_aside_span_start`` and ``interleaved_small_reads_first``
+       pass, and so do the top-level cases
+       ``replay_review_set_aside_interleaved`` and
+       ``replay_interleaved_small_reads_first``
    * - L2
      - A set-aside completion pairs with a read captured after it, because
        its read came before the span start or its tag is used again while it
@@ -968,12 +968,12 @@ failed before the set-aside buffer except L4 and the span-start case of L1.
        rule 3 keeps their completions behind the doorbell, so the 60 KB
        store could not hold the data of fifteen reads either.
      - serious
-     - Open. The reads from the ninth on time out one after the other, so
-       replay finishes with false entries. A read list entry of header only
-       for each scoreboard entry would let all sixteen reads load and be
-       matched before any completion.
-     - ``review_store_doorbell_deadlock`` ends with eight ``READ_TIMEOUT``,
-       seven ``READ_UNSUPPORTED`` and one ``READ_LATE`` entry
+     - Fixed by the read list of headers. All sixteen reads load and are
+       matched before any completion, so the doorbell is issued, and store
+       blocks are taken as the completions load and freed as their data is
+       built.
+     - ``review_store_doorbell_deadlock`` and the top-level case
+       ``replay_review_store_doorbell_deadlock`` pass
    * - L6
      - A gap on ring A lies between the waiting read and the completions
        that free its room, so the gap is never seen and the drain waits for
@@ -988,11 +988,10 @@ failed before the set-aside buffer except L4 and the span-start case of L1.
      - The 128th outstanding upstream TLP waits for scoreboard room while a
        completion of its read holds ring A.
      - serious
-     - Open. The case passes only because the 4 KB read before it is still
-       on the ``rl_*`` port when the completion comes, so the completion is
-       set aside as behind a read that waits for read list room. A read that
-       waits for scoreboard room alone sets nothing aside, and the scenario
-       hung when the first set-aside of that case was delayed.
+     - Fixed by the read list of headers. While the upstream record waits
+       for scoreboard or compare buffer room, a completion whose read is not
+       open or is still on the ``rl_*`` port is set aside, whatever the
+       record that waits.
      - ``review_scoreboard_room`` passes
    * - L8
      - The buffer's block RAMs were not counted, and its capacity counts
@@ -1039,19 +1038,19 @@ built.
        event, so the gap is not next and no close comes. The waiting read and
        the one behind it time out.
      - serious
-     - Open. Host requests loaded past a waiting upstream read, eligible only
-       once the upstream loader has passed their stamp, would reach the gap.
-     - ``review_gap_host_request`` fails
+     - Fixed by the read list of headers, under which no read waits for
+       read list room.
+     - ``review_gap_host_request`` passes
    * - G3
      - Sixteen 4 KB reads whose completions a gap swallows. The close frees
        the slots of the first eight, but their claimed blocks stay in use
        until the gap flush, so the sixteenth read waits for block 0 and times
        out.
      - serious
-     - Open. The claims of DWs that no completion will store would have to
-       end at the gap. The gap flush clears the blocks and the emulated read
-       table.
-     - ``review_gap_claimed_blocks`` fails
+     - Fixed by the read list of headers. All sixteen reads load, and a
+       piece takes a block only when data loads into it. The gap flush
+       clears the blocks and the emulated read table.
+     - ``review_gap_claimed_blocks`` passes
    * - G4
      - A read whose first completion loaded before a gap and whose rest the
        gap swallowed never retires, so its place in the list of captured
@@ -1107,24 +1106,22 @@ built.
        waiting read or are set aside, and are paired with reads before the
        gap, where stamp order would skip them as records inside the gap.
      - minor
-     - Open. The pass cannot see a ring B gap behind upstream records that it
-       has not reached. The endpoint gets the captured data of those reads.
-     - ``loading_gap_ring_b`` fails
+     - Open only while the upstream loader waits for scoreboard or compare
+       buffer room, because under the read list of headers no read waits
+       for read list room. No scenario reaches that case.
+     - ``loading_gap_ring_b`` passes
 
 Review of the read list of headers
 ----------------------------------
 
-The set-aside buffer leaves rows L1, L5 and L7 open, and a capture that
-answers two small reads first in interleaved 64-byte completions still gets
+The set-aside buffer left rows L1, L5 and L7 open, and a capture that
+answers two small reads first in interleaved 64-byte completions still got
 false entries (``interleaved_small_reads_first``). A buffer of any fixed size
 has an answer order that overflows it, so a change of the read list itself
 was reviewed twice against the requirements and the chapter before any RTL
-was written. It was then built and laid out, but it is not in the image,
-because it lowers the mixed replay rate and changes the outcome of a
-generated replay case (README known issue 2), so the chapter still
-describes the read list of 64 slots.
+was written, and it is the read list of the image.
 
-In the proposed rule every endpoint read gets a read list entry at its
+In this rule every endpoint read gets a read list entry at its
 scoreboard index, with its header and one served bit per DW, so loading a
 read never waits for read list room. An emulated read claims DWs whether or
 not their data has loaded, and the claim is kept as runs of entry and DW
@@ -1139,9 +1136,10 @@ stays only for waits on scoreboard and compare buffer room.
 H1 to H10 were found in the first version, which released a block only once
 all of its read's completions had loaded. The second version took their
 fixes, and K1 to K7 were found in it. The scenarios in the last column were
-written for the rows and run on the RTL of ``984e208``, which the image
-keeps. On the built change, H1, H2, H5 to H7, K2 and K6 pass, and H3, H4 (at
-19 pages), H8, K1, K3, K4 and K5 stay open.
+written for the rows and run on the RTL of ``984e208``, whose read list had
+64 slots. On the read list of headers (``e9e1d5c``), H1, H2, H4 to H7, K2 and
+K6 pass, and H3, H8, K1, K3, K4 and K5 stay open. K3 passed on ``984e208``,
+whose slots were not tied to scoreboard indices.
 
 .. list-table::
    :header-rows: 1
@@ -1258,8 +1256,13 @@ keeps. On the built change, H1, H2, H5 to H7, K2 and K6 pass, and H3, H4 (at
        new read's emulated read share the new read's data.
      - serious
      - An index is not reused while a claim names it, and retired DWs are
-       claimable only until the index is reused.
-     - ``review_header_reused_entry_late_read`` passes
+       claimable only until the index is reused. Open, because the new read
+       then waits for its entry while host writes that wait for it under
+       rule 2 keep ring A from the late read's data, and only its timer ends
+       the wait.
+     - ``review_header_reused_entry_late_read`` passes on ``984e208`` and
+       fails on ``e9e1d5c`` with ``READ_TIMEOUT`` and ``READ_UNSUPPORTED``
+       for R2
    * - K4
      - A read answered in eight 64-byte completions loses the fourth (a bad
        record or a filter term). The closing completion fills the piece with

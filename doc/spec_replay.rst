@@ -765,6 +765,7 @@ read list, 128 entries                     10     page, DW range, IDs, stamp, se
 host tag owners and emulated read table    2      256 entries each
 compare staging                            1      expected payload DWs of the TLP being compared
 set-aside buffer                           5      2,048 DWs and their completion lengths, 16 slots of 512 bytes
+list of captured completions               2      128 places: stamp, entry and parity of a read's first completion
 link, each direction                       2      1,024 DWs: three class buffers (table above)
 =========================================  =====  ==============================================
 
@@ -1064,8 +1065,8 @@ entries in ring order. A captured completion with the requester ID and tag of
 the last one paired, whose read that one did not close, goes to the same slot
 without the search. No other slot can be older and match, because a slot
 stays a candidate until its read closes and only loads add candidates, and
-they are younger. A load, a retirement, a read list close and a flush end
-this shortcut. The first pass of a match leaves out slots whose every DW has
+they are younger. A load, an expiry, a ``READ_PARTIAL`` retirement, a read
+list close and a flush end this shortcut. The first pass of a match leaves out slots whose every DW has
 been requested, so a page that is read again does not walk the slots of its
 earlier reads. Every block RAM output passes a register before it reaches
 logic. ``txc_room`` is taken through a register, so the sequencer sees

@@ -38,8 +38,8 @@ $(OUT)/replay_messages_two_faults.m: replay_messages.m | tools
 	sed 's/^  FAULTS: 1;/  FAULTS: 2;/' $< > $@
 	grep -q '^  FAULTS: 2;' $@
 
-# The header list variant also takes traces 13 and 14, which the read list
-# as built fails.
+# The header list variant is the read list as built. It also takes traces 13
+# and 14, which the earlier read list of slots fails.
 $(OUT)/replay_messages_header_list.m: replay_messages.m | tools
 	sed -e 's/^  READ_LIST: 0;/  READ_LIST: 1;/' -e 's/^  NTRACE: 13;/  NTRACE: 15;/' $< > $@
 	grep -q '^  READ_LIST: 1;' $@

@@ -18,11 +18,14 @@ chapter: some deviations of the emulated endpoint are logged with extra or
 wrong entries, a few stalls are unbounded, and on mixed traffic it reaches
 about half of the emulator link's rate (known issues 1 to 9). The SRAM
 address and control pins sit on the left side, off the board's SRAM sides
-(known issue 14). The image of `984e208` meets every clock and hold on all
-four seeds and every crossing and I/O check on seeds 2, 1 and 3, and on seed
-4 the SRAM domain's reset assertion misses its crossing bound by 0.11 ns
-(known issue 11). The status table gives each target with its figure and
-the run behind it.
+(known issue 14). The RTL of `e9e1d5c`, which has the read list of headers,
+is not signed off: its layout meets every clock, hold, crossing and I/O check
+on seed 4 and every clock on seed 3, but the committed seed 2 misses
+core_clk by 0.01 MHz (99.99 MHz) and seed 1 by 0.5 % (known issue 10). The
+last image that signed off is that of `984e208`
+(`runs/2026-12-25-pnr-tag-test.md`), whose read list of slots could answer a
+read with another read's bytes. The status table gives each target with its
+figure and the run behind it.
 
 | Document | Content |
 |---|---|
@@ -57,8 +60,9 @@ image, the model's unit tests, the crossing and I/O checks' unit tests, every
 unit testbench (receiver, decoder, SPI and register file, compressor, ring manager and ECC,
 decompressor, dual-clock FIFO, emulator link with the endpoint model, mismatch
 log, and the replay tools), the top-level smoke case, one replay case from
-ring images and the two read-mismatch replay cases, synthesis and packing of the whole image, the pin check, and the
-planted faults of `tests/mutants.tsv`. The steps run side by side, as many at
+ring images, the two read-mismatch replay cases and three read list cases,
+synthesis and packing of the whole image, the pin check, and the planted
+faults of `tests/mutants.tsv`. The steps run side by side, as many at
 once as the machine has cores (`CI_JOBS=N` sets another number). Each step
 writes its log to `build/ci/<step>.log`. A step that fails, cannot run or
 runs longer than `CI_STEP_LIMIT` seconds (3,600 by default) fails the run,
@@ -89,30 +93,30 @@ when the content of its inputs changes.
 ## Status
 
 Figures are from the commit and run named in each row. The RTL is that of
-`984e208`, placed and routed on four seeds in
-`runs/2026-12-25-pnr-tag-test.md`.
+`e9e1d5c`, with the floorplan of `3cf6e23`, placed and routed on four seeds in
+`runs/2026-12-26-read-list-headers.md`.
 
 | Target | Figure | Met | From |
 |---|---|---|---|
-| Capture without loss, both links at wire rate | back-to-back minimum TLPs on both links at once (one header every 5 core cycles); the full-length case of 82,000 TLPs with 4 KB bursts matches the model in both rings | yes | `python3 tb/run_top.py release` on a clean clone of `984e208` |
+| Capture without loss, both links at wire rate | back-to-back minimum TLPs on both links at once (one header every 5 core cycles); the full-length case of 82,000 TLPs with 4 KB bursts matches the model in both rings | yes | `python3 tb/run_top.py release` on a clean clone of `e9e1d5c` |
 | Bit-exact round trip, compressor and decompressor | 110 model tests, 29 and 32 RTL cases against the model's ring images and streams; the first TLP record behind an event that opens a block takes the 13-bit sequence form | yes | `make test` |
 | Compression ratios from the bit-exact model | 0.27 to 0.99 of the tap link bytes, worst-case ring rate 4.72 Gb/s for both directions | yes | `doc/spec_model.rst` |
 | Resynchronize within 10 us of a clock's return | at most 2.99 us | yes | receiver unit test `link_rx_lock127` |
 | SRAM bandwidth | 7.68 Gb/s floor against 4.4 Gb/s of capture and 1.6 Gb/s of replay | yes | ring manager unit test, `doc/spec_ring.rst` |
-| Replay protocol model-checked | every model finishes: the read list as built 13,209 and 25,697 states with one and two faults, the proposed read list of headers (`READ_LIST` 1, traces 0 to 14) 15,713, the pipeline 672,216; 21 planted faults caught, among them plant 18 on trace 14 (a read that takes its store block at load); traces 13 and 14 fail on the read list as built (known issue 2) | yes | `make model` and `make -C murphi planted` on the tree of `8bc94c4`, whose model differs from this one only in comments |
-| Replay scenarios against the replay modules | 87 of 105 pass, with and without stalls on the record streams, the same 18 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), `review_set_aside_interleaved`, `review_store_doorbell_deadlock`, `loading_gap_ring_b` and 5 `review_gap_*` cases (known issue 2). `read_rcb_out_of_order`, `review_set_aside_full_split` and the five `set_aside_join_*` cases pass. Of the 17 scenarios added since, 4 pass (`review_header_abort_after_data`, `review_header_unsupported_only`, `review_header_entry_reuse`, `review_header_reused_entry_late_read`) and 13 fail or stall (known issue 2); all 122 together give 91 with the default stalls | no | `python3 tb/unit/replay/run.py all` and `all --stall-hold` on a clean clone of `984e208`; the added scenarios one by one on the tree of `5f4c486`, and `all` on the tree of `7d77c34` |
-| Replay at the top level, through the pins and SPI | 69 of the 73 replay cases pass on `984e208`, among them `replay_read_rcb_out_of_order`, `replay_read_room_out_of_order`, `replay_window_full_long` (6,140 TLPs, every window full most of the time), `replay_rate`, `replay_random1` and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 5), `replay_interleaved_small_reads_first` fails (known issue 2), and `replay_mixed_rate` fails only its two rate checks (known issue 1) | no | `python3 tb/run_top.py` with every case on clean clones of `984e208`, and the new case on the tree of `0b6216b` |
-| Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 397.1 Mb/s of TLP data to the emulator and 431.3 Mb/s from it, 49.6 and 53.9 % of 800, against 398.8 and 433.3 on `eb1e569` (known issue 1) | no | `replay_mixed_rate` on a clean clone of `984e208`; with host posted writes only `replay_rate` reaches the link rate (640.0 to 781.7 Mb/s of payload) |
-| Every clock and hold met, committed seed and one other | met on all four seeds: core_clk 114.7, 111.6, 114.4 and 117.1 MHz on seeds 2, 1, 3 and 4 (100), hold met, sram_clk, both sclk and emu_clk above their targets | yes | `make synth pnr` on a clean clone of `984e208`, `runs/2026-12-25-pnr-tag-test.md` |
-| sram_clk margin at least 10 % on all four seeds | 210.8, 197.4, 201.3 and 211.8 MHz, at least 31.6 % above 150 | yes | the same run |
-| Every clock crossing listed and within its routed bound | 2,909 crossing pairs on 78 rows, 0 failures on seeds 2, 1 and 3; on seed 4 row C26 (board reset pin to the SRAM domain's reset synchronizer) measures 6.78 ns against 6.67 (known issue 11) | yes on the committed seed and two others | the same run |
+| Replay protocol model-checked | every model finishes: the read list as built (`READ_LIST` 1, traces 0 to 14) 15,713 states, the earlier read list of slots 13,209 and 25,697 states with one and two faults, the pipeline 672,216; 21 planted faults caught, among them plant 18 on trace 14 (a read that takes its store block at load); traces 13 and 14 fail on the earlier read list | yes | `make model` and `make -C murphi planted` on the tree of `71b67af`, whose model `e9e1d5c` keeps |
+| Replay scenarios against the replay modules | 107 of 127 pass, with and without stalls on the record streams, the same 20 failing each time: 8 `review_*` cases of design review V2 to V11, `r8_dropped_reads` and `cpl_no_capture_gap` (known issues 3 to 5), 3 `review_gap_*` cases and 7 `review_header_*` cases (known issue 2). `interleaved_small_reads_first`, `review_set_aside_interleaved`, `review_store_doorbell_deadlock`, the five added for the read list faults and the generated case of seed 1 pass; `review_header_reused_entry_late_read` passed on `984e208` and fails (known issue 2) | no | `python3 tb/unit/replay/run.py all`, `all --stall-hold` and `--random 1 --stall-hold` on a clean clone of `e9e1d5c` |
+| Replay at the top level, through the pins and SPI | 77 of the 80 replay cases pass on `e9e1d5c`, among them the eight added for the read list faults (`replay_read_retired_piece_faithful`, `replay_interleaved_small_reads_first`, `replay_review_store_doorbell_deadlock` and five more), `replay_window_full_long` (6,140 TLPs, every window full most of the time), `replay_rate`, `replay_random1` and `replay_capture_random1` (the same traffic captured through both taps and replayed from the rings); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail (known issue 5), and `replay_mixed_rate` fails only its two rate checks (known issue 1) | no | `make coverage` and the release cases (`python3 tb/run_top.py`) on a clean clone of `e9e1d5c` |
+| Replay at the emulator link's rate (800 Mb/s of TLP data per direction) | 405.4 Mb/s of TLP data to the emulator and 434.5 Mb/s from it, 50.7 and 54.3 % of 800, against 398.8 and 433.3 on `eb1e569` and 397.1 and 431.3 on `984e208` (known issue 1) | no | `replay_mixed_rate` on a clean clone of `e9e1d5c`; with host posted writes only `replay_rate` reaches the link rate (640.0 to 781.7 Mb/s of payload) |
+| Every clock and hold met, committed seed and one other | core_clk 99.99, 99.5, 111.5 and 104.7 MHz on seeds 2, 1, 3 and 4 (100); seeds 3 and 4 meet every clock and hold, seeds 2 and 1 miss core_clk (99.99 and 99.5 MHz) and meet every other clock; hold met on all four | no | `make synth pnr` on a clean clone of `e9e1d5c`, `runs/2026-12-26-read-list-headers.md` |
+| sram_clk margin at least 10 % on all four seeds | 185.2, 192.8, 188.0 and 184.3 MHz, at least 22.9 % above 150 | yes | the same run |
+| Every clock crossing listed and within its routed bound | 2,909 crossing pairs on 78 rows, 0 failures on seeds 1 and 4; on seed 3 row C26 (board reset pin to the SRAM domain's reset synchronizer) measures 6.70 ns against 6.67 (known issue 11); 0 failures on seed 2 | yes on the committed seed and two others | the same run |
 | Interface registers in their I/O cells | 150 registered interface pins with their registers in their I/O cells, 2 in the fabric by plan, 0 failures on each seed | yes | the same run |
 | Every port with its pin and I/O standard | 162 port bits on 174 balls, every one with its I/O standard | yes | `make pins` in `make test` |
 | SRAM pins on the board's SRAM sides (right and bottom) | 74 of the 98 SRAM pins (the 72 data pins and both clocks); the 21 address pins, CE, WE and ADV/LD are in bank 6 on the left side (known issue 14) | no | `doc/pin_plan.rst`, `constraints/trace_top.lpf` |
-| Each unit out of context, a third above its clock | every unit on `flow/ooc.py`'s seed 1; the replay engine with its read side reaches 134.0 MHz against 133.3, and 130.9, 137.2, 135.0, 127.4 and 130.7 MHz on seeds 2 to 6 of the same netlist (known issue 10); the ring manager reaches 222.8, 233.8, 208.0 and 219.9 MHz on sram_clk on seeds 1 to 4 against 200 | yes | `flow/ooc.py` on a clean clone of `984e208` (engine) and on the tree of `f4cecbb` (ring manager, which `984e208` keeps), and nextpnr seeds 2 to 6 (and 4) on their netlists |
-| Line coverage of `rtl/` by the top-level testbench, 90 % | 95.3 % (7,183 of 7,537 lines over 98 cases); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail there as without coverage (known issue 5); the case added to the coverage list since, `replay_interleaved_small_reads_first`, was not in that run | yes | `make coverage JOBS=12` on a clean clone of `eba9cbc` (RTL of `984e208`), 48 minutes |
-| Smoke case on the synthesized netlist | passes (2,258 s of simulation), and the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `984e208` |
-| No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `984e208` |
+| Each unit out of context, a third above its clock | every unit but the replay engine on `flow/ooc.py`'s seed 1; the replay engine with its read side reaches 113.2 MHz against 133.3, and 112.0 and 118.1 MHz on seeds 2 and 3 of the same netlist, against 134.0 on `984e208` (known issue 10); the ring manager reaches 222.8, 233.8, 208.0 and 219.9 MHz on sram_clk on seeds 1 to 4 against 200 | no | `flow/ooc.py` on a clean clone of `e9e1d5c` (engine) and on the tree of `f4cecbb` (ring manager, which `e9e1d5c` keeps), and nextpnr seeds 2 and 3 (and 4) on their netlists |
+| Line coverage of `rtl/` by the top-level testbench, 90 % | 94.0 % (7,295 of 7,762 lines over 106 cases); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail there as without coverage (known issue 5) | yes | `make coverage JOBS=8` on a clean clone of `e9e1d5c` |
+| Smoke case on the synthesized netlist | passes (1,688 s of simulation), and the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `e9e1d5c` |
+| No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `e9e1d5c` |
 | Planted faults caught | 13 of 13 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `f778dfe` (RTL of `984e208`; the next commit changes only the README) |
 | `make test` near twenty minutes | 596 s with 15 jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `f778dfe` (the next commit changes only the README) |
 
@@ -122,10 +126,10 @@ emulator link 173.4 and 93.8 on emu_clk (66.7) on `89b73dd`, whose RTL these
 units keep; register file 198.0 and mismatch log 165.5 on `89d768f` (RTL of
 `e68a915`); compressor 142.3 and decompressor 142.2 on `4ceceda`; ring
 manager 172.7 on core_clk and 222.8 on sram_clk (200) on the tree of
-`f4cecbb`; replay engine with read side 134.0 on `984e208`; all against
-133.3 MHz on core_clk unless given. The whole image takes 68,217
-TRELLIS_COMB (82 % of the LUT4 sites), 46,676 flip-flops and 164 of 208
-DP16KD on `984e208`.
+`f4cecbb`; replay engine with read side 113.2 on `e9e1d5c` (known issue
+10); all against 133.3 MHz on core_clk unless given. The whole image takes
+71,254 TRELLIS_COMB (85 % of the LUT4 sites), 48,418 flip-flops and 177 of
+208 DP16KD on `e9e1d5c`.
 
 ## Known issues
 
@@ -136,86 +140,57 @@ are not measured.
 **Replay**
 
 1. Replay runs at about half of the emulator link's rate on mixed traffic
-   (`replay_mixed_rate`, 397.1 Mb/s of TLP data to the emulator and 431.3 Mb/s
-   from it, 49.6 and 53.9 % of 800, on `984e208`). The engine's one loader
-   takes both rings in stamp order and stops at the first full target, and
-   the engine and the read side each serve their tables from one sequencer
-   instead of the replay chapter's keyed pipeline with two loaders. With
-   host posted writes only, replay reaches the link's rate (`replay_rate`,
-   2(H + P) `emu_clk` cycles per TLP, 640.0 to 781.7 Mb/s of payload). The
-   figure was 398.8 and 433.3 Mb/s on `eb1e569`, before the set-aside
-   buffer. The loss comes from the buffer's resend, which sends one beat
-   every second cycle because the buffer RAM's read address is a register.
-   Two changes send one beat a cycle, one by stepping the read address back
-   when a beat is not taken and one through a queue of four beats behind
-   the RAM's output registers. Both are faster than `eb1e569` in the replay
-   subsystem testbench, but the case gives 398.7 and 432.7 Mb/s, and 398.4
-   and 432.6 Mb/s, one TLP short of `eb1e569` in each direction, because its
-   figure moves by a TLP with a few cycles at the edges of its window. Each
-   also lowers the engine's out-of-context figure on the flow's seed (known
-   issue 10), so neither is in the image. Both patches apply to `eba9cbc`
-   and are described in `runs/2026-12-25-pnr-tag-test.md` and
-   `runs/2026-12-25-resend-queue.md`.
-2. While an endpoint read waits for read list room, captured completions of
-   reads that are not in the list yet are set aside in 16 slots of 512
-   bytes, and a completion that continues the read of the last slot joins
-   it. A faithful endpoint still gets false entries in two cases of the
-   set-aside review (design review L1 and L5): completions that need more
-   than 16 slots ahead of those that free the room, which happens with more
-   than 8 KB of them or with several reads answered in interleaved
-   completions (`review_set_aside_interleaved`, twelve 4 KB reads answered
-   in rounds of 512 bytes), and sixteen 4 KB
-   reads with a doorbell behind them that every completion must follow
-   (`review_store_doorbell_deadlock`, which ends after the reads from the
-   ninth on have timed out, with 16 entries). The room comes late because the
-   slots of a read free together, once its last completion has paired, and
-   are taken again in ring order, so in the interleaved case the four
-   waiting reads need 28 slots of set-aside completions before the first
-   read's eight slots free. The same limit fails
-   `interleaved_small_reads_first` and its top-level case
-   `replay_interleaved_small_reads_first` (nine 4 KB reads and two of 1 KB,
-   the two small ones answered first in 32 interleaved 64-byte completions):
-   the ninth and tenth reads get `READ_TIMEOUT` and `READ_UNSUPPORTED` and
-   their completions are retired unpaired. A read list of headers, one slot
-   per scoreboard entry with store blocks taken as captured data loads, was
-   reviewed (design review H1 to H10 and K1 to K7), model-checked
-   (`READ_LIST` 1 of the message model) and built, and it passes these cases
-   and rows L1, L5, L7, G2 and G3, and signs off on seeds 2 and 1. It is not
-   in the image, because it lowers `replay_mixed_rate` to 388.0 and 413.6
-   Mb/s, turns the `POSTED_MISSING` of one dropped write of the generated
-   replay scenario `random_seed1` into `POSTED_TIMEOUT` in the replay
-   subsystem testbench, and reaches only 124.8 MHz out of context
-   (`runs/2026-12-25-header-read-list.md`, patch
-   `runs/2026-12-25-header-read-list.patch`, which applies to the commit
-   that adds it). The `review_header_*` scenarios of the review fail on the
-   image except those of H5, H7 and K3. Among them,
-   `review_header_block_wait_fallback` shows a fault of the image: an
-   emulated read that spans two captured reads answered in reverse order,
-   with completions of never-requested reads between them, gets another
-   read's bytes with no log entry. The review of the tag marks and the gap close (design review G1 to
-   G10) left these open, each with a failing scenario: a read that the host
-   never answered takes the set-aside completion of the next read with its
-   tag (`review_gap_unanswered_tag`); a host request before a gap event
-   hides the gap from the close (`review_gap_host_request`); the claimed
-   blocks of closed reads stay in use until the gap flush
-   (`review_gap_claimed_blocks`); a partly answered read before a gap holds
+   (`replay_mixed_rate`, 405.4 Mb/s of TLP data to the emulator and 434.5 Mb/s
+   from it, 50.7 and 54.3 % of 800, on `e9e1d5c`, against 398.8 and 433.3
+   Mb/s on `eb1e569` and 397.1 and 431.3 Mb/s on `984e208`). The engine's
+   one loader takes both rings in stamp order and stops at the first full
+   target, and the engine and the read side each serve their tables from
+   one sequencer instead of the replay chapter's keyed pipeline with two
+   loaders. With host posted writes only, replay reaches the link's rate
+   (`replay_rate`, 2(H + P) `emu_clk` cycles per TLP, 640.0 to 781.7 Mb/s of
+   payload). The set-aside buffer still sends its beats back one every
+   second cycle, but it now takes completions only while the scoreboard or
+   the compare buffer is full. Two changes that send one beat a cycle are
+   kept as `runs/2026-12-25-resend-one-beat.patch` and
+   `runs/2026-12-25-resend-queue.patch`, which apply to `d897e05` and are
+   not in the image.
+2. The read list has one entry for each scoreboard index, and six rows of
+   its design review stay open, each with a failing scenario (design review
+   H3, H8, K1, K3, K4 and K5). A read that the host answers late, behind
+   126 upstream TLPs and a host doorbell, holds the tail of a full window,
+   and replay stops without a log entry (`review_header_scoreboard_tail`,
+   `review_header_scoreboard_doorbell`). A gap that swallows the rest of a
+   claimed read stalls the drain (`review_header_gap_unstored`). A late read
+   of a read whose retained block the next completion took is accepted and
+   never answered (`review_header_retained_late_read`). A read whose fourth
+   64-byte completion was lost stalls (`review_header_hole_faithful_read`,
+   `review_header_hole_stale_block`). A new read that takes the scoreboard
+   index of a retired read, while a late claim of that read still waits for
+   its data, waits for the index while host writes that wait for the new
+   read under rule 2 keep ring A from that data. It then times out, and its
+   emulated read gets Unsupported Request
+   (`review_header_reused_entry_late_read`, which passed on `984e208`,
+   whose slots were not tied to scoreboard indices). Every read also loads,
+   and so starts its rule 7 timer, as soon as the scoreboard takes it. An
+   endpoint whose own upstream queue and non-posted credits hold a read back
+   for most of `REPLAY_TIMEOUT` then needs the read side to match the reads
+   ahead of it quickly. `replay_read_room_behind_writes` (32 KB of endpoint
+   writes ahead of nine 4 KB reads, at the reset timeout) passes on
+   `e9e1d5c`, but an earlier version of the change, whose matching was
+   slower, logged `READ_TIMEOUT` for the ninth read there. The review of the
+   tag marks and the gap close (design review G1 to G10) left these open,
+   each with a failing scenario: a read that the host never answered takes
+   the set-aside completion of the next read with its tag
+   (`review_gap_unanswered_tag`), a partly answered read before a gap holds
    back the rule 7 timers, so an endpoint write dropped before the gap
-   stalls the drain (`review_gap_partial_timer`); an endpoint read of a
-   captured read without a captured completion keeps its slot
-   (`review_gap_tag_no_completion`); and completions stamped inside a ring B
-   gap load past a waiting read and are paired (`loading_gap_ring_b`, a
-   listed departure of the chapter). `review_gap_ring_b_after` passes but
+   stalls the drain (`review_gap_partial_timer`), and an endpoint read of a
+   captured read without a captured completion keeps its entry
+   (`review_gap_tag_no_completion`). `review_gap_ring_b_after` passes but
    does not reach the case of G5, which has no working scenario. A
    piecewise reader logs `READ_PARTIAL` and `READ_TIMEOUT` beside `GAP`
-   (G6). Found by reading the RTL, with no test: a completion of a read
-   that used its tag again after a timeout joins the slot of the earlier
-   read when its byte count happens to continue that read's run. The
-   Loading section predicts `READ_TIMEOUT` for a host request that lies
-   between a waiting read and the completions that free its room, while
-   `review_room_host_request` expects and gets no entry; which of the two
-   is right is not settled. The same section does not say what happens to
-   the slots that a read leaving unloaded after its room timeout had
-   partly filled.
+   (G6). Found by reading the RTL, with no test: a completion of a read that
+   used its tag again after a timeout joins the set-aside slot of the
+   earlier read when its byte count happens to continue that read's run.
 3. A review of the changed replay rules found cases in which a deviating or
    slow endpoint gets extra, wrong or no entries, or replay stalls (design
    review V2, V4, V5, V6, V8, V10 and V11). Each is a failing
@@ -267,35 +242,43 @@ are not measured.
    so its end is never seen; such a run finds no span and makes no progress
    anyway. A cancelled read load with no piece loaded can report its
    retirement twice, which the engine takes, and no test covers it.
-9. Replay uses more block RAM than the owner's estimate of 62: 102 DP16KD
-   (the engine with its read side 92, of which 5 hold the set-aside
-   completions and their lengths, the emulator link 4 and the mismatch log
-   6), because small tables each take a whole block and the read side's
-   slot fields are 196 bits wide. The image has 164 of 208.
+9. Replay uses more block RAM than the owner's estimate of 62: 115 DP16KD
+   (the engine with its read side 105, of which the read side takes 59, the
+   set-aside completions and their lengths 5 and the list of captured
+   completions 2, the emulator link 4 and the mismatch log 6), because small
+   tables each take a whole block, the read side's slot fields are 187 bits
+   wide and its served words are kept for every DW of 128 pages. The image
+   has 177 of 208.
 
 **Timing**
 
-10. The replay engine with its read side meets its out-of-context target
-    of 133.3 MHz on `flow/ooc.py`'s seed 1 (134.0 MHz on `984e208`), but
-    not on every seed of the same netlist: 130.9, 137.2, 135.0, 127.4 and
-    130.7 MHz on seeds 2 to 6. Its worst paths are mostly routing: the read
-    side's IDLE choice, `reads_close`, whose cone takes the loader's clear,
-    and the loader's choice in L_BOUND. The routed figure of each seed
-    moves by several MHz from commit to commit, and the yosys netlist of
-    the engine changes with the other sources it reads, so every RTL change
-    needs its run on several seeds (`runs/2026-12-25-pnr-tag-test.md`). The
-    queue resend of known issue 1 keeps the six-seed mean (131.9 MHz) but
-    gives 128.4 MHz on seed 1, and loader copies of the rl port that remove
-    its worst path lower the mean to 123.7 MHz
-    (`runs/2026-12-25-resend-queue.md`).
-11. On seed 4 of `984e208` crossing row C26 measures 6.78 ns against its
+10. The replay engine with its read side misses its out-of-context target
+    of 133.3 MHz: 113.2 MHz on `flow/ooc.py`'s seed 1 on `e9e1d5c`, and
+    112.0 and 118.1 MHz on seeds 2 and 3 of the same netlist, against 134.0,
+    130.9 and 137.2 MHz on `984e208`, so the figure is worse than before the
+    read list of headers. Out of context the engine takes 27,933 LUT4 and
+    105 DP16KD (92 on `984e208`), and on seed 1 of `71b67af` 229 endpoints
+    failed, 150 of them in the read side. The worst paths are routing from
+    block RAM outputs and registers placed across the die, each with 3 to 4
+    ns of wire: the piece words into the block index, the engine's span flag
+    into the issue sequencer's enables and ring A's record valid into the
+    loader's header registers. Registers on three such paths of the read
+    side moved the worst paths elsewhere without raising the figure
+    (`runs/2026-12-26-read-list-headers.md`). In the image core_clk misses
+    on seed 1 (99.5 MHz) and on the committed seed 2 (99.99 MHz, a path of 10.00 ns), and on seeds 1, 3 and 4 the worst
+    core_clk path runs from the header register of the `rl_*` port through
+    the read side's decode of the read's first and last DW and byte enables
+    (`rl_start`, `rl_end`, `rl_trail`), eleven levels of logic into the load
+    registers, so the image is not signed off (Status).
+11. On seed 3 of `e9e1d5c` crossing row C26 measures 6.70 ns against its
     bound of 6.67 ns, on the path from the board reset pin to the reset of
-    the SRAM domain's reset synchronizer. The row bounds the assertion of
-    that reset by one `sram_clk` period, and its path runs from a pin on
-    the left side to the synchronizer, so it moves with the placement
-    (6.30, 5.47 and 5.88 ns on seeds 2, 1 and 3). Seeds 2, 1 and 3 meet
-    every check, so the image is signed off. The SPI MISO row C28, which
-    failed on seed 3 of `f4cecbb`, passes on all four seeds.
+    the SRAM domain's reset synchronizer (6.78 ns on seed 4 of `984e208`).
+    The row bounds the assertion of that reset by one `sram_clk` period, and
+    its path runs from a pin on the left side to the synchronizer, so it
+    moves with the placement (5.93 and 5.49 ns on seeds 1 and 4). The SPI
+    MISO row C28, which failed on seeds 2 and 3 of `71b67af` at 7.28 and
+    7.84 ns, measures 4.01, 4.40 and 4.43 ns on seeds 1, 3 and 4, since the
+    MISO register is held by its pad (`doc/floorplan.rst`).
 12. The crossing check bounds every row by routed net delays and database
     cell delays, but the DCCA, PLL and edge clock primitives have no
     database entry and count as zero, and the clock network is in no figure
@@ -396,10 +379,12 @@ are not measured.
     the order checker does not count completions with a failed status as
     crossing, so `loading_tag_reuse_failed_status` has no order line for
     them.
-29. `make test` runs only part of the replay tests: 42 of the 122 replay
+29. `make test` runs only part of the replay tests: 42 of the 127 replay
     scenarios and the generated case of seed 1, as the checks of the
     planted faults in `tests/mutants.tsv` (each also run on the unchanged
-    tree), and 3 of the 73 top-level replay cases (`replay_images_span` and
-    the two read-mismatch cases). The rest run by hand, and the top-level
-    cases in `make coverage` and `make release`, so a replay fault that only
-    they show passes `make test`.
+    tree), and 6 of the 80 top-level replay cases (`replay_images_span`,
+    the two read-mismatch cases, `replay_read_retired_piece_faithful`,
+    `replay_interleaved_small_reads_first` and
+    `replay_review_store_doorbell_deadlock`). The rest run by hand, and the
+    top-level cases in `make coverage` and `make release`, so a replay fault
+    that only they show passes `make test`.

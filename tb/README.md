@@ -589,14 +589,14 @@ idle cycles can differ by a few at the ends of the window.
 | `replay_reset_emu_rst_n` | the emulator's `emu_rst_n` in mid-replay, a credit in the first cycle after its release, and a second run |
 | `replay_read_room_out_of_order` | fails on the RTL of `576b024`: replay stalls (`REPLAY_STATUS` 0x31 at the 5 ms limit) with 2 of 12 host writes issued and 2 of 10 reads answered, and logs `READ_TIMEOUT` for the ninth read and `READ_UNSUPPORTED` for endpoint tags 8 and 9; loading, read list: nine 4 KB endpoint reads and a 64-byte read back to back, the 64-byte read answered first in the capture, so its completion stands ahead of the completions that free read list slots for the ninth read; every read answered from the capture, every host request issued, done, log empty |
 | `replay_read_rcb_out_of_order` | passes on `984e208`; failed on the RTL of `e281eeb`, as in the replay subsystem testbench: replay ends done (`REPLAY_STATUS` 0x32) with all 12 host requests issued, 8 of the 10 reads answered from the capture and 96 completions retired unpaired, and logs `READ_TIMEOUT` for the ninth and tenth reads and `READ_UNSUPPORTED` for endpoint tags 8 and 9; loading, read list: the reads of `replay_read_room_out_of_order` with a 2 KB tenth read, all answered in 64-byte completions at the reset settings, and the 32 completions of the tenth ahead of the first read's; every read answered from the capture, every host request issued, done, log empty |
-| `replay_interleaved_small_reads_first` | fails on the RTL of `984e208`, as in the replay subsystem testbench: replay ends done (`REPLAY_STATUS` 0x32) with all 12 host requests issued, each after the endpoint writes captured before it, the ninth and tenth reads answered with Unsupported Request and their 32 captured completions retired unpaired (`UNPAIRED` 32), and logs `READ_TIMEOUT` for the ninth and tenth reads and `READ_UNSUPPORTED` for endpoint tags 8 and 9; loading, read list: nine 4 KB endpoint reads and two 1 KB reads back to back, the two 1 KB reads answered first in 32 completions of 64 bytes that alternate between them, then the 4 KB reads in 256-byte completions, at the reset settings, with ten endpoint writes captured during those and ten host writes after them; every read answered from the capture, every host write after the endpoint writes captured before it, done, log empty, `UNPAIRED` 0 |
-| `replay_read_room_small_first_in_order` | passes on `984e208` and with `runs/2026-12-25-header-read-list.patch` applied; loading, read list: the reads of `replay_read_room_out_of_order`, the 64-byte read answered first and the 4 KB reads then in order, each in eight completions of 512 bytes that fill one 512-byte piece apiece; every read answered from the capture, every host request issued, done, log empty |
-| `replay_read_room_behind_writes_in_order` | passes on `984e208` and with `runs/2026-12-25-header-read-list.patch` applied; loading, read list, scoreboard: nine 4 KB endpoint reads back to back, then 256 endpoint writes of 128 bytes (32 KB, twice the scoreboard), and only then the answers to the reads in order in 256-byte completions, so the room that the ninth read or the writes wait for is freed only by answers that ring A holds after every write; every read answered from the capture, every host request issued, done, log empty |
-| `replay_read_retired_piece_faithful` | fails on the RTL of `984e208`, as in the replay subsystem testbench: replay ends done with `READ_UNSUPPORTED` for endpoint tag 9 (the emulated read of Q8) and `READ_TIMEOUT` for Q8, `UNPAIRED` 2, and the two completions built for Ra carry the bytes of Q8's thirteenth and fourteenth captured completions without a log entry; loading, read list, timeouts: Ra and Rb of 512 bytes and sixteen 4 KB reads Q1 to Q16 outstanding on 18 tags, so Q8 waits for read list room, answered Rb first, then Q1 to Q16 in order and Ra last in 256-byte completions whose data names the read and the completion, `REPLAY_TIMEOUT` 250,000, faithful endpoint; every read answered with its own captured bytes, done, log empty, `UNPAIRED` 0 |
-| `replay_read_retired_piece_merged` | fails on the RTL of `984e208`, as in the replay subsystem testbench: the log holds exactly the 16 `READ_TIMEOUT` entries, Q1 to Q8 about 5 ms before Q9 to Q16, but the 1 KB read, answered between the two groups, gets the bytes of Q8's seventh captured completion in Ra's half and of its eighth in Rb's half; R8, R9, loading, timeouts: the capture of `replay_read_retired_piece_faithful` in 512-byte completions, with an endpoint that reads Ra and Rb as one 1 KB read, never sends Q1 to Q16 and sends the write U 150,000 `emu_clk` cycles late; `READ_TIMEOUT` for Q1 to Q16 and nothing else, the 1 KB read answered with the bytes of Ra and Rb, done |
-| `replay_read_room_behind_writes` | loading, read list: 64 endpoint writes of 512 bytes (32 KB) and then nine 4 KB endpoint reads, answered in order in 256-byte and 512-byte completions at the reset settings, so the ninth read waits for read list room behind the writes; every read answered from the capture, done, log empty, `UNPAIRED` 0 |
-| `replay_review_set_aside_interleaved` | fails on the RTL of `984e208` (README known issue 2), as in the replay subsystem testbench: replay ends done with `READ_UNSUPPORTED` and `READ_TIMEOUT` for each of R9 to R12 and `UNPAIRED` 32, and the ordering checker passes; design review L1: twelve 4 KB endpoint reads answered in rounds of one 512-byte completion each, `REPLAY_TIMEOUT` 250,000, faithful endpoint; every read answered from the capture, done, log empty, `UNPAIRED` 0 |
-| `replay_review_store_doorbell_deadlock` | fails on the RTL of `984e208` (README known issue 2), as in the replay subsystem testbench: replay ends done 41.7 ms into the run with `READ_TIMEOUT` for R9 to R16, `READ_UNSUPPORTED` for endpoint tags 8 to 14 and `READ_LATE` for R16, and `UNPAIRED` 56, and the ordering checker passes; design review L5: sixteen 4 KB endpoint reads, 64 KB against the 60 KB completion store, then a host doorbell that every completion must follow, `REPLAY_TIMEOUT` 250,000, faithful endpoint; the doorbell after R16 and before the first completion, every read answered from the capture, done, log empty, `UNPAIRED` 0 |
+| `replay_interleaved_small_reads_first` | passes on `e9e1d5c`; fails on the RTL of `984e208`, as in the replay subsystem testbench: replay ends done (`REPLAY_STATUS` 0x32) with all 12 host requests issued, each after the endpoint writes captured before it, the ninth and tenth reads answered with Unsupported Request and their 32 captured completions retired unpaired (`UNPAIRED` 32), and logs `READ_TIMEOUT` for the ninth and tenth reads and `READ_UNSUPPORTED` for endpoint tags 8 and 9; loading, read list: nine 4 KB endpoint reads and two 1 KB reads back to back, the two 1 KB reads answered first in 32 completions of 64 bytes that alternate between them, then the 4 KB reads in 256-byte completions, at the reset settings, with ten endpoint writes captured during those and ten host writes after them; every read answered from the capture, every host write after the endpoint writes captured before it, done, log empty, `UNPAIRED` 0 |
+| `replay_read_room_small_first_in_order` | passes on `984e208`, on the read list of headers alone (`8bc94c4`) and on `e9e1d5c`; loading, read list: the reads of `replay_read_room_out_of_order`, the 64-byte read answered first and the 4 KB reads then in order, each in eight completions of 512 bytes that fill one 512-byte piece apiece; every read answered from the capture, every host request issued, done, log empty |
+| `replay_read_room_behind_writes_in_order` | passes on `984e208`, on the read list of headers alone (`8bc94c4`) and on `e9e1d5c`; loading, read list, scoreboard: nine 4 KB endpoint reads back to back, then 256 endpoint writes of 128 bytes (32 KB, twice the scoreboard), and only then the answers to the reads in order in 256-byte completions, so the room that the ninth read or the writes wait for is freed only by answers that ring A holds after every write; every read answered from the capture, every host request issued, done, log empty |
+| `replay_read_retired_piece_faithful` | passes on `e9e1d5c`; fails on the RTL of `984e208`, as in the replay subsystem testbench: replay ends done with `READ_UNSUPPORTED` for endpoint tag 9 (the emulated read of Q8) and `READ_TIMEOUT` for Q8, `UNPAIRED` 2, and the two completions built for Ra carry the bytes of Q8's thirteenth and fourteenth captured completions without a log entry; loading, read list, timeouts: Ra and Rb of 512 bytes and sixteen 4 KB reads Q1 to Q16 outstanding on 18 tags, so Q8 waits for room in a read list of 64 slots, answered Rb first, then Q1 to Q16 in order and Ra last in 256-byte completions whose data names the read and the completion, `REPLAY_TIMEOUT` 250,000, faithful endpoint; every read answered with its own captured bytes, done, log empty, `UNPAIRED` 0 |
+| `replay_read_retired_piece_merged` | passes on `e9e1d5c`; fails on the RTL of `984e208`, as in the replay subsystem testbench: the log holds exactly the 16 `READ_TIMEOUT` entries, Q1 to Q8 about 5 ms before Q9 to Q16, but the 1 KB read, answered between the two groups, gets the bytes of Q8's seventh captured completion in Ra's half and of its eighth in Rb's half; R8, R9, loading, timeouts: the capture of `replay_read_retired_piece_faithful` in 512-byte completions, with an endpoint that reads Ra and Rb as one 1 KB read, never sends Q1 to Q16 and sends the write U 150,000 `emu_clk` cycles late; `READ_TIMEOUT` for Q1 to Q16 and nothing else, the 1 KB read answered with the bytes of Ra and Rb, done |
+| `replay_read_room_behind_writes` | passes on `984e208` and `e9e1d5c`; loading, read list: 64 endpoint writes of 512 bytes (32 KB) and then nine 4 KB endpoint reads, answered in order in 256-byte and 512-byte completions at the reset settings, so the reads load and start their timers long before the endpoint, behind its own writes, sends them; every read answered from the capture, done, log empty, `UNPAIRED` 0 |
+| `replay_review_set_aside_interleaved` | passes on `e9e1d5c`; fails on the RTL of `984e208` (README known issue 2), as in the replay subsystem testbench: replay ends done with `READ_UNSUPPORTED` and `READ_TIMEOUT` for each of R9 to R12 and `UNPAIRED` 32, and the ordering checker passes; design review L1: twelve 4 KB endpoint reads answered in rounds of one 512-byte completion each, `REPLAY_TIMEOUT` 250,000, faithful endpoint; every read answered from the capture, done, log empty, `UNPAIRED` 0 |
+| `replay_review_store_doorbell_deadlock` | passes on `e9e1d5c`; fails on the RTL of `984e208` (README known issue 2), as in the replay subsystem testbench: replay ends done 41.7 ms into the run with `READ_TIMEOUT` for R9 to R16, `READ_UNSUPPORTED` for endpoint tags 8 to 14 and `READ_LATE` for R16, and `UNPAIRED` 56, and the ordering checker passes; design review L5: sixteen 4 KB endpoint reads, 64 KB against the 60 KB completion store, then a host doorbell that every completion must follow, `REPLAY_TIMEOUT` 250,000, faithful endpoint; the doorbell after R16 and before the first completion, every read answered from the capture, done, log empty, `UNPAIRED` 0 |
 | `replay_restart_posted_before_run` | fails on the RTL of `576b024`: run 1 passes, and in run 2 the early write is logged as `POSTED_UNEXPECTED` with sequence number and stamp 0 and its entry later as `POSTED_TIMEOUT`; matching, reset: a run to done, the stop, the images loaded again, and a second run whose first endpoint write comes 20 us before the run bit on the credits of the stop's link reset; it must wait for its entry and match it, both logs empty, `MATCHED` counts every upstream TLP of each run |
 | `overflow_stop` | a record FIFO overflow forced just before capture stop: the overflow event reaches ring A before its end event |
 | `seq_form_after_event` | Record coding: 260 back-to-back writes of 56 to 71 DWs on link A over 9 blocks, every second one a sequence number ahead, so that gap events open blocks 1, 3, 5 and 7 of the model's ring; the ring against the model bit for bit and checker A from block 1 (fails on the RTL of `576b024`, which writes the 1-bit sequence form behind those events) |
@@ -786,7 +786,8 @@ is 00, C2 holds 02 and 7 more`) and the completion splits wrong (README known
 issue 37).
 
 The five cases below were added with their scenarios and run on the RTL of
-`984e208` (`python3 tb/run_top.py <case>`, up to four side by side). Each
+`984e208` (`python3 tb/run_top.py <case>`, up to four side by side), and all
+five pass on `e9e1d5c`. On `984e208` each
 gives the same entries and data faults in the replay subsystem testbench,
 where `review_store_doorbell_deadlock` needs `--wait-us 100000` because its
 chain of timeouts outlasts the runner's default limit of about 22 ms. In the

@@ -112,7 +112,7 @@ its first line says.
 | `interleaved_small_reads_first` | nine 4 KB endpoint reads and two 1 KB reads outstanding, the two 1 KB reads answered first in 32 completions of 64 bytes that alternate between them, so that all of them stand in ring A ahead of the completions that free read list slots for the ninth read; ten endpoint writes are captured while the 4 KB reads are answered in 256-byte completions, and ten host writes after them. At the reset settings every read must get its captured data, each host write must cross after the endpoint writes captured before it, and the log stay empty with `UNPAIRED` 0 |
 | `read_room_small_first_in_order` | nine 4 KB endpoint reads and a 64-byte read outstanding, the 64-byte read answered first and then the 4 KB reads in order, each in eight completions of 512 bytes, so that every completion fills one 512-byte piece of its read; every read must get its captured data and the log stay empty |
 | `read_room_behind_writes_in_order` | nine 4 KB endpoint reads outstanding while the endpoint writes 32 KB in 256 writes of 128 bytes, twice the scoreboard, and only then the answers to the reads in order in 256-byte completions, so that the room that R9 or the writes wait for is freed only by answers that ring A holds after every write; every read must get its captured data and the log stay empty |
-| `read_room_behind_writes` | 64 endpoint writes of 512 bytes (32 KB, more than the 28 KB compare buffer holds) and then nine 4 KB endpoint reads, answered in order in 256-byte and 512-byte completions, so the ninth read waits for read list room behind the writes. At the reset settings every read must get its captured data and the log stay empty with `UNPAIRED` 0 |
+| `read_room_behind_writes` | 64 endpoint writes of 512 bytes (32 KB, more than the 28 KB compare buffer holds) and then nine 4 KB endpoint reads, answered in order in 256-byte and 512-byte completions. The reads load and start their timers long before the endpoint, behind its own writes, sends them. At the reset settings every read must get its captured data and the log stay empty with `UNPAIRED` 0 |
 | `restart_posted_before_run` | a short capture whose first upstream TLP is a posted write; the top-level case `replay_restart_posted_before_run` replays it twice, and in the second run that write reaches the image before the run bit and must wait for its entry |
 | `matched_same_cycle` | a faithful generated producer-consumer scenario of 317 TLPs (56 endpoint writes with the MSIs, 40 endpoint reads, 37 endpoint completions and 58 host requests, and the two openers); `MATCHED` must count all 134 upstream TLPs, also where a posted or completion match and an endpoint read match fall in one cycle (the replay subsystem testbench reads 133 on the RTL of `576b024`, at the end and 50 us later) |
 
@@ -180,11 +180,11 @@ timers.
 ## Scenarios of a read answered behind a partly loaded read
 
 Ra and Rb (512 bytes each) and sixteen 4 KB reads Q1 to Q16 are outstanding
-at once, so Q8 waits for read list room while Ra, which the host answers
-last, still holds its slot. Every completion carries data that names its
-read and its place in the read, so bytes that reach the wrong emulated read
-fail the data check of the ordering checker. Both scenarios set
-`REPLAY_TIMEOUT` to 250,000 cycles.
+at once. In a read list of 64 slots of 512 bytes Q8 waits for room while Ra,
+which the host answers last, still holds its slot. Every completion carries
+data that names its read and its place in the read, so bytes that reach the
+wrong emulated read fail the data check of the ordering checker. Both
+scenarios set `REPLAY_TIMEOUT` to 250,000 cycles.
 
 | Scenario | Capture and endpoint |
 |---|---|
