@@ -117,8 +117,8 @@ Figures are from the commit and run named in each row. The RTL is that of
 | Line coverage of `rtl/` by the top-level testbench, 90 % | 94.0 % (7,295 of 7,762 lines over 106 cases); `replay_r8_dropped_reads` and `replay_cpl_no_capture_gap` fail there as without coverage (known issue 5) | yes | `make coverage JOBS=8` on a clean clone of `e9e1d5c` |
 | Smoke case on the synthesized netlist | passes (1,688 s of simulation), and the block RAM model test passes and fails on its planted broken model | yes | `make netlist-smoke` on a clean clone of `e9e1d5c` |
 | No unknown control output after reset (four-state) | 0 unknown samples | yes | `make four-state` on a clean clone of `e9e1d5c` |
-| Planted faults caught | 13 of 13 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `f778dfe` (RTL of `984e208`; the next commit changes only the README) |
-| `make test` near twenty minutes | 596 s with 15 jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `f778dfe` (the next commit changes only the README) |
+| Planted faults caught | 13 of 13 rows, one in the constraints | yes | `make mutants` in `.ci/run` on a clean clone of `7c93dc1` (RTL of `e9e1d5c`; the next commit changes only the README) |
+| `make test` near twenty minutes | 774 s with 15 jobs and an empty HOME, 9 of 9 steps | yes | `.ci/run` on a clean clone of `7c93dc1` (the next commit changes only the README) |
 
 Per unit, out of context on seed 1 (`flow/ooc.py`): receiver 205.0 MHz on
 sclk (target 200), decoder 164.0, ring checker 162.2, SPI slave 221.5 and
